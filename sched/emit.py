@@ -383,14 +383,16 @@ def emit_unit(plan, unit, copy):
             driver = port_sources[0].signal if port_sources else "'0"
             lines += [f"  assign {signal} = {driver};", ""]
             continue
-        bits = select_bits(len(port_sources))
-        lines += ["  always_comb begin", f"    unique case ({signal}_sel)"]
-        rows = []
-        for index, source in enumerate(port_sources):
-            label = f"{bits}'d{index}:" if index < len(port_sources) - 1 else "default:"
-            rows.append([label, f"{signal} = {source.signal};"])
-        lines += aligned(rows, indent="      ")
-        lines += ["    endcase", "  end", ""]
+        # Input k is source k; a select beyond the last source takes the last
+        count = len(port_sources)
+        lines.append(f"  tech_mux #(.N({count}), .WIDTH(26)) u_{signal}_mux (")
+        lines.append(f"    .sel ({signal}_sel),")
+        lines.append("    .in  ({")
+        for index in reversed(range(count)):
+            separator = "," if index > 0 else ""
+            lines.append(f"      {port_sources[index].signal}{separator}  // {index}")
+        lines.append("    }),")
+        lines += [f"    .out ({signal})", "  );", ""]
 
     # Operand registers between the multiplexers and the unit
     suffix = "_q" if unit.operand_stage else ""

@@ -95,9 +95,22 @@ module window_buffer
     );
   end
 
+  logic [GROUPS*CELL_W-1:0] group_cells;
+
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      rd_cell[lane] = group_rdata[lane_group_q[lane]][CELL_W-1:0];
+    for (int group = 0; group < GROUPS; group++)
+      group_cells[group*CELL_W +: CELL_W] = group_rdata[group][CELL_W-1:0];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    tech_mux #(
+      .N     (GROUPS),
+      .WIDTH (CELL_W)
+    ) u_mux (
+      .sel (lane_group_q[lane]),
+      .in  (group_cells),
+      .out (rd_cell[lane])
+    );
   end
 
   // ---------------------------------------------------------------------------

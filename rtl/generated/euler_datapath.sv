@@ -2044,22 +2044,26 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_00_a_sel)
-      2'd0:    fadd_00_a = r_n292_dly88;
-      2'd1:    fadd_00_a = fadd_33_t1;
-      default: fadd_00_a = fadd_39_t1;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_00_a_mux (
+    .sel (fadd_00_a_sel),
+    .in  ({
+      fadd_39_t1,  // 2
+      fadd_33_t1,  // 1
+      r_n292_dly88  // 0
+    }),
+    .out (fadd_00_a)
+  );
 
-  always_comb begin
-    unique case (fadd_00_b_sel)
-      2'd0:    fadd_00_b = r_n232_dly88;
-      2'd1:    fadd_00_b = fmul_00_t6;
-      2'd2:    fadd_00_b = fadd_44_t1;
-      default: fadd_00_b = fadd_33_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_00_b_mux (
+    .sel (fadd_00_b_sel),
+    .in  ({
+      fadd_33_t1,  // 3
+      fadd_44_t1,  // 2
+      fmul_00_t6,  // 1
+      r_n232_dly88  // 0
+    }),
+    .out (fadd_00_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[0]) begin
@@ -2093,23 +2097,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_01_a_sel)
-      2'd0:    fadd_01_a = in_q_x0_y0_zp1_mu;
-      2'd1:    fadd_01_a = in_q_x0_ym1_z0_mu;
-      2'd2:    fadd_01_a = fadd_15_t2;
-      default: fadd_01_a = fmul_10_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_a_mux (
+    .sel (fadd_01_a_sel),
+    .in  ({
+      fmul_10_t4,  // 3
+      fadd_15_t2,  // 2
+      in_q_x0_ym1_z0_mu,  // 1
+      in_q_x0_y0_zp1_mu  // 0
+    }),
+    .out (fadd_01_a)
+  );
 
-  always_comb begin
-    unique case (fadd_01_b_sel)
-      2'd0:    fadd_01_b = in_q_x0_y0_zm1_mu;
-      2'd1:    fadd_01_b = in_q_x0_yp1_z0_mu;
-      2'd2:    fadd_01_b = fmul_30_t6;
-      default: fadd_01_b = r_flux_mz_rho_dly126;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_b_mux (
+    .sel (fadd_01_b_sel),
+    .in  ({
+      r_flux_mz_rho_dly126,  // 3
+      fmul_30_t6,  // 2
+      in_q_x0_yp1_z0_mu,  // 1
+      in_q_x0_y0_zm1_mu  // 0
+    }),
+    .out (fadd_01_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[1]) begin
@@ -2143,26 +2151,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_02_a_sel)
-      3'd0:    fadd_02_a = in_q_x0_ym1_z0_th;
-      3'd1:    fadd_02_a = r_n489_win;
-      3'd2:    fadd_02_a = fadd_05_t7;
-      3'd3:    fadd_02_a = r_n139_dly84;
-      3'd4:    fadd_02_a = r_n324_dly85;
-      3'd5:    fadd_02_a = r_n509_dly86;
-      default: fadd_02_a = fadd_29_t5;
-    endcase
-  end
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_a_mux (
+    .sel (fadd_02_a_sel),
+    .in  ({
+      fadd_29_t5,  // 6
+      r_n509_dly86,  // 5
+      r_n324_dly85,  // 4
+      r_n139_dly84,  // 3
+      fadd_05_t7,  // 2
+      r_n489_win,  // 1
+      in_q_x0_ym1_z0_th  // 0
+    }),
+    .out (fadd_02_a)
+  );
 
-  always_comb begin
-    unique case (fadd_02_b_sel)
-      2'd0:    fadd_02_b = in_q_x0_yp1_z0_th;
-      2'd1:    fadd_02_b = r_zf_rt_dly35;
-      2'd2:    fadd_02_b = sqrt_00_t1;
-      default: fadd_02_b = r_n612_dly183;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_02_b_mux (
+    .sel (fadd_02_b_sel),
+    .in  ({
+      r_n612_dly183,  // 3
+      sqrt_00_t1,  // 2
+      r_zf_rt_dly35,  // 1
+      in_q_x0_yp1_z0_th  // 0
+    }),
+    .out (fadd_02_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[2]) begin
@@ -2196,25 +2208,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_03_a_sel)
-      3'd0:    fadd_03_a = in_q_xp1_ym1_z0_mu;
-      3'd1:    fadd_03_a = in_q_xm1_yp1_z0_mu;
-      3'd2:    fadd_03_a = in_q_xm1_y0_zp1_mu;
-      3'd3:    fadd_03_a = r_n545_dly107;
-      3'd4:    fadd_03_a = fmul_16_t3;
-      default: fadd_03_a = fadd_26_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_03_a_mux (
+    .sel (fadd_03_a_sel),
+    .in  ({
+      fadd_26_t2,  // 5
+      fmul_16_t3,  // 4
+      r_n545_dly107,  // 3
+      in_q_xm1_y0_zp1_mu,  // 2
+      in_q_xm1_yp1_z0_mu,  // 1
+      in_q_xp1_ym1_z0_mu  // 0
+    }),
+    .out (fadd_03_a)
+  );
 
-  always_comb begin
-    unique case (fadd_03_b_sel)
-      2'd0:    fadd_03_b = in_q_xp1_yp1_z0_mu;
-      2'd1:    fadd_03_b = in_q_xp1_y0_zp1_mu;
-      2'd2:    fadd_03_b = fmul_12_t1;
-      default: fadd_03_b = r_flux_my_mv_dly132;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_03_b_mux (
+    .sel (fadd_03_b_sel),
+    .in  ({
+      r_flux_my_mv_dly132,  // 3
+      fmul_12_t1,  // 2
+      in_q_xp1_y0_zp1_mu,  // 1
+      in_q_xp1_yp1_z0_mu  // 0
+    }),
+    .out (fadd_03_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[3]) begin
@@ -2248,23 +2264,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_04_a_sel)
-      2'd0:    fadd_04_a = in_q_x0_ym1_z0_mu;
-      2'd1:    fadd_04_a = in_q_xm1_y0_z0_mu;
-      2'd2:    fadd_04_a = fadd_28_t2;
-      default: fadd_04_a = r_n280_dly93;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_04_a_mux (
+    .sel (fadd_04_a_sel),
+    .in  ({
+      r_n280_dly93,  // 3
+      fadd_28_t2,  // 2
+      in_q_xm1_y0_z0_mu,  // 1
+      in_q_x0_ym1_z0_mu  // 0
+    }),
+    .out (fadd_04_a)
+  );
 
-  always_comb begin
-    unique case (fadd_04_b_sel)
-      2'd0:    fadd_04_b = in_q_x0_yp1_z0_mu;
-      2'd1:    fadd_04_b = in_q_xp1_y0_z0_mu;
-      2'd2:    fadd_04_b = fmul_23_t3;
-      default: fadd_04_b = r_n220_dly93;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_04_b_mux (
+    .sel (fadd_04_b_sel),
+    .in  ({
+      r_n220_dly93,  // 3
+      fmul_23_t3,  // 2
+      in_q_xp1_y0_z0_mu,  // 1
+      in_q_x0_yp1_z0_mu  // 0
+    }),
+    .out (fadd_04_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[4]) begin
@@ -2298,23 +2318,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_05_a_sel)
-      2'd0:    fadd_05_a = fmul_06_t1;
-      2'd1:    fadd_05_a = fadd_11_t1;
-      2'd2:    fadd_05_a = fadd_45_t6;
-      default: fadd_05_a = fadd_04_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_05_a_mux (
+    .sel (fadd_05_a_sel),
+    .in  ({
+      fadd_04_t1,  // 3
+      fadd_45_t6,  // 2
+      fadd_11_t1,  // 1
+      fmul_06_t1  // 0
+    }),
+    .out (fadd_05_a)
+  );
 
-  always_comb begin
-    unique case (fadd_05_b_sel)
-      2'd0:    fadd_05_b = fadd_01_t7;
-      2'd1:    fadd_05_b = fmul_32_t3;
-      2'd2:    fadd_05_b = fmul_39_t1;
-      default: fadd_05_b = fadd_01_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_05_b_mux (
+    .sel (fadd_05_b_sel),
+    .in  ({
+      fadd_01_t1,  // 3
+      fmul_39_t1,  // 2
+      fmul_32_t3,  // 1
+      fadd_01_t7  // 0
+    }),
+    .out (fadd_05_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[5]) begin
@@ -2348,23 +2372,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_06_a_sel)
-      2'd0:    fadd_06_a = fmul_22_t8;
-      2'd1:    fadd_06_a = fadd_23_t1;
-      2'd2:    fadd_06_a = fadd_35_t1;
-      default: fadd_06_a = r_n627_dly190;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_06_a_mux (
+    .sel (fadd_06_a_sel),
+    .in  ({
+      r_n627_dly190,  // 3
+      fadd_35_t1,  // 2
+      fadd_23_t1,  // 1
+      fmul_22_t8  // 0
+    }),
+    .out (fadd_06_a)
+  );
 
-  always_comb begin
-    unique case (fadd_06_b_sel)
-      2'd0:    fadd_06_b = fmul_13_t1;
-      2'd1:    fadd_06_b = r_lev_rho_dly25;
-      2'd2:    fadd_06_b = fmul_08_t1;
-      default: fadd_06_b = fadd_32_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_06_b_mux (
+    .sel (fadd_06_b_sel),
+    .in  ({
+      fadd_32_t4,  // 3
+      fmul_08_t1,  // 2
+      r_lev_rho_dly25,  // 1
+      fmul_13_t1  // 0
+    }),
+    .out (fadd_06_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[6]) begin
@@ -2398,26 +2426,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_07_a_sel)
-      3'd0:    fadd_07_a = in_q_xp1_y0_zm1_mw;
-      3'd1:    fadd_07_a = in_q_x0_yp1_zp1_mw;
-      3'd2:    fadd_07_a = in_q_xm1_y0_zp1_mw;
-      3'd3:    fadd_07_a = fadd_08_t8;
-      3'd4:    fadd_07_a = fadd_35_t1;
-      default: fadd_07_a = fadd_13_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_07_a_mux (
+    .sel (fadd_07_a_sel),
+    .in  ({
+      fadd_13_t1,  // 5
+      fadd_35_t1,  // 4
+      fadd_08_t8,  // 3
+      in_q_xm1_y0_zp1_mw,  // 2
+      in_q_x0_yp1_zp1_mw,  // 1
+      in_q_xp1_y0_zm1_mw  // 0
+    }),
+    .out (fadd_07_a)
+  );
 
-  always_comb begin
-    unique case (fadd_07_b_sel)
-      3'd0:    fadd_07_b = in_q_xp1_y0_zp1_mw;
-      3'd1:    fadd_07_b = in_q_x0_yp1_zm1_mw;
-      3'd2:    fadd_07_b = fadd_02_t1;
-      3'd3:    fadd_07_b = fmul_11_t3;
-      default: fadd_07_b = fadd_35_t1;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_07_b_mux (
+    .sel (fadd_07_b_sel),
+    .in  ({
+      fadd_35_t1,  // 4
+      fmul_11_t3,  // 3
+      fadd_02_t1,  // 2
+      in_q_x0_yp1_zm1_mw,  // 1
+      in_q_xp1_y0_zp1_mw  // 0
+    }),
+    .out (fadd_07_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[6]) begin
@@ -2451,23 +2483,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_08_a_sel)
-      2'd0:    fadd_08_a = fmul_29_t3;
-      2'd1:    fadd_08_a = fadd_22_t4;
-      2'd2:    fadd_08_a = fadd_34_t8;
-      default: fadd_08_a = r_n492_dly79;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_08_a_mux (
+    .sel (fadd_08_a_sel),
+    .in  ({
+      r_n492_dly79,  // 3
+      fadd_34_t8,  // 2
+      fadd_22_t4,  // 1
+      fmul_29_t3  // 0
+    }),
+    .out (fadd_08_a)
+  );
 
-  always_comb begin
-    unique case (fadd_08_b_sel)
-      2'd0:    fadd_08_b = fadd_20_t8;
-      2'd1:    fadd_08_b = fadd_42_t1;
-      2'd2:    fadd_08_b = r_n602_dly166;
-      default: fadd_08_b = sqrt_00_t5;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_08_b_mux (
+    .sel (fadd_08_b_sel),
+    .in  ({
+      sqrt_00_t5,  // 3
+      r_n602_dly166,  // 2
+      fadd_42_t1,  // 1
+      fadd_20_t8  // 0
+    }),
+    .out (fadd_08_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[7]) begin
@@ -2501,26 +2537,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_09_a_sel)
-      3'd0:    fadd_09_a = in_q_x0_ym1_z0_mv;
-      3'd1:    fadd_09_a = fmul_22_t8;
-      3'd2:    fadd_09_a = r_n161_dly107;
-      3'd3:    fadd_09_a = fmul_37_t1;
-      3'd4:    fadd_09_a = fadd_38_t2;
-      default: fadd_09_a = r_n633_dly174;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_09_a_mux (
+    .sel (fadd_09_a_sel),
+    .in  ({
+      r_n633_dly174,  // 5
+      fadd_38_t2,  // 4
+      fmul_37_t1,  // 3
+      r_n161_dly107,  // 2
+      fmul_22_t8,  // 1
+      in_q_x0_ym1_z0_mv  // 0
+    }),
+    .out (fadd_09_a)
+  );
 
-  always_comb begin
-    unique case (fadd_09_b_sel)
-      3'd0:    fadd_09_b = in_q_x0_yp1_z0_mv;
-      3'd1:    fadd_09_b = fmul_20_t1;
-      3'd2:    fadd_09_b = fmul_36_t3;
-      3'd3:    fadd_09_b = fmul_05_t1;
-      default: fadd_09_b = fmul_24_t6;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_09_b_mux (
+    .sel (fadd_09_b_sel),
+    .in  ({
+      fmul_24_t6,  // 4
+      fmul_05_t1,  // 3
+      fmul_36_t3,  // 2
+      fmul_20_t1,  // 1
+      in_q_x0_yp1_z0_mv  // 0
+    }),
+    .out (fadd_09_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[8]) begin
@@ -2554,27 +2594,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_10_a_sel)
-      3'd0:    fadd_10_a = fmul_28_t1;
-      3'd1:    fadd_10_a = in_q_xm1_y0_z0_mv;
-      3'd2:    fadd_10_a = r_n535_dly107;
-      3'd3:    fadd_10_a = fmul_08_t4;
-      3'd4:    fadd_10_a = r_n453_dly93;
-      default: fadd_10_a = fadd_36_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_10_a_mux (
+    .sel (fadd_10_a_sel),
+    .in  ({
+      fadd_36_t2,  // 5
+      r_n453_dly93,  // 4
+      fmul_08_t4,  // 3
+      r_n535_dly107,  // 2
+      in_q_xm1_y0_z0_mv,  // 1
+      fmul_28_t1  // 0
+    }),
+    .out (fadd_10_a)
+  );
 
-  always_comb begin
-    unique case (fadd_10_b_sel)
-      3'd0:    fadd_10_b = fadd_20_t7;
-      3'd1:    fadd_10_b = in_q_xp1_y0_z0_mv;
-      3'd2:    fadd_10_b = fmul_14_t2;
-      3'd3:    fadd_10_b = r_flux_my_th_dly132;
-      3'd4:    fadd_10_b = r_n393_dly93;
-      default: fadd_10_b = fadd_05_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_10_b_mux (
+    .sel (fadd_10_b_sel),
+    .in  ({
+      fadd_05_t2,  // 5
+      r_n393_dly93,  // 4
+      r_flux_my_th_dly132,  // 3
+      fmul_14_t2,  // 2
+      in_q_xp1_y0_z0_mv,  // 1
+      fadd_20_t7  // 0
+    }),
+    .out (fadd_10_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[9]) begin
@@ -2608,23 +2652,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_11_a_sel)
-      2'd0:    fadd_11_a = fadd_12_t5;
-      2'd1:    fadd_11_a = r_n512_win;
-      2'd2:    fadd_11_a = fadd_37_t1;
-      default: fadd_11_a = r_n307_dly79;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_a_mux (
+    .sel (fadd_11_a_sel),
+    .in  ({
+      r_n307_dly79,  // 3
+      fadd_37_t1,  // 2
+      r_n512_win,  // 1
+      fadd_12_t5  // 0
+    }),
+    .out (fadd_11_a)
+  );
 
-  always_comb begin
-    unique case (fadd_11_b_sel)
-      2'd0:    fadd_11_b = fmul_27_t1;
-      2'd1:    fadd_11_b = fmul_11_t1;
-      2'd2:    fadd_11_b = fadd_07_t1;
-      default: fadd_11_b = sqrt_00_t6;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_b_mux (
+    .sel (fadd_11_b_sel),
+    .in  ({
+      sqrt_00_t6,  // 3
+      fadd_07_t1,  // 2
+      fmul_11_t1,  // 1
+      fmul_27_t1  // 0
+    }),
+    .out (fadd_11_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[10]) begin
@@ -2658,23 +2706,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_12_a_sel)
-      2'd0:    fadd_12_a = fadd_04_t8;
-      2'd1:    fadd_12_a = fmul_23_t2;
-      2'd2:    fadd_12_a = fmul_28_t1;
-      default: fadd_12_a = fadd_30_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_12_a_mux (
+    .sel (fadd_12_a_sel),
+    .in  ({
+      fadd_30_t4,  // 3
+      fmul_28_t1,  // 2
+      fmul_23_t2,  // 1
+      fadd_04_t8  // 0
+    }),
+    .out (fadd_12_a)
+  );
 
-  always_comb begin
-    unique case (fadd_12_b_sel)
-      2'd0:    fadd_12_b = fmul_01_t3;
-      2'd1:    fadd_12_b = fmul_38_t2;
-      2'd2:    fadd_12_b = fmul_12_t2;
-      default: fadd_12_b = fadd_29_t5;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_12_b_mux (
+    .sel (fadd_12_b_sel),
+    .in  ({
+      fadd_29_t5,  // 3
+      fmul_12_t2,  // 2
+      fmul_38_t2,  // 1
+      fmul_01_t3  // 0
+    }),
+    .out (fadd_12_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[11]) begin
@@ -2708,19 +2760,23 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_13_a_sel)
-      1'd0:    fadd_13_a = in_q_x0_y0_zp1_th;
-      default: fadd_13_a = fmul_23_t7;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_13_a_mux (
+    .sel (fadd_13_a_sel),
+    .in  ({
+      fmul_23_t7,  // 1
+      in_q_x0_y0_zp1_th  // 0
+    }),
+    .out (fadd_13_a)
+  );
 
-  always_comb begin
-    unique case (fadd_13_b_sel)
-      1'd0:    fadd_13_b = in_q_x0_y0_zm1_th;
-      default: fadd_13_b = fadd_34_t2;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_13_b_mux (
+    .sel (fadd_13_b_sel),
+    .in  ({
+      fadd_34_t2,  // 1
+      in_q_x0_y0_zm1_th  // 0
+    }),
+    .out (fadd_13_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[12]) begin
@@ -2754,23 +2810,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_14_a_sel)
-      2'd0:    fadd_14_a = fmul_25_t4;
-      2'd1:    fadd_14_a = fmul_18_t1;
-      2'd2:    fadd_14_a = fadd_45_t1;
-      default: fadd_14_a = fmul_04_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_14_a_mux (
+    .sel (fadd_14_a_sel),
+    .in  ({
+      fmul_04_t4,  // 3
+      fadd_45_t1,  // 2
+      fmul_18_t1,  // 1
+      fmul_25_t4  // 0
+    }),
+    .out (fadd_14_a)
+  );
 
-  always_comb begin
-    unique case (fadd_14_b_sel)
-      2'd0:    fadd_14_b = fadd_01_t8;
-      2'd1:    fadd_14_b = fmul_13_t1;
-      2'd2:    fadd_14_b = fmul_30_t2;
-      default: fadd_14_b = r_flux_mz_th_dly127;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_14_b_mux (
+    .sel (fadd_14_b_sel),
+    .in  ({
+      r_flux_mz_th_dly127,  // 3
+      fmul_30_t2,  // 2
+      fmul_13_t1,  // 1
+      fadd_01_t8  // 0
+    }),
+    .out (fadd_14_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[13]) begin
@@ -2804,23 +2864,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_15_a_sel)
-      2'd0:    fadd_15_a = fadd_09_t7;
-      2'd1:    fadd_15_a = fmul_09_t1;
-      2'd2:    fadd_15_a = r_n167_dly107;
-      default: fadd_15_a = fmul_03_t2;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_a_mux (
+    .sel (fadd_15_a_sel),
+    .in  ({
+      fmul_03_t2,  // 3
+      r_n167_dly107,  // 2
+      fmul_09_t1,  // 1
+      fadd_09_t7  // 0
+    }),
+    .out (fadd_15_a)
+  );
 
-  always_comb begin
-    unique case (fadd_15_b_sel)
-      2'd0:    fadd_15_b = fmul_01_t1;
-      2'd1:    fadd_15_b = r_lev_pb_dly44;
-      2'd2:    fadd_15_b = fmul_05_t2;
-      default: fadd_15_b = fmul_37_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_b_mux (
+    .sel (fadd_15_b_sel),
+    .in  ({
+      fmul_37_t1,  // 3
+      fmul_05_t2,  // 2
+      r_lev_pb_dly44,  // 1
+      fmul_01_t1  // 0
+    }),
+    .out (fadd_15_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[14]) begin
@@ -2854,23 +2918,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_16_a_sel)
-      2'd0:    fadd_16_a = in_q_x0_y0_z0_rho;
-      2'd1:    fadd_16_a = fadd_05_t1;
-      2'd2:    fadd_16_a = fadd_19_t3;
-      default: fadd_16_a = r_n505_win;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_a_mux (
+    .sel (fadd_16_a_sel),
+    .in  ({
+      r_n505_win,  // 3
+      fadd_19_t3,  // 2
+      fadd_05_t1,  // 1
+      in_q_x0_y0_z0_rho  // 0
+    }),
+    .out (fadd_16_a)
+  );
 
-  always_comb begin
-    unique case (fadd_16_b_sel)
-      2'd0:    fadd_16_b = in_lev_rho;
-      2'd1:    fadd_16_b = r_lev_rho_dly25;
-      2'd2:    fadd_16_b = fmul_32_t6;
-      default: fadd_16_b = fadd_11_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_b_mux (
+    .sel (fadd_16_b_sel),
+    .in  ({
+      fadd_11_t1,  // 3
+      fmul_32_t6,  // 2
+      r_lev_rho_dly25,  // 1
+      in_lev_rho  // 0
+    }),
+    .out (fadd_16_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
@@ -2904,25 +2972,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_17_a_sel)
-      3'd0:    fadd_17_a = in_q_xp1_ym1_z0_rho;
-      3'd1:    fadd_17_a = in_q_xm1_yp1_z0_rho;
-      3'd2:    fadd_17_a = in_q_xm1_y0_zp1_rho;
-      3'd3:    fadd_17_a = fmul_25_t6;
-      3'd4:    fadd_17_a = r_n83_dly93;
-      default: fadd_17_a = fadd_12_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_17_a_mux (
+    .sel (fadd_17_a_sel),
+    .in  ({
+      fadd_12_t2,  // 5
+      r_n83_dly93,  // 4
+      fmul_25_t6,  // 3
+      in_q_xm1_y0_zp1_rho,  // 2
+      in_q_xm1_yp1_z0_rho,  // 1
+      in_q_xp1_ym1_z0_rho  // 0
+    }),
+    .out (fadd_17_a)
+  );
 
-  always_comb begin
-    unique case (fadd_17_b_sel)
-      2'd0:    fadd_17_b = in_q_xp1_yp1_z0_rho;
-      2'd1:    fadd_17_b = in_q_xp1_y0_zp1_rho;
-      2'd2:    fadd_17_b = fadd_14_t2;
-      default: fadd_17_b = r_n23_dly93;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_b_mux (
+    .sel (fadd_17_b_sel),
+    .in  ({
+      r_n23_dly93,  // 3
+      fadd_14_t2,  // 2
+      in_q_xp1_y0_zp1_rho,  // 1
+      in_q_xp1_yp1_z0_rho  // 0
+    }),
+    .out (fadd_17_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
@@ -2956,27 +3028,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_18_a_sel)
-      3'd0:    fadd_18_a = in_q_xp1_y0_zm1_th;
-      3'd1:    fadd_18_a = in_q_x0_yp1_zp1_th;
-      3'd2:    fadd_18_a = fadd_41_t8;
-      3'd3:    fadd_18_a = fmul_18_t3;
-      3'd4:    fadd_18_a = r_n555_win;
-      default: fadd_18_a = r_n587_win;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_18_a_mux (
+    .sel (fadd_18_a_sel),
+    .in  ({
+      r_n587_win,  // 5
+      r_n555_win,  // 4
+      fmul_18_t3,  // 3
+      fadd_41_t8,  // 2
+      in_q_x0_yp1_zp1_th,  // 1
+      in_q_xp1_y0_zm1_th  // 0
+    }),
+    .out (fadd_18_a)
+  );
 
-  always_comb begin
-    unique case (fadd_18_b_sel)
-      3'd0:    fadd_18_b = in_q_xp1_y0_zp1_th;
-      3'd1:    fadd_18_b = in_q_x0_yp1_zm1_th;
-      3'd2:    fadd_18_b = in_q_x0_ym1_zp1_th;
-      3'd3:    fadd_18_b = fadd_02_t3;
-      3'd4:    fadd_18_b = r_flux_mx_mu;
-      default: fadd_18_b = fadd_43_t5;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_18_b_mux (
+    .sel (fadd_18_b_sel),
+    .in  ({
+      fadd_43_t5,  // 5
+      r_flux_mx_mu,  // 4
+      fadd_02_t3,  // 3
+      in_q_x0_ym1_zp1_th,  // 2
+      in_q_x0_yp1_zm1_th,  // 1
+      in_q_xp1_y0_zp1_th  // 0
+    }),
+    .out (fadd_18_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[16]) begin
@@ -3010,29 +3086,33 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_19_a_sel)
-      3'd0:    fadd_19_a = fadd_45_t8;
-      3'd1:    fadd_19_a = r_n95_dly89;
-      3'd2:    fadd_19_a = fadd_14_t6;
-      3'd3:    fadd_19_a = r_n358_dly107;
-      3'd4:    fadd_19_a = fadd_41_t5;
-      3'd5:    fadd_19_a = fadd_23_t5;
-      3'd6:    fadd_19_a = fadd_45_t7;
-      default: fadd_19_a = fadd_36_t7;
-    endcase
-  end
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_19_a_mux (
+    .sel (fadd_19_a_sel),
+    .in  ({
+      fadd_36_t7,  // 7
+      fadd_45_t7,  // 6
+      fadd_23_t5,  // 5
+      fadd_41_t5,  // 4
+      r_n358_dly107,  // 3
+      fadd_14_t6,  // 2
+      r_n95_dly89,  // 1
+      fadd_45_t8  // 0
+    }),
+    .out (fadd_19_a)
+  );
 
-  always_comb begin
-    unique case (fadd_19_b_sel)
-      3'd0:    fadd_19_b = fmul_34_t1;
-      3'd1:    fadd_19_b = r_n35_dly89;
-      3'd2:    fadd_19_b = r_lev_rt_dly27;
-      3'd3:    fadd_19_b = fmul_16_t3;
-      3'd4:    fadd_19_b = fadd_05_t5;
-      default: fadd_19_b = fmul_39_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_19_b_mux (
+    .sel (fadd_19_b_sel),
+    .in  ({
+      fmul_39_t2,  // 5
+      fadd_05_t5,  // 4
+      fmul_16_t3,  // 3
+      r_lev_rt_dly27,  // 2
+      r_n35_dly89,  // 1
+      fmul_34_t1  // 0
+    }),
+    .out (fadd_19_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[17]) begin
@@ -3066,25 +3146,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_20_a_sel)
-      2'd0:    fadd_20_a = in_q_xp1_y0_zm1_mu;
-      2'd1:    fadd_20_a = in_q_x0_yp1_zp1_mu;
-      2'd2:    fadd_20_a = fadd_21_t2;
-      default: fadd_20_a = r_n618_dly182;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_20_a_mux (
+    .sel (fadd_20_a_sel),
+    .in  ({
+      r_n618_dly182,  // 3
+      fadd_21_t2,  // 2
+      in_q_x0_yp1_zp1_mu,  // 1
+      in_q_xp1_y0_zm1_mu  // 0
+    }),
+    .out (fadd_20_a)
+  );
 
-  always_comb begin
-    unique case (fadd_20_b_sel)
-      3'd0:    fadd_20_b = in_q_xp1_y0_zp1_mu;
-      3'd1:    fadd_20_b = in_q_x0_yp1_zm1_mu;
-      3'd2:    fadd_20_b = in_q_x0_ym1_zp1_mu;
-      3'd3:    fadd_20_b = fmul_10_t3;
-      3'd4:    fadd_20_b = fmul_17_t3;
-      default: fadd_20_b = fmul_12_t6;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_20_b_mux (
+    .sel (fadd_20_b_sel),
+    .in  ({
+      fmul_12_t6,  // 5
+      fmul_17_t3,  // 4
+      fmul_10_t3,  // 3
+      in_q_x0_ym1_zp1_mu,  // 2
+      in_q_x0_yp1_zm1_mu,  // 1
+      in_q_xp1_y0_zp1_mu  // 0
+    }),
+    .out (fadd_20_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[18]) begin
@@ -3118,23 +3202,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_21_a_sel)
-      2'd0:    fadd_21_a = fadd_32_t2;
-      2'd1:    fadd_21_a = fmul_24_t1;
-      2'd2:    fadd_21_a = in_q_x0_ym1_zp1_mw;
-      default: fadd_21_a = r_n530_dly107;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_a_mux (
+    .sel (fadd_21_a_sel),
+    .in  ({
+      r_n530_dly107,  // 3
+      in_q_x0_ym1_zp1_mw,  // 2
+      fmul_24_t1,  // 1
+      fadd_32_t2  // 0
+    }),
+    .out (fadd_21_a)
+  );
 
-  always_comb begin
-    unique case (fadd_21_b_sel)
-      2'd0:    fadd_21_b = fadd_34_t1;
-      2'd1:    fadd_21_b = fmul_05_t1;
-      2'd2:    fadd_21_b = in_q_x0_yp1_zp1_mw;
-      default: fadd_21_b = fmul_13_t2;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_b_mux (
+    .sel (fadd_21_b_sel),
+    .in  ({
+      fmul_13_t2,  // 3
+      in_q_x0_yp1_zp1_mw,  // 2
+      fmul_05_t1,  // 1
+      fadd_34_t1  // 0
+    }),
+    .out (fadd_21_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[19]) begin
@@ -3168,26 +3256,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_22_a_sel)
-      3'd0:    fadd_22_a = in_q_xp1_yp1_z0_th;
-      3'd1:    fadd_22_a = in_q_xm1_y0_zp1_th;
-      3'd2:    fadd_22_a = fmul_10_t8;
-      3'd3:    fadd_22_a = fadd_20_t5;
-      default: fadd_22_a = fmul_10_t1;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_22_a_mux (
+    .sel (fadd_22_a_sel),
+    .in  ({
+      fmul_10_t1,  // 4
+      fadd_20_t5,  // 3
+      fmul_10_t8,  // 2
+      in_q_xm1_y0_zp1_th,  // 1
+      in_q_xp1_yp1_z0_th  // 0
+    }),
+    .out (fadd_22_a)
+  );
 
-  always_comb begin
-    unique case (fadd_22_b_sel)
-      3'd0:    fadd_22_b = in_q_xp1_ym1_z0_th;
-      3'd1:    fadd_22_b = in_q_xm1_yp1_z0_th;
-      3'd2:    fadd_22_b = in_q_xp1_y0_zp1_th;
-      3'd3:    fadd_22_b = r_flux_mz_mw_dly131;
-      3'd4:    fadd_22_b = fmul_01_t1;
-      default: fadd_22_b = fmul_03_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_22_b_mux (
+    .sel (fadd_22_b_sel),
+    .in  ({
+      fmul_03_t1,  // 5
+      fmul_01_t1,  // 4
+      r_flux_mz_mw_dly131,  // 3
+      in_q_xp1_y0_zp1_th,  // 2
+      in_q_xm1_yp1_z0_th,  // 1
+      in_q_xp1_ym1_z0_th  // 0
+    }),
+    .out (fadd_22_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[20]) begin
@@ -3221,25 +3313,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_23_a_sel)
-      3'd0:    fadd_23_a = fadd_27_t7;
-      3'd1:    fadd_23_a = fmul_09_t6;
-      3'd2:    fadd_23_a = fmul_25_t1;
-      3'd3:    fadd_23_a = r_n173_dly107;
-      3'd4:    fadd_23_a = fadd_13_t5;
-      default: fadd_23_a = fadd_03_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_23_a_mux (
+    .sel (fadd_23_a_sel),
+    .in  ({
+      fadd_03_t1,  // 5
+      fadd_13_t5,  // 4
+      r_n173_dly107,  // 3
+      fmul_25_t1,  // 2
+      fmul_09_t6,  // 1
+      fadd_27_t7  // 0
+    }),
+    .out (fadd_23_a)
+  );
 
-  always_comb begin
-    unique case (fadd_23_b_sel)
-      2'd0:    fadd_23_b = fmul_02_t1;
-      2'd1:    fadd_23_b = fmul_10_t2;
-      2'd2:    fadd_23_b = fmul_21_t3;
-      default: fadd_23_b = fadd_20_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_23_b_mux (
+    .sel (fadd_23_b_sel),
+    .in  ({
+      fadd_20_t1,  // 3
+      fmul_21_t3,  // 2
+      fmul_10_t2,  // 1
+      fmul_02_t1  // 0
+    }),
+    .out (fadd_23_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[21]) begin
@@ -3273,21 +3369,25 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_24_a_sel)
-      2'd0:    fadd_24_a = fadd_35_t7;
-      2'd1:    fadd_24_a = fmul_24_t8;
-      2'd2:    fadd_24_a = r_n352_dly107;
-      default: fadd_24_a = fmul_08_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_a_mux (
+    .sel (fadd_24_a_sel),
+    .in  ({
+      fmul_08_t1,  // 3
+      r_n352_dly107,  // 2
+      fmul_24_t8,  // 1
+      fadd_35_t7  // 0
+    }),
+    .out (fadd_24_a)
+  );
 
-  always_comb begin
-    unique case (fadd_24_b_sel)
-      1'd0:    fadd_24_b = fmul_35_t1;
-      default: fadd_24_b = fmul_11_t1;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_24_b_mux (
+    .sel (fadd_24_b_sel),
+    .in  ({
+      fmul_11_t1,  // 1
+      fmul_35_t1  // 0
+    }),
+    .out (fadd_24_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[22]) begin
@@ -3321,24 +3421,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_25_a_sel)
-      2'd0:    fadd_25_a = in_q_xp1_y0_zm1_mv;
-      2'd1:    fadd_25_a = in_q_x0_yp1_zp1_mv;
-      2'd2:    fadd_25_a = fmul_18_t2;
-      default: fadd_25_a = fadd_43_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_25_a_mux (
+    .sel (fadd_25_a_sel),
+    .in  ({
+      fadd_43_t1,  // 3
+      fmul_18_t2,  // 2
+      in_q_x0_yp1_zp1_mv,  // 1
+      in_q_xp1_y0_zm1_mv  // 0
+    }),
+    .out (fadd_25_a)
+  );
 
-  always_comb begin
-    unique case (fadd_25_b_sel)
-      3'd0:    fadd_25_b = in_q_xp1_y0_zp1_mv;
-      3'd1:    fadd_25_b = in_q_x0_yp1_zm1_mv;
-      3'd2:    fadd_25_b = in_q_x0_ym1_zp1_mv;
-      3'd3:    fadd_25_b = r_flux_mx_rho;
-      default: fadd_25_b = fadd_17_t1;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_25_b_mux (
+    .sel (fadd_25_b_sel),
+    .in  ({
+      fadd_17_t1,  // 4
+      r_flux_mx_rho,  // 3
+      in_q_x0_ym1_zp1_mv,  // 2
+      in_q_x0_yp1_zm1_mv,  // 1
+      in_q_xp1_y0_zp1_mv  // 0
+    }),
+    .out (fadd_25_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[23]) begin
@@ -3372,25 +3476,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_26_a_sel)
-      3'd0:    fadd_26_a = fadd_13_t7;
-      3'd1:    fadd_26_a = fmul_22_t1;
-      3'd2:    fadd_26_a = r_zf_pb_dly45;
-      3'd3:    fadd_26_a = fmul_38_t1;
-      3'd4:    fadd_26_a = r_lev_pb_dly51;
-      default: fadd_26_a = fmul_21_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_26_a_mux (
+    .sel (fadd_26_a_sel),
+    .in  ({
+      fmul_21_t1,  // 5
+      r_lev_pb_dly51,  // 4
+      fmul_38_t1,  // 3
+      r_zf_pb_dly45,  // 2
+      fmul_22_t1,  // 1
+      fadd_13_t7  // 0
+    }),
+    .out (fadd_26_a)
+  );
 
-  always_comb begin
-    unique case (fadd_26_b_sel)
-      2'd0:    fadd_26_b = fmul_04_t1;
-      2'd1:    fadd_26_b = r_lev_pb_dly44;
-      2'd2:    fadd_26_b = fmul_22_t1;
-      default: fadd_26_b = r_flux_mz_mu_dly123;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_b_mux (
+    .sel (fadd_26_b_sel),
+    .in  ({
+      r_flux_mz_mu_dly123,  // 3
+      fmul_22_t1,  // 2
+      r_lev_pb_dly44,  // 1
+      fmul_04_t1  // 0
+    }),
+    .out (fadd_26_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[23]) begin
@@ -3424,23 +3532,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_27_a_sel)
-      2'd0:    fadd_27_a = in_q_x0_y0_zp1_mw;
-      2'd1:    fadd_27_a = in_q_x0_yp1_z0_mw;
-      2'd2:    fadd_27_a = fmul_17_t7;
-      default: fadd_27_a = fadd_20_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_a_mux (
+    .sel (fadd_27_a_sel),
+    .in  ({
+      fadd_20_t4,  // 3
+      fmul_17_t7,  // 2
+      in_q_x0_yp1_z0_mw,  // 1
+      in_q_x0_y0_zp1_mw  // 0
+    }),
+    .out (fadd_27_a)
+  );
 
-  always_comb begin
-    unique case (fadd_27_b_sel)
-      2'd0:    fadd_27_b = in_q_x0_y0_zm1_mw;
-      2'd1:    fadd_27_b = in_q_x0_ym1_z0_mw;
-      2'd2:    fadd_27_b = fadd_24_t2;
-      default: fadd_27_b = r_n617_dly190;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_b_mux (
+    .sel (fadd_27_b_sel),
+    .in  ({
+      r_n617_dly190,  // 3
+      fadd_24_t2,  // 2
+      in_q_x0_ym1_z0_mw,  // 1
+      in_q_x0_y0_zm1_mw  // 0
+    }),
+    .out (fadd_27_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[24]) begin
@@ -3474,22 +3586,26 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_28_a_sel)
-      2'd0:    fadd_28_a = fmul_20_t1;
-      2'd1:    fadd_28_a = fmul_06_t6;
-      default: fadd_28_a = fadd_07_t1;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_28_a_mux (
+    .sel (fadd_28_a_sel),
+    .in  ({
+      fadd_07_t1,  // 2
+      fmul_06_t6,  // 1
+      fmul_20_t1  // 0
+    }),
+    .out (fadd_28_a)
+  );
 
-  always_comb begin
-    unique case (fadd_28_b_sel)
-      2'd0:    fadd_28_b = fmul_14_t1;
-      2'd1:    fadd_28_b = fadd_12_t8;
-      2'd2:    fadd_28_b = fmul_26_t6;
-      default: fadd_28_b = fmul_36_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_28_b_mux (
+    .sel (fadd_28_b_sel),
+    .in  ({
+      fmul_36_t1,  // 3
+      fmul_26_t6,  // 2
+      fadd_12_t8,  // 1
+      fmul_14_t1  // 0
+    }),
+    .out (fadd_28_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[25]) begin
@@ -3523,27 +3639,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_29_a_sel)
-      3'd0:    fadd_29_a = in_q_x0_ym1_z0_mw;
-      3'd1:    fadd_29_a = fmul_03_t6;
-      3'd2:    fadd_29_a = fmul_21_t5;
-      3'd3:    fadd_29_a = fmul_06_t2;
-      3'd4:    fadd_29_a = r_n465_dly93;
-      default: fadd_29_a = r_n613_dly174;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_29_a_mux (
+    .sel (fadd_29_a_sel),
+    .in  ({
+      r_n613_dly174,  // 5
+      r_n465_dly93,  // 4
+      fmul_06_t2,  // 3
+      fmul_21_t5,  // 2
+      fmul_03_t6,  // 1
+      in_q_x0_ym1_z0_mw  // 0
+    }),
+    .out (fadd_29_a)
+  );
 
-  always_comb begin
-    unique case (fadd_29_b_sel)
-      3'd0:    fadd_29_b = in_q_x0_yp1_z0_mw;
-      3'd1:    fadd_29_b = r_flux_mz_mv_dly129;
-      3'd2:    fadd_29_b = fadd_36_t2;
-      3'd3:    fadd_29_b = r_flux_mx_mw;
-      3'd4:    fadd_29_b = r_n405_dly92;
-      default: fadd_29_b = fmul_36_t4;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_29_b_mux (
+    .sel (fadd_29_b_sel),
+    .in  ({
+      fmul_36_t4,  // 5
+      r_n405_dly92,  // 4
+      r_flux_mx_mw,  // 3
+      fadd_36_t2,  // 2
+      r_flux_mz_mv_dly129,  // 1
+      in_q_x0_yp1_z0_mw  // 0
+    }),
+    .out (fadd_29_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[26]) begin
@@ -3577,23 +3697,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_30_a_sel)
-      2'd0:    fadd_30_a = fmul_19_t1;
-      2'd1:    fadd_30_a = r_n82_win;
-      2'd2:    fadd_30_a = r_n540_dly107;
-      default: fadd_30_a = fadd_04_t5;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_a_mux (
+    .sel (fadd_30_a_sel),
+    .in  ({
+      fadd_04_t5,  // 3
+      r_n540_dly107,  // 2
+      r_n82_win,  // 1
+      fmul_19_t1  // 0
+    }),
+    .out (fadd_30_a)
+  );
 
-  always_comb begin
-    unique case (fadd_30_b_sel)
-      2'd0:    fadd_30_b = fadd_03_t7;
-      2'd1:    fadd_30_b = fmul_19_t6;
-      2'd2:    fadd_30_b = fmul_15_t1;
-      default: fadd_30_b = fmul_16_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_b_mux (
+    .sel (fadd_30_b_sel),
+    .in  ({
+      fmul_16_t1,  // 3
+      fmul_15_t1,  // 2
+      fmul_19_t6,  // 1
+      fadd_03_t7  // 0
+    }),
+    .out (fadd_30_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[27]) begin
@@ -3627,23 +3751,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_31_a_sel)
-      2'd0:    fadd_31_a = in_q_x0_y0_zp1_mv;
-      2'd1:    fadd_31_a = fadd_00_t1;
-      2'd2:    fadd_31_a = fadd_30_t5;
-      default: fadd_31_a = r_n622_dly190;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_31_a_mux (
+    .sel (fadd_31_a_sel),
+    .in  ({
+      r_n622_dly190,  // 3
+      fadd_30_t5,  // 2
+      fadd_00_t1,  // 1
+      in_q_x0_y0_zp1_mv  // 0
+    }),
+    .out (fadd_31_a)
+  );
 
-  always_comb begin
-    unique case (fadd_31_b_sel)
-      2'd0:    fadd_31_b = in_q_x0_y0_zm1_mv;
-      2'd1:    fadd_31_b = fmul_31_t6;
-      2'd2:    fadd_31_b = fadd_36_t5;
-      default: fadd_31_b = fadd_35_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_31_b_mux (
+    .sel (fadd_31_b_sel),
+    .in  ({
+      fadd_35_t4,  // 3
+      fadd_36_t5,  // 2
+      fmul_31_t6,  // 1
+      in_q_x0_y0_zm1_mv  // 0
+    }),
+    .out (fadd_31_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[28]) begin
@@ -3677,27 +3805,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_32_a_sel)
-      3'd0:    fadd_32_a = fmul_06_t4;
-      3'd1:    fadd_32_a = fmul_28_t2;
-      3'd2:    fadd_32_a = fadd_02_t2;
-      3'd3:    fadd_32_a = fadd_19_t1;
-      3'd4:    fadd_32_a = r_n628_dly182;
-      default: fadd_32_a = fadd_26_t3;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_32_a_mux (
+    .sel (fadd_32_a_sel),
+    .in  ({
+      fadd_26_t3,  // 5
+      r_n628_dly182,  // 4
+      fadd_19_t1,  // 3
+      fadd_02_t2,  // 2
+      fmul_28_t2,  // 1
+      fmul_06_t4  // 0
+    }),
+    .out (fadd_32_a)
+  );
 
-  always_comb begin
-    unique case (fadd_32_b_sel)
-      3'd0:    fadd_32_b = fadd_12_t6;
-      3'd1:    fadd_32_b = fmul_09_t2;
-      3'd2:    fadd_32_b = fadd_11_t8;
-      3'd3:    fadd_32_b = r_flux_mx_th;
-      3'd4:    fadd_32_b = r_zf_rho_dly29;
-      default: fadd_32_b = fmul_36_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_32_b_mux (
+    .sel (fadd_32_b_sel),
+    .in  ({
+      fmul_36_t7,  // 5
+      r_zf_rho_dly29,  // 4
+      r_flux_mx_th,  // 3
+      fadd_11_t8,  // 2
+      fmul_09_t2,  // 1
+      fadd_12_t6  // 0
+    }),
+    .out (fadd_32_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[28]) begin
@@ -3731,23 +3863,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_33_a_sel)
-      2'd0:    fadd_33_a = fadd_12_t4;
-      2'd1:    fadd_33_a = in_q_xp1_y0_z0_rho;
-      2'd2:    fadd_33_a = fadd_30_t3;
-      default: fadd_33_a = fadd_27_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_a_mux (
+    .sel (fadd_33_a_sel),
+    .in  ({
+      fadd_27_t1,  // 3
+      fadd_30_t3,  // 2
+      in_q_xp1_y0_z0_rho,  // 1
+      fadd_12_t4  // 0
+    }),
+    .out (fadd_33_a)
+  );
 
-  always_comb begin
-    unique case (fadd_33_b_sel)
-      2'd0:    fadd_33_b = r_lev_rt_dly27;
-      2'd1:    fadd_33_b = in_q_xm1_y0_z0_rho;
-      2'd2:    fadd_33_b = fadd_29_t1;
-      default: fadd_33_b = fadd_40_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_b_mux (
+    .sel (fadd_33_b_sel),
+    .in  ({
+      fadd_40_t1,  // 3
+      fadd_29_t1,  // 2
+      in_q_xm1_y0_z0_rho,  // 1
+      r_lev_rt_dly27  // 0
+    }),
+    .out (fadd_33_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[29]) begin
@@ -3781,26 +3917,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_34_a_sel)
-      3'd0:    fadd_34_a = fadd_27_t8;
-      3'd1:    fadd_34_a = fmul_16_t2;
-      3'd2:    fadd_34_a = fadd_15_t2;
-      3'd3:    fadd_34_a = fmul_28_t2;
-      default: fadd_34_a = fmul_15_t1;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_34_a_mux (
+    .sel (fadd_34_a_sel),
+    .in  ({
+      fmul_15_t1,  // 4
+      fmul_28_t2,  // 3
+      fadd_15_t2,  // 2
+      fmul_16_t2,  // 1
+      fadd_27_t8  // 0
+    }),
+    .out (fadd_34_a)
+  );
 
-  always_comb begin
-    unique case (fadd_34_b_sel)
-      3'd0:    fadd_34_b = fmul_34_t3;
-      3'd1:    fadd_34_b = fmul_34_t1;
-      3'd2:    fadd_34_b = r_n563_win;
-      3'd3:    fadd_34_b = fmul_22_t1;
-      3'd4:    fadd_34_b = r_flux_my_mu_dly132;
-      default: fadd_34_b = fmul_02_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_34_b_mux (
+    .sel (fadd_34_b_sel),
+    .in  ({
+      fmul_02_t1,  // 5
+      r_flux_my_mu_dly132,  // 4
+      fmul_22_t1,  // 3
+      r_n563_win,  // 2
+      fmul_34_t1,  // 1
+      fmul_34_t3  // 0
+    }),
+    .out (fadd_34_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[30]) begin
@@ -3834,27 +3974,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_35_a_sel)
-      3'd0:    fadd_35_a = fmul_28_t3;
-      3'd1:    fadd_35_a = in_q_xp1_y0_z0_th;
-      3'd2:    fadd_35_a = fadd_40_t8;
-      3'd3:    fadd_35_a = fmul_17_t5;
-      3'd4:    fadd_35_a = r_n623_dly182;
-      default: fadd_35_a = fadd_21_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_35_a_mux (
+    .sel (fadd_35_a_sel),
+    .in  ({
+      fadd_21_t1,  // 5
+      r_n623_dly182,  // 4
+      fmul_17_t5,  // 3
+      fadd_40_t8,  // 2
+      in_q_xp1_y0_z0_th,  // 1
+      fmul_28_t3  // 0
+    }),
+    .out (fadd_35_a)
+  );
 
-  always_comb begin
-    unique case (fadd_35_b_sel)
-      3'd0:    fadd_35_b = fadd_13_t8;
-      3'd1:    fadd_35_b = in_q_xm1_y0_z0_th;
-      3'd2:    fadd_35_b = fmul_28_t5;
-      3'd3:    fadd_35_b = fadd_36_t2;
-      3'd4:    fadd_35_b = fmul_36_t5;
-      default: fadd_35_b = fadd_07_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_35_b_mux (
+    .sel (fadd_35_b_sel),
+    .in  ({
+      fadd_07_t1,  // 5
+      fmul_36_t5,  // 4
+      fadd_36_t2,  // 3
+      fmul_28_t5,  // 2
+      in_q_xm1_y0_z0_th,  // 1
+      fadd_13_t8  // 0
+    }),
+    .out (fadd_35_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[31]) begin
@@ -3888,22 +4032,26 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_36_a_sel)
-      2'd0:    fadd_36_a = fmul_07_t1;
-      2'd1:    fadd_36_a = r_n364_dly107;
-      default: fadd_36_a = fadd_01_t5;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_36_a_mux (
+    .sel (fadd_36_a_sel),
+    .in  ({
+      fadd_01_t5,  // 2
+      r_n364_dly107,  // 1
+      fmul_07_t1  // 0
+    }),
+    .out (fadd_36_a)
+  );
 
-  always_comb begin
-    unique case (fadd_36_b_sel)
-      2'd0:    fadd_36_b = fadd_04_t7;
-      2'd1:    fadd_36_b = fmul_25_t2;
-      2'd2:    fadd_36_b = fmul_31_t3;
-      default: fadd_36_b = fmul_27_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_36_b_mux (
+    .sel (fadd_36_b_sel),
+    .in  ({
+      fmul_27_t1,  // 3
+      fmul_31_t3,  // 2
+      fmul_25_t2,  // 1
+      fadd_04_t7  // 0
+    }),
+    .out (fadd_36_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[32]) begin
@@ -3937,21 +4085,25 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_37_a_sel)
-      1'd0:    fadd_37_a = in_q_xp1_yp1_z0_mw;
-      default: fadd_37_a = fadd_25_t1;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_37_a_mux (
+    .sel (fadd_37_a_sel),
+    .in  ({
+      fadd_25_t1,  // 1
+      in_q_xp1_yp1_z0_mw  // 0
+    }),
+    .out (fadd_37_a)
+  );
 
-  always_comb begin
-    unique case (fadd_37_b_sel)
-      2'd0:    fadd_37_b = in_q_xp1_ym1_z0_mw;
-      2'd1:    fadd_37_b = in_q_xm1_yp1_z0_mw;
-      2'd2:    fadd_37_b = fmul_32_t1;
-      default: fadd_37_b = fadd_41_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_37_b_mux (
+    .sel (fadd_37_b_sel),
+    .in  ({
+      fadd_41_t1,  // 3
+      fmul_32_t1,  // 2
+      in_q_xm1_yp1_z0_mw,  // 1
+      in_q_xp1_ym1_z0_mw  // 0
+    }),
+    .out (fadd_37_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[33]) begin
@@ -3985,21 +4137,25 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_38_a_sel)
-      1'd0:    fadd_38_a = fmul_14_t1;
-      default: fadd_38_a = fadd_38_t5;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_38_a_mux (
+    .sel (fadd_38_a_sel),
+    .in  ({
+      fadd_38_t5,  // 1
+      fmul_14_t1  // 0
+    }),
+    .out (fadd_38_a)
+  );
 
-  always_comb begin
-    unique case (fadd_38_b_sel)
-      2'd0:    fadd_38_b = fmul_18_t1;
-      2'd1:    fadd_38_b = fmul_01_t1;
-      2'd2:    fadd_38_b = r_n571_win;
-      default: fadd_38_b = r_n607_dly166;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_38_b_mux (
+    .sel (fadd_38_b_sel),
+    .in  ({
+      r_n607_dly166,  // 3
+      r_n571_win,  // 2
+      fmul_01_t1,  // 1
+      fmul_18_t1  // 0
+    }),
+    .out (fadd_38_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[33]) begin
@@ -4033,26 +4189,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_39_a_sel)
-      3'd0:    fadd_39_a = in_q_x0_yp1_z0_rho;
-      3'd1:    fadd_39_a = r_n346_dly107;
-      3'd2:    fadd_39_a = fmul_19_t2;
-      3'd3:    fadd_39_a = fadd_09_t5;
-      default: fadd_39_a = fadd_06_t2;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_39_a_mux (
+    .sel (fadd_39_a_sel),
+    .in  ({
+      fadd_06_t2,  // 4
+      fadd_09_t5,  // 3
+      fmul_19_t2,  // 2
+      r_n346_dly107,  // 1
+      in_q_x0_yp1_z0_rho  // 0
+    }),
+    .out (fadd_39_a)
+  );
 
-  always_comb begin
-    unique case (fadd_39_b_sel)
-      3'd0:    fadd_39_b = in_q_x0_ym1_z0_rho;
-      3'd1:    fadd_39_b = fmul_31_t2;
-      3'd2:    fadd_39_b = r_flux_my_rho_dly132;
-      3'd3:    fadd_39_b = r_n579_win;
-      3'd4:    fadd_39_b = fadd_42_t1;
-      default: fadd_39_b = r_n632_dly183;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_39_b_mux (
+    .sel (fadd_39_b_sel),
+    .in  ({
+      r_n632_dly183,  // 5
+      fadd_42_t1,  // 4
+      r_n579_win,  // 3
+      r_flux_my_rho_dly132,  // 2
+      fmul_31_t2,  // 1
+      in_q_x0_ym1_z0_rho  // 0
+    }),
+    .out (fadd_39_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[34]) begin
@@ -4086,26 +4246,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_40_a_sel)
-      3'd0:    fadd_40_a = fmul_06_t3;
-      3'd1:    fadd_40_a = in_q_xp1_y0_z0_mw;
-      3'd2:    fadd_40_a = r_n477_dly91;
-      3'd3:    fadd_40_a = r_lev_pb_dly51;
-      default: fadd_40_a = fadd_39_t5;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_40_a_mux (
+    .sel (fadd_40_a_sel),
+    .in  ({
+      fadd_39_t5,  // 4
+      r_lev_pb_dly51,  // 3
+      r_n477_dly91,  // 2
+      in_q_xp1_y0_z0_mw,  // 1
+      fmul_06_t3  // 0
+    }),
+    .out (fadd_40_a)
+  );
 
-  always_comb begin
-    unique case (fadd_40_b_sel)
-      3'd0:    fadd_40_b = fadd_35_t8;
-      3'd1:    fadd_40_b = in_q_xm1_y0_z0_mw;
-      3'd2:    fadd_40_b = r_n417_dly91;
-      3'd3:    fadd_40_b = r_flux_mx_mv;
-      3'd4:    fadd_40_b = fmul_22_t3;
-      default: fadd_40_b = r_n610_dly166;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_40_b_mux (
+    .sel (fadd_40_b_sel),
+    .in  ({
+      r_n610_dly166,  // 5
+      fmul_22_t3,  // 4
+      r_flux_mx_mv,  // 3
+      r_n417_dly91,  // 2
+      in_q_xm1_y0_z0_mw,  // 1
+      fadd_35_t8  // 0
+    }),
+    .out (fadd_40_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[35]) begin
@@ -4139,27 +4303,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_41_a_sel)
-      3'd0:    fadd_41_a = in_q_xp1_ym1_z0_mv;
-      3'd1:    fadd_41_a = in_q_xm1_yp1_z0_mv;
-      3'd2:    fadd_41_a = in_q_xp1_y0_zp1_mv;
-      3'd3:    fadd_41_a = fadd_26_t2;
-      3'd4:    fadd_41_a = r_n268_dly93;
-      default: fadd_41_a = r_n122_dly79;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_41_a_mux (
+    .sel (fadd_41_a_sel),
+    .in  ({
+      r_n122_dly79,  // 5
+      r_n268_dly93,  // 4
+      fadd_26_t2,  // 3
+      in_q_xp1_y0_zp1_mv,  // 2
+      in_q_xm1_yp1_z0_mv,  // 1
+      in_q_xp1_ym1_z0_mv  // 0
+    }),
+    .out (fadd_41_a)
+  );
 
-  always_comb begin
-    unique case (fadd_41_b_sel)
-      3'd0:    fadd_41_b = in_q_xp1_yp1_z0_mv;
-      3'd1:    fadd_41_b = in_q_xm1_y0_zp1_mv;
-      3'd2:    fadd_41_b = fmul_07_t1;
-      3'd3:    fadd_41_b = r_n208_dly93;
-      3'd4:    fadd_41_b = fadd_19_t2;
-      default: fadd_41_b = sqrt_00_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_41_b_mux (
+    .sel (fadd_41_b_sel),
+    .in  ({
+      sqrt_00_t7,  // 5
+      fadd_19_t2,  // 4
+      r_n208_dly93,  // 3
+      fmul_07_t1,  // 2
+      in_q_xm1_y0_zp1_mv,  // 1
+      in_q_xp1_yp1_z0_mv  // 0
+    }),
+    .out (fadd_41_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[36]) begin
@@ -4193,22 +4361,26 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_42_a_sel)
-      2'd0:    fadd_42_a = fadd_17_t8;
-      2'd1:    fadd_42_a = fmul_22_t6;
-      2'd2:    fadd_42_a = fmul_21_t1;
-      default: fadd_42_a = fmul_19_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_42_a_mux (
+    .sel (fadd_42_a_sel),
+    .in  ({
+      fmul_19_t4,  // 3
+      fmul_21_t1,  // 2
+      fmul_22_t6,  // 1
+      fadd_17_t8  // 0
+    }),
+    .out (fadd_42_a)
+  );
 
-  always_comb begin
-    unique case (fadd_42_b_sel)
-      2'd0:    fadd_42_b = fmul_29_t4;
-      2'd1:    fadd_42_b = fmul_39_t2;
-      default: fadd_42_b = r_flux_my_mw_dly132;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_42_b_mux (
+    .sel (fadd_42_b_sel),
+    .in  ({
+      r_flux_my_mw_dly132,  // 2
+      fmul_39_t2,  // 1
+      fmul_29_t4  // 0
+    }),
+    .out (fadd_42_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[37]) begin
@@ -4242,28 +4414,32 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_43_a_sel)
-      3'd0:    fadd_43_a = in_q_xp1_y0_zm1_rho;
-      3'd1:    fadd_43_a = in_q_x0_yp1_zp1_rho;
-      3'd2:    fadd_43_a = r_n179_dly107;
-      3'd3:    fadd_43_a = fmul_31_t2;
-      3'd4:    fadd_43_a = fmul_03_t6;
-      default: fadd_43_a = fadd_35_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_43_a_mux (
+    .sel (fadd_43_a_sel),
+    .in  ({
+      fadd_35_t2,  // 5
+      fmul_03_t6,  // 4
+      fmul_31_t2,  // 3
+      r_n179_dly107,  // 2
+      in_q_x0_yp1_zp1_rho,  // 1
+      in_q_xp1_y0_zm1_rho  // 0
+    }),
+    .out (fadd_43_a)
+  );
 
-  always_comb begin
-    unique case (fadd_43_b_sel)
-      3'd0:    fadd_43_b = in_q_xp1_y0_zp1_rho;
-      3'd1:    fadd_43_b = in_q_x0_yp1_zm1_rho;
-      3'd2:    fadd_43_b = in_q_x0_ym1_zp1_rho;
-      3'd3:    fadd_43_b = fmul_00_t3;
-      3'd4:    fadd_43_b = fmul_14_t2;
-      3'd5:    fadd_43_b = fmul_05_t6;
-      default: fadd_43_b = fadd_19_t4;
-    endcase
-  end
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_43_b_mux (
+    .sel (fadd_43_b_sel),
+    .in  ({
+      fadd_19_t4,  // 6
+      fmul_05_t6,  // 5
+      fmul_14_t2,  // 4
+      fmul_00_t3,  // 3
+      in_q_x0_ym1_zp1_rho,  // 2
+      in_q_x0_yp1_zm1_rho,  // 1
+      in_q_xp1_y0_zp1_rho  // 0
+    }),
+    .out (fadd_43_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[38]) begin
@@ -4297,23 +4473,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_44_a_sel)
-      2'd0:    fadd_44_a = in_q_x0_y0_zp1_rho;
-      2'd1:    fadd_44_a = fadd_44_t1;
-      2'd2:    fadd_44_a = fadd_09_t1;
-      default: fadd_44_a = fadd_10_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_44_a_mux (
+    .sel (fadd_44_a_sel),
+    .in  ({
+      fadd_10_t1,  // 3
+      fadd_09_t1,  // 2
+      fadd_44_t1,  // 1
+      in_q_x0_y0_zp1_rho  // 0
+    }),
+    .out (fadd_44_a)
+  );
 
-  always_comb begin
-    unique case (fadd_44_b_sel)
-      2'd0:    fadd_44_b = in_q_x0_y0_zm1_rho;
-      2'd1:    fadd_44_b = fmul_33_t6;
-      2'd2:    fadd_44_b = fadd_31_t1;
-      default: fadd_44_b = fadd_10_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_44_b_mux (
+    .sel (fadd_44_b_sel),
+    .in  ({
+      fadd_10_t1,  // 3
+      fadd_31_t1,  // 2
+      fmul_33_t6,  // 1
+      in_q_x0_y0_zm1_rho  // 0
+    }),
+    .out (fadd_44_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[39]) begin
@@ -4347,24 +4527,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fadd_45_a_sel)
-      2'd0:    fadd_45_a = fadd_41_t8;
-      2'd1:    fadd_45_a = r_zf_pb_dly57;
-      default: fadd_45_a = fadd_22_t1;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_45_a_mux (
+    .sel (fadd_45_a_sel),
+    .in  ({
+      fadd_22_t1,  // 2
+      r_zf_pb_dly57,  // 1
+      fadd_41_t8  // 0
+    }),
+    .out (fadd_45_a)
+  );
 
-  always_comb begin
-    unique case (fadd_45_b_sel)
-      3'd0:    fadd_45_b = fmul_34_t4;
-      3'd1:    fadd_45_b = fmul_11_t1;
-      3'd2:    fadd_45_b = fmul_38_t5;
-      3'd3:    fadd_45_b = fmul_02_t5;
-      3'd4:    fadd_45_b = fmul_22_t5;
-      default: fadd_45_b = fadd_18_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_45_b_mux (
+    .sel (fadd_45_b_sel),
+    .in  ({
+      fadd_18_t1,  // 5
+      fmul_22_t5,  // 4
+      fmul_02_t5,  // 3
+      fmul_38_t5,  // 2
+      fmul_11_t1,  // 1
+      fmul_34_t4  // 0
+    }),
+    .out (fadd_45_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[39]) begin
@@ -4398,23 +4582,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_00_a_sel)
-      2'd0:    fmul_00_a = K_FOUR;
-      2'd1:    fmul_00_a = r_lev_rrt_dly27;
-      2'd2:    fmul_00_a = r_n180_dly100;
-      default: fmul_00_a = in_rk_b;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_a_mux (
+    .sel (fmul_00_a_sel),
+    .in  ({
+      in_rk_b,  // 3
+      r_n180_dly100,  // 2
+      r_lev_rrt_dly27,  // 1
+      K_FOUR  // 0
+    }),
+    .out (fmul_00_a)
+  );
 
-  always_comb begin
-    unique case (fmul_00_b_sel)
-      2'd0:    fmul_00_b = in_q_x0_y0_z0_mw;
-      2'd1:    fmul_00_b = fadd_36_t3;
-      2'd2:    fmul_00_b = fadd_18_t5;
-      default: fmul_00_b = fadd_14_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_b_mux (
+    .sel (fmul_00_b_sel),
+    .in  ({
+      fadd_14_t1,  // 3
+      fadd_18_t5,  // 2
+      fadd_36_t3,  // 1
+      in_q_x0_y0_z0_mw  // 0
+    }),
+    .out (fmul_00_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[40]) begin
@@ -4446,25 +4634,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_01_a_sel)
-      3'd0:    fmul_01_a = fadd_14_t2;
-      3'd1:    fmul_01_a = fadd_01_t8;
-      3'd2:    fmul_01_a = fadd_00_t3;
-      3'd3:    fmul_01_a = r_n328_win;
-      3'd4:    fmul_01_a = fadd_05_t1;
-      default: fmul_01_a = fadd_36_t2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_01_a_mux (
+    .sel (fmul_01_a_sel),
+    .in  ({
+      fadd_36_t2,  // 5
+      fadd_05_t1,  // 4
+      r_n328_win,  // 3
+      fadd_00_t3,  // 2
+      fadd_01_t8,  // 1
+      fadd_14_t2  // 0
+    }),
+    .out (fmul_01_a)
+  );
 
-  always_comb begin
-    unique case (fmul_01_b_sel)
-      2'd0:    fmul_01_b = K_NEG_24TH;
-      2'd1:    fmul_01_b = r_lev_rdz_dly134;
-      2'd2:    fmul_01_b = fmul_39_t2;
-      default: fmul_01_b = r_zf_rrt_dly29;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_01_b_mux (
+    .sel (fmul_01_b_sel),
+    .in  ({
+      r_zf_rrt_dly29,  // 3
+      fmul_39_t2,  // 2
+      r_lev_rdz_dly134,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_01_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[41]) begin
@@ -4496,27 +4688,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_02_a_sel)
-      3'd0:    fmul_02_a = in_q_xp1_y0_z0_rho;
-      3'd1:    fmul_02_a = in_q_x0_yp1_z0_rho;
-      3'd2:    fmul_02_a = K_NEG_24TH;
-      3'd3:    fmul_02_a = fadd_29_t7;
-      3'd4:    fmul_02_a = fadd_22_t6;
-      default: fmul_02_a = r_n174_dly102;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_02_a_mux (
+    .sel (fmul_02_a_sel),
+    .in  ({
+      r_n174_dly102,  // 5
+      fadd_22_t6,  // 4
+      fadd_29_t7,  // 3
+      K_NEG_24TH,  // 2
+      in_q_x0_yp1_z0_rho,  // 1
+      in_q_xp1_y0_z0_rho  // 0
+    }),
+    .out (fmul_02_a)
+  );
 
-  always_comb begin
-    unique case (fmul_02_b_sel)
-      3'd0:    fmul_02_b = K_FIVE_SIXTHS;
-      3'd1:    fmul_02_b = K_TWO_SIXTHS;
-      3'd2:    fmul_02_b = fadd_06_t3;
-      3'd3:    fmul_02_b = r_lev_rdz_dly134;
-      3'd4:    fmul_02_b = fadd_18_t7;
-      default: fmul_02_b = fadd_37_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_02_b_mux (
+    .sel (fmul_02_b_sel),
+    .in  ({
+      fadd_37_t1,  // 5
+      fadd_18_t7,  // 4
+      r_lev_rdz_dly134,  // 3
+      fadd_06_t3,  // 2
+      K_TWO_SIXTHS,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_02_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[42]) begin
@@ -4548,25 +4744,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_03_a_sel)
-      3'd0:    fmul_03_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_03_a = in_zf_wl1;
-      3'd2:    fmul_03_a = r_col_ay_dly139;
-      3'd3:    fmul_03_a = fadd_24_t5;
-      3'd4:    fmul_03_a = fadd_23_t6;
-      default: fmul_03_a = fadd_10_t8;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_03_a_mux (
+    .sel (fmul_03_a_sel),
+    .in  ({
+      fadd_10_t8,  // 5
+      fadd_23_t6,  // 4
+      fadd_24_t5,  // 3
+      r_col_ay_dly139,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_03_a)
+  );
 
-  always_comb begin
-    unique case (fmul_03_b_sel)
-      2'd0:    fmul_03_b = in_q_x0_y0_z0_rho;
-      2'd1:    fmul_03_b = fadd_10_t3;
-      2'd2:    fmul_03_b = K_HALF;
-      default: fmul_03_b = fadd_34_t6;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_03_b_mux (
+    .sel (fmul_03_b_sel),
+    .in  ({
+      fadd_34_t6,  // 3
+      K_HALF,  // 2
+      fadd_10_t3,  // 1
+      in_q_x0_y0_z0_rho  // 0
+    }),
+    .out (fmul_03_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[43]) begin
@@ -4598,25 +4798,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_04_a_sel)
-      3'd0:    fmul_04_a = in_q_x0_y0_z0_mv;
-      3'd1:    fmul_04_a = K_NEG_24TH;
-      3'd2:    fmul_04_a = fadd_19_t5;
-      3'd3:    fmul_04_a = fadd_15_t6;
-      3'd4:    fmul_04_a = fadd_12_t7;
-      default: fmul_04_a = fadd_03_t8;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_04_a_mux (
+    .sel (fmul_04_a_sel),
+    .in  ({
+      fadd_03_t8,  // 5
+      fadd_12_t7,  // 4
+      fadd_15_t6,  // 3
+      fadd_19_t5,  // 2
+      K_NEG_24TH,  // 1
+      in_q_x0_y0_z0_mv  // 0
+    }),
+    .out (fmul_04_a)
+  );
 
-  always_comb begin
-    unique case (fmul_04_b_sel)
-      2'd0:    fmul_04_b = K_FIVE_SIXTHS;
-      2'd1:    fmul_04_b = in_zf_wl1;
-      2'd2:    fmul_04_b = fadd_37_t3;
-      default: fmul_04_b = K_HALF;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_04_b_mux (
+    .sel (fmul_04_b_sel),
+    .in  ({
+      K_HALF,  // 3
+      fadd_37_t3,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_04_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[44]) begin
@@ -4648,25 +4852,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_05_a_sel)
-      3'd0:    fmul_05_a = K_TWO_SIXTHS;
-      3'd1:    fmul_05_a = in_zf_wr0;
-      3'd2:    fmul_05_a = fadd_32_t3;
-      3'd3:    fmul_05_a = fmul_13_t2;
-      3'd4:    fmul_05_a = fadd_18_t6;
-      default: fmul_05_a = fadd_29_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_05_a_mux (
+    .sel (fmul_05_a_sel),
+    .in  ({
+      fadd_29_t7,  // 5
+      fadd_18_t6,  // 4
+      fmul_13_t2,  // 3
+      fadd_32_t3,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_05_a)
+  );
 
-  always_comb begin
-    unique case (fmul_05_b_sel)
-      2'd0:    fmul_05_b = in_q_x0_y0_z0_mw;
-      2'd1:    fmul_05_b = r_col_ax_dly139;
-      2'd2:    fmul_05_b = r_n232_dly52;
-      default: fmul_05_b = fadd_19_t8;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_05_b_mux (
+    .sel (fmul_05_b_sel),
+    .in  ({
+      fadd_19_t8,  // 3
+      r_n232_dly52,  // 2
+      r_col_ax_dly139,  // 1
+      in_q_x0_y0_z0_mw  // 0
+    }),
+    .out (fmul_05_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[45]) begin
@@ -4698,23 +4906,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_06_a_sel)
-      2'd0:    fmul_06_a = K_NEG_24TH;
-      2'd1:    fmul_06_a = fmul_26_t1;
-      2'd2:    fmul_06_a = fmul_04_t4;
-      default: fmul_06_a = fmul_03_t5;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_a_mux (
+    .sel (fmul_06_a_sel),
+    .in  ({
+      fmul_03_t5,  // 3
+      fmul_04_t4,  // 2
+      fmul_26_t1,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_06_a)
+  );
 
-  always_comb begin
-    unique case (fmul_06_b_sel)
-      2'd0:    fmul_06_b = fadd_16_t1;
-      2'd1:    fmul_06_b = fadd_11_t2;
-      2'd2:    fmul_06_b = fadd_28_t3;
-      default: fmul_06_b = r_col_sx_dly124;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_b_mux (
+    .sel (fmul_06_b_sel),
+    .in  ({
+      r_col_sx_dly124,  // 3
+      fadd_28_t3,  // 2
+      fadd_11_t2,  // 1
+      fadd_16_t1  // 0
+    }),
+    .out (fmul_06_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[46]) begin
@@ -4746,24 +4958,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_07_a_sel)
-      2'd0:    fmul_07_a = K_TWO_SIXTHS;
-      2'd1:    fmul_07_a = in_zf_wr0;
-      2'd2:    fmul_07_a = K_NEG_24TH;
-      default: fmul_07_a = r_n107_dly44;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_07_a_mux (
+    .sel (fmul_07_a_sel),
+    .in  ({
+      r_n107_dly44,  // 3
+      K_NEG_24TH,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_07_a)
+  );
 
-  always_comb begin
-    unique case (fmul_07_b_sel)
-      3'd0:    fmul_07_b = in_q_x0_y0_z0_mv;
-      3'd1:    fmul_07_b = fadd_14_t3;
-      3'd2:    fmul_07_b = fmul_20_t1;
-      3'd3:    fmul_07_b = in_q_xp1_y0_z0_mv;
-      default: fmul_07_b = r_q_x0_yp1_z0_mv;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_07_b_mux (
+    .sel (fmul_07_b_sel),
+    .in  ({
+      r_q_x0_yp1_z0_mv,  // 4
+      in_q_xp1_y0_z0_mv,  // 3
+      fmul_20_t1,  // 2
+      fadd_14_t3,  // 1
+      in_q_x0_y0_z0_mv  // 0
+    }),
+    .out (fmul_07_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[47]) begin
@@ -4795,23 +5011,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_08_a_sel)
-      2'd0:    fmul_08_a = K_FIVE_SIXTHS;
-      2'd1:    fmul_08_a = in_q_x0_y0_zp1_mu;
-      2'd2:    fmul_08_a = r_col_sy_dly124;
-      default: fmul_08_a = K_FOUR;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_08_a_mux (
+    .sel (fmul_08_a_sel),
+    .in  ({
+      K_FOUR,  // 3
+      r_col_sy_dly124,  // 2
+      in_q_x0_y0_zp1_mu,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_08_a)
+  );
 
-  always_comb begin
-    unique case (fmul_08_b_sel)
-      2'd0:    fmul_08_b = in_q_xp1_y0_z0_mu;
-      2'd1:    fmul_08_b = in_q_x0_yp1_z0_mu;
-      2'd2:    fmul_08_b = in_zf_wr1;
-      default: fmul_08_b = fmul_38_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_08_b_mux (
+    .sel (fmul_08_b_sel),
+    .in  ({
+      fmul_38_t4,  // 3
+      in_zf_wr1,  // 2
+      in_q_x0_yp1_z0_mu,  // 1
+      in_q_xp1_y0_z0_mu  // 0
+    }),
+    .out (fmul_08_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[47]) begin
@@ -4843,27 +5063,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_09_a_sel)
-      3'd0:    fmul_09_a = K_NEG_SIXTH;
-      3'd1:    fmul_09_a = in_q_x0_y0_zm1_th;
-      3'd2:    fmul_09_a = in_q0_mv;
-      3'd3:    fmul_09_a = r_lev_pb_dly44;
-      3'd4:    fmul_09_a = in_q0_th;
-      default: fmul_09_a = fmul_20_t5;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_09_a_mux (
+    .sel (fmul_09_a_sel),
+    .in  ({
+      fmul_20_t5,  // 5
+      in_q0_th,  // 4
+      r_lev_pb_dly44,  // 3
+      in_q0_mv,  // 2
+      in_q_x0_y0_zm1_th,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_09_a)
+  );
 
-  always_comb begin
-    unique case (fmul_09_b_sel)
-      3'd0:    fmul_09_b = in_q_xm1_y0_z0_th;
-      3'd1:    fmul_09_b = in_q_x0_ym1_z0_th;
-      3'd2:    fmul_09_b = in_zf_wl0;
-      3'd3:    fmul_09_b = in_rk_a;
-      3'd4:    fmul_09_b = eos_00_t2;
-      default: fmul_09_b = r_n393_dly55;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_09_b_mux (
+    .sel (fmul_09_b_sel),
+    .in  ({
+      r_n393_dly55,  // 5
+      eos_00_t2,  // 4
+      in_rk_a,  // 3
+      in_zf_wl0,  // 2
+      in_q_x0_ym1_z0_th,  // 1
+      in_q_xm1_y0_z0_th  // 0
+    }),
+    .out (fmul_09_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[48]) begin
@@ -4895,27 +5119,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_10_a_sel)
-      2'd0:    fmul_10_a = K_NEG_SIXTH;
-      2'd1:    fmul_10_a = in_q_x0_y0_zm1_rho;
-      2'd2:    fmul_10_a = r_n453_dly59;
-      default: fmul_10_a = K_HALF;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_10_a_mux (
+    .sel (fmul_10_a_sel),
+    .in  ({
+      K_HALF,  // 3
+      r_n453_dly59,  // 2
+      in_q_x0_y0_zm1_rho,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_10_a)
+  );
 
-  always_comb begin
-    unique case (fmul_10_b_sel)
-      3'd0:    fmul_10_b = in_q_xm1_y0_z0_rho;
-      3'd1:    fmul_10_b = in_q_x0_ym1_z0_rho;
-      3'd2:    fmul_10_b = in_zf_wl0;
-      3'd3:    fmul_10_b = fmul_34_t1;
-      3'd4:    fmul_10_b = in_q_xp2_y0_z0_mw;
-      3'd5:    fmul_10_b = in_q_x0_yp2_z0_mw;
-      3'd6:    fmul_10_b = fadd_35_t7;
-      default: fmul_10_b = fadd_30_t8;
-    endcase
-  end
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_10_b_mux (
+    .sel (fmul_10_b_sel),
+    .in  ({
+      fadd_30_t8,  // 7
+      fadd_35_t7,  // 6
+      in_q_x0_yp2_z0_mw,  // 5
+      in_q_xp2_y0_z0_mw,  // 4
+      fmul_34_t1,  // 3
+      in_zf_wl0,  // 2
+      in_q_x0_ym1_z0_rho,  // 1
+      in_q_xm1_y0_z0_rho  // 0
+    }),
+    .out (fmul_10_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[49]) begin
@@ -4947,25 +5175,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_11_a_sel)
-      3'd0:    fmul_11_a = K_TWO_SIXTHS;
-      3'd1:    fmul_11_a = in_zf_wr0;
-      3'd2:    fmul_11_a = in_rk_b;
-      3'd3:    fmul_11_a = r_zf_pb_dly45;
-      3'd4:    fmul_11_a = in_q_x0_y0_zp1_mw;
-      default: fmul_11_a = r_q_x0_y0_zp1_mv;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_11_a_mux (
+    .sel (fmul_11_a_sel),
+    .in  ({
+      r_q_x0_y0_zp1_mv,  // 5
+      in_q_x0_y0_zp1_mw,  // 4
+      r_zf_pb_dly45,  // 3
+      in_rk_b,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_11_a)
+  );
 
-  always_comb begin
-    unique case (fmul_11_b_sel)
-      2'd0:    fmul_11_b = in_q_x0_y0_z0_mu;
-      2'd1:    fmul_11_b = eos_00_t5;
-      2'd2:    fmul_11_b = K_FOUR;
-      default: fmul_11_b = in_q_x0_y0_z0_th;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_11_b_mux (
+    .sel (fmul_11_b_sel),
+    .in  ({
+      in_q_x0_y0_z0_th,  // 3
+      K_FOUR,  // 2
+      eos_00_t5,  // 1
+      in_q_x0_y0_z0_mu  // 0
+    }),
+    .out (fmul_11_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[50]) begin
@@ -4997,24 +5229,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_12_a_sel)
-      3'd0:    fmul_12_a = r_q_x0_y0_zp1_mv;
-      3'd1:    fmul_12_a = r_q_x0_y0_zp1_mu;
-      3'd2:    fmul_12_a = fadd_08_t2;
-      3'd3:    fmul_12_a = fadd_32_t6;
-      default: fmul_12_a = r_n546_dly102;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_12_a_mux (
+    .sel (fmul_12_a_sel),
+    .in  ({
+      r_n546_dly102,  // 4
+      fadd_32_t6,  // 3
+      fadd_08_t2,  // 2
+      r_q_x0_y0_zp1_mu,  // 1
+      r_q_x0_y0_zp1_mv  // 0
+    }),
+    .out (fmul_12_a)
+  );
 
-  always_comb begin
-    unique case (fmul_12_b_sel)
-      2'd0:    fmul_12_b = r_zf_wl2;
-      2'd1:    fmul_12_b = r_rk_c_dly166;
-      2'd2:    fmul_12_b = r_n341_dly101;
-      default: fmul_12_b = fadd_07_t7;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_12_b_mux (
+    .sel (fmul_12_b_sel),
+    .in  ({
+      fadd_07_t7,  // 3
+      r_n341_dly101,  // 2
+      r_rk_c_dly166,  // 1
+      r_zf_wl2  // 0
+    }),
+    .out (fmul_12_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[51]) begin
@@ -5046,27 +5282,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_13_a_sel)
-      3'd0:    fmul_13_a = in_q_xm1_y0_z0_mw;
-      3'd1:    fmul_13_a = in_q_x0_ym1_z0_mw;
-      3'd2:    fmul_13_a = r_n220_dly46;
-      3'd3:    fmul_13_a = fmul_20_t1;
-      3'd4:    fmul_13_a = fadd_10_t4;
-      default: fmul_13_a = K_FOUR;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_13_a_mux (
+    .sel (fmul_13_a_sel),
+    .in  ({
+      K_FOUR,  // 5
+      fadd_10_t4,  // 4
+      fmul_20_t1,  // 3
+      r_n220_dly46,  // 2
+      in_q_x0_ym1_z0_mw,  // 1
+      in_q_xm1_y0_z0_mw  // 0
+    }),
+    .out (fmul_13_a)
+  );
 
-  always_comb begin
-    unique case (fmul_13_b_sel)
-      3'd0:    fmul_13_b = K_NEG_SIXTH;
-      3'd1:    fmul_13_b = fmul_13_t1;
-      3'd2:    fmul_13_b = r_n95_dly44;
-      3'd3:    fmul_13_b = fadd_07_t6;
-      3'd4:    fmul_13_b = rcp_00_t5;
-      default: fmul_13_b = r_q_x0_y0_zp1_mu;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_13_b_mux (
+    .sel (fmul_13_b_sel),
+    .in  ({
+      r_q_x0_y0_zp1_mu,  // 5
+      rcp_00_t5,  // 4
+      fadd_07_t6,  // 3
+      r_n95_dly44,  // 2
+      fmul_13_t1,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_13_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[52]) begin
@@ -5098,26 +5338,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_14_a_sel)
-      3'd0:    fmul_14_a = in_q_x0_y0_zm1_mw;
-      3'd1:    fmul_14_a = eos_00_t2;
-      3'd2:    fmul_14_a = fmul_13_t2;
-      3'd3:    fmul_14_a = fadd_07_t6;
-      default: fmul_14_a = r_col_ax_dly139;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_14_a_mux (
+    .sel (fmul_14_a_sel),
+    .in  ({
+      r_col_ax_dly139,  // 4
+      fadd_07_t6,  // 3
+      fmul_13_t2,  // 2
+      eos_00_t2,  // 1
+      in_q_x0_y0_zm1_mw  // 0
+    }),
+    .out (fmul_14_a)
+  );
 
-  always_comb begin
-    unique case (fmul_14_b_sel)
-      3'd0:    fmul_14_b = in_zf_wl0;
-      3'd1:    fmul_14_b = r_lev_pb_win;
-      3'd2:    fmul_14_b = r_n311_win;
-      3'd3:    fmul_14_b = fadd_29_t4;
-      3'd4:    fmul_14_b = fadd_25_t6;
-      default: fmul_14_b = fadd_40_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_14_b_mux (
+    .sel (fmul_14_b_sel),
+    .in  ({
+      fadd_40_t7,  // 5
+      fadd_25_t6,  // 4
+      fadd_29_t4,  // 3
+      r_n311_win,  // 2
+      r_lev_pb_win,  // 1
+      in_zf_wl0  // 0
+    }),
+    .out (fmul_14_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[52]) begin
@@ -5149,25 +5393,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_15_a_sel)
-      3'd0:    fmul_15_a = K_TWO_SIXTHS;
-      3'd1:    fmul_15_a = in_zf_wr0;
-      3'd2:    fmul_15_a = K_G;
-      3'd3:    fmul_15_a = r_n121_dly60;
-      3'd4:    fmul_15_a = fmul_21_t3;
-      default: fmul_15_a = fadd_07_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_15_a_mux (
+    .sel (fmul_15_a_sel),
+    .in  ({
+      fadd_07_t7,  // 5
+      fmul_21_t3,  // 4
+      r_n121_dly60,  // 3
+      K_G,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_15_a)
+  );
 
-  always_comb begin
-    unique case (fmul_15_b_sel)
-      2'd0:    fmul_15_b = in_q_x0_y0_z0_rho;
-      2'd1:    fmul_15_b = fmul_25_t2;
-      2'd2:    fmul_15_b = r_n306_dly61;
-      default: fmul_15_b = fadd_40_t7;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_15_b_mux (
+    .sel (fmul_15_b_sel),
+    .in  ({
+      fadd_40_t7,  // 3
+      r_n306_dly61,  // 2
+      fmul_25_t2,  // 1
+      in_q_x0_y0_z0_rho  // 0
+    }),
+    .out (fmul_15_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[53]) begin
@@ -5199,27 +5447,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_16_a_sel)
-      3'd0:    fmul_16_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_16_a = in_zf_wl1;
-      3'd2:    fmul_16_a = fmul_28_t1;
-      3'd3:    fmul_16_a = fadd_00_t8;
-      3'd4:    fmul_16_a = r_col_sy_dly124;
-      default: fmul_16_a = fadd_14_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_16_a_mux (
+    .sel (fmul_16_a_sel),
+    .in  ({
+      fadd_14_t1,  // 5
+      r_col_sy_dly124,  // 4
+      fadd_00_t8,  // 3
+      fmul_28_t1,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_16_a)
+  );
 
-  always_comb begin
-    unique case (fmul_16_b_sel)
-      3'd0:    fmul_16_b = in_q_x0_y0_z0_mu;
-      3'd1:    fmul_16_b = fadd_19_t8;
-      3'd2:    fmul_16_b = fadd_32_t5;
-      3'd3:    fmul_16_b = fmul_03_t5;
-      3'd4:    fmul_16_b = fmul_26_t6;
-      default: fmul_16_b = K_NEG_24TH;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_16_b_mux (
+    .sel (fmul_16_b_sel),
+    .in  ({
+      K_NEG_24TH,  // 5
+      fmul_26_t6,  // 4
+      fmul_03_t5,  // 3
+      fadd_32_t5,  // 2
+      fadd_19_t8,  // 1
+      in_q_x0_y0_z0_mu  // 0
+    }),
+    .out (fmul_16_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[53]) begin
@@ -5251,24 +5503,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_17_a_sel)
-      2'd0:    fmul_17_a = K_NEG_SIXTH;
-      2'd1:    fmul_17_a = in_zf_wr2;
-      default: fmul_17_a = in_q_x0_y0_zp2_mw;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_17_a_mux (
+    .sel (fmul_17_a_sel),
+    .in  ({
+      in_q_x0_y0_zp2_mw,  // 2
+      in_zf_wr2,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_17_a)
+  );
 
-  always_comb begin
-    unique case (fmul_17_b_sel)
-      3'd0:    fmul_17_b = in_q_xp2_y0_z0_mu;
-      3'd1:    fmul_17_b = in_q_x0_yp2_z0_mu;
-      3'd2:    fmul_17_b = in_q_x0_y0_zp2_mu;
-      3'd3:    fmul_17_b = in_q_x0_yp2_z0_mv;
-      3'd4:    fmul_17_b = in_q_x0_y0_zp2_mv;
-      default: fmul_17_b = in_zf_wr2;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_17_b_mux (
+    .sel (fmul_17_b_sel),
+    .in  ({
+      in_zf_wr2,  // 5
+      in_q_x0_y0_zp2_mv,  // 4
+      in_q_x0_yp2_z0_mv,  // 3
+      in_q_x0_y0_zp2_mu,  // 2
+      in_q_x0_yp2_z0_mu,  // 1
+      in_q_xp2_y0_z0_mu  // 0
+    }),
+    .out (fmul_17_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[54]) begin
@@ -5300,27 +5556,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_18_a_sel)
-      3'd0:    fmul_18_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_18_a = in_zf_wl1;
-      3'd2:    fmul_18_a = fmul_26_t1;
-      3'd3:    fmul_18_a = r_n35_dly44;
-      3'd4:    fmul_18_a = r_col_sx_dly124;
-      default: fmul_18_a = fadd_03_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_18_a_mux (
+    .sel (fmul_18_a_sel),
+    .in  ({
+      fadd_03_t7,  // 5
+      r_col_sx_dly124,  // 4
+      r_n35_dly44,  // 3
+      fmul_26_t1,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_18_a)
+  );
 
-  always_comb begin
-    unique case (fmul_18_b_sel)
-      3'd0:    fmul_18_b = in_q_x0_y0_z0_mw;
-      3'd1:    fmul_18_b = r_q_x0_y0_z0_mv_win;
-      3'd2:    fmul_18_b = fmul_28_t2;
-      3'd3:    fmul_18_b = fmul_38_t4;
-      3'd4:    fmul_18_b = fmul_26_t5;
-      default: fmul_18_b = r_col_ay_dly139;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_18_b_mux (
+    .sel (fmul_18_b_sel),
+    .in  ({
+      r_col_ay_dly139,  // 5
+      fmul_26_t5,  // 4
+      fmul_38_t4,  // 3
+      fmul_28_t2,  // 2
+      r_q_x0_y0_z0_mv_win,  // 1
+      in_q_x0_y0_z0_mw  // 0
+    }),
+    .out (fmul_18_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[55]) begin
@@ -5352,25 +5612,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_19_a_sel)
-      2'd0:    fmul_19_a = K_NEG_SIXTH;
-      2'd1:    fmul_19_a = in_zf_wl0;
-      2'd2:    fmul_19_a = K_NEG_24TH;
-      default: fmul_19_a = r_col_sy_dly124;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_19_a_mux (
+    .sel (fmul_19_a_sel),
+    .in  ({
+      r_col_sy_dly124,  // 3
+      K_NEG_24TH,  // 2
+      in_zf_wl0,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_19_a)
+  );
 
-  always_comb begin
-    unique case (fmul_19_b_sel)
-      3'd0:    fmul_19_b = in_q_xm1_y0_z0_mu;
-      3'd1:    fmul_19_b = in_q_x0_ym1_z0_mu;
-      3'd2:    fmul_19_b = in_q_x0_y0_zm1_mu;
-      3'd3:    fmul_19_b = fadd_44_t3;
-      3'd4:    fmul_19_b = fmul_04_t4;
-      default: fmul_19_b = fadd_06_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_19_b_mux (
+    .sel (fmul_19_b_sel),
+    .in  ({
+      fadd_06_t1,  // 5
+      fmul_04_t4,  // 4
+      fadd_44_t3,  // 3
+      in_q_x0_y0_zm1_mu,  // 2
+      in_q_x0_ym1_z0_mu,  // 1
+      in_q_xm1_y0_z0_mu  // 0
+    }),
+    .out (fmul_19_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[55]) begin
@@ -5402,27 +5666,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_20_a_sel)
-      3'd0:    fmul_20_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_20_a = in_zf_wr1;
-      3'd2:    fmul_20_a = fmul_20_t2;
-      3'd3:    fmul_20_a = r_q_x0_y0_z0_mu;
-      3'd4:    fmul_20_a = rcp_00_t3;
-      default: fmul_20_a = r_n83_win;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_20_a_mux (
+    .sel (fmul_20_a_sel),
+    .in  ({
+      r_n83_win,  // 5
+      rcp_00_t3,  // 4
+      r_q_x0_y0_z0_mu,  // 3
+      fmul_20_t2,  // 2
+      in_zf_wr1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_20_a)
+  );
 
-  always_comb begin
-    unique case (fmul_20_b_sel)
-      3'd0:    fmul_20_b = in_q_xp1_y0_z0_th;
-      3'd1:    fmul_20_b = in_q_x0_yp1_z0_th;
-      3'd2:    fmul_20_b = in_q_x0_y0_zp1_th;
-      3'd3:    fmul_20_b = r_q_x0_y0_z0_mu_win;
-      3'd4:    fmul_20_b = r_n417_dly46;
-      default: fmul_20_b = rcp_00_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_20_b_mux (
+    .sel (fmul_20_b_sel),
+    .in  ({
+      rcp_00_t1,  // 5
+      r_n417_dly46,  // 4
+      r_q_x0_y0_z0_mu_win,  // 3
+      in_q_x0_y0_zp1_th,  // 2
+      in_q_x0_yp1_z0_th,  // 1
+      in_q_xp1_y0_z0_th  // 0
+    }),
+    .out (fmul_20_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[56]) begin
@@ -5454,25 +5722,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_21_a_sel)
-      3'd0:    fmul_21_a = in_q_xm1_y0_z0_mv;
-      3'd1:    fmul_21_a = in_q_x0_ym1_z0_mv;
-      3'd2:    fmul_21_a = in_q_xp2_y0_z0_mv;
-      3'd3:    fmul_21_a = fmul_33_t1;
-      3'd4:    fmul_21_a = K_GAMMA;
-      default: fmul_21_a = fadd_38_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_21_a_mux (
+    .sel (fmul_21_a_sel),
+    .in  ({
+      fadd_38_t1,  // 5
+      K_GAMMA,  // 4
+      fmul_33_t1,  // 3
+      in_q_xp2_y0_z0_mv,  // 2
+      in_q_x0_ym1_z0_mv,  // 1
+      in_q_xm1_y0_z0_mv  // 0
+    }),
+    .out (fmul_21_a)
+  );
 
-  always_comb begin
-    unique case (fmul_21_b_sel)
-      2'd0:    fmul_21_b = K_NEG_SIXTH;
-      2'd1:    fmul_21_b = r_col_cx_dly27;
-      2'd2:    fmul_21_b = fadd_40_t3;
-      default: fmul_21_b = fadd_26_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_21_b_mux (
+    .sel (fmul_21_b_sel),
+    .in  ({
+      fadd_26_t1,  // 3
+      fadd_40_t3,  // 2
+      r_col_cx_dly27,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_21_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[57]) begin
@@ -5504,21 +5776,25 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_22_a_sel)
-      2'd0:    fmul_22_a = in_zf_wr1;
-      2'd1:    fmul_22_a = in_zf_wl2;
-      2'd2:    fmul_22_a = r_lev_pb_dly44;
-      default: fmul_22_a = r_zf_pb_dly45;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_22_a_mux (
+    .sel (fmul_22_a_sel),
+    .in  ({
+      r_zf_pb_dly45,  // 3
+      r_lev_pb_dly44,  // 2
+      in_zf_wl2,  // 1
+      in_zf_wr1  // 0
+    }),
+    .out (fmul_22_a)
+  );
 
-  always_comb begin
-    unique case (fmul_22_b_sel)
-      1'd0:    fmul_22_b = in_q_x0_y0_zp1_rho;
-      default: fmul_22_b = eos_00_t1;
-    endcase
-  end
+  tech_mux #(.N(2), .WIDTH(26)) u_fmul_22_b_mux (
+    .sel (fmul_22_b_sel),
+    .in  ({
+      eos_00_t1,  // 1
+      in_q_x0_y0_zp1_rho  // 0
+    }),
+    .out (fmul_22_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[57]) begin
@@ -5550,25 +5826,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_23_a_sel)
-      2'd0:    fmul_23_a = K_NEG_SIXTH;
-      2'd1:    fmul_23_a = in_q_x0_y0_zp2_rho;
-      2'd2:    fmul_23_a = fmul_39_t1;
-      default: fmul_23_a = in_q_x0_y0_zp2_th;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_23_a_mux (
+    .sel (fmul_23_a_sel),
+    .in  ({
+      in_q_x0_y0_zp2_th,  // 3
+      fmul_39_t1,  // 2
+      in_q_x0_y0_zp2_rho,  // 1
+      K_NEG_SIXTH  // 0
+    }),
+    .out (fmul_23_a)
+  );
 
-  always_comb begin
-    unique case (fmul_23_b_sel)
-      3'd0:    fmul_23_b = in_q_xp2_y0_z0_rho;
-      3'd1:    fmul_23_b = in_q_x0_yp2_z0_rho;
-      3'd2:    fmul_23_b = in_zf_wr2;
-      3'd3:    fmul_23_b = r_n268_dly51;
-      3'd4:    fmul_23_b = in_q_xp2_y0_z0_th;
-      default: fmul_23_b = in_q_x0_yp2_z0_th;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_23_b_mux (
+    .sel (fmul_23_b_sel),
+    .in  ({
+      in_q_x0_yp2_z0_th,  // 5
+      in_q_xp2_y0_z0_th,  // 4
+      r_n268_dly51,  // 3
+      in_zf_wr2,  // 2
+      in_q_x0_yp2_z0_rho,  // 1
+      in_q_xp2_y0_z0_rho  // 0
+    }),
+    .out (fmul_23_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[58]) begin
@@ -5600,27 +5880,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_24_a_sel)
-      3'd0:    fmul_24_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_24_a = in_zf_wr1;
-      3'd2:    fmul_24_a = in_zf_wl2;
-      3'd3:    fmul_24_a = r_n292_dly52;
-      3'd4:    fmul_24_a = r_n405_dly53;
-      default: fmul_24_a = fmul_20_t4;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_24_a_mux (
+    .sel (fmul_24_a_sel),
+    .in  ({
+      fmul_20_t4,  // 5
+      r_n405_dly53,  // 4
+      r_n292_dly52,  // 3
+      in_zf_wl2,  // 2
+      in_zf_wr1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_24_a)
+  );
 
-  always_comb begin
-    unique case (fmul_24_b_sel)
-      3'd0:    fmul_24_b = in_q_xp1_y0_z0_mw;
-      3'd1:    fmul_24_b = in_q_x0_yp1_z0_mw;
-      3'd2:    fmul_24_b = in_q_x0_y0_zp1_mw;
-      3'd3:    fmul_24_b = fmul_39_t2;
-      3'd4:    fmul_24_b = fmul_20_t3;
-      default: fmul_24_b = r_n496_win;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_24_b_mux (
+    .sel (fmul_24_b_sel),
+    .in  ({
+      r_n496_win,  // 5
+      fmul_20_t3,  // 4
+      fmul_39_t2,  // 3
+      in_q_x0_y0_zp1_mw,  // 2
+      in_q_x0_yp1_z0_mw,  // 1
+      in_q_xp1_y0_z0_mw  // 0
+    }),
+    .out (fmul_24_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[59]) begin
@@ -5652,27 +5936,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_25_a_sel)
-      3'd0:    fmul_25_a = K_NEG_24TH;
-      3'd1:    fmul_25_a = in_q_xp1_y0_z0_mw;
-      3'd2:    fmul_25_a = in_q_x0_yp1_z0_mw;
-      3'd3:    fmul_25_a = fmul_28_t1;
-      3'd4:    fmul_25_a = fadd_26_t4;
-      3'd5:    fmul_25_a = r_col_cy_dly28;
-      3'd6:    fmul_25_a = fadd_15_t1;
-      default: fmul_25_a = fadd_45_t2;
-    endcase
-  end
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_25_a_mux (
+    .sel (fmul_25_a_sel),
+    .in  ({
+      fadd_45_t2,  // 7
+      fadd_15_t1,  // 6
+      r_col_cy_dly28,  // 5
+      fadd_26_t4,  // 4
+      fmul_28_t1,  // 3
+      in_q_x0_yp1_z0_mw,  // 2
+      in_q_xp1_y0_z0_mw,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_25_a)
+  );
 
-  always_comb begin
-    unique case (fmul_25_b_sel)
-      2'd0:    fmul_25_b = fadd_28_t1;
-      2'd1:    fmul_25_b = K_TWO_SIXTHS;
-      2'd2:    fmul_25_b = r_n47_win;
-      default: fmul_25_b = K_GAMMA;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_25_b_mux (
+    .sel (fmul_25_b_sel),
+    .in  ({
+      K_GAMMA,  // 3
+      r_n47_win,  // 2
+      K_TWO_SIXTHS,  // 1
+      fadd_28_t1  // 0
+    }),
+    .out (fmul_25_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[60]) begin
@@ -5704,24 +5992,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_26_a_sel)
-      2'd0:    fmul_26_a = in_q_x0_y0_z0_th;
-      2'd1:    fmul_26_a = K_HALF;
-      default: fmul_26_a = rcp_00_t2;
-    endcase
-  end
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_26_a_mux (
+    .sel (fmul_26_a_sel),
+    .in  ({
+      rcp_00_t2,  // 2
+      K_HALF,  // 1
+      in_q_x0_y0_z0_th  // 0
+    }),
+    .out (fmul_26_a)
+  );
 
-  always_comb begin
-    unique case (fmul_26_b_sel)
-      3'd0:    fmul_26_b = K_FOUR;
-      3'd1:    fmul_26_b = in_lev_rrt;
-      3'd2:    fmul_26_b = fadd_39_t5;
-      3'd3:    fmul_26_b = fadd_42_t6;
-      3'd4:    fmul_26_b = r_q_x0_y0_z0_mv;
-      default: fmul_26_b = fadd_43_t8;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_26_b_mux (
+    .sel (fmul_26_b_sel),
+    .in  ({
+      fadd_43_t8,  // 5
+      r_q_x0_y0_z0_mv,  // 4
+      fadd_42_t6,  // 3
+      fadd_39_t5,  // 2
+      in_lev_rrt,  // 1
+      K_FOUR  // 0
+    }),
+    .out (fmul_26_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[61]) begin
@@ -5753,26 +6045,30 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_27_a_sel)
-      3'd0:    fmul_27_a = K_FIVE_SIXTHS;
-      3'd1:    fmul_27_a = in_q_x0_y0_zp1_mv;
-      3'd2:    fmul_27_a = K_NEG_24TH;
-      3'd3:    fmul_27_a = r_n477_dly54;
-      default: fmul_27_a = K_FOUR;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_27_a_mux (
+    .sel (fmul_27_a_sel),
+    .in  ({
+      K_FOUR,  // 4
+      r_n477_dly54,  // 3
+      K_NEG_24TH,  // 2
+      in_q_x0_y0_zp1_mv,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_27_a)
+  );
 
-  always_comb begin
-    unique case (fmul_27_b_sel)
-      3'd0:    fmul_27_b = in_q_xp1_y0_z0_mv;
-      3'd1:    fmul_27_b = in_q_x0_yp1_z0_mv;
-      3'd2:    fmul_27_b = in_zf_wr1;
-      3'd3:    fmul_27_b = fadd_16_t3;
-      3'd4:    fmul_27_b = fmul_34_t2;
-      default: fmul_27_b = fadd_28_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_27_b_mux (
+    .sel (fmul_27_b_sel),
+    .in  ({
+      fadd_28_t1,  // 5
+      fmul_34_t2,  // 4
+      fadd_16_t3,  // 3
+      in_zf_wr1,  // 2
+      in_q_x0_yp1_z0_mv,  // 1
+      in_q_xp1_y0_z0_mv  // 0
+    }),
+    .out (fmul_27_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[62]) begin
@@ -5804,25 +6100,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_28_a_sel)
-      3'd0:    fmul_28_a = fadd_37_t2;
-      3'd1:    fmul_28_a = fadd_07_t3;
-      3'd2:    fmul_28_a = fmul_28_t2;
-      3'd3:    fmul_28_a = r_n83_win;
-      3'd4:    fmul_28_a = rcp_00_t1;
-      default: fmul_28_a = fadd_11_t1;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_28_a_mux (
+    .sel (fmul_28_a_sel),
+    .in  ({
+      fadd_11_t1,  // 5
+      rcp_00_t1,  // 4
+      r_n83_win,  // 3
+      fmul_28_t2,  // 2
+      fadd_07_t3,  // 1
+      fadd_37_t2  // 0
+    }),
+    .out (fmul_28_a)
+  );
 
-  always_comb begin
-    unique case (fmul_28_b_sel)
-      2'd0:    fmul_28_b = K_NEG_24TH;
-      2'd1:    fmul_28_b = r_n526_dly98;
-      2'd2:    fmul_28_b = r_n23_win;
-      default: fmul_28_b = fmul_20_t2;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_28_b_mux (
+    .sel (fmul_28_b_sel),
+    .in  ({
+      fmul_20_t2,  // 3
+      r_n23_win,  // 2
+      r_n526_dly98,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_28_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[62]) begin
@@ -5854,25 +6154,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_29_a_sel)
-      2'd0:    fmul_29_a = K_NEG_24TH;
-      2'd1:    fmul_29_a = in_rk_a;
-      2'd2:    fmul_29_a = fadd_30_t4;
-      default: fmul_29_a = fadd_12_t1;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_29_a_mux (
+    .sel (fmul_29_a_sel),
+    .in  ({
+      fadd_12_t1,  // 3
+      fadd_30_t4,  // 2
+      in_rk_a,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_29_a)
+  );
 
-  always_comb begin
-    unique case (fmul_29_b_sel)
-      3'd0:    fmul_29_b = fadd_00_t1;
-      3'd1:    fmul_29_b = fadd_05_t2;
-      3'd2:    fmul_29_b = in_q0_rho;
-      3'd3:    fmul_29_b = in_q0_mu;
-      3'd4:    fmul_29_b = r_lev_rrt_dly27;
-      default: fmul_29_b = in_q0_mw;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_29_b_mux (
+    .sel (fmul_29_b_sel),
+    .in  ({
+      in_q0_mw,  // 5
+      r_lev_rrt_dly27,  // 4
+      in_q0_mu,  // 3
+      in_q0_rho,  // 2
+      fadd_05_t2,  // 1
+      fadd_00_t1  // 0
+    }),
+    .out (fmul_29_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[63]) begin
@@ -5904,23 +6208,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_30_a_sel)
-      2'd0:    fmul_30_a = K_TWO_SIXTHS;
-      2'd1:    fmul_30_a = in_q_x0_yp1_z0_th;
-      2'd2:    fmul_30_a = in_q_x0_y0_zp1_th;
-      default: fmul_30_a = K_FOUR;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_30_a_mux (
+    .sel (fmul_30_a_sel),
+    .in  ({
+      K_FOUR,  // 3
+      in_q_x0_y0_zp1_th,  // 2
+      in_q_x0_yp1_z0_th,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_30_a)
+  );
 
-  always_comb begin
-    unique case (fmul_30_b_sel)
-      2'd0:    fmul_30_b = in_q_xp1_y0_z0_th;
-      2'd1:    fmul_30_b = K_TWO_SIXTHS;
-      2'd2:    fmul_30_b = in_zf_wl2;
-      default: fmul_30_b = K_FOUR;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_30_b_mux (
+    .sel (fmul_30_b_sel),
+    .in  ({
+      K_FOUR,  // 3
+      in_zf_wl2,  // 2
+      K_TWO_SIXTHS,  // 1
+      in_q_xp1_y0_z0_th  // 0
+    }),
+    .out (fmul_30_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[64]) begin
@@ -5952,23 +6260,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_31_a_sel)
-      2'd0:    fmul_31_a = in_q_x0_y0_z0_rho;
-      2'd1:    fmul_31_a = fadd_32_t5;
-      2'd2:    fmul_31_a = fadd_32_t6;
-      default: fmul_31_a = r_col_ay_dly139;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_31_a_mux (
+    .sel (fmul_31_a_sel),
+    .in  ({
+      r_col_ay_dly139,  // 3
+      fadd_32_t6,  // 2
+      fadd_32_t5,  // 1
+      in_q_x0_y0_z0_rho  // 0
+    }),
+    .out (fmul_31_a)
+  );
 
-  always_comb begin
-    unique case (fmul_31_b_sel)
-      2'd0:    fmul_31_b = K_FOUR;
-      2'd1:    fmul_31_b = r_n365_dly100;
-      2'd2:    fmul_31_b = fadd_41_t4;
-      default: fmul_31_b = fadd_39_t6;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_31_b_mux (
+    .sel (fmul_31_b_sel),
+    .in  ({
+      fadd_39_t6,  // 3
+      fadd_41_t4,  // 2
+      r_n365_dly100,  // 1
+      K_FOUR  // 0
+    }),
+    .out (fmul_31_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[65]) begin
@@ -6002,16 +6314,18 @@ module euler_datapath
 
   assign fmul_32_a = K_FOUR;
 
-  always_comb begin
-    unique case (fmul_32_b_sel)
-      3'd0:    fmul_32_b = in_q_x0_y0_z0_mu;
-      3'd1:    fmul_32_b = in_q_xp1_y0_z0_mw;
-      3'd2:    fmul_32_b = in_q_x0_yp1_z0_mw;
-      3'd3:    fmul_32_b = in_q_xp1_y0_z0_rho;
-      3'd4:    fmul_32_b = in_q_x0_yp1_z0_rho;
-      default: fmul_32_b = r_q_x0_y0_zp1_rho;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_32_b_mux (
+    .sel (fmul_32_b_sel),
+    .in  ({
+      r_q_x0_y0_zp1_rho,  // 5
+      in_q_x0_yp1_z0_rho,  // 4
+      in_q_xp1_y0_z0_rho,  // 3
+      in_q_x0_yp1_z0_mw,  // 2
+      in_q_xp1_y0_z0_mw,  // 1
+      in_q_x0_y0_z0_mu  // 0
+    }),
+    .out (fmul_32_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[66]) begin
@@ -6043,23 +6357,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_33_a_sel)
-      2'd0:    fmul_33_a = K_FOUR;
-      2'd1:    fmul_33_a = in_rk_b;
-      2'd2:    fmul_33_a = r_n508_dly69;
-      default: fmul_33_a = fmul_26_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_33_a_mux (
+    .sel (fmul_33_a_sel),
+    .in  ({
+      fmul_26_t4,  // 3
+      r_n508_dly69,  // 2
+      in_rk_b,  // 1
+      K_FOUR  // 0
+    }),
+    .out (fmul_33_a)
+  );
 
-  always_comb begin
-    unique case (fmul_33_b_sel)
-      2'd0:    fmul_33_b = in_q_x0_y0_z0_mv;
-      2'd1:    fmul_33_b = in_q_x0_y0_z0_rho;
-      2'd2:    fmul_33_b = fmul_25_t2;
-      default: fmul_33_b = r_q_x0_y0_z0_mu_win;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_33_b_mux (
+    .sel (fmul_33_b_sel),
+    .in  ({
+      r_q_x0_y0_z0_mu_win,  // 3
+      fmul_25_t2,  // 2
+      in_q_x0_y0_z0_rho,  // 1
+      in_q_x0_y0_z0_mv  // 0
+    }),
+    .out (fmul_33_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[67]) begin
@@ -6091,25 +6409,29 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_34_a_sel)
-      3'd0:    fmul_34_a = fadd_44_t1;
-      3'd1:    fmul_34_a = fadd_06_t2;
-      3'd2:    fmul_34_a = fadd_31_t3;
-      3'd3:    fmul_34_a = fmul_20_t1;
-      3'd4:    fmul_34_a = r_n491_dly61;
-      default: fmul_34_a = rcp_00_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_34_a_mux (
+    .sel (fmul_34_a_sel),
+    .in  ({
+      rcp_00_t7,  // 5
+      r_n491_dly61,  // 4
+      fmul_20_t1,  // 3
+      fadd_31_t3,  // 2
+      fadd_06_t2,  // 1
+      fadd_44_t1  // 0
+    }),
+    .out (fmul_34_a)
+  );
 
-  always_comb begin
-    unique case (fmul_34_b_sel)
-      2'd0:    fmul_34_b = K_NEG_24TH;
-      2'd1:    fmul_34_b = r_n143_win;
-      2'd2:    fmul_34_b = fmul_21_t2;
-      default: fmul_34_b = r_n477_dly54;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_b_mux (
+    .sel (fmul_34_b_sel),
+    .in  ({
+      r_n477_dly54,  // 3
+      fmul_21_t2,  // 2
+      r_n143_win,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_34_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
@@ -6141,23 +6463,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_35_a_sel)
-      2'd0:    fmul_35_a = K_NEG_24TH;
-      2'd1:    fmul_35_a = r_n465_dly60;
-      2'd2:    fmul_35_a = r_n513_win;
-      default: fmul_35_a = fadd_32_t7;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_35_a_mux (
+    .sel (fmul_35_a_sel),
+    .in  ({
+      fadd_32_t7,  // 3
+      r_n513_win,  // 2
+      r_n465_dly60,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_35_a)
+  );
 
-  always_comb begin
-    unique case (fmul_35_b_sel)
-      2'd0:    fmul_35_b = fadd_11_t3;
-      2'd1:    fmul_35_b = fmul_34_t2;
-      2'd2:    fmul_35_b = fmul_34_t3;
-      default: fmul_35_b = fadd_04_t4;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_35_b_mux (
+    .sel (fmul_35_b_sel),
+    .in  ({
+      fadd_04_t4,  // 3
+      fmul_34_t3,  // 2
+      fmul_34_t2,  // 1
+      fadd_11_t3  // 0
+    }),
+    .out (fmul_35_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
@@ -6189,23 +6515,27 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_36_a_sel)
-      2'd0:    fmul_36_a = K_TWO_SIXTHS;
-      2'd1:    fmul_36_a = in_zf_wr0;
-      2'd2:    fmul_36_a = r_rk_c_dly166;
-      default: fmul_36_a = fadd_17_t3;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_36_a_mux (
+    .sel (fmul_36_a_sel),
+    .in  ({
+      fadd_17_t3,  // 3
+      r_rk_c_dly166,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_36_a)
+  );
 
-  always_comb begin
-    unique case (fmul_36_b_sel)
-      2'd0:    fmul_36_b = in_q_x0_y0_z0_th;
-      2'd1:    fmul_36_b = fadd_40_t1;
-      2'd2:    fmul_36_b = fadd_18_t5;
-      default: fmul_36_b = fadd_38_t3;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_36_b_mux (
+    .sel (fmul_36_b_sel),
+    .in  ({
+      fadd_38_t3,  // 3
+      fadd_18_t5,  // 2
+      fadd_40_t1,  // 1
+      in_q_x0_y0_z0_th  // 0
+    }),
+    .out (fmul_36_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[69]) begin
@@ -6237,27 +6567,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_37_a_sel)
-      3'd0:    fmul_37_a = in_q_x0_y0_z0_th;
-      3'd1:    fmul_37_a = fadd_14_t8;
-      3'd2:    fmul_37_a = fmul_21_t4;
-      3'd3:    fmul_37_a = r_n323_dly69;
-      3'd4:    fmul_37_a = fadd_26_t7;
-      default: fmul_37_a = r_col_ay_dly139;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_37_a_mux (
+    .sel (fmul_37_a_sel),
+    .in  ({
+      r_col_ay_dly139,  // 5
+      fadd_26_t7,  // 4
+      r_n323_dly69,  // 3
+      fmul_21_t4,  // 2
+      fadd_14_t8,  // 1
+      in_q_x0_y0_z0_th  // 0
+    }),
+    .out (fmul_37_a)
+  );
 
-  always_comb begin
-    unique case (fmul_37_b_sel)
-      3'd0:    fmul_37_b = K_FIVE_SIXTHS;
-      3'd1:    fmul_37_b = in_zf_wl1;
-      3'd2:    fmul_37_b = r_lev_rdz_dly134;
-      3'd3:    fmul_37_b = r_n138_dly68;
-      3'd4:    fmul_37_b = fmul_25_t5;
-      default: fmul_37_b = fadd_42_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_37_b_mux (
+    .sel (fmul_37_b_sel),
+    .in  ({
+      fadd_42_t7,  // 5
+      fmul_25_t5,  // 4
+      r_n138_dly68,  // 3
+      r_lev_rdz_dly134,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
+    }),
+    .out (fmul_37_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
@@ -6289,27 +6623,31 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_38_a_sel)
-      3'd0:    fmul_38_a = r_q_x0_yp1_z0_mu;
-      3'd1:    fmul_38_a = in_q_xp1_y0_z0_rho;
-      3'd2:    fmul_38_a = in_q_x0_y0_zm1_mv;
-      3'd3:    fmul_38_a = fmul_13_t1;
-      3'd4:    fmul_38_a = K_HALF;
-      default: fmul_38_a = r_q_xp1_y0_z0_mu;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_38_a_mux (
+    .sel (fmul_38_a_sel),
+    .in  ({
+      r_q_xp1_y0_z0_mu,  // 5
+      K_HALF,  // 4
+      fmul_13_t1,  // 3
+      in_q_x0_y0_zm1_mv,  // 2
+      in_q_xp1_y0_z0_rho,  // 1
+      r_q_x0_yp1_z0_mu  // 0
+    }),
+    .out (fmul_38_a)
+  );
 
-  always_comb begin
-    unique case (fmul_38_b_sel)
-      3'd0:    fmul_38_b = K_TWO_SIXTHS;
-      3'd1:    fmul_38_b = in_zf_wl0;
-      3'd2:    fmul_38_b = r_n208_dly51;
-      3'd3:    fmul_38_b = fadd_36_t5;
-      3'd4:    fmul_38_b = fadd_09_t6;
-      default: fmul_38_b = fadd_21_t7;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_38_b_mux (
+    .sel (fmul_38_b_sel),
+    .in  ({
+      fadd_21_t7,  // 5
+      fadd_09_t6,  // 4
+      fadd_36_t5,  // 3
+      r_n208_dly51,  // 2
+      in_zf_wl0,  // 1
+      K_TWO_SIXTHS  // 0
+    }),
+    .out (fmul_38_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[71]) begin
@@ -6341,24 +6679,28 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (fmul_39_a_sel)
-      3'd0:    fmul_39_a = K_NEG_24TH;
-      3'd1:    fmul_39_a = fmul_39_t1;
-      3'd2:    fmul_39_a = r_col_cy_dly28;
-      3'd3:    fmul_39_a = r_n156_dly101;
-      default: fmul_39_a = rcp_00_t4;
-    endcase
-  end
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_39_a_mux (
+    .sel (fmul_39_a_sel),
+    .in  ({
+      rcp_00_t4,  // 4
+      r_n156_dly101,  // 3
+      r_col_cy_dly28,  // 2
+      fmul_39_t1,  // 1
+      K_NEG_24TH  // 0
+    }),
+    .out (fmul_39_a)
+  );
 
-  always_comb begin
-    unique case (fmul_39_b_sel)
-      2'd0:    fmul_39_b = fadd_31_t1;
-      2'd1:    fmul_39_b = r_n280_dly46;
-      2'd2:    fmul_39_b = fmul_33_t2;
-      default: fmul_39_b = fadd_18_t6;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_39_b_mux (
+    .sel (fmul_39_b_sel),
+    .in  ({
+      fadd_18_t6,  // 3
+      fmul_33_t2,  // 2
+      r_n280_dly46,  // 1
+      fadd_31_t1  // 0
+    }),
+    .out (fmul_39_b)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[72]) begin
@@ -6390,14 +6732,16 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (rcp_00_a_sel)
-      2'd0:    rcp_00_a = fadd_32_t5;
-      2'd1:    rcp_00_a = fadd_16_t1;
-      2'd2:    rcp_00_a = fadd_06_t2;
-      default: rcp_00_a = fadd_32_t3;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_rcp_00_a_mux (
+    .sel (rcp_00_a_sel),
+    .in  ({
+      fadd_32_t3,  // 3
+      fadd_06_t2,  // 2
+      fadd_16_t1,  // 1
+      fadd_32_t5  // 0
+    }),
+    .out (rcp_00_a)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[72]) begin
@@ -6427,14 +6771,16 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (sqrt_00_a_sel)
-      2'd0:    sqrt_00_a = fmul_15_t1;
-      2'd1:    sqrt_00_a = fmul_34_t2;
-      2'd2:    sqrt_00_a = fmul_37_t4;
-      default: sqrt_00_a = fmul_33_t5;
-    endcase
-  end
+  tech_mux #(.N(4), .WIDTH(26)) u_sqrt_00_a_mux (
+    .sel (sqrt_00_a_sel),
+    .in  ({
+      fmul_33_t5,  // 3
+      fmul_37_t4,  // 2
+      fmul_34_t2,  // 1
+      fmul_15_t1  // 0
+    }),
+    .out (sqrt_00_a)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
@@ -6464,16 +6810,18 @@ module euler_datapath
     endcase
   end
 
-  always_comb begin
-    unique case (eos_00_a_sel)
-      3'd0:    eos_00_a = fmul_26_t1;
-      3'd1:    eos_00_a = fmul_00_t2;
-      3'd2:    eos_00_a = fmul_00_t1;
-      3'd3:    eos_00_a = fmul_01_t2;
-      3'd4:    eos_00_a = fmul_29_t4;
-      default: eos_00_a = fmul_01_t4;
-    endcase
-  end
+  tech_mux #(.N(6), .WIDTH(26)) u_eos_00_a_mux (
+    .sel (eos_00_a_sel),
+    .in  ({
+      fmul_01_t4,  // 5
+      fmul_29_t4,  // 4
+      fmul_01_t2,  // 3
+      fmul_00_t1,  // 2
+      fmul_00_t2,  // 1
+      fmul_26_t1  // 0
+    }),
+    .out (eos_00_a)
+  );
 
   always_ff @(posedge clk) begin
     if (ce[75]) begin

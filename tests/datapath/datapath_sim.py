@@ -100,7 +100,7 @@ def build():
         if not path.exists():
             raise ToolError(f"{path.relative_to(REPO)} is missing")
     flags = f"-O2 -I{BUILD} -I{REPO / 'model'} -I{REPO / 'model/generated'}"
-    command = ["verilator", "--cc", "--exe", "--build", "-j", "8", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "8", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DSIMULATION",
                "--top-module", "euler_datapath", "--Mdir", str(BUILD / "obj"), "-o", str(BINARY),
                "-CFLAGS", flags] + [str(path) for path in sources() + cpp]
     try:
