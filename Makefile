@@ -28,15 +28,16 @@ generated:
 	$(MAKE) -C kernel graph BUILD=$(abspath $(BUILD))/kernel
 	$(PYTHON) kernel/emit_cpp.py --out model/generated --check
 	$(PYTHON) tools/gen_sfu_tables.py --check
+	rm -rf $(BUILD)/regenerated
 	$(PYTHON) -m sched --graph $(BUILD)/kernel/graph.json --units kernel/units.json \
-	  --out $(BUILD)/sched --report $(BUILD)/sched/schedule_report.txt
-	diff -r -x schedule_report.txt -x report.cmp $(BUILD)/sched rtl/generated
-	grep -v '^Graph ' $(BUILD)/sched/schedule_report.txt > $(BUILD)/sched/report.cmp
-	grep -v '^Graph ' runs/schedule_report.txt | diff - $(BUILD)/sched/report.cmp
+	  --out $(BUILD)/regenerated/rtl --report $(BUILD)/regenerated/schedule_report.txt
+	diff -r $(BUILD)/regenerated/rtl rtl/generated
+	grep -v '^Graph ' $(BUILD)/regenerated/schedule_report.txt > $(BUILD)/regenerated/report.cmp
+	grep -v '^Graph ' runs/schedule_report.txt | diff - $(BUILD)/regenerated/report.cmp
 
 unit:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
-	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp
+	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp tests/tech
 
 datapath:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/datapath
@@ -76,7 +77,7 @@ fullsize-model:
 SEED   ?= 1
 ROUTER ?= router2
 pnr: synth
-	$(STAGE) pnr-seed$(SEED) --input $(BUILD)/synth/chepstow.json --input constr --input syn/pnr.sh \
+	$(STAGE) pnr-seed$(SEED) --input $(BUILD)/synth/chepstow.json --input constr --input syn/pnr.sh --input syn/floorplan.py \
 	  --output $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	  env NETLIST=$(BUILD)/synth/chepstow.json OUT=$(BUILD)/pnr/seed$(SEED) \
 	  syn/pnr.sh --seed $(SEED) --placer static --router $(ROUTER)

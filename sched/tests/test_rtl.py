@@ -56,8 +56,10 @@ def build_model(directory, generated):
     if verilator is None:
         pytest.fail("verilator is not installed")
     sources = [generated / "euler_dp_pkg.sv", generated / "euler_datapath.sv", REPO / "rtl/core/dp_delay.sv",
-               REPO / "rtl/tech/tech_clock_gate.sv", REPO / "sched/tests/rtl/unit_models.sv"]
-    command = [verilator, "--cc", "--exe", "--build", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               REPO / "rtl/tech/tech_clock_gate.sv", REPO / "rtl/tech/tech_mux.sv",
+               REPO / "rtl/tech/tech_mux2_cell.sv", REPO / "rtl/tech/tech_mux4_cell.sv",
+               REPO / "rtl/tech/tech_mux8_cell.sv", REPO / "sched/tests/rtl/unit_models.sv"]
+    command = [verilator, "--cc", "--exe", "--build", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DSIMULATION",
                "--top-module", "euler_datapath", "-CFLAGS", "-O1", "--Mdir", str(directory / "obj"),
                *map(str, sources), str(REPO / "sched/tests/rtl/tb_datapath.cpp")]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1500)
