@@ -12,7 +12,10 @@ from .cost import II, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
 from .storage import BUS_LAST, StorageError, layout_value
 
-SLOT_FILL = 0.9
+# Each class starts with the fewest units that hold its operations and gains
+# one only when the values do not fit the delay lines. A fill of 0.9 gave four
+# more adders and four more multipliers with the same multiplexer cost.
+SLOT_FILL = 1.0
 MAX_LATENCY = 400
 
 # The y and z faces start one and two cycles after the x face, so that the
