@@ -12,7 +12,9 @@ keeps the two-cell outer shell and the halo exchange.
 The RTL is written for the accelerator chip. SRAMs, clock gates and clock
 dividers are instantiated only through technology wrappers, which become
 block RAM, a registered clock enable and an enable pulse in this image, so
-the image contains no gated or divided clock. The image targets one
+the image contains no gated or divided clock. The operand and window-group
+multiplexers go through a wrapper of their own, whose bits become the
+slices' LUT4, PFUMX and L6MUX21 cells here. The image targets one
 LFE5U-85F, speed grade 8, in the CABGA381 package.
 
 The units are listed below in data-flow order.

@@ -133,7 +133,7 @@ The schedule compiler (``python3 -m sched``) reads the kernel graph and
 ``kernel/units.json`` and writes the package, the datapath and the
 schedule report. Every operation gets a unit of its class and a start
 cycle, with one operation per unit in each of the eight slots. A class
-starts with ⌈n / 7.2⌉ units for n operations. Without recurrences a modulo
+starts with ⌈n / 8⌉ units for n operations. Without recurrences a modulo
 schedule at II = 8 always exists at that count, so a class is raised only
 when a value cannot be stored (more than eight delay-line reads).
 
@@ -150,14 +150,14 @@ The kernel graph gives the figures below.
 =======  ==========  =====  ============
 Class    Operations  Units  Slots used
 =======  ==========  =====  ============
-FADD     331         46     90%
-FMUL     286         40     89%
+FADD     331         42     99%
+FMUL     286         36     99%
 RCP      7           1      88%
 SQRT     6           1      75%
 EOS      7           1      88%
 =======  ==========  =====  ============
 
-DP_LATENCY is 196 and DP_FLUX_STAGE is 132. The package holds the values of
+DP_LATENCY is 198 and DP_FLUX_STAGE is 133. The package holds the values of
 the current graph.
 
 5.7 Binding and operand multiplexers
@@ -175,8 +175,9 @@ Every unit port has a select register loaded from ``phase``, so its
 multiplexer sees a registered binary select for the current slot, and an
 operand register after the multiplexer. The unit's first stage therefore
 starts at a register, as in the units' out-of-context timing, and the
-multiplexer has a cycle of its own. The estimate per bit of an N-input
-port is given below.
+multiplexer has a cycle of its own. Each multiplexer is a ``tech_mux``,
+which maps every bit onto the slice multiplexers with its inputs padded to
+a power of two. The cells per bit of an N-input port are given below.
 
 =======  ======  ======  ======
 Inputs   LUT4    PFUMX   L6MUX
@@ -184,9 +185,7 @@ Inputs   LUT4    PFUMX   L6MUX
 1        0       0       0
 2        1       0       0
 3 or 4   2       1       0
-5        3       1       0
-6        3       2       0
-7 or 8   4       2       1
+5 to 8   4       2       1
 =======  ======  ======  ======
 
 5.8 Value storage
