@@ -10,7 +10,7 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 
 RTL_SOURCES := $(shell syn/sources.sh all)
 
-.PHONY: test lint generated unit datapath blocks top mutation synth pack \
+.PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
         fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage clean
 
 # =============================================================================
@@ -24,8 +24,10 @@ lint:
 	$(PYTHON) constr/pin_plan.py --check
 	$(PYTHON) tools/check_docs.py
 
-generated:
+graph:
 	$(MAKE) -C kernel graph BUILD=$(abspath $(BUILD))/kernel
+
+generated: graph
 	$(PYTHON) kernel/emit_cpp.py --out model/generated --check
 	$(PYTHON) tools/gen_sfu_tables.py --check
 	rm -rf $(BUILD)/regenerated
@@ -35,7 +37,7 @@ generated:
 	grep -v '^Graph ' $(BUILD)/regenerated/schedule_report.txt > $(BUILD)/regenerated/report.cmp
 	grep -v '^Graph ' runs/schedule_report.txt | diff - $(BUILD)/regenerated/report.cmp
 
-unit:
+unit: graph
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp tests/tech
 
