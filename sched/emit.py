@@ -351,6 +351,9 @@ def unit_declarations(unit):
         bits = select_bits(len(port_sources))
         if bits:
             decls.append([f"logic [{bits - 1}:0]", f"{name}_{port}_sel;"])
+            decls.append([f"logic [{bits - 1}:0]", f"{name}_{port}_sel_d;"])
+    if unit.has_op_port:
+        decls.append(["logic [1:0]", f"{name}_op_d;"])
     return decls
 
 
@@ -360,22 +363,32 @@ def emit_unit(plan, unit, copy):
     sources = [unit.port_sources(port) for port in range(unit.operands)]
     port_names = "ab"[:unit.operands]
 
-    # Selects for the next cycle's slot
+    # Selects for the next cycle's slot. Units with equal select sequences
+    # would share one merged register whose fan-out spans the die, so every
+    # unit keeps its own copy beside its multiplexers.
     registered = [(port, port_sources) for port, port_sources in zip(port_names, sources) if len(port_sources) > 1]
     if registered or unit.has_op_port:
-        lines.append("  always_ff @(posedge clk) begin")
+        lines.append("  always_comb begin")
         lines.append("    unique case (phase)")
         for phase in range(II):
             slot = unit.slots[phase]
             parts = []
             for port, port_sources in registered:
                 index = port_sources.index(slot.operands["ab".index(port)]) if slot else 0
-                parts.append(f"{name}_{port}_sel <= {select_bits(len(port_sources))}'d{index};")
+                parts.append(f"{name}_{port}_sel_d = {select_bits(len(port_sources))}'d{index};")
             if unit.has_op_port:
-                parts.append(f"{name}_op <= 2'd{slot.opcode if slot else 0};")
+                parts.append(f"{name}_op_d = 2'd{slot.opcode if slot else 0};")
             label = f"  // {slot.node}" if slot else "  // idle"
             lines.append(f"      3'd{phase}: begin {' '.join(parts)} end{label}")
         lines += ["    endcase", "  end", ""]
+
+        held = [f"{name}_{port}_sel" for port, _ in registered] + ([f"{name}_op"] if unit.has_op_port else [])
+        width = sum(select_bits(len(port_sources)) for _, port_sources in registered) + (2 if unit.has_op_port else 0)
+        lines.append(f"  tech_copy_reg #(.WIDTH({width})) u_{name}_control (")
+        lines.append("    .clk (clk),")
+        lines.append(f"    .d   ({{{', '.join(signal + '_d' for signal in held)}}}),")
+        lines.append(f"    .q   ({{{', '.join(held)}}})")
+        lines += ["  );", ""]
 
     for port, port_sources in zip(port_names, sources):
         signal = f"{name}_{port}"

@@ -173,7 +173,10 @@ multiplexer.
 
 Every unit port has a select register loaded from ``phase``, so its
 multiplexer sees a registered binary select for the current slot, and an
-operand register after the multiplexer. The unit's first stage therefore
+operand register after the multiplexer. The select and opcode registers of
+each unit are one ``tech_copy_reg``, a register that synthesis keeps as its
+own copy. Units with equal select sequences would otherwise share one merged
+register whose loads span the die. The unit's first stage therefore
 starts at a register, as in the units' out-of-context timing, and the
 multiplexer has a cycle of its own. Each multiplexer is a ``tech_mux``,
 which maps every bit onto the slice multiplexers with its inputs padded to

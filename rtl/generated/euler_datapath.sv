@@ -365,7 +365,10 @@ module euler_datapath
   logic [1:0]          fadd_00_op;
   logic [1:0]          fadd_00_op_q;
   logic [2:0]          fadd_00_a_sel;
+  logic [2:0]          fadd_00_a_sel_d;
   logic [1:0]          fadd_00_b_sel;
+  logic [1:0]          fadd_00_b_sel_d;
+  logic [1:0]          fadd_00_op_d;
   logic [25:0]         fadd_01_a;
   logic [25:0]         fadd_01_b;
   logic [25:0]         fadd_01_a_q;
@@ -375,7 +378,10 @@ module euler_datapath
   logic [1:0]          fadd_01_op;
   logic [1:0]          fadd_01_op_q;
   logic [2:0]          fadd_01_a_sel;
+  logic [2:0]          fadd_01_a_sel_d;
   logic [2:0]          fadd_01_b_sel;
+  logic [2:0]          fadd_01_b_sel_d;
+  logic [1:0]          fadd_01_op_d;
   logic [25:0]         fadd_02_a;
   logic [25:0]         fadd_02_b;
   logic [25:0]         fadd_02_a_q;
@@ -385,7 +391,10 @@ module euler_datapath
   logic [1:0]          fadd_02_op;
   logic [1:0]          fadd_02_op_q;
   logic [2:0]          fadd_02_a_sel;
+  logic [2:0]          fadd_02_a_sel_d;
   logic [2:0]          fadd_02_b_sel;
+  logic [2:0]          fadd_02_b_sel_d;
+  logic [1:0]          fadd_02_op_d;
   logic [25:0]         fadd_03_a;
   logic [25:0]         fadd_03_b;
   logic [25:0]         fadd_03_a_q;
@@ -395,7 +404,10 @@ module euler_datapath
   logic [1:0]          fadd_03_op;
   logic [1:0]          fadd_03_op_q;
   logic [2:0]          fadd_03_a_sel;
+  logic [2:0]          fadd_03_a_sel_d;
   logic [2:0]          fadd_03_b_sel;
+  logic [2:0]          fadd_03_b_sel_d;
+  logic [1:0]          fadd_03_op_d;
   logic [25:0]         fadd_04_a;
   logic [25:0]         fadd_04_b;
   logic [25:0]         fadd_04_a_q;
@@ -405,7 +417,10 @@ module euler_datapath
   logic [1:0]          fadd_04_op;
   logic [1:0]          fadd_04_op_q;
   logic [2:0]          fadd_04_a_sel;
+  logic [2:0]          fadd_04_a_sel_d;
   logic [2:0]          fadd_04_b_sel;
+  logic [2:0]          fadd_04_b_sel_d;
+  logic [1:0]          fadd_04_op_d;
   logic [25:0]         fadd_05_a;
   logic [25:0]         fadd_05_b;
   logic [25:0]         fadd_05_a_q;
@@ -415,7 +430,10 @@ module euler_datapath
   logic [1:0]          fadd_05_op;
   logic [1:0]          fadd_05_op_q;
   logic [2:0]          fadd_05_a_sel;
+  logic [2:0]          fadd_05_a_sel_d;
   logic [2:0]          fadd_05_b_sel;
+  logic [2:0]          fadd_05_b_sel_d;
+  logic [1:0]          fadd_05_op_d;
   logic [25:0]         fadd_06_a;
   logic [25:0]         fadd_06_b;
   logic [25:0]         fadd_06_a_q;
@@ -425,7 +443,10 @@ module euler_datapath
   logic [1:0]          fadd_06_op;
   logic [1:0]          fadd_06_op_q;
   logic [2:0]          fadd_06_a_sel;
+  logic [2:0]          fadd_06_a_sel_d;
   logic [2:0]          fadd_06_b_sel;
+  logic [2:0]          fadd_06_b_sel_d;
+  logic [1:0]          fadd_06_op_d;
   logic [25:0]         fadd_07_a;
   logic [25:0]         fadd_07_b;
   logic [25:0]         fadd_07_a_q;
@@ -435,7 +456,10 @@ module euler_datapath
   logic [1:0]          fadd_07_op;
   logic [1:0]          fadd_07_op_q;
   logic [2:0]          fadd_07_a_sel;
+  logic [2:0]          fadd_07_a_sel_d;
   logic [2:0]          fadd_07_b_sel;
+  logic [2:0]          fadd_07_b_sel_d;
+  logic [1:0]          fadd_07_op_d;
   logic [25:0]         fadd_08_a;
   logic [25:0]         fadd_08_b;
   logic [25:0]         fadd_08_a_q;
@@ -445,7 +469,10 @@ module euler_datapath
   logic [1:0]          fadd_08_op;
   logic [1:0]          fadd_08_op_q;
   logic [1:0]          fadd_08_a_sel;
+  logic [1:0]          fadd_08_a_sel_d;
   logic [2:0]          fadd_08_b_sel;
+  logic [2:0]          fadd_08_b_sel_d;
+  logic [1:0]          fadd_08_op_d;
   logic [25:0]         fadd_09_a;
   logic [25:0]         fadd_09_b;
   logic [25:0]         fadd_09_a_q;
@@ -455,7 +482,10 @@ module euler_datapath
   logic [1:0]          fadd_09_op;
   logic [1:0]          fadd_09_op_q;
   logic [2:0]          fadd_09_a_sel;
+  logic [2:0]          fadd_09_a_sel_d;
   logic [1:0]          fadd_09_b_sel;
+  logic [1:0]          fadd_09_b_sel_d;
+  logic [1:0]          fadd_09_op_d;
   logic [25:0]         fadd_10_a;
   logic [25:0]         fadd_10_b;
   logic [25:0]         fadd_10_a_q;
@@ -465,7 +495,10 @@ module euler_datapath
   logic [1:0]          fadd_10_op;
   logic [1:0]          fadd_10_op_q;
   logic [1:0]          fadd_10_a_sel;
+  logic [1:0]          fadd_10_a_sel_d;
   logic [1:0]          fadd_10_b_sel;
+  logic [1:0]          fadd_10_b_sel_d;
+  logic [1:0]          fadd_10_op_d;
   logic [25:0]         fadd_11_a;
   logic [25:0]         fadd_11_b;
   logic [25:0]         fadd_11_a_q;
@@ -475,7 +508,10 @@ module euler_datapath
   logic [1:0]          fadd_11_op;
   logic [1:0]          fadd_11_op_q;
   logic [2:0]          fadd_11_a_sel;
+  logic [2:0]          fadd_11_a_sel_d;
   logic [2:0]          fadd_11_b_sel;
+  logic [2:0]          fadd_11_b_sel_d;
+  logic [1:0]          fadd_11_op_d;
   logic [25:0]         fadd_12_a;
   logic [25:0]         fadd_12_b;
   logic [25:0]         fadd_12_a_q;
@@ -485,7 +521,10 @@ module euler_datapath
   logic [1:0]          fadd_12_op;
   logic [1:0]          fadd_12_op_q;
   logic [2:0]          fadd_12_a_sel;
+  logic [2:0]          fadd_12_a_sel_d;
   logic [2:0]          fadd_12_b_sel;
+  logic [2:0]          fadd_12_b_sel_d;
+  logic [1:0]          fadd_12_op_d;
   logic [25:0]         fadd_13_a;
   logic [25:0]         fadd_13_b;
   logic [25:0]         fadd_13_a_q;
@@ -495,7 +534,10 @@ module euler_datapath
   logic [1:0]          fadd_13_op;
   logic [1:0]          fadd_13_op_q;
   logic [2:0]          fadd_13_a_sel;
+  logic [2:0]          fadd_13_a_sel_d;
   logic [2:0]          fadd_13_b_sel;
+  logic [2:0]          fadd_13_b_sel_d;
+  logic [1:0]          fadd_13_op_d;
   logic [25:0]         fadd_14_a;
   logic [25:0]         fadd_14_b;
   logic [25:0]         fadd_14_a_q;
@@ -505,7 +547,10 @@ module euler_datapath
   logic [1:0]          fadd_14_op;
   logic [1:0]          fadd_14_op_q;
   logic [2:0]          fadd_14_a_sel;
+  logic [2:0]          fadd_14_a_sel_d;
   logic [1:0]          fadd_14_b_sel;
+  logic [1:0]          fadd_14_b_sel_d;
+  logic [1:0]          fadd_14_op_d;
   logic [25:0]         fadd_15_a;
   logic [25:0]         fadd_15_b;
   logic [25:0]         fadd_15_a_q;
@@ -515,7 +560,10 @@ module euler_datapath
   logic [1:0]          fadd_15_op;
   logic [1:0]          fadd_15_op_q;
   logic [2:0]          fadd_15_a_sel;
+  logic [2:0]          fadd_15_a_sel_d;
   logic [2:0]          fadd_15_b_sel;
+  logic [2:0]          fadd_15_b_sel_d;
+  logic [1:0]          fadd_15_op_d;
   logic [25:0]         fadd_16_a;
   logic [25:0]         fadd_16_b;
   logic [25:0]         fadd_16_a_q;
@@ -525,7 +573,10 @@ module euler_datapath
   logic [1:0]          fadd_16_op;
   logic [1:0]          fadd_16_op_q;
   logic [2:0]          fadd_16_a_sel;
+  logic [2:0]          fadd_16_a_sel_d;
   logic [2:0]          fadd_16_b_sel;
+  logic [2:0]          fadd_16_b_sel_d;
+  logic [1:0]          fadd_16_op_d;
   logic [25:0]         fadd_17_a;
   logic [25:0]         fadd_17_b;
   logic [25:0]         fadd_17_a_q;
@@ -535,7 +586,10 @@ module euler_datapath
   logic [1:0]          fadd_17_op;
   logic [1:0]          fadd_17_op_q;
   logic [1:0]          fadd_17_a_sel;
+  logic [1:0]          fadd_17_a_sel_d;
   logic [1:0]          fadd_17_b_sel;
+  logic [1:0]          fadd_17_b_sel_d;
+  logic [1:0]          fadd_17_op_d;
   logic [25:0]         fadd_18_a;
   logic [25:0]         fadd_18_b;
   logic [25:0]         fadd_18_a_q;
@@ -545,7 +599,10 @@ module euler_datapath
   logic [1:0]          fadd_18_op;
   logic [1:0]          fadd_18_op_q;
   logic [2:0]          fadd_18_a_sel;
+  logic [2:0]          fadd_18_a_sel_d;
   logic [2:0]          fadd_18_b_sel;
+  logic [2:0]          fadd_18_b_sel_d;
+  logic [1:0]          fadd_18_op_d;
   logic [25:0]         fadd_19_a;
   logic [25:0]         fadd_19_b;
   logic [25:0]         fadd_19_a_q;
@@ -555,7 +612,10 @@ module euler_datapath
   logic [1:0]          fadd_19_op;
   logic [1:0]          fadd_19_op_q;
   logic [2:0]          fadd_19_a_sel;
+  logic [2:0]          fadd_19_a_sel_d;
   logic [1:0]          fadd_19_b_sel;
+  logic [1:0]          fadd_19_b_sel_d;
+  logic [1:0]          fadd_19_op_d;
   logic [25:0]         fadd_20_a;
   logic [25:0]         fadd_20_b;
   logic [25:0]         fadd_20_a_q;
@@ -565,7 +625,10 @@ module euler_datapath
   logic [1:0]          fadd_20_op;
   logic [1:0]          fadd_20_op_q;
   logic [2:0]          fadd_20_a_sel;
+  logic [2:0]          fadd_20_a_sel_d;
   logic [2:0]          fadd_20_b_sel;
+  logic [2:0]          fadd_20_b_sel_d;
+  logic [1:0]          fadd_20_op_d;
   logic [25:0]         fadd_21_a;
   logic [25:0]         fadd_21_b;
   logic [25:0]         fadd_21_a_q;
@@ -575,7 +638,10 @@ module euler_datapath
   logic [1:0]          fadd_21_op;
   logic [1:0]          fadd_21_op_q;
   logic [1:0]          fadd_21_a_sel;
+  logic [1:0]          fadd_21_a_sel_d;
   logic [1:0]          fadd_21_b_sel;
+  logic [1:0]          fadd_21_b_sel_d;
+  logic [1:0]          fadd_21_op_d;
   logic [25:0]         fadd_22_a;
   logic [25:0]         fadd_22_b;
   logic [25:0]         fadd_22_a_q;
@@ -585,7 +651,10 @@ module euler_datapath
   logic [1:0]          fadd_22_op;
   logic [1:0]          fadd_22_op_q;
   logic [1:0]          fadd_22_a_sel;
+  logic [1:0]          fadd_22_a_sel_d;
   logic [1:0]          fadd_22_b_sel;
+  logic [1:0]          fadd_22_b_sel_d;
+  logic [1:0]          fadd_22_op_d;
   logic [25:0]         fadd_23_a;
   logic [25:0]         fadd_23_b;
   logic [25:0]         fadd_23_a_q;
@@ -595,7 +664,10 @@ module euler_datapath
   logic [1:0]          fadd_23_op;
   logic [1:0]          fadd_23_op_q;
   logic [1:0]          fadd_23_a_sel;
+  logic [1:0]          fadd_23_a_sel_d;
   logic [1:0]          fadd_23_b_sel;
+  logic [1:0]          fadd_23_b_sel_d;
+  logic [1:0]          fadd_23_op_d;
   logic [25:0]         fadd_24_a;
   logic [25:0]         fadd_24_b;
   logic [25:0]         fadd_24_a_q;
@@ -605,7 +677,10 @@ module euler_datapath
   logic [1:0]          fadd_24_op;
   logic [1:0]          fadd_24_op_q;
   logic [1:0]          fadd_24_a_sel;
+  logic [1:0]          fadd_24_a_sel_d;
   logic [1:0]          fadd_24_b_sel;
+  logic [1:0]          fadd_24_b_sel_d;
+  logic [1:0]          fadd_24_op_d;
   logic [25:0]         fadd_25_a;
   logic [25:0]         fadd_25_b;
   logic [25:0]         fadd_25_a_q;
@@ -615,7 +690,10 @@ module euler_datapath
   logic [1:0]          fadd_25_op;
   logic [1:0]          fadd_25_op_q;
   logic [2:0]          fadd_25_a_sel;
+  logic [2:0]          fadd_25_a_sel_d;
   logic [2:0]          fadd_25_b_sel;
+  logic [2:0]          fadd_25_b_sel_d;
+  logic [1:0]          fadd_25_op_d;
   logic [25:0]         fadd_26_a;
   logic [25:0]         fadd_26_b;
   logic [25:0]         fadd_26_a_q;
@@ -625,7 +703,10 @@ module euler_datapath
   logic [1:0]          fadd_26_op;
   logic [1:0]          fadd_26_op_q;
   logic [1:0]          fadd_26_a_sel;
+  logic [1:0]          fadd_26_a_sel_d;
   logic [1:0]          fadd_26_b_sel;
+  logic [1:0]          fadd_26_b_sel_d;
+  logic [1:0]          fadd_26_op_d;
   logic [25:0]         fadd_27_a;
   logic [25:0]         fadd_27_b;
   logic [25:0]         fadd_27_a_q;
@@ -635,7 +716,10 @@ module euler_datapath
   logic [1:0]          fadd_27_op;
   logic [1:0]          fadd_27_op_q;
   logic [1:0]          fadd_27_a_sel;
+  logic [1:0]          fadd_27_a_sel_d;
   logic [1:0]          fadd_27_b_sel;
+  logic [1:0]          fadd_27_b_sel_d;
+  logic [1:0]          fadd_27_op_d;
   logic [25:0]         fadd_28_a;
   logic [25:0]         fadd_28_b;
   logic [25:0]         fadd_28_a_q;
@@ -645,7 +729,10 @@ module euler_datapath
   logic [1:0]          fadd_28_op;
   logic [1:0]          fadd_28_op_q;
   logic [1:0]          fadd_28_a_sel;
+  logic [1:0]          fadd_28_a_sel_d;
   logic [1:0]          fadd_28_b_sel;
+  logic [1:0]          fadd_28_b_sel_d;
+  logic [1:0]          fadd_28_op_d;
   logic [25:0]         fadd_29_a;
   logic [25:0]         fadd_29_b;
   logic [25:0]         fadd_29_a_q;
@@ -655,7 +742,10 @@ module euler_datapath
   logic [1:0]          fadd_29_op;
   logic [1:0]          fadd_29_op_q;
   logic [1:0]          fadd_29_a_sel;
+  logic [1:0]          fadd_29_a_sel_d;
   logic [1:0]          fadd_29_b_sel;
+  logic [1:0]          fadd_29_b_sel_d;
+  logic [1:0]          fadd_29_op_d;
   logic [25:0]         fadd_30_a;
   logic [25:0]         fadd_30_b;
   logic [25:0]         fadd_30_a_q;
@@ -665,7 +755,10 @@ module euler_datapath
   logic [1:0]          fadd_30_op;
   logic [1:0]          fadd_30_op_q;
   logic [1:0]          fadd_30_a_sel;
+  logic [1:0]          fadd_30_a_sel_d;
   logic [1:0]          fadd_30_b_sel;
+  logic [1:0]          fadd_30_b_sel_d;
+  logic [1:0]          fadd_30_op_d;
   logic [25:0]         fadd_31_a;
   logic [25:0]         fadd_31_b;
   logic [25:0]         fadd_31_a_q;
@@ -675,7 +768,10 @@ module euler_datapath
   logic [1:0]          fadd_31_op;
   logic [1:0]          fadd_31_op_q;
   logic [1:0]          fadd_31_a_sel;
+  logic [1:0]          fadd_31_a_sel_d;
   logic [2:0]          fadd_31_b_sel;
+  logic [2:0]          fadd_31_b_sel_d;
+  logic [1:0]          fadd_31_op_d;
   logic [25:0]         fadd_32_a;
   logic [25:0]         fadd_32_b;
   logic [25:0]         fadd_32_a_q;
@@ -685,7 +781,10 @@ module euler_datapath
   logic [1:0]          fadd_32_op;
   logic [1:0]          fadd_32_op_q;
   logic [1:0]          fadd_32_a_sel;
+  logic [1:0]          fadd_32_a_sel_d;
   logic [1:0]          fadd_32_b_sel;
+  logic [1:0]          fadd_32_b_sel_d;
+  logic [1:0]          fadd_32_op_d;
   logic [25:0]         fadd_33_a;
   logic [25:0]         fadd_33_b;
   logic [25:0]         fadd_33_a_q;
@@ -695,7 +794,10 @@ module euler_datapath
   logic [1:0]          fadd_33_op;
   logic [1:0]          fadd_33_op_q;
   logic [1:0]          fadd_33_a_sel;
+  logic [1:0]          fadd_33_a_sel_d;
   logic [1:0]          fadd_33_b_sel;
+  logic [1:0]          fadd_33_b_sel_d;
+  logic [1:0]          fadd_33_op_d;
   logic [25:0]         fadd_34_a;
   logic [25:0]         fadd_34_b;
   logic [25:0]         fadd_34_a_q;
@@ -705,7 +807,10 @@ module euler_datapath
   logic [1:0]          fadd_34_op;
   logic [1:0]          fadd_34_op_q;
   logic [1:0]          fadd_34_a_sel;
+  logic [1:0]          fadd_34_a_sel_d;
   logic [1:0]          fadd_34_b_sel;
+  logic [1:0]          fadd_34_b_sel_d;
+  logic [1:0]          fadd_34_op_d;
   logic [25:0]         fadd_35_a;
   logic [25:0]         fadd_35_b;
   logic [25:0]         fadd_35_a_q;
@@ -715,7 +820,10 @@ module euler_datapath
   logic [1:0]          fadd_35_op;
   logic [1:0]          fadd_35_op_q;
   logic [2:0]          fadd_35_a_sel;
+  logic [2:0]          fadd_35_a_sel_d;
   logic [2:0]          fadd_35_b_sel;
+  logic [2:0]          fadd_35_b_sel_d;
+  logic [1:0]          fadd_35_op_d;
   logic [25:0]         fadd_36_a;
   logic [25:0]         fadd_36_b;
   logic [25:0]         fadd_36_a_q;
@@ -725,7 +833,10 @@ module euler_datapath
   logic [1:0]          fadd_36_op;
   logic [1:0]          fadd_36_op_q;
   logic [1:0]          fadd_36_a_sel;
+  logic [1:0]          fadd_36_a_sel_d;
   logic [1:0]          fadd_36_b_sel;
+  logic [1:0]          fadd_36_b_sel_d;
+  logic [1:0]          fadd_36_op_d;
   logic [25:0]         fadd_37_a;
   logic [25:0]         fadd_37_b;
   logic [25:0]         fadd_37_a_q;
@@ -735,7 +846,10 @@ module euler_datapath
   logic [1:0]          fadd_37_op;
   logic [1:0]          fadd_37_op_q;
   logic [1:0]          fadd_37_a_sel;
+  logic [1:0]          fadd_37_a_sel_d;
   logic [1:0]          fadd_37_b_sel;
+  logic [1:0]          fadd_37_b_sel_d;
+  logic [1:0]          fadd_37_op_d;
   logic [25:0]         fadd_38_a;
   logic [25:0]         fadd_38_b;
   logic [25:0]         fadd_38_a_q;
@@ -745,7 +859,10 @@ module euler_datapath
   logic [1:0]          fadd_38_op;
   logic [1:0]          fadd_38_op_q;
   logic [2:0]          fadd_38_a_sel;
+  logic [2:0]          fadd_38_a_sel_d;
   logic [1:0]          fadd_38_b_sel;
+  logic [1:0]          fadd_38_b_sel_d;
+  logic [1:0]          fadd_38_op_d;
   logic [25:0]         fadd_39_a;
   logic [25:0]         fadd_39_b;
   logic [25:0]         fadd_39_a_q;
@@ -755,7 +872,10 @@ module euler_datapath
   logic [1:0]          fadd_39_op;
   logic [1:0]          fadd_39_op_q;
   logic [2:0]          fadd_39_a_sel;
+  logic [2:0]          fadd_39_a_sel_d;
   logic [2:0]          fadd_39_b_sel;
+  logic [2:0]          fadd_39_b_sel_d;
+  logic [1:0]          fadd_39_op_d;
   logic [25:0]         fadd_40_a;
   logic [25:0]         fadd_40_b;
   logic [25:0]         fadd_40_a_q;
@@ -765,7 +885,10 @@ module euler_datapath
   logic [1:0]          fadd_40_op;
   logic [1:0]          fadd_40_op_q;
   logic [1:0]          fadd_40_a_sel;
+  logic [1:0]          fadd_40_a_sel_d;
   logic [1:0]          fadd_40_b_sel;
+  logic [1:0]          fadd_40_b_sel_d;
+  logic [1:0]          fadd_40_op_d;
   logic [25:0]         fadd_41_a;
   logic [25:0]         fadd_41_b;
   logic [25:0]         fadd_41_a_q;
@@ -775,7 +898,10 @@ module euler_datapath
   logic [1:0]          fadd_41_op;
   logic [1:0]          fadd_41_op_q;
   logic [1:0]          fadd_41_a_sel;
+  logic [1:0]          fadd_41_a_sel_d;
   logic [2:0]          fadd_41_b_sel;
+  logic [2:0]          fadd_41_b_sel_d;
+  logic [1:0]          fadd_41_op_d;
   logic [25:0]         fmul_00_a;
   logic [25:0]         fmul_00_b;
   logic [25:0]         fmul_00_a_q;
@@ -783,7 +909,9 @@ module euler_datapath
   logic [25:0]         fmul_00_y;
   logic [2:0]          fmul_00_flags;
   logic [2:0]          fmul_00_a_sel;
+  logic [2:0]          fmul_00_a_sel_d;
   logic [1:0]          fmul_00_b_sel;
+  logic [1:0]          fmul_00_b_sel_d;
   logic [25:0]         fmul_01_a;
   logic [25:0]         fmul_01_b;
   logic [25:0]         fmul_01_a_q;
@@ -791,7 +919,9 @@ module euler_datapath
   logic [25:0]         fmul_01_y;
   logic [2:0]          fmul_01_flags;
   logic [2:0]          fmul_01_a_sel;
+  logic [2:0]          fmul_01_a_sel_d;
   logic [2:0]          fmul_01_b_sel;
+  logic [2:0]          fmul_01_b_sel_d;
   logic [25:0]         fmul_02_a;
   logic [25:0]         fmul_02_b;
   logic [25:0]         fmul_02_a_q;
@@ -799,7 +929,9 @@ module euler_datapath
   logic [25:0]         fmul_02_y;
   logic [2:0]          fmul_02_flags;
   logic [2:0]          fmul_02_a_sel;
+  logic [2:0]          fmul_02_a_sel_d;
   logic [1:0]          fmul_02_b_sel;
+  logic [1:0]          fmul_02_b_sel_d;
   logic [25:0]         fmul_03_a;
   logic [25:0]         fmul_03_b;
   logic [25:0]         fmul_03_a_q;
@@ -807,7 +939,9 @@ module euler_datapath
   logic [25:0]         fmul_03_y;
   logic [2:0]          fmul_03_flags;
   logic [2:0]          fmul_03_a_sel;
+  logic [2:0]          fmul_03_a_sel_d;
   logic [2:0]          fmul_03_b_sel;
+  logic [2:0]          fmul_03_b_sel_d;
   logic [25:0]         fmul_04_a;
   logic [25:0]         fmul_04_b;
   logic [25:0]         fmul_04_a_q;
@@ -815,7 +949,9 @@ module euler_datapath
   logic [25:0]         fmul_04_y;
   logic [2:0]          fmul_04_flags;
   logic [1:0]          fmul_04_a_sel;
+  logic [1:0]          fmul_04_a_sel_d;
   logic [2:0]          fmul_04_b_sel;
+  logic [2:0]          fmul_04_b_sel_d;
   logic [25:0]         fmul_05_a;
   logic [25:0]         fmul_05_b;
   logic [25:0]         fmul_05_a_q;
@@ -823,7 +959,9 @@ module euler_datapath
   logic [25:0]         fmul_05_y;
   logic [2:0]          fmul_05_flags;
   logic [2:0]          fmul_05_a_sel;
+  logic [2:0]          fmul_05_a_sel_d;
   logic [1:0]          fmul_05_b_sel;
+  logic [1:0]          fmul_05_b_sel_d;
   logic [25:0]         fmul_06_a;
   logic [25:0]         fmul_06_b;
   logic [25:0]         fmul_06_a_q;
@@ -831,7 +969,9 @@ module euler_datapath
   logic [25:0]         fmul_06_y;
   logic [2:0]          fmul_06_flags;
   logic [1:0]          fmul_06_a_sel;
+  logic [1:0]          fmul_06_a_sel_d;
   logic [1:0]          fmul_06_b_sel;
+  logic [1:0]          fmul_06_b_sel_d;
   logic [25:0]         fmul_07_a;
   logic [25:0]         fmul_07_b;
   logic [25:0]         fmul_07_a_q;
@@ -839,7 +979,9 @@ module euler_datapath
   logic [25:0]         fmul_07_y;
   logic [2:0]          fmul_07_flags;
   logic [2:0]          fmul_07_a_sel;
+  logic [2:0]          fmul_07_a_sel_d;
   logic [2:0]          fmul_07_b_sel;
+  logic [2:0]          fmul_07_b_sel_d;
   logic [25:0]         fmul_08_a;
   logic [25:0]         fmul_08_b;
   logic [25:0]         fmul_08_a_q;
@@ -847,7 +989,9 @@ module euler_datapath
   logic [25:0]         fmul_08_y;
   logic [2:0]          fmul_08_flags;
   logic [2:0]          fmul_08_a_sel;
+  logic [2:0]          fmul_08_a_sel_d;
   logic [2:0]          fmul_08_b_sel;
+  logic [2:0]          fmul_08_b_sel_d;
   logic [25:0]         fmul_09_a;
   logic [25:0]         fmul_09_b;
   logic [25:0]         fmul_09_a_q;
@@ -855,7 +999,9 @@ module euler_datapath
   logic [25:0]         fmul_09_y;
   logic [2:0]          fmul_09_flags;
   logic [1:0]          fmul_09_a_sel;
+  logic [1:0]          fmul_09_a_sel_d;
   logic [2:0]          fmul_09_b_sel;
+  logic [2:0]          fmul_09_b_sel_d;
   logic [25:0]         fmul_10_a;
   logic [25:0]         fmul_10_b;
   logic [25:0]         fmul_10_a_q;
@@ -863,7 +1009,9 @@ module euler_datapath
   logic [25:0]         fmul_10_y;
   logic [2:0]          fmul_10_flags;
   logic [1:0]          fmul_10_a_sel;
+  logic [1:0]          fmul_10_a_sel_d;
   logic [2:0]          fmul_10_b_sel;
+  logic [2:0]          fmul_10_b_sel_d;
   logic [25:0]         fmul_11_a;
   logic [25:0]         fmul_11_b;
   logic [25:0]         fmul_11_a_q;
@@ -871,7 +1019,9 @@ module euler_datapath
   logic [25:0]         fmul_11_y;
   logic [2:0]          fmul_11_flags;
   logic [1:0]          fmul_11_a_sel;
+  logic [1:0]          fmul_11_a_sel_d;
   logic [2:0]          fmul_11_b_sel;
+  logic [2:0]          fmul_11_b_sel_d;
   logic [25:0]         fmul_12_a;
   logic [25:0]         fmul_12_b;
   logic [25:0]         fmul_12_a_q;
@@ -879,7 +1029,9 @@ module euler_datapath
   logic [25:0]         fmul_12_y;
   logic [2:0]          fmul_12_flags;
   logic [2:0]          fmul_12_a_sel;
+  logic [2:0]          fmul_12_a_sel_d;
   logic [2:0]          fmul_12_b_sel;
+  logic [2:0]          fmul_12_b_sel_d;
   logic [25:0]         fmul_13_a;
   logic [25:0]         fmul_13_b;
   logic [25:0]         fmul_13_a_q;
@@ -887,7 +1039,9 @@ module euler_datapath
   logic [25:0]         fmul_13_y;
   logic [2:0]          fmul_13_flags;
   logic [1:0]          fmul_13_a_sel;
+  logic [1:0]          fmul_13_a_sel_d;
   logic [1:0]          fmul_13_b_sel;
+  logic [1:0]          fmul_13_b_sel_d;
   logic [25:0]         fmul_14_a;
   logic [25:0]         fmul_14_b;
   logic [25:0]         fmul_14_a_q;
@@ -895,7 +1049,9 @@ module euler_datapath
   logic [25:0]         fmul_14_y;
   logic [2:0]          fmul_14_flags;
   logic [1:0]          fmul_14_a_sel;
+  logic [1:0]          fmul_14_a_sel_d;
   logic [1:0]          fmul_14_b_sel;
+  logic [1:0]          fmul_14_b_sel_d;
   logic [25:0]         fmul_15_a;
   logic [25:0]         fmul_15_b;
   logic [25:0]         fmul_15_a_q;
@@ -903,7 +1059,9 @@ module euler_datapath
   logic [25:0]         fmul_15_y;
   logic [2:0]          fmul_15_flags;
   logic [2:0]          fmul_15_a_sel;
+  logic [2:0]          fmul_15_a_sel_d;
   logic [1:0]          fmul_15_b_sel;
+  logic [1:0]          fmul_15_b_sel_d;
   logic [25:0]         fmul_16_a;
   logic [25:0]         fmul_16_b;
   logic [25:0]         fmul_16_a_q;
@@ -911,7 +1069,9 @@ module euler_datapath
   logic [25:0]         fmul_16_y;
   logic [2:0]          fmul_16_flags;
   logic [1:0]          fmul_16_a_sel;
+  logic [1:0]          fmul_16_a_sel_d;
   logic [2:0]          fmul_16_b_sel;
+  logic [2:0]          fmul_16_b_sel_d;
   logic [25:0]         fmul_17_a;
   logic [25:0]         fmul_17_b;
   logic [25:0]         fmul_17_a_q;
@@ -919,7 +1079,9 @@ module euler_datapath
   logic [25:0]         fmul_17_y;
   logic [2:0]          fmul_17_flags;
   logic [2:0]          fmul_17_a_sel;
+  logic [2:0]          fmul_17_a_sel_d;
   logic [1:0]          fmul_17_b_sel;
+  logic [1:0]          fmul_17_b_sel_d;
   logic [25:0]         fmul_18_a;
   logic [25:0]         fmul_18_b;
   logic [25:0]         fmul_18_a_q;
@@ -927,7 +1089,9 @@ module euler_datapath
   logic [25:0]         fmul_18_y;
   logic [2:0]          fmul_18_flags;
   logic [1:0]          fmul_18_a_sel;
+  logic [1:0]          fmul_18_a_sel_d;
   logic [2:0]          fmul_18_b_sel;
+  logic [2:0]          fmul_18_b_sel_d;
   logic [25:0]         fmul_19_a;
   logic [25:0]         fmul_19_b;
   logic [25:0]         fmul_19_a_q;
@@ -935,7 +1099,9 @@ module euler_datapath
   logic [25:0]         fmul_19_y;
   logic [2:0]          fmul_19_flags;
   logic [2:0]          fmul_19_a_sel;
+  logic [2:0]          fmul_19_a_sel_d;
   logic [1:0]          fmul_19_b_sel;
+  logic [1:0]          fmul_19_b_sel_d;
   logic [25:0]         fmul_20_a;
   logic [25:0]         fmul_20_b;
   logic [25:0]         fmul_20_a_q;
@@ -943,7 +1109,9 @@ module euler_datapath
   logic [25:0]         fmul_20_y;
   logic [2:0]          fmul_20_flags;
   logic [2:0]          fmul_20_a_sel;
+  logic [2:0]          fmul_20_a_sel_d;
   logic [2:0]          fmul_20_b_sel;
+  logic [2:0]          fmul_20_b_sel_d;
   logic [25:0]         fmul_21_a;
   logic [25:0]         fmul_21_b;
   logic [25:0]         fmul_21_a_q;
@@ -951,7 +1119,9 @@ module euler_datapath
   logic [25:0]         fmul_21_y;
   logic [2:0]          fmul_21_flags;
   logic [2:0]          fmul_21_a_sel;
+  logic [2:0]          fmul_21_a_sel_d;
   logic [1:0]          fmul_21_b_sel;
+  logic [1:0]          fmul_21_b_sel_d;
   logic [25:0]         fmul_22_a;
   logic [25:0]         fmul_22_b;
   logic [25:0]         fmul_22_a_q;
@@ -959,7 +1129,9 @@ module euler_datapath
   logic [25:0]         fmul_22_y;
   logic [2:0]          fmul_22_flags;
   logic [2:0]          fmul_22_a_sel;
+  logic [2:0]          fmul_22_a_sel_d;
   logic [1:0]          fmul_22_b_sel;
+  logic [1:0]          fmul_22_b_sel_d;
   logic [25:0]         fmul_23_a;
   logic [25:0]         fmul_23_b;
   logic [25:0]         fmul_23_a_q;
@@ -967,7 +1139,9 @@ module euler_datapath
   logic [25:0]         fmul_23_y;
   logic [2:0]          fmul_23_flags;
   logic [1:0]          fmul_23_a_sel;
+  logic [1:0]          fmul_23_a_sel_d;
   logic [2:0]          fmul_23_b_sel;
+  logic [2:0]          fmul_23_b_sel_d;
   logic [25:0]         fmul_24_a;
   logic [25:0]         fmul_24_b;
   logic [25:0]         fmul_24_a_q;
@@ -975,7 +1149,9 @@ module euler_datapath
   logic [25:0]         fmul_24_y;
   logic [2:0]          fmul_24_flags;
   logic [2:0]          fmul_24_a_sel;
+  logic [2:0]          fmul_24_a_sel_d;
   logic [2:0]          fmul_24_b_sel;
+  logic [2:0]          fmul_24_b_sel_d;
   logic [25:0]         fmul_25_a;
   logic [25:0]         fmul_25_b;
   logic [25:0]         fmul_25_a_q;
@@ -983,7 +1159,9 @@ module euler_datapath
   logic [25:0]         fmul_25_y;
   logic [2:0]          fmul_25_flags;
   logic [2:0]          fmul_25_a_sel;
+  logic [2:0]          fmul_25_a_sel_d;
   logic [2:0]          fmul_25_b_sel;
+  logic [2:0]          fmul_25_b_sel_d;
   logic [25:0]         fmul_26_a;
   logic [25:0]         fmul_26_b;
   logic [25:0]         fmul_26_a_q;
@@ -991,7 +1169,9 @@ module euler_datapath
   logic [25:0]         fmul_26_y;
   logic [2:0]          fmul_26_flags;
   logic [1:0]          fmul_26_a_sel;
+  logic [1:0]          fmul_26_a_sel_d;
   logic [2:0]          fmul_26_b_sel;
+  logic [2:0]          fmul_26_b_sel_d;
   logic [25:0]         fmul_27_a;
   logic [25:0]         fmul_27_b;
   logic [25:0]         fmul_27_a_q;
@@ -999,7 +1179,9 @@ module euler_datapath
   logic [25:0]         fmul_27_y;
   logic [2:0]          fmul_27_flags;
   logic [1:0]          fmul_27_a_sel;
+  logic [1:0]          fmul_27_a_sel_d;
   logic [2:0]          fmul_27_b_sel;
+  logic [2:0]          fmul_27_b_sel_d;
   logic [25:0]         fmul_28_a;
   logic [25:0]         fmul_28_b;
   logic [25:0]         fmul_28_a_q;
@@ -1007,7 +1189,9 @@ module euler_datapath
   logic [25:0]         fmul_28_y;
   logic [2:0]          fmul_28_flags;
   logic [2:0]          fmul_28_a_sel;
+  logic [2:0]          fmul_28_a_sel_d;
   logic [1:0]          fmul_28_b_sel;
+  logic [1:0]          fmul_28_b_sel_d;
   logic [25:0]         fmul_29_a;
   logic [25:0]         fmul_29_b;
   logic [25:0]         fmul_29_a_q;
@@ -1015,7 +1199,9 @@ module euler_datapath
   logic [25:0]         fmul_29_y;
   logic [2:0]          fmul_29_flags;
   logic [1:0]          fmul_29_a_sel;
+  logic [1:0]          fmul_29_a_sel_d;
   logic [2:0]          fmul_29_b_sel;
+  logic [2:0]          fmul_29_b_sel_d;
   logic [25:0]         fmul_30_a;
   logic [25:0]         fmul_30_b;
   logic [25:0]         fmul_30_a_q;
@@ -1023,7 +1209,9 @@ module euler_datapath
   logic [25:0]         fmul_30_y;
   logic [2:0]          fmul_30_flags;
   logic [1:0]          fmul_30_a_sel;
+  logic [1:0]          fmul_30_a_sel_d;
   logic [2:0]          fmul_30_b_sel;
+  logic [2:0]          fmul_30_b_sel_d;
   logic [25:0]         fmul_31_a;
   logic [25:0]         fmul_31_b;
   logic [25:0]         fmul_31_a_q;
@@ -1031,7 +1219,9 @@ module euler_datapath
   logic [25:0]         fmul_31_y;
   logic [2:0]          fmul_31_flags;
   logic [1:0]          fmul_31_a_sel;
+  logic [1:0]          fmul_31_a_sel_d;
   logic [2:0]          fmul_31_b_sel;
+  logic [2:0]          fmul_31_b_sel_d;
   logic [25:0]         fmul_32_a;
   logic [25:0]         fmul_32_b;
   logic [25:0]         fmul_32_a_q;
@@ -1039,7 +1229,9 @@ module euler_datapath
   logic [25:0]         fmul_32_y;
   logic [2:0]          fmul_32_flags;
   logic [1:0]          fmul_32_a_sel;
+  logic [1:0]          fmul_32_a_sel_d;
   logic [1:0]          fmul_32_b_sel;
+  logic [1:0]          fmul_32_b_sel_d;
   logic [25:0]         fmul_33_a;
   logic [25:0]         fmul_33_b;
   logic [25:0]         fmul_33_a_q;
@@ -1047,7 +1239,9 @@ module euler_datapath
   logic [25:0]         fmul_33_y;
   logic [2:0]          fmul_33_flags;
   logic [2:0]          fmul_33_a_sel;
+  logic [2:0]          fmul_33_a_sel_d;
   logic [1:0]          fmul_33_b_sel;
+  logic [1:0]          fmul_33_b_sel_d;
   logic [25:0]         fmul_34_a;
   logic [25:0]         fmul_34_b;
   logic [25:0]         fmul_34_a_q;
@@ -1055,7 +1249,9 @@ module euler_datapath
   logic [25:0]         fmul_34_y;
   logic [2:0]          fmul_34_flags;
   logic [1:0]          fmul_34_a_sel;
+  logic [1:0]          fmul_34_a_sel_d;
   logic [1:0]          fmul_34_b_sel;
+  logic [1:0]          fmul_34_b_sel_d;
   logic [25:0]         fmul_35_a;
   logic [25:0]         fmul_35_b;
   logic [25:0]         fmul_35_a_q;
@@ -1063,22 +1259,27 @@ module euler_datapath
   logic [25:0]         fmul_35_y;
   logic [2:0]          fmul_35_flags;
   logic [2:0]          fmul_35_a_sel;
+  logic [2:0]          fmul_35_a_sel_d;
   logic [2:0]          fmul_35_b_sel;
+  logic [2:0]          fmul_35_b_sel_d;
   logic [25:0]         rcp_00_a;
   logic [25:0]         rcp_00_a_q;
   logic [25:0]         rcp_00_y;
   logic [2:0]          rcp_00_flags;
   logic [1:0]          rcp_00_a_sel;
+  logic [1:0]          rcp_00_a_sel_d;
   logic [25:0]         sqrt_00_a;
   logic [25:0]         sqrt_00_a_q;
   logic [25:0]         sqrt_00_y;
   logic [2:0]          sqrt_00_flags;
   logic [2:0]          sqrt_00_a_sel;
+  logic [2:0]          sqrt_00_a_sel_d;
   logic [25:0]         eos_00_a;
   logic [25:0]         eos_00_a_q;
   logic [25:0]         eos_00_y;
   logic [2:0]          eos_00_flags;
   logic [1:0]          eos_00_a_sel;
+  logic [1:0]          eos_00_a_sel_d;
   logic [25:0]         r_q_x0_y0_z0_mu;
   logic [25:0]         r_q_x0_y0_z0_mu_win;
   logic [25:0]         r_q_x0_y0_z0_mv;
@@ -1949,18 +2150,24 @@ module euler_datapath
   // Units
   // ===========================================================================
   // fadd_00
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_00_a_sel <= 3'd0; fadd_00_b_sel <= 2'd0; fadd_00_op <= 2'd0; end  // n631
-      3'd1: begin fadd_00_a_sel <= 3'd1; fadd_00_b_sel <= 2'd1; fadd_00_op <= 2'd0; end  // n246
-      3'd2: begin fadd_00_a_sel <= 3'd2; fadd_00_b_sel <= 2'd1; fadd_00_op <= 2'd0; end  // n431
-      3'd3: begin fadd_00_a_sel <= 3'd3; fadd_00_b_sel <= 2'd2; fadd_00_op <= 2'd2; end  // n339
-      3'd4: begin fadd_00_a_sel <= 3'd4; fadd_00_b_sel <= 2'd3; fadd_00_op <= 2'd0; end  // n106
-      3'd5: begin fadd_00_a_sel <= 3'd5; fadd_00_b_sel <= 2'd3; fadd_00_op <= 2'd0; end  // n291
-      3'd6: begin fadd_00_a_sel <= 3'd6; fadd_00_b_sel <= 2'd3; fadd_00_op <= 2'd0; end  // n476
-      3'd7: begin fadd_00_a_sel <= 3'd7; fadd_00_b_sel <= 2'd2; fadd_00_op <= 2'd0; end  // n432
+      3'd0: begin fadd_00_a_sel_d = 3'd0; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n631
+      3'd1: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 2'd1; fadd_00_op_d = 2'd0; end  // n246
+      3'd2: begin fadd_00_a_sel_d = 3'd2; fadd_00_b_sel_d = 2'd1; fadd_00_op_d = 2'd0; end  // n431
+      3'd3: begin fadd_00_a_sel_d = 3'd3; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd2; end  // n339
+      3'd4: begin fadd_00_a_sel_d = 3'd4; fadd_00_b_sel_d = 2'd3; fadd_00_op_d = 2'd0; end  // n106
+      3'd5: begin fadd_00_a_sel_d = 3'd5; fadd_00_b_sel_d = 2'd3; fadd_00_op_d = 2'd0; end  // n291
+      3'd6: begin fadd_00_a_sel_d = 3'd6; fadd_00_b_sel_d = 2'd3; fadd_00_op_d = 2'd0; end  // n476
+      3'd7: begin fadd_00_a_sel_d = 3'd7; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd0; end  // n432
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_00_control (
+    .clk (clk),
+    .d   ({fadd_00_a_sel_d, fadd_00_b_sel_d, fadd_00_op_d}),
+    .q   ({fadd_00_a_sel, fadd_00_b_sel, fadd_00_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_00_a_mux (
     .sel (fadd_00_a_sel),
@@ -2007,18 +2214,24 @@ module euler_datapath
   );
 
   // fadd_01
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_01_a_sel <= 3'd0; fadd_01_b_sel <= 3'd0; fadd_01_op <= 2'd0; end  // n84
-      3'd1: begin fadd_01_a_sel <= 3'd1; fadd_01_b_sel <= 3'd1; fadd_01_op <= 2'd1; end  // n353
-      3'd2: begin fadd_01_a_sel <= 3'd2; fadd_01_b_sel <= 3'd2; fadd_01_op <= 2'd0; end  // n455
-      3'd3: begin fadd_01_a_sel <= 3'd3; fadd_01_b_sel <= 3'd3; fadd_01_op <= 2'd0; end  // n636
-      3'd4: begin fadd_01_a_sel <= 3'd4; fadd_01_b_sel <= 3'd4; fadd_01_op <= 2'd0; end  // n107
-      3'd5: begin fadd_01_a_sel <= 3'd1; fadd_01_b_sel <= 3'd1; fadd_01_op <= 2'd0; end  // n340
-      3'd6: begin fadd_01_a_sel <= 3'd5; fadd_01_b_sel <= 3'd5; fadd_01_op <= 2'd0; end  // n564
-      3'd7: begin fadd_01_a_sel <= 3'd6; fadd_01_b_sel <= 3'd6; fadd_01_op <= 2'd0; end  // n573
+      3'd0: begin fadd_01_a_sel_d = 3'd0; fadd_01_b_sel_d = 3'd0; fadd_01_op_d = 2'd0; end  // n84
+      3'd1: begin fadd_01_a_sel_d = 3'd1; fadd_01_b_sel_d = 3'd1; fadd_01_op_d = 2'd1; end  // n353
+      3'd2: begin fadd_01_a_sel_d = 3'd2; fadd_01_b_sel_d = 3'd2; fadd_01_op_d = 2'd0; end  // n455
+      3'd3: begin fadd_01_a_sel_d = 3'd3; fadd_01_b_sel_d = 3'd3; fadd_01_op_d = 2'd0; end  // n636
+      3'd4: begin fadd_01_a_sel_d = 3'd4; fadd_01_b_sel_d = 3'd4; fadd_01_op_d = 2'd0; end  // n107
+      3'd5: begin fadd_01_a_sel_d = 3'd1; fadd_01_b_sel_d = 3'd1; fadd_01_op_d = 2'd0; end  // n340
+      3'd6: begin fadd_01_a_sel_d = 3'd5; fadd_01_b_sel_d = 3'd5; fadd_01_op_d = 2'd0; end  // n564
+      3'd7: begin fadd_01_a_sel_d = 3'd6; fadd_01_b_sel_d = 3'd6; fadd_01_op_d = 2'd0; end  // n573
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_01_control (
+    .clk (clk),
+    .d   ({fadd_01_a_sel_d, fadd_01_b_sel_d, fadd_01_op_d}),
+    .q   ({fadd_01_a_sel, fadd_01_b_sel, fadd_01_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_01_a_mux (
     .sel (fadd_01_a_sel),
@@ -2067,18 +2280,24 @@ module euler_datapath
   );
 
   // fadd_02
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_02_a_sel <= 3'd0; fadd_02_b_sel <= 3'd0; fadd_02_op <= 2'd0; end  // n97
-      3'd1: begin fadd_02_a_sel <= 3'd1; fadd_02_b_sel <= 3'd1; fadd_02_op <= 2'd0; end  // n282
-      3'd2: begin fadd_02_a_sel <= 3'd1; fadd_02_b_sel <= 3'd2; fadd_02_op <= 2'd0; end  // n467
-      3'd3: begin fadd_02_a_sel <= 3'd2; fadd_02_b_sel <= 3'd3; fadd_02_op <= 2'd0; end  // n545
-      3'd4: begin fadd_02_a_sel <= 3'd3; fadd_02_b_sel <= 3'd4; fadd_02_op <= 2'd1; end  // n343
-      3'd5: begin fadd_02_a_sel <= 3'd4; fadd_02_b_sel <= 3'd5; fadd_02_op <= 2'd0; end  // n490
-      3'd6: begin fadd_02_a_sel <= 3'd5; fadd_02_b_sel <= 3'd6; fadd_02_op <= 2'd1; end  // n536
-      3'd7: begin fadd_02_a_sel <= 3'd6; fadd_02_b_sel <= 3'd7; fadd_02_op <= 2'd0; end  // n572
+      3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 3'd0; fadd_02_op_d = 2'd0; end  // n97
+      3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n282
+      3'd2: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 3'd2; fadd_02_op_d = 2'd0; end  // n467
+      3'd3: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd3; fadd_02_op_d = 2'd0; end  // n545
+      3'd4: begin fadd_02_a_sel_d = 3'd3; fadd_02_b_sel_d = 3'd4; fadd_02_op_d = 2'd1; end  // n343
+      3'd5: begin fadd_02_a_sel_d = 3'd4; fadd_02_b_sel_d = 3'd5; fadd_02_op_d = 2'd0; end  // n490
+      3'd6: begin fadd_02_a_sel_d = 3'd5; fadd_02_b_sel_d = 3'd6; fadd_02_op_d = 2'd1; end  // n536
+      3'd7: begin fadd_02_a_sel_d = 3'd6; fadd_02_b_sel_d = 3'd7; fadd_02_op_d = 2'd0; end  // n572
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_02_control (
+    .clk (clk),
+    .d   ({fadd_02_a_sel_d, fadd_02_b_sel_d, fadd_02_op_d}),
+    .q   ({fadd_02_a_sel, fadd_02_b_sel, fadd_02_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_a_mux (
     .sel (fadd_02_a_sel),
@@ -2128,18 +2347,24 @@ module euler_datapath
   );
 
   // fadd_03
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_03_a_sel <= 3'd0; fadd_03_b_sel <= 3'd0; fadd_03_op <= 2'd0; end  // n49
-      3'd1: begin fadd_03_a_sel <= 3'd0; fadd_03_b_sel <= 3'd0; fadd_03_op <= 2'd0; end  // n234
-      3'd2: begin fadd_03_a_sel <= 3'd1; fadd_03_b_sel <= 3'd1; fadd_03_op <= 2'd0; end  // n616
-      3'd3: begin fadd_03_a_sel <= 3'd2; fadd_03_b_sel <= 3'd2; fadd_03_op <= 2'd0; end  // n525
-      3'd4: begin fadd_03_a_sel <= 3'd3; fadd_03_b_sel <= 3'd3; fadd_03_op <= 2'd0; end  // n11
-      3'd5: begin fadd_03_a_sel <= 3'd2; fadd_03_b_sel <= 3'd2; fadd_03_op <= 2'd1; end  // n541
-      3'd6: begin fadd_03_a_sel <= 3'd4; fadd_03_b_sel <= 3'd4; fadd_03_op <= 2'd1; end  // n584
-      3'd7: begin fadd_03_a_sel <= 3'd5; fadd_03_b_sel <= 3'd5; fadd_03_op <= 2'd0; end  // n580
+      3'd0: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n49
+      3'd1: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n234
+      3'd2: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n616
+      3'd3: begin fadd_03_a_sel_d = 3'd2; fadd_03_b_sel_d = 3'd2; fadd_03_op_d = 2'd0; end  // n525
+      3'd4: begin fadd_03_a_sel_d = 3'd3; fadd_03_b_sel_d = 3'd3; fadd_03_op_d = 2'd0; end  // n11
+      3'd5: begin fadd_03_a_sel_d = 3'd2; fadd_03_b_sel_d = 3'd2; fadd_03_op_d = 2'd1; end  // n541
+      3'd6: begin fadd_03_a_sel_d = 3'd4; fadd_03_b_sel_d = 3'd4; fadd_03_op_d = 2'd1; end  // n584
+      3'd7: begin fadd_03_a_sel_d = 3'd5; fadd_03_b_sel_d = 3'd5; fadd_03_op_d = 2'd0; end  // n580
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_03_control (
+    .clk (clk),
+    .d   ({fadd_03_a_sel_d, fadd_03_b_sel_d, fadd_03_op_d}),
+    .q   ({fadd_03_a_sel, fadd_03_b_sel, fadd_03_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_03_a_mux (
     .sel (fadd_03_a_sel),
@@ -2186,18 +2411,24 @@ module euler_datapath
   );
 
   // fadd_04
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_04_a_sel <= 3'd0; fadd_04_b_sel <= 3'd0; fadd_04_op <= 2'd0; end  // n108
-      3'd1: begin fadd_04_a_sel <= 3'd1; fadd_04_b_sel <= 3'd1; fadd_04_op <= 2'd1; end  // n168
-      3'd2: begin fadd_04_a_sel <= 3'd2; fadd_04_b_sel <= 3'd2; fadd_04_op <= 2'd0; end  // n479
-      3'd3: begin fadd_04_a_sel <= 3'd3; fadd_04_b_sel <= 3'd3; fadd_04_op <= 2'd0; end  // n522
-      3'd4: begin fadd_04_a_sel <= 3'd4; fadd_04_b_sel <= 3'd4; fadd_04_op <= 2'd0; end  // n380
-      3'd5: begin fadd_04_a_sel <= 3'd5; fadd_04_b_sel <= 3'd5; fadd_04_op <= 2'd1; end  // n180
-      3'd6: begin fadd_04_a_sel <= 3'd6; fadd_04_b_sel <= 3'd6; fadd_04_op <= 2'd1; end  // n554
-      3'd7: begin fadd_04_a_sel <= 3'd7; fadd_04_b_sel <= 3'd7; fadd_04_op <= 2'd0; end  // n588
+      3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n108
+      3'd1: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 3'd1; fadd_04_op_d = 2'd1; end  // n168
+      3'd2: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 3'd2; fadd_04_op_d = 2'd0; end  // n479
+      3'd3: begin fadd_04_a_sel_d = 3'd3; fadd_04_b_sel_d = 3'd3; fadd_04_op_d = 2'd0; end  // n522
+      3'd4: begin fadd_04_a_sel_d = 3'd4; fadd_04_b_sel_d = 3'd4; fadd_04_op_d = 2'd0; end  // n380
+      3'd5: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd5; fadd_04_op_d = 2'd1; end  // n180
+      3'd6: begin fadd_04_a_sel_d = 3'd6; fadd_04_b_sel_d = 3'd6; fadd_04_op_d = 2'd1; end  // n554
+      3'd7: begin fadd_04_a_sel_d = 3'd7; fadd_04_b_sel_d = 3'd7; fadd_04_op_d = 2'd0; end  // n588
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_04_control (
+    .clk (clk),
+    .d   ({fadd_04_a_sel_d, fadd_04_b_sel_d, fadd_04_op_d}),
+    .q   ({fadd_04_a_sel, fadd_04_b_sel, fadd_04_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_04_a_mux (
     .sel (fadd_04_a_sel),
@@ -2248,18 +2479,24 @@ module euler_datapath
   );
 
   // fadd_05
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_05_a_sel <= 3'd0; fadd_05_b_sel <= 3'd0; fadd_05_op <= 2'd1; end  // n365
-      3'd1: begin fadd_05_a_sel <= 3'd1; fadd_05_b_sel <= 3'd1; fadd_05_op <= 2'd0; end  // n269
-      3'd2: begin fadd_05_a_sel <= 3'd2; fadd_05_b_sel <= 3'd2; fadd_05_op <= 2'd0; end  // n395
-      3'd3: begin fadd_05_a_sel <= 3'd3; fadd_05_b_sel <= 3'd3; fadd_05_op <= 2'd0; end  // n319
-      3'd4: begin fadd_05_a_sel <= 3'd4; fadd_05_b_sel <= 3'd4; fadd_05_op <= 2'd1; end  // n349
-      3'd5: begin fadd_05_a_sel <= 3'd5; fadd_05_b_sel <= 3'd5; fadd_05_op <= 2'd1; end  // n543
-      3'd6: begin fadd_05_a_sel <= 3'd6; fadd_05_b_sel <= 3'd6; fadd_05_op <= 2'd1; end  // n526
-      3'd7: begin fadd_05_a_sel <= 3'd7; fadd_05_b_sel <= 3'd7; fadd_05_op <= 2'd0; end  // n626
+      3'd0: begin fadd_05_a_sel_d = 3'd0; fadd_05_b_sel_d = 3'd0; fadd_05_op_d = 2'd1; end  // n365
+      3'd1: begin fadd_05_a_sel_d = 3'd1; fadd_05_b_sel_d = 3'd1; fadd_05_op_d = 2'd0; end  // n269
+      3'd2: begin fadd_05_a_sel_d = 3'd2; fadd_05_b_sel_d = 3'd2; fadd_05_op_d = 2'd0; end  // n395
+      3'd3: begin fadd_05_a_sel_d = 3'd3; fadd_05_b_sel_d = 3'd3; fadd_05_op_d = 2'd0; end  // n319
+      3'd4: begin fadd_05_a_sel_d = 3'd4; fadd_05_b_sel_d = 3'd4; fadd_05_op_d = 2'd1; end  // n349
+      3'd5: begin fadd_05_a_sel_d = 3'd5; fadd_05_b_sel_d = 3'd5; fadd_05_op_d = 2'd1; end  // n543
+      3'd6: begin fadd_05_a_sel_d = 3'd6; fadd_05_b_sel_d = 3'd6; fadd_05_op_d = 2'd1; end  // n526
+      3'd7: begin fadd_05_a_sel_d = 3'd7; fadd_05_b_sel_d = 3'd7; fadd_05_op_d = 2'd0; end  // n626
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_05_control (
+    .clk (clk),
+    .d   ({fadd_05_a_sel_d, fadd_05_b_sel_d, fadd_05_op_d}),
+    .q   ({fadd_05_a_sel, fadd_05_b_sel, fadd_05_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_05_a_mux (
     .sel (fadd_05_a_sel),
@@ -2310,18 +2547,24 @@ module euler_datapath
   );
 
   // fadd_06
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_06_a_sel <= 3'd0; fadd_06_b_sel <= 3'd0; fadd_06_op <= 2'd0; end  // n1
-      3'd1: begin fadd_06_a_sel <= 3'd0; fadd_06_b_sel <= 3'd0; fadd_06_op <= 2'd0; end  // n186
-      3'd2: begin fadd_06_a_sel <= 3'd1; fadd_06_b_sel <= 3'd1; fadd_06_op <= 2'd0; end  // n371
-      3'd3: begin fadd_06_a_sel <= 3'd2; fadd_06_b_sel <= 3'd2; fadd_06_op <= 2'd0; end  // n364
-      3'd4: begin fadd_06_a_sel <= 3'd3; fadd_06_b_sel <= 3'd3; fadd_06_op <= 2'd1; end  // n355
-      3'd5: begin fadd_06_a_sel <= 3'd4; fadd_06_b_sel <= 3'd4; fadd_06_op <= 2'd1; end  // n538
-      3'd6: begin fadd_06_a_sel <= 3'd5; fadd_06_b_sel <= 3'd5; fadd_06_op <= 2'd1; end  // n578
-      3'd7: begin fadd_06_a_sel <= 3'd6; fadd_06_b_sel <= 3'd6; fadd_06_op <= 2'd0; end  // n556
+      3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 3'd0; fadd_06_op_d = 2'd0; end  // n1
+      3'd1: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 3'd0; fadd_06_op_d = 2'd0; end  // n186
+      3'd2: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 3'd1; fadd_06_op_d = 2'd0; end  // n371
+      3'd3: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 3'd2; fadd_06_op_d = 2'd0; end  // n364
+      3'd4: begin fadd_06_a_sel_d = 3'd3; fadd_06_b_sel_d = 3'd3; fadd_06_op_d = 2'd1; end  // n355
+      3'd5: begin fadd_06_a_sel_d = 3'd4; fadd_06_b_sel_d = 3'd4; fadd_06_op_d = 2'd1; end  // n538
+      3'd6: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 3'd5; fadd_06_op_d = 2'd1; end  // n578
+      3'd7: begin fadd_06_a_sel_d = 3'd6; fadd_06_b_sel_d = 3'd6; fadd_06_op_d = 2'd0; end  // n556
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_06_control (
+    .clk (clk),
+    .d   ({fadd_06_a_sel_d, fadd_06_b_sel_d, fadd_06_op_d}),
+    .q   ({fadd_06_a_sel, fadd_06_b_sel, fadd_06_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_06_a_mux (
     .sel (fadd_06_a_sel),
@@ -2370,18 +2613,24 @@ module euler_datapath
   );
 
   // fadd_07
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_07_a_sel <= 3'd0; fadd_07_b_sel <= 3'd0; fadd_07_op <= 2'd1; end  // n546
-      3'd1: begin fadd_07_a_sel <= 3'd1; fadd_07_b_sel <= 3'd1; fadd_07_op <= 2'd0; end  // n604
-      3'd2: begin fadd_07_a_sel <= 3'd2; fadd_07_b_sel <= 3'd2; fadd_07_op <= 2'd1; end  // n64
-      3'd3: begin fadd_07_a_sel <= 3'd3; fadd_07_b_sel <= 3'd3; fadd_07_op <= 2'd1; end  // n359
-      3'd4: begin fadd_07_a_sel <= 3'd4; fadd_07_b_sel <= 3'd4; fadd_07_op <= 2'd1; end  // n164
-      3'd5: begin fadd_07_a_sel <= 3'd5; fadd_07_b_sel <= 3'd4; fadd_07_op <= 2'd1; end  // n533
-      3'd6: begin fadd_07_a_sel <= 3'd6; fadd_07_b_sel <= 3'd5; fadd_07_op <= 2'd1; end  // n566
-      3'd7: begin fadd_07_a_sel <= 3'd7; fadd_07_b_sel <= 3'd6; fadd_07_op <= 2'd1; end  // n615
+      3'd0: begin fadd_07_a_sel_d = 3'd0; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd1; end  // n546
+      3'd1: begin fadd_07_a_sel_d = 3'd1; fadd_07_b_sel_d = 3'd1; fadd_07_op_d = 2'd0; end  // n604
+      3'd2: begin fadd_07_a_sel_d = 3'd2; fadd_07_b_sel_d = 3'd2; fadd_07_op_d = 2'd1; end  // n64
+      3'd3: begin fadd_07_a_sel_d = 3'd3; fadd_07_b_sel_d = 3'd3; fadd_07_op_d = 2'd1; end  // n359
+      3'd4: begin fadd_07_a_sel_d = 3'd4; fadd_07_b_sel_d = 3'd4; fadd_07_op_d = 2'd1; end  // n164
+      3'd5: begin fadd_07_a_sel_d = 3'd5; fadd_07_b_sel_d = 3'd4; fadd_07_op_d = 2'd1; end  // n533
+      3'd6: begin fadd_07_a_sel_d = 3'd6; fadd_07_b_sel_d = 3'd5; fadd_07_op_d = 2'd1; end  // n566
+      3'd7: begin fadd_07_a_sel_d = 3'd7; fadd_07_b_sel_d = 3'd6; fadd_07_op_d = 2'd1; end  // n615
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_07_control (
+    .clk (clk),
+    .d   ({fadd_07_a_sel_d, fadd_07_b_sel_d, fadd_07_op_d}),
+    .q   ({fadd_07_a_sel, fadd_07_b_sel, fadd_07_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_07_a_mux (
     .sel (fadd_07_a_sel),
@@ -2431,18 +2680,24 @@ module euler_datapath
   );
 
   // fadd_08
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_08_a_sel <= 2'd0; fadd_08_b_sel <= 3'd0; fadd_08_op <= 2'd0; end  // n0
-      3'd1: begin fadd_08_a_sel <= 2'd1; fadd_08_b_sel <= 3'd1; fadd_08_op <= 2'd0; end  // n185
-      3'd2: begin fadd_08_a_sel <= 2'd1; fadd_08_b_sel <= 3'd1; fadd_08_op <= 2'd0; end  // n370
-      3'd3: begin fadd_08_a_sel <= 2'd2; fadd_08_b_sel <= 3'd2; fadd_08_op <= 2'd0; end  // n565
-      3'd4: begin fadd_08_a_sel <= 2'd0; fadd_08_b_sel <= 3'd0; fadd_08_op <= 2'd0; end  // idle
-      3'd5: begin fadd_08_a_sel <= 2'd2; fadd_08_b_sel <= 3'd3; fadd_08_op <= 2'd0; end  // n86
-      3'd6: begin fadd_08_a_sel <= 2'd3; fadd_08_b_sel <= 3'd4; fadd_08_op <= 2'd1; end  // n568
-      3'd7: begin fadd_08_a_sel <= 2'd2; fadd_08_b_sel <= 3'd3; fadd_08_op <= 2'd0; end  // n456
+      3'd0: begin fadd_08_a_sel_d = 2'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // n0
+      3'd1: begin fadd_08_a_sel_d = 2'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n185
+      3'd2: begin fadd_08_a_sel_d = 2'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n370
+      3'd3: begin fadd_08_a_sel_d = 2'd2; fadd_08_b_sel_d = 3'd2; fadd_08_op_d = 2'd0; end  // n565
+      3'd4: begin fadd_08_a_sel_d = 2'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_08_a_sel_d = 2'd2; fadd_08_b_sel_d = 3'd3; fadd_08_op_d = 2'd0; end  // n86
+      3'd6: begin fadd_08_a_sel_d = 2'd3; fadd_08_b_sel_d = 3'd4; fadd_08_op_d = 2'd1; end  // n568
+      3'd7: begin fadd_08_a_sel_d = 2'd2; fadd_08_b_sel_d = 3'd3; fadd_08_op_d = 2'd0; end  // n456
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_08_control (
+    .clk (clk),
+    .d   ({fadd_08_a_sel_d, fadd_08_b_sel_d, fadd_08_op_d}),
+    .q   ({fadd_08_a_sel, fadd_08_b_sel, fadd_08_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_08_a_mux (
     .sel (fadd_08_a_sel),
@@ -2486,18 +2741,24 @@ module euler_datapath
   );
 
   // fadd_09
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_09_a_sel <= 3'd0; fadd_09_b_sel <= 2'd0; fadd_09_op <= 2'd0; end  // n244
-      3'd1: begin fadd_09_a_sel <= 3'd1; fadd_09_b_sel <= 2'd0; fadd_09_op <= 2'd0; end  // n312
-      3'd2: begin fadd_09_a_sel <= 3'd2; fadd_09_b_sel <= 2'd0; fadd_09_op <= 2'd0; end  // n497
-      3'd3: begin fadd_09_a_sel <= 3'd3; fadd_09_b_sel <= 2'd0; fadd_09_op <= 2'd0; end  // n150
-      3'd4: begin fadd_09_a_sel <= 3'd4; fadd_09_b_sel <= 2'd0; fadd_09_op <= 2'd0; end  // n329
-      3'd5: begin fadd_09_a_sel <= 3'd5; fadd_09_b_sel <= 2'd1; fadd_09_op <= 2'd1; end  // n156
-      3'd6: begin fadd_09_a_sel <= 3'd4; fadd_09_b_sel <= 2'd2; fadd_09_op <= 2'd0; end  // n144
-      3'd7: begin fadd_09_a_sel <= 3'd6; fadd_09_b_sel <= 2'd3; fadd_09_op <= 2'd1; end  // n625
+      3'd0: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n244
+      3'd1: begin fadd_09_a_sel_d = 3'd1; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n312
+      3'd2: begin fadd_09_a_sel_d = 3'd2; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n497
+      3'd3: begin fadd_09_a_sel_d = 3'd3; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n150
+      3'd4: begin fadd_09_a_sel_d = 3'd4; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n329
+      3'd5: begin fadd_09_a_sel_d = 3'd5; fadd_09_b_sel_d = 2'd1; fadd_09_op_d = 2'd1; end  // n156
+      3'd6: begin fadd_09_a_sel_d = 3'd4; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd0; end  // n144
+      3'd7: begin fadd_09_a_sel_d = 3'd6; fadd_09_b_sel_d = 2'd3; fadd_09_op_d = 2'd1; end  // n625
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_09_control (
+    .clk (clk),
+    .d   ({fadd_09_a_sel_d, fadd_09_b_sel_d, fadd_09_op_d}),
+    .q   ({fadd_09_a_sel, fadd_09_b_sel, fadd_09_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_09_a_mux (
     .sel (fadd_09_a_sel),
@@ -2543,18 +2804,24 @@ module euler_datapath
   );
 
   // fadd_10
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_10_a_sel <= 2'd0; fadd_10_b_sel <= 2'd0; fadd_10_op <= 2'd0; end  // n24
-      3'd1: begin fadd_10_a_sel <= 2'd1; fadd_10_b_sel <= 2'd1; fadd_10_op <= 2'd0; end  // n209
-      3'd2: begin fadd_10_a_sel <= 2'd1; fadd_10_b_sel <= 2'd1; fadd_10_op <= 2'd0; end  // n394
-      3'd3: begin fadd_10_a_sel <= 2'd2; fadd_10_b_sel <= 2'd2; fadd_10_op <= 2'd0; end  // n118
-      3'd4: begin fadd_10_a_sel <= 2'd2; fadd_10_b_sel <= 2'd2; fadd_10_op <= 2'd0; end  // n303
-      3'd5: begin fadd_10_a_sel <= 2'd2; fadd_10_b_sel <= 2'd2; fadd_10_op <= 2'd0; end  // n488
-      3'd6: begin fadd_10_a_sel <= 2'd3; fadd_10_b_sel <= 2'd3; fadd_10_op <= 2'd1; end  // n341
-      3'd7: begin fadd_10_a_sel <= 2'd0; fadd_10_b_sel <= 2'd0; fadd_10_op <= 2'd0; end  // idle
+      3'd0: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n24
+      3'd1: begin fadd_10_a_sel_d = 2'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n209
+      3'd2: begin fadd_10_a_sel_d = 2'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n394
+      3'd3: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n118
+      3'd4: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n303
+      3'd5: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n488
+      3'd6: begin fadd_10_a_sel_d = 2'd3; fadd_10_b_sel_d = 2'd3; fadd_10_op_d = 2'd1; end  // n341
+      3'd7: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_10_control (
+    .clk (clk),
+    .d   ({fadd_10_a_sel_d, fadd_10_b_sel_d, fadd_10_op_d}),
+    .q   ({fadd_10_a_sel, fadd_10_b_sel, fadd_10_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_10_a_mux (
     .sel (fadd_10_a_sel),
@@ -2597,18 +2864,24 @@ module euler_datapath
   );
 
   // fadd_11
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_11_a_sel <= 3'd0; fadd_11_b_sel <= 3'd0; fadd_11_op <= 2'd0; end  // n85
-      3'd1: begin fadd_11_a_sel <= 3'd1; fadd_11_b_sel <= 3'd1; fadd_11_op <= 2'd0; end  // n268
-      3'd2: begin fadd_11_a_sel <= 3'd2; fadd_11_b_sel <= 3'd0; fadd_11_op <= 2'd0; end  // n454
-      3'd3: begin fadd_11_a_sel <= 3'd3; fadd_11_b_sel <= 3'd2; fadd_11_op <= 2'd2; end  // n154
-      3'd4: begin fadd_11_a_sel <= 3'd4; fadd_11_b_sel <= 3'd3; fadd_11_op <= 2'd2; end  // n524
-      3'd5: begin fadd_11_a_sel <= 3'd5; fadd_11_b_sel <= 3'd4; fadd_11_op <= 2'd0; end  // n50
-      3'd6: begin fadd_11_a_sel <= 3'd6; fadd_11_b_sel <= 3'd5; fadd_11_op <= 2'd1; end  // n560
-      3'd7: begin fadd_11_a_sel <= 3'd7; fadd_11_b_sel <= 3'd6; fadd_11_op <= 2'd0; end  // n581
+      3'd0: begin fadd_11_a_sel_d = 3'd0; fadd_11_b_sel_d = 3'd0; fadd_11_op_d = 2'd0; end  // n85
+      3'd1: begin fadd_11_a_sel_d = 3'd1; fadd_11_b_sel_d = 3'd1; fadd_11_op_d = 2'd0; end  // n268
+      3'd2: begin fadd_11_a_sel_d = 3'd2; fadd_11_b_sel_d = 3'd0; fadd_11_op_d = 2'd0; end  // n454
+      3'd3: begin fadd_11_a_sel_d = 3'd3; fadd_11_b_sel_d = 3'd2; fadd_11_op_d = 2'd2; end  // n154
+      3'd4: begin fadd_11_a_sel_d = 3'd4; fadd_11_b_sel_d = 3'd3; fadd_11_op_d = 2'd2; end  // n524
+      3'd5: begin fadd_11_a_sel_d = 3'd5; fadd_11_b_sel_d = 3'd4; fadd_11_op_d = 2'd0; end  // n50
+      3'd6: begin fadd_11_a_sel_d = 3'd6; fadd_11_b_sel_d = 3'd5; fadd_11_op_d = 2'd1; end  // n560
+      3'd7: begin fadd_11_a_sel_d = 3'd7; fadd_11_b_sel_d = 3'd6; fadd_11_op_d = 2'd0; end  // n581
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_11_control (
+    .clk (clk),
+    .d   ({fadd_11_a_sel_d, fadd_11_b_sel_d, fadd_11_op_d}),
+    .q   ({fadd_11_a_sel, fadd_11_b_sel, fadd_11_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_11_a_mux (
     .sel (fadd_11_a_sel),
@@ -2658,18 +2931,24 @@ module euler_datapath
   );
 
   // fadd_12
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_12_a_sel <= 3'd0; fadd_12_b_sel <= 3'd0; fadd_12_op <= 2'd0; end  // n36
-      3'd1: begin fadd_12_a_sel <= 3'd1; fadd_12_b_sel <= 3'd1; fadd_12_op <= 2'd0; end  // n405
-      3'd2: begin fadd_12_a_sel <= 3'd0; fadd_12_b_sel <= 3'd0; fadd_12_op <= 2'd0; end  // n407
-      3'd3: begin fadd_12_a_sel <= 3'd1; fadd_12_b_sel <= 3'd2; fadd_12_op <= 2'd1; end  // n602
-      3'd4: begin fadd_12_a_sel <= 3'd2; fadd_12_b_sel <= 3'd3; fadd_12_op <= 2'd0; end  // n119
-      3'd5: begin fadd_12_a_sel <= 3'd3; fadd_12_b_sel <= 3'd4; fadd_12_op <= 2'd0; end  // n505
-      3'd6: begin fadd_12_a_sel <= 3'd4; fadd_12_b_sel <= 3'd5; fadd_12_op <= 2'd1; end  // n570
-      3'd7: begin fadd_12_a_sel <= 3'd5; fadd_12_b_sel <= 3'd6; fadd_12_op <= 2'd1; end  // n620
+      3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n36
+      3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n405
+      3'd2: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n407
+      3'd3: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd1; end  // n602
+      3'd4: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd3; fadd_12_op_d = 2'd0; end  // n119
+      3'd5: begin fadd_12_a_sel_d = 3'd3; fadd_12_b_sel_d = 3'd4; fadd_12_op_d = 2'd0; end  // n505
+      3'd6: begin fadd_12_a_sel_d = 3'd4; fadd_12_b_sel_d = 3'd5; fadd_12_op_d = 2'd1; end  // n570
+      3'd7: begin fadd_12_a_sel_d = 3'd5; fadd_12_b_sel_d = 3'd6; fadd_12_op_d = 2'd1; end  // n620
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_12_control (
+    .clk (clk),
+    .d   ({fadd_12_a_sel_d, fadd_12_b_sel_d, fadd_12_op_d}),
+    .q   ({fadd_12_a_sel, fadd_12_b_sel, fadd_12_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_12_a_mux (
     .sel (fadd_12_a_sel),
@@ -2717,18 +2996,24 @@ module euler_datapath
   );
 
   // fadd_13
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_13_a_sel <= 3'd0; fadd_13_b_sel <= 3'd0; fadd_13_op <= 2'd0; end  // n60
-      3'd1: begin fadd_13_a_sel <= 3'd1; fadd_13_b_sel <= 3'd1; fadd_13_op <= 2'd0; end  // n294
-      3'd2: begin fadd_13_a_sel <= 3'd2; fadd_13_b_sel <= 3'd2; fadd_13_op <= 2'd0; end  // n10
-      3'd3: begin fadd_13_a_sel <= 3'd2; fadd_13_b_sel <= 3'd2; fadd_13_op <= 2'd0; end  // n195
-      3'd4: begin fadd_13_a_sel <= 3'd2; fadd_13_b_sel <= 3'd3; fadd_13_op <= 2'd0; end  // n392
-      3'd5: begin fadd_13_a_sel <= 3'd3; fadd_13_b_sel <= 3'd4; fadd_13_op <= 2'd1; end  // n347
-      3'd6: begin fadd_13_a_sel <= 3'd4; fadd_13_b_sel <= 3'd5; fadd_13_op <= 2'd1; end  // n586
-      3'd7: begin fadd_13_a_sel <= 3'd5; fadd_13_b_sel <= 3'd6; fadd_13_op <= 2'd1; end  // n608
+      3'd0: begin fadd_13_a_sel_d = 3'd0; fadd_13_b_sel_d = 3'd0; fadd_13_op_d = 2'd0; end  // n60
+      3'd1: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n294
+      3'd2: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n10
+      3'd3: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n195
+      3'd4: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd3; fadd_13_op_d = 2'd0; end  // n392
+      3'd5: begin fadd_13_a_sel_d = 3'd3; fadd_13_b_sel_d = 3'd4; fadd_13_op_d = 2'd1; end  // n347
+      3'd6: begin fadd_13_a_sel_d = 3'd4; fadd_13_b_sel_d = 3'd5; fadd_13_op_d = 2'd1; end  // n586
+      3'd7: begin fadd_13_a_sel_d = 3'd5; fadd_13_b_sel_d = 3'd6; fadd_13_op_d = 2'd1; end  // n608
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_13_control (
+    .clk (clk),
+    .d   ({fadd_13_a_sel_d, fadd_13_b_sel_d, fadd_13_op_d}),
+    .q   ({fadd_13_a_sel, fadd_13_b_sel, fadd_13_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_13_a_mux (
     .sel (fadd_13_a_sel),
@@ -2776,18 +3061,24 @@ module euler_datapath
   );
 
   // fadd_14
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_14_a_sel <= 3'd0; fadd_14_b_sel <= 2'd0; fadd_14_op <= 2'd0; end  // n590
-      3'd1: begin fadd_14_a_sel <= 3'd1; fadd_14_b_sel <= 2'd1; fadd_14_op <= 2'd0; end  // n120
-      3'd2: begin fadd_14_a_sel <= 3'd2; fadd_14_b_sel <= 2'd2; fadd_14_op <= 2'd0; end  // n46
-      3'd3: begin fadd_14_a_sel <= 3'd2; fadd_14_b_sel <= 2'd3; fadd_14_op <= 2'd0; end  // n346
-      3'd4: begin fadd_14_a_sel <= 3'd3; fadd_14_b_sel <= 2'd2; fadd_14_op <= 2'd0; end  // n416
-      3'd5: begin fadd_14_a_sel <= 3'd4; fadd_14_b_sel <= 2'd2; fadd_14_op <= 2'd0; end  // n305
-      3'd6: begin fadd_14_a_sel <= 3'd1; fadd_14_b_sel <= 2'd2; fadd_14_op <= 2'd0; end  // n235
-      3'd7: begin fadd_14_a_sel <= 3'd5; fadd_14_b_sel <= 2'd2; fadd_14_op <= 2'd0; end  // n420
+      3'd0: begin fadd_14_a_sel_d = 3'd0; fadd_14_b_sel_d = 2'd0; fadd_14_op_d = 2'd0; end  // n590
+      3'd1: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 2'd1; fadd_14_op_d = 2'd0; end  // n120
+      3'd2: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd0; end  // n46
+      3'd3: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 2'd3; fadd_14_op_d = 2'd0; end  // n346
+      3'd4: begin fadd_14_a_sel_d = 3'd3; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd0; end  // n416
+      3'd5: begin fadd_14_a_sel_d = 3'd4; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd0; end  // n305
+      3'd6: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd0; end  // n235
+      3'd7: begin fadd_14_a_sel_d = 3'd5; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd0; end  // n420
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_14_control (
+    .clk (clk),
+    .d   ({fadd_14_a_sel_d, fadd_14_b_sel_d, fadd_14_op_d}),
+    .q   ({fadd_14_a_sel, fadd_14_b_sel, fadd_14_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_14_a_mux (
     .sel (fadd_14_a_sel),
@@ -2832,18 +3123,24 @@ module euler_datapath
   );
 
   // fadd_15
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_15_a_sel <= 3'd0; fadd_15_b_sel <= 3'd0; fadd_15_op <= 2'd0; end  // n161
-      3'd1: begin fadd_15_a_sel <= 3'd1; fadd_15_b_sel <= 3'd1; fadd_15_op <= 2'd0; end  // n126
-      3'd2: begin fadd_15_a_sel <= 3'd2; fadd_15_b_sel <= 3'd2; fadd_15_op <= 2'd0; end  // n70
-      3'd3: begin fadd_15_a_sel <= 3'd3; fadd_15_b_sel <= 3'd1; fadd_15_op <= 2'd0; end  // n231
-      3'd4: begin fadd_15_a_sel <= 3'd4; fadd_15_b_sel <= 3'd3; fadd_15_op <= 2'd1; end  // n158
-      3'd5: begin fadd_15_a_sel <= 3'd5; fadd_15_b_sel <= 3'd3; fadd_15_op <= 2'd1; end  // n528
-      3'd6: begin fadd_15_a_sel <= 3'd3; fadd_15_b_sel <= 3'd4; fadd_15_op <= 2'd1; end  // n576
-      3'd7: begin fadd_15_a_sel <= 3'd6; fadd_15_b_sel <= 3'd5; fadd_15_op <= 2'd3; end  // n518
+      3'd0: begin fadd_15_a_sel_d = 3'd0; fadd_15_b_sel_d = 3'd0; fadd_15_op_d = 2'd0; end  // n161
+      3'd1: begin fadd_15_a_sel_d = 3'd1; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n126
+      3'd2: begin fadd_15_a_sel_d = 3'd2; fadd_15_b_sel_d = 3'd2; fadd_15_op_d = 2'd0; end  // n70
+      3'd3: begin fadd_15_a_sel_d = 3'd3; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n231
+      3'd4: begin fadd_15_a_sel_d = 3'd4; fadd_15_b_sel_d = 3'd3; fadd_15_op_d = 2'd1; end  // n158
+      3'd5: begin fadd_15_a_sel_d = 3'd5; fadd_15_b_sel_d = 3'd3; fadd_15_op_d = 2'd1; end  // n528
+      3'd6: begin fadd_15_a_sel_d = 3'd3; fadd_15_b_sel_d = 3'd4; fadd_15_op_d = 2'd1; end  // n576
+      3'd7: begin fadd_15_a_sel_d = 3'd6; fadd_15_b_sel_d = 3'd5; fadd_15_op_d = 2'd3; end  // n518
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_15_control (
+    .clk (clk),
+    .d   ({fadd_15_a_sel_d, fadd_15_b_sel_d, fadd_15_op_d}),
+    .q   ({fadd_15_a_sel, fadd_15_b_sel, fadd_15_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_15_a_mux (
     .sel (fadd_15_a_sel),
@@ -2891,18 +3188,24 @@ module euler_datapath
   );
 
   // fadd_16
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_16_a_sel <= 3'd0; fadd_16_b_sel <= 3'd0; fadd_16_op <= 2'd0; end  // n61
-      3'd1: begin fadd_16_a_sel <= 3'd1; fadd_16_b_sel <= 3'd1; fadd_16_op <= 2'd0; end  // n293
-      3'd2: begin fadd_16_a_sel <= 3'd2; fadd_16_b_sel <= 3'd0; fadd_16_op <= 2'd0; end  // n430
-      3'd3: begin fadd_16_a_sel <= 3'd3; fadd_16_b_sel <= 3'd2; fadd_16_op <= 2'd1; end  // n607
-      3'd4: begin fadd_16_a_sel <= 3'd4; fadd_16_b_sel <= 3'd3; fadd_16_op <= 2'd1; end  // n170
-      3'd5: begin fadd_16_a_sel <= 3'd5; fadd_16_b_sel <= 3'd4; fadd_16_op <= 2'd3; end  // n148
-      3'd6: begin fadd_16_a_sel <= 3'd6; fadd_16_b_sel <= 3'd4; fadd_16_op <= 2'd3; end  // n333
-      3'd7: begin fadd_16_a_sel <= 3'd7; fadd_16_b_sel <= 3'd5; fadd_16_op <= 2'd0; end  // n611
+      3'd0: begin fadd_16_a_sel_d = 3'd0; fadd_16_b_sel_d = 3'd0; fadd_16_op_d = 2'd0; end  // n61
+      3'd1: begin fadd_16_a_sel_d = 3'd1; fadd_16_b_sel_d = 3'd1; fadd_16_op_d = 2'd0; end  // n293
+      3'd2: begin fadd_16_a_sel_d = 3'd2; fadd_16_b_sel_d = 3'd0; fadd_16_op_d = 2'd0; end  // n430
+      3'd3: begin fadd_16_a_sel_d = 3'd3; fadd_16_b_sel_d = 3'd2; fadd_16_op_d = 2'd1; end  // n607
+      3'd4: begin fadd_16_a_sel_d = 3'd4; fadd_16_b_sel_d = 3'd3; fadd_16_op_d = 2'd1; end  // n170
+      3'd5: begin fadd_16_a_sel_d = 3'd5; fadd_16_b_sel_d = 3'd4; fadd_16_op_d = 2'd3; end  // n148
+      3'd6: begin fadd_16_a_sel_d = 3'd6; fadd_16_b_sel_d = 3'd4; fadd_16_op_d = 2'd3; end  // n333
+      3'd7: begin fadd_16_a_sel_d = 3'd7; fadd_16_b_sel_d = 3'd5; fadd_16_op_d = 2'd0; end  // n611
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_16_control (
+    .clk (clk),
+    .d   ({fadd_16_a_sel_d, fadd_16_b_sel_d, fadd_16_op_d}),
+    .q   ({fadd_16_a_sel, fadd_16_b_sel, fadd_16_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_16_a_mux (
     .sel (fadd_16_a_sel),
@@ -2951,18 +3254,24 @@ module euler_datapath
   );
 
   // fadd_17
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_17_a_sel <= 2'd0; fadd_17_b_sel <= 2'd0; fadd_17_op <= 2'd0; end  // n96
-      3'd1: begin fadd_17_a_sel <= 2'd0; fadd_17_b_sel <= 2'd1; fadd_17_op <= 2'd0; end  // n281
-      3'd2: begin fadd_17_a_sel <= 2'd1; fadd_17_b_sel <= 2'd2; fadd_17_op <= 2'd1; end  // n112
-      3'd3: begin fadd_17_a_sel <= 2'd2; fadd_17_b_sel <= 2'd2; fadd_17_op <= 2'd1; end  // n297
-      3'd4: begin fadd_17_a_sel <= 2'd1; fadd_17_b_sel <= 2'd2; fadd_17_op <= 2'd1; end  // n482
-      3'd5: begin fadd_17_a_sel <= 2'd3; fadd_17_b_sel <= 2'd3; fadd_17_op <= 2'd0; end  // n92
-      3'd6: begin fadd_17_a_sel <= 2'd3; fadd_17_b_sel <= 2'd3; fadd_17_op <= 2'd0; end  // n277
-      3'd7: begin fadd_17_a_sel <= 2'd3; fadd_17_b_sel <= 2'd3; fadd_17_op <= 2'd0; end  // n462
+      3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd0; fadd_17_op_d = 2'd0; end  // n96
+      3'd1: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd1; fadd_17_op_d = 2'd0; end  // n281
+      3'd2: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n112
+      3'd3: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n297
+      3'd4: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n482
+      3'd5: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n92
+      3'd6: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n277
+      3'd7: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n462
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_17_control (
+    .clk (clk),
+    .d   ({fadd_17_a_sel_d, fadd_17_b_sel_d, fadd_17_op_d}),
+    .q   ({fadd_17_a_sel, fadd_17_b_sel, fadd_17_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_a_mux (
     .sel (fadd_17_a_sel),
@@ -3005,18 +3314,24 @@ module euler_datapath
   );
 
   // fadd_18
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_18_a_sel <= 3'd0; fadd_18_b_sel <= 3'd0; fadd_18_op <= 2'd0; end  // n73
-      3'd1: begin fadd_18_a_sel <= 3'd1; fadd_18_b_sel <= 3'd1; fadd_18_op <= 2'd0; end  // n258
-      3'd2: begin fadd_18_a_sel <= 3'd1; fadd_18_b_sel <= 3'd2; fadd_18_op <= 2'd0; end  // n443
-      3'd3: begin fadd_18_a_sel <= 3'd2; fadd_18_b_sel <= 3'd3; fadd_18_op <= 2'd0; end  // n328
-      3'd4: begin fadd_18_a_sel <= 3'd3; fadd_18_b_sel <= 3'd4; fadd_18_op <= 2'd0; end  // n464
-      3'd5: begin fadd_18_a_sel <= 3'd4; fadd_18_b_sel <= 3'd5; fadd_18_op <= 2'd1; end  // n548
-      3'd6: begin fadd_18_a_sel <= 3'd5; fadd_18_b_sel <= 3'd6; fadd_18_op <= 2'd1; end  // n552
-      3'd7: begin fadd_18_a_sel <= 3'd6; fadd_18_b_sel <= 3'd7; fadd_18_op <= 2'd1; end  // n635
+      3'd0: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 3'd0; fadd_18_op_d = 2'd0; end  // n73
+      3'd1: begin fadd_18_a_sel_d = 3'd1; fadd_18_b_sel_d = 3'd1; fadd_18_op_d = 2'd0; end  // n258
+      3'd2: begin fadd_18_a_sel_d = 3'd1; fadd_18_b_sel_d = 3'd2; fadd_18_op_d = 2'd0; end  // n443
+      3'd3: begin fadd_18_a_sel_d = 3'd2; fadd_18_b_sel_d = 3'd3; fadd_18_op_d = 2'd0; end  // n328
+      3'd4: begin fadd_18_a_sel_d = 3'd3; fadd_18_b_sel_d = 3'd4; fadd_18_op_d = 2'd0; end  // n464
+      3'd5: begin fadd_18_a_sel_d = 3'd4; fadd_18_b_sel_d = 3'd5; fadd_18_op_d = 2'd1; end  // n548
+      3'd6: begin fadd_18_a_sel_d = 3'd5; fadd_18_b_sel_d = 3'd6; fadd_18_op_d = 2'd1; end  // n552
+      3'd7: begin fadd_18_a_sel_d = 3'd6; fadd_18_b_sel_d = 3'd7; fadd_18_op_d = 2'd1; end  // n635
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_18_control (
+    .clk (clk),
+    .d   ({fadd_18_a_sel_d, fadd_18_b_sel_d, fadd_18_op_d}),
+    .q   ({fadd_18_a_sel, fadd_18_b_sel, fadd_18_op})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_18_a_mux (
     .sel (fadd_18_a_sel),
@@ -3066,18 +3381,24 @@ module euler_datapath
   );
 
   // fadd_19
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_19_a_sel <= 3'd0; fadd_19_b_sel <= 2'd0; fadd_19_op <= 2'd0; end  // n352
-      3'd1: begin fadd_19_a_sel <= 3'd0; fadd_19_b_sel <= 2'd1; fadd_19_op <= 2'd0; end  // n137
-      3'd2: begin fadd_19_a_sel <= 3'd1; fadd_19_b_sel <= 2'd2; fadd_19_op <= 2'd0; end  // n466
-      3'd3: begin fadd_19_a_sel <= 3'd2; fadd_19_b_sel <= 2'd3; fadd_19_op <= 2'd0; end  // n179
-      3'd4: begin fadd_19_a_sel <= 3'd3; fadd_19_b_sel <= 2'd3; fadd_19_op <= 2'd1; end  // n176
-      3'd5: begin fadd_19_a_sel <= 3'd4; fadd_19_b_sel <= 2'd1; fadd_19_op <= 2'd0; end  // n322
-      3'd6: begin fadd_19_a_sel <= 3'd0; fadd_19_b_sel <= 2'd0; fadd_19_op <= 2'd0; end  // n271
-      3'd7: begin fadd_19_a_sel <= 3'd0; fadd_19_b_sel <= 2'd0; fadd_19_op <= 2'd0; end  // idle
+      3'd0: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 2'd0; fadd_19_op_d = 2'd0; end  // n352
+      3'd1: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 2'd1; fadd_19_op_d = 2'd0; end  // n137
+      3'd2: begin fadd_19_a_sel_d = 3'd1; fadd_19_b_sel_d = 2'd2; fadd_19_op_d = 2'd0; end  // n466
+      3'd3: begin fadd_19_a_sel_d = 3'd2; fadd_19_b_sel_d = 2'd3; fadd_19_op_d = 2'd0; end  // n179
+      3'd4: begin fadd_19_a_sel_d = 3'd3; fadd_19_b_sel_d = 2'd3; fadd_19_op_d = 2'd1; end  // n176
+      3'd5: begin fadd_19_a_sel_d = 3'd4; fadd_19_b_sel_d = 2'd1; fadd_19_op_d = 2'd0; end  // n322
+      3'd6: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 2'd0; fadd_19_op_d = 2'd0; end  // n271
+      3'd7: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 2'd0; fadd_19_op_d = 2'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_19_control (
+    .clk (clk),
+    .d   ({fadd_19_a_sel_d, fadd_19_b_sel_d, fadd_19_op_d}),
+    .q   ({fadd_19_a_sel, fadd_19_b_sel, fadd_19_op})
+  );
 
   tech_mux #(.N(5), .WIDTH(26)) u_fadd_19_a_mux (
     .sel (fadd_19_a_sel),
@@ -3121,18 +3442,24 @@ module euler_datapath
   );
 
   // fadd_20
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_20_a_sel <= 3'd0; fadd_20_b_sel <= 3'd0; fadd_20_op <= 2'd0; end  // n429
-      3'd1: begin fadd_20_a_sel <= 3'd0; fadd_20_b_sel <= 3'd1; fadd_20_op <= 2'd0; end  // n453
-      3'd2: begin fadd_20_a_sel <= 3'd1; fadd_20_b_sel <= 3'd2; fadd_20_op <= 2'd0; end  // n530
-      3'd3: begin fadd_20_a_sel <= 3'd2; fadd_20_b_sel <= 3'd2; fadd_20_op <= 2'd0; end  // n167
-      3'd4: begin fadd_20_a_sel <= 3'd0; fadd_20_b_sel <= 3'd3; fadd_20_op <= 2'd0; end  // n35
-      3'd5: begin fadd_20_a_sel <= 3'd3; fadd_20_b_sel <= 3'd4; fadd_20_op <= 2'd0; end  // n514
-      3'd6: begin fadd_20_a_sel <= 3'd4; fadd_20_b_sel <= 3'd5; fadd_20_op <= 2'd1; end  // n562
-      3'd7: begin fadd_20_a_sel <= 3'd5; fadd_20_b_sel <= 3'd6; fadd_20_op <= 2'd0; end  // n621
+      3'd0: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd0; fadd_20_op_d = 2'd0; end  // n429
+      3'd1: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n453
+      3'd2: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd2; fadd_20_op_d = 2'd0; end  // n530
+      3'd3: begin fadd_20_a_sel_d = 3'd2; fadd_20_b_sel_d = 3'd2; fadd_20_op_d = 2'd0; end  // n167
+      3'd4: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd3; fadd_20_op_d = 2'd0; end  // n35
+      3'd5: begin fadd_20_a_sel_d = 3'd3; fadd_20_b_sel_d = 3'd4; fadd_20_op_d = 2'd0; end  // n514
+      3'd6: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd5; fadd_20_op_d = 2'd1; end  // n562
+      3'd7: begin fadd_20_a_sel_d = 3'd5; fadd_20_b_sel_d = 3'd6; fadd_20_op_d = 2'd0; end  // n621
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_20_control (
+    .clk (clk),
+    .d   ({fadd_20_a_sel_d, fadd_20_b_sel_d, fadd_20_op_d}),
+    .q   ({fadd_20_a_sel, fadd_20_b_sel, fadd_20_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_20_a_mux (
     .sel (fadd_20_a_sel),
@@ -3180,18 +3507,24 @@ module euler_datapath
   );
 
   // fadd_21
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_21_a_sel <= 2'd0; fadd_21_b_sel <= 2'd0; fadd_21_op <= 2'd0; end  // n232
-      3'd1: begin fadd_21_a_sel <= 2'd1; fadd_21_b_sel <= 2'd1; fadd_21_op <= 2'd3; end  // n316
-      3'd2: begin fadd_21_a_sel <= 2'd2; fadd_21_b_sel <= 2'd2; fadd_21_op <= 2'd1; end  // n88
-      3'd3: begin fadd_21_a_sel <= 2'd3; fadd_21_b_sel <= 2'd2; fadd_21_op <= 2'd1; end  // n273
-      3'd4: begin fadd_21_a_sel <= 2'd2; fadd_21_b_sel <= 2'd2; fadd_21_op <= 2'd1; end  // n458
-      3'd5: begin fadd_21_a_sel <= 2'd2; fadd_21_b_sel <= 2'd3; fadd_21_op <= 2'd0; end  // n2
-      3'd6: begin fadd_21_a_sel <= 2'd2; fadd_21_b_sel <= 2'd3; fadd_21_op <= 2'd0; end  // n187
-      3'd7: begin fadd_21_a_sel <= 2'd2; fadd_21_b_sel <= 2'd3; fadd_21_op <= 2'd0; end  // n372
+      3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd0; end  // n232
+      3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 2'd1; fadd_21_op_d = 2'd3; end  // n316
+      3'd2: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n88
+      3'd3: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n273
+      3'd4: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n458
+      3'd5: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n2
+      3'd6: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n187
+      3'd7: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n372
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_21_control (
+    .clk (clk),
+    .d   ({fadd_21_a_sel_d, fadd_21_b_sel_d, fadd_21_op_d}),
+    .q   ({fadd_21_a_sel, fadd_21_b_sel, fadd_21_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_a_mux (
     .sel (fadd_21_a_sel),
@@ -3234,18 +3567,24 @@ module euler_datapath
   );
 
   // fadd_22
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_22_a_sel <= 2'd0; fadd_22_b_sel <= 2'd0; fadd_22_op <= 2'd0; end  // n13
-      3'd1: begin fadd_22_a_sel <= 2'd0; fadd_22_b_sel <= 2'd0; fadd_22_op <= 2'd0; end  // n198
-      3'd2: begin fadd_22_a_sel <= 2'd1; fadd_22_b_sel <= 2'd1; fadd_22_op <= 2'd0; end  // n22
-      3'd3: begin fadd_22_a_sel <= 2'd1; fadd_22_b_sel <= 2'd1; fadd_22_op <= 2'd0; end  // n207
-      3'd4: begin fadd_22_a_sel <= 2'd2; fadd_22_b_sel <= 2'd2; fadd_22_op <= 2'd0; end  // n95
-      3'd5: begin fadd_22_a_sel <= 2'd2; fadd_22_b_sel <= 2'd3; fadd_22_op <= 2'd0; end  // n8
-      3'd6: begin fadd_22_a_sel <= 2'd2; fadd_22_b_sel <= 2'd3; fadd_22_op <= 2'd0; end  // n193
-      3'd7: begin fadd_22_a_sel <= 2'd2; fadd_22_b_sel <= 2'd3; fadd_22_op <= 2'd0; end  // n378
+      3'd0: begin fadd_22_a_sel_d = 2'd0; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n13
+      3'd1: begin fadd_22_a_sel_d = 2'd0; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n198
+      3'd2: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n22
+      3'd3: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n207
+      3'd4: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd0; end  // n95
+      3'd5: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n8
+      3'd6: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n193
+      3'd7: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n378
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_22_control (
+    .clk (clk),
+    .d   ({fadd_22_a_sel_d, fadd_22_b_sel_d, fadd_22_op_d}),
+    .q   ({fadd_22_a_sel, fadd_22_b_sel, fadd_22_op})
+  );
 
   tech_mux #(.N(3), .WIDTH(26)) u_fadd_22_a_mux (
     .sel (fadd_22_a_sel),
@@ -3287,18 +3626,24 @@ module euler_datapath
   );
 
   // fadd_23
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_23_a_sel <= 2'd0; fadd_23_b_sel <= 2'd0; fadd_23_op <= 2'd0; end  // n72
-      3'd1: begin fadd_23_a_sel <= 2'd1; fadd_23_b_sel <= 2'd1; fadd_23_op <= 2'd0; end  // n83
-      3'd2: begin fadd_23_a_sel <= 2'd2; fadd_23_b_sel <= 2'd1; fadd_23_op <= 2'd0; end  // n58
-      3'd3: begin fadd_23_a_sel <= 2'd2; fadd_23_b_sel <= 2'd1; fadd_23_op <= 2'd0; end  // n243
-      3'd4: begin fadd_23_a_sel <= 2'd2; fadd_23_b_sel <= 2'd1; fadd_23_op <= 2'd0; end  // n428
-      3'd5: begin fadd_23_a_sel <= 2'd3; fadd_23_b_sel <= 2'd2; fadd_23_op <= 2'd0; end  // n14
-      3'd6: begin fadd_23_a_sel <= 2'd2; fadd_23_b_sel <= 2'd2; fadd_23_op <= 2'd0; end  // n199
-      3'd7: begin fadd_23_a_sel <= 2'd2; fadd_23_b_sel <= 2'd3; fadd_23_op <= 2'd0; end  // n384
+      3'd0: begin fadd_23_a_sel_d = 2'd0; fadd_23_b_sel_d = 2'd0; fadd_23_op_d = 2'd0; end  // n72
+      3'd1: begin fadd_23_a_sel_d = 2'd1; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n83
+      3'd2: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n58
+      3'd3: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n243
+      3'd4: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n428
+      3'd5: begin fadd_23_a_sel_d = 2'd3; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n14
+      3'd6: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n199
+      3'd7: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n384
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_23_control (
+    .clk (clk),
+    .d   ({fadd_23_a_sel_d, fadd_23_b_sel_d, fadd_23_op_d}),
+    .q   ({fadd_23_a_sel, fadd_23_b_sel, fadd_23_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_23_a_mux (
     .sel (fadd_23_a_sel),
@@ -3341,18 +3686,24 @@ module euler_datapath
   );
 
   // fadd_24
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_24_a_sel <= 2'd0; fadd_24_b_sel <= 2'd0; fadd_24_op <= 2'd0; end  // n208
-      3'd1: begin fadd_24_a_sel <= 2'd1; fadd_24_b_sel <= 2'd0; fadd_24_op <= 2'd0; end  // n292
-      3'd2: begin fadd_24_a_sel <= 2'd2; fadd_24_b_sel <= 2'd1; fadd_24_op <= 2'd0; end  // n34
-      3'd3: begin fadd_24_a_sel <= 2'd2; fadd_24_b_sel <= 2'd2; fadd_24_op <= 2'd0; end  // n219
-      3'd4: begin fadd_24_a_sel <= 2'd2; fadd_24_b_sel <= 2'd3; fadd_24_op <= 2'd0; end  // n404
-      3'd5: begin fadd_24_a_sel <= 2'd3; fadd_24_b_sel <= 2'd0; fadd_24_op <= 2'd0; end  // n20
-      3'd6: begin fadd_24_a_sel <= 2'd3; fadd_24_b_sel <= 2'd0; fadd_24_op <= 2'd0; end  // n205
-      3'd7: begin fadd_24_a_sel <= 2'd3; fadd_24_b_sel <= 2'd0; fadd_24_op <= 2'd0; end  // n390
+      3'd0: begin fadd_24_a_sel_d = 2'd0; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n208
+      3'd1: begin fadd_24_a_sel_d = 2'd1; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n292
+      3'd2: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd1; fadd_24_op_d = 2'd0; end  // n34
+      3'd3: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd2; fadd_24_op_d = 2'd0; end  // n219
+      3'd4: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd3; fadd_24_op_d = 2'd0; end  // n404
+      3'd5: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n20
+      3'd6: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n205
+      3'd7: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n390
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_24_control (
+    .clk (clk),
+    .d   ({fadd_24_a_sel_d, fadd_24_b_sel_d, fadd_24_op_d}),
+    .q   ({fadd_24_a_sel, fadd_24_b_sel, fadd_24_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_a_mux (
     .sel (fadd_24_a_sel),
@@ -3395,18 +3746,24 @@ module euler_datapath
   );
 
   // fadd_25
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_25_a_sel <= 3'd0; fadd_25_b_sel <= 3'd0; fadd_25_op <= 2'd0; end  // n507
-      3'd1: begin fadd_25_a_sel <= 3'd1; fadd_25_b_sel <= 3'd1; fadd_25_op <= 2'd0; end  // n257
-      3'd2: begin fadd_25_a_sel <= 3'd2; fadd_25_b_sel <= 3'd2; fadd_25_op <= 2'd0; end  // n442
-      3'd3: begin fadd_25_a_sel <= 3'd3; fadd_25_b_sel <= 3'd3; fadd_25_op <= 2'd0; end  // n311
-      3'd4: begin fadd_25_a_sel <= 3'd4; fadd_25_b_sel <= 3'd4; fadd_25_op <= 2'd1; end  // n182
-      3'd5: begin fadd_25_a_sel <= 3'd5; fadd_25_b_sel <= 3'd5; fadd_25_op <= 2'd1; end  // n367
-      3'd6: begin fadd_25_a_sel <= 3'd6; fadd_25_b_sel <= 3'd6; fadd_25_op <= 2'd1; end  // n582
-      3'd7: begin fadd_25_a_sel <= 3'd7; fadd_25_b_sel <= 3'd7; fadd_25_op <= 2'd0; end  // n557
+      3'd0: begin fadd_25_a_sel_d = 3'd0; fadd_25_b_sel_d = 3'd0; fadd_25_op_d = 2'd0; end  // n507
+      3'd1: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 3'd1; fadd_25_op_d = 2'd0; end  // n257
+      3'd2: begin fadd_25_a_sel_d = 3'd2; fadd_25_b_sel_d = 3'd2; fadd_25_op_d = 2'd0; end  // n442
+      3'd3: begin fadd_25_a_sel_d = 3'd3; fadd_25_b_sel_d = 3'd3; fadd_25_op_d = 2'd0; end  // n311
+      3'd4: begin fadd_25_a_sel_d = 3'd4; fadd_25_b_sel_d = 3'd4; fadd_25_op_d = 2'd1; end  // n182
+      3'd5: begin fadd_25_a_sel_d = 3'd5; fadd_25_b_sel_d = 3'd5; fadd_25_op_d = 2'd1; end  // n367
+      3'd6: begin fadd_25_a_sel_d = 3'd6; fadd_25_b_sel_d = 3'd6; fadd_25_op_d = 2'd1; end  // n582
+      3'd7: begin fadd_25_a_sel_d = 3'd7; fadd_25_b_sel_d = 3'd7; fadd_25_op_d = 2'd0; end  // n557
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_25_control (
+    .clk (clk),
+    .d   ({fadd_25_a_sel_d, fadd_25_b_sel_d, fadd_25_op_d}),
+    .q   ({fadd_25_a_sel, fadd_25_b_sel, fadd_25_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_25_a_mux (
     .sel (fadd_25_a_sel),
@@ -3457,18 +3814,24 @@ module euler_datapath
   );
 
   // fadd_26
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_26_a_sel <= 2'd0; fadd_26_b_sel <= 2'd0; fadd_26_op <= 2'd0; end  // n381
-      3'd1: begin fadd_26_a_sel <= 2'd1; fadd_26_b_sel <= 2'd1; fadd_26_op <= 2'd0; end  // n221
-      3'd2: begin fadd_26_a_sel <= 2'd1; fadd_26_b_sel <= 2'd1; fadd_26_op <= 2'd0; end  // n406
-      3'd3: begin fadd_26_a_sel <= 2'd2; fadd_26_b_sel <= 2'd2; fadd_26_op <= 2'd1; end  // n285
-      3'd4: begin fadd_26_a_sel <= 2'd2; fadd_26_b_sel <= 2'd2; fadd_26_op <= 2'd1; end  // n470
-      3'd5: begin fadd_26_a_sel <= 2'd2; fadd_26_b_sel <= 2'd3; fadd_26_op <= 2'd0; end  // n26
-      3'd6: begin fadd_26_a_sel <= 2'd2; fadd_26_b_sel <= 2'd3; fadd_26_op <= 2'd0; end  // n211
-      3'd7: begin fadd_26_a_sel <= 2'd3; fadd_26_b_sel <= 2'd3; fadd_26_op <= 2'd0; end  // n396
+      3'd0: begin fadd_26_a_sel_d = 2'd0; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n381
+      3'd1: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n221
+      3'd2: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n406
+      3'd3: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n285
+      3'd4: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n470
+      3'd5: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n26
+      3'd6: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n211
+      3'd7: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n396
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_26_control (
+    .clk (clk),
+    .d   ({fadd_26_a_sel_d, fadd_26_b_sel_d, fadd_26_op_d}),
+    .q   ({fadd_26_a_sel, fadd_26_b_sel, fadd_26_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_a_mux (
     .sel (fadd_26_a_sel),
@@ -3511,18 +3874,24 @@ module euler_datapath
   );
 
   // fadd_27
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_27_a_sel <= 2'd0; fadd_27_b_sel <= 2'd0; fadd_27_op <= 2'd0; end  // n417
-      3'd1: begin fadd_27_a_sel <= 2'd1; fadd_27_b_sel <= 2'd1; fadd_27_op <= 2'd0; end  // n143
-      3'd2: begin fadd_27_a_sel <= 2'd2; fadd_27_b_sel <= 2'd2; fadd_27_op <= 2'd1; end  // n28
-      3'd3: begin fadd_27_a_sel <= 2'd2; fadd_27_b_sel <= 2'd2; fadd_27_op <= 2'd1; end  // n213
-      3'd4: begin fadd_27_a_sel <= 2'd2; fadd_27_b_sel <= 2'd2; fadd_27_op <= 2'd1; end  // n398
-      3'd5: begin fadd_27_a_sel <= 2'd3; fadd_27_b_sel <= 2'd3; fadd_27_op <= 2'd0; end  // n38
-      3'd6: begin fadd_27_a_sel <= 2'd2; fadd_27_b_sel <= 2'd3; fadd_27_op <= 2'd0; end  // n223
-      3'd7: begin fadd_27_a_sel <= 2'd2; fadd_27_b_sel <= 2'd1; fadd_27_op <= 2'd0; end  // n408
+      3'd0: begin fadd_27_a_sel_d = 2'd0; fadd_27_b_sel_d = 2'd0; fadd_27_op_d = 2'd0; end  // n417
+      3'd1: begin fadd_27_a_sel_d = 2'd1; fadd_27_b_sel_d = 2'd1; fadd_27_op_d = 2'd0; end  // n143
+      3'd2: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n28
+      3'd3: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n213
+      3'd4: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n398
+      3'd5: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 2'd3; fadd_27_op_d = 2'd0; end  // n38
+      3'd6: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd3; fadd_27_op_d = 2'd0; end  // n223
+      3'd7: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd1; fadd_27_op_d = 2'd0; end  // n408
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_27_control (
+    .clk (clk),
+    .d   ({fadd_27_a_sel_d, fadd_27_b_sel_d, fadd_27_op_d}),
+    .q   ({fadd_27_a_sel, fadd_27_b_sel, fadd_27_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_a_mux (
     .sel (fadd_27_a_sel),
@@ -3565,18 +3934,24 @@ module euler_datapath
   );
 
   // fadd_28
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_28_a_sel <= 2'd0; fadd_28_b_sel <= 2'd0; fadd_28_op <= 2'd0; end  // n196
-      3'd1: begin fadd_28_a_sel <= 2'd1; fadd_28_b_sel <= 2'd1; fadd_28_op <= 2'd0; end  // n233
-      3'd2: begin fadd_28_a_sel <= 2'd1; fadd_28_b_sel <= 2'd1; fadd_28_op <= 2'd0; end  // n418
-      3'd3: begin fadd_28_a_sel <= 2'd2; fadd_28_b_sel <= 2'd2; fadd_28_op <= 2'd0; end  // n173
-      3'd4: begin fadd_28_a_sel <= 2'd3; fadd_28_b_sel <= 2'd0; fadd_28_op <= 2'd0; end  // n59
-      3'd5: begin fadd_28_a_sel <= 2'd2; fadd_28_b_sel <= 2'd2; fadd_28_op <= 2'd0; end  // n44
-      3'd6: begin fadd_28_a_sel <= 2'd2; fadd_28_b_sel <= 2'd2; fadd_28_op <= 2'd0; end  // n229
-      3'd7: begin fadd_28_a_sel <= 2'd2; fadd_28_b_sel <= 2'd2; fadd_28_op <= 2'd0; end  // n414
+      3'd0: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n196
+      3'd1: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd0; end  // n233
+      3'd2: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd0; end  // n418
+      3'd3: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n173
+      3'd4: begin fadd_28_a_sel_d = 2'd3; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n59
+      3'd5: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n44
+      3'd6: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n229
+      3'd7: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n414
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_28_control (
+    .clk (clk),
+    .d   ({fadd_28_a_sel_d, fadd_28_b_sel_d, fadd_28_op_d}),
+    .q   ({fadd_28_a_sel, fadd_28_b_sel, fadd_28_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_28_a_mux (
     .sel (fadd_28_a_sel),
@@ -3618,18 +3993,24 @@ module euler_datapath
   );
 
   // fadd_29
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_29_a_sel <= 2'd0; fadd_29_b_sel <= 2'd0; fadd_29_op <= 2'd0; end  // n280
-      3'd1: begin fadd_29_a_sel <= 2'd0; fadd_29_b_sel <= 2'd1; fadd_29_op <= 2'd0; end  // n465
-      3'd2: begin fadd_29_a_sel <= 2'd1; fadd_29_b_sel <= 2'd2; fadd_29_op <= 2'd1; end  // n76
-      3'd3: begin fadd_29_a_sel <= 2'd1; fadd_29_b_sel <= 2'd2; fadd_29_op <= 2'd1; end  // n261
-      3'd4: begin fadd_29_a_sel <= 2'd2; fadd_29_b_sel <= 2'd2; fadd_29_op <= 2'd1; end  // n434
-      3'd5: begin fadd_29_a_sel <= 2'd3; fadd_29_b_sel <= 2'd3; fadd_29_op <= 2'd0; end  // n32
-      3'd6: begin fadd_29_a_sel <= 2'd3; fadd_29_b_sel <= 2'd3; fadd_29_op <= 2'd0; end  // n217
-      3'd7: begin fadd_29_a_sel <= 2'd3; fadd_29_b_sel <= 2'd3; fadd_29_op <= 2'd0; end  // n402
+      3'd0: begin fadd_29_a_sel_d = 2'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n280
+      3'd1: begin fadd_29_a_sel_d = 2'd0; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd0; end  // n465
+      3'd2: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n76
+      3'd3: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n261
+      3'd4: begin fadd_29_a_sel_d = 2'd2; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n434
+      3'd5: begin fadd_29_a_sel_d = 2'd3; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n32
+      3'd6: begin fadd_29_a_sel_d = 2'd3; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n217
+      3'd7: begin fadd_29_a_sel_d = 2'd3; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n402
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_29_control (
+    .clk (clk),
+    .d   ({fadd_29_a_sel_d, fadd_29_b_sel_d, fadd_29_op_d}),
+    .q   ({fadd_29_a_sel, fadd_29_b_sel, fadd_29_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_29_a_mux (
     .sel (fadd_29_a_sel),
@@ -3672,18 +4053,24 @@ module euler_datapath
   );
 
   // fadd_30
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_30_a_sel <= 2'd0; fadd_30_b_sel <= 2'd0; fadd_30_op <= 2'd0; end  // n489
-      3'd1: begin fadd_30_a_sel <= 2'd1; fadd_30_b_sel <= 2'd1; fadd_30_op <= 2'd0; end  // n197
-      3'd2: begin fadd_30_a_sel <= 2'd1; fadd_30_b_sel <= 2'd1; fadd_30_op <= 2'd0; end  // n382
-      3'd3: begin fadd_30_a_sel <= 2'd2; fadd_30_b_sel <= 2'd2; fadd_30_op <= 2'd0; end  // n255
-      3'd4: begin fadd_30_a_sel <= 2'd2; fadd_30_b_sel <= 2'd2; fadd_30_op <= 2'd0; end  // n440
-      3'd5: begin fadd_30_a_sel <= 2'd3; fadd_30_b_sel <= 2'd3; fadd_30_op <= 2'd0; end  // n56
-      3'd6: begin fadd_30_a_sel <= 2'd3; fadd_30_b_sel <= 2'd3; fadd_30_op <= 2'd0; end  // n241
-      3'd7: begin fadd_30_a_sel <= 2'd3; fadd_30_b_sel <= 2'd3; fadd_30_op <= 2'd0; end  // n426
+      3'd0: begin fadd_30_a_sel_d = 2'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n489
+      3'd1: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n197
+      3'd2: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n382
+      3'd3: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n255
+      3'd4: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n440
+      3'd5: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n56
+      3'd6: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n241
+      3'd7: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n426
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_30_control (
+    .clk (clk),
+    .d   ({fadd_30_a_sel_d, fadd_30_b_sel_d, fadd_30_op_d}),
+    .q   ({fadd_30_a_sel, fadd_30_b_sel, fadd_30_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_a_mux (
     .sel (fadd_30_a_sel),
@@ -3726,18 +4113,24 @@ module euler_datapath
   );
 
   // fadd_31
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_31_a_sel <= 2'd0; fadd_31_b_sel <= 3'd0; fadd_31_op <= 2'd0; end  // n109
-      3'd1: begin fadd_31_a_sel <= 2'd1; fadd_31_b_sel <= 3'd1; fadd_31_op <= 2'd0; end  // n245
-      3'd2: begin fadd_31_a_sel <= 2'd0; fadd_31_b_sel <= 3'd2; fadd_31_op <= 2'd0; end  // n478
-      3'd3: begin fadd_31_a_sel <= 2'd2; fadd_31_b_sel <= 3'd3; fadd_31_op <= 2'd1; end  // n249
-      3'd4: begin fadd_31_a_sel <= 2'd3; fadd_31_b_sel <= 3'd3; fadd_31_op <= 2'd1; end  // n446
-      3'd5: begin fadd_31_a_sel <= 2'd2; fadd_31_b_sel <= 3'd4; fadd_31_op <= 2'd0; end  // n110
-      3'd6: begin fadd_31_a_sel <= 2'd2; fadd_31_b_sel <= 3'd5; fadd_31_op <= 2'd0; end  // n247
-      3'd7: begin fadd_31_a_sel <= 2'd2; fadd_31_b_sel <= 3'd4; fadd_31_op <= 2'd0; end  // n480
+      3'd0: begin fadd_31_a_sel_d = 2'd0; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n109
+      3'd1: begin fadd_31_a_sel_d = 2'd1; fadd_31_b_sel_d = 3'd1; fadd_31_op_d = 2'd0; end  // n245
+      3'd2: begin fadd_31_a_sel_d = 2'd0; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd0; end  // n478
+      3'd3: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 3'd3; fadd_31_op_d = 2'd1; end  // n249
+      3'd4: begin fadd_31_a_sel_d = 2'd3; fadd_31_b_sel_d = 3'd3; fadd_31_op_d = 2'd1; end  // n446
+      3'd5: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 3'd4; fadd_31_op_d = 2'd0; end  // n110
+      3'd6: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 3'd5; fadd_31_op_d = 2'd0; end  // n247
+      3'd7: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 3'd4; fadd_31_op_d = 2'd0; end  // n480
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_31_control (
+    .clk (clk),
+    .d   ({fadd_31_a_sel_d, fadd_31_b_sel_d, fadd_31_op_d}),
+    .q   ({fadd_31_a_sel, fadd_31_b_sel, fadd_31_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_31_a_mux (
     .sel (fadd_31_a_sel),
@@ -3782,18 +4175,24 @@ module euler_datapath
   );
 
   // fadd_32
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_32_a_sel <= 2'd0; fadd_32_b_sel <= 2'd0; fadd_32_op <= 2'd0; end  // n37
-      3'd1: begin fadd_32_a_sel <= 2'd0; fadd_32_b_sel <= 2'd0; fadd_32_op <= 2'd0; end  // n222
-      3'd2: begin fadd_32_a_sel <= 2'd1; fadd_32_b_sel <= 2'd1; fadd_32_op <= 2'd0; end  // n82
-      3'd3: begin fadd_32_a_sel <= 2'd1; fadd_32_b_sel <= 2'd1; fadd_32_op <= 2'd0; end  // n267
-      3'd4: begin fadd_32_a_sel <= 2'd1; fadd_32_b_sel <= 2'd1; fadd_32_op <= 2'd0; end  // n452
-      3'd5: begin fadd_32_a_sel <= 2'd2; fadd_32_b_sel <= 2'd2; fadd_32_op <= 2'd1; end  // n174
-      3'd6: begin fadd_32_a_sel <= 2'd3; fadd_32_b_sel <= 2'd3; fadd_32_op <= 2'd1; end  // n550
-      3'd7: begin fadd_32_a_sel <= 2'd0; fadd_32_b_sel <= 2'd0; fadd_32_op <= 2'd0; end  // idle
+      3'd0: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n37
+      3'd1: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n222
+      3'd2: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n82
+      3'd3: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n267
+      3'd4: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n452
+      3'd5: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd1; end  // n174
+      3'd6: begin fadd_32_a_sel_d = 2'd3; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd1; end  // n550
+      3'd7: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_32_control (
+    .clk (clk),
+    .d   ({fadd_32_a_sel_d, fadd_32_b_sel_d, fadd_32_op_d}),
+    .q   ({fadd_32_a_sel, fadd_32_b_sel, fadd_32_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_32_a_mux (
     .sel (fadd_32_a_sel),
@@ -3836,18 +4235,24 @@ module euler_datapath
   );
 
   // fadd_33
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_33_a_sel <= 2'd0; fadd_33_b_sel <= 2'd0; fadd_33_op <= 2'd0; end  // n304
-      3'd1: begin fadd_33_a_sel <= 2'd1; fadd_33_b_sel <= 2'd0; fadd_33_op <= 2'd0; end  // n393
-      3'd2: begin fadd_33_a_sel <= 2'd2; fadd_33_b_sel <= 2'd1; fadd_33_op <= 2'd1; end  // n16
-      3'd3: begin fadd_33_a_sel <= 2'd2; fadd_33_b_sel <= 2'd1; fadd_33_op <= 2'd1; end  // n201
-      3'd4: begin fadd_33_a_sel <= 2'd2; fadd_33_b_sel <= 2'd1; fadd_33_op <= 2'd1; end  // n386
-      3'd5: begin fadd_33_a_sel <= 2'd2; fadd_33_b_sel <= 2'd2; fadd_33_op <= 2'd0; end  // n74
-      3'd6: begin fadd_33_a_sel <= 2'd3; fadd_33_b_sel <= 2'd2; fadd_33_op <= 2'd0; end  // n259
-      3'd7: begin fadd_33_a_sel <= 2'd3; fadd_33_b_sel <= 2'd2; fadd_33_op <= 2'd0; end  // n444
+      3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd0; fadd_33_op_d = 2'd0; end  // n304
+      3'd1: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 2'd0; fadd_33_op_d = 2'd0; end  // n393
+      3'd2: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd1; end  // n16
+      3'd3: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd1; end  // n201
+      3'd4: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd1; end  // n386
+      3'd5: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd0; end  // n74
+      3'd6: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd0; end  // n259
+      3'd7: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd0; end  // n444
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_33_control (
+    .clk (clk),
+    .d   ({fadd_33_a_sel_d, fadd_33_b_sel_d, fadd_33_op_d}),
+    .q   ({fadd_33_a_sel, fadd_33_b_sel, fadd_33_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_a_mux (
     .sel (fadd_33_a_sel),
@@ -3889,18 +4294,24 @@ module euler_datapath
   );
 
   // fadd_34
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_34_a_sel <= 2'd0; fadd_34_b_sel <= 2'd0; fadd_34_op <= 2'd0; end  // n220
-      3'd1: begin fadd_34_a_sel <= 2'd1; fadd_34_b_sel <= 2'd1; fadd_34_op <= 2'd0; end  // n23
-      3'd2: begin fadd_34_a_sel <= 2'd2; fadd_34_b_sel <= 2'd1; fadd_34_op <= 2'd1; end  // n40
-      3'd3: begin fadd_34_a_sel <= 2'd2; fadd_34_b_sel <= 2'd1; fadd_34_op <= 2'd1; end  // n225
-      3'd4: begin fadd_34_a_sel <= 2'd2; fadd_34_b_sel <= 2'd1; fadd_34_op <= 2'd1; end  // n410
-      3'd5: begin fadd_34_a_sel <= 2'd3; fadd_34_b_sel <= 2'd2; fadd_34_op <= 2'd0; end  // n116
-      3'd6: begin fadd_34_a_sel <= 2'd3; fadd_34_b_sel <= 2'd2; fadd_34_op <= 2'd0; end  // n301
-      3'd7: begin fadd_34_a_sel <= 2'd3; fadd_34_b_sel <= 2'd2; fadd_34_op <= 2'd0; end  // n486
+      3'd0: begin fadd_34_a_sel_d = 2'd0; fadd_34_b_sel_d = 2'd0; fadd_34_op_d = 2'd0; end  // n220
+      3'd1: begin fadd_34_a_sel_d = 2'd1; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd0; end  // n23
+      3'd2: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd1; end  // n40
+      3'd3: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd1; end  // n225
+      3'd4: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd1; end  // n410
+      3'd5: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd0; end  // n116
+      3'd6: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd0; end  // n301
+      3'd7: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd0; end  // n486
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_34_control (
+    .clk (clk),
+    .d   ({fadd_34_a_sel_d, fadd_34_b_sel_d, fadd_34_op_d}),
+    .q   ({fadd_34_a_sel, fadd_34_b_sel, fadd_34_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_34_a_mux (
     .sel (fadd_34_a_sel),
@@ -3942,18 +4353,24 @@ module euler_datapath
   );
 
   // fadd_35
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_35_a_sel <= 3'd0; fadd_35_b_sel <= 3'd0; fadd_35_op <= 2'd3; end  // n501
-      3'd1: begin fadd_35_a_sel <= 3'd1; fadd_35_b_sel <= 3'd1; fadd_35_op <= 2'd0; end  // n127
-      3'd2: begin fadd_35_a_sel <= 3'd2; fadd_35_b_sel <= 3'd2; fadd_35_op <= 2'd1; end  // n100
-      3'd3: begin fadd_35_a_sel <= 3'd3; fadd_35_b_sel <= 3'd3; fadd_35_op <= 2'd0; end  // n358
-      3'd4: begin fadd_35_a_sel <= 3'd4; fadd_35_b_sel <= 3'd3; fadd_35_op <= 2'd1; end  // n361
-      3'd5: begin fadd_35_a_sel <= 3'd5; fadd_35_b_sel <= 3'd4; fadd_35_op <= 2'd1; end  // n558
-      3'd6: begin fadd_35_a_sel <= 3'd6; fadd_35_b_sel <= 3'd5; fadd_35_op <= 2'd1; end  // n574
-      3'd7: begin fadd_35_a_sel <= 3'd7; fadd_35_b_sel <= 3'd6; fadd_35_op <= 2'd1; end  // n630
+      3'd0: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 3'd0; fadd_35_op_d = 2'd3; end  // n501
+      3'd1: begin fadd_35_a_sel_d = 3'd1; fadd_35_b_sel_d = 3'd1; fadd_35_op_d = 2'd0; end  // n127
+      3'd2: begin fadd_35_a_sel_d = 3'd2; fadd_35_b_sel_d = 3'd2; fadd_35_op_d = 2'd1; end  // n100
+      3'd3: begin fadd_35_a_sel_d = 3'd3; fadd_35_b_sel_d = 3'd3; fadd_35_op_d = 2'd0; end  // n358
+      3'd4: begin fadd_35_a_sel_d = 3'd4; fadd_35_b_sel_d = 3'd3; fadd_35_op_d = 2'd1; end  // n361
+      3'd5: begin fadd_35_a_sel_d = 3'd5; fadd_35_b_sel_d = 3'd4; fadd_35_op_d = 2'd1; end  // n558
+      3'd6: begin fadd_35_a_sel_d = 3'd6; fadd_35_b_sel_d = 3'd5; fadd_35_op_d = 2'd1; end  // n574
+      3'd7: begin fadd_35_a_sel_d = 3'd7; fadd_35_b_sel_d = 3'd6; fadd_35_op_d = 2'd1; end  // n630
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_35_control (
+    .clk (clk),
+    .d   ({fadd_35_a_sel_d, fadd_35_b_sel_d, fadd_35_op_d}),
+    .q   ({fadd_35_a_sel, fadd_35_b_sel, fadd_35_op})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_35_a_mux (
     .sel (fadd_35_a_sel),
@@ -4003,18 +4420,24 @@ module euler_datapath
   );
 
   // fadd_36
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_36_a_sel <= 2'd0; fadd_36_b_sel <= 2'd0; fadd_36_op <= 2'd0; end  // n441
-      3'd1: begin fadd_36_a_sel <= 2'd0; fadd_36_b_sel <= 2'd1; fadd_36_op <= 2'd0; end  // n477
-      3'd2: begin fadd_36_a_sel <= 2'd1; fadd_36_b_sel <= 2'd2; fadd_36_op <= 2'd1; end  // n52
-      3'd3: begin fadd_36_a_sel <= 2'd2; fadd_36_b_sel <= 2'd2; fadd_36_op <= 2'd1; end  // n237
-      3'd4: begin fadd_36_a_sel <= 2'd2; fadd_36_b_sel <= 2'd2; fadd_36_op <= 2'd1; end  // n422
-      3'd5: begin fadd_36_a_sel <= 2'd3; fadd_36_b_sel <= 2'd3; fadd_36_op <= 2'd0; end  // n80
-      3'd6: begin fadd_36_a_sel <= 2'd3; fadd_36_b_sel <= 2'd3; fadd_36_op <= 2'd0; end  // n265
-      3'd7: begin fadd_36_a_sel <= 2'd3; fadd_36_b_sel <= 2'd3; fadd_36_op <= 2'd0; end  // n450
+      3'd0: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 2'd0; fadd_36_op_d = 2'd0; end  // n441
+      3'd1: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 2'd1; fadd_36_op_d = 2'd0; end  // n477
+      3'd2: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n52
+      3'd3: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n237
+      3'd4: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n422
+      3'd5: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n80
+      3'd6: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n265
+      3'd7: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n450
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_36_control (
+    .clk (clk),
+    .d   ({fadd_36_a_sel_d, fadd_36_b_sel_d, fadd_36_op_d}),
+    .q   ({fadd_36_a_sel, fadd_36_b_sel, fadd_36_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_36_a_mux (
     .sel (fadd_36_a_sel),
@@ -4057,18 +4480,24 @@ module euler_datapath
   );
 
   // fadd_37
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_37_a_sel <= 2'd0; fadd_37_b_sel <= 2'd0; fadd_37_op <= 2'd0; end  // n25
-      3'd1: begin fadd_37_a_sel <= 2'd0; fadd_37_b_sel <= 2'd0; fadd_37_op <= 2'd0; end  // n210
-      3'd2: begin fadd_37_a_sel <= 2'd1; fadd_37_b_sel <= 2'd1; fadd_37_op <= 2'd0; end  // n94
-      3'd3: begin fadd_37_a_sel <= 2'd1; fadd_37_b_sel <= 2'd2; fadd_37_op <= 2'd0; end  // n279
-      3'd4: begin fadd_37_a_sel <= 2'd0; fadd_37_b_sel <= 2'd0; fadd_37_op <= 2'd0; end  // idle
-      3'd5: begin fadd_37_a_sel <= 2'd1; fadd_37_b_sel <= 2'd3; fadd_37_op <= 2'd0; end  // n98
-      3'd6: begin fadd_37_a_sel <= 2'd1; fadd_37_b_sel <= 2'd3; fadd_37_op <= 2'd0; end  // n283
-      3'd7: begin fadd_37_a_sel <= 2'd2; fadd_37_b_sel <= 2'd3; fadd_37_op <= 2'd0; end  // n468
+      3'd0: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // n25
+      3'd1: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // n210
+      3'd2: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd1; fadd_37_op_d = 2'd0; end  // n94
+      3'd3: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd2; fadd_37_op_d = 2'd0; end  // n279
+      3'd4: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n98
+      3'd6: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n283
+      3'd7: begin fadd_37_a_sel_d = 2'd2; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n468
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_37_control (
+    .clk (clk),
+    .d   ({fadd_37_a_sel_d, fadd_37_b_sel_d, fadd_37_op_d}),
+    .q   ({fadd_37_a_sel, fadd_37_b_sel, fadd_37_op})
+  );
 
   tech_mux #(.N(3), .WIDTH(26)) u_fadd_37_a_mux (
     .sel (fadd_37_a_sel),
@@ -4110,18 +4539,24 @@ module euler_datapath
   );
 
   // fadd_38
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_38_a_sel <= 3'd0; fadd_38_b_sel <= 2'd0; fadd_38_op <= 2'd0; end  // n256
-      3'd1: begin fadd_38_a_sel <= 3'd1; fadd_38_b_sel <= 2'd1; fadd_38_op <= 2'd0; end  // n599
-      3'd2: begin fadd_38_a_sel <= 3'd1; fadd_38_b_sel <= 2'd1; fadd_38_op <= 2'd0; end  // n133
-      3'd3: begin fadd_38_a_sel <= 3'd2; fadd_38_b_sel <= 2'd1; fadd_38_op <= 2'd0; end  // n535
-      3'd4: begin fadd_38_a_sel <= 3'd3; fadd_38_b_sel <= 2'd0; fadd_38_op <= 2'd0; end  // n47
-      3'd5: begin fadd_38_a_sel <= 3'd4; fadd_38_b_sel <= 2'd2; fadd_38_op <= 2'd0; end  // n62
-      3'd6: begin fadd_38_a_sel <= 3'd4; fadd_38_b_sel <= 2'd2; fadd_38_op <= 2'd0; end  // n295
-      3'd7: begin fadd_38_a_sel <= 3'd5; fadd_38_b_sel <= 2'd3; fadd_38_op <= 2'd1; end  // n609
+      3'd0: begin fadd_38_a_sel_d = 3'd0; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n256
+      3'd1: begin fadd_38_a_sel_d = 3'd1; fadd_38_b_sel_d = 2'd1; fadd_38_op_d = 2'd0; end  // n599
+      3'd2: begin fadd_38_a_sel_d = 3'd1; fadd_38_b_sel_d = 2'd1; fadd_38_op_d = 2'd0; end  // n133
+      3'd3: begin fadd_38_a_sel_d = 3'd2; fadd_38_b_sel_d = 2'd1; fadd_38_op_d = 2'd0; end  // n535
+      3'd4: begin fadd_38_a_sel_d = 3'd3; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n47
+      3'd5: begin fadd_38_a_sel_d = 3'd4; fadd_38_b_sel_d = 2'd2; fadd_38_op_d = 2'd0; end  // n62
+      3'd6: begin fadd_38_a_sel_d = 3'd4; fadd_38_b_sel_d = 2'd2; fadd_38_op_d = 2'd0; end  // n295
+      3'd7: begin fadd_38_a_sel_d = 3'd5; fadd_38_b_sel_d = 2'd3; fadd_38_op_d = 2'd1; end  // n609
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_38_control (
+    .clk (clk),
+    .d   ({fadd_38_a_sel_d, fadd_38_b_sel_d, fadd_38_op_d}),
+    .q   ({fadd_38_a_sel, fadd_38_b_sel, fadd_38_op})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_38_a_mux (
     .sel (fadd_38_a_sel),
@@ -4166,18 +4601,24 @@ module euler_datapath
   );
 
   // fadd_39
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_39_a_sel <= 3'd0; fadd_39_b_sel <= 3'd0; fadd_39_op <= 2'd0; end  // n12
-      3'd1: begin fadd_39_a_sel <= 3'd1; fadd_39_b_sel <= 3'd1; fadd_39_op <= 2'd0; end  // n155
-      3'd2: begin fadd_39_a_sel <= 3'd0; fadd_39_b_sel <= 3'd0; fadd_39_op <= 2'd0; end  // n383
-      3'd3: begin fadd_39_a_sel <= 3'd2; fadd_39_b_sel <= 3'd2; fadd_39_op <= 2'd0; end  // n513
-      3'd4: begin fadd_39_a_sel <= 3'd2; fadd_39_b_sel <= 3'd3; fadd_39_op <= 2'd0; end  // n496
-      3'd5: begin fadd_39_a_sel <= 3'd1; fadd_39_b_sel <= 3'd1; fadd_39_op <= 2'd1; end  // n162
-      3'd6: begin fadd_39_a_sel <= 3'd3; fadd_39_b_sel <= 3'd4; fadd_39_op <= 2'd1; end  // n531
-      3'd7: begin fadd_39_a_sel <= 3'd4; fadd_39_b_sel <= 3'd5; fadd_39_op <= 2'd0; end  // n589
+      3'd0: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd0; fadd_39_op_d = 2'd0; end  // n12
+      3'd1: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n155
+      3'd2: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd0; fadd_39_op_d = 2'd0; end  // n383
+      3'd3: begin fadd_39_a_sel_d = 3'd2; fadd_39_b_sel_d = 3'd2; fadd_39_op_d = 2'd0; end  // n513
+      3'd4: begin fadd_39_a_sel_d = 3'd2; fadd_39_b_sel_d = 3'd3; fadd_39_op_d = 2'd0; end  // n496
+      3'd5: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd1; end  // n162
+      3'd6: begin fadd_39_a_sel_d = 3'd3; fadd_39_b_sel_d = 3'd4; fadd_39_op_d = 2'd1; end  // n531
+      3'd7: begin fadd_39_a_sel_d = 3'd4; fadd_39_b_sel_d = 3'd5; fadd_39_op_d = 2'd0; end  // n589
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(8)) u_fadd_39_control (
+    .clk (clk),
+    .d   ({fadd_39_a_sel_d, fadd_39_b_sel_d, fadd_39_op_d}),
+    .q   ({fadd_39_a_sel, fadd_39_b_sel, fadd_39_op})
+  );
 
   tech_mux #(.N(5), .WIDTH(26)) u_fadd_39_a_mux (
     .sel (fadd_39_a_sel),
@@ -4223,18 +4664,24 @@ module euler_datapath
   );
 
   // fadd_40
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_40_a_sel <= 2'd0; fadd_40_b_sel <= 2'd0; fadd_40_op <= 2'd0; end  // n540
-      3'd1: begin fadd_40_a_sel <= 2'd1; fadd_40_b_sel <= 2'd1; fadd_40_op <= 2'd3; end  // n131
-      3'd2: begin fadd_40_a_sel <= 2'd2; fadd_40_b_sel <= 2'd2; fadd_40_op <= 2'd1; end  // n4
-      3'd3: begin fadd_40_a_sel <= 2'd2; fadd_40_b_sel <= 2'd2; fadd_40_op <= 2'd1; end  // n189
-      3'd4: begin fadd_40_a_sel <= 2'd2; fadd_40_b_sel <= 2'd2; fadd_40_op <= 2'd1; end  // n374
-      3'd5: begin fadd_40_a_sel <= 2'd3; fadd_40_b_sel <= 2'd3; fadd_40_op <= 2'd0; end  // n104
-      3'd6: begin fadd_40_a_sel <= 2'd3; fadd_40_b_sel <= 2'd3; fadd_40_op <= 2'd0; end  // n289
-      3'd7: begin fadd_40_a_sel <= 2'd3; fadd_40_b_sel <= 2'd3; fadd_40_op <= 2'd0; end  // n474
+      3'd0: begin fadd_40_a_sel_d = 2'd0; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n540
+      3'd1: begin fadd_40_a_sel_d = 2'd1; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd3; end  // n131
+      3'd2: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd1; end  // n4
+      3'd3: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd1; end  // n189
+      3'd4: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd1; end  // n374
+      3'd5: begin fadd_40_a_sel_d = 2'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n104
+      3'd6: begin fadd_40_a_sel_d = 2'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n289
+      3'd7: begin fadd_40_a_sel_d = 2'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n474
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fadd_40_control (
+    .clk (clk),
+    .d   ({fadd_40_a_sel_d, fadd_40_b_sel_d, fadd_40_op_d}),
+    .q   ({fadd_40_a_sel, fadd_40_b_sel, fadd_40_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_40_a_mux (
     .sel (fadd_40_a_sel),
@@ -4277,18 +4724,24 @@ module euler_datapath
   );
 
   // fadd_41
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fadd_41_a_sel <= 2'd0; fadd_41_b_sel <= 3'd0; fadd_41_op <= 2'd0; end  // n48
-      3'd1: begin fadd_41_a_sel <= 2'd1; fadd_41_b_sel <= 3'd1; fadd_41_op <= 2'd0; end  // n270
-      3'd2: begin fadd_41_a_sel <= 2'd0; fadd_41_b_sel <= 3'd0; fadd_41_op <= 2'd0; end  // n419
-      3'd3: begin fadd_41_a_sel <= 2'd2; fadd_41_b_sel <= 3'd2; fadd_41_op <= 2'd0; end  // n336
-      3'd4: begin fadd_41_a_sel <= 2'd2; fadd_41_b_sel <= 3'd3; fadd_41_op <= 2'd0; end  // n71
-      3'd5: begin fadd_41_a_sel <= 2'd3; fadd_41_b_sel <= 3'd4; fadd_41_op <= 2'd0; end  // n68
-      3'd6: begin fadd_41_a_sel <= 2'd3; fadd_41_b_sel <= 3'd4; fadd_41_op <= 2'd0; end  // n253
-      3'd7: begin fadd_41_a_sel <= 2'd3; fadd_41_b_sel <= 3'd4; fadd_41_op <= 2'd0; end  // n438
+      3'd0: begin fadd_41_a_sel_d = 2'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n48
+      3'd1: begin fadd_41_a_sel_d = 2'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n270
+      3'd2: begin fadd_41_a_sel_d = 2'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n419
+      3'd3: begin fadd_41_a_sel_d = 2'd2; fadd_41_b_sel_d = 3'd2; fadd_41_op_d = 2'd0; end  // n336
+      3'd4: begin fadd_41_a_sel_d = 2'd2; fadd_41_b_sel_d = 3'd3; fadd_41_op_d = 2'd0; end  // n71
+      3'd5: begin fadd_41_a_sel_d = 2'd3; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n68
+      3'd6: begin fadd_41_a_sel_d = 2'd3; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n253
+      3'd7: begin fadd_41_a_sel_d = 2'd3; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n438
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_41_control (
+    .clk (clk),
+    .d   ({fadd_41_a_sel_d, fadd_41_b_sel_d, fadd_41_op_d}),
+    .q   ({fadd_41_a_sel, fadd_41_b_sel, fadd_41_op})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_41_a_mux (
     .sel (fadd_41_a_sel),
@@ -4332,18 +4785,24 @@ module euler_datapath
   );
 
   // fmul_00
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_00_a_sel <= 3'd0; fmul_00_b_sel <= 2'd0; end  // n7
-      3'd1: begin fmul_00_a_sel <= 3'd0; fmul_00_b_sel <= 2'd0; end  // n192
-      3'd2: begin fmul_00_a_sel <= 3'd1; fmul_00_b_sel <= 2'd0; end  // n377
-      3'd3: begin fmul_00_a_sel <= 3'd2; fmul_00_b_sel <= 2'd1; end  // n274
-      3'd4: begin fmul_00_a_sel <= 3'd2; fmul_00_b_sel <= 2'd1; end  // n459
-      3'd5: begin fmul_00_a_sel <= 3'd3; fmul_00_b_sel <= 2'd2; end  // n172
-      3'd6: begin fmul_00_a_sel <= 3'd4; fmul_00_b_sel <= 2'd3; end  // n502
-      3'd7: begin fmul_00_a_sel <= 3'd5; fmul_00_b_sel <= 2'd1; end  // n89
+      3'd0: begin fmul_00_a_sel_d = 3'd0; fmul_00_b_sel_d = 2'd0; end  // n7
+      3'd1: begin fmul_00_a_sel_d = 3'd0; fmul_00_b_sel_d = 2'd0; end  // n192
+      3'd2: begin fmul_00_a_sel_d = 3'd1; fmul_00_b_sel_d = 2'd0; end  // n377
+      3'd3: begin fmul_00_a_sel_d = 3'd2; fmul_00_b_sel_d = 2'd1; end  // n274
+      3'd4: begin fmul_00_a_sel_d = 3'd2; fmul_00_b_sel_d = 2'd1; end  // n459
+      3'd5: begin fmul_00_a_sel_d = 3'd3; fmul_00_b_sel_d = 2'd2; end  // n172
+      3'd6: begin fmul_00_a_sel_d = 3'd4; fmul_00_b_sel_d = 2'd3; end  // n502
+      3'd7: begin fmul_00_a_sel_d = 3'd5; fmul_00_b_sel_d = 2'd1; end  // n89
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_00_control (
+    .clk (clk),
+    .d   ({fmul_00_a_sel_d, fmul_00_b_sel_d}),
+    .q   ({fmul_00_a_sel, fmul_00_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_00_a_mux (
     .sel (fmul_00_a_sel),
@@ -4386,18 +4845,24 @@ module euler_datapath
   );
 
   // fmul_01
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_01_a_sel <= 3'd0; fmul_01_b_sel <= 3'd0; end  // n54
-      3'd1: begin fmul_01_a_sel <= 3'd0; fmul_01_b_sel <= 3'd1; end  // n239
-      3'd2: begin fmul_01_a_sel <= 3'd1; fmul_01_b_sel <= 3'd2; end  // n424
-      3'd3: begin fmul_01_a_sel <= 3'd2; fmul_01_b_sel <= 3'd3; end  // n627
-      3'd4: begin fmul_01_a_sel <= 3'd3; fmul_01_b_sel <= 3'd4; end  // n134
-      3'd5: begin fmul_01_a_sel <= 3'd4; fmul_01_b_sel <= 3'd5; end  // n369
-      3'd6: begin fmul_01_a_sel <= 3'd5; fmul_01_b_sel <= 3'd5; end  // n351
-      3'd7: begin fmul_01_a_sel <= 3'd6; fmul_01_b_sel <= 3'd6; end  // n579
+      3'd0: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n54
+      3'd1: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd1; end  // n239
+      3'd2: begin fmul_01_a_sel_d = 3'd1; fmul_01_b_sel_d = 3'd2; end  // n424
+      3'd3: begin fmul_01_a_sel_d = 3'd2; fmul_01_b_sel_d = 3'd3; end  // n627
+      3'd4: begin fmul_01_a_sel_d = 3'd3; fmul_01_b_sel_d = 3'd4; end  // n134
+      3'd5: begin fmul_01_a_sel_d = 3'd4; fmul_01_b_sel_d = 3'd5; end  // n369
+      3'd6: begin fmul_01_a_sel_d = 3'd5; fmul_01_b_sel_d = 3'd5; end  // n351
+      3'd7: begin fmul_01_a_sel_d = 3'd6; fmul_01_b_sel_d = 3'd6; end  // n579
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_01_control (
+    .clk (clk),
+    .d   ({fmul_01_a_sel_d, fmul_01_b_sel_d}),
+    .q   ({fmul_01_a_sel, fmul_01_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_01_a_mux (
     .sel (fmul_01_a_sel),
@@ -4444,18 +4909,24 @@ module euler_datapath
   );
 
   // fmul_02
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_02_a_sel <= 3'd0; fmul_02_b_sel <= 2'd0; end  // n43
-      3'd1: begin fmul_02_a_sel <= 3'd0; fmul_02_b_sel <= 2'd0; end  // n228
-      3'd2: begin fmul_02_a_sel <= 3'd1; fmul_02_b_sel <= 2'd0; end  // n413
-      3'd3: begin fmul_02_a_sel <= 3'd2; fmul_02_b_sel <= 2'd0; end  // n628
-      3'd4: begin fmul_02_a_sel <= 3'd3; fmul_02_b_sel <= 2'd1; end  // n521
-      3'd5: begin fmul_02_a_sel <= 3'd4; fmul_02_b_sel <= 2'd1; end  // n509
-      3'd6: begin fmul_02_a_sel <= 3'd5; fmul_02_b_sel <= 2'd2; end  // n152
-      3'd7: begin fmul_02_a_sel <= 3'd6; fmul_02_b_sel <= 2'd3; end  // n113
+      3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n43
+      3'd1: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n228
+      3'd2: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd0; end  // n413
+      3'd3: begin fmul_02_a_sel_d = 3'd2; fmul_02_b_sel_d = 2'd0; end  // n628
+      3'd4: begin fmul_02_a_sel_d = 3'd3; fmul_02_b_sel_d = 2'd1; end  // n521
+      3'd5: begin fmul_02_a_sel_d = 3'd4; fmul_02_b_sel_d = 2'd1; end  // n509
+      3'd6: begin fmul_02_a_sel_d = 3'd5; fmul_02_b_sel_d = 2'd2; end  // n152
+      3'd7: begin fmul_02_a_sel_d = 3'd6; fmul_02_b_sel_d = 2'd3; end  // n113
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_02_control (
+    .clk (clk),
+    .d   ({fmul_02_a_sel_d, fmul_02_b_sel_d}),
+    .q   ({fmul_02_a_sel, fmul_02_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_02_a_mux (
     .sel (fmul_02_a_sel),
@@ -4499,18 +4970,24 @@ module euler_datapath
   );
 
   // fmul_03
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_03_a_sel <= 3'd0; fmul_03_b_sel <= 3'd0; end  // n79
-      3'd1: begin fmul_03_a_sel <= 3'd0; fmul_03_b_sel <= 3'd1; end  // n264
-      3'd2: begin fmul_03_a_sel <= 3'd1; fmul_03_b_sel <= 3'd2; end  // n449
-      3'd3: begin fmul_03_a_sel <= 3'd2; fmul_03_b_sel <= 3'd3; end  // n632
-      3'd4: begin fmul_03_a_sel <= 3'd3; fmul_03_b_sel <= 3'd4; end  // n342
-      3'd5: begin fmul_03_a_sel <= 3'd4; fmul_03_b_sel <= 3'd3; end  // n612
-      3'd6: begin fmul_03_a_sel <= 3'd5; fmul_03_b_sel <= 3'd5; end  // n160
-      3'd7: begin fmul_03_a_sel <= 3'd6; fmul_03_b_sel <= 3'd6; end  // n634
+      3'd0: begin fmul_03_a_sel_d = 3'd0; fmul_03_b_sel_d = 3'd0; end  // n79
+      3'd1: begin fmul_03_a_sel_d = 3'd0; fmul_03_b_sel_d = 3'd1; end  // n264
+      3'd2: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd2; end  // n449
+      3'd3: begin fmul_03_a_sel_d = 3'd2; fmul_03_b_sel_d = 3'd3; end  // n632
+      3'd4: begin fmul_03_a_sel_d = 3'd3; fmul_03_b_sel_d = 3'd4; end  // n342
+      3'd5: begin fmul_03_a_sel_d = 3'd4; fmul_03_b_sel_d = 3'd3; end  // n612
+      3'd6: begin fmul_03_a_sel_d = 3'd5; fmul_03_b_sel_d = 3'd5; end  // n160
+      3'd7: begin fmul_03_a_sel_d = 3'd6; fmul_03_b_sel_d = 3'd6; end  // n634
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_03_control (
+    .clk (clk),
+    .d   ({fmul_03_a_sel_d, fmul_03_b_sel_d}),
+    .q   ({fmul_03_a_sel, fmul_03_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_03_a_mux (
     .sel (fmul_03_a_sel),
@@ -4557,18 +5034,24 @@ module euler_datapath
   );
 
   // fmul_04
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_04_a_sel <= 2'd0; fmul_04_b_sel <= 3'd0; end  // n63
-      3'd1: begin fmul_04_a_sel <= 2'd0; fmul_04_b_sel <= 3'd1; end  // n284
-      3'd2: begin fmul_04_a_sel <= 2'd0; fmul_04_b_sel <= 3'd2; end  // n469
-      3'd3: begin fmul_04_a_sel <= 2'd1; fmul_04_b_sel <= 3'd3; end  // n298
-      3'd4: begin fmul_04_a_sel <= 2'd1; fmul_04_b_sel <= 3'd4; end  // n387
-      3'd5: begin fmul_04_a_sel <= 2'd2; fmul_04_b_sel <= 3'd5; end  // n499
-      3'd6: begin fmul_04_a_sel <= 2'd3; fmul_04_b_sel <= 3'd6; end  // n335
-      3'd7: begin fmul_04_a_sel <= 2'd1; fmul_04_b_sel <= 3'd7; end  // n65
+      3'd0: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 3'd0; end  // n63
+      3'd1: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 3'd1; end  // n284
+      3'd2: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 3'd2; end  // n469
+      3'd3: begin fmul_04_a_sel_d = 2'd1; fmul_04_b_sel_d = 3'd3; end  // n298
+      3'd4: begin fmul_04_a_sel_d = 2'd1; fmul_04_b_sel_d = 3'd4; end  // n387
+      3'd5: begin fmul_04_a_sel_d = 2'd2; fmul_04_b_sel_d = 3'd5; end  // n499
+      3'd6: begin fmul_04_a_sel_d = 2'd3; fmul_04_b_sel_d = 3'd6; end  // n335
+      3'd7: begin fmul_04_a_sel_d = 2'd1; fmul_04_b_sel_d = 3'd7; end  // n65
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_04_control (
+    .clk (clk),
+    .d   ({fmul_04_a_sel_d, fmul_04_b_sel_d}),
+    .q   ({fmul_04_a_sel, fmul_04_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_04_a_mux (
     .sel (fmul_04_a_sel),
@@ -4613,18 +5096,24 @@ module euler_datapath
   );
 
   // fmul_05
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_05_a_sel <= 3'd0; fmul_05_b_sel <= 2'd0; end  // n75
-      3'd1: begin fmul_05_a_sel <= 3'd1; fmul_05_b_sel <= 2'd0; end  // n260
-      3'd2: begin fmul_05_a_sel <= 3'd2; fmul_05_b_sel <= 2'd0; end  // n433
-      3'd3: begin fmul_05_a_sel <= 3'd3; fmul_05_b_sel <= 2'd1; end  // n375
-      3'd4: begin fmul_05_a_sel <= 3'd4; fmul_05_b_sel <= 2'd2; end  // n184
-      3'd5: begin fmul_05_a_sel <= 3'd5; fmul_05_b_sel <= 2'd2; end  // n178
-      3'd6: begin fmul_05_a_sel <= 3'd6; fmul_05_b_sel <= 2'd2; end  // n166
-      3'd7: begin fmul_05_a_sel <= 3'd7; fmul_05_b_sel <= 2'd3; end  // n624
+      3'd0: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 2'd0; end  // n75
+      3'd1: begin fmul_05_a_sel_d = 3'd1; fmul_05_b_sel_d = 2'd0; end  // n260
+      3'd2: begin fmul_05_a_sel_d = 3'd2; fmul_05_b_sel_d = 2'd0; end  // n433
+      3'd3: begin fmul_05_a_sel_d = 3'd3; fmul_05_b_sel_d = 2'd1; end  // n375
+      3'd4: begin fmul_05_a_sel_d = 3'd4; fmul_05_b_sel_d = 2'd2; end  // n184
+      3'd5: begin fmul_05_a_sel_d = 3'd5; fmul_05_b_sel_d = 2'd2; end  // n178
+      3'd6: begin fmul_05_a_sel_d = 3'd6; fmul_05_b_sel_d = 2'd2; end  // n166
+      3'd7: begin fmul_05_a_sel_d = 3'd7; fmul_05_b_sel_d = 2'd3; end  // n624
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_05_control (
+    .clk (clk),
+    .d   ({fmul_05_a_sel_d, fmul_05_b_sel_d}),
+    .q   ({fmul_05_a_sel, fmul_05_b_sel})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_05_a_mux (
     .sel (fmul_05_a_sel),
@@ -4669,18 +5158,24 @@ module euler_datapath
   );
 
   // fmul_06
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_06_a_sel <= 2'd0; fmul_06_b_sel <= 2'd0; end  // n19
-      3'd1: begin fmul_06_a_sel <= 2'd0; fmul_06_b_sel <= 2'd0; end  // n204
-      3'd2: begin fmul_06_a_sel <= 2'd1; fmul_06_b_sel <= 2'd0; end  // n389
-      3'd3: begin fmul_06_a_sel <= 2'd2; fmul_06_b_sel <= 2'd1; end  // n202
-      3'd4: begin fmul_06_a_sel <= 2'd2; fmul_06_b_sel <= 2'd2; end  // n286
-      3'd5: begin fmul_06_a_sel <= 2'd3; fmul_06_b_sel <= 2'd3; end  // n163
-      3'd6: begin fmul_06_a_sel <= 2'd3; fmul_06_b_sel <= 2'd3; end  // n532
-      3'd7: begin fmul_06_a_sel <= 2'd0; fmul_06_b_sel <= 2'd0; end  // idle
+      3'd0: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n19
+      3'd1: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n204
+      3'd2: begin fmul_06_a_sel_d = 2'd1; fmul_06_b_sel_d = 2'd0; end  // n389
+      3'd3: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd1; end  // n202
+      3'd4: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd2; end  // n286
+      3'd5: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 2'd3; end  // n163
+      3'd6: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 2'd3; end  // n532
+      3'd7: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(4)) u_fmul_06_control (
+    .clk (clk),
+    .d   ({fmul_06_a_sel_d, fmul_06_b_sel_d}),
+    .q   ({fmul_06_a_sel, fmul_06_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_a_mux (
     .sel (fmul_06_a_sel),
@@ -4721,18 +5216,24 @@ module euler_datapath
   );
 
   // fmul_07
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_07_a_sel <= 3'd0; fmul_07_b_sel <= 3'd0; end  // n9
-      3'd1: begin fmul_07_a_sel <= 3'd0; fmul_07_b_sel <= 3'd1; end  // n194
-      3'd2: begin fmul_07_a_sel <= 3'd1; fmul_07_b_sel <= 3'd2; end  // n391
-      3'd3: begin fmul_07_a_sel <= 3'd2; fmul_07_b_sel <= 3'd2; end  // n403
-      3'd4: begin fmul_07_a_sel <= 3'd3; fmul_07_b_sel <= 3'd3; end  // n585
-      3'd5: begin fmul_07_a_sel <= 3'd4; fmul_07_b_sel <= 3'd4; end  // n331
-      3'd6: begin fmul_07_a_sel <= 3'd4; fmul_07_b_sel <= 3'd5; end  // n516
-      3'd7: begin fmul_07_a_sel <= 3'd5; fmul_07_b_sel <= 3'd3; end  // n569
+      3'd0: begin fmul_07_a_sel_d = 3'd0; fmul_07_b_sel_d = 3'd0; end  // n9
+      3'd1: begin fmul_07_a_sel_d = 3'd0; fmul_07_b_sel_d = 3'd1; end  // n194
+      3'd2: begin fmul_07_a_sel_d = 3'd1; fmul_07_b_sel_d = 3'd2; end  // n391
+      3'd3: begin fmul_07_a_sel_d = 3'd2; fmul_07_b_sel_d = 3'd2; end  // n403
+      3'd4: begin fmul_07_a_sel_d = 3'd3; fmul_07_b_sel_d = 3'd3; end  // n585
+      3'd5: begin fmul_07_a_sel_d = 3'd4; fmul_07_b_sel_d = 3'd4; end  // n331
+      3'd6: begin fmul_07_a_sel_d = 3'd4; fmul_07_b_sel_d = 3'd5; end  // n516
+      3'd7: begin fmul_07_a_sel_d = 3'd5; fmul_07_b_sel_d = 3'd3; end  // n569
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_07_control (
+    .clk (clk),
+    .d   ({fmul_07_a_sel_d, fmul_07_b_sel_d}),
+    .q   ({fmul_07_a_sel, fmul_07_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_07_a_mux (
     .sel (fmul_07_a_sel),
@@ -4777,18 +5278,24 @@ module euler_datapath
   );
 
   // fmul_08
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_08_a_sel <= 3'd0; fmul_08_b_sel <= 3'd0; end  // n81
-      3'd1: begin fmul_08_a_sel <= 3'd0; fmul_08_b_sel <= 3'd1; end  // n266
-      3'd2: begin fmul_08_a_sel <= 3'd1; fmul_08_b_sel <= 3'd2; end  // n451
-      3'd3: begin fmul_08_a_sel <= 3'd2; fmul_08_b_sel <= 3'd2; end  // n475
-      3'd4: begin fmul_08_a_sel <= 3'd3; fmul_08_b_sel <= 3'd3; end  // n334
-      3'd5: begin fmul_08_a_sel <= 3'd4; fmul_08_b_sel <= 3'd4; end  // n338
-      3'd6: begin fmul_08_a_sel <= 3'd5; fmul_08_b_sel <= 3'd5; end  // n523
-      3'd7: begin fmul_08_a_sel <= 3'd6; fmul_08_b_sel <= 3'd6; end  // n623
+      3'd0: begin fmul_08_a_sel_d = 3'd0; fmul_08_b_sel_d = 3'd0; end  // n81
+      3'd1: begin fmul_08_a_sel_d = 3'd0; fmul_08_b_sel_d = 3'd1; end  // n266
+      3'd2: begin fmul_08_a_sel_d = 3'd1; fmul_08_b_sel_d = 3'd2; end  // n451
+      3'd3: begin fmul_08_a_sel_d = 3'd2; fmul_08_b_sel_d = 3'd2; end  // n475
+      3'd4: begin fmul_08_a_sel_d = 3'd3; fmul_08_b_sel_d = 3'd3; end  // n334
+      3'd5: begin fmul_08_a_sel_d = 3'd4; fmul_08_b_sel_d = 3'd4; end  // n338
+      3'd6: begin fmul_08_a_sel_d = 3'd5; fmul_08_b_sel_d = 3'd5; end  // n523
+      3'd7: begin fmul_08_a_sel_d = 3'd6; fmul_08_b_sel_d = 3'd6; end  // n623
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_08_control (
+    .clk (clk),
+    .d   ({fmul_08_a_sel_d, fmul_08_b_sel_d}),
+    .q   ({fmul_08_a_sel, fmul_08_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_08_a_mux (
     .sel (fmul_08_a_sel),
@@ -4835,18 +5342,24 @@ module euler_datapath
   );
 
   // fmul_09
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_09_a_sel <= 2'd0; fmul_09_b_sel <= 3'd0; end  // n30
-      3'd1: begin fmul_09_a_sel <= 2'd0; fmul_09_b_sel <= 3'd1; end  // n215
-      3'd2: begin fmul_09_a_sel <= 2'd1; fmul_09_b_sel <= 3'd2; end  // n400
-      3'd3: begin fmul_09_a_sel <= 2'd0; fmul_09_b_sel <= 3'd3; end  // n290
-      3'd4: begin fmul_09_a_sel <= 2'd2; fmul_09_b_sel <= 3'd4; end  // n149
-      3'd5: begin fmul_09_a_sel <= 2'd3; fmul_09_b_sel <= 3'd5; end  // n593
-      3'd6: begin fmul_09_a_sel <= 2'd3; fmul_09_b_sel <= 3'd6; end  // n122
-      3'd7: begin fmul_09_a_sel <= 2'd3; fmul_09_b_sel <= 3'd4; end  // n139
+      3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n30
+      3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd1; end  // n215
+      3'd2: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd2; end  // n400
+      3'd3: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd3; end  // n290
+      3'd4: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd4; end  // n149
+      3'd5: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd5; end  // n593
+      3'd6: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd6; end  // n122
+      3'd7: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd4; end  // n139
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_09_control (
+    .clk (clk),
+    .d   ({fmul_09_a_sel_d, fmul_09_b_sel_d}),
+    .q   ({fmul_09_a_sel, fmul_09_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_09_a_mux (
     .sel (fmul_09_a_sel),
@@ -4890,18 +5403,24 @@ module euler_datapath
   );
 
   // fmul_10
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_10_a_sel <= 2'd0; fmul_10_b_sel <= 3'd0; end  // n90
-      3'd1: begin fmul_10_a_sel <= 2'd0; fmul_10_b_sel <= 3'd0; end  // n275
-      3'd2: begin fmul_10_a_sel <= 2'd0; fmul_10_b_sel <= 3'd1; end  // n460
-      3'd3: begin fmul_10_a_sel <= 2'd1; fmul_10_b_sel <= 3'd2; end  // n483
-      3'd4: begin fmul_10_a_sel <= 2'd2; fmul_10_b_sel <= 3'd3; end  // n140
-      3'd5: begin fmul_10_a_sel <= 2'd3; fmul_10_b_sel <= 3'd4; end  // n165
-      3'd6: begin fmul_10_a_sel <= 2'd3; fmul_10_b_sel <= 3'd4; end  // n534
-      3'd7: begin fmul_10_a_sel <= 2'd1; fmul_10_b_sel <= 3'd5; end  // n5
+      3'd0: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd0; end  // n90
+      3'd1: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd0; end  // n275
+      3'd2: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd1; end  // n460
+      3'd3: begin fmul_10_a_sel_d = 2'd1; fmul_10_b_sel_d = 3'd2; end  // n483
+      3'd4: begin fmul_10_a_sel_d = 2'd2; fmul_10_b_sel_d = 3'd3; end  // n140
+      3'd5: begin fmul_10_a_sel_d = 2'd3; fmul_10_b_sel_d = 3'd4; end  // n165
+      3'd6: begin fmul_10_a_sel_d = 2'd3; fmul_10_b_sel_d = 3'd4; end  // n534
+      3'd7: begin fmul_10_a_sel_d = 2'd1; fmul_10_b_sel_d = 3'd5; end  // n5
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_10_control (
+    .clk (clk),
+    .d   ({fmul_10_a_sel_d, fmul_10_b_sel_d}),
+    .q   ({fmul_10_a_sel, fmul_10_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_10_a_mux (
     .sel (fmul_10_a_sel),
@@ -4944,18 +5463,24 @@ module euler_datapath
   );
 
   // fmul_11
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_11_a_sel <= 2'd0; fmul_11_b_sel <= 3'd0; end  // n66
-      3'd1: begin fmul_11_a_sel <= 2'd0; fmul_11_b_sel <= 3'd0; end  // n251
-      3'd2: begin fmul_11_a_sel <= 2'd0; fmul_11_b_sel <= 3'd1; end  // n436
-      3'd3: begin fmul_11_a_sel <= 2'd0; fmul_11_b_sel <= 3'd2; end  // n610
-      3'd4: begin fmul_11_a_sel <= 2'd1; fmul_11_b_sel <= 3'd3; end  // n504
-      3'd5: begin fmul_11_a_sel <= 2'd2; fmul_11_b_sel <= 3'd4; end  // n348
-      3'd6: begin fmul_11_a_sel <= 2'd1; fmul_11_b_sel <= 3'd5; end  // n492
-      3'd7: begin fmul_11_a_sel <= 2'd3; fmul_11_b_sel <= 3'd6; end  // n629
+      3'd0: begin fmul_11_a_sel_d = 2'd0; fmul_11_b_sel_d = 3'd0; end  // n66
+      3'd1: begin fmul_11_a_sel_d = 2'd0; fmul_11_b_sel_d = 3'd0; end  // n251
+      3'd2: begin fmul_11_a_sel_d = 2'd0; fmul_11_b_sel_d = 3'd1; end  // n436
+      3'd3: begin fmul_11_a_sel_d = 2'd0; fmul_11_b_sel_d = 3'd2; end  // n610
+      3'd4: begin fmul_11_a_sel_d = 2'd1; fmul_11_b_sel_d = 3'd3; end  // n504
+      3'd5: begin fmul_11_a_sel_d = 2'd2; fmul_11_b_sel_d = 3'd4; end  // n348
+      3'd6: begin fmul_11_a_sel_d = 2'd1; fmul_11_b_sel_d = 3'd5; end  // n492
+      3'd7: begin fmul_11_a_sel_d = 2'd3; fmul_11_b_sel_d = 3'd6; end  // n629
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_11_control (
+    .clk (clk),
+    .d   ({fmul_11_a_sel_d, fmul_11_b_sel_d}),
+    .q   ({fmul_11_a_sel, fmul_11_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_11_a_mux (
     .sel (fmul_11_a_sel),
@@ -4999,18 +5524,24 @@ module euler_datapath
   );
 
   // fmul_12
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_12_a_sel <= 3'd0; fmul_12_b_sel <= 3'd0; end  // n42
-      3'd1: begin fmul_12_a_sel <= 3'd0; fmul_12_b_sel <= 3'd1; end  // n227
-      3'd2: begin fmul_12_a_sel <= 3'd1; fmul_12_b_sel <= 3'd2; end  // n412
-      3'd3: begin fmul_12_a_sel <= 3'd2; fmul_12_b_sel <= 3'd3; end  // n598
-      3'd4: begin fmul_12_a_sel <= 3'd3; fmul_12_b_sel <= 3'd4; end  // n132
-      3'd5: begin fmul_12_a_sel <= 3'd4; fmul_12_b_sel <= 3'd5; end  // n146
-      3'd6: begin fmul_12_a_sel <= 3'd5; fmul_12_b_sel <= 3'd6; end  // n135
-      3'd7: begin fmul_12_a_sel <= 3'd6; fmul_12_b_sel <= 3'd7; end  // n619
+      3'd0: begin fmul_12_a_sel_d = 3'd0; fmul_12_b_sel_d = 3'd0; end  // n42
+      3'd1: begin fmul_12_a_sel_d = 3'd0; fmul_12_b_sel_d = 3'd1; end  // n227
+      3'd2: begin fmul_12_a_sel_d = 3'd1; fmul_12_b_sel_d = 3'd2; end  // n412
+      3'd3: begin fmul_12_a_sel_d = 3'd2; fmul_12_b_sel_d = 3'd3; end  // n598
+      3'd4: begin fmul_12_a_sel_d = 3'd3; fmul_12_b_sel_d = 3'd4; end  // n132
+      3'd5: begin fmul_12_a_sel_d = 3'd4; fmul_12_b_sel_d = 3'd5; end  // n146
+      3'd6: begin fmul_12_a_sel_d = 3'd5; fmul_12_b_sel_d = 3'd6; end  // n135
+      3'd7: begin fmul_12_a_sel_d = 3'd6; fmul_12_b_sel_d = 3'd7; end  // n619
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_12_control (
+    .clk (clk),
+    .d   ({fmul_12_a_sel_d, fmul_12_b_sel_d}),
+    .q   ({fmul_12_a_sel, fmul_12_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_12_a_mux (
     .sel (fmul_12_a_sel),
@@ -5058,18 +5589,24 @@ module euler_datapath
   );
 
   // fmul_13
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_13_a_sel <= 2'd0; fmul_13_b_sel <= 2'd0; end  // n39
-      3'd1: begin fmul_13_a_sel <= 2'd0; fmul_13_b_sel <= 2'd0; end  // n224
-      3'd2: begin fmul_13_a_sel <= 2'd0; fmul_13_b_sel <= 2'd0; end  // n409
-      3'd3: begin fmul_13_a_sel <= 2'd1; fmul_13_b_sel <= 2'd1; end  // n214
-      3'd4: begin fmul_13_a_sel <= 2'd1; fmul_13_b_sel <= 2'd1; end  // n399
-      3'd5: begin fmul_13_a_sel <= 2'd2; fmul_13_b_sel <= 2'd2; end  // n325
-      3'd6: begin fmul_13_a_sel <= 2'd3; fmul_13_b_sel <= 2'd3; end  // n600
-      3'd7: begin fmul_13_a_sel <= 2'd1; fmul_13_b_sel <= 2'd2; end  // n17
+      3'd0: begin fmul_13_a_sel_d = 2'd0; fmul_13_b_sel_d = 2'd0; end  // n39
+      3'd1: begin fmul_13_a_sel_d = 2'd0; fmul_13_b_sel_d = 2'd0; end  // n224
+      3'd2: begin fmul_13_a_sel_d = 2'd0; fmul_13_b_sel_d = 2'd0; end  // n409
+      3'd3: begin fmul_13_a_sel_d = 2'd1; fmul_13_b_sel_d = 2'd1; end  // n214
+      3'd4: begin fmul_13_a_sel_d = 2'd1; fmul_13_b_sel_d = 2'd1; end  // n399
+      3'd5: begin fmul_13_a_sel_d = 2'd2; fmul_13_b_sel_d = 2'd2; end  // n325
+      3'd6: begin fmul_13_a_sel_d = 2'd3; fmul_13_b_sel_d = 2'd3; end  // n600
+      3'd7: begin fmul_13_a_sel_d = 2'd1; fmul_13_b_sel_d = 2'd2; end  // n17
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(4)) u_fmul_13_control (
+    .clk (clk),
+    .d   ({fmul_13_a_sel_d, fmul_13_b_sel_d}),
+    .q   ({fmul_13_a_sel, fmul_13_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_13_a_mux (
     .sel (fmul_13_a_sel),
@@ -5110,18 +5647,24 @@ module euler_datapath
   );
 
   // fmul_14
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_14_a_sel <= 2'd0; fmul_14_b_sel <= 2'd0; end  // n51
-      3'd1: begin fmul_14_a_sel <= 2'd0; fmul_14_b_sel <= 2'd0; end  // n236
-      3'd2: begin fmul_14_a_sel <= 2'd0; fmul_14_b_sel <= 2'd0; end  // n421
-      3'd3: begin fmul_14_a_sel <= 2'd1; fmul_14_b_sel <= 2'd1; end  // n622
-      3'd4: begin fmul_14_a_sel <= 2'd2; fmul_14_b_sel <= 2'd2; end  // n183
-      3'd5: begin fmul_14_a_sel <= 2'd2; fmul_14_b_sel <= 2'd2; end  // n368
-      3'd6: begin fmul_14_a_sel <= 2'd2; fmul_14_b_sel <= 2'd3; end  // n171
-      3'd7: begin fmul_14_a_sel <= 2'd3; fmul_14_b_sel <= 2'd2; end  // n614
+      3'd0: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // n51
+      3'd1: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // n236
+      3'd2: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // n421
+      3'd3: begin fmul_14_a_sel_d = 2'd1; fmul_14_b_sel_d = 2'd1; end  // n622
+      3'd4: begin fmul_14_a_sel_d = 2'd2; fmul_14_b_sel_d = 2'd2; end  // n183
+      3'd5: begin fmul_14_a_sel_d = 2'd2; fmul_14_b_sel_d = 2'd2; end  // n368
+      3'd6: begin fmul_14_a_sel_d = 2'd2; fmul_14_b_sel_d = 2'd3; end  // n171
+      3'd7: begin fmul_14_a_sel_d = 2'd3; fmul_14_b_sel_d = 2'd2; end  // n614
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(4)) u_fmul_14_control (
+    .clk (clk),
+    .d   ({fmul_14_a_sel_d, fmul_14_b_sel_d}),
+    .q   ({fmul_14_a_sel, fmul_14_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_14_a_mux (
     .sel (fmul_14_a_sel),
@@ -5162,18 +5705,24 @@ module euler_datapath
   );
 
   // fmul_15
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_15_a_sel <= 3'd0; fmul_15_b_sel <= 2'd0; end  // n18
-      3'd1: begin fmul_15_a_sel <= 3'd1; fmul_15_b_sel <= 2'd0; end  // n203
-      3'd2: begin fmul_15_a_sel <= 3'd2; fmul_15_b_sel <= 2'd1; end  // n388
-      3'd3: begin fmul_15_a_sel <= 3'd3; fmul_15_b_sel <= 2'd0; end  // n105
-      3'd4: begin fmul_15_a_sel <= 3'd4; fmul_15_b_sel <= 2'd2; end  // n603
-      3'd5: begin fmul_15_a_sel <= 3'd5; fmul_15_b_sel <= 2'd3; end  // n169
-      3'd6: begin fmul_15_a_sel <= 3'd6; fmul_15_b_sel <= 2'd3; end  // n537
-      3'd7: begin fmul_15_a_sel <= 3'd7; fmul_15_b_sel <= 2'd2; end  // n592
+      3'd0: begin fmul_15_a_sel_d = 3'd0; fmul_15_b_sel_d = 2'd0; end  // n18
+      3'd1: begin fmul_15_a_sel_d = 3'd1; fmul_15_b_sel_d = 2'd0; end  // n203
+      3'd2: begin fmul_15_a_sel_d = 3'd2; fmul_15_b_sel_d = 2'd1; end  // n388
+      3'd3: begin fmul_15_a_sel_d = 3'd3; fmul_15_b_sel_d = 2'd0; end  // n105
+      3'd4: begin fmul_15_a_sel_d = 3'd4; fmul_15_b_sel_d = 2'd2; end  // n603
+      3'd5: begin fmul_15_a_sel_d = 3'd5; fmul_15_b_sel_d = 2'd3; end  // n169
+      3'd6: begin fmul_15_a_sel_d = 3'd6; fmul_15_b_sel_d = 2'd3; end  // n537
+      3'd7: begin fmul_15_a_sel_d = 3'd7; fmul_15_b_sel_d = 2'd2; end  // n592
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_15_control (
+    .clk (clk),
+    .d   ({fmul_15_a_sel_d, fmul_15_b_sel_d}),
+    .q   ({fmul_15_a_sel, fmul_15_b_sel})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_15_a_mux (
     .sel (fmul_15_a_sel),
@@ -5218,18 +5767,24 @@ module euler_datapath
   );
 
   // fmul_16
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_16_a_sel <= 2'd0; fmul_16_b_sel <= 3'd0; end  // n69
-      3'd1: begin fmul_16_a_sel <= 2'd0; fmul_16_b_sel <= 3'd1; end  // n254
-      3'd2: begin fmul_16_a_sel <= 2'd1; fmul_16_b_sel <= 3'd2; end  // n439
-      3'd3: begin fmul_16_a_sel <= 2'd0; fmul_16_b_sel <= 3'd3; end  // n93
-      3'd4: begin fmul_16_a_sel <= 2'd2; fmul_16_b_sel <= 3'd4; end  // n324
-      3'd5: begin fmul_16_a_sel <= 2'd3; fmul_16_b_sel <= 3'd5; end  // n529
-      3'd6: begin fmul_16_a_sel <= 2'd3; fmul_16_b_sel <= 3'd6; end  // n177
-      3'd7: begin fmul_16_a_sel <= 2'd3; fmul_16_b_sel <= 3'd7; end  // n549
+      3'd0: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 3'd0; end  // n69
+      3'd1: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 3'd1; end  // n254
+      3'd2: begin fmul_16_a_sel_d = 2'd1; fmul_16_b_sel_d = 3'd2; end  // n439
+      3'd3: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 3'd3; end  // n93
+      3'd4: begin fmul_16_a_sel_d = 2'd2; fmul_16_b_sel_d = 3'd4; end  // n324
+      3'd5: begin fmul_16_a_sel_d = 2'd3; fmul_16_b_sel_d = 3'd5; end  // n529
+      3'd6: begin fmul_16_a_sel_d = 2'd3; fmul_16_b_sel_d = 3'd6; end  // n177
+      3'd7: begin fmul_16_a_sel_d = 2'd3; fmul_16_b_sel_d = 3'd7; end  // n549
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_16_control (
+    .clk (clk),
+    .d   ({fmul_16_a_sel_d, fmul_16_b_sel_d}),
+    .q   ({fmul_16_a_sel, fmul_16_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_16_a_mux (
     .sel (fmul_16_a_sel),
@@ -5274,18 +5829,24 @@ module euler_datapath
   );
 
   // fmul_17
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_17_a_sel <= 3'd0; fmul_17_b_sel <= 2'd0; end  // n57
-      3'd1: begin fmul_17_a_sel <= 3'd1; fmul_17_b_sel <= 2'd0; end  // n242
-      3'd2: begin fmul_17_a_sel <= 3'd2; fmul_17_b_sel <= 2'd1; end  // n427
-      3'd3: begin fmul_17_a_sel <= 3'd3; fmul_17_b_sel <= 2'd0; end  // n230
-      3'd4: begin fmul_17_a_sel <= 3'd4; fmul_17_b_sel <= 2'd2; end  // n345
-      3'd5: begin fmul_17_a_sel <= 3'd4; fmul_17_b_sel <= 2'd2; end  // n357
-      3'd6: begin fmul_17_a_sel <= 3'd5; fmul_17_b_sel <= 2'd2; end  // n363
-      3'd7: begin fmul_17_a_sel <= 3'd6; fmul_17_b_sel <= 2'd3; end  // n77
+      3'd0: begin fmul_17_a_sel_d = 3'd0; fmul_17_b_sel_d = 2'd0; end  // n57
+      3'd1: begin fmul_17_a_sel_d = 3'd1; fmul_17_b_sel_d = 2'd0; end  // n242
+      3'd2: begin fmul_17_a_sel_d = 3'd2; fmul_17_b_sel_d = 2'd1; end  // n427
+      3'd3: begin fmul_17_a_sel_d = 3'd3; fmul_17_b_sel_d = 2'd0; end  // n230
+      3'd4: begin fmul_17_a_sel_d = 3'd4; fmul_17_b_sel_d = 2'd2; end  // n345
+      3'd5: begin fmul_17_a_sel_d = 3'd4; fmul_17_b_sel_d = 2'd2; end  // n357
+      3'd6: begin fmul_17_a_sel_d = 3'd5; fmul_17_b_sel_d = 2'd2; end  // n363
+      3'd7: begin fmul_17_a_sel_d = 3'd6; fmul_17_b_sel_d = 2'd3; end  // n77
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_17_control (
+    .clk (clk),
+    .d   ({fmul_17_a_sel_d, fmul_17_b_sel_d}),
+    .q   ({fmul_17_a_sel, fmul_17_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_17_a_mux (
     .sel (fmul_17_a_sel),
@@ -5329,18 +5890,24 @@ module euler_datapath
   );
 
   // fmul_18
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_18_a_sel <= 2'd0; fmul_18_b_sel <= 3'd0; end  // n31
-      3'd1: begin fmul_18_a_sel <= 2'd0; fmul_18_b_sel <= 3'd0; end  // n216
-      3'd2: begin fmul_18_a_sel <= 2'd0; fmul_18_b_sel <= 3'd1; end  // n401
-      3'd3: begin fmul_18_a_sel <= 2'd1; fmul_18_b_sel <= 3'd2; end  // n250
-      3'd4: begin fmul_18_a_sel <= 2'd2; fmul_18_b_sel <= 3'd3; end  // n157
-      3'd5: begin fmul_18_a_sel <= 2'd2; fmul_18_b_sel <= 3'd4; end  // n527
-      3'd6: begin fmul_18_a_sel <= 2'd3; fmul_18_b_sel <= 3'd5; end  // n366
-      3'd7: begin fmul_18_a_sel <= 2'd1; fmul_18_b_sel <= 3'd6; end  // n41
+      3'd0: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // n31
+      3'd1: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // n216
+      3'd2: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd1; end  // n401
+      3'd3: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 3'd2; end  // n250
+      3'd4: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd3; end  // n157
+      3'd5: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd4; end  // n527
+      3'd6: begin fmul_18_a_sel_d = 2'd3; fmul_18_b_sel_d = 3'd5; end  // n366
+      3'd7: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 3'd6; end  // n41
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_18_control (
+    .clk (clk),
+    .d   ({fmul_18_a_sel_d, fmul_18_b_sel_d}),
+    .q   ({fmul_18_a_sel, fmul_18_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_18_a_mux (
     .sel (fmul_18_a_sel),
@@ -5384,18 +5951,24 @@ module euler_datapath
   );
 
   // fmul_19
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_19_a_sel <= 3'd0; fmul_19_b_sel <= 2'd0; end  // n115
-      3'd1: begin fmul_19_a_sel <= 3'd1; fmul_19_b_sel <= 2'd0; end  // n300
-      3'd2: begin fmul_19_a_sel <= 3'd2; fmul_19_b_sel <= 2'd1; end  // n485
-      3'd3: begin fmul_19_a_sel <= 3'd3; fmul_19_b_sel <= 2'd2; end  // n238
-      3'd4: begin fmul_19_a_sel <= 3'd4; fmul_19_b_sel <= 2'd3; end  // n310
-      3'd5: begin fmul_19_a_sel <= 3'd5; fmul_19_b_sel <= 2'd3; end  // n495
-      3'd6: begin fmul_19_a_sel <= 3'd4; fmul_19_b_sel <= 2'd3; end  // n142
-      3'd7: begin fmul_19_a_sel <= 3'd4; fmul_19_b_sel <= 2'd3; end  // n327
+      3'd0: begin fmul_19_a_sel_d = 3'd0; fmul_19_b_sel_d = 2'd0; end  // n115
+      3'd1: begin fmul_19_a_sel_d = 3'd1; fmul_19_b_sel_d = 2'd0; end  // n300
+      3'd2: begin fmul_19_a_sel_d = 3'd2; fmul_19_b_sel_d = 2'd1; end  // n485
+      3'd3: begin fmul_19_a_sel_d = 3'd3; fmul_19_b_sel_d = 2'd2; end  // n238
+      3'd4: begin fmul_19_a_sel_d = 3'd4; fmul_19_b_sel_d = 2'd3; end  // n310
+      3'd5: begin fmul_19_a_sel_d = 3'd5; fmul_19_b_sel_d = 2'd3; end  // n495
+      3'd6: begin fmul_19_a_sel_d = 3'd4; fmul_19_b_sel_d = 2'd3; end  // n142
+      3'd7: begin fmul_19_a_sel_d = 3'd4; fmul_19_b_sel_d = 2'd3; end  // n327
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_19_control (
+    .clk (clk),
+    .d   ({fmul_19_a_sel_d, fmul_19_b_sel_d}),
+    .q   ({fmul_19_a_sel, fmul_19_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_19_a_mux (
     .sel (fmul_19_a_sel),
@@ -5438,18 +6011,24 @@ module euler_datapath
   );
 
   // fmul_20
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_20_a_sel <= 3'd0; fmul_20_b_sel <= 3'd0; end  // n6
-      3'd1: begin fmul_20_a_sel <= 3'd1; fmul_20_b_sel <= 3'd0; end  // n191
-      3'd2: begin fmul_20_a_sel <= 3'd2; fmul_20_b_sel <= 3'd1; end  // n376
-      3'd3: begin fmul_20_a_sel <= 3'd3; fmul_20_b_sel <= 3'd0; end  // n278
-      3'd4: begin fmul_20_a_sel <= 3'd4; fmul_20_b_sel <= 3'd2; end  // n561
-      3'd5: begin fmul_20_a_sel <= 3'd5; fmul_20_b_sel <= 3'd3; end  // n321
-      3'd6: begin fmul_20_a_sel <= 3'd4; fmul_20_b_sel <= 3'd4; end  // n553
-      3'd7: begin fmul_20_a_sel <= 3'd4; fmul_20_b_sel <= 3'd5; end  // n577
+      3'd0: begin fmul_20_a_sel_d = 3'd0; fmul_20_b_sel_d = 3'd0; end  // n6
+      3'd1: begin fmul_20_a_sel_d = 3'd1; fmul_20_b_sel_d = 3'd0; end  // n191
+      3'd2: begin fmul_20_a_sel_d = 3'd2; fmul_20_b_sel_d = 3'd1; end  // n376
+      3'd3: begin fmul_20_a_sel_d = 3'd3; fmul_20_b_sel_d = 3'd0; end  // n278
+      3'd4: begin fmul_20_a_sel_d = 3'd4; fmul_20_b_sel_d = 3'd2; end  // n561
+      3'd5: begin fmul_20_a_sel_d = 3'd5; fmul_20_b_sel_d = 3'd3; end  // n321
+      3'd6: begin fmul_20_a_sel_d = 3'd4; fmul_20_b_sel_d = 3'd4; end  // n553
+      3'd7: begin fmul_20_a_sel_d = 3'd4; fmul_20_b_sel_d = 3'd5; end  // n577
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_20_control (
+    .clk (clk),
+    .d   ({fmul_20_a_sel_d, fmul_20_b_sel_d}),
+    .q   ({fmul_20_a_sel, fmul_20_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_20_a_mux (
     .sel (fmul_20_a_sel),
@@ -5494,18 +6073,24 @@ module euler_datapath
   );
 
   // fmul_21
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_21_a_sel <= 3'd0; fmul_21_b_sel <= 2'd0; end  // n111
-      3'd1: begin fmul_21_a_sel <= 3'd1; fmul_21_b_sel <= 2'd0; end  // n296
-      3'd2: begin fmul_21_a_sel <= 3'd2; fmul_21_b_sel <= 2'd0; end  // n481
-      3'd3: begin fmul_21_a_sel <= 3'd3; fmul_21_b_sel <= 2'd1; end  // n463
-      3'd4: begin fmul_21_a_sel <= 3'd4; fmul_21_b_sel <= 2'd2; end  // n583
-      3'd5: begin fmul_21_a_sel <= 3'd5; fmul_21_b_sel <= 2'd3; end  // n354
-      3'd6: begin fmul_21_a_sel <= 3'd6; fmul_21_b_sel <= 2'd2; end  // n559
-      3'd7: begin fmul_21_a_sel <= 3'd6; fmul_21_b_sel <= 2'd2; end  // n575
+      3'd0: begin fmul_21_a_sel_d = 3'd0; fmul_21_b_sel_d = 2'd0; end  // n111
+      3'd1: begin fmul_21_a_sel_d = 3'd1; fmul_21_b_sel_d = 2'd0; end  // n296
+      3'd2: begin fmul_21_a_sel_d = 3'd2; fmul_21_b_sel_d = 2'd0; end  // n481
+      3'd3: begin fmul_21_a_sel_d = 3'd3; fmul_21_b_sel_d = 2'd1; end  // n463
+      3'd4: begin fmul_21_a_sel_d = 3'd4; fmul_21_b_sel_d = 2'd2; end  // n583
+      3'd5: begin fmul_21_a_sel_d = 3'd5; fmul_21_b_sel_d = 2'd3; end  // n354
+      3'd6: begin fmul_21_a_sel_d = 3'd6; fmul_21_b_sel_d = 2'd2; end  // n559
+      3'd7: begin fmul_21_a_sel_d = 3'd6; fmul_21_b_sel_d = 2'd2; end  // n575
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_21_control (
+    .clk (clk),
+    .d   ({fmul_21_a_sel_d, fmul_21_b_sel_d}),
+    .q   ({fmul_21_a_sel, fmul_21_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_21_a_mux (
     .sel (fmul_21_a_sel),
@@ -5549,18 +6134,24 @@ module euler_datapath
   );
 
   // fmul_22
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_22_a_sel <= 3'd0; fmul_22_b_sel <= 2'd0; end  // n15
-      3'd1: begin fmul_22_a_sel <= 3'd0; fmul_22_b_sel <= 2'd0; end  // n200
-      3'd2: begin fmul_22_a_sel <= 3'd0; fmul_22_b_sel <= 2'd0; end  // n385
-      3'd3: begin fmul_22_a_sel <= 3'd1; fmul_22_b_sel <= 2'd1; end  // n190
-      3'd4: begin fmul_22_a_sel <= 3'd2; fmul_22_b_sel <= 2'd1; end  // n262
-      3'd5: begin fmul_22_a_sel <= 3'd3; fmul_22_b_sel <= 2'd2; end  // n320
-      3'd6: begin fmul_22_a_sel <= 3'd4; fmul_22_b_sel <= 2'd3; end  // n360
-      3'd7: begin fmul_22_a_sel <= 3'd5; fmul_22_b_sel <= 2'd1; end  // n53
+      3'd0: begin fmul_22_a_sel_d = 3'd0; fmul_22_b_sel_d = 2'd0; end  // n15
+      3'd1: begin fmul_22_a_sel_d = 3'd0; fmul_22_b_sel_d = 2'd0; end  // n200
+      3'd2: begin fmul_22_a_sel_d = 3'd0; fmul_22_b_sel_d = 2'd0; end  // n385
+      3'd3: begin fmul_22_a_sel_d = 3'd1; fmul_22_b_sel_d = 2'd1; end  // n190
+      3'd4: begin fmul_22_a_sel_d = 3'd2; fmul_22_b_sel_d = 2'd1; end  // n262
+      3'd5: begin fmul_22_a_sel_d = 3'd3; fmul_22_b_sel_d = 2'd2; end  // n320
+      3'd6: begin fmul_22_a_sel_d = 3'd4; fmul_22_b_sel_d = 2'd3; end  // n360
+      3'd7: begin fmul_22_a_sel_d = 3'd5; fmul_22_b_sel_d = 2'd1; end  // n53
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_22_control (
+    .clk (clk),
+    .d   ({fmul_22_a_sel_d, fmul_22_b_sel_d}),
+    .q   ({fmul_22_a_sel, fmul_22_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_22_a_mux (
     .sel (fmul_22_a_sel),
@@ -5603,18 +6194,24 @@ module euler_datapath
   );
 
   // fmul_23
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_23_a_sel <= 2'd0; fmul_23_b_sel <= 3'd0; end  // n103
-      3'd1: begin fmul_23_a_sel <= 2'd0; fmul_23_b_sel <= 3'd1; end  // n288
-      3'd2: begin fmul_23_a_sel <= 2'd1; fmul_23_b_sel <= 3'd2; end  // n473
-      3'd3: begin fmul_23_a_sel <= 2'd1; fmul_23_b_sel <= 3'd3; end  // n415
-      3'd4: begin fmul_23_a_sel <= 2'd2; fmul_23_b_sel <= 3'd4; end  // n330
-      3'd5: begin fmul_23_a_sel <= 2'd2; fmul_23_b_sel <= 3'd5; end  // n515
-      3'd6: begin fmul_23_a_sel <= 2'd2; fmul_23_b_sel <= 3'd6; end  // n313
-      3'd7: begin fmul_23_a_sel <= 2'd2; fmul_23_b_sel <= 3'd6; end  // n498
+      3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n103
+      3'd1: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd1; end  // n288
+      3'd2: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd2; end  // n473
+      3'd3: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd3; end  // n415
+      3'd4: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd4; end  // n330
+      3'd5: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd5; end  // n515
+      3'd6: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd6; end  // n313
+      3'd7: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd6; end  // n498
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_23_control (
+    .clk (clk),
+    .d   ({fmul_23_a_sel_d, fmul_23_b_sel_d}),
+    .q   ({fmul_23_a_sel, fmul_23_b_sel})
+  );
 
   tech_mux #(.N(3), .WIDTH(26)) u_fmul_23_a_mux (
     .sel (fmul_23_a_sel),
@@ -5657,18 +6254,24 @@ module euler_datapath
   );
 
   // fmul_24
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_24_a_sel <= 3'd0; fmul_24_b_sel <= 3'd0; end  // n102
-      3'd1: begin fmul_24_a_sel <= 3'd0; fmul_24_b_sel <= 3'd0; end  // n287
-      3'd2: begin fmul_24_a_sel <= 3'd1; fmul_24_b_sel <= 3'd0; end  // n472
-      3'd3: begin fmul_24_a_sel <= 3'd0; fmul_24_b_sel <= 3'd1; end  // n45
-      3'd4: begin fmul_24_a_sel <= 3'd2; fmul_24_b_sel <= 3'd2; end  // n317
-      3'd5: begin fmul_24_a_sel <= 3'd3; fmul_24_b_sel <= 3'd3; end  // n519
-      3'd6: begin fmul_24_a_sel <= 3'd4; fmul_24_b_sel <= 3'd4; end  // n151
-      3'd7: begin fmul_24_a_sel <= 3'd5; fmul_24_b_sel <= 3'd5; end  // n512
+      3'd0: begin fmul_24_a_sel_d = 3'd0; fmul_24_b_sel_d = 3'd0; end  // n102
+      3'd1: begin fmul_24_a_sel_d = 3'd0; fmul_24_b_sel_d = 3'd0; end  // n287
+      3'd2: begin fmul_24_a_sel_d = 3'd1; fmul_24_b_sel_d = 3'd0; end  // n472
+      3'd3: begin fmul_24_a_sel_d = 3'd0; fmul_24_b_sel_d = 3'd1; end  // n45
+      3'd4: begin fmul_24_a_sel_d = 3'd2; fmul_24_b_sel_d = 3'd2; end  // n317
+      3'd5: begin fmul_24_a_sel_d = 3'd3; fmul_24_b_sel_d = 3'd3; end  // n519
+      3'd6: begin fmul_24_a_sel_d = 3'd4; fmul_24_b_sel_d = 3'd4; end  // n151
+      3'd7: begin fmul_24_a_sel_d = 3'd5; fmul_24_b_sel_d = 3'd5; end  // n512
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_24_control (
+    .clk (clk),
+    .d   ({fmul_24_a_sel_d, fmul_24_b_sel_d}),
+    .q   ({fmul_24_a_sel, fmul_24_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_24_a_mux (
     .sel (fmul_24_a_sel),
@@ -5713,18 +6316,24 @@ module euler_datapath
   );
 
   // fmul_25
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_25_a_sel <= 3'd0; fmul_25_b_sel <= 3'd0; end  // n67
-      3'd1: begin fmul_25_a_sel <= 3'd1; fmul_25_b_sel <= 3'd0; end  // n252
-      3'd2: begin fmul_25_a_sel <= 3'd2; fmul_25_b_sel <= 3'd1; end  // n437
-      3'd3: begin fmul_25_a_sel <= 3'd3; fmul_25_b_sel <= 3'd2; end  // n606
-      3'd4: begin fmul_25_a_sel <= 3'd4; fmul_25_b_sel <= 3'd3; end  // n601
-      3'd5: begin fmul_25_a_sel <= 3'd5; fmul_25_b_sel <= 3'd4; end  // n314
-      3'd6: begin fmul_25_a_sel <= 3'd6; fmul_25_b_sel <= 3'd3; end  // n605
-      3'd7: begin fmul_25_a_sel <= 3'd7; fmul_25_b_sel <= 3'd5; end  // n618
+      3'd0: begin fmul_25_a_sel_d = 3'd0; fmul_25_b_sel_d = 3'd0; end  // n67
+      3'd1: begin fmul_25_a_sel_d = 3'd1; fmul_25_b_sel_d = 3'd0; end  // n252
+      3'd2: begin fmul_25_a_sel_d = 3'd2; fmul_25_b_sel_d = 3'd1; end  // n437
+      3'd3: begin fmul_25_a_sel_d = 3'd3; fmul_25_b_sel_d = 3'd2; end  // n606
+      3'd4: begin fmul_25_a_sel_d = 3'd4; fmul_25_b_sel_d = 3'd3; end  // n601
+      3'd5: begin fmul_25_a_sel_d = 3'd5; fmul_25_b_sel_d = 3'd4; end  // n314
+      3'd6: begin fmul_25_a_sel_d = 3'd6; fmul_25_b_sel_d = 3'd3; end  // n605
+      3'd7: begin fmul_25_a_sel_d = 3'd7; fmul_25_b_sel_d = 3'd5; end  // n618
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_25_control (
+    .clk (clk),
+    .d   ({fmul_25_a_sel_d, fmul_25_b_sel_d}),
+    .q   ({fmul_25_a_sel, fmul_25_b_sel})
+  );
 
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_25_a_mux (
     .sel (fmul_25_a_sel),
@@ -5771,18 +6380,24 @@ module euler_datapath
   );
 
   // fmul_26
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_26_a_sel <= 2'd0; fmul_26_b_sel <= 3'd0; end  // n87
-      3'd1: begin fmul_26_a_sel <= 2'd0; fmul_26_b_sel <= 3'd1; end  // n272
-      3'd2: begin fmul_26_a_sel <= 2'd0; fmul_26_b_sel <= 3'd2; end  // n457
-      3'd3: begin fmul_26_a_sel <= 2'd1; fmul_26_b_sel <= 3'd3; end  // n435
-      3'd4: begin fmul_26_a_sel <= 2'd1; fmul_26_b_sel <= 3'd4; end  // n471
-      3'd5: begin fmul_26_a_sel <= 2'd2; fmul_26_b_sel <= 3'd5; end  // n145
-      3'd6: begin fmul_26_a_sel <= 2'd2; fmul_26_b_sel <= 3'd6; end  // n128
-      3'd7: begin fmul_26_a_sel <= 2'd1; fmul_26_b_sel <= 3'd6; end  // n101
+      3'd0: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd0; end  // n87
+      3'd1: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd1; end  // n272
+      3'd2: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd2; end  // n457
+      3'd3: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd3; end  // n435
+      3'd4: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd4; end  // n471
+      3'd5: begin fmul_26_a_sel_d = 2'd2; fmul_26_b_sel_d = 3'd5; end  // n145
+      3'd6: begin fmul_26_a_sel_d = 2'd2; fmul_26_b_sel_d = 3'd6; end  // n128
+      3'd7: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd6; end  // n101
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_26_control (
+    .clk (clk),
+    .d   ({fmul_26_a_sel_d, fmul_26_b_sel_d}),
+    .q   ({fmul_26_a_sel, fmul_26_b_sel})
+  );
 
   tech_mux #(.N(3), .WIDTH(26)) u_fmul_26_a_mux (
     .sel (fmul_26_a_sel),
@@ -5825,18 +6440,24 @@ module euler_datapath
   );
 
   // fmul_27
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_27_a_sel <= 2'd0; fmul_27_b_sel <= 3'd0; end  // n91
-      3'd1: begin fmul_27_a_sel <= 2'd0; fmul_27_b_sel <= 3'd1; end  // n276
-      3'd2: begin fmul_27_a_sel <= 2'd1; fmul_27_b_sel <= 3'd2; end  // n461
-      3'd3: begin fmul_27_a_sel <= 2'd2; fmul_27_b_sel <= 3'd3; end  // n33
-      3'd4: begin fmul_27_a_sel <= 2'd3; fmul_27_b_sel <= 3'd4; end  // n587
-      3'd5: begin fmul_27_a_sel <= 2'd3; fmul_27_b_sel <= 3'd5; end  // n563
-      3'd6: begin fmul_27_a_sel <= 2'd3; fmul_27_b_sel <= 3'd6; end  // n555
-      3'd7: begin fmul_27_a_sel <= 2'd3; fmul_27_b_sel <= 3'd7; end  // n571
+      3'd0: begin fmul_27_a_sel_d = 2'd0; fmul_27_b_sel_d = 3'd0; end  // n91
+      3'd1: begin fmul_27_a_sel_d = 2'd0; fmul_27_b_sel_d = 3'd1; end  // n276
+      3'd2: begin fmul_27_a_sel_d = 2'd1; fmul_27_b_sel_d = 3'd2; end  // n461
+      3'd3: begin fmul_27_a_sel_d = 2'd2; fmul_27_b_sel_d = 3'd3; end  // n33
+      3'd4: begin fmul_27_a_sel_d = 2'd3; fmul_27_b_sel_d = 3'd4; end  // n587
+      3'd5: begin fmul_27_a_sel_d = 2'd3; fmul_27_b_sel_d = 3'd5; end  // n563
+      3'd6: begin fmul_27_a_sel_d = 2'd3; fmul_27_b_sel_d = 3'd6; end  // n555
+      3'd7: begin fmul_27_a_sel_d = 2'd3; fmul_27_b_sel_d = 3'd7; end  // n571
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_27_control (
+    .clk (clk),
+    .d   ({fmul_27_a_sel_d, fmul_27_b_sel_d}),
+    .q   ({fmul_27_a_sel, fmul_27_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_27_a_mux (
     .sel (fmul_27_a_sel),
@@ -5881,18 +6502,24 @@ module euler_datapath
   );
 
   // fmul_28
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_28_a_sel <= 3'd0; fmul_28_b_sel <= 2'd0; end  // n55
-      3'd1: begin fmul_28_a_sel <= 3'd0; fmul_28_b_sel <= 2'd0; end  // n240
-      3'd2: begin fmul_28_a_sel <= 3'd1; fmul_28_b_sel <= 2'd0; end  // n425
-      3'd3: begin fmul_28_a_sel <= 3'd2; fmul_28_b_sel <= 2'd0; end  // n594
-      3'd4: begin fmul_28_a_sel <= 3'd3; fmul_28_b_sel <= 2'd1; end  // n123
-      3'd5: begin fmul_28_a_sel <= 3'd4; fmul_28_b_sel <= 2'd1; end  // n308
-      3'd6: begin fmul_28_a_sel <= 3'd5; fmul_28_b_sel <= 2'd2; end  // n493
-      3'd7: begin fmul_28_a_sel <= 3'd6; fmul_28_b_sel <= 2'd3; end  // n506
+      3'd0: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 2'd0; end  // n55
+      3'd1: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 2'd0; end  // n240
+      3'd2: begin fmul_28_a_sel_d = 3'd1; fmul_28_b_sel_d = 2'd0; end  // n425
+      3'd3: begin fmul_28_a_sel_d = 3'd2; fmul_28_b_sel_d = 2'd0; end  // n594
+      3'd4: begin fmul_28_a_sel_d = 3'd3; fmul_28_b_sel_d = 2'd1; end  // n123
+      3'd5: begin fmul_28_a_sel_d = 3'd4; fmul_28_b_sel_d = 2'd1; end  // n308
+      3'd6: begin fmul_28_a_sel_d = 3'd5; fmul_28_b_sel_d = 2'd2; end  // n493
+      3'd7: begin fmul_28_a_sel_d = 3'd6; fmul_28_b_sel_d = 2'd3; end  // n506
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_28_control (
+    .clk (clk),
+    .d   ({fmul_28_a_sel_d, fmul_28_b_sel_d}),
+    .q   ({fmul_28_a_sel, fmul_28_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_28_a_mux (
     .sel (fmul_28_a_sel),
@@ -5936,18 +6563,24 @@ module euler_datapath
   );
 
   // fmul_29
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_29_a_sel <= 2'd0; fmul_29_b_sel <= 3'd0; end  // n27
-      3'd1: begin fmul_29_a_sel <= 2'd0; fmul_29_b_sel <= 3'd0; end  // n212
-      3'd2: begin fmul_29_a_sel <= 2'd0; fmul_29_b_sel <= 3'd0; end  // n397
-      3'd3: begin fmul_29_a_sel <= 2'd1; fmul_29_b_sel <= 3'd1; end  // n423
-      3'd4: begin fmul_29_a_sel <= 2'd1; fmul_29_b_sel <= 3'd2; end  // n447
-      3'd5: begin fmul_29_a_sel <= 2'd2; fmul_29_b_sel <= 3'd3; end  // n510
-      3'd6: begin fmul_29_a_sel <= 2'd3; fmul_29_b_sel <= 3'd4; end  // n337
-      3'd7: begin fmul_29_a_sel <= 2'd1; fmul_29_b_sel <= 3'd5; end  // n29
+      3'd0: begin fmul_29_a_sel_d = 2'd0; fmul_29_b_sel_d = 3'd0; end  // n27
+      3'd1: begin fmul_29_a_sel_d = 2'd0; fmul_29_b_sel_d = 3'd0; end  // n212
+      3'd2: begin fmul_29_a_sel_d = 2'd0; fmul_29_b_sel_d = 3'd0; end  // n397
+      3'd3: begin fmul_29_a_sel_d = 2'd1; fmul_29_b_sel_d = 3'd1; end  // n423
+      3'd4: begin fmul_29_a_sel_d = 2'd1; fmul_29_b_sel_d = 3'd2; end  // n447
+      3'd5: begin fmul_29_a_sel_d = 2'd2; fmul_29_b_sel_d = 3'd3; end  // n510
+      3'd6: begin fmul_29_a_sel_d = 2'd3; fmul_29_b_sel_d = 3'd4; end  // n337
+      3'd7: begin fmul_29_a_sel_d = 2'd1; fmul_29_b_sel_d = 3'd5; end  // n29
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_29_control (
+    .clk (clk),
+    .d   ({fmul_29_a_sel_d, fmul_29_b_sel_d}),
+    .q   ({fmul_29_a_sel, fmul_29_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_29_a_mux (
     .sel (fmul_29_a_sel),
@@ -5990,18 +6623,24 @@ module euler_datapath
   );
 
   // fmul_30
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_30_a_sel <= 2'd0; fmul_30_b_sel <= 3'd0; end  // n21
-      3'd1: begin fmul_30_a_sel <= 2'd0; fmul_30_b_sel <= 3'd1; end  // n206
-      3'd2: begin fmul_30_a_sel <= 2'd1; fmul_30_b_sel <= 3'd2; end  // n379
-      3'd3: begin fmul_30_a_sel <= 2'd0; fmul_30_b_sel <= 3'd3; end  // n218
-      3'd4: begin fmul_30_a_sel <= 2'd2; fmul_30_b_sel <= 3'd4; end  // n318
-      3'd5: begin fmul_30_a_sel <= 2'd3; fmul_30_b_sel <= 3'd5; end  // n129
-      3'd6: begin fmul_30_a_sel <= 2'd2; fmul_30_b_sel <= 3'd6; end  // n307
-      3'd7: begin fmul_30_a_sel <= 2'd0; fmul_30_b_sel <= 3'd0; end  // idle
+      3'd0: begin fmul_30_a_sel_d = 2'd0; fmul_30_b_sel_d = 3'd0; end  // n21
+      3'd1: begin fmul_30_a_sel_d = 2'd0; fmul_30_b_sel_d = 3'd1; end  // n206
+      3'd2: begin fmul_30_a_sel_d = 2'd1; fmul_30_b_sel_d = 3'd2; end  // n379
+      3'd3: begin fmul_30_a_sel_d = 2'd0; fmul_30_b_sel_d = 3'd3; end  // n218
+      3'd4: begin fmul_30_a_sel_d = 2'd2; fmul_30_b_sel_d = 3'd4; end  // n318
+      3'd5: begin fmul_30_a_sel_d = 2'd3; fmul_30_b_sel_d = 3'd5; end  // n129
+      3'd6: begin fmul_30_a_sel_d = 2'd2; fmul_30_b_sel_d = 3'd6; end  // n307
+      3'd7: begin fmul_30_a_sel_d = 2'd0; fmul_30_b_sel_d = 3'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_30_control (
+    .clk (clk),
+    .d   ({fmul_30_a_sel_d, fmul_30_b_sel_d}),
+    .q   ({fmul_30_a_sel, fmul_30_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_30_a_mux (
     .sel (fmul_30_a_sel),
@@ -6045,18 +6684,24 @@ module euler_datapath
   );
 
   // fmul_31
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_31_a_sel <= 2'd0; fmul_31_b_sel <= 3'd0; end  // n99
-      3'd1: begin fmul_31_a_sel <= 2'd0; fmul_31_b_sel <= 3'd1; end  // n248
-      3'd2: begin fmul_31_a_sel <= 2'd0; fmul_31_b_sel <= 3'd2; end  // n445
-      3'd3: begin fmul_31_a_sel <= 2'd1; fmul_31_b_sel <= 3'd3; end  // n596
-      3'd4: begin fmul_31_a_sel <= 2'd1; fmul_31_b_sel <= 3'd4; end  // n125
-      3'd5: begin fmul_31_a_sel <= 2'd2; fmul_31_b_sel <= 3'd5; end  // n520
-      3'd6: begin fmul_31_a_sel <= 2'd3; fmul_31_b_sel <= 3'd6; end  // n551
-      3'd7: begin fmul_31_a_sel <= 2'd3; fmul_31_b_sel <= 3'd7; end  // n567
+      3'd0: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd0; end  // n99
+      3'd1: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd1; end  // n248
+      3'd2: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd2; end  // n445
+      3'd3: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd3; end  // n596
+      3'd4: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd4; end  // n125
+      3'd5: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd5; end  // n520
+      3'd6: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd6; end  // n551
+      3'd7: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd7; end  // n567
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_31_control (
+    .clk (clk),
+    .d   ({fmul_31_a_sel_d, fmul_31_b_sel_d}),
+    .q   ({fmul_31_a_sel, fmul_31_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_31_a_mux (
     .sel (fmul_31_a_sel),
@@ -6101,18 +6746,24 @@ module euler_datapath
   );
 
   // fmul_32
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_32_a_sel <= 2'd0; fmul_32_b_sel <= 2'd0; end  // n3
-      3'd1: begin fmul_32_a_sel <= 2'd0; fmul_32_b_sel <= 2'd0; end  // n188
-      3'd2: begin fmul_32_a_sel <= 2'd0; fmul_32_b_sel <= 2'd0; end  // n373
-      3'd3: begin fmul_32_a_sel <= 2'd1; fmul_32_b_sel <= 2'd0; end  // n613
-      3'd4: begin fmul_32_a_sel <= 2'd2; fmul_32_b_sel <= 2'd1; end  // n159
-      3'd5: begin fmul_32_a_sel <= 2'd2; fmul_32_b_sel <= 2'd2; end  // n362
-      3'd6: begin fmul_32_a_sel <= 2'd2; fmul_32_b_sel <= 2'd3; end  // n350
-      3'd7: begin fmul_32_a_sel <= 2'd2; fmul_32_b_sel <= 2'd3; end  // n544
+      3'd0: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 2'd0; end  // n3
+      3'd1: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 2'd0; end  // n188
+      3'd2: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 2'd0; end  // n373
+      3'd3: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 2'd0; end  // n613
+      3'd4: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 2'd1; end  // n159
+      3'd5: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 2'd2; end  // n362
+      3'd6: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 2'd3; end  // n350
+      3'd7: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 2'd3; end  // n544
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(4)) u_fmul_32_control (
+    .clk (clk),
+    .d   ({fmul_32_a_sel_d, fmul_32_b_sel_d}),
+    .q   ({fmul_32_a_sel, fmul_32_b_sel})
+  );
 
   tech_mux #(.N(3), .WIDTH(26)) u_fmul_32_a_mux (
     .sel (fmul_32_a_sel),
@@ -6152,18 +6803,24 @@ module euler_datapath
   );
 
   // fmul_33
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_33_a_sel <= 3'd0; fmul_33_b_sel <= 2'd0; end  // n114
-      3'd1: begin fmul_33_a_sel <= 3'd0; fmul_33_b_sel <= 2'd0; end  // n299
-      3'd2: begin fmul_33_a_sel <= 3'd1; fmul_33_b_sel <= 2'd0; end  // n484
-      3'd3: begin fmul_33_a_sel <= 3'd2; fmul_33_b_sel <= 2'd0; end  // n633
-      3'd4: begin fmul_33_a_sel <= 3'd3; fmul_33_b_sel <= 2'd1; end  // n153
-      3'd5: begin fmul_33_a_sel <= 3'd4; fmul_33_b_sel <= 2'd2; end  // n503
-      3'd6: begin fmul_33_a_sel <= 3'd5; fmul_33_b_sel <= 2'd3; end  // n181
-      3'd7: begin fmul_33_a_sel <= 3'd6; fmul_33_b_sel <= 2'd3; end  // n547
+      3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n114
+      3'd1: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n299
+      3'd2: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 2'd0; end  // n484
+      3'd3: begin fmul_33_a_sel_d = 3'd2; fmul_33_b_sel_d = 2'd0; end  // n633
+      3'd4: begin fmul_33_a_sel_d = 3'd3; fmul_33_b_sel_d = 2'd1; end  // n153
+      3'd5: begin fmul_33_a_sel_d = 3'd4; fmul_33_b_sel_d = 2'd2; end  // n503
+      3'd6: begin fmul_33_a_sel_d = 3'd5; fmul_33_b_sel_d = 2'd3; end  // n181
+      3'd7: begin fmul_33_a_sel_d = 3'd6; fmul_33_b_sel_d = 2'd3; end  // n547
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_33_control (
+    .clk (clk),
+    .d   ({fmul_33_a_sel_d, fmul_33_b_sel_d}),
+    .q   ({fmul_33_a_sel, fmul_33_b_sel})
+  );
 
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_33_a_mux (
     .sel (fmul_33_a_sel),
@@ -6207,18 +6864,24 @@ module euler_datapath
   );
 
   // fmul_34
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_34_a_sel <= 2'd0; fmul_34_b_sel <= 2'd0; end  // n78
-      3'd1: begin fmul_34_a_sel <= 2'd0; fmul_34_b_sel <= 2'd0; end  // n263
-      3'd2: begin fmul_34_a_sel <= 2'd1; fmul_34_b_sel <= 2'd0; end  // n448
-      3'd3: begin fmul_34_a_sel <= 2'd2; fmul_34_b_sel <= 2'd1; end  // n226
-      3'd4: begin fmul_34_a_sel <= 2'd2; fmul_34_b_sel <= 2'd1; end  // n411
-      3'd5: begin fmul_34_a_sel <= 2'd3; fmul_34_b_sel <= 2'd2; end  // n344
-      3'd6: begin fmul_34_a_sel <= 2'd3; fmul_34_b_sel <= 2'd3; end  // n356
-      3'd7: begin fmul_34_a_sel <= 2'd3; fmul_34_b_sel <= 2'd3; end  // n539
+      3'd0: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // n78
+      3'd1: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // n263
+      3'd2: begin fmul_34_a_sel_d = 2'd1; fmul_34_b_sel_d = 2'd0; end  // n448
+      3'd3: begin fmul_34_a_sel_d = 2'd2; fmul_34_b_sel_d = 2'd1; end  // n226
+      3'd4: begin fmul_34_a_sel_d = 2'd2; fmul_34_b_sel_d = 2'd1; end  // n411
+      3'd5: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd2; end  // n344
+      3'd6: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n356
+      3'd7: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n539
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(4)) u_fmul_34_control (
+    .clk (clk),
+    .d   ({fmul_34_a_sel_d, fmul_34_b_sel_d}),
+    .q   ({fmul_34_a_sel, fmul_34_b_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_a_mux (
     .sel (fmul_34_a_sel),
@@ -6259,18 +6922,24 @@ module euler_datapath
   );
 
   // fmul_35
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin fmul_35_a_sel <= 3'd0; fmul_35_b_sel <= 3'd0; end  // n117
-      3'd1: begin fmul_35_a_sel <= 3'd0; fmul_35_b_sel <= 3'd1; end  // n302
-      3'd2: begin fmul_35_a_sel <= 3'd1; fmul_35_b_sel <= 3'd2; end  // n487
-      3'd3: begin fmul_35_a_sel <= 3'd2; fmul_35_b_sel <= 3'd3; end  // n617
-      3'd4: begin fmul_35_a_sel <= 3'd3; fmul_35_b_sel <= 3'd4; end  // n597
-      3'd5: begin fmul_35_a_sel <= 3'd3; fmul_35_b_sel <= 3'd5; end  // n136
-      3'd6: begin fmul_35_a_sel <= 3'd4; fmul_35_b_sel <= 3'd6; end  // n175
-      3'd7: begin fmul_35_a_sel <= 3'd5; fmul_35_b_sel <= 3'd6; end  // n542
+      3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd0; end  // n117
+      3'd1: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd1; end  // n302
+      3'd2: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 3'd2; end  // n487
+      3'd3: begin fmul_35_a_sel_d = 3'd2; fmul_35_b_sel_d = 3'd3; end  // n617
+      3'd4: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 3'd4; end  // n597
+      3'd5: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 3'd5; end  // n136
+      3'd6: begin fmul_35_a_sel_d = 3'd4; fmul_35_b_sel_d = 3'd6; end  // n175
+      3'd7: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd6; end  // n542
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_35_control (
+    .clk (clk),
+    .d   ({fmul_35_a_sel_d, fmul_35_b_sel_d}),
+    .q   ({fmul_35_a_sel, fmul_35_b_sel})
+  );
 
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_35_a_mux (
     .sel (fmul_35_a_sel),
@@ -6316,18 +6985,24 @@ module euler_datapath
   );
 
   // rcp_00
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin rcp_00_a_sel <= 2'd0; end  // n508
-      3'd1: begin rcp_00_a_sel <= 2'd0; end  // idle
-      3'd2: begin rcp_00_a_sel <= 2'd1; end  // n306
-      3'd3: begin rcp_00_a_sel <= 2'd2; end  // n323
-      3'd4: begin rcp_00_a_sel <= 2'd3; end  // n491
-      3'd5: begin rcp_00_a_sel <= 2'd1; end  // n591
-      3'd6: begin rcp_00_a_sel <= 2'd1; end  // n121
-      3'd7: begin rcp_00_a_sel <= 2'd2; end  // n138
+      3'd0: begin rcp_00_a_sel_d = 2'd0; end  // n508
+      3'd1: begin rcp_00_a_sel_d = 2'd0; end  // idle
+      3'd2: begin rcp_00_a_sel_d = 2'd1; end  // n306
+      3'd3: begin rcp_00_a_sel_d = 2'd2; end  // n323
+      3'd4: begin rcp_00_a_sel_d = 2'd3; end  // n491
+      3'd5: begin rcp_00_a_sel_d = 2'd1; end  // n591
+      3'd6: begin rcp_00_a_sel_d = 2'd1; end  // n121
+      3'd7: begin rcp_00_a_sel_d = 2'd2; end  // n138
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(2)) u_rcp_00_control (
+    .clk (clk),
+    .d   ({rcp_00_a_sel_d}),
+    .q   ({rcp_00_a_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_rcp_00_a_mux (
     .sel (rcp_00_a_sel),
@@ -6355,18 +7030,24 @@ module euler_datapath
   );
 
   // sqrt_00
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin sqrt_00_a_sel <= 3'd0; end  // idle
-      3'd1: begin sqrt_00_a_sel <= 3'd0; end  // idle
-      3'd2: begin sqrt_00_a_sel <= 3'd0; end  // n130
-      3'd3: begin sqrt_00_a_sel <= 3'd1; end  // n315
-      3'd4: begin sqrt_00_a_sel <= 3'd2; end  // n500
-      3'd5: begin sqrt_00_a_sel <= 3'd3; end  // n147
-      3'd6: begin sqrt_00_a_sel <= 3'd4; end  // n332
-      3'd7: begin sqrt_00_a_sel <= 3'd4; end  // n517
+      3'd0: begin sqrt_00_a_sel_d = 3'd0; end  // idle
+      3'd1: begin sqrt_00_a_sel_d = 3'd0; end  // idle
+      3'd2: begin sqrt_00_a_sel_d = 3'd0; end  // n130
+      3'd3: begin sqrt_00_a_sel_d = 3'd1; end  // n315
+      3'd4: begin sqrt_00_a_sel_d = 3'd2; end  // n500
+      3'd5: begin sqrt_00_a_sel_d = 3'd3; end  // n147
+      3'd6: begin sqrt_00_a_sel_d = 3'd4; end  // n332
+      3'd7: begin sqrt_00_a_sel_d = 3'd4; end  // n517
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(3)) u_sqrt_00_control (
+    .clk (clk),
+    .d   ({sqrt_00_a_sel_d}),
+    .q   ({sqrt_00_a_sel})
+  );
 
   tech_mux #(.N(5), .WIDTH(26)) u_sqrt_00_a_mux (
     .sel (sqrt_00_a_sel),
@@ -6395,18 +7076,24 @@ module euler_datapath
   );
 
   // eos_00
-  always_ff @(posedge clk) begin
+  always_comb begin
     unique case (phase)
-      3'd0: begin eos_00_a_sel <= 2'd0; end  // n595
-      3'd1: begin eos_00_a_sel <= 2'd0; end  // n124
-      3'd2: begin eos_00_a_sel <= 2'd0; end  // n309
-      3'd3: begin eos_00_a_sel <= 2'd0; end  // n494
-      3'd4: begin eos_00_a_sel <= 2'd1; end  // n141
-      3'd5: begin eos_00_a_sel <= 2'd2; end  // n326
-      3'd6: begin eos_00_a_sel <= 2'd3; end  // n511
-      3'd7: begin eos_00_a_sel <= 2'd0; end  // idle
+      3'd0: begin eos_00_a_sel_d = 2'd0; end  // n595
+      3'd1: begin eos_00_a_sel_d = 2'd0; end  // n124
+      3'd2: begin eos_00_a_sel_d = 2'd0; end  // n309
+      3'd3: begin eos_00_a_sel_d = 2'd0; end  // n494
+      3'd4: begin eos_00_a_sel_d = 2'd1; end  // n141
+      3'd5: begin eos_00_a_sel_d = 2'd2; end  // n326
+      3'd6: begin eos_00_a_sel_d = 2'd3; end  // n511
+      3'd7: begin eos_00_a_sel_d = 2'd0; end  // idle
     endcase
   end
+
+  tech_copy_reg #(.WIDTH(2)) u_eos_00_control (
+    .clk (clk),
+    .d   ({eos_00_a_sel_d}),
+    .q   ({eos_00_a_sel})
+  );
 
   tech_mux #(.N(4), .WIDTH(26)) u_eos_00_a_mux (
     .sel (eos_00_a_sel),
