@@ -117,11 +117,29 @@ module sdram_arbiter
   // Ports above the last grant come first, then the lowest candidate.
   logic [N_PORTS-1:0] above_last;
   logic [N_PORTS-1:0] masked;
+  logic [N_PORTS-1:0] masked_below;
+  logic [N_PORTS-1:0] candidate_below;
+  logic [N_PORTS-1:0] grant_below;
+
+  // The lowest set bit is isolated with prefix ORs rather than x & -x, which
+  // mapped to carry chains on the sdram_clk critical path.
+  always_comb begin
+    masked_below[0]    = 1'b0;
+    candidate_below[0] = 1'b0;
+    for (int p = 1; p < N_PORTS; p++) begin
+      masked_below[p]    = masked_below[p-1]    | masked[p-1];
+      candidate_below[p] = candidate_below[p-1] | candidate[p-1];
+    end
+  end
 
   assign masked  = candidate & above_last;
-  assign grant   = (masked != '0) ? (masked & (~masked + 1'b1))
-                                  : (candidate & (~candidate + 1'b1));
+  assign grant   = (masked != '0) ? (masked & ~masked_below) : (candidate & ~candidate_below);
   assign granted = candidate != '0;
+
+  always_comb begin
+    grant_below[0] = 1'b0;
+    for (int p = 1; p < N_PORTS; p++) grant_below[p] = grant_below[p-1] | grant[p-1];
+  end
 
   always_comb begin
     grant_port = '0;
@@ -152,7 +170,7 @@ module sdram_arbiter
       cooling_last   <= '0;
       above_last     <= '1;
     end else begin
-      if (granted) above_last <= ~((grant << 1) - 1'b1);
+      if (granted) above_last <= grant_below;
       grant_q      <= grant;
       grant_port_q <= grant_port;
       granted_q    <= granted;
