@@ -117,29 +117,18 @@ module sdram_arbiter
   // Ports above the last grant come first, then the lowest candidate.
   logic [N_PORTS-1:0] above_last;
   logic [N_PORTS-1:0] masked;
-  logic [N_PORTS-1:0] masked_below;
-  logic [N_PORTS-1:0] candidate_below;
   logic [N_PORTS-1:0] grant_below;
 
-  // The lowest set bit is isolated with prefix ORs rather than x & -x, which
-  // mapped to carry chains on the sdram_clk critical path.
-  always_comb begin
-    masked_below[0]    = 1'b0;
-    candidate_below[0] = 1'b0;
-    for (int p = 1; p < N_PORTS; p++) begin
-      masked_below[p]    = masked_below[p-1]    | masked[p-1];
-      candidate_below[p] = candidate_below[p-1] | candidate[p-1];
-    end
-  end
+  // The lowest set bit is isolated with an OR of the bits below it rather
+  // than x & -x, which mapped to carry chains on the sdram_clk critical path.
+  function automatic logic [N_PORTS-1:0] any_below(input logic [N_PORTS-1:0] bits);
+    for (int p = 0; p < N_PORTS; p++) any_below[p] = |(bits & N_PORTS'((1 << p) - 1));
+  endfunction
 
-  assign masked  = candidate & above_last;
-  assign grant   = (masked != '0) ? (masked & ~masked_below) : (candidate & ~candidate_below);
-  assign granted = candidate != '0;
-
-  always_comb begin
-    grant_below[0] = 1'b0;
-    for (int p = 1; p < N_PORTS; p++) grant_below[p] = grant_below[p-1] | grant[p-1];
-  end
+  assign masked      = candidate & above_last;
+  assign grant       = (masked != '0) ? (masked & ~any_below(masked)) : (candidate & ~any_below(candidate));
+  assign granted     = candidate != '0;
+  assign grant_below = any_below(grant);
 
   always_comb begin
     grant_port = '0;
