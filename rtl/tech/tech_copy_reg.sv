@@ -10,9 +10,14 @@ module tech_copy_reg #(
   output logic [WIDTH-1:0] q
 );
 
-  // Registers with equal inputs would merge into one with a die-wide fan-out.
-  // keep holds each instance as its own copy beside its loads.
-  (* keep *)
-  always_ff @(posedge clk) q <= d;
+  // Registers with equal inputs would merge into one with a die-wide fan-out,
+  // so every bit is a cell of its own.
+  for (genvar index = 0; index < WIDTH; index++) begin : g_bit
+    tech_copy_cell u_cell (
+      .clk (clk),
+      .d   (d[index]),
+      .q   (q[index])
+    );
+  end
 
 endmodule

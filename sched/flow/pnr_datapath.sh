@@ -19,7 +19,7 @@ mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_verilog -sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
+  read_verilog -sv $root/rtl/tech/tech_copy_cell.sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
   read_slang $generated/euler_dp_pkg.sv $generated/euler_datapath.sv \
     $root/rtl/core/dp_delay.sv $root/rtl/tech/tech_clock_gate.sv $root/rtl/tech/tech_copy_reg.sv $root/rtl/tech/tech_mux.sv \
     $root/rtl/fpu/fp26_*.sv $root/rtl/fpu/generated/fp26_*.sv --keep-hierarchy --top euler_datapath

@@ -19,7 +19,7 @@ mkdir -p "$out"
 # Hierarchy is kept so that the clock-enable copies stay separate registers.
 yosys -q -l "$out/routing.log" -p "
   read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_verilog -sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
+  read_verilog -sv $root/rtl/tech/tech_copy_cell.sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
   read_slang $root/rtl/generated/euler_dp_pkg.sv $root/rtl/generated/euler_datapath.sv \
     $root/rtl/core/dp_delay.sv $root/rtl/tech/tech_clock_gate.sv $root/rtl/tech/tech_copy_reg.sv $root/rtl/tech/tech_mux.sv \
     $root/sched/flow/unit_blackboxes.sv --empty-blackboxes --keep-hierarchy --top euler_datapath
@@ -33,7 +33,7 @@ yosys -q -l "$out/routing.log" -p "
 
 yosys -q -l "$out/datapath.log" -p "
   read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_verilog -sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
+  read_verilog -sv $root/rtl/tech/tech_copy_cell.sv $root/rtl/tech/tech_mux2_cell.sv $root/rtl/tech/tech_mux4_cell.sv $root/rtl/tech/tech_mux8_cell.sv
   read_slang $root/rtl/generated/euler_dp_pkg.sv $root/rtl/generated/euler_datapath.sv \
     $root/rtl/core/dp_delay.sv $root/rtl/tech/tech_clock_gate.sv $root/rtl/tech/tech_copy_reg.sv $root/rtl/tech/tech_mux.sv \
     $root/rtl/fpu/fp26_*.sv $root/rtl/fpu/generated/fp26_*.sv --top euler_datapath

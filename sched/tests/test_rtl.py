@@ -56,7 +56,7 @@ def build_model(directory, generated):
     if verilator is None:
         pytest.fail("verilator is not installed")
     sources = [generated / "euler_dp_pkg.sv", generated / "euler_datapath.sv", REPO / "rtl/core/dp_delay.sv",
-               REPO / "rtl/tech/tech_clock_gate.sv", REPO / "rtl/tech/tech_copy_reg.sv", REPO / "rtl/tech/tech_mux.sv",
+               REPO / "rtl/tech/tech_clock_gate.sv", REPO / "rtl/tech/tech_copy_reg.sv", REPO / "rtl/tech/tech_copy_cell.sv", REPO / "rtl/tech/tech_mux.sv",
                REPO / "rtl/tech/tech_mux2_cell.sv", REPO / "rtl/tech/tech_mux4_cell.sv",
                REPO / "rtl/tech/tech_mux8_cell.sv", REPO / "sched/tests/rtl/unit_models.sv"]
     command = [verilator, "--cc", "--exe", "--build", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DSIMULATION",
