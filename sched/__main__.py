@@ -14,6 +14,7 @@ from .graph import GraphError, load_graph, load_units, parse_graph
 from .plan import build_plan
 from .report import write_report
 from .schedule import ScheduleError, compile_schedule
+from .sites import SiteError, check_sites
 from .synthetic import synthetic_graph
 
 
@@ -41,7 +42,8 @@ def main(argv=None):
         schedule, timing = compile_schedule(graph, units, seed=args.seed)
         plan = build_plan(graph, units, schedule, timing, args.tag_width)
         check_plan(graph, units, plan)
-    except (GraphError, ScheduleError, CheckError, OSError, json.JSONDecodeError) as error:
+        check_sites(plan)
+    except (GraphError, ScheduleError, CheckError, SiteError, OSError, json.JSONDecodeError) as error:
         print(f"sched: {error}", file=sys.stderr)
         return 1
 

@@ -462,8 +462,12 @@ def emit_delay_line(plan, line, copy):
 
 
 def write_outputs(plan, directory):
+    import json
     from pathlib import Path
+
+    from .sites import site_table
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "euler_dp_pkg.sv").write_text(emit_package(plan))
     (directory / "euler_datapath.sv").write_text(emit_datapath(plan))
+    (directory / "euler_dp_sites.json").write_text(json.dumps(site_table(plan), indent=1) + "\n")

@@ -112,6 +112,8 @@ class Plan:
     counts: dict
     uses: dict          # node -> operand sources (for the report)
     depth: int = 16
+    sites: dict = field(default_factory=dict)        # unit name -> Site
+    multipliers: dict = field(default_factory=dict)  # class -> MULT18X18D per unit
 
     def unit_by_name(self):
         return {unit.name: unit for unit in self.units}
@@ -238,5 +240,8 @@ def build_plan(graph, units, schedule, timing, tag_width=8):
         flag_stages.setdefault(stage, []).append((index[schedule.units[node.id]].name, node.id, node.group == "cell"))
 
     depth = max([line.depth for line in delay_lines], default=16)
+    sites = {index[unit].name: site for unit, site in schedule.sites.items()}
+    multipliers = {name: classes[name].multipliers for name in classes}
     return Plan(graph.bus_inputs, dict(graph.constants), unit_list, registers, delay_lines, carries, flux, results,
-                schedule.flux_stage, schedule.latency, flag_stages, tag_width, dict(schedule.counts), uses, depth)
+                schedule.flux_stage, schedule.latency, flag_stages, tag_width, dict(schedule.counts), uses, depth,
+                sites, multipliers)

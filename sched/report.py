@@ -9,6 +9,7 @@ from collections import Counter
 from .cost import DPR16X4_LUT_SITES, II, MUX_PER_BIT, WORD, delay_ram_cells, mux_cost, select_bits
 from .emit import assign_enables
 from .graph import op_classes
+from .sites import DIE_HEIGHT, DIE_WIDTH, FEED, wiring
 
 
 def table(rows, header):
@@ -154,6 +155,28 @@ def write_report(graph, units, schedule, plan, path, origin):
     _, _, copies = assign_enables(plan)
     lines += [f"Clock-enable copies: {copies.count}, largest load {max(copies.loads)} flip-flops "
               "(unit registers counted from synthesis)", ""]
+
+    lines += ["6 Unit sites and wiring", "-----------------------", "",
+              f"Each unit has a virtual site on a {DIE_WIDTH} x {DIE_HEIGHT} tile die. Wire is counted in bit-tiles,",
+              "26 bits a source over the Manhattan distance between site centres. The operand",
+              f"bus and the outputs sit at the engine, tile ({FEED[0]}, {FEED[1]}).", ""]
+    figures = wiring(plan, graph, plan.sites)
+    rows = [
+        ["Unit to unit", int(figures["units"])],
+        ["Operand bus to units", int(figures["feed"])],
+        ["Outputs to the engine", int(figures["outputs"])],
+        ["Significands to the DSP rows", int(figures["multipliers"])],
+        ["Total", int(figures["total"])],
+    ]
+    lines += table(rows, ["Wire", "Bit-tiles"])
+    lines += ["", f"Unit-to-unit edges {figures['edges']}, crossing the vertical centre line "
+                  f"{figures['cut_vertical']}, crossing the horizontal centre line {figures['cut_horizontal']}", ""]
+    rows = []
+    for unit in plan.units:
+        site = plan.sites[unit.name]
+        rows.append([unit.name, site.column, site.row, f"{site.x0}..{site.x1}", f"{site.y0}..{site.y1}"])
+    lines += table(rows, ["Unit", "Column", "Row", "x", "y"])
+    lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return cost

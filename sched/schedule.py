@@ -8,8 +8,9 @@ import random
 from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 
-from .cost import II, mux_weight
+from .cost import II, WORD, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
+from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, site_grid
 from .storage import BUS_LAST, StorageError, layout_value
 
 # Each class starts with the fewest units that hold its operations and gains
@@ -27,6 +28,14 @@ ANNEAL_MOVES = 150000
 # storage weights in flip-flop bits. A 26-bit input costs about 13 LUT4.
 SHARING_WEIGHT = 30.0
 
+# Binding weight of one bit carried one tile. A multiplexer weight of 100 is
+# 26 LUT4, so a LUT4 trades against about 55 bit-tiles. Weights of 0.2 and 0.4
+# cut little more wire and cost 9 to 13% more multiplexer LUT4.
+WIRE_WEIGHT = 0.07
+SITE_MOVE_SHARE = 0.3
+ANNEAL_START = 3.0
+ANNEAL_END = 0.2
+
 
 class ScheduleError(RuntimeError):
     pass
@@ -41,6 +50,7 @@ class Schedule:
     layouts: dict = field(default_factory=dict)
     units: dict = field(default_factory=dict)      # node -> (class, index)
     sources: dict = field(default_factory=dict)    # node -> operand elements after any swap
+    sites: dict = field(default_factory=dict)      # (class, index) -> Site
 
 
 # =============================================================================
@@ -347,21 +357,32 @@ def by_name(units, name):
 
 
 class Binder:
-    """Binds every operation to a unit, all classes together.
+    """Binds every operation to a unit and every unit to a site, all classes together.
 
     A read of a unit result within eight cycles comes from a tap of the
     producing unit's tap line, so its multiplexer input depends on where the
     producer is bound. Moving an operation therefore changes the inputs of
     its consumers' ports as well as its own.
+
+    Each unit also has a virtual site, and every distinct source of a port
+    costs its 26 bits times the distance from the source's site. A stored
+    unit result sits with its producer, and the operand bus, the outputs and
+    the carried-flux memories with the engine at FEED. Binding moves and site
+    exchanges are annealed together against multiplexer and wire weight.
     """
 
-    def __init__(self, graph, timing, schedule, seed=1):
+    def __init__(self, graph, timing, schedule, seed=1, wire_weight=WIRE_WEIGHT, site_share=SITE_MOVE_SHARE,
+                 start=ANNEAL_START, end=ANNEAL_END):
         self.graph = graph
         self.timing = timing
         self.schedule = schedule
         self.rng = random.Random(seed)
         self.roles = face_roles(graph)
         self.moves = ANNEAL_MOVES
+        self.wire_weight = wire_weight
+        self.site_share = site_share
+        self.start = start
+        self.end = end
 
     def operand_refs(self, node_id):
         node = self.graph.node_by_id[node_id]
@@ -378,10 +399,22 @@ class Binder:
                 refs.append((arg, element))
         return refs
 
+    def producer_of(self, ref):
+        """Node whose unit holds the source of an operand, if any."""
+        if ref[0] == "tap":
+            return ref[1]
+        kind = self.graph.kind(ref[0])
+        if kind == "node":
+            return ref[0]
+        if kind == "carry":
+            return self.graph.carry_producer(ref[0])
+        return None
+
     def bind(self, counts):
         graph, times = self.graph, self.schedule.times
         ops = sorted((node.id for node in graph.nodes), key=lambda n: (times[n], graph.node_by_id[n].index))
         unit_class = {n: self.timing.unit_class[n].name for n in ops}
+        class_multipliers = {self.timing.unit_class[n].name: self.timing.unit_class[n].multipliers for n in ops}
         options = {}
         for node_id in ops:
             refs = self.operand_refs(node_id)
@@ -389,11 +422,15 @@ class Binder:
             if graph.node_by_id[node_id].op in COMMUTATIVE and refs[0] != refs[1]:
                 choice.append((refs[1], refs[0]))
             options[node_id] = choice
-        tap_readers = defaultdict(set)
+        producer = {}
+        readers = defaultdict(set)
         for node_id in ops:
             for ref in options[node_id][0]:
-                if ref[0] == "tap":
-                    tap_readers[ref[1]].add(node_id)
+                origin = self.producer_of(ref)
+                producer[ref] = origin
+                if origin is not None:
+                    readers[origin].add(node_id)
+        output_count = Counter(graph.outputs.values())
 
         units = [(name, index) for name in counts for index in range(counts[name])]
         occupant = {unit: [None] * II for unit in units}
@@ -401,16 +438,41 @@ class Binder:
         unit_of = {}
         swap = {}
 
+        # Sites nearest the engine go first, in unit order
+        sites = site_grid(len(units))
+        nearest = sorted(sites, key=lambda site: (distance(site.centre, FEED), site.row, site.column))
+        site_of = dict(zip(units, nearest))
+        holder = {site: unit for unit, site in site_of.items()}
+        anchored = defaultdict(Counter)
+
         def resolve(ref):
+            origin = producer[ref]
             if ref[0] == "tap":
-                producer = unit_of.get(ref[1])
-                return ("tap", producer, ref[2]) if producer else ("tap?", ref[1], ref[2])
+                unit = unit_of.get(origin)
+                return ("tap", unit, ref[2]) if unit else ("tap?", ref[1], ref[2])
+            if origin is not None:
+                return ref + (unit_of.get(origin),)
             return ref
+
+        def anchor(key):
+            if key[0] == "tap":
+                return key[1]
+            if key[0] == "tap?" or key[1] == "const":
+                return None
+            if len(key) == 3:
+                return key[2]
+            return "feed"
 
         def add_keys(node_id):
             unit = unit_of[node_id]
             for port, ref in enumerate(options[node_id][swap[node_id]]):
-                port_sources[unit][port][resolve(ref)] += 1
+                key = resolve(ref)
+                counter = port_sources[unit][port]
+                if not counter[key]:
+                    origin = anchor(key)
+                    if origin not in (None, "feed"):
+                        anchored[origin][unit] += 1
+                counter[key] += 1
 
         def remove_keys(node_id):
             unit = unit_of[node_id]
@@ -420,9 +482,29 @@ class Binder:
                 counter[key] -= 1
                 if not counter[key]:
                     del counter[key]
+                    origin = anchor(key)
+                    if origin not in (None, "feed"):
+                        anchored[origin][unit] -= 1
+                        if not anchored[origin][unit]:
+                            del anchored[origin][unit]
 
         def unit_weight(unit):
-            return sum(mux_weight(max(len(counter), 1)) for counter in port_sources[unit])
+            mux = sum(mux_weight(max(len(counter), 1)) for counter in port_sources[unit])
+            if not self.wire_weight:
+                return mux
+            here = site_of[unit].centre
+            wire = 0.0
+            for counter in port_sources[unit]:
+                for key in counter:
+                    origin = anchor(key)
+                    if origin is not None:
+                        wire += distance(FEED if origin == "feed" else site_of[origin].centre, here)
+            outputs = sum(output_count[n] for n in occupant[unit] if n is not None)
+            extra = WORD * outputs * distance(here, FEED)
+            extra += MULTIPLIER_BITS * class_multipliers.get(unit[0], 0) * dsp_distance(here)
+            return mux + self.wire_weight * (WORD * wire + extra)
+
+        weight_of = {}
 
         def affected(nodes):
             related = set()
@@ -430,7 +512,7 @@ class Binder:
                 if node_id is None:
                     continue
                 related.add(node_id)
-                related |= {c for c in tap_readers[node_id] if c in unit_of}
+                related |= {c for c in readers[node_id] if c in unit_of}
             return related
 
         def relocate(changes):
@@ -438,7 +520,10 @@ class Binder:
             movers = [node_id for node_id, _, _ in changes]
             related = affected(movers)
             units_touched = {unit_of[n] for n in related if n in unit_of} | {unit for _, unit, _ in changes}
-            before = sum(unit_weight(u) for u in units_touched)
+            # Weights are summed in unit order, because float sums in set order
+            # would differ between runs and change the accepted moves.
+            units_touched = sorted(units_touched)
+            before = sum(weight_of[u] for u in units_touched)
             for node_id in related:
                 if node_id in unit_of:
                     remove_keys(node_id)
@@ -452,7 +537,33 @@ class Binder:
                 occupant[unit][times[node_id] % II] = node_id
             for node_id in related | set(movers):
                 add_keys(node_id)
-            return sum(unit_weight(u) for u in units_touched) - before
+            after = 0.0
+            for unit in units_touched:
+                weight_of[unit] = unit_weight(unit)
+                after += weight_of[unit]
+            return after - before
+
+        def exchange(unit, target):
+            """Move a unit to a site, swapping with its holder; returns the weight change."""
+            other = holder.get(target)
+            origin = site_of[unit]
+            touched = {unit} | set(anchored[unit])
+            if other:
+                touched |= {other} | set(anchored[other])
+            touched = sorted(touched)
+            before = sum(weight_of[u] for u in touched)
+            site_of[unit] = target
+            holder[target] = unit
+            if other:
+                site_of[other] = origin
+                holder[origin] = other
+            else:
+                del holder[origin]
+            after = 0.0
+            for member in touched:
+                weight_of[member] = unit_weight(member)
+                after += weight_of[member]
+            return after - before
 
         # Greedy placement in time order, so producers are bound before their readers.
         # An aligned triple of face operations takes three phases of one unit.
@@ -491,18 +602,40 @@ class Binder:
                 swap[member] = 0
                 occupant[best[1]][times[member] % II] = member
                 add_keys(member)
+        for unit in units:
+            weight_of[unit] = unit_weight(unit)
 
-        # Annealing over exchanges of one or three neighbouring phases, and operand order
+        # Annealing over exchanges of one or three neighbouring phases, operand
+        # order and unit sites
         by_class = defaultdict(list)
         for unit in units:
             by_class[unit[0]].append(unit)
         movable = [name for name in counts if counts[name] > 1]
         weights = [counts[name] for name in movable]
         moves = self.moves * len(units) // 40
-        temperature = 3.0
-        cooling = (0.2 / temperature) ** (1.0 / max(1, moves))
+        if self.site_share:
+            moves = int(moves / (1.0 - self.site_share))
+        temperature = self.start
+        cooling = (self.end / temperature) ** (1.0 / max(1, moves))
+        columns = 1 + max(site.column for site in sites)
+        rows = 1 + max(site.row for site in sites)
+        site_at = {(site.column, site.row): site for site in sites}
         for _ in range(moves if movable else 0):
             temperature *= cooling
+            if self.site_share and self.rng.random() < self.site_share:
+                unit = self.rng.choice(units)
+                here = site_of[unit]
+                reach = 1 if self.rng.random() < 0.5 else max(columns, rows)
+                column = min(columns - 1, max(0, here.column + self.rng.randint(-reach, reach)))
+                row = min(rows - 1, max(0, here.row + self.rng.randint(-reach, reach)))
+                target = site_at[(column, row)]
+                if target is here:
+                    continue
+                delta = exchange(unit, target)
+                if delta <= 0 or self.rng.random() < math.exp(-delta / temperature):
+                    continue
+                exchange(unit, here)
+                continue
             name = self.rng.choices(movable, weights)[0]
             first, second = self.rng.sample(by_class[name], 2)
             start = self.rng.randrange(II)
@@ -524,17 +657,24 @@ class Binder:
                 continue
             relocate(undo)
 
+        # Cached weights against a fresh sum, to catch a move that missed a unit
+        fresh = sum(unit_weight(unit) for unit in units)
+        cached = sum(weight_of[unit] for unit in units)
+        if abs(fresh - cached) > 1e-6 * max(1.0, fresh):
+            raise ScheduleError(f"binder weight cache drifted: {cached:.1f} against {fresh:.1f}")
+
         for node_id in ops:
             name, index = unit_of[node_id]
             self.schedule.units[node_id] = (name, index)
             self.schedule.sources[node_id] = list(options[node_id][swap[node_id]])
+        self.schedule.sites = dict(site_of)
 
 
 # =============================================================================
 # Top level
 # =============================================================================
 
-def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1):
+def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1, binding=None):
     """Schedule and bind a graph. With operand_stage 1 every unit input is registered after its multiplexer."""
     timing = Timing(graph, units, operand_stage)
     counts = dict(counts or initial_counts(graph, units))
@@ -553,5 +693,5 @@ def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1):
         raise ScheduleError("no schedule at II = 8 whose values fit the delay lines")
 
     schedule = Schedule(counts, times, flux_stage, latency, layouts)
-    Binder(graph, timing, schedule, seed).bind(counts)
+    Binder(graph, timing, schedule, seed, **(binding or {})).bind(counts)
     return schedule, timing

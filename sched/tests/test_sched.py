@@ -13,6 +13,7 @@ from sched.cost import II
 from sched.graph import GraphError, parse_graph
 from sched.plan import Source
 from sched.simulate import Terms, compare, simulate
+from sched.sites import DIE_HEIGHT, DIE_WIDTH, SITE_LEFT, SiteError, check_sites, site_table
 from sched.synthetic import synthetic_graph
 
 from helpers import GRAPH, REPO, UNITS, compiled
@@ -153,6 +154,30 @@ def test_simulation_sees_carry_loaded_without_valid():
 
 
 # =============================================================================
+# Unit sites
+# =============================================================================
+
+def test_sites_hold_one_unit_each():
+    units, graph, schedule, plan = compiled("kernel")
+    assert check_sites(plan)
+    table = site_table(plan)
+    rectangles = [tuple(entry["rect"]) for entry in table["units"]]
+    assert len(set(rectangles)) == len(plan.units) == len(table["units"])
+    for x0, y0, x1, y1 in rectangles:
+        assert SITE_LEFT <= x0 <= x1 < DIE_WIDTH and 0 <= y0 <= y1 < DIE_HEIGHT
+    for entry in table["units"]:
+        assert f"u_engine.u_datapath.u_{entry['unit']}." in entry["cells"]
+
+
+def test_site_check_rejects_shared_site():
+    units, graph, schedule, plan = compiled("synthetic", fresh=True)
+    first, second = plan.units[:2]
+    plan.sites[second.name] = plan.sites[first.name]
+    with pytest.raises(SiteError, match="share site"):
+        check_sites(plan)
+
+
+# =============================================================================
 # Graph input and command line
 # =============================================================================
 
@@ -188,5 +213,5 @@ def test_committed_rtl_is_current(tmp_path):
     result = subprocess.run([sys.executable, "-m", "sched", "--graph", str(GRAPH), "--units", str(UNITS),
                              "--out", str(tmp_path)], cwd=REPO, capture_output=True, text=True, timeout=600)
     assert result.returncode == 0, result.stderr
-    for name in ("euler_dp_pkg.sv", "euler_datapath.sv"):
+    for name in ("euler_dp_pkg.sv", "euler_datapath.sv", "euler_dp_sites.json"):
         assert (tmp_path / name).read_text() == (REPO / "rtl" / "generated" / name).read_text(), name
