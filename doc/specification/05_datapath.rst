@@ -165,11 +165,46 @@ the current graph.
 
 Binding is free. The aligned face triples are placed on one unit first,
 and the remaining operations go to the unit that adds the fewest
-multiplexer inputs. Exchanges of one or three neighbouring slots between
-two units of a class, and the operand order of ``add``, ``mul`` and
-``max``, are then tried at random and kept when they do not raise the
-LUT4 count of the ports. A slot is never given up for a narrower
-multiplexer.
+multiplexer inputs. Every unit also has a virtual site, one of 96 sites of
+9 by 12 tiles in columns 18 to 125, clear of the SDRAM controller's strip.
+The binding is then annealed. A move exchanges one or three neighbouring
+slots between two units of a class with a random operand order for
+``add``, ``mul`` and ``max``, or moves a unit to another site and swaps it
+with the unit there. A slot is never given up for a narrower multiplexer.
+
+The annealing cost adds wire to the multiplexer weight. Every distinct
+source of a port counts 26 bits times the Manhattan distance from the
+source's site to the port's unit. A tap, window register or delay line
+sits with the unit that writes it. The operand bus and the outputs sit at
+the stencil engine, which is taken as tile (72, 46) on the middle EBR row.
+A unit with multipliers adds 72 bits for each MULT18X18D times its
+distance from the nearest DSP row (rows 10, 34 and 58). One LUT4 weighs
+the same as about 55 bit-tiles. Heavier wire weights of 0.2 and 0.4 per
+bit-tile in the binder's units cut little more wire and cost 9 to 13%
+more multiplexer LUT4.
+
+The compiler writes the sites to ``rtl/generated/euler_dp_sites.json``.
+Each unit entry gives its class, site column and row, a tile rectangle
+``[x0, y0, x1, y1]`` and the prefixes of its cells in the flattened
+netlist under ``u_engine.u_datapath``. These are the unit instance, its
+multiplexers and control register, the signals named after the unit and
+the value registers and delay lines of its results. Storage of bus inputs
+is listed under ``feed``. The rectangles do not yet account for the DSP
+and EBR columns or for the logic outside the datapath.
+
+The schedule report gives the wiring estimate below for the kernel graph.
+The figures before the wire term are for the previous binding with its
+sites annealed alone against the same estimate.
+
+==============================  ==========  =========
+Figure                          Before      After
+==============================  ==========  =========
+Wiring estimate, bit-tiles      883,821     728,839
+Unit-to-unit edges              463         407
+Edges across x = 63             157         100
+Edges across y = 47.5           169         103
+Multiplexer LUT4                12,985      13,594
+==============================  ==========  =========
 
 Every unit port has a select register loaded from ``phase``, so its
 multiplexer sees a registered binary select for the current slot, and an
@@ -270,7 +305,10 @@ Flip-flops         26,109      25,584
 
 Synthesis uses about 21% more LUT4 than the estimate. The routing and
 storage alone exceed the 6,500 LUTs of the requirements' resource table,
-because the 175 unit ports have 832 inputs.
+because the 175 unit ports have 832 inputs. These figures are for an
+earlier binding. The present binding's report estimates 13,594 LUT4 for
+the multiplexers and 14,934 in all, and its synthesis has not been
+repeated.
 
 5.12 Checks
 -----------
