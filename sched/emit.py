@@ -191,6 +191,28 @@ def emit_datapath(plan):
         "    at_phase   <= 8'd1 << phase;",
         "  end",
         "",
+        "  // The phase advances every cycle, so a register loaded with phase + 1",
+        "  // equals it from the first cycle after reset. Each unit decodes its",
+        "  // selects from a copy of its own, which keeps the decode beside the unit",
+        "  // and apart from the engine's own phase logic.",
+        "  logic [2:0] phase_ahead;",
+        "",
+        "  assign phase_ahead = phase + 3'd1;",
+        "",
+        "`ifdef SIMULATION",
+        "  logic phase_running;",
+        "",
+        "  always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) phase_running <= 1'b0;",
+        "    else        phase_running <= 1'b1;",
+        "  end",
+        "",
+        "  always_ff @(posedge clk) begin",
+        f"    if (phase_running && {plan.units[0].name}_phase != phase)",
+        "      $error(\"phase copy differs from phase, which must advance every cycle\");",
+        "  end",
+        "`endif",
+        "",
         "  logic [SLOT_W-1:0] slot_count;",
         "  logic [SLOT_W-1:0] slot_next;",
         "",
@@ -354,6 +376,8 @@ def unit_declarations(unit):
             decls.append([f"logic [{bits - 1}:0]", f"{name}_{port}_sel_d;"])
     if unit.has_op_port:
         decls.append(["logic [1:0]", f"{name}_op_d;"])
+    if any(len(port_sources) > 1 for port_sources in sources) or unit.has_op_port:
+        decls.append(["logic [2:0]", f"{name}_phase;"])
     return decls
 
 
@@ -368,8 +392,13 @@ def emit_unit(plan, unit, copy):
     # unit keeps its own copy beside its multiplexers.
     registered = [(port, port_sources) for port, port_sources in zip(port_names, sources) if len(port_sources) > 1]
     if registered or unit.has_op_port:
+        lines.append(f"  tech_copy_reg #(.WIDTH(3)) u_{name}_phase (")
+        lines.append("    .clk (clk),")
+        lines.append("    .d   (phase_ahead),")
+        lines.append(f"    .q   ({name}_phase)")
+        lines += ["  );", ""]
         lines.append("  always_comb begin")
-        lines.append("    unique case (phase)")
+        lines.append(f"    unique case ({name}_phase)")
         for phase in range(II):
             slot = unit.slots[phase]
             parts = []

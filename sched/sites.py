@@ -246,7 +246,7 @@ def site_table(plan):
     for unit in plan.units:
         site = plan.sites[unit.name]
         cells = [HIERARCHY + prefix for prefix in
-                 (f"u_{unit.name}.", f"u_{unit.name}_a_mux.", f"u_{unit.name}_b_mux.", f"u_{unit.name}_control.",
+                 (f"u_{unit.name}.", f"u_{unit.name}_a_mux.", f"u_{unit.name}_b_mux.", f"u_{unit.name}_control.", f"u_{unit.name}_phase.",
                   f"{unit.name}_")]
         units.append({"unit": unit.name, "class": unit.unit_class, "column": site.column, "row": site.row,
                       "rect": [site.x0, site.y0, site.x1, site.y1],

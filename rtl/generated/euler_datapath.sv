@@ -55,6 +55,28 @@ module euler_datapath
     at_phase   <= 8'd1 << phase;
   end
 
+  // The phase advances every cycle, so a register loaded with phase + 1
+  // equals it from the first cycle after reset. Each unit decodes its
+  // selects from a copy of its own, which keeps the decode beside the unit
+  // and apart from the engine's own phase logic.
+  logic [2:0] phase_ahead;
+
+  assign phase_ahead = phase + 3'd1;
+
+`ifdef SIMULATION
+  logic phase_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) phase_running <= 1'b0;
+    else        phase_running <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_running && fadd_00_phase != phase)
+      $error("phase copy differs from phase, which must advance every cycle");
+  end
+`endif
+
   logic [SLOT_W-1:0] slot_count;
   logic [SLOT_W-1:0] slot_next;
 
@@ -369,6 +391,7 @@ module euler_datapath
   logic [2:0]          fadd_00_b_sel;
   logic [2:0]          fadd_00_b_sel_d;
   logic [1:0]          fadd_00_op_d;
+  logic [2:0]          fadd_00_phase;
   logic [25:0]         fadd_01_a;
   logic [25:0]         fadd_01_b;
   logic [25:0]         fadd_01_a_q;
@@ -382,6 +405,7 @@ module euler_datapath
   logic [2:0]          fadd_01_b_sel;
   logic [2:0]          fadd_01_b_sel_d;
   logic [1:0]          fadd_01_op_d;
+  logic [2:0]          fadd_01_phase;
   logic [25:0]         fadd_02_a;
   logic [25:0]         fadd_02_b;
   logic [25:0]         fadd_02_a_q;
@@ -395,6 +419,7 @@ module euler_datapath
   logic [1:0]          fadd_02_b_sel;
   logic [1:0]          fadd_02_b_sel_d;
   logic [1:0]          fadd_02_op_d;
+  logic [2:0]          fadd_02_phase;
   logic [25:0]         fadd_03_a;
   logic [25:0]         fadd_03_b;
   logic [25:0]         fadd_03_a_q;
@@ -408,6 +433,7 @@ module euler_datapath
   logic [2:0]          fadd_03_b_sel;
   logic [2:0]          fadd_03_b_sel_d;
   logic [1:0]          fadd_03_op_d;
+  logic [2:0]          fadd_03_phase;
   logic [25:0]         fadd_04_a;
   logic [25:0]         fadd_04_b;
   logic [25:0]         fadd_04_a_q;
@@ -421,6 +447,7 @@ module euler_datapath
   logic [2:0]          fadd_04_b_sel;
   logic [2:0]          fadd_04_b_sel_d;
   logic [1:0]          fadd_04_op_d;
+  logic [2:0]          fadd_04_phase;
   logic [25:0]         fadd_05_a;
   logic [25:0]         fadd_05_b;
   logic [25:0]         fadd_05_a_q;
@@ -434,6 +461,7 @@ module euler_datapath
   logic [2:0]          fadd_05_b_sel;
   logic [2:0]          fadd_05_b_sel_d;
   logic [1:0]          fadd_05_op_d;
+  logic [2:0]          fadd_05_phase;
   logic [25:0]         fadd_06_a;
   logic [25:0]         fadd_06_b;
   logic [25:0]         fadd_06_a_q;
@@ -447,6 +475,7 @@ module euler_datapath
   logic [1:0]          fadd_06_b_sel;
   logic [1:0]          fadd_06_b_sel_d;
   logic [1:0]          fadd_06_op_d;
+  logic [2:0]          fadd_06_phase;
   logic [25:0]         fadd_07_a;
   logic [25:0]         fadd_07_b;
   logic [25:0]         fadd_07_a_q;
@@ -460,6 +489,7 @@ module euler_datapath
   logic [2:0]          fadd_07_b_sel;
   logic [2:0]          fadd_07_b_sel_d;
   logic [1:0]          fadd_07_op_d;
+  logic [2:0]          fadd_07_phase;
   logic [25:0]         fadd_08_a;
   logic [25:0]         fadd_08_b;
   logic [25:0]         fadd_08_a_q;
@@ -473,6 +503,7 @@ module euler_datapath
   logic [2:0]          fadd_08_b_sel;
   logic [2:0]          fadd_08_b_sel_d;
   logic [1:0]          fadd_08_op_d;
+  logic [2:0]          fadd_08_phase;
   logic [25:0]         fadd_09_a;
   logic [25:0]         fadd_09_b;
   logic [25:0]         fadd_09_a_q;
@@ -486,6 +517,7 @@ module euler_datapath
   logic [2:0]          fadd_09_b_sel;
   logic [2:0]          fadd_09_b_sel_d;
   logic [1:0]          fadd_09_op_d;
+  logic [2:0]          fadd_09_phase;
   logic [25:0]         fadd_10_a;
   logic [25:0]         fadd_10_b;
   logic [25:0]         fadd_10_a_q;
@@ -499,6 +531,7 @@ module euler_datapath
   logic [1:0]          fadd_10_b_sel;
   logic [1:0]          fadd_10_b_sel_d;
   logic [1:0]          fadd_10_op_d;
+  logic [2:0]          fadd_10_phase;
   logic [25:0]         fadd_11_a;
   logic [25:0]         fadd_11_b;
   logic [25:0]         fadd_11_a_q;
@@ -512,6 +545,7 @@ module euler_datapath
   logic [1:0]          fadd_11_b_sel;
   logic [1:0]          fadd_11_b_sel_d;
   logic [1:0]          fadd_11_op_d;
+  logic [2:0]          fadd_11_phase;
   logic [25:0]         fadd_12_a;
   logic [25:0]         fadd_12_b;
   logic [25:0]         fadd_12_a_q;
@@ -525,6 +559,7 @@ module euler_datapath
   logic [2:0]          fadd_12_b_sel;
   logic [2:0]          fadd_12_b_sel_d;
   logic [1:0]          fadd_12_op_d;
+  logic [2:0]          fadd_12_phase;
   logic [25:0]         fadd_13_a;
   logic [25:0]         fadd_13_b;
   logic [25:0]         fadd_13_a_q;
@@ -538,6 +573,7 @@ module euler_datapath
   logic [2:0]          fadd_13_b_sel;
   logic [2:0]          fadd_13_b_sel_d;
   logic [1:0]          fadd_13_op_d;
+  logic [2:0]          fadd_13_phase;
   logic [25:0]         fadd_14_a;
   logic [25:0]         fadd_14_b;
   logic [25:0]         fadd_14_a_q;
@@ -551,6 +587,7 @@ module euler_datapath
   logic [2:0]          fadd_14_b_sel;
   logic [2:0]          fadd_14_b_sel_d;
   logic [1:0]          fadd_14_op_d;
+  logic [2:0]          fadd_14_phase;
   logic [25:0]         fadd_15_a;
   logic [25:0]         fadd_15_b;
   logic [25:0]         fadd_15_a_q;
@@ -564,6 +601,7 @@ module euler_datapath
   logic [2:0]          fadd_15_b_sel;
   logic [2:0]          fadd_15_b_sel_d;
   logic [1:0]          fadd_15_op_d;
+  logic [2:0]          fadd_15_phase;
   logic [25:0]         fadd_16_a;
   logic [25:0]         fadd_16_b;
   logic [25:0]         fadd_16_a_q;
@@ -577,6 +615,7 @@ module euler_datapath
   logic [2:0]          fadd_16_b_sel;
   logic [2:0]          fadd_16_b_sel_d;
   logic [1:0]          fadd_16_op_d;
+  logic [2:0]          fadd_16_phase;
   logic [25:0]         fadd_17_a;
   logic [25:0]         fadd_17_b;
   logic [25:0]         fadd_17_a_q;
@@ -590,6 +629,7 @@ module euler_datapath
   logic [2:0]          fadd_17_b_sel;
   logic [2:0]          fadd_17_b_sel_d;
   logic [1:0]          fadd_17_op_d;
+  logic [2:0]          fadd_17_phase;
   logic [25:0]         fadd_18_a;
   logic [25:0]         fadd_18_b;
   logic [25:0]         fadd_18_a_q;
@@ -603,6 +643,7 @@ module euler_datapath
   logic [2:0]          fadd_18_b_sel;
   logic [2:0]          fadd_18_b_sel_d;
   logic [1:0]          fadd_18_op_d;
+  logic [2:0]          fadd_18_phase;
   logic [25:0]         fadd_19_a;
   logic [25:0]         fadd_19_b;
   logic [25:0]         fadd_19_a_q;
@@ -616,6 +657,7 @@ module euler_datapath
   logic [2:0]          fadd_19_b_sel;
   logic [2:0]          fadd_19_b_sel_d;
   logic [1:0]          fadd_19_op_d;
+  logic [2:0]          fadd_19_phase;
   logic [25:0]         fadd_20_a;
   logic [25:0]         fadd_20_b;
   logic [25:0]         fadd_20_a_q;
@@ -629,6 +671,7 @@ module euler_datapath
   logic [2:0]          fadd_20_b_sel;
   logic [2:0]          fadd_20_b_sel_d;
   logic [1:0]          fadd_20_op_d;
+  logic [2:0]          fadd_20_phase;
   logic [25:0]         fadd_21_a;
   logic [25:0]         fadd_21_b;
   logic [25:0]         fadd_21_a_q;
@@ -642,6 +685,7 @@ module euler_datapath
   logic [1:0]          fadd_21_b_sel;
   logic [1:0]          fadd_21_b_sel_d;
   logic [1:0]          fadd_21_op_d;
+  logic [2:0]          fadd_21_phase;
   logic [25:0]         fadd_22_a;
   logic [25:0]         fadd_22_b;
   logic [25:0]         fadd_22_a_q;
@@ -655,6 +699,7 @@ module euler_datapath
   logic [1:0]          fadd_22_b_sel;
   logic [1:0]          fadd_22_b_sel_d;
   logic [1:0]          fadd_22_op_d;
+  logic [2:0]          fadd_22_phase;
   logic [25:0]         fadd_23_a;
   logic [25:0]         fadd_23_b;
   logic [25:0]         fadd_23_a_q;
@@ -668,6 +713,7 @@ module euler_datapath
   logic [1:0]          fadd_23_b_sel;
   logic [1:0]          fadd_23_b_sel_d;
   logic [1:0]          fadd_23_op_d;
+  logic [2:0]          fadd_23_phase;
   logic [25:0]         fadd_24_a;
   logic [25:0]         fadd_24_b;
   logic [25:0]         fadd_24_a_q;
@@ -681,6 +727,7 @@ module euler_datapath
   logic [1:0]          fadd_24_b_sel;
   logic [1:0]          fadd_24_b_sel_d;
   logic [1:0]          fadd_24_op_d;
+  logic [2:0]          fadd_24_phase;
   logic [25:0]         fadd_25_a;
   logic [25:0]         fadd_25_b;
   logic [25:0]         fadd_25_a_q;
@@ -694,6 +741,7 @@ module euler_datapath
   logic [1:0]          fadd_25_b_sel;
   logic [1:0]          fadd_25_b_sel_d;
   logic [1:0]          fadd_25_op_d;
+  logic [2:0]          fadd_25_phase;
   logic [25:0]         fadd_26_a;
   logic [25:0]         fadd_26_b;
   logic [25:0]         fadd_26_a_q;
@@ -707,6 +755,7 @@ module euler_datapath
   logic [1:0]          fadd_26_b_sel;
   logic [1:0]          fadd_26_b_sel_d;
   logic [1:0]          fadd_26_op_d;
+  logic [2:0]          fadd_26_phase;
   logic [25:0]         fadd_27_a;
   logic [25:0]         fadd_27_b;
   logic [25:0]         fadd_27_a_q;
@@ -720,6 +769,7 @@ module euler_datapath
   logic [1:0]          fadd_27_b_sel;
   logic [1:0]          fadd_27_b_sel_d;
   logic [1:0]          fadd_27_op_d;
+  logic [2:0]          fadd_27_phase;
   logic [25:0]         fadd_28_a;
   logic [25:0]         fadd_28_b;
   logic [25:0]         fadd_28_a_q;
@@ -733,6 +783,7 @@ module euler_datapath
   logic [1:0]          fadd_28_b_sel;
   logic [1:0]          fadd_28_b_sel_d;
   logic [1:0]          fadd_28_op_d;
+  logic [2:0]          fadd_28_phase;
   logic [25:0]         fadd_29_a;
   logic [25:0]         fadd_29_b;
   logic [25:0]         fadd_29_a_q;
@@ -746,6 +797,7 @@ module euler_datapath
   logic [1:0]          fadd_29_b_sel;
   logic [1:0]          fadd_29_b_sel_d;
   logic [1:0]          fadd_29_op_d;
+  logic [2:0]          fadd_29_phase;
   logic [25:0]         fadd_30_a;
   logic [25:0]         fadd_30_b;
   logic [25:0]         fadd_30_a_q;
@@ -759,6 +811,7 @@ module euler_datapath
   logic [1:0]          fadd_30_b_sel;
   logic [1:0]          fadd_30_b_sel_d;
   logic [1:0]          fadd_30_op_d;
+  logic [2:0]          fadd_30_phase;
   logic [25:0]         fadd_31_a;
   logic [25:0]         fadd_31_b;
   logic [25:0]         fadd_31_a_q;
@@ -772,6 +825,7 @@ module euler_datapath
   logic [2:0]          fadd_31_b_sel;
   logic [2:0]          fadd_31_b_sel_d;
   logic [1:0]          fadd_31_op_d;
+  logic [2:0]          fadd_31_phase;
   logic [25:0]         fadd_32_a;
   logic [25:0]         fadd_32_b;
   logic [25:0]         fadd_32_a_q;
@@ -785,6 +839,7 @@ module euler_datapath
   logic [1:0]          fadd_32_b_sel;
   logic [1:0]          fadd_32_b_sel_d;
   logic [1:0]          fadd_32_op_d;
+  logic [2:0]          fadd_32_phase;
   logic [25:0]         fadd_33_a;
   logic [25:0]         fadd_33_b;
   logic [25:0]         fadd_33_a_q;
@@ -798,6 +853,7 @@ module euler_datapath
   logic [1:0]          fadd_33_b_sel;
   logic [1:0]          fadd_33_b_sel_d;
   logic [1:0]          fadd_33_op_d;
+  logic [2:0]          fadd_33_phase;
   logic [25:0]         fadd_34_a;
   logic [25:0]         fadd_34_b;
   logic [25:0]         fadd_34_a_q;
@@ -811,6 +867,7 @@ module euler_datapath
   logic [1:0]          fadd_34_b_sel;
   logic [1:0]          fadd_34_b_sel_d;
   logic [1:0]          fadd_34_op_d;
+  logic [2:0]          fadd_34_phase;
   logic [25:0]         fadd_35_a;
   logic [25:0]         fadd_35_b;
   logic [25:0]         fadd_35_a_q;
@@ -824,6 +881,7 @@ module euler_datapath
   logic [0:0]          fadd_35_b_sel;
   logic [0:0]          fadd_35_b_sel_d;
   logic [1:0]          fadd_35_op_d;
+  logic [2:0]          fadd_35_phase;
   logic [25:0]         fadd_36_a;
   logic [25:0]         fadd_36_b;
   logic [25:0]         fadd_36_a_q;
@@ -837,6 +895,7 @@ module euler_datapath
   logic [1:0]          fadd_36_b_sel;
   logic [1:0]          fadd_36_b_sel_d;
   logic [1:0]          fadd_36_op_d;
+  logic [2:0]          fadd_36_phase;
   logic [25:0]         fadd_37_a;
   logic [25:0]         fadd_37_b;
   logic [25:0]         fadd_37_a_q;
@@ -850,6 +909,7 @@ module euler_datapath
   logic [1:0]          fadd_37_b_sel;
   logic [1:0]          fadd_37_b_sel_d;
   logic [1:0]          fadd_37_op_d;
+  logic [2:0]          fadd_37_phase;
   logic [25:0]         fadd_38_a;
   logic [25:0]         fadd_38_b;
   logic [25:0]         fadd_38_a_q;
@@ -863,6 +923,7 @@ module euler_datapath
   logic [1:0]          fadd_38_b_sel;
   logic [1:0]          fadd_38_b_sel_d;
   logic [1:0]          fadd_38_op_d;
+  logic [2:0]          fadd_38_phase;
   logic [25:0]         fadd_39_a;
   logic [25:0]         fadd_39_b;
   logic [25:0]         fadd_39_a_q;
@@ -876,6 +937,7 @@ module euler_datapath
   logic [1:0]          fadd_39_b_sel;
   logic [1:0]          fadd_39_b_sel_d;
   logic [1:0]          fadd_39_op_d;
+  logic [2:0]          fadd_39_phase;
   logic [25:0]         fadd_40_a;
   logic [25:0]         fadd_40_b;
   logic [25:0]         fadd_40_a_q;
@@ -889,6 +951,7 @@ module euler_datapath
   logic [1:0]          fadd_40_b_sel;
   logic [1:0]          fadd_40_b_sel_d;
   logic [1:0]          fadd_40_op_d;
+  logic [2:0]          fadd_40_phase;
   logic [25:0]         fadd_41_a;
   logic [25:0]         fadd_41_b;
   logic [25:0]         fadd_41_a_q;
@@ -902,6 +965,7 @@ module euler_datapath
   logic [2:0]          fadd_41_b_sel;
   logic [2:0]          fadd_41_b_sel_d;
   logic [1:0]          fadd_41_op_d;
+  logic [2:0]          fadd_41_phase;
   logic [25:0]         fmul_00_a;
   logic [25:0]         fmul_00_b;
   logic [25:0]         fmul_00_a_q;
@@ -912,6 +976,7 @@ module euler_datapath
   logic [1:0]          fmul_00_a_sel_d;
   logic [1:0]          fmul_00_b_sel;
   logic [1:0]          fmul_00_b_sel_d;
+  logic [2:0]          fmul_00_phase;
   logic [25:0]         fmul_01_a;
   logic [25:0]         fmul_01_b;
   logic [25:0]         fmul_01_a_q;
@@ -922,6 +987,7 @@ module euler_datapath
   logic [2:0]          fmul_01_a_sel_d;
   logic [2:0]          fmul_01_b_sel;
   logic [2:0]          fmul_01_b_sel_d;
+  logic [2:0]          fmul_01_phase;
   logic [25:0]         fmul_02_a;
   logic [25:0]         fmul_02_b;
   logic [25:0]         fmul_02_a_q;
@@ -932,6 +998,7 @@ module euler_datapath
   logic [2:0]          fmul_02_a_sel_d;
   logic [1:0]          fmul_02_b_sel;
   logic [1:0]          fmul_02_b_sel_d;
+  logic [2:0]          fmul_02_phase;
   logic [25:0]         fmul_03_a;
   logic [25:0]         fmul_03_b;
   logic [25:0]         fmul_03_a_q;
@@ -942,6 +1009,7 @@ module euler_datapath
   logic [2:0]          fmul_03_a_sel_d;
   logic [2:0]          fmul_03_b_sel;
   logic [2:0]          fmul_03_b_sel_d;
+  logic [2:0]          fmul_03_phase;
   logic [25:0]         fmul_04_a;
   logic [25:0]         fmul_04_b;
   logic [25:0]         fmul_04_a_q;
@@ -952,6 +1020,7 @@ module euler_datapath
   logic [2:0]          fmul_04_a_sel_d;
   logic [1:0]          fmul_04_b_sel;
   logic [1:0]          fmul_04_b_sel_d;
+  logic [2:0]          fmul_04_phase;
   logic [25:0]         fmul_05_a;
   logic [25:0]         fmul_05_b;
   logic [25:0]         fmul_05_a_q;
@@ -962,6 +1031,7 @@ module euler_datapath
   logic [2:0]          fmul_05_a_sel_d;
   logic [2:0]          fmul_05_b_sel;
   logic [2:0]          fmul_05_b_sel_d;
+  logic [2:0]          fmul_05_phase;
   logic [25:0]         fmul_06_a;
   logic [25:0]         fmul_06_b;
   logic [25:0]         fmul_06_a_q;
@@ -972,6 +1042,7 @@ module euler_datapath
   logic [2:0]          fmul_06_a_sel_d;
   logic [2:0]          fmul_06_b_sel;
   logic [2:0]          fmul_06_b_sel_d;
+  logic [2:0]          fmul_06_phase;
   logic [25:0]         fmul_07_a;
   logic [25:0]         fmul_07_b;
   logic [25:0]         fmul_07_a_q;
@@ -982,6 +1053,7 @@ module euler_datapath
   logic [2:0]          fmul_07_a_sel_d;
   logic [2:0]          fmul_07_b_sel;
   logic [2:0]          fmul_07_b_sel_d;
+  logic [2:0]          fmul_07_phase;
   logic [25:0]         fmul_08_a;
   logic [25:0]         fmul_08_b;
   logic [25:0]         fmul_08_a_q;
@@ -992,6 +1064,7 @@ module euler_datapath
   logic [1:0]          fmul_08_a_sel_d;
   logic [1:0]          fmul_08_b_sel;
   logic [1:0]          fmul_08_b_sel_d;
+  logic [2:0]          fmul_08_phase;
   logic [25:0]         fmul_09_a;
   logic [25:0]         fmul_09_b;
   logic [25:0]         fmul_09_a_q;
@@ -1002,6 +1075,7 @@ module euler_datapath
   logic [1:0]          fmul_09_a_sel_d;
   logic [2:0]          fmul_09_b_sel;
   logic [2:0]          fmul_09_b_sel_d;
+  logic [2:0]          fmul_09_phase;
   logic [25:0]         fmul_10_a;
   logic [25:0]         fmul_10_b;
   logic [25:0]         fmul_10_a_q;
@@ -1012,6 +1086,7 @@ module euler_datapath
   logic [2:0]          fmul_10_a_sel_d;
   logic [2:0]          fmul_10_b_sel;
   logic [2:0]          fmul_10_b_sel_d;
+  logic [2:0]          fmul_10_phase;
   logic [25:0]         fmul_11_a;
   logic [25:0]         fmul_11_b;
   logic [25:0]         fmul_11_a_q;
@@ -1022,6 +1097,7 @@ module euler_datapath
   logic [2:0]          fmul_11_a_sel_d;
   logic [1:0]          fmul_11_b_sel;
   logic [1:0]          fmul_11_b_sel_d;
+  logic [2:0]          fmul_11_phase;
   logic [25:0]         fmul_12_a;
   logic [25:0]         fmul_12_b;
   logic [25:0]         fmul_12_a_q;
@@ -1032,6 +1108,7 @@ module euler_datapath
   logic [1:0]          fmul_12_a_sel_d;
   logic [2:0]          fmul_12_b_sel;
   logic [2:0]          fmul_12_b_sel_d;
+  logic [2:0]          fmul_12_phase;
   logic [25:0]         fmul_13_a;
   logic [25:0]         fmul_13_b;
   logic [25:0]         fmul_13_a_q;
@@ -1042,6 +1119,7 @@ module euler_datapath
   logic [2:0]          fmul_13_a_sel_d;
   logic [1:0]          fmul_13_b_sel;
   logic [1:0]          fmul_13_b_sel_d;
+  logic [2:0]          fmul_13_phase;
   logic [25:0]         fmul_14_a;
   logic [25:0]         fmul_14_b;
   logic [25:0]         fmul_14_a_q;
@@ -1052,6 +1130,7 @@ module euler_datapath
   logic [2:0]          fmul_14_a_sel_d;
   logic [2:0]          fmul_14_b_sel;
   logic [2:0]          fmul_14_b_sel_d;
+  logic [2:0]          fmul_14_phase;
   logic [25:0]         fmul_15_a;
   logic [25:0]         fmul_15_b;
   logic [25:0]         fmul_15_a_q;
@@ -1062,6 +1141,7 @@ module euler_datapath
   logic [2:0]          fmul_15_a_sel_d;
   logic [2:0]          fmul_15_b_sel;
   logic [2:0]          fmul_15_b_sel_d;
+  logic [2:0]          fmul_15_phase;
   logic [25:0]         fmul_16_a;
   logic [25:0]         fmul_16_b;
   logic [25:0]         fmul_16_a_q;
@@ -1072,6 +1152,7 @@ module euler_datapath
   logic [2:0]          fmul_16_a_sel_d;
   logic [2:0]          fmul_16_b_sel;
   logic [2:0]          fmul_16_b_sel_d;
+  logic [2:0]          fmul_16_phase;
   logic [25:0]         fmul_17_a;
   logic [25:0]         fmul_17_b;
   logic [25:0]         fmul_17_a_q;
@@ -1082,6 +1163,7 @@ module euler_datapath
   logic [2:0]          fmul_17_a_sel_d;
   logic [2:0]          fmul_17_b_sel;
   logic [2:0]          fmul_17_b_sel_d;
+  logic [2:0]          fmul_17_phase;
   logic [25:0]         fmul_18_a;
   logic [25:0]         fmul_18_b;
   logic [25:0]         fmul_18_a_q;
@@ -1092,6 +1174,7 @@ module euler_datapath
   logic [2:0]          fmul_18_a_sel_d;
   logic [2:0]          fmul_18_b_sel;
   logic [2:0]          fmul_18_b_sel_d;
+  logic [2:0]          fmul_18_phase;
   logic [25:0]         fmul_19_a;
   logic [25:0]         fmul_19_b;
   logic [25:0]         fmul_19_a_q;
@@ -1102,6 +1185,7 @@ module euler_datapath
   logic [1:0]          fmul_19_a_sel_d;
   logic [1:0]          fmul_19_b_sel;
   logic [1:0]          fmul_19_b_sel_d;
+  logic [2:0]          fmul_19_phase;
   logic [25:0]         fmul_20_a;
   logic [25:0]         fmul_20_b;
   logic [25:0]         fmul_20_a_q;
@@ -1112,6 +1196,7 @@ module euler_datapath
   logic [2:0]          fmul_20_a_sel_d;
   logic [2:0]          fmul_20_b_sel;
   logic [2:0]          fmul_20_b_sel_d;
+  logic [2:0]          fmul_20_phase;
   logic [25:0]         fmul_21_a;
   logic [25:0]         fmul_21_b;
   logic [25:0]         fmul_21_a_q;
@@ -1122,6 +1207,7 @@ module euler_datapath
   logic [1:0]          fmul_21_a_sel_d;
   logic [2:0]          fmul_21_b_sel;
   logic [2:0]          fmul_21_b_sel_d;
+  logic [2:0]          fmul_21_phase;
   logic [25:0]         fmul_22_a;
   logic [25:0]         fmul_22_b;
   logic [25:0]         fmul_22_a_q;
@@ -1132,6 +1218,7 @@ module euler_datapath
   logic [1:0]          fmul_22_a_sel_d;
   logic [2:0]          fmul_22_b_sel;
   logic [2:0]          fmul_22_b_sel_d;
+  logic [2:0]          fmul_22_phase;
   logic [25:0]         fmul_23_a;
   logic [25:0]         fmul_23_b;
   logic [25:0]         fmul_23_a_q;
@@ -1142,6 +1229,7 @@ module euler_datapath
   logic [1:0]          fmul_23_a_sel_d;
   logic [2:0]          fmul_23_b_sel;
   logic [2:0]          fmul_23_b_sel_d;
+  logic [2:0]          fmul_23_phase;
   logic [25:0]         fmul_24_a;
   logic [25:0]         fmul_24_b;
   logic [25:0]         fmul_24_a_q;
@@ -1152,6 +1240,7 @@ module euler_datapath
   logic [2:0]          fmul_24_a_sel_d;
   logic [2:0]          fmul_24_b_sel;
   logic [2:0]          fmul_24_b_sel_d;
+  logic [2:0]          fmul_24_phase;
   logic [25:0]         fmul_25_a;
   logic [25:0]         fmul_25_b;
   logic [25:0]         fmul_25_a_q;
@@ -1162,6 +1251,7 @@ module euler_datapath
   logic [1:0]          fmul_25_a_sel_d;
   logic [2:0]          fmul_25_b_sel;
   logic [2:0]          fmul_25_b_sel_d;
+  logic [2:0]          fmul_25_phase;
   logic [25:0]         fmul_26_a;
   logic [25:0]         fmul_26_b;
   logic [25:0]         fmul_26_a_q;
@@ -1172,6 +1262,7 @@ module euler_datapath
   logic [2:0]          fmul_26_a_sel_d;
   logic [2:0]          fmul_26_b_sel;
   logic [2:0]          fmul_26_b_sel_d;
+  logic [2:0]          fmul_26_phase;
   logic [25:0]         fmul_27_a;
   logic [25:0]         fmul_27_b;
   logic [25:0]         fmul_27_a_q;
@@ -1182,6 +1273,7 @@ module euler_datapath
   logic [2:0]          fmul_27_a_sel_d;
   logic [2:0]          fmul_27_b_sel;
   logic [2:0]          fmul_27_b_sel_d;
+  logic [2:0]          fmul_27_phase;
   logic [25:0]         fmul_28_a;
   logic [25:0]         fmul_28_b;
   logic [25:0]         fmul_28_a_q;
@@ -1192,6 +1284,7 @@ module euler_datapath
   logic [2:0]          fmul_28_a_sel_d;
   logic [2:0]          fmul_28_b_sel;
   logic [2:0]          fmul_28_b_sel_d;
+  logic [2:0]          fmul_28_phase;
   logic [25:0]         fmul_29_a;
   logic [25:0]         fmul_29_b;
   logic [25:0]         fmul_29_a_q;
@@ -1202,6 +1295,7 @@ module euler_datapath
   logic [2:0]          fmul_29_a_sel_d;
   logic [2:0]          fmul_29_b_sel;
   logic [2:0]          fmul_29_b_sel_d;
+  logic [2:0]          fmul_29_phase;
   logic [25:0]         fmul_30_a;
   logic [25:0]         fmul_30_b;
   logic [25:0]         fmul_30_a_q;
@@ -1212,6 +1306,7 @@ module euler_datapath
   logic [2:0]          fmul_30_a_sel_d;
   logic [1:0]          fmul_30_b_sel;
   logic [1:0]          fmul_30_b_sel_d;
+  logic [2:0]          fmul_30_phase;
   logic [25:0]         fmul_31_a;
   logic [25:0]         fmul_31_b;
   logic [25:0]         fmul_31_a_q;
@@ -1222,6 +1317,7 @@ module euler_datapath
   logic [1:0]          fmul_31_a_sel_d;
   logic [2:0]          fmul_31_b_sel;
   logic [2:0]          fmul_31_b_sel_d;
+  logic [2:0]          fmul_31_phase;
   logic [25:0]         fmul_32_a;
   logic [25:0]         fmul_32_b;
   logic [25:0]         fmul_32_a_q;
@@ -1232,6 +1328,7 @@ module euler_datapath
   logic [1:0]          fmul_32_a_sel_d;
   logic [2:0]          fmul_32_b_sel;
   logic [2:0]          fmul_32_b_sel_d;
+  logic [2:0]          fmul_32_phase;
   logic [25:0]         fmul_33_a;
   logic [25:0]         fmul_33_b;
   logic [25:0]         fmul_33_a_q;
@@ -1242,6 +1339,7 @@ module euler_datapath
   logic [2:0]          fmul_33_a_sel_d;
   logic [1:0]          fmul_33_b_sel;
   logic [1:0]          fmul_33_b_sel_d;
+  logic [2:0]          fmul_33_phase;
   logic [25:0]         fmul_34_a;
   logic [25:0]         fmul_34_b;
   logic [25:0]         fmul_34_a_q;
@@ -1252,6 +1350,7 @@ module euler_datapath
   logic [2:0]          fmul_34_a_sel_d;
   logic [2:0]          fmul_34_b_sel;
   logic [2:0]          fmul_34_b_sel_d;
+  logic [2:0]          fmul_34_phase;
   logic [25:0]         fmul_35_a;
   logic [25:0]         fmul_35_b;
   logic [25:0]         fmul_35_a_q;
@@ -1262,24 +1361,28 @@ module euler_datapath
   logic [2:0]          fmul_35_a_sel_d;
   logic [2:0]          fmul_35_b_sel;
   logic [2:0]          fmul_35_b_sel_d;
+  logic [2:0]          fmul_35_phase;
   logic [25:0]         rcp_00_a;
   logic [25:0]         rcp_00_a_q;
   logic [25:0]         rcp_00_y;
   logic [2:0]          rcp_00_flags;
   logic [2:0]          rcp_00_a_sel;
   logic [2:0]          rcp_00_a_sel_d;
+  logic [2:0]          rcp_00_phase;
   logic [25:0]         sqrt_00_a;
   logic [25:0]         sqrt_00_a_q;
   logic [25:0]         sqrt_00_y;
   logic [2:0]          sqrt_00_flags;
   logic [2:0]          sqrt_00_a_sel;
   logic [2:0]          sqrt_00_a_sel_d;
+  logic [2:0]          sqrt_00_phase;
   logic [25:0]         eos_00_a;
   logic [25:0]         eos_00_a_q;
   logic [25:0]         eos_00_y;
   logic [2:0]          eos_00_flags;
   logic [1:0]          eos_00_a_sel;
   logic [1:0]          eos_00_a_sel_d;
+  logic [2:0]          eos_00_phase;
   logic [25:0]         r_q_x0_y0_z0_mu;
   logic [25:0]         r_q_x0_y0_z0_mu_win;
   logic [25:0]         r_q_x0_y0_z0_mv;
@@ -2156,8 +2259,14 @@ module euler_datapath
   // Units
   // ===========================================================================
   // fadd_00
+  tech_copy_reg #(.WIDTH(3)) u_fadd_00_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_00_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_00_phase)
       3'd0: begin fadd_00_a_sel_d = 3'd0; fadd_00_b_sel_d = 3'd0; fadd_00_op_d = 2'd0; end  // n48
       3'd1: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n233
       3'd2: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n418
@@ -2222,8 +2331,14 @@ module euler_datapath
   );
 
   // fadd_01
+  tech_copy_reg #(.WIDTH(3)) u_fadd_01_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_01_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_01_phase)
       3'd0: begin fadd_01_a_sel_d = 3'd0; fadd_01_b_sel_d = 3'd0; fadd_01_op_d = 2'd0; end  // n96
       3'd1: begin fadd_01_a_sel_d = 3'd1; fadd_01_b_sel_d = 3'd1; fadd_01_op_d = 2'd0; end  // n281
       3'd2: begin fadd_01_a_sel_d = 3'd2; fadd_01_b_sel_d = 3'd2; fadd_01_op_d = 2'd0; end  // n466
@@ -2290,8 +2405,14 @@ module euler_datapath
   );
 
   // fadd_02
+  tech_copy_reg #(.WIDTH(3)) u_fadd_02_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_02_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_02_phase)
       3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 2'd0; fadd_02_op_d = 2'd0; end  // n417
       3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 2'd1; fadd_02_op_d = 2'd0; end  // n453
       3'd2: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 2'd1; fadd_02_op_d = 2'd0; end  // n530
@@ -2353,8 +2474,14 @@ module euler_datapath
   );
 
   // fadd_03
+  tech_copy_reg #(.WIDTH(3)) u_fadd_03_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_03_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_03_phase)
       3'd0: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n429
       3'd1: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n209
       3'd2: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n394
@@ -2419,8 +2546,14 @@ module euler_datapath
   );
 
   // fadd_04
+  tech_copy_reg #(.WIDTH(3)) u_fadd_04_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_04_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_04_phase)
       3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n590
       3'd1: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 3'd1; fadd_04_op_d = 2'd0; end  // n269
       3'd2: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 3'd2; fadd_04_op_d = 2'd0; end  // n454
@@ -2487,8 +2620,14 @@ module euler_datapath
   );
 
   // fadd_05
+  tech_copy_reg #(.WIDTH(3)) u_fadd_05_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_05_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_05_phase)
       3'd0: begin fadd_05_a_sel_d = 3'd0; fadd_05_b_sel_d = 3'd0; fadd_05_op_d = 2'd0; end  // n109
       3'd1: begin fadd_05_a_sel_d = 3'd1; fadd_05_b_sel_d = 3'd1; fadd_05_op_d = 2'd0; end  // n294
       3'd2: begin fadd_05_a_sel_d = 3'd2; fadd_05_b_sel_d = 3'd1; fadd_05_op_d = 2'd0; end  // n479
@@ -2554,8 +2693,14 @@ module euler_datapath
   );
 
   // fadd_06
+  tech_copy_reg #(.WIDTH(3)) u_fadd_06_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_06_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_06_phase)
       3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n108
       3'd1: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n293
       3'd2: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n478
@@ -2618,8 +2763,14 @@ module euler_datapath
   );
 
   // fadd_07
+  tech_copy_reg #(.WIDTH(3)) u_fadd_07_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_07_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_07_phase)
       3'd0: begin fadd_07_a_sel_d = 3'd0; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n61
       3'd1: begin fadd_07_a_sel_d = 3'd1; fadd_07_b_sel_d = 3'd1; fadd_07_op_d = 2'd0; end  // n155
       3'd2: begin fadd_07_a_sel_d = 3'd2; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n430
@@ -2681,8 +2832,14 @@ module euler_datapath
   );
 
   // fadd_08
+  tech_copy_reg #(.WIDTH(3)) u_fadd_08_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_08_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_08_phase)
       3'd0: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // n25
       3'd1: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // n210
       3'd2: begin fadd_08_a_sel_d = 3'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n395
@@ -2747,8 +2904,14 @@ module euler_datapath
   );
 
   // fadd_09
+  tech_copy_reg #(.WIDTH(3)) u_fadd_09_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_09_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_09_phase)
       3'd0: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 3'd0; fadd_09_op_d = 2'd0; end  // n60
       3'd1: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 3'd1; fadd_09_op_d = 2'd0; end  // n245
       3'd2: begin fadd_09_a_sel_d = 3'd1; fadd_09_b_sel_d = 3'd2; fadd_09_op_d = 2'd0; end  // n133
@@ -2814,8 +2977,14 @@ module euler_datapath
   );
 
   // fadd_10
+  tech_copy_reg #(.WIDTH(3)) u_fadd_10_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_10_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_10_phase)
       3'd0: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n1
       3'd1: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n186
       3'd2: begin fadd_10_a_sel_d = 2'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n371
@@ -2874,8 +3043,14 @@ module euler_datapath
   );
 
   // fadd_11
+  tech_copy_reg #(.WIDTH(3)) u_fadd_11_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_11_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_11_phase)
       3'd0: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n36
       3'd1: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n221
       3'd2: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n406
@@ -2934,8 +3109,14 @@ module euler_datapath
   );
 
   // fadd_12
+  tech_copy_reg #(.WIDTH(3)) u_fadd_12_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_12_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_12_phase)
       3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n72
       3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n257
       3'd2: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n442
@@ -3000,8 +3181,14 @@ module euler_datapath
   );
 
   // fadd_13
+  tech_copy_reg #(.WIDTH(3)) u_fadd_13_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_13_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_13_phase)
       3'd0: begin fadd_13_a_sel_d = 3'd0; fadd_13_b_sel_d = 3'd0; fadd_13_op_d = 2'd0; end  // n73
       3'd1: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n258
       3'd2: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n443
@@ -3067,8 +3254,14 @@ module euler_datapath
   );
 
   // fadd_14
+  tech_copy_reg #(.WIDTH(3)) u_fadd_14_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_14_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_14_phase)
       3'd0: begin fadd_14_a_sel_d = 3'd0; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd0; end  // n256
       3'd1: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 3'd1; fadd_14_op_d = 2'd0; end  // n137
       3'd2: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 3'd2; fadd_14_op_d = 2'd0; end  // n616
@@ -3132,8 +3325,14 @@ module euler_datapath
   );
 
   // fadd_15
+  tech_copy_reg #(.WIDTH(3)) u_fadd_15_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_15_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_15_phase)
       3'd0: begin fadd_15_a_sel_d = 3'd0; fadd_15_b_sel_d = 3'd0; fadd_15_op_d = 2'd0; end  // n12
       3'd1: begin fadd_15_a_sel_d = 3'd1; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n197
       3'd2: begin fadd_15_a_sel_d = 3'd1; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n382
@@ -3198,8 +3397,14 @@ module euler_datapath
   );
 
   // fadd_16
+  tech_copy_reg #(.WIDTH(3)) u_fadd_16_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_16_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_16_phase)
       3'd0: begin fadd_16_a_sel_d = 3'd0; fadd_16_b_sel_d = 3'd0; fadd_16_op_d = 2'd0; end  // n85
       3'd1: begin fadd_16_a_sel_d = 3'd1; fadd_16_b_sel_d = 3'd1; fadd_16_op_d = 2'd0; end  // n270
       3'd2: begin fadd_16_a_sel_d = 3'd2; fadd_16_b_sel_d = 3'd2; fadd_16_op_d = 2'd0; end  // n455
@@ -3266,8 +3471,14 @@ module euler_datapath
   );
 
   // fadd_17
+  tech_copy_reg #(.WIDTH(3)) u_fadd_17_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_17_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_17_phase)
       3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 3'd0; fadd_17_op_d = 2'd0; end  // n196
       3'd1: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 3'd1; fadd_17_op_d = 2'd0; end  // n120
       3'd2: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 3'd2; fadd_17_op_d = 2'd1; end  // n64
@@ -3327,8 +3538,14 @@ module euler_datapath
   );
 
   // fadd_18
+  tech_copy_reg #(.WIDTH(3)) u_fadd_18_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_18_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_18_phase)
       3'd0: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 3'd0; fadd_18_op_d = 2'd0; end  // n13
       3'd1: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 3'd0; fadd_18_op_d = 2'd0; end  // n198
       3'd2: begin fadd_18_a_sel_d = 3'd1; fadd_18_b_sel_d = 3'd1; fadd_18_op_d = 2'd0; end  // n383
@@ -3392,8 +3609,14 @@ module euler_datapath
   );
 
   // fadd_19
+  tech_copy_reg #(.WIDTH(3)) u_fadd_19_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_19_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_19_phase)
       3'd0: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n49
       3'd1: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n234
       3'd2: begin fadd_19_a_sel_d = 3'd1; fadd_19_b_sel_d = 3'd1; fadd_19_op_d = 2'd0; end  // n419
@@ -3458,8 +3681,14 @@ module euler_datapath
   );
 
   // fadd_20
+  tech_copy_reg #(.WIDTH(3)) u_fadd_20_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_20_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_20_phase)
       3'd0: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd0; fadd_20_op_d = 2'd0; end  // n84
       3'd1: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n246
       3'd2: begin fadd_20_a_sel_d = 3'd2; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n431
@@ -3523,8 +3752,14 @@ module euler_datapath
   );
 
   // fadd_21
+  tech_copy_reg #(.WIDTH(3)) u_fadd_21_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_21_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_21_phase)
       3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd0; end  // n489
       3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 2'd1; fadd_21_op_d = 2'd0; end  // n23
       3'd2: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n16
@@ -3583,8 +3818,14 @@ module euler_datapath
   );
 
   // fadd_22
+  tech_copy_reg #(.WIDTH(3)) u_fadd_22_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_22_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_22_phase)
       3'd0: begin fadd_22_a_sel_d = 2'd0; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n220
       3'd1: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n393
       3'd2: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n22
@@ -3642,8 +3883,14 @@ module euler_datapath
   );
 
   // fadd_23
+  tech_copy_reg #(.WIDTH(3)) u_fadd_23_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_23_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_23_phase)
       3'd0: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 2'd0; fadd_23_op_d = 2'd0; end  // n280
       3'd1: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n465
       3'd2: begin fadd_23_a_sel_d = 3'd2; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n94
@@ -3704,8 +3951,14 @@ module euler_datapath
   );
 
   // fadd_24
+  tech_copy_reg #(.WIDTH(3)) u_fadd_24_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_24_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_24_phase)
       3'd0: begin fadd_24_a_sel_d = 2'd0; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n208
       3'd1: begin fadd_24_a_sel_d = 2'd1; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n292
       3'd2: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd1; fadd_24_op_d = 2'd0; end  // n34
@@ -3764,8 +4017,14 @@ module euler_datapath
   );
 
   // fadd_25
+  tech_copy_reg #(.WIDTH(3)) u_fadd_25_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_25_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_25_phase)
       3'd0: begin fadd_25_a_sel_d = 2'd0; fadd_25_b_sel_d = 2'd0; fadd_25_op_d = 2'd0; end  // n631
       3'd1: begin fadd_25_a_sel_d = 2'd1; fadd_25_b_sel_d = 2'd1; fadd_25_op_d = 2'd0; end  // n312
       3'd2: begin fadd_25_a_sel_d = 2'd2; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd1; end  // n40
@@ -3824,8 +4083,14 @@ module euler_datapath
   );
 
   // fadd_26
+  tech_copy_reg #(.WIDTH(3)) u_fadd_26_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_26_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_26_phase)
       3'd0: begin fadd_26_a_sel_d = 2'd0; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n232
       3'd1: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n405
       3'd2: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n46
@@ -3884,8 +4149,14 @@ module euler_datapath
   );
 
   // fadd_27
+  tech_copy_reg #(.WIDTH(3)) u_fadd_27_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_27_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_27_phase)
       3'd0: begin fadd_27_a_sel_d = 2'd0; fadd_27_b_sel_d = 2'd0; fadd_27_op_d = 2'd0; end  // n24
       3'd1: begin fadd_27_a_sel_d = 2'd1; fadd_27_b_sel_d = 2'd1; fadd_27_op_d = 2'd0; end  // n127
       3'd2: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n4
@@ -3944,8 +4215,14 @@ module euler_datapath
   );
 
   // fadd_28
+  tech_copy_reg #(.WIDTH(3)) u_fadd_28_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_28_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_28_phase)
       3'd0: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n244
       3'd1: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd0; end  // n604
       3'd2: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n58
@@ -4002,8 +4279,14 @@ module euler_datapath
   );
 
   // fadd_29
+  tech_copy_reg #(.WIDTH(3)) u_fadd_29_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_29_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_29_phase)
       3'd0: begin fadd_29_a_sel_d = 2'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd1; end  // n546
       3'd1: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd0; end  // n143
       3'd2: begin fadd_29_a_sel_d = 2'd2; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n52
@@ -4061,8 +4344,14 @@ module euler_datapath
   );
 
   // fadd_30
+  tech_copy_reg #(.WIDTH(3)) u_fadd_30_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_30_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_30_phase)
       3'd0: begin fadd_30_a_sel_d = 2'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n441
       3'd1: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n477
       3'd2: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n70
@@ -4120,8 +4409,14 @@ module euler_datapath
   );
 
   // fadd_31
+  tech_copy_reg #(.WIDTH(3)) u_fadd_31_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_31_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_31_phase)
       3'd0: begin fadd_31_a_sel_d = 3'd0; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n161
       3'd1: begin fadd_31_a_sel_d = 3'd1; fadd_31_b_sel_d = 3'd1; fadd_31_op_d = 2'd0; end  // n599
       3'd2: begin fadd_31_a_sel_d = 3'd2; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd1; end  // n76
@@ -4183,8 +4478,14 @@ module euler_datapath
   );
 
   // fadd_32
+  tech_copy_reg #(.WIDTH(3)) u_fadd_32_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_32_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_32_phase)
       3'd0: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd1; end  // n365
       3'd1: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n268
       3'd2: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n82
@@ -4243,8 +4544,14 @@ module euler_datapath
   );
 
   // fadd_33
+  tech_copy_reg #(.WIDTH(3)) u_fadd_33_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_33_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_33_phase)
       3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd0; fadd_33_op_d = 2'd0; end  // n540
       3'd1: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd0; end  // n83
       3'd2: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n100
@@ -4302,8 +4609,14 @@ module euler_datapath
   );
 
   // fadd_34
+  tech_copy_reg #(.WIDTH(3)) u_fadd_34_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_34_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_34_phase)
       3'd0: begin fadd_34_a_sel_d = 2'd0; fadd_34_b_sel_d = 2'd0; fadd_34_op_d = 2'd0; end  // n507
       3'd1: begin fadd_34_a_sel_d = 2'd1; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd1; end  // n353
       3'd2: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd1; end  // n28
@@ -4362,8 +4675,14 @@ module euler_datapath
   );
 
   // fadd_35
+  tech_copy_reg #(.WIDTH(3)) u_fadd_35_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_35_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_35_phase)
       3'd0: begin fadd_35_a_sel_d = 2'd0; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n352
       3'd1: begin fadd_35_a_sel_d = 2'd1; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n126
       3'd2: begin fadd_35_a_sel_d = 2'd2; fadd_35_b_sel_d = 1'd1; fadd_35_op_d = 2'd1; end  // n88
@@ -4420,8 +4739,14 @@ module euler_datapath
   );
 
   // fadd_36
+  tech_copy_reg #(.WIDTH(3)) u_fadd_36_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_36_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_36_phase)
       3'd0: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 2'd0; fadd_36_op_d = 2'd3; end  // n501
       3'd1: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 2'd1; fadd_36_op_d = 2'd3; end  // n131
       3'd2: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n112
@@ -4480,8 +4805,14 @@ module euler_datapath
   );
 
   // fadd_37
+  tech_copy_reg #(.WIDTH(3)) u_fadd_37_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_37_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_37_phase)
       3'd0: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // n0
       3'd1: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd1; fadd_37_op_d = 2'd0; end  // n185
       3'd2: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd1; fadd_37_op_d = 2'd0; end  // n370
@@ -4540,8 +4871,14 @@ module euler_datapath
   );
 
   // fadd_38
+  tech_copy_reg #(.WIDTH(3)) u_fadd_38_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_38_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_38_phase)
       3'd0: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n37
       3'd1: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n222
       3'd2: begin fadd_38_a_sel_d = 2'd1; fadd_38_b_sel_d = 2'd1; fadd_38_op_d = 2'd0; end  // n407
@@ -4600,8 +4937,14 @@ module euler_datapath
   );
 
   // fadd_39
+  tech_copy_reg #(.WIDTH(3)) u_fadd_39_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_39_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_39_phase)
       3'd0: begin fadd_39_a_sel_d = 2'd0; fadd_39_b_sel_d = 2'd0; fadd_39_op_d = 2'd0; end  // n381
       3'd1: begin fadd_39_a_sel_d = 2'd1; fadd_39_b_sel_d = 2'd1; fadd_39_op_d = 2'd3; end  // n316
       3'd2: begin fadd_39_a_sel_d = 2'd2; fadd_39_b_sel_d = 2'd2; fadd_39_op_d = 2'd0; end  // n10
@@ -4660,8 +5003,14 @@ module euler_datapath
   );
 
   // fadd_40
+  tech_copy_reg #(.WIDTH(3)) u_fadd_40_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_40_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_40_phase)
       3'd0: begin fadd_40_a_sel_d = 3'd0; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n304
       3'd1: begin fadd_40_a_sel_d = 3'd1; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n168
       3'd2: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd0; end  // n497
@@ -4721,8 +5070,14 @@ module euler_datapath
   );
 
   // fadd_41
+  tech_copy_reg #(.WIDTH(3)) u_fadd_41_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_41_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fadd_41_phase)
       3'd0: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n97
       3'd1: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n282
       3'd2: begin fadd_41_a_sel_d = 3'd2; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n467
@@ -4788,8 +5143,14 @@ module euler_datapath
   );
 
   // fmul_00
+  tech_copy_reg #(.WIDTH(3)) u_fmul_00_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_00_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_00_phase)
       3'd0: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n3
       3'd1: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n188
       3'd2: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n373
@@ -4846,8 +5207,14 @@ module euler_datapath
   );
 
   // fmul_01
+  tech_copy_reg #(.WIDTH(3)) u_fmul_01_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_01_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_01_phase)
       3'd0: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n43
       3'd1: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n228
       3'd2: begin fmul_01_a_sel_d = 3'd1; fmul_01_b_sel_d = 3'd0; end  // n413
@@ -4909,8 +5276,14 @@ module euler_datapath
   );
 
   // fmul_02
+  tech_copy_reg #(.WIDTH(3)) u_fmul_02_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_02_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_02_phase)
       3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n78
       3'd1: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n263
       3'd2: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd0; end  // n448
@@ -4970,8 +5343,14 @@ module euler_datapath
   );
 
   // fmul_03
+  tech_copy_reg #(.WIDTH(3)) u_fmul_03_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_03_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_03_phase)
       3'd0: begin fmul_03_a_sel_d = 3'd0; fmul_03_b_sel_d = 3'd0; end  // n63
       3'd1: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd0; end  // n248
       3'd2: begin fmul_03_a_sel_d = 3'd2; fmul_03_b_sel_d = 3'd0; end  // n433
@@ -5034,8 +5413,14 @@ module euler_datapath
   );
 
   // fmul_04
+  tech_copy_reg #(.WIDTH(3)) u_fmul_04_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_04_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_04_phase)
       3'd0: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n15
       3'd1: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n200
       3'd2: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n385
@@ -5094,8 +5479,14 @@ module euler_datapath
   );
 
   // fmul_05
+  tech_copy_reg #(.WIDTH(3)) u_fmul_05_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_05_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_05_phase)
       3'd0: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 3'd0; end  // n117
       3'd1: begin fmul_05_a_sel_d = 3'd1; fmul_05_b_sel_d = 3'd1; end  // n302
       3'd2: begin fmul_05_a_sel_d = 3'd2; fmul_05_b_sel_d = 3'd2; end  // n487
@@ -5159,8 +5550,14 @@ module euler_datapath
   );
 
   // fmul_06
+  tech_copy_reg #(.WIDTH(3)) u_fmul_06_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_06_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_06_phase)
       3'd0: begin fmul_06_a_sel_d = 3'd0; fmul_06_b_sel_d = 3'd0; end  // n19
       3'd1: begin fmul_06_a_sel_d = 3'd0; fmul_06_b_sel_d = 3'd0; end  // n204
       3'd2: begin fmul_06_a_sel_d = 3'd1; fmul_06_b_sel_d = 3'd0; end  // n389
@@ -5219,8 +5616,14 @@ module euler_datapath
   );
 
   // fmul_07
+  tech_copy_reg #(.WIDTH(3)) u_fmul_07_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_07_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_07_phase)
       3'd0: begin fmul_07_a_sel_d = 3'd0; fmul_07_b_sel_d = 3'd0; end  // n9
       3'd1: begin fmul_07_a_sel_d = 3'd1; fmul_07_b_sel_d = 3'd1; end  // n194
       3'd2: begin fmul_07_a_sel_d = 3'd2; fmul_07_b_sel_d = 3'd2; end  // n379
@@ -5285,8 +5688,14 @@ module euler_datapath
   );
 
   // fmul_08
+  tech_copy_reg #(.WIDTH(3)) u_fmul_08_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_08_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_08_phase)
       3'd0: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n27
       3'd1: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n212
       3'd2: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n397
@@ -5343,8 +5752,14 @@ module euler_datapath
   );
 
   // fmul_09
+  tech_copy_reg #(.WIDTH(3)) u_fmul_09_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_09_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_09_phase)
       3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n75
       3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd1; end  // n260
       3'd2: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd2; end  // n445
@@ -5404,8 +5819,14 @@ module euler_datapath
   );
 
   // fmul_10
+  tech_copy_reg #(.WIDTH(3)) u_fmul_10_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_10_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_10_phase)
       3'd0: begin fmul_10_a_sel_d = 3'd0; fmul_10_b_sel_d = 3'd0; end  // n31
       3'd1: begin fmul_10_a_sel_d = 3'd0; fmul_10_b_sel_d = 3'd0; end  // n216
       3'd2: begin fmul_10_a_sel_d = 3'd1; fmul_10_b_sel_d = 3'd0; end  // n401
@@ -5465,8 +5886,14 @@ module euler_datapath
   );
 
   // fmul_11
+  tech_copy_reg #(.WIDTH(3)) u_fmul_11_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_11_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_11_phase)
       3'd0: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n39
       3'd1: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n224
       3'd2: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n409
@@ -5525,8 +5952,14 @@ module euler_datapath
   );
 
   // fmul_12
+  tech_copy_reg #(.WIDTH(3)) u_fmul_12_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_12_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_12_phase)
       3'd0: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // n42
       3'd1: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd1; end  // n227
       3'd2: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd2; end  // n412
@@ -5587,8 +6020,14 @@ module euler_datapath
   );
 
   // fmul_13
+  tech_copy_reg #(.WIDTH(3)) u_fmul_13_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_13_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_13_phase)
       3'd0: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 2'd0; end  // n114
       3'd1: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 2'd0; end  // n299
       3'd2: begin fmul_13_a_sel_d = 3'd1; fmul_13_b_sel_d = 2'd0; end  // n484
@@ -5648,8 +6087,14 @@ module euler_datapath
   );
 
   // fmul_14
+  tech_copy_reg #(.WIDTH(3)) u_fmul_14_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_14_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_14_phase)
       3'd0: begin fmul_14_a_sel_d = 3'd0; fmul_14_b_sel_d = 3'd0; end  // n57
       3'd1: begin fmul_14_a_sel_d = 3'd1; fmul_14_b_sel_d = 3'd0; end  // n242
       3'd2: begin fmul_14_a_sel_d = 3'd2; fmul_14_b_sel_d = 3'd1; end  // n427
@@ -5711,8 +6156,14 @@ module euler_datapath
   );
 
   // fmul_15
+  tech_copy_reg #(.WIDTH(3)) u_fmul_15_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_15_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_15_phase)
       3'd0: begin fmul_15_a_sel_d = 3'd0; fmul_15_b_sel_d = 3'd0; end  // n54
       3'd1: begin fmul_15_a_sel_d = 3'd1; fmul_15_b_sel_d = 3'd0; end  // n239
       3'd2: begin fmul_15_a_sel_d = 3'd2; fmul_15_b_sel_d = 3'd1; end  // n424
@@ -5776,8 +6227,14 @@ module euler_datapath
   );
 
   // fmul_16
+  tech_copy_reg #(.WIDTH(3)) u_fmul_16_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_16_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_16_phase)
       3'd0: begin fmul_16_a_sel_d = 3'd0; fmul_16_b_sel_d = 3'd0; end  // n30
       3'd1: begin fmul_16_a_sel_d = 3'd1; fmul_16_b_sel_d = 3'd1; end  // n215
       3'd2: begin fmul_16_a_sel_d = 3'd2; fmul_16_b_sel_d = 3'd2; end  // n400
@@ -5842,8 +6299,14 @@ module euler_datapath
   );
 
   // fmul_17
+  tech_copy_reg #(.WIDTH(3)) u_fmul_17_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_17_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_17_phase)
       3'd0: begin fmul_17_a_sel_d = 3'd0; fmul_17_b_sel_d = 3'd0; end  // n81
       3'd1: begin fmul_17_a_sel_d = 3'd1; fmul_17_b_sel_d = 3'd1; end  // n266
       3'd2: begin fmul_17_a_sel_d = 3'd2; fmul_17_b_sel_d = 3'd2; end  // n451
@@ -5907,8 +6370,14 @@ module euler_datapath
   );
 
   // fmul_18
+  tech_copy_reg #(.WIDTH(3)) u_fmul_18_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_18_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_18_phase)
       3'd0: begin fmul_18_a_sel_d = 3'd0; fmul_18_b_sel_d = 3'd0; end  // n91
       3'd1: begin fmul_18_a_sel_d = 3'd1; fmul_18_b_sel_d = 3'd1; end  // n276
       3'd2: begin fmul_18_a_sel_d = 3'd2; fmul_18_b_sel_d = 3'd2; end  // n461
@@ -5973,8 +6442,14 @@ module euler_datapath
   );
 
   // fmul_19
+  tech_copy_reg #(.WIDTH(3)) u_fmul_19_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_19_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_19_phase)
       3'd0: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n66
       3'd1: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n251
       3'd2: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd0; end  // n436
@@ -6031,8 +6506,14 @@ module euler_datapath
   );
 
   // fmul_20
+  tech_copy_reg #(.WIDTH(3)) u_fmul_20_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_20_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_20_phase)
       3'd0: begin fmul_20_a_sel_d = 3'd0; fmul_20_b_sel_d = 3'd0; end  // n6
       3'd1: begin fmul_20_a_sel_d = 3'd0; fmul_20_b_sel_d = 3'd1; end  // n191
       3'd2: begin fmul_20_a_sel_d = 3'd1; fmul_20_b_sel_d = 3'd2; end  // n376
@@ -6096,8 +6577,14 @@ module euler_datapath
   );
 
   // fmul_21
+  tech_copy_reg #(.WIDTH(3)) u_fmul_21_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_21_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_21_phase)
       3'd0: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd0; end  // n69
       3'd1: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd1; end  // n254
       3'd2: begin fmul_21_a_sel_d = 2'd1; fmul_21_b_sel_d = 3'd2; end  // n439
@@ -6158,8 +6645,14 @@ module euler_datapath
   );
 
   // fmul_22
+  tech_copy_reg #(.WIDTH(3)) u_fmul_22_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_22_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_22_phase)
       3'd0: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n51
       3'd1: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n236
       3'd2: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n421
@@ -6217,8 +6710,14 @@ module euler_datapath
   );
 
   // fmul_23
+  tech_copy_reg #(.WIDTH(3)) u_fmul_23_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_23_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_23_phase)
       3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n7
       3'd1: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n192
       3'd2: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd1; end  // n377
@@ -6277,8 +6776,14 @@ module euler_datapath
   );
 
   // fmul_24
+  tech_copy_reg #(.WIDTH(3)) u_fmul_24_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_24_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_24_phase)
       3'd0: begin fmul_24_a_sel_d = 3'd0; fmul_24_b_sel_d = 3'd0; end  // n21
       3'd1: begin fmul_24_a_sel_d = 3'd1; fmul_24_b_sel_d = 3'd0; end  // n206
       3'd2: begin fmul_24_a_sel_d = 3'd2; fmul_24_b_sel_d = 3'd1; end  // n391
@@ -6340,8 +6845,14 @@ module euler_datapath
   );
 
   // fmul_25
+  tech_copy_reg #(.WIDTH(3)) u_fmul_25_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_25_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_25_phase)
       3'd0: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd0; end  // n18
       3'd1: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd1; end  // n203
       3'd2: begin fmul_25_a_sel_d = 2'd1; fmul_25_b_sel_d = 3'd2; end  // n388
@@ -6402,8 +6913,14 @@ module euler_datapath
   );
 
   // fmul_26
+  tech_copy_reg #(.WIDTH(3)) u_fmul_26_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_26_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_26_phase)
       3'd0: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd0; end  // n87
       3'd1: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd1; end  // n272
       3'd2: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd2; end  // n457
@@ -6465,8 +6982,14 @@ module euler_datapath
   );
 
   // fmul_27
+  tech_copy_reg #(.WIDTH(3)) u_fmul_27_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_27_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_27_phase)
       3'd0: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n67
       3'd1: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd1; end  // n252
       3'd2: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd2; end  // n437
@@ -6528,8 +7051,14 @@ module euler_datapath
   );
 
   // fmul_28
+  tech_copy_reg #(.WIDTH(3)) u_fmul_28_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_28_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_28_phase)
       3'd0: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 3'd0; end  // n79
       3'd1: begin fmul_28_a_sel_d = 3'd1; fmul_28_b_sel_d = 3'd0; end  // n264
       3'd2: begin fmul_28_a_sel_d = 3'd2; fmul_28_b_sel_d = 3'd1; end  // n449
@@ -6592,8 +7121,14 @@ module euler_datapath
   );
 
   // fmul_29
+  tech_copy_reg #(.WIDTH(3)) u_fmul_29_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_29_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_29_phase)
       3'd0: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n90
       3'd1: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n275
       3'd2: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd1; end  // n460
@@ -6655,8 +7190,14 @@ module euler_datapath
   );
 
   // fmul_30
+  tech_copy_reg #(.WIDTH(3)) u_fmul_30_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_30_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_30_phase)
       3'd0: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n102
       3'd1: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n287
       3'd2: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd0; end  // n472
@@ -6716,8 +7257,14 @@ module euler_datapath
   );
 
   // fmul_31
+  tech_copy_reg #(.WIDTH(3)) u_fmul_31_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_31_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_31_phase)
       3'd0: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd0; end  // n103
       3'd1: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd1; end  // n288
       3'd2: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd2; end  // n473
@@ -6777,8 +7324,14 @@ module euler_datapath
   );
 
   // fmul_32
+  tech_copy_reg #(.WIDTH(3)) u_fmul_32_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_32_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_32_phase)
       3'd0: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd0; end  // n111
       3'd1: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd1; end  // n296
       3'd2: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd2; end  // n481
@@ -6839,8 +7392,14 @@ module euler_datapath
   );
 
   // fmul_33
+  tech_copy_reg #(.WIDTH(3)) u_fmul_33_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_33_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_33_phase)
       3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n55
       3'd1: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n240
       3'd2: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 2'd0; end  // n425
@@ -6900,8 +7459,14 @@ module euler_datapath
   );
 
   // fmul_34
+  tech_copy_reg #(.WIDTH(3)) u_fmul_34_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_34_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_34_phase)
       3'd0: begin fmul_34_a_sel_d = 3'd0; fmul_34_b_sel_d = 3'd0; end  // n115
       3'd1: begin fmul_34_a_sel_d = 3'd0; fmul_34_b_sel_d = 3'd1; end  // n300
       3'd2: begin fmul_34_a_sel_d = 3'd1; fmul_34_b_sel_d = 3'd2; end  // n485
@@ -6964,8 +7529,14 @@ module euler_datapath
   );
 
   // fmul_35
+  tech_copy_reg #(.WIDTH(3)) u_fmul_35_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_35_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (fmul_35_phase)
       3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd0; end  // n99
       3'd1: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 3'd1; end  // n284
       3'd2: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd2; end  // n469
@@ -7029,8 +7600,14 @@ module euler_datapath
   );
 
   // rcp_00
+  tech_copy_reg #(.WIDTH(3)) u_rcp_00_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (rcp_00_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (rcp_00_phase)
       3'd0: begin rcp_00_a_sel_d = 3'd0; end  // n508
       3'd1: begin rcp_00_a_sel_d = 3'd0; end  // idle
       3'd2: begin rcp_00_a_sel_d = 3'd1; end  // n306
@@ -7075,8 +7652,14 @@ module euler_datapath
   );
 
   // sqrt_00
+  tech_copy_reg #(.WIDTH(3)) u_sqrt_00_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (sqrt_00_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (sqrt_00_phase)
       3'd0: begin sqrt_00_a_sel_d = 3'd0; end  // idle
       3'd1: begin sqrt_00_a_sel_d = 3'd0; end  // idle
       3'd2: begin sqrt_00_a_sel_d = 3'd0; end  // n130
@@ -7121,8 +7704,14 @@ module euler_datapath
   );
 
   // eos_00
+  tech_copy_reg #(.WIDTH(3)) u_eos_00_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (eos_00_phase)
+  );
+
   always_comb begin
-    unique case (phase)
+    unique case (eos_00_phase)
       3'd0: begin eos_00_a_sel_d = 2'd0; end  // n595
       3'd1: begin eos_00_a_sel_d = 2'd1; end  // n124
       3'd2: begin eos_00_a_sel_d = 2'd1; end  // n309
