@@ -12,13 +12,15 @@
 # Inside the strip the command engine, the arbiter and the reset handshake
 # are held at mid height, so no pin register is more than about forty rows
 # from the engine. The USB bridge pins take the right edge from row 11 to
-# row 83, and the bridge_clk side of the host bridge is held beside them.
+# row 83, and the bridge_clk port logic of the host bridge is held beside
+# them. Its FIFOs stay free, because holding both of their sides there drew
+# core_clk paths across the die from the rest of the host bridge.
 
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
     ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
     ("sdram_strip",   1,  8, 16, 93, ["u_sdram."]),
-    ("usb_edge",    104,  8, 125, 88, ["u_host.u_port.", "u_host.u_rx_fifo.", "u_host.u_tx_fifo."]),
+    ("usb_edge",    104,  8, 125, 88, ["u_host.u_port."]),
 ]
 
 
