@@ -61,84 +61,94 @@ commit with an empty HOME.
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 24cddd7 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 46 FADD, 40 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 196 | `runs/schedule_report.txt` | CI at 24cddd7 (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 198; units bound with their sites on the die | `runs/schedule_report.txt`, `runs/binding_locality.md` | CI at COMMIT (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 96, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at 24cddd7 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at 24cddd7 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at 24cddd7 |
+| Unit, model, datapath, trace and flash tests | pass | UNIT_COUNTS | CI | CI at COMMIT |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at COMMIT |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at COMMIT |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 59,672 LUT equivalents (81% of the logic cells after packing), 153 EBR, 44 multipliers | `runs/pnr_56538b5.md`, specification section 10 | 56538b5 |
-| Primary image, timing | every clock met | not met: routing did not finish on any of four seeds; after placement core_clk 47.9 to 50.9 MHz (target 50), sdram_clock 63.5 to 72.7 MHz (target 125), bridge_clk and osc_clk met | `runs/pnr_56538b5.md` | 56538b5 |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 54,939 LUT equivalents (76% of the logic cells after packing), 153 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | 4b1b26b |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 stays above 105,000 overused wires); after placement on seed 1 core_clk 48.05 MHz (target 50), sdram_clock 112.66 MHz (target 125), bridge_clk 125.94 MHz and osc_clk 99.01 MHz met | `runs/pnr_routing.md` | 4b1b26b |
 
 ## Known issues
 
 Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
-1. **Primary image timing is not closed.** No seed of the primary image
-   finished routing within the run (router1 and router2, static placer,
-   81% of the logic cells used), so it has no routed Fmax, hold check,
-   crossing report or bitstream. After placement core_clk is estimated at
-   47.9 to 50.9 MHz against 50 MHz, and sdram_clock at 63.5 to 72.7 MHz
-   against 125 MHz, because the SDRAM pins span the whole left edge while
-   the controller alone reaches 139 to 147 MHz. The fixes that follow are a
-   replicated register stage per SDRAM pin group with a floorplan region,
-   and lower logic fill (`runs/pnr_56538b5.md`).
-2. **LUT use is above the estimate.** The image takes 59,672 LUT equivalents
-   against about 50,000, so its logic fill after packing is 81% rather than
+1. **The primary image does not route.** Router2 stops improving after two
+   or three iterations at 105,000 to 121,000 overused wires on every seed
+   and commit tried, and router1 leaves about 247,000 of 306,000 arcs
+   unrouted after an hour, so there is no routed Fmax, hold check, crossing
+   report or primary bitstream. The overuse sits in the middle of the die,
+   where the datapath's 26-bit result, operand and window buses cross, while
+   slice use is roughly even. Kept select registers, locality-aware binding
+   and the SDRAM floorplan did not move router2's plateau. The fix that
+   follows is binding within clusters of units with hard boundaries and a
+   floorplan region for each cluster (`runs/pnr_routing.md`).
+2. **Timing after placement misses two clocks.** On seed 1 of 4b1b26b
+   core_clk is estimated at 48.05 MHz against 50 MHz and sdram_clock at
+   112.66 MHz against 125 MHz. The SDRAM path runs from the head segment's
+   bank and row compare through the issue decision to the arbiter's queue
+   count and the command registers, about twelve LUT levels inside the
+   command region. It needs the bank compare registered a cycle ahead and a
+   prefetched second head segment. The controller alone reaches 139 to
+   147 MHz. The core_clk figure follows a floorplan change that the runs of
+   this record had not yet placed.
+3. **LUT use is above the estimate.** The image takes 54,939 LUT equivalents
+   against about 50,000, so its logic fill after packing is 76% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a
    bare single-path adder already maps to 438 in this flow
    (`runs/ooc_fpu.md`, section 6.4). Operand routing and value storage take
-   about 15,600 against 6,500 (`runs/schedule.md`).
-3. **EBR use is above the estimate:** 153 against 136. The per-column table
+   about 14,900 LUT4 against 6,500 by the schedule compiler's estimate.
+4. **EBR use is above the estimate:** 153 against 136. The per-column table
    of a tile needs 18 blocks and the trace 24 (specification, section 10).
-4. **The full-size rate was measured on one case.** The whole top level
+5. **The full-size rate was measured on one case.** The whole top level
    sweeps the 128 × 96 × 64 bubble case at 5.56 million cells a second with every
    interior cell equal to the model, but only with the host's stalls turned
    off, one seed, and no MEM_RD readback. The 12-row edge tiles are
    SDRAM-bound, and shapes with fewer than about 28 planes or narrow edge
    tiles fall below 5.0 million (specification, section 4.12).
-5. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
+6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
    followed by an SDRAM-domain reset, corrupt later writes in the
    controller's own bench. Both tests stay in as strict expected failures.
    The image never resets the SDRAM domain alone, since that domain is
    reset only by power-up or PLL loss, which resets every domain.
-6. **Device-to-host bursts run at half rate.** With the bridge pins
+7. **Device-to-host bursts run at half rate.** With the bridge pins
    registered, a refused word is known one cycle late, so the bridge writes
    one word every second cycle (200 MB/s). Host-to-device bursts run at the
    full 400 MB/s, and the core side limits sustained traffic to 200 MB/s in
    both directions. The bridge pins use fabric registers, not IOLOGIC.
-7. **Read capture uses sdram_clk, not a separate capture clock.** An ECP5
+8. **Read capture uses sdram_clk, not a separate capture clock.** An ECP5
    IOLOGIC block has one clock for a pin's input and output registers, so
    the phase moved to the forwarded SDRAM clock (specification, section 7).
    The I/O budget's worst slack is 0.25 ns on assumed board and datasheet
    figures, which must be rechecked with real ones.
-8. **Not run on hardware.** The flash fallback, the PROGRAMN reload and the
+9. **Not run on hardware.** The flash fallback, the PROGRAMN reload and the
    golden image's recovery of a primary image with a dead host bridge were
    checked in simulation and by unpacking the assembled flash file only.
-9. **Release checks not yet run:** four seeds meeting every clock, the
+10. **Release checks not yet run:** four seeds meeting every clock, the
    synthesized-netlist smoke test, a four-state Icarus run of the whole top
    level (each block has had its own), and the primary bitstream.
-10. **Trace contents** are read back but not compared in the top-level
+11. **Trace contents** are read back but not compared in the top-level
     testbench, and trace and flash have the lowest line coverage (64% and
     62%).
-11. **The 62-cell tile rows** are supported by parameters in the engine and
+12. **The 62-cell tile rows** are supported by parameters in the engine and
     the model and pass the model's tiling test, but have not been closed.
-12. **Resets reachable only by assumed board features.** A core reset alone
+13. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
-13. **Refresh after PLL loss.** Rows stay open and refresh stops for the
+14. **Refresh after PLL loss.** Rows stay open and refresh stops for the
     102 us of re-initialization after a PLL-loss reset, so SDRAM contents
     are not guaranteed across it.
-14. **The last-tile resume case** of the second review is covered by the
+15. **The last-tile resume case** of the second review is covered by the
     protocol model, while the top-level directed run pulls the cable in
     tile 1 of 3, not in the last tile.
-15. **Mutation rows in generated RTL** name lines of
+16. **Mutation rows in generated RTL** name lines of
     `rtl/generated/euler_datapath.sv`, which change when the schedule
     changes, so those rows must be edited to follow their lines after each
     regeneration.
