@@ -218,15 +218,21 @@ module sdram_arbiter
     granted_segment.length = segment_length[grant_port_q];
   end
 
-  // The engine reads its head from a register in front of the queue, which
-  // keeps the queue memory out of the command decision.
+  // The engine reads its head from a register in front of the queue, and a
+  // second register behind it holds the next segment. A take only moves
+  // next into head. The next register refills from registered state alone,
+  // so head_take never reaches the queue pointers, count or room.
   segment_t            head_register;
+  segment_t            next_register;
   logic                head_full;
-  logic                head_load;
+  logic                next_full;
+  logic                head_move;
+  logic                next_load;
 
-  assign head_load        = (!head_full || head_take) && queue_count != '0;
-  assign queue_count_next = queue_count + (QUEUE_LOG2+1)'(granted_q) - (QUEUE_LOG2+1)'(head_load);
-  assign queue_empty      = !head_full && queue_count == '0;
+  assign head_move        = next_full && (!head_full || head_take);
+  assign next_load        = !next_full && queue_count != '0;
+  assign queue_count_next = queue_count + (QUEUE_LOG2+1)'(granted_q) - (QUEUE_LOG2+1)'(next_load);
+  assign queue_empty      = !head_full && !next_full && queue_count == '0;
   assign head_valid       = head_full;
   assign head             = head_register;
 
@@ -239,20 +245,25 @@ module sdram_arbiter
       queue_count <= '0;
       queue_room  <= 1'b0;
       head_full   <= 1'b0;
+      next_full   <= 1'b0;
     end else begin
       if (granted_q) queue_write <= queue_write + 1'b1;
-      if (head_load) queue_read  <= queue_read + 1'b1;
+      if (next_load) queue_read  <= queue_read + 1'b1;
       queue_count <= queue_count_next;
       queue_room  <= queue_count_next + (QUEUE_LOG2+1)'(granted) <= (QUEUE_LOG2+1)'(QUEUE - 2);
 
-      if (head_load)      head_full <= 1'b1;
+      if (head_move)      head_full <= 1'b1;
       else if (head_take) head_full <= 1'b0;
+
+      if (next_load)      next_full <= 1'b1;
+      else if (head_move) next_full <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (granted_q) queue[queue_write[QUEUE_LOG2-1:0]] <= granted_segment;
-    if (head_load) head_register <= queue[queue_read[QUEUE_LOG2-1:0]];
+    if (next_load) next_register <= queue[queue_read[QUEUE_LOG2-1:0]];
+    if (head_move) head_register <= next_register;
   end
 
 endmodule
