@@ -69,6 +69,21 @@ module sdram_engine
   logic [2:0]  refresh_due;
 
   // ---------------------------------------------------------------------------
+  // Conditions, registered one cycle ahead
+  // ---------------------------------------------------------------------------
+  // Each flag is registered from the state that this cycle's command leaves
+  // behind, so the decision reads flags instead of comparing rows and
+  // timers. The head flags describe the head of the cycle before, so a new
+  // head is acted on only from its second cycle (head_settled).
+  logic head_settled;
+  logic column_ready;
+  logic activate_ready;
+  logic precharge_ready;
+  logic all_idle;
+  logic all_closed_ready;
+  logic burst_final;
+
+  // ---------------------------------------------------------------------------
   // Decision
   // ---------------------------------------------------------------------------
   sdram_cmd_t        command;
@@ -81,36 +96,14 @@ module sdram_engine
   logic              refresh;
   logic              end_slot;
   logic              mid_burst;
-
-  logic row_hit;
-  logic column_ready;
-  logic activate_ready;
-  logic precharge_ready;
-  logic all_idle;
-  logic all_closed_ready;
-  logic head_differs;
+  logic              head_ready;
+  logic              head_differs;
 
   always_comb begin
-    row_hit         = bank_open[head.bank] && bank_row[head.bank] == head.row;
-    column_ready    = row_hit && bank_rcd_wait[head.bank] == '0
-                      && (!head.write || write_turn_wait == '0);
-    activate_ready  = !bank_open[head.bank] && bank_rp_wait[head.bank] == '0
-                      && bank_rc_wait[head.bank] == '0 && rrd_wait == '0
-                      && rfc_wait == '0;
-    precharge_ready = bank_open[head.bank] && !row_hit
-                      && bank_ras_wait[head.bank] == '0
-                      && bank_wr_wait[head.bank] == '0;
-
-    all_idle         = 1'b1;
-    all_closed_ready = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      if (bank_ras_wait[b] != '0 || bank_wr_wait[b] != '0) all_idle = 1'b0;
-      if (bank_rp_wait[b] != '0 || bank_rc_wait[b] != '0) all_closed_ready = 1'b0;
-    end
-
+    head_ready   = head_valid && head_settled;
     head_differs = head.bank != burst_bank;
-    end_slot     = burst_active && burst_left == '0;
-    mid_burst    = burst_active && burst_left != '0;
+    end_slot     = burst_active && burst_final;
+    mid_burst    = burst_active && !burst_final;
   end
 
   always_comb begin
@@ -148,7 +141,7 @@ module sdram_engine
         // Burst end: chain the next burst or terminate. A read cannot chain
         // into a write, and refresh stops chaining.
         if (end_slot) begin
-          if (accept && head_valid && refresh_due == '0 && column_ready
+          if (accept && head_ready && refresh_due == '0 && column_ready
               && !(head.write && !burst_write)) begin
             issue = 1'b1;
           end else begin
@@ -157,7 +150,7 @@ module sdram_engine
 
         // Inside a burst: open the next row in another bank
         end else if (mid_burst) begin
-          if (accept && head_valid && refresh_due == '0 && head_differs) begin
+          if (accept && head_ready && refresh_due == '0 && head_differs) begin
             if (precharge_ready)     precharge = 1'b1;
             else if (activate_ready) activate  = 1'b1;
           end
@@ -175,7 +168,7 @@ module sdram_engine
           end
 
         // Idle bus
-        end else if (accept && head_valid) begin
+        end else if (accept && head_ready) begin
           if (column_ready)         issue     = 1'b1;
           else if (precharge_ready) precharge = 1'b1;
           else if (activate_ready)  activate  = 1'b1;
@@ -329,8 +322,67 @@ module sdram_engine
 
       // The last write word went out in the cycle before the end slot, so
       // tWR is counted from there.
-      if (end_slot && burst_write && T_WR > 2) bank_wr_wait[burst_bank] <= 3'(T_WR - 2);
+      if (write_recovery)                      bank_wr_wait[burst_bank] <= 3'(T_WR - 2);
       if (end_slot && !burst_write)            write_turn_wait <= 3'(READ_TO_WRITE - 1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Condition flags
+  // ---------------------------------------------------------------------------
+  // A timer loaded by this cycle's command is not zero in the next cycle,
+  // which holds only while every timer is loaded with at least one.
+  if (T_RCD < 2 || T_RP < 2 || T_RAS < 2 || T_RC < 2 || T_RRD < 2 || T_RFC < 2 || READ_TO_WRITE < 2)
+  begin : g_timing_check
+    $error("sdram_engine: the condition flags need every timing parameter at two cycles or more");
+  end
+
+  logic head_open;
+  logic head_row_open;
+  logic timers_idle;
+  logic timers_closed;
+  logic write_recovery;
+  logic bank_change;
+
+  always_comb begin
+    head_open      = bank_open[head.bank];
+    head_row_open  = head_open && bank_row[head.bank] == head.row;
+    write_recovery = end_slot && burst_write && T_WR > 2;
+    bank_change    = activate || precharge || precharge_all;
+
+    timers_idle   = 1'b1;
+    timers_closed = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_ras_wait[b] > 3'd1 || bank_wr_wait[b] > 3'd1) timers_idle   = 1'b0;
+      if (bank_rp_wait[b]  > 3'd1 || bank_rc_wait[b] > 4'd1) timers_closed = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_settled     <= 1'b0;
+      column_ready     <= 1'b0;
+      activate_ready   <= 1'b0;
+      precharge_ready  <= 1'b0;
+      all_idle         <= 1'b1;
+      all_closed_ready <= 1'b1;
+    end else begin
+      head_settled <= head_valid && !issue;
+
+      column_ready <= !bank_change && head_row_open
+                      && bank_rcd_wait[head.bank] <= 3'd1
+                      && (!head.write || (!(end_slot && !burst_write) && write_turn_wait <= 3'd1));
+
+      activate_ready <= !bank_change && !refresh && !head_open
+                        && bank_rp_wait[head.bank] <= 3'd1 && bank_rc_wait[head.bank] <= 4'd1
+                        && rrd_wait <= 3'd1 && rfc_wait <= 4'd1;
+
+      precharge_ready <= !bank_change && head_open && !head_row_open
+                         && bank_ras_wait[head.bank] <= 3'd1 && bank_wr_wait[head.bank] <= 3'd1
+                         && !(write_recovery && burst_bank == head.bank);
+
+      all_idle         <= !activate && !write_recovery && timers_idle;
+      all_closed_ready <= !bank_change && timers_closed;
     end
   end
 
@@ -345,6 +397,7 @@ module sdram_engine
       burst_port      <= '0;
       burst_last      <= 1'b0;
       burst_left      <= '0;
+      burst_final     <= 1'b1;
       write_done      <= 1'b0;
       write_done_port <= '0;
     end else begin
@@ -358,10 +411,12 @@ module sdram_engine
         burst_port   <= head.port;
         burst_last   <= head.last;
         burst_left   <= head.length - 1'b1;
+        burst_final  <= head.length == LEN_W'(1);
       end else if (end_slot) begin
         burst_active <= 1'b0;
       end else if (mid_burst) begin
-        burst_left <= burst_left - 1'b1;
+        burst_left  <= burst_left - 1'b1;
+        burst_final <= burst_left == LEN_W'(1);
       end
     end
   end
