@@ -30,7 +30,6 @@ module sdram_arbiter
 
   localparam int QUEUE_LOG2 = 3;
   localparam int QUEUE      = 1 << QUEUE_LOG2;
-  localparam int PW         = (N_PORTS > 1) ? $clog2(N_PORTS) : 1;
 
   // ---------------------------------------------------------------------------
   // Request heads
@@ -50,19 +49,17 @@ module sdram_arbiter
   logic [N_PORTS-1:0]              segment_valid;
   logic [N_PORTS-1:0][COL_W+1:0]   read_space;
   logic [N_PORTS-1:0][COL_W+1:0]   write_ready_words;
-  logic [N_PORTS-1:0]              eligible;
-  logic [N_PORTS-1:0]              candidate;
+  logic [N_PORTS-1:0]              ready;
+  logic [N_PORTS-1:0]              pick;
+  logic                            enable;
 
   logic                            queue_room;
   logic [N_PORTS-1:0]              grant;
-  logic [PW-1:0]                   grant_port;
   logic                            granted;
   logic [N_PORTS-1:0]              grant_q;
-  logic [PW-1:0]                   grant_port_q;
   logic                            granted_q;
   logic [N_PORTS-1:0]              cooling;
   logic [N_PORTS-1:0]              cooling_late;
-  logic [N_PORTS-1:0]              cooling_last;
 
   // ---------------------------------------------------------------------------
   // Eligibility, two cycles ahead of the grant
@@ -72,7 +69,9 @@ module sdram_arbiter
   // moved after the snapshot either leaves the comparison unchanged or
   // makes it conservative. A grant after the snapshot does not, so a port
   // sits out the three cycles after each grant or new request: one for the
-  // registered grant and two for the snapshot and compare.
+  // registered grant and two for the snapshot and compare. The result is
+  // registered with that wait and this cycle's grant already applied, so
+  // the round robin starts from a single flag per port (ready).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_length    <= '0;
@@ -81,7 +80,7 @@ module sdram_arbiter
       segment_valid     <= '0;
       read_space        <= '0;
       write_ready_words <= '0;
-      eligible          <= '0;
+      ready             <= '0;
     end else begin
       for (int p = 0; p < N_PORTS; p++) begin
         logic [COL_W-1:0] column;
@@ -100,21 +99,21 @@ module sdram_arbiter
                                 - (COL_W+2)'(reserved_read[p]);
         write_ready_words[p] <= (COL_W+2)'(write_words[p]) - (COL_W+2)'(reserved_write[p]);
 
-        eligible[p] <= segment_valid[p] && !grant_q[p]
-                       && (segment_write[p]
-                           ? $signed(write_ready_words[p]) >= $signed((COL_W+2)'(segment_length[p]))
-                           : $signed(read_space[p])        >= $signed((COL_W+2)'(segment_length[p])));
+        ready[p] <= segment_valid[p] && !grant_q[p]
+                    && (segment_write[p]
+                        ? $signed(write_ready_words[p]) >= $signed((COL_W+2)'(segment_length[p]))
+                        : $signed(read_space[p])        >= $signed((COL_W+2)'(segment_length[p])))
+                    && !grant[p] && !request_take[p] && !cooling[p] && !cooling_late[p];
       end
     end
   end
 
-  assign candidate = eligible & ~cooling & ~cooling_late & ~cooling_last
-                     & {N_PORTS{open && queue_room}};
-
   // ---------------------------------------------------------------------------
   // Round robin
   // ---------------------------------------------------------------------------
-  // Ports above the last grant come first, then the lowest candidate.
+  // Ports above the last grant come first, then the lowest ready port. The
+  // choice is made among ready ports alone, and open and queue_room gate it
+  // afterwards, since they are common to every port.
   logic [N_PORTS-1:0] above_last;
   logic [N_PORTS-1:0] masked;
   logic [N_PORTS-1:0] grant_below;
@@ -125,16 +124,18 @@ module sdram_arbiter
     for (int p = 0; p < N_PORTS; p++) any_below[p] = |(bits & N_PORTS'((1 << p) - 1));
   endfunction
 
-  assign masked      = candidate & above_last;
-  assign grant       = (masked != '0) ? (masked & ~any_below(masked)) : (candidate & ~any_below(candidate));
-  assign granted     = candidate != '0;
-  assign grant_below = any_below(grant);
+  // The bits below the grant come from masked and ready directly,
+  // beside the grant rather than after it. A bit lies below the lowest set
+  // bit exactly when it lies below any set bit.
+  logic masked_any;
 
-  always_comb begin
-    grant_port = '0;
-    for (int p = 0; p < N_PORTS; p++)
-      if (grant[p]) grant_port = PW'(p);
-  end
+  assign enable      = open && queue_room;
+  assign masked      = ready & above_last;
+  assign masked_any  = masked != '0;
+  assign pick        = masked_any ? (masked & ~any_below(masked)) : (ready & ~any_below(ready));
+  assign grant       = pick & {N_PORTS{enable}};
+  assign granted     = enable && ready != '0;
+  assign grant_below = masked_any ? any_below(masked) : any_below(ready);
 
   // ---------------------------------------------------------------------------
   // Head and reservation update
@@ -152,20 +153,16 @@ module sdram_arbiter
       reserved_read  <= '0;
       reserved_write <= '0;
       grant_q        <= '0;
-      grant_port_q   <= '0;
       granted_q      <= 1'b0;
       cooling        <= '0;
       cooling_late   <= '0;
-      cooling_last   <= '0;
       above_last     <= '1;
     end else begin
       if (granted) above_last <= grant_below;
       grant_q      <= grant;
-      grant_port_q <= grant_port;
       granted_q    <= granted;
       cooling      <= grant | request_take;
       cooling_late <= cooling;
-      cooling_last <= cooling_late;
 
       for (int p = 0; p < N_PORTS; p++) begin
         logic [LEN_W-1:0] read_kept;
@@ -205,17 +202,35 @@ module sdram_arbiter
   segment_t               granted_segment;
   logic [ADDR_W-1:0]      granted_address;
 
-  assign granted_address = held_addr[grant_port_q];
+  // The registered grant is one-hot and selects the port's fields with an
+  // AND-OR, which keeps the port number off the round robin.
+  logic              granted_write;
+  logic              granted_last;
+  logic [2:0]        granted_port;
+  logic [LEN_W-1:0]  granted_length;
 
   always_comb begin
+    granted_address = '0;
+    granted_write   = 1'b0;
+    granted_last    = 1'b0;
+    granted_port    = '0;
+    granted_length  = '0;
+    for (int p = 0; p < N_PORTS; p++) begin
+      granted_address = granted_address | (held_addr[p] & {ADDR_W{grant_q[p]}});
+      granted_write   = granted_write   | (held_write[p] && grant_q[p]);
+      granted_last    = granted_last    | (segment_last[p] && grant_q[p]);
+      granted_port    = granted_port    | (3'(p) & {3{grant_q[p]}});
+      granted_length  = granted_length  | (segment_length[p] & {LEN_W{grant_q[p]}});
+    end
+
     granted_segment        = '0;
-    granted_segment.port   = 3'(grant_port_q);
-    granted_segment.write  = held_write[grant_port_q];
-    granted_segment.last   = segment_last[grant_port_q];
+    granted_segment.port   = granted_port;
+    granted_segment.write  = granted_write;
+    granted_segment.last   = granted_last;
     granted_segment.bank   = granted_address[ADDR_W-1 -: BANK_W];
     granted_segment.row    = granted_address[COL_W +: ROW_W];
     granted_segment.column = granted_address[COL_W-1:0];
-    granted_segment.length = segment_length[grant_port_q];
+    granted_segment.length = granted_length;
   end
 
   // The engine reads its head from a register in front of the queue, and a
@@ -250,7 +265,7 @@ module sdram_arbiter
       if (granted_q) queue_write <= queue_write + 1'b1;
       if (next_load) queue_read  <= queue_read + 1'b1;
       queue_count <= queue_count_next;
-      queue_room  <= queue_count_next + (QUEUE_LOG2+1)'(granted) <= (QUEUE_LOG2+1)'(QUEUE - 2);
+      queue_room  <= queue_count_next <= (QUEUE_LOG2+1)'(granted ? QUEUE - 3 : QUEUE - 2);
 
       if (head_move)      head_full <= 1'b1;
       else if (head_take) head_full <= 1'b0;
