@@ -266,6 +266,15 @@ the burst, and a write only when every word of the burst is in the port's
 write FIFO, so no burst ever waits for data. ``wr_done`` is raised when the
 last word of the request has been written to the SDRAM.
 
+Granted bursts pass through an eight-entry queue and two registers, next
+and head, on their way to the command logic. Issuing a burst only moves
+next into head, and next is refilled from the queue in the following
+cycle. The command logic registers the readiness of the head's bank one
+cycle ahead, so a burst is acted on from its second cycle in the head
+register. Bursts of two words or more therefore still follow each other
+without a gap, while a run of one-word bursts is issued at one burst every
+two cycles.
+
 The ports of ``sdram_controller`` are listed below. The core memory port
 signals are those of section 6.3, one set per port, packed by port number.
 

@@ -189,27 +189,32 @@ module sdram_controller
   // Write data
   // ---------------------------------------------------------------------------
   // Each word leaves its FIFO one cycle after its data slot and goes straight
-  // into the output register, level with the command's second stage.
-  logic              pop_valid;
-  logic [2:0]        pop_port;
-  logic [DATA_W-1:0] write_data;
+  // into the output register, level with the command's second stage. The
+  // FIFO read strobes are decoded before that register, so they reach the
+  // FIFO pointers from a flip-flop.
+  logic               pop_valid;
+  logic [2:0]         pop_port;
+  logic [N_PORTS-1:0] pop_take;
+  logic [DATA_W-1:0]  write_data;
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       pop_valid <= 1'b0;
       pop_port  <= '0;
+      pop_take  <= '0;
     end else begin
       pop_valid <= slot_valid && slot_write;
       pop_port  <= slot_port;
+      for (int p = 0; p < N_PORTS; p++) pop_take[p] <= slot_valid && slot_write && slot_port == 3'(p);
     end
   end
 
+  assign write_word_take = pop_take;
+
   always_comb begin
     write_data = '0;
-    for (int p = 0; p < N_PORTS; p++) begin
-      write_word_take[p] = pop_valid && pop_port == 3'(p);
+    for (int p = 0; p < N_PORTS; p++)
       if (pop_port == 3'(p)) write_data = write_word[p];
-    end
   end
 
   // ---------------------------------------------------------------------------
