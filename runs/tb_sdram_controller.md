@@ -60,7 +60,11 @@ with seed 1, a write of 175 words at 0x800241 was accepted at 428.85 us, during 
 re-initialization, got its `wr_done` at 536.89 us, and read back wrong at 539.73 us. Seeds 2, 3 and
 4 failed the same way, each reset alone passed with the same seeds, and the controller at cdfd5b3
 still fails. At 9908631 the SDRAM-domain reset alone fails as well, with 708 read mismatches and
-1,823 stored words wrong, while the core reset alone and the run without resets still pass.
+1,823 stored words wrong, while the core reset alone and the run without resets still pass. With
+the command path of c4248f2 (prefetched head segment, decisions registered a cycle ahead) the
+SDRAM-domain reset alone no longer fails at seed 1, because whether a transfer is in flight when the
+reset arrives depends on the controller's timing. Its test now runs seeds 1 to 5 and fails if any
+seed fails; seeds 3 to 5 fail there, against seeds 1 to 4 before the change.
 `TB_WATCH=<word address>` makes the bench print the history of one word (acceptance, `wr_done`,
 resets) to help find the fault. The fault is in the controller or its speed bridge and is left to
 its owner. The testbench treats an SDRAM-domain reset as a restart of the model (open rows dropped,
