@@ -152,3 +152,22 @@ not yet built, with its reason.
     `rtl/generated/euler_datapath.sv`, which change when the schedule
     changes, so those rows must be edited to follow their lines after each
     regeneration.
+17. **SDRAM command path costs.** Decisions now come from flags registered a
+    cycle ahead, so a run of one-word bursts goes out at one burst every two
+    cycles with a BURST TERMINATE between them, the next bank's row opens one
+    cycle later during a burst, and a segment entering an empty queue waits
+    two more cycles. The controller bench moved 0.12% fewer words over eight
+    seeds, but no bench loads the controller fully. The combined-reset
+    expected failure still runs one seed only, and its outcome depends on
+    timing as the reset-alone case did.
+18. **Binding model limits.** The binder places the engine's operands at one
+    point in the middle of the die, and its site rectangles ignore the block
+    RAM and multiplier columns inside them and the logic outside the
+    datapath. A compile takes about two minutes, so the schedule tests take
+    about ten. Floorplan regions built from the sites did not legalise in the
+    static placer.
+19. **Phase copies assume a free-running phase.** Each datapath unit decodes
+    its selects from a register loaded with phase + 1, which equals phase
+    only while phase advances every cycle. A simulation check in the
+    generated datapath stops on a difference, but nothing checks it in the
+    image itself.
