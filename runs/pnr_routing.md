@@ -19,9 +19,11 @@ Each commit changed one thing, listed below with the runs made on it.
 | 2a2f926 | SDRAM arbiter without carry chains, command engine held at mid height, USB-side host logic held by its pins | seeds 1 to 3 |
 | d2c980f | every datapath unit keeps its own select register | seeds 1 and 2 |
 | 151da48 | locality-aware binding of operations to units | seeds 1 to 3, and seed 1 with each unit held in a region around its site |
-| 4b1b26b | each unit decodes its selects from its own copy of phase | seeds 1 to 3, and seeds 1 and 2 with the floorplan of 9bbf0d5 |
+| 4b1b26b | each unit decodes its selects from its own copy of phase | seeds 1 and 2; seeds 1 and 2 with the floorplan of 9bbf0d5 (bridge_clk port logic alone held by the USB pins); seed 1 with each unit held in a region around its site |
 
-A run on seed 1 of every commit stopped after placement (`--no-route --write`) to give the netlist
+The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
+pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
+6 tiles (4b1b26b) on each side. A run on seed 1 of every commit stopped after placement (`--no-route --write`) to give the netlist
 with placement for the path and wirelength figures below and for the picture
 `runs/pnr_4b1b26b_seed1.png` (grey for slice use, blue for block RAM, red for multipliers, green
 for pins). `runs/pnr_4b1b26b_congestion.png` maps router2's overused wires after its third
@@ -61,7 +63,10 @@ after 3,710 s. The overused wires at each router2 iteration are listed below.
 | d2c980f | 1 | 124,555 | 108,195 | 105,981 | |
 | 151da48 | 1 | 124,835 | 108,069 | 105,828 | 109,473 |
 | 151da48 | 2 | 124,170 | 108,057 | 105,945 | |
-| 4b1b26b | 1 | 132,227 | | | |
+| 4b1b26b | 1 | 132,227 | 119,445 | 119,671 | |
+| 4b1b26b | 2 | 122,969 | 108,427 | 106,314 | |
+| 4b1b26b, floorplan 9bbf0d5 | 1 | 130,299 | 117,391 | 116,906 | |
+| 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -98,6 +103,9 @@ delay.
 | 151da48 | 2 | 47.33 | 105.27 | 126.84 | 94.38 |
 | 151da48 | 3 | 41.65 | 117.38 | 146.41 | 106.88 |
 | 4b1b26b | 1 | 48.05 | 112.66 | 125.94 | 99.01 |
+| 4b1b26b | 2 | 42.82 | 91.17 | 121.21 | 99.62 |
+| 4b1b26b, floorplan 9bbf0d5 | 1 | 52.17 | 110.24 | 108.79 | 99.01 |
+| 4b1b26b, floorplan 9bbf0d5 | 2 | 50.90 | 94.87 | 142.65 | 99.62 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -117,7 +125,8 @@ Four changes were made and measured.
 | SDRAM arbiter grant by prefix OR, command engine held at mid height | 2a2f926 | sdram_clock 98 to 105 MHz becomes 115 to 117 MHz |
 | Kept select register for each unit | d2c980f | router2 108,000 and 118,000 after two iterations, against 110,000 to 121,000 before; core_clk falls to 36 to 43 MHz |
 | Locality-aware binding | 151da48 | wirelength 938,000 (d2c980f seed 2) becomes 900,000 (seed 1); router2 108,000 after two iterations on both seeds |
-| Phase copy for each unit | 4b1b26b | core_clk 48 MHz on seed 1 |
+| Phase copy for each unit | 4b1b26b | core_clk 48.05 and 42.82 MHz |
+| Host FIFOs released from the USB region | 9bbf0d5 | core_clk 52.17 and 50.90 MHz |
 
 The merged select registers of a5fe019 drove up to 2,288 loads across the die and led router2's
 congestion list, so each unit was given its own copy. A kept behavioural register did not stay
@@ -134,8 +143,10 @@ The binder's own estimate gave 18% less wiring and a third fewer buses across th
 but placement gave 4% less wirelength than d2c980f, on another seed, and router2 stayed where it
 was. The binder places
 the engine's operands at one point in the middle of the die, which pulls the units that read them
-towards the most congested area, and the placer does not keep the units on their sites. The run
-with each unit held in a region around its site had not finished placing after an hour.
+towards the most congested area, and the placer does not keep the units on their sites. Both runs
+with each unit held in a region around its site stopped in the static placer's strict legalisation
+of 372 cells, for more than 40 minutes at 3 tiles of margin, when that run was stopped after 72
+minutes, and for more than 30 minutes at 6 tiles.
 
 The fix that follows must lower the wiring across the die, not the logic. The candidates are
 register copies of the engine's operands for each group of units, so that one trunk per operand
@@ -147,5 +158,6 @@ lines instead of tap lines.
 
 No seed finished routing, so there is no routed Fmax, no hold analysis, no crossing report from
 routed delays and no primary bitstream. The path delays of section 5 are estimates from the
-placed netlist and not nextpnr's timing. The runs on the floorplan of 9bbf0d5 and the run with unit
-sites were still placing or routing when this record was written.
+placed netlist and not nextpnr's timing. sdram_clock varies from 91 to 120 MHz between seeds, so
+the effect of each change on it is known only to about that spread. The runs on the floorplan of
+9bbf0d5 were still routing, at their third router2 iteration, when this record was written.
