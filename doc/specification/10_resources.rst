@@ -5,22 +5,22 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit 4b1b26b. Its cells are compared below with the
+-nowidelut``) at commit c4248f2. Its cells are compared below with the
 device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            44,803       83,640                about 50,000 LUTs
-CCU2C           5,068        (2 LUT4s)
-LUT equivalent  54,939       83,640      66%
-Flip-flops      47,783       83,640      57%
+LUT4            44,862       83,640                about 50,000 LUTs
+CCU2C           5,055        (2 LUT4s)
+LUT equivalent  54,972       83,640      66%
+Flip-flops      47,825       83,640      57%
 DP16KD          153          208         74%       136
 MULT18X18D      41           156         26%       84
 LUTRAM blocks   810          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 63,152 of the 83,640 logic cells (75%),
+nextpnr packs these cells into 63,214 of the 83,640 logic cells (76%),
 because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and not
 every LUT4 finds a partner.
 

@@ -54,25 +54,25 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at 24cddd7" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at ce5d8d2" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 24cddd7 (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at ce5d8d2 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 198; units bound with their sites on the die | `runs/schedule_report.txt`, `runs/binding_locality.md` | CI at COMMIT (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 198; units bound with their sites on the die | `runs/schedule_report.txt`, `runs/binding_locality.md` | CI at ce5d8d2 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | UNIT_COUNTS | CI | CI at COMMIT |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at COMMIT |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at COMMIT |
+| Unit, model, datapath, trace and flash tests | pass | 136, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at ce5d8d2 |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at ce5d8d2 |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at ce5d8d2 |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 54,939 LUT equivalents (76% of the logic cells after packing), 153 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | 4b1b26b |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 stays above 105,000 overused wires); after placement on seed 1 core_clk 48.05 MHz (target 50), sdram_clock 112.66 MHz (target 125), bridge_clk 125.94 MHz and osc_clk 99.01 MHz met | `runs/pnr_routing.md` | 4b1b26b |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 54,972 LUT equivalents (76% of the logic cells after packing), 153 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | c4248f2 |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 stays above 105,000 overused wires); after placement on seed 1 core_clk 52.90 MHz (target 50), bridge_clk 131.16 MHz and osc_clk 109.05 MHz met, sdram_clock 117.83 MHz (target 125) not met | `runs/pnr_routing.md` | c4248f2 |
 
 ## Known issues
 
@@ -89,16 +89,16 @@ not yet built, with its reason.
    and the SDRAM floorplan did not move router2's plateau. The fix that
    follows is binding within clusters of units with hard boundaries and a
    floorplan region for each cluster (`runs/pnr_routing.md`).
-2. **Timing after placement misses two clocks.** On seed 1 of 4b1b26b
-   core_clk is estimated at 48.05 MHz against 50 MHz and sdram_clock at
-   112.66 MHz against 125 MHz. The SDRAM path runs from the head segment's
-   bank and row compare through the issue decision to the arbiter's queue
-   count and the command registers, about twelve LUT levels inside the
-   command region. It needs the bank compare registered a cycle ahead and a
-   prefetched second head segment. The controller alone reaches 139 to
-   147 MHz. The core_clk figure follows a floorplan change that the runs of
-   this record had not yet placed.
-3. **LUT use is above the estimate.** The image takes 54,939 LUT equivalents
+2. **sdram_clock misses after placement.** On seeds 1 and 2 of c4248f2
+   sdram_clock is estimated at 117.83 and 116.97 MHz against 125 MHz, while
+   core_clk (52.90 and 53.51 MHz), bridge_clk and osc_clk meet their
+   targets, all before routing. The command path now takes 7 LUT levels in
+   the controller alone, which routes at 141 to 143 MHz out of context. In
+   the image the longest estimated paths are the SDRAM domain's reset to the
+   pin registers' preset and the read return through a port FIFO's write
+   enable to its pointer carry chain. The fix that follows is a registered
+   local reset beside the pins and a registered FIFO write enable.
+3. **LUT use is above the estimate.** The image takes 54,972 LUT equivalents
    against about 50,000, so its logic fill after packing is 76% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a

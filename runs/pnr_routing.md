@@ -2,7 +2,7 @@
 
 ## 1 Runs
 
-The primary image was synthesized at five commits with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
+The primary image was synthesized at six commits with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
 -nowidelut`, 12 to 19 minutes each) from a clean worktree of the commit, and placed and routed with
 nextpnr-ecp5 0.11.1 on several seeds side by side, one core each:
 
@@ -20,23 +20,24 @@ Each commit changed one thing, listed below with the runs made on it.
 | d2c980f | every datapath unit keeps its own select register | seeds 1 and 2 |
 | 151da48 | locality-aware binding of operations to units | seeds 1 to 3, and seed 1 with each unit held in a region around its site |
 | 4b1b26b | each unit decodes its selects from its own copy of phase | seeds 1 and 2; seeds 1 and 2 with the floorplan of 9bbf0d5 (bridge_clk port logic alone held by the USB pins); seed 1 with each unit held in a region around its site |
+| c4248f2 | SDRAM command path from flags registered a cycle ahead, prefetched head segment | seeds 1 and 2 |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
 6 tiles (4b1b26b) on each side. A run on seed 1 of every commit stopped after placement (`--no-route --write`) to give the netlist
 with placement for the path and wirelength figures below and for the picture
-`runs/pnr_4b1b26b_seed1.png` (grey for slice use, blue for block RAM, red for multipliers, green
+`runs/pnr_c4248f2_seed1.png` (grey for slice use, blue for block RAM, red for multipliers, green
 for pins). `runs/pnr_4b1b26b_congestion.png` maps router2's overused wires after its third
 iteration on seed 1 of 4b1b26b, from black through red to yellow.
 
 ## 2 Utilization
 
-nextpnr packed the netlist of 4b1b26b as given below.
+nextpnr packed the netlist of c4248f2 as given below.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB | 63,209 | 83,640 | 76% |
-| TRELLIS_FF | 47,663 | 83,640 | 57% |
+| TRELLIS_COMB | 63,214 | 83,640 | 76% |
+| TRELLIS_FF | 47,705 | 83,640 | 57% |
 | DP16KD | 153 | 208 | 74% |
 | MULT18X18D | 41 | 156 | 26% |
 | TRELLIS_RAMW | 810 | 10,455 | 8% |
@@ -66,7 +67,8 @@ after 3,710 s. The overused wires at each router2 iteration are listed below.
 | 4b1b26b | 1 | 132,227 | 119,445 | 119,671 | |
 | 4b1b26b | 2 | 122,969 | 108,427 | 106,314 | |
 | 4b1b26b, floorplan 9bbf0d5 | 1 | 130,299 | 117,391 | 116,906 | |
-| 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | |
+| 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | 112,791 |
+| c4248f2 | 2 | 124,184 | | | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -106,6 +108,8 @@ delay.
 | 4b1b26b | 2 | 42.82 | 91.17 | 121.21 | 99.62 |
 | 4b1b26b, floorplan 9bbf0d5 | 1 | 52.17 | 110.24 | 108.79 | 99.01 |
 | 4b1b26b, floorplan 9bbf0d5 | 2 | 50.90 | 94.87 | 142.65 | 99.62 |
+| c4248f2 | 1 | 52.90 | 117.83 | 131.16 | 109.05 |
+| c4248f2 | 2 | 53.51 | 116.97 | 118.46 | 89.16 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -118,7 +122,7 @@ unit inputs and outputs. A unit's own cells sit in a box of about 10 × 7 tiles,
 its port multiplexers are spread over most of the die, because each is pulled towards up to
 eight sources placed anywhere.
 
-Four changes were made and measured.
+The changes and their measured effect are listed below.
 
 | Change | Commit | Effect |
 |---|---|---|
@@ -127,6 +131,7 @@ Four changes were made and measured.
 | Locality-aware binding | 151da48 | wirelength 938,000 (d2c980f seed 2) becomes 900,000 (seed 1); router2 108,000 after two iterations on both seeds |
 | Phase copy for each unit | 4b1b26b | core_clk 48.05 and 42.82 MHz |
 | Host FIFOs released from the USB region | 9bbf0d5 | core_clk 52.17 and 50.90 MHz |
+| SDRAM decisions from flags registered a cycle ahead, prefetched head segment | c4248f2 | sdram_clock 110.24 and 94.87 MHz become 117.83 and 116.97 MHz on the same seeds |
 
 The merged select registers of a5fe019 drove up to 2,288 loads across the die and led router2's
 congestion list, so each unit was given its own copy. A kept behavioural register did not stay
@@ -138,6 +143,12 @@ on the worst path). Each unit now decodes from a copy of phase of its own. The w
 at 4b1b26b then ran from the host bridge's reset handshake through FIFO pointer logic held beside
 the USB pins, about ninety columns from the rest of the host bridge, so the floorplan of 9bbf0d5
 holds only the bridge_clk port logic there.
+
+The SDRAM command path now takes 7 LUT levels at most in a synthesis of the controller alone,
+against 10 before, and the controller alone routes at 141 to 143 MHz out of context. In the whole
+image the longest sdram_clk paths after placement are the domain's reset to the pin registers'
+preset, and the read return from the epoch register through a port's read-FIFO write enable to its
+pointer carry chain, about 17 levels by the simple model.
 
 The binder's own estimate gave 18% less wiring and a third fewer buses across the centre lines,
 but placement gave 4% less wirelength than d2c980f, on another seed, and router2 stayed where it
@@ -160,4 +171,4 @@ No seed finished routing, so there is no routed Fmax, no hold analysis, no cross
 routed delays and no primary bitstream. The path delays of section 5 are estimates from the
 placed netlist and not nextpnr's timing. sdram_clock varies from 91 to 120 MHz between seeds, so
 the effect of each change on it is known only to about that spread. The runs on the floorplan of
-9bbf0d5 were still routing, at their third router2 iteration, when this record was written.
+9bbf0d5 and c4248f2 were still routing when this record was written.
