@@ -112,7 +112,9 @@ not yet built, with its reason.
    interior cell equal to the model, but only with the host's stalls turned
    off, one seed, and no MEM_RD readback. The 12-row edge tiles are
    SDRAM-bound, and shapes with fewer than about 28 planes or narrow edge
-   tiles fall below 5.0 million (specification, section 4.12).
+   tiles fall below 5.0 million (specification, section 4.12). The rate was
+   not measured again after the schedule of 664b8ff and the SDRAM command
+   path of c4248f2, which adds cycles to short bursts.
 6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
    followed by an SDRAM-domain reset, corrupt later writes in the
    controller's own bench. Both tests stay in as strict expected failures.
