@@ -68,7 +68,8 @@ after 3,710 s. The overused wires at each router2 iteration are listed below.
 | 4b1b26b | 2 | 122,969 | 108,427 | 106,314 | |
 | 4b1b26b, floorplan 9bbf0d5 | 1 | 130,299 | 117,391 | 116,906 | |
 | 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | 112,791 |
-| c4248f2 | 2 | 124,184 | | | |
+| c4248f2 | 1 | 127,731 | 112,473 | | |
+| c4248f2 | 2 | 124,184 | 111,245 | 110,525 | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -171,4 +172,5 @@ No seed finished routing, so there is no routed Fmax, no hold analysis, no cross
 routed delays and no primary bitstream. The path delays of section 5 are estimates from the
 placed netlist and not nextpnr's timing. sdram_clock varies from 91 to 120 MHz between seeds, so
 the effect of each change on it is known only to about that spread. The runs on the floorplan of
-9bbf0d5 and c4248f2 were still routing when this record was written.
+9bbf0d5 and c4248f2 were stopped during their second to fourth router2 iteration, with no sign
+of falling below the plateau.
