@@ -208,7 +208,7 @@ def emit_datapath(plan):
         "  end",
         "",
         "  always_ff @(posedge clk) begin",
-        f"    if (phase_running && {plan.units[0].name}_phase != phase)",
+        f"    if (phase_running && {next(unit for unit in plan.units if has_control(unit)).name}_phase != phase)",
         "      $error(\"phase copy differs from phase, which must advance every cycle\");",
         "  end",
         "`endif",
@@ -357,6 +357,11 @@ def flag_terms(plan, stage, indent=" " * 8):
                    for index, chunk in enumerate(chunks))
 
 
+def has_control(unit):
+    """Whether a unit has select or opcode registers, and with them its phase copy."""
+    return unit.has_op_port or any(len(unit.port_sources(port)) > 1 for port in range(unit.operands))
+
+
 def unit_declarations(unit):
     name = unit.name
     sources = [unit.port_sources(port) for port in range(unit.operands)]
@@ -376,7 +381,7 @@ def unit_declarations(unit):
             decls.append([f"logic [{bits - 1}:0]", f"{name}_{port}_sel_d;"])
     if unit.has_op_port:
         decls.append(["logic [1:0]", f"{name}_op_d;"])
-    if any(len(port_sources) > 1 for port_sources in sources) or unit.has_op_port:
+    if has_control(unit):
         decls.append(["logic [2:0]", f"{name}_phase;"])
     return decls
 
@@ -391,7 +396,7 @@ def emit_unit(plan, unit, copy):
     # would share one merged register whose fan-out spans the die, so every
     # unit keeps its own copy beside its multiplexers.
     registered = [(port, port_sources) for port, port_sources in zip(port_names, sources) if len(port_sources) > 1]
-    if registered or unit.has_op_port:
+    if has_control(unit):
         lines.append(f"  tech_copy_reg #(.WIDTH(3)) u_{name}_phase (")
         lines.append("    .clk (clk),")
         lines.append("    .d   (phase_ahead),")
