@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 from .cost import II, WORD, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
-from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, site_grid
+from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, move_to_site, site_grid
 from .storage import BUS_LAST, StorageError, layout_value
 
 # Each class starts with the fewest units that hold its operations and gains
@@ -546,19 +546,12 @@ class Binder:
         def exchange(unit, target):
             """Move a unit to a site, swapping with its holder; returns the weight change."""
             other = holder.get(target)
-            origin = site_of[unit]
             touched = {unit} | set(anchored[unit])
             if other:
                 touched |= {other} | set(anchored[other])
             touched = sorted(touched)
             before = sum(weight_of[u] for u in touched)
-            site_of[unit] = target
-            holder[target] = unit
-            if other:
-                site_of[other] = origin
-                holder[origin] = other
-            else:
-                del holder[origin]
+            move_to_site(site_of, holder, unit, target)
             after = 0.0
             for member in touched:
                 weight_of[member] = unit_weight(member)

@@ -149,6 +149,23 @@ def wiring(plan, graph, placement):
     return figures
 
 
+def move_to_site(site_of, holder, unit, target):
+    """Move a unit to a site, swapping with the unit there; returns that unit or None.
+
+    Moving the unit back to its old site undoes the move.
+    """
+    other = holder.get(target)
+    origin = site_of[unit]
+    site_of[unit] = target
+    holder[target] = unit
+    if other:
+        site_of[other] = origin
+        holder[origin] = other
+    else:
+        del holder[origin]
+    return other
+
+
 # =============================================================================
 # Site refinement with the binding fixed
 # =============================================================================
@@ -192,24 +209,12 @@ def refine_sites(plan, graph, placement, sites, moves=200000, seed=1, temperatur
             continue
         before = cost(unit) + (cost(other, unit) if other else 0)
         origin = placement[unit]
-        placement[unit] = target
-        holder[target] = unit
-        if other:
-            placement[other] = origin
-            holder[origin] = other
-        else:
-            del holder[origin]
+        move_to_site(placement, holder, unit, target)
         after = cost(unit) + (cost(other, unit) if other else 0)
         delta = after - before
         if delta <= 0 or rng.random() < math.exp(-delta / temperature):
             continue
-        placement[unit] = origin
-        holder[origin] = unit
-        if other:
-            placement[other] = target
-            holder[target] = other
-        else:
-            del holder[target]
+        move_to_site(placement, holder, unit, origin)
     return placement
 
 
