@@ -79,7 +79,7 @@ fullsize-model:
 SEED   ?= 1
 ROUTER ?= router2
 pnr: synth
-	$(STAGE) pnr-seed$(SEED) --input $(BUILD)/synth/chepstow.json --input constr --input syn/pnr.sh --input syn/floorplan.py \
+	$(STAGE) pnr-seed$(SEED) --input $(BUILD)/synth/chepstow.json --input constr --input syn/pnr.sh --input syn/floorplan.py --input rtl/generated/euler_dp_sites.json \
 	  --output $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	  env NETLIST=$(BUILD)/synth/chepstow.json OUT=$(BUILD)/pnr/seed$(SEED) \
 	  syn/pnr.sh --seed $(SEED) --placer static --router $(ROUTER)

@@ -5,7 +5,9 @@
 
 from dataclasses import dataclass, field
 
+from .cluster import cluster_rect, cluster_sites
 from .cost import II
+from .sites import site_grid
 from .graph import FLUX_OUTPUTS, RESULT_OUTPUTS
 from .storage import read_offset
 
@@ -114,6 +116,8 @@ class Plan:
     depth: int = 16
     sites: dict = field(default_factory=dict)        # unit name -> Site
     multipliers: dict = field(default_factory=dict)  # class -> MULT18X18D per unit
+    clusters: dict = field(default_factory=dict)     # unit name -> cluster
+    cluster_regions: list = field(default_factory=list)  # (x0, y0, x1, y1) of each cluster
 
     def unit_by_name(self):
         return {unit.name: unit for unit in self.units}
@@ -242,6 +246,11 @@ def build_plan(graph, units, schedule, timing, tag_width=8):
     depth = max([line.depth for line in delay_lines], default=16)
     sites = {index[unit].name: site for unit, site in schedule.sites.items()}
     multipliers = {name: classes[name].multipliers for name in classes}
+    clusters = {index[unit].name: cluster for unit, cluster in schedule.clusters.items()}
+    regions = []
+    if schedule.clustering:
+        grid = cluster_sites(site_grid(len(unit_list)), schedule.clustering.columns, schedule.clustering.rows)
+        regions = [cluster_rect(group) for group in grid]
     return Plan(graph.bus_inputs, dict(graph.constants), unit_list, registers, delay_lines, carries, flux, results,
                 schedule.flux_stage, schedule.latency, flag_stages, tag_width, dict(schedule.counts), uses, depth,
-                sites, multipliers)
+                sites, multipliers, clusters, regions)

@@ -9,7 +9,7 @@ from collections import Counter
 from .cost import DPR16X4_LUT_SITES, II, MUX_PER_BIT, WORD, delay_ram_cells, mux_cost, select_bits
 from .emit import assign_enables
 from .graph import op_classes
-from .sites import DIE_HEIGHT, DIE_WIDTH, FEED, wiring
+from .sites import DIE_HEIGHT, DIE_WIDTH, FEED, plan_connections, wiring
 
 
 def table(rows, header):
@@ -171,11 +171,29 @@ def write_report(graph, units, schedule, plan, path, origin):
     lines += table(rows, ["Wire", "Bit-tiles"])
     lines += ["", f"Unit-to-unit edges {figures['edges']}, crossing the vertical centre line "
                   f"{figures['cut_vertical']}, crossing the horizontal centre line {figures['cut_horizontal']}", ""]
+    if plan.cluster_regions:
+        connections, _ = plan_connections(graph, plan)
+        links = Counter()
+        for reader, anchor in connections:
+            if anchor not in ("feed", reader):
+                links["within" if plan.clusters[anchor] == plan.clusters[reader] else "across"] += 1
+        lines += [f"Units are bound in {len(plan.cluster_regions)} clusters, each held in its own region. Of the "
+                  f"{links['within'] + links['across']} port",
+                  f"sources that another unit writes, {links['across']} cross from one cluster to another.", ""]
+        rows = []
+        for k, (x0, y0, x1, y1) in enumerate(plan.cluster_regions):
+            members = [unit for unit in plan.units if plan.clusters[unit.name] == k]
+            per_class = Counter(unit.unit_class for unit in members)
+            rows.append([k, f"{x0}..{x1}", f"{y0}..{y1}", len(members),
+                         " ".join(f"{name} {count}" for name, count in per_class.items())])
+        lines += table(rows, ["Cluster", "x", "y", "Units", "Classes"])
+        lines.append("")
     rows = []
     for unit in plan.units:
         site = plan.sites[unit.name]
-        rows.append([unit.name, site.column, site.row, f"{site.x0}..{site.x1}", f"{site.y0}..{site.y1}"])
-    lines += table(rows, ["Unit", "Column", "Row", "x", "y"])
+        rows.append([unit.name, plan.clusters.get(unit.name, 0), site.column, site.row, f"{site.x0}..{site.x1}",
+                     f"{site.y0}..{site.y1}"])
+    lines += table(rows, ["Unit", "Cluster", "Column", "Row", "x", "y"])
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))

@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 
 from .cost import II, WORD, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
+from .cluster import CLUSTER_COLUMNS, CLUSTER_ROWS, PARTITION_MOVES, cluster_sites, partition
 from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, move_to_site, site_grid
 from .storage import BUS_LAST, StorageError, layout_value
 
@@ -51,6 +52,8 @@ class Schedule:
     units: dict = field(default_factory=dict)      # node -> (class, index)
     sources: dict = field(default_factory=dict)    # node -> operand elements after any swap
     sites: dict = field(default_factory=dict)      # (class, index) -> Site
+    clusters: dict = field(default_factory=dict)   # (class, index) -> cluster
+    clustering: object = None
 
 
 # =============================================================================
@@ -62,6 +65,7 @@ class Timing:
         self.graph = graph
         classes = op_classes(units)
         self.unit_class = {node.id: classes[node.op] for node in graph.nodes}
+        self.resource = {node.id: classes[node.op].name for node in graph.nodes}
         self.operand_stage = operand_stage
         self.latency = {node.id: classes[node.op].latency + operand_stage for node in graph.nodes}
         self.consumers = defaultdict(list)
@@ -145,7 +149,7 @@ def list_schedule(graph, timing, counts):
         candidates = sorted((n for n in ready if earliest[n] <= cycle),
                             key=lambda n: (wanted.get(n) != cycle, -heights[n], graph.node_by_id[n].index))
         for node_id in candidates:
-            name = timing.unit_class[node_id].name
+            name = timing.resource[node_id]
             if table[name][cycle % II] >= counts[name]:
                 continue
             table[name][cycle % II] += 1
@@ -202,7 +206,7 @@ def improve_storage(graph, timing, counts, times, table, flux_stage, latency, pa
     triples = face_triples(graph)
     reads = defaultdict(Counter)
     for node in graph.nodes:
-        name = timing.unit_class[node.id].name
+        name = timing.resource[node.id]
         for arg in node.args:
             reads[(name, arg)][times[node.id] % II] += 1
 
@@ -243,7 +247,7 @@ def improve_storage(graph, timing, counts, times, table, flux_stage, latency, pa
 
     def shift(members, delta):
         for node_id in members:
-            name = timing.unit_class[node_id].name
+            name = timing.resource[node_id]
             for arg in graph.node_by_id[node_id].args:
                 reads[(name, arg)][times[node_id] % II] -= 1
                 reads[(name, arg)][(times[node_id] + delta) % II] += 1
@@ -267,7 +271,7 @@ def improve_storage(graph, timing, counts, times, table, flux_stage, latency, pa
                 node = graph.node_by_id[node_id]
                 touched += [node_id] + [a for a in node.args if graph.kind(a) != "const"]
                 touched += timing.carried_by_producer.get(node_id, [])
-                keys |= {(timing.unit_class[node_id].name, arg) for arg in node.args}
+                keys |= {(timing.resource[node_id], arg) for arg in node.args}
             touched = list(dict.fromkeys(touched))
 
             def weight():
@@ -276,7 +280,7 @@ def improve_storage(graph, timing, counts, times, table, flux_stage, latency, pa
 
             def fits():
                 return all(table[name][phase] <= counts[name] for name, phase in
-                           ((timing.unit_class[n].name, times[n] % II) for n in members))
+                           ((timing.resource[n], times[n] % II) for n in members))
 
             best, best_weight = 0, weight()
             for delta in range(lowest, highest + 1):
@@ -352,10 +356,6 @@ def face_triples(graph):
     return triples
 
 
-def by_name(units, name):
-    return [unit for unit in units if unit[0] == name]
-
-
 class Binder:
     """Binds every operation to a unit and every unit to a site, all classes together.
 
@@ -372,7 +372,8 @@ class Binder:
     """
 
     def __init__(self, graph, timing, schedule, seed=1, wire_weight=WIRE_WEIGHT, site_share=SITE_MOVE_SHARE,
-                 start=ANNEAL_START, end=ANNEAL_END):
+                 start=ANNEAL_START, end=ANNEAL_END, clustering=None):
+        self.clustering = clustering
         self.graph = graph
         self.timing = timing
         self.schedule = schedule
@@ -438,10 +439,33 @@ class Binder:
         unit_of = {}
         swap = {}
 
+        # Units of a class are numbered cluster by cluster
+        clustering = self.clustering
+        cluster_of = {unit: 0 for unit in units}
+        node_cluster = {node_id: 0 for node_id in ops}
+        if clustering:
+            for name in counts:
+                index = 0
+                for k, number in enumerate(clustering.units[name]):
+                    for _ in range(number):
+                        cluster_of[(name, index)] = k
+                        index += 1
+            node_cluster = dict(clustering.of_node)
+        pool = defaultdict(list)
+        for unit in units:
+            pool[(unit[0], cluster_of[unit])].append(unit)
+
         # Sites nearest the engine go first, in unit order
         sites = site_grid(len(units))
-        nearest = sorted(sites, key=lambda site: (distance(site.centre, FEED), site.row, site.column))
-        site_of = dict(zip(units, nearest))
+        site_sets = cluster_sites(sites, clustering.columns, clustering.rows) if clustering else [sites]
+        site_cluster = {site: k for k, group in enumerate(site_sets) for site in group}
+        site_of = {}
+        for k, group in enumerate(site_sets):
+            nearest = sorted(group, key=lambda site: (distance(site.centre, FEED), site.row, site.column))
+            members = [unit for unit in units if cluster_of[unit] == k]
+            if len(members) > len(nearest):
+                raise ScheduleError(f"cluster {k} has {len(members)} units and {len(nearest)} sites")
+            site_of.update(zip(members, nearest))
         holder = {site: unit for unit, site in site_of.items()}
         anchored = defaultdict(Counter)
 
@@ -572,8 +596,8 @@ class Binder:
                 members = [node_id]
             name = unit_class[node_id]
             best = None
-            for index in range(counts[name]):
-                unit = (name, index)
+            for unit in pool[(name, node_cluster[node_id])]:
+                index = unit[1]
                 if any(occupant[unit][times[m] % II] is not None for m in members):
                     continue
                 delta = 0
@@ -589,7 +613,7 @@ class Binder:
             if best is None:
                 members = [node_id]
                 phase = times[node_id] % II
-                best = (None, next(u for u in by_name(units, name) if occupant[u][phase] is None))
+                best = (None, next(u for u in pool[(name, node_cluster[node_id])] if occupant[u][phase] is None))
             for member in members:
                 unit_of[member] = best[1]
                 swap[member] = 0
@@ -600,11 +624,8 @@ class Binder:
 
         # Annealing over exchanges of one or three neighbouring phases, operand
         # order and unit sites
-        by_class = defaultdict(list)
-        for unit in units:
-            by_class[unit[0]].append(unit)
-        movable = [name for name in counts if counts[name] > 1]
-        weights = [counts[name] for name in movable]
+        movable = [key for key in pool if len(pool[key]) > 1]
+        weights = [len(pool[key]) for key in movable]
         moves = self.moves * len(units) // 40
         if self.site_share:
             moves = int(moves / (1.0 - self.site_share))
@@ -622,6 +643,8 @@ class Binder:
                 column = min(columns - 1, max(0, here.column + self.rng.randint(-reach, reach)))
                 row = min(rows - 1, max(0, here.row + self.rng.randint(-reach, reach)))
                 target = site_at[(column, row)]
+                if site_cluster[target] != cluster_of[unit]:
+                    target = self.rng.choice(site_sets[cluster_of[unit]])
                 if target is here:
                     continue
                 delta = exchange(unit, target)
@@ -629,8 +652,8 @@ class Binder:
                     continue
                 exchange(unit, here)
                 continue
-            name = self.rng.choices(movable, weights)[0]
-            first, second = self.rng.sample(by_class[name], 2)
+            key = self.rng.choices(movable, weights)[0]
+            first, second = self.rng.sample(pool[key], 2)
             start = self.rng.randrange(II)
             width = 3 if self.rng.random() < 0.5 else 1
             undo = []
@@ -661,30 +684,52 @@ class Binder:
             self.schedule.units[node_id] = (name, index)
             self.schedule.sources[node_id] = list(options[node_id][swap[node_id]])
         self.schedule.sites = dict(site_of)
+        self.schedule.clusters = dict(cluster_of)
 
 
 # =============================================================================
 # Top level
 # =============================================================================
 
-def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1, binding=None):
+def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1, binding=None,
+                     clusters=(CLUSTER_COLUMNS, CLUSTER_ROWS), partition_moves=PARTITION_MOVES):
     """Schedule and bind a graph. With operand_stage 1 every unit input is registered after its multiplexer."""
     timing = Timing(graph, units, operand_stage)
     counts = dict(counts or initial_counts(graph, units))
+
+    # Clusters, each class's units in a cluster scheduled as a resource of their own
+    clustering = None
+    limits = dict(counts)
+    if clusters[0] * clusters[1] > 1:
+        spare = clusters[0] * clusters[1] - 1
+        sites = site_grid(sum(counts.values()) + spare * sum(1 for n in counts if counts[n] > 1))
+        clustering = partition(graph, timing, face_triples(graph), counts, sites, *clusters, seed=seed,
+                               moves=partition_moves)
+        timing.resource = {node.id: (timing.unit_class[node.id].name, clustering.of_node[node.id])
+                           for node in graph.nodes}
+        limits = {(name, k): number for name, numbers in clustering.units.items()
+                  for k, number in enumerate(numbers) if number}
+
     for _ in range(64):
-        times, table = list_schedule(graph, timing, counts)
+        times, table = list_schedule(graph, timing, limits)
         flux_stage, latency = stages(graph, timing, times)
-        improve_storage(graph, timing, counts, times, table, flux_stage, latency)
+        improve_storage(graph, timing, limits, times, table, flux_stage, latency)
         try:
             layouts = build_layouts(graph, timing, times, flux_stage, latency)
             break
         except StorageError:
-            # Raise the class with the fullest slots and try again
-            fullest = max(counts, key=lambda name: sum(table[name].values()) / (II * counts[name]))
-            counts[fullest] += 1
+            # Raise the resource with the fullest slots and try again
+            fullest = max(limits, key=lambda name: sum(table[name].values()) / (II * limits[name]))
+            limits[fullest] += 1
+            if clustering:
+                clustering.units[fullest[0]][fullest[1]] += 1
     else:
         raise ScheduleError("no schedule at II = 8 whose values fit the delay lines")
 
-    schedule = Schedule(counts, times, flux_stage, latency, layouts)
-    Binder(graph, timing, schedule, seed, **(binding or {})).bind(counts)
+    if clustering:
+        counts = {name: sum(numbers) for name, numbers in clustering.units.items()}
+    else:
+        counts = limits
+    schedule = Schedule(counts, times, flux_stage, latency, layouts, clustering=clustering)
+    Binder(graph, timing, schedule, seed, clustering=clustering, **(binding or {})).bind(counts)
     return schedule, timing

@@ -16,6 +16,18 @@
 # them. Its FIFOs stay free, because holding both of their sides there drew
 # core_clk paths across the die from the rest of the host bridge.
 
+# The datapath units are bound in clusters by the schedule compiler, which
+# writes each cluster's rectangle and its units' cell-name prefixes to the
+# site table. Every cluster is held in its own rectangle, widened by a few
+# tiles so that neighbouring clusters can trade space at their borders, so
+# the wiring between units of one cluster stays inside it. The operand
+# registers of the engine stay free, because every cluster reads them.
+
+import json
+
+SITE_TABLE = "rtl/generated/euler_dp_sites.json"
+CLUSTER_MARGIN = 2
+
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
     ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
@@ -36,8 +48,22 @@ def constrain(regions):
             held.add(cell_name)
             count += 1
         if count == 0:
-            raise RuntimeError(f"floorplan: no cell starts with {' or '.join(prefixes)}")
+            raise RuntimeError(f"floorplan: no cell of {name} found")
         print(f"floorplan: {count} cells held in {name} (x {x0} to {x1}, y {y0} to {y1})")
 
 
-constrain(REGIONS)
+def cluster_regions(path, margin):
+    with open(path) as handle:
+        table = json.load(handle)
+    width, height = table["die"]
+    regions = []
+    for cluster in table["clusters"]:
+        x0, y0, x1, y1 = cluster["rect"]
+        prefixes = [prefix for unit in table["units"] if unit["cluster"] == cluster["cluster"]
+                    for prefix in unit["cells"]]
+        regions.append((f"cluster_{cluster['cluster']}", max(1, x0 - margin), max(1, y0 - margin),
+                        min(width - 1, x1 + margin), min(height - 1, y1 + margin), prefixes))
+    return regions
+
+
+constrain(REGIONS + cluster_regions(SITE_TABLE, CLUSTER_MARGIN))

@@ -160,10 +160,40 @@ EOS      7           1      88%
 DP_LATENCY is 198 and DP_FLUX_STAGE is 133. The package holds the values of
 the current graph.
 
-5.7 Binding and operand multiplexers
+5.7 Clusters
+------------
+
+Before scheduling, the operations are partitioned into four clusters, one
+for each quarter of the unit area: columns 18 to 71 and 72 to 125, rows 0
+to 47 and 48 to 94. The three operations of a face triple share a cluster,
+and every operation of a class with one unit (RCP, SQRT, EOS) goes to the
+cluster of that unit. The partition is annealed against the wiring it
+leaves between clusters. Every cluster that reads a value produced in
+another cluster costs the distance between the two clusters' centres, and
+every cluster that reads a bus operand or writes an output costs its
+distance from the engine at tile (72, 46).
+
+Each cluster's slots of a class are rounded up to whole units. A class
+with several units may use at most its initial count plus three, one for
+every cluster after the first. A cluster holds at most 1.08 times an even
+share of the initial units, rounded up (22 for the kernel graph), and
+never more units than its 24 sites. The units of a class in one cluster
+are then scheduled as a resource of their own, so every slot table of
+section 5.6 holds per cluster, and an operation is bound only to a unit of
+its own cluster, on one of the cluster's sites.
+
+The site table lists the clusters with their tile rectangles and gives
+every unit its cluster. The floorplan holds the cells of each cluster's
+units, with their taps, delay lines and value registers, in the cluster's
+rectangle widened by two tiles on every side, so that wiring between the
+units of one cluster stays inside that quarter of the die. The registers
+and delay lines of bus inputs are left free, because several clusters
+read most of them.
+
+5.8 Binding and operand multiplexers
 ------------------------------------
 
-Binding is free. The aligned face triples are placed on one unit first,
+Binding is free within a cluster. The aligned face triples are placed on one unit first,
 and the remaining operations go to the unit that adds the fewest
 multiplexer inputs. Every unit also has a virtual site, one of 96 sites of
 9 by 12 tiles in columns 18 to 125, clear of the SDRAM controller's strip.
@@ -226,7 +256,7 @@ Inputs   LUT4    PFUMX   L6MUX
 5 to 8   4       2       1
 =======  ======  ======  ======
 
-5.8 Value storage
+5.9 Value storage
 -----------------
 
 A value of an evaluation is written at the end of a cycle W, which is the
@@ -263,8 +293,8 @@ registered in the cycle before the read, from the counter's next value.
 The read registers of one value are loaded in different phases, because
 the delay line has one read port.
 
-5.9 Carried flux
-----------------
+5.10 Carried flux
+-----------------
 
 ``flux_px_v`` leaves its unit at internal stage S_v, its carry stage. At the end of
 that cycle, when ``valid_stage[S_v]`` and the enable are set, the carry
@@ -276,7 +306,7 @@ carried over any number of empty slots. The carry registers reset to zero.
 The carry stage is the cycle the flux leaves its unit, which is before
 DP_FLUX_STAGE for every flux but the last.
 
-5.10 Flags
+5.11 Flags
 ----------
 
 The flags of an operation are taken from its unit in the cycle its result
@@ -285,7 +315,7 @@ evaluation. Flags of ``cell`` operations are ANDed with bit 0 of the tag at
 that stage. ``flags`` shows the pipeline at DP_LATENCY while ``out_valid``
 is asserted and is zero otherwise.
 
-5.11 Cost
+5.12 Cost
 ---------
 
 The schedule report gives every port's width and cost, the storage and
@@ -310,7 +340,7 @@ earlier binding. The present binding's report estimates 13,594 LUT4 for
 the multiplexers and 14,934 in all, and its synthesis has not been
 repeated.
 
-5.12 Checks
+5.13 Checks
 -----------
 
 A schedule is accepted only when an independent checker finds, from the

@@ -87,7 +87,7 @@ module euler_datapath
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                slot_count <= '0;
-    else if (ce[75] && at_phase[7]) slot_count <= slot_count + 1'b1;
+    else if (ce[74] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
 
   // ===========================================================================
@@ -375,9 +375,9 @@ module euler_datapath
   // ===========================================================================
   // Signals
   // ===========================================================================
-  logic [197:1]        valid_stage;
-  logic [DP_TAG_W-1:0] tag_stage  [1:197];
-  logic [2:0]          flag_stage [1:197];
+  logic [206:1]        valid_stage;
+  logic [DP_TAG_W-1:0] tag_stage  [1:206];
+  logic [2:0]          flag_stage [1:206];
   logic [25:0]         fadd_00_a;
   logic [25:0]         fadd_00_b;
   logic [25:0]         fadd_00_a_q;
@@ -386,10 +386,10 @@ module euler_datapath
   logic [2:0]          fadd_00_flags;
   logic [1:0]          fadd_00_op;
   logic [1:0]          fadd_00_op_q;
-  logic [2:0]          fadd_00_a_sel;
-  logic [2:0]          fadd_00_a_sel_d;
-  logic [2:0]          fadd_00_b_sel;
-  logic [2:0]          fadd_00_b_sel_d;
+  logic [1:0]          fadd_00_a_sel;
+  logic [1:0]          fadd_00_a_sel_d;
+  logic [1:0]          fadd_00_b_sel;
+  logic [1:0]          fadd_00_b_sel_d;
   logic [1:0]          fadd_00_op_d;
   logic [2:0]          fadd_00_phase;
   logic [25:0]         fadd_01_a;
@@ -400,10 +400,10 @@ module euler_datapath
   logic [2:0]          fadd_01_flags;
   logic [1:0]          fadd_01_op;
   logic [1:0]          fadd_01_op_q;
-  logic [2:0]          fadd_01_a_sel;
-  logic [2:0]          fadd_01_a_sel_d;
-  logic [2:0]          fadd_01_b_sel;
-  logic [2:0]          fadd_01_b_sel_d;
+  logic [1:0]          fadd_01_a_sel;
+  logic [1:0]          fadd_01_a_sel_d;
+  logic [1:0]          fadd_01_b_sel;
+  logic [1:0]          fadd_01_b_sel_d;
   logic [1:0]          fadd_01_op_d;
   logic [2:0]          fadd_01_phase;
   logic [25:0]         fadd_02_a;
@@ -416,8 +416,8 @@ module euler_datapath
   logic [1:0]          fadd_02_op_q;
   logic [2:0]          fadd_02_a_sel;
   logic [2:0]          fadd_02_a_sel_d;
-  logic [1:0]          fadd_02_b_sel;
-  logic [1:0]          fadd_02_b_sel_d;
+  logic [2:0]          fadd_02_b_sel;
+  logic [2:0]          fadd_02_b_sel_d;
   logic [1:0]          fadd_02_op_d;
   logic [2:0]          fadd_02_phase;
   logic [25:0]         fadd_03_a;
@@ -456,10 +456,10 @@ module euler_datapath
   logic [2:0]          fadd_05_flags;
   logic [1:0]          fadd_05_op;
   logic [1:0]          fadd_05_op_q;
-  logic [2:0]          fadd_05_a_sel;
-  logic [2:0]          fadd_05_a_sel_d;
-  logic [2:0]          fadd_05_b_sel;
-  logic [2:0]          fadd_05_b_sel_d;
+  logic [1:0]          fadd_05_a_sel;
+  logic [1:0]          fadd_05_a_sel_d;
+  logic [1:0]          fadd_05_b_sel;
+  logic [1:0]          fadd_05_b_sel_d;
   logic [1:0]          fadd_05_op_d;
   logic [2:0]          fadd_05_phase;
   logic [25:0]         fadd_06_a;
@@ -484,10 +484,10 @@ module euler_datapath
   logic [2:0]          fadd_07_flags;
   logic [1:0]          fadd_07_op;
   logic [1:0]          fadd_07_op_q;
-  logic [2:0]          fadd_07_a_sel;
-  logic [2:0]          fadd_07_a_sel_d;
-  logic [2:0]          fadd_07_b_sel;
-  logic [2:0]          fadd_07_b_sel_d;
+  logic [1:0]          fadd_07_a_sel;
+  logic [1:0]          fadd_07_a_sel_d;
+  logic [1:0]          fadd_07_b_sel;
+  logic [1:0]          fadd_07_b_sel_d;
   logic [1:0]          fadd_07_op_d;
   logic [2:0]          fadd_07_phase;
   logic [25:0]         fadd_08_a;
@@ -514,8 +514,8 @@ module euler_datapath
   logic [1:0]          fadd_09_op_q;
   logic [2:0]          fadd_09_a_sel;
   logic [2:0]          fadd_09_a_sel_d;
-  logic [2:0]          fadd_09_b_sel;
-  logic [2:0]          fadd_09_b_sel_d;
+  logic [1:0]          fadd_09_b_sel;
+  logic [1:0]          fadd_09_b_sel_d;
   logic [1:0]          fadd_09_op_d;
   logic [2:0]          fadd_09_phase;
   logic [25:0]         fadd_10_a;
@@ -526,8 +526,8 @@ module euler_datapath
   logic [2:0]          fadd_10_flags;
   logic [1:0]          fadd_10_op;
   logic [1:0]          fadd_10_op_q;
-  logic [1:0]          fadd_10_a_sel;
-  logic [1:0]          fadd_10_a_sel_d;
+  logic [2:0]          fadd_10_a_sel;
+  logic [2:0]          fadd_10_a_sel_d;
   logic [1:0]          fadd_10_b_sel;
   logic [1:0]          fadd_10_b_sel_d;
   logic [1:0]          fadd_10_op_d;
@@ -596,10 +596,10 @@ module euler_datapath
   logic [2:0]          fadd_15_flags;
   logic [1:0]          fadd_15_op;
   logic [1:0]          fadd_15_op_q;
-  logic [2:0]          fadd_15_a_sel;
-  logic [2:0]          fadd_15_a_sel_d;
-  logic [2:0]          fadd_15_b_sel;
-  logic [2:0]          fadd_15_b_sel_d;
+  logic [1:0]          fadd_15_a_sel;
+  logic [1:0]          fadd_15_a_sel_d;
+  logic [1:0]          fadd_15_b_sel;
+  logic [1:0]          fadd_15_b_sel_d;
   logic [1:0]          fadd_15_op_d;
   logic [2:0]          fadd_15_phase;
   logic [25:0]         fadd_16_a;
@@ -610,10 +610,10 @@ module euler_datapath
   logic [2:0]          fadd_16_flags;
   logic [1:0]          fadd_16_op;
   logic [1:0]          fadd_16_op_q;
-  logic [2:0]          fadd_16_a_sel;
-  logic [2:0]          fadd_16_a_sel_d;
-  logic [2:0]          fadd_16_b_sel;
-  logic [2:0]          fadd_16_b_sel_d;
+  logic [1:0]          fadd_16_a_sel;
+  logic [1:0]          fadd_16_a_sel_d;
+  logic [1:0]          fadd_16_b_sel;
+  logic [1:0]          fadd_16_b_sel_d;
   logic [1:0]          fadd_16_op_d;
   logic [2:0]          fadd_16_phase;
   logic [25:0]         fadd_17_a;
@@ -626,8 +626,8 @@ module euler_datapath
   logic [1:0]          fadd_17_op_q;
   logic [1:0]          fadd_17_a_sel;
   logic [1:0]          fadd_17_a_sel_d;
-  logic [2:0]          fadd_17_b_sel;
-  logic [2:0]          fadd_17_b_sel_d;
+  logic [1:0]          fadd_17_b_sel;
+  logic [1:0]          fadd_17_b_sel_d;
   logic [1:0]          fadd_17_op_d;
   logic [2:0]          fadd_17_phase;
   logic [25:0]         fadd_18_a;
@@ -638,10 +638,10 @@ module euler_datapath
   logic [2:0]          fadd_18_flags;
   logic [1:0]          fadd_18_op;
   logic [1:0]          fadd_18_op_q;
-  logic [2:0]          fadd_18_a_sel;
-  logic [2:0]          fadd_18_a_sel_d;
-  logic [2:0]          fadd_18_b_sel;
-  logic [2:0]          fadd_18_b_sel_d;
+  logic [1:0]          fadd_18_a_sel;
+  logic [1:0]          fadd_18_a_sel_d;
+  logic [1:0]          fadd_18_b_sel;
+  logic [1:0]          fadd_18_b_sel_d;
   logic [1:0]          fadd_18_op_d;
   logic [2:0]          fadd_18_phase;
   logic [25:0]         fadd_19_a;
@@ -652,8 +652,8 @@ module euler_datapath
   logic [2:0]          fadd_19_flags;
   logic [1:0]          fadd_19_op;
   logic [1:0]          fadd_19_op_q;
-  logic [2:0]          fadd_19_a_sel;
-  logic [2:0]          fadd_19_a_sel_d;
+  logic [1:0]          fadd_19_a_sel;
+  logic [1:0]          fadd_19_a_sel_d;
   logic [2:0]          fadd_19_b_sel;
   logic [2:0]          fadd_19_b_sel_d;
   logic [1:0]          fadd_19_op_d;
@@ -682,8 +682,8 @@ module euler_datapath
   logic [1:0]          fadd_21_op_q;
   logic [1:0]          fadd_21_a_sel;
   logic [1:0]          fadd_21_a_sel_d;
-  logic [1:0]          fadd_21_b_sel;
-  logic [1:0]          fadd_21_b_sel_d;
+  logic [2:0]          fadd_21_b_sel;
+  logic [2:0]          fadd_21_b_sel_d;
   logic [1:0]          fadd_21_op_d;
   logic [2:0]          fadd_21_phase;
   logic [25:0]         fadd_22_a;
@@ -694,10 +694,10 @@ module euler_datapath
   logic [2:0]          fadd_22_flags;
   logic [1:0]          fadd_22_op;
   logic [1:0]          fadd_22_op_q;
-  logic [1:0]          fadd_22_a_sel;
-  logic [1:0]          fadd_22_a_sel_d;
-  logic [1:0]          fadd_22_b_sel;
-  logic [1:0]          fadd_22_b_sel_d;
+  logic [2:0]          fadd_22_a_sel;
+  logic [2:0]          fadd_22_a_sel_d;
+  logic [2:0]          fadd_22_b_sel;
+  logic [2:0]          fadd_22_b_sel_d;
   logic [1:0]          fadd_22_op_d;
   logic [2:0]          fadd_22_phase;
   logic [25:0]         fadd_23_a;
@@ -710,8 +710,8 @@ module euler_datapath
   logic [1:0]          fadd_23_op_q;
   logic [2:0]          fadd_23_a_sel;
   logic [2:0]          fadd_23_a_sel_d;
-  logic [1:0]          fadd_23_b_sel;
-  logic [1:0]          fadd_23_b_sel_d;
+  logic [2:0]          fadd_23_b_sel;
+  logic [2:0]          fadd_23_b_sel_d;
   logic [1:0]          fadd_23_op_d;
   logic [2:0]          fadd_23_phase;
   logic [25:0]         fadd_24_a;
@@ -722,10 +722,10 @@ module euler_datapath
   logic [2:0]          fadd_24_flags;
   logic [1:0]          fadd_24_op;
   logic [1:0]          fadd_24_op_q;
-  logic [1:0]          fadd_24_a_sel;
-  logic [1:0]          fadd_24_a_sel_d;
-  logic [1:0]          fadd_24_b_sel;
-  logic [1:0]          fadd_24_b_sel_d;
+  logic [2:0]          fadd_24_a_sel;
+  logic [2:0]          fadd_24_a_sel_d;
+  logic [2:0]          fadd_24_b_sel;
+  logic [2:0]          fadd_24_b_sel_d;
   logic [1:0]          fadd_24_op_d;
   logic [2:0]          fadd_24_phase;
   logic [25:0]         fadd_25_a;
@@ -736,10 +736,10 @@ module euler_datapath
   logic [2:0]          fadd_25_flags;
   logic [1:0]          fadd_25_op;
   logic [1:0]          fadd_25_op_q;
-  logic [1:0]          fadd_25_a_sel;
-  logic [1:0]          fadd_25_a_sel_d;
-  logic [1:0]          fadd_25_b_sel;
-  logic [1:0]          fadd_25_b_sel_d;
+  logic [2:0]          fadd_25_a_sel;
+  logic [2:0]          fadd_25_a_sel_d;
+  logic [2:0]          fadd_25_b_sel;
+  logic [2:0]          fadd_25_b_sel_d;
   logic [1:0]          fadd_25_op_d;
   logic [2:0]          fadd_25_phase;
   logic [25:0]         fadd_26_a;
@@ -766,8 +766,8 @@ module euler_datapath
   logic [1:0]          fadd_27_op_q;
   logic [1:0]          fadd_27_a_sel;
   logic [1:0]          fadd_27_a_sel_d;
-  logic [1:0]          fadd_27_b_sel;
-  logic [1:0]          fadd_27_b_sel_d;
+  logic [0:0]          fadd_27_b_sel;
+  logic [0:0]          fadd_27_b_sel_d;
   logic [1:0]          fadd_27_op_d;
   logic [2:0]          fadd_27_phase;
   logic [25:0]         fadd_28_a;
@@ -792,8 +792,8 @@ module euler_datapath
   logic [2:0]          fadd_29_flags;
   logic [1:0]          fadd_29_op;
   logic [1:0]          fadd_29_op_q;
-  logic [1:0]          fadd_29_a_sel;
-  logic [1:0]          fadd_29_a_sel_d;
+  logic [0:0]          fadd_29_a_sel;
+  logic [0:0]          fadd_29_a_sel_d;
   logic [1:0]          fadd_29_b_sel;
   logic [1:0]          fadd_29_b_sel_d;
   logic [1:0]          fadd_29_op_d;
@@ -834,8 +834,8 @@ module euler_datapath
   logic [2:0]          fadd_32_flags;
   logic [1:0]          fadd_32_op;
   logic [1:0]          fadd_32_op_q;
-  logic [1:0]          fadd_32_a_sel;
-  logic [1:0]          fadd_32_a_sel_d;
+  logic [2:0]          fadd_32_a_sel;
+  logic [2:0]          fadd_32_a_sel_d;
   logic [1:0]          fadd_32_b_sel;
   logic [1:0]          fadd_32_b_sel_d;
   logic [1:0]          fadd_32_op_d;
@@ -850,8 +850,8 @@ module euler_datapath
   logic [1:0]          fadd_33_op_q;
   logic [1:0]          fadd_33_a_sel;
   logic [1:0]          fadd_33_a_sel_d;
-  logic [1:0]          fadd_33_b_sel;
-  logic [1:0]          fadd_33_b_sel_d;
+  logic [2:0]          fadd_33_b_sel;
+  logic [2:0]          fadd_33_b_sel_d;
   logic [1:0]          fadd_33_op_d;
   logic [2:0]          fadd_33_phase;
   logic [25:0]         fadd_34_a;
@@ -862,10 +862,10 @@ module euler_datapath
   logic [2:0]          fadd_34_flags;
   logic [1:0]          fadd_34_op;
   logic [1:0]          fadd_34_op_q;
-  logic [1:0]          fadd_34_a_sel;
-  logic [1:0]          fadd_34_a_sel_d;
-  logic [1:0]          fadd_34_b_sel;
-  logic [1:0]          fadd_34_b_sel_d;
+  logic [2:0]          fadd_34_a_sel;
+  logic [2:0]          fadd_34_a_sel_d;
+  logic [2:0]          fadd_34_b_sel;
+  logic [2:0]          fadd_34_b_sel_d;
   logic [1:0]          fadd_34_op_d;
   logic [2:0]          fadd_34_phase;
   logic [25:0]         fadd_35_a;
@@ -876,10 +876,10 @@ module euler_datapath
   logic [2:0]          fadd_35_flags;
   logic [1:0]          fadd_35_op;
   logic [1:0]          fadd_35_op_q;
-  logic [1:0]          fadd_35_a_sel;
-  logic [1:0]          fadd_35_a_sel_d;
-  logic [0:0]          fadd_35_b_sel;
-  logic [0:0]          fadd_35_b_sel_d;
+  logic [2:0]          fadd_35_a_sel;
+  logic [2:0]          fadd_35_a_sel_d;
+  logic [2:0]          fadd_35_b_sel;
+  logic [2:0]          fadd_35_b_sel_d;
   logic [1:0]          fadd_35_op_d;
   logic [2:0]          fadd_35_phase;
   logic [25:0]         fadd_36_a;
@@ -892,8 +892,8 @@ module euler_datapath
   logic [1:0]          fadd_36_op_q;
   logic [1:0]          fadd_36_a_sel;
   logic [1:0]          fadd_36_a_sel_d;
-  logic [1:0]          fadd_36_b_sel;
-  logic [1:0]          fadd_36_b_sel_d;
+  logic [2:0]          fadd_36_b_sel;
+  logic [2:0]          fadd_36_b_sel_d;
   logic [1:0]          fadd_36_op_d;
   logic [2:0]          fadd_36_phase;
   logic [25:0]         fadd_37_a;
@@ -904,10 +904,10 @@ module euler_datapath
   logic [2:0]          fadd_37_flags;
   logic [1:0]          fadd_37_op;
   logic [1:0]          fadd_37_op_q;
-  logic [1:0]          fadd_37_a_sel;
-  logic [1:0]          fadd_37_a_sel_d;
-  logic [1:0]          fadd_37_b_sel;
-  logic [1:0]          fadd_37_b_sel_d;
+  logic [2:0]          fadd_37_a_sel;
+  logic [2:0]          fadd_37_a_sel_d;
+  logic [2:0]          fadd_37_b_sel;
+  logic [2:0]          fadd_37_b_sel_d;
   logic [1:0]          fadd_37_op_d;
   logic [2:0]          fadd_37_phase;
   logic [25:0]         fadd_38_a;
@@ -918,10 +918,10 @@ module euler_datapath
   logic [2:0]          fadd_38_flags;
   logic [1:0]          fadd_38_op;
   logic [1:0]          fadd_38_op_q;
-  logic [1:0]          fadd_38_a_sel;
-  logic [1:0]          fadd_38_a_sel_d;
-  logic [1:0]          fadd_38_b_sel;
-  logic [1:0]          fadd_38_b_sel_d;
+  logic [2:0]          fadd_38_a_sel;
+  logic [2:0]          fadd_38_a_sel_d;
+  logic [2:0]          fadd_38_b_sel;
+  logic [2:0]          fadd_38_b_sel_d;
   logic [1:0]          fadd_38_op_d;
   logic [2:0]          fadd_38_phase;
   logic [25:0]         fadd_39_a;
@@ -932,10 +932,10 @@ module euler_datapath
   logic [2:0]          fadd_39_flags;
   logic [1:0]          fadd_39_op;
   logic [1:0]          fadd_39_op_q;
-  logic [1:0]          fadd_39_a_sel;
-  logic [1:0]          fadd_39_a_sel_d;
-  logic [1:0]          fadd_39_b_sel;
-  logic [1:0]          fadd_39_b_sel_d;
+  logic [2:0]          fadd_39_a_sel;
+  logic [2:0]          fadd_39_a_sel_d;
+  logic [2:0]          fadd_39_b_sel;
+  logic [2:0]          fadd_39_b_sel_d;
   logic [1:0]          fadd_39_op_d;
   logic [2:0]          fadd_39_phase;
   logic [25:0]         fadd_40_a;
@@ -974,8 +974,8 @@ module euler_datapath
   logic [2:0]          fmul_00_flags;
   logic [1:0]          fmul_00_a_sel;
   logic [1:0]          fmul_00_a_sel_d;
-  logic [1:0]          fmul_00_b_sel;
-  logic [1:0]          fmul_00_b_sel_d;
+  logic [2:0]          fmul_00_b_sel;
+  logic [2:0]          fmul_00_b_sel_d;
   logic [2:0]          fmul_00_phase;
   logic [25:0]         fmul_01_a;
   logic [25:0]         fmul_01_b;
@@ -1018,8 +1018,8 @@ module euler_datapath
   logic [2:0]          fmul_04_flags;
   logic [2:0]          fmul_04_a_sel;
   logic [2:0]          fmul_04_a_sel_d;
-  logic [1:0]          fmul_04_b_sel;
-  logic [1:0]          fmul_04_b_sel_d;
+  logic [2:0]          fmul_04_b_sel;
+  logic [2:0]          fmul_04_b_sel_d;
   logic [2:0]          fmul_04_phase;
   logic [25:0]         fmul_05_a;
   logic [25:0]         fmul_05_b;
@@ -1029,8 +1029,8 @@ module euler_datapath
   logic [2:0]          fmul_05_flags;
   logic [2:0]          fmul_05_a_sel;
   logic [2:0]          fmul_05_a_sel_d;
-  logic [2:0]          fmul_05_b_sel;
-  logic [2:0]          fmul_05_b_sel_d;
+  logic [1:0]          fmul_05_b_sel;
+  logic [1:0]          fmul_05_b_sel_d;
   logic [2:0]          fmul_05_phase;
   logic [25:0]         fmul_06_a;
   logic [25:0]         fmul_06_b;
@@ -1038,10 +1038,10 @@ module euler_datapath
   logic [25:0]         fmul_06_b_q;
   logic [25:0]         fmul_06_y;
   logic [2:0]          fmul_06_flags;
-  logic [2:0]          fmul_06_a_sel;
-  logic [2:0]          fmul_06_a_sel_d;
-  logic [2:0]          fmul_06_b_sel;
-  logic [2:0]          fmul_06_b_sel_d;
+  logic [1:0]          fmul_06_a_sel;
+  logic [1:0]          fmul_06_a_sel_d;
+  logic [1:0]          fmul_06_b_sel;
+  logic [1:0]          fmul_06_b_sel_d;
   logic [2:0]          fmul_06_phase;
   logic [25:0]         fmul_07_a;
   logic [25:0]         fmul_07_b;
@@ -1049,10 +1049,10 @@ module euler_datapath
   logic [25:0]         fmul_07_b_q;
   logic [25:0]         fmul_07_y;
   logic [2:0]          fmul_07_flags;
-  logic [2:0]          fmul_07_a_sel;
-  logic [2:0]          fmul_07_a_sel_d;
-  logic [2:0]          fmul_07_b_sel;
-  logic [2:0]          fmul_07_b_sel_d;
+  logic [1:0]          fmul_07_a_sel;
+  logic [1:0]          fmul_07_a_sel_d;
+  logic [1:0]          fmul_07_b_sel;
+  logic [1:0]          fmul_07_b_sel_d;
   logic [2:0]          fmul_07_phase;
   logic [25:0]         fmul_08_a;
   logic [25:0]         fmul_08_b;
@@ -1062,8 +1062,8 @@ module euler_datapath
   logic [2:0]          fmul_08_flags;
   logic [1:0]          fmul_08_a_sel;
   logic [1:0]          fmul_08_a_sel_d;
-  logic [1:0]          fmul_08_b_sel;
-  logic [1:0]          fmul_08_b_sel_d;
+  logic [2:0]          fmul_08_b_sel;
+  logic [2:0]          fmul_08_b_sel_d;
   logic [2:0]          fmul_08_phase;
   logic [25:0]         fmul_09_a;
   logic [25:0]         fmul_09_b;
@@ -1082,8 +1082,8 @@ module euler_datapath
   logic [25:0]         fmul_10_b_q;
   logic [25:0]         fmul_10_y;
   logic [2:0]          fmul_10_flags;
-  logic [2:0]          fmul_10_a_sel;
-  logic [2:0]          fmul_10_a_sel_d;
+  logic [1:0]          fmul_10_a_sel;
+  logic [1:0]          fmul_10_a_sel_d;
   logic [2:0]          fmul_10_b_sel;
   logic [2:0]          fmul_10_b_sel_d;
   logic [2:0]          fmul_10_phase;
@@ -1117,8 +1117,8 @@ module euler_datapath
   logic [2:0]          fmul_13_flags;
   logic [2:0]          fmul_13_a_sel;
   logic [2:0]          fmul_13_a_sel_d;
-  logic [1:0]          fmul_13_b_sel;
-  logic [1:0]          fmul_13_b_sel_d;
+  logic [2:0]          fmul_13_b_sel;
+  logic [2:0]          fmul_13_b_sel_d;
   logic [2:0]          fmul_13_phase;
   logic [25:0]         fmul_14_a;
   logic [25:0]         fmul_14_b;
@@ -1126,10 +1126,10 @@ module euler_datapath
   logic [25:0]         fmul_14_b_q;
   logic [25:0]         fmul_14_y;
   logic [2:0]          fmul_14_flags;
-  logic [2:0]          fmul_14_a_sel;
-  logic [2:0]          fmul_14_a_sel_d;
-  logic [2:0]          fmul_14_b_sel;
-  logic [2:0]          fmul_14_b_sel_d;
+  logic [1:0]          fmul_14_a_sel;
+  logic [1:0]          fmul_14_a_sel_d;
+  logic [1:0]          fmul_14_b_sel;
+  logic [1:0]          fmul_14_b_sel_d;
   logic [2:0]          fmul_14_phase;
   logic [25:0]         fmul_15_a;
   logic [25:0]         fmul_15_b;
@@ -1137,10 +1137,10 @@ module euler_datapath
   logic [25:0]         fmul_15_b_q;
   logic [25:0]         fmul_15_y;
   logic [2:0]          fmul_15_flags;
-  logic [2:0]          fmul_15_a_sel;
-  logic [2:0]          fmul_15_a_sel_d;
-  logic [2:0]          fmul_15_b_sel;
-  logic [2:0]          fmul_15_b_sel_d;
+  logic [1:0]          fmul_15_a_sel;
+  logic [1:0]          fmul_15_a_sel_d;
+  logic [1:0]          fmul_15_b_sel;
+  logic [1:0]          fmul_15_b_sel_d;
   logic [2:0]          fmul_15_phase;
   logic [25:0]         fmul_16_a;
   logic [25:0]         fmul_16_b;
@@ -1148,10 +1148,10 @@ module euler_datapath
   logic [25:0]         fmul_16_b_q;
   logic [25:0]         fmul_16_y;
   logic [2:0]          fmul_16_flags;
-  logic [2:0]          fmul_16_a_sel;
-  logic [2:0]          fmul_16_a_sel_d;
-  logic [2:0]          fmul_16_b_sel;
-  logic [2:0]          fmul_16_b_sel_d;
+  logic [1:0]          fmul_16_a_sel;
+  logic [1:0]          fmul_16_a_sel_d;
+  logic [1:0]          fmul_16_b_sel;
+  logic [1:0]          fmul_16_b_sel_d;
   logic [2:0]          fmul_16_phase;
   logic [25:0]         fmul_17_a;
   logic [25:0]         fmul_17_b;
@@ -1159,8 +1159,8 @@ module euler_datapath
   logic [25:0]         fmul_17_b_q;
   logic [25:0]         fmul_17_y;
   logic [2:0]          fmul_17_flags;
-  logic [2:0]          fmul_17_a_sel;
-  logic [2:0]          fmul_17_a_sel_d;
+  logic [1:0]          fmul_17_a_sel;
+  logic [1:0]          fmul_17_a_sel_d;
   logic [2:0]          fmul_17_b_sel;
   logic [2:0]          fmul_17_b_sel_d;
   logic [2:0]          fmul_17_phase;
@@ -1170,8 +1170,8 @@ module euler_datapath
   logic [25:0]         fmul_18_b_q;
   logic [25:0]         fmul_18_y;
   logic [2:0]          fmul_18_flags;
-  logic [2:0]          fmul_18_a_sel;
-  logic [2:0]          fmul_18_a_sel_d;
+  logic [1:0]          fmul_18_a_sel;
+  logic [1:0]          fmul_18_a_sel_d;
   logic [2:0]          fmul_18_b_sel;
   logic [2:0]          fmul_18_b_sel_d;
   logic [2:0]          fmul_18_phase;
@@ -1192,10 +1192,10 @@ module euler_datapath
   logic [25:0]         fmul_20_b_q;
   logic [25:0]         fmul_20_y;
   logic [2:0]          fmul_20_flags;
-  logic [2:0]          fmul_20_a_sel;
-  logic [2:0]          fmul_20_a_sel_d;
-  logic [2:0]          fmul_20_b_sel;
-  logic [2:0]          fmul_20_b_sel_d;
+  logic [1:0]          fmul_20_a_sel;
+  logic [1:0]          fmul_20_a_sel_d;
+  logic [1:0]          fmul_20_b_sel;
+  logic [1:0]          fmul_20_b_sel_d;
   logic [2:0]          fmul_20_phase;
   logic [25:0]         fmul_21_a;
   logic [25:0]         fmul_21_b;
@@ -1214,8 +1214,8 @@ module euler_datapath
   logic [25:0]         fmul_22_b_q;
   logic [25:0]         fmul_22_y;
   logic [2:0]          fmul_22_flags;
-  logic [1:0]          fmul_22_a_sel;
-  logic [1:0]          fmul_22_a_sel_d;
+  logic [2:0]          fmul_22_a_sel;
+  logic [2:0]          fmul_22_a_sel_d;
   logic [2:0]          fmul_22_b_sel;
   logic [2:0]          fmul_22_b_sel_d;
   logic [2:0]          fmul_22_phase;
@@ -1236,10 +1236,10 @@ module euler_datapath
   logic [25:0]         fmul_24_b_q;
   logic [25:0]         fmul_24_y;
   logic [2:0]          fmul_24_flags;
-  logic [2:0]          fmul_24_a_sel;
-  logic [2:0]          fmul_24_a_sel_d;
-  logic [2:0]          fmul_24_b_sel;
-  logic [2:0]          fmul_24_b_sel_d;
+  logic [1:0]          fmul_24_a_sel;
+  logic [1:0]          fmul_24_a_sel_d;
+  logic [1:0]          fmul_24_b_sel;
+  logic [1:0]          fmul_24_b_sel_d;
   logic [2:0]          fmul_24_phase;
   logic [25:0]         fmul_25_a;
   logic [25:0]         fmul_25_b;
@@ -1247,10 +1247,10 @@ module euler_datapath
   logic [25:0]         fmul_25_b_q;
   logic [25:0]         fmul_25_y;
   logic [2:0]          fmul_25_flags;
-  logic [1:0]          fmul_25_a_sel;
-  logic [1:0]          fmul_25_a_sel_d;
-  logic [2:0]          fmul_25_b_sel;
-  logic [2:0]          fmul_25_b_sel_d;
+  logic [2:0]          fmul_25_a_sel;
+  logic [2:0]          fmul_25_a_sel_d;
+  logic [1:0]          fmul_25_b_sel;
+  logic [1:0]          fmul_25_b_sel_d;
   logic [2:0]          fmul_25_phase;
   logic [25:0]         fmul_26_a;
   logic [25:0]         fmul_26_b;
@@ -1258,8 +1258,8 @@ module euler_datapath
   logic [25:0]         fmul_26_b_q;
   logic [25:0]         fmul_26_y;
   logic [2:0]          fmul_26_flags;
-  logic [2:0]          fmul_26_a_sel;
-  logic [2:0]          fmul_26_a_sel_d;
+  logic [1:0]          fmul_26_a_sel;
+  logic [1:0]          fmul_26_a_sel_d;
   logic [2:0]          fmul_26_b_sel;
   logic [2:0]          fmul_26_b_sel_d;
   logic [2:0]          fmul_26_phase;
@@ -1282,8 +1282,8 @@ module euler_datapath
   logic [2:0]          fmul_28_flags;
   logic [2:0]          fmul_28_a_sel;
   logic [2:0]          fmul_28_a_sel_d;
-  logic [2:0]          fmul_28_b_sel;
-  logic [2:0]          fmul_28_b_sel_d;
+  logic [1:0]          fmul_28_b_sel;
+  logic [1:0]          fmul_28_b_sel_d;
   logic [2:0]          fmul_28_phase;
   logic [25:0]         fmul_29_a;
   logic [25:0]         fmul_29_b;
@@ -1324,8 +1324,8 @@ module euler_datapath
   logic [25:0]         fmul_32_b_q;
   logic [25:0]         fmul_32_y;
   logic [2:0]          fmul_32_flags;
-  logic [1:0]          fmul_32_a_sel;
-  logic [1:0]          fmul_32_a_sel_d;
+  logic [2:0]          fmul_32_a_sel;
+  logic [2:0]          fmul_32_a_sel_d;
   logic [2:0]          fmul_32_b_sel;
   logic [2:0]          fmul_32_b_sel_d;
   logic [2:0]          fmul_32_phase;
@@ -1337,8 +1337,8 @@ module euler_datapath
   logic [2:0]          fmul_33_flags;
   logic [2:0]          fmul_33_a_sel;
   logic [2:0]          fmul_33_a_sel_d;
-  logic [1:0]          fmul_33_b_sel;
-  logic [1:0]          fmul_33_b_sel_d;
+  logic [2:0]          fmul_33_b_sel;
+  logic [2:0]          fmul_33_b_sel_d;
   logic [2:0]          fmul_33_phase;
   logic [25:0]         fmul_34_a;
   logic [25:0]         fmul_34_b;
@@ -1346,10 +1346,10 @@ module euler_datapath
   logic [25:0]         fmul_34_b_q;
   logic [25:0]         fmul_34_y;
   logic [2:0]          fmul_34_flags;
-  logic [2:0]          fmul_34_a_sel;
-  logic [2:0]          fmul_34_a_sel_d;
-  logic [2:0]          fmul_34_b_sel;
-  logic [2:0]          fmul_34_b_sel_d;
+  logic [1:0]          fmul_34_a_sel;
+  logic [1:0]          fmul_34_a_sel_d;
+  logic [1:0]          fmul_34_b_sel;
+  logic [1:0]          fmul_34_b_sel_d;
   logic [2:0]          fmul_34_phase;
   logic [25:0]         fmul_35_a;
   logic [25:0]         fmul_35_b;
@@ -1362,12 +1362,34 @@ module euler_datapath
   logic [2:0]          fmul_35_b_sel;
   logic [2:0]          fmul_35_b_sel_d;
   logic [2:0]          fmul_35_phase;
+  logic [25:0]         fmul_36_a;
+  logic [25:0]         fmul_36_b;
+  logic [25:0]         fmul_36_a_q;
+  logic [25:0]         fmul_36_b_q;
+  logic [25:0]         fmul_36_y;
+  logic [2:0]          fmul_36_flags;
+  logic [2:0]          fmul_36_a_sel;
+  logic [2:0]          fmul_36_a_sel_d;
+  logic [1:0]          fmul_36_b_sel;
+  logic [1:0]          fmul_36_b_sel_d;
+  logic [2:0]          fmul_36_phase;
+  logic [25:0]         fmul_37_a;
+  logic [25:0]         fmul_37_b;
+  logic [25:0]         fmul_37_a_q;
+  logic [25:0]         fmul_37_b_q;
+  logic [25:0]         fmul_37_y;
+  logic [2:0]          fmul_37_flags;
+  logic [2:0]          fmul_37_a_sel;
+  logic [2:0]          fmul_37_a_sel_d;
+  logic [2:0]          fmul_37_b_sel;
+  logic [2:0]          fmul_37_b_sel_d;
+  logic [2:0]          fmul_37_phase;
   logic [25:0]         rcp_00_a;
   logic [25:0]         rcp_00_a_q;
   logic [25:0]         rcp_00_y;
   logic [2:0]          rcp_00_flags;
-  logic [2:0]          rcp_00_a_sel;
-  logic [2:0]          rcp_00_a_sel_d;
+  logic [1:0]          rcp_00_a_sel;
+  logic [1:0]          rcp_00_a_sel_d;
   logic [2:0]          rcp_00_phase;
   logic [25:0]         sqrt_00_a;
   logic [25:0]         sqrt_00_a_q;
@@ -1383,184 +1405,203 @@ module euler_datapath
   logic [1:0]          eos_00_a_sel;
   logic [1:0]          eos_00_a_sel_d;
   logic [2:0]          eos_00_phase;
+  logic [25:0]         r_q_x0_y0_z0_rho;
   logic [25:0]         r_q_x0_y0_z0_mu;
   logic [25:0]         r_q_x0_y0_z0_mu_win;
   logic [25:0]         r_q_x0_y0_z0_mv;
   logic [25:0]         r_q_x0_y0_z0_mv_win;
   logic [25:0]         r_lev_rho_dly25;
   logic [25:0]         r_lev_rt_dly25;
-  logic [25:0]         r_lev_rt_dly35;
   logic [25:0]         r_lev_rrt_dly28;
-  logic [25:0]         r_lev_pb;
-  logic [25:0]         r_lev_pb_win;
-  logic [25:0]         r_lev_pb_dly44;
-  logic [25:0]         r_lev_pb_dly51;
-  logic [25:0]         r_lev_rdz_dly140;
-  logic [25:0]         r_zf_rho_dly29;
-  logic [25:0]         r_zf_rt_dly36;
-  logic [25:0]         r_zf_rrt_dly29;
+  logic [25:0]         r_lev_rrt_dly39;
+  logic [25:0]         r_lev_pb_dly23;
+  logic [25:0]         r_lev_pb_dly45;
+  logic [25:0]         r_lev_pb_dly52;
+  logic [25:0]         r_lev_pb_dly62;
+  logic [25:0]         r_lev_rdz_dly136;
+  logic [25:0]         r_lev_rdz_dly150;
+  logic [25:0]         r_zf_rho_dly37;
+  logic [25:0]         r_zf_rt_dly30;
+  logic [25:0]         r_zf_rrt_dly30;
   logic [25:0]         r_zf_pb_dly45;
   logic [25:0]         r_zf_pb_dly55;
-  logic [25:0]         r_col_sx_dly124;
-  logic [25:0]         r_col_sy_dly124;
-  logic [25:0]         r_col_ax_dly140;
-  logic [25:0]         r_col_ay_dly140;
-  logic [25:0]         r_col_cx_dly27;
-  logic [25:0]         r_col_cy_dly28;
+  logic [25:0]         r_zf_pb_dly70;
+  logic [25:0]         r_col_sx_dly115;
+  logic [25:0]         r_col_sx_dly125;
+  logic [25:0]         r_col_sy_dly125;
+  logic [25:0]         r_col_sy_dly132;
+  logic [25:0]         r_col_ax_dly125;
+  logic [25:0]         r_col_ax_dly134;
+  logic [25:0]         r_col_ay_dly135;
+  logic [25:0]         r_col_ay_dly150;
+  logic [25:0]         r_col_cx_dly31;
+  logic [25:0]         r_col_cy_dly30;
   logic [25:0]         r_rk_b;
-  logic [25:0]         r_rk_c_dly167;
-  logic [25:0]         r_rk_c_dly174;
+  logic [25:0]         r_rk_c_dly160;
+  logic [25:0]         r_rk_c_dly182;
   logic [25:0]         r_flux_mx_rho;
   logic [25:0]         r_flux_mx_mu;
   logic [25:0]         r_flux_mx_mv;
   logic [25:0]         r_flux_mx_mw;
   logic [25:0]         r_flux_mx_th;
-  logic [25:0]         r_flux_my_rho_dly134;
-  logic [25:0]         r_flux_my_mu_dly134;
-  logic [25:0]         r_flux_my_mv_dly134;
-  logic [25:0]         r_flux_my_mw_dly134;
-  logic [25:0]         r_flux_my_th_dly134;
-  logic [25:0]         r_flux_mz_rho_dly134;
-  logic [25:0]         r_flux_mz_mu_dly134;
-  logic [25:0]         r_flux_mz_mv_dly134;
-  logic [25:0]         r_flux_mz_mw_dly134;
-  logic [25:0]         r_flux_mz_th_dly134;
-  logic [25:0]         r_n22_win;
+  logic [25:0]         r_flux_my_rho_dly131;
+  logic [25:0]         r_flux_my_mu_dly139;
+  logic [25:0]         r_flux_my_mv_dly130;
+  logic [25:0]         r_flux_my_mw_dly130;
+  logic [25:0]         r_flux_my_th_dly131;
+  logic [25:0]         r_flux_mz_rho_dly131;
+  logic [25:0]         r_flux_mz_mu_dly142;
+  logic [25:0]         r_flux_mz_mv_dly131;
+  logic [25:0]         r_flux_mz_mw_dly131;
+  logic [25:0]         r_flux_mz_th_dly131;
   logic [25:0]         r_n23_win;
-  logic [25:0]         r_n23_dly93;
-  logic [25:0]         r_n35_dly44;
+  logic [25:0]         r_n35_dly43;
   logic [25:0]         r_n35_dly89;
-  logic [25:0]         r_n47_dly46;
-  logic [25:0]         r_n47_dly93;
-  logic [25:0]         r_n82_win;
+  logic [25:0]         r_n47_dly43;
+  logic [25:0]         r_n47_dly90;
   logic [25:0]         r_n83_win;
-  logic [25:0]         r_n83_dly93;
-  logic [25:0]         r_n95_dly46;
+  logic [25:0]         r_n83_dly45;
+  logic [25:0]         r_n95_dly44;
   logic [25:0]         r_n95_dly89;
-  logic [25:0]         r_n107_dly46;
-  logic [25:0]         r_n107_dly93;
-  logic [25:0]         r_n121_dly61;
-  logic [25:0]         r_n122_dly81;
+  logic [25:0]         r_n105_win;
+  logic [25:0]         r_n107_dly44;
+  logic [25:0]         r_n107_dly90;
+  logic [25:0]         r_n121_dly70;
+  logic [25:0]         r_n122_dly84;
   logic [25:0]         r_n126_win;
-  logic [25:0]         r_n138_dly69;
-  logic [25:0]         r_n139_dly85;
+  logic [25:0]         r_n138_dly70;
+  logic [25:0]         r_n139_dly86;
   logic [25:0]         r_n143_win;
-  logic [25:0]         r_n156_dly100;
-  logic [25:0]         r_n161_dly108;
-  logic [25:0]         r_n167_dly108;
-  logic [25:0]         r_n173_dly108;
-  logic [25:0]         r_n179_dly108;
-  logic [25:0]         r_n180_dly102;
+  logic [25:0]         r_n155_dly102;
+  logic [25:0]         r_n156_dly97;
+  logic [25:0]         r_n160_dly139;
+  logic [25:0]         r_n161_dly109;
+  logic [25:0]         r_n162_dly101;
+  logic [25:0]         r_n166_win;
+  logic [25:0]         r_n167_dly102;
+  logic [25:0]         r_n172_dly139;
+  logic [25:0]         r_n173_dly102;
+  logic [25:0]         r_n178_dly139;
+  logic [25:0]         r_n179_dly102;
+  logic [25:0]         r_n180_dly97;
+  logic [25:0]         r_n184_dly139;
   logic [25:0]         r_n195_win;
-  logic [25:0]         r_n207_win;
-  logic [25:0]         r_n208_dly52;
-  logic [25:0]         r_n208_dly93;
+  logic [25:0]         r_n208_dly53;
+  logic [25:0]         r_n208_dly100;
   logic [25:0]         r_n219_win;
-  logic [25:0]         r_n220_dly46;
-  logic [25:0]         r_n220_dly89;
+  logic [25:0]         r_n220_win;
   logic [25:0]         r_n231_win;
-  logic [25:0]         r_n232_dly53;
-  logic [25:0]         r_n232_dly91;
+  logic [25:0]         r_n232_win;
   logic [25:0]         r_n243_win;
   logic [25:0]         r_n255_win;
-  logic [25:0]         r_n267_win;
-  logic [25:0]         r_n268_dly52;
-  logic [25:0]         r_n268_dly93;
+  logic [25:0]         r_n268_dly53;
+  logic [25:0]         r_n268_dly100;
   logic [25:0]         r_n279_win;
   logic [25:0]         r_n280_win;
-  logic [25:0]         r_n280_dly54;
-  logic [25:0]         r_n280_dly89;
-  logic [25:0]         r_n292_dly54;
-  logic [25:0]         r_n292_dly91;
-  logic [25:0]         r_n306_dly61;
-  logic [25:0]         r_n307_dly81;
-  logic [25:0]         r_n310_win;
+  logic [25:0]         r_n291_win;
+  logic [25:0]         r_n292_win;
+  logic [25:0]         r_n303_win;
+  logic [25:0]         r_n306_dly70;
+  logic [25:0]         r_n307_dly88;
   logic [25:0]         r_n311_win;
-  logic [25:0]         r_n323_dly69;
-  logic [25:0]         r_n324_dly86;
+  logic [25:0]         r_n323_dly78;
+  logic [25:0]         r_n324_dly95;
   logic [25:0]         r_n328_win;
-  logic [25:0]         r_n340_win;
-  logic [25:0]         r_n341_dly100;
-  logic [25:0]         r_n346_dly108;
-  logic [25:0]         r_n352_dly108;
-  logic [25:0]         r_n358_dly108;
-  logic [25:0]         r_n364_dly109;
-  logic [25:0]         r_n365_dly102;
-  logic [25:0]         r_n392_win;
-  logic [25:0]         r_n393_dly54;
-  logic [25:0]         r_n393_dly101;
+  logic [25:0]         r_n340_dly111;
+  logic [25:0]         r_n341_dly106;
+  logic [25:0]         r_n345_win;
+  logic [25:0]         r_n346_dly118;
+  logic [25:0]         r_n352_dly111;
+  logic [25:0]         r_n353_dly106;
+  logic [25:0]         r_n357_win;
+  logic [25:0]         r_n358_dly111;
+  logic [25:0]         r_n359_dly106;
+  logic [25:0]         r_n363_win;
+  logic [25:0]         r_n364_dly111;
+  logic [25:0]         r_n365_dly106;
+  logic [25:0]         r_n369_win;
+  logic [25:0]         r_n380_win;
+  logic [25:0]         r_n393_dly62;
+  logic [25:0]         r_n393_dly111;
   logic [25:0]         r_n404_win;
-  logic [25:0]         r_n405_dly53;
-  logic [25:0]         r_n405_dly102;
+  logic [25:0]         r_n405_dly61;
+  logic [25:0]         r_n405_dly107;
   logic [25:0]         r_n416_win;
   logic [25:0]         r_n417_win;
-  logic [25:0]         r_n417_dly101;
-  logic [25:0]         r_n452_win;
-  logic [25:0]         r_n453_dly61;
-  logic [25:0]         r_n453_dly102;
+  logic [25:0]         r_n417_dly55;
+  logic [25:0]         r_n417_dly107;
+  logic [25:0]         r_n440_win;
+  logic [25:0]         r_n453_dly69;
+  logic [25:0]         r_n453_dly111;
   logic [25:0]         r_n464_win;
-  logic [25:0]         r_n465_dly61;
-  logic [25:0]         r_n465_dly102;
-  logic [25:0]         r_n477_dly53;
-  logic [25:0]         r_n477_dly100;
-  logic [25:0]         r_n489_win;
-  logic [25:0]         r_n491_dly61;
-  logic [25:0]         r_n492_dly80;
+  logic [25:0]         r_n465_dly66;
+  logic [25:0]         r_n465_dly107;
+  logic [25:0]         r_n477_dly61;
+  logic [25:0]         r_n477_dly107;
+  logic [25:0]         r_n488_win;
+  logic [25:0]         r_n491_dly70;
+  logic [25:0]         r_n492_dly90;
   logic [25:0]         r_n495_win;
-  logic [25:0]         r_n496_win;
+  logic [25:0]         r_n496_dly62;
   logic [25:0]         r_n501_win;
-  logic [25:0]         r_n503_win;
-  logic [25:0]         r_n508_dly78;
-  logic [25:0]         r_n509_dly95;
-  logic [25:0]         r_n513_win;
-  logic [25:0]         r_n526_dly109;
-  logic [25:0]         r_n530_dly117;
-  logic [25:0]         r_n535_dly117;
-  logic [25:0]         r_n540_dly117;
-  logic [25:0]         r_n545_dly117;
-  logic [25:0]         r_n546_dly111;
-  logic [25:0]         r_n555_win;
+  logic [25:0]         r_n505_win;
+  logic [25:0]         r_n508_dly87;
+  logic [25:0]         r_n509_dly104;
+  logic [25:0]         r_n513_dly66;
+  logic [25:0]         r_n525_win;
+  logic [25:0]         r_n526_dly115;
+  logic [25:0]         r_n529_win;
+  logic [25:0]         r_n530_dly126;
+  logic [25:0]         r_n535_dly119;
+  logic [25:0]         r_n539_win;
+  logic [25:0]         r_n540_dly119;
+  logic [25:0]         r_n544_win;
+  logic [25:0]         r_n545_dly121;
+  logic [25:0]         r_n546_dly116;
+  logic [25:0]         r_n549_win;
+  logic [25:0]         r_n551_win;
+  logic [25:0]         r_n559_win;
   logic [25:0]         r_n563_win;
-  logic [25:0]         r_n571_win;
-  logic [25:0]         r_n579_win;
+  logic [25:0]         r_n567_win;
+  logic [25:0]         r_n575_win;
+  logic [25:0]         r_n583_win;
   logic [25:0]         r_n587_win;
-  logic [25:0]         r_n602_dly167;
-  logic [25:0]         r_n607_dly167;
-  logic [25:0]         r_n610_dly167;
-  logic [25:0]         r_n612_dly186;
-  logic [25:0]         r_n613_dly175;
-  logic [25:0]         r_n617_dly191;
-  logic [25:0]         r_n618_dly183;
-  logic [25:0]         r_n622_dly191;
-  logic [25:0]         r_n623_dly183;
-  logic [25:0]         r_n627_dly192;
-  logic [25:0]         r_n628_dly183;
-  logic [25:0]         r_n632_dly187;
-  logic [25:0]         r_n633_dly175;
+  logic [25:0]         r_n601_win;
+  logic [25:0]         r_n602_dly175;
+  logic [25:0]         r_n606_win;
+  logic [25:0]         r_n607_dly153;
+  logic [25:0]         r_n610_dly156;
+  logic [25:0]         r_n612_dly173;
+  logic [25:0]         r_n613_dly165;
+  logic [25:0]         r_n616_dly206;
+  logic [25:0]         r_n617_dly201;
+  logic [25:0]         r_n618_dly193;
+  logic [25:0]         r_n622_dly176;
+  logic [25:0]         r_n623_dly167;
+  logic [25:0]         r_n626_dly206;
+  logic [25:0]         r_n627_dly191;
+  logic [25:0]         r_n628_dly173;
+  logic [25:0]         r_n630_win;
+  logic [25:0]         r_n631_win;
+  logic [25:0]         r_n632_dly192;
+  logic [25:0]         r_n633_dly173;
+  logic [25:0]         r_n635_win;
+  logic [25:0]         r_n636_win;
   logic [25:0]         fadd_00_t1;
   logic [25:0]         fadd_00_t2;
   logic [25:0]         fadd_00_t3;
   logic [25:0]         fadd_00_t4;
-  logic [25:0]         fadd_00_t5;
-  logic [25:0]         fadd_00_t6;
-  logic [25:0]         fadd_00_t7;
-  logic [25:0]         fadd_00_t8;
   logic [25:0]         fadd_01_t1;
   logic [25:0]         fadd_01_t2;
   logic [25:0]         fadd_01_t3;
   logic [25:0]         fadd_01_t4;
   logic [25:0]         fadd_01_t5;
-  logic [25:0]         fadd_01_t6;
-  logic [25:0]         fadd_01_t7;
-  logic [25:0]         fadd_01_t8;
   logic [25:0]         fadd_02_t1;
   logic [25:0]         fadd_02_t2;
   logic [25:0]         fadd_02_t3;
   logic [25:0]         fadd_02_t4;
   logic [25:0]         fadd_02_t5;
   logic [25:0]         fadd_02_t6;
-  logic [25:0]         fadd_02_t7;
-  logic [25:0]         fadd_02_t8;
   logic [25:0]         fadd_03_t1;
   logic [25:0]         fadd_03_t2;
   logic [25:0]         fadd_03_t3;
@@ -1568,24 +1609,25 @@ module euler_datapath
   logic [25:0]         fadd_03_t5;
   logic [25:0]         fadd_03_t6;
   logic [25:0]         fadd_03_t7;
-  logic [25:0]         fadd_03_t8;
   logic [25:0]         fadd_04_t1;
   logic [25:0]         fadd_04_t2;
   logic [25:0]         fadd_04_t3;
   logic [25:0]         fadd_04_t4;
   logic [25:0]         fadd_04_t5;
+  logic [25:0]         fadd_04_t6;
   logic [25:0]         fadd_05_t1;
   logic [25:0]         fadd_05_t2;
   logic [25:0]         fadd_05_t3;
   logic [25:0]         fadd_05_t4;
   logic [25:0]         fadd_05_t5;
   logic [25:0]         fadd_05_t6;
+  logic [25:0]         fadd_05_t7;
+  logic [25:0]         fadd_05_t8;
   logic [25:0]         fadd_06_t1;
   logic [25:0]         fadd_06_t2;
   logic [25:0]         fadd_06_t3;
   logic [25:0]         fadd_06_t4;
   logic [25:0]         fadd_06_t5;
-  logic [25:0]         fadd_06_t6;
   logic [25:0]         fadd_07_t1;
   logic [25:0]         fadd_07_t2;
   logic [25:0]         fadd_07_t3;
@@ -1593,17 +1635,23 @@ module euler_datapath
   logic [25:0]         fadd_07_t5;
   logic [25:0]         fadd_07_t6;
   logic [25:0]         fadd_07_t7;
+  logic [25:0]         fadd_07_t8;
   logic [25:0]         fadd_08_t1;
   logic [25:0]         fadd_08_t2;
   logic [25:0]         fadd_08_t3;
   logic [25:0]         fadd_08_t4;
   logic [25:0]         fadd_08_t5;
   logic [25:0]         fadd_08_t6;
+  logic [25:0]         fadd_08_t7;
+  logic [25:0]         fadd_08_t8;
   logic [25:0]         fadd_09_t1;
   logic [25:0]         fadd_09_t2;
   logic [25:0]         fadd_09_t3;
   logic [25:0]         fadd_09_t4;
   logic [25:0]         fadd_09_t5;
+  logic [25:0]         fadd_09_t6;
+  logic [25:0]         fadd_09_t7;
+  logic [25:0]         fadd_09_t8;
   logic [25:0]         fadd_10_t1;
   logic [25:0]         fadd_10_t2;
   logic [25:0]         fadd_10_t3;
@@ -1613,25 +1661,18 @@ module euler_datapath
   logic [25:0]         fadd_10_t7;
   logic [25:0]         fadd_10_t8;
   logic [25:0]         fadd_11_t1;
-  logic [25:0]         fadd_11_t2;
-  logic [25:0]         fadd_11_t3;
-  logic [25:0]         fadd_11_t4;
-  logic [25:0]         fadd_11_t5;
-  logic [25:0]         fadd_11_t6;
   logic [25:0]         fadd_12_t1;
   logic [25:0]         fadd_12_t2;
   logic [25:0]         fadd_12_t3;
   logic [25:0]         fadd_12_t4;
   logic [25:0]         fadd_12_t5;
   logic [25:0]         fadd_12_t6;
+  logic [25:0]         fadd_12_t7;
+  logic [25:0]         fadd_12_t8;
   logic [25:0]         fadd_13_t1;
   logic [25:0]         fadd_13_t2;
   logic [25:0]         fadd_13_t3;
   logic [25:0]         fadd_13_t4;
-  logic [25:0]         fadd_13_t5;
-  logic [25:0]         fadd_13_t6;
-  logic [25:0]         fadd_13_t7;
-  logic [25:0]         fadd_13_t8;
   logic [25:0]         fadd_14_t1;
   logic [25:0]         fadd_14_t2;
   logic [25:0]         fadd_14_t3;
@@ -1639,13 +1680,9 @@ module euler_datapath
   logic [25:0]         fadd_14_t5;
   logic [25:0]         fadd_14_t6;
   logic [25:0]         fadd_14_t7;
+  logic [25:0]         fadd_14_t8;
   logic [25:0]         fadd_15_t1;
   logic [25:0]         fadd_15_t2;
-  logic [25:0]         fadd_15_t3;
-  logic [25:0]         fadd_15_t4;
-  logic [25:0]         fadd_15_t5;
-  logic [25:0]         fadd_15_t6;
-  logic [25:0]         fadd_15_t7;
   logic [25:0]         fadd_16_t1;
   logic [25:0]         fadd_16_t2;
   logic [25:0]         fadd_16_t3;
@@ -1653,30 +1690,28 @@ module euler_datapath
   logic [25:0]         fadd_16_t5;
   logic [25:0]         fadd_16_t6;
   logic [25:0]         fadd_16_t7;
+  logic [25:0]         fadd_16_t8;
   logic [25:0]         fadd_17_t1;
   logic [25:0]         fadd_17_t2;
   logic [25:0]         fadd_17_t3;
   logic [25:0]         fadd_17_t4;
+  logic [25:0]         fadd_17_t5;
+  logic [25:0]         fadd_17_t6;
+  logic [25:0]         fadd_17_t7;
   logic [25:0]         fadd_18_t1;
-  logic [25:0]         fadd_18_t2;
-  logic [25:0]         fadd_18_t3;
-  logic [25:0]         fadd_18_t4;
-  logic [25:0]         fadd_18_t5;
-  logic [25:0]         fadd_18_t6;
   logic [25:0]         fadd_19_t1;
   logic [25:0]         fadd_19_t2;
   logic [25:0]         fadd_19_t3;
   logic [25:0]         fadd_19_t4;
   logic [25:0]         fadd_19_t5;
-  logic [25:0]         fadd_19_t6;
-  logic [25:0]         fadd_19_t7;
-  logic [25:0]         fadd_19_t8;
   logic [25:0]         fadd_20_t1;
   logic [25:0]         fadd_20_t2;
   logic [25:0]         fadd_20_t3;
   logic [25:0]         fadd_20_t4;
   logic [25:0]         fadd_20_t5;
   logic [25:0]         fadd_20_t6;
+  logic [25:0]         fadd_20_t7;
+  logic [25:0]         fadd_20_t8;
   logic [25:0]         fadd_21_t1;
   logic [25:0]         fadd_21_t2;
   logic [25:0]         fadd_21_t3;
@@ -1713,34 +1748,34 @@ module euler_datapath
   logic [25:0]         fadd_25_t2;
   logic [25:0]         fadd_25_t3;
   logic [25:0]         fadd_25_t4;
+  logic [25:0]         fadd_25_t5;
+  logic [25:0]         fadd_25_t6;
+  logic [25:0]         fadd_25_t7;
+  logic [25:0]         fadd_25_t8;
   logic [25:0]         fadd_26_t1;
   logic [25:0]         fadd_26_t2;
   logic [25:0]         fadd_26_t3;
   logic [25:0]         fadd_26_t4;
   logic [25:0]         fadd_26_t5;
   logic [25:0]         fadd_26_t6;
-  logic [25:0]         fadd_26_t7;
-  logic [25:0]         fadd_26_t8;
   logic [25:0]         fadd_27_t1;
   logic [25:0]         fadd_27_t2;
   logic [25:0]         fadd_27_t3;
   logic [25:0]         fadd_27_t4;
+  logic [25:0]         fadd_27_t5;
+  logic [25:0]         fadd_27_t6;
   logic [25:0]         fadd_28_t1;
   logic [25:0]         fadd_28_t2;
   logic [25:0]         fadd_28_t3;
   logic [25:0]         fadd_28_t4;
   logic [25:0]         fadd_28_t5;
   logic [25:0]         fadd_28_t6;
-  logic [25:0]         fadd_28_t7;
-  logic [25:0]         fadd_28_t8;
   logic [25:0]         fadd_29_t1;
   logic [25:0]         fadd_29_t2;
   logic [25:0]         fadd_29_t3;
   logic [25:0]         fadd_29_t4;
   logic [25:0]         fadd_29_t5;
   logic [25:0]         fadd_29_t6;
-  logic [25:0]         fadd_29_t7;
-  logic [25:0]         fadd_29_t8;
   logic [25:0]         fadd_30_t1;
   logic [25:0]         fadd_30_t2;
   logic [25:0]         fadd_30_t3;
@@ -1753,6 +1788,10 @@ module euler_datapath
   logic [25:0]         fadd_31_t2;
   logic [25:0]         fadd_31_t3;
   logic [25:0]         fadd_31_t4;
+  logic [25:0]         fadd_31_t5;
+  logic [25:0]         fadd_31_t6;
+  logic [25:0]         fadd_31_t7;
+  logic [25:0]         fadd_31_t8;
   logic [25:0]         fadd_32_t1;
   logic [25:0]         fadd_32_t2;
   logic [25:0]         fadd_32_t3;
@@ -1791,8 +1830,6 @@ module euler_datapath
   logic [25:0]         fadd_36_t4;
   logic [25:0]         fadd_36_t5;
   logic [25:0]         fadd_36_t6;
-  logic [25:0]         fadd_36_t7;
-  logic [25:0]         fadd_36_t8;
   logic [25:0]         fadd_37_t1;
   logic [25:0]         fadd_37_t2;
   logic [25:0]         fadd_37_t3;
@@ -1807,6 +1844,7 @@ module euler_datapath
   logic [25:0]         fadd_38_t5;
   logic [25:0]         fadd_38_t6;
   logic [25:0]         fadd_38_t7;
+  logic [25:0]         fadd_38_t8;
   logic [25:0]         fadd_39_t1;
   logic [25:0]         fadd_39_t2;
   logic [25:0]         fadd_39_t3;
@@ -1819,20 +1857,17 @@ module euler_datapath
   logic [25:0]         fadd_40_t2;
   logic [25:0]         fadd_40_t3;
   logic [25:0]         fadd_40_t4;
-  logic [25:0]         fadd_40_t5;
-  logic [25:0]         fadd_40_t6;
-  logic [25:0]         fadd_40_t7;
-  logic [25:0]         fadd_40_t8;
   logic [25:0]         fadd_41_t1;
   logic [25:0]         fadd_41_t2;
   logic [25:0]         fadd_41_t3;
   logic [25:0]         fadd_41_t4;
+  logic [25:0]         fadd_41_t5;
+  logic [25:0]         fadd_41_t6;
+  logic [25:0]         fadd_41_t7;
+  logic [25:0]         fadd_41_t8;
   logic [25:0]         fmul_00_t1;
   logic [25:0]         fmul_00_t2;
   logic [25:0]         fmul_00_t3;
-  logic [25:0]         fmul_00_t4;
-  logic [25:0]         fmul_00_t5;
-  logic [25:0]         fmul_00_t6;
   logic [25:0]         fmul_01_t1;
   logic [25:0]         fmul_01_t2;
   logic [25:0]         fmul_01_t3;
@@ -1851,7 +1886,6 @@ module euler_datapath
   logic [25:0]         fmul_03_t5;
   logic [25:0]         fmul_03_t6;
   logic [25:0]         fmul_03_t7;
-  logic [25:0]         fmul_03_t8;
   logic [25:0]         fmul_04_t1;
   logic [25:0]         fmul_04_t2;
   logic [25:0]         fmul_04_t3;
@@ -1865,6 +1899,7 @@ module euler_datapath
   logic [25:0]         fmul_05_t5;
   logic [25:0]         fmul_05_t6;
   logic [25:0]         fmul_05_t7;
+  logic [25:0]         fmul_05_t8;
   logic [25:0]         fmul_06_t1;
   logic [25:0]         fmul_06_t2;
   logic [25:0]         fmul_06_t3;
@@ -1877,12 +1912,12 @@ module euler_datapath
   logic [25:0]         fmul_07_t4;
   logic [25:0]         fmul_07_t5;
   logic [25:0]         fmul_07_t6;
+  logic [25:0]         fmul_07_t7;
   logic [25:0]         fmul_08_t1;
   logic [25:0]         fmul_08_t2;
   logic [25:0]         fmul_08_t3;
   logic [25:0]         fmul_08_t4;
   logic [25:0]         fmul_08_t5;
-  logic [25:0]         fmul_08_t6;
   logic [25:0]         fmul_09_t1;
   logic [25:0]         fmul_09_t2;
   logic [25:0]         fmul_09_t3;
@@ -1896,21 +1931,17 @@ module euler_datapath
   logic [25:0]         fmul_10_t5;
   logic [25:0]         fmul_10_t6;
   logic [25:0]         fmul_10_t7;
-  logic [25:0]         fmul_10_t8;
   logic [25:0]         fmul_11_t1;
   logic [25:0]         fmul_11_t2;
   logic [25:0]         fmul_11_t3;
   logic [25:0]         fmul_11_t4;
-  logic [25:0]         fmul_11_t5;
-  logic [25:0]         fmul_11_t6;
-  logic [25:0]         fmul_11_t7;
-  logic [25:0]         fmul_11_t8;
   logic [25:0]         fmul_12_t1;
   logic [25:0]         fmul_12_t2;
   logic [25:0]         fmul_12_t3;
   logic [25:0]         fmul_12_t4;
   logic [25:0]         fmul_12_t5;
   logic [25:0]         fmul_12_t6;
+  logic [25:0]         fmul_12_t7;
   logic [25:0]         fmul_13_t1;
   logic [25:0]         fmul_13_t2;
   logic [25:0]         fmul_13_t3;
@@ -1934,106 +1965,115 @@ module euler_datapath
   logic [25:0]         fmul_16_t3;
   logic [25:0]         fmul_16_t4;
   logic [25:0]         fmul_16_t5;
+  logic [25:0]         fmul_16_t6;
+  logic [25:0]         fmul_16_t7;
+  logic [25:0]         fmul_16_t8;
   logic [25:0]         fmul_17_t1;
   logic [25:0]         fmul_17_t2;
   logic [25:0]         fmul_17_t3;
   logic [25:0]         fmul_17_t4;
   logic [25:0]         fmul_17_t5;
   logic [25:0]         fmul_17_t6;
-  logic [25:0]         fmul_17_t7;
-  logic [25:0]         fmul_17_t8;
   logic [25:0]         fmul_18_t1;
   logic [25:0]         fmul_18_t2;
   logic [25:0]         fmul_18_t3;
-  logic [25:0]         fmul_18_t4;
-  logic [25:0]         fmul_18_t5;
-  logic [25:0]         fmul_18_t6;
-  logic [25:0]         fmul_18_t7;
-  logic [25:0]         fmul_18_t8;
   logic [25:0]         fmul_19_t1;
   logic [25:0]         fmul_19_t2;
   logic [25:0]         fmul_19_t3;
   logic [25:0]         fmul_19_t4;
   logic [25:0]         fmul_19_t5;
   logic [25:0]         fmul_19_t6;
-  logic [25:0]         fmul_19_t7;
-  logic [25:0]         fmul_19_t8;
   logic [25:0]         fmul_20_t1;
   logic [25:0]         fmul_20_t2;
   logic [25:0]         fmul_20_t3;
   logic [25:0]         fmul_20_t4;
-  logic [25:0]         fmul_20_t5;
-  logic [25:0]         fmul_20_t6;
-  logic [25:0]         fmul_20_t7;
-  logic [25:0]         fmul_20_t8;
   logic [25:0]         fmul_21_t1;
   logic [25:0]         fmul_21_t2;
   logic [25:0]         fmul_21_t3;
   logic [25:0]         fmul_21_t4;
   logic [25:0]         fmul_21_t5;
   logic [25:0]         fmul_21_t6;
+  logic [25:0]         fmul_21_t7;
   logic [25:0]         fmul_22_t1;
   logic [25:0]         fmul_22_t2;
   logic [25:0]         fmul_22_t3;
   logic [25:0]         fmul_22_t4;
   logic [25:0]         fmul_22_t5;
   logic [25:0]         fmul_22_t6;
+  logic [25:0]         fmul_22_t7;
   logic [25:0]         fmul_23_t1;
   logic [25:0]         fmul_23_t2;
   logic [25:0]         fmul_23_t3;
   logic [25:0]         fmul_23_t4;
+  logic [25:0]         fmul_23_t5;
+  logic [25:0]         fmul_23_t6;
   logic [25:0]         fmul_24_t1;
   logic [25:0]         fmul_24_t2;
   logic [25:0]         fmul_24_t3;
   logic [25:0]         fmul_24_t4;
   logic [25:0]         fmul_24_t5;
-  logic [25:0]         fmul_24_t6;
-  logic [25:0]         fmul_24_t7;
-  logic [25:0]         fmul_24_t8;
   logic [25:0]         fmul_25_t1;
   logic [25:0]         fmul_25_t2;
   logic [25:0]         fmul_25_t3;
   logic [25:0]         fmul_25_t4;
   logic [25:0]         fmul_25_t5;
   logic [25:0]         fmul_25_t6;
-  logic [25:0]         fmul_25_t7;
   logic [25:0]         fmul_26_t1;
   logic [25:0]         fmul_26_t2;
   logic [25:0]         fmul_26_t3;
   logic [25:0]         fmul_26_t4;
   logic [25:0]         fmul_26_t5;
   logic [25:0]         fmul_26_t6;
+  logic [25:0]         fmul_26_t7;
+  logic [25:0]         fmul_26_t8;
   logic [25:0]         fmul_27_t1;
   logic [25:0]         fmul_27_t2;
   logic [25:0]         fmul_27_t3;
+  logic [25:0]         fmul_27_t4;
+  logic [25:0]         fmul_27_t5;
+  logic [25:0]         fmul_27_t6;
+  logic [25:0]         fmul_27_t7;
+  logic [25:0]         fmul_27_t8;
   logic [25:0]         fmul_28_t1;
   logic [25:0]         fmul_28_t2;
   logic [25:0]         fmul_28_t3;
   logic [25:0]         fmul_28_t4;
   logic [25:0]         fmul_28_t5;
+  logic [25:0]         fmul_28_t6;
+  logic [25:0]         fmul_28_t7;
+  logic [25:0]         fmul_28_t8;
   logic [25:0]         fmul_29_t1;
   logic [25:0]         fmul_29_t2;
   logic [25:0]         fmul_29_t3;
   logic [25:0]         fmul_29_t4;
   logic [25:0]         fmul_29_t5;
   logic [25:0]         fmul_29_t6;
+  logic [25:0]         fmul_29_t7;
+  logic [25:0]         fmul_29_t8;
   logic [25:0]         fmul_30_t1;
   logic [25:0]         fmul_30_t2;
   logic [25:0]         fmul_30_t3;
   logic [25:0]         fmul_30_t4;
   logic [25:0]         fmul_30_t5;
   logic [25:0]         fmul_30_t6;
+  logic [25:0]         fmul_30_t7;
+  logic [25:0]         fmul_30_t8;
   logic [25:0]         fmul_31_t1;
   logic [25:0]         fmul_31_t2;
   logic [25:0]         fmul_31_t3;
   logic [25:0]         fmul_31_t4;
   logic [25:0]         fmul_31_t5;
+  logic [25:0]         fmul_31_t6;
+  logic [25:0]         fmul_31_t7;
+  logic [25:0]         fmul_31_t8;
   logic [25:0]         fmul_32_t1;
   logic [25:0]         fmul_32_t2;
   logic [25:0]         fmul_32_t3;
   logic [25:0]         fmul_32_t4;
   logic [25:0]         fmul_32_t5;
   logic [25:0]         fmul_32_t6;
+  logic [25:0]         fmul_32_t7;
+  logic [25:0]         fmul_32_t8;
   logic [25:0]         fmul_33_t1;
   logic [25:0]         fmul_33_t2;
   logic [25:0]         fmul_33_t3;
@@ -2047,12 +2087,33 @@ module euler_datapath
   logic [25:0]         fmul_34_t3;
   logic [25:0]         fmul_34_t4;
   logic [25:0]         fmul_34_t5;
+  logic [25:0]         fmul_34_t6;
+  logic [25:0]         fmul_34_t7;
+  logic [25:0]         fmul_34_t8;
   logic [25:0]         fmul_35_t1;
   logic [25:0]         fmul_35_t2;
   logic [25:0]         fmul_35_t3;
   logic [25:0]         fmul_35_t4;
   logic [25:0]         fmul_35_t5;
   logic [25:0]         fmul_35_t6;
+  logic [25:0]         fmul_35_t7;
+  logic [25:0]         fmul_35_t8;
+  logic [25:0]         fmul_36_t1;
+  logic [25:0]         fmul_36_t2;
+  logic [25:0]         fmul_36_t3;
+  logic [25:0]         fmul_36_t4;
+  logic [25:0]         fmul_36_t5;
+  logic [25:0]         fmul_36_t6;
+  logic [25:0]         fmul_36_t7;
+  logic [25:0]         fmul_36_t8;
+  logic [25:0]         fmul_37_t1;
+  logic [25:0]         fmul_37_t2;
+  logic [25:0]         fmul_37_t3;
+  logic [25:0]         fmul_37_t4;
+  logic [25:0]         fmul_37_t5;
+  logic [25:0]         fmul_37_t6;
+  logic [25:0]         fmul_37_t7;
+  logic [25:0]         fmul_37_t8;
   logic [25:0]         rcp_00_t1;
   logic [25:0]         rcp_00_t2;
   logic [25:0]         rcp_00_t3;
@@ -2065,16 +2126,12 @@ module euler_datapath
   logic [25:0]         sqrt_00_t4;
   logic [25:0]         sqrt_00_t5;
   logic [25:0]         sqrt_00_t6;
-  logic [25:0]         sqrt_00_t7;
-  logic [25:0]         sqrt_00_t8;
   logic [25:0]         eos_00_t1;
   logic [25:0]         eos_00_t2;
   logic [25:0]         eos_00_t3;
   logic [25:0]         eos_00_t4;
   logic [25:0]         eos_00_t5;
   logic [25:0]         eos_00_t6;
-  logic [25:0]         eos_00_t7;
-  logic [25:0]         eos_00_t8;
   logic [25:0]         carry_flux_px_rho;
   logic [25:0]         carry_flux_px_mu;
   logic [25:0]         carry_flux_px_mv;
@@ -2103,7 +2160,7 @@ module euler_datapath
   logic [25:0]         dly_col_sy_rdata;
   logic [3:0]          dly_col_sy_raddr;
   logic [25:0]         dly_col_ax_rdata;
-  logic [4:0]          dly_col_ax_raddr;
+  logic [3:0]          dly_col_ax_raddr;
   logic [25:0]         dly_col_ay_rdata;
   logic [4:0]          dly_col_ay_raddr;
   logic [25:0]         dly_col_cx_rdata;
@@ -2115,7 +2172,7 @@ module euler_datapath
   logic [25:0]         dly_flux_my_rho_rdata;
   logic [3:0]          dly_flux_my_rho_raddr;
   logic [25:0]         dly_flux_my_mu_rdata;
-  logic [3:0]          dly_flux_my_mu_raddr;
+  logic [4:0]          dly_flux_my_mu_raddr;
   logic [25:0]         dly_flux_my_mv_rdata;
   logic [3:0]          dly_flux_my_mv_raddr;
   logic [25:0]         dly_flux_my_mw_rdata;
@@ -2125,15 +2182,13 @@ module euler_datapath
   logic [25:0]         dly_flux_mz_rho_rdata;
   logic [3:0]          dly_flux_mz_rho_raddr;
   logic [25:0]         dly_flux_mz_mu_rdata;
-  logic [3:0]          dly_flux_mz_mu_raddr;
+  logic [4:0]          dly_flux_mz_mu_raddr;
   logic [25:0]         dly_flux_mz_mv_rdata;
   logic [3:0]          dly_flux_mz_mv_raddr;
   logic [25:0]         dly_flux_mz_mw_rdata;
   logic [3:0]          dly_flux_mz_mw_raddr;
   logic [25:0]         dly_flux_mz_th_rdata;
   logic [3:0]          dly_flux_mz_th_raddr;
-  logic [25:0]         dly_n23_rdata;
-  logic [3:0]          dly_n23_raddr;
   logic [25:0]         dly_n35_rdata;
   logic [3:0]          dly_n35_raddr;
   logic [25:0]         dly_n47_rdata;
@@ -2152,30 +2207,34 @@ module euler_datapath
   logic [3:0]          dly_n138_raddr;
   logic [25:0]         dly_n139_rdata;
   logic [3:0]          dly_n139_raddr;
+  logic [25:0]         dly_n155_rdata;
+  logic [3:0]          dly_n155_raddr;
   logic [25:0]         dly_n156_rdata;
   logic [3:0]          dly_n156_raddr;
+  logic [25:0]         dly_n160_rdata;
+  logic [3:0]          dly_n160_raddr;
   logic [25:0]         dly_n161_rdata;
   logic [3:0]          dly_n161_raddr;
+  logic [25:0]         dly_n162_rdata;
+  logic [3:0]          dly_n162_raddr;
   logic [25:0]         dly_n167_rdata;
   logic [3:0]          dly_n167_raddr;
+  logic [25:0]         dly_n172_rdata;
+  logic [3:0]          dly_n172_raddr;
   logic [25:0]         dly_n173_rdata;
   logic [3:0]          dly_n173_raddr;
+  logic [25:0]         dly_n178_rdata;
+  logic [3:0]          dly_n178_raddr;
   logic [25:0]         dly_n179_rdata;
   logic [3:0]          dly_n179_raddr;
   logic [25:0]         dly_n180_rdata;
   logic [3:0]          dly_n180_raddr;
+  logic [25:0]         dly_n184_rdata;
+  logic [3:0]          dly_n184_raddr;
   logic [25:0]         dly_n208_rdata;
   logic [3:0]          dly_n208_raddr;
-  logic [25:0]         dly_n220_rdata;
-  logic [3:0]          dly_n220_raddr;
-  logic [25:0]         dly_n232_rdata;
-  logic [3:0]          dly_n232_raddr;
   logic [25:0]         dly_n268_rdata;
   logic [3:0]          dly_n268_raddr;
-  logic [25:0]         dly_n280_rdata;
-  logic [3:0]          dly_n280_raddr;
-  logic [25:0]         dly_n292_rdata;
-  logic [3:0]          dly_n292_raddr;
   logic [25:0]         dly_n306_rdata;
   logic [3:0]          dly_n306_raddr;
   logic [25:0]         dly_n307_rdata;
@@ -2184,14 +2243,20 @@ module euler_datapath
   logic [3:0]          dly_n323_raddr;
   logic [25:0]         dly_n324_rdata;
   logic [3:0]          dly_n324_raddr;
+  logic [25:0]         dly_n340_rdata;
+  logic [3:0]          dly_n340_raddr;
   logic [25:0]         dly_n341_rdata;
   logic [3:0]          dly_n341_raddr;
   logic [25:0]         dly_n346_rdata;
   logic [3:0]          dly_n346_raddr;
   logic [25:0]         dly_n352_rdata;
   logic [3:0]          dly_n352_raddr;
+  logic [25:0]         dly_n353_rdata;
+  logic [3:0]          dly_n353_raddr;
   logic [25:0]         dly_n358_rdata;
   logic [3:0]          dly_n358_raddr;
+  logic [25:0]         dly_n359_rdata;
+  logic [3:0]          dly_n359_raddr;
   logic [25:0]         dly_n364_rdata;
   logic [3:0]          dly_n364_raddr;
   logic [25:0]         dly_n365_rdata;
@@ -2212,10 +2277,14 @@ module euler_datapath
   logic [3:0]          dly_n491_raddr;
   logic [25:0]         dly_n492_rdata;
   logic [3:0]          dly_n492_raddr;
+  logic [25:0]         dly_n496_rdata;
+  logic [3:0]          dly_n496_raddr;
   logic [25:0]         dly_n508_rdata;
   logic [3:0]          dly_n508_raddr;
   logic [25:0]         dly_n509_rdata;
   logic [3:0]          dly_n509_raddr;
+  logic [25:0]         dly_n513_rdata;
+  logic [3:0]          dly_n513_raddr;
   logic [25:0]         dly_n526_rdata;
   logic [3:0]          dly_n526_raddr;
   logic [25:0]         dly_n530_rdata;
@@ -2238,6 +2307,8 @@ module euler_datapath
   logic [4:0]          dly_n612_raddr;
   logic [25:0]         dly_n613_rdata;
   logic [4:0]          dly_n613_raddr;
+  logic [25:0]         dly_n616_rdata;
+  logic [3:0]          dly_n616_raddr;
   logic [25:0]         dly_n617_rdata;
   logic [4:0]          dly_n617_raddr;
   logic [25:0]         dly_n618_rdata;
@@ -2246,6 +2317,8 @@ module euler_datapath
   logic [4:0]          dly_n622_raddr;
   logic [25:0]         dly_n623_rdata;
   logic [4:0]          dly_n623_raddr;
+  logic [25:0]         dly_n626_rdata;
+  logic [3:0]          dly_n626_raddr;
   logic [25:0]         dly_n627_rdata;
   logic [4:0]          dly_n627_raddr;
   logic [25:0]         dly_n628_rdata;
@@ -2267,47 +2340,40 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_00_phase)
-      3'd0: begin fadd_00_a_sel_d = 3'd0; fadd_00_b_sel_d = 3'd0; fadd_00_op_d = 2'd0; end  // n48
-      3'd1: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n233
-      3'd2: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n418
-      3'd3: begin fadd_00_a_sel_d = 3'd2; fadd_00_b_sel_d = 3'd2; fadd_00_op_d = 2'd0; end  // n636
-      3'd4: begin fadd_00_a_sel_d = 3'd3; fadd_00_b_sel_d = 3'd3; fadd_00_op_d = 2'd0; end  // n119
-      3'd5: begin fadd_00_a_sel_d = 3'd4; fadd_00_b_sel_d = 3'd4; fadd_00_op_d = 2'd0; end  // n490
-      3'd6: begin fadd_00_a_sel_d = 3'd5; fadd_00_b_sel_d = 3'd5; fadd_00_op_d = 2'd1; end  // n550
-      3'd7: begin fadd_00_a_sel_d = 3'd6; fadd_00_b_sel_d = 3'd6; fadd_00_op_d = 2'd1; end  // n635
+      3'd0: begin fadd_00_a_sel_d = 2'd0; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n20
+      3'd1: begin fadd_00_a_sel_d = 2'd1; fadd_00_b_sel_d = 2'd1; fadd_00_op_d = 2'd0; end  // n256
+      3'd2: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n4
+      3'd3: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n189
+      3'd4: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n374
+      3'd5: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n68
+      3'd6: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n253
+      3'd7: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n438
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_00_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_00_control (
     .clk (clk),
     .d   ({fadd_00_a_sel_d, fadd_00_b_sel_d, fadd_00_op_d}),
     .q   ({fadd_00_a_sel, fadd_00_b_sel, fadd_00_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_00_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_00_a_mux (
     .sel (fadd_00_a_sel),
     .in  ({
-      r_n633_dly175,  // 6
-      fmul_21_t4,  // 5
-      r_zf_rho_dly29,  // 4
-      fadd_10_t5,  // 3
-      r_n632_dly187,  // 2
-      in_q_xp1_y0_z0_th,  // 1
-      in_q_x0_ym1_z0_th  // 0
+      fmul_00_t1,  // 3
+      fadd_05_t1,  // 2
+      fmul_06_t2,  // 1
+      fmul_07_t1  // 0
     }),
     .out (fadd_00_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_00_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_00_b_mux (
     .sel (fadd_00_b_sel),
     .in  ({
-      fmul_16_t4,  // 6
-      r_flux_mx_rho,  // 5
-      fadd_39_t1,  // 4
-      fmul_33_t1,  // 3
-      fadd_00_t8,  // 2
-      in_q_xm1_y0_z0_th,  // 1
-      in_q_x0_yp1_z0_th  // 0
+      fmul_06_t6,  // 2
+      r_n255_win,  // 1
+      fmul_01_t1  // 0
     }),
     .out (fadd_00_b)
   );
@@ -2339,55 +2405,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_01_phase)
-      3'd0: begin fadd_01_a_sel_d = 3'd0; fadd_01_b_sel_d = 3'd0; fadd_01_op_d = 2'd0; end  // n96
-      3'd1: begin fadd_01_a_sel_d = 3'd1; fadd_01_b_sel_d = 3'd1; fadd_01_op_d = 2'd0; end  // n281
-      3'd2: begin fadd_01_a_sel_d = 3'd2; fadd_01_b_sel_d = 3'd2; fadd_01_op_d = 2'd0; end  // n466
-      3'd3: begin fadd_01_a_sel_d = 3'd3; fadd_01_b_sel_d = 3'd3; fadd_01_op_d = 2'd0; end  // n513
-      3'd4: begin fadd_01_a_sel_d = 3'd4; fadd_01_b_sel_d = 3'd4; fadd_01_op_d = 2'd2; end  // n524
-      3'd5: begin fadd_01_a_sel_d = 3'd5; fadd_01_b_sel_d = 3'd5; fadd_01_op_d = 2'd1; end  // n543
-      3'd6: begin fadd_01_a_sel_d = 3'd6; fadd_01_b_sel_d = 3'd6; fadd_01_op_d = 2'd1; end  // n562
-      3'd7: begin fadd_01_a_sel_d = 3'd7; fadd_01_b_sel_d = 3'd7; fadd_01_op_d = 2'd0; end  // n572
+      3'd0: begin fadd_01_a_sel_d = 2'd0; fadd_01_b_sel_d = 2'd0; fadd_01_op_d = 2'd0; end  // n0
+      3'd1: begin fadd_01_a_sel_d = 2'd1; fadd_01_b_sel_d = 2'd1; fadd_01_op_d = 2'd0; end  // n185
+      3'd2: begin fadd_01_a_sel_d = 2'd1; fadd_01_b_sel_d = 2'd1; fadd_01_op_d = 2'd0; end  // n370
+      3'd3: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n201
+      3'd4: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n386
+      3'd5: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n8
+      3'd6: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n193
+      3'd7: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n378
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_01_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_01_control (
     .clk (clk),
     .d   ({fadd_01_a_sel_d, fadd_01_b_sel_d, fadd_01_op_d}),
     .q   ({fadd_01_a_sel, fadd_01_b_sel, fadd_01_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_01_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_a_mux (
     .sel (fadd_01_a_sel),
     .in  ({
-      fmul_05_t4,  // 7
-      fmul_31_t4,  // 6
-      r_n540_dly117,  // 5
-      fadd_06_t1,  // 4
-      r_zf_rt_dly36,  // 3
-      in_q_xm1_y0_zp1_mw,  // 2
-      in_q_xp1_yp1_z0_mw,  // 1
-      in_q_xp1_ym1_z0_mw  // 0
+      fmul_08_t1,  // 3
+      fadd_07_t1,  // 2
+      in_q_xp1_y0_z0_rho,  // 1
+      in_q_x0_ym1_z0_rho  // 0
     }),
     .out (fadd_01_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_01_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_b_mux (
     .sel (fadd_01_b_sel),
     .in  ({
-      fmul_21_t4,  // 7
-      r_flux_mz_mu_dly134,  // 6
-      fmul_18_t2,  // 5
-      r_n501_win,  // 4
-      r_n489_win,  // 3
-      in_q_xp1_y0_zp1_mw,  // 2
-      in_q_xm1_yp1_z0_mw,  // 1
-      in_q_xp1_yp1_z0_mw  // 0
+      fmul_02_t1,  // 3
+      fmul_07_t6,  // 2
+      in_q_xm1_y0_z0_rho,  // 1
+      in_q_x0_yp1_z0_rho  // 0
     }),
     .out (fadd_01_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[1]) begin
+    if (ce[0]) begin
       fadd_01_a_q  <= fadd_01_a;
       fadd_01_b_q  <= fadd_01_b;
       fadd_01_op_q <= fadd_01_op;
@@ -2396,7 +2454,7 @@ module euler_datapath
 
   fp26_add u_fadd_01 (
     .clk   (clk),
-    .en    (ce[1]),
+    .en    (ce[0]),
     .op    (fadd_01_op_q),
     .a     (fadd_01_a_q),
     .b     (fadd_01_b_q),
@@ -2413,18 +2471,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_02_phase)
-      3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 2'd0; fadd_02_op_d = 2'd0; end  // n417
-      3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 2'd1; fadd_02_op_d = 2'd0; end  // n453
-      3'd2: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 2'd1; fadd_02_op_d = 2'd0; end  // n530
-      3'd3: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 2'd1; fadd_02_op_d = 2'd0; end  // n358
-      3'd4: begin fadd_02_a_sel_d = 3'd3; fadd_02_b_sel_d = 2'd2; fadd_02_op_d = 2'd0; end  // n106
-      3'd5: begin fadd_02_a_sel_d = 3'd4; fadd_02_b_sel_d = 2'd2; fadd_02_op_d = 2'd0; end  // n291
-      3'd6: begin fadd_02_a_sel_d = 3'd5; fadd_02_b_sel_d = 2'd2; fadd_02_op_d = 2'd0; end  // n476
-      3'd7: begin fadd_02_a_sel_d = 3'd6; fadd_02_b_sel_d = 2'd3; fadd_02_op_d = 2'd0; end  // n589
+      3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 3'd0; fadd_02_op_d = 2'd0; end  // n590
+      3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n120
+      3'd2: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd2; fadd_02_op_d = 2'd0; end  // n70
+      3'd3: begin fadd_02_a_sel_d = 3'd3; fadd_02_b_sel_d = 3'd3; fadd_02_op_d = 2'd0; end  // n381
+      3'd4: begin fadd_02_a_sel_d = 3'd4; fadd_02_b_sel_d = 3'd4; fadd_02_op_d = 2'd0; end  // n11
+      3'd5: begin fadd_02_a_sel_d = 3'd5; fadd_02_b_sel_d = 3'd5; fadd_02_op_d = 2'd0; end  // n490
+      3'd6: begin fadd_02_a_sel_d = 3'd6; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n305
+      3'd7: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd6; fadd_02_op_d = 2'd0; end  // n497
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_02_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_02_control (
     .clk (clk),
     .d   ({fadd_02_a_sel_d, fadd_02_b_sel_d, fadd_02_op_d}),
     .q   ({fadd_02_a_sel, fadd_02_b_sel, fadd_02_op})
@@ -2433,30 +2491,33 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_a_mux (
     .sel (fadd_02_a_sel),
     .in  ({
-      fadd_08_t4,  // 6
-      fmul_17_t7,  // 5
-      fmul_25_t6,  // 4
-      fmul_12_t5,  // 3
-      fmul_17_t2,  // 2
-      r_n452_win,  // 1
-      fmul_17_t8  // 0
+      fadd_05_t1,  // 6
+      r_zf_rho_dly37,  // 5
+      fadd_05_t6,  // 4
+      r_n380_win,  // 3
+      fmul_05_t6,  // 2
+      fadd_02_t1,  // 1
+      in_lev_rho  // 0
     }),
     .out (fadd_02_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_02_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_b_mux (
     .sel (fadd_02_b_sel),
     .in  ({
-      r_n587_win,  // 3
-      fadd_38_t3,  // 2
-      fmul_15_t1,  // 1
-      r_n416_win  // 0
+      r_zf_pb_dly55,  // 6
+      fadd_02_t6,  // 5
+      fmul_00_t1,  // 4
+      fmul_00_t3,  // 3
+      fadd_00_t1,  // 2
+      r_lev_rho_dly25,  // 1
+      in_q_x0_y0_z0_rho  // 0
     }),
     .out (fadd_02_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[2]) begin
+    if (ce[1]) begin
       fadd_02_a_q  <= fadd_02_a;
       fadd_02_b_q  <= fadd_02_b;
       fadd_02_op_q <= fadd_02_op;
@@ -2465,7 +2526,7 @@ module euler_datapath
 
   fp26_add u_fadd_02 (
     .clk   (clk),
-    .en    (ce[2]),
+    .en    (ce[1]),
     .op    (fadd_02_op_q),
     .a     (fadd_02_a_q),
     .b     (fadd_02_b_q),
@@ -2482,14 +2543,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_03_phase)
-      3'd0: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n429
-      3'd1: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n209
-      3'd2: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n394
-      3'd3: begin fadd_03_a_sel_d = 3'd2; fadd_03_b_sel_d = 3'd2; fadd_03_op_d = 2'd0; end  // n311
-      3'd4: begin fadd_03_a_sel_d = 3'd3; fadd_03_b_sel_d = 3'd3; fadd_03_op_d = 2'd0; end  // n496
-      3'd5: begin fadd_03_a_sel_d = 3'd4; fadd_03_b_sel_d = 3'd4; fadd_03_op_d = 2'd1; end  // n347
-      3'd6: begin fadd_03_a_sel_d = 3'd5; fadd_03_b_sel_d = 3'd5; fadd_03_op_d = 2'd1; end  // n586
-      3'd7: begin fadd_03_a_sel_d = 3'd6; fadd_03_b_sel_d = 3'd6; fadd_03_op_d = 2'd1; end  // n630
+      3'd0: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n13
+      3'd1: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n198
+      3'd2: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n383
+      3'd3: begin fadd_03_a_sel_d = 3'd2; fadd_03_b_sel_d = 3'd2; fadd_03_op_d = 2'd1; end  // n16
+      3'd4: begin fadd_03_a_sel_d = 3'd3; fadd_03_b_sel_d = 3'd3; fadd_03_op_d = 2'd0; end  // n71
+      3'd5: begin fadd_03_a_sel_d = 3'd4; fadd_03_b_sel_d = 3'd4; fadd_03_op_d = 2'd0; end  // n507
+      3'd6: begin fadd_03_a_sel_d = 3'd5; fadd_03_b_sel_d = 3'd5; fadd_03_op_d = 2'd1; end  // n341
+      3'd7: begin fadd_03_a_sel_d = 3'd6; fadd_03_b_sel_d = 3'd6; fadd_03_op_d = 2'd0; end  // n514
     endcase
   end
 
@@ -2502,13 +2563,13 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_03_a_mux (
     .sel (fadd_03_a_sel),
     .in  ({
-      r_n628_dly183,  // 6
-      fmul_13_t3,  // 5
-      r_n268_dly93,  // 4
-      fadd_03_t8,  // 3
-      fadd_28_t7,  // 2
-      in_q_xp1_y0_z0_mv,  // 1
-      fmul_30_t1  // 0
+      fmul_03_t7,  // 6
+      fadd_00_t1,  // 5
+      fadd_04_t6,  // 4
+      fadd_02_t6,  // 3
+      fadd_07_t2,  // 2
+      in_q_x0_yp1_z0_mu,  // 1
+      in_q_x0_y0_zm1_mu  // 0
     }),
     .out (fadd_03_a)
   );
@@ -2516,19 +2577,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_03_b_mux (
     .sel (fadd_03_b_sel),
     .in  ({
-      fmul_14_t4,  // 6
-      r_flux_mz_th_dly134,  // 5
-      r_n208_dly93,  // 4
-      r_zf_rt_dly36,  // 3
-      r_lev_rt_dly35,  // 2
-      in_q_xm1_y0_z0_mv,  // 1
-      fadd_28_t8  // 0
+      r_zf_pb_dly70,  // 6
+      fadd_05_t1,  // 5
+      r_zf_rho_dly37,  // 4
+      fmul_07_t1,  // 3
+      fmul_07_t7,  // 2
+      in_q_x0_ym1_z0_mu,  // 1
+      in_q_x0_y0_zp1_mu  // 0
     }),
     .out (fadd_03_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[3]) begin
+    if (ce[2]) begin
       fadd_03_a_q  <= fadd_03_a;
       fadd_03_b_q  <= fadd_03_b;
       fadd_03_op_q <= fadd_03_op;
@@ -2537,7 +2598,7 @@ module euler_datapath
 
   fp26_add u_fadd_03 (
     .clk   (clk),
-    .en    (ce[3]),
+    .en    (ce[2]),
     .op    (fadd_03_op_q),
     .a     (fadd_03_a_q),
     .b     (fadd_03_b_q),
@@ -2554,14 +2615,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_04_phase)
-      3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n590
-      3'd1: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 3'd1; fadd_04_op_d = 2'd0; end  // n269
-      3'd2: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 3'd2; fadd_04_op_d = 2'd0; end  // n454
-      3'd3: begin fadd_04_a_sel_d = 3'd3; fadd_04_b_sel_d = 3'd3; fadd_04_op_d = 2'd1; end  // n261
-      3'd4: begin fadd_04_a_sel_d = 3'd4; fadd_04_b_sel_d = 3'd4; fadd_04_op_d = 2'd1; end  // n361
-      3'd5: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd5; fadd_04_op_d = 2'd1; end  // n533
-      3'd6: begin fadd_04_a_sel_d = 3'd6; fadd_04_b_sel_d = 3'd6; fadd_04_op_d = 2'd1; end  // n568
-      3'd7: begin fadd_04_a_sel_d = 3'd7; fadd_04_b_sel_d = 3'd7; fadd_04_op_d = 2'd0; end  // n621
+      3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n1
+      3'd1: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n186
+      3'd2: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 3'd1; fadd_04_op_d = 2'd0; end  // n371
+      3'd3: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 3'd2; fadd_04_op_d = 2'd0; end  // n441
+      3'd4: begin fadd_04_a_sel_d = 3'd3; fadd_04_b_sel_d = 3'd3; fadd_04_op_d = 2'd1; end  // n156
+      3'd5: begin fadd_04_a_sel_d = 3'd4; fadd_04_b_sel_d = 3'd4; fadd_04_op_d = 2'd1; end  // n526
+      3'd6: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd5; fadd_04_op_d = 2'd0; end  // n312
+      3'd7: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd6; fadd_04_op_d = 2'd0; end  // n329
     endcase
   end
 
@@ -2571,38 +2632,35 @@ module euler_datapath
     .q   ({fadd_04_a_sel, fadd_04_b_sel, fadd_04_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_04_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_04_a_mux (
     .sel (fadd_04_a_sel),
     .in  ({
-      fadd_13_t4,  // 7
-      fmul_25_t5,  // 6
-      r_n530_dly117,  // 5
-      r_n358_dly108,  // 4
-      fadd_33_t1,  // 3
-      in_q_xp1_y0_zp1_mv,  // 2
-      in_q_xp1_yp1_z0_mv,  // 1
-      in_lev_rho  // 0
+      fmul_05_t4,  // 5
+      fadd_04_t6,  // 4
+      fadd_03_t4,  // 3
+      r_n440_win,  // 2
+      in_q_x0_ym1_z0_rho,  // 1
+      in_q_x0_y0_zp1_rho  // 0
     }),
     .out (fadd_04_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_04_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_04_b_mux (
     .sel (fadd_04_b_sel),
     .in  ({
-      r_n617_dly191,  // 7
-      r_flux_my_mv_dly134,  // 6
-      fmul_24_t3,  // 5
-      fmul_28_t2,  // 4
-      fmul_09_t6,  // 3
-      in_q_xm1_y0_zp1_mv,  // 2
-      in_q_xm1_yp1_z0_mv,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      r_lev_pb_dly62,  // 6
+      r_lev_pb_dly52,  // 5
+      fadd_02_t6,  // 4
+      fadd_02_t4,  // 3
+      fmul_00_t2,  // 2
+      in_q_x0_yp1_z0_rho,  // 1
+      in_q_x0_y0_zm1_rho  // 0
     }),
     .out (fadd_04_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[4]) begin
+    if (ce[3]) begin
       fadd_04_a_q  <= fadd_04_a;
       fadd_04_b_q  <= fadd_04_b;
       fadd_04_op_q <= fadd_04_op;
@@ -2611,7 +2669,7 @@ module euler_datapath
 
   fp26_add u_fadd_04 (
     .clk   (clk),
-    .en    (ce[4]),
+    .en    (ce[3]),
     .op    (fadd_04_op_q),
     .a     (fadd_04_a_q),
     .b     (fadd_04_b_q),
@@ -2628,48 +2686,40 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_05_phase)
-      3'd0: begin fadd_05_a_sel_d = 3'd0; fadd_05_b_sel_d = 3'd0; fadd_05_op_d = 2'd0; end  // n109
-      3'd1: begin fadd_05_a_sel_d = 3'd1; fadd_05_b_sel_d = 3'd1; fadd_05_op_d = 2'd0; end  // n294
-      3'd2: begin fadd_05_a_sel_d = 3'd2; fadd_05_b_sel_d = 3'd1; fadd_05_op_d = 2'd0; end  // n479
-      3'd3: begin fadd_05_a_sel_d = 3'd3; fadd_05_b_sel_d = 3'd2; fadd_05_op_d = 2'd0; end  // n346
-      3'd4: begin fadd_05_a_sel_d = 3'd4; fadd_05_b_sel_d = 3'd3; fadd_05_op_d = 2'd1; end  // n349
-      3'd5: begin fadd_05_a_sel_d = 3'd5; fadd_05_b_sel_d = 3'd4; fadd_05_op_d = 2'd0; end  // n514
-      3'd6: begin fadd_05_a_sel_d = 3'd6; fadd_05_b_sel_d = 3'd5; fadd_05_op_d = 2'd1; end  // n554
-      3'd7: begin fadd_05_a_sel_d = 3'd7; fadd_05_b_sel_d = 3'd6; fadd_05_op_d = 2'd0; end  // n556
+      3'd0: begin fadd_05_a_sel_d = 2'd0; fadd_05_b_sel_d = 2'd0; fadd_05_op_d = 2'd0; end  // n205
+      3'd1: begin fadd_05_a_sel_d = 2'd1; fadd_05_b_sel_d = 2'd1; fadd_05_op_d = 2'd0; end  // n196
+      3'd2: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n10
+      3'd3: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n195
+      3'd4: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n380
+      3'd5: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n2
+      3'd6: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n187
+      3'd7: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n372
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_05_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_05_control (
     .clk (clk),
     .d   ({fadd_05_a_sel_d, fadd_05_b_sel_d, fadd_05_op_d}),
     .q   ({fadd_05_a_sel, fadd_05_b_sel, fadd_05_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_05_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_05_a_mux (
     .sel (fadd_05_a_sel),
     .in  ({
-      fmul_02_t5,  // 7
-      fmul_28_t5,  // 6
-      r_zf_pb_dly55,  // 5
-      r_n346_dly108,  // 4
-      fmul_34_t3,  // 3
-      in_q_x0_ym1_zp1_th,  // 2
-      in_q_x0_yp1_zm1_th,  // 1
-      in_q_xp1_y0_zp1_th  // 0
+      fadd_01_t1,  // 2
+      fmul_00_t2,  // 1
+      fmul_03_t1  // 0
     }),
     .out (fadd_05_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_05_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_05_b_mux (
     .sel (fadd_05_b_sel),
     .in  ({
-      fmul_18_t5,  // 6
-      r_flux_mz_rho_dly134,  // 5
-      fmul_20_t2,  // 4
-      fmul_12_t3,  // 3
-      fmul_18_t3,  // 2
-      in_q_x0_yp1_zp1_th,  // 1
-      in_q_xp1_y0_zm1_th  // 0
+      fadd_04_t1,  // 3
+      fmul_04_t6,  // 2
+      r_n195_win,  // 1
+      fmul_05_t1  // 0
     }),
     .out (fadd_05_b)
   );
@@ -2701,14 +2751,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_06_phase)
-      3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n108
-      3'd1: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n293
-      3'd2: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n478
-      3'd3: begin fadd_06_a_sel_d = 3'd3; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd0; end  // n167
-      3'd4: begin fadd_06_a_sel_d = 3'd4; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n170
-      3'd5: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd3; end  // n148
-      3'd6: begin fadd_06_a_sel_d = 3'd6; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd3; end  // n333
-      3'd7: begin fadd_06_a_sel_d = 3'd7; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd3; end  // n518
+      3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n390
+      3'd1: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n137
+      3'd2: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n64
+      3'd3: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n249
+      3'd4: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n434
+      3'd5: begin fadd_06_a_sel_d = 3'd3; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n127
+      3'd6: begin fadd_06_a_sel_d = 3'd4; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n322
+      3'd7: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n144
     endcase
   end
 
@@ -2718,17 +2768,15 @@ module euler_datapath
     .q   ({fadd_06_a_sel, fadd_06_b_sel, fadd_06_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_06_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_06_a_mux (
     .sel (fadd_06_a_sel),
     .in  ({
-      r_n509_dly95,  // 7
-      r_n324_dly86,  // 6
-      r_n139_dly85,  // 5
-      r_n167_dly108,  // 4
-      fmul_05_t1,  // 3
-      in_q_xm1_y0_zp1_th,  // 2
-      in_q_xm1_yp1_z0_th,  // 1
-      in_q_xp1_ym1_z0_th  // 0
+      fmul_01_t6,  // 5
+      fadd_00_t1,  // 4
+      fmul_02_t4,  // 3
+      fadd_18_t1,  // 2
+      fadd_03_t1,  // 1
+      fmul_08_t1  // 0
     }),
     .out (fadd_06_a)
   );
@@ -2736,10 +2784,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_06_b_mux (
     .sel (fadd_06_b_sel),
     .in  ({
-      sqrt_00_t1,  // 3
-      fmul_29_t3,  // 2
-      in_q_xp1_y0_zp1_th,  // 1
-      in_q_xp1_yp1_z0_th  // 0
+      r_lev_pb_dly52,  // 3
+      fmul_03_t6,  // 2
+      r_lev_rho_dly25,  // 1
+      fmul_02_t1  // 0
     }),
     .out (fadd_06_b)
   );
@@ -2771,50 +2819,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_07_phase)
-      3'd0: begin fadd_07_a_sel_d = 3'd0; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n61
-      3'd1: begin fadd_07_a_sel_d = 3'd1; fadd_07_b_sel_d = 3'd1; fadd_07_op_d = 2'd0; end  // n155
-      3'd2: begin fadd_07_a_sel_d = 3'd2; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n430
-      3'd3: begin fadd_07_a_sel_d = 3'd3; fadd_07_b_sel_d = 3'd2; fadd_07_op_d = 2'd0; end  // n150
-      3'd4: begin fadd_07_a_sel_d = 3'd4; fadd_07_b_sel_d = 3'd2; fadd_07_op_d = 2'd0; end  // n329
-      3'd5: begin fadd_07_a_sel_d = 3'd1; fadd_07_b_sel_d = 3'd1; fadd_07_op_d = 2'd1; end  // n162
-      3'd6: begin fadd_07_a_sel_d = 3'd4; fadd_07_b_sel_d = 3'd3; fadd_07_op_d = 2'd0; end  // n144
-      3'd7: begin fadd_07_a_sel_d = 3'd5; fadd_07_b_sel_d = 3'd4; fadd_07_op_d = 2'd1; end  // n608
+      3'd0: begin fadd_07_a_sel_d = 2'd0; fadd_07_b_sel_d = 2'd0; fadd_07_op_d = 2'd0; end  // n12
+      3'd1: begin fadd_07_a_sel_d = 2'd1; fadd_07_b_sel_d = 2'd1; fadd_07_op_d = 2'd0; end  // n197
+      3'd2: begin fadd_07_a_sel_d = 2'd1; fadd_07_b_sel_d = 2'd1; fadd_07_op_d = 2'd0; end  // n382
+      3'd3: begin fadd_07_a_sel_d = 2'd2; fadd_07_b_sel_d = 2'd2; fadd_07_op_d = 2'd0; end  // n255
+      3'd4: begin fadd_07_a_sel_d = 2'd2; fadd_07_b_sel_d = 2'd2; fadd_07_op_d = 2'd0; end  // n440
+      3'd5: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n14
+      3'd6: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n199
+      3'd7: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n384
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_07_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_07_control (
     .clk (clk),
     .d   ({fadd_07_a_sel_d, fadd_07_b_sel_d, fadd_07_op_d}),
     .q   ({fadd_07_a_sel, fadd_07_b_sel, fadd_07_op})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_07_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_07_a_mux (
     .sel (fadd_07_a_sel),
     .in  ({
-      fadd_13_t8,  // 5
-      r_lev_pb_dly51,  // 4
-      fmul_27_t3,  // 3
-      in_q_xm1_y0_zp1_rho,  // 2
-      r_n83_dly93,  // 1
-      in_q_xp1_y0_zm1_rho  // 0
+      fadd_07_t1,  // 3
+      fadd_00_t1,  // 2
+      in_q_xm1_y0_z0_mu,  // 1
+      in_q_x0_yp1_z0_mu  // 0
     }),
     .out (fadd_07_a)
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_07_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_07_b_mux (
     .sel (fadd_07_b_sel),
     .in  ({
-      r_n602_dly167,  // 4
-      fmul_19_t4,  // 3
-      fmul_19_t1,  // 2
-      r_n23_dly93,  // 1
-      in_q_xp1_y0_zp1_rho  // 0
+      fadd_03_t1,  // 3
+      fmul_05_t6,  // 2
+      in_q_xp1_y0_z0_mu,  // 1
+      in_q_x0_ym1_z0_mu  // 0
     }),
     .out (fadd_07_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[6]) begin
+    if (ce[5]) begin
       fadd_07_a_q  <= fadd_07_a;
       fadd_07_b_q  <= fadd_07_b;
       fadd_07_op_q <= fadd_07_op;
@@ -2823,7 +2868,7 @@ module euler_datapath
 
   fp26_add u_fadd_07 (
     .clk   (clk),
-    .en    (ce[6]),
+    .en    (ce[5]),
     .op    (fadd_07_op_q),
     .a     (fadd_07_a_q),
     .b     (fadd_07_b_q),
@@ -2840,14 +2885,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_08_phase)
-      3'd0: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // n25
-      3'd1: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd0; end  // n210
-      3'd2: begin fadd_08_a_sel_d = 3'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n395
-      3'd3: begin fadd_08_a_sel_d = 3'd2; fadd_08_b_sel_d = 3'd2; fadd_08_op_d = 2'd0; end  // n545
-      3'd4: begin fadd_08_a_sel_d = 3'd3; fadd_08_b_sel_d = 3'd3; fadd_08_op_d = 2'd0; end  // n107
-      3'd5: begin fadd_08_a_sel_d = 3'd4; fadd_08_b_sel_d = 3'd4; fadd_08_op_d = 2'd1; end  // n548
-      3'd6: begin fadd_08_a_sel_d = 3'd5; fadd_08_b_sel_d = 3'd5; fadd_08_op_d = 2'd1; end  // n584
-      3'd7: begin fadd_08_a_sel_d = 3'd6; fadd_08_b_sel_d = 3'd6; fadd_08_op_d = 2'd0; end  // n588
+      3'd0: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd3; end  // n316
+      3'd1: begin fadd_08_a_sel_d = 3'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n244
+      3'd2: begin fadd_08_a_sel_d = 3'd2; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n530
+      3'd3: begin fadd_08_a_sel_d = 3'd3; fadd_08_b_sel_d = 3'd2; fadd_08_op_d = 2'd0; end  // n453
+      3'd4: begin fadd_08_a_sel_d = 3'd4; fadd_08_b_sel_d = 3'd3; fadd_08_op_d = 2'd0; end  // n83
+      3'd5: begin fadd_08_a_sel_d = 3'd5; fadd_08_b_sel_d = 3'd4; fadd_08_op_d = 2'd0; end  // n207
+      3'd6: begin fadd_08_a_sel_d = 3'd6; fadd_08_b_sel_d = 3'd5; fadd_08_op_d = 2'd0; end  // n82
+      3'd7: begin fadd_08_a_sel_d = 3'd6; fadd_08_b_sel_d = 3'd6; fadd_08_op_d = 2'd0; end  // n267
     endcase
   end
 
@@ -2860,13 +2905,13 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_08_a_mux (
     .sel (fadd_08_a_sel),
     .in  ({
-      fmul_25_t7,  // 6
-      fmul_26_t5,  // 5
-      r_n545_dly117,  // 4
-      fadd_02_t4,  // 3
-      fmul_35_t1,  // 2
-      in_q_x0_ym1_z0_mv,  // 1
-      in_q_x0_y0_zp1_mv  // 0
+      fadd_17_t5,  // 6
+      fadd_05_t1,  // 5
+      fmul_09_t1,  // 4
+      fadd_17_t7,  // 3
+      fmul_13_t8,  // 2
+      r_n243_win,  // 1
+      r_n307_dly88  // 0
     }),
     .out (fadd_08_a)
   );
@@ -2874,19 +2919,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_08_b_mux (
     .sel (fadd_08_b_sel),
     .in  ({
-      fmul_20_t7,  // 6
-      r_flux_my_th_dly134,  // 5
-      fmul_35_t2,  // 4
-      fmul_26_t1,  // 3
-      fmul_11_t8,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
-      in_q_x0_y0_zm1_mv  // 0
+      fmul_10_t5,  // 6
+      fmul_10_t7,  // 5
+      fmul_14_t6,  // 4
+      fadd_08_t2,  // 3
+      fmul_11_t4,  // 2
+      fmul_10_t1,  // 1
+      sqrt_00_t5  // 0
     }),
     .out (fadd_08_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[7]) begin
+    if (ce[6]) begin
       fadd_08_a_q  <= fadd_08_a;
       fadd_08_b_q  <= fadd_08_b;
       fadd_08_op_q <= fadd_08_op;
@@ -2895,7 +2940,7 @@ module euler_datapath
 
   fp26_add u_fadd_08 (
     .clk   (clk),
-    .en    (ce[7]),
+    .en    (ce[6]),
     .op    (fadd_08_op_q),
     .a     (fadd_08_a_q),
     .b     (fadd_08_b_q),
@@ -2912,18 +2957,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_09_phase)
-      3'd0: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 3'd0; fadd_09_op_d = 2'd0; end  // n60
-      3'd1: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 3'd1; fadd_09_op_d = 2'd0; end  // n245
-      3'd2: begin fadd_09_a_sel_d = 3'd1; fadd_09_b_sel_d = 3'd2; fadd_09_op_d = 2'd0; end  // n133
-      3'd3: begin fadd_09_a_sel_d = 3'd2; fadd_09_b_sel_d = 3'd3; fadd_09_op_d = 2'd1; end  // n607
-      3'd4: begin fadd_09_a_sel_d = 3'd3; fadd_09_b_sel_d = 3'd4; fadd_09_op_d = 2'd1; end  // n164
-      3'd5: begin fadd_09_a_sel_d = 3'd4; fadd_09_b_sel_d = 3'd5; fadd_09_op_d = 2'd1; end  // n180
-      3'd6: begin fadd_09_a_sel_d = 3'd5; fadd_09_b_sel_d = 3'd6; fadd_09_op_d = 2'd1; end  // n552
-      3'd7: begin fadd_09_a_sel_d = 3'd6; fadd_09_b_sel_d = 3'd7; fadd_09_op_d = 2'd0; end  // n611
+      3'd0: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n60
+      3'd1: begin fadd_09_a_sel_d = 3'd1; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n245
+      3'd2: begin fadd_09_a_sel_d = 3'd2; fadd_09_b_sel_d = 2'd1; fadd_09_op_d = 2'd0; end  // n430
+      3'd3: begin fadd_09_a_sel_d = 3'd3; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n285
+      3'd4: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_09_a_sel_d = 3'd4; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n164
+      3'd6: begin fadd_09_a_sel_d = 3'd5; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n533
+      3'd7: begin fadd_09_a_sel_d = 3'd6; fadd_09_b_sel_d = 2'd3; fadd_09_op_d = 2'd1; end  // n162
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_09_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_09_control (
     .clk (clk),
     .d   ({fadd_09_a_sel_d, fadd_09_b_sel_d, fadd_09_op_d}),
     .q   ({fadd_09_a_sel, fadd_09_b_sel, fadd_09_op})
@@ -2932,34 +2977,30 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_09_a_mux (
     .sel (fadd_09_a_sel),
     .in  ({
-      fadd_16_t4,  // 6
-      fmul_30_t6,  // 5
-      fadd_00_t5,  // 4
-      r_n161_dly108,  // 3
-      fmul_00_t1,  // 2
-      fmul_13_t2,  // 1
-      in_q_xp1_yp1_z0_rho  // 0
+      fadd_08_t7,  // 6
+      r_n530_dly126,  // 5
+      r_n161_dly109,  // 4
+      fadd_16_t1,  // 3
+      in_q_xp1_y0_zp1_rho,  // 2
+      in_q_xm1_yp1_z0_rho,  // 1
+      in_q_xp1_ym1_z0_rho  // 0
     }),
     .out (fadd_09_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_09_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_09_b_mux (
     .sel (fadd_09_b_sel),
     .in  ({
-      r_n610_dly167,  // 7
-      r_flux_my_rho_dly134,  // 6
-      fadd_16_t5,  // 5
-      fmul_02_t3,  // 4
-      fmul_35_t4,  // 3
-      fmul_33_t2,  // 2
-      in_q_xm1_yp1_z0_rho,  // 1
-      in_q_xp1_ym1_z0_rho  // 0
+      fadd_16_t2,  // 3
+      fmul_15_t4,  // 2
+      in_q_xm1_y0_zp1_rho,  // 1
+      in_q_xp1_yp1_z0_rho  // 0
     }),
     .out (fadd_09_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[8]) begin
+    if (ce[7]) begin
       fadd_09_a_q  <= fadd_09_a;
       fadd_09_b_q  <= fadd_09_b;
       fadd_09_op_q <= fadd_09_op;
@@ -2968,7 +3009,7 @@ module euler_datapath
 
   fp26_add u_fadd_09 (
     .clk   (clk),
-    .en    (ce[8]),
+    .en    (ce[7]),
     .op    (fadd_09_op_q),
     .a     (fadd_09_a_q),
     .b     (fadd_09_b_q),
@@ -2985,30 +3026,31 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_10_phase)
-      3'd0: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n1
-      3'd1: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n186
-      3'd2: begin fadd_10_a_sel_d = 2'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n371
-      3'd3: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n118
-      3'd4: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n303
-      3'd5: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n488
-      3'd6: begin fadd_10_a_sel_d = 2'd3; fadd_10_b_sel_d = 2'd3; fadd_10_op_d = 2'd1; end  // n566
-      3'd7: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // idle
+      3'd0: begin fadd_10_a_sel_d = 3'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n61
+      3'd1: begin fadd_10_a_sel_d = 3'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n246
+      3'd2: begin fadd_10_a_sel_d = 3'd2; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n431
+      3'd3: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n58
+      3'd4: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n243
+      3'd5: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n428
+      3'd6: begin fadd_10_a_sel_d = 3'd4; fadd_10_b_sel_d = 2'd3; fadd_10_op_d = 2'd1; end  // n562
+      3'd7: begin fadd_10_a_sel_d = 3'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_10_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_10_control (
     .clk (clk),
     .d   ({fadd_10_a_sel_d, fadd_10_b_sel_d, fadd_10_op_d}),
     .q   ({fadd_10_a_sel, fadd_10_b_sel, fadd_10_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_10_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_10_a_mux (
     .sel (fadd_10_a_sel),
     .in  ({
-      fmul_21_t5,  // 3
-      fadd_40_t2,  // 2
-      in_q_x0_ym1_z0_rho,  // 1
-      in_q_x0_y0_zp1_rho  // 0
+      fmul_12_t4,  // 4
+      fadd_15_t2,  // 3
+      in_q_x0_ym1_zp1_rho,  // 2
+      in_q_x0_yp1_zm1_rho,  // 1
+      in_q_xp1_y0_zp1_rho  // 0
     }),
     .out (fadd_10_a)
   );
@@ -3016,16 +3058,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_10_b_mux (
     .sel (fadd_10_b_sel),
     .in  ({
-      r_flux_mx_mv,  // 3
-      fmul_05_t7,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
-      in_q_x0_y0_zm1_rho  // 0
+      r_flux_mz_mu_dly142,  // 3
+      fmul_12_t7,  // 2
+      in_q_x0_yp1_zp1_rho,  // 1
+      in_q_xp1_y0_zm1_rho  // 0
     }),
     .out (fadd_10_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[9]) begin
+    if (ce[8]) begin
       fadd_10_a_q  <= fadd_10_a;
       fadd_10_b_q  <= fadd_10_b;
       fadd_10_op_q <= fadd_10_op;
@@ -3034,7 +3076,7 @@ module euler_datapath
 
   fp26_add u_fadd_10 (
     .clk   (clk),
-    .en    (ce[9]),
+    .en    (ce[8]),
     .op    (fadd_10_op_q),
     .a     (fadd_10_a_q),
     .b     (fadd_10_b_q),
@@ -3051,14 +3093,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_11_phase)
-      3'd0: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n36
-      3'd1: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n221
-      3'd2: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n406
-      3'd3: begin fadd_11_a_sel_d = 2'd2; fadd_11_b_sel_d = 2'd2; fadd_11_op_d = 2'd0; end  // n525
-      3'd4: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // idle
-      3'd5: begin fadd_11_a_sel_d = 2'd2; fadd_11_b_sel_d = 2'd2; fadd_11_op_d = 2'd1; end  // n541
-      3'd6: begin fadd_11_a_sel_d = 2'd3; fadd_11_b_sel_d = 2'd3; fadd_11_op_d = 2'd1; end  // n531
-      3'd7: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // idle
+      3'd0: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n161
+      3'd1: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n233
+      3'd2: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n418
+      3'd3: begin fadd_11_a_sel_d = 2'd2; fadd_11_b_sel_d = 2'd2; fadd_11_op_d = 2'd0; end  // n150
+      3'd4: begin fadd_11_a_sel_d = 2'd3; fadd_11_b_sel_d = 2'd3; fadd_11_op_d = 2'd1; end  // n470
+      3'd5: begin fadd_11_a_sel_d = 2'd3; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n50
+      3'd6: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n235
+      3'd7: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n420
     endcase
   end
 
@@ -3071,10 +3113,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_a_mux (
     .sel (fadd_11_a_sel),
     .in  ({
-      r_n453_dly102,  // 3
-      r_n477_dly100,  // 2
-      in_q_xm1_y0_z0_mw,  // 1
-      in_q_x0_yp1_z0_mw  // 0
+      fadd_16_t1,  // 3
+      fmul_14_t2,  // 2
+      in_q_xp1_y0_z0_th,  // 1
+      fadd_11_t1  // 0
     }),
     .out (fadd_11_a)
   );
@@ -3082,16 +3124,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_b_mux (
     .sel (fadd_11_b_sel),
     .in  ({
-      r_n393_dly101,  // 3
-      r_n417_dly101,  // 2
-      in_q_xp1_y0_z0_mw,  // 1
-      in_q_x0_ym1_z0_mw  // 0
+      fmul_09_t2,  // 3
+      fmul_01_t2,  // 2
+      in_q_xm1_y0_z0_th,  // 1
+      fadd_15_t1  // 0
     }),
     .out (fadd_11_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[10]) begin
+    if (ce[9]) begin
       fadd_11_a_q  <= fadd_11_a;
       fadd_11_b_q  <= fadd_11_b;
       fadd_11_op_q <= fadd_11_op;
@@ -3100,7 +3142,7 @@ module euler_datapath
 
   fp26_add u_fadd_11 (
     .clk   (clk),
-    .en    (ce[10]),
+    .en    (ce[9]),
     .op    (fadd_11_op_q),
     .a     (fadd_11_a_q),
     .b     (fadd_11_b_q),
@@ -3117,14 +3159,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_12_phase)
-      3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n72
-      3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n257
-      3'd2: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n442
-      3'd3: begin fadd_12_a_sel_d = 3'd3; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd0; end  // n522
-      3'd4: begin fadd_12_a_sel_d = 3'd4; fadd_12_b_sel_d = 3'd3; fadd_12_op_d = 2'd1; end  // n343
-      3'd5: begin fadd_12_a_sel_d = 3'd5; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd1; end  // n538
-      3'd6: begin fadd_12_a_sel_d = 3'd6; fadd_12_b_sel_d = 3'd4; fadd_12_op_d = 2'd1; end  // n570
-      3'd7: begin fadd_12_a_sel_d = 3'd7; fadd_12_b_sel_d = 3'd5; fadd_12_op_d = 2'd0; end  // n573
+      3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n97
+      3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n282
+      3'd2: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n467
+      3'd3: begin fadd_12_a_sel_d = 3'd3; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd0; end  // n393
+      3'd4: begin fadd_12_a_sel_d = 3'd4; fadd_12_b_sel_d = 3'd3; fadd_12_op_d = 2'd0; end  // n59
+      3'd5: begin fadd_12_a_sel_d = 3'd5; fadd_12_b_sel_d = 3'd4; fadd_12_op_d = 2'd0; end  // n22
+      3'd6: begin fadd_12_a_sel_d = 3'd6; fadd_12_b_sel_d = 3'd5; fadd_12_op_d = 2'd0; end  // n155
+      3'd7: begin fadd_12_a_sel_d = 3'd7; fadd_12_b_sel_d = 3'd6; fadd_12_op_d = 2'd0; end  // n392
     endcase
   end
 
@@ -3137,33 +3179,34 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_12_a_mux (
     .sel (fadd_12_a_sel),
     .in  ({
-      r_n571_win,  // 7
-      fmul_07_t3,  // 6
-      r_n535_dly117,  // 5
-      r_n340_win,  // 4
-      fmul_20_t8,  // 3
-      in_q_xm1_y0_zp1_mu,  // 2
-      in_q_xm1_yp1_z0_mu,  // 1
-      in_q_xp1_ym1_z0_mu  // 0
+      fmul_12_t7,  // 7
+      fadd_08_t6,  // 6
+      fadd_00_t1,  // 5
+      fmul_10_t1,  // 4
+      fmul_07_t2,  // 3
+      in_q_x0_ym1_zp1_mw,  // 2
+      in_q_x0_yp1_zm1_mw,  // 1
+      in_q_xp1_y0_zm1_mw  // 0
     }),
     .out (fadd_12_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_12_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_12_b_mux (
     .sel (fadd_12_b_sel),
     .in  ({
-      fadd_01_t4,  // 5
-      r_flux_mz_mv_dly134,  // 4
-      fmul_03_t4,  // 3
-      fmul_04_t3,  // 2
-      in_q_xp1_y0_zp1_mu,  // 1
-      in_q_xp1_yp1_z0_mu  // 0
+      fadd_06_t3,  // 6
+      fadd_16_t1,  // 5
+      fmul_12_t6,  // 4
+      fadd_10_t5,  // 3
+      fadd_12_t8,  // 2
+      in_q_x0_yp1_zp1_mw,  // 1
+      in_q_xp1_y0_zp1_mw  // 0
     }),
     .out (fadd_12_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[10]) begin
+    if (ce[9]) begin
       fadd_12_a_q  <= fadd_12_a;
       fadd_12_b_q  <= fadd_12_b;
       fadd_12_op_q <= fadd_12_op;
@@ -3172,7 +3215,7 @@ module euler_datapath
 
   fp26_add u_fadd_12 (
     .clk   (clk),
-    .en    (ce[10]),
+    .en    (ce[9]),
     .op    (fadd_12_op_q),
     .a     (fadd_12_a_q),
     .b     (fadd_12_b_q),
@@ -3191,12 +3234,12 @@ module euler_datapath
     unique case (fadd_13_phase)
       3'd0: begin fadd_13_a_sel_d = 3'd0; fadd_13_b_sel_d = 3'd0; fadd_13_op_d = 2'd0; end  // n73
       3'd1: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n258
-      3'd2: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n443
-      3'd3: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd3; fadd_13_op_d = 2'd0; end  // n565
-      3'd4: begin fadd_13_a_sel_d = 3'd3; fadd_13_b_sel_d = 3'd4; fadd_13_op_d = 2'd1; end  // n158
-      3'd5: begin fadd_13_a_sel_d = 3'd4; fadd_13_b_sel_d = 3'd5; fadd_13_op_d = 2'd1; end  // n558
-      3'd6: begin fadd_13_a_sel_d = 3'd5; fadd_13_b_sel_d = 3'd6; fadd_13_op_d = 2'd1; end  // n574
-      3'd7: begin fadd_13_a_sel_d = 3'd6; fadd_13_b_sel_d = 3'd7; fadd_13_op_d = 2'd1; end  // n620
+      3'd2: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n443
+      3'd3: begin fadd_13_a_sel_d = 3'd3; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n346
+      3'd4: begin fadd_13_a_sel_d = 3'd4; fadd_13_b_sel_d = 3'd3; fadd_13_op_d = 2'd3; end  // n131
+      3'd5: begin fadd_13_a_sel_d = 3'd5; fadd_13_b_sel_d = 3'd4; fadd_13_op_d = 2'd1; end  // n347
+      3'd6: begin fadd_13_a_sel_d = 3'd6; fadd_13_b_sel_d = 3'd5; fadd_13_op_d = 2'd1; end  // n349
+      3'd7: begin fadd_13_a_sel_d = 3'd7; fadd_13_b_sel_d = 3'd6; fadd_13_op_d = 2'd1; end  // n531
     endcase
   end
 
@@ -3206,37 +3249,37 @@ module euler_datapath
     .q   ({fadd_13_a_sel, fadd_13_b_sel, fadd_13_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_13_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_13_a_mux (
     .sel (fadd_13_a_sel),
     .in  ({
-      r_n618_dly183,  // 6
-      fmul_22_t5,  // 5
-      fmul_22_t3,  // 4
-      fadd_07_t7,  // 3
-      fadd_20_t1,  // 2
-      in_q_x0_yp1_zp1_mu,  // 1
+      r_n453_dly111,  // 7
+      r_n346_dly118,  // 6
+      r_n268_dly100,  // 5
+      r_n122_dly84,  // 4
+      fmul_13_t2,  // 3
+      in_q_x0_ym1_zp1_mu,  // 2
+      in_q_x0_yp1_zm1_mu,  // 1
       in_q_xp1_y0_zp1_mu  // 0
     }),
     .out (fadd_13_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_13_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_13_b_mux (
     .sel (fadd_13_b_sel),
     .in  ({
-      fmul_02_t4,  // 7
-      r_flux_mx_mw,  // 6
-      r_flux_mx_mu,  // 5
-      fmul_05_t4,  // 4
-      r_n563_win,  // 3
-      in_q_x0_ym1_zp1_mu,  // 2
-      in_q_x0_yp1_zm1_mu,  // 1
+      r_n393_dly111,  // 6
+      fmul_09_t5,  // 5
+      r_n208_dly100,  // 4
+      sqrt_00_t2,  // 3
+      fmul_11_t2,  // 2
+      in_q_x0_yp1_zp1_mu,  // 1
       in_q_xp1_y0_zm1_mu  // 0
     }),
     .out (fadd_13_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[11]) begin
+    if (ce[10]) begin
       fadd_13_a_q  <= fadd_13_a;
       fadd_13_b_q  <= fadd_13_b;
       fadd_13_op_q <= fadd_13_op;
@@ -3245,7 +3288,7 @@ module euler_datapath
 
   fp26_add u_fadd_13 (
     .clk   (clk),
-    .en    (ce[11]),
+    .en    (ce[10]),
     .op    (fadd_13_op_q),
     .a     (fadd_13_a_q),
     .b     (fadd_13_b_q),
@@ -3262,14 +3305,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_14_phase)
-      3'd0: begin fadd_14_a_sel_d = 3'd0; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd0; end  // n256
-      3'd1: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 3'd1; fadd_14_op_d = 2'd0; end  // n137
-      3'd2: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 3'd2; fadd_14_op_d = 2'd0; end  // n616
-      3'd3: begin fadd_14_a_sel_d = 3'd3; fadd_14_b_sel_d = 3'd3; fadd_14_op_d = 2'd0; end  // n173
-      3'd4: begin fadd_14_a_sel_d = 3'd4; fadd_14_b_sel_d = 3'd3; fadd_14_op_d = 2'd0; end  // n71
-      3'd5: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 3'd1; fadd_14_op_d = 2'd0; end  // n322
-      3'd6: begin fadd_14_a_sel_d = 3'd5; fadd_14_b_sel_d = 3'd4; fadd_14_op_d = 2'd1; end  // n560
-      3'd7: begin fadd_14_a_sel_d = 3'd6; fadd_14_b_sel_d = 3'd5; fadd_14_op_d = 2'd1; end  // n615
+      3'd0: begin fadd_14_a_sel_d = 3'd0; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n518
+      3'd1: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 3'd1; fadd_14_op_d = 2'd0; end  // n429
+      3'd2: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 3'd2; fadd_14_op_d = 2'd3; end  // n501
+      3'd3: begin fadd_14_a_sel_d = 3'd3; fadd_14_b_sel_d = 3'd3; fadd_14_op_d = 2'd1; end  // n100
+      3'd4: begin fadd_14_a_sel_d = 3'd4; fadd_14_b_sel_d = 3'd4; fadd_14_op_d = 2'd2; end  // n154
+      3'd5: begin fadd_14_a_sel_d = 3'd5; fadd_14_b_sel_d = 3'd5; fadd_14_op_d = 2'd2; end  // n524
+      3'd6: begin fadd_14_a_sel_d = 3'd6; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n148
+      3'd7: begin fadd_14_a_sel_d = 3'd7; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n333
     endcase
   end
 
@@ -3279,16 +3322,17 @@ module euler_datapath
     .q   ({fadd_14_a_sel, fadd_14_b_sel, fadd_14_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_14_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_14_a_mux (
     .sel (fadd_14_a_sel),
     .in  ({
-      r_n613_dly175,  // 6
-      fmul_25_t4,  // 5
-      fadd_30_t6,  // 4
-      fmul_20_t1,  // 3
-      fadd_14_t7,  // 2
-      r_lev_rho_dly25,  // 1
-      fmul_04_t1  // 0
+      r_n324_dly95,  // 7
+      r_n139_dly86,  // 6
+      r_n501_win,  // 5
+      fadd_13_t4,  // 4
+      fadd_16_t2,  // 3
+      r_n492_dly90,  // 2
+      fmul_11_t1,  // 1
+      r_n509_dly104  // 0
     }),
     .out (fadd_14_a)
   );
@@ -3296,18 +3340,18 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_14_b_mux (
     .sel (fadd_14_b_sel),
     .in  ({
-      fmul_04_t4,  // 5
-      r_flux_my_mu_dly134,  // 4
-      fmul_32_t1,  // 3
-      r_n612_dly186,  // 2
-      fadd_14_t1,  // 1
-      r_n255_win  // 0
+      fadd_14_t1,  // 5
+      fadd_14_t2,  // 4
+      fmul_13_t4,  // 3
+      sqrt_00_t6,  // 2
+      fadd_10_t8,  // 1
+      sqrt_00_t1  // 0
     }),
     .out (fadd_14_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[12]) begin
+    if (ce[11]) begin
       fadd_14_a_q  <= fadd_14_a;
       fadd_14_b_q  <= fadd_14_b;
       fadd_14_op_q <= fadd_14_op;
@@ -3316,7 +3360,7 @@ module euler_datapath
 
   fp26_add u_fadd_14 (
     .clk   (clk),
-    .en    (ce[12]),
+    .en    (ce[11]),
     .op    (fadd_14_op_q),
     .a     (fadd_14_a_q),
     .b     (fadd_14_b_q),
@@ -3333,53 +3377,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_15_phase)
-      3'd0: begin fadd_15_a_sel_d = 3'd0; fadd_15_b_sel_d = 3'd0; fadd_15_op_d = 2'd0; end  // n12
-      3'd1: begin fadd_15_a_sel_d = 3'd1; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n197
-      3'd2: begin fadd_15_a_sel_d = 3'd1; fadd_15_b_sel_d = 3'd1; fadd_15_op_d = 2'd0; end  // n382
-      3'd3: begin fadd_15_a_sel_d = 3'd2; fadd_15_b_sel_d = 3'd2; fadd_15_op_d = 2'd1; end  // n359
-      3'd4: begin fadd_15_a_sel_d = 3'd3; fadd_15_b_sel_d = 3'd3; fadd_15_op_d = 2'd0; end  // n47
-      3'd5: begin fadd_15_a_sel_d = 3'd4; fadd_15_b_sel_d = 3'd4; fadd_15_op_d = 2'd1; end  // n174
-      3'd6: begin fadd_15_a_sel_d = 3'd5; fadd_15_b_sel_d = 3'd5; fadd_15_op_d = 2'd1; end  // n526
-      3'd7: begin fadd_15_a_sel_d = 3'd6; fadd_15_b_sel_d = 3'd6; fadd_15_op_d = 2'd1; end  // n625
+      3'd0: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // n48
+      3'd1: begin fadd_15_a_sel_d = 2'd1; fadd_15_b_sel_d = 2'd1; fadd_15_op_d = 2'd0; end  // n234
+      3'd2: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // n419
+      3'd3: begin fadd_15_a_sel_d = 2'd2; fadd_15_b_sel_d = 2'd2; fadd_15_op_d = 2'd0; end  // n133
+      3'd4: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n56
+      3'd6: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n241
+      3'd7: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n426
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_15_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_15_control (
     .clk (clk),
     .d   ({fadd_15_a_sel_d, fadd_15_b_sel_d, fadd_15_op_d}),
     .q   ({fadd_15_a_sel, fadd_15_b_sel, fadd_15_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_15_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_a_mux (
     .sel (fadd_15_a_sel),
     .in  ({
-      r_n623_dly183,  // 6
-      fadd_30_t2,  // 5
-      r_n107_dly93,  // 4
-      fadd_26_t6,  // 3
-      r_n292_dly91,  // 2
-      in_q_xm1_y0_z0_mu,  // 1
-      in_q_x0_ym1_z0_mu  // 0
+      fmul_11_t1,  // 3
+      fmul_02_t2,  // 2
+      in_q_x0_y0_zm1_th,  // 1
+      in_q_x0_yp1_z0_th  // 0
     }),
     .out (fadd_15_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_15_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_b_mux (
     .sel (fadd_15_b_sel),
     .in  ({
-      fmul_09_t4,  // 6
-      fadd_39_t2,  // 5
-      r_n47_dly93,  // 4
-      fmul_17_t1,  // 3
-      r_n232_dly91,  // 2
-      in_q_xp1_y0_z0_mu,  // 1
-      in_q_x0_yp1_z0_mu  // 0
+      fmul_10_t1,  // 3
+      fmul_14_t3,  // 2
+      in_q_x0_y0_zp1_th,  // 1
+      in_q_x0_ym1_z0_th  // 0
     }),
     .out (fadd_15_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[13]) begin
+    if (ce[12]) begin
       fadd_15_a_q  <= fadd_15_a;
       fadd_15_b_q  <= fadd_15_b;
       fadd_15_op_q <= fadd_15_op;
@@ -3388,7 +3426,7 @@ module euler_datapath
 
   fp26_add u_fadd_15 (
     .clk   (clk),
-    .en    (ce[13]),
+    .en    (ce[12]),
     .op    (fadd_15_op_q),
     .a     (fadd_15_a_q),
     .b     (fadd_15_b_q),
@@ -3405,55 +3443,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_16_phase)
-      3'd0: begin fadd_16_a_sel_d = 3'd0; fadd_16_b_sel_d = 3'd0; fadd_16_op_d = 2'd0; end  // n85
-      3'd1: begin fadd_16_a_sel_d = 3'd1; fadd_16_b_sel_d = 3'd1; fadd_16_op_d = 2'd0; end  // n270
-      3'd2: begin fadd_16_a_sel_d = 3'd2; fadd_16_b_sel_d = 3'd2; fadd_16_op_d = 2'd0; end  // n455
-      3'd3: begin fadd_16_a_sel_d = 3'd3; fadd_16_b_sel_d = 3'd3; fadd_16_op_d = 2'd0; end  // n336
-      3'd4: begin fadd_16_a_sel_d = 3'd4; fadd_16_b_sel_d = 3'd4; fadd_16_op_d = 2'd0; end  // n59
-      3'd5: begin fadd_16_a_sel_d = 3'd5; fadd_16_b_sel_d = 3'd5; fadd_16_op_d = 2'd0; end  // n505
-      3'd6: begin fadd_16_a_sel_d = 3'd6; fadd_16_b_sel_d = 3'd6; fadd_16_op_d = 2'd1; end  // n582
-      3'd7: begin fadd_16_a_sel_d = 3'd7; fadd_16_b_sel_d = 3'd7; fadd_16_op_d = 2'd0; end  // n581
+      3'd0: begin fadd_16_a_sel_d = 2'd0; fadd_16_b_sel_d = 2'd0; fadd_16_op_d = 2'd0; end  // n49
+      3'd1: begin fadd_16_a_sel_d = 2'd1; fadd_16_b_sel_d = 2'd1; fadd_16_op_d = 2'd0; end  // n23
+      3'd2: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n52
+      3'd3: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n237
+      3'd4: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n422
+      3'd5: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n98
+      3'd6: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n283
+      3'd7: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n468
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_16_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_16_control (
     .clk (clk),
     .d   ({fadd_16_a_sel_d, fadd_16_b_sel_d, fadd_16_op_d}),
     .q   ({fadd_16_a_sel, fadd_16_b_sel, fadd_16_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_16_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_a_mux (
     .sel (fadd_16_a_sel),
     .in  ({
-      fadd_20_t4,  // 7
-      fmul_22_t6,  // 6
-      fmul_16_t5,  // 5
-      fadd_28_t6,  // 4
-      fmul_01_t1,  // 3
-      in_q_x0_ym1_zp1_mv,  // 2
-      in_q_x0_yp1_zp1_mv,  // 1
-      in_q_xp1_y0_zm1_mv  // 0
+      fadd_12_t1,  // 3
+      fadd_11_t1,  // 2
+      fadd_12_t8,  // 1
+      in_q_x0_y0_zp1_th  // 0
     }),
     .out (fadd_16_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_16_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_b_mux (
     .sel (fadd_16_b_sel),
     .in  ({
-      r_n579_win,  // 7
-      r_flux_mx_th,  // 6
-      r_n495_win,  // 5
-      fmul_30_t1,  // 4
-      fmul_19_t8,  // 3
-      in_q_x0_yp1_zp1_mv,  // 2
-      in_q_x0_yp1_zm1_mv,  // 1
-      in_q_xp1_y0_zp1_mv  // 0
+      fadd_18_t1,  // 3
+      fmul_09_t6,  // 2
+      fmul_01_t1,  // 1
+      in_q_x0_y0_zm1_th  // 0
     }),
     .out (fadd_16_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[14]) begin
+    if (ce[12]) begin
       fadd_16_a_q  <= fadd_16_a;
       fadd_16_b_q  <= fadd_16_b;
       fadd_16_op_q <= fadd_16_op;
@@ -3462,7 +3492,7 @@ module euler_datapath
 
   fp26_add u_fadd_16 (
     .clk   (clk),
-    .en    (ce[14]),
+    .en    (ce[12]),
     .op    (fadd_16_op_q),
     .a     (fadd_16_a_q),
     .b     (fadd_16_b_q),
@@ -3479,18 +3509,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_17_phase)
-      3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 3'd0; fadd_17_op_d = 2'd0; end  // n196
-      3'd1: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 3'd1; fadd_17_op_d = 2'd0; end  // n120
-      3'd2: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 3'd2; fadd_17_op_d = 2'd1; end  // n64
-      3'd3: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 3'd2; fadd_17_op_d = 2'd1; end  // n249
-      3'd4: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 3'd2; fadd_17_op_d = 2'd1; end  // n434
-      3'd5: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 3'd3; fadd_17_op_d = 2'd0; end  // n305
-      3'd6: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 3'd4; fadd_17_op_d = 2'd1; end  // n341
-      3'd7: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 3'd0; fadd_17_op_d = 2'd0; end  // idle
+      3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd0; fadd_17_op_d = 2'd0; end  // n452
+      3'd1: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 2'd1; fadd_17_op_d = 2'd0; end  // n208
+      3'd2: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n76
+      3'd3: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n261
+      3'd4: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n446
+      3'd5: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n80
+      3'd6: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n265
+      3'd7: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n450
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_17_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_17_control (
     .clk (clk),
     .d   ({fadd_17_a_sel_d, fadd_17_b_sel_d, fadd_17_op_d}),
     .q   ({fadd_17_a_sel, fadd_17_b_sel, fadd_17_op})
@@ -3499,28 +3529,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_a_mux (
     .sel (fadd_17_a_sel),
     .in  ({
-      fadd_14_t2,  // 3
-      fadd_31_t1,  // 2
-      r_lev_rho_dly25,  // 1
-      fmul_03_t1  // 0
+      fmul_15_t1,  // 3
+      fadd_19_t1,  // 2
+      fadd_08_t8,  // 1
+      fmul_13_t8  // 0
     }),
     .out (fadd_17_a)
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_17_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_b_mux (
     .sel (fadd_17_b_sel),
     .in  ({
-      fadd_17_t2,  // 4
-      fadd_17_t1,  // 3
-      fmul_03_t6,  // 2
-      fadd_38_t1,  // 1
-      r_n195_win  // 0
+      fmul_13_t1,  // 3
+      fmul_14_t6,  // 2
+      fmul_07_t1,  // 1
+      fadd_17_t5  // 0
     }),
     .out (fadd_17_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
+    if (ce[13]) begin
       fadd_17_a_q  <= fadd_17_a;
       fadd_17_b_q  <= fadd_17_b;
       fadd_17_op_q <= fadd_17_op;
@@ -3529,7 +3558,7 @@ module euler_datapath
 
   fp26_add u_fadd_17 (
     .clk   (clk),
-    .en    (ce[15]),
+    .en    (ce[13]),
     .op    (fadd_17_op_q),
     .a     (fadd_17_a_q),
     .b     (fadd_17_b_q),
@@ -3546,52 +3575,46 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_18_phase)
-      3'd0: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 3'd0; fadd_18_op_d = 2'd0; end  // n13
-      3'd1: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 3'd0; fadd_18_op_d = 2'd0; end  // n198
-      3'd2: begin fadd_18_a_sel_d = 3'd1; fadd_18_b_sel_d = 3'd1; fadd_18_op_d = 2'd0; end  // n383
-      3'd3: begin fadd_18_a_sel_d = 3'd2; fadd_18_b_sel_d = 3'd2; fadd_18_op_d = 2'd0; end  // n364
-      3'd4: begin fadd_18_a_sel_d = 3'd3; fadd_18_b_sel_d = 3'd2; fadd_18_op_d = 2'd1; end  // n176
-      3'd5: begin fadd_18_a_sel_d = 3'd4; fadd_18_b_sel_d = 3'd3; fadd_18_op_d = 2'd1; end  // n528
-      3'd6: begin fadd_18_a_sel_d = 3'd5; fadd_18_b_sel_d = 3'd4; fadd_18_op_d = 2'd1; end  // n578
-      3'd7: begin fadd_18_a_sel_d = 3'd6; fadd_18_b_sel_d = 3'd5; fadd_18_op_d = 2'd0; end  // n626
+      3'd0: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n96
+      3'd1: begin fadd_18_a_sel_d = 2'd1; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n281
+      3'd2: begin fadd_18_a_sel_d = 2'd2; fadd_18_b_sel_d = 2'd1; fadd_18_op_d = 2'd0; end  // n466
+      3'd3: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // idle
+      3'd4: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n62
+      3'd6: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n247
+      3'd7: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n432
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_18_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_18_control (
     .clk (clk),
     .d   ({fadd_18_a_sel_d, fadd_18_b_sel_d, fadd_18_op_d}),
     .q   ({fadd_18_a_sel, fadd_18_b_sel, fadd_18_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_18_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_18_a_mux (
     .sel (fadd_18_a_sel),
     .in  ({
-      fadd_15_t4,  // 6
-      fmul_12_t3,  // 5
-      fadd_11_t6,  // 4
-      r_n173_dly108,  // 3
-      fmul_14_t2,  // 2
-      in_q_x0_ym1_z0_mu,  // 1
-      in_q_x0_y0_zp1_mu  // 0
+      fadd_09_t1,  // 3
+      in_q_xm1_y0_zp1_mw,  // 2
+      in_q_xm1_yp1_z0_mw,  // 1
+      in_q_xp1_ym1_z0_mw  // 0
     }),
     .out (fadd_18_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_18_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_18_b_mux (
     .sel (fadd_18_b_sel),
     .in  ({
-      r_n622_dly191,  // 5
-      r_flux_mz_mw_dly134,  // 4
-      fmul_24_t4,  // 3
-      fmul_08_t2,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_x0_y0_zm1_mu  // 0
+      fadd_10_t1,  // 2
+      in_q_xp1_y0_zp1_mw,  // 1
+      in_q_xp1_yp1_z0_mw  // 0
     }),
     .out (fadd_18_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
+    if (ce[14]) begin
       fadd_18_a_q  <= fadd_18_a;
       fadd_18_b_q  <= fadd_18_b;
       fadd_18_op_q <= fadd_18_op;
@@ -3600,7 +3623,7 @@ module euler_datapath
 
   fp26_add u_fadd_18 (
     .clk   (clk),
-    .en    (ce[15]),
+    .en    (ce[14]),
     .op    (fadd_18_op_q),
     .a     (fadd_18_a_q),
     .b     (fadd_18_b_q),
@@ -3617,53 +3640,49 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_19_phase)
-      3'd0: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n49
-      3'd1: begin fadd_19_a_sel_d = 3'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n234
-      3'd2: begin fadd_19_a_sel_d = 3'd1; fadd_19_b_sel_d = 3'd1; fadd_19_op_d = 2'd0; end  // n419
-      3'd3: begin fadd_19_a_sel_d = 3'd2; fadd_19_b_sel_d = 3'd2; fadd_19_op_d = 2'd0; end  // n179
-      3'd4: begin fadd_19_a_sel_d = 3'd3; fadd_19_b_sel_d = 3'd3; fadd_19_op_d = 2'd1; end  // n182
-      3'd5: begin fadd_19_a_sel_d = 3'd4; fadd_19_b_sel_d = 3'd4; fadd_19_op_d = 2'd0; end  // n340
-      3'd6: begin fadd_19_a_sel_d = 3'd5; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd1; end  // n576
-      3'd7: begin fadd_19_a_sel_d = 3'd6; fadd_19_b_sel_d = 3'd6; fadd_19_op_d = 2'd1; end  // n609
+      3'd0: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n72
+      3'd1: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd1; fadd_19_op_d = 2'd0; end  // n257
+      3'd2: begin fadd_19_a_sel_d = 2'd1; fadd_19_b_sel_d = 3'd2; fadd_19_op_d = 2'd0; end  // n442
+      3'd3: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd3; fadd_19_op_d = 2'd0; end  // n268
+      3'd4: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd4; fadd_19_op_d = 2'd2; end  // n339
+      3'd5: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n74
+      3'd6: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n259
+      3'd7: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n444
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_19_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_19_control (
     .clk (clk),
     .d   ({fadd_19_a_sel_d, fadd_19_b_sel_d, fadd_19_op_d}),
     .q   ({fadd_19_a_sel, fadd_19_b_sel, fadd_19_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_19_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_19_a_mux (
     .sel (fadd_19_a_sel),
     .in  ({
-      fadd_12_t4,  // 6
-      fmul_30_t4,  // 5
-      r_n220_dly89,  // 4
-      r_n179_dly108,  // 3
-      fmul_35_t2,  // 2
-      in_q_x0_ym1_z0_th,  // 1
-      in_q_x0_y0_zm1_th  // 0
+      fadd_19_t1,  // 3
+      fadd_08_t8,  // 2
+      in_q_xm1_y0_zp1_mu,  // 1
+      in_q_xp1_yp1_z0_mu  // 0
     }),
     .out (fadd_19_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_19_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_19_b_mux (
     .sel (fadd_19_b_sel),
     .in  ({
-      r_n607_dly167,  // 6
-      r_flux_my_mw_dly134,  // 5
-      r_n280_dly89,  // 4
-      fmul_27_t2,  // 3
-      fmul_07_t3,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_x0_y0_zp1_th  // 0
+      fadd_13_t1,  // 5
+      fadd_14_t1,  // 4
+      fmul_09_t4,  // 3
+      in_q_xp1_y0_zp1_mu,  // 2
+      in_q_xm1_yp1_z0_mu,  // 1
+      in_q_xp1_ym1_z0_mu  // 0
     }),
     .out (fadd_19_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[16]) begin
+    if (ce[14]) begin
       fadd_19_a_q  <= fadd_19_a;
       fadd_19_b_q  <= fadd_19_b;
       fadd_19_op_q <= fadd_19_op;
@@ -3672,7 +3691,7 @@ module euler_datapath
 
   fp26_add u_fadd_19 (
     .clk   (clk),
-    .en    (ce[16]),
+    .en    (ce[14]),
     .op    (fadd_19_op_q),
     .a     (fadd_19_a_q),
     .b     (fadd_19_b_q),
@@ -3689,14 +3708,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_20_phase)
-      3'd0: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd0; fadd_20_op_d = 2'd0; end  // n84
-      3'd1: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n246
-      3'd2: begin fadd_20_a_sel_d = 3'd2; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n431
-      3'd3: begin fadd_20_a_sel_d = 3'd3; fadd_20_b_sel_d = 3'd2; fadd_20_op_d = 2'd0; end  // n319
-      3'd4: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd3; fadd_20_op_d = 2'd1; end  // n355
-      3'd5: begin fadd_20_a_sel_d = 3'd5; fadd_20_b_sel_d = 3'd3; fadd_20_op_d = 2'd1; end  // n367
-      3'd6: begin fadd_20_a_sel_d = 3'd6; fadd_20_b_sel_d = 3'd4; fadd_20_op_d = 2'd0; end  // n564
-      3'd7: begin fadd_20_a_sel_d = 3'd6; fadd_20_b_sel_d = 3'd5; fadd_20_op_d = 2'd0; end  // n580
+      3'd0: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd0; fadd_20_op_d = 2'd0; end  // n108
+      3'd1: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n221
+      3'd2: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n406
+      3'd3: begin fadd_20_a_sel_d = 3'd2; fadd_20_b_sel_d = 3'd2; fadd_20_op_d = 2'd0; end  // n46
+      3'd4: begin fadd_20_a_sel_d = 3'd3; fadd_20_b_sel_d = 3'd3; fadd_20_op_d = 2'd0; end  // n95
+      3'd5: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd4; fadd_20_op_d = 2'd0; end  // n220
+      3'd6: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd5; fadd_20_op_d = 2'd0; end  // n405
+      3'd7: begin fadd_20_a_sel_d = 3'd5; fadd_20_b_sel_d = 3'd6; fadd_20_op_d = 2'd1; end  // n608
     endcase
   end
 
@@ -3706,35 +3725,35 @@ module euler_datapath
     .q   ({fadd_20_a_sel, fadd_20_b_sel, fadd_20_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_20_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_20_a_mux (
     .sel (fadd_20_a_sel),
     .in  ({
-      fmul_23_t4,  // 6
-      r_n364_dly109,  // 5
-      r_n352_dly108,  // 4
-      fmul_14_t3,  // 3
-      in_q_x0_ym1_zp1_rho,  // 2
-      in_q_x0_yp1_zm1_rho,  // 1
-      in_q_xp1_ym1_z0_mv  // 0
+      fadd_37_t6,  // 5
+      fmul_24_t4,  // 4
+      fadd_25_t3,  // 3
+      fadd_29_t2,  // 2
+      in_q_xm1_y0_z0_mw,  // 1
+      in_q_xp1_ym1_z0_th  // 0
     }),
     .out (fadd_20_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_20_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_20_b_mux (
     .sel (fadd_20_b_sel),
     .in  ({
-      fmul_25_t4,  // 5
-      fmul_21_t6,  // 4
-      fmul_16_t3,  // 3
-      r_n310_win,  // 2
-      in_q_x0_yp1_zp1_rho,  // 1
-      in_q_xp1_yp1_z0_mv  // 0
+      r_n602_dly175,  // 6
+      r_n404_win,  // 5
+      r_n219_win,  // 4
+      fmul_23_t1,  // 3
+      fmul_18_t3,  // 2
+      in_q_xp1_y0_z0_mw,  // 1
+      in_q_xp1_yp1_z0_th  // 0
     }),
     .out (fadd_20_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[17]) begin
+    if (ce[15]) begin
       fadd_20_a_q  <= fadd_20_a;
       fadd_20_b_q  <= fadd_20_b;
       fadd_20_op_q <= fadd_20_op;
@@ -3743,7 +3762,7 @@ module euler_datapath
 
   fp26_add u_fadd_20 (
     .clk   (clk),
-    .en    (ce[17]),
+    .en    (ce[15]),
     .op    (fadd_20_op_q),
     .a     (fadd_20_a_q),
     .b     (fadd_20_b_q),
@@ -3760,18 +3779,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_21_phase)
-      3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd0; end  // n489
-      3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 2'd1; fadd_21_op_d = 2'd0; end  // n23
-      3'd2: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n16
-      3'd3: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n201
-      3'd4: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd1; end  // n386
-      3'd5: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n92
-      3'd6: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n277
-      3'd7: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n462
+      3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 3'd0; fadd_21_op_d = 2'd0; end  // n36
+      3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 3'd1; fadd_21_op_d = 2'd1; end  // n620
+      3'd2: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 3'd0; fadd_21_op_d = 2'd0; end  // n407
+      3'd3: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 3'd2; fadd_21_op_d = 2'd0; end  // n219
+      3'd4: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 3'd3; fadd_21_op_d = 2'd0; end  // n404
+      3'd5: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd4; fadd_21_op_d = 2'd0; end  // n110
+      3'd6: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd5; fadd_21_op_d = 2'd0; end  // n295
+      3'd7: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd5; fadd_21_op_d = 2'd0; end  // n480
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_21_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_21_control (
     .clk (clk),
     .d   ({fadd_21_a_sel_d, fadd_21_b_sel_d, fadd_21_op_d}),
     .q   ({fadd_21_a_sel, fadd_21_b_sel, fadd_21_op})
@@ -3780,27 +3799,29 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_a_mux (
     .sel (fadd_21_a_sel),
     .in  ({
-      fmul_29_t1,  // 3
-      fadd_23_t1,  // 2
-      r_n22_win,  // 1
-      fadd_10_t7  // 0
+      fadd_24_t1,  // 3
+      fadd_30_t1,  // 2
+      r_n618_dly193,  // 1
+      in_q_x0_ym1_z0_mw  // 0
     }),
     .out (fadd_21_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_21_b_mux (
     .sel (fadd_21_b_sel),
     .in  ({
-      fmul_18_t1,  // 3
-      fmul_04_t6,  // 2
-      fmul_29_t6,  // 1
-      fmul_29_t1  // 0
+      fadd_23_t1,  // 5
+      fadd_20_t1,  // 4
+      fmul_22_t5,  // 3
+      fmul_19_t2,  // 2
+      fmul_21_t7,  // 1
+      in_q_x0_yp1_z0_mw  // 0
     }),
     .out (fadd_21_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[18]) begin
+    if (ce[16]) begin
       fadd_21_a_q  <= fadd_21_a;
       fadd_21_b_q  <= fadd_21_b;
       fadd_21_op_q <= fadd_21_op;
@@ -3809,7 +3830,7 @@ module euler_datapath
 
   fp26_add u_fadd_21 (
     .clk   (clk),
-    .en    (ce[18]),
+    .en    (ce[16]),
     .op    (fadd_21_op_q),
     .a     (fadd_21_a_q),
     .b     (fadd_21_b_q),
@@ -3826,46 +3847,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_22_phase)
-      3'd0: begin fadd_22_a_sel_d = 2'd0; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n220
-      3'd1: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n393
-      3'd2: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n22
-      3'd3: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n207
-      3'd4: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n392
-      3'd5: begin fadd_22_a_sel_d = 2'd3; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd0; end  // n8
-      3'd6: begin fadd_22_a_sel_d = 2'd3; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd0; end  // n193
-      3'd7: begin fadd_22_a_sel_d = 2'd3; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd0; end  // n378
+      3'd0: begin fadd_22_a_sel_d = 3'd0; fadd_22_b_sel_d = 3'd0; fadd_22_op_d = 2'd0; end  // n25
+      3'd1: begin fadd_22_a_sel_d = 3'd0; fadd_22_b_sel_d = 3'd0; fadd_22_op_d = 2'd0; end  // n210
+      3'd2: begin fadd_22_a_sel_d = 3'd1; fadd_22_b_sel_d = 3'd1; fadd_22_op_d = 2'd0; end  // n395
+      3'd3: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd2; fadd_22_op_d = 2'd0; end  // n231
+      3'd4: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd3; fadd_22_op_d = 2'd0; end  // n416
+      3'd5: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd4; fadd_22_op_d = 2'd0; end  // n279
+      3'd6: begin fadd_22_a_sel_d = 3'd3; fadd_22_b_sel_d = 3'd5; fadd_22_op_d = 2'd0; end  // n599
+      3'd7: begin fadd_22_a_sel_d = 3'd4; fadd_22_b_sel_d = 3'd6; fadd_22_op_d = 2'd0; end  // n604
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_22_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_22_control (
     .clk (clk),
     .d   ({fadd_22_a_sel_d, fadd_22_b_sel_d, fadd_22_op_d}),
     .q   ({fadd_22_a_sel, fadd_22_b_sel, fadd_22_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_22_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_22_a_mux (
     .sel (fadd_22_a_sel),
     .in  ({
-      fmul_20_t1,  // 3
-      fadd_24_t1,  // 2
-      r_n392_win,  // 1
-      r_n219_win  // 0
+      fmul_22_t5,  // 4
+      fmul_19_t4,  // 3
+      fadd_29_t1,  // 2
+      in_q_x0_yp1_z0_mv,  // 1
+      in_q_x0_y0_zp1_mv  // 0
     }),
     .out (fadd_22_a)
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_22_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_22_b_mux (
     .sel (fadd_22_b_sel),
     .in  ({
-      fmul_23_t1,  // 2
-      fmul_24_t6,  // 1
-      fmul_32_t1  // 0
+      fmul_04_t4,  // 6
+      fmul_04_t3,  // 5
+      fmul_17_t6,  // 4
+      fmul_22_t3,  // 3
+      fmul_19_t3,  // 2
+      in_q_x0_ym1_z0_mv,  // 1
+      in_q_x0_y0_zm1_mv  // 0
     }),
     .out (fadd_22_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[19]) begin
+    if (ce[17]) begin
       fadd_22_a_q  <= fadd_22_a;
       fadd_22_b_q  <= fadd_22_b;
       fadd_22_op_q <= fadd_22_op;
@@ -3874,7 +3900,7 @@ module euler_datapath
 
   fp26_add u_fadd_22 (
     .clk   (clk),
-    .en    (ce[19]),
+    .en    (ce[17]),
     .op    (fadd_22_op_q),
     .a     (fadd_22_a_q),
     .b     (fadd_22_b_q),
@@ -3891,18 +3917,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_23_phase)
-      3'd0: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 2'd0; fadd_23_op_d = 2'd0; end  // n280
-      3'd1: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n465
-      3'd2: begin fadd_23_a_sel_d = 3'd2; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n94
-      3'd3: begin fadd_23_a_sel_d = 3'd3; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n279
-      3'd4: begin fadd_23_a_sel_d = 3'd4; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd0; end  // n464
-      3'd5: begin fadd_23_a_sel_d = 3'd5; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n14
-      3'd6: begin fadd_23_a_sel_d = 3'd5; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n199
-      3'd7: begin fadd_23_a_sel_d = 3'd5; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n384
+      3'd0: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd0; end  // n104
+      3'd1: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 3'd1; fadd_23_op_d = 2'd0; end  // n294
+      3'd2: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 3'd2; fadd_23_op_d = 2'd0; end  // n479
+      3'd3: begin fadd_23_a_sel_d = 3'd2; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd0; end  // n304
+      3'd4: begin fadd_23_a_sel_d = 3'd3; fadd_23_b_sel_d = 3'd3; fadd_23_op_d = 2'd0; end  // n119
+      3'd5: begin fadd_23_a_sel_d = 3'd4; fadd_23_b_sel_d = 3'd4; fadd_23_op_d = 2'd0; end  // n280
+      3'd6: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 3'd5; fadd_23_op_d = 2'd0; end  // n465
+      3'd7: begin fadd_23_a_sel_d = 3'd5; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd1; end  // n625
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_23_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_23_control (
     .clk (clk),
     .d   ({fadd_23_a_sel_d, fadd_23_b_sel_d, fadd_23_op_d}),
     .q   ({fadd_23_a_sel, fadd_23_b_sel, fadd_23_op})
@@ -3911,29 +3937,31 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_23_a_mux (
     .sel (fadd_23_a_sel),
     .in  ({
-      fadd_15_t1,  // 5
-      fmul_05_t5,  // 4
-      fmul_01_t4,  // 3
-      fmul_21_t3,  // 2
-      fmul_08_t1,  // 1
-      r_n279_win  // 0
+      r_n623_dly167,  // 5
+      r_n279_win,  // 4
+      fadd_30_t6,  // 3
+      r_n303_win,  // 2
+      in_q_x0_yp1_zp1_th,  // 1
+      fmul_23_t4  // 0
     }),
     .out (fadd_23_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_23_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_23_b_mux (
     .sel (fadd_23_b_sel),
     .in  ({
-      fadd_18_t1,  // 3
-      fadd_21_t1,  // 2
-      r_n464_win,  // 1
-      fmul_08_t1  // 0
+      r_n464_win,  // 5
+      fmul_23_t4,  // 4
+      fmul_21_t1,  // 3
+      in_q_x0_ym1_zp1_th,  // 2
+      in_q_x0_yp1_zm1_th,  // 1
+      fmul_21_t2  // 0
     }),
     .out (fadd_23_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[20]) begin
+    if (ce[18]) begin
       fadd_23_a_q  <= fadd_23_a;
       fadd_23_b_q  <= fadd_23_b;
       fadd_23_op_q <= fadd_23_op;
@@ -3942,7 +3970,7 @@ module euler_datapath
 
   fp26_add u_fadd_23 (
     .clk   (clk),
-    .en    (ce[20]),
+    .en    (ce[18]),
     .op    (fadd_23_op_q),
     .a     (fadd_23_a_q),
     .b     (fadd_23_b_q),
@@ -3959,47 +3987,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_24_phase)
-      3'd0: begin fadd_24_a_sel_d = 2'd0; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n208
-      3'd1: begin fadd_24_a_sel_d = 2'd1; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n292
-      3'd2: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd1; fadd_24_op_d = 2'd0; end  // n34
-      3'd3: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd2; fadd_24_op_d = 2'd0; end  // n219
-      3'd4: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd3; fadd_24_op_d = 2'd0; end  // n404
-      3'd5: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n20
-      3'd6: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n205
-      3'd7: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n390
+      3'd0: begin fadd_24_a_sel_d = 3'd0; fadd_24_b_sel_d = 3'd0; fadd_24_op_d = 2'd0; end  // n109
+      3'd1: begin fadd_24_a_sel_d = 3'd1; fadd_24_b_sel_d = 3'd1; fadd_24_op_d = 2'd0; end  // n293
+      3'd2: begin fadd_24_a_sel_d = 3'd0; fadd_24_b_sel_d = 3'd2; fadd_24_op_d = 2'd0; end  // n478
+      3'd3: begin fadd_24_a_sel_d = 3'd2; fadd_24_b_sel_d = 3'd3; fadd_24_op_d = 2'd0; end  // n489
+      3'd4: begin fadd_24_a_sel_d = 3'd3; fadd_24_b_sel_d = 3'd3; fadd_24_op_d = 2'd0; end  // n47
+      3'd5: begin fadd_24_a_sel_d = 3'd4; fadd_24_b_sel_d = 3'd4; fadd_24_op_d = 2'd0; end  // n232
+      3'd6: begin fadd_24_a_sel_d = 3'd5; fadd_24_b_sel_d = 3'd5; fadd_24_op_d = 2'd0; end  // n417
+      3'd7: begin fadd_24_a_sel_d = 3'd6; fadd_24_b_sel_d = 3'd6; fadd_24_op_d = 2'd1; end  // n602
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_24_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_24_control (
     .clk (clk),
     .d   ({fadd_24_a_sel_d, fadd_24_b_sel_d, fadd_24_op_d}),
     .q   ({fadd_24_a_sel, fadd_24_b_sel, fadd_24_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_24_a_mux (
     .sel (fadd_24_a_sel),
     .in  ({
-      fmul_25_t1,  // 3
-      fadd_26_t1,  // 2
-      fadd_02_t8,  // 1
-      r_n207_win  // 0
+      fmul_26_t5,  // 6
+      fmul_21_t6,  // 5
+      fmul_20_t4,  // 4
+      fadd_20_t5,  // 3
+      r_n488_win,  // 2
+      in_q_xp1_yp1_z0_th,  // 1
+      in_q_xp1_y0_zp1_th  // 0
     }),
     .out (fadd_24_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_24_b_mux (
     .sel (fadd_24_b_sel),
     .in  ({
-      fmul_24_t5,  // 3
-      fmul_19_t4,  // 2
-      fmul_26_t3,  // 1
-      fmul_06_t1  // 0
+      r_n601_win,  // 6
+      r_n416_win,  // 5
+      r_n231_win,  // 4
+      fmul_20_t1,  // 3
+      in_q_xm1_y0_zp1_th,  // 2
+      in_q_xm1_yp1_z0_th,  // 1
+      in_q_xp1_y0_zm1_th  // 0
     }),
     .out (fadd_24_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[21]) begin
+    if (ce[19]) begin
       fadd_24_a_q  <= fadd_24_a;
       fadd_24_b_q  <= fadd_24_b;
       fadd_24_op_q <= fadd_24_op;
@@ -4008,7 +4042,7 @@ module euler_datapath
 
   fp26_add u_fadd_24 (
     .clk   (clk),
-    .en    (ce[21]),
+    .en    (ce[19]),
     .op    (fadd_24_op_q),
     .a     (fadd_24_a_q),
     .b     (fadd_24_b_q),
@@ -4025,47 +4059,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_25_phase)
-      3'd0: begin fadd_25_a_sel_d = 2'd0; fadd_25_b_sel_d = 2'd0; fadd_25_op_d = 2'd0; end  // n631
-      3'd1: begin fadd_25_a_sel_d = 2'd1; fadd_25_b_sel_d = 2'd1; fadd_25_op_d = 2'd0; end  // n312
-      3'd2: begin fadd_25_a_sel_d = 2'd2; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd1; end  // n40
-      3'd3: begin fadd_25_a_sel_d = 2'd2; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd1; end  // n225
-      3'd4: begin fadd_25_a_sel_d = 2'd2; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd1; end  // n410
-      3'd5: begin fadd_25_a_sel_d = 2'd2; fadd_25_b_sel_d = 2'd3; fadd_25_op_d = 2'd0; end  // n26
-      3'd6: begin fadd_25_a_sel_d = 2'd3; fadd_25_b_sel_d = 2'd3; fadd_25_op_d = 2'd0; end  // n211
-      3'd7: begin fadd_25_a_sel_d = 2'd3; fadd_25_b_sel_d = 2'd3; fadd_25_op_d = 2'd0; end  // n396
+      3'd0: begin fadd_25_a_sel_d = 3'd0; fadd_25_b_sel_d = 3'd0; fadd_25_op_d = 2'd0; end  // n24
+      3'd1: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 3'd1; fadd_25_op_d = 2'd0; end  // n209
+      3'd2: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 3'd1; fadd_25_op_d = 2'd0; end  // n394
+      3'd3: begin fadd_25_a_sel_d = 3'd2; fadd_25_b_sel_d = 3'd2; fadd_25_op_d = 2'd0; end  // n34
+      3'd4: begin fadd_25_a_sel_d = 3'd3; fadd_25_b_sel_d = 3'd3; fadd_25_op_d = 2'd0; end  // n35
+      3'd5: begin fadd_25_a_sel_d = 3'd4; fadd_25_b_sel_d = 3'd4; fadd_25_op_d = 2'd0; end  // n94
+      3'd6: begin fadd_25_a_sel_d = 3'd5; fadd_25_b_sel_d = 3'd5; fadd_25_op_d = 2'd0; end  // n464
+      3'd7: begin fadd_25_a_sel_d = 3'd6; fadd_25_b_sel_d = 3'd6; fadd_25_op_d = 2'd1; end  // n607
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_25_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_25_control (
     .clk (clk),
     .d   ({fadd_25_a_sel_d, fadd_25_b_sel_d, fadd_25_op_d}),
     .q   ({fadd_25_a_sel, fadd_25_b_sel, fadd_25_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_25_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_25_a_mux (
     .sel (fadd_25_a_sel),
     .in  ({
-      fadd_03_t1,  // 3
-      fadd_27_t1,  // 2
-      r_lev_pb_dly44,  // 1
-      fadd_03_t5  // 0
+      fmul_16_t6,  // 6
+      fmul_23_t6,  // 5
+      fadd_26_t1,  // 4
+      fmul_16_t1,  // 3
+      fadd_30_t2,  // 2
+      in_q_xp1_y0_z0_mv,  // 1
+      in_q_x0_yp1_z0_mv  // 0
     }),
     .out (fadd_25_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_25_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_25_b_mux (
     .sel (fadd_25_b_sel),
     .in  ({
-      fadd_08_t1,  // 3
-      fmul_11_t6,  // 2
-      fmul_19_t1,  // 1
-      r_n627_dly192  // 0
+      r_n606_win,  // 6
+      fadd_26_t1,  // 5
+      fmul_24_t5,  // 4
+      fadd_25_t5,  // 3
+      fmul_25_t3,  // 2
+      in_q_xm1_y0_z0_mv,  // 1
+      in_q_x0_ym1_z0_mv  // 0
     }),
     .out (fadd_25_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[22]) begin
+    if (ce[20]) begin
       fadd_25_a_q  <= fadd_25_a;
       fadd_25_b_q  <= fadd_25_b;
       fadd_25_op_q <= fadd_25_op;
@@ -4074,7 +4114,7 @@ module euler_datapath
 
   fp26_add u_fadd_25 (
     .clk   (clk),
-    .en    (ce[22]),
+    .en    (ce[20]),
     .op    (fadd_25_op_q),
     .a     (fadd_25_a_q),
     .b     (fadd_25_b_q),
@@ -4091,14 +4131,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_26_phase)
-      3'd0: begin fadd_26_a_sel_d = 2'd0; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n232
-      3'd1: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n405
-      3'd2: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n46
-      3'd3: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd0; end  // n231
-      3'd4: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n416
-      3'd5: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n32
-      3'd6: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n217
-      3'd7: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n402
+      3'd0: begin fadd_26_a_sel_d = 2'd0; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n92
+      3'd1: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n462
+      3'd2: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n28
+      3'd3: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n213
+      3'd4: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n398
+      3'd5: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n26
+      3'd6: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n211
+      3'd7: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n396
     endcase
   end
 
@@ -4111,10 +4151,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_a_mux (
     .sel (fadd_26_a_sel),
     .in  ({
-      fmul_16_t1,  // 3
-      fadd_34_t1,  // 2
-      r_n404_win,  // 1
-      r_n231_win  // 0
+      fadd_25_t1,  // 3
+      fadd_26_t1,  // 2
+      fmul_20_t1,  // 1
+      fmul_25_t1  // 0
     }),
     .out (fadd_26_a)
   );
@@ -4122,16 +4162,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_b_mux (
     .sel (fadd_26_b_sel),
     .in  ({
-      fmul_14_t5,  // 3
-      fmul_15_t4,  // 2
-      fmul_16_t3,  // 1
-      fmul_10_t1  // 0
+      fadd_22_t1,  // 3
+      fmul_16_t6,  // 2
+      fmul_22_t5,  // 1
+      fmul_16_t1  // 0
     }),
     .out (fadd_26_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[21]) begin
       fadd_26_a_q  <= fadd_26_a;
       fadd_26_b_q  <= fadd_26_b;
       fadd_26_op_q <= fadd_26_op;
@@ -4140,7 +4180,7 @@ module euler_datapath
 
   fp26_add u_fadd_26 (
     .clk   (clk),
-    .en    (ce[23]),
+    .en    (ce[21]),
     .op    (fadd_26_op_q),
     .a     (fadd_26_a_q),
     .b     (fadd_26_b_q),
@@ -4157,18 +4197,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_27_phase)
-      3'd0: begin fadd_27_a_sel_d = 2'd0; fadd_27_b_sel_d = 2'd0; fadd_27_op_d = 2'd0; end  // n24
-      3'd1: begin fadd_27_a_sel_d = 2'd1; fadd_27_b_sel_d = 2'd1; fadd_27_op_d = 2'd0; end  // n127
-      3'd2: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n4
-      3'd3: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n189
-      3'd4: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 2'd2; fadd_27_op_d = 2'd1; end  // n374
-      3'd5: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 2'd3; fadd_27_op_d = 2'd0; end  // n38
-      3'd6: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 2'd3; fadd_27_op_d = 2'd0; end  // n223
-      3'd7: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 2'd3; fadd_27_op_d = 2'd0; end  // n408
+      3'd0: begin fadd_27_a_sel_d = 2'd0; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n289
+      3'd1: begin fadd_27_a_sel_d = 2'd1; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n474
+      3'd2: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n40
+      3'd3: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n225
+      3'd4: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n410
+      3'd5: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n116
+      3'd6: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n301
+      3'd7: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n486
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_27_control (
+  tech_copy_reg #(.WIDTH(5)) u_fadd_27_control (
     .clk (clk),
     .d   ({fadd_27_a_sel_d, fadd_27_b_sel_d, fadd_27_op_d}),
     .q   ({fadd_27_a_sel, fadd_27_b_sel, fadd_27_op})
@@ -4177,27 +4217,25 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_a_mux (
     .sel (fadd_27_a_sel),
     .in  ({
-      fadd_11_t1,  // 3
-      fadd_36_t1,  // 2
-      fmul_13_t1,  // 1
-      in_q_x0_yp1_z0_mv  // 0
+      fmul_24_t1,  // 3
+      fadd_28_t1,  // 2
+      fmul_24_t2,  // 1
+      fmul_19_t1  // 0
     }),
     .out (fadd_27_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_b_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_27_b_mux (
     .sel (fadd_27_b_sel),
     .in  ({
-      fadd_38_t1,  // 3
-      fmul_00_t6,  // 2
-      r_lev_pb_dly44,  // 1
-      in_q_x0_ym1_z0_mv  // 0
+      fmul_19_t6,  // 1
+      fmul_26_t1  // 0
     }),
     .out (fadd_27_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[24]) begin
+    if (ce[22]) begin
       fadd_27_a_q  <= fadd_27_a;
       fadd_27_b_q  <= fadd_27_b;
       fadd_27_op_q <= fadd_27_op;
@@ -4206,7 +4244,7 @@ module euler_datapath
 
   fp26_add u_fadd_27 (
     .clk   (clk),
-    .en    (ce[24]),
+    .en    (ce[22]),
     .op    (fadd_27_op_q),
     .a     (fadd_27_a_q),
     .b     (fadd_27_b_q),
@@ -4223,14 +4261,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_28_phase)
-      3'd0: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n244
-      3'd1: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd0; end  // n604
-      3'd2: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n58
-      3'd3: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n243
-      3'd4: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n428
-      3'd5: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n80
-      3'd6: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n265
-      3'd7: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n450
+      3'd0: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n37
+      3'd1: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n222
+      3'd2: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n112
+      3'd3: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n297
+      3'd4: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n482
+      3'd5: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n38
+      3'd6: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n223
+      3'd7: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd3; fadd_28_op_d = 2'd0; end  // n408
     endcase
   end
 
@@ -4243,25 +4281,26 @@ module euler_datapath
   tech_mux #(.N(3), .WIDTH(26)) u_fadd_28_a_mux (
     .sel (fadd_28_a_sel),
     .in  ({
-      fadd_30_t1,  // 2
-      fmul_28_t1,  // 1
-      r_n243_win  // 0
+      fadd_20_t1,  // 2
+      fadd_21_t1,  // 1
+      in_q_x0_y0_zm1_mw  // 0
     }),
     .out (fadd_28_a)
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_28_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_28_b_mux (
     .sel (fadd_28_b_sel),
     .in  ({
-      fmul_14_t6,  // 2
-      fmul_13_t2,  // 1
-      fmul_02_t1  // 0
+      fadd_21_t1,  // 3
+      fadd_28_t1,  // 2
+      fmul_23_t5,  // 1
+      in_q_x0_y0_zp1_mw  // 0
     }),
     .out (fadd_28_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[24]) begin
+    if (ce[22]) begin
       fadd_28_a_q  <= fadd_28_a;
       fadd_28_b_q  <= fadd_28_b;
       fadd_28_op_q <= fadd_28_op;
@@ -4270,7 +4309,7 @@ module euler_datapath
 
   fp26_add u_fadd_28 (
     .clk   (clk),
-    .en    (ce[24]),
+    .en    (ce[22]),
     .op    (fadd_28_op_q),
     .a     (fadd_28_a_q),
     .b     (fadd_28_b_q),
@@ -4287,29 +4326,28 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_29_phase)
-      3'd0: begin fadd_29_a_sel_d = 2'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd1; end  // n546
-      3'd1: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd0; end  // n143
-      3'd2: begin fadd_29_a_sel_d = 2'd2; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n52
-      3'd3: begin fadd_29_a_sel_d = 2'd2; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n237
-      3'd4: begin fadd_29_a_sel_d = 2'd2; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n422
-      3'd5: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n50
-      3'd6: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n235
-      3'd7: begin fadd_29_a_sel_d = 2'd1; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n420
+      3'd0: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n277
+      3'd1: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd1; end  // n609
+      3'd2: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n88
+      3'd3: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n273
+      3'd4: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n458
+      3'd5: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n44
+      3'd6: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n229
+      3'd7: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n414
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_29_control (
+  tech_copy_reg #(.WIDTH(5)) u_fadd_29_control (
     .clk (clk),
     .d   ({fadd_29_a_sel_d, fadd_29_b_sel_d, fadd_29_op_d}),
     .q   ({fadd_29_a_sel, fadd_29_b_sel, fadd_29_op})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_29_a_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_29_a_mux (
     .sel (fadd_29_a_sel),
     .in  ({
-      fadd_29_t1,  // 2
-      fadd_00_t1,  // 1
-      fadd_21_t4  // 0
+      fadd_33_t1,  // 1
+      fmul_18_t1  // 0
     }),
     .out (fadd_29_a)
   );
@@ -4317,16 +4355,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_29_b_mux (
     .sel (fadd_29_b_sel),
     .in  ({
-      fadd_19_t1,  // 3
-      fmul_22_t6,  // 2
-      r_lev_rt_dly25,  // 1
-      fadd_03_t4  // 0
+      fmul_22_t1,  // 3
+      fmul_25_t6,  // 2
+      r_n607_dly153,  // 1
+      fmul_21_t1  // 0
     }),
     .out (fadd_29_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[25]) begin
+    if (ce[23]) begin
       fadd_29_a_q  <= fadd_29_a;
       fadd_29_b_q  <= fadd_29_b;
       fadd_29_op_q <= fadd_29_op;
@@ -4335,7 +4373,7 @@ module euler_datapath
 
   fp26_add u_fadd_29 (
     .clk   (clk),
-    .en    (ce[25]),
+    .en    (ce[23]),
     .op    (fadd_29_op_q),
     .a     (fadd_29_a_q),
     .b     (fadd_29_b_q),
@@ -4352,14 +4390,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_30_phase)
-      3'd0: begin fadd_30_a_sel_d = 2'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n441
-      3'd1: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n477
-      3'd2: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n70
-      3'd3: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n255
-      3'd4: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n440
-      3'd5: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n56
-      3'd6: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n241
-      3'd7: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n426
+      3'd0: begin fadd_30_a_sel_d = 2'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n626
+      3'd1: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n621
+      3'd2: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n118
+      3'd3: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n303
+      3'd4: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n488
+      3'd5: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n32
+      3'd6: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n217
+      3'd7: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n402
     endcase
   end
 
@@ -4372,26 +4410,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_a_mux (
     .sel (fadd_30_a_sel),
     .in  ({
-      fmul_15_t1,  // 3
-      fadd_32_t1,  // 2
-      fadd_02_t7,  // 1
-      fadd_30_t8  // 0
+      fmul_20_t1,  // 3
+      fadd_27_t1,  // 2
+      fadd_21_t4,  // 1
+      r_n622_dly176  // 0
     }),
     .out (fadd_30_a)
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_30_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_b_mux (
     .sel (fadd_30_b_sel),
     .in  ({
-      fmul_21_t6,  // 2
-      fmul_26_t1,  // 1
-      fmul_33_t1  // 0
+      fmul_17_t1,  // 3
+      fmul_17_t2,  // 2
+      r_n617_dly201,  // 1
+      fadd_23_t5  // 0
     }),
     .out (fadd_30_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[26]) begin
+    if (ce[24]) begin
       fadd_30_a_q  <= fadd_30_a;
       fadd_30_b_q  <= fadd_30_b;
       fadd_30_op_q <= fadd_30_op;
@@ -4400,7 +4439,7 @@ module euler_datapath
 
   fp26_add u_fadd_30 (
     .clk   (clk),
-    .en    (ce[26]),
+    .en    (ce[24]),
     .op    (fadd_30_op_q),
     .a     (fadd_30_a_q),
     .b     (fadd_30_b_q),
@@ -4417,14 +4456,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_31_phase)
-      3'd0: begin fadd_31_a_sel_d = 3'd0; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n161
-      3'd1: begin fadd_31_a_sel_d = 3'd1; fadd_31_b_sel_d = 3'd1; fadd_31_op_d = 2'd0; end  // n599
-      3'd2: begin fadd_31_a_sel_d = 3'd2; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd1; end  // n76
-      3'd3: begin fadd_31_a_sel_d = 3'd3; fadd_31_b_sel_d = 3'd3; fadd_31_op_d = 2'd1; end  // n602
-      3'd4: begin fadd_31_a_sel_d = 3'd2; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd1; end  // n446
-      3'd5: begin fadd_31_a_sel_d = 3'd4; fadd_31_b_sel_d = 3'd4; fadd_31_op_d = 2'd0; end  // n62
-      3'd6: begin fadd_31_a_sel_d = 3'd4; fadd_31_b_sel_d = 3'd5; fadd_31_op_d = 2'd0; end  // n247
-      3'd7: begin fadd_31_a_sel_d = 3'd0; fadd_31_b_sel_d = 3'd5; fadd_31_op_d = 2'd0; end  // n432
+      3'd0: begin fadd_31_a_sel_d = 3'd0; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n84
+      3'd1: begin fadd_31_a_sel_d = 3'd1; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n269
+      3'd2: begin fadd_31_a_sel_d = 3'd2; fadd_31_b_sel_d = 3'd1; fadd_31_op_d = 2'd0; end  // n454
+      3'd3: begin fadd_31_a_sel_d = 3'd3; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd1; end  // n578
+      3'd4: begin fadd_31_a_sel_d = 3'd4; fadd_31_b_sel_d = 3'd3; fadd_31_op_d = 2'd0; end  // n540
+      3'd5: begin fadd_31_a_sel_d = 3'd5; fadd_31_b_sel_d = 3'd4; fadd_31_op_d = 2'd0; end  // n319
+      3'd6: begin fadd_31_a_sel_d = 3'd6; fadd_31_b_sel_d = 3'd5; fadd_31_op_d = 2'd1; end  // n158
+      3'd7: begin fadd_31_a_sel_d = 3'd7; fadd_31_b_sel_d = 3'd6; fadd_31_op_d = 2'd0; end  // n522
     endcase
   end
 
@@ -4434,33 +4473,37 @@ module euler_datapath
     .q   ({fadd_31_a_sel, fadd_31_b_sel, fadd_31_op})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_31_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_31_a_mux (
     .sel (fadd_31_a_sel),
     .in  ({
-      fadd_09_t1,  // 4
-      fmul_06_t1,  // 3
-      fadd_33_t1,  // 2
-      fmul_27_t2,  // 1
-      fadd_07_t1  // 0
+      fmul_36_t1,  // 7
+      r_n155_dly102,  // 6
+      fmul_05_t3,  // 5
+      r_n505_win,  // 4
+      fmul_34_t2,  // 3
+      in_q_xm1_y0_zp1_mv,  // 2
+      in_q_xm1_yp1_z0_mv,  // 1
+      in_q_xp1_ym1_z0_mv  // 0
     }),
     .out (fadd_31_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_31_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_31_b_mux (
     .sel (fadd_31_b_sel),
     .in  ({
-      fadd_20_t1,  // 5
-      fadd_07_t1,  // 4
-      fmul_00_t3,  // 3
-      fmul_09_t6,  // 2
-      fmul_13_t2,  // 1
-      fadd_09_t2  // 0
+      fmul_03_t7,  // 6
+      fmul_31_t1,  // 5
+      fmul_30_t1,  // 4
+      fadd_31_t1,  // 3
+      r_flux_mz_mw_dly131,  // 2
+      in_q_xp1_y0_zp1_mv,  // 1
+      in_q_xp1_yp1_z0_mv  // 0
     }),
     .out (fadd_31_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[27]) begin
+    if (ce[25]) begin
       fadd_31_a_q  <= fadd_31_a;
       fadd_31_b_q  <= fadd_31_b;
       fadd_31_op_q <= fadd_31_op;
@@ -4469,7 +4512,7 @@ module euler_datapath
 
   fp26_add u_fadd_31 (
     .clk   (clk),
-    .en    (ce[27]),
+    .en    (ce[25]),
     .op    (fadd_31_op_q),
     .a     (fadd_31_a_q),
     .b     (fadd_31_b_q),
@@ -4486,30 +4529,34 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_32_phase)
-      3'd0: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd1; end  // n365
-      3'd1: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n268
-      3'd2: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n82
-      3'd3: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n267
-      3'd4: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n452
-      3'd5: begin fadd_32_a_sel_d = 2'd3; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n68
-      3'd6: begin fadd_32_a_sel_d = 2'd3; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n253
-      3'd7: begin fadd_32_a_sel_d = 2'd3; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n438
+      3'd0: begin fadd_32_a_sel_d = 3'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd1; end  // n528
+      3'd1: begin fadd_32_a_sel_d = 3'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n270
+      3'd2: begin fadd_32_a_sel_d = 3'd2; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n455
+      3'd3: begin fadd_32_a_sel_d = 3'd3; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n525
+      3'd4: begin fadd_32_a_sel_d = 3'd4; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n505
+      3'd5: begin fadd_32_a_sel_d = 3'd5; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n616
+      3'd6: begin fadd_32_a_sel_d = 3'd6; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n477
+      3'd7: begin fadd_32_a_sel_d = 3'd7; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n545
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_32_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_32_control (
     .clk (clk),
     .d   ({fadd_32_a_sel_d, fadd_32_b_sel_d, fadd_32_op_d}),
     .q   ({fadd_32_a_sel, fadd_32_b_sel, fadd_32_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_32_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_32_a_mux (
     .sel (fadd_32_a_sel),
     .in  ({
-      fmul_19_t1,  // 3
-      fadd_28_t1,  // 2
-      fmul_31_t1,  // 1
-      fadd_40_t4  // 0
+      fmul_29_t5,  // 7
+      fadd_41_t4,  // 6
+      r_n612_dly173,  // 5
+      r_n495_win,  // 4
+      r_n417_dly107,  // 3
+      in_q_x0_ym1_zp1_mv,  // 2
+      in_q_x0_yp1_zm1_mv,  // 1
+      r_n525_win  // 0
     }),
     .out (fadd_32_a)
   );
@@ -4517,16 +4564,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_32_b_mux (
     .sel (fadd_32_b_sel),
     .in  ({
-      fmul_27_t1,  // 3
-      fmul_17_t6,  // 2
-      r_n267_win,  // 1
-      fadd_28_t4  // 0
+      fadd_40_t4,  // 3
+      r_n477_dly107,  // 2
+      in_q_x0_yp1_zp1_mv,  // 1
+      fmul_27_t1  // 0
     }),
     .out (fadd_32_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[28]) begin
+    if (ce[26]) begin
       fadd_32_a_q  <= fadd_32_a;
       fadd_32_b_q  <= fadd_32_b;
       fadd_32_op_q <= fadd_32_op;
@@ -4535,7 +4582,7 @@ module euler_datapath
 
   fp26_add u_fadd_32 (
     .clk   (clk),
-    .en    (ce[28]),
+    .en    (ce[26]),
     .op    (fadd_32_op_q),
     .a     (fadd_32_a_q),
     .b     (fadd_32_b_q),
@@ -4552,46 +4599,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_33_phase)
-      3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd0; fadd_33_op_d = 2'd0; end  // n540
-      3'd1: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd0; end  // n83
-      3'd2: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n100
-      3'd3: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n285
-      3'd4: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n470
-      3'd5: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n74
-      3'd6: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n259
-      3'd7: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n444
+      3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd0; fadd_33_op_d = 2'd0; end  // n328
+      3'd1: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd1; fadd_33_op_d = 2'd1; end  // n180
+      3'd2: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd2; fadd_33_op_d = 2'd0; end  // n340
+      3'd3: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 3'd3; fadd_33_op_d = 2'd1; end  // n536
+      3'd4: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 3'd4; fadd_33_op_d = 2'd0; end  // n573
+      3'd5: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd5; fadd_33_op_d = 2'd0; end  // n86
+      3'd6: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd6; fadd_33_op_d = 2'd0; end  // n271
+      3'd7: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd6; fadd_33_op_d = 2'd0; end  // n456
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_33_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_33_control (
     .clk (clk),
     .d   ({fadd_33_a_sel_d, fadd_33_b_sel_d, fadd_33_op_d}),
     .q   ({fadd_33_a_sel, fadd_33_b_sel, fadd_33_op})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_33_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_a_mux (
     .sel (fadd_33_a_sel),
     .in  ({
-      fadd_37_t1,  // 2
-      fmul_06_t6,  // 1
-      fadd_12_t1  // 0
+      fadd_31_t1,  // 3
+      fmul_28_t1,  // 2
+      r_n465_dly107,  // 1
+      fadd_23_t1  // 0
     }),
     .out (fadd_33_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_33_b_mux (
     .sel (fadd_33_b_sel),
     .in  ({
-      fadd_13_t1,  // 3
-      fmul_35_t6,  // 2
-      r_n82_win,  // 1
-      fadd_16_t7  // 0
+      fadd_32_t1,  // 6
+      fadd_37_t1,  // 5
+      fadd_35_t4,  // 4
+      r_n405_dly107,  // 3
+      fadd_20_t1,  // 2
+      fadd_12_t1,  // 1
+      r_lev_rt_dly25  // 0
     }),
     .out (fadd_33_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[29]) begin
+    if (ce[27]) begin
       fadd_33_a_q  <= fadd_33_a;
       fadd_33_b_q  <= fadd_33_b;
       fadd_33_op_q <= fadd_33_op;
@@ -4600,7 +4651,7 @@ module euler_datapath
 
   fp26_add u_fadd_33 (
     .clk   (clk),
-    .en    (ce[29]),
+    .en    (ce[27]),
     .op    (fadd_33_op_q),
     .a     (fadd_33_a_q),
     .b     (fadd_33_b_q),
@@ -4617,47 +4668,52 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_34_phase)
-      3'd0: begin fadd_34_a_sel_d = 2'd0; fadd_34_b_sel_d = 2'd0; fadd_34_op_d = 2'd0; end  // n507
-      3'd1: begin fadd_34_a_sel_d = 2'd1; fadd_34_b_sel_d = 2'd1; fadd_34_op_d = 2'd1; end  // n353
-      3'd2: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd1; end  // n28
-      3'd3: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd1; end  // n213
-      3'd4: begin fadd_34_a_sel_d = 2'd2; fadd_34_b_sel_d = 2'd2; fadd_34_op_d = 2'd1; end  // n398
-      3'd5: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd3; fadd_34_op_d = 2'd0; end  // n44
-      3'd6: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd3; fadd_34_op_d = 2'd0; end  // n229
-      3'd7: begin fadd_34_a_sel_d = 2'd3; fadd_34_b_sel_d = 2'd3; fadd_34_op_d = 2'd0; end  // n414
+      3'd0: begin fadd_34_a_sel_d = 3'd0; fadd_34_b_sel_d = 3'd0; fadd_34_op_d = 2'd0; end  // n636
+      3'd1: begin fadd_34_a_sel_d = 3'd1; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd0; end  // n173
+      3'd2: begin fadd_34_a_sel_d = 3'd2; fadd_34_b_sel_d = 3'd2; fadd_34_op_d = 2'd1; end  // n582
+      3'd3: begin fadd_34_a_sel_d = 3'd1; fadd_34_b_sel_d = 3'd3; fadd_34_op_d = 2'd1; end  // n570
+      3'd4: begin fadd_34_a_sel_d = 3'd3; fadd_34_b_sel_d = 3'd4; fadd_34_op_d = 2'd0; end  // n589
+      3'd5: begin fadd_34_a_sel_d = 3'd4; fadd_34_b_sel_d = 3'd5; fadd_34_op_d = 2'd1; end  // n635
+      3'd6: begin fadd_34_a_sel_d = 3'd5; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd1; end  // n182
+      3'd7: begin fadd_34_a_sel_d = 3'd6; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd1; end  // n538
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_34_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_34_control (
     .clk (clk),
     .d   ({fadd_34_a_sel_d, fadd_34_b_sel_d, fadd_34_op_d}),
     .q   ({fadd_34_a_sel, fadd_34_b_sel, fadd_34_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_34_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_34_a_mux (
     .sel (fadd_34_a_sel),
     .in  ({
-      fmul_12_t1,  // 3
-      fadd_25_t1,  // 2
-      r_n280_dly89,  // 1
-      fadd_30_t4  // 0
+      r_n535_dly119,  // 6
+      r_n179_dly102,  // 5
+      r_n633_dly173,  // 4
+      fadd_37_t4,  // 3
+      fmul_31_t2,  // 2
+      fmul_28_t2,  // 1
+      r_n635_win  // 0
     }),
     .out (fadd_34_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_34_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_34_b_mux (
     .sel (fadd_34_b_sel),
     .in  ({
-      fmul_01_t1,  // 3
-      fmul_08_t6,  // 2
-      r_n220_dly89,  // 1
-      r_zf_rho_dly29  // 0
+      fmul_37_t2,  // 5
+      r_n587_win,  // 4
+      r_flux_mz_mv_dly131,  // 3
+      r_flux_mx_th,  // 2
+      fmul_28_t1,  // 1
+      r_n632_dly192  // 0
     }),
     .out (fadd_34_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[30]) begin
+    if (ce[28]) begin
       fadd_34_a_q  <= fadd_34_a;
       fadd_34_b_q  <= fadd_34_b;
       fadd_34_op_q <= fadd_34_op;
@@ -4666,7 +4722,7 @@ module euler_datapath
 
   fp26_add u_fadd_34 (
     .clk   (clk),
-    .en    (ce[30]),
+    .en    (ce[28]),
     .op    (fadd_34_op_q),
     .a     (fadd_34_a_q),
     .b     (fadd_34_b_q),
@@ -4683,45 +4739,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_35_phase)
-      3'd0: begin fadd_35_a_sel_d = 2'd0; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n352
-      3'd1: begin fadd_35_a_sel_d = 2'd1; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n126
-      3'd2: begin fadd_35_a_sel_d = 2'd2; fadd_35_b_sel_d = 1'd1; fadd_35_op_d = 2'd1; end  // n88
-      3'd3: begin fadd_35_a_sel_d = 2'd2; fadd_35_b_sel_d = 1'd1; fadd_35_op_d = 2'd1; end  // n273
-      3'd4: begin fadd_35_a_sel_d = 2'd2; fadd_35_b_sel_d = 1'd1; fadd_35_op_d = 2'd1; end  // n458
-      3'd5: begin fadd_35_a_sel_d = 2'd0; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n86
-      3'd6: begin fadd_35_a_sel_d = 2'd3; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n271
-      3'd7: begin fadd_35_a_sel_d = 2'd3; fadd_35_b_sel_d = 1'd0; fadd_35_op_d = 2'd0; end  // n456
+      3'd0: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 3'd0; fadd_35_op_d = 2'd1; end  // n365
+      3'd1: begin fadd_35_a_sel_d = 3'd1; fadd_35_b_sel_d = 3'd1; fadd_35_op_d = 2'd0; end  // n352
+      3'd2: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 3'd2; fadd_35_op_d = 2'd1; end  // n353
+      3'd3: begin fadd_35_a_sel_d = 3'd2; fadd_35_b_sel_d = 3'd3; fadd_35_op_d = 2'd1; end  // n541
+      3'd4: begin fadd_35_a_sel_d = 3'd3; fadd_35_b_sel_d = 3'd4; fadd_35_op_d = 2'd0; end  // n572
+      3'd5: begin fadd_35_a_sel_d = 3'd4; fadd_35_b_sel_d = 3'd5; fadd_35_op_d = 2'd0; end  // n292
+      3'd6: begin fadd_35_a_sel_d = 3'd5; fadd_35_b_sel_d = 3'd6; fadd_35_op_d = 2'd1; end  // n170
+      3'd7: begin fadd_35_a_sel_d = 3'd6; fadd_35_b_sel_d = 3'd4; fadd_35_op_d = 2'd1; end  // n343
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fadd_35_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_35_control (
     .clk (clk),
     .d   ({fadd_35_a_sel_d, fadd_35_b_sel_d, fadd_35_op_d}),
     .q   ({fadd_35_a_sel, fadd_35_b_sel, fadd_35_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_35_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_35_a_mux (
     .sel (fadd_35_a_sel),
     .in  ({
-      fadd_04_t1,  // 3
-      fadd_35_t1,  // 2
-      r_lev_rt_dly25,  // 1
-      fadd_20_t1  // 0
+      r_n340_dly111,  // 6
+      r_n167_dly102,  // 5
+      r_n291_win,  // 4
+      r_n567_win,  // 3
+      r_n477_dly107,  // 2
+      fadd_31_t8,  // 1
+      fadd_23_t1  // 0
     }),
     .out (fadd_35_a)
   );
 
-  tech_mux #(.N(2), .WIDTH(26)) u_fadd_35_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_35_b_mux (
     .sel (fadd_35_b_sel),
     .in  ({
-      fmul_26_t6,  // 1
-      fadd_16_t1  // 0
+      fmul_36_t1,  // 6
+      fmul_31_t2,  // 5
+      fmul_29_t1,  // 4
+      r_n417_dly107,  // 3
+      fadd_20_t1,  // 2
+      fadd_38_t1,  // 1
+      fadd_08_t3  // 0
     }),
     .out (fadd_35_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[31]) begin
+    if (ce[29]) begin
       fadd_35_a_q  <= fadd_35_a;
       fadd_35_b_q  <= fadd_35_b;
       fadd_35_op_q <= fadd_35_op;
@@ -4730,7 +4794,7 @@ module euler_datapath
 
   fp26_add u_fadd_35 (
     .clk   (clk),
-    .en    (ce[31]),
+    .en    (ce[29]),
     .op    (fadd_35_op_q),
     .a     (fadd_35_a_q),
     .b     (fadd_35_b_q),
@@ -4747,18 +4811,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_36_phase)
-      3'd0: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 2'd0; fadd_36_op_d = 2'd3; end  // n501
-      3'd1: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 2'd1; fadd_36_op_d = 2'd3; end  // n131
-      3'd2: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n112
-      3'd3: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n297
-      3'd4: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 2'd2; fadd_36_op_d = 2'd1; end  // n482
-      3'd5: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n2
-      3'd6: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n187
-      3'd7: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 2'd3; fadd_36_op_d = 2'd0; end  // n372
+      3'd0: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd0; fadd_36_op_d = 2'd1; end  // n574
+      3'd1: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 3'd1; fadd_36_op_d = 2'd0; end  // n179
+      3'd2: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd2; fadd_36_op_d = 2'd1; end  // n576
+      3'd3: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd3; fadd_36_op_d = 2'd1; end  // n584
+      3'd4: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 3'd4; fadd_36_op_d = 2'd0; end  // n611
+      3'd5: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd5; fadd_36_op_d = 2'd0; end  // n107
+      3'd6: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 3'd6; fadd_36_op_d = 2'd0; end  // n364
+      3'd7: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 3'd6; fadd_36_op_d = 2'd1; end  // n355
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_36_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_36_control (
     .clk (clk),
     .d   ({fadd_36_a_sel_d, fadd_36_b_sel_d, fadd_36_op_d}),
     .q   ({fadd_36_a_sel, fadd_36_b_sel, fadd_36_op})
@@ -4767,27 +4831,30 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_36_a_mux (
     .sel (fadd_36_a_sel),
     .in  ({
-      fadd_10_t1,  // 3
-      fadd_39_t1,  // 2
-      r_n122_dly81,  // 1
-      r_n492_dly80  // 0
+      r_n352_dly111,  // 3
+      fadd_41_t4,  // 2
+      fmul_29_t1,  // 1
+      fmul_31_t1  // 0
     }),
     .out (fadd_36_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_36_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_36_b_mux (
     .sel (fadd_36_b_sel),
     .in  ({
-      fadd_37_t1,  // 3
-      fmul_32_t6,  // 2
-      sqrt_00_t8,  // 1
-      sqrt_00_t5  // 0
+      fmul_34_t1,  // 6
+      fadd_39_t4,  // 5
+      r_n610_dly156,  // 4
+      r_flux_my_th_dly131,  // 3
+      r_flux_my_mw_dly130,  // 2
+      fmul_29_t2,  // 1
+      r_flux_mx_mw  // 0
     }),
     .out (fadd_36_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[32]) begin
+    if (ce[30]) begin
       fadd_36_a_q  <= fadd_36_a;
       fadd_36_b_q  <= fadd_36_b;
       fadd_36_op_q <= fadd_36_op;
@@ -4796,7 +4863,7 @@ module euler_datapath
 
   fp26_add u_fadd_36 (
     .clk   (clk),
-    .en    (ce[32]),
+    .en    (ce[30]),
     .op    (fadd_36_op_q),
     .a     (fadd_36_a_q),
     .b     (fadd_36_b_q),
@@ -4813,47 +4880,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_37_phase)
-      3'd0: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // n0
-      3'd1: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd1; fadd_37_op_d = 2'd0; end  // n185
-      3'd2: begin fadd_37_a_sel_d = 2'd1; fadd_37_b_sel_d = 2'd1; fadd_37_op_d = 2'd0; end  // n370
-      3'd3: begin fadd_37_a_sel_d = 2'd2; fadd_37_b_sel_d = 2'd2; fadd_37_op_d = 2'd2; end  // n154
-      3'd4: begin fadd_37_a_sel_d = 2'd0; fadd_37_b_sel_d = 2'd0; fadd_37_op_d = 2'd0; end  // idle
-      3'd5: begin fadd_37_a_sel_d = 2'd3; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n98
-      3'd6: begin fadd_37_a_sel_d = 2'd3; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n283
-      3'd7: begin fadd_37_a_sel_d = 2'd3; fadd_37_b_sel_d = 2'd3; fadd_37_op_d = 2'd0; end  // n468
+      3'd0: begin fadd_37_a_sel_d = 3'd0; fadd_37_b_sel_d = 3'd0; fadd_37_op_d = 2'd0; end  // n85
+      3'd1: begin fadd_37_a_sel_d = 3'd1; fadd_37_b_sel_d = 3'd1; fadd_37_op_d = 2'd1; end  // n168
+      3'd2: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd2; fadd_37_op_d = 2'd1; end  // n568
+      3'd3: begin fadd_37_a_sel_d = 3'd3; fadd_37_b_sel_d = 3'd3; fadd_37_op_d = 2'd1; end  // n554
+      3'd4: begin fadd_37_a_sel_d = 3'd4; fadd_37_b_sel_d = 3'd4; fadd_37_op_d = 2'd0; end  // n588
+      3'd5: begin fadd_37_a_sel_d = 3'd5; fadd_37_b_sel_d = 3'd5; fadd_37_op_d = 2'd0; end  // n565
+      3'd6: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd6; fadd_37_op_d = 2'd0; end  // n358
+      3'd7: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd7; fadd_37_op_d = 2'd0; end  // n535
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_37_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_37_control (
     .clk (clk),
     .d   ({fadd_37_a_sel_d, fadd_37_b_sel_d, fadd_37_op_d}),
     .q   ({fadd_37_a_sel, fadd_37_b_sel, fadd_37_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_37_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_37_a_mux (
     .sel (fadd_37_a_sel),
     .in  ({
-      fadd_01_t1,  // 3
-      fadd_36_t6,  // 2
-      in_q_xp1_y0_z0_rho,  // 1
-      in_q_x0_ym1_z0_rho  // 0
+      r_n563_win,  // 5
+      fmul_36_t8,  // 4
+      fmul_36_t2,  // 3
+      fmul_33_t1,  // 2
+      r_n95_dly89,  // 1
+      in_q_xp1_y0_zm1_mv  // 0
     }),
     .out (fadd_37_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_37_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_37_b_mux (
     .sel (fadd_37_b_sel),
     .in  ({
-      fadd_41_t1,  // 3
-      fadd_06_t2,  // 2
-      in_q_xm1_y0_z0_rho,  // 1
-      in_q_x0_yp1_z0_rho  // 0
+      fmul_37_t6,  // 7
+      fmul_37_t1,  // 6
+      fadd_39_t5,  // 5
+      r_n583_win,  // 4
+      r_flux_mz_rho_dly131,  // 3
+      r_flux_my_mv_dly130,  // 2
+      r_n35_dly89,  // 1
+      in_q_xp1_y0_zp1_mv  // 0
     }),
     .out (fadd_37_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[33]) begin
+    if (ce[31]) begin
       fadd_37_a_q  <= fadd_37_a;
       fadd_37_b_q  <= fadd_37_b;
       fadd_37_op_q <= fadd_37_op;
@@ -4862,7 +4935,7 @@ module euler_datapath
 
   fp26_add u_fadd_37 (
     .clk   (clk),
-    .en    (ce[33]),
+    .en    (ce[31]),
     .op    (fadd_37_op_q),
     .a     (fadd_37_a_q),
     .b     (fadd_37_b_q),
@@ -4879,47 +4952,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_38_phase)
-      3'd0: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n37
-      3'd1: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 2'd0; fadd_38_op_d = 2'd0; end  // n222
-      3'd2: begin fadd_38_a_sel_d = 2'd1; fadd_38_b_sel_d = 2'd1; fadd_38_op_d = 2'd0; end  // n407
-      3'd3: begin fadd_38_a_sel_d = 2'd2; fadd_38_b_sel_d = 2'd2; fadd_38_op_d = 2'd2; end  // n339
-      3'd4: begin fadd_38_a_sel_d = 2'd2; fadd_38_b_sel_d = 2'd3; fadd_38_op_d = 2'd0; end  // n11
-      3'd5: begin fadd_38_a_sel_d = 2'd3; fadd_38_b_sel_d = 2'd3; fadd_38_op_d = 2'd0; end  // n104
-      3'd6: begin fadd_38_a_sel_d = 2'd3; fadd_38_b_sel_d = 2'd3; fadd_38_op_d = 2'd0; end  // n289
-      3'd7: begin fadd_38_a_sel_d = 2'd3; fadd_38_b_sel_d = 2'd3; fadd_38_op_d = 2'd0; end  // n474
+      3'd0: begin fadd_38_a_sel_d = 3'd0; fadd_38_b_sel_d = 3'd0; fadd_38_op_d = 2'd0; end  // n513
+      3'd1: begin fadd_38_a_sel_d = 3'd1; fadd_38_b_sel_d = 3'd1; fadd_38_op_d = 2'd0; end  // n126
+      3'd2: begin fadd_38_a_sel_d = 3'd2; fadd_38_b_sel_d = 3'd2; fadd_38_op_d = 2'd1; end  // n550
+      3'd3: begin fadd_38_a_sel_d = 3'd3; fadd_38_b_sel_d = 3'd3; fadd_38_op_d = 2'd1; end  // n552
+      3'd4: begin fadd_38_a_sel_d = 3'd4; fadd_38_b_sel_d = 3'd4; fadd_38_op_d = 2'd0; end  // n336
+      3'd5: begin fadd_38_a_sel_d = 3'd5; fadd_38_b_sel_d = 3'd5; fadd_38_op_d = 2'd1; end  // n630
+      3'd6: begin fadd_38_a_sel_d = 3'd0; fadd_38_b_sel_d = 3'd6; fadd_38_op_d = 2'd0; end  // n496
+      3'd7: begin fadd_38_a_sel_d = 3'd6; fadd_38_b_sel_d = 3'd7; fadd_38_op_d = 2'd0; end  // n631
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_38_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_38_control (
     .clk (clk),
     .d   ({fadd_38_a_sel_d, fadd_38_b_sel_d, fadd_38_op_d}),
     .q   ({fadd_38_a_sel, fadd_38_b_sel, fadd_38_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_38_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_38_a_mux (
     .sel (fadd_38_a_sel),
     .in  ({
-      fmul_30_t1,  // 3
-      fadd_39_t6,  // 2
-      in_q_x0_ym1_z0_mw,  // 1
-      in_q_x0_y0_zm1_mw  // 0
+      r_n627_dly191,  // 6
+      r_n628_dly173,  // 5
+      fmul_05_t1,  // 4
+      fmul_29_t2,  // 3
+      fmul_32_t2,  // 2
+      r_lev_rt_dly25,  // 1
+      r_zf_rt_dly30  // 0
     }),
     .out (fadd_38_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_38_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_38_b_mux (
     .sel (fadd_38_b_sel),
     .in  ({
-      fmul_31_t1,  // 3
-      fadd_06_t1,  // 2
-      in_q_x0_yp1_z0_mw,  // 1
-      in_q_x0_y0_zp1_mw  // 0
+      r_n630_win,  // 7
+      fadd_14_t1,  // 6
+      fmul_35_t3,  // 5
+      fmul_30_t7,  // 4
+      r_flux_my_rho_dly131,  // 3
+      r_flux_mx_rho,  // 2
+      fadd_12_t1,  // 1
+      fadd_24_t1  // 0
     }),
     .out (fadd_38_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[34]) begin
+    if (ce[32]) begin
       fadd_38_a_q  <= fadd_38_a;
       fadd_38_b_q  <= fadd_38_b;
       fadd_38_op_q <= fadd_38_op;
@@ -4928,7 +5008,7 @@ module euler_datapath
 
   fp26_add u_fadd_38 (
     .clk   (clk),
-    .en    (ce[34]),
+    .en    (ce[32]),
     .op    (fadd_38_op_q),
     .a     (fadd_38_a_q),
     .b     (fadd_38_b_q),
@@ -4945,47 +5025,52 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_39_phase)
-      3'd0: begin fadd_39_a_sel_d = 2'd0; fadd_39_b_sel_d = 2'd0; fadd_39_op_d = 2'd0; end  // n381
-      3'd1: begin fadd_39_a_sel_d = 2'd1; fadd_39_b_sel_d = 2'd1; fadd_39_op_d = 2'd3; end  // n316
-      3'd2: begin fadd_39_a_sel_d = 2'd2; fadd_39_b_sel_d = 2'd2; fadd_39_op_d = 2'd0; end  // n10
-      3'd3: begin fadd_39_a_sel_d = 2'd2; fadd_39_b_sel_d = 2'd2; fadd_39_op_d = 2'd0; end  // n195
-      3'd4: begin fadd_39_a_sel_d = 2'd2; fadd_39_b_sel_d = 2'd2; fadd_39_op_d = 2'd0; end  // n380
-      3'd5: begin fadd_39_a_sel_d = 2'd3; fadd_39_b_sel_d = 2'd3; fadd_39_op_d = 2'd0; end  // n110
-      3'd6: begin fadd_39_a_sel_d = 2'd3; fadd_39_b_sel_d = 2'd3; fadd_39_op_d = 2'd0; end  // n295
-      3'd7: begin fadd_39_a_sel_d = 2'd3; fadd_39_b_sel_d = 2'd3; fadd_39_op_d = 2'd0; end  // n480
+      3'd0: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd0; fadd_39_op_d = 2'd1; end  // n566
+      3'd1: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n143
+      3'd2: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd2; fadd_39_op_d = 2'd1; end  // n558
+      3'd3: begin fadd_39_a_sel_d = 3'd2; fadd_39_b_sel_d = 3'd3; fadd_39_op_d = 2'd1; end  // n560
+      3'd4: begin fadd_39_a_sel_d = 3'd3; fadd_39_b_sel_d = 3'd4; fadd_39_op_d = 2'd0; end  // n564
+      3'd5: begin fadd_39_a_sel_d = 3'd4; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n106
+      3'd6: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd5; fadd_39_op_d = 2'd0; end  // n311
+      3'd7: begin fadd_39_a_sel_d = 3'd5; fadd_39_b_sel_d = 3'd6; fadd_39_op_d = 2'd1; end  // n543
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_39_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_39_control (
     .clk (clk),
     .d   ({fadd_39_a_sel_d, fadd_39_b_sel_d, fadd_39_op_d}),
     .q   ({fadd_39_a_sel, fadd_39_b_sel, fadd_39_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_39_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_39_a_mux (
     .sel (fadd_39_a_sel),
     .in  ({
-      fadd_06_t1,  // 3
-      fadd_22_t1,  // 2
-      r_n307_dly81,  // 1
-      fmul_31_t1  // 0
+      r_n540_dly119,  // 5
+      r_n105_win,  // 4
+      r_n559_win,  // 3
+      fmul_30_t2,  // 2
+      r_lev_rt_dly25,  // 1
+      fmul_32_t1  // 0
     }),
     .out (fadd_39_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_39_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_39_b_mux (
     .sel (fadd_39_b_sel),
     .in  ({
-      fadd_05_t1,  // 3
-      fmul_07_t6,  // 2
-      sqrt_00_t7,  // 1
-      fadd_39_t8  // 0
+      fmul_31_t1,  // 6
+      fadd_08_t1,  // 5
+      fmul_27_t2,  // 4
+      r_flux_my_mu_dly139,  // 3
+      r_flux_mx_mu,  // 2
+      fadd_23_t1,  // 1
+      r_flux_mx_mv  // 0
     }),
     .out (fadd_39_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
+    if (ce[33]) begin
       fadd_39_a_q  <= fadd_39_a;
       fadd_39_b_q  <= fadd_39_b;
       fadd_39_op_q <= fadd_39_op;
@@ -4994,7 +5079,7 @@ module euler_datapath
 
   fp26_add u_fadd_39 (
     .clk   (clk),
-    .en    (ce[35]),
+    .en    (ce[33]),
     .op    (fadd_39_op_q),
     .a     (fadd_39_a_q),
     .b     (fadd_39_b_q),
@@ -5011,14 +5096,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_40_phase)
-      3'd0: begin fadd_40_a_sel_d = 3'd0; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n304
-      3'd1: begin fadd_40_a_sel_d = 3'd1; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n168
-      3'd2: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd0; end  // n497
-      3'd3: begin fadd_40_a_sel_d = 3'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n328
-      3'd4: begin fadd_40_a_sel_d = 3'd4; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n35
-      3'd5: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n116
-      3'd6: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n301
-      3'd7: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n486
+      3'd0: begin fadd_40_a_sel_d = 3'd0; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n557
+      3'd1: begin fadd_40_a_sel_d = 3'd1; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n548
+      3'd2: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd1; end  // n359
+      3'd3: begin fadd_40_a_sel_d = 3'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n556
+      3'd4: begin fadd_40_a_sel_d = 3'd4; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n580
+      3'd5: begin fadd_40_a_sel_d = 3'd5; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n615
+      3'd6: begin fadd_40_a_sel_d = 3'd6; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n176
+      3'd7: begin fadd_40_a_sel_d = 3'd7; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n361
     endcase
   end
 
@@ -5028,14 +5113,17 @@ module euler_datapath
     .q   ({fadd_40_a_sel, fadd_40_b_sel, fadd_40_op})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_40_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_40_a_mux (
     .sel (fadd_40_a_sel),
     .in  ({
-      fadd_24_t6,  // 4
-      r_lev_rt_dly35,  // 3
-      fmul_13_t1,  // 2
-      r_n95_dly89,  // 1
-      fadd_10_t8  // 0
+      r_n358_dly111,  // 7
+      r_n173_dly102,  // 6
+      r_n613_dly165,  // 5
+      r_n575_win,  // 4
+      r_n551_win,  // 3
+      r_n292_win,  // 2
+      r_n545_dly121,  // 1
+      fadd_40_t1  // 0
     }),
     .out (fadd_40_a)
   );
@@ -5043,16 +5131,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_40_b_mux (
     .sel (fadd_40_b_sel),
     .in  ({
-      fadd_40_t7,  // 3
-      r_zf_pb_dly45,  // 2
-      r_n35_dly89,  // 1
-      fmul_34_t1  // 0
+      fmul_36_t1,  // 3
+      r_n232_win,  // 2
+      fmul_35_t1,  // 1
+      fmul_28_t6  // 0
     }),
     .out (fadd_40_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[36]) begin
+    if (ce[34]) begin
       fadd_40_a_q  <= fadd_40_a;
       fadd_40_b_q  <= fadd_40_b;
       fadd_40_op_q <= fadd_40_op;
@@ -5061,7 +5149,7 @@ module euler_datapath
 
   fp26_add u_fadd_40 (
     .clk   (clk),
-    .en    (ce[36]),
+    .en    (ce[34]),
     .op    (fadd_40_op_q),
     .a     (fadd_40_a_q),
     .b     (fadd_40_b_q),
@@ -5078,14 +5166,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_41_phase)
-      3'd0: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n97
-      3'd1: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n282
-      3'd2: begin fadd_41_a_sel_d = 3'd2; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n467
-      3'd3: begin fadd_41_a_sel_d = 3'd3; fadd_41_b_sel_d = 3'd2; fadd_41_op_d = 2'd0; end  // n535
-      3'd4: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd3; fadd_41_op_d = 2'd0; end  // n95
-      3'd5: begin fadd_41_a_sel_d = 3'd5; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd1; end  // n156
-      3'd6: begin fadd_41_a_sel_d = 3'd6; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd1; end  // n536
-      3'd7: begin fadd_41_a_sel_d = 3'd7; fadd_41_b_sel_d = 3'd6; fadd_41_op_d = 2'd0; end  // n557
+      3'd0: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd1; end  // n546
+      3'd1: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n167
+      3'd2: begin fadd_41_a_sel_d = 3'd2; fadd_41_b_sel_d = 3'd2; fadd_41_op_d = 2'd1; end  // n174
+      3'd3: begin fadd_41_a_sel_d = 3'd3; fadd_41_b_sel_d = 3'd3; fadd_41_op_d = 2'd1; end  // n586
+      3'd4: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n581
+      3'd5: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd0; end  // n291
+      3'd6: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd0; end  // n476
+      3'd7: begin fadd_41_a_sel_d = 3'd5; fadd_41_b_sel_d = 3'd6; fadd_41_op_d = 2'd1; end  // n367
     endcase
   end
 
@@ -5095,17 +5183,15 @@ module euler_datapath
     .q   ({fadd_41_a_sel, fadd_41_b_sel, fadd_41_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_41_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_41_a_mux (
     .sel (fadd_41_a_sel),
     .in  ({
-      fadd_05_t4,  // 7
-      r_n465_dly102,  // 6
-      fadd_14_t5,  // 5
-      fadd_23_t6,  // 4
-      fmul_32_t2,  // 3
-      in_q_x0_ym1_zp1_mw,  // 2
-      in_q_x0_yp1_zm1_mw,  // 1
-      in_q_xp1_y0_zp1_mw  // 0
+      r_n364_dly111,  // 5
+      fmul_32_t8,  // 4
+      fmul_34_t1,  // 3
+      r_n107_dly90,  // 2
+      fmul_33_t1,  // 1
+      fadd_24_t1  // 0
     }),
     .out (fadd_41_a)
   );
@@ -5113,19 +5199,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_41_b_mux (
     .sel (fadd_41_b_sel),
     .in  ({
-      r_n555_win,  // 6
-      r_n405_dly102,  // 5
-      fadd_38_t5,  // 4
-      fmul_10_t1,  // 3
-      r_n503_win,  // 2
-      in_q_x0_yp1_zp1_mw,  // 1
-      in_q_xp1_y0_zm1_mw  // 0
+      fmul_37_t1,  // 6
+      fadd_27_t1,  // 5
+      fadd_40_t4,  // 4
+      r_flux_mz_th_dly131,  // 3
+      r_n47_dly90,  // 2
+      fmul_33_t2,  // 1
+      fadd_14_t3  // 0
     }),
     .out (fadd_41_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[34]) begin
       fadd_41_a_q  <= fadd_41_a;
       fadd_41_b_q  <= fadd_41_b;
       fadd_41_op_q <= fadd_41_op;
@@ -5134,7 +5220,7 @@ module euler_datapath
 
   fp26_add u_fadd_41 (
     .clk   (clk),
-    .en    (ce[37]),
+    .en    (ce[34]),
     .op    (fadd_41_op_q),
     .a     (fadd_41_a_q),
     .b     (fadd_41_b_q),
@@ -5151,18 +5237,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_00_phase)
-      3'd0: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n3
-      3'd1: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n188
-      3'd2: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n373
-      3'd3: begin fmul_00_a_sel_d = 2'd1; fmul_00_b_sel_d = 2'd0; end  // n610
-      3'd4: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 2'd1; end  // n601
-      3'd5: begin fmul_00_a_sel_d = 2'd3; fmul_00_b_sel_d = 2'd2; end  // n146
-      3'd6: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 2'd3; end  // n605
-      3'd7: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 3'd0; end  // n66
+      3'd1: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 3'd0; end  // n251
+      3'd2: begin fmul_00_a_sel_d = 2'd1; fmul_00_b_sel_d = 3'd0; end  // n436
+      3'd3: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd1; end  // n190
+      3'd4: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd1; end  // n375
+      3'd5: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd2; end  // n435
+      3'd6: begin fmul_00_a_sel_d = 2'd3; fmul_00_b_sel_d = 3'd3; end  // n129
+      3'd7: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd4; end  // n5
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_00_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_00_control (
     .clk (clk),
     .d   ({fmul_00_a_sel_d, fmul_00_b_sel_d}),
     .q   ({fmul_00_a_sel, fmul_00_b_sel})
@@ -5171,27 +5257,28 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_a_mux (
     .sel (fmul_00_a_sel),
     .in  ({
-      fmul_06_t4,  // 3
-      r_col_cy_dly28,  // 2
-      K_G,  // 1
-      K_FOUR  // 0
+      r_n121_dly70,  // 3
+      K_NEG_24TH,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_00_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_b_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_00_b_mux (
     .sel (fmul_00_b_sel),
     .in  ({
-      fadd_28_t1,  // 3
-      r_n138_dly69,  // 2
-      fmul_35_t4,  // 1
+      fadd_00_t1,  // 4
+      fmul_06_t5,  // 3
+      fadd_06_t5,  // 2
+      fadd_00_t4,  // 1
       in_q_x0_y0_z0_rho  // 0
     }),
     .out (fmul_00_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[38]) begin
+    if (ce[35]) begin
       fmul_00_a_q <= fmul_00_a;
       fmul_00_b_q <= fmul_00_b;
     end
@@ -5199,7 +5286,7 @@ module euler_datapath
 
   fp26_mul u_fmul_00 (
     .clk   (clk),
-    .en    (ce[38]),
+    .en    (ce[35]),
     .a     (fmul_00_a_q),
     .b     (fmul_00_b_q),
     .y     (fmul_00_y),
@@ -5215,14 +5302,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_01_phase)
-      3'd0: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n43
-      3'd1: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n228
-      3'd2: begin fmul_01_a_sel_d = 3'd1; fmul_01_b_sel_d = 3'd0; end  // n413
-      3'd3: begin fmul_01_a_sel_d = 3'd2; fmul_01_b_sel_d = 3'd1; end  // n278
-      3'd4: begin fmul_01_a_sel_d = 3'd3; fmul_01_b_sel_d = 3'd2; end  // n324
-      3'd5: begin fmul_01_a_sel_d = 3'd4; fmul_01_b_sel_d = 3'd3; end  // n499
-      3'd6: begin fmul_01_a_sel_d = 3'd5; fmul_01_b_sel_d = 3'd4; end  // n335
-      3'd7: begin fmul_01_a_sel_d = 3'd6; fmul_01_b_sel_d = 3'd5; end  // n498
+      3'd0: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n67
+      3'd1: begin fmul_01_a_sel_d = 3'd1; fmul_01_b_sel_d = 3'd1; end  // n252
+      3'd2: begin fmul_01_a_sel_d = 3'd2; fmul_01_b_sel_d = 3'd2; end  // n437
+      3'd3: begin fmul_01_a_sel_d = 3'd3; fmul_01_b_sel_d = 3'd3; end  // n18
+      3'd4: begin fmul_01_a_sel_d = 3'd4; fmul_01_b_sel_d = 3'd4; end  // n17
+      3'd5: begin fmul_01_a_sel_d = 3'd5; fmul_01_b_sel_d = 3'd5; end  // n142
+      3'd6: begin fmul_01_a_sel_d = 3'd6; fmul_01_b_sel_d = 3'd6; end  // n499
+      3'd7: begin fmul_01_a_sel_d = 3'd7; fmul_01_b_sel_d = 3'd7; end  // n498
     endcase
   end
 
@@ -5232,35 +5319,38 @@ module euler_datapath
     .q   ({fmul_01_a_sel, fmul_01_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_01_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_01_a_mux (
     .sel (fmul_01_a_sel),
     .in  ({
-      fadd_40_t1,  // 6
-      fmul_01_t6,  // 5
-      fmul_01_t2,  // 4
-      rcp_00_t2,  // 3
-      in_q_x0_yp2_z0_mv,  // 2
-      in_zf_wl1,  // 1
-      K_FIVE_SIXTHS  // 0
+      K_GAMMA,  // 7
+      fmul_01_t3,  // 6
+      eos_00_t2,  // 5
+      fadd_03_t5,  // 4
+      K_NEG_SIXTH,  // 3
+      in_q_x0_y0_zp1_rho,  // 2
+      K_FIVE_SIXTHS,  // 1
+      in_q_xp1_y0_z0_rho  // 0
     }),
     .out (fmul_01_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_01_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_01_b_mux (
     .sel (fmul_01_b_sel),
     .in  ({
-      K_GAMMA,  // 5
-      r_n280_dly54,  // 4
-      r_n491_dly61,  // 3
-      r_n280_win,  // 2
-      K_NEG_SIXTH,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      fadd_02_t4,  // 7
+      r_n491_dly70,  // 6
+      r_lev_pb_dly45,  // 5
+      K_NEG_24TH,  // 4
+      in_q_xm1_y0_z0_mu,  // 3
+      in_zf_wr1,  // 2
+      in_q_x0_yp1_z0_rho,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_01_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
+    if (ce[36]) begin
       fmul_01_a_q <= fmul_01_a;
       fmul_01_b_q <= fmul_01_b;
     end
@@ -5268,7 +5358,7 @@ module euler_datapath
 
   fp26_mul u_fmul_01 (
     .clk   (clk),
-    .en    (ce[39]),
+    .en    (ce[36]),
     .a     (fmul_01_a_q),
     .b     (fmul_01_b_q),
     .y     (fmul_01_y),
@@ -5284,14 +5374,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_02_phase)
-      3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n78
-      3'd1: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n263
-      3'd2: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd0; end  // n448
-      3'd3: begin fmul_02_a_sel_d = 3'd2; fmul_02_b_sel_d = 2'd1; end  // n238
-      3'd4: begin fmul_02_a_sel_d = 3'd3; fmul_02_b_sel_d = 2'd2; end  // n330
-      3'd5: begin fmul_02_a_sel_d = 3'd4; fmul_02_b_sel_d = 2'd2; end  // n163
-      3'd6: begin fmul_02_a_sel_d = 3'd5; fmul_02_b_sel_d = 2'd3; end  // n553
-      3'd7: begin fmul_02_a_sel_d = 3'd6; fmul_02_b_sel_d = 2'd2; end  // n619
+      3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n7
+      3'd1: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n192
+      3'd2: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd0; end  // n377
+      3'd3: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd1; end  // n389
+      3'd4: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // idle
+      3'd5: begin fmul_02_a_sel_d = 3'd2; fmul_02_b_sel_d = 2'd2; end  // n125
+      3'd6: begin fmul_02_a_sel_d = 3'd3; fmul_02_b_sel_d = 2'd3; end  // n331
+      3'd7: begin fmul_02_a_sel_d = 3'd4; fmul_02_b_sel_d = 2'd3; end  // n516
     endcase
   end
 
@@ -5301,16 +5391,14 @@ module euler_datapath
     .q   ({fmul_02_a_sel, fmul_02_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_02_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_02_a_mux (
     .sel (fmul_02_a_sel),
     .in  ({
-      r_rk_c_dly174,  // 6
-      r_col_ay_dly140,  // 5
-      fadd_37_t6,  // 4
-      K_GAMMA,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wr0,  // 1
-      K_TWO_SIXTHS  // 0
+      r_n508_dly87,  // 4
+      r_n323_dly78,  // 3
+      eos_00_t3,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_02_a)
   );
@@ -5318,16 +5406,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_02_b_mux (
     .sel (fmul_02_b_sel),
     .in  ({
-      fadd_09_t4,  // 3
-      fadd_07_t4,  // 2
-      fadd_29_t4,  // 1
-      in_q_x0_y0_z0_mu  // 0
+      fmul_08_t4,  // 3
+      r_lev_pb_dly45,  // 2
+      in_q_x0_y0_z0_mu,  // 1
+      in_q_x0_y0_z0_rho  // 0
     }),
     .out (fmul_02_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[37]) begin
       fmul_02_a_q <= fmul_02_a;
       fmul_02_b_q <= fmul_02_b;
     end
@@ -5335,7 +5423,7 @@ module euler_datapath
 
   fp26_mul u_fmul_02 (
     .clk   (clk),
-    .en    (ce[40]),
+    .en    (ce[37]),
     .a     (fmul_02_a_q),
     .b     (fmul_02_b_q),
     .y     (fmul_02_y),
@@ -5352,13 +5440,13 @@ module euler_datapath
   always_comb begin
     unique case (fmul_03_phase)
       3'd0: begin fmul_03_a_sel_d = 3'd0; fmul_03_b_sel_d = 3'd0; end  // n63
-      3'd1: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd0; end  // n248
-      3'd2: begin fmul_03_a_sel_d = 3'd2; fmul_03_b_sel_d = 3'd0; end  // n433
-      3'd3: begin fmul_03_a_sel_d = 3'd3; fmul_03_b_sel_d = 3'd1; end  // n190
-      3'd4: begin fmul_03_a_sel_d = 3'd4; fmul_03_b_sel_d = 3'd2; end  // n342
-      3'd5: begin fmul_03_a_sel_d = 3'd5; fmul_03_b_sel_d = 3'd3; end  // n129
-      3'd6: begin fmul_03_a_sel_d = 3'd6; fmul_03_b_sel_d = 3'd4; end  // n128
-      3'd7: begin fmul_03_a_sel_d = 3'd7; fmul_03_b_sel_d = 3'd5; end  // n571
+      3'd1: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd1; end  // n248
+      3'd2: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd2; end  // n433
+      3'd3: begin fmul_03_a_sel_d = 3'd2; fmul_03_b_sel_d = 3'd3; end  // n204
+      3'd4: begin fmul_03_a_sel_d = 3'd3; fmul_03_b_sel_d = 3'd4; end  // n512
+      3'd5: begin fmul_03_a_sel_d = 3'd4; fmul_03_b_sel_d = 3'd5; end  // n510
+      3'd6: begin fmul_03_a_sel_d = 3'd5; fmul_03_b_sel_d = 3'd6; end  // n308
+      3'd7: begin fmul_03_a_sel_d = 3'd6; fmul_03_b_sel_d = 3'd7; end  // n325
     endcase
   end
 
@@ -5368,36 +5456,37 @@ module euler_datapath
     .q   ({fmul_03_a_sel, fmul_03_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_03_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_03_a_mux (
     .sel (fmul_03_a_sel),
     .in  ({
-      r_lev_rdz_dly140,  // 7
-      K_GAMMA,  // 6
-      fmul_03_t3,  // 5
-      fadd_38_t5,  // 4
-      fadd_27_t4,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
+      r_lev_rrt_dly39,  // 6
+      fadd_08_t1,  // 5
+      r_zf_rrt_dly30,  // 4
+      r_zf_pb_dly55,  // 3
+      in_q_x0_y0_z0_mu,  // 2
+      K_FOUR,  // 1
       in_q_xp1_y0_z0_rho  // 0
     }),
     .out (fmul_03_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_03_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_03_b_mux (
     .sel (fmul_03_b_sel),
     .in  ({
-      fadd_12_t5,  // 5
-      fadd_27_t1,  // 4
-      r_n121_dly61,  // 3
-      r_n341_dly100,  // 2
-      K_NEG_24TH,  // 1
+      fadd_23_t8,  // 7
+      r_lev_rrt_dly28,  // 6
+      fadd_24_t6,  // 5
+      eos_00_t5,  // 4
+      K_FIVE_SIXTHS,  // 3
+      in_q_x0_y0_zp1_rho,  // 2
+      in_q_x0_yp1_z0_rho,  // 1
       K_FOUR  // 0
     }),
     .out (fmul_03_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[37]) begin
       fmul_03_a_q <= fmul_03_a;
       fmul_03_b_q <= fmul_03_b;
     end
@@ -5405,7 +5494,7 @@ module euler_datapath
 
   fp26_mul u_fmul_03 (
     .clk   (clk),
-    .en    (ce[40]),
+    .en    (ce[37]),
     .a     (fmul_03_a_q),
     .b     (fmul_03_b_q),
     .y     (fmul_03_y),
@@ -5421,49 +5510,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_04_phase)
-      3'd0: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n15
-      3'd1: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n200
-      3'd2: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 2'd0; end  // n385
-      3'd3: begin fmul_04_a_sel_d = 3'd1; fmul_04_b_sel_d = 2'd1; end  // n250
-      3'd4: begin fmul_04_a_sel_d = 3'd2; fmul_04_b_sel_d = 2'd2; end  // n521
-      3'd5: begin fmul_04_a_sel_d = 3'd3; fmul_04_b_sel_d = 2'd2; end  // n509
-      3'd6: begin fmul_04_a_sel_d = 3'd4; fmul_04_b_sel_d = 2'd3; end  // n537
-      3'd7: begin fmul_04_a_sel_d = 3'd5; fmul_04_b_sel_d = 2'd3; end  // n614
+      3'd0: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 3'd0; end  // n9
+      3'd1: begin fmul_04_a_sel_d = 3'd1; fmul_04_b_sel_d = 3'd1; end  // n194
+      3'd2: begin fmul_04_a_sel_d = 3'd2; fmul_04_b_sel_d = 3'd2; end  // n379
+      3'd3: begin fmul_04_a_sel_d = 3'd3; fmul_04_b_sel_d = 3'd3; end  // n594
+      3'd4: begin fmul_04_a_sel_d = 3'd4; fmul_04_b_sel_d = 3'd4; end  // n123
+      3'd5: begin fmul_04_a_sel_d = 3'd5; fmul_04_b_sel_d = 3'd4; end  // n140
+      3'd6: begin fmul_04_a_sel_d = 3'd6; fmul_04_b_sel_d = 3'd5; end  // n493
+      3'd7: begin fmul_04_a_sel_d = 3'd7; fmul_04_b_sel_d = 3'd6; end  // n596
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_04_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_04_control (
     .clk (clk),
     .d   ({fmul_04_a_sel_d, fmul_04_b_sel_d}),
     .q   ({fmul_04_a_sel, fmul_04_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_04_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_04_a_mux (
     .sel (fmul_04_a_sel),
     .in  ({
-      r_rk_c_dly167,  // 5
-      fadd_01_t6,  // 4
-      rcp_00_t6,  // 3
-      fmul_04_t3,  // 2
-      fadd_17_t4,  // 1
-      K_FOUR  // 0
+      eos_00_t6,  // 7
+      r_zf_rrt_dly30,  // 6
+      fadd_23_t5,  // 5
+      fadd_12_t4,  // 4
+      in_lev_rrt,  // 3
+      in_q_x0_y0_zp1_rho,  // 2
+      K_TWO_SIXTHS,  // 1
+      in_q_xp1_y0_z0_rho  // 0
     }),
     .out (fmul_04_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_04_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_04_b_mux (
     .sel (fmul_04_b_sel),
     .in  ({
-      fadd_41_t4,  // 3
-      r_n477_dly53,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_mu  // 0
+      r_lev_pb_dly23,  // 6
+      fadd_14_t1,  // 5
+      r_lev_rrt_dly28,  // 4
+      in_q_x0_y0_z0_th,  // 3
+      in_zf_wl2,  // 2
+      in_q_x0_yp1_z0_rho,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_04_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[38]) begin
       fmul_04_a_q <= fmul_04_a;
       fmul_04_b_q <= fmul_04_b;
     end
@@ -5471,7 +5565,7 @@ module euler_datapath
 
   fp26_mul u_fmul_04 (
     .clk   (clk),
-    .en    (ce[41]),
+    .en    (ce[38]),
     .a     (fmul_04_a_q),
     .b     (fmul_04_b_q),
     .y     (fmul_04_y),
@@ -5487,54 +5581,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_05_phase)
-      3'd0: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 3'd0; end  // n117
-      3'd1: begin fmul_05_a_sel_d = 3'd1; fmul_05_b_sel_d = 3'd1; end  // n302
-      3'd2: begin fmul_05_a_sel_d = 3'd2; fmul_05_b_sel_d = 3'd2; end  // n487
-      3'd3: begin fmul_05_a_sel_d = 3'd3; fmul_05_b_sel_d = 3'd2; end  // n463
-      3'd4: begin fmul_05_a_sel_d = 3'd4; fmul_05_b_sel_d = 3'd3; end  // n157
-      3'd5: begin fmul_05_a_sel_d = 3'd5; fmul_05_b_sel_d = 3'd4; end  // n314
-      3'd6: begin fmul_05_a_sel_d = 3'd6; fmul_05_b_sel_d = 3'd5; end  // n151
-      3'd7: begin fmul_05_a_sel_d = 3'd7; fmul_05_b_sel_d = 3'd6; end  // n567
+      3'd0: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 2'd0; end  // n69
+      3'd1: begin fmul_05_a_sel_d = 3'd1; fmul_05_b_sel_d = 2'd1; end  // n254
+      3'd2: begin fmul_05_a_sel_d = 3'd2; fmul_05_b_sel_d = 2'd2; end  // n439
+      3'd3: begin fmul_05_a_sel_d = 3'd3; fmul_05_b_sel_d = 2'd1; end  // n203
+      3'd4: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 2'd0; end  // idle
+      3'd5: begin fmul_05_a_sel_d = 3'd4; fmul_05_b_sel_d = 2'd3; end  // n495
+      3'd6: begin fmul_05_a_sel_d = 3'd5; fmul_05_b_sel_d = 2'd3; end  // n310
+      3'd7: begin fmul_05_a_sel_d = 3'd6; fmul_05_b_sel_d = 2'd3; end  // n327
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_05_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_05_control (
     .clk (clk),
     .d   ({fmul_05_a_sel_d, fmul_05_b_sel_d}),
     .q   ({fmul_05_a_sel, fmul_05_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_05_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_05_a_mux (
     .sel (fmul_05_a_sel),
     .in  ({
-      r_col_ax_dly140,  // 7
-      fmul_27_t3,  // 6
-      r_n306_dly61,  // 5
-      r_n156_dly100,  // 4
-      in_q_x0_y0_zp2_mv,  // 3
-      in_q_x0_y0_zp2_th,  // 2
-      in_q_x0_yp2_z0_th,  // 1
+      r_lev_pb_dly52,  // 6
+      r_lev_pb_dly45,  // 5
+      r_zf_pb_dly45,  // 4
+      in_q_x0_ym1_z0_mu,  // 3
+      in_zf_wr2,  // 2
+      in_q_x0_yp2_z0_rho,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_05_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_05_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_05_b_mux (
     .sel (fmul_05_b_sel),
     .in  ({
-      fadd_10_t5,  // 6
-      r_n95_dly46,  // 5
-      fmul_26_t3,  // 4
-      fadd_37_t5,  // 3
-      in_zf_wr2,  // 2
+      eos_00_t1,  // 3
+      in_q_x0_y0_zp2_rho,  // 2
       K_NEG_SIXTH,  // 1
-      in_q_xp2_y0_z0_th  // 0
+      in_q_xp2_y0_z0_rho  // 0
     }),
     .out (fmul_05_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[42]) begin
+    if (ce[39]) begin
       fmul_05_a_q <= fmul_05_a;
       fmul_05_b_q <= fmul_05_b;
     end
@@ -5542,7 +5632,7 @@ module euler_datapath
 
   fp26_mul u_fmul_05 (
     .clk   (clk),
-    .en    (ce[42]),
+    .en    (ce[39]),
     .a     (fmul_05_a_q),
     .b     (fmul_05_b_q),
     .y     (fmul_05_y),
@@ -5558,49 +5648,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_06_phase)
-      3'd0: begin fmul_06_a_sel_d = 3'd0; fmul_06_b_sel_d = 3'd0; end  // n19
-      3'd1: begin fmul_06_a_sel_d = 3'd0; fmul_06_b_sel_d = 3'd0; end  // n204
-      3'd2: begin fmul_06_a_sel_d = 3'd1; fmul_06_b_sel_d = 3'd0; end  // n389
-      3'd3: begin fmul_06_a_sel_d = 3'd2; fmul_06_b_sel_d = 3'd1; end  // n202
-      3'd4: begin fmul_06_a_sel_d = 3'd2; fmul_06_b_sel_d = 3'd2; end  // n286
-      3'd5: begin fmul_06_a_sel_d = 3'd3; fmul_06_b_sel_d = 3'd3; end  // n145
-      3'd6: begin fmul_06_a_sel_d = 3'd4; fmul_06_b_sel_d = 3'd4; end  // n600
-      3'd7: begin fmul_06_a_sel_d = 3'd2; fmul_06_b_sel_d = 3'd4; end  // n77
+      3'd0: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n3
+      3'd1: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n188
+      3'd2: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n373
+      3'd3: begin fmul_06_a_sel_d = 2'd1; fmul_06_b_sel_d = 2'd1; end  // n250
+      3'd4: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd2; end  // n313
+      3'd5: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd1; end  // n128
+      3'd6: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 2'd3; end  // n314
+      3'd7: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_06_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_06_control (
     .clk (clk),
     .d   ({fmul_06_a_sel_d, fmul_06_b_sel_d}),
     .q   ({fmul_06_a_sel, fmul_06_b_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_06_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_a_mux (
     .sel (fmul_06_a_sel),
     .in  ({
-      r_col_cx_dly27,  // 4
-      fadd_07_t3,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wl1,  // 1
-      K_FIVE_SIXTHS  // 0
+      r_n306_dly70,  // 3
+      K_GAMMA,  // 2
+      K_NEG_24TH,  // 1
+      in_q_x0_y0_z0_rho  // 0
     }),
     .out (fmul_06_a)
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_06_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_b_mux (
     .sel (fmul_06_b_sel),
     .in  ({
-      fadd_31_t1,  // 4
-      K_GAMMA,  // 3
-      fadd_33_t5,  // 2
-      fadd_21_t4,  // 1
-      in_q_x0_y0_z0_mu  // 0
+      fmul_06_t6,  // 3
+      fadd_04_t2,  // 2
+      fadd_06_t4,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_06_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
+    if (ce[40]) begin
       fmul_06_a_q <= fmul_06_a;
       fmul_06_b_q <= fmul_06_b;
     end
@@ -5608,7 +5696,7 @@ module euler_datapath
 
   fp26_mul u_fmul_06 (
     .clk   (clk),
-    .en    (ce[43]),
+    .en    (ce[40]),
     .a     (fmul_06_a_q),
     .b     (fmul_06_b_q),
     .y     (fmul_06_y),
@@ -5624,55 +5712,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_07_phase)
-      3'd0: begin fmul_07_a_sel_d = 3'd0; fmul_07_b_sel_d = 3'd0; end  // n9
-      3'd1: begin fmul_07_a_sel_d = 3'd1; fmul_07_b_sel_d = 3'd1; end  // n194
-      3'd2: begin fmul_07_a_sel_d = 3'd2; fmul_07_b_sel_d = 3'd2; end  // n379
-      3'd3: begin fmul_07_a_sel_d = 3'd3; fmul_07_b_sel_d = 3'd3; end  // n632
-      3'd4: begin fmul_07_a_sel_d = 3'd4; fmul_07_b_sel_d = 3'd4; end  // n153
-      3'd5: begin fmul_07_a_sel_d = 3'd5; fmul_07_b_sel_d = 3'd5; end  // n331
-      3'd6: begin fmul_07_a_sel_d = 3'd6; fmul_07_b_sel_d = 3'd6; end  // n516
-      3'd7: begin fmul_07_a_sel_d = 3'd7; fmul_07_b_sel_d = 3'd7; end  // n539
+      3'd0: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n15
+      3'd1: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n200
+      3'd2: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n385
+      3'd3: begin fmul_07_a_sel_d = 2'd1; fmul_07_b_sel_d = 2'd0; end  // n19
+      3'd4: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd1; end  // n202
+      3'd5: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd1; end  // n387
+      3'd6: begin fmul_07_a_sel_d = 2'd3; fmul_07_b_sel_d = 2'd2; end  // n146
+      3'd7: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd3; end  // n65
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_07_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_07_control (
     .clk (clk),
     .d   ({fmul_07_a_sel_d, fmul_07_b_sel_d}),
     .q   ({fmul_07_a_sel, fmul_07_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_07_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_07_a_mux (
     .sel (fmul_07_a_sel),
     .in  ({
-      K_HALF,  // 7
-      r_n508_dly78,  // 6
-      r_n323_dly69,  // 5
-      fmul_27_t1,  // 4
-      in_q0_th,  // 3
-      in_zf_wl2,  // 2
-      K_TWO_SIXTHS,  // 1
-      in_q_xp1_y0_z0_rho  // 0
+      r_n138_dly70,  // 3
+      K_NEG_24TH,  // 2
+      K_FIVE_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_07_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_07_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_07_b_mux (
     .sel (fmul_07_b_sel),
     .in  ({
-      fadd_12_t6,  // 7
-      fmul_33_t5,  // 6
-      fmul_02_t5,  // 5
-      r_n143_win,  // 4
-      in_rk_a,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
-      K_TWO_SIXTHS  // 0
+      fadd_06_t1,  // 3
+      fmul_08_t5,  // 2
+      fadd_01_t5,  // 1
+      in_q_x0_y0_z0_mu  // 0
     }),
     .out (fmul_07_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[44]) begin
+    if (ce[41]) begin
       fmul_07_a_q <= fmul_07_a;
       fmul_07_b_q <= fmul_07_b;
     end
@@ -5680,7 +5760,7 @@ module euler_datapath
 
   fp26_mul u_fmul_07 (
     .clk   (clk),
-    .en    (ce[44]),
+    .en    (ce[41]),
     .a     (fmul_07_a_q),
     .b     (fmul_07_b_q),
     .y     (fmul_07_y),
@@ -5696,47 +5776,49 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_08_phase)
-      3'd0: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n27
-      3'd1: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n212
-      3'd2: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // n397
-      3'd3: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 2'd1; end  // n274
-      3'd4: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 2'd1; end  // n459
-      3'd5: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 2'd2; end  // n338
-      3'd6: begin fmul_08_a_sel_d = 2'd3; fmul_08_b_sel_d = 2'd3; end  // n175
-      3'd7: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd0; end  // n6
+      3'd1: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd1; end  // n191
+      3'd2: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 3'd2; end  // n376
+      3'd3: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 3'd3; end  // n388
+      3'd4: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd0; end  // idle
+      3'd5: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd4; end  // n145
+      3'd6: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd5; end  // n330
+      3'd7: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd6; end  // n515
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_08_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_08_control (
     .clk (clk),
     .d   ({fmul_08_a_sel_d, fmul_08_b_sel_d}),
     .q   ({fmul_08_a_sel, fmul_08_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_08_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_08_a_mux (
     .sel (fmul_08_a_sel),
     .in  ({
-      fadd_37_t7,  // 3
-      fmul_01_t5,  // 2
-      fadd_35_t4,  // 1
-      K_FOUR  // 0
+      K_GAMMA,  // 2
+      in_zf_wl0,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_08_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_08_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_08_b_mux (
     .sel (fmul_08_b_sel),
     .in  ({
-      fadd_15_t5,  // 3
-      r_n328_win,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_mv  // 0
+      fadd_03_t4,  // 6
+      fadd_04_t3,  // 5
+      fadd_06_t2,  // 4
+      in_q_x0_y0_zm1_mu,  // 3
+      in_q_x0_y0_zm1_rho,  // 2
+      in_q_x0_ym1_z0_rho,  // 1
+      in_q_xm1_y0_z0_rho  // 0
     }),
     .out (fmul_08_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[45]) begin
+    if (ce[42]) begin
       fmul_08_a_q <= fmul_08_a;
       fmul_08_b_q <= fmul_08_b;
     end
@@ -5744,7 +5826,7 @@ module euler_datapath
 
   fp26_mul u_fmul_08 (
     .clk   (clk),
-    .en    (ce[45]),
+    .en    (ce[42]),
     .a     (fmul_08_a_q),
     .b     (fmul_08_b_q),
     .y     (fmul_08_y),
@@ -5760,14 +5842,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_09_phase)
-      3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n75
-      3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd1; end  // n260
-      3'd2: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd2; end  // n445
-      3'd3: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd3; end  // n617
-      3'd4: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd4; end  // n183
-      3'd5: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd5; end  // n165
-      3'd6: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd6; end  // n350
-      3'd7: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd4; end  // n624
+      3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n51
+      3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n236
+      3'd2: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n421
+      3'd3: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd1; end  // n262
+      3'd4: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd2; end  // n350
+      3'd5: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd3; end  // n348
+      3'd6: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd4; end  // n469
+      3'd7: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd5; end  // n77
     endcase
   end
 
@@ -5780,30 +5862,29 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_09_a_mux (
     .sel (fmul_09_a_sel),
     .in  ({
-      r_rk_c_dly174,  // 3
+      fadd_13_t4,  // 3
       K_HALF,  // 2
-      in_q0_mu,  // 1
+      K_NEG_24TH,  // 1
       K_FOUR  // 0
     }),
     .out (fmul_09_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_09_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_09_b_mux (
     .sel (fmul_09_b_sel),
     .in  ({
-      fadd_05_t6,  // 6
-      fadd_09_t5,  // 5
-      fadd_19_t4,  // 4
-      in_rk_a,  // 3
-      in_q_x0_y0_zp1_mu,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_xp1_y0_z0_mu  // 0
+      fadd_17_t1,  // 5
+      in_q_x0_y0_zp1_mw,  // 4
+      fadd_19_t5,  // 3
+      fadd_13_t2,  // 2
+      fadd_17_t4,  // 1
+      in_q_x0_y0_z0_th  // 0
     }),
     .out (fmul_09_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[42]) begin
       fmul_09_a_q <= fmul_09_a;
       fmul_09_b_q <= fmul_09_b;
     end
@@ -5811,7 +5892,7 @@ module euler_datapath
 
   fp26_mul u_fmul_09 (
     .clk   (clk),
-    .en    (ce[46]),
+    .en    (ce[42]),
     .a     (fmul_09_a_q),
     .b     (fmul_09_b_q),
     .y     (fmul_09_y),
@@ -5827,50 +5908,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_10_phase)
-      3'd0: begin fmul_10_a_sel_d = 3'd0; fmul_10_b_sel_d = 3'd0; end  // n31
-      3'd1: begin fmul_10_a_sel_d = 3'd0; fmul_10_b_sel_d = 3'd0; end  // n216
-      3'd2: begin fmul_10_a_sel_d = 3'd1; fmul_10_b_sel_d = 3'd0; end  // n401
-      3'd3: begin fmul_10_a_sel_d = 3'd2; fmul_10_b_sel_d = 3'd1; end  // n226
-      3'd4: begin fmul_10_a_sel_d = 3'd2; fmul_10_b_sel_d = 3'd2; end  // n399
-      3'd5: begin fmul_10_a_sel_d = 3'd3; fmul_10_b_sel_d = 3'd3; end  // n503
-      3'd6: begin fmul_10_a_sel_d = 3'd4; fmul_10_b_sel_d = 3'd4; end  // n492
-      3'd7: begin fmul_10_a_sel_d = 3'd2; fmul_10_b_sel_d = 3'd5; end  // n89
+      3'd0: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd0; end  // n54
+      3'd1: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd1; end  // n239
+      3'd2: begin fmul_10_a_sel_d = 2'd1; fmul_10_b_sel_d = 3'd2; end  // n424
+      3'd3: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd3; end  // n81
+      3'd4: begin fmul_10_a_sel_d = 2'd2; fmul_10_b_sel_d = 3'd4; end  // n238
+      3'd5: begin fmul_10_a_sel_d = 2'd3; fmul_10_b_sel_d = 3'd5; end  // n519
+      3'd6: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd6; end  // n266
+      3'd7: begin fmul_10_a_sel_d = 2'd2; fmul_10_b_sel_d = 3'd7; end  // n53
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_10_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_10_control (
     .clk (clk),
     .d   ({fmul_10_a_sel_d, fmul_10_b_sel_d}),
     .q   ({fmul_10_a_sel, fmul_10_b_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_10_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_10_a_mux (
     .sel (fmul_10_a_sel),
     .in  ({
-      rcp_00_t3,  // 4
-      fmul_10_t3,  // 3
+      r_n453_dly69,  // 3
       K_NEG_24TH,  // 2
-      in_zf_wl1,  // 1
-      K_FIVE_SIXTHS  // 0
+      in_zf_wl0,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_10_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_10_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_10_b_mux (
     .sel (fmul_10_b_sel),
     .in  ({
-      fadd_35_t1,  // 5
-      r_n417_win,  // 4
-      r_n405_dly53,  // 3
-      fadd_34_t4,  // 2
-      fadd_25_t4,  // 1
-      in_q_x0_y0_z0_mv  // 0
+      fadd_16_t1,  // 7
+      in_q_x0_yp2_z0_mu,  // 6
+      fmul_12_t4,  // 5
+      fadd_16_t5,  // 4
+      in_q_xp2_y0_z0_mu,  // 3
+      in_q_x0_y0_zm1_th,  // 2
+      in_q_x0_ym1_z0_th,  // 1
+      in_q_xm1_y0_z0_th  // 0
     }),
     .out (fmul_10_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[47]) begin
+    if (ce[43]) begin
       fmul_10_a_q <= fmul_10_a;
       fmul_10_b_q <= fmul_10_b;
     end
@@ -5878,7 +5960,7 @@ module euler_datapath
 
   fp26_mul u_fmul_10 (
     .clk   (clk),
-    .en    (ce[47]),
+    .en    (ce[43]),
     .a     (fmul_10_a_q),
     .b     (fmul_10_b_q),
     .y     (fmul_10_y),
@@ -5894,14 +5976,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_11_phase)
-      3'd0: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n39
-      3'd1: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n224
-      3'd2: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n409
-      3'd3: begin fmul_11_a_sel_d = 3'd1; fmul_11_b_sel_d = 2'd0; end  // n628
-      3'd4: begin fmul_11_a_sel_d = 3'd2; fmul_11_b_sel_d = 2'd1; end  // n123
-      3'd5: begin fmul_11_a_sel_d = 3'd3; fmul_11_b_sel_d = 2'd1; end  // n308
-      3'd6: begin fmul_11_a_sel_d = 3'd4; fmul_11_b_sel_d = 2'd2; end  // n493
-      3'd7: begin fmul_11_a_sel_d = 3'd5; fmul_11_b_sel_d = 2'd3; end  // n506
+      3'd0: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n55
+      3'd1: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n240
+      3'd2: begin fmul_11_a_sel_d = 3'd1; fmul_11_b_sel_d = 2'd0; end  // n425
+      3'd3: begin fmul_11_a_sel_d = 3'd2; fmul_11_b_sel_d = 2'd1; end  // n447
+      3'd4: begin fmul_11_a_sel_d = 3'd3; fmul_11_b_sel_d = 2'd1; end  // n423
+      3'd5: begin fmul_11_a_sel_d = 3'd4; fmul_11_b_sel_d = 2'd2; end  // n317
+      3'd6: begin fmul_11_a_sel_d = 3'd5; fmul_11_b_sel_d = 2'd3; end  // n122
+      3'd7: begin fmul_11_a_sel_d = 3'd6; fmul_11_b_sel_d = 2'd3; end  // n139
     endcase
   end
 
@@ -5911,15 +5993,16 @@ module euler_datapath
     .q   ({fmul_11_a_sel, fmul_11_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_11_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_11_a_mux (
     .sel (fmul_11_a_sel),
     .in  ({
-      fmul_10_t5,  // 5
-      fadd_03_t2,  // 4
-      fadd_28_t1,  // 3
-      fadd_16_t4,  // 2
-      in_rk_b,  // 1
-      K_FOUR  // 0
+      r_n83_win,  // 6
+      r_n23_win,  // 5
+      fmul_30_t6,  // 4
+      fadd_16_t4,  // 3
+      fadd_17_t3,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_11_a)
   );
@@ -5927,16 +6010,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_11_b_mux (
     .sel (fmul_11_b_sel),
     .in  ({
-      r_n496_win,  // 3
-      r_zf_rrt_dly29,  // 2
-      r_lev_rrt_dly28,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      rcp_00_t1,  // 3
+      r_n208_dly53,  // 2
+      K_NEG_24TH,  // 1
+      in_q_x0_y0_z0_th  // 0
     }),
     .out (fmul_11_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[48]) begin
+    if (ce[44]) begin
       fmul_11_a_q <= fmul_11_a;
       fmul_11_b_q <= fmul_11_b;
     end
@@ -5944,7 +6027,7 @@ module euler_datapath
 
   fp26_mul u_fmul_11 (
     .clk   (clk),
-    .en    (ce[48]),
+    .en    (ce[44]),
     .a     (fmul_11_a_q),
     .b     (fmul_11_b_q),
     .y     (fmul_11_y),
@@ -5960,14 +6043,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_12_phase)
-      3'd0: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // n42
-      3'd1: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd1; end  // n227
-      3'd2: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd2; end  // n412
-      3'd3: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd3; end  // n105
-      3'd4: begin fmul_12_a_sel_d = 2'd2; fmul_12_b_sel_d = 3'd4; end  // n159
-      3'd5: begin fmul_12_a_sel_d = 2'd3; fmul_12_b_sel_d = 3'd5; end  // n348
-      3'd6: begin fmul_12_a_sel_d = 2'd2; fmul_12_b_sel_d = 3'd6; end  // n171
-      3'd7: begin fmul_12_a_sel_d = 2'd2; fmul_12_b_sel_d = 3'd7; end  // n544
+      3'd0: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // n57
+      3'd1: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd1; end  // n242
+      3'd2: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd2; end  // n427
+      3'd3: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd3; end  // n21
+      3'd4: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd4; end  // n391
+      3'd5: begin fmul_12_a_sel_d = 2'd2; fmul_12_b_sel_d = 3'd5; end  // n509
+      3'd6: begin fmul_12_a_sel_d = 2'd3; fmul_12_b_sel_d = 3'd6; end  // n534
+      3'd7: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // idle
     endcase
   end
 
@@ -5980,31 +6063,30 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_12_a_mux (
     .sel (fmul_12_a_sel),
     .in  ({
-      fadd_03_t4,  // 3
-      K_HALF,  // 2
-      in_zf_wl0,  // 1
-      K_NEG_SIXTH  // 0
+      K_HALF,  // 3
+      rcp_00_t6,  // 2
+      in_zf_wl2,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_12_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_12_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_12_b_mux (
     .sel (fmul_12_b_sel),
     .in  ({
-      fadd_01_t6,  // 7
-      fadd_06_t6,  // 6
-      fadd_38_t6,  // 5
-      fadd_13_t4,  // 4
-      in_q_xp2_y0_z0_mw,  // 3
-      in_q_x0_y0_zm1_mw,  // 2
-      in_q_x0_ym1_z0_mw,  // 1
-      in_q_xm1_y0_z0_mw  // 0
+      fadd_09_t4,  // 6
+      r_n477_dly61,  // 5
+      in_q_x0_y0_zp1_mu,  // 4
+      in_q_xp1_y0_z0_mu,  // 3
+      in_q_x0_y0_zp1_th,  // 2
+      in_q_x0_yp1_z0_th,  // 1
+      in_q_xp1_y0_z0_th  // 0
     }),
     .out (fmul_12_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
+    if (ce[45]) begin
       fmul_12_a_q <= fmul_12_a;
       fmul_12_b_q <= fmul_12_b;
     end
@@ -6012,7 +6094,7 @@ module euler_datapath
 
   fp26_mul u_fmul_12 (
     .clk   (clk),
-    .en    (ce[49]),
+    .en    (ce[45]),
     .a     (fmul_12_a_q),
     .b     (fmul_12_b_q),
     .y     (fmul_12_y),
@@ -6028,50 +6110,55 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_13_phase)
-      3'd0: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 2'd0; end  // n114
-      3'd1: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 2'd0; end  // n299
-      3'd2: begin fmul_13_a_sel_d = 3'd1; fmul_13_b_sel_d = 2'd0; end  // n484
-      3'd3: begin fmul_13_a_sel_d = 3'd2; fmul_13_b_sel_d = 2'd1; end  // n596
-      3'd4: begin fmul_13_a_sel_d = 3'd3; fmul_13_b_sel_d = 2'd1; end  // n125
-      3'd5: begin fmul_13_a_sel_d = 3'd4; fmul_13_b_sel_d = 2'd2; end  // n495
-      3'd6: begin fmul_13_a_sel_d = 3'd5; fmul_13_b_sel_d = 2'd3; end  // n356
-      3'd7: begin fmul_13_a_sel_d = 3'd6; fmul_13_b_sel_d = 2'd3; end  // n549
+      3'd0: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 3'd0; end  // n79
+      3'd1: begin fmul_13_a_sel_d = 3'd1; fmul_13_b_sel_d = 3'd1; end  // n264
+      3'd2: begin fmul_13_a_sel_d = 3'd2; fmul_13_b_sel_d = 3'd2; end  // n449
+      3'd3: begin fmul_13_a_sel_d = 3'd3; fmul_13_b_sel_d = 3'd3; end  // n99
+      3'd4: begin fmul_13_a_sel_d = 3'd4; fmul_13_b_sel_d = 3'd4; end  // n451
+      3'd5: begin fmul_13_a_sel_d = 3'd5; fmul_13_b_sel_d = 3'd5; end  // n334
+      3'd6: begin fmul_13_a_sel_d = 3'd6; fmul_13_b_sel_d = 3'd6; end  // n502
+      3'd7: begin fmul_13_a_sel_d = 3'd7; fmul_13_b_sel_d = 3'd7; end  // n165
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_13_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_13_control (
     .clk (clk),
     .d   ({fmul_13_a_sel_d, fmul_13_b_sel_d}),
     .q   ({fmul_13_a_sel, fmul_13_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_13_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_13_a_mux (
     .sel (fmul_13_a_sel),
     .in  ({
-      fadd_08_t6,  // 6
-      fadd_20_t6,  // 5
-      r_zf_pb_dly45,  // 4
-      r_lev_pb_dly44,  // 3
-      r_lev_pb_win,  // 2
-      in_zf_wr0,  // 1
-      K_TWO_SIXTHS  // 0
+      fadd_09_t6,  // 7
+      fmul_30_t8,  // 6
+      r_n268_dly53,  // 5
+      in_zf_wr2,  // 4
+      K_FOUR,  // 3
+      in_q_x0_y0_zp1_mu,  // 2
+      in_q_x0_yp1_z0_mu,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_13_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_13_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_13_b_mux (
     .sel (fmul_13_b_sel),
     .in  ({
-      K_HALF,  // 3
-      eos_00_t1,  // 2
-      eos_00_t2,  // 1
-      in_q_x0_y0_z0_th  // 0
+      K_HALF,  // 7
+      r_n393_dly62,  // 6
+      fmul_30_t5,  // 5
+      in_q_x0_y0_zp2_mu,  // 4
+      in_q_xp1_y0_z0_mw,  // 3
+      in_zf_wr1,  // 2
+      K_FIVE_SIXTHS,  // 1
+      in_q_xp1_y0_z0_mu  // 0
     }),
     .out (fmul_13_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[50]) begin
+    if (ce[46]) begin
       fmul_13_a_q <= fmul_13_a;
       fmul_13_b_q <= fmul_13_b;
     end
@@ -6079,7 +6166,7 @@ module euler_datapath
 
   fp26_mul u_fmul_13 (
     .clk   (clk),
-    .en    (ce[50]),
+    .en    (ce[46]),
     .a     (fmul_13_a_q),
     .b     (fmul_13_b_q),
     .y     (fmul_13_y),
@@ -6095,52 +6182,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_14_phase)
-      3'd0: begin fmul_14_a_sel_d = 3'd0; fmul_14_b_sel_d = 3'd0; end  // n57
-      3'd1: begin fmul_14_a_sel_d = 3'd1; fmul_14_b_sel_d = 3'd0; end  // n242
-      3'd2: begin fmul_14_a_sel_d = 3'd2; fmul_14_b_sel_d = 3'd1; end  // n427
-      3'd3: begin fmul_14_a_sel_d = 3'd2; fmul_14_b_sel_d = 3'd2; end  // n415
-      3'd4: begin fmul_14_a_sel_d = 3'd3; fmul_14_b_sel_d = 3'd3; end  // n318
-      3'd5: begin fmul_14_a_sel_d = 3'd4; fmul_14_b_sel_d = 3'd4; end  // n321
-      3'd6: begin fmul_14_a_sel_d = 3'd5; fmul_14_b_sel_d = 3'd3; end  // n307
-      3'd7: begin fmul_14_a_sel_d = 3'd6; fmul_14_b_sel_d = 3'd5; end  // n629
+      3'd0: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // n75
+      3'd1: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd1; end  // n260
+      3'd2: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd2; end  // n445
+      3'd3: begin fmul_14_a_sel_d = 2'd1; fmul_14_b_sel_d = 2'd1; end  // n206
+      3'd4: begin fmul_14_a_sel_d = 2'd2; fmul_14_b_sel_d = 2'd3; end  // n132
+      3'd5: begin fmul_14_a_sel_d = 2'd3; fmul_14_b_sel_d = 2'd3; end  // n149
+      3'd6: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // idle
+      3'd7: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_14_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_14_control (
     .clk (clk),
     .d   ({fmul_14_a_sel_d, fmul_14_b_sel_d}),
     .q   ({fmul_14_a_sel, fmul_14_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_14_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_14_a_mux (
     .sel (fmul_14_a_sel),
     .in  ({
-      r_rk_c_dly174,  // 6
-      rcp_00_t5,  // 5
-      r_n311_win,  // 4
-      fmul_14_t2,  // 3
-      in_zf_wl2,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_xp1_y0_z0_th  // 0
+      r_n83_dly45,  // 3
+      r_n23_win,  // 2
+      K_TWO_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_14_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_14_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_14_b_mux (
     .sel (fmul_14_b_sel),
     .in  ({
-      fadd_09_t4,  // 5
-      fmul_14_t3,  // 4
-      r_n220_dly46,  // 3
-      in_q_x0_y0_zp1_mw,  // 2
-      in_q_x0_y0_zp1_th,  // 1
-      K_TWO_SIXTHS  // 0
+      fmul_11_t2,  // 3
+      in_q_x0_y0_zp1_mu,  // 2
+      in_q_x0_yp1_z0_mu,  // 1
+      in_q_xp1_y0_z0_mu  // 0
     }),
     .out (fmul_14_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[47]) begin
       fmul_14_a_q <= fmul_14_a;
       fmul_14_b_q <= fmul_14_b;
     end
@@ -6148,7 +6230,7 @@ module euler_datapath
 
   fp26_mul u_fmul_14 (
     .clk   (clk),
-    .en    (ce[51]),
+    .en    (ce[47]),
     .a     (fmul_14_a_q),
     .b     (fmul_14_b_q),
     .y     (fmul_14_y),
@@ -6164,54 +6246,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_15_phase)
-      3'd0: begin fmul_15_a_sel_d = 3'd0; fmul_15_b_sel_d = 3'd0; end  // n54
-      3'd1: begin fmul_15_a_sel_d = 3'd1; fmul_15_b_sel_d = 3'd0; end  // n239
-      3'd2: begin fmul_15_a_sel_d = 3'd2; fmul_15_b_sel_d = 3'd1; end  // n424
-      3'd3: begin fmul_15_a_sel_d = 3'd3; fmul_15_b_sel_d = 3'd2; end  // n230
-      3'd4: begin fmul_15_a_sel_d = 3'd4; fmul_15_b_sel_d = 3'd3; end  // n447
-      3'd5: begin fmul_15_a_sel_d = 3'd5; fmul_15_b_sel_d = 3'd4; end  // n519
-      3'd6: begin fmul_15_a_sel_d = 3'd6; fmul_15_b_sel_d = 3'd5; end  // n337
-      3'd7: begin fmul_15_a_sel_d = 3'd7; fmul_15_b_sel_d = 3'd6; end  // n623
+      3'd0: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // n78
+      3'd1: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // n263
+      3'd2: begin fmul_15_a_sel_d = 2'd1; fmul_15_b_sel_d = 2'd0; end  // n448
+      3'd3: begin fmul_15_a_sel_d = 2'd2; fmul_15_b_sel_d = 2'd1; end  // n284
+      3'd4: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // idle
+      3'd5: begin fmul_15_a_sel_d = 2'd3; fmul_15_b_sel_d = 2'd2; end  // n163
+      3'd6: begin fmul_15_a_sel_d = 2'd3; fmul_15_b_sel_d = 2'd3; end  // n532
+      3'd7: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_15_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_15_control (
     .clk (clk),
     .d   ({fmul_15_a_sel_d, fmul_15_b_sel_d}),
     .q   ({fmul_15_a_sel, fmul_15_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_15_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_15_a_mux (
     .sel (fmul_15_a_sel),
     .in  ({
-      r_q_x0_y0_z0_mv,  // 7
-      fmul_01_t6,  // 6
-      r_n453_dly61,  // 5
-      fadd_31_t4,  // 4
-      in_q_x0_yp1_z0_mw,  // 3
-      in_q_x0_y0_zm1_th,  // 2
-      in_q_x0_ym1_z0_th,  // 1
-      in_q_xm1_y0_z0_th  // 0
+      fadd_14_t5,  // 3
+      in_q_x0_yp1_z0_mw,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_15_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_15_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_15_b_mux (
     .sel (fmul_15_b_sel),
     .in  ({
-      r_rk_b,  // 6
-      r_n292_dly54,  // 5
-      fmul_04_t4,  // 4
-      K_NEG_24TH,  // 3
-      K_TWO_SIXTHS,  // 2
-      in_zf_wl0,  // 1
-      K_NEG_SIXTH  // 0
+      fadd_13_t3,  // 3
+      r_n162_dly101,  // 2
+      K_FOUR,  // 1
+      in_q_x0_y0_z0_mu  // 0
     }),
     .out (fmul_15_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[48]) begin
       fmul_15_a_q <= fmul_15_a;
       fmul_15_b_q <= fmul_15_b;
     end
@@ -6219,7 +6294,7 @@ module euler_datapath
 
   fp26_mul u_fmul_15 (
     .clk   (clk),
-    .en    (ce[52]),
+    .en    (ce[48]),
     .a     (fmul_15_a_q),
     .b     (fmul_15_b_q),
     .y     (fmul_15_y),
@@ -6235,55 +6310,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_16_phase)
-      3'd0: begin fmul_16_a_sel_d = 3'd0; fmul_16_b_sel_d = 3'd0; end  // n30
-      3'd1: begin fmul_16_a_sel_d = 3'd1; fmul_16_b_sel_d = 3'd1; end  // n215
-      3'd2: begin fmul_16_a_sel_d = 3'd2; fmul_16_b_sel_d = 3'd2; end  // n400
-      3'd3: begin fmul_16_a_sel_d = 3'd3; fmul_16_b_sel_d = 3'd3; end  // n45
-      3'd4: begin fmul_16_a_sel_d = 3'd4; fmul_16_b_sel_d = 3'd4; end  // n504
-      3'd5: begin fmul_16_a_sel_d = 3'd5; fmul_16_b_sel_d = 3'd5; end  // n354
-      3'd6: begin fmul_16_a_sel_d = 3'd6; fmul_16_b_sel_d = 3'd6; end  // n366
-      3'd7: begin fmul_16_a_sel_d = 3'd7; fmul_16_b_sel_d = 3'd7; end  // n634
+      3'd0: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n27
+      3'd1: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n212
+      3'd2: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n397
+      3'd3: begin fmul_16_a_sel_d = 2'd1; fmul_16_b_sel_d = 2'd0; end  // n90
+      3'd4: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // idle
+      3'd5: begin fmul_16_a_sel_d = 2'd2; fmul_16_b_sel_d = 2'd1; end  // n605
+      3'd6: begin fmul_16_a_sel_d = 2'd2; fmul_16_b_sel_d = 2'd2; end  // n601
+      3'd7: begin fmul_16_a_sel_d = 2'd3; fmul_16_b_sel_d = 2'd3; end  // n29
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_16_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_16_control (
     .clk (clk),
     .d   ({fmul_16_a_sel_d, fmul_16_b_sel_d}),
     .q   ({fmul_16_a_sel, fmul_16_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_16_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_16_a_mux (
     .sel (fmul_16_a_sel),
     .in  ({
-      fadd_02_t4,  // 7
-      r_n365_dly102,  // 6
-      fadd_34_t8,  // 5
-      r_n417_win,  // 4
-      K_TWO_SIXTHS,  // 3
-      in_q_x0_y0_zm1_mv,  // 2
-      K_NEG_SIXTH,  // 1
-      in_q_xm1_y0_z0_mv  // 0
+      fadd_26_t1,  // 3
+      r_col_cy_dly30,  // 2
+      K_TWO_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_16_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_16_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_16_b_mux (
     .sel (fmul_16_b_sel),
     .in  ({
-      r_rk_c_dly167,  // 7
-      fadd_38_t7,  // 6
-      fadd_38_t6,  // 5
-      fmul_10_t2,  // 4
-      in_q_xp1_y0_z0_mw,  // 3
-      in_zf_wl0,  // 2
-      in_q_x0_ym1_z0_mv,  // 1
-      K_NEG_SIXTH  // 0
+      K_NEG_24TH,  // 3
+      fmul_22_t6,  // 2
+      fadd_22_t2,  // 1
+      in_q_x0_y0_z0_mv  // 0
     }),
     .out (fmul_16_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[48]) begin
       fmul_16_a_q <= fmul_16_a;
       fmul_16_b_q <= fmul_16_b;
     end
@@ -6291,7 +6358,7 @@ module euler_datapath
 
   fp26_mul u_fmul_16 (
     .clk   (clk),
-    .en    (ce[52]),
+    .en    (ce[48]),
     .a     (fmul_16_a_q),
     .b     (fmul_16_b_q),
     .y     (fmul_16_y),
@@ -6307,54 +6374,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_17_phase)
-      3'd0: begin fmul_17_a_sel_d = 3'd0; fmul_17_b_sel_d = 3'd0; end  // n81
-      3'd1: begin fmul_17_a_sel_d = 3'd1; fmul_17_b_sel_d = 3'd1; end  // n266
-      3'd2: begin fmul_17_a_sel_d = 3'd2; fmul_17_b_sel_d = 3'd2; end  // n451
-      3'd3: begin fmul_17_a_sel_d = 3'd2; fmul_17_b_sel_d = 3'd3; end  // n475
-      3'd4: begin fmul_17_a_sel_d = 3'd3; fmul_17_b_sel_d = 3'd4; end  // n411
-      3'd5: begin fmul_17_a_sel_d = 3'd4; fmul_17_b_sel_d = 3'd5; end  // n320
-      3'd6: begin fmul_17_a_sel_d = 3'd5; fmul_17_b_sel_d = 3'd6; end  // n502
-      3'd7: begin fmul_17_a_sel_d = 3'd6; fmul_17_b_sel_d = 3'd7; end  // n41
+      3'd0: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd0; end  // n30
+      3'd1: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd1; end  // n215
+      3'd2: begin fmul_17_a_sel_d = 2'd1; fmul_17_b_sel_d = 3'd2; end  // n400
+      3'd3: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd3; end  // n278
+      3'd4: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd4; end  // n117
+      3'd5: begin fmul_17_a_sel_d = 2'd2; fmul_17_b_sel_d = 3'd5; end  // n302
+      3'd6: begin fmul_17_a_sel_d = 2'd3; fmul_17_b_sel_d = 3'd6; end  // n487
+      3'd7: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_17_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_17_control (
     .clk (clk),
     .d   ({fmul_17_a_sel_d, fmul_17_b_sel_d}),
     .q   ({fmul_17_a_sel, fmul_17_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_17_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_17_a_mux (
     .sel (fmul_17_a_sel),
     .in  ({
-      K_NEG_24TH,  // 6
-      r_n393_dly54,  // 5
-      fmul_14_t3,  // 4
-      fadd_25_t4,  // 3
-      in_zf_wr2,  // 2
-      in_q_x0_yp2_z0_mu,  // 1
+      in_q_x0_y0_zp2_th,  // 3
+      in_q_x0_yp2_z0_th,  // 2
+      in_zf_wl0,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_17_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_17_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_17_b_mux (
     .sel (fmul_17_b_sel),
     .in  ({
-      fadd_25_t1,  // 7
-      fmul_10_t4,  // 6
-      r_n232_dly53,  // 5
-      K_NEG_24TH,  // 4
-      in_q_x0_y0_zp2_mw,  // 3
-      in_q_x0_y0_zp2_mu,  // 2
-      K_NEG_SIXTH,  // 1
-      in_q_xp2_y0_z0_mu  // 0
+      in_zf_wr2,  // 6
+      K_NEG_SIXTH,  // 5
+      in_q_xp2_y0_z0_th,  // 4
+      in_q_x0_yp2_z0_mv,  // 3
+      in_q_x0_y0_zm1_mv,  // 2
+      in_q_x0_ym1_z0_mv,  // 1
+      in_q_xm1_y0_z0_mv  // 0
     }),
     .out (fmul_17_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[53]) begin
+    if (ce[49]) begin
       fmul_17_a_q <= fmul_17_a;
       fmul_17_b_q <= fmul_17_b;
     end
@@ -6362,7 +6425,7 @@ module euler_datapath
 
   fp26_mul u_fmul_17 (
     .clk   (clk),
-    .en    (ce[53]),
+    .en    (ce[49]),
     .a     (fmul_17_a_q),
     .b     (fmul_17_b_q),
     .y     (fmul_17_y),
@@ -6378,55 +6441,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_18_phase)
-      3'd0: begin fmul_18_a_sel_d = 3'd0; fmul_18_b_sel_d = 3'd0; end  // n91
-      3'd1: begin fmul_18_a_sel_d = 3'd1; fmul_18_b_sel_d = 3'd1; end  // n276
-      3'd2: begin fmul_18_a_sel_d = 3'd2; fmul_18_b_sel_d = 3'd2; end  // n461
-      3'd3: begin fmul_18_a_sel_d = 3'd3; fmul_18_b_sel_d = 3'd3; end  // n633
-      3'd4: begin fmul_18_a_sel_d = 3'd4; fmul_18_b_sel_d = 3'd4; end  // n334
-      3'd5: begin fmul_18_a_sel_d = 3'd5; fmul_18_b_sel_d = 3'd5; end  // n563
-      3'd6: begin fmul_18_a_sel_d = 3'd6; fmul_18_b_sel_d = 3'd6; end  // n551
-      3'd7: begin fmul_18_a_sel_d = 3'd7; fmul_18_b_sel_d = 3'd7; end  // n542
+      3'd0: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // n42
+      3'd1: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd1; end  // n227
+      3'd2: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 3'd2; end  // n412
+      3'd3: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd3; end  // n275
+      3'd4: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd4; end  // n45
+      3'd5: begin fmul_18_a_sel_d = 2'd3; fmul_18_b_sel_d = 3'd5; end  // n617
+      3'd6: begin fmul_18_a_sel_d = 2'd3; fmul_18_b_sel_d = 3'd6; end  // n622
+      3'd7: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_18_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_18_control (
     .clk (clk),
     .d   ({fmul_18_a_sel_d, fmul_18_b_sel_d}),
     .q   ({fmul_18_a_sel, fmul_18_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_18_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_18_a_mux (
     .sel (fmul_18_a_sel),
     .in  ({
-      fadd_11_t6,  // 7
-      fadd_00_t4,  // 6
-      r_lev_rdz_dly140,  // 5
-      r_n268_dly52,  // 4
-      in_q_x0_y0_z0_th,  // 3
-      in_q_x0_y0_zp1_mv,  // 2
-      K_FIVE_SIXTHS,  // 1
-      in_q_xp1_y0_z0_mv  // 0
+      in_rk_a,  // 3
+      K_TWO_SIXTHS,  // 2
+      in_q_x0_y0_zm1_mw,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_18_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_18_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_18_b_mux (
     .sel (fmul_18_b_sel),
     .in  ({
-      fadd_01_t7,  // 7
-      r_col_ax_dly140,  // 6
-      fadd_01_t3,  // 5
-      fmul_01_t4,  // 4
-      in_rk_b,  // 3
-      in_zf_wr1,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
-      K_FIVE_SIXTHS  // 0
+      in_q0_mv,  // 6
+      in_q0_mu,  // 5
+      in_q_xp1_y0_z0_mw,  // 4
+      in_q_x0_y0_z0_mv,  // 3
+      in_zf_wl0,  // 2
+      in_q_x0_ym1_z0_mw,  // 1
+      in_q_xm1_y0_z0_mw  // 0
     }),
     .out (fmul_18_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
+    if (ce[50]) begin
       fmul_18_a_q <= fmul_18_a;
       fmul_18_b_q <= fmul_18_b;
     end
@@ -6434,7 +6492,7 @@ module euler_datapath
 
   fp26_mul u_fmul_18 (
     .clk   (clk),
-    .en    (ce[54]),
+    .en    (ce[50]),
     .a     (fmul_18_a_q),
     .b     (fmul_18_b_q),
     .y     (fmul_18_y),
@@ -6450,14 +6508,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_19_phase)
-      3'd0: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n66
-      3'd1: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n251
-      3'd2: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd0; end  // n436
-      3'd3: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd1; end  // n218
-      3'd4: begin fmul_19_a_sel_d = 2'd2; fmul_19_b_sel_d = 2'd2; end  // n310
-      3'd5: begin fmul_19_a_sel_d = 2'd3; fmul_19_b_sel_d = 2'd3; end  // n368
-      3'd6: begin fmul_19_a_sel_d = 2'd2; fmul_19_b_sel_d = 2'd2; end  // n142
-      3'd7: begin fmul_19_a_sel_d = 2'd2; fmul_19_b_sel_d = 2'd2; end  // n327
+      3'd0: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n39
+      3'd1: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n224
+      3'd2: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n409
+      3'd3: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd0; end  // n287
+      3'd4: begin fmul_19_a_sel_d = 2'd2; fmul_19_b_sel_d = 2'd1; end  // n230
+      3'd5: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd2; end  // n218
+      3'd6: begin fmul_19_a_sel_d = 2'd3; fmul_19_b_sel_d = 2'd3; end  // n598
+      3'd7: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
@@ -6470,10 +6528,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_19_a_mux (
     .sel (fmul_19_a_sel),
     .in  ({
-      fadd_20_t4,  // 3
-      r_lev_pb_dly44,  // 2
-      in_zf_wr0,  // 1
-      K_TWO_SIXTHS  // 0
+      r_q_x0_y0_z0_mv_win,  // 3
+      in_q_x0_yp1_z0_mw,  // 2
+      K_TWO_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_19_a)
   );
@@ -6481,16 +6539,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_19_b_mux (
     .sel (fmul_19_b_sel),
     .in  ({
-      K_HALF,  // 3
-      eos_00_t1,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      fmul_25_t4,  // 3
+      in_q_x0_yp1_z0_mv,  // 2
+      K_TWO_SIXTHS,  // 1
+      in_q_x0_y0_z0_mw  // 0
     }),
     .out (fmul_19_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[51]) begin
       fmul_19_a_q <= fmul_19_a;
       fmul_19_b_q <= fmul_19_b;
     end
@@ -6498,7 +6556,7 @@ module euler_datapath
 
   fp26_mul u_fmul_19 (
     .clk   (clk),
-    .en    (ce[55]),
+    .en    (ce[51]),
     .a     (fmul_19_a_q),
     .b     (fmul_19_b_q),
     .y     (fmul_19_y),
@@ -6514,54 +6572,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_20_phase)
-      3'd0: begin fmul_20_a_sel_d = 3'd0; fmul_20_b_sel_d = 3'd0; end  // n6
-      3'd1: begin fmul_20_a_sel_d = 3'd0; fmul_20_b_sel_d = 3'd1; end  // n191
-      3'd2: begin fmul_20_a_sel_d = 3'd1; fmul_20_b_sel_d = 3'd2; end  // n376
-      3'd3: begin fmul_20_a_sel_d = 3'd2; fmul_20_b_sel_d = 3'd3; end  // n622
-      3'd4: begin fmul_20_a_sel_d = 3'd3; fmul_20_b_sel_d = 3'd4; end  // n583
-      3'd5: begin fmul_20_a_sel_d = 3'd4; fmul_20_b_sel_d = 3'd5; end  // n612
-      3'd6: begin fmul_20_a_sel_d = 3'd5; fmul_20_b_sel_d = 3'd6; end  // n152
-      3'd7: begin fmul_20_a_sel_d = 3'd6; fmul_20_b_sel_d = 3'd7; end  // n512
+      3'd0: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n31
+      3'd1: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n216
+      3'd2: begin fmul_20_a_sel_d = 2'd1; fmul_20_b_sel_d = 2'd0; end  // n401
+      3'd3: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // idle
+      3'd4: begin fmul_20_a_sel_d = 2'd2; fmul_20_b_sel_d = 2'd0; end  // n460
+      3'd5: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd1; end  // n226
+      3'd6: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd2; end  // n483
+      3'd7: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd3; end  // n41
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_20_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_20_control (
     .clk (clk),
     .d   ({fmul_20_a_sel_d, fmul_20_b_sel_d}),
     .q   ({fmul_20_a_sel, fmul_20_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_20_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_20_a_mux (
     .sel (fmul_20_a_sel),
     .in  ({
-      eos_00_t8,  // 6
-      fmul_27_t3,  // 5
-      in_q0_rho,  // 4
-      r_col_ax_dly140,  // 3
-      in_rk_a,  // 2
-      in_q_x0_y0_zm1_rho,  // 1
-      K_NEG_SIXTH  // 0
+      K_NEG_24TH,  // 3
+      in_zf_wr0,  // 2
+      in_zf_wl1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_20_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_20_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_20_b_mux (
     .sel (fmul_20_b_sel),
     .in  ({
-      r_zf_pb_dly55,  // 7
-      r_n107_dly46,  // 6
-      in_rk_a,  // 5
-      fadd_16_t2,  // 4
-      in_q0_mv,  // 3
-      in_zf_wl0,  // 2
-      in_q_x0_ym1_z0_rho,  // 1
-      in_q_xm1_y0_z0_rho  // 0
+      fadd_27_t1,  // 3
+      fadd_28_t6,  // 2
+      fadd_27_t6,  // 1
+      in_q_x0_y0_z0_mv  // 0
     }),
     .out (fmul_20_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[52]) begin
       fmul_20_a_q <= fmul_20_a;
       fmul_20_b_q <= fmul_20_b;
     end
@@ -6569,7 +6620,7 @@ module euler_datapath
 
   fp26_mul u_fmul_20 (
     .clk   (clk),
-    .en    (ce[56]),
+    .en    (ce[52]),
     .a     (fmul_20_a_q),
     .b     (fmul_20_b_q),
     .y     (fmul_20_y),
@@ -6585,14 +6636,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_21_phase)
-      3'd0: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd0; end  // n69
-      3'd1: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd1; end  // n254
-      3'd2: begin fmul_21_a_sel_d = 2'd1; fmul_21_b_sel_d = 3'd2; end  // n439
-      3'd3: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd3; end  // n93
-      3'd4: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd4; end  // n561
-      3'd5: begin fmul_21_a_sel_d = 2'd3; fmul_21_b_sel_d = 3'd5; end  // n172
-      3'd6: begin fmul_21_a_sel_d = 2'd3; fmul_21_b_sel_d = 3'd6; end  // n160
-      3'd7: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd7; end  // n569
+      3'd0: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd0; end  // n43
+      3'd1: begin fmul_21_a_sel_d = 2'd1; fmul_21_b_sel_d = 3'd1; end  // n624
+      3'd2: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd2; end  // n103
+      3'd3: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd3; end  // n276
+      3'd4: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd4; end  // n411
+      3'd5: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd5; end  // n298
+      3'd6: begin fmul_21_a_sel_d = 2'd3; fmul_21_b_sel_d = 3'd6; end  // n619
+      3'd7: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd7; end  // n113
     endcase
   end
 
@@ -6605,10 +6656,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_21_a_mux (
     .sel (fmul_21_a_sel),
     .in  ({
-      r_col_sx_dly124,  // 3
-      r_col_ay_dly140,  // 2
-      in_zf_wr2,  // 1
-      K_NEG_SIXTH  // 0
+      fadd_20_t3,  // 3
+      K_NEG_24TH,  // 2
+      r_rk_c_dly160,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_21_a)
   );
@@ -6616,20 +6667,20 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_21_b_mux (
     .sel (fmul_21_b_sel),
     .in  ({
-      fadd_04_t5,  // 7
-      fmul_12_t6,  // 6
-      fmul_12_t3,  // 5
-      fadd_14_t2,  // 4
-      in_q_xp2_y0_z0_mv,  // 3
-      in_q_x0_y0_zp2_rho,  // 2
-      in_q_x0_yp2_z0_rho,  // 1
-      in_q_xp2_y0_z0_rho  // 0
+      fadd_28_t1,  // 7
+      r_rk_c_dly182,  // 6
+      fadd_28_t6,  // 5
+      fadd_27_t4,  // 4
+      in_q_x0_yp1_z0_mv,  // 3
+      in_q_xp1_y0_z0_mw,  // 2
+      fadd_29_t4,  // 1
+      in_q_x0_y0_z0_mw  // 0
     }),
     .out (fmul_21_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
+    if (ce[52]) begin
       fmul_21_a_q <= fmul_21_a;
       fmul_21_b_q <= fmul_21_b;
     end
@@ -6637,7 +6688,7 @@ module euler_datapath
 
   fp26_mul u_fmul_21 (
     .clk   (clk),
-    .en    (ce[57]),
+    .en    (ce[52]),
     .a     (fmul_21_a_q),
     .b     (fmul_21_b_q),
     .y     (fmul_21_y),
@@ -6653,29 +6704,32 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_22_phase)
-      3'd0: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n51
-      3'd1: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n236
-      3'd2: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd0; end  // n421
-      3'd3: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 3'd1; end  // n594
-      3'd4: begin fmul_22_a_sel_d = 2'd1; fmul_22_b_sel_d = 3'd2; end  // n184
-      3'd5: begin fmul_22_a_sel_d = 2'd1; fmul_22_b_sel_d = 3'd3; end  // n178
-      3'd6: begin fmul_22_a_sel_d = 2'd1; fmul_22_b_sel_d = 3'd4; end  // n166
-      3'd7: begin fmul_22_a_sel_d = 2'd2; fmul_22_b_sel_d = 3'd5; end  // n618
+      3'd0: begin fmul_22_a_sel_d = 3'd0; fmul_22_b_sel_d = 3'd0; end  // n461
+      3'd1: begin fmul_22_a_sel_d = 3'd1; fmul_22_b_sel_d = 3'd1; end  // n228
+      3'd2: begin fmul_22_a_sel_d = 3'd1; fmul_22_b_sel_d = 3'd2; end  // n413
+      3'd3: begin fmul_22_a_sel_d = 3'd2; fmul_22_b_sel_d = 3'd0; end  // n403
+      3'd4: begin fmul_22_a_sel_d = 3'd3; fmul_22_b_sel_d = 3'd3; end  // n597
+      3'd5: begin fmul_22_a_sel_d = 3'd2; fmul_22_b_sel_d = 3'd4; end  // n415
+      3'd6: begin fmul_22_a_sel_d = 3'd4; fmul_22_b_sel_d = 3'd3; end  // n603
+      3'd7: begin fmul_22_a_sel_d = 3'd5; fmul_22_b_sel_d = 3'd5; end  // n618
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_22_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_22_control (
     .clk (clk),
     .d   ({fmul_22_a_sel_d, fmul_22_b_sel_d}),
     .q   ({fmul_22_a_sel, fmul_22_b_sel})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fmul_22_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_22_a_mux (
     .sel (fmul_22_a_sel),
     .in  ({
-      r_rk_b,  // 2
-      r_col_sx_dly124,  // 1
-      in_q_x0_y0_z0_th  // 0
+      r_q_x0_y0_z0_mu,  // 5
+      fmul_25_t5,  // 4
+      fmul_25_t2,  // 3
+      in_zf_wl2,  // 2
+      in_q_x0_y0_z0_mw,  // 1
+      in_zf_wr1  // 0
     }),
     .out (fmul_22_a)
   );
@@ -6683,18 +6737,18 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fmul_22_b_mux (
     .sel (fmul_22_b_sel),
     .in  ({
-      r_q_x0_y0_z0_mu,  // 5
-      fmul_09_t5,  // 4
-      fmul_34_t3,  // 3
-      fmul_09_t4,  // 2
-      in_lev_rrt,  // 1
-      K_FOUR  // 0
+      r_rk_b,  // 5
+      in_q_x0_y0_zp1_mw,  // 4
+      r_q_x0_y0_z0_mu_win,  // 3
+      in_zf_wl1,  // 2
+      K_FIVE_SIXTHS,  // 1
+      in_q_x0_y0_zp1_mv  // 0
     }),
     .out (fmul_22_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
+    if (ce[53]) begin
       fmul_22_a_q <= fmul_22_a;
       fmul_22_b_q <= fmul_22_b;
     end
@@ -6702,7 +6756,7 @@ module euler_datapath
 
   fp26_mul u_fmul_22 (
     .clk   (clk),
-    .en    (ce[58]),
+    .en    (ce[53]),
     .a     (fmul_22_a_q),
     .b     (fmul_22_b_q),
     .y     (fmul_22_y),
@@ -6718,14 +6772,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_23_phase)
-      3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n7
-      3'd1: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n192
-      3'd2: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd1; end  // n377
-      3'd3: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd2; end  // n627
-      3'd4: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd3; end  // n140
-      3'd5: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd4; end  // n325
-      3'd6: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n559
-      3'd7: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n575
+      3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n102
+      3'd1: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd1; end  // n111
+      3'd2: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd2; end  // n296
+      3'd3: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd3; end  // n481
+      3'd4: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd4; end  // n463
+      3'd5: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n274
+      3'd6: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n459
+      3'd7: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd6; end  // n89
     endcase
   end
 
@@ -6738,29 +6792,30 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_23_a_mux (
     .sel (fmul_23_a_sel),
     .in  ({
-      fadd_13_t5,  // 3
-      r_lev_rrt_dly28,  // 2
-      in_q0_mw,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      K_NEG_24TH,  // 3
+      in_zf_wr2,  // 2
+      K_FOUR,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_23_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_23_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_23_b_mux (
     .sel (fmul_23_b_sel),
     .in  ({
-      r_col_ax_dly140,  // 5
-      fadd_40_t1,  // 4
-      fadd_00_t4,  // 3
-      in_rk_a,  // 2
-      in_zf_wl1,  // 1
-      K_FIVE_SIXTHS  // 0
+      fadd_29_t1,  // 6
+      fadd_29_t6,  // 5
+      in_q_x0_y0_zp2_mv,  // 4
+      in_q_x0_y0_zp1_th,  // 3
+      in_q_x0_yp1_z0_th,  // 2
+      in_q_xp1_y0_z0_th,  // 1
+      in_q_x0_y0_z0_mw  // 0
     }),
     .out (fmul_23_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
+    if (ce[54]) begin
       fmul_23_a_q <= fmul_23_a;
       fmul_23_b_q <= fmul_23_b;
     end
@@ -6768,7 +6823,7 @@ module euler_datapath
 
   fp26_mul u_fmul_23 (
     .clk   (clk),
-    .en    (ce[59]),
+    .en    (ce[54]),
     .a     (fmul_23_a_q),
     .b     (fmul_23_b_q),
     .y     (fmul_23_y),
@@ -6784,52 +6839,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_24_phase)
-      3'd0: begin fmul_24_a_sel_d = 3'd0; fmul_24_b_sel_d = 3'd0; end  // n21
-      3'd1: begin fmul_24_a_sel_d = 3'd1; fmul_24_b_sel_d = 3'd0; end  // n206
-      3'd2: begin fmul_24_a_sel_d = 3'd2; fmul_24_b_sel_d = 3'd1; end  // n391
-      3'd3: begin fmul_24_a_sel_d = 3'd2; fmul_24_b_sel_d = 3'd2; end  // n403
-      3'd4: begin fmul_24_a_sel_d = 3'd3; fmul_24_b_sel_d = 3'd3; end  // n587
-      3'd5: begin fmul_24_a_sel_d = 3'd4; fmul_24_b_sel_d = 3'd4; end  // n527
-      3'd6: begin fmul_24_a_sel_d = 3'd5; fmul_24_b_sel_d = 3'd5; end  // n532
-      3'd7: begin fmul_24_a_sel_d = 3'd6; fmul_24_b_sel_d = 3'd3; end  // n579
+      3'd0: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // n114
+      3'd1: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // n299
+      3'd2: begin fmul_24_a_sel_d = 2'd1; fmul_24_b_sel_d = 2'd0; end  // n484
+      3'd3: begin fmul_24_a_sel_d = 2'd1; fmul_24_b_sel_d = 2'd1; end  // n472
+      3'd4: begin fmul_24_a_sel_d = 2'd2; fmul_24_b_sel_d = 2'd2; end  // n93
+      3'd5: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd3; end  // n214
+      3'd6: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd3; end  // n399
+      3'd7: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_24_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_24_control (
     .clk (clk),
     .d   ({fmul_24_a_sel_d, fmul_24_b_sel_d}),
     .q   ({fmul_24_a_sel, fmul_24_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_24_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_24_a_mux (
     .sel (fmul_24_a_sel),
     .in  ({
-      fadd_18_t5,  // 6
-      fadd_11_t4,  // 5
-      r_n526_dly109,  // 4
-      fadd_03_t2,  // 3
-      in_zf_wl2,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_xp1_y0_z0_mu  // 0
+      fadd_26_t6,  // 3
+      K_NEG_SIXTH,  // 2
+      in_zf_wr0,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_24_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_24_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_24_b_mux (
     .sel (fmul_24_b_sel),
     .in  ({
-      fadd_01_t6,  // 5
-      fadd_01_t5,  // 4
-      r_lev_rdz_dly140,  // 3
-      in_q_x0_y0_zp1_mv,  // 2
-      in_q_x0_y0_zp1_mu,  // 1
-      K_TWO_SIXTHS  // 0
+      K_NEG_24TH,  // 3
+      in_q_xp2_y0_z0_mv,  // 2
+      in_q_x0_y0_z0_mw,  // 1
+      in_q_x0_y0_z0_th  // 0
     }),
     .out (fmul_24_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
+    if (ce[55]) begin
       fmul_24_a_q <= fmul_24_a;
       fmul_24_b_q <= fmul_24_b;
     end
@@ -6837,7 +6887,7 @@ module euler_datapath
 
   fp26_mul u_fmul_24 (
     .clk   (clk),
-    .en    (ce[59]),
+    .en    (ce[55]),
     .a     (fmul_24_a_q),
     .b     (fmul_24_b_q),
     .y     (fmul_24_y),
@@ -6853,14 +6903,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_25_phase)
-      3'd0: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd0; end  // n18
-      3'd1: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd1; end  // n203
-      3'd2: begin fmul_25_a_sel_d = 2'd1; fmul_25_b_sel_d = 3'd2; end  // n388
-      3'd3: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd3; end  // n290
-      3'd4: begin fmul_25_a_sel_d = 2'd2; fmul_25_b_sel_d = 3'd4; end  // n585
-      3'd5: begin fmul_25_a_sel_d = 2'd3; fmul_25_b_sel_d = 3'd5; end  // n357
-      3'd6: begin fmul_25_a_sel_d = 2'd3; fmul_25_b_sel_d = 3'd6; end  // n351
-      3'd7: begin fmul_25_a_sel_d = 2'd2; fmul_25_b_sel_d = 3'd7; end  // n577
+      3'd0: begin fmul_25_a_sel_d = 3'd0; fmul_25_b_sel_d = 2'd0; end  // n87
+      3'd1: begin fmul_25_a_sel_d = 3'd1; fmul_25_b_sel_d = 2'd1; end  // n272
+      3'd2: begin fmul_25_a_sel_d = 3'd2; fmul_25_b_sel_d = 2'd1; end  // n457
+      3'd3: begin fmul_25_a_sel_d = 3'd3; fmul_25_b_sel_d = 2'd0; end  // n91
+      3'd4: begin fmul_25_a_sel_d = 3'd4; fmul_25_b_sel_d = 2'd0; end  // n33
+      3'd5: begin fmul_25_a_sel_d = 3'd5; fmul_25_b_sel_d = 2'd2; end  // n592
+      3'd6: begin fmul_25_a_sel_d = 3'd6; fmul_25_b_sel_d = 2'd3; end  // n593
+      3'd7: begin fmul_25_a_sel_d = 3'd0; fmul_25_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
@@ -6870,34 +6920,33 @@ module euler_datapath
     .q   ({fmul_25_a_sel, fmul_25_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_25_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_25_a_mux (
     .sel (fmul_25_a_sel),
     .in  ({
-      r_col_sy_dly124,  // 3
-      r_col_ay_dly140,  // 2
-      in_zf_wl0,  // 1
-      K_NEG_SIXTH  // 0
+      r_q_x0_y0_z0_mv,  // 6
+      r_q_x0_y0_z0_mu,  // 5
+      K_TWO_SIXTHS,  // 4
+      K_FIVE_SIXTHS,  // 3
+      in_q_x0_y0_zp1_mv,  // 2
+      in_q_x0_yp1_z0_mv,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_25_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_25_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_25_b_mux (
     .sel (fmul_25_b_sel),
     .in  ({
-      fadd_19_t5,  // 7
-      fmul_09_t4,  // 6
-      fmul_13_t3,  // 5
-      fadd_08_t2,  // 4
-      in_q_x0_yp2_z0_mw,  // 3
-      in_q_x0_y0_zm1_mu,  // 2
-      in_q_x0_ym1_z0_mu,  // 1
-      in_q_xm1_y0_z0_mu  // 0
+      rcp_00_t2,  // 3
+      rcp_00_t1,  // 2
+      K_FOUR,  // 1
+      in_q_xp1_y0_z0_mv  // 0
     }),
     .out (fmul_25_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[55]) begin
       fmul_25_a_q <= fmul_25_a;
       fmul_25_b_q <= fmul_25_b;
     end
@@ -6905,7 +6954,7 @@ module euler_datapath
 
   fp26_mul u_fmul_25 (
     .clk   (clk),
-    .en    (ce[60]),
+    .en    (ce[55]),
     .a     (fmul_25_a_q),
     .b     (fmul_25_b_q),
     .y     (fmul_25_y),
@@ -6921,52 +6970,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_26_phase)
-      3'd0: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd0; end  // n87
-      3'd1: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd1; end  // n272
-      3'd2: begin fmul_26_a_sel_d = 3'd0; fmul_26_b_sel_d = 3'd2; end  // n457
-      3'd3: begin fmul_26_a_sel_d = 3'd1; fmul_26_b_sel_d = 3'd0; end  // n33
-      3'd4: begin fmul_26_a_sel_d = 3'd2; fmul_26_b_sel_d = 3'd3; end  // n471
-      3'd5: begin fmul_26_a_sel_d = 3'd3; fmul_26_b_sel_d = 3'd4; end  // n369
-      3'd6: begin fmul_26_a_sel_d = 3'd4; fmul_26_b_sel_d = 3'd5; end  // n313
-      3'd7: begin fmul_26_a_sel_d = 3'd5; fmul_26_b_sel_d = 3'd6; end  // n101
+      3'd0: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd0; end  // n115
+      3'd1: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd1; end  // n300
+      3'd2: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd2; end  // n485
+      3'd3: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd3; end  // n288
+      3'd4: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd4; end  // n473
+      3'd5: begin fmul_26_a_sel_d = 2'd2; fmul_26_b_sel_d = 3'd5; end  // n623
+      3'd6: begin fmul_26_a_sel_d = 2'd3; fmul_26_b_sel_d = 3'd6; end  // n600
+      3'd7: begin fmul_26_a_sel_d = 2'd3; fmul_26_b_sel_d = 3'd7; end  // n606
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_26_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_26_control (
     .clk (clk),
     .d   ({fmul_26_a_sel_d, fmul_26_b_sel_d}),
     .q   ({fmul_26_a_sel, fmul_26_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_26_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_26_a_mux (
     .sel (fmul_26_a_sel),
     .in  ({
-      K_NEG_24TH,  // 5
-      K_GAMMA,  // 4
-      r_col_sy_dly124,  // 3
-      fadd_33_t4,  // 2
-      K_TWO_SIXTHS,  // 1
-      K_FOUR  // 0
+      r_col_cx_dly31,  // 3
+      in_q_x0_y0_z0_mv,  // 2
+      in_zf_wr1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_26_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_26_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_26_b_mux (
     .sel (fmul_26_b_sel),
     .in  ({
-      fadd_33_t1,  // 6
-      fadd_25_t1,  // 5
-      fmul_19_t4,  // 4
-      K_NEG_24TH,  // 3
-      in_q_x0_y0_zp1_mv,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
-      in_q_xp1_y0_z0_mv  // 0
+      fmul_22_t7,  // 7
+      fadd_22_t4,  // 6
+      in_rk_b,  // 5
+      in_q_x0_y0_zp1_mw,  // 4
+      in_q_x0_yp1_z0_mw,  // 3
+      in_q_x0_y0_zp1_th,  // 2
+      in_q_x0_yp1_z0_th,  // 1
+      in_q_xp1_y0_z0_th  // 0
     }),
     .out (fmul_26_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[61]) begin
+    if (ce[56]) begin
       fmul_26_a_q <= fmul_26_a;
       fmul_26_b_q <= fmul_26_b;
     end
@@ -6974,7 +7022,7 @@ module euler_datapath
 
   fp26_mul u_fmul_26 (
     .clk   (clk),
-    .en    (ce[61]),
+    .en    (ce[56]),
     .a     (fmul_26_a_q),
     .b     (fmul_26_b_q),
     .y     (fmul_26_y),
@@ -6990,14 +7038,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_27_phase)
-      3'd0: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n67
-      3'd1: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd1; end  // n252
-      3'd2: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd2; end  // n437
-      3'd3: begin fmul_27_a_sel_d = 3'd2; fmul_27_b_sel_d = 3'd3; end  // n598
-      3'd4: begin fmul_27_a_sel_d = 3'd3; fmul_27_b_sel_d = 3'd4; end  // n149
-      3'd5: begin fmul_27_a_sel_d = 3'd4; fmul_27_b_sel_d = 3'd5; end  // n593
-      3'd6: begin fmul_27_a_sel_d = 3'd5; fmul_27_b_sel_d = 3'd6; end  // n181
-      3'd7: begin fmul_27_a_sel_d = 3'd3; fmul_27_b_sel_d = 3'd5; end  // n139
+      3'd0: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n105
+      3'd1: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd1; end  // n471
+      3'd2: begin fmul_27_a_sel_d = 3'd2; fmul_27_b_sel_d = 3'd2; end  // n523
+      3'd3: begin fmul_27_a_sel_d = 3'd3; fmul_27_b_sel_d = 3'd3; end  // n527
+      3'd4: begin fmul_27_a_sel_d = 3'd4; fmul_27_b_sel_d = 3'd4; end  // n368
+      3'd5: begin fmul_27_a_sel_d = 3'd5; fmul_27_b_sel_d = 3'd5; end  // n567
+      3'd6: begin fmul_27_a_sel_d = 3'd6; fmul_27_b_sel_d = 3'd6; end  // n561
+      3'd7: begin fmul_27_a_sel_d = 3'd7; fmul_27_b_sel_d = 3'd7; end  // n504
     endcase
   end
 
@@ -7007,35 +7055,38 @@ module euler_datapath
     .q   ({fmul_27_a_sel, fmul_27_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_27_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_27_a_mux (
     .sel (fmul_27_a_sel),
     .in  ({
-      r_n180_dly102,  // 5
-      r_q_x0_y0_z0_mv,  // 4
-      r_n83_win,  // 3
-      r_q_x0_y0_z0_mv_win,  // 2
-      in_zf_wr1,  // 1
-      K_FIVE_SIXTHS  // 0
+      fmul_30_t1,  // 7
+      fadd_39_t7,  // 6
+      fadd_39_t1,  // 5
+      K_HALF,  // 4
+      fadd_14_t2,  // 3
+      fmul_12_t1,  // 2
+      K_NEG_24TH,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_27_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_27_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_27_b_mux (
     .sel (fmul_27_b_sel),
     .in  ({
-      fadd_37_t7,  // 6
-      rcp_00_t1,  // 5
-      fmul_27_t1,  // 4
-      fmul_27_t2,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
-      in_q_xp1_y0_z0_rho  // 0
+      r_n417_dly55,  // 7
+      r_col_ay_dly150,  // 6
+      r_col_ax_dly125,  // 5
+      fadd_41_t1,  // 4
+      r_n526_dly115,  // 3
+      r_n513_dly66,  // 2
+      fadd_11_t1,  // 1
+      in_q_xp2_y0_z0_mw  // 0
     }),
     .out (fmul_27_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[57]) begin
       fmul_27_a_q <= fmul_27_a;
       fmul_27_b_q <= fmul_27_b;
     end
@@ -7043,7 +7094,7 @@ module euler_datapath
 
   fp26_mul u_fmul_27 (
     .clk   (clk),
-    .en    (ce[62]),
+    .en    (ce[57]),
     .a     (fmul_27_a_q),
     .b     (fmul_27_b_q),
     .y     (fmul_27_y),
@@ -7059,53 +7110,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_28_phase)
-      3'd0: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 3'd0; end  // n79
-      3'd1: begin fmul_28_a_sel_d = 3'd1; fmul_28_b_sel_d = 3'd0; end  // n264
-      3'd2: begin fmul_28_a_sel_d = 3'd2; fmul_28_b_sel_d = 3'd1; end  // n449
-      3'd3: begin fmul_28_a_sel_d = 3'd3; fmul_28_b_sel_d = 3'd2; end  // n613
-      3'd4: begin fmul_28_a_sel_d = 3'd4; fmul_28_b_sel_d = 3'd3; end  // n603
-      3'd5: begin fmul_28_a_sel_d = 3'd5; fmul_28_b_sel_d = 3'd4; end  // n529
-      3'd6: begin fmul_28_a_sel_d = 3'd6; fmul_28_b_sel_d = 3'd5; end  // n360
-      3'd7: begin fmul_28_a_sel_d = 3'd4; fmul_28_b_sel_d = 3'd6; end  // n592
+      3'd0: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 2'd0; end  // n587
+      3'd1: begin fmul_28_a_sel_d = 3'd1; fmul_28_b_sel_d = 2'd1; end  // n181
+      3'd2: begin fmul_28_a_sel_d = 3'd2; fmul_28_b_sel_d = 2'd1; end  // n537
+      3'd3: begin fmul_28_a_sel_d = 3'd3; fmul_28_b_sel_d = 2'd2; end  // n135
+      3'd4: begin fmul_28_a_sel_d = 3'd4; fmul_28_b_sel_d = 2'd2; end  // n152
+      3'd5: begin fmul_28_a_sel_d = 3'd5; fmul_28_b_sel_d = 2'd3; end  // n539
+      3'd6: begin fmul_28_a_sel_d = 3'd6; fmul_28_b_sel_d = 2'd0; end  // n555
+      3'd7: begin fmul_28_a_sel_d = 3'd7; fmul_28_b_sel_d = 2'd0; end  // n571
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_28_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_28_control (
     .clk (clk),
     .d   ({fmul_28_a_sel_d, fmul_28_b_sel_d}),
     .q   ({fmul_28_a_sel, fmul_28_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_28_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_28_a_mux (
     .sel (fmul_28_a_sel),
     .in  ({
-      fadd_38_t7,  // 6
-      fadd_18_t4,  // 5
-      r_q_x0_y0_z0_mu_win,  // 4
-      in_rk_b,  // 3
-      in_q_x0_y0_zp1_mu,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_xp1_y0_z0_mu  // 0
+      fadd_34_t8,  // 7
+      fadd_37_t7,  // 6
+      fadd_34_t2,  // 5
+      r_n107_dly44,  // 4
+      r_n47_dly43,  // 3
+      fadd_33_t3,  // 2
+      r_n180_dly97,  // 1
+      fadd_41_t1  // 0
     }),
     .out (fmul_28_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_28_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_28_b_mux (
     .sel (fmul_28_b_sel),
     .in  ({
-      rcp_00_t3,  // 6
-      fadd_15_t7,  // 5
-      K_HALF,  // 4
-      fmul_28_t1,  // 3
-      in_q_x0_y0_z0_rho,  // 2
-      in_zf_wr1,  // 1
-      K_FIVE_SIXTHS  // 0
+      K_HALF,  // 3
+      fmul_11_t1,  // 2
+      fadd_14_t1,  // 1
+      r_lev_rdz_dly136  // 0
     }),
     .out (fmul_28_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[58]) begin
       fmul_28_a_q <= fmul_28_a;
       fmul_28_b_q <= fmul_28_b;
     end
@@ -7113,7 +7162,7 @@ module euler_datapath
 
   fp26_mul u_fmul_28 (
     .clk   (clk),
-    .en    (ce[62]),
+    .en    (ce[58]),
     .a     (fmul_28_a_q),
     .b     (fmul_28_b_q),
     .y     (fmul_28_y),
@@ -7129,14 +7178,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_29_phase)
-      3'd0: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n90
-      3'd1: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n275
-      3'd2: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd1; end  // n460
-      3'd3: begin fmul_29_a_sel_d = 3'd1; fmul_29_b_sel_d = 3'd2; end  // n483
-      3'd4: begin fmul_29_a_sel_d = 3'd2; fmul_29_b_sel_d = 3'd3; end  // n134
-      3'd5: begin fmul_29_a_sel_d = 3'd3; fmul_29_b_sel_d = 3'd4; end  // n169
-      3'd6: begin fmul_29_a_sel_d = 3'd4; fmul_29_b_sel_d = 3'd5; end  // n122
-      3'd7: begin fmul_29_a_sel_d = 3'd5; fmul_29_b_sel_d = 3'd6; end  // n17
+      3'd0: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n610
+      3'd1: begin fmul_29_a_sel_d = 3'd1; fmul_29_b_sel_d = 3'd1; end  // n338
+      3'd2: begin fmul_29_a_sel_d = 3'd2; fmul_29_b_sel_d = 3'd2; end  // n342
+      3'd3: begin fmul_29_a_sel_d = 3'd3; fmul_29_b_sel_d = 3'd3; end  // n136
+      3'd4: begin fmul_29_a_sel_d = 3'd4; fmul_29_b_sel_d = 3'd3; end  // n153
+      3'd5: begin fmul_29_a_sel_d = 3'd5; fmul_29_b_sel_d = 3'd4; end  // n345
+      3'd6: begin fmul_29_a_sel_d = 3'd6; fmul_29_b_sel_d = 3'd5; end  // n506
+      3'd7: begin fmul_29_a_sel_d = 3'd7; fmul_29_b_sel_d = 3'd6; end  // n569
     endcase
   end
 
@@ -7146,15 +7195,17 @@ module euler_datapath
     .q   ({fmul_29_a_sel, fmul_29_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_29_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_29_a_mux (
     .sel (fmul_29_a_sel),
     .in  ({
-      fadd_21_t1,  // 5
-      r_n23_win,  // 4
-      fadd_37_t6,  // 3
-      r_n35_dly44,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_mv  // 0
+      fadd_37_t1,  // 7
+      r_n496_dly62,  // 6
+      r_col_sy_dly125,  // 5
+      r_n143_win,  // 4
+      r_n126_win,  // 3
+      r_n341_dly106,  // 2
+      fmul_30_t1,  // 1
+      in_q_x0_y0_z0_rho  // 0
     }),
     .out (fmul_29_a)
   );
@@ -7162,19 +7213,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_29_b_mux (
     .sel (fmul_29_b_sel),
     .in  ({
-      K_NEG_24TH,  // 6
-      rcp_00_t1,  // 5
-      fadd_40_t8,  // 4
-      fmul_29_t2,  // 3
-      fadd_36_t3,  // 2
-      in_zf_wr0,  // 1
-      K_TWO_SIXTHS  // 0
+      r_col_ay_dly135,  // 6
+      fmul_30_t8,  // 5
+      fmul_37_t5,  // 4
+      fmul_11_t1,  // 3
+      fadd_19_t2,  // 2
+      r_n328_win,  // 1
+      K_G  // 0
     }),
     .out (fmul_29_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
+    if (ce[59]) begin
       fmul_29_a_q <= fmul_29_a;
       fmul_29_b_q <= fmul_29_b;
     end
@@ -7182,7 +7233,7 @@ module euler_datapath
 
   fp26_mul u_fmul_29 (
     .clk   (clk),
-    .en    (ce[63]),
+    .en    (ce[59]),
     .a     (fmul_29_a_q),
     .b     (fmul_29_b_q),
     .y     (fmul_29_y),
@@ -7198,14 +7249,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_30_phase)
-      3'd0: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n102
-      3'd1: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n287
-      3'd2: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd0; end  // n472
-      3'd3: begin fmul_30_a_sel_d = 3'd2; fmul_30_b_sel_d = 2'd1; end  // n423
-      3'd4: begin fmul_30_a_sel_d = 3'd3; fmul_30_b_sel_d = 2'd2; end  // n345
-      3'd5: begin fmul_30_a_sel_d = 3'd4; fmul_30_b_sel_d = 2'd3; end  // n344
-      3'd6: begin fmul_30_a_sel_d = 3'd5; fmul_30_b_sel_d = 2'd2; end  // n363
-      3'd7: begin fmul_30_a_sel_d = 3'd6; fmul_30_b_sel_d = 2'd1; end  // n53
+      3'd0: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n318
+      3'd1: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd0; end  // n335
+      3'd2: begin fmul_30_a_sel_d = 3'd2; fmul_30_b_sel_d = 2'd1; end  // n492
+      3'd3: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd1; end  // n307
+      3'd4: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd1; end  // n324
+      3'd5: begin fmul_30_a_sel_d = 3'd3; fmul_30_b_sel_d = 2'd2; end  // n351
+      3'd6: begin fmul_30_a_sel_d = 3'd4; fmul_30_b_sel_d = 2'd3; end  // n563
+      3'd7: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
@@ -7215,16 +7266,14 @@ module euler_datapath
     .q   ({fmul_30_a_sel, fmul_30_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_30_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_30_a_mux (
     .sel (fmul_30_a_sel),
     .in  ({
-      fadd_29_t1,  // 6
-      fmul_31_t5,  // 5
-      K_HALF,  // 4
-      fmul_30_t3,  // 3
-      fadd_29_t3,  // 2
-      in_zf_wr0,  // 1
-      K_TWO_SIXTHS  // 0
+      r_lev_rdz_dly150,  // 4
+      fmul_09_t5,  // 3
+      r_n417_win,  // 2
+      r_n280_win,  // 1
+      r_n220_win  // 0
     }),
     .out (fmul_30_a)
   );
@@ -7232,16 +7281,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_30_b_mux (
     .sel (fmul_30_b_sel),
     .in  ({
-      fadd_12_t5,  // 3
-      r_col_sy_dly124,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      fadd_10_t4,  // 3
+      r_col_sy_dly132,  // 2
+      rcp_00_t1,  // 1
+      fmul_30_t1  // 0
     }),
     .out (fmul_30_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
+    if (ce[60]) begin
       fmul_30_a_q <= fmul_30_a;
       fmul_30_b_q <= fmul_30_b;
     end
@@ -7249,7 +7298,7 @@ module euler_datapath
 
   fp26_mul u_fmul_30 (
     .clk   (clk),
-    .en    (ce[64]),
+    .en    (ce[60]),
     .a     (fmul_30_a_q),
     .b     (fmul_30_b_q),
     .y     (fmul_30_y),
@@ -7265,14 +7314,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_31_phase)
-      3'd0: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd0; end  // n103
-      3'd1: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd1; end  // n288
-      3'd2: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd2; end  // n473
-      3'd3: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd3; end  // n375
-      3'd4: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd4; end  // n262
-      3'd5: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd5; end  // n362
-      3'd6: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd5; end  // n534
-      3'd7: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd6; end  // n5
+      3'd0: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd0; end  // n101
+      3'd1: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd1; end  // n157
+      3'd2: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd2; end  // n542
+      3'd3: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd3; end  // n178
+      3'd4: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd4; end  // n184
+      3'd5: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd5; end  // n363
+      3'd6: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd6; end  // n369
+      3'd7: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd7; end  // n286
     endcase
   end
 
@@ -7285,30 +7334,31 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_31_a_mux (
     .sel (fmul_31_a_sel),
     .in  ({
-      fadd_04_t5,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wr1,  // 1
-      K_FIVE_SIXTHS  // 0
+      K_NEG_24TH,  // 3
+      r_col_sy_dly125,  // 2
+      r_col_sx_dly115,  // 1
+      fadd_14_t1  // 0
     }),
     .out (fmul_31_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_31_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_31_b_mux (
     .sel (fmul_31_b_sel),
     .in  ({
-      fadd_27_t1,  // 6
-      K_HALF,  // 5
-      K_NEG_24TH,  // 4
-      fadd_27_t3,  // 3
-      in_q_x0_y0_zp1_mw,  // 2
-      in_q_x0_yp1_z0_mw,  // 1
-      in_q_xp1_y0_z0_mw  // 0
+      fadd_09_t8,  // 7
+      fmul_27_t6,  // 6
+      fmul_34_t5,  // 5
+      fmul_35_t5,  // 4
+      fmul_34_t4,  // 3
+      fadd_35_t3,  // 2
+      r_n156_dly97,  // 1
+      K_NEG_24TH  // 0
     }),
     .out (fmul_31_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[61]) begin
       fmul_31_a_q <= fmul_31_a;
       fmul_31_b_q <= fmul_31_b;
     end
@@ -7316,7 +7366,7 @@ module euler_datapath
 
   fp26_mul u_fmul_31 (
     .clk   (clk),
-    .en    (ce[65]),
+    .en    (ce[61]),
     .a     (fmul_31_a_q),
     .b     (fmul_31_b_q),
     .y     (fmul_31_y),
@@ -7332,30 +7382,32 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_32_phase)
-      3'd0: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd0; end  // n111
-      3'd1: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd1; end  // n296
-      3'd2: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd2; end  // n481
-      3'd3: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd3; end  // n214
-      3'd4: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd4; end  // n387
-      3'd5: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 3'd5; end  // n520
-      3'd6: begin fmul_32_a_sel_d = 2'd3; fmul_32_b_sel_d = 3'd6; end  // n135
-      3'd7: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd7; end  // n65
+      3'd0: begin fmul_32_a_sel_d = 3'd0; fmul_32_b_sel_d = 3'd0; end  // n633
+      3'd1: begin fmul_32_a_sel_d = 3'd1; fmul_32_b_sel_d = 3'd1; end  // n290
+      3'd2: begin fmul_32_a_sel_d = 3'd2; fmul_32_b_sel_d = 3'd2; end  // n475
+      3'd3: begin fmul_32_a_sel_d = 3'd3; fmul_32_b_sel_d = 3'd3; end  // n172
+      3'd4: begin fmul_32_a_sel_d = 3'd3; fmul_32_b_sel_d = 3'd4; end  // n160
+      3'd5: begin fmul_32_a_sel_d = 3'd4; fmul_32_b_sel_d = 3'd5; end  // n166
+      3'd6: begin fmul_32_a_sel_d = 3'd0; fmul_32_b_sel_d = 3'd6; end  // n628
+      3'd7: begin fmul_32_a_sel_d = 3'd5; fmul_32_b_sel_d = 3'd7; end  // n613
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_32_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_32_control (
     .clk (clk),
     .d   ({fmul_32_a_sel_d, fmul_32_b_sel_d}),
     .q   ({fmul_32_a_sel, fmul_32_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_32_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_32_a_mux (
     .sel (fmul_32_a_sel),
     .in  ({
-      r_n47_dly46,  // 3
-      r_n465_dly61,  // 2
-      K_NEG_24TH,  // 1
-      K_FOUR  // 0
+      r_rk_b,  // 5
+      r_col_sx_dly125,  // 4
+      r_col_sx_dly115,  // 3
+      in_zf_wr2,  // 2
+      K_NEG_SIXTH,  // 1
+      in_rk_b  // 0
     }),
     .out (fmul_32_a)
   );
@@ -7363,20 +7415,20 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_32_b_mux (
     .sel (fmul_32_b_sel),
     .in  ({
-      fadd_17_t1,  // 7
-      fmul_29_t4,  // 6
-      fmul_04_t4,  // 5
-      fadd_21_t4,  // 4
-      fadd_34_t4,  // 3
-      in_q_x0_y0_zp1_th,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_xp1_y0_z0_th  // 0
+      r_q_x0_y0_z0_rho,  // 7
+      in_q_x0_y0_z0_mw,  // 6
+      fmul_13_t2,  // 5
+      fmul_36_t5,  // 4
+      fmul_37_t4,  // 3
+      in_q_x0_y0_zp2_mw,  // 2
+      in_q_x0_yp2_z0_mw,  // 1
+      in_q_x0_y0_z0_th  // 0
     }),
     .out (fmul_32_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[62]) begin
       fmul_32_a_q <= fmul_32_a;
       fmul_32_b_q <= fmul_32_b;
     end
@@ -7384,7 +7436,7 @@ module euler_datapath
 
   fp26_mul u_fmul_32 (
     .clk   (clk),
-    .en    (ce[65]),
+    .en    (ce[62]),
     .a     (fmul_32_a_q),
     .b     (fmul_32_b_q),
     .y     (fmul_32_y),
@@ -7400,50 +7452,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_33_phase)
-      3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n55
-      3'd1: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n240
-      3'd2: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 2'd0; end  // n425
-      3'd3: begin fmul_33_a_sel_d = 3'd2; fmul_33_b_sel_d = 2'd1; end  // n435
-      3'd4: begin fmul_33_a_sel_d = 3'd3; fmul_33_b_sel_d = 2'd2; end  // n132
-      3'd5: begin fmul_33_a_sel_d = 3'd4; fmul_33_b_sel_d = 2'd3; end  // n515
-      3'd6: begin fmul_33_a_sel_d = 3'd5; fmul_33_b_sel_d = 2'd3; end  // n555
-      3'd7: begin fmul_33_a_sel_d = 3'd6; fmul_33_b_sel_d = 2'd1; end  // n113
+      3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 3'd0; end  // n627
+      3'd1: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 3'd1; end  // n320
+      3'd2: begin fmul_33_a_sel_d = 3'd2; fmul_33_b_sel_d = 3'd2; end  // n520
+      3'd3: begin fmul_33_a_sel_d = 3'd3; fmul_33_b_sel_d = 3'd3; end  // n134
+      3'd4: begin fmul_33_a_sel_d = 3'd4; fmul_33_b_sel_d = 3'd3; end  // n151
+      3'd5: begin fmul_33_a_sel_d = 3'd5; fmul_33_b_sel_d = 3'd4; end  // n357
+      3'd6: begin fmul_33_a_sel_d = 3'd6; fmul_33_b_sel_d = 3'd0; end  // n612
+      3'd7: begin fmul_33_a_sel_d = 3'd7; fmul_33_b_sel_d = 3'd5; end  // n579
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_33_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_33_control (
     .clk (clk),
     .d   ({fmul_33_a_sel_d, fmul_33_b_sel_d}),
     .q   ({fmul_33_a_sel, fmul_33_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_33_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_33_a_mux (
     .sel (fmul_33_a_sel),
     .in  ({
-      fadd_36_t1,  // 6
-      r_lev_rdz_dly140,  // 5
-      K_GAMMA,  // 4
-      fmul_29_t2,  // 3
-      fadd_17_t3,  // 2
-      in_zf_wl1,  // 1
-      K_FIVE_SIXTHS  // 0
+      fadd_31_t8,  // 7
+      in_q0_rho,  // 6
+      fmul_36_t5,  // 5
+      r_n95_dly44,  // 4
+      r_n35_dly43,  // 3
+      r_n465_dly66,  // 2
+      fmul_30_t2,  // 1
+      in_q0_mw  // 0
     }),
     .out (fmul_33_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_33_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_33_b_mux (
     .sel (fmul_33_b_sel),
     .in  ({
-      fadd_05_t4,  // 3
-      r_n23_win,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_th  // 0
+      r_lev_rdz_dly136,  // 5
+      r_col_sy_dly125,  // 4
+      fmul_11_t1,  // 3
+      fmul_12_t1,  // 2
+      r_n232_win,  // 1
+      in_rk_a  // 0
     }),
     .out (fmul_33_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[66]) begin
+    if (ce[63]) begin
       fmul_33_a_q <= fmul_33_a;
       fmul_33_b_q <= fmul_33_b;
     end
@@ -7451,7 +7506,7 @@ module euler_datapath
 
   fp26_mul u_fmul_33 (
     .clk   (clk),
-    .en    (ce[66]),
+    .en    (ce[63]),
     .a     (fmul_33_a_q),
     .b     (fmul_33_b_q),
     .y     (fmul_33_y),
@@ -7467,53 +7522,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_34_phase)
-      3'd0: begin fmul_34_a_sel_d = 3'd0; fmul_34_b_sel_d = 3'd0; end  // n115
-      3'd1: begin fmul_34_a_sel_d = 3'd0; fmul_34_b_sel_d = 3'd1; end  // n300
-      3'd2: begin fmul_34_a_sel_d = 3'd1; fmul_34_b_sel_d = 3'd2; end  // n485
-      3'd3: begin fmul_34_a_sel_d = 3'd2; fmul_34_b_sel_d = 3'd3; end  // n298
-      3'd4: begin fmul_34_a_sel_d = 3'd3; fmul_34_b_sel_d = 3'd4; end  // n317
-      3'd5: begin fmul_34_a_sel_d = 3'd4; fmul_34_b_sel_d = 3'd5; end  // n510
-      3'd6: begin fmul_34_a_sel_d = 3'd5; fmul_34_b_sel_d = 3'd6; end  // n177
-      3'd7: begin fmul_34_a_sel_d = 3'd2; fmul_34_b_sel_d = 3'd7; end  // n29
+      3'd0: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // n559
+      3'd1: begin fmul_34_a_sel_d = 2'd1; fmul_34_b_sel_d = 2'd1; end  // n321
+      3'd2: begin fmul_34_a_sel_d = 2'd2; fmul_34_b_sel_d = 2'd2; end  // n354
+      3'd3: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n177
+      3'd4: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n362
+      3'd5: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd0; end  // n544
+      3'd6: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n549
+      3'd7: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_34_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_34_control (
     .clk (clk),
     .d   ({fmul_34_a_sel_d, fmul_34_b_sel_d}),
     .q   ({fmul_34_a_sel, fmul_34_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_34_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_a_mux (
     .sel (fmul_34_a_sel),
     .in  ({
-      fadd_18_t6,  // 5
-      r_zf_rrt_dly29,  // 4
-      fmul_14_t2,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wr1,  // 1
-      K_FIVE_SIXTHS  // 0
+      K_HALF,  // 3
+      fadd_19_t2,  // 2
+      r_n311_win,  // 1
+      r_col_ax_dly134  // 0
     }),
     .out (fmul_34_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_34_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_b_mux (
     .sel (fmul_34_b_sel),
     .in  ({
-      fadd_34_t1,  // 7
-      K_HALF,  // 6
-      fadd_21_t1,  // 5
-      r_n208_dly52,  // 4
-      fadd_36_t4,  // 3
-      in_q_x0_y0_zp1_th,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_xp1_y0_z0_th  // 0
+      fadd_40_t1,  // 3
+      r_n353_dly106,  // 2
+      fmul_30_t2,  // 1
+      fadd_39_t2  // 0
     }),
     .out (fmul_34_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[67]) begin
+    if (ce[64]) begin
       fmul_34_a_q <= fmul_34_a;
       fmul_34_b_q <= fmul_34_b;
     end
@@ -7521,7 +7570,7 @@ module euler_datapath
 
   fp26_mul u_fmul_34 (
     .clk   (clk),
-    .en    (ce[67]),
+    .en    (ce[64]),
     .a     (fmul_34_a_q),
     .b     (fmul_34_b_q),
     .y     (fmul_34_y),
@@ -7537,14 +7586,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_35_phase)
-      3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd0; end  // n99
-      3'd1: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 3'd1; end  // n284
-      3'd2: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd2; end  // n469
-      3'd3: begin fmul_35_a_sel_d = 3'd2; fmul_35_b_sel_d = 3'd3; end  // n606
-      3'd4: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 3'd4; end  // n597
-      3'd5: begin fmul_35_a_sel_d = 3'd4; fmul_35_b_sel_d = 3'd5; end  // n136
-      3'd6: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd6; end  // n523
-      3'd7: begin fmul_35_a_sel_d = 3'd6; fmul_35_b_sel_d = 3'd7; end  // n547
+      3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd0; end  // n614
+      3'd1: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 3'd1; end  // n175
+      3'd2: begin fmul_35_a_sel_d = 3'd2; fmul_35_b_sel_d = 3'd2; end  // n360
+      3'd3: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 3'd3; end  // n183
+      3'd4: begin fmul_35_a_sel_d = 3'd4; fmul_35_b_sel_d = 3'd4; end  // n547
+      3'd5: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd5; end  // n575
+      3'd6: begin fmul_35_a_sel_d = 3'd6; fmul_35_b_sel_d = 3'd0; end  // n629
+      3'd7: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd6; end  // n551
     endcase
   end
 
@@ -7557,34 +7606,33 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_35_a_mux (
     .sel (fmul_35_a_sel),
     .in  ({
-      r_n546_dly111,  // 6
-      fmul_04_t5,  // 5
-      fmul_29_t3,  // 4
-      r_q_x0_y0_z0_mu_win,  // 3
-      r_col_cx_dly27,  // 2
-      in_q_x0_yp1_z0_mw,  // 1
-      K_FOUR  // 0
+      fadd_36_t6,  // 6
+      r_col_ax_dly125,  // 5
+      r_n546_dly116,  // 4
+      K_HALF,  // 3
+      fadd_19_t2,  // 2
+      fadd_14_t1,  // 1
+      fadd_40_t4  // 0
     }),
     .out (fmul_35_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_35_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_35_b_mux (
     .sel (fmul_35_b_sel),
     .in  ({
-      fadd_01_t7,  // 7
-      r_n513_win,  // 6
-      r_n126_win,  // 5
-      fmul_27_t3,  // 4
-      fmul_35_t3,  // 3
-      in_q_x0_y0_zp1_mw,  // 2
-      K_FOUR,  // 1
-      in_q_xp1_y0_z0_mw  // 0
+      fadd_38_t1,  // 6
+      fadd_36_t1,  // 5
+      fadd_14_t3,  // 4
+      fadd_34_t1,  // 3
+      r_n359_dly106,  // 2
+      fadd_41_t3,  // 1
+      r_rk_c_dly160  // 0
     }),
     .out (fmul_35_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
+    if (ce[65]) begin
       fmul_35_a_q <= fmul_35_a;
       fmul_35_b_q <= fmul_35_b;
     end
@@ -7592,11 +7640,147 @@ module euler_datapath
 
   fp26_mul u_fmul_35 (
     .clk   (clk),
-    .en    (ce[68]),
+    .en    (ce[65]),
     .a     (fmul_35_a_q),
     .b     (fmul_35_b_q),
     .y     (fmul_35_y),
     .flags (fmul_35_flags)
+  );
+
+  // fmul_36
+  tech_copy_reg #(.WIDTH(3)) u_fmul_36_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_36_phase)
+  );
+
+  always_comb begin
+    unique case (fmul_36_phase)
+      3'd0: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd0; end  // n585
+      3'd1: begin fmul_36_a_sel_d = 3'd1; fmul_36_b_sel_d = 2'd1; end  // n169
+      3'd2: begin fmul_36_a_sel_d = 3'd2; fmul_36_b_sel_d = 2'd2; end  // n521
+      3'd3: begin fmul_36_a_sel_d = 3'd3; fmul_36_b_sel_d = 2'd3; end  // n159
+      3'd4: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd3; end  // n356
+      3'd5: begin fmul_36_a_sel_d = 3'd4; fmul_36_b_sel_d = 2'd3; end  // n529
+      3'd6: begin fmul_36_a_sel_d = 3'd5; fmul_36_b_sel_d = 2'd0; end  // n553
+      3'd7: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd0; end  // n577
+    endcase
+  end
+
+  tech_copy_reg #(.WIDTH(5)) u_fmul_36_control (
+    .clk (clk),
+    .d   ({fmul_36_a_sel_d, fmul_36_b_sel_d}),
+    .q   ({fmul_36_a_sel, fmul_36_b_sel})
+  );
+
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_36_a_mux (
+    .sel (fmul_36_a_sel),
+    .in  ({
+      fadd_38_t7,  // 5
+      fadd_32_t1,  // 4
+      fadd_31_t1,  // 3
+      fmul_12_t1,  // 2
+      fadd_37_t4,  // 1
+      fadd_36_t1  // 0
+    }),
+    .out (fmul_36_a)
+  );
+
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_36_b_mux (
+    .sel (fmul_36_b_sel),
+    .in  ({
+      K_HALF,  // 3
+      r_n477_dly61,  // 2
+      fadd_14_t1,  // 1
+      r_col_ay_dly135  // 0
+    }),
+    .out (fmul_36_b)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[66]) begin
+      fmul_36_a_q <= fmul_36_a;
+      fmul_36_b_q <= fmul_36_b;
+    end
+  end
+
+  fp26_mul u_fmul_36 (
+    .clk   (clk),
+    .en    (ce[66]),
+    .a     (fmul_36_a_q),
+    .b     (fmul_36_b_q),
+    .y     (fmul_36_y),
+    .flags (fmul_36_flags)
+  );
+
+  // fmul_37
+  tech_copy_reg #(.WIDTH(3)) u_fmul_37_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fmul_37_phase)
+  );
+
+  always_comb begin
+    unique case (fmul_37_phase)
+      3'd0: begin fmul_37_a_sel_d = 3'd0; fmul_37_b_sel_d = 3'd0; end  // n632
+      3'd1: begin fmul_37_a_sel_d = 3'd1; fmul_37_b_sel_d = 3'd1; end  // n337
+      3'd2: begin fmul_37_a_sel_d = 3'd2; fmul_37_b_sel_d = 3'd2; end  // n366
+      3'd3: begin fmul_37_a_sel_d = 3'd3; fmul_37_b_sel_d = 3'd3; end  // n171
+      3'd4: begin fmul_37_a_sel_d = 3'd3; fmul_37_b_sel_d = 3'd3; end  // n344
+      3'd5: begin fmul_37_a_sel_d = 3'd4; fmul_37_b_sel_d = 3'd4; end  // n503
+      3'd6: begin fmul_37_a_sel_d = 3'd5; fmul_37_b_sel_d = 3'd5; end  // n583
+      3'd7: begin fmul_37_a_sel_d = 3'd6; fmul_37_b_sel_d = 3'd6; end  // n634
+    endcase
+  end
+
+  tech_copy_reg #(.WIDTH(6)) u_fmul_37_control (
+    .clk (clk),
+    .d   ({fmul_37_a_sel_d, fmul_37_b_sel_d}),
+    .q   ({fmul_37_a_sel, fmul_37_b_sel})
+  );
+
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_37_a_mux (
+    .sel (fmul_37_a_sel),
+    .in  ({
+      fadd_34_t7,  // 6
+      r_col_ax_dly134,  // 5
+      fmul_30_t7,  // 4
+      K_HALF,  // 3
+      fadd_19_t2,  // 2
+      r_n292_win,  // 1
+      in_q0_th  // 0
+    }),
+    .out (fmul_37_a)
+  );
+
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_37_b_mux (
+    .sel (fmul_37_b_sel),
+    .in  ({
+      r_rk_c_dly160,  // 6
+      fadd_34_t8,  // 5
+      r_n405_dly61,  // 4
+      fadd_35_t1,  // 3
+      r_n365_dly106,  // 2
+      fmul_30_t1,  // 1
+      in_rk_a  // 0
+    }),
+    .out (fmul_37_b)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[67]) begin
+      fmul_37_a_q <= fmul_37_a;
+      fmul_37_b_q <= fmul_37_b;
+    end
+  end
+
+  fp26_mul u_fmul_37 (
+    .clk   (clk),
+    .en    (ce[67]),
+    .a     (fmul_37_a_q),
+    .b     (fmul_37_b_q),
+    .y     (fmul_37_y),
+    .flags (fmul_37_flags)
   );
 
   // rcp_00
@@ -7608,44 +7792,42 @@ module euler_datapath
 
   always_comb begin
     unique case (rcp_00_phase)
-      3'd0: begin rcp_00_a_sel_d = 3'd0; end  // n508
-      3'd1: begin rcp_00_a_sel_d = 3'd0; end  // idle
-      3'd2: begin rcp_00_a_sel_d = 3'd1; end  // n306
-      3'd3: begin rcp_00_a_sel_d = 3'd2; end  // n323
-      3'd4: begin rcp_00_a_sel_d = 3'd3; end  // n491
-      3'd5: begin rcp_00_a_sel_d = 3'd4; end  // n591
-      3'd6: begin rcp_00_a_sel_d = 3'd1; end  // n121
-      3'd7: begin rcp_00_a_sel_d = 3'd2; end  // n138
+      3'd0: begin rcp_00_a_sel_d = 2'd0; end  // n508
+      3'd1: begin rcp_00_a_sel_d = 2'd0; end  // idle
+      3'd2: begin rcp_00_a_sel_d = 2'd1; end  // n491
+      3'd3: begin rcp_00_a_sel_d = 2'd1; end  // n306
+      3'd4: begin rcp_00_a_sel_d = 2'd2; end  // n323
+      3'd5: begin rcp_00_a_sel_d = 2'd1; end  // n591
+      3'd6: begin rcp_00_a_sel_d = 2'd1; end  // n121
+      3'd7: begin rcp_00_a_sel_d = 2'd2; end  // n138
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(3)) u_rcp_00_control (
+  tech_copy_reg #(.WIDTH(2)) u_rcp_00_control (
     .clk (clk),
     .d   ({rcp_00_a_sel_d}),
     .q   ({rcp_00_a_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_rcp_00_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_rcp_00_a_mux (
     .sel (rcp_00_a_sel),
     .in  ({
-      fadd_04_t1,  // 4
-      fadd_00_t3,  // 3
-      fadd_14_t2,  // 2
-      fadd_17_t1,  // 1
-      fadd_34_t4  // 0
+      fadd_06_t2,  // 2
+      fadd_02_t1,  // 1
+      fadd_03_t7  // 0
     }),
     .out (rcp_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
+    if (ce[68]) begin
       rcp_00_a_q <= rcp_00_a;
     end
   end
 
   fp26_rcp u_rcp_00 (
     .clk   (clk),
-    .en    (ce[69]),
+    .en    (ce[68]),
     .a     (rcp_00_a_q),
     .y     (rcp_00_y),
     .flags (rcp_00_flags)
@@ -7660,14 +7842,14 @@ module euler_datapath
 
   always_comb begin
     unique case (sqrt_00_phase)
-      3'd0: begin sqrt_00_a_sel_d = 3'd0; end  // idle
+      3'd0: begin sqrt_00_a_sel_d = 3'd0; end  // n517
       3'd1: begin sqrt_00_a_sel_d = 3'd0; end  // idle
-      3'd2: begin sqrt_00_a_sel_d = 3'd0; end  // n130
-      3'd3: begin sqrt_00_a_sel_d = 3'd1; end  // n315
-      3'd4: begin sqrt_00_a_sel_d = 3'd2; end  // n500
-      3'd5: begin sqrt_00_a_sel_d = 3'd3; end  // n147
-      3'd6: begin sqrt_00_a_sel_d = 3'd4; end  // n332
-      3'd7: begin sqrt_00_a_sel_d = 3'd4; end  // n517
+      3'd2: begin sqrt_00_a_sel_d = 3'd0; end  // idle
+      3'd3: begin sqrt_00_a_sel_d = 3'd1; end  // n130
+      3'd4: begin sqrt_00_a_sel_d = 3'd2; end  // n315
+      3'd5: begin sqrt_00_a_sel_d = 3'd3; end  // n500
+      3'd6: begin sqrt_00_a_sel_d = 3'd4; end  // n147
+      3'd7: begin sqrt_00_a_sel_d = 3'd0; end  // n332
     endcase
   end
 
@@ -7680,24 +7862,24 @@ module euler_datapath
   tech_mux #(.N(5), .WIDTH(26)) u_sqrt_00_a_mux (
     .sel (sqrt_00_a_sel),
     .in  ({
-      fmul_07_t5,  // 4
-      fmul_00_t4,  // 3
-      fmul_01_t3,  // 2
-      fmul_05_t2,  // 1
-      fmul_03_t1  // 0
+      fmul_07_t4,  // 4
+      fmul_01_t3,  // 3
+      fmul_06_t2,  // 2
+      fmul_00_t1,  // 1
+      fmul_02_t5  // 0
     }),
     .out (sqrt_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
+    if (ce[69]) begin
       sqrt_00_a_q <= sqrt_00_a;
     end
   end
 
   fp26_sqrt u_sqrt_00 (
     .clk   (clk),
-    .en    (ce[70]),
+    .en    (ce[69]),
     .a     (sqrt_00_a_q),
     .y     (sqrt_00_y),
     .flags (sqrt_00_flags)
@@ -7713,12 +7895,12 @@ module euler_datapath
   always_comb begin
     unique case (eos_00_phase)
       3'd0: begin eos_00_a_sel_d = 2'd0; end  // n595
-      3'd1: begin eos_00_a_sel_d = 2'd1; end  // n124
-      3'd2: begin eos_00_a_sel_d = 2'd1; end  // n309
-      3'd3: begin eos_00_a_sel_d = 2'd1; end  // n494
-      3'd4: begin eos_00_a_sel_d = 2'd2; end  // n141
-      3'd5: begin eos_00_a_sel_d = 2'd2; end  // n326
-      3'd6: begin eos_00_a_sel_d = 2'd3; end  // n511
+      3'd1: begin eos_00_a_sel_d = 2'd0; end  // n124
+      3'd2: begin eos_00_a_sel_d = 2'd0; end  // n141
+      3'd3: begin eos_00_a_sel_d = 2'd0; end  // n494
+      3'd4: begin eos_00_a_sel_d = 2'd1; end  // n309
+      3'd5: begin eos_00_a_sel_d = 2'd1; end  // n326
+      3'd6: begin eos_00_a_sel_d = 2'd2; end  // n511
       3'd7: begin eos_00_a_sel_d = 2'd0; end  // idle
     endcase
   end
@@ -7729,26 +7911,25 @@ module euler_datapath
     .q   ({eos_00_a_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_eos_00_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_eos_00_a_mux (
     .sel (eos_00_a_sel),
     .in  ({
-      fmul_34_t5,  // 3
-      fmul_23_t4,  // 2
-      fmul_11_t1,  // 1
-      fmul_22_t1  // 0
+      fmul_03_t5,  // 2
+      fmul_03_t2,  // 1
+      fmul_04_t1  // 0
     }),
     .out (eos_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[71]) begin
+    if (ce[70]) begin
       eos_00_a_q <= eos_00_a;
     end
   end
 
   fp26_eos u_eos_00 (
     .clk   (clk),
-    .en    (ce[71]),
+    .en    (ce[70]),
     .a     (eos_00_a_q),
     .y     (eos_00_y),
     .flags (eos_00_flags)
@@ -7763,34 +7944,16 @@ module euler_datapath
       fadd_00_t2 <= fadd_00_t1;
       fadd_00_t3 <= fadd_00_t2;
       fadd_00_t4 <= fadd_00_t3;
-      fadd_00_t5 <= fadd_00_t4;
-      fadd_00_t6 <= fadd_00_t5;
-      fadd_00_t7 <= fadd_00_t6;
-      fadd_00_t8 <= fadd_00_t7;
+      fadd_01_t1 <= fadd_01_y;
+      fadd_01_t2 <= fadd_01_t1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[1]) begin
-      fadd_01_t1 <= fadd_01_y;
-      fadd_01_t2 <= fadd_01_t1;
       fadd_01_t3 <= fadd_01_t2;
       fadd_01_t4 <= fadd_01_t3;
       fadd_01_t5 <= fadd_01_t4;
-      fadd_01_t6 <= fadd_01_t5;
-      fadd_01_t7 <= fadd_01_t6;
-      fadd_01_t8 <= fadd_01_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[1] && at_phase[7]) begin
-      r_n513_win <= fadd_01_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[2]) begin
       fadd_02_t1 <= fadd_02_y;
       fadd_02_t2 <= fadd_02_t1;
       fadd_02_t3 <= fadd_02_t2;
@@ -7801,30 +7964,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[2] && at_phase[3]) begin
-      r_n358_dly108 <= dly_n358_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[2] && at_phase[4]) begin
-      r_n417_win    <= fadd_02_t8;
-      r_n417_dly101 <= dly_n417_rdata;
-      r_n453_dly61  <= dly_n453_rdata;
-      r_n530_dly117 <= dly_n530_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[2] && at_phase[5]) begin
-      r_n453_dly102 <= dly_n453_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[3]) begin
-      fadd_02_t7 <= fadd_02_t6;
-      fadd_02_t8 <= fadd_02_t7;
+    if (ce[2]) begin
       fadd_03_t1 <= fadd_03_y;
       fadd_03_t2 <= fadd_03_t1;
       fadd_03_t3 <= fadd_03_t2;
@@ -7832,46 +7972,65 @@ module euler_datapath
       fadd_03_t5 <= fadd_03_t4;
       fadd_03_t6 <= fadd_03_t5;
       fadd_03_t7 <= fadd_03_t6;
-      fadd_03_t8 <= fadd_03_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[3] && at_phase[0]) begin
-      r_n496_win <= fadd_03_t8;
+    if (ce[2] && at_phase[1]) begin
+      r_n341_dly106 <= dly_n341_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[3] && at_phase[7]) begin
-      r_n311_win <= fadd_03_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[4]) begin
+    if (ce[3]) begin
       fadd_04_t1 <= fadd_04_y;
       fadd_04_t2 <= fadd_04_t1;
       fadd_04_t3 <= fadd_04_t2;
       fadd_04_t4 <= fadd_04_t3;
       fadd_04_t5 <= fadd_04_t4;
+      fadd_04_t6 <= fadd_04_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[4] && at_phase[3]) begin
-      r_n346_dly108 <= dly_n346_rdata;
+    if (ce[3] && at_phase[0]) begin
+      r_n156_dly97 <= dly_n156_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[5]) begin
+    if (ce[3] && at_phase[2]) begin
+      r_n526_dly115 <= dly_n526_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4]) begin
       fadd_05_t1 <= fadd_05_y;
       fadd_05_t2 <= fadd_05_t1;
       fadd_05_t3 <= fadd_05_t2;
       fadd_05_t4 <= fadd_05_t3;
       fadd_05_t5 <= fadd_05_t4;
       fadd_05_t6 <= fadd_05_t5;
+      fadd_05_t7 <= fadd_05_t6;
+      fadd_05_t8 <= fadd_05_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[0]) begin
+      r_n380_win <= fadd_05_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[7]) begin
+      r_n195_win <= fadd_05_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[5]) begin
       fadd_06_t1 <= fadd_06_y;
       fadd_06_t2 <= fadd_06_t1;
       fadd_06_t3 <= fadd_06_t2;
@@ -7881,14 +8040,13 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[5] && at_phase[3]) begin
-      r_n167_dly108 <= dly_n167_rdata;
+    if (ce[5] && at_phase[7]) begin
+      r_n255_win <= fadd_07_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[6]) begin
-      fadd_06_t6 <= fadd_06_t5;
       fadd_07_t1 <= fadd_07_y;
       fadd_07_t2 <= fadd_07_t1;
       fadd_07_t3 <= fadd_07_t2;
@@ -7896,6 +8054,31 @@ module euler_datapath
       fadd_07_t5 <= fadd_07_t4;
       fadd_07_t6 <= fadd_07_t5;
       fadd_07_t7 <= fadd_07_t6;
+      fadd_07_t8 <= fadd_07_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[0]) begin
+      r_n440_win <= fadd_07_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[4]) begin
+      r_n453_dly69 <= dly_n453_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[5]) begin
+      r_n530_dly126 <= dly_n530_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[6]) begin
+      r_n453_dly111 <= dly_n453_rdata;
     end
   end
 
@@ -7907,89 +8090,96 @@ module euler_datapath
       fadd_08_t4 <= fadd_08_t3;
       fadd_08_t5 <= fadd_08_t4;
       fadd_08_t6 <= fadd_08_t5;
+      fadd_08_t7 <= fadd_08_t6;
+      fadd_08_t8 <= fadd_08_t7;
+      fadd_09_t1 <= fadd_09_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[7] && at_phase[0]) begin
+      r_n83_win <= fadd_08_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[7] && at_phase[4]) begin
-      r_n107_dly93  <= dly_n107_rdata;
-      r_n545_dly117 <= dly_n545_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[7] && at_phase[5]) begin
-      r_n107_dly46 <= dly_n107_rdata;
+      r_n83_dly45   <= dly_n83_rdata;
+      r_n162_dly101 <= dly_n162_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[8]) begin
-      fadd_09_t1 <= fadd_09_y;
       fadd_09_t2 <= fadd_09_t1;
       fadd_09_t3 <= fadd_09_t2;
       fadd_09_t4 <= fadd_09_t3;
       fadd_09_t5 <= fadd_09_t4;
+      fadd_09_t6 <= fadd_09_t5;
+      fadd_09_t7 <= fadd_09_t6;
+      fadd_09_t8 <= fadd_09_t7;
+      fadd_10_t1 <= fadd_10_y;
+      fadd_10_t2 <= fadd_10_t1;
+      fadd_10_t3 <= fadd_10_t2;
+      fadd_10_t4 <= fadd_10_t3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[8] && at_phase[5]) begin
-      r_n180_dly102 <= dly_n180_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[8] && at_phase[6]) begin
-      r_n607_dly167 <= dly_n607_rdata;
+    if (ce[8] && at_phase[0]) begin
+      r_n243_win <= fadd_10_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[9]) begin
-      fadd_10_t1 <= fadd_10_y;
-      fadd_10_t2 <= fadd_10_t1;
-      fadd_10_t3 <= fadd_10_t2;
-      fadd_10_t4 <= fadd_10_t3;
       fadd_10_t5 <= fadd_10_t4;
       fadd_10_t6 <= fadd_10_t5;
       fadd_10_t7 <= fadd_10_t6;
       fadd_10_t8 <= fadd_10_t7;
+      fadd_11_t1 <= fadd_11_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[9] && at_phase[4]) begin
+      r_n161_dly109 <= dly_n161_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[10]) begin
-      fadd_11_t1 <= fadd_11_y;
-      fadd_11_t2 <= fadd_11_t1;
-      fadd_11_t3 <= fadd_11_t2;
-      fadd_11_t4 <= fadd_11_t3;
-      fadd_11_t5 <= fadd_11_t4;
-      fadd_11_t6 <= fadd_11_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[11]) begin
       fadd_12_t1 <= fadd_12_y;
       fadd_12_t2 <= fadd_12_t1;
       fadd_12_t3 <= fadd_12_t2;
       fadd_12_t4 <= fadd_12_t3;
       fadd_12_t5 <= fadd_12_t4;
       fadd_12_t6 <= fadd_12_t5;
-      fadd_13_t1 <= fadd_13_y;
-      fadd_13_t2 <= fadd_13_t1;
-      fadd_13_t3 <= fadd_13_t2;
-      fadd_13_t4 <= fadd_13_t3;
-      fadd_13_t5 <= fadd_13_t4;
-      fadd_13_t6 <= fadd_13_t5;
+      fadd_12_t7 <= fadd_12_t6;
+      fadd_12_t8 <= fadd_12_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[12]) begin
-      fadd_13_t7 <= fadd_13_t6;
-      fadd_13_t8 <= fadd_13_t7;
+    if (ce[10] && at_phase[5]) begin
+      r_n155_dly102 <= dly_n155_rdata;
+      r_n346_dly118 <= dly_n346_rdata;
+      r_n393_dly62  <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[10] && at_phase[6]) begin
+      r_n393_dly111 <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[11]) begin
+      fadd_13_t1 <= fadd_13_y;
+      fadd_13_t2 <= fadd_13_t1;
+      fadd_13_t3 <= fadd_13_t2;
+      fadd_13_t4 <= fadd_13_t3;
       fadd_14_t1 <= fadd_14_y;
       fadd_14_t2 <= fadd_14_t1;
       fadd_14_t3 <= fadd_14_t2;
@@ -8001,50 +8191,35 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[12] && at_phase[3]) begin
-      r_n173_dly108 <= dly_n173_rdata;
+    if (ce[11] && at_phase[6]) begin
+      r_n501_win <= fadd_14_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[12]) begin
+      fadd_14_t8 <= fadd_14_t7;
+      fadd_15_t1 <= fadd_15_y;
+      fadd_15_t2 <= fadd_15_t1;
+      fadd_16_t1 <= fadd_16_y;
+      fadd_16_t2 <= fadd_16_t1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[12] && at_phase[5]) begin
+      r_n23_win <= fadd_16_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[13]) begin
-      fadd_15_t1 <= fadd_15_y;
-      fadd_15_t2 <= fadd_15_t1;
-      fadd_15_t3 <= fadd_15_t2;
-      fadd_15_t4 <= fadd_15_t3;
-      fadd_15_t5 <= fadd_15_t4;
-      fadd_15_t6 <= fadd_15_t5;
-      fadd_15_t7 <= fadd_15_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13] && at_phase[4]) begin
-      r_n47_dly93   <= dly_n47_rdata;
-      r_n526_dly109 <= dly_n526_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13] && at_phase[5]) begin
-      r_n47_dly46 <= dly_n47_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14]) begin
-      fadd_16_t1 <= fadd_16_y;
-      fadd_16_t2 <= fadd_16_t1;
       fadd_16_t3 <= fadd_16_t2;
       fadd_16_t4 <= fadd_16_t3;
       fadd_16_t5 <= fadd_16_t4;
       fadd_16_t6 <= fadd_16_t5;
       fadd_16_t7 <= fadd_16_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15]) begin
+      fadd_16_t8 <= fadd_16_t7;
       fadd_17_t1 <= fadd_17_y;
       fadd_17_t2 <= fadd_17_t1;
       fadd_17_t3 <= fadd_17_t2;
@@ -8053,87 +8228,113 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
+    if (ce[13] && at_phase[3]) begin
+      r_n208_dly100 <= dly_n208_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[13] && at_phase[4]) begin
+      r_n208_dly53 <= dly_n208_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14]) begin
+      fadd_17_t5 <= fadd_17_t4;
+      fadd_17_t6 <= fadd_17_t5;
+      fadd_17_t7 <= fadd_17_t6;
+      fadd_18_t1 <= fadd_18_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14] && at_phase[3]) begin
+      r_n268_dly100 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14] && at_phase[4]) begin
+      r_n268_dly53 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15]) begin
+      fadd_19_t1 <= fadd_19_y;
+      fadd_19_t2 <= fadd_19_t1;
+      fadd_19_t3 <= fadd_19_t2;
+      fadd_19_t4 <= fadd_19_t3;
+      fadd_19_t5 <= fadd_19_t4;
+      fadd_20_t1 <= fadd_20_y;
+      fadd_20_t2 <= fadd_20_t1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15] && at_phase[0]) begin
+      r_n95_dly89 <= dly_n95_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15] && at_phase[1]) begin
+      r_n220_win <= fadd_20_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15] && at_phase[2]) begin
+      r_n405_dly107 <= dly_n405_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ce[15] && at_phase[3]) begin
-      r_n341_dly100 <= dly_n341_rdata;
+      r_n95_dly44 <= dly_n95_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[15] && at_phase[4]) begin
-      r_n364_dly109 <= dly_n364_rdata;
+      r_n405_dly61 <= dly_n405_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[16]) begin
-      fadd_18_t1 <= fadd_18_y;
-      fadd_18_t2 <= fadd_18_t1;
-      fadd_18_t3 <= fadd_18_t2;
-      fadd_18_t4 <= fadd_18_t3;
-      fadd_18_t5 <= fadd_18_t4;
-      fadd_18_t6 <= fadd_18_t5;
-      fadd_19_t1 <= fadd_19_y;
-      fadd_19_t2 <= fadd_19_t1;
-      fadd_19_t3 <= fadd_19_t2;
-      fadd_19_t4 <= fadd_19_t3;
+      fadd_20_t3 <= fadd_20_t2;
+      fadd_20_t4 <= fadd_20_t3;
+      fadd_20_t5 <= fadd_20_t4;
+      fadd_20_t6 <= fadd_20_t5;
+      fadd_20_t7 <= fadd_20_t6;
+      fadd_20_t8 <= fadd_20_t7;
+      fadd_21_t1 <= fadd_21_y;
+      fadd_21_t2 <= fadd_21_t1;
+      fadd_21_t3 <= fadd_21_t2;
+      fadd_21_t4 <= fadd_21_t3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[16] && at_phase[1]) begin
-      r_n340_win <= fadd_19_t8;
+    if (ce[16] && at_phase[0]) begin
+      r_n404_win <= fadd_21_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[16] && at_phase[3]) begin
-      r_n179_dly108 <= dly_n179_rdata;
+    if (ce[16] && at_phase[7]) begin
+      r_n219_win <= fadd_21_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[17]) begin
-      fadd_19_t5 <= fadd_19_t4;
-      fadd_19_t6 <= fadd_19_t5;
-      fadd_19_t7 <= fadd_19_t6;
-      fadd_19_t8 <= fadd_19_t7;
-      fadd_20_t1 <= fadd_20_y;
-      fadd_20_t2 <= fadd_20_t1;
-      fadd_20_t3 <= fadd_20_t2;
-      fadd_20_t4 <= fadd_20_t3;
-      fadd_20_t5 <= fadd_20_t4;
-      fadd_20_t6 <= fadd_20_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18]) begin
-      fadd_21_t1 <= fadd_21_y;
-      fadd_21_t2 <= fadd_21_t1;
-      fadd_21_t3 <= fadd_21_t2;
-      fadd_21_t4 <= fadd_21_t3;
       fadd_21_t5 <= fadd_21_t4;
       fadd_21_t6 <= fadd_21_t5;
       fadd_21_t7 <= fadd_21_t6;
       fadd_21_t8 <= fadd_21_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18] && at_phase[4]) begin
-      r_n23_dly93 <= dly_n23_rdata;
-      r_n489_win  <= fadd_21_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18] && at_phase[5]) begin
-      r_n23_win <= fadd_21_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19]) begin
       fadd_22_t1 <= fadd_22_y;
       fadd_22_t2 <= fadd_22_t1;
       fadd_22_t3 <= fadd_22_t2;
@@ -8143,126 +8344,84 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[0]) begin
-      r_n220_dly89 <= dly_n220_rdata;
-      r_n392_win   <= fadd_22_t8;
+    if (ce[17] && at_phase[0]) begin
+      r_n416_win <= fadd_22_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[4]) begin
-      r_n393_dly101 <= dly_n393_rdata;
+    if (ce[17] && at_phase[1]) begin
+      r_n279_win <= fadd_22_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[5]) begin
-      r_n220_dly46 <= dly_n220_rdata;
-      r_n393_dly54 <= dly_n393_rdata;
+    if (ce[17] && at_phase[7]) begin
+      r_n231_win <= fadd_22_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[6]) begin
-      r_n22_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[7]) begin
-      r_n207_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20]) begin
+    if (ce[18]) begin
       fadd_22_t6 <= fadd_22_t5;
       fadd_22_t7 <= fadd_22_t6;
       fadd_22_t8 <= fadd_22_t7;
       fadd_23_t1 <= fadd_23_y;
       fadd_23_t2 <= fadd_23_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[0]) begin
-      r_n280_dly89 <= dly_n280_rdata;
-      r_n464_win   <= fadd_23_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[4]) begin
-      r_n280_win   <= fadd_23_t8;
-      r_n465_dly61 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[5]) begin
-      r_n280_dly54  <= dly_n280_rdata;
-      r_n465_dly102 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[7]) begin
-      r_n279_win <= fadd_23_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21]) begin
       fadd_23_t3 <= fadd_23_t2;
       fadd_23_t4 <= fadd_23_t3;
       fadd_23_t5 <= fadd_23_t4;
       fadd_23_t6 <= fadd_23_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[1]) begin
+      r_n280_win   <= fadd_23_t8;
+      r_n465_dly66 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[2]) begin
+      r_n465_dly107 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19]) begin
       fadd_23_t7 <= fadd_23_t6;
       fadd_23_t8 <= fadd_23_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[0]) begin
-      r_n404_win <= fadd_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[2]) begin
-      r_n292_dly91 <= dly_n292_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[3]) begin
-      r_n208_dly52 <= dly_n208_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[4]) begin
-      r_n208_dly93 <= dly_n208_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[5]) begin
-      r_n292_dly54 <= dly_n292_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[7]) begin
-      r_n219_win <= fadd_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[22]) begin
       fadd_24_t1 <= fadd_24_y;
       fadd_24_t2 <= fadd_24_t1;
       fadd_24_t3 <= fadd_24_t2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[1]) begin
+      r_n47_dly90 <= dly_n47_rdata;
+      r_n232_win  <= fadd_24_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[2]) begin
+      r_n47_dly43   <= dly_n47_rdata;
+      r_n417_win    <= fadd_24_t8;
+      r_n417_dly107 <= dly_n417_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[6]) begin
+      r_n417_dly55  <= dly_n417_rdata;
+      r_n602_dly175 <= dly_n602_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20]) begin
       fadd_24_t4 <= fadd_24_t3;
       fadd_24_t5 <= fadd_24_t4;
       fadd_24_t6 <= fadd_24_t5;
@@ -8271,12 +8430,30 @@ module euler_datapath
       fadd_25_t1 <= fadd_25_y;
       fadd_25_t2 <= fadd_25_t1;
       fadd_25_t3 <= fadd_25_t2;
-      fadd_25_t4 <= fadd_25_t3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[20] && at_phase[0]) begin
+      r_n35_dly89   <= dly_n35_rdata;
+      r_n607_dly153 <= dly_n607_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20] && at_phase[2]) begin
+      r_n35_dly43 <= dly_n35_rdata;
+      r_n464_win  <= fadd_25_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[21]) begin
+      fadd_25_t4 <= fadd_25_t3;
+      fadd_25_t5 <= fadd_25_t4;
+      fadd_25_t6 <= fadd_25_t5;
+      fadd_25_t7 <= fadd_25_t6;
+      fadd_25_t8 <= fadd_25_t7;
       fadd_26_t1 <= fadd_26_y;
       fadd_26_t2 <= fadd_26_t1;
       fadd_26_t3 <= fadd_26_t2;
@@ -8287,140 +8464,85 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[0]) begin
-      r_n416_win <= fadd_26_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[2]) begin
-      r_n232_dly91 <= dly_n232_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[4]) begin
-      r_n232_dly53 <= dly_n232_rdata;
-      r_n405_dly53 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[5]) begin
-      r_n405_dly102 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[7]) begin
-      r_n231_win <= fadd_26_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24]) begin
-      fadd_26_t7 <= fadd_26_t6;
-      fadd_26_t8 <= fadd_26_t7;
+    if (ce[22]) begin
       fadd_27_t1 <= fadd_27_y;
       fadd_27_t2 <= fadd_27_t1;
       fadd_27_t3 <= fadd_27_t2;
       fadd_27_t4 <= fadd_27_t3;
+      fadd_27_t5 <= fadd_27_t4;
+      fadd_27_t6 <= fadd_27_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[25]) begin
+    if (ce[23]) begin
       fadd_28_t1 <= fadd_28_y;
       fadd_28_t2 <= fadd_28_t1;
       fadd_28_t3 <= fadd_28_t2;
       fadd_28_t4 <= fadd_28_t3;
       fadd_28_t5 <= fadd_28_t4;
       fadd_28_t6 <= fadd_28_t5;
-      fadd_28_t7 <= fadd_28_t6;
-      fadd_28_t8 <= fadd_28_t7;
       fadd_29_t1 <= fadd_29_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[5]) begin
-      r_n143_win <= fadd_29_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[6]) begin
-      r_n546_dly111 <= dly_n546_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[7]) begin
-      r_n243_win <= fadd_28_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26]) begin
       fadd_29_t2 <= fadd_29_t1;
       fadd_29_t3 <= fadd_29_t2;
       fadd_29_t4 <= fadd_29_t3;
       fadd_29_t5 <= fadd_29_t4;
       fadd_29_t6 <= fadd_29_t5;
-      fadd_29_t7 <= fadd_29_t6;
-      fadd_29_t8 <= fadd_29_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24]) begin
       fadd_30_t1 <= fadd_30_y;
       fadd_30_t2 <= fadd_30_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[3]) begin
-      r_n477_dly100 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[4]) begin
-      r_n477_dly53 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[7]) begin
-      r_n255_win <= fadd_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[27]) begin
       fadd_30_t3 <= fadd_30_t2;
       fadd_30_t4 <= fadd_30_t3;
       fadd_30_t5 <= fadd_30_t4;
       fadd_30_t6 <= fadd_30_t5;
       fadd_30_t7 <= fadd_30_t6;
       fadd_30_t8 <= fadd_30_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[0]) begin
+      r_n488_win <= fadd_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[5]) begin
+      r_n626_dly206 <= dly_n626_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[7]) begin
+      r_n303_win <= fadd_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[25]) begin
       fadd_31_t1 <= fadd_31_y;
       fadd_31_t2 <= fadd_31_t1;
       fadd_31_t3 <= fadd_31_t2;
       fadd_31_t4 <= fadd_31_t3;
+      fadd_31_t5 <= fadd_31_t4;
+      fadd_31_t6 <= fadd_31_t5;
+      fadd_31_t7 <= fadd_31_t6;
+      fadd_31_t8 <= fadd_31_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[27] && at_phase[3]) begin
-      r_n161_dly108 <= dly_n161_rdata;
+    if (ce[25] && at_phase[6]) begin
+      r_n540_dly119 <= dly_n540_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[27] && at_phase[6]) begin
-      r_n602_dly167 <= dly_n602_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28]) begin
+    if (ce[26]) begin
       fadd_32_t1 <= fadd_32_y;
       fadd_32_t2 <= fadd_32_t1;
       fadd_32_t3 <= fadd_32_t2;
@@ -8431,43 +8553,38 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[0]) begin
-      r_n452_win <= fadd_32_t8;
+    if (ce[26] && at_phase[0]) begin
+      r_n505_win    <= fadd_32_t8;
+      r_n545_dly121 <= dly_n545_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[3]) begin
-      r_n268_dly52 <= dly_n268_rdata;
+    if (ce[26] && at_phase[2]) begin
+      r_n477_dly107 <= dly_n477_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[4]) begin
-      r_n268_dly93 <= dly_n268_rdata;
+    if (ce[26] && at_phase[4]) begin
+      r_n477_dly61 <= dly_n477_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[5]) begin
-      r_n365_dly102 <= dly_n365_rdata;
+    if (ce[26] && at_phase[5]) begin
+      r_n616_dly206 <= dly_n616_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[6]) begin
-      r_n82_win <= fadd_32_t8;
+    if (ce[26] && at_phase[7]) begin
+      r_n525_win <= fadd_32_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[7]) begin
-      r_n267_win <= fadd_32_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29]) begin
+    if (ce[27]) begin
       fadd_32_t7 <= fadd_32_t6;
       fadd_32_t8 <= fadd_32_t7;
       fadd_33_t1 <= fadd_33_y;
@@ -8481,20 +8598,25 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[29] && at_phase[4]) begin
-      r_n83_dly93   <= dly_n83_rdata;
-      r_n540_dly117 <= dly_n540_rdata;
+    if (ce[27] && at_phase[0]) begin
+      r_n180_dly97 <= dly_n180_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[29] && at_phase[5]) begin
-      r_n83_win <= fadd_33_t8;
+    if (ce[27] && at_phase[4]) begin
+      r_n328_win <= fadd_33_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[30]) begin
+    if (ce[27] && at_phase[6]) begin
+      r_n340_dly111 <= dly_n340_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[28]) begin
       fadd_33_t8 <= fadd_33_t7;
       fadd_34_t1 <= fadd_34_y;
       fadd_34_t2 <= fadd_34_t1;
@@ -8508,7 +8630,25 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[31]) begin
+    if (ce[28] && at_phase[1]) begin
+      r_n635_win <= fadd_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[28] && at_phase[4]) begin
+      r_n636_win <= fadd_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[28] && at_phase[5]) begin
+      r_n173_dly102 <= dly_n173_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[29]) begin
       fadd_35_t1 <= fadd_35_y;
       fadd_35_t2 <= fadd_35_t1;
       fadd_35_t3 <= fadd_35_t2;
@@ -8521,38 +8661,56 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[31] && at_phase[3]) begin
-      r_n352_dly108 <= dly_n352_rdata;
+    if (ce[29] && at_phase[1]) begin
+      r_n292_win    <= fadd_35_t8;
+      r_n353_dly106 <= dly_n353_rdata;
+      r_n365_dly106 <= dly_n365_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[31] && at_phase[5]) begin
-      r_n126_win <= fadd_35_t8;
+    if (ce[29] && at_phase[6]) begin
+      r_n352_dly111 <= dly_n352_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[32]) begin
+    if (ce[30]) begin
       fadd_36_t1 <= fadd_36_y;
       fadd_36_t2 <= fadd_36_t1;
       fadd_36_t3 <= fadd_36_t2;
       fadd_36_t4 <= fadd_36_t3;
       fadd_36_t5 <= fadd_36_t4;
       fadd_36_t6 <= fadd_36_t5;
-      fadd_36_t7 <= fadd_36_t6;
-      fadd_36_t8 <= fadd_36_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[32] && at_phase[4]) begin
-      r_n501_win <= fadd_36_t8;
+    if (ce[30] && at_phase[1]) begin
+      r_n107_dly90 <= dly_n107_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[33]) begin
+    if (ce[30] && at_phase[3]) begin
+      r_n107_dly44 <= dly_n107_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[30] && at_phase[5]) begin
+      r_n179_dly102 <= dly_n179_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[30] && at_phase[6]) begin
+      r_n364_dly111 <= dly_n364_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[31]) begin
       fadd_37_t1 <= fadd_37_y;
       fadd_37_t2 <= fadd_37_t1;
       fadd_37_t3 <= fadd_37_t2;
@@ -8564,7 +8722,14 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[34]) begin
+    if (ce[31] && at_phase[6]) begin
+      r_n358_dly111 <= dly_n358_rdata;
+      r_n535_dly119 <= dly_n535_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[32]) begin
       fadd_38_t1 <= fadd_38_y;
       fadd_38_t2 <= fadd_38_t1;
       fadd_38_t3 <= fadd_38_t2;
@@ -8576,7 +8741,28 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
+    if (ce[32] && at_phase[1]) begin
+      r_n513_dly66 <= dly_n513_rdata;
+      r_n630_win   <= fadd_38_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[32] && at_phase[3]) begin
+      r_n631_win <= fadd_38_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[32] && at_phase[5]) begin
+      r_n126_win   <= fadd_38_t8;
+      r_n496_dly62 <= dly_n496_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[33]) begin
+      fadd_38_t8 <= fadd_38_t7;
       fadd_39_t1 <= fadd_39_y;
       fadd_39_t2 <= fadd_39_t1;
       fadd_39_t3 <= fadd_39_t2;
@@ -8589,94 +8775,68 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[35] && at_phase[7]) begin
-      r_n195_win <= fadd_39_t8;
+    if (ce[33] && at_phase[2]) begin
+      r_n311_win <= fadd_39_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[33] && at_phase[5]) begin
+      r_n143_win <= fadd_39_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34]) begin
+      fadd_40_t1 <= fadd_40_y;
+      fadd_40_t2 <= fadd_40_t1;
+      fadd_40_t3 <= fadd_40_t2;
+      fadd_40_t4 <= fadd_40_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[1]) begin
+      r_n359_dly106 <= dly_n359_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[3]) begin
+      r_n546_dly116 <= dly_n546_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35]) begin
+      fadd_41_t1 <= fadd_41_y;
+      fadd_41_t2 <= fadd_41_t1;
+      fadd_41_t3 <= fadd_41_t2;
+      fadd_41_t4 <= fadd_41_t3;
+      fadd_41_t5 <= fadd_41_t4;
+      fadd_41_t6 <= fadd_41_t5;
+      fadd_41_t7 <= fadd_41_t6;
+      fadd_41_t8 <= fadd_41_t7;
+      fmul_00_t1 <= fmul_00_y;
+      fmul_00_t2 <= fmul_00_t1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35] && at_phase[1]) begin
+      r_n291_win <= fadd_41_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35] && at_phase[5]) begin
+      r_n167_dly102 <= dly_n167_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[36]) begin
-      fadd_40_t1 <= fadd_40_y;
-      fadd_40_t2 <= fadd_40_t1;
-      fadd_40_t3 <= fadd_40_t2;
-      fadd_40_t4 <= fadd_40_t3;
-      fadd_40_t5 <= fadd_40_t4;
-      fadd_40_t6 <= fadd_40_t5;
-      fadd_40_t7 <= fadd_40_t6;
-      fadd_40_t8 <= fadd_40_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[0]) begin
-      r_n35_dly89 <= dly_n35_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[3]) begin
-      r_n35_dly44 <= dly_n35_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[7]) begin
-      r_n328_win <= fadd_40_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37]) begin
-      fadd_41_t1 <= fadd_41_y;
-      fadd_41_t2 <= fadd_41_t1;
-      fadd_41_t3 <= fadd_41_t2;
-      fadd_41_t4 <= fadd_41_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[0]) begin
-      r_n95_dly89 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[3]) begin
-      r_n156_dly100 <= dly_n156_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[4]) begin
-      r_n535_dly117 <= dly_n535_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[5]) begin
-      r_n95_dly46 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38]) begin
-      fmul_00_t1 <= fmul_00_y;
-      fmul_00_t2 <= fmul_00_t1;
       fmul_00_t3 <= fmul_00_t2;
-      fmul_00_t4 <= fmul_00_t3;
-      fmul_00_t5 <= fmul_00_t4;
-      fmul_00_t6 <= fmul_00_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38] && at_phase[6]) begin
-      r_n610_dly167 <= dly_n610_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[39]) begin
       fmul_01_t1 <= fmul_01_y;
       fmul_01_t2 <= fmul_01_t1;
       fmul_01_t3 <= fmul_01_t2;
@@ -8687,13 +8847,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[39] && at_phase[5]) begin
-      r_n324_dly86 <= dly_n324_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[37]) begin
       fmul_02_t1 <= fmul_02_y;
       fmul_02_t2 <= fmul_02_t1;
       fmul_02_t3 <= fmul_02_t2;
@@ -8703,7 +8857,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[38]) begin
       fmul_03_t1 <= fmul_03_y;
       fmul_03_t2 <= fmul_03_t1;
       fmul_03_t3 <= fmul_03_t2;
@@ -8711,29 +8865,16 @@ module euler_datapath
       fmul_03_t5 <= fmul_03_t4;
       fmul_03_t6 <= fmul_03_t5;
       fmul_03_t7 <= fmul_03_t6;
-      fmul_03_t8 <= fmul_03_t7;
       fmul_04_t1 <= fmul_04_y;
       fmul_04_t2 <= fmul_04_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[41] && at_phase[3]) begin
-      r_n571_win <= fmul_03_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[41] && at_phase[6]) begin
-      r_n509_dly95 <= dly_n509_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[42]) begin
       fmul_04_t3 <= fmul_04_t2;
       fmul_04_t4 <= fmul_04_t3;
       fmul_04_t5 <= fmul_04_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39]) begin
       fmul_04_t6 <= fmul_04_t5;
       fmul_05_t1 <= fmul_05_y;
       fmul_05_t2 <= fmul_05_t1;
@@ -8742,11 +8883,18 @@ module euler_datapath
       fmul_05_t5 <= fmul_05_t4;
       fmul_05_t6 <= fmul_05_t5;
       fmul_05_t7 <= fmul_05_t6;
+      fmul_05_t8 <= fmul_05_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
+    if (ce[39] && at_phase[1]) begin
+      r_n495_win <= fmul_05_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[40]) begin
       fmul_06_t1 <= fmul_06_y;
       fmul_06_t2 <= fmul_06_t1;
       fmul_06_t3 <= fmul_06_t2;
@@ -8757,107 +8905,86 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[44]) begin
+    if (ce[41]) begin
       fmul_07_t1 <= fmul_07_y;
       fmul_07_t2 <= fmul_07_t1;
       fmul_07_t3 <= fmul_07_t2;
       fmul_07_t4 <= fmul_07_t3;
       fmul_07_t5 <= fmul_07_t4;
       fmul_07_t6 <= fmul_07_t5;
+      fmul_07_t7 <= fmul_07_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[44] && at_phase[2]) begin
-      r_n632_dly187 <= dly_n632_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[45]) begin
+    if (ce[42]) begin
       fmul_08_t1 <= fmul_08_y;
       fmul_08_t2 <= fmul_08_t1;
       fmul_08_t3 <= fmul_08_t2;
       fmul_08_t4 <= fmul_08_t3;
       fmul_08_t5 <= fmul_08_t4;
-      fmul_08_t6 <= fmul_08_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[43]) begin
       fmul_09_t1 <= fmul_09_y;
       fmul_09_t2 <= fmul_09_t1;
       fmul_09_t3 <= fmul_09_t2;
       fmul_09_t4 <= fmul_09_t3;
       fmul_09_t5 <= fmul_09_t4;
       fmul_09_t6 <= fmul_09_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[46] && at_phase[6]) begin
-      r_n617_dly191 <= dly_n617_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[47]) begin
       fmul_10_t1 <= fmul_10_y;
       fmul_10_t2 <= fmul_10_t1;
       fmul_10_t3 <= fmul_10_t2;
       fmul_10_t4 <= fmul_10_t3;
       fmul_10_t5 <= fmul_10_t4;
       fmul_10_t6 <= fmul_10_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44]) begin
       fmul_10_t7 <= fmul_10_t6;
-      fmul_10_t8 <= fmul_10_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[47] && at_phase[1]) begin
-      r_n503_win <= fmul_10_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[47] && at_phase[7]) begin
-      r_n492_dly80 <= dly_n492_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[48]) begin
       fmul_11_t1 <= fmul_11_y;
       fmul_11_t2 <= fmul_11_t1;
       fmul_11_t3 <= fmul_11_t2;
       fmul_11_t4 <= fmul_11_t3;
-      fmul_11_t5 <= fmul_11_t4;
-      fmul_11_t6 <= fmul_11_t5;
-      fmul_11_t7 <= fmul_11_t6;
-      fmul_11_t8 <= fmul_11_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[48] && at_phase[6]) begin
-      r_n628_dly183 <= dly_n628_rdata;
+    if (ce[44] && at_phase[3]) begin
+      r_n122_dly84 <= dly_n122_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
+    if (ce[44] && at_phase[5]) begin
+      r_n139_dly86 <= dly_n139_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[45]) begin
       fmul_12_t1 <= fmul_12_y;
       fmul_12_t2 <= fmul_12_t1;
       fmul_12_t3 <= fmul_12_t2;
       fmul_12_t4 <= fmul_12_t3;
       fmul_12_t5 <= fmul_12_t4;
       fmul_12_t6 <= fmul_12_t5;
+      fmul_12_t7 <= fmul_12_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[50]) begin
+    if (ce[45] && at_phase[7]) begin
+      r_n509_dly104 <= dly_n509_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[46]) begin
       fmul_13_t1 <= fmul_13_y;
       fmul_13_t2 <= fmul_13_t1;
       fmul_13_t3 <= fmul_13_t2;
@@ -8870,13 +8997,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[50] && at_phase[1]) begin
-      r_n495_win <= fmul_13_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[47]) begin
       fmul_14_t1 <= fmul_14_y;
       fmul_14_t2 <= fmul_14_t1;
       fmul_14_t3 <= fmul_14_t2;
@@ -8887,13 +9008,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[51] && at_phase[0]) begin
-      r_n307_dly81 <= dly_n307_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[48]) begin
       fmul_15_t1 <= fmul_15_y;
       fmul_15_t2 <= fmul_15_t1;
       fmul_15_t3 <= fmul_15_t2;
@@ -8902,295 +9017,453 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[52] && at_phase[6]) begin
-      r_n623_dly183 <= dly_n623_rdata;
+    if (ce[48] && at_phase[2]) begin
+      r_n601_win <= fmul_16_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[53]) begin
+    if (ce[49]) begin
       fmul_16_t1 <= fmul_16_y;
       fmul_16_t2 <= fmul_16_t1;
       fmul_16_t3 <= fmul_16_t2;
       fmul_16_t4 <= fmul_16_t3;
       fmul_16_t5 <= fmul_16_t4;
+      fmul_16_t6 <= fmul_16_t5;
+      fmul_16_t7 <= fmul_16_t6;
+      fmul_16_t8 <= fmul_16_t7;
       fmul_17_t1 <= fmul_17_y;
       fmul_17_t2 <= fmul_17_t1;
       fmul_17_t3 <= fmul_17_t2;
       fmul_17_t4 <= fmul_17_t3;
-      fmul_17_t5 <= fmul_17_t4;
-      fmul_17_t6 <= fmul_17_t5;
-      fmul_17_t7 <= fmul_17_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
-      fmul_17_t8 <= fmul_17_t7;
+    if (ce[50]) begin
+      fmul_17_t5 <= fmul_17_t4;
+      fmul_17_t6 <= fmul_17_t5;
       fmul_18_t1 <= fmul_18_y;
       fmul_18_t2 <= fmul_18_t1;
       fmul_18_t3 <= fmul_18_t2;
-      fmul_18_t4 <= fmul_18_t3;
-      fmul_18_t5 <= fmul_18_t4;
-      fmul_18_t6 <= fmul_18_t5;
-      fmul_18_t7 <= fmul_18_t6;
-      fmul_18_t8 <= fmul_18_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[54] && at_phase[1]) begin
-      r_n563_win <= fmul_18_t8;
+    if (ce[50] && at_phase[0]) begin
+      r_n617_dly201 <= dly_n617_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[54] && at_phase[6]) begin
-      r_n633_dly175 <= dly_n633_rdata;
+    if (ce[50] && at_phase[7]) begin
+      r_n622_dly176 <= dly_n622_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[51]) begin
       fmul_19_t1 <= fmul_19_y;
       fmul_19_t2 <= fmul_19_t1;
       fmul_19_t3 <= fmul_19_t2;
       fmul_19_t4 <= fmul_19_t3;
       fmul_19_t5 <= fmul_19_t4;
       fmul_19_t6 <= fmul_19_t5;
-      fmul_19_t7 <= fmul_19_t6;
-      fmul_19_t8 <= fmul_19_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[0]) begin
-      r_n310_win <= fmul_19_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[52]) begin
       fmul_20_t1 <= fmul_20_y;
       fmul_20_t2 <= fmul_20_t1;
       fmul_20_t3 <= fmul_20_t2;
       fmul_20_t4 <= fmul_20_t3;
-      fmul_20_t5 <= fmul_20_t4;
-      fmul_20_t6 <= fmul_20_t5;
-      fmul_20_t7 <= fmul_20_t6;
-      fmul_20_t8 <= fmul_20_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[1]) begin
-      r_n612_dly186 <= dly_n612_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[6]) begin
-      r_n622_dly191 <= dly_n622_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[57]) begin
       fmul_21_t1 <= fmul_21_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[53]) begin
       fmul_21_t2 <= fmul_21_t1;
       fmul_21_t3 <= fmul_21_t2;
       fmul_21_t4 <= fmul_21_t3;
       fmul_21_t5 <= fmul_21_t4;
       fmul_21_t6 <= fmul_21_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58]) begin
+      fmul_21_t7 <= fmul_21_t6;
       fmul_22_t1 <= fmul_22_y;
       fmul_22_t2 <= fmul_22_t1;
       fmul_22_t3 <= fmul_22_t2;
       fmul_22_t4 <= fmul_22_t3;
       fmul_22_t5 <= fmul_22_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[53] && at_phase[0]) begin
+      r_n618_dly193 <= dly_n618_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[54]) begin
       fmul_22_t6 <= fmul_22_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58] && at_phase[6]) begin
-      r_n618_dly183 <= dly_n618_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[59]) begin
+      fmul_22_t7 <= fmul_22_t6;
       fmul_23_t1 <= fmul_23_y;
       fmul_23_t2 <= fmul_23_t1;
       fmul_23_t3 <= fmul_23_t2;
       fmul_23_t4 <= fmul_23_t3;
+      fmul_23_t5 <= fmul_23_t4;
+      fmul_23_t6 <= fmul_23_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[7]) begin
-      r_n627_dly192 <= dly_n627_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[55]) begin
       fmul_24_t1 <= fmul_24_y;
       fmul_24_t2 <= fmul_24_t1;
       fmul_24_t3 <= fmul_24_t2;
       fmul_24_t4 <= fmul_24_t3;
       fmul_24_t5 <= fmul_24_t4;
-      fmul_24_t6 <= fmul_24_t5;
-      fmul_24_t7 <= fmul_24_t6;
-      fmul_24_t8 <= fmul_24_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56]) begin
       fmul_25_t1 <= fmul_25_y;
       fmul_25_t2 <= fmul_25_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[0]) begin
-      r_n587_win <= fmul_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[3]) begin
-      r_n579_win <= fmul_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[61]) begin
       fmul_25_t3 <= fmul_25_t2;
       fmul_25_t4 <= fmul_25_t3;
       fmul_25_t5 <= fmul_25_t4;
       fmul_25_t6 <= fmul_25_t5;
-      fmul_25_t7 <= fmul_25_t6;
       fmul_26_t1 <= fmul_26_y;
       fmul_26_t2 <= fmul_26_t1;
       fmul_26_t3 <= fmul_26_t2;
       fmul_26_t4 <= fmul_26_t3;
-      fmul_26_t5 <= fmul_26_t4;
-      fmul_26_t6 <= fmul_26_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[56] && at_phase[3]) begin
+      r_n606_win <= fmul_26_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56] && at_phase[6]) begin
+      r_n623_dly167 <= dly_n623_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[57]) begin
+      fmul_26_t5 <= fmul_26_t4;
+      fmul_26_t6 <= fmul_26_t5;
+      fmul_26_t7 <= fmul_26_t6;
+      fmul_26_t8 <= fmul_26_t7;
       fmul_27_t1 <= fmul_27_y;
       fmul_27_t2 <= fmul_27_t1;
       fmul_27_t3 <= fmul_27_t2;
+      fmul_27_t4 <= fmul_27_t3;
+      fmul_27_t5 <= fmul_27_t4;
+      fmul_27_t6 <= fmul_27_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[4]) begin
-      r_n139_dly85 <= dly_n139_rdata;
+    if (ce[57] && at_phase[1]) begin
+      r_n567_win <= fmul_27_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[6]) begin
-      r_n613_dly175 <= dly_n613_rdata;
+    if (ce[57] && at_phase[4]) begin
+      r_n105_win <= fmul_27_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
+    if (ce[58]) begin
+      fmul_27_t7 <= fmul_27_t6;
+      fmul_27_t8 <= fmul_27_t7;
       fmul_28_t1 <= fmul_28_y;
       fmul_28_t2 <= fmul_28_t1;
       fmul_28_t3 <= fmul_28_t2;
       fmul_28_t4 <= fmul_28_t3;
       fmul_28_t5 <= fmul_28_t4;
+      fmul_28_t6 <= fmul_28_t5;
+      fmul_28_t7 <= fmul_28_t6;
+      fmul_28_t8 <= fmul_28_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[58] && at_phase[1]) begin
+      r_n539_win <= fmul_28_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[58] && at_phase[4]) begin
+      r_n587_win <= fmul_28_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59]) begin
       fmul_29_t1 <= fmul_29_y;
       fmul_29_t2 <= fmul_29_t1;
       fmul_29_t3 <= fmul_29_t2;
       fmul_29_t4 <= fmul_29_t3;
       fmul_29_t5 <= fmul_29_t4;
       fmul_29_t6 <= fmul_29_t5;
+      fmul_29_t7 <= fmul_29_t6;
+      fmul_29_t8 <= fmul_29_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[0]) begin
-      r_n122_dly81 <= dly_n122_rdata;
+    if (ce[59] && at_phase[1]) begin
+      r_n345_win <= fmul_29_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
+    if (ce[59] && at_phase[3]) begin
+      r_n610_dly156 <= dly_n610_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60]) begin
       fmul_30_t1 <= fmul_30_y;
       fmul_30_t2 <= fmul_30_t1;
       fmul_30_t3 <= fmul_30_t2;
       fmul_30_t4 <= fmul_30_t3;
       fmul_30_t5 <= fmul_30_t4;
       fmul_30_t6 <= fmul_30_t5;
+      fmul_30_t7 <= fmul_30_t6;
+      fmul_30_t8 <= fmul_30_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[60] && at_phase[1]) begin
+      r_n492_dly90 <= dly_n492_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[2]) begin
+      r_n563_win <= fmul_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[6]) begin
+      r_n324_dly95 <= dly_n324_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[7]) begin
+      r_n307_dly88 <= dly_n307_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61]) begin
       fmul_31_t1 <= fmul_31_y;
       fmul_31_t2 <= fmul_31_t1;
       fmul_31_t3 <= fmul_31_t2;
       fmul_31_t4 <= fmul_31_t3;
       fmul_31_t5 <= fmul_31_t4;
+      fmul_31_t6 <= fmul_31_t5;
+      fmul_31_t7 <= fmul_31_t6;
+      fmul_31_t8 <= fmul_31_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[66]) begin
+    if (ce[61] && at_phase[1]) begin
+      r_n363_win <= fmul_31_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61] && at_phase[2]) begin
+      r_n178_dly139 <= dly_n178_rdata;
+      r_n184_dly139 <= dly_n184_rdata;
+      r_n369_win    <= fmul_31_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62]) begin
       fmul_32_t1 <= fmul_32_y;
       fmul_32_t2 <= fmul_32_t1;
       fmul_32_t3 <= fmul_32_t2;
       fmul_32_t4 <= fmul_32_t3;
       fmul_32_t5 <= fmul_32_t4;
       fmul_32_t6 <= fmul_32_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[1]) begin
+      r_n166_win <= fmul_32_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[2]) begin
+      r_n160_dly139 <= dly_n160_rdata;
+      r_n172_dly139 <= dly_n172_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[4]) begin
+      r_n613_dly165 <= dly_n613_rdata;
+      r_n628_dly173 <= dly_n628_rdata;
+      r_n633_dly173 <= dly_n633_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63]) begin
+      fmul_32_t7 <= fmul_32_t6;
+      fmul_32_t8 <= fmul_32_t7;
       fmul_33_t1 <= fmul_33_y;
       fmul_33_t2 <= fmul_33_t1;
       fmul_33_t3 <= fmul_33_t2;
       fmul_33_t4 <= fmul_33_t3;
       fmul_33_t5 <= fmul_33_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[66] && at_phase[2]) begin
-      r_n555_win <= fmul_33_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[67]) begin
       fmul_33_t6 <= fmul_33_t5;
       fmul_33_t7 <= fmul_33_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[1]) begin
+      r_n357_win <= fmul_33_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[4]) begin
+      r_n612_dly173 <= dly_n612_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[6]) begin
+      r_n627_dly191 <= dly_n627_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64]) begin
       fmul_33_t8 <= fmul_33_t7;
       fmul_34_t1 <= fmul_34_y;
       fmul_34_t2 <= fmul_34_t1;
       fmul_34_t3 <= fmul_34_t2;
       fmul_34_t4 <= fmul_34_t3;
       fmul_34_t5 <= fmul_34_t4;
+      fmul_34_t6 <= fmul_34_t5;
+      fmul_34_t7 <= fmul_34_t6;
+      fmul_34_t8 <= fmul_34_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
+    if (ce[64] && at_phase[1]) begin
+      r_n544_win <= fmul_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64] && at_phase[2]) begin
+      r_n549_win <= fmul_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64] && at_phase[4]) begin
+      r_n559_win <= fmul_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65]) begin
       fmul_35_t1 <= fmul_35_y;
       fmul_35_t2 <= fmul_35_t1;
       fmul_35_t3 <= fmul_35_t2;
       fmul_35_t4 <= fmul_35_t3;
       fmul_35_t5 <= fmul_35_t4;
       fmul_35_t6 <= fmul_35_t5;
+      fmul_35_t7 <= fmul_35_t6;
+      fmul_35_t8 <= fmul_35_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
+    if (ce[65] && at_phase[1]) begin
+      r_n575_win <= fmul_35_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65] && at_phase[3]) begin
+      r_n551_win <= fmul_35_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[66]) begin
+      fmul_36_t1 <= fmul_36_y;
+      fmul_36_t2 <= fmul_36_t1;
+      fmul_36_t3 <= fmul_36_t2;
+      fmul_36_t4 <= fmul_36_t3;
+      fmul_36_t5 <= fmul_36_t4;
+      fmul_36_t6 <= fmul_36_t5;
+      fmul_36_t7 <= fmul_36_t6;
+      fmul_36_t8 <= fmul_36_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[66] && at_phase[1]) begin
+      r_n529_win <= fmul_36_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[67]) begin
+      fmul_37_t1 <= fmul_37_y;
+      fmul_37_t2 <= fmul_37_t1;
+      fmul_37_t3 <= fmul_37_t2;
+      fmul_37_t4 <= fmul_37_t3;
+      fmul_37_t5 <= fmul_37_t4;
+      fmul_37_t6 <= fmul_37_t5;
+      fmul_37_t7 <= fmul_37_t6;
+      fmul_37_t8 <= fmul_37_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[67] && at_phase[2]) begin
+      r_n583_win <= fmul_37_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[67] && at_phase[7]) begin
+      r_n632_dly192 <= dly_n632_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[68]) begin
       rcp_00_t1 <= rcp_00_y;
       rcp_00_t2 <= rcp_00_t1;
       rcp_00_t3 <= rcp_00_t2;
@@ -9200,23 +9473,23 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[69] && at_phase[4]) begin
-      r_n121_dly61 <= dly_n121_rdata;
-      r_n138_dly69 <= dly_n138_rdata;
-      r_n306_dly61 <= dly_n306_rdata;
-      r_n323_dly69 <= dly_n323_rdata;
-      r_n491_dly61 <= dly_n491_rdata;
+    if (ce[68] && at_phase[5]) begin
+      r_n121_dly70 <= dly_n121_rdata;
+      r_n138_dly70 <= dly_n138_rdata;
+      r_n306_dly70 <= dly_n306_rdata;
+      r_n323_dly78 <= dly_n323_rdata;
+      r_n491_dly70 <= dly_n491_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[69] && at_phase[5]) begin
-      r_n508_dly78 <= dly_n508_rdata;
+    if (ce[68] && at_phase[6]) begin
+      r_n508_dly87 <= dly_n508_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
+    if (ce[69]) begin
       rcp_00_t6  <= rcp_00_t5;
       sqrt_00_t1 <= sqrt_00_y;
       sqrt_00_t2 <= sqrt_00_t1;
@@ -9224,13 +9497,11 @@ module euler_datapath
       sqrt_00_t4 <= sqrt_00_t3;
       sqrt_00_t5 <= sqrt_00_t4;
       sqrt_00_t6 <= sqrt_00_t5;
-      sqrt_00_t7 <= sqrt_00_t6;
-      sqrt_00_t8 <= sqrt_00_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71]) begin
+    if (ce[70]) begin
       eos_00_t1 <= eos_00_y;
       eos_00_t2 <= eos_00_t1;
       eos_00_t3 <= eos_00_t2;
@@ -9240,51 +9511,115 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72]) begin
+    if (ce[71]) begin
       eos_00_t6 <= eos_00_t5;
-      eos_00_t7 <= eos_00_t6;
-      eos_00_t8 <= eos_00_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[0]) begin
+    if (ce[71] && at_phase[0]) begin
       r_lev_rho_dly25 <= dly_lev_rho_rdata;
       r_lev_rt_dly25  <= dly_lev_rt_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (ce[71] && at_phase[3]) begin
+      r_lev_rrt_dly28 <= dly_lev_rrt_rdata;
+      r_lev_pb_dly52  <= dly_lev_pb_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[71] && at_phase[4]) begin
+      r_lev_pb_dly45 <= dly_lev_pb_rdata;
+      r_zf_rho_dly37 <= dly_zf_rho_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[71] && at_phase[5]) begin
+      r_lev_pb_dly62   <= dly_lev_pb_rdata;
+      r_lev_rdz_dly150 <= dly_lev_rdz_rdata;
+      r_zf_rt_dly30    <= dly_zf_rt_rdata;
+      r_zf_rrt_dly30   <= dly_zf_rrt_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[71] && at_phase[6]) begin
+      r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho;
+      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu;
+      r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
+      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv;
+      r_q_x0_y0_z0_mv_win <= r_q_x0_y0_z0_mv;
+      r_lev_rrt_dly39     <= dly_lev_rrt_rdata;
+      r_lev_pb_dly23      <= dly_lev_pb_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[71] && at_phase[7]) begin
+      r_lev_rdz_dly136 <= dly_lev_rdz_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[72] && at_phase[0]) begin
+      r_flux_mx_rho <= carry_flux_px_rho;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[72] && at_phase[1]) begin
+      r_flux_mx_mu <= carry_flux_px_mu;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ce[72] && at_phase[2]) begin
-      r_lev_rt_dly35 <= dly_lev_rt_rdata;
-      r_lev_pb_dly51 <= dly_lev_pb_rdata;
+      r_col_sx_dly115 <= dly_col_sx_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[72] && at_phase[3]) begin
-      r_lev_rrt_dly28  <= dly_lev_rrt_rdata;
-      r_lev_pb_dly44   <= dly_lev_pb_rdata;
-      r_lev_rdz_dly140 <= dly_lev_rdz_rdata;
-      r_zf_rt_dly36    <= dly_zf_rt_rdata;
+      r_col_sy_dly132 <= dly_col_sy_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[72] && at_phase[4]) begin
-      r_zf_rho_dly29 <= dly_zf_rho_rdata;
-      r_zf_rrt_dly29 <= dly_zf_rrt_rdata;
+      r_zf_pb_dly45   <= dly_zf_pb_rdata;
+      r_col_sx_dly125 <= dly_col_sx_rdata;
+      r_col_sy_dly125 <= dly_col_sy_rdata;
+      r_col_ax_dly125 <= dly_col_ax_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[72] && at_phase[5]) begin
+      r_zf_pb_dly70   <= dly_zf_pb_rdata;
+      r_col_ax_dly134 <= dly_col_ax_rdata;
+      r_col_ay_dly150 <= dly_col_ay_rdata;
+      r_col_cy_dly30  <= dly_col_cy_rdata;
+      r_rk_c_dly182   <= dly_rk_c_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[72] && at_phase[6]) begin
-      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu;
-      r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
-      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv;
-      r_q_x0_y0_z0_mv_win <= r_q_x0_y0_z0_mv;
-      r_lev_pb            <= in_lev_pb;
-      r_lev_pb_win        <= r_lev_pb;
+      r_zf_pb_dly55   <= dly_zf_pb_rdata;
+      r_col_ay_dly135 <= dly_col_ay_rdata;
+      r_col_cx_dly31  <= dly_col_cx_rdata;
+      r_rk_b          <= in_rk_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[72] && at_phase[7]) begin
+      r_rk_c_dly160 <= dly_rk_c_rdata;
+      r_flux_mx_mv  <= carry_flux_px_mv;
     end
   end
 
@@ -9296,61 +9631,32 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[73] && at_phase[1]) begin
-      r_flux_mx_mv <= carry_flux_px_mv;
-      r_flux_mx_mw <= carry_flux_px_mw;
+      r_flux_my_mv_dly130 <= dly_flux_my_mv_rdata;
+      r_flux_my_mw_dly130 <= dly_flux_my_mw_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[73] && at_phase[2]) begin
-      r_col_cx_dly27 <= dly_col_cx_rdata;
-      r_flux_mx_rho  <= carry_flux_px_rho;
-      r_flux_mx_mu   <= carry_flux_px_mu;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[3]) begin
-      r_col_sx_dly124 <= dly_col_sx_rdata;
-      r_col_sy_dly124 <= dly_col_sy_rdata;
-      r_col_ax_dly140 <= dly_col_ax_rdata;
-      r_col_ay_dly140 <= dly_col_ay_rdata;
-      r_col_cy_dly28  <= dly_col_cy_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[4]) begin
-      r_zf_pb_dly45 <= dly_zf_pb_rdata;
+      r_flux_my_rho_dly131 <= dly_flux_my_rho_rdata;
+      r_flux_my_mu_dly139  <= dly_flux_my_mu_rdata;
+      r_flux_my_th_dly131  <= dly_flux_my_th_rdata;
+      r_flux_mz_rho_dly131 <= dly_flux_mz_rho_rdata;
+      r_flux_mz_mv_dly131  <= dly_flux_mz_mv_rdata;
+      r_flux_mz_mw_dly131  <= dly_flux_mz_mw_rdata;
+      r_flux_mz_th_dly131  <= dly_flux_mz_th_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[73] && at_phase[5]) begin
-      r_rk_c_dly174        <= dly_rk_c_rdata;
-      r_flux_my_rho_dly134 <= dly_flux_my_rho_rdata;
-      r_flux_my_mu_dly134  <= dly_flux_my_mu_rdata;
-      r_flux_my_mv_dly134  <= dly_flux_my_mv_rdata;
+      r_flux_mz_mu_dly142 <= dly_flux_mz_mu_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[6]) begin
-      r_zf_pb_dly55 <= dly_zf_pb_rdata;
-      r_rk_b        <= in_rk_b;
-      r_rk_c_dly167 <= dly_rk_c_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[74] && at_phase[5]) begin
-      r_flux_my_mw_dly134  <= dly_flux_my_mw_rdata;
-      r_flux_my_th_dly134  <= dly_flux_my_th_rdata;
-      r_flux_mz_rho_dly134 <= dly_flux_mz_rho_rdata;
-      r_flux_mz_mu_dly134  <= dly_flux_mz_mu_rdata;
-      r_flux_mz_mv_dly134  <= dly_flux_mz_mv_rdata;
-      r_flux_mz_mw_dly134  <= dly_flux_mz_mw_rdata;
-      r_flux_mz_th_dly134  <= dly_flux_mz_th_rdata;
+    if (ce[73] && at_phase[7]) begin
+      r_flux_mx_mw <= carry_flux_px_mw;
     end
   end
 
@@ -9358,14 +9664,14 @@ module euler_datapath
   // Delay lines
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       dly_lev_rho_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rho (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rho),
     .raddr (dly_lev_rho_raddr),
@@ -9373,17 +9679,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      unique case (phase)
-        3'd0:    dly_lev_rt_raddr <= slot_next[3:0] - 4'd3;
-        default: dly_lev_rt_raddr <= slot_next[3:0] - 4'd4;
-      endcase
+    if (ce[73]) begin
+      dly_lev_rt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rt (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rt),
     .raddr (dly_lev_rt_raddr),
@@ -9391,14 +9694,17 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_lev_rrt_raddr <= slot_next[3:0] - 4'd3;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd3:    dly_lev_rrt_raddr <= slot_next[3:0] - 4'd3;
+        default: dly_lev_rrt_raddr <= slot_next[3:0] - 4'd4;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rrt (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rrt),
     .raddr (dly_lev_rrt_raddr),
@@ -9406,17 +9712,19 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       unique case (phase)
-        3'd2:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd6;
-        default: dly_lev_pb_raddr <= slot_next[3:0] - 4'd5;
+        3'd3:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd6;
+        3'd4:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd5;
+        3'd5:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd7;
+        default: dly_lev_pb_raddr <= slot_next[3:0] - 4'd2;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_pb (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_pb),
     .raddr (dly_lev_pb_raddr),
@@ -9424,14 +9732,17 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_lev_rdz_raddr <= slot_next[4:0] - 5'd17;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd5:    dly_lev_rdz_raddr <= slot_next[4:0] - 5'd18;
+        default: dly_lev_rdz_raddr <= slot_next[4:0] - 5'd16;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_lev_rdz (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_lev_rdz),
     .raddr (dly_lev_rdz_raddr),
@@ -9439,14 +9750,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_zf_rho_raddr <= slot_next[3:0] - 4'd3;
+    if (ce[73]) begin
+      dly_zf_rho_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rho (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rho),
     .raddr (dly_zf_rho_raddr),
@@ -9454,14 +9765,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_zf_rt_raddr <= slot_next[3:0] - 4'd4;
+    if (ce[73]) begin
+      dly_zf_rt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rt (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rt),
     .raddr (dly_zf_rt_raddr),
@@ -9469,14 +9780,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       dly_zf_rrt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rrt (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rrt),
     .raddr (dly_zf_rrt_raddr),
@@ -9484,9 +9795,10 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       unique case (phase)
         3'd4:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd5;
+        3'd5:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd8;
         default: dly_zf_pb_raddr <= slot_next[3:0] - 4'd6;
       endcase
     end
@@ -9494,7 +9806,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_pb (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_pb),
     .raddr (dly_zf_pb_raddr),
@@ -9502,14 +9814,17 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_col_sx_raddr <= slot_next[3:0] - 4'd15;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd2:    dly_col_sx_raddr <= slot_next[3:0] - 4'd14;
+        default: dly_col_sx_raddr <= slot_next[3:0] - 4'd15;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sx (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_sx),
     .raddr (dly_col_sx_raddr),
@@ -9517,14 +9832,17 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_col_sy_raddr <= slot_next[3:0] - 4'd15;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd3:    dly_col_sy_raddr <= slot_next[3:0] - 4'd0;
+        default: dly_col_sy_raddr <= slot_next[3:0] - 4'd15;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sy (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_sy),
     .raddr (dly_col_sy_raddr),
@@ -9532,29 +9850,35 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_col_ax_raddr <= slot_next[4:0] - 5'd17;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd4:    dly_col_ax_raddr <= slot_next[3:0] - 4'd15;
+        default: dly_col_ax_raddr <= slot_next[3:0] - 4'd0;
+      endcase
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_col_ax (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ax (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
-    .waddr (slot_count[4:0]),
+    .we    (ce[73] && at_phase[6]),
+    .waddr (slot_count[3:0]),
     .wdata (in_col_ax),
     .raddr (dly_col_ax_raddr),
     .rdata (dly_col_ax_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_col_ay_raddr <= slot_next[4:0] - 5'd17;
+    if (ce[73]) begin
+      unique case (phase)
+        3'd5:    dly_col_ay_raddr <= slot_next[4:0] - 5'd18;
+        default: dly_col_ay_raddr <= slot_next[4:0] - 5'd16;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_col_ay (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_col_ay),
     .raddr (dly_col_ay_raddr),
@@ -9562,14 +9886,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       dly_col_cx_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cx (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_cx),
     .raddr (dly_col_cx_raddr),
@@ -9577,14 +9901,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       dly_col_cy_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cy (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_cy),
     .raddr (dly_col_cy_raddr),
@@ -9592,17 +9916,17 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[73]) begin
       unique case (phase)
-        3'd5:    dly_rk_c_raddr <= slot_next[4:0] - 5'd21;
-        default: dly_rk_c_raddr <= slot_next[4:0] - 5'd20;
+        3'd5:    dly_rk_c_raddr <= slot_next[4:0] - 5'd22;
+        default: dly_rk_c_raddr <= slot_next[4:0] - 5'd19;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_rk_c (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[73] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_rk_c),
     .raddr (dly_rk_c_raddr),
@@ -9626,14 +9950,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_flux_my_mu_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_my_mu_raddr <= slot_next[4:0] - 5'd17;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mu (
+  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_my_mu (
     .clk   (clk),
     .we    (ce[74] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count[4:0]),
     .wdata (in_flux_my_mu),
     .raddr (dly_flux_my_mu_raddr),
     .rdata (dly_flux_my_mu_rdata)
@@ -9701,14 +10025,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_flux_mz_mu_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_mz_mu_raddr <= slot_next[4:0] - 5'd17;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mu (
+  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_mz_mu (
     .clk   (clk),
     .we    (ce[74] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count[4:0]),
     .wdata (in_flux_mz_mu),
     .raddr (dly_flux_mz_mu_raddr),
     .rdata (dly_flux_mz_mu_rdata)
@@ -9761,21 +10085,6 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n23_raddr <= slot_next[3:0] - 4'd8;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n23 (
-    .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
-    .waddr (slot_count[3:0]),
-    .wdata (fadd_21_y),
-    .raddr (dly_n23_raddr),
-    .rdata (dly_n23_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
       unique case (phase)
         3'd0:    dly_n35_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n35_raddr <= slot_next[3:0] - 4'd2;
@@ -9787,7 +10096,7 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_40_y),
+    .wdata (fadd_25_y),
     .raddr (dly_n35_raddr),
     .rdata (dly_n35_rdata)
   );
@@ -9795,7 +10104,7 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n47_raddr <= slot_next[3:0] - 4'd8;
+        3'd1:    dly_n47_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n47_raddr <= slot_next[3:0] - 4'd2;
       endcase
     end
@@ -9805,22 +10114,22 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_15_y),
+    .wdata (fadd_24_y),
     .raddr (dly_n47_raddr),
     .rdata (dly_n47_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n83_raddr <= slot_next[3:0] - 4'd8;
+      dly_n83_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n83 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_33_y),
+    .wdata (fadd_08_y),
     .raddr (dly_n83_raddr),
     .rdata (dly_n83_rdata)
   );
@@ -9838,7 +10147,7 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_41_y),
+    .wdata (fadd_20_y),
     .raddr (dly_n95_raddr),
     .rdata (dly_n95_rdata)
   );
@@ -9846,7 +10155,7 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n107_raddr <= slot_next[3:0] - 4'd8;
+        3'd1:    dly_n107_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n107_raddr <= slot_next[3:0] - 4'd2;
       endcase
     end
@@ -9854,16 +10163,16 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n107 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_08_y),
+    .wdata (fadd_36_y),
     .raddr (dly_n107_raddr),
     .rdata (dly_n107_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n121_raddr <= slot_next[3:0] - 4'd3;
+      dly_n121_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
@@ -9886,7 +10195,7 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_29_y),
+    .wdata (fmul_11_y),
     .raddr (dly_n122_raddr),
     .rdata (dly_n122_rdata)
   );
@@ -9916,9 +10225,24 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_27_y),
+    .wdata (fmul_11_y),
     .raddr (dly_n139_raddr),
     .rdata (dly_n139_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n155_raddr <= slot_next[3:0] - 4'd8;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n155 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[2]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_12_y),
+    .raddr (dly_n155_raddr),
+    .rdata (dly_n155_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -9929,11 +10253,26 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n156 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_41_y),
+    .wdata (fadd_04_y),
     .raddr (dly_n156_raddr),
     .rdata (dly_n156_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n160_raddr <= slot_next[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n160 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[0]),
+    .waddr (slot_count[3:0]),
+    .wdata (fmul_32_y),
+    .raddr (dly_n160_raddr),
+    .rdata (dly_n160_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -9946,85 +10285,145 @@ module euler_datapath
     .clk   (clk),
     .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_31_y),
+    .wdata (fadd_11_y),
     .raddr (dly_n161_raddr),
     .rdata (dly_n161_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n167_raddr <= slot_next[3:0] - 4'd7;
+      dly_n162_raddr <= slot_next[3:0] - 4'd8;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n162 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[3]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_09_y),
+    .raddr (dly_n162_raddr),
+    .rdata (dly_n162_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n167_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n167 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_06_y),
+    .wdata (fadd_41_y),
     .raddr (dly_n167_raddr),
     .rdata (dly_n167_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n173_raddr <= slot_next[3:0] - 4'd7;
+      dly_n172_raddr <= slot_next[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n172 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[7]),
+    .waddr (slot_count[3:0]),
+    .wdata (fmul_32_y),
+    .raddr (dly_n172_raddr),
+    .rdata (dly_n172_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n173_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n173 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_14_y),
+    .wdata (fadd_34_y),
     .raddr (dly_n173_raddr),
     .rdata (dly_n173_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n179_raddr <= slot_next[3:0] - 4'd7;
+      dly_n178_raddr <= slot_next[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n178 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[7]),
+    .waddr (slot_count[3:0]),
+    .wdata (fmul_31_y),
+    .raddr (dly_n178_raddr),
+    .rdata (dly_n178_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n179_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n179 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_19_y),
+    .wdata (fadd_36_y),
     .raddr (dly_n179_raddr),
     .rdata (dly_n179_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n180_raddr <= slot_next[3:0] - 4'd8;
+      dly_n180_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n180 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_09_y),
+    .wdata (fadd_33_y),
     .raddr (dly_n180_raddr),
     .rdata (dly_n180_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
+      dly_n184_raddr <= slot_next[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n184 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[0]),
+    .waddr (slot_count[3:0]),
+    .wdata (fmul_31_y),
+    .raddr (dly_n184_raddr),
+    .rdata (dly_n184_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd3:    dly_n208_raddr <= slot_next[3:0] - 4'd3;
-        default: dly_n208_raddr <= slot_next[3:0] - 4'd8;
+        3'd3:    dly_n208_raddr <= slot_next[3:0] - 4'd9;
+        default: dly_n208_raddr <= slot_next[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n208 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_24_y),
+    .wdata (fadd_17_y),
     .raddr (dly_n208_raddr),
     .rdata (dly_n208_rdata)
   );
@@ -10032,102 +10431,30 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[74]) begin
       unique case (phase)
-        3'd0:    dly_n220_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n220_raddr <= slot_next[3:0] - 4'd2;
-      endcase
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n220 (
-    .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
-    .waddr (slot_count[3:0]),
-    .wdata (fadd_22_y),
-    .raddr (dly_n220_raddr),
-    .rdata (dly_n220_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      unique case (phase)
-        3'd2:    dly_n232_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n232_raddr <= slot_next[3:0] - 4'd3;
-      endcase
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n232 (
-    .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
-    .waddr (slot_count[3:0]),
-    .wdata (fadd_26_y),
-    .raddr (dly_n232_raddr),
-    .rdata (dly_n232_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      unique case (phase)
-        3'd3:    dly_n268_raddr <= slot_next[3:0] - 4'd3;
-        default: dly_n268_raddr <= slot_next[3:0] - 4'd8;
+        3'd3:    dly_n268_raddr <= slot_next[3:0] - 4'd9;
+        default: dly_n268_raddr <= slot_next[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n268 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_32_y),
+    .wdata (fadd_19_y),
     .raddr (dly_n268_raddr),
     .rdata (dly_n268_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      unique case (phase)
-        3'd0:    dly_n280_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n280_raddr <= slot_next[3:0] - 4'd3;
-      endcase
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n280 (
-    .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
-    .waddr (slot_count[3:0]),
-    .wdata (fadd_23_y),
-    .raddr (dly_n280_raddr),
-    .rdata (dly_n280_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      unique case (phase)
-        3'd2:    dly_n292_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n292_raddr <= slot_next[3:0] - 4'd3;
-      endcase
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n292 (
-    .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
-    .waddr (slot_count[3:0]),
-    .wdata (fadd_24_y),
-    .raddr (dly_n292_raddr),
-    .rdata (dly_n292_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_n306_raddr <= slot_next[3:0] - 4'd2;
+      dly_n306_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n306 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n306_raddr),
@@ -10135,29 +10462,29 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n307_raddr <= slot_next[3:0] - 4'd4;
+    if (ce[74]) begin
+      dly_n307_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n307 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[2]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_14_y),
+    .wdata (fmul_30_y),
     .raddr (dly_n307_raddr),
     .rdata (dly_n307_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n323_raddr <= slot_next[3:0] - 4'd3;
+    if (ce[74]) begin
+      dly_n323_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n323 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[2]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n323_raddr),
@@ -10165,59 +10492,74 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n324_raddr <= slot_next[3:0] - 4'd4;
+    if (ce[74]) begin
+      dly_n324_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n324 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[0]),
+    .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_01_y),
+    .wdata (fmul_30_y),
     .raddr (dly_n324_raddr),
     .rdata (dly_n324_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n341_raddr <= slot_next[3:0] - 4'd8;
+    if (ce[74]) begin
+      dly_n340_raddr <= slot_next[3:0] - 4'd9;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n340 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[6]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_33_y),
+    .raddr (dly_n340_raddr),
+    .rdata (dly_n340_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n341_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n341 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[2]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_17_y),
+    .wdata (fadd_03_y),
     .raddr (dly_n341_raddr),
     .rdata (dly_n341_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n346_raddr <= slot_next[3:0] - 4'd6;
+    if (ce[74]) begin
+      dly_n346_raddr <= slot_next[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n346 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_05_y),
+    .wdata (fadd_13_y),
     .raddr (dly_n346_raddr),
     .rdata (dly_n346_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n352_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n352 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[4]),
+    .we    (ce[74] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n352_raddr),
@@ -10225,123 +10567,156 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
+      dly_n353_raddr <= slot_next[3:0] - 4'd9;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n353 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[6]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_35_y),
+    .raddr (dly_n353_raddr),
+    .rdata (dly_n353_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       dly_n358_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n358 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_02_y),
+    .wdata (fadd_37_y),
     .raddr (dly_n358_raddr),
     .rdata (dly_n358_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
+      dly_n359_raddr <= slot_next[3:0] - 4'd8;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n359 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[6]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_40_y),
+    .raddr (dly_n359_raddr),
+    .rdata (dly_n359_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       dly_n364_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n364 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_18_y),
+    .wdata (fadd_36_y),
     .raddr (dly_n364_raddr),
     .rdata (dly_n364_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n365_raddr <= slot_next[3:0] - 4'd8;
+    if (ce[74]) begin
+      dly_n365_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n365 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[4]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_32_y),
+    .wdata (fadd_35_y),
     .raddr (dly_n365_raddr),
     .rdata (dly_n365_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n393_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n393_raddr <= slot_next[3:0] - 4'd3;
+        3'd5:    dly_n393_raddr <= slot_next[3:0] - 4'd4;
+        default: dly_n393_raddr <= slot_next[3:0] - 4'd10;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n393 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[5]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_22_y),
+    .wdata (fadd_12_y),
     .raddr (dly_n393_raddr),
     .rdata (dly_n393_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n405_raddr <= slot_next[3:0] - 4'd3;
-        default: dly_n405_raddr <= slot_next[3:0] - 4'd9;
+        3'd2:    dly_n405_raddr <= slot_next[3:0] - 4'd9;
+        default: dly_n405_raddr <= slot_next[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n405 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[5]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_26_y),
+    .wdata (fadd_20_y),
     .raddr (dly_n405_raddr),
     .rdata (dly_n405_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n417_raddr <= slot_next[3:0] - 4'd8;
+    if (ce[74]) begin
+      unique case (phase)
+        3'd2:    dly_n417_raddr <= slot_next[3:0] - 4'd9;
+        default: dly_n417_raddr <= slot_next[3:0] - 4'd2;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n417 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[4]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_02_y),
+    .wdata (fadd_24_y),
     .raddr (dly_n417_raddr),
     .rdata (dly_n417_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n453_raddr <= slot_next[3:0] - 4'd4;
-        default: dly_n453_raddr <= slot_next[3:0] - 4'd9;
+        3'd4:    dly_n453_raddr <= slot_next[3:0] - 4'd5;
+        default: dly_n453_raddr <= slot_next[3:0] - 4'd10;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n453 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[5]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_02_y),
+    .wdata (fadd_08_y),
     .raddr (dly_n453_raddr),
     .rdata (dly_n453_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd4:    dly_n465_raddr <= slot_next[3:0] - 4'd4;
+        3'd1:    dly_n465_raddr <= slot_next[3:0] - 4'd4;
         default: dly_n465_raddr <= slot_next[3:0] - 4'd9;
       endcase
     end
@@ -10349,7 +10724,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n465 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[5]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_23_y),
     .raddr (dly_n465_raddr),
@@ -10357,32 +10732,32 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       unique case (phase)
-        3'd3:    dly_n477_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n477_raddr <= slot_next[3:0] - 4'd3;
+        3'd2:    dly_n477_raddr <= slot_next[3:0] - 4'd10;
+        default: dly_n477_raddr <= slot_next[3:0] - 4'd4;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n477 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[5]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_30_y),
+    .wdata (fadd_32_y),
     .raddr (dly_n477_raddr),
     .rdata (dly_n477_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n491_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n491 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[3]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n491_raddr),
@@ -10390,29 +10765,44 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n492_raddr <= slot_next[3:0] - 4'd3;
+    if (ce[74]) begin
+      dly_n492_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n492 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[2]),
+    .we    (ce[74] && at_phase[6]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_10_y),
+    .wdata (fmul_30_y),
     .raddr (dly_n492_raddr),
     .rdata (dly_n492_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
+      dly_n496_raddr <= slot_next[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n496 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[2]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_38_y),
+    .raddr (dly_n496_raddr),
+    .rdata (dly_n496_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       dly_n508_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n508 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n508_raddr),
@@ -10420,209 +10810,239 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n509_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n509 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[1]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[3:0]),
-    .wdata (fmul_04_y),
+    .wdata (fmul_12_y),
     .raddr (dly_n509_raddr),
     .rdata (dly_n509_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
+      dly_n513_raddr <= slot_next[3:0] - 4'd4;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n513 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[4]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_38_y),
+    .raddr (dly_n513_raddr),
+    .rdata (dly_n513_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       dly_n526_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n526 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[2]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_15_y),
+    .wdata (fadd_04_y),
     .raddr (dly_n526_raddr),
     .rdata (dly_n526_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n530_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n530 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[6]),
+    .we    (ce[74] && at_phase[6]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_02_y),
+    .wdata (fadd_08_y),
     .raddr (dly_n530_raddr),
     .rdata (dly_n530_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n535_raddr <= slot_next[3:0] - 4'd6;
+    if (ce[74]) begin
+      dly_n535_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n535 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_41_y),
+    .wdata (fadd_37_y),
     .raddr (dly_n535_raddr),
     .rdata (dly_n535_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n540_raddr <= slot_next[3:0] - 4'd5;
+    if (ce[74]) begin
+      dly_n540_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n540 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[4]),
+    .we    (ce[74] && at_phase[0]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_33_y),
+    .wdata (fadd_31_y),
     .raddr (dly_n540_raddr),
     .rdata (dly_n540_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n545_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n545 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_08_y),
+    .wdata (fadd_32_y),
     .raddr (dly_n545_raddr),
     .rdata (dly_n545_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n546_raddr <= slot_next[3:0] - 4'd9;
+    if (ce[74]) begin
+      dly_n546_raddr <= slot_next[3:0] - 4'd10;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n546 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[4]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_29_y),
+    .wdata (fadd_41_y),
     .raddr (dly_n546_raddr),
     .rdata (dly_n546_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n602_raddr <= slot_next[3:0] - 4'd0;
+    if (ce[74]) begin
+      dly_n602_raddr <= slot_next[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n602 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_31_y),
+    .wdata (fadd_24_y),
     .raddr (dly_n602_raddr),
     .rdata (dly_n602_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n607_raddr <= slot_next[3:0] - 4'd0;
+    if (ce[74]) begin
+      dly_n607_raddr <= slot_next[3:0] - 4'd13;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n607 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[3:0]),
-    .wdata (fadd_09_y),
+    .wdata (fadd_25_y),
     .raddr (dly_n607_raddr),
     .rdata (dly_n607_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n610_raddr <= slot_next[4:0] - 5'd20;
+    if (ce[74]) begin
+      dly_n610_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n610 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_00_y),
+    .wdata (fmul_29_y),
     .raddr (dly_n610_raddr),
     .rdata (dly_n610_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n612_raddr <= slot_next[4:0] - 5'd22;
+    if (ce[74]) begin
+      dly_n612_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n612 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[1]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_20_y),
+    .wdata (fmul_33_y),
     .raddr (dly_n612_raddr),
     .rdata (dly_n612_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n613_raddr <= slot_next[4:0] - 5'd21;
+    if (ce[74]) begin
+      dly_n613_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n613 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_28_y),
+    .wdata (fmul_32_y),
     .raddr (dly_n613_raddr),
     .rdata (dly_n613_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n617_raddr <= slot_next[4:0] - 5'd23;
+    if (ce[74]) begin
+      dly_n616_raddr <= slot_next[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n616 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[1]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_32_y),
+    .raddr (dly_n616_raddr),
+    .rdata (dly_n616_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
+      dly_n617_raddr <= slot_next[4:0] - 5'd24;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n617 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_09_y),
+    .wdata (fmul_18_y),
     .raddr (dly_n617_raddr),
     .rdata (dly_n617_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n618_raddr <= slot_next[4:0] - 5'd21;
+    if (ce[74]) begin
+      dly_n618_raddr <= slot_next[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n618 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[3]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_22_y),
     .raddr (dly_n618_raddr),
@@ -10630,91 +11050,106 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n622_raddr <= slot_next[4:0] - 5'd23;
+    if (ce[74]) begin
+      dly_n622_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n622 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_20_y),
+    .wdata (fmul_18_y),
     .raddr (dly_n622_raddr),
     .rdata (dly_n622_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n623_raddr <= slot_next[4:0] - 5'd21;
+    if (ce[74]) begin
+      dly_n623_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n623 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[3]),
+    .we    (ce[74] && at_phase[1]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_15_y),
+    .wdata (fmul_26_y),
     .raddr (dly_n623_raddr),
     .rdata (dly_n623_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
+      dly_n626_raddr <= slot_next[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n626 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[4]),
+    .waddr (slot_count[3:0]),
+    .wdata (fadd_30_y),
+    .raddr (dly_n626_raddr),
+    .rdata (dly_n626_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[74]) begin
       dly_n627_raddr <= slot_next[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n627 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_23_y),
+    .wdata (fmul_33_y),
     .raddr (dly_n627_raddr),
     .rdata (dly_n627_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
-      dly_n628_raddr <= slot_next[4:0] - 5'd22;
+    if (ce[74]) begin
+      dly_n628_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n628 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[2]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_11_y),
+    .wdata (fmul_32_y),
     .raddr (dly_n628_raddr),
     .rdata (dly_n628_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n632_raddr <= slot_next[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n632 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_07_y),
+    .wdata (fmul_37_y),
     .raddr (dly_n632_raddr),
     .rdata (dly_n632_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[74]) begin
       dly_n633_raddr <= slot_next[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n633 (
     .clk   (clk),
-    .we    (ce[75] && at_phase[7]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count[4:0]),
-    .wdata (fmul_18_y),
+    .wdata (fmul_32_y),
     .raddr (dly_n633_raddr),
     .rdata (dly_n633_rdata)
   );
@@ -10727,27 +11162,27 @@ module euler_datapath
   // The evaluation's own copy is taken from it at the same edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_rho <= '0;
-    else if (ce[74] && valid_stage[130]) carry_flux_px_rho <= fmul_21_y;
+    else if (ce[73] && valid_stage[120]) carry_flux_px_rho <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mu <= '0;
-    else if (ce[74] && valid_stage[130]) carry_flux_px_mu <= fmul_22_y;
+    else if (ce[73] && valid_stage[129]) carry_flux_px_mu <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mv <= '0;
-    else if (ce[74] && valid_stage[129]) carry_flux_px_mv <= fmul_21_y;
+    else if (ce[73] && valid_stage[119]) carry_flux_px_mv <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mw <= '0;
-    else if (ce[74] && valid_stage[129]) carry_flux_px_mw <= fmul_22_y;
+    else if (ce[73] && valid_stage[119]) carry_flux_px_mw <= fmul_31_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_th <= '0;
-    else if (ce[74] && valid_stage[128]) carry_flux_px_th <= fmul_22_y;
+    else if (ce[73] && valid_stage[120]) carry_flux_px_th <= fmul_31_y;
   end
 
   // ===========================================================================
@@ -10755,7 +11190,7 @@ module euler_datapath
   // ===========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n) valid_stage <= '0;
-    else if (ce[75]) valid_stage <= {valid_stage[196:1], issue_q};
+    else if (ce[75]) valid_stage <= {valid_stage[205:1], issue_q};
   end
 
   always_ff @(posedge clk) begin
@@ -10773,80 +11208,6 @@ module euler_datapath
       tag_stage[11]  <= tag_stage[10];
       tag_stage[12]  <= tag_stage[11];
       tag_stage[13]  <= tag_stage[12];
-      flag_stage[1]  <= 3'b000;
-      flag_stage[2]  <= flag_stage[1];
-      flag_stage[3]  <= flag_stage[2];
-      flag_stage[4]  <= flag_stage[3];
-      flag_stage[5]  <= flag_stage[4] | fadd_37_flags | fadd_10_flags | fmul_00_flags | fmul_20_flags
-         | fmul_23_flags | fmul_07_flags | fadd_15_flags | fadd_18_flags
-         | fmul_04_flags | fmul_25_flags | fmul_06_flags | fmul_24_flags
-         | fadd_27_flags | fadd_08_flags | fmul_08_flags | fmul_16_flags
-         | fmul_10_flags | fadd_11_flags | fadd_38_flags | fmul_11_flags
-         | fmul_12_flags | fmul_01_flags | fadd_00_flags | fadd_19_flags
-         | fmul_22_flags | fmul_15_flags | fmul_33_flags | fmul_14_flags
-         | fadd_09_flags | fadd_07_flags | fmul_03_flags | fmul_19_flags
-         | fmul_27_flags | fmul_21_flags | fadd_12_flags | fadd_13_flags
-         | fmul_09_flags | fmul_02_flags | fmul_28_flags | fmul_17_flags
-         | fadd_20_flags | fadd_16_flags | fmul_26_flags | fmul_29_flags
-         | fmul_18_flags | fadd_01_flags | fadd_41_flags | fmul_35_flags
-         | fmul_30_flags | fmul_31_flags | fadd_06_flags | fadd_05_flags
-         | fmul_32_flags | fmul_13_flags | fmul_34_flags | fmul_05_flags
-         | (fadd_04_flags & {3{tag_stage[4][0]}});
-      flag_stage[6]  <= flag_stage[5] | fadd_37_flags | fadd_10_flags | fmul_00_flags | fmul_20_flags
-         | fmul_23_flags | fmul_07_flags | fadd_15_flags | fadd_18_flags
-         | fmul_04_flags | fmul_25_flags | fmul_06_flags | fmul_24_flags
-         | fadd_03_flags | fadd_08_flags | fmul_08_flags | fmul_16_flags
-         | fmul_10_flags | fadd_11_flags | fadd_38_flags | fmul_11_flags
-         | fmul_12_flags | fmul_01_flags | fadd_00_flags | fadd_19_flags
-         | fmul_22_flags | fmul_15_flags | fmul_33_flags | fmul_14_flags
-         | fadd_09_flags | fadd_20_flags | fmul_03_flags | fmul_19_flags
-         | fmul_27_flags | fmul_21_flags | fadd_12_flags | fadd_13_flags
-         | fmul_09_flags | fmul_02_flags | fmul_28_flags | fmul_17_flags
-         | fadd_04_flags | fadd_16_flags | fmul_26_flags | fmul_29_flags
-         | fmul_18_flags | fadd_01_flags | fadd_41_flags | fmul_35_flags
-         | fmul_30_flags | fmul_31_flags | fadd_06_flags | fadd_05_flags
-         | fmul_32_flags | fmul_13_flags | fmul_34_flags | fmul_05_flags;
-      flag_stage[7]  <= flag_stage[6] | fadd_37_flags | fadd_10_flags | fmul_00_flags | fmul_20_flags
-         | fmul_23_flags | fmul_07_flags | fadd_15_flags | fadd_18_flags
-         | fmul_04_flags | fmul_25_flags | fmul_06_flags | fmul_24_flags
-         | fadd_03_flags | fadd_08_flags | fmul_08_flags | fmul_16_flags
-         | fmul_10_flags | fadd_11_flags | fadd_38_flags | fmul_11_flags
-         | fmul_12_flags | fmul_01_flags | fadd_00_flags | fadd_19_flags
-         | fmul_22_flags | fmul_15_flags | fmul_33_flags | fmul_14_flags
-         | fadd_07_flags | fadd_20_flags | fmul_03_flags | fmul_19_flags
-         | fmul_27_flags | fmul_21_flags | fadd_12_flags | fadd_13_flags
-         | fmul_09_flags | fmul_02_flags | fmul_28_flags | fmul_17_flags
-         | fadd_04_flags | fadd_16_flags | fmul_26_flags | fmul_29_flags
-         | fmul_18_flags | fadd_01_flags | fadd_41_flags | fmul_35_flags
-         | fmul_30_flags | fmul_31_flags | fadd_06_flags | fadd_05_flags
-         | fmul_32_flags | fmul_13_flags | fmul_34_flags | fmul_05_flags;
-      flag_stage[8]  <= flag_stage[7] | fmul_26_flags | fmul_16_flags | fmul_21_flags | fmul_12_flags
-         | fmul_19_flags | fmul_15_flags | fmul_01_flags | fmul_25_flags
-         | fmul_24_flags | fmul_14_flags | fmul_05_flags | fmul_17_flags
-         | (fmul_22_flags & {3{tag_stage[7][0]}}) | (fmul_00_flags & {3{tag_stage[7][0]}}) | (fmul_28_flags & {3{tag_stage[7][0]}}) | (fmul_09_flags & {3{tag_stage[7][0]}})
-         | (fmul_20_flags & {3{tag_stage[7][0]}}) | (fmul_23_flags & {3{tag_stage[7][0]}}) | (fmul_11_flags & {3{tag_stage[7][0]}}) | (fmul_07_flags & {3{tag_stage[7][0]}})
-         | (fmul_18_flags & {3{tag_stage[7][0]}});
-      flag_stage[9]  <= flag_stage[8];
-      flag_stage[10] <= flag_stage[9] | fadd_36_flags | fadd_22_flags | fadd_23_flags | fadd_24_flags
-         | fadd_25_flags | fadd_26_flags | fadd_27_flags | fadd_34_flags
-         | fadd_29_flags | fadd_30_flags | fadd_31_flags | fadd_32_flags
-         | fadd_33_flags | fadd_28_flags | fadd_35_flags | fadd_21_flags
-         | fadd_37_flags | fadd_38_flags | fadd_39_flags | fadd_40_flags
-         | (fmul_20_flags & {3{tag_stage[9][0]}});
-      flag_stage[11] <= flag_stage[10] | fadd_36_flags | fadd_22_flags | fadd_23_flags | fadd_24_flags
-         | fadd_25_flags | fadd_26_flags | fadd_27_flags | fadd_34_flags
-         | fadd_29_flags | fadd_30_flags | fadd_31_flags | fadd_32_flags
-         | fadd_33_flags | fadd_28_flags | fadd_35_flags | fadd_21_flags
-         | fadd_37_flags | fadd_38_flags | fadd_39_flags | fadd_40_flags;
-      flag_stage[12] <= flag_stage[11] | fadd_36_flags | fadd_22_flags | fadd_23_flags | fadd_24_flags
-         | fadd_25_flags | fadd_26_flags | fadd_27_flags | fadd_34_flags
-         | fadd_29_flags | fadd_30_flags | fadd_31_flags | fadd_32_flags
-         | fadd_33_flags | fadd_28_flags | fadd_35_flags | fadd_21_flags
-         | fadd_37_flags | fadd_38_flags | fadd_39_flags | fadd_40_flags
-         | (fmul_22_flags & {3{tag_stage[11][0]}}) | (fmul_15_flags & {3{tag_stage[11][0]}});
-      flag_stage[13] <= flag_stage[12] | (rcp_00_flags & {3{tag_stage[12][0]}});
-    end
-    if (ce[76]) begin
       tag_stage[14]  <= tag_stage[13];
       tag_stage[15]  <= tag_stage[14];
       tag_stage[16]  <= tag_stage[15];
@@ -10861,6 +11222,110 @@ module euler_datapath
       tag_stage[25]  <= tag_stage[24];
       tag_stage[26]  <= tag_stage[25];
       tag_stage[27]  <= tag_stage[26];
+      flag_stage[1]  <= 3'b000;
+      flag_stage[2]  <= flag_stage[1];
+      flag_stage[3]  <= flag_stage[2];
+      flag_stage[4]  <= flag_stage[3];
+      flag_stage[5]  <= flag_stage[4] | fadd_01_flags | fadd_04_flags | fmul_06_flags | fmul_08_flags
+         | fmul_02_flags | fmul_04_flags | fadd_07_flags | fadd_03_flags
+         | fmul_07_flags | fadd_25_flags | fadd_22_flags | fmul_16_flags
+         | fmul_17_flags | fmul_20_flags | fadd_21_flags | fadd_28_flags
+         | fmul_19_flags | fmul_18_flags | fmul_21_flags | fadd_15_flags
+         | fadd_16_flags | fmul_09_flags | fmul_10_flags | fmul_11_flags
+         | fmul_12_flags | fadd_09_flags | fadd_10_flags | fmul_03_flags
+         | fmul_00_flags | fmul_01_flags | fmul_05_flags | fadd_19_flags
+         | fadd_13_flags | fmul_14_flags | fmul_15_flags | fmul_13_flags
+         | fadd_31_flags | fadd_37_flags | fmul_25_flags | fadd_18_flags
+         | fadd_12_flags | fmul_23_flags | fmul_27_flags | fadd_20_flags
+         | fadd_24_flags | fmul_24_flags | fmul_26_flags | fmul_22_flags
+         | (fadd_02_flags & {3{tag_stage[4][0]}}) | (fmul_29_flags & {3{tag_stage[4][0]}}) | (fmul_33_flags & {3{tag_stage[4][0]}}) | (fmul_37_flags & {3{tag_stage[4][0]}})
+         | (fmul_32_flags & {3{tag_stage[4][0]}});
+      flag_stage[6]  <= flag_stage[5] | fmul_23_flags | fadd_01_flags | fadd_04_flags | fmul_06_flags
+         | fmul_08_flags | fmul_02_flags | fmul_04_flags | fadd_07_flags
+         | fadd_03_flags | fmul_07_flags | fadd_25_flags | fadd_22_flags
+         | fmul_16_flags | fmul_17_flags | fmul_20_flags | fadd_20_flags
+         | fadd_28_flags | fmul_19_flags | fmul_18_flags | fmul_22_flags
+         | fadd_11_flags | fadd_15_flags | fmul_09_flags | fmul_10_flags
+         | fmul_11_flags | fmul_12_flags | fadd_09_flags | fadd_10_flags
+         | fmul_03_flags | fmul_00_flags | fmul_01_flags | fmul_05_flags
+         | fadd_19_flags | fadd_13_flags | fmul_14_flags | fmul_15_flags
+         | fmul_13_flags | fadd_31_flags | fadd_32_flags | fmul_25_flags
+         | fadd_18_flags | fadd_12_flags | fmul_32_flags | fadd_24_flags
+         | fadd_23_flags | fmul_24_flags | fmul_26_flags;
+      flag_stage[7]  <= flag_stage[6] | fmul_21_flags | fmul_23_flags | fadd_01_flags | fadd_04_flags
+         | fmul_06_flags | fmul_08_flags | fmul_02_flags | fmul_04_flags
+         | fadd_07_flags | fadd_03_flags | fmul_07_flags | fadd_25_flags
+         | fadd_22_flags | fmul_16_flags | fmul_17_flags | fmul_20_flags
+         | fadd_20_flags | fadd_21_flags | fmul_19_flags | fmul_18_flags
+         | fmul_22_flags | fadd_11_flags | fadd_15_flags | fmul_09_flags
+         | fmul_10_flags | fmul_11_flags | fmul_12_flags | fadd_09_flags
+         | fadd_10_flags | fmul_03_flags | fmul_00_flags | fmul_01_flags
+         | fmul_05_flags | fadd_19_flags | fadd_13_flags | fmul_14_flags
+         | fmul_15_flags | fmul_13_flags | fadd_31_flags | fadd_32_flags
+         | fmul_25_flags | fadd_18_flags | fadd_12_flags | fmul_32_flags
+         | fadd_24_flags | fadd_23_flags | fmul_24_flags | fmul_26_flags;
+      flag_stage[8]  <= flag_stage[7] | fmul_01_flags | fmul_07_flags | fmul_12_flags | fmul_10_flags
+         | fmul_16_flags | fmul_25_flags | fmul_13_flags | fmul_05_flags
+         | fmul_03_flags | fmul_14_flags | fmul_18_flags | fmul_21_flags
+         | fmul_17_flags | fmul_15_flags | fmul_19_flags | fmul_26_flags
+         | fmul_08_flags | fmul_02_flags | fmul_22_flags | fmul_24_flags
+         | fmul_23_flags | (fmul_04_flags & {3{tag_stage[7][0]}});
+      flag_stage[9]  <= flag_stage[8] | fmul_25_flags | fmul_18_flags | fmul_24_flags | fmul_17_flags
+         | fmul_19_flags | fmul_12_flags | fmul_13_flags | fmul_20_flags
+         | fmul_23_flags | fmul_26_flags;
+      flag_stage[10] <= flag_stage[9] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
+         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
+         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
+         | fadd_17_flags | fadd_33_flags | fadd_16_flags | fadd_21_flags
+         | fadd_27_flags | fmul_19_flags | fmul_17_flags | fmul_22_flags
+         | (fmul_18_flags & {3{tag_stage[9][0]}}) | (fmul_26_flags & {3{tag_stage[9][0]}});
+      flag_stage[11] <= flag_stage[10] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
+         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
+         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
+         | fadd_17_flags | fmul_10_flags | fadd_33_flags | fadd_16_flags
+         | fadd_21_flags | fadd_27_flags | fmul_09_flags | fmul_17_flags
+         | (fmul_33_flags & {3{tag_stage[10][0]}}) | (fmul_18_flags & {3{tag_stage[10][0]}}) | (fmul_32_flags & {3{tag_stage[10][0]}});
+      flag_stage[12] <= flag_stage[11] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
+         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
+         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
+         | fadd_17_flags | fadd_33_flags | fadd_16_flags | fadd_21_flags
+         | fadd_27_flags | (fmul_32_flags & {3{tag_stage[11][0]}}) | (fmul_22_flags & {3{tag_stage[11][0]}});
+      flag_stage[13] <= flag_stage[12] | fadd_00_flags | fadd_26_flags | fadd_23_flags | fadd_05_flags
+         | fadd_29_flags | fadd_27_flags | fadd_06_flags | (rcp_00_flags & {3{tag_stage[12][0]}});
+      flag_stage[14] <= flag_stage[13] | fadd_26_flags | fadd_27_flags;
+      flag_stage[15] <= flag_stage[14] | fadd_00_flags | fadd_05_flags | fadd_26_flags | fadd_27_flags
+         | fadd_16_flags | fadd_06_flags | fadd_02_flags | fadd_17_flags
+         | fadd_29_flags | fadd_28_flags | fadd_30_flags;
+      flag_stage[16] <= flag_stage[15] | fadd_03_flags | fadd_25_flags | fadd_20_flags | fadd_10_flags
+         | fadd_14_flags | fadd_00_flags | fadd_05_flags | fadd_01_flags
+         | fadd_26_flags | fadd_21_flags | fadd_27_flags | fadd_22_flags
+         | fadd_16_flags | fadd_06_flags | fadd_07_flags | fadd_17_flags
+         | fadd_29_flags | fadd_09_flags | fadd_28_flags | fadd_30_flags;
+      flag_stage[17] <= flag_stage[16] | fadd_10_flags | fadd_00_flags | fadd_05_flags | fadd_01_flags
+         | fadd_26_flags | fadd_21_flags | fadd_27_flags | fadd_22_flags
+         | fadd_16_flags | fadd_06_flags | fadd_07_flags | fadd_17_flags
+         | fadd_29_flags | fadd_11_flags | fadd_28_flags | fadd_30_flags;
+      flag_stage[18] <= flag_stage[17] | fadd_12_flags | fadd_25_flags | fadd_39_flags | fadd_08_flags
+         | fadd_22_flags | fadd_41_flags | fadd_10_flags | (fmul_25_flags & {3{tag_stage[17][0]}})
+         | (eos_00_flags & {3{tag_stage[17][0]}});
+      flag_stage[19] <= flag_stage[18] | fadd_08_flags | fadd_25_flags | fadd_41_flags | (fmul_25_flags & {3{tag_stage[18][0]}});
+      flag_stage[20] <= flag_stage[19] | fmul_00_flags | fmul_16_flags | fmul_20_flags | fmul_10_flags
+         | fmul_07_flags | fmul_09_flags | fmul_23_flags | fmul_21_flags
+         | fadd_08_flags | fadd_12_flags;
+      flag_stage[21] <= flag_stage[20] | fmul_31_flags | fadd_17_flags;
+      flag_stage[22] <= flag_stage[21] | fmul_27_flags;
+      flag_stage[23] <= flag_stage[22];
+      flag_stage[24] <= flag_stage[23] | fmul_00_flags | fmul_06_flags | fmul_09_flags | fmul_11_flags;
+      flag_stage[25] <= flag_stage[24] | fadd_02_flags | fmul_01_flags | fadd_25_flags | fadd_24_flags
+         | fadd_12_flags | fadd_03_flags | fadd_08_flags | fadd_20_flags
+         | fadd_23_flags | fmul_07_flags | fmul_10_flags | fmul_00_flags
+         | fmul_21_flags | fmul_11_flags | (fmul_22_flags & {3{tag_stage[24][0]}});
+      flag_stage[26] <= flag_stage[25] | fadd_36_flags | fmul_24_flags | fmul_20_flags | fmul_23_flags
+         | fmul_21_flags | fmul_07_flags | fmul_00_flags;
+      flag_stage[27] <= flag_stage[26] | fmul_24_flags | fmul_23_flags | fadd_32_flags | fmul_20_flags
+         | (fmul_19_flags & {3{tag_stage[26][0]}}) | (fmul_22_flags & {3{tag_stage[26][0]}});
+    end
+    if (ce[76]) begin
       tag_stage[28]  <= tag_stage[27];
       tag_stage[29]  <= tag_stage[28];
       tag_stage[30]  <= tag_stage[29];
@@ -10893,101 +11358,79 @@ module euler_datapath
       tag_stage[57]  <= tag_stage[56];
       tag_stage[58]  <= tag_stage[57];
       tag_stage[59]  <= tag_stage[58];
-      flag_stage[14] <= flag_stage[13];
-      flag_stage[15] <= flag_stage[14] | fadd_27_flags | fadd_39_flags | fadd_21_flags | fadd_22_flags
-         | fadd_34_flags | fadd_24_flags | fadd_25_flags | fadd_26_flags
-         | fadd_29_flags | fadd_28_flags | fadd_17_flags | fadd_30_flags
-         | fadd_31_flags | fadd_32_flags | fadd_35_flags | fadd_23_flags
-         | fadd_33_flags | fadd_36_flags;
-      flag_stage[16] <= flag_stage[15] | fadd_10_flags | fadd_27_flags | fadd_39_flags | fadd_21_flags
-         | fadd_22_flags | fadd_34_flags | fadd_24_flags | fadd_25_flags
-         | fadd_26_flags | fadd_29_flags | fadd_28_flags | fadd_17_flags
-         | fadd_30_flags | fadd_04_flags | fadd_32_flags | fadd_35_flags
-         | fadd_23_flags | fadd_33_flags | fadd_36_flags;
-      flag_stage[17] <= flag_stage[16] | fadd_02_flags | fadd_10_flags | fadd_27_flags | fadd_39_flags
-         | fadd_21_flags | fadd_22_flags | fadd_34_flags | fadd_24_flags
-         | fadd_25_flags | fadd_26_flags | fadd_29_flags | fadd_28_flags
-         | fadd_17_flags | fadd_30_flags | fadd_31_flags | fadd_32_flags
-         | fadd_35_flags | fadd_23_flags | fadd_33_flags | fadd_36_flags;
-      flag_stage[18] <= flag_stage[17] | fadd_02_flags | fadd_10_flags | (fmul_27_flags & {3{tag_stage[17][0]}}) | (eos_00_flags & {3{tag_stage[17][0]}});
-      flag_stage[19] <= flag_stage[18] | fadd_02_flags;
-      flag_stage[20] <= flag_stage[19] | fmul_31_flags | fmul_29_flags | fmul_34_flags | fmul_17_flags
-         | fmul_30_flags | fmul_32_flags | fmul_06_flags | fmul_10_flags
-         | fmul_26_flags | fmul_33_flags | (fmul_28_flags & {3{tag_stage[19][0]}});
-      flag_stage[21] <= flag_stage[20];
-      flag_stage[22] <= flag_stage[21];
-      flag_stage[23] <= flag_stage[22];
-      flag_stage[24] <= flag_stage[23] | fmul_03_flags | fmul_06_flags | fmul_32_flags | fmul_10_flags
-         | fmul_02_flags | fmul_04_flags | fmul_08_flags | fmul_34_flags
-         | fmul_31_flags | fmul_30_flags | fmul_33_flags | fmul_29_flags
-         | (fmul_13_flags & {3{tag_stage[23][0]}}) | (fmul_27_flags & {3{tag_stage[23][0]}});
-      flag_stage[25] <= flag_stage[24] | fadd_38_flags | fadd_40_flags | fadd_15_flags | fadd_16_flags
-         | fadd_14_flags | fadd_41_flags | fadd_08_flags | fadd_00_flags
-         | fmul_31_flags | fmul_06_flags | fmul_32_flags | fmul_10_flags
-         | fmul_17_flags | fmul_15_flags | fmul_08_flags | fmul_26_flags
-         | (fmul_35_flags & {3{tag_stage[24][0]}}) | (fmul_28_flags & {3{tag_stage[24][0]}});
-      flag_stage[26] <= flag_stage[25];
-      flag_stage[27] <= flag_stage[26];
-      flag_stage[28] <= flag_stage[27];
-      flag_stage[29] <= flag_stage[28] | fadd_17_flags | fadd_24_flags | fadd_22_flags | fadd_26_flags
-         | fadd_28_flags | fadd_14_flags | fadd_23_flags | fadd_40_flags
-         | fadd_39_flags | fadd_03_flags | fadd_30_flags | fadd_21_flags;
-      flag_stage[30] <= flag_stage[29] | fadd_21_flags | fadd_33_flags | fadd_17_flags | fadd_35_flags
-         | fadd_14_flags | fadd_29_flags | fadd_32_flags | fadd_24_flags
-         | fadd_22_flags | fadd_26_flags | fadd_02_flags | fadd_23_flags
-         | fadd_30_flags | (fadd_31_flags & {3{tag_stage[29][0]}}) | (fadd_28_flags & {3{tag_stage[29][0]}});
+      tag_stage[60]  <= tag_stage[59];
+      tag_stage[61]  <= tag_stage[60];
+      tag_stage[62]  <= tag_stage[61];
+      tag_stage[63]  <= tag_stage[62];
+      tag_stage[64]  <= tag_stage[63];
+      tag_stage[65]  <= tag_stage[64];
+      tag_stage[66]  <= tag_stage[65];
+      tag_stage[67]  <= tag_stage[66];
+      tag_stage[68]  <= tag_stage[67];
+      tag_stage[69]  <= tag_stage[68];
+      tag_stage[70]  <= tag_stage[69];
+      tag_stage[71]  <= tag_stage[70];
+      tag_stage[72]  <= tag_stage[71];
+      tag_stage[73]  <= tag_stage[72];
+      flag_stage[28] <= flag_stage[27] | fmul_31_flags | (fmul_04_flags & {3{tag_stage[27][0]}});
+      flag_stage[29] <= flag_stage[28];
+      flag_stage[30] <= flag_stage[29] | fadd_16_flags | fadd_02_flags | fadd_38_flags | fadd_06_flags
+         | fadd_39_flags | fadd_33_flags | fadd_05_flags | fadd_17_flags
+         | fadd_08_flags | fadd_00_flags | fadd_14_flags;
       flag_stage[31] <= flag_stage[30];
-      flag_stage[32] <= flag_stage[31] | (fmul_35_flags & {3{tag_stage[31][0]}});
-      flag_stage[33] <= flag_stage[32] | fmul_11_flags | fmul_23_flags | (fmul_00_flags & {3{tag_stage[32][0]}});
-      flag_stage[34] <= flag_stage[33] | fadd_41_flags | fadd_09_flags | fadd_17_flags | fmul_11_flags
-         | fadd_14_flags | fmul_23_flags | fadd_00_flags | fmul_34_flags;
-      flag_stage[35] <= flag_stage[34] | fadd_17_flags | fmul_11_flags | fadd_15_flags | (fmul_06_flags & {3{tag_stage[34][0]}})
-         | (fmul_00_flags & {3{tag_stage[34][0]}});
-      flag_stage[36] <= flag_stage[35];
-      flag_stage[37] <= flag_stage[36] | fadd_32_flags | fadd_02_flags | fadd_34_flags | fadd_29_flags;
+      flag_stage[32] <= flag_stage[31] | fadd_19_flags | fadd_23_flags | fadd_02_flags | fadd_12_flags
+         | fadd_04_flags | fadd_08_flags | fadd_24_flags;
+      flag_stage[33] <= flag_stage[32] | fmul_04_flags | fadd_04_flags;
+      flag_stage[34] <= flag_stage[33] | fmul_04_flags | fadd_20_flags | fadd_24_flags | fadd_23_flags
+         | fadd_35_flags;
+      flag_stage[35] <= flag_stage[34] | fadd_12_flags | fadd_02_flags | fmul_03_flags | fadd_39_flags
+         | fadd_06_flags | fadd_03_flags | fadd_20_flags | fadd_24_flags
+         | fadd_23_flags | fmul_04_flags | fadd_38_flags | (fadd_22_flags & {3{tag_stage[34][0]}})
+         | (fmul_16_flags & {3{tag_stage[34][0]}});
+      flag_stage[36] <= flag_stage[35] | fadd_09_flags | (fadd_22_flags & {3{tag_stage[35][0]}}) | (fmul_26_flags & {3{tag_stage[35][0]}});
+      flag_stage[37] <= flag_stage[36] | fadd_33_flags | fadd_35_flags | fadd_38_flags | fadd_41_flags;
       flag_stage[38] <= flag_stage[37] | rcp_00_flags;
-      flag_stage[39] <= flag_stage[38] | rcp_00_flags;
-      flag_stage[40] <= flag_stage[39] | fadd_03_flags | fadd_40_flags | (fadd_31_flags & {3{tag_stage[39][0]}}) | (fadd_09_flags & {3{tag_stage[39][0]}});
-      flag_stage[41] <= flag_stage[40] | fadd_03_flags;
-      flag_stage[42] <= flag_stage[41] | rcp_00_flags;
-      flag_stage[43] <= flag_stage[42] | fmul_29_flags | eos_00_flags | rcp_00_flags;
-      flag_stage[44] <= flag_stage[43] | fmul_27_flags | eos_00_flags | rcp_00_flags;
+      flag_stage[39] <= flag_stage[38] | rcp_00_flags | fadd_33_flags | fadd_35_flags;
+      flag_stage[40] <= flag_stage[39];
+      flag_stage[41] <= flag_stage[40];
+      flag_stage[42] <= flag_stage[41] | fadd_02_flags | fadd_03_flags | fmul_03_flags | fadd_04_flags
+         | (fmul_16_flags & {3{tag_stage[41][0]}});
+      flag_stage[43] <= flag_stage[42] | fmul_11_flags | eos_00_flags | rcp_00_flags | (fmul_26_flags & {3{tag_stage[42][0]}});
+      flag_stage[44] <= flag_stage[43] | fmul_11_flags | eos_00_flags | rcp_00_flags | fmul_03_flags;
       flag_stage[45] <= flag_stage[44] | eos_00_flags;
       flag_stage[46] <= flag_stage[45] | eos_00_flags;
-      flag_stage[47] <= flag_stage[46] | eos_00_flags;
-      flag_stage[48] <= flag_stage[47] | rcp_00_flags | eos_00_flags | fadd_01_flags;
-      flag_stage[49] <= flag_stage[48] | fmul_13_flags | fmul_33_flags | fmul_29_flags | fmul_27_flags
-         | fmul_07_flags | fmul_19_flags | fmul_01_flags;
-      flag_stage[50] <= flag_stage[49] | fmul_35_flags | fmul_13_flags;
-      flag_stage[51] <= flag_stage[50] | fmul_32_flags | fmul_19_flags | fmul_05_flags | fmul_20_flags
-         | fmul_14_flags | fmul_10_flags;
-      flag_stage[52] <= flag_stage[51] | fmul_19_flags;
-      flag_stage[53] <= flag_stage[52];
-      flag_stage[54] <= flag_stage[53] | fadd_27_flags | fadd_25_flags;
-      flag_stage[55] <= flag_stage[54] | fadd_09_flags | fadd_40_flags;
-      flag_stage[56] <= flag_stage[55] | fadd_07_flags | fadd_06_flags | fadd_14_flags | fadd_19_flags;
-      flag_stage[57] <= flag_stage[56] | fmul_34_flags | fmul_14_flags | fadd_07_flags | fmul_18_flags
-         | fmul_16_flags;
-      flag_stage[58] <= flag_stage[57] | fmul_17_flags | fmul_14_flags | fmul_08_flags | fmul_10_flags
-         | fmul_04_flags;
-      flag_stage[59] <= flag_stage[58] | fmul_03_flags | fadd_07_flags | fmul_26_flags | fmul_01_flags
-         | fmul_15_flags | fmul_17_flags;
+      flag_stage[47] <= flag_stage[46] | fadd_40_flags;
+      flag_stage[48] <= flag_stage[47] | fmul_33_flags | fmul_28_flags | fmul_29_flags | fmul_30_flags;
+      flag_stage[49] <= flag_stage[48] | fmul_14_flags | fmul_33_flags | fmul_28_flags | fmul_29_flags
+         | fmul_30_flags;
+      flag_stage[50] <= flag_stage[49] | fmul_02_flags | fmul_01_flags | fmul_14_flags | rcp_00_flags
+         | fmul_05_flags;
+      flag_stage[51] <= flag_stage[50] | fmul_05_flags;
+      flag_stage[52] <= flag_stage[51] | (fadd_24_flags & {3{tag_stage[51][0]}}) | (fadd_25_flags & {3{tag_stage[51][0]}});
+      flag_stage[53] <= flag_stage[52] | fmul_30_flags;
+      flag_stage[54] <= flag_stage[53] | fadd_41_flags | fadd_34_flags | fadd_36_flags | fmul_33_flags
+         | fmul_34_flags | fmul_30_flags | fmul_37_flags | fmul_29_flags;
+      flag_stage[55] <= flag_stage[54] | eos_00_flags | fmul_30_flags;
+      flag_stage[56] <= flag_stage[55] | fadd_15_flags | fadd_11_flags | rcp_00_flags | eos_00_flags;
+      flag_stage[57] <= flag_stage[56];
+      flag_stage[58] <= flag_stage[57] | fadd_06_flags | fmul_11_flags | fadd_31_flags | fmul_13_flags;
+      flag_stage[59] <= flag_stage[58] | fadd_04_flags | fadd_37_flags | fadd_36_flags;
+      flag_stage[60] <= flag_stage[59] | fadd_06_flags | fmul_05_flags | fadd_02_flags | fmul_27_flags;
+      flag_stage[61] <= flag_stage[60] | fadd_11_flags;
+      flag_stage[62] <= flag_stage[61];
+      flag_stage[63] <= flag_stage[62];
+      flag_stage[64] <= flag_stage[63] | fadd_13_flags;
+      flag_stage[65] <= flag_stage[64] | fmul_06_flags | fadd_38_flags | fadd_32_flags | fmul_03_flags;
+      flag_stage[66] <= flag_stage[65] | fmul_06_flags | fmul_08_flags | fmul_37_flags | fmul_12_flags;
+      flag_stage[67] <= flag_stage[66] | fmul_13_flags | fmul_29_flags;
+      flag_stage[68] <= flag_stage[67] | fadd_04_flags | fmul_01_flags;
+      flag_stage[69] <= flag_stage[68];
+      flag_stage[70] <= flag_stage[69] | fadd_35_flags;
+      flag_stage[71] <= flag_stage[70] | fmul_33_flags | fmul_36_flags | fmul_27_flags;
+      flag_stage[72] <= flag_stage[71];
+      flag_stage[73] <= flag_stage[72];
     end
     if (ce[77]) begin
-      tag_stage[60]   <= tag_stage[59];
-      tag_stage[61]   <= tag_stage[60];
-      tag_stage[62]   <= tag_stage[61];
-      tag_stage[63]   <= tag_stage[62];
-      tag_stage[64]   <= tag_stage[63];
-      tag_stage[65]   <= tag_stage[64];
-      tag_stage[66]   <= tag_stage[65];
-      tag_stage[67]   <= tag_stage[66];
-      tag_stage[68]   <= tag_stage[67];
-      tag_stage[69]   <= tag_stage[68];
-      tag_stage[70]   <= tag_stage[69];
-      tag_stage[71]   <= tag_stage[70];
-      tag_stage[72]   <= tag_stage[71];
-      tag_stage[73]   <= tag_stage[72];
       tag_stage[74]   <= tag_stage[73];
       tag_stage[75]   <= tag_stage[74];
       tag_stage[76]   <= tag_stage[75];
@@ -11020,56 +11463,6 @@ module euler_datapath
       tag_stage[103]  <= tag_stage[102];
       tag_stage[104]  <= tag_stage[103];
       tag_stage[105]  <= tag_stage[104];
-      flag_stage[60]  <= flag_stage[59] | fmul_01_flags | fmul_11_flags | fmul_20_flags;
-      flag_stage[61]  <= flag_stage[60] | fadd_31_flags;
-      flag_stage[62]  <= flag_stage[61];
-      flag_stage[63]  <= flag_stage[62];
-      flag_stage[64]  <= flag_stage[63] | fadd_20_flags | fadd_16_flags | fadd_05_flags | fadd_02_flags
-         | fadd_18_flags;
-      flag_stage[65]  <= flag_stage[64] | fmul_02_flags | fmul_04_flags;
-      flag_stage[66]  <= flag_stage[65] | fmul_03_flags | fmul_06_flags | fmul_05_flags | fmul_01_flags
-         | fadd_16_flags | fadd_05_flags | fmul_15_flags | fmul_32_flags;
-      flag_stage[67]  <= flag_stage[66] | fmul_35_flags;
-      flag_stage[68]  <= flag_stage[67];
-      flag_stage[69]  <= flag_stage[68] | fadd_35_flags;
-      flag_stage[70]  <= flag_stage[69];
-      flag_stage[71]  <= flag_stage[70] | fadd_02_flags;
-      flag_stage[72]  <= flag_stage[71] | fadd_12_flags | fadd_41_flags | fadd_08_flags;
-      flag_stage[73]  <= flag_stage[72];
-      flag_stage[74]  <= flag_stage[73] | sqrt_00_flags | fmul_00_flags | fmul_07_flags | fmul_33_flags;
-      flag_stage[75]  <= flag_stage[74] | sqrt_00_flags;
-      flag_stage[76]  <= flag_stage[75] | sqrt_00_flags;
-      flag_stage[77]  <= flag_stage[76] | fadd_33_flags;
-      flag_stage[78]  <= flag_stage[77];
-      flag_stage[79]  <= flag_stage[78];
-      flag_stage[80]  <= flag_stage[79];
-      flag_stage[81]  <= flag_stage[80];
-      flag_stage[82]  <= flag_stage[81];
-      flag_stage[83]  <= flag_stage[82] | fmul_07_flags;
-      flag_stage[84]  <= flag_stage[83];
-      flag_stage[85]  <= flag_stage[84] | sqrt_00_flags | fadd_36_flags;
-      flag_stage[86]  <= flag_stage[85] | fadd_36_flags | fadd_39_flags | sqrt_00_flags;
-      flag_stage[87]  <= flag_stage[86];
-      flag_stage[88]  <= flag_stage[87];
-      flag_stage[89]  <= flag_stage[88];
-      flag_stage[90]  <= flag_stage[89] | fadd_06_flags;
-      flag_stage[91]  <= flag_stage[90] | fadd_06_flags;
-      flag_stage[92]  <= flag_stage[91];
-      flag_stage[93]  <= flag_stage[92];
-      flag_stage[94]  <= flag_stage[93] | fadd_40_flags | fadd_34_flags;
-      flag_stage[95]  <= flag_stage[94] | sqrt_00_flags;
-      flag_stage[96]  <= flag_stage[95] | fadd_37_flags | fadd_38_flags | fadd_15_flags;
-      flag_stage[97]  <= flag_stage[96];
-      flag_stage[98]  <= flag_stage[97] | fadd_07_flags | fadd_15_flags | fadd_19_flags | fadd_03_flags;
-      flag_stage[99]  <= flag_stage[98];
-      flag_stage[100] <= flag_stage[99] | fadd_06_flags;
-      flag_stage[101] <= flag_stage[100];
-      flag_stage[102] <= flag_stage[101] | fadd_07_flags;
-      flag_stage[103] <= flag_stage[102];
-      flag_stage[104] <= flag_stage[103];
-      flag_stage[105] <= flag_stage[104] | fmul_05_flags | fmul_03_flags | fadd_01_flags;
-    end
-    if (ce[78]) begin
       tag_stage[106]  <= tag_stage[105];
       tag_stage[107]  <= tag_stage[106];
       tag_stage[108]  <= tag_stage[107];
@@ -11084,6 +11477,57 @@ module euler_datapath
       tag_stage[117]  <= tag_stage[116];
       tag_stage[118]  <= tag_stage[117];
       tag_stage[119]  <= tag_stage[118];
+      flag_stage[74]  <= flag_stage[73] | fmul_10_flags;
+      flag_stage[75]  <= flag_stage[74] | fmul_00_flags | fmul_07_flags | fmul_06_flags | fmul_08_flags
+         | fmul_01_flags;
+      flag_stage[76]  <= flag_stage[75] | fadd_03_flags | fadd_31_flags | fadd_37_flags | fadd_32_flags;
+      flag_stage[77]  <= flag_stage[76];
+      flag_stage[78]  <= flag_stage[77];
+      flag_stage[79]  <= flag_stage[78] | fadd_08_flags;
+      flag_stage[80]  <= flag_stage[79];
+      flag_stage[81]  <= flag_stage[80] | fadd_31_flags;
+      flag_stage[82]  <= flag_stage[81];
+      flag_stage[83]  <= flag_stage[82] | sqrt_00_flags | fmul_02_flags;
+      flag_stage[84]  <= flag_stage[83] | sqrt_00_flags | fmul_08_flags;
+      flag_stage[85]  <= flag_stage[84] | sqrt_00_flags;
+      flag_stage[86]  <= flag_stage[85] | sqrt_00_flags;
+      flag_stage[87]  <= flag_stage[86];
+      flag_stage[88]  <= flag_stage[87];
+      flag_stage[89]  <= flag_stage[88] | fadd_13_flags;
+      flag_stage[90]  <= flag_stage[89];
+      flag_stage[91]  <= flag_stage[90] | fadd_14_flags;
+      flag_stage[92]  <= flag_stage[91] | fmul_02_flags;
+      flag_stage[93]  <= flag_stage[92] | fadd_08_flags;
+      flag_stage[94]  <= flag_stage[93] | fadd_37_flags;
+      flag_stage[95]  <= flag_stage[94] | fadd_41_flags | sqrt_00_flags | fadd_14_flags;
+      flag_stage[96]  <= flag_stage[95];
+      flag_stage[97]  <= flag_stage[96] | fadd_14_flags;
+      flag_stage[98]  <= flag_stage[97];
+      flag_stage[99]  <= flag_stage[98];
+      flag_stage[100] <= flag_stage[99] | fadd_14_flags;
+      flag_stage[101] <= flag_stage[100];
+      flag_stage[102] <= flag_stage[101] | fmul_31_flags | fmul_36_flags | fmul_35_flags | fmul_28_flags;
+      flag_stage[103] <= flag_stage[102];
+      flag_stage[104] <= flag_stage[103] | sqrt_00_flags;
+      flag_stage[105] <= flag_stage[104] | fadd_19_flags;
+      flag_stage[106] <= flag_stage[105] | fmul_15_flags | fadd_13_flags;
+      flag_stage[107] <= flag_stage[106] | fadd_31_flags | fadd_35_flags | fadd_40_flags | fadd_34_flags;
+      flag_stage[108] <= flag_stage[107];
+      flag_stage[109] <= flag_stage[108] | fadd_14_flags;
+      flag_stage[110] <= flag_stage[109];
+      flag_stage[111] <= flag_stage[110] | fmul_29_flags | fmul_34_flags | fmul_35_flags | fmul_37_flags;
+      flag_stage[112] <= flag_stage[111] | fmul_36_flags | fmul_37_flags | fmul_34_flags | fmul_35_flags
+         | fadd_32_flags | fadd_33_flags | fadd_35_flags;
+      flag_stage[113] <= flag_stage[112];
+      flag_stage[114] <= flag_stage[113] | fadd_09_flags | fmul_09_flags | fadd_14_flags;
+      flag_stage[115] <= flag_stage[114];
+      flag_stage[116] <= flag_stage[115] | fadd_35_flags | fadd_36_flags | fadd_40_flags | fadd_41_flags
+         | fadd_13_flags;
+      flag_stage[117] <= flag_stage[116];
+      flag_stage[118] <= flag_stage[117];
+      flag_stage[119] <= flag_stage[118] | fmul_28_flags | fmul_31_flags;
+    end
+    if (ce[78]) begin
       tag_stage[120]  <= tag_stage[119];
       tag_stage[121]  <= tag_stage[120];
       tag_stage[122]  <= tag_stage[121];
@@ -11116,66 +11560,6 @@ module euler_datapath
       tag_stage[149]  <= tag_stage[148];
       tag_stage[150]  <= tag_stage[149];
       tag_stage[151]  <= tag_stage[150];
-      flag_stage[106] <= flag_stage[105] | fmul_02_flags | fmul_29_flags | fmul_12_flags | fmul_16_flags
-         | fadd_11_flags;
-      flag_stage[107] <= flag_stage[106] | fmul_08_flags | fmul_27_flags | fmul_28_flags | fmul_16_flags
-         | fadd_11_flags | fadd_41_flags;
-      flag_stage[108] <= flag_stage[107];
-      flag_stage[109] <= flag_stage[108];
-      flag_stage[110] <= flag_stage[109];
-      flag_stage[111] <= flag_stage[110];
-      flag_stage[112] <= flag_stage[111] | fadd_11_flags;
-      flag_stage[113] <= flag_stage[112] | fadd_13_flags | fadd_09_flags | fadd_06_flags | fadd_18_flags
-         | fadd_19_flags | fadd_12_flags | fadd_05_flags | fadd_20_flags
-         | fadd_04_flags;
-      flag_stage[114] <= flag_stage[113] | fadd_20_flags | fmul_24_flags;
-      flag_stage[115] <= flag_stage[114] | fmul_24_flags | fmul_04_flags;
-      flag_stage[116] <= flag_stage[115] | fmul_18_flags | fmul_35_flags;
-      flag_stage[117] <= flag_stage[116];
-      flag_stage[118] <= flag_stage[117];
-      flag_stage[119] <= flag_stage[118];
-      flag_stage[120] <= flag_stage[119];
-      flag_stage[121] <= flag_stage[120] | fmul_12_flags | fmul_09_flags;
-      flag_stage[122] <= flag_stage[121] | fmul_09_flags | fmul_30_flags | fmul_31_flags | fmul_19_flags
-         | fadd_18_flags | fadd_04_flags | fadd_12_flags | fadd_01_flags
-         | fadd_08_flags;
-      flag_stage[123] <= flag_stage[122] | fmul_12_flags | fmul_34_flags | fmul_09_flags | fmul_13_flags;
-      flag_stage[124] <= flag_stage[123];
-      flag_stage[125] <= flag_stage[124];
-      flag_stage[126] <= flag_stage[125];
-      flag_stage[127] <= flag_stage[126];
-      flag_stage[128] <= flag_stage[127];
-      flag_stage[129] <= flag_stage[128] | fmul_22_flags | fmul_30_flags;
-      flag_stage[130] <= flag_stage[129] | fmul_21_flags | fmul_22_flags | fmul_25_flags | fmul_26_flags
-         | fmul_28_flags;
-      flag_stage[131] <= flag_stage[130] | fmul_21_flags | fmul_22_flags | fmul_25_flags | fmul_30_flags
-         | fmul_31_flags;
-      flag_stage[132] <= flag_stage[131] | fmul_07_flags | fmul_12_flags | fmul_13_flags;
-      flag_stage[133] <= flag_stage[132];
-      flag_stage[134] <= flag_stage[133];
-      flag_stage[135] <= flag_stage[134];
-      flag_stage[136] <= flag_stage[135];
-      flag_stage[137] <= flag_stage[136];
-      flag_stage[138] <= flag_stage[137] | (fadd_13_flags & {3{tag_stage[137][0]}});
-      flag_stage[139] <= flag_stage[138] | (fadd_00_flags & {3{tag_stage[138][0]}}) | (fadd_09_flags & {3{tag_stage[138][0]}}) | (fadd_05_flags & {3{tag_stage[138][0]}}) | (fadd_14_flags & {3{tag_stage[138][0]}})
-         | (fadd_01_flags & {3{tag_stage[138][0]}}) | (fadd_10_flags & {3{tag_stage[138][0]}}) | (fadd_04_flags & {3{tag_stage[138][0]}}) | (fadd_12_flags & {3{tag_stage[138][0]}})
-         | (fadd_13_flags & {3{tag_stage[138][0]}}) | (fadd_19_flags & {3{tag_stage[138][0]}}) | (fadd_18_flags & {3{tag_stage[138][0]}}) | (fadd_16_flags & {3{tag_stage[138][0]}})
-         | (fadd_08_flags & {3{tag_stage[138][0]}}) | (fadd_03_flags & {3{tag_stage[138][0]}});
-      flag_stage[140] <= flag_stage[139];
-      flag_stage[141] <= flag_stage[140];
-      flag_stage[142] <= flag_stage[141];
-      flag_stage[143] <= flag_stage[142];
-      flag_stage[144] <= flag_stage[143];
-      flag_stage[145] <= flag_stage[144] | (fmul_21_flags & {3{tag_stage[144][0]}}) | (fmul_20_flags & {3{tag_stage[144][0]}}) | (fmul_25_flags & {3{tag_stage[144][0]}}) | (fmul_24_flags & {3{tag_stage[144][0]}});
-      flag_stage[146] <= flag_stage[145] | (fmul_18_flags & {3{tag_stage[145][0]}});
-      flag_stage[147] <= flag_stage[146] | (fmul_18_flags & {3{tag_stage[146][0]}}) | (fmul_02_flags & {3{tag_stage[146][0]}}) | (fmul_33_flags & {3{tag_stage[146][0]}}) | (fmul_23_flags & {3{tag_stage[146][0]}});
-      flag_stage[148] <= flag_stage[147] | (fmul_05_flags & {3{tag_stage[147][0]}}) | (fmul_21_flags & {3{tag_stage[147][0]}}) | (fmul_03_flags & {3{tag_stage[147][0]}}) | (fmul_23_flags & {3{tag_stage[147][0]}})
-         | (fmul_25_flags & {3{tag_stage[147][0]}}) | (fmul_24_flags & {3{tag_stage[147][0]}});
-      flag_stage[149] <= flag_stage[148];
-      flag_stage[150] <= flag_stage[149];
-      flag_stage[151] <= flag_stage[150];
-    end
-    if (ce[79]) begin
       tag_stage[152]  <= tag_stage[151];
       tag_stage[153]  <= tag_stage[152];
       tag_stage[154]  <= tag_stage[153];
@@ -11190,6 +11574,58 @@ module euler_datapath
       tag_stage[163]  <= tag_stage[162];
       tag_stage[164]  <= tag_stage[163];
       tag_stage[165]  <= tag_stage[164];
+      flag_stage[120] <= flag_stage[119] | fmul_32_flags | fmul_31_flags | fmul_27_flags;
+      flag_stage[121] <= flag_stage[120] | fmul_32_flags | fmul_31_flags | fmul_37_flags | fmul_36_flags
+         | fmul_34_flags | fmul_27_flags | fmul_35_flags;
+      flag_stage[122] <= flag_stage[121];
+      flag_stage[123] <= flag_stage[122] | fadd_13_flags | fmul_15_flags;
+      flag_stage[124] <= flag_stage[123] | fmul_13_flags | fadd_34_flags | fadd_39_flags;
+      flag_stage[125] <= flag_stage[124] | fadd_32_flags | (fadd_39_flags & {3{tag_stage[124][0]}}) | (fadd_36_flags & {3{tag_stage[124][0]}});
+      flag_stage[126] <= flag_stage[125] | fadd_40_flags;
+      flag_stage[127] <= flag_stage[126] | (fadd_38_flags & {3{tag_stage[126][0]}}) | (fadd_34_flags & {3{tag_stage[126][0]}});
+      flag_stage[128] <= flag_stage[127];
+      flag_stage[129] <= flag_stage[128] | fmul_09_flags;
+      flag_stage[130] <= flag_stage[129] | fmul_32_flags | fmul_29_flags | fmul_33_flags | fmul_31_flags
+         | fmul_36_flags | fmul_28_flags | fmul_34_flags | (fmul_27_flags & {3{tag_stage[129][0]}})
+         | (fmul_35_flags & {3{tag_stage[129][0]}});
+      flag_stage[131] <= flag_stage[130] | fmul_31_flags | fadd_09_flags | fmul_34_flags;
+      flag_stage[132] <= flag_stage[131] | (fmul_35_flags & {3{tag_stage[131][0]}});
+      flag_stage[133] <= flag_stage[132];
+      flag_stage[134] <= flag_stage[133];
+      flag_stage[135] <= flag_stage[134] | (fadd_39_flags & {3{tag_stage[134][0]}}) | (fadd_37_flags & {3{tag_stage[134][0]}}) | (fadd_36_flags & {3{tag_stage[134][0]}});
+      flag_stage[136] <= flag_stage[135] | (fadd_38_flags & {3{tag_stage[135][0]}}) | (fadd_37_flags & {3{tag_stage[135][0]}}) | (fadd_34_flags & {3{tag_stage[135][0]}}) | (fadd_31_flags & {3{tag_stage[135][0]}})
+         | (fadd_36_flags & {3{tag_stage[135][0]}}) | (fadd_41_flags & {3{tag_stage[135][0]}});
+      flag_stage[137] <= flag_stage[136];
+      flag_stage[138] <= flag_stage[137] | fmul_30_flags;
+      flag_stage[139] <= flag_stage[138] | fmul_12_flags | (fmul_37_flags & {3{tag_stage[138][0]}});
+      flag_stage[140] <= flag_stage[139] | (fmul_29_flags & {3{tag_stage[139][0]}}) | (fmul_36_flags & {3{tag_stage[139][0]}});
+      flag_stage[141] <= flag_stage[140] | (fmul_34_flags & {3{tag_stage[140][0]}}) | (fmul_36_flags & {3{tag_stage[140][0]}}) | (fmul_28_flags & {3{tag_stage[140][0]}});
+      flag_stage[142] <= flag_stage[141];
+      flag_stage[143] <= flag_stage[142];
+      flag_stage[144] <= flag_stage[143] | (fadd_39_flags & {3{tag_stage[143][0]}});
+      flag_stage[145] <= flag_stage[144] | (fadd_35_flags & {3{tag_stage[144][0]}}) | (fadd_40_flags & {3{tag_stage[144][0]}});
+      flag_stage[146] <= flag_stage[145];
+      flag_stage[147] <= flag_stage[146] | (fmul_36_flags & {3{tag_stage[146][0]}}) | (fmul_28_flags & {3{tag_stage[146][0]}}) | (fadd_10_flags & {3{tag_stage[146][0]}});
+      flag_stage[148] <= flag_stage[147] | (fmul_28_flags & {3{tag_stage[147][0]}}) | (fmul_33_flags & {3{tag_stage[147][0]}});
+      flag_stage[149] <= flag_stage[148];
+      flag_stage[150] <= flag_stage[149];
+      flag_stage[151] <= flag_stage[150];
+      flag_stage[152] <= flag_stage[151] | (fadd_40_flags & {3{tag_stage[151][0]}});
+      flag_stage[153] <= flag_stage[152] | (fadd_33_flags & {3{tag_stage[152][0]}}) | (fadd_41_flags & {3{tag_stage[152][0]}}) | (fadd_37_flags & {3{tag_stage[152][0]}});
+      flag_stage[154] <= flag_stage[153];
+      flag_stage[155] <= flag_stage[154] | (fmul_27_flags & {3{tag_stage[154][0]}}) | (fmul_30_flags & {3{tag_stage[154][0]}});
+      flag_stage[156] <= flag_stage[155];
+      flag_stage[157] <= flag_stage[156] | (fadd_40_flags & {3{tag_stage[156][0]}});
+      flag_stage[158] <= flag_stage[157] | (fadd_29_flags & {3{tag_stage[157][0]}});
+      flag_stage[159] <= flag_stage[158];
+      flag_stage[160] <= flag_stage[159];
+      flag_stage[161] <= flag_stage[160] | (fadd_39_flags & {3{tag_stage[160][0]}}) | (fadd_34_flags & {3{tag_stage[160][0]}}) | (fadd_36_flags & {3{tag_stage[160][0]}});
+      flag_stage[162] <= flag_stage[161];
+      flag_stage[163] <= flag_stage[162];
+      flag_stage[164] <= flag_stage[163];
+      flag_stage[165] <= flag_stage[164] | (fmul_35_flags & {3{tag_stage[164][0]}});
+    end
+    if (ce[79]) begin
       tag_stage[166]  <= tag_stage[165];
       tag_stage[167]  <= tag_stage[166];
       tag_stage[168]  <= tag_stage[167];
@@ -11222,54 +11658,56 @@ module euler_datapath
       tag_stage[195]  <= tag_stage[194];
       tag_stage[196]  <= tag_stage[195];
       tag_stage[197]  <= tag_stage[196];
-      flag_stage[152] <= flag_stage[151];
-      flag_stage[153] <= flag_stage[152];
-      flag_stage[154] <= flag_stage[153];
-      flag_stage[155] <= flag_stage[154] | (fadd_20_flags & {3{tag_stage[154][0]}});
-      flag_stage[156] <= flag_stage[155] | (fadd_05_flags & {3{tag_stage[155][0]}}) | (fadd_01_flags & {3{tag_stage[155][0]}}) | (fadd_20_flags & {3{tag_stage[155][0]}}) | (fadd_08_flags & {3{tag_stage[155][0]}});
-      flag_stage[157] <= flag_stage[156];
-      flag_stage[158] <= flag_stage[157];
-      flag_stage[159] <= flag_stage[158];
-      flag_stage[160] <= flag_stage[159] | (fadd_13_flags & {3{tag_stage[159][0]}});
-      flag_stage[161] <= flag_stage[160];
-      flag_stage[162] <= flag_stage[161];
-      flag_stage[163] <= flag_stage[162];
-      flag_stage[164] <= flag_stage[163] | (fadd_41_flags & {3{tag_stage[163][0]}}) | (fadd_12_flags & {3{tag_stage[163][0]}}) | (fadd_16_flags & {3{tag_stage[163][0]}}) | (fadd_02_flags & {3{tag_stage[163][0]}});
-      flag_stage[165] <= flag_stage[164];
-      flag_stage[166] <= flag_stage[165];
+      tag_stage[198]  <= tag_stage[197];
+      tag_stage[199]  <= tag_stage[198];
+      tag_stage[200]  <= tag_stage[199];
+      tag_stage[201]  <= tag_stage[200];
+      tag_stage[202]  <= tag_stage[201];
+      tag_stage[203]  <= tag_stage[202];
+      tag_stage[204]  <= tag_stage[203];
+      tag_stage[205]  <= tag_stage[204];
+      tag_stage[206]  <= tag_stage[205];
+      flag_stage[166] <= flag_stage[165] | (fmul_21_flags & {3{tag_stage[165][0]}});
       flag_stage[167] <= flag_stage[166];
       flag_stage[168] <= flag_stage[167];
       flag_stage[169] <= flag_stage[168];
-      flag_stage[170] <= flag_stage[169];
-      flag_stage[171] <= flag_stage[170];
-      flag_stage[172] <= flag_stage[171] | (fadd_07_flags & {3{tag_stage[171][0]}}) | (fadd_19_flags & {3{tag_stage[171][0]}}) | (fadd_09_flags & {3{tag_stage[171][0]}}) | (fmul_04_flags & {3{tag_stage[171][0]}})
-         | (fmul_16_flags & {3{tag_stage[171][0]}});
+      flag_stage[170] <= flag_stage[169] | (fadd_37_flags & {3{tag_stage[169][0]}}) | (fadd_40_flags & {3{tag_stage[169][0]}});
+      flag_stage[171] <= flag_stage[170] | (fmul_35_flags & {3{tag_stage[170][0]}});
+      flag_stage[172] <= flag_stage[171] | (fadd_23_flags & {3{tag_stage[171][0]}}) | (fmul_37_flags & {3{tag_stage[171][0]}});
       flag_stage[173] <= flag_stage[172];
       flag_stage[174] <= flag_stage[173];
       flag_stage[175] <= flag_stage[174];
       flag_stage[176] <= flag_stage[175];
       flag_stage[177] <= flag_stage[176];
-      flag_stage[178] <= flag_stage[177];
+      flag_stage[178] <= flag_stage[177] | (fadd_32_flags & {3{tag_stage[177][0]}}) | (fadd_38_flags & {3{tag_stage[177][0]}}) | (fadd_34_flags & {3{tag_stage[177][0]}});
       flag_stage[179] <= flag_stage[178];
-      flag_stage[180] <= flag_stage[179] | (fadd_14_flags & {3{tag_stage[179][0]}}) | (fmul_02_flags & {3{tag_stage[179][0]}}) | (fmul_09_flags & {3{tag_stage[179][0]}}) | (fmul_14_flags & {3{tag_stage[179][0]}})
-         | (fadd_00_flags & {3{tag_stage[179][0]}});
-      flag_stage[181] <= flag_stage[180];
+      flag_stage[180] <= flag_stage[179] | (fadd_20_flags & {3{tag_stage[179][0]}});
+      flag_stage[181] <= flag_stage[180] | (fadd_30_flags & {3{tag_stage[180][0]}});
       flag_stage[182] <= flag_stage[181];
       flag_stage[183] <= flag_stage[182];
       flag_stage[184] <= flag_stage[183];
       flag_stage[185] <= flag_stage[184];
       flag_stage[186] <= flag_stage[185];
-      flag_stage[187] <= flag_stage[186];
-      flag_stage[188] <= flag_stage[187] | (fadd_13_flags & {3{tag_stage[187][0]}}) | (fadd_15_flags & {3{tag_stage[187][0]}}) | (fadd_03_flags & {3{tag_stage[187][0]}});
+      flag_stage[187] <= flag_stage[186] | (fmul_21_flags & {3{tag_stage[186][0]}});
+      flag_stage[188] <= flag_stage[187];
       flag_stage[189] <= flag_stage[188];
       flag_stage[190] <= flag_stage[189];
-      flag_stage[191] <= flag_stage[190] | (fadd_14_flags & {3{tag_stage[190][0]}});
-      flag_stage[192] <= flag_stage[191] | (fadd_00_flags & {3{tag_stage[191][0]}});
+      flag_stage[191] <= flag_stage[190];
+      flag_stage[192] <= flag_stage[191];
       flag_stage[193] <= flag_stage[192];
       flag_stage[194] <= flag_stage[193];
       flag_stage[195] <= flag_stage[194];
-      flag_stage[196] <= flag_stage[195] | (fadd_04_flags & {3{tag_stage[195][0]}}) | (fadd_18_flags & {3{tag_stage[195][0]}});
-      flag_stage[197] <= flag_stage[196] | (fadd_25_flags & {3{tag_stage[196][0]}});
+      flag_stage[196] <= flag_stage[195] | (fadd_38_flags & {3{tag_stage[195][0]}});
+      flag_stage[197] <= flag_stage[196] | (fadd_34_flags & {3{tag_stage[196][0]}});
+      flag_stage[198] <= flag_stage[197] | (fadd_21_flags & {3{tag_stage[197][0]}});
+      flag_stage[199] <= flag_stage[198];
+      flag_stage[200] <= flag_stage[199];
+      flag_stage[201] <= flag_stage[200];
+      flag_stage[202] <= flag_stage[201];
+      flag_stage[203] <= flag_stage[202];
+      flag_stage[204] <= flag_stage[203];
+      flag_stage[205] <= flag_stage[204];
+      flag_stage[206] <= flag_stage[205] | (fadd_30_flags & {3{tag_stage[205][0]}});
     end
   end
 
@@ -11282,25 +11720,25 @@ module euler_datapath
   assign out_tag    = tag_stage[DP_LATENCY-1];
   assign flags      = out_valid ? flag_stage[DP_LATENCY-1] : 3'b000;
 
-  assign flux[26*DP_OUT_FLUX_PX_RHO +: 26] = fmul_21_t2;
-  assign flux[26*DP_OUT_FLUX_PX_MU +: 26]  = fmul_22_t2;
-  assign flux[26*DP_OUT_FLUX_PX_MV +: 26]  = fmul_21_t3;
-  assign flux[26*DP_OUT_FLUX_PX_MW +: 26]  = fmul_22_t3;
-  assign flux[26*DP_OUT_FLUX_PX_TH +: 26]  = fmul_22_t4;
-  assign flux[26*DP_OUT_FLUX_PY_RHO +: 26] = fmul_30_t4;
-  assign flux[26*DP_OUT_FLUX_PY_MU +: 26]  = fmul_25_t2;
-  assign flux[26*DP_OUT_FLUX_PY_MV +: 26]  = fmul_25_t3;
-  assign flux[26*DP_OUT_FLUX_PY_MW +: 26]  = fmul_30_t2;
-  assign flux[26*DP_OUT_FLUX_PY_TH +: 26]  = fmul_26_t3;
-  assign flux[26*DP_OUT_FLUX_PZ_RHO +: 26] = fmul_28_t3;
-  assign flux[26*DP_OUT_FLUX_PZ_MU +: 26]  = fmul_31_t2;
-  assign flux[26*DP_OUT_FLUX_PZ_MV +: 26]  = fmul_07_t1;
-  assign flux[26*DP_OUT_FLUX_PZ_MW +: 26]  = fmul_12_t1;
-  assign flux[26*DP_OUT_FLUX_PZ_TH +: 26]  = fmul_13_t1;
-  assign result[26*DP_OUT_QN_RHO +: 26]    = fadd_14_t7;
-  assign result[26*DP_OUT_QN_MU +: 26]     = fadd_04_t2;
-  assign result[26*DP_OUT_QN_MV +: 26]     = fadd_18_t2;
-  assign result[26*DP_OUT_QN_MW +: 26]     = fadd_25_t1;
-  assign result[26*DP_OUT_QN_TH +: 26]     = fadd_00_t6;
+  assign flux[26*DP_OUT_FLUX_PX_RHO +: 26] = r_n160_dly139;
+  assign flux[26*DP_OUT_FLUX_PX_MU +: 26]  = r_n166_win;
+  assign flux[26*DP_OUT_FLUX_PX_MV +: 26]  = r_n172_dly139;
+  assign flux[26*DP_OUT_FLUX_PX_MW +: 26]  = r_n178_dly139;
+  assign flux[26*DP_OUT_FLUX_PX_TH +: 26]  = r_n184_dly139;
+  assign flux[26*DP_OUT_FLUX_PY_RHO +: 26] = r_n345_win;
+  assign flux[26*DP_OUT_FLUX_PY_MU +: 26]  = fmul_30_t2;
+  assign flux[26*DP_OUT_FLUX_PY_MV +: 26]  = r_n357_win;
+  assign flux[26*DP_OUT_FLUX_PY_MW +: 26]  = r_n363_win;
+  assign flux[26*DP_OUT_FLUX_PY_TH +: 26]  = r_n369_win;
+  assign flux[26*DP_OUT_FLUX_PZ_RHO +: 26] = r_n529_win;
+  assign flux[26*DP_OUT_FLUX_PZ_MU +: 26]  = fmul_12_t1;
+  assign flux[26*DP_OUT_FLUX_PZ_MV +: 26]  = r_n539_win;
+  assign flux[26*DP_OUT_FLUX_PZ_MW +: 26]  = r_n544_win;
+  assign flux[26*DP_OUT_FLUX_PZ_TH +: 26]  = r_n549_win;
+  assign result[26*DP_OUT_QN_RHO +: 26]    = r_n616_dly206;
+  assign result[26*DP_OUT_QN_MU +: 26]     = fadd_30_t1;
+  assign result[26*DP_OUT_QN_MV +: 26]     = r_n626_dly206;
+  assign result[26*DP_OUT_QN_MW +: 26]     = r_n631_win;
+  assign result[26*DP_OUT_QN_TH +: 26]     = r_n636_win;
 
 endmodule

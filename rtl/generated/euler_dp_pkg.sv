@@ -14,8 +14,8 @@ package euler_dp_pkg;
   // ===========================================================================
   localparam int DP_N_IN       = 134;
   localparam int DP_N_OUT      = 20;
-  localparam int DP_LATENCY    = 198;
-  localparam int DP_FLUX_STAGE = 133;
+  localparam int DP_LATENCY    = 207;
+  localparam int DP_FLUX_STAGE = 140;
   localparam int DP_TAG_W      = 8;
 
   // ===========================================================================

@@ -12,7 +12,7 @@ euler_evaluate, taking flux_mx from the previous issued evaluation
 flux_mz from its py and pz outputs. Fluxes, results, tags and flags are
 compared at DP_FLUX_STAGE and DP_LATENCY enabled cycles after the issue,
 and each must be presented exactly once (Euler Stencil Subsystem:
-Specification, sections 5.3 to 5.5 and 5.9). The first issue follows reset
+Specification, sections 5.3 to 5.5 and 5.10). The first issue follows reset
 directly.
 
 Seen to fail: in a copy of the generated datapath whose carry registers

@@ -95,7 +95,7 @@ The whole-datapath column comes from a flattened run before the read addresses w
 
 ## 6 Checks
 
-The tests in `sched/tests` pass (18 tests). The checker rejects each planted fault listed in the specification's section 5.12, the symbolic simulation matches a straight evaluation of the kernel graph over 40 slots with random empty slots and random `en`, and the emitted RTL matches the graph in Verilator with hash-function units. Loading one tap register once a slot instead of every cycle made both the symbolic run and the RTL run fail. The team's datapath testbench with the real FP26 units against `euler_evaluate` (`tests/datapath`, 3 passed and 1 skipped) passes on the final datapath. Verilator lint of the datapath with `rtl/fpu` (`-Wall` without the unused-signal, unused-parameter and file-name warnings) reports nothing.
+The tests in `sched/tests` pass (18 tests). The checker rejects each planted fault listed in the specification's section 5.13, the symbolic simulation matches a straight evaluation of the kernel graph over 40 slots with random empty slots and random `en`, and the emitted RTL matches the graph in Verilator with hash-function units. Loading one tap register once a slot instead of every cycle made both the symbolic run and the RTL run fail. The team's datapath testbench with the real FP26 units against `euler_evaluate` (`tests/datapath`, 3 passed and 1 skipped) passes on the final datapath. Verilator lint of the datapath with `rtl/fpu` (`-Wall` without the unused-signal, unused-parameter and file-name warnings) reports nothing.
 
 ## 7 Not Checked
 
