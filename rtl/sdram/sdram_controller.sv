@@ -222,15 +222,23 @@ module sdram_controller
   // ---------------------------------------------------------------------------
   // Every read slot carries the bridge epoch. A word whose epoch changed
   // while it was in flight belongs to a closed bridge and is dropped.
-  logic [1:0]        epoch;
-  logic              sdram_open_last;
-  logic [READ_RETURN-1:0]       return_valid;
-  logic [READ_RETURN-1:0][2:0]  return_port;
-  logic [READ_RETURN-1:0]       return_last;
-  logic [READ_RETURN-1:0][1:0]  return_epoch;
-  logic [DATA_W-1:0]            read_data;
-  logic                         return_live;
+  localparam int LAST = READ_RETURN - 1;
 
+  logic [1:0]                   epoch;
+  logic [1:0]                   epoch_next;
+  logic                         sdram_open_last;
+  logic [READ_RETURN-1:0]       return_valid;
+  logic [LAST-1:0][2:0]         return_port;
+  logic [READ_RETURN-1:0]       return_last;
+  logic [LAST-1:0][1:0]         return_epoch;
+  logic [DATA_W-1:0]            read_data;
+  logic [N_PORTS-1:0]           return_push;
+
+  assign epoch_next = epoch + 2'(sdram_open_last && !sdram_open);
+
+  // The push strobes are decoded one stage early against the epoch that the
+  // last stage will see, so each read FIFO write enable starts from a
+  // flip-flop and the return keeps its latency.
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       epoch           <= '0;
@@ -239,25 +247,28 @@ module sdram_controller
       return_port     <= '0;
       return_last     <= '0;
       return_epoch    <= '0;
+      return_push     <= '0;
     end else begin
       sdram_open_last <= sdram_open;
-      if (sdram_open_last && !sdram_open) epoch <= epoch + 1'b1;
+      epoch           <= epoch_next;
 
       return_valid <= {return_valid[READ_RETURN-2:0], slot_valid && !slot_write};
-      return_port  <= {return_port[READ_RETURN-2:0], slot_port};
+      return_port  <= {return_port[LAST-2:0], slot_port};
       return_last  <= {return_last[READ_RETURN-2:0], slot_last};
-      return_epoch <= {return_epoch[READ_RETURN-2:0], epoch};
+      return_epoch <= {return_epoch[LAST-2:0], epoch};
+
+      for (int p = 0; p < N_PORTS; p++)
+        return_push[p] <= return_valid[LAST-1] && return_epoch[LAST-1] == epoch_next
+                          && return_port[LAST-1] == 3'(p);
     end
   end
 
-  assign return_live = return_valid[READ_RETURN-1] && return_epoch[READ_RETURN-1] == epoch;
-  assign read_word   = {return_last[READ_RETURN-1], read_data};
+  assign read_word      = {return_last[LAST], read_data};
+  assign read_word_push = return_push;
 
   always_comb begin
-    for (int p = 0; p < N_PORTS; p++) begin
-      read_word_push[p] = return_live && return_port[READ_RETURN-1] == 3'(p);
-      done_push[p]      = write_done && write_done_port == 3'(p) && sdram_open;
-    end
+    for (int p = 0; p < N_PORTS; p++)
+      done_push[p] = write_done && write_done_port == 3'(p) && sdram_open;
   end
 
   // The bridge may close once no burst, read return or completion is left.
