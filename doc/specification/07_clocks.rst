@@ -217,6 +217,15 @@ cycle c + 9: three output stages, the CAS latency of 3, one more cycle of
 pad, board and forwarding delay before the capture edge, and two registers
 after the capture.
 
+The fabric stage and the I/O registers are preset from six local copies of
+``sdram_rst_n``, one for the command pins, one for the address pins and one
+for each byte lane with its mask bit. A copy is set as soon as the domain
+reset is asserted and clears one sdram_clk cycle after the reset is
+released. While a copy is set, its pins hold CKE high, COMMAND INHIBIT,
+the address and DQM high and the data bus released. The domain reset therefore ends at six
+flip-flops that the placer can put near their pins, and no I/O register
+takes its set line straight from it.
+
 7.6 SDRAM controller
 --------------------
 

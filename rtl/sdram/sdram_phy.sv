@@ -35,6 +35,37 @@ module sdram_phy
   assign reset = !rst_n;
 
   // ---------------------------------------------------------------------------
+  // Reset copies
+  // ---------------------------------------------------------------------------
+  // Each pin group takes its preset from a copy of its own, which is placed
+  // near its pins, so the domain reset reaches only a few flip-flops across
+  // the die. A copy asserts with the reset and releases one cycle after it,
+  // while the engine still sends NOP.
+  logic             command_reset;
+  logic             address_reset;
+  logic [DQM_W-1:0] lane_reset;
+
+  sdram_reset_copy u_command_reset (
+    .clk   (sdram_clk),
+    .reset (reset),
+    .q     (command_reset)
+  );
+
+  sdram_reset_copy u_address_reset (
+    .clk   (sdram_clk),
+    .reset (reset),
+    .q     (address_reset)
+  );
+
+  for (genvar lane = 0; lane < DQM_W; lane++) begin : g_lane_reset
+    sdram_reset_copy u_reset (
+      .clk   (sdram_clk),
+      .reset (reset),
+      .q     (lane_reset[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Forwarded clock
   // ---------------------------------------------------------------------------
   // The pin carries forward_clk, 3.25 ns behind sdram_clk. The data pins
@@ -46,83 +77,112 @@ module sdram_phy
   );
 
   // ---------------------------------------------------------------------------
-  // Command, address and mask
+  // Command and address
   // ---------------------------------------------------------------------------
-  localparam int CONTROL_W = 1 + 4 + BANK_W + 13 + DQM_W;
+  localparam int COMMAND_W = 1 + 4 + BANK_W;
 
-  logic [CONTROL_W-1:0] control_d;
-  logic [CONTROL_W-1:0] control_q;
+  logic [COMMAND_W-1:0] command_staged;
+  logic [COMMAND_W-1:0] command_pins;
+  logic [12:0]          address_staged;
 
   // A fabric stage in front of every output register lets the logic sit
   // anywhere on the die and still leaves a whole cycle for the route.
-  always_ff @(posedge sdram_clk or posedge reset) begin
-    if (reset) control_d <= '1;
-    else       control_d <= {cke, command, bank, address, dqm};
+  always_ff @(posedge sdram_clk or posedge command_reset) begin
+    if (command_reset) command_staged <= '1;
+    else               command_staged <= {cke, command, bank};
   end
-  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-          sdram_ba, sdram_a, sdram_dqm} = control_q;
 
-  for (genvar i = 0; i < CONTROL_W; i++) begin : g_control
+  always_ff @(posedge sdram_clk or posedge address_reset) begin
+    if (address_reset) address_staged <= '1;
+    else               address_staged <= address;
+  end
+
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba} = command_pins;
+
+  for (genvar i = 0; i < COMMAND_W; i++) begin : g_command
     sdram_out_bit u_reg (
       .clk    (sdram_clk),
-      .preset (reset),
-      .d      (control_d[i]),
-      .q      (control_q[i])
+      .preset (command_reset),
+      .d      (command_staged[i]),
+      .q      (command_pins[i])
+    );
+  end
+
+  for (genvar i = 0; i < 13; i++) begin : g_address
+    sdram_out_bit u_reg (
+      .clk    (sdram_clk),
+      .preset (address_reset),
+      .d      (address_staged[i]),
+      .q      (sdram_a[i])
     );
   end
 
   // ---------------------------------------------------------------------------
-  // Data bus
+  // Byte lanes
   // ---------------------------------------------------------------------------
-  // Each pin has its own output, tristate and input register, so all three
-  // pack into its I/O logic on sdram_clk.
-  logic [DATA_W-1:0] data_out;
-  logic [DATA_W-1:0] data_tristate;
-  logic [DATA_W-1:0] data_in;
+  // Each data pin has its own output, tristate and input register, so all
+  // three pack into its I/O logic on sdram_clk. The mask bit of a lane
+  // shares the lane's reset copy.
   logic [DATA_W-1:0] data_captured;
-  logic [DATA_W-1:0] data_staged;
-  logic [DATA_W-1:0] data_release;
 
-  always_ff @(posedge sdram_clk or posedge reset) begin
-    if (reset) begin
-      data_staged  <= '0;
-      data_release <= '1;
-    end else begin
-      data_staged  <= write_data;
-      data_release <= {DATA_W{!write_drive}};
+  for (genvar lane = 0; lane < DQM_W; lane++) begin : g_lane
+    logic       mask_staged;
+    logic [7:0] data_staged;
+    logic [7:0] data_release;
+    logic [7:0] data_out;
+    logic [7:0] data_tristate;
+    logic [7:0] data_in;
+
+    always_ff @(posedge sdram_clk or posedge lane_reset[lane]) begin
+      if (lane_reset[lane]) begin
+        mask_staged  <= 1'b1;
+        data_staged  <= '0;
+        data_release <= '1;
+      end else begin
+        mask_staged  <= dqm[lane];
+        data_staged  <= write_data[lane*8 +: 8];
+        data_release <= {8{!write_drive}};
+      end
     end
-  end
 
-  for (genvar i = 0; i < DATA_W; i++) begin : g_data
-    sdram_out_bit u_out (
+    sdram_out_bit u_mask (
       .clk    (sdram_clk),
-      .preset (reset),
-      .d      (data_staged[i]),
-      .q      (data_out[i])
+      .preset (lane_reset[lane]),
+      .d      (mask_staged),
+      .q      (sdram_dqm[lane])
     );
 
-    sdram_out_bit u_tristate (
-      .clk    (sdram_clk),
-      .preset (reset),
-      .d      (data_release[i]),
-      .q      (data_tristate[i])
-    );
+    for (genvar i = 0; i < 8; i++) begin : g_data
+      sdram_out_bit u_out (
+        .clk    (sdram_clk),
+        .preset (lane_reset[lane]),
+        .d      (data_staged[i]),
+        .q      (data_out[i])
+      );
 
-    sdram_pad_bit u_pad (
-      .out      (data_out[i]),
-      .tristate (data_tristate[i]),
-      .in       (data_in[i]),
-      .pad      (sdram_dq[i])
-    );
+      sdram_out_bit u_tristate (
+        .clk    (sdram_clk),
+        .preset (lane_reset[lane]),
+        .d      (data_release[i]),
+        .q      (data_tristate[i])
+      );
 
-    // The input register shares its set line with the output registers of
-    // the same I/O logic block, so it takes the same preset.
-    sdram_in_bit u_in (
-      .clk    (sdram_clk),
-      .preset (reset),
-      .d      (data_in[i]),
-      .q      (data_captured[i])
-    );
+      sdram_pad_bit u_pad (
+        .out      (data_out[i]),
+        .tristate (data_tristate[i]),
+        .in       (data_in[i]),
+        .pad      (sdram_dq[lane*8 + i])
+      );
+
+      // The input register shares its set line with the output registers of
+      // the same I/O logic block, so it takes the same preset.
+      sdram_in_bit u_in (
+        .clk    (sdram_clk),
+        .preset (lane_reset[lane]),
+        .d      (data_in[i]),
+        .q      (data_captured[lane*8 + i])
+      );
+    end
   end
 
   logic [DATA_W-1:0] read_staged;
