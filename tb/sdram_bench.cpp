@@ -278,6 +278,7 @@ int main(int argc, char** argv) {
   uint64_t accepted_unready = 0;
   bool released_core = false, first_cycle_issue = false, sdram_reset_done = false;
   uint64_t sdram_reset_end = 0;
+  uint64_t reset_edges = 0, pin_checks_in_reset = 0, pin_faults_in_reset = 0;
 
   while (now < end + 200000000ull) {
     uint64_t next = std::min({core.next, sdram_clock.next, forward.next, attach.next_event(now)});
@@ -296,6 +297,26 @@ int main(int argc, char** argv) {
     // Core edge: handshakes on the values before it
     if (core_rise) {
       core_cycles++;
+
+      // Pins in SDRAM-domain reset, once the pad delay has passed: CKE high, COMMAND INHIBIT, address and DQM
+      // high, data bus released
+      reset_edges = top->sdram_rst_n ? 0 : reset_edges + 1;
+      if (reset_edges >= 2) {
+        pin_checks_in_reset++;
+        const bool held = top->sdram_cke && top->sdram_cs_n && top->sdram_ras_n && top->sdram_cas_n &&
+                          top->sdram_we_n && top->sdram_ba == 3 && top->sdram_a == 0x1FFF && top->sdram_dqm == 0xF &&
+                          top->sdram_dq__en == 0;
+        if (!held && pin_faults_in_reset++ == 0) {
+          char text[160];
+          std::snprintf(text, sizeof text,
+                        "%.3f us: pins in SDRAM reset: cke %d, cs_n %d, ras_n %d, cas_n %d, we_n %d, ba %d, a 0x%04x, "
+                        "dqm 0x%x, dq enabled 0x%08x",
+                        now / 1e6, top->sdram_cke, top->sdram_cs_n, top->sdram_ras_n, top->sdram_cas_n,
+                        top->sdram_we_n, top->sdram_ba, top->sdram_a, top->sdram_dqm, top->sdram_dq__en);
+          errors.push_back(text);
+        }
+      }
+
       for (int p = 0; p < PORTS; p++) {
         auto& port = ports[p];
         const bool in_reset = !top->core_rst_n;
@@ -441,6 +462,8 @@ int main(int argc, char** argv) {
               (unsigned long long)core_reset_cycles, (unsigned long long)refused_in_reset,
               (unsigned long long)accepted_unready,
               (unsigned long long)attach.partial_enables());
+  std::printf("pin checks in SDRAM reset %llu, faults %llu\n", (unsigned long long)pin_checks_in_reset,
+              (unsigned long long)pin_faults_in_reset);
   for (const auto& line : sdram.errors()) std::printf("  %s\n", line.c_str());
   for (const auto& line : errors) std::printf("  %s\n", line.c_str());
   const size_t failures = sdram.error_count() + errors.size();
