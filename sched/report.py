@@ -9,6 +9,7 @@ from collections import Counter
 from .cost import DPR16X4_LUT_SITES, II, MUX_PER_BIT, WORD, delay_ram_cells, mux_cost, select_bits
 from .emit import assign_enables
 from .graph import op_classes
+from .schedule import SLOT_FILL
 from .sites import DIE_HEIGHT, DIE_WIDTH, FEED, plan_connections, wiring
 
 
@@ -83,7 +84,7 @@ def write_report(graph, units, schedule, plan, path, origin):
     rows = []
     for name in plan.counts:
         count = plan.counts[name]
-        start = max(1, math.ceil(per_class[name] / (II * 0.9)))
+        start = max(1, math.ceil(per_class[name] / (II * SLOT_FILL)))
         rows.append([name, per_class[name], start, count, II * count,
                      f"{100.0 * per_class[name] / (II * count):.1f}%", units[name].latency,
                      units[name].multipliers * count])

@@ -36,20 +36,60 @@ REGIONS = [
 ]
 
 
-def constrain(regions):
-    held = set()
-    for name, x0, y0, x1, y1, prefixes in regions:
-        ctx.createRectangularRegion(name, x0, y0, x1, y1)
-        count = 0
-        for cell_name, _cell in ctx.cells:
-            if cell_name in held or not cell_name.startswith(tuple(prefixes)):
+def assign(regions):
+    held = {}
+    for name, *_bounds, prefixes in regions:
+        for cell_name, cell in ctx.cells:
+            if cell_name not in held and cell_name.startswith(tuple(prefixes)):
+                held[cell_name] = (name, cell)
+    return held
+
+
+def shared_logic(held):
+    """Logic cells held in a cluster whose output reaches a cell held elsewhere or left free."""
+    shared = []
+    for cell_name, (region, cell) in held.items():
+        if not region.startswith("cluster_") or cell.type != "TRELLIS_COMB":
+            continue
+        loads = []
+        for _port, info in cell.ports:
+            net = info.net
+            if net is None or net.driver.cell is None or net.driver.cell.name != cell_name:
                 continue
-            ctx.constrainCellToRegion(cell_name, name)
-            held.add(cell_name)
-            count += 1
-        if count == 0:
+            for index in range(len(net.users)):
+                # A load inside a wide multiplexer cannot be named through the
+                # Python binding, and it belongs to the driver's own unit.
+                try:
+                    loads.append(net.users[index].cell.name)
+                except RuntimeError:
+                    continue
+        if any(held.get(load, (None,))[0] != region for load in loads):
+            shared.append(cell_name)
+    return shared
+
+
+def constrain(regions):
+    held = assign(regions)
+
+    # Synthesis merges equal logic of several units into one cell named after
+    # one of them (the phase increment that every unit's phase copy loads).
+    # Held in that unit's cluster with its loads held in others, such a cell
+    # stalls the static placer's strict legaliser, so it is left free.
+    shared = shared_logic(held)
+    for cell_name in shared:
+        del held[cell_name]
+    print(f"floorplan: {len(shared)} logic cells drive cells outside their cluster and are left free")
+
+    counts = {name: 0 for name, *_rest in regions}
+    for name, x0, y0, x1, y1, _prefixes in regions:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    for cell_name, (name, _cell) in held.items():
+        ctx.constrainCellToRegion(cell_name, name)
+        counts[name] += 1
+    for name, x0, y0, x1, y1, _prefixes in regions:
+        if counts[name] == 0:
             raise RuntimeError(f"floorplan: no cell of {name} found")
-        print(f"floorplan: {count} cells held in {name} (x {x0} to {x1}, y {y0} to {y1})")
+        print(f"floorplan: {counts[name]} cells held in {name} (x {x0} to {x1}, y {y0} to {y1})")
 
 
 def cluster_regions(path, margin):

@@ -135,7 +135,8 @@ schedule report. Every operation gets a unit of its class and a start
 cycle, with one operation per unit in each of the eight slots. A class
 starts with ⌈n / 8⌉ units for n operations. Without recurrences a modulo
 schedule at II = 8 always exists at that count, so a class is raised only
-when a value cannot be stored (more than eight delay-line reads).
+by the rounding of its slots to whole units in every cluster (section 5.7)
+or when a value cannot be stored (more than eight delay-line reads).
 
 Operations are list-scheduled by height, the longest path to an output with
 L + 2 cycles per operation. The y and z faces start one and two cycles
@@ -151,13 +152,13 @@ The kernel graph gives the figures below.
 Class    Operations  Units  Slots used
 =======  ==========  =====  ============
 FADD     331         42     99%
-FMUL     286         36     99%
+FMUL     286         38     94%
 RCP      7           1      88%
 SQRT     6           1      75%
 EOS      7           1      88%
 =======  ==========  =====  ============
 
-DP_LATENCY is 198 and DP_FLUX_STAGE is 133. The package holds the values of
+DP_LATENCY is 207 and DP_FLUX_STAGE is 140. The package holds the values of
 the current graph.
 
 5.7 Clusters
@@ -188,7 +189,12 @@ units, with their taps, delay lines and value registers, in the cluster's
 rectangle widened by two tiles on every side, so that wiring between the
 units of one cluster stays inside that quarter of the die. The registers
 and delay lines of bus inputs are left free, because several clusters
-read most of them.
+read most of them. A logic cell (TRELLIS_COMB) that matches a cluster's
+prefixes is also left free when any load of its output is held in another
+region or left free. Synthesis merges equal logic of several units into
+one cell named after one of them, such as the phase increment that every
+unit's phase copy loads, and the static placer's legaliser stalls on such
+a cell when it is held in one cluster with its loads held in others.
 
 5.8 Binding and operand multiplexers
 ------------------------------------
