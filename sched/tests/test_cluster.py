@@ -415,13 +415,80 @@ def test_table_check_sees_missing_and_wrong_cluster():
 # Floorplan
 # =============================================================================
 
+LOGIC = "TRELLIS_COMB"
+FLIP_FLOP = "TRELLIS_FF"
+
+# Input pins in the order that loads take them, then the output pin
+PINS = {LOGIC: (("A", "B", "C", "D"), "F"), FLIP_FLOP: (("DI", "CE", "LSR"), "Q")}
+
+UNREADABLE = object()
+
+
+class FakePort:
+    net = None
+
+
+class FakeReference:
+    """A net's driver or user. A user without a cell raises on .cell, as a load inside a wide
+    multiplexer does in the real binding."""
+
+    def __init__(self, cell):
+        self._cell = cell
+
+    @property
+    def cell(self):
+        if self._cell is UNREADABLE:
+            raise RuntimeError("cell of this port reference cannot be read")
+        return self._cell
+
+
+class FakeNet:
+    def __init__(self, driver):
+        self.driver = FakeReference(driver)
+        self.users = []
+
+
+class FakeCell:
+    """Named like the netlist's packed cells, so a name containing LUT4 is a logic cell."""
+
+    def __init__(self, name):
+        self.name = name
+        self.type = LOGIC if "LUT4" in name else FLIP_FLOP
+        self.ports = []
+
+    def pin(self, name):
+        if not self.ports:
+            inputs, output = PINS[self.type]
+            self.ports = [(pin, FakePort()) for pin in inputs + (output,)]
+        return dict(self.ports)[name]
+
+    def free_input(self):
+        inputs, _output = PINS[self.type]
+        for pin in inputs:
+            if self.pin(pin).net is None:
+                return self.pin(pin)
+        raise AssertionError(f"{self.name} has no input left to wire")
+
+
 class FakeContext:
     """The part of the nextpnr context that a pre-place script uses."""
 
-    def __init__(self, names):
-        self.cells = [(name, object()) for name in names]
+    def __init__(self, names, nets=()):
+        self.cells = [(name, FakeCell(name)) for name in names]
         self.regions = {}
         self.held = {}
+
+        by_name = dict(self.cells)
+        for driver, loads in nets:
+            source = by_name[driver]
+            net = FakeNet(source)
+            source.pin(PINS[source.type][1]).net = net
+            for load in loads:
+                if load is UNREADABLE:
+                    net.users.append(FakeReference(UNREADABLE))
+                    continue
+                by_name[load].free_input().net = net
+                net.users.append(FakeReference(by_name[load]))
 
     def createRectangularRegion(self, name, x0, y0, x1, y1):
         assert name not in self.regions, f"region {name} created twice"
@@ -466,12 +533,12 @@ def small_table():
             "units": entries}
 
 
-def run_floorplan(directory, monkeypatch, table, names, script=FLOORPLAN):
+def run_floorplan(directory, monkeypatch, table, names, script=FLOORPLAN, nets=()):
     path = directory / SITE_TABLE
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(table))
     monkeypatch.chdir(directory)
-    context = FakeContext(names)
+    context = FakeContext(names, nets)
     runpy.run_path(str(script), init_globals={"ctx": context})
     return context
 
@@ -611,3 +678,140 @@ def test_floorplan_check_sees_held_feed_and_unit_in_wrong_cluster(tmp_path, monk
     context = run_floorplan(tmp_path, monkeypatch, table, netlist(table))
     problems = floorplan_problems(small_table(), context)
     assert any(p.startswith("u_engine.u_datapath.u_fadd_00.q[0] is held in ") for p in problems)
+
+
+# =============================================================================
+# Logic shared between clusters
+# =============================================================================
+
+DATAPATH = "u_engine.u_datapath."
+FEED_REGISTER = DATAPATH + "q_x0_y0_z0_mu_q[0]"
+PHASE_INCREMENT = DATAPATH + "u_fadd_00.phase_next_LUT4_Z"
+LEFT_FREE = re.compile(r"^floorplan: (\d+) logic cells .*left free$", re.M)
+
+# Each case lists nets as a driver and its loads, then the drivers that must be left free.
+# Units fadd_00 and fadd_01 are in cluster 0, fadd_02 in cluster 1 and fadd_04 in cluster 2.
+SHARING_CASES = {
+    "same cluster": (
+        [(DATAPATH + "u_fadd_00.sum_LUT4_Z",
+          [DATAPATH + "u_fadd_00.sum_q[0]", DATAPATH + "u_fadd_01.a_q[0]", DATAPATH + "n101_dly[0]",
+           DATAPATH + "u_fadd_01.align_LUT4_Z"])],
+        set()),
+    "other cluster": (
+        [(PHASE_INCREMENT, [DATAPATH + f"u_fadd_{k:02d}.phase_q[0]" for k in range(8)])],
+        {PHASE_INCREMENT}),
+    "free load": (
+        [(DATAPATH + "u_fadd_01.mu_LUT4_Z", [FEED_REGISTER])],
+        {DATAPATH + "u_fadd_01.mu_LUT4_Z"}),
+    "flip-flop": (
+        [(DATAPATH + "u_fadd_00.result_q[0]", [DATAPATH + "u_fadd_02.b_q[0]", FEED_REGISTER])],
+        set()),
+    "unreadable load": (
+        [(DATAPATH + "u_fadd_00.select_LUT4_Z", [DATAPATH + "u_fadd_00.select_q[0]", UNREADABLE]),
+         (DATAPATH + "u_fadd_01.select_LUT4_Z", [UNREADABLE, DATAPATH + "u_fadd_04.select_q[0]"])],
+        {DATAPATH + "u_fadd_01.select_LUT4_Z"}),
+    "input from another cluster": (
+        [(DATAPATH + "u_fadd_02.carry_LUT4_Z", [DATAPATH + "u_fadd_00.round_LUT4_Z", DATAPATH + "u_fadd_02.carry_q[0]"]),
+         (DATAPATH + "u_fadd_00.round_LUT4_Z", [DATAPATH + "u_fadd_00.round_q[0]"])],
+        {DATAPATH + "u_fadd_02.carry_LUT4_Z"}),
+}
+
+# The first logic cell loads only the second, which the rule frees for its load in cluster 1
+CHAIN = (
+    [(DATAPATH + "u_fadd_00.phase_low_LUT4_Z", [DATAPATH + "u_fadd_00.phase_high_LUT4_Z"]),
+     (DATAPATH + "u_fadd_00.phase_high_LUT4_Z", [DATAPATH + "u_fadd_00.phase_q[0]", DATAPATH + "u_fadd_02.phase_q[0]"])],
+    {DATAPATH + "u_fadd_00.phase_low_LUT4_Z", DATAPATH + "u_fadd_00.phase_high_LUT4_Z"})
+
+
+def all_cases():
+    nets = [net for case_nets, _free in SHARING_CASES.values() for net in case_nets]
+    free = set().union(*(case_free for _nets, case_free in SHARING_CASES.values()))
+    return nets, free
+
+
+def wired_netlist(table, nets):
+    names = netlist(table)
+    for driver, loads in nets:
+        for name in [driver] + loads:
+            if name is not UNREADABLE and name not in names:
+                names.append(name)
+    return names
+
+
+def home_cell(name):
+    return DATAPATH + name[len(DATAPATH):].split(".")[0] + ".q[0]"
+
+
+def sharing_problems(context, printed, nets, free):
+    problems = []
+
+    # Drivers held with their unit or left free
+    for driver, _loads in nets:
+        region = context.held.get(driver)
+        home = context.held.get(home_cell(driver))
+        if driver in free:
+            if region is not None:
+                problems.append(f"{driver} is held in {region} although one of its loads is not")
+        elif region is None:
+            problems.append(f"{driver} is left free, its unit is held in {home}")
+        elif region != home:
+            problems.append(f"{driver} is held in {region}, its unit in {home}")
+
+    # Count of cells left free
+    counts = LEFT_FREE.findall(printed)
+    if counts != [str(len(free))]:
+        problems.append(f"script reports {counts} logic cells left free, {len(free)} expected")
+    return problems
+
+
+def run_sharing(directory, monkeypatch, capsys, nets, free, script=FLOORPLAN):
+    table = small_table()
+    capsys.readouterr()
+    context = run_floorplan(directory, monkeypatch, table, wired_netlist(table, nets), script, nets)
+    return sharing_problems(context, capsys.readouterr().out, nets, free)
+
+
+@pytest.mark.parametrize("case", SHARING_CASES)
+def test_floorplan_frees_logic_shared_between_clusters(tmp_path, monkeypatch, capsys, case):
+    nets, free = SHARING_CASES[case]
+    problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free)
+    assert not problems, "\n".join(problems)
+
+
+def test_floorplan_reports_cells_left_free(tmp_path, monkeypatch, capsys):
+    nets, free = all_cases()
+    problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free)
+    assert not problems, "\n".join(problems)
+
+    problems = run_sharing(tmp_path, monkeypatch, capsys, [], set())
+    assert not problems, "\n".join(problems)
+
+
+def test_floorplan_frees_chain_ending_outside_cluster(tmp_path, monkeypatch, capsys):
+    nets, free = CHAIN
+    problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free)
+    assert not problems, "\n".join(problems)
+
+
+# Each planted line changes the sharing rule in a copy of the script
+PLANTED_SHARING = [
+    ("    shared = shared_logic(held)\n", "    shared = []\n", "other cluster", "although one of its loads"),
+    ("    shared = shared_logic(held)\n", "    shared = []\n", "free load", "although one of its loads"),
+    ("[0] != region for load in loads)", "[0] == region for load in loads)", "same cluster", "is left free"),
+    ("[0] != region for load in loads)", "[0] == region for load in loads)", "free load", "although one of its loads"),
+    (' or cell.type != "TRELLIS_COMB"', "", "flip-flop", "is left free"),
+    ("                except RuntimeError:\n                    continue",
+     "                except RuntimeError:\n                    loads.append(None)", "unreadable load", "is left free"),
+    ("                except RuntimeError:\n                    continue",
+     "                except RuntimeError:\n                    break", "unreadable load", "although one of its loads"),
+    (" or net.driver.cell.name != cell_name", "", "input from another cluster", "is left free"),
+    ("{len(shared)} logic cells", "{len(held)} logic cells", "all", "script reports"),
+]
+
+
+@pytest.mark.parametrize("original, replacement, case, message", PLANTED_SHARING)
+def test_floorplan_check_sees_broken_sharing_rule(tmp_path, monkeypatch, capsys, original, replacement, case, message):
+    script = planted_floorplan(tmp_path, original, replacement)
+    nets, free = all_cases() if case == "all" else SHARING_CASES[case]
+    problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free, script)
+    assert any(message in p for p in problems), "\n".join(problems) or "no problem found"
