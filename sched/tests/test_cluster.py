@@ -805,7 +805,7 @@ PLANTED_SHARING = [
     ("                except RuntimeError:\n                    continue",
      "                except RuntimeError:\n                    break", "unreadable load", "although one of its loads"),
     (" or net.driver.cell.name != cell_name", "", "input from another cluster", "is left free"),
-    ("{len(shared)} logic cells", "{len(held)} logic cells", "all", "script reports"),
+    ("{freed} logic cells", "{len(held)} logic cells", "all", "script reports"),
 ]
 
 
