@@ -89,6 +89,11 @@ class EnableCopies:
         self.loads[-1] += flip_flops
         return len(self.loads) - 1
 
+    def close(self):
+        """Start a new copy for whatever is taken next."""
+        if self.loads[-1]:
+            self.loads.append(0)
+
     @property
     def count(self):
         return len(self.loads)
@@ -106,21 +111,34 @@ def assign_enables(plan):
         registers_by_value[register.value].append(register)
     enable_of = {}
 
-    # Enable copies: each unit with the registers its results load, then the rest
-    for unit in plan.units:
+    # Enable copies: the units of one cluster with the registers and delay
+    # lines of their results, so that no copy's loads span two clusters; then
+    # the rest
+    unit_of = {slot.node: unit.name for unit in plan.units for slot in unit.ops}
+    lines_of = defaultdict(list)
+    for line in plan.delay_lines:
+        lines_of[unit_of.get(line.value)].append(line)
+    order = sorted(plan.units, key=lambda unit: plan.clusters.get(unit.name, 0))
+    for index, unit in enumerate(order):
+        if index and plan.clusters.get(unit.name, 0) != plan.clusters.get(order[index - 1].name, 0):
+            copies.close()
         own = [r for slot in unit.slots if slot for r in registers_by_value.get(slot.node, [])]
         own += registers_by_value.get(unit.name, [])
         operand_flip_flops = (WORD * unit.operands + 2 * unit.has_op_port) * unit.operand_stage
         enable_of[unit.name] = copies.take(UNIT_FLIP_FLOPS.get(unit.unit_class, 150) + operand_flip_flops)
         for register in own:
             enable_of[register.name] = copies.take(WORD)
+        for line in lines_of[unit.name]:
+            enable_of[line.name] = copies.take((line.depth - 1).bit_length())
+    copies.close()
     for register in plan.registers:
         if register.name not in enable_of:
             enable_of[register.name] = copies.take(WORD)
     for carry in plan.carries:
         enable_of[carry.register] = copies.take(WORD)
     for line in plan.delay_lines:
-        enable_of[line.name] = copies.take((line.depth - 1).bit_length())
+        if line.name not in enable_of:
+            enable_of[line.name] = copies.take((line.depth - 1).bit_length())
     enable_of["slot_count"] = copies.take(8)
     enable_of["valid_stage"] = copies.take(plan.latency)
     tag_bits = plan.tag_width + 3

@@ -22,7 +22,7 @@ module euler_datapath
   output logic [2:0]            flags
 );
 
-  localparam int CE_COPIES = 80;
+  localparam int CE_COPIES = 83;
   localparam int SLOT_W    = 5;
 
   // ===========================================================================
@@ -87,7 +87,7 @@ module euler_datapath
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                slot_count <= '0;
-    else if (ce[74] && at_phase[7]) slot_count <= slot_count + 1'b1;
+    else if (ce[78] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
 
   // ===========================================================================
@@ -2931,7 +2931,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[6]) begin
+    if (ce[17]) begin
       fadd_08_a_q  <= fadd_08_a;
       fadd_08_b_q  <= fadd_08_b;
       fadd_08_op_q <= fadd_08_op;
@@ -2940,7 +2940,7 @@ module euler_datapath
 
   fp26_add u_fadd_08 (
     .clk   (clk),
-    .en    (ce[6]),
+    .en    (ce[17]),
     .op    (fadd_08_op_q),
     .a     (fadd_08_a_q),
     .b     (fadd_08_b_q),
@@ -3000,7 +3000,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[7]) begin
+    if (ce[18]) begin
       fadd_09_a_q  <= fadd_09_a;
       fadd_09_b_q  <= fadd_09_b;
       fadd_09_op_q <= fadd_09_op;
@@ -3009,7 +3009,7 @@ module euler_datapath
 
   fp26_add u_fadd_09 (
     .clk   (clk),
-    .en    (ce[7]),
+    .en    (ce[18]),
     .op    (fadd_09_op_q),
     .a     (fadd_09_a_q),
     .b     (fadd_09_b_q),
@@ -3067,7 +3067,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[8]) begin
+    if (ce[19]) begin
       fadd_10_a_q  <= fadd_10_a;
       fadd_10_b_q  <= fadd_10_b;
       fadd_10_op_q <= fadd_10_op;
@@ -3076,7 +3076,7 @@ module euler_datapath
 
   fp26_add u_fadd_10 (
     .clk   (clk),
-    .en    (ce[8]),
+    .en    (ce[19]),
     .op    (fadd_10_op_q),
     .a     (fadd_10_a_q),
     .b     (fadd_10_b_q),
@@ -3133,7 +3133,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[9]) begin
+    if (ce[20]) begin
       fadd_11_a_q  <= fadd_11_a;
       fadd_11_b_q  <= fadd_11_b;
       fadd_11_op_q <= fadd_11_op;
@@ -3142,7 +3142,7 @@ module euler_datapath
 
   fp26_add u_fadd_11 (
     .clk   (clk),
-    .en    (ce[9]),
+    .en    (ce[20]),
     .op    (fadd_11_op_q),
     .a     (fadd_11_a_q),
     .b     (fadd_11_b_q),
@@ -3206,7 +3206,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[9]) begin
+    if (ce[20]) begin
       fadd_12_a_q  <= fadd_12_a;
       fadd_12_b_q  <= fadd_12_b;
       fadd_12_op_q <= fadd_12_op;
@@ -3215,7 +3215,7 @@ module euler_datapath
 
   fp26_add u_fadd_12 (
     .clk   (clk),
-    .en    (ce[9]),
+    .en    (ce[20]),
     .op    (fadd_12_op_q),
     .a     (fadd_12_a_q),
     .b     (fadd_12_b_q),
@@ -3279,7 +3279,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[10]) begin
+    if (ce[21]) begin
       fadd_13_a_q  <= fadd_13_a;
       fadd_13_b_q  <= fadd_13_b;
       fadd_13_op_q <= fadd_13_op;
@@ -3288,7 +3288,7 @@ module euler_datapath
 
   fp26_add u_fadd_13 (
     .clk   (clk),
-    .en    (ce[10]),
+    .en    (ce[21]),
     .op    (fadd_13_op_q),
     .a     (fadd_13_a_q),
     .b     (fadd_13_b_q),
@@ -3351,7 +3351,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[11]) begin
+    if (ce[22]) begin
       fadd_14_a_q  <= fadd_14_a;
       fadd_14_b_q  <= fadd_14_b;
       fadd_14_op_q <= fadd_14_op;
@@ -3360,7 +3360,7 @@ module euler_datapath
 
   fp26_add u_fadd_14 (
     .clk   (clk),
-    .en    (ce[11]),
+    .en    (ce[22]),
     .op    (fadd_14_op_q),
     .a     (fadd_14_a_q),
     .b     (fadd_14_b_q),
@@ -3417,7 +3417,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[12]) begin
+    if (ce[23]) begin
       fadd_15_a_q  <= fadd_15_a;
       fadd_15_b_q  <= fadd_15_b;
       fadd_15_op_q <= fadd_15_op;
@@ -3426,7 +3426,7 @@ module euler_datapath
 
   fp26_add u_fadd_15 (
     .clk   (clk),
-    .en    (ce[12]),
+    .en    (ce[23]),
     .op    (fadd_15_op_q),
     .a     (fadd_15_a_q),
     .b     (fadd_15_b_q),
@@ -3483,7 +3483,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[12]) begin
+    if (ce[23]) begin
       fadd_16_a_q  <= fadd_16_a;
       fadd_16_b_q  <= fadd_16_b;
       fadd_16_op_q <= fadd_16_op;
@@ -3492,7 +3492,7 @@ module euler_datapath
 
   fp26_add u_fadd_16 (
     .clk   (clk),
-    .en    (ce[12]),
+    .en    (ce[23]),
     .op    (fadd_16_op_q),
     .a     (fadd_16_a_q),
     .b     (fadd_16_b_q),
@@ -3549,7 +3549,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[13]) begin
+    if (ce[24]) begin
       fadd_17_a_q  <= fadd_17_a;
       fadd_17_b_q  <= fadd_17_b;
       fadd_17_op_q <= fadd_17_op;
@@ -3558,7 +3558,7 @@ module euler_datapath
 
   fp26_add u_fadd_17 (
     .clk   (clk),
-    .en    (ce[13]),
+    .en    (ce[24]),
     .op    (fadd_17_op_q),
     .a     (fadd_17_a_q),
     .b     (fadd_17_b_q),
@@ -3614,7 +3614,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[14]) begin
+    if (ce[25]) begin
       fadd_18_a_q  <= fadd_18_a;
       fadd_18_b_q  <= fadd_18_b;
       fadd_18_op_q <= fadd_18_op;
@@ -3623,7 +3623,7 @@ module euler_datapath
 
   fp26_add u_fadd_18 (
     .clk   (clk),
-    .en    (ce[14]),
+    .en    (ce[25]),
     .op    (fadd_18_op_q),
     .a     (fadd_18_a_q),
     .b     (fadd_18_b_q),
@@ -3682,7 +3682,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[14]) begin
+    if (ce[25]) begin
       fadd_19_a_q  <= fadd_19_a;
       fadd_19_b_q  <= fadd_19_b;
       fadd_19_op_q <= fadd_19_op;
@@ -3691,7 +3691,7 @@ module euler_datapath
 
   fp26_add u_fadd_19 (
     .clk   (clk),
-    .en    (ce[14]),
+    .en    (ce[25]),
     .op    (fadd_19_op_q),
     .a     (fadd_19_a_q),
     .b     (fadd_19_b_q),
@@ -3753,7 +3753,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
+    if (ce[34]) begin
       fadd_20_a_q  <= fadd_20_a;
       fadd_20_b_q  <= fadd_20_b;
       fadd_20_op_q <= fadd_20_op;
@@ -3762,7 +3762,7 @@ module euler_datapath
 
   fp26_add u_fadd_20 (
     .clk   (clk),
-    .en    (ce[15]),
+    .en    (ce[34]),
     .op    (fadd_20_op_q),
     .a     (fadd_20_a_q),
     .b     (fadd_20_b_q),
@@ -3821,7 +3821,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[16]) begin
+    if (ce[35]) begin
       fadd_21_a_q  <= fadd_21_a;
       fadd_21_b_q  <= fadd_21_b;
       fadd_21_op_q <= fadd_21_op;
@@ -3830,7 +3830,7 @@ module euler_datapath
 
   fp26_add u_fadd_21 (
     .clk   (clk),
-    .en    (ce[16]),
+    .en    (ce[35]),
     .op    (fadd_21_op_q),
     .a     (fadd_21_a_q),
     .b     (fadd_21_b_q),
@@ -3891,7 +3891,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[17]) begin
+    if (ce[36]) begin
       fadd_22_a_q  <= fadd_22_a;
       fadd_22_b_q  <= fadd_22_b;
       fadd_22_op_q <= fadd_22_op;
@@ -3900,7 +3900,7 @@ module euler_datapath
 
   fp26_add u_fadd_22 (
     .clk   (clk),
-    .en    (ce[17]),
+    .en    (ce[36]),
     .op    (fadd_22_op_q),
     .a     (fadd_22_a_q),
     .b     (fadd_22_b_q),
@@ -3961,7 +3961,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[18]) begin
+    if (ce[37]) begin
       fadd_23_a_q  <= fadd_23_a;
       fadd_23_b_q  <= fadd_23_b;
       fadd_23_op_q <= fadd_23_op;
@@ -3970,7 +3970,7 @@ module euler_datapath
 
   fp26_add u_fadd_23 (
     .clk   (clk),
-    .en    (ce[18]),
+    .en    (ce[37]),
     .op    (fadd_23_op_q),
     .a     (fadd_23_a_q),
     .b     (fadd_23_b_q),
@@ -4033,7 +4033,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[19]) begin
+    if (ce[38]) begin
       fadd_24_a_q  <= fadd_24_a;
       fadd_24_b_q  <= fadd_24_b;
       fadd_24_op_q <= fadd_24_op;
@@ -4042,7 +4042,7 @@ module euler_datapath
 
   fp26_add u_fadd_24 (
     .clk   (clk),
-    .en    (ce[19]),
+    .en    (ce[38]),
     .op    (fadd_24_op_q),
     .a     (fadd_24_a_q),
     .b     (fadd_24_b_q),
@@ -4105,7 +4105,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[20]) begin
+    if (ce[39]) begin
       fadd_25_a_q  <= fadd_25_a;
       fadd_25_b_q  <= fadd_25_b;
       fadd_25_op_q <= fadd_25_op;
@@ -4114,7 +4114,7 @@ module euler_datapath
 
   fp26_add u_fadd_25 (
     .clk   (clk),
-    .en    (ce[20]),
+    .en    (ce[39]),
     .op    (fadd_25_op_q),
     .a     (fadd_25_a_q),
     .b     (fadd_25_b_q),
@@ -4171,7 +4171,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[21]) begin
+    if (ce[40]) begin
       fadd_26_a_q  <= fadd_26_a;
       fadd_26_b_q  <= fadd_26_b;
       fadd_26_op_q <= fadd_26_op;
@@ -4180,7 +4180,7 @@ module euler_datapath
 
   fp26_add u_fadd_26 (
     .clk   (clk),
-    .en    (ce[21]),
+    .en    (ce[40]),
     .op    (fadd_26_op_q),
     .a     (fadd_26_a_q),
     .b     (fadd_26_b_q),
@@ -4235,7 +4235,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[22]) begin
+    if (ce[41]) begin
       fadd_27_a_q  <= fadd_27_a;
       fadd_27_b_q  <= fadd_27_b;
       fadd_27_op_q <= fadd_27_op;
@@ -4244,7 +4244,7 @@ module euler_datapath
 
   fp26_add u_fadd_27 (
     .clk   (clk),
-    .en    (ce[22]),
+    .en    (ce[41]),
     .op    (fadd_27_op_q),
     .a     (fadd_27_a_q),
     .b     (fadd_27_b_q),
@@ -4300,7 +4300,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[22]) begin
+    if (ce[41]) begin
       fadd_28_a_q  <= fadd_28_a;
       fadd_28_b_q  <= fadd_28_b;
       fadd_28_op_q <= fadd_28_op;
@@ -4309,7 +4309,7 @@ module euler_datapath
 
   fp26_add u_fadd_28 (
     .clk   (clk),
-    .en    (ce[22]),
+    .en    (ce[41]),
     .op    (fadd_28_op_q),
     .a     (fadd_28_a_q),
     .b     (fadd_28_b_q),
@@ -4364,7 +4364,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[42]) begin
       fadd_29_a_q  <= fadd_29_a;
       fadd_29_b_q  <= fadd_29_b;
       fadd_29_op_q <= fadd_29_op;
@@ -4373,7 +4373,7 @@ module euler_datapath
 
   fp26_add u_fadd_29 (
     .clk   (clk),
-    .en    (ce[23]),
+    .en    (ce[42]),
     .op    (fadd_29_op_q),
     .a     (fadd_29_a_q),
     .b     (fadd_29_b_q),
@@ -4430,7 +4430,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[24]) begin
+    if (ce[43]) begin
       fadd_30_a_q  <= fadd_30_a;
       fadd_30_b_q  <= fadd_30_b;
       fadd_30_op_q <= fadd_30_op;
@@ -4439,7 +4439,7 @@ module euler_datapath
 
   fp26_add u_fadd_30 (
     .clk   (clk),
-    .en    (ce[24]),
+    .en    (ce[43]),
     .op    (fadd_30_op_q),
     .a     (fadd_30_a_q),
     .b     (fadd_30_b_q),
@@ -4503,7 +4503,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[25]) begin
+    if (ce[54]) begin
       fadd_31_a_q  <= fadd_31_a;
       fadd_31_b_q  <= fadd_31_b;
       fadd_31_op_q <= fadd_31_op;
@@ -4512,7 +4512,7 @@ module euler_datapath
 
   fp26_add u_fadd_31 (
     .clk   (clk),
-    .en    (ce[25]),
+    .en    (ce[54]),
     .op    (fadd_31_op_q),
     .a     (fadd_31_a_q),
     .b     (fadd_31_b_q),
@@ -4573,7 +4573,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[26]) begin
+    if (ce[55]) begin
       fadd_32_a_q  <= fadd_32_a;
       fadd_32_b_q  <= fadd_32_b;
       fadd_32_op_q <= fadd_32_op;
@@ -4582,7 +4582,7 @@ module euler_datapath
 
   fp26_add u_fadd_32 (
     .clk   (clk),
-    .en    (ce[26]),
+    .en    (ce[55]),
     .op    (fadd_32_op_q),
     .a     (fadd_32_a_q),
     .b     (fadd_32_b_q),
@@ -4642,7 +4642,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[27]) begin
+    if (ce[56]) begin
       fadd_33_a_q  <= fadd_33_a;
       fadd_33_b_q  <= fadd_33_b;
       fadd_33_op_q <= fadd_33_op;
@@ -4651,7 +4651,7 @@ module euler_datapath
 
   fp26_add u_fadd_33 (
     .clk   (clk),
-    .en    (ce[27]),
+    .en    (ce[56]),
     .op    (fadd_33_op_q),
     .a     (fadd_33_a_q),
     .b     (fadd_33_b_q),
@@ -4713,7 +4713,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[28]) begin
+    if (ce[57]) begin
       fadd_34_a_q  <= fadd_34_a;
       fadd_34_b_q  <= fadd_34_b;
       fadd_34_op_q <= fadd_34_op;
@@ -4722,7 +4722,7 @@ module euler_datapath
 
   fp26_add u_fadd_34 (
     .clk   (clk),
-    .en    (ce[28]),
+    .en    (ce[57]),
     .op    (fadd_34_op_q),
     .a     (fadd_34_a_q),
     .b     (fadd_34_b_q),
@@ -4785,7 +4785,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[29]) begin
+    if (ce[58]) begin
       fadd_35_a_q  <= fadd_35_a;
       fadd_35_b_q  <= fadd_35_b;
       fadd_35_op_q <= fadd_35_op;
@@ -4794,7 +4794,7 @@ module euler_datapath
 
   fp26_add u_fadd_35 (
     .clk   (clk),
-    .en    (ce[29]),
+    .en    (ce[58]),
     .op    (fadd_35_op_q),
     .a     (fadd_35_a_q),
     .b     (fadd_35_b_q),
@@ -4854,7 +4854,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[30]) begin
+    if (ce[59]) begin
       fadd_36_a_q  <= fadd_36_a;
       fadd_36_b_q  <= fadd_36_b;
       fadd_36_op_q <= fadd_36_op;
@@ -4863,7 +4863,7 @@ module euler_datapath
 
   fp26_add u_fadd_36 (
     .clk   (clk),
-    .en    (ce[30]),
+    .en    (ce[59]),
     .op    (fadd_36_op_q),
     .a     (fadd_36_a_q),
     .b     (fadd_36_b_q),
@@ -4926,7 +4926,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[31]) begin
+    if (ce[60]) begin
       fadd_37_a_q  <= fadd_37_a;
       fadd_37_b_q  <= fadd_37_b;
       fadd_37_op_q <= fadd_37_op;
@@ -4935,7 +4935,7 @@ module euler_datapath
 
   fp26_add u_fadd_37 (
     .clk   (clk),
-    .en    (ce[31]),
+    .en    (ce[60]),
     .op    (fadd_37_op_q),
     .a     (fadd_37_a_q),
     .b     (fadd_37_b_q),
@@ -4999,7 +4999,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[32]) begin
+    if (ce[61]) begin
       fadd_38_a_q  <= fadd_38_a;
       fadd_38_b_q  <= fadd_38_b;
       fadd_38_op_q <= fadd_38_op;
@@ -5008,7 +5008,7 @@ module euler_datapath
 
   fp26_add u_fadd_38 (
     .clk   (clk),
-    .en    (ce[32]),
+    .en    (ce[61]),
     .op    (fadd_38_op_q),
     .a     (fadd_38_a_q),
     .b     (fadd_38_b_q),
@@ -5070,7 +5070,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[33]) begin
+    if (ce[62]) begin
       fadd_39_a_q  <= fadd_39_a;
       fadd_39_b_q  <= fadd_39_b;
       fadd_39_op_q <= fadd_39_op;
@@ -5079,7 +5079,7 @@ module euler_datapath
 
   fp26_add u_fadd_39 (
     .clk   (clk),
-    .en    (ce[33]),
+    .en    (ce[62]),
     .op    (fadd_39_op_q),
     .a     (fadd_39_a_q),
     .b     (fadd_39_b_q),
@@ -5140,7 +5140,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[34]) begin
+    if (ce[63]) begin
       fadd_40_a_q  <= fadd_40_a;
       fadd_40_b_q  <= fadd_40_b;
       fadd_40_op_q <= fadd_40_op;
@@ -5149,7 +5149,7 @@ module euler_datapath
 
   fp26_add u_fadd_40 (
     .clk   (clk),
-    .en    (ce[34]),
+    .en    (ce[63]),
     .op    (fadd_40_op_q),
     .a     (fadd_40_a_q),
     .b     (fadd_40_b_q),
@@ -5211,7 +5211,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[34]) begin
+    if (ce[63]) begin
       fadd_41_a_q  <= fadd_41_a;
       fadd_41_b_q  <= fadd_41_b;
       fadd_41_op_q <= fadd_41_op;
@@ -5220,7 +5220,7 @@ module euler_datapath
 
   fp26_add u_fadd_41 (
     .clk   (clk),
-    .en    (ce[34]),
+    .en    (ce[63]),
     .op    (fadd_41_op_q),
     .a     (fadd_41_a_q),
     .b     (fadd_41_b_q),
@@ -5278,7 +5278,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
+    if (ce[6]) begin
       fmul_00_a_q <= fmul_00_a;
       fmul_00_b_q <= fmul_00_b;
     end
@@ -5286,7 +5286,7 @@ module euler_datapath
 
   fp26_mul u_fmul_00 (
     .clk   (clk),
-    .en    (ce[35]),
+    .en    (ce[6]),
     .a     (fmul_00_a_q),
     .b     (fmul_00_b_q),
     .y     (fmul_00_y),
@@ -5350,7 +5350,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[36]) begin
+    if (ce[7]) begin
       fmul_01_a_q <= fmul_01_a;
       fmul_01_b_q <= fmul_01_b;
     end
@@ -5358,7 +5358,7 @@ module euler_datapath
 
   fp26_mul u_fmul_01 (
     .clk   (clk),
-    .en    (ce[36]),
+    .en    (ce[7]),
     .a     (fmul_01_a_q),
     .b     (fmul_01_b_q),
     .y     (fmul_01_y),
@@ -5415,7 +5415,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[8]) begin
       fmul_02_a_q <= fmul_02_a;
       fmul_02_b_q <= fmul_02_b;
     end
@@ -5423,7 +5423,7 @@ module euler_datapath
 
   fp26_mul u_fmul_02 (
     .clk   (clk),
-    .en    (ce[37]),
+    .en    (ce[8]),
     .a     (fmul_02_a_q),
     .b     (fmul_02_b_q),
     .y     (fmul_02_y),
@@ -5486,7 +5486,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[8]) begin
       fmul_03_a_q <= fmul_03_a;
       fmul_03_b_q <= fmul_03_b;
     end
@@ -5494,7 +5494,7 @@ module euler_datapath
 
   fp26_mul u_fmul_03 (
     .clk   (clk),
-    .en    (ce[37]),
+    .en    (ce[8]),
     .a     (fmul_03_a_q),
     .b     (fmul_03_b_q),
     .y     (fmul_03_y),
@@ -5557,7 +5557,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[38]) begin
+    if (ce[9]) begin
       fmul_04_a_q <= fmul_04_a;
       fmul_04_b_q <= fmul_04_b;
     end
@@ -5565,7 +5565,7 @@ module euler_datapath
 
   fp26_mul u_fmul_04 (
     .clk   (clk),
-    .en    (ce[38]),
+    .en    (ce[9]),
     .a     (fmul_04_a_q),
     .b     (fmul_04_b_q),
     .y     (fmul_04_y),
@@ -5624,7 +5624,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
+    if (ce[10]) begin
       fmul_05_a_q <= fmul_05_a;
       fmul_05_b_q <= fmul_05_b;
     end
@@ -5632,7 +5632,7 @@ module euler_datapath
 
   fp26_mul u_fmul_05 (
     .clk   (clk),
-    .en    (ce[39]),
+    .en    (ce[10]),
     .a     (fmul_05_a_q),
     .b     (fmul_05_b_q),
     .y     (fmul_05_y),
@@ -5688,7 +5688,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[11]) begin
       fmul_06_a_q <= fmul_06_a;
       fmul_06_b_q <= fmul_06_b;
     end
@@ -5696,7 +5696,7 @@ module euler_datapath
 
   fp26_mul u_fmul_06 (
     .clk   (clk),
-    .en    (ce[40]),
+    .en    (ce[11]),
     .a     (fmul_06_a_q),
     .b     (fmul_06_b_q),
     .y     (fmul_06_y),
@@ -5752,7 +5752,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[12]) begin
       fmul_07_a_q <= fmul_07_a;
       fmul_07_b_q <= fmul_07_b;
     end
@@ -5760,7 +5760,7 @@ module euler_datapath
 
   fp26_mul u_fmul_07 (
     .clk   (clk),
-    .en    (ce[41]),
+    .en    (ce[12]),
     .a     (fmul_07_a_q),
     .b     (fmul_07_b_q),
     .y     (fmul_07_y),
@@ -5818,7 +5818,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[42]) begin
+    if (ce[13]) begin
       fmul_08_a_q <= fmul_08_a;
       fmul_08_b_q <= fmul_08_b;
     end
@@ -5826,7 +5826,7 @@ module euler_datapath
 
   fp26_mul u_fmul_08 (
     .clk   (clk),
-    .en    (ce[42]),
+    .en    (ce[13]),
     .a     (fmul_08_a_q),
     .b     (fmul_08_b_q),
     .y     (fmul_08_y),
@@ -5884,7 +5884,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[42]) begin
+    if (ce[26]) begin
       fmul_09_a_q <= fmul_09_a;
       fmul_09_b_q <= fmul_09_b;
     end
@@ -5892,7 +5892,7 @@ module euler_datapath
 
   fp26_mul u_fmul_09 (
     .clk   (clk),
-    .en    (ce[42]),
+    .en    (ce[26]),
     .a     (fmul_09_a_q),
     .b     (fmul_09_b_q),
     .y     (fmul_09_y),
@@ -5952,7 +5952,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
+    if (ce[27]) begin
       fmul_10_a_q <= fmul_10_a;
       fmul_10_b_q <= fmul_10_b;
     end
@@ -5960,7 +5960,7 @@ module euler_datapath
 
   fp26_mul u_fmul_10 (
     .clk   (clk),
-    .en    (ce[43]),
+    .en    (ce[27]),
     .a     (fmul_10_a_q),
     .b     (fmul_10_b_q),
     .y     (fmul_10_y),
@@ -6019,7 +6019,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[44]) begin
+    if (ce[28]) begin
       fmul_11_a_q <= fmul_11_a;
       fmul_11_b_q <= fmul_11_b;
     end
@@ -6027,7 +6027,7 @@ module euler_datapath
 
   fp26_mul u_fmul_11 (
     .clk   (clk),
-    .en    (ce[44]),
+    .en    (ce[28]),
     .a     (fmul_11_a_q),
     .b     (fmul_11_b_q),
     .y     (fmul_11_y),
@@ -6086,7 +6086,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[45]) begin
+    if (ce[29]) begin
       fmul_12_a_q <= fmul_12_a;
       fmul_12_b_q <= fmul_12_b;
     end
@@ -6094,7 +6094,7 @@ module euler_datapath
 
   fp26_mul u_fmul_12 (
     .clk   (clk),
-    .en    (ce[45]),
+    .en    (ce[29]),
     .a     (fmul_12_a_q),
     .b     (fmul_12_b_q),
     .y     (fmul_12_y),
@@ -6158,7 +6158,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[30]) begin
       fmul_13_a_q <= fmul_13_a;
       fmul_13_b_q <= fmul_13_b;
     end
@@ -6166,7 +6166,7 @@ module euler_datapath
 
   fp26_mul u_fmul_13 (
     .clk   (clk),
-    .en    (ce[46]),
+    .en    (ce[30]),
     .a     (fmul_13_a_q),
     .b     (fmul_13_b_q),
     .y     (fmul_13_y),
@@ -6222,7 +6222,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[47]) begin
+    if (ce[31]) begin
       fmul_14_a_q <= fmul_14_a;
       fmul_14_b_q <= fmul_14_b;
     end
@@ -6230,7 +6230,7 @@ module euler_datapath
 
   fp26_mul u_fmul_14 (
     .clk   (clk),
-    .en    (ce[47]),
+    .en    (ce[31]),
     .a     (fmul_14_a_q),
     .b     (fmul_14_b_q),
     .y     (fmul_14_y),
@@ -6286,7 +6286,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[48]) begin
+    if (ce[32]) begin
       fmul_15_a_q <= fmul_15_a;
       fmul_15_b_q <= fmul_15_b;
     end
@@ -6294,7 +6294,7 @@ module euler_datapath
 
   fp26_mul u_fmul_15 (
     .clk   (clk),
-    .en    (ce[48]),
+    .en    (ce[32]),
     .a     (fmul_15_a_q),
     .b     (fmul_15_b_q),
     .y     (fmul_15_y),
@@ -6350,7 +6350,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[48]) begin
+    if (ce[44]) begin
       fmul_16_a_q <= fmul_16_a;
       fmul_16_b_q <= fmul_16_b;
     end
@@ -6358,7 +6358,7 @@ module euler_datapath
 
   fp26_mul u_fmul_16 (
     .clk   (clk),
-    .en    (ce[48]),
+    .en    (ce[44]),
     .a     (fmul_16_a_q),
     .b     (fmul_16_b_q),
     .y     (fmul_16_y),
@@ -6417,7 +6417,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
+    if (ce[45]) begin
       fmul_17_a_q <= fmul_17_a;
       fmul_17_b_q <= fmul_17_b;
     end
@@ -6425,7 +6425,7 @@ module euler_datapath
 
   fp26_mul u_fmul_17 (
     .clk   (clk),
-    .en    (ce[49]),
+    .en    (ce[45]),
     .a     (fmul_17_a_q),
     .b     (fmul_17_b_q),
     .y     (fmul_17_y),
@@ -6484,7 +6484,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[50]) begin
+    if (ce[46]) begin
       fmul_18_a_q <= fmul_18_a;
       fmul_18_b_q <= fmul_18_b;
     end
@@ -6492,7 +6492,7 @@ module euler_datapath
 
   fp26_mul u_fmul_18 (
     .clk   (clk),
-    .en    (ce[50]),
+    .en    (ce[46]),
     .a     (fmul_18_a_q),
     .b     (fmul_18_b_q),
     .y     (fmul_18_y),
@@ -6548,7 +6548,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[46]) begin
       fmul_19_a_q <= fmul_19_a;
       fmul_19_b_q <= fmul_19_b;
     end
@@ -6556,7 +6556,7 @@ module euler_datapath
 
   fp26_mul u_fmul_19 (
     .clk   (clk),
-    .en    (ce[51]),
+    .en    (ce[46]),
     .a     (fmul_19_a_q),
     .b     (fmul_19_b_q),
     .y     (fmul_19_y),
@@ -6612,7 +6612,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[47]) begin
       fmul_20_a_q <= fmul_20_a;
       fmul_20_b_q <= fmul_20_b;
     end
@@ -6620,7 +6620,7 @@ module euler_datapath
 
   fp26_mul u_fmul_20 (
     .clk   (clk),
-    .en    (ce[52]),
+    .en    (ce[47]),
     .a     (fmul_20_a_q),
     .b     (fmul_20_b_q),
     .y     (fmul_20_y),
@@ -6680,7 +6680,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[48]) begin
       fmul_21_a_q <= fmul_21_a;
       fmul_21_b_q <= fmul_21_b;
     end
@@ -6688,7 +6688,7 @@ module euler_datapath
 
   fp26_mul u_fmul_21 (
     .clk   (clk),
-    .en    (ce[52]),
+    .en    (ce[48]),
     .a     (fmul_21_a_q),
     .b     (fmul_21_b_q),
     .y     (fmul_21_y),
@@ -6748,7 +6748,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[53]) begin
+    if (ce[49]) begin
       fmul_22_a_q <= fmul_22_a;
       fmul_22_b_q <= fmul_22_b;
     end
@@ -6756,7 +6756,7 @@ module euler_datapath
 
   fp26_mul u_fmul_22 (
     .clk   (clk),
-    .en    (ce[53]),
+    .en    (ce[49]),
     .a     (fmul_22_a_q),
     .b     (fmul_22_b_q),
     .y     (fmul_22_y),
@@ -6815,7 +6815,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
+    if (ce[50]) begin
       fmul_23_a_q <= fmul_23_a;
       fmul_23_b_q <= fmul_23_b;
     end
@@ -6823,7 +6823,7 @@ module euler_datapath
 
   fp26_mul u_fmul_23 (
     .clk   (clk),
-    .en    (ce[54]),
+    .en    (ce[50]),
     .a     (fmul_23_a_q),
     .b     (fmul_23_b_q),
     .y     (fmul_23_y),
@@ -6879,7 +6879,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[51]) begin
       fmul_24_a_q <= fmul_24_a;
       fmul_24_b_q <= fmul_24_b;
     end
@@ -6887,7 +6887,7 @@ module euler_datapath
 
   fp26_mul u_fmul_24 (
     .clk   (clk),
-    .en    (ce[55]),
+    .en    (ce[51]),
     .a     (fmul_24_a_q),
     .b     (fmul_24_b_q),
     .y     (fmul_24_y),
@@ -6946,7 +6946,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[51]) begin
       fmul_25_a_q <= fmul_25_a;
       fmul_25_b_q <= fmul_25_b;
     end
@@ -6954,7 +6954,7 @@ module euler_datapath
 
   fp26_mul u_fmul_25 (
     .clk   (clk),
-    .en    (ce[55]),
+    .en    (ce[51]),
     .a     (fmul_25_a_q),
     .b     (fmul_25_b_q),
     .y     (fmul_25_y),
@@ -7014,7 +7014,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[52]) begin
       fmul_26_a_q <= fmul_26_a;
       fmul_26_b_q <= fmul_26_b;
     end
@@ -7022,7 +7022,7 @@ module euler_datapath
 
   fp26_mul u_fmul_26 (
     .clk   (clk),
-    .en    (ce[56]),
+    .en    (ce[52]),
     .a     (fmul_26_a_q),
     .b     (fmul_26_b_q),
     .y     (fmul_26_y),
@@ -7086,7 +7086,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
+    if (ce[64]) begin
       fmul_27_a_q <= fmul_27_a;
       fmul_27_b_q <= fmul_27_b;
     end
@@ -7094,7 +7094,7 @@ module euler_datapath
 
   fp26_mul u_fmul_27 (
     .clk   (clk),
-    .en    (ce[57]),
+    .en    (ce[64]),
     .a     (fmul_27_a_q),
     .b     (fmul_27_b_q),
     .y     (fmul_27_y),
@@ -7154,7 +7154,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
+    if (ce[65]) begin
       fmul_28_a_q <= fmul_28_a;
       fmul_28_b_q <= fmul_28_b;
     end
@@ -7162,7 +7162,7 @@ module euler_datapath
 
   fp26_mul u_fmul_28 (
     .clk   (clk),
-    .en    (ce[58]),
+    .en    (ce[65]),
     .a     (fmul_28_a_q),
     .b     (fmul_28_b_q),
     .y     (fmul_28_y),
@@ -7225,7 +7225,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
+    if (ce[66]) begin
       fmul_29_a_q <= fmul_29_a;
       fmul_29_b_q <= fmul_29_b;
     end
@@ -7233,7 +7233,7 @@ module euler_datapath
 
   fp26_mul u_fmul_29 (
     .clk   (clk),
-    .en    (ce[59]),
+    .en    (ce[66]),
     .a     (fmul_29_a_q),
     .b     (fmul_29_b_q),
     .y     (fmul_29_y),
@@ -7290,7 +7290,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[67]) begin
       fmul_30_a_q <= fmul_30_a;
       fmul_30_b_q <= fmul_30_b;
     end
@@ -7298,7 +7298,7 @@ module euler_datapath
 
   fp26_mul u_fmul_30 (
     .clk   (clk),
-    .en    (ce[60]),
+    .en    (ce[67]),
     .a     (fmul_30_a_q),
     .b     (fmul_30_b_q),
     .y     (fmul_30_y),
@@ -7358,7 +7358,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[61]) begin
+    if (ce[68]) begin
       fmul_31_a_q <= fmul_31_a;
       fmul_31_b_q <= fmul_31_b;
     end
@@ -7366,7 +7366,7 @@ module euler_datapath
 
   fp26_mul u_fmul_31 (
     .clk   (clk),
-    .en    (ce[61]),
+    .en    (ce[68]),
     .a     (fmul_31_a_q),
     .b     (fmul_31_b_q),
     .y     (fmul_31_y),
@@ -7428,7 +7428,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[69]) begin
       fmul_32_a_q <= fmul_32_a;
       fmul_32_b_q <= fmul_32_b;
     end
@@ -7436,7 +7436,7 @@ module euler_datapath
 
   fp26_mul u_fmul_32 (
     .clk   (clk),
-    .en    (ce[62]),
+    .en    (ce[69]),
     .a     (fmul_32_a_q),
     .b     (fmul_32_b_q),
     .y     (fmul_32_y),
@@ -7498,7 +7498,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
+    if (ce[70]) begin
       fmul_33_a_q <= fmul_33_a;
       fmul_33_b_q <= fmul_33_b;
     end
@@ -7506,7 +7506,7 @@ module euler_datapath
 
   fp26_mul u_fmul_33 (
     .clk   (clk),
-    .en    (ce[63]),
+    .en    (ce[70]),
     .a     (fmul_33_a_q),
     .b     (fmul_33_b_q),
     .y     (fmul_33_y),
@@ -7562,7 +7562,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
+    if (ce[71]) begin
       fmul_34_a_q <= fmul_34_a;
       fmul_34_b_q <= fmul_34_b;
     end
@@ -7570,7 +7570,7 @@ module euler_datapath
 
   fp26_mul u_fmul_34 (
     .clk   (clk),
-    .en    (ce[64]),
+    .en    (ce[71]),
     .a     (fmul_34_a_q),
     .b     (fmul_34_b_q),
     .y     (fmul_34_y),
@@ -7632,7 +7632,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[72]) begin
       fmul_35_a_q <= fmul_35_a;
       fmul_35_b_q <= fmul_35_b;
     end
@@ -7640,7 +7640,7 @@ module euler_datapath
 
   fp26_mul u_fmul_35 (
     .clk   (clk),
-    .en    (ce[65]),
+    .en    (ce[72]),
     .a     (fmul_35_a_q),
     .b     (fmul_35_b_q),
     .y     (fmul_35_y),
@@ -7698,7 +7698,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[66]) begin
+    if (ce[73]) begin
       fmul_36_a_q <= fmul_36_a;
       fmul_36_b_q <= fmul_36_b;
     end
@@ -7706,7 +7706,7 @@ module euler_datapath
 
   fp26_mul u_fmul_36 (
     .clk   (clk),
-    .en    (ce[66]),
+    .en    (ce[73]),
     .a     (fmul_36_a_q),
     .b     (fmul_36_b_q),
     .y     (fmul_36_y),
@@ -7768,7 +7768,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[67]) begin
+    if (ce[74]) begin
       fmul_37_a_q <= fmul_37_a;
       fmul_37_b_q <= fmul_37_b;
     end
@@ -7776,7 +7776,7 @@ module euler_datapath
 
   fp26_mul u_fmul_37 (
     .clk   (clk),
-    .en    (ce[67]),
+    .en    (ce[74]),
     .a     (fmul_37_a_q),
     .b     (fmul_37_b_q),
     .y     (fmul_37_y),
@@ -7820,14 +7820,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
+    if (ce[14]) begin
       rcp_00_a_q <= rcp_00_a;
     end
   end
 
   fp26_rcp u_rcp_00 (
     .clk   (clk),
-    .en    (ce[68]),
+    .en    (ce[14]),
     .a     (rcp_00_a_q),
     .y     (rcp_00_y),
     .flags (rcp_00_flags)
@@ -7872,14 +7872,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
+    if (ce[32]) begin
       sqrt_00_a_q <= sqrt_00_a;
     end
   end
 
   fp26_sqrt u_sqrt_00 (
     .clk   (clk),
-    .en    (ce[69]),
+    .en    (ce[32]),
     .a     (sqrt_00_a_q),
     .y     (sqrt_00_y),
     .flags (sqrt_00_flags)
@@ -7922,14 +7922,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
+    if (ce[15]) begin
       eos_00_a_q <= eos_00_a;
     end
   end
 
   fp26_eos u_eos_00 (
     .clk   (clk),
-    .en    (ce[70]),
+    .en    (ce[15]),
     .a     (eos_00_a_q),
     .y     (eos_00_y),
     .flags (eos_00_flags)
@@ -8055,6 +8055,9 @@ module euler_datapath
       fadd_07_t6 <= fadd_07_t5;
       fadd_07_t7 <= fadd_07_t6;
       fadd_07_t8 <= fadd_07_t7;
+      fmul_00_t1 <= fmul_00_y;
+      fmul_00_t2 <= fmul_00_t1;
+      fmul_00_t3 <= fmul_00_t2;
     end
   end
 
@@ -8065,778 +8068,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[6] && at_phase[4]) begin
-      r_n453_dly69 <= dly_n453_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[6] && at_phase[5]) begin
-      r_n530_dly126 <= dly_n530_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[6] && at_phase[6]) begin
-      r_n453_dly111 <= dly_n453_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (ce[7]) begin
-      fadd_08_t1 <= fadd_08_y;
-      fadd_08_t2 <= fadd_08_t1;
-      fadd_08_t3 <= fadd_08_t2;
-      fadd_08_t4 <= fadd_08_t3;
-      fadd_08_t5 <= fadd_08_t4;
-      fadd_08_t6 <= fadd_08_t5;
-      fadd_08_t7 <= fadd_08_t6;
-      fadd_08_t8 <= fadd_08_t7;
-      fadd_09_t1 <= fadd_09_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[7] && at_phase[0]) begin
-      r_n83_win <= fadd_08_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[7] && at_phase[4]) begin
-      r_n83_dly45   <= dly_n83_rdata;
-      r_n162_dly101 <= dly_n162_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[8]) begin
-      fadd_09_t2 <= fadd_09_t1;
-      fadd_09_t3 <= fadd_09_t2;
-      fadd_09_t4 <= fadd_09_t3;
-      fadd_09_t5 <= fadd_09_t4;
-      fadd_09_t6 <= fadd_09_t5;
-      fadd_09_t7 <= fadd_09_t6;
-      fadd_09_t8 <= fadd_09_t7;
-      fadd_10_t1 <= fadd_10_y;
-      fadd_10_t2 <= fadd_10_t1;
-      fadd_10_t3 <= fadd_10_t2;
-      fadd_10_t4 <= fadd_10_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[8] && at_phase[0]) begin
-      r_n243_win <= fadd_10_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[9]) begin
-      fadd_10_t5 <= fadd_10_t4;
-      fadd_10_t6 <= fadd_10_t5;
-      fadd_10_t7 <= fadd_10_t6;
-      fadd_10_t8 <= fadd_10_t7;
-      fadd_11_t1 <= fadd_11_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[9] && at_phase[4]) begin
-      r_n161_dly109 <= dly_n161_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[10]) begin
-      fadd_12_t1 <= fadd_12_y;
-      fadd_12_t2 <= fadd_12_t1;
-      fadd_12_t3 <= fadd_12_t2;
-      fadd_12_t4 <= fadd_12_t3;
-      fadd_12_t5 <= fadd_12_t4;
-      fadd_12_t6 <= fadd_12_t5;
-      fadd_12_t7 <= fadd_12_t6;
-      fadd_12_t8 <= fadd_12_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[10] && at_phase[5]) begin
-      r_n155_dly102 <= dly_n155_rdata;
-      r_n346_dly118 <= dly_n346_rdata;
-      r_n393_dly62  <= dly_n393_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[10] && at_phase[6]) begin
-      r_n393_dly111 <= dly_n393_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[11]) begin
-      fadd_13_t1 <= fadd_13_y;
-      fadd_13_t2 <= fadd_13_t1;
-      fadd_13_t3 <= fadd_13_t2;
-      fadd_13_t4 <= fadd_13_t3;
-      fadd_14_t1 <= fadd_14_y;
-      fadd_14_t2 <= fadd_14_t1;
-      fadd_14_t3 <= fadd_14_t2;
-      fadd_14_t4 <= fadd_14_t3;
-      fadd_14_t5 <= fadd_14_t4;
-      fadd_14_t6 <= fadd_14_t5;
-      fadd_14_t7 <= fadd_14_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[11] && at_phase[6]) begin
-      r_n501_win <= fadd_14_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[12]) begin
-      fadd_14_t8 <= fadd_14_t7;
-      fadd_15_t1 <= fadd_15_y;
-      fadd_15_t2 <= fadd_15_t1;
-      fadd_16_t1 <= fadd_16_y;
-      fadd_16_t2 <= fadd_16_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[12] && at_phase[5]) begin
-      r_n23_win <= fadd_16_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13]) begin
-      fadd_16_t3 <= fadd_16_t2;
-      fadd_16_t4 <= fadd_16_t3;
-      fadd_16_t5 <= fadd_16_t4;
-      fadd_16_t6 <= fadd_16_t5;
-      fadd_16_t7 <= fadd_16_t6;
-      fadd_16_t8 <= fadd_16_t7;
-      fadd_17_t1 <= fadd_17_y;
-      fadd_17_t2 <= fadd_17_t1;
-      fadd_17_t3 <= fadd_17_t2;
-      fadd_17_t4 <= fadd_17_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13] && at_phase[3]) begin
-      r_n208_dly100 <= dly_n208_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13] && at_phase[4]) begin
-      r_n208_dly53 <= dly_n208_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14]) begin
-      fadd_17_t5 <= fadd_17_t4;
-      fadd_17_t6 <= fadd_17_t5;
-      fadd_17_t7 <= fadd_17_t6;
-      fadd_18_t1 <= fadd_18_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14] && at_phase[3]) begin
-      r_n268_dly100 <= dly_n268_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14] && at_phase[4]) begin
-      r_n268_dly53 <= dly_n268_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      fadd_19_t1 <= fadd_19_y;
-      fadd_19_t2 <= fadd_19_t1;
-      fadd_19_t3 <= fadd_19_t2;
-      fadd_19_t4 <= fadd_19_t3;
-      fadd_19_t5 <= fadd_19_t4;
-      fadd_20_t1 <= fadd_20_y;
-      fadd_20_t2 <= fadd_20_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15] && at_phase[0]) begin
-      r_n95_dly89 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15] && at_phase[1]) begin
-      r_n220_win <= fadd_20_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15] && at_phase[2]) begin
-      r_n405_dly107 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15] && at_phase[3]) begin
-      r_n95_dly44 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15] && at_phase[4]) begin
-      r_n405_dly61 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[16]) begin
-      fadd_20_t3 <= fadd_20_t2;
-      fadd_20_t4 <= fadd_20_t3;
-      fadd_20_t5 <= fadd_20_t4;
-      fadd_20_t6 <= fadd_20_t5;
-      fadd_20_t7 <= fadd_20_t6;
-      fadd_20_t8 <= fadd_20_t7;
-      fadd_21_t1 <= fadd_21_y;
-      fadd_21_t2 <= fadd_21_t1;
-      fadd_21_t3 <= fadd_21_t2;
-      fadd_21_t4 <= fadd_21_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[16] && at_phase[0]) begin
-      r_n404_win <= fadd_21_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[16] && at_phase[7]) begin
-      r_n219_win <= fadd_21_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17]) begin
-      fadd_21_t5 <= fadd_21_t4;
-      fadd_21_t6 <= fadd_21_t5;
-      fadd_21_t7 <= fadd_21_t6;
-      fadd_21_t8 <= fadd_21_t7;
-      fadd_22_t1 <= fadd_22_y;
-      fadd_22_t2 <= fadd_22_t1;
-      fadd_22_t3 <= fadd_22_t2;
-      fadd_22_t4 <= fadd_22_t3;
-      fadd_22_t5 <= fadd_22_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[0]) begin
-      r_n416_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[1]) begin
-      r_n279_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[7]) begin
-      r_n231_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18]) begin
-      fadd_22_t6 <= fadd_22_t5;
-      fadd_22_t7 <= fadd_22_t6;
-      fadd_22_t8 <= fadd_22_t7;
-      fadd_23_t1 <= fadd_23_y;
-      fadd_23_t2 <= fadd_23_t1;
-      fadd_23_t3 <= fadd_23_t2;
-      fadd_23_t4 <= fadd_23_t3;
-      fadd_23_t5 <= fadd_23_t4;
-      fadd_23_t6 <= fadd_23_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18] && at_phase[1]) begin
-      r_n280_win   <= fadd_23_t8;
-      r_n465_dly66 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18] && at_phase[2]) begin
-      r_n465_dly107 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19]) begin
-      fadd_23_t7 <= fadd_23_t6;
-      fadd_23_t8 <= fadd_23_t7;
-      fadd_24_t1 <= fadd_24_y;
-      fadd_24_t2 <= fadd_24_t1;
-      fadd_24_t3 <= fadd_24_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[1]) begin
-      r_n47_dly90 <= dly_n47_rdata;
-      r_n232_win  <= fadd_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[2]) begin
-      r_n47_dly43   <= dly_n47_rdata;
-      r_n417_win    <= fadd_24_t8;
-      r_n417_dly107 <= dly_n417_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19] && at_phase[6]) begin
-      r_n417_dly55  <= dly_n417_rdata;
-      r_n602_dly175 <= dly_n602_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20]) begin
-      fadd_24_t4 <= fadd_24_t3;
-      fadd_24_t5 <= fadd_24_t4;
-      fadd_24_t6 <= fadd_24_t5;
-      fadd_24_t7 <= fadd_24_t6;
-      fadd_24_t8 <= fadd_24_t7;
-      fadd_25_t1 <= fadd_25_y;
-      fadd_25_t2 <= fadd_25_t1;
-      fadd_25_t3 <= fadd_25_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[0]) begin
-      r_n35_dly89   <= dly_n35_rdata;
-      r_n607_dly153 <= dly_n607_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[2]) begin
-      r_n35_dly43 <= dly_n35_rdata;
-      r_n464_win  <= fadd_25_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21]) begin
-      fadd_25_t4 <= fadd_25_t3;
-      fadd_25_t5 <= fadd_25_t4;
-      fadd_25_t6 <= fadd_25_t5;
-      fadd_25_t7 <= fadd_25_t6;
-      fadd_25_t8 <= fadd_25_t7;
-      fadd_26_t1 <= fadd_26_y;
-      fadd_26_t2 <= fadd_26_t1;
-      fadd_26_t3 <= fadd_26_t2;
-      fadd_26_t4 <= fadd_26_t3;
-      fadd_26_t5 <= fadd_26_t4;
-      fadd_26_t6 <= fadd_26_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[22]) begin
-      fadd_27_t1 <= fadd_27_y;
-      fadd_27_t2 <= fadd_27_t1;
-      fadd_27_t3 <= fadd_27_t2;
-      fadd_27_t4 <= fadd_27_t3;
-      fadd_27_t5 <= fadd_27_t4;
-      fadd_27_t6 <= fadd_27_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23]) begin
-      fadd_28_t1 <= fadd_28_y;
-      fadd_28_t2 <= fadd_28_t1;
-      fadd_28_t3 <= fadd_28_t2;
-      fadd_28_t4 <= fadd_28_t3;
-      fadd_28_t5 <= fadd_28_t4;
-      fadd_28_t6 <= fadd_28_t5;
-      fadd_29_t1 <= fadd_29_y;
-      fadd_29_t2 <= fadd_29_t1;
-      fadd_29_t3 <= fadd_29_t2;
-      fadd_29_t4 <= fadd_29_t3;
-      fadd_29_t5 <= fadd_29_t4;
-      fadd_29_t6 <= fadd_29_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24]) begin
-      fadd_30_t1 <= fadd_30_y;
-      fadd_30_t2 <= fadd_30_t1;
-      fadd_30_t3 <= fadd_30_t2;
-      fadd_30_t4 <= fadd_30_t3;
-      fadd_30_t5 <= fadd_30_t4;
-      fadd_30_t6 <= fadd_30_t5;
-      fadd_30_t7 <= fadd_30_t6;
-      fadd_30_t8 <= fadd_30_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24] && at_phase[0]) begin
-      r_n488_win <= fadd_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24] && at_phase[5]) begin
-      r_n626_dly206 <= dly_n626_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24] && at_phase[7]) begin
-      r_n303_win <= fadd_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25]) begin
-      fadd_31_t1 <= fadd_31_y;
-      fadd_31_t2 <= fadd_31_t1;
-      fadd_31_t3 <= fadd_31_t2;
-      fadd_31_t4 <= fadd_31_t3;
-      fadd_31_t5 <= fadd_31_t4;
-      fadd_31_t6 <= fadd_31_t5;
-      fadd_31_t7 <= fadd_31_t6;
-      fadd_31_t8 <= fadd_31_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[6]) begin
-      r_n540_dly119 <= dly_n540_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26]) begin
-      fadd_32_t1 <= fadd_32_y;
-      fadd_32_t2 <= fadd_32_t1;
-      fadd_32_t3 <= fadd_32_t2;
-      fadd_32_t4 <= fadd_32_t3;
-      fadd_32_t5 <= fadd_32_t4;
-      fadd_32_t6 <= fadd_32_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[0]) begin
-      r_n505_win    <= fadd_32_t8;
-      r_n545_dly121 <= dly_n545_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[2]) begin
-      r_n477_dly107 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[4]) begin
-      r_n477_dly61 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[5]) begin
-      r_n616_dly206 <= dly_n616_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[26] && at_phase[7]) begin
-      r_n525_win <= fadd_32_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[27]) begin
-      fadd_32_t7 <= fadd_32_t6;
-      fadd_32_t8 <= fadd_32_t7;
-      fadd_33_t1 <= fadd_33_y;
-      fadd_33_t2 <= fadd_33_t1;
-      fadd_33_t3 <= fadd_33_t2;
-      fadd_33_t4 <= fadd_33_t3;
-      fadd_33_t5 <= fadd_33_t4;
-      fadd_33_t6 <= fadd_33_t5;
-      fadd_33_t7 <= fadd_33_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[27] && at_phase[0]) begin
-      r_n180_dly97 <= dly_n180_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[27] && at_phase[4]) begin
-      r_n328_win <= fadd_33_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[27] && at_phase[6]) begin
-      r_n340_dly111 <= dly_n340_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28]) begin
-      fadd_33_t8 <= fadd_33_t7;
-      fadd_34_t1 <= fadd_34_y;
-      fadd_34_t2 <= fadd_34_t1;
-      fadd_34_t3 <= fadd_34_t2;
-      fadd_34_t4 <= fadd_34_t3;
-      fadd_34_t5 <= fadd_34_t4;
-      fadd_34_t6 <= fadd_34_t5;
-      fadd_34_t7 <= fadd_34_t6;
-      fadd_34_t8 <= fadd_34_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[1]) begin
-      r_n635_win <= fadd_34_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[4]) begin
-      r_n636_win <= fadd_34_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[5]) begin
-      r_n173_dly102 <= dly_n173_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29]) begin
-      fadd_35_t1 <= fadd_35_y;
-      fadd_35_t2 <= fadd_35_t1;
-      fadd_35_t3 <= fadd_35_t2;
-      fadd_35_t4 <= fadd_35_t3;
-      fadd_35_t5 <= fadd_35_t4;
-      fadd_35_t6 <= fadd_35_t5;
-      fadd_35_t7 <= fadd_35_t6;
-      fadd_35_t8 <= fadd_35_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29] && at_phase[1]) begin
-      r_n292_win    <= fadd_35_t8;
-      r_n353_dly106 <= dly_n353_rdata;
-      r_n365_dly106 <= dly_n365_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29] && at_phase[6]) begin
-      r_n352_dly111 <= dly_n352_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30]) begin
-      fadd_36_t1 <= fadd_36_y;
-      fadd_36_t2 <= fadd_36_t1;
-      fadd_36_t3 <= fadd_36_t2;
-      fadd_36_t4 <= fadd_36_t3;
-      fadd_36_t5 <= fadd_36_t4;
-      fadd_36_t6 <= fadd_36_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30] && at_phase[1]) begin
-      r_n107_dly90 <= dly_n107_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30] && at_phase[3]) begin
-      r_n107_dly44 <= dly_n107_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30] && at_phase[5]) begin
-      r_n179_dly102 <= dly_n179_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30] && at_phase[6]) begin
-      r_n364_dly111 <= dly_n364_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[31]) begin
-      fadd_37_t1 <= fadd_37_y;
-      fadd_37_t2 <= fadd_37_t1;
-      fadd_37_t3 <= fadd_37_t2;
-      fadd_37_t4 <= fadd_37_t3;
-      fadd_37_t5 <= fadd_37_t4;
-      fadd_37_t6 <= fadd_37_t5;
-      fadd_37_t7 <= fadd_37_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[31] && at_phase[6]) begin
-      r_n358_dly111 <= dly_n358_rdata;
-      r_n535_dly119 <= dly_n535_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[32]) begin
-      fadd_38_t1 <= fadd_38_y;
-      fadd_38_t2 <= fadd_38_t1;
-      fadd_38_t3 <= fadd_38_t2;
-      fadd_38_t4 <= fadd_38_t3;
-      fadd_38_t5 <= fadd_38_t4;
-      fadd_38_t6 <= fadd_38_t5;
-      fadd_38_t7 <= fadd_38_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[32] && at_phase[1]) begin
-      r_n513_dly66 <= dly_n513_rdata;
-      r_n630_win   <= fadd_38_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[32] && at_phase[3]) begin
-      r_n631_win <= fadd_38_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[32] && at_phase[5]) begin
-      r_n126_win   <= fadd_38_t8;
-      r_n496_dly62 <= dly_n496_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[33]) begin
-      fadd_38_t8 <= fadd_38_t7;
-      fadd_39_t1 <= fadd_39_y;
-      fadd_39_t2 <= fadd_39_t1;
-      fadd_39_t3 <= fadd_39_t2;
-      fadd_39_t4 <= fadd_39_t3;
-      fadd_39_t5 <= fadd_39_t4;
-      fadd_39_t6 <= fadd_39_t5;
-      fadd_39_t7 <= fadd_39_t6;
-      fadd_39_t8 <= fadd_39_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[33] && at_phase[2]) begin
-      r_n311_win <= fadd_39_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[33] && at_phase[5]) begin
-      r_n143_win <= fadd_39_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34]) begin
-      fadd_40_t1 <= fadd_40_y;
-      fadd_40_t2 <= fadd_40_t1;
-      fadd_40_t3 <= fadd_40_t2;
-      fadd_40_t4 <= fadd_40_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[1]) begin
-      r_n359_dly106 <= dly_n359_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[3]) begin
-      r_n546_dly116 <= dly_n546_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[35]) begin
-      fadd_41_t1 <= fadd_41_y;
-      fadd_41_t2 <= fadd_41_t1;
-      fadd_41_t3 <= fadd_41_t2;
-      fadd_41_t4 <= fadd_41_t3;
-      fadd_41_t5 <= fadd_41_t4;
-      fadd_41_t6 <= fadd_41_t5;
-      fadd_41_t7 <= fadd_41_t6;
-      fadd_41_t8 <= fadd_41_t7;
-      fmul_00_t1 <= fmul_00_y;
-      fmul_00_t2 <= fmul_00_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[35] && at_phase[1]) begin
-      r_n291_win <= fadd_41_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[35] && at_phase[5]) begin
-      r_n167_dly102 <= dly_n167_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36]) begin
-      fmul_00_t3 <= fmul_00_t2;
       fmul_01_t1 <= fmul_01_y;
       fmul_01_t2 <= fmul_01_t1;
       fmul_01_t3 <= fmul_01_t2;
@@ -8847,7 +8079,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[8]) begin
       fmul_02_t1 <= fmul_02_y;
       fmul_02_t2 <= fmul_02_t1;
       fmul_02_t3 <= fmul_02_t2;
@@ -8857,7 +8089,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[38]) begin
+    if (ce[9]) begin
       fmul_03_t1 <= fmul_03_y;
       fmul_03_t2 <= fmul_03_t1;
       fmul_03_t3 <= fmul_03_t2;
@@ -8874,7 +8106,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
+    if (ce[10]) begin
       fmul_04_t6 <= fmul_04_t5;
       fmul_05_t1 <= fmul_05_y;
       fmul_05_t2 <= fmul_05_t1;
@@ -8888,13 +8120,13 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[39] && at_phase[1]) begin
+    if (ce[10] && at_phase[1]) begin
       r_n495_win <= fmul_05_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[11]) begin
       fmul_06_t1 <= fmul_06_y;
       fmul_06_t2 <= fmul_06_t1;
       fmul_06_t3 <= fmul_06_t2;
@@ -8905,7 +8137,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[12]) begin
       fmul_07_t1 <= fmul_07_y;
       fmul_07_t2 <= fmul_07_t1;
       fmul_07_t3 <= fmul_07_t2;
@@ -8917,7 +8149,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[42]) begin
+    if (ce[13]) begin
       fmul_08_t1 <= fmul_08_y;
       fmul_08_t2 <= fmul_08_t1;
       fmul_08_t3 <= fmul_08_t2;
@@ -8927,25 +8159,284 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
+    if (ce[14]) begin
+      rcp_00_t1 <= rcp_00_y;
+      rcp_00_t2 <= rcp_00_t1;
+      rcp_00_t3 <= rcp_00_t2;
+      rcp_00_t4 <= rcp_00_t3;
+      rcp_00_t5 <= rcp_00_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14] && at_phase[5]) begin
+      r_n121_dly70 <= dly_n121_rdata;
+      r_n138_dly70 <= dly_n138_rdata;
+      r_n306_dly70 <= dly_n306_rdata;
+      r_n323_dly78 <= dly_n323_rdata;
+      r_n491_dly70 <= dly_n491_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14] && at_phase[6]) begin
+      r_n508_dly87 <= dly_n508_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15]) begin
+      rcp_00_t6 <= rcp_00_t5;
+      eos_00_t1 <= eos_00_y;
+      eos_00_t2 <= eos_00_t1;
+      eos_00_t3 <= eos_00_t2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[16]) begin
+      eos_00_t4 <= eos_00_t3;
+      eos_00_t5 <= eos_00_t4;
+      eos_00_t6 <= eos_00_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17]) begin
+      fadd_08_t1 <= fadd_08_y;
+      fadd_08_t2 <= fadd_08_t1;
+      fadd_08_t3 <= fadd_08_t2;
+      fadd_08_t4 <= fadd_08_t3;
+      fadd_08_t5 <= fadd_08_t4;
+      fadd_08_t6 <= fadd_08_t5;
+      fadd_08_t7 <= fadd_08_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[0]) begin
+      r_n83_win <= fadd_08_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[4]) begin
+      r_n83_dly45  <= dly_n83_rdata;
+      r_n453_dly69 <= dly_n453_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[5]) begin
+      r_n530_dly126 <= dly_n530_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[6]) begin
+      r_n453_dly111 <= dly_n453_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18]) begin
+      fadd_08_t8 <= fadd_08_t7;
+      fadd_09_t1 <= fadd_09_y;
+      fadd_09_t2 <= fadd_09_t1;
+      fadd_09_t3 <= fadd_09_t2;
+      fadd_09_t4 <= fadd_09_t3;
+      fadd_09_t5 <= fadd_09_t4;
+      fadd_09_t6 <= fadd_09_t5;
+      fadd_09_t7 <= fadd_09_t6;
+      fadd_09_t8 <= fadd_09_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[4]) begin
+      r_n162_dly101 <= dly_n162_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19]) begin
+      fadd_10_t1 <= fadd_10_y;
+      fadd_10_t2 <= fadd_10_t1;
+      fadd_10_t3 <= fadd_10_t2;
+      fadd_10_t4 <= fadd_10_t3;
+      fadd_10_t5 <= fadd_10_t4;
+      fadd_10_t6 <= fadd_10_t5;
+      fadd_10_t7 <= fadd_10_t6;
+      fadd_10_t8 <= fadd_10_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[0]) begin
+      r_n243_win <= fadd_10_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20]) begin
+      fadd_11_t1 <= fadd_11_y;
+      fadd_12_t1 <= fadd_12_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20] && at_phase[4]) begin
+      r_n161_dly109 <= dly_n161_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20] && at_phase[5]) begin
+      r_n155_dly102 <= dly_n155_rdata;
+      r_n393_dly62  <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[20] && at_phase[6]) begin
+      r_n393_dly111 <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[21]) begin
+      fadd_12_t2 <= fadd_12_t1;
+      fadd_12_t3 <= fadd_12_t2;
+      fadd_12_t4 <= fadd_12_t3;
+      fadd_12_t5 <= fadd_12_t4;
+      fadd_12_t6 <= fadd_12_t5;
+      fadd_12_t7 <= fadd_12_t6;
+      fadd_12_t8 <= fadd_12_t7;
+      fadd_13_t1 <= fadd_13_y;
+      fadd_13_t2 <= fadd_13_t1;
+      fadd_13_t3 <= fadd_13_t2;
+      fadd_13_t4 <= fadd_13_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[21] && at_phase[5]) begin
+      r_n346_dly118 <= dly_n346_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[22]) begin
+      fadd_14_t1 <= fadd_14_y;
+      fadd_14_t2 <= fadd_14_t1;
+      fadd_14_t3 <= fadd_14_t2;
+      fadd_14_t4 <= fadd_14_t3;
+      fadd_14_t5 <= fadd_14_t4;
+      fadd_14_t6 <= fadd_14_t5;
+      fadd_14_t7 <= fadd_14_t6;
+      fadd_14_t8 <= fadd_14_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[22] && at_phase[6]) begin
+      r_n501_win <= fadd_14_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[23]) begin
+      fadd_15_t1 <= fadd_15_y;
+      fadd_15_t2 <= fadd_15_t1;
+      fadd_16_t1 <= fadd_16_y;
+      fadd_16_t2 <= fadd_16_t1;
+      fadd_16_t3 <= fadd_16_t2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[23] && at_phase[5]) begin
+      r_n23_win <= fadd_16_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24]) begin
+      fadd_16_t4 <= fadd_16_t3;
+      fadd_16_t5 <= fadd_16_t4;
+      fadd_16_t6 <= fadd_16_t5;
+      fadd_16_t7 <= fadd_16_t6;
+      fadd_16_t8 <= fadd_16_t7;
+      fadd_17_t1 <= fadd_17_y;
+      fadd_17_t2 <= fadd_17_t1;
+      fadd_17_t3 <= fadd_17_t2;
+      fadd_17_t4 <= fadd_17_t3;
+      fadd_17_t5 <= fadd_17_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[3]) begin
+      r_n208_dly100 <= dly_n208_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[4]) begin
+      r_n208_dly53 <= dly_n208_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[25]) begin
+      fadd_17_t6 <= fadd_17_t5;
+      fadd_17_t7 <= fadd_17_t6;
+      fadd_18_t1 <= fadd_18_y;
+      fadd_19_t1 <= fadd_19_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[25] && at_phase[3]) begin
+      r_n268_dly100 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[25] && at_phase[4]) begin
+      r_n268_dly53 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26]) begin
+      fadd_19_t2 <= fadd_19_t1;
+      fadd_19_t3 <= fadd_19_t2;
+      fadd_19_t4 <= fadd_19_t3;
+      fadd_19_t5 <= fadd_19_t4;
       fmul_09_t1 <= fmul_09_y;
       fmul_09_t2 <= fmul_09_t1;
       fmul_09_t3 <= fmul_09_t2;
       fmul_09_t4 <= fmul_09_t3;
       fmul_09_t5 <= fmul_09_t4;
       fmul_09_t6 <= fmul_09_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[27]) begin
       fmul_10_t1 <= fmul_10_y;
       fmul_10_t2 <= fmul_10_t1;
       fmul_10_t3 <= fmul_10_t2;
       fmul_10_t4 <= fmul_10_t3;
       fmul_10_t5 <= fmul_10_t4;
       fmul_10_t6 <= fmul_10_t5;
+      fmul_10_t7 <= fmul_10_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[44]) begin
-      fmul_10_t7 <= fmul_10_t6;
+    if (ce[28]) begin
       fmul_11_t1 <= fmul_11_y;
       fmul_11_t2 <= fmul_11_t1;
       fmul_11_t3 <= fmul_11_t2;
@@ -8954,19 +8445,19 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[44] && at_phase[3]) begin
+    if (ce[28] && at_phase[3]) begin
       r_n122_dly84 <= dly_n122_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[44] && at_phase[5]) begin
+    if (ce[28] && at_phase[5]) begin
       r_n139_dly86 <= dly_n139_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[45]) begin
+    if (ce[29]) begin
       fmul_12_t1 <= fmul_12_y;
       fmul_12_t2 <= fmul_12_t1;
       fmul_12_t3 <= fmul_12_t2;
@@ -8978,13 +8469,13 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[45] && at_phase[7]) begin
+    if (ce[29] && at_phase[7]) begin
       r_n509_dly104 <= dly_n509_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[30]) begin
       fmul_13_t1 <= fmul_13_y;
       fmul_13_t2 <= fmul_13_t1;
       fmul_13_t3 <= fmul_13_t2;
@@ -8997,7 +8488,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[47]) begin
+    if (ce[31]) begin
       fmul_14_t1 <= fmul_14_y;
       fmul_14_t2 <= fmul_14_t1;
       fmul_14_t3 <= fmul_14_t2;
@@ -9008,7 +8499,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[48]) begin
+    if (ce[32]) begin
       fmul_15_t1 <= fmul_15_y;
       fmul_15_t2 <= fmul_15_t1;
       fmul_15_t3 <= fmul_15_t2;
@@ -9017,13 +8508,275 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[48] && at_phase[2]) begin
-      r_n601_win <= fmul_16_t8;
+    if (ce[33]) begin
+      sqrt_00_t1 <= sqrt_00_y;
+      sqrt_00_t2 <= sqrt_00_t1;
+      sqrt_00_t3 <= sqrt_00_t2;
+      sqrt_00_t4 <= sqrt_00_t3;
+      sqrt_00_t5 <= sqrt_00_t4;
+      sqrt_00_t6 <= sqrt_00_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
+    if (ce[34]) begin
+      fadd_20_t1 <= fadd_20_y;
+      fadd_20_t2 <= fadd_20_t1;
+      fadd_20_t3 <= fadd_20_t2;
+      fadd_20_t4 <= fadd_20_t3;
+      fadd_20_t5 <= fadd_20_t4;
+      fadd_20_t6 <= fadd_20_t5;
+      fadd_20_t7 <= fadd_20_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[0]) begin
+      r_n95_dly89 <= dly_n95_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[1]) begin
+      r_n220_win <= fadd_20_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[2]) begin
+      r_n405_dly107 <= dly_n405_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[3]) begin
+      r_n95_dly44 <= dly_n95_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[4]) begin
+      r_n405_dly61 <= dly_n405_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35]) begin
+      fadd_20_t8 <= fadd_20_t7;
+      fadd_21_t1 <= fadd_21_y;
+      fadd_21_t2 <= fadd_21_t1;
+      fadd_21_t3 <= fadd_21_t2;
+      fadd_21_t4 <= fadd_21_t3;
+      fadd_21_t5 <= fadd_21_t4;
+      fadd_21_t6 <= fadd_21_t5;
+      fadd_21_t7 <= fadd_21_t6;
+      fadd_21_t8 <= fadd_21_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35] && at_phase[0]) begin
+      r_n404_win <= fadd_21_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35] && at_phase[7]) begin
+      r_n219_win <= fadd_21_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[36]) begin
+      fadd_22_t1 <= fadd_22_y;
+      fadd_22_t2 <= fadd_22_t1;
+      fadd_22_t3 <= fadd_22_t2;
+      fadd_22_t4 <= fadd_22_t3;
+      fadd_22_t5 <= fadd_22_t4;
+      fadd_22_t6 <= fadd_22_t5;
+      fadd_22_t7 <= fadd_22_t6;
+      fadd_22_t8 <= fadd_22_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[36] && at_phase[0]) begin
+      r_n416_win <= fadd_22_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[36] && at_phase[1]) begin
+      r_n279_win <= fadd_22_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[36] && at_phase[7]) begin
+      r_n231_win <= fadd_22_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[37]) begin
+      fadd_23_t1 <= fadd_23_y;
+      fadd_23_t2 <= fadd_23_t1;
+      fadd_23_t3 <= fadd_23_t2;
+      fadd_23_t4 <= fadd_23_t3;
+      fadd_23_t5 <= fadd_23_t4;
+      fadd_23_t6 <= fadd_23_t5;
+      fadd_23_t7 <= fadd_23_t6;
+      fadd_23_t8 <= fadd_23_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[37] && at_phase[1]) begin
+      r_n280_win   <= fadd_23_t8;
+      r_n465_dly66 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[37] && at_phase[2]) begin
+      r_n465_dly107 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[38]) begin
+      fadd_24_t1 <= fadd_24_y;
+      fadd_24_t2 <= fadd_24_t1;
+      fadd_24_t3 <= fadd_24_t2;
+      fadd_24_t4 <= fadd_24_t3;
+      fadd_24_t5 <= fadd_24_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[38] && at_phase[1]) begin
+      r_n47_dly90 <= dly_n47_rdata;
+      r_n232_win  <= fadd_24_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[38] && at_phase[2]) begin
+      r_n47_dly43   <= dly_n47_rdata;
+      r_n417_win    <= fadd_24_t8;
+      r_n417_dly107 <= dly_n417_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[38] && at_phase[6]) begin
+      r_n417_dly55  <= dly_n417_rdata;
+      r_n602_dly175 <= dly_n602_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39]) begin
+      fadd_24_t6 <= fadd_24_t5;
+      fadd_24_t7 <= fadd_24_t6;
+      fadd_24_t8 <= fadd_24_t7;
+      fadd_25_t1 <= fadd_25_y;
+      fadd_25_t2 <= fadd_25_t1;
+      fadd_25_t3 <= fadd_25_t2;
+      fadd_25_t4 <= fadd_25_t3;
+      fadd_25_t5 <= fadd_25_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39] && at_phase[0]) begin
+      r_n35_dly89   <= dly_n35_rdata;
+      r_n607_dly153 <= dly_n607_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39] && at_phase[2]) begin
+      r_n35_dly43 <= dly_n35_rdata;
+      r_n464_win  <= fadd_25_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[40]) begin
+      fadd_25_t6 <= fadd_25_t5;
+      fadd_25_t7 <= fadd_25_t6;
+      fadd_25_t8 <= fadd_25_t7;
+      fadd_26_t1 <= fadd_26_y;
+      fadd_26_t2 <= fadd_26_t1;
+      fadd_26_t3 <= fadd_26_t2;
+      fadd_26_t4 <= fadd_26_t3;
+      fadd_26_t5 <= fadd_26_t4;
+      fadd_26_t6 <= fadd_26_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[41]) begin
+      fadd_27_t1 <= fadd_27_y;
+      fadd_27_t2 <= fadd_27_t1;
+      fadd_27_t3 <= fadd_27_t2;
+      fadd_27_t4 <= fadd_27_t3;
+      fadd_27_t5 <= fadd_27_t4;
+      fadd_27_t6 <= fadd_27_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[42]) begin
+      fadd_28_t1 <= fadd_28_y;
+      fadd_28_t2 <= fadd_28_t1;
+      fadd_28_t3 <= fadd_28_t2;
+      fadd_28_t4 <= fadd_28_t3;
+      fadd_28_t5 <= fadd_28_t4;
+      fadd_28_t6 <= fadd_28_t5;
+      fadd_29_t1 <= fadd_29_y;
+      fadd_29_t2 <= fadd_29_t1;
+      fadd_29_t3 <= fadd_29_t2;
+      fadd_29_t4 <= fadd_29_t3;
+      fadd_29_t5 <= fadd_29_t4;
+      fadd_29_t6 <= fadd_29_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43]) begin
+      fadd_30_t1 <= fadd_30_y;
+      fadd_30_t2 <= fadd_30_t1;
+      fadd_30_t3 <= fadd_30_t2;
+      fadd_30_t4 <= fadd_30_t3;
+      fadd_30_t5 <= fadd_30_t4;
+      fadd_30_t6 <= fadd_30_t5;
+      fadd_30_t7 <= fadd_30_t6;
+      fadd_30_t8 <= fadd_30_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43] && at_phase[0]) begin
+      r_n488_win <= fadd_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43] && at_phase[5]) begin
+      r_n626_dly206 <= dly_n626_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43] && at_phase[7]) begin
+      r_n303_win <= fadd_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44]) begin
       fmul_16_t1 <= fmul_16_y;
       fmul_16_t2 <= fmul_16_t1;
       fmul_16_t3 <= fmul_16_t2;
@@ -9032,17 +8785,28 @@ module euler_datapath
       fmul_16_t6 <= fmul_16_t5;
       fmul_16_t7 <= fmul_16_t6;
       fmul_16_t8 <= fmul_16_t7;
-      fmul_17_t1 <= fmul_17_y;
-      fmul_17_t2 <= fmul_17_t1;
-      fmul_17_t3 <= fmul_17_t2;
-      fmul_17_t4 <= fmul_17_t3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[50]) begin
+    if (ce[44] && at_phase[2]) begin
+      r_n601_win <= fmul_16_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[45]) begin
+      fmul_17_t1 <= fmul_17_y;
+      fmul_17_t2 <= fmul_17_t1;
+      fmul_17_t3 <= fmul_17_t2;
+      fmul_17_t4 <= fmul_17_t3;
       fmul_17_t5 <= fmul_17_t4;
       fmul_17_t6 <= fmul_17_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[46]) begin
       fmul_18_t1 <= fmul_18_y;
       fmul_18_t2 <= fmul_18_t1;
       fmul_18_t3 <= fmul_18_t2;
@@ -9050,64 +8814,64 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[50] && at_phase[0]) begin
+    if (ce[46] && at_phase[0]) begin
       r_n617_dly201 <= dly_n617_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[50] && at_phase[7]) begin
+    if (ce[46] && at_phase[7]) begin
       r_n622_dly176 <= dly_n622_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[47]) begin
       fmul_19_t1 <= fmul_19_y;
       fmul_19_t2 <= fmul_19_t1;
       fmul_19_t3 <= fmul_19_t2;
       fmul_19_t4 <= fmul_19_t3;
       fmul_19_t5 <= fmul_19_t4;
       fmul_19_t6 <= fmul_19_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[52]) begin
       fmul_20_t1 <= fmul_20_y;
       fmul_20_t2 <= fmul_20_t1;
       fmul_20_t3 <= fmul_20_t2;
       fmul_20_t4 <= fmul_20_t3;
-      fmul_21_t1 <= fmul_21_y;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[53]) begin
+    if (ce[48]) begin
+      fmul_21_t1 <= fmul_21_y;
       fmul_21_t2 <= fmul_21_t1;
       fmul_21_t3 <= fmul_21_t2;
       fmul_21_t4 <= fmul_21_t3;
       fmul_21_t5 <= fmul_21_t4;
       fmul_21_t6 <= fmul_21_t5;
       fmul_21_t7 <= fmul_21_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[49]) begin
       fmul_22_t1 <= fmul_22_y;
       fmul_22_t2 <= fmul_22_t1;
       fmul_22_t3 <= fmul_22_t2;
       fmul_22_t4 <= fmul_22_t3;
       fmul_22_t5 <= fmul_22_t4;
+      fmul_22_t6 <= fmul_22_t5;
+      fmul_22_t7 <= fmul_22_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[53] && at_phase[0]) begin
+    if (ce[49] && at_phase[0]) begin
       r_n618_dly193 <= dly_n618_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
-      fmul_22_t6 <= fmul_22_t5;
-      fmul_22_t7 <= fmul_22_t6;
+    if (ce[50]) begin
       fmul_23_t1 <= fmul_23_y;
       fmul_23_t2 <= fmul_23_t1;
       fmul_23_t3 <= fmul_23_t2;
@@ -9118,7 +8882,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[51]) begin
       fmul_24_t1 <= fmul_24_y;
       fmul_24_t2 <= fmul_24_t1;
       fmul_24_t3 <= fmul_24_t2;
@@ -9128,7 +8892,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[52]) begin
       fmul_25_t1 <= fmul_25_y;
       fmul_25_t2 <= fmul_25_t1;
       fmul_25_t3 <= fmul_25_t2;
@@ -9143,154 +8907,455 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[3]) begin
+    if (ce[52] && at_phase[3]) begin
       r_n606_win <= fmul_26_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[6]) begin
+    if (ce[52] && at_phase[6]) begin
       r_n623_dly167 <= dly_n623_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
+    if (ce[53]) begin
       fmul_26_t5 <= fmul_26_t4;
       fmul_26_t6 <= fmul_26_t5;
       fmul_26_t7 <= fmul_26_t6;
       fmul_26_t8 <= fmul_26_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[54]) begin
+      fadd_31_t1 <= fadd_31_y;
+      fadd_31_t2 <= fadd_31_t1;
+      fadd_31_t3 <= fadd_31_t2;
+      fadd_31_t4 <= fadd_31_t3;
+      fadd_31_t5 <= fadd_31_t4;
+      fadd_31_t6 <= fadd_31_t5;
+      fadd_31_t7 <= fadd_31_t6;
+      fadd_31_t8 <= fadd_31_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[54] && at_phase[6]) begin
+      r_n540_dly119 <= dly_n540_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55]) begin
+      fadd_32_t1 <= fadd_32_y;
+      fadd_32_t2 <= fadd_32_t1;
+      fadd_32_t3 <= fadd_32_t2;
+      fadd_32_t4 <= fadd_32_t3;
+      fadd_32_t5 <= fadd_32_t4;
+      fadd_32_t6 <= fadd_32_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55] && at_phase[0]) begin
+      r_n505_win    <= fadd_32_t8;
+      r_n545_dly121 <= dly_n545_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55] && at_phase[2]) begin
+      r_n477_dly107 <= dly_n477_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55] && at_phase[4]) begin
+      r_n477_dly61 <= dly_n477_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55] && at_phase[5]) begin
+      r_n616_dly206 <= dly_n616_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55] && at_phase[7]) begin
+      r_n525_win <= fadd_32_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56]) begin
+      fadd_32_t7 <= fadd_32_t6;
+      fadd_32_t8 <= fadd_32_t7;
+      fadd_33_t1 <= fadd_33_y;
+      fadd_33_t2 <= fadd_33_t1;
+      fadd_33_t3 <= fadd_33_t2;
+      fadd_33_t4 <= fadd_33_t3;
+      fadd_33_t5 <= fadd_33_t4;
+      fadd_33_t6 <= fadd_33_t5;
+      fadd_33_t7 <= fadd_33_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56] && at_phase[0]) begin
+      r_n180_dly97 <= dly_n180_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56] && at_phase[4]) begin
+      r_n328_win <= fadd_33_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56] && at_phase[6]) begin
+      r_n340_dly111 <= dly_n340_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[57]) begin
+      fadd_33_t8 <= fadd_33_t7;
+      fadd_34_t1 <= fadd_34_y;
+      fadd_34_t2 <= fadd_34_t1;
+      fadd_34_t3 <= fadd_34_t2;
+      fadd_34_t4 <= fadd_34_t3;
+      fadd_34_t5 <= fadd_34_t4;
+      fadd_34_t6 <= fadd_34_t5;
+      fadd_34_t7 <= fadd_34_t6;
+      fadd_34_t8 <= fadd_34_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[57] && at_phase[1]) begin
+      r_n635_win <= fadd_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[57] && at_phase[4]) begin
+      r_n636_win <= fadd_34_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[57] && at_phase[5]) begin
+      r_n173_dly102 <= dly_n173_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[58]) begin
+      fadd_35_t1 <= fadd_35_y;
+      fadd_35_t2 <= fadd_35_t1;
+      fadd_35_t3 <= fadd_35_t2;
+      fadd_35_t4 <= fadd_35_t3;
+      fadd_35_t5 <= fadd_35_t4;
+      fadd_35_t6 <= fadd_35_t5;
+      fadd_35_t7 <= fadd_35_t6;
+      fadd_35_t8 <= fadd_35_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[58] && at_phase[1]) begin
+      r_n292_win    <= fadd_35_t8;
+      r_n353_dly106 <= dly_n353_rdata;
+      r_n365_dly106 <= dly_n365_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[58] && at_phase[6]) begin
+      r_n352_dly111 <= dly_n352_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59]) begin
+      fadd_36_t1 <= fadd_36_y;
+      fadd_36_t2 <= fadd_36_t1;
+      fadd_36_t3 <= fadd_36_t2;
+      fadd_36_t4 <= fadd_36_t3;
+      fadd_36_t5 <= fadd_36_t4;
+      fadd_36_t6 <= fadd_36_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59] && at_phase[1]) begin
+      r_n107_dly90 <= dly_n107_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59] && at_phase[3]) begin
+      r_n107_dly44 <= dly_n107_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59] && at_phase[5]) begin
+      r_n179_dly102 <= dly_n179_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[59] && at_phase[6]) begin
+      r_n364_dly111 <= dly_n364_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60]) begin
+      fadd_37_t1 <= fadd_37_y;
+      fadd_37_t2 <= fadd_37_t1;
+      fadd_37_t3 <= fadd_37_t2;
+      fadd_37_t4 <= fadd_37_t3;
+      fadd_37_t5 <= fadd_37_t4;
+      fadd_37_t6 <= fadd_37_t5;
+      fadd_37_t7 <= fadd_37_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[6]) begin
+      r_n358_dly111 <= dly_n358_rdata;
+      r_n535_dly119 <= dly_n535_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61]) begin
+      fadd_38_t1 <= fadd_38_y;
+      fadd_38_t2 <= fadd_38_t1;
+      fadd_38_t3 <= fadd_38_t2;
+      fadd_38_t4 <= fadd_38_t3;
+      fadd_38_t5 <= fadd_38_t4;
+      fadd_38_t6 <= fadd_38_t5;
+      fadd_38_t7 <= fadd_38_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61] && at_phase[1]) begin
+      r_n513_dly66 <= dly_n513_rdata;
+      r_n630_win   <= fadd_38_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61] && at_phase[3]) begin
+      r_n631_win <= fadd_38_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61] && at_phase[5]) begin
+      r_n126_win   <= fadd_38_t8;
+      r_n496_dly62 <= dly_n496_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62]) begin
+      fadd_38_t8 <= fadd_38_t7;
+      fadd_39_t1 <= fadd_39_y;
+      fadd_39_t2 <= fadd_39_t1;
+      fadd_39_t3 <= fadd_39_t2;
+      fadd_39_t4 <= fadd_39_t3;
+      fadd_39_t5 <= fadd_39_t4;
+      fadd_39_t6 <= fadd_39_t5;
+      fadd_39_t7 <= fadd_39_t6;
+      fadd_39_t8 <= fadd_39_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[2]) begin
+      r_n311_win <= fadd_39_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[5]) begin
+      r_n143_win <= fadd_39_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63]) begin
+      fadd_40_t1 <= fadd_40_y;
+      fadd_40_t2 <= fadd_40_t1;
+      fadd_40_t3 <= fadd_40_t2;
+      fadd_40_t4 <= fadd_40_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[1]) begin
+      r_n359_dly106 <= dly_n359_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[3]) begin
+      r_n546_dly116 <= dly_n546_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64]) begin
+      fadd_41_t1 <= fadd_41_y;
+      fadd_41_t2 <= fadd_41_t1;
+      fadd_41_t3 <= fadd_41_t2;
+      fadd_41_t4 <= fadd_41_t3;
+      fadd_41_t5 <= fadd_41_t4;
+      fadd_41_t6 <= fadd_41_t5;
+      fadd_41_t7 <= fadd_41_t6;
+      fadd_41_t8 <= fadd_41_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64] && at_phase[1]) begin
+      r_n291_win <= fadd_41_t8;
+      r_n567_win <= fmul_27_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64] && at_phase[4]) begin
+      r_n105_win <= fmul_27_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64] && at_phase[5]) begin
+      r_n167_dly102 <= dly_n167_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65]) begin
       fmul_27_t1 <= fmul_27_y;
       fmul_27_t2 <= fmul_27_t1;
       fmul_27_t3 <= fmul_27_t2;
       fmul_27_t4 <= fmul_27_t3;
       fmul_27_t5 <= fmul_27_t4;
       fmul_27_t6 <= fmul_27_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[57] && at_phase[1]) begin
-      r_n567_win <= fmul_27_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[57] && at_phase[4]) begin
-      r_n105_win <= fmul_27_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58]) begin
       fmul_27_t7 <= fmul_27_t6;
       fmul_27_t8 <= fmul_27_t7;
       fmul_28_t1 <= fmul_28_y;
       fmul_28_t2 <= fmul_28_t1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65] && at_phase[1]) begin
+      r_n539_win <= fmul_28_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65] && at_phase[4]) begin
+      r_n587_win <= fmul_28_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[66]) begin
       fmul_28_t3 <= fmul_28_t2;
       fmul_28_t4 <= fmul_28_t3;
       fmul_28_t5 <= fmul_28_t4;
       fmul_28_t6 <= fmul_28_t5;
       fmul_28_t7 <= fmul_28_t6;
       fmul_28_t8 <= fmul_28_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58] && at_phase[1]) begin
-      r_n539_win <= fmul_28_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58] && at_phase[4]) begin
-      r_n587_win <= fmul_28_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[59]) begin
       fmul_29_t1 <= fmul_29_y;
       fmul_29_t2 <= fmul_29_t1;
       fmul_29_t3 <= fmul_29_t2;
       fmul_29_t4 <= fmul_29_t3;
-      fmul_29_t5 <= fmul_29_t4;
-      fmul_29_t6 <= fmul_29_t5;
-      fmul_29_t7 <= fmul_29_t6;
-      fmul_29_t8 <= fmul_29_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[1]) begin
+    if (ce[66] && at_phase[1]) begin
       r_n345_win <= fmul_29_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[3]) begin
+    if (ce[66] && at_phase[3]) begin
       r_n610_dly156 <= dly_n610_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[67]) begin
+      fmul_29_t5 <= fmul_29_t4;
+      fmul_29_t6 <= fmul_29_t5;
+      fmul_29_t7 <= fmul_29_t6;
+      fmul_29_t8 <= fmul_29_t7;
       fmul_30_t1 <= fmul_30_y;
       fmul_30_t2 <= fmul_30_t1;
       fmul_30_t3 <= fmul_30_t2;
       fmul_30_t4 <= fmul_30_t3;
-      fmul_30_t5 <= fmul_30_t4;
-      fmul_30_t6 <= fmul_30_t5;
-      fmul_30_t7 <= fmul_30_t6;
-      fmul_30_t8 <= fmul_30_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[1]) begin
+    if (ce[67] && at_phase[1]) begin
       r_n492_dly90 <= dly_n492_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[2]) begin
+    if (ce[67] && at_phase[2]) begin
       r_n563_win <= fmul_30_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[6]) begin
+    if (ce[67] && at_phase[6]) begin
       r_n324_dly95 <= dly_n324_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[7]) begin
+    if (ce[67] && at_phase[7]) begin
       r_n307_dly88 <= dly_n307_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[61]) begin
+    if (ce[68]) begin
+      fmul_30_t5 <= fmul_30_t4;
+      fmul_30_t6 <= fmul_30_t5;
+      fmul_30_t7 <= fmul_30_t6;
+      fmul_30_t8 <= fmul_30_t7;
       fmul_31_t1 <= fmul_31_y;
       fmul_31_t2 <= fmul_31_t1;
       fmul_31_t3 <= fmul_31_t2;
       fmul_31_t4 <= fmul_31_t3;
-      fmul_31_t5 <= fmul_31_t4;
-      fmul_31_t6 <= fmul_31_t5;
-      fmul_31_t7 <= fmul_31_t6;
-      fmul_31_t8 <= fmul_31_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[61] && at_phase[1]) begin
+    if (ce[68] && at_phase[1]) begin
       r_n363_win <= fmul_31_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[61] && at_phase[2]) begin
+    if (ce[68] && at_phase[2]) begin
       r_n178_dly139 <= dly_n178_rdata;
       r_n184_dly139 <= dly_n184_rdata;
       r_n369_win    <= fmul_31_t8;
@@ -9298,31 +9363,31 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[69]) begin
+      fmul_31_t5 <= fmul_31_t4;
+      fmul_31_t6 <= fmul_31_t5;
+      fmul_31_t7 <= fmul_31_t6;
+      fmul_31_t8 <= fmul_31_t7;
       fmul_32_t1 <= fmul_32_y;
       fmul_32_t2 <= fmul_32_t1;
-      fmul_32_t3 <= fmul_32_t2;
-      fmul_32_t4 <= fmul_32_t3;
-      fmul_32_t5 <= fmul_32_t4;
-      fmul_32_t6 <= fmul_32_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[1]) begin
+    if (ce[69] && at_phase[1]) begin
       r_n166_win <= fmul_32_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[2]) begin
+    if (ce[69] && at_phase[2]) begin
       r_n160_dly139 <= dly_n160_rdata;
       r_n172_dly139 <= dly_n172_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[4]) begin
+    if (ce[69] && at_phase[4]) begin
       r_n613_dly165 <= dly_n613_rdata;
       r_n628_dly173 <= dly_n628_rdata;
       r_n633_dly173 <= dly_n633_rdata;
@@ -9330,96 +9395,100 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
+    if (ce[70]) begin
+      fmul_32_t3 <= fmul_32_t2;
+      fmul_32_t4 <= fmul_32_t3;
+      fmul_32_t5 <= fmul_32_t4;
+      fmul_32_t6 <= fmul_32_t5;
       fmul_32_t7 <= fmul_32_t6;
       fmul_32_t8 <= fmul_32_t7;
       fmul_33_t1 <= fmul_33_y;
       fmul_33_t2 <= fmul_33_t1;
-      fmul_33_t3 <= fmul_33_t2;
-      fmul_33_t4 <= fmul_33_t3;
-      fmul_33_t5 <= fmul_33_t4;
-      fmul_33_t6 <= fmul_33_t5;
-      fmul_33_t7 <= fmul_33_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[1]) begin
+    if (ce[70] && at_phase[1]) begin
       r_n357_win <= fmul_33_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[4]) begin
+    if (ce[70] && at_phase[4]) begin
       r_n612_dly173 <= dly_n612_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[6]) begin
+    if (ce[70] && at_phase[6]) begin
       r_n627_dly191 <= dly_n627_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
+    if (ce[71]) begin
+      fmul_33_t3 <= fmul_33_t2;
+      fmul_33_t4 <= fmul_33_t3;
+      fmul_33_t5 <= fmul_33_t4;
+      fmul_33_t6 <= fmul_33_t5;
+      fmul_33_t7 <= fmul_33_t6;
       fmul_33_t8 <= fmul_33_t7;
       fmul_34_t1 <= fmul_34_y;
       fmul_34_t2 <= fmul_34_t1;
       fmul_34_t3 <= fmul_34_t2;
-      fmul_34_t4 <= fmul_34_t3;
-      fmul_34_t5 <= fmul_34_t4;
-      fmul_34_t6 <= fmul_34_t5;
-      fmul_34_t7 <= fmul_34_t6;
-      fmul_34_t8 <= fmul_34_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[1]) begin
+    if (ce[71] && at_phase[1]) begin
       r_n544_win <= fmul_34_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[2]) begin
+    if (ce[71] && at_phase[2]) begin
       r_n549_win <= fmul_34_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[4]) begin
+    if (ce[71] && at_phase[4]) begin
       r_n559_win <= fmul_34_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[72]) begin
+      fmul_34_t4 <= fmul_34_t3;
+      fmul_34_t5 <= fmul_34_t4;
+      fmul_34_t6 <= fmul_34_t5;
+      fmul_34_t7 <= fmul_34_t6;
+      fmul_34_t8 <= fmul_34_t7;
       fmul_35_t1 <= fmul_35_y;
       fmul_35_t2 <= fmul_35_t1;
       fmul_35_t3 <= fmul_35_t2;
       fmul_35_t4 <= fmul_35_t3;
       fmul_35_t5 <= fmul_35_t4;
-      fmul_35_t6 <= fmul_35_t5;
-      fmul_35_t7 <= fmul_35_t6;
-      fmul_35_t8 <= fmul_35_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[65] && at_phase[1]) begin
+    if (ce[72] && at_phase[1]) begin
       r_n575_win <= fmul_35_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[65] && at_phase[3]) begin
+    if (ce[72] && at_phase[3]) begin
       r_n551_win <= fmul_35_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[66]) begin
+    if (ce[73]) begin
+      fmul_35_t6 <= fmul_35_t5;
+      fmul_35_t7 <= fmul_35_t6;
+      fmul_35_t8 <= fmul_35_t7;
       fmul_36_t1 <= fmul_36_y;
       fmul_36_t2 <= fmul_36_t1;
       fmul_36_t3 <= fmul_36_t2;
@@ -9432,13 +9501,13 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[66] && at_phase[1]) begin
+    if (ce[73] && at_phase[1]) begin
       r_n529_win <= fmul_36_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[67]) begin
+    if (ce[74]) begin
       fmul_37_t1 <= fmul_37_y;
       fmul_37_t2 <= fmul_37_t1;
       fmul_37_t3 <= fmul_37_t2;
@@ -9451,94 +9520,41 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[67] && at_phase[2]) begin
+    if (ce[74] && at_phase[2]) begin
       r_n583_win <= fmul_37_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[67] && at_phase[7]) begin
+    if (ce[74] && at_phase[7]) begin
       r_n632_dly192 <= dly_n632_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
-      rcp_00_t1 <= rcp_00_y;
-      rcp_00_t2 <= rcp_00_t1;
-      rcp_00_t3 <= rcp_00_t2;
-      rcp_00_t4 <= rcp_00_t3;
-      rcp_00_t5 <= rcp_00_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[68] && at_phase[5]) begin
-      r_n121_dly70 <= dly_n121_rdata;
-      r_n138_dly70 <= dly_n138_rdata;
-      r_n306_dly70 <= dly_n306_rdata;
-      r_n323_dly78 <= dly_n323_rdata;
-      r_n491_dly70 <= dly_n491_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[68] && at_phase[6]) begin
-      r_n508_dly87 <= dly_n508_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[69]) begin
-      rcp_00_t6  <= rcp_00_t5;
-      sqrt_00_t1 <= sqrt_00_y;
-      sqrt_00_t2 <= sqrt_00_t1;
-      sqrt_00_t3 <= sqrt_00_t2;
-      sqrt_00_t4 <= sqrt_00_t3;
-      sqrt_00_t5 <= sqrt_00_t4;
-      sqrt_00_t6 <= sqrt_00_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      eos_00_t1 <= eos_00_y;
-      eos_00_t2 <= eos_00_t1;
-      eos_00_t3 <= eos_00_t2;
-      eos_00_t4 <= eos_00_t3;
-      eos_00_t5 <= eos_00_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[71]) begin
-      eos_00_t6 <= eos_00_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[0]) begin
+    if (ce[75] && at_phase[0]) begin
       r_lev_rho_dly25 <= dly_lev_rho_rdata;
       r_lev_rt_dly25  <= dly_lev_rt_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[3]) begin
+    if (ce[75] && at_phase[3]) begin
       r_lev_rrt_dly28 <= dly_lev_rrt_rdata;
       r_lev_pb_dly52  <= dly_lev_pb_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[4]) begin
+    if (ce[75] && at_phase[4]) begin
       r_lev_pb_dly45 <= dly_lev_pb_rdata;
       r_zf_rho_dly37 <= dly_zf_rho_rdata;
+      r_zf_pb_dly45  <= dly_zf_pb_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[5]) begin
+    if (ce[75] && at_phase[5]) begin
       r_lev_pb_dly62   <= dly_lev_pb_rdata;
       r_lev_rdz_dly150 <= dly_lev_rdz_rdata;
       r_zf_rt_dly30    <= dly_zf_rt_rdata;
@@ -9547,7 +9563,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[6]) begin
+    if (ce[75] && at_phase[6]) begin
       r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho;
       r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu;
       r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
@@ -9559,38 +9575,37 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[7]) begin
+    if (ce[75] && at_phase[7]) begin
       r_lev_rdz_dly136 <= dly_lev_rdz_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[0]) begin
+    if (ce[76] && at_phase[0]) begin
       r_flux_mx_rho <= carry_flux_px_rho;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[1]) begin
+    if (ce[76] && at_phase[1]) begin
       r_flux_mx_mu <= carry_flux_px_mu;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[2]) begin
+    if (ce[76] && at_phase[2]) begin
       r_col_sx_dly115 <= dly_col_sx_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[3]) begin
+    if (ce[76] && at_phase[3]) begin
       r_col_sy_dly132 <= dly_col_sy_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[4]) begin
-      r_zf_pb_dly45   <= dly_zf_pb_rdata;
+    if (ce[76] && at_phase[4]) begin
       r_col_sx_dly125 <= dly_col_sx_rdata;
       r_col_sy_dly125 <= dly_col_sy_rdata;
       r_col_ax_dly125 <= dly_col_ax_rdata;
@@ -9598,7 +9613,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[5]) begin
+    if (ce[76] && at_phase[5]) begin
       r_zf_pb_dly70   <= dly_zf_pb_rdata;
       r_col_ax_dly134 <= dly_col_ax_rdata;
       r_col_ay_dly150 <= dly_col_ay_rdata;
@@ -9608,7 +9623,7 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[6]) begin
+    if (ce[76] && at_phase[6]) begin
       r_zf_pb_dly55   <= dly_zf_pb_rdata;
       r_col_ay_dly135 <= dly_col_ay_rdata;
       r_col_cx_dly31  <= dly_col_cx_rdata;
@@ -9617,27 +9632,28 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[7]) begin
+    if (ce[76] && at_phase[7]) begin
       r_rk_c_dly160 <= dly_rk_c_rdata;
       r_flux_mx_mv  <= carry_flux_px_mv;
+      r_flux_mx_mw  <= carry_flux_px_mw;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[0]) begin
+    if (ce[77] && at_phase[0]) begin
       r_flux_mx_th <= carry_flux_px_th;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[1]) begin
+    if (ce[77] && at_phase[1]) begin
       r_flux_my_mv_dly130 <= dly_flux_my_mv_rdata;
       r_flux_my_mw_dly130 <= dly_flux_my_mw_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[2]) begin
+    if (ce[77] && at_phase[2]) begin
       r_flux_my_rho_dly131 <= dly_flux_my_rho_rdata;
       r_flux_my_mu_dly139  <= dly_flux_my_mu_rdata;
       r_flux_my_th_dly131  <= dly_flux_my_th_rdata;
@@ -9649,14 +9665,8 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[5]) begin
+    if (ce[77] && at_phase[5]) begin
       r_flux_mz_mu_dly142 <= dly_flux_mz_mu_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[7]) begin
-      r_flux_mx_mw <= carry_flux_px_mw;
     end
   end
 
@@ -9664,14 +9674,14 @@ module euler_datapath
   // Delay lines
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_lev_rho_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rho (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rho),
     .raddr (dly_lev_rho_raddr),
@@ -9679,14 +9689,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_lev_rt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rt (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rt),
     .raddr (dly_lev_rt_raddr),
@@ -9694,7 +9704,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd3:    dly_lev_rrt_raddr <= slot_next[3:0] - 4'd3;
         default: dly_lev_rrt_raddr <= slot_next[3:0] - 4'd4;
@@ -9704,7 +9714,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rrt (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_rrt),
     .raddr (dly_lev_rrt_raddr),
@@ -9712,7 +9722,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd3:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd6;
         3'd4:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd5;
@@ -9724,7 +9734,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_pb (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_lev_pb),
     .raddr (dly_lev_pb_raddr),
@@ -9732,7 +9742,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd5:    dly_lev_rdz_raddr <= slot_next[4:0] - 5'd18;
         default: dly_lev_rdz_raddr <= slot_next[4:0] - 5'd16;
@@ -9742,7 +9752,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_lev_rdz (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_lev_rdz),
     .raddr (dly_lev_rdz_raddr),
@@ -9750,14 +9760,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_zf_rho_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rho (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rho),
     .raddr (dly_zf_rho_raddr),
@@ -9765,14 +9775,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_zf_rt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rt (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rt),
     .raddr (dly_zf_rt_raddr),
@@ -9780,14 +9790,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_zf_rrt_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rrt (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_rrt),
     .raddr (dly_zf_rrt_raddr),
@@ -9795,7 +9805,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd4:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd5;
         3'd5:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd8;
@@ -9806,7 +9816,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_pb (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_zf_pb),
     .raddr (dly_zf_pb_raddr),
@@ -9814,7 +9824,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd2:    dly_col_sx_raddr <= slot_next[3:0] - 4'd14;
         default: dly_col_sx_raddr <= slot_next[3:0] - 4'd15;
@@ -9824,7 +9834,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sx (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_sx),
     .raddr (dly_col_sx_raddr),
@@ -9832,7 +9842,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd3:    dly_col_sy_raddr <= slot_next[3:0] - 4'd0;
         default: dly_col_sy_raddr <= slot_next[3:0] - 4'd15;
@@ -9842,7 +9852,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sy (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_sy),
     .raddr (dly_col_sy_raddr),
@@ -9850,7 +9860,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd4:    dly_col_ax_raddr <= slot_next[3:0] - 4'd15;
         default: dly_col_ax_raddr <= slot_next[3:0] - 4'd0;
@@ -9860,7 +9870,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ax (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_ax),
     .raddr (dly_col_ax_raddr),
@@ -9868,7 +9878,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd5:    dly_col_ay_raddr <= slot_next[4:0] - 5'd18;
         default: dly_col_ay_raddr <= slot_next[4:0] - 5'd16;
@@ -9878,7 +9888,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_col_ay (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_col_ay),
     .raddr (dly_col_ay_raddr),
@@ -9886,14 +9896,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_col_cx_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cx (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_cx),
     .raddr (dly_col_cx_raddr),
@@ -9901,14 +9911,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       dly_col_cy_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cy (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_col_cy),
     .raddr (dly_col_cy_raddr),
@@ -9916,7 +9926,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
+    if (ce[77]) begin
       unique case (phase)
         3'd5:    dly_rk_c_raddr <= slot_next[4:0] - 5'd22;
         default: dly_rk_c_raddr <= slot_next[4:0] - 5'd19;
@@ -9926,7 +9936,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_rk_c (
     .clk   (clk),
-    .we    (ce[73] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_rk_c),
     .raddr (dly_rk_c_raddr),
@@ -9934,14 +9944,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_my_rho_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_rho (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_my_rho),
     .raddr (dly_flux_my_rho_raddr),
@@ -9949,14 +9959,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_my_mu_raddr <= slot_next[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_my_mu (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_flux_my_mu),
     .raddr (dly_flux_my_mu_raddr),
@@ -9964,14 +9974,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_my_mv_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mv (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_my_mv),
     .raddr (dly_flux_my_mv_raddr),
@@ -9979,14 +9989,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_my_mw_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mw (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_my_mw),
     .raddr (dly_flux_my_mw_raddr),
@@ -9994,14 +10004,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_my_th_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_th (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_my_th),
     .raddr (dly_flux_my_th_raddr),
@@ -10009,14 +10019,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[77]) begin
       dly_flux_mz_rho_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_rho (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[77] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_mz_rho),
     .raddr (dly_flux_mz_rho_raddr),
@@ -10024,14 +10034,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[78]) begin
       dly_flux_mz_mu_raddr <= slot_next[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_mz_mu (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[78] && at_phase[6]),
     .waddr (slot_count[4:0]),
     .wdata (in_flux_mz_mu),
     .raddr (dly_flux_mz_mu_raddr),
@@ -10039,14 +10049,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[78]) begin
       dly_flux_mz_mv_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mv (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[78] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_mz_mv),
     .raddr (dly_flux_mz_mv_raddr),
@@ -10054,14 +10064,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[78]) begin
       dly_flux_mz_mw_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mw (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[78] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_mz_mw),
     .raddr (dly_flux_mz_mw_raddr),
@@ -10069,14 +10079,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[78]) begin
       dly_flux_mz_th_raddr <= slot_next[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_th (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[78] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (in_flux_mz_th),
     .raddr (dly_flux_mz_th_raddr),
@@ -10084,7 +10094,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[40]) begin
       unique case (phase)
         3'd0:    dly_n35_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n35_raddr <= slot_next[3:0] - 4'd2;
@@ -10094,7 +10104,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n35 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[40] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_25_y),
     .raddr (dly_n35_raddr),
@@ -10102,7 +10112,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[39]) begin
       unique case (phase)
         3'd1:    dly_n47_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n47_raddr <= slot_next[3:0] - 4'd2;
@@ -10112,7 +10122,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n47 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[39] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n47_raddr),
@@ -10120,14 +10130,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[18]) begin
       dly_n83_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n83 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[18] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n83_raddr),
@@ -10135,7 +10145,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[35]) begin
       unique case (phase)
         3'd0:    dly_n95_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n95_raddr <= slot_next[3:0] - 4'd2;
@@ -10145,7 +10155,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n95 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[35] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_20_y),
     .raddr (dly_n95_raddr),
@@ -10153,7 +10163,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[59]) begin
       unique case (phase)
         3'd1:    dly_n107_raddr <= slot_next[3:0] - 4'd8;
         default: dly_n107_raddr <= slot_next[3:0] - 4'd2;
@@ -10163,7 +10173,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n107 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[59] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n107_raddr),
@@ -10171,14 +10181,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n121_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n121 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[15] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n121_raddr),
@@ -10186,14 +10196,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[28]) begin
       dly_n122_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n122 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[28] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_11_y),
     .raddr (dly_n122_raddr),
@@ -10201,14 +10211,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n138_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n138 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[15] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n138_raddr),
@@ -10216,14 +10226,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[28]) begin
       dly_n139_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n139 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[28] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_11_y),
     .raddr (dly_n139_raddr),
@@ -10231,14 +10241,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[21]) begin
       dly_n155_raddr <= slot_next[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n155 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[21] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_12_y),
     .raddr (dly_n155_raddr),
@@ -10246,14 +10256,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[3]) begin
       dly_n156_raddr <= slot_next[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n156 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[3] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_04_y),
     .raddr (dly_n156_raddr),
@@ -10261,14 +10271,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[70]) begin
       dly_n160_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n160 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[70] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n160_raddr),
@@ -10276,14 +10286,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[20]) begin
       dly_n161_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n161 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[20] && at_phase[4]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_11_y),
     .raddr (dly_n161_raddr),
@@ -10291,14 +10301,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[18]) begin
       dly_n162_raddr <= slot_next[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n162 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[18] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_09_y),
     .raddr (dly_n162_raddr),
@@ -10306,14 +10316,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[64]) begin
       dly_n167_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n167 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[64] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_41_y),
     .raddr (dly_n167_raddr),
@@ -10321,14 +10331,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[70]) begin
       dly_n172_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n172 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[70] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n172_raddr),
@@ -10336,14 +10346,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[57]) begin
       dly_n173_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n173 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[57] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_34_y),
     .raddr (dly_n173_raddr),
@@ -10351,14 +10361,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[69]) begin
       dly_n178_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n178 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[69] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_31_y),
     .raddr (dly_n178_raddr),
@@ -10366,14 +10376,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[59]) begin
       dly_n179_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n179 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[59] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n179_raddr),
@@ -10381,14 +10391,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[57]) begin
       dly_n180_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n180 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[57] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_33_y),
     .raddr (dly_n180_raddr),
@@ -10396,14 +10406,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[69]) begin
       dly_n184_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n184 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[69] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_31_y),
     .raddr (dly_n184_raddr),
@@ -10411,7 +10421,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[25]) begin
       unique case (phase)
         3'd3:    dly_n208_raddr <= slot_next[3:0] - 4'd9;
         default: dly_n208_raddr <= slot_next[3:0] - 4'd3;
@@ -10421,7 +10431,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n208 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[25] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_17_y),
     .raddr (dly_n208_raddr),
@@ -10429,7 +10439,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[26]) begin
       unique case (phase)
         3'd3:    dly_n268_raddr <= slot_next[3:0] - 4'd9;
         default: dly_n268_raddr <= slot_next[3:0] - 4'd3;
@@ -10439,7 +10449,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n268 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[26] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_19_y),
     .raddr (dly_n268_raddr),
@@ -10447,14 +10457,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n306_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n306 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[15] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n306_raddr),
@@ -10462,14 +10472,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[68]) begin
       dly_n307_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n307 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[68] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n307_raddr),
@@ -10477,14 +10487,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n323_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n323 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[15] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n323_raddr),
@@ -10492,14 +10502,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[68]) begin
       dly_n324_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n324 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[68] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n324_raddr),
@@ -10507,14 +10517,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[57]) begin
       dly_n340_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n340 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[57] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_33_y),
     .raddr (dly_n340_raddr),
@@ -10522,14 +10532,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[2]) begin
       dly_n341_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n341 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[2] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_03_y),
     .raddr (dly_n341_raddr),
@@ -10537,14 +10547,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[21]) begin
       dly_n346_raddr <= slot_next[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n346 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[21] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_13_y),
     .raddr (dly_n346_raddr),
@@ -10552,14 +10562,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[58]) begin
       dly_n352_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n352 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[5]),
+    .we    (ce[58] && at_phase[5]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n352_raddr),
@@ -10567,14 +10577,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[58]) begin
       dly_n353_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n353 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[58] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n353_raddr),
@@ -10582,14 +10592,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[60]) begin
       dly_n358_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n358 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[60] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_37_y),
     .raddr (dly_n358_raddr),
@@ -10597,14 +10607,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[63]) begin
       dly_n359_raddr <= slot_next[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n359 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[63] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_40_y),
     .raddr (dly_n359_raddr),
@@ -10612,14 +10622,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[59]) begin
       dly_n364_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n364 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[59] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n364_raddr),
@@ -10627,14 +10637,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[58]) begin
       dly_n365_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n365 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[58] && at_phase[4]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n365_raddr),
@@ -10642,7 +10652,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[21]) begin
       unique case (phase)
         3'd5:    dly_n393_raddr <= slot_next[3:0] - 4'd4;
         default: dly_n393_raddr <= slot_next[3:0] - 4'd10;
@@ -10652,7 +10662,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n393 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[21] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_12_y),
     .raddr (dly_n393_raddr),
@@ -10660,7 +10670,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[35]) begin
       unique case (phase)
         3'd2:    dly_n405_raddr <= slot_next[3:0] - 4'd9;
         default: dly_n405_raddr <= slot_next[3:0] - 4'd3;
@@ -10670,7 +10680,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n405 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[35] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_20_y),
     .raddr (dly_n405_raddr),
@@ -10678,7 +10688,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[39]) begin
       unique case (phase)
         3'd2:    dly_n417_raddr <= slot_next[3:0] - 4'd9;
         default: dly_n417_raddr <= slot_next[3:0] - 4'd2;
@@ -10688,7 +10698,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n417 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[39] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n417_raddr),
@@ -10696,7 +10706,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[18]) begin
       unique case (phase)
         3'd4:    dly_n453_raddr <= slot_next[3:0] - 4'd5;
         default: dly_n453_raddr <= slot_next[3:0] - 4'd10;
@@ -10706,7 +10716,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n453 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[18] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n453_raddr),
@@ -10714,7 +10724,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[37]) begin
       unique case (phase)
         3'd1:    dly_n465_raddr <= slot_next[3:0] - 4'd4;
         default: dly_n465_raddr <= slot_next[3:0] - 4'd9;
@@ -10724,7 +10734,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n465 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[37] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_23_y),
     .raddr (dly_n465_raddr),
@@ -10732,7 +10742,7 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[56]) begin
       unique case (phase)
         3'd2:    dly_n477_raddr <= slot_next[3:0] - 4'd10;
         default: dly_n477_raddr <= slot_next[3:0] - 4'd4;
@@ -10742,7 +10752,7 @@ module euler_datapath
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n477 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[56] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n477_raddr),
@@ -10750,14 +10760,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n491_raddr <= slot_next[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n491 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[15] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n491_raddr),
@@ -10765,14 +10775,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[68]) begin
       dly_n492_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n492 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[68] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n492_raddr),
@@ -10780,14 +10790,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[62]) begin
       dly_n496_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n496 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[62] && at_phase[2]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_38_y),
     .raddr (dly_n496_raddr),
@@ -10795,14 +10805,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[15]) begin
       dly_n508_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n508 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[7]),
+    .we    (ce[15] && at_phase[7]),
     .waddr (slot_count[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n508_raddr),
@@ -10810,14 +10820,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[29]) begin
       dly_n509_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n509 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[29] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (fmul_12_y),
     .raddr (dly_n509_raddr),
@@ -10825,14 +10835,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[62]) begin
       dly_n513_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n513 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[62] && at_phase[4]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_38_y),
     .raddr (dly_n513_raddr),
@@ -10840,14 +10850,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[3]) begin
       dly_n526_raddr <= slot_next[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n526 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[3] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_04_y),
     .raddr (dly_n526_raddr),
@@ -10855,14 +10865,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[18]) begin
       dly_n530_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n530 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[6]),
+    .we    (ce[18] && at_phase[6]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n530_raddr),
@@ -10870,14 +10880,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[60]) begin
       dly_n535_raddr <= slot_next[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n535 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[60] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_37_y),
     .raddr (dly_n535_raddr),
@@ -10885,14 +10895,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[54]) begin
       dly_n540_raddr <= slot_next[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n540 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[0]),
+    .we    (ce[54] && at_phase[0]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_31_y),
     .raddr (dly_n540_raddr),
@@ -10900,14 +10910,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[56]) begin
       dly_n545_raddr <= slot_next[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n545 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[56] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n545_raddr),
@@ -10915,14 +10925,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[64]) begin
       dly_n546_raddr <= slot_next[3:0] - 4'd10;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n546 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[64] && at_phase[4]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_41_y),
     .raddr (dly_n546_raddr),
@@ -10930,14 +10940,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[39]) begin
       dly_n602_raddr <= slot_next[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n602 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[39] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n602_raddr),
@@ -10945,14 +10955,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[40]) begin
       dly_n607_raddr <= slot_next[3:0] - 4'd13;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n607 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[40] && at_phase[3]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_25_y),
     .raddr (dly_n607_raddr),
@@ -10960,14 +10970,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[67]) begin
       dly_n610_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n610 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[67] && at_phase[4]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_29_y),
     .raddr (dly_n610_raddr),
@@ -10975,14 +10985,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[71]) begin
       dly_n612_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n612 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[71] && at_phase[2]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_33_y),
     .raddr (dly_n612_raddr),
@@ -10990,14 +11000,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[70]) begin
       dly_n613_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n613 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[70] && at_phase[3]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n613_raddr),
@@ -11005,14 +11015,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[56]) begin
       dly_n616_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n616 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[56] && at_phase[1]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n616_raddr),
@@ -11020,14 +11030,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[46]) begin
       dly_n617_raddr <= slot_next[4:0] - 5'd24;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n617 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[46] && at_phase[1]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_18_y),
     .raddr (dly_n617_raddr),
@@ -11035,14 +11045,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[49]) begin
       dly_n618_raddr <= slot_next[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n618 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[3]),
+    .we    (ce[49] && at_phase[3]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_22_y),
     .raddr (dly_n618_raddr),
@@ -11050,14 +11060,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[46]) begin
       dly_n622_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n622 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[46] && at_phase[2]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_18_y),
     .raddr (dly_n622_raddr),
@@ -11065,14 +11075,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[53]) begin
       dly_n623_raddr <= slot_next[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n623 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[1]),
+    .we    (ce[53] && at_phase[1]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_26_y),
     .raddr (dly_n623_raddr),
@@ -11080,14 +11090,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[43]) begin
       dly_n626_raddr <= slot_next[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n626 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[43] && at_phase[4]),
     .waddr (slot_count[3:0]),
     .wdata (fadd_30_y),
     .raddr (dly_n626_raddr),
@@ -11095,14 +11105,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[71]) begin
       dly_n627_raddr <= slot_next[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n627 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[71] && at_phase[4]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_33_y),
     .raddr (dly_n627_raddr),
@@ -11110,14 +11120,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[70]) begin
       dly_n628_raddr <= slot_next[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n628 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[2]),
+    .we    (ce[70] && at_phase[2]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n628_raddr),
@@ -11140,14 +11150,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
+    if (ce[70]) begin
       dly_n633_raddr <= slot_next[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n633 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
+    .we    (ce[70] && at_phase[4]),
     .waddr (slot_count[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n633_raddr),
@@ -11162,27 +11172,27 @@ module euler_datapath
   // The evaluation's own copy is taken from it at the same edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_rho <= '0;
-    else if (ce[73] && valid_stage[120]) carry_flux_px_rho <= fmul_32_y;
+    else if (ce[77] && valid_stage[120]) carry_flux_px_rho <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mu <= '0;
-    else if (ce[73] && valid_stage[129]) carry_flux_px_mu <= fmul_32_y;
+    else if (ce[77] && valid_stage[129]) carry_flux_px_mu <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mv <= '0;
-    else if (ce[73] && valid_stage[119]) carry_flux_px_mv <= fmul_32_y;
+    else if (ce[77] && valid_stage[119]) carry_flux_px_mv <= fmul_32_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mw <= '0;
-    else if (ce[73] && valid_stage[119]) carry_flux_px_mw <= fmul_31_y;
+    else if (ce[77] && valid_stage[119]) carry_flux_px_mw <= fmul_31_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_th <= '0;
-    else if (ce[73] && valid_stage[120]) carry_flux_px_th <= fmul_31_y;
+    else if (ce[77] && valid_stage[120]) carry_flux_px_th <= fmul_31_y;
   end
 
   // ===========================================================================
@@ -11190,11 +11200,11 @@ module euler_datapath
   // ===========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n) valid_stage <= '0;
-    else if (ce[75]) valid_stage <= {valid_stage[205:1], issue_q};
+    else if (ce[78]) valid_stage <= {valid_stage[205:1], issue_q};
   end
 
   always_ff @(posedge clk) begin
-    if (ce[75]) begin
+    if (ce[78]) begin
       tag_stage[1]   <= tag_q;
       tag_stage[2]   <= tag_stage[1];
       tag_stage[3]   <= tag_stage[2];
@@ -11220,8 +11230,6 @@ module euler_datapath
       tag_stage[23]  <= tag_stage[22];
       tag_stage[24]  <= tag_stage[23];
       tag_stage[25]  <= tag_stage[24];
-      tag_stage[26]  <= tag_stage[25];
-      tag_stage[27]  <= tag_stage[26];
       flag_stage[1]  <= 3'b000;
       flag_stage[2]  <= flag_stage[1];
       flag_stage[3]  <= flag_stage[2];
@@ -11320,12 +11328,10 @@ module euler_datapath
          | fadd_12_flags | fadd_03_flags | fadd_08_flags | fadd_20_flags
          | fadd_23_flags | fmul_07_flags | fmul_10_flags | fmul_00_flags
          | fmul_21_flags | fmul_11_flags | (fmul_22_flags & {3{tag_stage[24][0]}});
-      flag_stage[26] <= flag_stage[25] | fadd_36_flags | fmul_24_flags | fmul_20_flags | fmul_23_flags
-         | fmul_21_flags | fmul_07_flags | fmul_00_flags;
-      flag_stage[27] <= flag_stage[26] | fmul_24_flags | fmul_23_flags | fadd_32_flags | fmul_20_flags
-         | (fmul_19_flags & {3{tag_stage[26][0]}}) | (fmul_22_flags & {3{tag_stage[26][0]}});
     end
-    if (ce[76]) begin
+    if (ce[79]) begin
+      tag_stage[26]  <= tag_stage[25];
+      tag_stage[27]  <= tag_stage[26];
       tag_stage[28]  <= tag_stage[27];
       tag_stage[29]  <= tag_stage[28];
       tag_stage[30]  <= tag_stage[29];
@@ -11370,8 +11376,10 @@ module euler_datapath
       tag_stage[69]  <= tag_stage[68];
       tag_stage[70]  <= tag_stage[69];
       tag_stage[71]  <= tag_stage[70];
-      tag_stage[72]  <= tag_stage[71];
-      tag_stage[73]  <= tag_stage[72];
+      flag_stage[26] <= flag_stage[25] | fadd_36_flags | fmul_24_flags | fmul_20_flags | fmul_23_flags
+         | fmul_21_flags | fmul_07_flags | fmul_00_flags;
+      flag_stage[27] <= flag_stage[26] | fmul_24_flags | fmul_23_flags | fadd_32_flags | fmul_20_flags
+         | (fmul_19_flags & {3{tag_stage[26][0]}}) | (fmul_22_flags & {3{tag_stage[26][0]}});
       flag_stage[28] <= flag_stage[27] | fmul_31_flags | (fmul_04_flags & {3{tag_stage[27][0]}});
       flag_stage[29] <= flag_stage[28];
       flag_stage[30] <= flag_stage[29] | fadd_16_flags | fadd_02_flags | fadd_38_flags | fadd_06_flags
@@ -11427,10 +11435,10 @@ module euler_datapath
       flag_stage[69] <= flag_stage[68];
       flag_stage[70] <= flag_stage[69] | fadd_35_flags;
       flag_stage[71] <= flag_stage[70] | fmul_33_flags | fmul_36_flags | fmul_27_flags;
-      flag_stage[72] <= flag_stage[71];
-      flag_stage[73] <= flag_stage[72];
     end
-    if (ce[77]) begin
+    if (ce[80]) begin
+      tag_stage[72]   <= tag_stage[71];
+      tag_stage[73]   <= tag_stage[72];
       tag_stage[74]   <= tag_stage[73];
       tag_stage[75]   <= tag_stage[74];
       tag_stage[76]   <= tag_stage[75];
@@ -11475,8 +11483,8 @@ module euler_datapath
       tag_stage[115]  <= tag_stage[114];
       tag_stage[116]  <= tag_stage[115];
       tag_stage[117]  <= tag_stage[116];
-      tag_stage[118]  <= tag_stage[117];
-      tag_stage[119]  <= tag_stage[118];
+      flag_stage[72]  <= flag_stage[71];
+      flag_stage[73]  <= flag_stage[72];
       flag_stage[74]  <= flag_stage[73] | fmul_10_flags;
       flag_stage[75]  <= flag_stage[74] | fmul_00_flags | fmul_07_flags | fmul_06_flags | fmul_08_flags
          | fmul_01_flags;
@@ -11524,10 +11532,10 @@ module euler_datapath
       flag_stage[116] <= flag_stage[115] | fadd_35_flags | fadd_36_flags | fadd_40_flags | fadd_41_flags
          | fadd_13_flags;
       flag_stage[117] <= flag_stage[116];
-      flag_stage[118] <= flag_stage[117];
-      flag_stage[119] <= flag_stage[118] | fmul_28_flags | fmul_31_flags;
     end
-    if (ce[78]) begin
+    if (ce[81]) begin
+      tag_stage[118]  <= tag_stage[117];
+      tag_stage[119]  <= tag_stage[118];
       tag_stage[120]  <= tag_stage[119];
       tag_stage[121]  <= tag_stage[120];
       tag_stage[122]  <= tag_stage[121];
@@ -11572,8 +11580,8 @@ module euler_datapath
       tag_stage[161]  <= tag_stage[160];
       tag_stage[162]  <= tag_stage[161];
       tag_stage[163]  <= tag_stage[162];
-      tag_stage[164]  <= tag_stage[163];
-      tag_stage[165]  <= tag_stage[164];
+      flag_stage[118] <= flag_stage[117];
+      flag_stage[119] <= flag_stage[118] | fmul_28_flags | fmul_31_flags;
       flag_stage[120] <= flag_stage[119] | fmul_32_flags | fmul_31_flags | fmul_27_flags;
       flag_stage[121] <= flag_stage[120] | fmul_32_flags | fmul_31_flags | fmul_37_flags | fmul_36_flags
          | fmul_34_flags | fmul_27_flags | fmul_35_flags;
@@ -11622,10 +11630,10 @@ module euler_datapath
       flag_stage[161] <= flag_stage[160] | (fadd_39_flags & {3{tag_stage[160][0]}}) | (fadd_34_flags & {3{tag_stage[160][0]}}) | (fadd_36_flags & {3{tag_stage[160][0]}});
       flag_stage[162] <= flag_stage[161];
       flag_stage[163] <= flag_stage[162];
-      flag_stage[164] <= flag_stage[163];
-      flag_stage[165] <= flag_stage[164] | (fmul_35_flags & {3{tag_stage[164][0]}});
     end
-    if (ce[79]) begin
+    if (ce[82]) begin
+      tag_stage[164]  <= tag_stage[163];
+      tag_stage[165]  <= tag_stage[164];
       tag_stage[166]  <= tag_stage[165];
       tag_stage[167]  <= tag_stage[166];
       tag_stage[168]  <= tag_stage[167];
@@ -11667,6 +11675,8 @@ module euler_datapath
       tag_stage[204]  <= tag_stage[203];
       tag_stage[205]  <= tag_stage[204];
       tag_stage[206]  <= tag_stage[205];
+      flag_stage[164] <= flag_stage[163];
+      flag_stage[165] <= flag_stage[164] | (fmul_35_flags & {3{tag_stage[164][0]}});
       flag_stage[166] <= flag_stage[165] | (fmul_21_flags & {3{tag_stage[165][0]}});
       flag_stage[167] <= flag_stage[166];
       flag_stage[168] <= flag_stage[167];
