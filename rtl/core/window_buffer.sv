@@ -48,7 +48,6 @@ module window_buffer
   // ---------------------------------------------------------------------------
   logic [3:0]          lane_group [LANES];
   logic [GROUP_AW-1:0] group_raddr [GROUPS];
-  logic [3:0]          lane_group_q [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
@@ -60,11 +59,6 @@ module window_buffer
         if (rd_valid[lane] && lane_group[lane] == 4'(group))
           group_raddr[group] = address_of(rd_row[lane][ROW_W-1:2], rd_col[lane]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      lane_group_q[lane] <= lane_group[lane];
   end
 
   // ---------------------------------------------------------------------------
@@ -102,15 +96,34 @@ module window_buffer
       group_cells[group*CELL_W +: CELL_W] = group_rdata[group][CELL_W-1:0];
   end
 
+  // Every variable of a lane has its own copy of the group select, because
+  // one select register fanned out over the 130-bit multiplexer spread across
+  // the whole window.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    tech_mux #(
-      .N     (GROUPS),
-      .WIDTH (CELL_W)
-    ) u_mux (
-      .sel (lane_group_q[lane]),
-      .in  (group_cells),
-      .out (rd_cell[lane])
-    );
+    for (genvar field = 0; field < VARS; field++) begin : g_field
+      logic [3:0]              group_select;
+      logic [GROUPS*VAR_W-1:0] field_cells;
+
+      tech_copy_reg #(.WIDTH(4)) u_select (
+        .clk (clk),
+        .d   (lane_group[lane]),
+        .q   (group_select)
+      );
+
+      always_comb begin
+        for (int group = 0; group < GROUPS; group++)
+          field_cells[group*VAR_W +: VAR_W] = group_cells[group*CELL_W + field*VAR_W +: VAR_W];
+      end
+
+      tech_mux #(
+        .N     (GROUPS),
+        .WIDTH (VAR_W)
+      ) u_mux (
+        .sel (group_select),
+        .in  (field_cells),
+        .out (rd_cell[lane][field*VAR_W +: VAR_W])
+      );
+    end
   end
 
   // ---------------------------------------------------------------------------
