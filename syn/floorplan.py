@@ -81,16 +81,13 @@ def constrain(regions):
     # one of them (the phase increment that every unit's phase copy loads).
     # Held in that unit's cluster with its loads held in others, such a cell
     # stalls the static placer's strict legaliser, so it is left free.
-    # Freeing a cell can leave the logic feeding it with a free load, so the
-    # rule is applied until nothing more is freed.
-    freed = 0
+    # One pass only: applied again until nothing more is freed, the rule
+    # walked back through whole units from their outputs and freed 12,662
+    # cells instead of 577.
     shared = shared_logic(held)
-    while shared:
-        for cell_name in shared:
-            del held[cell_name]
-        freed += len(shared)
-        shared = shared_logic(held)
-    print(f"floorplan: {freed} logic cells drive cells outside their cluster and are left free")
+    for cell_name in shared:
+        del held[cell_name]
+    print(f"floorplan: {len(shared)} logic cells drive cells outside their cluster and are left free")
 
     counts = {name: 0 for name, *_rest in regions}
     for name, x0, y0, x1, y1, _prefixes in regions:

@@ -190,11 +190,15 @@ rectangle widened by two tiles on every side, so that wiring between the
 units of one cluster stays inside that quarter of the die. The registers
 and delay lines of bus inputs are left free, because several clusters
 read most of them. A logic cell (TRELLIS_COMB) that matches a cluster's
-prefixes is also left free when any load of its output is held in another
-region or left free. Synthesis merges equal logic of several units into
-one cell named after one of them, such as the phase increment that every
-unit's phase copy loads, and the static placer's legaliser stalls on such
-a cell when it is held in one cluster with its loads held in others.
+prefixes is also left free when any load of its output matches another
+region's prefixes or none. Synthesis merges equal logic of several units
+into one cell named after one of them, such as the phase increment that
+every unit's phase copy loads, and the static placer's legaliser stalls on
+such a cell when it is held in one cluster with its loads held in others.
+The rule is applied once, against the prefixes. Applied again to the
+logic feeding each freed cell until nothing more changed, it walked back
+through whole units from their outputs and freed 12,662 cells instead of
+577.
 
 5.8 Binding and operand multiplexers
 ------------------------------------
@@ -204,9 +208,10 @@ and the remaining operations go to the unit that adds the fewest
 multiplexer inputs. Every unit also has a virtual site, one of 96 sites of
 9 by 12 tiles in columns 18 to 125, clear of the SDRAM controller's strip.
 The binding is then annealed. A move exchanges one or three neighbouring
-slots between two units of a class with a random operand order for
-``add``, ``mul`` and ``max``, or moves a unit to another site and swaps it
-with the unit there. A slot is never given up for a narrower multiplexer.
+slots between two units of a class in one cluster with a random operand
+order for ``add``, ``mul`` and ``max``, or moves a unit to another site of
+its cluster and swaps it with the unit there. A slot is never given up for
+a narrower multiplexer.
 
 The annealing cost adds wire to the multiplexer weight. Every distinct
 source of a port counts 26 bits times the Manhattan distance from the
@@ -229,18 +234,20 @@ is listed under ``feed``. The rectangles do not yet account for the DSP
 and EBR columns or for the logic outside the datapath.
 
 The schedule report gives the wiring estimate below for the kernel graph.
-The figures before the wire term are for the previous binding with its
-sites annealed alone against the same estimate.
+The first column is the binding without a wire term, the second the
+binding with the wire term over the whole unit area, and the third the
+clustered binding of section 5.7.
 
-==============================  ==========  =========
-Figure                          Before      After
-==============================  ==========  =========
-Wiring estimate, bit-tiles      883,821     728,839
-Unit-to-unit edges              463         407
-Edges across x = 63             157         100
-Edges across y = 47.5           169         103
-Multiplexer LUT4                12,985      13,594
-==============================  ==========  =========
+==============================  ==========  ==========  =========
+Figure                          No wire     Wire term   Clusters
+==============================  ==========  ==========  =========
+Wiring estimate, bit-tiles      883,821     728,839     656,455
+Unit to unit, bit-tiles         572,702     418,483     346,112
+Unit-to-unit edges              463         407         378
+Edges across x = 63             157         100         61
+Edges across y = 47.5           169         103         45
+Multiplexer LUT4                12,985      13,594      13,412
+==============================  ==========  ==========  =========
 
 Every unit port has a select register loaded from ``phase``, so its
 multiplexer sees a registered binary select for the current slot, and an
@@ -342,9 +349,9 @@ Flip-flops         26,109      25,584
 Synthesis uses about 21% more LUT4 than the estimate. The routing and
 storage alone exceed the 6,500 LUTs of the requirements' resource table,
 because the 175 unit ports have 832 inputs. These figures are for an
-earlier binding. The present binding's report estimates 13,594 LUT4 for
-the multiplexers and 14,934 in all, and its synthesis has not been
-repeated.
+earlier binding. The present clustered binding's report estimates 13,412
+LUT4 for the multiplexers and 14,892 in all, and the datapath's own
+synthesis has not been repeated.
 
 5.13 Checks
 -----------

@@ -5,24 +5,24 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit c4248f2. Its cells are compared below with the
+-nowidelut``) at commit 68e3a00. Its cells are compared below with the
 device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            44,862       83,640                about 50,000 LUTs
-CCU2C           5,055        (2 LUT4s)
-LUT equivalent  54,972       83,640      66%
-Flip-flops      47,825       83,640      57%
+LUT4            45,017       83,640                about 50,000 LUTs
+CCU2C           5,032        (2 LUT4s)
+LUT equivalent  55,081       83,640      66%
+Flip-flops      49,246       83,640      59%
 DP16KD          153          208         74%       136
-MULT18X18D      41           156         26%       84
-LUTRAM blocks   810          10,455      8%
+MULT18X18D      43           156         28%       84
+LUTRAM blocks   845          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 63,214 of the 83,640 logic cells (76%),
-because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and not
-every LUT4 finds a partner.
+nextpnr packs these cells into 63,429 of the 83,640 logic cells (75%),
+because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and
+not every LUT4 finds a partner.
 
 The LUT equivalent counts a CCU2C as two LUT4s and leaves out the LUTRAM
 blocks, which use their own slices.

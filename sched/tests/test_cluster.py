@@ -733,10 +733,12 @@ SHARING_CASES = {
 }
 
 # The first logic cell loads only the second, which the rule frees for its load in cluster 1
+# The rule judges loads by the prefixes once, so logic feeding a freed cell
+# stays held when its own loads match its cluster
 CHAIN = (
     [(DATAPATH + "u_fadd_00.phase_low_LUT4_Z", [DATAPATH + "u_fadd_00.phase_high_LUT4_Z"]),
      (DATAPATH + "u_fadd_00.phase_high_LUT4_Z", [DATAPATH + "u_fadd_00.phase_q[0]", DATAPATH + "u_fadd_02.phase_q[0]"])],
-    {DATAPATH + "u_fadd_00.phase_low_LUT4_Z", DATAPATH + "u_fadd_00.phase_high_LUT4_Z"})
+    {DATAPATH + "u_fadd_00.phase_high_LUT4_Z"})
 
 
 def all_cases():
@@ -803,7 +805,7 @@ def test_floorplan_reports_cells_left_free(tmp_path, monkeypatch, capsys):
     assert not problems, "\n".join(problems)
 
 
-def test_floorplan_frees_chain_ending_outside_cluster(tmp_path, monkeypatch, capsys):
+def test_floorplan_judges_chain_once(tmp_path, monkeypatch, capsys):
     nets, free = CHAIN
     problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free)
     assert not problems, "\n".join(problems)
@@ -821,7 +823,7 @@ PLANTED_SHARING = [
     ("                except RuntimeError:\n                    continue",
      "                except RuntimeError:\n                    break", "unreadable load", "although one of its loads"),
     (" or net.driver.cell.name != cell_name", "", "input from another cluster", "is left free"),
-    ("{freed} logic cells", "{len(held)} logic cells", "all", "script reports"),
+    ("{len(shared)} logic cells", "{len(held)} logic cells", "all", "script reports"),
 ]
 
 
