@@ -15,11 +15,6 @@
 # row 83, and the bridge_clk port logic of the host bridge is held beside
 # them. Its FIFOs stay free, because holding both of their sides there drew
 # core_clk paths across the die from the rest of the host bridge.
-#
-# Left free, the window buffer's 64 block RAMs spread along the middle EBR
-# row over the die's whole width, and its group crossbar and write bus ran
-# through the busiest part of the die. It is held in a block of three EBR
-# rows (22, 46 and 70) around the engine.
 
 # The datapath units are bound in clusters by the schedule compiler, which
 # writes each cluster's rectangle and its units' cell-name prefixes to the
@@ -38,7 +33,6 @@ REGIONS = [
     ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
     ("sdram_strip",   1,  8, 16, 93, ["u_sdram."]),
     ("usb_edge",    104,  8, 125, 88, ["u_host.u_port."]),
-    ("window",       44, 20, 100, 72, ["u_engine.u_window."]),
 ]
 
 

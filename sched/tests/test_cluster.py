@@ -504,11 +504,7 @@ SDRAM_COMMAND_CELLS = ["u_sdram.u_engine.command_q[0]", "u_sdram.u_arbiter.grant
                        "u_sdram.u_bridge_reset.release_q"]
 SDRAM_CELLS = ["u_sdram.u_pins.dq_in_q[7]", "u_sdram.u_bridge.write_pointer[2]", "u_sdram.refresh_count[4]"]
 USB_CELLS = ["u_host.u_port.rx_data_q[3]", "u_host.u_port.txe_q"]
-FREE_CELLS = ["u_host.u_fifo.write_pointer[0]", "u_engine.u_stencil.line_q[5]", "u_trace.address[2]"]
-WINDOW_CELLS = ["u_engine.u_window.g_group[3].u_sram.mem_q[0]", "u_engine.u_window.g_lane[1].g_field[2].u_select.g_bit[0].u_cell.u_reg"]
-
-# The window buffer is held in a block over the EBR rows 22, 46 and 70
-WINDOW_ROWS = (22, 46, 70)
+FREE_CELLS = ["u_host.u_fifo.write_pointer[0]", "u_engine.u_window.read_q[5]", "u_trace.address[2]"]
 
 
 def cell_names(prefixes):
@@ -518,7 +514,7 @@ def cell_names(prefixes):
 def netlist(table):
     names = [cell for entry in table["units"] for cell in cell_names(entry["cells"])]
     names += cell_names(table["feed"]["cells"])
-    return names + SDRAM_COMMAND_CELLS + SDRAM_CELLS + USB_CELLS + FREE_CELLS + WINDOW_CELLS
+    return names + SDRAM_COMMAND_CELLS + SDRAM_CELLS + USB_CELLS + FREE_CELLS
 
 
 def small_table():
@@ -600,16 +596,6 @@ def floorplan_problems(table, context):
         region = context.held.get(cell)
         if region is None or context.regions[region][0] < QUARTERS[1][0] or context.regions[region][2] < SLICE_AREA[2]:
             problems.append(f"{cell} is not held at the right edge")
-
-    # Window buffer block
-    for cell in WINDOW_CELLS:
-        region = context.held.get(cell)
-        if region is None:
-            problems.append(f"{cell} is free")
-            continue
-        x0, y0, x1, y1 = context.regions[region]
-        if not (y0 <= min(WINDOW_ROWS) and max(WINDOW_ROWS) <= y1 and x0 <= width // 2 <= x1 and x1 - x0 < width // 2):
-            problems.append(f"{cell} region {context.regions[region]} is not a block over the middle EBR rows")
     return problems
 
 
@@ -668,8 +654,6 @@ PLANTED_REGIONS = [
     ('("sdram_strip",   1,  8, 16, 93', '("sdram_strip",   1,  8, 30, 93', "left of the unit area"),
     ('("sdram_command", 1, 38, 12, 62', '("sdram_command", 1,  8, 12, 30', "at mid height"),
     ('("usb_edge",    104,  8, 125, 88', '("usb_edge",     60,  8, 100, 88', "right edge"),
-    ('("window",       44, 20, 100, 72', '("window",       44, 40, 100, 52', "middle EBR rows"),
-    ('("window",       44, 20, 100, 72', '("window",        1, 20, 125, 72', "middle EBR rows"),
 ]
 
 
