@@ -64,12 +64,18 @@ compiler's estimate, not a synthesis.
 ------------
 
 The core clock is hardest. The datapath takes about 39,400 of the image's
-54,900 LUT equivalents (counted by cell name at 4b1b26b), its operand multiplexers sit in front of registered unit
-inputs, and its 80 clock-enable copies each drive at most 512 flip-flops.
-The SDRAM controller alone closes sdram_clk at 139 to 147 MHz, and its
-speed in the whole image depends on keeping it beside the left I/O banks.
+54,900 LUT equivalents (counted by cell name at 4b1b26b), its operand
+multiplexers sit in front of registered unit inputs, and its 83 clock-enable
+copies each drive at most 512 flip-flops from a single cluster. Placed and
+routed alone with its pins, the SDRAM controller closes sdram_clk at 146 to
+154 MHz, and its speed in the whole image depends on keeping it beside the
+left I/O banks.
 
-The whole image places but has not yet routed. Router2 stops improving at
-about 105,000 overused wires, most of them in the middle of the die, where
-the datapath's operand and result wiring crosses. The runs, their figures
-and the fixes tried are kept in the place-and-route run records.
+The whole image places but has not yet routed. The operations are bound in
+four clusters (section 5.7), each held in its quarter of the die, and
+router2 then levels off at 70,000 to 76,000 overused wires, against 105,000
+and more with the units spread over the whole die. The general routing is
+about 50% to 63% used over the whole die, and the rest of the overuse lies
+between the upper and lower clusters, where the window buffer's read
+crossbar and the operand bus meet. The runs, their figures and the fixes
+tried are kept in the place-and-route run records.

@@ -54,52 +54,55 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at ce5d8d2" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at 68e3a00" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at ce5d8d2 (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 68e3a00 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 198; units bound with their sites on the die | `runs/schedule_report.txt`, `runs/binding_locality.md` | CI at ce5d8d2 (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at 68e3a00 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 136, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at ce5d8d2 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at ce5d8d2 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at ce5d8d2 |
+| Unit, model, datapath, trace and flash tests | pass | 183, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at 68e3a00 |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at 68e3a00 |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at 68e3a00 |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 54,972 LUT equivalents (76% of the logic cells after packing), 153 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | c4248f2 |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 stays above 105,000 overused wires); after placement on seed 1 core_clk 52.90 MHz (target 50), bridge_clk 131.16 MHz and osc_clk 109.05 MHz met, sdram_clock 117.83 MHz (target 125) not met | `runs/pnr_routing.md` | c4248f2 |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 55,081 LUT equivalents (75% of the logic cells after packing), 153 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | 68e3a00 |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 70,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.48 to 51.99 MHz (target 50, two seeds below), sdram_clock 135.65 to 145.58 MHz, bridge_clk 132.24 to 145.22 MHz and osc_clk 102.74 to 115.22 MHz met | `runs/pnr_routing.md` | b1ba371 |
 
 ## Known issues
 
 Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
-1. **The primary image does not route.** Router2 stops improving after two
-   or three iterations at 105,000 to 121,000 overused wires on every seed
-   and commit tried, and router1 leaves about 247,000 of 306,000 arcs
-   unrouted after an hour, so there is no routed Fmax, hold check, crossing
-   report or primary bitstream. The overuse sits in the middle of the die,
-   where the datapath's 26-bit result, operand and window buses cross, while
-   slice use is roughly even. Kept select registers, locality-aware binding
-   and the SDRAM floorplan did not move router2's plateau. The fix that
-   follows is binding within clusters of units with hard boundaries and a
-   floorplan region for each cluster (`runs/pnr_routing.md`).
-2. **sdram_clock misses after placement.** On seeds 1 and 2 of c4248f2
-   sdram_clock is estimated at 117.83 and 116.97 MHz against 125 MHz, while
-   core_clk (52.90 and 53.51 MHz), bridge_clk and osc_clk meet their
-   targets, all before routing. The command path now takes 7 LUT levels in
-   the controller alone, which routes at 141 to 143 MHz out of context. In
-   the image the longest estimated paths are the SDRAM domain's reset to the
-   pin registers' preset and the read return through a port FIFO's write
-   enable to its pointer carry chain. The fix that follows is a registered
-   local reset beside the pins and a registered FIFO write enable.
-3. **LUT use is above the estimate.** The image takes 54,972 LUT equivalents
-   against about 50,000, so its logic fill after packing is 76% rather than
+1. **The primary image does not route.** No seed finished routing, so there
+   is no routed Fmax, hold check, crossing report or primary bitstream.
+   Binding the operations in four clusters, each held in its quarter of the
+   die, cut the wirelength after placement from about 900,000 to 780,000
+   tiles and router2's lowest overuse from 105,000 to 121,000 wires to
+   70,000 to 76,000, reached at the fourth iteration, after which it rises
+   again. The general routing is 50% to 63% used over the whole die, and the
+   rest of the overuse lies along the boundary between the upper and lower
+   clusters, where the window buffer's read crossbar and the operand bus
+   meet. The fixes that follow are a window read path with fewer crossbar
+   inputs, a smaller FP26 adder (its shifts in the 113 unused multipliers),
+   and consumer-side storage of unit results (`runs/pnr_routing.md`,
+   section 5.2).
+2. **core_clk is marginal after placement.** With the clusters, core_clk is
+   estimated at 49.48, 51.99, 50.99 and 49.49 MHz on seeds 1 to 4 of
+   b1ba371 against 50 MHz, before routing, where c4248f2 had 52.90 and
+   53.51 MHz. Its limiting paths after clustering were not analysed.
+   sdram_clock (135.65 to 145.58 MHz), bridge_clk and osc_clk meet their
+   targets on every seed, also before routing. The SDRAM pins now take
+   their preset from local reset copies and each read FIFO's write enable
+   is registered. Placed and routed alone with its pins, in a test top that
+   is not committed, the controller reaches 146 to 154 MHz.
+3. **LUT use is above the estimate.** The image takes 55,081 LUT equivalents
+   against about 50,000, so its logic fill after packing is 75% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a
    bare single-path adder already maps to 438 in this flow
@@ -113,8 +116,9 @@ not yet built, with its reason.
    off, one seed, and no MEM_RD readback. The 12-row edge tiles are
    SDRAM-bound, and shapes with fewer than about 28 planes or narrow edge
    tiles fall below 5.0 million (specification, section 4.12). The rate was
-   not measured again after the schedule of 664b8ff and the SDRAM command
-   path of c4248f2, which adds cycles to short bursts.
+   not measured again after the schedules of 664b8ff and 0aa98b1 (latency
+   207 cycles) and the SDRAM command path of c4248f2, which adds cycles to
+   short bursts.
 6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
    followed by an SDRAM-domain reset, corrupt later writes in the
    controller's own bench. Both tests stay in as strict expected failures.
@@ -165,11 +169,21 @@ not yet built, with its reason.
 18. **Binding model limits.** The binder places the engine's operands at one
     point in the middle of the die, and its site rectangles ignore the block
     RAM and multiplier columns inside them and the logic outside the
-    datapath. A compile takes about two minutes, so the schedule tests take
-    about ten. Floorplan regions built from the sites did not legalise in the
-    static placer.
+    datapath. A compile takes about two and a half minutes, so the schedule
+    tests take about ten. When a value cannot be stored, the compiler adds a
+    unit to a cluster without checking the cluster limits of the
+    specification's section 5.7 again. The kernel graph sits at those
+    limits (38 of 39 multipliers, 22 units in two clusters), and the
+    cluster tests would fail on a breach.
+    Each unit's own site region did not legalise in the static placer, and
+    was not tried again after the shared-logic rule of the floorplan.
 19. **Phase copies assume a free-running phase.** Each datapath unit decodes
     its selects from a register loaded with phase + 1, which equals phase
     only while phase advances every cycle. A simulation check in the
     generated datapath stops on a difference, but nothing checks it in the
     image itself.
+20. **Window buffer block.** Holding the window buffer in a block over EBR
+    rows 22 to 70 cut router2's overuse by about 5% on one seed of f2713f7,
+    but with the lane select copies of 68e3a00 the static placer's
+    legaliser stalled on every seed with the block, and the cause was not
+    found, so the floorplan leaves the window buffer free.

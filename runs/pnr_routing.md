@@ -2,16 +2,17 @@
 
 ## 1 Runs
 
-The primary image was synthesized at six commits with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
--nowidelut`, 12 to 19 minutes each) from a clean worktree of the commit, and placed and routed with
-nextpnr-ecp5 0.11.1 on several seeds side by side, one core each:
+The primary image was synthesized ten times with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
+-nowidelut`, 10 to 19 minutes each) from a clean worktree of a commit, or of a working tree whose
+RTL equals the commit named, and placed and routed with nextpnr-ecp5 0.11.1 on several seeds side
+by side, one core each:
 
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json chepstow.json --lpf constr/chepstow.lpf \
       --placer static --router router2 --seed N --pre-place syn/floorplan.py --detailed-timing-report \
       [--router2-heatmap PREFIX]
 
 This is the command of `syn/pnr.sh` and `make pnr`, with the heatmap option added on some seeds.
-Each commit changed one thing, listed below with the runs made on it.
+The change of each commit is listed below with the runs made on it.
 
 | Commit | Change | Runs |
 |---|---|---|
@@ -21,55 +22,84 @@ Each commit changed one thing, listed below with the runs made on it.
 | 151da48 | locality-aware binding of operations to units | seeds 1 to 3, and seed 1 with each unit held in a region around its site |
 | 4b1b26b | each unit decodes its selects from its own copy of phase | seeds 1 and 2; seeds 1 and 2 with the floorplan of 9bbf0d5 (bridge_clk port logic alone held by the USB pins); seed 1 with each unit held in a region around its site |
 | c4248f2 | SDRAM command path from flags registered a cycle ahead, prefetched head segment | seeds 1 and 2 |
+| 0aa98b1 | operations bound in four clusters, one per quarter of the unit area | seeds 1 and 2 without cluster regions, seed 1 with cluster regions, seed 1 with the heap placer (no legal placement found) |
+| f2713f7 | SDRAM pin reset copies and registered read-FIFO push, floorplan holds each cluster in its quarter and frees shared logic (netlist of 1701205, whose RTL is the same) | seeds 1 and 2; seed 2 without cluster regions; seed 1 with the window buffer held in a block; seed 1 with a gap of five rows between the upper and lower clusters |
+| af7f8ce | datapath enable copies shared out cluster by cluster | seed 1; seed 1 with the window block |
+| b1ba371 | window read lanes with a select copy for each variable (netlist of 68e3a00, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with the window block, stopped in legalisation |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
-6 tiles (4b1b26b) on each side. A run on seed 1 of every commit stopped after placement (`--no-route --write`) to give the netlist
-with placement for the path and wirelength figures below and for the picture
-`runs/pnr_c4248f2_seed1.png` (grey for slice use, blue for block RAM, red for multipliers, green
-for pins). `runs/pnr_4b1b26b_congestion.png` maps router2's overused wires after its third
-iteration on seed 1 of 4b1b26b, from black through red to yellow.
+6 tiles (4b1b26b) on each side. From 0aa98b1 the variants without cluster regions, with the window
+block before it was committed and with the gap between clusters came from an uncommitted copy of
+`syn/floorplan.py` with that one change. The runs of 0aa98b1 used the netlist of its working tree,
+whose RTL equals the commit's, and the variants with cluster regions before f2713f7 used an
+uncommitted copy of its shared-logic rule. A run on seed 1 of most commits stopped after
+placement (`--no-route --write`) to give the netlist with placement for the path and wirelength
+figures below and for the pictures `runs/pnr_c4248f2_seed1.png` and `runs/pnr_b1ba371_seed1.png`
+(grey for slice use, blue for block RAM, red for multipliers, green for pins).
+`runs/pnr_4b1b26b_congestion.png` and `runs/pnr_f2713f7_congestion.png` map router2's overused
+wires after its third iteration on seed 1 of 4b1b26b and of f2713f7, from black through red to
+yellow.
 
 ## 2 Utilization
 
-nextpnr packed the netlist of c4248f2 as given below.
+nextpnr packed the netlist of b1ba371 (synthesized at 68e3a00, whose RTL is the same) as given
+below. The clustered binding has two more multipliers and adds about 200 logic cells against
+c4248f2 (63,214 logic cells, 47,705 flip-flops, 41 multipliers).
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB | 63,214 | 83,640 | 76% |
-| TRELLIS_FF | 47,705 | 83,640 | 57% |
-| DP16KD | 153 | 208 | 74% |
-| MULT18X18D | 41 | 156 | 26% |
-| TRELLIS_RAMW | 810 | 10,455 | 8% |
+| TRELLIS_COMB | 63,429 | 83,640 | 75% |
+| TRELLIS_FF | 49,126 | 83,640 | 58% |
+| DP16KD | 153 | 208 | 73% |
+| MULT18X18D | 43 | 156 | 27% |
+| TRELLIS_RAMW | 845 | 10,455 | 8% |
 | TRELLIS_IO | 114 | 365 | 31% |
 | IOLOGIC | 57 | 224 | 25% |
 | EHXPLLL | 1 | 4 | 25% |
 
 ## 3 Routing
 
-No run finished routing. Router2 reached its lowest count of overused wires after two to three
-iterations on every seed and commit and then stayed between 105,000 and 121,000, with about ten
-minutes an iteration. Router1 on seed 3 of a5fe019 still had 247,322 of about 306,000 arcs to route
-after 3,710 s. The overused wires at each router2 iteration are listed below.
+No run finished routing. Before the clustered binding, router2 reached its lowest count of
+overused wires after two to three iterations on every seed and commit and then stayed between
+105,000 and 121,000, with about ten minutes an iteration. Router1 on seed 3 of a5fe019 still had
+247,322 of about 306,000 arcs to route after 3,710 s. With the clustered binding of 0aa98b1 and
+later, router2 goes on falling for one or two more iterations and levels off between 70,000 and
+76,000 at the fourth, after which it rises again. The overused wires at each router2 iteration
+are listed below.
 
-| Commit | Seed | Iteration 1 | 2 | 3 | 4 |
-|---|---|---|---|---|---|
-| a5fe019 | 1 | 126,346 | 114,408 | 113,114 | |
-| a5fe019 | 2 | 125,208 | 111,946 | 110,641 | 115,086 |
-| a5fe019 | 4, no floorplan | 138,332 | 126,610 | | |
-| a5fe019 | 1, heap placer | 134,957 | 120,881 | 120,255 | |
-| a5fe019 | 2, alternate weights | 91,360 | 107,241 | | |
-| 2a2f926 | 1 | 133,910 | 120,968 | 120,810 | |
-| 2a2f926 | 2 | 130,463 | 110,267 | 106,367 | 109,580 |
-| d2c980f | 1 | 124,555 | 108,195 | 105,981 | |
-| 151da48 | 1 | 124,835 | 108,069 | 105,828 | 109,473 |
-| 151da48 | 2 | 124,170 | 108,057 | 105,945 | |
-| 4b1b26b | 1 | 132,227 | 119,445 | 119,671 | |
-| 4b1b26b | 2 | 122,969 | 108,427 | 106,314 | |
-| 4b1b26b, floorplan 9bbf0d5 | 1 | 130,299 | 117,391 | 116,906 | |
-| 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | 112,791 |
-| c4248f2 | 1 | 127,731 | 112,473 | | |
-| c4248f2 | 2 | 124,184 | 111,245 | 110,525 | |
+| Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|---|
+| a5fe019 | 1 | 126,346 | 114,408 | 113,114 | | | |
+| a5fe019 | 2 | 125,208 | 111,946 | 110,641 | 115,086 | | |
+| a5fe019 | 4, no floorplan | 138,332 | 126,610 | | | | |
+| a5fe019 | 1, heap placer | 134,957 | 120,881 | 120,255 | | | |
+| a5fe019 | 2, alternate weights | 91,360 | 107,241 | | | | |
+| 2a2f926 | 1 | 133,910 | 120,968 | 120,810 | | | |
+| 2a2f926 | 2 | 130,463 | 110,267 | 106,367 | 109,580 | | |
+| d2c980f | 1 | 124,555 | 108,195 | 105,981 | | | |
+| 151da48 | 1 | 124,835 | 108,069 | 105,828 | 109,473 | | |
+| 151da48 | 2 | 124,170 | 108,057 | 105,945 | | | |
+| 4b1b26b | 1 | 132,227 | 119,445 | 119,671 | | | |
+| 4b1b26b | 2 | 122,969 | 108,427 | 106,314 | | | |
+| 4b1b26b, floorplan 9bbf0d5 | 1 | 130,299 | 117,391 | 116,906 | | | |
+| 4b1b26b, floorplan 9bbf0d5 | 2 | 123,636 | 109,294 | 107,781 | 112,791 | | |
+| c4248f2 | 1 | 127,731 | 112,473 | | | | |
+| c4248f2 | 2 | 124,184 | 111,245 | 110,525 | | | |
+| 0aa98b1, no cluster regions | 1 | 120,470 | 93,461 | 84,716 | 84,558 | | |
+| 0aa98b1, no cluster regions | 2 | 116,044 | 85,900 | 73,551 | 71,073 | 72,713 | |
+| 0aa98b1, cluster regions | 1 | 113,184 | 86,210 | 75,733 | | | |
+| f2713f7 | 1 | 113,651 | 86,312 | 76,085 | 75,579 | | |
+| f2713f7 | 2 | 112,639 | 84,082 | 72,768 | 70,815 | 73,238 | |
+| f2713f7, no cluster regions | 2 | 112,827 | 85,595 | 74,479 | 72,991 | | |
+| f2713f7, window block | 1 | 112,615 | 83,612 | 72,221 | 70,750 | 72,835 | 75,590 |
+| f2713f7, gap between clusters | 1 | 115,124 | 85,995 | | | | |
+| af7f8ce | 1 | 113,556 | 84,775 | 74,071 | 72,760 | | |
+| af7f8ce, window block | 1 | 113,767 | 84,036 | 73,118 | | | |
+| b1ba371 | 1 | 113,264 | 84,984 | 74,048 | 71,374 | | |
+| b1ba371 | 2 | 113,657 | 84,852 | 72,963 | 70,989 | | |
+| b1ba371 | 3 | 113,752 | 86,034 | 74,789 | | | |
+| b1ba371 | 4 | 112,740 | 83,486 | 71,421 | | | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -82,6 +112,32 @@ die.
 WIRE_TYPE_V02  overused 24,055     WIRE_TYPE_H06  overused 22,903
 WIRE_TYPE_H02  overused 15,970     WIRE_TYPE_V06  overused 13,324     (a5fe019 seed 1, iteration 1)
 ```
+
+With the clusters held in their quarters, the overuse gathers in a band along the boundary between
+the upper and lower clusters, on the middle EBR row, where most of the window buffer's block RAMs
+and its read multiplexers sit (41 of its 64 block RAMs on that row in f2713f7 seed 1). Over the rest of the die it is lower but seldom absent. At the second
+iteration of f2713f7 seed 1 the general routing is well used everywhere:
+
+```
+WIRE_TYPE_V02  used 62.6%  overused 19,243     WIRE_TYPE_H06  used 53.0%  overused 14,418
+WIRE_TYPE_H02  used 60.9%  overused 10,408     WIRE_TYPE_V06  used 50.8%  overused  3,726
+WIRE_TYPE_NONE used 30.7%  overused 21,599     (f2713f7 seed 1, iteration 2)
+```
+
+The nets with the most overused wires at the third iteration of f2713f7 seed 1 are listed below,
+grouped by name. The engine's path from the window buffer to the datapath's operand bus holds
+about 29% of the overuse, and the units' tap lines 12%.
+
+| Nets | Count | Share of overuse |
+|---|---|---|
+| window group read data (`u_window.group_cells`) | 2,069 | 9.2% |
+| operand bus (`u_engine.operands`) | 2,222 | 7.0% |
+| adder tap lines (`fadd_NN_tN`) | 4,023 | 6.9% |
+| multiplier tap lines (`fmul_NN_tN`) | 3,289 | 5.3% |
+| register stencil output (`window_cells`) | 1,974 | 3.5% |
+| datapath enable copies (`ce`) | 79 | 3.1% |
+| window write data (`win_cell`) | 130 | 2.9% |
+| window lane selects (`lane_group_q`) | 12 | 2.3% |
 
 ## 4 Timing After Placement
 
@@ -111,6 +167,20 @@ delay.
 | 4b1b26b, floorplan 9bbf0d5 | 2 | 50.90 | 94.87 | 142.65 | 99.62 |
 | c4248f2 | 1 | 52.90 | 117.83 | 131.16 | 109.05 |
 | c4248f2 | 2 | 53.51 | 116.97 | 118.46 | 89.16 |
+| 0aa98b1, no cluster regions | 1 | 45.03 | 118.25 | 100.88 | 136.80 |
+| 0aa98b1, no cluster regions | 2 | 46.93 | 130.19 | 86.08 | 110.55 |
+| 0aa98b1, cluster regions | 1 | 41.88 | 114.80 | 125.06 | 118.61 |
+| f2713f7 | 1 | 47.18 | 133.53 | 147.89 | 121.36 |
+| f2713f7 | 2 | 47.88 | 147.04 | 136.72 | 118.68 |
+| f2713f7, no cluster regions | 2 | 45.78 | 130.60 | 119.92 | 96.06 |
+| f2713f7, window block | 1 | 48.45 | 128.83 | 141.40 | 100.87 |
+| f2713f7, gap between clusters | 1 | 41.76 | 133.19 | 113.19 | 101.50 |
+| af7f8ce | 1 | 49.03 | 130.11 | 134.34 | 126.10 |
+| af7f8ce, window block | 1 | 50.42 | 126.84 | 153.52 | 116.12 |
+| b1ba371 | 1 | 49.48 | 137.78 | 145.22 | 102.74 |
+| b1ba371 | 2 | 51.99 | 142.11 | 132.24 | 104.07 |
+| b1ba371 | 3 | 50.99 | 145.58 | 145.22 | 115.22 |
+| b1ba371 | 4 | 49.49 | 135.65 | 142.41 | 114.40 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -160,17 +230,64 @@ with each unit held in a region around its site stopped in the static placer's s
 of 372 cells, for more than 40 minutes at 3 tiles of margin, when that run was stopped after 72
 minutes, and for more than 30 minutes at 6 tiles.
 
-The fix that follows must lower the wiring across the die, not the logic. The candidates are
-register copies of the engine's operands for each group of units, so that one trunk per operand
-crosses the die instead of one bus per reader, binding within clusters of units with hard
-boundaries and matching floorplan regions, and holding long-lived unit results in LUT RAM delay
-lines instead of tap lines.
+### 5.1 Clustered binding
+
+The unit graph of the locality-aware binding had no small cut: a Kernighan-Lin bisection of its
+81 units still cut 98 of 407 edges, as many as the binder's own sites did, because the binder
+spread the operations of every part of the kernel over every unit. The operation graph itself,
+with the three faces of an operation kept together, splits far better: a bisection leaves 22
+values read across the cut and a four-way split 44. The schedule compiler therefore partitions
+the operations into four clusters before scheduling (specification, section 5.7), schedules each
+class's units in a cluster as a resource of their own and binds only within the cluster, and the
+floorplan holds each cluster's units in its quarter of the die.
+
+| Figure | 151da48 | 0aa98b1 |
+|---|---|---|
+| Compiler's wiring estimate, bit-tiles | 728,839 | 656,455 |
+| Unit-to-unit edges across x = 63 and y = 47.5 | 100 and 103 | 61 and 45 |
+| Port sources crossing between clusters | | 97 of 510 |
+| Wirelength after placement, seed 1 | 899,192 | 782,157 (cluster regions) |
+| Router2 lowest overuse, every seed tried | 105,828 | 71,073 |
+
+Held in their regions, the clusters at first stopped the static placer in its strict legaliser
+for more than 20 minutes, as the unit regions of 151da48 and 4b1b26b had. The heap placer named
+the cause: it could not place `u_engine.u_datapath.u_eos_00_phase.g_bit[2].u_cell.d_LUT4_Z`.
+Synthesis had merged the phase increment that every unit's phase copy loads into one LUT named
+after the first unit, so the LUT was held in one cluster with 84 loads in all four. The floorplan
+now leaves free every logic cell of a cluster whose loads lie in another region or in none (518
+to 577 cells a netlist), and with that the static placer finishes in 10 to 15 minutes. Applied
+repeatedly until nothing more changed, the same rule freed 12,662 cells, about a sixth of the
+clusters' cells, so it is applied once.
+
+The datapath's enable copies (af7f8ce) and the window buffer's lane selects (68e3a00) were split
+so that no copy's loads span two clusters or the whole window. Left free, the window buffer's 64
+block RAMs spread along the middle EBR row over the die's whole width, so a variant held it in a
+block over EBR rows 22 to 70. The enable copies and the block each moved router2 by a few percent
+at the third iteration, within the spread between seeds. With the lane select copies, though,
+every seed with the block stopped in the strict legaliser for more than 15 minutes, also with the
+block's shared logic freed, while the same netlist without the block placed in 10 to 15 minutes,
+so the block was dropped. The cause was not found.
+
+### 5.2 What limits routing now
+
+Router2 now levels off at 70,000 to 76,000 overused wires, against 105,000 to 121,000 before. The
+general routing is 50% to 63% used over the whole die, so the router has little room to detour
+around the band of overuse between the upper and lower clusters. The logic is dense as well: the
+adders take 19,515 logic cells (31%), the operand multiplexers 13,000 (20%), the delay lines
+4,841 and the window buffer 3,872, counted by cell name in the placement of f2713f7 seed 1.
+
+The fixes that follow must cut both the wiring and the logic. In order of their share, they are
+a window read path with fewer crossbar inputs, for example a plane select at each group before
+the lane select so that each lane chooses among four rows; an FP26 adder with fewer logic cells,
+for example its alignment and normalization shifts done in the unused MULT18X18D blocks (113 of
+156 are free); and consumer-side storage of unit results, so that a port reads one bus per
+producing unit instead of one tap for each delay.
 
 ## 6 Not Checked
 
 No seed finished routing, so there is no routed Fmax, no hold analysis, no crossing report from
 routed delays and no primary bitstream. The path delays of section 5 are estimates from the
-placed netlist and not nextpnr's timing. sdram_clock varies from 91 to 120 MHz between seeds, so
-the effect of each change on it is known only to about that spread. The runs on the floorplan of
-9bbf0d5 and c4248f2 were stopped during their second to fourth router2 iteration, with no sign
-of falling below the plateau.
+placed netlist and not nextpnr's timing. sdram_clock varies by 20 MHz or more between seeds, so
+the effect of each change on it is known only to about that spread. Runs were stopped at the
+iteration given in section 3, most of them after router2 had risen again from its lowest count.
+The comparison of floorplan variants rests on one seed each.
