@@ -54,25 +54,25 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at 68e3a00" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at db10cc2" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 68e3a00 (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at db10cc2 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at 68e3a00 (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at db10cc2 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 183, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at 68e3a00 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at 68e3a00 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at 68e3a00 |
+| Unit, model, datapath, trace and flash tests | pass | 181, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at db10cc2 |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at db10cc2 |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at db10cc2 |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 55,081 LUT equivalents (75% of the logic cells after packing), 153 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | 68e3a00 |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 70,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.48 to 51.99 MHz (target 50, two seeds below), sdram_clock 135.65 to 145.58 MHz, bridge_clk 132.24 to 145.22 MHz and osc_clk 102.74 to 115.22 MHz met | `runs/pnr_routing.md` | b1ba371 |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 69,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.48 to 51.99 MHz (target 50, two seeds below), sdram_clock 135.65 to 145.58 MHz, bridge_clk 132.24 to 145.22 MHz and osc_clk 102.74 to 115.22 MHz met | `runs/pnr_routing.md` | b1ba371 |
 
 ## Known issues
 
@@ -84,7 +84,7 @@ not yet built, with its reason.
    Binding the operations in four clusters, each held in its quarter of the
    die, cut the wirelength after placement from about 900,000 to 780,000
    tiles and router2's lowest overuse from 105,000 to 121,000 wires to
-   70,000 to 76,000, reached at the fourth iteration, after which it rises
+   69,000 to 76,000, reached at the fourth iteration, after which it rises
    again. The general routing is 50% to 63% used over the whole die, and the
    rest of the overuse lies along the boundary between the upper and lower
    clusters, where the window buffer's read crossbar and the operand bus

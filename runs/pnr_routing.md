@@ -64,7 +64,7 @@ No run finished routing. Before the clustered binding, router2 reached its lowes
 overused wires after two to three iterations on every seed and commit and then stayed between
 105,000 and 121,000, with about ten minutes an iteration. Router1 on seed 3 of a5fe019 still had
 247,322 of about 306,000 arcs to route after 3,710 s. With the clustered binding of 0aa98b1 and
-later, router2 goes on falling for one or two more iterations and levels off between 70,000 and
+later, router2 goes on falling for one or two more iterations and levels off between 69,000 and
 76,000 at the fourth, after which it rises again. The overused wires at each router2 iteration
 are listed below.
 
@@ -98,8 +98,8 @@ are listed below.
 | af7f8ce, window block | 1 | 113,767 | 84,036 | 73,118 | | | |
 | b1ba371 | 1 | 113,264 | 84,984 | 74,048 | 71,374 | | |
 | b1ba371 | 2 | 113,657 | 84,852 | 72,963 | 70,989 | | |
-| b1ba371 | 3 | 113,752 | 86,034 | 74,789 | | | |
-| b1ba371 | 4 | 112,740 | 83,486 | 71,421 | | | |
+| b1ba371 | 3 | 113,752 | 86,034 | 74,789 | 72,769 | | |
+| b1ba371 | 4 | 112,740 | 83,486 | 71,421 | 69,159 | | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -247,7 +247,7 @@ floorplan holds each cluster's units in its quarter of the die.
 | Unit-to-unit edges across x = 63 and y = 47.5 | 100 and 103 | 61 and 45 |
 | Port sources crossing between clusters | | 97 of 510 |
 | Wirelength after placement, seed 1 | 899,192 | 782,157 (cluster regions) |
-| Router2 lowest overuse, every seed tried | 105,828 | 71,073 |
+| Router2 lowest overuse, every seed tried | 105,828 | 71,073 (69,159 at b1ba371) |
 
 Held in their regions, the clusters at first stopped the static placer in its strict legaliser
 for more than 20 minutes, as the unit regions of 151da48 and 4b1b26b had. The heap placer named
@@ -270,7 +270,7 @@ so the block was dropped. The cause was not found.
 
 ### 5.2 What limits routing now
 
-Router2 now levels off at 70,000 to 76,000 overused wires, against 105,000 to 121,000 before. The
+Router2 now levels off at 69,000 to 76,000 overused wires, against 105,000 to 121,000 before. The
 general routing is 50% to 63% used over the whole die, so the router has little room to detour
 around the band of overuse between the upper and lower clusters. The logic is dense as well: the
 adders take 19,515 logic cells (31%), the operand multiplexers 13,000 (20%), the delay lines
