@@ -165,7 +165,10 @@ not yet built, with its reason.
     two more cycles. The controller bench moved 0.12% fewer words over eight
     seeds, but no bench loads the controller fully. The combined-reset
     expected failure still runs one seed only, and its outcome depends on
-    timing as the reset-alone case did.
+    timing as the reset-alone case did. Each read FIFO's push is now decoded
+    a stage early against the epoch that the last return stage will see.
+    That it matches the old decode when a bridge closes rests on reading the
+    code, because the bench never sees a word pushed at a close.
 18. **Binding model limits.** The binder places the engine's operands at one
     point in the middle of the die, and its site rectangles ignore the block
     RAM and multiplier columns inside them and the logic outside the
