@@ -95,7 +95,12 @@ not yet built, with its reason.
 2. **core_clk is marginal after placement.** With the clusters, core_clk is
    estimated at 49.48, 51.99, 50.99 and 49.49 MHz on seeds 1 to 4 of
    b1ba371 against 50 MHz, before routing, where c4248f2 had 52.90 and
-   53.51 MHz. Its limiting paths after clustering were not analysed.
+   53.51 MHz. By a crude delay model on the placement of seed 1, the
+   longest paths start at the datapath's phase decode and run through the
+   slot counter's next value into delay-line read-address subtractors that
+   synthesis shares between delay lines in different quarters (tiles 51 to
+   94 across, 39 to 76 up). The fix that follows is a kept copy of the slot
+   counter for each cluster.
    sdram_clock (135.65 to 145.58 MHz), bridge_clk and osc_clk meet their
    targets on every seed, also before routing. The SDRAM pins now take
    their preset from local reset copies and each read FIFO's write enable

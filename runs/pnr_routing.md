@@ -276,6 +276,22 @@ around the band of overuse between the upper and lower clusters. The logic is de
 adders take 19,515 logic cells (31%), the operand multiplexers 13,000 (20%), the delay lines
 4,841 and the window buffer 3,872, counted by cell name in the placement of f2713f7 seed 1.
 
+core_clk is estimated at 49.48 to 51.99 MHz after placement on the four seeds of b1ba371. By the
+simple delay model on seed 1, its longest paths run from the datapath's phase decode through the
+slot counter's next value (tile 51, 53) into the read-address subtractor of one delay line (94,
+76), which synthesis shares with the read addresses of delay lines in other quarters (66, 39):
+
+```
+28.45 ns  levels 7  -> u_engine.u_datapath.dly_zf_pb_raddr ... .DI
+      TRELLIS_FF   (66, 63)   u_engine.u_datapath.at_phase_TRELLIS_FF_Q_2
+      TRELLIS_COMB (94, 45)   u_engine.u_datapath.slot_count_TRELLIS_FF_Q_DI_LUT4_D
+      TRELLIS_COMB (51, 53)   u_engine.u_datapath.slot_next_LUT4_Z_2
+      TRELLIS_COMB (94, 76)   u_engine.u_datapath.dly_n633_raddr_TRELLIS_FF_Q_1_DI_CCU2C_S1$CCU2_COMB0
+      TRELLIS_COMB (66, 39)   u_engine.u_datapath.dly_zf_pb_raddr_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z
+```
+
+A kept copy of the slot counter for each cluster would keep these paths inside a quarter.
+
 The fixes that follow must cut both the wiring and the logic. In order of their share, they are
 a window read path with fewer crossbar inputs, for example a plane select at each group before
 the lane select so that each lane chooses among four rows; an FP26 adder with fewer logic cells,
