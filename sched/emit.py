@@ -245,6 +245,7 @@ def emit_datapath(plan):
                       ["else if", f"(ce[{enable_of['slot_count']}] && at_phase[7])", "slot_count <= slot_count + 1'b1;"]],
                      indent="    ")
     lines += ["  end", ""]
+    lines += emit_slot_copies(plan, enable_of["slot_count"])
 
     # Operand bus
     used_inputs = sorted({s.name for unit in plan.units for slot in unit.slots if slot
@@ -305,8 +306,9 @@ def emit_datapath(plan):
     # Delay lines
     if plan.delay_lines:
         lines += section("Delay lines")
+        cluster_of = line_clusters(plan)
         for line in plan.delay_lines:
-            lines += emit_delay_line(plan, line, enable_of[line.name])
+            lines += emit_delay_line(plan, line, enable_of[line.name], cluster_of[line.name])
 
     # Carried fluxes
     lines += section("Carried fluxes")
@@ -481,20 +483,71 @@ def emit_unit(plan, unit, copy):
     return lines
 
 
-def emit_delay_line(plan, line, copy):
+def line_clusters(plan):
+    """Cluster of the unit that writes each delay line, None for the engine's values."""
+    unit_of = {slot.node: unit.name for unit in plan.units for slot in unit.ops}
+    carry_unit = {carry.carried: carry.unit for carry in plan.carries}
+    clusters = {}
+    for line in plan.delay_lines:
+        owner = unit_of.get(line.value) or carry_unit.get(line.value)
+        clusters[line.name] = plan.clusters.get(owner) if owner else None
+    return clusters
+
+
+def emit_slot_copies(plan, copy):
+    cluster_of = line_clusters(plan)
+    widths = defaultdict(int)
+    for line in plan.delay_lines:
+        if cluster_of[line.name] is not None:
+            widths[cluster_of[line.name]] = max(widths[cluster_of[line.name]], (line.depth - 1).bit_length())
+    if not widths:
+        return []
+
+    # Delay lines in every quarter shared one counter, and synthesis shared
+    # their read-address subtractors across the die, so each cluster counts
+    # with a kept copy of its own. A copy loads the value that the counter
+    # takes at the same edge, which matches it from the first cycle after reset.
+    widest = max(widths.values())
+    lines = [f"  logic [{widest - 1}:0] slot_load;", "",
+             f"  assign slot_load = (ce[{copy}] && at_phase[7]) ? slot_count[{widest - 1}:0] + 1'b1"
+             f" : slot_count[{widest - 1}:0];", ""]
+    for k, width in sorted(widths.items()):
+        count, after = f"slot_count_c{k}", f"slot_next_c{k}"
+        lines += aligned([[f"logic [{width - 1}:0]", f"{count};"], [f"logic [{width - 1}:0]", f"{after};"]])
+        lines += [
+            "",
+            f"  assign {after} = at_phase[7] ? {count} + 1'b1 : {count};",
+            "",
+            f"  tech_copy_reg #(.WIDTH({width})) u_{count} (",
+            "    .clk (clk),",
+            f"    .d   (slot_load[{width - 1}:0]),",
+            f"    .q   ({count})",
+            "  );",
+            "",
+        ]
+    lines += ["`ifdef SIMULATION", "  always_ff @(posedge clk) begin"]
+    for k, width in sorted(widths.items()):
+        lines += [f"    if (phase_running && slot_count_c{k} != slot_count[{width - 1}:0])",
+                  f"      $error(\"slot counter copy {k} differs from the slot counter\");"]
+    lines += ["  end", "`endif", ""]
+    return lines
+
+
+def emit_delay_line(plan, line, copy, cluster=None):
     name = line.name
+    suffix = "" if cluster is None else f"_c{cluster}"
     width = (line.depth - 1).bit_length()
     lines = []
     reads = sorted(line.reads.items())
     lines += ["  always_ff @(posedge clk) begin", f"    if (ce[{copy}]) begin"]
     if len(reads) == 1:
-        lines.append(f"      {name}_raddr <= slot_next[{width - 1}:0] - {width}'d{reads[0][1]};")
+        lines.append(f"      {name}_raddr <= slot_next{suffix}[{width - 1}:0] - {width}'d{reads[0][1]};")
     else:
         lines.append("      unique case (phase)")
         rows = []
         for index, (phase, offset) in enumerate(reads):
             label = f"3'd{phase}:" if index < len(reads) - 1 else "default:"
-            rows.append([label, f"{name}_raddr <= slot_next[{width - 1}:0] - {width}'d{offset};"])
+            rows.append([label, f"{name}_raddr <= slot_next{suffix}[{width - 1}:0] - {width}'d{offset};"])
         lines += aligned(rows, indent="        ")
         lines.append("      endcase")
     lines += ["    end", "  end"]
@@ -503,7 +556,7 @@ def emit_delay_line(plan, line, copy):
         f"  dp_delay #(.WIDTH(26), .DEPTH({line.depth})) u_{name} (",
         "    .clk   (clk),",
         f"    .we    (ce[{copy}] && at_phase[{line.write_phase}]),",
-        f"    .waddr (slot_count[{width - 1}:0]),",
+        f"    .waddr (slot_count{suffix}[{width - 1}:0]),",
         f"    .wdata ({line.source.signal}),",
         f"    .raddr ({name}_raddr),",
         f"    .rdata ({name}_rdata)",

@@ -103,7 +103,7 @@ def cluster_regions(path, margin):
     for cluster in table["clusters"]:
         x0, y0, x1, y1 = cluster["rect"]
         prefixes = [prefix for unit in table["units"] if unit["cluster"] == cluster["cluster"]
-                    for prefix in unit["cells"]]
+                    for prefix in unit["cells"]] + cluster.get("cells", [])
         regions.append((f"cluster_{cluster['cluster']}", max(1, x0 - margin), max(1, y0 - margin),
                         min(width - 1, x1 + margin), min(height - 1, y1 + margin), prefixes))
     return regions

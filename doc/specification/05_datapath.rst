@@ -183,8 +183,15 @@ are then scheduled as a resource of their own, so every slot table of
 section 5.6 holds per cluster, and an operation is bound only to a unit of
 its own cluster, on one of the cluster's sites.
 
-The site table lists the clusters with their tile rectangles and gives
-every unit its cluster. The floorplan holds the cells of each cluster's
+The delay lines of each cluster take their write and read addresses from a
+kept copy of the slot counter of their own. A copy loads the value that the
+counter takes at the same clock edge, so it equals the counter from the
+first cycle after reset, and a simulation check stops on a difference.
+Sharing one counter, the delay lines of all four quarters also shared
+their read-address subtractors across the die.
+
+The site table lists the clusters with their tile rectangles and the cells
+of their slot counter copies, and gives every unit its cluster. The floorplan holds the cells of each cluster's
 units, with their taps, delay lines and value registers, in the cluster's
 rectangle widened by two tiles on every side, so that wiring between the
 units of one cluster stays inside that quarter of the die. The registers

@@ -90,6 +90,67 @@ module euler_datapath
     else if (ce[78] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
 
+  logic [4:0] slot_load;
+
+  assign slot_load = (ce[78] && at_phase[7]) ? slot_count[4:0] + 1'b1 : slot_count[4:0];
+
+  logic [3:0] slot_count_c0;
+  logic [3:0] slot_next_c0;
+
+  assign slot_next_c0 = at_phase[7] ? slot_count_c0 + 1'b1 : slot_count_c0;
+
+  tech_copy_reg #(.WIDTH(4)) u_slot_count_c0 (
+    .clk (clk),
+    .d   (slot_load[3:0]),
+    .q   (slot_count_c0)
+  );
+
+  logic [3:0] slot_count_c1;
+  logic [3:0] slot_next_c1;
+
+  assign slot_next_c1 = at_phase[7] ? slot_count_c1 + 1'b1 : slot_count_c1;
+
+  tech_copy_reg #(.WIDTH(4)) u_slot_count_c1 (
+    .clk (clk),
+    .d   (slot_load[3:0]),
+    .q   (slot_count_c1)
+  );
+
+  logic [4:0] slot_count_c2;
+  logic [4:0] slot_next_c2;
+
+  assign slot_next_c2 = at_phase[7] ? slot_count_c2 + 1'b1 : slot_count_c2;
+
+  tech_copy_reg #(.WIDTH(5)) u_slot_count_c2 (
+    .clk (clk),
+    .d   (slot_load[4:0]),
+    .q   (slot_count_c2)
+  );
+
+  logic [4:0] slot_count_c3;
+  logic [4:0] slot_next_c3;
+
+  assign slot_next_c3 = at_phase[7] ? slot_count_c3 + 1'b1 : slot_count_c3;
+
+  tech_copy_reg #(.WIDTH(5)) u_slot_count_c3 (
+    .clk (clk),
+    .d   (slot_load[4:0]),
+    .q   (slot_count_c3)
+  );
+
+`ifdef SIMULATION
+  always_ff @(posedge clk) begin
+    if (phase_running && slot_count_c0 != slot_count[3:0])
+      $error("slot counter copy 0 differs from the slot counter");
+    if (phase_running && slot_count_c1 != slot_count[3:0])
+      $error("slot counter copy 1 differs from the slot counter");
+    if (phase_running && slot_count_c2 != slot_count[4:0])
+      $error("slot counter copy 2 differs from the slot counter");
+    if (phase_running && slot_count_c3 != slot_count[4:0])
+      $error("slot counter copy 3 differs from the slot counter");
+  end
+`endif
+
   // ===========================================================================
   // Operand bus
   // ===========================================================================
@@ -10096,8 +10157,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[40]) begin
       unique case (phase)
-        3'd0:    dly_n35_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n35_raddr <= slot_next[3:0] - 4'd2;
+        3'd0:    dly_n35_raddr <= slot_next_c2[3:0] - 4'd8;
+        default: dly_n35_raddr <= slot_next_c2[3:0] - 4'd2;
       endcase
     end
   end
@@ -10105,7 +10166,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n35 (
     .clk   (clk),
     .we    (ce[40] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_25_y),
     .raddr (dly_n35_raddr),
     .rdata (dly_n35_rdata)
@@ -10114,8 +10175,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[39]) begin
       unique case (phase)
-        3'd1:    dly_n47_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n47_raddr <= slot_next[3:0] - 4'd2;
+        3'd1:    dly_n47_raddr <= slot_next_c2[3:0] - 4'd8;
+        default: dly_n47_raddr <= slot_next_c2[3:0] - 4'd2;
       endcase
     end
   end
@@ -10123,7 +10184,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n47 (
     .clk   (clk),
     .we    (ce[39] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n47_raddr),
     .rdata (dly_n47_rdata)
@@ -10131,14 +10192,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[18]) begin
-      dly_n83_raddr <= slot_next[3:0] - 4'd2;
+      dly_n83_raddr <= slot_next_c1[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n83 (
     .clk   (clk),
     .we    (ce[18] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n83_raddr),
     .rdata (dly_n83_rdata)
@@ -10147,8 +10208,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[35]) begin
       unique case (phase)
-        3'd0:    dly_n95_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n95_raddr <= slot_next[3:0] - 4'd2;
+        3'd0:    dly_n95_raddr <= slot_next_c2[3:0] - 4'd8;
+        default: dly_n95_raddr <= slot_next_c2[3:0] - 4'd2;
       endcase
     end
   end
@@ -10156,7 +10217,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n95 (
     .clk   (clk),
     .we    (ce[35] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_20_y),
     .raddr (dly_n95_raddr),
     .rdata (dly_n95_rdata)
@@ -10165,8 +10226,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[59]) begin
       unique case (phase)
-        3'd1:    dly_n107_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_n107_raddr <= slot_next[3:0] - 4'd2;
+        3'd1:    dly_n107_raddr <= slot_next_c3[3:0] - 4'd8;
+        default: dly_n107_raddr <= slot_next_c3[3:0] - 4'd2;
       endcase
     end
   end
@@ -10174,7 +10235,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n107 (
     .clk   (clk),
     .we    (ce[59] && at_phase[1]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n107_raddr),
     .rdata (dly_n107_rdata)
@@ -10182,14 +10243,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n121_raddr <= slot_next[3:0] - 4'd4;
+      dly_n121_raddr <= slot_next_c0[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n121 (
     .clk   (clk),
     .we    (ce[15] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n121_raddr),
     .rdata (dly_n121_rdata)
@@ -10197,14 +10258,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[28]) begin
-      dly_n122_raddr <= slot_next[3:0] - 4'd5;
+      dly_n122_raddr <= slot_next_c1[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n122 (
     .clk   (clk),
     .we    (ce[28] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fmul_11_y),
     .raddr (dly_n122_raddr),
     .rdata (dly_n122_rdata)
@@ -10212,14 +10273,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n138_raddr <= slot_next[3:0] - 4'd4;
+      dly_n138_raddr <= slot_next_c0[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n138 (
     .clk   (clk),
     .we    (ce[15] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n138_raddr),
     .rdata (dly_n138_rdata)
@@ -10227,14 +10288,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[28]) begin
-      dly_n139_raddr <= slot_next[3:0] - 4'd5;
+      dly_n139_raddr <= slot_next_c1[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n139 (
     .clk   (clk),
     .we    (ce[28] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fmul_11_y),
     .raddr (dly_n139_raddr),
     .rdata (dly_n139_rdata)
@@ -10242,14 +10303,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[21]) begin
-      dly_n155_raddr <= slot_next[3:0] - 4'd8;
+      dly_n155_raddr <= slot_next_c1[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n155 (
     .clk   (clk),
     .we    (ce[21] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_12_y),
     .raddr (dly_n155_raddr),
     .rdata (dly_n155_rdata)
@@ -10257,14 +10318,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[3]) begin
-      dly_n156_raddr <= slot_next[3:0] - 4'd8;
+      dly_n156_raddr <= slot_next_c0[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n156 (
     .clk   (clk),
     .we    (ce[3] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (fadd_04_y),
     .raddr (dly_n156_raddr),
     .rdata (dly_n156_rdata)
@@ -10272,14 +10333,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
-      dly_n160_raddr <= slot_next[3:0] - 4'd2;
+      dly_n160_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n160 (
     .clk   (clk),
     .we    (ce[70] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n160_raddr),
     .rdata (dly_n160_rdata)
@@ -10287,14 +10348,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[20]) begin
-      dly_n161_raddr <= slot_next[3:0] - 4'd6;
+      dly_n161_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n161 (
     .clk   (clk),
     .we    (ce[20] && at_phase[4]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_11_y),
     .raddr (dly_n161_raddr),
     .rdata (dly_n161_rdata)
@@ -10302,14 +10363,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[18]) begin
-      dly_n162_raddr <= slot_next[3:0] - 4'd8;
+      dly_n162_raddr <= slot_next_c1[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n162 (
     .clk   (clk),
     .we    (ce[18] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_09_y),
     .raddr (dly_n162_raddr),
     .rdata (dly_n162_rdata)
@@ -10317,14 +10378,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[64]) begin
-      dly_n167_raddr <= slot_next[3:0] - 4'd6;
+      dly_n167_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n167 (
     .clk   (clk),
     .we    (ce[64] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_41_y),
     .raddr (dly_n167_raddr),
     .rdata (dly_n167_rdata)
@@ -10332,14 +10393,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
-      dly_n172_raddr <= slot_next[3:0] - 4'd3;
+      dly_n172_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n172 (
     .clk   (clk),
     .we    (ce[70] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n172_raddr),
     .rdata (dly_n172_rdata)
@@ -10347,14 +10408,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[57]) begin
-      dly_n173_raddr <= slot_next[3:0] - 4'd6;
+      dly_n173_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n173 (
     .clk   (clk),
     .we    (ce[57] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_34_y),
     .raddr (dly_n173_raddr),
     .rdata (dly_n173_rdata)
@@ -10362,14 +10423,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[69]) begin
-      dly_n178_raddr <= slot_next[3:0] - 4'd3;
+      dly_n178_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n178 (
     .clk   (clk),
     .we    (ce[69] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_31_y),
     .raddr (dly_n178_raddr),
     .rdata (dly_n178_rdata)
@@ -10377,14 +10438,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[59]) begin
-      dly_n179_raddr <= slot_next[3:0] - 4'd6;
+      dly_n179_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n179 (
     .clk   (clk),
     .we    (ce[59] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n179_raddr),
     .rdata (dly_n179_rdata)
@@ -10392,14 +10453,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[57]) begin
-      dly_n180_raddr <= slot_next[3:0] - 4'd9;
+      dly_n180_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n180 (
     .clk   (clk),
     .we    (ce[57] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_33_y),
     .raddr (dly_n180_raddr),
     .rdata (dly_n180_rdata)
@@ -10407,14 +10468,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[69]) begin
-      dly_n184_raddr <= slot_next[3:0] - 4'd2;
+      dly_n184_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n184 (
     .clk   (clk),
     .we    (ce[69] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_31_y),
     .raddr (dly_n184_raddr),
     .rdata (dly_n184_rdata)
@@ -10423,8 +10484,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[25]) begin
       unique case (phase)
-        3'd3:    dly_n208_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n208_raddr <= slot_next[3:0] - 4'd3;
+        3'd3:    dly_n208_raddr <= slot_next_c1[3:0] - 4'd9;
+        default: dly_n208_raddr <= slot_next_c1[3:0] - 4'd3;
       endcase
     end
   end
@@ -10432,7 +10493,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n208 (
     .clk   (clk),
     .we    (ce[25] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_17_y),
     .raddr (dly_n208_raddr),
     .rdata (dly_n208_rdata)
@@ -10441,8 +10502,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[26]) begin
       unique case (phase)
-        3'd3:    dly_n268_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n268_raddr <= slot_next[3:0] - 4'd3;
+        3'd3:    dly_n268_raddr <= slot_next_c1[3:0] - 4'd9;
+        default: dly_n268_raddr <= slot_next_c1[3:0] - 4'd3;
       endcase
     end
   end
@@ -10450,7 +10511,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n268 (
     .clk   (clk),
     .we    (ce[26] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_19_y),
     .raddr (dly_n268_raddr),
     .rdata (dly_n268_rdata)
@@ -10458,14 +10519,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n306_raddr <= slot_next[3:0] - 4'd3;
+      dly_n306_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n306 (
     .clk   (clk),
     .we    (ce[15] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n306_raddr),
     .rdata (dly_n306_rdata)
@@ -10473,14 +10534,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
-      dly_n307_raddr <= slot_next[3:0] - 4'd5;
+      dly_n307_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n307 (
     .clk   (clk),
     .we    (ce[68] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n307_raddr),
     .rdata (dly_n307_rdata)
@@ -10488,14 +10549,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n323_raddr <= slot_next[3:0] - 4'd4;
+      dly_n323_raddr <= slot_next_c0[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n323 (
     .clk   (clk),
     .we    (ce[15] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n323_raddr),
     .rdata (dly_n323_rdata)
@@ -10503,14 +10564,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
-      dly_n324_raddr <= slot_next[3:0] - 4'd5;
+      dly_n324_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n324 (
     .clk   (clk),
     .we    (ce[68] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n324_raddr),
     .rdata (dly_n324_rdata)
@@ -10518,14 +10579,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[57]) begin
-      dly_n340_raddr <= slot_next[3:0] - 4'd9;
+      dly_n340_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n340 (
     .clk   (clk),
     .we    (ce[57] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_33_y),
     .raddr (dly_n340_raddr),
     .rdata (dly_n340_rdata)
@@ -10533,14 +10594,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[2]) begin
-      dly_n341_raddr <= slot_next[3:0] - 4'd9;
+      dly_n341_raddr <= slot_next_c0[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n341 (
     .clk   (clk),
     .we    (ce[2] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (fadd_03_y),
     .raddr (dly_n341_raddr),
     .rdata (dly_n341_rdata)
@@ -10548,14 +10609,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[21]) begin
-      dly_n346_raddr <= slot_next[3:0] - 4'd7;
+      dly_n346_raddr <= slot_next_c1[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n346 (
     .clk   (clk),
     .we    (ce[21] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_13_y),
     .raddr (dly_n346_raddr),
     .rdata (dly_n346_rdata)
@@ -10563,14 +10624,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[58]) begin
-      dly_n352_raddr <= slot_next[3:0] - 4'd5;
+      dly_n352_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n352 (
     .clk   (clk),
     .we    (ce[58] && at_phase[5]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n352_raddr),
     .rdata (dly_n352_rdata)
@@ -10578,14 +10639,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[58]) begin
-      dly_n353_raddr <= slot_next[3:0] - 4'd9;
+      dly_n353_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n353 (
     .clk   (clk),
     .we    (ce[58] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n353_raddr),
     .rdata (dly_n353_rdata)
@@ -10593,14 +10654,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[60]) begin
-      dly_n358_raddr <= slot_next[3:0] - 4'd6;
+      dly_n358_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n358 (
     .clk   (clk),
     .we    (ce[60] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_37_y),
     .raddr (dly_n358_raddr),
     .rdata (dly_n358_rdata)
@@ -10608,14 +10669,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[63]) begin
-      dly_n359_raddr <= slot_next[3:0] - 4'd8;
+      dly_n359_raddr <= slot_next_c3[3:0] - 4'd8;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n359 (
     .clk   (clk),
     .we    (ce[63] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_40_y),
     .raddr (dly_n359_raddr),
     .rdata (dly_n359_rdata)
@@ -10623,14 +10684,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[59]) begin
-      dly_n364_raddr <= slot_next[3:0] - 4'd6;
+      dly_n364_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n364 (
     .clk   (clk),
     .we    (ce[59] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
     .raddr (dly_n364_raddr),
     .rdata (dly_n364_rdata)
@@ -10638,14 +10699,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[58]) begin
-      dly_n365_raddr <= slot_next[3:0] - 4'd9;
+      dly_n365_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n365 (
     .clk   (clk),
     .we    (ce[58] && at_phase[4]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n365_raddr),
     .rdata (dly_n365_rdata)
@@ -10654,8 +10715,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[21]) begin
       unique case (phase)
-        3'd5:    dly_n393_raddr <= slot_next[3:0] - 4'd4;
-        default: dly_n393_raddr <= slot_next[3:0] - 4'd10;
+        3'd5:    dly_n393_raddr <= slot_next_c1[3:0] - 4'd4;
+        default: dly_n393_raddr <= slot_next_c1[3:0] - 4'd10;
       endcase
     end
   end
@@ -10663,7 +10724,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n393 (
     .clk   (clk),
     .we    (ce[21] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_12_y),
     .raddr (dly_n393_raddr),
     .rdata (dly_n393_rdata)
@@ -10672,8 +10733,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[35]) begin
       unique case (phase)
-        3'd2:    dly_n405_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n405_raddr <= slot_next[3:0] - 4'd3;
+        3'd2:    dly_n405_raddr <= slot_next_c2[3:0] - 4'd9;
+        default: dly_n405_raddr <= slot_next_c2[3:0] - 4'd3;
       endcase
     end
   end
@@ -10681,7 +10742,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n405 (
     .clk   (clk),
     .we    (ce[35] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_20_y),
     .raddr (dly_n405_raddr),
     .rdata (dly_n405_rdata)
@@ -10690,8 +10751,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[39]) begin
       unique case (phase)
-        3'd2:    dly_n417_raddr <= slot_next[3:0] - 4'd9;
-        default: dly_n417_raddr <= slot_next[3:0] - 4'd2;
+        3'd2:    dly_n417_raddr <= slot_next_c2[3:0] - 4'd9;
+        default: dly_n417_raddr <= slot_next_c2[3:0] - 4'd2;
       endcase
     end
   end
@@ -10699,7 +10760,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n417 (
     .clk   (clk),
     .we    (ce[39] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n417_raddr),
     .rdata (dly_n417_rdata)
@@ -10708,8 +10769,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[18]) begin
       unique case (phase)
-        3'd4:    dly_n453_raddr <= slot_next[3:0] - 4'd5;
-        default: dly_n453_raddr <= slot_next[3:0] - 4'd10;
+        3'd4:    dly_n453_raddr <= slot_next_c1[3:0] - 4'd5;
+        default: dly_n453_raddr <= slot_next_c1[3:0] - 4'd10;
       endcase
     end
   end
@@ -10717,7 +10778,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n453 (
     .clk   (clk),
     .we    (ce[18] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n453_raddr),
     .rdata (dly_n453_rdata)
@@ -10726,8 +10787,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[37]) begin
       unique case (phase)
-        3'd1:    dly_n465_raddr <= slot_next[3:0] - 4'd4;
-        default: dly_n465_raddr <= slot_next[3:0] - 4'd9;
+        3'd1:    dly_n465_raddr <= slot_next_c2[3:0] - 4'd4;
+        default: dly_n465_raddr <= slot_next_c2[3:0] - 4'd9;
       endcase
     end
   end
@@ -10735,7 +10796,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n465 (
     .clk   (clk),
     .we    (ce[37] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_23_y),
     .raddr (dly_n465_raddr),
     .rdata (dly_n465_rdata)
@@ -10744,8 +10805,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[56]) begin
       unique case (phase)
-        3'd2:    dly_n477_raddr <= slot_next[3:0] - 4'd10;
-        default: dly_n477_raddr <= slot_next[3:0] - 4'd4;
+        3'd2:    dly_n477_raddr <= slot_next_c3[3:0] - 4'd10;
+        default: dly_n477_raddr <= slot_next_c3[3:0] - 4'd4;
       endcase
     end
   end
@@ -10753,7 +10814,7 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n477 (
     .clk   (clk),
     .we    (ce[56] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n477_raddr),
     .rdata (dly_n477_rdata)
@@ -10761,14 +10822,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n491_raddr <= slot_next[3:0] - 4'd2;
+      dly_n491_raddr <= slot_next_c0[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n491 (
     .clk   (clk),
     .we    (ce[15] && at_phase[1]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n491_raddr),
     .rdata (dly_n491_rdata)
@@ -10776,14 +10837,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
-      dly_n492_raddr <= slot_next[3:0] - 4'd5;
+      dly_n492_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n492 (
     .clk   (clk),
     .we    (ce[68] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fmul_30_y),
     .raddr (dly_n492_raddr),
     .rdata (dly_n492_rdata)
@@ -10791,14 +10852,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[62]) begin
-      dly_n496_raddr <= slot_next[3:0] - 4'd3;
+      dly_n496_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n496 (
     .clk   (clk),
     .we    (ce[62] && at_phase[2]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_38_y),
     .raddr (dly_n496_raddr),
     .rdata (dly_n496_rdata)
@@ -10806,14 +10867,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[15]) begin
-      dly_n508_raddr <= slot_next[3:0] - 4'd4;
+      dly_n508_raddr <= slot_next_c0[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n508 (
     .clk   (clk),
     .we    (ce[15] && at_phase[7]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n508_raddr),
     .rdata (dly_n508_rdata)
@@ -10821,14 +10882,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[29]) begin
-      dly_n509_raddr <= slot_next[3:0] - 4'd4;
+      dly_n509_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n509 (
     .clk   (clk),
     .we    (ce[29] && at_phase[1]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fmul_12_y),
     .raddr (dly_n509_raddr),
     .rdata (dly_n509_rdata)
@@ -10836,14 +10897,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[62]) begin
-      dly_n513_raddr <= slot_next[3:0] - 4'd4;
+      dly_n513_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n513 (
     .clk   (clk),
     .we    (ce[62] && at_phase[4]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_38_y),
     .raddr (dly_n513_raddr),
     .rdata (dly_n513_rdata)
@@ -10851,14 +10912,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[3]) begin
-      dly_n526_raddr <= slot_next[3:0] - 4'd9;
+      dly_n526_raddr <= slot_next_c0[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n526 (
     .clk   (clk),
     .we    (ce[3] && at_phase[1]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c0[3:0]),
     .wdata (fadd_04_y),
     .raddr (dly_n526_raddr),
     .rdata (dly_n526_rdata)
@@ -10866,14 +10927,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[18]) begin
-      dly_n530_raddr <= slot_next[3:0] - 4'd6;
+      dly_n530_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n530 (
     .clk   (clk),
     .we    (ce[18] && at_phase[6]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_08_y),
     .raddr (dly_n530_raddr),
     .rdata (dly_n530_rdata)
@@ -10881,14 +10942,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[60]) begin
-      dly_n535_raddr <= slot_next[3:0] - 4'd5;
+      dly_n535_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n535 (
     .clk   (clk),
     .we    (ce[60] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_37_y),
     .raddr (dly_n535_raddr),
     .rdata (dly_n535_rdata)
@@ -10896,14 +10957,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[54]) begin
-      dly_n540_raddr <= slot_next[3:0] - 4'd4;
+      dly_n540_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n540 (
     .clk   (clk),
     .we    (ce[54] && at_phase[0]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_31_y),
     .raddr (dly_n540_raddr),
     .rdata (dly_n540_rdata)
@@ -10911,14 +10972,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[56]) begin
-      dly_n545_raddr <= slot_next[3:0] - 4'd6;
+      dly_n545_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n545 (
     .clk   (clk),
     .we    (ce[56] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n545_raddr),
     .rdata (dly_n545_rdata)
@@ -10926,14 +10987,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[64]) begin
-      dly_n546_raddr <= slot_next[3:0] - 4'd10;
+      dly_n546_raddr <= slot_next_c3[3:0] - 4'd10;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n546 (
     .clk   (clk),
     .we    (ce[64] && at_phase[4]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_41_y),
     .raddr (dly_n546_raddr),
     .rdata (dly_n546_rdata)
@@ -10941,14 +11002,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[39]) begin
-      dly_n602_raddr <= slot_next[3:0] - 4'd15;
+      dly_n602_raddr <= slot_next_c2[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n602 (
     .clk   (clk),
     .we    (ce[39] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_24_y),
     .raddr (dly_n602_raddr),
     .rdata (dly_n602_rdata)
@@ -10956,14 +11017,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[40]) begin
-      dly_n607_raddr <= slot_next[3:0] - 4'd13;
+      dly_n607_raddr <= slot_next_c2[3:0] - 4'd13;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n607 (
     .clk   (clk),
     .we    (ce[40] && at_phase[3]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_25_y),
     .raddr (dly_n607_raddr),
     .rdata (dly_n607_rdata)
@@ -10971,14 +11032,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[67]) begin
-      dly_n610_raddr <= slot_next[4:0] - 5'd19;
+      dly_n610_raddr <= slot_next_c3[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n610 (
     .clk   (clk),
     .we    (ce[67] && at_phase[4]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_29_y),
     .raddr (dly_n610_raddr),
     .rdata (dly_n610_rdata)
@@ -10986,14 +11047,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[71]) begin
-      dly_n612_raddr <= slot_next[4:0] - 5'd20;
+      dly_n612_raddr <= slot_next_c3[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n612 (
     .clk   (clk),
     .we    (ce[71] && at_phase[2]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_33_y),
     .raddr (dly_n612_raddr),
     .rdata (dly_n612_rdata)
@@ -11001,14 +11062,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
-      dly_n613_raddr <= slot_next[4:0] - 5'd19;
+      dly_n613_raddr <= slot_next_c3[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n613 (
     .clk   (clk),
     .we    (ce[70] && at_phase[3]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n613_raddr),
     .rdata (dly_n613_rdata)
@@ -11016,14 +11077,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[56]) begin
-      dly_n616_raddr <= slot_next[3:0] - 4'd3;
+      dly_n616_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n616 (
     .clk   (clk),
     .we    (ce[56] && at_phase[1]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (fadd_32_y),
     .raddr (dly_n616_raddr),
     .rdata (dly_n616_rdata)
@@ -11031,14 +11092,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[46]) begin
-      dly_n617_raddr <= slot_next[4:0] - 5'd24;
+      dly_n617_raddr <= slot_next_c2[4:0] - 5'd24;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n617 (
     .clk   (clk),
     .we    (ce[46] && at_phase[1]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c2[4:0]),
     .wdata (fmul_18_y),
     .raddr (dly_n617_raddr),
     .rdata (dly_n617_rdata)
@@ -11046,14 +11107,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[49]) begin
-      dly_n618_raddr <= slot_next[4:0] - 5'd23;
+      dly_n618_raddr <= slot_next_c2[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n618 (
     .clk   (clk),
     .we    (ce[49] && at_phase[3]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c2[4:0]),
     .wdata (fmul_22_y),
     .raddr (dly_n618_raddr),
     .rdata (dly_n618_rdata)
@@ -11061,14 +11122,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[46]) begin
-      dly_n622_raddr <= slot_next[4:0] - 5'd20;
+      dly_n622_raddr <= slot_next_c2[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n622 (
     .clk   (clk),
     .we    (ce[46] && at_phase[2]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c2[4:0]),
     .wdata (fmul_18_y),
     .raddr (dly_n622_raddr),
     .rdata (dly_n622_rdata)
@@ -11076,14 +11137,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[53]) begin
-      dly_n623_raddr <= slot_next[4:0] - 5'd19;
+      dly_n623_raddr <= slot_next_c2[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n623 (
     .clk   (clk),
     .we    (ce[53] && at_phase[1]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c2[4:0]),
     .wdata (fmul_26_y),
     .raddr (dly_n623_raddr),
     .rdata (dly_n623_rdata)
@@ -11091,14 +11152,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[43]) begin
-      dly_n626_raddr <= slot_next[3:0] - 4'd3;
+      dly_n626_raddr <= slot_next_c2[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n626 (
     .clk   (clk),
     .we    (ce[43] && at_phase[4]),
-    .waddr (slot_count[3:0]),
+    .waddr (slot_count_c2[3:0]),
     .wdata (fadd_30_y),
     .raddr (dly_n626_raddr),
     .rdata (dly_n626_rdata)
@@ -11106,14 +11167,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[71]) begin
-      dly_n627_raddr <= slot_next[4:0] - 5'd23;
+      dly_n627_raddr <= slot_next_c3[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n627 (
     .clk   (clk),
     .we    (ce[71] && at_phase[4]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_33_y),
     .raddr (dly_n627_raddr),
     .rdata (dly_n627_rdata)
@@ -11121,14 +11182,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
-      dly_n628_raddr <= slot_next[4:0] - 5'd20;
+      dly_n628_raddr <= slot_next_c3[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n628 (
     .clk   (clk),
     .we    (ce[70] && at_phase[2]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n628_raddr),
     .rdata (dly_n628_rdata)
@@ -11136,14 +11197,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      dly_n632_raddr <= slot_next[4:0] - 5'd23;
+      dly_n632_raddr <= slot_next_c3[4:0] - 5'd23;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n632 (
     .clk   (clk),
     .we    (ce[74] && at_phase[4]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_37_y),
     .raddr (dly_n632_raddr),
     .rdata (dly_n632_rdata)
@@ -11151,14 +11212,14 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
-      dly_n633_raddr <= slot_next[4:0] - 5'd21;
+      dly_n633_raddr <= slot_next_c3[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n633 (
     .clk   (clk),
     .we    (ce[70] && at_phase[4]),
-    .waddr (slot_count[4:0]),
+    .waddr (slot_count_c3[4:0]),
     .wdata (fmul_32_y),
     .raddr (dly_n633_raddr),
     .rdata (dly_n633_rdata)
