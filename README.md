@@ -54,25 +54,25 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at db10cc2" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at 3c321a4" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at db10cc2 (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 3c321a4 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at db10cc2 (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at 3c321a4 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 181, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at db10cc2 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at db10cc2 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at db10cc2 |
+| Unit, model, datapath, trace and flash tests | pass | 181, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at 3c321a4 |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at 3c321a4 |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at 3c321a4 |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 55,081 LUT equivalents (75% of the logic cells after packing), 153 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | 68e3a00 |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 69,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.48 to 51.99 MHz (target 50, two seeds below), sdram_clock 135.65 to 145.58 MHz, bridge_clk 132.24 to 145.22 MHz and osc_clk 102.74 to 115.22 MHz met | `runs/pnr_routing.md` | b1ba371 |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 69,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.14 to 52.54 MHz (target 50, seed 3 below), sdram_clock 123.41 to 146.41 MHz (target 125, seed 1 below), bridge_clk 118.71 to 135.57 MHz and osc_clk 99.01 to 116.12 MHz met | `runs/pnr_routing.md` | 3c321a4 |
 
 ## Known issues
 
@@ -92,20 +92,21 @@ not yet built, with its reason.
    inputs, a smaller FP26 adder (its shifts in the 113 unused multipliers),
    and consumer-side storage of unit results (`runs/pnr_routing.md`,
    section 5.2).
-2. **core_clk is marginal after placement.** With the clusters, core_clk is
-   estimated at 49.48, 51.99, 50.99 and 49.49 MHz on seeds 1 to 4 of
-   b1ba371 against 50 MHz, before routing, where c4248f2 had 52.90 and
-   53.51 MHz. By a crude delay model on the placement of seed 1, the
-   longest paths start at the datapath's phase decode and run through the
-   slot counter's next value into delay-line read-address subtractors that
-   synthesis shares between delay lines in different quarters (tiles 51 to
-   94 across, 39 to 76 up). The fix that follows is a kept copy of the slot
-   counter for each cluster.
-   sdram_clock (135.65 to 145.58 MHz), bridge_clk and osc_clk meet their
-   targets on every seed, also before routing. The SDRAM pins now take
-   their preset from local reset copies and each read FIFO's write enable
-   is registered. Placed and routed alone with its pins, in a test top that
-   is not committed, the controller reaches 146 to 154 MHz.
+2. **core_clk and sdram_clock are marginal after placement.** With the
+   clusters, core_clk is estimated at 50.21, 52.54, 49.14 and 51.21 MHz on
+   seeds 1 to 4 of 3c321a4 against 50 MHz, before routing, where c4248f2
+   had 52.90 and 53.51 MHz, and sdram_clock at 123.41 to 146.41 MHz against
+   125 MHz. By a crude delay model on the placement of b1ba371 seed 1, the
+   longest core_clk paths ran from the datapath's phase decode through the
+   shared slot counter into delay-line read-address subtractors that
+   synthesis had shared between quarters. 3c321a4 gives each cluster a kept
+   copy of the counter, which moved the estimates by less than the spread
+   between seeds, and its limiting paths were not ranked again. bridge_clk
+   and osc_clk meet their targets on every seed, also before routing. The
+   SDRAM pins now take their preset from local reset copies and each read
+   FIFO's write enable is registered. Placed and routed alone with its
+   pins, in a test top that is not committed, the controller reaches 146 to
+   154 MHz.
 3. **LUT use is above the estimate.** The image takes 55,081 LUT equivalents
    against about 50,000, so its logic fill after packing is 75% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT

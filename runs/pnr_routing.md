@@ -2,7 +2,7 @@
 
 ## 1 Runs
 
-The primary image was synthesized ten times with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
+The primary image was synthesized eleven times with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
 -nowidelut`, 10 to 19 minutes each) from a clean worktree of a commit, or of a working tree whose
 RTL equals the commit named, and placed and routed with nextpnr-ecp5 0.11.1 on several seeds side
 by side, one core each:
@@ -26,6 +26,7 @@ The change of each commit is listed below with the runs made on it.
 | f2713f7 | SDRAM pin reset copies and registered read-FIFO push, floorplan holds each cluster in its quarter and frees shared logic (netlist of 1701205, whose RTL is the same) | seeds 1 and 2; seed 2 without cluster regions; seed 1 with the window buffer held in a block; seed 1 with a gap of five rows between the upper and lower clusters |
 | af7f8ce | datapath enable copies shared out cluster by cluster | seed 1; seed 1 with the window block |
 | b1ba371 | window read lanes with a select copy for each variable (netlist of 68e3a00, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with the window block, stopped in legalisation |
+| 3c321a4 | a kept slot counter copy for each cluster's delay lines | seeds 1 to 4 |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
@@ -100,6 +101,10 @@ are listed below.
 | b1ba371 | 2 | 113,657 | 84,852 | 72,963 | 70,989 | 73,200 | |
 | b1ba371 | 3 | 113,752 | 86,034 | 74,789 | 72,769 | | |
 | b1ba371 | 4 | 112,740 | 83,486 | 71,421 | 69,159 | | |
+| 3c321a4 | 1 | 113,038 | 84,959 | 73,044 | 70,622 | | |
+| 3c321a4 | 2 | 113,130 | 84,736 | 73,627 | | | |
+| 3c321a4 | 3 | 113,868 | 85,008 | 74,259 | 71,626 | | |
+| 3c321a4 | 4 | 113,095 | 84,407 | 72,443 | 70,321 | | |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -181,6 +186,10 @@ delay.
 | b1ba371 | 2 | 51.99 | 142.11 | 132.24 | 104.07 |
 | b1ba371 | 3 | 50.99 | 145.58 | 145.22 | 115.22 |
 | b1ba371 | 4 | 49.49 | 135.65 | 142.41 | 114.40 |
+| 3c321a4 | 1 | 50.21 | 123.41 | 118.71 | 109.05 |
+| 3c321a4 | 2 | 52.54 | 134.75 | 135.57 | 99.01 |
+| 3c321a4 | 3 | 49.14 | 138.33 | 121.30 | 100.87 |
+| 3c321a4 | 4 | 51.21 | 146.41 | 120.39 | 116.12 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -290,7 +299,11 @@ slot counter's next value (tile 51, 53) into the read-address subtractor of one 
       TRELLIS_COMB (66, 39)   u_engine.u_datapath.dly_zf_pb_raddr_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z
 ```
 
-A kept copy of the slot counter for each cluster would keep these paths inside a quarter.
+3c321a4 gives each cluster a kept copy of the slot counter. After placement core_clk is then
+estimated at 49.14 to 52.54 MHz on the four seeds, against 49.48 to 51.99 MHz at b1ba371, a
+change within the spread between seeds, and seed 1's sdram_clock falls to 123.41 MHz. Its
+limiting paths were not ranked again. Router2 reaches 70,321 to 71,626 overused wires at its fourth
+iteration, as before.
 
 The fixes that follow must cut both the wiring and the logic. In order of their share, they are
 a window read path with fewer crossbar inputs, for example a plane select at each group before
