@@ -75,7 +75,7 @@ The whole image places but has not yet routed. The operations are bound in
 four clusters (section 5.7), each held in its quarter of the die, and
 router2 then levels off at 69,000 to 76,000 overused wires, against 105,000
 and more with the units spread over the whole die. The general routing is
-about 50% to 63% used over the whole die, and the rest of the overuse lies
+about 50% to 63% used over the whole die, and the overuse is heaviest
 between the upper and lower clusters, where the window buffer's read
 crossbar and the operand bus meet. The runs, their figures and the fixes
 tried are kept in the place-and-route run records.

@@ -86,7 +86,7 @@ not yet built, with its reason.
    tiles and router2's lowest overuse from 105,000 to 121,000 wires to
    69,000 to 76,000, reached at the fourth iteration, after which it rises
    again. The general routing is 50% to 63% used over the whole die, and the
-   rest of the overuse lies along the boundary between the upper and lower
+   overuse is heaviest along the boundary between the upper and lower
    clusters, where the window buffer's read crossbar and the operand bus
    meet. The fixes that follow are a window read path with fewer crossbar
    inputs, a smaller FP26 adder (its shifts in the 113 unused multipliers),
