@@ -40,11 +40,8 @@ class Clustering:
     rows: int
     of_node: dict                                   # node -> cluster
     units: dict = field(default_factory=dict)       # class -> units in each cluster
+    site_sets: list = field(default_factory=list)   # sites of each cluster
     figures: dict = field(default_factory=dict)
-
-    @property
-    def count(self):
-        return self.columns * self.rows
 
 
 # =============================================================================
@@ -251,4 +248,4 @@ def partition(graph, timing, triples, counts, sites, columns=CLUSTER_COLUMNS, ro
     of_node = {member: part[atom_of[member]] for members in groups for member in members}
     figures = {"cost": total_cost(), "cut": cut, "feed_copies": copies, "feed_operands": len(feeds),
                "values": len(home)}
-    return Clustering(columns, rows, of_node, units, figures)
+    return Clustering(columns, rows, of_node, units, site_sets, figures)

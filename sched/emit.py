@@ -245,7 +245,8 @@ def emit_datapath(plan):
                       ["else if", f"(ce[{enable_of['slot_count']}] && at_phase[7])", "slot_count <= slot_count + 1'b1;"]],
                      indent="    ")
     lines += ["  end", ""]
-    lines += emit_slot_copies(plan, enable_of["slot_count"])
+    line_cluster = line_clusters(plan)
+    lines += emit_slot_copies(plan, enable_of["slot_count"], line_cluster)
 
     # Operand bus
     used_inputs = sorted({s.name for unit in plan.units for slot in unit.slots if slot
@@ -306,9 +307,8 @@ def emit_datapath(plan):
     # Delay lines
     if plan.delay_lines:
         lines += section("Delay lines")
-        cluster_of = line_clusters(plan)
         for line in plan.delay_lines:
-            lines += emit_delay_line(plan, line, enable_of[line.name], cluster_of[line.name])
+            lines += emit_delay_line(plan, line, enable_of[line.name], line_cluster[line.name])
 
     # Carried fluxes
     lines += section("Carried fluxes")
@@ -494,8 +494,7 @@ def line_clusters(plan):
     return clusters
 
 
-def emit_slot_copies(plan, copy):
-    cluster_of = line_clusters(plan)
+def emit_slot_copies(plan, copy, cluster_of):
     widths = defaultdict(int)
     for line in plan.delay_lines:
         if cluster_of[line.name] is not None:

@@ -5,9 +5,8 @@
 
 from dataclasses import dataclass, field
 
-from .cluster import cluster_rect, cluster_sites
+from .cluster import cluster_rect
 from .cost import II
-from .sites import site_grid
 from .graph import FLUX_OUTPUTS, RESULT_OUTPUTS
 from .storage import read_offset
 
@@ -247,10 +246,7 @@ def build_plan(graph, units, schedule, timing, tag_width=8):
     sites = {index[unit].name: site for unit, site in schedule.sites.items()}
     multipliers = {name: classes[name].multipliers for name in classes}
     clusters = {index[unit].name: cluster for unit, cluster in schedule.clusters.items()}
-    regions = []
-    if schedule.clustering:
-        grid = cluster_sites(site_grid(len(unit_list)), schedule.clustering.columns, schedule.clustering.rows)
-        regions = [cluster_rect(group) for group in grid]
+    regions = [cluster_rect(group) for group in schedule.clustering.site_sets] if schedule.clustering else []
     return Plan(graph.bus_inputs, dict(graph.constants), unit_list, registers, delay_lines, carries, flux, results,
                 schedule.flux_stage, schedule.latency, flag_stages, tag_width, dict(schedule.counts), uses, depth,
                 sites, multipliers, clusters, regions)

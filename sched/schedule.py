@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 from .cost import II, WORD, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
-from .cluster import CLUSTER_COLUMNS, CLUSTER_ROWS, PARTITION_MOVES, cluster_sites, partition
+from .cluster import CLUSTER_COLUMNS, CLUSTER_ROWS, PARTITION_MOVES, partition
 from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, move_to_site, site_grid
 from .storage import BUS_LAST, StorageError, layout_value
 
@@ -456,8 +456,8 @@ class Binder:
             pool[(unit[0], cluster_of[unit])].append(unit)
 
         # Sites nearest the engine go first, in unit order
-        sites = site_grid(len(units))
-        site_sets = cluster_sites(sites, clustering.columns, clustering.rows) if clustering else [sites]
+        site_sets = clustering.site_sets if clustering else [site_grid(len(units))]
+        sites = [site for group in site_sets for site in group]
         site_cluster = {site: k for k, group in enumerate(site_sets) for site in group}
         site_of = {}
         for k, group in enumerate(site_sets):

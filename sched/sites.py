@@ -263,7 +263,7 @@ def site_table(plan):
         "feed": {"point": list(FEED), "cells": sorted(set(storage["feed"]))},
         "clusters": [{"cluster": k, "rect": list(rect),
                       "cells": [HIERARCHY + f"u_slot_count_c{k}.", HIERARCHY + f"slot_count_c{k}",
-                                HIERARCHY + f"slot_load_c{k}", HIERARCHY + f"slot_next_c{k}"]}
+                                HIERARCHY + f"slot_next_c{k}"]}
                      for k, rect in enumerate(plan.cluster_regions)],
         "units": units,
     }
@@ -291,4 +291,3 @@ def check_sites(plan):
                 raise SiteError(f"{unit.name} site ({site.column}, {site.row}) lies outside cluster "
                                 f"{plan.clusters[unit.name]}")
     return True
-
