@@ -64,8 +64,10 @@ The findings are listed below in review order.
        evaluation and forces II ≥ 10.5.
      - high
      - Register stencil of 19 cells reading 10 new cells an evaluation, rows
-       interleaved across 16 EBR groups.
-     - window group-conflict assertion; throughput run
+       interleaved across four row groups, and fetch orders in which no two
+       lanes read one group in a cycle.
+     - fetch-order check and window group-conflict assertion in the
+       top-level testbench; throughput run
    * - DR-07
      - A reset of one domain alone replays stale SDRAM reads, makes a gray
        pointer jump and clears protecting state.

@@ -45,17 +45,24 @@ for (W − 4)(H − 4)(Nz − 4) new cells.
 4.3 Window buffer
 -----------------
 
-The window holds four planes of one tile in 16 groups. Each group is one
-512 × 144-bit ``tech_sram_1r1w`` (four EBR) with one read and one write
-port. A cell of plane k and tile row j is placed in group
-4 · (k mod 4) + (j mod 4) at address (j div 4) · 64 + i. The ten stencil
-lines of one evaluation (section 4.4) lie in rows j − 1 to j + 2 of plane
-k, j − 1 to j + 1 of k + 1, j and j + 1 of k − 1 and j of k + 2, which are
-ten different groups. No group is read twice in a cycle, and the testbench
-asserts it.
+The window holds four planes of one tile in four row groups. A cell of
+plane k, tile row j and column i is placed in group j mod 4 at address
+512 · (k mod 4) + 64 · (j div 4) + i, so a group holds 2,048 cells of 130
+bits. Each group is cut into 15 bit slices, fourteen of 9 bits and one of 4,
+and each slice of a group is a 2,048-entry ``tech_sram_1r1w`` (one EBR) with
+one read and one write port. The window therefore takes 60 EBR.
 
-Three read lanes select among the 16 groups. The halo streamer writes
-through the single write port, one cell a cycle at most.
+The ten stencil lines of one evaluation (section 4.4) lie in rows j − 1 to
+j + 2, and line n is read from group (j + dy) mod 4. The lanes of one cycle
+must therefore read lines whose dy differ modulo 4. The fetch orders of
+section 4.4 keep this rule, and the testbench asserts it at the window's
+read ports.
+
+Each of the three read lanes selects one of the four groups, slice by slice,
+so the multiplexer of slice s reads only the four EBR of slice s, and a
+slice's memories and multiplexers can be placed together. Each lane and
+slice has its own registered copy of the 2-bit group select. The halo
+streamer writes through the single write port, one cell a cycle at most.
 
 Plane k + 4 overwrites plane k in place, row by row. A row may be loaded
 when its linear index (plane · H + row) is below L + 3H, where L is the
@@ -92,16 +99,55 @@ Cell dx of a line is the operand ``q_x{dx}_y{dy}_z{dz}`` of the datapath.
 Moving to the next position reads the newest cell of each line, four from
 plane k, three from k + 1, two from k − 1 and one from k + 2, in four
 cycles (a column fetch). The first position of a row needs all 19 cells,
-which the three lanes read in seven cycles (a priming fetch), oldest cell
-first.
+read in ten cycles (a priming fetch) with the cells of each line oldest
+first, so that the shifts leave the line in order. Ten of the 19 cells have
+dy = 0 and share one row group, so no priming fetch can be shorter.
+
+The column fetch order is given below. Each entry is a line and its dx, and
+the last column lists dy mod 4 of the lines read in that cycle.
+
+=====  ==========  ==========  ==========  ==========
+Cycle  Lane 0      Lane 1      Lane 2      dy mod 4
+=====  ==========  ==========  ==========  ==========
+0      1, 1        3, 1        6, 1        1, 3, 0
+1      idle        2, 1        7, 0        0, 1
+2      idle        4, 0        9, 0        2, 0
+3      0, 2        5, 0        8, 0        0, 3, 1
+=====  ==========  ==========  ==========  ==========
+
+The priming fetch order is given below in the same form.
+
+=====  ==========  ==========  ==========  ==========
+Cycle  Lane 0      Lane 1      Lane 2      dy mod 4
+=====  ==========  ==========  ==========  ==========
+0      0, −1       3, 0        7, 0        0, 3, 1
+1      0, 0        3, 1        8, 0        0, 3, 1
+2      0, 1        4, 0        idle        0, 2
+3      0, 2        5, 0        idle        0, 3
+4      1, −1       2, −1       idle        1, 0
+5      1, 0        2, 0        idle        1, 0
+6      1, 1        2, 1        idle        1, 0
+7      idle        idle        6, 0        0
+8      idle        idle        6, 1        0
+9      idle        idle        9, 0        0
+=====  ==========  ==========  ==========  ==========
+
+``register_stencil`` checks both orders against the line table when a
+simulation starts. Every line must be read on its own lane, once in a column
+fetch and cell by cell from dx = first to last in a priming fetch, and no two
+lanes of one cycle may read lines whose dy are equal modulo 4.
 
 The line registers are a working copy that runs one position ahead of the
 operand registers. At a slot boundary where the operand registers are free
 (their position has issued, or they are empty) and the fetch is complete,
 the working copy is copied to the operands and the next fetch starts in the
-same cycle. A priming fetch therefore overlaps the slot of the last
-position of the previous row, and rows follow each other without an empty
-slot.
+same cycle. The start is decided in phase 6, when a fetch whose last read
+lands in that cycle counts as complete. A column fetch starts in phase 7 and
+lands its last read in phase 3 of the next slot, so positions within a row
+follow each other without an empty slot. A priming fetch lands its last
+read in phase 1 of the slot after next, so the first position of every row
+is copied to the operands one slot late, and each row of a tile costs one
+empty issue slot (8 cycles).
 
 4.5 Flux storage
 ----------------
@@ -255,8 +301,9 @@ engine instantiates ``euler_datapath`` and routes every operand by its
 The datapath accepts one evaluation every 8 cycles (II = 8), and the SDRAM
 delivers 1.75 words a core cycle (125 MHz at 70% efficiency, 50 MHz core),
 at most one word a cycle on each port. Per plane of a tile, the datapath
-needs 8 (W − 3)(H − 3) cycles. The SDRAM moves H rows of 4.5 W words from
-the input buffer, H − 4 segments of 4.5 (W − 4) words from the
+needs 8 (W − 2)(H − 3) cycles, one slot a row more than its evaluations
+because of the priming fetch (section 4.4). The SDRAM moves H rows of 4.5 W
+words from the input buffer, H − 4 segments of 4.5 (W − 4) words from the
 start-of-step buffer and the same number to the output buffer. The table
 gives both for the tile types of the full size 128 × 96 × 64, in cycles per
 plane.
@@ -264,19 +311,21 @@ plane.
 =========  =====  ========  ========  ===============  ========
 Tile W×H   Tiles  Datapath  SDRAM     Words per plane  Bound
 =========  =====  ========  ========  ===============  ========
-56 × 32    6      12,296    12,096    21,168           datapath
-24 × 32    3      4,872     4,855     8,496            datapath
-56 × 12    2      3,816     3,867     6,768            SDRAM
-24 × 12    1      1,512     1,563     2,736            SDRAM
+56 × 32    6      12,528    12,096    21,168           datapath
+24 × 32    3      5,104     4,855     8,496            datapath
+56 × 12    2      3,888     3,867     6,768            datapath
+24 × 12    1      1,584     1,563     2,736            datapath
 =========  =====  ========  ========  ===============  ========
 
 The sweep runs 743,712 evaluations for 684,480 new cells (1.087 per cell),
-which take 5,949,696 datapath cycles (119.0 ms). Summing the slower side of
-every tile over its 61 planes gives 5,959,107 cycles, or 5.74 million cells
-a second. Each tile adds its fill, 3H + 2 rows through the halo port at one
-word a cycle (24,696 cycles for a 56 × 32 tile), and its drain of
-DP_LATENCY cycles. In the SDRAM-bound tiles the three streams also compete
-for the port bandwidth, so the halo rows sometimes arrive late.
+which take 5,949,696 datapath cycles (119.0 ms). The 17,568 rows of a sweep
+(288 a plane over 61 planes) add one empty slot each, 140,544 cycles.
+Summing the slower side of every tile over its 61 planes gives 6,090,240
+cycles, or 5.62 million cells a second. Each tile adds its fill, 3H + 2
+rows through the halo port at one word a cycle (24,696 cycles for a 56 × 32
+tile), and its drain of DP_LATENCY cycles. The tiles of 12 rows need less
+than 1% more datapath than SDRAM time, so their three streams still compete
+for the port bandwidth and the halo rows sometimes arrive late.
 
 The −y flux rule of section 4.5 slows tiles narrower than 16 cells,
 because with DP_FLUX_STAGE = 96 a row must last at least 100 cycles (13
@@ -332,14 +381,14 @@ The engine uses the block RAM below, excluding the datapath.
 ===================  ====================  ====
 Memory               Organization          EBR
 ===================  ====================  ====
-Window               16 × 512 × 144        64
+Window               4 × 2,048 × 130       60
 Row delay            64 × 130              4
 Plane delay          2,048 × 130           15
 Level table          4,096 × 26            6
 Column table         2,048 × 156           18
 Center FIFO          256 × 130             4
 Write FIFO           256 × 130             4
-Total                                      115
+Total                                      111
 ===================  ====================  ====
 
 The column table needs 18 EBR where the plan allowed 11 for both

@@ -4,10 +4,10 @@
 6.1 Cell format
 ---------------
 
-A cell is 144 bits in the window buffer and in SDRAM. Variable v occupies
-bits 26v+25 to 26v, and bits 143 to 130 are written as zero. Two cells form
-a pair of 288 bits held in nine consecutive 32-bit SDRAM words, the first
-cell in bits 143:0 and word 0 holding bits 31:0.
+A cell is 144 bits in SDRAM. Variable v occupies bits 26v+25 to 26v, and
+bits 143 to 130 are written as zero. The window buffer keeps only bits 129
+to 0. Two cells form a pair of 288 bits held in nine consecutive 32-bit
+SDRAM words, the first cell in bits 143:0 and word 0 holding bits 31:0.
 
 6.2 SDRAM map
 -------------

@@ -26,41 +26,106 @@ module register_stencil
   output cell_t            cells [CELLS]
 );
 
-  localparam int PRIME_STEPS = 7;
+  localparam int PRIME_STEPS  = 10;
   localparam int COLUMN_STEPS = 4;
 
   // ---------------------------------------------------------------------------
   // Fetch schedule
   // ---------------------------------------------------------------------------
-  // A priming fetch reads every cell of a line for the first position of a
-  // row, oldest first, so that the shifts leave the line in order. A column
-  // fetch reads the newest cell of each line.
   // Entry bits are valid (7), line (6:3) and dx (2:0)
-  function automatic logic [7:0] schedule(input int lane, input int step, input bit full);
-    int   count;
-    int   length;
-    logic found;
-    logic [7:0] entry;
-    count = 0;
-    found = 1'b0;
-    entry = '0;
-    for (int line = 0; line < LINES; line++) begin
-      if (line_lane(line) == lane) begin
-        length = full ? line_last(line) - line_first(line) + 1 : 1;
-        if (!found && step >= count && step < count + length) begin
-          found = 1'b1;
-          entry = {1'b1, 4'(line), full ? 3'(line_first(line) + step - count) : 3'(line_last(line))};
-        end
-        count += length;
+  function automatic logic [7:0] read_of(input logic [3:0] line, input logic [2:0] dx);
+    return {1'b1, line, dx};
+  endfunction
+
+  localparam logic [7:0] IDLE = 8'h00;
+
+  // The lanes of one step must address rows j + dy in different row groups
+  // (dy mod 4), and a line's cells are read oldest first so that the shifts
+  // leave the line in order. Every priming step reads one of the ten dy = 0
+  // cells, so the priming fetch cannot be shorter than ten steps.
+  localparam logic [7:0] PRIME_ORDER [PRIME_STEPS][LANES] = '{
+    '{read_of(0, -1), read_of(3, 0),  read_of(7, 0)},
+    '{read_of(0, 0),  read_of(3, 1),  read_of(8, 0)},
+    '{read_of(0, 1),  read_of(4, 0),  IDLE},
+    '{read_of(0, 2),  read_of(5, 0),  IDLE},
+    '{read_of(1, -1), read_of(2, -1), IDLE},
+    '{read_of(1, 0),  read_of(2, 0),  IDLE},
+    '{read_of(1, 1),  read_of(2, 1),  IDLE},
+    '{IDLE,           IDLE,           read_of(6, 0)},
+    '{IDLE,           IDLE,           read_of(6, 1)},
+    '{IDLE,           IDLE,           read_of(9, 0)}
+  };
+
+  localparam logic [7:0] COLUMN_ORDER [COLUMN_STEPS][LANES] = '{
+    '{read_of(1, 1),  read_of(3, 1),  read_of(6, 1)},
+    '{IDLE,           read_of(2, 1),  read_of(7, 0)},
+    '{IDLE,           read_of(4, 0),  read_of(9, 0)},
+    '{read_of(0, 2),  read_of(5, 0),  read_of(8, 0)}
+  };
+
+  function automatic logic [7:0] schedule(input logic [1:0] lane, input logic [3:0] step, input logic full);
+    if (full)
+      return (int'(step) < PRIME_STEPS) ? PRIME_ORDER[step][lane] : IDLE;
+    else
+      return (int'(step) < COLUMN_STEPS) ? COLUMN_ORDER[step[1:0]][lane] : IDLE;
+  endfunction
+
+  // Schedule check
+`ifndef SYNTHESIS
+  function automatic int order_faults(input logic [7:0] order [LANES], input bit full, inout int progress [LINES]);
+    int faults;
+    faults = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (order[lane][7]) begin
+        int line;
+        line = int'(order[lane][6:3]);
+        if (line >= LINES || line_lane(line) != lane)
+          faults++;
+        else if (int'(signed'(order[lane][2:0])) != (full ? progress[line] : line_last(line)))
+          faults++;
+        else
+          progress[line]++;
+
+        for (int other = lane + 1; other < LANES; other++)
+          if (order[other][7] && int'(order[other][6:3]) < LINES &&
+              ((line_dy(line) - line_dy(int'(order[other][6:3]))) & 3) == 0)
+            faults++;
       end
     end
-    return entry;
+    return faults;
   endfunction
+
+  initial begin
+    int next_dx [LINES];
+    int reads   [LINES];
+    int faults;
+
+    faults = 0;
+    for (int line = 0; line < LINES; line++)
+      next_dx[line] = line_first(line);
+    for (int step = 0; step < PRIME_STEPS; step++)
+      faults += order_faults(PRIME_ORDER[step], 1'b1, next_dx);
+    for (int line = 0; line < LINES; line++)
+      if (next_dx[line] != line_last(line) + 1)
+        faults++;
+
+    for (int line = 0; line < LINES; line++)
+      reads[line] = 0;
+    for (int step = 0; step < COLUMN_STEPS; step++)
+      faults += order_faults(COLUMN_ORDER[step], 1'b0, reads);
+    for (int line = 0; line < LINES; line++)
+      if (reads[line] != 1)
+        faults++;
+
+    assert (faults == 0)
+      else $fatal(1, "register stencil fetch orders break %0d rules", faults);
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Step counter and position
   // ---------------------------------------------------------------------------
-  logic [2:0]       step;
+  logic [3:0]       step;
   logic             prime_q;
   logic [1:0]       plane_q;
   logic [ROW_W-1:0] row_q;
@@ -76,7 +141,7 @@ module register_stencil
       col_q   <= '0;
     end else if (start) begin
       busy    <= 1'b1;
-      step    <= 3'd1;
+      step    <= 4'd1;
       prime_q <= prime;
       plane_q <= plane;
       row_q   <= row;
@@ -92,21 +157,21 @@ module register_stencil
   // Lane requests
   // ---------------------------------------------------------------------------
   logic             use_prime;
-  logic [2:0]       use_step;
+  logic [3:0]       use_step;
   logic [1:0]       use_plane;
   logic [ROW_W-1:0] use_row;
   logic [COL_W-1:0] use_col;
   logic [7:0]       lane_step [LANES];
 
   assign use_prime = start ? prime : prime_q;
-  assign use_step  = start ? 3'd0  : step;
+  assign use_step  = start ? 4'd0  : step;
   assign use_plane = start ? plane : plane_q;
   assign use_row   = start ? row   : row_q;
   assign use_col   = start ? col   : col_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_step[lane] = schedule(lane, int'(use_step), use_prime);
+      lane_step[lane] = schedule(2'(lane), use_step, use_prime);
       rd_valid[lane]  = (start || busy) && lane_step[lane][7];
       rd_plane[lane]  = use_plane + 2'(line_dz(int'(lane_step[lane][6:3])));
       rd_row[lane]    = use_row + ROW_W'(line_dy(int'(lane_step[lane][6:3])));
