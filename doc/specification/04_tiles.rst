@@ -396,20 +396,27 @@ coordinate tables, because every evaluation position of a tile has its own
 six terms. The engine uses no multiplier, since every address is formed by
 shifts and additions.
 
-The logic of the engine without the datapath, from yosys ``synth_ecp5``
-before placement, is given below against the plan's 5,900 LUTs for the
-window, coordinate tables and streamers.
+The logic of the engine without the datapath is given below against the
+plan's 5,900 LUTs for the window, coordinate tables and streamers. The
+figures come from ``synth_ecp5 -nowidelut`` on ``stencil_engine`` with the
+hierarchy kept, before placement, leaving out the ``euler_datapath``
+instance.
 
 ==================  ========  ===========================================
 Resource            Count     Main users
 ==================  ========  ===========================================
-LUT4                8,306     read lanes (3 × 130 bits, 16 ways), address
-                              counters
-CCU2C               816       address and row counters
-Flip-flops          9,510     working and operand stencils (2 × 2,470)
-DP16KD              115       block RAM table above
+LUT4                3,868     window read lanes (3 × 130 bits, 4 ways),
+                              sequencer, streamers, address counters
+CCU2C               845       address and row counters
+PFUMX               390       window read lanes
+Flip-flops          9,597     working and operand stencils (2 × 2,470)
+DP16KD              111       block RAM table above
 MULT18X18D          0
 ==================  ========  ===========================================
+
+The window alone takes 964 LUT4, 390 PFUMX, 90 flip-flops and 60 DP16KD.
+Its three lanes are 390 four-input multiplexer cells (780 LUT4 and 390
+PFUMX), and the 90 flip-flops are the lanes' group-select copies.
 
 No read whose data the engine uses is of an address written in the same
 cycle, because a flux read that could collide is discarded by the rule of

@@ -5,22 +5,22 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit 68e3a00. Its cells are compared below with the
+-nowidelut``) at commit bf3b10d. Its cells are compared below with the
 device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            45,017       83,640                about 50,000 LUTs
-CCU2C           5,032        (2 LUT4s)
-LUT equivalent  55,081       83,640      66%
-Flip-flops      49,246       83,640      59%
-DP16KD          153          208         74%       136
+LUT4            42,096       83,640                about 50,000 LUTs
+CCU2C           5,112        (2 LUT4s)
+LUT equivalent  52,320       83,640      63%
+Flip-flops      49,295       83,640      59%
+DP16KD          149          208         72%       136
 MULT18X18D      43           156         28%       84
 LUTRAM blocks   845          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 63,429 of the 83,640 logic cells (75%),
+nextpnr packs these cells into 60,822 of the 83,640 logic cells (73%),
 because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and
 not every LUT4 finds a partner.
 
@@ -42,7 +42,7 @@ FP26 adders                                 42     21,840          0       0
 FP26 multipliers                            36     4,360           0       36
 Reciprocal, square root, EOS units          3      570             3       4
 Operand routing and value storage           1      14,934          0       0
-Window, register stencil, tables, streams   1      9,940           115     0
+Window, register stencil, tables, streams   1      5,558           111     0
 SDRAM controller and speed bridge           1      see 10.3        6       0
 Host bridge and registers                   1      3,530           5       0
 Trace capture                               1      1,430           24      0
@@ -78,4 +78,7 @@ and more with the units spread over the whole die. The general routing is
 about 50% to 63% used over the whole die, and the overuse is heaviest
 between the upper and lower clusters, where the window buffer's read
 crossbar and the operand bus meet. The runs, their figures and the fixes
-tried are kept in the place-and-route run records.
+tried are kept in the place-and-route run records. These runs predate the
+window in four row groups (section 4.3), whose lanes select among four
+groups slice by slice instead of among 16 across the whole window, and the
+image has not yet been placed and routed with it.
