@@ -53,10 +53,10 @@ and each slice of a group is a 2,048-entry ``tech_sram_1r1w`` (one EBR) with
 one read and one write port. The window therefore takes 60 EBR.
 
 The ten stencil lines of one evaluation (section 4.4) lie in rows j − 1 to
-j + 2, and line n is read from group (j + dy) mod 4. The lanes of one cycle
-must therefore read lines whose dy differ modulo 4. The fetch orders of
-section 4.4 keep this rule, and the testbench asserts it at the window's
-read ports.
+j + 2, and a line at offset dy is read from group (j + dy) mod 4. The lanes
+of one cycle must therefore read lines whose dy differ modulo 4. The fetch
+orders of section 4.4 keep this rule, and the testbench asserts it at the
+window's read ports.
 
 Each of the three read lanes selects one of the four groups, slice by slice,
 so the multiplexer of slice s reads only the four EBR of slice s, and a
@@ -372,6 +372,13 @@ cells a second when they have fewer than about 28 planes, edge tiles
 narrower than 16 cells, or mostly short (H = 12) tiles. The rates depend on
 how the SDRAM arbiter shares bandwidth among the ports, which the model only
 approximates.
+
+The rates above were measured with a seven-cycle priming fetch. With the
+ten-cycle priming fetch of section 4.4 the whole top level, with the
+generated datapath and the SDRAM controller, took 6,301,195 core cycles for
+each of the two full-size sweeps against 6,160,619 and 6,160,676 before,
+5.43 million cells a second instead of 5.56 million. The other shapes were
+not measured again.
 
 4.13 Resources
 --------------
