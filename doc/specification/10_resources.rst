@@ -78,7 +78,8 @@ and more with the units spread over the whole die. The general routing is
 about 50% to 63% used over the whole die, and the overuse is heaviest
 between the upper and lower clusters, where the window buffer's read
 crossbar and the operand bus meet. The runs, their figures and the fixes
-tried are kept in the place-and-route run records. These runs predate the
-window in four row groups (section 4.3), whose lanes select among four
-groups slice by slice instead of among 16 across the whole window, and the
-image has not yet been placed and routed with it.
+tried are kept in the place-and-route run records. With the window in four
+row groups (section 4.3), whose lanes select among four groups slice by
+slice instead of among 16 across the whole window, router2 on seed 1
+reaches 49,295 overused wires at its fourth iteration against 71,105
+before, and it levels off near 48,000, so the image still does not route.
