@@ -6,6 +6,7 @@
 from collections import defaultdict
 
 from .cost import FLIP_FLOP_LIMIT, II, UNIT_FLIP_FLOPS, WORD, select_bits
+from .plan import input_storage_clusters, operand_readers
 
 RULE = "// " + "=" * 75
 
@@ -36,6 +37,11 @@ def sv_name(name):
     return name.upper()
 
 
+def read_signal(source, cluster):
+    """Signal of a source as a unit or register of the given cluster reads it."""
+    return f"in_{source.name}_c{cluster}" if source.kind == "bus" else source.signal
+
+
 # =============================================================================
 # Package
 # =============================================================================
@@ -53,11 +59,19 @@ def emit_package(plan):
         ["localparam int", "DP_LATENCY", f"= {plan.latency + 1};"],
         ["localparam int", "DP_FLUX_STAGE", f"= {plan.flux_stage + 1};"],
         ["localparam int", "DP_TAG_W", f"= {plan.tag_width};"],
+        ["localparam int", "DP_CLUSTERS", f"= {plan.cluster_count};"],
     ])
     lines.append("")
     lines += section("Operand bus, 26 bits per index")
     lines += aligned([["localparam int", f"DP_IN_{sv_name(name)}", f"= {index};"]
                       for index, name in enumerate(plan.bus_inputs)])
+    lines.append("")
+    lines += section("Clusters reading each operand, bit k for cluster k")
+    readers = operand_readers(plan)
+    count = plan.cluster_count
+    lines += aligned([["localparam logic [DP_CLUSTERS-1:0]", f"DP_READ_{sv_name(name)}",
+                       f"= {count}'b{sum(1 << k for k in readers.get(name, ())):0{count}b};"]
+                      for name in plan.bus_inputs])
     lines.append("")
     lines += section("Flux bus")
     lines += aligned([["localparam int", f"DP_OUT_{sv_name(name)}", f"= {index};"]
@@ -164,7 +178,7 @@ def emit_datapath(plan):
         ["input ", "logic", "[2:0]", "phase,"],
         ["input ", "logic", "", "issue,"],
         ["input ", "logic", "[DP_TAG_W-1:0]", "issue_tag,"],
-        ["input ", "logic", "[26*DP_N_IN-1:0]", "operands,"],
+        ["input ", "logic", "[26*DP_N_IN-1:0]", "operands [DP_CLUSTERS],"],
         ["output", "logic", "", "flux_valid,"],
         ["output", "logic", "[DP_TAG_W-1:0]", "flux_tag,"],
         ["output", "logic", "[26*15-1:0]", "flux,"],
@@ -232,12 +246,18 @@ def emit_datapath(plan):
         "`endif",
         "",
         "  logic [SLOT_W-1:0] slot_count;",
-        "  logic [SLOT_W-1:0] slot_next;",
-        "",
-        "  // Delay-line read addresses are registered one cycle ahead from the",
-        "  // counter's next value, which keeps the counter's wide fan-out off the",
-        "  // RAM read path.",
-        "  assign slot_next = at_phase[7] ? slot_count + 1'b1 : slot_count;",
+    ]
+    line_cluster = line_clusters(plan)
+    if any(cluster is None for cluster in line_cluster.values()):
+        lines += [
+            "  logic [SLOT_W-1:0] slot_next;",
+            "",
+            "  // Delay-line read addresses are registered one cycle ahead from the",
+            "  // counter's next value, which keeps the counter's wide fan-out off the",
+            "  // RAM read path.",
+            "  assign slot_next = at_phase[7] ? slot_count + 1'b1 : slot_count;",
+        ]
+    lines += [
         "",
         "  always_ff @(posedge clk or negedge rst_n) begin",
     ]
@@ -245,20 +265,19 @@ def emit_datapath(plan):
                       ["else if", f"(ce[{enable_of['slot_count']}] && at_phase[7])", "slot_count <= slot_count + 1'b1;"]],
                      indent="    ")
     lines += ["  end", ""]
-    line_cluster = line_clusters(plan)
     lines += emit_slot_copies(plan, enable_of["slot_count"], line_cluster)
 
-    # Operand bus
-    used_inputs = sorted({s.name for unit in plan.units for slot in unit.slots if slot
-                          for s in slot.operands if s.kind == "bus"}
-                         | {r.source.name for r in plan.registers if r.source.kind == "bus"}
-                         | {d.source.name for d in plan.delay_lines if d.source.kind == "bus"},
-                         key=plan.bus_inputs.index)
-    lines += section("Operand bus")
-    lines += aligned([["logic [25:0]", f"in_{name};"] for name in used_inputs])
+    # Operand bus copies
+    readers = operand_readers(plan)
+    used_inputs = [(name, k) for name in plan.bus_inputs for k in sorted(readers.get(name, ()))]
+    lines += section("Operand bus copies")
+    lines += ["  // Each cluster reads its own copy of the bus, so that the engine can keep",
+              "  // a copy of the operand registers beside every cluster.",
+              ]
+    lines += aligned([["logic [25:0]", f"in_{name}_c{k};"] for name, k in used_inputs])
     lines.append("")
-    lines += aligned([["assign", f"in_{name}", f"= operands[26*DP_IN_{sv_name(name)} +: 26];"]
-                      for name in used_inputs])
+    lines += aligned([["assign", f"in_{name}_c{k}", f"= operands[{k}][26*DP_IN_{sv_name(name)} +: 26];"]
+                      for name, k in used_inputs])
     lines.append("")
     used_constants = sorted({s.name for unit in plan.units for slot in unit.slots if slot
                              for s in slot.operands if s.kind == "const"})
@@ -287,9 +306,10 @@ def emit_datapath(plan):
     # Units
     lines += section("Units")
     for unit in plan.units:
-        lines += emit_unit(plan, unit, enable_of[unit.name])
+        lines += emit_unit(plan, unit, enable_of[unit.name], plan.clusters.get(unit.name, 0))
 
     # Value registers
+    storage_cluster = input_storage_clusters(plan)
     lines += section("Value registers")
     groups = defaultdict(list)
     for register in plan.registers:
@@ -301,7 +321,8 @@ def emit_datapath(plan):
             lines.append(f"    if (ce[{copy}]) begin")
         else:
             lines.append(f"    if (ce[{copy}] && at_phase[{phase}]) begin")
-        lines += aligned([[r.name, f"<= {r.source.signal};"] for r in members], indent="      ")
+        lines += aligned([[r.name, f"<= {read_signal(r.source, storage_cluster.get(r.name))};"] for r in members],
+                         indent="      ")
         lines += ["    end", "  end", ""]
 
     # Delay lines
@@ -406,7 +427,7 @@ def unit_declarations(unit):
     return decls
 
 
-def emit_unit(plan, unit, copy):
+def emit_unit(plan, unit, copy, cluster):
     name = unit.name
     lines = [f"  // {name}"]
     sources = [unit.port_sources(port) for port in range(unit.operands)]
@@ -447,7 +468,7 @@ def emit_unit(plan, unit, copy):
     for port, port_sources in zip(port_names, sources):
         signal = f"{name}_{port}"
         if len(port_sources) <= 1:
-            driver = port_sources[0].signal if port_sources else "'0"
+            driver = read_signal(port_sources[0], cluster) if port_sources else "'0"
             lines += [f"  assign {signal} = {driver};", ""]
             continue
         # Input k is source k; a select beyond the last source takes the last
@@ -457,7 +478,7 @@ def emit_unit(plan, unit, copy):
         lines.append("    .in  ({")
         for index in reversed(range(count)):
             separator = "," if index > 0 else ""
-            lines.append(f"      {port_sources[index].signal}{separator}  // {index}")
+            lines.append(f"      {read_signal(port_sources[index], cluster)}{separator}  // {index}")
         lines.append("    }),")
         lines += [f"    .out ({signal})", "  );", ""]
 
@@ -484,13 +505,14 @@ def emit_unit(plan, unit, copy):
 
 
 def line_clusters(plan):
-    """Cluster of the unit that writes each delay line, None for the engine's values."""
+    """Cluster of the unit that writes each delay line, or of the units that read an operand input's line."""
     unit_of = {slot.node: unit.name for unit in plan.units for slot in unit.ops}
     carry_unit = {carry.carried: carry.unit for carry in plan.carries}
+    storage = input_storage_clusters(plan)
     clusters = {}
     for line in plan.delay_lines:
         owner = unit_of.get(line.value) or carry_unit.get(line.value)
-        clusters[line.name] = plan.clusters.get(owner) if owner else None
+        clusters[line.name] = plan.clusters.get(owner) if owner else storage.get(line.name)
     return clusters
 
 
@@ -507,7 +529,10 @@ def emit_slot_copies(plan, copy, cluster_of):
     # with a kept copy of its own. A copy loads the value that the counter
     # takes at the same edge, which matches it from the first cycle after reset.
     widest = max(widths.values())
-    lines = [f"  logic [{widest - 1}:0] slot_load;", "",
+    lines = ["  // Each cluster's delay lines count slots with a kept copy of the counter.",
+             "  // Read addresses are registered one cycle ahead from the copy's next",
+             "  // value, which keeps the counter's fan-out off the RAM read path.",
+             f"  logic [{widest - 1}:0] slot_load;", "",
              f"  assign slot_load = (ce[{copy}] && at_phase[7]) ? slot_count[{widest - 1}:0] + 1'b1"
              f" : slot_count[{widest - 1}:0];", ""]
     for k, width in sorted(widths.items()):
@@ -556,7 +581,7 @@ def emit_delay_line(plan, line, copy, cluster=None):
         "    .clk   (clk),",
         f"    .we    (ce[{copy}] && at_phase[{line.write_phase}]),",
         f"    .waddr (slot_count{suffix}[{width - 1}:0]),",
-        f"    .wdata ({line.source.signal}),",
+        f"    .wdata ({read_signal(line.source, cluster)}),",
         f"    .raddr ({name}_raddr),",
         f"    .rdata ({name}_rdata)",
         "  );",

@@ -3,6 +3,7 @@
 # Datapath plan: units, multiplexers, registers, delay lines
 # -----------------------------------------------------------------------------
 
+from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 
 from .cluster import cluster_rect
@@ -123,6 +124,80 @@ class Plan:
 
     def register_by_name(self):
         return {register.name: register for register in self.registers}
+
+    @property
+    def cluster_count(self):
+        return max(1, len(self.cluster_regions))
+
+
+# =============================================================================
+# Operand copies
+# =============================================================================
+
+def input_storage(plan):
+    """Operand input held by every register and delay line that the bus fills, directly or not."""
+    origin = {}
+    for register in plan.registers:
+        if register.source.kind == "bus":
+            origin[register.name] = register.source.name
+    for line in plan.delay_lines:
+        if line.source.kind == "bus":
+            origin[line.name] = line.source.name
+    for register in plan.registers:
+        if register.source.kind in ("reg", "ram") and register.source.name in origin:
+            origin[register.name] = origin[register.source.name]
+    return origin
+
+
+def held_input_clusters(plan):
+    """Cluster of the registers and delay line of every operand input held in the datapath.
+
+    All storage of one input goes to the cluster whose units read it most,
+    counted in multiplexer inputs. A tie goes to a cluster that reads the
+    input from the bus as well, so that it needs no copy of its own, and
+    then to the lower cluster number.
+    """
+    origin = input_storage(plan)
+    reads = defaultdict(Counter)
+    direct = defaultdict(set)
+    for unit in plan.units:
+        cluster = plan.clusters.get(unit.name, 0)
+        for port in range(unit.operands):
+            for source in unit.port_sources(port):
+                if source.kind == "bus":
+                    direct[source.name].add(cluster)
+                elif source.name in origin:
+                    reads[origin[source.name]][cluster] += 1
+    chosen = {}
+    for name in sorted(set(origin.values())):
+        best = max(reads[name].values(), default=0)
+        tied = [k for k in range(plan.cluster_count) if reads[name][k] == best]
+        chosen[name] = min(tied, key=lambda k: (k not in direct[name], k))
+    return chosen
+
+
+def input_storage_clusters(plan):
+    """Cluster of every register and delay line that holds an operand input."""
+    clusters = held_input_clusters(plan)
+    return {storage: clusters[name] for storage, name in input_storage(plan).items()}
+
+
+def operand_readers(plan):
+    """Clusters that take each operand input from their own copy of the bus."""
+    readers = defaultdict(set)
+    for unit in plan.units:
+        for port in range(unit.operands):
+            for source in unit.port_sources(port):
+                if source.kind == "bus":
+                    readers[source.name].add(plan.clusters.get(unit.name, 0))
+    storage = input_storage_clusters(plan)
+    for register in plan.registers:
+        if register.source.kind == "bus":
+            readers[register.source.name].add(storage[register.name])
+    for line in plan.delay_lines:
+        if line.source.kind == "bus":
+            readers[line.source.name].add(storage[line.name])
+    return readers
 
 
 def unit_name(unit_class, index):

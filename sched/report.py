@@ -4,11 +4,13 @@
 # -----------------------------------------------------------------------------
 
 import math
-from collections import Counter
+import textwrap
+from collections import Counter, defaultdict
 
 from .cost import DPR16X4_LUT_SITES, II, MUX_PER_BIT, WORD, delay_ram_cells, mux_cost, select_bits
 from .emit import assign_enables
 from .graph import op_classes
+from .plan import held_input_clusters, operand_readers
 from .schedule import SLOT_FILL
 from .sites import DIE_HEIGHT, DIE_WIDTH, FEED, plan_connections, wiring
 
@@ -64,6 +66,32 @@ def estimate(plan):
         "lut4": mux["lut4"] + address_luts + flag_luts + op_select + 3 * 8,
         "lut_sites": ram_cells * DPR16X4_LUT_SITES,
     }
+
+
+def operand_copies(plan):
+    readers = operand_readers(plan)
+    spread = Counter(len(clusters) for clusters in readers.values())
+    pairs = sum(len(clusters) for clusters in readers.values())
+    held = Counter(held_input_clusters(plan).values())
+    direct = defaultdict(set)
+    for unit in plan.units:
+        for port in range(unit.operands):
+            for source in unit.port_sources(port):
+                if source.kind == "bus":
+                    direct[plan.clusters.get(unit.name, 0)].add(source.name)
+    words = {1: "one", 2: "two", 3: "three", 4: "four"}
+    parts = [f"{spread[count]} in {words.get(count, count)}" for count in sorted(spread)]
+    parts[0] = parts[0].replace(" in ", " are read in ", 1) + (" cluster" if sorted(spread)[0] == 1 else " clusters")
+    read_in = ", ".join(parts[:-1]) + " and " + parts[-1] if len(parts) > 1 else parts[0]
+    text = (f"Each cluster reads its own copy of the operand bus. Of the {len(readers)} inputs, {read_in}, "
+            f"{pairs} input-cluster pairs in all. An input held in a register or delay line is read from the "
+            "copy of the cluster that reads it most.")
+    lines = textwrap.wrap(text, 80) + [""]
+    rows = [[k, len([name for name, clusters in readers.items() if k in clusters]), len(direct[k]), held[k]]
+            for k in range(plan.cluster_count)]
+    lines += table(rows, ["Cluster", "Inputs", "To multiplexers", "To storage"])
+    lines.append("")
+    return lines
 
 
 def write_report(graph, units, schedule, plan, path, origin):
@@ -189,6 +217,7 @@ def write_report(graph, units, schedule, plan, path, origin):
                          " ".join(f"{name} {count}" for name, count in per_class.items())])
         lines += table(rows, ["Cluster", "x", "y", "Units", "Classes"])
         lines.append("")
+        lines += operand_copies(plan)
     rows = []
     for unit in plan.units:
         site = plan.sites[unit.name]

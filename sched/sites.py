@@ -227,11 +227,18 @@ HIERARCHY = "u_engine.u_datapath."
 
 def site_table(plan):
     """Sites and cell-name prefixes of every unit, as the floorplan reads them."""
+    from .plan import held_input_clusters
+
     unit_of = {slot.node: unit.name for unit in plan.units for slot in unit.ops}
     carry_unit = {carry.carried: carry.unit for carry in plan.carries}
+    input_cluster = held_input_clusters(plan)
     storage = defaultdict(list)
 
+    # An operand input's registers and delay line sit in the cluster that
+    # reads them, beside that cluster's copy of the bus
     def owner(value):
+        if value in input_cluster:
+            return ("cluster", input_cluster[value])
         return unit_of.get(value) or carry_unit.get(value) or "feed"
 
     # Cell names of flattened registers start with the register name, so every
@@ -263,7 +270,7 @@ def site_table(plan):
         "feed": {"point": list(FEED), "cells": sorted(set(storage["feed"]))},
         "clusters": [{"cluster": k, "rect": list(rect),
                       "cells": [HIERARCHY + f"u_slot_count_c{k}.", HIERARCHY + f"slot_count_c{k}",
-                                HIERARCHY + f"slot_next_c{k}"]}
+                                HIERARCHY + f"slot_next_c{k}"] + sorted(set(storage[("cluster", k)]))}
                      for k, rect in enumerate(plan.cluster_regions)],
         "units": units,
     }

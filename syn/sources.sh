@@ -16,6 +16,7 @@ rtl/sdram/sdram_in_bit.sv
 rtl/sdram/sdram_out_bit.sv
 rtl/sdram/sdram_pad_bit.sv
 rtl/tech/tech_copy_cell.sv
+rtl/tech/tech_copy_cell_en.sv
 rtl/tech/tech_mux2_cell.sv
 rtl/tech/tech_mux4_cell.sv
 rtl/tech/tech_mux8_cell.sv"

@@ -6,7 +6,8 @@ module issue_control
   import stencil_core_pkg::*;
 #(
   parameter int DP_LATENCY = 64,
-  parameter int DP_TAG_W   = 1
+  parameter int DP_TAG_W   = 1,
+  parameter int CLUSTERS   = 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -35,7 +36,7 @@ module issue_control
   output logic [COL_W-1:0]              fetch_col,
   input  logic                          fetch_complete,
   input  logic                          fetch_completing,
-  input  cell_t                         window_cells [CELLS],
+  input  cell_t                         window_cells [CLUSTERS][CELLS],
 
   // Coordinate tables
   output logic                          level_fetch,
@@ -67,12 +68,12 @@ module issue_control
   // Datapath
   output logic                          issue,
   output logic [DP_TAG_W-1:0]           issue_tag,
-  output cell_t                         stencil [CELLS],
-  output cell_t                         q0,
-  output cell_t                         flux_my,
-  output cell_t                         flux_mz,
-  output logic [VAR_W*LEVEL_TERMS-1:0]  level,
-  output logic [VAR_W*COLUMN_TERMS-1:0] column,
+  output cell_t                         stencil [CLUSTERS][CELLS],
+  output cell_t                         q0      [CLUSTERS],
+  output cell_t                         flux_my [CLUSTERS],
+  output cell_t                         flux_mz [CLUSTERS],
+  output logic [VAR_W*LEVEL_TERMS-1:0]  level   [CLUSTERS],
+  output logic [VAR_W*COLUMN_TERMS-1:0] column  [CLUSTERS],
   input  logic                          flux_valid,
   input  logic                          out_valid,
   input  logic [DP_TAG_W-1:0]           out_tag,
@@ -288,19 +289,97 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int index = 0; index < CELLS; index++)
-        stencil[index] <= window_cells[index];
-      if (window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1))
-        level <= level_terms;
+  // ---------------------------------------------------------------------------
+  // Operand registers of each cluster
+  // ---------------------------------------------------------------------------
+  // Each cluster loads its own copy of the operand registers under its own
+  // kept enable flip-flops, registered at phase 6 from the state that phase 7
+  // will hold. Only tile_start changes that state at the phase-6 edge, since
+  // fetch_start is asserted in phase 7 alone.
+  logic level_capture;
+  logic capture_ahead;
+  logic refresh_ahead;
+  logic level_ahead;
+
+  assign level_capture = capture && window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1);
+  assign capture_ahead = phase == 3'd6 && !tile_start && full_next && (!stencil_valid || issued_slot);
+  assign refresh_ahead = phase == 3'd6 && !tile_start &&
+                         (full_next && (!stencil_valid || issued_slot) || (stencil_valid && !issued_slot));
+  assign level_ahead   = capture_ahead && window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1);
+
+`ifdef SIMULATION
+  logic loads_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) loads_checked <= 1'b0;
+    else        loads_checked <= 1'b1;
+  end
+`endif
+
+  for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_cluster
+    logic capture_load;
+    logic refresh_load;
+    logic level_load;
+
+    tech_copy_reg #(.WIDTH(3)) u_load (
+      .clk (clk),
+      .d   ({capture_ahead, refresh_ahead, level_ahead}),
+      .q   ({capture_load, refresh_load, level_load})
+    );
+
+`ifdef SIMULATION
+    always_ff @(posedge clk) begin
+      if (loads_checked && {capture_load, refresh_load, level_load} != {capture, refresh, level_capture})
+        $error("operand load copy %0d differs from the capture and refresh conditions", cluster);
     end
-    if (refresh) begin
-      column  <= column_terms;
-      flux_my <= flux_rd_y;
-      flux_mz <= flux_rd_z;
-      q0      <= q0_head;
+`endif
+
+    // Stencil cells at the slot boundary
+    for (genvar index = 0; index < CELLS; index++) begin : g_cell
+      tech_copy_reg_en #(.WIDTH(CELL_W)) u_stencil (
+        .clk    (clk),
+        .enable (capture_load),
+        .d      (window_cells[cluster][index]),
+        .q      (stencil[cluster][index])
+      );
     end
+
+    // Level terms of a new plane
+    tech_copy_reg_en #(.WIDTH(VAR_W*LEVEL_TERMS)) u_level (
+      .clk    (clk),
+      .enable (level_load),
+      .d      (level_terms),
+      .q      (level[cluster])
+    );
+
+    // Column terms, carried fluxes and centre state
+    tech_copy_reg_en #(.WIDTH(VAR_W*COLUMN_TERMS)) u_column (
+      .clk    (clk),
+      .enable (refresh_load),
+      .d      (column_terms),
+      .q      (column[cluster])
+    );
+
+    tech_copy_reg_en #(.WIDTH(CELL_W)) u_flux_my (
+      .clk    (clk),
+      .enable (refresh_load),
+      .d      (flux_rd_y),
+      .q      (flux_my[cluster])
+    );
+
+    tech_copy_reg_en #(.WIDTH(CELL_W)) u_flux_mz (
+      .clk    (clk),
+      .enable (refresh_load),
+      .d      (flux_rd_z),
+      .q      (flux_mz[cluster])
+    );
+
+    tech_copy_reg_en #(.WIDTH(CELL_W)) u_q0 (
+      .clk    (clk),
+      .enable (refresh_load),
+      .d      (q0_head),
+      .q      (q0[cluster])
+    );
   end
 
   // ---------------------------------------------------------------------------

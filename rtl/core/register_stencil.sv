@@ -4,7 +4,9 @@
 // -----------------------------------------------------------------------------
 module register_stencil
   import stencil_core_pkg::*;
-(
+#(
+  parameter int CLUSTERS = 1
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -23,7 +25,7 @@ module register_stencil
   output logic [COL_W-1:0] rd_col   [LANES],
   input  cell_t            rd_cell  [LANES],
 
-  output cell_t            cells [CELLS]
+  output cell_t            cells [CLUSTERS][CELLS]
 );
 
   localparam int PRIME_STEPS = 7;
@@ -117,25 +119,16 @@ module register_stencil
   // ---------------------------------------------------------------------------
   // Line shift registers
   // ---------------------------------------------------------------------------
-  logic       land_valid [LANES];
-  logic [3:0] land_line  [LANES];
-  logic       land_last;
+  logic             land_last;
+  logic [LINES-1:0] line_request;
 
   assign completing = land_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        land_valid[lane] <= 1'b0;
-        land_line[lane]  <= '0;
-      end
       land_last <= 1'b0;
       complete  <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        land_valid[lane] <= rd_valid[lane];
-        land_line[lane]  <= lane_step[lane][6:3];
-      end
       land_last <= busy && int'(step) == (prime_q ? PRIME_STEPS : COLUMN_STEPS) - 1;
       if (start)
         complete <= 1'b0;
@@ -144,16 +137,45 @@ module register_stencil
     end
   end
 
-  for (genvar line = 0; line < LINES; line++) begin : g_line
-    localparam int LANE = line_lane(line);
-    localparam int BASE = line_base(line);
-    localparam int LAST = BASE + line_last(line) - line_first(line);
+  always_comb begin
+    for (int line = 0; line < LINES; line++)
+      line_request[line] = rd_valid[line_lane(line)] && lane_step[line_lane(line)][6:3] == 4'(line);
+  end
 
-    always_ff @(posedge clk) begin
-      if (land_valid[LANE] && land_line[LANE] == 4'(line)) begin
-        for (int pos = BASE; pos < LAST; pos++)
-          cells[pos] <= cells[pos + 1];
-        cells[LAST] <= rd_cell[LANE];
+  // Every cluster shifts its own copy of the lines under its own enable
+  // flip-flops, so that no register or enable reaches across the die. The
+  // enables have no reset because rd_valid is low in reset, and a priming
+  // fetch rewrites every cell before its first use. Cells that no unit of a
+  // cluster reads are removed from that copy in synthesis.
+  for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_cluster
+    logic [LINES-1:0] shift;
+
+    tech_copy_reg #(.WIDTH(LINES)) u_shift (
+      .clk (clk),
+      .d   (line_request),
+      .q   (shift)
+    );
+
+    for (genvar line = 0; line < LINES; line++) begin : g_line
+      localparam int LANE = line_lane(line);
+      localparam int BASE = line_base(line);
+      localparam int LAST = BASE + line_last(line) - line_first(line);
+
+      for (genvar position = BASE; position <= LAST; position++) begin : g_cell
+        cell_t next;
+
+        if (position == LAST) begin : g_newest
+          assign next = rd_cell[LANE];
+        end else begin : g_older
+          assign next = cells[cluster][position + 1];
+        end
+
+        tech_copy_reg_en #(.WIDTH(CELL_W)) u_cell (
+          .clk    (clk),
+          .enable (shift[line]),
+          .d      (next),
+          .q      (cells[cluster][position])
+        );
       end
     end
   end

@@ -212,7 +212,7 @@ module stencil_engine
   logic             fetch_busy;
   logic             fetch_complete;
   logic             fetch_completing;
-  cell_t            window_cells [CELLS];
+  cell_t            window_cells [DP_CLUSTERS][CELLS];
 
   halo_streamer u_halo (
     .clk          (clk),
@@ -265,7 +265,9 @@ module stencil_engine
     .rd_cell  (rd_cell)
   );
 
-  register_stencil u_stencil (
+  register_stencil #(
+    .CLUSTERS (DP_CLUSTERS)
+  ) u_stencil (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (fetch_start),
@@ -403,16 +405,17 @@ module stencil_engine
   // Issue control
   // ---------------------------------------------------------------------------
   logic [DP_TAG_W-1:0]           issue_tag;
-  cell_t                         stencil [CELLS];
-  cell_t                         q0;
-  cell_t                         flux_my;
-  cell_t                         flux_mz;
-  logic [VAR_W*LEVEL_TERMS-1:0]  level;
-  logic [VAR_W*COLUMN_TERMS-1:0] column;
+  cell_t                         stencil [DP_CLUSTERS][CELLS];
+  cell_t                         q0      [DP_CLUSTERS];
+  cell_t                         flux_my [DP_CLUSTERS];
+  cell_t                         flux_mz [DP_CLUSTERS];
+  logic [VAR_W*LEVEL_TERMS-1:0]  level   [DP_CLUSTERS];
+  logic [VAR_W*COLUMN_TERMS-1:0] column  [DP_CLUSTERS];
 
   issue_control #(
     .DP_LATENCY (DP_LATENCY),
-    .DP_TAG_W   (DP_TAG_W)
+    .DP_TAG_W   (DP_TAG_W),
+    .CLUSTERS   (DP_CLUSTERS)
   ) u_issue (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -470,77 +473,82 @@ module stencil_engine
   );
 
   // ---------------------------------------------------------------------------
-  // Operands by name
+  // Operands by name, one bus per cluster
   // ---------------------------------------------------------------------------
-  logic [VAR_W*DP_N_IN-1:0] operands;
+  // Every cluster's bus is filled from that cluster's own operand registers.
+  // Fields that no unit of a cluster reads leave their registers unloaded,
+  // and synthesis removes them. The sweep's RK coefficients are shared.
+  logic [VAR_W*DP_N_IN-1:0] operands [DP_CLUSTERS];
 
 `define ENGINE_CELL(NAME, VALUE) \
-    operands[VAR_W*DP_IN_``NAME``_RHO +: VAR_W] = VALUE[VAR_W*0 +: VAR_W]; \
-    operands[VAR_W*DP_IN_``NAME``_MU  +: VAR_W] = VALUE[VAR_W*1 +: VAR_W]; \
-    operands[VAR_W*DP_IN_``NAME``_MV  +: VAR_W] = VALUE[VAR_W*2 +: VAR_W]; \
-    operands[VAR_W*DP_IN_``NAME``_MW  +: VAR_W] = VALUE[VAR_W*3 +: VAR_W]; \
-    operands[VAR_W*DP_IN_``NAME``_TH  +: VAR_W] = VALUE[VAR_W*4 +: VAR_W];
+    operands[cluster][VAR_W*DP_IN_``NAME``_RHO +: VAR_W] = VALUE[VAR_W*0 +: VAR_W]; \
+    operands[cluster][VAR_W*DP_IN_``NAME``_MU  +: VAR_W] = VALUE[VAR_W*1 +: VAR_W]; \
+    operands[cluster][VAR_W*DP_IN_``NAME``_MV  +: VAR_W] = VALUE[VAR_W*2 +: VAR_W]; \
+    operands[cluster][VAR_W*DP_IN_``NAME``_MW  +: VAR_W] = VALUE[VAR_W*3 +: VAR_W]; \
+    operands[cluster][VAR_W*DP_IN_``NAME``_TH  +: VAR_W] = VALUE[VAR_W*4 +: VAR_W];
 
 `define ENGINE_TERM(NAME, VALUE, FIELD) \
-    operands[VAR_W*DP_IN_``NAME +: VAR_W] = VALUE[VAR_W*FIELD +: VAR_W];
+    operands[cluster][VAR_W*DP_IN_``NAME +: VAR_W] = VALUE[VAR_W*FIELD +: VAR_W];
 
   always_comb begin
-    operands = '0;
+    for (int cluster = 0; cluster < DP_CLUSTERS; cluster++) begin
+      operands[cluster] = '0;
 
-    // Register stencil lines
-    `ENGINE_CELL(Q_XM1_Y0_Z0,  stencil[0])
-    `ENGINE_CELL(Q_X0_Y0_Z0,   stencil[1])
-    `ENGINE_CELL(Q_XP1_Y0_Z0,  stencil[2])
-    `ENGINE_CELL(Q_XP2_Y0_Z0,  stencil[3])
-    `ENGINE_CELL(Q_XM1_YP1_Z0, stencil[4])
-    `ENGINE_CELL(Q_X0_YP1_Z0,  stencil[5])
-    `ENGINE_CELL(Q_XP1_YP1_Z0, stencil[6])
-    `ENGINE_CELL(Q_XM1_Y0_ZP1, stencil[7])
-    `ENGINE_CELL(Q_X0_Y0_ZP1,  stencil[8])
-    `ENGINE_CELL(Q_XP1_Y0_ZP1, stencil[9])
-    `ENGINE_CELL(Q_X0_YM1_Z0,  stencil[10])
-    `ENGINE_CELL(Q_XP1_YM1_Z0, stencil[11])
-    `ENGINE_CELL(Q_X0_YP2_Z0,  stencil[12])
-    `ENGINE_CELL(Q_X0_YM1_ZP1, stencil[13])
-    `ENGINE_CELL(Q_X0_Y0_ZM1,  stencil[14])
-    `ENGINE_CELL(Q_XP1_Y0_ZM1, stencil[15])
-    `ENGINE_CELL(Q_X0_YP1_ZP1, stencil[16])
-    `ENGINE_CELL(Q_X0_YP1_ZM1, stencil[17])
-    `ENGINE_CELL(Q_X0_Y0_ZP2,  stencil[18])
+      // Register stencil lines
+      `ENGINE_CELL(Q_XM1_Y0_Z0,  stencil[cluster][0])
+      `ENGINE_CELL(Q_X0_Y0_Z0,   stencil[cluster][1])
+      `ENGINE_CELL(Q_XP1_Y0_Z0,  stencil[cluster][2])
+      `ENGINE_CELL(Q_XP2_Y0_Z0,  stencil[cluster][3])
+      `ENGINE_CELL(Q_XM1_YP1_Z0, stencil[cluster][4])
+      `ENGINE_CELL(Q_X0_YP1_Z0,  stencil[cluster][5])
+      `ENGINE_CELL(Q_XP1_YP1_Z0, stencil[cluster][6])
+      `ENGINE_CELL(Q_XM1_Y0_ZP1, stencil[cluster][7])
+      `ENGINE_CELL(Q_X0_Y0_ZP1,  stencil[cluster][8])
+      `ENGINE_CELL(Q_XP1_Y0_ZP1, stencil[cluster][9])
+      `ENGINE_CELL(Q_X0_YM1_Z0,  stencil[cluster][10])
+      `ENGINE_CELL(Q_XP1_YM1_Z0, stencil[cluster][11])
+      `ENGINE_CELL(Q_X0_YP2_Z0,  stencil[cluster][12])
+      `ENGINE_CELL(Q_X0_YM1_ZP1, stencil[cluster][13])
+      `ENGINE_CELL(Q_X0_Y0_ZM1,  stencil[cluster][14])
+      `ENGINE_CELL(Q_XP1_Y0_ZM1, stencil[cluster][15])
+      `ENGINE_CELL(Q_X0_YP1_ZP1, stencil[cluster][16])
+      `ENGINE_CELL(Q_X0_YP1_ZM1, stencil[cluster][17])
+      `ENGINE_CELL(Q_X0_Y0_ZP2,  stencil[cluster][18])
 
-    // Center state and carried fluxes
-    `ENGINE_CELL(Q0,      q0)
-    `ENGINE_CELL(FLUX_MY, flux_my)
-    `ENGINE_CELL(FLUX_MZ, flux_mz)
+      // Center state and carried fluxes
+      `ENGINE_CELL(Q0,      q0[cluster])
+      `ENGINE_CELL(FLUX_MY, flux_my[cluster])
+      `ENGINE_CELL(FLUX_MZ, flux_mz[cluster])
 
-    // Level record order
-    `ENGINE_TERM(LEV_RHO, level, 0)
-    `ENGINE_TERM(LEV_RT,  level, 1)
-    `ENGINE_TERM(LEV_RRT, level, 2)
-    `ENGINE_TERM(LEV_PB,  level, 3)
-    `ENGINE_TERM(LEV_RDZ, level, 4)
-    `ENGINE_TERM(ZF_RHO,  level, 5)
-    `ENGINE_TERM(ZF_RT,   level, 6)
-    `ENGINE_TERM(ZF_RRT,  level, 7)
-    `ENGINE_TERM(ZF_PB,   level, 8)
-    `ENGINE_TERM(ZF_WL0,  level, 9)
-    `ENGINE_TERM(ZF_WL1,  level, 10)
-    `ENGINE_TERM(ZF_WL2,  level, 11)
-    `ENGINE_TERM(ZF_WR0,  level, 12)
-    `ENGINE_TERM(ZF_WR1,  level, 13)
-    `ENGINE_TERM(ZF_WR2,  level, 14)
+      // Level record order
+      `ENGINE_TERM(LEV_RHO, level[cluster], 0)
+      `ENGINE_TERM(LEV_RT,  level[cluster], 1)
+      `ENGINE_TERM(LEV_RRT, level[cluster], 2)
+      `ENGINE_TERM(LEV_PB,  level[cluster], 3)
+      `ENGINE_TERM(LEV_RDZ, level[cluster], 4)
+      `ENGINE_TERM(ZF_RHO,  level[cluster], 5)
+      `ENGINE_TERM(ZF_RT,   level[cluster], 6)
+      `ENGINE_TERM(ZF_RRT,  level[cluster], 7)
+      `ENGINE_TERM(ZF_PB,   level[cluster], 8)
+      `ENGINE_TERM(ZF_WL0,  level[cluster], 9)
+      `ENGINE_TERM(ZF_WL1,  level[cluster], 10)
+      `ENGINE_TERM(ZF_WL2,  level[cluster], 11)
+      `ENGINE_TERM(ZF_WR0,  level[cluster], 12)
+      `ENGINE_TERM(ZF_WR1,  level[cluster], 13)
+      `ENGINE_TERM(ZF_WR2,  level[cluster], 14)
 
-    // Column record order
-    `ENGINE_TERM(COL_SX, column, 0)
-    `ENGINE_TERM(COL_SY, column, 1)
-    `ENGINE_TERM(COL_AX, column, 2)
-    `ENGINE_TERM(COL_AY, column, 3)
-    `ENGINE_TERM(COL_CX, column, 4)
-    `ENGINE_TERM(COL_CY, column, 5)
+      // Column record order
+      `ENGINE_TERM(COL_SX, column[cluster], 0)
+      `ENGINE_TERM(COL_SY, column[cluster], 1)
+      `ENGINE_TERM(COL_AX, column[cluster], 2)
+      `ENGINE_TERM(COL_AY, column[cluster], 3)
+      `ENGINE_TERM(COL_CX, column[cluster], 4)
+      `ENGINE_TERM(COL_CY, column[cluster], 5)
 
-    operands[VAR_W*DP_IN_RK_A +: VAR_W] = rk_a;
-    operands[VAR_W*DP_IN_RK_B +: VAR_W] = rk_b;
-    operands[VAR_W*DP_IN_RK_C +: VAR_W] = rk_c;
+      operands[cluster][VAR_W*DP_IN_RK_A +: VAR_W] = rk_a;
+      operands[cluster][VAR_W*DP_IN_RK_B +: VAR_W] = rk_b;
+      operands[cluster][VAR_W*DP_IN_RK_C +: VAR_W] = rk_c;
+    end
   end
 
 `undef ENGINE_CELL

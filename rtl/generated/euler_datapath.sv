@@ -12,7 +12,7 @@ module euler_datapath
   input  logic [2:0]            phase,
   input  logic                  issue,
   input  logic [DP_TAG_W-1:0]   issue_tag,
-  input  logic [26*DP_N_IN-1:0] operands,
+  input  logic [26*DP_N_IN-1:0] operands [DP_CLUSTERS],
   output logic                  flux_valid,
   output logic [DP_TAG_W-1:0]   flux_tag,
   output logic [26*15-1:0]      flux,
@@ -78,18 +78,15 @@ module euler_datapath
 `endif
 
   logic [SLOT_W-1:0] slot_count;
-  logic [SLOT_W-1:0] slot_next;
-
-  // Delay-line read addresses are registered one cycle ahead from the
-  // counter's next value, which keeps the counter's wide fan-out off the
-  // RAM read path.
-  assign slot_next = at_phase[7] ? slot_count + 1'b1 : slot_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                slot_count <= '0;
     else if (ce[78] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
 
+  // Each cluster's delay lines count slots with a kept copy of the counter.
+  // Read addresses are registered one cycle ahead from the copy's next
+  // value, which keeps the counter's fan-out off the RAM read path.
   logic [4:0] slot_load;
 
   assign slot_load = (ce[78] && at_phase[7]) ? slot_count[4:0] + 1'b1 : slot_count[4:0];
@@ -105,14 +102,14 @@ module euler_datapath
     .q   (slot_count_c0)
   );
 
-  logic [3:0] slot_count_c1;
-  logic [3:0] slot_next_c1;
+  logic [4:0] slot_count_c1;
+  logic [4:0] slot_next_c1;
 
   assign slot_next_c1 = at_phase[7] ? slot_count_c1 + 1'b1 : slot_count_c1;
 
-  tech_copy_reg #(.WIDTH(4)) u_slot_count_c1 (
+  tech_copy_reg #(.WIDTH(5)) u_slot_count_c1 (
     .clk (clk),
-    .d   (slot_load[3:0]),
+    .d   (slot_load[4:0]),
     .q   (slot_count_c1)
   );
 
@@ -142,7 +139,7 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (phase_running && slot_count_c0 != slot_count[3:0])
       $error("slot counter copy 0 differs from the slot counter");
-    if (phase_running && slot_count_c1 != slot_count[3:0])
+    if (phase_running && slot_count_c1 != slot_count[4:0])
       $error("slot counter copy 1 differs from the slot counter");
     if (phase_running && slot_count_c2 != slot_count[4:0])
       $error("slot counter copy 2 differs from the slot counter");
@@ -152,277 +149,341 @@ module euler_datapath
 `endif
 
   // ===========================================================================
-  // Operand bus
+  // Operand bus copies
   // ===========================================================================
-  logic [25:0] in_q_x0_y0_zm1_rho;
-  logic [25:0] in_q_x0_y0_zm1_mu;
-  logic [25:0] in_q_x0_y0_zm1_mv;
-  logic [25:0] in_q_x0_y0_zm1_mw;
-  logic [25:0] in_q_x0_y0_zm1_th;
-  logic [25:0] in_q_xp1_y0_zm1_rho;
-  logic [25:0] in_q_xp1_y0_zm1_mu;
-  logic [25:0] in_q_xp1_y0_zm1_mv;
-  logic [25:0] in_q_xp1_y0_zm1_mw;
-  logic [25:0] in_q_xp1_y0_zm1_th;
-  logic [25:0] in_q_x0_yp1_zm1_rho;
-  logic [25:0] in_q_x0_yp1_zm1_mu;
-  logic [25:0] in_q_x0_yp1_zm1_mv;
-  logic [25:0] in_q_x0_yp1_zm1_mw;
-  logic [25:0] in_q_x0_yp1_zm1_th;
-  logic [25:0] in_q_x0_ym1_z0_rho;
-  logic [25:0] in_q_x0_ym1_z0_mu;
-  logic [25:0] in_q_x0_ym1_z0_mv;
-  logic [25:0] in_q_x0_ym1_z0_mw;
-  logic [25:0] in_q_x0_ym1_z0_th;
-  logic [25:0] in_q_xp1_ym1_z0_rho;
-  logic [25:0] in_q_xp1_ym1_z0_mu;
-  logic [25:0] in_q_xp1_ym1_z0_mv;
-  logic [25:0] in_q_xp1_ym1_z0_mw;
-  logic [25:0] in_q_xp1_ym1_z0_th;
-  logic [25:0] in_q_xm1_y0_z0_rho;
-  logic [25:0] in_q_xm1_y0_z0_mu;
-  logic [25:0] in_q_xm1_y0_z0_mv;
-  logic [25:0] in_q_xm1_y0_z0_mw;
-  logic [25:0] in_q_xm1_y0_z0_th;
-  logic [25:0] in_q_x0_y0_z0_rho;
-  logic [25:0] in_q_x0_y0_z0_mu;
-  logic [25:0] in_q_x0_y0_z0_mv;
-  logic [25:0] in_q_x0_y0_z0_mw;
-  logic [25:0] in_q_x0_y0_z0_th;
-  logic [25:0] in_q_xp1_y0_z0_rho;
-  logic [25:0] in_q_xp1_y0_z0_mu;
-  logic [25:0] in_q_xp1_y0_z0_mv;
-  logic [25:0] in_q_xp1_y0_z0_mw;
-  logic [25:0] in_q_xp1_y0_z0_th;
-  logic [25:0] in_q_xp2_y0_z0_rho;
-  logic [25:0] in_q_xp2_y0_z0_mu;
-  logic [25:0] in_q_xp2_y0_z0_mv;
-  logic [25:0] in_q_xp2_y0_z0_mw;
-  logic [25:0] in_q_xp2_y0_z0_th;
-  logic [25:0] in_q_xm1_yp1_z0_rho;
-  logic [25:0] in_q_xm1_yp1_z0_mu;
-  logic [25:0] in_q_xm1_yp1_z0_mv;
-  logic [25:0] in_q_xm1_yp1_z0_mw;
-  logic [25:0] in_q_xm1_yp1_z0_th;
-  logic [25:0] in_q_x0_yp1_z0_rho;
-  logic [25:0] in_q_x0_yp1_z0_mu;
-  logic [25:0] in_q_x0_yp1_z0_mv;
-  logic [25:0] in_q_x0_yp1_z0_mw;
-  logic [25:0] in_q_x0_yp1_z0_th;
-  logic [25:0] in_q_xp1_yp1_z0_rho;
-  logic [25:0] in_q_xp1_yp1_z0_mu;
-  logic [25:0] in_q_xp1_yp1_z0_mv;
-  logic [25:0] in_q_xp1_yp1_z0_mw;
-  logic [25:0] in_q_xp1_yp1_z0_th;
-  logic [25:0] in_q_x0_yp2_z0_rho;
-  logic [25:0] in_q_x0_yp2_z0_mu;
-  logic [25:0] in_q_x0_yp2_z0_mv;
-  logic [25:0] in_q_x0_yp2_z0_mw;
-  logic [25:0] in_q_x0_yp2_z0_th;
-  logic [25:0] in_q_x0_ym1_zp1_rho;
-  logic [25:0] in_q_x0_ym1_zp1_mu;
-  logic [25:0] in_q_x0_ym1_zp1_mv;
-  logic [25:0] in_q_x0_ym1_zp1_mw;
-  logic [25:0] in_q_x0_ym1_zp1_th;
-  logic [25:0] in_q_xm1_y0_zp1_rho;
-  logic [25:0] in_q_xm1_y0_zp1_mu;
-  logic [25:0] in_q_xm1_y0_zp1_mv;
-  logic [25:0] in_q_xm1_y0_zp1_mw;
-  logic [25:0] in_q_xm1_y0_zp1_th;
-  logic [25:0] in_q_x0_y0_zp1_rho;
-  logic [25:0] in_q_x0_y0_zp1_mu;
-  logic [25:0] in_q_x0_y0_zp1_mv;
-  logic [25:0] in_q_x0_y0_zp1_mw;
-  logic [25:0] in_q_x0_y0_zp1_th;
-  logic [25:0] in_q_xp1_y0_zp1_rho;
-  logic [25:0] in_q_xp1_y0_zp1_mu;
-  logic [25:0] in_q_xp1_y0_zp1_mv;
-  logic [25:0] in_q_xp1_y0_zp1_mw;
-  logic [25:0] in_q_xp1_y0_zp1_th;
-  logic [25:0] in_q_x0_yp1_zp1_rho;
-  logic [25:0] in_q_x0_yp1_zp1_mu;
-  logic [25:0] in_q_x0_yp1_zp1_mv;
-  logic [25:0] in_q_x0_yp1_zp1_mw;
-  logic [25:0] in_q_x0_yp1_zp1_th;
-  logic [25:0] in_q_x0_y0_zp2_rho;
-  logic [25:0] in_q_x0_y0_zp2_mu;
-  logic [25:0] in_q_x0_y0_zp2_mv;
-  logic [25:0] in_q_x0_y0_zp2_mw;
-  logic [25:0] in_q_x0_y0_zp2_th;
-  logic [25:0] in_q0_rho;
-  logic [25:0] in_q0_mu;
-  logic [25:0] in_q0_mv;
-  logic [25:0] in_q0_mw;
-  logic [25:0] in_q0_th;
-  logic [25:0] in_lev_rho;
-  logic [25:0] in_lev_rt;
-  logic [25:0] in_lev_rrt;
-  logic [25:0] in_lev_pb;
-  logic [25:0] in_lev_rdz;
-  logic [25:0] in_zf_rho;
-  logic [25:0] in_zf_rt;
-  logic [25:0] in_zf_rrt;
-  logic [25:0] in_zf_pb;
-  logic [25:0] in_zf_wl0;
-  logic [25:0] in_zf_wl1;
-  logic [25:0] in_zf_wl2;
-  logic [25:0] in_zf_wr0;
-  logic [25:0] in_zf_wr1;
-  logic [25:0] in_zf_wr2;
-  logic [25:0] in_col_sx;
-  logic [25:0] in_col_sy;
-  logic [25:0] in_col_ax;
-  logic [25:0] in_col_ay;
-  logic [25:0] in_col_cx;
-  logic [25:0] in_col_cy;
-  logic [25:0] in_rk_a;
-  logic [25:0] in_rk_b;
-  logic [25:0] in_rk_c;
-  logic [25:0] in_flux_my_rho;
-  logic [25:0] in_flux_my_mu;
-  logic [25:0] in_flux_my_mv;
-  logic [25:0] in_flux_my_mw;
-  logic [25:0] in_flux_my_th;
-  logic [25:0] in_flux_mz_rho;
-  logic [25:0] in_flux_mz_mu;
-  logic [25:0] in_flux_mz_mv;
-  logic [25:0] in_flux_mz_mw;
-  logic [25:0] in_flux_mz_th;
+  // Each cluster reads its own copy of the bus, so that the engine can keep
+  // a copy of the operand registers beside every cluster.
+  logic [25:0] in_q_x0_y0_zm1_rho_c0;
+  logic [25:0] in_q_x0_y0_zm1_mu_c0;
+  logic [25:0] in_q_x0_y0_zm1_mv_c2;
+  logic [25:0] in_q_x0_y0_zm1_mw_c2;
+  logic [25:0] in_q_x0_y0_zm1_th_c1;
+  logic [25:0] in_q_xp1_y0_zm1_rho_c1;
+  logic [25:0] in_q_xp1_y0_zm1_mu_c1;
+  logic [25:0] in_q_xp1_y0_zm1_mv_c3;
+  logic [25:0] in_q_xp1_y0_zm1_mw_c1;
+  logic [25:0] in_q_xp1_y0_zm1_th_c2;
+  logic [25:0] in_q_x0_yp1_zm1_rho_c1;
+  logic [25:0] in_q_x0_yp1_zm1_mu_c1;
+  logic [25:0] in_q_x0_yp1_zm1_mv_c3;
+  logic [25:0] in_q_x0_yp1_zm1_mw_c1;
+  logic [25:0] in_q_x0_yp1_zm1_th_c2;
+  logic [25:0] in_q_x0_ym1_z0_rho_c0;
+  logic [25:0] in_q_x0_ym1_z0_mu_c0;
+  logic [25:0] in_q_x0_ym1_z0_mv_c2;
+  logic [25:0] in_q_x0_ym1_z0_mw_c2;
+  logic [25:0] in_q_x0_ym1_z0_th_c1;
+  logic [25:0] in_q_xp1_ym1_z0_rho_c1;
+  logic [25:0] in_q_xp1_ym1_z0_mu_c1;
+  logic [25:0] in_q_xp1_ym1_z0_mv_c3;
+  logic [25:0] in_q_xp1_ym1_z0_mw_c1;
+  logic [25:0] in_q_xp1_ym1_z0_th_c2;
+  logic [25:0] in_q_xm1_y0_z0_rho_c0;
+  logic [25:0] in_q_xm1_y0_z0_mu_c0;
+  logic [25:0] in_q_xm1_y0_z0_mv_c2;
+  logic [25:0] in_q_xm1_y0_z0_mw_c2;
+  logic [25:0] in_q_xm1_y0_z0_th_c1;
+  logic [25:0] in_q_x0_y0_z0_rho_c0;
+  logic [25:0] in_q_x0_y0_z0_rho_c3;
+  logic [25:0] in_q_x0_y0_z0_mu_c0;
+  logic [25:0] in_q_x0_y0_z0_mu_c1;
+  logic [25:0] in_q_x0_y0_z0_mu_c2;
+  logic [25:0] in_q_x0_y0_z0_mv_c2;
+  logic [25:0] in_q_x0_y0_z0_mw_c2;
+  logic [25:0] in_q_x0_y0_z0_mw_c3;
+  logic [25:0] in_q_x0_y0_z0_th_c0;
+  logic [25:0] in_q_x0_y0_z0_th_c1;
+  logic [25:0] in_q_x0_y0_z0_th_c2;
+  logic [25:0] in_q_x0_y0_z0_th_c3;
+  logic [25:0] in_q_xp1_y0_z0_rho_c0;
+  logic [25:0] in_q_xp1_y0_z0_mu_c0;
+  logic [25:0] in_q_xp1_y0_z0_mu_c1;
+  logic [25:0] in_q_xp1_y0_z0_mv_c2;
+  logic [25:0] in_q_xp1_y0_z0_mw_c1;
+  logic [25:0] in_q_xp1_y0_z0_mw_c2;
+  logic [25:0] in_q_xp1_y0_z0_th_c1;
+  logic [25:0] in_q_xp1_y0_z0_th_c2;
+  logic [25:0] in_q_xp2_y0_z0_rho_c0;
+  logic [25:0] in_q_xp2_y0_z0_mu_c1;
+  logic [25:0] in_q_xp2_y0_z0_mv_c2;
+  logic [25:0] in_q_xp2_y0_z0_mw_c3;
+  logic [25:0] in_q_xp2_y0_z0_th_c2;
+  logic [25:0] in_q_xm1_yp1_z0_rho_c1;
+  logic [25:0] in_q_xm1_yp1_z0_mu_c1;
+  logic [25:0] in_q_xm1_yp1_z0_mv_c3;
+  logic [25:0] in_q_xm1_yp1_z0_mw_c1;
+  logic [25:0] in_q_xm1_yp1_z0_th_c2;
+  logic [25:0] in_q_x0_yp1_z0_rho_c0;
+  logic [25:0] in_q_x0_yp1_z0_mu_c0;
+  logic [25:0] in_q_x0_yp1_z0_mu_c1;
+  logic [25:0] in_q_x0_yp1_z0_mv_c2;
+  logic [25:0] in_q_x0_yp1_z0_mw_c1;
+  logic [25:0] in_q_x0_yp1_z0_mw_c2;
+  logic [25:0] in_q_x0_yp1_z0_th_c1;
+  logic [25:0] in_q_x0_yp1_z0_th_c2;
+  logic [25:0] in_q_xp1_yp1_z0_rho_c1;
+  logic [25:0] in_q_xp1_yp1_z0_mu_c1;
+  logic [25:0] in_q_xp1_yp1_z0_mv_c3;
+  logic [25:0] in_q_xp1_yp1_z0_mw_c1;
+  logic [25:0] in_q_xp1_yp1_z0_th_c2;
+  logic [25:0] in_q_x0_yp2_z0_rho_c0;
+  logic [25:0] in_q_x0_yp2_z0_mu_c1;
+  logic [25:0] in_q_x0_yp2_z0_mv_c2;
+  logic [25:0] in_q_x0_yp2_z0_mw_c3;
+  logic [25:0] in_q_x0_yp2_z0_th_c2;
+  logic [25:0] in_q_x0_ym1_zp1_rho_c1;
+  logic [25:0] in_q_x0_ym1_zp1_mu_c1;
+  logic [25:0] in_q_x0_ym1_zp1_mv_c3;
+  logic [25:0] in_q_x0_ym1_zp1_mw_c1;
+  logic [25:0] in_q_x0_ym1_zp1_th_c2;
+  logic [25:0] in_q_xm1_y0_zp1_rho_c1;
+  logic [25:0] in_q_xm1_y0_zp1_mu_c1;
+  logic [25:0] in_q_xm1_y0_zp1_mv_c3;
+  logic [25:0] in_q_xm1_y0_zp1_mw_c1;
+  logic [25:0] in_q_xm1_y0_zp1_th_c2;
+  logic [25:0] in_q_x0_y0_zp1_rho_c0;
+  logic [25:0] in_q_x0_y0_zp1_mu_c0;
+  logic [25:0] in_q_x0_y0_zp1_mu_c1;
+  logic [25:0] in_q_x0_y0_zp1_mv_c2;
+  logic [25:0] in_q_x0_y0_zp1_mw_c1;
+  logic [25:0] in_q_x0_y0_zp1_mw_c2;
+  logic [25:0] in_q_x0_y0_zp1_th_c1;
+  logic [25:0] in_q_x0_y0_zp1_th_c2;
+  logic [25:0] in_q_xp1_y0_zp1_rho_c1;
+  logic [25:0] in_q_xp1_y0_zp1_mu_c1;
+  logic [25:0] in_q_xp1_y0_zp1_mv_c3;
+  logic [25:0] in_q_xp1_y0_zp1_mw_c1;
+  logic [25:0] in_q_xp1_y0_zp1_th_c2;
+  logic [25:0] in_q_x0_yp1_zp1_rho_c1;
+  logic [25:0] in_q_x0_yp1_zp1_mu_c1;
+  logic [25:0] in_q_x0_yp1_zp1_mv_c3;
+  logic [25:0] in_q_x0_yp1_zp1_mw_c1;
+  logic [25:0] in_q_x0_yp1_zp1_th_c2;
+  logic [25:0] in_q_x0_y0_zp2_rho_c0;
+  logic [25:0] in_q_x0_y0_zp2_mu_c1;
+  logic [25:0] in_q_x0_y0_zp2_mv_c2;
+  logic [25:0] in_q_x0_y0_zp2_mw_c3;
+  logic [25:0] in_q_x0_y0_zp2_th_c2;
+  logic [25:0] in_q0_rho_c3;
+  logic [25:0] in_q0_mu_c2;
+  logic [25:0] in_q0_mv_c2;
+  logic [25:0] in_q0_mw_c3;
+  logic [25:0] in_q0_th_c3;
+  logic [25:0] in_lev_rho_c0;
+  logic [25:0] in_lev_rt_c3;
+  logic [25:0] in_lev_rrt_c0;
+  logic [25:0] in_lev_pb_c0;
+  logic [25:0] in_lev_rdz_c3;
+  logic [25:0] in_zf_rho_c0;
+  logic [25:0] in_zf_rt_c3;
+  logic [25:0] in_zf_rrt_c0;
+  logic [25:0] in_zf_pb_c0;
+  logic [25:0] in_zf_wl0_c0;
+  logic [25:0] in_zf_wl0_c1;
+  logic [25:0] in_zf_wl0_c2;
+  logic [25:0] in_zf_wl1_c0;
+  logic [25:0] in_zf_wl1_c1;
+  logic [25:0] in_zf_wl1_c2;
+  logic [25:0] in_zf_wl2_c0;
+  logic [25:0] in_zf_wl2_c1;
+  logic [25:0] in_zf_wl2_c2;
+  logic [25:0] in_zf_wr0_c0;
+  logic [25:0] in_zf_wr0_c1;
+  logic [25:0] in_zf_wr0_c2;
+  logic [25:0] in_zf_wr1_c0;
+  logic [25:0] in_zf_wr1_c1;
+  logic [25:0] in_zf_wr1_c2;
+  logic [25:0] in_zf_wr2_c0;
+  logic [25:0] in_zf_wr2_c1;
+  logic [25:0] in_zf_wr2_c2;
+  logic [25:0] in_zf_wr2_c3;
+  logic [25:0] in_col_sx_c3;
+  logic [25:0] in_col_sy_c3;
+  logic [25:0] in_col_ax_c3;
+  logic [25:0] in_col_ay_c3;
+  logic [25:0] in_col_cx_c2;
+  logic [25:0] in_col_cy_c2;
+  logic [25:0] in_rk_a_c2;
+  logic [25:0] in_rk_a_c3;
+  logic [25:0] in_rk_b_c2;
+  logic [25:0] in_rk_b_c3;
+  logic [25:0] in_rk_c_c2;
+  logic [25:0] in_flux_my_rho_c3;
+  logic [25:0] in_flux_my_mu_c3;
+  logic [25:0] in_flux_my_mv_c3;
+  logic [25:0] in_flux_my_mw_c3;
+  logic [25:0] in_flux_my_th_c3;
+  logic [25:0] in_flux_mz_rho_c3;
+  logic [25:0] in_flux_mz_mu_c1;
+  logic [25:0] in_flux_mz_mv_c3;
+  logic [25:0] in_flux_mz_mw_c3;
+  logic [25:0] in_flux_mz_th_c3;
 
-  assign in_q_x0_y0_zm1_rho  = operands[26*DP_IN_Q_X0_Y0_ZM1_RHO +: 26];
-  assign in_q_x0_y0_zm1_mu   = operands[26*DP_IN_Q_X0_Y0_ZM1_MU +: 26];
-  assign in_q_x0_y0_zm1_mv   = operands[26*DP_IN_Q_X0_Y0_ZM1_MV +: 26];
-  assign in_q_x0_y0_zm1_mw   = operands[26*DP_IN_Q_X0_Y0_ZM1_MW +: 26];
-  assign in_q_x0_y0_zm1_th   = operands[26*DP_IN_Q_X0_Y0_ZM1_TH +: 26];
-  assign in_q_xp1_y0_zm1_rho = operands[26*DP_IN_Q_XP1_Y0_ZM1_RHO +: 26];
-  assign in_q_xp1_y0_zm1_mu  = operands[26*DP_IN_Q_XP1_Y0_ZM1_MU +: 26];
-  assign in_q_xp1_y0_zm1_mv  = operands[26*DP_IN_Q_XP1_Y0_ZM1_MV +: 26];
-  assign in_q_xp1_y0_zm1_mw  = operands[26*DP_IN_Q_XP1_Y0_ZM1_MW +: 26];
-  assign in_q_xp1_y0_zm1_th  = operands[26*DP_IN_Q_XP1_Y0_ZM1_TH +: 26];
-  assign in_q_x0_yp1_zm1_rho = operands[26*DP_IN_Q_X0_YP1_ZM1_RHO +: 26];
-  assign in_q_x0_yp1_zm1_mu  = operands[26*DP_IN_Q_X0_YP1_ZM1_MU +: 26];
-  assign in_q_x0_yp1_zm1_mv  = operands[26*DP_IN_Q_X0_YP1_ZM1_MV +: 26];
-  assign in_q_x0_yp1_zm1_mw  = operands[26*DP_IN_Q_X0_YP1_ZM1_MW +: 26];
-  assign in_q_x0_yp1_zm1_th  = operands[26*DP_IN_Q_X0_YP1_ZM1_TH +: 26];
-  assign in_q_x0_ym1_z0_rho  = operands[26*DP_IN_Q_X0_YM1_Z0_RHO +: 26];
-  assign in_q_x0_ym1_z0_mu   = operands[26*DP_IN_Q_X0_YM1_Z0_MU +: 26];
-  assign in_q_x0_ym1_z0_mv   = operands[26*DP_IN_Q_X0_YM1_Z0_MV +: 26];
-  assign in_q_x0_ym1_z0_mw   = operands[26*DP_IN_Q_X0_YM1_Z0_MW +: 26];
-  assign in_q_x0_ym1_z0_th   = operands[26*DP_IN_Q_X0_YM1_Z0_TH +: 26];
-  assign in_q_xp1_ym1_z0_rho = operands[26*DP_IN_Q_XP1_YM1_Z0_RHO +: 26];
-  assign in_q_xp1_ym1_z0_mu  = operands[26*DP_IN_Q_XP1_YM1_Z0_MU +: 26];
-  assign in_q_xp1_ym1_z0_mv  = operands[26*DP_IN_Q_XP1_YM1_Z0_MV +: 26];
-  assign in_q_xp1_ym1_z0_mw  = operands[26*DP_IN_Q_XP1_YM1_Z0_MW +: 26];
-  assign in_q_xp1_ym1_z0_th  = operands[26*DP_IN_Q_XP1_YM1_Z0_TH +: 26];
-  assign in_q_xm1_y0_z0_rho  = operands[26*DP_IN_Q_XM1_Y0_Z0_RHO +: 26];
-  assign in_q_xm1_y0_z0_mu   = operands[26*DP_IN_Q_XM1_Y0_Z0_MU +: 26];
-  assign in_q_xm1_y0_z0_mv   = operands[26*DP_IN_Q_XM1_Y0_Z0_MV +: 26];
-  assign in_q_xm1_y0_z0_mw   = operands[26*DP_IN_Q_XM1_Y0_Z0_MW +: 26];
-  assign in_q_xm1_y0_z0_th   = operands[26*DP_IN_Q_XM1_Y0_Z0_TH +: 26];
-  assign in_q_x0_y0_z0_rho   = operands[26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
-  assign in_q_x0_y0_z0_mu    = operands[26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
-  assign in_q_x0_y0_z0_mv    = operands[26*DP_IN_Q_X0_Y0_Z0_MV +: 26];
-  assign in_q_x0_y0_z0_mw    = operands[26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
-  assign in_q_x0_y0_z0_th    = operands[26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
-  assign in_q_xp1_y0_z0_rho  = operands[26*DP_IN_Q_XP1_Y0_Z0_RHO +: 26];
-  assign in_q_xp1_y0_z0_mu   = operands[26*DP_IN_Q_XP1_Y0_Z0_MU +: 26];
-  assign in_q_xp1_y0_z0_mv   = operands[26*DP_IN_Q_XP1_Y0_Z0_MV +: 26];
-  assign in_q_xp1_y0_z0_mw   = operands[26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
-  assign in_q_xp1_y0_z0_th   = operands[26*DP_IN_Q_XP1_Y0_Z0_TH +: 26];
-  assign in_q_xp2_y0_z0_rho  = operands[26*DP_IN_Q_XP2_Y0_Z0_RHO +: 26];
-  assign in_q_xp2_y0_z0_mu   = operands[26*DP_IN_Q_XP2_Y0_Z0_MU +: 26];
-  assign in_q_xp2_y0_z0_mv   = operands[26*DP_IN_Q_XP2_Y0_Z0_MV +: 26];
-  assign in_q_xp2_y0_z0_mw   = operands[26*DP_IN_Q_XP2_Y0_Z0_MW +: 26];
-  assign in_q_xp2_y0_z0_th   = operands[26*DP_IN_Q_XP2_Y0_Z0_TH +: 26];
-  assign in_q_xm1_yp1_z0_rho = operands[26*DP_IN_Q_XM1_YP1_Z0_RHO +: 26];
-  assign in_q_xm1_yp1_z0_mu  = operands[26*DP_IN_Q_XM1_YP1_Z0_MU +: 26];
-  assign in_q_xm1_yp1_z0_mv  = operands[26*DP_IN_Q_XM1_YP1_Z0_MV +: 26];
-  assign in_q_xm1_yp1_z0_mw  = operands[26*DP_IN_Q_XM1_YP1_Z0_MW +: 26];
-  assign in_q_xm1_yp1_z0_th  = operands[26*DP_IN_Q_XM1_YP1_Z0_TH +: 26];
-  assign in_q_x0_yp1_z0_rho  = operands[26*DP_IN_Q_X0_YP1_Z0_RHO +: 26];
-  assign in_q_x0_yp1_z0_mu   = operands[26*DP_IN_Q_X0_YP1_Z0_MU +: 26];
-  assign in_q_x0_yp1_z0_mv   = operands[26*DP_IN_Q_X0_YP1_Z0_MV +: 26];
-  assign in_q_x0_yp1_z0_mw   = operands[26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
-  assign in_q_x0_yp1_z0_th   = operands[26*DP_IN_Q_X0_YP1_Z0_TH +: 26];
-  assign in_q_xp1_yp1_z0_rho = operands[26*DP_IN_Q_XP1_YP1_Z0_RHO +: 26];
-  assign in_q_xp1_yp1_z0_mu  = operands[26*DP_IN_Q_XP1_YP1_Z0_MU +: 26];
-  assign in_q_xp1_yp1_z0_mv  = operands[26*DP_IN_Q_XP1_YP1_Z0_MV +: 26];
-  assign in_q_xp1_yp1_z0_mw  = operands[26*DP_IN_Q_XP1_YP1_Z0_MW +: 26];
-  assign in_q_xp1_yp1_z0_th  = operands[26*DP_IN_Q_XP1_YP1_Z0_TH +: 26];
-  assign in_q_x0_yp2_z0_rho  = operands[26*DP_IN_Q_X0_YP2_Z0_RHO +: 26];
-  assign in_q_x0_yp2_z0_mu   = operands[26*DP_IN_Q_X0_YP2_Z0_MU +: 26];
-  assign in_q_x0_yp2_z0_mv   = operands[26*DP_IN_Q_X0_YP2_Z0_MV +: 26];
-  assign in_q_x0_yp2_z0_mw   = operands[26*DP_IN_Q_X0_YP2_Z0_MW +: 26];
-  assign in_q_x0_yp2_z0_th   = operands[26*DP_IN_Q_X0_YP2_Z0_TH +: 26];
-  assign in_q_x0_ym1_zp1_rho = operands[26*DP_IN_Q_X0_YM1_ZP1_RHO +: 26];
-  assign in_q_x0_ym1_zp1_mu  = operands[26*DP_IN_Q_X0_YM1_ZP1_MU +: 26];
-  assign in_q_x0_ym1_zp1_mv  = operands[26*DP_IN_Q_X0_YM1_ZP1_MV +: 26];
-  assign in_q_x0_ym1_zp1_mw  = operands[26*DP_IN_Q_X0_YM1_ZP1_MW +: 26];
-  assign in_q_x0_ym1_zp1_th  = operands[26*DP_IN_Q_X0_YM1_ZP1_TH +: 26];
-  assign in_q_xm1_y0_zp1_rho = operands[26*DP_IN_Q_XM1_Y0_ZP1_RHO +: 26];
-  assign in_q_xm1_y0_zp1_mu  = operands[26*DP_IN_Q_XM1_Y0_ZP1_MU +: 26];
-  assign in_q_xm1_y0_zp1_mv  = operands[26*DP_IN_Q_XM1_Y0_ZP1_MV +: 26];
-  assign in_q_xm1_y0_zp1_mw  = operands[26*DP_IN_Q_XM1_Y0_ZP1_MW +: 26];
-  assign in_q_xm1_y0_zp1_th  = operands[26*DP_IN_Q_XM1_Y0_ZP1_TH +: 26];
-  assign in_q_x0_y0_zp1_rho  = operands[26*DP_IN_Q_X0_Y0_ZP1_RHO +: 26];
-  assign in_q_x0_y0_zp1_mu   = operands[26*DP_IN_Q_X0_Y0_ZP1_MU +: 26];
-  assign in_q_x0_y0_zp1_mv   = operands[26*DP_IN_Q_X0_Y0_ZP1_MV +: 26];
-  assign in_q_x0_y0_zp1_mw   = operands[26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
-  assign in_q_x0_y0_zp1_th   = operands[26*DP_IN_Q_X0_Y0_ZP1_TH +: 26];
-  assign in_q_xp1_y0_zp1_rho = operands[26*DP_IN_Q_XP1_Y0_ZP1_RHO +: 26];
-  assign in_q_xp1_y0_zp1_mu  = operands[26*DP_IN_Q_XP1_Y0_ZP1_MU +: 26];
-  assign in_q_xp1_y0_zp1_mv  = operands[26*DP_IN_Q_XP1_Y0_ZP1_MV +: 26];
-  assign in_q_xp1_y0_zp1_mw  = operands[26*DP_IN_Q_XP1_Y0_ZP1_MW +: 26];
-  assign in_q_xp1_y0_zp1_th  = operands[26*DP_IN_Q_XP1_Y0_ZP1_TH +: 26];
-  assign in_q_x0_yp1_zp1_rho = operands[26*DP_IN_Q_X0_YP1_ZP1_RHO +: 26];
-  assign in_q_x0_yp1_zp1_mu  = operands[26*DP_IN_Q_X0_YP1_ZP1_MU +: 26];
-  assign in_q_x0_yp1_zp1_mv  = operands[26*DP_IN_Q_X0_YP1_ZP1_MV +: 26];
-  assign in_q_x0_yp1_zp1_mw  = operands[26*DP_IN_Q_X0_YP1_ZP1_MW +: 26];
-  assign in_q_x0_yp1_zp1_th  = operands[26*DP_IN_Q_X0_YP1_ZP1_TH +: 26];
-  assign in_q_x0_y0_zp2_rho  = operands[26*DP_IN_Q_X0_Y0_ZP2_RHO +: 26];
-  assign in_q_x0_y0_zp2_mu   = operands[26*DP_IN_Q_X0_Y0_ZP2_MU +: 26];
-  assign in_q_x0_y0_zp2_mv   = operands[26*DP_IN_Q_X0_Y0_ZP2_MV +: 26];
-  assign in_q_x0_y0_zp2_mw   = operands[26*DP_IN_Q_X0_Y0_ZP2_MW +: 26];
-  assign in_q_x0_y0_zp2_th   = operands[26*DP_IN_Q_X0_Y0_ZP2_TH +: 26];
-  assign in_q0_rho           = operands[26*DP_IN_Q0_RHO +: 26];
-  assign in_q0_mu            = operands[26*DP_IN_Q0_MU +: 26];
-  assign in_q0_mv            = operands[26*DP_IN_Q0_MV +: 26];
-  assign in_q0_mw            = operands[26*DP_IN_Q0_MW +: 26];
-  assign in_q0_th            = operands[26*DP_IN_Q0_TH +: 26];
-  assign in_lev_rho          = operands[26*DP_IN_LEV_RHO +: 26];
-  assign in_lev_rt           = operands[26*DP_IN_LEV_RT +: 26];
-  assign in_lev_rrt          = operands[26*DP_IN_LEV_RRT +: 26];
-  assign in_lev_pb           = operands[26*DP_IN_LEV_PB +: 26];
-  assign in_lev_rdz          = operands[26*DP_IN_LEV_RDZ +: 26];
-  assign in_zf_rho           = operands[26*DP_IN_ZF_RHO +: 26];
-  assign in_zf_rt            = operands[26*DP_IN_ZF_RT +: 26];
-  assign in_zf_rrt           = operands[26*DP_IN_ZF_RRT +: 26];
-  assign in_zf_pb            = operands[26*DP_IN_ZF_PB +: 26];
-  assign in_zf_wl0           = operands[26*DP_IN_ZF_WL0 +: 26];
-  assign in_zf_wl1           = operands[26*DP_IN_ZF_WL1 +: 26];
-  assign in_zf_wl2           = operands[26*DP_IN_ZF_WL2 +: 26];
-  assign in_zf_wr0           = operands[26*DP_IN_ZF_WR0 +: 26];
-  assign in_zf_wr1           = operands[26*DP_IN_ZF_WR1 +: 26];
-  assign in_zf_wr2           = operands[26*DP_IN_ZF_WR2 +: 26];
-  assign in_col_sx           = operands[26*DP_IN_COL_SX +: 26];
-  assign in_col_sy           = operands[26*DP_IN_COL_SY +: 26];
-  assign in_col_ax           = operands[26*DP_IN_COL_AX +: 26];
-  assign in_col_ay           = operands[26*DP_IN_COL_AY +: 26];
-  assign in_col_cx           = operands[26*DP_IN_COL_CX +: 26];
-  assign in_col_cy           = operands[26*DP_IN_COL_CY +: 26];
-  assign in_rk_a             = operands[26*DP_IN_RK_A +: 26];
-  assign in_rk_b             = operands[26*DP_IN_RK_B +: 26];
-  assign in_rk_c             = operands[26*DP_IN_RK_C +: 26];
-  assign in_flux_my_rho      = operands[26*DP_IN_FLUX_MY_RHO +: 26];
-  assign in_flux_my_mu       = operands[26*DP_IN_FLUX_MY_MU +: 26];
-  assign in_flux_my_mv       = operands[26*DP_IN_FLUX_MY_MV +: 26];
-  assign in_flux_my_mw       = operands[26*DP_IN_FLUX_MY_MW +: 26];
-  assign in_flux_my_th       = operands[26*DP_IN_FLUX_MY_TH +: 26];
-  assign in_flux_mz_rho      = operands[26*DP_IN_FLUX_MZ_RHO +: 26];
-  assign in_flux_mz_mu       = operands[26*DP_IN_FLUX_MZ_MU +: 26];
-  assign in_flux_mz_mv       = operands[26*DP_IN_FLUX_MZ_MV +: 26];
-  assign in_flux_mz_mw       = operands[26*DP_IN_FLUX_MZ_MW +: 26];
-  assign in_flux_mz_th       = operands[26*DP_IN_FLUX_MZ_TH +: 26];
+  assign in_q_x0_y0_zm1_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZM1_RHO +: 26];
+  assign in_q_x0_y0_zm1_mu_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZM1_MU +: 26];
+  assign in_q_x0_y0_zm1_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZM1_MV +: 26];
+  assign in_q_x0_y0_zm1_mw_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZM1_MW +: 26];
+  assign in_q_x0_y0_zm1_th_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZM1_TH +: 26];
+  assign in_q_xp1_y0_zm1_rho_c1 = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_RHO +: 26];
+  assign in_q_xp1_y0_zm1_mu_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_MU +: 26];
+  assign in_q_xp1_y0_zm1_mv_c3  = operands[3][26*DP_IN_Q_XP1_Y0_ZM1_MV +: 26];
+  assign in_q_xp1_y0_zm1_mw_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_MW +: 26];
+  assign in_q_xp1_y0_zm1_th_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZM1_TH +: 26];
+  assign in_q_x0_yp1_zm1_rho_c1 = operands[1][26*DP_IN_Q_X0_YP1_ZM1_RHO +: 26];
+  assign in_q_x0_yp1_zm1_mu_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZM1_MU +: 26];
+  assign in_q_x0_yp1_zm1_mv_c3  = operands[3][26*DP_IN_Q_X0_YP1_ZM1_MV +: 26];
+  assign in_q_x0_yp1_zm1_mw_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZM1_MW +: 26];
+  assign in_q_x0_yp1_zm1_th_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZM1_TH +: 26];
+  assign in_q_x0_ym1_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YM1_Z0_RHO +: 26];
+  assign in_q_x0_ym1_z0_mu_c0   = operands[0][26*DP_IN_Q_X0_YM1_Z0_MU +: 26];
+  assign in_q_x0_ym1_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YM1_Z0_MV +: 26];
+  assign in_q_x0_ym1_z0_mw_c2   = operands[2][26*DP_IN_Q_X0_YM1_Z0_MW +: 26];
+  assign in_q_x0_ym1_z0_th_c1   = operands[1][26*DP_IN_Q_X0_YM1_Z0_TH +: 26];
+  assign in_q_xp1_ym1_z0_rho_c1 = operands[1][26*DP_IN_Q_XP1_YM1_Z0_RHO +: 26];
+  assign in_q_xp1_ym1_z0_mu_c1  = operands[1][26*DP_IN_Q_XP1_YM1_Z0_MU +: 26];
+  assign in_q_xp1_ym1_z0_mv_c3  = operands[3][26*DP_IN_Q_XP1_YM1_Z0_MV +: 26];
+  assign in_q_xp1_ym1_z0_mw_c1  = operands[1][26*DP_IN_Q_XP1_YM1_Z0_MW +: 26];
+  assign in_q_xp1_ym1_z0_th_c2  = operands[2][26*DP_IN_Q_XP1_YM1_Z0_TH +: 26];
+  assign in_q_xm1_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XM1_Y0_Z0_RHO +: 26];
+  assign in_q_xm1_y0_z0_mu_c0   = operands[0][26*DP_IN_Q_XM1_Y0_Z0_MU +: 26];
+  assign in_q_xm1_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XM1_Y0_Z0_MV +: 26];
+  assign in_q_xm1_y0_z0_mw_c2   = operands[2][26*DP_IN_Q_XM1_Y0_Z0_MW +: 26];
+  assign in_q_xm1_y0_z0_th_c1   = operands[1][26*DP_IN_Q_XM1_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_rho_c0   = operands[0][26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
+  assign in_q_x0_y0_z0_rho_c3   = operands[3][26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
+  assign in_q_x0_y0_z0_mu_c0    = operands[0][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
+  assign in_q_x0_y0_z0_mu_c1    = operands[1][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
+  assign in_q_x0_y0_z0_mu_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
+  assign in_q_x0_y0_z0_mv_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MV +: 26];
+  assign in_q_x0_y0_z0_mw_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
+  assign in_q_x0_y0_z0_mw_c3    = operands[3][26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
+  assign in_q_x0_y0_z0_th_c0    = operands[0][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_th_c1    = operands[1][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_th_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_th_c3    = operands[3][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
+  assign in_q_xp1_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XP1_Y0_Z0_RHO +: 26];
+  assign in_q_xp1_y0_z0_mu_c0   = operands[0][26*DP_IN_Q_XP1_Y0_Z0_MU +: 26];
+  assign in_q_xp1_y0_z0_mu_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_MU +: 26];
+  assign in_q_xp1_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_MV +: 26];
+  assign in_q_xp1_y0_z0_mw_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
+  assign in_q_xp1_y0_z0_mw_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
+  assign in_q_xp1_y0_z0_th_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_TH +: 26];
+  assign in_q_xp1_y0_z0_th_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_TH +: 26];
+  assign in_q_xp2_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XP2_Y0_Z0_RHO +: 26];
+  assign in_q_xp2_y0_z0_mu_c1   = operands[1][26*DP_IN_Q_XP2_Y0_Z0_MU +: 26];
+  assign in_q_xp2_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XP2_Y0_Z0_MV +: 26];
+  assign in_q_xp2_y0_z0_mw_c3   = operands[3][26*DP_IN_Q_XP2_Y0_Z0_MW +: 26];
+  assign in_q_xp2_y0_z0_th_c2   = operands[2][26*DP_IN_Q_XP2_Y0_Z0_TH +: 26];
+  assign in_q_xm1_yp1_z0_rho_c1 = operands[1][26*DP_IN_Q_XM1_YP1_Z0_RHO +: 26];
+  assign in_q_xm1_yp1_z0_mu_c1  = operands[1][26*DP_IN_Q_XM1_YP1_Z0_MU +: 26];
+  assign in_q_xm1_yp1_z0_mv_c3  = operands[3][26*DP_IN_Q_XM1_YP1_Z0_MV +: 26];
+  assign in_q_xm1_yp1_z0_mw_c1  = operands[1][26*DP_IN_Q_XM1_YP1_Z0_MW +: 26];
+  assign in_q_xm1_yp1_z0_th_c2  = operands[2][26*DP_IN_Q_XM1_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp1_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YP1_Z0_RHO +: 26];
+  assign in_q_x0_yp1_z0_mu_c0   = operands[0][26*DP_IN_Q_X0_YP1_Z0_MU +: 26];
+  assign in_q_x0_yp1_z0_mu_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_MU +: 26];
+  assign in_q_x0_yp1_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_MV +: 26];
+  assign in_q_x0_yp1_z0_mw_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
+  assign in_q_x0_yp1_z0_mw_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
+  assign in_q_x0_yp1_z0_th_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp1_z0_th_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_TH +: 26];
+  assign in_q_xp1_yp1_z0_rho_c1 = operands[1][26*DP_IN_Q_XP1_YP1_Z0_RHO +: 26];
+  assign in_q_xp1_yp1_z0_mu_c1  = operands[1][26*DP_IN_Q_XP1_YP1_Z0_MU +: 26];
+  assign in_q_xp1_yp1_z0_mv_c3  = operands[3][26*DP_IN_Q_XP1_YP1_Z0_MV +: 26];
+  assign in_q_xp1_yp1_z0_mw_c1  = operands[1][26*DP_IN_Q_XP1_YP1_Z0_MW +: 26];
+  assign in_q_xp1_yp1_z0_th_c2  = operands[2][26*DP_IN_Q_XP1_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp2_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YP2_Z0_RHO +: 26];
+  assign in_q_x0_yp2_z0_mu_c1   = operands[1][26*DP_IN_Q_X0_YP2_Z0_MU +: 26];
+  assign in_q_x0_yp2_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YP2_Z0_MV +: 26];
+  assign in_q_x0_yp2_z0_mw_c3   = operands[3][26*DP_IN_Q_X0_YP2_Z0_MW +: 26];
+  assign in_q_x0_yp2_z0_th_c2   = operands[2][26*DP_IN_Q_X0_YP2_Z0_TH +: 26];
+  assign in_q_x0_ym1_zp1_rho_c1 = operands[1][26*DP_IN_Q_X0_YM1_ZP1_RHO +: 26];
+  assign in_q_x0_ym1_zp1_mu_c1  = operands[1][26*DP_IN_Q_X0_YM1_ZP1_MU +: 26];
+  assign in_q_x0_ym1_zp1_mv_c3  = operands[3][26*DP_IN_Q_X0_YM1_ZP1_MV +: 26];
+  assign in_q_x0_ym1_zp1_mw_c1  = operands[1][26*DP_IN_Q_X0_YM1_ZP1_MW +: 26];
+  assign in_q_x0_ym1_zp1_th_c2  = operands[2][26*DP_IN_Q_X0_YM1_ZP1_TH +: 26];
+  assign in_q_xm1_y0_zp1_rho_c1 = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_RHO +: 26];
+  assign in_q_xm1_y0_zp1_mu_c1  = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_MU +: 26];
+  assign in_q_xm1_y0_zp1_mv_c3  = operands[3][26*DP_IN_Q_XM1_Y0_ZP1_MV +: 26];
+  assign in_q_xm1_y0_zp1_mw_c1  = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_MW +: 26];
+  assign in_q_xm1_y0_zp1_th_c2  = operands[2][26*DP_IN_Q_XM1_Y0_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp1_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZP1_RHO +: 26];
+  assign in_q_x0_y0_zp1_mu_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZP1_MU +: 26];
+  assign in_q_x0_y0_zp1_mu_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_MU +: 26];
+  assign in_q_x0_y0_zp1_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_MV +: 26];
+  assign in_q_x0_y0_zp1_mw_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
+  assign in_q_x0_y0_zp1_mw_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
+  assign in_q_x0_y0_zp1_th_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp1_th_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_TH +: 26];
+  assign in_q_xp1_y0_zp1_rho_c1 = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_RHO +: 26];
+  assign in_q_xp1_y0_zp1_mu_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_MU +: 26];
+  assign in_q_xp1_y0_zp1_mv_c3  = operands[3][26*DP_IN_Q_XP1_Y0_ZP1_MV +: 26];
+  assign in_q_xp1_y0_zp1_mw_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_MW +: 26];
+  assign in_q_xp1_y0_zp1_th_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZP1_TH +: 26];
+  assign in_q_x0_yp1_zp1_rho_c1 = operands[1][26*DP_IN_Q_X0_YP1_ZP1_RHO +: 26];
+  assign in_q_x0_yp1_zp1_mu_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZP1_MU +: 26];
+  assign in_q_x0_yp1_zp1_mv_c3  = operands[3][26*DP_IN_Q_X0_YP1_ZP1_MV +: 26];
+  assign in_q_x0_yp1_zp1_mw_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZP1_MW +: 26];
+  assign in_q_x0_yp1_zp1_th_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp2_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZP2_RHO +: 26];
+  assign in_q_x0_y0_zp2_mu_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP2_MU +: 26];
+  assign in_q_x0_y0_zp2_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP2_MV +: 26];
+  assign in_q_x0_y0_zp2_mw_c3   = operands[3][26*DP_IN_Q_X0_Y0_ZP2_MW +: 26];
+  assign in_q_x0_y0_zp2_th_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP2_TH +: 26];
+  assign in_q0_rho_c3           = operands[3][26*DP_IN_Q0_RHO +: 26];
+  assign in_q0_mu_c2            = operands[2][26*DP_IN_Q0_MU +: 26];
+  assign in_q0_mv_c2            = operands[2][26*DP_IN_Q0_MV +: 26];
+  assign in_q0_mw_c3            = operands[3][26*DP_IN_Q0_MW +: 26];
+  assign in_q0_th_c3            = operands[3][26*DP_IN_Q0_TH +: 26];
+  assign in_lev_rho_c0          = operands[0][26*DP_IN_LEV_RHO +: 26];
+  assign in_lev_rt_c3           = operands[3][26*DP_IN_LEV_RT +: 26];
+  assign in_lev_rrt_c0          = operands[0][26*DP_IN_LEV_RRT +: 26];
+  assign in_lev_pb_c0           = operands[0][26*DP_IN_LEV_PB +: 26];
+  assign in_lev_rdz_c3          = operands[3][26*DP_IN_LEV_RDZ +: 26];
+  assign in_zf_rho_c0           = operands[0][26*DP_IN_ZF_RHO +: 26];
+  assign in_zf_rt_c3            = operands[3][26*DP_IN_ZF_RT +: 26];
+  assign in_zf_rrt_c0           = operands[0][26*DP_IN_ZF_RRT +: 26];
+  assign in_zf_pb_c0            = operands[0][26*DP_IN_ZF_PB +: 26];
+  assign in_zf_wl0_c0           = operands[0][26*DP_IN_ZF_WL0 +: 26];
+  assign in_zf_wl0_c1           = operands[1][26*DP_IN_ZF_WL0 +: 26];
+  assign in_zf_wl0_c2           = operands[2][26*DP_IN_ZF_WL0 +: 26];
+  assign in_zf_wl1_c0           = operands[0][26*DP_IN_ZF_WL1 +: 26];
+  assign in_zf_wl1_c1           = operands[1][26*DP_IN_ZF_WL1 +: 26];
+  assign in_zf_wl1_c2           = operands[2][26*DP_IN_ZF_WL1 +: 26];
+  assign in_zf_wl2_c0           = operands[0][26*DP_IN_ZF_WL2 +: 26];
+  assign in_zf_wl2_c1           = operands[1][26*DP_IN_ZF_WL2 +: 26];
+  assign in_zf_wl2_c2           = operands[2][26*DP_IN_ZF_WL2 +: 26];
+  assign in_zf_wr0_c0           = operands[0][26*DP_IN_ZF_WR0 +: 26];
+  assign in_zf_wr0_c1           = operands[1][26*DP_IN_ZF_WR0 +: 26];
+  assign in_zf_wr0_c2           = operands[2][26*DP_IN_ZF_WR0 +: 26];
+  assign in_zf_wr1_c0           = operands[0][26*DP_IN_ZF_WR1 +: 26];
+  assign in_zf_wr1_c1           = operands[1][26*DP_IN_ZF_WR1 +: 26];
+  assign in_zf_wr1_c2           = operands[2][26*DP_IN_ZF_WR1 +: 26];
+  assign in_zf_wr2_c0           = operands[0][26*DP_IN_ZF_WR2 +: 26];
+  assign in_zf_wr2_c1           = operands[1][26*DP_IN_ZF_WR2 +: 26];
+  assign in_zf_wr2_c2           = operands[2][26*DP_IN_ZF_WR2 +: 26];
+  assign in_zf_wr2_c3           = operands[3][26*DP_IN_ZF_WR2 +: 26];
+  assign in_col_sx_c3           = operands[3][26*DP_IN_COL_SX +: 26];
+  assign in_col_sy_c3           = operands[3][26*DP_IN_COL_SY +: 26];
+  assign in_col_ax_c3           = operands[3][26*DP_IN_COL_AX +: 26];
+  assign in_col_ay_c3           = operands[3][26*DP_IN_COL_AY +: 26];
+  assign in_col_cx_c2           = operands[2][26*DP_IN_COL_CX +: 26];
+  assign in_col_cy_c2           = operands[2][26*DP_IN_COL_CY +: 26];
+  assign in_rk_a_c2             = operands[2][26*DP_IN_RK_A +: 26];
+  assign in_rk_a_c3             = operands[3][26*DP_IN_RK_A +: 26];
+  assign in_rk_b_c2             = operands[2][26*DP_IN_RK_B +: 26];
+  assign in_rk_b_c3             = operands[3][26*DP_IN_RK_B +: 26];
+  assign in_rk_c_c2             = operands[2][26*DP_IN_RK_C +: 26];
+  assign in_flux_my_rho_c3      = operands[3][26*DP_IN_FLUX_MY_RHO +: 26];
+  assign in_flux_my_mu_c3       = operands[3][26*DP_IN_FLUX_MY_MU +: 26];
+  assign in_flux_my_mv_c3       = operands[3][26*DP_IN_FLUX_MY_MV +: 26];
+  assign in_flux_my_mw_c3       = operands[3][26*DP_IN_FLUX_MY_MW +: 26];
+  assign in_flux_my_th_c3       = operands[3][26*DP_IN_FLUX_MY_TH +: 26];
+  assign in_flux_mz_rho_c3      = operands[3][26*DP_IN_FLUX_MZ_RHO +: 26];
+  assign in_flux_mz_mu_c1       = operands[1][26*DP_IN_FLUX_MZ_MU +: 26];
+  assign in_flux_mz_mv_c3       = operands[3][26*DP_IN_FLUX_MZ_MV +: 26];
+  assign in_flux_mz_mw_c3       = operands[3][26*DP_IN_FLUX_MZ_MW +: 26];
+  assign in_flux_mz_th_c3       = operands[3][26*DP_IN_FLUX_MZ_TH +: 26];
 
   localparam logic [25:0] K_FIVE_SIXTHS = 26'h0FD5555;
   localparam logic [25:0] K_FOUR        = 26'h1020000;
@@ -2488,8 +2549,8 @@ module euler_datapath
     .in  ({
       fmul_08_t1,  // 3
       fadd_07_t1,  // 2
-      in_q_xp1_y0_z0_rho,  // 1
-      in_q_x0_ym1_z0_rho  // 0
+      in_q_xp1_y0_z0_rho_c0,  // 1
+      in_q_x0_ym1_z0_rho_c0  // 0
     }),
     .out (fadd_01_a)
   );
@@ -2499,8 +2560,8 @@ module euler_datapath
     .in  ({
       fmul_02_t1,  // 3
       fmul_07_t6,  // 2
-      in_q_xm1_y0_z0_rho,  // 1
-      in_q_x0_yp1_z0_rho  // 0
+      in_q_xm1_y0_z0_rho_c0,  // 1
+      in_q_x0_yp1_z0_rho_c0  // 0
     }),
     .out (fadd_01_b)
   );
@@ -2558,7 +2619,7 @@ module euler_datapath
       r_n380_win,  // 3
       fmul_05_t6,  // 2
       fadd_02_t1,  // 1
-      in_lev_rho  // 0
+      in_lev_rho_c0  // 0
     }),
     .out (fadd_02_a)
   );
@@ -2572,7 +2633,7 @@ module euler_datapath
       fmul_00_t3,  // 3
       fadd_00_t1,  // 2
       r_lev_rho_dly25,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      in_q_x0_y0_z0_rho_c0  // 0
     }),
     .out (fadd_02_b)
   );
@@ -2629,8 +2690,8 @@ module euler_datapath
       fadd_04_t6,  // 4
       fadd_02_t6,  // 3
       fadd_07_t2,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_x0_y0_zm1_mu  // 0
+      in_q_x0_yp1_z0_mu_c0,  // 1
+      in_q_x0_y0_zm1_mu_c0  // 0
     }),
     .out (fadd_03_a)
   );
@@ -2643,8 +2704,8 @@ module euler_datapath
       r_zf_rho_dly37,  // 4
       fmul_07_t1,  // 3
       fmul_07_t7,  // 2
-      in_q_x0_ym1_z0_mu,  // 1
-      in_q_x0_y0_zp1_mu  // 0
+      in_q_x0_ym1_z0_mu_c0,  // 1
+      in_q_x0_y0_zp1_mu_c0  // 0
     }),
     .out (fadd_03_b)
   );
@@ -2700,8 +2761,8 @@ module euler_datapath
       fadd_04_t6,  // 4
       fadd_03_t4,  // 3
       r_n440_win,  // 2
-      in_q_x0_ym1_z0_rho,  // 1
-      in_q_x0_y0_zp1_rho  // 0
+      in_q_x0_ym1_z0_rho_c0,  // 1
+      in_q_x0_y0_zp1_rho_c0  // 0
     }),
     .out (fadd_04_a)
   );
@@ -2714,8 +2775,8 @@ module euler_datapath
       fadd_02_t6,  // 4
       fadd_02_t4,  // 3
       fmul_00_t2,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
-      in_q_x0_y0_zm1_rho  // 0
+      in_q_x0_yp1_z0_rho_c0,  // 1
+      in_q_x0_y0_zm1_rho_c0  // 0
     }),
     .out (fadd_04_b)
   );
@@ -2902,8 +2963,8 @@ module euler_datapath
     .in  ({
       fadd_07_t1,  // 3
       fadd_00_t1,  // 2
-      in_q_xm1_y0_z0_mu,  // 1
-      in_q_x0_yp1_z0_mu  // 0
+      in_q_xm1_y0_z0_mu_c0,  // 1
+      in_q_x0_yp1_z0_mu_c0  // 0
     }),
     .out (fadd_07_a)
   );
@@ -2913,8 +2974,8 @@ module euler_datapath
     .in  ({
       fadd_03_t1,  // 3
       fmul_05_t6,  // 2
-      in_q_xp1_y0_z0_mu,  // 1
-      in_q_x0_ym1_z0_mu  // 0
+      in_q_xp1_y0_z0_mu_c0,  // 1
+      in_q_x0_ym1_z0_mu_c0  // 0
     }),
     .out (fadd_07_b)
   );
@@ -3042,9 +3103,9 @@ module euler_datapath
       r_n530_dly126,  // 5
       r_n161_dly109,  // 4
       fadd_16_t1,  // 3
-      in_q_xp1_y0_zp1_rho,  // 2
-      in_q_xm1_yp1_z0_rho,  // 1
-      in_q_xp1_ym1_z0_rho  // 0
+      in_q_xp1_y0_zp1_rho_c1,  // 2
+      in_q_xm1_yp1_z0_rho_c1,  // 1
+      in_q_xp1_ym1_z0_rho_c1  // 0
     }),
     .out (fadd_09_a)
   );
@@ -3054,8 +3115,8 @@ module euler_datapath
     .in  ({
       fadd_16_t2,  // 3
       fmul_15_t4,  // 2
-      in_q_xm1_y0_zp1_rho,  // 1
-      in_q_xp1_yp1_z0_rho  // 0
+      in_q_xm1_y0_zp1_rho_c1,  // 1
+      in_q_xp1_yp1_z0_rho_c1  // 0
     }),
     .out (fadd_09_b)
   );
@@ -3109,9 +3170,9 @@ module euler_datapath
     .in  ({
       fmul_12_t4,  // 4
       fadd_15_t2,  // 3
-      in_q_x0_ym1_zp1_rho,  // 2
-      in_q_x0_yp1_zm1_rho,  // 1
-      in_q_xp1_y0_zp1_rho  // 0
+      in_q_x0_ym1_zp1_rho_c1,  // 2
+      in_q_x0_yp1_zm1_rho_c1,  // 1
+      in_q_xp1_y0_zp1_rho_c1  // 0
     }),
     .out (fadd_10_a)
   );
@@ -3121,8 +3182,8 @@ module euler_datapath
     .in  ({
       r_flux_mz_mu_dly142,  // 3
       fmul_12_t7,  // 2
-      in_q_x0_yp1_zp1_rho,  // 1
-      in_q_xp1_y0_zm1_rho  // 0
+      in_q_x0_yp1_zp1_rho_c1,  // 1
+      in_q_xp1_y0_zm1_rho_c1  // 0
     }),
     .out (fadd_10_b)
   );
@@ -3176,7 +3237,7 @@ module euler_datapath
     .in  ({
       fadd_16_t1,  // 3
       fmul_14_t2,  // 2
-      in_q_xp1_y0_z0_th,  // 1
+      in_q_xp1_y0_z0_th_c1,  // 1
       fadd_11_t1  // 0
     }),
     .out (fadd_11_a)
@@ -3187,7 +3248,7 @@ module euler_datapath
     .in  ({
       fmul_09_t2,  // 3
       fmul_01_t2,  // 2
-      in_q_xm1_y0_z0_th,  // 1
+      in_q_xm1_y0_z0_th_c1,  // 1
       fadd_15_t1  // 0
     }),
     .out (fadd_11_b)
@@ -3245,9 +3306,9 @@ module euler_datapath
       fadd_00_t1,  // 5
       fmul_10_t1,  // 4
       fmul_07_t2,  // 3
-      in_q_x0_ym1_zp1_mw,  // 2
-      in_q_x0_yp1_zm1_mw,  // 1
-      in_q_xp1_y0_zm1_mw  // 0
+      in_q_x0_ym1_zp1_mw_c1,  // 2
+      in_q_x0_yp1_zm1_mw_c1,  // 1
+      in_q_xp1_y0_zm1_mw_c1  // 0
     }),
     .out (fadd_12_a)
   );
@@ -3260,8 +3321,8 @@ module euler_datapath
       fmul_12_t6,  // 4
       fadd_10_t5,  // 3
       fadd_12_t8,  // 2
-      in_q_x0_yp1_zp1_mw,  // 1
-      in_q_xp1_y0_zp1_mw  // 0
+      in_q_x0_yp1_zp1_mw_c1,  // 1
+      in_q_xp1_y0_zp1_mw_c1  // 0
     }),
     .out (fadd_12_b)
   );
@@ -3318,9 +3379,9 @@ module euler_datapath
       r_n268_dly100,  // 5
       r_n122_dly84,  // 4
       fmul_13_t2,  // 3
-      in_q_x0_ym1_zp1_mu,  // 2
-      in_q_x0_yp1_zm1_mu,  // 1
-      in_q_xp1_y0_zp1_mu  // 0
+      in_q_x0_ym1_zp1_mu_c1,  // 2
+      in_q_x0_yp1_zm1_mu_c1,  // 1
+      in_q_xp1_y0_zp1_mu_c1  // 0
     }),
     .out (fadd_13_a)
   );
@@ -3333,8 +3394,8 @@ module euler_datapath
       r_n208_dly100,  // 4
       sqrt_00_t2,  // 3
       fmul_11_t2,  // 2
-      in_q_x0_yp1_zp1_mu,  // 1
-      in_q_xp1_y0_zm1_mu  // 0
+      in_q_x0_yp1_zp1_mu_c1,  // 1
+      in_q_xp1_y0_zm1_mu_c1  // 0
     }),
     .out (fadd_13_b)
   );
@@ -3460,8 +3521,8 @@ module euler_datapath
     .in  ({
       fmul_11_t1,  // 3
       fmul_02_t2,  // 2
-      in_q_x0_y0_zm1_th,  // 1
-      in_q_x0_yp1_z0_th  // 0
+      in_q_x0_y0_zm1_th_c1,  // 1
+      in_q_x0_yp1_z0_th_c1  // 0
     }),
     .out (fadd_15_a)
   );
@@ -3471,8 +3532,8 @@ module euler_datapath
     .in  ({
       fmul_10_t1,  // 3
       fmul_14_t3,  // 2
-      in_q_x0_y0_zp1_th,  // 1
-      in_q_x0_ym1_z0_th  // 0
+      in_q_x0_y0_zp1_th_c1,  // 1
+      in_q_x0_ym1_z0_th_c1  // 0
     }),
     .out (fadd_15_b)
   );
@@ -3527,7 +3588,7 @@ module euler_datapath
       fadd_12_t1,  // 3
       fadd_11_t1,  // 2
       fadd_12_t8,  // 1
-      in_q_x0_y0_zp1_th  // 0
+      in_q_x0_y0_zp1_th_c1  // 0
     }),
     .out (fadd_16_a)
   );
@@ -3538,7 +3599,7 @@ module euler_datapath
       fadd_18_t1,  // 3
       fmul_09_t6,  // 2
       fmul_01_t1,  // 1
-      in_q_x0_y0_zm1_th  // 0
+      in_q_x0_y0_zm1_th_c1  // 0
     }),
     .out (fadd_16_b)
   );
@@ -3657,9 +3718,9 @@ module euler_datapath
     .sel (fadd_18_a_sel),
     .in  ({
       fadd_09_t1,  // 3
-      in_q_xm1_y0_zp1_mw,  // 2
-      in_q_xm1_yp1_z0_mw,  // 1
-      in_q_xp1_ym1_z0_mw  // 0
+      in_q_xm1_y0_zp1_mw_c1,  // 2
+      in_q_xm1_yp1_z0_mw_c1,  // 1
+      in_q_xp1_ym1_z0_mw_c1  // 0
     }),
     .out (fadd_18_a)
   );
@@ -3668,8 +3729,8 @@ module euler_datapath
     .sel (fadd_18_b_sel),
     .in  ({
       fadd_10_t1,  // 2
-      in_q_xp1_y0_zp1_mw,  // 1
-      in_q_xp1_yp1_z0_mw  // 0
+      in_q_xp1_y0_zp1_mw_c1,  // 1
+      in_q_xp1_yp1_z0_mw_c1  // 0
     }),
     .out (fadd_18_b)
   );
@@ -3723,8 +3784,8 @@ module euler_datapath
     .in  ({
       fadd_19_t1,  // 3
       fadd_08_t8,  // 2
-      in_q_xm1_y0_zp1_mu,  // 1
-      in_q_xp1_yp1_z0_mu  // 0
+      in_q_xm1_y0_zp1_mu_c1,  // 1
+      in_q_xp1_yp1_z0_mu_c1  // 0
     }),
     .out (fadd_19_a)
   );
@@ -3735,9 +3796,9 @@ module euler_datapath
       fadd_13_t1,  // 5
       fadd_14_t1,  // 4
       fmul_09_t4,  // 3
-      in_q_xp1_y0_zp1_mu,  // 2
-      in_q_xm1_yp1_z0_mu,  // 1
-      in_q_xp1_ym1_z0_mu  // 0
+      in_q_xp1_y0_zp1_mu_c1,  // 2
+      in_q_xm1_yp1_z0_mu_c1,  // 1
+      in_q_xp1_ym1_z0_mu_c1  // 0
     }),
     .out (fadd_19_b)
   );
@@ -3793,8 +3854,8 @@ module euler_datapath
       fmul_24_t4,  // 4
       fadd_25_t3,  // 3
       fadd_29_t2,  // 2
-      in_q_xm1_y0_z0_mw,  // 1
-      in_q_xp1_ym1_z0_th  // 0
+      in_q_xm1_y0_z0_mw_c2,  // 1
+      in_q_xp1_ym1_z0_th_c2  // 0
     }),
     .out (fadd_20_a)
   );
@@ -3807,8 +3868,8 @@ module euler_datapath
       r_n219_win,  // 4
       fmul_23_t1,  // 3
       fmul_18_t3,  // 2
-      in_q_xp1_y0_z0_mw,  // 1
-      in_q_xp1_yp1_z0_th  // 0
+      in_q_xp1_y0_z0_mw_c2,  // 1
+      in_q_xp1_yp1_z0_th_c2  // 0
     }),
     .out (fadd_20_b)
   );
@@ -3863,7 +3924,7 @@ module euler_datapath
       fadd_24_t1,  // 3
       fadd_30_t1,  // 2
       r_n618_dly193,  // 1
-      in_q_x0_ym1_z0_mw  // 0
+      in_q_x0_ym1_z0_mw_c2  // 0
     }),
     .out (fadd_21_a)
   );
@@ -3876,7 +3937,7 @@ module euler_datapath
       fmul_22_t5,  // 3
       fmul_19_t2,  // 2
       fmul_21_t7,  // 1
-      in_q_x0_yp1_z0_mw  // 0
+      in_q_x0_yp1_z0_mw_c2  // 0
     }),
     .out (fadd_21_b)
   );
@@ -3931,8 +3992,8 @@ module euler_datapath
       fmul_22_t5,  // 4
       fmul_19_t4,  // 3
       fadd_29_t1,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
-      in_q_x0_y0_zp1_mv  // 0
+      in_q_x0_yp1_z0_mv_c2,  // 1
+      in_q_x0_y0_zp1_mv_c2  // 0
     }),
     .out (fadd_22_a)
   );
@@ -3945,8 +4006,8 @@ module euler_datapath
       fmul_17_t6,  // 4
       fmul_22_t3,  // 3
       fmul_19_t3,  // 2
-      in_q_x0_ym1_z0_mv,  // 1
-      in_q_x0_y0_zm1_mv  // 0
+      in_q_x0_ym1_z0_mv_c2,  // 1
+      in_q_x0_y0_zm1_mv_c2  // 0
     }),
     .out (fadd_22_b)
   );
@@ -4002,7 +4063,7 @@ module euler_datapath
       r_n279_win,  // 4
       fadd_30_t6,  // 3
       r_n303_win,  // 2
-      in_q_x0_yp1_zp1_th,  // 1
+      in_q_x0_yp1_zp1_th_c2,  // 1
       fmul_23_t4  // 0
     }),
     .out (fadd_23_a)
@@ -4014,8 +4075,8 @@ module euler_datapath
       r_n464_win,  // 5
       fmul_23_t4,  // 4
       fmul_21_t1,  // 3
-      in_q_x0_ym1_zp1_th,  // 2
-      in_q_x0_yp1_zm1_th,  // 1
+      in_q_x0_ym1_zp1_th_c2,  // 2
+      in_q_x0_yp1_zm1_th_c2,  // 1
       fmul_21_t2  // 0
     }),
     .out (fadd_23_b)
@@ -4073,8 +4134,8 @@ module euler_datapath
       fmul_20_t4,  // 4
       fadd_20_t5,  // 3
       r_n488_win,  // 2
-      in_q_xp1_yp1_z0_th,  // 1
-      in_q_xp1_y0_zp1_th  // 0
+      in_q_xp1_yp1_z0_th_c2,  // 1
+      in_q_xp1_y0_zp1_th_c2  // 0
     }),
     .out (fadd_24_a)
   );
@@ -4086,9 +4147,9 @@ module euler_datapath
       r_n416_win,  // 5
       r_n231_win,  // 4
       fmul_20_t1,  // 3
-      in_q_xm1_y0_zp1_th,  // 2
-      in_q_xm1_yp1_z0_th,  // 1
-      in_q_xp1_y0_zm1_th  // 0
+      in_q_xm1_y0_zp1_th_c2,  // 2
+      in_q_xm1_yp1_z0_th_c2,  // 1
+      in_q_xp1_y0_zm1_th_c2  // 0
     }),
     .out (fadd_24_b)
   );
@@ -4145,8 +4206,8 @@ module euler_datapath
       fadd_26_t1,  // 4
       fmul_16_t1,  // 3
       fadd_30_t2,  // 2
-      in_q_xp1_y0_z0_mv,  // 1
-      in_q_x0_yp1_z0_mv  // 0
+      in_q_xp1_y0_z0_mv_c2,  // 1
+      in_q_x0_yp1_z0_mv_c2  // 0
     }),
     .out (fadd_25_a)
   );
@@ -4159,8 +4220,8 @@ module euler_datapath
       fmul_24_t5,  // 4
       fadd_25_t5,  // 3
       fmul_25_t3,  // 2
-      in_q_xm1_y0_z0_mv,  // 1
-      in_q_x0_ym1_z0_mv  // 0
+      in_q_xm1_y0_z0_mv_c2,  // 1
+      in_q_x0_ym1_z0_mv_c2  // 0
     }),
     .out (fadd_25_b)
   );
@@ -4344,7 +4405,7 @@ module euler_datapath
     .in  ({
       fadd_20_t1,  // 2
       fadd_21_t1,  // 1
-      in_q_x0_y0_zm1_mw  // 0
+      in_q_x0_y0_zm1_mw_c2  // 0
     }),
     .out (fadd_28_a)
   );
@@ -4355,7 +4416,7 @@ module euler_datapath
       fadd_21_t1,  // 3
       fadd_28_t1,  // 2
       fmul_23_t5,  // 1
-      in_q_x0_y0_zp1_mw  // 0
+      in_q_x0_y0_zp1_mw_c2  // 0
     }),
     .out (fadd_28_b)
   );
@@ -4542,9 +4603,9 @@ module euler_datapath
       fmul_05_t3,  // 5
       r_n505_win,  // 4
       fmul_34_t2,  // 3
-      in_q_xm1_y0_zp1_mv,  // 2
-      in_q_xm1_yp1_z0_mv,  // 1
-      in_q_xp1_ym1_z0_mv  // 0
+      in_q_xm1_y0_zp1_mv_c3,  // 2
+      in_q_xm1_yp1_z0_mv_c3,  // 1
+      in_q_xp1_ym1_z0_mv_c3  // 0
     }),
     .out (fadd_31_a)
   );
@@ -4557,8 +4618,8 @@ module euler_datapath
       fmul_30_t1,  // 4
       fadd_31_t1,  // 3
       r_flux_mz_mw_dly131,  // 2
-      in_q_xp1_y0_zp1_mv,  // 1
-      in_q_xp1_yp1_z0_mv  // 0
+      in_q_xp1_y0_zp1_mv_c3,  // 1
+      in_q_xp1_yp1_z0_mv_c3  // 0
     }),
     .out (fadd_31_b)
   );
@@ -4615,8 +4676,8 @@ module euler_datapath
       r_n612_dly173,  // 5
       r_n495_win,  // 4
       r_n417_dly107,  // 3
-      in_q_x0_ym1_zp1_mv,  // 2
-      in_q_x0_yp1_zm1_mv,  // 1
+      in_q_x0_ym1_zp1_mv_c3,  // 2
+      in_q_x0_yp1_zm1_mv_c3,  // 1
       r_n525_win  // 0
     }),
     .out (fadd_32_a)
@@ -4627,7 +4688,7 @@ module euler_datapath
     .in  ({
       fadd_40_t4,  // 3
       r_n477_dly107,  // 2
-      in_q_x0_yp1_zp1_mv,  // 1
+      in_q_x0_yp1_zp1_mv_c3,  // 1
       fmul_27_t1  // 0
     }),
     .out (fadd_32_b)
@@ -4966,7 +5027,7 @@ module euler_datapath
       fmul_36_t2,  // 3
       fmul_33_t1,  // 2
       r_n95_dly89,  // 1
-      in_q_xp1_y0_zm1_mv  // 0
+      in_q_xp1_y0_zm1_mv_c3  // 0
     }),
     .out (fadd_37_a)
   );
@@ -4981,7 +5042,7 @@ module euler_datapath
       r_flux_mz_rho_dly131,  // 3
       r_flux_my_mv_dly130,  // 2
       r_n35_dly89,  // 1
-      in_q_xp1_y0_zp1_mv  // 0
+      in_q_xp1_y0_zp1_mv_c3  // 0
     }),
     .out (fadd_37_b)
   );
@@ -5320,7 +5381,7 @@ module euler_datapath
     .in  ({
       r_n121_dly70,  // 3
       K_NEG_24TH,  // 2
-      in_zf_wr0,  // 1
+      in_zf_wr0_c0,  // 1
       K_TWO_SIXTHS  // 0
     }),
     .out (fmul_00_a)
@@ -5333,7 +5394,7 @@ module euler_datapath
       fmul_06_t5,  // 3
       fadd_06_t5,  // 2
       fadd_00_t4,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      in_q_x0_y0_z0_rho_c0  // 0
     }),
     .out (fmul_00_b)
   );
@@ -5388,9 +5449,9 @@ module euler_datapath
       eos_00_t2,  // 5
       fadd_03_t5,  // 4
       K_NEG_SIXTH,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
+      in_q_x0_y0_zp1_rho_c0,  // 2
       K_FIVE_SIXTHS,  // 1
-      in_q_xp1_y0_z0_rho  // 0
+      in_q_xp1_y0_z0_rho_c0  // 0
     }),
     .out (fmul_01_a)
   );
@@ -5402,9 +5463,9 @@ module euler_datapath
       r_n491_dly70,  // 6
       r_lev_pb_dly45,  // 5
       K_NEG_24TH,  // 4
-      in_q_xm1_y0_z0_mu,  // 3
-      in_zf_wr1,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
+      in_q_xm1_y0_z0_mu_c0,  // 3
+      in_zf_wr1_c0,  // 2
+      in_q_x0_yp1_z0_rho_c0,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_01_b)
@@ -5458,7 +5519,7 @@ module euler_datapath
       r_n508_dly87,  // 4
       r_n323_dly78,  // 3
       eos_00_t3,  // 2
-      in_zf_wl1,  // 1
+      in_zf_wl1_c0,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_02_a)
@@ -5469,8 +5530,8 @@ module euler_datapath
     .in  ({
       fmul_08_t4,  // 3
       r_lev_pb_dly45,  // 2
-      in_q_x0_y0_z0_mu,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      in_q_x0_y0_z0_mu_c0,  // 1
+      in_q_x0_y0_z0_rho_c0  // 0
     }),
     .out (fmul_02_b)
   );
@@ -5524,9 +5585,9 @@ module euler_datapath
       fadd_08_t1,  // 5
       r_zf_rrt_dly30,  // 4
       r_zf_pb_dly55,  // 3
-      in_q_x0_y0_z0_mu,  // 2
+      in_q_x0_y0_z0_mu_c0,  // 2
       K_FOUR,  // 1
-      in_q_xp1_y0_z0_rho  // 0
+      in_q_xp1_y0_z0_rho_c0  // 0
     }),
     .out (fmul_03_a)
   );
@@ -5539,8 +5600,8 @@ module euler_datapath
       fadd_24_t6,  // 5
       eos_00_t5,  // 4
       K_FIVE_SIXTHS,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
+      in_q_x0_y0_zp1_rho_c0,  // 2
+      in_q_x0_yp1_z0_rho_c0,  // 1
       K_FOUR  // 0
     }),
     .out (fmul_03_b)
@@ -5595,10 +5656,10 @@ module euler_datapath
       r_zf_rrt_dly30,  // 6
       fadd_23_t5,  // 5
       fadd_12_t4,  // 4
-      in_lev_rrt,  // 3
-      in_q_x0_y0_zp1_rho,  // 2
+      in_lev_rrt_c0,  // 3
+      in_q_x0_y0_zp1_rho_c0,  // 2
       K_TWO_SIXTHS,  // 1
-      in_q_xp1_y0_z0_rho  // 0
+      in_q_xp1_y0_z0_rho_c0  // 0
     }),
     .out (fmul_04_a)
   );
@@ -5609,9 +5670,9 @@ module euler_datapath
       r_lev_pb_dly23,  // 6
       fadd_14_t1,  // 5
       r_lev_rrt_dly28,  // 4
-      in_q_x0_y0_z0_th,  // 3
-      in_zf_wl2,  // 2
-      in_q_x0_yp1_z0_rho,  // 1
+      in_q_x0_y0_z0_th_c0,  // 3
+      in_zf_wl2_c0,  // 2
+      in_q_x0_yp1_z0_rho_c0,  // 1
       K_TWO_SIXTHS  // 0
     }),
     .out (fmul_04_b)
@@ -5665,9 +5726,9 @@ module euler_datapath
       r_lev_pb_dly52,  // 6
       r_lev_pb_dly45,  // 5
       r_zf_pb_dly45,  // 4
-      in_q_x0_ym1_z0_mu,  // 3
-      in_zf_wr2,  // 2
-      in_q_x0_yp2_z0_rho,  // 1
+      in_q_x0_ym1_z0_mu_c0,  // 3
+      in_zf_wr2_c0,  // 2
+      in_q_x0_yp2_z0_rho_c0,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_05_a)
@@ -5677,9 +5738,9 @@ module euler_datapath
     .sel (fmul_05_b_sel),
     .in  ({
       eos_00_t1,  // 3
-      in_q_x0_y0_zp2_rho,  // 2
+      in_q_x0_y0_zp2_rho_c0,  // 2
       K_NEG_SIXTH,  // 1
-      in_q_xp2_y0_z0_rho  // 0
+      in_q_xp2_y0_z0_rho_c0  // 0
     }),
     .out (fmul_05_b)
   );
@@ -5732,7 +5793,7 @@ module euler_datapath
       r_n306_dly70,  // 3
       K_GAMMA,  // 2
       K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      in_q_x0_y0_z0_rho_c0  // 0
     }),
     .out (fmul_06_a)
   );
@@ -5807,7 +5868,7 @@ module euler_datapath
       fadd_06_t1,  // 3
       fmul_08_t5,  // 2
       fadd_01_t5,  // 1
-      in_q_x0_y0_z0_mu  // 0
+      in_q_x0_y0_z0_mu_c0  // 0
     }),
     .out (fmul_07_b)
   );
@@ -5858,7 +5919,7 @@ module euler_datapath
     .sel (fmul_08_a_sel),
     .in  ({
       K_GAMMA,  // 2
-      in_zf_wl0,  // 1
+      in_zf_wl0_c0,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_08_a)
@@ -5870,10 +5931,10 @@ module euler_datapath
       fadd_03_t4,  // 6
       fadd_04_t3,  // 5
       fadd_06_t2,  // 4
-      in_q_x0_y0_zm1_mu,  // 3
-      in_q_x0_y0_zm1_rho,  // 2
-      in_q_x0_ym1_z0_rho,  // 1
-      in_q_xm1_y0_z0_rho  // 0
+      in_q_x0_y0_zm1_mu_c0,  // 3
+      in_q_x0_y0_zm1_rho_c0,  // 2
+      in_q_x0_ym1_z0_rho_c0,  // 1
+      in_q_xm1_y0_z0_rho_c0  // 0
     }),
     .out (fmul_08_b)
   );
@@ -5935,11 +5996,11 @@ module euler_datapath
     .sel (fmul_09_b_sel),
     .in  ({
       fadd_17_t1,  // 5
-      in_q_x0_y0_zp1_mw,  // 4
+      in_q_x0_y0_zp1_mw_c1,  // 4
       fadd_19_t5,  // 3
       fadd_13_t2,  // 2
       fadd_17_t4,  // 1
-      in_q_x0_y0_z0_th  // 0
+      in_q_x0_y0_z0_th_c1  // 0
     }),
     .out (fmul_09_b)
   );
@@ -5991,7 +6052,7 @@ module euler_datapath
     .in  ({
       r_n453_dly69,  // 3
       K_NEG_24TH,  // 2
-      in_zf_wl0,  // 1
+      in_zf_wl0_c1,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_10_a)
@@ -6001,13 +6062,13 @@ module euler_datapath
     .sel (fmul_10_b_sel),
     .in  ({
       fadd_16_t1,  // 7
-      in_q_x0_yp2_z0_mu,  // 6
+      in_q_x0_yp2_z0_mu_c1,  // 6
       fmul_12_t4,  // 5
       fadd_16_t5,  // 4
-      in_q_xp2_y0_z0_mu,  // 3
-      in_q_x0_y0_zm1_th,  // 2
-      in_q_x0_ym1_z0_th,  // 1
-      in_q_xm1_y0_z0_th  // 0
+      in_q_xp2_y0_z0_mu_c1,  // 3
+      in_q_x0_y0_zm1_th_c1,  // 2
+      in_q_x0_ym1_z0_th_c1,  // 1
+      in_q_xm1_y0_z0_th_c1  // 0
     }),
     .out (fmul_10_b)
   );
@@ -6062,7 +6123,7 @@ module euler_datapath
       fmul_30_t6,  // 4
       fadd_16_t4,  // 3
       fadd_17_t3,  // 2
-      in_zf_wl1,  // 1
+      in_zf_wl1_c1,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_11_a)
@@ -6074,7 +6135,7 @@ module euler_datapath
       rcp_00_t1,  // 3
       r_n208_dly53,  // 2
       K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_th  // 0
+      in_q_x0_y0_z0_th_c1  // 0
     }),
     .out (fmul_11_b)
   );
@@ -6126,7 +6187,7 @@ module euler_datapath
     .in  ({
       K_HALF,  // 3
       rcp_00_t6,  // 2
-      in_zf_wl2,  // 1
+      in_zf_wl2_c1,  // 1
       K_TWO_SIXTHS  // 0
     }),
     .out (fmul_12_a)
@@ -6137,11 +6198,11 @@ module euler_datapath
     .in  ({
       fadd_09_t4,  // 6
       r_n477_dly61,  // 5
-      in_q_x0_y0_zp1_mu,  // 4
-      in_q_xp1_y0_z0_mu,  // 3
-      in_q_x0_y0_zp1_th,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_xp1_y0_z0_th  // 0
+      in_q_x0_y0_zp1_mu_c1,  // 4
+      in_q_xp1_y0_z0_mu_c1,  // 3
+      in_q_x0_y0_zp1_th_c1,  // 2
+      in_q_x0_yp1_z0_th_c1,  // 1
+      in_q_xp1_y0_z0_th_c1  // 0
     }),
     .out (fmul_12_b)
   );
@@ -6194,10 +6255,10 @@ module euler_datapath
       fadd_09_t6,  // 7
       fmul_30_t8,  // 6
       r_n268_dly53,  // 5
-      in_zf_wr2,  // 4
+      in_zf_wr2_c1,  // 4
       K_FOUR,  // 3
-      in_q_x0_y0_zp1_mu,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
+      in_q_x0_y0_zp1_mu_c1,  // 2
+      in_q_x0_yp1_z0_mu_c1,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_13_a)
@@ -6209,11 +6270,11 @@ module euler_datapath
       K_HALF,  // 7
       r_n393_dly62,  // 6
       fmul_30_t5,  // 5
-      in_q_x0_y0_zp2_mu,  // 4
-      in_q_xp1_y0_z0_mw,  // 3
-      in_zf_wr1,  // 2
+      in_q_x0_y0_zp2_mu_c1,  // 4
+      in_q_xp1_y0_z0_mw_c1,  // 3
+      in_zf_wr1_c1,  // 2
       K_FIVE_SIXTHS,  // 1
-      in_q_xp1_y0_z0_mu  // 0
+      in_q_xp1_y0_z0_mu_c1  // 0
     }),
     .out (fmul_13_b)
   );
@@ -6275,9 +6336,9 @@ module euler_datapath
     .sel (fmul_14_b_sel),
     .in  ({
       fmul_11_t2,  // 3
-      in_q_x0_y0_zp1_mu,  // 2
-      in_q_x0_yp1_z0_mu,  // 1
-      in_q_xp1_y0_z0_mu  // 0
+      in_q_x0_y0_zp1_mu_c1,  // 2
+      in_q_x0_yp1_z0_mu_c1,  // 1
+      in_q_xp1_y0_z0_mu_c1  // 0
     }),
     .out (fmul_14_b)
   );
@@ -6328,8 +6389,8 @@ module euler_datapath
     .sel (fmul_15_a_sel),
     .in  ({
       fadd_14_t5,  // 3
-      in_q_x0_yp1_z0_mw,  // 2
-      in_zf_wr0,  // 1
+      in_q_x0_yp1_z0_mw_c1,  // 2
+      in_zf_wr0_c1,  // 1
       K_TWO_SIXTHS  // 0
     }),
     .out (fmul_15_a)
@@ -6341,7 +6402,7 @@ module euler_datapath
       fadd_13_t3,  // 3
       r_n162_dly101,  // 2
       K_FOUR,  // 1
-      in_q_x0_y0_z0_mu  // 0
+      in_q_x0_y0_z0_mu_c1  // 0
     }),
     .out (fmul_15_b)
   );
@@ -6405,7 +6466,7 @@ module euler_datapath
       K_NEG_24TH,  // 3
       fmul_22_t6,  // 2
       fadd_22_t2,  // 1
-      in_q_x0_y0_z0_mv  // 0
+      in_q_x0_y0_z0_mv_c2  // 0
     }),
     .out (fmul_16_b)
   );
@@ -6455,9 +6516,9 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_17_a_mux (
     .sel (fmul_17_a_sel),
     .in  ({
-      in_q_x0_y0_zp2_th,  // 3
-      in_q_x0_yp2_z0_th,  // 2
-      in_zf_wl0,  // 1
+      in_q_x0_y0_zp2_th_c2,  // 3
+      in_q_x0_yp2_z0_th_c2,  // 2
+      in_zf_wl0_c2,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_17_a)
@@ -6466,13 +6527,13 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_17_b_mux (
     .sel (fmul_17_b_sel),
     .in  ({
-      in_zf_wr2,  // 6
+      in_zf_wr2_c2,  // 6
       K_NEG_SIXTH,  // 5
-      in_q_xp2_y0_z0_th,  // 4
-      in_q_x0_yp2_z0_mv,  // 3
-      in_q_x0_y0_zm1_mv,  // 2
-      in_q_x0_ym1_z0_mv,  // 1
-      in_q_xm1_y0_z0_mv  // 0
+      in_q_xp2_y0_z0_th_c2,  // 4
+      in_q_x0_yp2_z0_mv_c2,  // 3
+      in_q_x0_y0_zm1_mv_c2,  // 2
+      in_q_x0_ym1_z0_mv_c2,  // 1
+      in_q_xm1_y0_z0_mv_c2  // 0
     }),
     .out (fmul_17_b)
   );
@@ -6522,9 +6583,9 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_18_a_mux (
     .sel (fmul_18_a_sel),
     .in  ({
-      in_rk_a,  // 3
+      in_rk_a_c2,  // 3
       K_TWO_SIXTHS,  // 2
-      in_q_x0_y0_zm1_mw,  // 1
+      in_q_x0_y0_zm1_mw_c2,  // 1
       K_NEG_SIXTH  // 0
     }),
     .out (fmul_18_a)
@@ -6533,13 +6594,13 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_18_b_mux (
     .sel (fmul_18_b_sel),
     .in  ({
-      in_q0_mv,  // 6
-      in_q0_mu,  // 5
-      in_q_xp1_y0_z0_mw,  // 4
-      in_q_x0_y0_z0_mv,  // 3
-      in_zf_wl0,  // 2
-      in_q_x0_ym1_z0_mw,  // 1
-      in_q_xm1_y0_z0_mw  // 0
+      in_q0_mv_c2,  // 6
+      in_q0_mu_c2,  // 5
+      in_q_xp1_y0_z0_mw_c2,  // 4
+      in_q_x0_y0_z0_mv_c2,  // 3
+      in_zf_wl0_c2,  // 2
+      in_q_x0_ym1_z0_mw_c2,  // 1
+      in_q_xm1_y0_z0_mw_c2  // 0
     }),
     .out (fmul_18_b)
   );
@@ -6590,7 +6651,7 @@ module euler_datapath
     .sel (fmul_19_a_sel),
     .in  ({
       r_q_x0_y0_z0_mv_win,  // 3
-      in_q_x0_yp1_z0_mw,  // 2
+      in_q_x0_yp1_z0_mw_c2,  // 2
       K_TWO_SIXTHS,  // 1
       K_FOUR  // 0
     }),
@@ -6601,9 +6662,9 @@ module euler_datapath
     .sel (fmul_19_b_sel),
     .in  ({
       fmul_25_t4,  // 3
-      in_q_x0_yp1_z0_mv,  // 2
+      in_q_x0_yp1_z0_mv_c2,  // 2
       K_TWO_SIXTHS,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      in_q_x0_y0_z0_mw_c2  // 0
     }),
     .out (fmul_19_b)
   );
@@ -6654,8 +6715,8 @@ module euler_datapath
     .sel (fmul_20_a_sel),
     .in  ({
       K_NEG_24TH,  // 3
-      in_zf_wr0,  // 2
-      in_zf_wl1,  // 1
+      in_zf_wr0_c2,  // 2
+      in_zf_wl1_c2,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_20_a)
@@ -6667,7 +6728,7 @@ module euler_datapath
       fadd_27_t1,  // 3
       fadd_28_t6,  // 2
       fadd_27_t6,  // 1
-      in_q_x0_y0_z0_mv  // 0
+      in_q_x0_y0_z0_mv_c2  // 0
     }),
     .out (fmul_20_b)
   );
@@ -6732,10 +6793,10 @@ module euler_datapath
       r_rk_c_dly182,  // 6
       fadd_28_t6,  // 5
       fadd_27_t4,  // 4
-      in_q_x0_yp1_z0_mv,  // 3
-      in_q_xp1_y0_z0_mw,  // 2
+      in_q_x0_yp1_z0_mv_c2,  // 3
+      in_q_xp1_y0_z0_mw_c2,  // 2
       fadd_29_t4,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      in_q_x0_y0_z0_mw_c2  // 0
     }),
     .out (fmul_21_b)
   );
@@ -6788,9 +6849,9 @@ module euler_datapath
       r_q_x0_y0_z0_mu,  // 5
       fmul_25_t5,  // 4
       fmul_25_t2,  // 3
-      in_zf_wl2,  // 2
-      in_q_x0_y0_z0_mw,  // 1
-      in_zf_wr1  // 0
+      in_zf_wl2_c2,  // 2
+      in_q_x0_y0_z0_mw_c2,  // 1
+      in_zf_wr1_c2  // 0
     }),
     .out (fmul_22_a)
   );
@@ -6799,11 +6860,11 @@ module euler_datapath
     .sel (fmul_22_b_sel),
     .in  ({
       r_rk_b,  // 5
-      in_q_x0_y0_zp1_mw,  // 4
+      in_q_x0_y0_zp1_mw_c2,  // 4
       r_q_x0_y0_z0_mu_win,  // 3
-      in_zf_wl1,  // 2
+      in_zf_wl1_c2,  // 2
       K_FIVE_SIXTHS,  // 1
-      in_q_x0_y0_zp1_mv  // 0
+      in_q_x0_y0_zp1_mv_c2  // 0
     }),
     .out (fmul_22_b)
   );
@@ -6854,7 +6915,7 @@ module euler_datapath
     .sel (fmul_23_a_sel),
     .in  ({
       K_NEG_24TH,  // 3
-      in_zf_wr2,  // 2
+      in_zf_wr2_c2,  // 2
       K_FOUR,  // 1
       K_TWO_SIXTHS  // 0
     }),
@@ -6866,11 +6927,11 @@ module euler_datapath
     .in  ({
       fadd_29_t1,  // 6
       fadd_29_t6,  // 5
-      in_q_x0_y0_zp2_mv,  // 4
-      in_q_x0_y0_zp1_th,  // 3
-      in_q_x0_yp1_z0_th,  // 2
-      in_q_xp1_y0_z0_th,  // 1
-      in_q_x0_y0_z0_mw  // 0
+      in_q_x0_y0_zp2_mv_c2,  // 4
+      in_q_x0_y0_zp1_th_c2,  // 3
+      in_q_x0_yp1_z0_th_c2,  // 2
+      in_q_xp1_y0_z0_th_c2,  // 1
+      in_q_x0_y0_z0_mw_c2  // 0
     }),
     .out (fmul_23_b)
   );
@@ -6922,7 +6983,7 @@ module euler_datapath
     .in  ({
       fadd_26_t6,  // 3
       K_NEG_SIXTH,  // 2
-      in_zf_wr0,  // 1
+      in_zf_wr0_c2,  // 1
       K_TWO_SIXTHS  // 0
     }),
     .out (fmul_24_a)
@@ -6932,9 +6993,9 @@ module euler_datapath
     .sel (fmul_24_b_sel),
     .in  ({
       K_NEG_24TH,  // 3
-      in_q_xp2_y0_z0_mv,  // 2
-      in_q_x0_y0_z0_mw,  // 1
-      in_q_x0_y0_z0_th  // 0
+      in_q_xp2_y0_z0_mv_c2,  // 2
+      in_q_x0_y0_z0_mw_c2,  // 1
+      in_q_x0_y0_z0_th_c2  // 0
     }),
     .out (fmul_24_b)
   );
@@ -6988,8 +7049,8 @@ module euler_datapath
       r_q_x0_y0_z0_mu,  // 5
       K_TWO_SIXTHS,  // 4
       K_FIVE_SIXTHS,  // 3
-      in_q_x0_y0_zp1_mv,  // 2
-      in_q_x0_yp1_z0_mv,  // 1
+      in_q_x0_y0_zp1_mv_c2,  // 2
+      in_q_x0_yp1_z0_mv_c2,  // 1
       K_FOUR  // 0
     }),
     .out (fmul_25_a)
@@ -7001,7 +7062,7 @@ module euler_datapath
       rcp_00_t2,  // 3
       rcp_00_t1,  // 2
       K_FOUR,  // 1
-      in_q_xp1_y0_z0_mv  // 0
+      in_q_xp1_y0_z0_mv_c2  // 0
     }),
     .out (fmul_25_b)
   );
@@ -7052,8 +7113,8 @@ module euler_datapath
     .sel (fmul_26_a_sel),
     .in  ({
       r_col_cx_dly31,  // 3
-      in_q_x0_y0_z0_mv,  // 2
-      in_zf_wr1,  // 1
+      in_q_x0_y0_z0_mv_c2,  // 2
+      in_zf_wr1_c2,  // 1
       K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_26_a)
@@ -7064,12 +7125,12 @@ module euler_datapath
     .in  ({
       fmul_22_t7,  // 7
       fadd_22_t4,  // 6
-      in_rk_b,  // 5
-      in_q_x0_y0_zp1_mw,  // 4
-      in_q_x0_yp1_z0_mw,  // 3
-      in_q_x0_y0_zp1_th,  // 2
-      in_q_x0_yp1_z0_th,  // 1
-      in_q_xp1_y0_z0_th  // 0
+      in_rk_b_c2,  // 5
+      in_q_x0_y0_zp1_mw_c2,  // 4
+      in_q_x0_yp1_z0_mw_c2,  // 3
+      in_q_x0_y0_zp1_th_c2,  // 2
+      in_q_x0_yp1_z0_th_c2,  // 1
+      in_q_xp1_y0_z0_th_c2  // 0
     }),
     .out (fmul_26_b)
   );
@@ -7141,7 +7202,7 @@ module euler_datapath
       r_n526_dly115,  // 3
       r_n513_dly66,  // 2
       fadd_11_t1,  // 1
-      in_q_xp2_y0_z0_mw  // 0
+      in_q_xp2_y0_z0_mw_c3  // 0
     }),
     .out (fmul_27_b)
   );
@@ -7266,7 +7327,7 @@ module euler_datapath
       r_n126_win,  // 3
       r_n341_dly106,  // 2
       fmul_30_t1,  // 1
-      in_q_x0_y0_z0_rho  // 0
+      in_q_x0_y0_z0_rho_c3  // 0
     }),
     .out (fmul_29_a)
   );
@@ -7466,9 +7527,9 @@ module euler_datapath
       r_rk_b,  // 5
       r_col_sx_dly125,  // 4
       r_col_sx_dly115,  // 3
-      in_zf_wr2,  // 2
+      in_zf_wr2_c3,  // 2
       K_NEG_SIXTH,  // 1
-      in_rk_b  // 0
+      in_rk_b_c3  // 0
     }),
     .out (fmul_32_a)
   );
@@ -7477,13 +7538,13 @@ module euler_datapath
     .sel (fmul_32_b_sel),
     .in  ({
       r_q_x0_y0_z0_rho,  // 7
-      in_q_x0_y0_z0_mw,  // 6
+      in_q_x0_y0_z0_mw_c3,  // 6
       fmul_13_t2,  // 5
       fmul_36_t5,  // 4
       fmul_37_t4,  // 3
-      in_q_x0_y0_zp2_mw,  // 2
-      in_q_x0_yp2_z0_mw,  // 1
-      in_q_x0_y0_z0_th  // 0
+      in_q_x0_y0_zp2_mw_c3,  // 2
+      in_q_x0_yp2_z0_mw_c3,  // 1
+      in_q_x0_y0_z0_th_c3  // 0
     }),
     .out (fmul_32_b)
   );
@@ -7534,13 +7595,13 @@ module euler_datapath
     .sel (fmul_33_a_sel),
     .in  ({
       fadd_31_t8,  // 7
-      in_q0_rho,  // 6
+      in_q0_rho_c3,  // 6
       fmul_36_t5,  // 5
       r_n95_dly44,  // 4
       r_n35_dly43,  // 3
       r_n465_dly66,  // 2
       fmul_30_t2,  // 1
-      in_q0_mw  // 0
+      in_q0_mw_c3  // 0
     }),
     .out (fmul_33_a)
   );
@@ -7553,7 +7614,7 @@ module euler_datapath
       fmul_11_t1,  // 3
       fmul_12_t1,  // 2
       r_n232_win,  // 1
-      in_rk_a  // 0
+      in_rk_a_c3  // 0
     }),
     .out (fmul_33_b)
   );
@@ -7809,7 +7870,7 @@ module euler_datapath
       K_HALF,  // 3
       fadd_19_t2,  // 2
       r_n292_win,  // 1
-      in_q0_th  // 0
+      in_q0_th_c3  // 0
     }),
     .out (fmul_37_a)
   );
@@ -7823,7 +7884,7 @@ module euler_datapath
       fadd_35_t1,  // 3
       r_n365_dly106,  // 2
       fmul_30_t1,  // 1
-      in_rk_a  // 0
+      in_rk_a_c3  // 0
     }),
     .out (fmul_37_b)
   );
@@ -9625,10 +9686,10 @@ module euler_datapath
 
   always_ff @(posedge clk) begin
     if (ce[75] && at_phase[6]) begin
-      r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho;
-      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu;
+      r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho_c3;
+      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu_c2;
       r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
-      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv;
+      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv_c2;
       r_q_x0_y0_z0_mv_win <= r_q_x0_y0_z0_mv;
       r_lev_rrt_dly39     <= dly_lev_rrt_rdata;
       r_lev_pb_dly23      <= dly_lev_pb_rdata;
@@ -9688,7 +9749,7 @@ module euler_datapath
       r_zf_pb_dly55   <= dly_zf_pb_rdata;
       r_col_ay_dly135 <= dly_col_ay_rdata;
       r_col_cx_dly31  <= dly_col_cx_rdata;
-      r_rk_b          <= in_rk_b;
+      r_rk_b          <= in_rk_b_c2;
     end
   end
 
@@ -9736,30 +9797,30 @@ module euler_datapath
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_lev_rho_raddr <= slot_next[3:0] - 4'd3;
+      dly_lev_rho_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rho (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_lev_rho),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_lev_rho_c0),
     .raddr (dly_lev_rho_raddr),
     .rdata (dly_lev_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_lev_rt_raddr <= slot_next[3:0] - 4'd3;
+      dly_lev_rt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rt (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_lev_rt),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_lev_rt_c3),
     .raddr (dly_lev_rt_raddr),
     .rdata (dly_lev_rt_rdata)
   );
@@ -9767,8 +9828,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd3:    dly_lev_rrt_raddr <= slot_next[3:0] - 4'd3;
-        default: dly_lev_rrt_raddr <= slot_next[3:0] - 4'd4;
+        3'd3:    dly_lev_rrt_raddr <= slot_next_c0[3:0] - 4'd3;
+        default: dly_lev_rrt_raddr <= slot_next_c0[3:0] - 4'd4;
       endcase
     end
   end
@@ -9776,8 +9837,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rrt (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_lev_rrt),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_lev_rrt_c0),
     .raddr (dly_lev_rrt_raddr),
     .rdata (dly_lev_rrt_rdata)
   );
@@ -9785,10 +9846,10 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd3:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd6;
-        3'd4:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd5;
-        3'd5:    dly_lev_pb_raddr <= slot_next[3:0] - 4'd7;
-        default: dly_lev_pb_raddr <= slot_next[3:0] - 4'd2;
+        3'd3:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd6;
+        3'd4:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd5;
+        3'd5:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd7;
+        default: dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd2;
       endcase
     end
   end
@@ -9796,8 +9857,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_pb (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_lev_pb),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_lev_pb_c0),
     .raddr (dly_lev_pb_raddr),
     .rdata (dly_lev_pb_rdata)
   );
@@ -9805,8 +9866,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd5:    dly_lev_rdz_raddr <= slot_next[4:0] - 5'd18;
-        default: dly_lev_rdz_raddr <= slot_next[4:0] - 5'd16;
+        3'd5:    dly_lev_rdz_raddr <= slot_next_c3[4:0] - 5'd18;
+        default: dly_lev_rdz_raddr <= slot_next_c3[4:0] - 5'd16;
       endcase
     end
   end
@@ -9814,53 +9875,53 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_lev_rdz (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[4:0]),
-    .wdata (in_lev_rdz),
+    .waddr (slot_count_c3[4:0]),
+    .wdata (in_lev_rdz_c3),
     .raddr (dly_lev_rdz_raddr),
     .rdata (dly_lev_rdz_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_zf_rho_raddr <= slot_next[3:0] - 4'd4;
+      dly_zf_rho_raddr <= slot_next_c0[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rho (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_zf_rho),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_zf_rho_c0),
     .raddr (dly_zf_rho_raddr),
     .rdata (dly_zf_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_zf_rt_raddr <= slot_next[3:0] - 4'd3;
+      dly_zf_rt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rt (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_zf_rt),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_zf_rt_c3),
     .raddr (dly_zf_rt_raddr),
     .rdata (dly_zf_rt_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_zf_rrt_raddr <= slot_next[3:0] - 4'd3;
+      dly_zf_rrt_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rrt (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_zf_rrt),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_zf_rrt_c0),
     .raddr (dly_zf_rrt_raddr),
     .rdata (dly_zf_rrt_rdata)
   );
@@ -9868,9 +9929,9 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd4:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd5;
-        3'd5:    dly_zf_pb_raddr <= slot_next[3:0] - 4'd8;
-        default: dly_zf_pb_raddr <= slot_next[3:0] - 4'd6;
+        3'd4:    dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd5;
+        3'd5:    dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd8;
+        default: dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd6;
       endcase
     end
   end
@@ -9878,8 +9939,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_pb (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_zf_pb),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (in_zf_pb_c0),
     .raddr (dly_zf_pb_raddr),
     .rdata (dly_zf_pb_rdata)
   );
@@ -9887,8 +9948,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd2:    dly_col_sx_raddr <= slot_next[3:0] - 4'd14;
-        default: dly_col_sx_raddr <= slot_next[3:0] - 4'd15;
+        3'd2:    dly_col_sx_raddr <= slot_next_c3[3:0] - 4'd14;
+        default: dly_col_sx_raddr <= slot_next_c3[3:0] - 4'd15;
       endcase
     end
   end
@@ -9896,8 +9957,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sx (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_col_sx),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_col_sx_c3),
     .raddr (dly_col_sx_raddr),
     .rdata (dly_col_sx_rdata)
   );
@@ -9905,8 +9966,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd3:    dly_col_sy_raddr <= slot_next[3:0] - 4'd0;
-        default: dly_col_sy_raddr <= slot_next[3:0] - 4'd15;
+        3'd3:    dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd0;
+        default: dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd15;
       endcase
     end
   end
@@ -9914,8 +9975,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sy (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_col_sy),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_col_sy_c3),
     .raddr (dly_col_sy_raddr),
     .rdata (dly_col_sy_rdata)
   );
@@ -9923,8 +9984,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd4:    dly_col_ax_raddr <= slot_next[3:0] - 4'd15;
-        default: dly_col_ax_raddr <= slot_next[3:0] - 4'd0;
+        3'd4:    dly_col_ax_raddr <= slot_next_c3[3:0] - 4'd15;
+        default: dly_col_ax_raddr <= slot_next_c3[3:0] - 4'd0;
       endcase
     end
   end
@@ -9932,8 +9993,8 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ax (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_col_ax),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_col_ax_c3),
     .raddr (dly_col_ax_raddr),
     .rdata (dly_col_ax_rdata)
   );
@@ -9941,8 +10002,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd5:    dly_col_ay_raddr <= slot_next[4:0] - 5'd18;
-        default: dly_col_ay_raddr <= slot_next[4:0] - 5'd16;
+        3'd5:    dly_col_ay_raddr <= slot_next_c3[4:0] - 5'd18;
+        default: dly_col_ay_raddr <= slot_next_c3[4:0] - 5'd16;
       endcase
     end
   end
@@ -9950,38 +10011,38 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_col_ay (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[4:0]),
-    .wdata (in_col_ay),
+    .waddr (slot_count_c3[4:0]),
+    .wdata (in_col_ay_c3),
     .raddr (dly_col_ay_raddr),
     .rdata (dly_col_ay_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_col_cx_raddr <= slot_next[3:0] - 4'd3;
+      dly_col_cx_raddr <= slot_next_c2[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cx (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_col_cx),
+    .waddr (slot_count_c2[3:0]),
+    .wdata (in_col_cx_c2),
     .raddr (dly_col_cx_raddr),
     .rdata (dly_col_cx_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_col_cy_raddr <= slot_next[3:0] - 4'd3;
+      dly_col_cy_raddr <= slot_next_c2[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cy (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_col_cy),
+    .waddr (slot_count_c2[3:0]),
+    .wdata (in_col_cy_c2),
     .raddr (dly_col_cy_raddr),
     .rdata (dly_col_cy_rdata)
   );
@@ -9989,8 +10050,8 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[77]) begin
       unique case (phase)
-        3'd5:    dly_rk_c_raddr <= slot_next[4:0] - 5'd22;
-        default: dly_rk_c_raddr <= slot_next[4:0] - 5'd19;
+        3'd5:    dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd22;
+        default: dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd19;
       endcase
     end
   end
@@ -9998,158 +10059,158 @@ module euler_datapath
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_rk_c (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[4:0]),
-    .wdata (in_rk_c),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (in_rk_c_c2),
     .raddr (dly_rk_c_raddr),
     .rdata (dly_rk_c_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_my_rho_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_my_rho_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_rho (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_my_rho),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_my_rho_c3),
     .raddr (dly_flux_my_rho_raddr),
     .rdata (dly_flux_my_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_my_mu_raddr <= slot_next[4:0] - 5'd17;
+      dly_flux_my_mu_raddr <= slot_next_c3[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_my_mu (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[4:0]),
-    .wdata (in_flux_my_mu),
+    .waddr (slot_count_c3[4:0]),
+    .wdata (in_flux_my_mu_c3),
     .raddr (dly_flux_my_mu_raddr),
     .rdata (dly_flux_my_mu_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_my_mv_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_my_mv_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mv (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_my_mv),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_my_mv_c3),
     .raddr (dly_flux_my_mv_raddr),
     .rdata (dly_flux_my_mv_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_my_mw_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_my_mw_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mw (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_my_mw),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_my_mw_c3),
     .raddr (dly_flux_my_mw_raddr),
     .rdata (dly_flux_my_mw_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_my_th_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_my_th_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_th (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_my_th),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_my_th_c3),
     .raddr (dly_flux_my_th_raddr),
     .rdata (dly_flux_my_th_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[77]) begin
-      dly_flux_mz_rho_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_mz_rho_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_rho (
     .clk   (clk),
     .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_mz_rho),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_mz_rho_c3),
     .raddr (dly_flux_mz_rho_raddr),
     .rdata (dly_flux_mz_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[78]) begin
-      dly_flux_mz_mu_raddr <= slot_next[4:0] - 5'd17;
+      dly_flux_mz_mu_raddr <= slot_next_c1[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_mz_mu (
     .clk   (clk),
     .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count[4:0]),
-    .wdata (in_flux_mz_mu),
+    .waddr (slot_count_c1[4:0]),
+    .wdata (in_flux_mz_mu_c1),
     .raddr (dly_flux_mz_mu_raddr),
     .rdata (dly_flux_mz_mu_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[78]) begin
-      dly_flux_mz_mv_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_mz_mv_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mv (
     .clk   (clk),
     .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_mz_mv),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_mz_mv_c3),
     .raddr (dly_flux_mz_mv_raddr),
     .rdata (dly_flux_mz_mv_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[78]) begin
-      dly_flux_mz_mw_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_mz_mw_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mw (
     .clk   (clk),
     .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_mz_mw),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_mz_mw_c3),
     .raddr (dly_flux_mz_mw_raddr),
     .rdata (dly_flux_mz_mw_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (ce[78]) begin
-      dly_flux_mz_th_raddr <= slot_next[3:0] - 4'd0;
+      dly_flux_mz_th_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_th (
     .clk   (clk),
     .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count[3:0]),
-    .wdata (in_flux_mz_th),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_flux_mz_th_c3),
     .raddr (dly_flux_mz_th_raddr),
     .rdata (dly_flux_mz_th_rdata)
   );

@@ -14,7 +14,9 @@ from itertools import combinations
 import pytest
 
 from sched.cost import II
+from sched.emit import emit_datapath, emit_package
 from sched.graph import op_classes
+from sched.plan import input_storage_clusters, operand_readers
 from sched.report import write_report
 from sched.schedule import face_triples
 from sched.sites import plan_connections, site_table
@@ -266,6 +268,94 @@ def test_committed_site_table_lists_clusters():
     table = json.loads((REPO / SITE_TABLE).read_text())
     problems = table_problems(table)
     assert not problems, "\n".join(problems)
+
+
+# =============================================================================
+# Operand bus copies
+# =============================================================================
+
+BUS_READ = re.compile(r"\bin_(\w+?)_c(\d+)\b")
+
+
+def bus_copy_problems(plan, datapath, package):
+    """Every read of the bus in the generated text takes the copy of the reading cluster."""
+    problems = []
+    readers = operand_readers(plan)
+    storage = input_storage_clusters(plan)
+    units = {unit.name for unit in plan.units}
+    lines = datapath.splitlines()
+
+    # Copies and their package masks
+    masks = {name.lower(): int(mask, 2) for name, mask in
+             re.findall(r"DP_READ_(\w+)\s*=\s*\d+'b([01]+);", package)}
+    declared = set()
+    for name, cluster, source, index in re.findall(
+            r"^  assign in_(\w+?)_c(\d+)\s*= operands\[(\d+)\]\[26\*DP_IN_(\w+) \+: 26\];$", datapath, re.M):
+        declared.add((name, int(cluster)))
+        if cluster != source or index.lower() != name:
+            problems.append(f"in_{name}_c{cluster} is taken from operands[{source}] at {index}")
+        if not (masks.get(name, 0) >> int(cluster)) & 1:
+            problems.append(f"in_{name}_c{cluster} is not in the package mask of {name}")
+    expected = {(name, k) for name, clusters in readers.items() for k in clusters}
+    if declared != expected:
+        problems.append(f"bus copies differ from the plan's readers: {sorted(declared ^ expected)[:6]}")
+
+    # Reads inside each unit's block, value registers and delay lines
+    owner = None
+    for line in lines:
+        label = re.fullmatch(r"  // (\w+)", line)
+        delay = re.match(r"  dp_delay #.* u_(dly_\w+) \($", line)
+        register = re.match(r"\s+(r_\w+)\s+<= in_", line)
+        if label and label.group(1) in units:
+            owner = plan.clusters[label.group(1)]
+        elif delay:
+            owner = storage.get(delay.group(1))
+        elif line.startswith("  // ==="):
+            owner = None
+        if line.startswith(("  assign in_", "  logic")):
+            continue
+        for name, cluster in BUS_READ.findall(line):
+            want = storage.get(register.group(1)) if register else owner
+            if want is None:
+                problems.append(f"in_{name}_c{cluster} is read outside a unit, register or delay line: {line.strip()}")
+            elif int(cluster) != want:
+                problems.append(f"in_{name}_c{cluster} is read in cluster {want}: {line.strip()}")
+    return problems
+
+
+@pytest.mark.parametrize("kind", ["synthetic", "kernel"])
+def test_bus_reads_take_own_cluster_copy(kind):
+    units, graph, schedule, plan = compiled(kind)
+    problems = bus_copy_problems(plan, emit_datapath(plan), emit_package(plan))
+    assert not problems, "\n".join(problems[:20])
+
+
+def test_bus_copy_check_sees_read_from_other_cluster():
+    """A multiplexer input and a delay-line write moved to another cluster's copy."""
+    units, graph, schedule, plan = compiled("synthetic")
+    datapath, package = emit_datapath(plan), emit_package(plan)
+    readers = operand_readers(plan)
+    line = next(line for line in datapath.splitlines()
+                if re.fullmatch(r"\s+in_\w+_c\d+,?  // \d+", line))
+    name, cluster = BUS_READ.search(line).groups()
+    other = next(k for k in readers[name] if k != int(cluster)) if len(readers[name]) > 1 else (int(cluster) + 1) % 4
+    planted = datapath.replace(line, line.replace(f"in_{name}_c{cluster}", f"in_{name}_c{other}"), 1)
+    problems = bus_copy_problems(plan, planted, package)
+    assert any(f"in_{name}_c{other} is read in cluster {cluster}" in p for p in problems), problems
+
+    write = next(line for line in datapath.splitlines() if line.startswith("    .wdata (in_"))
+    name, cluster = BUS_READ.search(write).groups()
+    planted = datapath.replace(write, write.replace(f"_c{cluster})", f"_c{(int(cluster) + 1) % 4})"), 1)
+    assert any("is read in cluster" in p for p in bus_copy_problems(plan, planted, package))
+
+
+def test_bus_copy_check_sees_mask_without_reader():
+    units, graph, schedule, plan = compiled("synthetic")
+    datapath, package = emit_datapath(plan), emit_package(plan)
+    mask = re.search(r"(DP_READ_\w+\s*=\s*\d+'b)([01]+);", package)
+    cleared = mask.group(1) + "0" * len(mask.group(2)) + ";"
+    problems = bus_copy_problems(plan, datapath, package.replace(mask.group(0), cleared, 1))
+    assert any("is not in the package mask" in p for p in problems)
 
 
 # =============================================================================

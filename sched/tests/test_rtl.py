@@ -11,6 +11,7 @@ import pytest
 
 from sched.emit import write_outputs
 from sched.graph import op_classes
+from sched.plan import operand_readers
 
 from hash_units import evaluate
 from helpers import BUILD, REPO, compiled
@@ -20,12 +21,15 @@ RESET_CYCLES = 16
 
 
 def stimulus(plan, slots, seed):
-    """Cycles of (en, issue, tag, operands) and the evaluations that the datapath will accept.
+    """Cycles of (en, issue, tag, operand bus of each cluster) and the evaluations that the datapath will accept.
 
     ``en`` changes only at phase 0, and an issue is accepted when ``en`` is
-    asserted in its slot.
+    asserted in its slot. A cluster's bus carries an issued evaluation's
+    operands only where the cluster reads them, and new junk every cycle
+    elsewhere.
     """
     rng = random.Random(seed)
+    readers = operand_readers(plan)
     cycles = []
     issued = []
     en = 0
@@ -43,11 +47,14 @@ def stimulus(plan, slots, seed):
                 owner = {name: rng.randrange(1 << 26) for name in plan.bus_inputs}
                 if en:
                     issued.append((cycle, tag, owner))
-        bus = owner if owner is not None else {name: rng.randrange(1 << 26) for name in plan.bus_inputs}
-        word = 0
-        for index, name in enumerate(plan.bus_inputs):
-            word |= bus[name] << (26 * index)
-        cycles.append(f"{en} {issue} {tag:x} {word:x}")
+        words = []
+        for cluster in range(plan.cluster_count):
+            word = 0
+            for index, name in enumerate(plan.bus_inputs):
+                value = owner[name] if owner is not None and cluster in readers[name] else rng.randrange(1 << 26)
+                word |= value << (26 * index)
+            words.append(f"{word:x}")
+        cycles.append(f"{en} {issue} {tag:x} " + " ".join(words))
     return cycles, issued
 
 
@@ -68,9 +75,12 @@ def build_model(directory, generated):
     return directory / "obj" / "Veuler_datapath"
 
 
-def run_rtl(units, graph, plan, directory, slots=40, seed=3):
+def run_rtl(units, graph, plan, directory, slots=40, seed=3, plant=None):
     generated = directory / "generated"
     write_outputs(plan, generated)
+    if plant:
+        datapath = generated / "euler_datapath.sv"
+        datapath.write_text(plant(datapath.read_text()))
     binary = build_model(directory, generated)
     cycles, issued = stimulus(plan, slots, seed)
     (directory / "stimulus.txt").write_text("\n".join(cycles) + "\n")
@@ -133,3 +143,22 @@ def test_generated_rtl_mismatch_is_seen():
     directory.mkdir(parents=True, exist_ok=True)
     problems = run_rtl(units, graph, plan, directory, slots=16)
     assert problems, "a misplaced register load went unnoticed"
+
+
+def test_generated_rtl_wrong_bus_copy_is_seen():
+    """A cluster that takes an operand from another cluster's copy of the bus reads junk there."""
+    units, graph, schedule, plan = compiled("synthetic")
+    readers = operand_readers(plan)
+    name = next(name for name in plan.bus_inputs if 0 < len(readers[name]) < plan.cluster_count)
+    own = min(readers[name])
+    other = next(k for k in range(plan.cluster_count) if k not in readers[name])
+
+    def plant(text):
+        line = next(line for line in text.splitlines() if line.startswith(f"  assign in_{name}_c{own} "))
+        assert f"operands[{own}]" in line
+        return text.replace(line, line.replace(f"operands[{own}]", f"operands[{other}]"))
+
+    directory = BUILD / "rtl_synthetic_copy"
+    directory.mkdir(parents=True, exist_ok=True)
+    problems = run_rtl(units, graph, plan, directory, slots=16, plant=plant)
+    assert problems, f"{name} read from the bus copy of cluster {other} went unnoticed"

@@ -35,6 +35,13 @@ def package_constants():
     return {name: int(value) for name, value in re.findall(r"localparam\s+int\s+(DP_\w+)\s*=\s*(\d+)\s*;", text)}
 
 
+def package_readers():
+    """Cluster mask of every operand input, by DP_IN name."""
+    text = PACKAGE.read_text()
+    found = re.findall(r"localparam\s+logic\s+\[DP_CLUSTERS-1:0\]\s+DP_READ_(\w+)\s*=\s*\d+'b([01]+)\s*;", text)
+    return {name: int(mask, 2) for name, mask in found}
+
+
 def kernel_names(array):
     if not KERNEL.exists():
         raise ToolError("model/generated/kernel.cpp is missing")
@@ -47,6 +54,7 @@ def kernel_names(array):
 def write_map(path):
     """C++ tables from kernel input and output order to the datapath buses."""
     constants = package_constants()
+    readers = package_readers()
     inputs, outputs = kernel_names("euler_input_names"), kernel_names("euler_output_names")
     operand, carry, previous = [], [], []
     variables = model_cli.VARIABLES
@@ -66,16 +74,24 @@ def write_map(path):
     result = [constants[f"DP_OUT_{name.upper()}"] for name in outputs[15:]]
     if constants["DP_N_IN"] != sum(1 for index in operand if index >= 0):
         raise ToolError(f"DP_N_IN {constants['DP_N_IN']} does not match the kernel's non-carried inputs")
+    masks = [0] * constants["DP_N_IN"]
+    for name in inputs:
+        index = constants.get(f"DP_IN_{name.upper()}")
+        if index is None:
+            continue
+        if not readers.get(name.upper()):
+            raise ToolError(f"kernel input {name} has no DP_READ cluster mask in the package")
+        masks[index] = readers[name.upper()]
 
     def table(kind, name, values):
         return f"static const int {name}[{len(values)}] = {{{', '.join(map(str, values))}}};\n"
 
     text = "#pragma once\n"
-    for name in ("DP_N_IN", "DP_TAG_W", "DP_LATENCY", "DP_FLUX_STAGE"):
+    for name in ("DP_N_IN", "DP_TAG_W", "DP_LATENCY", "DP_FLUX_STAGE", "DP_CLUSTERS"):
         text += f"constexpr int {name} = {constants[name]};\n"
     text += table("int", "operand_index", operand) + table("int", "carry_input", carry)
     text += table("int", "previous_source", previous) + table("int", "flux_index", flux)
-    text += table("int", "result_index", result)
+    text += table("int", "result_index", result) + table("int", "operand_readers", masks)
     path.write_text(text)
 
 

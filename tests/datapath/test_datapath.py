@@ -6,23 +6,27 @@
 consecutive row positions), a few with one to three operands replaced by
 random 26-bit words. About 30% are preceded by one to eight empty issue
 slots and 10% by one to three slots with en low, with junk on the operand
-bus in both. The testbench computes each issued evaluation with
-euler_evaluate, taking flux_mx from the previous issued evaluation
-(design-review DR-01), zero for the first after reset, and flux_my and
-flux_mz from its py and pz outputs. Fluxes, results, tags and flags are
-compared at DP_FLUX_STAGE and DP_LATENCY enabled cycles after the issue,
-and each must be presented exactly once (Euler Stencil Subsystem:
-Specification, sections 5.3 to 5.5 and 5.10). The first issue follows reset
-directly.
+bus in both. Every cluster has its own copy of the bus, which carries an
+evaluation's operands only where the package's DP_READ mask names the
+cluster, and new junk in every cycle elsewhere. The testbench computes each
+issued evaluation with euler_evaluate, taking flux_mx from the previous
+issued evaluation (design-review DR-01), zero for the first after reset,
+and flux_my and flux_mz from its py and pz outputs. Fluxes, results, tags
+and flags are compared at DP_FLUX_STAGE and DP_LATENCY enabled cycles after
+the issue, and each must be presented exactly once (Euler Stencil
+Subsystem: Specification, sections 5.3 to 5.5 and 5.10). The first issue
+follows reset directly.
 
 Seen to fail: in a copy of the generated datapath whose carry registers
 load under the clock enable alone, without the stage's valid bit,
-test_datapath_matches_kernel failed on the qn outputs.
-With DP_FLUX_STAGE raised by one in the testbench's map, every flux failed
-its timing check. One operand bit flipped on the bus failed the outputs of
-the evaluations that read it. A copy whose flux_valid was not qualified
-with the enable presented fluxes twice and failed the timing and tag
-checks.
+test_datapath_matches_kernel failed on the qn outputs. With DP_FLUX_STAGE
+raised by one in the testbench's map, every flux failed its timing check.
+With cluster 3 cleared from the DP_READ mask of q_x0_y0_z0_rho in a copy of
+the package, so that cluster 3's copy carried junk, the qn outputs failed
+from the first evaluation. One operand bit flipped on the bus failed the
+outputs of the evaluations that read it. A copy whose flux_valid was not
+qualified with the enable presented fluxes twice and failed the timing and
+tag checks.
 """
 import os
 

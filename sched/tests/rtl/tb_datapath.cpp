@@ -41,7 +41,8 @@ int main(int argc, char** argv) {
   }
 
   Veuler_datapath top;
-  const int operand_words = sizeof(top.operands) / sizeof(top.operands[0]);
+  const int clusters = sizeof(top.operands) / sizeof(top.operands[0]);
+  const int operand_words = sizeof(top.operands[0]) / sizeof(top.operands[0][0]);
   const int flux_words = sizeof(top.flux) / sizeof(top.flux[0]);
   const int result_words = sizeof(top.result) / sizeof(top.result[0]);
 
@@ -60,19 +61,25 @@ int main(int argc, char** argv) {
   }
   top.rst_n = 1;
 
-  // One line a cycle: en issue tag operand-bus-hex
+  // One line a cycle: en issue tag, then one operand bus in hex per cluster
   std::string line;
   while (std::getline(stimulus, line)) {
     std::istringstream fields(line);
     int en, issue;
     unsigned tag;
-    std::string operands;
-    fields >> en >> issue >> std::hex >> tag >> operands;
+    fields >> en >> issue >> std::hex >> tag;
+    for (int cluster = 0; cluster < clusters; cluster++) {
+      std::string operands;
+      if (!(fields >> operands)) {
+        std::fprintf(stderr, "cycle %ld has no operand bus for cluster %d\n", cycle, cluster);
+        return 2;
+      }
+      load_hex(top.operands[cluster], operand_words, operands);
+    }
     top.phase = cycle % 8;
     top.en = en;
     top.issue = issue;
     top.issue_tag = tag;
-    load_hex(top.operands, operand_words, operands);
     top.eval();
 
     if (top.flux_valid) {

@@ -163,7 +163,10 @@ int main(int argc, char** argv) {
             const int variable = previous_source[input] % 5;
             inputs[input] = previous_source[input] < 5 ? previous_y[variable] : previous_z[variable];
           }
-          if (operand_index[input] >= 0) put_word(dp.operands, operand_index[input], inputs[input]);
+          const int index = operand_index[input];
+          if (index < 0) continue;
+          for (int cluster = 0; cluster < DP_CLUSTERS; ++cluster)
+            if ((operand_readers[index] >> cluster) & 1) put_word(dp.operands[cluster], index, inputs[input]);
         }
 
         Expected expected{next, entry.tag, enabled_cycles, true, {}, 0};
@@ -187,9 +190,13 @@ int main(int argc, char** argv) {
       }
     }
 
-    // Junk on the operand bus and tag outside an issued slot
+    // Junk on the operand bus and tag outside an issued slot, and in every
+    // cycle on the bus copies of clusters that do not read the operand
+    for (int cluster = 0; cluster < DP_CLUSTERS; ++cluster)
+      for (int index = 0; index < DP_N_IN; ++index)
+        if (!issuing || !((operand_readers[index] >> cluster) & 1))
+          put_word(dp.operands[cluster], index, random() & 0x3FFFFFF);
     if (!issuing) {
-      for (int index = 0; index < DP_N_IN; ++index) put_word(dp.operands, index, random() & 0x3FFFFFF);
       dp.issue_tag = random() & ((1u << DP_TAG_W) - 1);
     }
     dp.issue = issuing && phase == 0;
