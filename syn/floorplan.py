@@ -20,8 +20,9 @@
 # writes each cluster's rectangle and its units' cell-name prefixes to the
 # site table. Every cluster is held in its own rectangle, widened by a few
 # tiles so that neighbouring clusters can trade space at their borders, so
-# the wiring between units of one cluster stays inside it. The operand
-# registers of the engine stay free, because every cluster reads them.
+# the wiring between units of one cluster stays inside it. The engine's
+# operand registers, one copy for each cluster, are not in the site table
+# and stay free.
 
 import json
 

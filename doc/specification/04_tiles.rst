@@ -103,6 +103,48 @@ same cycle. A priming fetch therefore overlaps the slot of the last
 position of the previous row, and rows follow each other without an empty
 slot.
 
+The line registers and the operand registers are built once for every
+cluster of the datapath (section 5.7), and each copy fills its own
+cluster's operand bus. The window's three lane outputs (``rd_cell``) are
+then the only stencil data that reach all four quarters of the die. The
+level and column terms, the carried fluxes and the center state are operand
+registers too and are copied in the same way. The RK coefficients come from
+the sweep sequencer's registers and are shared.
+
+Every copy shifts and loads under enable flip-flops of its own. The copies
+are primitive cells (``tech_copy_reg`` and ``tech_copy_reg_en``, an FD1P3AX
+per bit in the image), because synthesis would otherwise merge the equal
+registers of the four copies into one whose loads span the die. An operand
+that no unit of a cluster reads, by the package's ``DP_READ`` masks, drives
+nothing in that cluster's copy, so synthesis removes its registers there. A
+line copy keeps every cell from the oldest one read to the newest, since the
+cells shift through it.
+
+The load enables of the operand registers are registered at phase 6 from
+the state that phase 7 will hold. That state only changes at the phase-6
+edge when ``tile_start`` is asserted, because a fetch starts in phase 7. A
+simulation check stops when an enable copy differs from the phase-7 load
+conditions. The line-shift enables are registered from the lane requests
+and have no reset, because no lane is read in reset and a priming fetch
+rewrites every cell before its first use.
+
+The flip-flops that each cluster's copy keeps in the synthesis of the whole
+image are given below. One copy of every cell and term would hold 2,470
+line and 3,406 operand-register flip-flops.
+
+=======  ==============  ============  ================  ==============  =====
+Cluster  Line registers  Line enables  Stencil operands  Other operands  Total
+=======  ==============  ============  ================  ==============  =====
+0        754             7             468               314             1,543
+1        1,352           10            1,144             185             2,691
+2        1,170           10            884               263             2,327
+3        572             10            390               523             1,495
+Total    3,848           37            2,886             1,285           8,056
+=======  ==============  ============  ================  ==============  =====
+
+The other operands are the level and column terms, the carried fluxes and
+the center state, with the copy's own load enables.
+
 4.5 Flux storage
 ----------------
 
@@ -246,8 +288,10 @@ Port               Dir     Width                Meaning
 =================  ======  ===================  ==================================
 
 The parameters ``TILE_ROWS`` (32) and ``TILE_COLS`` (56) set the tile. The
-engine instantiates ``euler_datapath`` and routes every operand by its
-``DP_IN_`` index, so it follows the generated package without change.
+engine instantiates ``euler_datapath`` with ``DP_CLUSTERS`` copies of the
+register stencil and the operand registers, and routes every operand by its
+``DP_IN_`` index into each cluster's bus, so it follows the generated
+package without change.
 
 4.11 Throughput
 ---------------
@@ -347,17 +391,20 @@ coordinate tables, because every evaluation position of a tile has its own
 six terms. The engine uses no multiplier, since every address is formed by
 shifts and additions.
 
-The logic of the engine without the datapath, from yosys ``synth_ecp5``
-before placement, is given below against the plan's 5,900 LUTs for the
-window, coordinate tables and streamers.
+The logic of the engine without the datapath is given below, counted by
+cell name under ``u_engine`` outside ``u_engine.u_datapath`` in the yosys
+``synth_ecp5`` netlist of the whole image, before placement. The plan
+allowed 5,900 LUTs for the window, coordinate tables and streamers.
 
 ==================  ========  ===========================================
 Resource            Count     Main users
 ==================  ========  ===========================================
-LUT4                8,306     read lanes (3 × 130 bits, 16 ways), address
+LUT4                5,614     read lanes (3 × 130 bits, 16 ways), address
                               counters
-CCU2C               816       address and row counters
-Flip-flops          9,510     working and operand stencils (2 × 2,470)
+PFUMX and L6MUX21   2,340     read lanes
+CCU2C               539       address and row counters
+Flip-flops          11,284    line and operand registers, one copy per
+                              cluster (8,056, section 4.4)
 DP16KD              115       block RAM table above
 MULT18X18D          0
 ==================  ========  ===========================================

@@ -46,9 +46,11 @@ flux delay memories by the stencil engine, which stores ``flux_py`` and
 
 The schedule compiler emits ``rtl/generated/euler_datapath.sv`` and the
 package ``rtl/generated/euler_dp_pkg.sv``. The package gives ``DP_N_IN``,
-``DP_N_OUT``, ``DP_LATENCY``, ``DP_FLUX_STAGE``, ``DP_TAG_W`` and one index
-``DP_IN_<NAME>`` or ``DP_OUT_<NAME>`` per operand, with names in upper
-case.
+``DP_N_OUT``, ``DP_LATENCY``, ``DP_FLUX_STAGE``, ``DP_TAG_W``,
+``DP_CLUSTERS`` and one index ``DP_IN_<NAME>`` or ``DP_OUT_<NAME>`` per
+operand, with names in upper case. For every input it also gives a mask
+``DP_READ_<NAME>`` of ``DP_CLUSTERS`` bits, in which bit k is set when
+cluster k reads the input. The ports are listed below.
 
 ==============  ======  ==================  ===============================
 Port            Dir     Width               Meaning
@@ -60,8 +62,9 @@ Port            Dir     Width               Meaning
 ``issue``       in      1                   start an evaluation, only at
                                             phase 0
 ``issue_tag``   in      DP_TAG_W            tag carried with the evaluation
-``operands``    in      26·DP_N_IN          inputs, held for 8 cycles from
-                                            the issue cycle
+``operands``    in      DP_CLUSTERS ×       inputs, one copy per cluster,
+                        26·DP_N_IN          held for 8 cycles from the
+                                            issue cycle
 ``flux_valid``  out     1                   fluxes of an issued evaluation
 ``flux_tag``    out     DP_TAG_W            its tag
 ``flux``        out     26·15               ``flux_p{x,y,z}_{var}``
@@ -71,6 +74,10 @@ Port            Dir     Width               Meaning
 ``result``      out     26·5                ``qn_{var}``
 ``flags``       out     3                   flags of that evaluation
 ==============  ======  ==================  ===============================
+
+Cluster k reads only copy k of ``operands``, and only the inputs whose
+``DP_READ`` mask has bit k set. The other inputs of a copy are ignored, and
+the testbenches drive them with new junk in every cycle.
 
 ``flux_valid`` is asserted DP_FLUX_STAGE cycles after the issue and
 ``out_valid`` DP_LATENCY cycles after it. The tag's bit 0 marks an interior
@@ -190,13 +197,23 @@ first cycle after reset, and a simulation check stops on a difference.
 Sharing one counter, the delay lines of all four quarters also shared
 their read-address subtractors across the die.
 
+Every unit reads operand inputs from its own cluster's copy of the operand
+bus. An input that the datapath holds in a capture register or delay line
+has all of that storage in one cluster, the one whose units read it most,
+counted in multiplexer inputs. A tie goes to a cluster that reads the input
+from the bus anyway, then to the lower cluster number. The storage loads
+from that cluster's copy and counts slots with that cluster's counter. For
+the kernel graph the 134 inputs give 165 input-cluster pairs, with 113
+inputs read in one cluster, 13 in two, 6 in three and 2 in four.
+
 The site table lists the clusters with their tile rectangles and the cells
-of their slot counter copies, and gives every unit its cluster. The floorplan holds the cells of each cluster's
-units, with their taps, delay lines and value registers, in the cluster's
-rectangle widened by two tiles on every side, so that wiring between the
-units of one cluster stays inside that quarter of the die. The registers
-and delay lines of bus inputs are left free, because several clusters
-read most of them. A logic cell (TRELLIS_COMB) that matches a cluster's
+of their slot counter copies and input storage, and gives every unit its
+cluster. The floorplan holds the cells of each cluster's units, with their
+taps, delay lines and value registers, and the cluster's input storage in
+the cluster's rectangle widened by two tiles on every side, so that wiring
+between the units of one cluster stays inside that quarter of the die. The
+engine's per-cluster operand registers are not in the site table and are
+placed freely. A logic cell (TRELLIS_COMB) that matches a cluster's
 prefixes is also left free when any load of its output matches another
 region's prefixes or none. Synthesis merges equal logic of several units
 into one cell named after one of them, such as the phase increment that
@@ -225,6 +242,7 @@ source of a port counts 26 bits times the Manhattan distance from the
 source's site to the port's unit. A tap, window register or delay line
 sits with the unit that writes it. The operand bus and the outputs sit at
 the stencil engine, which is taken as tile (72, 46) on the middle EBR row.
+The estimate keeps that one point for every cluster's copy of the bus.
 A unit with multipliers adds 72 bits for each MULT18X18D times its
 distance from the nearest DSP row (rows 10, 34 and 58). One LUT4 weighs
 the same as about 55 bit-tiles. Heavier wire weights of 0.2 and 0.4 per
@@ -237,7 +255,7 @@ Each unit entry gives its class, site column and row, a tile rectangle
 netlist under ``u_engine.u_datapath``. These are the unit instance, its
 multiplexers and control register, the signals named after the unit and
 the value registers and delay lines of its results. Storage of bus inputs
-is listed under ``feed``. The rectangles do not yet account for the DSP
+is listed under its cluster. The rectangles do not yet account for the DSP
 and EBR columns or for the logic outside the datapath.
 
 The schedule report gives the wiring estimate below for the kernel graph.
@@ -288,7 +306,8 @@ A value read by several operations is stored once.
 ==================  =====================  ==================================
 Element             Holds the value in     Built from
 ==================  =====================  ==================================
-Operand bus         cycles 0 to 6          ``operands``, inputs only
+Operand bus         cycles 0 to 6          the cluster's copy of
+                                           ``operands``, inputs only
 Tap k               cycle W + k, k ≤ 8     register k of the unit's tap line
 Capture register    W + 1 to W + 8         loaded in phase W mod 8, inputs
                                            and carried fluxes

@@ -296,19 +296,19 @@ module issue_control
   // kept enable flip-flops, registered at phase 6 from the state that phase 7
   // will hold. Only tile_start changes that state at the phase-6 edge, since
   // fetch_start is asserted in phase 7 alone.
-  logic level_capture;
   logic capture_ahead;
   logic refresh_ahead;
   logic level_ahead;
 
-  assign level_capture = capture && window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1);
   assign capture_ahead = phase == 3'd6 && !tile_start && full_next && (!stencil_valid || issued_slot);
-  assign refresh_ahead = phase == 3'd6 && !tile_start &&
-                         (full_next && (!stencil_valid || issued_slot) || (stencil_valid && !issued_slot));
+  assign refresh_ahead = capture_ahead || (phase == 3'd6 && !tile_start && stencil_valid && !issued_slot);
   assign level_ahead   = capture_ahead && window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1);
 
 `ifdef SIMULATION
+  logic level_capture;
   logic loads_checked;
+
+  assign level_capture = capture && window_pos.i == COL_W'(1) && window_pos.j == ROW_W'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) loads_checked <= 1'b0;
