@@ -10,7 +10,9 @@ cases through it step by step: rates, buffer depths, clock crossings,
 resources and pins. Each fault below was shown by its failing case. The
 table gives the fix or the reason for none, and the test or run that covers
 it. Rows DR-01 to DR-12 come from the first review of the plan, rows R2-1
-to R2-5 from a second one.
+to R2-5 from a second one, and rows R3-1 to R3-4 from a review of two later
+changes, the window's four row groups and the per-cluster operand copies
+(specification, sections 4.3 to 4.5 and 5.7).
 
 2 Findings
 ==========
@@ -146,3 +148,39 @@ The findings are listed below in review order.
      - Upwind-biased left and right states (third order), so the dissipation
        term is nonzero.
      - model long-run stability case
+   * - R3-1
+     - An interior position waits only for ``q0``, and the center FIFO's
+       head turns valid in phase 0, after the copies loaded in phase 7 from
+       an enable decided in phase 6. If issue tested the live FIFO head, the
+       position would issue with the previous cell's ``q0``.
+     - medium
+     - No change to the RTL: issue tests a ``q0`` flag registered at the
+       same phase-7 edge that loads the copies, so a later head waits for
+       the next slot's reload. The issue rule of section 4.8 now says so.
+     - simulation check of the load-enable copies against the phase-7
+       conditions; no directed testbench case of a head that turns valid in
+       phase 0
+   * - R3-2
+     - An 18-cell-wide shape needs 144-cycle rows for the −y flux rule at
+       DP_FLUX_STAGE = 140 but has 16 slots a row, so it runs below 5.0
+       million cells a second, while the text still gave the rule for a
+       flux stage of 96 and rows of W − 3 slots.
+     - low
+     - The rule is restated as 8 · (W − 2) ≥ F + 4 with F from the
+       package (W ≥ 20), and the shape table is marked as measured before
+       the current flux stage and priming fetch.
+     - not covered: the shapes other than the full size were not measured
+       again
+   * - R3-3
+     - The 24 × 12 tile needs 1,584 datapath cycles a plane against 1,563
+       for the SDRAM, 1.3% more, where the text said less than 1%.
+     - low
+     - Both figures are given (0.5% and 1.3%).
+     - throughput derivation, section 4.11
+   * - R3-4
+     - The engine's flip-flop count named two stencil copies of 2,470,
+       which leaves the per-cluster copies of 8,056 unaccounted for.
+     - low
+     - The engine's resource table counts the per-cluster copies from the
+       whole-image synthesis.
+     - synthesis utilization, section 4.13

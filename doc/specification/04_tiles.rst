@@ -149,6 +149,48 @@ read in phase 1 of the slot after next, so the first position of every row
 is copied to the operands one slot late, and each row of a tile costs one
 empty issue slot (8 cycles).
 
+The line registers and the operand registers are built once for every
+cluster of the datapath (section 5.7), and each copy fills its own
+cluster's operand bus. The window's three lane outputs (``rd_cell``) are
+then the only stencil data that reach all four quarters of the die. The
+level and column terms, the carried fluxes and the center state are operand
+registers too and are copied in the same way. The RK coefficients come from
+the sweep sequencer's registers and are shared.
+
+Every copy shifts and loads under enable flip-flops of its own. The copies
+are primitive cells (``tech_copy_reg`` and ``tech_copy_reg_en``, an FD1P3AX
+per bit in the image), because synthesis would otherwise merge the equal
+registers of the four copies into one whose loads span the die. An operand
+that no unit of a cluster reads, by the package's ``DP_READ`` masks, drives
+nothing in that cluster's copy, so synthesis removes its registers there. A
+line copy keeps every cell from the oldest one read to the newest, since the
+cells shift through it.
+
+The load enables of the operand registers are registered at phase 6 from
+the state that phase 7 will hold. That state only changes at the phase-6
+edge when ``tile_start`` is asserted, because a fetch starts in phase 7. A
+simulation check stops when an enable copy differs from the phase-7 load
+conditions. The line-shift enables are registered from the lane requests
+and have no reset, because no lane is read in reset and a priming fetch
+rewrites every cell before its first use.
+
+The flip-flops that each cluster's copy keeps in the synthesis of the whole
+image are given below. One copy of every cell and term would hold 2,470
+line and 3,406 operand-register flip-flops.
+
+=======  ==============  ============  ================  ==============  =====
+Cluster  Line registers  Line enables  Stencil operands  Other operands  Total
+=======  ==============  ============  ================  ==============  =====
+0        754             7             468               314             1,543
+1        1,352           10            1,144             185             2,691
+2        1,170           10            884               263             2,327
+3        572             10            390               523             1,495
+Total    3,848           37            2,886             1,285           8,056
+=======  ==============  ============  ================  ==============  =====
+
+The other operands are the level and column terms, the carried fluxes and
+the center state, with the copy's own load enables.
+
 4.5 Flux storage
 ----------------
 
@@ -169,10 +211,12 @@ position that the operand registers will hold, and reread in every slot in
 which that position has not issued. The −y flux of position n was written
 by evaluation n − (W − 3). A read is allowed only when at most W − 4
 evaluations are between their issue and their flux write, so that the write
-has happened. With the flux stage F of the datapath, a row period of W − 3
-slots is enough when 8 · (W − 3) ≥ F + 4. Narrower tiles issue more slowly,
-and the −z flux, written (W − 3)(H − 3) evaluations earlier, is covered by
-the same rule.
+has happened. A row of W − 3 positions takes W − 2 slots, one of them
+left empty by the priming fetch (section 4.4). With the flux stage F of the
+datapath, that row period is enough when 8 · (W − 2) ≥ F + 4, which at
+DP_FLUX_STAGE = 140 means W ≥ 20. Narrower tiles issue more slowly, and the
+−z flux, written (W − 3)(H − 3) evaluations earlier, is covered by the same
+rule.
 
 4.6 Coordinate tables
 ---------------------
@@ -222,7 +266,10 @@ An evaluation issues at phase 0 of a slot when all of these hold:
 
 - The operand registers hold its stencil.
 - Its −y and −z fluxes were read after their writes (section 4.5).
-- For an interior position, its ``q0`` is at the head of the center FIFO.
+- For an interior position, its ``q0`` was at the head of the center FIFO
+  at the phase-7 edge that loaded the operand registers. The flag is
+  registered at that edge with the ``q0`` copies, so a head that becomes
+  valid later waits for the next slot's reload.
 - For an interior position, the write FIFO has room for its result beyond
   every interior result still in flight.
 
@@ -292,8 +339,10 @@ Port               Dir     Width                Meaning
 =================  ======  ===================  ==================================
 
 The parameters ``TILE_ROWS`` (32) and ``TILE_COLS`` (56) set the tile. The
-engine instantiates ``euler_datapath`` and routes every operand by its
-``DP_IN_`` index, so it follows the generated package without change.
+engine instantiates ``euler_datapath`` with ``DP_CLUSTERS`` copies of the
+register stencil and the operand registers, and routes every operand by its
+``DP_IN_`` index into each cluster's bus, so it follows the generated
+package without change.
 
 4.11 Throughput
 ---------------
@@ -323,13 +372,13 @@ which take 5,949,696 datapath cycles (119.0 ms). The 17,568 rows of a sweep
 Summing the slower side of every tile over its 61 planes gives 6,090,240
 cycles, or 5.62 million cells a second. Each tile adds its fill, 3H + 2
 rows through the halo port at one word a cycle (24,696 cycles for a 56 × 32
-tile), and its drain of DP_LATENCY cycles. The tiles of 12 rows need less
-than 1% more datapath than SDRAM time, so their three streams still compete
+tile), and its drain of DP_LATENCY cycles. The tiles of 12 rows need 0.5%
+(56 × 12) and 1.3% (24 × 12) more datapath than SDRAM time, so their three streams still compete
 for the port bandwidth and the halo rows sometimes arrive late.
 
-The −y flux rule of section 4.5 slows tiles narrower than 16 cells,
-because with DP_FLUX_STAGE = 96 a row must last at least 100 cycles (13
-positions). Shapes with few planes spend a larger share in tile fills.
+The −y flux rule of section 4.5 slows tiles narrower than 20 cells,
+because with DP_FLUX_STAGE = 140 a row must last at least 144 cycles (18
+slots). Shapes with few planes spend a larger share in tile fills.
 
 4.12 Measured rates
 -------------------
@@ -369,7 +418,7 @@ the full size took 6,280,505 cycles, 5.45 million cells a second. The
 placeholder full-size tiles took 778,720 cycles (56 × 32), 314,600 (24 × 32),
 266,520 (56 × 12) and 107,712 (24 × 12). Shapes fall below 5.0 million
 cells a second when they have fewer than about 28 planes, edge tiles
-narrower than 16 cells, or mostly short (H = 12) tiles. The rates depend on
+narrower than 20 cells, or mostly short (H = 12) tiles. The rates depend on
 how the SDRAM arbiter shares bandwidth among the ports, which the model only
 approximates.
 
@@ -378,7 +427,10 @@ ten-cycle priming fetch of section 4.4 the whole top level, with the
 generated datapath and the SDRAM controller, took 6,301,195 core cycles for
 each of the two full-size sweeps against 6,160,619 and 6,160,676 before,
 5.43 million cells a second instead of 5.56 million. The other shapes were
-not measured again.
+not measured again with the generated datapath's flux stage of 140 cycles
+and the empty slot of every row, so their rates above are higher than the
+current RTL gives, most of all for shapes with tiles narrower than 20 cells
+(section 4.5).
 
 4.13 Resources
 --------------
@@ -403,20 +455,20 @@ coordinate tables, because every evaluation position of a tile has its own
 six terms. The engine uses no multiplier, since every address is formed by
 shifts and additions.
 
-The logic of the engine without the datapath is given below against the
-plan's 5,900 LUTs for the window, coordinate tables and streamers. The
-figures come from ``synth_ecp5 -nowidelut`` on ``stencil_engine`` with the
-hierarchy kept, before placement, leaving out the ``euler_datapath``
-instance.
+The logic of the engine without the datapath is given below, counted by
+cell name under ``u_engine`` outside ``u_engine.u_datapath`` in the yosys
+``synth_ecp5`` netlist of the whole image, before placement. The plan
+allowed 5,900 LUTs for the window, coordinate tables and streamers.
 
 ==================  ========  ===========================================
 Resource            Count     Main users
 ==================  ========  ===========================================
-LUT4                3,868     window read lanes (3 × 130 bits, 4 ways),
+LUT4                2,749     window read lanes (3 × 130 bits, 4 ways),
                               sequencer, streamers, address counters
-CCU2C               845       address and row counters
 PFUMX               390       window read lanes
-Flip-flops          9,597     working and operand stencils (2 × 2,470)
+CCU2C               600       address and row counters
+Flip-flops          11,403    line and operand registers, one copy per
+                              cluster (8,056, section 4.4)
 DP16KD              111       block RAM table above
 MULT18X18D          0
 ==================  ========  ===========================================
