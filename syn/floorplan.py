@@ -20,13 +20,16 @@
 # writes each cluster's rectangle and its units' cell-name prefixes to the
 # site table. Every cluster is held in its own rectangle, widened by a few
 # tiles so that neighbouring clusters can trade space at their borders, so
-# the wiring between units of one cluster stays inside it. The operand
-# registers of the engine stay free, because every cluster reads them.
+# the wiring between units of one cluster stays inside it. The engine keeps
+# one copy of the stencil's line registers and of the operand registers for
+# each cluster, and each copy is held with its cluster, which gave less
+# wirelength and fewer overused wires after routing than copies left free.
 
 import json
 
 SITE_TABLE = "rtl/generated/euler_dp_sites.json"
 CLUSTER_MARGIN = 2
+ENGINE_COPIES = ["u_engine.u_stencil.g_cluster[{cluster}].", "u_engine.u_issue.g_cluster[{cluster}]."]
 
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
@@ -103,7 +106,8 @@ def cluster_regions(path, margin):
     for cluster in table["clusters"]:
         x0, y0, x1, y1 = cluster["rect"]
         prefixes = [prefix for unit in table["units"] if unit["cluster"] == cluster["cluster"]
-                    for prefix in unit["cells"]] + cluster.get("cells", [])
+                    for prefix in unit["cells"]] + cluster.get("cells", []) \
+            + [prefix.format(cluster=cluster["cluster"]) for prefix in ENGINE_COPIES]
         regions.append((f"cluster_{cluster['cluster']}", max(1, x0 - margin), max(1, y0 - margin),
                         min(width - 1, x1 + margin), min(height - 1, y1 + margin), prefixes))
     return regions
