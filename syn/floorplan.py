@@ -28,7 +28,7 @@
 import json
 
 SITE_TABLE = "rtl/generated/euler_dp_sites.json"
-CLUSTER_MARGIN = 2
+CLUSTER_MARGIN = 4
 ENGINE_COPIES = ["u_engine.u_stencil.g_cluster[{cluster}].", "u_engine.u_issue.g_cluster[{cluster}]."]
 
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes

@@ -210,10 +210,13 @@ The site table lists the clusters with their tile rectangles and the cells
 of their slot counter copies and input storage, and gives every unit its
 cluster. The floorplan holds the cells of each cluster's units, with their
 taps, delay lines and value registers, and the cluster's input storage in
-the cluster's rectangle widened by two tiles on every side, so that wiring
+the cluster's rectangle widened by four tiles on every side, so that wiring
 between the units of one cluster stays inside that quarter of the die. The
-engine's per-cluster operand registers are not in the site table and are
-placed freely. A logic cell (TRELLIS_COMB) that matches a cluster's
+engine's per-cluster copies of the stencil line registers and operand
+registers are not in the site table, and the floorplan holds each copy in
+its cluster's rectangle by its instance name. With a margin of two tiles,
+seed 1 of d7f60ec was still in the static placer's strict legaliser when
+seeds 2 to 4 had finished placing, and with four it placed. A logic cell (TRELLIS_COMB) that matches a cluster's
 prefixes is also left free when any load of its output matches another
 region's prefixes or none. Synthesis merges equal logic of several units
 into one cell named after one of them, such as the phase increment that

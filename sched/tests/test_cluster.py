@@ -28,7 +28,7 @@ CLUSTERS = len(QUARTERS)
 ONE_UNIT_CLASSES = ("RCP", "SQRT", "EOS")
 ROOM_SHARE = 1.08
 CLUSTER_SITES = 24
-MARGIN = 2
+MARGIN = 4
 
 # LUT and flip-flop sites of the LFE5U-85F lie in tile columns 2 to 124 and
 # rows 2 to 93 (nextpnr-ecp5 chip database). A region edge clipped to tile 0
@@ -730,7 +730,7 @@ def planted_floorplan(directory, original, replacement):
     return script
 
 
-@pytest.mark.parametrize("margin", [0, 1, 3])
+@pytest.mark.parametrize("margin", [0, 2, 5])
 def test_floorplan_check_sees_wrong_margin(tmp_path, monkeypatch, margin):
     script = planted_floorplan(tmp_path, f"CLUSTER_MARGIN = {MARGIN}\n", f"CLUSTER_MARGIN = {margin}\n")
     table = small_table()
