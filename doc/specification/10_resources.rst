@@ -5,22 +5,22 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit bf3b10d. Its cells are compared below with the
+-nowidelut``) at commit d7f60ec. Its cells are compared below with the
 device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            42,096       83,640                about 50,000 LUTs
-CCU2C           5,112        (2 LUT4s)
-LUT equivalent  52,320       83,640      63%
-Flip-flops      49,295       83,640      59%
+LUT4            42,116       83,640                about 50,000 LUTs
+CCU2C           5,129        (2 LUT4s)
+LUT equivalent  52,374       83,640      63%
+Flip-flops      51,476       83,640      62%
 DP16KD          149          208         72%       136
 MULT18X18D      43           156         28%       84
 LUTRAM blocks   845          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 60,822 of the 83,640 logic cells (73%),
+nextpnr packs these cells into 60,904 of the 83,640 logic cells (73%),
 because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and
 not every LUT4 finds a partner.
 
@@ -66,20 +66,20 @@ compiler's estimate, not a synthesis.
 The core clock is hardest. The datapath takes about 39,400 of the image's
 54,900 LUT equivalents (counted by cell name at 4b1b26b), its operand
 multiplexers sit in front of registered unit inputs, and its 83 clock-enable
-copies each drive at most 512 flip-flops from a single cluster. Placed and
+copies each drive at most 512 flip-flops. Most copies serve the units of one
+cluster, but a few, for the output stages and the read addresses of the
+input delay lines, serve several. Placed and
 routed alone with its pins, the SDRAM controller closes sdram_clk at 146 to
 154 MHz, and its speed in the whole image depends on keeping it beside the
 left I/O banks.
 
 The whole image places but has not yet routed. The operations are bound in
-four clusters (section 5.7), each held in its quarter of the die, and
-router2 then levels off at 69,000 to 76,000 overused wires, against 105,000
-and more with the units spread over the whole die. The general routing is
-about 50% to 63% used over the whole die, and the overuse is heaviest
-between the upper and lower clusters, where the window buffer's read
-crossbar and the operand bus meet. The runs, their figures and the fixes
-tried are kept in the place-and-route run records. With the window in four
-row groups (section 4.3), whose lanes select among four groups slice by
-slice instead of among 16 across the whole window, router2 on seed 1
-reaches 49,295 overused wires at its fourth iteration against 71,105
-before, and it levels off near 48,000, so the image still does not route.
+four clusters (section 5.7), each held in its quarter of the die, and each
+cluster reads its own copy of the operand registers (section 4.4), held
+with it. With the window in four row groups (section 4.3), router2 levels
+off at 42,575 to 49,653 overused wires at its fifth or sixth iteration on
+the seeds tried, against 69,000 to 76,000 before both changes and 105,000
+and more with the units spread over the whole die. The overuse is heaviest
+in the cluster that holds the most logic and in the middle of the die, and
+the units' tap lines hold the largest share of it. The runs, their figures
+and the fixes tried are kept in the place-and-route run records.

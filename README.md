@@ -54,25 +54,25 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at 3c321a4" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at d7f60ec" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at 3c321a4 (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at d7f60ec (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die | `runs/schedule_report.txt`, specification section 5.7 | CI at 3c321a4 (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die, each cluster reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at d7f60ec (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 181, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at 3c321a4 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at 3c321a4 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at 3c321a4 |
+| Unit, model, datapath, trace and flash tests | pass | 189, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at d7f60ec |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at d7f60ec |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at d7f60ec |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
-| Sweep rate, whole top level | 5.0 M cells/s | 5.56 M cells/s in both sweeps, every interior cell equal to the model | `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
+| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,301,195 core cycles each), every interior cell equal to the model | `runs/window_row_groups.md` | bf3b10d |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 55,081 LUT equivalents (75% of the logic cells after packing), 153 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | 68e3a00 |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 69,000 to 76,000 overused wires); after placement on seeds 1 to 4 core_clk 49.14 to 52.54 MHz (target 50, seed 3 below), sdram_clock 123.41 to 146.41 MHz (target 125, seed 1 below), bridge_clk 118.71 to 135.57 MHz and osc_clk 99.01 to 116.12 MHz met | `runs/pnr_routing.md` | 3c321a4 |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,374 LUT equivalents (73% of the logic cells after packing), 149 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | d7f60ec |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 44,890 to 47,696 overused wires); after placement on seeds 1 to 4 core_clk 52.55 to 54.70 MHz, sdram_clock 121.21 to 137.97 MHz (target 125, seed 1 below), bridge_clk 102.49 to 133.53 MHz and osc_clk 85.38 to 94.93 MHz met | `runs/pnr_routing.md` | 20e4529 |
 
 ## Known issues
 
@@ -81,50 +81,49 @@ not yet built, with its reason.
 
 1. **The primary image does not route.** No seed finished routing, so there
    is no routed Fmax, hold check, crossing report or primary bitstream.
-   Binding the operations in four clusters, each held in its quarter of the
-   die, cut the wirelength after placement from about 900,000 to 780,000
-   tiles and router2's lowest overuse from 105,000 to 121,000 wires to
-   69,000 to 76,000, reached at the fourth iteration, after which it rises
-   again. The general routing is 50% to 63% used over the whole die, and the
-   overuse is heaviest along the boundary between the upper and lower
-   clusters, where the window buffer's read crossbar and the operand bus
-   meet. The fixes that follow are a window read path with fewer crossbar
-   inputs, a smaller FP26 adder (its shifts in the 113 unused multipliers),
-   and consumer-side storage of unit results (`runs/pnr_routing.md`,
-   section 5.2).
-2. **core_clk and sdram_clock are marginal after placement.** With the
-   clusters, core_clk is estimated at 50.21, 52.54, 49.14 and 51.21 MHz on
-   seeds 1 to 4 of 3c321a4 against 50 MHz, before routing, where c4248f2
-   had 52.90 and 53.51 MHz, and sdram_clock at 123.41 to 146.41 MHz against
-   125 MHz. By a crude delay model on the placement of b1ba371 seed 1, the
-   longest core_clk paths ran from the datapath's phase decode through the
-   shared slot counter into delay-line read-address subtractors that
-   synthesis had shared between quarters. 3c321a4 gives each cluster a kept
-   copy of the counter, which moved the estimates by less than the spread
-   between seeds, and its limiting paths were not ranked again. bridge_clk
-   and osc_clk meet their targets on every seed, also before routing. The
-   SDRAM pins now take their preset from local reset copies and each read
-   FIFO's write enable is registered. Placed and routed alone with its
-   pins, in a test top that is not committed, the controller reaches 146 to
-   154 MHz.
-3. **LUT use is above the estimate.** The image takes 55,081 LUT equivalents
-   against about 50,000, so its logic fill after packing is 75% rather than
+   Binding the operations in four clusters cut router2's lowest overuse
+   from 105,000 to 121,000 wires to 69,000 to 76,000. The window's four row
+   groups and a copy of the operand registers for each cluster, held with
+   it, then cut it to 42,575 to 49,653 on the seeds tried, reached at the
+   fifth or sixth iteration, after which it rises again. The overuse now
+   gathers in the cluster with the most logic (13,538 logic cells against
+   8,899 to 11,065 in rectangles of equal size) and in the middle of the
+   die, and the adder and multiplier tap lines hold the largest shares. The
+   fixes that follow are a partition that balances each cluster's logic
+   with its input storage, fewer logic cells in the adders and the LUTRAM
+   delay lines, and long-lived values kept per producing unit in block RAM
+   (`runs/pnr_routing.md`, section 5.3).
+2. **sdram_clock is marginal after placement, and no clock is known after
+   routing.** On seeds 1 to 4 of 20e4529, core_clk is estimated at 52.55
+   to 54.70 MHz against 50 MHz and sdram_clock at 121.21 to 137.97 MHz
+   against 125 MHz, before routing, which will lower both. By a crude delay
+   model on seed 1, the longest core_clk paths now run through the host
+   bridge's core-side logic, which is left free and spreads between the
+   clusters (from x 117 to x 14 and back), and through the flash port,
+   rather than through the datapath. bridge_clk and osc_clk meet their
+   targets on every seed, also before routing. Placed and routed alone
+   with its pins, in a test top that is not committed, the SDRAM controller
+   reaches 146 to 154 MHz.
+3. **LUT use is above the estimate.** The image takes 52,374 LUT equivalents
+   against about 50,000, so its logic fill after packing is 73% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a
    bare single-path adder already maps to 438 in this flow
    (`runs/ooc_fpu.md`, section 6.4). Operand routing and value storage take
    about 14,900 LUT4 against 6,500 by the schedule compiler's estimate.
-4. **EBR use is above the estimate:** 153 against 136. The per-column table
+4. **EBR use is above the estimate:** 149 against 136. The per-column table
    of a tile needs 18 blocks and the trace 24 (specification, section 10).
 5. **The full-size rate was measured on one case.** The whole top level
-   sweeps the 128 × 96 × 64 bubble case at 5.56 million cells a second with every
-   interior cell equal to the model, but only with the host's stalls turned
-   off, one seed, and no MEM_RD readback. The 12-row edge tiles are
-   SDRAM-bound, and shapes with fewer than about 28 planes or narrow edge
-   tiles fall below 5.0 million (specification, section 4.12). The rate was
-   not measured again after the schedules of 664b8ff and 0aa98b1 (latency
-   207 cycles) and the SDRAM command path of c4248f2, which adds cycles to
-   short bursts.
+   sweeps the 128 × 96 × 64 bubble case at 5.43 million cells a second with
+   every interior cell equal to the model, but only with the host's stalls
+   turned off, one seed, and no MEM_RD readback. The ten-cycle priming fetch
+   of the window's row groups leaves one issue slot of every tile row empty,
+   which cost 2.3% against the 5.56 million measured before. The other
+   shapes of specification section 4.12 were measured with an earlier
+   datapath and priming fetch and were not measured again, so their rates
+   there are higher than the current RTL gives. By the flux rule of section
+   4.5, shapes with tiles narrower than 20 cells fall below the rate, as do
+   shapes with fewer than about 28 planes or mostly 12-row tiles.
 6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
    followed by an SDRAM-domain reset, corrupt later writes in the
    controller's own bench. Both tests stay in as strict expected failures.
@@ -191,8 +190,20 @@ not yet built, with its reason.
     only while phase advances every cycle. A simulation check in the
     generated datapath stops on a difference, but nothing checks it in the
     image itself.
-20. **Window buffer block.** Holding the window buffer in a block over EBR
-    rows 22 to 70 cut router2's overuse by about 5% on one seed of f2713f7,
-    but with the lane select copies of 68e3a00 the static placer's
-    legaliser stalled on every seed with the block, and the cause was not
-    found, so the floorplan leaves the window buffer free.
+20. **Window buffer block.** Holding the window buffer of 16 groups in a
+    block over EBR rows 22 to 70 cut router2's overuse by about 5% on one
+    seed of f2713f7, but with the lane select copies of 68e3a00 the static
+    placer's legaliser stalled on every seed with the block, and the cause
+    was not found. A block was not tried with the four row groups.
+21. **The static placer does not place every seed.** With the clusters held
+    in their regions, some seeds stay in the strict legaliser for more than
+    ten minutes or end without a legal placement. On the netlist that
+    merged the window's row groups and the operand copies, with the copies
+    held, seed 3 found none and seed 4 stalled, and cluster regions sized by
+    each cluster's logic stalled on both seeds tried with a margin of two
+    tiles. Seed 1 of d7f60ec stalled with a margin of two and placed with
+    four. The cause was not found.
+22. **No directed test of a late center state.** Issue tests a `q0` flag
+    registered at the edge that loads the operand copies (design review
+    R3-1), but no top-level case makes the center FIFO's head turn valid
+    just after that edge.

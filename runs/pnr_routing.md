@@ -2,7 +2,7 @@
 
 ## 1 Runs
 
-The primary image was synthesized eleven times with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
+The primary image was synthesized thirteen times with `syn/synth.sh` (Yosys 0.69, `synth_ecp5
 -nowidelut`, 10 to 19 minutes each) from a clean worktree of a commit, or of a working tree whose
 RTL equals the commit named, and placed and routed with nextpnr-ecp5 0.11.1 on several seeds side
 by side, one core each:
@@ -27,6 +27,10 @@ The change of each commit is listed below with the runs made on it.
 | af7f8ce | datapath enable copies shared out cluster by cluster | seed 1; seed 1 with the window block |
 | b1ba371 | window read lanes with a select copy for each variable (netlist of 68e3a00, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with the window block, stopped in legalisation |
 | 3c321a4 | a kept slot counter copy for each cluster's delay lines | seeds 1 to 4 |
+| bf3b10d | window buffer in four row groups with a 4:1 lane select | seed 1, router on three threads |
+| merge of bf3b10d and 8c2de25 | one copy of the operand registers for each cluster | seeds 1 to 3 with the copies free (seed 3 stopped in legalisation); seeds 1 to 4 with the copies held in their clusters (seed 3 found no legal placement, seed 4 stopped in legalisation); seeds 1 and 2 with cluster regions sized by their logic (stopped in legalisation) |
+| d7f60ec | floorplan holds each cluster's copies in its region | seeds 1 to 4 (seed 1 stopped in legalisation) |
+| 20e4529 | cluster regions widened by four tiles instead of two (netlist of d7f60ec, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with cluster regions sized by their logic (seed 1 stopped in legalisation) |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
@@ -34,25 +38,32 @@ pre-place script that is not committed, with every site rectangle widened by 3 t
 block before it was committed and with the gap between clusters came from an uncommitted copy of
 `syn/floorplan.py` with that one change. The runs of 0aa98b1 used the netlist of its working tree,
 whose RTL equals the commit's, and the variants with cluster regions before f2713f7 used an
-uncommitted copy of its shared-logic rule. A run on seed 1 of most commits stopped after
+uncommitted copy of its shared-logic rule. The merge of bf3b10d and 8c2de25 is the RTL of
+0afa6c4 before fb73d66 rewrote two load-enable expressions of `issue_control.sv` without changing
+their function, and its variants with the copies held and with cluster regions sized by their
+logic came from uncommitted copies of `syn/floorplan.py`, as did the variant of 20e4529 with
+regions sized by logic. From bf3b10d the router ran on two or
+three threads (`--threads`). A run on seed 1 of most commits stopped after
 placement (`--no-route --write`) to give the netlist with placement for the path and wirelength
-figures below and for the pictures `runs/pnr_c4248f2_seed1.png` and `runs/pnr_b1ba371_seed1.png`
+figures below and for the pictures `runs/pnr_c4248f2_seed1.png`, `runs/pnr_b1ba371_seed1.png` and
+`runs/pnr_20e4529_seed1.png`
 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
 `runs/pnr_4b1b26b_congestion.png` and `runs/pnr_f2713f7_congestion.png` map router2's overused
-wires after its third iteration on seed 1 of 4b1b26b and of f2713f7, from black through red to
-yellow.
+wires after its third iteration on seed 1 of 4b1b26b and of f2713f7, and
+`runs/pnr_20e4529_congestion.png` after the fifth iteration on seed 2 of 20e4529, from black
+through red to yellow.
 
 ## 2 Utilization
 
-nextpnr packed the netlist of b1ba371 (synthesized at 68e3a00, whose RTL is the same) as given
-below. The clustered binding has two more multipliers and adds about 200 logic cells against
-c4248f2 (63,214 logic cells, 47,705 flip-flops, 41 multipliers).
+nextpnr packed the netlist of d7f60ec as given below. Against b1ba371 (63,429 logic cells, 49,126
+flip-flops, 153 block RAMs) the window's four row groups take 2,800 fewer logic cells and four
+fewer block RAMs, and the per-cluster operand copies add about 2,200 flip-flops.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB | 63,429 | 83,640 | 75% |
-| TRELLIS_FF | 49,126 | 83,640 | 58% |
-| DP16KD | 153 | 208 | 73% |
+| TRELLIS_COMB | 60,904 | 83,640 | 73% |
+| TRELLIS_FF | 51,356 | 83,640 | 61% |
+| DP16KD | 149 | 208 | 71% |
 | MULT18X18D | 43 | 156 | 27% |
 | TRELLIS_RAMW | 845 | 10,455 | 8% |
 | TRELLIS_IO | 114 | 365 | 31% |
@@ -66,8 +77,13 @@ overused wires after two to three iterations on every seed and commit and then s
 105,000 and 121,000, with about ten minutes an iteration. Router1 on seed 3 of a5fe019 still had
 247,322 of about 306,000 arcs to route after 3,710 s. With the clustered binding of 0aa98b1 and
 later, router2 goes on falling for one or two more iterations and levels off between 69,000 and
-76,000 at the fourth, after which it rises again. The overused wires at each router2 iteration
-are listed below.
+76,000 at the fourth, after which it rises again. With the window's row groups and the
+per-cluster operand copies held with their clusters (20e4529), it levels off between 44,890 and
+47,696 at the fifth iteration on seeds 1 to 4, with half a minute to three minutes an iteration on two
+threads. Seed 1 of the merge with the copies held, taken further, reached 42,575 at the sixth
+iteration and then 44,293, 47,294, 50,768, 54,609 and 59,223 at the seventh to eleventh, so the
+count does not come down again within five iterations of its lowest. The overused wires at each
+router2 iteration are listed below.
 
 | Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
 |---|---|---|---|---|---|---|---|
@@ -105,6 +121,19 @@ are listed below.
 | 3c321a4 | 2 | 113,130 | 84,736 | 73,627 | | | |
 | 3c321a4 | 3 | 113,868 | 85,008 | 74,259 | 71,626 | | |
 | 3c321a4 | 4 | 113,095 | 84,407 | 72,443 | 70,321 | | |
+| bf3b10d | 1 | 104,033 | 70,287 | 54,617 | 49,295 | 48,378 | 50,165 |
+| merge, copies free | 1 | 106,265 | 71,485 | 55,661 | 49,665 | 48,128 | 48,892 |
+| merge, copies free | 2 | 106,359 | 71,588 | 55,573 | 49,077 | 46,903 | 47,639 |
+| merge, copies held | 1 | 103,707 | 68,705 | 52,301 | 45,878 | 42,900 | 42,575 |
+| merge, copies held | 2 | 104,565 | 69,699 | 54,334 | 47,213 | 44,642 | 44,139 |
+| d7f60ec | 2 | 105,429 | 70,927 | 55,871 | 49,099 | 47,097 | |
+| d7f60ec | 3 | 106,417 | 72,265 | 58,062 | 51,445 | 49,653 | |
+| d7f60ec | 4 | 106,423 | 72,340 | 57,432 | 50,974 | 48,885 | 49,866 |
+| 20e4529 | 1 | 105,530 | 71,080 | 55,606 | 48,936 | 46,009 | 47,067 |
+| 20e4529 | 2 | 103,903 | 70,459 | 54,185 | 47,757 | 44,890 | 44,994 |
+| 20e4529 | 3 | 105,572 | 71,155 | 56,316 | 49,923 | 47,327 | 48,520 |
+| 20e4529 | 4 | 105,325 | 72,055 | 56,606 | 50,242 | 47,696 | 48,137 |
+| 20e4529, regions sized by logic | 2 | 108,178 | 74,306 | 58,021 | 52,659 | 50,483 | 51,043 |
 
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
@@ -190,6 +219,19 @@ delay.
 | 3c321a4 | 2 | 52.54 | 134.75 | 135.57 | 99.01 |
 | 3c321a4 | 3 | 49.14 | 138.33 | 121.30 | 100.87 |
 | 3c321a4 | 4 | 51.21 | 146.41 | 120.39 | 116.12 |
+| bf3b10d | 1 | 51.65 | 137.97 | | |
+| merge, copies free | 1 | 40.37 | 123.15 | 83.75 | 98.41 |
+| merge, copies free | 2 | 50.64 | 119.56 | 123.06 | 83.18 |
+| merge, copies held | 1 | 53.46 | 144.61 | 126.94 | 92.22 |
+| merge, copies held | 2 | 54.18 | 119.92 | 112.74 | 96.64 |
+| d7f60ec | 2 | 51.33 | 130.60 | 109.42 | 94.93 |
+| d7f60ec | 3 | 53.57 | 150.72 | 109.67 | 89.65 |
+| d7f60ec | 4 | 50.67 | 136.61 | 113.53 | 101.50 |
+| 20e4529 | 1 | 54.10 | 121.21 | 114.80 | 91.17 |
+| 20e4529 | 2 | 54.70 | 137.97 | 102.49 | 85.38 |
+| 20e4529 | 3 | 52.55 | 134.44 | 133.53 | 94.93 |
+| 20e4529 | 4 | 53.77 | 132.24 | 123.35 | 89.65 |
+| 20e4529, regions sized by logic | 2 | 59.56 | 121.21 | 115.70 | 82.33 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -312,11 +354,56 @@ for example its alignment and normalization shifts done in the unused MULT18X18D
 156 are free); and consumer-side storage of unit results, so that a port reads one bus per
 producing unit instead of one tap for each delay.
 
+### 5.3 Window row groups and operand copies
+
+Two changes took the middle of the die apart. The window buffer now has four row groups instead of
+16 groups of planes and rows, and each lane chooses among four groups slice by slice, so its read
+data no longer crosses the whole window (bf3b10d, `runs/window_row_groups.md`). The engine now keeps
+one copy of the stencil line registers and of the operand registers for each cluster, so only the
+window's three lane outputs travel to all four quarters, and the floorplan holds each copy with its
+cluster (0afa6c4, d7f60ec). The half-perimeter wirelength of the nets concerned changed as below,
+from the placed netlists of b1ba371 seed 1 and of the merge with the copies free on seed 1.
+
+| Nets | b1ba371 | Merge, copies free |
+|---|---|---|
+| Window group read data | 64,188 | 9,213 |
+| Window write data (`win_cell`) | 15,076 | 6,138 |
+| Operand bus (`u_engine.operands`) | 60,532 | 33,955 |
+| Stencil outputs (`window_cells`) | 24,174 | 13,854 |
+| Lane outputs (`rd_cell`) | 5,600 | 21,109 |
+| Level terms (`level`) | 16,314 | 10,775 |
+| Adder tap lines (`fadd_NN_tN`) | 86,786 | 116,306 |
+| Whole design | 772,678 | 756,554 |
+
+The tap lines grew because the clusters now hold more cells in the same rectangles. Router2's
+lowest overuse fell from 69,000 to 76,000 wires to 42,575 to 49,653, reached at the fifth or sixth
+iteration, and it still rises afterwards. At the fifth iteration of 20e4529 seed 2, the adder tap
+lines hold 8.7% of the overuse, the multiplier tap lines 7.9%, the operand buses 4.5%, the datapath
+enable copies 3.9% and the lane outputs 2.3%. The overuse now gathers in the two lower clusters,
+most of all in the lower right one, and less in the middle of the die. The lower clusters hold 22
+units each against 19 in the upper ones, and the lower right one holds the most logic, because the
+input storage went to the clusters that read it most: 13,538 logic cells against 8,899, 10,576 and
+11,065 in the others, in rectangles of equal size. A floorplan that sized the rectangles by each
+cluster's logic (cluster 3 given 59 by 52 tiles instead of 54 by 47) stopped in the strict
+legaliser on both seeds tried with a margin of two tiles. With four, seed 1 stopped there too, and
+seed 2 placed with a wirelength of 777,710 against 744,731 and reached 50,483 overused wires at
+the fifth iteration against 44,890, so the rectangles stay equal.
+
+The fixes that follow are a partition that balances the clusters' logic, including their input
+storage and the adders' larger share; fewer logic cells in the datapath, where the adders take about a
+third and the LUTRAM delay lines 5,182 cells; and long-lived values kept per producing unit in
+block RAM, so that a port reads one bus per producer instead of one delay line for each value.
+
 ## 6 Not Checked
 
 No seed finished routing, so there is no routed Fmax, no hold analysis, no crossing report from
 routed delays and no primary bitstream. The path delays of section 5 are estimates from the
-placed netlist and not nextpnr's timing. sdram_clock varies by 20 MHz or more between seeds, so
-the effect of each change on it is known only to about that spread. Runs were stopped at the
-iteration given in section 3, most of them after router2 had risen again from its lowest count.
-The comparison of floorplan variants rests on one seed each.
+placed netlist and not nextpnr's timing. By that model on seed 1 of 20e4529, the longest core_clk
+paths no longer run through the datapath but through the host bridge's core-side logic, which is
+left free and spreads between the clusters (from the bridge reset handshake at x 117 to parser
+logic at x 14 and back to the copy-out FIFO at x 46), and through the flash port. sdram_clock
+varies by 20 MHz or more between seeds, so the effect of each change on it is known only to about
+that spread. Runs were stopped at the iteration given in section 3, most of them after router2
+had risen again from its lowest count. The comparison of floorplan variants rests on one or two
+seeds each, and the spread between seeds of one netlist (44,890 to 47,696 at 20e4529) is about as
+large as some of the differences between variants.
