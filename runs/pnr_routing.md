@@ -81,8 +81,8 @@ later, router2 goes on falling for one or two more iterations and levels off bet
 per-cluster operand copies held with their clusters (20e4529), it levels off between 44,890 and
 47,696 at the fifth iteration on seeds 1 to 4, with half a minute to three minutes an iteration on two
 threads. Seed 1 of the merge with the copies held, taken further, reached 42,575 at the sixth
-iteration and then 44,293, 47,294, 50,768, 54,609 and 59,223 at the seventh to eleventh, so the
-count does not come down again within five iterations of its lowest. The overused wires at each
+iteration and then 44,293, 47,294, 50,768, 54,609, 59,223 and 63,661 at the seventh to twelfth,
+so the count does not come down again within six iterations of its lowest. The overused wires at each
 router2 iteration are listed below.
 
 | Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
