@@ -45,7 +45,7 @@ datapath:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/datapath
 
 blocks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine
 
 top:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top
