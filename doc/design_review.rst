@@ -158,8 +158,8 @@ The findings are listed below in review order.
        same phase-7 edge that loads the copies, so a later head waits for
        the next slot's reload. The issue rule of section 4.8 now says so.
      - simulation check of the load-enable copies against the phase-7
-       conditions; no directed testbench case of a head that turns valid in
-       phase 0
+       conditions; issue-control testbench, heads that turn valid in
+       phases 0, 5, 6 and 7
    * - R3-2
      - An 18-cell-wide shape needs 144-cycle rows for the −y flux rule at
        DP_FLUX_STAGE = 140 but has 16 slots a row, so it runs below 5.0

@@ -23,7 +23,8 @@ Schedule compiler                      checker rejects broken schedules, symboli
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
                                        kernel with empty slots and enable gaps
-Trace and flash                        unit testbenches and four-state runs        CI
+Trace, flash and issue control         unit testbenches, four-state runs of        CI
+                                       trace and flash
 Top level                              short cases, directed resets and faults     CI
 Mutation                               planted faults in copies, each caught       CI
 Synthesis and packing                  Yosys ``synth_ecp5`` and nextpnr packing    CI

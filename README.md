@@ -19,8 +19,9 @@ review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 CI runs `.ci/run`, which installs what the checks use and then runs
 `make -j6 -O test`: Verilator lint of the whole top level and the pin checks,
 regeneration of every generated file, the arithmetic, model, schedule,
-datapath, trace and flash tests, the top-level testbench on short frames,
-the mutation check, Yosys synthesis of the whole design and nextpnr packing.
+datapath, trace, flash and issue-control tests, the top-level testbench on
+short frames, the mutation check, Yosys synthesis of the whole design and
+nextpnr packing.
 
 Runs outside CI:
 
@@ -203,7 +204,3 @@ not yet built, with its reason.
     each cluster's logic stalled on both seeds tried with a margin of two
     tiles. Seed 1 of d7f60ec stalled with a margin of two and placed with
     four. The cause was not found.
-22. **No directed test of a late center state.** Issue tests a `q0` flag
-    registered at the edge that loads the operand copies (design review
-    R3-1), but no top-level case makes the center FIFO's head turn valid
-    just after that edge.
