@@ -373,15 +373,15 @@ module tb_issue_q0;
   // ===========================================================================
   // Center FIFO model
   // ===========================================================================
-  int   head;
-  int   head_count;
-  int   target_head;
-  int   head_delay;
-  logic released;
-  logic release_now;
-  logic holds_target;
-  int   waited;
-  logic predecessor_slot;
+  int    head;
+  int    head_count;
+  int    target_head;
+  int    head_delay;
+  logic  released;
+  logic  release_now;
+  logic  holds_target;
+  int    waited;
+  logic  predecessor_slot;
   cell_t junk_head;
 
   assign holds_target = target_index >= 0 && stencil[0][0] == cell_value(target_index, 0, 0);
@@ -399,6 +399,8 @@ module tb_issue_q0;
     end
   end
 
+  // An invalid head carries random data, so a q0 copy loaded from it never
+  // matches the entry that is popped later.
   always_comb begin
     q0_valid = 1'b0;
     if (rst_n && head < head_count) begin
