@@ -389,6 +389,11 @@ legaliser on both seeds tried with a margin of two tiles. With four, seed 1 stop
 seed 2 placed with a wirelength of 777,710 against 744,731 and reached 50,483 overused wires at
 the fifth iteration against 44,890, so the rectangles stay equal.
 
+The schedule compiler was also run, through an uncommitted driver of `compile_schedule`, with grids
+of 3 × 2, 4 × 2 and 2 × 4 clusters instead of 2 × 2. They needed one or two more adders, cut the
+compiler's wiring estimate by 1% to 4% (636,151, 629,051 and 648,928 against 656,455 bit-tiles)
+and left 137 to 177 values read across a cluster boundary against 78, so none was placed.
+
 The fixes that follow are a partition that balances the clusters' logic, including their input
 storage and the adders' larger share; fewer logic cells in the datapath, where the adders take about a
 third and the LUTRAM delay lines 5,182 cells; and long-lived values kept per producing unit in
