@@ -55,22 +55,22 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at d7f60ec" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at e5109ab" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at d7f60ec (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at e5109ab (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die, each cluster reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at d7f60ec (report regenerated) |
+| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die, each cluster reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at e5109ab (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace and flash tests | pass | 189, 3 and 17 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at d7f60ec |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at d7f60ec |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at d7f60ec |
+| Unit, model, datapath, trace, flash and issue-control tests | pass | 189, 3 and 18 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at e5109ab |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at e5109ab |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at e5109ab |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
-| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,301,195 core cycles each), every interior cell equal to the model | `runs/window_row_groups.md` | bf3b10d |
+| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,301,195 core cycles each), every interior cell equal to the model | `runs/window_row_groups.md` | bf3b10d, d7f60ec |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,374 LUT equivalents (73% of the logic cells after packing), 149 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | d7f60ec |
 | Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 44,890 to 47,696 overused wires); after placement on seeds 1 to 4 core_clk 52.55 to 54.70 MHz, sdram_clock 121.21 to 137.97 MHz (target 125, seed 1 below), bridge_clk 102.49 to 133.53 MHz and osc_clk 85.38 to 94.93 MHz met | `runs/pnr_routing.md` | 20e4529 |

@@ -95,6 +95,12 @@ The sweep takes 140,576 more cycles and 17,572 more empty slots, which matches o
 of the 17,568 rows of a sweep (section 4.11 of the specification gives 140,544 cycles). The rate
 stays 8.6% above the 5.0 million cells a second of the requirements.
 
+The same run at d7f60ec, which adds a copy of the operand registers for each datapath cluster,
+took the same 6,301,195 core cycles in each sweep, with every interior cell equal to the model in
+SDRAM and in the copy-out stream.
+
+    rate  sweep 2 rate: 5.431 million interior cells a second (684480 cells in 6301195 core cycles)
+
 ## 5 Not Covered
 
 The standalone engine harness of the engine throughput record is not in the repository, so the
