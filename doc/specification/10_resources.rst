@@ -80,6 +80,6 @@ with it. With the window in four row groups (section 4.3), router2 levels
 off at 42,575 to 49,653 overused wires at its fifth or sixth iteration on
 the seeds tried, against 69,000 to 76,000 before both changes and 105,000
 and more with the units spread over the whole die. The overuse is heaviest
-in the cluster that holds the most logic and in the middle of the die, and
-the units' tap lines hold the largest share of it. The runs, their figures
+in the two lower clusters, most of all in the one that holds the most logic,
+and the units' tap lines hold the largest share of it. The runs, their figures
 and the fixes tried are kept in the place-and-route run records.

@@ -87,9 +87,10 @@ not yet built, with its reason.
    groups and a copy of the operand registers for each cluster, held with
    it, then cut it to 42,575 to 49,653 on the seeds tried, reached at the
    fifth or sixth iteration, after which it rises again. The overuse now
-   gathers in the cluster with the most logic (13,538 logic cells against
-   8,899 to 11,065 in rectangles of equal size) and in the middle of the
-   die, and the adder and multiplier tap lines hold the largest shares. The
+   gathers in the two lower clusters, which hold 22 units each against 19,
+   most of all in the lower right one, which holds the most logic (13,538
+   logic cells against 8,899 to 11,065 in rectangles of equal size), and
+   the adder and multiplier tap lines hold the largest shares of it. The
    fixes that follow are a partition that balances each cluster's logic
    with its input storage, fewer logic cells in the adders and the LUTRAM
    delay lines, and long-lived values kept per producing unit in block RAM
