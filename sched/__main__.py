@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 from .check import CheckError, check_plan
+from .cluster import ClusterError
 from .emit import write_outputs
 from .graph import GraphError, load_graph, load_units, parse_graph
 from .plan import build_plan
@@ -43,7 +44,8 @@ def main(argv=None):
         plan = build_plan(graph, units, schedule, timing, args.tag_width)
         check_plan(graph, units, plan)
         check_sites(plan)
-    except (GraphError, ScheduleError, CheckError, SiteError, OSError, json.JSONDecodeError) as error:
+    except (GraphError, ScheduleError, ClusterError, CheckError, SiteError, OSError,
+            json.JSONDecodeError) as error:
         print(f"sched: {error}", file=sys.stderr)
         return 1
 

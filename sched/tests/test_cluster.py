@@ -907,3 +907,17 @@ def test_floorplan_check_sees_broken_sharing_rule(tmp_path, monkeypatch, capsys,
     nets, free = all_cases() if case == "all" else SHARING_CASES[case]
     problems = run_sharing(tmp_path, monkeypatch, capsys, nets, free, script)
     assert any(message in p for p in problems), "\n".join(problems) or "no problem found"
+
+
+def test_command_reports_a_partition_failure(monkeypatch, capsys):
+    import sched.__main__ as command
+    from sched.cluster import ClusterError
+
+    def failing_compile(*_args, **_kwargs):
+        raise ClusterError("cluster partition left a class over its units or a cluster over its sites")
+
+    monkeypatch.setattr(command, "compile_schedule", failing_compile)
+    status = command.main(["--synthetic", "1", "--units", str(REPO / "kernel" / "units.json")])
+    error = capsys.readouterr().err.strip()
+    assert status == 1
+    assert error == "sched: cluster partition left a class over its units or a cluster over its sites"
