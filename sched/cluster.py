@@ -42,6 +42,19 @@ class Clustering:
     units: dict = field(default_factory=dict)       # class -> units in each cluster
     site_sets: list = field(default_factory=list)   # sites of each cluster
     figures: dict = field(default_factory=dict)
+    allowed: dict = field(default_factory=dict)     # class -> most units in all clusters
+    room: list = field(default_factory=list)        # most units in each cluster
+
+    def breaches(self):
+        """Classes over their allowed units and clusters over their room."""
+        found = [f"{name} has {sum(numbers)} units, {self.allowed[name]} allowed"
+                 for name, numbers in self.units.items()
+                 if name in self.allowed and sum(numbers) > self.allowed[name]]
+        for k, room in enumerate(self.room):
+            used = sum(numbers[k] for numbers in self.units.values())
+            if used > room:
+                found.append(f"cluster {k} has {used} units, room for {room}")
+        return found
 
 
 # =============================================================================
@@ -248,4 +261,4 @@ def partition(graph, timing, triples, counts, sites, columns=CLUSTER_COLUMNS, ro
     of_node = {member: part[atom_of[member]] for members in groups for member in members}
     figures = {"cost": total_cost(), "cut": cut, "feed_copies": copies, "feed_operands": len(feeds),
                "values": len(home)}
-    return Clustering(columns, rows, of_node, units, site_sets, figures)
+    return Clustering(columns, rows, of_node, units, site_sets, figures, allowed, site_room)

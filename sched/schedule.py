@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 from .cost import II, WORD, mux_weight
 from .graph import COMMUTATIVE, FLUX_OUTPUTS, RESULT_OUTPUTS, op_classes
-from .cluster import CLUSTER_COLUMNS, CLUSTER_ROWS, PARTITION_MOVES, partition
+from .cluster import CLUSTER_COLUMNS, CLUSTER_ROWS, PARTITION_MOVES, ClusterError, partition
 from .sites import FEED, MULTIPLIER_BITS, distance, dsp_distance, move_to_site, site_grid
 from .storage import BUS_LAST, StorageError, layout_value
 
@@ -727,6 +727,10 @@ def compile_schedule(graph, units, counts=None, seed=1, operand_stage=1, binding
         raise ScheduleError("no schedule at II = 8 whose values fit the delay lines")
 
     if clustering:
+        # Units added for storage must still keep the partition's limits
+        breaches = clustering.breaches()
+        if breaches:
+            raise ClusterError("units added for storage break the cluster limits: " + "; ".join(breaches))
         counts = {name: sum(numbers) for name, numbers in clustering.units.items()}
     else:
         counts = limits

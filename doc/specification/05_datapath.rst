@@ -185,7 +185,9 @@ Each cluster's slots of a class are rounded up to whole units. A class
 with several units may use at most its initial count plus three, one for
 every cluster after the first. A cluster holds at most 1.08 times an even
 share of the initial units, rounded up (22 for the kernel graph), and
-never more units than its 24 sites. The units of a class in one cluster
+never more units than its 24 sites. A unit added later because a value
+cannot be stored must keep these limits, or the compile stops with an
+error. The units of a class in one cluster
 are then scheduled as a resource of their own, so every slot table of
 section 5.6 holds per cluster, and an operation is bound only to a unit of
 its own cluster, on one of the cluster's sites.

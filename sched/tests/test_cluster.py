@@ -921,3 +921,43 @@ def test_command_reports_a_partition_failure(monkeypatch, capsys):
     error = capsys.readouterr().err.strip()
     assert status == 1
     assert error == "sched: cluster partition left a class over its units or a cluster over its sites"
+
+
+def test_cluster_limits_catch_units_added_later():
+    from sched.cluster import Clustering
+
+    clustering = Clustering(2, 2, {}, {"FADD": [11, 11, 11, 10], "FMUL": [9, 10, 10, 9], "RCP": [1, 0, 0, 0]},
+                            figures={}, allowed={"FADD": 45, "FMUL": 39}, room=[22, 22, 22, 22])
+    assert clustering.breaches() == []
+
+    # At both limits
+    clustering.units["FMUL"][1] += 1
+    assert clustering.breaches() == []
+
+    # One unit over each
+    clustering.units["FMUL"][3] += 1
+    clustering.units["FADD"][1] += 1
+    assert clustering.breaches() == ["FMUL has 40 units, 39 allowed", "cluster 1 has 23 units, room for 22"]
+
+
+def test_compile_stops_when_storage_units_break_the_limits(monkeypatch):
+    import sched.schedule as scheduler
+    from sched.cluster import ClusterError
+    from sched.graph import load_units, parse_graph
+    from sched.synthetic import synthetic_graph
+
+    units = load_units(str(REPO / "kernel" / "units.json"))
+    graph = parse_graph(synthetic_graph(1), units)
+    real_layouts = scheduler.build_layouts
+    refusals = {"left": 40}
+
+    # Every refused layout makes the compiler add a unit to its fullest resource
+    def refusing_layouts(*args, **kwargs):
+        if refusals["left"]:
+            refusals["left"] -= 1
+            raise scheduler.StorageError("planted")
+        return real_layouts(*args, **kwargs)
+
+    monkeypatch.setattr(scheduler, "build_layouts", refusing_layouts)
+    with pytest.raises(ClusterError, match="break the cluster limits"):
+        scheduler.compile_schedule(graph, units, seed=1, partition_moves=20000)

@@ -180,11 +180,10 @@ not yet built, with its reason.
     point in the middle of the die, and its site rectangles ignore the block
     RAM and multiplier columns inside them and the logic outside the
     datapath. A compile takes about two and a half minutes, so the schedule
-    tests take about ten. When a value cannot be stored, the compiler adds a
-    unit to a cluster without checking the cluster limits of the
-    specification's section 5.7 again. The kernel graph sits at those
-    limits (38 of 39 multipliers, 22 units in two clusters), and the
-    cluster tests would fail on a breach.
+    tests take about ten. The kernel graph sits at the cluster limits of
+    the specification's section 5.7 (38 of 39 multipliers, 22 units in two
+    clusters), so a kernel change that needs one more unit for storage will
+    stop the compile.
     Each unit's own site region did not legalise in the static placer, and
     was not tried again after the shared-logic rule of the floorplan.
 19. **Phase copies assume a free-running phase.** Each datapath unit decodes
