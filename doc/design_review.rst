@@ -167,8 +167,9 @@ The findings are listed below in review order.
        flux stage of 96 and rows of W − 3 slots.
      - low
      - The rule is restated as 8 · (W − 2) ≥ F + 4 with F from the
-       package (W ≥ 20), and the shape table is marked as measured before
-       the current flux stage and priming fetch.
+       package (W ≥ 20 at F = 140, W ≥ 19 at the later F = 132), and
+       the shape table is marked as measured before the current flux
+       stage and priming fetch.
      - not covered: the shapes other than the full size were not measured
        again
    * - R3-3

@@ -20,7 +20,7 @@ CLUSTER_ROWS = 2
 
 # A cluster holds at most this share of an even split of the units, so that
 # its region keeps room for the engine and the rest of the image.
-ROOM_SHARE = 1.08
+ROOM_SHARE = 1.0
 
 # Penalty weights, in tiles of one value's wiring
 UNIT_WEIGHT = 400.0

@@ -214,7 +214,7 @@ evaluations are between their issue and their flux write, so that the write
 has happened. A row of W − 3 positions takes W − 2 slots, one of them
 left empty by the priming fetch (section 4.4). With the flux stage F of the
 datapath, that row period is enough when 8 · (W − 2) ≥ F + 4, which at
-DP_FLUX_STAGE = 140 means W ≥ 20. Narrower tiles issue more slowly, and the
+DP_FLUX_STAGE = 132 means W ≥ 19. Narrower tiles issue more slowly, and the
 −z flux, written (W − 3)(H − 3) evaluations earlier, is covered by the same
 rule.
 
@@ -376,8 +376,8 @@ tile), and its drain of DP_LATENCY cycles. The tiles of 12 rows need 0.5%
 (56 × 12) and 1.3% (24 × 12) more datapath than SDRAM time, so their three streams still compete
 for the port bandwidth and the halo rows sometimes arrive late.
 
-The −y flux rule of section 4.5 slows tiles narrower than 20 cells,
-because with DP_FLUX_STAGE = 140 a row must last at least 144 cycles (18
+The −y flux rule of section 4.5 slows tiles narrower than 19 cells,
+because with DP_FLUX_STAGE = 132 a row must last at least 136 cycles (17
 slots). Shapes with few planes spend a larger share in tile fills.
 
 4.12 Measured rates

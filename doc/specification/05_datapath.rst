@@ -158,14 +158,14 @@ The kernel graph gives the figures below.
 =======  ==========  =====  ============
 Class    Operations  Units  Slots used
 =======  ==========  =====  ============
-FADD     331         42     99%
-FMUL     286         38     94%
+FADD     331         43     96%
+FMUL     286         36     99%
 RCP      7           1      88%
 SQRT     6           1      75%
 EOS      7           1      88%
 =======  ==========  =====  ============
 
-DP_LATENCY is 207 and DP_FLUX_STAGE is 140. The package holds the values of
+DP_LATENCY is 189 and DP_FLUX_STAGE is 132. The package holds the values of
 the current graph.
 
 5.7 Clusters
@@ -183,11 +183,13 @@ distance from the engine at tile (72, 46).
 
 Each cluster's slots of a class are rounded up to whole units. A class
 with several units may use at most its initial count plus three, one for
-every cluster after the first. A cluster holds at most 1.08 times an even
-share of the initial units, rounded up (22 for the kernel graph), and
+every cluster after the first. A cluster holds at most an even share of
+the initial units, rounded up (21 for the kernel graph), and
 never more units than its 24 sites. A unit added later because a value
 cannot be stored must keep these limits, or the compile stops with an
-error. The units of a class in one cluster
+error. With room for 1.08 times an even share (22 units), two clusters
+took 22 units against 19 in the other two, and the routing overuse gathered
+in them. The units of a class in one cluster
 are then scheduled as a resource of their own, so every slot table of
 section 5.6 holds per cluster, and an operation is bound only to a unit of
 its own cluster, on one of the cluster's sites.

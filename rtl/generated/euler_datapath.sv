@@ -22,7 +22,7 @@ module euler_datapath
   output logic [2:0]            flags
 );
 
-  localparam int CE_COPIES = 83;
+  localparam int CE_COPIES = 85;
   localparam int SLOT_W    = 5;
 
   // ===========================================================================
@@ -81,7 +81,7 @@ module euler_datapath
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                slot_count <= '0;
-    else if (ce[78] && at_phase[7]) slot_count <= slot_count + 1'b1;
+    else if (ce[79] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
 
   // Each cluster's delay lines count slots with a kept copy of the counter.
@@ -89,16 +89,16 @@ module euler_datapath
   // value, which keeps the counter's fan-out off the RAM read path.
   logic [4:0] slot_load;
 
-  assign slot_load = (ce[78] && at_phase[7]) ? slot_count[4:0] + 1'b1 : slot_count[4:0];
+  assign slot_load = (ce[79] && at_phase[7]) ? slot_count[4:0] + 1'b1 : slot_count[4:0];
 
-  logic [3:0] slot_count_c0;
-  logic [3:0] slot_next_c0;
+  logic [4:0] slot_count_c0;
+  logic [4:0] slot_next_c0;
 
   assign slot_next_c0 = at_phase[7] ? slot_count_c0 + 1'b1 : slot_count_c0;
 
-  tech_copy_reg #(.WIDTH(4)) u_slot_count_c0 (
+  tech_copy_reg #(.WIDTH(5)) u_slot_count_c0 (
     .clk (clk),
-    .d   (slot_load[3:0]),
+    .d   (slot_load[4:0]),
     .q   (slot_count_c0)
   );
 
@@ -124,26 +124,26 @@ module euler_datapath
     .q   (slot_count_c2)
   );
 
-  logic [4:0] slot_count_c3;
-  logic [4:0] slot_next_c3;
+  logic [3:0] slot_count_c3;
+  logic [3:0] slot_next_c3;
 
   assign slot_next_c3 = at_phase[7] ? slot_count_c3 + 1'b1 : slot_count_c3;
 
-  tech_copy_reg #(.WIDTH(5)) u_slot_count_c3 (
+  tech_copy_reg #(.WIDTH(4)) u_slot_count_c3 (
     .clk (clk),
-    .d   (slot_load[4:0]),
+    .d   (slot_load[3:0]),
     .q   (slot_count_c3)
   );
 
 `ifdef SIMULATION
   always_ff @(posedge clk) begin
-    if (phase_running && slot_count_c0 != slot_count[3:0])
+    if (phase_running && slot_count_c0 != slot_count[4:0])
       $error("slot counter copy 0 differs from the slot counter");
     if (phase_running && slot_count_c1 != slot_count[4:0])
       $error("slot counter copy 1 differs from the slot counter");
     if (phase_running && slot_count_c2 != slot_count[4:0])
       $error("slot counter copy 2 differs from the slot counter");
-    if (phase_running && slot_count_c3 != slot_count[4:0])
+    if (phase_running && slot_count_c3 != slot_count[3:0])
       $error("slot counter copy 3 differs from the slot counter");
   end
 `endif
@@ -153,131 +153,118 @@ module euler_datapath
   // ===========================================================================
   // Each cluster reads its own copy of the bus, so that the engine can keep
   // a copy of the operand registers beside every cluster.
-  logic [25:0] in_q_x0_y0_zm1_rho_c0;
+  logic [25:0] in_q_x0_y0_zm1_rho_c2;
   logic [25:0] in_q_x0_y0_zm1_mu_c0;
-  logic [25:0] in_q_x0_y0_zm1_mv_c2;
-  logic [25:0] in_q_x0_y0_zm1_mw_c2;
-  logic [25:0] in_q_x0_y0_zm1_th_c1;
-  logic [25:0] in_q_xp1_y0_zm1_rho_c1;
-  logic [25:0] in_q_xp1_y0_zm1_mu_c1;
-  logic [25:0] in_q_xp1_y0_zm1_mv_c3;
-  logic [25:0] in_q_xp1_y0_zm1_mw_c1;
-  logic [25:0] in_q_xp1_y0_zm1_th_c2;
-  logic [25:0] in_q_x0_yp1_zm1_rho_c1;
-  logic [25:0] in_q_x0_yp1_zm1_mu_c1;
-  logic [25:0] in_q_x0_yp1_zm1_mv_c3;
-  logic [25:0] in_q_x0_yp1_zm1_mw_c1;
-  logic [25:0] in_q_x0_yp1_zm1_th_c2;
-  logic [25:0] in_q_x0_ym1_z0_rho_c0;
+  logic [25:0] in_q_x0_y0_zm1_mv_c1;
+  logic [25:0] in_q_x0_y0_zm1_mw_c0;
+  logic [25:0] in_q_x0_y0_zm1_th_c2;
+  logic [25:0] in_q_xp1_y0_zm1_rho_c2;
+  logic [25:0] in_q_xp1_y0_zm1_mu_c0;
+  logic [25:0] in_q_xp1_y0_zm1_mv_c1;
+  logic [25:0] in_q_xp1_y0_zm1_mw_c2;
+  logic [25:0] in_q_xp1_y0_zm1_th_c0;
+  logic [25:0] in_q_x0_yp1_zm1_rho_c2;
+  logic [25:0] in_q_x0_yp1_zm1_mu_c0;
+  logic [25:0] in_q_x0_yp1_zm1_mv_c1;
+  logic [25:0] in_q_x0_yp1_zm1_mw_c2;
+  logic [25:0] in_q_x0_yp1_zm1_th_c0;
+  logic [25:0] in_q_x0_ym1_z0_rho_c2;
   logic [25:0] in_q_x0_ym1_z0_mu_c0;
-  logic [25:0] in_q_x0_ym1_z0_mv_c2;
-  logic [25:0] in_q_x0_ym1_z0_mw_c2;
-  logic [25:0] in_q_x0_ym1_z0_th_c1;
-  logic [25:0] in_q_xp1_ym1_z0_rho_c1;
-  logic [25:0] in_q_xp1_ym1_z0_mu_c1;
-  logic [25:0] in_q_xp1_ym1_z0_mv_c3;
-  logic [25:0] in_q_xp1_ym1_z0_mw_c1;
-  logic [25:0] in_q_xp1_ym1_z0_th_c2;
-  logic [25:0] in_q_xm1_y0_z0_rho_c0;
+  logic [25:0] in_q_x0_ym1_z0_mv_c1;
+  logic [25:0] in_q_x0_ym1_z0_mw_c0;
+  logic [25:0] in_q_x0_ym1_z0_th_c2;
+  logic [25:0] in_q_xp1_ym1_z0_rho_c2;
+  logic [25:0] in_q_xp1_ym1_z0_mu_c0;
+  logic [25:0] in_q_xp1_ym1_z0_mv_c1;
+  logic [25:0] in_q_xp1_ym1_z0_mw_c2;
+  logic [25:0] in_q_xp1_ym1_z0_th_c0;
+  logic [25:0] in_q_xm1_y0_z0_rho_c2;
   logic [25:0] in_q_xm1_y0_z0_mu_c0;
-  logic [25:0] in_q_xm1_y0_z0_mv_c2;
-  logic [25:0] in_q_xm1_y0_z0_mw_c2;
-  logic [25:0] in_q_xm1_y0_z0_th_c1;
-  logic [25:0] in_q_x0_y0_z0_rho_c0;
+  logic [25:0] in_q_xm1_y0_z0_mv_c1;
+  logic [25:0] in_q_xm1_y0_z0_mw_c0;
+  logic [25:0] in_q_xm1_y0_z0_th_c2;
+  logic [25:0] in_q_x0_y0_z0_rho_c2;
   logic [25:0] in_q_x0_y0_z0_rho_c3;
   logic [25:0] in_q_x0_y0_z0_mu_c0;
   logic [25:0] in_q_x0_y0_z0_mu_c1;
-  logic [25:0] in_q_x0_y0_z0_mu_c2;
-  logic [25:0] in_q_x0_y0_z0_mv_c2;
-  logic [25:0] in_q_x0_y0_z0_mw_c2;
-  logic [25:0] in_q_x0_y0_z0_mw_c3;
-  logic [25:0] in_q_x0_y0_z0_th_c0;
-  logic [25:0] in_q_x0_y0_z0_th_c1;
+  logic [25:0] in_q_x0_y0_z0_mv_c1;
+  logic [25:0] in_q_x0_y0_z0_mw_c0;
   logic [25:0] in_q_x0_y0_z0_th_c2;
   logic [25:0] in_q_x0_y0_z0_th_c3;
-  logic [25:0] in_q_xp1_y0_z0_rho_c0;
+  logic [25:0] in_q_xp1_y0_z0_rho_c2;
   logic [25:0] in_q_xp1_y0_z0_mu_c0;
-  logic [25:0] in_q_xp1_y0_z0_mu_c1;
-  logic [25:0] in_q_xp1_y0_z0_mv_c2;
-  logic [25:0] in_q_xp1_y0_z0_mw_c1;
-  logic [25:0] in_q_xp1_y0_z0_mw_c2;
-  logic [25:0] in_q_xp1_y0_z0_th_c1;
+  logic [25:0] in_q_xp1_y0_z0_mv_c1;
+  logic [25:0] in_q_xp1_y0_z0_mw_c0;
   logic [25:0] in_q_xp1_y0_z0_th_c2;
-  logic [25:0] in_q_xp2_y0_z0_rho_c0;
+  logic [25:0] in_q_xp2_y0_z0_rho_c2;
   logic [25:0] in_q_xp2_y0_z0_mu_c1;
-  logic [25:0] in_q_xp2_y0_z0_mv_c2;
-  logic [25:0] in_q_xp2_y0_z0_mw_c3;
+  logic [25:0] in_q_xp2_y0_z0_mv_c1;
+  logic [25:0] in_q_xp2_y0_z0_mw_c0;
   logic [25:0] in_q_xp2_y0_z0_th_c2;
-  logic [25:0] in_q_xm1_yp1_z0_rho_c1;
-  logic [25:0] in_q_xm1_yp1_z0_mu_c1;
-  logic [25:0] in_q_xm1_yp1_z0_mv_c3;
-  logic [25:0] in_q_xm1_yp1_z0_mw_c1;
-  logic [25:0] in_q_xm1_yp1_z0_th_c2;
-  logic [25:0] in_q_x0_yp1_z0_rho_c0;
+  logic [25:0] in_q_xm1_yp1_z0_rho_c2;
+  logic [25:0] in_q_xm1_yp1_z0_mu_c0;
+  logic [25:0] in_q_xm1_yp1_z0_mv_c1;
+  logic [25:0] in_q_xm1_yp1_z0_mw_c2;
+  logic [25:0] in_q_xm1_yp1_z0_th_c0;
+  logic [25:0] in_q_x0_yp1_z0_rho_c2;
   logic [25:0] in_q_x0_yp1_z0_mu_c0;
-  logic [25:0] in_q_x0_yp1_z0_mu_c1;
-  logic [25:0] in_q_x0_yp1_z0_mv_c2;
-  logic [25:0] in_q_x0_yp1_z0_mw_c1;
-  logic [25:0] in_q_x0_yp1_z0_mw_c2;
-  logic [25:0] in_q_x0_yp1_z0_th_c1;
+  logic [25:0] in_q_x0_yp1_z0_mv_c1;
+  logic [25:0] in_q_x0_yp1_z0_mw_c0;
   logic [25:0] in_q_x0_yp1_z0_th_c2;
-  logic [25:0] in_q_xp1_yp1_z0_rho_c1;
-  logic [25:0] in_q_xp1_yp1_z0_mu_c1;
-  logic [25:0] in_q_xp1_yp1_z0_mv_c3;
-  logic [25:0] in_q_xp1_yp1_z0_mw_c1;
-  logic [25:0] in_q_xp1_yp1_z0_th_c2;
-  logic [25:0] in_q_x0_yp2_z0_rho_c0;
+  logic [25:0] in_q_xp1_yp1_z0_rho_c2;
+  logic [25:0] in_q_xp1_yp1_z0_mu_c0;
+  logic [25:0] in_q_xp1_yp1_z0_mv_c1;
+  logic [25:0] in_q_xp1_yp1_z0_mw_c2;
+  logic [25:0] in_q_xp1_yp1_z0_th_c0;
+  logic [25:0] in_q_x0_yp2_z0_rho_c2;
   logic [25:0] in_q_x0_yp2_z0_mu_c1;
-  logic [25:0] in_q_x0_yp2_z0_mv_c2;
-  logic [25:0] in_q_x0_yp2_z0_mw_c3;
+  logic [25:0] in_q_x0_yp2_z0_mv_c1;
+  logic [25:0] in_q_x0_yp2_z0_mw_c0;
   logic [25:0] in_q_x0_yp2_z0_th_c2;
-  logic [25:0] in_q_x0_ym1_zp1_rho_c1;
-  logic [25:0] in_q_x0_ym1_zp1_mu_c1;
-  logic [25:0] in_q_x0_ym1_zp1_mv_c3;
-  logic [25:0] in_q_x0_ym1_zp1_mw_c1;
-  logic [25:0] in_q_x0_ym1_zp1_th_c2;
-  logic [25:0] in_q_xm1_y0_zp1_rho_c1;
-  logic [25:0] in_q_xm1_y0_zp1_mu_c1;
-  logic [25:0] in_q_xm1_y0_zp1_mv_c3;
-  logic [25:0] in_q_xm1_y0_zp1_mw_c1;
-  logic [25:0] in_q_xm1_y0_zp1_th_c2;
-  logic [25:0] in_q_x0_y0_zp1_rho_c0;
+  logic [25:0] in_q_x0_ym1_zp1_rho_c2;
+  logic [25:0] in_q_x0_ym1_zp1_mu_c0;
+  logic [25:0] in_q_x0_ym1_zp1_mv_c1;
+  logic [25:0] in_q_x0_ym1_zp1_mw_c2;
+  logic [25:0] in_q_x0_ym1_zp1_th_c0;
+  logic [25:0] in_q_xm1_y0_zp1_rho_c2;
+  logic [25:0] in_q_xm1_y0_zp1_mu_c0;
+  logic [25:0] in_q_xm1_y0_zp1_mv_c1;
+  logic [25:0] in_q_xm1_y0_zp1_mw_c2;
+  logic [25:0] in_q_xm1_y0_zp1_th_c0;
+  logic [25:0] in_q_x0_y0_zp1_rho_c2;
   logic [25:0] in_q_x0_y0_zp1_mu_c0;
-  logic [25:0] in_q_x0_y0_zp1_mu_c1;
-  logic [25:0] in_q_x0_y0_zp1_mv_c2;
-  logic [25:0] in_q_x0_y0_zp1_mw_c1;
-  logic [25:0] in_q_x0_y0_zp1_mw_c2;
-  logic [25:0] in_q_x0_y0_zp1_th_c1;
+  logic [25:0] in_q_x0_y0_zp1_mv_c1;
+  logic [25:0] in_q_x0_y0_zp1_mw_c0;
   logic [25:0] in_q_x0_y0_zp1_th_c2;
-  logic [25:0] in_q_xp1_y0_zp1_rho_c1;
-  logic [25:0] in_q_xp1_y0_zp1_mu_c1;
-  logic [25:0] in_q_xp1_y0_zp1_mv_c3;
-  logic [25:0] in_q_xp1_y0_zp1_mw_c1;
-  logic [25:0] in_q_xp1_y0_zp1_th_c2;
-  logic [25:0] in_q_x0_yp1_zp1_rho_c1;
-  logic [25:0] in_q_x0_yp1_zp1_mu_c1;
-  logic [25:0] in_q_x0_yp1_zp1_mv_c3;
-  logic [25:0] in_q_x0_yp1_zp1_mw_c1;
-  logic [25:0] in_q_x0_yp1_zp1_th_c2;
-  logic [25:0] in_q_x0_y0_zp2_rho_c0;
+  logic [25:0] in_q_xp1_y0_zp1_rho_c2;
+  logic [25:0] in_q_xp1_y0_zp1_mu_c0;
+  logic [25:0] in_q_xp1_y0_zp1_mv_c1;
+  logic [25:0] in_q_xp1_y0_zp1_mw_c2;
+  logic [25:0] in_q_xp1_y0_zp1_th_c0;
+  logic [25:0] in_q_x0_yp1_zp1_rho_c2;
+  logic [25:0] in_q_x0_yp1_zp1_mu_c0;
+  logic [25:0] in_q_x0_yp1_zp1_mv_c1;
+  logic [25:0] in_q_x0_yp1_zp1_mw_c2;
+  logic [25:0] in_q_x0_yp1_zp1_th_c0;
+  logic [25:0] in_q_x0_y0_zp2_rho_c2;
   logic [25:0] in_q_x0_y0_zp2_mu_c1;
-  logic [25:0] in_q_x0_y0_zp2_mv_c2;
-  logic [25:0] in_q_x0_y0_zp2_mw_c3;
+  logic [25:0] in_q_x0_y0_zp2_mv_c1;
+  logic [25:0] in_q_x0_y0_zp2_mw_c0;
   logic [25:0] in_q_x0_y0_zp2_th_c2;
-  logic [25:0] in_q0_rho_c3;
-  logic [25:0] in_q0_mu_c2;
-  logic [25:0] in_q0_mv_c2;
-  logic [25:0] in_q0_mw_c3;
-  logic [25:0] in_q0_th_c3;
-  logic [25:0] in_lev_rho_c0;
+  logic [25:0] in_q0_rho_c2;
+  logic [25:0] in_q0_mu_c0;
+  logic [25:0] in_q0_mv_c0;
+  logic [25:0] in_q0_mw_c0;
+  logic [25:0] in_q0_th_c2;
+  logic [25:0] in_lev_rho_c3;
   logic [25:0] in_lev_rt_c3;
-  logic [25:0] in_lev_rrt_c0;
-  logic [25:0] in_lev_pb_c0;
-  logic [25:0] in_lev_rdz_c3;
-  logic [25:0] in_zf_rho_c0;
+  logic [25:0] in_lev_rrt_c3;
+  logic [25:0] in_lev_pb_c3;
+  logic [25:0] in_lev_rdz_c1;
+  logic [25:0] in_zf_rho_c3;
   logic [25:0] in_zf_rt_c3;
-  logic [25:0] in_zf_rrt_c0;
-  logic [25:0] in_zf_pb_c0;
+  logic [25:0] in_zf_rrt_c3;
+  logic [25:0] in_zf_pb_c3;
   logic [25:0] in_zf_wl0_c0;
   logic [25:0] in_zf_wl0_c1;
   logic [25:0] in_zf_wl0_c2;
@@ -296,154 +283,140 @@ module euler_datapath
   logic [25:0] in_zf_wr2_c0;
   logic [25:0] in_zf_wr2_c1;
   logic [25:0] in_zf_wr2_c2;
-  logic [25:0] in_zf_wr2_c3;
-  logic [25:0] in_col_sx_c3;
+  logic [25:0] in_col_sx_c1;
   logic [25:0] in_col_sy_c3;
-  logic [25:0] in_col_ax_c3;
+  logic [25:0] in_col_ax_c1;
   logic [25:0] in_col_ay_c3;
-  logic [25:0] in_col_cx_c2;
-  logic [25:0] in_col_cy_c2;
+  logic [25:0] in_col_cx_c1;
+  logic [25:0] in_col_cy_c1;
+  logic [25:0] in_rk_a_c0;
   logic [25:0] in_rk_a_c2;
-  logic [25:0] in_rk_a_c3;
+  logic [25:0] in_rk_b_c0;
   logic [25:0] in_rk_b_c2;
-  logic [25:0] in_rk_b_c3;
   logic [25:0] in_rk_c_c2;
   logic [25:0] in_flux_my_rho_c3;
-  logic [25:0] in_flux_my_mu_c3;
-  logic [25:0] in_flux_my_mv_c3;
+  logic [25:0] in_flux_my_mu_c1;
+  logic [25:0] in_flux_my_mv_c1;
   logic [25:0] in_flux_my_mw_c3;
   logic [25:0] in_flux_my_th_c3;
   logic [25:0] in_flux_mz_rho_c3;
   logic [25:0] in_flux_mz_mu_c1;
-  logic [25:0] in_flux_mz_mv_c3;
+  logic [25:0] in_flux_mz_mv_c1;
   logic [25:0] in_flux_mz_mw_c3;
   logic [25:0] in_flux_mz_th_c3;
 
-  assign in_q_x0_y0_zm1_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZM1_RHO +: 26];
+  assign in_q_x0_y0_zm1_rho_c2  = operands[2][26*DP_IN_Q_X0_Y0_ZM1_RHO +: 26];
   assign in_q_x0_y0_zm1_mu_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZM1_MU +: 26];
-  assign in_q_x0_y0_zm1_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZM1_MV +: 26];
-  assign in_q_x0_y0_zm1_mw_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZM1_MW +: 26];
-  assign in_q_x0_y0_zm1_th_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZM1_TH +: 26];
-  assign in_q_xp1_y0_zm1_rho_c1 = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_RHO +: 26];
-  assign in_q_xp1_y0_zm1_mu_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_MU +: 26];
-  assign in_q_xp1_y0_zm1_mv_c3  = operands[3][26*DP_IN_Q_XP1_Y0_ZM1_MV +: 26];
-  assign in_q_xp1_y0_zm1_mw_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_MW +: 26];
-  assign in_q_xp1_y0_zm1_th_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZM1_TH +: 26];
-  assign in_q_x0_yp1_zm1_rho_c1 = operands[1][26*DP_IN_Q_X0_YP1_ZM1_RHO +: 26];
-  assign in_q_x0_yp1_zm1_mu_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZM1_MU +: 26];
-  assign in_q_x0_yp1_zm1_mv_c3  = operands[3][26*DP_IN_Q_X0_YP1_ZM1_MV +: 26];
-  assign in_q_x0_yp1_zm1_mw_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZM1_MW +: 26];
-  assign in_q_x0_yp1_zm1_th_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZM1_TH +: 26];
-  assign in_q_x0_ym1_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YM1_Z0_RHO +: 26];
+  assign in_q_x0_y0_zm1_mv_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZM1_MV +: 26];
+  assign in_q_x0_y0_zm1_mw_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZM1_MW +: 26];
+  assign in_q_x0_y0_zm1_th_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZM1_TH +: 26];
+  assign in_q_xp1_y0_zm1_rho_c2 = operands[2][26*DP_IN_Q_XP1_Y0_ZM1_RHO +: 26];
+  assign in_q_xp1_y0_zm1_mu_c0  = operands[0][26*DP_IN_Q_XP1_Y0_ZM1_MU +: 26];
+  assign in_q_xp1_y0_zm1_mv_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZM1_MV +: 26];
+  assign in_q_xp1_y0_zm1_mw_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZM1_MW +: 26];
+  assign in_q_xp1_y0_zm1_th_c0  = operands[0][26*DP_IN_Q_XP1_Y0_ZM1_TH +: 26];
+  assign in_q_x0_yp1_zm1_rho_c2 = operands[2][26*DP_IN_Q_X0_YP1_ZM1_RHO +: 26];
+  assign in_q_x0_yp1_zm1_mu_c0  = operands[0][26*DP_IN_Q_X0_YP1_ZM1_MU +: 26];
+  assign in_q_x0_yp1_zm1_mv_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZM1_MV +: 26];
+  assign in_q_x0_yp1_zm1_mw_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZM1_MW +: 26];
+  assign in_q_x0_yp1_zm1_th_c0  = operands[0][26*DP_IN_Q_X0_YP1_ZM1_TH +: 26];
+  assign in_q_x0_ym1_z0_rho_c2  = operands[2][26*DP_IN_Q_X0_YM1_Z0_RHO +: 26];
   assign in_q_x0_ym1_z0_mu_c0   = operands[0][26*DP_IN_Q_X0_YM1_Z0_MU +: 26];
-  assign in_q_x0_ym1_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YM1_Z0_MV +: 26];
-  assign in_q_x0_ym1_z0_mw_c2   = operands[2][26*DP_IN_Q_X0_YM1_Z0_MW +: 26];
-  assign in_q_x0_ym1_z0_th_c1   = operands[1][26*DP_IN_Q_X0_YM1_Z0_TH +: 26];
-  assign in_q_xp1_ym1_z0_rho_c1 = operands[1][26*DP_IN_Q_XP1_YM1_Z0_RHO +: 26];
-  assign in_q_xp1_ym1_z0_mu_c1  = operands[1][26*DP_IN_Q_XP1_YM1_Z0_MU +: 26];
-  assign in_q_xp1_ym1_z0_mv_c3  = operands[3][26*DP_IN_Q_XP1_YM1_Z0_MV +: 26];
-  assign in_q_xp1_ym1_z0_mw_c1  = operands[1][26*DP_IN_Q_XP1_YM1_Z0_MW +: 26];
-  assign in_q_xp1_ym1_z0_th_c2  = operands[2][26*DP_IN_Q_XP1_YM1_Z0_TH +: 26];
-  assign in_q_xm1_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XM1_Y0_Z0_RHO +: 26];
+  assign in_q_x0_ym1_z0_mv_c1   = operands[1][26*DP_IN_Q_X0_YM1_Z0_MV +: 26];
+  assign in_q_x0_ym1_z0_mw_c0   = operands[0][26*DP_IN_Q_X0_YM1_Z0_MW +: 26];
+  assign in_q_x0_ym1_z0_th_c2   = operands[2][26*DP_IN_Q_X0_YM1_Z0_TH +: 26];
+  assign in_q_xp1_ym1_z0_rho_c2 = operands[2][26*DP_IN_Q_XP1_YM1_Z0_RHO +: 26];
+  assign in_q_xp1_ym1_z0_mu_c0  = operands[0][26*DP_IN_Q_XP1_YM1_Z0_MU +: 26];
+  assign in_q_xp1_ym1_z0_mv_c1  = operands[1][26*DP_IN_Q_XP1_YM1_Z0_MV +: 26];
+  assign in_q_xp1_ym1_z0_mw_c2  = operands[2][26*DP_IN_Q_XP1_YM1_Z0_MW +: 26];
+  assign in_q_xp1_ym1_z0_th_c0  = operands[0][26*DP_IN_Q_XP1_YM1_Z0_TH +: 26];
+  assign in_q_xm1_y0_z0_rho_c2  = operands[2][26*DP_IN_Q_XM1_Y0_Z0_RHO +: 26];
   assign in_q_xm1_y0_z0_mu_c0   = operands[0][26*DP_IN_Q_XM1_Y0_Z0_MU +: 26];
-  assign in_q_xm1_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XM1_Y0_Z0_MV +: 26];
-  assign in_q_xm1_y0_z0_mw_c2   = operands[2][26*DP_IN_Q_XM1_Y0_Z0_MW +: 26];
-  assign in_q_xm1_y0_z0_th_c1   = operands[1][26*DP_IN_Q_XM1_Y0_Z0_TH +: 26];
-  assign in_q_x0_y0_z0_rho_c0   = operands[0][26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
+  assign in_q_xm1_y0_z0_mv_c1   = operands[1][26*DP_IN_Q_XM1_Y0_Z0_MV +: 26];
+  assign in_q_xm1_y0_z0_mw_c0   = operands[0][26*DP_IN_Q_XM1_Y0_Z0_MW +: 26];
+  assign in_q_xm1_y0_z0_th_c2   = operands[2][26*DP_IN_Q_XM1_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_rho_c2   = operands[2][26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
   assign in_q_x0_y0_z0_rho_c3   = operands[3][26*DP_IN_Q_X0_Y0_Z0_RHO +: 26];
   assign in_q_x0_y0_z0_mu_c0    = operands[0][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
   assign in_q_x0_y0_z0_mu_c1    = operands[1][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
-  assign in_q_x0_y0_z0_mu_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MU +: 26];
-  assign in_q_x0_y0_z0_mv_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MV +: 26];
-  assign in_q_x0_y0_z0_mw_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
-  assign in_q_x0_y0_z0_mw_c3    = operands[3][26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
-  assign in_q_x0_y0_z0_th_c0    = operands[0][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
-  assign in_q_x0_y0_z0_th_c1    = operands[1][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
+  assign in_q_x0_y0_z0_mv_c1    = operands[1][26*DP_IN_Q_X0_Y0_Z0_MV +: 26];
+  assign in_q_x0_y0_z0_mw_c0    = operands[0][26*DP_IN_Q_X0_Y0_Z0_MW +: 26];
   assign in_q_x0_y0_z0_th_c2    = operands[2][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
   assign in_q_x0_y0_z0_th_c3    = operands[3][26*DP_IN_Q_X0_Y0_Z0_TH +: 26];
-  assign in_q_xp1_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XP1_Y0_Z0_RHO +: 26];
+  assign in_q_xp1_y0_z0_rho_c2  = operands[2][26*DP_IN_Q_XP1_Y0_Z0_RHO +: 26];
   assign in_q_xp1_y0_z0_mu_c0   = operands[0][26*DP_IN_Q_XP1_Y0_Z0_MU +: 26];
-  assign in_q_xp1_y0_z0_mu_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_MU +: 26];
-  assign in_q_xp1_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_MV +: 26];
-  assign in_q_xp1_y0_z0_mw_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
-  assign in_q_xp1_y0_z0_mw_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
-  assign in_q_xp1_y0_z0_th_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_TH +: 26];
+  assign in_q_xp1_y0_z0_mv_c1   = operands[1][26*DP_IN_Q_XP1_Y0_Z0_MV +: 26];
+  assign in_q_xp1_y0_z0_mw_c0   = operands[0][26*DP_IN_Q_XP1_Y0_Z0_MW +: 26];
   assign in_q_xp1_y0_z0_th_c2   = operands[2][26*DP_IN_Q_XP1_Y0_Z0_TH +: 26];
-  assign in_q_xp2_y0_z0_rho_c0  = operands[0][26*DP_IN_Q_XP2_Y0_Z0_RHO +: 26];
+  assign in_q_xp2_y0_z0_rho_c2  = operands[2][26*DP_IN_Q_XP2_Y0_Z0_RHO +: 26];
   assign in_q_xp2_y0_z0_mu_c1   = operands[1][26*DP_IN_Q_XP2_Y0_Z0_MU +: 26];
-  assign in_q_xp2_y0_z0_mv_c2   = operands[2][26*DP_IN_Q_XP2_Y0_Z0_MV +: 26];
-  assign in_q_xp2_y0_z0_mw_c3   = operands[3][26*DP_IN_Q_XP2_Y0_Z0_MW +: 26];
+  assign in_q_xp2_y0_z0_mv_c1   = operands[1][26*DP_IN_Q_XP2_Y0_Z0_MV +: 26];
+  assign in_q_xp2_y0_z0_mw_c0   = operands[0][26*DP_IN_Q_XP2_Y0_Z0_MW +: 26];
   assign in_q_xp2_y0_z0_th_c2   = operands[2][26*DP_IN_Q_XP2_Y0_Z0_TH +: 26];
-  assign in_q_xm1_yp1_z0_rho_c1 = operands[1][26*DP_IN_Q_XM1_YP1_Z0_RHO +: 26];
-  assign in_q_xm1_yp1_z0_mu_c1  = operands[1][26*DP_IN_Q_XM1_YP1_Z0_MU +: 26];
-  assign in_q_xm1_yp1_z0_mv_c3  = operands[3][26*DP_IN_Q_XM1_YP1_Z0_MV +: 26];
-  assign in_q_xm1_yp1_z0_mw_c1  = operands[1][26*DP_IN_Q_XM1_YP1_Z0_MW +: 26];
-  assign in_q_xm1_yp1_z0_th_c2  = operands[2][26*DP_IN_Q_XM1_YP1_Z0_TH +: 26];
-  assign in_q_x0_yp1_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YP1_Z0_RHO +: 26];
+  assign in_q_xm1_yp1_z0_rho_c2 = operands[2][26*DP_IN_Q_XM1_YP1_Z0_RHO +: 26];
+  assign in_q_xm1_yp1_z0_mu_c0  = operands[0][26*DP_IN_Q_XM1_YP1_Z0_MU +: 26];
+  assign in_q_xm1_yp1_z0_mv_c1  = operands[1][26*DP_IN_Q_XM1_YP1_Z0_MV +: 26];
+  assign in_q_xm1_yp1_z0_mw_c2  = operands[2][26*DP_IN_Q_XM1_YP1_Z0_MW +: 26];
+  assign in_q_xm1_yp1_z0_th_c0  = operands[0][26*DP_IN_Q_XM1_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp1_z0_rho_c2  = operands[2][26*DP_IN_Q_X0_YP1_Z0_RHO +: 26];
   assign in_q_x0_yp1_z0_mu_c0   = operands[0][26*DP_IN_Q_X0_YP1_Z0_MU +: 26];
-  assign in_q_x0_yp1_z0_mu_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_MU +: 26];
-  assign in_q_x0_yp1_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_MV +: 26];
-  assign in_q_x0_yp1_z0_mw_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
-  assign in_q_x0_yp1_z0_mw_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
-  assign in_q_x0_yp1_z0_th_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp1_z0_mv_c1   = operands[1][26*DP_IN_Q_X0_YP1_Z0_MV +: 26];
+  assign in_q_x0_yp1_z0_mw_c0   = operands[0][26*DP_IN_Q_X0_YP1_Z0_MW +: 26];
   assign in_q_x0_yp1_z0_th_c2   = operands[2][26*DP_IN_Q_X0_YP1_Z0_TH +: 26];
-  assign in_q_xp1_yp1_z0_rho_c1 = operands[1][26*DP_IN_Q_XP1_YP1_Z0_RHO +: 26];
-  assign in_q_xp1_yp1_z0_mu_c1  = operands[1][26*DP_IN_Q_XP1_YP1_Z0_MU +: 26];
-  assign in_q_xp1_yp1_z0_mv_c3  = operands[3][26*DP_IN_Q_XP1_YP1_Z0_MV +: 26];
-  assign in_q_xp1_yp1_z0_mw_c1  = operands[1][26*DP_IN_Q_XP1_YP1_Z0_MW +: 26];
-  assign in_q_xp1_yp1_z0_th_c2  = operands[2][26*DP_IN_Q_XP1_YP1_Z0_TH +: 26];
-  assign in_q_x0_yp2_z0_rho_c0  = operands[0][26*DP_IN_Q_X0_YP2_Z0_RHO +: 26];
+  assign in_q_xp1_yp1_z0_rho_c2 = operands[2][26*DP_IN_Q_XP1_YP1_Z0_RHO +: 26];
+  assign in_q_xp1_yp1_z0_mu_c0  = operands[0][26*DP_IN_Q_XP1_YP1_Z0_MU +: 26];
+  assign in_q_xp1_yp1_z0_mv_c1  = operands[1][26*DP_IN_Q_XP1_YP1_Z0_MV +: 26];
+  assign in_q_xp1_yp1_z0_mw_c2  = operands[2][26*DP_IN_Q_XP1_YP1_Z0_MW +: 26];
+  assign in_q_xp1_yp1_z0_th_c0  = operands[0][26*DP_IN_Q_XP1_YP1_Z0_TH +: 26];
+  assign in_q_x0_yp2_z0_rho_c2  = operands[2][26*DP_IN_Q_X0_YP2_Z0_RHO +: 26];
   assign in_q_x0_yp2_z0_mu_c1   = operands[1][26*DP_IN_Q_X0_YP2_Z0_MU +: 26];
-  assign in_q_x0_yp2_z0_mv_c2   = operands[2][26*DP_IN_Q_X0_YP2_Z0_MV +: 26];
-  assign in_q_x0_yp2_z0_mw_c3   = operands[3][26*DP_IN_Q_X0_YP2_Z0_MW +: 26];
+  assign in_q_x0_yp2_z0_mv_c1   = operands[1][26*DP_IN_Q_X0_YP2_Z0_MV +: 26];
+  assign in_q_x0_yp2_z0_mw_c0   = operands[0][26*DP_IN_Q_X0_YP2_Z0_MW +: 26];
   assign in_q_x0_yp2_z0_th_c2   = operands[2][26*DP_IN_Q_X0_YP2_Z0_TH +: 26];
-  assign in_q_x0_ym1_zp1_rho_c1 = operands[1][26*DP_IN_Q_X0_YM1_ZP1_RHO +: 26];
-  assign in_q_x0_ym1_zp1_mu_c1  = operands[1][26*DP_IN_Q_X0_YM1_ZP1_MU +: 26];
-  assign in_q_x0_ym1_zp1_mv_c3  = operands[3][26*DP_IN_Q_X0_YM1_ZP1_MV +: 26];
-  assign in_q_x0_ym1_zp1_mw_c1  = operands[1][26*DP_IN_Q_X0_YM1_ZP1_MW +: 26];
-  assign in_q_x0_ym1_zp1_th_c2  = operands[2][26*DP_IN_Q_X0_YM1_ZP1_TH +: 26];
-  assign in_q_xm1_y0_zp1_rho_c1 = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_RHO +: 26];
-  assign in_q_xm1_y0_zp1_mu_c1  = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_MU +: 26];
-  assign in_q_xm1_y0_zp1_mv_c3  = operands[3][26*DP_IN_Q_XM1_Y0_ZP1_MV +: 26];
-  assign in_q_xm1_y0_zp1_mw_c1  = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_MW +: 26];
-  assign in_q_xm1_y0_zp1_th_c2  = operands[2][26*DP_IN_Q_XM1_Y0_ZP1_TH +: 26];
-  assign in_q_x0_y0_zp1_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZP1_RHO +: 26];
+  assign in_q_x0_ym1_zp1_rho_c2 = operands[2][26*DP_IN_Q_X0_YM1_ZP1_RHO +: 26];
+  assign in_q_x0_ym1_zp1_mu_c0  = operands[0][26*DP_IN_Q_X0_YM1_ZP1_MU +: 26];
+  assign in_q_x0_ym1_zp1_mv_c1  = operands[1][26*DP_IN_Q_X0_YM1_ZP1_MV +: 26];
+  assign in_q_x0_ym1_zp1_mw_c2  = operands[2][26*DP_IN_Q_X0_YM1_ZP1_MW +: 26];
+  assign in_q_x0_ym1_zp1_th_c0  = operands[0][26*DP_IN_Q_X0_YM1_ZP1_TH +: 26];
+  assign in_q_xm1_y0_zp1_rho_c2 = operands[2][26*DP_IN_Q_XM1_Y0_ZP1_RHO +: 26];
+  assign in_q_xm1_y0_zp1_mu_c0  = operands[0][26*DP_IN_Q_XM1_Y0_ZP1_MU +: 26];
+  assign in_q_xm1_y0_zp1_mv_c1  = operands[1][26*DP_IN_Q_XM1_Y0_ZP1_MV +: 26];
+  assign in_q_xm1_y0_zp1_mw_c2  = operands[2][26*DP_IN_Q_XM1_Y0_ZP1_MW +: 26];
+  assign in_q_xm1_y0_zp1_th_c0  = operands[0][26*DP_IN_Q_XM1_Y0_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp1_rho_c2  = operands[2][26*DP_IN_Q_X0_Y0_ZP1_RHO +: 26];
   assign in_q_x0_y0_zp1_mu_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZP1_MU +: 26];
-  assign in_q_x0_y0_zp1_mu_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_MU +: 26];
-  assign in_q_x0_y0_zp1_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_MV +: 26];
-  assign in_q_x0_y0_zp1_mw_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
-  assign in_q_x0_y0_zp1_mw_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
-  assign in_q_x0_y0_zp1_th_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp1_mv_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP1_MV +: 26];
+  assign in_q_x0_y0_zp1_mw_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZP1_MW +: 26];
   assign in_q_x0_y0_zp1_th_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP1_TH +: 26];
-  assign in_q_xp1_y0_zp1_rho_c1 = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_RHO +: 26];
-  assign in_q_xp1_y0_zp1_mu_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_MU +: 26];
-  assign in_q_xp1_y0_zp1_mv_c3  = operands[3][26*DP_IN_Q_XP1_Y0_ZP1_MV +: 26];
-  assign in_q_xp1_y0_zp1_mw_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_MW +: 26];
-  assign in_q_xp1_y0_zp1_th_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZP1_TH +: 26];
-  assign in_q_x0_yp1_zp1_rho_c1 = operands[1][26*DP_IN_Q_X0_YP1_ZP1_RHO +: 26];
-  assign in_q_x0_yp1_zp1_mu_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZP1_MU +: 26];
-  assign in_q_x0_yp1_zp1_mv_c3  = operands[3][26*DP_IN_Q_X0_YP1_ZP1_MV +: 26];
-  assign in_q_x0_yp1_zp1_mw_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZP1_MW +: 26];
-  assign in_q_x0_yp1_zp1_th_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZP1_TH +: 26];
-  assign in_q_x0_y0_zp2_rho_c0  = operands[0][26*DP_IN_Q_X0_Y0_ZP2_RHO +: 26];
+  assign in_q_xp1_y0_zp1_rho_c2 = operands[2][26*DP_IN_Q_XP1_Y0_ZP1_RHO +: 26];
+  assign in_q_xp1_y0_zp1_mu_c0  = operands[0][26*DP_IN_Q_XP1_Y0_ZP1_MU +: 26];
+  assign in_q_xp1_y0_zp1_mv_c1  = operands[1][26*DP_IN_Q_XP1_Y0_ZP1_MV +: 26];
+  assign in_q_xp1_y0_zp1_mw_c2  = operands[2][26*DP_IN_Q_XP1_Y0_ZP1_MW +: 26];
+  assign in_q_xp1_y0_zp1_th_c0  = operands[0][26*DP_IN_Q_XP1_Y0_ZP1_TH +: 26];
+  assign in_q_x0_yp1_zp1_rho_c2 = operands[2][26*DP_IN_Q_X0_YP1_ZP1_RHO +: 26];
+  assign in_q_x0_yp1_zp1_mu_c0  = operands[0][26*DP_IN_Q_X0_YP1_ZP1_MU +: 26];
+  assign in_q_x0_yp1_zp1_mv_c1  = operands[1][26*DP_IN_Q_X0_YP1_ZP1_MV +: 26];
+  assign in_q_x0_yp1_zp1_mw_c2  = operands[2][26*DP_IN_Q_X0_YP1_ZP1_MW +: 26];
+  assign in_q_x0_yp1_zp1_th_c0  = operands[0][26*DP_IN_Q_X0_YP1_ZP1_TH +: 26];
+  assign in_q_x0_y0_zp2_rho_c2  = operands[2][26*DP_IN_Q_X0_Y0_ZP2_RHO +: 26];
   assign in_q_x0_y0_zp2_mu_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP2_MU +: 26];
-  assign in_q_x0_y0_zp2_mv_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP2_MV +: 26];
-  assign in_q_x0_y0_zp2_mw_c3   = operands[3][26*DP_IN_Q_X0_Y0_ZP2_MW +: 26];
+  assign in_q_x0_y0_zp2_mv_c1   = operands[1][26*DP_IN_Q_X0_Y0_ZP2_MV +: 26];
+  assign in_q_x0_y0_zp2_mw_c0   = operands[0][26*DP_IN_Q_X0_Y0_ZP2_MW +: 26];
   assign in_q_x0_y0_zp2_th_c2   = operands[2][26*DP_IN_Q_X0_Y0_ZP2_TH +: 26];
-  assign in_q0_rho_c3           = operands[3][26*DP_IN_Q0_RHO +: 26];
-  assign in_q0_mu_c2            = operands[2][26*DP_IN_Q0_MU +: 26];
-  assign in_q0_mv_c2            = operands[2][26*DP_IN_Q0_MV +: 26];
-  assign in_q0_mw_c3            = operands[3][26*DP_IN_Q0_MW +: 26];
-  assign in_q0_th_c3            = operands[3][26*DP_IN_Q0_TH +: 26];
-  assign in_lev_rho_c0          = operands[0][26*DP_IN_LEV_RHO +: 26];
+  assign in_q0_rho_c2           = operands[2][26*DP_IN_Q0_RHO +: 26];
+  assign in_q0_mu_c0            = operands[0][26*DP_IN_Q0_MU +: 26];
+  assign in_q0_mv_c0            = operands[0][26*DP_IN_Q0_MV +: 26];
+  assign in_q0_mw_c0            = operands[0][26*DP_IN_Q0_MW +: 26];
+  assign in_q0_th_c2            = operands[2][26*DP_IN_Q0_TH +: 26];
+  assign in_lev_rho_c3          = operands[3][26*DP_IN_LEV_RHO +: 26];
   assign in_lev_rt_c3           = operands[3][26*DP_IN_LEV_RT +: 26];
-  assign in_lev_rrt_c0          = operands[0][26*DP_IN_LEV_RRT +: 26];
-  assign in_lev_pb_c0           = operands[0][26*DP_IN_LEV_PB +: 26];
-  assign in_lev_rdz_c3          = operands[3][26*DP_IN_LEV_RDZ +: 26];
-  assign in_zf_rho_c0           = operands[0][26*DP_IN_ZF_RHO +: 26];
+  assign in_lev_rrt_c3          = operands[3][26*DP_IN_LEV_RRT +: 26];
+  assign in_lev_pb_c3           = operands[3][26*DP_IN_LEV_PB +: 26];
+  assign in_lev_rdz_c1          = operands[1][26*DP_IN_LEV_RDZ +: 26];
+  assign in_zf_rho_c3           = operands[3][26*DP_IN_ZF_RHO +: 26];
   assign in_zf_rt_c3            = operands[3][26*DP_IN_ZF_RT +: 26];
-  assign in_zf_rrt_c0           = operands[0][26*DP_IN_ZF_RRT +: 26];
-  assign in_zf_pb_c0            = operands[0][26*DP_IN_ZF_PB +: 26];
+  assign in_zf_rrt_c3           = operands[3][26*DP_IN_ZF_RRT +: 26];
+  assign in_zf_pb_c3            = operands[3][26*DP_IN_ZF_PB +: 26];
   assign in_zf_wl0_c0           = operands[0][26*DP_IN_ZF_WL0 +: 26];
   assign in_zf_wl0_c1           = operands[1][26*DP_IN_ZF_WL0 +: 26];
   assign in_zf_wl0_c2           = operands[2][26*DP_IN_ZF_WL0 +: 26];
@@ -462,26 +435,25 @@ module euler_datapath
   assign in_zf_wr2_c0           = operands[0][26*DP_IN_ZF_WR2 +: 26];
   assign in_zf_wr2_c1           = operands[1][26*DP_IN_ZF_WR2 +: 26];
   assign in_zf_wr2_c2           = operands[2][26*DP_IN_ZF_WR2 +: 26];
-  assign in_zf_wr2_c3           = operands[3][26*DP_IN_ZF_WR2 +: 26];
-  assign in_col_sx_c3           = operands[3][26*DP_IN_COL_SX +: 26];
+  assign in_col_sx_c1           = operands[1][26*DP_IN_COL_SX +: 26];
   assign in_col_sy_c3           = operands[3][26*DP_IN_COL_SY +: 26];
-  assign in_col_ax_c3           = operands[3][26*DP_IN_COL_AX +: 26];
+  assign in_col_ax_c1           = operands[1][26*DP_IN_COL_AX +: 26];
   assign in_col_ay_c3           = operands[3][26*DP_IN_COL_AY +: 26];
-  assign in_col_cx_c2           = operands[2][26*DP_IN_COL_CX +: 26];
-  assign in_col_cy_c2           = operands[2][26*DP_IN_COL_CY +: 26];
+  assign in_col_cx_c1           = operands[1][26*DP_IN_COL_CX +: 26];
+  assign in_col_cy_c1           = operands[1][26*DP_IN_COL_CY +: 26];
+  assign in_rk_a_c0             = operands[0][26*DP_IN_RK_A +: 26];
   assign in_rk_a_c2             = operands[2][26*DP_IN_RK_A +: 26];
-  assign in_rk_a_c3             = operands[3][26*DP_IN_RK_A +: 26];
+  assign in_rk_b_c0             = operands[0][26*DP_IN_RK_B +: 26];
   assign in_rk_b_c2             = operands[2][26*DP_IN_RK_B +: 26];
-  assign in_rk_b_c3             = operands[3][26*DP_IN_RK_B +: 26];
   assign in_rk_c_c2             = operands[2][26*DP_IN_RK_C +: 26];
   assign in_flux_my_rho_c3      = operands[3][26*DP_IN_FLUX_MY_RHO +: 26];
-  assign in_flux_my_mu_c3       = operands[3][26*DP_IN_FLUX_MY_MU +: 26];
-  assign in_flux_my_mv_c3       = operands[3][26*DP_IN_FLUX_MY_MV +: 26];
+  assign in_flux_my_mu_c1       = operands[1][26*DP_IN_FLUX_MY_MU +: 26];
+  assign in_flux_my_mv_c1       = operands[1][26*DP_IN_FLUX_MY_MV +: 26];
   assign in_flux_my_mw_c3       = operands[3][26*DP_IN_FLUX_MY_MW +: 26];
   assign in_flux_my_th_c3       = operands[3][26*DP_IN_FLUX_MY_TH +: 26];
   assign in_flux_mz_rho_c3      = operands[3][26*DP_IN_FLUX_MZ_RHO +: 26];
   assign in_flux_mz_mu_c1       = operands[1][26*DP_IN_FLUX_MZ_MU +: 26];
-  assign in_flux_mz_mv_c3       = operands[3][26*DP_IN_FLUX_MZ_MV +: 26];
+  assign in_flux_mz_mv_c1       = operands[1][26*DP_IN_FLUX_MZ_MV +: 26];
   assign in_flux_mz_mw_c3       = operands[3][26*DP_IN_FLUX_MZ_MW +: 26];
   assign in_flux_mz_th_c3       = operands[3][26*DP_IN_FLUX_MZ_TH +: 26];
 
@@ -497,9 +469,9 @@ module euler_datapath
   // ===========================================================================
   // Signals
   // ===========================================================================
-  logic [206:1]        valid_stage;
-  logic [DP_TAG_W-1:0] tag_stage  [1:206];
-  logic [2:0]          flag_stage [1:206];
+  logic [188:1]        valid_stage;
+  logic [DP_TAG_W-1:0] tag_stage  [1:188];
+  logic [2:0]          flag_stage [1:188];
   logic [25:0]         fadd_00_a;
   logic [25:0]         fadd_00_b;
   logic [25:0]         fadd_00_a_q;
@@ -508,10 +480,10 @@ module euler_datapath
   logic [2:0]          fadd_00_flags;
   logic [1:0]          fadd_00_op;
   logic [1:0]          fadd_00_op_q;
-  logic [1:0]          fadd_00_a_sel;
-  logic [1:0]          fadd_00_a_sel_d;
-  logic [1:0]          fadd_00_b_sel;
-  logic [1:0]          fadd_00_b_sel_d;
+  logic [2:0]          fadd_00_a_sel;
+  logic [2:0]          fadd_00_a_sel_d;
+  logic [2:0]          fadd_00_b_sel;
+  logic [2:0]          fadd_00_b_sel_d;
   logic [1:0]          fadd_00_op_d;
   logic [2:0]          fadd_00_phase;
   logic [25:0]         fadd_01_a;
@@ -550,10 +522,10 @@ module euler_datapath
   logic [2:0]          fadd_03_flags;
   logic [1:0]          fadd_03_op;
   logic [1:0]          fadd_03_op_q;
-  logic [2:0]          fadd_03_a_sel;
-  logic [2:0]          fadd_03_a_sel_d;
-  logic [2:0]          fadd_03_b_sel;
-  logic [2:0]          fadd_03_b_sel_d;
+  logic [0:0]          fadd_03_a_sel;
+  logic [0:0]          fadd_03_a_sel_d;
+  logic [1:0]          fadd_03_b_sel;
+  logic [1:0]          fadd_03_b_sel_d;
   logic [1:0]          fadd_03_op_d;
   logic [2:0]          fadd_03_phase;
   logic [25:0]         fadd_04_a;
@@ -566,8 +538,8 @@ module euler_datapath
   logic [1:0]          fadd_04_op_q;
   logic [2:0]          fadd_04_a_sel;
   logic [2:0]          fadd_04_a_sel_d;
-  logic [2:0]          fadd_04_b_sel;
-  logic [2:0]          fadd_04_b_sel_d;
+  logic [1:0]          fadd_04_b_sel;
+  logic [1:0]          fadd_04_b_sel_d;
   logic [1:0]          fadd_04_op_d;
   logic [2:0]          fadd_04_phase;
   logic [25:0]         fadd_05_a;
@@ -578,8 +550,8 @@ module euler_datapath
   logic [2:0]          fadd_05_flags;
   logic [1:0]          fadd_05_op;
   logic [1:0]          fadd_05_op_q;
-  logic [1:0]          fadd_05_a_sel;
-  logic [1:0]          fadd_05_a_sel_d;
+  logic [2:0]          fadd_05_a_sel;
+  logic [2:0]          fadd_05_a_sel_d;
   logic [1:0]          fadd_05_b_sel;
   logic [1:0]          fadd_05_b_sel_d;
   logic [1:0]          fadd_05_op_d;
@@ -606,10 +578,10 @@ module euler_datapath
   logic [2:0]          fadd_07_flags;
   logic [1:0]          fadd_07_op;
   logic [1:0]          fadd_07_op_q;
-  logic [1:0]          fadd_07_a_sel;
-  logic [1:0]          fadd_07_a_sel_d;
-  logic [1:0]          fadd_07_b_sel;
-  logic [1:0]          fadd_07_b_sel_d;
+  logic [2:0]          fadd_07_a_sel;
+  logic [2:0]          fadd_07_a_sel_d;
+  logic [2:0]          fadd_07_b_sel;
+  logic [2:0]          fadd_07_b_sel_d;
   logic [1:0]          fadd_07_op_d;
   logic [2:0]          fadd_07_phase;
   logic [25:0]         fadd_08_a;
@@ -620,10 +592,10 @@ module euler_datapath
   logic [2:0]          fadd_08_flags;
   logic [1:0]          fadd_08_op;
   logic [1:0]          fadd_08_op_q;
-  logic [2:0]          fadd_08_a_sel;
-  logic [2:0]          fadd_08_a_sel_d;
-  logic [2:0]          fadd_08_b_sel;
-  logic [2:0]          fadd_08_b_sel_d;
+  logic [1:0]          fadd_08_a_sel;
+  logic [1:0]          fadd_08_a_sel_d;
+  logic [1:0]          fadd_08_b_sel;
+  logic [1:0]          fadd_08_b_sel_d;
   logic [1:0]          fadd_08_op_d;
   logic [2:0]          fadd_08_phase;
   logic [25:0]         fadd_09_a;
@@ -634,10 +606,10 @@ module euler_datapath
   logic [2:0]          fadd_09_flags;
   logic [1:0]          fadd_09_op;
   logic [1:0]          fadd_09_op_q;
-  logic [2:0]          fadd_09_a_sel;
-  logic [2:0]          fadd_09_a_sel_d;
-  logic [1:0]          fadd_09_b_sel;
-  logic [1:0]          fadd_09_b_sel_d;
+  logic [0:0]          fadd_09_a_sel;
+  logic [0:0]          fadd_09_a_sel_d;
+  logic [0:0]          fadd_09_b_sel;
+  logic [0:0]          fadd_09_b_sel_d;
   logic [1:0]          fadd_09_op_d;
   logic [2:0]          fadd_09_phase;
   logic [25:0]         fadd_10_a;
@@ -648,8 +620,8 @@ module euler_datapath
   logic [2:0]          fadd_10_flags;
   logic [1:0]          fadd_10_op;
   logic [1:0]          fadd_10_op_q;
-  logic [2:0]          fadd_10_a_sel;
-  logic [2:0]          fadd_10_a_sel_d;
+  logic [1:0]          fadd_10_a_sel;
+  logic [1:0]          fadd_10_a_sel_d;
   logic [1:0]          fadd_10_b_sel;
   logic [1:0]          fadd_10_b_sel_d;
   logic [1:0]          fadd_10_op_d;
@@ -662,10 +634,10 @@ module euler_datapath
   logic [2:0]          fadd_11_flags;
   logic [1:0]          fadd_11_op;
   logic [1:0]          fadd_11_op_q;
-  logic [1:0]          fadd_11_a_sel;
-  logic [1:0]          fadd_11_a_sel_d;
-  logic [1:0]          fadd_11_b_sel;
-  logic [1:0]          fadd_11_b_sel_d;
+  logic [2:0]          fadd_11_a_sel;
+  logic [2:0]          fadd_11_a_sel_d;
+  logic [2:0]          fadd_11_b_sel;
+  logic [2:0]          fadd_11_b_sel_d;
   logic [1:0]          fadd_11_op_d;
   logic [2:0]          fadd_11_phase;
   logic [25:0]         fadd_12_a;
@@ -704,10 +676,10 @@ module euler_datapath
   logic [2:0]          fadd_14_flags;
   logic [1:0]          fadd_14_op;
   logic [1:0]          fadd_14_op_q;
-  logic [2:0]          fadd_14_a_sel;
-  logic [2:0]          fadd_14_a_sel_d;
-  logic [2:0]          fadd_14_b_sel;
-  logic [2:0]          fadd_14_b_sel_d;
+  logic [1:0]          fadd_14_a_sel;
+  logic [1:0]          fadd_14_a_sel_d;
+  logic [1:0]          fadd_14_b_sel;
+  logic [1:0]          fadd_14_b_sel_d;
   logic [1:0]          fadd_14_op_d;
   logic [2:0]          fadd_14_phase;
   logic [25:0]         fadd_15_a;
@@ -720,8 +692,8 @@ module euler_datapath
   logic [1:0]          fadd_15_op_q;
   logic [1:0]          fadd_15_a_sel;
   logic [1:0]          fadd_15_a_sel_d;
-  logic [1:0]          fadd_15_b_sel;
-  logic [1:0]          fadd_15_b_sel_d;
+  logic [0:0]          fadd_15_b_sel;
+  logic [0:0]          fadd_15_b_sel_d;
   logic [1:0]          fadd_15_op_d;
   logic [2:0]          fadd_15_phase;
   logic [25:0]         fadd_16_a;
@@ -760,8 +732,8 @@ module euler_datapath
   logic [2:0]          fadd_18_flags;
   logic [1:0]          fadd_18_op;
   logic [1:0]          fadd_18_op_q;
-  logic [1:0]          fadd_18_a_sel;
-  logic [1:0]          fadd_18_a_sel_d;
+  logic [2:0]          fadd_18_a_sel;
+  logic [2:0]          fadd_18_a_sel_d;
   logic [1:0]          fadd_18_b_sel;
   logic [1:0]          fadd_18_b_sel_d;
   logic [1:0]          fadd_18_op_d;
@@ -788,10 +760,10 @@ module euler_datapath
   logic [2:0]          fadd_20_flags;
   logic [1:0]          fadd_20_op;
   logic [1:0]          fadd_20_op_q;
-  logic [2:0]          fadd_20_a_sel;
-  logic [2:0]          fadd_20_a_sel_d;
-  logic [2:0]          fadd_20_b_sel;
-  logic [2:0]          fadd_20_b_sel_d;
+  logic [1:0]          fadd_20_a_sel;
+  logic [1:0]          fadd_20_a_sel_d;
+  logic [1:0]          fadd_20_b_sel;
+  logic [1:0]          fadd_20_b_sel_d;
   logic [1:0]          fadd_20_op_d;
   logic [2:0]          fadd_20_phase;
   logic [25:0]         fadd_21_a;
@@ -804,8 +776,8 @@ module euler_datapath
   logic [1:0]          fadd_21_op_q;
   logic [1:0]          fadd_21_a_sel;
   logic [1:0]          fadd_21_a_sel_d;
-  logic [2:0]          fadd_21_b_sel;
-  logic [2:0]          fadd_21_b_sel_d;
+  logic [1:0]          fadd_21_b_sel;
+  logic [1:0]          fadd_21_b_sel_d;
   logic [1:0]          fadd_21_op_d;
   logic [2:0]          fadd_21_phase;
   logic [25:0]         fadd_22_a;
@@ -816,10 +788,10 @@ module euler_datapath
   logic [2:0]          fadd_22_flags;
   logic [1:0]          fadd_22_op;
   logic [1:0]          fadd_22_op_q;
-  logic [2:0]          fadd_22_a_sel;
-  logic [2:0]          fadd_22_a_sel_d;
-  logic [2:0]          fadd_22_b_sel;
-  logic [2:0]          fadd_22_b_sel_d;
+  logic [1:0]          fadd_22_a_sel;
+  logic [1:0]          fadd_22_a_sel_d;
+  logic [1:0]          fadd_22_b_sel;
+  logic [1:0]          fadd_22_b_sel_d;
   logic [1:0]          fadd_22_op_d;
   logic [2:0]          fadd_22_phase;
   logic [25:0]         fadd_23_a;
@@ -830,10 +802,10 @@ module euler_datapath
   logic [2:0]          fadd_23_flags;
   logic [1:0]          fadd_23_op;
   logic [1:0]          fadd_23_op_q;
-  logic [2:0]          fadd_23_a_sel;
-  logic [2:0]          fadd_23_a_sel_d;
-  logic [2:0]          fadd_23_b_sel;
-  logic [2:0]          fadd_23_b_sel_d;
+  logic [1:0]          fadd_23_a_sel;
+  logic [1:0]          fadd_23_a_sel_d;
+  logic [1:0]          fadd_23_b_sel;
+  logic [1:0]          fadd_23_b_sel_d;
   logic [1:0]          fadd_23_op_d;
   logic [2:0]          fadd_23_phase;
   logic [25:0]         fadd_24_a;
@@ -844,10 +816,10 @@ module euler_datapath
   logic [2:0]          fadd_24_flags;
   logic [1:0]          fadd_24_op;
   logic [1:0]          fadd_24_op_q;
-  logic [2:0]          fadd_24_a_sel;
-  logic [2:0]          fadd_24_a_sel_d;
-  logic [2:0]          fadd_24_b_sel;
-  logic [2:0]          fadd_24_b_sel_d;
+  logic [1:0]          fadd_24_a_sel;
+  logic [1:0]          fadd_24_a_sel_d;
+  logic [1:0]          fadd_24_b_sel;
+  logic [1:0]          fadd_24_b_sel_d;
   logic [1:0]          fadd_24_op_d;
   logic [2:0]          fadd_24_phase;
   logic [25:0]         fadd_25_a;
@@ -860,8 +832,8 @@ module euler_datapath
   logic [1:0]          fadd_25_op_q;
   logic [2:0]          fadd_25_a_sel;
   logic [2:0]          fadd_25_a_sel_d;
-  logic [2:0]          fadd_25_b_sel;
-  logic [2:0]          fadd_25_b_sel_d;
+  logic [1:0]          fadd_25_b_sel;
+  logic [1:0]          fadd_25_b_sel_d;
   logic [1:0]          fadd_25_op_d;
   logic [2:0]          fadd_25_phase;
   logic [25:0]         fadd_26_a;
@@ -872,10 +844,10 @@ module euler_datapath
   logic [2:0]          fadd_26_flags;
   logic [1:0]          fadd_26_op;
   logic [1:0]          fadd_26_op_q;
-  logic [1:0]          fadd_26_a_sel;
-  logic [1:0]          fadd_26_a_sel_d;
-  logic [1:0]          fadd_26_b_sel;
-  logic [1:0]          fadd_26_b_sel_d;
+  logic [2:0]          fadd_26_a_sel;
+  logic [2:0]          fadd_26_a_sel_d;
+  logic [2:0]          fadd_26_b_sel;
+  logic [2:0]          fadd_26_b_sel_d;
   logic [1:0]          fadd_26_op_d;
   logic [2:0]          fadd_26_phase;
   logic [25:0]         fadd_27_a;
@@ -886,10 +858,10 @@ module euler_datapath
   logic [2:0]          fadd_27_flags;
   logic [1:0]          fadd_27_op;
   logic [1:0]          fadd_27_op_q;
-  logic [1:0]          fadd_27_a_sel;
-  logic [1:0]          fadd_27_a_sel_d;
-  logic [0:0]          fadd_27_b_sel;
-  logic [0:0]          fadd_27_b_sel_d;
+  logic [2:0]          fadd_27_a_sel;
+  logic [2:0]          fadd_27_a_sel_d;
+  logic [2:0]          fadd_27_b_sel;
+  logic [2:0]          fadd_27_b_sel_d;
   logic [1:0]          fadd_27_op_d;
   logic [2:0]          fadd_27_phase;
   logic [25:0]         fadd_28_a;
@@ -900,10 +872,10 @@ module euler_datapath
   logic [2:0]          fadd_28_flags;
   logic [1:0]          fadd_28_op;
   logic [1:0]          fadd_28_op_q;
-  logic [1:0]          fadd_28_a_sel;
-  logic [1:0]          fadd_28_a_sel_d;
-  logic [1:0]          fadd_28_b_sel;
-  logic [1:0]          fadd_28_b_sel_d;
+  logic [2:0]          fadd_28_a_sel;
+  logic [2:0]          fadd_28_a_sel_d;
+  logic [2:0]          fadd_28_b_sel;
+  logic [2:0]          fadd_28_b_sel_d;
   logic [1:0]          fadd_28_op_d;
   logic [2:0]          fadd_28_phase;
   logic [25:0]         fadd_29_a;
@@ -914,8 +886,8 @@ module euler_datapath
   logic [2:0]          fadd_29_flags;
   logic [1:0]          fadd_29_op;
   logic [1:0]          fadd_29_op_q;
-  logic [0:0]          fadd_29_a_sel;
-  logic [0:0]          fadd_29_a_sel_d;
+  logic [2:0]          fadd_29_a_sel;
+  logic [2:0]          fadd_29_a_sel_d;
   logic [1:0]          fadd_29_b_sel;
   logic [1:0]          fadd_29_b_sel_d;
   logic [1:0]          fadd_29_op_d;
@@ -928,8 +900,8 @@ module euler_datapath
   logic [2:0]          fadd_30_flags;
   logic [1:0]          fadd_30_op;
   logic [1:0]          fadd_30_op_q;
-  logic [1:0]          fadd_30_a_sel;
-  logic [1:0]          fadd_30_a_sel_d;
+  logic [2:0]          fadd_30_a_sel;
+  logic [2:0]          fadd_30_a_sel_d;
   logic [1:0]          fadd_30_b_sel;
   logic [1:0]          fadd_30_b_sel_d;
   logic [1:0]          fadd_30_op_d;
@@ -942,10 +914,10 @@ module euler_datapath
   logic [2:0]          fadd_31_flags;
   logic [1:0]          fadd_31_op;
   logic [1:0]          fadd_31_op_q;
-  logic [2:0]          fadd_31_a_sel;
-  logic [2:0]          fadd_31_a_sel_d;
-  logic [2:0]          fadd_31_b_sel;
-  logic [2:0]          fadd_31_b_sel_d;
+  logic [1:0]          fadd_31_a_sel;
+  logic [1:0]          fadd_31_a_sel_d;
+  logic [1:0]          fadd_31_b_sel;
+  logic [1:0]          fadd_31_b_sel_d;
   logic [1:0]          fadd_31_op_d;
   logic [2:0]          fadd_31_phase;
   logic [25:0]         fadd_32_a;
@@ -956,8 +928,8 @@ module euler_datapath
   logic [2:0]          fadd_32_flags;
   logic [1:0]          fadd_32_op;
   logic [1:0]          fadd_32_op_q;
-  logic [2:0]          fadd_32_a_sel;
-  logic [2:0]          fadd_32_a_sel_d;
+  logic [1:0]          fadd_32_a_sel;
+  logic [1:0]          fadd_32_a_sel_d;
   logic [1:0]          fadd_32_b_sel;
   logic [1:0]          fadd_32_b_sel_d;
   logic [1:0]          fadd_32_op_d;
@@ -972,8 +944,8 @@ module euler_datapath
   logic [1:0]          fadd_33_op_q;
   logic [1:0]          fadd_33_a_sel;
   logic [1:0]          fadd_33_a_sel_d;
-  logic [2:0]          fadd_33_b_sel;
-  logic [2:0]          fadd_33_b_sel_d;
+  logic [1:0]          fadd_33_b_sel;
+  logic [1:0]          fadd_33_b_sel_d;
   logic [1:0]          fadd_33_op_d;
   logic [2:0]          fadd_33_phase;
   logic [25:0]         fadd_34_a;
@@ -1000,8 +972,8 @@ module euler_datapath
   logic [1:0]          fadd_35_op_q;
   logic [2:0]          fadd_35_a_sel;
   logic [2:0]          fadd_35_a_sel_d;
-  logic [2:0]          fadd_35_b_sel;
-  logic [2:0]          fadd_35_b_sel_d;
+  logic [1:0]          fadd_35_b_sel;
+  logic [1:0]          fadd_35_b_sel_d;
   logic [1:0]          fadd_35_op_d;
   logic [2:0]          fadd_35_phase;
   logic [25:0]         fadd_36_a;
@@ -1012,8 +984,8 @@ module euler_datapath
   logic [2:0]          fadd_36_flags;
   logic [1:0]          fadd_36_op;
   logic [1:0]          fadd_36_op_q;
-  logic [1:0]          fadd_36_a_sel;
-  logic [1:0]          fadd_36_a_sel_d;
+  logic [2:0]          fadd_36_a_sel;
+  logic [2:0]          fadd_36_a_sel_d;
   logic [2:0]          fadd_36_b_sel;
   logic [2:0]          fadd_36_b_sel_d;
   logic [1:0]          fadd_36_op_d;
@@ -1040,8 +1012,8 @@ module euler_datapath
   logic [2:0]          fadd_38_flags;
   logic [1:0]          fadd_38_op;
   logic [1:0]          fadd_38_op_q;
-  logic [2:0]          fadd_38_a_sel;
-  logic [2:0]          fadd_38_a_sel_d;
+  logic [1:0]          fadd_38_a_sel;
+  logic [1:0]          fadd_38_a_sel_d;
   logic [2:0]          fadd_38_b_sel;
   logic [2:0]          fadd_38_b_sel_d;
   logic [1:0]          fadd_38_op_d;
@@ -1068,10 +1040,10 @@ module euler_datapath
   logic [2:0]          fadd_40_flags;
   logic [1:0]          fadd_40_op;
   logic [1:0]          fadd_40_op_q;
-  logic [2:0]          fadd_40_a_sel;
-  logic [2:0]          fadd_40_a_sel_d;
-  logic [1:0]          fadd_40_b_sel;
-  logic [1:0]          fadd_40_b_sel_d;
+  logic [1:0]          fadd_40_a_sel;
+  logic [1:0]          fadd_40_a_sel_d;
+  logic [2:0]          fadd_40_b_sel;
+  logic [2:0]          fadd_40_b_sel_d;
   logic [1:0]          fadd_40_op_d;
   logic [2:0]          fadd_40_phase;
   logic [25:0]         fadd_41_a;
@@ -1088,6 +1060,20 @@ module euler_datapath
   logic [2:0]          fadd_41_b_sel_d;
   logic [1:0]          fadd_41_op_d;
   logic [2:0]          fadd_41_phase;
+  logic [25:0]         fadd_42_a;
+  logic [25:0]         fadd_42_b;
+  logic [25:0]         fadd_42_a_q;
+  logic [25:0]         fadd_42_b_q;
+  logic [25:0]         fadd_42_y;
+  logic [2:0]          fadd_42_flags;
+  logic [1:0]          fadd_42_op;
+  logic [1:0]          fadd_42_op_q;
+  logic [2:0]          fadd_42_a_sel;
+  logic [2:0]          fadd_42_a_sel_d;
+  logic [1:0]          fadd_42_b_sel;
+  logic [1:0]          fadd_42_b_sel_d;
+  logic [1:0]          fadd_42_op_d;
+  logic [2:0]          fadd_42_phase;
   logic [25:0]         fmul_00_a;
   logic [25:0]         fmul_00_b;
   logic [25:0]         fmul_00_a_q;
@@ -1096,8 +1082,8 @@ module euler_datapath
   logic [2:0]          fmul_00_flags;
   logic [1:0]          fmul_00_a_sel;
   logic [1:0]          fmul_00_a_sel_d;
-  logic [2:0]          fmul_00_b_sel;
-  logic [2:0]          fmul_00_b_sel_d;
+  logic [1:0]          fmul_00_b_sel;
+  logic [1:0]          fmul_00_b_sel_d;
   logic [2:0]          fmul_00_phase;
   logic [25:0]         fmul_01_a;
   logic [25:0]         fmul_01_b;
@@ -1105,8 +1091,8 @@ module euler_datapath
   logic [25:0]         fmul_01_b_q;
   logic [25:0]         fmul_01_y;
   logic [2:0]          fmul_01_flags;
-  logic [2:0]          fmul_01_a_sel;
-  logic [2:0]          fmul_01_a_sel_d;
+  logic [1:0]          fmul_01_a_sel;
+  logic [1:0]          fmul_01_a_sel_d;
   logic [2:0]          fmul_01_b_sel;
   logic [2:0]          fmul_01_b_sel_d;
   logic [2:0]          fmul_01_phase;
@@ -1118,8 +1104,8 @@ module euler_datapath
   logic [2:0]          fmul_02_flags;
   logic [2:0]          fmul_02_a_sel;
   logic [2:0]          fmul_02_a_sel_d;
-  logic [1:0]          fmul_02_b_sel;
-  logic [1:0]          fmul_02_b_sel_d;
+  logic [2:0]          fmul_02_b_sel;
+  logic [2:0]          fmul_02_b_sel_d;
   logic [2:0]          fmul_02_phase;
   logic [25:0]         fmul_03_a;
   logic [25:0]         fmul_03_b;
@@ -1127,8 +1113,8 @@ module euler_datapath
   logic [25:0]         fmul_03_b_q;
   logic [25:0]         fmul_03_y;
   logic [2:0]          fmul_03_flags;
-  logic [2:0]          fmul_03_a_sel;
-  logic [2:0]          fmul_03_a_sel_d;
+  logic [1:0]          fmul_03_a_sel;
+  logic [1:0]          fmul_03_a_sel_d;
   logic [2:0]          fmul_03_b_sel;
   logic [2:0]          fmul_03_b_sel_d;
   logic [2:0]          fmul_03_phase;
@@ -1138,10 +1124,10 @@ module euler_datapath
   logic [25:0]         fmul_04_b_q;
   logic [25:0]         fmul_04_y;
   logic [2:0]          fmul_04_flags;
-  logic [2:0]          fmul_04_a_sel;
-  logic [2:0]          fmul_04_a_sel_d;
-  logic [2:0]          fmul_04_b_sel;
-  logic [2:0]          fmul_04_b_sel_d;
+  logic [1:0]          fmul_04_a_sel;
+  logic [1:0]          fmul_04_a_sel_d;
+  logic [1:0]          fmul_04_b_sel;
+  logic [1:0]          fmul_04_b_sel_d;
   logic [2:0]          fmul_04_phase;
   logic [25:0]         fmul_05_a;
   logic [25:0]         fmul_05_b;
@@ -1149,10 +1135,10 @@ module euler_datapath
   logic [25:0]         fmul_05_b_q;
   logic [25:0]         fmul_05_y;
   logic [2:0]          fmul_05_flags;
-  logic [2:0]          fmul_05_a_sel;
-  logic [2:0]          fmul_05_a_sel_d;
-  logic [1:0]          fmul_05_b_sel;
-  logic [1:0]          fmul_05_b_sel_d;
+  logic [1:0]          fmul_05_a_sel;
+  logic [1:0]          fmul_05_a_sel_d;
+  logic [2:0]          fmul_05_b_sel;
+  logic [2:0]          fmul_05_b_sel_d;
   logic [2:0]          fmul_05_phase;
   logic [25:0]         fmul_06_a;
   logic [25:0]         fmul_06_b;
@@ -1162,8 +1148,8 @@ module euler_datapath
   logic [2:0]          fmul_06_flags;
   logic [1:0]          fmul_06_a_sel;
   logic [1:0]          fmul_06_a_sel_d;
-  logic [1:0]          fmul_06_b_sel;
-  logic [1:0]          fmul_06_b_sel_d;
+  logic [2:0]          fmul_06_b_sel;
+  logic [2:0]          fmul_06_b_sel_d;
   logic [2:0]          fmul_06_phase;
   logic [25:0]         fmul_07_a;
   logic [25:0]         fmul_07_b;
@@ -1182,8 +1168,8 @@ module euler_datapath
   logic [25:0]         fmul_08_b_q;
   logic [25:0]         fmul_08_y;
   logic [2:0]          fmul_08_flags;
-  logic [1:0]          fmul_08_a_sel;
-  logic [1:0]          fmul_08_a_sel_d;
+  logic [2:0]          fmul_08_a_sel;
+  logic [2:0]          fmul_08_a_sel_d;
   logic [2:0]          fmul_08_b_sel;
   logic [2:0]          fmul_08_b_sel_d;
   logic [2:0]          fmul_08_phase;
@@ -1204,10 +1190,10 @@ module euler_datapath
   logic [25:0]         fmul_10_b_q;
   logic [25:0]         fmul_10_y;
   logic [2:0]          fmul_10_flags;
-  logic [1:0]          fmul_10_a_sel;
-  logic [1:0]          fmul_10_a_sel_d;
-  logic [2:0]          fmul_10_b_sel;
-  logic [2:0]          fmul_10_b_sel_d;
+  logic [2:0]          fmul_10_a_sel;
+  logic [2:0]          fmul_10_a_sel_d;
+  logic [0:0]          fmul_10_b_sel;
+  logic [0:0]          fmul_10_b_sel_d;
   logic [2:0]          fmul_10_phase;
   logic [25:0]         fmul_11_a;
   logic [25:0]         fmul_11_b;
@@ -1226,8 +1212,8 @@ module euler_datapath
   logic [25:0]         fmul_12_b_q;
   logic [25:0]         fmul_12_y;
   logic [2:0]          fmul_12_flags;
-  logic [1:0]          fmul_12_a_sel;
-  logic [1:0]          fmul_12_a_sel_d;
+  logic [2:0]          fmul_12_a_sel;
+  logic [2:0]          fmul_12_a_sel_d;
   logic [2:0]          fmul_12_b_sel;
   logic [2:0]          fmul_12_b_sel_d;
   logic [2:0]          fmul_12_phase;
@@ -1248,10 +1234,10 @@ module euler_datapath
   logic [25:0]         fmul_14_b_q;
   logic [25:0]         fmul_14_y;
   logic [2:0]          fmul_14_flags;
-  logic [1:0]          fmul_14_a_sel;
-  logic [1:0]          fmul_14_a_sel_d;
-  logic [1:0]          fmul_14_b_sel;
-  logic [1:0]          fmul_14_b_sel_d;
+  logic [2:0]          fmul_14_a_sel;
+  logic [2:0]          fmul_14_a_sel_d;
+  logic [2:0]          fmul_14_b_sel;
+  logic [2:0]          fmul_14_b_sel_d;
   logic [2:0]          fmul_14_phase;
   logic [25:0]         fmul_15_a;
   logic [25:0]         fmul_15_b;
@@ -1259,10 +1245,10 @@ module euler_datapath
   logic [25:0]         fmul_15_b_q;
   logic [25:0]         fmul_15_y;
   logic [2:0]          fmul_15_flags;
-  logic [1:0]          fmul_15_a_sel;
-  logic [1:0]          fmul_15_a_sel_d;
-  logic [1:0]          fmul_15_b_sel;
-  logic [1:0]          fmul_15_b_sel_d;
+  logic [2:0]          fmul_15_a_sel;
+  logic [2:0]          fmul_15_a_sel_d;
+  logic [2:0]          fmul_15_b_sel;
+  logic [2:0]          fmul_15_b_sel_d;
   logic [2:0]          fmul_15_phase;
   logic [25:0]         fmul_16_a;
   logic [25:0]         fmul_16_b;
@@ -1270,10 +1256,10 @@ module euler_datapath
   logic [25:0]         fmul_16_b_q;
   logic [25:0]         fmul_16_y;
   logic [2:0]          fmul_16_flags;
-  logic [1:0]          fmul_16_a_sel;
-  logic [1:0]          fmul_16_a_sel_d;
-  logic [1:0]          fmul_16_b_sel;
-  logic [1:0]          fmul_16_b_sel_d;
+  logic [2:0]          fmul_16_a_sel;
+  logic [2:0]          fmul_16_a_sel_d;
+  logic [2:0]          fmul_16_b_sel;
+  logic [2:0]          fmul_16_b_sel_d;
   logic [2:0]          fmul_16_phase;
   logic [25:0]         fmul_17_a;
   logic [25:0]         fmul_17_b;
@@ -1283,8 +1269,8 @@ module euler_datapath
   logic [2:0]          fmul_17_flags;
   logic [1:0]          fmul_17_a_sel;
   logic [1:0]          fmul_17_a_sel_d;
-  logic [2:0]          fmul_17_b_sel;
-  logic [2:0]          fmul_17_b_sel_d;
+  logic [1:0]          fmul_17_b_sel;
+  logic [1:0]          fmul_17_b_sel_d;
   logic [2:0]          fmul_17_phase;
   logic [25:0]         fmul_18_a;
   logic [25:0]         fmul_18_b;
@@ -1294,8 +1280,8 @@ module euler_datapath
   logic [2:0]          fmul_18_flags;
   logic [1:0]          fmul_18_a_sel;
   logic [1:0]          fmul_18_a_sel_d;
-  logic [2:0]          fmul_18_b_sel;
-  logic [2:0]          fmul_18_b_sel_d;
+  logic [1:0]          fmul_18_b_sel;
+  logic [1:0]          fmul_18_b_sel_d;
   logic [2:0]          fmul_18_phase;
   logic [25:0]         fmul_19_a;
   logic [25:0]         fmul_19_b;
@@ -1303,10 +1289,10 @@ module euler_datapath
   logic [25:0]         fmul_19_b_q;
   logic [25:0]         fmul_19_y;
   logic [2:0]          fmul_19_flags;
-  logic [1:0]          fmul_19_a_sel;
-  logic [1:0]          fmul_19_a_sel_d;
-  logic [1:0]          fmul_19_b_sel;
-  logic [1:0]          fmul_19_b_sel_d;
+  logic [2:0]          fmul_19_a_sel;
+  logic [2:0]          fmul_19_a_sel_d;
+  logic [2:0]          fmul_19_b_sel;
+  logic [2:0]          fmul_19_b_sel_d;
   logic [2:0]          fmul_19_phase;
   logic [25:0]         fmul_20_a;
   logic [25:0]         fmul_20_b;
@@ -1325,8 +1311,8 @@ module euler_datapath
   logic [25:0]         fmul_21_b_q;
   logic [25:0]         fmul_21_y;
   logic [2:0]          fmul_21_flags;
-  logic [1:0]          fmul_21_a_sel;
-  logic [1:0]          fmul_21_a_sel_d;
+  logic [2:0]          fmul_21_a_sel;
+  logic [2:0]          fmul_21_a_sel_d;
   logic [2:0]          fmul_21_b_sel;
   logic [2:0]          fmul_21_b_sel_d;
   logic [2:0]          fmul_21_phase;
@@ -1336,10 +1322,10 @@ module euler_datapath
   logic [25:0]         fmul_22_b_q;
   logic [25:0]         fmul_22_y;
   logic [2:0]          fmul_22_flags;
-  logic [2:0]          fmul_22_a_sel;
-  logic [2:0]          fmul_22_a_sel_d;
-  logic [2:0]          fmul_22_b_sel;
-  logic [2:0]          fmul_22_b_sel_d;
+  logic [1:0]          fmul_22_a_sel;
+  logic [1:0]          fmul_22_a_sel_d;
+  logic [1:0]          fmul_22_b_sel;
+  logic [1:0]          fmul_22_b_sel_d;
   logic [2:0]          fmul_22_phase;
   logic [25:0]         fmul_23_a;
   logic [25:0]         fmul_23_b;
@@ -1369,10 +1355,10 @@ module euler_datapath
   logic [25:0]         fmul_25_b_q;
   logic [25:0]         fmul_25_y;
   logic [2:0]          fmul_25_flags;
-  logic [2:0]          fmul_25_a_sel;
-  logic [2:0]          fmul_25_a_sel_d;
-  logic [1:0]          fmul_25_b_sel;
-  logic [1:0]          fmul_25_b_sel_d;
+  logic [1:0]          fmul_25_a_sel;
+  logic [1:0]          fmul_25_a_sel_d;
+  logic [2:0]          fmul_25_b_sel;
+  logic [2:0]          fmul_25_b_sel_d;
   logic [2:0]          fmul_25_phase;
   logic [25:0]         fmul_26_a;
   logic [25:0]         fmul_26_b;
@@ -1402,8 +1388,8 @@ module euler_datapath
   logic [25:0]         fmul_28_b_q;
   logic [25:0]         fmul_28_y;
   logic [2:0]          fmul_28_flags;
-  logic [2:0]          fmul_28_a_sel;
-  logic [2:0]          fmul_28_a_sel_d;
+  logic [1:0]          fmul_28_a_sel;
+  logic [1:0]          fmul_28_a_sel_d;
   logic [1:0]          fmul_28_b_sel;
   logic [1:0]          fmul_28_b_sel_d;
   logic [2:0]          fmul_28_phase;
@@ -1415,8 +1401,8 @@ module euler_datapath
   logic [2:0]          fmul_29_flags;
   logic [2:0]          fmul_29_a_sel;
   logic [2:0]          fmul_29_a_sel_d;
-  logic [2:0]          fmul_29_b_sel;
-  logic [2:0]          fmul_29_b_sel_d;
+  logic [1:0]          fmul_29_b_sel;
+  logic [1:0]          fmul_29_b_sel_d;
   logic [2:0]          fmul_29_phase;
   logic [25:0]         fmul_30_a;
   logic [25:0]         fmul_30_b;
@@ -1435,8 +1421,8 @@ module euler_datapath
   logic [25:0]         fmul_31_b_q;
   logic [25:0]         fmul_31_y;
   logic [2:0]          fmul_31_flags;
-  logic [1:0]          fmul_31_a_sel;
-  logic [1:0]          fmul_31_a_sel_d;
+  logic [2:0]          fmul_31_a_sel;
+  logic [2:0]          fmul_31_a_sel_d;
   logic [2:0]          fmul_31_b_sel;
   logic [2:0]          fmul_31_b_sel_d;
   logic [2:0]          fmul_31_phase;
@@ -1446,8 +1432,8 @@ module euler_datapath
   logic [25:0]         fmul_32_b_q;
   logic [25:0]         fmul_32_y;
   logic [2:0]          fmul_32_flags;
-  logic [2:0]          fmul_32_a_sel;
-  logic [2:0]          fmul_32_a_sel_d;
+  logic [1:0]          fmul_32_a_sel;
+  logic [1:0]          fmul_32_a_sel_d;
   logic [2:0]          fmul_32_b_sel;
   logic [2:0]          fmul_32_b_sel_d;
   logic [2:0]          fmul_32_phase;
@@ -1459,8 +1445,8 @@ module euler_datapath
   logic [2:0]          fmul_33_flags;
   logic [2:0]          fmul_33_a_sel;
   logic [2:0]          fmul_33_a_sel_d;
-  logic [2:0]          fmul_33_b_sel;
-  logic [2:0]          fmul_33_b_sel_d;
+  logic [1:0]          fmul_33_b_sel;
+  logic [1:0]          fmul_33_b_sel_d;
   logic [2:0]          fmul_33_phase;
   logic [25:0]         fmul_34_a;
   logic [25:0]         fmul_34_b;
@@ -1468,10 +1454,10 @@ module euler_datapath
   logic [25:0]         fmul_34_b_q;
   logic [25:0]         fmul_34_y;
   logic [2:0]          fmul_34_flags;
-  logic [1:0]          fmul_34_a_sel;
-  logic [1:0]          fmul_34_a_sel_d;
-  logic [1:0]          fmul_34_b_sel;
-  logic [1:0]          fmul_34_b_sel_d;
+  logic [2:0]          fmul_34_a_sel;
+  logic [2:0]          fmul_34_a_sel_d;
+  logic [2:0]          fmul_34_b_sel;
+  logic [2:0]          fmul_34_b_sel_d;
   logic [2:0]          fmul_34_phase;
   logic [25:0]         fmul_35_a;
   logic [25:0]         fmul_35_b;
@@ -1481,249 +1467,228 @@ module euler_datapath
   logic [2:0]          fmul_35_flags;
   logic [2:0]          fmul_35_a_sel;
   logic [2:0]          fmul_35_a_sel_d;
-  logic [2:0]          fmul_35_b_sel;
-  logic [2:0]          fmul_35_b_sel_d;
+  logic [1:0]          fmul_35_b_sel;
+  logic [1:0]          fmul_35_b_sel_d;
   logic [2:0]          fmul_35_phase;
-  logic [25:0]         fmul_36_a;
-  logic [25:0]         fmul_36_b;
-  logic [25:0]         fmul_36_a_q;
-  logic [25:0]         fmul_36_b_q;
-  logic [25:0]         fmul_36_y;
-  logic [2:0]          fmul_36_flags;
-  logic [2:0]          fmul_36_a_sel;
-  logic [2:0]          fmul_36_a_sel_d;
-  logic [1:0]          fmul_36_b_sel;
-  logic [1:0]          fmul_36_b_sel_d;
-  logic [2:0]          fmul_36_phase;
-  logic [25:0]         fmul_37_a;
-  logic [25:0]         fmul_37_b;
-  logic [25:0]         fmul_37_a_q;
-  logic [25:0]         fmul_37_b_q;
-  logic [25:0]         fmul_37_y;
-  logic [2:0]          fmul_37_flags;
-  logic [2:0]          fmul_37_a_sel;
-  logic [2:0]          fmul_37_a_sel_d;
-  logic [2:0]          fmul_37_b_sel;
-  logic [2:0]          fmul_37_b_sel_d;
-  logic [2:0]          fmul_37_phase;
   logic [25:0]         rcp_00_a;
   logic [25:0]         rcp_00_a_q;
   logic [25:0]         rcp_00_y;
   logic [2:0]          rcp_00_flags;
-  logic [1:0]          rcp_00_a_sel;
-  logic [1:0]          rcp_00_a_sel_d;
+  logic [2:0]          rcp_00_a_sel;
+  logic [2:0]          rcp_00_a_sel_d;
   logic [2:0]          rcp_00_phase;
   logic [25:0]         sqrt_00_a;
   logic [25:0]         sqrt_00_a_q;
   logic [25:0]         sqrt_00_y;
   logic [2:0]          sqrt_00_flags;
-  logic [2:0]          sqrt_00_a_sel;
-  logic [2:0]          sqrt_00_a_sel_d;
+  logic [1:0]          sqrt_00_a_sel;
+  logic [1:0]          sqrt_00_a_sel_d;
   logic [2:0]          sqrt_00_phase;
   logic [25:0]         eos_00_a;
   logic [25:0]         eos_00_a_q;
   logic [25:0]         eos_00_y;
   logic [2:0]          eos_00_flags;
-  logic [1:0]          eos_00_a_sel;
-  logic [1:0]          eos_00_a_sel_d;
+  logic [2:0]          eos_00_a_sel;
+  logic [2:0]          eos_00_a_sel_d;
   logic [2:0]          eos_00_phase;
   logic [25:0]         r_q_x0_y0_z0_rho;
   logic [25:0]         r_q_x0_y0_z0_mu;
   logic [25:0]         r_q_x0_y0_z0_mu_win;
   logic [25:0]         r_q_x0_y0_z0_mv;
   logic [25:0]         r_q_x0_y0_z0_mv_win;
-  logic [25:0]         r_lev_rho_dly25;
-  logic [25:0]         r_lev_rt_dly25;
-  logic [25:0]         r_lev_rrt_dly28;
-  logic [25:0]         r_lev_rrt_dly39;
-  logic [25:0]         r_lev_pb_dly23;
-  logic [25:0]         r_lev_pb_dly45;
-  logic [25:0]         r_lev_pb_dly52;
-  logic [25:0]         r_lev_pb_dly62;
-  logic [25:0]         r_lev_rdz_dly136;
-  logic [25:0]         r_lev_rdz_dly150;
-  logic [25:0]         r_zf_rho_dly37;
-  logic [25:0]         r_zf_rt_dly30;
-  logic [25:0]         r_zf_rrt_dly30;
-  logic [25:0]         r_zf_pb_dly45;
-  logic [25:0]         r_zf_pb_dly55;
-  logic [25:0]         r_zf_pb_dly70;
-  logic [25:0]         r_col_sx_dly115;
-  logic [25:0]         r_col_sx_dly125;
-  logic [25:0]         r_col_sy_dly125;
-  logic [25:0]         r_col_sy_dly132;
+  logic [25:0]         r_q_x0_y0_zp1_mw;
+  logic [25:0]         r_lev_rho_dly33;
+  logic [25:0]         r_lev_rt_dly33;
+  logic [25:0]         r_lev_rrt_dly25;
+  logic [25:0]         r_lev_pb;
+  logic [25:0]         r_lev_pb_win;
+  logic [25:0]         r_lev_pb_dly40;
+  logic [25:0]         r_lev_pb_dly50;
+  logic [25:0]         r_lev_rdz_dly141;
+  logic [25:0]         r_zf_rho_dly34;
+  logic [25:0]         r_zf_rt_dly40;
+  logic [25:0]         r_zf_rrt_dly32;
+  logic [25:0]         r_zf_pb_dly52;
+  logic [25:0]         r_col_sx_dly99;
+  logic [25:0]         r_col_sx_dly108;
+  logic [25:0]         r_col_sy_dly109;
+  logic [25:0]         r_col_sy_dly118;
+  logic [25:0]         r_col_ax_dly118;
   logic [25:0]         r_col_ax_dly125;
-  logic [25:0]         r_col_ax_dly134;
-  logic [25:0]         r_col_ay_dly135;
-  logic [25:0]         r_col_ay_dly150;
-  logic [25:0]         r_col_cx_dly31;
-  logic [25:0]         r_col_cy_dly30;
+  logic [25:0]         r_col_ay_dly127;
+  logic [25:0]         r_col_ay_dly134;
+  logic [25:0]         r_col_cx_dly27;
+  logic [25:0]         r_col_cy_dly27;
   logic [25:0]         r_rk_b;
-  logic [25:0]         r_rk_c_dly160;
-  logic [25:0]         r_rk_c_dly182;
+  logic [25:0]         r_rk_c_dly157;
+  logic [25:0]         r_rk_c_dly167;
   logic [25:0]         r_flux_mx_rho;
   logic [25:0]         r_flux_mx_mu;
   logic [25:0]         r_flux_mx_mv;
   logic [25:0]         r_flux_mx_mw;
   logic [25:0]         r_flux_mx_th;
-  logic [25:0]         r_flux_my_rho_dly131;
-  logic [25:0]         r_flux_my_mu_dly139;
-  logic [25:0]         r_flux_my_mv_dly130;
-  logic [25:0]         r_flux_my_mw_dly130;
-  logic [25:0]         r_flux_my_th_dly131;
-  logic [25:0]         r_flux_mz_rho_dly131;
-  logic [25:0]         r_flux_mz_mu_dly142;
-  logic [25:0]         r_flux_mz_mv_dly131;
-  logic [25:0]         r_flux_mz_mw_dly131;
-  logic [25:0]         r_flux_mz_th_dly131;
-  logic [25:0]         r_n23_win;
-  logic [25:0]         r_n35_dly43;
-  logic [25:0]         r_n35_dly89;
-  logic [25:0]         r_n47_dly43;
-  logic [25:0]         r_n47_dly90;
-  logic [25:0]         r_n83_win;
-  logic [25:0]         r_n83_dly45;
-  logic [25:0]         r_n95_dly44;
-  logic [25:0]         r_n95_dly89;
-  logic [25:0]         r_n105_win;
-  logic [25:0]         r_n107_dly44;
-  logic [25:0]         r_n107_dly90;
-  logic [25:0]         r_n121_dly70;
-  logic [25:0]         r_n122_dly84;
+  logic [25:0]         r_flux_my_rho_dly118;
+  logic [25:0]         r_flux_my_mu_dly117;
+  logic [25:0]         r_flux_my_mv_dly125;
+  logic [25:0]         r_flux_my_mw_dly117;
+  logic [25:0]         r_flux_my_th_dly118;
+  logic [25:0]         r_flux_mz_rho_dly134;
+  logic [25:0]         r_flux_mz_mu_dly134;
+  logic [25:0]         r_flux_mz_mv_dly134;
+  logic [25:0]         r_flux_mz_mw_dly134;
+  logic [25:0]         r_flux_mz_th_dly134;
+  logic [25:0]         r_n10_win;
+  logic [25:0]         r_n23_dly46;
+  logic [25:0]         r_n23_dly73;
+  logic [25:0]         r_n35_dly51;
+  logic [25:0]         r_n35_dly65;
+  logic [25:0]         r_n47_dly51;
+  logic [25:0]         r_n59_win;
+  logic [25:0]         r_n70_win;
+  logic [25:0]         r_n83_dly49;
+  logic [25:0]         r_n83_dly72;
+  logic [25:0]         r_n95_dly62;
+  logic [25:0]         r_n107_dly54;
+  logic [25:0]         r_n119_win;
+  logic [25:0]         r_n121_win;
+  logic [25:0]         r_n122_dly68;
+  logic [25:0]         r_n125_win;
   logic [25:0]         r_n126_win;
-  logic [25:0]         r_n138_dly70;
-  logic [25:0]         r_n139_dly86;
-  logic [25:0]         r_n143_win;
-  logic [25:0]         r_n155_dly102;
-  logic [25:0]         r_n156_dly97;
-  logic [25:0]         r_n160_dly139;
-  logic [25:0]         r_n161_dly109;
-  logic [25:0]         r_n162_dly101;
-  logic [25:0]         r_n166_win;
-  logic [25:0]         r_n167_dly102;
-  logic [25:0]         r_n172_dly139;
-  logic [25:0]         r_n173_dly102;
-  logic [25:0]         r_n178_dly139;
-  logic [25:0]         r_n179_dly102;
-  logic [25:0]         r_n180_dly97;
-  logic [25:0]         r_n184_dly139;
+  logic [25:0]         r_n133_win;
+  logic [25:0]         r_n134_win;
+  logic [25:0]         r_n135_win;
+  logic [25:0]         r_n139_win;
+  logic [25:0]         r_n142_win;
+  logic [25:0]         r_n143_dly54;
+  logic [25:0]         r_n150_win;
+  logic [25:0]         r_n152_win;
+  logic [25:0]         r_n155_win;
+  logic [25:0]         r_n156_dly82;
+  logic [25:0]         r_n160_dly131;
+  logic [25:0]         r_n161_win;
+  logic [25:0]         r_n166_dly131;
+  logic [25:0]         r_n167_win;
+  logic [25:0]         r_n168_win;
+  logic [25:0]         r_n172_dly131;
+  logic [25:0]         r_n173_win;
+  logic [25:0]         r_n174_dly81;
+  logic [25:0]         r_n178_dly131;
+  logic [25:0]         r_n179_dly87;
+  logic [25:0]         r_n180_dly82;
+  logic [25:0]         r_n184_dly131;
   logic [25:0]         r_n195_win;
-  logic [25:0]         r_n208_dly53;
-  logic [25:0]         r_n208_dly100;
-  logic [25:0]         r_n219_win;
-  logic [25:0]         r_n220_win;
-  logic [25:0]         r_n231_win;
-  logic [25:0]         r_n232_win;
+  logic [25:0]         r_n207_win;
+  logic [25:0]         r_n208_dly52;
+  logic [25:0]         r_n208_dly80;
+  logic [25:0]         r_n220_dly47;
+  logic [25:0]         r_n220_dly80;
+  logic [25:0]         r_n232_dly52;
   logic [25:0]         r_n243_win;
+  logic [25:0]         r_n244_win;
   logic [25:0]         r_n255_win;
-  logic [25:0]         r_n268_dly53;
-  logic [25:0]         r_n268_dly100;
-  logic [25:0]         r_n279_win;
-  logic [25:0]         r_n280_win;
+  logic [25:0]         r_n267_win;
+  logic [25:0]         r_n268_dly55;
+  logic [25:0]         r_n268_dly80;
+  logic [25:0]         r_n280_dly50;
+  logic [25:0]         r_n280_dly80;
   logic [25:0]         r_n291_win;
-  logic [25:0]         r_n292_win;
+  logic [25:0]         r_n292_dly55;
   logic [25:0]         r_n303_win;
-  logic [25:0]         r_n306_dly70;
-  logic [25:0]         r_n307_dly88;
-  logic [25:0]         r_n311_win;
-  logic [25:0]         r_n323_dly78;
-  logic [25:0]         r_n324_dly95;
+  logic [25:0]         r_n304_win;
+  logic [25:0]         r_n306_dly65;
+  logic [25:0]         r_n307_dly78;
+  logic [25:0]         r_n323_dly66;
+  logic [25:0]         r_n324_dly79;
   logic [25:0]         r_n328_win;
-  logic [25:0]         r_n340_dly111;
-  logic [25:0]         r_n341_dly106;
-  logic [25:0]         r_n345_win;
-  logic [25:0]         r_n346_dly118;
-  logic [25:0]         r_n352_dly111;
-  logic [25:0]         r_n353_dly106;
+  logic [25:0]         r_n341_dly90;
+  logic [25:0]         r_n345_dly131;
+  logic [25:0]         r_n346_dly97;
+  logic [25:0]         r_n351_dly131;
+  logic [25:0]         r_n352_dly99;
   logic [25:0]         r_n357_win;
-  logic [25:0]         r_n358_dly111;
-  logic [25:0]         r_n359_dly106;
-  logic [25:0]         r_n363_win;
-  logic [25:0]         r_n364_dly111;
-  logic [25:0]         r_n365_dly106;
-  logic [25:0]         r_n369_win;
-  logic [25:0]         r_n380_win;
-  logic [25:0]         r_n393_dly62;
-  logic [25:0]         r_n393_dly111;
-  logic [25:0]         r_n404_win;
-  logic [25:0]         r_n405_dly61;
-  logic [25:0]         r_n405_dly107;
+  logic [25:0]         r_n358_dly95;
+  logic [25:0]         r_n359_dly90;
+  logic [25:0]         r_n363_dly131;
+  logic [25:0]         r_n364_dly95;
+  logic [25:0]         r_n365_dly90;
+  logic [25:0]         r_n369_dly131;
+  logic [25:0]         r_n392_win;
+  logic [25:0]         r_n393_dly53;
+  logic [25:0]         r_n393_dly97;
+  logic [25:0]         r_n405_dly53;
+  logic [25:0]         r_n405_dly100;
   logic [25:0]         r_n416_win;
   logic [25:0]         r_n417_win;
-  logic [25:0]         r_n417_dly55;
-  logic [25:0]         r_n417_dly107;
+  logic [25:0]         r_n417_dly53;
+  logic [25:0]         r_n417_dly106;
+  logic [25:0]         r_n428_win;
+  logic [25:0]         r_n429_win;
   logic [25:0]         r_n440_win;
-  logic [25:0]         r_n453_dly69;
-  logic [25:0]         r_n453_dly111;
-  logic [25:0]         r_n464_win;
-  logic [25:0]         r_n465_dly66;
-  logic [25:0]         r_n465_dly107;
-  logic [25:0]         r_n477_dly61;
-  logic [25:0]         r_n477_dly107;
+  logic [25:0]         r_n452_win;
+  logic [25:0]         r_n453_dly59;
+  logic [25:0]         r_n453_dly97;
+  logic [25:0]         r_n465_dly59;
+  logic [25:0]         r_n465_dly101;
+  logic [25:0]         r_n476_win;
+  logic [25:0]         r_n477_dly51;
+  logic [25:0]         r_n477_dly106;
   logic [25:0]         r_n488_win;
+  logic [25:0]         r_n489_win;
   logic [25:0]         r_n491_dly70;
-  logic [25:0]         r_n492_dly90;
-  logic [25:0]         r_n495_win;
-  logic [25:0]         r_n496_dly62;
+  logic [25:0]         r_n492_dly83;
+  logic [25:0]         r_n496_win;
   logic [25:0]         r_n501_win;
-  logic [25:0]         r_n505_win;
-  logic [25:0]         r_n508_dly87;
-  logic [25:0]         r_n509_dly104;
-  logic [25:0]         r_n513_dly66;
-  logic [25:0]         r_n525_win;
-  logic [25:0]         r_n526_dly115;
-  logic [25:0]         r_n529_win;
-  logic [25:0]         r_n530_dly126;
-  logic [25:0]         r_n535_dly119;
-  logic [25:0]         r_n539_win;
-  logic [25:0]         r_n540_dly119;
-  logic [25:0]         r_n544_win;
-  logic [25:0]         r_n545_dly121;
-  logic [25:0]         r_n546_dly116;
-  logic [25:0]         r_n549_win;
+  logic [25:0]         r_n508_dly70;
+  logic [25:0]         r_n509_dly92;
+  logic [25:0]         r_n513_win;
+  logic [25:0]         r_n526_dly109;
+  logic [25:0]         r_n530_dly117;
+  logic [25:0]         r_n535_dly117;
+  logic [25:0]         r_n540_dly117;
+  logic [25:0]         r_n541_dly107;
+  logic [25:0]         r_n545_dly117;
+  logic [25:0]         r_n546_dly109;
   logic [25:0]         r_n551_win;
-  logic [25:0]         r_n559_win;
-  logic [25:0]         r_n563_win;
+  logic [25:0]         r_n556_win;
+  logic [25:0]         r_n566_win;
   logic [25:0]         r_n567_win;
   logic [25:0]         r_n575_win;
+  logic [25:0]         r_n580_win;
   logic [25:0]         r_n583_win;
-  logic [25:0]         r_n587_win;
-  logic [25:0]         r_n601_win;
-  logic [25:0]         r_n602_dly175;
-  logic [25:0]         r_n606_win;
-  logic [25:0]         r_n607_dly153;
-  logic [25:0]         r_n610_dly156;
-  logic [25:0]         r_n612_dly173;
-  logic [25:0]         r_n613_dly165;
-  logic [25:0]         r_n616_dly206;
-  logic [25:0]         r_n617_dly201;
-  logic [25:0]         r_n618_dly193;
-  logic [25:0]         r_n622_dly176;
-  logic [25:0]         r_n623_dly167;
-  logic [25:0]         r_n626_dly206;
-  logic [25:0]         r_n627_dly191;
+  logic [25:0]         r_n588_win;
+  logic [25:0]         r_n602_dly159;
+  logic [25:0]         r_n607_dly159;
+  logic [25:0]         r_n610_dly158;
+  logic [25:0]         r_n612_dly177;
+  logic [25:0]         r_n613_dly167;
+  logic [25:0]         r_n617_dly182;
+  logic [25:0]         r_n618_dly172;
+  logic [25:0]         r_n622_dly182;
+  logic [25:0]         r_n623_dly173;
+  logic [25:0]         r_n627_dly183;
   logic [25:0]         r_n628_dly173;
-  logic [25:0]         r_n630_win;
-  logic [25:0]         r_n631_win;
-  logic [25:0]         r_n632_dly192;
-  logic [25:0]         r_n633_dly173;
-  logic [25:0]         r_n635_win;
-  logic [25:0]         r_n636_win;
+  logic [25:0]         r_n632_dly176;
+  logic [25:0]         r_n633_dly167;
   logic [25:0]         fadd_00_t1;
   logic [25:0]         fadd_00_t2;
   logic [25:0]         fadd_00_t3;
   logic [25:0]         fadd_00_t4;
+  logic [25:0]         fadd_00_t5;
+  logic [25:0]         fadd_00_t6;
+  logic [25:0]         fadd_00_t7;
+  logic [25:0]         fadd_00_t8;
   logic [25:0]         fadd_01_t1;
   logic [25:0]         fadd_01_t2;
   logic [25:0]         fadd_01_t3;
   logic [25:0]         fadd_01_t4;
   logic [25:0]         fadd_01_t5;
+  logic [25:0]         fadd_01_t6;
+  logic [25:0]         fadd_01_t7;
   logic [25:0]         fadd_02_t1;
   logic [25:0]         fadd_02_t2;
   logic [25:0]         fadd_02_t3;
   logic [25:0]         fadd_02_t4;
   logic [25:0]         fadd_02_t5;
-  logic [25:0]         fadd_02_t6;
   logic [25:0]         fadd_03_t1;
   logic [25:0]         fadd_03_t2;
   logic [25:0]         fadd_03_t3;
@@ -1731,12 +1696,8 @@ module euler_datapath
   logic [25:0]         fadd_03_t5;
   logic [25:0]         fadd_03_t6;
   logic [25:0]         fadd_03_t7;
+  logic [25:0]         fadd_03_t8;
   logic [25:0]         fadd_04_t1;
-  logic [25:0]         fadd_04_t2;
-  logic [25:0]         fadd_04_t3;
-  logic [25:0]         fadd_04_t4;
-  logic [25:0]         fadd_04_t5;
-  logic [25:0]         fadd_04_t6;
   logic [25:0]         fadd_05_t1;
   logic [25:0]         fadd_05_t2;
   logic [25:0]         fadd_05_t3;
@@ -1747,9 +1708,6 @@ module euler_datapath
   logic [25:0]         fadd_05_t8;
   logic [25:0]         fadd_06_t1;
   logic [25:0]         fadd_06_t2;
-  logic [25:0]         fadd_06_t3;
-  logic [25:0]         fadd_06_t4;
-  logic [25:0]         fadd_06_t5;
   logic [25:0]         fadd_07_t1;
   logic [25:0]         fadd_07_t2;
   logic [25:0]         fadd_07_t3;
@@ -1773,7 +1731,6 @@ module euler_datapath
   logic [25:0]         fadd_09_t5;
   logic [25:0]         fadd_09_t6;
   logic [25:0]         fadd_09_t7;
-  logic [25:0]         fadd_09_t8;
   logic [25:0]         fadd_10_t1;
   logic [25:0]         fadd_10_t2;
   logic [25:0]         fadd_10_t3;
@@ -1783,18 +1740,26 @@ module euler_datapath
   logic [25:0]         fadd_10_t7;
   logic [25:0]         fadd_10_t8;
   logic [25:0]         fadd_11_t1;
+  logic [25:0]         fadd_11_t2;
+  logic [25:0]         fadd_11_t3;
+  logic [25:0]         fadd_11_t4;
+  logic [25:0]         fadd_11_t5;
+  logic [25:0]         fadd_11_t6;
+  logic [25:0]         fadd_11_t7;
+  logic [25:0]         fadd_11_t8;
   logic [25:0]         fadd_12_t1;
   logic [25:0]         fadd_12_t2;
   logic [25:0]         fadd_12_t3;
   logic [25:0]         fadd_12_t4;
   logic [25:0]         fadd_12_t5;
-  logic [25:0]         fadd_12_t6;
-  logic [25:0]         fadd_12_t7;
-  logic [25:0]         fadd_12_t8;
   logic [25:0]         fadd_13_t1;
   logic [25:0]         fadd_13_t2;
   logic [25:0]         fadd_13_t3;
   logic [25:0]         fadd_13_t4;
+  logic [25:0]         fadd_13_t5;
+  logic [25:0]         fadd_13_t6;
+  logic [25:0]         fadd_13_t7;
+  logic [25:0]         fadd_13_t8;
   logic [25:0]         fadd_14_t1;
   logic [25:0]         fadd_14_t2;
   logic [25:0]         fadd_14_t3;
@@ -1802,9 +1767,14 @@ module euler_datapath
   logic [25:0]         fadd_14_t5;
   logic [25:0]         fadd_14_t6;
   logic [25:0]         fadd_14_t7;
-  logic [25:0]         fadd_14_t8;
   logic [25:0]         fadd_15_t1;
   logic [25:0]         fadd_15_t2;
+  logic [25:0]         fadd_15_t3;
+  logic [25:0]         fadd_15_t4;
+  logic [25:0]         fadd_15_t5;
+  logic [25:0]         fadd_15_t6;
+  logic [25:0]         fadd_15_t7;
+  logic [25:0]         fadd_15_t8;
   logic [25:0]         fadd_16_t1;
   logic [25:0]         fadd_16_t2;
   logic [25:0]         fadd_16_t3;
@@ -1819,21 +1789,20 @@ module euler_datapath
   logic [25:0]         fadd_17_t4;
   logic [25:0]         fadd_17_t5;
   logic [25:0]         fadd_17_t6;
-  logic [25:0]         fadd_17_t7;
   logic [25:0]         fadd_18_t1;
+  logic [25:0]         fadd_18_t2;
+  logic [25:0]         fadd_18_t3;
+  logic [25:0]         fadd_18_t4;
+  logic [25:0]         fadd_18_t5;
+  logic [25:0]         fadd_18_t6;
   logic [25:0]         fadd_19_t1;
   logic [25:0]         fadd_19_t2;
   logic [25:0]         fadd_19_t3;
   logic [25:0]         fadd_19_t4;
   logic [25:0]         fadd_19_t5;
+  logic [25:0]         fadd_19_t6;
+  logic [25:0]         fadd_19_t7;
   logic [25:0]         fadd_20_t1;
-  logic [25:0]         fadd_20_t2;
-  logic [25:0]         fadd_20_t3;
-  logic [25:0]         fadd_20_t4;
-  logic [25:0]         fadd_20_t5;
-  logic [25:0]         fadd_20_t6;
-  logic [25:0]         fadd_20_t7;
-  logic [25:0]         fadd_20_t8;
   logic [25:0]         fadd_21_t1;
   logic [25:0]         fadd_21_t2;
   logic [25:0]         fadd_21_t3;
@@ -1847,9 +1816,6 @@ module euler_datapath
   logic [25:0]         fadd_22_t3;
   logic [25:0]         fadd_22_t4;
   logic [25:0]         fadd_22_t5;
-  logic [25:0]         fadd_22_t6;
-  logic [25:0]         fadd_22_t7;
-  logic [25:0]         fadd_22_t8;
   logic [25:0]         fadd_23_t1;
   logic [25:0]         fadd_23_t2;
   logic [25:0]         fadd_23_t3;
@@ -1857,7 +1823,6 @@ module euler_datapath
   logic [25:0]         fadd_23_t5;
   logic [25:0]         fadd_23_t6;
   logic [25:0]         fadd_23_t7;
-  logic [25:0]         fadd_23_t8;
   logic [25:0]         fadd_24_t1;
   logic [25:0]         fadd_24_t2;
   logic [25:0]         fadd_24_t3;
@@ -1880,24 +1845,29 @@ module euler_datapath
   logic [25:0]         fadd_26_t4;
   logic [25:0]         fadd_26_t5;
   logic [25:0]         fadd_26_t6;
+  logic [25:0]         fadd_26_t7;
+  logic [25:0]         fadd_26_t8;
   logic [25:0]         fadd_27_t1;
   logic [25:0]         fadd_27_t2;
   logic [25:0]         fadd_27_t3;
   logic [25:0]         fadd_27_t4;
   logic [25:0]         fadd_27_t5;
   logic [25:0]         fadd_27_t6;
+  logic [25:0]         fadd_27_t7;
+  logic [25:0]         fadd_27_t8;
   logic [25:0]         fadd_28_t1;
   logic [25:0]         fadd_28_t2;
   logic [25:0]         fadd_28_t3;
   logic [25:0]         fadd_28_t4;
   logic [25:0]         fadd_28_t5;
-  logic [25:0]         fadd_28_t6;
   logic [25:0]         fadd_29_t1;
   logic [25:0]         fadd_29_t2;
   logic [25:0]         fadd_29_t3;
   logic [25:0]         fadd_29_t4;
   logic [25:0]         fadd_29_t5;
   logic [25:0]         fadd_29_t6;
+  logic [25:0]         fadd_29_t7;
+  logic [25:0]         fadd_29_t8;
   logic [25:0]         fadd_30_t1;
   logic [25:0]         fadd_30_t2;
   logic [25:0]         fadd_30_t3;
@@ -1929,7 +1899,6 @@ module euler_datapath
   logic [25:0]         fadd_33_t5;
   logic [25:0]         fadd_33_t6;
   logic [25:0]         fadd_33_t7;
-  logic [25:0]         fadd_33_t8;
   logic [25:0]         fadd_34_t1;
   logic [25:0]         fadd_34_t2;
   logic [25:0]         fadd_34_t3;
@@ -1952,6 +1921,8 @@ module euler_datapath
   logic [25:0]         fadd_36_t4;
   logic [25:0]         fadd_36_t5;
   logic [25:0]         fadd_36_t6;
+  logic [25:0]         fadd_36_t7;
+  logic [25:0]         fadd_36_t8;
   logic [25:0]         fadd_37_t1;
   logic [25:0]         fadd_37_t2;
   logic [25:0]         fadd_37_t3;
@@ -1959,6 +1930,7 @@ module euler_datapath
   logic [25:0]         fadd_37_t5;
   logic [25:0]         fadd_37_t6;
   logic [25:0]         fadd_37_t7;
+  logic [25:0]         fadd_37_t8;
   logic [25:0]         fadd_38_t1;
   logic [25:0]         fadd_38_t2;
   logic [25:0]         fadd_38_t3;
@@ -1979,6 +1951,10 @@ module euler_datapath
   logic [25:0]         fadd_40_t2;
   logic [25:0]         fadd_40_t3;
   logic [25:0]         fadd_40_t4;
+  logic [25:0]         fadd_40_t5;
+  logic [25:0]         fadd_40_t6;
+  logic [25:0]         fadd_40_t7;
+  logic [25:0]         fadd_40_t8;
   logic [25:0]         fadd_41_t1;
   logic [25:0]         fadd_41_t2;
   logic [25:0]         fadd_41_t3;
@@ -1987,15 +1963,21 @@ module euler_datapath
   logic [25:0]         fadd_41_t6;
   logic [25:0]         fadd_41_t7;
   logic [25:0]         fadd_41_t8;
+  logic [25:0]         fadd_42_t1;
+  logic [25:0]         fadd_42_t2;
+  logic [25:0]         fadd_42_t3;
+  logic [25:0]         fadd_42_t4;
+  logic [25:0]         fadd_42_t5;
+  logic [25:0]         fadd_42_t6;
+  logic [25:0]         fadd_42_t7;
+  logic [25:0]         fadd_42_t8;
   logic [25:0]         fmul_00_t1;
   logic [25:0]         fmul_00_t2;
   logic [25:0]         fmul_00_t3;
+  logic [25:0]         fmul_00_t4;
+  logic [25:0]         fmul_00_t5;
+  logic [25:0]         fmul_00_t6;
   logic [25:0]         fmul_01_t1;
-  logic [25:0]         fmul_01_t2;
-  logic [25:0]         fmul_01_t3;
-  logic [25:0]         fmul_01_t4;
-  logic [25:0]         fmul_01_t5;
-  logic [25:0]         fmul_01_t6;
   logic [25:0]         fmul_02_t1;
   logic [25:0]         fmul_02_t2;
   logic [25:0]         fmul_02_t3;
@@ -2007,45 +1989,41 @@ module euler_datapath
   logic [25:0]         fmul_03_t4;
   logic [25:0]         fmul_03_t5;
   logic [25:0]         fmul_03_t6;
-  logic [25:0]         fmul_03_t7;
   logic [25:0]         fmul_04_t1;
   logic [25:0]         fmul_04_t2;
   logic [25:0]         fmul_04_t3;
   logic [25:0]         fmul_04_t4;
   logic [25:0]         fmul_04_t5;
   logic [25:0]         fmul_04_t6;
+  logic [25:0]         fmul_04_t7;
   logic [25:0]         fmul_05_t1;
   logic [25:0]         fmul_05_t2;
   logic [25:0]         fmul_05_t3;
   logic [25:0]         fmul_05_t4;
   logic [25:0]         fmul_05_t5;
   logic [25:0]         fmul_05_t6;
-  logic [25:0]         fmul_05_t7;
-  logic [25:0]         fmul_05_t8;
   logic [25:0]         fmul_06_t1;
   logic [25:0]         fmul_06_t2;
   logic [25:0]         fmul_06_t3;
   logic [25:0]         fmul_06_t4;
   logic [25:0]         fmul_06_t5;
   logic [25:0]         fmul_06_t6;
+  logic [25:0]         fmul_06_t7;
   logic [25:0]         fmul_07_t1;
-  logic [25:0]         fmul_07_t2;
-  logic [25:0]         fmul_07_t3;
-  logic [25:0]         fmul_07_t4;
-  logic [25:0]         fmul_07_t5;
-  logic [25:0]         fmul_07_t6;
-  logic [25:0]         fmul_07_t7;
   logic [25:0]         fmul_08_t1;
   logic [25:0]         fmul_08_t2;
   logic [25:0]         fmul_08_t3;
   logic [25:0]         fmul_08_t4;
   logic [25:0]         fmul_08_t5;
+  logic [25:0]         fmul_08_t6;
   logic [25:0]         fmul_09_t1;
   logic [25:0]         fmul_09_t2;
   logic [25:0]         fmul_09_t3;
   logic [25:0]         fmul_09_t4;
   logic [25:0]         fmul_09_t5;
   logic [25:0]         fmul_09_t6;
+  logic [25:0]         fmul_09_t7;
+  logic [25:0]         fmul_09_t8;
   logic [25:0]         fmul_10_t1;
   logic [25:0]         fmul_10_t2;
   logic [25:0]         fmul_10_t3;
@@ -2057,6 +2035,10 @@ module euler_datapath
   logic [25:0]         fmul_11_t2;
   logic [25:0]         fmul_11_t3;
   logic [25:0]         fmul_11_t4;
+  logic [25:0]         fmul_11_t5;
+  logic [25:0]         fmul_11_t6;
+  logic [25:0]         fmul_11_t7;
+  logic [25:0]         fmul_11_t8;
   logic [25:0]         fmul_12_t1;
   logic [25:0]         fmul_12_t2;
   logic [25:0]         fmul_12_t3;
@@ -2064,6 +2046,7 @@ module euler_datapath
   logic [25:0]         fmul_12_t5;
   logic [25:0]         fmul_12_t6;
   logic [25:0]         fmul_12_t7;
+  logic [25:0]         fmul_12_t8;
   logic [25:0]         fmul_13_t1;
   logic [25:0]         fmul_13_t2;
   logic [25:0]         fmul_13_t3;
@@ -2082,6 +2065,10 @@ module euler_datapath
   logic [25:0]         fmul_15_t2;
   logic [25:0]         fmul_15_t3;
   logic [25:0]         fmul_15_t4;
+  logic [25:0]         fmul_15_t5;
+  logic [25:0]         fmul_15_t6;
+  logic [25:0]         fmul_15_t7;
+  logic [25:0]         fmul_15_t8;
   logic [25:0]         fmul_16_t1;
   logic [25:0]         fmul_16_t2;
   logic [25:0]         fmul_16_t3;
@@ -2094,35 +2081,36 @@ module euler_datapath
   logic [25:0]         fmul_17_t2;
   logic [25:0]         fmul_17_t3;
   logic [25:0]         fmul_17_t4;
-  logic [25:0]         fmul_17_t5;
-  logic [25:0]         fmul_17_t6;
   logic [25:0]         fmul_18_t1;
   logic [25:0]         fmul_18_t2;
   logic [25:0]         fmul_18_t3;
+  logic [25:0]         fmul_18_t4;
+  logic [25:0]         fmul_18_t5;
+  logic [25:0]         fmul_18_t6;
+  logic [25:0]         fmul_18_t7;
   logic [25:0]         fmul_19_t1;
   logic [25:0]         fmul_19_t2;
   logic [25:0]         fmul_19_t3;
   logic [25:0]         fmul_19_t4;
   logic [25:0]         fmul_19_t5;
   logic [25:0]         fmul_19_t6;
+  logic [25:0]         fmul_19_t7;
   logic [25:0]         fmul_20_t1;
   logic [25:0]         fmul_20_t2;
   logic [25:0]         fmul_20_t3;
   logic [25:0]         fmul_20_t4;
+  logic [25:0]         fmul_20_t5;
+  logic [25:0]         fmul_20_t6;
   logic [25:0]         fmul_21_t1;
   logic [25:0]         fmul_21_t2;
   logic [25:0]         fmul_21_t3;
   logic [25:0]         fmul_21_t4;
   logic [25:0]         fmul_21_t5;
-  logic [25:0]         fmul_21_t6;
-  logic [25:0]         fmul_21_t7;
   logic [25:0]         fmul_22_t1;
   logic [25:0]         fmul_22_t2;
   logic [25:0]         fmul_22_t3;
   logic [25:0]         fmul_22_t4;
   logic [25:0]         fmul_22_t5;
-  logic [25:0]         fmul_22_t6;
-  logic [25:0]         fmul_22_t7;
   logic [25:0]         fmul_23_t1;
   logic [25:0]         fmul_23_t2;
   logic [25:0]         fmul_23_t3;
@@ -2133,13 +2121,7 @@ module euler_datapath
   logic [25:0]         fmul_24_t2;
   logic [25:0]         fmul_24_t3;
   logic [25:0]         fmul_24_t4;
-  logic [25:0]         fmul_24_t5;
   logic [25:0]         fmul_25_t1;
-  logic [25:0]         fmul_25_t2;
-  logic [25:0]         fmul_25_t3;
-  logic [25:0]         fmul_25_t4;
-  logic [25:0]         fmul_25_t5;
-  logic [25:0]         fmul_25_t6;
   logic [25:0]         fmul_26_t1;
   logic [25:0]         fmul_26_t2;
   logic [25:0]         fmul_26_t3;
@@ -2147,7 +2129,6 @@ module euler_datapath
   logic [25:0]         fmul_26_t5;
   logic [25:0]         fmul_26_t6;
   logic [25:0]         fmul_26_t7;
-  logic [25:0]         fmul_26_t8;
   logic [25:0]         fmul_27_t1;
   logic [25:0]         fmul_27_t2;
   logic [25:0]         fmul_27_t3;
@@ -2162,8 +2143,6 @@ module euler_datapath
   logic [25:0]         fmul_28_t4;
   logic [25:0]         fmul_28_t5;
   logic [25:0]         fmul_28_t6;
-  logic [25:0]         fmul_28_t7;
-  logic [25:0]         fmul_28_t8;
   logic [25:0]         fmul_29_t1;
   logic [25:0]         fmul_29_t2;
   logic [25:0]         fmul_29_t3;
@@ -2178,8 +2157,6 @@ module euler_datapath
   logic [25:0]         fmul_30_t4;
   logic [25:0]         fmul_30_t5;
   logic [25:0]         fmul_30_t6;
-  logic [25:0]         fmul_30_t7;
-  logic [25:0]         fmul_30_t8;
   logic [25:0]         fmul_31_t1;
   logic [25:0]         fmul_31_t2;
   logic [25:0]         fmul_31_t3;
@@ -2202,16 +2179,11 @@ module euler_datapath
   logic [25:0]         fmul_33_t4;
   logic [25:0]         fmul_33_t5;
   logic [25:0]         fmul_33_t6;
-  logic [25:0]         fmul_33_t7;
-  logic [25:0]         fmul_33_t8;
   logic [25:0]         fmul_34_t1;
   logic [25:0]         fmul_34_t2;
   logic [25:0]         fmul_34_t3;
   logic [25:0]         fmul_34_t4;
   logic [25:0]         fmul_34_t5;
-  logic [25:0]         fmul_34_t6;
-  logic [25:0]         fmul_34_t7;
-  logic [25:0]         fmul_34_t8;
   logic [25:0]         fmul_35_t1;
   logic [25:0]         fmul_35_t2;
   logic [25:0]         fmul_35_t3;
@@ -2220,40 +2192,20 @@ module euler_datapath
   logic [25:0]         fmul_35_t6;
   logic [25:0]         fmul_35_t7;
   logic [25:0]         fmul_35_t8;
-  logic [25:0]         fmul_36_t1;
-  logic [25:0]         fmul_36_t2;
-  logic [25:0]         fmul_36_t3;
-  logic [25:0]         fmul_36_t4;
-  logic [25:0]         fmul_36_t5;
-  logic [25:0]         fmul_36_t6;
-  logic [25:0]         fmul_36_t7;
-  logic [25:0]         fmul_36_t8;
-  logic [25:0]         fmul_37_t1;
-  logic [25:0]         fmul_37_t2;
-  logic [25:0]         fmul_37_t3;
-  logic [25:0]         fmul_37_t4;
-  logic [25:0]         fmul_37_t5;
-  logic [25:0]         fmul_37_t6;
-  logic [25:0]         fmul_37_t7;
-  logic [25:0]         fmul_37_t8;
   logic [25:0]         rcp_00_t1;
   logic [25:0]         rcp_00_t2;
   logic [25:0]         rcp_00_t3;
   logic [25:0]         rcp_00_t4;
   logic [25:0]         rcp_00_t5;
   logic [25:0]         rcp_00_t6;
+  logic [25:0]         rcp_00_t7;
+  logic [25:0]         rcp_00_t8;
   logic [25:0]         sqrt_00_t1;
   logic [25:0]         sqrt_00_t2;
   logic [25:0]         sqrt_00_t3;
   logic [25:0]         sqrt_00_t4;
   logic [25:0]         sqrt_00_t5;
-  logic [25:0]         sqrt_00_t6;
   logic [25:0]         eos_00_t1;
-  logic [25:0]         eos_00_t2;
-  logic [25:0]         eos_00_t3;
-  logic [25:0]         eos_00_t4;
-  logic [25:0]         eos_00_t5;
-  logic [25:0]         eos_00_t6;
   logic [25:0]         carry_flux_px_rho;
   logic [25:0]         carry_flux_px_mu;
   logic [25:0]         carry_flux_px_mv;
@@ -2284,7 +2236,7 @@ module euler_datapath
   logic [25:0]         dly_col_ax_rdata;
   logic [3:0]          dly_col_ax_raddr;
   logic [25:0]         dly_col_ay_rdata;
-  logic [4:0]          dly_col_ay_raddr;
+  logic [3:0]          dly_col_ay_raddr;
   logic [25:0]         dly_col_cx_rdata;
   logic [3:0]          dly_col_cx_raddr;
   logic [25:0]         dly_col_cy_rdata;
@@ -2294,7 +2246,7 @@ module euler_datapath
   logic [25:0]         dly_flux_my_rho_rdata;
   logic [3:0]          dly_flux_my_rho_raddr;
   logic [25:0]         dly_flux_my_mu_rdata;
-  logic [4:0]          dly_flux_my_mu_raddr;
+  logic [3:0]          dly_flux_my_mu_raddr;
   logic [25:0]         dly_flux_my_mv_rdata;
   logic [3:0]          dly_flux_my_mv_raddr;
   logic [25:0]         dly_flux_my_mw_rdata;
@@ -2304,13 +2256,15 @@ module euler_datapath
   logic [25:0]         dly_flux_mz_rho_rdata;
   logic [3:0]          dly_flux_mz_rho_raddr;
   logic [25:0]         dly_flux_mz_mu_rdata;
-  logic [4:0]          dly_flux_mz_mu_raddr;
+  logic [3:0]          dly_flux_mz_mu_raddr;
   logic [25:0]         dly_flux_mz_mv_rdata;
   logic [3:0]          dly_flux_mz_mv_raddr;
   logic [25:0]         dly_flux_mz_mw_rdata;
   logic [3:0]          dly_flux_mz_mw_raddr;
   logic [25:0]         dly_flux_mz_th_rdata;
   logic [3:0]          dly_flux_mz_th_raddr;
+  logic [25:0]         dly_n23_rdata;
+  logic [3:0]          dly_n23_raddr;
   logic [25:0]         dly_n35_rdata;
   logic [3:0]          dly_n35_raddr;
   logic [25:0]         dly_n47_rdata;
@@ -2321,30 +2275,20 @@ module euler_datapath
   logic [3:0]          dly_n95_raddr;
   logic [25:0]         dly_n107_rdata;
   logic [3:0]          dly_n107_raddr;
-  logic [25:0]         dly_n121_rdata;
-  logic [3:0]          dly_n121_raddr;
   logic [25:0]         dly_n122_rdata;
   logic [3:0]          dly_n122_raddr;
-  logic [25:0]         dly_n138_rdata;
-  logic [3:0]          dly_n138_raddr;
-  logic [25:0]         dly_n139_rdata;
-  logic [3:0]          dly_n139_raddr;
-  logic [25:0]         dly_n155_rdata;
-  logic [3:0]          dly_n155_raddr;
+  logic [25:0]         dly_n143_rdata;
+  logic [3:0]          dly_n143_raddr;
   logic [25:0]         dly_n156_rdata;
   logic [3:0]          dly_n156_raddr;
   logic [25:0]         dly_n160_rdata;
   logic [3:0]          dly_n160_raddr;
-  logic [25:0]         dly_n161_rdata;
-  logic [3:0]          dly_n161_raddr;
-  logic [25:0]         dly_n162_rdata;
-  logic [3:0]          dly_n162_raddr;
-  logic [25:0]         dly_n167_rdata;
-  logic [3:0]          dly_n167_raddr;
+  logic [25:0]         dly_n166_rdata;
+  logic [3:0]          dly_n166_raddr;
   logic [25:0]         dly_n172_rdata;
   logic [3:0]          dly_n172_raddr;
-  logic [25:0]         dly_n173_rdata;
-  logic [3:0]          dly_n173_raddr;
+  logic [25:0]         dly_n174_rdata;
+  logic [3:0]          dly_n174_raddr;
   logic [25:0]         dly_n178_rdata;
   logic [3:0]          dly_n178_raddr;
   logic [25:0]         dly_n179_rdata;
@@ -2355,8 +2299,16 @@ module euler_datapath
   logic [3:0]          dly_n184_raddr;
   logic [25:0]         dly_n208_rdata;
   logic [3:0]          dly_n208_raddr;
+  logic [25:0]         dly_n220_rdata;
+  logic [3:0]          dly_n220_raddr;
+  logic [25:0]         dly_n232_rdata;
+  logic [3:0]          dly_n232_raddr;
   logic [25:0]         dly_n268_rdata;
   logic [3:0]          dly_n268_raddr;
+  logic [25:0]         dly_n280_rdata;
+  logic [3:0]          dly_n280_raddr;
+  logic [25:0]         dly_n292_rdata;
+  logic [3:0]          dly_n292_raddr;
   logic [25:0]         dly_n306_rdata;
   logic [3:0]          dly_n306_raddr;
   logic [25:0]         dly_n307_rdata;
@@ -2365,24 +2317,28 @@ module euler_datapath
   logic [3:0]          dly_n323_raddr;
   logic [25:0]         dly_n324_rdata;
   logic [3:0]          dly_n324_raddr;
-  logic [25:0]         dly_n340_rdata;
-  logic [3:0]          dly_n340_raddr;
   logic [25:0]         dly_n341_rdata;
   logic [3:0]          dly_n341_raddr;
+  logic [25:0]         dly_n345_rdata;
+  logic [3:0]          dly_n345_raddr;
   logic [25:0]         dly_n346_rdata;
   logic [3:0]          dly_n346_raddr;
+  logic [25:0]         dly_n351_rdata;
+  logic [3:0]          dly_n351_raddr;
   logic [25:0]         dly_n352_rdata;
   logic [3:0]          dly_n352_raddr;
-  logic [25:0]         dly_n353_rdata;
-  logic [3:0]          dly_n353_raddr;
   logic [25:0]         dly_n358_rdata;
   logic [3:0]          dly_n358_raddr;
   logic [25:0]         dly_n359_rdata;
   logic [3:0]          dly_n359_raddr;
+  logic [25:0]         dly_n363_rdata;
+  logic [3:0]          dly_n363_raddr;
   logic [25:0]         dly_n364_rdata;
   logic [3:0]          dly_n364_raddr;
   logic [25:0]         dly_n365_rdata;
   logic [3:0]          dly_n365_raddr;
+  logic [25:0]         dly_n369_rdata;
+  logic [3:0]          dly_n369_raddr;
   logic [25:0]         dly_n393_rdata;
   logic [3:0]          dly_n393_raddr;
   logic [25:0]         dly_n405_rdata;
@@ -2399,14 +2355,10 @@ module euler_datapath
   logic [3:0]          dly_n491_raddr;
   logic [25:0]         dly_n492_rdata;
   logic [3:0]          dly_n492_raddr;
-  logic [25:0]         dly_n496_rdata;
-  logic [3:0]          dly_n496_raddr;
   logic [25:0]         dly_n508_rdata;
   logic [3:0]          dly_n508_raddr;
   logic [25:0]         dly_n509_rdata;
   logic [3:0]          dly_n509_raddr;
-  logic [25:0]         dly_n513_rdata;
-  logic [3:0]          dly_n513_raddr;
   logic [25:0]         dly_n526_rdata;
   logic [3:0]          dly_n526_raddr;
   logic [25:0]         dly_n530_rdata;
@@ -2415,6 +2367,8 @@ module euler_datapath
   logic [3:0]          dly_n535_raddr;
   logic [25:0]         dly_n540_rdata;
   logic [3:0]          dly_n540_raddr;
+  logic [25:0]         dly_n541_rdata;
+  logic [3:0]          dly_n541_raddr;
   logic [25:0]         dly_n545_rdata;
   logic [3:0]          dly_n545_raddr;
   logic [25:0]         dly_n546_rdata;
@@ -2429,8 +2383,6 @@ module euler_datapath
   logic [4:0]          dly_n612_raddr;
   logic [25:0]         dly_n613_rdata;
   logic [4:0]          dly_n613_raddr;
-  logic [25:0]         dly_n616_rdata;
-  logic [3:0]          dly_n616_raddr;
   logic [25:0]         dly_n617_rdata;
   logic [4:0]          dly_n617_raddr;
   logic [25:0]         dly_n618_rdata;
@@ -2439,8 +2391,6 @@ module euler_datapath
   logic [4:0]          dly_n622_raddr;
   logic [25:0]         dly_n623_rdata;
   logic [4:0]          dly_n623_raddr;
-  logic [25:0]         dly_n626_rdata;
-  logic [3:0]          dly_n626_raddr;
   logic [25:0]         dly_n627_rdata;
   logic [4:0]          dly_n627_raddr;
   logic [25:0]         dly_n628_rdata;
@@ -2462,40 +2412,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_00_phase)
-      3'd0: begin fadd_00_a_sel_d = 2'd0; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n20
-      3'd1: begin fadd_00_a_sel_d = 2'd1; fadd_00_b_sel_d = 2'd1; fadd_00_op_d = 2'd0; end  // n256
-      3'd2: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n4
-      3'd3: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n189
-      3'd4: begin fadd_00_a_sel_d = 2'd2; fadd_00_b_sel_d = 2'd2; fadd_00_op_d = 2'd1; end  // n374
-      3'd5: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n68
-      3'd6: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n253
-      3'd7: begin fadd_00_a_sel_d = 2'd3; fadd_00_b_sel_d = 2'd0; fadd_00_op_d = 2'd0; end  // n438
+      3'd0: begin fadd_00_a_sel_d = 3'd0; fadd_00_b_sel_d = 3'd0; fadd_00_op_d = 2'd0; end  // n12
+      3'd1: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n197
+      3'd2: begin fadd_00_a_sel_d = 3'd1; fadd_00_b_sel_d = 3'd1; fadd_00_op_d = 2'd0; end  // n382
+      3'd3: begin fadd_00_a_sel_d = 3'd2; fadd_00_b_sel_d = 3'd2; fadd_00_op_d = 2'd1; end  // n40
+      3'd4: begin fadd_00_a_sel_d = 3'd3; fadd_00_b_sel_d = 3'd3; fadd_00_op_d = 2'd1; end  // n620
+      3'd5: begin fadd_00_a_sel_d = 3'd4; fadd_00_b_sel_d = 3'd4; fadd_00_op_d = 2'd1; end  // n630
+      3'd6: begin fadd_00_a_sel_d = 3'd5; fadd_00_b_sel_d = 3'd5; fadd_00_op_d = 2'd0; end  // n621
+      3'd7: begin fadd_00_a_sel_d = 3'd6; fadd_00_b_sel_d = 3'd6; fadd_00_op_d = 2'd0; end  // n106
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_00_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_00_control (
     .clk (clk),
     .d   ({fadd_00_a_sel_d, fadd_00_b_sel_d, fadd_00_op_d}),
     .q   ({fadd_00_a_sel, fadd_00_b_sel, fadd_00_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_00_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_00_a_mux (
     .sel (fadd_00_a_sel),
     .in  ({
-      fmul_00_t1,  // 3
-      fadd_05_t1,  // 2
-      fmul_06_t2,  // 1
-      fmul_07_t1  // 0
+      fmul_00_t6,  // 6
+      fadd_00_t6,  // 5
+      r_n628_dly173,  // 4
+      r_n618_dly172,  // 3
+      fadd_05_t2,  // 2
+      in_q_xm1_y0_z0_mu_c0,  // 1
+      in_q_x0_yp1_z0_mu_c0  // 0
     }),
     .out (fadd_00_a)
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_00_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_00_b_mux (
     .sel (fadd_00_b_sel),
     .in  ({
-      fmul_06_t6,  // 2
-      r_n255_win,  // 1
-      fmul_01_t1  // 0
+      fadd_05_t3,  // 6
+      r_n617_dly182,  // 5
+      fmul_19_t2,  // 4
+      fmul_12_t1,  // 3
+      fmul_04_t7,  // 2
+      in_q_xp1_y0_z0_mu_c0,  // 1
+      in_q_x0_ym1_z0_mu_c0  // 0
     }),
     .out (fadd_00_b)
   );
@@ -2527,14 +2484,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_01_phase)
-      3'd0: begin fadd_01_a_sel_d = 2'd0; fadd_01_b_sel_d = 2'd0; fadd_01_op_d = 2'd0; end  // n0
-      3'd1: begin fadd_01_a_sel_d = 2'd1; fadd_01_b_sel_d = 2'd1; fadd_01_op_d = 2'd0; end  // n185
-      3'd2: begin fadd_01_a_sel_d = 2'd1; fadd_01_b_sel_d = 2'd1; fadd_01_op_d = 2'd0; end  // n370
-      3'd3: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n201
-      3'd4: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n386
-      3'd5: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n8
-      3'd6: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n193
-      3'd7: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n378
+      3'd0: begin fadd_01_a_sel_d = 2'd0; fadd_01_b_sel_d = 2'd0; fadd_01_op_d = 2'd0; end  // n13
+      3'd1: begin fadd_01_a_sel_d = 2'd0; fadd_01_b_sel_d = 2'd0; fadd_01_op_d = 2'd0; end  // n198
+      3'd2: begin fadd_01_a_sel_d = 2'd1; fadd_01_b_sel_d = 2'd1; fadd_01_op_d = 2'd0; end  // n383
+      3'd3: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n225
+      3'd4: begin fadd_01_a_sel_d = 2'd2; fadd_01_b_sel_d = 2'd2; fadd_01_op_d = 2'd1; end  // n410
+      3'd5: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n14
+      3'd6: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n199
+      3'd7: begin fadd_01_a_sel_d = 2'd3; fadd_01_b_sel_d = 2'd3; fadd_01_op_d = 2'd0; end  // n384
     endcase
   end
 
@@ -2547,10 +2504,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_a_mux (
     .sel (fadd_01_a_sel),
     .in  ({
-      fmul_08_t1,  // 3
-      fadd_07_t1,  // 2
-      in_q_xp1_y0_z0_rho_c0,  // 1
-      in_q_x0_ym1_z0_rho_c0  // 0
+      fadd_00_t1,  // 3
+      fadd_05_t1,  // 2
+      in_q_x0_ym1_z0_mu_c0,  // 1
+      in_q_x0_y0_zm1_mu_c0  // 0
     }),
     .out (fadd_01_a)
   );
@@ -2558,16 +2515,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_01_b_mux (
     .sel (fadd_01_b_sel),
     .in  ({
-      fmul_02_t1,  // 3
-      fmul_07_t6,  // 2
-      in_q_xm1_y0_z0_rho_c0,  // 1
-      in_q_x0_yp1_z0_rho_c0  // 0
+      fadd_01_t1,  // 3
+      fmul_04_t6,  // 2
+      in_q_x0_yp1_z0_mu_c0,  // 1
+      in_q_x0_y0_zp1_mu_c0  // 0
     }),
     .out (fadd_01_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[0]) begin
+    if (ce[1]) begin
       fadd_01_a_q  <= fadd_01_a;
       fadd_01_b_q  <= fadd_01_b;
       fadd_01_op_q <= fadd_01_op;
@@ -2576,7 +2533,7 @@ module euler_datapath
 
   fp26_add u_fadd_01 (
     .clk   (clk),
-    .en    (ce[0]),
+    .en    (ce[1]),
     .op    (fadd_01_op_q),
     .a     (fadd_01_a_q),
     .b     (fadd_01_b_q),
@@ -2593,14 +2550,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_02_phase)
-      3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 3'd0; fadd_02_op_d = 2'd0; end  // n590
-      3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n120
-      3'd2: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd2; fadd_02_op_d = 2'd0; end  // n70
-      3'd3: begin fadd_02_a_sel_d = 3'd3; fadd_02_b_sel_d = 3'd3; fadd_02_op_d = 2'd0; end  // n381
-      3'd4: begin fadd_02_a_sel_d = 3'd4; fadd_02_b_sel_d = 3'd4; fadd_02_op_d = 2'd0; end  // n11
-      3'd5: begin fadd_02_a_sel_d = 3'd5; fadd_02_b_sel_d = 3'd5; fadd_02_op_d = 2'd0; end  // n490
-      3'd6: begin fadd_02_a_sel_d = 3'd6; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n305
-      3'd7: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd6; fadd_02_op_d = 2'd0; end  // n497
+      3'd0: begin fadd_02_a_sel_d = 3'd0; fadd_02_b_sel_d = 3'd0; fadd_02_op_d = 2'd0; end  // n109
+      3'd1: begin fadd_02_a_sel_d = 3'd1; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n294
+      3'd2: begin fadd_02_a_sel_d = 3'd2; fadd_02_b_sel_d = 3'd1; fadd_02_op_d = 2'd0; end  // n479
+      3'd3: begin fadd_02_a_sel_d = 3'd3; fadd_02_b_sel_d = 3'd2; fadd_02_op_d = 2'd0; end  // n47
+      3'd4: begin fadd_02_a_sel_d = 3'd4; fadd_02_b_sel_d = 3'd3; fadd_02_op_d = 2'd0; end  // n477
+      3'd5: begin fadd_02_a_sel_d = 3'd5; fadd_02_b_sel_d = 3'd4; fadd_02_op_d = 2'd1; end  // n625
+      3'd6: begin fadd_02_a_sel_d = 3'd6; fadd_02_b_sel_d = 3'd5; fadd_02_op_d = 2'd0; end  // n626
+      3'd7: begin fadd_02_a_sel_d = 3'd7; fadd_02_b_sel_d = 3'd6; fadd_02_op_d = 2'd0; end  // n631
     endcase
   end
 
@@ -2610,16 +2567,17 @@ module euler_datapath
     .q   ({fadd_02_a_sel, fadd_02_b_sel, fadd_02_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_02_a_mux (
     .sel (fadd_02_a_sel),
     .in  ({
-      fadd_05_t1,  // 6
-      r_zf_rho_dly37,  // 5
-      fadd_05_t6,  // 4
-      r_n380_win,  // 3
-      fmul_05_t6,  // 2
-      fadd_02_t1,  // 1
-      in_lev_rho_c0  // 0
+      fadd_00_t6,  // 7
+      r_n622_dly182,  // 6
+      r_n623_dly173,  // 5
+      fmul_06_t3,  // 4
+      fadd_07_t8,  // 3
+      in_q_x0_ym1_zp1_th_c0,  // 2
+      in_q_x0_yp1_zm1_th_c0,  // 1
+      in_q_xp1_y0_zm1_th_c0  // 0
     }),
     .out (fadd_02_a)
   );
@@ -2627,19 +2585,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_02_b_mux (
     .sel (fadd_02_b_sel),
     .in  ({
-      r_zf_pb_dly55,  // 6
-      fadd_02_t6,  // 5
-      fmul_00_t1,  // 4
-      fmul_00_t3,  // 3
-      fadd_00_t1,  // 2
-      r_lev_rho_dly25,  // 1
-      in_q_x0_y0_z0_rho_c0  // 0
+      r_n627_dly183,  // 6
+      fadd_02_t5,  // 5
+      fmul_15_t2,  // 4
+      r_n476_win,  // 3
+      fmul_07_t1,  // 2
+      in_q_x0_yp1_zp1_th_c0,  // 1
+      in_q_xp1_y0_zp1_th_c0  // 0
     }),
     .out (fadd_02_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[1]) begin
+    if (ce[2]) begin
       fadd_02_a_q  <= fadd_02_a;
       fadd_02_b_q  <= fadd_02_b;
       fadd_02_op_q <= fadd_02_op;
@@ -2648,7 +2606,7 @@ module euler_datapath
 
   fp26_add u_fadd_02 (
     .clk   (clk),
-    .en    (ce[1]),
+    .en    (ce[2]),
     .op    (fadd_02_op_q),
     .a     (fadd_02_a_q),
     .b     (fadd_02_b_q),
@@ -2665,53 +2623,44 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_03_phase)
-      3'd0: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n13
-      3'd1: begin fadd_03_a_sel_d = 3'd0; fadd_03_b_sel_d = 3'd0; fadd_03_op_d = 2'd0; end  // n198
-      3'd2: begin fadd_03_a_sel_d = 3'd1; fadd_03_b_sel_d = 3'd1; fadd_03_op_d = 2'd0; end  // n383
-      3'd3: begin fadd_03_a_sel_d = 3'd2; fadd_03_b_sel_d = 3'd2; fadd_03_op_d = 2'd1; end  // n16
-      3'd4: begin fadd_03_a_sel_d = 3'd3; fadd_03_b_sel_d = 3'd3; fadd_03_op_d = 2'd0; end  // n71
-      3'd5: begin fadd_03_a_sel_d = 3'd4; fadd_03_b_sel_d = 3'd4; fadd_03_op_d = 2'd0; end  // n507
-      3'd6: begin fadd_03_a_sel_d = 3'd5; fadd_03_b_sel_d = 3'd5; fadd_03_op_d = 2'd1; end  // n341
-      3'd7: begin fadd_03_a_sel_d = 3'd6; fadd_03_b_sel_d = 3'd6; fadd_03_op_d = 2'd0; end  // n514
+      3'd0: begin fadd_03_a_sel_d = 1'd0; fadd_03_b_sel_d = 2'd0; fadd_03_op_d = 2'd0; end  // n37
+      3'd1: begin fadd_03_a_sel_d = 1'd0; fadd_03_b_sel_d = 2'd0; fadd_03_op_d = 2'd0; end  // n222
+      3'd2: begin fadd_03_a_sel_d = 1'd1; fadd_03_b_sel_d = 2'd1; fadd_03_op_d = 2'd0; end  // n22
+      3'd3: begin fadd_03_a_sel_d = 1'd1; fadd_03_b_sel_d = 2'd1; fadd_03_op_d = 2'd0; end  // n207
+      3'd4: begin fadd_03_a_sel_d = 1'd1; fadd_03_b_sel_d = 2'd1; fadd_03_op_d = 2'd0; end  // n392
+      3'd5: begin fadd_03_a_sel_d = 1'd0; fadd_03_b_sel_d = 2'd0; fadd_03_op_d = 2'd0; end  // idle
+      3'd6: begin fadd_03_a_sel_d = 1'd1; fadd_03_b_sel_d = 2'd2; fadd_03_op_d = 2'd0; end  // n416
+      3'd7: begin fadd_03_a_sel_d = 1'd0; fadd_03_b_sel_d = 2'd0; fadd_03_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_03_control (
+  tech_copy_reg #(.WIDTH(5)) u_fadd_03_control (
     .clk (clk),
     .d   ({fadd_03_a_sel_d, fadd_03_b_sel_d, fadd_03_op_d}),
     .q   ({fadd_03_a_sel, fadd_03_b_sel, fadd_03_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_03_a_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_03_a_mux (
     .sel (fadd_03_a_sel),
     .in  ({
-      fmul_03_t7,  // 6
-      fadd_00_t1,  // 5
-      fadd_04_t6,  // 4
-      fadd_02_t6,  // 3
-      fadd_07_t2,  // 2
-      in_q_x0_yp1_z0_mu_c0,  // 1
-      in_q_x0_y0_zm1_mu_c0  // 0
+      fadd_09_t1,  // 1
+      in_q_x0_y0_zm1_mw_c0  // 0
     }),
     .out (fadd_03_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_03_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_03_b_mux (
     .sel (fadd_03_b_sel),
     .in  ({
-      r_zf_pb_dly70,  // 6
-      fadd_05_t1,  // 5
-      r_zf_rho_dly37,  // 4
-      fmul_07_t1,  // 3
-      fmul_07_t7,  // 2
-      in_q_x0_ym1_z0_mu_c0,  // 1
-      in_q_x0_y0_zp1_mu_c0  // 0
+      fmul_03_t5,  // 2
+      fmul_03_t6,  // 1
+      in_q_x0_y0_zp1_mw_c0  // 0
     }),
     .out (fadd_03_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[2]) begin
+    if (ce[3]) begin
       fadd_03_a_q  <= fadd_03_a;
       fadd_03_b_q  <= fadd_03_b;
       fadd_03_op_q <= fadd_03_op;
@@ -2720,7 +2669,7 @@ module euler_datapath
 
   fp26_add u_fadd_03 (
     .clk   (clk),
-    .en    (ce[2]),
+    .en    (ce[3]),
     .op    (fadd_03_op_q),
     .a     (fadd_03_a_q),
     .b     (fadd_03_b_q),
@@ -2737,18 +2686,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_04_phase)
-      3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n1
-      3'd1: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 3'd0; fadd_04_op_d = 2'd0; end  // n186
-      3'd2: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 3'd1; fadd_04_op_d = 2'd0; end  // n371
-      3'd3: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 3'd2; fadd_04_op_d = 2'd0; end  // n441
-      3'd4: begin fadd_04_a_sel_d = 3'd3; fadd_04_b_sel_d = 3'd3; fadd_04_op_d = 2'd1; end  // n156
-      3'd5: begin fadd_04_a_sel_d = 3'd4; fadd_04_b_sel_d = 3'd4; fadd_04_op_d = 2'd1; end  // n526
-      3'd6: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd5; fadd_04_op_d = 2'd0; end  // n312
-      3'd7: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 3'd6; fadd_04_op_d = 2'd0; end  // n329
+      3'd0: begin fadd_04_a_sel_d = 3'd0; fadd_04_b_sel_d = 2'd0; fadd_04_op_d = 2'd0; end  // n73
+      3'd1: begin fadd_04_a_sel_d = 3'd1; fadd_04_b_sel_d = 2'd1; fadd_04_op_d = 2'd0; end  // n258
+      3'd2: begin fadd_04_a_sel_d = 3'd2; fadd_04_b_sel_d = 2'd1; fadd_04_op_d = 2'd0; end  // n443
+      3'd3: begin fadd_04_a_sel_d = 3'd3; fadd_04_b_sel_d = 2'd2; fadd_04_op_d = 2'd0; end  // n107
+      3'd4: begin fadd_04_a_sel_d = 3'd4; fadd_04_b_sel_d = 2'd2; fadd_04_op_d = 2'd0; end  // n393
+      3'd5: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 2'd3; fadd_04_op_d = 2'd0; end  // n74
+      3'd6: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 2'd3; fadd_04_op_d = 2'd0; end  // n259
+      3'd7: begin fadd_04_a_sel_d = 3'd5; fadd_04_b_sel_d = 2'd3; fadd_04_op_d = 2'd0; end  // n444
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_04_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_04_control (
     .clk (clk),
     .d   ({fadd_04_a_sel_d, fadd_04_b_sel_d, fadd_04_op_d}),
     .q   ({fadd_04_a_sel, fadd_04_b_sel, fadd_04_op})
@@ -2757,32 +2706,29 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_04_a_mux (
     .sel (fadd_04_a_sel),
     .in  ({
-      fmul_05_t4,  // 5
-      fadd_04_t6,  // 4
-      fadd_03_t4,  // 3
-      r_n440_win,  // 2
-      in_q_x0_ym1_z0_rho_c0,  // 1
-      in_q_x0_y0_zp1_rho_c0  // 0
+      fadd_07_t1,  // 5
+      r_n392_win,  // 4
+      fadd_00_t8,  // 3
+      in_q_x0_ym1_zp1_mu_c0,  // 2
+      in_q_x0_yp1_zm1_mu_c0,  // 1
+      in_q_xp1_y0_zp1_mu_c0  // 0
     }),
     .out (fadd_04_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_04_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_04_b_mux (
     .sel (fadd_04_b_sel),
     .in  ({
-      r_lev_pb_dly62,  // 6
-      r_lev_pb_dly52,  // 5
-      fadd_02_t6,  // 4
-      fadd_02_t4,  // 3
-      fmul_00_t2,  // 2
-      in_q_x0_yp1_z0_rho_c0,  // 1
-      in_q_x0_y0_zm1_rho_c0  // 0
+      fadd_04_t1,  // 3
+      fmul_05_t1,  // 2
+      in_q_x0_yp1_zp1_mu_c0,  // 1
+      in_q_xp1_y0_zm1_mu_c0  // 0
     }),
     .out (fadd_04_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[3]) begin
+    if (ce[4]) begin
       fadd_04_a_q  <= fadd_04_a;
       fadd_04_b_q  <= fadd_04_b;
       fadd_04_op_q <= fadd_04_op;
@@ -2791,7 +2737,7 @@ module euler_datapath
 
   fp26_add u_fadd_04 (
     .clk   (clk),
-    .en    (ce[3]),
+    .en    (ce[4]),
     .op    (fadd_04_op_q),
     .a     (fadd_04_a_q),
     .b     (fadd_04_b_q),
@@ -2808,29 +2754,32 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_05_phase)
-      3'd0: begin fadd_05_a_sel_d = 2'd0; fadd_05_b_sel_d = 2'd0; fadd_05_op_d = 2'd0; end  // n205
-      3'd1: begin fadd_05_a_sel_d = 2'd1; fadd_05_b_sel_d = 2'd1; fadd_05_op_d = 2'd0; end  // n196
-      3'd2: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n10
-      3'd3: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n195
-      3'd4: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n380
-      3'd5: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n2
-      3'd6: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n187
-      3'd7: begin fadd_05_a_sel_d = 2'd2; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n372
+      3'd0: begin fadd_05_a_sel_d = 3'd0; fadd_05_b_sel_d = 2'd0; fadd_05_op_d = 2'd0; end  // n104
+      3'd1: begin fadd_05_a_sel_d = 3'd1; fadd_05_b_sel_d = 2'd1; fadd_05_op_d = 2'd0; end  // n221
+      3'd2: begin fadd_05_a_sel_d = 3'd1; fadd_05_b_sel_d = 2'd1; fadd_05_op_d = 2'd0; end  // n406
+      3'd3: begin fadd_05_a_sel_d = 3'd2; fadd_05_b_sel_d = 2'd0; fadd_05_op_d = 2'd0; end  // n208
+      3'd4: begin fadd_05_a_sel_d = 3'd3; fadd_05_b_sel_d = 2'd0; fadd_05_op_d = 2'd0; end  // n417
+      3'd5: begin fadd_05_a_sel_d = 3'd4; fadd_05_b_sel_d = 2'd2; fadd_05_op_d = 2'd0; end  // n38
+      3'd6: begin fadd_05_a_sel_d = 3'd4; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n223
+      3'd7: begin fadd_05_a_sel_d = 3'd5; fadd_05_b_sel_d = 2'd3; fadd_05_op_d = 2'd0; end  // n408
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_05_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_05_control (
     .clk (clk),
     .d   ({fadd_05_a_sel_d, fadd_05_b_sel_d, fadd_05_op_d}),
     .q   ({fadd_05_a_sel, fadd_05_b_sel, fadd_05_op})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_05_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_05_a_mux (
     .sel (fadd_05_a_sel),
     .in  ({
-      fadd_01_t1,  // 2
-      fmul_00_t2,  // 1
-      fmul_03_t1  // 0
+      fadd_10_t1,  // 5
+      fadd_03_t1,  // 4
+      r_n416_win,  // 3
+      r_n207_win,  // 2
+      in_q_xp1_y0_z0_mw_c0,  // 1
+      fmul_02_t1  // 0
     }),
     .out (fadd_05_a)
   );
@@ -2838,10 +2787,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_05_b_mux (
     .sel (fadd_05_b_sel),
     .in  ({
-      fadd_04_t1,  // 3
-      fmul_04_t6,  // 2
-      r_n195_win,  // 1
-      fmul_05_t1  // 0
+      fadd_05_t1,  // 3
+      fadd_10_t1,  // 2
+      in_q_xm1_y0_z0_mw_c0,  // 1
+      fmul_03_t1  // 0
     }),
     .out (fadd_05_b)
   );
@@ -2873,14 +2822,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_06_phase)
-      3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n390
-      3'd1: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n137
-      3'd2: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n64
-      3'd3: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n249
-      3'd4: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd1; end  // n434
-      3'd5: begin fadd_06_a_sel_d = 3'd3; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n127
-      3'd6: begin fadd_06_a_sel_d = 3'd4; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n322
-      3'd7: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n144
+      3'd0: begin fadd_06_a_sel_d = 3'd0; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n108
+      3'd1: begin fadd_06_a_sel_d = 3'd1; fadd_06_b_sel_d = 2'd0; fadd_06_op_d = 2'd0; end  // n293
+      3'd2: begin fadd_06_a_sel_d = 3'd2; fadd_06_b_sel_d = 2'd1; fadd_06_op_d = 2'd0; end  // n478
+      3'd3: begin fadd_06_a_sel_d = 3'd3; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd0; end  // n232
+      3'd4: begin fadd_06_a_sel_d = 3'd4; fadd_06_b_sel_d = 2'd2; fadd_06_op_d = 2'd0; end  // n292
+      3'd5: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n110
+      3'd6: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n295
+      3'd7: begin fadd_06_a_sel_d = 3'd5; fadd_06_b_sel_d = 2'd3; fadd_06_op_d = 2'd0; end  // n480
     endcase
   end
 
@@ -2893,12 +2842,12 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_06_a_mux (
     .sel (fadd_06_a_sel),
     .in  ({
-      fmul_01_t6,  // 5
-      fadd_00_t1,  // 4
-      fmul_02_t4,  // 3
-      fadd_18_t1,  // 2
-      fadd_03_t1,  // 1
-      fmul_08_t1  // 0
+      fadd_06_t1,  // 5
+      r_n291_win,  // 4
+      fadd_08_t8,  // 3
+      in_q_xp1_y0_zp1_th_c0,  // 2
+      in_q_xm1_yp1_z0_th_c0,  // 1
+      in_q_xp1_ym1_z0_th_c0  // 0
     }),
     .out (fadd_06_a)
   );
@@ -2906,10 +2855,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_06_b_mux (
     .sel (fadd_06_b_sel),
     .in  ({
-      r_lev_pb_dly52,  // 3
-      fmul_03_t6,  // 2
-      r_lev_rho_dly25,  // 1
-      fmul_02_t1  // 0
+      fadd_02_t1,  // 3
+      fmul_04_t1,  // 2
+      in_q_xm1_y0_zp1_th_c0,  // 1
+      in_q_xp1_yp1_z0_th_c0  // 0
     }),
     .out (fadd_06_b)
   );
@@ -2941,47 +2890,52 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_07_phase)
-      3'd0: begin fadd_07_a_sel_d = 2'd0; fadd_07_b_sel_d = 2'd0; fadd_07_op_d = 2'd0; end  // n12
-      3'd1: begin fadd_07_a_sel_d = 2'd1; fadd_07_b_sel_d = 2'd1; fadd_07_op_d = 2'd0; end  // n197
-      3'd2: begin fadd_07_a_sel_d = 2'd1; fadd_07_b_sel_d = 2'd1; fadd_07_op_d = 2'd0; end  // n382
-      3'd3: begin fadd_07_a_sel_d = 2'd2; fadd_07_b_sel_d = 2'd2; fadd_07_op_d = 2'd0; end  // n255
-      3'd4: begin fadd_07_a_sel_d = 2'd2; fadd_07_b_sel_d = 2'd2; fadd_07_op_d = 2'd0; end  // n440
-      3'd5: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n14
-      3'd6: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n199
-      3'd7: begin fadd_07_a_sel_d = 2'd3; fadd_07_b_sel_d = 2'd3; fadd_07_op_d = 2'd0; end  // n384
+      3'd0: begin fadd_07_a_sel_d = 3'd0; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n72
+      3'd1: begin fadd_07_a_sel_d = 3'd1; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // n257
+      3'd2: begin fadd_07_a_sel_d = 3'd2; fadd_07_b_sel_d = 3'd1; fadd_07_op_d = 2'd0; end  // n442
+      3'd3: begin fadd_07_a_sel_d = 3'd3; fadd_07_b_sel_d = 3'd2; fadd_07_op_d = 2'd1; end  // n100
+      3'd4: begin fadd_07_a_sel_d = 3'd4; fadd_07_b_sel_d = 3'd3; fadd_07_op_d = 2'd0; end  // n23
+      3'd5: begin fadd_07_a_sel_d = 3'd0; fadd_07_b_sel_d = 3'd0; fadd_07_op_d = 2'd0; end  // idle
+      3'd6: begin fadd_07_a_sel_d = 3'd5; fadd_07_b_sel_d = 3'd4; fadd_07_op_d = 2'd0; end  // n476
+      3'd7: begin fadd_07_a_sel_d = 3'd6; fadd_07_b_sel_d = 3'd5; fadd_07_op_d = 2'd0; end  // n46
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_07_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_07_control (
     .clk (clk),
     .d   ({fadd_07_a_sel_d, fadd_07_b_sel_d, fadd_07_op_d}),
     .q   ({fadd_07_a_sel, fadd_07_b_sel, fadd_07_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_07_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_07_a_mux (
     .sel (fadd_07_a_sel),
     .in  ({
-      fadd_07_t1,  // 3
-      fadd_00_t1,  // 2
-      in_q_xm1_y0_z0_mu_c0,  // 1
-      in_q_x0_yp1_z0_mu_c0  // 0
+      fmul_06_t7,  // 6
+      fmul_02_t5,  // 5
+      fadd_03_t6,  // 4
+      fadd_23_t2,  // 3
+      in_q_xp1_y0_zp1_mu_c0,  // 2
+      in_q_xm1_yp1_z0_mu_c0,  // 1
+      in_q_xp1_ym1_z0_mu_c0  // 0
     }),
     .out (fadd_07_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_07_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_07_b_mux (
     .sel (fadd_07_b_sel),
     .in  ({
-      fadd_03_t1,  // 3
-      fmul_05_t6,  // 2
-      in_q_xp1_y0_z0_mu_c0,  // 1
-      in_q_x0_ym1_z0_mu_c0  // 0
+      fadd_09_t3,  // 5
+      fadd_10_t1,  // 4
+      fmul_06_t1,  // 3
+      fmul_06_t4,  // 2
+      in_q_xm1_y0_zp1_mu_c0,  // 1
+      in_q_xp1_yp1_z0_mu_c0  // 0
     }),
     .out (fadd_07_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[5]) begin
+    if (ce[6]) begin
       fadd_07_a_q  <= fadd_07_a;
       fadd_07_b_q  <= fadd_07_b;
       fadd_07_op_q <= fadd_07_op;
@@ -2990,7 +2944,7 @@ module euler_datapath
 
   fp26_add u_fadd_07 (
     .clk   (clk),
-    .en    (ce[5]),
+    .en    (ce[6]),
     .op    (fadd_07_op_q),
     .a     (fadd_07_a_q),
     .b     (fadd_07_b_q),
@@ -3007,53 +2961,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_08_phase)
-      3'd0: begin fadd_08_a_sel_d = 3'd0; fadd_08_b_sel_d = 3'd0; fadd_08_op_d = 2'd3; end  // n316
-      3'd1: begin fadd_08_a_sel_d = 3'd1; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n244
-      3'd2: begin fadd_08_a_sel_d = 3'd2; fadd_08_b_sel_d = 3'd1; fadd_08_op_d = 2'd0; end  // n530
-      3'd3: begin fadd_08_a_sel_d = 3'd3; fadd_08_b_sel_d = 3'd2; fadd_08_op_d = 2'd0; end  // n453
-      3'd4: begin fadd_08_a_sel_d = 3'd4; fadd_08_b_sel_d = 3'd3; fadd_08_op_d = 2'd0; end  // n83
-      3'd5: begin fadd_08_a_sel_d = 3'd5; fadd_08_b_sel_d = 3'd4; fadd_08_op_d = 2'd0; end  // n207
-      3'd6: begin fadd_08_a_sel_d = 3'd6; fadd_08_b_sel_d = 3'd5; fadd_08_op_d = 2'd0; end  // n82
-      3'd7: begin fadd_08_a_sel_d = 3'd6; fadd_08_b_sel_d = 3'd6; fadd_08_op_d = 2'd0; end  // n267
+      3'd0: begin fadd_08_a_sel_d = 2'd0; fadd_08_b_sel_d = 2'd0; fadd_08_op_d = 2'd0; end  // n229
+      3'd1: begin fadd_08_a_sel_d = 2'd0; fadd_08_b_sel_d = 2'd0; fadd_08_op_d = 2'd0; end  // n289
+      3'd2: begin fadd_08_a_sel_d = 2'd1; fadd_08_b_sel_d = 2'd1; fadd_08_op_d = 2'd1; end  // n16
+      3'd3: begin fadd_08_a_sel_d = 2'd1; fadd_08_b_sel_d = 2'd1; fadd_08_op_d = 2'd1; end  // n201
+      3'd4: begin fadd_08_a_sel_d = 2'd1; fadd_08_b_sel_d = 2'd1; fadd_08_op_d = 2'd1; end  // n386
+      3'd5: begin fadd_08_a_sel_d = 2'd0; fadd_08_b_sel_d = 2'd0; fadd_08_op_d = 2'd0; end  // idle
+      3'd6: begin fadd_08_a_sel_d = 2'd2; fadd_08_b_sel_d = 2'd2; fadd_08_op_d = 2'd0; end  // n291
+      3'd7: begin fadd_08_a_sel_d = 2'd3; fadd_08_b_sel_d = 2'd3; fadd_08_op_d = 2'd0; end  // n231
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_08_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_08_control (
     .clk (clk),
     .d   ({fadd_08_a_sel_d, fadd_08_b_sel_d, fadd_08_op_d}),
     .q   ({fadd_08_a_sel, fadd_08_b_sel, fadd_08_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_08_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_08_a_mux (
     .sel (fadd_08_a_sel),
     .in  ({
-      fadd_17_t5,  // 6
-      fadd_05_t1,  // 5
-      fmul_09_t1,  // 4
-      fadd_17_t7,  // 3
-      fmul_13_t8,  // 2
-      r_n243_win,  // 1
-      r_n307_dly88  // 0
+      fmul_04_t6,  // 3
+      fadd_08_t1,  // 2
+      fadd_01_t1,  // 1
+      fmul_04_t1  // 0
     }),
     .out (fadd_08_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_08_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_08_b_mux (
     .sel (fadd_08_b_sel),
     .in  ({
-      fmul_10_t5,  // 6
-      fmul_10_t7,  // 5
-      fmul_14_t6,  // 4
-      fadd_08_t2,  // 3
-      fmul_11_t4,  // 2
-      fmul_10_t1,  // 1
-      sqrt_00_t5  // 0
+      fadd_08_t3,  // 3
+      fmul_05_t5,  // 2
+      fmul_00_t6,  // 1
+      fmul_00_t1  // 0
     }),
     .out (fadd_08_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[17]) begin
+    if (ce[7]) begin
       fadd_08_a_q  <= fadd_08_a;
       fadd_08_b_q  <= fadd_08_b;
       fadd_08_op_q <= fadd_08_op;
@@ -3062,7 +3010,7 @@ module euler_datapath
 
   fp26_add u_fadd_08 (
     .clk   (clk),
-    .en    (ce[17]),
+    .en    (ce[7]),
     .op    (fadd_08_op_q),
     .a     (fadd_08_a_q),
     .b     (fadd_08_b_q),
@@ -3079,50 +3027,43 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_09_phase)
-      3'd0: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n60
-      3'd1: begin fadd_09_a_sel_d = 3'd1; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // n245
-      3'd2: begin fadd_09_a_sel_d = 3'd2; fadd_09_b_sel_d = 2'd1; fadd_09_op_d = 2'd0; end  // n430
-      3'd3: begin fadd_09_a_sel_d = 3'd3; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n285
-      3'd4: begin fadd_09_a_sel_d = 3'd0; fadd_09_b_sel_d = 2'd0; fadd_09_op_d = 2'd0; end  // idle
-      3'd5: begin fadd_09_a_sel_d = 3'd4; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n164
-      3'd6: begin fadd_09_a_sel_d = 3'd5; fadd_09_b_sel_d = 2'd2; fadd_09_op_d = 2'd1; end  // n533
-      3'd7: begin fadd_09_a_sel_d = 3'd6; fadd_09_b_sel_d = 2'd3; fadd_09_op_d = 2'd1; end  // n162
+      3'd0: begin fadd_09_a_sel_d = 1'd0; fadd_09_b_sel_d = 1'd0; fadd_09_op_d = 2'd0; end  // n44
+      3'd1: begin fadd_09_a_sel_d = 1'd0; fadd_09_b_sel_d = 1'd0; fadd_09_op_d = 2'd0; end  // n414
+      3'd2: begin fadd_09_a_sel_d = 1'd1; fadd_09_b_sel_d = 1'd1; fadd_09_op_d = 2'd1; end  // n76
+      3'd3: begin fadd_09_a_sel_d = 1'd1; fadd_09_b_sel_d = 1'd1; fadd_09_op_d = 2'd1; end  // n261
+      3'd4: begin fadd_09_a_sel_d = 1'd1; fadd_09_b_sel_d = 1'd1; fadd_09_op_d = 2'd1; end  // n446
+      3'd5: begin fadd_09_a_sel_d = 1'd0; fadd_09_b_sel_d = 1'd0; fadd_09_op_d = 2'd0; end  // n20
+      3'd6: begin fadd_09_a_sel_d = 1'd0; fadd_09_b_sel_d = 1'd0; fadd_09_op_d = 2'd0; end  // n205
+      3'd7: begin fadd_09_a_sel_d = 1'd0; fadd_09_b_sel_d = 1'd0; fadd_09_op_d = 2'd0; end  // n390
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_09_control (
+  tech_copy_reg #(.WIDTH(4)) u_fadd_09_control (
     .clk (clk),
     .d   ({fadd_09_a_sel_d, fadd_09_b_sel_d, fadd_09_op_d}),
     .q   ({fadd_09_a_sel, fadd_09_b_sel, fadd_09_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_09_a_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_09_a_mux (
     .sel (fadd_09_a_sel),
     .in  ({
-      fadd_08_t7,  // 6
-      r_n530_dly126,  // 5
-      r_n161_dly109,  // 4
-      fadd_16_t1,  // 3
-      in_q_xp1_y0_zp1_rho_c1,  // 2
-      in_q_xm1_yp1_z0_rho_c1,  // 1
-      in_q_xp1_ym1_z0_rho_c1  // 0
+      fadd_04_t1,  // 1
+      fmul_01_t1  // 0
     }),
     .out (fadd_09_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_09_b_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_09_b_mux (
     .sel (fadd_09_b_sel),
     .in  ({
-      fadd_16_t2,  // 3
-      fmul_15_t4,  // 2
-      in_q_xm1_y0_zp1_rho_c1,  // 1
-      in_q_xp1_yp1_z0_rho_c1  // 0
+      fmul_05_t6,  // 1
+      fmul_07_t1  // 0
     }),
     .out (fadd_09_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[18]) begin
+    if (ce[8]) begin
       fadd_09_a_q  <= fadd_09_a;
       fadd_09_b_q  <= fadd_09_b;
       fadd_09_op_q <= fadd_09_op;
@@ -3131,7 +3072,7 @@ module euler_datapath
 
   fp26_add u_fadd_09 (
     .clk   (clk),
-    .en    (ce[18]),
+    .en    (ce[8]),
     .op    (fadd_09_op_q),
     .a     (fadd_09_a_q),
     .b     (fadd_09_b_q),
@@ -3148,48 +3089,46 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_10_phase)
-      3'd0: begin fadd_10_a_sel_d = 3'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n61
-      3'd1: begin fadd_10_a_sel_d = 3'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n246
-      3'd2: begin fadd_10_a_sel_d = 3'd2; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n431
-      3'd3: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n58
-      3'd4: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n243
-      3'd5: begin fadd_10_a_sel_d = 3'd3; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd0; end  // n428
-      3'd6: begin fadd_10_a_sel_d = 3'd4; fadd_10_b_sel_d = 2'd3; fadd_10_op_d = 2'd1; end  // n562
-      3'd7: begin fadd_10_a_sel_d = 3'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // idle
+      3'd0: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n36
+      3'd1: begin fadd_10_a_sel_d = 2'd1; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n474
+      3'd2: begin fadd_10_a_sel_d = 2'd0; fadd_10_b_sel_d = 2'd0; fadd_10_op_d = 2'd0; end  // n407
+      3'd3: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd2; fadd_10_op_d = 2'd1; end  // n285
+      3'd4: begin fadd_10_a_sel_d = 2'd2; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd1; end  // n470
+      3'd5: begin fadd_10_a_sel_d = 2'd3; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n80
+      3'd6: begin fadd_10_a_sel_d = 2'd3; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n265
+      3'd7: begin fadd_10_a_sel_d = 2'd3; fadd_10_b_sel_d = 2'd1; fadd_10_op_d = 2'd0; end  // n450
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_10_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_10_control (
     .clk (clk),
     .d   ({fadd_10_a_sel_d, fadd_10_b_sel_d, fadd_10_op_d}),
     .q   ({fadd_10_a_sel, fadd_10_b_sel, fadd_10_op})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_10_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_10_a_mux (
     .sel (fadd_10_a_sel),
     .in  ({
-      fmul_12_t4,  // 4
-      fadd_15_t2,  // 3
-      in_q_x0_ym1_zp1_rho_c1,  // 2
-      in_q_x0_yp1_zm1_rho_c1,  // 1
-      in_q_xp1_y0_zp1_rho_c1  // 0
+      fmul_06_t1,  // 3
+      fadd_23_t1,  // 2
+      fmul_03_t1,  // 1
+      in_q_x0_ym1_z0_mw_c0  // 0
     }),
     .out (fadd_10_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_10_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_10_b_mux (
     .sel (fadd_10_b_sel),
     .in  ({
-      r_flux_mz_mu_dly142,  // 3
-      fmul_12_t7,  // 2
-      in_q_x0_yp1_zp1_rho_c1,  // 1
-      in_q_xp1_y0_zm1_rho_c1  // 0
+      fmul_05_t4,  // 2
+      fmul_02_t1,  // 1
+      in_q_x0_yp1_z0_mw_c0  // 0
     }),
     .out (fadd_10_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[19]) begin
+    if (ce[9]) begin
       fadd_10_a_q  <= fadd_10_a;
       fadd_10_b_q  <= fadd_10_b;
       fadd_10_op_q <= fadd_10_op;
@@ -3198,7 +3137,7 @@ module euler_datapath
 
   fp26_add u_fadd_10 (
     .clk   (clk),
-    .en    (ce[19]),
+    .en    (ce[9]),
     .op    (fadd_10_op_q),
     .a     (fadd_10_a_q),
     .b     (fadd_10_b_q),
@@ -3215,47 +3154,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_11_phase)
-      3'd0: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n161
-      3'd1: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n233
-      3'd2: begin fadd_11_a_sel_d = 2'd1; fadd_11_b_sel_d = 2'd1; fadd_11_op_d = 2'd0; end  // n418
-      3'd3: begin fadd_11_a_sel_d = 2'd2; fadd_11_b_sel_d = 2'd2; fadd_11_op_d = 2'd0; end  // n150
-      3'd4: begin fadd_11_a_sel_d = 2'd3; fadd_11_b_sel_d = 2'd3; fadd_11_op_d = 2'd1; end  // n470
-      3'd5: begin fadd_11_a_sel_d = 2'd3; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n50
-      3'd6: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n235
-      3'd7: begin fadd_11_a_sel_d = 2'd0; fadd_11_b_sel_d = 2'd0; fadd_11_op_d = 2'd0; end  // n420
+      3'd0: begin fadd_11_a_sel_d = 3'd0; fadd_11_b_sel_d = 3'd0; fadd_11_op_d = 2'd0; end  // n84
+      3'd1: begin fadd_11_a_sel_d = 3'd1; fadd_11_b_sel_d = 3'd0; fadd_11_op_d = 2'd0; end  // n269
+      3'd2: begin fadd_11_a_sel_d = 3'd2; fadd_11_b_sel_d = 3'd1; fadd_11_op_d = 2'd0; end  // n454
+      3'd3: begin fadd_11_a_sel_d = 3'd3; fadd_11_b_sel_d = 3'd2; fadd_11_op_d = 2'd1; end  // n566
+      3'd4: begin fadd_11_a_sel_d = 3'd4; fadd_11_b_sel_d = 3'd3; fadd_11_op_d = 2'd0; end  // n83
+      3'd5: begin fadd_11_a_sel_d = 3'd5; fadd_11_b_sel_d = 3'd4; fadd_11_op_d = 2'd1; end  // n560
+      3'd6: begin fadd_11_a_sel_d = 3'd5; fadd_11_b_sel_d = 3'd5; fadd_11_op_d = 2'd1; end  // n562
+      3'd7: begin fadd_11_a_sel_d = 3'd6; fadd_11_b_sel_d = 3'd6; fadd_11_op_d = 2'd1; end  // n608
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_11_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_11_control (
     .clk (clk),
     .d   ({fadd_11_a_sel_d, fadd_11_b_sel_d, fadd_11_op_d}),
     .q   ({fadd_11_a_sel, fadd_11_b_sel, fadd_11_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_11_a_mux (
     .sel (fadd_11_a_sel),
     .in  ({
-      fadd_16_t1,  // 3
-      fmul_14_t2,  // 2
-      in_q_xp1_y0_z0_th_c1,  // 1
-      fadd_11_t1  // 0
+      fadd_19_t5,  // 6
+      fmul_14_t4,  // 5
+      fadd_21_t6,  // 4
+      fmul_12_t3,  // 3
+      in_q_xm1_y0_zp1_mv_c1,  // 2
+      in_q_xm1_yp1_z0_mv_c1,  // 1
+      in_q_xp1_ym1_z0_mv_c1  // 0
     }),
     .out (fadd_11_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_11_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_11_b_mux (
     .sel (fadd_11_b_sel),
     .in  ({
-      fmul_09_t2,  // 3
-      fmul_01_t2,  // 2
-      in_q_xm1_y0_z0_th_c1,  // 1
-      fadd_15_t1  // 0
+      r_n602_dly159,  // 6
+      r_flux_mz_mu_dly134,  // 5
+      r_flux_my_mu_dly117,  // 4
+      fmul_07_t1,  // 3
+      r_flux_mx_mv,  // 2
+      in_q_xp1_y0_zp1_mv_c1,  // 1
+      in_q_xp1_yp1_z0_mv_c1  // 0
     }),
     .out (fadd_11_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[20]) begin
+    if (ce[17]) begin
       fadd_11_a_q  <= fadd_11_a;
       fadd_11_b_q  <= fadd_11_b;
       fadd_11_op_q <= fadd_11_op;
@@ -3264,7 +3209,7 @@ module euler_datapath
 
   fp26_add u_fadd_11 (
     .clk   (clk),
-    .en    (ce[20]),
+    .en    (ce[17]),
     .op    (fadd_11_op_q),
     .a     (fadd_11_a_q),
     .b     (fadd_11_b_q),
@@ -3281,14 +3226,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_12_phase)
-      3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n97
-      3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n282
-      3'd2: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n467
-      3'd3: begin fadd_12_a_sel_d = 3'd3; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd0; end  // n393
-      3'd4: begin fadd_12_a_sel_d = 3'd4; fadd_12_b_sel_d = 3'd3; fadd_12_op_d = 2'd0; end  // n59
-      3'd5: begin fadd_12_a_sel_d = 3'd5; fadd_12_b_sel_d = 3'd4; fadd_12_op_d = 2'd0; end  // n22
-      3'd6: begin fadd_12_a_sel_d = 3'd6; fadd_12_b_sel_d = 3'd5; fadd_12_op_d = 2'd0; end  // n155
-      3'd7: begin fadd_12_a_sel_d = 3'd7; fadd_12_b_sel_d = 3'd6; fadd_12_op_d = 2'd0; end  // n392
+      3'd0: begin fadd_12_a_sel_d = 3'd0; fadd_12_b_sel_d = 3'd0; fadd_12_op_d = 2'd0; end  // n24
+      3'd1: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n209
+      3'd2: begin fadd_12_a_sel_d = 3'd1; fadd_12_b_sel_d = 3'd1; fadd_12_op_d = 2'd0; end  // n394
+      3'd3: begin fadd_12_a_sel_d = 3'd2; fadd_12_b_sel_d = 3'd2; fadd_12_op_d = 2'd0; end  // n268
+      3'd4: begin fadd_12_a_sel_d = 3'd3; fadd_12_b_sel_d = 3'd3; fadd_12_op_d = 2'd0; end  // n453
+      3'd5: begin fadd_12_a_sel_d = 3'd4; fadd_12_b_sel_d = 3'd4; fadd_12_op_d = 2'd1; end  // n533
+      3'd6: begin fadd_12_a_sel_d = 3'd5; fadd_12_b_sel_d = 3'd5; fadd_12_op_d = 2'd1; end  // n570
+      3'd7: begin fadd_12_a_sel_d = 3'd6; fadd_12_b_sel_d = 3'd6; fadd_12_op_d = 2'd1; end  // n609
     endcase
   end
 
@@ -3298,17 +3243,16 @@ module euler_datapath
     .q   ({fadd_12_a_sel, fadd_12_b_sel, fadd_12_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_12_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_12_a_mux (
     .sel (fadd_12_a_sel),
     .in  ({
-      fmul_12_t7,  // 7
-      fadd_08_t6,  // 6
-      fadd_00_t1,  // 5
-      fmul_10_t1,  // 4
-      fmul_07_t2,  // 3
-      in_q_x0_ym1_zp1_mw_c1,  // 2
-      in_q_x0_yp1_zm1_mw_c1,  // 1
-      in_q_xp1_y0_zm1_mw_c1  // 0
+      fadd_18_t5,  // 6
+      fmul_11_t4,  // 5
+      r_n530_dly117,  // 4
+      fmul_05_t4,  // 3
+      fmul_06_t1,  // 2
+      in_q_xp1_y0_z0_mv_c1,  // 1
+      in_q_x0_ym1_z0_mv_c1  // 0
     }),
     .out (fadd_12_a)
   );
@@ -3316,19 +3260,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_12_b_mux (
     .sel (fadd_12_b_sel),
     .in  ({
-      fadd_06_t3,  // 6
-      fadd_16_t1,  // 5
-      fmul_12_t6,  // 4
-      fadd_10_t5,  // 3
-      fadd_12_t8,  // 2
-      in_q_x0_yp1_zp1_mw_c1,  // 1
-      in_q_xp1_y0_zp1_mw_c1  // 0
+      r_n607_dly159,  // 6
+      r_flux_mz_mv_dly134,  // 5
+      fmul_17_t4,  // 4
+      r_n452_win,  // 3
+      r_n267_win,  // 2
+      in_q_xm1_y0_z0_mv_c1,  // 1
+      in_q_x0_yp1_z0_mv_c1  // 0
     }),
     .out (fadd_12_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[20]) begin
+    if (ce[18]) begin
       fadd_12_a_q  <= fadd_12_a;
       fadd_12_b_q  <= fadd_12_b;
       fadd_12_op_q <= fadd_12_op;
@@ -3337,7 +3281,7 @@ module euler_datapath
 
   fp26_add u_fadd_12 (
     .clk   (clk),
-    .en    (ce[20]),
+    .en    (ce[18]),
     .op    (fadd_12_op_q),
     .a     (fadd_12_a_q),
     .b     (fadd_12_b_q),
@@ -3354,14 +3298,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_13_phase)
-      3'd0: begin fadd_13_a_sel_d = 3'd0; fadd_13_b_sel_d = 3'd0; fadd_13_op_d = 2'd0; end  // n73
-      3'd1: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n258
-      3'd2: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd0; end  // n443
-      3'd3: begin fadd_13_a_sel_d = 3'd3; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd0; end  // n346
-      3'd4: begin fadd_13_a_sel_d = 3'd4; fadd_13_b_sel_d = 3'd3; fadd_13_op_d = 2'd3; end  // n131
-      3'd5: begin fadd_13_a_sel_d = 3'd5; fadd_13_b_sel_d = 3'd4; fadd_13_op_d = 2'd1; end  // n347
-      3'd6: begin fadd_13_a_sel_d = 3'd6; fadd_13_b_sel_d = 3'd5; fadd_13_op_d = 2'd1; end  // n349
-      3'd7: begin fadd_13_a_sel_d = 3'd7; fadd_13_b_sel_d = 3'd6; fadd_13_op_d = 2'd1; end  // n531
+      3'd0: begin fadd_13_a_sel_d = 3'd0; fadd_13_b_sel_d = 3'd0; fadd_13_op_d = 2'd0; end  // n599
+      3'd1: begin fadd_13_a_sel_d = 3'd1; fadd_13_b_sel_d = 3'd1; fadd_13_op_d = 2'd1; end  // n168
+      3'd2: begin fadd_13_a_sel_d = 3'd2; fadd_13_b_sel_d = 3'd2; fadd_13_op_d = 2'd1; end  // n602
+      3'd3: begin fadd_13_a_sel_d = 3'd3; fadd_13_b_sel_d = 3'd3; fadd_13_op_d = 2'd0; end  // n564
+      3'd4: begin fadd_13_a_sel_d = 3'd4; fadd_13_b_sel_d = 3'd4; fadd_13_op_d = 2'd0; end  // n35
+      3'd5: begin fadd_13_a_sel_d = 3'd5; fadd_13_b_sel_d = 3'd5; fadd_13_op_d = 2'd1; end  // n538
+      3'd6: begin fadd_13_a_sel_d = 3'd6; fadd_13_b_sel_d = 3'd6; fadd_13_op_d = 2'd0; end  // n572
+      3'd7: begin fadd_13_a_sel_d = 3'd7; fadd_13_b_sel_d = 3'd7; fadd_13_op_d = 2'd0; end  // n167
     endcase
   end
 
@@ -3374,34 +3318,35 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_13_a_mux (
     .sel (fadd_13_a_sel),
     .in  ({
-      r_n453_dly111,  // 7
-      r_n346_dly118,  // 6
-      r_n268_dly100,  // 5
-      r_n122_dly84,  // 4
-      fmul_13_t2,  // 3
-      in_q_x0_ym1_zp1_mu_c1,  // 2
-      in_q_x0_yp1_zm1_mu_c1,  // 1
-      in_q_xp1_y0_zp1_mu_c1  // 0
+      r_n134_win,  // 7
+      r_n567_win,  // 6
+      r_n535_dly117,  // 5
+      fadd_17_t6,  // 4
+      fmul_32_t8,  // 3
+      fmul_08_t1,  // 2
+      r_n95_dly62,  // 1
+      fmul_28_t5  // 0
     }),
     .out (fadd_13_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_13_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_13_b_mux (
     .sel (fadd_13_b_sel),
     .in  ({
-      r_n393_dly111,  // 6
-      fmul_09_t5,  // 5
-      r_n208_dly100,  // 4
-      sqrt_00_t2,  // 3
-      fmul_11_t2,  // 2
-      in_q_x0_yp1_zp1_mu_c1,  // 1
-      in_q_xp1_y0_zm1_mu_c1  // 0
+      fmul_08_t5,  // 7
+      fmul_08_t3,  // 6
+      fmul_13_t4,  // 5
+      fmul_17_t1,  // 4
+      fmul_09_t8,  // 3
+      fmul_16_t3,  // 2
+      r_n35_dly65,  // 1
+      fmul_15_t1  // 0
     }),
     .out (fadd_13_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[21]) begin
+    if (ce[19]) begin
       fadd_13_a_q  <= fadd_13_a;
       fadd_13_b_q  <= fadd_13_b;
       fadd_13_op_q <= fadd_13_op;
@@ -3410,7 +3355,7 @@ module euler_datapath
 
   fp26_add u_fadd_13 (
     .clk   (clk),
-    .en    (ce[21]),
+    .en    (ce[19]),
     .op    (fadd_13_op_q),
     .a     (fadd_13_a_q),
     .b     (fadd_13_b_q),
@@ -3427,53 +3372,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_14_phase)
-      3'd0: begin fadd_14_a_sel_d = 3'd0; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n518
-      3'd1: begin fadd_14_a_sel_d = 3'd1; fadd_14_b_sel_d = 3'd1; fadd_14_op_d = 2'd0; end  // n429
-      3'd2: begin fadd_14_a_sel_d = 3'd2; fadd_14_b_sel_d = 3'd2; fadd_14_op_d = 2'd3; end  // n501
-      3'd3: begin fadd_14_a_sel_d = 3'd3; fadd_14_b_sel_d = 3'd3; fadd_14_op_d = 2'd1; end  // n100
-      3'd4: begin fadd_14_a_sel_d = 3'd4; fadd_14_b_sel_d = 3'd4; fadd_14_op_d = 2'd2; end  // n154
-      3'd5: begin fadd_14_a_sel_d = 3'd5; fadd_14_b_sel_d = 3'd5; fadd_14_op_d = 2'd2; end  // n524
-      3'd6: begin fadd_14_a_sel_d = 3'd6; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n148
-      3'd7: begin fadd_14_a_sel_d = 3'd7; fadd_14_b_sel_d = 3'd0; fadd_14_op_d = 2'd3; end  // n333
+      3'd0: begin fadd_14_a_sel_d = 2'd0; fadd_14_b_sel_d = 2'd0; fadd_14_op_d = 2'd0; end  // n25
+      3'd1: begin fadd_14_a_sel_d = 2'd0; fadd_14_b_sel_d = 2'd0; fadd_14_op_d = 2'd0; end  // n210
+      3'd2: begin fadd_14_a_sel_d = 2'd1; fadd_14_b_sel_d = 2'd1; fadd_14_op_d = 2'd0; end  // n395
+      3'd3: begin fadd_14_a_sel_d = 2'd2; fadd_14_b_sel_d = 2'd2; fadd_14_op_d = 2'd1; end  // n574
+      3'd4: begin fadd_14_a_sel_d = 2'd0; fadd_14_b_sel_d = 2'd0; fadd_14_op_d = 2'd0; end  // idle
+      3'd5: begin fadd_14_a_sel_d = 2'd3; fadd_14_b_sel_d = 2'd3; fadd_14_op_d = 2'd0; end  // n92
+      3'd6: begin fadd_14_a_sel_d = 2'd3; fadd_14_b_sel_d = 2'd3; fadd_14_op_d = 2'd0; end  // n277
+      3'd7: begin fadd_14_a_sel_d = 2'd3; fadd_14_b_sel_d = 2'd3; fadd_14_op_d = 2'd0; end  // n462
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_14_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_14_control (
     .clk (clk),
     .d   ({fadd_14_a_sel_d, fadd_14_b_sel_d, fadd_14_op_d}),
     .q   ({fadd_14_a_sel, fadd_14_b_sel, fadd_14_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_14_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_14_a_mux (
     .sel (fadd_14_a_sel),
     .in  ({
-      r_n324_dly95,  // 7
-      r_n139_dly86,  // 6
-      r_n501_win,  // 5
-      fadd_13_t4,  // 4
-      fadd_16_t2,  // 3
-      r_n492_dly90,  // 2
-      fmul_11_t1,  // 1
-      r_n509_dly104  // 0
+      fmul_12_t1,  // 3
+      fmul_15_t3,  // 2
+      in_q_x0_ym1_z0_mv_c1,  // 1
+      in_q_x0_y0_zm1_mv_c1  // 0
     }),
     .out (fadd_14_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_14_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_14_b_mux (
     .sel (fadd_14_b_sel),
     .in  ({
-      fadd_14_t1,  // 5
-      fadd_14_t2,  // 4
-      fmul_13_t4,  // 3
-      sqrt_00_t6,  // 2
-      fadd_10_t8,  // 1
-      sqrt_00_t1  // 0
+      fmul_15_t1,  // 3
+      r_flux_mx_mw,  // 2
+      in_q_x0_yp1_z0_mv_c1,  // 1
+      in_q_x0_y0_zp1_mv_c1  // 0
     }),
     .out (fadd_14_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[22]) begin
+    if (ce[20]) begin
       fadd_14_a_q  <= fadd_14_a;
       fadd_14_b_q  <= fadd_14_b;
       fadd_14_op_q <= fadd_14_op;
@@ -3482,7 +3421,7 @@ module euler_datapath
 
   fp26_add u_fadd_14 (
     .clk   (clk),
-    .en    (ce[22]),
+    .en    (ce[20]),
     .op    (fadd_14_op_q),
     .a     (fadd_14_a_q),
     .b     (fadd_14_b_q),
@@ -3499,18 +3438,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_15_phase)
-      3'd0: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // n48
-      3'd1: begin fadd_15_a_sel_d = 2'd1; fadd_15_b_sel_d = 2'd1; fadd_15_op_d = 2'd0; end  // n234
-      3'd2: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // n419
-      3'd3: begin fadd_15_a_sel_d = 2'd2; fadd_15_b_sel_d = 2'd2; fadd_15_op_d = 2'd0; end  // n133
-      3'd4: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 2'd0; fadd_15_op_d = 2'd0; end  // idle
-      3'd5: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n56
-      3'd6: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n241
-      3'd7: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 2'd3; fadd_15_op_d = 2'd0; end  // n426
+      3'd0: begin fadd_15_a_sel_d = 2'd0; fadd_15_b_sel_d = 1'd0; fadd_15_op_d = 2'd0; end  // n530
+      3'd1: begin fadd_15_a_sel_d = 2'd1; fadd_15_b_sel_d = 1'd0; fadd_15_op_d = 2'd1; end  // n349
+      3'd2: begin fadd_15_a_sel_d = 2'd2; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n94
+      3'd3: begin fadd_15_a_sel_d = 2'd2; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n279
+      3'd4: begin fadd_15_a_sel_d = 2'd2; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n464
+      3'd5: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n26
+      3'd6: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n211
+      3'd7: begin fadd_15_a_sel_d = 2'd3; fadd_15_b_sel_d = 1'd1; fadd_15_op_d = 2'd0; end  // n396
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_15_control (
+  tech_copy_reg #(.WIDTH(5)) u_fadd_15_control (
     .clk (clk),
     .d   ({fadd_15_a_sel_d, fadd_15_b_sel_d, fadd_15_op_d}),
     .q   ({fadd_15_a_sel, fadd_15_b_sel, fadd_15_op})
@@ -3519,27 +3458,25 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_a_mux (
     .sel (fadd_15_a_sel),
     .in  ({
-      fmul_11_t1,  // 3
-      fmul_02_t2,  // 2
-      in_q_x0_y0_zm1_th_c1,  // 1
-      in_q_x0_yp1_z0_th_c1  // 0
+      fadd_12_t1,  // 3
+      fmul_13_t6,  // 2
+      r_n346_dly97,  // 1
+      fmul_10_t7  // 0
     }),
     .out (fadd_15_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_15_b_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fadd_15_b_mux (
     .sel (fadd_15_b_sel),
     .in  ({
-      fmul_10_t1,  // 3
-      fmul_14_t3,  // 2
-      in_q_x0_y0_zp1_th_c1,  // 1
-      in_q_x0_ym1_z0_th_c1  // 0
+      fadd_14_t1,  // 1
+      fmul_14_t1  // 0
     }),
     .out (fadd_15_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[21]) begin
       fadd_15_a_q  <= fadd_15_a;
       fadd_15_b_q  <= fadd_15_b;
       fadd_15_op_q <= fadd_15_op;
@@ -3548,7 +3485,7 @@ module euler_datapath
 
   fp26_add u_fadd_15 (
     .clk   (clk),
-    .en    (ce[23]),
+    .en    (ce[21]),
     .op    (fadd_15_op_q),
     .a     (fadd_15_a_q),
     .b     (fadd_15_b_q),
@@ -3565,14 +3502,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_16_phase)
-      3'd0: begin fadd_16_a_sel_d = 2'd0; fadd_16_b_sel_d = 2'd0; fadd_16_op_d = 2'd0; end  // n49
-      3'd1: begin fadd_16_a_sel_d = 2'd1; fadd_16_b_sel_d = 2'd1; fadd_16_op_d = 2'd0; end  // n23
-      3'd2: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n52
-      3'd3: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n237
-      3'd4: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n422
-      3'd5: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n98
-      3'd6: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n283
-      3'd7: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n468
+      3'd0: begin fadd_16_a_sel_d = 2'd0; fadd_16_b_sel_d = 2'd0; fadd_16_op_d = 2'd1; end  // n353
+      3'd1: begin fadd_16_a_sel_d = 2'd1; fadd_16_b_sel_d = 2'd1; fadd_16_op_d = 2'd1; end  // n531
+      3'd2: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n88
+      3'd3: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n273
+      3'd4: begin fadd_16_a_sel_d = 2'd2; fadd_16_b_sel_d = 2'd2; fadd_16_op_d = 2'd1; end  // n458
+      3'd5: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n86
+      3'd6: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n271
+      3'd7: begin fadd_16_a_sel_d = 2'd3; fadd_16_b_sel_d = 2'd3; fadd_16_op_d = 2'd0; end  // n456
     endcase
   end
 
@@ -3585,10 +3522,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_a_mux (
     .sel (fadd_16_a_sel),
     .in  ({
-      fadd_12_t1,  // 3
-      fadd_11_t1,  // 2
-      fadd_12_t8,  // 1
-      in_q_x0_y0_zp1_th_c1  // 0
+      fadd_11_t1,  // 3
+      fadd_16_t1,  // 2
+      r_n453_dly97,  // 1
+      r_n280_dly80  // 0
     }),
     .out (fadd_16_a)
   );
@@ -3596,16 +3533,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_16_b_mux (
     .sel (fadd_16_b_sel),
     .in  ({
-      fadd_18_t1,  // 3
-      fmul_09_t6,  // 2
-      fmul_01_t1,  // 1
-      in_q_x0_y0_zm1_th_c1  // 0
+      fadd_19_t1,  // 3
+      fmul_10_t6,  // 2
+      r_n393_dly97,  // 1
+      r_n220_dly80  // 0
     }),
     .out (fadd_16_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[22]) begin
       fadd_16_a_q  <= fadd_16_a;
       fadd_16_b_q  <= fadd_16_b;
       fadd_16_op_q <= fadd_16_op;
@@ -3614,7 +3551,7 @@ module euler_datapath
 
   fp26_add u_fadd_16 (
     .clk   (clk),
-    .en    (ce[23]),
+    .en    (ce[22]),
     .op    (fadd_16_op_q),
     .a     (fadd_16_a_q),
     .b     (fadd_16_b_q),
@@ -3631,14 +3568,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_17_phase)
-      3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd0; fadd_17_op_d = 2'd0; end  // n452
-      3'd1: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 2'd1; fadd_17_op_d = 2'd0; end  // n208
-      3'd2: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n76
-      3'd3: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n261
-      3'd4: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd1; end  // n446
-      3'd5: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n80
-      3'd6: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n265
-      3'd7: begin fadd_17_a_sel_d = 2'd3; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n450
+      3'd0: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd0; fadd_17_op_d = 2'd0; end  // n535
+      3'd1: begin fadd_17_a_sel_d = 2'd1; fadd_17_b_sel_d = 2'd1; fadd_17_op_d = 2'd0; end  // n319
+      3'd2: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd0; end  // n34
+      3'd3: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd0; end  // n219
+      3'd4: begin fadd_17_a_sel_d = 2'd2; fadd_17_b_sel_d = 2'd2; fadd_17_op_d = 2'd0; end  // n404
+      3'd5: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n32
+      3'd6: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n217
+      3'd7: begin fadd_17_a_sel_d = 2'd0; fadd_17_b_sel_d = 2'd3; fadd_17_op_d = 2'd0; end  // n402
     endcase
   end
 
@@ -3648,13 +3585,12 @@ module euler_datapath
     .q   ({fadd_17_a_sel, fadd_17_b_sel, fadd_17_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_17_a_mux (
     .sel (fadd_17_a_sel),
     .in  ({
-      fmul_15_t1,  // 3
-      fadd_19_t1,  // 2
-      fadd_08_t8,  // 1
-      fmul_13_t8  // 0
+      fmul_08_t6,  // 2
+      fmul_11_t1,  // 1
+      fmul_09_t1  // 0
     }),
     .out (fadd_17_a)
   );
@@ -3662,16 +3598,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_17_b_mux (
     .sel (fadd_17_b_sel),
     .in  ({
-      fmul_13_t1,  // 3
-      fmul_14_t6,  // 2
-      fmul_07_t1,  // 1
-      fadd_17_t5  // 0
+      fmul_16_t1,  // 3
+      fadd_17_t1,  // 2
+      fmul_28_t3,  // 1
+      fmul_11_t7  // 0
     }),
     .out (fadd_17_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[24]) begin
+    if (ce[23]) begin
       fadd_17_a_q  <= fadd_17_a;
       fadd_17_b_q  <= fadd_17_b;
       fadd_17_op_q <= fadd_17_op;
@@ -3680,7 +3616,7 @@ module euler_datapath
 
   fp26_add u_fadd_17 (
     .clk   (clk),
-    .en    (ce[24]),
+    .en    (ce[23]),
     .op    (fadd_17_op_q),
     .a     (fadd_17_a_q),
     .b     (fadd_17_b_q),
@@ -3697,46 +3633,49 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_18_phase)
-      3'd0: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n96
-      3'd1: begin fadd_18_a_sel_d = 2'd1; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n281
-      3'd2: begin fadd_18_a_sel_d = 2'd2; fadd_18_b_sel_d = 2'd1; fadd_18_op_d = 2'd0; end  // n466
-      3'd3: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // idle
-      3'd4: begin fadd_18_a_sel_d = 2'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // idle
-      3'd5: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n62
-      3'd6: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n247
-      3'd7: begin fadd_18_a_sel_d = 2'd3; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd0; end  // n432
+      3'd0: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n604
+      3'd1: begin fadd_18_a_sel_d = 3'd1; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd1; end  // n170
+      3'd2: begin fadd_18_a_sel_d = 3'd2; fadd_18_b_sel_d = 2'd1; fadd_18_op_d = 2'd1; end  // n607
+      3'd3: begin fadd_18_a_sel_d = 3'd3; fadd_18_b_sel_d = 2'd1; fadd_18_op_d = 2'd1; end  // n355
+      3'd4: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // n336
+      3'd5: begin fadd_18_a_sel_d = 3'd4; fadd_18_b_sel_d = 2'd2; fadd_18_op_d = 2'd1; end  // n536
+      3'd6: begin fadd_18_a_sel_d = 3'd5; fadd_18_b_sel_d = 2'd3; fadd_18_op_d = 2'd0; end  // n573
+      3'd7: begin fadd_18_a_sel_d = 3'd0; fadd_18_b_sel_d = 2'd0; fadd_18_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_18_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_18_control (
     .clk (clk),
     .d   ({fadd_18_a_sel_d, fadd_18_b_sel_d, fadd_18_op_d}),
     .q   ({fadd_18_a_sel, fadd_18_b_sel, fadd_18_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_18_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_18_a_mux (
     .sel (fadd_18_a_sel),
     .in  ({
-      fadd_09_t1,  // 3
-      in_q_xm1_y0_zp1_mw_c1,  // 2
-      in_q_xm1_yp1_z0_mw_c1,  // 1
-      in_q_xp1_ym1_z0_mw_c1  // 0
+      fadd_13_t4,  // 5
+      r_n465_dly101,  // 4
+      r_n352_dly99,  // 3
+      fmul_16_t1,  // 2
+      r_n167_win,  // 1
+      fmul_28_t5  // 0
     }),
     .out (fadd_18_a)
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_18_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_18_b_mux (
     .sel (fadd_18_b_sel),
     .in  ({
-      fadd_10_t1,  // 2
-      in_q_xp1_y0_zp1_mw_c1,  // 1
-      in_q_xp1_yp1_z0_mw_c1  // 0
+      fmul_14_t3,  // 3
+      r_n405_dly100,  // 2
+      fmul_08_t3,  // 1
+      fmul_13_t1  // 0
     }),
     .out (fadd_18_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[25]) begin
+    if (ce[24]) begin
       fadd_18_a_q  <= fadd_18_a;
       fadd_18_b_q  <= fadd_18_b;
       fadd_18_op_q <= fadd_18_op;
@@ -3745,7 +3684,7 @@ module euler_datapath
 
   fp26_add u_fadd_18 (
     .clk   (clk),
-    .en    (ce[25]),
+    .en    (ce[24]),
     .op    (fadd_18_op_q),
     .a     (fadd_18_a_q),
     .b     (fadd_18_b_q),
@@ -3762,14 +3701,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_19_phase)
-      3'd0: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n72
-      3'd1: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd1; fadd_19_op_d = 2'd0; end  // n257
-      3'd2: begin fadd_19_a_sel_d = 2'd1; fadd_19_b_sel_d = 3'd2; fadd_19_op_d = 2'd0; end  // n442
-      3'd3: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd3; fadd_19_op_d = 2'd0; end  // n268
-      3'd4: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd4; fadd_19_op_d = 2'd2; end  // n339
-      3'd5: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n74
-      3'd6: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n259
-      3'd7: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd0; end  // n444
+      3'd0: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // n85
+      3'd1: begin fadd_19_a_sel_d = 2'd1; fadd_19_b_sel_d = 3'd1; fadd_19_op_d = 2'd0; end  // n270
+      3'd2: begin fadd_19_a_sel_d = 2'd1; fadd_19_b_sel_d = 3'd2; fadd_19_op_d = 2'd0; end  // n455
+      3'd3: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd3; fadd_19_op_d = 2'd1; end  // n582
+      3'd4: begin fadd_19_a_sel_d = 2'd3; fadd_19_b_sel_d = 3'd4; fadd_19_op_d = 2'd0; end  // n95
+      3'd5: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd5; fadd_19_op_d = 2'd1; end  // n568
+      3'd6: begin fadd_19_a_sel_d = 2'd2; fadd_19_b_sel_d = 3'd6; fadd_19_op_d = 2'd0; end  // n565
+      3'd7: begin fadd_19_a_sel_d = 2'd0; fadd_19_b_sel_d = 3'd0; fadd_19_op_d = 2'd0; end  // idle
     endcase
   end
 
@@ -3782,23 +3721,24 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_19_a_mux (
     .sel (fadd_19_a_sel),
     .in  ({
-      fadd_19_t1,  // 3
-      fadd_08_t8,  // 2
-      in_q_xm1_y0_zp1_mu_c1,  // 1
-      in_q_xp1_yp1_z0_mu_c1  // 0
+      fmul_11_t1,  // 3
+      fmul_16_t3,  // 2
+      in_q_x0_yp1_zp1_mv_c1,  // 1
+      in_q_xp1_y0_zp1_mv_c1  // 0
     }),
     .out (fadd_19_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_19_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_19_b_mux (
     .sel (fadd_19_b_sel),
     .in  ({
-      fadd_13_t1,  // 5
-      fadd_14_t1,  // 4
-      fmul_09_t4,  // 3
-      in_q_xp1_y0_zp1_mu_c1,  // 2
-      in_q_xm1_yp1_z0_mu_c1,  // 1
-      in_q_xp1_ym1_z0_mu_c1  // 0
+      fadd_13_t7,  // 6
+      r_flux_my_mv_dly125,  // 5
+      fadd_15_t6,  // 4
+      r_flux_mx_th,  // 3
+      in_q_x0_ym1_zp1_mv_c1,  // 2
+      in_q_x0_yp1_zm1_mv_c1,  // 1
+      in_q_xp1_y0_zm1_mv_c1  // 0
     }),
     .out (fadd_19_b)
   );
@@ -3830,52 +3770,46 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_20_phase)
-      3'd0: begin fadd_20_a_sel_d = 3'd0; fadd_20_b_sel_d = 3'd0; fadd_20_op_d = 2'd0; end  // n108
-      3'd1: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n221
-      3'd2: begin fadd_20_a_sel_d = 3'd1; fadd_20_b_sel_d = 3'd1; fadd_20_op_d = 2'd0; end  // n406
-      3'd3: begin fadd_20_a_sel_d = 3'd2; fadd_20_b_sel_d = 3'd2; fadd_20_op_d = 2'd0; end  // n46
-      3'd4: begin fadd_20_a_sel_d = 3'd3; fadd_20_b_sel_d = 3'd3; fadd_20_op_d = 2'd0; end  // n95
-      3'd5: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd4; fadd_20_op_d = 2'd0; end  // n220
-      3'd6: begin fadd_20_a_sel_d = 3'd4; fadd_20_b_sel_d = 3'd5; fadd_20_op_d = 2'd0; end  // n405
-      3'd7: begin fadd_20_a_sel_d = 3'd5; fadd_20_b_sel_d = 3'd6; fadd_20_op_d = 2'd1; end  // n608
+      3'd0: begin fadd_20_a_sel_d = 2'd0; fadd_20_b_sel_d = 2'd0; fadd_20_op_d = 2'd0; end  // n465
+      3'd1: begin fadd_20_a_sel_d = 2'd1; fadd_20_b_sel_d = 2'd1; fadd_20_op_d = 2'd0; end  // n352
+      3'd2: begin fadd_20_a_sel_d = 2'd2; fadd_20_b_sel_d = 2'd2; fadd_20_op_d = 2'd1; end  // n28
+      3'd3: begin fadd_20_a_sel_d = 2'd2; fadd_20_b_sel_d = 2'd2; fadd_20_op_d = 2'd1; end  // n213
+      3'd4: begin fadd_20_a_sel_d = 2'd2; fadd_20_b_sel_d = 2'd2; fadd_20_op_d = 2'd1; end  // n398
+      3'd5: begin fadd_20_a_sel_d = 2'd3; fadd_20_b_sel_d = 2'd0; fadd_20_op_d = 2'd0; end  // n220
+      3'd6: begin fadd_20_a_sel_d = 2'd3; fadd_20_b_sel_d = 2'd0; fadd_20_op_d = 2'd0; end  // n405
+      3'd7: begin fadd_20_a_sel_d = 2'd0; fadd_20_b_sel_d = 2'd0; fadd_20_op_d = 2'd0; end  // n280
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_20_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_20_control (
     .clk (clk),
     .d   ({fadd_20_a_sel_d, fadd_20_b_sel_d, fadd_20_op_d}),
     .q   ({fadd_20_a_sel, fadd_20_b_sel, fadd_20_op})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_20_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_20_a_mux (
     .sel (fadd_20_a_sel),
     .in  ({
-      fadd_37_t6,  // 5
-      fmul_24_t4,  // 4
-      fadd_25_t3,  // 3
-      fadd_29_t2,  // 2
-      in_q_xm1_y0_z0_mw_c2,  // 1
-      in_q_xp1_ym1_z0_th_c2  // 0
+      fadd_17_t6,  // 3
+      fadd_15_t1,  // 2
+      fadd_17_t4,  // 1
+      fadd_15_t8  // 0
     }),
     .out (fadd_20_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_20_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_20_b_mux (
     .sel (fadd_20_b_sel),
     .in  ({
-      r_n602_dly175,  // 6
-      r_n404_win,  // 5
-      r_n219_win,  // 4
-      fmul_23_t1,  // 3
-      fmul_18_t3,  // 2
-      in_q_xp1_y0_z0_mw_c2,  // 1
-      in_q_xp1_yp1_z0_th_c2  // 0
+      fmul_11_t6,  // 2
+      fadd_18_t1,  // 1
+      fmul_17_t1  // 0
     }),
     .out (fadd_20_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[34]) begin
+    if (ce[26]) begin
       fadd_20_a_q  <= fadd_20_a;
       fadd_20_b_q  <= fadd_20_b;
       fadd_20_op_q <= fadd_20_op;
@@ -3884,7 +3818,7 @@ module euler_datapath
 
   fp26_add u_fadd_20 (
     .clk   (clk),
-    .en    (ce[34]),
+    .en    (ce[26]),
     .op    (fadd_20_op_q),
     .a     (fadd_20_a_q),
     .b     (fadd_20_b_q),
@@ -3901,18 +3835,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_21_phase)
-      3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 3'd0; fadd_21_op_d = 2'd0; end  // n36
-      3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 3'd1; fadd_21_op_d = 2'd1; end  // n620
-      3'd2: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 3'd0; fadd_21_op_d = 2'd0; end  // n407
-      3'd3: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 3'd2; fadd_21_op_d = 2'd0; end  // n219
-      3'd4: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 3'd3; fadd_21_op_d = 2'd0; end  // n404
-      3'd5: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd4; fadd_21_op_d = 2'd0; end  // n110
-      3'd6: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd5; fadd_21_op_d = 2'd0; end  // n295
-      3'd7: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 3'd5; fadd_21_op_d = 2'd0; end  // n480
+      3'd0: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd1; end  // n347
+      3'd1: begin fadd_21_a_sel_d = 2'd1; fadd_21_b_sel_d = 2'd1; fadd_21_op_d = 2'd1; end  // n162
+      3'd2: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd0; end  // n82
+      3'd3: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd0; end  // n267
+      3'd4: begin fadd_21_a_sel_d = 2'd2; fadd_21_b_sel_d = 2'd2; fadd_21_op_d = 2'd0; end  // n452
+      3'd5: begin fadd_21_a_sel_d = 2'd3; fadd_21_b_sel_d = 2'd3; fadd_21_op_d = 2'd0; end  // n346
+      3'd6: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd0; end  // idle
+      3'd7: begin fadd_21_a_sel_d = 2'd0; fadd_21_b_sel_d = 2'd0; fadd_21_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_21_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_21_control (
     .clk (clk),
     .d   ({fadd_21_a_sel_d, fadd_21_b_sel_d, fadd_21_op_d}),
     .q   ({fadd_21_a_sel, fadd_21_b_sel, fadd_21_op})
@@ -3921,29 +3855,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_a_mux (
     .sel (fadd_21_a_sel),
     .in  ({
-      fadd_24_t1,  // 3
-      fadd_30_t1,  // 2
-      r_n618_dly193,  // 1
-      in_q_x0_ym1_z0_mw_c2  // 0
+      fmul_10_t5,  // 3
+      fadd_10_t1,  // 2
+      r_n83_dly72,  // 1
+      r_n268_dly80  // 0
     }),
     .out (fadd_21_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_21_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_21_b_mux (
     .sel (fadd_21_b_sel),
     .in  ({
-      fadd_23_t1,  // 5
-      fadd_20_t1,  // 4
-      fmul_22_t5,  // 3
-      fmul_19_t2,  // 2
-      fmul_21_t7,  // 1
-      in_q_x0_yp1_z0_mw_c2  // 0
+      fmul_10_t2,  // 3
+      fmul_14_t6,  // 2
+      r_n23_dly73,  // 1
+      r_n208_dly80  // 0
     }),
     .out (fadd_21_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
+    if (ce[27]) begin
       fadd_21_a_q  <= fadd_21_a;
       fadd_21_b_q  <= fadd_21_b;
       fadd_21_op_q <= fadd_21_op;
@@ -3952,7 +3884,7 @@ module euler_datapath
 
   fp26_add u_fadd_21 (
     .clk   (clk),
-    .en    (ce[35]),
+    .en    (ce[27]),
     .op    (fadd_21_op_q),
     .a     (fadd_21_a_q),
     .b     (fadd_21_b_q),
@@ -3969,51 +3901,46 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_22_phase)
-      3'd0: begin fadd_22_a_sel_d = 3'd0; fadd_22_b_sel_d = 3'd0; fadd_22_op_d = 2'd0; end  // n25
-      3'd1: begin fadd_22_a_sel_d = 3'd0; fadd_22_b_sel_d = 3'd0; fadd_22_op_d = 2'd0; end  // n210
-      3'd2: begin fadd_22_a_sel_d = 3'd1; fadd_22_b_sel_d = 3'd1; fadd_22_op_d = 2'd0; end  // n395
-      3'd3: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd2; fadd_22_op_d = 2'd0; end  // n231
-      3'd4: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd3; fadd_22_op_d = 2'd0; end  // n416
-      3'd5: begin fadd_22_a_sel_d = 3'd2; fadd_22_b_sel_d = 3'd4; fadd_22_op_d = 2'd0; end  // n279
-      3'd6: begin fadd_22_a_sel_d = 3'd3; fadd_22_b_sel_d = 3'd5; fadd_22_op_d = 2'd0; end  // n599
-      3'd7: begin fadd_22_a_sel_d = 3'd4; fadd_22_b_sel_d = 3'd6; fadd_22_op_d = 2'd0; end  // n604
+      3'd0: begin fadd_22_a_sel_d = 2'd0; fadd_22_b_sel_d = 2'd0; fadd_22_op_d = 2'd0; end  // n0
+      3'd1: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n185
+      3'd2: begin fadd_22_a_sel_d = 2'd1; fadd_22_b_sel_d = 2'd1; fadd_22_op_d = 2'd0; end  // n370
+      3'd3: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd1; end  // n189
+      3'd4: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd2; fadd_22_op_d = 2'd1; end  // n374
+      3'd5: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n2
+      3'd6: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n187
+      3'd7: begin fadd_22_a_sel_d = 2'd2; fadd_22_b_sel_d = 2'd3; fadd_22_op_d = 2'd0; end  // n372
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_22_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_22_control (
     .clk (clk),
     .d   ({fadd_22_a_sel_d, fadd_22_b_sel_d, fadd_22_op_d}),
     .q   ({fadd_22_a_sel, fadd_22_b_sel, fadd_22_op})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fadd_22_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_22_a_mux (
     .sel (fadd_22_a_sel),
     .in  ({
-      fmul_22_t5,  // 4
-      fmul_19_t4,  // 3
-      fadd_29_t1,  // 2
-      in_q_x0_yp1_z0_mv_c2,  // 1
-      in_q_x0_y0_zp1_mv_c2  // 0
+      fadd_22_t1,  // 2
+      in_q_xm1_y0_z0_rho_c2,  // 1
+      in_q_x0_ym1_z0_rho_c2  // 0
     }),
     .out (fadd_22_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_22_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_22_b_mux (
     .sel (fadd_22_b_sel),
     .in  ({
-      fmul_04_t4,  // 6
-      fmul_04_t3,  // 5
-      fmul_17_t6,  // 4
-      fmul_22_t3,  // 3
-      fmul_19_t3,  // 2
-      in_q_x0_ym1_z0_mv_c2,  // 1
-      in_q_x0_y0_zm1_mv_c2  // 0
+      fadd_23_t1,  // 3
+      fmul_18_t6,  // 2
+      in_q_xp1_y0_z0_rho_c2,  // 1
+      in_q_x0_yp1_z0_rho_c2  // 0
     }),
     .out (fadd_22_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[36]) begin
+    if (ce[38]) begin
       fadd_22_a_q  <= fadd_22_a;
       fadd_22_b_q  <= fadd_22_b;
       fadd_22_op_q <= fadd_22_op;
@@ -4022,7 +3949,7 @@ module euler_datapath
 
   fp26_add u_fadd_22 (
     .clk   (clk),
-    .en    (ce[36]),
+    .en    (ce[38]),
     .op    (fadd_22_op_q),
     .a     (fadd_22_a_q),
     .b     (fadd_22_b_q),
@@ -4039,51 +3966,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_23_phase)
-      3'd0: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd0; end  // n104
-      3'd1: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 3'd1; fadd_23_op_d = 2'd0; end  // n294
-      3'd2: begin fadd_23_a_sel_d = 3'd1; fadd_23_b_sel_d = 3'd2; fadd_23_op_d = 2'd0; end  // n479
-      3'd3: begin fadd_23_a_sel_d = 3'd2; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd0; end  // n304
-      3'd4: begin fadd_23_a_sel_d = 3'd3; fadd_23_b_sel_d = 3'd3; fadd_23_op_d = 2'd0; end  // n119
-      3'd5: begin fadd_23_a_sel_d = 3'd4; fadd_23_b_sel_d = 3'd4; fadd_23_op_d = 2'd0; end  // n280
-      3'd6: begin fadd_23_a_sel_d = 3'd0; fadd_23_b_sel_d = 3'd5; fadd_23_op_d = 2'd0; end  // n465
-      3'd7: begin fadd_23_a_sel_d = 3'd5; fadd_23_b_sel_d = 3'd0; fadd_23_op_d = 2'd1; end  // n625
+      3'd0: begin fadd_23_a_sel_d = 2'd0; fadd_23_b_sel_d = 2'd0; fadd_23_op_d = 2'd0; end  // n1
+      3'd1: begin fadd_23_a_sel_d = 2'd0; fadd_23_b_sel_d = 2'd0; fadd_23_op_d = 2'd0; end  // n186
+      3'd2: begin fadd_23_a_sel_d = 2'd1; fadd_23_b_sel_d = 2'd1; fadd_23_op_d = 2'd0; end  // n371
+      3'd3: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd1; end  // n249
+      3'd4: begin fadd_23_a_sel_d = 2'd2; fadd_23_b_sel_d = 2'd2; fadd_23_op_d = 2'd1; end  // n434
+      3'd5: begin fadd_23_a_sel_d = 2'd3; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n98
+      3'd6: begin fadd_23_a_sel_d = 2'd3; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n283
+      3'd7: begin fadd_23_a_sel_d = 2'd3; fadd_23_b_sel_d = 2'd3; fadd_23_op_d = 2'd0; end  // n468
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_23_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_23_control (
     .clk (clk),
     .d   ({fadd_23_a_sel_d, fadd_23_b_sel_d, fadd_23_op_d}),
     .q   ({fadd_23_a_sel, fadd_23_b_sel, fadd_23_op})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_23_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_23_a_mux (
     .sel (fadd_23_a_sel),
     .in  ({
-      r_n623_dly167,  // 5
-      r_n279_win,  // 4
-      fadd_30_t6,  // 3
-      r_n303_win,  // 2
-      in_q_x0_yp1_zp1_th_c2,  // 1
-      fmul_23_t4  // 0
+      fadd_26_t1,  // 3
+      fadd_24_t1,  // 2
+      in_q_x0_ym1_z0_rho_c2,  // 1
+      in_q_x0_y0_zp1_rho_c2  // 0
     }),
     .out (fadd_23_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_23_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_23_b_mux (
     .sel (fadd_23_b_sel),
     .in  ({
-      r_n464_win,  // 5
-      fmul_23_t4,  // 4
-      fmul_21_t1,  // 3
-      in_q_x0_ym1_zp1_th_c2,  // 2
-      in_q_x0_yp1_zm1_th_c2,  // 1
-      fmul_21_t2  // 0
+      fadd_28_t1,  // 3
+      fmul_23_t4,  // 2
+      in_q_x0_yp1_z0_rho_c2,  // 1
+      in_q_x0_y0_zm1_rho_c2  // 0
     }),
     .out (fadd_23_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[38]) begin
       fadd_23_a_q  <= fadd_23_a;
       fadd_23_b_q  <= fadd_23_b;
       fadd_23_op_q <= fadd_23_op;
@@ -4092,7 +4015,7 @@ module euler_datapath
 
   fp26_add u_fadd_23 (
     .clk   (clk),
-    .en    (ce[37]),
+    .en    (ce[38]),
     .op    (fadd_23_op_q),
     .a     (fadd_23_a_q),
     .b     (fadd_23_b_q),
@@ -4109,53 +4032,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_24_phase)
-      3'd0: begin fadd_24_a_sel_d = 3'd0; fadd_24_b_sel_d = 3'd0; fadd_24_op_d = 2'd0; end  // n109
-      3'd1: begin fadd_24_a_sel_d = 3'd1; fadd_24_b_sel_d = 3'd1; fadd_24_op_d = 2'd0; end  // n293
-      3'd2: begin fadd_24_a_sel_d = 3'd0; fadd_24_b_sel_d = 3'd2; fadd_24_op_d = 2'd0; end  // n478
-      3'd3: begin fadd_24_a_sel_d = 3'd2; fadd_24_b_sel_d = 3'd3; fadd_24_op_d = 2'd0; end  // n489
-      3'd4: begin fadd_24_a_sel_d = 3'd3; fadd_24_b_sel_d = 3'd3; fadd_24_op_d = 2'd0; end  // n47
-      3'd5: begin fadd_24_a_sel_d = 3'd4; fadd_24_b_sel_d = 3'd4; fadd_24_op_d = 2'd0; end  // n232
-      3'd6: begin fadd_24_a_sel_d = 3'd5; fadd_24_b_sel_d = 3'd5; fadd_24_op_d = 2'd0; end  // n417
-      3'd7: begin fadd_24_a_sel_d = 3'd6; fadd_24_b_sel_d = 3'd6; fadd_24_op_d = 2'd1; end  // n602
+      3'd0: begin fadd_24_a_sel_d = 2'd0; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n49
+      3'd1: begin fadd_24_a_sel_d = 2'd0; fadd_24_b_sel_d = 2'd0; fadd_24_op_d = 2'd0; end  // n234
+      3'd2: begin fadd_24_a_sel_d = 2'd1; fadd_24_b_sel_d = 2'd1; fadd_24_op_d = 2'd0; end  // n419
+      3'd3: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd2; fadd_24_op_d = 2'd0; end  // n303
+      3'd4: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd2; fadd_24_op_d = 2'd0; end  // n488
+      3'd5: begin fadd_24_a_sel_d = 2'd2; fadd_24_b_sel_d = 2'd3; fadd_24_op_d = 2'd0; end  // n62
+      3'd6: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd3; fadd_24_op_d = 2'd0; end  // n247
+      3'd7: begin fadd_24_a_sel_d = 2'd3; fadd_24_b_sel_d = 2'd3; fadd_24_op_d = 2'd0; end  // n432
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_24_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_24_control (
     .clk (clk),
     .d   ({fadd_24_a_sel_d, fadd_24_b_sel_d, fadd_24_op_d}),
     .q   ({fadd_24_a_sel, fadd_24_b_sel, fadd_24_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_24_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_a_mux (
     .sel (fadd_24_a_sel),
     .in  ({
-      fmul_26_t5,  // 6
-      fmul_21_t6,  // 5
-      fmul_20_t4,  // 4
-      fadd_20_t5,  // 3
-      r_n488_win,  // 2
-      in_q_xp1_yp1_z0_th_c2,  // 1
-      in_q_xp1_y0_zp1_th_c2  // 0
+      fadd_25_t1,  // 3
+      fadd_33_t1,  // 2
+      in_q_x0_ym1_z0_th_c2,  // 1
+      in_q_x0_y0_zm1_th_c2  // 0
     }),
     .out (fadd_24_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_24_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_24_b_mux (
     .sel (fadd_24_b_sel),
     .in  ({
-      r_n601_win,  // 6
-      r_n416_win,  // 5
-      r_n231_win,  // 4
-      fmul_20_t1,  // 3
-      in_q_xm1_y0_zp1_th_c2,  // 2
-      in_q_xm1_yp1_z0_th_c2,  // 1
-      in_q_xp1_y0_zm1_th_c2  // 0
+      fadd_29_t1,  // 3
+      fmul_26_t6,  // 2
+      in_q_x0_yp1_z0_th_c2,  // 1
+      in_q_x0_y0_zp1_th_c2  // 0
     }),
     .out (fadd_24_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[38]) begin
+    if (ce[39]) begin
       fadd_24_a_q  <= fadd_24_a;
       fadd_24_b_q  <= fadd_24_b;
       fadd_24_op_q <= fadd_24_op;
@@ -4164,7 +4081,7 @@ module euler_datapath
 
   fp26_add u_fadd_24 (
     .clk   (clk),
-    .en    (ce[38]),
+    .en    (ce[39]),
     .op    (fadd_24_op_q),
     .a     (fadd_24_a_q),
     .b     (fadd_24_b_q),
@@ -4181,18 +4098,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_25_phase)
-      3'd0: begin fadd_25_a_sel_d = 3'd0; fadd_25_b_sel_d = 3'd0; fadd_25_op_d = 2'd0; end  // n24
-      3'd1: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 3'd1; fadd_25_op_d = 2'd0; end  // n209
-      3'd2: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 3'd1; fadd_25_op_d = 2'd0; end  // n394
-      3'd3: begin fadd_25_a_sel_d = 3'd2; fadd_25_b_sel_d = 3'd2; fadd_25_op_d = 2'd0; end  // n34
-      3'd4: begin fadd_25_a_sel_d = 3'd3; fadd_25_b_sel_d = 3'd3; fadd_25_op_d = 2'd0; end  // n35
-      3'd5: begin fadd_25_a_sel_d = 3'd4; fadd_25_b_sel_d = 3'd4; fadd_25_op_d = 2'd0; end  // n94
-      3'd6: begin fadd_25_a_sel_d = 3'd5; fadd_25_b_sel_d = 3'd5; fadd_25_op_d = 2'd0; end  // n464
-      3'd7: begin fadd_25_a_sel_d = 3'd6; fadd_25_b_sel_d = 3'd6; fadd_25_op_d = 2'd1; end  // n607
+      3'd0: begin fadd_25_a_sel_d = 3'd0; fadd_25_b_sel_d = 2'd0; fadd_25_op_d = 2'd0; end  // n636
+      3'd1: begin fadd_25_a_sel_d = 3'd1; fadd_25_b_sel_d = 2'd1; fadd_25_op_d = 2'd0; end  // n246
+      3'd2: begin fadd_25_a_sel_d = 3'd2; fadd_25_b_sel_d = 2'd1; fadd_25_op_d = 2'd0; end  // n431
+      3'd3: begin fadd_25_a_sel_d = 3'd3; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd0; end  // n244
+      3'd4: begin fadd_25_a_sel_d = 3'd4; fadd_25_b_sel_d = 2'd0; fadd_25_op_d = 2'd0; end  // n119
+      3'd5: begin fadd_25_a_sel_d = 3'd5; fadd_25_b_sel_d = 2'd2; fadd_25_op_d = 2'd0; end  // n441
+      3'd6: begin fadd_25_a_sel_d = 3'd6; fadd_25_b_sel_d = 2'd3; fadd_25_op_d = 2'd0; end  // n581
+      3'd7: begin fadd_25_a_sel_d = 3'd0; fadd_25_b_sel_d = 2'd0; fadd_25_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_25_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_25_control (
     .clk (clk),
     .d   ({fadd_25_a_sel_d, fadd_25_b_sel_d, fadd_25_op_d}),
     .q   ({fadd_25_a_sel, fadd_25_b_sel, fadd_25_op})
@@ -4201,33 +4118,30 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_25_a_mux (
     .sel (fadd_25_a_sel),
     .in  ({
-      fmul_16_t6,  // 6
-      fmul_23_t6,  // 5
-      fadd_26_t1,  // 4
-      fmul_16_t1,  // 3
-      fadd_30_t2,  // 2
-      in_q_xp1_y0_z0_mv_c2,  // 1
-      in_q_x0_yp1_z0_mv_c2  // 0
+      r_n580_win,  // 6
+      r_n440_win,  // 5
+      fmul_23_t1,  // 4
+      r_n243_win,  // 3
+      in_q_x0_ym1_zp1_rho_c2,  // 2
+      in_q_x0_yp1_zm1_rho_c2,  // 1
+      r_n632_dly176  // 0
     }),
     .out (fadd_25_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_25_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_25_b_mux (
     .sel (fadd_25_b_sel),
     .in  ({
-      r_n606_win,  // 6
-      fadd_26_t1,  // 5
-      fmul_24_t5,  // 4
-      fadd_25_t5,  // 3
-      fmul_25_t3,  // 2
-      in_q_xm1_y0_z0_mv_c2,  // 1
-      in_q_x0_ym1_z0_mv_c2  // 0
+      fmul_24_t3,  // 3
+      fmul_20_t2,  // 2
+      in_q_x0_yp1_zp1_rho_c2,  // 1
+      fadd_28_t5  // 0
     }),
     .out (fadd_25_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
+    if (ce[40]) begin
       fadd_25_a_q  <= fadd_25_a;
       fadd_25_b_q  <= fadd_25_b;
       fadd_25_op_q <= fadd_25_op;
@@ -4236,7 +4150,7 @@ module euler_datapath
 
   fp26_add u_fadd_25 (
     .clk   (clk),
-    .en    (ce[39]),
+    .en    (ce[40]),
     .op    (fadd_25_op_q),
     .a     (fadd_25_a_q),
     .b     (fadd_25_b_q),
@@ -4253,47 +4167,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_26_phase)
-      3'd0: begin fadd_26_a_sel_d = 2'd0; fadd_26_b_sel_d = 2'd0; fadd_26_op_d = 2'd0; end  // n92
-      3'd1: begin fadd_26_a_sel_d = 2'd1; fadd_26_b_sel_d = 2'd1; fadd_26_op_d = 2'd0; end  // n462
-      3'd2: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n28
-      3'd3: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n213
-      3'd4: begin fadd_26_a_sel_d = 2'd2; fadd_26_b_sel_d = 2'd2; fadd_26_op_d = 2'd1; end  // n398
-      3'd5: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n26
-      3'd6: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n211
-      3'd7: begin fadd_26_a_sel_d = 2'd3; fadd_26_b_sel_d = 2'd3; fadd_26_op_d = 2'd0; end  // n396
+      3'd0: begin fadd_26_a_sel_d = 3'd0; fadd_26_b_sel_d = 3'd0; fadd_26_op_d = 2'd0; end  // n97
+      3'd1: begin fadd_26_a_sel_d = 3'd1; fadd_26_b_sel_d = 3'd1; fadd_26_op_d = 2'd0; end  // n282
+      3'd2: begin fadd_26_a_sel_d = 3'd2; fadd_26_b_sel_d = 3'd1; fadd_26_op_d = 2'd0; end  // n467
+      3'd3: begin fadd_26_a_sel_d = 3'd3; fadd_26_b_sel_d = 3'd2; fadd_26_op_d = 2'd0; end  // n304
+      3'd4: begin fadd_26_a_sel_d = 3'd4; fadd_26_b_sel_d = 3'd3; fadd_26_op_d = 2'd0; end  // n11
+      3'd5: begin fadd_26_a_sel_d = 3'd5; fadd_26_b_sel_d = 3'd4; fadd_26_op_d = 2'd0; end  // n195
+      3'd6: begin fadd_26_a_sel_d = 3'd6; fadd_26_b_sel_d = 3'd5; fadd_26_op_d = 2'd0; end  // n557
+      3'd7: begin fadd_26_a_sel_d = 3'd7; fadd_26_b_sel_d = 3'd6; fadd_26_op_d = 2'd1; end  // n615
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_26_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_26_control (
     .clk (clk),
     .d   ({fadd_26_a_sel_d, fadd_26_b_sel_d, fadd_26_op_d}),
     .q   ({fadd_26_a_sel, fadd_26_b_sel, fadd_26_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_26_a_mux (
     .sel (fadd_26_a_sel),
     .in  ({
-      fadd_25_t1,  // 3
-      fadd_26_t1,  // 2
-      fmul_20_t1,  // 1
-      fmul_25_t1  // 0
+      r_n613_dly167,  // 7
+      fmul_24_t4,  // 6
+      fadd_31_t1,  // 5
+      r_n10_win,  // 4
+      r_n303_win,  // 3
+      in_q_x0_ym1_zp1_mw_c2,  // 2
+      in_q_x0_yp1_zm1_mw_c2,  // 1
+      in_q_xp1_y0_zm1_mw_c2  // 0
     }),
     .out (fadd_26_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_26_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_26_b_mux (
     .sel (fadd_26_b_sel),
     .in  ({
-      fadd_22_t1,  // 3
-      fmul_16_t6,  // 2
-      fmul_22_t5,  // 1
-      fmul_16_t1  // 0
+      fmul_23_t6,  // 6
+      r_n556_win,  // 5
+      fmul_23_t3,  // 4
+      fmul_20_t5,  // 3
+      fmul_25_t1,  // 2
+      in_q_x0_yp1_zp1_mw_c2,  // 1
+      in_q_xp1_y0_zp1_mw_c2  // 0
     }),
     .out (fadd_26_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[41]) begin
       fadd_26_a_q  <= fadd_26_a;
       fadd_26_b_q  <= fadd_26_b;
       fadd_26_op_q <= fadd_26_op;
@@ -4302,7 +4223,7 @@ module euler_datapath
 
   fp26_add u_fadd_26 (
     .clk   (clk),
-    .en    (ce[40]),
+    .en    (ce[41]),
     .op    (fadd_26_op_q),
     .a     (fadd_26_a_q),
     .b     (fadd_26_b_q),
@@ -4319,45 +4240,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_27_phase)
-      3'd0: begin fadd_27_a_sel_d = 2'd0; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n289
-      3'd1: begin fadd_27_a_sel_d = 2'd1; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n474
-      3'd2: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n40
-      3'd3: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n225
-      3'd4: begin fadd_27_a_sel_d = 2'd2; fadd_27_b_sel_d = 1'd1; fadd_27_op_d = 2'd1; end  // n410
-      3'd5: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n116
-      3'd6: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n301
-      3'd7: begin fadd_27_a_sel_d = 2'd3; fadd_27_b_sel_d = 1'd0; fadd_27_op_d = 2'd0; end  // n486
+      3'd0: begin fadd_27_a_sel_d = 3'd0; fadd_27_b_sel_d = 3'd0; fadd_27_op_d = 2'd0; end  // n48
+      3'd1: begin fadd_27_a_sel_d = 3'd1; fadd_27_b_sel_d = 3'd1; fadd_27_op_d = 2'd0; end  // n233
+      3'd2: begin fadd_27_a_sel_d = 3'd1; fadd_27_b_sel_d = 3'd1; fadd_27_op_d = 2'd0; end  // n418
+      3'd3: begin fadd_27_a_sel_d = 3'd2; fadd_27_b_sel_d = 3'd2; fadd_27_op_d = 2'd0; end  // n429
+      3'd4: begin fadd_27_a_sel_d = 3'd3; fadd_27_b_sel_d = 3'd3; fadd_27_op_d = 2'd0; end  // n71
+      3'd5: begin fadd_27_a_sel_d = 3'd4; fadd_27_b_sel_d = 3'd4; fadd_27_op_d = 2'd0; end  // n381
+      3'd6: begin fadd_27_a_sel_d = 3'd5; fadd_27_b_sel_d = 3'd5; fadd_27_op_d = 2'd0; end  // n589
+      3'd7: begin fadd_27_a_sel_d = 3'd0; fadd_27_b_sel_d = 3'd0; fadd_27_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fadd_27_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_27_control (
     .clk (clk),
     .d   ({fadd_27_a_sel_d, fadd_27_b_sel_d, fadd_27_op_d}),
     .q   ({fadd_27_a_sel, fadd_27_b_sel, fadd_27_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_27_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_27_a_mux (
     .sel (fadd_27_a_sel),
     .in  ({
-      fmul_24_t1,  // 3
-      fadd_28_t1,  // 2
-      fmul_24_t2,  // 1
-      fmul_19_t1  // 0
+      r_n588_win,  // 5
+      fmul_18_t4,  // 4
+      r_n70_win,  // 3
+      r_n428_win,  // 2
+      in_q_xp1_y0_z0_th_c2,  // 1
+      in_q_x0_yp1_z0_th_c2  // 0
     }),
     .out (fadd_27_a)
   );
 
-  tech_mux #(.N(2), .WIDTH(26)) u_fadd_27_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fadd_27_b_mux (
     .sel (fadd_27_b_sel),
     .in  ({
-      fmul_19_t6,  // 1
-      fmul_26_t1  // 0
+      fmul_22_t5,  // 5
+      fadd_31_t8,  // 4
+      fmul_26_t2,  // 3
+      fmul_22_t1,  // 2
+      in_q_xm1_y0_z0_th_c2,  // 1
+      in_q_x0_ym1_z0_th_c2  // 0
     }),
     .out (fadd_27_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[42]) begin
       fadd_27_a_q  <= fadd_27_a;
       fadd_27_b_q  <= fadd_27_b;
       fadd_27_op_q <= fadd_27_op;
@@ -4366,7 +4293,7 @@ module euler_datapath
 
   fp26_add u_fadd_27 (
     .clk   (clk),
-    .en    (ce[41]),
+    .en    (ce[42]),
     .op    (fadd_27_op_q),
     .a     (fadd_27_a_q),
     .b     (fadd_27_b_q),
@@ -4383,46 +4310,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_28_phase)
-      3'd0: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n37
-      3'd1: begin fadd_28_a_sel_d = 2'd0; fadd_28_b_sel_d = 2'd0; fadd_28_op_d = 2'd0; end  // n222
-      3'd2: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n112
-      3'd3: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n297
-      3'd4: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd1; fadd_28_op_d = 2'd1; end  // n482
-      3'd5: begin fadd_28_a_sel_d = 2'd1; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n38
-      3'd6: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd2; fadd_28_op_d = 2'd0; end  // n223
-      3'd7: begin fadd_28_a_sel_d = 2'd2; fadd_28_b_sel_d = 2'd3; fadd_28_op_d = 2'd0; end  // n408
+      3'd0: begin fadd_28_a_sel_d = 3'd0; fadd_28_b_sel_d = 3'd0; fadd_28_op_d = 2'd0; end  // n96
+      3'd1: begin fadd_28_a_sel_d = 3'd1; fadd_28_b_sel_d = 3'd0; fadd_28_op_d = 2'd0; end  // n281
+      3'd2: begin fadd_28_a_sel_d = 3'd2; fadd_28_b_sel_d = 3'd1; fadd_28_op_d = 2'd0; end  // n466
+      3'd3: begin fadd_28_a_sel_d = 3'd3; fadd_28_b_sel_d = 3'd2; fadd_28_op_d = 2'd0; end  // n118
+      3'd4: begin fadd_28_a_sel_d = 3'd4; fadd_28_b_sel_d = 3'd3; fadd_28_op_d = 2'd0; end  // n196
+      3'd5: begin fadd_28_a_sel_d = 3'd5; fadd_28_b_sel_d = 3'd4; fadd_28_op_d = 2'd0; end  // n256
+      3'd6: begin fadd_28_a_sel_d = 3'd6; fadd_28_b_sel_d = 3'd5; fadd_28_op_d = 2'd0; end  // n611
+      3'd7: begin fadd_28_a_sel_d = 3'd7; fadd_28_b_sel_d = 3'd6; fadd_28_op_d = 2'd1; end  // n635
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_28_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_28_control (
     .clk (clk),
     .d   ({fadd_28_a_sel_d, fadd_28_b_sel_d, fadd_28_op_d}),
     .q   ({fadd_28_a_sel, fadd_28_b_sel, fadd_28_op})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fadd_28_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_28_a_mux (
     .sel (fadd_28_a_sel),
     .in  ({
-      fadd_20_t1,  // 2
-      fadd_21_t1,  // 1
-      in_q_x0_y0_zm1_mw_c2  // 0
+      r_n633_dly167,  // 7
+      r_n610_dly158,  // 6
+      fmul_20_t3,  // 5
+      r_n195_win,  // 4
+      fadd_33_t2,  // 3
+      in_q_xm1_y0_zp1_mw_c2,  // 2
+      in_q_xm1_yp1_z0_mw_c2,  // 1
+      in_q_xp1_ym1_z0_mw_c2  // 0
     }),
     .out (fadd_28_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_28_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_28_b_mux (
     .sel (fadd_28_b_sel),
     .in  ({
-      fadd_21_t1,  // 3
-      fadd_28_t1,  // 2
-      fmul_23_t5,  // 1
-      in_q_x0_y0_zp1_mw_c2  // 0
+      fmul_26_t4,  // 6
+      fadd_25_t4,  // 5
+      r_n255_win,  // 4
+      fmul_20_t4,  // 3
+      fmul_26_t7,  // 2
+      in_q_xp1_y0_zp1_mw_c2,  // 1
+      in_q_xp1_yp1_z0_mw_c2  // 0
     }),
     .out (fadd_28_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[41]) begin
+    if (ce[43]) begin
       fadd_28_a_q  <= fadd_28_a;
       fadd_28_b_q  <= fadd_28_b;
       fadd_28_op_q <= fadd_28_op;
@@ -4431,7 +4366,7 @@ module euler_datapath
 
   fp26_add u_fadd_28 (
     .clk   (clk),
-    .en    (ce[41]),
+    .en    (ce[43]),
     .op    (fadd_28_op_q),
     .a     (fadd_28_a_q),
     .b     (fadd_28_b_q),
@@ -4448,28 +4383,33 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_29_phase)
-      3'd0: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n277
-      3'd1: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd1; end  // n609
-      3'd2: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n88
-      3'd3: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n273
-      3'd4: begin fadd_29_a_sel_d = 1'd1; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n458
-      3'd5: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n44
-      3'd6: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n229
-      3'd7: begin fadd_29_a_sel_d = 1'd0; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n414
+      3'd0: begin fadd_29_a_sel_d = 3'd0; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n60
+      3'd1: begin fadd_29_a_sel_d = 3'd1; fadd_29_b_sel_d = 2'd0; fadd_29_op_d = 2'd0; end  // n245
+      3'd2: begin fadd_29_a_sel_d = 3'd2; fadd_29_b_sel_d = 2'd1; fadd_29_op_d = 2'd0; end  // n430
+      3'd3: begin fadd_29_a_sel_d = 3'd3; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd1; end  // n64
+      3'd4: begin fadd_29_a_sel_d = 3'd4; fadd_29_b_sel_d = 2'd2; fadd_29_op_d = 2'd0; end  // n59
+      3'd5: begin fadd_29_a_sel_d = 3'd5; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n70
+      3'd6: begin fadd_29_a_sel_d = 3'd6; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n255
+      3'd7: begin fadd_29_a_sel_d = 3'd6; fadd_29_b_sel_d = 2'd3; fadd_29_op_d = 2'd0; end  // n440
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fadd_29_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_29_control (
     .clk (clk),
     .d   ({fadd_29_a_sel_d, fadd_29_b_sel_d, fadd_29_op_d}),
     .q   ({fadd_29_a_sel, fadd_29_b_sel, fadd_29_op})
   );
 
-  tech_mux #(.N(2), .WIDTH(26)) u_fadd_29_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_29_a_mux (
     .sel (fadd_29_a_sel),
     .in  ({
-      fadd_33_t1,  // 1
-      fmul_18_t1  // 0
+      fmul_26_t6,  // 6
+      fmul_21_t5,  // 5
+      fadd_32_t6,  // 4
+      fadd_24_t2,  // 3
+      in_q_xm1_y0_zp1_rho_c2,  // 2
+      in_q_xm1_yp1_z0_rho_c2,  // 1
+      in_q_xp1_ym1_z0_rho_c2  // 0
     }),
     .out (fadd_29_a)
   );
@@ -4477,16 +4417,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_29_b_mux (
     .sel (fadd_29_b_sel),
     .in  ({
-      fmul_22_t1,  // 3
-      fmul_25_t6,  // 2
-      r_n607_dly153,  // 1
-      fmul_21_t1  // 0
+      fadd_30_t1,  // 3
+      fmul_18_t1,  // 2
+      in_q_xp1_y0_zp1_rho_c2,  // 1
+      in_q_xp1_yp1_z0_rho_c2  // 0
     }),
     .out (fadd_29_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[42]) begin
+    if (ce[43]) begin
       fadd_29_a_q  <= fadd_29_a;
       fadd_29_b_q  <= fadd_29_b;
       fadd_29_op_q <= fadd_29_op;
@@ -4495,7 +4435,7 @@ module euler_datapath
 
   fp26_add u_fadd_29 (
     .clk   (clk),
-    .en    (ce[42]),
+    .en    (ce[43]),
     .op    (fadd_29_op_q),
     .a     (fadd_29_a_q),
     .b     (fadd_29_b_q),
@@ -4512,47 +4452,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_30_phase)
-      3'd0: begin fadd_30_a_sel_d = 2'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n626
-      3'd1: begin fadd_30_a_sel_d = 2'd1; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd0; end  // n621
-      3'd2: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n118
-      3'd3: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n303
-      3'd4: begin fadd_30_a_sel_d = 2'd2; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n488
-      3'd5: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n32
-      3'd6: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n217
-      3'd7: begin fadd_30_a_sel_d = 2'd3; fadd_30_b_sel_d = 2'd3; fadd_30_op_d = 2'd0; end  // n402
+      3'd0: begin fadd_30_a_sel_d = 3'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n68
+      3'd1: begin fadd_30_a_sel_d = 3'd1; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n253
+      3'd2: begin fadd_30_a_sel_d = 3'd1; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n438
+      3'd3: begin fadd_30_a_sel_d = 3'd2; fadd_30_b_sel_d = 2'd1; fadd_30_op_d = 2'd1; end  // n4
+      3'd4: begin fadd_30_a_sel_d = 3'd3; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // n489
+      3'd5: begin fadd_30_a_sel_d = 3'd4; fadd_30_b_sel_d = 2'd2; fadd_30_op_d = 2'd0; end  // n10
+      3'd6: begin fadd_30_a_sel_d = 3'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // idle
+      3'd7: begin fadd_30_a_sel_d = 3'd0; fadd_30_b_sel_d = 2'd0; fadd_30_op_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fadd_30_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_30_control (
     .clk (clk),
     .d   ({fadd_30_a_sel_d, fadd_30_b_sel_d, fadd_30_op_d}),
     .q   ({fadd_30_a_sel, fadd_30_b_sel, fadd_30_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fadd_30_a_mux (
     .sel (fadd_30_a_sel),
     .in  ({
-      fmul_20_t1,  // 3
-      fadd_27_t1,  // 2
-      fadd_21_t4,  // 1
-      r_n622_dly176  // 0
+      fadd_32_t1,  // 4
+      r_n488_win,  // 3
+      fadd_22_t2,  // 2
+      fmul_24_t2,  // 1
+      fmul_18_t1  // 0
     }),
     .out (fadd_30_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_30_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_30_b_mux (
     .sel (fadd_30_b_sel),
     .in  ({
-      fmul_17_t1,  // 3
-      fmul_17_t2,  // 2
-      r_n617_dly201,  // 1
-      fadd_23_t5  // 0
+      fmul_18_t5,  // 2
+      fmul_18_t7,  // 1
+      fmul_25_t1  // 0
     }),
     .out (fadd_30_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
+    if (ce[44]) begin
       fadd_30_a_q  <= fadd_30_a;
       fadd_30_b_q  <= fadd_30_b;
       fadd_30_op_q <= fadd_30_op;
@@ -4561,7 +4501,7 @@ module euler_datapath
 
   fp26_add u_fadd_30 (
     .clk   (clk),
-    .en    (ce[43]),
+    .en    (ce[44]),
     .op    (fadd_30_op_q),
     .a     (fadd_30_a_q),
     .b     (fadd_30_b_q),
@@ -4578,54 +4518,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_31_phase)
-      3'd0: begin fadd_31_a_sel_d = 3'd0; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n84
-      3'd1: begin fadd_31_a_sel_d = 3'd1; fadd_31_b_sel_d = 3'd0; fadd_31_op_d = 2'd0; end  // n269
-      3'd2: begin fadd_31_a_sel_d = 3'd2; fadd_31_b_sel_d = 3'd1; fadd_31_op_d = 2'd0; end  // n454
-      3'd3: begin fadd_31_a_sel_d = 3'd3; fadd_31_b_sel_d = 3'd2; fadd_31_op_d = 2'd1; end  // n578
-      3'd4: begin fadd_31_a_sel_d = 3'd4; fadd_31_b_sel_d = 3'd3; fadd_31_op_d = 2'd0; end  // n540
-      3'd5: begin fadd_31_a_sel_d = 3'd5; fadd_31_b_sel_d = 3'd4; fadd_31_op_d = 2'd0; end  // n319
-      3'd6: begin fadd_31_a_sel_d = 3'd6; fadd_31_b_sel_d = 3'd5; fadd_31_op_d = 2'd1; end  // n158
-      3'd7: begin fadd_31_a_sel_d = 3'd7; fadd_31_b_sel_d = 3'd6; fadd_31_op_d = 2'd0; end  // n522
+      3'd0: begin fadd_31_a_sel_d = 2'd0; fadd_31_b_sel_d = 2'd0; fadd_31_op_d = 2'd0; end  // n193
+      3'd1: begin fadd_31_a_sel_d = 2'd1; fadd_31_b_sel_d = 2'd1; fadd_31_op_d = 2'd0; end  // n380
+      3'd2: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 2'd2; fadd_31_op_d = 2'd1; end  // n52
+      3'd3: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 2'd2; fadd_31_op_d = 2'd1; end  // n237
+      3'd4: begin fadd_31_a_sel_d = 2'd2; fadd_31_b_sel_d = 2'd2; fadd_31_op_d = 2'd1; end  // n422
+      3'd5: begin fadd_31_a_sel_d = 2'd3; fadd_31_b_sel_d = 2'd3; fadd_31_op_d = 2'd0; end  // n50
+      3'd6: begin fadd_31_a_sel_d = 2'd3; fadd_31_b_sel_d = 2'd3; fadd_31_op_d = 2'd0; end  // n235
+      3'd7: begin fadd_31_a_sel_d = 2'd3; fadd_31_b_sel_d = 2'd3; fadd_31_op_d = 2'd0; end  // n420
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_31_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_31_control (
     .clk (clk),
     .d   ({fadd_31_a_sel_d, fadd_31_b_sel_d, fadd_31_op_d}),
     .q   ({fadd_31_a_sel, fadd_31_b_sel, fadd_31_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_31_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_31_a_mux (
     .sel (fadd_31_a_sel),
     .in  ({
-      fmul_36_t1,  // 7
-      r_n155_dly102,  // 6
-      fmul_05_t3,  // 5
-      r_n505_win,  // 4
-      fmul_34_t2,  // 3
-      in_q_xm1_y0_zp1_mv_c3,  // 2
-      in_q_xm1_yp1_z0_mv_c3,  // 1
-      in_q_xp1_ym1_z0_mv_c3  // 0
+      fadd_27_t1,  // 3
+      fadd_31_t1,  // 2
+      fadd_32_t4,  // 1
+      fmul_26_t1  // 0
     }),
     .out (fadd_31_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_31_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_31_b_mux (
     .sel (fadd_31_b_sel),
     .in  ({
-      fmul_03_t7,  // 6
-      fmul_31_t1,  // 5
-      fmul_30_t1,  // 4
-      fadd_31_t1,  // 3
-      r_flux_mz_mw_dly131,  // 2
-      in_q_xp1_y0_zp1_mv_c3,  // 1
-      in_q_xp1_yp1_z0_mv_c3  // 0
+      fadd_24_t1,  // 3
+      fmul_20_t6,  // 2
+      fmul_19_t7,  // 1
+      fmul_22_t1  // 0
     }),
     .out (fadd_31_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
+    if (ce[45]) begin
       fadd_31_a_q  <= fadd_31_a;
       fadd_31_b_q  <= fadd_31_b;
       fadd_31_op_q <= fadd_31_op;
@@ -4634,7 +4567,7 @@ module euler_datapath
 
   fp26_add u_fadd_31 (
     .clk   (clk),
-    .en    (ce[54]),
+    .en    (ce[45]),
     .op    (fadd_31_op_q),
     .a     (fadd_31_a_q),
     .b     (fadd_31_b_q),
@@ -4651,34 +4584,29 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_32_phase)
-      3'd0: begin fadd_32_a_sel_d = 3'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd1; end  // n528
-      3'd1: begin fadd_32_a_sel_d = 3'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n270
-      3'd2: begin fadd_32_a_sel_d = 3'd2; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n455
-      3'd3: begin fadd_32_a_sel_d = 3'd3; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n525
-      3'd4: begin fadd_32_a_sel_d = 3'd4; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n505
-      3'd5: begin fadd_32_a_sel_d = 3'd5; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n616
-      3'd6: begin fadd_32_a_sel_d = 3'd6; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n477
-      3'd7: begin fadd_32_a_sel_d = 3'd7; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n545
+      3'd0: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd0; fadd_32_op_d = 2'd0; end  // n8
+      3'd1: begin fadd_32_a_sel_d = 2'd1; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n378
+      3'd2: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n58
+      3'd3: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n243
+      3'd4: begin fadd_32_a_sel_d = 2'd2; fadd_32_b_sel_d = 2'd2; fadd_32_op_d = 2'd0; end  // n428
+      3'd5: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd1; fadd_32_op_d = 2'd0; end  // n56
+      3'd6: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n241
+      3'd7: begin fadd_32_a_sel_d = 2'd0; fadd_32_b_sel_d = 2'd3; fadd_32_op_d = 2'd0; end  // n426
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_32_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_32_control (
     .clk (clk),
     .d   ({fadd_32_a_sel_d, fadd_32_b_sel_d, fadd_32_op_d}),
     .q   ({fadd_32_a_sel, fadd_32_b_sel, fadd_32_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_32_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_32_a_mux (
     .sel (fadd_32_a_sel),
     .in  ({
-      fmul_29_t5,  // 7
-      fadd_41_t4,  // 6
-      r_n612_dly173,  // 5
-      r_n495_win,  // 4
-      r_n417_dly107,  // 3
-      in_q_x0_ym1_zp1_mv_c3,  // 2
-      in_q_x0_yp1_zm1_mv_c3,  // 1
-      r_n525_win  // 0
+      fadd_32_t1,  // 2
+      fmul_22_t1,  // 1
+      fmul_21_t1  // 0
     }),
     .out (fadd_32_a)
   );
@@ -4686,16 +4614,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_32_b_mux (
     .sel (fadd_32_b_sel),
     .in  ({
-      fadd_40_t4,  // 3
-      r_n477_dly107,  // 2
-      in_q_x0_yp1_zp1_mv_c3,  // 1
-      fmul_27_t1  // 0
+      fmul_22_t1,  // 3
+      fmul_19_t5,  // 2
+      fmul_19_t1,  // 1
+      fmul_22_t4  // 0
     }),
     .out (fadd_32_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[55]) begin
+    if (ce[46]) begin
       fadd_32_a_q  <= fadd_32_a;
       fadd_32_b_q  <= fadd_32_b;
       fadd_32_op_q <= fadd_32_op;
@@ -4704,7 +4632,7 @@ module euler_datapath
 
   fp26_add u_fadd_32 (
     .clk   (clk),
-    .en    (ce[55]),
+    .en    (ce[46]),
     .op    (fadd_32_op_q),
     .a     (fadd_32_a_q),
     .b     (fadd_32_b_q),
@@ -4721,18 +4649,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_33_phase)
-      3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd0; fadd_33_op_d = 2'd0; end  // n328
-      3'd1: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd1; fadd_33_op_d = 2'd1; end  // n180
-      3'd2: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 3'd2; fadd_33_op_d = 2'd0; end  // n340
-      3'd3: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 3'd3; fadd_33_op_d = 2'd1; end  // n536
-      3'd4: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 3'd4; fadd_33_op_d = 2'd0; end  // n573
-      3'd5: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd5; fadd_33_op_d = 2'd0; end  // n86
-      3'd6: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd6; fadd_33_op_d = 2'd0; end  // n271
-      3'd7: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 3'd6; fadd_33_op_d = 2'd0; end  // n456
+      3'd0: begin fadd_33_a_sel_d = 2'd0; fadd_33_b_sel_d = 2'd0; fadd_33_op_d = 2'd0; end  // n61
+      3'd1: begin fadd_33_a_sel_d = 2'd1; fadd_33_b_sel_d = 2'd1; fadd_33_op_d = 2'd0; end  // n616
+      3'd2: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n112
+      3'd3: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n297
+      3'd4: begin fadd_33_a_sel_d = 2'd2; fadd_33_b_sel_d = 2'd2; fadd_33_op_d = 2'd1; end  // n482
+      3'd5: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n116
+      3'd6: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n301
+      3'd7: begin fadd_33_a_sel_d = 2'd3; fadd_33_b_sel_d = 2'd3; fadd_33_op_d = 2'd0; end  // n486
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_33_control (
+  tech_copy_reg #(.WIDTH(6)) u_fadd_33_control (
     .clk (clk),
     .d   ({fadd_33_a_sel_d, fadd_33_b_sel_d, fadd_33_op_d}),
     .q   ({fadd_33_a_sel, fadd_33_b_sel, fadd_33_op})
@@ -4741,30 +4669,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_a_mux (
     .sel (fadd_33_a_sel),
     .in  ({
-      fadd_31_t1,  // 3
-      fmul_28_t1,  // 2
-      r_n465_dly107,  // 1
-      fadd_23_t1  // 0
+      fmul_24_t1,  // 3
+      fadd_06_t1,  // 2
+      r_n612_dly177,  // 1
+      in_q_xp1_y0_zp1_rho_c2  // 0
     }),
     .out (fadd_33_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_33_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_33_b_mux (
     .sel (fadd_33_b_sel),
     .in  ({
-      fadd_32_t1,  // 6
-      fadd_37_t1,  // 5
-      fadd_35_t4,  // 4
-      r_n405_dly107,  // 3
-      fadd_20_t1,  // 2
-      fadd_12_t1,  // 1
-      r_lev_rt_dly25  // 0
+      fmul_25_t1,  // 3
+      fmul_23_t6,  // 2
+      fadd_26_t6,  // 1
+      in_q_xp1_y0_zm1_rho_c2  // 0
     }),
     .out (fadd_33_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[47]) begin
       fadd_33_a_q  <= fadd_33_a;
       fadd_33_b_q  <= fadd_33_b;
       fadd_33_op_q <= fadd_33_op;
@@ -4773,7 +4698,7 @@ module euler_datapath
 
   fp26_add u_fadd_33 (
     .clk   (clk),
-    .en    (ce[56]),
+    .en    (ce[47]),
     .op    (fadd_33_op_q),
     .a     (fadd_33_a_q),
     .b     (fadd_33_b_q),
@@ -4790,14 +4715,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_34_phase)
-      3'd0: begin fadd_34_a_sel_d = 3'd0; fadd_34_b_sel_d = 3'd0; fadd_34_op_d = 2'd0; end  // n636
-      3'd1: begin fadd_34_a_sel_d = 3'd1; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd0; end  // n173
-      3'd2: begin fadd_34_a_sel_d = 3'd2; fadd_34_b_sel_d = 3'd2; fadd_34_op_d = 2'd1; end  // n582
-      3'd3: begin fadd_34_a_sel_d = 3'd1; fadd_34_b_sel_d = 3'd3; fadd_34_op_d = 2'd1; end  // n570
-      3'd4: begin fadd_34_a_sel_d = 3'd3; fadd_34_b_sel_d = 3'd4; fadd_34_op_d = 2'd0; end  // n589
-      3'd5: begin fadd_34_a_sel_d = 3'd4; fadd_34_b_sel_d = 3'd5; fadd_34_op_d = 2'd1; end  // n635
-      3'd6: begin fadd_34_a_sel_d = 3'd5; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd1; end  // n182
-      3'd7: begin fadd_34_a_sel_d = 3'd6; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd1; end  // n538
+      3'd0: begin fadd_34_a_sel_d = 3'd0; fadd_34_b_sel_d = 3'd0; fadd_34_op_d = 2'd0; end  // n496
+      3'd1: begin fadd_34_a_sel_d = 3'd1; fadd_34_b_sel_d = 3'd1; fadd_34_op_d = 2'd1; end  // n156
+      3'd2: begin fadd_34_a_sel_d = 3'd2; fadd_34_b_sel_d = 3'd2; fadd_34_op_d = 2'd1; end  // n546
+      3'd3: begin fadd_34_a_sel_d = 3'd3; fadd_34_b_sel_d = 3'd3; fadd_34_op_d = 2'd0; end  // n540
+      3'd4: begin fadd_34_a_sel_d = 3'd4; fadd_34_b_sel_d = 3'd4; fadd_34_op_d = 2'd3; end  // n518
+      3'd5: begin fadd_34_a_sel_d = 3'd5; fadd_34_b_sel_d = 3'd5; fadd_34_op_d = 2'd1; end  // n543
+      3'd6: begin fadd_34_a_sel_d = 3'd6; fadd_34_b_sel_d = 3'd6; fadd_34_op_d = 2'd1; end  // n586
+      3'd7: begin fadd_34_a_sel_d = 3'd7; fadd_34_b_sel_d = 3'd7; fadd_34_op_d = 2'd1; end  // n182
     endcase
   end
 
@@ -4807,35 +4732,38 @@ module euler_datapath
     .q   ({fadd_34_a_sel, fadd_34_b_sel, fadd_34_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_34_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_34_a_mux (
     .sel (fadd_34_a_sel),
     .in  ({
-      r_n535_dly119,  // 6
-      r_n179_dly102,  // 5
-      r_n633_dly173,  // 4
-      fadd_37_t4,  // 3
-      fmul_31_t2,  // 2
-      fmul_28_t2,  // 1
-      r_n635_win  // 0
+      r_n179_dly87,  // 7
+      fmul_34_t4,  // 6
+      r_n540_dly117,  // 5
+      r_n509_dly92,  // 4
+      fadd_42_t2,  // 3
+      fadd_30_t2,  // 2
+      fadd_27_t1,  // 1
+      r_zf_rt_dly40  // 0
     }),
     .out (fadd_34_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_34_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_34_b_mux (
     .sel (fadd_34_b_sel),
     .in  ({
-      fmul_37_t2,  // 5
-      r_n587_win,  // 4
-      r_flux_mz_mv_dly131,  // 3
-      r_flux_mx_th,  // 2
-      fmul_28_t1,  // 1
-      r_n632_dly192  // 0
+      fmul_33_t1,  // 7
+      r_flux_mz_th_dly134,  // 6
+      fmul_33_t6,  // 5
+      sqrt_00_t5,  // 4
+      fadd_39_t4,  // 3
+      fadd_27_t3,  // 2
+      fadd_26_t1,  // 1
+      r_n429_win  // 0
     }),
     .out (fadd_34_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
+    if (ce[56]) begin
       fadd_34_a_q  <= fadd_34_a;
       fadd_34_b_q  <= fadd_34_b;
       fadd_34_op_q <= fadd_34_op;
@@ -4844,7 +4772,7 @@ module euler_datapath
 
   fp26_add u_fadd_34 (
     .clk   (clk),
-    .en    (ce[57]),
+    .en    (ce[56]),
     .op    (fadd_34_op_q),
     .a     (fadd_34_a_q),
     .b     (fadd_34_b_q),
@@ -4861,18 +4789,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_35_phase)
-      3'd0: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 3'd0; fadd_35_op_d = 2'd1; end  // n365
-      3'd1: begin fadd_35_a_sel_d = 3'd1; fadd_35_b_sel_d = 3'd1; fadd_35_op_d = 2'd0; end  // n352
-      3'd2: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 3'd2; fadd_35_op_d = 2'd1; end  // n353
-      3'd3: begin fadd_35_a_sel_d = 3'd2; fadd_35_b_sel_d = 3'd3; fadd_35_op_d = 2'd1; end  // n541
-      3'd4: begin fadd_35_a_sel_d = 3'd3; fadd_35_b_sel_d = 3'd4; fadd_35_op_d = 2'd0; end  // n572
-      3'd5: begin fadd_35_a_sel_d = 3'd4; fadd_35_b_sel_d = 3'd5; fadd_35_op_d = 2'd0; end  // n292
-      3'd6: begin fadd_35_a_sel_d = 3'd5; fadd_35_b_sel_d = 3'd6; fadd_35_op_d = 2'd1; end  // n170
-      3'd7: begin fadd_35_a_sel_d = 3'd6; fadd_35_b_sel_d = 3'd4; fadd_35_op_d = 2'd1; end  // n343
+      3'd0: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 2'd0; fadd_35_op_d = 2'd1; end  // n365
+      3'd1: begin fadd_35_a_sel_d = 3'd0; fadd_35_b_sel_d = 2'd1; fadd_35_op_d = 2'd0; end  // n120
+      3'd2: begin fadd_35_a_sel_d = 3'd1; fadd_35_b_sel_d = 2'd0; fadd_35_op_d = 2'd0; end  // n507
+      3'd3: begin fadd_35_a_sel_d = 3'd2; fadd_35_b_sel_d = 2'd2; fadd_35_op_d = 2'd3; end  // n501
+      3'd4: begin fadd_35_a_sel_d = 3'd3; fadd_35_b_sel_d = 2'd2; fadd_35_op_d = 2'd3; end  // n131
+      3'd5: begin fadd_35_a_sel_d = 3'd4; fadd_35_b_sel_d = 2'd2; fadd_35_op_d = 2'd3; end  // n148
+      3'd6: begin fadd_35_a_sel_d = 3'd5; fadd_35_b_sel_d = 2'd2; fadd_35_op_d = 2'd3; end  // n316
+      3'd7: begin fadd_35_a_sel_d = 3'd6; fadd_35_b_sel_d = 2'd2; fadd_35_op_d = 2'd3; end  // n333
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_35_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_35_control (
     .clk (clk),
     .d   ({fadd_35_a_sel_d, fadd_35_b_sel_d, fadd_35_op_d}),
     .q   ({fadd_35_a_sel, fadd_35_b_sel, fadd_35_op})
@@ -4881,33 +4809,29 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_35_a_mux (
     .sel (fadd_35_a_sel),
     .in  ({
-      r_n340_dly111,  // 6
-      r_n167_dly102,  // 5
-      r_n291_win,  // 4
-      r_n567_win,  // 3
-      r_n477_dly107,  // 2
-      fadd_31_t8,  // 1
-      fadd_23_t1  // 0
+      r_n324_dly79,  // 6
+      r_n307_dly78,  // 5
+      r_n139_win,  // 4
+      r_n122_dly68,  // 3
+      r_n492_dly83,  // 2
+      r_zf_rho_dly34,  // 1
+      fadd_26_t1  // 0
     }),
     .out (fadd_35_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_35_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fadd_35_b_mux (
     .sel (fadd_35_b_sel),
     .in  ({
-      fmul_36_t1,  // 6
-      fmul_31_t2,  // 5
-      fmul_29_t1,  // 4
-      r_n417_dly107,  // 3
-      fadd_20_t1,  // 2
-      fadd_38_t1,  // 1
-      fadd_08_t3  // 0
+      sqrt_00_t1,  // 2
+      r_lev_rho_dly33,  // 1
+      fadd_25_t1  // 0
     }),
     .out (fadd_35_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
+    if (ce[57]) begin
       fadd_35_a_q  <= fadd_35_a;
       fadd_35_b_q  <= fadd_35_b;
       fadd_35_op_q <= fadd_35_op;
@@ -4916,7 +4840,7 @@ module euler_datapath
 
   fp26_add u_fadd_35 (
     .clk   (clk),
-    .en    (ce[58]),
+    .en    (ce[57]),
     .op    (fadd_35_op_q),
     .a     (fadd_35_a_q),
     .b     (fadd_35_b_q),
@@ -4933,50 +4857,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_36_phase)
-      3'd0: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd0; fadd_36_op_d = 2'd1; end  // n574
-      3'd1: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 3'd1; fadd_36_op_d = 2'd0; end  // n179
-      3'd2: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd2; fadd_36_op_d = 2'd1; end  // n576
-      3'd3: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd3; fadd_36_op_d = 2'd1; end  // n584
-      3'd4: begin fadd_36_a_sel_d = 2'd2; fadd_36_b_sel_d = 3'd4; fadd_36_op_d = 2'd0; end  // n611
-      3'd5: begin fadd_36_a_sel_d = 2'd0; fadd_36_b_sel_d = 3'd5; fadd_36_op_d = 2'd0; end  // n107
-      3'd6: begin fadd_36_a_sel_d = 2'd1; fadd_36_b_sel_d = 3'd6; fadd_36_op_d = 2'd0; end  // n364
-      3'd7: begin fadd_36_a_sel_d = 2'd3; fadd_36_b_sel_d = 3'd6; fadd_36_op_d = 2'd1; end  // n355
+      3'd0: begin fadd_36_a_sel_d = 3'd0; fadd_36_b_sel_d = 3'd0; fadd_36_op_d = 2'd1; end  // n174
+      3'd1: begin fadd_36_a_sel_d = 3'd1; fadd_36_b_sel_d = 3'd1; fadd_36_op_d = 2'd1; end  // n359
+      3'd2: begin fadd_36_a_sel_d = 3'd2; fadd_36_b_sel_d = 3'd2; fadd_36_op_d = 2'd1; end  // n541
+      3'd3: begin fadd_36_a_sel_d = 3'd3; fadd_36_b_sel_d = 3'd3; fadd_36_op_d = 2'd0; end  // n497
+      3'd4: begin fadd_36_a_sel_d = 3'd4; fadd_36_b_sel_d = 3'd4; fadd_36_op_d = 2'd2; end  // n339
+      3'd5: begin fadd_36_a_sel_d = 3'd5; fadd_36_b_sel_d = 3'd5; fadd_36_op_d = 2'd1; end  // n576
+      3'd6: begin fadd_36_a_sel_d = 3'd5; fadd_36_b_sel_d = 3'd6; fadd_36_op_d = 2'd1; end  // n578
+      3'd7: begin fadd_36_a_sel_d = 3'd6; fadd_36_b_sel_d = 3'd7; fadd_36_op_d = 2'd0; end  // n556
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(7)) u_fadd_36_control (
+  tech_copy_reg #(.WIDTH(8)) u_fadd_36_control (
     .clk (clk),
     .d   ({fadd_36_a_sel_d, fadd_36_b_sel_d, fadd_36_op_d}),
     .q   ({fadd_36_a_sel, fadd_36_b_sel, fadd_36_op})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_36_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_36_a_mux (
     .sel (fadd_36_a_sel),
     .in  ({
-      r_n352_dly111,  // 3
-      fadd_41_t4,  // 2
-      fmul_29_t1,  // 1
-      fmul_31_t1  // 0
+      r_n551_win,  // 6
+      fmul_31_t4,  // 5
+      fadd_35_t1,  // 4
+      fmul_28_t3,  // 3
+      fadd_02_t2,  // 2
+      fadd_06_t1,  // 1
+      fadd_04_t1  // 0
     }),
     .out (fadd_36_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_36_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_36_b_mux (
     .sel (fadd_36_b_sel),
     .in  ({
-      fmul_34_t1,  // 6
-      fadd_39_t4,  // 5
-      r_n610_dly156,  // 4
-      r_flux_my_th_dly131,  // 3
-      r_flux_my_mw_dly130,  // 2
-      fmul_29_t2,  // 1
-      r_flux_mx_mw  // 0
+      fmul_34_t4,  // 7
+      r_flux_mz_mw_dly134,  // 6
+      r_flux_my_mw_dly117,  // 5
+      fadd_35_t2,  // 4
+      r_zf_pb_dly52,  // 3
+      fadd_05_t2,  // 2
+      fadd_06_t2,  // 1
+      fadd_02_t1  // 0
     }),
     .out (fadd_36_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
+    if (ce[58]) begin
       fadd_36_a_q  <= fadd_36_a;
       fadd_36_b_q  <= fadd_36_b;
       fadd_36_op_q <= fadd_36_op;
@@ -4985,7 +4913,7 @@ module euler_datapath
 
   fp26_add u_fadd_36 (
     .clk   (clk),
-    .en    (ce[59]),
+    .en    (ce[58]),
     .op    (fadd_36_op_q),
     .a     (fadd_36_a_q),
     .b     (fadd_36_b_q),
@@ -5002,14 +4930,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_37_phase)
-      3'd0: begin fadd_37_a_sel_d = 3'd0; fadd_37_b_sel_d = 3'd0; fadd_37_op_d = 2'd0; end  // n85
-      3'd1: begin fadd_37_a_sel_d = 3'd1; fadd_37_b_sel_d = 3'd1; fadd_37_op_d = 2'd1; end  // n168
-      3'd2: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd2; fadd_37_op_d = 2'd1; end  // n568
-      3'd3: begin fadd_37_a_sel_d = 3'd3; fadd_37_b_sel_d = 3'd3; fadd_37_op_d = 2'd1; end  // n554
-      3'd4: begin fadd_37_a_sel_d = 3'd4; fadd_37_b_sel_d = 3'd4; fadd_37_op_d = 2'd0; end  // n588
-      3'd5: begin fadd_37_a_sel_d = 3'd5; fadd_37_b_sel_d = 3'd5; fadd_37_op_d = 2'd0; end  // n565
-      3'd6: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd6; fadd_37_op_d = 2'd0; end  // n358
-      3'd7: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd7; fadd_37_op_d = 2'd0; end  // n535
+      3'd0: begin fadd_37_a_sel_d = 3'd0; fadd_37_b_sel_d = 3'd0; fadd_37_op_d = 2'd0; end  // n328
+      3'd1: begin fadd_37_a_sel_d = 3'd1; fadd_37_b_sel_d = 3'd0; fadd_37_op_d = 2'd0; end  // n143
+      3'd2: begin fadd_37_a_sel_d = 3'd2; fadd_37_b_sel_d = 3'd1; fadd_37_op_d = 2'd0; end  // n525
+      3'd3: begin fadd_37_a_sel_d = 3'd3; fadd_37_b_sel_d = 3'd2; fadd_37_op_d = 2'd2; end  // n154
+      3'd4: begin fadd_37_a_sel_d = 3'd4; fadd_37_b_sel_d = 3'd3; fadd_37_op_d = 2'd2; end  // n524
+      3'd5: begin fadd_37_a_sel_d = 3'd5; fadd_37_b_sel_d = 3'd4; fadd_37_op_d = 2'd1; end  // n528
+      3'd6: begin fadd_37_a_sel_d = 3'd6; fadd_37_b_sel_d = 3'd5; fadd_37_op_d = 2'd1; end  // n584
+      3'd7: begin fadd_37_a_sel_d = 3'd7; fadd_37_b_sel_d = 3'd6; fadd_37_op_d = 2'd1; end  // n361
     endcase
   end
 
@@ -5019,36 +4947,37 @@ module euler_datapath
     .q   ({fadd_37_a_sel, fadd_37_b_sel, fadd_37_op})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_37_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fadd_37_a_mux (
     .sel (fadd_37_a_sel),
     .in  ({
-      r_n563_win,  // 5
-      fmul_36_t8,  // 4
-      fmul_36_t2,  // 3
-      fmul_33_t1,  // 2
-      r_n95_dly89,  // 1
-      in_q_xp1_y0_zm1_mv_c3  // 0
+      r_n358_dly95,  // 7
+      fmul_35_t5,  // 6
+      fadd_37_t7,  // 5
+      fadd_34_t4,  // 4
+      fadd_35_t3,  // 3
+      r_n477_dly106,  // 2
+      r_n119_win,  // 1
+      r_n304_win  // 0
     }),
     .out (fadd_37_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_37_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_37_b_mux (
     .sel (fadd_37_b_sel),
     .in  ({
-      fmul_37_t6,  // 7
-      fmul_37_t1,  // 6
-      fadd_39_t5,  // 5
-      r_n583_win,  // 4
-      r_flux_mz_rho_dly131,  // 3
-      r_flux_my_mv_dly130,  // 2
-      r_n35_dly89,  // 1
-      in_q_xp1_y0_zp1_mv_c3  // 0
+      fmul_31_t1,  // 6
+      r_flux_my_th_dly118,  // 5
+      fmul_27_t4,  // 4
+      r_n501_win,  // 3
+      fadd_35_t2,  // 2
+      r_n417_dly106,  // 1
+      r_lev_rt_dly33  // 0
     }),
     .out (fadd_37_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[59]) begin
       fadd_37_a_q  <= fadd_37_a;
       fadd_37_b_q  <= fadd_37_b;
       fadd_37_op_q <= fadd_37_op;
@@ -5057,7 +4986,7 @@ module euler_datapath
 
   fp26_add u_fadd_37 (
     .clk   (clk),
-    .en    (ce[60]),
+    .en    (ce[59]),
     .op    (fadd_37_op_q),
     .a     (fadd_37_a_q),
     .b     (fadd_37_b_q),
@@ -5074,33 +5003,30 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_38_phase)
-      3'd0: begin fadd_38_a_sel_d = 3'd0; fadd_38_b_sel_d = 3'd0; fadd_38_op_d = 2'd0; end  // n513
-      3'd1: begin fadd_38_a_sel_d = 3'd1; fadd_38_b_sel_d = 3'd1; fadd_38_op_d = 2'd0; end  // n126
-      3'd2: begin fadd_38_a_sel_d = 3'd2; fadd_38_b_sel_d = 3'd2; fadd_38_op_d = 2'd1; end  // n550
-      3'd3: begin fadd_38_a_sel_d = 3'd3; fadd_38_b_sel_d = 3'd3; fadd_38_op_d = 2'd1; end  // n552
-      3'd4: begin fadd_38_a_sel_d = 3'd4; fadd_38_b_sel_d = 3'd4; fadd_38_op_d = 2'd0; end  // n336
-      3'd5: begin fadd_38_a_sel_d = 3'd5; fadd_38_b_sel_d = 3'd5; fadd_38_op_d = 2'd1; end  // n630
-      3'd6: begin fadd_38_a_sel_d = 3'd0; fadd_38_b_sel_d = 3'd6; fadd_38_op_d = 2'd0; end  // n496
-      3'd7: begin fadd_38_a_sel_d = 3'd6; fadd_38_b_sel_d = 3'd7; fadd_38_op_d = 2'd0; end  // n631
+      3'd0: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 3'd0; fadd_38_op_d = 2'd0; end  // n133
+      3'd1: begin fadd_38_a_sel_d = 2'd1; fadd_38_b_sel_d = 3'd1; fadd_38_op_d = 2'd1; end  // n180
+      3'd2: begin fadd_38_a_sel_d = 2'd1; fadd_38_b_sel_d = 3'd2; fadd_38_op_d = 2'd1; end  // n526
+      3'd3: begin fadd_38_a_sel_d = 2'd0; fadd_38_b_sel_d = 3'd3; fadd_38_op_d = 2'd0; end  // n150
+      3'd4: begin fadd_38_a_sel_d = 2'd2; fadd_38_b_sel_d = 3'd4; fadd_38_op_d = 2'd1; end  // n550
+      3'd5: begin fadd_38_a_sel_d = 2'd2; fadd_38_b_sel_d = 3'd5; fadd_38_op_d = 2'd1; end  // n558
+      3'd6: begin fadd_38_a_sel_d = 2'd2; fadd_38_b_sel_d = 3'd6; fadd_38_op_d = 2'd1; end  // n552
+      3'd7: begin fadd_38_a_sel_d = 2'd3; fadd_38_b_sel_d = 3'd7; fadd_38_op_d = 2'd1; end  // n367
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(8)) u_fadd_38_control (
+  tech_copy_reg #(.WIDTH(7)) u_fadd_38_control (
     .clk (clk),
     .d   ({fadd_38_a_sel_d, fadd_38_b_sel_d, fadd_38_op_d}),
     .q   ({fadd_38_a_sel, fadd_38_b_sel, fadd_38_op})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fadd_38_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_38_a_mux (
     .sel (fadd_38_a_sel),
     .in  ({
-      r_n627_dly191,  // 6
-      r_n628_dly173,  // 5
-      fmul_05_t1,  // 4
-      fmul_29_t2,  // 3
-      fmul_32_t2,  // 2
-      r_lev_rt_dly25,  // 1
-      r_zf_rt_dly30  // 0
+      r_n364_dly95,  // 3
+      fmul_34_t5,  // 2
+      fadd_25_t1,  // 1
+      fmul_10_t1  // 0
     }),
     .out (fadd_38_a)
   );
@@ -5108,20 +5034,20 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fadd_38_b_mux (
     .sel (fadd_38_b_sel),
     .in  ({
-      r_n630_win,  // 7
-      fadd_14_t1,  // 6
-      fmul_35_t3,  // 5
-      fmul_30_t7,  // 4
-      r_flux_my_rho_dly131,  // 3
-      r_flux_mx_rho,  // 2
-      fadd_12_t1,  // 1
-      fadd_24_t1  // 0
+      fmul_34_t1,  // 7
+      r_flux_my_rho_dly118,  // 6
+      r_flux_mx_mu,  // 5
+      r_flux_mx_rho,  // 4
+      r_n142_win,  // 3
+      fadd_27_t1,  // 2
+      fadd_29_t1,  // 1
+      r_n125_win  // 0
     }),
     .out (fadd_38_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[61]) begin
+    if (ce[60]) begin
       fadd_38_a_q  <= fadd_38_a;
       fadd_38_b_q  <= fadd_38_b;
       fadd_38_op_q <= fadd_38_op;
@@ -5130,7 +5056,7 @@ module euler_datapath
 
   fp26_add u_fadd_38 (
     .clk   (clk),
-    .en    (ce[61]),
+    .en    (ce[60]),
     .op    (fadd_38_op_q),
     .a     (fadd_38_a_q),
     .b     (fadd_38_b_q),
@@ -5147,14 +5073,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_39_phase)
-      3'd0: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd0; fadd_39_op_d = 2'd1; end  // n566
-      3'd1: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n143
-      3'd2: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd2; fadd_39_op_d = 2'd1; end  // n558
-      3'd3: begin fadd_39_a_sel_d = 3'd2; fadd_39_b_sel_d = 3'd3; fadd_39_op_d = 2'd1; end  // n560
-      3'd4: begin fadd_39_a_sel_d = 3'd3; fadd_39_b_sel_d = 3'd4; fadd_39_op_d = 2'd0; end  // n564
-      3'd5: begin fadd_39_a_sel_d = 3'd4; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n106
-      3'd6: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd5; fadd_39_op_d = 2'd0; end  // n311
-      3'd7: begin fadd_39_a_sel_d = 3'd5; fadd_39_b_sel_d = 3'd6; fadd_39_op_d = 2'd1; end  // n543
+      3'd0: begin fadd_39_a_sel_d = 3'd0; fadd_39_b_sel_d = 3'd0; fadd_39_op_d = 2'd0; end  // n161
+      3'd1: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd1; fadd_39_op_d = 2'd0; end  // n137
+      3'd2: begin fadd_39_a_sel_d = 3'd1; fadd_39_b_sel_d = 3'd2; fadd_39_op_d = 2'd0; end  // n490
+      3'd3: begin fadd_39_a_sel_d = 3'd2; fadd_39_b_sel_d = 3'd3; fadd_39_op_d = 2'd0; end  // n505
+      3'd4: begin fadd_39_a_sel_d = 3'd3; fadd_39_b_sel_d = 3'd4; fadd_39_op_d = 2'd1; end  // n164
+      3'd5: begin fadd_39_a_sel_d = 3'd4; fadd_39_b_sel_d = 3'd5; fadd_39_op_d = 2'd0; end  // n127
+      3'd6: begin fadd_39_a_sel_d = 3'd4; fadd_39_b_sel_d = 3'd5; fadd_39_op_d = 2'd0; end  // n144
+      3'd7: begin fadd_39_a_sel_d = 3'd5; fadd_39_b_sel_d = 3'd6; fadd_39_op_d = 2'd1; end  // n158
     endcase
   end
 
@@ -5167,12 +5093,12 @@ module euler_datapath
   tech_mux #(.N(6), .WIDTH(26)) u_fadd_39_a_mux (
     .sel (fadd_39_a_sel),
     .in  ({
-      r_n540_dly119,  // 5
-      r_n105_win,  // 4
-      r_n559_win,  // 3
-      fmul_30_t2,  // 2
-      r_lev_rt_dly25,  // 1
-      fmul_32_t1  // 0
+      r_n155_win,  // 5
+      r_lev_pb_dly40,  // 4
+      r_n161_win,  // 3
+      fmul_29_t2,  // 2
+      fadd_27_t1,  // 1
+      r_n133_win  // 0
     }),
     .out (fadd_39_a)
   );
@@ -5180,19 +5106,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_39_b_mux (
     .sel (fadd_39_b_sel),
     .in  ({
-      fmul_31_t1,  // 6
-      fadd_08_t1,  // 5
-      fmul_27_t2,  // 4
-      r_flux_my_mu_dly139,  // 3
-      r_flux_mx_mu,  // 2
-      fadd_23_t1,  // 1
-      r_flux_mx_mv  // 0
+      fmul_30_t1,  // 6
+      fmul_27_t1,  // 5
+      fmul_17_t4,  // 4
+      fmul_28_t3,  // 3
+      r_zf_rho_dly34,  // 2
+      r_lev_rho_dly33,  // 1
+      r_n150_win  // 0
     }),
     .out (fadd_39_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
+    if (ce[61]) begin
       fadd_39_a_q  <= fadd_39_a;
       fadd_39_b_q  <= fadd_39_b;
       fadd_39_op_q <= fadd_39_op;
@@ -5201,7 +5127,7 @@ module euler_datapath
 
   fp26_add u_fadd_39 (
     .clk   (clk),
-    .en    (ce[62]),
+    .en    (ce[61]),
     .op    (fadd_39_op_q),
     .a     (fadd_39_a_q),
     .b     (fadd_39_b_q),
@@ -5218,14 +5144,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_40_phase)
-      3'd0: begin fadd_40_a_sel_d = 3'd0; fadd_40_b_sel_d = 2'd0; fadd_40_op_d = 2'd0; end  // n557
-      3'd1: begin fadd_40_a_sel_d = 3'd1; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n548
-      3'd2: begin fadd_40_a_sel_d = 3'd2; fadd_40_b_sel_d = 2'd2; fadd_40_op_d = 2'd1; end  // n359
-      3'd3: begin fadd_40_a_sel_d = 3'd3; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n556
-      3'd4: begin fadd_40_a_sel_d = 3'd4; fadd_40_b_sel_d = 2'd3; fadd_40_op_d = 2'd0; end  // n580
-      3'd5: begin fadd_40_a_sel_d = 3'd5; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n615
-      3'd6: begin fadd_40_a_sel_d = 3'd6; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n176
-      3'd7: begin fadd_40_a_sel_d = 3'd7; fadd_40_b_sel_d = 2'd1; fadd_40_op_d = 2'd1; end  // n361
+      3'd0: begin fadd_40_a_sel_d = 2'd0; fadd_40_b_sel_d = 3'd0; fadd_40_op_d = 2'd0; end  // n311
+      3'd1: begin fadd_40_a_sel_d = 2'd0; fadd_40_b_sel_d = 3'd1; fadd_40_op_d = 2'd0; end  // n126
+      3'd2: begin fadd_40_a_sel_d = 2'd1; fadd_40_b_sel_d = 3'd2; fadd_40_op_d = 2'd1; end  // n341
+      3'd3: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 3'd3; fadd_40_op_d = 2'd0; end  // n179
+      3'd4: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 3'd3; fadd_40_op_d = 2'd0; end  // n364
+      3'd5: begin fadd_40_a_sel_d = 2'd3; fadd_40_b_sel_d = 3'd4; fadd_40_op_d = 2'd1; end  // n548
+      3'd6: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 3'd5; fadd_40_op_d = 2'd1; end  // n554
+      3'd7: begin fadd_40_a_sel_d = 2'd2; fadd_40_b_sel_d = 3'd6; fadd_40_op_d = 2'd0; end  // n588
     endcase
   end
 
@@ -5235,34 +5161,33 @@ module euler_datapath
     .q   ({fadd_40_a_sel, fadd_40_b_sel, fadd_40_op})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fadd_40_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_40_a_mux (
     .sel (fadd_40_a_sel),
     .in  ({
-      r_n358_dly111,  // 7
-      r_n173_dly102,  // 6
-      r_n613_dly165,  // 5
-      r_n575_win,  // 4
-      r_n551_win,  // 3
-      r_n292_win,  // 2
-      r_n545_dly121,  // 1
-      fadd_40_t1  // 0
+      r_n545_dly117,  // 3
+      fmul_30_t4,  // 2
+      fadd_28_t1,  // 1
+      r_lev_rt_dly33  // 0
     }),
     .out (fadd_40_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fadd_40_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_40_b_mux (
     .sel (fadd_40_b_sel),
     .in  ({
-      fmul_36_t1,  // 3
-      r_n232_win,  // 2
-      fmul_35_t1,  // 1
-      fmul_28_t6  // 0
+      r_n583_win,  // 6
+      r_flux_mz_rho_dly134,  // 5
+      fmul_30_t4,  // 4
+      fmul_33_t1,  // 3
+      fadd_28_t2,  // 2
+      r_n59_win,  // 1
+      r_n244_win  // 0
     }),
     .out (fadd_40_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
+    if (ce[62]) begin
       fadd_40_a_q  <= fadd_40_a;
       fadd_40_b_q  <= fadd_40_b;
       fadd_40_op_q <= fadd_40_op;
@@ -5271,7 +5196,7 @@ module euler_datapath
 
   fp26_add u_fadd_40 (
     .clk   (clk),
-    .en    (ce[63]),
+    .en    (ce[62]),
     .op    (fadd_40_op_q),
     .a     (fadd_40_a_q),
     .b     (fadd_40_b_q),
@@ -5288,14 +5213,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fadd_41_phase)
-      3'd0: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd1; end  // n546
-      3'd1: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n167
-      3'd2: begin fadd_41_a_sel_d = 3'd2; fadd_41_b_sel_d = 3'd2; fadd_41_op_d = 2'd1; end  // n174
-      3'd3: begin fadd_41_a_sel_d = 3'd3; fadd_41_b_sel_d = 3'd3; fadd_41_op_d = 2'd1; end  // n586
-      3'd4: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n581
-      3'd5: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd0; end  // n291
-      3'd6: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd0; end  // n476
-      3'd7: begin fadd_41_a_sel_d = 3'd5; fadd_41_b_sel_d = 3'd6; fadd_41_op_d = 2'd1; end  // n367
+      3'd0: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n329
+      3'd1: begin fadd_41_a_sel_d = 3'd1; fadd_41_b_sel_d = 3'd1; fadd_41_op_d = 2'd0; end  // n155
+      3'd2: begin fadd_41_a_sel_d = 3'd2; fadd_41_b_sel_d = 3'd2; fadd_41_op_d = 2'd0; end  // n513
+      3'd3: begin fadd_41_a_sel_d = 3'd3; fadd_41_b_sel_d = 3'd3; fadd_41_op_d = 2'd0; end  // n514
+      3'd4: begin fadd_41_a_sel_d = 3'd4; fadd_41_b_sel_d = 3'd4; fadd_41_op_d = 2'd0; end  // n340
+      3'd5: begin fadd_41_a_sel_d = 3'd5; fadd_41_b_sel_d = 3'd5; fadd_41_op_d = 2'd0; end  // n545
+      3'd6: begin fadd_41_a_sel_d = 3'd6; fadd_41_b_sel_d = 3'd6; fadd_41_op_d = 2'd0; end  // n580
+      3'd7: begin fadd_41_a_sel_d = 3'd0; fadd_41_b_sel_d = 3'd0; fadd_41_op_d = 2'd0; end  // n312
     endcase
   end
 
@@ -5305,15 +5230,16 @@ module euler_datapath
     .q   ({fadd_41_a_sel, fadd_41_b_sel, fadd_41_op})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fadd_41_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_41_a_mux (
     .sel (fadd_41_a_sel),
     .in  ({
-      r_n364_dly111,  // 5
-      fmul_32_t8,  // 4
-      fmul_34_t1,  // 3
-      r_n107_dly90,  // 2
-      fmul_33_t1,  // 1
-      fadd_24_t1  // 0
+      r_n575_win,  // 6
+      fmul_33_t4,  // 5
+      r_n280_dly80,  // 4
+      fmul_28_t2,  // 3
+      r_zf_rt_dly40,  // 2
+      r_n23_dly73,  // 1
+      r_lev_pb_dly50  // 0
     }),
     .out (fadd_41_a)
   );
@@ -5321,13 +5247,13 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fadd_41_b_mux (
     .sel (fadd_41_b_sel),
     .in  ({
-      fmul_37_t1,  // 6
-      fadd_27_t1,  // 5
-      fadd_40_t4,  // 4
-      r_flux_mz_th_dly131,  // 3
-      r_n47_dly90,  // 2
-      fmul_33_t2,  // 1
-      fadd_14_t3  // 0
+      fmul_31_t3,  // 6
+      fmul_32_t1,  // 5
+      r_n220_dly80,  // 4
+      r_zf_pb_dly52,  // 3
+      r_n489_win,  // 2
+      r_n83_dly72,  // 1
+      fmul_28_t1  // 0
     }),
     .out (fadd_41_b)
   );
@@ -5350,6 +5276,75 @@ module euler_datapath
     .flags (fadd_41_flags)
   );
 
+  // fadd_42
+  tech_copy_reg #(.WIDTH(3)) u_fadd_42_phase (
+    .clk (clk),
+    .d   (phase_ahead),
+    .q   (fadd_42_phase)
+  );
+
+  always_comb begin
+    unique case (fadd_42_phase)
+      3'd0: begin fadd_42_a_sel_d = 3'd0; fadd_42_b_sel_d = 2'd0; fadd_42_op_d = 2'd0; end  // n590
+      3'd1: begin fadd_42_a_sel_d = 3'd1; fadd_42_b_sel_d = 2'd1; fadd_42_op_d = 2'd0; end  // n305
+      3'd2: begin fadd_42_a_sel_d = 3'd1; fadd_42_b_sel_d = 2'd1; fadd_42_op_d = 2'd0; end  // n322
+      3'd3: begin fadd_42_a_sel_d = 3'd2; fadd_42_b_sel_d = 2'd2; fadd_42_op_d = 2'd0; end  // n173
+      3'd4: begin fadd_42_a_sel_d = 3'd3; fadd_42_b_sel_d = 2'd3; fadd_42_op_d = 2'd0; end  // n358
+      3'd5: begin fadd_42_a_sel_d = 3'd4; fadd_42_b_sel_d = 2'd3; fadd_42_op_d = 2'd0; end  // n522
+      3'd6: begin fadd_42_a_sel_d = 3'd5; fadd_42_b_sel_d = 2'd3; fadd_42_op_d = 2'd1; end  // n176
+      3'd7: begin fadd_42_a_sel_d = 3'd6; fadd_42_b_sel_d = 2'd3; fadd_42_op_d = 2'd1; end  // n343
+    endcase
+  end
+
+  tech_copy_reg #(.WIDTH(7)) u_fadd_42_control (
+    .clk (clk),
+    .d   ({fadd_42_a_sel_d, fadd_42_b_sel_d, fadd_42_op_d}),
+    .q   ({fadd_42_a_sel, fadd_42_b_sel, fadd_42_op})
+  );
+
+  tech_mux #(.N(7), .WIDTH(26)) u_fadd_42_a_mux (
+    .sel (fadd_42_a_sel),
+    .in  ({
+      fadd_41_t7,  // 6
+      r_n173_win,  // 5
+      fmul_28_t4,  // 4
+      fmul_31_t4,  // 3
+      r_n152_win,  // 2
+      fadd_28_t1,  // 1
+      in_q_x0_y0_z0_rho_c3  // 0
+    }),
+    .out (fadd_42_a)
+  );
+
+  tech_mux #(.N(4), .WIDTH(26)) u_fadd_42_b_mux (
+    .sel (fadd_42_b_sel),
+    .in  ({
+      fmul_29_t1,  // 3
+      r_n135_win,  // 2
+      r_lev_rho_dly33,  // 1
+      in_lev_rho_c3  // 0
+    }),
+    .out (fadd_42_b)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[64]) begin
+      fadd_42_a_q  <= fadd_42_a;
+      fadd_42_b_q  <= fadd_42_b;
+      fadd_42_op_q <= fadd_42_op;
+    end
+  end
+
+  fp26_add u_fadd_42 (
+    .clk   (clk),
+    .en    (ce[64]),
+    .op    (fadd_42_op_q),
+    .a     (fadd_42_a_q),
+    .b     (fadd_42_b_q),
+    .y     (fadd_42_y),
+    .flags (fadd_42_flags)
+  );
+
   // fmul_00
   tech_copy_reg #(.WIDTH(3)) u_fmul_00_phase (
     .clk (clk),
@@ -5359,18 +5354,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_00_phase)
-      3'd0: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 3'd0; end  // n66
-      3'd1: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 3'd0; end  // n251
-      3'd2: begin fmul_00_a_sel_d = 2'd1; fmul_00_b_sel_d = 3'd0; end  // n436
-      3'd3: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd1; end  // n190
-      3'd4: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd1; end  // n375
-      3'd5: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd2; end  // n435
-      3'd6: begin fmul_00_a_sel_d = 2'd3; fmul_00_b_sel_d = 3'd3; end  // n129
-      3'd7: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 3'd4; end  // n5
+      3'd0: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n15
+      3'd1: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n200
+      3'd2: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // n385
+      3'd3: begin fmul_00_a_sel_d = 2'd1; fmul_00_b_sel_d = 2'd1; end  // n227
+      3'd4: begin fmul_00_a_sel_d = 2'd2; fmul_00_b_sel_d = 2'd2; end  // n287
+      3'd5: begin fmul_00_a_sel_d = 2'd1; fmul_00_b_sel_d = 2'd3; end  // n105
+      3'd6: begin fmul_00_a_sel_d = 2'd3; fmul_00_b_sel_d = 2'd0; end  // n618
+      3'd7: begin fmul_00_a_sel_d = 2'd0; fmul_00_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_00_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_00_control (
     .clk (clk),
     .d   ({fmul_00_a_sel_d, fmul_00_b_sel_d}),
     .q   ({fmul_00_a_sel, fmul_00_b_sel})
@@ -5379,28 +5374,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_a_mux (
     .sel (fmul_00_a_sel),
     .in  ({
-      r_n121_dly70,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wr0_c0,  // 1
-      K_TWO_SIXTHS  // 0
+      in_rk_b_c0,  // 3
+      K_TWO_SIXTHS,  // 2
+      K_NEG_SIXTH,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_00_a)
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_00_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_00_b_mux (
     .sel (fmul_00_b_sel),
     .in  ({
-      fadd_00_t1,  // 4
-      fmul_06_t5,  // 3
-      fadd_06_t5,  // 2
-      fadd_00_t4,  // 1
-      in_q_x0_y0_z0_rho_c0  // 0
+      in_q_xp2_y0_z0_mw_c0,  // 3
+      in_q_x0_y0_z0_mw_c0,  // 2
+      in_q_x0_ym1_z0_mw_c0,  // 1
+      in_q_x0_y0_z0_mu_c0  // 0
     }),
     .out (fmul_00_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[6]) begin
+    if (ce[10]) begin
       fmul_00_a_q <= fmul_00_a;
       fmul_00_b_q <= fmul_00_b;
     end
@@ -5408,7 +5402,7 @@ module euler_datapath
 
   fp26_mul u_fmul_00 (
     .clk   (clk),
-    .en    (ce[6]),
+    .en    (ce[10]),
     .a     (fmul_00_a_q),
     .b     (fmul_00_b_q),
     .y     (fmul_00_y),
@@ -5424,34 +5418,30 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_01_phase)
-      3'd0: begin fmul_01_a_sel_d = 3'd0; fmul_01_b_sel_d = 3'd0; end  // n67
-      3'd1: begin fmul_01_a_sel_d = 3'd1; fmul_01_b_sel_d = 3'd1; end  // n252
-      3'd2: begin fmul_01_a_sel_d = 3'd2; fmul_01_b_sel_d = 3'd2; end  // n437
-      3'd3: begin fmul_01_a_sel_d = 3'd3; fmul_01_b_sel_d = 3'd3; end  // n18
-      3'd4: begin fmul_01_a_sel_d = 3'd4; fmul_01_b_sel_d = 3'd4; end  // n17
-      3'd5: begin fmul_01_a_sel_d = 3'd5; fmul_01_b_sel_d = 3'd5; end  // n142
-      3'd6: begin fmul_01_a_sel_d = 3'd6; fmul_01_b_sel_d = 3'd6; end  // n499
-      3'd7: begin fmul_01_a_sel_d = 3'd7; fmul_01_b_sel_d = 3'd7; end  // n498
+      3'd0: begin fmul_01_a_sel_d = 2'd0; fmul_01_b_sel_d = 3'd0; end  // n18
+      3'd1: begin fmul_01_a_sel_d = 2'd0; fmul_01_b_sel_d = 3'd1; end  // n203
+      3'd2: begin fmul_01_a_sel_d = 2'd1; fmul_01_b_sel_d = 3'd2; end  // n388
+      3'd3: begin fmul_01_a_sel_d = 2'd0; fmul_01_b_sel_d = 3'd3; end  // n42
+      3'd4: begin fmul_01_a_sel_d = 2'd1; fmul_01_b_sel_d = 3'd4; end  // n412
+      3'd5: begin fmul_01_a_sel_d = 2'd2; fmul_01_b_sel_d = 3'd5; end  // n622
+      3'd6: begin fmul_01_a_sel_d = 2'd2; fmul_01_b_sel_d = 3'd6; end  // n617
+      3'd7: begin fmul_01_a_sel_d = 2'd3; fmul_01_b_sel_d = 3'd7; end  // n623
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_01_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_01_control (
     .clk (clk),
     .d   ({fmul_01_a_sel_d, fmul_01_b_sel_d}),
     .q   ({fmul_01_a_sel, fmul_01_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_01_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_01_a_mux (
     .sel (fmul_01_a_sel),
     .in  ({
-      K_GAMMA,  // 7
-      fmul_01_t3,  // 6
-      eos_00_t2,  // 5
-      fadd_03_t5,  // 4
-      K_NEG_SIXTH,  // 3
-      in_q_x0_y0_zp1_rho_c0,  // 2
-      K_FIVE_SIXTHS,  // 1
-      in_q_xp1_y0_z0_rho_c0  // 0
+      r_q_x0_y0_z0_mv,  // 3
+      in_rk_a_c0,  // 2
+      in_zf_wl0_c0,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_01_a)
   );
@@ -5459,20 +5449,20 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_01_b_mux (
     .sel (fmul_01_b_sel),
     .in  ({
-      fadd_02_t4,  // 7
-      r_n491_dly70,  // 6
-      r_lev_pb_dly45,  // 5
-      K_NEG_24TH,  // 4
-      in_q_xm1_y0_z0_mu_c0,  // 3
-      in_zf_wr1_c0,  // 2
-      in_q_x0_yp1_z0_rho_c0,  // 1
-      K_FIVE_SIXTHS  // 0
+      r_rk_b,  // 7
+      in_q0_mu_c0,  // 6
+      in_q0_mv_c0,  // 5
+      in_q_x0_y0_zm1_mw_c0,  // 4
+      in_q_xm1_y0_z0_mw_c0,  // 3
+      in_q_x0_y0_zm1_mu_c0,  // 2
+      in_q_x0_ym1_z0_mu_c0,  // 1
+      in_q_xm1_y0_z0_mu_c0  // 0
     }),
     .out (fmul_01_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[7]) begin
+    if (ce[11]) begin
       fmul_01_a_q <= fmul_01_a;
       fmul_01_b_q <= fmul_01_b;
     end
@@ -5480,7 +5470,7 @@ module euler_datapath
 
   fp26_mul u_fmul_01 (
     .clk   (clk),
-    .en    (ce[7]),
+    .en    (ce[11]),
     .a     (fmul_01_a_q),
     .b     (fmul_01_b_q),
     .y     (fmul_01_y),
@@ -5496,48 +5486,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_02_phase)
-      3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n7
-      3'd1: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // n192
-      3'd2: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd0; end  // n377
-      3'd3: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 2'd1; end  // n389
-      3'd4: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 2'd0; end  // idle
-      3'd5: begin fmul_02_a_sel_d = 3'd2; fmul_02_b_sel_d = 2'd2; end  // n125
-      3'd6: begin fmul_02_a_sel_d = 3'd3; fmul_02_b_sel_d = 2'd3; end  // n331
-      3'd7: begin fmul_02_a_sel_d = 3'd4; fmul_02_b_sel_d = 2'd3; end  // n516
+      3'd0: begin fmul_02_a_sel_d = 3'd0; fmul_02_b_sel_d = 3'd0; end  // n79
+      3'd1: begin fmul_02_a_sel_d = 3'd1; fmul_02_b_sel_d = 3'd0; end  // n264
+      3'd2: begin fmul_02_a_sel_d = 3'd2; fmul_02_b_sel_d = 3'd1; end  // n448
+      3'd3: begin fmul_02_a_sel_d = 3'd3; fmul_02_b_sel_d = 3'd2; end  // n103
+      3'd4: begin fmul_02_a_sel_d = 3'd4; fmul_02_b_sel_d = 3'd3; end  // n472
+      3'd5: begin fmul_02_a_sel_d = 3'd5; fmul_02_b_sel_d = 3'd4; end  // n475
+      3'd6: begin fmul_02_a_sel_d = 3'd6; fmul_02_b_sel_d = 3'd5; end  // n627
+      3'd7: begin fmul_02_a_sel_d = 3'd7; fmul_02_b_sel_d = 3'd6; end  // n469
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_02_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_02_control (
     .clk (clk),
     .d   ({fmul_02_a_sel_d, fmul_02_b_sel_d}),
     .q   ({fmul_02_a_sel, fmul_02_b_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_02_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_02_a_mux (
     .sel (fmul_02_a_sel),
     .in  ({
-      r_n508_dly87,  // 4
-      r_n323_dly78,  // 3
-      eos_00_t3,  // 2
-      in_zf_wl1_c0,  // 1
-      K_FIVE_SIXTHS  // 0
+      K_FOUR,  // 7
+      in_q0_mw_c0,  // 6
+      in_zf_wr2_c0,  // 5
+      in_q_x0_y0_z0_mw_c0,  // 4
+      K_FIVE_SIXTHS,  // 3
+      in_zf_wr0_c0,  // 2
+      in_q_x0_yp1_z0_mu_c0,  // 1
+      in_q_xp1_y0_z0_mu_c0  // 0
     }),
     .out (fmul_02_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_02_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_02_b_mux (
     .sel (fmul_02_b_sel),
     .in  ({
-      fmul_08_t4,  // 3
-      r_lev_pb_dly45,  // 2
+      r_q_x0_y0_zp1_mw,  // 6
+      in_rk_a_c0,  // 5
+      in_q_x0_y0_zp2_mw_c0,  // 4
+      in_zf_wr0_c0,  // 3
+      in_q_xp1_y0_z0_mw_c0,  // 2
       in_q_x0_y0_z0_mu_c0,  // 1
-      in_q_x0_y0_z0_rho_c0  // 0
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_02_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[8]) begin
+    if (ce[11]) begin
       fmul_02_a_q <= fmul_02_a;
       fmul_02_b_q <= fmul_02_b;
     end
@@ -5545,7 +5541,7 @@ module euler_datapath
 
   fp26_mul u_fmul_02 (
     .clk   (clk),
-    .en    (ce[8]),
+    .en    (ce[11]),
     .a     (fmul_02_a_q),
     .b     (fmul_02_b_q),
     .y     (fmul_02_y),
@@ -5561,54 +5557,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_03_phase)
-      3'd0: begin fmul_03_a_sel_d = 3'd0; fmul_03_b_sel_d = 3'd0; end  // n63
-      3'd1: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd1; end  // n248
-      3'd2: begin fmul_03_a_sel_d = 3'd1; fmul_03_b_sel_d = 3'd2; end  // n433
-      3'd3: begin fmul_03_a_sel_d = 3'd2; fmul_03_b_sel_d = 3'd3; end  // n204
-      3'd4: begin fmul_03_a_sel_d = 3'd3; fmul_03_b_sel_d = 3'd4; end  // n512
-      3'd5: begin fmul_03_a_sel_d = 3'd4; fmul_03_b_sel_d = 3'd5; end  // n510
-      3'd6: begin fmul_03_a_sel_d = 3'd5; fmul_03_b_sel_d = 3'd6; end  // n308
-      3'd7: begin fmul_03_a_sel_d = 3'd6; fmul_03_b_sel_d = 3'd7; end  // n325
+      3'd0: begin fmul_03_a_sel_d = 2'd0; fmul_03_b_sel_d = 3'd0; end  // n21
+      3'd1: begin fmul_03_a_sel_d = 2'd0; fmul_03_b_sel_d = 3'd1; end  // n206
+      3'd2: begin fmul_03_a_sel_d = 2'd1; fmul_03_b_sel_d = 3'd2; end  // n391
+      3'd3: begin fmul_03_a_sel_d = 2'd0; fmul_03_b_sel_d = 3'd3; end  // n102
+      3'd4: begin fmul_03_a_sel_d = 2'd2; fmul_03_b_sel_d = 3'd4; end  // n473
+      3'd5: begin fmul_03_a_sel_d = 2'd2; fmul_03_b_sel_d = 3'd2; end  // n415
+      3'd6: begin fmul_03_a_sel_d = 2'd3; fmul_03_b_sel_d = 3'd5; end  // n202
+      3'd7: begin fmul_03_a_sel_d = 2'd3; fmul_03_b_sel_d = 3'd6; end  // n411
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_03_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_03_control (
     .clk (clk),
     .d   ({fmul_03_a_sel_d, fmul_03_b_sel_d}),
     .q   ({fmul_03_a_sel, fmul_03_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_03_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_03_a_mux (
     .sel (fmul_03_a_sel),
     .in  ({
-      r_lev_rrt_dly39,  // 6
-      fadd_08_t1,  // 5
-      r_zf_rrt_dly30,  // 4
-      r_zf_pb_dly55,  // 3
-      in_q_x0_y0_z0_mu_c0,  // 2
-      K_FOUR,  // 1
-      in_q_xp1_y0_z0_rho_c0  // 0
+      K_NEG_24TH,  // 3
+      in_q_x0_y0_zp1_mw_c0,  // 2
+      in_q_x0_y0_zp1_mu_c0,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_03_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_03_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_03_b_mux (
     .sel (fmul_03_b_sel),
     .in  ({
-      fadd_23_t8,  // 7
-      r_lev_rrt_dly28,  // 6
-      fadd_24_t6,  // 5
-      eos_00_t5,  // 4
-      K_FIVE_SIXTHS,  // 3
-      in_q_x0_y0_zp1_rho_c0,  // 2
-      in_q_x0_yp1_z0_rho_c0,  // 1
-      K_FOUR  // 0
+      fadd_01_t7,  // 6
+      fadd_08_t7,  // 5
+      in_zf_wr1_c0,  // 4
+      in_q_x0_y0_z0_mw_c0,  // 3
+      in_zf_wl2_c0,  // 2
+      in_q_x0_yp1_z0_mu_c0,  // 1
+      in_q_xp1_y0_z0_mu_c0  // 0
     }),
     .out (fmul_03_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[8]) begin
+    if (ce[12]) begin
       fmul_03_a_q <= fmul_03_a;
       fmul_03_b_q <= fmul_03_b;
     end
@@ -5616,7 +5608,7 @@ module euler_datapath
 
   fp26_mul u_fmul_03 (
     .clk   (clk),
-    .en    (ce[8]),
+    .en    (ce[12]),
     .a     (fmul_03_a_q),
     .b     (fmul_03_b_q),
     .y     (fmul_03_y),
@@ -5632,54 +5624,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_04_phase)
-      3'd0: begin fmul_04_a_sel_d = 3'd0; fmul_04_b_sel_d = 3'd0; end  // n9
-      3'd1: begin fmul_04_a_sel_d = 3'd1; fmul_04_b_sel_d = 3'd1; end  // n194
-      3'd2: begin fmul_04_a_sel_d = 3'd2; fmul_04_b_sel_d = 3'd2; end  // n379
-      3'd3: begin fmul_04_a_sel_d = 3'd3; fmul_04_b_sel_d = 3'd3; end  // n594
-      3'd4: begin fmul_04_a_sel_d = 3'd4; fmul_04_b_sel_d = 3'd4; end  // n123
-      3'd5: begin fmul_04_a_sel_d = 3'd5; fmul_04_b_sel_d = 3'd4; end  // n140
-      3'd6: begin fmul_04_a_sel_d = 3'd6; fmul_04_b_sel_d = 3'd5; end  // n493
-      3'd7: begin fmul_04_a_sel_d = 3'd7; fmul_04_b_sel_d = 3'd6; end  // n596
+      3'd0: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 2'd0; end  // n39
+      3'd1: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 2'd0; end  // n224
+      3'd2: begin fmul_04_a_sel_d = 2'd0; fmul_04_b_sel_d = 2'd0; end  // n409
+      3'd3: begin fmul_04_a_sel_d = 2'd1; fmul_04_b_sel_d = 2'd0; end  // n228
+      3'd4: begin fmul_04_a_sel_d = 2'd1; fmul_04_b_sel_d = 2'd1; end  // n288
+      3'd5: begin fmul_04_a_sel_d = 2'd2; fmul_04_b_sel_d = 2'd1; end  // n230
+      3'd6: begin fmul_04_a_sel_d = 2'd3; fmul_04_b_sel_d = 2'd2; end  // n226
+      3'd7: begin fmul_04_a_sel_d = 2'd3; fmul_04_b_sel_d = 2'd3; end  // n286
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_04_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_04_control (
     .clk (clk),
     .d   ({fmul_04_a_sel_d, fmul_04_b_sel_d}),
     .q   ({fmul_04_a_sel, fmul_04_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_04_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_04_a_mux (
     .sel (fmul_04_a_sel),
     .in  ({
-      eos_00_t6,  // 7
-      r_zf_rrt_dly30,  // 6
-      fadd_23_t5,  // 5
-      fadd_12_t4,  // 4
-      in_lev_rrt_c0,  // 3
-      in_q_x0_y0_zp1_rho_c0,  // 2
-      K_TWO_SIXTHS,  // 1
-      in_q_xp1_y0_z0_rho_c0  // 0
+      K_NEG_24TH,  // 3
+      K_TWO_SIXTHS,  // 2
+      K_FIVE_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_04_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_04_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_04_b_mux (
     .sel (fmul_04_b_sel),
     .in  ({
-      r_lev_pb_dly23,  // 6
-      fadd_14_t1,  // 5
-      r_lev_rrt_dly28,  // 4
-      in_q_x0_y0_z0_th_c0,  // 3
-      in_zf_wl2_c0,  // 2
-      in_q_x0_yp1_z0_rho_c0,  // 1
-      K_TWO_SIXTHS  // 0
+      fadd_10_t8,  // 3
+      fadd_01_t7,  // 2
+      in_q_x0_yp1_z0_mw_c0,  // 1
+      in_q_x0_y0_z0_mw_c0  // 0
     }),
     .out (fmul_04_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[9]) begin
+    if (ce[13]) begin
       fmul_04_a_q <= fmul_04_a;
       fmul_04_b_q <= fmul_04_b;
     end
@@ -5687,7 +5672,7 @@ module euler_datapath
 
   fp26_mul u_fmul_04 (
     .clk   (clk),
-    .en    (ce[9]),
+    .en    (ce[13]),
     .a     (fmul_04_a_q),
     .b     (fmul_04_b_q),
     .y     (fmul_04_y),
@@ -5703,14 +5688,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_05_phase)
-      3'd0: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 2'd0; end  // n69
-      3'd1: begin fmul_05_a_sel_d = 3'd1; fmul_05_b_sel_d = 2'd1; end  // n254
-      3'd2: begin fmul_05_a_sel_d = 3'd2; fmul_05_b_sel_d = 2'd2; end  // n439
-      3'd3: begin fmul_05_a_sel_d = 3'd3; fmul_05_b_sel_d = 2'd1; end  // n203
-      3'd4: begin fmul_05_a_sel_d = 3'd0; fmul_05_b_sel_d = 2'd0; end  // idle
-      3'd5: begin fmul_05_a_sel_d = 3'd4; fmul_05_b_sel_d = 2'd3; end  // n495
-      3'd6: begin fmul_05_a_sel_d = 3'd5; fmul_05_b_sel_d = 2'd3; end  // n310
-      3'd7: begin fmul_05_a_sel_d = 3'd6; fmul_05_b_sel_d = 2'd3; end  // n327
+      3'd0: begin fmul_05_a_sel_d = 2'd0; fmul_05_b_sel_d = 3'd0; end  // n75
+      3'd1: begin fmul_05_a_sel_d = 2'd0; fmul_05_b_sel_d = 3'd1; end  // n260
+      3'd2: begin fmul_05_a_sel_d = 2'd0; fmul_05_b_sel_d = 3'd2; end  // n445
+      3'd3: begin fmul_05_a_sel_d = 2'd0; fmul_05_b_sel_d = 3'd3; end  // n284
+      3'd4: begin fmul_05_a_sel_d = 2'd1; fmul_05_b_sel_d = 3'd4; end  // n447
+      3'd5: begin fmul_05_a_sel_d = 2'd2; fmul_05_b_sel_d = 3'd5; end  // n290
+      3'd6: begin fmul_05_a_sel_d = 2'd1; fmul_05_b_sel_d = 3'd6; end  // n101
+      3'd7: begin fmul_05_a_sel_d = 2'd1; fmul_05_b_sel_d = 3'd7; end  // n387
     endcase
   end
 
@@ -5720,33 +5705,33 @@ module euler_datapath
     .q   ({fmul_05_a_sel, fmul_05_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_05_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_05_a_mux (
     .sel (fmul_05_a_sel),
     .in  ({
-      r_lev_pb_dly52,  // 6
-      r_lev_pb_dly45,  // 5
-      r_zf_pb_dly45,  // 4
-      in_q_x0_ym1_z0_mu_c0,  // 3
-      in_zf_wr2_c0,  // 2
-      in_q_x0_yp2_z0_rho_c0,  // 1
-      K_NEG_SIXTH  // 0
+      K_NEG_SIXTH,  // 2
+      K_NEG_24TH,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_05_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_05_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_05_b_mux (
     .sel (fmul_05_b_sel),
     .in  ({
-      eos_00_t1,  // 3
-      in_q_x0_y0_zp2_rho_c0,  // 2
-      K_NEG_SIXTH,  // 1
-      in_q_xp2_y0_z0_rho_c0  // 0
+      fadd_08_t7,  // 7
+      fadd_07_t7,  // 6
+      in_q_x0_yp2_z0_mw_c0,  // 5
+      fadd_09_t4,  // 4
+      in_q_x0_yp1_z0_mw_c0,  // 3
+      in_q_x0_y0_zp1_mu_c0,  // 2
+      in_q_x0_yp1_z0_mu_c0,  // 1
+      in_q_xp1_y0_z0_mu_c0  // 0
     }),
     .out (fmul_05_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[10]) begin
+    if (ce[14]) begin
       fmul_05_a_q <= fmul_05_a;
       fmul_05_b_q <= fmul_05_b;
     end
@@ -5754,7 +5739,7 @@ module euler_datapath
 
   fp26_mul u_fmul_05 (
     .clk   (clk),
-    .en    (ce[10]),
+    .en    (ce[14]),
     .a     (fmul_05_a_q),
     .b     (fmul_05_b_q),
     .y     (fmul_05_y),
@@ -5770,18 +5755,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_06_phase)
-      3'd0: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n3
-      3'd1: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n188
-      3'd2: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // n373
-      3'd3: begin fmul_06_a_sel_d = 2'd1; fmul_06_b_sel_d = 2'd1; end  // n250
-      3'd4: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd2; end  // n313
-      3'd5: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 2'd1; end  // n128
-      3'd6: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 2'd3; end  // n314
-      3'd7: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 3'd0; end  // n78
+      3'd1: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 3'd0; end  // n263
+      3'd2: begin fmul_06_a_sel_d = 2'd1; fmul_06_b_sel_d = 3'd1; end  // n449
+      3'd3: begin fmul_06_a_sel_d = 2'd2; fmul_06_b_sel_d = 3'd2; end  // n99
+      3'd4: begin fmul_06_a_sel_d = 2'd0; fmul_06_b_sel_d = 3'd2; end  // n45
+      3'd5: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 3'd3; end  // n471
+      3'd6: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 3'd4; end  // n262
+      3'd7: begin fmul_06_a_sel_d = 2'd3; fmul_06_b_sel_d = 3'd5; end  // n17
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_06_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_06_control (
     .clk (clk),
     .d   ({fmul_06_a_sel_d, fmul_06_b_sel_d}),
     .q   ({fmul_06_a_sel, fmul_06_b_sel})
@@ -5790,27 +5775,29 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_a_mux (
     .sel (fmul_06_a_sel),
     .in  ({
-      r_n306_dly70,  // 3
-      K_GAMMA,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_rho_c0  // 0
+      K_NEG_24TH,  // 3
+      K_FOUR,  // 2
+      in_q_x0_y0_zp1_mu_c0,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_06_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_06_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_06_b_mux (
     .sel (fmul_06_b_sel),
     .in  ({
-      fmul_06_t6,  // 3
-      fadd_04_t2,  // 2
-      fadd_06_t4,  // 1
-      K_FOUR  // 0
+      fadd_08_t1,  // 5
+      fadd_09_t7,  // 4
+      fadd_10_t5,  // 3
+      in_q_xp1_y0_z0_mw_c0,  // 2
+      in_zf_wr1_c0,  // 1
+      in_q_x0_y0_z0_mu_c0  // 0
     }),
     .out (fmul_06_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[11]) begin
+    if (ce[15]) begin
       fmul_06_a_q <= fmul_06_a;
       fmul_06_b_q <= fmul_06_b;
     end
@@ -5818,7 +5805,7 @@ module euler_datapath
 
   fp26_mul u_fmul_06 (
     .clk   (clk),
-    .en    (ce[11]),
+    .en    (ce[15]),
     .a     (fmul_06_a_q),
     .b     (fmul_06_b_q),
     .y     (fmul_06_y),
@@ -5834,14 +5821,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_07_phase)
-      3'd0: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n15
-      3'd1: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n200
-      3'd2: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n385
-      3'd3: begin fmul_07_a_sel_d = 2'd1; fmul_07_b_sel_d = 2'd0; end  // n19
-      3'd4: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd1; end  // n202
-      3'd5: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd1; end  // n387
-      3'd6: begin fmul_07_a_sel_d = 2'd3; fmul_07_b_sel_d = 2'd2; end  // n146
-      3'd7: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd3; end  // n65
+      3'd0: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n19
+      3'd1: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd0; end  // n204
+      3'd2: begin fmul_07_a_sel_d = 2'd0; fmul_07_b_sel_d = 2'd1; end  // n389
+      3'd3: begin fmul_07_a_sel_d = 2'd1; fmul_07_b_sel_d = 2'd0; end  // n43
+      3'd4: begin fmul_07_a_sel_d = 2'd1; fmul_07_b_sel_d = 2'd1; end  // n413
+      3'd5: begin fmul_07_a_sel_d = 2'd1; fmul_07_b_sel_d = 2'd2; end  // n628
+      3'd6: begin fmul_07_a_sel_d = 2'd2; fmul_07_b_sel_d = 2'd3; end  // n41
+      3'd7: begin fmul_07_a_sel_d = 2'd3; fmul_07_b_sel_d = 2'd3; end  // n77
     endcase
   end
 
@@ -5854,10 +5841,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_07_a_mux (
     .sel (fmul_07_a_sel),
     .in  ({
-      r_n138_dly70,  // 3
-      K_NEG_24TH,  // 2
-      K_FIVE_SIXTHS,  // 1
-      K_FOUR  // 0
+      fadd_09_t1,  // 3
+      fadd_00_t7,  // 2
+      in_q_x0_y0_z0_mw_c0,  // 1
+      in_q_x0_y0_z0_mu_c0  // 0
     }),
     .out (fmul_07_a)
   );
@@ -5865,16 +5852,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_07_b_mux (
     .sel (fmul_07_b_sel),
     .in  ({
-      fadd_06_t1,  // 3
-      fmul_08_t5,  // 2
-      fadd_01_t5,  // 1
-      in_q_x0_y0_z0_mu_c0  // 0
+      K_NEG_24TH,  // 3
+      in_rk_b_c0,  // 2
+      in_zf_wl1_c0,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_07_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[12]) begin
+    if (ce[16]) begin
       fmul_07_a_q <= fmul_07_a;
       fmul_07_b_q <= fmul_07_b;
     end
@@ -5882,7 +5869,7 @@ module euler_datapath
 
   fp26_mul u_fmul_07 (
     .clk   (clk),
-    .en    (ce[12]),
+    .en    (ce[16]),
     .a     (fmul_07_a_q),
     .b     (fmul_07_b_q),
     .y     (fmul_07_y),
@@ -5898,49 +5885,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_08_phase)
-      3'd0: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd0; end  // n6
-      3'd1: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd1; end  // n191
-      3'd2: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 3'd2; end  // n376
-      3'd3: begin fmul_08_a_sel_d = 2'd1; fmul_08_b_sel_d = 3'd3; end  // n388
-      3'd4: begin fmul_08_a_sel_d = 2'd0; fmul_08_b_sel_d = 3'd0; end  // idle
-      3'd5: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd4; end  // n145
-      3'd6: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd5; end  // n330
-      3'd7: begin fmul_08_a_sel_d = 2'd2; fmul_08_b_sel_d = 3'd6; end  // n515
+      3'd0: begin fmul_08_a_sel_d = 3'd0; fmul_08_b_sel_d = 3'd0; end  // n33
+      3'd1: begin fmul_08_a_sel_d = 3'd0; fmul_08_b_sel_d = 3'd1; end  // n218
+      3'd2: begin fmul_08_a_sel_d = 3'd1; fmul_08_b_sel_d = 3'd2; end  // n403
+      3'd3: begin fmul_08_a_sel_d = 3'd2; fmul_08_b_sel_d = 3'd3; end  // n606
+      3'd4: begin fmul_08_a_sel_d = 3'd3; fmul_08_b_sel_d = 3'd4; end  // n354
+      3'd5: begin fmul_08_a_sel_d = 3'd2; fmul_08_b_sel_d = 3'd5; end  // n600
+      3'd6: begin fmul_08_a_sel_d = 3'd4; fmul_08_b_sel_d = 3'd6; end  // n151
+      3'd7: begin fmul_08_a_sel_d = 3'd5; fmul_08_b_sel_d = 3'd7; end  // n569
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_08_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_08_control (
     .clk (clk),
     .d   ({fmul_08_a_sel_d, fmul_08_b_sel_d}),
     .q   ({fmul_08_a_sel, fmul_08_b_sel})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_fmul_08_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_08_a_mux (
     .sel (fmul_08_a_sel),
     .in  ({
-      K_GAMMA,  // 2
-      in_zf_wl0_c0,  // 1
-      K_NEG_SIXTH  // 0
+      fadd_19_t6,  // 5
+      r_n95_dly62,  // 4
+      fadd_36_t4,  // 3
+      r_col_cx_dly27,  // 2
+      in_zf_wl2_c1,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_08_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_08_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_08_b_mux (
     .sel (fmul_08_b_sel),
     .in  ({
-      fadd_03_t4,  // 6
-      fadd_04_t3,  // 5
-      fadd_06_t2,  // 4
-      in_q_x0_y0_zm1_mu_c0,  // 3
-      in_q_x0_y0_zm1_rho_c0,  // 2
-      in_q_x0_ym1_z0_rho_c0,  // 1
-      in_q_xm1_y0_z0_rho_c0  // 0
+      r_col_ay_dly134,  // 7
+      r_n139_win,  // 6
+      fadd_13_t1,  // 5
+      fadd_16_t8,  // 4
+      fmul_12_t4,  // 3
+      in_q_x0_y0_zp1_mv_c1,  // 2
+      in_q_x0_yp1_z0_mv_c1,  // 1
+      in_q_xp1_y0_z0_mv_c1  // 0
     }),
     .out (fmul_08_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[13]) begin
+    if (ce[28]) begin
       fmul_08_a_q <= fmul_08_a;
       fmul_08_b_q <= fmul_08_b;
     end
@@ -5948,7 +5939,7 @@ module euler_datapath
 
   fp26_mul u_fmul_08 (
     .clk   (clk),
-    .en    (ce[13]),
+    .en    (ce[28]),
     .a     (fmul_08_a_q),
     .b     (fmul_08_b_q),
     .y     (fmul_08_y),
@@ -5964,14 +5955,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_09_phase)
-      3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n51
-      3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n236
-      3'd2: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n421
-      3'd3: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd1; end  // n262
-      3'd4: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd2; end  // n350
-      3'd5: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd3; end  // n348
-      3'd6: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd4; end  // n469
-      3'd7: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd5; end  // n77
+      3'd0: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n31
+      3'd1: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd0; end  // n216
+      3'd2: begin fmul_09_a_sel_d = 2'd0; fmul_09_b_sel_d = 3'd1; end  // n401
+      3'd3: begin fmul_09_a_sel_d = 2'd1; fmul_09_b_sel_d = 3'd2; end  // n520
+      3'd4: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd3; end  // n183
+      3'd5: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd4; end  // n356
+      3'd6: begin fmul_09_a_sel_d = 2'd2; fmul_09_b_sel_d = 3'd5; end  // n171
+      3'd7: begin fmul_09_a_sel_d = 2'd3; fmul_09_b_sel_d = 3'd6; end  // n561
     endcase
   end
 
@@ -5984,29 +5975,30 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_09_a_mux (
     .sel (fmul_09_a_sel),
     .in  ({
-      fadd_13_t4,  // 3
+      fadd_11_t6,  // 3
       K_HALF,  // 2
-      K_NEG_24TH,  // 1
-      K_FOUR  // 0
+      fmul_35_t4,  // 1
+      in_q_x0_y0_z0_mv_c1  // 0
     }),
     .out (fmul_09_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_09_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_09_b_mux (
     .sel (fmul_09_b_sel),
     .in  ({
-      fadd_17_t1,  // 5
-      in_q_x0_y0_zp1_mw_c1,  // 4
-      fadd_19_t5,  // 3
-      fadd_13_t2,  // 2
-      fadd_17_t4,  // 1
-      in_q_x0_y0_z0_th_c1  // 0
+      r_col_ay_dly127,  // 6
+      fadd_18_t1,  // 5
+      fadd_18_t6,  // 4
+      fadd_34_t1,  // 3
+      r_n465_dly59,  // 2
+      in_zf_wl1_c1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_09_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[26]) begin
+    if (ce[29]) begin
       fmul_09_a_q <= fmul_09_a;
       fmul_09_b_q <= fmul_09_b;
     end
@@ -6014,7 +6006,7 @@ module euler_datapath
 
   fp26_mul u_fmul_09 (
     .clk   (clk),
-    .en    (ce[26]),
+    .en    (ce[29]),
     .a     (fmul_09_a_q),
     .b     (fmul_09_b_q),
     .y     (fmul_09_y),
@@ -6030,51 +6022,49 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_10_phase)
-      3'd0: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd0; end  // n54
-      3'd1: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd1; end  // n239
-      3'd2: begin fmul_10_a_sel_d = 2'd1; fmul_10_b_sel_d = 3'd2; end  // n424
-      3'd3: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd3; end  // n81
-      3'd4: begin fmul_10_a_sel_d = 2'd2; fmul_10_b_sel_d = 3'd4; end  // n238
-      3'd5: begin fmul_10_a_sel_d = 2'd3; fmul_10_b_sel_d = 3'd5; end  // n519
-      3'd6: begin fmul_10_a_sel_d = 2'd0; fmul_10_b_sel_d = 3'd6; end  // n266
-      3'd7: begin fmul_10_a_sel_d = 2'd2; fmul_10_b_sel_d = 3'd7; end  // n53
+      3'd0: begin fmul_10_a_sel_d = 3'd0; fmul_10_b_sel_d = 1'd0; end  // n87
+      3'd1: begin fmul_10_a_sel_d = 3'd1; fmul_10_b_sel_d = 1'd0; end  // n272
+      3'd2: begin fmul_10_a_sel_d = 3'd2; fmul_10_b_sel_d = 1'd0; end  // n457
+      3'd3: begin fmul_10_a_sel_d = 3'd3; fmul_10_b_sel_d = 1'd1; end  // n132
+      3'd4: begin fmul_10_a_sel_d = 3'd4; fmul_10_b_sel_d = 1'd1; end  // n317
+      3'd5: begin fmul_10_a_sel_d = 3'd5; fmul_10_b_sel_d = 1'd1; end  // n502
+      3'd6: begin fmul_10_a_sel_d = 3'd6; fmul_10_b_sel_d = 1'd1; end  // n149
+      3'd7: begin fmul_10_a_sel_d = 3'd7; fmul_10_b_sel_d = 1'd1; end  // n334
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_10_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_10_control (
     .clk (clk),
     .d   ({fmul_10_a_sel_d, fmul_10_b_sel_d}),
     .q   ({fmul_10_a_sel, fmul_10_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_10_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_10_a_mux (
     .sel (fmul_10_a_sel),
     .in  ({
-      r_n453_dly69,  // 3
-      K_NEG_24TH,  // 2
-      in_zf_wl0_c1,  // 1
-      K_NEG_SIXTH  // 0
+      r_n268_dly55,  // 7
+      r_n83_dly49,  // 6
+      r_n393_dly53,  // 5
+      r_n208_dly52,  // 4
+      r_n23_dly46,  // 3
+      in_q_x0_y0_zp1_mv_c1,  // 2
+      in_q_x0_yp1_z0_mv_c1,  // 1
+      in_q_xp1_y0_z0_mv_c1  // 0
     }),
     .out (fmul_10_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_10_b_mux (
+  tech_mux #(.N(2), .WIDTH(26)) u_fmul_10_b_mux (
     .sel (fmul_10_b_sel),
     .in  ({
-      fadd_16_t1,  // 7
-      in_q_x0_yp2_z0_mu_c1,  // 6
-      fmul_12_t4,  // 5
-      fadd_16_t5,  // 4
-      in_q_xp2_y0_z0_mu_c1,  // 3
-      in_q_x0_y0_zm1_th_c1,  // 2
-      in_q_x0_ym1_z0_th_c1,  // 1
-      in_q_xm1_y0_z0_th_c1  // 0
+      fmul_35_t1,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_10_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[27]) begin
+    if (ce[30]) begin
       fmul_10_a_q <= fmul_10_a;
       fmul_10_b_q <= fmul_10_b;
     end
@@ -6082,7 +6072,7 @@ module euler_datapath
 
   fp26_mul u_fmul_10 (
     .clk   (clk),
-    .en    (ce[27]),
+    .en    (ce[30]),
     .a     (fmul_10_a_q),
     .b     (fmul_10_b_q),
     .y     (fmul_10_y),
@@ -6098,14 +6088,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_11_phase)
-      3'd0: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n55
-      3'd1: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n240
-      3'd2: begin fmul_11_a_sel_d = 3'd1; fmul_11_b_sel_d = 2'd0; end  // n425
-      3'd3: begin fmul_11_a_sel_d = 3'd2; fmul_11_b_sel_d = 2'd1; end  // n447
-      3'd4: begin fmul_11_a_sel_d = 3'd3; fmul_11_b_sel_d = 2'd1; end  // n423
-      3'd5: begin fmul_11_a_sel_d = 3'd4; fmul_11_b_sel_d = 2'd2; end  // n317
-      3'd6: begin fmul_11_a_sel_d = 3'd5; fmul_11_b_sel_d = 2'd3; end  // n122
-      3'd7: begin fmul_11_a_sel_d = 3'd6; fmul_11_b_sel_d = 2'd3; end  // n139
+      3'd0: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n27
+      3'd1: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n212
+      3'd2: begin fmul_11_a_sel_d = 3'd0; fmul_11_b_sel_d = 2'd0; end  // n397
+      3'd3: begin fmul_11_a_sel_d = 3'd1; fmul_11_b_sel_d = 2'd1; end  // n134
+      3'd4: begin fmul_11_a_sel_d = 3'd2; fmul_11_b_sel_d = 2'd1; end  // n318
+      3'd5: begin fmul_11_a_sel_d = 3'd3; fmul_11_b_sel_d = 2'd1; end  // n503
+      3'd6: begin fmul_11_a_sel_d = 3'd4; fmul_11_b_sel_d = 2'd2; end  // n539
+      3'd7: begin fmul_11_a_sel_d = 3'd5; fmul_11_b_sel_d = 2'd3; end  // n89
     endcase
   end
 
@@ -6115,16 +6105,15 @@ module euler_datapath
     .q   ({fmul_11_a_sel, fmul_11_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_11_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_11_a_mux (
     .sel (fmul_11_a_sel),
     .in  ({
-      r_n83_win,  // 6
-      r_n23_win,  // 5
-      fmul_30_t6,  // 4
-      fadd_16_t4,  // 3
-      fadd_17_t3,  // 2
-      in_zf_wl1_c1,  // 1
-      K_FIVE_SIXTHS  // 0
+      fadd_16_t1,  // 5
+      K_HALF,  // 4
+      r_n405_dly53,  // 3
+      r_n220_dly47,  // 2
+      r_n35_dly51,  // 1
+      in_q_x0_y0_z0_mv_c1  // 0
     }),
     .out (fmul_11_a)
   );
@@ -6132,16 +6121,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_11_b_mux (
     .sel (fmul_11_b_sel),
     .in  ({
-      rcp_00_t1,  // 3
-      r_n208_dly53,  // 2
-      K_NEG_24TH,  // 1
-      in_q_x0_y0_z0_th_c1  // 0
+      K_NEG_24TH,  // 3
+      fadd_13_t5,  // 2
+      fmul_35_t1,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_11_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[28]) begin
+    if (ce[31]) begin
       fmul_11_a_q <= fmul_11_a;
       fmul_11_b_q <= fmul_11_b;
     end
@@ -6149,7 +6138,7 @@ module euler_datapath
 
   fp26_mul u_fmul_11 (
     .clk   (clk),
-    .en    (ce[28]),
+    .en    (ce[31]),
     .a     (fmul_11_a_q),
     .b     (fmul_11_b_q),
     .y     (fmul_11_y),
@@ -6165,50 +6154,55 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_12_phase)
-      3'd0: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // n57
-      3'd1: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd1; end  // n242
-      3'd2: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd2; end  // n427
-      3'd3: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd3; end  // n21
-      3'd4: begin fmul_12_a_sel_d = 2'd1; fmul_12_b_sel_d = 3'd4; end  // n391
-      3'd5: begin fmul_12_a_sel_d = 2'd2; fmul_12_b_sel_d = 3'd5; end  // n509
-      3'd6: begin fmul_12_a_sel_d = 2'd3; fmul_12_b_sel_d = 3'd6; end  // n534
-      3'd7: begin fmul_12_a_sel_d = 2'd0; fmul_12_b_sel_d = 3'd0; end  // idle
+      3'd0: begin fmul_12_a_sel_d = 3'd0; fmul_12_b_sel_d = 3'd0; end  // n90
+      3'd1: begin fmul_12_a_sel_d = 3'd1; fmul_12_b_sel_d = 3'd1; end  // n276
+      3'd2: begin fmul_12_a_sel_d = 3'd2; fmul_12_b_sel_d = 3'd2; end  // n461
+      3'd3: begin fmul_12_a_sel_d = 3'd3; fmul_12_b_sel_d = 3'd3; end  // n597
+      3'd4: begin fmul_12_a_sel_d = 3'd4; fmul_12_b_sel_d = 3'd4; end  // n172
+      3'd5: begin fmul_12_a_sel_d = 3'd5; fmul_12_b_sel_d = 3'd5; end  // n593
+      3'd6: begin fmul_12_a_sel_d = 3'd6; fmul_12_b_sel_d = 3'd6; end  // n583
+      3'd7: begin fmul_12_a_sel_d = 3'd7; fmul_12_b_sel_d = 3'd7; end  // n619
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_12_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_12_control (
     .clk (clk),
     .d   ({fmul_12_a_sel_d, fmul_12_b_sel_d}),
     .q   ({fmul_12_a_sel, fmul_12_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_12_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_12_a_mux (
     .sel (fmul_12_a_sel),
     .in  ({
-      K_HALF,  // 3
-      rcp_00_t6,  // 2
-      in_zf_wl2_c1,  // 1
-      K_TWO_SIXTHS  // 0
+      r_rk_c_dly167,  // 7
+      fadd_19_t7,  // 6
+      r_q_x0_y0_z0_mv,  // 5
+      r_col_sx_dly99,  // 4
+      fmul_12_t2,  // 3
+      in_q_x0_y0_zp1_mv_c1,  // 2
+      in_q_x0_yp1_z0_mv_c1,  // 1
+      in_q_x0_y0_z0_mv_c1  // 0
     }),
     .out (fmul_12_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_12_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_12_b_mux (
     .sel (fmul_12_b_sel),
     .in  ({
-      fadd_09_t4,  // 6
-      r_n477_dly61,  // 5
-      in_q_x0_y0_zp1_mu_c1,  // 4
-      in_q_xp1_y0_z0_mu_c1,  // 3
-      in_q_x0_y0_zp1_th_c1,  // 2
-      in_q_x0_yp1_z0_th_c1,  // 1
-      in_q_xp1_y0_z0_th_c1  // 0
+      fadd_11_t4,  // 7
+      r_col_ax_dly118,  // 6
+      rcp_00_t1,  // 5
+      fmul_09_t2,  // 4
+      r_q_x0_y0_z0_mu_win,  // 3
+      in_zf_wr1_c1,  // 2
+      K_FIVE_SIXTHS,  // 1
+      K_TWO_SIXTHS  // 0
     }),
     .out (fmul_12_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[29]) begin
+    if (ce[32]) begin
       fmul_12_a_q <= fmul_12_a;
       fmul_12_b_q <= fmul_12_b;
     end
@@ -6216,7 +6210,7 @@ module euler_datapath
 
   fp26_mul u_fmul_12 (
     .clk   (clk),
-    .en    (ce[29]),
+    .en    (ce[32]),
     .a     (fmul_12_a_q),
     .b     (fmul_12_b_q),
     .y     (fmul_12_y),
@@ -6232,14 +6226,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_13_phase)
-      3'd0: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 3'd0; end  // n79
-      3'd1: begin fmul_13_a_sel_d = 3'd1; fmul_13_b_sel_d = 3'd1; end  // n264
-      3'd2: begin fmul_13_a_sel_d = 3'd2; fmul_13_b_sel_d = 3'd2; end  // n449
-      3'd3: begin fmul_13_a_sel_d = 3'd3; fmul_13_b_sel_d = 3'd3; end  // n99
-      3'd4: begin fmul_13_a_sel_d = 3'd4; fmul_13_b_sel_d = 3'd4; end  // n451
-      3'd5: begin fmul_13_a_sel_d = 3'd5; fmul_13_b_sel_d = 3'd5; end  // n334
-      3'd6: begin fmul_13_a_sel_d = 3'd6; fmul_13_b_sel_d = 3'd6; end  // n502
-      3'd7: begin fmul_13_a_sel_d = 3'd7; fmul_13_b_sel_d = 3'd7; end  // n165
+      3'd0: begin fmul_13_a_sel_d = 3'd0; fmul_13_b_sel_d = 3'd0; end  // n93
+      3'd1: begin fmul_13_a_sel_d = 3'd1; fmul_13_b_sel_d = 3'd0; end  // n278
+      3'd2: begin fmul_13_a_sel_d = 3'd2; fmul_13_b_sel_d = 3'd1; end  // n463
+      3'd3: begin fmul_13_a_sel_d = 3'd3; fmul_13_b_sel_d = 3'd2; end  // n603
+      3'd4: begin fmul_13_a_sel_d = 3'd4; fmul_13_b_sel_d = 3'd3; end  // n169
+      3'd5: begin fmul_13_a_sel_d = 3'd4; fmul_13_b_sel_d = 3'd4; end  // n537
+      3'd6: begin fmul_13_a_sel_d = 3'd5; fmul_13_b_sel_d = 3'd5; end  // n567
+      3'd7: begin fmul_13_a_sel_d = 3'd6; fmul_13_b_sel_d = 3'd6; end  // n335
     endcase
   end
 
@@ -6249,38 +6243,36 @@ module euler_datapath
     .q   ({fmul_13_a_sel, fmul_13_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_13_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_13_a_mux (
     .sel (fmul_13_a_sel),
     .in  ({
-      fadd_09_t6,  // 7
-      fmul_30_t8,  // 6
-      r_n268_dly53,  // 5
-      in_zf_wr2_c1,  // 4
-      K_FOUR,  // 3
-      in_q_x0_y0_zp1_mu_c1,  // 2
-      in_q_x0_yp1_z0_mu_c1,  // 1
-      K_FIVE_SIXTHS  // 0
+      r_n280_dly50,  // 6
+      r_n566_win,  // 5
+      fadd_37_t5,  // 4
+      r_q_x0_y0_z0_mu_win,  // 3
+      in_q_x0_y0_zp2_mv_c1,  // 2
+      in_q_x0_yp2_z0_mv_c1,  // 1
+      in_q_xp2_y0_z0_mv_c1  // 0
     }),
     .out (fmul_13_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_13_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_13_b_mux (
     .sel (fmul_13_b_sel),
     .in  ({
-      K_HALF,  // 7
-      r_n393_dly62,  // 6
-      fmul_30_t5,  // 5
-      in_q_x0_y0_zp2_mu_c1,  // 4
-      in_q_xp1_y0_z0_mw_c1,  // 3
-      in_zf_wr1_c1,  // 2
-      K_FIVE_SIXTHS,  // 1
-      in_q_xp1_y0_z0_mu_c1  // 0
+      fmul_35_t1,  // 6
+      r_col_ax_dly125,  // 5
+      fadd_18_t4,  // 4
+      r_n168_win,  // 3
+      fmul_15_t2,  // 2
+      in_zf_wr2_c1,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_13_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[30]) begin
+    if (ce[33]) begin
       fmul_13_a_q <= fmul_13_a;
       fmul_13_b_q <= fmul_13_b;
     end
@@ -6288,7 +6280,7 @@ module euler_datapath
 
   fp26_mul u_fmul_13 (
     .clk   (clk),
-    .en    (ce[30]),
+    .en    (ce[33]),
     .a     (fmul_13_a_q),
     .b     (fmul_13_b_q),
     .y     (fmul_13_y),
@@ -6304,47 +6296,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_14_phase)
-      3'd0: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // n75
-      3'd1: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd1; end  // n260
-      3'd2: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd2; end  // n445
-      3'd3: begin fmul_14_a_sel_d = 2'd1; fmul_14_b_sel_d = 2'd1; end  // n206
-      3'd4: begin fmul_14_a_sel_d = 2'd2; fmul_14_b_sel_d = 2'd3; end  // n132
-      3'd5: begin fmul_14_a_sel_d = 2'd3; fmul_14_b_sel_d = 2'd3; end  // n149
-      3'd6: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // idle
-      3'd7: begin fmul_14_a_sel_d = 2'd0; fmul_14_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_14_a_sel_d = 3'd0; fmul_14_b_sel_d = 3'd0; end  // n81
+      3'd1: begin fmul_14_a_sel_d = 3'd1; fmul_14_b_sel_d = 3'd0; end  // n266
+      3'd2: begin fmul_14_a_sel_d = 3'd2; fmul_14_b_sel_d = 3'd1; end  // n451
+      3'd3: begin fmul_14_a_sel_d = 3'd3; fmul_14_b_sel_d = 3'd2; end  // n519
+      3'd4: begin fmul_14_a_sel_d = 3'd4; fmul_14_b_sel_d = 3'd3; end  // n348
+      3'd5: begin fmul_14_a_sel_d = 3'd5; fmul_14_b_sel_d = 3'd4; end  // n351
+      3'd6: begin fmul_14_a_sel_d = 3'd6; fmul_14_b_sel_d = 3'd5; end  // n534
+      3'd7: begin fmul_14_a_sel_d = 3'd6; fmul_14_b_sel_d = 3'd6; end  // n571
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_14_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_14_control (
     .clk (clk),
     .d   ({fmul_14_a_sel_d, fmul_14_b_sel_d}),
     .q   ({fmul_14_a_sel, fmul_14_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_14_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_14_a_mux (
     .sel (fmul_14_a_sel),
     .in  ({
-      r_n83_dly45,  // 3
-      r_n23_win,  // 2
-      K_TWO_SIXTHS,  // 1
-      K_FOUR  // 0
+      fadd_12_t5,  // 6
+      r_col_sy_dly109,  // 5
+      fadd_36_t4,  // 4
+      fmul_35_t4,  // 3
+      in_q_x0_y0_zp2_mu_c1,  // 2
+      in_q_x0_yp2_z0_mu_c1,  // 1
+      in_q_xp2_y0_z0_mu_c1  // 0
     }),
     .out (fmul_14_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_14_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_14_b_mux (
     .sel (fmul_14_b_sel),
     .in  ({
-      fmul_11_t2,  // 3
-      in_q_x0_y0_zp1_mu_c1,  // 2
-      in_q_x0_yp1_z0_mu_c1,  // 1
-      in_q_xp1_y0_z0_mu_c1  // 0
+      r_lev_rdz_dly141,  // 6
+      K_HALF,  // 5
+      fmul_17_t3,  // 4
+      fadd_21_t8,  // 3
+      r_n453_dly59,  // 2
+      in_zf_wr2_c1,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_14_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[31]) begin
+    if (ce[34]) begin
       fmul_14_a_q <= fmul_14_a;
       fmul_14_b_q <= fmul_14_b;
     end
@@ -6352,7 +6350,7 @@ module euler_datapath
 
   fp26_mul u_fmul_14 (
     .clk   (clk),
-    .en    (ce[31]),
+    .en    (ce[34]),
     .a     (fmul_14_a_q),
     .b     (fmul_14_b_q),
     .y     (fmul_14_y),
@@ -6368,47 +6366,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_15_phase)
-      3'd0: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // n78
-      3'd1: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // n263
-      3'd2: begin fmul_15_a_sel_d = 2'd1; fmul_15_b_sel_d = 2'd0; end  // n448
-      3'd3: begin fmul_15_a_sel_d = 2'd2; fmul_15_b_sel_d = 2'd1; end  // n284
-      3'd4: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // idle
-      3'd5: begin fmul_15_a_sel_d = 2'd3; fmul_15_b_sel_d = 2'd2; end  // n163
-      3'd6: begin fmul_15_a_sel_d = 2'd3; fmul_15_b_sel_d = 2'd3; end  // n532
-      3'd7: begin fmul_15_a_sel_d = 2'd0; fmul_15_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_15_a_sel_d = 3'd0; fmul_15_b_sel_d = 3'd0; end  // n91
+      3'd1: begin fmul_15_a_sel_d = 3'd1; fmul_15_b_sel_d = 3'd1; end  // n275
+      3'd2: begin fmul_15_a_sel_d = 3'd1; fmul_15_b_sel_d = 3'd2; end  // n460
+      3'd3: begin fmul_15_a_sel_d = 3'd2; fmul_15_b_sel_d = 3'd3; end  // n598
+      3'd4: begin fmul_15_a_sel_d = 3'd3; fmul_15_b_sel_d = 3'd4; end  // n178
+      3'd5: begin fmul_15_a_sel_d = 3'd4; fmul_15_b_sel_d = 3'd5; end  // n592
+      3'd6: begin fmul_15_a_sel_d = 3'd5; fmul_15_b_sel_d = 3'd6; end  // n575
+      3'd7: begin fmul_15_a_sel_d = 3'd6; fmul_15_b_sel_d = 3'd7; end  // n624
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_15_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_15_control (
     .clk (clk),
     .d   ({fmul_15_a_sel_d, fmul_15_b_sel_d}),
     .q   ({fmul_15_a_sel, fmul_15_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_15_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_15_a_mux (
     .sel (fmul_15_a_sel),
     .in  ({
-      fadd_14_t5,  // 3
-      in_q_x0_yp1_z0_mw_c1,  // 2
-      in_zf_wr0_c1,  // 1
-      K_TWO_SIXTHS  // 0
+      fadd_12_t4,  // 6
+      r_col_ax_dly118,  // 5
+      rcp_00_t1,  // 4
+      fmul_29_t5,  // 3
+      fmul_12_t2,  // 2
+      in_q_x0_y0_z0_mv_c1,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_15_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_15_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_15_b_mux (
     .sel (fmul_15_b_sel),
     .in  ({
-      fadd_13_t3,  // 3
-      r_n162_dly101,  // 2
-      K_FOUR,  // 1
-      in_q_x0_y0_z0_mu_c1  // 0
+      r_rk_c_dly167,  // 7
+      fadd_14_t7,  // 6
+      r_q_x0_y0_z0_mu,  // 5
+      r_col_sx_dly99,  // 4
+      r_q_x0_y0_z0_mv_win,  // 3
+      in_zf_wr0_c1,  // 2
+      K_TWO_SIXTHS,  // 1
+      in_q_xp1_y0_z0_mv_c1  // 0
     }),
     .out (fmul_15_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[32]) begin
+    if (ce[35]) begin
       fmul_15_a_q <= fmul_15_a;
       fmul_15_b_q <= fmul_15_b;
     end
@@ -6416,7 +6421,7 @@ module euler_datapath
 
   fp26_mul u_fmul_15 (
     .clk   (clk),
-    .en    (ce[32]),
+    .en    (ce[35]),
     .a     (fmul_15_a_q),
     .b     (fmul_15_b_q),
     .y     (fmul_15_y),
@@ -6432,47 +6437,53 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_16_phase)
-      3'd0: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n27
-      3'd1: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n212
-      3'd2: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // n397
-      3'd3: begin fmul_16_a_sel_d = 2'd1; fmul_16_b_sel_d = 2'd0; end  // n90
-      3'd4: begin fmul_16_a_sel_d = 2'd0; fmul_16_b_sel_d = 2'd0; end  // idle
-      3'd5: begin fmul_16_a_sel_d = 2'd2; fmul_16_b_sel_d = 2'd1; end  // n605
-      3'd6: begin fmul_16_a_sel_d = 2'd2; fmul_16_b_sel_d = 2'd2; end  // n601
-      3'd7: begin fmul_16_a_sel_d = 2'd3; fmul_16_b_sel_d = 2'd3; end  // n29
+      3'd0: begin fmul_16_a_sel_d = 3'd0; fmul_16_b_sel_d = 3'd0; end  // n30
+      3'd1: begin fmul_16_a_sel_d = 3'd1; fmul_16_b_sel_d = 3'd0; end  // n215
+      3'd2: begin fmul_16_a_sel_d = 3'd2; fmul_16_b_sel_d = 3'd1; end  // n400
+      3'd3: begin fmul_16_a_sel_d = 3'd3; fmul_16_b_sel_d = 3'd2; end  // n601
+      3'd4: begin fmul_16_a_sel_d = 3'd4; fmul_16_b_sel_d = 3'd3; end  // n184
+      3'd5: begin fmul_16_a_sel_d = 3'd5; fmul_16_b_sel_d = 3'd2; end  // n605
+      3'd6: begin fmul_16_a_sel_d = 3'd6; fmul_16_b_sel_d = 3'd4; end  // n357
+      3'd7: begin fmul_16_a_sel_d = 3'd7; fmul_16_b_sel_d = 3'd5; end  // n563
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_16_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_16_control (
     .clk (clk),
     .d   ({fmul_16_a_sel_d, fmul_16_b_sel_d}),
     .q   ({fmul_16_a_sel, fmul_16_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_16_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_16_a_mux (
     .sel (fmul_16_a_sel),
     .in  ({
-      fadd_26_t1,  // 3
-      r_col_cy_dly30,  // 2
-      K_TWO_SIXTHS,  // 1
-      K_FOUR  // 0
+      fadd_11_t5,  // 7
+      r_col_sy_dly118,  // 6
+      fadd_18_t1,  // 5
+      r_col_sx_dly99,  // 4
+      fmul_12_t4,  // 3
+      in_q_x0_y0_zm1_mv_c1,  // 2
+      in_q_x0_ym1_z0_mv_c1,  // 1
+      in_q_xm1_y0_z0_mv_c1  // 0
     }),
     .out (fmul_16_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_16_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_16_b_mux (
     .sel (fmul_16_b_sel),
     .in  ({
-      K_NEG_24TH,  // 3
-      fmul_22_t6,  // 2
-      fadd_22_t2,  // 1
-      in_q_x0_y0_z0_mv_c2  // 0
+      r_lev_rdz_dly141,  // 5
+      fmul_09_t5,  // 4
+      fmul_09_t4,  // 3
+      r_col_cy_dly27,  // 2
+      in_zf_wl0_c1,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_16_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[44]) begin
+    if (ce[36]) begin
       fmul_16_a_q <= fmul_16_a;
       fmul_16_b_q <= fmul_16_b;
     end
@@ -6480,7 +6491,7 @@ module euler_datapath
 
   fp26_mul u_fmul_16 (
     .clk   (clk),
-    .en    (ce[44]),
+    .en    (ce[36]),
     .a     (fmul_16_a_q),
     .b     (fmul_16_b_q),
     .y     (fmul_16_y),
@@ -6496,18 +6507,18 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_17_phase)
-      3'd0: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd0; end  // n30
-      3'd1: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd1; end  // n215
-      3'd2: begin fmul_17_a_sel_d = 2'd1; fmul_17_b_sel_d = 3'd2; end  // n400
-      3'd3: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd3; end  // n278
-      3'd4: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd4; end  // n117
-      3'd5: begin fmul_17_a_sel_d = 2'd2; fmul_17_b_sel_d = 3'd5; end  // n302
-      3'd6: begin fmul_17_a_sel_d = 2'd3; fmul_17_b_sel_d = 3'd6; end  // n487
-      3'd7: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 3'd0; end  // idle
+      3'd0: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 2'd0; end  // n214
+      3'd1: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 2'd0; end  // n399
+      3'd2: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 2'd1; end  // n274
+      3'd3: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 2'd1; end  // n459
+      3'd4: begin fmul_17_a_sel_d = 2'd1; fmul_17_b_sel_d = 2'd2; end  // n163
+      3'd5: begin fmul_17_a_sel_d = 2'd2; fmul_17_b_sel_d = 2'd2; end  // n532
+      3'd6: begin fmul_17_a_sel_d = 2'd3; fmul_17_b_sel_d = 2'd3; end  // n350
+      3'd7: begin fmul_17_a_sel_d = 2'd0; fmul_17_b_sel_d = 2'd0; end  // n29
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_17_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_17_control (
     .clk (clk),
     .d   ({fmul_17_a_sel_d, fmul_17_b_sel_d}),
     .q   ({fmul_17_a_sel, fmul_17_b_sel})
@@ -6516,30 +6527,27 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_17_a_mux (
     .sel (fmul_17_a_sel),
     .in  ({
-      in_q_x0_y0_zp2_th_c2,  // 3
-      in_q_x0_yp2_z0_th_c2,  // 2
-      in_zf_wl0_c2,  // 1
-      K_NEG_SIXTH  // 0
+      fadd_15_t1,  // 3
+      fadd_16_t8,  // 2
+      fadd_21_t7,  // 1
+      K_NEG_24TH  // 0
     }),
     .out (fmul_17_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_17_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_17_b_mux (
     .sel (fmul_17_b_sel),
     .in  ({
-      in_zf_wr2_c2,  // 6
-      K_NEG_SIXTH,  // 5
-      in_q_xp2_y0_z0_th_c2,  // 4
-      in_q_x0_yp2_z0_mv_c2,  // 3
-      in_q_x0_y0_zm1_mv_c2,  // 2
-      in_q_x0_ym1_z0_mv_c2,  // 1
-      in_q_xm1_y0_z0_mv_c2  // 0
+      K_HALF,  // 3
+      fadd_37_t5,  // 2
+      fadd_16_t3,  // 1
+      fadd_20_t1  // 0
     }),
     .out (fmul_17_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[45]) begin
+    if (ce[37]) begin
       fmul_17_a_q <= fmul_17_a;
       fmul_17_b_q <= fmul_17_b;
     end
@@ -6547,7 +6555,7 @@ module euler_datapath
 
   fp26_mul u_fmul_17 (
     .clk   (clk),
-    .en    (ce[45]),
+    .en    (ce[37]),
     .a     (fmul_17_a_q),
     .b     (fmul_17_b_q),
     .y     (fmul_17_y),
@@ -6563,50 +6571,46 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_18_phase)
-      3'd0: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // n42
-      3'd1: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd1; end  // n227
-      3'd2: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 3'd2; end  // n412
-      3'd3: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd3; end  // n275
-      3'd4: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 3'd4; end  // n45
-      3'd5: begin fmul_18_a_sel_d = 2'd3; fmul_18_b_sel_d = 3'd5; end  // n617
-      3'd6: begin fmul_18_a_sel_d = 2'd3; fmul_18_b_sel_d = 3'd6; end  // n622
-      3'd7: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 3'd0; end  // idle
+      3'd0: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 2'd0; end  // n3
+      3'd1: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 2'd0; end  // n188
+      3'd2: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 2'd0; end  // n373
+      3'd3: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 2'd0; end  // n66
+      3'd4: begin fmul_18_a_sel_d = 2'd1; fmul_18_b_sel_d = 2'd1; end  // n9
+      3'd5: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 2'd2; end  // n375
+      3'd6: begin fmul_18_a_sel_d = 2'd0; fmul_18_b_sel_d = 2'd1; end  // n63
+      3'd7: begin fmul_18_a_sel_d = 2'd2; fmul_18_b_sel_d = 2'd3; end  // n53
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_18_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_18_control (
     .clk (clk),
     .d   ({fmul_18_a_sel_d, fmul_18_b_sel_d}),
     .q   ({fmul_18_a_sel, fmul_18_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_18_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_18_a_mux (
     .sel (fmul_18_a_sel),
     .in  ({
-      in_rk_a_c2,  // 3
-      K_TWO_SIXTHS,  // 2
-      in_q_x0_y0_zm1_mw_c2,  // 1
-      K_NEG_SIXTH  // 0
+      K_NEG_24TH,  // 2
+      K_TWO_SIXTHS,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_18_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_18_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_18_b_mux (
     .sel (fmul_18_b_sel),
     .in  ({
-      in_q0_mv_c2,  // 6
-      in_q0_mu_c2,  // 5
-      in_q_xp1_y0_z0_mw_c2,  // 4
-      in_q_x0_y0_z0_mv_c2,  // 3
-      in_zf_wl0_c2,  // 2
-      in_q_x0_ym1_z0_mw_c2,  // 1
-      in_q_xm1_y0_z0_mw_c2  // 0
+      fadd_31_t1,  // 3
+      fadd_22_t5,  // 2
+      in_q_xp1_y0_z0_rho_c2,  // 1
+      in_q_x0_y0_z0_rho_c2  // 0
     }),
     .out (fmul_18_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[48]) begin
       fmul_18_a_q <= fmul_18_a;
       fmul_18_b_q <= fmul_18_b;
     end
@@ -6614,7 +6618,7 @@ module euler_datapath
 
   fp26_mul u_fmul_18 (
     .clk   (clk),
-    .en    (ce[46]),
+    .en    (ce[48]),
     .a     (fmul_18_a_q),
     .b     (fmul_18_b_q),
     .y     (fmul_18_y),
@@ -6630,47 +6634,52 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_19_phase)
-      3'd0: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n39
-      3'd1: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n224
-      3'd2: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // n409
-      3'd3: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd0; end  // n287
-      3'd4: begin fmul_19_a_sel_d = 2'd2; fmul_19_b_sel_d = 2'd1; end  // n230
-      3'd5: begin fmul_19_a_sel_d = 2'd1; fmul_19_b_sel_d = 2'd2; end  // n218
-      3'd6: begin fmul_19_a_sel_d = 2'd3; fmul_19_b_sel_d = 2'd3; end  // n598
-      3'd7: begin fmul_19_a_sel_d = 2'd0; fmul_19_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_19_a_sel_d = 3'd0; fmul_19_b_sel_d = 3'd0; end  // n55
+      3'd1: begin fmul_19_a_sel_d = 3'd1; fmul_19_b_sel_d = 3'd1; end  // n57
+      3'd2: begin fmul_19_a_sel_d = 3'd1; fmul_19_b_sel_d = 3'd2; end  // n242
+      3'd3: begin fmul_19_a_sel_d = 3'd2; fmul_19_b_sel_d = 3'd3; end  // n427
+      3'd4: begin fmul_19_a_sel_d = 3'd3; fmul_19_b_sel_d = 3'd4; end  // n376
+      3'd5: begin fmul_19_a_sel_d = 3'd0; fmul_19_b_sel_d = 3'd5; end  // n633
+      3'd6: begin fmul_19_a_sel_d = 3'd2; fmul_19_b_sel_d = 3'd6; end  // n379
+      3'd7: begin fmul_19_a_sel_d = 3'd4; fmul_19_b_sel_d = 3'd7; end  // n629
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_19_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_19_control (
     .clk (clk),
     .d   ({fmul_19_a_sel_d, fmul_19_b_sel_d}),
     .q   ({fmul_19_a_sel, fmul_19_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_19_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_19_a_mux (
     .sel (fmul_19_a_sel),
     .in  ({
-      r_q_x0_y0_z0_mv_win,  // 3
-      in_q_x0_yp1_z0_mw_c2,  // 2
+      fadd_28_t5,  // 4
+      in_zf_wl0_c2,  // 3
+      in_zf_wl2_c2,  // 2
       K_TWO_SIXTHS,  // 1
-      K_FOUR  // 0
+      in_q_x0_y0_z0_th_c2  // 0
     }),
     .out (fmul_19_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_19_b_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_19_b_mux (
     .sel (fmul_19_b_sel),
     .in  ({
-      fmul_25_t4,  // 3
-      in_q_x0_yp1_z0_mv_c2,  // 2
-      K_TWO_SIXTHS,  // 1
-      in_q_x0_y0_z0_mw_c2  // 0
+      r_rk_c_dly167,  // 7
+      in_q_x0_y0_zp1_rho_c2,  // 6
+      in_rk_b_c2,  // 5
+      in_q_x0_y0_zm1_rho_c2,  // 4
+      in_q_x0_y0_zp1_th_c2,  // 3
+      in_q_x0_yp1_z0_th_c2,  // 2
+      in_q_xp1_y0_z0_th_c2,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_19_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
+    if (ce[49]) begin
       fmul_19_a_q <= fmul_19_a;
       fmul_19_b_q <= fmul_19_b;
     end
@@ -6678,7 +6687,7 @@ module euler_datapath
 
   fp26_mul u_fmul_19 (
     .clk   (clk),
-    .en    (ce[46]),
+    .en    (ce[49]),
     .a     (fmul_19_a_q),
     .b     (fmul_19_b_q),
     .y     (fmul_19_y),
@@ -6694,14 +6703,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_20_phase)
-      3'd0: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n31
-      3'd1: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n216
-      3'd2: begin fmul_20_a_sel_d = 2'd1; fmul_20_b_sel_d = 2'd0; end  // n401
-      3'd3: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // idle
-      3'd4: begin fmul_20_a_sel_d = 2'd2; fmul_20_b_sel_d = 2'd0; end  // n460
-      3'd5: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd1; end  // n226
-      3'd6: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd2; end  // n483
-      3'd7: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd3; end  // n41
+      3'd0: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n51
+      3'd1: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n236
+      3'd2: begin fmul_20_a_sel_d = 2'd0; fmul_20_b_sel_d = 2'd0; end  // n421
+      3'd3: begin fmul_20_a_sel_d = 2'd1; fmul_20_b_sel_d = 2'd1; end  // n5
+      3'd4: begin fmul_20_a_sel_d = 2'd2; fmul_20_b_sel_d = 2'd2; end  // n190
+      3'd5: begin fmul_20_a_sel_d = 2'd3; fmul_20_b_sel_d = 2'd2; end  // n238
+      3'd6: begin fmul_20_a_sel_d = 2'd1; fmul_20_b_sel_d = 2'd3; end  // n250
+      3'd7: begin fmul_20_a_sel_d = 2'd1; fmul_20_b_sel_d = 2'd3; end  // n435
     endcase
   end
 
@@ -6714,10 +6723,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_20_a_mux (
     .sel (fmul_20_a_sel),
     .in  ({
-      K_NEG_24TH,  // 3
-      in_zf_wr0_c2,  // 2
-      in_zf_wl1_c2,  // 1
-      K_FIVE_SIXTHS  // 0
+      fadd_31_t6,  // 3
+      fadd_22_t5,  // 2
+      K_NEG_24TH,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_20_a)
   );
@@ -6725,16 +6734,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_20_b_mux (
     .sel (fmul_20_b_sel),
     .in  ({
-      fadd_27_t1,  // 3
-      fadd_28_t6,  // 2
-      fadd_27_t6,  // 1
-      in_q_x0_y0_z0_mv_c2  // 0
+      fadd_23_t7,  // 3
+      K_NEG_24TH,  // 2
+      fadd_30_t4,  // 1
+      in_q_x0_y0_z0_th_c2  // 0
     }),
     .out (fmul_20_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[47]) begin
+    if (ce[50]) begin
       fmul_20_a_q <= fmul_20_a;
       fmul_20_b_q <= fmul_20_b;
     end
@@ -6742,7 +6751,7 @@ module euler_datapath
 
   fp26_mul u_fmul_20 (
     .clk   (clk),
-    .en    (ce[47]),
+    .en    (ce[50]),
     .a     (fmul_20_a_q),
     .b     (fmul_20_b_q),
     .y     (fmul_20_y),
@@ -6758,51 +6767,51 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_21_phase)
-      3'd0: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd0; end  // n43
-      3'd1: begin fmul_21_a_sel_d = 2'd1; fmul_21_b_sel_d = 3'd1; end  // n624
-      3'd2: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd2; end  // n103
-      3'd3: begin fmul_21_a_sel_d = 2'd0; fmul_21_b_sel_d = 3'd3; end  // n276
-      3'd4: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd4; end  // n411
-      3'd5: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd5; end  // n298
-      3'd6: begin fmul_21_a_sel_d = 2'd3; fmul_21_b_sel_d = 3'd6; end  // n619
-      3'd7: begin fmul_21_a_sel_d = 2'd2; fmul_21_b_sel_d = 3'd7; end  // n113
+      3'd0: begin fmul_21_a_sel_d = 3'd0; fmul_21_b_sel_d = 3'd0; end  // n54
+      3'd1: begin fmul_21_a_sel_d = 3'd0; fmul_21_b_sel_d = 3'd1; end  // n239
+      3'd2: begin fmul_21_a_sel_d = 3'd1; fmul_21_b_sel_d = 3'd2; end  // n424
+      3'd3: begin fmul_21_a_sel_d = 3'd0; fmul_21_b_sel_d = 3'd3; end  // n6
+      3'd4: begin fmul_21_a_sel_d = 3'd0; fmul_21_b_sel_d = 3'd4; end  // n69
+      3'd5: begin fmul_21_a_sel_d = 3'd2; fmul_21_b_sel_d = 3'd5; end  // n632
+      3'd6: begin fmul_21_a_sel_d = 3'd3; fmul_21_b_sel_d = 3'd5; end  // n612
+      3'd7: begin fmul_21_a_sel_d = 3'd4; fmul_21_b_sel_d = 3'd6; end  // n613
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_21_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_21_control (
     .clk (clk),
     .d   ({fmul_21_a_sel_d, fmul_21_b_sel_d}),
     .q   ({fmul_21_a_sel, fmul_21_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_21_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_fmul_21_a_mux (
     .sel (fmul_21_a_sel),
     .in  ({
-      fadd_20_t3,  // 3
-      K_NEG_24TH,  // 2
-      r_rk_c_dly160,  // 1
-      K_FIVE_SIXTHS  // 0
+      r_q_x0_y0_z0_rho,  // 4
+      in_q0_rho_c2,  // 3
+      in_q0_th_c2,  // 2
+      in_zf_wl0_c2,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_21_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_21_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_21_b_mux (
     .sel (fmul_21_b_sel),
     .in  ({
-      fadd_28_t1,  // 7
-      r_rk_c_dly182,  // 6
-      fadd_28_t6,  // 5
-      fadd_27_t4,  // 4
-      in_q_x0_yp1_z0_mv_c2,  // 3
-      in_q_xp1_y0_z0_mw_c2,  // 2
-      fadd_29_t4,  // 1
-      in_q_x0_y0_z0_mw_c2  // 0
+      r_rk_b,  // 6
+      in_rk_a_c2,  // 5
+      in_q_xp2_y0_z0_rho_c2,  // 4
+      in_q_xm1_y0_z0_rho_c2,  // 3
+      in_q_x0_y0_zm1_th_c2,  // 2
+      in_q_x0_ym1_z0_th_c2,  // 1
+      in_q_xm1_y0_z0_th_c2  // 0
     }),
     .out (fmul_21_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[48]) begin
+    if (ce[51]) begin
       fmul_21_a_q <= fmul_21_a;
       fmul_21_b_q <= fmul_21_b;
     end
@@ -6810,7 +6819,7 @@ module euler_datapath
 
   fp26_mul u_fmul_21 (
     .clk   (clk),
-    .en    (ce[48]),
+    .en    (ce[51]),
     .a     (fmul_21_a_q),
     .b     (fmul_21_b_q),
     .y     (fmul_21_y),
@@ -6826,51 +6835,47 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_22_phase)
-      3'd0: begin fmul_22_a_sel_d = 3'd0; fmul_22_b_sel_d = 3'd0; end  // n461
-      3'd1: begin fmul_22_a_sel_d = 3'd1; fmul_22_b_sel_d = 3'd1; end  // n228
-      3'd2: begin fmul_22_a_sel_d = 3'd1; fmul_22_b_sel_d = 3'd2; end  // n413
-      3'd3: begin fmul_22_a_sel_d = 3'd2; fmul_22_b_sel_d = 3'd0; end  // n403
-      3'd4: begin fmul_22_a_sel_d = 3'd3; fmul_22_b_sel_d = 3'd3; end  // n597
-      3'd5: begin fmul_22_a_sel_d = 3'd2; fmul_22_b_sel_d = 3'd4; end  // n415
-      3'd6: begin fmul_22_a_sel_d = 3'd4; fmul_22_b_sel_d = 3'd3; end  // n603
-      3'd7: begin fmul_22_a_sel_d = 3'd5; fmul_22_b_sel_d = 3'd5; end  // n618
+      3'd0: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 2'd0; end  // n7
+      3'd1: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 2'd1; end  // n240
+      3'd2: begin fmul_22_a_sel_d = 2'd1; fmul_22_b_sel_d = 2'd1; end  // n425
+      3'd3: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 2'd0; end  // n192
+      3'd4: begin fmul_22_a_sel_d = 2'd1; fmul_22_b_sel_d = 2'd0; end  // n377
+      3'd5: begin fmul_22_a_sel_d = 2'd2; fmul_22_b_sel_d = 2'd2; end  // n587
+      3'd6: begin fmul_22_a_sel_d = 2'd3; fmul_22_b_sel_d = 2'd3; end  // n423
+      3'd7: begin fmul_22_a_sel_d = 2'd0; fmul_22_b_sel_d = 2'd0; end  // idle
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_22_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_22_control (
     .clk (clk),
     .d   ({fmul_22_a_sel_d, fmul_22_b_sel_d}),
     .q   ({fmul_22_a_sel, fmul_22_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_22_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_22_a_mux (
     .sel (fmul_22_a_sel),
     .in  ({
-      r_q_x0_y0_z0_mu,  // 5
-      fmul_25_t5,  // 4
-      fmul_25_t2,  // 3
-      in_zf_wl2_c2,  // 2
-      in_q_x0_y0_z0_mw_c2,  // 1
-      in_zf_wr1_c2  // 0
+      K_NEG_24TH,  // 3
+      r_lev_rdz_dly141,  // 2
+      in_zf_wl1_c2,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_22_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_22_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_22_b_mux (
     .sel (fmul_22_b_sel),
     .in  ({
-      r_rk_b,  // 5
-      in_q_x0_y0_zp1_mw_c2,  // 4
-      r_q_x0_y0_z0_mu_win,  // 3
-      in_zf_wl1_c2,  // 2
-      K_FIVE_SIXTHS,  // 1
-      in_q_x0_y0_zp1_mv_c2  // 0
+      fadd_31_t6,  // 3
+      fadd_34_t3,  // 2
+      in_q_x0_y0_z0_th_c2,  // 1
+      in_q_x0_y0_z0_rho_c2  // 0
     }),
     .out (fmul_22_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
+    if (ce[52]) begin
       fmul_22_a_q <= fmul_22_a;
       fmul_22_b_q <= fmul_22_b;
     end
@@ -6878,7 +6883,7 @@ module euler_datapath
 
   fp26_mul u_fmul_22 (
     .clk   (clk),
-    .en    (ce[49]),
+    .en    (ce[52]),
     .a     (fmul_22_a_q),
     .b     (fmul_22_b_q),
     .y     (fmul_22_y),
@@ -6894,14 +6899,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_23_phase)
-      3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n102
-      3'd1: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd1; end  // n111
-      3'd2: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd2; end  // n296
-      3'd3: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd3; end  // n481
-      3'd4: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd4; end  // n463
-      3'd5: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n274
-      3'd6: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd5; end  // n459
-      3'd7: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd6; end  // n89
+      3'd0: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd0; end  // n111
+      3'd1: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd1; end  // n296
+      3'd2: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd2; end  // n481
+      3'd3: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd3; end  // n248
+      3'd4: begin fmul_23_a_sel_d = 2'd0; fmul_23_b_sel_d = 3'd4; end  // n433
+      3'd5: begin fmul_23_a_sel_d = 2'd1; fmul_23_b_sel_d = 3'd5; end  // n614
+      3'd6: begin fmul_23_a_sel_d = 2'd2; fmul_23_b_sel_d = 3'd3; end  // n194
+      3'd7: begin fmul_23_a_sel_d = 2'd3; fmul_23_b_sel_d = 3'd6; end  // n113
     endcase
   end
 
@@ -6914,10 +6919,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_23_a_mux (
     .sel (fmul_23_a_sel),
     .in  ({
-      K_NEG_24TH,  // 3
-      in_zf_wr2_c2,  // 2
-      K_FOUR,  // 1
-      K_TWO_SIXTHS  // 0
+      fadd_33_t1,  // 3
+      K_TWO_SIXTHS,  // 2
+      fadd_26_t3,  // 1
+      K_FOUR  // 0
     }),
     .out (fmul_23_a)
   );
@@ -6925,19 +6930,19 @@ module euler_datapath
   tech_mux #(.N(7), .WIDTH(26)) u_fmul_23_b_mux (
     .sel (fmul_23_b_sel),
     .in  ({
-      fadd_29_t1,  // 6
-      fadd_29_t6,  // 5
-      in_q_x0_y0_zp2_mv_c2,  // 4
-      in_q_x0_y0_zp1_th_c2,  // 3
-      in_q_x0_yp1_z0_th_c2,  // 2
-      in_q_xp1_y0_z0_th_c2,  // 1
-      in_q_x0_y0_z0_mw_c2  // 0
+      K_NEG_24TH,  // 6
+      r_rk_c_dly157,  // 5
+      in_q_x0_y0_zp1_rho_c2,  // 4
+      in_q_x0_yp1_z0_rho_c2,  // 3
+      in_q_x0_y0_zp1_th_c2,  // 2
+      in_q_x0_yp1_z0_th_c2,  // 1
+      in_q_xp1_y0_z0_th_c2  // 0
     }),
     .out (fmul_23_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[50]) begin
+    if (ce[52]) begin
       fmul_23_a_q <= fmul_23_a;
       fmul_23_b_q <= fmul_23_b;
     end
@@ -6945,7 +6950,7 @@ module euler_datapath
 
   fp26_mul u_fmul_23 (
     .clk   (clk),
-    .en    (ce[50]),
+    .en    (ce[52]),
     .a     (fmul_23_a_q),
     .b     (fmul_23_b_q),
     .y     (fmul_23_y),
@@ -6964,11 +6969,11 @@ module euler_datapath
       3'd0: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // n114
       3'd1: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // n299
       3'd2: begin fmul_24_a_sel_d = 2'd1; fmul_24_b_sel_d = 2'd0; end  // n484
-      3'd3: begin fmul_24_a_sel_d = 2'd1; fmul_24_b_sel_d = 2'd1; end  // n472
-      3'd4: begin fmul_24_a_sel_d = 2'd2; fmul_24_b_sel_d = 2'd2; end  // n93
-      3'd5: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd3; end  // n214
-      3'd6: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd3; end  // n399
-      3'd7: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd0; end  // idle
+      3'd3: begin fmul_24_a_sel_d = 2'd0; fmul_24_b_sel_d = 2'd1; end  // n251
+      3'd4: begin fmul_24_a_sel_d = 2'd1; fmul_24_b_sel_d = 2'd1; end  // n436
+      3'd5: begin fmul_24_a_sel_d = 2'd2; fmul_24_b_sel_d = 2'd1; end  // n610
+      3'd6: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd2; end  // n555
+      3'd7: begin fmul_24_a_sel_d = 2'd3; fmul_24_b_sel_d = 2'd3; end  // n579
     endcase
   end
 
@@ -6981,8 +6986,8 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_24_a_mux (
     .sel (fmul_24_a_sel),
     .in  ({
-      fadd_26_t6,  // 3
-      K_NEG_SIXTH,  // 2
+      r_lev_rdz_dly141,  // 3
+      K_G,  // 2
       in_zf_wr0_c2,  // 1
       K_TWO_SIXTHS  // 0
     }),
@@ -6992,16 +6997,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_24_b_mux (
     .sel (fmul_24_b_sel),
     .in  ({
-      K_NEG_24TH,  // 3
-      in_q_xp2_y0_z0_mv_c2,  // 2
-      in_q_x0_y0_z0_mw_c2,  // 1
+      fadd_36_t5,  // 3
+      fadd_40_t4,  // 2
+      in_q_x0_y0_z0_rho_c2,  // 1
       in_q_x0_y0_z0_th_c2  // 0
     }),
     .out (fmul_24_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[53]) begin
       fmul_24_a_q <= fmul_24_a;
       fmul_24_b_q <= fmul_24_b;
     end
@@ -7009,7 +7014,7 @@ module euler_datapath
 
   fp26_mul u_fmul_24 (
     .clk   (clk),
-    .en    (ce[51]),
+    .en    (ce[53]),
     .a     (fmul_24_a_q),
     .b     (fmul_24_b_q),
     .y     (fmul_24_y),
@@ -7025,14 +7030,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_25_phase)
-      3'd0: begin fmul_25_a_sel_d = 3'd0; fmul_25_b_sel_d = 2'd0; end  // n87
-      3'd1: begin fmul_25_a_sel_d = 3'd1; fmul_25_b_sel_d = 2'd1; end  // n272
-      3'd2: begin fmul_25_a_sel_d = 3'd2; fmul_25_b_sel_d = 2'd1; end  // n457
-      3'd3: begin fmul_25_a_sel_d = 3'd3; fmul_25_b_sel_d = 2'd0; end  // n91
-      3'd4: begin fmul_25_a_sel_d = 3'd4; fmul_25_b_sel_d = 2'd0; end  // n33
-      3'd5: begin fmul_25_a_sel_d = 3'd5; fmul_25_b_sel_d = 2'd2; end  // n592
-      3'd6: begin fmul_25_a_sel_d = 3'd6; fmul_25_b_sel_d = 2'd3; end  // n593
-      3'd7: begin fmul_25_a_sel_d = 3'd0; fmul_25_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd0; end  // n115
+      3'd1: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd1; end  // n300
+      3'd2: begin fmul_25_a_sel_d = 2'd1; fmul_25_b_sel_d = 3'd2; end  // n485
+      3'd3: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd3; end  // n67
+      3'd4: begin fmul_25_a_sel_d = 2'd0; fmul_25_b_sel_d = 3'd4; end  // n252
+      3'd5: begin fmul_25_a_sel_d = 2'd1; fmul_25_b_sel_d = 3'd5; end  // n437
+      3'd6: begin fmul_25_a_sel_d = 2'd2; fmul_25_b_sel_d = 3'd6; end  // n298
+      3'd7: begin fmul_25_a_sel_d = 2'd2; fmul_25_b_sel_d = 3'd6; end  // n483
     endcase
   end
 
@@ -7042,33 +7047,32 @@ module euler_datapath
     .q   ({fmul_25_a_sel, fmul_25_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_25_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_25_a_mux (
     .sel (fmul_25_a_sel),
     .in  ({
-      r_q_x0_y0_z0_mv,  // 6
-      r_q_x0_y0_z0_mu,  // 5
-      K_TWO_SIXTHS,  // 4
-      K_FIVE_SIXTHS,  // 3
-      in_q_x0_y0_zp1_mv_c2,  // 2
-      in_q_x0_yp1_z0_mv_c2,  // 1
-      K_FOUR  // 0
+      K_NEG_24TH,  // 2
+      in_zf_wr1_c2,  // 1
+      K_FIVE_SIXTHS  // 0
     }),
     .out (fmul_25_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_25_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_25_b_mux (
     .sel (fmul_25_b_sel),
     .in  ({
-      rcp_00_t2,  // 3
-      rcp_00_t1,  // 2
-      K_FOUR,  // 1
-      in_q_xp1_y0_z0_mv_c2  // 0
+      fadd_33_t7,  // 6
+      in_q_x0_y0_zp1_rho_c2,  // 5
+      in_q_x0_yp1_z0_rho_c2,  // 4
+      in_q_xp1_y0_z0_rho_c2,  // 3
+      in_q_x0_y0_zp1_th_c2,  // 2
+      in_q_x0_yp1_z0_th_c2,  // 1
+      in_q_xp1_y0_z0_th_c2  // 0
     }),
     .out (fmul_25_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[51]) begin
+    if (ce[54]) begin
       fmul_25_a_q <= fmul_25_a;
       fmul_25_b_q <= fmul_25_b;
     end
@@ -7076,7 +7080,7 @@ module euler_datapath
 
   fp26_mul u_fmul_25 (
     .clk   (clk),
-    .en    (ce[51]),
+    .en    (ce[54]),
     .a     (fmul_25_a_q),
     .b     (fmul_25_b_q),
     .y     (fmul_25_y),
@@ -7092,14 +7096,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_26_phase)
-      3'd0: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd0; end  // n115
-      3'd1: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd1; end  // n300
-      3'd2: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd2; end  // n485
-      3'd3: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd3; end  // n288
-      3'd4: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd4; end  // n473
-      3'd5: begin fmul_26_a_sel_d = 2'd2; fmul_26_b_sel_d = 3'd5; end  // n623
-      3'd6: begin fmul_26_a_sel_d = 2'd3; fmul_26_b_sel_d = 3'd6; end  // n600
-      3'd7: begin fmul_26_a_sel_d = 2'd3; fmul_26_b_sel_d = 3'd7; end  // n606
+      3'd0: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd0; end  // n117
+      3'd1: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd1; end  // n302
+      3'd2: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd2; end  // n487
+      3'd3: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd3; end  // n191
+      3'd4: begin fmul_26_a_sel_d = 2'd0; fmul_26_b_sel_d = 3'd4; end  // n254
+      3'd5: begin fmul_26_a_sel_d = 2'd1; fmul_26_b_sel_d = 3'd5; end  // n439
+      3'd6: begin fmul_26_a_sel_d = 2'd2; fmul_26_b_sel_d = 3'd6; end  // n65
+      3'd7: begin fmul_26_a_sel_d = 2'd3; fmul_26_b_sel_d = 3'd7; end  // n634
     endcase
   end
 
@@ -7112,10 +7116,10 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_26_a_mux (
     .sel (fmul_26_a_sel),
     .in  ({
-      r_col_cx_dly31,  // 3
-      in_q_x0_y0_z0_mv_c2,  // 2
-      in_zf_wr1_c2,  // 1
-      K_FIVE_SIXTHS  // 0
+      fadd_27_t5,  // 3
+      fadd_29_t7,  // 2
+      in_zf_wr2_c2,  // 1
+      K_NEG_SIXTH  // 0
     }),
     .out (fmul_26_a)
   );
@@ -7123,20 +7127,20 @@ module euler_datapath
   tech_mux #(.N(8), .WIDTH(26)) u_fmul_26_b_mux (
     .sel (fmul_26_b_sel),
     .in  ({
-      fmul_22_t7,  // 7
-      fadd_22_t4,  // 6
-      in_rk_b_c2,  // 5
-      in_q_x0_y0_zp1_mw_c2,  // 4
-      in_q_x0_yp1_z0_mw_c2,  // 3
-      in_q_x0_y0_zp1_th_c2,  // 2
-      in_q_x0_yp1_z0_th_c2,  // 1
-      in_q_xp1_y0_z0_th_c2  // 0
+      r_rk_c_dly157,  // 7
+      K_NEG_24TH,  // 6
+      in_q_x0_y0_zp2_rho_c2,  // 5
+      in_q_x0_yp2_z0_rho_c2,  // 4
+      in_q_x0_ym1_z0_rho_c2,  // 3
+      in_q_x0_y0_zp2_th_c2,  // 2
+      in_q_x0_yp2_z0_th_c2,  // 1
+      in_q_xp2_y0_z0_th_c2  // 0
     }),
     .out (fmul_26_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[52]) begin
+    if (ce[54]) begin
       fmul_26_a_q <= fmul_26_a;
       fmul_26_b_q <= fmul_26_b;
     end
@@ -7144,7 +7148,7 @@ module euler_datapath
 
   fp26_mul u_fmul_26 (
     .clk   (clk),
-    .en    (ce[52]),
+    .en    (ce[54]),
     .a     (fmul_26_a_q),
     .b     (fmul_26_b_q),
     .y     (fmul_26_y),
@@ -7160,14 +7164,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_27_phase)
-      3'd0: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n105
-      3'd1: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd1; end  // n471
-      3'd2: begin fmul_27_a_sel_d = 3'd2; fmul_27_b_sel_d = 3'd2; end  // n523
-      3'd3: begin fmul_27_a_sel_d = 3'd3; fmul_27_b_sel_d = 3'd3; end  // n527
-      3'd4: begin fmul_27_a_sel_d = 3'd4; fmul_27_b_sel_d = 3'd4; end  // n368
-      3'd5: begin fmul_27_a_sel_d = 3'd5; fmul_27_b_sel_d = 3'd5; end  // n567
-      3'd6: begin fmul_27_a_sel_d = 3'd6; fmul_27_b_sel_d = 3'd6; end  // n561
-      3'd7: begin fmul_27_a_sel_d = 3'd7; fmul_27_b_sel_d = 3'd7; end  // n504
+      3'd0: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n125
+      3'd1: begin fmul_27_a_sel_d = 3'd0; fmul_27_b_sel_d = 3'd0; end  // n142
+      3'd2: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd1; end  // n331
+      3'd3: begin fmul_27_a_sel_d = 3'd2; fmul_27_b_sel_d = 3'd2; end  // n165
+      3'd4: begin fmul_27_a_sel_d = 3'd3; fmul_27_b_sel_d = 3'd2; end  // n159
+      3'd5: begin fmul_27_a_sel_d = 3'd4; fmul_27_b_sel_d = 3'd3; end  // n527
+      3'd6: begin fmul_27_a_sel_d = 3'd5; fmul_27_b_sel_d = 3'd4; end  // n499
+      3'd7: begin fmul_27_a_sel_d = 3'd1; fmul_27_b_sel_d = 3'd5; end  // n129
     endcase
   end
 
@@ -7177,38 +7181,34 @@ module euler_datapath
     .q   ({fmul_27_a_sel, fmul_27_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_27_a_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_27_a_mux (
     .sel (fmul_27_a_sel),
     .in  ({
-      fmul_30_t1,  // 7
-      fadd_39_t7,  // 6
-      fadd_39_t1,  // 5
-      K_HALF,  // 4
-      fadd_14_t2,  // 3
-      fmul_12_t1,  // 2
-      K_NEG_24TH,  // 1
-      K_NEG_SIXTH  // 0
+      fmul_34_t1,  // 5
+      r_n526_dly109,  // 4
+      fadd_39_t1,  // 3
+      fadd_39_t3,  // 2
+      fmul_32_t1,  // 1
+      r_lev_pb_dly40  // 0
     }),
     .out (fmul_27_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_27_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_27_b_mux (
     .sel (fmul_27_b_sel),
     .in  ({
-      r_n417_dly55,  // 7
-      r_col_ay_dly150,  // 6
-      r_col_ax_dly125,  // 5
-      fadd_41_t1,  // 4
-      r_n526_dly115,  // 3
-      r_n513_dly66,  // 2
-      fadd_11_t1,  // 1
-      in_q_xp2_y0_z0_mw_c3  // 0
+      r_n121_win,  // 5
+      r_n491_dly70,  // 4
+      fadd_37_t5,  // 3
+      K_HALF,  // 2
+      r_n323_dly66,  // 1
+      eos_00_t1  // 0
     }),
     .out (fmul_27_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
+    if (ce[65]) begin
       fmul_27_a_q <= fmul_27_a;
       fmul_27_b_q <= fmul_27_b;
     end
@@ -7216,7 +7216,7 @@ module euler_datapath
 
   fp26_mul u_fmul_27 (
     .clk   (clk),
-    .en    (ce[64]),
+    .en    (ce[65]),
     .a     (fmul_27_a_q),
     .b     (fmul_27_b_q),
     .y     (fmul_27_y),
@@ -7232,34 +7232,30 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_28_phase)
-      3'd0: begin fmul_28_a_sel_d = 3'd0; fmul_28_b_sel_d = 2'd0; end  // n587
-      3'd1: begin fmul_28_a_sel_d = 3'd1; fmul_28_b_sel_d = 2'd1; end  // n181
-      3'd2: begin fmul_28_a_sel_d = 3'd2; fmul_28_b_sel_d = 2'd1; end  // n537
-      3'd3: begin fmul_28_a_sel_d = 3'd3; fmul_28_b_sel_d = 2'd2; end  // n135
-      3'd4: begin fmul_28_a_sel_d = 3'd4; fmul_28_b_sel_d = 2'd2; end  // n152
-      3'd5: begin fmul_28_a_sel_d = 3'd5; fmul_28_b_sel_d = 2'd3; end  // n539
-      3'd6: begin fmul_28_a_sel_d = 3'd6; fmul_28_b_sel_d = 2'd0; end  // n555
-      3'd7: begin fmul_28_a_sel_d = 3'd7; fmul_28_b_sel_d = 2'd0; end  // n571
+      3'd0: begin fmul_28_a_sel_d = 2'd0; fmul_28_b_sel_d = 2'd0; end  // n146
+      3'd1: begin fmul_28_a_sel_d = 2'd0; fmul_28_b_sel_d = 2'd1; end  // n314
+      3'd2: begin fmul_28_a_sel_d = 2'd1; fmul_28_b_sel_d = 2'd2; end  // n310
+      3'd3: begin fmul_28_a_sel_d = 2'd1; fmul_28_b_sel_d = 2'd2; end  // n327
+      3'd4: begin fmul_28_a_sel_d = 2'd2; fmul_28_b_sel_d = 2'd2; end  // n495
+      3'd5: begin fmul_28_a_sel_d = 2'd2; fmul_28_b_sel_d = 2'd2; end  // n512
+      3'd6: begin fmul_28_a_sel_d = 2'd0; fmul_28_b_sel_d = 2'd3; end  // n516
+      3'd7: begin fmul_28_a_sel_d = 2'd3; fmul_28_b_sel_d = 2'd2; end  // n596
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_28_control (
+  tech_copy_reg #(.WIDTH(4)) u_fmul_28_control (
     .clk (clk),
     .d   ({fmul_28_a_sel_d, fmul_28_b_sel_d}),
     .q   ({fmul_28_a_sel, fmul_28_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_28_a_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_28_a_mux (
     .sel (fmul_28_a_sel),
     .in  ({
-      fadd_34_t8,  // 7
-      fadd_37_t7,  // 6
-      fadd_34_t2,  // 5
-      r_n107_dly44,  // 4
-      r_n47_dly43,  // 3
-      fadd_33_t3,  // 2
-      r_n180_dly97,  // 1
-      fadd_41_t1  // 0
+      r_lev_pb_win,  // 3
+      r_zf_pb_dly52,  // 2
+      r_lev_pb_dly50,  // 1
+      fmul_32_t1  // 0
     }),
     .out (fmul_28_a)
   );
@@ -7267,16 +7263,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_28_b_mux (
     .sel (fmul_28_b_sel),
     .in  ({
-      K_HALF,  // 3
-      fmul_11_t1,  // 2
-      fadd_14_t1,  // 1
-      r_lev_rdz_dly136  // 0
+      r_n508_dly70,  // 3
+      eos_00_t1,  // 2
+      r_n306_dly65,  // 1
+      rcp_00_t8  // 0
     }),
     .out (fmul_28_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[65]) begin
+    if (ce[66]) begin
       fmul_28_a_q <= fmul_28_a;
       fmul_28_b_q <= fmul_28_b;
     end
@@ -7284,7 +7280,7 @@ module euler_datapath
 
   fp26_mul u_fmul_28 (
     .clk   (clk),
-    .en    (ce[65]),
+    .en    (ce[66]),
     .a     (fmul_28_a_q),
     .b     (fmul_28_b_q),
     .y     (fmul_28_y),
@@ -7300,54 +7296,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_29_phase)
-      3'd0: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 3'd0; end  // n610
-      3'd1: begin fmul_29_a_sel_d = 3'd1; fmul_29_b_sel_d = 3'd1; end  // n338
-      3'd2: begin fmul_29_a_sel_d = 3'd2; fmul_29_b_sel_d = 3'd2; end  // n342
-      3'd3: begin fmul_29_a_sel_d = 3'd3; fmul_29_b_sel_d = 3'd3; end  // n136
-      3'd4: begin fmul_29_a_sel_d = 3'd4; fmul_29_b_sel_d = 3'd3; end  // n153
-      3'd5: begin fmul_29_a_sel_d = 3'd5; fmul_29_b_sel_d = 3'd4; end  // n345
-      3'd6: begin fmul_29_a_sel_d = 3'd6; fmul_29_b_sel_d = 3'd5; end  // n506
-      3'd7: begin fmul_29_a_sel_d = 3'd7; fmul_29_b_sel_d = 3'd6; end  // n569
+      3'd0: begin fmul_29_a_sel_d = 3'd0; fmul_29_b_sel_d = 2'd0; end  // n521
+      3'd1: begin fmul_29_a_sel_d = 3'd1; fmul_29_b_sel_d = 2'd1; end  // n175
+      3'd2: begin fmul_29_a_sel_d = 3'd2; fmul_29_b_sel_d = 2'd2; end  // n342
+      3'd3: begin fmul_29_a_sel_d = 3'd3; fmul_29_b_sel_d = 2'd3; end  // n177
+      3'd4: begin fmul_29_a_sel_d = 3'd3; fmul_29_b_sel_d = 2'd3; end  // n344
+      3'd5: begin fmul_29_a_sel_d = 3'd4; fmul_29_b_sel_d = 2'd0; end  // n504
+      3'd6: begin fmul_29_a_sel_d = 3'd5; fmul_29_b_sel_d = 2'd0; end  // n152
+      3'd7: begin fmul_29_a_sel_d = 3'd6; fmul_29_b_sel_d = 2'd0; end  // n337
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_29_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_29_control (
     .clk (clk),
     .d   ({fmul_29_a_sel_d, fmul_29_b_sel_d}),
     .q   ({fmul_29_a_sel, fmul_29_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_29_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_29_a_mux (
     .sel (fmul_29_a_sel),
     .in  ({
-      fadd_37_t1,  // 7
-      r_n496_dly62,  // 6
-      r_col_sy_dly125,  // 5
-      r_n143_win,  // 4
-      r_n126_win,  // 3
-      r_n341_dly106,  // 2
-      fmul_30_t1,  // 1
-      in_q_x0_y0_z0_rho_c3  // 0
+      r_n292_dly55,  // 6
+      r_n107_dly54,  // 5
+      r_n417_dly53,  // 4
+      K_HALF,  // 3
+      fadd_36_t2,  // 2
+      fadd_37_t2,  // 1
+      r_n477_dly51  // 0
     }),
     .out (fmul_29_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_29_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_29_b_mux (
     .sel (fmul_29_b_sel),
     .in  ({
-      r_col_ay_dly135,  // 6
-      fmul_30_t8,  // 5
-      fmul_37_t5,  // 4
-      fmul_11_t1,  // 3
-      fadd_19_t2,  // 2
-      r_n328_win,  // 1
-      K_G  // 0
+      fadd_42_t1,  // 3
+      r_n341_dly90,  // 2
+      r_n174_dly81,  // 1
+      fmul_35_t1  // 0
     }),
     .out (fmul_29_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[66]) begin
+    if (ce[67]) begin
       fmul_29_a_q <= fmul_29_a;
       fmul_29_b_q <= fmul_29_b;
     end
@@ -7355,7 +7347,7 @@ module euler_datapath
 
   fp26_mul u_fmul_29 (
     .clk   (clk),
-    .en    (ce[66]),
+    .en    (ce[67]),
     .a     (fmul_29_a_q),
     .b     (fmul_29_b_q),
     .y     (fmul_29_y),
@@ -7371,14 +7363,14 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_30_phase)
-      3'd0: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n318
-      3'd1: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd0; end  // n335
-      3'd2: begin fmul_30_a_sel_d = 3'd2; fmul_30_b_sel_d = 2'd1; end  // n492
-      3'd3: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd1; end  // n307
-      3'd4: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd1; end  // n324
-      3'd5: begin fmul_30_a_sel_d = 3'd3; fmul_30_b_sel_d = 2'd2; end  // n351
-      3'd6: begin fmul_30_a_sel_d = 3'd4; fmul_30_b_sel_d = 2'd3; end  // n563
-      3'd7: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_30_a_sel_d = 3'd0; fmul_30_b_sel_d = 2'd0; end  // n493
+      3'd1: begin fmul_30_a_sel_d = 3'd1; fmul_30_b_sel_d = 2'd0; end  // n510
+      3'd2: begin fmul_30_a_sel_d = 3'd2; fmul_30_b_sel_d = 2'd1; end  // n157
+      3'd3: begin fmul_30_a_sel_d = 3'd3; fmul_30_b_sel_d = 2'd2; end  // n136
+      3'd4: begin fmul_30_a_sel_d = 3'd4; fmul_30_b_sel_d = 2'd2; end  // n321
+      3'd5: begin fmul_30_a_sel_d = 3'd5; fmul_30_b_sel_d = 2'd3; end  // n547
+      3'd6: begin fmul_30_a_sel_d = 3'd6; fmul_30_b_sel_d = 2'd3; end  // n529
+      3'd7: begin fmul_30_a_sel_d = 3'd7; fmul_30_b_sel_d = 2'd3; end  // n585
     endcase
   end
 
@@ -7388,14 +7380,17 @@ module euler_datapath
     .q   ({fmul_30_a_sel, fmul_30_b_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_fmul_30_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_30_a_mux (
     .sel (fmul_30_a_sel),
     .in  ({
-      r_lev_rdz_dly150,  // 4
-      fmul_09_t5,  // 3
-      r_n417_win,  // 2
-      r_n280_win,  // 1
-      r_n220_win  // 0
+      r_col_ay_dly127,  // 7
+      K_HALF,  // 6
+      r_n546_dly109,  // 5
+      fadd_40_t8,  // 4
+      r_n126_win,  // 3
+      fadd_37_t3,  // 2
+      fadd_30_t1,  // 1
+      fadd_27_t1  // 0
     }),
     .out (fmul_30_a)
   );
@@ -7403,16 +7398,16 @@ module euler_datapath
   tech_mux #(.N(4), .WIDTH(26)) u_fmul_30_b_mux (
     .sel (fmul_30_b_sel),
     .in  ({
-      fadd_10_t4,  // 3
-      r_col_sy_dly132,  // 2
-      rcp_00_t1,  // 1
-      fmul_30_t1  // 0
+      fadd_37_t5,  // 3
+      fmul_35_t1,  // 2
+      r_n156_dly82,  // 1
+      r_zf_rrt_dly32  // 0
     }),
     .out (fmul_30_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[67]) begin
+    if (ce[68]) begin
       fmul_30_a_q <= fmul_30_a;
       fmul_30_b_q <= fmul_30_b;
     end
@@ -7420,7 +7415,7 @@ module euler_datapath
 
   fp26_mul u_fmul_30 (
     .clk   (clk),
-    .en    (ce[67]),
+    .en    (ce[68]),
     .a     (fmul_30_a_q),
     .b     (fmul_30_b_q),
     .y     (fmul_30_y),
@@ -7436,51 +7431,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_31_phase)
-      3'd0: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd0; end  // n101
-      3'd1: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd1; end  // n157
-      3'd2: begin fmul_31_a_sel_d = 2'd0; fmul_31_b_sel_d = 3'd2; end  // n542
-      3'd3: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd3; end  // n178
-      3'd4: begin fmul_31_a_sel_d = 2'd1; fmul_31_b_sel_d = 3'd4; end  // n184
-      3'd5: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd5; end  // n363
-      3'd6: begin fmul_31_a_sel_d = 2'd2; fmul_31_b_sel_d = 3'd6; end  // n369
-      3'd7: begin fmul_31_a_sel_d = 2'd3; fmul_31_b_sel_d = 3'd7; end  // n286
+      3'd0: begin fmul_31_a_sel_d = 3'd0; fmul_31_b_sel_d = 3'd0; end  // n594
+      3'd1: begin fmul_31_a_sel_d = 3'd1; fmul_31_b_sel_d = 3'd1; end  // n123
+      3'd2: begin fmul_31_a_sel_d = 3'd2; fmul_31_b_sel_d = 3'd2; end  // n360
+      3'd3: begin fmul_31_a_sel_d = 3'd3; fmul_31_b_sel_d = 3'd3; end  // n135
+      3'd4: begin fmul_31_a_sel_d = 3'd4; fmul_31_b_sel_d = 3'd3; end  // n320
+      3'd5: begin fmul_31_a_sel_d = 3'd5; fmul_31_b_sel_d = 3'd4; end  // n363
+      3'd6: begin fmul_31_a_sel_d = 3'd6; fmul_31_b_sel_d = 3'd5; end  // n544
+      3'd7: begin fmul_31_a_sel_d = 3'd7; fmul_31_b_sel_d = 3'd6; end  // n577
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(5)) u_fmul_31_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_31_control (
     .clk (clk),
     .d   ({fmul_31_a_sel_d, fmul_31_b_sel_d}),
     .q   ({fmul_31_a_sel, fmul_31_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_31_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_31_a_mux (
     .sel (fmul_31_a_sel),
     .in  ({
-      K_NEG_24TH,  // 3
-      r_col_sy_dly125,  // 2
-      r_col_sx_dly115,  // 1
-      fadd_14_t1  // 0
+      fadd_36_t6,  // 7
+      K_HALF,  // 6
+      r_col_sy_dly109,  // 5
+      r_n232_dly52,  // 4
+      r_n47_dly51,  // 3
+      r_n359_dly90,  // 2
+      fadd_29_t1,  // 1
+      in_lev_rrt_c3  // 0
     }),
     .out (fmul_31_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_31_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_31_b_mux (
     .sel (fmul_31_b_sel),
     .in  ({
-      fadd_09_t8,  // 7
-      fmul_27_t6,  // 6
-      fmul_34_t5,  // 5
-      fmul_35_t5,  // 4
-      fmul_34_t4,  // 3
-      fadd_35_t3,  // 2
-      r_n156_dly97,  // 1
-      K_NEG_24TH  // 0
+      r_col_ay_dly127,  // 6
+      fadd_34_t5,  // 5
+      fmul_33_t5,  // 4
+      fmul_35_t1,  // 3
+      fadd_36_t2,  // 2
+      r_lev_rrt_dly25,  // 1
+      in_q_x0_y0_z0_th_c3  // 0
     }),
     .out (fmul_31_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
+    if (ce[69]) begin
       fmul_31_a_q <= fmul_31_a;
       fmul_31_b_q <= fmul_31_b;
     end
@@ -7488,7 +7486,7 @@ module euler_datapath
 
   fp26_mul u_fmul_31 (
     .clk   (clk),
-    .en    (ce[68]),
+    .en    (ce[69]),
     .a     (fmul_31_a_q),
     .b     (fmul_31_b_q),
     .y     (fmul_31_y),
@@ -7504,53 +7502,48 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_32_phase)
-      3'd0: begin fmul_32_a_sel_d = 3'd0; fmul_32_b_sel_d = 3'd0; end  // n633
-      3'd1: begin fmul_32_a_sel_d = 3'd1; fmul_32_b_sel_d = 3'd1; end  // n290
-      3'd2: begin fmul_32_a_sel_d = 3'd2; fmul_32_b_sel_d = 3'd2; end  // n475
-      3'd3: begin fmul_32_a_sel_d = 3'd3; fmul_32_b_sel_d = 3'd3; end  // n172
-      3'd4: begin fmul_32_a_sel_d = 3'd3; fmul_32_b_sel_d = 3'd4; end  // n160
-      3'd5: begin fmul_32_a_sel_d = 3'd4; fmul_32_b_sel_d = 3'd5; end  // n166
-      3'd6: begin fmul_32_a_sel_d = 3'd0; fmul_32_b_sel_d = 3'd6; end  // n628
-      3'd7: begin fmul_32_a_sel_d = 3'd5; fmul_32_b_sel_d = 3'd7; end  // n613
+      3'd0: begin fmul_32_a_sel_d = 2'd0; fmul_32_b_sel_d = 3'd0; end  // n523
+      3'd1: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd1; end  // n515
+      3'd2: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd2; end  // n128
+      3'd3: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd2; end  // n145
+      3'd4: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd3; end  // n313
+      3'd5: begin fmul_32_a_sel_d = 2'd1; fmul_32_b_sel_d = 3'd3; end  // n330
+      3'd6: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 3'd4; end  // n551
+      3'd7: begin fmul_32_a_sel_d = 2'd2; fmul_32_b_sel_d = 3'd5; end  // n559
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_32_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_32_control (
     .clk (clk),
     .d   ({fmul_32_a_sel_d, fmul_32_b_sel_d}),
     .q   ({fmul_32_a_sel, fmul_32_b_sel})
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_32_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_32_a_mux (
     .sel (fmul_32_a_sel),
     .in  ({
-      r_rk_b,  // 5
-      r_col_sx_dly125,  // 4
-      r_col_sx_dly115,  // 3
-      in_zf_wr2_c3,  // 2
-      K_NEG_SIXTH,  // 1
-      in_rk_b_c3  // 0
+      fadd_38_t6,  // 2
+      K_GAMMA,  // 1
+      fmul_35_t1  // 0
     }),
     .out (fmul_32_a)
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_32_b_mux (
+  tech_mux #(.N(6), .WIDTH(26)) u_fmul_32_b_mux (
     .sel (fmul_32_b_sel),
     .in  ({
-      r_q_x0_y0_z0_rho,  // 7
-      in_q_x0_y0_z0_mw_c3,  // 6
-      fmul_13_t2,  // 5
-      fmul_36_t5,  // 4
-      fmul_37_t4,  // 3
-      in_q_x0_y0_zp2_mw_c3,  // 2
-      in_q_x0_yp2_z0_mw_c3,  // 1
-      in_q_x0_y0_z0_th_c3  // 0
+      r_col_ax_dly125,  // 5
+      r_col_ax_dly118,  // 4
+      fadd_41_t1,  // 3
+      fadd_39_t1,  // 2
+      fadd_41_t2,  // 1
+      r_n513_win  // 0
     }),
     .out (fmul_32_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
+    if (ce[70]) begin
       fmul_32_a_q <= fmul_32_a;
       fmul_32_b_q <= fmul_32_b;
     end
@@ -7558,7 +7551,7 @@ module euler_datapath
 
   fp26_mul u_fmul_32 (
     .clk   (clk),
-    .en    (ce[69]),
+    .en    (ce[70]),
     .a     (fmul_32_a_q),
     .b     (fmul_32_b_q),
     .y     (fmul_32_y),
@@ -7574,53 +7567,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_33_phase)
-      3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 3'd0; end  // n627
-      3'd1: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 3'd1; end  // n320
-      3'd2: begin fmul_33_a_sel_d = 3'd2; fmul_33_b_sel_d = 3'd2; end  // n520
-      3'd3: begin fmul_33_a_sel_d = 3'd3; fmul_33_b_sel_d = 3'd3; end  // n134
-      3'd4: begin fmul_33_a_sel_d = 3'd4; fmul_33_b_sel_d = 3'd3; end  // n151
-      3'd5: begin fmul_33_a_sel_d = 3'd5; fmul_33_b_sel_d = 3'd4; end  // n357
-      3'd6: begin fmul_33_a_sel_d = 3'd6; fmul_33_b_sel_d = 3'd0; end  // n612
-      3'd7: begin fmul_33_a_sel_d = 3'd7; fmul_33_b_sel_d = 3'd5; end  // n579
+      3'd0: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n308
+      3'd1: begin fmul_33_a_sel_d = 3'd0; fmul_33_b_sel_d = 2'd0; end  // n140
+      3'd2: begin fmul_33_a_sel_d = 3'd1; fmul_33_b_sel_d = 2'd1; end  // n181
+      3'd3: begin fmul_33_a_sel_d = 3'd2; fmul_33_b_sel_d = 2'd1; end  // n542
+      3'd4: begin fmul_33_a_sel_d = 3'd3; fmul_33_b_sel_d = 2'd2; end  // n362
+      3'd5: begin fmul_33_a_sel_d = 3'd4; fmul_33_b_sel_d = 2'd3; end  // n506
+      3'd6: begin fmul_33_a_sel_d = 3'd5; fmul_33_b_sel_d = 2'd3; end  // n153
+      3'd7: begin fmul_33_a_sel_d = 3'd6; fmul_33_b_sel_d = 2'd3; end  // n338
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_33_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_33_control (
     .clk (clk),
     .d   ({fmul_33_a_sel_d, fmul_33_b_sel_d}),
     .q   ({fmul_33_a_sel, fmul_33_b_sel})
   );
 
-  tech_mux #(.N(8), .WIDTH(26)) u_fmul_33_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_33_a_mux (
     .sel (fmul_33_a_sel),
     .in  ({
-      fadd_31_t8,  // 7
-      in_q0_rho_c3,  // 6
-      fmul_36_t5,  // 5
-      r_n95_dly44,  // 4
-      r_n35_dly43,  // 3
-      r_n465_dly66,  // 2
-      fmul_30_t2,  // 1
-      in_q0_mw_c3  // 0
+      r_n328_win,  // 6
+      r_n143_dly54,  // 5
+      r_n496_win,  // 4
+      fadd_37_t1,  // 3
+      r_n541_dly107,  // 2
+      r_n180_dly82,  // 1
+      r_lev_rrt_dly25  // 0
     }),
     .out (fmul_33_a)
   );
 
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_33_b_mux (
+  tech_mux #(.N(4), .WIDTH(26)) u_fmul_33_b_mux (
     .sel (fmul_33_b_sel),
     .in  ({
-      r_lev_rdz_dly136,  // 5
-      r_col_sy_dly125,  // 4
-      fmul_11_t1,  // 3
-      fmul_12_t1,  // 2
-      r_n232_win,  // 1
-      in_rk_a_c3  // 0
+      fmul_35_t1,  // 3
+      K_HALF,  // 2
+      fadd_37_t3,  // 1
+      fadd_25_t1  // 0
     }),
     .out (fmul_33_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
+    if (ce[71]) begin
       fmul_33_a_q <= fmul_33_a;
       fmul_33_b_q <= fmul_33_b;
     end
@@ -7628,7 +7618,7 @@ module euler_datapath
 
   fp26_mul u_fmul_33 (
     .clk   (clk),
-    .en    (ce[70]),
+    .en    (ce[71]),
     .a     (fmul_33_a_q),
     .b     (fmul_33_b_q),
     .y     (fmul_33_y),
@@ -7644,47 +7634,54 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_34_phase)
-      3'd0: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // n559
-      3'd1: begin fmul_34_a_sel_d = 2'd1; fmul_34_b_sel_d = 2'd1; end  // n321
-      3'd2: begin fmul_34_a_sel_d = 2'd2; fmul_34_b_sel_d = 2'd2; end  // n354
-      3'd3: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n177
-      3'd4: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n362
-      3'd5: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd0; end  // n544
-      3'd6: begin fmul_34_a_sel_d = 2'd3; fmul_34_b_sel_d = 2'd3; end  // n549
-      3'd7: begin fmul_34_a_sel_d = 2'd0; fmul_34_b_sel_d = 2'd0; end  // idle
+      3'd0: begin fmul_34_a_sel_d = 3'd0; fmul_34_b_sel_d = 3'd0; end  // n325
+      3'd1: begin fmul_34_a_sel_d = 3'd1; fmul_34_b_sel_d = 3'd1; end  // n498
+      3'd2: begin fmul_34_a_sel_d = 3'd2; fmul_34_b_sel_d = 3'd1; end  // n366
+      3'd3: begin fmul_34_a_sel_d = 3'd3; fmul_34_b_sel_d = 3'd2; end  // n160
+      3'd4: begin fmul_34_a_sel_d = 3'd4; fmul_34_b_sel_d = 3'd3; end  // n166
+      3'd5: begin fmul_34_a_sel_d = 3'd5; fmul_34_b_sel_d = 3'd4; end  // n345
+      3'd6: begin fmul_34_a_sel_d = 3'd6; fmul_34_b_sel_d = 3'd5; end  // n549
+      3'd7: begin fmul_34_a_sel_d = 3'd7; fmul_34_b_sel_d = 3'd6; end  // n553
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(4)) u_fmul_34_control (
+  tech_copy_reg #(.WIDTH(6)) u_fmul_34_control (
     .clk (clk),
     .d   ({fmul_34_a_sel_d, fmul_34_b_sel_d}),
     .q   ({fmul_34_a_sel, fmul_34_b_sel})
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_34_a_mux (
     .sel (fmul_34_a_sel),
     .in  ({
-      K_HALF,  // 3
-      fadd_19_t2,  // 2
-      r_n311_win,  // 1
-      r_col_ax_dly134  // 0
+      r_col_ay_dly127,  // 7
+      K_HALF,  // 6
+      fmul_29_t5,  // 5
+      fmul_27_t5,  // 4
+      r_col_sx_dly99,  // 3
+      r_n365_dly90,  // 2
+      K_GAMMA,  // 1
+      r_lev_rrt_dly25  // 0
     }),
     .out (fmul_34_a)
   );
 
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_34_b_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_fmul_34_b_mux (
     .sel (fmul_34_b_sel),
     .in  ({
-      fadd_40_t1,  // 3
-      r_n353_dly106,  // 2
-      fmul_30_t2,  // 1
-      fadd_39_t2  // 0
+      fadd_38_t5,  // 6
+      fadd_40_t5,  // 5
+      r_col_sy_dly109,  // 4
+      r_col_sx_dly108,  // 3
+      fmul_27_t3,  // 2
+      fadd_36_t2,  // 1
+      fadd_26_t1  // 0
     }),
     .out (fmul_34_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[71]) begin
+    if (ce[72]) begin
       fmul_34_a_q <= fmul_34_a;
       fmul_34_b_q <= fmul_34_b;
     end
@@ -7692,7 +7689,7 @@ module euler_datapath
 
   fp26_mul u_fmul_34 (
     .clk   (clk),
-    .en    (ce[71]),
+    .en    (ce[72]),
     .a     (fmul_34_a_q),
     .b     (fmul_34_b_q),
     .y     (fmul_34_y),
@@ -7708,53 +7705,50 @@ module euler_datapath
 
   always_comb begin
     unique case (fmul_35_phase)
-      3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 3'd0; end  // n614
-      3'd1: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 3'd1; end  // n175
-      3'd2: begin fmul_35_a_sel_d = 3'd2; fmul_35_b_sel_d = 3'd2; end  // n360
-      3'd3: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 3'd3; end  // n183
-      3'd4: begin fmul_35_a_sel_d = 3'd4; fmul_35_b_sel_d = 3'd4; end  // n547
-      3'd5: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd5; end  // n575
-      3'd6: begin fmul_35_a_sel_d = 3'd6; fmul_35_b_sel_d = 3'd0; end  // n629
-      3'd7: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 3'd6; end  // n551
+      3'd0: begin fmul_35_a_sel_d = 3'd0; fmul_35_b_sel_d = 2'd0; end  // n492
+      3'd1: begin fmul_35_a_sel_d = 3'd1; fmul_35_b_sel_d = 2'd0; end  // n139
+      3'd2: begin fmul_35_a_sel_d = 3'd2; fmul_35_b_sel_d = 2'd0; end  // n324
+      3'd3: begin fmul_35_a_sel_d = 3'd3; fmul_35_b_sel_d = 2'd0; end  // n509
+      3'd4: begin fmul_35_a_sel_d = 3'd4; fmul_35_b_sel_d = 2'd1; end  // n368
+      3'd5: begin fmul_35_a_sel_d = 3'd5; fmul_35_b_sel_d = 2'd2; end  // n369
+      3'd6: begin fmul_35_a_sel_d = 3'd6; fmul_35_b_sel_d = 2'd0; end  // n122
+      3'd7: begin fmul_35_a_sel_d = 3'd7; fmul_35_b_sel_d = 2'd0; end  // n307
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(6)) u_fmul_35_control (
+  tech_copy_reg #(.WIDTH(5)) u_fmul_35_control (
     .clk (clk),
     .d   ({fmul_35_a_sel_d, fmul_35_b_sel_d}),
     .q   ({fmul_35_a_sel, fmul_35_b_sel})
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_35_a_mux (
+  tech_mux #(.N(8), .WIDTH(26)) u_fmul_35_a_mux (
     .sel (fmul_35_a_sel),
     .in  ({
-      fadd_36_t6,  // 6
-      r_col_ax_dly125,  // 5
-      r_n546_dly116,  // 4
-      K_HALF,  // 3
-      fadd_19_t2,  // 2
-      fadd_14_t1,  // 1
-      fadd_40_t4  // 0
+      r_n220_dly47,  // 7
+      r_n23_dly46,  // 6
+      fmul_35_t5,  // 5
+      fadd_38_t1,  // 4
+      r_n477_dly51,  // 3
+      r_n280_dly50,  // 2
+      r_n83_dly49,  // 1
+      r_n417_win  // 0
     }),
     .out (fmul_35_a)
   );
 
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_35_b_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_fmul_35_b_mux (
     .sel (fmul_35_b_sel),
     .in  ({
-      fadd_38_t1,  // 6
-      fadd_36_t1,  // 5
-      fadd_14_t3,  // 4
-      fadd_34_t1,  // 3
-      r_n359_dly106,  // 2
-      fadd_41_t3,  // 1
-      r_rk_c_dly160  // 0
+      r_col_sy_dly109,  // 2
+      K_HALF,  // 1
+      rcp_00_t1  // 0
     }),
     .out (fmul_35_b)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[72]) begin
+    if (ce[73]) begin
       fmul_35_a_q <= fmul_35_a;
       fmul_35_b_q <= fmul_35_b;
     end
@@ -7762,147 +7756,11 @@ module euler_datapath
 
   fp26_mul u_fmul_35 (
     .clk   (clk),
-    .en    (ce[72]),
+    .en    (ce[73]),
     .a     (fmul_35_a_q),
     .b     (fmul_35_b_q),
     .y     (fmul_35_y),
     .flags (fmul_35_flags)
-  );
-
-  // fmul_36
-  tech_copy_reg #(.WIDTH(3)) u_fmul_36_phase (
-    .clk (clk),
-    .d   (phase_ahead),
-    .q   (fmul_36_phase)
-  );
-
-  always_comb begin
-    unique case (fmul_36_phase)
-      3'd0: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd0; end  // n585
-      3'd1: begin fmul_36_a_sel_d = 3'd1; fmul_36_b_sel_d = 2'd1; end  // n169
-      3'd2: begin fmul_36_a_sel_d = 3'd2; fmul_36_b_sel_d = 2'd2; end  // n521
-      3'd3: begin fmul_36_a_sel_d = 3'd3; fmul_36_b_sel_d = 2'd3; end  // n159
-      3'd4: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd3; end  // n356
-      3'd5: begin fmul_36_a_sel_d = 3'd4; fmul_36_b_sel_d = 2'd3; end  // n529
-      3'd6: begin fmul_36_a_sel_d = 3'd5; fmul_36_b_sel_d = 2'd0; end  // n553
-      3'd7: begin fmul_36_a_sel_d = 3'd0; fmul_36_b_sel_d = 2'd0; end  // n577
-    endcase
-  end
-
-  tech_copy_reg #(.WIDTH(5)) u_fmul_36_control (
-    .clk (clk),
-    .d   ({fmul_36_a_sel_d, fmul_36_b_sel_d}),
-    .q   ({fmul_36_a_sel, fmul_36_b_sel})
-  );
-
-  tech_mux #(.N(6), .WIDTH(26)) u_fmul_36_a_mux (
-    .sel (fmul_36_a_sel),
-    .in  ({
-      fadd_38_t7,  // 5
-      fadd_32_t1,  // 4
-      fadd_31_t1,  // 3
-      fmul_12_t1,  // 2
-      fadd_37_t4,  // 1
-      fadd_36_t1  // 0
-    }),
-    .out (fmul_36_a)
-  );
-
-  tech_mux #(.N(4), .WIDTH(26)) u_fmul_36_b_mux (
-    .sel (fmul_36_b_sel),
-    .in  ({
-      K_HALF,  // 3
-      r_n477_dly61,  // 2
-      fadd_14_t1,  // 1
-      r_col_ay_dly135  // 0
-    }),
-    .out (fmul_36_b)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[73]) begin
-      fmul_36_a_q <= fmul_36_a;
-      fmul_36_b_q <= fmul_36_b;
-    end
-  end
-
-  fp26_mul u_fmul_36 (
-    .clk   (clk),
-    .en    (ce[73]),
-    .a     (fmul_36_a_q),
-    .b     (fmul_36_b_q),
-    .y     (fmul_36_y),
-    .flags (fmul_36_flags)
-  );
-
-  // fmul_37
-  tech_copy_reg #(.WIDTH(3)) u_fmul_37_phase (
-    .clk (clk),
-    .d   (phase_ahead),
-    .q   (fmul_37_phase)
-  );
-
-  always_comb begin
-    unique case (fmul_37_phase)
-      3'd0: begin fmul_37_a_sel_d = 3'd0; fmul_37_b_sel_d = 3'd0; end  // n632
-      3'd1: begin fmul_37_a_sel_d = 3'd1; fmul_37_b_sel_d = 3'd1; end  // n337
-      3'd2: begin fmul_37_a_sel_d = 3'd2; fmul_37_b_sel_d = 3'd2; end  // n366
-      3'd3: begin fmul_37_a_sel_d = 3'd3; fmul_37_b_sel_d = 3'd3; end  // n171
-      3'd4: begin fmul_37_a_sel_d = 3'd3; fmul_37_b_sel_d = 3'd3; end  // n344
-      3'd5: begin fmul_37_a_sel_d = 3'd4; fmul_37_b_sel_d = 3'd4; end  // n503
-      3'd6: begin fmul_37_a_sel_d = 3'd5; fmul_37_b_sel_d = 3'd5; end  // n583
-      3'd7: begin fmul_37_a_sel_d = 3'd6; fmul_37_b_sel_d = 3'd6; end  // n634
-    endcase
-  end
-
-  tech_copy_reg #(.WIDTH(6)) u_fmul_37_control (
-    .clk (clk),
-    .d   ({fmul_37_a_sel_d, fmul_37_b_sel_d}),
-    .q   ({fmul_37_a_sel, fmul_37_b_sel})
-  );
-
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_37_a_mux (
-    .sel (fmul_37_a_sel),
-    .in  ({
-      fadd_34_t7,  // 6
-      r_col_ax_dly134,  // 5
-      fmul_30_t7,  // 4
-      K_HALF,  // 3
-      fadd_19_t2,  // 2
-      r_n292_win,  // 1
-      in_q0_th_c3  // 0
-    }),
-    .out (fmul_37_a)
-  );
-
-  tech_mux #(.N(7), .WIDTH(26)) u_fmul_37_b_mux (
-    .sel (fmul_37_b_sel),
-    .in  ({
-      r_rk_c_dly160,  // 6
-      fadd_34_t8,  // 5
-      r_n405_dly61,  // 4
-      fadd_35_t1,  // 3
-      r_n365_dly106,  // 2
-      fmul_30_t1,  // 1
-      in_rk_a_c3  // 0
-    }),
-    .out (fmul_37_b)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      fmul_37_a_q <= fmul_37_a;
-      fmul_37_b_q <= fmul_37_b;
-    end
-  end
-
-  fp26_mul u_fmul_37 (
-    .clk   (clk),
-    .en    (ce[74]),
-    .a     (fmul_37_a_q),
-    .b     (fmul_37_b_q),
-    .y     (fmul_37_y),
-    .flags (fmul_37_flags)
   );
 
   // rcp_00
@@ -7914,42 +7772,46 @@ module euler_datapath
 
   always_comb begin
     unique case (rcp_00_phase)
-      3'd0: begin rcp_00_a_sel_d = 2'd0; end  // n508
-      3'd1: begin rcp_00_a_sel_d = 2'd0; end  // idle
-      3'd2: begin rcp_00_a_sel_d = 2'd1; end  // n491
-      3'd3: begin rcp_00_a_sel_d = 2'd1; end  // n306
-      3'd4: begin rcp_00_a_sel_d = 2'd2; end  // n323
-      3'd5: begin rcp_00_a_sel_d = 2'd1; end  // n591
-      3'd6: begin rcp_00_a_sel_d = 2'd1; end  // n121
-      3'd7: begin rcp_00_a_sel_d = 2'd2; end  // n138
+      3'd0: begin rcp_00_a_sel_d = 3'd0; end  // n491
+      3'd1: begin rcp_00_a_sel_d = 3'd1; end  // n138
+      3'd2: begin rcp_00_a_sel_d = 3'd2; end  // n323
+      3'd3: begin rcp_00_a_sel_d = 3'd3; end  // n508
+      3'd4: begin rcp_00_a_sel_d = 3'd0; end  // idle
+      3'd5: begin rcp_00_a_sel_d = 3'd4; end  // n591
+      3'd6: begin rcp_00_a_sel_d = 3'd5; end  // n121
+      3'd7: begin rcp_00_a_sel_d = 3'd6; end  // n306
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(2)) u_rcp_00_control (
+  tech_copy_reg #(.WIDTH(3)) u_rcp_00_control (
     .clk (clk),
     .d   ({rcp_00_a_sel_d}),
     .q   ({rcp_00_a_sel})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_rcp_00_a_mux (
+  tech_mux #(.N(7), .WIDTH(26)) u_rcp_00_a_mux (
     .sel (rcp_00_a_sel),
     .in  ({
-      fadd_06_t2,  // 2
-      fadd_02_t1,  // 1
-      fadd_03_t7  // 0
+      fadd_42_t2,  // 6
+      fadd_35_t1,  // 5
+      fadd_42_t1,  // 4
+      fadd_35_t5,  // 3
+      fadd_42_t4,  // 2
+      fadd_39_t4,  // 1
+      fadd_39_t2  // 0
     }),
     .out (rcp_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[14]) begin
+    if (ce[74]) begin
       rcp_00_a_q <= rcp_00_a;
     end
   end
 
   fp26_rcp u_rcp_00 (
     .clk   (clk),
-    .en    (ce[14]),
+    .en    (ce[74]),
     .a     (rcp_00_a_q),
     .y     (rcp_00_y),
     .flags (rcp_00_flags)
@@ -7964,44 +7826,42 @@ module euler_datapath
 
   always_comb begin
     unique case (sqrt_00_phase)
-      3'd0: begin sqrt_00_a_sel_d = 3'd0; end  // n517
-      3'd1: begin sqrt_00_a_sel_d = 3'd0; end  // idle
-      3'd2: begin sqrt_00_a_sel_d = 3'd0; end  // idle
-      3'd3: begin sqrt_00_a_sel_d = 3'd1; end  // n130
-      3'd4: begin sqrt_00_a_sel_d = 3'd2; end  // n315
-      3'd5: begin sqrt_00_a_sel_d = 3'd3; end  // n500
-      3'd6: begin sqrt_00_a_sel_d = 3'd4; end  // n147
-      3'd7: begin sqrt_00_a_sel_d = 3'd0; end  // n332
+      3'd0: begin sqrt_00_a_sel_d = 2'd0; end  // n517
+      3'd1: begin sqrt_00_a_sel_d = 2'd0; end  // idle
+      3'd2: begin sqrt_00_a_sel_d = 2'd0; end  // idle
+      3'd3: begin sqrt_00_a_sel_d = 2'd1; end  // n500
+      3'd4: begin sqrt_00_a_sel_d = 2'd1; end  // n130
+      3'd5: begin sqrt_00_a_sel_d = 2'd2; end  // n147
+      3'd6: begin sqrt_00_a_sel_d = 2'd2; end  // n315
+      3'd7: begin sqrt_00_a_sel_d = 2'd1; end  // n332
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(3)) u_sqrt_00_control (
+  tech_copy_reg #(.WIDTH(2)) u_sqrt_00_control (
     .clk (clk),
     .d   ({sqrt_00_a_sel_d}),
     .q   ({sqrt_00_a_sel})
   );
 
-  tech_mux #(.N(5), .WIDTH(26)) u_sqrt_00_a_mux (
+  tech_mux #(.N(3), .WIDTH(26)) u_sqrt_00_a_mux (
     .sel (sqrt_00_a_sel),
     .in  ({
-      fmul_07_t4,  // 4
-      fmul_01_t3,  // 3
-      fmul_06_t2,  // 2
-      fmul_00_t1,  // 1
-      fmul_02_t5  // 0
+      fmul_28_t1,  // 2
+      fmul_27_t1,  // 1
+      fmul_28_t6  // 0
     }),
     .out (sqrt_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[32]) begin
+    if (ce[75]) begin
       sqrt_00_a_q <= sqrt_00_a;
     end
   end
 
   fp26_sqrt u_sqrt_00 (
     .clk   (clk),
-    .en    (ce[32]),
+    .en    (ce[75]),
     .a     (sqrt_00_a_q),
     .y     (sqrt_00_y),
     .flags (sqrt_00_flags)
@@ -8016,42 +7876,44 @@ module euler_datapath
 
   always_comb begin
     unique case (eos_00_phase)
-      3'd0: begin eos_00_a_sel_d = 2'd0; end  // n595
-      3'd1: begin eos_00_a_sel_d = 2'd0; end  // n124
-      3'd2: begin eos_00_a_sel_d = 2'd0; end  // n141
-      3'd3: begin eos_00_a_sel_d = 2'd0; end  // n494
-      3'd4: begin eos_00_a_sel_d = 2'd1; end  // n309
-      3'd5: begin eos_00_a_sel_d = 2'd1; end  // n326
-      3'd6: begin eos_00_a_sel_d = 2'd2; end  // n511
-      3'd7: begin eos_00_a_sel_d = 2'd0; end  // idle
+      3'd0: begin eos_00_a_sel_d = 3'd0; end  // n309
+      3'd1: begin eos_00_a_sel_d = 3'd1; end  // n326
+      3'd2: begin eos_00_a_sel_d = 3'd2; end  // n494
+      3'd3: begin eos_00_a_sel_d = 3'd2; end  // n511
+      3'd4: begin eos_00_a_sel_d = 3'd0; end  // idle
+      3'd5: begin eos_00_a_sel_d = 3'd3; end  // n595
+      3'd6: begin eos_00_a_sel_d = 3'd3; end  // n124
+      3'd7: begin eos_00_a_sel_d = 3'd4; end  // n141
     endcase
   end
 
-  tech_copy_reg #(.WIDTH(2)) u_eos_00_control (
+  tech_copy_reg #(.WIDTH(3)) u_eos_00_control (
     .clk (clk),
     .d   ({eos_00_a_sel_d}),
     .q   ({eos_00_a_sel})
   );
 
-  tech_mux #(.N(3), .WIDTH(26)) u_eos_00_a_mux (
+  tech_mux #(.N(5), .WIDTH(26)) u_eos_00_a_mux (
     .sel (eos_00_a_sel),
     .in  ({
-      fmul_03_t5,  // 2
-      fmul_03_t2,  // 1
-      fmul_04_t1  // 0
+      fmul_33_t2,  // 4
+      fmul_31_t1,  // 3
+      fmul_30_t6,  // 2
+      fmul_34_t5,  // 1
+      fmul_33_t4  // 0
     }),
     .out (eos_00_a)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
+    if (ce[76]) begin
       eos_00_a_q <= eos_00_a;
     end
   end
 
   fp26_eos u_eos_00 (
     .clk   (clk),
-    .en    (ce[15]),
+    .en    (ce[76]),
     .a     (eos_00_a_q),
     .y     (eos_00_y),
     .flags (eos_00_flags)
@@ -8066,27 +7928,50 @@ module euler_datapath
       fadd_00_t2 <= fadd_00_t1;
       fadd_00_t3 <= fadd_00_t2;
       fadd_00_t4 <= fadd_00_t3;
-      fadd_01_t1 <= fadd_01_y;
-      fadd_01_t2 <= fadd_01_t1;
+      fadd_00_t5 <= fadd_00_t4;
+      fadd_00_t6 <= fadd_00_t5;
+      fadd_00_t7 <= fadd_00_t6;
+      fadd_00_t8 <= fadd_00_t7;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[1]) begin
+      fadd_01_t1 <= fadd_01_y;
+      fadd_01_t2 <= fadd_01_t1;
       fadd_01_t3 <= fadd_01_t2;
       fadd_01_t4 <= fadd_01_t3;
       fadd_01_t5 <= fadd_01_t4;
-      fadd_02_t1 <= fadd_02_y;
-      fadd_02_t2 <= fadd_02_t1;
-      fadd_02_t3 <= fadd_02_t2;
-      fadd_02_t4 <= fadd_02_t3;
-      fadd_02_t5 <= fadd_02_t4;
-      fadd_02_t6 <= fadd_02_t5;
+      fadd_01_t6 <= fadd_01_t5;
+      fadd_01_t7 <= fadd_01_t6;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[2]) begin
+      fadd_02_t1 <= fadd_02_y;
+      fadd_02_t2 <= fadd_02_t1;
+      fadd_02_t3 <= fadd_02_t2;
+      fadd_02_t4 <= fadd_02_t3;
+      fadd_02_t5 <= fadd_02_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[2] && at_phase[1]) begin
+      r_n477_dly106 <= dly_n477_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[2] && at_phase[2]) begin
+      r_n47_dly51  <= dly_n47_rdata;
+      r_n477_dly51 <= dly_n477_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[3]) begin
       fadd_03_t1 <= fadd_03_y;
       fadd_03_t2 <= fadd_03_t1;
       fadd_03_t3 <= fadd_03_t2;
@@ -8094,40 +7979,60 @@ module euler_datapath
       fadd_03_t5 <= fadd_03_t4;
       fadd_03_t6 <= fadd_03_t5;
       fadd_03_t7 <= fadd_03_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[2] && at_phase[1]) begin
-      r_n341_dly106 <= dly_n341_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[3]) begin
-      fadd_04_t1 <= fadd_04_y;
-      fadd_04_t2 <= fadd_04_t1;
-      fadd_04_t3 <= fadd_04_t2;
-      fadd_04_t4 <= fadd_04_t3;
-      fadd_04_t5 <= fadd_04_t4;
-      fadd_04_t6 <= fadd_04_t5;
+      fadd_03_t8 <= fadd_03_t7;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[3] && at_phase[0]) begin
-      r_n156_dly97 <= dly_n156_rdata;
+      r_n392_win <= fadd_03_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[3] && at_phase[2]) begin
-      r_n526_dly115 <= dly_n526_rdata;
+      r_n416_win <= fadd_03_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[3] && at_phase[7]) begin
+      r_n207_win <= fadd_03_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[4]) begin
+      fadd_04_t1 <= fadd_04_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[0]) begin
+      r_n393_dly97 <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[3]) begin
+      r_n208_dly52 <= dly_n208_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[4]) begin
+      r_n393_dly53 <= dly_n393_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[4] && at_phase[5]) begin
+      r_n107_dly54 <= dly_n107_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[5]) begin
       fadd_05_t1 <= fadd_05_y;
       fadd_05_t2 <= fadd_05_t1;
       fadd_05_t3 <= fadd_05_t2;
@@ -8140,191 +8045,76 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[4] && at_phase[0]) begin
-      r_n380_win <= fadd_05_t8;
+    if (ce[5] && at_phase[0]) begin
+      r_n417_win <= fadd_05_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[4] && at_phase[7]) begin
-      r_n195_win <= fadd_05_t8;
+    if (ce[5] && at_phase[1]) begin
+      r_n417_dly106 <= dly_n417_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[5]) begin
-      fadd_06_t1 <= fadd_06_y;
-      fadd_06_t2 <= fadd_06_t1;
-      fadd_06_t3 <= fadd_06_t2;
-      fadd_06_t4 <= fadd_06_t3;
-      fadd_06_t5 <= fadd_06_t4;
+    if (ce[5] && at_phase[4]) begin
+      r_n417_dly53 <= dly_n417_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[5] && at_phase[7]) begin
-      r_n255_win <= fadd_07_t8;
+      r_n208_dly80 <= dly_n208_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[6]) begin
+      fadd_06_t1 <= fadd_06_y;
+      fadd_06_t2 <= fadd_06_t1;
       fadd_07_t1 <= fadd_07_y;
       fadd_07_t2 <= fadd_07_t1;
       fadd_07_t3 <= fadd_07_t2;
       fadd_07_t4 <= fadd_07_t3;
       fadd_07_t5 <= fadd_07_t4;
-      fadd_07_t6 <= fadd_07_t5;
-      fadd_07_t7 <= fadd_07_t6;
-      fadd_07_t8 <= fadd_07_t7;
-      fmul_00_t1 <= fmul_00_y;
-      fmul_00_t2 <= fmul_00_t1;
-      fmul_00_t3 <= fmul_00_t2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[6] && at_phase[0]) begin
-      r_n440_win <= fadd_07_t8;
+      r_n23_dly73 <= dly_n23_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[2]) begin
+      r_n476_win <= fadd_07_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[3]) begin
+      r_n232_dly52 <= dly_n232_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[5]) begin
+      r_n23_dly46 <= dly_n23_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[6] && at_phase[6]) begin
+      r_n292_dly55 <= dly_n292_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[7]) begin
-      fmul_01_t1 <= fmul_01_y;
-      fmul_01_t2 <= fmul_01_t1;
-      fmul_01_t3 <= fmul_01_t2;
-      fmul_01_t4 <= fmul_01_t3;
-      fmul_01_t5 <= fmul_01_t4;
-      fmul_01_t6 <= fmul_01_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[8]) begin
-      fmul_02_t1 <= fmul_02_y;
-      fmul_02_t2 <= fmul_02_t1;
-      fmul_02_t3 <= fmul_02_t2;
-      fmul_02_t4 <= fmul_02_t3;
-      fmul_02_t5 <= fmul_02_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[9]) begin
-      fmul_03_t1 <= fmul_03_y;
-      fmul_03_t2 <= fmul_03_t1;
-      fmul_03_t3 <= fmul_03_t2;
-      fmul_03_t4 <= fmul_03_t3;
-      fmul_03_t5 <= fmul_03_t4;
-      fmul_03_t6 <= fmul_03_t5;
-      fmul_03_t7 <= fmul_03_t6;
-      fmul_04_t1 <= fmul_04_y;
-      fmul_04_t2 <= fmul_04_t1;
-      fmul_04_t3 <= fmul_04_t2;
-      fmul_04_t4 <= fmul_04_t3;
-      fmul_04_t5 <= fmul_04_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[10]) begin
-      fmul_04_t6 <= fmul_04_t5;
-      fmul_05_t1 <= fmul_05_y;
-      fmul_05_t2 <= fmul_05_t1;
-      fmul_05_t3 <= fmul_05_t2;
-      fmul_05_t4 <= fmul_05_t3;
-      fmul_05_t5 <= fmul_05_t4;
-      fmul_05_t6 <= fmul_05_t5;
-      fmul_05_t7 <= fmul_05_t6;
-      fmul_05_t8 <= fmul_05_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[10] && at_phase[1]) begin
-      r_n495_win <= fmul_05_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[11]) begin
-      fmul_06_t1 <= fmul_06_y;
-      fmul_06_t2 <= fmul_06_t1;
-      fmul_06_t3 <= fmul_06_t2;
-      fmul_06_t4 <= fmul_06_t3;
-      fmul_06_t5 <= fmul_06_t4;
-      fmul_06_t6 <= fmul_06_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[12]) begin
-      fmul_07_t1 <= fmul_07_y;
-      fmul_07_t2 <= fmul_07_t1;
-      fmul_07_t3 <= fmul_07_t2;
-      fmul_07_t4 <= fmul_07_t3;
-      fmul_07_t5 <= fmul_07_t4;
-      fmul_07_t6 <= fmul_07_t5;
-      fmul_07_t7 <= fmul_07_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[13]) begin
-      fmul_08_t1 <= fmul_08_y;
-      fmul_08_t2 <= fmul_08_t1;
-      fmul_08_t3 <= fmul_08_t2;
-      fmul_08_t4 <= fmul_08_t3;
-      fmul_08_t5 <= fmul_08_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14]) begin
-      rcp_00_t1 <= rcp_00_y;
-      rcp_00_t2 <= rcp_00_t1;
-      rcp_00_t3 <= rcp_00_t2;
-      rcp_00_t4 <= rcp_00_t3;
-      rcp_00_t5 <= rcp_00_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14] && at_phase[5]) begin
-      r_n121_dly70 <= dly_n121_rdata;
-      r_n138_dly70 <= dly_n138_rdata;
-      r_n306_dly70 <= dly_n306_rdata;
-      r_n323_dly78 <= dly_n323_rdata;
-      r_n491_dly70 <= dly_n491_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[14] && at_phase[6]) begin
-      r_n508_dly87 <= dly_n508_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      rcp_00_t6 <= rcp_00_t5;
-      eos_00_t1 <= eos_00_y;
-      eos_00_t2 <= eos_00_t1;
-      eos_00_t3 <= eos_00_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[16]) begin
-      eos_00_t4 <= eos_00_t3;
-      eos_00_t5 <= eos_00_t4;
-      eos_00_t6 <= eos_00_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17]) begin
+      fadd_07_t6 <= fadd_07_t5;
+      fadd_07_t7 <= fadd_07_t6;
+      fadd_07_t8 <= fadd_07_t7;
       fadd_08_t1 <= fadd_08_y;
       fadd_08_t2 <= fadd_08_t1;
       fadd_08_t3 <= fadd_08_t2;
@@ -8332,37 +8122,18 @@ module euler_datapath
       fadd_08_t5 <= fadd_08_t4;
       fadd_08_t6 <= fadd_08_t5;
       fadd_08_t7 <= fadd_08_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[0]) begin
-      r_n83_win <= fadd_08_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[4]) begin
-      r_n83_dly45  <= dly_n83_rdata;
-      r_n453_dly69 <= dly_n453_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[5]) begin
-      r_n530_dly126 <= dly_n530_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[17] && at_phase[6]) begin
-      r_n453_dly111 <= dly_n453_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[18]) begin
       fadd_08_t8 <= fadd_08_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[7] && at_phase[2]) begin
+      r_n291_win <= fadd_08_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[8]) begin
       fadd_09_t1 <= fadd_09_y;
       fadd_09_t2 <= fadd_09_t1;
       fadd_09_t3 <= fadd_09_t2;
@@ -8370,18 +8141,11 @@ module euler_datapath
       fadd_09_t5 <= fadd_09_t4;
       fadd_09_t6 <= fadd_09_t5;
       fadd_09_t7 <= fadd_09_t6;
-      fadd_09_t8 <= fadd_09_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[18] && at_phase[4]) begin
-      r_n162_dly101 <= dly_n162_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[19]) begin
+    if (ce[9]) begin
       fadd_10_t1 <= fadd_10_y;
       fadd_10_t2 <= fadd_10_t1;
       fadd_10_t3 <= fadd_10_t2;
@@ -8394,61 +8158,215 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
+    if (ce[10]) begin
+      fmul_00_t1 <= fmul_00_y;
+      fmul_00_t2 <= fmul_00_t1;
+      fmul_00_t3 <= fmul_00_t2;
+      fmul_00_t4 <= fmul_00_t3;
+      fmul_00_t5 <= fmul_00_t4;
+      fmul_00_t6 <= fmul_00_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[10] && at_phase[3]) begin
+      r_n618_dly172 <= dly_n618_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[11]) begin
+      fmul_01_t1 <= fmul_01_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[11] && at_phase[4]) begin
+      r_n623_dly173 <= dly_n623_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[11] && at_phase[5]) begin
+      r_n617_dly182 <= dly_n617_rdata;
+      r_n622_dly182 <= dly_n622_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[11] && at_phase[6]) begin
+      r_n627_dly183 <= dly_n627_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[12]) begin
+      fmul_02_t1 <= fmul_02_y;
+      fmul_02_t2 <= fmul_02_t1;
+      fmul_02_t3 <= fmul_02_t2;
+      fmul_02_t4 <= fmul_02_t3;
+      fmul_02_t5 <= fmul_02_t4;
+      fmul_03_t1 <= fmul_03_y;
+      fmul_03_t2 <= fmul_03_t1;
+      fmul_03_t3 <= fmul_03_t2;
+      fmul_03_t4 <= fmul_03_t3;
+      fmul_03_t5 <= fmul_03_t4;
+      fmul_03_t6 <= fmul_03_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[13]) begin
+      fmul_04_t1 <= fmul_04_y;
+      fmul_04_t2 <= fmul_04_t1;
+      fmul_04_t3 <= fmul_04_t2;
+      fmul_04_t4 <= fmul_04_t3;
+      fmul_04_t5 <= fmul_04_t4;
+      fmul_04_t6 <= fmul_04_t5;
+      fmul_04_t7 <= fmul_04_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[14]) begin
+      fmul_05_t1 <= fmul_05_y;
+      fmul_05_t2 <= fmul_05_t1;
+      fmul_05_t3 <= fmul_05_t2;
+      fmul_05_t4 <= fmul_05_t3;
+      fmul_05_t5 <= fmul_05_t4;
+      fmul_05_t6 <= fmul_05_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[15]) begin
+      fmul_06_t1 <= fmul_06_y;
+      fmul_06_t2 <= fmul_06_t1;
+      fmul_06_t3 <= fmul_06_t2;
+      fmul_06_t4 <= fmul_06_t3;
+      fmul_06_t5 <= fmul_06_t4;
+      fmul_06_t6 <= fmul_06_t5;
+      fmul_06_t7 <= fmul_06_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[16]) begin
+      fmul_07_t1 <= fmul_07_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[16] && at_phase[4]) begin
+      r_n628_dly173 <= dly_n628_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17]) begin
+      fadd_11_t1 <= fadd_11_y;
+      fadd_11_t2 <= fadd_11_t1;
+      fadd_11_t3 <= fadd_11_t2;
+      fadd_11_t4 <= fadd_11_t3;
+      fadd_11_t5 <= fadd_11_t4;
+      fadd_11_t6 <= fadd_11_t5;
+      fadd_11_t7 <= fadd_11_t6;
+      fadd_11_t8 <= fadd_11_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[0]) begin
+      r_n83_dly49 <= dly_n83_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[17] && at_phase[7]) begin
+      r_n83_dly72 <= dly_n83_rdata;
+      r_n566_win  <= fadd_11_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18]) begin
+      fadd_12_t1 <= fadd_12_y;
+      fadd_12_t2 <= fadd_12_t1;
+      fadd_12_t3 <= fadd_12_t2;
+      fadd_12_t4 <= fadd_12_t3;
+      fadd_12_t5 <= fadd_12_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[0]) begin
+      r_n453_dly97 <= dly_n453_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[2]) begin
+      r_n453_dly59 <= dly_n453_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[6]) begin
+      r_n268_dly55 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[18] && at_phase[7]) begin
+      r_n268_dly80 <= dly_n268_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19]) begin
+      fadd_13_t1 <= fadd_13_y;
+      fadd_13_t2 <= fadd_13_t1;
+      fadd_13_t3 <= fadd_13_t2;
+      fadd_13_t4 <= fadd_13_t3;
+      fadd_13_t5 <= fadd_13_t4;
+      fadd_13_t6 <= fadd_13_t5;
+      fadd_13_t7 <= fadd_13_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ce[19] && at_phase[0]) begin
-      r_n243_win <= fadd_10_t8;
+      r_n35_dly65 <= dly_n35_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[2]) begin
+      r_n35_dly51 <= dly_n35_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[3]) begin
+      r_n167_win <= fadd_13_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[5]) begin
+      r_n168_win <= fadd_13_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[19] && at_phase[6]) begin
+      r_n602_dly159 <= dly_n602_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[20]) begin
-      fadd_11_t1 <= fadd_11_y;
-      fadd_12_t1 <= fadd_12_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[4]) begin
-      r_n161_dly109 <= dly_n161_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[5]) begin
-      r_n155_dly102 <= dly_n155_rdata;
-      r_n393_dly62  <= dly_n393_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[20] && at_phase[6]) begin
-      r_n393_dly111 <= dly_n393_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21]) begin
-      fadd_12_t2 <= fadd_12_t1;
-      fadd_12_t3 <= fadd_12_t2;
-      fadd_12_t4 <= fadd_12_t3;
-      fadd_12_t5 <= fadd_12_t4;
-      fadd_12_t6 <= fadd_12_t5;
-      fadd_12_t7 <= fadd_12_t6;
-      fadd_12_t8 <= fadd_12_t7;
-      fadd_13_t1 <= fadd_13_y;
-      fadd_13_t2 <= fadd_13_t1;
-      fadd_13_t3 <= fadd_13_t2;
-      fadd_13_t4 <= fadd_13_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[21] && at_phase[5]) begin
-      r_n346_dly118 <= dly_n346_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[22]) begin
+      fadd_13_t8 <= fadd_13_t7;
       fadd_14_t1 <= fadd_14_y;
       fadd_14_t2 <= fadd_14_t1;
       fadd_14_t3 <= fadd_14_t2;
@@ -8456,235 +8374,140 @@ module euler_datapath
       fadd_14_t5 <= fadd_14_t4;
       fadd_14_t6 <= fadd_14_t5;
       fadd_14_t7 <= fadd_14_t6;
-      fadd_14_t8 <= fadd_14_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[22] && at_phase[6]) begin
-      r_n501_win <= fadd_14_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23]) begin
+    if (ce[21]) begin
       fadd_15_t1 <= fadd_15_y;
       fadd_15_t2 <= fadd_15_t1;
+      fadd_15_t3 <= fadd_15_t2;
+      fadd_15_t4 <= fadd_15_t3;
+      fadd_15_t5 <= fadd_15_t4;
+      fadd_15_t6 <= fadd_15_t5;
+      fadd_15_t7 <= fadd_15_t6;
+      fadd_15_t8 <= fadd_15_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[21] && at_phase[4]) begin
+      r_n530_dly117 <= dly_n530_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[22]) begin
       fadd_16_t1 <= fadd_16_y;
       fadd_16_t2 <= fadd_16_t1;
       fadd_16_t3 <= fadd_16_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[23] && at_phase[5]) begin
-      r_n23_win <= fadd_16_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[24]) begin
       fadd_16_t4 <= fadd_16_t3;
       fadd_16_t5 <= fadd_16_t4;
       fadd_16_t6 <= fadd_16_t5;
       fadd_16_t7 <= fadd_16_t6;
       fadd_16_t8 <= fadd_16_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[23]) begin
       fadd_17_t1 <= fadd_17_y;
       fadd_17_t2 <= fadd_17_t1;
       fadd_17_t3 <= fadd_17_t2;
       fadd_17_t4 <= fadd_17_t3;
       fadd_17_t5 <= fadd_17_t4;
+      fadd_17_t6 <= fadd_17_t5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[24] && at_phase[3]) begin
-      r_n208_dly100 <= dly_n208_rdata;
+    if (ce[23] && at_phase[4]) begin
+      r_n535_dly117 <= dly_n535_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[24] && at_phase[4]) begin
-      r_n208_dly53 <= dly_n208_rdata;
+    if (ce[24]) begin
+      fadd_18_t1 <= fadd_18_y;
+      fadd_18_t2 <= fadd_18_t1;
+      fadd_18_t3 <= fadd_18_t2;
+      fadd_18_t4 <= fadd_18_t3;
+      fadd_18_t5 <= fadd_18_t4;
+      fadd_18_t6 <= fadd_18_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[24] && at_phase[6]) begin
+      r_n607_dly159 <= dly_n607_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[25]) begin
-      fadd_17_t6 <= fadd_17_t5;
-      fadd_17_t7 <= fadd_17_t6;
-      fadd_18_t1 <= fadd_18_y;
       fadd_19_t1 <= fadd_19_y;
+      fadd_19_t2 <= fadd_19_t1;
+      fadd_19_t3 <= fadd_19_t2;
+      fadd_19_t4 <= fadd_19_t3;
+      fadd_19_t5 <= fadd_19_t4;
+      fadd_19_t6 <= fadd_19_t5;
+      fadd_19_t7 <= fadd_19_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[3]) begin
-      r_n268_dly100 <= dly_n268_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[25] && at_phase[4]) begin
-      r_n268_dly53 <= dly_n268_rdata;
+    if (ce[25] && at_phase[5]) begin
+      r_n95_dly62 <= dly_n95_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[26]) begin
-      fadd_19_t2 <= fadd_19_t1;
-      fadd_19_t3 <= fadd_19_t2;
-      fadd_19_t4 <= fadd_19_t3;
-      fadd_19_t5 <= fadd_19_t4;
-      fmul_09_t1 <= fmul_09_y;
-      fmul_09_t2 <= fmul_09_t1;
-      fmul_09_t3 <= fmul_09_t2;
-      fmul_09_t4 <= fmul_09_t3;
-      fmul_09_t5 <= fmul_09_t4;
-      fmul_09_t6 <= fmul_09_t5;
+      fadd_20_t1 <= fadd_20_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[1]) begin
+      r_n280_dly50 <= dly_n280_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[2]) begin
+      r_n352_dly99 <= dly_n352_rdata;
+      r_n465_dly59 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[3]) begin
+      r_n405_dly100 <= dly_n405_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[4]) begin
+      r_n405_dly53  <= dly_n405_rdata;
+      r_n465_dly101 <= dly_n465_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[6]) begin
+      r_n220_dly47 <= dly_n220_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[26] && at_phase[7]) begin
+      r_n220_dly80 <= dly_n220_rdata;
+      r_n280_dly80 <= dly_n280_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[27]) begin
-      fmul_10_t1 <= fmul_10_y;
-      fmul_10_t2 <= fmul_10_t1;
-      fmul_10_t3 <= fmul_10_t2;
-      fmul_10_t4 <= fmul_10_t3;
-      fmul_10_t5 <= fmul_10_t4;
-      fmul_10_t6 <= fmul_10_t5;
-      fmul_10_t7 <= fmul_10_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28]) begin
-      fmul_11_t1 <= fmul_11_y;
-      fmul_11_t2 <= fmul_11_t1;
-      fmul_11_t3 <= fmul_11_t2;
-      fmul_11_t4 <= fmul_11_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[3]) begin
-      r_n122_dly84 <= dly_n122_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[28] && at_phase[5]) begin
-      r_n139_dly86 <= dly_n139_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29]) begin
-      fmul_12_t1 <= fmul_12_y;
-      fmul_12_t2 <= fmul_12_t1;
-      fmul_12_t3 <= fmul_12_t2;
-      fmul_12_t4 <= fmul_12_t3;
-      fmul_12_t5 <= fmul_12_t4;
-      fmul_12_t6 <= fmul_12_t5;
-      fmul_12_t7 <= fmul_12_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[29] && at_phase[7]) begin
-      r_n509_dly104 <= dly_n509_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[30]) begin
-      fmul_13_t1 <= fmul_13_y;
-      fmul_13_t2 <= fmul_13_t1;
-      fmul_13_t3 <= fmul_13_t2;
-      fmul_13_t4 <= fmul_13_t3;
-      fmul_13_t5 <= fmul_13_t4;
-      fmul_13_t6 <= fmul_13_t5;
-      fmul_13_t7 <= fmul_13_t6;
-      fmul_13_t8 <= fmul_13_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[31]) begin
-      fmul_14_t1 <= fmul_14_y;
-      fmul_14_t2 <= fmul_14_t1;
-      fmul_14_t3 <= fmul_14_t2;
-      fmul_14_t4 <= fmul_14_t3;
-      fmul_14_t5 <= fmul_14_t4;
-      fmul_14_t6 <= fmul_14_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[32]) begin
-      fmul_15_t1 <= fmul_15_y;
-      fmul_15_t2 <= fmul_15_t1;
-      fmul_15_t3 <= fmul_15_t2;
-      fmul_15_t4 <= fmul_15_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[33]) begin
-      sqrt_00_t1 <= sqrt_00_y;
-      sqrt_00_t2 <= sqrt_00_t1;
-      sqrt_00_t3 <= sqrt_00_t2;
-      sqrt_00_t4 <= sqrt_00_t3;
-      sqrt_00_t5 <= sqrt_00_t4;
-      sqrt_00_t6 <= sqrt_00_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34]) begin
-      fadd_20_t1 <= fadd_20_y;
-      fadd_20_t2 <= fadd_20_t1;
-      fadd_20_t3 <= fadd_20_t2;
-      fadd_20_t4 <= fadd_20_t3;
-      fadd_20_t5 <= fadd_20_t4;
-      fadd_20_t6 <= fadd_20_t5;
-      fadd_20_t7 <= fadd_20_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[0]) begin
-      r_n95_dly89 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[1]) begin
-      r_n220_win <= fadd_20_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[2]) begin
-      r_n405_dly107 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[3]) begin
-      r_n95_dly44 <= dly_n95_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[34] && at_phase[4]) begin
-      r_n405_dly61 <= dly_n405_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[35]) begin
-      fadd_20_t8 <= fadd_20_t7;
       fadd_21_t1 <= fadd_21_y;
       fadd_21_t2 <= fadd_21_t1;
       fadd_21_t3 <= fadd_21_t2;
@@ -8697,208 +8520,151 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[35] && at_phase[0]) begin
-      r_n404_win <= fadd_21_t8;
+    if (ce[27] && at_phase[0]) begin
+      r_n346_dly97 <= dly_n346_rdata;
+      r_n452_win   <= fadd_21_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[35] && at_phase[7]) begin
-      r_n219_win <= fadd_21_t8;
+    if (ce[27] && at_phase[7]) begin
+      r_n267_win <= fadd_21_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[28]) begin
+      fmul_08_t1 <= fmul_08_y;
+      fmul_08_t2 <= fmul_08_t1;
+      fmul_08_t3 <= fmul_08_t2;
+      fmul_08_t4 <= fmul_08_t3;
+      fmul_08_t5 <= fmul_08_t4;
+      fmul_08_t6 <= fmul_08_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[29]) begin
+      fmul_09_t1 <= fmul_09_y;
+      fmul_09_t2 <= fmul_09_t1;
+      fmul_09_t3 <= fmul_09_t2;
+      fmul_09_t4 <= fmul_09_t3;
+      fmul_09_t5 <= fmul_09_t4;
+      fmul_09_t6 <= fmul_09_t5;
+      fmul_09_t7 <= fmul_09_t6;
+      fmul_09_t8 <= fmul_09_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[30]) begin
+      fmul_10_t1 <= fmul_10_y;
+      fmul_10_t2 <= fmul_10_t1;
+      fmul_10_t3 <= fmul_10_t2;
+      fmul_10_t4 <= fmul_10_t3;
+      fmul_10_t5 <= fmul_10_t4;
+      fmul_10_t6 <= fmul_10_t5;
+      fmul_10_t7 <= fmul_10_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[31]) begin
+      fmul_11_t1 <= fmul_11_y;
+      fmul_11_t2 <= fmul_11_t1;
+      fmul_11_t3 <= fmul_11_t2;
+      fmul_11_t4 <= fmul_11_t3;
+      fmul_11_t5 <= fmul_11_t4;
+      fmul_11_t6 <= fmul_11_t5;
+      fmul_11_t7 <= fmul_11_t6;
+      fmul_11_t8 <= fmul_11_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[31] && at_phase[7]) begin
+      r_n134_win <= fmul_11_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[32]) begin
+      fmul_12_t1 <= fmul_12_y;
+      fmul_12_t2 <= fmul_12_t1;
+      fmul_12_t3 <= fmul_12_t2;
+      fmul_12_t4 <= fmul_12_t3;
+      fmul_12_t5 <= fmul_12_t4;
+      fmul_12_t6 <= fmul_12_t5;
+      fmul_12_t7 <= fmul_12_t6;
+      fmul_12_t8 <= fmul_12_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[32] && at_phase[2]) begin
+      r_n172_dly131 <= dly_n172_rdata;
+      r_n583_win    <= fmul_12_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[33]) begin
+      fmul_13_t1 <= fmul_13_y;
+      fmul_13_t2 <= fmul_13_t1;
+      fmul_13_t3 <= fmul_13_t2;
+      fmul_13_t4 <= fmul_13_t3;
+      fmul_13_t5 <= fmul_13_t4;
+      fmul_13_t6 <= fmul_13_t5;
+      fmul_13_t7 <= fmul_13_t6;
+      fmul_13_t8 <= fmul_13_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[33] && at_phase[2]) begin
+      r_n567_win <= fmul_13_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34]) begin
+      fmul_14_t1 <= fmul_14_y;
+      fmul_14_t2 <= fmul_14_t1;
+      fmul_14_t3 <= fmul_14_t2;
+      fmul_14_t4 <= fmul_14_t3;
+      fmul_14_t5 <= fmul_14_t4;
+      fmul_14_t6 <= fmul_14_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[34] && at_phase[2]) begin
+      r_n351_dly131 <= dly_n351_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35]) begin
+      fmul_15_t1 <= fmul_15_y;
+      fmul_15_t2 <= fmul_15_t1;
+      fmul_15_t3 <= fmul_15_t2;
+      fmul_15_t4 <= fmul_15_t3;
+      fmul_15_t5 <= fmul_15_t4;
+      fmul_15_t6 <= fmul_15_t5;
+      fmul_15_t7 <= fmul_15_t6;
+      fmul_15_t8 <= fmul_15_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[35] && at_phase[2]) begin
+      r_n178_dly131 <= dly_n178_rdata;
+      r_n575_win    <= fmul_15_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[36]) begin
-      fadd_22_t1 <= fadd_22_y;
-      fadd_22_t2 <= fadd_22_t1;
-      fadd_22_t3 <= fadd_22_t2;
-      fadd_22_t4 <= fadd_22_t3;
-      fadd_22_t5 <= fadd_22_t4;
-      fadd_22_t6 <= fadd_22_t5;
-      fadd_22_t7 <= fadd_22_t6;
-      fadd_22_t8 <= fadd_22_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[0]) begin
-      r_n416_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[1]) begin
-      r_n279_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[36] && at_phase[7]) begin
-      r_n231_win <= fadd_22_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37]) begin
-      fadd_23_t1 <= fadd_23_y;
-      fadd_23_t2 <= fadd_23_t1;
-      fadd_23_t3 <= fadd_23_t2;
-      fadd_23_t4 <= fadd_23_t3;
-      fadd_23_t5 <= fadd_23_t4;
-      fadd_23_t6 <= fadd_23_t5;
-      fadd_23_t7 <= fadd_23_t6;
-      fadd_23_t8 <= fadd_23_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[1]) begin
-      r_n280_win   <= fadd_23_t8;
-      r_n465_dly66 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[37] && at_phase[2]) begin
-      r_n465_dly107 <= dly_n465_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38]) begin
-      fadd_24_t1 <= fadd_24_y;
-      fadd_24_t2 <= fadd_24_t1;
-      fadd_24_t3 <= fadd_24_t2;
-      fadd_24_t4 <= fadd_24_t3;
-      fadd_24_t5 <= fadd_24_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38] && at_phase[1]) begin
-      r_n47_dly90 <= dly_n47_rdata;
-      r_n232_win  <= fadd_24_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38] && at_phase[2]) begin
-      r_n47_dly43   <= dly_n47_rdata;
-      r_n417_win    <= fadd_24_t8;
-      r_n417_dly107 <= dly_n417_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[38] && at_phase[6]) begin
-      r_n417_dly55  <= dly_n417_rdata;
-      r_n602_dly175 <= dly_n602_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[39]) begin
-      fadd_24_t6 <= fadd_24_t5;
-      fadd_24_t7 <= fadd_24_t6;
-      fadd_24_t8 <= fadd_24_t7;
-      fadd_25_t1 <= fadd_25_y;
-      fadd_25_t2 <= fadd_25_t1;
-      fadd_25_t3 <= fadd_25_t2;
-      fadd_25_t4 <= fadd_25_t3;
-      fadd_25_t5 <= fadd_25_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[39] && at_phase[0]) begin
-      r_n35_dly89   <= dly_n35_rdata;
-      r_n607_dly153 <= dly_n607_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[39] && at_phase[2]) begin
-      r_n35_dly43 <= dly_n35_rdata;
-      r_n464_win  <= fadd_25_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[40]) begin
-      fadd_25_t6 <= fadd_25_t5;
-      fadd_25_t7 <= fadd_25_t6;
-      fadd_25_t8 <= fadd_25_t7;
-      fadd_26_t1 <= fadd_26_y;
-      fadd_26_t2 <= fadd_26_t1;
-      fadd_26_t3 <= fadd_26_t2;
-      fadd_26_t4 <= fadd_26_t3;
-      fadd_26_t5 <= fadd_26_t4;
-      fadd_26_t6 <= fadd_26_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[41]) begin
-      fadd_27_t1 <= fadd_27_y;
-      fadd_27_t2 <= fadd_27_t1;
-      fadd_27_t3 <= fadd_27_t2;
-      fadd_27_t4 <= fadd_27_t3;
-      fadd_27_t5 <= fadd_27_t4;
-      fadd_27_t6 <= fadd_27_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[42]) begin
-      fadd_28_t1 <= fadd_28_y;
-      fadd_28_t2 <= fadd_28_t1;
-      fadd_28_t3 <= fadd_28_t2;
-      fadd_28_t4 <= fadd_28_t3;
-      fadd_28_t5 <= fadd_28_t4;
-      fadd_28_t6 <= fadd_28_t5;
-      fadd_29_t1 <= fadd_29_y;
-      fadd_29_t2 <= fadd_29_t1;
-      fadd_29_t3 <= fadd_29_t2;
-      fadd_29_t4 <= fadd_29_t3;
-      fadd_29_t5 <= fadd_29_t4;
-      fadd_29_t6 <= fadd_29_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[43]) begin
-      fadd_30_t1 <= fadd_30_y;
-      fadd_30_t2 <= fadd_30_t1;
-      fadd_30_t3 <= fadd_30_t2;
-      fadd_30_t4 <= fadd_30_t3;
-      fadd_30_t5 <= fadd_30_t4;
-      fadd_30_t6 <= fadd_30_t5;
-      fadd_30_t7 <= fadd_30_t6;
-      fadd_30_t8 <= fadd_30_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[43] && at_phase[0]) begin
-      r_n488_win <= fadd_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[43] && at_phase[5]) begin
-      r_n626_dly206 <= dly_n626_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[43] && at_phase[7]) begin
-      r_n303_win <= fadd_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[44]) begin
       fmul_16_t1 <= fmul_16_y;
       fmul_16_t2 <= fmul_16_t1;
       fmul_16_t3 <= fmul_16_t2;
@@ -8911,207 +8677,237 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
+    if (ce[36] && at_phase[2]) begin
+      r_n184_dly131 <= dly_n184_rdata;
+      r_n357_win    <= fmul_16_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[37]) begin
+      fmul_17_t1 <= fmul_17_y;
+      fmul_17_t2 <= fmul_17_t1;
+      fmul_17_t3 <= fmul_17_t2;
+      fmul_17_t4 <= fmul_17_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[38]) begin
+      fadd_22_t1 <= fadd_22_y;
+      fadd_22_t2 <= fadd_22_t1;
+      fadd_22_t3 <= fadd_22_t2;
+      fadd_22_t4 <= fadd_22_t3;
+      fadd_22_t5 <= fadd_22_t4;
+      fadd_23_t1 <= fadd_23_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39]) begin
+      fadd_23_t2 <= fadd_23_t1;
+      fadd_23_t3 <= fadd_23_t2;
+      fadd_23_t4 <= fadd_23_t3;
+      fadd_23_t5 <= fadd_23_t4;
+      fadd_23_t6 <= fadd_23_t5;
+      fadd_23_t7 <= fadd_23_t6;
+      fadd_24_t1 <= fadd_24_y;
+      fadd_24_t2 <= fadd_24_t1;
+      fadd_24_t3 <= fadd_24_t2;
+      fadd_24_t4 <= fadd_24_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39] && at_phase[0]) begin
+      r_n488_win <= fadd_24_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[39] && at_phase[7]) begin
+      r_n303_win <= fadd_24_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[40]) begin
+      fadd_24_t5 <= fadd_24_t4;
+      fadd_24_t6 <= fadd_24_t5;
+      fadd_24_t7 <= fadd_24_t6;
+      fadd_24_t8 <= fadd_24_t7;
+      fadd_25_t1 <= fadd_25_y;
+      fadd_25_t2 <= fadd_25_t1;
+      fadd_25_t3 <= fadd_25_t2;
+      fadd_25_t4 <= fadd_25_t3;
+      fadd_25_t5 <= fadd_25_t4;
+      fadd_25_t6 <= fadd_25_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[40] && at_phase[0]) begin
+      r_n119_win <= fadd_25_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[40] && at_phase[7]) begin
+      r_n244_win <= fadd_25_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[41]) begin
+      fadd_25_t7 <= fadd_25_t6;
+      fadd_25_t8 <= fadd_25_t7;
+      fadd_26_t1 <= fadd_26_y;
+      fadd_26_t2 <= fadd_26_t1;
+      fadd_26_t3 <= fadd_26_t2;
+      fadd_26_t4 <= fadd_26_t3;
+      fadd_26_t5 <= fadd_26_t4;
+      fadd_26_t6 <= fadd_26_t5;
+      fadd_26_t7 <= fadd_26_t6;
+      fadd_26_t8 <= fadd_26_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[41] && at_phase[1]) begin
+      r_n195_win <= fadd_26_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[41] && at_phase[7]) begin
+      r_n304_win <= fadd_26_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[42]) begin
+      fadd_27_t1 <= fadd_27_y;
+      fadd_27_t2 <= fadd_27_t1;
+      fadd_27_t3 <= fadd_27_t2;
+      fadd_27_t4 <= fadd_27_t3;
+      fadd_27_t5 <= fadd_27_t4;
+      fadd_27_t6 <= fadd_27_t5;
+      fadd_27_t7 <= fadd_27_t6;
+      fadd_27_t8 <= fadd_27_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[42] && at_phase[7]) begin
+      r_n429_win <= fadd_27_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43]) begin
+      fadd_28_t1 <= fadd_28_y;
+      fadd_28_t2 <= fadd_28_t1;
+      fadd_28_t3 <= fadd_28_t2;
+      fadd_28_t4 <= fadd_28_t3;
+      fadd_28_t5 <= fadd_28_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[43] && at_phase[0]) begin
+      r_n59_win <= fadd_29_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44]) begin
+      fadd_29_t1 <= fadd_29_y;
+      fadd_29_t2 <= fadd_29_t1;
+      fadd_29_t3 <= fadd_29_t2;
+      fadd_29_t4 <= fadd_29_t3;
+      fadd_29_t5 <= fadd_29_t4;
+      fadd_29_t6 <= fadd_29_t5;
+      fadd_29_t7 <= fadd_29_t6;
+      fadd_29_t8 <= fadd_29_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44] && at_phase[0]) begin
+      r_n489_win <= fadd_30_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44] && at_phase[1]) begin
+      r_n70_win <= fadd_29_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ce[44] && at_phase[2]) begin
-      r_n601_win <= fmul_16_t8;
+      r_n255_win <= fadd_29_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[44] && at_phase[3]) begin
+      r_n440_win <= fadd_29_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[45]) begin
-      fmul_17_t1 <= fmul_17_y;
-      fmul_17_t2 <= fmul_17_t1;
-      fmul_17_t3 <= fmul_17_t2;
-      fmul_17_t4 <= fmul_17_t3;
-      fmul_17_t5 <= fmul_17_t4;
-      fmul_17_t6 <= fmul_17_t5;
+      fadd_30_t1 <= fadd_30_y;
+      fadd_30_t2 <= fadd_30_t1;
+      fadd_30_t3 <= fadd_30_t2;
+      fadd_30_t4 <= fadd_30_t3;
+      fadd_30_t5 <= fadd_30_t4;
+      fadd_30_t6 <= fadd_30_t5;
+      fadd_30_t7 <= fadd_30_t6;
+      fadd_30_t8 <= fadd_30_t7;
+      fadd_31_t1 <= fadd_31_y;
+      fadd_31_t2 <= fadd_31_t1;
+      fadd_31_t3 <= fadd_31_t2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[45] && at_phase[1]) begin
+      r_n10_win <= fadd_30_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[46]) begin
-      fmul_18_t1 <= fmul_18_y;
-      fmul_18_t2 <= fmul_18_t1;
-      fmul_18_t3 <= fmul_18_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[46] && at_phase[0]) begin
-      r_n617_dly201 <= dly_n617_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[46] && at_phase[7]) begin
-      r_n622_dly176 <= dly_n622_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[47]) begin
-      fmul_19_t1 <= fmul_19_y;
-      fmul_19_t2 <= fmul_19_t1;
-      fmul_19_t3 <= fmul_19_t2;
-      fmul_19_t4 <= fmul_19_t3;
-      fmul_19_t5 <= fmul_19_t4;
-      fmul_19_t6 <= fmul_19_t5;
-      fmul_20_t1 <= fmul_20_y;
-      fmul_20_t2 <= fmul_20_t1;
-      fmul_20_t3 <= fmul_20_t2;
-      fmul_20_t4 <= fmul_20_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[48]) begin
-      fmul_21_t1 <= fmul_21_y;
-      fmul_21_t2 <= fmul_21_t1;
-      fmul_21_t3 <= fmul_21_t2;
-      fmul_21_t4 <= fmul_21_t3;
-      fmul_21_t5 <= fmul_21_t4;
-      fmul_21_t6 <= fmul_21_t5;
-      fmul_21_t7 <= fmul_21_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[49]) begin
-      fmul_22_t1 <= fmul_22_y;
-      fmul_22_t2 <= fmul_22_t1;
-      fmul_22_t3 <= fmul_22_t2;
-      fmul_22_t4 <= fmul_22_t3;
-      fmul_22_t5 <= fmul_22_t4;
-      fmul_22_t6 <= fmul_22_t5;
-      fmul_22_t7 <= fmul_22_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[49] && at_phase[0]) begin
-      r_n618_dly193 <= dly_n618_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[50]) begin
-      fmul_23_t1 <= fmul_23_y;
-      fmul_23_t2 <= fmul_23_t1;
-      fmul_23_t3 <= fmul_23_t2;
-      fmul_23_t4 <= fmul_23_t3;
-      fmul_23_t5 <= fmul_23_t4;
-      fmul_23_t6 <= fmul_23_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[51]) begin
-      fmul_24_t1 <= fmul_24_y;
-      fmul_24_t2 <= fmul_24_t1;
-      fmul_24_t3 <= fmul_24_t2;
-      fmul_24_t4 <= fmul_24_t3;
-      fmul_24_t5 <= fmul_24_t4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[52]) begin
-      fmul_25_t1 <= fmul_25_y;
-      fmul_25_t2 <= fmul_25_t1;
-      fmul_25_t3 <= fmul_25_t2;
-      fmul_25_t4 <= fmul_25_t3;
-      fmul_25_t5 <= fmul_25_t4;
-      fmul_25_t6 <= fmul_25_t5;
-      fmul_26_t1 <= fmul_26_y;
-      fmul_26_t2 <= fmul_26_t1;
-      fmul_26_t3 <= fmul_26_t2;
-      fmul_26_t4 <= fmul_26_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[52] && at_phase[3]) begin
-      r_n606_win <= fmul_26_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[52] && at_phase[6]) begin
-      r_n623_dly167 <= dly_n623_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[53]) begin
-      fmul_26_t5 <= fmul_26_t4;
-      fmul_26_t6 <= fmul_26_t5;
-      fmul_26_t7 <= fmul_26_t6;
-      fmul_26_t8 <= fmul_26_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[54]) begin
-      fadd_31_t1 <= fadd_31_y;
-      fadd_31_t2 <= fadd_31_t1;
-      fadd_31_t3 <= fadd_31_t2;
       fadd_31_t4 <= fadd_31_t3;
       fadd_31_t5 <= fadd_31_t4;
       fadd_31_t6 <= fadd_31_t5;
       fadd_31_t7 <= fadd_31_t6;
       fadd_31_t8 <= fadd_31_t7;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[54] && at_phase[6]) begin
-      r_n540_dly119 <= dly_n540_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55]) begin
       fadd_32_t1 <= fadd_32_y;
       fadd_32_t2 <= fadd_32_t1;
       fadd_32_t3 <= fadd_32_t2;
       fadd_32_t4 <= fadd_32_t3;
       fadd_32_t5 <= fadd_32_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[46] && at_phase[0]) begin
+      r_n428_win <= fadd_32_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[46] && at_phase[7]) begin
+      r_n243_win <= fadd_32_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[47]) begin
       fadd_32_t6 <= fadd_32_t5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[0]) begin
-      r_n505_win    <= fadd_32_t8;
-      r_n545_dly121 <= dly_n545_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[2]) begin
-      r_n477_dly107 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[4]) begin
-      r_n477_dly61 <= dly_n477_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[5]) begin
-      r_n616_dly206 <= dly_n616_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[55] && at_phase[7]) begin
-      r_n525_win <= fadd_32_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[56]) begin
       fadd_32_t7 <= fadd_32_t6;
       fadd_32_t8 <= fadd_32_t7;
       fadd_33_t1 <= fadd_33_y;
@@ -9125,26 +8921,125 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[0]) begin
-      r_n180_dly97 <= dly_n180_rdata;
+    if (ce[48]) begin
+      fmul_18_t1 <= fmul_18_y;
+      fmul_18_t2 <= fmul_18_t1;
+      fmul_18_t3 <= fmul_18_t2;
+      fmul_18_t4 <= fmul_18_t3;
+      fmul_18_t5 <= fmul_18_t4;
+      fmul_18_t6 <= fmul_18_t5;
+      fmul_18_t7 <= fmul_18_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[4]) begin
-      r_n328_win <= fadd_33_t8;
+    if (ce[49]) begin
+      fmul_19_t1 <= fmul_19_y;
+      fmul_19_t2 <= fmul_19_t1;
+      fmul_19_t3 <= fmul_19_t2;
+      fmul_19_t4 <= fmul_19_t3;
+      fmul_19_t5 <= fmul_19_t4;
+      fmul_19_t6 <= fmul_19_t5;
+      fmul_19_t7 <= fmul_19_t6;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[56] && at_phase[6]) begin
-      r_n340_dly111 <= dly_n340_rdata;
+    if (ce[49] && at_phase[6]) begin
+      r_n633_dly167 <= dly_n633_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
-      fadd_33_t8 <= fadd_33_t7;
+    if (ce[50]) begin
+      fmul_20_t1 <= fmul_20_y;
+      fmul_20_t2 <= fmul_20_t1;
+      fmul_20_t3 <= fmul_20_t2;
+      fmul_20_t4 <= fmul_20_t3;
+      fmul_20_t5 <= fmul_20_t4;
+      fmul_20_t6 <= fmul_20_t5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[51]) begin
+      fmul_21_t1 <= fmul_21_y;
+      fmul_21_t2 <= fmul_21_t1;
+      fmul_21_t3 <= fmul_21_t2;
+      fmul_21_t4 <= fmul_21_t3;
+      fmul_21_t5 <= fmul_21_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[51] && at_phase[0]) begin
+      r_n612_dly177 <= dly_n612_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[51] && at_phase[6]) begin
+      r_n613_dly167 <= dly_n613_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[51] && at_phase[7]) begin
+      r_n632_dly176 <= dly_n632_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[52]) begin
+      fmul_22_t1 <= fmul_22_y;
+      fmul_22_t2 <= fmul_22_t1;
+      fmul_22_t3 <= fmul_22_t2;
+      fmul_22_t4 <= fmul_22_t3;
+      fmul_22_t5 <= fmul_22_t4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[53]) begin
+      fmul_23_t1 <= fmul_23_y;
+      fmul_23_t2 <= fmul_23_t1;
+      fmul_23_t3 <= fmul_23_t2;
+      fmul_23_t4 <= fmul_23_t3;
+      fmul_23_t5 <= fmul_23_t4;
+      fmul_23_t6 <= fmul_23_t5;
+      fmul_24_t1 <= fmul_24_y;
+      fmul_24_t2 <= fmul_24_t1;
+      fmul_24_t3 <= fmul_24_t2;
+      fmul_24_t4 <= fmul_24_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[53] && at_phase[5]) begin
+      r_n610_dly158 <= dly_n610_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[54]) begin
+      fmul_25_t1 <= fmul_25_y;
+      fmul_26_t1 <= fmul_26_y;
+      fmul_26_t2 <= fmul_26_t1;
+      fmul_26_t3 <= fmul_26_t2;
+      fmul_26_t4 <= fmul_26_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[55]) begin
+      fmul_26_t5 <= fmul_26_t4;
+      fmul_26_t6 <= fmul_26_t5;
+      fmul_26_t7 <= fmul_26_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[56]) begin
       fadd_34_t1 <= fadd_34_y;
       fadd_34_t2 <= fadd_34_t1;
       fadd_34_t3 <= fadd_34_t2;
@@ -9157,25 +9052,21 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[57] && at_phase[1]) begin
-      r_n635_win <= fadd_34_t8;
+    if (ce[56] && at_phase[1]) begin
+      r_n156_dly82 <= dly_n156_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[57] && at_phase[4]) begin
-      r_n636_win <= fadd_34_t8;
+    if (ce[56] && at_phase[4]) begin
+      r_n496_win    <= fadd_34_t8;
+      r_n540_dly117 <= dly_n540_rdata;
+      r_n546_dly109 <= dly_n546_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[57] && at_phase[5]) begin
-      r_n173_dly102 <= dly_n173_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[58]) begin
+    if (ce[57]) begin
       fadd_35_t1 <= fadd_35_y;
       fadd_35_t2 <= fadd_35_t1;
       fadd_35_t3 <= fadd_35_t2;
@@ -9188,56 +9079,56 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[58] && at_phase[1]) begin
-      r_n292_win    <= fadd_35_t8;
-      r_n353_dly106 <= dly_n353_rdata;
-      r_n365_dly106 <= dly_n365_rdata;
+    if (ce[57] && at_phase[1]) begin
+      r_n365_dly90 <= dly_n365_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[58] && at_phase[6]) begin
-      r_n352_dly111 <= dly_n352_rdata;
+    if (ce[57] && at_phase[7]) begin
+      r_n501_win <= fadd_35_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
+    if (ce[58]) begin
       fadd_36_t1 <= fadd_36_y;
       fadd_36_t2 <= fadd_36_t1;
       fadd_36_t3 <= fadd_36_t2;
       fadd_36_t4 <= fadd_36_t3;
       fadd_36_t5 <= fadd_36_t4;
       fadd_36_t6 <= fadd_36_t5;
+      fadd_36_t7 <= fadd_36_t6;
+      fadd_36_t8 <= fadd_36_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[1]) begin
-      r_n107_dly90 <= dly_n107_rdata;
+    if (ce[58] && at_phase[0]) begin
+      r_n174_dly81 <= dly_n174_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[3]) begin
-      r_n107_dly44 <= dly_n107_rdata;
+    if (ce[58] && at_phase[1]) begin
+      r_n359_dly90 <= dly_n359_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[5]) begin
-      r_n179_dly102 <= dly_n179_rdata;
+    if (ce[58] && at_phase[2]) begin
+      r_n541_dly107 <= dly_n541_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[59] && at_phase[6]) begin
-      r_n364_dly111 <= dly_n364_rdata;
+    if (ce[58] && at_phase[3]) begin
+      r_n556_win <= fadd_36_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
+    if (ce[59]) begin
       fadd_37_t1 <= fadd_37_y;
       fadd_37_t2 <= fadd_37_t1;
       fadd_37_t3 <= fadd_37_t2;
@@ -9245,18 +9136,24 @@ module euler_datapath
       fadd_37_t5 <= fadd_37_t4;
       fadd_37_t6 <= fadd_37_t5;
       fadd_37_t7 <= fadd_37_t6;
+      fadd_37_t8 <= fadd_37_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[60] && at_phase[6]) begin
-      r_n358_dly111 <= dly_n358_rdata;
-      r_n535_dly119 <= dly_n535_rdata;
+    if (ce[59] && at_phase[4]) begin
+      r_n328_win <= fadd_37_t8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[61]) begin
+    if (ce[59] && at_phase[5]) begin
+      r_n143_dly54 <= dly_n143_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60]) begin
       fadd_38_t1 <= fadd_38_y;
       fadd_38_t2 <= fadd_38_t1;
       fadd_38_t3 <= fadd_38_t2;
@@ -9264,32 +9161,31 @@ module euler_datapath
       fadd_38_t5 <= fadd_38_t4;
       fadd_38_t6 <= fadd_38_t5;
       fadd_38_t7 <= fadd_38_t6;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[61] && at_phase[1]) begin
-      r_n513_dly66 <= dly_n513_rdata;
-      r_n630_win   <= fadd_38_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[61] && at_phase[3]) begin
-      r_n631_win <= fadd_38_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[61] && at_phase[5]) begin
-      r_n126_win   <= fadd_38_t8;
-      r_n496_dly62 <= dly_n496_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[62]) begin
       fadd_38_t8 <= fadd_38_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[1]) begin
+      r_n180_dly82 <= dly_n180_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[4]) begin
+      r_n133_win    <= fadd_38_t8;
+      r_n526_dly109 <= dly_n526_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[60] && at_phase[7]) begin
+      r_n150_win <= fadd_38_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[61]) begin
       fadd_39_t1 <= fadd_39_y;
       fadd_39_t2 <= fadd_39_t1;
       fadd_39_t3 <= fadd_39_t2;
@@ -9302,40 +9198,51 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[62] && at_phase[2]) begin
-      r_n311_win <= fadd_39_t8;
+    if (ce[61] && at_phase[4]) begin
+      r_n161_win <= fadd_39_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62]) begin
+      fadd_40_t1 <= fadd_40_y;
+      fadd_40_t2 <= fadd_40_t1;
+      fadd_40_t3 <= fadd_40_t2;
+      fadd_40_t4 <= fadd_40_t3;
+      fadd_40_t5 <= fadd_40_t4;
+      fadd_40_t6 <= fadd_40_t5;
+      fadd_40_t7 <= fadd_40_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[1]) begin
+      r_n341_dly90 <= dly_n341_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[3]) begin
+      r_n588_win <= fadd_40_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[62] && at_phase[5]) begin
-      r_n143_win <= fadd_39_t8;
+      r_n126_win <= fadd_40_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[62] && at_phase[6]) begin
+      r_n179_dly87 <= dly_n179_rdata;
+      r_n364_dly95 <= dly_n364_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[63]) begin
-      fadd_40_t1 <= fadd_40_y;
-      fadd_40_t2 <= fadd_40_t1;
-      fadd_40_t3 <= fadd_40_t2;
-      fadd_40_t4 <= fadd_40_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[1]) begin
-      r_n359_dly106 <= dly_n359_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[63] && at_phase[3]) begin
-      r_n546_dly116 <= dly_n546_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[64]) begin
+      fadd_40_t8 <= fadd_40_t7;
       fadd_41_t1 <= fadd_41_y;
       fadd_41_t2 <= fadd_41_t1;
       fadd_41_t3 <= fadd_41_t2;
@@ -9343,26 +9250,56 @@ module euler_datapath
       fadd_41_t5 <= fadd_41_t4;
       fadd_41_t6 <= fadd_41_t5;
       fadd_41_t7 <= fadd_41_t6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[2]) begin
+      r_n580_win <= fadd_41_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[4]) begin
+      r_n545_dly117 <= dly_n545_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[5]) begin
+      r_n155_win <= fadd_41_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[63] && at_phase[6]) begin
+      r_n513_win <= fadd_41_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[64]) begin
       fadd_41_t8 <= fadd_41_t7;
+      fadd_42_t1 <= fadd_42_y;
+      fadd_42_t2 <= fadd_42_t1;
+      fadd_42_t3 <= fadd_42_t2;
+      fadd_42_t4 <= fadd_42_t3;
+      fadd_42_t5 <= fadd_42_t4;
+      fadd_42_t6 <= fadd_42_t5;
+      fadd_42_t7 <= fadd_42_t6;
+      fadd_42_t8 <= fadd_42_t7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[1]) begin
-      r_n291_win <= fadd_41_t8;
-      r_n567_win <= fmul_27_t8;
+    if (ce[64] && at_phase[6]) begin
+      r_n358_dly95 <= dly_n358_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[4]) begin
-      r_n105_win <= fmul_27_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[64] && at_phase[5]) begin
-      r_n167_dly102 <= dly_n167_rdata;
+    if (ce[64] && at_phase[7]) begin
+      r_n173_win <= fadd_42_t8;
     end
   end
 
@@ -9376,216 +9313,137 @@ module euler_datapath
       fmul_27_t6 <= fmul_27_t5;
       fmul_27_t7 <= fmul_27_t6;
       fmul_27_t8 <= fmul_27_t7;
-      fmul_28_t1 <= fmul_28_y;
-      fmul_28_t2 <= fmul_28_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[65] && at_phase[1]) begin
-      r_n539_win <= fmul_28_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[65] && at_phase[4]) begin
-      r_n587_win <= fmul_28_t8;
+      r_n125_win <= fmul_27_t8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[65] && at_phase[5]) begin
+      r_n142_win <= fmul_27_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[66]) begin
+      fmul_28_t1 <= fmul_28_y;
+      fmul_28_t2 <= fmul_28_t1;
       fmul_28_t3 <= fmul_28_t2;
       fmul_28_t4 <= fmul_28_t3;
       fmul_28_t5 <= fmul_28_t4;
       fmul_28_t6 <= fmul_28_t5;
-      fmul_28_t7 <= fmul_28_t6;
-      fmul_28_t8 <= fmul_28_t7;
-      fmul_29_t1 <= fmul_29_y;
-      fmul_29_t2 <= fmul_29_t1;
-      fmul_29_t3 <= fmul_29_t2;
-      fmul_29_t4 <= fmul_29_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[66] && at_phase[1]) begin
-      r_n345_win <= fmul_29_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[66] && at_phase[3]) begin
-      r_n610_dly156 <= dly_n610_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[67]) begin
+      fmul_29_t1 <= fmul_29_y;
+      fmul_29_t2 <= fmul_29_t1;
+      fmul_29_t3 <= fmul_29_t2;
+      fmul_29_t4 <= fmul_29_t3;
       fmul_29_t5 <= fmul_29_t4;
       fmul_29_t6 <= fmul_29_t5;
       fmul_29_t7 <= fmul_29_t6;
       fmul_29_t8 <= fmul_29_t7;
-      fmul_30_t1 <= fmul_30_y;
-      fmul_30_t2 <= fmul_30_t1;
-      fmul_30_t3 <= fmul_30_t2;
-      fmul_30_t4 <= fmul_30_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[67] && at_phase[1]) begin
-      r_n492_dly90 <= dly_n492_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[67] && at_phase[2]) begin
-      r_n563_win <= fmul_30_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[67] && at_phase[6]) begin
-      r_n324_dly95 <= dly_n324_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[67] && at_phase[7]) begin
-      r_n307_dly88 <= dly_n307_rdata;
+      r_n152_win <= fmul_29_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[68]) begin
+      fmul_30_t1 <= fmul_30_y;
+      fmul_30_t2 <= fmul_30_t1;
+      fmul_30_t3 <= fmul_30_t2;
+      fmul_30_t4 <= fmul_30_t3;
       fmul_30_t5 <= fmul_30_t4;
       fmul_30_t6 <= fmul_30_t5;
-      fmul_30_t7 <= fmul_30_t6;
-      fmul_30_t8 <= fmul_30_t7;
-      fmul_31_t1 <= fmul_31_y;
-      fmul_31_t2 <= fmul_31_t1;
-      fmul_31_t3 <= fmul_31_t2;
-      fmul_31_t4 <= fmul_31_t3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[68] && at_phase[1]) begin
-      r_n363_win <= fmul_31_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[68] && at_phase[2]) begin
-      r_n178_dly139 <= dly_n178_rdata;
-      r_n184_dly139 <= dly_n184_rdata;
-      r_n369_win    <= fmul_31_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[69]) begin
+      fmul_31_t1 <= fmul_31_y;
+      fmul_31_t2 <= fmul_31_t1;
+      fmul_31_t3 <= fmul_31_t2;
+      fmul_31_t4 <= fmul_31_t3;
       fmul_31_t5 <= fmul_31_t4;
       fmul_31_t6 <= fmul_31_t5;
       fmul_31_t7 <= fmul_31_t6;
       fmul_31_t8 <= fmul_31_t7;
-      fmul_32_t1 <= fmul_32_y;
-      fmul_32_t2 <= fmul_32_t1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[69] && at_phase[1]) begin
-      r_n166_win <= fmul_32_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[69] && at_phase[2]) begin
-      r_n160_dly139 <= dly_n160_rdata;
-      r_n172_dly139 <= dly_n172_rdata;
+      r_n363_dly131 <= dly_n363_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[69] && at_phase[4]) begin
-      r_n613_dly165 <= dly_n613_rdata;
-      r_n628_dly173 <= dly_n628_rdata;
-      r_n633_dly173 <= dly_n633_rdata;
+    if (ce[69] && at_phase[7]) begin
+      r_n135_win <= fmul_31_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[70]) begin
+      fmul_32_t1 <= fmul_32_y;
+      fmul_32_t2 <= fmul_32_t1;
       fmul_32_t3 <= fmul_32_t2;
       fmul_32_t4 <= fmul_32_t3;
       fmul_32_t5 <= fmul_32_t4;
       fmul_32_t6 <= fmul_32_t5;
       fmul_32_t7 <= fmul_32_t6;
       fmul_32_t8 <= fmul_32_t7;
-      fmul_33_t1 <= fmul_33_y;
-      fmul_33_t2 <= fmul_33_t1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[70] && at_phase[1]) begin
-      r_n357_win <= fmul_33_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[70] && at_phase[4]) begin
-      r_n612_dly173 <= dly_n612_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[70] && at_phase[6]) begin
-      r_n627_dly191 <= dly_n627_rdata;
+    if (ce[70] && at_phase[2]) begin
+      r_n551_win <= fmul_32_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[71]) begin
+      fmul_33_t1 <= fmul_33_y;
+      fmul_33_t2 <= fmul_33_t1;
       fmul_33_t3 <= fmul_33_t2;
       fmul_33_t4 <= fmul_33_t3;
       fmul_33_t5 <= fmul_33_t4;
       fmul_33_t6 <= fmul_33_t5;
-      fmul_33_t7 <= fmul_33_t6;
-      fmul_33_t8 <= fmul_33_t7;
-      fmul_34_t1 <= fmul_34_y;
-      fmul_34_t2 <= fmul_34_t1;
-      fmul_34_t3 <= fmul_34_t2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[1]) begin
-      r_n544_win <= fmul_34_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[2]) begin
-      r_n549_win <= fmul_34_t8;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[71] && at_phase[4]) begin
-      r_n559_win <= fmul_34_t8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[72]) begin
+      fmul_34_t1 <= fmul_34_y;
+      fmul_34_t2 <= fmul_34_t1;
+      fmul_34_t3 <= fmul_34_t2;
       fmul_34_t4 <= fmul_34_t3;
       fmul_34_t5 <= fmul_34_t4;
-      fmul_34_t6 <= fmul_34_t5;
-      fmul_34_t7 <= fmul_34_t6;
-      fmul_34_t8 <= fmul_34_t7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[72] && at_phase[2]) begin
+      r_n160_dly131 <= dly_n160_rdata;
+      r_n166_dly131 <= dly_n166_rdata;
+      r_n345_dly131 <= dly_n345_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[73]) begin
       fmul_35_t1 <= fmul_35_y;
       fmul_35_t2 <= fmul_35_t1;
       fmul_35_t3 <= fmul_35_t2;
@@ -9595,200 +9453,207 @@ module euler_datapath
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[1]) begin
-      r_n575_win <= fmul_35_t8;
+    if (ce[73] && at_phase[2]) begin
+      r_n369_dly131 <= dly_n369_rdata;
+      r_n492_dly83  <= dly_n492_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[72] && at_phase[3]) begin
-      r_n551_win <= fmul_35_t8;
+    if (ce[73] && at_phase[3]) begin
+      r_n122_dly68 <= dly_n122_rdata;
+      r_n509_dly92 <= dly_n509_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73]) begin
-      fmul_35_t6 <= fmul_35_t5;
-      fmul_35_t7 <= fmul_35_t6;
-      fmul_35_t8 <= fmul_35_t7;
-      fmul_36_t1 <= fmul_36_y;
-      fmul_36_t2 <= fmul_36_t1;
-      fmul_36_t3 <= fmul_36_t2;
-      fmul_36_t4 <= fmul_36_t3;
-      fmul_36_t5 <= fmul_36_t4;
-      fmul_36_t6 <= fmul_36_t5;
-      fmul_36_t7 <= fmul_36_t6;
-      fmul_36_t8 <= fmul_36_t7;
+    if (ce[73] && at_phase[5]) begin
+      r_n139_win   <= fmul_35_t8;
+      r_n307_dly78 <= dly_n307_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[73] && at_phase[1]) begin
-      r_n529_win <= fmul_36_t8;
+    if (ce[73] && at_phase[6]) begin
+      r_n324_dly79 <= dly_n324_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[74]) begin
-      fmul_37_t1 <= fmul_37_y;
-      fmul_37_t2 <= fmul_37_t1;
-      fmul_37_t3 <= fmul_37_t2;
-      fmul_37_t4 <= fmul_37_t3;
-      fmul_37_t5 <= fmul_37_t4;
-      fmul_37_t6 <= fmul_37_t5;
-      fmul_37_t7 <= fmul_37_t6;
-      fmul_37_t8 <= fmul_37_t7;
+      fmul_35_t6 <= fmul_35_t5;
+      fmul_35_t7 <= fmul_35_t6;
+      fmul_35_t8 <= fmul_35_t7;
+      rcp_00_t1  <= rcp_00_y;
+      rcp_00_t2  <= rcp_00_t1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[74] && at_phase[2]) begin
-      r_n583_win <= fmul_37_t8;
+    if (ce[74] && at_phase[0]) begin
+      r_n306_dly65 <= dly_n306_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[74] && at_phase[7]) begin
-      r_n632_dly192 <= dly_n632_rdata;
+    if (ce[74] && at_phase[1]) begin
+      r_n323_dly66 <= dly_n323_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[0]) begin
-      r_lev_rho_dly25 <= dly_lev_rho_rdata;
-      r_lev_rt_dly25  <= dly_lev_rt_rdata;
+    if (ce[74] && at_phase[5]) begin
+      r_n121_win   <= rcp_00_t8;
+      r_n491_dly70 <= dly_n491_rdata;
+      r_n508_dly70 <= dly_n508_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[3]) begin
-      r_lev_rrt_dly28 <= dly_lev_rrt_rdata;
-      r_lev_pb_dly52  <= dly_lev_pb_rdata;
+    if (ce[75]) begin
+      rcp_00_t3  <= rcp_00_t2;
+      rcp_00_t4  <= rcp_00_t3;
+      rcp_00_t5  <= rcp_00_t4;
+      rcp_00_t6  <= rcp_00_t5;
+      rcp_00_t7  <= rcp_00_t6;
+      rcp_00_t8  <= rcp_00_t7;
+      sqrt_00_t1 <= sqrt_00_y;
+      sqrt_00_t2 <= sqrt_00_t1;
+      sqrt_00_t3 <= sqrt_00_t2;
+      sqrt_00_t4 <= sqrt_00_t3;
+      sqrt_00_t5 <= sqrt_00_t4;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[4]) begin
-      r_lev_pb_dly45 <= dly_lev_pb_rdata;
-      r_zf_rho_dly37 <= dly_zf_rho_rdata;
-      r_zf_pb_dly45  <= dly_zf_pb_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[5]) begin
-      r_lev_pb_dly62   <= dly_lev_pb_rdata;
-      r_lev_rdz_dly150 <= dly_lev_rdz_rdata;
-      r_zf_rt_dly30    <= dly_zf_rt_rdata;
-      r_zf_rrt_dly30   <= dly_zf_rrt_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[6]) begin
-      r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho_c3;
-      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu_c2;
-      r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
-      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv_c2;
-      r_q_x0_y0_z0_mv_win <= r_q_x0_y0_z0_mv;
-      r_lev_rrt_dly39     <= dly_lev_rrt_rdata;
-      r_lev_pb_dly23      <= dly_lev_pb_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[75] && at_phase[7]) begin
-      r_lev_rdz_dly136 <= dly_lev_rdz_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[0]) begin
-      r_flux_mx_rho <= carry_flux_px_rho;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[1]) begin
-      r_flux_mx_mu <= carry_flux_px_mu;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[2]) begin
-      r_col_sx_dly115 <= dly_col_sx_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[3]) begin
-      r_col_sy_dly132 <= dly_col_sy_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[4]) begin
-      r_col_sx_dly125 <= dly_col_sx_rdata;
-      r_col_sy_dly125 <= dly_col_sy_rdata;
-      r_col_ax_dly125 <= dly_col_ax_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[5]) begin
-      r_zf_pb_dly70   <= dly_zf_pb_rdata;
-      r_col_ax_dly134 <= dly_col_ax_rdata;
-      r_col_ay_dly150 <= dly_col_ay_rdata;
-      r_col_cy_dly30  <= dly_col_cy_rdata;
-      r_rk_c_dly182   <= dly_rk_c_rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[6]) begin
-      r_zf_pb_dly55   <= dly_zf_pb_rdata;
-      r_col_ay_dly135 <= dly_col_ay_rdata;
-      r_col_cx_dly31  <= dly_col_cx_rdata;
-      r_rk_b          <= in_rk_b_c2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce[76] && at_phase[7]) begin
-      r_rk_c_dly160 <= dly_rk_c_rdata;
-      r_flux_mx_mv  <= carry_flux_px_mv;
-      r_flux_mx_mw  <= carry_flux_px_mw;
+    if (ce[76]) begin
+      eos_00_t1 <= eos_00_y;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[77] && at_phase[0]) begin
-      r_flux_mx_th <= carry_flux_px_th;
+      r_lev_rho_dly33 <= dly_lev_rho_rdata;
+      r_lev_rt_dly33  <= dly_lev_rt_rdata;
+      r_lev_rrt_dly25 <= dly_lev_rrt_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[77] && at_phase[1]) begin
-      r_flux_my_mv_dly130 <= dly_flux_my_mv_rdata;
-      r_flux_my_mw_dly130 <= dly_flux_my_mw_rdata;
+      r_lev_pb_dly50 <= dly_lev_pb_rdata;
+      r_zf_rho_dly34 <= dly_zf_rho_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce[77] && at_phase[2]) begin
-      r_flux_my_rho_dly131 <= dly_flux_my_rho_rdata;
-      r_flux_my_mu_dly139  <= dly_flux_my_mu_rdata;
-      r_flux_my_th_dly131  <= dly_flux_my_th_rdata;
-      r_flux_mz_rho_dly131 <= dly_flux_mz_rho_rdata;
-      r_flux_mz_mv_dly131  <= dly_flux_mz_mv_rdata;
-      r_flux_mz_mw_dly131  <= dly_flux_mz_mw_rdata;
-      r_flux_mz_th_dly131  <= dly_flux_mz_th_rdata;
+      r_col_sx_dly99 <= dly_col_sx_rdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce[77] && at_phase[5]) begin
-      r_flux_mz_mu_dly142 <= dly_flux_mz_mu_rdata;
+    if (ce[77] && at_phase[3]) begin
+      r_zf_pb_dly52 <= dly_zf_pb_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[77] && at_phase[4]) begin
+      r_lev_rdz_dly141 <= dly_lev_rdz_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[77] && at_phase[6]) begin
+      r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho_c2;
+      r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu_c1;
+      r_q_x0_y0_z0_mu_win <= r_q_x0_y0_z0_mu;
+      r_q_x0_y0_z0_mv     <= in_q_x0_y0_z0_mv_c1;
+      r_q_x0_y0_z0_mv_win <= r_q_x0_y0_z0_mv;
+      r_q_x0_y0_zp1_mw    <= in_q_x0_y0_zp1_mw_c0;
+      r_lev_pb            <= in_lev_pb_c3;
+      r_lev_pb_win        <= r_lev_pb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[77] && at_phase[7]) begin
+      r_lev_pb_dly40 <= dly_lev_pb_rdata;
+      r_zf_rt_dly40  <= dly_zf_rt_rdata;
+      r_zf_rrt_dly32 <= dly_zf_rrt_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[0]) begin
+      r_flux_mx_mu <= carry_flux_px_mu;
+      r_flux_mx_mv <= carry_flux_px_mv;
+      r_flux_mx_mw <= carry_flux_px_mw;
+      r_flux_mx_th <= carry_flux_px_th;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[2]) begin
+      r_col_cx_dly27 <= dly_col_cx_rdata;
+      r_col_cy_dly27 <= dly_col_cy_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[3]) begin
+      r_col_sx_dly108 <= dly_col_sx_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[4]) begin
+      r_col_sy_dly109     <= dly_col_sy_rdata;
+      r_col_ax_dly125     <= dly_col_ax_rdata;
+      r_rk_c_dly157       <= dly_rk_c_rdata;
+      r_flux_my_mu_dly117 <= dly_flux_my_mu_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[5]) begin
+      r_col_sy_dly118      <= dly_col_sy_rdata;
+      r_col_ax_dly118      <= dly_col_ax_rdata;
+      r_col_ay_dly134      <= dly_col_ay_rdata;
+      r_flux_my_rho_dly118 <= dly_flux_my_rho_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[6]) begin
+      r_col_ay_dly127 <= dly_col_ay_rdata;
+      r_rk_b          <= in_rk_b_c0;
+      r_rk_c_dly167   <= dly_rk_c_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[78] && at_phase[7]) begin
+      r_flux_mx_rho <= carry_flux_px_rho;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[79] && at_phase[4]) begin
+      r_flux_my_mv_dly125 <= dly_flux_my_mv_rdata;
+      r_flux_my_mw_dly117 <= dly_flux_my_mw_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce[79] && at_phase[5]) begin
+      r_flux_my_th_dly118  <= dly_flux_my_th_rdata;
+      r_flux_mz_rho_dly134 <= dly_flux_mz_rho_rdata;
+      r_flux_mz_mu_dly134  <= dly_flux_mz_mu_rdata;
+      r_flux_mz_mv_dly134  <= dly_flux_mz_mv_rdata;
+      r_flux_mz_mw_dly134  <= dly_flux_mz_mw_rdata;
+      r_flux_mz_th_dly134  <= dly_flux_mz_th_rdata;
     end
   end
 
@@ -9796,29 +9661,29 @@ module euler_datapath
   // Delay lines
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_lev_rho_raddr <= slot_next_c0[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_lev_rho_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rho (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_lev_rho_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_lev_rho_c3),
     .raddr (dly_lev_rho_raddr),
     .rdata (dly_lev_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_lev_rt_raddr <= slot_next_c3[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_lev_rt_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rt (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_lev_rt_c3),
     .raddr (dly_lev_rt_raddr),
@@ -9826,85 +9691,77 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      unique case (phase)
-        3'd3:    dly_lev_rrt_raddr <= slot_next_c0[3:0] - 4'd3;
-        default: dly_lev_rrt_raddr <= slot_next_c0[3:0] - 4'd4;
-      endcase
+    if (ce[79]) begin
+      dly_lev_rrt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rrt (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_lev_rrt_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_lev_rrt_c3),
     .raddr (dly_lev_rrt_raddr),
     .rdata (dly_lev_rrt_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd3:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd6;
-        3'd4:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd5;
-        3'd5:    dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd7;
-        default: dly_lev_pb_raddr <= slot_next_c0[3:0] - 4'd2;
+        3'd1:    dly_lev_pb_raddr <= slot_next_c3[3:0] - 4'd6;
+        default: dly_lev_pb_raddr <= slot_next_c3[3:0] - 4'd4;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_pb (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_lev_pb_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_lev_pb_c3),
     .raddr (dly_lev_pb_raddr),
     .rdata (dly_lev_pb_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      unique case (phase)
-        3'd5:    dly_lev_rdz_raddr <= slot_next_c3[4:0] - 5'd18;
-        default: dly_lev_rdz_raddr <= slot_next_c3[4:0] - 5'd16;
-      endcase
+    if (ce[79]) begin
+      dly_lev_rdz_raddr <= slot_next_c1[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_lev_rdz (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (in_lev_rdz_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[4:0]),
+    .wdata (in_lev_rdz_c1),
     .raddr (dly_lev_rdz_raddr),
     .rdata (dly_lev_rdz_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_zf_rho_raddr <= slot_next_c0[3:0] - 4'd4;
+    if (ce[79]) begin
+      dly_zf_rho_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rho (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_zf_rho_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_zf_rho_c3),
     .raddr (dly_zf_rho_raddr),
     .rdata (dly_zf_rho_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_zf_rt_raddr <= slot_next_c3[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_zf_rt_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rt (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_zf_rt_c3),
     .raddr (dly_zf_rt_raddr),
@@ -9912,69 +9769,65 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_zf_rrt_raddr <= slot_next_c0[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_zf_rrt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rrt (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_zf_rrt_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_zf_rrt_c3),
     .raddr (dly_zf_rrt_raddr),
     .rdata (dly_zf_rrt_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      unique case (phase)
-        3'd4:    dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd5;
-        3'd5:    dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd8;
-        default: dly_zf_pb_raddr <= slot_next_c0[3:0] - 4'd6;
-      endcase
+    if (ce[79]) begin
+      dly_zf_pb_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_pb (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (in_zf_pb_c0),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (in_zf_pb_c3),
     .raddr (dly_zf_pb_raddr),
     .rdata (dly_zf_pb_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd2:    dly_col_sx_raddr <= slot_next_c3[3:0] - 4'd14;
-        default: dly_col_sx_raddr <= slot_next_c3[3:0] - 4'd15;
+        3'd2:    dly_col_sx_raddr <= slot_next_c1[3:0] - 4'd12;
+        default: dly_col_sx_raddr <= slot_next_c1[3:0] - 4'd13;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sx (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (in_col_sx_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_col_sx_c1),
     .raddr (dly_col_sx_raddr),
     .rdata (dly_col_sx_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd3:    dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd0;
-        default: dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd15;
+        3'd4:    dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd13;
+        default: dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd14;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sy (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_col_sy_c3),
     .raddr (dly_col_sy_raddr),
@@ -9982,83 +9835,83 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd4:    dly_col_ax_raddr <= slot_next_c3[3:0] - 4'd15;
-        default: dly_col_ax_raddr <= slot_next_c3[3:0] - 4'd0;
+        3'd4:    dly_col_ax_raddr <= slot_next_c1[3:0] - 4'd15;
+        default: dly_col_ax_raddr <= slot_next_c1[3:0] - 4'd14;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ax (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (in_col_ax_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_col_ax_c1),
     .raddr (dly_col_ax_raddr),
     .rdata (dly_col_ax_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd5:    dly_col_ay_raddr <= slot_next_c3[4:0] - 5'd18;
-        default: dly_col_ay_raddr <= slot_next_c3[4:0] - 5'd16;
+        3'd5:    dly_col_ay_raddr <= slot_next_c3[3:0] - 4'd0;
+        default: dly_col_ay_raddr <= slot_next_c3[3:0] - 4'd15;
       endcase
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_col_ay (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ay (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[4:0]),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (in_col_ay_c3),
     .raddr (dly_col_ay_raddr),
     .rdata (dly_col_ay_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_col_cx_raddr <= slot_next_c2[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_col_cx_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cx (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (in_col_cx_c2),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_col_cx_c1),
     .raddr (dly_col_cx_raddr),
     .rdata (dly_col_cx_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_col_cy_raddr <= slot_next_c2[3:0] - 4'd3;
+    if (ce[79]) begin
+      dly_col_cy_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cy (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (in_col_cy_c2),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_col_cy_c1),
     .raddr (dly_col_cy_raddr),
     .rdata (dly_col_cy_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       unique case (phase)
-        3'd5:    dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd22;
-        default: dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd19;
+        3'd4:    dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd19;
+        default: dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd20;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_rk_c (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c2[4:0]),
     .wdata (in_rk_c_c2),
     .raddr (dly_rk_c_raddr),
@@ -10066,14 +9919,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_flux_my_rho_raddr <= slot_next_c3[3:0] - 4'd0;
+    if (ce[79]) begin
+      dly_flux_my_rho_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_rho (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_rho_c3),
     .raddr (dly_flux_my_rho_raddr),
@@ -10081,44 +9934,44 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_flux_my_mu_raddr <= slot_next_c3[4:0] - 5'd17;
+    if (ce[79]) begin
+      dly_flux_my_mu_raddr <= slot_next_c1[3:0] - 4'd14;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_my_mu (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mu (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (in_flux_my_mu_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_flux_my_mu_c1),
     .raddr (dly_flux_my_mu_raddr),
     .rdata (dly_flux_my_mu_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_flux_my_mv_raddr <= slot_next_c3[3:0] - 4'd0;
+    if (ce[79]) begin
+      dly_flux_my_mv_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mv (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (in_flux_my_mv_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_flux_my_mv_c1),
     .raddr (dly_flux_my_mv_raddr),
     .rdata (dly_flux_my_mv_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_flux_my_mw_raddr <= slot_next_c3[3:0] - 4'd0;
+    if (ce[79]) begin
+      dly_flux_my_mw_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mw (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_mw_c3),
     .raddr (dly_flux_my_mw_raddr),
@@ -10126,14 +9979,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
-      dly_flux_my_th_raddr <= slot_next_c3[3:0] - 4'd0;
+    if (ce[79]) begin
+      dly_flux_my_th_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_th (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_th_c3),
     .raddr (dly_flux_my_th_raddr),
@@ -10141,14 +9994,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[77]) begin
+    if (ce[79]) begin
       dly_flux_mz_rho_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_rho (
     .clk   (clk),
-    .we    (ce[77] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_rho_c3),
     .raddr (dly_flux_mz_rho_raddr),
@@ -10156,44 +10009,44 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[78]) begin
-      dly_flux_mz_mu_raddr <= slot_next_c1[4:0] - 5'd17;
+    if (ce[79]) begin
+      dly_flux_mz_mu_raddr <= slot_next_c1[3:0] - 4'd0;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_flux_mz_mu (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mu (
     .clk   (clk),
-    .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count_c1[4:0]),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (in_flux_mz_mu_c1),
     .raddr (dly_flux_mz_mu_raddr),
     .rdata (dly_flux_mz_mu_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[78]) begin
-      dly_flux_mz_mv_raddr <= slot_next_c3[3:0] - 4'd0;
+    if (ce[79]) begin
+      dly_flux_mz_mv_raddr <= slot_next_c1[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mv (
     .clk   (clk),
-    .we    (ce[78] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (in_flux_mz_mv_c3),
+    .we    (ce[79] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (in_flux_mz_mv_c1),
     .raddr (dly_flux_mz_mv_raddr),
     .rdata (dly_flux_mz_mv_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[78]) begin
+    if (ce[79]) begin
       dly_flux_mz_mw_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mw (
     .clk   (clk),
-    .we    (ce[78] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_mw_c3),
     .raddr (dly_flux_mz_mw_raddr),
@@ -10201,14 +10054,14 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[78]) begin
+    if (ce[79]) begin
       dly_flux_mz_th_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_th (
     .clk   (clk),
-    .we    (ce[78] && at_phase[6]),
+    .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_th_c3),
     .raddr (dly_flux_mz_th_raddr),
@@ -10216,346 +10069,283 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
+    if (ce[7]) begin
       unique case (phase)
-        3'd0:    dly_n35_raddr <= slot_next_c2[3:0] - 4'd8;
-        default: dly_n35_raddr <= slot_next_c2[3:0] - 4'd2;
+        3'd0:    dly_n23_raddr <= slot_next_c0[3:0] - 4'd6;
+        default: dly_n23_raddr <= slot_next_c0[3:0] - 4'd2;
+      endcase
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n23 (
+    .clk   (clk),
+    .we    (ce[7] && at_phase[0]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_07_y),
+    .raddr (dly_n23_raddr),
+    .rdata (dly_n23_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[20]) begin
+      unique case (phase)
+        3'd0:    dly_n35_raddr <= slot_next_c1[3:0] - 4'd5;
+        default: dly_n35_raddr <= slot_next_c1[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n35 (
     .clk   (clk),
-    .we    (ce[40] && at_phase[0]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_25_y),
+    .we    (ce[20] && at_phase[0]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_13_y),
     .raddr (dly_n35_raddr),
     .rdata (dly_n35_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
-      unique case (phase)
-        3'd1:    dly_n47_raddr <= slot_next_c2[3:0] - 4'd8;
-        default: dly_n47_raddr <= slot_next_c2[3:0] - 4'd2;
-      endcase
+    if (ce[2]) begin
+      dly_n47_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n47 (
     .clk   (clk),
-    .we    (ce[39] && at_phase[0]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_24_y),
+    .we    (ce[2] && at_phase[7]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_02_y),
     .raddr (dly_n47_raddr),
     .rdata (dly_n47_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[18]) begin
-      dly_n83_raddr <= slot_next_c1[3:0] - 4'd2;
+    if (ce[17]) begin
+      unique case (phase)
+        3'd0:    dly_n83_raddr <= slot_next_c1[3:0] - 4'd3;
+        default: dly_n83_raddr <= slot_next_c1[3:0] - 4'd5;
+      endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n83 (
     .clk   (clk),
-    .we    (ce[18] && at_phase[0]),
+    .we    (ce[17] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_08_y),
+    .wdata (fadd_11_y),
     .raddr (dly_n83_raddr),
     .rdata (dly_n83_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
-      unique case (phase)
-        3'd0:    dly_n95_raddr <= slot_next_c2[3:0] - 4'd8;
-        default: dly_n95_raddr <= slot_next_c2[3:0] - 4'd2;
-      endcase
+    if (ce[25]) begin
+      dly_n95_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n95 (
     .clk   (clk),
-    .we    (ce[35] && at_phase[0]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_20_y),
+    .we    (ce[25] && at_phase[0]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_19_y),
     .raddr (dly_n95_raddr),
     .rdata (dly_n95_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
-      unique case (phase)
-        3'd1:    dly_n107_raddr <= slot_next_c3[3:0] - 4'd8;
-        default: dly_n107_raddr <= slot_next_c3[3:0] - 4'd2;
-      endcase
+    if (ce[4]) begin
+      dly_n107_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n107 (
     .clk   (clk),
-    .we    (ce[59] && at_phase[1]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_36_y),
+    .we    (ce[4] && at_phase[7]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_04_y),
     .raddr (dly_n107_raddr),
     .rdata (dly_n107_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n121_raddr <= slot_next_c0[3:0] - 4'd4;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n121 (
-    .clk   (clk),
-    .we    (ce[15] && at_phase[5]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (rcp_00_y),
-    .raddr (dly_n121_raddr),
-    .rdata (dly_n121_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[28]) begin
-      dly_n122_raddr <= slot_next_c1[3:0] - 4'd5;
+    if (ce[74]) begin
+      dly_n122_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n122 (
     .clk   (clk),
-    .we    (ce[28] && at_phase[2]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fmul_11_y),
+    .we    (ce[74] && at_phase[2]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fmul_35_y),
     .raddr (dly_n122_raddr),
     .rdata (dly_n122_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n138_raddr <= slot_next_c0[3:0] - 4'd4;
+    if (ce[59]) begin
+      dly_n143_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n138 (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n143 (
     .clk   (clk),
-    .we    (ce[15] && at_phase[6]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (rcp_00_y),
-    .raddr (dly_n138_raddr),
-    .rdata (dly_n138_rdata)
+    .we    (ce[59] && at_phase[5]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fadd_37_y),
+    .raddr (dly_n143_raddr),
+    .rdata (dly_n143_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[28]) begin
-      dly_n139_raddr <= slot_next_c1[3:0] - 4'd5;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n139 (
-    .clk   (clk),
-    .we    (ce[28] && at_phase[3]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fmul_11_y),
-    .raddr (dly_n139_raddr),
-    .rdata (dly_n139_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[21]) begin
-      dly_n155_raddr <= slot_next_c1[3:0] - 4'd8;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n155 (
-    .clk   (clk),
-    .we    (ce[21] && at_phase[2]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_12_y),
-    .raddr (dly_n155_raddr),
-    .rdata (dly_n155_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[3]) begin
-      dly_n156_raddr <= slot_next_c0[3:0] - 4'd8;
+    if (ce[56]) begin
+      dly_n156_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n156 (
     .clk   (clk),
-    .we    (ce[3] && at_phase[0]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (fadd_04_y),
+    .we    (ce[56] && at_phase[5]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fadd_34_y),
     .raddr (dly_n156_raddr),
     .rdata (dly_n156_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      dly_n160_raddr <= slot_next_c3[3:0] - 4'd2;
+    if (ce[72]) begin
+      dly_n160_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n160 (
     .clk   (clk),
-    .we    (ce[70] && at_phase[0]),
+    .we    (ce[72] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_32_y),
+    .wdata (fmul_34_y),
     .raddr (dly_n160_raddr),
     .rdata (dly_n160_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[20]) begin
-      dly_n161_raddr <= slot_next_c1[3:0] - 4'd6;
+    if (ce[72]) begin
+      dly_n166_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n161 (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n166 (
     .clk   (clk),
-    .we    (ce[20] && at_phase[4]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_11_y),
-    .raddr (dly_n161_raddr),
-    .rdata (dly_n161_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[18]) begin
-      dly_n162_raddr <= slot_next_c1[3:0] - 4'd8;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n162 (
-    .clk   (clk),
-    .we    (ce[18] && at_phase[3]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_09_y),
-    .raddr (dly_n162_raddr),
-    .rdata (dly_n162_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[64]) begin
-      dly_n167_raddr <= slot_next_c3[3:0] - 4'd6;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n167 (
-    .clk   (clk),
-    .we    (ce[64] && at_phase[5]),
+    .we    (ce[72] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_41_y),
-    .raddr (dly_n167_raddr),
-    .rdata (dly_n167_rdata)
+    .wdata (fmul_34_y),
+    .raddr (dly_n166_raddr),
+    .rdata (dly_n166_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      dly_n172_raddr <= slot_next_c3[3:0] - 4'd3;
+    if (ce[32]) begin
+      dly_n172_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n172 (
     .clk   (clk),
-    .we    (ce[70] && at_phase[7]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_32_y),
+    .we    (ce[32] && at_phase[0]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fmul_12_y),
     .raddr (dly_n172_raddr),
     .rdata (dly_n172_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
-      dly_n173_raddr <= slot_next_c3[3:0] - 4'd6;
+    if (ce[58]) begin
+      dly_n174_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n173 (
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n174 (
     .clk   (clk),
-    .we    (ce[57] && at_phase[5]),
+    .we    (ce[58] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_34_y),
-    .raddr (dly_n173_raddr),
-    .rdata (dly_n173_rdata)
+    .wdata (fadd_36_y),
+    .raddr (dly_n174_raddr),
+    .rdata (dly_n174_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
-      dly_n178_raddr <= slot_next_c3[3:0] - 4'd3;
+    if (ce[35]) begin
+      dly_n178_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n178 (
     .clk   (clk),
-    .we    (ce[69] && at_phase[7]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_31_y),
+    .we    (ce[35] && at_phase[0]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fmul_15_y),
     .raddr (dly_n178_raddr),
     .rdata (dly_n178_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
-      dly_n179_raddr <= slot_next_c3[3:0] - 4'd6;
+    if (ce[63]) begin
+      dly_n179_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n179 (
     .clk   (clk),
-    .we    (ce[59] && at_phase[5]),
+    .we    (ce[63] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_36_y),
+    .wdata (fadd_40_y),
     .raddr (dly_n179_raddr),
     .rdata (dly_n179_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
-      dly_n180_raddr <= slot_next_c3[3:0] - 4'd9;
+    if (ce[60]) begin
+      dly_n180_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n180 (
     .clk   (clk),
-    .we    (ce[57] && at_phase[5]),
+    .we    (ce[60] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_33_y),
+    .wdata (fadd_38_y),
     .raddr (dly_n180_raddr),
     .rdata (dly_n180_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[69]) begin
-      dly_n184_raddr <= slot_next_c3[3:0] - 4'd2;
+    if (ce[36]) begin
+      dly_n184_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n184 (
     .clk   (clk),
-    .we    (ce[69] && at_phase[0]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_31_y),
+    .we    (ce[36] && at_phase[0]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fmul_16_y),
     .raddr (dly_n184_raddr),
     .rdata (dly_n184_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[25]) begin
+    if (ce[5]) begin
       unique case (phase)
-        3'd3:    dly_n208_raddr <= slot_next_c1[3:0] - 4'd9;
-        default: dly_n208_raddr <= slot_next_c1[3:0] - 4'd3;
+        3'd3:    dly_n208_raddr <= slot_next_c0[3:0] - 4'd3;
+        default: dly_n208_raddr <= slot_next_c0[3:0] - 4'd6;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n208 (
     .clk   (clk),
-    .we    (ce[25] && at_phase[5]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_17_y),
+    .we    (ce[5] && at_phase[7]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_05_y),
     .raddr (dly_n208_raddr),
     .rdata (dly_n208_rdata)
   );
@@ -10563,210 +10353,291 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[26]) begin
       unique case (phase)
-        3'd3:    dly_n268_raddr <= slot_next_c1[3:0] - 4'd9;
-        default: dly_n268_raddr <= slot_next_c1[3:0] - 4'd3;
+        3'd6:    dly_n220_raddr <= slot_next_c1[3:0] - 4'd2;
+        default: dly_n220_raddr <= slot_next_c1[3:0] - 4'd6;
+      endcase
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n220 (
+    .clk   (clk),
+    .we    (ce[26] && at_phase[1]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_20_y),
+    .raddr (dly_n220_raddr),
+    .rdata (dly_n220_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[6]) begin
+      dly_n232_raddr <= slot_next_c0[3:0] - 4'd3;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n232 (
+    .clk   (clk),
+    .we    (ce[6] && at_phase[7]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_06_y),
+    .raddr (dly_n232_raddr),
+    .rdata (dly_n232_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[18]) begin
+      unique case (phase)
+        3'd6:    dly_n268_raddr <= slot_next_c1[3:0] - 4'd3;
+        default: dly_n268_raddr <= slot_next_c1[3:0] - 4'd6;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n268 (
     .clk   (clk),
-    .we    (ce[26] && at_phase[7]),
+    .we    (ce[18] && at_phase[7]),
     .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_19_y),
+    .wdata (fadd_12_y),
     .raddr (dly_n268_raddr),
     .rdata (dly_n268_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n306_raddr <= slot_next_c0[3:0] - 4'd3;
+    if (ce[26]) begin
+      unique case (phase)
+        3'd1:    dly_n280_raddr <= slot_next_c1[3:0] - 4'd3;
+        default: dly_n280_raddr <= slot_next_c1[3:0] - 4'd6;
+      endcase
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n280 (
+    .clk   (clk),
+    .we    (ce[26] && at_phase[3]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_20_y),
+    .raddr (dly_n280_raddr),
+    .rdata (dly_n280_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[6]) begin
+      dly_n292_raddr <= slot_next_c0[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n292 (
+    .clk   (clk),
+    .we    (ce[6] && at_phase[0]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_06_y),
+    .raddr (dly_n292_raddr),
+    .rdata (dly_n292_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[75]) begin
+      dly_n306_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n306 (
     .clk   (clk),
-    .we    (ce[15] && at_phase[2]),
-    .waddr (slot_count_c0[3:0]),
+    .we    (ce[75] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n306_raddr),
     .rdata (dly_n306_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
-      dly_n307_raddr <= slot_next_c3[3:0] - 4'd5;
+    if (ce[74]) begin
+      dly_n307_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n307 (
     .clk   (clk),
-    .we    (ce[68] && at_phase[7]),
+    .we    (ce[74] && at_phase[3]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_30_y),
+    .wdata (fmul_35_y),
     .raddr (dly_n307_raddr),
     .rdata (dly_n307_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n323_raddr <= slot_next_c0[3:0] - 4'd4;
+    if (ce[75]) begin
+      dly_n323_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n323 (
     .clk   (clk),
-    .we    (ce[15] && at_phase[3]),
-    .waddr (slot_count_c0[3:0]),
+    .we    (ce[75] && at_phase[1]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n323_raddr),
     .rdata (dly_n323_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
-      dly_n324_raddr <= slot_next_c3[3:0] - 4'd5;
+    if (ce[74]) begin
+      dly_n324_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n324 (
     .clk   (clk),
-    .we    (ce[68] && at_phase[0]),
+    .we    (ce[74] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_30_y),
+    .wdata (fmul_35_y),
     .raddr (dly_n324_raddr),
     .rdata (dly_n324_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[57]) begin
-      dly_n340_raddr <= slot_next_c3[3:0] - 4'd9;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n340 (
-    .clk   (clk),
-    .we    (ce[57] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_33_y),
-    .raddr (dly_n340_raddr),
-    .rdata (dly_n340_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[2]) begin
-      dly_n341_raddr <= slot_next_c0[3:0] - 4'd9;
+    if (ce[63]) begin
+      dly_n341_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n341 (
     .clk   (clk),
-    .we    (ce[2] && at_phase[2]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (fadd_03_y),
+    .we    (ce[63] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fadd_40_y),
     .raddr (dly_n341_raddr),
     .rdata (dly_n341_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[21]) begin
-      dly_n346_raddr <= slot_next_c1[3:0] - 4'd7;
+    if (ce[72]) begin
+      dly_n345_raddr <= slot_next_c3[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n345 (
+    .clk   (clk),
+    .we    (ce[72] && at_phase[1]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fmul_34_y),
+    .raddr (dly_n345_raddr),
+    .rdata (dly_n345_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[27]) begin
+      dly_n346_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n346 (
     .clk   (clk),
-    .we    (ce[21] && at_phase[7]),
+    .we    (ce[27] && at_phase[1]),
     .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_13_y),
+    .wdata (fadd_21_y),
     .raddr (dly_n346_raddr),
     .rdata (dly_n346_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
-      dly_n352_raddr <= slot_next_c3[3:0] - 4'd5;
+    if (ce[34]) begin
+      dly_n351_raddr <= slot_next_c1[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n351 (
+    .clk   (clk),
+    .we    (ce[34] && at_phase[1]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fmul_14_y),
+    .raddr (dly_n351_raddr),
+    .rdata (dly_n351_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[26]) begin
+      dly_n352_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n352 (
     .clk   (clk),
-    .we    (ce[58] && at_phase[5]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_35_y),
+    .we    (ce[26] && at_phase[5]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_20_y),
     .raddr (dly_n352_raddr),
     .rdata (dly_n352_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
-      dly_n353_raddr <= slot_next_c3[3:0] - 4'd9;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n353 (
-    .clk   (clk),
-    .we    (ce[58] && at_phase[6]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_35_y),
-    .raddr (dly_n353_raddr),
-    .rdata (dly_n353_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[60]) begin
-      dly_n358_raddr <= slot_next_c3[3:0] - 4'd6;
+    if (ce[64]) begin
+      dly_n358_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n358 (
     .clk   (clk),
-    .we    (ce[60] && at_phase[2]),
+    .we    (ce[64] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_37_y),
+    .wdata (fadd_42_y),
     .raddr (dly_n358_raddr),
     .rdata (dly_n358_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[63]) begin
-      dly_n359_raddr <= slot_next_c3[3:0] - 4'd8;
+    if (ce[58]) begin
+      dly_n359_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n359 (
     .clk   (clk),
-    .we    (ce[63] && at_phase[6]),
+    .we    (ce[58] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_40_y),
+    .wdata (fadd_36_y),
     .raddr (dly_n359_raddr),
     .rdata (dly_n359_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[59]) begin
-      dly_n364_raddr <= slot_next_c3[3:0] - 4'd6;
+    if (ce[69]) begin
+      dly_n363_raddr <= slot_next_c3[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n363 (
+    .clk   (clk),
+    .we    (ce[69] && at_phase[1]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fmul_31_y),
+    .raddr (dly_n363_raddr),
+    .rdata (dly_n363_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[63]) begin
+      dly_n364_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n364 (
     .clk   (clk),
-    .we    (ce[59] && at_phase[2]),
+    .we    (ce[63] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_36_y),
+    .wdata (fadd_40_y),
     .raddr (dly_n364_raddr),
     .rdata (dly_n364_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[58]) begin
-      dly_n365_raddr <= slot_next_c3[3:0] - 4'd9;
+    if (ce[57]) begin
+      dly_n365_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n365 (
     .clk   (clk),
-    .we    (ce[58] && at_phase[4]),
+    .we    (ce[57] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_35_y),
     .raddr (dly_n365_raddr),
@@ -10774,55 +10645,70 @@ module euler_datapath
   );
 
   always_ff @(posedge clk) begin
-    if (ce[21]) begin
+    if (ce[74]) begin
+      dly_n369_raddr <= slot_next_c3[3:0] - 4'd2;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n369 (
+    .clk   (clk),
+    .we    (ce[74] && at_phase[1]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fmul_35_y),
+    .raddr (dly_n369_raddr),
+    .rdata (dly_n369_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[4]) begin
       unique case (phase)
-        3'd5:    dly_n393_raddr <= slot_next_c1[3:0] - 4'd4;
-        default: dly_n393_raddr <= slot_next_c1[3:0] - 4'd10;
+        3'd0:    dly_n393_raddr <= slot_next_c0[3:0] - 4'd8;
+        default: dly_n393_raddr <= slot_next_c0[3:0] - 4'd2;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n393 (
     .clk   (clk),
-    .we    (ce[21] && at_phase[7]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_12_y),
+    .we    (ce[4] && at_phase[0]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_04_y),
     .raddr (dly_n393_raddr),
     .rdata (dly_n393_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[35]) begin
+    if (ce[26]) begin
       unique case (phase)
-        3'd2:    dly_n405_raddr <= slot_next_c2[3:0] - 4'd9;
-        default: dly_n405_raddr <= slot_next_c2[3:0] - 4'd3;
+        3'd3:    dly_n405_raddr <= slot_next_c1[3:0] - 4'd9;
+        default: dly_n405_raddr <= slot_next_c1[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n405 (
     .clk   (clk),
-    .we    (ce[35] && at_phase[2]),
-    .waddr (slot_count_c2[3:0]),
+    .we    (ce[26] && at_phase[2]),
+    .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
     .raddr (dly_n405_raddr),
     .rdata (dly_n405_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
+    if (ce[5]) begin
       unique case (phase)
-        3'd2:    dly_n417_raddr <= slot_next_c2[3:0] - 4'd9;
-        default: dly_n417_raddr <= slot_next_c2[3:0] - 4'd2;
+        3'd1:    dly_n417_raddr <= slot_next_c0[3:0] - 4'd9;
+        default: dly_n417_raddr <= slot_next_c0[3:0] - 4'd2;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n417 (
     .clk   (clk),
-    .we    (ce[39] && at_phase[2]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_24_y),
+    .we    (ce[5] && at_phase[0]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_05_y),
     .raddr (dly_n417_raddr),
     .rdata (dly_n417_rdata)
   );
@@ -10830,458 +10716,413 @@ module euler_datapath
   always_ff @(posedge clk) begin
     if (ce[18]) begin
       unique case (phase)
-        3'd4:    dly_n453_raddr <= slot_next_c1[3:0] - 4'd5;
-        default: dly_n453_raddr <= slot_next_c1[3:0] - 4'd10;
+        3'd0:    dly_n453_raddr <= slot_next_c1[3:0] - 4'd8;
+        default: dly_n453_raddr <= slot_next_c1[3:0] - 4'd3;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n453 (
     .clk   (clk),
-    .we    (ce[18] && at_phase[7]),
+    .we    (ce[18] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_08_y),
+    .wdata (fadd_12_y),
     .raddr (dly_n453_raddr),
     .rdata (dly_n453_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[37]) begin
+    if (ce[26]) begin
       unique case (phase)
-        3'd1:    dly_n465_raddr <= slot_next_c2[3:0] - 4'd4;
-        default: dly_n465_raddr <= slot_next_c2[3:0] - 4'd9;
+        3'd2:    dly_n465_raddr <= slot_next_c1[3:0] - 4'd4;
+        default: dly_n465_raddr <= slot_next_c1[3:0] - 4'd9;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n465 (
     .clk   (clk),
-    .we    (ce[37] && at_phase[2]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_23_y),
+    .we    (ce[26] && at_phase[4]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_20_y),
     .raddr (dly_n465_raddr),
     .rdata (dly_n465_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[2]) begin
       unique case (phase)
-        3'd2:    dly_n477_raddr <= slot_next_c3[3:0] - 4'd10;
-        default: dly_n477_raddr <= slot_next_c3[3:0] - 4'd4;
+        3'd1:    dly_n477_raddr <= slot_next_c0[3:0] - 4'd9;
+        default: dly_n477_raddr <= slot_next_c0[3:0] - 4'd2;
       endcase
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n477 (
     .clk   (clk),
-    .we    (ce[56] && at_phase[2]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_32_y),
+    .we    (ce[2] && at_phase[0]),
+    .waddr (slot_count_c0[3:0]),
+    .wdata (fadd_02_y),
     .raddr (dly_n477_raddr),
     .rdata (dly_n477_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n491_raddr <= slot_next_c0[3:0] - 4'd2;
+    if (ce[75]) begin
+      dly_n491_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n491 (
     .clk   (clk),
-    .we    (ce[15] && at_phase[1]),
-    .waddr (slot_count_c0[3:0]),
+    .we    (ce[75] && at_phase[7]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n491_raddr),
     .rdata (dly_n491_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[68]) begin
-      dly_n492_raddr <= slot_next_c3[3:0] - 4'd5;
+    if (ce[74]) begin
+      dly_n492_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n492 (
     .clk   (clk),
-    .we    (ce[68] && at_phase[6]),
+    .we    (ce[74] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fmul_30_y),
+    .wdata (fmul_35_y),
     .raddr (dly_n492_raddr),
     .rdata (dly_n492_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
-      dly_n496_raddr <= slot_next_c3[3:0] - 4'd3;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n496 (
-    .clk   (clk),
-    .we    (ce[62] && at_phase[2]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_38_y),
-    .raddr (dly_n496_raddr),
-    .rdata (dly_n496_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[15]) begin
-      dly_n508_raddr <= slot_next_c0[3:0] - 4'd4;
+    if (ce[75]) begin
+      dly_n508_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n508 (
     .clk   (clk),
-    .we    (ce[15] && at_phase[7]),
-    .waddr (slot_count_c0[3:0]),
+    .we    (ce[75] && at_phase[2]),
+    .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
     .raddr (dly_n508_raddr),
     .rdata (dly_n508_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[29]) begin
-      dly_n509_raddr <= slot_next_c1[3:0] - 4'd4;
+    if (ce[74]) begin
+      dly_n509_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n509 (
     .clk   (clk),
-    .we    (ce[29] && at_phase[1]),
-    .waddr (slot_count_c1[3:0]),
-    .wdata (fmul_12_y),
+    .we    (ce[74] && at_phase[7]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fmul_35_y),
     .raddr (dly_n509_raddr),
     .rdata (dly_n509_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[62]) begin
-      dly_n513_raddr <= slot_next_c3[3:0] - 4'd4;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n513 (
-    .clk   (clk),
-    .we    (ce[62] && at_phase[4]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_38_y),
-    .raddr (dly_n513_raddr),
-    .rdata (dly_n513_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[3]) begin
-      dly_n526_raddr <= slot_next_c0[3:0] - 4'd9;
+    if (ce[60]) begin
+      dly_n526_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n526 (
     .clk   (clk),
-    .we    (ce[3] && at_phase[1]),
-    .waddr (slot_count_c0[3:0]),
-    .wdata (fadd_04_y),
+    .we    (ce[60] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fadd_38_y),
     .raddr (dly_n526_raddr),
     .rdata (dly_n526_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[18]) begin
+    if (ce[21]) begin
       dly_n530_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n530 (
     .clk   (clk),
-    .we    (ce[18] && at_phase[6]),
+    .we    (ce[21] && at_phase[4]),
     .waddr (slot_count_c1[3:0]),
-    .wdata (fadd_08_y),
+    .wdata (fadd_15_y),
     .raddr (dly_n530_raddr),
     .rdata (dly_n530_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[60]) begin
-      dly_n535_raddr <= slot_next_c3[3:0] - 4'd5;
+    if (ce[23]) begin
+      dly_n535_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n535 (
     .clk   (clk),
-    .we    (ce[60] && at_phase[3]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_37_y),
+    .we    (ce[23] && at_phase[4]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_17_y),
     .raddr (dly_n535_raddr),
     .rdata (dly_n535_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[54]) begin
-      dly_n540_raddr <= slot_next_c3[3:0] - 4'd4;
+    if (ce[56]) begin
+      dly_n540_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n540 (
     .clk   (clk),
-    .we    (ce[54] && at_phase[0]),
+    .we    (ce[56] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_31_y),
+    .wdata (fadd_34_y),
     .raddr (dly_n540_raddr),
     .rdata (dly_n540_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
+    if (ce[58]) begin
+      dly_n541_raddr <= slot_next_c3[3:0] - 4'd9;
+    end
+  end
+
+  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n541 (
+    .clk   (clk),
+    .we    (ce[58] && at_phase[6]),
+    .waddr (slot_count_c3[3:0]),
+    .wdata (fadd_36_y),
+    .raddr (dly_n541_raddr),
+    .rdata (dly_n541_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ce[64]) begin
       dly_n545_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n545 (
     .clk   (clk),
-    .we    (ce[56] && at_phase[3]),
+    .we    (ce[64] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_32_y),
+    .wdata (fadd_41_y),
     .raddr (dly_n545_raddr),
     .rdata (dly_n545_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[64]) begin
-      dly_n546_raddr <= slot_next_c3[3:0] - 4'd10;
+    if (ce[56]) begin
+      dly_n546_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n546 (
     .clk   (clk),
-    .we    (ce[64] && at_phase[4]),
+    .we    (ce[56] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_41_y),
+    .wdata (fadd_34_y),
     .raddr (dly_n546_raddr),
     .rdata (dly_n546_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[39]) begin
-      dly_n602_raddr <= slot_next_c2[3:0] - 4'd15;
+    if (ce[20]) begin
+      dly_n602_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n602 (
     .clk   (clk),
-    .we    (ce[39] && at_phase[3]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_24_y),
+    .we    (ce[20] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_13_y),
     .raddr (dly_n602_raddr),
     .rdata (dly_n602_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[40]) begin
-      dly_n607_raddr <= slot_next_c2[3:0] - 4'd13;
+    if (ce[24]) begin
+      dly_n607_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n607 (
     .clk   (clk),
-    .we    (ce[40] && at_phase[3]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_25_y),
+    .we    (ce[24] && at_phase[6]),
+    .waddr (slot_count_c1[3:0]),
+    .wdata (fadd_18_y),
     .raddr (dly_n607_raddr),
     .rdata (dly_n607_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[67]) begin
-      dly_n610_raddr <= slot_next_c3[4:0] - 5'd19;
+    if (ce[53]) begin
+      dly_n610_raddr <= slot_next_c2[4:0] - 5'd18;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n610 (
     .clk   (clk),
-    .we    (ce[67] && at_phase[4]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_29_y),
+    .we    (ce[53] && at_phase[1]),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (fmul_24_y),
     .raddr (dly_n610_raddr),
     .rdata (dly_n610_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[71]) begin
-      dly_n612_raddr <= slot_next_c3[4:0] - 5'd20;
+    if (ce[51]) begin
+      dly_n612_raddr <= slot_next_c2[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n612 (
     .clk   (clk),
-    .we    (ce[71] && at_phase[2]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_33_y),
+    .we    (ce[51] && at_phase[2]),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (fmul_21_y),
     .raddr (dly_n612_raddr),
     .rdata (dly_n612_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      dly_n613_raddr <= slot_next_c3[4:0] - 5'd19;
+    if (ce[51]) begin
+      dly_n613_raddr <= slot_next_c2[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n613 (
     .clk   (clk),
-    .we    (ce[70] && at_phase[3]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_32_y),
+    .we    (ce[51] && at_phase[3]),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (fmul_21_y),
     .raddr (dly_n613_raddr),
     .rdata (dly_n613_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[56]) begin
-      dly_n616_raddr <= slot_next_c3[3:0] - 4'd3;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n616 (
-    .clk   (clk),
-    .we    (ce[56] && at_phase[1]),
-    .waddr (slot_count_c3[3:0]),
-    .wdata (fadd_32_y),
-    .raddr (dly_n616_raddr),
-    .rdata (dly_n616_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[46]) begin
-      dly_n617_raddr <= slot_next_c2[4:0] - 5'd24;
+    if (ce[11]) begin
+      dly_n617_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n617 (
     .clk   (clk),
-    .we    (ce[46] && at_phase[1]),
-    .waddr (slot_count_c2[4:0]),
-    .wdata (fmul_18_y),
+    .we    (ce[11] && at_phase[2]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_01_y),
     .raddr (dly_n617_raddr),
     .rdata (dly_n617_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[49]) begin
-      dly_n618_raddr <= slot_next_c2[4:0] - 5'd23;
+    if (ce[10]) begin
+      dly_n618_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n618 (
     .clk   (clk),
-    .we    (ce[49] && at_phase[3]),
-    .waddr (slot_count_c2[4:0]),
-    .wdata (fmul_22_y),
+    .we    (ce[10] && at_phase[2]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_00_y),
     .raddr (dly_n618_raddr),
     .rdata (dly_n618_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[46]) begin
-      dly_n622_raddr <= slot_next_c2[4:0] - 5'd20;
+    if (ce[11]) begin
+      dly_n622_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n622 (
     .clk   (clk),
-    .we    (ce[46] && at_phase[2]),
-    .waddr (slot_count_c2[4:0]),
-    .wdata (fmul_18_y),
+    .we    (ce[11] && at_phase[1]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_01_y),
     .raddr (dly_n622_raddr),
     .rdata (dly_n622_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[53]) begin
-      dly_n623_raddr <= slot_next_c2[4:0] - 5'd19;
+    if (ce[11]) begin
+      dly_n623_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n623 (
     .clk   (clk),
-    .we    (ce[53] && at_phase[1]),
-    .waddr (slot_count_c2[4:0]),
-    .wdata (fmul_26_y),
+    .we    (ce[11] && at_phase[3]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_01_y),
     .raddr (dly_n623_raddr),
     .rdata (dly_n623_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[43]) begin
-      dly_n626_raddr <= slot_next_c2[3:0] - 4'd3;
-    end
-  end
-
-  dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n626 (
-    .clk   (clk),
-    .we    (ce[43] && at_phase[4]),
-    .waddr (slot_count_c2[3:0]),
-    .wdata (fadd_30_y),
-    .raddr (dly_n626_raddr),
-    .rdata (dly_n626_rdata)
-  );
-
-  always_ff @(posedge clk) begin
-    if (ce[71]) begin
-      dly_n627_raddr <= slot_next_c3[4:0] - 5'd23;
+    if (ce[12]) begin
+      dly_n627_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n627 (
     .clk   (clk),
-    .we    (ce[71] && at_phase[4]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_33_y),
+    .we    (ce[12] && at_phase[2]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_02_y),
     .raddr (dly_n627_raddr),
     .rdata (dly_n627_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      dly_n628_raddr <= slot_next_c3[4:0] - 5'd20;
+    if (ce[16]) begin
+      dly_n628_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n628 (
     .clk   (clk),
-    .we    (ce[70] && at_phase[2]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_32_y),
+    .we    (ce[16] && at_phase[1]),
+    .waddr (slot_count_c0[4:0]),
+    .wdata (fmul_07_y),
     .raddr (dly_n628_raddr),
     .rdata (dly_n628_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[74]) begin
-      dly_n632_raddr <= slot_next_c3[4:0] - 5'd23;
+    if (ce[51]) begin
+      dly_n632_raddr <= slot_next_c2[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n632 (
     .clk   (clk),
-    .we    (ce[74] && at_phase[4]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_37_y),
+    .we    (ce[51] && at_phase[1]),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (fmul_21_y),
     .raddr (dly_n632_raddr),
     .rdata (dly_n632_rdata)
   );
 
   always_ff @(posedge clk) begin
-    if (ce[70]) begin
-      dly_n633_raddr <= slot_next_c3[4:0] - 5'd21;
+    if (ce[49]) begin
+      dly_n633_raddr <= slot_next_c2[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n633 (
     .clk   (clk),
-    .we    (ce[70] && at_phase[4]),
-    .waddr (slot_count_c3[4:0]),
-    .wdata (fmul_32_y),
+    .we    (ce[49] && at_phase[1]),
+    .waddr (slot_count_c2[4:0]),
+    .wdata (fmul_19_y),
     .raddr (dly_n633_raddr),
     .rdata (dly_n633_rdata)
   );
@@ -11294,27 +11135,27 @@ module euler_datapath
   // The evaluation's own copy is taken from it at the same edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_rho <= '0;
-    else if (ce[77] && valid_stage[120]) carry_flux_px_rho <= fmul_32_y;
+    else if (ce[79] && valid_stage[103]) carry_flux_px_rho <= fmul_34_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mu <= '0;
-    else if (ce[77] && valid_stage[129]) carry_flux_px_mu <= fmul_32_y;
+    else if (ce[79] && valid_stage[112]) carry_flux_px_mu <= fmul_34_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mv <= '0;
-    else if (ce[77] && valid_stage[119]) carry_flux_px_mv <= fmul_32_y;
+    else if (ce[79] && valid_stage[104]) carry_flux_px_mv <= fmul_12_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mw <= '0;
-    else if (ce[77] && valid_stage[119]) carry_flux_px_mw <= fmul_31_y;
+    else if (ce[79] && valid_stage[104]) carry_flux_px_mw <= fmul_15_y;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_th <= '0;
-    else if (ce[77] && valid_stage[120]) carry_flux_px_th <= fmul_31_y;
+    else if (ce[79] && valid_stage[104]) carry_flux_px_th <= fmul_16_y;
   end
 
   // ===========================================================================
@@ -11322,11 +11163,11 @@ module euler_datapath
   // ===========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if      (!rst_n) valid_stage <= '0;
-    else if (ce[78]) valid_stage <= {valid_stage[205:1], issue_q};
+    else if (ce[80]) valid_stage <= {valid_stage[187:1], issue_q};
   end
 
   always_ff @(posedge clk) begin
-    if (ce[78]) begin
+    if (ce[80]) begin
       tag_stage[1]   <= tag_q;
       tag_stage[2]   <= tag_stage[1];
       tag_stage[3]   <= tag_stage[2];
@@ -11352,110 +11193,116 @@ module euler_datapath
       tag_stage[23]  <= tag_stage[22];
       tag_stage[24]  <= tag_stage[23];
       tag_stage[25]  <= tag_stage[24];
-      flag_stage[1]  <= 3'b000;
-      flag_stage[2]  <= flag_stage[1];
-      flag_stage[3]  <= flag_stage[2];
-      flag_stage[4]  <= flag_stage[3];
-      flag_stage[5]  <= flag_stage[4] | fadd_01_flags | fadd_04_flags | fmul_06_flags | fmul_08_flags
-         | fmul_02_flags | fmul_04_flags | fadd_07_flags | fadd_03_flags
-         | fmul_07_flags | fadd_25_flags | fadd_22_flags | fmul_16_flags
-         | fmul_17_flags | fmul_20_flags | fadd_21_flags | fadd_28_flags
-         | fmul_19_flags | fmul_18_flags | fmul_21_flags | fadd_15_flags
-         | fadd_16_flags | fmul_09_flags | fmul_10_flags | fmul_11_flags
-         | fmul_12_flags | fadd_09_flags | fadd_10_flags | fmul_03_flags
-         | fmul_00_flags | fmul_01_flags | fmul_05_flags | fadd_19_flags
-         | fadd_13_flags | fmul_14_flags | fmul_15_flags | fmul_13_flags
-         | fadd_31_flags | fadd_37_flags | fmul_25_flags | fadd_18_flags
-         | fadd_12_flags | fmul_23_flags | fmul_27_flags | fadd_20_flags
-         | fadd_24_flags | fmul_24_flags | fmul_26_flags | fmul_22_flags
-         | (fadd_02_flags & {3{tag_stage[4][0]}}) | (fmul_29_flags & {3{tag_stage[4][0]}}) | (fmul_33_flags & {3{tag_stage[4][0]}}) | (fmul_37_flags & {3{tag_stage[4][0]}})
-         | (fmul_32_flags & {3{tag_stage[4][0]}});
-      flag_stage[6]  <= flag_stage[5] | fmul_23_flags | fadd_01_flags | fadd_04_flags | fmul_06_flags
-         | fmul_08_flags | fmul_02_flags | fmul_04_flags | fadd_07_flags
-         | fadd_03_flags | fmul_07_flags | fadd_25_flags | fadd_22_flags
-         | fmul_16_flags | fmul_17_flags | fmul_20_flags | fadd_20_flags
-         | fadd_28_flags | fmul_19_flags | fmul_18_flags | fmul_22_flags
-         | fadd_11_flags | fadd_15_flags | fmul_09_flags | fmul_10_flags
-         | fmul_11_flags | fmul_12_flags | fadd_09_flags | fadd_10_flags
-         | fmul_03_flags | fmul_00_flags | fmul_01_flags | fmul_05_flags
-         | fadd_19_flags | fadd_13_flags | fmul_14_flags | fmul_15_flags
-         | fmul_13_flags | fadd_31_flags | fadd_32_flags | fmul_25_flags
-         | fadd_18_flags | fadd_12_flags | fmul_32_flags | fadd_24_flags
-         | fadd_23_flags | fmul_24_flags | fmul_26_flags;
-      flag_stage[7]  <= flag_stage[6] | fmul_21_flags | fmul_23_flags | fadd_01_flags | fadd_04_flags
-         | fmul_06_flags | fmul_08_flags | fmul_02_flags | fmul_04_flags
-         | fadd_07_flags | fadd_03_flags | fmul_07_flags | fadd_25_flags
-         | fadd_22_flags | fmul_16_flags | fmul_17_flags | fmul_20_flags
-         | fadd_20_flags | fadd_21_flags | fmul_19_flags | fmul_18_flags
-         | fmul_22_flags | fadd_11_flags | fadd_15_flags | fmul_09_flags
-         | fmul_10_flags | fmul_11_flags | fmul_12_flags | fadd_09_flags
-         | fadd_10_flags | fmul_03_flags | fmul_00_flags | fmul_01_flags
-         | fmul_05_flags | fadd_19_flags | fadd_13_flags | fmul_14_flags
-         | fmul_15_flags | fmul_13_flags | fadd_31_flags | fadd_32_flags
-         | fmul_25_flags | fadd_18_flags | fadd_12_flags | fmul_32_flags
-         | fadd_24_flags | fadd_23_flags | fmul_24_flags | fmul_26_flags;
-      flag_stage[8]  <= flag_stage[7] | fmul_01_flags | fmul_07_flags | fmul_12_flags | fmul_10_flags
-         | fmul_16_flags | fmul_25_flags | fmul_13_flags | fmul_05_flags
-         | fmul_03_flags | fmul_14_flags | fmul_18_flags | fmul_21_flags
-         | fmul_17_flags | fmul_15_flags | fmul_19_flags | fmul_26_flags
-         | fmul_08_flags | fmul_02_flags | fmul_22_flags | fmul_24_flags
-         | fmul_23_flags | (fmul_04_flags & {3{tag_stage[7][0]}});
-      flag_stage[9]  <= flag_stage[8] | fmul_25_flags | fmul_18_flags | fmul_24_flags | fmul_17_flags
-         | fmul_19_flags | fmul_12_flags | fmul_13_flags | fmul_20_flags
-         | fmul_23_flags | fmul_26_flags;
-      flag_stage[10] <= flag_stage[9] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
-         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
-         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
-         | fadd_17_flags | fadd_33_flags | fadd_16_flags | fadd_21_flags
-         | fadd_27_flags | fmul_19_flags | fmul_17_flags | fmul_22_flags
-         | (fmul_18_flags & {3{tag_stage[9][0]}}) | (fmul_26_flags & {3{tag_stage[9][0]}});
-      flag_stage[11] <= flag_stage[10] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
-         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
-         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
-         | fadd_17_flags | fmul_10_flags | fadd_33_flags | fadd_16_flags
-         | fadd_21_flags | fadd_27_flags | fmul_09_flags | fmul_17_flags
-         | (fmul_33_flags & {3{tag_stage[10][0]}}) | (fmul_18_flags & {3{tag_stage[10][0]}}) | (fmul_32_flags & {3{tag_stage[10][0]}});
-      flag_stage[12] <= flag_stage[11] | fadd_05_flags | fadd_01_flags | fadd_07_flags | fadd_26_flags
-         | fadd_30_flags | fadd_28_flags | fadd_29_flags | fadd_11_flags
-         | fadd_15_flags | fadd_18_flags | fadd_00_flags | fadd_19_flags
-         | fadd_17_flags | fadd_33_flags | fadd_16_flags | fadd_21_flags
-         | fadd_27_flags | (fmul_32_flags & {3{tag_stage[11][0]}}) | (fmul_22_flags & {3{tag_stage[11][0]}});
-      flag_stage[13] <= flag_stage[12] | fadd_00_flags | fadd_26_flags | fadd_23_flags | fadd_05_flags
-         | fadd_29_flags | fadd_27_flags | fadd_06_flags | (rcp_00_flags & {3{tag_stage[12][0]}});
-      flag_stage[14] <= flag_stage[13] | fadd_26_flags | fadd_27_flags;
-      flag_stage[15] <= flag_stage[14] | fadd_00_flags | fadd_05_flags | fadd_26_flags | fadd_27_flags
-         | fadd_16_flags | fadd_06_flags | fadd_02_flags | fadd_17_flags
-         | fadd_29_flags | fadd_28_flags | fadd_30_flags;
-      flag_stage[16] <= flag_stage[15] | fadd_03_flags | fadd_25_flags | fadd_20_flags | fadd_10_flags
-         | fadd_14_flags | fadd_00_flags | fadd_05_flags | fadd_01_flags
-         | fadd_26_flags | fadd_21_flags | fadd_27_flags | fadd_22_flags
-         | fadd_16_flags | fadd_06_flags | fadd_07_flags | fadd_17_flags
-         | fadd_29_flags | fadd_09_flags | fadd_28_flags | fadd_30_flags;
-      flag_stage[17] <= flag_stage[16] | fadd_10_flags | fadd_00_flags | fadd_05_flags | fadd_01_flags
-         | fadd_26_flags | fadd_21_flags | fadd_27_flags | fadd_22_flags
-         | fadd_16_flags | fadd_06_flags | fadd_07_flags | fadd_17_flags
-         | fadd_29_flags | fadd_11_flags | fadd_28_flags | fadd_30_flags;
-      flag_stage[18] <= flag_stage[17] | fadd_12_flags | fadd_25_flags | fadd_39_flags | fadd_08_flags
-         | fadd_22_flags | fadd_41_flags | fadd_10_flags | (fmul_25_flags & {3{tag_stage[17][0]}})
-         | (eos_00_flags & {3{tag_stage[17][0]}});
-      flag_stage[19] <= flag_stage[18] | fadd_08_flags | fadd_25_flags | fadd_41_flags | (fmul_25_flags & {3{tag_stage[18][0]}});
-      flag_stage[20] <= flag_stage[19] | fmul_00_flags | fmul_16_flags | fmul_20_flags | fmul_10_flags
-         | fmul_07_flags | fmul_09_flags | fmul_23_flags | fmul_21_flags
-         | fadd_08_flags | fadd_12_flags;
-      flag_stage[21] <= flag_stage[20] | fmul_31_flags | fadd_17_flags;
-      flag_stage[22] <= flag_stage[21] | fmul_27_flags;
-      flag_stage[23] <= flag_stage[22];
-      flag_stage[24] <= flag_stage[23] | fmul_00_flags | fmul_06_flags | fmul_09_flags | fmul_11_flags;
-      flag_stage[25] <= flag_stage[24] | fadd_02_flags | fmul_01_flags | fadd_25_flags | fadd_24_flags
-         | fadd_12_flags | fadd_03_flags | fadd_08_flags | fadd_20_flags
-         | fadd_23_flags | fmul_07_flags | fmul_10_flags | fmul_00_flags
-         | fmul_21_flags | fmul_11_flags | (fmul_22_flags & {3{tag_stage[24][0]}});
-    end
-    if (ce[79]) begin
       tag_stage[26]  <= tag_stage[25];
       tag_stage[27]  <= tag_stage[26];
       tag_stage[28]  <= tag_stage[27];
       tag_stage[29]  <= tag_stage[28];
+      flag_stage[1]  <= 3'b000;
+      flag_stage[2]  <= flag_stage[1];
+      flag_stage[3]  <= flag_stage[2];
+      flag_stage[4]  <= flag_stage[3];
+      flag_stage[5]  <= flag_stage[4] | fadd_22_flags | fadd_23_flags | fmul_18_flags | fmul_22_flags
+         | fadd_00_flags | fadd_01_flags | fmul_00_flags | fmul_01_flags
+         | fmul_07_flags | fmul_03_flags | fadd_12_flags | fadd_14_flags
+         | fmul_11_flags | fmul_16_flags | fmul_09_flags | fmul_08_flags
+         | fadd_10_flags | fadd_03_flags | fmul_04_flags | fadd_27_flags
+         | fadd_24_flags | fmul_20_flags | fmul_21_flags | fmul_19_flags
+         | fadd_29_flags | fadd_33_flags | fadd_07_flags | fadd_04_flags
+         | fmul_05_flags | fmul_06_flags | fmul_02_flags | fmul_14_flags
+         | fadd_11_flags | fadd_19_flags | fmul_10_flags | fmul_12_flags
+         | fmul_15_flags | fmul_13_flags | fadd_28_flags | fadd_26_flags
+         | fadd_06_flags | fadd_02_flags | fmul_23_flags | fmul_24_flags
+         | fmul_25_flags | fmul_26_flags | (fadd_42_flags & {3{tag_stage[4][0]}}) | (fmul_31_flags & {3{tag_stage[4][0]}});
+      flag_stage[6]  <= flag_stage[5] | fmul_19_flags | fadd_22_flags | fadd_23_flags | fmul_18_flags
+         | fadd_00_flags | fadd_01_flags | fmul_00_flags | fmul_01_flags
+         | fmul_07_flags | fmul_03_flags | fadd_12_flags | fadd_14_flags
+         | fmul_11_flags | fmul_16_flags | fmul_09_flags | fmul_08_flags
+         | fadd_05_flags | fadd_03_flags | fmul_04_flags | fadd_27_flags
+         | fadd_24_flags | fmul_20_flags | fmul_21_flags | fmul_22_flags
+         | fadd_29_flags | fadd_25_flags | fadd_07_flags | fadd_04_flags
+         | fmul_05_flags | fmul_06_flags | fmul_02_flags | fmul_14_flags
+         | fadd_11_flags | fadd_19_flags | fmul_10_flags | fmul_15_flags
+         | fmul_12_flags | fmul_13_flags | fadd_28_flags | fadd_26_flags
+         | fadd_06_flags | fadd_02_flags | fmul_23_flags | fmul_24_flags
+         | fmul_25_flags | fmul_26_flags;
+      flag_stage[7]  <= flag_stage[6] | fmul_19_flags | fadd_22_flags | fadd_23_flags | fmul_18_flags
+         | fadd_00_flags | fadd_01_flags | fmul_00_flags | fmul_01_flags
+         | fmul_07_flags | fmul_03_flags | fadd_12_flags | fadd_14_flags
+         | fmul_11_flags | fmul_16_flags | fmul_09_flags | fmul_08_flags
+         | fadd_05_flags | fadd_10_flags | fmul_04_flags | fadd_27_flags
+         | fadd_24_flags | fmul_20_flags | fmul_21_flags | fmul_22_flags
+         | fadd_29_flags | fadd_25_flags | fadd_07_flags | fadd_04_flags
+         | fmul_05_flags | fmul_02_flags | fmul_06_flags | fmul_14_flags
+         | fadd_11_flags | fadd_19_flags | fmul_10_flags | fmul_15_flags
+         | fmul_12_flags | fmul_13_flags | fadd_28_flags | fadd_26_flags
+         | fadd_06_flags | fadd_02_flags | fmul_23_flags | fmul_24_flags
+         | fmul_25_flags | fmul_26_flags;
+      flag_stage[8]  <= flag_stage[7] | fmul_21_flags | fmul_01_flags | fmul_07_flags | fmul_18_flags
+         | fmul_25_flags | fmul_06_flags | fmul_03_flags | fmul_02_flags
+         | fmul_26_flags | fmul_22_flags | fmul_00_flags | fmul_04_flags
+         | fmul_23_flags | fmul_24_flags | fmul_05_flags | fmul_19_flags;
+      flag_stage[9]  <= flag_stage[8] | fmul_18_flags | fmul_06_flags | fmul_21_flags | fmul_25_flags
+         | fmul_26_flags | fmul_00_flags | fmul_04_flags | fmul_19_flags
+         | fmul_22_flags | fmul_01_flags | fmul_07_flags | fmul_23_flags
+         | fmul_24_flags | fmul_02_flags | fmul_03_flags;
+      flag_stage[10] <= flag_stage[9] | fadd_22_flags | fadd_01_flags | fadd_09_flags | fadd_15_flags
+         | fadd_17_flags | fadd_05_flags | fadd_31_flags | fadd_32_flags
+         | fadd_24_flags | fadd_04_flags | fadd_10_flags | fadd_16_flags
+         | fadd_14_flags | fadd_23_flags | fmul_00_flags | fadd_06_flags
+         | fadd_33_flags | fmul_04_flags | fmul_05_flags | fmul_03_flags
+         | fmul_25_flags | fmul_26_flags | fmul_02_flags | (fmul_24_flags & {3{tag_stage[9][0]}})
+         | (fmul_01_flags & {3{tag_stage[9][0]}}) | (fmul_07_flags & {3{tag_stage[9][0]}}) | (fmul_21_flags & {3{tag_stage[9][0]}}) | (fmul_19_flags & {3{tag_stage[9][0]}});
+      flag_stage[11] <= flag_stage[10] | fmul_18_flags | fadd_22_flags | fmul_23_flags | fadd_01_flags
+         | fadd_09_flags | fadd_15_flags | fadd_17_flags | fadd_05_flags
+         | fadd_31_flags | fadd_32_flags | fadd_24_flags | fadd_04_flags
+         | fadd_10_flags | fadd_16_flags | fadd_14_flags | fadd_23_flags
+         | fadd_06_flags | fadd_33_flags | fmul_19_flags | (fmul_21_flags & {3{tag_stage[10][0]}})
+         | (fmul_01_flags & {3{tag_stage[10][0]}}) | (fmul_00_flags & {3{tag_stage[10][0]}}) | (fmul_02_flags & {3{tag_stage[10][0]}});
+      flag_stage[12] <= flag_stage[11] | fadd_22_flags | fadd_01_flags | fadd_09_flags | fadd_15_flags
+         | fadd_17_flags | fadd_05_flags | fadd_31_flags | fadd_32_flags
+         | fadd_24_flags | fadd_04_flags | fadd_10_flags | fadd_16_flags
+         | fadd_14_flags | fadd_23_flags | fmul_02_flags | fadd_06_flags
+         | fadd_33_flags | (fmul_21_flags & {3{tag_stage[11][0]}}) | (fmul_01_flags & {3{tag_stage[11][0]}});
+      flag_stage[13] <= flag_stage[12] | fadd_32_flags | fadd_09_flags | fadd_30_flags | fadd_05_flags
+         | fadd_31_flags | fadd_08_flags | (rcp_00_flags & {3{tag_stage[12][0]}});
+      flag_stage[14] <= flag_stage[13] | fadd_30_flags | fadd_08_flags | fadd_32_flags | fadd_09_flags
+         | fadd_10_flags;
+      flag_stage[15] <= flag_stage[14] | fadd_08_flags | fadd_03_flags | fadd_20_flags | fadd_17_flags
+         | fadd_31_flags | fadd_32_flags | fadd_09_flags | fadd_21_flags
+         | fadd_16_flags | fadd_15_flags | fadd_33_flags | fadd_30_flags
+         | (eos_00_flags & {3{tag_stage[14][0]}});
+      flag_stage[16] <= flag_stage[15] | fadd_30_flags | fadd_00_flags | fadd_29_flags | fadd_07_flags
+         | fadd_28_flags | fadd_22_flags | fadd_08_flags | fadd_03_flags
+         | fadd_20_flags | fadd_17_flags | fadd_01_flags | fadd_31_flags
+         | fadd_32_flags | fadd_23_flags | fadd_09_flags | fadd_21_flags
+         | fadd_16_flags | fadd_15_flags | fadd_10_flags | fadd_33_flags
+         | fadd_24_flags;
+      flag_stage[17] <= flag_stage[16] | fadd_22_flags | fadd_08_flags | fadd_03_flags | fadd_20_flags
+         | fadd_17_flags | fadd_01_flags | fadd_31_flags | fadd_32_flags
+         | fadd_23_flags | fadd_09_flags | fadd_21_flags | fadd_16_flags
+         | fadd_15_flags | fadd_10_flags | fadd_33_flags | fadd_24_flags;
+      flag_stage[18] <= flag_stage[17] | fadd_30_flags | fadd_29_flags | fadd_26_flags | (fmul_15_flags & {3{tag_stage[17][0]}})
+         | (fmul_12_flags & {3{tag_stage[17][0]}});
+      flag_stage[19] <= flag_stage[18] | fadd_29_flags | fadd_08_flags | fadd_03_flags | fadd_07_flags;
+      flag_stage[20] <= flag_stage[19] | fmul_06_flags | fmul_17_flags | fadd_07_flags | fmul_18_flags
+         | fmul_07_flags | fmul_11_flags | fadd_00_flags | fmul_23_flags
+         | fadd_08_flags | fadd_29_flags | (fmul_28_flags & {3{tag_stage[19][0]}});
+      flag_stage[21] <= flag_stage[20] | fmul_17_flags;
+      flag_stage[22] <= flag_stage[21] | fadd_31_flags | fmul_17_flags;
+      flag_stage[23] <= flag_stage[22] | fmul_17_flags;
+      flag_stage[24] <= flag_stage[23] | fmul_20_flags | fmul_17_flags | (fmul_12_flags & {3{tag_stage[23][0]}}) | (fmul_15_flags & {3{tag_stage[23][0]}})
+         | (fmul_13_flags & {3{tag_stage[23][0]}});
+      flag_stage[25] <= flag_stage[24] | fadd_07_flags | fadd_13_flags | fadd_29_flags | fadd_11_flags
+         | fadd_19_flags | fadd_25_flags | fmul_20_flags | fmul_05_flags;
+      flag_stage[26] <= flag_stage[25] | fadd_20_flags | fmul_20_flags | fmul_18_flags | fmul_06_flags;
+      flag_stage[27] <= flag_stage[26] | fmul_07_flags | fmul_26_flags | fmul_05_flags | fmul_03_flags
+         | fmul_04_flags | fmul_20_flags | fmul_06_flags | fmul_25_flags
+         | fadd_20_flags | fmul_22_flags;
+      flag_stage[28] <= flag_stage[27] | fadd_20_flags | fmul_04_flags | fmul_05_flags | fmul_03_flags
+         | fmul_20_flags | fmul_25_flags;
+      flag_stage[29] <= flag_stage[28] | fadd_20_flags | (fadd_13_flags & {3{tag_stage[28][0]}}) | (fadd_18_flags & {3{tag_stage[28][0]}});
+    end
+    if (ce[81]) begin
       tag_stage[30]  <= tag_stage[29];
       tag_stage[31]  <= tag_stage[30];
       tag_stage[32]  <= tag_stage[31];
@@ -11498,71 +11345,74 @@ module euler_datapath
       tag_stage[69]  <= tag_stage[68];
       tag_stage[70]  <= tag_stage[69];
       tag_stage[71]  <= tag_stage[70];
-      flag_stage[26] <= flag_stage[25] | fadd_36_flags | fmul_24_flags | fmul_20_flags | fmul_23_flags
-         | fmul_21_flags | fmul_07_flags | fmul_00_flags;
-      flag_stage[27] <= flag_stage[26] | fmul_24_flags | fmul_23_flags | fadd_32_flags | fmul_20_flags
-         | (fmul_19_flags & {3{tag_stage[26][0]}}) | (fmul_22_flags & {3{tag_stage[26][0]}});
-      flag_stage[28] <= flag_stage[27] | fmul_31_flags | (fmul_04_flags & {3{tag_stage[27][0]}});
-      flag_stage[29] <= flag_stage[28];
-      flag_stage[30] <= flag_stage[29] | fadd_16_flags | fadd_02_flags | fadd_38_flags | fadd_06_flags
-         | fadd_39_flags | fadd_33_flags | fadd_05_flags | fadd_17_flags
-         | fadd_08_flags | fadd_00_flags | fadd_14_flags;
+      tag_stage[72]  <= tag_stage[71];
+      tag_stage[73]  <= tag_stage[72];
+      tag_stage[74]  <= tag_stage[73];
+      tag_stage[75]  <= tag_stage[74];
+      flag_stage[30] <= flag_stage[29] | fmul_31_flags | fmul_33_flags | fadd_38_flags;
       flag_stage[31] <= flag_stage[30];
-      flag_stage[32] <= flag_stage[31] | fadd_19_flags | fadd_23_flags | fadd_02_flags | fadd_12_flags
-         | fadd_04_flags | fadd_08_flags | fadd_24_flags;
-      flag_stage[33] <= flag_stage[32] | fmul_04_flags | fadd_04_flags;
-      flag_stage[34] <= flag_stage[33] | fmul_04_flags | fadd_20_flags | fadd_24_flags | fadd_23_flags
-         | fadd_35_flags;
-      flag_stage[35] <= flag_stage[34] | fadd_12_flags | fadd_02_flags | fmul_03_flags | fadd_39_flags
-         | fadd_06_flags | fadd_03_flags | fadd_20_flags | fadd_24_flags
-         | fadd_23_flags | fmul_04_flags | fadd_38_flags | (fadd_22_flags & {3{tag_stage[34][0]}})
-         | (fmul_16_flags & {3{tag_stage[34][0]}});
-      flag_stage[36] <= flag_stage[35] | fadd_09_flags | (fadd_22_flags & {3{tag_stage[35][0]}}) | (fmul_26_flags & {3{tag_stage[35][0]}});
-      flag_stage[37] <= flag_stage[36] | fadd_33_flags | fadd_35_flags | fadd_38_flags | fadd_41_flags;
-      flag_stage[38] <= flag_stage[37] | rcp_00_flags;
-      flag_stage[39] <= flag_stage[38] | rcp_00_flags | fadd_33_flags | fadd_35_flags;
-      flag_stage[40] <= flag_stage[39];
-      flag_stage[41] <= flag_stage[40];
-      flag_stage[42] <= flag_stage[41] | fadd_02_flags | fadd_03_flags | fmul_03_flags | fadd_04_flags
-         | (fmul_16_flags & {3{tag_stage[41][0]}});
-      flag_stage[43] <= flag_stage[42] | fmul_11_flags | eos_00_flags | rcp_00_flags | (fmul_26_flags & {3{tag_stage[42][0]}});
-      flag_stage[44] <= flag_stage[43] | fmul_11_flags | eos_00_flags | rcp_00_flags | fmul_03_flags;
-      flag_stage[45] <= flag_stage[44] | eos_00_flags;
-      flag_stage[46] <= flag_stage[45] | eos_00_flags;
-      flag_stage[47] <= flag_stage[46] | fadd_40_flags;
-      flag_stage[48] <= flag_stage[47] | fmul_33_flags | fmul_28_flags | fmul_29_flags | fmul_30_flags;
-      flag_stage[49] <= flag_stage[48] | fmul_14_flags | fmul_33_flags | fmul_28_flags | fmul_29_flags
+      flag_stage[32] <= flag_stage[31] | fadd_02_flags | fadd_04_flags | fadd_05_flags | fadd_06_flags
+         | fadd_25_flags | fadd_12_flags | fadd_26_flags | fadd_27_flags
+         | (fmul_16_flags & {3{tag_stage[31][0]}}) | (fmul_08_flags & {3{tag_stage[31][0]}});
+      flag_stage[33] <= flag_stage[32] | fadd_26_flags | fadd_27_flags | fadd_28_flags | fadd_06_flags
+         | fadd_04_flags | fadd_05_flags | fadd_12_flags | fadd_02_flags
+         | fadd_30_flags;
+      flag_stage[34] <= flag_stage[33] | fadd_28_flags | fadd_27_flags | fadd_25_flags | (fmul_08_flags & {3{tag_stage[33][0]}})
+         | (fmul_16_flags & {3{tag_stage[33][0]}});
+      flag_stage[35] <= flag_stage[34];
+      flag_stage[36] <= flag_stage[35];
+      flag_stage[37] <= flag_stage[36] | fadd_36_flags | fmul_33_flags | fmul_34_flags | fadd_35_flags
          | fmul_30_flags;
-      flag_stage[50] <= flag_stage[49] | fmul_02_flags | fmul_01_flags | fmul_14_flags | rcp_00_flags
-         | fmul_05_flags;
-      flag_stage[51] <= flag_stage[50] | fmul_05_flags;
-      flag_stage[52] <= flag_stage[51] | (fadd_24_flags & {3{tag_stage[51][0]}}) | (fadd_25_flags & {3{tag_stage[51][0]}});
-      flag_stage[53] <= flag_stage[52] | fmul_30_flags;
-      flag_stage[54] <= flag_stage[53] | fadd_41_flags | fadd_34_flags | fadd_36_flags | fmul_33_flags
-         | fmul_34_flags | fmul_30_flags | fmul_37_flags | fmul_29_flags;
-      flag_stage[55] <= flag_stage[54] | eos_00_flags | fmul_30_flags;
-      flag_stage[56] <= flag_stage[55] | fadd_15_flags | fadd_11_flags | rcp_00_flags | eos_00_flags;
-      flag_stage[57] <= flag_stage[56];
-      flag_stage[58] <= flag_stage[57] | fadd_06_flags | fmul_11_flags | fadd_31_flags | fmul_13_flags;
-      flag_stage[59] <= flag_stage[58] | fadd_04_flags | fadd_37_flags | fadd_36_flags;
-      flag_stage[60] <= flag_stage[59] | fadd_06_flags | fmul_05_flags | fadd_02_flags | fmul_27_flags;
-      flag_stage[61] <= flag_stage[60] | fadd_11_flags;
-      flag_stage[62] <= flag_stage[61];
+      flag_stage[38] <= flag_stage[37] | fadd_35_flags | fadd_40_flags | fadd_39_flags | fadd_37_flags
+         | fadd_34_flags | fadd_42_flags | fadd_36_flags | fmul_30_flags;
+      flag_stage[39] <= flag_stage[38] | fadd_42_flags | fadd_40_flags | fadd_39_flags | fadd_35_flags
+         | fadd_38_flags | fadd_36_flags | fadd_34_flags | (fadd_13_flags & {3{tag_stage[38][0]}})
+         | (fadd_18_flags & {3{tag_stage[38][0]}});
+      flag_stage[40] <= flag_stage[39] | eos_00_flags;
+      flag_stage[41] <= flag_stage[40] | eos_00_flags;
+      flag_stage[42] <= flag_stage[41];
+      flag_stage[43] <= flag_stage[42];
+      flag_stage[44] <= flag_stage[43];
+      flag_stage[45] <= flag_stage[44] | fmul_27_flags | fadd_40_flags | fadd_37_flags | fadd_34_flags;
+      flag_stage[46] <= flag_stage[45] | rcp_00_flags | fmul_27_flags;
+      flag_stage[47] <= flag_stage[46] | rcp_00_flags | fadd_41_flags;
+      flag_stage[48] <= flag_stage[47] | rcp_00_flags;
+      flag_stage[49] <= flag_stage[48] | rcp_00_flags;
+      flag_stage[50] <= flag_stage[49] | fadd_39_flags | eos_00_flags | rcp_00_flags;
+      flag_stage[51] <= flag_stage[50] | fmul_35_flags | fadd_39_flags | eos_00_flags | rcp_00_flags;
+      flag_stage[52] <= flag_stage[51] | fmul_35_flags | eos_00_flags;
+      flag_stage[53] <= flag_stage[52] | fmul_35_flags | eos_00_flags;
+      flag_stage[54] <= flag_stage[53] | fmul_35_flags;
+      flag_stage[55] <= flag_stage[54] | fmul_32_flags | fmul_28_flags | fmul_35_flags;
+      flag_stage[56] <= flag_stage[55] | fmul_10_flags | fmul_11_flags | fmul_31_flags | fmul_30_flags
+         | fmul_32_flags | fmul_28_flags | fmul_35_flags;
+      flag_stage[57] <= flag_stage[56] | fmul_10_flags | fmul_11_flags | fmul_31_flags | fmul_30_flags
+         | fmul_28_flags;
+      flag_stage[58] <= flag_stage[57] | fmul_10_flags | fmul_11_flags | fmul_29_flags | fmul_33_flags
+         | fmul_28_flags;
+      flag_stage[59] <= flag_stage[58] | fmul_10_flags | fmul_29_flags | fmul_33_flags;
+      flag_stage[60] <= flag_stage[59] | fmul_27_flags | fadd_41_flags | fmul_10_flags | fmul_13_flags
+         | fmul_29_flags | fmul_33_flags;
+      flag_stage[61] <= flag_stage[60] | fadd_38_flags | fmul_28_flags | fadd_41_flags | fmul_29_flags
+         | fmul_32_flags;
+      flag_stage[62] <= flag_stage[61] | fadd_17_flags;
       flag_stage[63] <= flag_stage[62];
-      flag_stage[64] <= flag_stage[63] | fadd_13_flags;
-      flag_stage[65] <= flag_stage[64] | fmul_06_flags | fadd_38_flags | fadd_32_flags | fmul_03_flags;
-      flag_stage[66] <= flag_stage[65] | fmul_06_flags | fmul_08_flags | fmul_37_flags | fmul_12_flags;
-      flag_stage[67] <= flag_stage[66] | fmul_13_flags | fmul_29_flags;
-      flag_stage[68] <= flag_stage[67] | fadd_04_flags | fmul_01_flags;
-      flag_stage[69] <= flag_stage[68];
-      flag_stage[70] <= flag_stage[69] | fadd_35_flags;
-      flag_stage[71] <= flag_stage[70] | fmul_33_flags | fmul_36_flags | fmul_27_flags;
+      flag_stage[64] <= flag_stage[63] | fadd_38_flags | fadd_40_flags | fadd_36_flags | fadd_39_flags
+         | fadd_41_flags | fmul_14_flags | fmul_09_flags;
+      flag_stage[65] <= flag_stage[64] | fmul_32_flags | fadd_18_flags | fadd_42_flags | fadd_40_flags;
+      flag_stage[66] <= flag_stage[65] | fmul_32_flags | fadd_21_flags | fadd_42_flags | fadd_41_flags;
+      flag_stage[67] <= flag_stage[66] | fmul_08_flags;
+      flag_stage[68] <= flag_stage[67] | sqrt_00_flags;
+      flag_stage[69] <= flag_stage[68] | sqrt_00_flags | fadd_15_flags | fadd_17_flags;
+      flag_stage[70] <= flag_stage[69] | fadd_13_flags | fmul_28_flags | fadd_20_flags | fmul_34_flags
+         | fmul_32_flags;
+      flag_stage[71] <= flag_stage[70] | fmul_27_flags;
+      flag_stage[72] <= flag_stage[71] | fadd_42_flags | fadd_34_flags;
+      flag_stage[73] <= flag_stage[72] | fadd_35_flags;
+      flag_stage[74] <= flag_stage[73] | fadd_35_flags;
+      flag_stage[75] <= flag_stage[74] | fmul_27_flags | fmul_28_flags;
     end
-    if (ce[80]) begin
-      tag_stage[72]   <= tag_stage[71];
-      tag_stage[73]   <= tag_stage[72];
-      tag_stage[74]   <= tag_stage[73];
-      tag_stage[75]   <= tag_stage[74];
+    if (ce[82]) begin
       tag_stage[76]   <= tag_stage[75];
       tag_stage[77]   <= tag_stage[76];
       tag_stage[78]   <= tag_stage[77];
@@ -11605,61 +11455,62 @@ module euler_datapath
       tag_stage[115]  <= tag_stage[114];
       tag_stage[116]  <= tag_stage[115];
       tag_stage[117]  <= tag_stage[116];
-      flag_stage[72]  <= flag_stage[71];
-      flag_stage[73]  <= flag_stage[72];
-      flag_stage[74]  <= flag_stage[73] | fmul_10_flags;
-      flag_stage[75]  <= flag_stage[74] | fmul_00_flags | fmul_07_flags | fmul_06_flags | fmul_08_flags
-         | fmul_01_flags;
-      flag_stage[76]  <= flag_stage[75] | fadd_03_flags | fadd_31_flags | fadd_37_flags | fadd_32_flags;
-      flag_stage[77]  <= flag_stage[76];
-      flag_stage[78]  <= flag_stage[77];
-      flag_stage[79]  <= flag_stage[78] | fadd_08_flags;
-      flag_stage[80]  <= flag_stage[79];
-      flag_stage[81]  <= flag_stage[80] | fadd_31_flags;
-      flag_stage[82]  <= flag_stage[81];
-      flag_stage[83]  <= flag_stage[82] | sqrt_00_flags | fmul_02_flags;
-      flag_stage[84]  <= flag_stage[83] | sqrt_00_flags | fmul_08_flags;
-      flag_stage[85]  <= flag_stage[84] | sqrt_00_flags;
-      flag_stage[86]  <= flag_stage[85] | sqrt_00_flags;
-      flag_stage[87]  <= flag_stage[86];
-      flag_stage[88]  <= flag_stage[87];
-      flag_stage[89]  <= flag_stage[88] | fadd_13_flags;
-      flag_stage[90]  <= flag_stage[89];
-      flag_stage[91]  <= flag_stage[90] | fadd_14_flags;
-      flag_stage[92]  <= flag_stage[91] | fmul_02_flags;
-      flag_stage[93]  <= flag_stage[92] | fadd_08_flags;
-      flag_stage[94]  <= flag_stage[93] | fadd_37_flags;
-      flag_stage[95]  <= flag_stage[94] | fadd_41_flags | sqrt_00_flags | fadd_14_flags;
-      flag_stage[96]  <= flag_stage[95];
-      flag_stage[97]  <= flag_stage[96] | fadd_14_flags;
-      flag_stage[98]  <= flag_stage[97];
-      flag_stage[99]  <= flag_stage[98];
-      flag_stage[100] <= flag_stage[99] | fadd_14_flags;
-      flag_stage[101] <= flag_stage[100];
-      flag_stage[102] <= flag_stage[101] | fmul_31_flags | fmul_36_flags | fmul_35_flags | fmul_28_flags;
-      flag_stage[103] <= flag_stage[102];
-      flag_stage[104] <= flag_stage[103] | sqrt_00_flags;
-      flag_stage[105] <= flag_stage[104] | fadd_19_flags;
-      flag_stage[106] <= flag_stage[105] | fmul_15_flags | fadd_13_flags;
-      flag_stage[107] <= flag_stage[106] | fadd_31_flags | fadd_35_flags | fadd_40_flags | fadd_34_flags;
-      flag_stage[108] <= flag_stage[107];
-      flag_stage[109] <= flag_stage[108] | fadd_14_flags;
-      flag_stage[110] <= flag_stage[109];
-      flag_stage[111] <= flag_stage[110] | fmul_29_flags | fmul_34_flags | fmul_35_flags | fmul_37_flags;
-      flag_stage[112] <= flag_stage[111] | fmul_36_flags | fmul_37_flags | fmul_34_flags | fmul_35_flags
-         | fadd_32_flags | fadd_33_flags | fadd_35_flags;
-      flag_stage[113] <= flag_stage[112];
-      flag_stage[114] <= flag_stage[113] | fadd_09_flags | fmul_09_flags | fadd_14_flags;
-      flag_stage[115] <= flag_stage[114];
-      flag_stage[116] <= flag_stage[115] | fadd_35_flags | fadd_36_flags | fadd_40_flags | fadd_41_flags
-         | fadd_13_flags;
-      flag_stage[117] <= flag_stage[116];
-    end
-    if (ce[81]) begin
       tag_stage[118]  <= tag_stage[117];
       tag_stage[119]  <= tag_stage[118];
       tag_stage[120]  <= tag_stage[119];
       tag_stage[121]  <= tag_stage[120];
+      flag_stage[76]  <= flag_stage[75] | fadd_13_flags;
+      flag_stage[77]  <= flag_stage[76] | fadd_39_flags;
+      flag_stage[78]  <= flag_stage[77] | fadd_41_flags | fadd_21_flags | sqrt_00_flags;
+      flag_stage[79]  <= flag_stage[78] | sqrt_00_flags;
+      flag_stage[80]  <= flag_stage[79] | fadd_37_flags;
+      flag_stage[81]  <= flag_stage[80];
+      flag_stage[82]  <= flag_stage[81];
+      flag_stage[83]  <= flag_stage[82] | fadd_35_flags | sqrt_00_flags;
+      flag_stage[84]  <= flag_stage[83] | fadd_35_flags;
+      flag_stage[85]  <= flag_stage[84] | fadd_21_flags | fadd_16_flags;
+      flag_stage[86]  <= flag_stage[85] | fmul_29_flags;
+      flag_stage[87]  <= flag_stage[86] | fmul_30_flags | fmul_33_flags;
+      flag_stage[88]  <= flag_stage[87] | fadd_35_flags | sqrt_00_flags;
+      flag_stage[89]  <= flag_stage[88] | fmul_17_flags | fmul_13_flags | fadd_36_flags | fadd_41_flags;
+      flag_stage[90]  <= flag_stage[89];
+      flag_stage[91]  <= flag_stage[90] | fadd_42_flags;
+      flag_stage[92]  <= flag_stage[91] | fadd_39_flags | fadd_34_flags;
+      flag_stage[93]  <= flag_stage[92];
+      flag_stage[94]  <= flag_stage[93] | fadd_18_flags;
+      flag_stage[95]  <= flag_stage[94] | fmul_29_flags | fmul_31_flags | fmul_34_flags;
+      flag_stage[96]  <= flag_stage[95] | fmul_29_flags;
+      flag_stage[97]  <= flag_stage[96] | fmul_27_flags | fadd_39_flags | fmul_09_flags | fmul_14_flags
+         | fmul_08_flags | fadd_34_flags;
+      flag_stage[98]  <= flag_stage[97];
+      flag_stage[99]  <= flag_stage[98] | fmul_09_flags;
+      flag_stage[100] <= flag_stage[99] | fadd_42_flags | fadd_37_flags | fadd_38_flags;
+      flag_stage[101] <= flag_stage[100];
+      flag_stage[102] <= flag_stage[101] | fadd_15_flags | fadd_16_flags;
+      flag_stage[103] <= flag_stage[102];
+      flag_stage[104] <= flag_stage[103] | fmul_34_flags | fmul_27_flags | fadd_18_flags;
+      flag_stage[105] <= flag_stage[104] | fmul_12_flags | fmul_15_flags | fmul_16_flags | fmul_29_flags
+         | fmul_33_flags | fmul_35_flags | fadd_37_flags;
+      flag_stage[106] <= flag_stage[105] | fadd_18_flags;
+      flag_stage[107] <= flag_stage[106] | fmul_17_flags;
+      flag_stage[108] <= flag_stage[107];
+      flag_stage[109] <= flag_stage[108];
+      flag_stage[110] <= flag_stage[109];
+      flag_stage[111] <= flag_stage[110] | fadd_37_flags;
+      flag_stage[112] <= flag_stage[111] | fmul_33_flags | (fadd_11_flags & {3{tag_stage[111][0]}}) | (fadd_14_flags & {3{tag_stage[111][0]}}) | (fadd_19_flags & {3{tag_stage[111][0]}});
+      flag_stage[113] <= flag_stage[112] | fmul_34_flags | (fadd_38_flags & {3{tag_stage[112][0]}});
+      flag_stage[114] <= flag_stage[113] | fmul_34_flags | fmul_14_flags | fmul_09_flags | fmul_31_flags
+         | fmul_35_flags | fmul_27_flags | fmul_17_flags | fmul_13_flags
+         | fmul_30_flags;
+      flag_stage[115] <= flag_stage[114];
+      flag_stage[116] <= flag_stage[115];
+      flag_stage[117] <= flag_stage[116];
+      flag_stage[118] <= flag_stage[117];
+      flag_stage[119] <= flag_stage[118];
+      flag_stage[120] <= flag_stage[119];
+      flag_stage[121] <= flag_stage[120];
+    end
+    if (ce[83]) begin
       tag_stage[122]  <= tag_stage[121];
       tag_stage[123]  <= tag_stage[122];
       tag_stage[124]  <= tag_stage[123];
@@ -11702,62 +11553,64 @@ module euler_datapath
       tag_stage[161]  <= tag_stage[160];
       tag_stage[162]  <= tag_stage[161];
       tag_stage[163]  <= tag_stage[162];
-      flag_stage[118] <= flag_stage[117];
-      flag_stage[119] <= flag_stage[118] | fmul_28_flags | fmul_31_flags;
-      flag_stage[120] <= flag_stage[119] | fmul_32_flags | fmul_31_flags | fmul_27_flags;
-      flag_stage[121] <= flag_stage[120] | fmul_32_flags | fmul_31_flags | fmul_37_flags | fmul_36_flags
-         | fmul_34_flags | fmul_27_flags | fmul_35_flags;
-      flag_stage[122] <= flag_stage[121];
-      flag_stage[123] <= flag_stage[122] | fadd_13_flags | fmul_15_flags;
-      flag_stage[124] <= flag_stage[123] | fmul_13_flags | fadd_34_flags | fadd_39_flags;
-      flag_stage[125] <= flag_stage[124] | fadd_32_flags | (fadd_39_flags & {3{tag_stage[124][0]}}) | (fadd_36_flags & {3{tag_stage[124][0]}});
-      flag_stage[126] <= flag_stage[125] | fadd_40_flags;
-      flag_stage[127] <= flag_stage[126] | (fadd_38_flags & {3{tag_stage[126][0]}}) | (fadd_34_flags & {3{tag_stage[126][0]}});
-      flag_stage[128] <= flag_stage[127];
-      flag_stage[129] <= flag_stage[128] | fmul_09_flags;
-      flag_stage[130] <= flag_stage[129] | fmul_32_flags | fmul_29_flags | fmul_33_flags | fmul_31_flags
-         | fmul_36_flags | fmul_28_flags | fmul_34_flags | (fmul_27_flags & {3{tag_stage[129][0]}})
-         | (fmul_35_flags & {3{tag_stage[129][0]}});
-      flag_stage[131] <= flag_stage[130] | fmul_31_flags | fadd_09_flags | fmul_34_flags;
-      flag_stage[132] <= flag_stage[131] | (fmul_35_flags & {3{tag_stage[131][0]}});
-      flag_stage[133] <= flag_stage[132];
-      flag_stage[134] <= flag_stage[133];
-      flag_stage[135] <= flag_stage[134] | (fadd_39_flags & {3{tag_stage[134][0]}}) | (fadd_37_flags & {3{tag_stage[134][0]}}) | (fadd_36_flags & {3{tag_stage[134][0]}});
-      flag_stage[136] <= flag_stage[135] | (fadd_38_flags & {3{tag_stage[135][0]}}) | (fadd_37_flags & {3{tag_stage[135][0]}}) | (fadd_34_flags & {3{tag_stage[135][0]}}) | (fadd_31_flags & {3{tag_stage[135][0]}})
-         | (fadd_36_flags & {3{tag_stage[135][0]}}) | (fadd_41_flags & {3{tag_stage[135][0]}});
-      flag_stage[137] <= flag_stage[136];
-      flag_stage[138] <= flag_stage[137] | fmul_30_flags;
-      flag_stage[139] <= flag_stage[138] | fmul_12_flags | (fmul_37_flags & {3{tag_stage[138][0]}});
-      flag_stage[140] <= flag_stage[139] | (fmul_29_flags & {3{tag_stage[139][0]}}) | (fmul_36_flags & {3{tag_stage[139][0]}});
-      flag_stage[141] <= flag_stage[140] | (fmul_34_flags & {3{tag_stage[140][0]}}) | (fmul_36_flags & {3{tag_stage[140][0]}}) | (fmul_28_flags & {3{tag_stage[140][0]}});
-      flag_stage[142] <= flag_stage[141];
-      flag_stage[143] <= flag_stage[142];
-      flag_stage[144] <= flag_stage[143] | (fadd_39_flags & {3{tag_stage[143][0]}});
-      flag_stage[145] <= flag_stage[144] | (fadd_35_flags & {3{tag_stage[144][0]}}) | (fadd_40_flags & {3{tag_stage[144][0]}});
-      flag_stage[146] <= flag_stage[145];
-      flag_stage[147] <= flag_stage[146] | (fmul_36_flags & {3{tag_stage[146][0]}}) | (fmul_28_flags & {3{tag_stage[146][0]}}) | (fadd_10_flags & {3{tag_stage[146][0]}});
-      flag_stage[148] <= flag_stage[147] | (fmul_28_flags & {3{tag_stage[147][0]}}) | (fmul_33_flags & {3{tag_stage[147][0]}});
-      flag_stage[149] <= flag_stage[148];
-      flag_stage[150] <= flag_stage[149];
-      flag_stage[151] <= flag_stage[150];
-      flag_stage[152] <= flag_stage[151] | (fadd_40_flags & {3{tag_stage[151][0]}});
-      flag_stage[153] <= flag_stage[152] | (fadd_33_flags & {3{tag_stage[152][0]}}) | (fadd_41_flags & {3{tag_stage[152][0]}}) | (fadd_37_flags & {3{tag_stage[152][0]}});
-      flag_stage[154] <= flag_stage[153];
-      flag_stage[155] <= flag_stage[154] | (fmul_27_flags & {3{tag_stage[154][0]}}) | (fmul_30_flags & {3{tag_stage[154][0]}});
-      flag_stage[156] <= flag_stage[155];
-      flag_stage[157] <= flag_stage[156] | (fadd_40_flags & {3{tag_stage[156][0]}});
-      flag_stage[158] <= flag_stage[157] | (fadd_29_flags & {3{tag_stage[157][0]}});
-      flag_stage[159] <= flag_stage[158];
-      flag_stage[160] <= flag_stage[159];
-      flag_stage[161] <= flag_stage[160] | (fadd_39_flags & {3{tag_stage[160][0]}}) | (fadd_34_flags & {3{tag_stage[160][0]}}) | (fadd_36_flags & {3{tag_stage[160][0]}});
-      flag_stage[162] <= flag_stage[161];
-      flag_stage[163] <= flag_stage[162];
-    end
-    if (ce[82]) begin
       tag_stage[164]  <= tag_stage[163];
       tag_stage[165]  <= tag_stage[164];
       tag_stage[166]  <= tag_stage[165];
       tag_stage[167]  <= tag_stage[166];
+      flag_stage[122] <= flag_stage[121] | fadd_37_flags | fadd_12_flags | fadd_13_flags | fadd_34_flags
+         | fadd_40_flags | (fadd_38_flags & {3{tag_stage[121][0]}}) | (fadd_11_flags & {3{tag_stage[121][0]}}) | (fadd_36_flags & {3{tag_stage[121][0]}});
+      flag_stage[123] <= flag_stage[122] | fmul_16_flags | (fmul_32_flags & {3{tag_stage[122][0]}}) | (fadd_38_flags & {3{tag_stage[122][0]}}) | (fmul_15_flags & {3{tag_stage[122][0]}})
+         | (fmul_12_flags & {3{tag_stage[122][0]}}) | (fadd_37_flags & {3{tag_stage[122][0]}});
+      flag_stage[124] <= flag_stage[123];
+      flag_stage[125] <= flag_stage[124];
+      flag_stage[126] <= flag_stage[125];
+      flag_stage[127] <= flag_stage[126];
+      flag_stage[128] <= flag_stage[127];
+      flag_stage[129] <= flag_stage[128];
+      flag_stage[130] <= flag_stage[129] | (fadd_19_flags & {3{tag_stage[129][0]}});
+      flag_stage[131] <= flag_stage[130] | fmul_30_flags | fmul_14_flags | fmul_11_flags | fmul_31_flags
+         | fmul_34_flags | (fmul_13_flags & {3{tag_stage[130][0]}});
+      flag_stage[132] <= flag_stage[131] | (fmul_34_flags & {3{tag_stage[131][0]}}) | (fmul_32_flags & {3{tag_stage[131][0]}}) | (fmul_09_flags & {3{tag_stage[131][0]}}) | (fmul_31_flags & {3{tag_stage[131][0]}})
+         | (fmul_30_flags & {3{tag_stage[131][0]}});
+      flag_stage[133] <= flag_stage[132];
+      flag_stage[134] <= flag_stage[133];
+      flag_stage[135] <= flag_stage[134];
+      flag_stage[136] <= flag_stage[135];
+      flag_stage[137] <= flag_stage[136];
+      flag_stage[138] <= flag_stage[137];
+      flag_stage[139] <= flag_stage[138] | (fadd_40_flags & {3{tag_stage[138][0]}}) | (fadd_11_flags & {3{tag_stage[138][0]}}) | (fadd_12_flags & {3{tag_stage[138][0]}}) | (fadd_36_flags & {3{tag_stage[138][0]}})
+         | (fadd_41_flags & {3{tag_stage[138][0]}}) | (fadd_34_flags & {3{tag_stage[138][0]}});
+      flag_stage[140] <= flag_stage[139] | (fadd_36_flags & {3{tag_stage[139][0]}}) | (fmul_08_flags & {3{tag_stage[139][0]}}) | (fadd_40_flags & {3{tag_stage[139][0]}});
+      flag_stage[141] <= flag_stage[140];
+      flag_stage[142] <= flag_stage[141];
+      flag_stage[143] <= flag_stage[142];
+      flag_stage[144] <= flag_stage[143] | (fadd_13_flags & {3{tag_stage[143][0]}});
+      flag_stage[145] <= flag_stage[144];
+      flag_stage[146] <= flag_stage[145] | (fmul_22_flags & {3{tag_stage[145][0]}});
+      flag_stage[147] <= flag_stage[146] | (fmul_24_flags & {3{tag_stage[146][0]}}) | (fadd_13_flags & {3{tag_stage[146][0]}});
+      flag_stage[148] <= flag_stage[147] | (fmul_16_flags & {3{tag_stage[147][0]}}) | (fmul_14_flags & {3{tag_stage[147][0]}}) | (fmul_24_flags & {3{tag_stage[147][0]}});
+      flag_stage[149] <= flag_stage[148];
+      flag_stage[150] <= flag_stage[149];
+      flag_stage[151] <= flag_stage[150];
+      flag_stage[152] <= flag_stage[151];
+      flag_stage[153] <= flag_stage[152];
+      flag_stage[154] <= flag_stage[153];
+      flag_stage[155] <= flag_stage[154] | (fadd_26_flags & {3{tag_stage[154][0]}}) | (fadd_19_flags & {3{tag_stage[154][0]}}) | (fadd_18_flags & {3{tag_stage[154][0]}}) | (fadd_25_flags & {3{tag_stage[154][0]}})
+         | (fadd_27_flags & {3{tag_stage[154][0]}});
+      flag_stage[156] <= flag_stage[155];
+      flag_stage[157] <= flag_stage[156];
+      flag_stage[158] <= flag_stage[157];
+      flag_stage[159] <= flag_stage[158];
+      flag_stage[160] <= flag_stage[159];
+      flag_stage[161] <= flag_stage[160];
+      flag_stage[162] <= flag_stage[161] | (fmul_23_flags & {3{tag_stage[161][0]}});
+      flag_stage[163] <= flag_stage[162] | (fadd_28_flags & {3{tag_stage[162][0]}});
+      flag_stage[164] <= flag_stage[163] | (fadd_11_flags & {3{tag_stage[163][0]}}) | (fadd_12_flags & {3{tag_stage[163][0]}}) | (fmul_26_flags & {3{tag_stage[163][0]}});
+      flag_stage[165] <= flag_stage[164];
+      flag_stage[166] <= flag_stage[165];
+      flag_stage[167] <= flag_stage[166];
+    end
+    if (ce[84]) begin
       tag_stage[168]  <= tag_stage[167];
       tag_stage[169]  <= tag_stage[168];
       tag_stage[170]  <= tag_stage[169];
@@ -11779,67 +11632,28 @@ module euler_datapath
       tag_stage[186]  <= tag_stage[185];
       tag_stage[187]  <= tag_stage[186];
       tag_stage[188]  <= tag_stage[187];
-      tag_stage[189]  <= tag_stage[188];
-      tag_stage[190]  <= tag_stage[189];
-      tag_stage[191]  <= tag_stage[190];
-      tag_stage[192]  <= tag_stage[191];
-      tag_stage[193]  <= tag_stage[192];
-      tag_stage[194]  <= tag_stage[193];
-      tag_stage[195]  <= tag_stage[194];
-      tag_stage[196]  <= tag_stage[195];
-      tag_stage[197]  <= tag_stage[196];
-      tag_stage[198]  <= tag_stage[197];
-      tag_stage[199]  <= tag_stage[198];
-      tag_stage[200]  <= tag_stage[199];
-      tag_stage[201]  <= tag_stage[200];
-      tag_stage[202]  <= tag_stage[201];
-      tag_stage[203]  <= tag_stage[202];
-      tag_stage[204]  <= tag_stage[203];
-      tag_stage[205]  <= tag_stage[204];
-      tag_stage[206]  <= tag_stage[205];
-      flag_stage[164] <= flag_stage[163];
-      flag_stage[165] <= flag_stage[164] | (fmul_35_flags & {3{tag_stage[164][0]}});
-      flag_stage[166] <= flag_stage[165] | (fmul_21_flags & {3{tag_stage[165][0]}});
-      flag_stage[167] <= flag_stage[166];
       flag_stage[168] <= flag_stage[167];
       flag_stage[169] <= flag_stage[168];
-      flag_stage[170] <= flag_stage[169] | (fadd_37_flags & {3{tag_stage[169][0]}}) | (fadd_40_flags & {3{tag_stage[169][0]}});
-      flag_stage[171] <= flag_stage[170] | (fmul_35_flags & {3{tag_stage[170][0]}});
-      flag_stage[172] <= flag_stage[171] | (fadd_23_flags & {3{tag_stage[171][0]}}) | (fmul_37_flags & {3{tag_stage[171][0]}});
+      flag_stage[170] <= flag_stage[169];
+      flag_stage[171] <= flag_stage[170];
+      flag_stage[172] <= flag_stage[171] | (fadd_26_flags & {3{tag_stage[171][0]}}) | (fmul_12_flags & {3{tag_stage[171][0]}}) | (fmul_15_flags & {3{tag_stage[171][0]}}) | (fmul_19_flags & {3{tag_stage[171][0]}})
+         | (fadd_28_flags & {3{tag_stage[171][0]}});
       flag_stage[173] <= flag_stage[172];
       flag_stage[174] <= flag_stage[173];
       flag_stage[175] <= flag_stage[174];
       flag_stage[176] <= flag_stage[175];
-      flag_stage[177] <= flag_stage[176];
-      flag_stage[178] <= flag_stage[177] | (fadd_32_flags & {3{tag_stage[177][0]}}) | (fadd_38_flags & {3{tag_stage[177][0]}}) | (fadd_34_flags & {3{tag_stage[177][0]}});
+      flag_stage[177] <= flag_stage[176] | (fadd_00_flags & {3{tag_stage[176][0]}});
+      flag_stage[178] <= flag_stage[177] | (fadd_02_flags & {3{tag_stage[177][0]}}) | (fadd_00_flags & {3{tag_stage[177][0]}});
       flag_stage[179] <= flag_stage[178];
-      flag_stage[180] <= flag_stage[179] | (fadd_20_flags & {3{tag_stage[179][0]}});
-      flag_stage[181] <= flag_stage[180] | (fadd_30_flags & {3{tag_stage[180][0]}});
-      flag_stage[182] <= flag_stage[181];
+      flag_stage[180] <= flag_stage[179];
+      flag_stage[181] <= flag_stage[180] | (fadd_25_flags & {3{tag_stage[180][0]}});
+      flag_stage[182] <= flag_stage[181] | (fadd_33_flags & {3{tag_stage[181][0]}});
       flag_stage[183] <= flag_stage[182];
       flag_stage[184] <= flag_stage[183];
       flag_stage[185] <= flag_stage[184];
       flag_stage[186] <= flag_stage[185];
-      flag_stage[187] <= flag_stage[186] | (fmul_21_flags & {3{tag_stage[186][0]}});
-      flag_stage[188] <= flag_stage[187];
-      flag_stage[189] <= flag_stage[188];
-      flag_stage[190] <= flag_stage[189];
-      flag_stage[191] <= flag_stage[190];
-      flag_stage[192] <= flag_stage[191];
-      flag_stage[193] <= flag_stage[192];
-      flag_stage[194] <= flag_stage[193];
-      flag_stage[195] <= flag_stage[194];
-      flag_stage[196] <= flag_stage[195] | (fadd_38_flags & {3{tag_stage[195][0]}});
-      flag_stage[197] <= flag_stage[196] | (fadd_34_flags & {3{tag_stage[196][0]}});
-      flag_stage[198] <= flag_stage[197] | (fadd_21_flags & {3{tag_stage[197][0]}});
-      flag_stage[199] <= flag_stage[198];
-      flag_stage[200] <= flag_stage[199];
-      flag_stage[201] <= flag_stage[200];
-      flag_stage[202] <= flag_stage[201];
-      flag_stage[203] <= flag_stage[202];
-      flag_stage[204] <= flag_stage[203];
-      flag_stage[205] <= flag_stage[204];
-      flag_stage[206] <= flag_stage[205] | (fadd_30_flags & {3{tag_stage[205][0]}});
+      flag_stage[187] <= flag_stage[186] | (fadd_00_flags & {3{tag_stage[186][0]}}) | (fadd_02_flags & {3{tag_stage[186][0]}});
+      flag_stage[188] <= flag_stage[187] | (fadd_02_flags & {3{tag_stage[187][0]}});
     end
   end
 
@@ -11852,25 +11666,25 @@ module euler_datapath
   assign out_tag    = tag_stage[DP_LATENCY-1];
   assign flags      = out_valid ? flag_stage[DP_LATENCY-1] : 3'b000;
 
-  assign flux[26*DP_OUT_FLUX_PX_RHO +: 26] = r_n160_dly139;
-  assign flux[26*DP_OUT_FLUX_PX_MU +: 26]  = r_n166_win;
-  assign flux[26*DP_OUT_FLUX_PX_MV +: 26]  = r_n172_dly139;
-  assign flux[26*DP_OUT_FLUX_PX_MW +: 26]  = r_n178_dly139;
-  assign flux[26*DP_OUT_FLUX_PX_TH +: 26]  = r_n184_dly139;
-  assign flux[26*DP_OUT_FLUX_PY_RHO +: 26] = r_n345_win;
-  assign flux[26*DP_OUT_FLUX_PY_MU +: 26]  = fmul_30_t2;
+  assign flux[26*DP_OUT_FLUX_PX_RHO +: 26] = r_n160_dly131;
+  assign flux[26*DP_OUT_FLUX_PX_MU +: 26]  = r_n166_dly131;
+  assign flux[26*DP_OUT_FLUX_PX_MV +: 26]  = r_n172_dly131;
+  assign flux[26*DP_OUT_FLUX_PX_MW +: 26]  = r_n178_dly131;
+  assign flux[26*DP_OUT_FLUX_PX_TH +: 26]  = r_n184_dly131;
+  assign flux[26*DP_OUT_FLUX_PY_RHO +: 26] = r_n345_dly131;
+  assign flux[26*DP_OUT_FLUX_PY_MU +: 26]  = r_n351_dly131;
   assign flux[26*DP_OUT_FLUX_PY_MV +: 26]  = r_n357_win;
-  assign flux[26*DP_OUT_FLUX_PY_MW +: 26]  = r_n363_win;
-  assign flux[26*DP_OUT_FLUX_PY_TH +: 26]  = r_n369_win;
-  assign flux[26*DP_OUT_FLUX_PZ_RHO +: 26] = r_n529_win;
-  assign flux[26*DP_OUT_FLUX_PZ_MU +: 26]  = fmul_12_t1;
-  assign flux[26*DP_OUT_FLUX_PZ_MV +: 26]  = r_n539_win;
-  assign flux[26*DP_OUT_FLUX_PZ_MW +: 26]  = r_n544_win;
-  assign flux[26*DP_OUT_FLUX_PZ_TH +: 26]  = r_n549_win;
-  assign result[26*DP_OUT_QN_RHO +: 26]    = r_n616_dly206;
-  assign result[26*DP_OUT_QN_MU +: 26]     = fadd_30_t1;
-  assign result[26*DP_OUT_QN_MV +: 26]     = r_n626_dly206;
-  assign result[26*DP_OUT_QN_MW +: 26]     = r_n631_win;
-  assign result[26*DP_OUT_QN_TH +: 26]     = r_n636_win;
+  assign flux[26*DP_OUT_FLUX_PY_MW +: 26]  = r_n363_dly131;
+  assign flux[26*DP_OUT_FLUX_PY_TH +: 26]  = r_n369_dly131;
+  assign flux[26*DP_OUT_FLUX_PZ_RHO +: 26] = fmul_30_t1;
+  assign flux[26*DP_OUT_FLUX_PZ_MU +: 26]  = fmul_14_t1;
+  assign flux[26*DP_OUT_FLUX_PZ_MV +: 26]  = fmul_11_t1;
+  assign flux[26*DP_OUT_FLUX_PZ_MW +: 26]  = fmul_31_t1;
+  assign flux[26*DP_OUT_FLUX_PZ_TH +: 26]  = fmul_34_t1;
+  assign result[26*DP_OUT_QN_RHO +: 26]    = fadd_33_t7;
+  assign result[26*DP_OUT_QN_MU +: 26]     = fadd_00_t2;
+  assign result[26*DP_OUT_QN_MV +: 26]     = fadd_02_t2;
+  assign result[26*DP_OUT_QN_MW +: 26]     = fadd_02_t1;
+  assign result[26*DP_OUT_QN_TH +: 26]     = fadd_25_t8;
 
 endmodule

@@ -26,7 +26,7 @@ from helpers import REPO, compiled
 QUARTERS = [(18, 0, 71, 47), (72, 0, 125, 47), (18, 48, 71, 94), (72, 48, 125, 94)]
 CLUSTERS = len(QUARTERS)
 ONE_UNIT_CLASSES = ("RCP", "SQRT", "EOS")
-ROOM_SHARE = 1.08
+ROOM_SHARE = 1.0
 CLUSTER_SITES = 24
 MARGIN = 4
 
@@ -245,7 +245,7 @@ def test_unit_counts_within_limits(kind):
     units, graph, schedule, plan = compiled(kind)
     problems, room = count_problems(graph, units, schedule, plan)
     if kind == "kernel":
-        assert room == 22
+        assert room == 21
     assert not problems, "\n".join(problems)
 
 
