@@ -5,22 +5,22 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit d7f60ec. Its cells are compared below with the
+-nowidelut``) at commit e840f9d. Its cells are compared below with the
 device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            42,116       83,640                about 50,000 LUTs
-CCU2C           5,129        (2 LUT4s)
-LUT equivalent  52,374       83,640      63%
-Flip-flops      51,476       83,640      62%
+LUT4            41,596       83,640                about 50,000 LUTs
+CCU2C           5,074        (2 LUT4s)
+LUT equivalent  51,744       83,640      62%
+Flip-flops      49,701       83,640      59%
 DP16KD          149          208         72%       136
-MULT18X18D      43           156         28%       84
-LUTRAM blocks   845          10,455      8%
+MULT18X18D      41           156         26%       84
+LUTRAM blocks   810          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 60,904 of the 83,640 logic cells (73%),
+nextpnr packs these cells into 59,942 of the 83,640 logic cells (72%),
 because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and
 not every LUT4 finds a partner.
 
@@ -38,7 +38,7 @@ boxes, and the rest from each block's own synthesis.
 ==========================================  =====  ==============  ======  =========
 Unit                                        Count  LUT equivalent  EBR     Multipliers
 ==========================================  =====  ==============  ======  =========
-FP26 adders                                 42     21,840          0       0
+FP26 adders                                 43     22,360          0       0
 FP26 multipliers                            36     4,360           0       36
 Reciprocal, square root, EOS units          3      570             3       4
 Operand routing and value storage           1      14,934          0       0
@@ -50,7 +50,7 @@ Flash port                                  1      270             0       0
 ==========================================  =====  ==============  ======  =========
 
 The kernel needs 637 operations an evaluation where the plan expected about
-950, so the datapath has 42 adders and 36 multipliers instead of 52 and 58.
+950, so the datapath has 43 adders and 36 multipliers instead of 52 and 58.
 Each adder takes about 520 LUT equivalents against the plan's 350. A
 single-path adder without special values, sticky bit or range checks already
 takes 438 in this flow, so the adder target was not reached in three
@@ -77,9 +77,11 @@ The whole image places but has not yet routed. The operations are bound in
 four clusters (section 5.7), each held in its quarter of the die, and each
 cluster reads its own copy of the operand registers (section 4.4), held
 with it. With the window in four row groups (section 4.3), router2 levels
-off at 42,575 to 49,653 overused wires at its fifth or sixth iteration on
-the seeds tried, against 69,000 to 76,000 before both changes and 105,000
-and more with the units spread over the whole die. The overuse is heaviest
-in the two lower clusters, most of all in the one that holds the most logic,
-and the units' tap lines hold the largest share of it. The runs, their figures
+off at 44,890 to 47,696 overused wires at its fifth or sixth iteration on
+four seeds, against 69,000 to 76,000 before both changes and 105,000 and
+more with the units spread over the whole die. With room for an even share
+of the units in every cluster, the count levels off at 36,742 to 39,777. The 2-span
+wires are then about 68% used over the whole die, the overuse is spread
+over it, and the units' tap lines hold the largest share of the
+wirelength. The runs, their figures
 and the fixes tried are kept in the place-and-route run records.

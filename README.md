@@ -55,25 +55,25 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at e5109ab" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at e840f9d" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at e5109ab (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at e840f9d (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 42 FADD, 38 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 207; operations bound in four clusters, one per quarter of the die, each cluster reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at e5109ab (report regenerated) |
+| Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at e840f9d (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace, flash and issue-control tests | pass | 189, 3 and 18 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at e5109ab |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at e5109ab |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at e5109ab |
+| Unit, model, datapath, trace, flash and issue-control tests | pass | 192, 3 and 18 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at e840f9d |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at e840f9d |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at e840f9d |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,301,195 core cycles each), every interior cell equal to the model | `runs/window_row_groups.md` | bf3b10d, d7f60ec |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,374 LUT equivalents (73% of the logic cells after packing), 149 EBR, 43 multipliers | `runs/pnr_routing.md`, specification section 10 | d7f60ec |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 44,890 to 47,696 overused wires); after placement on seeds 1 to 4 core_clk 52.55 to 54.70 MHz, sdram_clock 121.21 to 137.97 MHz (target 125, seed 1 below), bridge_clk 102.49 to 133.53 MHz and osc_clk 85.38 to 94.93 MHz met | `runs/pnr_routing.md` | 20e4529 |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,744 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | e840f9d |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,742 to 39,777 overused wires); after placement on seeds 1 to 4 core_clk 46.29 to 53.19 MHz (seeds 2 to 4 below 50), sdram_clock 133.01 to 145.56 MHz, bridge_clk 94.84 to 112.74 MHz (seed 4 below 100) and osc_clk 129.13 to 135.65 MHz | `runs/pnr_routing.md` | e840f9d |
 
 ## Known issues
 
@@ -85,29 +85,33 @@ not yet built, with its reason.
    Binding the operations in four clusters cut router2's lowest overuse
    from 105,000 to 121,000 wires to 69,000 to 76,000. The window's four row
    groups and a copy of the operand registers for each cluster, held with
-   it, then cut it to 42,575 to 49,653 on the seeds tried, reached at the
-   fifth or sixth iteration, after which it rises again. The overuse now
-   gathers in the two lower clusters, which hold 22 units each against 19,
-   most of all in the lower right one, which holds the most logic (13,538
-   logic cells against 8,899 to 11,065 in rectangles of equal size), and
-   the adder and multiplier tap lines hold the largest shares of it. The
-   fixes that follow are a partition that balances each cluster's logic
-   with its input storage, fewer logic cells in the adders and the LUTRAM
-   delay lines, and long-lived values kept per producing unit in block RAM
-   (`runs/pnr_routing.md`, section 5.3).
-2. **sdram_clock is marginal after placement, and no clock is known after
-   routing.** On seeds 1 to 4 of 20e4529, core_clk is estimated at 52.55
-   to 54.70 MHz against 50 MHz and sdram_clock at 121.21 to 137.97 MHz
-   against 125 MHz, before routing, which will lower both. By a crude delay
-   model on seed 1, the longest core_clk paths now run through the host
-   bridge's core-side logic, which is left free and spreads between the
-   clusters (from x 117 to x 14 and back), and through the flash port,
-   rather than through the datapath. bridge_clk and osc_clk meet their
-   targets on every seed, also before routing. Placed and routed alone
-   with its pins, in a test top that is not committed, the SDRAM controller
-   reaches 146 to 154 MHz.
-3. **LUT use is above the estimate.** The image takes 52,374 LUT equivalents
-   against about 50,000, so its logic fill after packing is 73% rather than
+   it, cut it to 44,890 to 47,696 on four seeds, and clusters with room for
+   an even share of the units (19 to 21 each instead of 19 to 22) to
+   36,742 to 39,777, reached at the fifth or sixth iteration, after which it rises
+   again. The 2-span wires are about 68% used over the whole die, the
+   overuse is spread over it with no group of nets above 8%, and a wider
+   routing box or a slower rise of router2's congestion weight did not
+   remove the plateau. The unit tap lines are the largest share of the
+   wirelength. The fixes that follow are consumer-side capture registers
+   fed by one result bus for each unit instead of eight tap buses (at most
+   108,806 instead of 178,009 tiles of half-perimeter wirelength on seed 1),
+   fewer logic cells in the adders and the LUTRAM delay lines, and
+   long-lived values kept per producing unit in block RAM
+   (`runs/pnr_routing.md`, sections 5.3 and 5.4).
+2. **core_clk and bridge_clk fall short after placement on some seeds, and
+   no clock is known after routing.** On seeds 1 to 4 of e840f9d, core_clk
+   is estimated at 46.29 to 53.19 MHz against 50 MHz (three seeds below),
+   bridge_clk at 94.84 to 112.74 MHz against 100 MHz (seed 4 below) and
+   sdram_clock at 133.01 to 145.56 MHz against 125 MHz, before routing,
+   which will lower them. By a crude delay model on seed 4, the longest
+   core_clk paths run from the host bridge's copy FIFO through carry logic
+   that synthesis shares with the engine's halo and write streamers, which
+   are left free and spread over 30 columns, rather than through the
+   datapath. osc_clk meets its target on every seed. Placed and routed
+   alone with its pins, in a test top that is not committed, the SDRAM
+   controller reaches 146 to 154 MHz.
+3. **LUT use is above the estimate.** The image takes 51,744 LUT equivalents
+   against about 50,000, so its logic fill after packing is 72% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a
    bare single-path adder already maps to 438 in this flow
@@ -124,7 +128,7 @@ not yet built, with its reason.
    shapes of specification section 4.12 were measured with an earlier
    datapath and priming fetch and were not measured again, so their rates
    there are higher than the current RTL gives. By the flux rule of section
-   4.5, shapes with tiles narrower than 20 cells fall below the rate, as do
+   4.5, shapes with tiles narrower than 19 cells fall below the rate, as do
    shapes with fewer than about 28 planes or mostly 12-row tiles.
 6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
    followed by an SDRAM-domain reset, corrupt later writes in the
@@ -181,9 +185,9 @@ not yet built, with its reason.
     RAM and multiplier columns inside them and the logic outside the
     datapath. A compile takes about two and a half minutes, so the schedule
     tests take about ten. The kernel graph sits at the cluster limits of
-    the specification's section 5.7 (38 of 39 multipliers, 22 units in two
-    clusters), so a kernel change that needs one more unit for storage will
-    stop the compile.
+    the specification's section 5.7 (three of the four clusters hold their
+    room of 21 units), so a kernel change that needs one more unit for
+    storage in one of them will stop the compile.
     Each unit's own site region did not legalise in the static placer, and
     was not tried again after the shared-logic rule of the floorplan.
 19. **Phase copies assume a free-running phase.** Each datapath unit decodes

@@ -31,6 +31,8 @@ The change of each commit is listed below with the runs made on it.
 | merge of bf3b10d and 8c2de25 | one copy of the operand registers for each cluster | seeds 1 to 3 with the copies free (seed 3 stopped in legalisation); seeds 1 to 4 with the copies held in their clusters (seed 3 found no legal placement, seed 4 stopped in legalisation); seeds 1 and 2 with cluster regions sized by their logic (stopped in legalisation) |
 | d7f60ec | floorplan holds each cluster's copies in its region | seeds 1 to 4 (seed 1 stopped in legalisation) |
 | 20e4529 | cluster regions widened by four tiles instead of two (netlist of d7f60ec, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with cluster regions sized by their logic (seed 1 stopped in legalisation) |
+| ba8002f | no RTL change from d7f60ec | placement of seeds 1 to 3 again, then router2 alone on seed 2 with default settings, with a bounding-box margin of 10 and with that margin and a slower rise of the present-congestion weight |
+| e840f9d | each cluster has room for an even share of the units, 21, instead of 22 | seeds 1 to 4; router2 alone with default settings on seeds 1 and 2, with a bounding-box margin of 10 on seed 1 and with that margin and a slower rise of the present-congestion weight on seed 3 |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
@@ -50,25 +52,38 @@ figures below and for the pictures `runs/pnr_c4248f2_seed1.png`, `runs/pnr_b1ba3
 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
 `runs/pnr_4b1b26b_congestion.png` and `runs/pnr_f2713f7_congestion.png` map router2's overused
 wires after its third iteration on seed 1 of 4b1b26b and of f2713f7, and
-`runs/pnr_20e4529_congestion.png` after the fifth iteration on seed 2 of 20e4529, from black
-through red to yellow.
+`runs/pnr_20e4529_congestion.png` after the fifth iteration on seed 2 of 20e4529 and
+`runs/pnr_e840f9d_congestion.png` after the sixth on seed 1 of e840f9d, from black
+through red to yellow. `runs/pnr_e840f9d_seed1.png` is the placement of e840f9d seed 1.
+
+The runs of ba8002f and e840f9d were placed once with `--no-route --write` and then routed by
+separate nextpnr runs that read the placed netlist with `--no-pack --no-place`, with the router
+settings written into the netlist's settings (nextpnr reads `router2/bbMargin/x`,
+`router2/bbMargin/y`, `router2/currCongWeightMult` and `router2/heatmap` from there). Such a run
+has no derived constraints for the PLL outputs, so its routing is less timing-driven than in the
+whole flow. On seed 2 of ba8002f it gave 106,784, 71,157, 54,110, 47,540 and 44,878 overused wires
+in the first five iterations against 103,903, 70,459, 54,185, 47,757 and 44,890 in the whole flow
+on the same placement (20e4529 seed 2), so the two are compared directly below.
 
 ## 2 Utilization
 
-nextpnr packed the netlist of d7f60ec as given below. Against b1ba371 (63,429 logic cells, 49,126
-flip-flops, 153 block RAMs) the window's four row groups take 2,800 fewer logic cells and four
-fewer block RAMs, and the per-cluster operand copies add about 2,200 flip-flops.
+nextpnr packed the netlists of d7f60ec and e840f9d as given below. Against b1ba371 (63,429 logic
+cells, 49,126 flip-flops, 153 block RAMs) the window's four row groups take 2,800 fewer logic cells
+and four fewer block RAMs, and the per-cluster operand copies add about 2,200 flip-flops. The even
+cluster shares of e840f9d need one more adder and two fewer multipliers and shorten the latency
+from 207 to 189 cycles, and the image packs into 962 fewer logic cells and 1,775 fewer flip-flops.
+Which part of the design gave up the flip-flops was not counted.
 
-| Resource | Used | Available | Share |
-|---|---|---|---|
-| TRELLIS_COMB | 60,904 | 83,640 | 73% |
-| TRELLIS_FF | 51,356 | 83,640 | 61% |
-| DP16KD | 149 | 208 | 71% |
-| MULT18X18D | 43 | 156 | 27% |
-| TRELLIS_RAMW | 845 | 10,455 | 8% |
-| TRELLIS_IO | 114 | 365 | 31% |
-| IOLOGIC | 57 | 224 | 25% |
-| EHXPLLL | 1 | 4 | 25% |
+| Resource | d7f60ec | e840f9d | Available | Share at e840f9d |
+|---|---|---|---|---|
+| TRELLIS_COMB | 60,904 | 59,942 | 83,640 | 72% |
+| TRELLIS_FF | 51,356 | 49,581 | 83,640 | 59% |
+| DP16KD | 149 | 149 | 208 | 72% |
+| MULT18X18D | 43 | 41 | 156 | 26% |
+| TRELLIS_RAMW | 845 | 810 | 10,455 | 8% |
+| TRELLIS_IO | 114 | 114 | 365 | 31% |
+| IOLOGIC | 57 | 57 | 224 | 25% |
+| EHXPLLL | 1 | 1 | 4 | 25% |
 
 ## 3 Routing
 
@@ -82,7 +97,9 @@ per-cluster operand copies held with their clusters (20e4529), it levels off bet
 47,696 at the fifth iteration on seeds 1 to 4, with half a minute to three minutes an iteration on two
 threads. Seed 1 of the merge with the copies held, taken further, reached 42,575 at the sixth
 iteration and then 44,293, 47,294, 50,768, 54,609, 59,223 and 63,661 at the seventh to twelfth,
-so the count does not come down again within six iterations of its lowest. The overused wires at each
+so the count does not come down again within six iterations of its lowest. With an even share of units for each cluster (e840f9d), the lowest count
+falls to 36,742 to 39,777 on seeds 1, 2 and 4 with default settings, again at the fifth or sixth iteration
+(section 5.4). The overused wires at each
 router2 iteration are listed below.
 
 | Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
@@ -134,7 +151,14 @@ router2 iteration are listed below.
 | 20e4529 | 3 | 105,572 | 71,155 | 56,316 | 49,923 | 47,327 | 48,520 |
 | 20e4529 | 4 | 105,325 | 72,055 | 56,606 | 50,242 | 47,696 | 48,137 |
 | 20e4529, regions sized by logic | 2 | 108,178 | 74,306 | 58,021 | 52,659 | 50,483 | 51,043 |
-
+| ba8002f, router2 alone | 2 | 106,784 | 71,157 | 54,110 | 47,540 | 44,878 | 45,281 |
+| ba8002f, margin 10 | 2 | 105,803 | 70,481 | 54,851 | 47,753 | 44,770 | 45,276 |
+| ba8002f, margin 10, weight step 1.0 | 2 | 106,211 | 79,493 | 62,538 | 53,440 | 47,064 | 44,194 |
+| e840f9d | 1 | 100,578 | 65,158 | 48,673 | 41,497 | 37,878 | 36,742 |
+| e840f9d | 2 | 101,348 | 66,617 | 49,910 | 42,844 | 40,250 | 39,777 |
+| e840f9d, margin 10 | 1 | 100,057 | 65,210 | 49,372 | 41,683 | 38,142 | 37,482 |
+| e840f9d, margin 10, weight step 1.0 | 3 | 99,354 | 72,704 | 55,977 | 45,651 | 39,654 | 35,882 |
+| e840f9d | 4 | 100,489 | 64,469 | 48,129 | 40,599 | 37,147 | 37,139 |
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
 1, counting every tile). A quarter of the overused wires
@@ -232,6 +256,10 @@ delay.
 | 20e4529 | 3 | 52.55 | 134.44 | 133.53 | 94.93 |
 | 20e4529 | 4 | 53.77 | 132.24 | 123.35 | 89.65 |
 | 20e4529, regions sized by logic | 2 | 59.56 | 121.21 | 115.70 | 82.33 |
+| e840f9d | 1 | 53.19 | 133.42 | 108.20 | 129.13 |
+| e840f9d | 2 | 49.52 | 145.56 | 108.20 | 135.65 |
+| e840f9d | 3 | 47.97 | 139.16 | 112.74 | 131.23 |
+| e840f9d | 4 | 46.29 | 133.01 | 94.84 | 130.17 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -399,6 +427,53 @@ storage and the adders' larger share; fewer logic cells in the datapath, where t
 third and the LUTRAM delay lines 5,182 cells; and long-lived values kept per producing unit in
 block RAM, so that a port reads one bus per producer instead of one delay line for each value.
 
+### 5.4 Even cluster shares
+
+With room for 1.08 times an even share of the units, the two lower clusters took 22 units each and
+the upper ones 19, and the placed netlist of ba8002f held 18,187, 20,425, 22,294 and 26,056 cells
+in the four cluster regions. e840f9d gives each cluster room for an even share, 21 units. The
+clusters then hold 19, 21, 21 and 21 units and 19,942, 21,815, 20,815 and 21,918 cells, and the
+figures below follow.
+
+| Figure | ba8002f (RTL of d7f60ec) | e840f9d |
+|---|---|---|
+| Adders, multipliers, latency, flux stage | 42, 38, 207, 140 | 43, 36, 189, 132 |
+| Wirelength after placement, seeds 1 to 3 | 754,123, 744,731, 755,284 | 693,958, 707,895, 693,373 |
+| Router2 lowest overuse, default settings | 44,890 to 47,696 (20e4529, seeds 1 to 4) | 36,742 to 39,777 (seeds 1, 2 and 4) |
+| core_clk after placement, seeds 1 to 4 | 52.55 to 54.70 MHz | 46.29 to 53.19 MHz |
+
+The overuse falls by about a fifth but still rises again after the sixth iteration (seed 1: 37,990,
+40,061 and 43,017 at the seventh to ninth). At the sixth iteration of seed 1 the general routing is
+used as below, and the congestion map shows the overuse over the whole die, heaviest right of the
+centre where the right-hand clusters meet near the engine (x 75 to 95, y 40 to 55). No group of
+nets holds more than 8% of it: adder tap lines 7.7%, multiplier tap lines 5.2%, operand buses 4.3%,
+enable copies 2.9%, delay-line read registers 2.7%.
+
+```
+WIRE_TYPE_V02  used 68.7%  overused 8,902      WIRE_TYPE_H02  used 68.1%  overused 5,565
+WIRE_TYPE_H06  used 57.8%  overused 7,040      WIRE_TYPE_V06  used 57.7%  overused 2,531
+WIRE_TYPE_NONE used 30.6%  overused 5,763      (e840f9d seed 1, iteration 6)
+```
+
+Two router2 settings were tried on the same placements. A bounding-box margin of 10 tiles instead
+of 3 changed the overuse by less than 2% at every iteration, so the nets are not held in by their
+boxes. A present-congestion weight that grows by 1.0 an iteration instead of 2.0 falls more slowly
+and reaches a lower count later (ba8002f seed 2: 42,736 at the eighth iteration; e840f9d seed 3:
+33,777 at the eighth), then rises again (36,445 at the twelfth). Neither removes the plateau, so
+`make pnr` keeps the default settings.
+
+core_clk after placement fell on three of the four seeds. By the simple delay model on seed 4, its
+longest paths (about 26 ns) run from the host bridge's copy FIFO through carry logic that synthesis
+shares with the engine's halo and write streamers. Those cells are left free, and the path crosses
+from x 16 to x 41 and back to x 10. No datapath path is among the first eight.
+
+The tap lines remain the largest share of the wirelength. On seed 1 of e840f9d the unit results and
+their tap lines take 178,009 tiles of half-perimeter wirelength, and one result bus for each unit,
+running to every register that reads it, would take at most 108,806, counting the tap registers
+that it replaces among its loads. The fixes that follow are therefore consumer-side capture
+registers in place of the tap lines, and a region for the engine's streamers and the host bridge's
+core side beside the engine.
+
 ## 6 Not Checked
 
 No seed finished routing, so there is no routed Fmax, no hold analysis, no crossing report from
@@ -412,3 +487,9 @@ that spread. Runs were stopped at the iteration given in section 3, most of them
 had risen again from its lowest count. The comparison of floorplan variants rests on one or two
 seeds each, and the spread between seeds of one netlist (44,890 to 47,696 at 20e4529) is about as
 large as some of the differences between variants.
+
+The runs of ba8002f and e840f9d routed a placed netlist in a separate nextpnr run without the PLL
+outputs' derived constraints (section 1). Their first five iterations on one placement came within
+3% of the whole flow's, but the whole flow was not run on e840f9d, and seed 3 of e840f9d was routed
+only with the changed settings. The core_clk paths of section 5.4 come from the simple delay model
+on seed 4 alone.
