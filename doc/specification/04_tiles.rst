@@ -426,10 +426,12 @@ The rates above were measured with a seven-cycle priming fetch. With the
 ten-cycle priming fetch of section 4.4 the whole top level, with the
 generated datapath and the SDRAM controller, took 6,301,195 core cycles for
 each of the two full-size sweeps against 6,160,619 and 6,160,676 before,
-5.43 million cells a second instead of 5.56 million. The other shapes were
-not measured again with the generated datapath's flux stage of 140 cycles
+5.43 million cells a second instead of 5.56 million. With the current
+datapath (DP_LATENCY = 189, DP_FLUX_STAGE = 132) the two sweeps took
+6,300,979 and 6,300,965 cycles, also 5.43 million. The other shapes were
+not measured again with the generated datapath's flux stage of 132 cycles
 and the empty slot of every row, so their rates above are higher than the
-current RTL gives, most of all for shapes with tiles narrower than 20 cells
+current RTL gives, most of all for shapes with tiles narrower than 19 cells
 (section 4.5).
 
 4.13 Resources

@@ -70,7 +70,7 @@ commit with an empty HOME.
 | Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at e840f9d |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
-| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,301,195 core cycles each), every interior cell equal to the model | `runs/window_row_groups.md` | bf3b10d, d7f60ec |
+| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,979 and 6,300,965 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | e840f9d (`make tb-fullsize`) |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,744 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | e840f9d |
 | Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,742 to 39,777 overused wires); after placement on seeds 1 to 4 core_clk 46.29 to 53.19 MHz (seeds 2 to 4 below 50), sdram_clock 133.01 to 145.56 MHz, bridge_clk 94.84 to 112.74 MHz (seed 4 below 100) and osc_clk 129.13 to 135.65 MHz | `runs/pnr_routing.md` | e840f9d |

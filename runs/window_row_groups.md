@@ -101,6 +101,14 @@ SDRAM and in the copy-out stream.
 
     rate  sweep 2 rate: 5.431 million interior cells a second (684480 cells in 6301195 core cycles)
 
+The same run at e840f9d, whose datapath has a latency of 189 cycles and a flux stage of 132
+instead of 207 and 140, took 6,300,979 and 6,300,965 core cycles for the two sweeps (43,910 and
+43,908 empty slots), again with every interior cell equal to the model in SDRAM and in the
+copy-out stream.
+
+    rate  sweep 1 rate: 5.432 million interior cells a second (684480 cells in 6300979 core cycles)
+    rate  sweep 2 rate: 5.432 million interior cells a second (684480 cells in 6300965 core cycles)
+
 ## 5 Not Covered
 
 The standalone engine harness of the engine throughput record is not in the repository, so the
