@@ -107,7 +107,9 @@ not yet built, with its reason.
    core_clk paths run from the host bridge's copy FIFO through carry logic
    that synthesis shares with the engine's halo and write streamers, which
    are left free and spread over 30 columns, rather than through the
-   datapath. osc_clk meets its target on every seed. Placed and routed
+   datapath. Holding those blocks in one region beside the SDRAM strip
+   stalled the static placer's legaliser on both seeds tried. osc_clk
+   meets its target on every seed. Placed and routed
    alone with its pins, in a test top that is not committed, the SDRAM
    controller reaches 146 to 154 MHz.
 3. **LUT use is above the estimate.** The image takes 51,744 LUT equivalents
@@ -207,4 +209,5 @@ not yet built, with its reason.
     held, seed 3 found none and seed 4 stalled, and cluster regions sized by
     each cluster's logic stalled on both seeds tried with a margin of two
     tiles. Seed 1 of d7f60ec stalled with a margin of two and placed with
-    four. The cause was not found.
+    four. A region for the engine's streamers and the host bridge's core
+    side stalled on both seeds tried at e840f9d. The cause was not found.

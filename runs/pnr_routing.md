@@ -465,14 +465,19 @@ and reaches a lower count later (ba8002f seed 2: 42,736 at the eighth iteration;
 core_clk after placement fell on three of the four seeds. By the simple delay model on seed 4, its
 longest paths (about 26 ns) run from the host bridge's copy FIFO through carry logic that synthesis
 shares with the engine's halo and write streamers. Those cells are left free, and the path crosses
-from x 16 to x 41 and back to x 10. No datapath path is among the first eight.
+from x 16 to x 41 and back to x 10. No datapath path is among the first eight. A floorplan variant
+that held the engine's write, halo, centre and sequencer blocks and the host bridge's transmit,
+retain and parser blocks in one region beside the SDRAM strip (x 14 to 40, y 20 to 90) stayed in
+the static placer's strict legaliser for more than 25 minutes on seeds 3 and 4 and was stopped, as
+the unit and host-bridge regions had before (README known issue 21).
 
 The tap lines remain the largest share of the wirelength. On seed 1 of e840f9d the unit results and
 their tap lines take 178,009 tiles of half-perimeter wirelength, and one result bus for each unit,
 running to every register that reads it, would take at most 108,806, counting the tap registers
 that it replaces among its loads. The fixes that follow are therefore consumer-side capture
-registers in place of the tap lines, and a region for the engine's streamers and the host bridge's
-core side beside the engine.
+registers in place of the tap lines, and for core_clk a placement that keeps the engine's
+streamers and the host bridge's core side together without a region that the legaliser cannot
+meet.
 
 ## 6 Not Checked
 
