@@ -141,12 +141,18 @@ module host_bridge
   // Speed bridge FIFOs
   // ---------------------------------------------------------------------------
   logic        rx_fifo_valid;
+  logic        rx_fifo_ready;
+  logic [31:0] rx_fifo_data;
+  logic        rx_slice_valid;
   logic        rx_valid;
   logic        rx_ready;
   logic [31:0] rx_data;
   logic        tx_valid;
   logic        tx_ready;
   logic [31:0] tx_data;
+  logic        tx_slice_valid;
+  logic        tx_slice_ready;
+  logic [31:0] tx_slice_data;
   logic        tx_fifo_ready;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        rx_fifo_wready;
@@ -166,12 +172,41 @@ module host_bridge
     .rclk   (core_clk),
     .rrst_n (core_fifo_rst_n),
     .rvalid (rx_fifo_valid),
-    .rready (rx_ready && core_open),
-    .rdata  (rx_data),
+    .rready (rx_fifo_ready && core_open),
+    .rdata  (rx_fifo_data),
     .rlevel (rx_fifo_rlevel)
   );
 
-  assign rx_valid = rx_fifo_valid && core_open;
+  // The FIFOs' core sides sit by the USB pins and the parser and answer logic
+  // by the SDRAM, so a register slice on each side keeps every handshake
+  // path within one end of the die.
+  reg_slice #(.WIDTH(32)) u_rx_slice (
+    .clk       (core_clk),
+    .rst_n     (core_fifo_rst_n),
+    .flush     (!core_open),
+    .in_valid  (rx_fifo_valid && core_open),
+    .in_ready  (rx_fifo_ready),
+    .in_data   (rx_fifo_data),
+    .out_valid (rx_slice_valid),
+    .out_ready (rx_ready),
+    .out_data  (rx_data)
+  );
+
+  assign rx_valid = rx_slice_valid && core_open;
+
+  reg_slice #(.WIDTH(32)) u_tx_slice (
+    .clk       (core_clk),
+    .rst_n     (core_fifo_rst_n),
+    .flush     (!core_open),
+    .in_valid  (tx_valid && core_open),
+    .in_ready  (tx_slice_ready),
+    .in_data   (tx_data),
+    .out_valid (tx_slice_valid),
+    .out_ready (tx_fifo_ready),
+    .out_data  (tx_slice_data)
+  );
+
+  assign tx_ready = tx_slice_ready && core_open;
 
   async_fifo #(
     .WIDTH      (32),
@@ -179,9 +214,9 @@ module host_bridge
   ) u_tx_fifo (
     .wclk   (core_clk),
     .wrst_n (core_fifo_rst_n),
-    .wvalid (tx_valid && core_open),
+    .wvalid (tx_slice_valid && core_open),
     .wready (tx_fifo_ready),
-    .wdata  (tx_data),
+    .wdata  (tx_slice_data),
     .rclk   (bridge_clk),
     .rrst_n (bridge_fifo_rst_n),
     .rvalid (bridge_tx_valid),
@@ -189,7 +224,6 @@ module host_bridge
     .rdata  (port_tx_data)
   );
 
-  assign tx_ready      = tx_fifo_ready && core_open;
   assign port_tx_valid = bridge_tx_valid && bridge_open;
 
   // ---------------------------------------------------------------------------
