@@ -407,6 +407,24 @@ module host_bridge
   // ---------------------------------------------------------------------------
   // Transmit
   // ---------------------------------------------------------------------------
+  // The copy-out words come from the engine's write streamer beside the SDRAM
+  // pins, and its next word depends on copy_ready, so the stream is
+  // registered both ways before the copy queue.
+  copy_word_t copy_queued;
+  logic       copy_queued_ready;
+
+  reg_slice #(.WIDTH($bits(copy_word_t) - 1)) u_copy_slice (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .flush     (1'b0),
+    .in_valid  (copy.valid),
+    .in_ready  (copy_ready),
+    .in_data   ({copy.first, copy.last, copy.tile, copy.length, copy.data}),
+    .out_valid (copy_queued.valid),
+    .out_ready (copy_queued_ready),
+    .out_data  ({copy_queued.first, copy_queued.last, copy_queued.tile, copy_queued.length, copy_queued.data})
+  );
+
   host_tx u_tx (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -420,8 +438,8 @@ module host_bridge
     .answer_data_valid (answer_data_valid),
     .answer_data       (answer_data),
     .answer_free       (answer_free),
-    .copy              (copy),
-    .copy_ready        (copy_ready),
+    .copy              (copy_queued),
+    .copy_ready        (copy_queued_ready),
     .latched_seq       (latched_seq),
     .state_event       (state_event),
     .event_info        (status_value),
