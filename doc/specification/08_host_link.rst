@@ -14,6 +14,13 @@ and the retained block. The retained block holds the state that protects
 stored data and is reset only by ``keep_rst_n`` (power-up or PLL loss of
 lock).
 
+The core side of each speed-bridge FIFO is placed by the USB pins, and the
+parser, the framer and the engine's write streamer beside the SDRAM pins.
+A register slice with a registered ready therefore sits between each FIFO
+and the core logic, and another on the copy-out stream before its queue.
+Each adds one core_clk cycle and keeps full throughput. The FIFO slices are
+emptied when the link closes, as the FIFOs are.
+
 The ports of ``host_bridge`` are listed below. The packet, register and
 copy-out formats are those of the interface document, sections 1 and 2.
 

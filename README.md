@@ -91,13 +91,14 @@ not yet built, with its reason.
    again. The 2-span wires are about 68% used over the whole die, the
    overuse is spread over it with no group of nets above 8%, and a wider
    routing box or a slower rise of router2's congestion weight did not
-   remove the plateau. The unit tap lines are the largest share of the
-   wirelength. The fixes that follow are consumer-side capture registers
-   fed by one result bus for each unit instead of eight tap buses (at most
-   108,806 instead of 178,009 tiles of half-perimeter wirelength on seed 1),
-   fewer logic cells in the adders and the LUTRAM delay lines, and
-   long-lived values kept per producing unit in block RAM
-   (`runs/pnr_routing.md`, sections 5.3 and 5.4).
+   remove the plateau. Capture registers at the reading ports in place
+   of the unit tap lines, tried in an uncommitted compiler variant, cut
+   the placed wirelength by 3% and the overuse by less than the spread
+   between seeds, for 1,536 more LUT4, so they were not committed. The
+   fixes that follow are fewer logic cells in the adders and the LUTRAM
+   delay lines, long-lived values kept per producing unit in block RAM,
+   and a placement that keeps the readers of each unit result together
+   (`runs/pnr_routing.md`, sections 5.3 to 5.5).
 2. **core_clk and bridge_clk fall short after placement on some seeds, and
    no clock is known after routing.** On seeds 1 to 4 of e840f9d, core_clk
    is estimated at 46.29 to 53.19 MHz against 50 MHz (three seeds below),

@@ -475,9 +475,34 @@ The tap lines remain the largest share of the wirelength. On seed 1 of e840f9d t
 their tap lines take 178,009 tiles of half-perimeter wirelength, and one result bus for each unit,
 running to every register that reads it, would take at most 108,806, counting the tap registers
 that it replaces among its loads. The fixes that follow are therefore consumer-side capture
-registers in place of the tap lines, and for core_clk a placement that keeps the engine's
-streamers and the host bridge's core side together without a region that the legaliser cannot
-meet.
+registers in place of the tap lines, tried in section 5.5, and for core_clk register slices
+between the host bridge's FIFOs, its copy-out queue and the logic on the far side of the die.
+
+### 5.5 Capture registers at the reading ports
+
+An uncommitted variant of the schedule compiler drops the tap lines: a unit result leaves only on
+its own `y` bus, and every port that reads it loads it into capture registers of its own, named
+after the reading unit so that the floorplan holds them in its cluster. Its generated datapath
+passed the datapath and top-level tests at the same latency and flux stage, and its synthesis
+took 43,132 LUT4 and 48,606 flip-flops against 41,596 and 49,701. It was placed on seeds 1 to 4
+and routed as in section 1.
+
+| Figure, seeds 1 to 4 | e840f9d | Capture registers |
+|---|---|---|
+| Wirelength after placement | 693,958, 707,895, 693,373, 689,333 | 670,329, 686,046, 663,178, 670,886 |
+| Router2 lowest overuse | 36,742, 39,777, not run, 37,139 | 35,329, 38,859, 35,527, 38,010 |
+| core_clk after placement, MHz | 53.19, 49.52, 47.97, 46.29 | 46.99, 48.12, 49.60, 49.67 |
+
+The wirelength fell by about 3% and the overuse by less than the spread between seeds, and the
+count still rises after the sixth or seventh iteration. On seed 1 the result buses and the
+capture registers' outputs take 171,578 tiles of half-perimeter wirelength against 178,009 for
+the results and tap lines of e840f9d, because the placer spreads each 26-bit result bus over all
+its readers instead of bringing them together, which the estimate of section 5.4 had assumed. The
+variant costs 1,536 LUT4 and was not committed.
+
+The whole flow of `make pnr` on seed 1 of e840f9d gave 98,322, 64,167, 48,471, 40,679, 37,695,
+37,401, 38,313, 40,213 and 43,064 overused wires in its first nine iterations, against 36,742 at
+the sixth when the placed netlist was routed alone, so the two flows agree to about 2% there.
 
 ## 6 Not Checked
 
@@ -494,7 +519,7 @@ seeds each, and the spread between seeds of one netlist (44,890 to 47,696 at 20e
 large as some of the differences between variants.
 
 The runs of ba8002f and e840f9d routed a placed netlist in a separate nextpnr run without the PLL
-outputs' derived constraints (section 1). Their first five iterations on one placement came within
-3% of the whole flow's, but the whole flow was not run on e840f9d, and seed 3 of e840f9d was routed
-only with the changed settings. The core_clk paths of section 5.4 come from the simple delay model
+outputs' derived constraints (section 1). On one placement of each their first iterations came
+within 3% of the whole flow's (sections 1 and 5.5), and seed 3 of e840f9d was routed only with the
+changed settings. The core_clk paths of section 5.4 come from the simple delay model
 on seed 4 alone.
