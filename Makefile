@@ -45,7 +45,7 @@ datapath:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/datapath
 
 blocks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine tests/common
 
 top:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/top

@@ -1,0 +1,76 @@
+# -----------------------------------------------------------------------------
+# test_reg_slice.py
+# Register slice testbench under directed and random traffic
+# -----------------------------------------------------------------------------
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+
+RTL = ["rtl/common/reg_slice.sv"]
+BENCH = "tests/common/tb_reg_slice.sv"
+
+CASE_LINE = re.compile(r"^case (\w+)\s+cycles\s+(\d+)\s+in\s+(\d+)\s+out\s+(\d+)\s+dropped\s+(\d+)\s+"
+                       r"max held (\d+) errors (\d+)$", re.M)
+RANDOM_CASES = 8
+
+# Words in, out and dropped in each directed case
+DIRECTED = {
+    "reset":             (3, 1, 2),
+    "throughput":        (64, 64, 0),
+    "hold_after_stream": (14, 14, 0),
+    "hold_from_empty":   (7, 7, 0),
+    "stall":             (2, 2, 0),
+    "flush_empty":       (1, 1, 0),
+    "flush_one":         (2, 1, 1),
+    "flush_two":         (3, 1, 2),
+    "flush_offered":     (2, 1, 1),
+    "flush_one_offered": (3, 1, 2),
+    "flush_held":        (7, 1, 6),
+}
+
+
+def build_and_run(folder, sources):
+    require_tool("verilator")
+    for source in sources:
+        require_file(source)
+    objects = folder / "obj"
+    objects.parent.mkdir(parents=True, exist_ok=True)
+    if objects.exists():
+        shutil.rmtree(objects)
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-j", "3", "--top-module", "tb_reg_slice", "-Mdir", str(objects), "-o", "tb", *map(str, sources)],
+        timeout=600)
+    result = subprocess.run([str(objects / "tb")], capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_reg_slice():
+    """Every word taken leaves once, in order and unchanged, unless a flush or
+    reset drops it. in_ready, out_valid and out_data do not move between
+    edges whatever the inputs do, a free stream moves one word an edge, the
+    slice takes exactly two words when stalled and holds its output, and a
+    flush or reset empties it."""
+    code, output = build_and_run(BUILD / "common" / "reg_slice", [REPO / path for path in RTL] + [REPO / BENCH])
+    print(output[-3000:])
+    assert code == 0, output[-3000:]
+    assert re.search(r"^PASS \d+ cases, \d+ checks, 0 errors$", output, re.M), output[-3000:]
+
+    found = {match[0]: match for match in CASE_LINE.findall(output)}
+    for name, (words_in, words_out, dropped) in DIRECTED.items():
+        assert name in found, f"case {name} did not run"
+        counts = tuple(int(value) for value in found[name][2:5])
+        assert counts == (words_in, words_out, dropped), f"{name}: in, out, dropped {counts}"
+        assert int(found[name][6]) == 0, f"{name}: {found[name][6]} errors"
+
+    randoms = [name for name in found if name.startswith("random_")]
+    assert len(randoms) == RANDOM_CASES, f"random cases run: {randoms}"
+    for name in randoms + ["reset_traffic"]:
+        _, cycles, words_in, words_out, dropped, max_held, errors = found[name]
+        assert int(words_in) == int(words_out) + int(dropped), found[name]
+        assert int(words_out) > int(cycles) // 10 and int(max_held) <= 2, found[name]
+        assert int(errors) == 0, found[name]
