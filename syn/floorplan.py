@@ -31,9 +31,24 @@ SITE_TABLE = "rtl/generated/euler_dp_sites.json"
 CLUSTER_MARGIN = 4
 ENGINE_COPIES = ["u_engine.u_stencil.g_cluster[{cluster}].", "u_engine.u_issue.g_cluster[{cluster}]."]
 
+# The SDRAM-side halves of the port FIFOs (pointers, synchronized pointers
+# and their level logic) are held at mid height with the arbiter that reads
+# their flags. Left in the strip, they followed their core-side halves to
+# the ends of the strip, forty rows from the arbiter.
+SDRAM_SIDE = {
+    "g_read.u_data":    ["wptr_", "u_rptr_sync.", "write_enable"],
+    "g_write.u_data":   ["rptr_", "u_wptr_sync.", "read_enable"],
+    "u_command.u_fifo": ["rptr_", "u_wptr_sync.", "read_enable", "read_word"],
+    "u_done.u_fifo":    ["wptr_", "u_rptr_sync.", "write_enable"],
+}
+SDRAM_PORTS = 5
+
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
     ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
+    ("sdram_ports",   1, 30, 14, 70, [f"u_sdram.g_port[{port}].u_port.{fifo}.{name}"
+                                          for port in range(SDRAM_PORTS)
+                                          for fifo, names in SDRAM_SIDE.items() for name in names]),
     ("sdram_strip",   1,  8, 16, 93, ["u_sdram."]),
     ("usb_edge",    104,  8, 125, 88, ["u_host.u_port."]),
 ]

@@ -591,6 +591,7 @@ class FakeContext:
 
 
 SDRAM_COMMAND_CELLS = ["u_sdram.u_engine.command_q[0]", "u_sdram.u_arbiter.grant_q[1]",
+                       "u_sdram.g_port[2].u_port.u_command.u_fifo.rptr_bin[1]",
                        "u_sdram.u_bridge_reset.release_q"]
 SDRAM_CELLS = ["u_sdram.u_pins.dq_in_q[7]", "u_sdram.u_bridge.write_pointer[2]", "u_sdram.refresh_count[4]"]
 USB_CELLS = ["u_host.u_port.rx_data_q[3]", "u_host.u_port.txe_q"]
@@ -743,6 +744,7 @@ PLANTED_REGIONS = [
     ("min(width - 1, x1 + margin), min(height - 1, y1 + margin)", "x1 + margin, y1 + margin", "needs"),
     ('("sdram_strip",   1,  8, 16, 93', '("sdram_strip",   1,  8, 30, 93', "left of the unit area"),
     ('("sdram_command", 1, 38, 12, 62', '("sdram_command", 1,  8, 12, 30', "at mid height"),
+    ('("sdram_ports",   1, 30, 14, 70', '("sdram_ports",   1,  8, 14, 30', "at mid height"),
     ('("usb_edge",    104,  8, 125, 88', '("usb_edge",     60,  8, 100, 88', "right edge"),
 ]
 
