@@ -80,7 +80,8 @@ with it. With the window in four row groups (section 4.3), router2 levels
 off at 44,890 to 47,696 overused wires at its fifth or sixth iteration on
 four seeds, against 69,000 to 76,000 before both changes and 105,000 and
 more with the units spread over the whole die. With room for an even share
-of the units in every cluster, the count levels off at 36,742 to 39,777. The 2-span
+of the units in every cluster, the count levels off at 36,742 to 39,777,
+and at 36,156 to 37,833 with the later host and SDRAM changes. The 2-span
 wires are then about 68% used over the whole die, the overuse is spread
 over it, and the units' tap lines hold the largest share of the
 wirelength. The runs, their figures

@@ -72,8 +72,8 @@ commit with an empty HOME.
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,979 and 6,300,965 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | e840f9d (`make tb-fullsize`) |
 | Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,744 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | e840f9d |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,742 to 39,777 overused wires); after placement on seeds 1 to 4 core_clk 46.29 to 53.19 MHz (seeds 2 to 4 below 50), sdram_clock 133.01 to 145.56 MHz, bridge_clk 94.84 to 112.74 MHz (seed 4 below 100) and osc_clk 129.13 to 135.65 MHz | `runs/pnr_routing.md` | e840f9d |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
+| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,156 to 37,833 overused wires); after placement on seeds 1 to 4 core_clk 46.12 to 51.75 MHz (seeds 1, 3 and 4 below 50), sdram_clock 118.47 to 144.65 MHz (seed 2 below 125), bridge_clk 86.69 to 117.76 MHz (seeds 2 to 4 below 100) and osc_clk 102.80 to 112.87 MHz | `runs/pnr_routing.md` | eeb659c |
 
 ## Known issues
 
@@ -87,8 +87,8 @@ not yet built, with its reason.
    groups and a copy of the operand registers for each cluster, held with
    it, cut it to 44,890 to 47,696 on four seeds, and clusters with room for
    an even share of the units (19 to 21 each instead of 19 to 22) to
-   36,742 to 39,777, reached at the fifth or sixth iteration, after which it rises
-   again. The 2-span wires are about 68% used over the whole die, the
+   36,742 to 39,777 (36,156 to 37,833 at eeb659c), reached at the fifth or
+   sixth iteration, after which it rises again. The 2-span wires are about 68% used over the whole die, the
    overuse is spread over it with no group of nets above 8%, and a wider
    routing box or a slower rise of router2's congestion weight did not
    remove the plateau. Capture registers at the reading ports in place
@@ -99,18 +99,21 @@ not yet built, with its reason.
    delay lines, long-lived values kept per producing unit in block RAM,
    and a placement that keeps the readers of each unit result together
    (`runs/pnr_routing.md`, sections 5.3 to 5.5).
-2. **core_clk and bridge_clk fall short after placement on some seeds, and
-   no clock is known after routing.** On seeds 1 to 4 of e840f9d, core_clk
-   is estimated at 46.29 to 53.19 MHz against 50 MHz (three seeds below),
-   bridge_clk at 94.84 to 112.74 MHz against 100 MHz (seed 4 below) and
-   sdram_clock at 133.01 to 145.56 MHz against 125 MHz, before routing,
-   which will lower them. By a crude delay model on seed 4, the longest
-   core_clk paths run from the host bridge's copy FIFO through carry logic
-   that synthesis shares with the engine's halo and write streamers, which
-   are left free and spread over 30 columns, rather than through the
-   datapath. Holding those blocks in one region beside the SDRAM strip
-   stalled the static placer's legaliser on both seeds tried. osc_clk
-   meets its target on every seed. Placed and routed
+2. **core_clk, sdram_clock and bridge_clk fall short after placement on
+   some seeds, and no clock is known after routing.** On seeds 1 to 4 of
+   eeb659c, before routing, which will lower them, core_clk is estimated
+   at 46.12 to 51.75 MHz against 50 MHz (three seeds below), sdram_clock at
+   118.47 to 144.65 MHz against 125 MHz (one seed below) and bridge_clk at
+   86.69 to 117.76 MHz against 100 MHz (three seeds below). By a crude
+   delay model the longest core_clk paths are the engine's column-table
+   read address (22 levels of carry chains over 28 columns), the longest
+   bridge_clk path runs 17 levels from the receive FIFO's level through the
+   USB pin controls, and the longest sdram_clock path on the failing seed
+   is a write FIFO's level logic (11 levels). Register slices now cut the
+   host bridge's handshakes across the die, and the SDRAM-side halves of
+   the port FIFOs are held beside the arbiter (`runs/pnr_routing.md`,
+   section 5.6). Registering the FIFO levels and the column-table address
+   is not done. osc_clk meets its target on every seed. Placed and routed
    alone with its pins, in a test top that is not committed, the SDRAM
    controller reaches 146 to 154 MHz.
 3. **LUT use is above the estimate.** The image takes 51,744 LUT equivalents

@@ -33,6 +33,8 @@ The change of each commit is listed below with the runs made on it.
 | 20e4529 | cluster regions widened by four tiles instead of two (netlist of d7f60ec, whose RTL is the same) | seeds 1 to 4; seeds 1 and 2 with cluster regions sized by their logic (seed 1 stopped in legalisation) |
 | ba8002f | no RTL change from d7f60ec | placement of seeds 1 to 3 again, then router2 alone on seed 2 with default settings, with a bounding-box margin of 10 and with that margin and a slower rise of the present-congestion weight |
 | e840f9d | each cluster has room for an even share of the units, 21, instead of 22 | seeds 1 to 4; router2 alone with default settings on seeds 1 and 2, with a bounding-box margin of 10 on seed 1 and with that margin and a slower rise of the present-congestion weight on seed 3 |
+| 4195a9a | register slices between the host bridge's FIFOs and its core logic, and on the copy-out stream | seeds 1 to 4 placed |
+| eeb659c | SDRAM-side halves of the port FIFOs held at mid height beside the arbiter | seeds 1 to 4, router2 alone with default settings |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
@@ -54,7 +56,10 @@ figures below and for the pictures `runs/pnr_c4248f2_seed1.png`, `runs/pnr_b1ba3
 wires after its third iteration on seed 1 of 4b1b26b and of f2713f7, and
 `runs/pnr_20e4529_congestion.png` after the fifth iteration on seed 2 of 20e4529 and
 `runs/pnr_e840f9d_congestion.png` after the sixth on seed 1 of e840f9d, from black
-through red to yellow. `runs/pnr_e840f9d_seed1.png` is the placement of e840f9d seed 1.
+through red to yellow. `runs/pnr_e840f9d_seed1.png` and `runs/pnr_eeb659c_seed1.png` are the
+placements of seed 1 of e840f9d and eeb659c. The placements of eeb659c came from a copy of
+`syn/floorplan.py` that differs from the committed script only in its comments and one named
+constant.
 
 The runs of ba8002f and e840f9d were placed once with `--no-route --write` and then routed by
 separate nextpnr runs that read the placed netlist with `--no-pack --no-place`, with the router
@@ -99,7 +104,8 @@ threads. Seed 1 of the merge with the copies held, taken further, reached 42,575
 iteration and then 44,293, 47,294, 50,768, 54,609, 59,223 and 63,661 at the seventh to twelfth,
 so the count does not come down again within six iterations of its lowest. With an even share of units for each cluster (e840f9d), the lowest count
 falls to 36,742 to 39,777 on seeds 1, 2 and 4 with default settings, again at the fifth or sixth iteration
-(section 5.4). The overused wires at each
+(section 5.4). The host bridge's register slices and the held SDRAM port FIFOs of eeb659c leave
+it at 36,156 to 37,833 on seeds 1 to 4, each rising again at the seventh iteration. The overused wires at each
 router2 iteration are listed below.
 
 | Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
@@ -159,6 +165,10 @@ router2 iteration are listed below.
 | e840f9d, margin 10 | 1 | 100,057 | 65,210 | 49,372 | 41,683 | 38,142 | 37,482 |
 | e840f9d, margin 10, weight step 1.0 | 3 | 99,354 | 72,704 | 55,977 | 45,651 | 39,654 | 35,882 |
 | e840f9d | 4 | 100,489 | 64,469 | 48,129 | 40,599 | 37,147 | 37,139 |
+| eeb659c | 1 | 102,188 | 65,699 | 48,749 | 40,646 | 38,343 | 37,833 |
+| eeb659c | 2 | 101,537 | 65,249 | 48,059 | 40,519 | 36,751 | 36,327 |
+| eeb659c | 3 | 101,441 | 64,823 | 48,224 | 40,252 | 37,235 | 36,642 |
+| eeb659c | 4 | 101,308 | 64,930 | 47,740 | 39,627 | 36,425 | 36,156 |
 The heatmaps show one broad patch of overuse over the middle of the die, while slice use after
 placement is roughly even (55% to 75% of the logic cells in the 8 × 8 tile blocks of a5fe019 seed
 1, counting every tile). A quarter of the overused wires
@@ -260,6 +270,14 @@ delay.
 | e840f9d | 2 | 49.52 | 145.56 | 108.20 | 135.65 |
 | e840f9d | 3 | 47.97 | 139.16 | 112.74 | 131.23 |
 | e840f9d | 4 | 46.29 | 133.01 | 94.84 | 130.17 |
+| 4195a9a | 1 | 47.88 | 115.21 | 154.56 | 114.47 |
+| 4195a9a | 2 | 51.09 | 108.84 | 134.44 | 113.66 |
+| 4195a9a | 3 | 53.62 | 97.69 | 146.54 | 111.31 |
+| 4195a9a | 4 | 45.84 | 116.96 | 132.14 | 110.55 |
+| eeb659c | 1 | 47.18 | 127.84 | 117.76 | 108.32 |
+| eeb659c | 2 | 51.75 | 118.47 | 86.69 | 102.80 |
+| eeb659c | 3 | 46.14 | 144.65 | 90.12 | 107.60 |
+| eeb659c | 4 | 46.12 | 125.87 | 87.67 | 112.87 |
 | Target | | 50 | 125 | 100 | 25 |
 
 ## 5 Cause and Fixes
@@ -503,6 +521,31 @@ variant costs 1,536 LUT4 and was not committed.
 The whole flow of `make pnr` on seed 1 of e840f9d gave 98,322, 64,167, 48,471, 40,679, 37,695,
 37,401, 38,313, 40,213 and 43,064 overused wires in its first nine iterations, against 36,742 at
 the sixth when the placed netlist was routed alone, so the two flows agree to about 2% there.
+
+### 5.6 Paths across the die after placement
+
+By the simple delay model, the longest core_clk paths after placement of e840f9d ran between the
+two ends of the die. On seeds 1 and 2 the receive FIFO's read side by the USB pins (x 117 to 124)
+took its read enable from the parser's chunk FIFO beside the SDRAM (x 14 to 25), 23.1 to 24.5 ns
+with three logic levels. On seeds 2 to 4 the copy-out queue's ready fed the engine's write
+streamer through carry logic shared with the halo and window address arithmetic, 24.3 to 26.1 ns.
+4195a9a puts a register slice with registered ready between each speed-bridge FIFO and the core
+logic and another on the copy-out stream (specification, section 8.1), for 131 LUT4 and 248
+flip-flops. The new block test of the slice passes and fails on three broken copies, and the
+top-level tests pass (24 passed, 2 strict expected failures).
+
+After the slices the longest core_clk paths are the engine's column-table read address, 22 logic
+levels of carry chains from x 9 to x 37 (25.8 to 27.6 ns by the model), so the estimates moved by
+less than the spread between seeds (45.84 to 53.62 MHz against 46.29 to 53.19). sdram_clock fell
+to 97.69 to 116.96 MHz on every seed. Its longest paths ran from a port FIFO's SDRAM-side pointer
+and level logic at the top of the strip (y 8 to 14) to the arbiter at mid height, because that
+logic had followed the FIFO's core-side half. eeb659c holds the SDRAM-side halves in a region
+beside the arbiter, and sdram_clock is then 118.47 to 144.65 MHz, three seeds above 125. The
+longest remaining path on seed 2 is a write FIFO's level logic itself, 11 levels within a few
+tiles. bridge_clk varies from 86.69 to 154.56 MHz over these eight placements with the same USB
+port logic, whose longest path runs 17 levels from the receive FIFO's level through the pin
+controls, spread over 26 rows of the USB region. Registering the FIFO levels and the column-table
+address would shorten these paths, and neither was done.
 
 ## 6 Not Checked
 
