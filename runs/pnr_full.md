@@ -29,6 +29,20 @@ heap placer, and ecppack wrote its bitstream. report.py passes.
 It uses 3,486 LUT4 (4.2%), 1,340 flip-flops, 3 EBR and all 114 pins. Every crossing's worst routed
 path is at most 1.96 ns against bounds of 10 and 20 ns.
 
+Once the primary image's floorplan held the SDRAM controller, `make golden` stopped in the
+pre-place script, because the golden image has no SDRAM controller and the script refuses a region
+without cells. The golden run now places without a floorplan (`--floorplan none`). Run again from
+a clean worktree of the commit that made that change, with the host bridge's register slices, it
+meets every clock on seed 1 with the heap placer and report.py passes.
+
+| Clock | Fmax | Target |
+|---|---|---|
+| bridge_clk | 154.32 MHz | 100 MHz |
+| core_clk | 110.18 MHz | 50 MHz |
+| osc_clk | 265.39 MHz | 25 MHz |
+
+Its worst crossing path is 1.69 ns (osc_clk to bridge_clk) against bounds of 10 and 20 ns.
+
 ## 3 Whole Design
 
 Synthesis of the primary image gives 53,966 LUT4 and 5,527 CCU2C, 43,814 flip-flops, 153 DP16KD,
