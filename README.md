@@ -71,7 +71,7 @@ commit with an empty HOME.
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,979 and 6,300,965 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | e840f9d (`make tb-fullsize`) |
-| Golden image | every clock met | met, bitstream packed | `runs/pnr_full.md` | not recorded |
+| Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
 | Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,156 to 37,833 overused wires); after placement on seeds 1 to 4 core_clk 46.12 to 51.75 MHz (seeds 1, 3 and 4 below 50), sdram_clock 118.47 to 144.65 MHz (seed 2 below 125), bridge_clk 86.69 to 117.76 MHz (seeds 2 to 4 below 100) and osc_clk 102.80 to 112.87 MHz | `runs/pnr_routing.md` | eeb659c |
 
