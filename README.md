@@ -113,7 +113,10 @@ not yet built, with its reason.
    host bridge's handshakes across the die, and the SDRAM-side halves of
    the port FIFOs are held beside the arbiter (`runs/pnr_routing.md`,
    section 5.6). Registering the FIFO levels and the column-table address
-   is not done. osc_clk meets its target on every seed. Placed and routed
+   is not done. The estimates vary widely between placements of nearly
+   the same netlist (bridge_clk 86.69 to 154.56 MHz over the eight
+   placements of 4195a9a and eeb659c), so a change is judged on four
+   seeds at most. osc_clk meets its target on every seed. Placed and routed
    alone with its pins, in a test top that is not committed, the SDRAM
    controller reaches 146 to 154 MHz.
 3. **LUT use is above the estimate.** The image takes 51,744 LUT equivalents
@@ -215,3 +218,8 @@ not yet built, with its reason.
     tiles. Seed 1 of d7f60ec stalled with a margin of two and placed with
     four. A region for the engine's streamers and the host bridge's core
     side stalled on both seeds tried at e840f9d. The cause was not found.
+22. **Register slice bench limits.** The slice's block testbench holds
+    out_ready low whenever flush is high, so a word leaving in a flush
+    cycle is not checked (in the host bridge the FIFO side is gated by the
+    link state in that cycle, so no word moves then), checks in_ready only
+    after reset is released, and runs the 32-bit width only.
