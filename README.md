@@ -19,7 +19,7 @@ review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 CI runs `.ci/run`, which installs what the checks use and then runs
 `make -j6 -O test`: Verilator lint of the whole top level and the pin checks,
 regeneration of every generated file, the arithmetic, model, schedule,
-datapath, trace, flash and issue-control tests, the top-level testbench on
+datapath, trace, flash, issue-control and register-slice tests, the top-level testbench on
 short frames, the mutation check, Yosys synthesis of the whole design and
 nextpnr packing.
 
@@ -55,22 +55,22 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at e840f9d" is a run of `.ci/run` on a clean clone of that
+measured at. "CI at bcf9a65" is a run of `.ci/run` on a clean clone of that
 commit with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
-| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at e840f9d (graph regenerated) |
+| Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
-| Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at e840f9d (report regenerated) |
+| Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace, flash and issue-control tests | pass | 192, 3 and 18 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at e840f9d |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at e840f9d |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at e840f9d |
+| Unit, model, datapath, trace, flash, issue-control and register-slice tests | pass | 193, 3 and 19 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at bcf9a65 |
+| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at bcf9a65 |
+| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at bcf9a65 |
 | Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
-| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,979 and 6,300,965 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | e840f9d (`make tb-fullsize`) |
+| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
 | Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,156 to 37,833 overused wires); after placement on seeds 1 to 4 core_clk 46.12 to 51.75 MHz (seeds 1, 3 and 4 below 50), sdram_clock 118.47 to 144.65 MHz (seed 2 below 125), bridge_clk 86.69 to 117.76 MHz (seeds 2 to 4 below 100) and osc_clk 102.80 to 112.87 MHz | `runs/pnr_routing.md` | eeb659c |
@@ -119,7 +119,7 @@ not yet built, with its reason.
    seeds at most. osc_clk meets its target on every seed. Placed and routed
    alone with its pins, in a test top that is not committed, the SDRAM
    controller reaches 146 to 154 MHz.
-3. **LUT use is above the estimate.** The image takes 51,744 LUT equivalents
+3. **LUT use is above the estimate.** The image takes 51,893 LUT equivalents
    against about 50,000, so its logic fill after packing is 72% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
    equivalents against 350, and three attempts did not reach 380 because a

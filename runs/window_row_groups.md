@@ -109,6 +109,10 @@ copy-out stream.
     rate  sweep 1 rate: 5.432 million interior cells a second (684480 cells in 6300979 core cycles)
     rate  sweep 2 rate: 5.432 million interior cells a second (684480 cells in 6300965 core cycles)
 
+At 4195a9a, with register slices in the host bridge's receive, transmit and copy-out paths, the
+sweeps took 6,300,984 and 6,300,974 core cycles, 5.432 million interior cells a second, again with
+every interior cell equal to the model in SDRAM and in the copy-out stream.
+
 ## 5 Not Covered
 
 The standalone engine harness of the engine throughput record is not in the repository, so the
