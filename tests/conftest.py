@@ -56,6 +56,26 @@ def run(command, cwd=REPO, timeout=600, **kwargs):
     return result
 
 
+def verilator_bench(folder, sources, top, options=(), jobs=3, build_timeout=600, run_timeout=300, args=()):
+    """Build a self-checking SystemVerilog bench with Verilator and run it once.
+
+    Returns the exit code and the bench's output. A missing tool or source
+    fails the test.
+    """
+    require_tool("verilator")
+    for source in sources:
+        require_file(source)
+    objects = Path(folder) / "obj"
+    objects.parent.mkdir(parents=True, exist_ok=True)
+    if objects.exists():
+        shutil.rmtree(objects)
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", *options,
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(jobs), "--top-module", top,
+         "-Mdir", str(objects), "-o", "tb", *map(str, sources)], timeout=build_timeout)
+    result = subprocess.run([str(objects / "tb"), *args], capture_output=True, text=True, timeout=run_timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
 def pytest_pycollect_makemodule(module_path, parent):
     # Test modules under tests/ import helpers from this file by the name
     # conftest, which another conftest.py elsewhere in the repository can

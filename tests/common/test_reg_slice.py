@@ -3,13 +3,11 @@
 # Register slice testbench under directed and random traffic
 # -----------------------------------------------------------------------------
 import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, verilator_bench  # noqa: E402
 
 RTL = ["rtl/common/reg_slice.sv"]
 BENCH = "tests/common/tb_reg_slice.sv"
@@ -35,18 +33,7 @@ DIRECTED = {
 
 
 def build_and_run(folder, sources):
-    require_tool("verilator")
-    for source in sources:
-        require_file(source)
-    objects = folder / "obj"
-    objects.parent.mkdir(parents=True, exist_ok=True)
-    if objects.exists():
-        shutil.rmtree(objects)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "-j", "3", "--top-module", "tb_reg_slice", "-Mdir", str(objects), "-o", "tb", *map(str, sources)],
-        timeout=600)
-    result = subprocess.run([str(objects / "tb")], capture_output=True, text=True, timeout=120)
-    return result.returncode, result.stdout + result.stderr
+    return verilator_bench(folder, sources, "tb_reg_slice", run_timeout=120)
 
 
 def test_reg_slice():

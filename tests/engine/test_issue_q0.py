@@ -3,13 +3,11 @@
 # Issue control testbench with late center states
 # -----------------------------------------------------------------------------
 import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, verilator_bench  # noqa: E402
 
 RTL = ["rtl/core/stencil_core_pkg.sv", "rtl/tech/tech_copy_cell.sv", "rtl/tech/tech_copy_cell_en.sv",
        "rtl/tech/tech_copy_reg.sv", "rtl/tech/tech_copy_reg_en.sv", "rtl/tech/tech_clock_gate.sv",
@@ -36,18 +34,7 @@ def expected_cases():
 
 
 def build_and_run(folder, sources):
-    require_tool("verilator")
-    for source in sources:
-        require_file(source)
-    objects = folder / "obj"
-    objects.parent.mkdir(parents=True, exist_ok=True)
-    if objects.exists():
-        shutil.rmtree(objects)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-O2", "-CFLAGS", "-O2",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "3", "+define+SIMULATION", "--top-module", "tb_issue_q0",
-         "-Mdir", str(objects), "-o", "tb", *map(str, sources)], timeout=600)
-    result = subprocess.run([str(objects / "tb")], capture_output=True, text=True, timeout=300)
-    return result.returncode, result.stdout + result.stderr
+    return verilator_bench(folder, sources, "tb_issue_q0", options=("-O2", "-CFLAGS", "-O2", "+define+SIMULATION"))
 
 
 def test_late_center_state():

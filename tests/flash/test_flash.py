@@ -18,7 +18,6 @@ level was tried as a fault and passed, and is equivalent here, because the
 request always falls within three osc_clk cycles of rising, while the pulse
 that its rise started still holds off a second one.
 """
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -26,7 +25,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, require_file, require_tool, run, verilator_bench  # noqa: E402
 
 RTL = ["rtl/common/sync_2ff.sv", "rtl/flash/flash_pkg.sv", "rtl/flash/flash_mclk.sv", "rtl/flash/flash_spi.sv",
        "rtl/flash/config_reload.sv", "rtl/flash/flash_port.sv"]
@@ -50,18 +49,8 @@ FAULTS = {
 
 
 def build_and_run(folder, sources):
-    require_tool("verilator")
-    for source in sources:
-        require_file(source)
-    objects = folder / "obj"
-    objects.parent.mkdir(parents=True, exist_ok=True)
-    if objects.exists():
-        shutil.rmtree(objects)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-O2", "-CFLAGS", "-O2",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", "+define+SIMULATION", "--top-module", "tb_flash_port",
-         "-Mdir", str(objects), "-o", "tb", *map(str, sources)], timeout=900)
-    result = subprocess.run([str(objects / "tb")], capture_output=True, text=True, timeout=600)
-    return result.returncode, result.stdout + result.stderr
+    return verilator_bench(folder, sources, "tb_flash_port", options=("-O2", "-CFLAGS", "-O2", "+define+SIMULATION"),
+                           jobs=4, build_timeout=900, run_timeout=600)
 
 
 def test_flash_port_bench():

@@ -13,7 +13,6 @@ READ_LATENCY cycles after its request.
 Each planted fault below is applied to a copy of trace_capture.sv, and the
 testbench must fail on it.
 """
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -21,7 +20,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, require_file, require_tool, run, verilator_bench  # noqa: E402
 
 RTL = ["rtl/trace/trace_pkg.sv", "rtl/tech/tech_sram_1r1w.sv", "rtl/trace/trace_capture.sv"]
 BENCH = "tests/trace/tb_trace_capture.sv"
@@ -37,18 +36,8 @@ FAULTS = {
 
 
 def build_and_run(folder, sources):
-    require_tool("verilator")
-    for source in sources:
-        require_file(source)
-    objects = folder / "obj"
-    objects.parent.mkdir(parents=True, exist_ok=True)
-    if objects.exists():
-        shutil.rmtree(objects)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-O2", "-CFLAGS", "-O2",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", "--top-module", "tb_trace_capture",
-         "-Mdir", str(objects), "-o", "tb", *map(str, sources)], timeout=900)
-    result = subprocess.run([str(objects / "tb"), "+seed=1"], capture_output=True, text=True, timeout=600)
-    return result.returncode, result.stdout + result.stderr
+    return verilator_bench(folder, sources, "tb_trace_capture", options=("-O2", "-CFLAGS", "-O2"), jobs=4,
+                           build_timeout=900, run_timeout=600, args=("+seed=1",))
 
 
 def test_trace_capture_bench():
