@@ -27,6 +27,7 @@ done
 NETLIST=${NETLIST:-build/synth/chepstow.json}
 OUT=${OUT:-build/pnr}
 mkdir -p "$OUT"
+rm -f "$OUT/chepstow.config" "$OUT/routed.json" "$OUT/report.json" "$OUT/chepstow.bit"
 
 PRE_PLACE=()
 if [ "$FLOORPLAN" != none ]; then
@@ -36,6 +37,10 @@ fi
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
+# A missed clock is a non-fatal error: nextpnr still writes its outputs and
+# then exits with status 1. syn/report.py judges timing from the log and the
+# report, so only a run that left no configuration stops here.
+status=0
 nextpnr-ecp5 \
   --85k --package CABGA381 --speed 8 \
   --json "$NETLIST" \
@@ -48,11 +53,16 @@ nextpnr-ecp5 \
   --report "$OUT/report.json" \
   --write "$OUT/routed.json" \
   --detailed-timing-report \
-  --log "$OUT/nextpnr.log"
+  --log "$OUT/nextpnr.log" || status=$?
+
+if [ ! -s "$OUT/chepstow.config" ]; then
+  echo "pnr.sh: nextpnr stopped with status $status and wrote no configuration" >&2
+  exit 1
+fi
 
 # ---------------------------------------------------------------------------
 # Bitstream
 # ---------------------------------------------------------------------------
 ecppack --compress --input "$OUT/chepstow.config" --bit "$OUT/chepstow.bit"
 
-echo "place and route done: seed $SEED, placer $PLACER, $OUT"
+echo "place and route done: seed $SEED, placer $PLACER, router $ROUTER, nextpnr status $status, $OUT"
