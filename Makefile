@@ -76,8 +76,10 @@ ooc:
 fullsize-model:
 	$(MAKE) -C model fullsize BUILD=$(abspath $(BUILD))/model
 
+# Router2 levels off with overused wires on the primary image, while router1
+# finishes it in about three and a half hours.
 SEED   ?= 1
-ROUTER ?= router2
+ROUTER ?= router1
 pnr: synth
 	$(STAGE) pnr-seed$(SEED) --input $(BUILD)/synth/chepstow.json --input constr --input syn/pnr.sh --input syn/floorplan.py --input rtl/generated/euler_dp_sites.json \
 	  --output $(BUILD)/pnr/seed$(SEED)/report.json -- \

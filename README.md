@@ -73,52 +73,51 @@ commit with an empty HOME.
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
-| Primary image, timing | every clock met | not met: no seed finished routing (router2 levels off at 36,156 to 37,833 overused wires); after placement on seeds 1 to 4 core_clk 46.12 to 51.75 MHz (seeds 1, 3 and 4 below 50), sdram_clock 118.47 to 144.65 MHz (seed 2 below 125), bridge_clk 86.69 to 117.76 MHz (seeds 2 to 4 below 100) and osc_clk 102.80 to 112.87 MHz | `runs/pnr_routing.md` | eeb659c |
+| Primary image, timing | every clock met | met after routing in route-only runs with router1 on seeds 2 and 3 (core_clk 63.03 and 57.35, sdram_clock 130.07 and 140.33, bridge_clk 104.19 and 113.01, osc_clk 155.18 and 159.64 MHz), every crossing within its bound, bitstream packed on seed 2; not yet known in the whole flow, and hold unchecked | `runs/pnr_primary_routed.md` | 34005f1 (placements of eeb659c, same RTL) |
 
 ## Known issues
 
 Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
-1. **The primary image does not route.** No seed finished routing, so there
-   is no routed Fmax, hold check, crossing report or primary bitstream.
-   Binding the operations in four clusters cut router2's lowest overuse
-   from 105,000 to 121,000 wires to 69,000 to 76,000. The window's four row
-   groups and a copy of the operand registers for each cluster, held with
-   it, cut it to 44,890 to 47,696 on four seeds, and clusters with room for
-   an even share of the units (19 to 21 each instead of 19 to 22) to
-   36,742 to 39,777 (36,156 to 37,833 at eeb659c), reached at the fifth or
-   sixth iteration, after which it rises again. The 2-span wires are about 68% used over the whole die, the
-   overuse is spread over it with no group of nets above 8%, and a wider
-   routing box or a slower rise of router2's congestion weight did not
-   remove the plateau. Capture registers at the reading ports in place
-   of the unit tap lines, tried in an uncommitted compiler variant, cut
-   the placed wirelength by 3% and the overuse by less than the spread
-   between seeds, for 1,536 more LUT4, so they were not committed. The
-   fixes that follow are fewer logic cells in the adders and the LUTRAM
-   delay lines, long-lived values kept per producing unit in block RAM,
-   and a placement that keeps the readers of each unit result together
-   (`runs/pnr_routing.md`, sections 5.3 to 5.5).
-2. **core_clk, sdram_clock and bridge_clk fall short after placement on
-   some seeds, and no clock is known after routing.** On seeds 1 to 4 of
-   eeb659c, before routing, which will lower them, core_clk is estimated
-   at 46.12 to 51.75 MHz against 50 MHz (three seeds below), sdram_clock at
-   118.47 to 144.65 MHz against 125 MHz (one seed below) and bridge_clk at
-   86.69 to 117.76 MHz against 100 MHz (three seeds below). By a crude
-   delay model the longest core_clk paths are the engine's column-table
-   read address (22 levels of carry chains over 28 columns), the longest
-   bridge_clk path runs 17 levels from the receive FIFO's level through the
-   USB pin controls, and the longest sdram_clock path on the failing seed
-   is a write FIFO's level logic (11 levels). Register slices now cut the
-   host bridge's handshakes across the die, and the SDRAM-side halves of
-   the port FIFOs are held beside the arbiter (`runs/pnr_routing.md`,
-   section 5.6). Registering the FIFO levels and the column-table address
-   is not done. The estimates vary widely between placements of nearly
-   the same netlist (bridge_clk 86.69 to 154.56 MHz over the eight
-   placements of 4195a9a and eeb659c), so a change is judged on four
-   seeds at most. osc_clk meets its target on every seed. Placed and routed
-   alone with its pins, in a test top that is not committed, the SDRAM
-   controller reaches 146 to 154 MHz.
+1. **The primary image routes only with router1, slowly, and on two of
+   four seeds so far.** Router1 finished the placements of seeds 2 and 3
+   in 11,447 s and 11,964 s in route-only runs, which read the placed
+   netlist and route it without the PLL outputs' constraints. The
+   route-only runs of seeds 1 and 4 were stopped with 12,531 and 14,049 of
+   296,260 arcs left, before it was seen that the others had finished.
+   Router2 never finishes: it levels off at about 35,000 overused wires
+   after the fifth or sixth iteration and then rises, also with
+   timing-driven routing off, because the general routing is about 68%
+   used over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
+   The whole-flow runs of `make pnr ROUTER=router1` on the four seeds had
+   not finished when these figures were taken. Holding the trace capture
+   in the bottom EBR row cut router2's overuse at the sixth iteration from
+   36,327 to 29,555 on seed 2, and is not committed. Less logic in the
+   datapath clusters would shorten the routing further: long-lived values
+   kept per producing unit in block RAM cut the packed logic cells from
+   60,113 to 57,437 in a trial, but with the block RAMs held in their
+   clusters the placed wirelength rose by 7% and router2's overuse by
+   about a fifth, so that trial is not committed
+   (`runs/pnr_primary_routed.md`).
+2. **Timing is met only in route-only runs, and hold is unchecked.** On
+   seeds 2 and 3, routed without the PLL outputs' constraints, core_clk
+   reaches 63.03 and 57.35 MHz, sdram_clock 130.07 and 140.33 MHz,
+   bridge_clk 104.19 and 113.01 MHz and osc_clk 155.18 and 159.64 MHz, and
+   every crossing is within its bound (worst 5.19 ns against 10 ns). The
+   whole flow, which routes against the real targets, has not finished on
+   any seed. nextpnr's report has no hold analysis, and whether it checks
+   hold on the ECP5 was not established. The worst paths are those that
+   the post-placement estimates named: the receive FIFO's level through
+   the USB pin controls (bridge_clk, 17 levels), a port FIFO's level logic
+   (sdram_clock) and the column-table read address through carry logic
+   shared with the write streamer (core_clk, 22 levels). Registering the
+   FIFO levels and the table address would add margin, and neither was
+   done. The estimates after placement vary widely between placements of
+   nearly the same netlist (bridge_clk 86.69 to 154.56 MHz), so a change
+   is judged on four seeds at most. Placed and routed alone with its pins,
+   in a test top that is not committed, the SDRAM controller reaches 146
+   to 154 MHz.
 3. **LUT use is above the estimate.** The image takes 51,893 LUT equivalents
    against about 50,000, so its logic fill after packing is 72% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
@@ -157,9 +156,11 @@ not yet built, with its reason.
 9. **Not run on hardware.** The flash fallback, the PROGRAMN reload and the
    golden image's recovery of a primary image with a dead host bridge were
    checked in simulation and by unpacking the assembled flash file only.
-10. **Release checks not yet run:** four seeds meeting every clock, the
-   synthesized-netlist smoke test, a four-state Icarus run of the whole top
-   level (each block has had its own), and the primary bitstream.
+10. **Release checks not yet run:** four seeds meeting every clock in the
+   whole flow, the synthesized-netlist smoke test and a four-state Icarus
+   run of the whole top level (each block has had its own). The primary
+   bitstream packs (route-only run of seed 2) but has not been loaded on a
+   device.
 11. **Trace contents** are read back but not compared in the top-level
     testbench, and trace and flash have the lowest line coverage (64% and
     62%).

@@ -34,7 +34,8 @@ The change of each commit is listed below with the runs made on it.
 | ba8002f | no RTL change from d7f60ec | placement of seeds 1 to 3 again, then router2 alone on seed 2 with default settings, with a bounding-box margin of 10 and with that margin and a slower rise of the present-congestion weight |
 | e840f9d | each cluster has room for an even share of the units, 21, instead of 22 | seeds 1 to 4; router2 alone with default settings on seeds 1 and 2, with a bounding-box margin of 10 on seed 1 and with that margin and a slower rise of the present-congestion weight on seed 3 |
 | 4195a9a | register slices between the host bridge's FIFOs and its core logic, and on the copy-out stream | seeds 1 to 4 placed |
-| eeb659c | SDRAM-side halves of the port FIFOs held at mid height beside the arbiter | seeds 1 to 4, router2 alone with default settings |
+| eeb659c | SDRAM-side halves of the port FIFOs held at mid height beside the arbiter | seeds 1 to 4, router2 alone with default settings and with timing-driven routing off, router1 alone |
+| 34005f1 | no RTL change from eeb659c | seeds 1 to 4 in the whole flow with router1; seeds 1 to 4 placed without timing weights (stopped before legalisation) |
 
 The runs with unit regions read the site table `rtl/generated/euler_dp_sites.json` through a
 pre-place script that is not committed, with every site rectangle widened by 3 tiles (151da48) or
@@ -105,7 +106,8 @@ iteration and then 44,293, 47,294, 50,768, 54,609, 59,223 and 63,661 at the seve
 so the count does not come down again within six iterations of its lowest. With an even share of units for each cluster (e840f9d), the lowest count
 falls to 36,742 to 39,777 on seeds 1, 2 and 4 with default settings, again at the fifth or sixth iteration
 (section 5.4). The host bridge's register slices and the held SDRAM port FIFOs of eeb659c leave
-it at 36,156 to 37,833 on seeds 1 to 4, each rising again at the seventh iteration. The overused wires at each
+it at 36,156 to 37,833 on seeds 1 to 4, each rising again at the seventh iteration. With timing-driven
+routing off it reaches 34,593 to 35,593 and rises again, and router1 stops short as well (section 5.7). The overused wires at each
 router2 iteration are listed below.
 
 | Commit | Seed | Iteration 1 | 2 | 3 | 4 | 5 | 6 |
@@ -547,10 +549,57 @@ port logic, whose longest path runs 17 levels from the receive FIFO's level thro
 controls, spread over 26 rows of the USB region. Registering the FIFO levels and the column-table
 address would shorten these paths, and neither was done.
 
+### 5.7 Router2's timing weight, and router1
+
+Router2 scales the congestion cost of each arc by 1 - c² (at least 0.05), where the criticality c
+is the delay of the arc's longest path as a share of the longest path between the same clocks.
+Arcs on the longest paths of every clock pair therefore see a twentieth of the congestion cost,
+which could hold overuse in place whatever the router's congestion weight. To test this, the four
+placements of eeb659c were routed again with timing-driven routing off (the netlist setting
+`timing_driven` cleared). The lowest overuse fell by about 4% and rose again from the sixth or
+seventh iteration as before, as listed below, so the timing weight does not hold the plateau.
+
+| Seed | Lowest overuse, timing-driven | Lowest overuse, timing off | Count at iteration 7, timing off |
+|---|---|---|---|
+| 1 | 37,833 (iteration 6) | 35,287 (iteration 5) | 38,222 |
+| 2 | 36,327 (iteration 6) | 34,593 (iteration 5) | 36,237 |
+| 3 | 36,642 (iteration 6) | 35,593 (iteration 5) | 38,057 |
+| 4 | 36,156 (iteration 6) | 34,997 (iteration 6) | 36,535 |
+
+Placement without timing weights (`--no-tmdriv`) was tried on the netlist of 34005f1, whose RTL
+equals that of eeb659c. On seeds 2 to 4 the static placer's overlap stayed at about 20% of the
+logic cells after 5,199 iterations, where the timing-driven placement reaches legalisation after
+about 530, and seed 1 stayed in the strict legaliser. All four were stopped.
+
+Router1 never binds two nets to one wire. It routes the arcs one by one and rips up the nets in the
+way, so its progress shows as the count of arcs left to route. It was run on the four placements
+of eeb659c in route-only runs and in the whole flow of `make pnr ROUTER=router1` on seeds 1 to 4 at
+34005f1, whose placements are the same (equal wirelength on every seed, 700,865 on seed 1), with
+the PLL outputs' derived constraints. The arcs left to route are listed below by elapsed router
+time. Of the 296,260 arcs, the count fell by about a fifth every 20 minutes in the second and
+third hours and then fell quickly, and router1 finished seeds 2 and 3 of the route-only runs. The
+route-only runs of seeds 1 and 4 were stopped before it was seen that the others had finished.
+
+| Run | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s | 7,200 s | 8,400 s | 9,600 s | 10,800 s | End |
+|---|---|---|---|---|---|---|---|---|---|---|
+| eeb659c seed 1, route only | 112,458 | 81,755 | 59,235 | 49,645 | 38,774 | 30,274 | 24,599 | 22,593 | 18,098 | 12,531 left at 12,137 s |
+| eeb659c seed 2, route only | 108,723 | 72,536 | 52,390 | 39,812 | 30,247 | 22,972 | 18,310 | 14,733 | 10,457 | finished at 11,447 s |
+| eeb659c seed 3, route only | 104,925 | 71,837 | 53,487 | 41,292 | 31,057 | 25,435 | 22,709 | 18,341 | 11,871 | finished at 11,964 s |
+| eeb659c seed 4, route only | 111,689 | 78,688 | 63,374 | 50,317 | 38,821 | 31,401 | 29,585 | 23,315 | 19,875 | 14,049 left at 12,143 s |
+| 34005f1 seed 1, whole flow | 112,304 | 80,020 | 65,092 | 50,390 | 39,161 | 30,607 | 23,819 | 20,182 | 14,440 | 13,684 left at 10,961 s |
+| 34005f1 seed 2, whole flow | 105,052 | 72,175 | 51,392 | 40,042 | 30,550 | 24,431 | 18,788 | 12,302 |  | 11,237 left at 10,032 s |
+| 34005f1 seed 3, whole flow | 109,368 | 79,642 | 61,008 | 43,799 | 32,084 | 25,419 | 21,416 | 16,302 |  | 12,423 left at 10,209 s |
+| 34005f1 seed 4, whole flow | 112,603 | 84,151 | 64,470 | 51,042 | 40,711 | 38,850 | 30,864 | 24,318 |  | 22,817 left at 10,178 s |
+
+Router2 thus stops short on placements that router1 completes, so the plateau of section 3 is
+router2's, and `make pnr` now uses router1. The routed image and its timing are in
+`runs/pnr_primary_routed.md`.
+
 ## 6 Not Checked
 
-No seed finished routing, so there is no routed Fmax, no hold analysis, no crossing report from
-routed delays and no primary bitstream. The path delays of section 5 are estimates from the
+No router2 run finished, so the figures of sections 3 to 5 come from placements and from
+router2's iterations. The routed figures of the router1 runs are in `runs/pnr_primary_routed.md`.
+The path delays of section 5 are estimates from the
 placed netlist and not nextpnr's timing. By that model on seed 1 of 20e4529, the longest core_clk
 paths no longer run through the datapath but through the host bridge's core-side logic, which is
 left free and spreads between the clusters (from the bridge reset handshake at x 117 to parser
@@ -566,3 +615,6 @@ outputs' derived constraints (section 1). On one placement of each their first i
 within 3% of the whole flow's (sections 1 and 5.5), and seed 3 of e840f9d was routed only with the
 changed settings. The core_clk paths of section 5.4 come from the simple delay model
 on seed 4 alone.
+
+The router1 runs that did not finish were stopped at the times listed in section 5.7. The router2 runs with timing-driven routing off were stopped at the seventh or eighth
+iteration, and the placements without timing weights at the iteration given in section 5.7.

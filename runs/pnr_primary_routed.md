@@ -1,0 +1,97 @@
+# Place-and-Route Runs: Primary Image Routed with Router1
+
+## 1 Runs
+
+The primary image of 34005f1 was placed with the committed floorplan and routed to completion by
+nextpnr-ecp5 0.11.1 with router1. Its RTL equals that of eeb659c, and the placements are the four
+of eeb659c seeds 1 to 4 in `runs/pnr_routing.md` (the same netlist, the same wirelength on every
+seed, 700,865 on seed 1). Two kinds of run were made on them, one core each.
+
+| Run | Command | Routing constraints |
+|---|---|---|
+| Route only | placed netlist read with `--no-pack --no-place --router router1` | none: every clock at nextpnr's default of 12 MHz |
+| Whole flow | `make pnr ROUTER=router1 SEED=N` (place and route in one nextpnr run) | LPF clocks and the PLL outputs' derived constraints |
+
+A route-only run is less timing-driven than the whole flow, but its delays are routed delays of
+the same netlist, and `syn/report.py` judges them against each clock's own target.
+
+## 2 Results
+
+Router1 finished on seeds 2 and 3 in the route-only runs. The route-only runs of seeds 1 and 4
+were stopped at 12,137 s and 12,143 s with 12,531 and 14,049 of 296,260 arcs left, before it was
+seen that the other two had finished. `syn/report.py` gives the figures below for the finished
+runs. Every clock meets its target and every crossing is within its bound.
+
+| Figure | Seed 2 | Seed 3 | Target |
+|---|---|---|---|
+| Router1 time | 11,447 s | 11,964 s | |
+| core_clk | 63.03 MHz | 57.35 MHz | 50 MHz |
+| sdram_clock | 130.07 MHz | 140.33 MHz | 125 MHz |
+| bridge_clk | 104.19 MHz | 113.01 MHz | 100 MHz |
+| osc_clk | 155.18 MHz | 159.64 MHz | 25 MHz |
+| Worst crossing against its bound | 5.19 ns against 10 ns (osc_clk to bridge_clk reset chain) | 4.76 ns against 10 ns (same path) | |
+| Bitstream | packed by `ecppack --compress`, 1,736,771 bytes | not packed | |
+
+The utilization after packing is the same on both seeds.
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 60,113 | 83,640 | 71.9% |
+| TRELLIS_FF | 49,829 | 83,640 | 59.6% |
+| DP16KD | 149 | 208 | 71.6% |
+| MULT18X18D | 41 | 156 | 26.3% |
+| TRELLIS_IO | 114 | 365 | 31.2% |
+| EHXPLLL | 1 | 4 | 25.0% |
+
+The worst path of each clock on seed 2 is listed below, from `syn/report.py`.
+
+```
+bridge_clk   9.60 ns  17 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
+sdram_clock  7.69 ns   8 logic  u_sdram.g_port[4].u_port.g_write.u_data.u_wptr_sync.q -> (same FIFO's level carry chain)
+core_clk    15.86 ns  22 logic  u_engine.u_write.segment_length -> u_engine.u_coord.u_columns.raddr
+osc_clk      6.44 ns   1 logic  u_reset.u_osc_reset.chain -> u_flash.u_reload.confirmed
+```
+
+These are the paths that the post-placement estimates had named (`runs/pnr_routing.md`, section
+5.6): the receive FIFO's level through the USB pin controls, a port FIFO's level logic, and the
+column-table read address, here reached through carry logic that synthesis shares between the
+write streamer, the copy-out slice and the table address. `runs/pnr_34005f1_seed2.png` is the
+placement of seed 2 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
+
+## 3 Cause and Fix
+
+Router2 never finished on these placements, because it levels off at about 35,000 overused wires
+and then rises (`runs/pnr_routing.md`, sections 3 and 5.7). Router1 binds no wire twice and rips up
+instead. Its count of arcs left fell by about a fifth every 20 minutes in the second and third
+hours and then fell fast at the end (seed 2: 10,457 at 10,800 s, none at 11,447 s), so the image
+routes, slowly. `make pnr` therefore uses router1, and `syn/pnr.sh` packs the bitstream whenever
+nextpnr wrote a configuration, so that a run that misses a clock still leaves its reports.
+
+A floorplan that holds the trace capture in the bottom EBR row (y 82), which the image barely
+uses, cut the placed wirelength of seed 2 from 697,676 to 683,400 and router2's overuse at the
+sixth iteration from 36,327 to 29,555. It is not committed.
+
+Long-lived datapath values kept per producing unit in block RAM were tried on a branch of the
+schedule compiler that is not committed: 51 of the 94 delay-line values of 21 units in 21 DP16KD,
+with the datapath, top-level and mutation tests passing. Synthesis gave 170 DP16KD and 390
+TRELLIS_DPR16X4 against 149 and 810, and packing 57,437 logic cells against 60,113. With each block
+RAM held in its unit's cluster, the upper clusters found their EBR rows (y 22 and 46) taken by the
+window and the trace, the window's blocks moved to the lower rows, and the placed wirelength rose
+from 697,676 to 746,213 on seed 2. Router2's lowest overuse rose from 36,327 to 43,811 on seed 2
+and from 37,833 to 43,926 on seed 1. With the trace held in the bottom row as well, it was 36,247
+on seed 2, no better than without either change, so the branch is kept aside.
+
+| Seed 2 | Placed wirelength | Router2 overuse, iteration 6 |
+|---|---|---|
+| 34005f1 | 697,676 | 36,327 |
+| 34005f1, trace in the bottom EBR row | 683,400 | 29,555 |
+| Block-RAM values | 746,213 | 44,557 (lowest 43,811 at iteration 5) |
+| Block-RAM values, trace in the bottom EBR row | 720,319 | 36,247 |
+
+## 4 Not Checked
+
+The runs of section 2 are route-only runs, so they were routed without the PLL outputs'
+constraints. The whole-flow runs of `make pnr ROUTER=router1` on seeds 1 to 4 were still routing
+when this record was written. No hold analysis appears in nextpnr's report, and whether its ECP5
+timing analysis checks hold was not established. The bitstream of seed 3 was not packed, and no
+bitstream was loaded on a device.
