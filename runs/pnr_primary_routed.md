@@ -13,24 +13,32 @@ seed, 700,865 on seed 1). Two kinds of run were made on them, one core each.
 | Whole flow | `make pnr ROUTER=router1 SEED=N` (place and route in one nextpnr run) | LPF clocks and the PLL outputs' derived constraints |
 
 A route-only run is less timing-driven than the whole flow, but its delays are routed delays of
-the same netlist, and `syn/report.py` judges them against each clock's own target.
+the same netlist, and `syn/report.py` judges them against each clock's own target. For the whole
+flow, the `make pnr` that ran still stopped after nextpnr's exit status 1 on the missed clock, so
+`ecppack`, `tools/placement_png.py` and `syn/report.py` were run by hand on its outputs, as
+`make pnr` now does.
 
 ## 2 Results
 
-Router1 finished on seeds 2 and 3 in the route-only runs. The route-only runs of seeds 1 and 4
-were stopped at 12,137 s and 12,143 s with 12,531 and 14,049 of 296,260 arcs left, before it was
-seen that the other two had finished. `syn/report.py` gives the figures below for the finished
-runs. Every clock meets its target and every crossing is within its bound.
+Router1 finished seed 2 in the whole flow in 10,853 s, and seeds 2 and 3 in the route-only runs.
+The route-only runs of seeds 1 and 4 were stopped at 12,137 s and 12,143 s with 12,531 and 14,049
+of 296,260 arcs left, before it was seen that the other two had finished. `syn/report.py` gives
+the figures below. In the whole flow of seed 2, which routes against the real targets, every
+clock but sdram_clock meets its target, and sdram_clock misses by 1.2 MHz. Every crossing is
+within its bound in every run.
 
-| Figure | Seed 2 | Seed 3 | Target |
-|---|---|---|---|
-| Router1 time | 11,447 s | 11,964 s | |
-| core_clk | 63.03 MHz | 57.35 MHz | 50 MHz |
-| sdram_clock | 130.07 MHz | 140.33 MHz | 125 MHz |
-| bridge_clk | 104.19 MHz | 113.01 MHz | 100 MHz |
-| osc_clk | 155.18 MHz | 159.64 MHz | 25 MHz |
-| Worst crossing against its bound | 5.19 ns against 10 ns (osc_clk to bridge_clk reset chain) | 4.76 ns against 10 ns (same path) | |
-| Bitstream | packed by `ecppack --compress`, 1,736,771 bytes | not packed | |
+| Figure | Seed 2, whole flow | Seed 2, route only | Seed 3, route only | Target |
+|---|---|---|---|---|
+| Router1 time | 10,853 s | 11,447 s | 11,964 s | |
+| core_clk | 61.31 MHz | 63.03 MHz | 57.35 MHz | 50 MHz |
+| sdram_clock | 123.78 MHz (missed) | 130.07 MHz | 140.33 MHz | 125 MHz |
+| bridge_clk | 106.93 MHz | 104.19 MHz | 113.01 MHz | 100 MHz |
+| osc_clk | 159.16 MHz | 155.18 MHz | 159.64 MHz | 25 MHz |
+| Worst crossing against its bound | 5.19 ns against 10 ns | 5.19 ns against 10 ns | 4.76 ns against 10 ns | |
+| Bitstream, `ecppack --compress` | 1,739,565 bytes | 1,736,771 bytes | not packed | |
+
+The worst crossing is the same path in every run, the osc_clk reset chain into the bridge_clk
+power-on reset chain.
 
 The utilization after packing is the same on both seeds.
 
@@ -43,13 +51,13 @@ The utilization after packing is the same on both seeds.
 | TRELLIS_IO | 114 | 365 | 31.2% |
 | EHXPLLL | 1 | 4 | 25.0% |
 
-The worst path of each clock on seed 2 is listed below, from `syn/report.py`.
+The worst path of each clock in the whole flow of seed 2 is listed below, from `syn/report.py`.
 
 ```
-bridge_clk   9.60 ns  17 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
-sdram_clock  7.69 ns   8 logic  u_sdram.g_port[4].u_port.g_write.u_data.u_wptr_sync.q -> (same FIFO's level carry chain)
-core_clk    15.86 ns  22 logic  u_engine.u_write.segment_length -> u_engine.u_coord.u_columns.raddr
-osc_clk      6.44 ns   1 logic  u_reset.u_osc_reset.chain -> u_flash.u_reload.confirmed
+sdram_clock  8.08 ns   8 logic  u_sdram.g_port[4].u_port.g_write.u_data.rptr_bin -> (same FIFO's level carry chain)
+bridge_clk   9.35 ns  17 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
+core_clk    16.31 ns  22 logic  u_engine.u_write.segment_length -> u_engine.u_coord.u_columns.raddr
+osc_clk      6.28 ns   1 logic  u_reset.u_osc_reset.chain -> u_flash.u_to_osc.meta
 ```
 
 These are the paths that the post-placement estimates had named (`runs/pnr_routing.md`, section
@@ -67,9 +75,17 @@ hours and then fell fast at the end (seed 2: 10,457 at 10,800 s, none at 11,447 
 routes, slowly. `make pnr` therefore uses router1, and `syn/pnr.sh` packs the bitstream whenever
 nextpnr wrote a configuration, so that a run that misses a clock still leaves its reports.
 
+sdram_clock misses in the whole flow on the level logic of port 4's write FIFO, from the
+SDRAM-side read pointer through the pointer-difference carry chain into a register (8 levels,
+8.08 ns against 8.00 ns). The post-placement estimates had named a write FIFO's level logic on a
+failing seed (`runs/pnr_routing.md`, section 5.6). Computing the level from pointers registered a
+cycle ahead would shorten this path, and it is not done.
+
 A floorplan that holds the trace capture in the bottom EBR row (y 82), which the image barely
 uses, cut the placed wirelength of seed 2 from 697,676 to 683,400 and router2's overuse at the
-sixth iteration from 36,327 to 29,555. It is not committed.
+sixth iteration from 36,327 to 29,555. Its lowest count was 29,177 at the seventh iteration, and
+it rose again from the eighth (38,163 at the eleventh), so router2 still does not finish. It is not
+committed.
 
 Long-lived datapath values kept per producing unit in block RAM were tried on a branch of the
 schedule compiler that is not committed: 51 of the 94 delay-line values of 21 units in 21 DP16KD,
@@ -90,8 +106,7 @@ on seed 2, no better than without either change, so the branch is kept aside.
 
 ## 4 Not Checked
 
-The runs of section 2 are route-only runs, so they were routed without the PLL outputs'
-constraints. The whole-flow runs of `make pnr ROUTER=router1` on seeds 1 to 4 were still routing
-when this record was written. No hold analysis appears in nextpnr's report, and whether its ECP5
-timing analysis checks hold was not established. The bitstream of seed 3 was not packed, and no
-bitstream was loaded on a device.
+The whole-flow runs of seeds 1, 3 and 4 were still routing when this record was written, so only
+seed 2 has whole-flow figures, and the committed seed (1) has none. No hold analysis appears in
+nextpnr's report, and whether its ECP5 timing analysis checks hold was not established. The
+bitstream of seed 3 was not packed, and no bitstream was loaded on a device.
