@@ -73,21 +73,28 @@ commit with an empty HOME.
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
-| Primary image, timing | every clock met | not met: in the whole flow on seed 2 (router1) core_clk 61.31, bridge_clk 106.93 and osc_clk 159.16 MHz met, sdram_clock 123.78 MHz against 125; every crossing within its bound; bitstream packed. Route-only runs of seeds 2 and 3 meet every clock. Seeds 1, 3 and 4 not yet routed in the whole flow; hold unchecked | `runs/pnr_primary_routed.md` | 34005f1 (`make pnr ROUTER=router1 SEED=2`) |
+| Primary image, timing | every clock met | not met on the committed seed: whole flow with router1, seed 1 core_clk 59.26, sdram_clock 124.35 (against 125), bridge_clk 121.48, osc_clk 160.85 MHz; seed 2 sdram_clock 123.78 MHz, other clocks met; seed 3 every clock met (56.08, 135.14, 109.81, 159.64 MHz); every crossing within its bound; bitstreams packed; seed 4 not finished; hold unchecked | `runs/pnr_primary_routed.md` | 34005f1 (`make pnr ROUTER=router1`, seeds 1 to 3) |
 
 ## Known issues
 
 Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
-1. **The primary image routes only with router1, in about three hours a
-   seed.** In the whole flow (`make pnr`, now with router1) seed 2 routed
-   in 10,853 s. In route-only runs, which read the placed netlist and
-   route it without the PLL outputs' constraints, seeds 2 and 3 routed in
-   11,447 s and 11,964 s, and seeds 1 and 4 were stopped with 12,531 and
-   14,049 of 296,260 arcs left before it was seen that the others had
-   finished. The whole-flow runs of seeds 1, 3 and 4 had not finished when
-   these figures were taken. Router2 never finishes: it levels off at
+1. **sdram_clock misses by up to 1.2 MHz on two of three routed seeds.**
+   In the whole flow (`make pnr`, now with router1), seed 3 meets every
+   clock (core_clk 56.08, sdram_clock 135.14, bridge_clk 109.81, osc_clk
+   159.64 MHz). On the committed seed 1, sdram_clock reaches 124.35 MHz
+   against 125 on the arbiter's grant (16 levels), and on seed 2 123.78 MHz
+   on a port's write FIFO level logic (8 levels). core_clk (56.08 to 61.31
+   MHz), bridge_clk (106.93 to 121.48 MHz) and osc_clk meet their targets
+   on all three, and every crossing is within its bound (worst 5.19 ns
+   against 10 ns). Computing the FIFO level from pointers registered a
+   cycle ahead and taking a level out of the grant are not done. The
+   whole-flow run of seed 4 had not finished when these figures were
+   taken. nextpnr's report has no hold analysis, and whether it checks
+   hold on the ECP5 was not established (`runs/pnr_primary_routed.md`).
+2. **Routing takes about three hours a seed, and only router1 finishes.**
+   Router1 took 10,853 to 12,518 s on seeds 1 to 3. Router2 levels off at
    about 35,000 overused wires after the fifth or sixth iteration and then
    rises, also with timing-driven routing off, because the general routing
    is about 68% used over the whole die (`runs/pnr_routing.md`, sections 3
@@ -97,26 +104,10 @@ not yet built, with its reason.
    block RAM cut the packed logic cells from 60,113 to 57,437 in a trial,
    but with the block RAMs held in their clusters the placed wirelength
    rose by 7% and router2's overuse by about a fifth, so that trial is not
-   committed (`runs/pnr_primary_routed.md`, section 3).
-2. **sdram_clock misses by 1.2 MHz after routing, three seeds are not yet
-   routed in the whole flow, and hold is unchecked.** In the whole flow of
-   seed 2, core_clk reaches 61.31 MHz, bridge_clk 106.93 MHz, osc_clk
-   159.16 MHz and sdram_clock 123.78 MHz against 125 MHz, and every
-   crossing is within its bound (worst 5.19 ns against 10 ns). The
-   sdram_clock path is the level logic of a port's write FIFO (8 levels),
-   and computing the level from pointers registered a cycle ahead is not
-   done. Routed without the PLL outputs' constraints, seeds 2 and 3 meet
-   every clock (core_clk 63.03 and 57.35 MHz, sdram_clock 130.07 and
-   140.33 MHz). nextpnr's report has no hold analysis, and whether it
-   checks hold on the ECP5 was not established. The other worst paths are
-   those that the post-placement estimates named: the receive FIFO's level
-   through the USB pin controls (bridge_clk, 17 levels) and the
-   column-table read address through carry logic shared with the write
-   streamer (core_clk, 22 levels). The estimates after placement vary
-   widely between placements of nearly the same netlist (bridge_clk 86.69
-   to 154.56 MHz), so a change is judged on four seeds at most. Placed and
-   routed alone with its pins, in a test top that is not committed, the
-   SDRAM controller reaches 146 to 154 MHz.
+   committed (`runs/pnr_primary_routed.md`, section 3). The estimates after
+   placement vary widely between placements of nearly the same netlist
+   (bridge_clk 86.69 to 154.56 MHz) and are well below the routed figures
+   for core_clk (46 to 52 MHz against 56 to 61 MHz after routing).
 3. **LUT use is above the estimate.** The image takes 51,893 LUT equivalents
    against about 50,000, so its logic fill after packing is 72% rather than
    the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
@@ -158,7 +149,7 @@ not yet built, with its reason.
 10. **Release checks not yet run:** four seeds meeting every clock in the
    whole flow, the synthesized-netlist smoke test and a four-state Icarus
    run of the whole top level (each block has had its own). The primary
-   bitstream packs (seed 2) but has not been loaded on a device.
+   bitstream packs (seeds 1 to 3) but has not been loaded on a device.
 11. **Trace contents** are read back but not compared in the top-level
     testbench, and trace and flash have the lowest line coverage (64% and
     62%).

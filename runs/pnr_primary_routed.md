@@ -20,27 +20,29 @@ flow, the `make pnr` that ran still stopped after nextpnr's exit status 1 on the
 
 ## 2 Results
 
-Router1 finished seed 2 in the whole flow in 10,853 s, and seeds 2 and 3 in the route-only runs.
+Router1 finished seeds 1, 2 and 3 in the whole flow, and seeds 2 and 3 in the route-only runs.
 The route-only runs of seeds 1 and 4 were stopped at 12,137 s and 12,143 s with 12,531 and 14,049
-of 296,260 arcs left, before it was seen that the other two had finished. `syn/report.py` gives
-the figures below. In the whole flow of seed 2, which routes against the real targets, every
-clock but sdram_clock meets its target, and sdram_clock misses by 1.2 MHz. Every crossing is
-within its bound in every run.
+of 296,260 arcs left, before it was seen that the other two had finished, and the whole-flow run
+of seed 4 was still routing when this record was written. `syn/report.py` gives the figures
+below. In the whole flow, which routes against the real targets, seed 3 meets every clock, and
+seeds 1 and 2 meet every clock but sdram_clock, which they miss by 0.65 and 1.22 MHz. Every
+crossing is within its bound in every run.
 
-| Figure | Seed 2, whole flow | Seed 2, route only | Seed 3, route only | Target |
-|---|---|---|---|---|
-| Router1 time | 10,853 s | 11,447 s | 11,964 s | |
-| core_clk | 61.31 MHz | 63.03 MHz | 57.35 MHz | 50 MHz |
-| sdram_clock | 123.78 MHz (missed) | 130.07 MHz | 140.33 MHz | 125 MHz |
-| bridge_clk | 106.93 MHz | 104.19 MHz | 113.01 MHz | 100 MHz |
-| osc_clk | 159.16 MHz | 155.18 MHz | 159.64 MHz | 25 MHz |
-| Worst crossing against its bound | 5.19 ns against 10 ns | 5.19 ns against 10 ns | 4.76 ns against 10 ns | |
-| Bitstream, `ecppack --compress` | 1,739,565 bytes | 1,736,771 bytes | not packed | |
+| Run | Router1 time | core_clk | sdram_clock | bridge_clk | osc_clk | Worst crossing | Bitstream |
+|---|---|---|---|---|---|---|---|
+| Seed 1, whole flow | 12,518 s | 59.26 MHz | 124.35 MHz (missed) | 121.48 MHz | 160.85 MHz | 4.58 ns | 1,741,676 bytes |
+| Seed 2, whole flow | 10,853 s | 61.31 MHz | 123.78 MHz (missed) | 106.93 MHz | 159.16 MHz | 5.19 ns | 1,739,565 bytes |
+| Seed 3, whole flow | 11,331 s | 56.08 MHz | 135.14 MHz | 109.81 MHz | 159.64 MHz | 4.78 ns | 1,740,137 bytes |
+| Seed 2, route only | 11,447 s | 63.03 MHz | 130.07 MHz | 104.19 MHz | 155.18 MHz | 5.19 ns | 1,736,771 bytes |
+| Seed 3, route only | 11,964 s | 57.35 MHz | 140.33 MHz | 113.01 MHz | 159.64 MHz | 4.76 ns | not packed |
+| Target | | 50 MHz | 125 MHz | 100 MHz | 25 MHz | 8 ns (sdram_clock) to 20 ns | |
+
+The bitstreams were packed with `ecppack --compress`.
 
 The worst crossing is the same path in every run, the osc_clk reset chain into the bridge_clk
 power-on reset chain.
 
-The utilization after packing is the same on both seeds.
+The utilization after packing is the same in every run.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
@@ -51,20 +53,26 @@ The utilization after packing is the same on both seeds.
 | TRELLIS_IO | 114 | 365 | 31.2% |
 | EHXPLLL | 1 | 4 | 25.0% |
 
-The worst path of each clock in the whole flow of seed 2 is listed below, from `syn/report.py`.
+The worst path of each clock in the whole flow of seeds 1 and 2 is listed below, from
+`syn/report.py`.
 
 ```
-sdram_clock  8.08 ns   8 logic  u_sdram.g_port[4].u_port.g_write.u_data.rptr_bin -> (same FIFO's level carry chain)
-bridge_clk   9.35 ns  17 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
-core_clk    16.31 ns  22 logic  u_engine.u_write.segment_length -> u_engine.u_coord.u_columns.raddr
-osc_clk      6.28 ns   1 logic  u_reset.u_osc_reset.chain -> u_flash.u_to_osc.meta
+seed 1  sdram_clock  8.04 ns  16 logic  u_sdram.u_arbiter.granted_address -> u_sdram.u_arbiter.held_valid
+seed 1  bridge_clk   8.23 ns  16 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
+seed 1  core_clk    16.87 ns  22 logic  u_host.u_copy_slice.in_data -> u_engine.u_coord.u_columns.raddr
+seed 1  osc_clk      6.22 ns   1 logic  u_reset.u_osc_reset.chain -> u_led_sync.meta
+seed 2  sdram_clock  8.08 ns   8 logic  u_sdram.g_port[4].u_port.g_write.u_data.rptr_bin -> (same FIFO's level carry chain)
+seed 2  bridge_clk   9.35 ns  17 logic  u_host.u_rx_fifo.wptr_bin -> usb_wr_n
+seed 2  core_clk    16.31 ns  22 logic  u_engine.u_write.segment_length -> u_engine.u_coord.u_columns.raddr
+seed 2  osc_clk      6.28 ns   1 logic  u_reset.u_osc_reset.chain -> u_flash.u_to_osc.meta
 ```
 
 These are the paths that the post-placement estimates had named (`runs/pnr_routing.md`, section
 5.6): the receive FIFO's level through the USB pin controls, a port FIFO's level logic, and the
 column-table read address, here reached through carry logic that synthesis shares between the
 write streamer, the copy-out slice and the table address. `runs/pnr_34005f1_seed2.png` is the
-placement of seed 2 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
+placement of seed 2, and `runs/pnr_34005f1_seed1.png` and `runs/pnr_34005f1_seed3.png` those of
+seeds 1 and 3 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
 
 ## 3 Cause and Fix
 
@@ -75,11 +83,13 @@ hours and then fell fast at the end (seed 2: 10,457 at 10,800 s, none at 11,447 
 routes, slowly. `make pnr` therefore uses router1, and `syn/pnr.sh` packs the bitstream whenever
 nextpnr wrote a configuration, so that a run that misses a clock still leaves its reports.
 
-sdram_clock misses in the whole flow on the level logic of port 4's write FIFO, from the
-SDRAM-side read pointer through the pointer-difference carry chain into a register (8 levels,
-8.08 ns against 8.00 ns). The post-placement estimates had named a write FIFO's level logic on a
-failing seed (`runs/pnr_routing.md`, section 5.6). Computing the level from pointers registered a
-cycle ahead would shorten this path, and it is not done.
+sdram_clock misses in the whole flow on two SDRAM-side paths. On seed 1 it is the arbiter's grant
+from the registered granted address to the held-valid flag (16 levels, 8.04 ns against 8.00 ns).
+On seed 2 it is the level logic of port 4's write FIFO, from the SDRAM-side read pointer through
+the pointer-difference carry chain into a register (8 levels, 8.08 ns). The post-placement
+estimates had named both kinds of path on failing seeds (`runs/pnr_routing.md`, sections 5 and
+5.6). Computing the FIFO level from pointers registered a cycle ahead and taking a level of logic
+out of the grant would shorten them, and neither is done.
 
 A floorplan that holds the trace capture in the bottom EBR row (y 82), which the image barely
 uses, cut the placed wirelength of seed 2 from 697,676 to 683,400 and router2's overuse at the
@@ -106,7 +116,6 @@ on seed 2, no better than without either change, so the branch is kept aside.
 
 ## 4 Not Checked
 
-The whole-flow runs of seeds 1, 3 and 4 were still routing when this record was written, so only
-seed 2 has whole-flow figures, and the committed seed (1) has none. No hold analysis appears in
-nextpnr's report, and whether its ECP5 timing analysis checks hold was not established. The
-bitstream of seed 3 was not packed, and no bitstream was loaded on a device.
+The whole-flow run of seed 4 was still routing when this record was written. No hold analysis
+appears in nextpnr's report, and whether its ECP5 timing analysis checks hold was not established.
+No bitstream was loaded on a device.
