@@ -73,16 +73,14 @@ routed alone with its pins, the SDRAM controller closes sdram_clk at 146 to
 154 MHz, and its speed in the whole image depends on keeping it beside the
 left I/O banks.
 
-The whole image places but has not yet routed. The operations are bound in
-four clusters (section 5.7), each held in its quarter of the die, and each
-cluster reads its own copy of the operand registers (section 4.4), held
-with it. With the window in four row groups (section 4.3), router2 levels
-off at 44,890 to 47,696 overused wires at its fifth or sixth iteration on
-four seeds, against 69,000 to 76,000 before both changes and 105,000 and
-more with the units spread over the whole die. With room for an even share
-of the units in every cluster, the count levels off at 36,742 to 39,777,
-and at 36,156 to 37,833 with the later host and SDRAM changes. The 2-span
-wires are then about 68% used over the whole die, the overuse is spread
-over it, and the units' tap lines hold the largest share of the
-wirelength. The runs, their figures
-and the fixes tried are kept in the place-and-route run records.
+The whole image routes with router1 in about three hours a seed. The
+operations are bound in four clusters (section 5.7), each held in its
+quarter of the die, and each cluster reads its own copy of the operand
+registers (section 4.4), held with it. Router2 does not finish: it levels
+off at 36,156 to 37,833 overused wires at its fifth or sixth iteration on
+four seeds and then rises, because the 2-span wires are about 68% used over
+the whole die. Routed by router1 at 34005f1, the core clock reaches 56.08 to
+61.31 MHz on seeds 1 to 3. sdram_clk meets 125 MHz on seed 3 and misses it
+by up to 1.2 MHz on seeds 1 and 2, on the arbiter's grant and on a port
+FIFO's level logic. The runs, their figures and the fixes tried are kept in
+the place-and-route run records.

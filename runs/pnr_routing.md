@@ -586,10 +586,10 @@ route-only runs of seeds 1 and 4 were stopped before it was seen that the others
 | eeb659c seed 2, route only | 108,723 | 72,536 | 52,390 | 39,812 | 30,247 | 22,972 | 18,310 | 14,733 | 10,457 | finished at 11,447 s |
 | eeb659c seed 3, route only | 104,925 | 71,837 | 53,487 | 41,292 | 31,057 | 25,435 | 22,709 | 18,341 | 11,871 | finished at 11,964 s |
 | eeb659c seed 4, route only | 111,689 | 78,688 | 63,374 | 50,317 | 38,821 | 31,401 | 29,585 | 23,315 | 19,875 | 14,049 left at 12,143 s |
-| 34005f1 seed 1, whole flow | 112,304 | 80,020 | 65,092 | 50,390 | 39,161 | 30,607 | 23,819 | 20,182 | 14,440 | 7,931 left at 12,052 s |
+| 34005f1 seed 1, whole flow | 112,304 | 80,020 | 65,092 | 50,390 | 39,161 | 30,607 | 23,819 | 20,182 | 14,440 | finished at 12,518 s |
 | 34005f1 seed 2, whole flow | 105,052 | 72,175 | 51,392 | 40,042 | 30,550 | 24,431 | 18,788 | 12,302 | 1,710 | finished at 10,853 s |
-| 34005f1 seed 3, whole flow | 109,368 | 79,642 | 61,008 | 43,799 | 32,084 | 25,419 | 21,416 | 16,302 | 10,389 | 1,444 left at 11,308 s |
-| 34005f1 seed 4, whole flow | 112,603 | 84,151 | 64,470 | 51,042 | 40,711 | 38,850 | 30,864 | 24,318 | 18,714 | 17,773 left at 11,285 s |
+| 34005f1 seed 3, whole flow | 109,368 | 79,642 | 61,008 | 43,799 | 32,084 | 25,419 | 21,416 | 16,302 | 10,389 | finished at 11,331 s |
+| 34005f1 seed 4, whole flow | 112,603 | 84,151 | 64,470 | 51,042 | 40,711 | 38,850 | 30,864 | 24,318 | 18,714 | 14,093 left at 11,920 s |
 
 Router2 thus stops short on placements that router1 completes, so the plateau of section 3 is
 router2's, and `make pnr` now uses router1. The routed image and its timing are in
