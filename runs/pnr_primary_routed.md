@@ -83,12 +83,11 @@ hours and then fell fast at the end (seed 2: 10,457 at 10,800 s, none at 11,447 
 routes, slowly. `make pnr` therefore uses router1, and `syn/pnr.sh` packs the bitstream whenever
 nextpnr wrote a configuration, so that a run that misses a clock still leaves its reports.
 
-sdram_clock misses in the whole flow on two SDRAM-side paths. On seed 1 it is the arbiter's grant
-from the registered granted address to the held-valid flag (16 levels, 8.04 ns against 8.00 ns).
+sdram_clock misses in the whole flow on two SDRAM-side paths. On seed 1 it runs from a register of the
+arbiter's grant logic to its held-valid flag (16 levels, 8.04 ns against 8.00 ns).
 On seed 2 it is the level logic of port 4's write FIFO, from the SDRAM-side read pointer through
 the pointer-difference carry chain into a register (8 levels, 8.08 ns). The post-placement
-estimates had named both kinds of path on failing seeds (`runs/pnr_routing.md`, sections 5 and
-5.6). Computing the FIFO level from pointers registered a cycle ahead and taking a level of logic
+estimates had named the FIFO level logic on a failing seed (`runs/pnr_routing.md`, section 5.6). Computing the FIFO level from pointers registered a cycle ahead and taking a level of logic
 out of the grant would shorten them, and neither is done.
 
 A floorplan that holds the trace capture in the bottom EBR row (y 82), which the image barely
