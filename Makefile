@@ -6,7 +6,6 @@ BUILD      ?= build
 PYTHON     ?= python3
 STAGE      := $(PYTHON) tools/stage.py
 export TEST_BUILD  := $(abspath $(BUILD))/tests
-export MODEL_BUILD := $(abspath $(BUILD))/model
 export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 
 RTL_SOURCES := $(shell syn/sources.sh all)
@@ -39,7 +38,7 @@ generated: graph
 	grep -v '^Graph ' runs/schedule_report.txt | diff - $(BUILD)/regenerated/report.cmp
 
 unit: graph
-	$(MAKE) -C model BUILD=$(MODEL_BUILD)
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp tests/tech
 
 datapath:
@@ -75,7 +74,7 @@ ooc:
 	for unit in fp26_add fp26_mul fp26_rcp fp26_sqrt fp26_eos; do syn/ooc/run.sh $$unit || exit 1; done
 
 fullsize-model:
-	$(MAKE) -C model fullsize BUILD=$(MODEL_BUILD)
+	$(MAKE) -C model fullsize BUILD=$(abspath $(BUILD))/model
 
 # Router2 levels off with overused wires on the primary image, while router1
 # finishes it in about three and a half hours.

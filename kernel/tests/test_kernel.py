@@ -16,7 +16,9 @@ sys.path.insert(0, os.path.join(ROOT, "kernel"))
 import euler  # noqa: E402
 from graph import Graph, OP_CLASS, fp26_from_double, fp26_to_double  # noqa: E402
 
-FP26_CLI = os.path.join(os.environ.get("MODEL_BUILD", os.path.join(ROOT, "build", "model")), "fp26_cli")
+# make exports TEST_BUILD as $(BUILD)/tests and builds the model in $(BUILD)/model
+FP26_CLI = os.path.join(os.path.dirname(os.environ.get("TEST_BUILD", os.path.join(ROOT, "build", "tests"))),
+                        "model", "fp26_cli")
 
 
 @pytest.fixture(scope="module")

@@ -11,7 +11,8 @@ import subprocess
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BUILD = os.environ.get("MODEL_BUILD", os.path.join(ROOT, "build", "model"))
+# make exports TEST_BUILD as $(BUILD)/tests and builds the model in $(BUILD)/model
+BUILD = os.path.join(os.path.dirname(os.environ.get("TEST_BUILD", os.path.join(ROOT, "build", "tests"))), "model")
 MODEL = os.path.join(BUILD, "euler_model")
 FP26_CLI = os.path.join(BUILD, "fp26_cli")
 CASES = os.path.join(ROOT, "tests", "cases")
