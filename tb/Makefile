@@ -52,8 +52,9 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 # -----------------------------------------------------------------------------
 # Top-level benches
 # -----------------------------------------------------------------------------
-TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp)
-TOP_DEPS  := top_bench.cpp case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
+SCENARIOS := $(wildcard scenario_*.cpp)
+TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp $(SCENARIOS))
+TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
              host_session.cpp host_session.h sdram_attach.h
 
 # TRACE=1 builds a separate copy that can write a VCD
