@@ -25,6 +25,10 @@
 # each cluster, and each copy is held with its cluster, which gave less
 # wirelength and fewer overused wires after routing than copies left free.
 
+# The trace capture's block RAMs are held in the bottom EBR row, which the
+# window buffer and the clusters barely use. Left free, the placer put them
+# in the upper clusters' EBR rows and drew their write data across the die.
+
 import json
 
 SITE_TABLE = "rtl/generated/euler_dp_sites.json"
@@ -51,6 +55,7 @@ REGIONS = [
                                           for fifo, names in SDRAM_SIDE.items() for name in names]),
     ("sdram_strip",   1,  8, 16, 93, ["u_sdram."]),
     ("usb_edge",    104,  8, 125, 88, ["u_host.u_port."]),
+    ("trace_row",     1, 76, 125, 94, ["u_trace."]),
 ]
 
 
