@@ -84,3 +84,41 @@ the whole die. Routed by router1 at 34005f1, the core clock reaches 56.08 to
 by up to 1.2 MHz on seeds 1 and 2, on the arbiter's grant and on a port
 FIFO's level logic. The runs, their figures and the fixes tried are kept in
 the place-and-route run records.
+
+10.4 Floorplan
+--------------
+
+The placer is given the regions below by a pre-place script
+(``syn/floorplan.py``). Each region holds every cell whose instance name
+starts with one of its prefixes, and cells of no region are placed freely.
+Coordinates are nextpnr tiles of the LFE5U-85F, x from 0 to 125 and y from
+0 to 94, with y = 0 at the top edge. The block RAM rows lie at y = 22, 46,
+70 and 82.
+
+==============  ===============  ==========================================  ==============================================
+Region          Tiles (x, y)     Cells held                                  Reason
+==============  ===============  ==========================================  ==============================================
+sdram_command   1-12, 38-62      SDRAM engine, arbiter, reset handshake      keeps every pin register within about 40 rows
+sdram_ports     1-14, 30-70      SDRAM-side halves of the port FIFOs         keeps their flags beside the arbiter
+sdram_strip     1-16, 8-93       rest of the SDRAM controller                the SDRAM pins take the left edge, rows 11 to 92
+usb_edge        104-125, 8-88    bridge_clk logic of the USB port            the USB pins take the right edge, rows 11 to 83
+trace_row       1-125, 76-94     trace capture                               puts its 24 block RAMs in the little-used y 82 row
+cluster_0       14-75, 1-51      19 units of cluster 0, their operand copy   keeps each cluster's operand wiring local
+cluster_1       68-125, 1-51     21 units of cluster 1, their operand copy   as above
+cluster_2       14-75, 44-94     21 units of cluster 2, their operand copy   as above
+cluster_3       68-125, 44-94    21 units of cluster 3, their operand copy   as above
+==============  ===============  ==========================================  ==============================================
+
+The cluster regions are the schedule compiler's cluster rectangles (section
+5.7) widened by four tiles on each side, so neighbouring clusters can trade
+space at their borders. A region is matched in the order of the table, so a
+cell is held by the first region whose prefix it carries.
+
+Synthesis merges equal logic of several units into one cell that is named
+after one of them. Such a cell, held in one cluster while its loads are held
+in others, stalled the static placer's legaliser, so every logic cell of a
+cluster that drives a cell outside its cluster is left free. The window
+buffer, the coordinate tables, the streamers and the host bridge's core side
+are placed freely. A block of the window buffer and a gap between the upper
+and lower clusters were tried and dropped, as the place-and-route run records
+describe.
