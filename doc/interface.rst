@@ -289,6 +289,49 @@ Index    Name                Access  Reset     Fields
 0x2C     ``RELOAD``          WO      0         0x524C4F44 pulses PROGRAMN
 =======  ==================  ======  ========  =============================
 
+2.6 Requests that meet
+----------------------
+
+Requests that can meet on one address, register or SDRAM bank are listed
+below with their outcome. Where the table says that the order is free, the
+host must not rely on either order.
+
+=============================  ================================================================
+Requests                       Outcome
+=============================  ================================================================
+``MEM_WR`` of a buffer named   ``WR_NACK`` 2 and nothing is written (section 2.3)
+by the latched roles, or of
+a coordinate region, while
+BUSY or PAUSED
+``MEM_WR`` of a buffer that    accepted, and the sweep never reads or writes it
+no latched role names, during
+a sweep
+``MEM_RD`` during a sweep      always answered, never refused. A word of the output buffer
+                               reads as its old or its new value, in an order that is free
+                               against the sweep's writes. Words of the input and start-of-step
+                               buffers and of the coordinate regions read as stored, because
+                               nothing writes them while the sweep runs
+``MEM_WR`` then ``MEM_RD`` of  the read returns the written words, because requests are taken
+one address                    in arrival order and a ``MEM_WR`` is answered only once stored
+Parameter ``REG_WR`` during a  stored at once and read back at once, used by the next accepted
+sweep                          START, never by the running sweep or by a RESUME, which takes
+                               only ``RESUME_TILE``
+``REG_WR`` of a parameter or   held until the START or RESUME before it is decided, then
+of ``CTRL`` while a START or   applied
+RESUME is being decided
+``CTRL`` with START and        START is decided and RESUME is ignored
+RESUME both set
+START while BUSY               refused, sets REFUSED, the running sweep is not disturbed
+RESUME while BUSY, or START    the second request is decided after the first, and is refused
+after an accepted RESUME       while the first one's sweep is BUSY
+CLEAR_FLAGS or CLEAR_WINC      takes effect at once. Flags raised by the sweep after it are
+during a sweep                 kept
+Two core memory ports on one   each port's bursts are served in its own request order, and
+SDRAM bank or row              bursts of different ports in grant order, which is free. The
+                               image never has two ports write one address, or one port read
+                               an address that another writes, in one sweep
+=============================  ================================================================
+
 3 Top Level
 ===========
 
