@@ -327,9 +327,10 @@ after an accepted RESUME       while the first one's sweep is BUSY
 CLEAR_FLAGS or CLEAR_WINC      takes effect at once. Flags raised by the sweep after it are
 during a sweep                 kept
 Two core memory ports on one   each port's bursts are served in its own request order, and
-SDRAM bank or row              bursts of different ports in grant order, which is free. The
-                               image never has two ports write one address, or one port read
-                               an address that another writes, in one sweep
+SDRAM bank or row              bursts of different ports in grant order, which is free. No
+                               two of the engine's ports write one address in a sweep, and
+                               none reads an address that another writes. The host's reads
+                               of the output buffer are the ``MEM_RD`` case above
 =============================  ================================================================
 
 3 Top Level
