@@ -40,7 +40,8 @@ module sdram_arbiter
   logic [N_PORTS-1:0]              held_write;
   logic [N_PORTS-1:0][ADDR_W-1:0]  held_addr;
   logic [N_PORTS-1:0][LEN_W-1:0]   held_left;
-  logic [N_PORTS-1:0][LEN_W-1:0]   reserved_read;
+  logic [N_PORTS-1:0][LEN_W-1:0]   held_to_row_end;
+  logic [N_PORTS-1:0][LEN_W-1:0]   read_unreserved;
   logic [N_PORTS-1:0][LEN_W-1:0]   reserved_write;
 
   logic [N_PORTS-1:0][LEN_W-1:0]   segment_length;
@@ -72,6 +73,10 @@ module sdram_arbiter
   // registered grant and two for the snapshot and compare. The result is
   // registered with that wait and this cycle's grant already applied, so
   // the round robin starts from a single flag per port (ready).
+  //
+  // The distance to the row end and the unreserved read space are kept as
+  // registers beside the request head, so each snapshot figure is one
+  // compare or one subtraction of registered values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_length    <= '0;
@@ -83,20 +88,15 @@ module sdram_arbiter
       ready             <= '0;
     end else begin
       for (int p = 0; p < N_PORTS; p++) begin
-        logic [COL_W-1:0] column;
-        logic [LEN_W-1:0] to_row_end;
-        logic [LEN_W-1:0] length;
+        logic fits_row;
 
-        column     = COL_W'(held_addr[p]);
-        to_row_end = LEN_W'(COLUMNS) - LEN_W'(column);
-        length     = (held_left[p] < to_row_end) ? held_left[p] : to_row_end;
+        fits_row = held_left[p] <= held_to_row_end[p];
 
-        segment_length[p]    <= length;
-        segment_last[p]      <= length == held_left[p];
+        segment_length[p]    <= fits_row ? held_left[p] : held_to_row_end[p];
+        segment_last[p]      <= fits_row;
         segment_write[p]     <= held_write[p];
         segment_valid[p]     <= held_valid[p];
-        read_space[p]        <= (COL_W+2)'(COLUMNS) - (COL_W+2)'(read_words_held[p])
-                                - (COL_W+2)'(reserved_read[p]);
+        read_space[p]        <= (COL_W+2)'(read_unreserved[p]) - (COL_W+2)'(read_words_held[p]);
         write_ready_words[p] <= (COL_W+2)'(write_words[p]) - (COL_W+2)'(reserved_write[p]);
 
         ready[p] <= segment_valid[p] && !grant_q[p]
@@ -146,17 +146,18 @@ module sdram_arbiter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid     <= '0;
-      held_write     <= '0;
-      held_addr      <= '0;
-      held_left      <= '0;
-      reserved_read  <= '0;
-      reserved_write <= '0;
-      grant_q        <= '0;
-      granted_q      <= 1'b0;
-      cooling        <= '0;
-      cooling_late   <= '0;
-      above_last     <= '1;
+      held_valid      <= '0;
+      held_write      <= '0;
+      held_addr       <= '0;
+      held_left       <= '0;
+      held_to_row_end <= '0;
+      read_unreserved <= {N_PORTS{LEN_W'(COLUMNS)}};
+      reserved_write  <= '0;
+      grant_q         <= '0;
+      granted_q       <= 1'b0;
+      cooling         <= '0;
+      cooling_late    <= '0;
+      above_last      <= '1;
     end else begin
       if (granted) above_last <= grant_below;
       grant_q      <= grant;
@@ -165,27 +166,31 @@ module sdram_arbiter
       cooling_late <= cooling;
 
       for (int p = 0; p < N_PORTS; p++) begin
-        logic [LEN_W-1:0] read_kept;
+        logic [LEN_W-1:0] read_returned;
         logic [LEN_W-1:0] write_kept;
 
-        read_kept  = reserved_read[p]  - LEN_W'(read_word_push[p]);
-        write_kept = reserved_write[p] - LEN_W'(write_word_take[p]);
+        read_returned = read_unreserved[p] + LEN_W'(read_word_push[p]);
+        write_kept    = reserved_write[p]  - LEN_W'(write_word_take[p]);
 
-        if (grant_q[p] && !held_write[p]) reserved_read[p] <= read_kept + segment_length[p];
-        else                            reserved_read[p] <= read_kept;
+        if (grant_q[p] && !held_write[p]) read_unreserved[p] <= read_returned - segment_length[p];
+        else                            read_unreserved[p] <= read_returned;
 
         if (grant_q[p] && held_write[p])  reserved_write[p] <= write_kept + segment_length[p];
         else                            reserved_write[p] <= write_kept;
 
+        // A segment other than the last ends on a row boundary, so the rest
+        // of the request starts a whole row from the row end.
         if (request_take[p]) begin
-          held_valid[p] <= 1'b1;
-          held_write[p] <= request_write[p];
-          held_addr[p]  <= request_addr[p];
-          held_left[p]  <= LEN_W'(request_len[p]) + 1'b1;
+          held_valid[p]      <= 1'b1;
+          held_write[p]      <= request_write[p];
+          held_addr[p]       <= request_addr[p];
+          held_left[p]       <= LEN_W'(request_len[p]) + 1'b1;
+          held_to_row_end[p] <= LEN_W'(COLUMNS) - LEN_W'(request_addr[p][COL_W-1:0]);
         end else if (grant_q[p]) begin
-          held_valid[p] <= !segment_last[p];
-          held_addr[p]  <= held_addr[p] + ADDR_W'(segment_length[p]);
-          held_left[p]  <= held_left[p] - segment_length[p];
+          held_valid[p]      <= !segment_last[p];
+          held_addr[p]       <= held_addr[p] + ADDR_W'(segment_length[p]);
+          held_left[p]       <= held_left[p] - segment_length[p];
+          held_to_row_end[p] <= LEN_W'(COLUMNS);
         end
       end
     end

@@ -64,7 +64,65 @@ reset until initialization ends. The bench was
 seen to fail with tRCD set to 2 cycles, with the read-to-write turnaround set to 2 cycles, and with
 the forwarded clock at 0.25 ns instead of 3.25 ns.
 
-## 4 Not Checked
+## 4 Arbiter Segment Path
+
+The routed whole image of 34005f1 missed sdram_clock on seed 1 at 124.35 MHz. Its worst path ran
+16 levels in 8.04 ns (2.83 ns logic, 5.21 ns routing) from a port's held address through the
+arbiter's snapshot stage into the register behind held_valid:
+
+    Info: 2.83 ns logic, 5.21 ns routing
+    rtl/sdram/sdram_arbiter.sv:91.22-91.54      to_row_end = COLUMNS - column
+    rtl/sdram/sdram_arbiter.sv:92.23-92.48      held_left < to_row_end
+
+The snapshot took the distance to the row end from the held address, compared it with the words
+left, chose the segment length and then compared that length with the words left again to set
+segment_last. The two carry chains and the equality sat in series. The read space beside it was a
+second series pair, COLUMNS - read_words_held - reserved_read.
+
+The distance to the row end is now a register per port (held_to_row_end) loaded with the request
+head. A new request loads COLUMNS minus its column, and every granted segment except the last ends
+on a row boundary, so it loads COLUMNS. The snapshot sets segment_last from one compare of two
+registers, and the length is the mux on that compare. The read reservation is kept as its
+complement, read_unreserved = COLUMNS - reserved_read, which the pushes raise and the read grants
+lower, so the read space is one subtraction of two registers. The values at the compare are
+identical to those before, so the argument that every word moved after the snapshot leaves the
+comparison unchanged or conservative still holds and no port becomes eligible earlier. The
+controller bench gave the same counts before and after with seeds 1 to 3 and no resets (seed 1:
+1,597 requests, 26,557 words written, 21,981 read), and `make top` gave 24 passed and the two
+strict expected failures of the SDRAM reset cases.
+
+The figures were taken from two development top levels in the build folder, like those of
+section 1. One holds the arbiter alone between registers, placed with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 125`. The other holds the
+whole controller with five ports masked as in the image, the PLL and the SDRAM pins of
+constr/chepstow.lpf, placed with `--lpf` and no floorplan. Both were synthesized with
+`synth_ecp5 -nowidelut` as in the full flow, and `--timing-allow-fail` kept the reports of the
+runs that missed. Before is the arbiter of 7750a29 (unchanged since 34005f1), after is the arbiter
+of the commit that adds this section.
+
+The arbiter alone gave the figures below after routing.
+
+| Seed | Before | Worst path before | After | Worst path after |
+|---|---|---|---|---|
+| 1 | 154.68 MHz | segment, 15 cells, 6.47 ns | 213.95 MHz | read reservation update, 12 cells, 4.67 ns |
+| 2 | 155.21 MHz | segment, 16 cells, 6.44 ns | 214.36 MHz | write reservation update, 6 cells, 4.67 ns |
+| 3 | 156.57 MHz | segment, 16 cells, 6.39 ns | 214.18 MHz | read space compare to ready, 13 cells, 4.67 ns |
+
+The whole controller gave the figures below after routing.
+
+| Seed | Before | Worst path before | After | Worst path after |
+|---|---|---|---|---|
+| 1 | 139.26 MHz | engine command decode, 6 cells, 7.19 ns | 151.75 MHz | read FIFO write pointer to EBR address, 6 cells, 6.59 ns |
+| 2 | 149.25 MHz | arbiter segment, 16 cells, 6.70 ns | 152.44 MHz | engine command decode, 6 cells, 6.57 ns |
+| 3 | 139.90 MHz | arbiter segment, 13 cells, 7.14 ns | 147.15 MHz | head register to the engine's slot logic, 6 cells, 6.80 ns |
+| 4 | 141.94 MHz | engine command decode, 6 cells, 7.05 ns | 145.86 MHz | read FIFO write pointer to EBR address, 6 cells, 6.86 ns |
+
+The arbiter no longer leads on any seed. The controller's worst paths are now six cells with
+about three quarters of their delay in routing, in the engine's command decode and in the read
+FIFO's write side (async_fifo_level). The whole image was not placed and routed again for this
+change, so its sdram_clock figure on seeds 1 and 2 is still that of 34005f1.
+
+## 5 Not Checked
 
 The 129 MHz result is for the controller alone. Its Fmax inside the full design is in the full
 place-and-route record. The I/O timing at the pins is not analysed by nextpnr and rests on the
