@@ -53,6 +53,12 @@ top:
 mutation:
 	$(PYTHON) tests/mutation/run.py
 
+# Hold checks of syn/report.py on a small design through syn/pnr.sh
+.PHONY: pnr-hold
+test: pnr-hold
+pnr-hold:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pnr
+
 synth:
 	$(STAGE) synth --input rtl --input syn --output $(BUILD)/synth/chepstow.json -- \
 	  env OUT=$(BUILD)/synth syn/synth.sh

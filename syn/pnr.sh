@@ -6,7 +6,7 @@
 # Usage: pnr.sh [--seed N] [--placer heap|static] [--router router1|router2]
 #               [--floorplan FILE|none]
 # Environment: NETLIST (default build/synth/chepstow.json), OUT (default
-# build/pnr)
+# build/pnr), LPF (default constr/chepstow.lpf)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,8 +26,13 @@ done
 
 NETLIST=${NETLIST:-build/synth/chepstow.json}
 OUT=${OUT:-build/pnr}
+LPF=${LPF:-constr/chepstow.lpf}
 mkdir -p "$OUT"
-rm -f "$OUT/chepstow.config" "$OUT/routed.json" "$OUT/report.json" "$OUT/chepstow.bit"
+rm -f "$OUT/chepstow.config" "$OUT/routed.json" "$OUT/report.json" "$OUT/chepstow.bit" \
+  "$OUT/routed.sdf" "$OUT/nextpnr.version"
+
+# syn/report.py trusts an absent hold count only from a version it knows
+nextpnr-ecp5 --version > "$OUT/nextpnr.version" 2>&1
 
 PRE_PLACE=()
 if [ "$FLOORPLAN" != none ]; then
@@ -44,7 +49,7 @@ status=0
 nextpnr-ecp5 \
   --85k --package CABGA381 --speed 8 \
   --json "$NETLIST" \
-  --lpf constr/chepstow.lpf \
+  --lpf "$LPF" \
   --placer "$PLACER" \
   --router "$ROUTER" \
   --seed "$SEED" \
@@ -52,6 +57,7 @@ nextpnr-ecp5 \
   --textcfg "$OUT/chepstow.config" \
   --report "$OUT/report.json" \
   --write "$OUT/routed.json" \
+  --sdf "$OUT/routed.sdf" \
   --detailed-timing-report \
   --log "$OUT/nextpnr.log" || status=$?
 
