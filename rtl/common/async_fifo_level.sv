@@ -45,7 +45,9 @@ module async_fifo_level #(
   logic             write_enable;
   logic             read_enable;
   logic [PW-1:0]    wptr_bin;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PW-1:0]    rptr_bin;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge wclk) begin
     if (write_enable) memory[wptr_bin[DEPTH_LOG2-1:0]] <= wdata;
@@ -58,10 +60,16 @@ module async_fifo_level #(
   // ---------------------------------------------------------------------------
   // Write side
   // ---------------------------------------------------------------------------
+  // wptr_next holds wptr_bin + 1, so that no increment sits between a pointer
+  // register and the full flag or the level.
+  logic [PW-1:0] wptr_next;
   logic [PW-1:0] wptr_gray;
+  logic [PW-1:0] wptr_gray_next;
   logic [PW-1:0] rptr_gray;
   logic [PW-1:0] rptr_gray_wclk;
   logic [PW-1:0] rptr_bin_wclk;
+  logic [PW-1:0] full_gray;
+  logic          full;
 
   // The decoded far pointer is registered, which adds a cycle to the
   // crossing and keeps the gray decode out of the full and level paths.
@@ -78,26 +86,48 @@ module async_fifo_level #(
     else         rptr_bin_wclk <= from_gray(rptr_gray_wclk);
   end
 
-  assign wlevel        = wptr_bin - rptr_bin_wclk;
-  assign wready        = wrst_n && (wlevel != PW'(DEPTH));
-  assign write_enable  = wvalid && wready;
+  // full compares the next write pointer with the synchronized gray pointer,
+  // which is the value that rptr_bin_wclk takes at the same edge, so wready
+  // is the same in every cycle as a full test of the pointer difference.
+  assign wptr_gray_next = to_gray(wptr_next);
+  assign full_gray      = rptr_gray_wclk ^ (PW'(2'b11) << (PW - 2));
+  assign wready         = wrst_n && !full;
+  assign write_enable   = wvalid && wready;
 
+  // wlevel takes rptr_bin_wclk before its update at the same edge, so a read
+  // is counted one cycle late. It can only overstate the words held,
+  // which is the safe side for a writer.
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
       wptr_bin  <= '0;
+      wptr_next <= PW'(1);
       wptr_gray <= '0;
-    end else if (write_enable) begin
-      wptr_bin  <= wptr_bin + 1'b1;
-      wptr_gray <= to_gray(wptr_bin + 1'b1);
+      full      <= 1'b0;
+      wlevel    <= '0;
+    end else begin
+      if (write_enable) begin
+        wptr_bin  <= wptr_next;
+        wptr_next <= wptr_next + 1'b1;
+        wptr_gray <= wptr_gray_next;
+      end
+      full   <= write_enable ? (wptr_gray_next == full_gray) : (wptr_gray == full_gray);
+      wlevel <= write_enable ? wptr_next - rptr_bin_wclk : wptr_bin - rptr_bin_wclk;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Read side
   // ---------------------------------------------------------------------------
+  // taken counts the words handed to the reader, which is rptr_bin less the
+  // word held in the output register.
+  logic [PW-1:0] rptr_next;
+  logic [PW-1:0] rptr_gray_next;
   logic [PW-1:0] wptr_gray_rclk;
   logic [PW-1:0] wptr_bin_rclk;
-  logic [PW-1:0] stored;
+  logic [PW-1:0] taken;
+  logic [PW-1:0] taken_next;
+  logic          take;
+  logic          filled;
 
   sync_2ff #(.WIDTH(PW)) u_wptr_sync (
     .clk   (rclk),
@@ -111,24 +141,43 @@ module async_fifo_level #(
     else         wptr_bin_rclk <= from_gray(wptr_gray_rclk);
   end
 
-  assign stored        = wptr_bin_rclk - rptr_bin;
-  assign read_enable   = (stored != '0) && (!rvalid || rready);
-  assign rlevel        = stored + PW'(rvalid);
-  assign rdata         = read_word;
+  // filled says that the memory holds a word not yet fetched. It compares the
+  // next read pointer with the synchronized gray pointer, which is the value
+  // that wptr_bin_rclk takes at the same edge, so reads start in the same
+  // cycles as a test of the pointer difference would start them.
+  assign rptr_gray_next = to_gray(rptr_next);
+  assign read_enable    = filled && (!rvalid || rready);
+  assign take           = rvalid && rready;
+  assign rdata          = read_word;
 
+  // rlevel takes wptr_bin_rclk before its update at the same edge, so a
+  // write is counted one cycle late. It can only understate the words that
+  // the reader may take.
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
-      rptr_bin  <= '0;
-      rptr_gray <= '0;
-      rvalid    <= 1'b0;
+      rptr_bin   <= '0;
+      rptr_next  <= PW'(1);
+      rptr_gray  <= '0;
+      rvalid     <= 1'b0;
+      filled     <= 1'b0;
+      taken      <= '0;
+      taken_next <= PW'(1);
+      rlevel     <= '0;
     end else begin
       if (read_enable) begin
-        rptr_bin  <= rptr_bin + 1'b1;
-        rptr_gray <= to_gray(rptr_bin + 1'b1);
+        rptr_bin  <= rptr_next;
+        rptr_next <= rptr_next + 1'b1;
+        rptr_gray <= rptr_gray_next;
         rvalid    <= 1'b1;
       end else if (rready) begin
         rvalid    <= 1'b0;
       end
+      if (take) begin
+        taken      <= taken_next;
+        taken_next <= taken_next + 1'b1;
+      end
+      filled <= read_enable ? (rptr_gray_next != wptr_gray_rclk) : (rptr_gray != wptr_gray_rclk);
+      rlevel <= take ? wptr_bin_rclk - taken_next : wptr_bin_rclk - taken;
     end
   end
 

@@ -164,11 +164,20 @@ module sweep_sequencer
 
   assign begin_sweep = control.start || control.resume;
 
-  logic [10:0] width_left;
-  logic [10:0] height_left;
+  // width and height are registered beside every write of nx, ny, x0 and y0,
+  // so they equal the clipped tile size in every cycle without putting the
+  // subtract and clip in front of the streamers' row and column counters.
+  function automatic logic [COL_W:0] tile_width(input logic [10:0] size, input logic [10:0] origin);
+    logic [10:0] span;
+    span = size - origin;
+    return (span > 11'(TILE_COLS)) ? (COL_W+1)'(TILE_COLS) : (COL_W+1)'(span);
+  endfunction
 
-  assign width_left  = nx - x0;
-  assign height_left = ny - y0;
+  function automatic logic [ROW_W:0] tile_height(input logic [10:0] size, input logic [10:0] origin);
+    logic [10:0] span;
+    span = size - origin;
+    return (span > 11'(TILE_ROWS)) ? (ROW_W+1)'(TILE_ROWS) : (ROW_W+1)'(span);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,6 +200,8 @@ module sweep_sequencer
       tile_y            <= '0;
       x0                <= '0;
       y0                <= '0;
+      width             <= '0;
+      height            <= '0;
       tile_offset       <= '0;
       tile_row_offset   <= '0;
       column_offset     <= '0;
@@ -215,6 +226,8 @@ module sweep_sequencer
       if (begin_sweep && (state == IDLE || state == PAUSED || state == DONE)) begin
         nx           <= control.params.nx;
         ny           <= control.params.ny;
+        width        <= tile_width(control.params.nx, x0);
+        height       <= tile_height(control.params.ny, y0);
         nz           <= control.params.nz;
         input_base   <= buffer_base(control.params.buffer_input);
         start_base   <= buffer_base(control.params.buffer_start);
@@ -259,6 +272,8 @@ module sweep_sequencer
               tile_y            <= '0;
               x0                <= '0;
               y0                <= '0;
+              width             <= tile_width(nx, '0);
+              height            <= tile_height(ny, '0);
               tile_offset       <= '0;
               tile_row_offset   <= '0;
               column_offset     <= '0;
@@ -275,6 +290,8 @@ module sweep_sequencer
                 tile_y            <= tile_y + 1'b1;
                 x0                <= '0;
                 y0                <= y0 + 11'(ROW_STEP);
+                width             <= tile_width(nx, '0);
+                height            <= tile_height(ny, y0 + 11'(ROW_STEP));
                 tile_row_offset   <= tile_row_offset + row_step_words;
                 tile_offset       <= tile_row_offset + row_step_words;
                 column_row_offset <= column_row_offset + column_row_step;
@@ -282,6 +299,7 @@ module sweep_sequencer
               end else begin
                 tile_x        <= tile_x + 1'b1;
                 x0            <= x0 + 11'(COL_STEP);
+                width         <= tile_width(nx, x0 + 11'(COL_STEP));
                 tile_offset   <= tile_offset + ADDR_W'(PAIR_WORDS * COL_STEP / 2);
                 column_offset <= column_offset + ADDR_W'(RECORD_WORDS * COL_STEP);
               end
@@ -339,8 +357,17 @@ module sweep_sequencer
   // ---------------------------------------------------------------------------
   // Tile geometry
   // ---------------------------------------------------------------------------
-  assign width  = (width_left > 11'(TILE_COLS)) ? (COL_W+1)'(TILE_COLS) : (COL_W+1)'(width_left);
-  assign height = (height_left > 11'(TILE_ROWS)) ? (ROW_W+1)'(TILE_ROWS) : (ROW_W+1)'(height_left);
+`ifdef SIMULATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (width != tile_width(nx, x0))
+        $error("registered tile width differs from the width of nx and x0");
+      if (height != tile_height(ny, y0))
+        $error("registered tile height differs from the height of ny and y0");
+    end
+  end
+`endif
 
   assign halo_base        = input_base + tile_offset;
   assign start_first_row  = start_base + tile_offset + (plane_stride << 1) + (row_stride << 1)

@@ -83,7 +83,17 @@ module host_port #(
 
   // Two words can still arrive after rd_n is raised, one in the input
   // register and one at the pins, so reading stops four words short of full.
-  assign rx_room  = rx_level < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 4);
+  // rx_room is registered to keep the level compare off the strobe paths.
+  // The level rises by at most the word written in the same cycle, so testing
+  // it with that word added never gives room that the level would not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rx_room <= 1'b0;
+    else if (rx_valid)
+      rx_room <= rx_level < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 5);
+    else
+      rx_room <= rx_level < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 4);
+  end
 
   // ---------------------------------------------------------------------------
   // Transmit holding register
