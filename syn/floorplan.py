@@ -40,10 +40,10 @@ ENGINE_COPIES = ["u_engine.u_stencil.g_cluster[{cluster}].", "u_engine.u_issue.g
 # their flags. Left in the strip, they followed their core-side halves to
 # the ends of the strip, forty rows from the arbiter.
 SDRAM_SIDE = {
-    "g_read.u_data":    ["wptr_", "u_rptr_sync.", "write_enable"],
-    "g_write.u_data":   ["rptr_", "u_wptr_sync.", "read_enable"],
-    "u_command.u_fifo": ["rptr_", "u_wptr_sync.", "read_enable", "read_word"],
-    "u_done.u_fifo":    ["wptr_", "u_rptr_sync.", "write_enable"],
+    "g_read.u_data":    ["wptr_", "u_rptr_sync.", "write_enable", "full", "wlevel"],
+    "g_write.u_data":   ["rptr_", "u_wptr_sync.", "read_enable", "filled", "taken", "rlevel"],
+    "u_command.u_fifo": ["rptr_", "u_wptr_sync.", "read_enable", "read_word", "filled", "taken", "rlevel"],
+    "u_done.u_fifo":    ["wptr_", "u_rptr_sync.", "write_enable", "full", "wlevel"],
 }
 SDRAM_PORTS = 5
 
