@@ -186,8 +186,8 @@ struct Requester {
     requests++;
   }
 
-  // Everything in flight is abandoned by a core reset
-  void reset() {
+  // Everything in flight is abandoned by a core reset and by the port closing
+  void abandon() {
     auto forget = [&](uint32_t address) {
       shadow.busy[address] = 0;
       if (shadow.committed.erase(address)) {
@@ -211,6 +211,12 @@ struct Requester {
   }
 
   bool idle() const { return !cmd_valid && writes.empty() && reads.empty() && words.empty(); }
+  size_t in_flight() const { return writes.size() + reads.size(); }
+
+  // Issues until a command is pending, for the access in the first cycle after a reset
+  void issue_now(uint64_t now) {
+    for (int tries = 0; tries < 64 && !cmd_valid; tries++) issue(now);
+  }
 };
 
 // The controller takes a forwarded clock 3.25 ns behind sdram_clk
@@ -267,18 +273,44 @@ int main(int argc, char** argv) {
   Clock core{20000, 10000}, sdram_clock{8000, 4000}, forward{8000, 7250};
   top->core_por_n = 0;
   top->core_rst_n = 0;
+  top->sdram_por_n = 0;
   top->sdram_rst_n = 0;
 
   const uint64_t end = static_cast<uint64_t>(run_us * 1e6);
   const uint64_t core_reset_at = end * 45 / 100, sdram_reset_at = end * 70 / 100;
   uint64_t now = 0, core_cycles = 0;
-  uint64_t refused_in_reset = 0, core_reset_cycles = 0, first_after_reset = 0;
+  uint64_t refused_closed = 0, core_reset_cycles = 0;
   int core_hold = 0;
   int last_open = -1;
   uint64_t accepted_unready = 0;
-  bool released_core = false, first_cycle_issue = false, sdram_reset_done = false;
+  bool released_core = false, sdram_reset_done = false, restart_model = false;
   uint64_t sdram_reset_end = 0;
   uint64_t reset_edges = 0, pin_checks_in_reset = 0, pin_faults_in_reset = 0;
+
+  // The port must close by the third core edge after sdram_rst_n falls, since the reset reaches the core side
+  // through a two-flop synchronizer and the registered core_open. Every transfer without its completion is then
+  // lost, the transfers accepted in those three edges included.
+  constexpr uint64_t CLOSE_EDGES = 3;
+  bool was_open = false, first_cycle_issue = false;
+  uint64_t sdram_reset_edges = 0, closes = 0, abandoned = 0, accepted_closing = 0;
+  int64_t closed_after = -1;
+  uint64_t sdram_release_cycle = 0, reopened_after = 0;
+  double core_reset_us = 0, sdram_reset_us = 0;
+  size_t in_flight_core = 0, in_flight_sdram = 0;
+
+  // The access presented in the first cycle after a reset ends must be taken at the first open edge
+  struct FirstAccess {
+    const char* reset;
+    bool waiting = false, checked = false, taken = false;
+  };
+  FirstAccess first_core{"core"}, first_sdram{"SDRAM"};
+  FirstAccess* first = nullptr;
+
+  auto traffic = [&]() {
+    size_t count = 0;
+    for (auto& port : ports) count += port.in_flight();
+    return count;
+  };
 
   while (now < end + 200000000ull) {
     uint64_t next = std::min({core.next, sdram_clock.next, forward.next, attach.next_event(now)});
@@ -297,6 +329,7 @@ int main(int argc, char** argv) {
     // Core edge: handshakes on the values before it
     if (core_rise) {
       core_cycles++;
+      const bool port_open = top->core_open;
 
       // Pins in SDRAM-domain reset, once the pad delay has passed: CKE high, COMMAND INHIBIT, address and DQM
       // high, data bus released
@@ -317,22 +350,52 @@ int main(int argc, char** argv) {
         }
       }
 
+      // Closing on an SDRAM-domain reset
+      if (!top->sdram_rst_n && sdram_reset_done) {
+        sdram_reset_edges++;
+        if (!port_open && closed_after < 0) closed_after = static_cast<int64_t>(sdram_reset_edges) - 1;
+        if (port_open && sdram_reset_edges > CLOSE_EDGES) {
+          char text[96];
+          std::snprintf(text, sizeof text, "%.3f us: port still open %llu core edges into the SDRAM reset", now / 1e6,
+                        (unsigned long long)sdram_reset_edges);
+          if (errors.size() < 100) errors.push_back(text);
+        }
+      }
+
       for (int p = 0; p < PORTS; p++) {
         auto& port = ports[p];
-        const bool in_reset = !top->core_rst_n;
         const bool cmd_ready = field(top->cmd_ready, p, 1), wr_ready = field(top->wr_ready, p, 1);
         const bool rd_valid = field(top->rd_valid, p, 1), wr_done = field(top->wr_done, p, 1);
-        if (in_reset) {
+        if (!top->core_rst_n || !port_open) {
           if (cmd_ready || wr_ready || rd_valid || wr_done) {
-            port.error(now, "port accepted or returned a transfer in core reset");
+            port.error(now, "port accepted or returned a transfer while closed");
           } else {
-            refused_in_reset++;
+            refused_closed++;
           }
           continue;
         }
+        if (p == 0 && first == &first_sdram && first->waiting) reopened_after = core_cycles - sdram_release_cycle;
+        if (p == 0 && first && first->waiting) {
+          first->taken = port.cmd_valid && cmd_ready;
+          if (!first->taken)
+            port.error(now, std::string("access after the ") + first->reset + " reset not taken at the first open edge");
+          first->waiting = false;
+          first->checked = true;
+        }
         if (port.cmd_valid && cmd_ready && !top->sdram_ready) accepted_unready++;
+        if (!top->sdram_rst_n) accepted_closing += (port.cmd_valid && cmd_ready) + (port.wr_valid && wr_ready);
         port.edge(now, cmd_ready, wr_ready, rd_valid, field(top->rd_data, p, 32), field(top->rd_last, p, 1), wr_done);
       }
+
+      // Every transfer still without its completion is lost when the port closes
+      if (was_open && !port_open) {
+        closes++;
+        for (auto& port : ports) {
+          abandoned += port.in_flight();
+          port.abandon();
+        }
+      }
+      was_open = port_open;
     }
 
     top->core_clk = core.level;
@@ -359,17 +422,22 @@ int main(int argc, char** argv) {
       last_open = top->core_open;
     }
 
-    // Resets
+    // Resets, each in mid-traffic
     if (core_cycles == 2) attach.enable();
-    if (core_cycles == 4) top->sdram_rst_n = 1;
+    if (core_cycles == 4) {
+      top->sdram_por_n = 1;
+      top->sdram_rst_n = 1;
+    }
     if (core_cycles == 8) {
       top->core_por_n = 1;
       top->core_rst_n = 1;
     }
-    if (core_reset && !released_core && now >= core_reset_at && core_hold == 0 && top->core_rst_n) {
+    if (core_reset && !released_core && now >= core_reset_at && core_hold == 0 && top->core_rst_n && traffic()) {
       core_hold = 8;
       top->core_rst_n = 0;
-      for (auto& port : ports) port.reset();
+      core_reset_us = now / 1e6;
+      in_flight_core = traffic();
+      for (auto& port : ports) port.abandon();
     }
     if (core_hold > 0) {
       core_reset_cycles++;
@@ -377,31 +445,42 @@ int main(int argc, char** argv) {
         top->core_rst_n = 1;
         released_core = true;
         first_cycle_issue = true;
+        first = &first_core;
       }
     }
-    if (sdram_reset && !sdram_reset_done && now >= sdram_reset_at) {
-      bool idle = true;
-      for (auto& port : ports) idle = idle && port.idle();
-      if (idle) {
-        top->sdram_rst_n = 0;
-        sdram.restart();
-        if (watch != 0xFFFFFFFF) std::printf("watch %.3f us: sdram reset\n", now / 1e6);
-        sdram_reset_done = true;
-        sdram_reset_end = now + 200000;
-      }
+    // The model restarts one core cycle into the SDRAM reset, once the last command before the reset has passed the
+    // pad delay and reached it.
+    if (restart_model) {
+      sdram.restart();
+      restart_model = false;
+    }
+    bool presenting = false;
+    for (auto& port : ports) presenting = presenting || port.cmd_valid || port.wr_valid;
+    if (sdram_reset && !sdram_reset_done && now >= sdram_reset_at && top->core_open && traffic() && presenting) {
+      top->sdram_rst_n = 0;
+      restart_model = true;
+      if (watch != 0xFFFFFFFF) std::printf("watch %.3f us: sdram reset\n", now / 1e6);
+      sdram_reset_done = true;
+      sdram_reset_end = now + 200000;
+      sdram_reset_us = now / 1e6;
+      in_flight_sdram = traffic();
     }
     if (sdram_reset_end && now >= sdram_reset_end) {
       top->sdram_rst_n = 1;
       sdram_reset_end = 0;
+      sdram_release_cycle = core_cycles;
+      first_cycle_issue = true;
+      first = &first_sdram;
     }
 
     // Inputs for the next cycle
-    const bool allow = top->core_rst_n && now < end && !(sdram_reset && now >= sdram_reset_at && !sdram_reset_done);
+    const bool allow = top->core_rst_n && now < end;
     for (int p = 0; p < PORTS; p++) {
       auto& port = ports[p];
       if (first_cycle_issue && p == 0) {
-        port.issue(now);
-        first_after_reset = port.cmd_valid;
+        port.issue_now(now);
+        if (!port.cmd_valid) port.error(now, std::string("no access presented after the ") + first->reset + " reset");
+        first->waiting = port.cmd_valid;
       }
       port.next(now, allow);
     }
@@ -444,7 +523,9 @@ int main(int argc, char** argv) {
     if (!port.idle()) stuck = true;
   }
   if (stuck) errors.push_back("requests still outstanding at the end of the run");
-  if (core_reset && !first_after_reset) errors.push_back("no request issued in the first cycle after core reset");
+  if (core_reset && !first_core.checked) errors.push_back("no access checked after the core reset");
+  if (sdram_reset && !first_sdram.checked) errors.push_back("no access checked after the SDRAM reset");
+  if (sdram_reset && closed_after < 0) errors.push_back("port never seen closed in the SDRAM reset");
   if (backdoor_mismatch) errors.push_back(std::to_string(backdoor_mismatch) + " committed words differ in SDRAM");
 
   std::printf("seed %llu, %.1f us, %llu core cycles\n", (unsigned long long)seed, now / 1e6,
@@ -457,10 +538,21 @@ int main(int argc, char** argv) {
               (unsigned long long)counters.activates, (unsigned long long)counters.reads,
               (unsigned long long)counters.writes, (unsigned long long)counters.refreshes,
               (unsigned long long)counters.mode_loads, counters.max_refresh_gap_ns);
-  std::printf("core reset cycles %llu, port refusals in reset %llu, requests taken before sdram_ready %llu, "
-              "partial DQ enables %llu\n",
-              (unsigned long long)core_reset_cycles, (unsigned long long)refused_in_reset,
-              (unsigned long long)accepted_unready,
+  if (core_reset)
+    std::printf("core reset at %.3f us with %zu transfers in flight, %llu cycles\n", core_reset_us, in_flight_core,
+                (unsigned long long)core_reset_cycles);
+  if (sdram_reset)
+    std::printf("sdram reset at %.3f us with %zu transfers in flight, port closed at core edge %lld of the reset, "
+                "open again at core edge %llu after it\n",
+                sdram_reset_us, in_flight_sdram, (long long)closed_after, (unsigned long long)reopened_after);
+  std::printf("access presented in the first cycle after the reset taken at the first open edge: core %s, SDRAM %s\n",
+              !core_reset ? "not run" : first_core.taken ? "yes" : "no",
+              !sdram_reset ? "not run" : first_sdram.taken ? "yes" : "no");
+  std::printf("port closes %llu, transfers lost at a close %llu, commands and words taken while sdram_rst_n was low "
+              "%llu, refusals while closed %llu\n",
+              (unsigned long long)closes, (unsigned long long)abandoned, (unsigned long long)accepted_closing,
+              (unsigned long long)refused_closed);
+  std::printf("requests taken before sdram_ready %llu, partial DQ enables %llu\n", (unsigned long long)accepted_unready,
               (unsigned long long)attach.partial_enables());
   std::printf("pin checks in SDRAM reset %llu, faults %llu\n", (unsigned long long)pin_checks_in_reset,
               (unsigned long long)pin_faults_in_reset);

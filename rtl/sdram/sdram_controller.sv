@@ -14,6 +14,7 @@ module sdram_controller
   input  logic                            core_rst_n,
   input  logic                            sdram_clk,
   input  logic                            forward_clk,
+  input  logic                            sdram_por_n,
   input  logic                            sdram_rst_n,
 
   input  logic [N_PORTS-1:0]              cmd_valid,
@@ -47,11 +48,17 @@ module sdram_controller
   // ---------------------------------------------------------------------------
   // Speed bridge reset
   // ---------------------------------------------------------------------------
+  // The simulation checks below sample the FIFO resets as data.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_fifo_rst_n;
   logic sdram_fifo_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic sdram_open;
   logic sdram_quiet;
 
+  // Only the power-up resets clear a FIFO half at once. A reset of either
+  // domain alone goes through the two-sided handshake, because the far side
+  // would otherwise see the pointers jump while its ports are still open.
   bridge_reset u_bridge_reset (
     .a_clk        (core_clk),
     .a_por_n      (core_por_n),
@@ -60,12 +67,32 @@ module sdram_controller
     .a_fifo_rst_n (core_fifo_rst_n),
     .a_open       (core_open),
     .b_clk        (sdram_clk),
-    .b_por_n      (sdram_rst_n),
+    .b_por_n      (sdram_por_n),
     .b_rst_n      (sdram_rst_n),
     .b_quiet      (sdram_quiet),
     .b_fifo_rst_n (sdram_fifo_rst_n),
     .b_open       (sdram_open)
   );
+
+`ifdef SIMULATION
+  // ---------------------------------------------------------------------------
+  // Bridge reset order
+  // ---------------------------------------------------------------------------
+  // A FIFO half may enter reset only while the far side is closed. These
+  // checks stop the simulation otherwise.
+  logic core_fifo_rst_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_open && !sdram_fifo_rst_n)
+      $error("SDRAM-side bridge FIFOs in reset while the core ports are open");
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    core_fifo_rst_last <= core_fifo_rst_n;
+    if (sdram_open && core_fifo_rst_last && !core_fifo_rst_n)
+      $error("core-side bridge FIFOs reset while the SDRAM side is open");
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Port bridges

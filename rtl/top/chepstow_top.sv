@@ -259,6 +259,8 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // SDRAM controller
   // ---------------------------------------------------------------------------
+  // The SDRAM domain is reset only at power-up and on PLL loss here, so its
+  // reset is also its power-up reset.
   logic core_port_open;
 
   sdram_controller #(
@@ -271,6 +273,7 @@ module chepstow_top
     .core_rst_n    (core_rst_n),
     .sdram_clk     (sdram_clock),
     .forward_clk   (forward_clock),
+    .sdram_por_n   (sdram_rst_n),
     .sdram_rst_n   (sdram_rst_n),
     .cmd_valid     (mem_cmd_valid),
     .cmd_ready     (mem_cmd_ready),

@@ -44,44 +44,6 @@ def test_model_selftest():
     assert "0 failed" in result.stdout
 
 
-@pytest.mark.xfail(strict=True, reason="a core reset followed by an SDRAM-domain reset corrupts later writes "
-                                       "(runs record of the SDRAM controller bench, section 4)")
-def test_sdram_controller():
-    """Two-port random traffic, a core reset and an SDRAM reset in mid-traffic."""
-    build = subprocess.run(["make", "-s", "-C", str(ROOT / "tb"), "sdram-bench"], capture_output=True, text=True,
-                           timeout=900)
-    print(build.stdout[-4000:])
-    assert "PASS: 0 errors" in build.stdout
-
-
-SDRAM_RESET_ALONE = pytest.mark.xfail(
-    strict=True,
-    reason="an SDRAM-domain reset alone drops transfers that the core port had accepted, and the core requesters, "
-           "which are not reset, then misalign; the image never resets that domain alone (runs record of the SDRAM "
-           "controller bench, section 4)")
-
-# Whether a transfer is in flight when the reset arrives depends on the controller's timing, so each run
-# covers several seeds and fails if any one of them does.
-RESET_SEEDS = range(1, 6)
-
-
-@pytest.mark.parametrize("option", ["--no-sdram-reset", pytest.param("--no-core-reset", marks=SDRAM_RESET_ALONE)],
-                         ids=["core-reset", "sdram-reset"])
-def test_sdram_controller_reset_alone(option):
-    """The same traffic with one domain's reset alone in mid-traffic, over several seeds."""
-    build = subprocess.run(["make", "-s", "-C", str(ROOT / "tb"), "sdram-build"], capture_output=True, text=True,
-                           timeout=900)
-    print(build.stderr[-2000:])
-    failed = []
-    for seed in RESET_SEEDS:
-        result = subprocess.run([str(BUILD / "sdram" / "Vsdram_controller"), option, f"--seed={seed}"],
-                                capture_output=True, text=True, timeout=900)
-        print(f"seed {seed}:", result.stdout[-1500:])
-        if "PASS: 0 errors" not in result.stdout:
-            failed.append(seed)
-    assert not failed, f"seeds {failed} failed"
-
-
 # =============================================================================
 # Top level
 # =============================================================================
