@@ -12,7 +12,9 @@ table gives the fix or the reason for none, and the test or run that covers
 it. Rows DR-01 to DR-12 come from the first review of the plan, rows R2-1
 to R2-5 from a second one, and rows R3-1 to R3-4 from a review of two later
 changes, the window's four row groups and the per-cluster operand copies
-(specification, sections 4.3 to 4.5 and 5.7).
+(specification, sections 4.3 to 4.5 and 5.7). Row R4-1 is a fault in the
+SDRAM controller's share of the DR-07 fix, which the controller's own
+testbench showed.
 
 2 Findings
 ==========
@@ -185,3 +187,25 @@ The findings are listed below in review order.
      - The engine's resource table counts the per-cluster copies from the
        whole-image synthesis.
      - synthesis utilization, section 4.13
+   * - R4-1
+     - An SDRAM-domain reset alone in mid-traffic. The core ports close
+       three core edges after the reset and take transfers in those edges,
+       and the closing drops them with the queued commands, but nothing
+       told a requester that is not reset what was lost, so the bench's
+       requesters took later read words and ``wr_done`` pulses for those
+       transfers (708 read mismatches and 1,823 stored words wrong on one
+       seed). The controller also cleared its SDRAM-side FIFO halves and
+       arbiter with the domain reset, so the core side saw their pointers
+       jump while still open. Only one cycle of synchronizer latency kept
+       stale words off the ports.
+     - high
+     - A separate SDRAM power-up reset (``sdram_por_n``), so a domain reset
+       alone closes the bridge by the two-sided handshake. The
+       specification gives the outcome at the core ports (sections 6.3 and
+       7.6). A fall of ``core_open`` loses every incomplete request, and
+       the first cycle after the reopening takes a command.
+     - SDRAM controller testbench with each reset alone and both, in
+       mid-traffic, eight seeds each, requesters that drop their
+       incomplete requests at the close, the close edge and the access in
+       the first open cycle checked; simulation check of the bridge reset
+       order

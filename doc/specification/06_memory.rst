@@ -67,3 +67,15 @@ Signal         Dir     Width    Meaning
 A requester issues a read only when it has room for every word of it, so
 read data has no ready. Write data may follow its command by any number of
 cycles. The controller splits a request that crosses an SDRAM row boundary.
+
+A request is complete when its ``wr_done`` pulse or its ``rd_last`` word
+has arrived. A reset of either clock domain closes the speed bridge, and
+the controller's ``core_open`` output falls (section 7.6). Every request
+that is not complete at that core edge is lost. No more read words and no
+``wr_done`` arrive for it, its accepted write words are discarded, and the
+SDRAM words of a lost write are undefined over its whole range. A requester
+that is not reset with the closing domain must drop its count of such
+requests and issue them again after ``core_open`` has risen. The ports
+take a command in the first cycle with ``core_open`` high. In this image
+the SDRAM domain is never reset without the core domain, so no requester
+watches ``core_open``.

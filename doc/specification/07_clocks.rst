@@ -105,8 +105,10 @@ rules are in section 8.9.
 Reset alone           Effect
 ====================  =======================================================
 osc_clk               occurs only at power-up, together with every domain
-sdram_clk             occurs only with ``keep_rst_n``, since both follow the
-                      PLL lock
+sdram_clk             occurs in this image only with ``keep_rst_n``, since
+                      both follow the PLL lock. Where the chip resets the
+                      domain alone, the SDRAM controller closes its core
+                      ports and loses every request in flight (section 7.6).
 core_clk              ``core_rst_n`` closes the SDRAM speed bridge. The
 (``core_rst_n``)      controller finishes the burst in progress, drops every
                       queued core command and read return, and reopens the
@@ -119,9 +121,13 @@ bridge_clk            the host bridge port side only. The SDRAM controller
                       and the stencil engine run on.
 ====================  =======================================================
 
-No port accepts a transfer while the logic behind it is in reset. The
-core memory ports hold ``cmd_ready`` and ``wr_ready`` low and raise no
-``rd_valid`` or ``wr_done`` until the speed bridge has reopened.
+No port accepts a transfer while the logic behind it is in reset, with one
+exception. The core memory ports hold ``cmd_ready`` and ``wr_ready`` low
+and raise no ``rd_valid`` or ``wr_done`` from the first core edge at which
+the speed bridge is closed until it has reopened. A reset of the SDRAM
+domain alone reaches the core side through a two-flop synchronizer, so the
+core ports can still take transfers at the first three core edges of that
+reset, and those transfers are lost with the rest (section 7.6).
 
 7.4 Crossings
 -------------
@@ -291,10 +297,12 @@ signals are those of section 6.3, one set per port, packed by port number.
 Signal               Dir     Width        Meaning
 ===================  ======  ===========  =====================================
 ``core_clk``         in      1            core clock
-``core_por_n``       in      1            ``keep_rst_n``
+``core_por_n``       in      1            core power-up reset (``keep_rst_n``)
 ``core_rst_n``       in      1            core reset
 ``sdram_clk``        in      1            SDRAM clock
 ``forward_clk``      in      1            clock for the forwarded SDRAM clock
+``sdram_por_n``      in      1            SDRAM power-up reset
+                                          (``sdram_rst_n``)
 ``sdram_rst_n``      in      1            SDRAM domain reset
 ``cmd_*`` ...        --      N × ...      core memory ports of section 6.3
 ``core_open``        out     1            speed bridge open
@@ -316,3 +324,51 @@ pending. Every read word carries the bridge epoch, and a word whose epoch
 changed in flight is dropped. Both halves of every bridge FIFO are then
 reset together, and the bridge reopens after both sides have seen the
 release, so the first core cycle after the reopening may carry a transfer.
+
+Only the power-up resets clear a half of a bridge FIFO at once:
+``core_por_n`` the core-side halves and ``sdram_por_n`` the SDRAM-side
+halves with the arbiter. Every other reset of either domain closes the
+bridge through the same handshake. This image drives ``sdram_por_n`` from
+``sdram_rst_n``, because its SDRAM domain is reset only at power-up and on
+PLL loss, which also assert ``keep_rst_n``.
+
+A reset of the SDRAM domain alone (``sdram_rst_n`` low with ``sdram_por_n``
+and ``core_por_n`` high) stops the command engine, the return pipeline and
+the pins at once. The pins hold CKE high, COMMAND INHIBIT, the address and
+DQM high and the data bus released, so a full-page write burst left
+running writes nothing more. The core memory ports then see the sequence
+below, counted in core_clk edges from the fall of ``sdram_rst_n``.
+
+=============================  ===============================================
+Interval                       Core memory ports
+=============================  ===============================================
+edges 1 to 3                   still open. A command or write word taken
+                               at these edges is lost with the requests in
+                               flight.
+after edge 3 until reopening   ``core_open`` low, ``cmd_ready`` and
+                               ``wr_ready`` low, no ``rd_valid`` or
+                               ``wr_done``. A synchronizer that resolves late
+                               moves the close to edge 4.
+close                          every request without its completion is
+                               lost, as section 6.3 defines.
+after ``sdram_rst_n`` rises    the SDRAM side resets its FIFO halves and the
+                               arbiter, the core side then its own halves,
+                               and the bridge reopens after both sides have
+                               seen the release (``core_open`` high).
+reopening                      every FIFO is empty. A command presented in
+                               the first cycle with ``core_open`` high is
+                               taken in that cycle, and no word or
+                               completion of a lost request arrives.
+until ``sdram_ready`` rises    commands and write words are taken into the
+                               FIFOs while the controller runs the power-up
+                               sequence of this section again, and are served
+                               after it.
+=============================  ===============================================
+
+Outside lost writes, the SDRAM contents are not guaranteed across the
+reset. The controller gives no refresh for the 102.4 µs of the power-up
+wait, and a row left open by the reset stays open until the PRECHARGE ALL
+after that wait, beyond the 100 µs tRAS maximum of devices of this class.
+The controller's bench resets the SDRAM model with the domain, as a PLL
+loss does, so it checks the core ports and not the retention of the
+device.

@@ -117,7 +117,9 @@ The whole controller gave the figures below after routing.
 | 3 | 139.90 MHz | arbiter segment, 13 cells, 7.14 ns | 147.15 MHz | head register to the engine's slot logic, 6 cells, 6.80 ns |
 | 4 | 141.94 MHz | engine command decode, 6 cells, 7.05 ns | 145.86 MHz | read FIFO write pointer to EBR address, 6 cells, 6.86 ns |
 
-The arbiter no longer leads on any seed. The controller's worst paths are now six cells with
+The arbiter no longer leads on any seed. The controller with the separate SDRAM power-up reset of the
+next change, logically the same in this development top, reached 164.37 MHz on seed 1, so the
+spread between placements of nearly equal netlists is about as large as the gain. The controller's worst paths are now six cells with
 about three quarters of their delay in routing, in the engine's command decode and in the read
 FIFO's write side (async_fifo_level). The whole image was not placed and routed again for this
 change, so its sdram_clock figure on seeds 1 and 2 is still that of 34005f1.
