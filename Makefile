@@ -117,5 +117,11 @@ coverage:
 
 full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage
 
+# Icarus four-state run of the top level, about twenty minutes
+.PHONY: fourstate
+full: fourstate
+fourstate:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/fourstate
+
 clean:
 	rm -rf $(BUILD)/*

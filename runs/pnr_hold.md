@@ -133,6 +133,12 @@ Hold
   sdram_clock -> core_clk: 196 endpoints, hold not checked
 ```
 
+The golden image, placed and routed by `make golden` with the new `syn/pnr.sh` at 85537d4,
+passes every check of `syn/report.py`: nextpnr reports no hold
+violation, and the worst hold slack from its SDF is 0.317 ns on core_clk (6,956 endpoints),
+0.359 ns on osc_clk and 0.361 ns on bridge_clk, with bridge_clk 154.32, core_clk 110.18 and
+osc_clk 265.39 MHz.
+
 ## 5 Not Checked
 
 The skew of the global clock network is not modelled by nextpnr, whose global nets have zero
