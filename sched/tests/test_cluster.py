@@ -595,7 +595,9 @@ SDRAM_COMMAND_CELLS = ["u_sdram.u_engine.command_q[0]", "u_sdram.u_arbiter.grant
                        "u_sdram.u_bridge_reset.release_q"]
 SDRAM_CELLS = ["u_sdram.u_pins.dq_in_q[7]", "u_sdram.u_bridge.write_pointer[2]", "u_sdram.refresh_count[4]"]
 USB_CELLS = ["u_host.u_port.rx_data_q[3]", "u_host.u_port.txe_q"]
-FREE_CELLS = ["u_host.u_fifo.write_pointer[0]", "u_engine.u_window.read_q[5]", "u_trace.address[2]"]
+FREE_CELLS = ["u_host.u_fifo.write_pointer[0]", "u_engine.u_window.read_q[5]"]
+TRACE_CELLS = ["u_trace.address[2]"]
+BOTTOM_EBR_ROW = 82
 
 
 def cell_names(prefixes):
@@ -605,7 +607,7 @@ def cell_names(prefixes):
 def netlist(table):
     names = [cell for entry in table["units"] for cell in cell_names(entry["cells"])]
     names += cell_names(table["feed"]["cells"])
-    return names + SDRAM_COMMAND_CELLS + SDRAM_CELLS + USB_CELLS + FREE_CELLS
+    return names + SDRAM_COMMAND_CELLS + SDRAM_CELLS + USB_CELLS + FREE_CELLS + TRACE_CELLS
 
 
 def small_table():
@@ -687,6 +689,16 @@ def floorplan_problems(table, context):
         region = context.held.get(cell)
         if region is None or context.regions[region][0] < QUARTERS[1][0] or context.regions[region][2] < SLICE_AREA[2]:
             problems.append(f"{cell} is not held at the right edge")
+
+    # Trace capture in the bottom block RAM row
+    for cell in TRACE_CELLS:
+        region = context.held.get(cell)
+        if region is None:
+            problems.append(f"{cell} is free")
+            continue
+        x0, y0, x1, y1 = context.regions[region]
+        if not (y0 <= BOTTOM_EBR_ROW <= y1 and y0 > height // 2):
+            problems.append(f"{cell} region {context.regions[region]} does not hold the bottom block RAM row")
     return problems
 
 
