@@ -238,11 +238,6 @@ def emit_datapath(plan):
         "    if (!rst_n) phase_running <= 1'b0;",
         "    else        phase_running <= 1'b1;",
         "  end",
-        "",
-        "  always_ff @(posedge clk) begin",
-        f"    if (phase_running && {next(unit for unit in plan.units if has_control(unit)).name}_phase != phase)",
-        "      $error(\"phase copy differs from phase, which must advance every cycle\");",
-        "  end",
         "`endif",
         "",
         "  logic [SLOT_W-1:0] slot_count;",
@@ -382,6 +377,17 @@ def emit_datapath(plan):
     rows += [["assign", f"result[26*DP_OUT_{sv_name(name)} +: 26]", f"= {source.signal};"]
              for name, source in plan.results]
     lines += aligned(rows)
+
+    # The check reads a unit's phase copy, so it follows every declaration
+    lines += [
+        "",
+        "`ifdef SIMULATION",
+        "  always_ff @(posedge clk) begin",
+        f"    if (phase_running && {next(unit for unit in plan.units if has_control(unit)).name}_phase != phase)",
+        "      $error(\"phase copy differs from phase, which must advance every cycle\");",
+        "  end",
+        "`endif",
+    ]
     lines += ["", "endmodule", ""]
     return "\n".join(lines)
 

@@ -70,11 +70,6 @@ module euler_datapath
     if (!rst_n) phase_running <= 1'b0;
     else        phase_running <= 1'b1;
   end
-
-  always_ff @(posedge clk) begin
-    if (phase_running && fadd_00_phase != phase)
-      $error("phase copy differs from phase, which must advance every cycle");
-  end
 `endif
 
   logic [SLOT_W-1:0] slot_count;
@@ -11686,5 +11681,12 @@ module euler_datapath
   assign result[26*DP_OUT_QN_MV +: 26]     = fadd_02_t2;
   assign result[26*DP_OUT_QN_MW +: 26]     = fadd_02_t1;
   assign result[26*DP_OUT_QN_TH +: 26]     = fadd_25_t8;
+
+`ifdef SIMULATION
+  always_ff @(posedge clk) begin
+    if (phase_running && fadd_00_phase != phase)
+      $error("phase copy differs from phase, which must advance every cycle");
+  end
+`endif
 
 endmodule

@@ -95,6 +95,7 @@ module sdram_engine
   logic              precharge_all;
   logic              refresh;
   logic              end_slot;
+  logic              write_recovery;
   logic              mid_burst;
   logic              head_ready;
   logic              head_differs;
@@ -341,7 +342,6 @@ module sdram_engine
   logic head_row_open;
   logic timers_idle;
   logic timers_closed;
-  logic write_recovery;
   logic bank_change;
 
   always_comb begin
