@@ -198,7 +198,10 @@ def emit_datapath(plan):
     lines += [
         "  // Every copy is the registered en, so the datapath runs one cycle behind",
         "  // the ports. The issue bit, the tag and the phase are registered with it.",
+        "  // Registers that hold under a copy are clocked by its gated clock, which is",
+        "  // clk itself in this image and the cell's gated clock in the chip.",
         "  logic [CE_COPIES-1:0] ce;",
+        "  logic [CE_COPIES-1:0] gated_clock;",
         "  logic                 issue_q;",
         "  logic [DP_TAG_W-1:0]  tag_q;",
         "  logic [7:0]           at_phase;",
@@ -209,7 +212,8 @@ def emit_datapath(plan):
         "    (* keep_hierarchy *) tech_clock_gate u_clock_gate (",
         "      .clk          (clk),",
         "      .enable       (en),",
-        "      .clock_enable (ce[copy])",
+        "      .clock_enable (ce[copy]),",
+        "      .gated_clock  (gated_clock[copy])",
         "    );",
         "  end",
         "",
@@ -259,7 +263,7 @@ def emit_datapath(plan):
         ]
     lines += [
         "",
-        "  always_ff @(posedge clk or negedge rst_n) begin",
+        f"  always_ff @(posedge gated_clock[{enable_of['slot_count']}] or negedge rst_n) begin",
     ]
     lines += aligned([["if", "(!rst_n)", "slot_count <= '0;"],
                       ["else if", f"(ce[{enable_of['slot_count']}] && at_phase[7])", "slot_count <= slot_count + 1'b1;"]],
@@ -316,7 +320,7 @@ def emit_datapath(plan):
         groups[(enable_of[register.name], register.phase)].append(register)
     for (copy, phase), members in sorted(groups.items(), key=lambda item: (item[0][0], -1 if item[0][1] is None
                                                                            else item[0][1])):
-        lines.append("  always_ff @(posedge clk) begin")
+        lines.append(f"  always_ff @(posedge gated_clock[{copy}]) begin")
         if phase is None:
             lines.append(f"    if (ce[{copy}]) begin")
         else:
@@ -338,25 +342,27 @@ def emit_datapath(plan):
               "  // The evaluation's own copy is taken from it at the same edge."]
     for carry in plan.carries:
         stage_term = f"valid_stage[{carry.stage}]" if carry.gated else f"at_phase[{carry.stage % II}]"
-        enable = f"ce[{enable_of[carry.register]}] && {stage_term}"
-        lines += ["  always_ff @(posedge clk or negedge rst_n) begin"]
+        copy = enable_of[carry.register]
+        enable = f"ce[{copy}] && {stage_term}"
+        lines += [f"  always_ff @(posedge gated_clock[{copy}] or negedge rst_n) begin"]
         lines += aligned([["if", "(!rst_n)", f"{carry.register} <= '0;"],
                           ["else if", f"({enable})", f"{carry.register} <= {carry.unit}_y;"]], indent="    ")
         lines += ["  end", ""]
 
     lines += section("Evaluation pipeline")
     lines += [
-        "  always_ff @(posedge clk or negedge rst_n) begin",
+        f"  always_ff @(posedge gated_clock[{enable_of['valid_stage']}] or negedge rst_n) begin",
     ]
     lines += aligned([["if", "(!rst_n)", "valid_stage <= '0;"],
                       ["else if", f"(ce[{enable_of['valid_stage']}])",
                        f"valid_stage <= {{valid_stage[{plan.latency - 1}:1], issue_q}};"]],
                      indent="    ")
-    lines += ["  end", "", "  always_ff @(posedge clk) begin"]
+    lines += ["  end", ""]
     by_copy = defaultdict(list)
     for stage in range(1, plan.latency + 1):
         by_copy[stage_enable[stage]].append(stage)
     for copy, stage_list in by_copy.items():
+        lines.append(f"  always_ff @(posedge gated_clock[{copy}]) begin")
         lines.append(f"    if (ce[{copy}]) begin")
         rows = []
         for stage in stage_list:
@@ -365,8 +371,7 @@ def emit_datapath(plan):
             previous = "3'b000" if stage == 1 else f"flag_stage[{stage - 1}]"
             rows.append([f"flag_stage[{stage}]", f"<= {previous}{flag_terms(plan, stage - 1)};"])
         lines += aligned(rows, indent="      ")
-        lines.append("    end")
-    lines += ["  end", ""]
+        lines += ["    end", "  end", ""]
 
     # Outputs
     lines += section("Outputs")
@@ -488,11 +493,11 @@ def emit_unit(plan, unit, copy, cluster):
         rows = [[f"{name}_{port}_q", f"<= {name}_{port};"] for port in port_names]
         if unit.has_op_port:
             rows.append([f"{name}_op_q", f"<= {name}_op;"])
-        lines += ["  always_ff @(posedge clk) begin", f"    if (ce[{copy}]) begin"]
+        lines += [f"  always_ff @(posedge gated_clock[{copy}]) begin", f"    if (ce[{copy}]) begin"]
         lines += aligned(rows, indent="      ")
         lines += ["    end", "  end", ""]
 
-    connections = [[".clk", "(clk),"], [".en", f"(ce[{copy}]),"]]
+    connections = [[".clk", f"(gated_clock[{copy}]),"], [".en", f"(ce[{copy}]),"]]
     if unit.has_op_port:
         connections.append([".op", f"({name}_op{suffix}),"])
     for port in port_names:
@@ -563,7 +568,7 @@ def emit_delay_line(plan, line, copy, cluster=None):
     width = (line.depth - 1).bit_length()
     lines = []
     reads = sorted(line.reads.items())
-    lines += ["  always_ff @(posedge clk) begin", f"    if (ce[{copy}]) begin"]
+    lines += [f"  always_ff @(posedge gated_clock[{copy}]) begin", f"    if (ce[{copy}]) begin"]
     if len(reads) == 1:
         lines.append(f"      {name}_raddr <= slot_next{suffix}[{width - 1}:0] - {width}'d{reads[0][1]};")
     else:
@@ -578,7 +583,7 @@ def emit_delay_line(plan, line, copy, cluster=None):
     lines += [
         "",
         f"  dp_delay #(.WIDTH(26), .DEPTH({line.depth})) u_{name} (",
-        "    .clk   (clk),",
+        f"    .clk   (gated_clock[{copy}]),",
         f"    .we    (ce[{copy}] && at_phase[{line.write_phase}]),",
         f"    .waddr (slot_count{suffix}[{width - 1}:0]),",
         f"    .wdata ({read_signal(line.source, cluster)}),",

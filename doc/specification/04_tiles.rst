@@ -275,7 +275,7 @@ An evaluation issues at phase 0 of a slot when all of these hold:
 
 The datapath never stalls, so a missing condition leaves the slot empty.
 Operands are held for the eight cycles of the slot. The unit enable ``en``
-passes through ``tech_clock_gate``. Its request is set at phase 6 while an
+is its request registered once. The request is set at phase 6 while an
 evaluation is pending or in flight, so ``en`` changes only at a phase-0
 boundary and stays asserted until DP_LATENCY cycles after the last issue.
 

@@ -123,7 +123,8 @@ started at internal t
 
 ``en`` may change only at the start of a cycle in which ``phase`` is 0. It
 feeds CE_COPIES instances of ``tech_clock_gate``, and each copy enables at
-most 512 flip-flops, counting the units' own registers. The copies carry
+most 512 flip-flops, counting the units' own registers. Those registers
+take the copy's ``gated_clock`` as their clock (section 7.7). The copies carry
 ``keep_hierarchy``, and a synthesis flow must keep them as separate
 instances (``read_slang --keep-hierarchy``), because a flattened flow
 merges the equal registers into one. The copies change at the start of

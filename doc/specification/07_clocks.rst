@@ -316,3 +316,62 @@ pending. Every read word carries the bridge epoch, and a word whose epoch
 changed in flight is dropped. Both halves of every bridge FIFO are then
 reset together, and the bridge reopens after both sides have seen the
 release, so the first core cycle after the reopening may carry a transfer.
+
+7.7 Clock gates
+---------------
+
+The chip gates the clock of each datapath register group with an
+integrated clock-gating cell. The same RTL runs in the image, where every
+gate becomes a clock enable and no clock is gated. A gate is one instance
+of ``tech_clock_gate``, whose ports are listed below.
+
+==================  ======  ==================================================
+Port                Dir     Meaning
+==================  ======  ==================================================
+``clk``             in      free-running clock
+``enable``          in      request, changed only after a rising edge
+``clock_enable``    out     request taken at the last rising edge
+``gated_clock``     out     clock of the registers that hold under
+                            ``clock_enable``
+==================  ======  ==================================================
+
+In the chip the wrapper holds an enable flip-flop followed by the cell. The
+cell's latch is transparent while ``clk`` is low and holds while it is
+high, and ``gated_clock`` is ``clk`` AND the latched value. The flip-flop
+takes the request at rising edge N, the latch passes it during the low half
+of that cycle, and so it decides whether edge N+1 of ``gated_clock`` rises.
+Because the latch is closed through the high half, a change that follows
+a rising edge can neither cut nor add a pulse. The cell adds no cycle of
+its own, since an enable present before edge N+1 decides that edge exactly
+as the clock enable of a flip-flop would.
+
+In the image the wrapper keeps the enable flip-flop and passes ``clk``
+through as ``gated_clock``. The one cycle of registration is therefore the
+chip's enable flip-flop and not the cell. The sequence of one request is
+given below for both.
+
+=============================  ======================  ======================
+Event                          Chip                    Image
+=============================  ======================  ======================
+``enable`` changes             after edge N−1          after edge N−1
+``clock_enable`` follows       edge N                  edge N
+Latch follows                  low half of cycle N     none
+Gated registers load or hold   edge N+1, by the clock  edge N+1, by the enable
+=============================  ======================  ======================
+
+A register that holds under a gate must take ``gated_clock`` as its clock
+and also load only when ``clock_enable`` is high, so that it loads at the
+same edges in both. In the chip the enable term is redundant, because
+``gated_clock`` rises only while ``clock_enable`` is high. ``clock_enable``
+can also be used as data, as the datapath's ``flux_valid`` and
+``out_valid`` are. Registers that must run while the gate is closed, such
+as the datapath's phase copies and entry registers, stay on ``clk``.
+
+The datapath test runs every case a second time with a simulation model of
+the chip's wrapper (``tb/sim/tech_clock_gate.sv``: the enable flip-flop, a
+latch open while ``clk`` is low and an AND gate) and requires the same
+outputs in the same cycles as with the image's wrapper. Its testbench
+evaluates the design once after changing the inputs and before raising
+``clk``. Without that evaluation the latch sees an input only in the next
+low half, and a model that latches ``enable`` without the flip-flop passes
+as well.

@@ -22,7 +22,10 @@ Model                                  rest, balance, conservation, uniform flow
 Schedule compiler                      checker rejects broken schedules, symbolic  CI
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
-                                       kernel with empty slots and enable gaps
+                                       kernel with empty slots and enable gaps,
+                                       and again with the chip's clock-gate cell
+                                       model, which must give the same outputs
+                                       in the same cycles
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
 Top level                              short cases, directed resets and faults     CI

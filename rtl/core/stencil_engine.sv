@@ -48,11 +48,9 @@ module stencil_engine
       phase <= phase + 1'b1;
   end
 
-  tech_clock_gate u_gate (
-    .clk          (clk),
-    .enable       (en_request),
-    .clock_enable (en)
-  );
+  // The datapath's own clock-gate copies register en again, and nothing in
+  // the engine runs on a gated clock, so this is a plain register.
+  always_ff @(posedge clk) en <= en_request;
 
   // ---------------------------------------------------------------------------
   // Sweep sequencer

@@ -30,7 +30,10 @@ module euler_datapath
   // ===========================================================================
   // Every copy is the registered en, so the datapath runs one cycle behind
   // the ports. The issue bit, the tag and the phase are registered with it.
+  // Registers that hold under a copy are clocked by its gated clock, which is
+  // clk itself in this image and the cell's gated clock in the chip.
   logic [CE_COPIES-1:0] ce;
+  logic [CE_COPIES-1:0] gated_clock;
   logic                 issue_q;
   logic [DP_TAG_W-1:0]  tag_q;
   logic [7:0]           at_phase;
@@ -41,7 +44,8 @@ module euler_datapath
     (* keep_hierarchy *) tech_clock_gate u_clock_gate (
       .clk          (clk),
       .enable       (en),
-      .clock_enable (ce[copy])
+      .clock_enable (ce[copy]),
+      .gated_clock  (gated_clock[copy])
     );
   end
 
@@ -79,7 +83,7 @@ module euler_datapath
 
   logic [SLOT_W-1:0] slot_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                slot_count <= '0;
     else if (ce[79] && at_phase[7]) slot_count <= slot_count + 1'b1;
   end
@@ -2457,7 +2461,7 @@ module euler_datapath
     .out (fadd_00_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[0]) begin
     if (ce[0]) begin
       fadd_00_a_q  <= fadd_00_a;
       fadd_00_b_q  <= fadd_00_b;
@@ -2466,7 +2470,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_00 (
-    .clk   (clk),
+    .clk   (gated_clock[0]),
     .en    (ce[0]),
     .op    (fadd_00_op_q),
     .a     (fadd_00_a_q),
@@ -2523,7 +2527,7 @@ module euler_datapath
     .out (fadd_01_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[1]) begin
     if (ce[1]) begin
       fadd_01_a_q  <= fadd_01_a;
       fadd_01_b_q  <= fadd_01_b;
@@ -2532,7 +2536,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_01 (
-    .clk   (clk),
+    .clk   (gated_clock[1]),
     .en    (ce[1]),
     .op    (fadd_01_op_q),
     .a     (fadd_01_a_q),
@@ -2596,7 +2600,7 @@ module euler_datapath
     .out (fadd_02_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2]) begin
       fadd_02_a_q  <= fadd_02_a;
       fadd_02_b_q  <= fadd_02_b;
@@ -2605,7 +2609,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_02 (
-    .clk   (clk),
+    .clk   (gated_clock[2]),
     .en    (ce[2]),
     .op    (fadd_02_op_q),
     .a     (fadd_02_a_q),
@@ -2659,7 +2663,7 @@ module euler_datapath
     .out (fadd_03_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[3]) begin
     if (ce[3]) begin
       fadd_03_a_q  <= fadd_03_a;
       fadd_03_b_q  <= fadd_03_b;
@@ -2668,7 +2672,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_03 (
-    .clk   (clk),
+    .clk   (gated_clock[3]),
     .en    (ce[3]),
     .op    (fadd_03_op_q),
     .a     (fadd_03_a_q),
@@ -2727,7 +2731,7 @@ module euler_datapath
     .out (fadd_04_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4]) begin
       fadd_04_a_q  <= fadd_04_a;
       fadd_04_b_q  <= fadd_04_b;
@@ -2736,7 +2740,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_04 (
-    .clk   (clk),
+    .clk   (gated_clock[4]),
     .en    (ce[4]),
     .op    (fadd_04_op_q),
     .a     (fadd_04_a_q),
@@ -2795,7 +2799,7 @@ module euler_datapath
     .out (fadd_05_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4]) begin
       fadd_05_a_q  <= fadd_05_a;
       fadd_05_b_q  <= fadd_05_b;
@@ -2804,7 +2808,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_05 (
-    .clk   (clk),
+    .clk   (gated_clock[4]),
     .en    (ce[4]),
     .op    (fadd_05_op_q),
     .a     (fadd_05_a_q),
@@ -2863,7 +2867,7 @@ module euler_datapath
     .out (fadd_06_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5]) begin
       fadd_06_a_q  <= fadd_06_a;
       fadd_06_b_q  <= fadd_06_b;
@@ -2872,7 +2876,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_06 (
-    .clk   (clk),
+    .clk   (gated_clock[5]),
     .en    (ce[5]),
     .op    (fadd_06_op_q),
     .a     (fadd_06_a_q),
@@ -2934,7 +2938,7 @@ module euler_datapath
     .out (fadd_07_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6]) begin
       fadd_07_a_q  <= fadd_07_a;
       fadd_07_b_q  <= fadd_07_b;
@@ -2943,7 +2947,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_07 (
-    .clk   (clk),
+    .clk   (gated_clock[6]),
     .en    (ce[6]),
     .op    (fadd_07_op_q),
     .a     (fadd_07_a_q),
@@ -3000,7 +3004,7 @@ module euler_datapath
     .out (fadd_08_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[7]) begin
     if (ce[7]) begin
       fadd_08_a_q  <= fadd_08_a;
       fadd_08_b_q  <= fadd_08_b;
@@ -3009,7 +3013,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_08 (
-    .clk   (clk),
+    .clk   (gated_clock[7]),
     .en    (ce[7]),
     .op    (fadd_08_op_q),
     .a     (fadd_08_a_q),
@@ -3062,7 +3066,7 @@ module euler_datapath
     .out (fadd_09_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[8]) begin
     if (ce[8]) begin
       fadd_09_a_q  <= fadd_09_a;
       fadd_09_b_q  <= fadd_09_b;
@@ -3071,7 +3075,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_09 (
-    .clk   (clk),
+    .clk   (gated_clock[8]),
     .en    (ce[8]),
     .op    (fadd_09_op_q),
     .a     (fadd_09_a_q),
@@ -3127,7 +3131,7 @@ module euler_datapath
     .out (fadd_10_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[9]) begin
     if (ce[9]) begin
       fadd_10_a_q  <= fadd_10_a;
       fadd_10_b_q  <= fadd_10_b;
@@ -3136,7 +3140,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_10 (
-    .clk   (clk),
+    .clk   (gated_clock[9]),
     .en    (ce[9]),
     .op    (fadd_10_op_q),
     .a     (fadd_10_a_q),
@@ -3199,7 +3203,7 @@ module euler_datapath
     .out (fadd_11_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[17]) begin
     if (ce[17]) begin
       fadd_11_a_q  <= fadd_11_a;
       fadd_11_b_q  <= fadd_11_b;
@@ -3208,7 +3212,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_11 (
-    .clk   (clk),
+    .clk   (gated_clock[17]),
     .en    (ce[17]),
     .op    (fadd_11_op_q),
     .a     (fadd_11_a_q),
@@ -3271,7 +3275,7 @@ module euler_datapath
     .out (fadd_12_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18]) begin
       fadd_12_a_q  <= fadd_12_a;
       fadd_12_b_q  <= fadd_12_b;
@@ -3280,7 +3284,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_12 (
-    .clk   (clk),
+    .clk   (gated_clock[18]),
     .en    (ce[18]),
     .op    (fadd_12_op_q),
     .a     (fadd_12_a_q),
@@ -3345,7 +3349,7 @@ module euler_datapath
     .out (fadd_13_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19]) begin
       fadd_13_a_q  <= fadd_13_a;
       fadd_13_b_q  <= fadd_13_b;
@@ -3354,7 +3358,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_13 (
-    .clk   (clk),
+    .clk   (gated_clock[19]),
     .en    (ce[19]),
     .op    (fadd_13_op_q),
     .a     (fadd_13_a_q),
@@ -3411,7 +3415,7 @@ module euler_datapath
     .out (fadd_14_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[20]) begin
     if (ce[20]) begin
       fadd_14_a_q  <= fadd_14_a;
       fadd_14_b_q  <= fadd_14_b;
@@ -3420,7 +3424,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_14 (
-    .clk   (clk),
+    .clk   (gated_clock[20]),
     .en    (ce[20]),
     .op    (fadd_14_op_q),
     .a     (fadd_14_a_q),
@@ -3475,7 +3479,7 @@ module euler_datapath
     .out (fadd_15_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[21]) begin
     if (ce[21]) begin
       fadd_15_a_q  <= fadd_15_a;
       fadd_15_b_q  <= fadd_15_b;
@@ -3484,7 +3488,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_15 (
-    .clk   (clk),
+    .clk   (gated_clock[21]),
     .en    (ce[21]),
     .op    (fadd_15_op_q),
     .a     (fadd_15_a_q),
@@ -3541,7 +3545,7 @@ module euler_datapath
     .out (fadd_16_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[22]) begin
     if (ce[22]) begin
       fadd_16_a_q  <= fadd_16_a;
       fadd_16_b_q  <= fadd_16_b;
@@ -3550,7 +3554,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_16 (
-    .clk   (clk),
+    .clk   (gated_clock[22]),
     .en    (ce[22]),
     .op    (fadd_16_op_q),
     .a     (fadd_16_a_q),
@@ -3606,7 +3610,7 @@ module euler_datapath
     .out (fadd_17_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[23]) begin
     if (ce[23]) begin
       fadd_17_a_q  <= fadd_17_a;
       fadd_17_b_q  <= fadd_17_b;
@@ -3615,7 +3619,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_17 (
-    .clk   (clk),
+    .clk   (gated_clock[23]),
     .en    (ce[23]),
     .op    (fadd_17_op_q),
     .a     (fadd_17_a_q),
@@ -3674,7 +3678,7 @@ module euler_datapath
     .out (fadd_18_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[24]) begin
     if (ce[24]) begin
       fadd_18_a_q  <= fadd_18_a;
       fadd_18_b_q  <= fadd_18_b;
@@ -3683,7 +3687,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_18 (
-    .clk   (clk),
+    .clk   (gated_clock[24]),
     .en    (ce[24]),
     .op    (fadd_18_op_q),
     .a     (fadd_18_a_q),
@@ -3743,7 +3747,7 @@ module euler_datapath
     .out (fadd_19_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[25]) begin
     if (ce[25]) begin
       fadd_19_a_q  <= fadd_19_a;
       fadd_19_b_q  <= fadd_19_b;
@@ -3752,7 +3756,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_19 (
-    .clk   (clk),
+    .clk   (gated_clock[25]),
     .en    (ce[25]),
     .op    (fadd_19_op_q),
     .a     (fadd_19_a_q),
@@ -3808,7 +3812,7 @@ module euler_datapath
     .out (fadd_20_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       fadd_20_a_q  <= fadd_20_a;
       fadd_20_b_q  <= fadd_20_b;
@@ -3817,7 +3821,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_20 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .en    (ce[26]),
     .op    (fadd_20_op_q),
     .a     (fadd_20_a_q),
@@ -3874,7 +3878,7 @@ module euler_datapath
     .out (fadd_21_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[27]) begin
     if (ce[27]) begin
       fadd_21_a_q  <= fadd_21_a;
       fadd_21_b_q  <= fadd_21_b;
@@ -3883,7 +3887,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_21 (
-    .clk   (clk),
+    .clk   (gated_clock[27]),
     .en    (ce[27]),
     .op    (fadd_21_op_q),
     .a     (fadd_21_a_q),
@@ -3939,7 +3943,7 @@ module euler_datapath
     .out (fadd_22_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[38]) begin
     if (ce[38]) begin
       fadd_22_a_q  <= fadd_22_a;
       fadd_22_b_q  <= fadd_22_b;
@@ -3948,7 +3952,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_22 (
-    .clk   (clk),
+    .clk   (gated_clock[38]),
     .en    (ce[38]),
     .op    (fadd_22_op_q),
     .a     (fadd_22_a_q),
@@ -4005,7 +4009,7 @@ module euler_datapath
     .out (fadd_23_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[38]) begin
     if (ce[38]) begin
       fadd_23_a_q  <= fadd_23_a;
       fadd_23_b_q  <= fadd_23_b;
@@ -4014,7 +4018,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_23 (
-    .clk   (clk),
+    .clk   (gated_clock[38]),
     .en    (ce[38]),
     .op    (fadd_23_op_q),
     .a     (fadd_23_a_q),
@@ -4071,7 +4075,7 @@ module euler_datapath
     .out (fadd_24_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[39]) begin
     if (ce[39]) begin
       fadd_24_a_q  <= fadd_24_a;
       fadd_24_b_q  <= fadd_24_b;
@@ -4080,7 +4084,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_24 (
-    .clk   (clk),
+    .clk   (gated_clock[39]),
     .en    (ce[39]),
     .op    (fadd_24_op_q),
     .a     (fadd_24_a_q),
@@ -4140,7 +4144,7 @@ module euler_datapath
     .out (fadd_25_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[40]) begin
     if (ce[40]) begin
       fadd_25_a_q  <= fadd_25_a;
       fadd_25_b_q  <= fadd_25_b;
@@ -4149,7 +4153,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_25 (
-    .clk   (clk),
+    .clk   (gated_clock[40]),
     .en    (ce[40]),
     .op    (fadd_25_op_q),
     .a     (fadd_25_a_q),
@@ -4213,7 +4217,7 @@ module euler_datapath
     .out (fadd_26_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[41]) begin
     if (ce[41]) begin
       fadd_26_a_q  <= fadd_26_a;
       fadd_26_b_q  <= fadd_26_b;
@@ -4222,7 +4226,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_26 (
-    .clk   (clk),
+    .clk   (gated_clock[41]),
     .en    (ce[41]),
     .op    (fadd_26_op_q),
     .a     (fadd_26_a_q),
@@ -4283,7 +4287,7 @@ module euler_datapath
     .out (fadd_27_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[42]) begin
     if (ce[42]) begin
       fadd_27_a_q  <= fadd_27_a;
       fadd_27_b_q  <= fadd_27_b;
@@ -4292,7 +4296,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_27 (
-    .clk   (clk),
+    .clk   (gated_clock[42]),
     .en    (ce[42]),
     .op    (fadd_27_op_q),
     .a     (fadd_27_a_q),
@@ -4356,7 +4360,7 @@ module euler_datapath
     .out (fadd_28_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[43]) begin
     if (ce[43]) begin
       fadd_28_a_q  <= fadd_28_a;
       fadd_28_b_q  <= fadd_28_b;
@@ -4365,7 +4369,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_28 (
-    .clk   (clk),
+    .clk   (gated_clock[43]),
     .en    (ce[43]),
     .op    (fadd_28_op_q),
     .a     (fadd_28_a_q),
@@ -4425,7 +4429,7 @@ module euler_datapath
     .out (fadd_29_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[43]) begin
     if (ce[43]) begin
       fadd_29_a_q  <= fadd_29_a;
       fadd_29_b_q  <= fadd_29_b;
@@ -4434,7 +4438,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_29 (
-    .clk   (clk),
+    .clk   (gated_clock[43]),
     .en    (ce[43]),
     .op    (fadd_29_op_q),
     .a     (fadd_29_a_q),
@@ -4491,7 +4495,7 @@ module euler_datapath
     .out (fadd_30_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44]) begin
       fadd_30_a_q  <= fadd_30_a;
       fadd_30_b_q  <= fadd_30_b;
@@ -4500,7 +4504,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_30 (
-    .clk   (clk),
+    .clk   (gated_clock[44]),
     .en    (ce[44]),
     .op    (fadd_30_op_q),
     .a     (fadd_30_a_q),
@@ -4557,7 +4561,7 @@ module euler_datapath
     .out (fadd_31_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[45]) begin
     if (ce[45]) begin
       fadd_31_a_q  <= fadd_31_a;
       fadd_31_b_q  <= fadd_31_b;
@@ -4566,7 +4570,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_31 (
-    .clk   (clk),
+    .clk   (gated_clock[45]),
     .en    (ce[45]),
     .op    (fadd_31_op_q),
     .a     (fadd_31_a_q),
@@ -4622,7 +4626,7 @@ module euler_datapath
     .out (fadd_32_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[46]) begin
     if (ce[46]) begin
       fadd_32_a_q  <= fadd_32_a;
       fadd_32_b_q  <= fadd_32_b;
@@ -4631,7 +4635,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_32 (
-    .clk   (clk),
+    .clk   (gated_clock[46]),
     .en    (ce[46]),
     .op    (fadd_32_op_q),
     .a     (fadd_32_a_q),
@@ -4688,7 +4692,7 @@ module euler_datapath
     .out (fadd_33_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[47]) begin
     if (ce[47]) begin
       fadd_33_a_q  <= fadd_33_a;
       fadd_33_b_q  <= fadd_33_b;
@@ -4697,7 +4701,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_33 (
-    .clk   (clk),
+    .clk   (gated_clock[47]),
     .en    (ce[47]),
     .op    (fadd_33_op_q),
     .a     (fadd_33_a_q),
@@ -4762,7 +4766,7 @@ module euler_datapath
     .out (fadd_34_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56]) begin
       fadd_34_a_q  <= fadd_34_a;
       fadd_34_b_q  <= fadd_34_b;
@@ -4771,7 +4775,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_34 (
-    .clk   (clk),
+    .clk   (gated_clock[56]),
     .en    (ce[56]),
     .op    (fadd_34_op_q),
     .a     (fadd_34_a_q),
@@ -4830,7 +4834,7 @@ module euler_datapath
     .out (fadd_35_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[57]) begin
     if (ce[57]) begin
       fadd_35_a_q  <= fadd_35_a;
       fadd_35_b_q  <= fadd_35_b;
@@ -4839,7 +4843,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_35 (
-    .clk   (clk),
+    .clk   (gated_clock[57]),
     .en    (ce[57]),
     .op    (fadd_35_op_q),
     .a     (fadd_35_a_q),
@@ -4903,7 +4907,7 @@ module euler_datapath
     .out (fadd_36_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58]) begin
       fadd_36_a_q  <= fadd_36_a;
       fadd_36_b_q  <= fadd_36_b;
@@ -4912,7 +4916,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_36 (
-    .clk   (clk),
+    .clk   (gated_clock[58]),
     .en    (ce[58]),
     .op    (fadd_36_op_q),
     .a     (fadd_36_a_q),
@@ -4976,7 +4980,7 @@ module euler_datapath
     .out (fadd_37_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[59]) begin
     if (ce[59]) begin
       fadd_37_a_q  <= fadd_37_a;
       fadd_37_b_q  <= fadd_37_b;
@@ -4985,7 +4989,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_37 (
-    .clk   (clk),
+    .clk   (gated_clock[59]),
     .en    (ce[59]),
     .op    (fadd_37_op_q),
     .a     (fadd_37_a_q),
@@ -5046,7 +5050,7 @@ module euler_datapath
     .out (fadd_38_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60]) begin
       fadd_38_a_q  <= fadd_38_a;
       fadd_38_b_q  <= fadd_38_b;
@@ -5055,7 +5059,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_38 (
-    .clk   (clk),
+    .clk   (gated_clock[60]),
     .en    (ce[60]),
     .op    (fadd_38_op_q),
     .a     (fadd_38_a_q),
@@ -5117,7 +5121,7 @@ module euler_datapath
     .out (fadd_39_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[61]) begin
     if (ce[61]) begin
       fadd_39_a_q  <= fadd_39_a;
       fadd_39_b_q  <= fadd_39_b;
@@ -5126,7 +5130,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_39 (
-    .clk   (clk),
+    .clk   (gated_clock[61]),
     .en    (ce[61]),
     .op    (fadd_39_op_q),
     .a     (fadd_39_a_q),
@@ -5186,7 +5190,7 @@ module euler_datapath
     .out (fadd_40_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62]) begin
       fadd_40_a_q  <= fadd_40_a;
       fadd_40_b_q  <= fadd_40_b;
@@ -5195,7 +5199,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_40 (
-    .clk   (clk),
+    .clk   (gated_clock[62]),
     .en    (ce[62]),
     .op    (fadd_40_op_q),
     .a     (fadd_40_a_q),
@@ -5258,7 +5262,7 @@ module euler_datapath
     .out (fadd_41_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63]) begin
       fadd_41_a_q  <= fadd_41_a;
       fadd_41_b_q  <= fadd_41_b;
@@ -5267,7 +5271,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_41 (
-    .clk   (clk),
+    .clk   (gated_clock[63]),
     .en    (ce[63]),
     .op    (fadd_41_op_q),
     .a     (fadd_41_a_q),
@@ -5327,7 +5331,7 @@ module euler_datapath
     .out (fadd_42_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64]) begin
       fadd_42_a_q  <= fadd_42_a;
       fadd_42_b_q  <= fadd_42_b;
@@ -5336,7 +5340,7 @@ module euler_datapath
   end
 
   fp26_add u_fadd_42 (
-    .clk   (clk),
+    .clk   (gated_clock[64]),
     .en    (ce[64]),
     .op    (fadd_42_op_q),
     .a     (fadd_42_a_q),
@@ -5393,7 +5397,7 @@ module euler_datapath
     .out (fmul_00_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[10]) begin
     if (ce[10]) begin
       fmul_00_a_q <= fmul_00_a;
       fmul_00_b_q <= fmul_00_b;
@@ -5401,7 +5405,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_00 (
-    .clk   (clk),
+    .clk   (gated_clock[10]),
     .en    (ce[10]),
     .a     (fmul_00_a_q),
     .b     (fmul_00_b_q),
@@ -5461,7 +5465,7 @@ module euler_datapath
     .out (fmul_01_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       fmul_01_a_q <= fmul_01_a;
       fmul_01_b_q <= fmul_01_b;
@@ -5469,7 +5473,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_01 (
-    .clk   (clk),
+    .clk   (gated_clock[11]),
     .en    (ce[11]),
     .a     (fmul_01_a_q),
     .b     (fmul_01_b_q),
@@ -5532,7 +5536,7 @@ module euler_datapath
     .out (fmul_02_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       fmul_02_a_q <= fmul_02_a;
       fmul_02_b_q <= fmul_02_b;
@@ -5540,7 +5544,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_02 (
-    .clk   (clk),
+    .clk   (gated_clock[11]),
     .en    (ce[11]),
     .a     (fmul_02_a_q),
     .b     (fmul_02_b_q),
@@ -5599,7 +5603,7 @@ module euler_datapath
     .out (fmul_03_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[12]) begin
     if (ce[12]) begin
       fmul_03_a_q <= fmul_03_a;
       fmul_03_b_q <= fmul_03_b;
@@ -5607,7 +5611,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_03 (
-    .clk   (clk),
+    .clk   (gated_clock[12]),
     .en    (ce[12]),
     .a     (fmul_03_a_q),
     .b     (fmul_03_b_q),
@@ -5663,7 +5667,7 @@ module euler_datapath
     .out (fmul_04_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[13]) begin
     if (ce[13]) begin
       fmul_04_a_q <= fmul_04_a;
       fmul_04_b_q <= fmul_04_b;
@@ -5671,7 +5675,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_04 (
-    .clk   (clk),
+    .clk   (gated_clock[13]),
     .en    (ce[13]),
     .a     (fmul_04_a_q),
     .b     (fmul_04_b_q),
@@ -5730,7 +5734,7 @@ module euler_datapath
     .out (fmul_05_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[14]) begin
     if (ce[14]) begin
       fmul_05_a_q <= fmul_05_a;
       fmul_05_b_q <= fmul_05_b;
@@ -5738,7 +5742,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_05 (
-    .clk   (clk),
+    .clk   (gated_clock[14]),
     .en    (ce[14]),
     .a     (fmul_05_a_q),
     .b     (fmul_05_b_q),
@@ -5796,7 +5800,7 @@ module euler_datapath
     .out (fmul_06_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[15]) begin
     if (ce[15]) begin
       fmul_06_a_q <= fmul_06_a;
       fmul_06_b_q <= fmul_06_b;
@@ -5804,7 +5808,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_06 (
-    .clk   (clk),
+    .clk   (gated_clock[15]),
     .en    (ce[15]),
     .a     (fmul_06_a_q),
     .b     (fmul_06_b_q),
@@ -5860,7 +5864,7 @@ module euler_datapath
     .out (fmul_07_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[16]) begin
     if (ce[16]) begin
       fmul_07_a_q <= fmul_07_a;
       fmul_07_b_q <= fmul_07_b;
@@ -5868,7 +5872,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_07 (
-    .clk   (clk),
+    .clk   (gated_clock[16]),
     .en    (ce[16]),
     .a     (fmul_07_a_q),
     .b     (fmul_07_b_q),
@@ -5930,7 +5934,7 @@ module euler_datapath
     .out (fmul_08_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[28]) begin
     if (ce[28]) begin
       fmul_08_a_q <= fmul_08_a;
       fmul_08_b_q <= fmul_08_b;
@@ -5938,7 +5942,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_08 (
-    .clk   (clk),
+    .clk   (gated_clock[28]),
     .en    (ce[28]),
     .a     (fmul_08_a_q),
     .b     (fmul_08_b_q),
@@ -5997,7 +6001,7 @@ module euler_datapath
     .out (fmul_09_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[29]) begin
     if (ce[29]) begin
       fmul_09_a_q <= fmul_09_a;
       fmul_09_b_q <= fmul_09_b;
@@ -6005,7 +6009,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_09 (
-    .clk   (clk),
+    .clk   (gated_clock[29]),
     .en    (ce[29]),
     .a     (fmul_09_a_q),
     .b     (fmul_09_b_q),
@@ -6063,7 +6067,7 @@ module euler_datapath
     .out (fmul_10_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[30]) begin
     if (ce[30]) begin
       fmul_10_a_q <= fmul_10_a;
       fmul_10_b_q <= fmul_10_b;
@@ -6071,7 +6075,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_10 (
-    .clk   (clk),
+    .clk   (gated_clock[30]),
     .en    (ce[30]),
     .a     (fmul_10_a_q),
     .b     (fmul_10_b_q),
@@ -6129,7 +6133,7 @@ module euler_datapath
     .out (fmul_11_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[31]) begin
     if (ce[31]) begin
       fmul_11_a_q <= fmul_11_a;
       fmul_11_b_q <= fmul_11_b;
@@ -6137,7 +6141,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_11 (
-    .clk   (clk),
+    .clk   (gated_clock[31]),
     .en    (ce[31]),
     .a     (fmul_11_a_q),
     .b     (fmul_11_b_q),
@@ -6201,7 +6205,7 @@ module euler_datapath
     .out (fmul_12_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[32]) begin
     if (ce[32]) begin
       fmul_12_a_q <= fmul_12_a;
       fmul_12_b_q <= fmul_12_b;
@@ -6209,7 +6213,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_12 (
-    .clk   (clk),
+    .clk   (gated_clock[32]),
     .en    (ce[32]),
     .a     (fmul_12_a_q),
     .b     (fmul_12_b_q),
@@ -6271,7 +6275,7 @@ module euler_datapath
     .out (fmul_13_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[33]) begin
     if (ce[33]) begin
       fmul_13_a_q <= fmul_13_a;
       fmul_13_b_q <= fmul_13_b;
@@ -6279,7 +6283,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_13 (
-    .clk   (clk),
+    .clk   (gated_clock[33]),
     .en    (ce[33]),
     .a     (fmul_13_a_q),
     .b     (fmul_13_b_q),
@@ -6341,7 +6345,7 @@ module euler_datapath
     .out (fmul_14_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[34]) begin
     if (ce[34]) begin
       fmul_14_a_q <= fmul_14_a;
       fmul_14_b_q <= fmul_14_b;
@@ -6349,7 +6353,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_14 (
-    .clk   (clk),
+    .clk   (gated_clock[34]),
     .en    (ce[34]),
     .a     (fmul_14_a_q),
     .b     (fmul_14_b_q),
@@ -6412,7 +6416,7 @@ module euler_datapath
     .out (fmul_15_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[35]) begin
     if (ce[35]) begin
       fmul_15_a_q <= fmul_15_a;
       fmul_15_b_q <= fmul_15_b;
@@ -6420,7 +6424,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_15 (
-    .clk   (clk),
+    .clk   (gated_clock[35]),
     .en    (ce[35]),
     .a     (fmul_15_a_q),
     .b     (fmul_15_b_q),
@@ -6482,7 +6486,7 @@ module euler_datapath
     .out (fmul_16_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[36]) begin
     if (ce[36]) begin
       fmul_16_a_q <= fmul_16_a;
       fmul_16_b_q <= fmul_16_b;
@@ -6490,7 +6494,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_16 (
-    .clk   (clk),
+    .clk   (gated_clock[36]),
     .en    (ce[36]),
     .a     (fmul_16_a_q),
     .b     (fmul_16_b_q),
@@ -6546,7 +6550,7 @@ module euler_datapath
     .out (fmul_17_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[37]) begin
     if (ce[37]) begin
       fmul_17_a_q <= fmul_17_a;
       fmul_17_b_q <= fmul_17_b;
@@ -6554,7 +6558,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_17 (
-    .clk   (clk),
+    .clk   (gated_clock[37]),
     .en    (ce[37]),
     .a     (fmul_17_a_q),
     .b     (fmul_17_b_q),
@@ -6609,7 +6613,7 @@ module euler_datapath
     .out (fmul_18_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[48]) begin
     if (ce[48]) begin
       fmul_18_a_q <= fmul_18_a;
       fmul_18_b_q <= fmul_18_b;
@@ -6617,7 +6621,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_18 (
-    .clk   (clk),
+    .clk   (gated_clock[48]),
     .en    (ce[48]),
     .a     (fmul_18_a_q),
     .b     (fmul_18_b_q),
@@ -6678,7 +6682,7 @@ module euler_datapath
     .out (fmul_19_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[49]) begin
     if (ce[49]) begin
       fmul_19_a_q <= fmul_19_a;
       fmul_19_b_q <= fmul_19_b;
@@ -6686,7 +6690,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_19 (
-    .clk   (clk),
+    .clk   (gated_clock[49]),
     .en    (ce[49]),
     .a     (fmul_19_a_q),
     .b     (fmul_19_b_q),
@@ -6742,7 +6746,7 @@ module euler_datapath
     .out (fmul_20_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[50]) begin
     if (ce[50]) begin
       fmul_20_a_q <= fmul_20_a;
       fmul_20_b_q <= fmul_20_b;
@@ -6750,7 +6754,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_20 (
-    .clk   (clk),
+    .clk   (gated_clock[50]),
     .en    (ce[50]),
     .a     (fmul_20_a_q),
     .b     (fmul_20_b_q),
@@ -6810,7 +6814,7 @@ module euler_datapath
     .out (fmul_21_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51]) begin
       fmul_21_a_q <= fmul_21_a;
       fmul_21_b_q <= fmul_21_b;
@@ -6818,7 +6822,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_21 (
-    .clk   (clk),
+    .clk   (gated_clock[51]),
     .en    (ce[51]),
     .a     (fmul_21_a_q),
     .b     (fmul_21_b_q),
@@ -6874,7 +6878,7 @@ module euler_datapath
     .out (fmul_22_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[52]) begin
     if (ce[52]) begin
       fmul_22_a_q <= fmul_22_a;
       fmul_22_b_q <= fmul_22_b;
@@ -6882,7 +6886,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_22 (
-    .clk   (clk),
+    .clk   (gated_clock[52]),
     .en    (ce[52]),
     .a     (fmul_22_a_q),
     .b     (fmul_22_b_q),
@@ -6941,7 +6945,7 @@ module euler_datapath
     .out (fmul_23_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[52]) begin
     if (ce[52]) begin
       fmul_23_a_q <= fmul_23_a;
       fmul_23_b_q <= fmul_23_b;
@@ -6949,7 +6953,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_23 (
-    .clk   (clk),
+    .clk   (gated_clock[52]),
     .en    (ce[52]),
     .a     (fmul_23_a_q),
     .b     (fmul_23_b_q),
@@ -7005,7 +7009,7 @@ module euler_datapath
     .out (fmul_24_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[53]) begin
     if (ce[53]) begin
       fmul_24_a_q <= fmul_24_a;
       fmul_24_b_q <= fmul_24_b;
@@ -7013,7 +7017,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_24 (
-    .clk   (clk),
+    .clk   (gated_clock[53]),
     .en    (ce[53]),
     .a     (fmul_24_a_q),
     .b     (fmul_24_b_q),
@@ -7071,7 +7075,7 @@ module euler_datapath
     .out (fmul_25_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[54]) begin
     if (ce[54]) begin
       fmul_25_a_q <= fmul_25_a;
       fmul_25_b_q <= fmul_25_b;
@@ -7079,7 +7083,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_25 (
-    .clk   (clk),
+    .clk   (gated_clock[54]),
     .en    (ce[54]),
     .a     (fmul_25_a_q),
     .b     (fmul_25_b_q),
@@ -7139,7 +7143,7 @@ module euler_datapath
     .out (fmul_26_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[54]) begin
     if (ce[54]) begin
       fmul_26_a_q <= fmul_26_a;
       fmul_26_b_q <= fmul_26_b;
@@ -7147,7 +7151,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_26 (
-    .clk   (clk),
+    .clk   (gated_clock[54]),
     .en    (ce[54]),
     .a     (fmul_26_a_q),
     .b     (fmul_26_b_q),
@@ -7207,7 +7211,7 @@ module euler_datapath
     .out (fmul_27_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[65]) begin
     if (ce[65]) begin
       fmul_27_a_q <= fmul_27_a;
       fmul_27_b_q <= fmul_27_b;
@@ -7215,7 +7219,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_27 (
-    .clk   (clk),
+    .clk   (gated_clock[65]),
     .en    (ce[65]),
     .a     (fmul_27_a_q),
     .b     (fmul_27_b_q),
@@ -7271,7 +7275,7 @@ module euler_datapath
     .out (fmul_28_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[66]) begin
     if (ce[66]) begin
       fmul_28_a_q <= fmul_28_a;
       fmul_28_b_q <= fmul_28_b;
@@ -7279,7 +7283,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_28 (
-    .clk   (clk),
+    .clk   (gated_clock[66]),
     .en    (ce[66]),
     .a     (fmul_28_a_q),
     .b     (fmul_28_b_q),
@@ -7338,7 +7342,7 @@ module euler_datapath
     .out (fmul_29_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[67]) begin
     if (ce[67]) begin
       fmul_29_a_q <= fmul_29_a;
       fmul_29_b_q <= fmul_29_b;
@@ -7346,7 +7350,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_29 (
-    .clk   (clk),
+    .clk   (gated_clock[67]),
     .en    (ce[67]),
     .a     (fmul_29_a_q),
     .b     (fmul_29_b_q),
@@ -7406,7 +7410,7 @@ module euler_datapath
     .out (fmul_30_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[68]) begin
     if (ce[68]) begin
       fmul_30_a_q <= fmul_30_a;
       fmul_30_b_q <= fmul_30_b;
@@ -7414,7 +7418,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_30 (
-    .clk   (clk),
+    .clk   (gated_clock[68]),
     .en    (ce[68]),
     .a     (fmul_30_a_q),
     .b     (fmul_30_b_q),
@@ -7477,7 +7481,7 @@ module euler_datapath
     .out (fmul_31_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[69]) begin
     if (ce[69]) begin
       fmul_31_a_q <= fmul_31_a;
       fmul_31_b_q <= fmul_31_b;
@@ -7485,7 +7489,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_31 (
-    .clk   (clk),
+    .clk   (gated_clock[69]),
     .en    (ce[69]),
     .a     (fmul_31_a_q),
     .b     (fmul_31_b_q),
@@ -7542,7 +7546,7 @@ module euler_datapath
     .out (fmul_32_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[70]) begin
     if (ce[70]) begin
       fmul_32_a_q <= fmul_32_a;
       fmul_32_b_q <= fmul_32_b;
@@ -7550,7 +7554,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_32 (
-    .clk   (clk),
+    .clk   (gated_clock[70]),
     .en    (ce[70]),
     .a     (fmul_32_a_q),
     .b     (fmul_32_b_q),
@@ -7609,7 +7613,7 @@ module euler_datapath
     .out (fmul_33_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[71]) begin
     if (ce[71]) begin
       fmul_33_a_q <= fmul_33_a;
       fmul_33_b_q <= fmul_33_b;
@@ -7617,7 +7621,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_33 (
-    .clk   (clk),
+    .clk   (gated_clock[71]),
     .en    (ce[71]),
     .a     (fmul_33_a_q),
     .b     (fmul_33_b_q),
@@ -7680,7 +7684,7 @@ module euler_datapath
     .out (fmul_34_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72]) begin
       fmul_34_a_q <= fmul_34_a;
       fmul_34_b_q <= fmul_34_b;
@@ -7688,7 +7692,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_34 (
-    .clk   (clk),
+    .clk   (gated_clock[72]),
     .en    (ce[72]),
     .a     (fmul_34_a_q),
     .b     (fmul_34_b_q),
@@ -7747,7 +7751,7 @@ module euler_datapath
     .out (fmul_35_b)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73]) begin
       fmul_35_a_q <= fmul_35_a;
       fmul_35_b_q <= fmul_35_b;
@@ -7755,7 +7759,7 @@ module euler_datapath
   end
 
   fp26_mul u_fmul_35 (
-    .clk   (clk),
+    .clk   (gated_clock[73]),
     .en    (ce[73]),
     .a     (fmul_35_a_q),
     .b     (fmul_35_b_q),
@@ -7803,14 +7807,14 @@ module euler_datapath
     .out (rcp_00_a)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       rcp_00_a_q <= rcp_00_a;
     end
   end
 
   fp26_rcp u_rcp_00 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .en    (ce[74]),
     .a     (rcp_00_a_q),
     .y     (rcp_00_y),
@@ -7853,14 +7857,14 @@ module euler_datapath
     .out (sqrt_00_a)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       sqrt_00_a_q <= sqrt_00_a;
     end
   end
 
   fp26_sqrt u_sqrt_00 (
-    .clk   (clk),
+    .clk   (gated_clock[75]),
     .en    (ce[75]),
     .a     (sqrt_00_a_q),
     .y     (sqrt_00_y),
@@ -7905,14 +7909,14 @@ module euler_datapath
     .out (eos_00_a)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[76]) begin
     if (ce[76]) begin
       eos_00_a_q <= eos_00_a;
     end
   end
 
   fp26_eos u_eos_00 (
-    .clk   (clk),
+    .clk   (gated_clock[76]),
     .en    (ce[76]),
     .a     (eos_00_a_q),
     .y     (eos_00_y),
@@ -7922,7 +7926,7 @@ module euler_datapath
   // ===========================================================================
   // Value registers
   // ===========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[0]) begin
     if (ce[0]) begin
       fadd_00_t1 <= fadd_00_y;
       fadd_00_t2 <= fadd_00_t1;
@@ -7935,7 +7939,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[1]) begin
     if (ce[1]) begin
       fadd_01_t1 <= fadd_01_y;
       fadd_01_t2 <= fadd_01_t1;
@@ -7947,7 +7951,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2]) begin
       fadd_02_t1 <= fadd_02_y;
       fadd_02_t2 <= fadd_02_t1;
@@ -7957,20 +7961,20 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2] && at_phase[1]) begin
       r_n477_dly106 <= dly_n477_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2] && at_phase[2]) begin
       r_n47_dly51  <= dly_n47_rdata;
       r_n477_dly51 <= dly_n477_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[3]) begin
     if (ce[3]) begin
       fadd_03_t1 <= fadd_03_y;
       fadd_03_t2 <= fadd_03_t1;
@@ -7983,55 +7987,55 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[3]) begin
     if (ce[3] && at_phase[0]) begin
       r_n392_win <= fadd_03_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[3]) begin
     if (ce[3] && at_phase[2]) begin
       r_n416_win <= fadd_03_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[3]) begin
     if (ce[3] && at_phase[7]) begin
       r_n207_win <= fadd_03_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4]) begin
       fadd_04_t1 <= fadd_04_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4] && at_phase[0]) begin
       r_n393_dly97 <= dly_n393_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4] && at_phase[3]) begin
       r_n208_dly52 <= dly_n208_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4] && at_phase[4]) begin
       r_n393_dly53 <= dly_n393_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4] && at_phase[5]) begin
       r_n107_dly54 <= dly_n107_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5]) begin
       fadd_05_t1 <= fadd_05_y;
       fadd_05_t2 <= fadd_05_t1;
@@ -8044,31 +8048,31 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5] && at_phase[0]) begin
       r_n417_win <= fadd_05_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5] && at_phase[1]) begin
       r_n417_dly106 <= dly_n417_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5] && at_phase[4]) begin
       r_n417_dly53 <= dly_n417_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5] && at_phase[7]) begin
       r_n208_dly80 <= dly_n208_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6]) begin
       fadd_06_t1 <= fadd_06_y;
       fadd_06_t2 <= fadd_06_t1;
@@ -8080,37 +8084,37 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6] && at_phase[0]) begin
       r_n23_dly73 <= dly_n23_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6] && at_phase[2]) begin
       r_n476_win <= fadd_07_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6] && at_phase[3]) begin
       r_n232_dly52 <= dly_n232_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6] && at_phase[5]) begin
       r_n23_dly46 <= dly_n23_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6] && at_phase[6]) begin
       r_n292_dly55 <= dly_n292_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[7]) begin
     if (ce[7]) begin
       fadd_07_t6 <= fadd_07_t5;
       fadd_07_t7 <= fadd_07_t6;
@@ -8126,13 +8130,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[7]) begin
     if (ce[7] && at_phase[2]) begin
       r_n291_win <= fadd_08_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[8]) begin
     if (ce[8]) begin
       fadd_09_t1 <= fadd_09_y;
       fadd_09_t2 <= fadd_09_t1;
@@ -8144,7 +8148,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[9]) begin
     if (ce[9]) begin
       fadd_10_t1 <= fadd_10_y;
       fadd_10_t2 <= fadd_10_t1;
@@ -8157,7 +8161,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[10]) begin
     if (ce[10]) begin
       fmul_00_t1 <= fmul_00_y;
       fmul_00_t2 <= fmul_00_t1;
@@ -8168,38 +8172,38 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[10]) begin
     if (ce[10] && at_phase[3]) begin
       r_n618_dly172 <= dly_n618_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       fmul_01_t1 <= fmul_01_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11] && at_phase[4]) begin
       r_n623_dly173 <= dly_n623_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11] && at_phase[5]) begin
       r_n617_dly182 <= dly_n617_rdata;
       r_n622_dly182 <= dly_n622_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11] && at_phase[6]) begin
       r_n627_dly183 <= dly_n627_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[12]) begin
     if (ce[12]) begin
       fmul_02_t1 <= fmul_02_y;
       fmul_02_t2 <= fmul_02_t1;
@@ -8215,7 +8219,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[13]) begin
     if (ce[13]) begin
       fmul_04_t1 <= fmul_04_y;
       fmul_04_t2 <= fmul_04_t1;
@@ -8227,7 +8231,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[14]) begin
     if (ce[14]) begin
       fmul_05_t1 <= fmul_05_y;
       fmul_05_t2 <= fmul_05_t1;
@@ -8238,7 +8242,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[15]) begin
     if (ce[15]) begin
       fmul_06_t1 <= fmul_06_y;
       fmul_06_t2 <= fmul_06_t1;
@@ -8250,19 +8254,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[16]) begin
     if (ce[16]) begin
       fmul_07_t1 <= fmul_07_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[16]) begin
     if (ce[16] && at_phase[4]) begin
       r_n628_dly173 <= dly_n628_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[17]) begin
     if (ce[17]) begin
       fadd_11_t1 <= fadd_11_y;
       fadd_11_t2 <= fadd_11_t1;
@@ -8275,20 +8279,20 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[17]) begin
     if (ce[17] && at_phase[0]) begin
       r_n83_dly49 <= dly_n83_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[17]) begin
     if (ce[17] && at_phase[7]) begin
       r_n83_dly72 <= dly_n83_rdata;
       r_n566_win  <= fadd_11_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18]) begin
       fadd_12_t1 <= fadd_12_y;
       fadd_12_t2 <= fadd_12_t1;
@@ -8298,31 +8302,31 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18] && at_phase[0]) begin
       r_n453_dly97 <= dly_n453_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18] && at_phase[2]) begin
       r_n453_dly59 <= dly_n453_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18] && at_phase[6]) begin
       r_n268_dly55 <= dly_n268_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18] && at_phase[7]) begin
       r_n268_dly80 <= dly_n268_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19]) begin
       fadd_13_t1 <= fadd_13_y;
       fadd_13_t2 <= fadd_13_t1;
@@ -8334,37 +8338,37 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19] && at_phase[0]) begin
       r_n35_dly65 <= dly_n35_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19] && at_phase[2]) begin
       r_n35_dly51 <= dly_n35_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19] && at_phase[3]) begin
       r_n167_win <= fadd_13_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19] && at_phase[5]) begin
       r_n168_win <= fadd_13_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[19]) begin
     if (ce[19] && at_phase[6]) begin
       r_n602_dly159 <= dly_n602_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[20]) begin
     if (ce[20]) begin
       fadd_13_t8 <= fadd_13_t7;
       fadd_14_t1 <= fadd_14_y;
@@ -8377,7 +8381,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[21]) begin
     if (ce[21]) begin
       fadd_15_t1 <= fadd_15_y;
       fadd_15_t2 <= fadd_15_t1;
@@ -8390,13 +8394,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[21]) begin
     if (ce[21] && at_phase[4]) begin
       r_n530_dly117 <= dly_n530_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[22]) begin
     if (ce[22]) begin
       fadd_16_t1 <= fadd_16_y;
       fadd_16_t2 <= fadd_16_t1;
@@ -8409,7 +8413,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[23]) begin
     if (ce[23]) begin
       fadd_17_t1 <= fadd_17_y;
       fadd_17_t2 <= fadd_17_t1;
@@ -8420,13 +8424,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[23]) begin
     if (ce[23] && at_phase[4]) begin
       r_n535_dly117 <= dly_n535_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[24]) begin
     if (ce[24]) begin
       fadd_18_t1 <= fadd_18_y;
       fadd_18_t2 <= fadd_18_t1;
@@ -8437,13 +8441,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[24]) begin
     if (ce[24] && at_phase[6]) begin
       r_n607_dly159 <= dly_n607_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[25]) begin
     if (ce[25]) begin
       fadd_19_t1 <= fadd_19_y;
       fadd_19_t2 <= fadd_19_t1;
@@ -8455,58 +8459,58 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[25]) begin
     if (ce[25] && at_phase[5]) begin
       r_n95_dly62 <= dly_n95_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       fadd_20_t1 <= fadd_20_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[1]) begin
       r_n280_dly50 <= dly_n280_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[2]) begin
       r_n352_dly99 <= dly_n352_rdata;
       r_n465_dly59 <= dly_n465_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[3]) begin
       r_n405_dly100 <= dly_n405_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[4]) begin
       r_n405_dly53  <= dly_n405_rdata;
       r_n465_dly101 <= dly_n465_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[6]) begin
       r_n220_dly47 <= dly_n220_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26] && at_phase[7]) begin
       r_n220_dly80 <= dly_n220_rdata;
       r_n280_dly80 <= dly_n280_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[27]) begin
     if (ce[27]) begin
       fadd_21_t1 <= fadd_21_y;
       fadd_21_t2 <= fadd_21_t1;
@@ -8519,20 +8523,20 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[27]) begin
     if (ce[27] && at_phase[0]) begin
       r_n346_dly97 <= dly_n346_rdata;
       r_n452_win   <= fadd_21_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[27]) begin
     if (ce[27] && at_phase[7]) begin
       r_n267_win <= fadd_21_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[28]) begin
     if (ce[28]) begin
       fmul_08_t1 <= fmul_08_y;
       fmul_08_t2 <= fmul_08_t1;
@@ -8543,7 +8547,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[29]) begin
     if (ce[29]) begin
       fmul_09_t1 <= fmul_09_y;
       fmul_09_t2 <= fmul_09_t1;
@@ -8556,7 +8560,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[30]) begin
     if (ce[30]) begin
       fmul_10_t1 <= fmul_10_y;
       fmul_10_t2 <= fmul_10_t1;
@@ -8568,7 +8572,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[31]) begin
     if (ce[31]) begin
       fmul_11_t1 <= fmul_11_y;
       fmul_11_t2 <= fmul_11_t1;
@@ -8581,13 +8585,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[31]) begin
     if (ce[31] && at_phase[7]) begin
       r_n134_win <= fmul_11_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[32]) begin
     if (ce[32]) begin
       fmul_12_t1 <= fmul_12_y;
       fmul_12_t2 <= fmul_12_t1;
@@ -8600,14 +8604,14 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[32]) begin
     if (ce[32] && at_phase[2]) begin
       r_n172_dly131 <= dly_n172_rdata;
       r_n583_win    <= fmul_12_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[33]) begin
     if (ce[33]) begin
       fmul_13_t1 <= fmul_13_y;
       fmul_13_t2 <= fmul_13_t1;
@@ -8620,13 +8624,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[33]) begin
     if (ce[33] && at_phase[2]) begin
       r_n567_win <= fmul_13_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[34]) begin
     if (ce[34]) begin
       fmul_14_t1 <= fmul_14_y;
       fmul_14_t2 <= fmul_14_t1;
@@ -8637,13 +8641,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[34]) begin
     if (ce[34] && at_phase[2]) begin
       r_n351_dly131 <= dly_n351_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[35]) begin
     if (ce[35]) begin
       fmul_15_t1 <= fmul_15_y;
       fmul_15_t2 <= fmul_15_t1;
@@ -8656,14 +8660,14 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[35]) begin
     if (ce[35] && at_phase[2]) begin
       r_n178_dly131 <= dly_n178_rdata;
       r_n575_win    <= fmul_15_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[36]) begin
     if (ce[36]) begin
       fmul_16_t1 <= fmul_16_y;
       fmul_16_t2 <= fmul_16_t1;
@@ -8676,14 +8680,14 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[36]) begin
     if (ce[36] && at_phase[2]) begin
       r_n184_dly131 <= dly_n184_rdata;
       r_n357_win    <= fmul_16_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[37]) begin
     if (ce[37]) begin
       fmul_17_t1 <= fmul_17_y;
       fmul_17_t2 <= fmul_17_t1;
@@ -8692,7 +8696,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[38]) begin
     if (ce[38]) begin
       fadd_22_t1 <= fadd_22_y;
       fadd_22_t2 <= fadd_22_t1;
@@ -8703,7 +8707,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[39]) begin
     if (ce[39]) begin
       fadd_23_t2 <= fadd_23_t1;
       fadd_23_t3 <= fadd_23_t2;
@@ -8718,19 +8722,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[39]) begin
     if (ce[39] && at_phase[0]) begin
       r_n488_win <= fadd_24_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[39]) begin
     if (ce[39] && at_phase[7]) begin
       r_n303_win <= fadd_24_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[40]) begin
     if (ce[40]) begin
       fadd_24_t5 <= fadd_24_t4;
       fadd_24_t6 <= fadd_24_t5;
@@ -8745,19 +8749,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[40]) begin
     if (ce[40] && at_phase[0]) begin
       r_n119_win <= fadd_25_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[40]) begin
     if (ce[40] && at_phase[7]) begin
       r_n244_win <= fadd_25_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[41]) begin
     if (ce[41]) begin
       fadd_25_t7 <= fadd_25_t6;
       fadd_25_t8 <= fadd_25_t7;
@@ -8772,19 +8776,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[41]) begin
     if (ce[41] && at_phase[1]) begin
       r_n195_win <= fadd_26_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[41]) begin
     if (ce[41] && at_phase[7]) begin
       r_n304_win <= fadd_26_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[42]) begin
     if (ce[42]) begin
       fadd_27_t1 <= fadd_27_y;
       fadd_27_t2 <= fadd_27_t1;
@@ -8797,13 +8801,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[42]) begin
     if (ce[42] && at_phase[7]) begin
       r_n429_win <= fadd_27_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[43]) begin
     if (ce[43]) begin
       fadd_28_t1 <= fadd_28_y;
       fadd_28_t2 <= fadd_28_t1;
@@ -8813,13 +8817,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[43]) begin
     if (ce[43] && at_phase[0]) begin
       r_n59_win <= fadd_29_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44]) begin
       fadd_29_t1 <= fadd_29_y;
       fadd_29_t2 <= fadd_29_t1;
@@ -8832,31 +8836,31 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44] && at_phase[0]) begin
       r_n489_win <= fadd_30_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44] && at_phase[1]) begin
       r_n70_win <= fadd_29_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44] && at_phase[2]) begin
       r_n255_win <= fadd_29_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[44]) begin
     if (ce[44] && at_phase[3]) begin
       r_n440_win <= fadd_29_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[45]) begin
     if (ce[45]) begin
       fadd_30_t1 <= fadd_30_y;
       fadd_30_t2 <= fadd_30_t1;
@@ -8872,13 +8876,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[45]) begin
     if (ce[45] && at_phase[1]) begin
       r_n10_win <= fadd_30_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[46]) begin
     if (ce[46]) begin
       fadd_31_t4 <= fadd_31_t3;
       fadd_31_t5 <= fadd_31_t4;
@@ -8893,19 +8897,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[46]) begin
     if (ce[46] && at_phase[0]) begin
       r_n428_win <= fadd_32_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[46]) begin
     if (ce[46] && at_phase[7]) begin
       r_n243_win <= fadd_32_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[47]) begin
     if (ce[47]) begin
       fadd_32_t6 <= fadd_32_t5;
       fadd_32_t7 <= fadd_32_t6;
@@ -8920,7 +8924,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[48]) begin
     if (ce[48]) begin
       fmul_18_t1 <= fmul_18_y;
       fmul_18_t2 <= fmul_18_t1;
@@ -8932,7 +8936,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[49]) begin
     if (ce[49]) begin
       fmul_19_t1 <= fmul_19_y;
       fmul_19_t2 <= fmul_19_t1;
@@ -8944,13 +8948,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[49]) begin
     if (ce[49] && at_phase[6]) begin
       r_n633_dly167 <= dly_n633_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[50]) begin
     if (ce[50]) begin
       fmul_20_t1 <= fmul_20_y;
       fmul_20_t2 <= fmul_20_t1;
@@ -8961,7 +8965,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51]) begin
       fmul_21_t1 <= fmul_21_y;
       fmul_21_t2 <= fmul_21_t1;
@@ -8971,25 +8975,25 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51] && at_phase[0]) begin
       r_n612_dly177 <= dly_n612_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51] && at_phase[6]) begin
       r_n613_dly167 <= dly_n613_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51] && at_phase[7]) begin
       r_n632_dly176 <= dly_n632_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[52]) begin
     if (ce[52]) begin
       fmul_22_t1 <= fmul_22_y;
       fmul_22_t2 <= fmul_22_t1;
@@ -8999,7 +9003,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[53]) begin
     if (ce[53]) begin
       fmul_23_t1 <= fmul_23_y;
       fmul_23_t2 <= fmul_23_t1;
@@ -9014,13 +9018,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[53]) begin
     if (ce[53] && at_phase[5]) begin
       r_n610_dly158 <= dly_n610_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[54]) begin
     if (ce[54]) begin
       fmul_25_t1 <= fmul_25_y;
       fmul_26_t1 <= fmul_26_y;
@@ -9030,7 +9034,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[55]) begin
     if (ce[55]) begin
       fmul_26_t5 <= fmul_26_t4;
       fmul_26_t6 <= fmul_26_t5;
@@ -9038,7 +9042,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56]) begin
       fadd_34_t1 <= fadd_34_y;
       fadd_34_t2 <= fadd_34_t1;
@@ -9051,13 +9055,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56] && at_phase[1]) begin
       r_n156_dly82 <= dly_n156_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56] && at_phase[4]) begin
       r_n496_win    <= fadd_34_t8;
       r_n540_dly117 <= dly_n540_rdata;
@@ -9065,7 +9069,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[57]) begin
     if (ce[57]) begin
       fadd_35_t1 <= fadd_35_y;
       fadd_35_t2 <= fadd_35_t1;
@@ -9078,19 +9082,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[57]) begin
     if (ce[57] && at_phase[1]) begin
       r_n365_dly90 <= dly_n365_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[57]) begin
     if (ce[57] && at_phase[7]) begin
       r_n501_win <= fadd_35_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58]) begin
       fadd_36_t1 <= fadd_36_y;
       fadd_36_t2 <= fadd_36_t1;
@@ -9103,31 +9107,31 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58] && at_phase[0]) begin
       r_n174_dly81 <= dly_n174_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58] && at_phase[1]) begin
       r_n359_dly90 <= dly_n359_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58] && at_phase[2]) begin
       r_n541_dly107 <= dly_n541_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58] && at_phase[3]) begin
       r_n556_win <= fadd_36_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[59]) begin
     if (ce[59]) begin
       fadd_37_t1 <= fadd_37_y;
       fadd_37_t2 <= fadd_37_t1;
@@ -9140,19 +9144,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[59]) begin
     if (ce[59] && at_phase[4]) begin
       r_n328_win <= fadd_37_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[59]) begin
     if (ce[59] && at_phase[5]) begin
       r_n143_dly54 <= dly_n143_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60]) begin
       fadd_38_t1 <= fadd_38_y;
       fadd_38_t2 <= fadd_38_t1;
@@ -9165,26 +9169,26 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60] && at_phase[1]) begin
       r_n180_dly82 <= dly_n180_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60] && at_phase[4]) begin
       r_n133_win    <= fadd_38_t8;
       r_n526_dly109 <= dly_n526_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60] && at_phase[7]) begin
       r_n150_win <= fadd_38_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[61]) begin
     if (ce[61]) begin
       fadd_39_t1 <= fadd_39_y;
       fadd_39_t2 <= fadd_39_t1;
@@ -9197,13 +9201,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[61]) begin
     if (ce[61] && at_phase[4]) begin
       r_n161_win <= fadd_39_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62]) begin
       fadd_40_t1 <= fadd_40_y;
       fadd_40_t2 <= fadd_40_t1;
@@ -9215,32 +9219,32 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62] && at_phase[1]) begin
       r_n341_dly90 <= dly_n341_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62] && at_phase[3]) begin
       r_n588_win <= fadd_40_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62] && at_phase[5]) begin
       r_n126_win <= fadd_40_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[62]) begin
     if (ce[62] && at_phase[6]) begin
       r_n179_dly87 <= dly_n179_rdata;
       r_n364_dly95 <= dly_n364_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63]) begin
       fadd_40_t8 <= fadd_40_t7;
       fadd_41_t1 <= fadd_41_y;
@@ -9253,31 +9257,31 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63] && at_phase[2]) begin
       r_n580_win <= fadd_41_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63] && at_phase[4]) begin
       r_n545_dly117 <= dly_n545_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63] && at_phase[5]) begin
       r_n155_win <= fadd_41_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63] && at_phase[6]) begin
       r_n513_win <= fadd_41_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64]) begin
       fadd_41_t8 <= fadd_41_t7;
       fadd_42_t1 <= fadd_42_y;
@@ -9291,19 +9295,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64] && at_phase[6]) begin
       r_n358_dly95 <= dly_n358_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64] && at_phase[7]) begin
       r_n173_win <= fadd_42_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[65]) begin
     if (ce[65]) begin
       fmul_27_t1 <= fmul_27_y;
       fmul_27_t2 <= fmul_27_t1;
@@ -9316,19 +9320,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[65]) begin
     if (ce[65] && at_phase[4]) begin
       r_n125_win <= fmul_27_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[65]) begin
     if (ce[65] && at_phase[5]) begin
       r_n142_win <= fmul_27_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[66]) begin
     if (ce[66]) begin
       fmul_28_t1 <= fmul_28_y;
       fmul_28_t2 <= fmul_28_t1;
@@ -9339,7 +9343,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[67]) begin
     if (ce[67]) begin
       fmul_29_t1 <= fmul_29_y;
       fmul_29_t2 <= fmul_29_t1;
@@ -9352,13 +9356,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[67]) begin
     if (ce[67] && at_phase[2]) begin
       r_n152_win <= fmul_29_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[68]) begin
     if (ce[68]) begin
       fmul_30_t1 <= fmul_30_y;
       fmul_30_t2 <= fmul_30_t1;
@@ -9369,7 +9373,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[69]) begin
     if (ce[69]) begin
       fmul_31_t1 <= fmul_31_y;
       fmul_31_t2 <= fmul_31_t1;
@@ -9382,19 +9386,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[69]) begin
     if (ce[69] && at_phase[2]) begin
       r_n363_dly131 <= dly_n363_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[69]) begin
     if (ce[69] && at_phase[7]) begin
       r_n135_win <= fmul_31_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[70]) begin
     if (ce[70]) begin
       fmul_32_t1 <= fmul_32_y;
       fmul_32_t2 <= fmul_32_t1;
@@ -9407,13 +9411,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[70]) begin
     if (ce[70] && at_phase[2]) begin
       r_n551_win <= fmul_32_t8;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[71]) begin
     if (ce[71]) begin
       fmul_33_t1 <= fmul_33_y;
       fmul_33_t2 <= fmul_33_t1;
@@ -9424,7 +9428,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72]) begin
       fmul_34_t1 <= fmul_34_y;
       fmul_34_t2 <= fmul_34_t1;
@@ -9434,7 +9438,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72] && at_phase[2]) begin
       r_n160_dly131 <= dly_n160_rdata;
       r_n166_dly131 <= dly_n166_rdata;
@@ -9442,7 +9446,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73]) begin
       fmul_35_t1 <= fmul_35_y;
       fmul_35_t2 <= fmul_35_t1;
@@ -9452,34 +9456,34 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73] && at_phase[2]) begin
       r_n369_dly131 <= dly_n369_rdata;
       r_n492_dly83  <= dly_n492_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73] && at_phase[3]) begin
       r_n122_dly68 <= dly_n122_rdata;
       r_n509_dly92 <= dly_n509_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73] && at_phase[5]) begin
       r_n139_win   <= fmul_35_t8;
       r_n307_dly78 <= dly_n307_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[73]) begin
     if (ce[73] && at_phase[6]) begin
       r_n324_dly79 <= dly_n324_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       fmul_35_t6 <= fmul_35_t5;
       fmul_35_t7 <= fmul_35_t6;
@@ -9489,19 +9493,19 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74] && at_phase[0]) begin
       r_n306_dly65 <= dly_n306_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74] && at_phase[1]) begin
       r_n323_dly66 <= dly_n323_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74] && at_phase[5]) begin
       r_n121_win   <= rcp_00_t8;
       r_n491_dly70 <= dly_n491_rdata;
@@ -9509,7 +9513,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       rcp_00_t3  <= rcp_00_t2;
       rcp_00_t4  <= rcp_00_t3;
@@ -9525,13 +9529,13 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[76]) begin
     if (ce[76]) begin
       eos_00_t1 <= eos_00_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[0]) begin
       r_lev_rho_dly33 <= dly_lev_rho_rdata;
       r_lev_rt_dly33  <= dly_lev_rt_rdata;
@@ -9539,32 +9543,32 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[1]) begin
       r_lev_pb_dly50 <= dly_lev_pb_rdata;
       r_zf_rho_dly34 <= dly_zf_rho_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[2]) begin
       r_col_sx_dly99 <= dly_col_sx_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[3]) begin
       r_zf_pb_dly52 <= dly_zf_pb_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[4]) begin
       r_lev_rdz_dly141 <= dly_lev_rdz_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[6]) begin
       r_q_x0_y0_z0_rho    <= in_q_x0_y0_z0_rho_c2;
       r_q_x0_y0_z0_mu     <= in_q_x0_y0_z0_mu_c1;
@@ -9577,7 +9581,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[77]) begin
     if (ce[77] && at_phase[7]) begin
       r_lev_pb_dly40 <= dly_lev_pb_rdata;
       r_zf_rt_dly40  <= dly_zf_rt_rdata;
@@ -9585,7 +9589,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[0]) begin
       r_flux_mx_mu <= carry_flux_px_mu;
       r_flux_mx_mv <= carry_flux_px_mv;
@@ -9594,20 +9598,20 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[2]) begin
       r_col_cx_dly27 <= dly_col_cx_rdata;
       r_col_cy_dly27 <= dly_col_cy_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[3]) begin
       r_col_sx_dly108 <= dly_col_sx_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[4]) begin
       r_col_sy_dly109     <= dly_col_sy_rdata;
       r_col_ax_dly125     <= dly_col_ax_rdata;
@@ -9616,7 +9620,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[5]) begin
       r_col_sy_dly118      <= dly_col_sy_rdata;
       r_col_ax_dly118      <= dly_col_ax_rdata;
@@ -9625,7 +9629,7 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[6]) begin
       r_col_ay_dly127 <= dly_col_ay_rdata;
       r_rk_b          <= in_rk_b_c0;
@@ -9633,20 +9637,20 @@ module euler_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[78]) begin
     if (ce[78] && at_phase[7]) begin
       r_flux_mx_rho <= carry_flux_px_rho;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79] && at_phase[4]) begin
       r_flux_my_mv_dly125 <= dly_flux_my_mv_rdata;
       r_flux_my_mw_dly117 <= dly_flux_my_mw_rdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79] && at_phase[5]) begin
       r_flux_my_th_dly118  <= dly_flux_my_th_rdata;
       r_flux_mz_rho_dly134 <= dly_flux_mz_rho_rdata;
@@ -9660,14 +9664,14 @@ module euler_datapath
   // ===========================================================================
   // Delay lines
   // ===========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_lev_rho_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rho (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_lev_rho_c3),
@@ -9675,14 +9679,14 @@ module euler_datapath
     .rdata (dly_lev_rho_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_lev_rt_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rt (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_lev_rt_c3),
@@ -9690,14 +9694,14 @@ module euler_datapath
     .rdata (dly_lev_rt_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_lev_rrt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_rrt (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_lev_rrt_c3),
@@ -9705,7 +9709,7 @@ module euler_datapath
     .rdata (dly_lev_rrt_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd1:    dly_lev_pb_raddr <= slot_next_c3[3:0] - 4'd6;
@@ -9715,7 +9719,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_lev_pb (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_lev_pb_c3),
@@ -9723,14 +9727,14 @@ module euler_datapath
     .rdata (dly_lev_pb_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_lev_rdz_raddr <= slot_next_c1[4:0] - 5'd17;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_lev_rdz (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[4:0]),
     .wdata (in_lev_rdz_c1),
@@ -9738,14 +9742,14 @@ module euler_datapath
     .rdata (dly_lev_rdz_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_zf_rho_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rho (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_zf_rho_c3),
@@ -9753,14 +9757,14 @@ module euler_datapath
     .rdata (dly_zf_rho_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_zf_rt_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rt (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_zf_rt_c3),
@@ -9768,14 +9772,14 @@ module euler_datapath
     .rdata (dly_zf_rt_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_zf_rrt_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_rrt (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_zf_rrt_c3),
@@ -9783,14 +9787,14 @@ module euler_datapath
     .rdata (dly_zf_rrt_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_zf_pb_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_zf_pb (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_zf_pb_c3),
@@ -9798,7 +9802,7 @@ module euler_datapath
     .rdata (dly_zf_pb_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd2:    dly_col_sx_raddr <= slot_next_c1[3:0] - 4'd12;
@@ -9808,7 +9812,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sx (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_col_sx_c1),
@@ -9816,7 +9820,7 @@ module euler_datapath
     .rdata (dly_col_sx_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd4:    dly_col_sy_raddr <= slot_next_c3[3:0] - 4'd13;
@@ -9826,7 +9830,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_sy (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_col_sy_c3),
@@ -9834,7 +9838,7 @@ module euler_datapath
     .rdata (dly_col_sy_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd4:    dly_col_ax_raddr <= slot_next_c1[3:0] - 4'd15;
@@ -9844,7 +9848,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ax (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_col_ax_c1),
@@ -9852,7 +9856,7 @@ module euler_datapath
     .rdata (dly_col_ax_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd5:    dly_col_ay_raddr <= slot_next_c3[3:0] - 4'd0;
@@ -9862,7 +9866,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_ay (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_col_ay_c3),
@@ -9870,14 +9874,14 @@ module euler_datapath
     .rdata (dly_col_ay_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_col_cx_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cx (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_col_cx_c1),
@@ -9885,14 +9889,14 @@ module euler_datapath
     .rdata (dly_col_cx_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_col_cy_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_col_cy (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_col_cy_c1),
@@ -9900,7 +9904,7 @@ module euler_datapath
     .rdata (dly_col_cy_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       unique case (phase)
         3'd4:    dly_rk_c_raddr <= slot_next_c2[4:0] - 5'd19;
@@ -9910,7 +9914,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_rk_c (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c2[4:0]),
     .wdata (in_rk_c_c2),
@@ -9918,14 +9922,14 @@ module euler_datapath
     .rdata (dly_rk_c_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_my_rho_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_rho (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_rho_c3),
@@ -9933,14 +9937,14 @@ module euler_datapath
     .rdata (dly_flux_my_rho_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_my_mu_raddr <= slot_next_c1[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mu (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_flux_my_mu_c1),
@@ -9948,14 +9952,14 @@ module euler_datapath
     .rdata (dly_flux_my_mu_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_my_mv_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mv (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_flux_my_mv_c1),
@@ -9963,14 +9967,14 @@ module euler_datapath
     .rdata (dly_flux_my_mv_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_my_mw_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_mw (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_mw_c3),
@@ -9978,14 +9982,14 @@ module euler_datapath
     .rdata (dly_flux_my_mw_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_my_th_raddr <= slot_next_c3[3:0] - 4'd14;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_my_th (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_my_th_c3),
@@ -9993,14 +9997,14 @@ module euler_datapath
     .rdata (dly_flux_my_th_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_mz_rho_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_rho (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_rho_c3),
@@ -10008,14 +10012,14 @@ module euler_datapath
     .rdata (dly_flux_mz_rho_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_mz_mu_raddr <= slot_next_c1[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mu (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_flux_mz_mu_c1),
@@ -10023,14 +10027,14 @@ module euler_datapath
     .rdata (dly_flux_mz_mu_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_mz_mv_raddr <= slot_next_c1[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mv (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (in_flux_mz_mv_c1),
@@ -10038,14 +10042,14 @@ module euler_datapath
     .rdata (dly_flux_mz_mv_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_mz_mw_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_mw (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_mw_c3),
@@ -10053,14 +10057,14 @@ module euler_datapath
     .rdata (dly_flux_mz_mw_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[79]) begin
     if (ce[79]) begin
       dly_flux_mz_th_raddr <= slot_next_c3[3:0] - 4'd0;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_flux_mz_th (
-    .clk   (clk),
+    .clk   (gated_clock[79]),
     .we    (ce[79] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (in_flux_mz_th_c3),
@@ -10068,7 +10072,7 @@ module euler_datapath
     .rdata (dly_flux_mz_th_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[7]) begin
     if (ce[7]) begin
       unique case (phase)
         3'd0:    dly_n23_raddr <= slot_next_c0[3:0] - 4'd6;
@@ -10078,7 +10082,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n23 (
-    .clk   (clk),
+    .clk   (gated_clock[7]),
     .we    (ce[7] && at_phase[0]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_07_y),
@@ -10086,7 +10090,7 @@ module euler_datapath
     .rdata (dly_n23_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[20]) begin
     if (ce[20]) begin
       unique case (phase)
         3'd0:    dly_n35_raddr <= slot_next_c1[3:0] - 4'd5;
@@ -10096,7 +10100,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n35 (
-    .clk   (clk),
+    .clk   (gated_clock[20]),
     .we    (ce[20] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_13_y),
@@ -10104,14 +10108,14 @@ module euler_datapath
     .rdata (dly_n35_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2]) begin
       dly_n47_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n47 (
-    .clk   (clk),
+    .clk   (gated_clock[2]),
     .we    (ce[2] && at_phase[7]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_02_y),
@@ -10119,7 +10123,7 @@ module euler_datapath
     .rdata (dly_n47_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[17]) begin
     if (ce[17]) begin
       unique case (phase)
         3'd0:    dly_n83_raddr <= slot_next_c1[3:0] - 4'd3;
@@ -10129,7 +10133,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n83 (
-    .clk   (clk),
+    .clk   (gated_clock[17]),
     .we    (ce[17] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_11_y),
@@ -10137,14 +10141,14 @@ module euler_datapath
     .rdata (dly_n83_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[25]) begin
     if (ce[25]) begin
       dly_n95_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n95 (
-    .clk   (clk),
+    .clk   (gated_clock[25]),
     .we    (ce[25] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_19_y),
@@ -10152,14 +10156,14 @@ module euler_datapath
     .rdata (dly_n95_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4]) begin
       dly_n107_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n107 (
-    .clk   (clk),
+    .clk   (gated_clock[4]),
     .we    (ce[4] && at_phase[7]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_04_y),
@@ -10167,14 +10171,14 @@ module euler_datapath
     .rdata (dly_n107_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n122_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n122 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[2]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10182,14 +10186,14 @@ module euler_datapath
     .rdata (dly_n122_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[59]) begin
     if (ce[59]) begin
       dly_n143_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n143 (
-    .clk   (clk),
+    .clk   (gated_clock[59]),
     .we    (ce[59] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_37_y),
@@ -10197,14 +10201,14 @@ module euler_datapath
     .rdata (dly_n143_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56]) begin
       dly_n156_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n156 (
-    .clk   (clk),
+    .clk   (gated_clock[56]),
     .we    (ce[56] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_34_y),
@@ -10212,14 +10216,14 @@ module euler_datapath
     .rdata (dly_n156_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72]) begin
       dly_n160_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n160 (
-    .clk   (clk),
+    .clk   (gated_clock[72]),
     .we    (ce[72] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_34_y),
@@ -10227,14 +10231,14 @@ module euler_datapath
     .rdata (dly_n160_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72]) begin
       dly_n166_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n166 (
-    .clk   (clk),
+    .clk   (gated_clock[72]),
     .we    (ce[72] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_34_y),
@@ -10242,14 +10246,14 @@ module euler_datapath
     .rdata (dly_n166_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[32]) begin
     if (ce[32]) begin
       dly_n172_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n172 (
-    .clk   (clk),
+    .clk   (gated_clock[32]),
     .we    (ce[32] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fmul_12_y),
@@ -10257,14 +10261,14 @@ module euler_datapath
     .rdata (dly_n172_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58]) begin
       dly_n174_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n174 (
-    .clk   (clk),
+    .clk   (gated_clock[58]),
     .we    (ce[58] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
@@ -10272,14 +10276,14 @@ module euler_datapath
     .rdata (dly_n174_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[35]) begin
     if (ce[35]) begin
       dly_n178_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n178 (
-    .clk   (clk),
+    .clk   (gated_clock[35]),
     .we    (ce[35] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fmul_15_y),
@@ -10287,14 +10291,14 @@ module euler_datapath
     .rdata (dly_n178_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63]) begin
       dly_n179_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n179 (
-    .clk   (clk),
+    .clk   (gated_clock[63]),
     .we    (ce[63] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_40_y),
@@ -10302,14 +10306,14 @@ module euler_datapath
     .rdata (dly_n179_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60]) begin
       dly_n180_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n180 (
-    .clk   (clk),
+    .clk   (gated_clock[60]),
     .we    (ce[60] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_38_y),
@@ -10317,14 +10321,14 @@ module euler_datapath
     .rdata (dly_n180_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[36]) begin
     if (ce[36]) begin
       dly_n184_raddr <= slot_next_c1[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n184 (
-    .clk   (clk),
+    .clk   (gated_clock[36]),
     .we    (ce[36] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fmul_16_y),
@@ -10332,7 +10336,7 @@ module euler_datapath
     .rdata (dly_n184_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5]) begin
       unique case (phase)
         3'd3:    dly_n208_raddr <= slot_next_c0[3:0] - 4'd3;
@@ -10342,7 +10346,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n208 (
-    .clk   (clk),
+    .clk   (gated_clock[5]),
     .we    (ce[5] && at_phase[7]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_05_y),
@@ -10350,7 +10354,7 @@ module euler_datapath
     .rdata (dly_n208_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       unique case (phase)
         3'd6:    dly_n220_raddr <= slot_next_c1[3:0] - 4'd2;
@@ -10360,7 +10364,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n220 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .we    (ce[26] && at_phase[1]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
@@ -10368,14 +10372,14 @@ module euler_datapath
     .rdata (dly_n220_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6]) begin
       dly_n232_raddr <= slot_next_c0[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n232 (
-    .clk   (clk),
+    .clk   (gated_clock[6]),
     .we    (ce[6] && at_phase[7]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_06_y),
@@ -10383,7 +10387,7 @@ module euler_datapath
     .rdata (dly_n232_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18]) begin
       unique case (phase)
         3'd6:    dly_n268_raddr <= slot_next_c1[3:0] - 4'd3;
@@ -10393,7 +10397,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n268 (
-    .clk   (clk),
+    .clk   (gated_clock[18]),
     .we    (ce[18] && at_phase[7]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_12_y),
@@ -10401,7 +10405,7 @@ module euler_datapath
     .rdata (dly_n268_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       unique case (phase)
         3'd1:    dly_n280_raddr <= slot_next_c1[3:0] - 4'd3;
@@ -10411,7 +10415,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n280 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .we    (ce[26] && at_phase[3]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
@@ -10419,14 +10423,14 @@ module euler_datapath
     .rdata (dly_n280_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[6]) begin
     if (ce[6]) begin
       dly_n292_raddr <= slot_next_c0[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n292 (
-    .clk   (clk),
+    .clk   (gated_clock[6]),
     .we    (ce[6] && at_phase[0]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_06_y),
@@ -10434,14 +10438,14 @@ module euler_datapath
     .rdata (dly_n292_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       dly_n306_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n306 (
-    .clk   (clk),
+    .clk   (gated_clock[75]),
     .we    (ce[75] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
@@ -10449,14 +10453,14 @@ module euler_datapath
     .rdata (dly_n306_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n307_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n307 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[3]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10464,14 +10468,14 @@ module euler_datapath
     .rdata (dly_n307_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       dly_n323_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n323 (
-    .clk   (clk),
+    .clk   (gated_clock[75]),
     .we    (ce[75] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
@@ -10479,14 +10483,14 @@ module euler_datapath
     .rdata (dly_n323_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n324_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n324 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10494,14 +10498,14 @@ module euler_datapath
     .rdata (dly_n324_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63]) begin
       dly_n341_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n341 (
-    .clk   (clk),
+    .clk   (gated_clock[63]),
     .we    (ce[63] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_40_y),
@@ -10509,14 +10513,14 @@ module euler_datapath
     .rdata (dly_n341_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[72]) begin
     if (ce[72]) begin
       dly_n345_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n345 (
-    .clk   (clk),
+    .clk   (gated_clock[72]),
     .we    (ce[72] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_34_y),
@@ -10524,14 +10528,14 @@ module euler_datapath
     .rdata (dly_n345_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[27]) begin
     if (ce[27]) begin
       dly_n346_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n346 (
-    .clk   (clk),
+    .clk   (gated_clock[27]),
     .we    (ce[27] && at_phase[1]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_21_y),
@@ -10539,14 +10543,14 @@ module euler_datapath
     .rdata (dly_n346_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[34]) begin
     if (ce[34]) begin
       dly_n351_raddr <= slot_next_c1[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n351 (
-    .clk   (clk),
+    .clk   (gated_clock[34]),
     .we    (ce[34] && at_phase[1]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fmul_14_y),
@@ -10554,14 +10558,14 @@ module euler_datapath
     .rdata (dly_n351_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       dly_n352_raddr <= slot_next_c1[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n352 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .we    (ce[26] && at_phase[5]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
@@ -10569,14 +10573,14 @@ module euler_datapath
     .rdata (dly_n352_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64]) begin
       dly_n358_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n358 (
-    .clk   (clk),
+    .clk   (gated_clock[64]),
     .we    (ce[64] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_42_y),
@@ -10584,14 +10588,14 @@ module euler_datapath
     .rdata (dly_n358_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58]) begin
       dly_n359_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n359 (
-    .clk   (clk),
+    .clk   (gated_clock[58]),
     .we    (ce[58] && at_phase[5]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
@@ -10599,14 +10603,14 @@ module euler_datapath
     .rdata (dly_n359_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[69]) begin
     if (ce[69]) begin
       dly_n363_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n363 (
-    .clk   (clk),
+    .clk   (gated_clock[69]),
     .we    (ce[69] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_31_y),
@@ -10614,14 +10618,14 @@ module euler_datapath
     .rdata (dly_n363_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[63]) begin
     if (ce[63]) begin
       dly_n364_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n364 (
-    .clk   (clk),
+    .clk   (gated_clock[63]),
     .we    (ce[63] && at_phase[0]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_40_y),
@@ -10629,14 +10633,14 @@ module euler_datapath
     .rdata (dly_n364_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[57]) begin
     if (ce[57]) begin
       dly_n365_raddr <= slot_next_c3[3:0] - 4'd7;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n365 (
-    .clk   (clk),
+    .clk   (gated_clock[57]),
     .we    (ce[57] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_35_y),
@@ -10644,14 +10648,14 @@ module euler_datapath
     .rdata (dly_n365_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n369_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n369 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10659,7 +10663,7 @@ module euler_datapath
     .rdata (dly_n369_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[4]) begin
     if (ce[4]) begin
       unique case (phase)
         3'd0:    dly_n393_raddr <= slot_next_c0[3:0] - 4'd8;
@@ -10669,7 +10673,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n393 (
-    .clk   (clk),
+    .clk   (gated_clock[4]),
     .we    (ce[4] && at_phase[0]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_04_y),
@@ -10677,7 +10681,7 @@ module euler_datapath
     .rdata (dly_n393_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       unique case (phase)
         3'd3:    dly_n405_raddr <= slot_next_c1[3:0] - 4'd9;
@@ -10687,7 +10691,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n405 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .we    (ce[26] && at_phase[2]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
@@ -10695,7 +10699,7 @@ module euler_datapath
     .rdata (dly_n405_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[5]) begin
     if (ce[5]) begin
       unique case (phase)
         3'd1:    dly_n417_raddr <= slot_next_c0[3:0] - 4'd9;
@@ -10705,7 +10709,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n417 (
-    .clk   (clk),
+    .clk   (gated_clock[5]),
     .we    (ce[5] && at_phase[0]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_05_y),
@@ -10713,7 +10717,7 @@ module euler_datapath
     .rdata (dly_n417_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[18]) begin
     if (ce[18]) begin
       unique case (phase)
         3'd0:    dly_n453_raddr <= slot_next_c1[3:0] - 4'd8;
@@ -10723,7 +10727,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n453 (
-    .clk   (clk),
+    .clk   (gated_clock[18]),
     .we    (ce[18] && at_phase[0]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_12_y),
@@ -10731,7 +10735,7 @@ module euler_datapath
     .rdata (dly_n453_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[26]) begin
     if (ce[26]) begin
       unique case (phase)
         3'd2:    dly_n465_raddr <= slot_next_c1[3:0] - 4'd4;
@@ -10741,7 +10745,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n465 (
-    .clk   (clk),
+    .clk   (gated_clock[26]),
     .we    (ce[26] && at_phase[4]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_20_y),
@@ -10749,7 +10753,7 @@ module euler_datapath
     .rdata (dly_n465_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[2]) begin
     if (ce[2]) begin
       unique case (phase)
         3'd1:    dly_n477_raddr <= slot_next_c0[3:0] - 4'd9;
@@ -10759,7 +10763,7 @@ module euler_datapath
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n477 (
-    .clk   (clk),
+    .clk   (gated_clock[2]),
     .we    (ce[2] && at_phase[0]),
     .waddr (slot_count_c0[3:0]),
     .wdata (fadd_02_y),
@@ -10767,14 +10771,14 @@ module euler_datapath
     .rdata (dly_n477_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       dly_n491_raddr <= slot_next_c3[3:0] - 4'd3;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n491 (
-    .clk   (clk),
+    .clk   (gated_clock[75]),
     .we    (ce[75] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
@@ -10782,14 +10786,14 @@ module euler_datapath
     .rdata (dly_n491_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n492_raddr <= slot_next_c3[3:0] - 4'd4;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n492 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[4]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10797,14 +10801,14 @@ module euler_datapath
     .rdata (dly_n492_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[75]) begin
     if (ce[75]) begin
       dly_n508_raddr <= slot_next_c3[3:0] - 4'd2;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n508 (
-    .clk   (clk),
+    .clk   (gated_clock[75]),
     .we    (ce[75] && at_phase[2]),
     .waddr (slot_count_c3[3:0]),
     .wdata (rcp_00_y),
@@ -10812,14 +10816,14 @@ module euler_datapath
     .rdata (dly_n508_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[74]) begin
     if (ce[74]) begin
       dly_n509_raddr <= slot_next_c3[3:0] - 4'd5;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n509 (
-    .clk   (clk),
+    .clk   (gated_clock[74]),
     .we    (ce[74] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fmul_35_y),
@@ -10827,14 +10831,14 @@ module euler_datapath
     .rdata (dly_n509_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[60]) begin
     if (ce[60]) begin
       dly_n526_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n526 (
-    .clk   (clk),
+    .clk   (gated_clock[60]),
     .we    (ce[60] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_38_y),
@@ -10842,14 +10846,14 @@ module euler_datapath
     .rdata (dly_n526_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[21]) begin
     if (ce[21]) begin
       dly_n530_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n530 (
-    .clk   (clk),
+    .clk   (gated_clock[21]),
     .we    (ce[21] && at_phase[4]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_15_y),
@@ -10857,14 +10861,14 @@ module euler_datapath
     .rdata (dly_n530_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[23]) begin
     if (ce[23]) begin
       dly_n535_raddr <= slot_next_c1[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n535 (
-    .clk   (clk),
+    .clk   (gated_clock[23]),
     .we    (ce[23] && at_phase[4]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_17_y),
@@ -10872,14 +10876,14 @@ module euler_datapath
     .rdata (dly_n535_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56]) begin
       dly_n540_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n540 (
-    .clk   (clk),
+    .clk   (gated_clock[56]),
     .we    (ce[56] && at_phase[7]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_34_y),
@@ -10887,14 +10891,14 @@ module euler_datapath
     .rdata (dly_n540_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[58]) begin
     if (ce[58]) begin
       dly_n541_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n541 (
-    .clk   (clk),
+    .clk   (gated_clock[58]),
     .we    (ce[58] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_36_y),
@@ -10902,14 +10906,14 @@ module euler_datapath
     .rdata (dly_n541_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[64]) begin
     if (ce[64]) begin
       dly_n545_raddr <= slot_next_c3[3:0] - 4'd6;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n545 (
-    .clk   (clk),
+    .clk   (gated_clock[64]),
     .we    (ce[64] && at_phase[1]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_41_y),
@@ -10917,14 +10921,14 @@ module euler_datapath
     .rdata (dly_n545_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[56]) begin
     if (ce[56]) begin
       dly_n546_raddr <= slot_next_c3[3:0] - 4'd9;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n546 (
-    .clk   (clk),
+    .clk   (gated_clock[56]),
     .we    (ce[56] && at_phase[6]),
     .waddr (slot_count_c3[3:0]),
     .wdata (fadd_34_y),
@@ -10932,14 +10936,14 @@ module euler_datapath
     .rdata (dly_n546_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[20]) begin
     if (ce[20]) begin
       dly_n602_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n602 (
-    .clk   (clk),
+    .clk   (gated_clock[20]),
     .we    (ce[20] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_13_y),
@@ -10947,14 +10951,14 @@ module euler_datapath
     .rdata (dly_n602_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[24]) begin
     if (ce[24]) begin
       dly_n607_raddr <= slot_next_c1[3:0] - 4'd15;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(16)) u_dly_n607 (
-    .clk   (clk),
+    .clk   (gated_clock[24]),
     .we    (ce[24] && at_phase[6]),
     .waddr (slot_count_c1[3:0]),
     .wdata (fadd_18_y),
@@ -10962,14 +10966,14 @@ module euler_datapath
     .rdata (dly_n607_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[53]) begin
     if (ce[53]) begin
       dly_n610_raddr <= slot_next_c2[4:0] - 5'd18;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n610 (
-    .clk   (clk),
+    .clk   (gated_clock[53]),
     .we    (ce[53] && at_phase[1]),
     .waddr (slot_count_c2[4:0]),
     .wdata (fmul_24_y),
@@ -10977,14 +10981,14 @@ module euler_datapath
     .rdata (dly_n610_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51]) begin
       dly_n612_raddr <= slot_next_c2[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n612 (
-    .clk   (clk),
+    .clk   (gated_clock[51]),
     .we    (ce[51] && at_phase[2]),
     .waddr (slot_count_c2[4:0]),
     .wdata (fmul_21_y),
@@ -10992,14 +10996,14 @@ module euler_datapath
     .rdata (dly_n612_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51]) begin
       dly_n613_raddr <= slot_next_c2[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n613 (
-    .clk   (clk),
+    .clk   (gated_clock[51]),
     .we    (ce[51] && at_phase[3]),
     .waddr (slot_count_c2[4:0]),
     .wdata (fmul_21_y),
@@ -11007,14 +11011,14 @@ module euler_datapath
     .rdata (dly_n613_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       dly_n617_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n617 (
-    .clk   (clk),
+    .clk   (gated_clock[11]),
     .we    (ce[11] && at_phase[2]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_01_y),
@@ -11022,14 +11026,14 @@ module euler_datapath
     .rdata (dly_n617_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[10]) begin
     if (ce[10]) begin
       dly_n618_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n618 (
-    .clk   (clk),
+    .clk   (gated_clock[10]),
     .we    (ce[10] && at_phase[2]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_00_y),
@@ -11037,14 +11041,14 @@ module euler_datapath
     .rdata (dly_n618_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       dly_n622_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n622 (
-    .clk   (clk),
+    .clk   (gated_clock[11]),
     .we    (ce[11] && at_phase[1]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_01_y),
@@ -11052,14 +11056,14 @@ module euler_datapath
     .rdata (dly_n622_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[11]) begin
     if (ce[11]) begin
       dly_n623_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n623 (
-    .clk   (clk),
+    .clk   (gated_clock[11]),
     .we    (ce[11] && at_phase[3]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_01_y),
@@ -11067,14 +11071,14 @@ module euler_datapath
     .rdata (dly_n623_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[12]) begin
     if (ce[12]) begin
       dly_n627_raddr <= slot_next_c0[4:0] - 5'd21;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n627 (
-    .clk   (clk),
+    .clk   (gated_clock[12]),
     .we    (ce[12] && at_phase[2]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_02_y),
@@ -11082,14 +11086,14 @@ module euler_datapath
     .rdata (dly_n627_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[16]) begin
     if (ce[16]) begin
       dly_n628_raddr <= slot_next_c0[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n628 (
-    .clk   (clk),
+    .clk   (gated_clock[16]),
     .we    (ce[16] && at_phase[1]),
     .waddr (slot_count_c0[4:0]),
     .wdata (fmul_07_y),
@@ -11097,14 +11101,14 @@ module euler_datapath
     .rdata (dly_n628_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[51]) begin
     if (ce[51]) begin
       dly_n632_raddr <= slot_next_c2[4:0] - 5'd20;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n632 (
-    .clk   (clk),
+    .clk   (gated_clock[51]),
     .we    (ce[51] && at_phase[1]),
     .waddr (slot_count_c2[4:0]),
     .wdata (fmul_21_y),
@@ -11112,14 +11116,14 @@ module euler_datapath
     .rdata (dly_n632_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[49]) begin
     if (ce[49]) begin
       dly_n633_raddr <= slot_next_c2[4:0] - 5'd19;
     end
   end
 
   dp_delay #(.WIDTH(26), .DEPTH(32)) u_dly_n633 (
-    .clk   (clk),
+    .clk   (gated_clock[49]),
     .we    (ce[49] && at_phase[1]),
     .waddr (slot_count_c2[4:0]),
     .wdata (fmul_19_y),
@@ -11133,27 +11137,27 @@ module euler_datapath
   // The carry register loads only under the valid bit of its own stage, so
   // an empty issue slot never disturbs the flux held for the next evaluation.
   // The evaluation's own copy is taken from it at the same edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_rho <= '0;
     else if (ce[79] && valid_stage[103]) carry_flux_px_rho <= fmul_34_y;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mu <= '0;
     else if (ce[79] && valid_stage[112]) carry_flux_px_mu <= fmul_34_y;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mv <= '0;
     else if (ce[79] && valid_stage[104]) carry_flux_px_mv <= fmul_12_y;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_mw <= '0;
     else if (ce[79] && valid_stage[104]) carry_flux_px_mw <= fmul_15_y;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[79] or negedge rst_n) begin
     if      (!rst_n)                     carry_flux_px_th <= '0;
     else if (ce[79] && valid_stage[104]) carry_flux_px_th <= fmul_16_y;
   end
@@ -11161,12 +11165,12 @@ module euler_datapath
   // ===========================================================================
   // Evaluation pipeline
   // ===========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock[80] or negedge rst_n) begin
     if      (!rst_n) valid_stage <= '0;
     else if (ce[80]) valid_stage <= {valid_stage[187:1], issue_q};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock[80]) begin
     if (ce[80]) begin
       tag_stage[1]   <= tag_q;
       tag_stage[2]   <= tag_stage[1];
@@ -11302,6 +11306,9 @@ module euler_datapath
          | fmul_20_flags | fmul_25_flags;
       flag_stage[29] <= flag_stage[28] | fadd_20_flags | (fadd_13_flags & {3{tag_stage[28][0]}}) | (fadd_18_flags & {3{tag_stage[28][0]}});
     end
+  end
+
+  always_ff @(posedge gated_clock[81]) begin
     if (ce[81]) begin
       tag_stage[30]  <= tag_stage[29];
       tag_stage[31]  <= tag_stage[30];
@@ -11412,6 +11419,9 @@ module euler_datapath
       flag_stage[74] <= flag_stage[73] | fadd_35_flags;
       flag_stage[75] <= flag_stage[74] | fmul_27_flags | fmul_28_flags;
     end
+  end
+
+  always_ff @(posedge gated_clock[82]) begin
     if (ce[82]) begin
       tag_stage[76]   <= tag_stage[75];
       tag_stage[77]   <= tag_stage[76];
@@ -11510,6 +11520,9 @@ module euler_datapath
       flag_stage[120] <= flag_stage[119];
       flag_stage[121] <= flag_stage[120];
     end
+  end
+
+  always_ff @(posedge gated_clock[83]) begin
     if (ce[83]) begin
       tag_stage[122]  <= tag_stage[121];
       tag_stage[123]  <= tag_stage[122];
@@ -11610,6 +11623,9 @@ module euler_datapath
       flag_stage[166] <= flag_stage[165];
       flag_stage[167] <= flag_stage[166];
     end
+  end
+
+  always_ff @(posedge gated_clock[84]) begin
     if (ce[84]) begin
       tag_stage[168]  <= tag_stage[167];
       tag_stage[169]  <= tag_stage[168];

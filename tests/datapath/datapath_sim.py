@@ -17,6 +17,12 @@ PACKAGE = REPO / "rtl/generated/euler_dp_pkg.sv"
 KERNEL = REPO / "model/generated/kernel.cpp"
 FROM_PREVIOUS = 0xFFFFFFFF
 
+# The image's clock-gate wrapper, or the simulation model of the chip's cell
+CLOCK_GATES = {
+    "wrapper": REPO / "rtl/tech/tech_clock_gate.sv",
+    "cell":    REPO / "tb/sim/tech_clock_gate.sv",
+}
+
 sys.path.insert(0, str(REPO / "tests/model"))
 import model_cli  # noqa: E402
 
@@ -98,34 +104,40 @@ def write_map(path):
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-def sources():
+def sources(clock_gate="wrapper"):
     files = sorted((REPO / "rtl/generated").glob("*.sv"))
     files += [REPO / "rtl/core/dp_delay.sv"] if (REPO / "rtl/core/dp_delay.sv").exists() else []
     files += sorted((REPO / "rtl/fpu").glob("*.sv")) + sorted((REPO / "rtl/fpu/generated").glob("*.sv"))
-    files += sorted((REPO / "rtl/tech").glob("*.sv"))
+    files += [path for path in sorted((REPO / "rtl/tech").glob("*.sv")) if path.name != "tech_clock_gate.sv"]
+    files.append(CLOCK_GATES[clock_gate])
     # the package must come first
     files.sort(key=lambda path: path.name != "euler_dp_pkg.sv")
     return files
 
 
-def build():
+def binary(clock_gate="wrapper"):
+    return BINARY if clock_gate == "wrapper" else BUILD / f"datapath_tb_{clock_gate}"
+
+
+def build(clock_gate="wrapper"):
     BUILD.mkdir(parents=True, exist_ok=True)
     write_map(BUILD / "datapath_map.h")
     cpp = [REPO / "tests/datapath/harness/datapath_tb.cpp", KERNEL, REPO / "model/fp26.cpp"]
-    for path in cpp:
+    for path in cpp + [CLOCK_GATES[clock_gate]]:
         if not path.exists():
             raise ToolError(f"{path.relative_to(REPO)} is missing")
+    objects = BUILD / ("obj" if clock_gate == "wrapper" else f"obj_{clock_gate}")
     flags = f"-O2 -I{BUILD} -I{REPO / 'model'} -I{REPO / 'model/generated'}"
     command = ["verilator", "--cc", "--exe", "--build", "-j", "8", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DSIMULATION",
-               "--top-module", "euler_datapath", "--Mdir", str(BUILD / "obj"), "-o", str(BINARY),
-               "-CFLAGS", flags] + [str(path) for path in sources() + cpp]
+               "--top-module", "euler_datapath", "--Mdir", str(objects), "-o", str(binary(clock_gate)),
+               "-CFLAGS", flags] + [str(path) for path in sources(clock_gate) + cpp]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     except FileNotFoundError:
         raise ToolError("verilator is not installed")
     if result.returncode != 0:
         raise ToolError(f"datapath build failed\n{result.stdout[-2000:]}\n{result.stderr[-4000:]}")
-    return BINARY
+    return binary(clock_gate)
 
 
 # -----------------------------------------------------------------------------
@@ -192,12 +204,13 @@ def evaluations(case, count, seed, empty_percent=30, random_percent=5, disabled_
     return lines
 
 
-def run(lines, seed=1, timeout=1800):
-    if not BINARY.exists():
-        build()
+def run(lines, seed=1, timeout=1800, clock_gate="wrapper"):
+    if not binary(clock_gate).exists():
+        build(clock_gate)
     path = BUILD / f"evaluations_{seed}.txt"
     path.write_text("\n".join(lines) + "\n")
-    result = subprocess.run([str(BINARY), str(path), str(seed)], capture_output=True, text=True, timeout=timeout)
+    result = subprocess.run([str(binary(clock_gate)), str(path), str(seed)], capture_output=True, text=True,
+                            timeout=timeout)
     summary_line = [line for line in result.stdout.splitlines() if line.startswith("evaluations ")]
     if not summary_line:
         raise ToolError(f"testbench gave no summary (exit {result.returncode})\n{result.stdout[-3000:]}\n{result.stderr[-2000:]}")
@@ -208,9 +221,9 @@ def run(lines, seed=1, timeout=1800):
 
 
 if __name__ == "__main__":
-    if sys.argv[1:] != ["build"]:
-        sys.exit("usage: datapath_sim.py build")
+    if len(sys.argv) not in (2, 3) or sys.argv[1] != "build" or sys.argv[2:] and sys.argv[2] not in CLOCK_GATES:
+        sys.exit(f"usage: datapath_sim.py build [{'|'.join(CLOCK_GATES)}]")
     try:
-        print(build())
+        print(build(*sys.argv[2:]))
     except (ToolError, model_cli.ToolError) as error:
         sys.exit(str(error))

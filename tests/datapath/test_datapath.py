@@ -27,6 +27,18 @@ from the first evaluation. One operand bit flipped on the bus failed the
 outputs of the evaluations that read it. A copy whose flux_valid was not
 qualified with the enable presented fluxes twice and failed the timing and
 tag checks.
+
+The clock-gate test builds the datapath again with the simulation model of
+the chip's clock gate in place of the wrapper, so that every gated register
+runs on a latched, ANDed clock, and requires the same summary, including a
+digest of every presented output and its cycle (section 7.7).
+
+Seen to fail: a model whose latch takes the request straight from enable,
+without the enable flip-flop, stopped on the slot counter's copy check, and
+one whose latch is open while clk is high failed the flux timing and values
+of the first evaluation. The same evaluations in rotated order on the model
+failed the comparison of digests. Before the testbench evaluated its inputs
+while clk was low, the model without the flip-flop passed.
 """
 import os
 
@@ -47,8 +59,18 @@ def testbench():
         pytest.fail(str(error))
 
 
-@pytest.mark.parametrize("kind, shape, seed", [("random", (20, 16, 6), 1), ("flags", (10, 9, 7), 2),
-                                               ("bubble", (60, 33, 6), 3)])
+CASES = [("random", (20, 16, 6), 1), ("flags", (10, 9, 7), 2), ("bubble", (60, 33, 6), 3)]
+
+
+@pytest.fixture(scope="module")
+def cell_testbench(testbench):
+    try:
+        datapath_sim.build("cell")
+    except datapath_sim.ToolError as error:
+        pytest.fail(str(error))
+
+
+@pytest.mark.parametrize("kind, shape, seed", CASES)
 def test_datapath_matches_kernel(testbench, kind, shape, seed):
     try:
         case = model_cli.make_case(f"datapath_{kind}", kind, shape, sweeps=2)
@@ -63,6 +85,25 @@ def test_datapath_matches_kernel(testbench, kind, shape, seed):
     assert summary["empty_slots"] > EVALUATIONS // 10
     assert summary["disabled_slots"] > EVALUATIONS // 50
     assert summary["flagged"] > 0, "no evaluation raised a flag, so the flags went unchecked"
+
+
+@pytest.mark.parametrize("kind, shape, seed", CASES)
+def test_clock_gate_cell_matches_wrapper(cell_testbench, kind, shape, seed):
+    """The same evaluations with the chip's clock-gate cell in place of the
+    wrapper give the same outputs in the same cycles."""
+    try:
+        case = model_cli.make_case(f"datapath_{kind}", kind, shape, sweeps=2)
+        lines = datapath_sim.evaluations(case, EVALUATIONS, seed)
+        wrapper = datapath_sim.run(lines, seed)
+        cell = datapath_sim.run(lines, seed, clock_gate="cell")
+    except (datapath_sim.ToolError, model_cli.ToolError) as error:
+        pytest.fail(str(error))
+    print(f"datapath {kind}, wrapper: {wrapper[1]}")
+    print(f"datapath {kind}, cell:    {cell[1]}")
+    code, summary, errors = cell
+    assert code == 0 and not errors and summary["errors"] == 0, "\n".join(errors)
+    assert summary["results_checked"] == EVALUATIONS
+    assert summary == wrapper[1]
 
 
 @pytest.mark.slow

@@ -103,7 +103,11 @@ int main(int argc, char** argv) {
   dp.issue = 0;
   dp.eval();
 
+  // Inputs settle while clk is low, as a signal launched by the previous edge
+  // would. Without that evaluation a latch that is open in the low phase never
+  // sees them before the rising edge.
   auto tick = [&]() {
+    dp.eval();
     dp.clk = 1;
     dp.eval();
     dp.clk = 0;
@@ -138,6 +142,29 @@ int main(int argc, char** argv) {
   auto report = [&](const std::string& text) {
     if (errors < 20) std::printf("error %s\n", text.c_str());
     ++errors;
+  };
+
+  // FNV-1a over every presented output and its cycle, so that two builds can
+  // be compared cycle by cycle and not only against the kernel
+  uint64_t digest = 14695981039346656037ull;
+  auto fold = [&](uint64_t value) {
+    for (int byte = 0; byte < 8; ++byte) {
+      digest ^= (value >> (8 * byte)) & 0xFF;
+      digest *= 1099511628211ull;
+    }
+  };
+  auto fold_outputs = [&]() {
+    if (dp.flux_valid) {
+      fold(cycle);
+      fold(dp.flux_tag);
+      for (int output = 0; output < 15; ++output) fold(get_word(dp.flux, output));
+    }
+    if (dp.out_valid) {
+      fold(cycle | (1ull << 63));
+      fold(dp.out_tag);
+      fold(dp.flags);
+      for (int output = 0; output < 5; ++output) fold(get_word(dp.result, output));
+    }
   };
 
   while (next < evaluations.size() || !flux_queue.empty() || !result_queue.empty()) {
@@ -205,6 +232,7 @@ int main(int argc, char** argv) {
     tick();
     ++cycle;
     if (enabled) ++enabled_cycles;
+    fold_outputs();
 
     // Outputs after the edge belong to the cycle just started
     if (dp.flux_valid) {
@@ -274,12 +302,14 @@ int main(int argc, char** argv) {
     dp.en = 1;
     tick();
     ++cycle;
+    fold_outputs();
     if (dp.flux_valid || dp.out_valid) report("valid after the last evaluation");
   }
   dp.final();
 
   std::printf("evaluations %zu empty_slots %lu disabled_slots %lu flux_checked %lu results_checked %lu flagged %lu cycles %lu "
-              "errors %lu\n",
-              evaluations.size(), empty_slots, disabled_slots, flux_checked, results_checked, flagged, cycle, errors);
+              "digest %llu errors %lu\n",
+              evaluations.size(), empty_slots, disabled_slots, flux_checked, results_checked, flagged, cycle,
+              static_cast<unsigned long long>(digest), errors);
   return errors ? 1 : 0;
 }
