@@ -36,6 +36,9 @@ GROUPS = {
     "datapath":    {"files": ["rtl/generated/euler_datapath.sv", "rtl/core/dp_delay.sv"], "check": "datapath"},
     "model":       {"files": ["model/sweep.cpp", "model/shell.cpp", "model/grid.cpp"], "check": "model"},
     "constraints": {"files": ["constr/chepstow.lpf"], "check": "constraints"},
+    "host_parser": {"files": ["rtl/host/host_parser.sv"], "check": "top"},
+    "sdram":       {"files": ["rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_engine.sv"], "check": "sdram"},
+    "sequencer":   {"files": ["rtl/core/sweep_sequencer.sv"], "check": "top"},
 }
 
 

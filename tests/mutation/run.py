@@ -55,6 +55,17 @@ CHECKS = {
         "build": None,
         "test": ["sh", "-c", f"{sys.executable} constr/check_pins.py && {sys.executable} constr/pin_plan.py --check"],
     },
+    # Three tiles and two sweeps, one packet in two corrupted while loading,
+    # and a cable pulled mid-sweep with the resume after it
+    "top": {
+        "build": ["make", "-s", "-C", "tb", "top-bench"],
+        "test": PYTEST + ["tests/top/test_top.py", "-k", "random_110x7x5 or heavy_link_faults or cable-mid-sweep"],
+    },
+    # Two ports of random traffic with a core reset mid-traffic, five seeds
+    "sdram": {
+        "build": ["make", "-s", "-C", "tb", "sdram-build"],
+        "test": PYTEST + ["tests/top/test_top.py", "-k", "sdram_controller_reset_alone and core-reset"],
+    },
 }
 
 QUICK_ENVIRONMENT = {"FP26_RANDOM_VECTORS": "20000", "DATAPATH_EVALUATIONS": "400"}
@@ -72,8 +83,12 @@ def make_copy(destination):
 
 
 def run_step(command, copy, log):
-    environment = dict(os.environ, TEST_BUILD=str(copy / "build" / "tests"), **QUICK_ENVIRONMENT)
-    environment.pop("PYTEST_ADDOPTS", None)
+    # The testbenches take their build folder from BUILD and their RTL from
+    # RTL, which an outer make may have set for the unchanged tree.
+    environment = dict(os.environ, TEST_BUILD=str(copy / "build" / "tests"), BUILD=str(copy / "build" / "tb"),
+                       **QUICK_ENVIRONMENT)
+    for name in ("PYTEST_ADDOPTS", "RTL"):
+        environment.pop(name, None)
     try:
         result = subprocess.run(command, cwd=copy, env=environment, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
