@@ -29,7 +29,10 @@ Datapath                               generated datapath against the model     
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
 Top level                              short cases, directed resets and faults     CI
-Mutation                               planted faults in copies, each caught       CI
+Mutation                               planted faults in copies, each caught, in   CI
+                                       the FP26 units and library, the model, the
+                                       datapath, the LPF, the host parser, the
+                                       SDRAM controller and the sweep sequencer
 Synthesis and packing                  Yosys ``synth_ecp5`` and nextpnr packing    CI
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants

@@ -20,6 +20,9 @@ seed of each draw.
 | M11 | datapath | `euler_datapath.sv`, idle slot 7 of `fadd_43` | op add to sub | equivalent |
 | M12 | datapath | `euler_datapath.sv`, slot 2 of `fadd_01` | `<=` to `>` | removed |
 | M13 | datapath | `euler_datapath.sv`, slot 5 of `fadd_27` (n452) | op add to sub | active |
+| M14 | host_parser | `host_parser.sv`, data valid of a trace answer | `!= '0` to `== '0` | active |
+| M15 | sdram | `sdram_engine.sv`, precharge wait of a bank | `T_RP - 1` to `T_RP - 2` | active |
+| M16 | sequencer | `sweep_sequencer.sv`, last tile column in SEEK | `==` to `!=` | active |
 
 M03 is equivalent because every `dp_delay` instance sets DEPTH, and M04 because every clock-enable copy comes
 from the same `en_sample`. M05 hit a non-blocking assignment, which gives a mutant that does not build, so
@@ -82,3 +85,44 @@ shifted map-factor field is still a valid case for every property that `tests/mo
 
 Every new schedule renames the datapath's lines, so M13 must be checked again after each regeneration, and its
 pattern updated or the row removed, as section 5 of the mutation check datasheet describes.
+
+## 4 Control Logic Groups
+
+Every active row had lain in the FP26 adder, the model, the datapath or the LPF. Three groups were added
+to `draw.py`: `host_parser` (`rtl/host/host_parser.sv`), `sdram` (`sdram_controller.sv` and
+`sdram_engine.sv`, without the arbiter) and `sequencer` (`rtl/core/sweep_sequencer.sv`). Two checks were
+added to `run.py`. `top` builds the top-level testbench in the copy and runs `test_case[random_110x7x5]`,
+`test_heavy_link_faults` and `test_link_loss_and_resume[cable-mid-sweep]`. `sdram` builds the controller
+bench and runs `test_sdram_controller_reset_alone[core-reset]` (five seeds). Every step now also gets `BUILD`
+pointing into the copy and `RTL` unset, because `tb/run.sh` and the tb Makefile read them and an outer
+make may name the unchanged tree.
+
+Rows M14 to M16 were drawn with seed 1 of each group and committed at 404854e before any run. The first run
+(`run.py --rows M14,M15,M16 --jobs 3`, confined to three CPUs) caught all three, with both new checks
+passing on the unchanged copy first.
+
+| Row | Check | Outcome | Time |
+|---|---|---|---|
+| M14 | top | caught by `test_case[random_110x7x5]`: the trace read at the end of the run got no data words | 341 s |
+| M15 | sdram | caught, the SDRAM model flagged tRP on every seed | 120 s |
+| M16 | top | caught by `test_case[random_110x7x5]`: cells from x = 54 on missing in SDRAM, readback and copy-out | 217 s |
+
+Lines from the logs:
+
+    7620.411 us: register 42 not readable
+    sdram 186.876 us: tRP violated on bank 2: 16.0 ns, needs 20.0 ns
+    6223.002 us: sweep 1 cell (54,2,2) missing from the COPY stream
+
+The whole check (`make mutation`, six workers, confined with `taskset -c 12-14` on a shared host) took
+the times below. The top-level baseline, a build of the testbench and three runs, is the longest step.
+Neither figure was taken under `make -j6 -O test`, where the check shares the machine with the other
+targets, and the CI total with the new rows was not measured.
+
+| Commit | Active rows | Wall time | Longest step |
+|---|---|---|---|
+| 7750a29 | 4 | 3 min 50 s | datapath baseline, 224 s |
+| 404854e | 7 | 8 min 2 s | top baseline, 480 s |
+
+At 404854e every row was caught: M01, M02, M09, M13, M14, M15 and M16. M09, the open point of section 3,
+is now caught by `constr/pin_plan.py --check` in the constraints check. The datapath row also runs the
+new clock-gate test, which builds the datapath a second time.
