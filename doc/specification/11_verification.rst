@@ -22,11 +22,17 @@ Model                                  rest, balance, conservation, uniform flow
 Schedule compiler                      checker rejects broken schedules, symbolic  CI
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
-                                       kernel with empty slots and enable gaps
+                                       kernel with empty slots and enable gaps,
+                                       and again with the chip's clock-gate cell
+                                       model, which must give the same outputs
+                                       in the same cycles
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
 Top level                              short cases, directed resets and faults     CI
-Mutation                               planted faults in copies, each caught       CI
+Mutation                               planted faults in copies, each caught, in   CI
+                                       the FP26 units and library, the model, the
+                                       datapath, the LPF, the host parser, the
+                                       SDRAM controller and the sweep sequencer
 Synthesis and packing                  Yosys ``synth_ecp5`` and nextpnr packing    CI
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants
