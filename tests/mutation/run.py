@@ -64,7 +64,7 @@ CHECKS = {
     # Two ports of random traffic with a core reset mid-traffic, five seeds
     "sdram": {
         "build": ["make", "-s", "-C", "tb", "sdram-build"],
-        "test": PYTEST + ["tests/top/test_top.py", "-k", "sdram_controller_reset_alone and core-reset"],
+        "test": PYTEST + ["tests/top/test_sdram.py", "-k", "sdram_controller_reset_alone and core-reset"],
     },
 }
 
