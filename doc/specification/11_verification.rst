@@ -34,10 +34,19 @@ Mutation                               planted faults in copies, each caught, in
                                        datapath, the LPF, the host parser, the
                                        SDRAM controller and the sweep sequencer
 Synthesis and packing                  Yosys ``synth_ecp5`` and nextpnr packing    CI
+Hold checks                            nextpnr's hold report and the SDF hold      CI
+                                       check on a small design, each failing on
+                                       a planted violation
+Four-state run                         Icarus, whole top level from power-up,      ``make fourstate``
+                                       every output pin and the source of every
+                                       readable register free of X and Z for
+                                       2,000 core cycles after reset
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants
 Full-size model                        128 × 96 × 64, both sweeps                  ``make fullsize-model``
-Place and route                        nextpnr on four seeds, ecppack              ``make seeds``
+Place and route                        nextpnr on four seeds, every clock's        ``make seeds``
+                                       routed Fmax, hold and crossing bounds
+                                       judged by ``syn/report.py``, ecppack
 =====================================  ==========================================  ========
 
 11.2 Top-level testbench
@@ -61,3 +70,17 @@ each active row in a copy of the committed tree and expects its check to
 fail. Rows are only added. A row leaves the active set only if its mutant
 does not build or its line is deleted, and a row shown to be equivalent
 stays listed with its reason.
+
+11.4 Hold
+---------
+
+Hold is judged on every routed run by two checks. nextpnr's own analysis
+after routing must report no violation. It checks register paths within
+one clock on one edge, takes every route at its greatest delay and gives
+global clock nets no delay. The routed SDF is then checked again with the
+least route delays, for every register-to-register path within one clock,
+both edges included. A run fails when either check finds a violation or
+cannot establish its result. Crossings are not checked for hold, because
+they end in synchronizers or gray-coded pointer registers that the crossing
+bound of section 7.4 covers. The skew of the global clock network is
+modelled by neither check.
