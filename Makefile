@@ -92,7 +92,9 @@ pnr: synth
 	  env NETLIST=$(BUILD)/synth/chepstow.json OUT=$(BUILD)/pnr/seed$(SEED) \
 	  syn/pnr.sh --seed $(SEED) --placer static --router $(ROUTER)
 	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
-	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED); report=$$?; \
+	  $(PYTHON) syn/io_budget.py $(BUILD)/pnr/seed$(SEED); budget=$$?; \
+	  test $$report -eq 0 && test $$budget -eq 0
 
 golden:
 	$(STAGE) golden-synth --input rtl --input syn --output $(BUILD)/golden/synth/chepstow.json -- \
