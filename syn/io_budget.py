@@ -291,6 +291,8 @@ class Budget:
         self.figures = {}
 
     def pad(self, port):
+        if port not in self.sites:
+            raise BudgetError(f"{port} is not located in the LPF")
         site = self.sites[port]
         if site not in self.pads:
             raise BudgetError(f"no I/O cell at {site} for {port}")
@@ -593,7 +595,7 @@ class Budget:
             if not enable or any(self.timing.clock(item["cell"], item["port"])[0] != osc_root for item in enable):
                 self.failures.append("programn_n enable is not an osc_clk register")
 
-        for port in sorted(CONSTANT_PORTS):
+        for port in sorted(CONSTANT_PORTS & set(self.sites)):
             cell = self.pad(port)[0]
             if any(launch["kind"] != "constant" for launch in self.timing.launches((cell, "I"))):
                 self.failures.append(f"{port} is not a constant")
