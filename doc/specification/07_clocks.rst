@@ -59,8 +59,10 @@ forward_clk (8 ns, 3.25 ns after sdram_clk) and core_clk (20 ns) together.
 A testbench drives only osc_clk and bridge_clk and must be built with
 Verilator's ``--timing`` option. The SDRAM pad models in ``rtl/sdram/``
 delay every output, the forwarded clock included, by 4.5 ns and the data
-inputs by 0.5 ns, which are the nominal figures of section 7.5. A model
-of the SDRAM that is attached to the top-level pins then sees the same
+inputs by 0.5 ns, which were the nominal figures of the first I/O budget.
+Section 7.5 now gives 2.8 to 3.5 ns for the outputs and about 1.0 ns for
+the inputs, and the simulations were not run again with those figures. A
+model of the SDRAM that is attached to the top-level pins sees the same
 timing relations as the board, and the read capture works only near the
 chosen phase. A forwarding phase of 0.25 ns instead of 3.25 ns makes every
 read return the wrong word in such a model.
@@ -176,47 +178,75 @@ forwarded clock instead. The SDRAM clock pin is driven by an ODDRX1F on
 forward_clk, whose rising edge comes 3.25 ns after that of sdram_clk, and
 it is placed beside the data bus.
 
-The figures below are assumed. The SDRAM figures are those of a -7 speed
-grade 512 Mbit x32 part at CL = 3. The board and FPGA figures must be
-replaced by the board's layout and the ECP5 data sheet before the board is
-built.
+The budget is computed by ``syn/io_budget.py`` from a routed run (its SDF
+and netlist), the timing database that is installed with the ECP5 tools
+(Project Trellis, speed grade 8, cells ``PIO:IOTYPE=LVCMOS33`` and the
+``IOLOGIC`` modes) and the assumed figures below. nextpnr gives the routes
+between the I/O logic and the pads and the route from the PLL to the clock
+buffers, but it models neither the pad buffers nor the global clock
+network, so those come from the database or are assumed. The database
+gives one figure per I/O type and none per drive or slew setting. The
+figures are listed below with their sources.
 
-=====================  =============  ================================================
-Figure                 Value          Source
-=====================  =============  ================================================
-tAC (CL = 3)           5.4 ns max     SDRAM, assumed
-tOH                    2.7 ns min     SDRAM, assumed
-tIS, tIH               1.5, 0.8 ns    SDRAM, assumed
-Board flight time      0.4 to 0.6 ns  about 7 cm each way, assumed
-Output clock-to-pad    3.5 to 4.5 ns  ECP5 I/O register or ODDRX1F, 8 mA fast, assumed
-Input setup, hold      1.0, 0.5 ns    ECP5 I/O register at the pad, assumed
-Clock skew at the I/O  ±0.3 ns        forward_clk against sdram_clk, assumed
-=====================  =============  ================================================
+=======================  ===============  ==========================================
+Figure                   Value (ns)       Source
+=======================  ===============  ==========================================
+Output register          1.018            database, ``IOLOGIC`` OREG, CLK to IOLDO
+ODDRX1F                  0.739 to 0.743   database, CLK to IOLDO
+Input register           0.317, 0.258     database, ``IOLOGIC`` IREG, setup and hold
+Output buffer            1.819 to 2.193   database, LVCMOS33 PADDO to PAD
+Input buffer             0.921 to 0.970   database, LVCMOS33 PAD to PADDI
+I/O logic to pad         0.100 out,       routed SDF
+                         0.050 in
+PLL to clock buffer      0.150            routed SDF, equal for both clocks
+Forwarding phase         3.25             routed netlist, PLL parameters
+tAC (CL = 3)             5.4 max          SDRAM, assumed
+tOH                      2.7 min          SDRAM, assumed
+tIS, tIH                 1.5, 0.8         SDRAM, assumed
+Board flight time        0.4 to 0.6       about 7 cm each way, assumed
+Clock skew at the I/O    ±0.3             forward_clk against sdram_clk, assumed
+=======================  ===============  ==========================================
 
-For a command launched at sdram_clk edge L, the SDRAM clock edge arrives
-at E = L + 3.25 ± 0.3 + (3.5 to 4.5) + (0.4 to 0.6) ns, between L + 6.85
-and L + 8.65 ns. The command and write data arrive between L + 3.9 and
-L + 5.1 ns and change again at L + 11.9 ns at the earliest. The first read
-word is valid at the FPGA pins from tAC after the second SDRAM edge to tOH
-after the third, each plus the flight back, and is captured by sdram_clk
-edge L + 32 ns.
+The SDRAM figures are those of the -7 speed grade at CL = 3 in the AC
+electrical characteristics of the IS42S32160F data sheet (16M x 32 512Mb
+Synchronous DRAM, ISSI). They were not checked against the data sheet
+itself here, so they stay marked as assumed.
+
+For a command launched at sdram_clk edge L, the clock leaves the forwarding
+ODDRX1F 3.25 ± 0.3 ns later and reaches the pad 2.808 to 3.186 ns after
+that, so the SDRAM clock edge arrives at E = L + 6.158 to L + 7.336 ns. The
+commands, addresses, masks and write data leave their output registers
+3.087 to 3.461 ns after L and arrive at the SDRAM between L + 3.487 and
+L + 4.061 ns. The first read word is valid at the FPGA pins from tAC after
+the second SDRAM edge to tOH after the third, each plus the flight back, and
+is captured by sdram_clk edge L + 32 ns. At the pin the input register
+needs 1.187 ns of setup and −0.563 ns of hold.
 
 =======================  ======================================  =========
-Quantity                 Derivation (ns)                         Slack
+Quantity                 Derivation (ns)                         Margin
 =======================  ======================================  =========
-Command setup at SDRAM   6.85 − 5.1 − 1.5                        0.25 ns
-Command hold at SDRAM    11.9 − 8.65 − 0.8                       2.45 ns
-Read window opens        8.65 + 16.0 + 5.4 + 0.6 = 30.65         -
-Read window closes       6.85 + 24.0 + 2.7 + 0.4 = 33.95         -
-Read setup               32.0 − 1.0 − 30.65                      0.35 ns
-Read hold                33.95 − 32.0 − 0.5                      1.45 ns
+Command setup at SDRAM   6.158 − 4.061 − 1.5                     0.597 ns
+Command hold at SDRAM    8 + 3.487 − 7.336 − 0.8                 3.351 ns
+Read window opens        7.336 + 16.0 + 5.4 + 0.6 = 29.336       -
+Read window closes       6.158 + 24.0 + 2.7 + 0.4 = 33.258       -
+Read setup               32.0 − 1.187 − 29.336                   1.477 ns
+Read hold                33.258 − 32.0 + 0.563                   1.821 ns
 =======================  ======================================  =========
 
-Command setup limits the forwarding phase from below (3.0 ns) and read
-setup from above (3.6 ns). 3.25 ns is the step of 0.25 ns nearest the
-centre, and the worst slack is 0.25 ns on these assumed figures. The
-phase is set by ``CLKOS_FPHASE`` and can be moved in 0.25 ns steps once
-the board's figures are known. Every output passes a fabric register and
+Every SDRAM pin is registered in its I/O logic, so these margins are the
+same for every pin and every placement. The worst is 0.597 ns. Command
+setup limits the forwarding phase from below (2.65 ns) and read setup from
+above (4.73 ns), so the centre of the window is now 3.69 ns. With
+``CLKOS_FPHASE`` = 7 (3.75 ns) the worst margin would be 0.977 ns (read
+setup), and the phase can be moved in 0.25 ns steps once the board's
+figures are known. Note that the routed netlist carries neither DRIVE=8 nor
+SLEWRATE=FAST on the SDRAM bus pins (address, bank, mask and data), because
+nextpnr ignores an ``IOBUF`` line that names a bus, and those pins therefore
+use the default drive and slow slew. The budget above assumes the settings
+that the LPF asks for, and ``syn/io_budget.py`` fails until they are
+applied.
+
+Every output passes a fabric register and
 then its I/O register, so the route from the controller to the pin has a
 whole cycle. A read issued in engine cycle c reaches the controller in
 cycle c + 9: three output stages, the CAS latency of 3, one more cycle of
@@ -431,3 +461,148 @@ evaluates the design once after changing the inputs and before raising
 ``clk``. Without that evaluation the latch sees an input only in the next
 low half, and a model that latches ``enable`` without the flip-flop passes
 as well.
+
+7.8 USB bridge I/O timing
+-------------------------
+
+The bridge chip is taken to be an FT601-class 32-bit synchronous FIFO
+bridge at 100 MHz in 245 mode, which drives bridge_clk and samples and
+launches every other pin on its rising edge. Every bridge pin is registered
+once in a fabric flip-flop on bridge_clk (section 8.1), so its delays depend
+on placement and are taken from the routed run of each seed. bridge_clk
+reaches those flip-flops through the input buffer (0.921 to 0.970 ns), a
+routed stretch to the clock buffer (0.25 ns in every run) and the global
+network, which nextpnr does not model. The insertion delay from the
+bridge_clk pin is therefore 1.971 to 3.420 ns, most of it assumed.
+
+The bridge and board figures are listed below. All of them are assumed.
+The bridge figures are those commonly used for the FT600Q-FT601Q IC
+Datasheet (USB 3.0 to FIFO Bridge, FTDI), FIFO bus interface timing, but
+were not checked against the data sheet itself here.
+
+=======================  ===============  ==========================================
+Figure                   Value (ns)       Meaning
+=======================  ===============  ==========================================
+Bridge clock to output   1.0 to 7.0       DATA, BE, RXF_N and TXE_N after CLK
+Bridge input setup       2.0              DATA, BE, RD_N, WR_N and OE_N before CLK
+Bridge input hold        0.5              after CLK
+Clock period jitter      0.2              bridge_clk, taken off every setup margin
+Board flight time        0.3 to 0.8       each way, bridge_clk included
+Global network           0.8 to 2.2       clock buffer output to a register clock
+=======================  ===============  ==========================================
+
+For a device output, the word reaches the bridge at the clock flight plus
+the FPGA's clock-to-pad plus the data flight, and must arrive 2.2 ns before
+the next edge. For a device input, the word leaves the bridge 1.0 to 7.0 ns
+after its clock edge and must meet the FPGA's setup and hold at the pin,
+measured from bridge_clk at the FPGA pin. The data enable is turned on one
+cycle before the first write strobe, so it has two cycles. The figures of
+the routed runs of 34005f1 (seeds 1 to 3, router1) are given below.
+
+=============================  ===============  ===============  ===============
+Figure or margin (ns)          Seed 1           Seed 2           Seed 3
+=============================  ===============  ===============  ===============
+Output clock-to-pad            5.199 to 9.423   4.898 to 9.835   4.559 to 9.771
+Input setup at the pin         1.266 worst      1.264 worst      1.316 worst
+Input hold at the pin          2.174 worst      2.199 worst      2.195 worst
+Output setup margin, worst     −3.223           −3.635           −3.571
+Output hold margin, worst      5.299            4.998            4.659
+Input setup margin, worst      1.034            1.036            0.984
+Input hold margin, worst       −1.674           −1.699           −1.695
+Enable setup margin, worst     6.309            6.475            6.095
+=============================  ===============  ===============  ===============
+
+The bridge port does not meet this budget. Every one of its 35 outputs
+misses setup and every one of its 34 inputs misses hold on all three seeds.
+The outputs lose about 2 to 3 ns in fabric routes from flip-flops placed
+away from the pins and 2.0 to 3.4 ns in clock insertion, and the inputs
+miss hold because the clock arrives late at the flip-flops. Two changes are
+needed together. The pin registers must move into the I/O logic, which
+makes the routes fixed and short, and bridge_clk must be deskewed by a PLL
+whose feedback runs through the clock tree, for example by moving it to
+the dedicated input of the upper-right PLL (pin C18, now ``usb_data[0]``).
+With both, and a residual phase error of ±0.5 ns assumed for the PLL, the
+same figures give an output setup margin of 2.39 ns, an output hold margin
+of 2.54 ns, an input setup margin of 0.46 ns and an input hold margin of
+0.71 ns. The I/O logic registers alone are not enough, because the clock
+insertion then still leaves −0.53 ns of output setup and −2.21 ns of input
+hold. These projected figures are arithmetic on the database and the
+assumed figures, not a routed run.
+
+7.9 Flash and slow inputs
+-------------------------
+
+The flash port drives the SPI flash in mode 0 at core_clk divided by
+2 × ``HALF_PERIOD``, which is 12.5 MHz with the default of 2. The serial
+clock leaves through ``USRMCLK`` on the configuration clock pin, and MOSI,
+chip select and MISO are registered in fabric flip-flops on core_clk. MOSI
+changes at the core edge that lowers the clock and is sampled by the flash
+two core cycles later, and MISO is sampled at the core edge that lowers the
+clock, one serial clock period after the edge at which the flash moved to
+the bit. The chip select changes only between transfers, at least one
+register access away from any clock edge.
+
+The flash figures are those of a 128 Mbit SPI NOR flash of the W25Q128JV
+class in its AC electrical characteristics and are all assumed. The delay
+from ``USRMCLK`` to the pin is not modelled by nextpnr and is assumed as
+well.
+
+=======================  ===============  ==========================================
+Figure                   Value (ns)       Meaning
+=======================  ===============  ==========================================
+Clock low to output      0 to 7.0         MISO hold and valid after the falling edge
+Data in setup, hold      2.0, 5.0         MOSI around the rising edge
+``USRMCLK`` to pin       1.0 to 4.0       assumed
+Board flight time        0.2 to 0.5       each way
+=======================  ===============  ==========================================
+
+The margins of the routed runs of 34005f1 are given below.
+
+=======================  ========  ========  ========
+Margin (ns)              Seed 1    Seed 2    Seed 3
+=======================  ========  ========  ========
+MOSI setup at the flash  35.155    35.546    35.615
+MOSI hold at the flash   33.100    32.678    32.677
+MISO setup               62.512    61.949    62.454
+MISO hold                5.898     6.349     5.847
+=======================  ========  ========  ========
+
+The device's own configuration load runs at the MCCLK rate of the LPF and is
+not part of this budget.
+
+The 25 MHz oscillator enters the PLL with ``CLKI_DIV`` = 1, so its jitter
+reaches the phase detector undivided. It is assumed to be within ±50 ppm,
+with a duty cycle of 40 to 60% and a period jitter of at most 100 ps peak to
+peak. No osc_clk register uses the falling edge (checked in every routed
+run by ``syn/io_budget.py``), so the duty cycle matters only to the PLL.
+The PLL's own input jitter and duty cycle limits are those of the ECP5 data
+sheet's sysCLOCK PLL timing and were not checked here.
+
+``user_reset_n`` and ``cable_present`` have no timing budget. Each enters a
+two-flop synchronizer (``cable_present`` two, one on osc_clk and one on
+bridge_clk) with no logic between the pad and the first flip-flop, which
+``syn/io_budget.py`` checks. The time left to the first flip-flop to
+resolve before the second one samples it is given below.
+
+==========================  ========  ========  ========
+Resolution time (ns)        Seed 1    Seed 2    Seed 3
+==========================  ========  ========  ========
+``user_reset_n``, osc_clk   38.669    39.294    38.882
+``cable_present``, osc_clk  38.818    38.893    39.295
+``cable_present``, bridge   8.674     8.878     8.780
+==========================  ========  ========  ========
+
+With a resolution time constant of 0.2 ns and a window of 1 ns, which are
+assumed because no figure is published for the ECP5 flip-flop, the bridge
+synchronizer's mean time between failures is about 7 × 10^13 s even for an
+input that toggles at 1 MHz.
+
+``programn_n`` is an open-drain output that is released except during a
+reload pulse of 2 µs (section 9.5). In the routed runs of 34005f1 its I/O
+cell has its data input tied low and no output enable, because synthesis
+reduced the tristate that ``flash_port`` forms below the top level to a
+constant. The pin therefore drives PROGRAMN low whenever the device runs,
+which on a board with the assumed PROGRAMN wiring would restart the
+configuration at once. ``syn/io_budget.py`` fails on it. The fix is to form
+the tristate at the top level or to instantiate the output buffer with its
+enable, as the SDRAM data pins do.
