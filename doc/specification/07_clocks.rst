@@ -514,7 +514,7 @@ Enable setup margin, worst     6.309            6.475            6.095
 
 The bridge port does not meet this budget. Every one of its 35 outputs
 misses setup and every one of its 34 inputs misses hold on all three seeds.
-The outputs lose about 2 to 3 ns in fabric routes from flip-flops placed
+The outputs lose up to 3.4 ns in fabric routes from flip-flops placed
 away from the pins and 2.0 to 3.4 ns in clock insertion, and the inputs
 miss hold because the clock arrives late at the flip-flops. Two changes are
 needed together. The pin registers must move into the I/O logic, which
