@@ -19,8 +19,8 @@ REPO = Path(__file__).resolve().parent.parent
 # =============================================================================
 # Figures that no run gives
 # =============================================================================
-# Each entry is (least, greatest) in ns unless noted. The specification gives
-# the source of every figure, and every one of them is assumed.
+# Each entry is (least, greatest) in ns, or one limit in ns. None of them
+# comes from a run or from the timing database.
 ASSUMED = {
     # Board
     "board_sdram":        (0.4, 0.6),    # SDRAM trace, each way
@@ -449,7 +449,7 @@ class Budget:
         clock_cell = self.pad("bridge_clk")[0]
         insertion = span(self.database["input_buffer"], ASSUMED["global_network"])
         self.figures["bridge_period"] = period
-        self.figures["bridge_insertion"] = insertion
+        self.figures["bridge_buffer_and_network"] = insertion
         setup_needed = ASSUMED["bridge_setup"] + ASSUMED["bridge_jitter"]
 
         for port in self.ports("usb_"):
@@ -646,7 +646,7 @@ class Budget:
 # Report
 # =============================================================================
 def report(budget, out):
-    out("I/O budget (ns, margins at the pins)")
+    out("I/O budget (ns): clock-to-pad of outputs, setup and hold of inputs at the pin, margins")
     interface = None
     for row in budget.rows:
         if row["interface"] != interface:
@@ -714,7 +714,11 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    budget.figures.update({f"database_{key}": value for key, value in database.items()})
+    for key, value in database.items():
+        if key == "ireg_setup_hold":
+            budget.figures["database_ireg_setup"], budget.figures["database_ireg_hold"] = value
+        else:
+            budget.figures[f"database_{key}"] = value
     report(budget, out)
     for failure in budget.failures:
         out(f"FAIL {failure}")

@@ -2,13 +2,6 @@
 # test_io_budget.py
 # I/O budget script on the routed I/O probe
 # -----------------------------------------------------------------------------
-"""The probe carries one pin of each interface, built from the image's own
-pin modules, and is placed and routed by syn/pnr.sh. Its SDRAM margins
-depend only on the timing database and the assumed figures, so they are
-computed here again. Its bridge pins sit in fabric registers and miss the
-budget as the image's do. The other cases plant faults in copies of the
-probe's outputs or its LPF.
-"""
 import json
 import os
 import re
@@ -72,7 +65,11 @@ def replace_once(path, old, new):
 
 
 def expected_sdram():
-    """Probe SDRAM margins from the database and the assumed figures."""
+    """Probe SDRAM margins from the database and the assumed figures.
+
+    Every SDRAM pin sits in its I/O logic, so these margins do not depend on
+    placement and can be worked out apart from the script.
+    """
     database = Path(shutil.which("ecppack")).resolve().parent.parent / "share" / "trellis" / "database"
     cells = json.loads((database / "ECP5" / "timing" / "speed_8" / "cells.json").read_text())
 
