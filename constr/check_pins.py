@@ -131,6 +131,8 @@ def main():
     for name in iobuf:
         if name not in ports and name not in bits:
             errors.append(f"IOBUF for unknown port {name}")
+        elif len(ports.get(name, [])) > 1:
+            errors.append(f"IOBUF for the whole bus {name}, which nextpnr ignores")
 
     # Banks and sides
     banks_used = {}

@@ -88,16 +88,65 @@ LOCATE COMP "sdram_a[10]" SITE "N1";
 LOCATE COMP "sdram_a[11]" SITE "P1";
 LOCATE COMP "sdram_a[12]" SITE "P2";
 
+# nextpnr ignores an IOBUF line that names a whole bus, so every bus bit
+# has a line of its own.
 IOBUF PORT "sdram_clk"   IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sdram_cke"   IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sdram_cs_n"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sdram_ras_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sdram_cas_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sdram_we_n"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sdram_ba"    IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sdram_a"     IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sdram_dqm"   IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sdram_dq"    IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_ba[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_ba[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[0]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[1]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[2]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[3]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[4]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[5]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[6]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[7]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[8]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[9]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[10]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[11]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_a[12]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dqm[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dqm[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dqm[2]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dqm[3]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[0]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[1]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[2]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[3]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[4]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[5]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[6]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[7]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[8]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[9]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[10]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[11]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[12]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[13]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[14]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[15]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[16]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[17]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[18]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[19]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[20]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[21]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[22]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[23]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[24]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[25]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[26]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[27]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[28]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[29]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[30]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sdram_dq[31]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 
 # -----------------------------------------------------------------------------
 # USB FIFO bridge, banks 2 and 3
@@ -151,8 +200,42 @@ LOCATE COMP "usb_data[31]" SITE "R17";
 LOCATE COMP "usb_be[2]"    SITE "T16";
 LOCATE COMP "usb_be[3]"    SITE "N19";
 
-IOBUF PORT "usb_data"    IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "usb_be"      IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[0]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[1]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[2]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[3]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[4]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[5]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[6]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[7]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[8]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[9]"  IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[10]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[11]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[12]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[13]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[14]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[15]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[16]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[17]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[18]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[19]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[20]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[21]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[22]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[23]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[24]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[25]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[26]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[27]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[28]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[29]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[30]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_data[31]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_be[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_be[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_be[2]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "usb_be[3]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "usb_rxf_n"   IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "usb_txe_n"   IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "usb_rd_n"    IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
@@ -172,7 +255,10 @@ LOCATE COMP "cable_present" SITE "D13";
 LOCATE COMP "user_reset_n"  SITE "E13";
 LOCATE COMP "programn_n"    SITE "A14";
 
-IOBUF PORT "led"           IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
+IOBUF PORT "led[0]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
+IOBUF PORT "led[1]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
+IOBUF PORT "led[2]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
+IOBUF PORT "led[3]" IO_TYPE=LVCMOS33 SLEWRATE=SLOW DRIVE=4;
 IOBUF PORT "cable_present" IO_TYPE=LVCMOS33 PULLMODE=DOWN;
 IOBUF PORT "user_reset_n"  IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "programn_n"    IO_TYPE=LVCMOS33 OPENDRAIN=ON SLEWRATE=SLOW DRIVE=8;
