@@ -11,7 +11,8 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage clean
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage \
+        tb-flash-watchdog clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -109,7 +110,10 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage
+tb-flash-watchdog:
+	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage tb-flash-watchdog
 
 clean:
 	rm -rf $(BUILD)/*

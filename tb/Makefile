@@ -53,9 +53,11 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 # Top-level benches
 # -----------------------------------------------------------------------------
 SCENARIOS := $(wildcard scenario_*.cpp)
-TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp $(SCENARIOS))
+TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp spi_flash_model.cpp \
+                       $(SCENARIOS))
 TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
-             host_session.cpp host_session.h sdram_attach.h
+             host_session.cpp host_session.h sdram_attach.h spi_flash_model.cpp spi_flash_model.h flash_probes.vlt
+PROBES    := $(abspath flash_probes.vlt)
 
 # TRACE=1 builds a separate copy that can write a VCD
 ifeq ($(TRACE),1)
@@ -78,9 +80,24 @@ $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk
 	mkdir -p $(TOP_BUILD)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) --top-module chepstow_top --Mdir $(TOP_BUILD)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 top-bench: $(TOP_BUILD)/top/Vchepstow_top
+
+# Flash scenarios: the same top with the confirmation watchdog cut from 10 s
+# to 4 ms through its parameter. The host link answers only once the core
+# leaves its power-up reset at 2.6 ms, so the period must be longer.
+FLASH_WATCHDOG := 100000
+
+$(TOP_BUILD)/flash/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
+	mkdir -p $(TOP_BUILD)/flash
+	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -GWATCHDOG_CYCLES=$(FLASH_WATCHDOG) --top-module chepstow_top \
+	  --Mdir $(TOP_BUILD)/flash -o Vchepstow_top \
+	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
+	  -CFLAGS -DTB_WATCHDOG_CYCLES=$(FLASH_WATCHDOG) \
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+
+flash-bench: $(TOP_BUILD)/flash/Vchepstow_top
 
 # Golden image: no engine, the trace refused
 $(TOP_BUILD)/golden/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
@@ -88,11 +105,11 @@ $(TOP_BUILD)/golden/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -DGOLDEN_IMAGE --top-module chepstow_top --Mdir $(TOP_BUILD)/golden \
 	  -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP -DTB_GOLDEN' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 golden-bench: $(TOP_BUILD)/golden/Vchepstow_top
 
-.PHONY: top-bench golden-bench
+.PHONY: top-bench flash-bench golden-bench
 
 # -----------------------------------------------------------------------------
 # Line coverage of the full top over the short cases
@@ -104,7 +121,7 @@ $(COVERAGE)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_
 	mkdir -p $(COVERAGE)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) --coverage-line --top-module chepstow_top --Mdir $(COVERAGE)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 coverage: $(COVERAGE)/top/Vchepstow_top
 	rm -f $(COVERAGE)/*.dat
@@ -116,10 +133,24 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/directed_$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    $$run --sweeps=1 > $(COVERAGE)/directed_$$name.log || true; \
 	done
+	TB_COVERAGE_FILE=$(COVERAGE)/flash_update.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/rest_8x6x5 \
+	  --scenario=flash-update > $(COVERAGE)/flash_update.log || true
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
 
 .PHONY: coverage
+
+# -----------------------------------------------------------------------------
+# Watchdog at its full 10 s period with a dead bridge, outside CI
+# -----------------------------------------------------------------------------
+FLASH_LONG := $(BUILD)/flash-watchdog
+
+flash-watchdog: $(TOP_BUILD)/top/Vchepstow_top
+	mkdir -p $(FLASH_LONG)
+	$(TOP_BUILD)/top/Vchepstow_top $(ROOT)/tests/cases/rest_8x6x5 --scenario=flash-dead-bridge --dead=clock \
+	  --limit-ms=10200 > $(FLASH_LONG)/run.log; status=$$?; tail -n 20 $(FLASH_LONG)/run.log; exit $$status
+
+.PHONY: flash-watchdog
 
 # -----------------------------------------------------------------------------
 # Full-size case, outside CI

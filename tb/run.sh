@@ -19,7 +19,8 @@ if [ ! -f "$case_dir/case.json" ]; then
   exit 2
 fi
 
-# Full top by default, or its golden image variant
+# Full top by default, its golden image variant, or the full top with the
+# short watchdog of the flash scenarios
 top=${TB_TOP:-top}
 
 # Another RTL tree and build folder come in through RTL and BUILD
@@ -29,6 +30,7 @@ export BUILD=$build
 case $top in
   top)    target=top-bench;    binary=$build/top/Vchepstow_top ;;
   golden) target=golden-bench; binary=$build/golden/Vchepstow_top ;;
+  flash)  target=flash-bench;  binary=$build/flash/Vchepstow_top ;;
   *)      echo "run.sh: unknown TB_TOP $top" >&2; exit 2 ;;
 esac
 

@@ -203,6 +203,8 @@ public:
       attach_->sample(now_);
     }
 
+    for (const auto& model : pin_models_) model(now_);
+
 #ifdef TB_TRACE
     if (trace_ && now_ >= options_.vcd_from_us * US && now_ <= options_.vcd_to_us * US) trace_->dump(now_);
 #endif
@@ -333,6 +335,10 @@ public:
   HostModel host_;
   HostSession session_;
   CaseData case_;
+
+  // Models that a scenario attaches to further pins, called after every
+  // evaluation with the time in ps
+  std::vector<std::function<void(uint64_t)>> pin_models_;
 
   uint64_t now_ = 0, limit_ = 0;
   uint64_t osc_next_ = 20000;

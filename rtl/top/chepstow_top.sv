@@ -4,7 +4,10 @@
 // -----------------------------------------------------------------------------
 module chepstow_top
   import host_if_pkg::*;
-(
+#(
+  // The image keeps the 10 s default, and testbenches shorten it
+  parameter int WATCHDOG_CYCLES = 250_000_000
+) (
   // Board
   input  logic        osc_clk,
   input  logic        user_reset_n,
@@ -209,7 +212,8 @@ module chepstow_top
   // Flash port and reload
   // ---------------------------------------------------------------------------
   flash_port #(
-    .PRIMARY (PRIMARY)
+    .PRIMARY         (PRIMARY),
+    .WATCHDOG_CYCLES (WATCHDOG_CYCLES)
   ) u_flash (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
