@@ -289,6 +289,47 @@ Index    Name                Access  Reset     Fields
 0x2C     ``RELOAD``          WO      0         0x524C4F44 pulses PROGRAMN
 =======  ==================  ======  ========  =============================
 
+2.6 Flash instructions
+----------------------
+
+The configuration flash is taken to be a 128 Mbit SPI NOR device with the
+instruction set of the Winbond W25Q128JV (JEDEC ID EF4018h). The host sends
+one instruction as a series of register accesses between a ``FLASH_CMD``
+write with SELECT set and one with SELECT clear, which hold the chip select
+low. Each ``FLASH_DATA`` write sends BYTES + 1 bytes, so ``FLASH_CMD`` is
+written again only to change that count. The accesses of Read Status
+Register-1 (05h) are given below as an example.
+
+====  =====================  ==========  ====================================
+Step  Access                 Value       Effect
+====  =====================  ==========  ====================================
+1     write ``FLASH_CMD``    0x00000101  selects the flash, two bytes a
+                                         transfer
+2     write ``FLASH_DATA``   0x00000500  sends 05h and one byte more
+3     read ``FLASH_DATA``    status      status register in bits 7:0
+4     write ``FLASH_CMD``    0x00000000  deselects the flash
+====  =====================  ==========  ====================================
+
+Steps 1 and 2 can be one ``REG_WR`` of two registers at 0x28. A Page
+Program (02h) of 256 bytes is one write of 0x00000301 to ``FLASH_CMD``,
+65 ``FLASH_DATA`` writes (the instruction and address, then the data) and
+the deselect. The flash acts only on what the host sends, so the host must
+keep to the rules below.
+
+- Write Enable (06h) comes before every Page Program and erase (20h, 52h,
+  D8h).
+- A Page Program stays inside one 256-byte page.
+- An erase address is a multiple of the sector or block size.
+- After a program or an erase, only Read Status Register-1 is sent until
+  its BUSY bit (0) reads 0.
+- The golden slot and the sector of the jump table are never erased or
+  programmed (specification, section 9.3).
+
+A core reset in the middle of an instruction raises the chip select in
+mid-byte, and the flash then ignores that instruction. The status register
+shows whether a program or erase started (BUSY) and whether Write Enable is
+still set (WEL, bit 1), from which the host decides what to send again.
+
 3 Top Level
 ===========
 
@@ -341,6 +382,11 @@ The flash serial clock has no port. It leaves on the configuration clock
 pin through ``USRMCLK``. ``programn_n`` is released (high impedance) except
 during a reload pulse, and the board must wire it to PROGRAMN with a
 pull-up, which is an assumed board feature.
+
+``chepstow_top`` has one parameter, ``WATCHDOG_CYCLES``, the period of the
+confirmation watchdog in osc_clk cycles, which it passes to the flash port.
+The image is built with the default of 250,000,000 (10 s), and testbenches
+may set a shorter period.
 
 3.2 Registers 0x20 to 0x3F
 --------------------------
