@@ -28,8 +28,8 @@ module flash_port
   output logic        flash_mosi,
   input  logic        flash_miso,
 
-  // Open drain to PROGRAMN
-  output wire         programn_n
+  // PROGRAMN pulse, released when low
+  output logic        programn_low
 );
 
   // ===========================================================================
@@ -147,8 +147,6 @@ module flash_port
   // ===========================================================================
   // Watchdog and PROGRAMN, osc_clk
   // ===========================================================================
-  logic programn_low;
-
   config_reload #(
     .PRIMARY         (PRIMARY),
     .WATCHDOG_CYCLES (WATCHDOG_CYCLES),
@@ -164,7 +162,5 @@ module flash_port
     .pulsed             (pulsed),
     .programn_low       (programn_low)
   );
-
-  assign programn_n = programn_low ? 1'b0 : 1'bz;
 
 endmodule

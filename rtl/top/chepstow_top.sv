@@ -211,6 +211,8 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // Flash port and reload
   // ---------------------------------------------------------------------------
+  logic programn_low;
+
   flash_port #(
     .PRIMARY         (PRIMARY),
     .WATCHDOG_CYCLES (WATCHDOG_CYCLES)
@@ -228,8 +230,12 @@ module chepstow_top
     .flash_cs_n     (flash_cs_n),
     .flash_mosi     (flash_mosi),
     .flash_miso     (flash_miso),
-    .programn_n     (programn_n)
+    .programn_low   (programn_low)
   );
+
+  // The open-drain buffer is formed at the top level, because Yosys turned
+  // the same tristate inside the flash port into a constant low driver.
+  assign programn_n = programn_low ? 1'b0 : 1'bz;
 
   // Single I/O only, so write protect and hold stay released
   assign flash_wp_n   = 1'b1;

@@ -21,6 +21,7 @@ module tb_flash_four_state;
   logic        flash_mosi;
   logic        flash_miso = 1'bx;
   wire         programn_n;
+  logic        programn_low;
   int          unknown = 0;
   int          pulse_cycles = 0;
 
@@ -32,6 +33,7 @@ module tb_flash_four_state;
     .PULSE_CYCLES    (50)
   ) u_dut (.*);
 
+  assign programn_n = programn_low ? 1'b0 : 1'bz;
   pullup (programn_n);
 
   // Outputs are checked from the second osc_clk cycle of reset on

@@ -35,6 +35,7 @@ module tb_flash_port;
   logic        flash_mosi;
   logic        flash_miso;
   wire         programn_n;
+  logic        programn_low;
 
   flash_port #(
     .PRIMARY         (1'b1),
@@ -48,6 +49,7 @@ module tb_flash_port;
   logic        golden_cs_n;
   logic        golden_mosi;
   wire         golden_programn_n;
+  logic        golden_programn_low;
 
   flash_port #(
     .PRIMARY         (1'b0),
@@ -67,10 +69,13 @@ module tb_flash_port;
     .flash_cs_n     (golden_cs_n),
     .flash_mosi     (golden_mosi),
     .flash_miso     (1'b1),
-    .programn_n     (golden_programn_n)
+    .programn_low   (golden_programn_low)
   );
 
-  // Board pull-ups on the open-drain nets
+  assign golden_programn_n = golden_programn_low ? 1'b0 : 1'bz;
+
+  // Open-drain pins with their board pull-ups
+  assign programn_n = programn_low ? 1'b0 : 1'bz;
   pullup (programn_n);
   pullup (golden_programn_n);
 
