@@ -14,7 +14,8 @@ to R2-5 from a second one, and rows R3-1 to R3-4 from a review of two later
 changes, the window's four row groups and the per-cluster operand copies
 (specification, sections 4.3 to 4.5 and 5.7). Row R4-1 is a fault in the
 SDRAM controller's share of the DR-07 fix, which the controller's own
-testbench showed.
+testbench showed, and rows R4-2 to R4-5 are faults that the release checks
+showed (the clock-gate cell model, the I/O budget and the four-state run).
 
 2 Findings
 ==========
@@ -209,3 +210,43 @@ The findings are listed below in review order.
        incomplete requests at the close, the close edge and the access in
        the first open cycle checked; simulation check of the bridge reset
        order
+   * - R4-2
+     - The chip's clock-gate cell (a latch open while the clock is low,
+       then an AND) could not replace ``tech_clock_gate``, because every
+       datapath register took the wrapper's enable on the free clock and
+       none was clocked by a gate. The datapath testbench changed its
+       inputs and raised the clock in one evaluation, so a cell without
+       the enable flip-flop still passed all three cases.
+     - medium
+     - The wrapper has a ``gated_clock`` output (``clk`` in the image), and
+       the schedule compiler clocks each register group from its gate and
+       keeps the enable term. The testbench evaluates once before each
+       rising edge and compares a digest of every output with its cycle.
+     - datapath testbench run again with the cell model, equal digests on
+       three cases, seen to fail without the enable flip-flop
+   * - R4-3
+     - The flash port formed the PROGRAMN open drain inside the block, and
+       synthesis reduced that tristate to a constant low driver, so the
+       routed pin held PROGRAMN low. On a board wired as assumed the device
+       would never leave configuration.
+     - high
+     - The flash port gives the pulse (``programn_low``) and the top level
+       forms the open drain, which synthesis keeps as a tristate buffer.
+     - I/O budget check of the routed PROGRAMN pin; flash block and
+       top-level flash tests
+   * - R4-4
+     - nextpnr ignores an ``IOBUF`` line that names a whole bus, so 87 SDRAM
+       and bridge bus pins and the LEDs were routed at default drive and
+       slew, while the pin check read the bus line as applying to each bit.
+     - medium
+     - One ``IOBUF`` line per bus bit. The pin check fails on a bus-wide
+       line.
+     - pin check in CI; I/O budget check of each routed pin's settings
+   * - R4-5
+     - ``sdram_engine`` and the generated datapath used a signal before its
+       declaration, which SystemVerilog does not allow and Icarus rejects.
+       Verilator and the synthesis front end accepted it.
+     - low
+     - The declarations moved ahead of their first use, in the engine and
+       in the schedule compiler's output.
+     - four-state run of the whole top level in Icarus
