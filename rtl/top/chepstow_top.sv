@@ -311,6 +311,18 @@ module chepstow_top
   logic [7:0]       command_length;
   logic [23:0]      command_address;
   logic             command_write;
+  logic             pause_before;
+  logic             pause_rise;
+
+  // The pause request is a level held until the next start or resume, so only
+  // its rise is traced. The level alone would write an entry every cycle of a
+  // pause and overwrite the whole buffer within 6,144 cycles.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) pause_before <= 1'b0;
+    else             pause_before <= control.pause;
+  end
+
+  assign pause_rise = control.pause && !pause_before;
 
   always_comb begin
     command_seen = 1'b0;
@@ -337,8 +349,8 @@ module chepstow_top
     event_valid[1]   = status.tile_done;
     event_payload[1] = 32'(status.tile_index);
 
-    event_valid[2]   = control.start || control.resume || control.pause;
-    event_code[2]    = {1'b0, control.pause, control.resume, control.start};
+    event_valid[2]   = control.start || control.resume || pause_rise;
+    event_code[2]    = {1'b0, pause_rise, control.resume, control.start};
     event_payload[2] = {control.params.sweep_seq, 8'd0, control.params.first_tile};
 
     event_valid[3]   = status.fp_event != '0;
