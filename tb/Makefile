@@ -54,7 +54,7 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 # -----------------------------------------------------------------------------
 SCENARIOS := $(wildcard scenario_*.cpp)
 TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp $(SCENARIOS))
-TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
+TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) $(wildcard *.vlt) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
              host_session.cpp host_session.h sdram_attach.h
 
 # TRACE=1 builds a separate copy that can write a VCD
@@ -74,11 +74,14 @@ ALL_RTL  := $(PACKAGES) \
             $(filter-out $(PACKAGES) %/clk_pll.sv, $(wildcard $(RTL)/*/*.sv $(RTL)/*/generated/*.sv))
 PLL_RTL  := $(abspath sim/ehxplll.sv sim/clk_pll_primitive.sv)
 
+# Internal signals that scenarios read, full top only
+PROBES   := $(abspath $(wildcard *.vlt))
+
 $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
 	mkdir -p $(TOP_BUILD)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) --top-module chepstow_top --Mdir $(TOP_BUILD)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 top-bench: $(TOP_BUILD)/top/Vchepstow_top
 
@@ -104,7 +107,7 @@ $(COVERAGE)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_
 	mkdir -p $(COVERAGE)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) --coverage-line --top-module chepstow_top --Mdir $(COVERAGE)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 coverage: $(COVERAGE)/top/Vchepstow_top
 	rm -f $(COVERAGE)/*.dat
@@ -115,6 +118,11 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  name=$$(echo $$run | tr -dc 'a-z'); \
 	  TB_COVERAGE_FILE=$(COVERAGE)/directed_$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    $$run --sweeps=1 > $(COVERAGE)/directed_$$name.log || true; \
+	done
+	for flows in never,first,middle,last,forced link-loss,core-reset; do \
+	  name=trace_$$(echo $$flows | tr -dc 'a-z'); \
+	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
+	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
 	done
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
