@@ -305,6 +305,9 @@ module trace_capture
   logic [POINTER_W-1:0] entry_3;
   logic [1:0]           word_3;
   logic                 valid_3;
+  logic                 collision;
+  logic                 bypass_3;
+  logic [ENTRY_W-1:0]   bypass_entry_3;
 
   assign read_row = entry_2[BANK_AW-1:0];
 
@@ -312,17 +315,25 @@ module trace_capture
     for (int bank = 0; bank < BANKS; bank++)
       bank_read[bank] = valid_2 && entry_2[POINTER_W-1:BANK_AW] == 3'(bank);
 
+  // The SRAM returns undefined data for a read of the entry that it writes in
+  // the same cycle, so that read takes the written entry instead.
+  assign collision = valid_2 && write_enable && write_address == entry_2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_3 <= '0;
-      word_3  <= '0;
-      valid_3 <= 1'b0;
+      entry_3        <= '0;
+      word_3         <= '0;
+      valid_3        <= 1'b0;
+      bypass_3       <= 1'b0;
+      bypass_entry_3 <= '0;
     end else begin
-      valid_3 <= valid_2;
+      valid_3  <= valid_2;
+      bypass_3 <= collision;
       if (valid_2) begin
         entry_3 <= entry_2;
         word_3  <= word_2;
       end
+      if (collision) bypass_entry_3 <= write_entry;
     end
   end
 
@@ -344,6 +355,7 @@ module trace_capture
     fresh_entry = '0;
     for (int bank = 0; bank < BANKS; bank++)
       if (entry_3[POINTER_W-1:BANK_AW] == 3'(bank)) fresh_entry = bank_data[bank];
+    if (bypass_3) fresh_entry = bypass_entry_3;
   end
 
   assign use_held     = held_valid && held_index == entry_3 && held_next_word == word_3;

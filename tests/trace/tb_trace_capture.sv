@@ -360,6 +360,10 @@ module tb_trace_capture;
     idle(1);
     overwritten = 0;
     for (int pass = 0; pass < 3; pass++) begin
+      // One more captured cycle before the last pass moves the point where
+      // the capture overtakes the read from words 0 and 2 of an entry to
+      // word 1, the only place where a torn entry shows.
+      if (pass == 2) step(8'h0C);
       read_entries(0, ENTRIES, 8'h0C, entries);
       foreach (entries[entry]) begin
         int stamp = int'(entries[entry][71:40]);

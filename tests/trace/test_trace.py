@@ -32,12 +32,16 @@ FAULTS = {
     "priority": ("for (int source = SOURCES - 1; source >= 0; source--)",
                  "for (int source = 0; source < SOURCES; source++)"),
     "word_divide": ("(31'(read_index) << 14)", "(31'(read_index) << 13)"),
+    "read_collision": ("assign collision = valid_2 && write_enable && write_address == entry_2;",
+                       "assign collision = 1'b0;"),
 }
 
 
 def build_and_run(folder, sources):
-    return verilator_bench(folder, sources, "tb_trace_capture", options=("-O2", "-CFLAGS", "-O2"), jobs=4,
-                           build_timeout=900, run_timeout=600, args=("+seed=1",))
+    # SIMULATION makes the SRAM wrapper return poisoned data for a read of the
+    # entry written in the same cycle
+    return verilator_bench(folder, sources, "tb_trace_capture", options=("-O2", "-CFLAGS", "-O2", "-DSIMULATION"),
+                           jobs=4, build_timeout=900, run_timeout=600, args=("+seed=1",))
 
 
 def test_trace_capture_bench():
