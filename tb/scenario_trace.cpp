@@ -225,6 +225,14 @@ public:
     return values;
   }
 
+  // Whether the position took an entry from an event presented after cycle
+  // `from` and up to cycle `to`
+  bool written_between(int position, uint64_t from, uint64_t to) const {
+    for (const auto& version : history[position])
+      if (version.cycle > from && version.cycle <= to) return true;
+    return false;
+  }
+
 private:
   void write_register(uint32_t index, uint32_t data) {
     switch (index) {
@@ -389,6 +397,9 @@ public:
         bench_.fail(std::string(where) + ": no request seen for entry " + std::to_string(position));
         return false;
       }
+      const auto last_word = requested_.find(3 * position + 2);
+      if (last_word != requested_.end() && model_.written_between(position, found->second, last_word->second))
+        overwritten_++;
       const auto allowed = model_.candidates(position, found->second);
       if (allowed.empty()) {
         unwritten++;
@@ -565,6 +576,24 @@ public:
     bench_.note("%s", line);
     if (during == 0) bench_.fail("no entry was captured during the armed read");
     finish(sweep);
+
+    // Short reads at the write pointer during a second sweep, so that some
+    // entries are overwritten between the first and last word of their read
+    const CaseSweep next = next_sweep();
+    if (!start(next)) return;
+    const uint64_t overwritten = overwritten_;
+    for (int n = 0; n < 60; n++) {
+      uint32_t status = 0;
+      bench_.session_.read_register(TRACE_STATUS, status);
+      const int pointer = int((status >> 4) & 0x1FFF);
+      read_entries(std::clamp(pointer - 2, 0, ENTRIES - 8), 8, "read at the pointer");
+    }
+    std::snprintf(line, sizeof line, "read at the pointer: %llu entries overwritten during their own read",
+                  (unsigned long long)(overwritten_ - overwritten));
+    bench_.results_.push_back(line);
+    bench_.note("%s", line);
+    finish(next);
+
     control(STOP);
     check_capture("never fires", false, true);
   }
@@ -588,12 +617,16 @@ public:
   }
 
   // The trigger as the newest entry: the first tile finished after the
-  // trigger is enabled, with nothing captured after it and no wrap
+  // trigger is enabled, with nothing captured after it and no wrap. Starts
+  // and floating-point events are masked.
   void trigger_last() {
-    arm(0x0F, trigger_word(1, 0, 0xF, false), 0);
+    arm(0x03, trigger_word(1, 0, 0xF, false), 0);
     generate(1000);
     bench_.session_.write_register(TRACE_TRIG, trigger_word(1, 0, 0xF, true));
     generate(ENTRIES);
+
+    // TRACE_STATUS is read only
+    bench_.session_.write_register(TRACE_STATUS, ~0u);
     check_capture("trigger last", true, false);
   }
 
@@ -685,13 +718,13 @@ public:
       else bench_.fail("unknown trace flow " + name);
       bench_.note("flow %s took %.1f us", name.c_str(), (bench_.now_ - begun) / 1e6);
     }
-    char line[160];
+    char line[220];
     std::snprintf(line, sizeof line,
                   "%llu cycles with events, %llu entries written, %llu dropped, %llu cycles with commands on two "
-                  "ports, %llu entries read back",
+                  "ports, %llu entries read back, %llu of them unchecked",
                   (unsigned long long)model_.events, (unsigned long long)model_.written,
                   (unsigned long long)model_.contended, (unsigned long long)model_.shared,
-                  (unsigned long long)entries_read_);
+                  (unsigned long long)entries_read_, (unsigned long long)unchecked_);
     bench_.results_.push_back("trace: " + std::string(line));
   }
 
@@ -706,6 +739,7 @@ private:
   bool     clock_ = false;
   std::map<uint32_t, uint64_t> requested_;
   uint64_t released_ = 0, first_access_ = 0, read_time_ = 0, entries_read_ = 0, unchecked_ = 0;
+  uint64_t overwritten_ = 0;
   uint32_t status_ = 0;
   std::vector<Entry> buffer_;
   int      trigger_entry_ = -1;
@@ -721,6 +755,7 @@ void run_trace_cases(Bench& bench) {
   }
   flows.run(bench.option("flows", "never,first,middle,last,forced"));
   bench.final_checks();
+  bench.monitors_.clear();
 }
 
 const ScenarioEntry trace_entry("trace-trigger", run_trace_cases);
