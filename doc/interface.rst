@@ -256,8 +256,8 @@ paused.
 2.5 Trace and flash registers
 -----------------------------
 
-The trace registers are listed below. Their capture and trigger rules are
-given in the specification, section 9.1.
+The trace registers are listed below. Their capture, trigger and read
+rules are given in section 2.6.
 
 =======  ==================  ======  ======  ===============================
 Index    Name                Access  Reset   Fields
@@ -288,6 +288,68 @@ Index    Name                Access  Reset     Fields
 0x2B     ``CONFIRM``         WO      0         any write stops the watchdog
 0x2C     ``RELOAD``          WO      0         0x524C4F44 pulses PROGRAMN
 =======  ==================  ======  ========  =============================
+
+2.6 Trace capture
+-----------------
+
+The trace buffer holds 6,144 entries of 72 bits, numbered 0 to 6,143 by
+their position in the buffer. The fields of an entry are listed below.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+71:40    stamp, the number of core_clk edges from the release of the core
+         reset to the cycle in which the event was presented, modulo 2^32
+39:36    source (section 3.3)
+35:32    event code
+31:0     payload
+=======  ==================================================================
+
+``TRACE_RD`` reads entry n as words 3n to 3n+2. Word 3n holds bits 31:0,
+word 3n+1 bits 63:32, and word 3n+2 bits 71:64 in its low byte with the
+upper 24 bits zero.
+
+A write to ``TRACE_CTRL`` loads the source mask, and ARM, STOP and FORCE
+act on the write and read as zero. ARM clears the write pointer, the
+dropped count, TRIGGERED, WRAPPED and DONE, and sets ARMED. While ARMED is
+set, every core cycle in which at least one source enabled by the mask
+presents an event writes one entry at the write pointer, for the lowest
+such source. Each other enabled source of that cycle adds one to the
+dropped count, which stops at 32,767. The pointer then advances, and its
+wrap from 6,143 to 0 sets WRAPPED. Events of masked sources, and events
+while ARMED is clear, are neither written nor counted. A register write
+applies to the events presented in its own cycle and in every later cycle.
+
+When ENABLE is set, the first entry written whose source equals SOURCE and
+whose code agrees with EVENT in the bits set in EVENT_MASK is the trigger
+entry, and it sets TRIGGERED. An event that is not written cannot trigger.
+A write of FORCE while ARMED is set and TRIGGERED is clear sets TRIGGERED
+at once, and the last entry written before that cycle's events becomes the
+trigger entry. After the trigger exactly ``TRACE_POST`` further entries are
+written, and then ARMED clears and DONE is set, so the trigger entry is at
+write pointer − ``TRACE_POST`` − 1, modulo 6,144. The count is taken from
+``TRACE_POST`` when the trigger fires, and a value above 6,143 is stored as
+6,143. STOP clears ARMED and changes nothing else. A write that holds ARM
+ignores STOP and FORCE.
+
+The oldest entry is at the write pointer when WRAPPED is set and at entry 0
+otherwise. Entries at and above the pointer of a capture that has not
+wrapped hold what earlier captures left there. A read does not disturb the
+capture. An entry read while ARMED is set is returned as it stood within
+eight core cycles of the request for its first word, so entries written
+during a read may be missed. Words 3n+1 and 3n+2 read straight after word
+3n in one ``TRACE_RD`` come from a copy taken with word 3n, so such an
+entry is never torn between two captures.
+
+A core reset clears the four trace registers, which disarms the capture,
+and restarts the stamp. The buffer keeps its entries, except that an
+entry whose event was presented in the last three core cycles before the
+reset may be lost. The cleared pointer and flags no longer describe the
+kept entries, which the host can order by their stamps. The trace accepts
+a register access and an event from the first cycle after the reset. A
+host request sent during the reset waits until the bridge reopens (18 to
+35 core cycles after the release in the top-level testbench), and it then
+reads the cleared registers and the kept entries.
 
 3 Top Level
 ===========
@@ -366,11 +428,19 @@ not connected and never write an entry.
 ======  =========================  ==================  =========================
 Source  Event                      Code                Payload
 ======  =========================  ==================  =========================
-0       core memory command        write (3), port     length 7:0 (31:24),
-        accepted, lowest port      (2:0)               address (23:0)
+0       core memory command        write (3), port     words minus one, bits 7:0
+        accepted, lowest port      (2:0)               (31:24), address (23:0)
         first
 1       tile finished              0                   tile index
-2       start, resume or pause     pause (2), resume   sweep sequence (31:24),
-        pulse                      (1), start (0)      first tile (15:0)
+2       start or resume pulse, or  pause (2), resume   sweep sequence (31:24),
+        rise of the pause request  (1), start (0)      first tile (15:0)
 3       floating-point event       flags (2:0)         tile index
 ======  =========================  ==================  =========================
+
+Ports 0 to 3 are the stencil engine's and port 4 is the host bridge's. A
+command accepted on two ports in one cycle gives one entry, for the lower
+port, and the other command is neither written nor counted as dropped. The
+pause request is raised by a link loss, a cut copy-out or a core reset
+during a sweep, and stays up until the next accepted start or resume, so
+each pause gives one entry. The payload of source 2 carries the latched
+``SWEEP_SEQ`` and first tile, which is zero after a start.
