@@ -88,8 +88,9 @@ run. It is documented in the interface document, section 3.3, and not fixed.
 ## 3 Planted Faults
 
 Each fault below was planted in a copy of the RTL, built with `make -C tb top-bench RTL=... BUILD=...`
-and run with the flows named. The first six used the scenario of c6690b1, the torn-entry fault the
-scenario and RTL of 68bb586.
+and run with the flows named. The first six used the RTL of c6690b1 and its scenario with the mask
+of the newest-entry flow already narrowed to 0x03, and the torn-entry fault the RTL and scenario of
+68bb586.
 
 | Fault | Flows | First report |
 |---|---|---|
