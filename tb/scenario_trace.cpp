@@ -17,7 +17,6 @@ namespace {
 // Registers and entry format
 // =============================================================================
 constexpr int      ENTRIES      = 6144;
-constexpr uint32_t WORDS        = 3 * ENTRIES;
 constexpr uint32_t READ_CHUNK   = 1023;
 constexpr uint32_t TRACE_CTRL   = 0x20;
 constexpr uint32_t TRACE_TRIG   = 0x21;
