@@ -55,9 +55,9 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 SCENARIOS := $(wildcard scenario_*.cpp)
 TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp spi_flash_model.cpp \
                        $(SCENARIOS))
-TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
-             host_session.cpp host_session.h sdram_attach.h spi_flash_model.cpp spi_flash_model.h flash_probes.vlt
-PROBES    := $(abspath flash_probes.vlt)
+TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) $(wildcard *.vlt) case_data.cpp case_data.h sdram_model.cpp \
+             sdram_model.h host_model.cpp host_model.h host_session.cpp host_session.h sdram_attach.h \
+             spi_flash_model.cpp spi_flash_model.h
 
 # TRACE=1 builds a separate copy that can write a VCD
 ifeq ($(TRACE),1)
@@ -75,6 +75,9 @@ PACKAGES := $(RTL)/sdram/sdram_pkg.sv $(RTL)/host/host_if_pkg.sv $(RTL)/host/hos
 ALL_RTL  := $(PACKAGES) \
             $(filter-out $(PACKAGES) %/clk_pll.sv, $(wildcard $(RTL)/*/*.sv $(RTL)/*/generated/*.sv))
 PLL_RTL  := $(abspath sim/ehxplll.sv sim/clk_pll_primitive.sv)
+
+# Internal signals that scenarios read, full top only
+PROBES   := $(abspath $(wildcard *.vlt))
 
 $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
 	mkdir -p $(TOP_BUILD)/top
@@ -135,6 +138,11 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	done
 	TB_COVERAGE_FILE=$(COVERAGE)/flash_update.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/rest_8x6x5 \
 	  --scenario=flash-update > $(COVERAGE)/flash_update.log || true
+	for flows in never,first,middle,last,forced link-loss,core-reset; do \
+	  name=trace_$$(echo $$flows | tr -dc 'a-z'); \
+	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
+	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
+	done
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
 
