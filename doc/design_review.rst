@@ -16,6 +16,7 @@ changes, the window's four row groups and the per-cluster operand copies
 SDRAM controller's share of the DR-07 fix, which the controller's own
 testbench showed, and rows R4-2 to R4-5 are faults that the release checks
 showed (the clock-gate cell model, the I/O budget and the four-state run).
+Rows R4-6 to R4-8 come from the top-level trace testbench.
 
 2 Findings
 ==========
@@ -250,3 +251,30 @@ The findings are listed below in review order.
      - The declarations moved ahead of their first use, in the engine and
        in the schedule compiler's output.
      - four-state run of the whole top level in Icarus
+   * - R4-6
+     - A 1.2 ms cable pull during capture wrote 1,331 pause entries and
+       overwrote the buffer, because the top level traced the pause
+       request, a level held until the next start or resume, as an event.
+       A core reset in mid-sweep did the same until the resume.
+     - medium
+     - The top level traces the rise of the pause request only.
+     - top-level trace testbench, link loss and core reset flows
+   * - R4-7
+     - A ``TRACE_RD`` of the entry being written in the same cycle read
+       undefined SRAM data (entries 764 and 809 of one run). The block
+       testbench was built without the SRAM's poisoning of that read and
+       never saw it.
+     - medium
+     - The written entry is taken from a register on a same-cycle read.
+       The block testbench is built with the poisoning on.
+     - top-level trace testbench, reads at the write pointer; trace block
+       testbench with the bypass removed as a planted fault
+   * - R4-8
+     - Core memory commands accepted on two ports in one cycle give one
+       trace entry for the lower port. The other is neither written nor
+       counted as dropped (474 of 23,476 event cycles in one run).
+     - low
+     - None yet. The interface specification states the rule (section
+       3.3), and counting the second command as dropped would change the
+       trace block's ports.
+     - top-level trace testbench, whose model follows the stated rule

@@ -11,46 +11,15 @@ the number of core_clk edges from the release of the core reset to the
 cycle in which the event was presented, modulo 2^32.
 
 Up to eight sources, numbered at the top level, present an event with
-``valid``, a 4-bit code and a 32-bit payload. At most one entry is written
-per cycle. Among the sources that are valid and enabled by the source mask
-in one cycle, the lowest source number is written and each of the others
-adds one to the dropped count, which saturates at 32,767. Events of disabled sources are neither
-written nor counted.
+``valid``, a 4-bit code and a 32-bit payload, and at most one entry is
+written per cycle. The capture, trigger and read rules, the entry format
+and the outcome of a core reset are given in the interface specification,
+section 2.7, and the registers in its section 2.5.
 
-Capture is armed by a write of ARM to ``TRACE_CTRL``, which also clears the
-write pointer, the dropped count and the TRIGGERED, WRAPPED and DONE flags.
-Entries are written at the write pointer, which wraps from 6,143 to 0 and
-sets WRAPPED. A register write applies to the events of its own cycle and
-of every later cycle.
-
-A trigger fires on the first written entry whose source equals SOURCE and
-whose code agrees with EVENT in the bits set in EVENT_MASK, when ENABLE is
-set. An event that loses the priority selection cannot trigger. A write of
-FORCE triggers at once. After the trigger, exactly ``TRACE_POST`` further
-entries are written, then ARMED clears and DONE is set. The trigger entry
-is then at write pointer − ``TRACE_POST`` − 1, modulo 6,144. A write of
-STOP clears ARMED and leaves the buffer as it is.
-
-The host reads entries with ``TRACE_RD`` as three words each, entry n
-occupying words 3n to 3n+2 with bits 71:64 in the low byte of the third
-word and its upper 24 bits zero. Entry n is buffer position n. The oldest
-entry is at the write pointer when WRAPPED is set and at 0 otherwise. A
-read while capture is armed returns the entries stored so far, and entries
-written during the read may be missed. When the three words of an entry are
-read in order, words 1 and 2 come from a copy taken with word 0, so an
-entry is never returned torn between two captures.
-
-The trace registers are placed at 0x20 to 0x23 of the register map, and
-their fields are listed in the interface specification, section 2.5.
-
-ARM, STOP and FORCE act on a write and read as zero, and every write to
-``TRACE_CTRL`` also loads the mask. A ``TRACE_POST`` value above 6,143 is
-stored as 6,143.
-
-A core reset disarms the capture, clears every trace register and the
-cycle stamp, and drops the word reads in flight. The buffer keeps its
-contents, but the cleared pointer and flags no longer describe them. The
-first cycle after the reset accepts a register write and an event.
+The buffer is a one-port-per-side SRAM, which leaves a read of the address
+written in the same cycle undefined. A word read of the entry that the
+capture writes in that cycle therefore takes the written entry from a
+register beside the SRAM.
 
 9.2 Trace capture ports
 -----------------------
