@@ -125,6 +125,11 @@ module host_port #(
   // ---------------------------------------------------------------------------
   // Bus sequencer
   // ---------------------------------------------------------------------------
+  // Every device word carries all four bytes. The enables are a constant, not
+  // a register loaded only by reset, because read_slang turned that register
+  // into an undefined constant at the pins.
+  assign pin_be_out = 4'hF;
+
   typedef enum logic [2:0] {
     IDLE, READ_OPEN, READ, READ_CLOSE, TURN, WRITE
   } state_t;
@@ -152,7 +157,6 @@ module host_port #(
       pin_wr_n     <= 1'b1;
       pin_data_oe  <= 1'b0;
       pin_data_out <= '0;
-      pin_be_out   <= 4'hF;
     end else begin
       pin_wr_n <= 1'b1;
 
