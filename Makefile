@@ -59,6 +59,12 @@ test: pnr-hold
 pnr-hold:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pnr
 
+# Undefined constants that synthesis left at logic in the image
+.PHONY: netlist-undefined
+test: netlist-undefined
+netlist-undefined: synth
+	$(PYTHON) tools/netlist_undefined.py $(BUILD)/synth/chepstow.json
+
 synth:
 	$(STAGE) synth --input rtl --input syn --output $(BUILD)/synth/chepstow.json -- \
 	  env OUT=$(BUILD)/synth syn/synth.sh
