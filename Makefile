@@ -11,7 +11,7 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage clean
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist coverage clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -121,7 +121,11 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage
+# One sweep of a short case on the synthesized netlist
+tb-netlist: synth
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(abspath $(BUILD))/synth/chepstow.json
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage
 
 clean:
 	rm -rf $(BUILD)/*

@@ -122,6 +122,44 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 .PHONY: coverage
 
 # -----------------------------------------------------------------------------
+# Synthesized netlist
+# -----------------------------------------------------------------------------
+# The netlist of make synth under the ECP5 cell models, one sweep of a short
+# case. sim/ecp5_netlist_cells.v is read ahead of Yosys's cells_sim.v, so its
+# DP16KD and TRELLIS_IO take the place of Yosys's (MODDUP keeps the first).
+# NETLIST_EDIT takes Yosys commands that plant a fault before the netlist is
+# written, and builds in a folder of its own.
+YOSYS_CELLS   ?= $(shell yosys-config --datdir)/ecp5
+NETLIST_JSON  ?= $(ROOT)/build/synth/chepstow.json
+NETLIST_EDIT  ?=
+NETLIST_CASE  ?= $(ROOT)/tests/cases/random_10x9x7
+NETLIST_JOBS  ?= 3
+NETLIST       := $(BUILD)/netlist$(if $(NETLIST_EDIT),_planted)
+NETLIST_FLAGS := --cc --exe --build --build-jobs $(NETLIST_JOBS) --timing --pins-inout-enables -O2 \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -CFLAGS "-O1 -std=c++20" -MAKEFLAGS "-s"
+
+$(NETLIST)/edit.txt: FORCE
+	mkdir -p $(NETLIST)
+	printf '%s\n' "$(NETLIST_EDIT)" | cmp -s - $@ || printf '%s\n' "$(NETLIST_EDIT)" > $@
+
+$(NETLIST)/netlist.v: $(NETLIST_JSON) $(NETLIST)/edit.txt
+	yosys -q -l $(NETLIST)/write.log -p "read_json $(NETLIST_JSON); delete t:\$$scopeinfo; chformal -remove; \
+	  $(NETLIST_EDIT); write_verilog -noattr $@"
+
+$(NETLIST)/top/Vchepstow_top: $(NETLIST)/netlist.v sim/ecp5_netlist_cells.v sim/ehxplll.sv $(TOP_DEPS)
+	mkdir -p $(NETLIST)/top
+	$(VERILATOR) $(NETLIST_FLAGS) --top-module chepstow_top --Mdir $(NETLIST)/top -o Vchepstow_top \
+	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
+	  -I$(YOSYS_CELLS) $(abspath sim/ecp5_netlist_cells.v) $(NETLIST)/netlist.v $(YOSYS_CELLS)/cells_sim.v \
+	  $(abspath sim/ehxplll.sv) $(TOP_CPP) > $(NETLIST)/build.log 2>&1 || (tail -40 $(NETLIST)/build.log; exit 1)
+
+netlist: $(NETLIST)/top/Vchepstow_top
+	$< $(NETLIST_CASE) --sweeps=1 > $(NETLIST)/run.log 2>&1 || (cat $(NETLIST)/run.log; exit 1)
+	cat $(NETLIST)/run.log
+
+.PHONY: netlist FORCE
+
+# -----------------------------------------------------------------------------
 # Full-size case, outside CI
 # -----------------------------------------------------------------------------
 FULLSIZE := $(BUILD)/fullsize
