@@ -1,0 +1,121 @@
+# Testbench Run: Synthesized Netlist
+
+## 1 Run
+
+The netlist of `make synth` (Yosys 0.69, `synth_ecp5 -nowidelut`) is written back to Verilog with
+`read_json`, `delete t:$scopeinfo`, `chformal -remove` and `write_verilog -noattr`, and built in
+Verilator 5.046 with the top-level testbench unchanged. The ECP5 cells come from Yosys's
+`cells_sim.v` where it lies, except those given in `tb/sim/ecp5_netlist_cells.v`, which is read
+first so that its modules win. The command is
+
+    make tb-netlist
+
+which runs sweep 1 of `tests/cases/random_10x9x7` with the default disturbances (wandering and
+stopping bridge clock, flag gaps, host stalls, coordinate reads during the sweep, one header and
+one payload fault planted in the load). On d18536c, with the cell models of 49bc9ce, it ended
+
+    [  2981.184 us] sweep 1: 90 interior cells, SDRAM 0 wrong, readback equal, COPY 0 wrong 0 missing
+    bridge words                 4379 words to the device, 2598 from it
+    simulated time               2.985 ms
+    PASS: 0 errors
+
+The Verilator build took 853 s with two jobs and 5.1 GB on a host with a load average near 20, and
+the run 3 min 3 s. The target is in `make full` and not in `make test` because of the build.
+
+## 2 Cause of the Silent Device
+
+The first netlist run answered nothing: the host model sent 68 words (17 requests), the device
+sent none, and every request timed out, while refresh ran and the LEDs read 0xF. Yosys 0.69 gives
+DP16KD in `cells_sim.v` as an empty black box, so all 149 block RAMs of the netlist read zero, the
+host bridge's receive FIFO among them, and the parser never saw a sync word. The new DP16KD model
+stores 1,024 rows of 18 bits with the INITVAL layout of Yosys's mapping (16 rows in 20-bit slots),
+places 9-bit words in half rows and 36-bit words in row pairs, takes byte enables from the low
+address bits at 18 and 36 bits, and follows the three write modes. It stops the run on output
+registers, an asserted output reset or any other unmodelled setting.
+
+The file also gives the unregistered MULT18X18D, the ODDRX1F of the forwarded clock, the
+tristate buffer `$_TBUF_` and a USRMCLK stub, none of which Yosys models, and a TRELLIS_IO of its
+own, because Yosys's compares T with 1'bz, which Verilator cannot build at a top-level pin.
+
+The RTL's simulation wrappers put 4.5 ns on every SDRAM output and 0.5 ns on the data input, and
+read capture depends on them. The netlist has none, so the ODDRX1F and TRELLIS_IO models carry the
+same delays. The command and address registers drive their ports directly and change 4.5 ns
+earlier than in the RTL run, but the SDRAM model samples them only at rising edges of the clock
+pin, 7.75 ns after the register edge, where both runs hold the same values. A netlist run without
+the pad delays was not tried.
+
+## 3 Design Fault: Undefined Byte Enables
+
+With the block RAMs modelled, the first netlist answered every request and its sweep matched, but
+the host model flagged every device word:
+
+    host 2635.386 us: byte enables not all set on a device word
+    FAIL: 689 errors
+
+The host port drove `usb_be` from `pin_be_out`, a register that only its asynchronous reset loaded
+(to 4'hF). read_slang turns such a register into an undefined constant, so the netlist drove x at
+the four `usb_be` tristate buffers, which two-state simulation reads as zero. On the device the
+enables would be whatever the placer makes of x, so a device word could leave with no byte
+enabled. The RTL simulations could not show this. A ten-line design with the same register gives
+the same x, and the x is already present in read_slang's output before any optimization.
+
+The fix in d18536c makes the enables a constant `assign pin_be_out = 4'hF`. To find the pattern
+without a netlist run, `tools/netlist_undefined.py` lists every cell input and top-level output
+that synthesis tied to x, except RAM data inputs and the address of a RAM port whose clock enable
+is tied low. On the image before d18536c it reported exactly the four `usb_be` buffers, and at
+d18536c
+
+    netlist_undefined: 136128 cells, 0 undefined pins, 1644 RAM pins left undefined
+
+`make netlist-undefined` runs it in `make test` (3 s after synthesis).
+
+## 4 Results
+
+The runs are listed below, each with sweep 1 only.
+
+| Cell models | Netlist | Case | Interior cells | Result |
+|---|---|---|---|---|
+| Yosys's, DP16KD a black box | earlier image, commit not recorded | rest_8x6x5 | none reached | 17 requests unanswered, 0 device words |
+| 49bc9ce | same | rest_8x6x5 | 8 of 8 equal | 689 errors, byte enables on every device word |
+| 49bc9ce | 5d694b3 | random_8x6x5 | 8 of 8 equal | 558 errors, byte enables on every device word |
+| 49bc9ce | d18536c | random_10x9x7 | 90 of 90 equal | PASS |
+| 49bc9ce | d18536c, one LUT4 INIT bit flipped | random_10x9x7 | 1 of 90 equal | FAIL |
+
+The planted run flips bit 8 of the LUT4 that forms the sign of `u_fadd_00`'s result (INIT
+16'hfb08 to 16'hfa08, so a negative sum with the other three inputs low comes out positive):
+
+    make tb-netlist "NETLIST_EDIT=setparam -set INIT 16'b1111101000001000 c:u_engine.u_datapath.u_fadd_00.s2_sign_LUT4_D"
+
+The planted netlist differed from the clean one in that one line. Its run reported
+
+    [  2981.184 us] sweep 1: 90 interior cells, SDRAM 89 wrong, readback wrong, COPY 89 wrong 0 missing
+      2981.184 us: sweep 1 cell (2,2,2) in SDRAM: 0eec15a 0ff394d 30534d4 1015bfe 2f731aa, model 0eec15a 0ff394d 30534d4 10159c6 2f731aa
+    FAIL: 16 errors
+
+and `make tb-netlist` stopped with status 2.
+
+## 5 Cell Model Check
+
+`tests/tech/test_netlist_cells.py` (in `make unit`, 14 s) synthesizes block RAMs at 4, 9, 18 and
+36 bits (the SRAM wrapper at 144, 26 and 4 bits, byte writes, a 36-bit table ROM and a RAM read on
+a second clock) and two multipliers, and runs the netlist beside the RTL for 100,000 cycles of
+random stimulus. All outputs agreed on every cycle. With the two rows of a 36-bit word swapped in a
+copy of the models, 514,071 compares differed, and the test requires a difference there. Flipping
+the half-row order of 9-bit words or the skipped ninth bit of narrow words changes nothing that a
+netlist can see while both ports of every RAM have one width and only the 36-bit ROMs hold
+INITVAL contents, which is the case in the image.
+
+## 6 Not Checked
+
+- One case and one sweep. The second sweep, the directed resets and link losses, the golden image
+  and the trace were not run on the netlist.
+- The netlist runs without delays apart from the pad delays above, so no setup or hold inside the
+  device is checked.
+- Two-state simulation reads every x as zero. The static check covers synthesis constants, but not
+  x that a simulator would carry from an uninitialized RAM word.
+- A read of a word that the other port of a DP16KD writes on the same edge returns the old word,
+  where the device's is undefined. The RTL's SRAM wrapper returns the inverted word in that case,
+  so the RTL runs would show a design that relies on it.
+- GSR is not modelled. Every TRELLIS_FF starts at its REGSET value, as after configuration.
+- The Verilator trace build of the netlist (`--trace`) stopped with an internal error in an
+  earlier attempt and was not tried again.
