@@ -11,7 +11,7 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage \
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist coverage \
         tb-flash-watchdog clean
 
 # =============================================================================
@@ -59,6 +59,12 @@ mutation:
 test: pnr-hold
 pnr-hold:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pnr
+
+# Undefined constants that synthesis left at logic in the image
+.PHONY: netlist-undefined
+test: netlist-undefined
+netlist-undefined: synth
+	$(PYTHON) tools/netlist_undefined.py $(BUILD)/synth/chepstow.json
 
 synth:
 	$(STAGE) synth --input rtl --input syn --output $(BUILD)/synth/chepstow.json -- \
@@ -121,7 +127,11 @@ coverage:
 tb-flash-watchdog:
 	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage tb-flash-watchdog
+# One sweep of a short case on the synthesized netlist
+tb-netlist: synth
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(abspath $(BUILD))/synth/chepstow.json
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage tb-flash-watchdog
 
 # Icarus four-state run of the top level, about twenty minutes
 .PHONY: fourstate
