@@ -19,8 +19,12 @@ review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 CI runs `.ci/run`, which installs what the checks use and then runs
 `make -j6 -O test`: Verilator lint of the whole top level and the pin checks,
 regeneration of every generated file, the arithmetic, model, schedule,
-datapath, trace, flash, issue-control and register-slice tests, the top-level testbench on
-short frames, the mutation check, Yosys synthesis of the whole design and
+datapath (with the wrapper and with the chip's clock-gate cell model),
+trace, flash, issue-control, FIFO and register-slice tests, the ECP5 cell
+model test, the top-level testbench on short frames (cases, resets, link
+faults, trace capture, flash port, SDRAM controller bench), the mutation
+check, the hold and I/O budget checks on small designs, Yosys synthesis of
+the whole design with a check for undefined constants in the netlist, and
 nextpnr packing.
 
 Runs outside CI:
@@ -31,9 +35,12 @@ Runs outside CI:
 | `make fullsize-model` | bit-exact model, 128 × 96 × 64, both sweeps |
 | `make ooc` | each FP26 unit placed and routed out of context at 67 MHz |
 | `make fpu-equiv` | FP26 units against the C++ library on millions of vectors |
-| `make seeds` | synthesis, then place and route on seeds 1 to 4 with a placement picture each |
+| `make seeds` | synthesis, then place and route on seeds 1 to 4, each judged by `syn/report.py` (Fmax, hold, crossings) and `syn/io_budget.py`, with a placement picture |
 | `make golden`, `make flash-image` | golden image, and the flash file with both images |
-| `make tb-fullsize` | top-level testbench, full-size case, both sweeps |
+| `make tb-fullsize` | top-level testbench, full-size cases, both sweeps |
+| `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
+| `make fourstate` | Icarus four-state run of the whole top level from power-up |
+| `make tb-flash-watchdog` | dead bridge at the image's 10 s watchdog period (about 15 hours) |
 | `make coverage` | line coverage of the top-level testbench |
 | `make full` | every run above, from committed files |
 
