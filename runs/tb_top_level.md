@@ -94,6 +94,28 @@ four directed runs (cable pull after a host stall, user reset, cut write and los
 The misses are mostly the eos table rows that the cases never address, and the trace and flash
 units, which no case exercises beyond the image confirmation.
 
+The same target was run again at a4992b5, which adds the flash update and two trace runs to the
+nine cases and four directed runs, with `make coverage` from a clean checkout:
+
+    Folder         Lines     Hit   Cover
+    clk               47      47  100.0%
+    common           148     145   98.0%
+    core             946     928   98.1%
+    flash             86      84   97.7%
+    fpu             1866    1266   67.8%
+    generated       3102    3102  100.0%
+    host             658     634   96.4%
+    sdram            389     388   99.7%
+    tech              12      12  100.0%
+    top               36      36  100.0%
+    trace            161     161  100.0%
+    all             7451    6803   91.3%
+
+Of the 600 missed fpu lines, 595 are rows of the generated reciprocal and EOS tables that no case
+addresses. The first run gave fpu 92.2% and did not list the clk, common, tech and top folders. The
+cause of the lower fpu figure was not looked into. Trace rose from 64.1% to 100.0% and flash from
+62.1% to 97.7%.
+
 ## 5 Rate Data Point
 
 A 108 × 60 × 12 bubble case, four full tiles with 8 interior planes, was run for one sweep without
