@@ -74,6 +74,12 @@ write streamer, the copy-out slice and the table address. `runs/pnr_34005f1_seed
 placement of seed 2, and `runs/pnr_34005f1_seed1.png` and `runs/pnr_34005f1_seed3.png` those of
 seeds 1 and 3 (grey for slice use, blue for block RAM, red for multipliers, green for pins).
 
+The core_clk path names above are names that synthesis gave to nets near the path. Looked up by
+their source attributes in `routed.json` of seeds 1 and 2, every cell of that path lies in the sweep
+sequencer (the tile height, `ny - y0` and its clip) and the halo streamer (a row compare into the
+enable of a halo request register), not in the column table. The fix was made there
+(`runs/pnr_level_paths.md`).
+
 ## 3 Cause and Fix
 
 Router2 never finished on these placements, because it levels off at about 35,000 overused wires
