@@ -80,9 +80,13 @@ module clk_reset #(
     end
   end
 
+  logic sdram_arst_n;
+
+  assign sdram_arst_n = pll_good && pll_locked;
+
   reset_sync u_sdram_reset (
     .clk    (sdram_clk),
-    .arst_n (pll_good && pll_locked),
+    .arst_n (sdram_arst_n),
     .rst_n  (sdram_rst_n)
   );
 
@@ -121,9 +125,13 @@ module clk_reset #(
     end
   end
 
+  // The core also follows every SDRAM-domain reset, because its memory
+  // requesters cannot recover transfers that the SDRAM side drops. Here both
+  // come from the PLL lock, so this matters only where the SDRAM domain is
+  // reset alone.
   reset_sync u_core_reset (
     .clk    (core_clk),
-    .arst_n (keep_rst_n && !core_hold),
+    .arst_n (keep_rst_n && sdram_arst_n && !core_hold),
     .rst_n  (core_rst_n)
   );
 
