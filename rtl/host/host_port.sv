@@ -100,10 +100,15 @@ module host_port #(
   assign accepted = write_seen_q && !txe_n_q;
   assign tx_ready = open && (!hold_valid || accepted);
 
+  // A word still held when the bridge closes belongs to a packet that the
+  // close has cut, so it is dropped. The first word after a reopen is then
+  // always the start of a packet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_data  <= '0;
+    end else if (!open) begin
+      hold_valid <= 1'b0;
     end else if (tx_valid && tx_ready) begin
       hold_valid <= 1'b1;
       hold_data  <= tx_data;
