@@ -11,7 +11,7 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage clean
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage top-resets clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -109,7 +109,11 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage
+# Every reset case of the top-level testbench on seeds 1 to 8
+top-resets:
+	BUILD=$(abspath $(BUILD))/tb $(PYTHON) -m pytest -q -p no:cacheprovider -m slow tests/top/test_top_reset.py
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage top-resets
 
 clean:
 	rm -rf $(BUILD)/*

@@ -55,7 +55,10 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 SCENARIOS := $(wildcard scenario_*.cpp)
 TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp $(SCENARIOS))
 TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
-             host_session.cpp host_session.h sdram_attach.h
+             host_session.cpp host_session.h sdram_attach.h sim/probes.vlt
+
+# Probed signals and forceable reset inputs, read before the RTL
+PROBES    := $(abspath sim/probes.vlt)
 
 # TRACE=1 builds a separate copy that can write a VCD
 ifeq ($(TRACE),1)
@@ -78,7 +81,7 @@ $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk
 	mkdir -p $(TOP_BUILD)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) --top-module chepstow_top --Mdir $(TOP_BUILD)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 top-bench: $(TOP_BUILD)/top/Vchepstow_top
 
@@ -88,7 +91,7 @@ $(TOP_BUILD)/golden/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -DGOLDEN_IMAGE --top-module chepstow_top --Mdir $(TOP_BUILD)/golden \
 	  -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP -DTB_GOLDEN' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 golden-bench: $(TOP_BUILD)/golden/Vchepstow_top
 
@@ -104,7 +107,7 @@ $(COVERAGE)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_
 	mkdir -p $(COVERAGE)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) --coverage-line --top-module chepstow_top --Mdir $(COVERAGE)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 coverage: $(COVERAGE)/top/Vchepstow_top
 	rm -f $(COVERAGE)/*.dat
@@ -115,6 +118,14 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  name=$$(echo $$run | tr -dc 'a-z'); \
 	  TB_COVERAGE_FILE=$(COVERAGE)/directed_$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    $$run --sweeps=1 > $(COVERAGE)/directed_$$name.log || true; \
+	done
+	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done; do \
+	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
+	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
+	done
+	for kind in core-load cable-write clock-write; do \
+	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_8x6x5 \
+	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)

@@ -194,7 +194,12 @@ void HostModel::rising_edge(uint64_t now_ps, const FifoDevicePins& device) {
     if (device.be != 0xF) error(now_ps, "byte enables not all set on a device word");
     if (!device.data_oe) error(now_ps, "device word written with the data bus not driven");
     words_from_device_++;
+    idle_edges_ = 0;
     parse_word(now_ps, device.data);
+  } else if (parse_ != Parse::HUNT && !pins_.txe_n && ++idle_edges_ >= PARTIAL_EDGES) {
+    partial_drops_++;
+    idle_edges_ = 0;
+    parse_ = Parse::HUNT;
   }
 
   // Host to device

@@ -138,6 +138,12 @@ public:
   void hold_tx(bool hold) { hold_tx_ = hold; }
   void set_gaps(double rx_gap, double tx_gap) { config_.rx_gap = rx_gap; config_.tx_gap = tx_gap; }
 
+  // A device packet that stops part way is dropped once the host has been
+  // ready for PARTIAL_EDGES edges (100 us) without a word, as after a core
+  // reset that cut it
+  static constexpr uint64_t PARTIAL_EDGES = 10000;
+  uint64_t partial_drops() const { return partial_drops_; }
+
   const std::vector<std::string>& errors() const { return errors_; }
   size_t error_count() const { return error_total_; }
   void   error(uint64_t now_ps, const std::string& text);
@@ -179,6 +185,9 @@ private:
   Packet   current_;
   uint32_t header_words_[2] = {0, 0};
   std::deque<Packet> received_;
+
+  uint64_t idle_edges_    = 0;
+  uint64_t partial_drops_ = 0;
 
   uint64_t words_from_device_ = 0;
   uint64_t words_to_device_   = 0;

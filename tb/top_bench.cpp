@@ -713,6 +713,8 @@ int Bench::summary() {
   const bool disturbed = core_reset_ || load_pulled_ || cable_pulled_ || pll_dropped_ || options_.cut_write;
   if (!disturbed && session_.counters().timeouts)
     fail(std::to_string(session_.counters().timeouts) + " requests went unanswered without a link loss");
+  if (!disturbed && host_.partial_drops())
+    fail(std::to_string(host_.partial_drops()) + " device packets stopped part way without a reset");
   for (const auto& line : sdram_.errors()) fail(line);
   for (const auto& line : host_.errors()) fail(line);
   for (const auto& line : session_.errors()) fail(line);
@@ -731,9 +733,9 @@ int Bench::summary() {
   std::printf("%-28s %llu packets, %llu faults planted, %llu NACKs, %llu resends, %llu time-outs\n", "host link",
               (unsigned long long)link.packets, (unsigned long long)faults, (unsigned long long)link.nacks,
               (unsigned long long)link.resends, (unsigned long long)link.timeouts);
-  std::printf("%-28s %llu COPY packets, %llu duplicate cells, %llu EVENTs\n", "copy-out",
+  std::printf("%-28s %llu COPY packets, %llu duplicate cells, %llu EVENTs, %llu packets cut part way\n", "copy-out",
               (unsigned long long)session_.copy_packets(), (unsigned long long)session_.copy_duplicates(),
-              (unsigned long long)session_.events().size());
+              (unsigned long long)session_.events().size(), (unsigned long long)host_.partial_drops());
   std::printf("%-28s period %.0f to %.0f ps, %llu rx and %llu tx gap cycles, %llu clock stops, %llu stalls\n",
               "bridge clock and stalls", bus.period_min_ps, bus.period_max_ps,
               (unsigned long long)bus.rx_gap_cycles, (unsigned long long)bus.tx_gap_cycles,

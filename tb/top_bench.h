@@ -215,6 +215,7 @@ public:
       sdram_enabled_ = true;
     }
     background();
+    if (watch_) watch_();
   }
 
   bool run(const std::function<bool()>& condition, uint64_t timeout) {
@@ -347,6 +348,10 @@ public:
   uint64_t load_reset_at_ = 0, release_at_ = 0;
   uint64_t empty_slots_ = 0, issue_slots_ = 0;
   bool     cable_pulled_ = false, pll_dropped_ = false, load_pulled_ = false, core_reset_ = false;
+
+  // Called after every simulation step, for checks that a scenario keeps
+  // on every edge
+  std::function<void()> watch_;
 
   int failures_ = 0;
   std::vector<std::string> messages_;
