@@ -79,16 +79,39 @@ Reset              Domain       Asserted by
 ``sdram_rst_n``    sdram_clk    power-up, or PLL lock lost or held for
                                 fewer than 256 osc_clk cycles
 ``keep_rst_n``     core_clk     as ``sdram_rst_n``
-``core_rst_n``     core_clk     ``keep_rst_n``, or the reset button
+``core_rst_n``     core_clk     ``keep_rst_n``, the SDRAM-domain reset
+                                request, or the reset button
                                 (``user_reset_n``) low, and for 65,536
-                                osc_clk cycles (2.6 ms) after it rises
-``bridge_por_n``   bridge_clk   power-up
+                                osc_clk cycles (2.62 ms) after it rises
+``bridge_por_n``   bridge_clk   ``osc_rst_n``
 ``bridge_rst_n``   bridge_clk   power-up, cable out, or bridge_clk stopped,
                                 until the clock has run steadily for 1 ms
 =================  ===========  ============================================
 
 The power-up counter has no reset input. Configuration clears it, and the
-simulation model starts it at zero.
+simulation model starts it at zero. The button hold also runs after
+power-up, because the button synchronizer reads low until ``osc_rst_n`` has
+been released for two cycles. The core follows the SDRAM-domain reset
+request because its memory requesters cannot recover transfers that the
+SDRAM side drops. The request is the lock qualifier of the osc_clk domain,
+so this adds no crossing, and in the image it always comes together with
+``keep_rst_n``.
+
+The release of each reset, counted in osc_clk cycles from the release of
+``osc_rst_n``, is given below. Each figure is the counter length plus the
+synchronizers, and the testbench accepts the counter length plus 0 to 8
+cycles.
+
+==================  ==============  ================================
+Reset               Released after  Counter
+==================  ==============  ================================
+``bridge_por_n``    under 1 µs      none, two bridge_clk edges
+``sdram_rst_n``     259             ``LOCK_CYCLES`` = 256, with the
+                                    PLL locked
+``keep_rst_n``      260             ``LOCK_CYCLES`` = 256
+``bridge_rst_n``    25,003          ``STEADY_CYCLES`` = 25,000
+``core_rst_n``      65,540          ``BUTTON_CYCLES`` = 65,536
+==================  ==============  ================================
 
 The bridge-clock monitor runs on osc_clk. bridge_clk divided by 16 toggles
 every 80 ns and is sampled through a two-flop synchronizer, so each level
@@ -98,30 +121,94 @@ edges have arrived with no such gap for 25,000 osc_clk cycles (1 ms). The
 SDRAM domain is reset only at power-up and on loss of PLL lock, so refresh
 continues through every other reset.
 
-What a reset of each domain alone does is given below. The host link's own
-rules are in section 8.9.
+No port accepts a transfer while the logic behind it is in reset. The rules
+at each port are given below.
 
-====================  =======================================================
-Reset alone           Effect
-====================  =======================================================
-osc_clk               occurs only at power-up, together with every domain
-sdram_clk             occurs only with ``keep_rst_n``, since both follow the
-                      PLL lock
-core_clk              ``core_rst_n`` closes the SDRAM speed bridge. The
-(``core_rst_n``)      controller finishes the burst in progress, drops every
-                      queued core command and read return, and reopens the
-                      core ports only when it is idle (section 7.6).
-                      ``keep_rst_n`` state (the host bridge's retained block)
-                      is kept.
-core_clk              everything in core_clk and sdram_clk, including the
-(``keep_rst_n``)      retained block and the SDRAM initialization
-bridge_clk            the host bridge port side only. The SDRAM controller
-                      and the stencil engine run on.
-====================  =======================================================
+=====================  ==================================================
+Port                   While the logic behind it is in reset
+=====================  ==================================================
+Core memory ports      ``cmd_ready`` and ``wr_ready`` low, no ``rd_valid``
+                       or ``wr_done``, from the instant ``core_rst_n`` or
+                       ``sdram_rst_n`` falls until the speed bridge has
+                       reopened
+Host FIFOs, core side  closed from the instant ``core_rst_n`` falls, and
+                       within 4 core_clk cycles of ``bridge_rst_n``
+                       falling, after which the core sees the link down
+Bridge pins            every strobe high while ``bridge_rst_n`` is low.
+                       After ``core_rst_n`` falls the port takes words for
+                       at most 4 more bridge_clk cycles, and they are
+                       discarded with the FIFOs
+=====================  ==================================================
 
-No port accepts a transfer while the logic behind it is in reset. The
-core memory ports hold ``cmd_ready`` and ``wr_ready`` low and raise no
-``rd_valid`` or ``wr_done`` until the speed bridge has reopened.
+A request that waits at the bridge pins when a reset ends is taken once the
+bridge has reopened and is answered at its first attempt. The host bridge
+reopens 8 core_clk cycles after ``core_rst_n`` is released, and 1 ms after
+the bridge clock returns when the bridge side was reset.
+
+What a reset of one domain alone does is given below, as the host sees it
+at the registers and the link, with what the SDRAM keeps and how the host
+goes on. Register names are those of the interface document, section 2.
+The osc_clk and SDRAM-domain resets occur alone only where the testbench
+forces them, since the image raises them only together with others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 24 22
+
+   * - Reset alone
+     - Registers and link
+     - SDRAM
+     - Host goes on
+   * - core_clk, by the button
+     - Nothing answers until ``core_rst_n`` is released. A busy sweep is
+       PAUSED at once, and ``DONE_TILES``, RESUMABLE, the latched and the
+       parameter registers are kept. CUT and ``CUT_TILE`` do not change.
+       A ``MEM_WR`` in progress sets WINC over its whole range. A device
+       packet being sent is cut.
+     - Every finished tile, the sweep's input buffers and the coordinate
+       records are kept. The controller finishes the burst in progress
+       and drops the queued core commands (section 7.6).
+     - Sends lost requests again, then RESUME by the rule of the
+       interface document, section 2.4.
+   * - bridge_clk, cable out or clock stopped
+     - Every strobe high until the clock has run for 1 ms. Copy-out and
+       answers are discarded, and a busy sweep runs to its next tile
+       boundary and is PAUSED, or DONE if that tile was its last. The
+       first discarded packet of the latched sweep in the device's queues
+       sets CUT and ``CUT_TILE``, and packets already in the bridge FIFO
+       are lost without it. A ``MEM_WR`` being received sets WINC over
+       its range and is not answered. The core is not reset.
+     - Kept, and the tile in progress is finished.
+     - RESUME by the same rule, also after DONE. The resume repeats the
+       lost tiles with the roles and sequence latched at START, and
+       ``DONE_TILES`` does not change.
+   * - osc_clk, at power-up only
+     - Every other reset follows (table above), with the PLL still
+       locked. All registers return to their reset values, and the flash
+       watchdog restarts, so the host confirms the image again. The link
+       returns after 25,003 cycles and answers after 65,540.
+     - Initialized again. Refresh stops for 102 µs, so the part does not
+       guarantee its contents.
+     - Loads again and starts the sweep.
+   * - sdram_clk, only with ``keep_rst_n`` in the image
+     - ``core_rst_n`` falls at once and is released with the request, so
+       the host sees a core reset without the button hold. SDRAM_READY is
+       clear and ``MEM_RD`` waits until the SDRAM is initialized again.
+     - As for osc_clk. The testbench's SDRAM model keeps its contents.
+     - As for a core reset.
+   * - core_clk, by ``keep_rst_n``
+     - Everything in core_clk and sdram_clk, the retained block and the
+       SDRAM initialization included.
+     - As for osc_clk.
+     - Loads again and starts the sweep.
+
+A device packet that a core reset cuts is never completed. The port drops
+the word it still holds when the bridge closes, so the first device word
+after a reopen is always a sync word. The host must drop a packet that has
+stopped part way once it has been ready for 100 µs without a word, which
+every button reset exceeds by the 2.62 ms hold. Resets shorter than that,
+such as a brief loss of lock, leave the host inside the cut packet until
+its CRC fails.
 
 7.4 Crossings
 -------------
