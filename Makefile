@@ -11,7 +11,8 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage top-resets clean
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage \
+        tb-flash-watchdog top-resets clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -53,6 +54,12 @@ top:
 mutation:
 	$(PYTHON) tests/mutation/run.py
 
+# Hold checks of syn/report.py on a small design through syn/pnr.sh
+.PHONY: pnr-hold
+test: pnr-hold
+pnr-hold:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pnr
+
 synth:
 	$(STAGE) synth --input rtl --input syn --output $(BUILD)/synth/chepstow.json -- \
 	  env OUT=$(BUILD)/synth syn/synth.sh
@@ -86,7 +93,9 @@ pnr: synth
 	  env NETLIST=$(BUILD)/synth/chepstow.json OUT=$(BUILD)/pnr/seed$(SEED) \
 	  syn/pnr.sh --seed $(SEED) --placer static --router $(ROUTER)
 	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
-	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED); report=$$?; \
+	  $(PYTHON) syn/io_budget.py $(BUILD)/pnr/seed$(SEED); budget=$$?; \
+	  test $$report -eq 0 && test $$budget -eq 0
 
 golden:
 	$(STAGE) golden-synth --input rtl --input syn --output $(BUILD)/golden/synth/chepstow.json -- \
@@ -109,11 +118,20 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
+tb-flash-watchdog:
+	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
+
 # Every reset case of the top-level testbench on seeds 1 to 8
 top-resets:
 	BUILD=$(abspath $(BUILD))/tb $(PYTHON) -m pytest -q -p no:cacheprovider -m slow tests/top/test_top_reset.py
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage top-resets
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage tb-flash-watchdog top-resets
+
+# Icarus four-state run of the top level, about twenty minutes
+.PHONY: fourstate
+full: fourstate
+fourstate:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/fourstate
 
 clean:
 	rm -rf $(BUILD)/*

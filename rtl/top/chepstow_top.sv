@@ -4,7 +4,10 @@
 // -----------------------------------------------------------------------------
 module chepstow_top
   import host_if_pkg::*;
-(
+#(
+  // The image keeps the 10 s default, and testbenches shorten it
+  parameter int WATCHDOG_CYCLES = 250_000_000
+) (
   // Board
   input  logic        osc_clk,
   input  logic        user_reset_n,
@@ -209,7 +212,8 @@ module chepstow_top
   // Flash port and reload
   // ---------------------------------------------------------------------------
   flash_port #(
-    .PRIMARY (PRIMARY)
+    .PRIMARY         (PRIMARY),
+    .WATCHDOG_CYCLES (WATCHDOG_CYCLES)
   ) u_flash (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -259,6 +263,8 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // SDRAM controller
   // ---------------------------------------------------------------------------
+  // The SDRAM domain is reset only at power-up and on PLL loss here, so its
+  // reset is also its power-up reset.
   logic core_port_open;
 
   sdram_controller #(
@@ -271,6 +277,7 @@ module chepstow_top
     .core_rst_n    (core_rst_n),
     .sdram_clk     (sdram_clock),
     .forward_clk   (forward_clock),
+    .sdram_por_n   (sdram_rst_n),
     .sdram_rst_n   (sdram_rst_n),
     .cmd_valid     (mem_cmd_valid),
     .cmd_ready     (mem_cmd_ready),
