@@ -1,0 +1,147 @@
+# Testbench Run: Resets of One Domain on the Full Top Level
+
+## 1 Runs
+
+`tb/scenario_reset.cpp` runs eleven reset cases on the full top level in Verilator 5.046. Each case
+powers up, loads its model case, disturbs one domain at a moment drawn from the seed, checks the
+outcome that the specification states in section 7.3, and then resumes or loads again and compares
+every interior cell in SDRAM, in a `MEM_RD` readback and in the `COPY` stream. A request waits at
+the bridge pins from before each release, and the run checks that it was there in the first cycle
+after the release and that it was answered at its first attempt. On every simulation step the run
+also checks that no core memory port takes or answers a transfer while `core_rst_n` or
+`sdram_rst_n` is low, that the bridge strobes stay high while `bridge_rst_n` is low, that the host
+link closes for the core within 4 core cycles of a bridge reset, and that the bridge port takes no
+word later than 4 bridge cycles into a core reset. The osc_clk and SDRAM-domain resets are forced
+through Verilator `forceable` requests listed in `tb/sim/probes.vlt`, because the image raises
+them only together with other resets.
+
+The 88 runs below (seeds 1 to 8 of every case) were made on 805b2e9, a clean tree, with
+
+    make top-resets
+
+and it closed with
+
+    11 passed, 12 deselected in 1528.34s (0:25:28)
+
+`make top` on the same tree, with seed 1 of every case and the planted case of section 4 in CI,
+closed with `46 passed, 17 skipped in 1154.81s`. The reset cases and their planted case took
+about 3 min of that wall time, three runs at a time.
+
+## 2 Results
+
+The state of each case when the reset arrived and what the host read afterwards are summarized
+below over seeds 1 to 8. Every run passed, with every interior cell equal to the model.
+
+| Case | Case file | Disturbance | Host reads after it | Resume |
+|---|---|---|---|---|
+| core-sweep | random_110x7x5 | button for 10 us, 10 to 350 us into sweep 1 | PAUSED, DONE_TILES 0 or 1 as before the reset, CUT_TILE 0xffff | tile 0 or 1 |
+| core-copy | random_110x7x5 | host takes nothing for 30 us, then the button | as core-sweep | tile 0 or 1 |
+| core-load | random_8x6x5 | button with a `MEM_WR` cut after 1 to 255 payload words | WINC over exactly the 256-word write, START refused | rewrite, sweep |
+| cable-write, clock-write | random_8x6x5 | cable pull or clock stop, 1.2 ms, same cut | as core-load | rewrite, sweep |
+| cable-copy, clock-copy | random_110x7x5 | host takes nothing for 30 us, then pull or stop | PAUSED, DONE_TILES 0 or 1; CUT with CUT_TILE 0 in seeds 4, 7 and 8 | tile 0 or 1 |
+| osc | random_110x7x5 | osc_clk reset forced for 10 cycles | every register at its reset value | load again, sweep |
+| sdram | random_110x7x5 | SDRAM-domain request forced for 150 us | STATUS 0x182 (SDRAM_READY clear), then 0x1c2 | tile 0 or 1 |
+| last-tile | random_110x7x5 | cable pull 2 to 17 us into tile 2 of 3 | DONE, DONE_TILES 3, CUT_TILE 2 | tile 2 |
+| after-done | random_110x7x5 | host holds from tile 2, pull 0 to 10 us after DONE | DONE, DONE_TILES 3, CUT clear | tile 2 |
+
+The host bridge reopened 8 core cycles after `core_rst_n` was released in every core case, and the
+SDRAM port 9 or 10 core cycles after `sdram_rst_n` in the SDRAM case. Every run measured the same
+release chain from `osc_rst_n`, at power-up and after the forced osc_clk reset:
+
+    sdram_rst_n released 259.3 osc_clk cycles after osc_rst_n (power-up)
+    keep_rst_n released 259.6 osc_clk cycles after osc_rst_n (power-up)
+    core_rst_n released 65539.6 osc_clk cycles after osc_rst_n (power-up)
+    bridge_rst_n released 25003.5 osc_clk cycles after osc_rst_n (power-up)
+
+In the after-done case the copy-out of tile 2 was lost in the bridge FIFO every time, where CUT is
+not set, so the host's own rule found the tile and the resume after DONE repeated it with the roles
+and sequence latched at START. The next sweep's `BUF_SEL` and `SWEEP_SEQ` were written before
+every resume and were not taken.
+
+## 3 Faults and Fixes
+
+**SDRAM-domain reset alone.** Forced at the request of `u_sdram_reset` on the tree before
+3d52cec, the reset left the core domain running. The core memory ports took commands for about
+three core cycles after `sdram_rst_n` fell, the engine then waited for reads and completions that
+the SDRAM side had dropped, and the sweep stayed BUSY:
+
+    4074.200 us: a core port accepted or answered a transfer during SDRAM-domain reset
+    after the SDRAM-domain reset: STATUS 0x1c1, DONE_TILES 1
+    6976.147 us: sweep neither paused nor done after the cable pull
+
+The core reset now follows the SDRAM-domain request (`rtl/clk/clk_reset.sv`, 3d52cec), so the
+host sees a core reset and resumes. After main's controller fix was merged (cd741da), the same
+run without the coupling stops on the controller's own assertion, "SDRAM-side bridge FIFOs in
+reset while the core ports are open", because the top level drives `sdram_por_n` from
+`sdram_rst_n`.
+
+**Packet cut by a core reset.** With the host stalled, a core reset cut the `COPY` packet being
+sent. The host bridge port still held the next word of that packet and sent it as the first word
+after the reopen 2.6 ms later, and the host, still inside the cut packet, took the following
+answers as its payload:
+
+    host link  215 packets, 0 faults planted, 0 NACKs, 25 resends, 25 time-outs
+    host 24053.698 us: payload CRC failed on device packet type 0x90, 261 words
+    host 24053.718 us: word 0xfcc293a6 outside a packet
+
+The port now drops its held word when the bridge closes (`rtl/host/host_port.sv`, 869b732), so the
+first word after a reopen is a sync word, and the host model drops a packet that has stopped for
+100 us while the host could take words, which specification 7.3 states as a host rule. Only seed 1
+of core-copy cut a packet in the runs of section 2.
+
+The table below compares seed 1 before both changes and after them.
+
+| Run, seed 1 | Before | After |
+|---|---|---|
+| sdram | STATUS 0x1c1 (BUSY) for good, 77 errors | PAUSED, resumed at tile 1, all cells |
+| core-copy | 25 time-outs, a payload CRC failure, a word outside a packet | answered at the first attempt, all cells |
+
+## 4 Checks Seen to Fail
+
+Each check was run once against a copy of the RTL with one planted fault, built with
+`make -C tb top-bench RTL=<copy> BUILD=<folder>`. The copies were taken from the RTL of 9bb08ce.
+The first two were repeated on 805b2e9. The second failed as before, and the first stopped on the
+controller's assertion of section 3 before any check of the scenario. The wrong kept cell is a testbench
+plant (`--plant-kept`) and runs in CI.
+
+| Planted fault | Case, seed 1 | Check that failed |
+|---|---|---|
+| core reset without the SDRAM-domain request | sdram | core port accepted a transfer during SDRAM-domain reset; core_rst_n not asserted with it; sweep neither paused nor done |
+| port keeps its held word through a close | core-copy | host: word outside a packet |
+| core reset clears DONE_TILES | core-sweep | DONE_TILES changed across a core reset |
+| bridge side of the host speed bridge not reset by `bridge_rst_n` | cable-copy | host link still open for the core 4 core cycles into bridge reset |
+| port reads while the bridge is closed | core-sweep, cable-write | bridge port took a word into core reset; access in the first cycle after bridge_rst_n not answered at once |
+| `BUTTON_CYCLES` 65,000 | core-load | core_rst_n released 65003.6 osc_clk cycles after osc_rst_n |
+| `CUT_TILE` one higher | last-tile | CUT_TILE 3 names a tile beyond DONE_TILES |
+| WINC range one short, START ignoring WINC | cable-write | WINC not over exactly its range; START accepted with WINC set |
+| `BUF_SEL` reset value 0x25, `bridge_por_n` not following `osc_rst_n` | osc | register 0x07 reads 0x25; bridge_por_n not asserted by the osc_clk reset |
+| RESUME takes the input role from `BUF_SEL` | after-done | cells (106,2,2) and on wrong in SDRAM, readback and COPY |
+| core memory port ready without the bridge open | core-sweep | a core port accepted a transfer during core reset |
+| one expected kept cell corrupted | core-sweep | 1 cells of finished tiles changed across the reset |
+
+## 5 Line Coverage
+
+The coverage build of `tb/Makefile` was run on 805b2e9 over the cases, the four directed runs, the
+flash update and the eleven reset cases (seed 1), three at a time, and the files were merged with
+and without the reset runs. The reset runs add ten lines in `core`, the sequencer's pause before
+the first issue of a tile and its abandon path.
+
+| Folder | Lines | Before | After |
+|---|---|---|---|
+| clk | 47 | 100.0% | 100.0% |
+| common | 148 | 98.0% | 98.0% |
+| core | 946 | 96.9% | 98.0% |
+| host | 661 | 96.4% | 96.4% |
+| sdram | 389 | 99.7% | 99.7% |
+| flash | 87 | 97.7% | 97.7% |
+| trace | 156 | 78.2% | 78.2% |
+| all | 7,446 | 90.7% | 90.8% |
+
+## 6 Not Checked
+
+The kick of `bridge_reset` while its core side is releasing (three lines) is still not reached. A
+core reset shorter than 100 us, such as a brief loss of lock, was not run with a packet in flight,
+and the host then stays inside the cut packet until its CRC fails. The SDRAM contents across an
+SDRAM-domain or osc_clk reset are those of the testbench's model, which keeps them, while the part
+does not guarantee them through the 102 us without refresh. The osc_clk reset and the SDRAM-domain
+reset alone are reached only by forcing them. Setup and hold at the pins are not checked.
