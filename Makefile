@@ -12,7 +12,7 @@ RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
         fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist coverage \
-        tb-flash-watchdog clean
+        tb-flash-watchdog top-resets clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -131,7 +131,11 @@ tb-flash-watchdog:
 tb-netlist: synth
 	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(abspath $(BUILD))/synth/chepstow.json
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage tb-flash-watchdog
+# Every reset case of the top-level testbench on seeds 1 to 8
+top-resets:
+	BUILD=$(abspath $(BUILD))/tb $(PYTHON) -m pytest -q -p no:cacheprovider -m slow tests/top/test_top_reset.py
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage tb-flash-watchdog top-resets
 
 # Icarus four-state run of the top level, about twenty minutes
 .PHONY: fourstate

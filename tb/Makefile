@@ -55,8 +55,8 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 SCENARIOS := $(wildcard scenario_*.cpp)
 TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp spi_flash_model.cpp \
                        $(SCENARIOS))
-TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) $(wildcard *.vlt) case_data.cpp case_data.h sdram_model.cpp \
-             sdram_model.h host_model.cpp host_model.h host_session.cpp host_session.h sdram_attach.h \
+TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) $(wildcard *.vlt) sim/probes.vlt case_data.cpp case_data.h \
+             sdram_model.cpp sdram_model.h host_model.cpp host_model.h host_session.cpp host_session.h sdram_attach.h \
              spi_flash_model.cpp spi_flash_model.h
 
 # TRACE=1 builds a separate copy that can write a VCD
@@ -76,8 +76,8 @@ ALL_RTL  := $(PACKAGES) \
             $(filter-out $(PACKAGES) %/clk_pll.sv, $(wildcard $(RTL)/*/*.sv $(RTL)/*/generated/*.sv))
 PLL_RTL  := $(abspath sim/ehxplll.sv sim/clk_pll_primitive.sv)
 
-# Internal signals that scenarios read, full top only
-PROBES   := $(abspath $(wildcard *.vlt))
+# Internal nets that scenarios read and the reset requests they force
+PROBES   := $(abspath $(wildcard *.vlt) sim/probes.vlt)
 
 $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
 	mkdir -p $(TOP_BUILD)/top
@@ -142,6 +142,14 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  name=trace_$$(echo $$flows | tr -dc 'a-z'); \
 	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
 	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
+	done
+	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done; do \
+	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
+	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
+	done
+	for kind in core-load cable-write clock-write; do \
+	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_8x6x5 \
+	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
