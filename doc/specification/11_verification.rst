@@ -28,12 +28,22 @@ Datapath                               generated datapath against the model     
                                        in the same cycles
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
-Top level                              short cases, directed resets and faults     CI
+Top level                              short cases, directed resets and faults,    CI
+                                       each domain's reset alone with an access
+                                       in the first cycle after it, link loss in
+                                       the last tile, trace capture with every
+                                       entry compared with a model of its
+                                       sources, flash port against a W25Q128JV
+                                       model, SDRAM controller bench with each
+                                       reset alone on eight seeds
 Mutation                               planted faults in copies, each caught, in   CI
                                        the FP26 units and library, the model, the
                                        datapath, the LPF, the host parser, the
                                        SDRAM controller and the sweep sequencer
 Synthesis and packing                  Yosys ``synth_ecp5`` and nextpnr packing    CI
+Undefined constants                    no cell input or top-level output of the    CI
+                                       synthesized image tied to x, RAM data
+                                       inputs and disabled RAM ports excepted
 Hold checks                            nextpnr's hold report and the SDF hold      CI
                                        check on a small design, each failing on
                                        a planted violation
@@ -41,6 +51,12 @@ Four-state run                         Icarus, whole top level from power-up,   
                                        every output pin and the source of every
                                        readable register free of X and Z for
                                        2,000 core cycles after reset
+Synthesized netlist                    one sweep of a short case on the            ``make tb-netlist``
+                                       ``synth_ecp5`` netlist under the ECP5 cell
+                                       models, every interior cell compared
+Reset cases on eight seeds             every reset case of the top level on        ``make top-resets``
+                                       seeds 1 to 8
+Flash watchdog at full period          dead bridge at the image's 10 s period      ``make tb-flash-watchdog``
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants
 Full-size model                        128 × 96 × 64, both sweeps                  ``make fullsize-model``
