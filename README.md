@@ -62,8 +62,8 @@ Runs outside CI:
 ## Status
 
 Each figure names the run record it comes from and the commit it was
-measured at. "CI at bcf9a65" is a run of `.ci/run` on a clean clone of that
-commit with an empty HOME.
+measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
+with an empty HOME.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
@@ -72,151 +72,186 @@ commit with an empty HOME.
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath, trace, flash, issue-control and register-slice tests | pass | 193, 3 and 19 passed, 3 slow sweeps skipped (run with `-m slow`) | CI | CI at bcf9a65 |
-| Top-level testbench | every interior cell equal to the model | 24 passed, 2 strict expected failures (SDRAM controller resets) | `runs/tb_top_level.md` | CI at bcf9a65 |
-| Mutation check | every active row caught | 4 of 4 active rows caught | `tests/mutation/table.csv` | CI at bcf9a65 |
-| Line coverage | 90% | 96.2% of RTL lines | `runs/tb_top_level.md` | not recorded |
+| Unit, model, datapath and block tests | pass | unit 193 passed and 2 skipped; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash, issue-control, FIFO and register-slice benches 20 passed | CI, `runs/clock_gate_cell.md` | CI at 3705bd6 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 37 passed, 12 slow variants skipped: nine cases, directed link faults and resets, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets`), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md` | a4992b5 (`make top`), 805b2e9 (`make top-resets`) |
+| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at 3705bd6 |
+| Line coverage | 90% of RTL lines | 91.3% (trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.1%) | `runs/tb_top_level.md` section 4 | a4992b5 (`make coverage`) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist, 90 of 90 interior cells equal in SDRAM, readback and copy-out; 0 undefined constants in 136,279 cells | `runs/tb_netlist.md` | a4992b5 (`make tb-netlist netlist-undefined`) |
+| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | a64ec81 (`make fourstate`) |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,893 LUT equivalents (72% of the logic cells after packing), 149 EBR, 41 multipliers | `runs/pnr_routing.md`, specification section 10 | eeb659c |
-| Primary image, timing | every clock met | not met on the committed seed: whole flow with router1, seed 1 core_clk 59.26, sdram_clock 124.35 (against 125), bridge_clk 121.48, osc_clk 160.85 MHz; seed 2 sdram_clock 123.78 MHz, other clocks met; seed 3 every clock met (56.08, 135.14, 109.81, 159.64 MHz); every crossing within its bound; bitstreams packed; seed 4 not finished; hold unchecked | `runs/pnr_primary_routed.md` | 34005f1 (`make pnr ROUTER=router1`, seeds 1 to 3) |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 60,184 logic cells after packing (72.0%), 50,086 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_45fe378.md`, specification section 10 | 45fe378 |
+| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: core_clk 68.88 to 70.22, sdram_clock 143.47 to 151.95, bridge_clk 121.89 to 146.76, osc_clk 132.56 to 142.05 MHz; no hold violation, worst SDF hold slack 0.359 ns; worst crossing 7.59 ns against 10 ns; bitstreams packed; seed 2 not finished | `runs/pnr_45fe378.md`, `runs/pnr_hold.md` | 45fe378 (`make seeds`) |
+| I/O budgets | every interface budgeted, assumed figures marked | SDRAM met (worst 0.597 ns); flash met (worst 5.2 ns); USB bridge not met (output setup worst −4.410 ns, input hold worst −1.844 ns) | `runs/io_budget.md`, specification sections 7.5, 7.8 and 7.9 | 45fe378 seeds 1, 3, 4 |
 
 ## Known issues
 
 Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
-1. **sdram_clock misses by up to 1.2 MHz on two of three routed seeds.**
-   In the whole flow (`make pnr`, now with router1), seed 3 meets every
-   clock (core_clk 56.08, sdram_clock 135.14, bridge_clk 109.81, osc_clk
-   159.64 MHz). On the committed seed 1, sdram_clock reaches 124.35 MHz
-   against 125 on the arbiter's grant (16 levels), and on seed 2 123.78 MHz
-   on a port's write FIFO level logic (8 levels). core_clk (56.08 to 61.31
-   MHz), bridge_clk (106.93 to 121.48 MHz) and osc_clk meet their targets
-   on all three, and every crossing is within its bound (worst 5.19 ns
-   against 10 ns). Computing the FIFO level from pointers registered a
-   cycle ahead and taking a level out of the grant are not done. The
-   whole-flow run of seed 4 had not finished when these figures were
-   taken. nextpnr's report has no hold analysis, and whether it checks
-   hold on the ECP5 was not established (`runs/pnr_primary_routed.md`).
-2. **Routing takes about three hours a seed, and only router1 finishes.**
-   Router1 took 10,853 to 12,518 s on seeds 1 to 3. Router2 levels off at
-   about 35,000 overused wires after the fifth or sixth iteration and then
-   rises, also with timing-driven routing off, because the general routing
-   is about 68% used over the whole die (`runs/pnr_routing.md`, sections 3
-   to 5.7). Holding the trace capture in the bottom EBR row cut router2's
-   lowest overuse on seed 2 from 36,327 to 29,177, not enough to finish,
-   and is not committed. Long-lived values kept per producing unit in
-   block RAM cut the packed logic cells from 60,113 to 57,437 in a trial,
-   but with the block RAMs held in their clusters the placed wirelength
-   rose by 7% and router2's overuse by about a fifth, so that trial is not
-   committed (`runs/pnr_primary_routed.md`, section 3). The estimates after
-   placement vary widely between placements of nearly the same netlist
-   (bridge_clk 86.69 to 154.56 MHz) and are well below the routed figures
-   for core_clk (46 to 52 MHz against 56 to 61 MHz after routing).
-3. **LUT use is above the estimate.** The image takes 51,893 LUT equivalents
-   against about 50,000, so its logic fill after packing is 72% rather than
-   the 60% that the requirements expect. Each FP26 adder takes about 520 LUT
-   equivalents against 350, and three attempts did not reach 380 because a
-   bare single-path adder already maps to 438 in this flow
+1. **The bridge I/O budget fails.** The USB bridge pins use fabric
+   registers on a bridge_clk that no PLL deskews, so on the routed seeds 1,
+   3 and 4 of 45fe378 every output misses the bridge chip's setup (worst
+   −3.147 to −4.410 ns) and the inputs miss hold (worst −1.159 to −1.844
+   ns) against assumed FT601-class figures. Moving the pin registers into
+   the I/O logic and feeding bridge_clk through a PLL would give +0.46 ns
+   by arithmetic only, and is not done (`runs/io_budget.md`,
+   `runs/pnr_45fe378.md` section 3, specification section 7.8). Every
+   bridge, SDRAM, flash, board and oscillator figure of the budgets is
+   assumed, not read from a data sheet.
+2. **The released place and route predates the last RTL changes.** `make
+   seeds` ran at 45fe378. The changes after it were not placed and routed:
+   the SDRAM power-up reset wiring, the clock-gate port of the datapath,
+   the trace fixes, the core reset that follows an SDRAM-domain reset, the
+   host port's dropped transmit word and byte enables, PROGRAMN formed at
+   the top level, and one `IOBUF` line per bus bit. The routed 45fe378
+   image therefore still drives PROGRAMN low and leaves 87 bus pins and the
+   LEDs at default drive and slew, which `syn/io_budget.py` reports. Seed 2
+   had not finished routing when the figures were taken.
+3. **Routing takes over two hours a seed, and only router1 finishes.**
+   Router1 took 8,003 to 8,428 s on seeds 1, 3 and 4 of 45fe378 (10,853 to
+   12,518 s at 34005f1). Router2 levels off at about 35,000 overused wires
+   after the fifth or sixth iteration and then rises, also with
+   timing-driven routing off, because the general routing is about 68% used
+   over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
+   Long-lived values kept per producing unit in block RAM cut the packed
+   logic cells from 60,113 to 57,437 in a trial, but with the block RAMs
+   held in their clusters the placed wirelength rose by 7% and router2's
+   overuse by about a fifth, so that trial is not committed
+   (`runs/pnr_primary_routed.md`, section 3).
+4. **LUT use is above the estimate.** The image takes about 52,000 LUT
+   equivalents against about 50,000, so its logic fill after packing is 72%
+   rather than the 60% that the requirements expect. Each FP26 adder takes
+   about 520 LUT equivalents against 350, and three attempts did not reach
+   380 because a bare single-path adder already maps to 438 in this flow
    (`runs/ooc_fpu.md`, section 6.4). Operand routing and value storage take
    about 14,900 LUT4 against 6,500 by the schedule compiler's estimate.
-4. **EBR use is above the estimate:** 149 against 136. The per-column table
+5. **EBR use is above the estimate:** 149 against 136. The per-column table
    of a tile needs 18 blocks and the trace 24 (specification, section 10).
-5. **The full-size rate was measured on one case.** The whole top level
+6. **The full-size rate was measured on one case.** The whole top level
    sweeps the 128 × 96 × 64 bubble case at 5.43 million cells a second with
    every interior cell equal to the model, but only with the host's stalls
-   turned off, one seed, and no MEM_RD readback. The ten-cycle priming fetch
-   of the window's row groups leaves one issue slot of every tile row empty,
-   which cost 2.3% against the 5.56 million measured before. The other
-   shapes of specification section 4.12 were measured with an earlier
+   turned off, one seed, and no MEM_RD readback. The ten-cycle priming
+   fetch of the window's row groups leaves one issue slot of every tile row
+   empty, which cost 2.3% against the 5.56 million measured before. The
+   other shapes of specification section 4.12 were measured with an earlier
    datapath and priming fetch and were not measured again, so their rates
    there are higher than the current RTL gives. By the flux rule of section
    4.5, shapes with tiles narrower than 19 cells fall below the rate, as do
    shapes with fewer than about 28 planes or mostly 12-row tiles.
-6. **SDRAM controller resets.** An SDRAM-domain reset alone, and a core reset
-   followed by an SDRAM-domain reset, corrupt later writes in the
-   controller's own bench. Both tests stay in as strict expected failures.
-   The image never resets the SDRAM domain alone, since that domain is
-   reset only by power-up or PLL loss, which resets every domain.
-7. **Device-to-host bursts run at half rate.** With the bridge pins
+7. **SDRAM-domain reset alone.** The controller alone takes transfers at
+   its core ports for the first three core edges of that reset and loses
+   them (specification, sections 7.3 and 7.6). At the top level the core
+   reset now follows the SDRAM-domain reset request, so the engine's
+   requesters are reset with it. SDRAM contents are not guaranteed across
+   that reset, because refresh stops for the 102.4 µs power-up wait and an
+   open row stays open past tRAS maximum. The image resets that domain
+   alone only when the testbench forces it.
+8. **Device-to-host bursts run at half rate.** With the bridge pins
    registered, a refused word is known one cycle late, so the bridge writes
    one word every second cycle (200 MB/s). Host-to-device bursts run at the
    full 400 MB/s, and the core side limits sustained traffic to 200 MB/s in
    both directions. The bridge pins use fabric registers, not IOLOGIC.
-8. **Read capture uses sdram_clk, not a separate capture clock.** An ECP5
+9. **Read capture uses sdram_clk, not a separate capture clock.** An ECP5
    IOLOGIC block has one clock for a pin's input and output registers, so
    the phase moved to the forwarded SDRAM clock (specification, section 7).
-   The I/O budget's worst slack is 0.25 ns on assumed board and datasheet
-   figures, which must be rechecked with real ones.
-9. **Not run on hardware.** The flash fallback, the PROGRAMN reload and the
-   golden image's recovery of a primary image with a dead host bridge were
-   checked in simulation and by unpacking the assembled flash file only.
-10. **Release checks not yet run:** four seeds meeting every clock in the
-   whole flow, the synthesized-netlist smoke test and a four-state Icarus
-   run of the whole top level (each block has had its own). The primary
-   bitstream packs (seeds 1 to 3) but has not been loaded on a device.
-11. **Trace contents** are read back but not compared in the top-level
-    testbench, and trace and flash have the lowest line coverage (64% and
-    62%).
-12. **The 62-cell tile rows** are supported by parameters in the engine and
+   The SDRAM I/O budget's worst margin is 0.597 ns with the device's timing
+   database and assumed SDRAM and board figures, which must be rechecked
+   with real ones.
+10. **Not run on hardware.** The flash fallback, the PROGRAMN reload and
+    the golden image's recovery of a primary image with a dead host bridge
+    were checked in simulation and by unpacking the assembled flash file
+    only.
+11. **Release checks with limits.** The primary bitstream packs but has not
+    been loaded on a device. The netlist smoke test runs one sweep of one
+    case, zero-delay and two-state (`runs/tb_netlist.md`). The four-state
+    run covers power-up only and runs the RTL with four constructs
+    rewritten in build copies for Icarus and the PLL's own simulation model
+    (`runs/fourstate_top.md`). The flash watchdog at the image's 10 s
+    period (`make tb-flash-watchdog`, about 15 hours) was started and not
+    run to its end. The line coverage of 91.3% is counted with the
+    generated FP26 tables, whose unaddressed rows make up 595 of the 648
+    missed lines.
+12. **Trace limits.** Core memory commands accepted on two ports in one
+    cycle give one entry, and the other is neither written nor counted as
+    dropped (interface specification, section 3.3). The top-level runs drop
+    at most one event and never cut a `TRACE_RD` by a core reset, and trace
+    source 3 (floating-point events) never fires in them.
+13. **Hold limits.** Neither nextpnr nor the SDF models the skew of the
+    global clock network, so the worst hold slack of 0.359 ns stands
+    against a skew that no run measures. Hold across clock crossings is not
+    checked, and `syn/report.py` accepts only the nextpnr version whose
+    hold analysis was read (0.11.1) (`runs/pnr_hold.md`).
+14. **Flash model from memory.** The behavioural W25Q128JV model's
+    instruction behaviour, figures and section numbers were written without
+    a copy of the data sheet and must be checked against one. It has no
+    protection bits, Status Registers 2 and 3, suspend, power-down or quad
+    instructions (`runs/flash_top_level.md`).
+15. **The 62-cell tile rows** are supported by parameters in the engine and
     the model and pass the model's tiling test, but have not been closed.
-13. **Resets reachable only by assumed board features.** A core reset alone
+16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
-14. **Refresh after PLL loss.** Rows stay open and refresh stops for the
+17. **Refresh after PLL loss.** Rows stay open and refresh stops for the
     102 us of re-initialization after a PLL-loss reset, so SDRAM contents
     are not guaranteed across it.
-15. **The last-tile resume case** of the second review is covered by the
-    protocol model, while the top-level directed run pulls the cable in
-    tile 1 of 3, not in the last tile.
-16. **Mutation rows in generated RTL** name lines of
+18. **Mutation rows in generated RTL** name lines of
     `rtl/generated/euler_datapath.sv`, which change when the schedule
     changes, so those rows must be edited to follow their lines after each
     regeneration.
-17. **SDRAM command path costs.** Decisions now come from flags registered a
-    cycle ahead, so a run of one-word bursts goes out at one burst every two
-    cycles with a BURST TERMINATE between them, the next bank's row opens one
-    cycle later during a burst, and a segment entering an empty queue waits
-    two more cycles. The controller bench moved 0.12% fewer words over eight
-    seeds, but no bench loads the controller fully. The combined-reset
-    expected failure still runs one seed only, and its outcome depends on
-    timing as the reset-alone case did. Each read FIFO's push is now decoded
-    a stage early against the epoch that the last return stage will see.
-    That it matches the old decode when a bridge closes rests on reading the
-    code, because the bench never sees a word pushed at a close.
-18. **Binding model limits.** The binder places the engine's operands at one
-    point in the middle of the die, and its site rectangles ignore the block
-    RAM and multiplier columns inside them and the logic outside the
+19. **SDRAM command path costs.** Decisions now come from flags registered
+    a cycle ahead, so a run of one-word bursts goes out at one burst every
+    two cycles with a BURST TERMINATE between them, the next bank's row
+    opens one cycle later during a burst, and a segment entering an empty
+    queue waits two more cycles. The controller bench moved 0.12% fewer
+    words over eight seeds, but no bench loads the controller fully. Each
+    read FIFO's push is now decoded a stage early against the epoch that
+    the last return stage will see. That it matches the old decode when a
+    bridge closes rests on reading the code, because the bench never sees a
+    word pushed at a close.
+20. **Binding model limits.** The binder places the engine's operands at
+    one point in the middle of the die, and its site rectangles ignore the
+    block RAM and multiplier columns inside them and the logic outside the
     datapath. A compile takes about two and a half minutes, so the schedule
     tests take about ten. The kernel graph sits at the cluster limits of
     the specification's section 5.7 (three of the four clusters hold their
     room of 21 units), so a kernel change that needs one more unit for
-    storage in one of them will stop the compile.
-    Each unit's own site region did not legalise in the static placer, and
-    was not tried again after the shared-logic rule of the floorplan.
-19. **Phase copies assume a free-running phase.** Each datapath unit decodes
-    its selects from a register loaded with phase + 1, which equals phase
-    only while phase advances every cycle. A simulation check in the
+    storage in one of them will stop the compile. Each unit's own site
+    region did not legalise in the static placer, and was not tried again
+    after the shared-logic rule of the floorplan.
+21. **Phase copies assume a free-running phase.** Each datapath unit
+    decodes its selects from a register loaded with phase + 1, which equals
+    phase only while phase advances every cycle. A simulation check in the
     generated datapath stops on a difference, but nothing checks it in the
     image itself.
-20. **Window buffer block.** Holding the window buffer of 16 groups in a
+22. **Window buffer block.** Holding the window buffer of 16 groups in a
     block over EBR rows 22 to 70 cut router2's overuse by about 5% on one
     seed of f2713f7, but with the lane select copies of 68e3a00 the static
     placer's legaliser stalled on every seed with the block, and the cause
     was not found. A block was not tried with the four row groups.
-21. **The static placer does not place every seed.** With the clusters held
+23. **The static placer does not place every seed.** With the clusters held
     in their regions, some seeds stay in the strict legaliser for more than
     ten minutes or end without a legal placement. On the netlist that
     merged the window's row groups and the operand copies, with the copies
-    held, seed 3 found none and seed 4 stalled, and cluster regions sized by
-    each cluster's logic stalled on both seeds tried with a margin of two
-    tiles. Seed 1 of d7f60ec stalled with a margin of two and placed with
-    four. A region for the engine's streamers and the host bridge's core
-    side stalled on both seeds tried at e840f9d. The cause was not found.
-22. **Register slice bench limits.** The slice's block testbench holds
+    held, seed 3 found none and seed 4 stalled, and cluster regions sized
+    by each cluster's logic stalled on both seeds tried with a margin of
+    two tiles. Seed 1 of d7f60ec stalled with a margin of two and placed
+    with four. A region for the engine's streamers and the host bridge's
+    core side stalled on both seeds tried at e840f9d. The cause was not
+    found.
+24. **Register slice bench limits.** The slice's block testbench holds
     out_ready low whenever flush is high, so a word leaving in a flush
     cycle is not checked (in the host bridge the FIFO side is gated by the
     link state in that cycle, so no word moves then), checks in_ready only
     after reset is released, and runs the 32-bit width only.
+25. **Clock-gate port and the netlist.** With the `gated_clock` port every
+    flip-flop stays on the same clock nets and the flip-flop count is
+    unchanged, but synthesis maps the FP26 adders to 30 more CCU2C and the
+    design to 49 more LUT4. The cause was not found
+    (`runs/clock_gate_cell.md`).
+26. **CI time.** `.ci/run` took 29 minutes on a clean clone while four
+    place-and-route runs and several simulations shared the machine,
+    against the twenty that CI aims at. The top-level tests and the
+    mutation check, which now builds three top-level testbench copies, take
+    most of it.
