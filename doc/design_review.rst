@@ -16,7 +16,8 @@ changes, the window's four row groups and the per-cluster operand copies
 SDRAM controller's share of the DR-07 fix, which the controller's own
 testbench showed, and rows R4-2 to R4-5 are faults that the release checks
 showed (the clock-gate cell model, the I/O budget and the four-state run).
-Rows R4-6 to R4-8 come from the top-level trace testbench.
+Rows R4-6 to R4-8 come from the top-level trace testbench, and rows R4-9
+and R4-10 from the top-level cases of each domain's reset alone.
 
 2 Findings
 ==========
@@ -278,3 +279,23 @@ The findings are listed below in review order.
        3.3), and counting the second command as dropped would change the
        trace block's ports.
      - top-level trace testbench, whose model follows the stated rule
+   * - R4-9
+     - An SDRAM-domain reset alone, forced at the top level, left the core
+       running. The core memory ports took commands for about three core
+       cycles, the engine's requesters waited for transfers that the SDRAM
+       side had dropped, and the sweep stayed BUSY and never paused.
+     - high
+     - The core reset follows the SDRAM-domain reset request, so the sweep
+       becomes PAUSED with ``DONE_TILES`` kept and resumes.
+     - top-level reset case ``sdram``, seeds 1 to 8
+   * - R4-10
+     - A core reset cut a device packet while the host took nothing. The
+       word held at the bridge pins went out 2.6 ms later as the first
+       word after the reopen, and the host, inside the cut packet, took
+       the following answers as its payload (25 time-outs, one payload CRC
+       failure).
+     - medium
+     - The bridge port drops its held word when the bridge closes, so the
+       first device word after a reopen is a sync word, and the host drops
+       a packet that has stopped for 100 µs while it could take words.
+     - top-level reset case ``core-copy``

@@ -114,7 +114,10 @@ start of the sweep that computed the cells. ``COPY`` packets of one sweep
 come in the order the cells are written, and a resume can send a cell again
 with the same bits. An ``EVENT`` is sent each time the sweep becomes done or
 paused. Answers, ``COPY`` and ``EVENT`` packets interleave at packet
-boundaries in an order that is free.
+boundaries in an order that is free. A device packet cut by a core reset is
+never completed. The first device word after the bridge reopens is a sync
+word, and the host drops a packet that has stopped for 100 µs while it
+could take words.
 
 1.4 Bridge port
 ---------------

@@ -40,6 +40,7 @@ Runs outside CI:
 | `make tb-fullsize` | top-level testbench, full-size cases, both sweeps |
 | `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
 | `make fourstate` | Icarus four-state run of the whole top level from power-up |
+| `make top-resets` | every reset case of the top level on seeds 1 to 8 |
 | `make tb-flash-watchdog` | dead bridge at the image's 10 s watchdog period (about 15 hours) |
 | `make coverage` | line coverage of the top-level testbench |
 | `make full` | every run above, from committed files |
@@ -255,3 +256,12 @@ not yet built, with its reason.
     against the twenty that CI aims at. The top-level tests and the
     mutation check, which now builds three top-level testbench copies, take
     most of it.
+27. **Reset outcomes left to the host.** CUT is not set when copy-out words
+    are lost inside the bridge's transmit FIFO at a link loss (the
+    after-done case lost tile 2 that way on all eight seeds), so the host
+    relies on its resume rule of the interface specification, section 2.4.
+    A core reset shorter than the host's 100 µs packet time-out, such as a
+    brief loss of lock, leaves the host inside a cut packet until its CRC
+    fails, and was not run with a packet in flight. The bridge reset path
+    that is reset again while the core side still releases is never reached
+    (`runs/tb_resets.md`).
