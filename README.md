@@ -83,8 +83,8 @@ with an empty HOME.
 | Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 60,184 logic cells after packing (72.0%), 50,086 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_45fe378.md`, specification section 10 | 45fe378 |
-| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on the committed seed 1 and on seeds 3 and 4: core_clk 68.88 to 70.22, sdram_clock 143.47 to 151.95, bridge_clk 121.89 to 146.76, osc_clk 132.56 to 142.05 MHz; no hold violation, worst SDF hold slack 0.359 ns; worst crossing 7.59 ns against 10 ns; bitstreams packed; seed 2 not finished | `runs/pnr_45fe378.md`, `runs/pnr_hold.md` | 45fe378 (`make seeds`) |
-| I/O budgets | every interface budgeted, assumed figures marked | SDRAM met (worst 0.597 ns); flash met (worst 5.2 ns); USB bridge not met (output setup worst −4.410 ns, input hold worst −1.844 ns) | `runs/io_budget.md`, specification sections 7.5, 7.8 and 7.9 | 45fe378 seeds 1, 3, 4 |
+| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.88 to 70.22, sdram_clock 141.92 to 151.95, bridge_clk 121.89 to 150.90, osc_clk 132.56 to 142.05 MHz; no hold violation, worst SDF hold slack 0.359 ns; worst crossing 7.59 ns against 10 ns; bitstreams packed | `runs/pnr_45fe378.md`, `runs/pnr_hold.md` | 45fe378 (`make seeds`) |
+| I/O budgets | every interface budgeted, assumed figures marked | SDRAM met (worst 0.597 ns); flash met (worst 5.2 ns); USB bridge not met (output setup worst −4.410 ns, input hold worst −1.844 ns) | `runs/io_budget.md`, specification sections 7.5, 7.8 and 7.9 | 45fe378, four seeds |
 
 ## Known issues
 
@@ -92,8 +92,8 @@ Each item is a missed target, a failing or expected-failing test, or a part
 not yet built, with its reason.
 
 1. **The bridge I/O budget fails.** The USB bridge pins use fabric
-   registers on a bridge_clk that no PLL deskews, so on the routed seeds 1,
-   3 and 4 of 45fe378 every output misses the bridge chip's setup (worst
+   registers on a bridge_clk that no PLL deskews, so on the routed four
+   seeds of 45fe378 every output misses the bridge chip's setup (worst
    −3.147 to −4.410 ns) and the inputs miss hold (worst −1.159 to −1.844
    ns) against assumed FT601-class figures. Moving the pin registers into
    the I/O logic and feeding bridge_clk through a PLL would give +0.46 ns
@@ -108,10 +108,9 @@ not yet built, with its reason.
    host port's dropped transmit word and byte enables, PROGRAMN formed at
    the top level, and one `IOBUF` line per bus bit. The routed 45fe378
    image therefore still drives PROGRAMN low and leaves 87 bus pins and the
-   LEDs at default drive and slew, which `syn/io_budget.py` reports. Seed 2
-   had not finished routing when the figures were taken.
+   LEDs at default drive and slew, which `syn/io_budget.py` reports.
 3. **Routing takes over two hours a seed, and only router1 finishes.**
-   Router1 took 8,003 to 8,428 s on seeds 1, 3 and 4 of 45fe378 (10,853 to
+   Router1 took 8,003 to 9,534 s on the four seeds of 45fe378 (10,853 to
    12,518 s at 34005f1). Router2 levels off at about 35,000 overused wires
    after the fifth or sixth iteration and then rises, also with
    timing-driven routing off, because the general routing is about 68% used

@@ -16,19 +16,19 @@ worst slack of the SDF check with least route delays (specification, section 11.
 | Seed | core_clk | sdram_clock | bridge_clk | osc_clk | Hold | Worst crossing | Router1 time |
 |---|---|---|---|---|---|---|---|
 | 1 | 68.88 MHz | 151.95 MHz | 121.89 MHz | 132.56 MHz | 0 violations, 0.359 ns | 7.59 ns against 10 ns | 8,428 s |
-| 2 | not finished | | | | | | |
+| 2 | 69.96 MHz | 141.92 MHz | 150.90 MHz | 138.18 MHz | 0 violations, 0.359 ns | 7.35 ns against 10 ns | 9,534 s |
 | 3 | 69.59 MHz | 149.97 MHz | 141.18 MHz | 142.05 MHz | 0 violations, 0.359 ns | 5.83 ns against 10 ns | 8,171 s |
 | 4 | 70.22 MHz | 143.47 MHz | 146.76 MHz | 137.74 MHz | 0 violations, 0.359 ns | 6.64 ns against 10 ns | 8,003 s |
 | target | 50 | 125 | 100 | 25 | | | |
 
-Every clock, hold and every crossing bound is met on the committed seed 1 and on seeds 3 and 4:
+Every clock, hold and every crossing bound is met on all four seeds, the committed seed 1 among them:
 
     PASS every clock met, hold met, every crossing within its bound
 
-Seed 2 had 10,613 arcs left after 8,592 s of routing when these figures were taken. Utilization
+`make seeds` ended with status 0. Utilization
 after packing is the same on every seed: 60,184 logic cells (72.0%), 50,086 flip-flops, 149
-DP16KD, 41 MULT18X18D and 114 I/O. The placement pictures are `pnr_45fe378_seed1.png`,
-`pnr_45fe378_seed3.png` and `pnr_45fe378_seed4.png`.
+DP16KD, 41 MULT18X18D and 114 I/O. The placement pictures are `pnr_45fe378_seed1.png` to
+`pnr_45fe378_seed4.png`.
 
 ## 2 Before and After
 
@@ -42,22 +42,22 @@ The worst path of each clock on seed 1 is compared below with seed 1 of 34005f1
 | core_clk | 16.87 ns, 22 levels, sequencer tile size into a halo request register | 14.52 ns, 30 levels, inside an FP26 adder |
 
 The named paths are gone from the top of every clock. sdram_clock gained 27.6 MHz on seed 1 and
-meets with at least 18.47 MHz of margin on the three finished seeds, where 34005f1 missed on two
-of three. core_clk rose from 56.08 to 61.31 MHz on 34005f1 to 68.88 to 70.22 MHz, and its worst
+meets with at least 16.92 MHz of margin on all four seeds, where 34005f1 missed on two of three. core_clk rose from 56.08 to 61.31 MHz on 34005f1 to 68.88 to 70.22 MHz on the four seeds, and its worst
 paths now lie inside the FP26 adders. The bridge_clk worst path on seed 1 is a LUTRAM read into a
 fabric pin register, one level with 7 ns of routing.
 
 The placed wirelength after legalisation fell from 784,990 to 786,754 on 34005f1 to 767,568 to
-781,165, and router1 took 8,003 to 8,428 s against 10,853 to 12,518 s, about a quarter less.
+781,165, and router1 took 8,003 to 9,534 s against 10,853 to 12,518 s, about a fifth less.
 The trace region and the RTL changes were not routed apart, so the share of each in that gain is
 not known.
 
 ## 3 I/O Budget
 
-`syn/io_budget.py` was run on seeds 1, 3 and 4 with the LPF of 45fe378 and fails on every seed.
-The SDRAM margins are the same on all three (worst 0.597 ns, command setup). The bridge outputs
-miss setup (worst −4.410, −3.147 and −4.052 ns) and its inputs miss hold (worst −1.844, −1.159 and
-−1.554 ns), because the bridge pins use fabric registers on an undeskewed bridge_clk (specification,
+`syn/io_budget.py` was run on the four seeds with the LPF of 45fe378 and fails on every seed.
+The SDRAM margins are the same on all four (worst 0.597 ns, command setup). The bridge outputs
+miss setup (worst −4.410, −3.518, −3.147 and −4.052 ns on seeds 1 to 4) and its inputs miss hold
+(worst −1.844, −1.582, −1.159 and −1.554 ns), and on seeds 2 and 4 two inputs also miss setup
+(worst −0.129 ns), because the bridge pins use fabric registers on an undeskewed bridge_clk (specification,
 section 7.8). The script also reports that `programn_n` has no output enable, so it drives PROGRAMN
 low, and that 87 bus pins and the LEDs lack their drive and slew settings. Both were found on
 these runs and fixed after 45fe378 (PROGRAMN formed at the top level, one `IOBUF` line per bus bit),
@@ -65,7 +65,7 @@ and neither fix has been routed yet.
 
 ## 4 Not Checked
 
-Seed 2 had not finished routing. The RTL changes after 45fe378 (SDRAM power-up reset wiring,
+The RTL changes after 45fe378 (SDRAM power-up reset wiring,
 clock-gate port, trace fixes, PROGRAMN, host port byte enables) and the per-bit LPF were not placed
 and routed. Hold across clock crossings and the skew of the global clock network are not checked
 (specification, section 11.4). No bitstream was loaded on a device.
