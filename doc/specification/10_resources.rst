@@ -73,17 +73,18 @@ routed alone with its pins, the SDRAM controller closes sdram_clk at 146 to
 154 MHz, and its speed in the whole image depends on keeping it beside the
 left I/O banks.
 
-The whole image routes with router1 in about three hours a seed. The
-operations are bound in four clusters (section 5.7), each held in its
-quarter of the die, and each cluster reads its own copy of the operand
-registers (section 4.4), held with it. Router2 does not finish: it levels
-off at 36,156 to 37,833 overused wires at its fifth or sixth iteration on
-four seeds and then rises, because the 2-span wires are about 68% used over
-the whole die. Routed by router1 at 34005f1, the core clock reaches 56.08 to
-61.31 MHz on seeds 1 to 3. sdram_clk meets 125 MHz on seed 3 and misses it
-by up to 1.2 MHz on seeds 1 and 2, on the arbiter's grant and on a port
-FIFO's level logic. The runs, their figures and the fixes tried are kept in
-the place-and-route run records.
+The whole image routes with router1 in 8,003 to 9,534 s a seed at
+45fe378. The operations are bound in four clusters (section 5.7), each
+held in its quarter of the die, and each cluster reads its own copy of the
+operand registers (section 4.4), held with it. Router2 does not finish: it
+levels off at about 35,000 overused wires at its fifth or sixth iteration
+and then rises, because the 2-span wires are about 68% used over the whole
+die. Routed by router1 at 45fe378, every clock, hold and every crossing
+bound is met on all four seeds. core_clk reaches 68.88 to 70.22 MHz,
+sdram_clk 141.92 to 151.95 MHz and bridge_clk 121.89 to 150.90 MHz, and
+the worst core_clk paths lie inside the FP26 adders. The runs, their
+figures and the fixes that led to them are kept in the place-and-route run
+records.
 
 10.4 Floorplan
 --------------
