@@ -122,14 +122,23 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 .PHONY: coverage
 
 # -----------------------------------------------------------------------------
-# Full-size case, outside CI
+# Full-size cases, outside CI
 # -----------------------------------------------------------------------------
-FULLSIZE := $(BUILD)/fullsize
+# Each shape holds 786,432 cells, and make -j3 runs the three side by side
+FULLSIZE        := $(BUILD)/fullsize
+FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64
+FULLSIZE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --min-rate=5.0 --limit-ms=2000
 
-fullsize: $(TOP_BUILD)/top/Vchepstow_top
+fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES))
+
+fullsize-model:
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model all
-	$(BUILD)/model/euler_model case --kind bubble --shape 128x96x64 --sweeps 2 --seed 1 --out $(FULLSIZE)
-	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_128x96x64 --faults=0 --no-contention --no-readback \
-	  --no-backpressure --no-gaps --limit-ms=2000 | tee $(FULLSIZE)/run.log
 
-.PHONY: fullsize
+fullsize-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
+	mkdir -p $(FULLSIZE)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 2 --seed 1 --out $(FULLSIZE) \
+	  > $(FULLSIZE)/model_$*.log
+	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_$* $(FULLSIZE_HOST) > $(FULLSIZE)/bubble_$*.log; \
+	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(FULLSIZE)/bubble_$*.log; exit $$status
+
+.PHONY: fullsize fullsize-model
