@@ -141,4 +141,20 @@ fullsize-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
 	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_$* $(FULLSIZE_HOST) > $(FULLSIZE)/bubble_$*.log; \
 	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(FULLSIZE)/bubble_$*.log; exit $$status
 
-.PHONY: fullsize fullsize-model
+# Smaller shapes of the specification's rate table, one sweep each from
+# images written straight into the SDRAM model
+RATE_SHAPES ?= 128x96x48 128x96x32 128x96x24 128x96x16 128x96x8 128x32x64 128x33x64 128x12x64 \
+               108x96x64 112x96x64 64x64x64 60x96x64 56x96x64 32x96x64 20x96x64 16x16x64
+RATE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --preload \
+               --read-at-us=500 --limit-ms=1000
+
+rates: $(addprefix rate-,$(RATE_SHAPES))
+
+rate-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
+	mkdir -p $(FULLSIZE)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 1 --seed 1 --out $(FULLSIZE)/rates \
+	  > $(FULLSIZE)/model_rate_$*.log
+	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/rates/bubble_$* $(RATE_HOST) > $(FULLSIZE)/rate_$*.log; \
+	  status=$$?; grep -E '^(rate|FAIL|PASS)' $(FULLSIZE)/rate_$*.log; exit $$status
+
+.PHONY: fullsize fullsize-model rates

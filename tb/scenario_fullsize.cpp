@@ -59,6 +59,19 @@ bool coordinate_read(Bench& bench, uint64_t& latency) {
   return true;
 }
 
+// Images written straight into the SDRAM model, for runs that time the
+// sweeps alone
+void preload(Bench& bench) {
+  auto put = [&](uint32_t base, const std::vector<uint32_t>& words) {
+    for (size_t n = 0; n < words.size(); n++) bench.sdram_.poke(base + uint32_t(n), words[n]);
+  };
+  put(bench.case_.columns_base, bench.case_.columns);
+  put(bench.case_.levels_base, bench.case_.levels);
+  put(bench.case_.buffers[bench.case_.initial_buffer], bench.case_.initial);
+  bench.note("preloaded %zu words into the SDRAM model",
+             bench.case_.columns.size() + bench.case_.levels.size() + bench.case_.initial.size());
+}
+
 // =============================================================================
 // Per-tile profile
 // =============================================================================
@@ -204,7 +217,10 @@ void run_fullsize(Bench& bench) {
   plan.min_rate = std::stod(bench.option("min-rate", "0"));
   if (plan.poll < US) throw std::runtime_error("--poll-us must be at least 1");
 
-  if (!bench.wait_ready() || !bench.load()) return;
+  const bool preloaded = bench.flag("preload");
+  if (!bench.wait_ready()) return;
+  if (preloaded) preload(bench);
+  else if (!bench.load()) return;
 
   const int count = bench.options_.sweeps < 0 ? int(bench.case_.sweeps.size())
                                                : std::min<int>(bench.options_.sweeps, bench.case_.sweeps.size());
