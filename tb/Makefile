@@ -116,6 +116,9 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/directed_$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    $$run --sweeps=1 > $(COVERAGE)/directed_$$name.log || true; \
 	done
+	TB_COVERAGE_FILE=$(COVERAGE)/fullsize_host.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
+	  --scenario=fullsize --faults=0 --no-backpressure --no-readback --poll-us=20 --read-at-us=100 \
+	  > $(COVERAGE)/fullsize_host.log || true
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
 
