@@ -25,6 +25,10 @@
 # each cluster, and each copy is held with its cluster, which gave less
 # wirelength and fewer overused wires after routing than copies left free.
 
+# The trace capture's block RAMs are held in the bottom EBR row, which the
+# window buffer and the clusters barely use. Left free, the placer put them
+# in the upper clusters' EBR rows and drew their write data across the die.
+
 import json
 
 SITE_TABLE = "rtl/generated/euler_dp_sites.json"
@@ -36,10 +40,10 @@ ENGINE_COPIES = ["u_engine.u_stencil.g_cluster[{cluster}].", "u_engine.u_issue.g
 # their flags. Left in the strip, they followed their core-side halves to
 # the ends of the strip, forty rows from the arbiter.
 SDRAM_SIDE = {
-    "g_read.u_data":    ["wptr_", "u_rptr_sync.", "write_enable"],
-    "g_write.u_data":   ["rptr_", "u_wptr_sync.", "read_enable"],
-    "u_command.u_fifo": ["rptr_", "u_wptr_sync.", "read_enable", "read_word"],
-    "u_done.u_fifo":    ["wptr_", "u_rptr_sync.", "write_enable"],
+    "g_read.u_data":    ["wptr_", "u_rptr_sync.", "write_enable", "full", "wlevel"],
+    "g_write.u_data":   ["rptr_", "u_wptr_sync.", "read_enable", "filled", "taken", "rlevel"],
+    "u_command.u_fifo": ["rptr_", "u_wptr_sync.", "read_enable", "read_word", "filled", "taken", "rlevel"],
+    "u_done.u_fifo":    ["wptr_", "u_rptr_sync.", "write_enable", "full", "wlevel"],
 }
 SDRAM_PORTS = 5
 
@@ -51,6 +55,7 @@ REGIONS = [
                                           for fifo, names in SDRAM_SIDE.items() for name in names]),
     ("sdram_strip",   1,  8, 16, 93, ["u_sdram."]),
     ("usb_edge",    104,  8, 125, 88, ["u_host.u_port."]),
+    ("trace_row",     1, 76, 125, 94, ["u_trace."]),
 ]
 
 
