@@ -383,56 +383,89 @@ slots). Shapes with few planes spend a larger share in tile fills.
 4.12 Measured rates
 -------------------
 
-The rates below were measured on the RTL in Verilator with an SDRAM port
-model that delivers 1.75 words a cycle in total and one word a cycle on
-each port, round robin among ports with data to move. The full-size row
-used the generated datapath (DP_LATENCY = 162, DP_FLUX_STAGE = 97), and
-the other rows a placeholder with the same ports and DP_LATENCY = 154,
-DP_FLUX_STAGE = 96. The rate counts interior cells over the sweep time at
-50 MHz.
+The rates below were measured on the whole top level in Verilator at
+commit 60dfed6, with the SDRAM controller against the testbench's SDRAM
+model and a host that behaves as in normal use. The host keeps the
+bridge's flag gaps and short clock stops, takes every copy-out word that
+the bridge offers, polls the status registers every 300 us and makes one
+``MEM_RD`` of a column record inside each sweep. The rate counts interior
+cells over ``SWEEP_CYCLES`` at 50 MHz. Datapath busy is ``DP_BUSY`` over
+the issue slots, one in eight core cycles. SDRAM busy is ``SDRAM_BUSY``
+over ``SWEEP_CYCLES``, the share of core cycles in which one of the
+engine's memory ports moves a word.
 
-===============  =====  ==========  ===========  ==================
-Shape            Tiles  Cycles      Rate (M/s)   Limit
-===============  =====  ==========  ===========  ==================
-128 × 96 × 64    12     6,257,127   5.47         full size
-128 × 96 × 48    12     4,674,111   5.37
-128 × 96 × 32    12     3,091,775   5.17
-128 × 96 × 24    12     2,300,607   4.96         tile fills
-128 × 96 × 16    12     1,509,631   4.53         tile fills
-128 × 96 × 8     12     721,415     3.16         tile fills
-128 × 32 × 64    3      1,873,103   5.56
-128 × 33 × 64    6      2,086,927   5.17
-128 × 12 × 64    3      641,815     4.64         SDRAM-bound tiles
-108 × 96 × 64    8      5,206,431   5.51
-112 × 96 × 64    12     5,830,711   5.11
-64 × 64 × 64     6      2,137,151   5.05
-60 × 96 × 64     8      3,228,031   4.79         8-cell edge tiles
-56 × 96 × 64     4      2,603,751   5.51
-32 × 96 × 64     4      1,451,367   5.33
-20 × 96 × 64     4      875,375     5.05
-16 × 16 × 64     1      97,455      4.43         one small tile
-===============  =====  ==========  ===========  ==================
+The shapes of 786,432 cells were loaded through ``MEM_WR`` and run for
+both sweeps by ``make -C tb fullsize-SHAPE`` (for example
+``fullsize-128x96x64``), with the figures below.
 
-With the later datapath timing (DP_LATENCY = 196, DP_FLUX_STAGE = 132)
-the full size took 6,280,505 cycles, 5.45 million cells a second. The
-placeholder full-size tiles took 778,720 cycles (56 × 32), 314,600 (24 × 32),
-266,520 (56 × 12) and 107,712 (24 × 12). Shapes fall below 5.0 million
-cells a second when they have fewer than about 28 planes, edge tiles
-narrower than 20 cells, or mostly short (H = 12) tiles. The rates depend on
-how the SDRAM arbiter shares bandwidth among the ports, which the model only
-approximates.
+=============  =====  =====  =========  ==========  ========  =======  =====
+Shape          Tiles  Sweep  Cycles     Rate (M/s)  Datapath  Empty    SDRAM
+                                                    busy      slots    busy
+=============  =====  =====  =========  ==========  ========  =======  =====
+128 × 96 × 64  12     1      6,300,917  5.432       94.4%     43,902   93.6%
+128 × 96 × 64  12     2      6,300,929  5.432       94.4%     43,904   93.4%
+192 × 64 × 64  12     1      6,237,401  5.425       94.6%     41,819   92.5%
+192 × 64 × 64  12     2      6,237,294  5.425       94.6%     41,805   92.3%
+64 × 192 × 64  14     1      6,968,102  4.856       84.7%     133,522  83.2%
+64 × 192 × 64  14     2      6,968,081  4.856       84.7%     133,520  82.7%
+=============  =====  =====  =========  ==========  ========  =======  =====
 
-The rates above were measured with a seven-cycle priming fetch. With the
-ten-cycle priming fetch of section 4.4 the whole top level, with the
-generated datapath and the SDRAM controller, took 6,301,195 core cycles for
-each of the two full-size sweeps against 6,160,619 and 6,160,676 before,
-5.43 million cells a second instead of 5.56 million. With the current
-datapath (DP_LATENCY = 189, DP_FLUX_STAGE = 132) the two sweeps took
-6,300,979 and 6,300,965 cycles, also 5.43 million. The other shapes were
-not measured again with the generated datapath's flux stage of 132 cycles
-and the empty slot of every row, so their rates above are higher than the
-current RTL gives, most of all for shapes with tiles narrower than 19 cells
-(section 4.5).
+Every interior cell of both sweeps matched the model in SDRAM and in the
+copy-out. The shape 64 × 192 × 64 misses the rate of 5.0 million cells a
+second. Its 12-cell edge tiles are held by the −y flux rule of section 4.5
+to rows of 17 slots, against the 10 slots that their rows would otherwise
+take, and issue in 52.9% of their slots. Those rows leave 83,265 slots
+empty, and without them the shape would take about 6.30 million cycles
+(5.37 million cells a second). The transposed shape 192 × 64 × 64 has the
+same interior and meets the rate.
+
+The smaller shapes were run for one sweep each by ``make -C tb
+rate-SHAPE``, from images written straight into the SDRAM model, with the
+figures below. The last column names the cause where a shape falls below
+the rate.
+
+=============  =====  =========  ==========  ========  =======  =====  ==================
+Shape          Tiles  Cycles     Rate (M/s)  Datapath  Empty    SDRAM  Limit
+                                             busy      slots    busy
+=============  =====  =========  ==========  ========  =======  =====  ==================
+128 × 96 × 48  12     4,703,228  5.336       93.3%     39,263   93.6%
+128 × 96 × 32  12     3,105,613  5.143       91.1%     34,633   93.6%
+128 × 96 × 24  12     2,306,684  4.946       88.8%     32,303   93.7%  tile fills
+128 × 96 × 16  12     1,507,781  4.540       84.1%     29,976   93.8%  tile fills
+128 × 96 × 8   12     709,069    3.218       68.8%     27,673   93.9%  tile fills
+128 × 32 × 64  3      1,902,356  5.475       94.5%     13,131   93.5%
+128 × 33 × 64  6      2,104,556  5.126       91.3%     22,912   93.8%
+128 × 12 × 64  3      596,789    4.987       93.5%     4,875    95.6%  12-row tiles
+108 × 96 × 64  8      5,232,069  5.486       94.9%     33,272   92.4%
+112 × 96 × 64  12     6,041,436  4.934       86.1%     105,163  85.0%  8-cell edge tiles
+64 × 64 × 64   6      2,254,989  4.789       84.5%     43,607   83.8%  12-cell edge tiles
+60 × 96 × 64   8      3,426,303  4.511       79.3%     88,639   79.3%  8-cell edge tiles
+56 × 96 × 64   4      2,616,749  5.485       94.9%     16,725   92.4%
+32 × 96 × 64   4      1,456,737  5.305       93.3%     12,268   94.1%
+20 × 96 × 64   4      876,907    5.036       90.8%     10,061   91.6%
+16 × 16 × 64   1      113,052    3.821       73.0%     3,822    87.2%  one 16-cell tile
+=============  =====  =========  ==========  ========  =======  =====  ==================
+
+The empty slots follow from the tile geometry of section 4.11. They are
+the priming slot of every row, the window fill of 3H + 2 rows at one word
+a cycle before each tile, the drain of DP_LATENCY cycles after it, the
+rows stretched by the −y flux rule in tiles narrower than 19 cells, and the
+planes in which a tile's SDRAM traffic at 1.75 words a cycle outlasts its
+datapath time. Their sum matches the measured count within 0.7% of the
+issue slots for every shape except 16 × 16 × 64 (1.2%) and 128 × 33 × 64,
+whose 5-row edge tiles leave 5,964 more slots (2.3%) empty. There the halo streamer can run only
+H − 2 = 3 rows ahead of the fetch (section 4.3), which is the likely cause
+but was not checked. Shapes therefore fall below the rate when they have
+edge tiles narrower than 19 cells, fewer than about 26 planes (the fill of
+a 56 × 32 tile takes 24,696 cycles whatever the plane count), or mostly
+12-row tiles, which run 1.17 evaluations for each new cell against 1.08
+to 1.09 with 32-row tiles.
+
+The figures were taken before later changes to the generated datapath,
+the engine's trace probes and the clock-gate wrapper, which leave
+DP_LATENCY = 189 and DP_FLUX_STAGE = 132 unchanged. The same runs at
+commit 00ccbfe, before the registered arbiter, FIFO levels and tile size,
+gave the same full-size cycle counts within 110 cycles.
 
 4.13 Resources
 --------------
