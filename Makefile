@@ -11,7 +11,8 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize coverage clean
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist coverage \
+        tb-flash-watchdog clean
 
 # =============================================================================
 # CI checks (README test command)
@@ -59,6 +60,12 @@ test: pnr-hold
 pnr-hold:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pnr
 
+# Undefined constants that synthesis left at logic in the image
+.PHONY: netlist-undefined
+test: netlist-undefined
+netlist-undefined: synth
+	$(PYTHON) tools/netlist_undefined.py $(BUILD)/synth/chepstow.json
+
 synth:
 	$(STAGE) synth --input rtl --input syn --output $(BUILD)/synth/chepstow.json -- \
 	  env OUT=$(BUILD)/synth syn/synth.sh
@@ -92,7 +99,9 @@ pnr: synth
 	  env NETLIST=$(BUILD)/synth/chepstow.json OUT=$(BUILD)/pnr/seed$(SEED) \
 	  syn/pnr.sh --seed $(SEED) --placer static --router $(ROUTER)
 	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
-	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) syn/report.py $(BUILD)/pnr/seed$(SEED); report=$$?; \
+	  $(PYTHON) syn/io_budget.py $(BUILD)/pnr/seed$(SEED); budget=$$?; \
+	  test $$report -eq 0 && test $$budget -eq 0
 
 golden:
 	$(STAGE) golden-synth --input rtl --input syn --output $(BUILD)/golden/synth/chepstow.json -- \
@@ -115,7 +124,14 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize coverage
+tb-flash-watchdog:
+	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
+
+# One sweep of a short case on the synthesized netlist
+tb-netlist: synth
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(abspath $(BUILD))/synth/chepstow.json
+
+full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage tb-flash-watchdog
 
 # Icarus four-state run of the top level, about twenty minutes
 .PHONY: fourstate

@@ -14,7 +14,9 @@ to R2-5 from a second one, and rows R3-1 to R3-4 from a review of two later
 changes, the window's four row groups and the per-cluster operand copies
 (specification, sections 4.3 to 4.5 and 5.7). Row R4-1 is a fault in the
 SDRAM controller's share of the DR-07 fix, which the controller's own
-testbench showed.
+testbench showed, and rows R4-2 to R4-5 are faults that the release checks
+showed (the clock-gate cell model, the I/O budget and the four-state run).
+Rows R4-6 to R4-8 come from the top-level trace testbench.
 
 2 Findings
 ==========
@@ -209,3 +211,70 @@ The findings are listed below in review order.
        incomplete requests at the close, the close edge and the access in
        the first open cycle checked; simulation check of the bridge reset
        order
+   * - R4-2
+     - The chip's clock-gate cell (a latch open while the clock is low,
+       then an AND) could not replace ``tech_clock_gate``, because every
+       datapath register took the wrapper's enable on the free clock and
+       none was clocked by a gate. The datapath testbench changed its
+       inputs and raised the clock in one evaluation, so a cell without
+       the enable flip-flop still passed all three cases.
+     - medium
+     - The wrapper has a ``gated_clock`` output (``clk`` in the image), and
+       the schedule compiler clocks each register group from its gate and
+       keeps the enable term. The testbench evaluates once before each
+       rising edge and compares a digest of every output with its cycle.
+     - datapath testbench run again with the cell model, equal digests on
+       three cases, seen to fail without the enable flip-flop
+   * - R4-3
+     - The flash port formed the PROGRAMN open drain inside the block, and
+       synthesis reduced that tristate to a constant low driver, so the
+       routed pin held PROGRAMN low. On a board wired as assumed the device
+       would never leave configuration.
+     - high
+     - The flash port gives the pulse (``programn_low``) and the top level
+       forms the open drain, which synthesis keeps as a tristate buffer.
+     - I/O budget check of the routed PROGRAMN pin; flash block and
+       top-level flash tests
+   * - R4-4
+     - nextpnr ignores an ``IOBUF`` line that names a whole bus, so 87 SDRAM
+       and bridge bus pins and the LEDs were routed at default drive and
+       slew, while the pin check read the bus line as applying to each bit.
+     - medium
+     - One ``IOBUF`` line per bus bit. The pin check fails on a bus-wide
+       line.
+     - pin check in CI; I/O budget check of each routed pin's settings
+   * - R4-5
+     - ``sdram_engine`` and the generated datapath used a signal before its
+       declaration, which SystemVerilog does not allow and Icarus rejects.
+       Verilator and the synthesis front end accepted it.
+     - low
+     - The declarations moved ahead of their first use, in the engine and
+       in the schedule compiler's output.
+     - four-state run of the whole top level in Icarus
+   * - R4-6
+     - A 1.2 ms cable pull during capture wrote 1,331 pause entries and
+       overwrote the buffer, because the top level traced the pause
+       request, a level held until the next start or resume, as an event.
+       A core reset in mid-sweep did the same until the resume.
+     - medium
+     - The top level traces the rise of the pause request only.
+     - top-level trace testbench, link loss and core reset flows
+   * - R4-7
+     - A ``TRACE_RD`` of the entry being written in the same cycle read
+       undefined SRAM data (entries 764 and 809 of one run). The block
+       testbench was built without the SRAM's poisoning of that read and
+       never saw it.
+     - medium
+     - The written entry is taken from a register on a same-cycle read.
+       The block testbench is built with the poisoning on.
+     - top-level trace testbench, reads at the write pointer; trace block
+       testbench with the bypass removed as a planted fault
+   * - R4-8
+     - Core memory commands accepted on two ports in one cycle give one
+       trace entry for the lower port. The other is neither written nor
+       counted as dropped (474 of 23,476 event cycles in one run).
+     - low
+     - None yet. The interface specification states the rule (section
+       3.3), and counting the second command as dropped would change the
+       trace block's ports.
+     - top-level trace testbench, whose model follows the stated rule

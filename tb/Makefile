@@ -53,9 +53,11 @@ sdram-bench: $(BUILD)/sdram/Vsdram_controller
 # Top-level benches
 # -----------------------------------------------------------------------------
 SCENARIOS := $(wildcard scenario_*.cpp)
-TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp $(SCENARIOS))
-TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) case_data.cpp case_data.h sdram_model.cpp sdram_model.h host_model.cpp host_model.h \
-             host_session.cpp host_session.h sdram_attach.h
+TOP_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp spi_flash_model.cpp \
+                       $(SCENARIOS))
+TOP_DEPS  := top_bench.cpp top_bench.h $(SCENARIOS) $(wildcard *.vlt) case_data.cpp case_data.h sdram_model.cpp \
+             sdram_model.h host_model.cpp host_model.h host_session.cpp host_session.h sdram_attach.h \
+             spi_flash_model.cpp spi_flash_model.h
 
 # TRACE=1 builds a separate copy that can write a VCD
 ifeq ($(TRACE),1)
@@ -74,13 +76,31 @@ ALL_RTL  := $(PACKAGES) \
             $(filter-out $(PACKAGES) %/clk_pll.sv, $(wildcard $(RTL)/*/*.sv $(RTL)/*/generated/*.sv))
 PLL_RTL  := $(abspath sim/ehxplll.sv sim/clk_pll_primitive.sv)
 
+# Internal signals that scenarios read, full top only
+PROBES   := $(abspath $(wildcard *.vlt))
+
 $(TOP_BUILD)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
 	mkdir -p $(TOP_BUILD)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) --top-module chepstow_top --Mdir $(TOP_BUILD)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 top-bench: $(TOP_BUILD)/top/Vchepstow_top
+
+# Flash scenarios: the same top with the confirmation watchdog cut from 10 s
+# to 4 ms through its parameter. The host link answers only once the core
+# leaves its power-up reset at 2.6 ms, so the period must be longer.
+FLASH_WATCHDOG := 100000
+
+$(TOP_BUILD)/flash/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
+	mkdir -p $(TOP_BUILD)/flash
+	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -GWATCHDOG_CYCLES=$(FLASH_WATCHDOG) --top-module chepstow_top \
+	  --Mdir $(TOP_BUILD)/flash -o Vchepstow_top \
+	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
+	  -CFLAGS -DTB_WATCHDOG_CYCLES=$(FLASH_WATCHDOG) \
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+
+flash-bench: $(TOP_BUILD)/flash/Vchepstow_top
 
 # Golden image: no engine, the trace refused
 $(TOP_BUILD)/golden/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
@@ -88,11 +108,11 @@ $(TOP_BUILD)/golden/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/
 	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -DGOLDEN_IMAGE --top-module chepstow_top --Mdir $(TOP_BUILD)/golden \
 	  -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP -DTB_GOLDEN' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 golden-bench: $(TOP_BUILD)/golden/Vchepstow_top
 
-.PHONY: top-bench golden-bench
+.PHONY: top-bench flash-bench golden-bench
 
 # -----------------------------------------------------------------------------
 # Line coverage of the full top over the short cases
@@ -104,7 +124,7 @@ $(COVERAGE)/top/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_
 	mkdir -p $(COVERAGE)/top
 	$(VERILATOR) $(VERILATOR_FLAGS) --coverage-line --top-module chepstow_top --Mdir $(COVERAGE)/top -o Vchepstow_top \
 	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
-	  -I$(RTL)/clk $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
 
 coverage: $(COVERAGE)/top/Vchepstow_top
 	rm -f $(COVERAGE)/*.dat
@@ -116,6 +136,13 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/directed_$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    $$run --sweeps=1 > $(COVERAGE)/directed_$$name.log || true; \
 	done
+	TB_COVERAGE_FILE=$(COVERAGE)/flash_update.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/rest_8x6x5 \
+	  --scenario=flash-update > $(COVERAGE)/flash_update.log || true
+	for flows in never,first,middle,last,forced link-loss,core-reset; do \
+	  name=trace_$$(echo $$flows | tr -dc 'a-z'); \
+	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
+	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
+	done
 	TB_COVERAGE_FILE=$(COVERAGE)/fullsize_host.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	  --scenario=fullsize --faults=0 --no-backpressure --no-readback --poll-us=20 --read-at-us=100 \
 	  > $(COVERAGE)/fullsize_host.log || true
@@ -123,6 +150,59 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
 
 .PHONY: coverage
+
+# -----------------------------------------------------------------------------
+# Watchdog at its full 10 s period with a dead bridge, outside CI
+# -----------------------------------------------------------------------------
+FLASH_LONG := $(BUILD)/flash-watchdog
+
+flash-watchdog: $(TOP_BUILD)/top/Vchepstow_top
+	mkdir -p $(FLASH_LONG)
+	$(TOP_BUILD)/top/Vchepstow_top $(ROOT)/tests/cases/rest_8x6x5 --scenario=flash-dead-bridge --dead=clock \
+	  --limit-ms=10200 > $(FLASH_LONG)/run.log; status=$$?; tail -n 20 $(FLASH_LONG)/run.log; exit $$status
+
+.PHONY: flash-watchdog
+
+# -----------------------------------------------------------------------------
+# Synthesized netlist
+# -----------------------------------------------------------------------------
+# The netlist of make synth under the ECP5 cell models, one sweep of a short
+# case. sim/ecp5_netlist_cells.v is read ahead of Yosys's cells_sim.v, so its
+# DP16KD and TRELLIS_IO take the place of Yosys's (MODDUP keeps the first).
+# NETLIST_EDIT takes Yosys commands that plant a fault before the netlist is
+# written, and builds in a folder of its own. The scenarios read internal
+# nets that the netlist does not keep, so only the case flow is built.
+YOSYS_CELLS   ?= $(shell yosys-config --datdir)/ecp5
+NETLIST_JSON  ?= $(ROOT)/build/synth/chepstow.json
+NETLIST_EDIT  ?=
+NETLIST_CASE  ?= $(ROOT)/tests/cases/random_10x9x7
+NETLIST_JOBS  ?= 3
+NETLIST       := $(BUILD)/netlist$(if $(NETLIST_EDIT),_planted)
+NETLIST_CPP   := $(abspath top_bench.cpp case_data.cpp sdram_model.cpp host_model.cpp host_session.cpp \
+                           spi_flash_model.cpp)
+NETLIST_FLAGS := --cc --exe --build --build-jobs $(NETLIST_JOBS) --timing --pins-inout-enables -O2 \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -CFLAGS "-O1 -std=c++20" -MAKEFLAGS "-s"
+
+$(NETLIST)/edit.txt: FORCE
+	mkdir -p $(NETLIST)
+	printf '%s\n' "$(NETLIST_EDIT)" | cmp -s - $@ || printf '%s\n' "$(NETLIST_EDIT)" > $@
+
+$(NETLIST)/netlist.v: $(NETLIST_JSON) $(NETLIST)/edit.txt
+	yosys -q -l $(NETLIST)/write.log -p "read_json $(NETLIST_JSON); delete t:\$$scopeinfo; chformal -remove; \
+	  $(NETLIST_EDIT); write_verilog -noattr $@"
+
+$(NETLIST)/top/Vchepstow_top: $(NETLIST)/netlist.v sim/ecp5_netlist_cells.v sim/ehxplll.sv $(TOP_DEPS)
+	mkdir -p $(NETLIST)/top
+	$(VERILATOR) $(NETLIST_FLAGS) --top-module chepstow_top --Mdir $(NETLIST)/top -o Vchepstow_top \
+	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
+	  -I$(YOSYS_CELLS) $(abspath sim/ecp5_netlist_cells.v) $(NETLIST)/netlist.v $(YOSYS_CELLS)/cells_sim.v \
+	  $(abspath sim/ehxplll.sv) $(NETLIST_CPP) > $(NETLIST)/build.log 2>&1 || (tail -40 $(NETLIST)/build.log; exit 1)
+
+netlist: $(NETLIST)/top/Vchepstow_top
+	$< $(NETLIST_CASE) --sweeps=1 > $(NETLIST)/run.log 2>&1 || (cat $(NETLIST)/run.log; exit 1)
+	cat $(NETLIST)/run.log
+
+.PHONY: netlist FORCE
 
 # -----------------------------------------------------------------------------
 # Full-size cases, outside CI

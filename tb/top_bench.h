@@ -203,6 +203,8 @@ public:
       attach_->sample(now_);
     }
 
+    for (const auto& model : pin_models_) model(now_);
+
 #ifdef TB_TRACE
     if (trace_ && now_ >= options_.vcd_from_us * US && now_ <= options_.vcd_to_us * US) trace_->dump(now_);
 #endif
@@ -215,6 +217,7 @@ public:
       sdram_enabled_ = true;
     }
     background();
+    for (const auto& monitor : monitors_) monitor();
   }
 
   bool run(const std::function<bool()>& condition, uint64_t timeout) {
@@ -334,6 +337,10 @@ public:
   HostSession session_;
   CaseData case_;
 
+  // Models that a scenario attaches to further pins, called after every
+  // evaluation with the time in ps
+  std::vector<std::function<void(uint64_t)>> pin_models_;
+
   uint64_t now_ = 0, limit_ = 0;
   uint64_t osc_next_ = 20000;
   bool     osc_level_ = false;
@@ -347,6 +354,9 @@ public:
   uint64_t load_reset_at_ = 0, release_at_ = 0;
   uint64_t empty_slots_ = 0, issue_slots_ = 0;
   bool     cable_pulled_ = false, pll_dropped_ = false, load_pulled_ = false, core_reset_ = false;
+
+  // Scenario checks called at the end of every step
+  std::vector<std::function<void()>> monitors_;
 
   int failures_ = 0;
   std::vector<std::string> messages_;

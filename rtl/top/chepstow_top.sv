@@ -4,7 +4,10 @@
 // -----------------------------------------------------------------------------
 module chepstow_top
   import host_if_pkg::*;
-(
+#(
+  // The image keeps the 10 s default, and testbenches shorten it
+  parameter int WATCHDOG_CYCLES = 250_000_000
+) (
   // Board
   input  logic        osc_clk,
   input  logic        user_reset_n,
@@ -208,8 +211,11 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // Flash port and reload
   // ---------------------------------------------------------------------------
+  logic programn_low;
+
   flash_port #(
-    .PRIMARY (PRIMARY)
+    .PRIMARY         (PRIMARY),
+    .WATCHDOG_CYCLES (WATCHDOG_CYCLES)
   ) u_flash (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -224,8 +230,12 @@ module chepstow_top
     .flash_cs_n     (flash_cs_n),
     .flash_mosi     (flash_mosi),
     .flash_miso     (flash_miso),
-    .programn_n     (programn_n)
+    .programn_low   (programn_low)
   );
+
+  // The open-drain buffer is formed at the top level, because Yosys turned
+  // the same tristate inside the flash port into a constant low driver.
+  assign programn_n = programn_low ? 1'b0 : 1'bz;
 
   // Single I/O only, so write protect and hold stay released
   assign flash_wp_n   = 1'b1;
@@ -314,6 +324,18 @@ module chepstow_top
   logic [7:0]       command_length;
   logic [23:0]      command_address;
   logic             command_write;
+  logic             pause_before;
+  logic             pause_rise;
+
+  // The pause request is a level held until the next start or resume, so only
+  // its rise is traced. The level alone would write an entry every cycle of a
+  // pause and overwrite the whole buffer within 6,144 cycles.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) pause_before <= 1'b0;
+    else             pause_before <= control.pause;
+  end
+
+  assign pause_rise = control.pause && !pause_before;
 
   always_comb begin
     command_seen = 1'b0;
@@ -340,8 +362,8 @@ module chepstow_top
     event_valid[1]   = status.tile_done;
     event_payload[1] = 32'(status.tile_index);
 
-    event_valid[2]   = control.start || control.resume || control.pause;
-    event_code[2]    = {1'b0, control.pause, control.resume, control.start};
+    event_valid[2]   = control.start || control.resume || pause_rise;
+    event_code[2]    = {1'b0, pause_rise, control.resume, control.start};
     event_payload[2] = {control.params.sweep_seq, 8'd0, control.params.first_tile};
 
     event_valid[3]   = status.fp_event != '0;
