@@ -151,6 +151,9 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_8x6x5 \
 	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done
+	TB_COVERAGE_FILE=$(COVERAGE)/fullsize_host.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
+	  --scenario=fullsize --faults=0 --no-backpressure --no-readback --poll-us=20 --read-at-us=100 \
+	  > $(COVERAGE)/fullsize_host.log || true
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
 
@@ -210,14 +213,39 @@ netlist: $(NETLIST)/top/Vchepstow_top
 .PHONY: netlist FORCE
 
 # -----------------------------------------------------------------------------
-# Full-size case, outside CI
+# Full-size cases, outside CI
 # -----------------------------------------------------------------------------
-FULLSIZE := $(BUILD)/fullsize
+# Each shape holds 786,432 cells, and make -j3 runs the three side by side
+FULLSIZE        := $(BUILD)/fullsize
+FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64
+FULLSIZE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --min-rate=5.0 --limit-ms=2000
 
-fullsize: $(TOP_BUILD)/top/Vchepstow_top
+fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES))
+
+fullsize-model:
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model all
-	$(BUILD)/model/euler_model case --kind bubble --shape 128x96x64 --sweeps 2 --seed 1 --out $(FULLSIZE)
-	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_128x96x64 --faults=0 --no-contention --no-readback \
-	  --no-backpressure --no-gaps --limit-ms=2000 | tee $(FULLSIZE)/run.log
 
-.PHONY: fullsize
+fullsize-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
+	mkdir -p $(FULLSIZE)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 2 --seed 1 --out $(FULLSIZE) \
+	  > $(FULLSIZE)/model_$*.log
+	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_$* $(FULLSIZE_HOST) > $(FULLSIZE)/bubble_$*.log; \
+	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(FULLSIZE)/bubble_$*.log; exit $$status
+
+# Smaller shapes of the specification's rate table, one sweep each from
+# images written straight into the SDRAM model
+RATE_SHAPES ?= 128x96x48 128x96x32 128x96x24 128x96x16 128x96x8 128x32x64 128x33x64 128x12x64 \
+               108x96x64 112x96x64 64x64x64 60x96x64 56x96x64 32x96x64 20x96x64 16x16x64
+RATE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --preload \
+               --read-at-us=500 --limit-ms=1000
+
+rates: $(addprefix rate-,$(RATE_SHAPES))
+
+rate-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
+	mkdir -p $(FULLSIZE)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 1 --seed 1 --out $(FULLSIZE)/rates \
+	  > $(FULLSIZE)/model_rate_$*.log
+	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/rates/bubble_$* $(RATE_HOST) > $(FULLSIZE)/rate_$*.log; \
+	  status=$$?; grep -E '^(rate|FAIL|PASS)' $(FULLSIZE)/rate_$*.log; exit $$status
+
+.PHONY: fullsize fullsize-model rates
