@@ -80,7 +80,7 @@ with an empty HOME.
 | Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist, 90 of 90 interior cells equal in SDRAM, readback and copy-out; 0 undefined constants in 136,279 cells | `runs/tb_netlist.md` | a4992b5 (`make tb-netlist netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | a64ec81 (`make fourstate`) |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
-| Sweep rate, whole top level | 5.0 M cells/s | 5.43 M cells/s in both sweeps (6,300,984 and 6,300,974 core cycles), every interior cell equal to the model | `runs/window_row_groups.md` | 4195a9a (`make tb-fullsize`) |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model: 128 × 96 × 64 5.432 and 192 × 64 × 64 5.425 M cells/s in both sweeps; 64 × 192 × 64 4.856 M cells/s, below the target | `runs/tb_fullsize_60dfed6.md`, `runs/tb_fullsize_00ccbfe.md`, specification section 4.12 | 60dfed6 (`make tb-fullsize`) |
 | Golden image | every clock met | met on seed 1 (bridge_clk 154.32, core_clk 110.18, osc_clk 265.39 MHz), every crossing within its bound, bitstream packed | `runs/pnr_full.md` | e60a860 (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 60,184 logic cells after packing (72.0%), 50,086 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_45fe378.md`, specification section 10 | 45fe378 |
 | Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.88 to 70.22, sdram_clock 141.92 to 151.95, bridge_clk 121.89 to 150.90, osc_clk 132.56 to 142.05 MHz; no hold violation, worst SDF hold slack 0.359 ns; worst crossing 7.59 ns against 10 ns; bitstreams packed | `runs/pnr_45fe378.md`, `runs/pnr_hold.md` | 45fe378 (`make seeds`) |
@@ -129,17 +129,15 @@ not yet built, with its reason.
    about 14,900 LUT4 against 6,500 by the schedule compiler's estimate.
 5. **EBR use is above the estimate:** 149 against 136. The per-column table
    of a tile needs 18 blocks and the trace 24 (specification, section 10).
-6. **The full-size rate was measured on one case.** The whole top level
-   sweeps the 128 × 96 × 64 bubble case at 5.43 million cells a second with
-   every interior cell equal to the model, but only with the host's stalls
-   turned off, one seed, and no MEM_RD readback. The ten-cycle priming
-   fetch of the window's row groups leaves one issue slot of every tile row
-   empty, which cost 2.3% against the 5.56 million measured before. The
-   other shapes of specification section 4.12 were measured with an earlier
-   datapath and priming fetch and were not measured again, so their rates
-   there are higher than the current RTL gives. By the flux rule of section
-   4.5, shapes with tiles narrower than 19 cells fall below the rate, as do
-   shapes with fewer than about 28 planes or mostly 12-row tiles.
+6. **The 64 × 192 × 64 shape misses the rate.** Under a working host it
+   sweeps at 4.856 million cells a second against 5.0, while 128 × 96 × 64
+   and 192 × 64 × 64 reach 5.432 and 5.425. Its 64-cell rows leave 12-cell
+   edge tiles, whose rows the −y flux rule of section 4.5 stretches to 17
+   issue slots, and shapes with edge tiles narrower than 19 cells fall 3 to
+   14% below the earlier engine-harness rates (specification section 4.12,
+   `runs/tb_fullsize_60dfed6.md`). `make tb-fullsize` therefore fails on
+   its rate floor for that shape. The commits after 60dfed6 were not run at
+   full size.
 7. **SDRAM-domain reset alone.** The controller alone takes transfers at
    its core ports for the first three core edges of that reset and loses
    them (specification, sections 7.3 and 7.6). At the top level the core
