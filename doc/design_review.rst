@@ -17,7 +17,8 @@ SDRAM controller's share of the DR-07 fix, which the controller's own
 testbench showed, and rows R4-2 to R4-5 are faults that the release checks
 showed (the clock-gate cell model, the I/O budget and the four-state run).
 Rows R4-6 to R4-8 come from the top-level trace testbench, and rows R4-9
-and R4-10 from the top-level cases of each domain's reset alone.
+and R4-10 from the top-level cases of each domain's reset alone, and rows
+R4-11 to R4-13 from the full-size runs under a working host.
 
 2 Findings
 ==========
@@ -175,8 +176,8 @@ The findings are listed below in review order.
        package (W ≥ 20 at F = 140, W ≥ 19 at the later F = 132), and
        the shape table is marked as measured before the current flux
        stage and priming fetch.
-     - not covered: the shapes other than the full size were not measured
-       again
+     - rate table of section 4.12 measured again on the whole top level
+       with ``make -C tb rates``
    * - R3-3
      - The 24 × 12 tile needs 1,584 datapath cycles a plane against 1,563
        for the SDRAM, 1.3% more, where the text said less than 1%.
@@ -299,3 +300,28 @@ The findings are listed below in review order.
        first device word after a reopen is a sync word, and the host drops
        a packet that has stopped for 100 µs while it could take words.
      - top-level reset case ``core-copy``
+   * - R4-11
+     - The full-size shape 64 × 192 × 64 sweeps at 4.856 million cells a
+       second. Its 12-cell edge tiles issue 9 evaluations in rows that the
+       −y flux rule holds to 17 slots, which leaves 83,265 slots empty a
+       sweep.
+     - medium
+     - None yet. Edge tiles of balanced width (for example two of 30
+       interior columns in place of 52 and 8) would avoid the stretched
+       rows and are not tried.
+     - ``make tb-fullsize``, which fails on that shape's rate floor
+   * - R4-12
+     - The model's bubble case goes invalid (NaN) above about 84 levels,
+       because its stretched grid reaches heights where the base state's
+       Exner function turns negative, so the 64 × 128 × 96 full-size shape
+       could not be run.
+     - medium
+     - None yet. The full-size runs use 64 × 192 × 64 in its place.
+     - model case 64 × 128 × 96
+   * - R4-13
+     - A scenario option given twice on the testbench's command line is
+       read from its first copy, so a test that appends an override is
+       silently ignored.
+     - low
+     - None in the testbench. The rate test passes each option once.
+     - the rate test's planted case, which first passed wrongly

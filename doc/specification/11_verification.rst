@@ -60,6 +60,11 @@ Flash watchdog at full period          dead bridge at the image's 10 s period   
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants
 Full-size model                        128 × 96 × 64, both sweeps                  ``make fullsize-model``
+Full-size top level                    three full-size shapes, both sweeps, under  ``make tb-fullsize``
+                                       a working host, at least 5.0 million
+                                       cells a second, every cell compared
+Rate table                             the smaller shapes of section 4.12, one     ``make -C tb rates``
+                                       sweep each
 Place and route                        nextpnr on four seeds, every clock's        ``make seeds``
                                        routed Fmax, hold and crossing bounds
                                        judged by ``syn/report.py``, ecppack

@@ -131,13 +131,16 @@ not yet built, with its reason.
    of a tile needs 18 blocks and the trace 24 (specification, section 10).
 6. **The 64 × 192 × 64 shape misses the rate.** Under a working host it
    sweeps at 4.856 million cells a second against 5.0, while 128 × 96 × 64
-   and 192 × 64 × 64 reach 5.432 and 5.425. Its 64-cell rows leave 12-cell
-   edge tiles, whose rows the −y flux rule of section 4.5 stretches to 17
-   issue slots, and shapes with edge tiles narrower than 19 cells fall 3 to
-   14% below the earlier engine-harness rates (specification section 4.12,
-   `runs/tb_fullsize_60dfed6.md`). `make tb-fullsize` therefore fails on
-   its rate floor for that shape. The commits after 60dfed6 were not run at
-   full size.
+   and 192 × 64 × 64 reach 5.432 and 5.425. Its 12-cell edge tiles issue 9
+   evaluations in rows that the −y flux rule of section 4.5 holds to 17
+   slots. Edge tiles of balanced width are not tried. Shapes with edge
+   tiles narrower than 19 cells, few planes or mostly 12-row tiles fall
+   below 5.0 million (specification section 4.12,
+   `runs/tb_fullsize_60dfed6.md`), and the 2.3% of extra empty slots of 128
+   × 33 × 64 is not explained. `make tb-fullsize` therefore fails on its
+   rate floor for that shape. The second shape that was planned, 64 × 128 ×
+   96, could not be run, because the model's bubble case goes invalid above
+   about 84 levels. The commits after 60dfed6 were not run at full size.
 7. **SDRAM-domain reset alone.** The controller alone takes transfers at
    its core ports for the first three core edges of that reset and loses
    them (specification, sections 7.3 and 7.6). At the top level the core
