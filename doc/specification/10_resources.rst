@@ -123,3 +123,7 @@ buffer, the coordinate tables, the streamers and the host bridge's core side
 are placed freely. A block of the window buffer and a gap between the upper
 and lower clusters were tried and dropped, as the place-and-route run records
 describe.
+
+The placement of each seed at 45fe378 is pictured in the run record
+Place-and-Route Run: Four Seeds at 45fe378, with logic cells in grey,
+block RAM in blue, multipliers in red and pins in green.
