@@ -56,6 +56,22 @@ def run(command, cwd=REPO, timeout=600, **kwargs):
     return result
 
 
+def place_and_route_probe(folder, reads, top, lpf):
+    """Synthesize a small probe design and place and route it through syn/pnr.sh."""
+    for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
+        require_tool(tool)
+    folder = Path(folder)
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    run(["yosys", "-q", "-p",
+         "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; "
+         f"{reads}; synth_ecp5 -top {top} -json {folder / 'probe.json'}"])
+    run(["syn/pnr.sh", "--floorplan", "none"],
+        env={**os.environ, "NETLIST": str(folder / "probe.json"), "OUT": str(folder), "LPF": str(lpf)})
+    return folder
+
+
 def verilator_bench(folder, sources, top, options=(), jobs=3, build_timeout=600, run_timeout=300, args=()):
     """Build a self-checking SystemVerilog bench with Verilator and run it once.
 

@@ -3,7 +3,6 @@
 # I/O budget script on the routed I/O probe
 # -----------------------------------------------------------------------------
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -13,7 +12,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, place_and_route_probe, require_file  # noqa: E402
 
 PROBE = REPO / "tests" / "cases" / "io_probe"
 LPF = PROBE / "io_probe.lpf"
@@ -25,23 +24,11 @@ SOURCES = ["rtl/common/sync_2ff.sv", "rtl/flash/flash_spi.sv", "rtl/flash/flash_
 
 @pytest.fixture(scope="module")
 def probe():
-    for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
-        require_tool(tool)
     for source in WRAPPERS + SOURCES:
         require_file(REPO / source)
-    folder = BUILD / "io_budget" / "probe"
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    run(["yosys", "-q", "-p",
-         "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; "
-         f"read_verilog -sv {' '.join(WRAPPERS)}; "
-         f"read_slang {' '.join(SOURCES)} --top io_probe; "
-         "hierarchy -check -top io_probe; "
-         f"synth_ecp5 -top io_probe -json {folder / 'probe.json'}"])
-    run(["syn/pnr.sh", "--floorplan", "none"],
-        env={**os.environ, "NETLIST": str(folder / "probe.json"), "OUT": str(folder), "LPF": str(LPF)})
-    return folder
+    return place_and_route_probe(BUILD / "io_budget" / "probe",
+                                 f"read_verilog -sv {' '.join(WRAPPERS)}; read_slang {' '.join(SOURCES)} "
+                                 "--top io_probe; hierarchy -check -top io_probe", "io_probe", LPF)
 
 
 def budget(folder, *extra, lpf=LPF):

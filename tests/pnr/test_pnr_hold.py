@@ -10,7 +10,6 @@ of the plain build's outputs: a log without the analysis after routing, a
 log whose hold count disagrees with its listed paths, a missing version, a
 capture clock made late in the SDF and an SDF line that cannot be read.
 """
-import os
 import re
 import shutil
 import subprocess
@@ -20,7 +19,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from conftest import BUILD, REPO, require_file, require_tool, run  # noqa: E402
+from conftest import BUILD, REPO, place_and_route_probe, require_file  # noqa: E402
 
 PROBE = "tests/pnr/hold_probe.sv"
 LPF = "tests/pnr/hold_probe.lpf"
@@ -28,22 +27,10 @@ WITHOUT = "sdram_clock,forward_clock,core_clk,bridge_clk"
 
 
 def place_and_route(name, defines=()):
-    require_tool("yosys")
-    require_tool("nextpnr-ecp5")
-    require_tool("ecppack")
     require_file(REPO / PROBE)
-    folder = BUILD / "pnr_hold" / name
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
     define_flags = " ".join(f"-D{define}" for define in defines)
-    run(["yosys", "-q", "-p",
-         "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; "
-         f"read_verilog -sv {define_flags} {PROBE}; "
-         f"synth_ecp5 -top hold_probe -json {folder / 'probe.json'}"])
-    run(["syn/pnr.sh", "--floorplan", "none"],
-        env={**os.environ, "NETLIST": str(folder / "probe.json"), "OUT": str(folder), "LPF": LPF})
-    return folder
+    return place_and_route_probe(BUILD / "pnr_hold" / name, f"read_verilog -sv {define_flags} {PROBE}",
+                                 "hold_probe", LPF)
 
 
 def report(folder, *extra):
