@@ -14,12 +14,12 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from conftest import BUILD, REPO, place_and_route_probe, require_file  # noqa: E402
 
-PROBE = REPO / "tests" / "cases" / "io_probe"
+PROBE = REPO / "tests" / "pnr" / "io_probe"
 LPF = PROBE / "io_probe.lpf"
 WRAPPERS = ["rtl/clk/clk_pll.sv", "rtl/sdram/sdram_clock_out.sv", "rtl/sdram/sdram_in_bit.sv",
             "rtl/sdram/sdram_out_bit.sv", "rtl/sdram/sdram_pad_bit.sv"]
 SOURCES = ["rtl/common/sync_2ff.sv", "rtl/flash/flash_spi.sv", "rtl/flash/flash_mclk.sv",
-           "tests/cases/io_probe/io_probe.sv"]
+           "tests/pnr/io_probe/io_probe.sv"]
 
 
 @pytest.fixture(scope="module")
