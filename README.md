@@ -76,8 +76,8 @@ with an empty HOME.
 | Unit, model, datapath and block tests | pass | unit 193 passed and 2 skipped; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash, issue-control, FIFO and register-slice benches 20 passed | CI, `runs/clock_gate_cell.md` | CI at 3705bd6 |
 | Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 37 passed, 12 slow variants skipped: nine cases, directed link faults and resets, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets`), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md` | a4992b5 (`make top`), 805b2e9 (`make top-resets`) |
 | Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at 3705bd6 |
-| Line coverage | 90% of RTL lines | 91.3% (trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.1%) | `runs/tb_top_level.md` section 4 | a4992b5 (`make coverage`) |
-| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist, 90 of 90 interior cells equal in SDRAM, readback and copy-out; 0 undefined constants in 136,279 cells | `runs/tb_netlist.md` | a4992b5 (`make tb-netlist netlist-undefined`) |
+| Line coverage | 90% of RTL lines | 91.3% (trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.4%) | `runs/tb_top_level.md` section 4 | dba28d9 (`make coverage`) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist, 90 of 90 interior cells equal in SDRAM, readback and copy-out; 0 undefined constants in 136,263 cells | `runs/tb_netlist.md` | a4992b5 and dba28d9 (`make tb-netlist netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | a64ec81 (`make fourstate`) |
 | Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model: 128 × 96 × 64 5.432 and 192 × 64 × 64 5.425 M cells/s in both sweeps; 64 × 192 × 64 4.856 M cells/s, below the target | `runs/tb_fullsize_60dfed6.md`, `runs/tb_fullsize_00ccbfe.md`, specification section 4.12 | 60dfed6 (`make tb-fullsize`) |

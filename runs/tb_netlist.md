@@ -119,3 +119,10 @@ INITVAL contents, which is the case in the image.
 - GSR is not modelled. Every TRELLIS_FF starts at its REGSET value, as after configuration.
 - The Verilator trace build of the netlist (`--trace`) stopped with an internal error in an
   earlier attempt and was not tried again.
+
+## 7 Run at dba28d9
+
+`make tb-netlist netlist-undefined` was run again from a clean checkout of dba28d9, whose RTL adds
+the PROGRAMN open drain at the top level, the trace fixes, the core reset that follows an
+SDRAM-domain reset and the host port's dropped transmit word. It ended with the same result line
+and `PASS: 0 errors`, and the undefined-constant check reported 0 undefined pins in 136,263 cells.

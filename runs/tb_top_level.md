@@ -111,6 +111,10 @@ nine cases and four directed runs, with `make coverage` from a clean checkout:
     trace            161     161  100.0%
     all             7451    6803   91.3%
 
+At dba28d9, with the reset and rate runs added to the target and the later RTL fixes in place,
+the total was again 91.3% (6,808 of 7,453 lines), with core at 98.4% and host at 96.4%, and every
+other folder as above.
+
 Of the 600 missed fpu lines, 595 are rows of the generated reciprocal and EOS tables that no case
 addresses. The first run gave fpu 92.2% and did not list the clk, common, tech and top folders. The
 cause of the lower fpu figure was not looked into. Trace rose from 64.1% to 100.0% and flash from
