@@ -73,9 +73,9 @@ with an empty HOME.
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath and block tests | pass | unit 193 passed and 2 skipped; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash, issue-control, FIFO and register-slice benches 20 passed | CI, `runs/clock_gate_cell.md` | CI at 3705bd6 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 37 passed, 12 slow variants skipped: nine cases, directed link faults and resets, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets`), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md` | a4992b5 (`make top`), 805b2e9 (`make top-resets`) |
-| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at 3705bd6 |
+| Unit, model, datapath and block tests | pass | unit 197 passed and 2 skipped; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash, issue-control, FIFO and register-slice benches 21 passed; hold and I/O budget probes 16 passed | CI, `runs/clock_gate_cell.md` | CI at 7a42288 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 51 passed, 23 slow variants skipped: nine cases, directed link faults and resets, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets`), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md` | CI at 7a42288, 805b2e9 (`make top-resets`) |
+| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at 7a42288 |
 | Line coverage | 90% of RTL lines | 91.3% (trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.4%) | `runs/tb_top_level.md` section 4 | dba28d9 (`make coverage`) |
 | Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist, 90 of 90 interior cells equal in SDRAM, readback and copy-out; 0 undefined constants in 136,263 cells | `runs/tb_netlist.md` | a4992b5 and dba28d9 (`make tb-netlist netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | a64ec81 (`make fourstate`) |
@@ -251,11 +251,14 @@ not yet built, with its reason.
     unchanged, but synthesis maps the FP26 adders to 30 more CCU2C and the
     design to 49 more LUT4. The cause was not found
     (`runs/clock_gate_cell.md`).
-26. **CI time.** `.ci/run` took 29 minutes on a clean clone while four
-    place-and-route runs and several simulations shared the machine,
-    against the twenty that CI aims at. The top-level tests and the
-    mutation check, which now builds three top-level testbench copies, take
-    most of it.
+26. **CI time.** `.ci/run` took 30 min 14 s on a clean clone of 7a42288,
+    against the twenty minutes that CI aims at, with a coverage run and a
+    netlist build sharing the machine for most of it. The top-level tests
+    run one after another in one pytest process and took 30 min 9 s of it,
+    and the mutation check builds three top-level testbench copies beside
+    them. Splitting the top-level tests into targets that make can run side
+    by side needs each to build its testbench in a folder of its own, and
+    is not done.
 27. **Reset outcomes left to the host.** CUT is not set when copy-out words
     are lost inside the bridge's transmit FIFO at a link loss (the
     after-done case lost tile 2 that way on all eight seeds), so the host
