@@ -66,6 +66,9 @@ Each figure names the run record it comes from and the commit it was
 measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
 with an empty HOME.
 
+No release is named yet. The RTL after 45fe378 has not been placed and
+routed, and the USB bridge's I/O budget fails (known issues 1 and 2).
+
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
