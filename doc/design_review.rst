@@ -19,7 +19,11 @@ showed (the clock-gate cell model, the I/O budget and the four-state run).
 Rows R4-6 to R4-8 come from the top-level trace testbench, and rows R4-9
 and R4-10 from the top-level cases of each domain's reset alone, and rows
 R4-11 to R4-13 from the full-size runs under a working host. Rows R4-14
-and R4-15 come from the USB bridge I/O budget and its fix.
+and R4-15 come from the USB bridge I/O budget and its fix. Rows LC-01 to
+LC-05 come from the review of the later change to tile rows of 62 cells
+with balanced tiles (specification, sections 4.1 and 4.12), which was
+worked by reading and arithmetic against the release 1.0 specification and
+interface document.
 
 2 Findings
 ==========
@@ -354,3 +358,55 @@ The findings are listed below in review order.
        and the resume after a 500 ns stop. Whether the bridge chip ever
        stops its clock in service was not checked in its data sheet.
      - top-level run ``short-clock-stop``
+   * - LC-01
+     - Full-rate device-to-host writes were planned with the wider rows.
+       Words A, B and C driven in bridge cycles 0, 1 and 2 with txe_n high
+       in cycle 1 only are received as A, C, B, because the refusal of B is
+       seen at the port only in cycle 2, after C is taken. Any odd pulse
+       length does the same, and the COPY payload fails its CRC with no
+       CUT set.
+     - high
+     - The full-rate change is withdrawn. The bridge keeps one word every
+       second cycle, since the 200 MB/s core side bounds sustained traffic
+       anyway and the copy-out needs about 112 MB/s.
+     - top-level run ``txe-pulses``
+   * - LC-02
+     - The column region held 0x18000 words (12,288 records), while START
+       accepts up to 157,286 columns. 128 × 128 × 48 writes column row
+       j = 96 over level record 0 at 0xA38000, and rows from j = 100 lie
+       outside the protected range, so a ``MEM_WR`` there during a sweep is
+       accepted. Present in release 1.0.
+     - high
+     - Levels move to 0xA20000 (0x1000 words) and columns to 0xA21000
+       (0x134000 words, ending at 0xB54FFF), and the sweep's write
+       protection covers both.
+     - top-level case with Nx · Ny above 12,288 and the run
+       ``column-write-nack``
+   * - LC-03
+     - With balanced tiles the three full-size shapes keep 3, 4 and 2 tiles
+       across, so no rate run uses window columns 56 to 61 or a 62-cell
+       row request.
+     - medium
+     - The rate set adds 512 × 32 × 48, which takes nine tiles across at
+       62-cell rows (two of W = 62 and seven of W = 60) against ten at 56,
+       and is run at both widths.
+     - ``make tb-fullsize``
+   * - LC-04
+     - The copy-out row header carried i and j in 10 bits, while Nx and Ny
+       reach 2,046. With Nx = 1,100, Ny = 20 and Nz = 8 the last tile's
+       header gives i = 18 instead of 1,042, and the host files its cells
+       over those of tile 0. Present in release 1.0.
+     - medium
+     - The header becomes k (29:22), j (21:11) and i (10:0).
+     - top-level cases with Nx above 1,024 and with Ny above 1,024
+   * - LC-05
+     - The core port length was 9 bits (256 words). A 62-cell halo row is
+       279 words and a 58-cell segment 261, so a 62 × 32 tile would make
+       176 requests a plane instead of 88, 28 of them write bursts of 9
+       words that can each pay the read-to-write turnaround, against a
+       margin of 466 cycles a plane.
+     - low
+     - The port length grows to 10 bits and every tile row or row segment
+       is one request. The arbiter's length was already 10 bits and the
+       port FIFOs hold 512 words.
+     - SDRAM busy of 512 × 32 × 48 in ``make tb-fullsize``
