@@ -113,7 +113,7 @@ pack: synth
 # Runs outside CI
 # =============================================================================
 model:
-	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
+	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi model faults
 
 fpu-equiv:
 	for unit in add mul rcp sqrt eos; do tests/fpu_equiv/run.sh $$unit || exit 1; done
@@ -161,6 +161,7 @@ tb-fullsize:
 coverage:
 	$(MAKE) -C tb coverage BUILD=$(abspath $(BUILD))/tb
 
+# Dead bridge at the image's 10 s watchdog period, about 15 hours
 tb-flash-watchdog:
 	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
 
@@ -172,13 +173,54 @@ tb-netlist: synth
 top-resets:
 	BUILD=$(abspath $(BUILD))/tb $(PYTHON) -m pytest -q -p no:cacheprovider -m slow tests/top/test_top_reset.py
 
-full: model ooc fpu-equiv fullsize-model seeds flash-image tb-fullsize tb-netlist coverage tb-flash-watchdog top-resets
-
 # Icarus four-state run of the top level, about twenty minutes
 .PHONY: fourstate
-full: fourstate
 fourstate:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/fourstate
+
+# Confirmation watchdog at the image's 10 s period, on its own unit
+.PHONY: flash-watchdog-unit
+flash-watchdog-unit:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flash/test_watchdog.py
+
+# =============================================================================
+# Release runs, make -j10 full
+# =============================================================================
+# Ten jobs leave every nextpnr run and every simulation a core of its own on
+# 15 cores, because top-resets runs three simulations in its one job,
+# fourstate two and the netlist build three compile jobs.
+FPU_UNITS := add mul rcp sqrt eos
+FULL_FPU  := $(FPU_UNITS:%=ooc-fp26_%) $(FPU_UNITS:%=fpu-equiv-%)
+
+# Seed 1 is routed once, as pnr, for both its own check and the flash file
+full: pnr pnr-2 pnr-3 pnr-4 flash-image tb-netlist tb-fullsize top-resets coverage fourstate \
+      $(FULL_FPU) fullsize-model model flash-watchdog-unit
+
+.PHONY: $(FULL_FPU) tb-top-bench coverage-bench
+
+$(FPU_UNITS:%=ooc-fp26_%): ooc-%:
+	syn/ooc/run.sh $*
+
+$(FPU_UNITS:%=fpu-equiv-%): fpu-equiv-%:
+	tests/fpu_equiv/run.sh $*
+
+# Two Verilator builds in one folder corrupt each other, so the top-level
+# bench is built once ahead of the runs that share it.
+tb-top-bench:
+	$(MAKE) -C tb top-bench BUILD=$(abspath $(BUILD))/tb
+
+coverage-bench: | tb-top-bench
+	$(MAKE) -C tb $(abspath $(BUILD))/tb/coverage/top/Vchepstow_top BUILD=$(abspath $(BUILD))/tb
+
+# The seeds are the longest path, so the simulations that hold job slots for
+# an hour wait for synthesis and leave the seeds the first free slots when it
+# ends. Each Verilator build runs eight compile jobs that make does not count,
+# so the two benches are built one after the other during synthesis.
+ifneq ($(filter full,$(MAKECMDGOALS)),)
+pnr-2 pnr-3 pnr-4: | synth
+tb-fullsize top-resets: | synth tb-top-bench
+coverage: | synth coverage-bench
+endif
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,22 +9,40 @@ CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 TIMEOUT ?= 300
 
+# One verifier thread keeps each run on one core beside the other jobs of
+# make full and makes the first error of a fault variant repeatable.
+MODEL_THREADS ?= 1
+
 MODELS       := link commit
 LINK_FAULTS  := IDLE_GATE RETAINED_PARAMS RESUME_LATCHED CUT_SEQ_CHECK DONE_KEPT
 COMMIT_FAULTS := DONE_BYPASS OPEN_STALL
 
-RUMUR_FLAGS := --quiet --deadlock-detection stuck
+RUMUR_FLAGS := --quiet --deadlock-detection stuck --threads $(MODEL_THREADS)
 
-.PHONY: all model faults wide clean
+.PHONY: all model faults wide clean rumur
 
 all: model
+
+# -----------------------------------------------------------------------------
+# Rumur, from the Debian package rumur
+# -----------------------------------------------------------------------------
+# A fresh machine has no rumur, so as root it is installed on first use.
+rumur:
+	@command -v $(RUMUR) > /dev/null 2>&1 && exit 0; \
+	if [ "$$(id -u)" = 0 ] && command -v apt-get > /dev/null 2>&1; then \
+	  echo "$(RUMUR) not on PATH, installing the Debian package rumur"; \
+	  apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur > /dev/null; \
+	fi; \
+	command -v $(RUMUR) > /dev/null 2>&1 || { \
+	  echo "$(RUMUR) not found: install the Debian package rumur (apt-get install rumur) or set RUMUR" >&2; \
+	  exit 1; }
 
 # -----------------------------------------------------------------------------
 # Models, each must finish without an error inside the time limit
 # -----------------------------------------------------------------------------
 model: $(MODELS:%=$(BUILD)/%.pass)
 
-$(BUILD)/%.pass: %.m | $(BUILD)
+$(BUILD)/%.pass: %.m Makefile | $(BUILD) rumur
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*.c $<
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1; \
@@ -37,7 +55,7 @@ $(BUILD)/%.pass: %.m | $(BUILD)
 # -----------------------------------------------------------------------------
 faults: $(LINK_FAULTS:%=$(BUILD)/link_%.found) $(COMMIT_FAULTS:%=$(BUILD)/commit_%.found)
 
-$(BUILD)/link_%.found: link.m | $(BUILD)
+$(BUILD)/link_%.found: link.m Makefile | $(BUILD) rumur
 	sed 's/^\(  $* *\): true;/\1: false;/' $< > $(BUILD)/link_$*.m
 	grep -q "^  $* *: false;" $(BUILD)/link_$*.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/link_$*.c $(BUILD)/link_$*.m
@@ -47,7 +65,7 @@ $(BUILD)/link_%.found: link.m | $(BUILD)
 	grep -A2 "error trace for the error" $(BUILD)/link_$*.log | tail -n 1
 	touch $@
 
-$(BUILD)/commit_%.found: commit.m | $(BUILD)
+$(BUILD)/commit_%.found: commit.m Makefile | $(BUILD) rumur
 	sed 's/^\(  $* *\): true;/\1: false;/' $< > $(BUILD)/commit_$*.m
 	grep -q "^  $* *: false;" $(BUILD)/commit_$*.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/commit_$*.c $(BUILD)/commit_$*.m
@@ -64,7 +82,7 @@ WIDE := LINK_LOSSES CORE_RESETS
 
 wide: $(WIDE:%=$(BUILD)/link_two_%.pass)
 
-$(BUILD)/link_two_%.pass: link.m | $(BUILD)
+$(BUILD)/link_two_%.pass: link.m Makefile | $(BUILD) rumur
 	sed 's/^\(  $* *\): 1;/\1: 2;/' $< > $(BUILD)/link_two_$*.m
 	grep -q "^  $* *: 2;" $(BUILD)/link_two_$*.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/link_two_$*.c $(BUILD)/link_two_$*.m
