@@ -198,6 +198,14 @@ hold-off, watchdog expiry, ``CONFIRM``, ``RELOAD`` with and without the key,
 pulse width and core resets in mid-transfer). Each must fail on the planted
 faults that its test lists.
 
+A testbench of ``config_reload`` alone runs it at its default period and
+counts osc_clk rising edges from the release of its reset, the first edge
+after the release being edge 1. ``programn_low`` must rise at edge
+250,000,000 and at no earlier edge, and stay high for 50 edges. A confirm
+level sampled at that edge or any earlier one must stop the watchdog, one
+sampled at the next edge must leave the pulse whole, and a second reset must
+restart the count from its own release.
+
 The board test plan for this section has three cases: an intact primary
 image with a dead host bridge must end in the golden image without host
 action, a corrupted primary must fall back to the golden image at power-up,

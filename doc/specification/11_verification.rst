@@ -28,6 +28,9 @@ Datapath                               generated datapath against the model     
                                        in the same cycles
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
+Watchdog period                        ``config_reload`` at its own 10 s period,   CI
+                                       the pulse edge and the last confirm edge
+                                       of section 9.7
 Top level                              short cases, directed resets and faults,    CI
                                        each domain's reset alone with an access
                                        in the first cycle after it, link loss in
@@ -56,9 +59,12 @@ Synthesized netlist                    one sweep of a short case on the         
                                        models, every interior cell compared
 Reset cases on eight seeds             every reset case of the top level on        ``make top-resets``
                                        seeds 1 to 8
-Flash watchdog at full period          dead bridge at the image's 10 s period      ``make tb-flash-watchdog``
+Flash watchdog at full period          dead bridge on the whole top level at the   ``make tb-flash-watchdog``
+                                       image's 10 s period, about 15 hours, not
+                                       part of ``make full``
 Protocol models                        Murphi models of the link and the commit    ``make model``
-                                       pipeline, with fault variants
+                                       pipeline, with fault variants, one
+                                       verifier thread each
 Full-size model                        128 × 96 × 64, both sweeps                  ``make fullsize-model``
 Full-size top level                    three full-size shapes, both sweeps, under  ``make tb-fullsize``
                                        a working host, at least 5.0 million

@@ -32,7 +32,7 @@ Runs outside CI:
 
 | Command | Run |
 |---|---|
-| `make model` | Murphi models of the host link and the commit pipeline (Debian package `rumur`) |
+| `make model` | Murphi models of the host link and the commit pipeline and their fault variants, one verifier thread each; rumur is taken from PATH or, as root, installed from the Debian package `rumur` |
 | `make fullsize-model` | bit-exact model, 128 × 96 × 64, both sweeps |
 | `make ooc` | each FP26 unit placed and routed out of context at 67 MHz |
 | `make fpu-equiv` | FP26 units against the C++ library on millions of vectors |
@@ -42,9 +42,10 @@ Runs outside CI:
 | `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
 | `make fourstate` | Icarus four-state run of the whole top level from power-up |
 | `make top-resets` | every reset case of the top level on seeds 1 to 8 |
-| `make tb-flash-watchdog` | dead bridge at the image's 10 s watchdog period (about 15 hours) |
+| `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
+| `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make full` | every run above, from committed files |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files. Synthesis and then the slowest seed make the longest path, estimated at about 3.5 hours from the 19 min synthesis of `runs/pnr_56538b5.md` and the slowest router1 run of `runs/pnr_d9cea2a.md` (9,964 s) with its placement |
 
 ## Layout
 
