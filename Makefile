@@ -217,6 +217,9 @@ coverage-bench: | tb-top-bench
 # ends. Each Verilator build runs eight compile jobs that make does not count,
 # so the two benches are built one after the other during synthesis.
 ifneq ($(filter full,$(MAKECMDGOALS)),)
+ifneq ($(SEED),1)
+$(error make full routes the committed seed 1 as pnr, so SEED must stay 1)
+endif
 pnr-2 pnr-3 pnr-4: | synth
 tb-fullsize top-resets: | synth tb-top-bench
 coverage: | synth coverage-bench
