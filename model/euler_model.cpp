@@ -26,6 +26,7 @@ const char* const USAGE =
     "                          [--seed S] [--dt DT]\n"
     "       euler_model pprime --shape NXxNYxNZ\n"
     "       euler_model order  --shape NXxNYxNZ [--tile COLSxROWS]\n"
+    "       euler_model tiles  --shape NXxNYxNZ [--tile COLSxROWS]\n"
     "Kinds: rest, bubble, random, uniform, box, pprime, flags.\n";
 
 // =============================================================================
@@ -82,6 +83,7 @@ TileShape parse_tile(const std::string& text) {
   if (!text.empty() && std::sscanf(text.c_str(), "%dx%d", &tile.cols, &tile.rows) != 2)
     throw std::runtime_error("tile must be COLSxROWS");
   if (tile.cols < 6 || tile.rows < 5) throw std::runtime_error("tile smaller than 6x5");
+  if (tile.cols % 2) throw std::runtime_error("tile width must be even");
   return tile;
 }
 
@@ -204,22 +206,24 @@ int command_case(const Options& options) {
     std::fprintf(json,
                  "{\n"
                  "  \"generator\": \"euler_model case --kind %s --shape %dx%dx%d --seed %llu "
-                 "--sweeps %d\",\n"
+                 "--sweeps %d --tile %dx%d\",\n"
                  "  \"kind\": \"%s\",\n  \"seed\": %llu,\n"
                  "  \"shape\": [%d, %d, %d],\n"
                  "  \"tile\": [%d, %d],\n  \"tiles\": %zu,\n"
                  "  \"boundary\": {\"x\": \"%s\", \"y\": \"%s\", \"z\": \"wall\"},\n"
                  "  \"dt\": %g,\n"
                  "  \"buffers\": [\"0x000000\", \"0x360000\", \"0x6c0000\"],\n"
-                 "  \"columns\": {\"base\": \"0xa20000\", \"file\": \"columns.hex\", \"words\": %zu},\n"
-                 "  \"levels\": {\"base\": \"0xa38000\", \"file\": \"levels.hex\", \"words\": %zu},\n"
+                 "  \"columns\": {\"base\": \"0x%06x\", \"file\": \"columns.hex\", \"words\": %zu},\n"
+                 "  \"levels\": {\"base\": \"0x%06x\", \"file\": \"levels.hex\", \"words\": %zu},\n"
                  "  \"initial\": {\"buffer\": 0, \"file\": \"state_0.hex\", \"words\": %zu},\n"
                  "  \"sweep_count\": %d,\n  \"sweeps\": [\n",
                  kind.c_str(), shape.nx, shape.ny, shape.nz, (unsigned long long)seed, sweeps,
-                 kind.c_str(), (unsigned long long)seed, shape.nx, shape.ny, shape.nz, tile.cols,
-                 tile.rows, tile_count, setup.spec.periodic_x ? "periodic" : "wall",
-                 setup.spec.periodic_y ? "periodic" : "wall", setup.dt,
-                 host.grid.columns.size() * COLUMN_WORDS, host.grid.levels.size() * LEVEL_WORDS,
+                 tile.cols, tile.rows, kind.c_str(), (unsigned long long)seed, shape.nx, shape.ny,
+                 shape.nz, tile.cols, tile.rows, tile_count,
+                 setup.spec.periodic_x ? "periodic" : "wall",
+                 setup.spec.periodic_y ? "periodic" : "wall", setup.dt, unsigned(COLUMN_BASE),
+                 host.grid.columns.size() * COLUMN_WORDS, unsigned(LEVEL_BASE),
+                 host.grid.levels.size() * LEVEL_WORDS,
                  state_image(states[0]).size(), sweeps);
     unsigned sticky = 0;
     for (size_t n = 0; n < records.size(); n++) {
@@ -404,6 +408,19 @@ int command_order(const Options& options) {
   return 0;
 }
 
+// =============================================================================
+// tiles: the tile list, one line per tile
+// =============================================================================
+
+int command_tiles(const Options& options) {
+  const Shape shape = parse_shape(options.text("shape"));
+  const TileShape tile = parse_tile(options.text("tile"));
+  std::printf("# tile x0 y0 cols rows\n");
+  for (const Tile& t : tiles(shape, tile))
+    std::printf("%d %d %d %d %d\n", t.index, t.x0, t.y0, t.cols, t.rows);
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -418,6 +435,7 @@ int main(int argc, char** argv) {
     if (command == "run") return command_run(options);
     if (command == "pprime") return command_pprime(options);
     if (command == "order") return command_order(options);
+    if (command == "tiles") return command_tiles(options);
     std::fputs(USAGE, stderr);
     return 2;
   } catch (const std::exception& error) {

@@ -26,6 +26,10 @@ extern const char* const VAR_NAMES[VARS];
 constexpr int LEVEL_WORDS  = 16;
 constexpr int COLUMN_WORDS = 8;
 
+// SDRAM regions of the coordinate records
+constexpr uint32_t LEVEL_BASE  = 0xA20000;
+constexpr uint32_t COLUMN_BASE = 0xA21000;
+
 enum LevelTerm {
   LEV_RHO, LEV_RT, LEV_RRT, LEV_PB, LEV_RDZ,
   ZF_RHO, ZF_RT, ZF_RRT, ZF_PB,
@@ -121,7 +125,7 @@ struct Rk {
 Rk rk_sweep(int sweep, double dt);  // sweep 1 or 2 of the SSP step
 
 struct TileShape {
-  int cols = 56;
+  int cols = 62;
   int rows = 32;
 };
 

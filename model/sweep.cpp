@@ -2,6 +2,7 @@
 // sweep.cpp
 // Full-mesh and tile-order sweeps over the generated kernel
 // -----------------------------------------------------------------------------
+#include <algorithm>
 #include <cstring>
 #include <stdexcept>
 #include <string>
@@ -172,19 +173,29 @@ Flags sweep_full(const Grid& grid, const State& in, const State& q0, const Rk& r
 // =============================================================================
 
 std::vector<Tile> tiles(const Shape& shape, const TileShape& tile) {
-  const int step_x = tile.cols - 4;
-  const int step_y = tile.rows - 4;
-  const int across = (shape.nx - 4 + step_x - 1) / step_x;
-  const int down   = (shape.ny - 4 + step_y - 1) / step_y;
+  if (tile.cols % 2 || tile.cols < 6 || tile.rows < 5)
+    throw std::runtime_error("tile must be an even width of 6 or more and 5 rows or more");
+
+  // Tile counts
+  const int interior_cols = shape.nx - 4;
+  const int interior_rows = shape.ny - 4;
+  const int across = (interior_cols + tile.cols - 5) / (tile.cols - 4);
+  const int down   = (interior_rows + tile.rows - 5) / (tile.rows - 4);
+
+  // Balanced widths and heights
+  const int pairs = interior_cols / 2;
+  const int pair_quotient = pairs / across, pair_remainder = pairs % across;
+  const int row_quotient = interior_rows / down, row_remainder = interior_rows % down;
+
   std::vector<Tile> list;
   for (int ty = 0; ty < down; ty++)
     for (int tx = 0; tx < across; tx++) {
       Tile t;
       t.index = ty * across + tx;
-      t.x0    = tx * step_x;
-      t.y0    = ty * step_y;
-      t.cols  = std::min(tile.cols, shape.nx - t.x0);
-      t.rows  = std::min(tile.rows, shape.ny - t.y0);
+      t.x0    = 2 * (tx * pair_quotient + std::min(tx, pair_remainder));
+      t.y0    = ty * row_quotient + std::min(ty, row_remainder);
+      t.cols  = 2 * (pair_quotient + (tx < pair_remainder ? 1 : 0)) + 4;
+      t.rows  = row_quotient + (ty < row_remainder ? 1 : 0) + 4;
       list.push_back(t);
     }
   return list;

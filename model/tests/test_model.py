@@ -39,13 +39,13 @@ def table(output):
 
 
 @pytest.mark.parametrize("kind,shape,tile", [
-    ("random", "10x9x7", "7x6"),
+    ("random", "10x9x7", "8x6"),
     ("random", "12x10x9", "8x7"),
     ("bubble", "60x33x6", "56x32"),
     ("random", "6x36x5", "56x32"),
     ("random", "110x7x5", "56x32"),
-    ("box", "14x12x8", "9x8"),
-    ("flags", "10x9x7", "7x6"),
+    ("box", "14x12x8", "10x8"),
+    ("flags", "10x9x7", "8x6"),
     ("random", "64x9x5", "62x32"),
 ])
 def test_tile_order_equals_full_mesh(kind, shape, tile):

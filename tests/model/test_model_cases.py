@@ -182,7 +182,7 @@ def test_uniform_flow_stays_uniform():
 # -----------------------------------------------------------------------------
 # Flux identity across tiles
 # -----------------------------------------------------------------------------
-@pytest.mark.parametrize("shape, tiles", [((20, 16, 6), [(8, 6), (11, 7), (56, 32)]),
+@pytest.mark.parametrize("shape, tiles", [((20, 16, 6), [(8, 6), (10, 7), (56, 32)]),
                                           ((60, 33, 6), [(56, 32), (62, 32), (2000, 2000)])])
 def test_tilings_give_identical_bits(shape, tiles):
     """A single tile larger than the subdomain visits positions in full-mesh

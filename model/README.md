@@ -14,6 +14,14 @@ flux carried from the previous evaluation, the −y flux from a row delay and th
 plane delay. Both must give identical bits and identical flags. The face-operation flags of every
 evaluated position and the cell-operation flags of interior positions are collected.
 
+The tile list follows the balanced rule of the specification, section 4.1, for any even tile width.
+The counts are ntx = ⌈(Nx − 4)/(TILE_COLS − 4)⌉ and nty = ⌈(Ny − 4)/(TILE_ROWS − 4)⌉. The
+(Nx − 4)/2 cell pairs of the interior are shared out among the tile columns and the Ny − 4 interior
+rows among the tile rows, so interior widths are even and differ by at most two, interior heights
+differ by at most one, and the wider and taller tiles come first. The default tile is 62 × 32 cells
+with its halo, and 56 × 32 is the other width that the image can be built with. A tile width that
+is odd could give a balanced width above the tile, so the driver refuses it.
+
 The host keeps the two-cell shell. The model's host routine pads the subdomain by two cells, by
 periodic wrap or by a mirror wall with the normal momentum negated, and runs the same evaluation
 over the padded grid. Its shell cells are the host's result, and its interior cells must equal the
@@ -45,9 +53,11 @@ The driver commands are listed below.
 | `euler_model run --kind K --shape NXxNYxNZ --steps N [--every M] [--check-every C]` | runs N Runge-Kutta steps with the host's shell and prints mass drift, kinetic energy and the largest value of each variable every M steps |
 | `euler_model pprime --shape NXxNYxNZ` | evaluates a uniform p' of 500 Pa at rest and checks its tendency bounds |
 | `euler_model order --shape NXxNYxNZ [--tile COLSxROWS]` | lists the evaluations in hardware order as "tile x y z interior" |
+| `euler_model tiles --shape NXxNYxNZ [--tile COLSxROWS]` | lists the tiles as "tile x0 y0 cols rows", the first cell and the size with the halo |
 | `fp26_cli OP A [B]`, `fp26_cli --batch` | applies one FP26 operation, or one per stdin line "OP A [B]", and prints "RESULT FLAGS" in hex |
 
-The exit status is 0 when every check passed, 1 when a check failed and 2 for bad arguments.
+The tile is 62 × 32 unless `--tile` is given. The exit status is 0 when every check passed, 1 when
+a check failed and 2 for bad arguments.
 
 The case kinds are given below. The base state has θ = 300 K at the ground and N = 0.01 s⁻¹, and it
 is hydrostatic. The cells are 3 km wide, Δz is 100 m at the ground and grows by 3% a level, and the
@@ -75,8 +85,8 @@ The files of a case are listed below.
 | File | Content |
 |---|---|
 | `case.json` | shape, time step, sweep parameters and expected flags |
-| `columns.hex` | column records, 8 words a column, loaded at 0xA20000 |
-| `levels.hex` | level records, 16 words a level, loaded at 0xA38000 |
+| `columns.hex` | column records, 8 words a column, loaded at 0xA21000 |
+| `levels.hex` | level records, 16 words a level, loaded at 0xA20000 |
 | `state_0.hex` | the initial state, loaded into buffer 0 |
 | `state_N.hex` | the state after sweep N with the host's shell for the next sweep |
 
@@ -88,8 +98,9 @@ The members of `case.json` are given below.
 
 | Member | Meaning |
 |---|---|
+| `generator` | the driver command that wrote the case |
 | `shape` | [Nx, Ny, Nz] for the NX, NY and NZ registers |
-| `tile`, `tiles` | tile width and height with halo, and the tile count |
+| `tile`, `tiles` | tile width and height with halo, and the tile count by the balanced rule |
 | `boundary` | the host's shell rule on each axis |
 | `dt` | time step in seconds |
 | `columns`, `levels`, `initial` | base address, file and word count of each image |
