@@ -61,9 +61,24 @@ check-cases: $(BUILD)/euler_model
 
 .PHONY: cases check-cases
 
-# Long runs, outside CI
-fullsize: $(BUILD)/euler_model
-	$(BUILD)/euler_model case --kind bubble --shape 128x96x64 --sweeps 2
+# Full-size cases, outside CI
+# One step of each rate shape at 62-cell rows, and 512 x 32 x 48 again at 56
+FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64 512x32x48
+FULLSIZE_DIR    ?= $(BUILD)/fullsize
+
+fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES)) fullsize-56-512x32x48
+
+fullsize-56-%: $(BUILD)/euler_model
+	@mkdir -p $(FULLSIZE_DIR)
+	$(BUILD)/euler_model case --kind bubble --shape $* --sweeps 2 --seed 1 --tile 56x32 \
+	  --out $(FULLSIZE_DIR) --name bubble_$*_56 > $(FULLSIZE_DIR)/bubble_$*_56.log; \
+	  status=$$?; cat $(FULLSIZE_DIR)/bubble_$*_56.log; exit $$status
+
+fullsize-%: $(BUILD)/euler_model
+	@mkdir -p $(FULLSIZE_DIR)
+	$(BUILD)/euler_model case --kind bubble --shape $* --sweeps 2 --seed 1 --tile 62x32 \
+	  --out $(FULLSIZE_DIR) > $(FULLSIZE_DIR)/bubble_$*.log; \
+	  status=$$?; cat $(FULLSIZE_DIR)/bubble_$*.log; exit $$status
 
 stability: $(BUILD)/euler_model
 	$(BUILD)/euler_model run --kind bubble --shape 12x10x12 --steps 5000 --every 250 --check-every 500

@@ -18,7 +18,8 @@ Generated files                        kernel graph, model kernel, SFU tables an
 Arithmetic                             exact FP26 reference against the C++        CI
                                        library and every RTL unit, SFU bounds
 Model                                  rest, balance, conservation, uniform flow,  CI
-                                       tilings, stability, divergence error
+                                       tilings, balanced tile list, stability,
+                                       divergence error
 Schedule compiler                      checker rejects broken schedules, symbolic  CI
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
@@ -59,7 +60,8 @@ Reset cases on eight seeds             every reset case of the top level on     
 Flash watchdog at full period          dead bridge at the image's 10 s period      ``make tb-flash-watchdog``
 Protocol models                        Murphi models of the link and the commit    ``make model``
                                        pipeline, with fault variants
-Full-size model                        128 × 96 × 64, both sweeps                  ``make fullsize-model``
+Full-size model                        the four rate shapes at 62-cell rows and    ``make fullsize-model``
+                                       512 × 32 × 48 at 56, both sweeps
 Full-size top level                    three full-size shapes, both sweeps, under  ``make tb-fullsize``
                                        a working host, at least 5.0 million
                                        cells a second, every cell compared

@@ -42,8 +42,15 @@ The model is built with `make -C model BUILD=../build/model`, which gives `euler
 `fp26_cli`. `make -C model generate` regenerates the kernel from the graph, and
 `make -C model check-generated` fails when the committed kernel is not current.
 `make -C model cases` rewrites the short cases in `tests/cases/`, and `make -C model check-cases`
-fails when they differ from a fresh run. `make -C model fullsize` runs one step of the full-size
-case and `make -C model stability` runs 5000 steps of a small one, both outside CI.
+fails when they differ from a fresh run. `make -C model stability` runs 5000 steps of a small case
+outside CI.
+
+`make -C model fullsize` writes the case folders of the rate shapes under `$(BUILD)/fullsize`, one
+Runge-Kutta step of the `bubble` case each, with the checks of the `case` command. The shapes are
+128 × 96 × 64, 192 × 64 × 64, 64 × 192 × 64 and 512 × 32 × 48 at 62-cell rows, and 512 × 32 × 48
+again at 56-cell rows as `bubble_512x32x48_56`. One shape is written by `make -C model
+fullsize-SHAPE` or `fullsize-56-SHAPE`, and `make -j3` runs three side by side. Each case takes
+about 95 MB and is not committed.
 
 The driver commands are listed below.
 
