@@ -48,3 +48,56 @@ lines. Other jobs shared the host, so the sweep times vary by about 20%.
 
 The runs compare the model with itself in two orders and with the double-precision scheme. They do
 not involve the RTL.
+
+## 4 Balanced Tiles at 62-Cell Rows
+
+The tile list now shares the interior cell pairs and rows evenly among the tiles, and the default
+tile is 62 × 32. The model was run again on the four rate shapes at 62-cell rows and on
+512 × 32 × 48 at 56-cell rows, at commit da6c5c8, with
+
+    make -C model BUILD=$PWD/build/model fullsize-SHAPE
+    make -C model BUILD=$PWD/build/model fullsize-56-512x32x48
+
+Two or three shapes ran side by side on the 15-core host, so the wall times include that sharing.
+The driver printed these lines for 512 × 32 × 48.
+
+    case bubble 512x32x48 seed 1, 9 tiles of 62x32, dt 0.1 s
+    sweep 1  tile order 6.05 s  flags 0  tile==full yes  host interface yes
+    sweep 1  divergence error  rho 1.036e-05  mu 5.420e-06  mv 5.424e-06  mw 5.626e-06  th 6.215e-06  overall 1.036e-05
+    sweep 2  tile order 6.91 s  flags 0  tile==full yes  host interface yes
+    sweep 2  divergence error  rho 1.496e-05  mu 6.169e-06  mv 6.168e-06  mw 5.593e-06  th 7.586e-06  overall 1.496e-05
+    case bubble 512x32x48 seed 1, 10 tiles of 56x32, dt 0.1 s
+    sweep 1  tile order 6.03 s  flags 0  tile==full yes  host interface yes
+    sweep 2  tile order 7.01 s  flags 0  tile==full yes  host interface yes
+
+The tiles of each shape are given below, widths and heights with the halo, against the fixed-step
+tiles of release 1.0 at 56-cell rows. The three release 1.0 shapes get the same balanced tiles at
+both widths.
+
+| Shape | Release 1.0, 56 | Balanced, 56 | Balanced, 62 |
+|---|---|---|---|
+| 128 × 96 × 64 | 12: W 56, 56, 24; H 32, 32, 32, 12 | 12: W 46, 46, 44; H 27 | 12: W 46, 46, 44; H 27 |
+| 192 × 64 × 64 | 12: W 56, 56, 56, 36; H 32, 32, 8 | 12: W 52, 52, 50, 50; H 24 | 12: W 52, 52, 50, 50; H 24 |
+| 64 × 192 × 64 | 14: W 56, 12; H 32 (six), 24 | 14: W 34, 34; H 31 (six), 30 | 14: W 34, 34; H 31 (six), 30 |
+| 512 × 32 × 48 | 10: W 56 (nine), 44; H 32 | 10: W 56 (four), 54 (six); H 32 | 9: W 62 (two), 60 (seven); H 32 |
+
+The results of the runs are given below. Every sweep gave "tile==full yes" and "host interface
+yes" with flags 0.
+
+| Shape | Tile | Wall time | Divergence error, sweeps 1 and 2 |
+|---|---|---|---|
+| 128 × 96 × 64 | 62 × 32 | 69.8 s | 7.144e-6, 1.002e-5 |
+| 192 × 64 × 64 | 62 × 32 | 69.8 s | 7.353e-6, 1.014e-5 |
+| 64 × 192 × 64 | 62 × 32 | 68.6 s | 7.339e-6, 1.005e-5 |
+| 512 × 32 × 48 | 62 × 32 | 62.1 s | 1.036e-5, 1.496e-5 |
+| 512 × 32 × 48 | 56 × 32 | 62.1 s | 1.036e-5, 1.496e-5 |
+
+The images of 512 × 32 × 48 at the two widths are byte-identical (state after each sweep, column
+and level records), and so are the images of 128 × 96 × 64 at 62 and those that the driver
+built from a clean export of commit ce945ee wrote at 56. The divergence errors of 128 × 96 × 64 equal those of
+section 1, because the state does not depend on the tiling. Each case folder takes about 95 MB and
+none is committed.
+
+These runs check the model against itself in two orders and against the double-precision scheme.
+They do not involve the RTL, and the 192 × 64 × 64 and 64 × 192 × 64 images were not compared with
+a release 1.0 run.
