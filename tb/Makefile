@@ -15,7 +15,8 @@ MODEL_SOURCES := sdram_model.cpp host_model.cpp host_session.cpp sdram_driver.cp
 # -----------------------------------------------------------------------------
 # Model self-tests
 # -----------------------------------------------------------------------------
-SELFTEST_SOURCES := $(MODEL_SOURCES) selftest_sdram.cpp selftest_link.cpp selftest_main.cpp
+SELFTEST_SOURCES := $(MODEL_SOURCES) case_data.cpp selftest_sdram.cpp selftest_link.cpp selftest_tiles.cpp \
+                    selftest_main.cpp
 
 $(BUILD)/selftest: $(SELFTEST_SOURCES) $(wildcard *.h)
 	mkdir -p $(BUILD)

@@ -4,6 +4,7 @@
 // -----------------------------------------------------------------------------
 #include "case_data.h"
 
+#include <algorithm>
 #include <cctype>
 #include <fstream>
 #include <map>
@@ -212,6 +213,46 @@ void CaseData::set_cell(uint32_t* pair, int half, const std::array<uint32_t, 5>&
 }
 
 // =============================================================================
+// Tile geometry
+// =============================================================================
+// The I / 2 interior pairs are shared among ntx tile columns and the J
+// interior rows among nty tile rows, the first P mod ntx columns and J mod
+// nty rows taking one more.
+int CaseData::tile_x0(int tx) const {
+  const int pairs = (nx - 4) / 2, across = tiles_across();
+  return 2 * (tx * (pairs / across) + std::min(tx, pairs % across));
+}
+
+int CaseData::tile_width(int tx) const {
+  const int pairs = (nx - 4) / 2, across = tiles_across();
+  return 2 * (pairs / across + (tx < pairs % across)) + 4;
+}
+
+int CaseData::tile_y0(int ty) const {
+  const int rows = ny - 4, down = tiles_down();
+  return ty * (rows / down) + std::min(ty, rows % down);
+}
+
+int CaseData::tile_height(int ty) const {
+  const int rows = ny - 4, down = tiles_down();
+  return rows / down + (ty < rows % down) + 4;
+}
+
+int CaseData::tile_column(int i) const {
+  const int pairs = (nx - 4) / 2, across = tiles_across();
+  const int quotient = pairs / across, wide = (pairs % across) * (quotient + 1);
+  const int pair = (i - 2) / 2;
+  return pair < wide ? pair / (quotient + 1) : pairs % across + (pair - wide) / quotient;
+}
+
+int CaseData::tile_row(int j) const {
+  const int rows = ny - 4, down = tiles_down();
+  const int quotient = rows / down, tall = (rows % down) * (quotient + 1);
+  const int row = j - 2;
+  return row < tall ? row / (quotient + 1) : rows % down + (row - tall) / quotient;
+}
+
+// =============================================================================
 // Folder
 // =============================================================================
 CaseData load_case(const std::string& folder) {
@@ -257,7 +298,9 @@ CaseData load_case(const std::string& folder) {
     data.sweeps.push_back(sweep);
   }
   if (data.sweeps.empty()) throw std::runtime_error("case has no sweeps");
-  if (data.tile_of(data.nx - 3, data.ny - 3) + 1 != data.tiles)
+  if (data.tile_cols % 2 || data.tile_cols < 6 || data.tile_rows < 5 || data.nx < 6 || data.ny < 5)
+    throw std::runtime_error("tile or case shape out of range");
+  if (data.tiles_across() * data.tiles_down() != data.tiles)
     throw std::runtime_error("tile count in case.json does not match the tile shape");
   return data;
 }

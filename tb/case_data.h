@@ -34,9 +34,17 @@ struct CaseData {
   }
   long interior_cells() const { return long(nx - 4) * (ny - 4) * (nz - 4); }
 
-  // Tiles step by their interior outputs, row-major over x then y
+  // Balanced tiles, numbered ty * ntx + tx. Interior widths are even and
+  // the wider tiles come first; x0, y0, W and H include the halo.
   int tiles_across() const { return (nx - 4 + tile_cols - 5) / (tile_cols - 4); }
-  int tile_of(int i, int j) const { return (j - 2) / (tile_rows - 4) * tiles_across() + (i - 2) / (tile_cols - 4); }
+  int tiles_down() const { return (ny - 4 + tile_rows - 5) / (tile_rows - 4); }
+  int tile_x0(int tx) const;
+  int tile_y0(int ty) const;
+  int tile_width(int tx) const;
+  int tile_height(int ty) const;
+  int tile_column(int i) const;
+  int tile_row(int j) const;
+  int tile_of(int i, int j) const { return tile_row(j) * tiles_across() + tile_column(i); }
 
   // Word offset of the pair that holds cell (i, j, k)
   uint32_t pair_offset(int i, int j, int k) const { return 9u * uint32_t(((long(k) * ny + j) * nx + i) / 2); }

@@ -122,8 +122,29 @@ void HostSession::take_copy(const Packet& packet) {
     return;
   }
   const uint32_t header = packet.payload[0];
-  const uint32_t k = (header >> 20) & 0x3FF, j = (header >> 10) & 0x3FF, first = header & 0x3FF;
+  const uint32_t k = (header >> 22) & 0xFF, j = (header >> 11) & 0x7FF, first = header & 0x7FF;
   const size_t cells = (packet.payload.size() - 1) / 5;
+  if (header >> 30) {
+    char text[96];
+    std::snprintf(text, sizeof text, "COPY row header 0x%08x with bits 31:30 set", header);
+    error(text);
+  }
+
+  // Order against the row before
+  const CopyRow row{sequence, tile, k, j, first, uint32_t(cells)};
+  if (!copy_rows_.empty() && !repeat_allowed_) {
+    const CopyRow& last = copy_rows_.back();
+    const bool forward = last.sequence != sequence || tile > last.tile ||
+                         (tile == last.tile && (k > last.k || (k == last.k && j > last.j)));
+    if (!forward) {
+      char text[160];
+      std::snprintf(text, sizeof text, "COPY row (k %u, j %u) of tile %u came after row (k %u, j %u) of tile %u",
+                    k, j, tile, last.k, last.j, last.tile);
+      error(text);
+    }
+  }
+  repeat_allowed_ = false;
+  copy_rows_.push_back(row);
   for (size_t n = 0; n < cells; n++) {
     CopyCell cell;
     cell.tile = tile;

@@ -20,6 +20,11 @@ struct CopyCell {
   uint32_t tile;
 };
 
+// One COPY packet: its tile, row header and cell count
+struct CopyRow {
+  uint32_t sequence, tile, k, j, i, cells;
+};
+
 class HostSession {
 public:
   // Runs the simulation until the condition holds or the time-out passes
@@ -54,6 +59,14 @@ public:
   // Incoming traffic that no request waits for
   void poll();
   std::map<uint64_t, CopyCell>& copies() { return copies_; }
+  const std::vector<CopyRow>& copy_rows() const { return copy_rows_; }
+  // Rows of one sweep arrive in tile order and, within a tile, in plane and
+  // row order. A resume or a reload starts again at an earlier tile.
+  void allow_repeat() { repeat_allowed_ = true; }
+  void forget_copies() {
+    copies_.clear();
+    repeat_allowed_ = true;
+  }
   std::vector<uint32_t>& events() { return events_; }
   uint64_t copy_packets() const { return copy_packets_; }
   uint64_t copy_duplicates() const { return copy_duplicates_; }
@@ -103,6 +116,8 @@ private:
 
   std::map<uint8_t, Outstanding> outstanding_;
   std::map<uint64_t, CopyCell> copies_;
+  std::vector<CopyRow> copy_rows_;
+  bool repeat_allowed_ = false;
   std::vector<uint32_t> events_;
   uint64_t copy_packets_ = 0, copy_duplicates_ = 0;
   std::vector<std::string> errors_;

@@ -602,7 +602,7 @@ void ResetRun::osc_reset() {
   bench_.host_.drop_pending();
   bench_.sweep_running_ = false;
   bench_.host_.hold_tx(false);
-  bench_.session_.copies().clear();
+  bench_.session_.forget_copies();
 
   uint32_t id = 0;
   first_read(BRIDGE, hostlink::ID, id);

@@ -101,6 +101,9 @@ constexpr int CONTROL_PAUSE     = 139;
 constexpr int CONTROL_SEQUENCE  = 16;
 constexpr int CONTROL_TILE      = 0;
 
+// Width of each port's cmd_len in the packed mem_cmd_len
+constexpr int CMD_LEN_BITS      = 10;
+
 // The source table of the interface document, built from the signals behind
 // each source
 Sample sample(const Vchepstow_top___024root& root) {
@@ -113,7 +116,7 @@ Sample sample(const Vchepstow_top___024root& root) {
   if (accepted) {
     const uint32_t port = std::countr_zero(accepted);
     const uint32_t write = (root.chepstow_top__DOT__mem_cmd_write >> port) & 1;
-    const uint32_t length = uint32_t(root.chepstow_top__DOT__mem_cmd_len >> (9 * port)) & 0xFF;
+    const uint32_t length = uint32_t(root.chepstow_top__DOT__mem_cmd_len >> (CMD_LEN_BITS * port)) & 0xFF;
     now.valid |= 1;
     now.code[0] = write << 3 | port;
     now.payload[0] = length << 24 | field(root.chepstow_top__DOT__mem_cmd_addr, 24 * port, 24);

@@ -22,3 +22,5 @@ int selftest_sdram_checks(Report& report);
 int selftest_sdram_bursts(Report& report);
 int selftest_sdram_traffic(Report& report, uint64_t seed);
 int selftest_link(Report& report, uint64_t seed);
+int selftest_tiles(Report& report);
+int selftest_copy(Report& report);

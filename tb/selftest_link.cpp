@@ -411,3 +411,52 @@ int selftest_link(Report& report, uint64_t seed) {
   failures += !early_caught;
   return failures;
 }
+
+// -----------------------------------------------------------------------------
+// Copy-out row headers and order
+// -----------------------------------------------------------------------------
+int selftest_copy(Report& report) {
+  HostModel host(HostModel::Config{});
+  HostSession session(host, [](const std::function<bool()>&, uint64_t) { return false; });
+  auto row = [&](uint32_t tile, uint32_t k, uint32_t j, uint32_t i, uint32_t extra) {
+    Packet packet;
+    packet.opcode = hostlink::COPY;
+    packet.info = 1u << 24 | tile;
+    packet.payload = {extra | k << 22 | j << 11 | i, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    packet.length = packet.payload.size();
+    host.received().push_back(packet);
+    session.poll();
+    return session.errors().empty() ? std::string() : session.errors().back();
+  };
+  int failures = 0;
+
+  // Largest fields of a legal shape
+  std::string error = row(18, 253, 2045, 1042, 0);
+  const CopyRow& last = session.copy_rows().back();
+  const bool placed = error.empty() && last.k == 253 && last.j == 2045 && last.i == 1042 && last.cells == 2 &&
+                      last.tile == 18 && session.copies().count(HostSession::cell_key(1, 1043, 2045, 253));
+  const std::string decoded = "k " + std::to_string(last.k) + ", j " + std::to_string(last.j) + ", i " +
+                              std::to_string(last.i);
+  report.check("copy header k 29:22, j 21:11, i 10:0", placed, error.empty() ? decoded : error);
+  failures += !placed;
+
+  error = row(18, 253, 2046, 1042, 1u << 30);
+  const bool reserved = error.find("bits 31:30") != std::string::npos;
+  report.check("copy header with bit 30 set is flagged", reserved, reserved ? error : "no error");
+  failures += !reserved;
+
+  const size_t before = session.errors().size();
+  error = row(18, 253, 2040, 1042, 0);
+  const bool backwards = session.errors().size() > before && error.find("came after") != std::string::npos;
+  report.check("copy row out of order is flagged", backwards, backwards ? error : "no error");
+  failures += !backwards;
+
+  session.allow_repeat();
+  const size_t repeat_before = session.errors().size();
+  row(3, 2, 2, 100, 0);
+  const bool repeat = session.errors().size() == repeat_before;
+  report.check("copy rows again from an earlier tile after a resume", repeat,
+               repeat ? "" : session.errors().back());
+  failures += !repeat;
+  return failures;
+}

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // selftest_main.cpp
-// Runs the SDRAM and host model self-tests
+// Runs the SDRAM, host model and tile geometry self-tests
 // -----------------------------------------------------------------------------
 #include <cstdlib>
 #include <cstring>
@@ -17,6 +17,8 @@ int main(int argc, char** argv) {
   selftest_sdram_bursts(report);
   selftest_sdram_traffic(report, seed);
   selftest_link(report, seed);
+  selftest_tiles(report);
+  selftest_copy(report);
   std::printf("%d passed, %d failed\n", report.passed, report.failed);
   return report.failed ? 1 : 0;
 }

@@ -451,6 +451,7 @@ bool Bench::resume_after_pull(const CaseSweep& sweep) {
     note("wrote BUF_SEL 0x12 and SWEEP_SEQ 0x77 before the resume");
   }
   session_.write_register(hostlink::RESUME_TILE, resume);
+  session_.allow_repeat();
   session_.write_register(hostlink::CTRL, hostlink::RESUME);
   note("resumed at tile %u", resume);
   if (read_reg(hostlink::STATUS) & hostlink::REFUSED) {
@@ -589,6 +590,27 @@ void Bench::compare(const CaseSweep& sweep, bool readback) {
         }
       }
 
+  // Each row header names the first interior cell of a row of its own tile,
+  // and the row holds the tile's interior width
+  uint64_t rows = 0, rows_wrong = 0;
+  for (const CopyRow& row : session_.copy_rows()) {
+    if (row.sequence != uint32_t(sweep.number & 0xFF)) continue;
+    rows++;
+    const int across = case_.tiles_across();
+    const int tx = int(row.tile) % across, ty = int(row.tile) / across;
+    const bool fits = int(row.tile) < case_.tiles && int(row.i) == case_.tile_x0(tx) + 2 &&
+                      int(row.cells) == case_.tile_width(tx) - 4 && int(row.j) >= case_.tile_y0(ty) + 2 &&
+                      int(row.j) <= case_.tile_y0(ty) + case_.tile_height(ty) - 3 && row.k >= 2 &&
+                      int(row.k) <= case_.nz - 3;
+    if (!fits && rows_wrong++ < 5) {
+      char text[160];
+      std::snprintf(text, sizeof text, "sweep %d COPY row of tile %u with header k %u, j %u, i %u and %u cells",
+                    sweep.number, row.tile, row.k, row.j, row.i, row.cells);
+      fail(text);
+    }
+  }
+  if (rows_wrong > 5) fail(std::to_string(rows_wrong) + " COPY rows placed outside their tile in all");
+
   // Nothing outside the interior may be copied out
   uint64_t stray = 0;
   for (const auto& entry : session_.copies()) {
@@ -602,10 +624,11 @@ void Bench::compare(const CaseSweep& sweep, bool readback) {
 
   char line[200];
   std::snprintf(line, sizeof line,
-                "sweep %d: %llu interior cells, SDRAM %llu wrong, readback %s, COPY %llu wrong %llu missing",
+                "sweep %d: %llu interior cells, SDRAM %llu wrong, readback %s, COPY %llu wrong %llu missing, "
+                "%llu rows %llu misplaced",
                 sweep.number, (unsigned long long)cells, (unsigned long long)sdram_wrong,
                 readback ? (link_wrong ? "wrong" : "equal") : "skipped", (unsigned long long)copy_wrong,
-                (unsigned long long)copy_missing);
+                (unsigned long long)copy_missing, (unsigned long long)rows, (unsigned long long)rows_wrong);
   results_.push_back(line);
   note("%s", line);
 }
@@ -686,7 +709,7 @@ int Bench::execute() {
           sdram_.restart();
           wait_time(5 * US);
           set_pll_hold(0);
-          session_.copies().clear();
+          session_.forget_copies();
           restarted = true;
           break;
         }
