@@ -190,12 +190,14 @@ void HostModel::rising_edge(uint64_t now_ps, const FifoDevicePins& device) {
   had_edge_ = true;
 
   // Device to host
+  if (!device.wr_n && pulse_high_ && parse_ != Parse::HUNT && current_.opcode == hostlink::COPY)
+    refused_[pulse_length_ == PULSE_LONG ? 3 : std::clamp(pulse_length_, 1, 3) - 1]++;
   if (!device.wr_n && !pins_.txe_n) {
     if (device.be != 0xF) error(now_ps, "byte enables not all set on a device word");
     if (!device.data_oe) error(now_ps, "device word written with the data bus not driven");
     words_from_device_++;
     idle_edges_ = 0;
-    parse_word(now_ps, device.data);
+    receive(now_ps, device.data);
   } else if (parse_ != Parse::HUNT && !pins_.txe_n && ++idle_edges_ >= PARTIAL_EDGES) {
     partial_drops_++;
     idle_edges_ = 0;
@@ -226,10 +228,41 @@ void HostModel::rising_edge(uint64_t now_ps, const FifoDevicePins& device) {
     pins_.rxf_n = false;
   }
 
+  next_txe(chance, gap);
+}
+
+void HostModel::next_txe(std::uniform_real_distribution<double>& chance, std::uniform_int_distribution<int>& gap) {
+  pulse_high_ = false;
   if (hold_tx_) {
     pins_.txe_n = true;
     counters_.tx_gap_cycles++;
-  } else if (tx_gap_left_ > 0) {
+    return;
+  }
+
+  // Directed pulses
+  if (pulses_on_) {
+    if (pulse_left_ > 0) {
+      pulse_left_--;
+      pins_.txe_n = true;
+      counters_.tx_gap_cycles++;
+    } else if (low_left_ > 0) {
+      low_left_--;
+      pins_.txe_n = false;
+    } else {
+      static const int lengths[] = {1, 2, 3, 1, 2, 3, 1, 2, 3, PULSE_LONG};
+      pulse_length_ = lengths[pulse_count_ % 10];
+      low_left_ = 1 + int(pulse_count_ % 7);
+      pulse_count_++;
+      pulse_left_ = pulse_length_ - 1;
+      pins_.txe_n = true;
+      counters_.tx_gap_cycles++;
+    }
+    pulse_high_ = pins_.txe_n;
+    return;
+  }
+
+  // Random gaps
+  if (tx_gap_left_ > 0) {
     tx_gap_left_--;
     pins_.txe_n = true;
     counters_.tx_gap_cycles++;
@@ -240,6 +273,38 @@ void HostModel::rising_edge(uint64_t now_ps, const FifoDevicePins& device) {
   } else {
     pins_.txe_n = false;
   }
+}
+
+// -----------------------------------------------------------------------------
+// Receive path
+// -----------------------------------------------------------------------------
+void HostModel::receive(uint64_t now_ps, uint32_t word) {
+  // A swap of two equal words changes nothing, so the held word waits for a
+  // different one, and the plant is armed again if none comes in its packet
+  if (rx_holding_) {
+    const bool room = parse_ == Parse::PAYLOAD && current_.payload.size() + 2 < current_.length;
+    if (word == rx_held_ && room) {
+      parse_word(now_ps, word);
+      return;
+    }
+    rx_holding_ = false;
+    if (word == rx_held_) rx_plant_ = RxPlant::SWAP;
+    else rx_planted_ = true;
+    parse_word(now_ps, word);
+    parse_word(now_ps, rx_held_);
+    return;
+  }
+
+  // The planted fault lands inside a COPY payload with two words still to come
+  if (rx_plant_ != RxPlant::NONE && parse_ == Parse::PAYLOAD && current_.opcode == hostlink::COPY &&
+      current_.payload.size() >= 5 && current_.payload.size() + 2 < current_.length) {
+    rx_holding_ = rx_plant_ == RxPlant::SWAP;
+    rx_planted_ = !rx_holding_;
+    rx_held_ = word;
+    rx_plant_ = RxPlant::NONE;
+    return;
+  }
+  parse_word(now_ps, word);
 }
 
 // -----------------------------------------------------------------------------

@@ -136,6 +136,21 @@ public:
 
   // Stall control for back-pressure tests
   void hold_tx(bool hold) { hold_tx_ = hold; }
+
+  // Directed txe_n pulses in place of the random gaps: high for 1, 2 or 3
+  // cycles, and for PULSE_LONG cycles after every third short one, each
+  // pulse after a low run of 1 to 7 cycles
+  static constexpr int PULSE_LONG = 24;
+  void set_tx_pulses(bool on) { pulses_on_ = on; }
+  // COPY words met by a high txe_n, by pulse length 1, 2, 3 and PULSE_LONG
+  const uint64_t* copy_words_refused() const { return refused_; }
+  uint64_t pulses() const { return pulse_count_; }
+
+  // One COPY payload word swapped with the word after it, or dropped, in the
+  // receive path
+  enum class RxPlant { NONE, SWAP, DROP };
+  void plant_rx(RxPlant plant) { rx_plant_ = plant; }
+  bool rx_planted() const { return rx_planted_; }
   void set_gaps(double rx_gap, double tx_gap) { config_.rx_gap = rx_gap; config_.tx_gap = tx_gap; }
 
   // A device packet that stops part way is dropped once the host has been
@@ -158,7 +173,9 @@ public:
 
 private:
   void rising_edge(uint64_t now_ps, const FifoDevicePins& device);
+  void receive(uint64_t now_ps, uint32_t word);
   void parse_word(uint64_t now_ps, uint32_t word);
+  void next_txe(std::uniform_real_distribution<double>& chance, std::uniform_int_distribution<int>& gap);
   double next_period();
 
   Config config_;
@@ -179,6 +196,19 @@ private:
   bool     hold_tx_      = false;
   FifoDevicePins previous_;
   bool     had_edge_     = false;
+
+  bool     pulses_on_    = false;
+  int      pulse_left_   = 0;
+  int      low_left_     = 0;
+  int      pulse_length_ = 0;
+  bool     pulse_high_   = false;
+  uint64_t pulse_count_  = 0;
+  uint64_t refused_[4]   = {0, 0, 0, 0};
+
+  RxPlant  rx_plant_     = RxPlant::NONE;
+  bool     rx_planted_   = false;
+  bool     rx_holding_   = false;
+  uint32_t rx_held_      = 0;
 
   enum class Parse { HUNT, HEADER, INFO, HEADER_CRC, PAYLOAD, PAYLOAD_CRC };
   Parse    parse_ = Parse::HUNT;

@@ -269,6 +269,11 @@ bool HostSession::write_memory(uint32_t address, const std::vector<uint32_t>& wo
   return true;
 }
 
+bool HostSession::write_once(uint32_t address, const std::vector<uint32_t>& words, Packet& answer) {
+  const uint8_t tag = send(hostlink::MEM_WR, address, words.size(), words);
+  return wait(tag, answer);
+}
+
 bool HostSession::read_memory(uint32_t address, uint32_t count, std::vector<uint32_t>& words) {
   words.clear();
   const uint32_t chunk = std::min<uint32_t>(chunk_, hostlink::MAX_LENGTH);

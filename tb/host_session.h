@@ -44,6 +44,8 @@ public:
   bool read_registers(uint32_t address, uint32_t count, std::vector<uint32_t>& values);
   bool read_register(uint32_t address, uint32_t& value);
   bool write_memory(uint32_t address, const std::vector<uint32_t>& words);
+  // One MEM_WR without resends; false when no answer came
+  bool write_once(uint32_t address, const std::vector<uint32_t>& words, Packet& answer);
   bool read_memory(uint32_t address, uint32_t count, std::vector<uint32_t>& words);
 
   // TRACE_RD answer: TRACE_DATA words, or the WR_NACK code in `nack`

@@ -57,7 +57,8 @@ void usage() {
       "                 [--no-backpressure] [--no-contention] [--no-readback] [--cable-pull=US]\n"
       "                 [--cable-stall] [--short-stop=US] [--clock-stop-only] [--load-pull=US] [--cut-write] [--early-bufsel] [--pll-drop=US] [--core-reset=US]\n"
       "                 [--load-reset=US] [--reset-before-start] [--plant-wrong-cell] [--limit-ms=MS]\n"
-      "                 [--link-only] [--vcd=FILE --vcd-from=US --vcd-to=US]\n"
+      "                 [--link-only] [--cable-pull-tile=N] [--protect-probe] [--txe-pulses] [--plant-rx=swap|drop]\n"
+      "                 [--vcd=FILE --vcd-from=US --vcd-to=US]\n"
       "                 [--scenario=NAME [scenario options]]\n");
 }
 
@@ -89,6 +90,13 @@ Options parse(int argc, char** argv) {
     else if (arg == "--link-only") options.link_only = true;
     else if (arg == "--early-bufsel") options.early_bufsel = true;
     else if (arg == "--cut-write") options.cut_write = true;
+    else if (arg.rfind("--cable-pull-tile=", 0) == 0) options.cable_pull_tile = std::stoi(value("--cable-pull-tile="));
+    else if (arg == "--protect-probe") options.protect_probe = true;
+    else if (arg == "--txe-pulses") {
+      options.txe_pulses = true;
+      options.backpressure = false;
+    }
+    else if (arg.rfind("--plant-rx=", 0) == 0) options.plant_rx = value("--plant-rx=");
     else if (arg.rfind("--vcd=", 0) == 0) options.vcd = value("--vcd=");
     else if (arg.rfind("--vcd-from=", 0) == 0) options.vcd_from_us = std::stod(value("--vcd-from="));
     else if (arg.rfind("--vcd-to=", 0) == 0) options.vcd_to_us = std::stod(value("--vcd-to="));
@@ -98,6 +106,8 @@ Options parse(int argc, char** argv) {
     else options.case_dir = arg;
   }
   if (options.case_dir.empty()) throw std::runtime_error("no case folder given");
+  if (!options.plant_rx.empty() && options.plant_rx != "swap" && options.plant_rx != "drop")
+    throw std::runtime_error("--plant-rx takes swap or drop");
   if (options.scenario.empty() && !options.extra.empty()) throw std::runtime_error("unknown option " + options.extra[0]);
   return options;
 }
@@ -272,6 +282,7 @@ bool Bench::run_sweep(const CaseSweep& sweep) {
     sweep_running_ = false;
     return false;
   }
+  if (options_.protect_probe && sweep.number == 1) protect_probe(sweep);
 
   const bool done = wait_done(sweep);
   sweep_running_ = false;
@@ -361,6 +372,19 @@ bool Bench::wait_done(const CaseSweep& sweep) {
 #endif
 
     status = read_reg(hostlink::STATUS);
+    if (options_.cable_pull_tile >= 0 && !cable_pulled_) {
+      if (status & hostlink::DONE) {
+        fail("sweep done before DONE_TILES reached " + std::to_string(options_.cable_pull_tile));
+        return true;
+      }
+      const uint32_t done_tiles = read_reg(hostlink::DONE_TILES);
+      if (done_tiles >= uint32_t(options_.cable_pull_tile)) {
+        cable_pulled_ = true;
+        note("DONE_TILES %u, pulling the cable", done_tiles);
+        cable_pull(1200 * US);
+        return resume_after_pull(sweep);
+      }
+    }
     if (status & hostlink::DONE) return true;
     if (status & hostlink::PAUSED) {
       fail("sweep paused without a cable pull");
@@ -387,6 +411,67 @@ void Bench::contention_read() {
       fail("column record read during a sweep differs");
       return;
     }
+}
+
+// MEM_WR probes while the sweep is busy. The coordinate regions from
+// 0xA20000 to 0xB54FFF are refused with WR_NACK 2 and keep their words,
+// while the free region above them and a buffer that no latched role names
+// take the write.
+void Bench::protect_probe(const CaseSweep& sweep) {
+  struct Probe {
+    std::string name;
+    uint32_t address, length;
+    bool refused;
+  };
+  const uint32_t upper = std::max<uint32_t>(case_.columns_base + 0x18000,
+                                            case_.columns_base + 8u * uint32_t((case_.ny - 4) * case_.nx + case_.nx / 2));
+  std::vector<Probe> probes = {
+      {"level records", case_.levels_base, 16, true},
+      {"column records above 0xA39000", upper, 8, true},
+      {"last column words", 0xB54FF0, 16, true},
+      {"write across 0xB54FFF", 0xB54FFF, 2, true},
+      {"first free words", 0xB55000, 16, false},
+  };
+  for (int buffer = 0; buffer < 3; buffer++)
+    if (buffer != sweep.input && buffer != sweep.start_of_step && buffer != sweep.output)
+      probes.push_back({"last words of buffer " + std::to_string(buffer), case_.buffers[buffer] + 0x35FFF0, 16, false});
+
+  if (!(read_reg(hostlink::STATUS) & hostlink::BUSY)) {
+    fail("sweep not busy at the first protection probe");
+    return;
+  }
+  for (const Probe& probe : probes) {
+    std::vector<uint32_t> words(probe.length), before(probe.length);
+    for (uint32_t n = 0; n < probe.length; n++) {
+      before[n] = sdram_.peek(probe.address + n);
+      words[n] = ~before[n] ^ uint32_t(host_.random()() & 0xFF);
+    }
+    Packet answer;
+    if (!session_.write_once(probe.address, words, answer)) {
+      fail("MEM_WR probe of the " + probe.name + " not answered");
+      continue;
+    }
+    uint32_t changed = 0, stored = 0;
+    for (uint32_t n = 0; n < probe.length; n++) {
+      changed += sdram_.peek(probe.address + n) != before[n];
+      stored += sdram_.peek(probe.address + n) == words[n];
+    }
+    const bool nack = answer.opcode == hostlink::WR_NACK && answer.info == 2;
+    const bool ack = answer.opcode == hostlink::WR_ACK;
+    note("MEM_WR of %u words at 0x%06x (%s) during the sweep: %s, %u words changed", probe.length, probe.address,
+         probe.name.c_str(), nack ? "WR_NACK 2" : ack ? "WR_ACK" : "other answer", changed);
+    if (probe.refused && (!nack || changed))
+      fail("MEM_WR of the " + probe.name + " during a sweep not refused with WR_NACK 2 and nothing written");
+    if (!probe.refused && (!ack || stored != probe.length))
+      fail("MEM_WR of the " + probe.name + " during a sweep not stored and acknowledged");
+  }
+
+  // Every probe fell inside the sweep, and a refusal leaves no WINC
+  const uint32_t status = read_reg(hostlink::STATUS);
+  if (!(status & hostlink::BUSY)) fail("sweep ended before the last protection probe was answered");
+  if (status & hostlink::WINC) fail("WR_NACK 2 left WINC set");
+  results_.push_back("protection: " + std::to_string(probes.size()) + " MEM_WR probes during sweep " +
+                     std::to_string(sweep.number));
 }
 
 // =============================================================================
@@ -450,6 +535,7 @@ bool Bench::resume_after_pull(const CaseSweep& sweep) {
     session_.write_register(hostlink::SWEEP_SEQ, 0x77);
     note("wrote BUF_SEL 0x12 and SWEEP_SEQ 0x77 before the resume");
   }
+  options_.cable_pull_tile = -1;
   session_.write_register(hostlink::RESUME_TILE, resume);
   session_.allow_repeat();
   session_.write_register(hostlink::CTRL, hostlink::RESUME);
@@ -593,9 +679,12 @@ void Bench::compare(const CaseSweep& sweep, bool readback) {
   // Each row header names the first interior cell of a row of its own tile,
   // and the row holds the tile's interior width
   uint64_t rows = 0, rows_wrong = 0;
+  uint32_t largest_i = 0, largest_j = 0;
   for (const CopyRow& row : session_.copy_rows()) {
     if (row.sequence != uint32_t(sweep.number & 0xFF)) continue;
     rows++;
+    largest_i = std::max(largest_i, row.i);
+    largest_j = std::max(largest_j, row.j);
     const int across = case_.tiles_across();
     const int tx = int(row.tile) % across, ty = int(row.tile) / across;
     const bool fits = int(row.tile) < case_.tiles && int(row.i) == case_.tile_x0(tx) + 2 &&
@@ -622,13 +711,14 @@ void Bench::compare(const CaseSweep& sweep, bool readback) {
   if (stray) fail(std::to_string(stray) + " COPY cells outside the interior");
   if (sdram_wrong > 5) fail(std::to_string(sdram_wrong) + " cells wrong in SDRAM in all");
 
-  char line[200];
+  char line[256];
   std::snprintf(line, sizeof line,
                 "sweep %d: %llu interior cells, SDRAM %llu wrong, readback %s, COPY %llu wrong %llu missing, "
-                "%llu rows %llu misplaced",
+                "%llu rows %llu misplaced, largest header i %u j %u",
                 sweep.number, (unsigned long long)cells, (unsigned long long)sdram_wrong,
                 readback ? (link_wrong ? "wrong" : "equal") : "skipped", (unsigned long long)copy_wrong,
-                (unsigned long long)copy_missing, (unsigned long long)rows, (unsigned long long)rows_wrong);
+                (unsigned long long)copy_missing, (unsigned long long)rows, (unsigned long long)rows_wrong, largest_i,
+                largest_j);
   results_.push_back(line);
   note("%s", line);
 }
@@ -652,6 +742,10 @@ int Bench::execute() {
     }
     return summary();
   }
+
+  host_.set_tx_pulses(options_.txe_pulses);
+  if (!options_.plant_rx.empty())
+    host_.plant_rx(options_.plant_rx == "swap" ? HostModel::RxPlant::SWAP : HostModel::RxPlant::DROP);
 
   for (int attempt = 0; attempt < 2; attempt++) {
 #ifdef TB_GOLDEN
@@ -794,6 +888,14 @@ int Bench::summary() {
   std::printf("%-28s %llu activates, %llu refreshes, largest refresh gap %.0f ns, %llu contention reads\n",
               "SDRAM", (unsigned long long)memory.activates, (unsigned long long)memory.refreshes,
               memory.max_refresh_gap_ns, (unsigned long long)contention_reads_);
+  if (options_.txe_pulses) {
+    const uint64_t* refused = host_.copy_words_refused();
+    std::printf("%-28s %llu pulses, COPY words refused by pulses of 1, 2, 3 and %d cycles: %llu %llu %llu %llu\n",
+                "txe_n pulses", (unsigned long long)host_.pulses(), HostModel::PULSE_LONG,
+                (unsigned long long)refused[0], (unsigned long long)refused[1], (unsigned long long)refused[2],
+                (unsigned long long)refused[3]);
+  }
+  if (!options_.plant_rx.empty() && !host_.rx_planted()) fail("planted receive fault was never applied");
   std::printf("%-28s %llu words to the device, %llu from it\n", "bridge words",
               (unsigned long long)host_.words_sent(), (unsigned long long)host_.words_received());
   std::printf("%-28s %.3f ms\n", "simulated time", now_ / 1e9);

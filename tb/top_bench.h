@@ -62,6 +62,10 @@ struct Options {
   bool     link_only     = false;
   bool     early_bufsel  = false;
   bool     cut_write     = false;
+  int      cable_pull_tile = -1;
+  bool     protect_probe = false;
+  bool     txe_pulses    = false;
+  std::string plant_rx;
   std::string vcd;
   double   vcd_from_us   = 0;
   double   vcd_to_us     = 1e9;
@@ -322,6 +326,7 @@ public:
   void cable_pull(uint64_t duration);
   void compare(const CaseSweep& sweep, bool readback);
   void contention_read();
+  void protect_probe(const CaseSweep& sweep);
   bool tile_received(const CaseSweep& sweep, int tile);
   void cut_write();
   bool clear_incomplete();
