@@ -36,6 +36,14 @@ Top level                              short cases, directed resets and faults, 
                                        sources, flash port against a W25Q128JV
                                        model, SDRAM controller bench with each
                                        reset alone on eight seeds
+Top level, 62-cell tiles               tiles of unequal width and height, a link   CI
+                                       loss with its resume above tile 0, more
+                                       than 12,288 column records with
+                                       ``MEM_WR`` probes of the coordinate
+                                       regions during a sweep, ``COPY`` headers
+                                       with i or j above 1,023, ``txe_n`` pulses
+                                       of 1, 2, 3 and 24 cycles with a planted
+                                       receive fault
 Mutation                               planted faults in copies, each caught, in   CI
                                        the FP26 units and library, the model, the
                                        datapath, the LPF, the host parser, the
@@ -84,6 +92,39 @@ case loads its state and coordinate records through ``MEM_WR``, runs its
 sweeps and compares every interior cell with the model in SDRAM, in a
 ``MEM_RD`` readback and in the copy-out stream. The cases and directed runs
 are listed in the testbench's run record.
+
+Each cell is given to its tile by the balanced rule of section 4.1. Every
+``COPY`` row must name the first interior cell of a row of its own tile,
+hold that tile's interior width and arrive after the row before it in
+tile, plane and row order, except after a resume. The runs that the
+62-cell tiles and the wider address and header fields need are listed
+below. The first three cases are committed, and the other three are
+written by the model's driver when the test runs.
+
+=======================  ==================================================
+Run                      Content
+=======================  ==================================================
+118 × 33 × 5             tiles of W 62 and 60 across and H 19 and 18 down,
+                         two sweeps
+122 × 9 × 5,             three tile columns of W 44, 44 and 42, and three
+8 × 63 × 5               tile rows of H 24, 24 and 23, two sweeps each
+118 × 33 × 5, cable      cable pulled once ``DONE_TILES`` reaches 2, the
+pull                     resume at a tile above 0 by the rule of the
+                         interface document, section 2.4
+128 × 110 × 5            14,080 column records, one sweep. While it is busy,
+                         ``MEM_WR`` of the level records, of a column record
+                         above 0xA39000, at 0xB54FF0 and across 0xB54FFF
+                         gets ``WR_NACK`` 2 and writes nothing, and
+                         ``MEM_WR`` at 0xB55000 and into a buffer that no
+                         latched role names is stored
+1,100 × 6 × 5,           row headers with i up to 1,042, and with j up to
+6 × 1,100 × 5            1,097, two sweeps each
+118 × 33 × 5, pulses     ``txe_n`` pulses of exactly 1, 2, 3 and 24 bridge
+                         cycles, each of which refuses ``COPY`` words, every
+                         payload CRC good
+8 × 6 × 5, planted       one ``COPY`` payload word swapped, or dropped, in
+                         the host's receive path, which must fail the run
+=======================  ==================================================
 
 11.3 Mutation check
 -------------------

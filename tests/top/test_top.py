@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import os
 import pathlib
+import re
 import subprocess
 
 import pytest
@@ -13,15 +14,26 @@ BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "tb"))
 CASES = ROOT / "tests" / "cases"
 RUN = ROOT / "tb" / "run.sh"
 
-SHORT_CASES = sorted(path.name for path in CASES.iterdir() if (path / "case.json").exists()) if CASES.exists() else []
+# Tiles of unequal width and height at 62 x 32: 118 x 33 has W 62, 60 and
+# H 19, 18, 122 x 9 three tile columns and 8 x 63 three tile rows. They are
+# named so that a missing folder fails instead of dropping out.
+UNEVEN_CASES = ["random_118x33x5", "random_122x9x5", "random_8x63x5"]
+LISTED = [path.name for path in CASES.iterdir() if (path / "case.json").exists()] if CASES.exists() else []
+SHORT_CASES = sorted(set(LISTED) | set(UNEVEN_CASES))
 MULTI_TILE = "random_110x7x5"
+
+# Cases too large to commit, written by the model's driver into the build
+# folder at test time
+MODEL = BUILD / "model" / "euler_model"
+GENERATED = BUILD / "cases"
 
 
 def bench(case, *options, timeout=900, top=None):
     env = dict(os.environ)
     if top:
         env["TB_TOP"] = top
-    result = subprocess.run([str(RUN), str(CASES / case), *options], cwd=ROOT, capture_output=True, text=True,
+    folder = case if isinstance(case, pathlib.Path) else CASES / case
+    result = subprocess.run([str(RUN), str(folder), *options], cwd=ROOT, capture_output=True, text=True,
                             timeout=timeout, env=env)
     print(result.stdout[-6000:])
     print(result.stderr[-2000:])
@@ -30,6 +42,26 @@ def bench(case, *options, timeout=900, top=None):
 
 def passed(result):
     return result.returncode == 0 and "PASS: 0 errors" in result.stdout
+
+
+def generated_case(kind, shape, sweeps):
+    """Write one case with the model's driver; a failed build or run fails the test."""
+    make = subprocess.run(["make", "-s", "-C", str(ROOT / "tb"), f"BUILD={BUILD}", "fullsize-model"],
+                          capture_output=True, text=True, timeout=900)
+    if make.returncode != 0 or not MODEL.exists():
+        pytest.fail(f"model driver did not build\n{make.stdout[-3000:]}\n{make.stderr[-3000:]}")
+    command = [str(MODEL), "case", "--kind", kind, "--shape", shape, "--sweeps", str(sweeps), "--seed", "1",
+               "--out", str(GENERATED)]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    folder = GENERATED / f"{kind}_{shape}"
+    if result.returncode != 0 or not (folder / "case.json").exists():
+        pytest.fail(f"{' '.join(command)} exited {result.returncode}\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
+    return folder
+
+
+def header_extremes(result):
+    """Largest COPY row header i and j of each sweep."""
+    return [(int(i), int(j)) for i, j in re.findall(r"largest header i (\d+) j (\d+)", result.stdout)]
 
 
 # =============================================================================
@@ -72,6 +104,55 @@ def test_planted_wrong_cell_is_caught():
 def test_link_loss_and_resume(options):
     """A lost link or a core reset during a sweep, then a resume by the host rule; every interior cell compared."""
     assert passed(bench(MULTI_TILE, *options, "--sweeps=1"))
+
+
+def test_link_loss_uneven_tiles():
+    """A cable pull once two tiles of 118 x 33 x 5 are finished; the host resumes by the rule of the interface
+    document, section 2.4, at a tile above 0, and every interior cell is compared."""
+    result = bench("random_118x33x5", "--cable-pull-tile=2", "--sweeps=1")
+    assert passed(result)
+    resumed = re.findall(r"resumed at tile (\d+)", result.stdout)
+    assert len(resumed) == 1 and int(resumed[0]) > 0
+
+
+def test_columns_above_12288():
+    """128 x 110 x 5 has 14,080 column records, so rows from j = 96 read records above 0xA39000. Every interior
+    cell equal, and MEM_WRs during the sweep into the coordinate regions refused with WR_NACK 2, nothing written,
+    while the free words at 0xB55000 and an unnamed buffer are written."""
+    case = generated_case("random", "128x110x5", 1)
+    result = bench(case, "--protect-probe", "--limit-ms=200")
+    assert passed(result)
+    assert "protection: 6 MEM_WR probes during sweep 1" in result.stdout
+    assert len(re.findall(r"during the sweep: WR_NACK 2, 0 words changed", result.stdout)) == 4
+    assert len(re.findall(r"during the sweep: WR_ACK, 16 words changed", result.stdout)) == 2
+
+
+@pytest.mark.parametrize("shape, axis", [("1100x6x5", 0), ("6x1100x5", 1)], ids=["nx-1100", "ny-1100"])
+def test_wide_copy_headers(shape, axis):
+    """Row headers with i or j above 1,023: every copied cell placed by its header and equal to the model."""
+    case = generated_case("random", shape, 2)
+    result = bench(case, "--limit-ms=200")
+    assert passed(result)
+    extremes = header_extremes(result)
+    assert len(extremes) == 2 and all(pair[axis] > 1023 for pair in extremes)
+
+
+def test_txe_pulses_during_copy_out():
+    """txe_n pulses of exactly 1, 2, 3 and 24 bridge cycles during copy-out, each seen to refuse COPY words; every
+    packet's CRC good, every row in order and every interior cell equal."""
+    result = bench("random_118x33x5", "--txe-pulses", "--sweeps=1")
+    assert passed(result)
+    refused = re.search(r"COPY words refused by pulses of 1, 2, 3 and 24 cycles: (\d+) (\d+) (\d+) (\d+)",
+                        result.stdout)
+    assert refused and all(int(count) > 0 for count in refused.groups())
+
+
+@pytest.mark.parametrize("plant", ["swap", "drop"])
+def test_planted_receive_fault_is_caught(plant):
+    """A COPY payload word swapped with the next or dropped in the host's receive path must fail the run."""
+    result = bench("random_8x6x5", "--txe-pulses", f"--plant-rx={plant}", "--sweeps=1")
+    assert result.returncode != 0
+    assert "payload CRC failed on device packet type 0x90" in result.stdout
 
 
 def test_pll_loss_mid_sweep():
