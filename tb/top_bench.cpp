@@ -57,7 +57,8 @@ void usage() {
       "                 [--no-backpressure] [--no-contention] [--no-readback] [--cable-pull=US]\n"
       "                 [--cable-stall] [--short-stop=US] [--clock-stop-only] [--load-pull=US] [--cut-write] [--early-bufsel] [--pll-drop=US] [--core-reset=US]\n"
       "                 [--load-reset=US] [--reset-before-start] [--plant-wrong-cell] [--limit-ms=MS]\n"
-      "                 [--link-only] [--cable-pull-tile=N] [--protect-probe] [--txe-pulses] [--plant-rx=swap|drop]\n"
+      "                 [--link-only] [--chunk=WORDS] [--cable-pull-tile=N] [--protect-probe] [--txe-pulses]\n"
+      "                 [--plant-rx=swap|drop]\n"
       "                 [--vcd=FILE --vcd-from=US --vcd-to=US]\n"
       "                 [--scenario=NAME [scenario options]]\n");
 }
@@ -92,6 +93,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--cut-write") options.cut_write = true;
     else if (arg.rfind("--cable-pull-tile=", 0) == 0) options.cable_pull_tile = std::stoi(value("--cable-pull-tile="));
     else if (arg == "--protect-probe") options.protect_probe = true;
+    else if (arg.rfind("--chunk=", 0) == 0) options.chunk = std::stoi(value("--chunk="));
     else if (arg == "--txe-pulses") {
       options.txe_pulses = true;
       options.backpressure = false;
@@ -106,6 +108,7 @@ Options parse(int argc, char** argv) {
     else options.case_dir = arg;
   }
   if (options.case_dir.empty()) throw std::runtime_error("no case folder given");
+  if (options.chunk < 1 || options.chunk > hostlink::MAX_LENGTH) throw std::runtime_error("--chunk takes 1 to 1024");
   if (!options.plant_rx.empty() && options.plant_rx != "swap" && options.plant_rx != "drop")
     throw std::runtime_error("--plant-rx takes swap or drop");
   if (options.scenario.empty() && !options.extra.empty()) throw std::runtime_error("unknown option " + options.extra[0]);

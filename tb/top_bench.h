@@ -63,6 +63,7 @@ struct Options {
   bool     early_bufsel  = false;
   bool     cut_write     = false;
   int      cable_pull_tile = -1;
+  int      chunk         = 256;
   bool     protect_probe = false;
   bool     txe_pulses    = false;
   std::string plant_rx;
@@ -95,6 +96,7 @@ public:
                              &top_->sdram_dqm, &top_->sdram_dq, &top_->sdram_dq__out, &top_->sdram_dq__en});
     session_.attach_sdram(&sdram_);
     session_.set_timeout(400 * US);
+    session_.set_chunk(options.chunk);
     top_->cable_present = 1;
 #ifdef TB_REAL_TOP
     top_->user_reset_n = 1;

@@ -120,7 +120,7 @@ def test_columns_above_12288():
     cell equal, and MEM_WRs during the sweep into the coordinate regions refused with WR_NACK 2, nothing written,
     while the free words at 0xB55000 and an unnamed buffer are written."""
     case = generated_case("random", "128x110x5", 1)
-    result = bench(case, "--protect-probe", "--limit-ms=200")
+    result = bench(case, "--protect-probe", "--chunk=1024", "--limit-ms=200")
     assert passed(result)
     assert "protection: 6 MEM_WR probes during sweep 1" in result.stdout
     assert len(re.findall(r"during the sweep: WR_NACK 2, 0 words changed", result.stdout)) == 4
@@ -131,7 +131,7 @@ def test_columns_above_12288():
 def test_wide_copy_headers(shape, axis):
     """Row headers with i or j above 1,023: every copied cell placed by its header and equal to the model."""
     case = generated_case("random", shape, 2)
-    result = bench(case, "--limit-ms=200")
+    result = bench(case, "--chunk=1024", "--limit-ms=200")
     assert passed(result)
     extremes = header_extremes(result)
     assert len(extremes) == 2 and all(pair[axis] > 1023 for pair in extremes)
