@@ -27,7 +27,7 @@ module center_streamer
   input  logic               cmd_ready,
   output logic               cmd_write,
   output logic [ADDR_W-1:0]  cmd_addr,
-  output logic [8:0]         cmd_len,
+  output logic [CMD_LEN_W-1:0] cmd_len,
   output logic               wr_valid,
   input  logic               wr_ready,
   output logic [31:0]        wr_data,
@@ -49,78 +49,62 @@ module center_streamer
   logic               requesting;
   logic [PLANE_W-1:0] request_plane;
   logic [ROW_W-1:0]   request_row;
-  logic [COL_W-1:0]   request_pairs_left;
-  logic [ADDR_W-1:0]  request_addr;
   logic [ADDR_W-1:0]  row_addr;
   logic [ADDR_W-1:0]  plane_addr;
-  logic [COL_W-1:0]   chunk_pairs;
   logic [12:0]        outstanding;
   logic [9:0]         cells_owed;
   logic [DEPTH_LOG2+1:0] fifo_count;
   logic               room;
+  logic               request;
   logic               push;
   cell_t              push_cell;
 
-  assign chunk_pairs = (request_pairs_left > COL_W'(CHUNK_PAIRS)) ? COL_W'(CHUNK_PAIRS)
-                                                                 : request_pairs_left;
-  assign room = 10'(fifo_count) + cells_owed + {3'd0, chunk_pairs, 1'b0} <= 10'(1 << DEPTH_LOG2);
+  // A segment is requested only when the FIFO has room for all of it
+  assign room    = 10'(fifo_count) + cells_owed + {3'd0, row_pairs, 1'b0} <= 10'(1 << DEPTH_LOG2);
+  assign request = requesting && !stop && (!cmd_valid || cmd_ready) && room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      requesting         <= 1'b0;
-      cmd_valid          <= 1'b0;
-      cmd_addr           <= '0;
-      cmd_len            <= '0;
-      request_plane      <= '0;
-      request_row        <= '0;
-      request_pairs_left <= '0;
-      request_addr       <= '0;
-      row_addr           <= '0;
-      plane_addr         <= '0;
-      cells_owed         <= '0;
+      requesting    <= 1'b0;
+      cmd_valid     <= 1'b0;
+      cmd_addr      <= '0;
+      cmd_len       <= '0;
+      request_plane <= '0;
+      request_row   <= '0;
+      row_addr      <= '0;
+      plane_addr    <= '0;
+      cells_owed    <= '0;
     end else begin
       if (cmd_valid && cmd_ready)
         cmd_valid <= 1'b0;
 
       if (tile_start) begin
-        requesting         <= 1'b1;
-        request_plane      <= '0;
-        request_row        <= '0;
-        request_pairs_left <= row_pairs;
-        request_addr       <= first_row;
-        row_addr           <= first_row;
-        plane_addr         <= first_row;
-        cells_owed         <= '0;
+        requesting    <= 1'b1;
+        request_plane <= '0;
+        request_row   <= '0;
+        row_addr      <= first_row;
+        plane_addr    <= first_row;
+        cells_owed    <= '0;
       end else begin
         if (stop)
           requesting <= 1'b0;
-        else if (requesting && (!cmd_valid || cmd_ready) && room) begin
+        else if (request) begin
           cmd_valid <= 1'b1;
-          cmd_addr  <= request_addr;
-          cmd_len   <= pair_words(chunk_pairs);
-          if (request_pairs_left != chunk_pairs) begin
-            request_pairs_left <= request_pairs_left - chunk_pairs;
-            request_addr       <= request_addr + ADDR_W'(PAIR_WORDS * CHUNK_PAIRS);
+          cmd_addr  <= row_addr;
+          cmd_len   <= pair_words(row_pairs);
+          if (request_row == rows - 1'b1) begin
+            request_row   <= '0;
+            request_plane <= request_plane + 1'b1;
+            plane_addr    <= plane_addr + plane_stride;
+            row_addr      <= plane_addr + plane_stride;
+            if (request_plane == planes - 1'b1)
+              requesting <= 1'b0;
           end else begin
-            request_pairs_left <= row_pairs;
-            if (request_row == rows - 1'b1) begin
-              request_row   <= '0;
-              request_plane <= request_plane + 1'b1;
-              plane_addr    <= plane_addr + plane_stride;
-              row_addr      <= plane_addr + plane_stride;
-              request_addr  <= plane_addr + plane_stride;
-              if (request_plane == planes - 1'b1)
-                requesting <= 1'b0;
-            end else begin
-              request_row  <= request_row + 1'b1;
-              row_addr     <= row_addr + row_stride;
-              request_addr <= row_addr + row_stride;
-            end
+            request_row <= request_row + 1'b1;
+            row_addr    <= row_addr + row_stride;
           end
         end
-        cells_owed <= cells_owed
-                      + ((requesting && (!cmd_valid || cmd_ready) && room) ? {3'd0, chunk_pairs, 1'b0} : 10'd0)
-                      - 10'(push);
+        cells_owed <= cells_owed + (request ? {3'd0, row_pairs, 1'b0} : 10'd0) - 10'(push);
       end
     end
   end

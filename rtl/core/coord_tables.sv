@@ -35,7 +35,7 @@ module coord_tables
   input  logic                        cmd_ready,
   output logic                        cmd_write,
   output logic [ADDR_W-1:0]           cmd_addr,
-  output logic [8:0]                  cmd_len,
+  output logic [CMD_LEN_W-1:0]        cmd_len,
   output logic                        wr_valid,
   input  logic                        wr_ready,
   output logic [31:0]                 wr_data,
@@ -57,14 +57,8 @@ module coord_tables
   mode_t               mode;
   logic [12:0]         level_words_left;
   logic [ADDR_W-1:0]   request_addr;
-  logic [ADDR_W-1:0]   row_addr;
   logic [ROW_W-1:0]    request_rows_left;
-  logic [COL_W-1:0]    request_records_left;
   logic [12:0]         outstanding;
-  logic [COL_W-1:0]    chunk_records;
-
-  assign chunk_records = (request_records_left > COL_W'(CHUNK_RECORDS)) ?
-                         COL_W'(CHUNK_RECORDS) : request_records_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,9 +68,7 @@ module coord_tables
       cmd_len              <= '0;
       level_words_left     <= '0;
       request_addr         <= '0;
-      row_addr             <= '0;
       request_rows_left    <= '0;
-      request_records_left <= '0;
     end else begin
       if (cmd_valid && cmd_ready)
         cmd_valid <= 1'b0;
@@ -86,37 +78,29 @@ module coord_tables
         level_words_left <= 13'(nz) << $clog2(LEVEL_WORDS);
         request_addr     <= LEVEL_BASE;
       end else if (column_load) begin
-        mode                 <= COLUMNS;
-        row_addr             <= column_base;
-        request_addr         <= column_base;
-        request_rows_left    <= column_rows;
-        request_records_left <= column_records;
+        mode              <= COLUMNS;
+        request_addr      <= column_base;
+        request_rows_left <= column_rows;
       end else if (!cmd_valid || cmd_ready) begin
         case (mode)
           LEVELS: begin
             if (level_words_left != '0) begin
               cmd_valid        <= 1'b1;
               cmd_addr         <= request_addr;
-              cmd_len          <= (level_words_left > 13'd256) ? 9'd255 : 9'(level_words_left - 1'b1);
+              cmd_len          <= (level_words_left > 13'd256) ? CMD_LEN_W'(255) : CMD_LEN_W'(level_words_left - 1'b1);
               request_addr     <= request_addr + 24'd256;
               level_words_left <= (level_words_left > 13'd256) ? level_words_left - 13'd256 : '0;
             end else
               mode <= IDLE;
           end
+          // One request a row of records
           COLUMNS: begin
             if (request_rows_left != '0) begin
-              cmd_valid <= 1'b1;
-              cmd_addr  <= request_addr;
-              cmd_len   <= {chunk_records, 3'b000} - 1'b1;
-              if (request_records_left == chunk_records) begin
-                request_rows_left    <= request_rows_left - 1'b1;
-                request_records_left <= column_records;
-                row_addr             <= row_addr + column_stride;
-                request_addr         <= row_addr + column_stride;
-              end else begin
-                request_records_left <= request_records_left - chunk_records;
-                request_addr         <= request_addr + ADDR_W'(RECORD_WORDS * CHUNK_RECORDS);
-              end
+              cmd_valid         <= 1'b1;
+              cmd_addr          <= request_addr;
+              cmd_len           <= {1'b0, column_records, 3'b000} - 1'b1;
+              request_rows_left <= request_rows_left - 1'b1;
+              request_addr      <= request_addr + column_stride;
             end else
               mode <= IDLE;
           end

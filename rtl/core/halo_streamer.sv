@@ -32,7 +32,7 @@ module halo_streamer
   input  logic               cmd_ready,
   output logic               cmd_write,
   output logic [ADDR_W-1:0]  cmd_addr,
-  output logic [8:0]         cmd_len,
+  output logic [CMD_LEN_W-1:0] cmd_len,
   output logic               wr_valid,
   input  logic               wr_ready,
   output logic [31:0]        wr_data,
@@ -53,69 +53,53 @@ module halo_streamer
   logic [PLANE_W-1:0] request_plane;
   logic [ROW_W:0]     request_row;
   logic [LIN_W-1:0]   request_lin;
-  logic [COL_W-1:0]   request_pairs_left;
-  logic [ADDR_W-1:0]  request_addr;
   logic [ADDR_W-1:0]  row_addr;
   logic [ADDR_W-1:0]  plane_addr;
-  logic [COL_W-1:0]   chunk_pairs;
   logic [COL_W-1:0]   row_pairs;
   logic [12:0]        outstanding;
 
-  assign row_pairs   = width[COL_W:1];
-  assign chunk_pairs = (request_pairs_left > COL_W'(CHUNK_PAIRS)) ? COL_W'(CHUNK_PAIRS)
-                                                                 : request_pairs_left;
+  assign row_pairs = width[COL_W:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      requesting         <= 1'b0;
-      cmd_valid          <= 1'b0;
-      cmd_addr           <= '0;
-      cmd_len            <= '0;
-      request_plane      <= '0;
-      request_row        <= '0;
-      request_lin        <= '0;
-      request_pairs_left <= '0;
-      request_addr       <= '0;
-      row_addr           <= '0;
-      plane_addr         <= '0;
+      requesting    <= 1'b0;
+      cmd_valid     <= 1'b0;
+      cmd_addr      <= '0;
+      cmd_len       <= '0;
+      request_plane <= '0;
+      request_row   <= '0;
+      request_lin   <= '0;
+      row_addr      <= '0;
+      plane_addr    <= '0;
     end else begin
       if (cmd_valid && cmd_ready)
         cmd_valid <= 1'b0;
 
+      // One request a tile row
       if (tile_start) begin
-        requesting         <= 1'b1;
-        request_plane      <= '0;
-        request_row        <= '0;
-        request_lin        <= '0;
-        request_pairs_left <= width[COL_W:1];
-        request_addr       <= tile_base;
-        row_addr           <= tile_base;
-        plane_addr         <= tile_base;
+        requesting    <= 1'b1;
+        request_plane <= '0;
+        request_row   <= '0;
+        request_lin   <= '0;
+        row_addr      <= tile_base;
+        plane_addr    <= tile_base;
       end else if (stop) begin
         requesting <= 1'b0;
       end else if (requesting && (!cmd_valid || cmd_ready) && request_lin < row_limit) begin
-        cmd_valid <= 1'b1;
-        cmd_addr  <= request_addr;
-        cmd_len   <= pair_words(chunk_pairs);
-        if (request_pairs_left != chunk_pairs) begin
-          request_pairs_left <= request_pairs_left - chunk_pairs;
-          request_addr       <= request_addr + ADDR_W'(PAIR_WORDS * CHUNK_PAIRS);
+        cmd_valid   <= 1'b1;
+        cmd_addr    <= row_addr;
+        cmd_len     <= pair_words(row_pairs);
+        request_lin <= request_lin + 1'b1;
+        if (request_row == height - 1'b1) begin
+          request_row   <= '0;
+          request_plane <= request_plane + 1'b1;
+          plane_addr    <= plane_addr + plane_stride;
+          row_addr      <= plane_addr + plane_stride;
+          if (request_plane == nz - 1'b1)
+            requesting <= 1'b0;
         end else begin
-          request_pairs_left <= row_pairs;
-          request_lin        <= request_lin + 1'b1;
-          if (request_row == height - 1'b1) begin
-            request_row   <= '0;
-            request_plane <= request_plane + 1'b1;
-            plane_addr    <= plane_addr + plane_stride;
-            row_addr      <= plane_addr + plane_stride;
-            request_addr  <= plane_addr + plane_stride;
-            if (request_plane == nz - 1'b1)
-              requesting <= 1'b0;
-          end else begin
-            request_row  <= request_row + 1'b1;
-            row_addr     <= row_addr + row_stride;
-            request_addr <= row_addr + row_stride;
-          end
+          request_row <= request_row + 1'b1;
+          row_addr    <= row_addr + row_stride;
         end
       end
     end

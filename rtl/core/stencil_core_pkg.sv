@@ -12,7 +12,7 @@ package stencil_core_pkg;
   localparam int CELL_W = VAR_W * VARS;
 
   localparam int TILE_ROWS_DEFAULT = 32;
-  localparam int TILE_COLS_DEFAULT = 56;
+  localparam int TILE_COLS_DEFAULT = 62;
 
   // Window and table addresses concatenate row and column fields, so a tile
   // is at most 32 rows of 64 cells.
@@ -82,8 +82,8 @@ package stencil_core_pkg;
   // SDRAM map, 32-bit word addresses
   // ---------------------------------------------------------------------------
   localparam logic [ADDR_W-1:0] BUFFER_WORDS = 24'h360000;
-  localparam logic [ADDR_W-1:0] COLUMN_BASE  = 24'hA20000;
-  localparam logic [ADDR_W-1:0] LEVEL_BASE   = 24'hA38000;
+  localparam logic [ADDR_W-1:0] LEVEL_BASE   = 24'hA20000;
+  localparam logic [ADDR_W-1:0] COLUMN_BASE  = 24'hA21000;
 
   localparam int PAIR_WORDS   = 9;
   localparam int RECORD_WORDS = 8;
@@ -91,13 +91,13 @@ package stencil_core_pkg;
   localparam int LEVEL_TERMS  = 15;
   localparam int COLUMN_TERMS = 6;
 
-  // Longest request is 28 cell pairs (252 words), under the 256-word limit.
-  localparam int CHUNK_PAIRS   = 28;
-  localparam int CHUNK_RECORDS = 32;
+  // A tile row of 64 cells is 288 words and its 61 column records 488, so a
+  // row is always one request within the 512-word limit of a port.
+  localparam int CMD_LEN_W = 10;
 
   // Request length field (words minus one) of a run of cell pairs
-  function automatic logic [8:0] pair_words(input logic [5:0] pairs);
-    return ({pairs, 3'b000} + 9'(pairs)) - 1'b1;
+  function automatic logic [CMD_LEN_W-1:0] pair_words(input logic [COL_W-1:0] pairs);
+    return ({pairs, 3'b000} + CMD_LEN_W'(pairs)) - 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -24,7 +24,7 @@ module stencil_engine
   input  logic [MEM_PORTS-1:0]                mem_cmd_ready,
   output logic [MEM_PORTS-1:0]                mem_cmd_write,
   output logic [MEM_PORTS-1:0][ADDR_W-1:0]    mem_cmd_addr,
-  output logic [MEM_PORTS-1:0][8:0]           mem_cmd_len,
+  output logic [MEM_PORTS-1:0][CMD_LEN_W-1:0] mem_cmd_len,
   output logic [MEM_PORTS-1:0]                mem_wr_valid,
   input  logic [MEM_PORTS-1:0]                mem_wr_ready,
   output logic [MEM_PORTS-1:0][31:0]          mem_wr_data,
@@ -78,8 +78,8 @@ module stencil_engine
   logic [ADDR_W-1:0]  output_first_row;
   logic [ADDR_W-1:0]  row_stride;
   logic [ADDR_W-1:0]  plane_stride;
-  logic [9:0]         first_i;
-  logic [9:0]         first_j;
+  logic [10:0]        first_i;
+  logic [10:0]        first_j;
   logic               tile_issued;
   logic               writes_finished;
   logic               halo_idle;

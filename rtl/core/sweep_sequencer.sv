@@ -42,8 +42,8 @@ module sweep_sequencer
   output logic [ADDR_W-1:0]   output_first_row,
   output logic [ADDR_W-1:0]   row_stride,
   output logic [ADDR_W-1:0]   plane_stride,
-  output logic [9:0]          first_i,
-  output logic [9:0]          first_j,
+  output logic [10:0]         first_i,
+  output logic [10:0]         first_j,
   input  logic                tile_started,
   input  logic                tile_issued,
   input  logic                writes_finished,
@@ -75,66 +75,127 @@ module sweep_sequencer
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Tile count
+  // Tile count and shares
   // ---------------------------------------------------------------------------
   // The count follows the held parameters rather than the sweep, so that it is
   // valid again soon after a core reset, before the host asks to resume.
+  // Four divisions give the tiles across and down and the share of the
+  // interior that every tile column and row takes, and a shift-and-add
+  // multiply gives the count. Each of the five stages takes DIV_W steps and
+  // one more to load the next, so the count is valid 66 cycles after a
+  // parameter change or the release of a core reset.
+  localparam int DIV_W = 12;
+
+  typedef enum logic [2:0] {
+    COUNT_ACROSS, COUNT_DOWN, SHARE_ACROSS, SHARE_DOWN, PRODUCT, COUNTED
+  } count_stage_t;
+
   logic [10:0]       count_nx;
   logic [10:0]       count_ny;
-  logic [1:0]        count_stage;
-  logic [11:0]       remaining;
+  count_stage_t      count_stage;
+  logic [3:0]        count_step;
+  logic [DIV_W-1:0]  dividend;
+  logic [DIV_W-1:0]  divisor;
+  logic [DIV_W-1:0]  remainder;
+  logic [DIV_W:0]    trial;
+  logic              fits;
+  logic [TILE_W-1:0] addend;
   logic [10:0]       tiles_x;
   logic [10:0]       tiles_y;
-  logic [TILE_W-1:0] count;
+
+  // share_x is the pairs of every tile column and extra_x the number of
+  // leading columns that take one pair more, share_y and extra_y the same
+  // in rows
+  logic [10:0]       share_x;
+  logic [10:0]       extra_x;
+  logic [10:0]       share_y;
+  logic [10:0]       extra_y;
   logic [TILE_W-1:0] tiles;
   logic              tiles_ready;
 
-  assign tiles_ready = count_stage == 2'd3 && count_nx == nx && count_ny == ny;
+  function automatic logic [DIV_W-1:0] interior(input logic [10:0] size);
+    return (size > 11'd4) ? DIV_W'(size - 11'd4) : '0;
+  endfunction
+
+  // Restoring division, the quotient shifting into dividend from the right
+  assign trial = {remainder, dividend[DIV_W-1]};
+  assign fits  = trial >= {1'b0, divisor};
+
+  assign tiles_ready = count_stage == COUNTED && count_nx == nx && count_ny == ny;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_nx    <= '0;
       count_ny    <= '0;
-      count_stage <= 2'd3;
-      remaining   <= '0;
+      count_stage <= COUNTED;
+      count_step  <= '0;
+      dividend    <= '0;
+      divisor     <= '0;
+      remainder   <= '0;
+      addend      <= '0;
       tiles_x     <= '0;
       tiles_y     <= '0;
-      count       <= '0;
+      share_x     <= '0;
+      extra_x     <= '0;
+      share_y     <= '0;
+      extra_y     <= '0;
       tiles       <= '0;
     end else if (control.params.nx != count_nx || control.params.ny != count_ny) begin
       count_nx    <= control.params.nx;
       count_ny    <= control.params.ny;
-      count_stage <= 2'd0;
-      remaining   <= 12'(control.params.nx) - 12'd4;
-      tiles_x     <= 11'd1;
-      tiles_y     <= 11'd1;
+      count_stage <= COUNT_ACROSS;
+      count_step  <= '0;
+      dividend    <= interior(control.params.nx) + DIV_W'(COL_STEP - 1);
+      divisor     <= DIV_W'(COL_STEP);
+      remainder   <= '0;
       tiles       <= '0;
-    end else begin
-      case (count_stage)
-        2'd0:
-          if (remaining > 12'(COL_STEP)) begin
-            remaining <= remaining - 12'(COL_STEP);
-            tiles_x   <= tiles_x + 1'b1;
-          end else begin
-            remaining   <= 12'(count_ny) - 12'd4;
-            count_stage <= 2'd1;
+    end else if (count_stage != COUNTED) begin
+      count_step <= count_step + 1'b1;
+
+      if (count_step != 4'(DIV_W)) begin
+        if (count_stage == PRODUCT) begin
+          if (dividend[0])
+            tiles <= tiles + addend;
+          dividend <= dividend >> 1;
+          addend   <= addend << 1;
+        end else begin
+          dividend  <= {dividend[DIV_W-2:0], fits};
+          remainder <= fits ? DIV_W'(trial - {1'b0, divisor}) : DIV_W'(trial);
+        end
+      end else begin
+        count_step <= '0;
+        remainder  <= '0;
+        case (count_stage)
+          COUNT_ACROSS: begin
+            tiles_x     <= 11'(dividend);
+            dividend    <= interior(count_ny) + DIV_W'(ROW_STEP - 1);
+            divisor     <= DIV_W'(ROW_STEP);
+            count_stage <= COUNT_DOWN;
           end
-        2'd1:
-          if (remaining > 12'(ROW_STEP)) begin
-            remaining <= remaining - 12'(ROW_STEP);
-            tiles_y   <= tiles_y + 1'b1;
-          end else begin
-            count       <= TILE_W'(tiles_y);
-            count_stage <= 2'd2;
+          COUNT_DOWN: begin
+            tiles_y     <= 11'(dividend);
+            dividend    <= interior(count_nx) >> 1;
+            divisor     <= DIV_W'(tiles_x);
+            count_stage <= SHARE_ACROSS;
           end
-        2'd2:
-          if (count != '0) begin
-            tiles <= tiles + TILE_W'(tiles_x);
-            count <= count - 1'b1;
-          end else
-            count_stage <= 2'd3;
-        default: ;
-      endcase
+          SHARE_ACROSS: begin
+            share_x     <= 11'(dividend);
+            extra_x     <= 11'(remainder);
+            dividend    <= interior(count_ny);
+            divisor     <= DIV_W'(tiles_y);
+            count_stage <= SHARE_DOWN;
+          end
+          SHARE_DOWN: begin
+            share_y     <= 11'(dividend);
+            extra_y     <= 11'(remainder);
+            dividend    <= DIV_W'(tiles_y);
+            addend      <= TILE_W'(tiles_x);
+            count_stage <= PRODUCT;
+          end
+          default:
+            count_stage <= COUNTED;
+        endcase
+      end
     end
   end
 
@@ -142,13 +203,14 @@ module sweep_sequencer
   // Sequence
   // ---------------------------------------------------------------------------
   typedef enum logic [3:0] {
-    IDLE, PLANE_SIZE, TILE_COUNT, LEVELS, LEVELS_WAIT, SEEK,
+    IDLE, PLANE_SIZE, TILE_COUNT, ROW_SIZE, LEVELS, LEVELS_WAIT, SEEK,
     TILE_LOAD, TILE_COLUMNS, TILE_RUN, TILE_END, ABANDON, PAUSED, DONE
   } state_t;
 
   state_t            state;
   logic [10:0]       multiplier;
   logic [ADDR_W-1:0] multiplicand;
+  logic [ADDR_W-1:0] row_cells;
   logic [10:0]       tile_x;
   logic [10:0]       tile_y;
   logic [10:0]       x0;
@@ -159,25 +221,37 @@ module sweep_sequencer
   logic [ADDR_W-1:0] column_row_offset;
   logic [ADDR_W-1:0] row_step_words;
   logic [ADDR_W-1:0] column_row_step;
+  logic [COL_W:0]    inner_width;
+  logic [ADDR_W-1:0] column_step_words;
+  logic [ADDR_W-1:0] column_step_records;
+  logic              tall;
+  logic [ADDR_W-1:0] tile_row_step;
+  logic [ADDR_W-1:0] tile_column_row_step;
   logic              tile_done;
   logic              begin_sweep;
 
   assign begin_sweep = control.start || control.resume;
 
-  // width and height are registered beside every write of nx, ny, x0 and y0,
-  // so they equal the clipped tile size in every cycle without putting the
-  // subtract and clip in front of the streamers' row and column counters.
-  function automatic logic [COL_W:0] tile_width(input logic [10:0] size, input logic [10:0] origin);
-    logic [10:0] span;
-    span = size - origin;
-    return (span > 11'(TILE_COLS)) ? (COL_W+1)'(TILE_COLS) : (COL_W+1)'(span);
+  // width and height are registered beside every write of tile_x and tile_y,
+  // so the share and its remainder compare stay out of the streamers' row
+  // and column counters.
+  function automatic logic [COL_W:0] tile_width(input logic [10:0] share, input logic [10:0] extra,
+                                                input logic [10:0] column);
+    return (COL_W+1)'({share + 11'(column < extra), 1'b0} + 12'd4);
   endfunction
 
-  function automatic logic [ROW_W:0] tile_height(input logic [10:0] size, input logic [10:0] origin);
-    logic [10:0] span;
-    span = size - origin;
-    return (span > 11'(TILE_ROWS)) ? (ROW_W+1)'(TILE_ROWS) : (ROW_W+1)'(span);
+  function automatic logic [ROW_W:0] tile_height(input logic [10:0] share, input logic [10:0] extra,
+                                                 input logic [10:0] row);
+    return (ROW_W+1)'(share + 11'(row < extra) + 11'd4);
   endfunction
+
+  // Steps to the next tile, by the width and height of the current one
+  assign inner_width          = width - (COL_W+1)'(4);
+  assign column_step_words    = (ADDR_W'(inner_width) << 2) + ADDR_W'(inner_width >> 1);
+  assign column_step_records  = ADDR_W'(inner_width) << 3;
+  assign tall                 = tile_y < extra_y;
+  assign tile_row_step        = tall ? row_step_words + row_stride : row_step_words;
+  assign tile_column_row_step = tall ? column_row_step + column_stride : column_row_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,6 +268,7 @@ module sweep_sequencer
       rk_c              <= '0;
       multiplier        <= '0;
       multiplicand      <= '0;
+      row_cells         <= '0;
       row_stride        <= '0;
       plane_stride      <= '0;
       tile_x            <= '0;
@@ -226,8 +301,6 @@ module sweep_sequencer
       if (begin_sweep && (state == IDLE || state == PAUSED || state == DONE)) begin
         nx           <= control.params.nx;
         ny           <= control.params.ny;
-        width        <= tile_width(control.params.nx, x0);
-        height       <= tile_height(control.params.ny, y0);
         nz           <= control.params.nz;
         input_base   <= buffer_base(control.params.buffer_input);
         start_base   <= buffer_base(control.params.buffer_start);
@@ -250,18 +323,31 @@ module sweep_sequencer
               plane_stride <= plane_stride + multiplicand;
             multiplier   <= multiplier >> 1;
             multiplicand <= multiplicand << 1;
-            if (multiplier == '0) begin
-              row_step_words  <= (row_stride << 4) + (row_stride << 3) + (row_stride << 2);
-              column_row_step <= (column_stride << 4) + (column_stride << 3) + (column_stride << 2);
-              state           <= TILE_COUNT;
-            end
+            if (multiplier == '0)
+              state <= TILE_COUNT;
           end
 
           TILE_COUNT:
             if (tiles_ready) begin
-              level_load <= 1'b1;
-              state      <= LEVELS;
+              multiplier   <= share_y;
+              multiplicand <= ADDR_W'(nx);
+              row_cells    <= '0;
+              state        <= ROW_SIZE;
             end
+
+          // Cells in share_y rows, for the row steps of the tile rows
+          ROW_SIZE: begin
+            if (multiplier[0])
+              row_cells <= row_cells + multiplicand;
+            multiplier   <= multiplier >> 1;
+            multiplicand <= multiplicand << 1;
+            if (multiplier == '0) begin
+              row_step_words  <= (row_cells << 2) + (row_cells >> 1);
+              column_row_step <= row_cells << 3;
+              level_load      <= 1'b1;
+              state           <= LEVELS;
+            end
+          end
 
           LEVELS:
             state <= LEVELS_WAIT;
@@ -272,8 +358,8 @@ module sweep_sequencer
               tile_y            <= '0;
               x0                <= '0;
               y0                <= '0;
-              width             <= tile_width(nx, '0);
-              height            <= tile_height(ny, '0);
+              width             <= tile_width(share_x, extra_x, '0);
+              height            <= tile_height(share_y, extra_y, '0);
               tile_offset       <= '0;
               tile_row_offset   <= '0;
               column_offset     <= '0;
@@ -289,19 +375,19 @@ module sweep_sequencer
                 tile_x            <= '0;
                 tile_y            <= tile_y + 1'b1;
                 x0                <= '0;
-                y0                <= y0 + 11'(ROW_STEP);
-                width             <= tile_width(nx, '0);
-                height            <= tile_height(ny, y0 + 11'(ROW_STEP));
-                tile_row_offset   <= tile_row_offset + row_step_words;
-                tile_offset       <= tile_row_offset + row_step_words;
-                column_row_offset <= column_row_offset + column_row_step;
-                column_offset     <= column_row_offset + column_row_step;
+                y0                <= y0 + 11'(height) - 11'd4;
+                width             <= tile_width(share_x, extra_x, '0);
+                height            <= tile_height(share_y, extra_y, tile_y + 1'b1);
+                tile_row_offset   <= tile_row_offset + tile_row_step;
+                tile_offset       <= tile_row_offset + tile_row_step;
+                column_row_offset <= column_row_offset + tile_column_row_step;
+                column_offset     <= column_row_offset + tile_column_row_step;
               end else begin
                 tile_x        <= tile_x + 1'b1;
-                x0            <= x0 + 11'(COL_STEP);
-                width         <= tile_width(nx, x0 + 11'(COL_STEP));
-                tile_offset   <= tile_offset + ADDR_W'(PAIR_WORDS * COL_STEP / 2);
-                column_offset <= column_offset + ADDR_W'(RECORD_WORDS * COL_STEP);
+                x0            <= x0 + 11'(inner_width);
+                width         <= tile_width(share_x, extra_x, tile_x + 1'b1);
+                tile_offset   <= tile_offset + column_step_words;
+                column_offset <= column_offset + column_step_records;
               end
             end else if (control.pause)
               state <= PAUSED;
@@ -358,13 +444,50 @@ module sweep_sequencer
   // Tile geometry
   // ---------------------------------------------------------------------------
 `ifdef SIMULATION
+  // The tiling rule in integer arithmetic, apart from the divider and the
+  // stepping above. unit is 2 across, where tiles take whole cell pairs.
+  function automatic int rule_tiles(input int size, input int tile_cells);
+    return (size - 4 + tile_cells - 5) / (tile_cells - 4);
+  endfunction
+
+  function automatic int rule_share(input int size, input int tile_cells, input int index,
+                                    input int unit, input bit origin);
+    int count, shares, share, extra;
+    count  = rule_tiles(size, tile_cells);
+    shares = (size - 4) / unit;
+    share  = shares / count;
+    extra  = shares % count;
+    if (origin)
+      return unit * (index * share + (index < extra ? index : extra));
+    return unit * (share + (index < extra ? 1 : 0)) + 4;
+  endfunction
+
+  logic placed;
+  int   origin_cell;
+
+  assign placed      = state != IDLE && state != PLANE_SIZE && state != TILE_COUNT && state != ROW_SIZE
+                       && state != LEVELS && state != LEVELS_WAIT;
+  assign origin_cell = int'(y0) * int'(nx) + int'(x0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (width != tile_width(nx, x0))
-        $error("registered tile width differs from the width of nx and x0");
-      if (height != tile_height(ny, y0))
-        $error("registered tile height differs from the height of ny and y0");
+      if (count_stage == COUNTED && count_nx >= 11'd6 && count_ny >= 11'd5
+          && int'(tiles) != rule_tiles(int'(count_nx), TILE_COLS) * rule_tiles(int'(count_ny), TILE_ROWS))
+        $error("tile count %0d differs from the tiling rule", tiles);
+      if (placed) begin
+        if (int'(width) != rule_share(int'(nx), TILE_COLS, int'(tile_x), 2, 1'b0)
+            || int'(x0) != rule_share(int'(nx), TILE_COLS, int'(tile_x), 2, 1'b1))
+          $error("tile column %0d: x0 %0d and width %0d differ from the tiling rule", tile_x, x0, width);
+        if (int'(height) != rule_share(int'(ny), TILE_ROWS, int'(tile_y), 1, 1'b0)
+            || int'(y0) != rule_share(int'(ny), TILE_ROWS, int'(tile_y), 1, 1'b1))
+          $error("tile row %0d: y0 %0d and height %0d differ from the tiling rule", tile_y, y0, height);
+        if (tiles_ready && int'(tile_index) != int'(tile_y) * int'(tiles_x) + int'(tile_x))
+          $error("tile index %0d differs from tile %0d, %0d", tile_index, tile_x, tile_y);
+        if (tile_offset != ADDR_W'(origin_cell / 2 * PAIR_WORDS)
+            || column_offset != ADDR_W'(origin_cell * RECORD_WORDS))
+          $error("tile %0d offsets differ from its origin", tile_index);
+      end
     end
   end
 `endif
@@ -377,8 +500,8 @@ module sweep_sequencer
   assign column_base      = COLUMN_BASE + column_offset + column_stride + ADDR_W'(RECORD_WORDS);
   assign column_rows      = ROW_W'(height - 3'd3);
   assign column_records   = COL_W'(width - 3'd3);
-  assign first_i          = 10'(x0) + 10'd2;
-  assign first_j          = 10'(y0) + 10'd2;
+  assign first_i          = x0 + 11'd2;
+  assign first_j          = y0 + 11'd2;
 
   // ---------------------------------------------------------------------------
   // Status and counters

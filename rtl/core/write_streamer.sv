@@ -18,8 +18,8 @@ module write_streamer
   input  logic [COL_W-1:0]   row_pairs,
   input  logic [ROW_W-1:0]   rows,
   input  logic [PLANE_W-1:0] planes,
-  input  logic [9:0]         first_i,
-  input  logic [9:0]         first_j,
+  input  logic [10:0]        first_i,
+  input  logic [10:0]        first_j,
   output logic               finished,
 
   input  logic               result_valid,
@@ -34,7 +34,7 @@ module write_streamer
   input  logic               cmd_ready,
   output logic               cmd_write,
   output logic [ADDR_W-1:0]  cmd_addr,
-  output logic [8:0]         cmd_len,
+  output logic [CMD_LEN_W-1:0] cmd_len,
   output logic               wr_valid,
   input  logic               wr_ready,
   output logic [31:0]        wr_data,
@@ -106,7 +106,7 @@ module write_streamer
     if (header_go) begin
       copy.valid = 1'b1;
       copy.first = 1'b1;
-      copy.data  = {2'b00, 10'(segment_plane) + 10'd2, first_j + 10'(segment_row), first_i};
+      copy.data  = {2'b00, 8'(segment_plane) + 8'd2, first_j + 11'(segment_row), first_i};
     end else if (copy_busy) begin
       copy.valid = 1'b1;
       copy.last  = copy_var == 3'd4 && segment_cells_left == '0;
@@ -174,22 +174,17 @@ module write_streamer
   logic        send_valid;
   logic [287:0] send_pair;
   logic [3:0]  send_word;
-  logic        chunk_open;
-  logic [COL_W-1:0] chunk_pairs_left;
-  logic [COL_W-1:0] segment_pairs_left;
-  logic [ADDR_W-1:0] request_addr;
+  logic        request_open;
+  logic [COL_W-1:0] request_pairs_left;
   logic [ADDR_W-1:0] row_addr;
   logic [ADDR_W-1:0] plane_addr;
   logic [ROW_W-1:0]  request_row;
-  logic [COL_W-1:0]  chunk_pairs;
   logic [15:0] requests;
   logic [15:0] dones;
   logic        wr_accept;
 
   assign pair_room   = !(fill_half && send_valid);
-  assign chunk_pairs = (segment_pairs_left > COL_W'(CHUNK_PAIRS)) ? COL_W'(CHUNK_PAIRS)
-                                                                 : segment_pairs_left;
-  assign wr_valid    = send_valid && chunk_open;
+  assign wr_valid    = send_valid && request_open;
   assign wr_data     = send_pair[32*int'(send_word) +: 32];
   assign wr_accept   = wr_valid && wr_ready;
 
@@ -198,13 +193,11 @@ module write_streamer
       fill_half          <= 1'b0;
       send_valid         <= 1'b0;
       send_word          <= '0;
-      chunk_open         <= 1'b0;
-      chunk_pairs_left   <= '0;
-      segment_pairs_left <= '0;
+      request_open         <= 1'b0;
+      request_pairs_left   <= '0;
       cmd_valid          <= 1'b0;
       cmd_addr           <= '0;
       cmd_len            <= '0;
-      request_addr       <= '0;
       row_addr           <= '0;
       plane_addr         <= '0;
       request_row        <= '0;
@@ -214,9 +207,7 @@ module write_streamer
       fill_half          <= 1'b0;
       send_valid         <= 1'b0;
       send_word          <= '0;
-      chunk_open         <= 1'b0;
-      segment_pairs_left <= row_pairs;
-      request_addr       <= first_row;
+      request_open         <= 1'b0;
       row_addr           <= first_row;
       plane_addr         <= first_row;
       request_row        <= '0;
@@ -228,29 +219,21 @@ module write_streamer
       if (wr_done)
         dones <= dones + 1'b1;
 
-      // Open a chunk with its command when its first pair is ready
-      if (send_valid && !chunk_open && !cmd_valid) begin
+      // Open a segment's request when its first pair is ready
+      if (send_valid && !request_open && !cmd_valid) begin
         cmd_valid        <= 1'b1;
-        cmd_addr         <= request_addr;
-        cmd_len          <= pair_words(chunk_pairs);
-        chunk_open       <= 1'b1;
-        chunk_pairs_left <= chunk_pairs;
+        cmd_addr         <= row_addr;
+        cmd_len          <= pair_words(row_pairs);
+        request_open       <= 1'b1;
+        request_pairs_left <= row_pairs;
         requests         <= requests + 1'b1;
-        if (segment_pairs_left != chunk_pairs) begin
-          segment_pairs_left <= segment_pairs_left - chunk_pairs;
-          request_addr       <= request_addr + ADDR_W'(PAIR_WORDS * CHUNK_PAIRS);
+        if (request_row == rows - 1'b1) begin
+          request_row <= '0;
+          plane_addr  <= plane_addr + plane_stride;
+          row_addr    <= plane_addr + plane_stride;
         end else begin
-          segment_pairs_left <= row_pairs;
-          if (request_row == rows - 1'b1) begin
-            request_row  <= '0;
-            plane_addr   <= plane_addr + plane_stride;
-            row_addr     <= plane_addr + plane_stride;
-            request_addr <= plane_addr + plane_stride;
-          end else begin
-            request_row  <= request_row + 1'b1;
-            row_addr     <= row_addr + row_stride;
-            request_addr <= row_addr + row_stride;
-          end
+          request_row <= request_row + 1'b1;
+          row_addr    <= row_addr + row_stride;
         end
       end
 
@@ -259,9 +242,9 @@ module write_streamer
         if (send_word == 4'd8) begin
           send_word  <= '0;
           send_valid <= 1'b0;
-          if (chunk_pairs_left == COL_W'(1))
-            chunk_open <= 1'b0;
-          chunk_pairs_left <= chunk_pairs_left - 1'b1;
+          if (request_pairs_left == COL_W'(1))
+            request_open <= 1'b0;
+          request_pairs_left <= request_pairs_left - 1'b1;
         end
       end
 

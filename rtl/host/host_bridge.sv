@@ -31,7 +31,7 @@ module host_bridge
   input  logic           mem_cmd_ready,
   output logic           mem_cmd_write,
   output logic [23:0]    mem_cmd_addr,
-  output logic [8:0]     mem_cmd_len,
+  output logic [9:0]     mem_cmd_len,
   output logic           mem_wr_valid,
   input  logic           mem_wr_ready,
   output logic [31:0]    mem_wr_data,

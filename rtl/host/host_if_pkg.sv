@@ -69,8 +69,8 @@ package host_if_pkg;
   // Copy-out stream, engine to bridge
   // ---------------------------------------------------------------------------
   // One packet is one output row segment. The first word is the row header,
-  // k (29:20), j (19:10) and first i (9:0), and carries tile and length (words
-  // including the header). Cells follow as five words each, one variable per
+  // k (29:22), j (21:11) and first i (10:0) with bits 31:30 zero, and carries
+  // tile and length (words including the header). Cells follow as five words each, one variable per
   // word in bits 25:0. The handshake is valid/ready, and ready stays high
   // while the host side is in reset because the words are then discarded.
   typedef struct packed {

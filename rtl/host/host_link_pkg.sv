@@ -39,7 +39,7 @@ package host_link_pkg;
   localparam logic [24:0] SDRAM_WORDS    = 25'h100_0000;
   localparam logic [23:0] BUFFER_WORDS   = 24'h36_0000;
   localparam logic [23:0] COORD_BASE     = 24'hA2_0000;
-  localparam logic [23:0] COORD_LAST     = 24'hA3_8FFF;
+  localparam logic [23:0] COORD_LAST     = 24'hB5_4FFF;
   localparam int          REGISTERS      = 64;
   localparam int          TRACE_WORDS    = 18432;
 

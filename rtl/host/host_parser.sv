@@ -39,7 +39,7 @@ module host_parser
   input  logic                     mem_cmd_ready,
   output logic                     mem_cmd_write,
   output logic [23:0]              mem_cmd_addr,
-  output logic [8:0]               mem_cmd_len,
+  output logic [9:0]               mem_cmd_len,
   output logic                     mem_wr_valid,
   input  logic                     mem_wr_ready,
   output logic [31:0]              mem_wr_data,
@@ -286,7 +286,7 @@ module host_parser
   assign mem_cmd_valid = mem_cmd_read_phase ? read_command : write_command;
   assign mem_cmd_write = !mem_cmd_read_phase;
   assign mem_cmd_addr  = mem_cmd_read_phase ? read_address : write_address;
-  assign mem_cmd_len   = mem_cmd_read_phase ? 9'(read_chunk - 1'b1) : 9'(write_chunk - 1'b1);
+  assign mem_cmd_len   = mem_cmd_read_phase ? 10'(read_chunk - 1'b1) : 10'(write_chunk - 1'b1);
 
   // ---------------------------------------------------------------------------
   // Answers

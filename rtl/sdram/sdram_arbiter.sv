@@ -14,7 +14,7 @@ module sdram_arbiter
   input  logic [N_PORTS-1:0]              request_valid,
   input  logic [N_PORTS-1:0]              request_write,
   input  logic [N_PORTS-1:0][ADDR_W-1:0]  request_addr,
-  input  logic [N_PORTS-1:0][8:0]         request_len,
+  input  logic [N_PORTS-1:0][LEN_W-1:0]   request_len,
   output logic [N_PORTS-1:0]              request_take,
 
   input  logic [N_PORTS-1:0][COL_W:0]     write_words,

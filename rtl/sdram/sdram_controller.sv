@@ -21,7 +21,7 @@ module sdram_controller
   output logic [N_PORTS-1:0]              cmd_ready,
   input  logic [N_PORTS-1:0]              cmd_write,
   input  logic [N_PORTS-1:0][ADDR_W-1:0]  cmd_addr,
-  input  logic [N_PORTS-1:0][8:0]         cmd_len,
+  input  logic [N_PORTS-1:0][LEN_W-1:0]   cmd_len,
   input  logic [N_PORTS-1:0]              wr_valid,
   output logic [N_PORTS-1:0]              wr_ready,
   input  logic [N_PORTS-1:0][DATA_W-1:0]  wr_data,
@@ -100,7 +100,7 @@ module sdram_controller
   logic [N_PORTS-1:0]              request_valid;
   logic [N_PORTS-1:0]              request_write;
   logic [N_PORTS-1:0][ADDR_W-1:0]  request_addr;
-  logic [N_PORTS-1:0][8:0]         request_len;
+  logic [N_PORTS-1:0][LEN_W-1:0]   request_len;
   logic [N_PORTS-1:0]              request_take;
   logic [N_PORTS-1:0]              write_word_valid;
   logic [N_PORTS-1:0][DATA_W-1:0]  write_word;

@@ -16,7 +16,7 @@ module sdram_port_bridge
   output logic                cmd_ready,
   input  logic                cmd_write,
   input  logic [ADDR_W-1:0]   cmd_addr,
-  input  logic [8:0]          cmd_len,
+  input  logic [LEN_W-1:0]    cmd_len,
   input  logic                wr_valid,
   output logic                wr_ready,
   input  logic [DATA_W-1:0]   wr_data,
@@ -31,7 +31,7 @@ module sdram_port_bridge
   output logic                request_valid,
   output logic                request_write,
   output logic [ADDR_W-1:0]   request_addr,
-  output logic [8:0]          request_len,
+  output logic [LEN_W-1:0]    request_len,
   input  logic                request_take,
 
   output logic                write_word_valid,
@@ -51,7 +51,7 @@ module sdram_port_bridge
   // ---------------------------------------------------------------------------
   logic cmd_fifo_ready;
 
-  async_fifo #(.WIDTH(1 + ADDR_W + 9), .DEPTH_LOG2(4)) u_command (
+  async_fifo #(.WIDTH(1 + ADDR_W + LEN_W), .DEPTH_LOG2(4)) u_command (
     .wclk   (core_clk),
     .wrst_n (core_fifo_rst_n),
     .wvalid (cmd_valid && core_open),

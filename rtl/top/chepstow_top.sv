@@ -6,7 +6,8 @@ module chepstow_top
   import host_if_pkg::*;
 #(
   // The image keeps the 10 s default, and testbenches shorten it
-  parameter int WATCHDOG_CYCLES = 250_000_000
+  parameter int WATCHDOG_CYCLES = 250_000_000,
+  parameter int TILE_COLS       = stencil_core_pkg::TILE_COLS_DEFAULT
 ) (
   // Board
   input  logic        osc_clk,
@@ -110,7 +111,7 @@ module chepstow_top
   logic [N_PORTS-1:0]        mem_cmd_ready;
   logic [N_PORTS-1:0]        mem_cmd_write;
   logic [N_PORTS-1:0][23:0]  mem_cmd_addr;
-  logic [N_PORTS-1:0][8:0]   mem_cmd_len;
+  logic [N_PORTS-1:0][9:0]   mem_cmd_len;
   logic [N_PORTS-1:0]        mem_wr_valid;
   logic [N_PORTS-1:0]        mem_wr_ready;
   logic [N_PORTS-1:0][31:0]  mem_wr_data;
@@ -256,7 +257,9 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // Stencil engine
   // ---------------------------------------------------------------------------
-  stencil_engine u_engine (
+  stencil_engine #(
+    .TILE_COLS (TILE_COLS)
+  ) u_engine (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .control       (control),
@@ -362,8 +365,10 @@ module chepstow_top
     event_code    = '0;
     event_payload = '0;
 
+    // The address fills the rest of the payload, so only bits 7:0 of the
+    // length are kept and a request above 256 words is traced modulo 256.
     command_write   = mem_cmd_write[command_port];
-    command_length  = 8'(mem_cmd_len[command_port]);
+    command_length  = mem_cmd_len[command_port][7:0];
     command_address = mem_cmd_addr[command_port];
 
     event_valid[0]   = command_seen;
