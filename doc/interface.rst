@@ -106,10 +106,11 @@ sets WINC. The host holds a sweep start until every write before it has
 been acknowledged, and sends a missing write again. A repeated write is
 harmless because the data are the same.
 
-A ``COPY`` payload is one output row segment. Word 0 holds k (29:20), j
-(19:10) and the first i (9:0), and each cell follows as five words, one
-variable per word in its low 26 bits, in the order of section 2.1 of the
-specification. The sweep sequence is the ``SWEEP_SEQ`` latched by the
+A ``COPY`` payload is one output row segment of one tile (section 2.9).
+Word 0 is the row header, with bits 31:30 zero, the plane k in bits 29:22,
+the row j in bits 21:11 and the first column i in bits 10:0. Each of the
+segment's W − 4 cells follows as five words, one variable per word in its
+low 26 bits, in the order of section 2.1 of the specification. The sweep sequence is the ``SWEEP_SEQ`` latched by the
 start of the sweep that computed the cells. ``COPY`` packets of one sweep
 come in the order the cells are written, and a resume can send a cell again
 with the same bits. An ``EVENT`` is sent each time the sweep becomes done or
@@ -236,7 +237,9 @@ alone. A tile is finished when its last cell write is stored in SDRAM, and
 
 While BUSY or PAUSED is set, a ``MEM_WR`` whose range touches any buffer
 named by the latched roles, or the coordinate regions 0xA20000 to
-0xA38FFF, is answered with ``WR_NACK`` 2 and writes nothing. A buffer that
+0xB54FFF, is answered with ``WR_NACK`` 2 and writes nothing. The level
+records lie at 0xA20000 to 0xA20FFF and the column records at 0xA21000 to
+0xB54FFF (specification, section 6.2). A buffer that
 no latched role names can be written. After DONE such a write is accepted
 and clears RESUMABLE.
 
@@ -451,6 +454,37 @@ runs                           reconfiguration
 =============================  ================================================================
 
 
+2.9 Tile geometry
+-----------------
+
+A sweep updates the interior in tiles of at most 32 rows of ``TILE_COLS``
+cells, 62 in the image, each including a two-cell halo, across all planes.
+A host needs the tile geometry to place a ``COPY`` packet's cells, to find
+the cells of ``CUT_TILE`` and to choose a ``RESUME_TILE``. With I = NX − 4
+interior columns in P = I / 2 pairs and J = NY − 4 interior rows, the tiles
+follow the rule below. ``TILES`` reads ntx · nty.
+
+=====================  =====================================================
+Quantity               Value
+=====================  =====================================================
+ntx, nty               ⌈I / (TILE_COLS − 4)⌉, ⌈J / 28⌉
+Tile index t           ty · ntx + tx, tiles processed in increasing t
+qx, rx                 ⌊P / ntx⌋, P mod ntx
+qy, ry                 ⌊J / nty⌋, J mod nty
+Width W                2 · (qx + 1) + 4 for tx < rx, otherwise 2 · qx + 4
+Height H               qy + 5 for ty < ry, otherwise qy + 4
+First cell x0          2 · (tx · qx + min(tx, rx))
+First row y0           ty · qy + min(ty, ry)
+=====================  =====================================================
+
+Tile t updates columns x0 + 2 to x0 + W − 3 of rows y0 + 2 to y0 + H − 3 in
+planes 2 to NZ − 3. Its ``COPY`` packets carry t in their info word, one
+packet a row, with k increasing outermost and j within it, and each header
+gives i = x0 + 2. At 62-cell tiles 512 × 32 × 48 has nine tiles of widths
+62, 62 and then seven of 60, all 32 rows high, and 128 × 96 × 64 has
+twelve, three across of widths 46, 46 and 44 and four down of height 27.
+
+
 3 Top Level
 ===========
 
@@ -504,10 +538,19 @@ pin through ``USRMCLK``. ``programn_n`` is released (high impedance) except
 during a reload pulse, and the board must wire it to PROGRAMN with a
 pull-up, which is an assumed board feature.
 
-``chepstow_top`` has one parameter, ``WATCHDOG_CYCLES``, the period of the
-confirmation watchdog in osc_clk cycles, which it passes to the flash port.
-The image is built with the default of 250,000,000 (10 s), and testbenches
-may set a shorter period.
+``chepstow_top`` has the parameters listed below. The image is built with
+the defaults, and testbenches may set others.
+
+=====================  ============  ==========================================
+Parameter              Default       Meaning
+=====================  ============  ==========================================
+``WATCHDOG_CYCLES``    250,000,000   period of the confirmation watchdog in
+                                     osc_clk cycles (10 s), passed to the
+                                     flash port
+``TILE_COLS``          62            tile width including the halo (section
+                                     2.9), even and at most 64, passed to the
+                                     stencil engine
+=====================  ============  ==========================================
 
 3.2 Registers 0x20 to 0x3F
 --------------------------
@@ -544,7 +587,10 @@ Source  Event                      Code                Payload
 
 Ports 0 to 3 are the stencil engine's and port 4 is the host bridge's. A
 command accepted on two ports in one cycle gives one entry, for the lower
-port, and the other command is neither written nor counted as dropped. The
+port, and the other command is neither written nor counted as dropped.
+The length field keeps bits 7:0 of the request's words minus one, so a
+request of 257 to 512 words is traced with its length modulo 256. A halo
+row of a 62-cell tile (279 words) is traced as 0x16, for example. The
 pause request is raised by a link loss, a cut copy-out or a core reset
 during a sweep, and stays up until the next accepted start or resume, so
 each pause gives one entry. The payload of source 2 carries the latched

@@ -5,31 +5,56 @@
 ---------
 
 The stencil engine (``stencil_engine``) updates the interior tile by tile.
-A tile is ``TILE_ROWS`` = 32 rows of ``TILE_COLS`` = 56 cells including a
-two-cell halo on every side, and it spans all Nz planes of the subdomain.
-Tiles step by 52 cells in x and 28 rows in y, so their halos overlap by
-four cells and every interior cell belongs to exactly one tile.
+A tile is at most ``TILE_ROWS`` = 32 rows of ``TILE_COLS`` = 62 cells
+including a two-cell halo on every side, and it spans all Nz planes of the
+subdomain. The halos of neighbouring tiles overlap by four cells, so every
+interior cell belongs to exactly one tile.
 
-The tile count and the geometry of tile t are given below, with ntx tiles
-across and nty down.
+The number of tiles is fixed by the largest tile, and the interior is then
+shared among them as evenly as the cell pairs allow. Across, the I = Nx − 4
+interior columns form P = I / 2 pairs, and each tile column takes whole
+pairs, the leading ones one pair more. Down, the J = Ny − 4 interior rows
+are shared in the same way, row by row. The tile count and the geometry of
+tile t are given below.
 
 =====================  =====================================================
 Quantity               Value
 =====================  =====================================================
-ntx                    ⌈(Nx − 4) / 52⌉
-nty                    ⌈(Ny − 4) / 28⌉
+ntx                    ⌈I / (TILE_COLS − 4)⌉
+nty                    ⌈J / (TILE_ROWS − 4)⌉
+Tile count             ntx · nty
 Tile index t           ty · ntx + tx, processed in increasing order
-First cell x0          52 · tx
-First row y0           28 · ty
-Width W                min(56, Nx − x0)
-Height H               min(32, Ny − y0)
+qx, rx                 ⌊P / ntx⌋, P mod ntx
+qy, ry                 ⌊J / nty⌋, J mod nty
+Interior width         2 · (qx + 1) for tx < rx, otherwise 2 · qx
+Interior height        qy + 1 for ty < ry, otherwise qy
+Width W                interior width + 4
+Height H               interior height + 4
+First cell x0          2 · (tx · qx + min(tx, rx))
+First row y0           ty · qy + min(ty, ry)
 =====================  =====================================================
 
-Tiles at the far edges are narrower, not padded. W is even and at least 6,
-and H is at least 5, for every legal shape. Both tile sizes are parameters
-of the RTL. The window, the flux memories and the column table are
-addressed by concatenating the row and the column, which allows tiles of up
-to 32 rows of 64 cells (the later 62-cell tile included).
+A tile spans cells x0 to x0 + W − 1 and rows y0 to y0 + H − 1, and its
+interior cells are x0 + 2 to x0 + W − 3 in rows y0 + 2 to y0 + H − 3.
+Interior widths differ by at most two and interior heights by at most one.
+W is even and at least 6 and H is at least 5 for every legal shape, and
+neither exceeds the tile size because ntx (TILE_COLS − 4) ≥ I and
+nty (TILE_ROWS − 4) ≥ J.
+
+The tiles of three shapes at 62-cell rows are given below as examples.
+
+=============  =====  =====  =================================  ===================
+Shape Nx × Ny  ntx    nty    Widths W                           Heights H
+=============  =====  =====  =================================  ===================
+512 × 32       9      1      62, 62, then seven of 60           32
+128 × 96       3      4      46, 46, 44                         27 each
+64 × 192       2      7      34, 34                             six of 31, then 30
+=============  =====  =====  =================================  ===================
+
+Both tile sizes are parameters of the RTL, and the same rule holds for the
+56-cell tiles of a testbench build. The window, the flux memories and the
+column table are addressed by concatenating the row and the column, which
+allows tiles of up to 32 rows of 64 cells.
 
 4.2 Evaluation order
 --------------------
@@ -50,7 +75,9 @@ plane k, tile row j and column i is placed in group j mod 4 at address
 512 · (k mod 4) + 64 · (j div 4) + i, so a group holds 2,048 cells of 130
 bits. Each group is cut into 15 bit slices, fourteen of 9 bits and one of 4,
 and each slice of a group is a 2,048-entry ``tech_sram_1r1w`` (one EBR) with
-one read and one write port. The window therefore takes 60 EBR.
+one read and one write port. The window therefore takes 60 EBR. A 62-cell
+row uses columns 0 to 61 of the 64 that the address gives each row, so the
+wider tile needs no more entries.
 
 The ten stencil lines of one evaluation (section 4.4) lie in rows j − 1 to
 j + 2, and a line at offset dy is read from group (j + dy) mod 4. The lanes
@@ -227,7 +254,9 @@ plane are read into a prefetch register while the current plane runs, and
 move to the operands together with the first position of the plane. The
 column table holds the six column terms of every evaluation position of
 the current tile (2,048 × 156 bits at address 64 · j + i), loaded at tile
-start, and is read with the flux memories.
+start, and is read with the flux memories. The loader reads the level
+records in requests of 256 words and each row of the tile's W − 3 column
+records in one request of 8 (W − 3) words, at most 472 words at W = 62.
 
 4.7 Streamers
 -------------
@@ -244,8 +273,11 @@ Port  Streamer            Traffic
 3     Write               output buffer, interior cells of the tile
 ====  ==================  ====================================================
 
-A row is read as cell pairs in requests of at most 28 pairs (252 words).
-The halo streamer writes each returned cell into the window. The center
+Each streamer reads or writes one tile row, or one row segment, in one
+request of cell pairs. A halo row of a 62-cell tile is 31 pairs (279
+words) and a segment 29 pairs (261 words). A 64-cell row, the largest that
+the addressing allows, is 288 words, inside the 512-word limit of a port
+(section 6.3). The halo streamer writes each returned cell into the window. The center
 streamer fills a 256-cell FIFO, requesting a segment only when the FIFO
 has room for all of it, and pops one cell at the issue of each interior
 evaluation. The center state ``q0`` is read in both sweeps, because the
@@ -254,10 +286,21 @@ kernel multiplies it by ``rk_a`` even when ``rk_a`` is zero.
 New cells enter a 256-cell write FIFO. One output row segment holds the
 W − 4 interior cells of one tile row. Each cell leaves the FIFO once and
 goes both to the SDRAM pair packer and to the copy-out as five words. The
-copy-out packet of a segment starts with the row header k (29:20), global
-j (19:10) and the global first i (9:0). The SDRAM request of a chunk is
-made when its first pair is complete, and the tile's writes are complete
-when every request has returned its ``wr_done``.
+copy-out packet of a segment starts with the row header below. The SDRAM
+request of a segment is made when its first pair is complete, and the
+tile's writes are complete when every request has returned its
+``wr_done``.
+
+The fields of the row header are given below.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+31:30    zero
+29:22    plane k, 2 to Nz − 3
+21:11    global row j, y0 + 2 to y0 + H − 3
+10:0     global first column i of the segment, x0 + 2
+=======  ===================================================================
 
 4.8 Issue and credits
 ---------------------
@@ -282,14 +325,25 @@ boundary and stays asserted until DP_LATENCY cycles after the last issue.
 4.9 Sweep sequencer
 -------------------
 
+The sequencer computes the tile geometry of section 4.1 from the held
+parameters whenever they change and after a reset. A sequential divider
+gives ntx and nty, then qx, rx, qy and ry, each in 12 steps, and a
+shift-and-add multiply gives the tile count (``tiles``). The count is valid
+66 cycles after a parameter change or the release of a core reset, before
+a resume can be checked against it.
+
 A ``start`` or ``resume`` pulse latches the sweep parameters, computes the
-row stride 9 · Nx / 2 words and the plane stride Ny times that (by shift
-and add) and loads the level table. The tile count (``tiles``) is computed
-from the held parameters whenever they change and after a reset, so it is
-valid again about 150 cycles after a core reset, before a resume can be
-checked against it. A start begins at
-tile 0 and a resume at ``first_tile``. Each tile then loads its column
-records while the halo streamer fills the window, evaluates, and drains.
+row stride 9 · Nx / 2 words, the plane stride Ny times that and the cells
+Nx · qy of qy rows (by shift and add), and loads the level table. A start
+begins at tile 0 and a resume at ``first_tile``, which the sequencer
+reaches by stepping through the tiles before it, one a cycle. Each step
+adds the current tile's interior width to x0 and its SDRAM and column
+record offsets, and at the end of a tile row adds its interior height to
+y0 and qy or qy + 1 row strides to the row offsets. W and H are registered
+beside x0 and y0. In simulation a check stops when W, H, x0, y0, the tile
+index, either offset or the tile count differs from the rule of section 4.1
+worked in integer arithmetic. Each tile then loads its column records
+while the halo streamer fills the window, evaluates, and drains.
 
 A tile is finished when its last evaluation has issued, every write
 request has returned ``wr_done``, every copy-out word has been accepted and
@@ -328,7 +382,7 @@ Port               Dir     Width                Meaning
 ``mem_cmd_ready``  in      4                    request accepted
 ``mem_cmd_write``  out     4                    1 for a write (port 3 only)
 ``mem_cmd_addr``   out     4 × 24               first word address
-``mem_cmd_len``    out     4 × 9                words minus one
+``mem_cmd_len``    out     4 × 10               words minus one
 ``mem_wr_valid``   out     4                    write word valid
 ``mem_wr_ready``   in      4                    write word accepted
 ``mem_wr_data``    out     4 × 32               write word
@@ -338,7 +392,8 @@ Port               Dir     Width                Meaning
 ``mem_wr_done``    in      4                    write request complete
 =================  ======  ===================  ==================================
 
-The parameters ``TILE_ROWS`` (32) and ``TILE_COLS`` (56) set the tile. The
+The parameters ``TILE_ROWS`` (32) and ``TILE_COLS`` (62) set the tile.
+``TILE_COLS`` must be even and at most 64, and ``TILE_ROWS`` at most 32. The
 engine instantiates ``euler_datapath`` with ``DP_CLUSTERS`` copies of the
 register stencil and the operand registers, and routes every operand by its
 ``DP_IN_`` index into each cluster's bus, so it follows the generated
@@ -491,22 +546,33 @@ six terms. The engine uses no multiplier, since every address is formed by
 shifts and additions.
 
 The logic of the engine without the datapath is given below, counted by
-cell name under ``u_engine`` outside ``u_engine.u_datapath`` in the yosys
-``synth_ecp5`` netlist of the whole image, before placement. The plan
-allowed 5,900 LUTs for the window, coordinate tables and streamers.
+the hierarchical name (``hdlname``) of each cell under ``u_engine`` outside
+``u_engine.u_datapath`` in the yosys ``synth_ecp5`` netlist of the whole
+image, before placement. The 62-cell column is the netlist of ``make synth``
+at commit acb058c, and the release 1.0 column that of the RTL of d9cea2a
+synthesized by the same script. The plan allowed 5,900 LUTs for the window,
+coordinate tables and streamers.
 
-==================  ========  ===========================================
-Resource            Count     Main users
-==================  ========  ===========================================
-LUT4                2,749     window read lanes (3 × 130 bits, 4 ways),
-                              sequencer, streamers, address counters
-PFUMX               390       window read lanes
-CCU2C               600       address and row counters
-Flip-flops          11,403    line and operand registers, one copy per
-                              cluster (8,056, section 4.4)
-DP16KD              111       block RAM table above
-MULT18X18D          0
-==================  ========  ===========================================
+==================  ===========  ========  ====================================
+Resource            Release 1.0  62-cell   Main users
+==================  ===========  ========  ====================================
+LUT4                2,724        3,042     window read lanes (3 × 130 bits, 4
+                                           ways), sequencer, streamers, address
+                                           counters
+PFUMX               390          390       window read lanes
+CCU2C               541          735       address and row counters, the tile
+                                           divider and its products
+Flip-flops          10,196       10,350    line and operand registers, one copy
+                                           per cluster (8,056, section 4.4)
+DP16KD              111          111       block RAM table above
+MULT18X18D          0            0
+==================  ===========  ========  ====================================
+
+The growth of 318 LUT4 and 194 CCU2C comes from the balanced tiles: the
+divider and multiply of the tile count, the product Nx · qy, and the steps
+by each tile's own width and height. The streamers' split of a row into
+requests is gone, which saves part of it. Synthesis moves logic between the
+engine's blocks when it flattens them, so the split by block is not given.
 
 The window alone takes 964 LUT4, 390 PFUMX, 90 flip-flops and 60 DP16KD.
 Its three lanes are 390 four-input multiplexer cells (780 LUT4 and 390

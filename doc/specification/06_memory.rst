@@ -22,9 +22,9 @@ Region        Base         Words        Content
 Buffer 0      0x000000     0x360000     state, up to 786,432 cells
 Buffer 1      0x360000     0x360000     state
 Buffer 2      0x6C0000     0x360000     state
-Columns       0xA20000     0x018000     per-column terms, 8 words a column
-Levels        0xA38000     0x001000     per-level terms, 16 words a level
-Free          0xA39000     rest         unused
+Levels        0xA20000     0x001000     per-level terms, 16 words a level
+Columns       0xA21000     0x134000     per-column terms, 8 words a column
+Free          0xB55000     rest         unused
 ============  ===========  ===========  ===================================
 
 Cell (i, j, k) of a buffer is cell number c = (k·Ny + j)·Nx + i, in pair
@@ -32,7 +32,9 @@ c/2 at word offset 9·(c/2). Nx must be even, so every row starts a pair.
 
 A column record holds one FP26 value in the low 26 bits of each word, in
 this order: ``col_sx``, ``col_sy``, ``col_ax``, ``col_ay``, ``col_cx``,
-``col_cy``, then two zero words. Column (i, j) is record j·Nx + i.
+``col_cy``, then two zero words. Column (i, j) is record j·Nx + i. The
+region holds 157,696 records and ends at 0xB54FFF, which covers the
+157,286 columns that a legal START allows (Nx·Ny at most 786,432 / 5).
 
 A level record holds, in this order: ``lev_rho``, ``lev_rt``, ``lev_rrt``,
 ``lev_pb``, ``lev_rdz``, ``zf_rho``, ``zf_rt``, ``zf_rrt``, ``zf_pb``,
@@ -53,7 +55,7 @@ Signal         Dir     Width    Meaning
 ``cmd_ready``  in      1        request accepted
 ``cmd_write``  out     1        1 for a write
 ``cmd_addr``   out     24       first word address
-``cmd_len``    out     9        words minus one (1 to 256 words)
+``cmd_len``    out     10       words minus one (1 to 512 words)
 ``wr_valid``   out     1        write word valid, in request order
 ``wr_ready``   in      1        write word accepted
 ``wr_data``    out     32       write word
@@ -64,8 +66,13 @@ Signal         Dir     Width    Meaning
                                 word is in the SDRAM
 =============  ======  =======  ===========================================
 
-A requester issues a read only when it has room for every word of it, so
-read data has no ready. Write data may follow its command by any number of
+A request is at most 512 words, so ``cmd_len`` is at most 511 and its
+bit 9 is always zero. The limit is the depth of each port's read and write
+FIFOs in the speed bridge, since the arbiter grants a segment only when the
+whole of it fits. The engine's requests are at most one tile row of 288
+words or one row of column records of 488 words, and the host bridge's at
+most 256 words. A requester issues a read only when it has room for every
+word of it, so read data has no ready. Write data may follow its command by any number of
 cycles. The controller splits a request that crosses an SDRAM row boundary.
 
 A request is complete when its ``wr_done`` pulse or its ``rd_last`` word

@@ -60,6 +60,11 @@ module sweep_sequencer
   localparam int COL_STEP = TILE_COLS - 4;
   localparam int ROW_STEP = TILE_ROWS - 4;
 
+  initial begin
+    assert (TILE_COLS % 2 == 0)
+      else $fatal(1, "tiles take whole cell pairs, so TILE_COLS must be even");
+  end
+
   // ---------------------------------------------------------------------------
   // Sweep parameters
   // ---------------------------------------------------------------------------
