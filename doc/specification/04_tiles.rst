@@ -326,11 +326,14 @@ boundary and stays asserted until DP_LATENCY cycles after the last issue.
 -------------------
 
 The sequencer computes the tile geometry of section 4.1 from the held
-parameters whenever they change and after a reset. A sequential divider
-gives ntx and nty, then qx, rx, qy and ry, each in 12 steps, and a
-shift-and-add multiply gives the tile count (``tiles``). The count is valid
-66 cycles after a parameter change or the release of a core reset, before
-a resume can be checked against it.
+parameters whenever they change and after a reset. ntx and nty are counted
+side by side by repeated subtraction, one tile a cycle, and a shift-and-add
+multiply gives the tile count (``tiles``), which is valid within
+max(ntx, nty) + 10 cycles of a parameter change or the release of a core
+reset. A host can read ``TILES`` a few microseconds after a START, so the
+count must be that quick. Two restoring divisions of 12 steps then give
+qx, rx, qy and ry, at most 14 cycles later, and the sequencer waits for
+them before its first tile.
 
 A ``start`` or ``resume`` pulse latches the sweep parameters, computes the
 row stride 9 · Nx / 2 words, the plane stride Ny times that and the cells

@@ -83,28 +83,35 @@ module sweep_sequencer
   // Tile count and shares
   // ---------------------------------------------------------------------------
   // The count follows the held parameters rather than the sweep, so that it is
-  // valid again soon after a core reset, before the host asks to resume.
-  // Four divisions give the tiles across and down and the share of the
-  // interior that every tile column and row takes, and a shift-and-add
-  // multiply gives the count. Each of the five stages takes DIV_W steps and
-  // one more to load the next, so the count is valid 66 cycles after a
-  // parameter change or the release of a core reset.
+  // valid again soon after a core reset, before the host asks to resume, and
+  // soon after a START, when the host may read TILES. The tiles across and
+  // down are counted by repeated subtraction side by side, one tile a cycle,
+  // and multiplied by shift and add, so the count takes max(ntx, nty) plus
+  // about ten cycles. Two restoring divisions of DIV_W steps then give the
+  // share of the interior that every tile column and row takes, which only
+  // the sequencer needs.
   localparam int DIV_W = 12;
 
-  typedef enum logic [2:0] {
-    COUNT_ACROSS, COUNT_DOWN, SHARE_ACROSS, SHARE_DOWN, PRODUCT, COUNTED
-  } count_stage_t;
+  typedef enum logic [1:0] {COUNT, PRODUCT, SHARE, COUNTED} count_stage_t;
 
   logic [10:0]       count_nx;
   logic [10:0]       count_ny;
   count_stage_t      count_stage;
-  logic [3:0]        count_step;
-  logic [DIV_W-1:0]  dividend;
-  logic [DIV_W-1:0]  divisor;
-  logic [DIV_W-1:0]  remainder;
-  logic [DIV_W:0]    trial;
-  logic              fits;
+  logic [11:0]       left_x;
+  logic [11:0]       left_y;
+  logic              more_x;
+  logic              more_y;
+  logic [10:0]       multiplier_y;
   logic [TILE_W-1:0] addend;
+  logic [3:0]        share_step;
+  logic [DIV_W-1:0]  dividend_x;
+  logic [DIV_W-1:0]  dividend_y;
+  logic [DIV_W-1:0]  remainder_x;
+  logic [DIV_W-1:0]  remainder_y;
+  logic [DIV_W:0]    trial_x;
+  logic [DIV_W:0]    trial_y;
+  logic              fits_x;
+  logic              fits_y;
   logic [10:0]       tiles_x;
   logic [10:0]       tiles_y;
 
@@ -118,98 +125,113 @@ module sweep_sequencer
   logic [TILE_W-1:0] tiles;
   logic              tiles_ready;
 
-  function automatic logic [DIV_W-1:0] interior(input logic [10:0] size);
-    return (size > 11'd4) ? DIV_W'(size - 11'd4) : '0;
+  function automatic logic [11:0] interior(input logic [10:0] size);
+    return (size > 11'd4) ? 12'(size - 11'd4) : '0;
   endfunction
 
-  // Restoring division, the quotient shifting into dividend from the right
-  assign trial = {remainder, dividend[DIV_W-1]};
-  assign fits  = trial >= {1'b0, divisor};
+  assign more_x = left_x > 12'(COL_STEP);
+  assign more_y = left_y > 12'(ROW_STEP);
+
+  // Restoring division, the quotient shifting into the dividend from the right
+  assign trial_x = {remainder_x, dividend_x[DIV_W-1]};
+  assign trial_y = {remainder_y, dividend_y[DIV_W-1]};
+  assign fits_x  = trial_x >= {1'b0, DIV_W'(tiles_x)};
+  assign fits_y  = trial_y >= {1'b0, DIV_W'(tiles_y)};
 
   assign tiles_ready = count_stage == COUNTED && count_nx == nx && count_ny == ny;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_nx    <= '0;
-      count_ny    <= '0;
-      count_stage <= COUNTED;
-      count_step  <= '0;
-      dividend    <= '0;
-      divisor     <= '0;
-      remainder   <= '0;
-      addend      <= '0;
-      tiles_x     <= '0;
-      tiles_y     <= '0;
-      share_x     <= '0;
-      extra_x     <= '0;
-      share_y     <= '0;
-      extra_y     <= '0;
-      tiles       <= '0;
+      count_nx     <= '0;
+      count_ny     <= '0;
+      count_stage  <= COUNTED;
+      left_x       <= '0;
+      left_y       <= '0;
+      multiplier_y <= '0;
+      addend       <= '0;
+      share_step   <= '0;
+      dividend_x   <= '0;
+      dividend_y   <= '0;
+      remainder_x  <= '0;
+      remainder_y  <= '0;
+      tiles_x      <= '0;
+      tiles_y      <= '0;
+      share_x      <= '0;
+      extra_x      <= '0;
+      share_y      <= '0;
+      extra_y      <= '0;
+      tiles        <= '0;
     end else if (control.params.nx != count_nx || control.params.ny != count_ny) begin
       count_nx    <= control.params.nx;
       count_ny    <= control.params.ny;
-      count_stage <= COUNT_ACROSS;
-      count_step  <= '0;
-      dividend    <= interior(control.params.nx) + DIV_W'(COL_STEP - 1);
-      divisor     <= DIV_W'(COL_STEP);
-      remainder   <= '0;
+      count_stage <= COUNT;
+      left_x      <= interior(control.params.nx);
+      left_y      <= interior(control.params.ny);
+      tiles_x     <= 11'd1;
+      tiles_y     <= 11'd1;
       tiles       <= '0;
-    end else if (count_stage != COUNTED) begin
-      count_step <= count_step + 1'b1;
-
-      if (count_step != 4'(DIV_W)) begin
-        if (count_stage == PRODUCT) begin
-          if (dividend[0])
-            tiles <= tiles + addend;
-          dividend <= dividend >> 1;
-          addend   <= addend << 1;
-        end else begin
-          dividend  <= {dividend[DIV_W-2:0], fits};
-          remainder <= fits ? DIV_W'(trial - {1'b0, divisor}) : DIV_W'(trial);
+    end else begin
+      case (count_stage)
+        COUNT: begin
+          if (more_x) begin
+            left_x  <= left_x - 12'(COL_STEP);
+            tiles_x <= tiles_x + 1'b1;
+          end
+          if (more_y) begin
+            left_y  <= left_y - 12'(ROW_STEP);
+            tiles_y <= tiles_y + 1'b1;
+          end
+          if (!more_x && !more_y) begin
+            multiplier_y <= tiles_y;
+            addend       <= TILE_W'(tiles_x);
+            count_stage  <= PRODUCT;
+          end
         end
-      end else begin
-        count_step <= '0;
-        remainder  <= '0;
-        case (count_stage)
-          COUNT_ACROSS: begin
-            tiles_x     <= 11'(dividend);
-            dividend    <= interior(count_ny) + DIV_W'(ROW_STEP - 1);
-            divisor     <= DIV_W'(ROW_STEP);
-            count_stage <= COUNT_DOWN;
+
+        PRODUCT: begin
+          if (multiplier_y[0])
+            tiles <= tiles + addend;
+          multiplier_y <= multiplier_y >> 1;
+          addend       <= addend << 1;
+          if (multiplier_y == '0) begin
+            share_step  <= '0;
+            dividend_x  <= interior(count_nx) >> 1;
+            dividend_y  <= interior(count_ny);
+            remainder_x <= '0;
+            remainder_y <= '0;
+            count_stage <= SHARE;
           end
-          COUNT_DOWN: begin
-            tiles_y     <= 11'(dividend);
-            dividend    <= interior(count_nx) >> 1;
-            divisor     <= DIV_W'(tiles_x);
-            count_stage <= SHARE_ACROSS;
-          end
-          SHARE_ACROSS: begin
-            share_x     <= 11'(dividend);
-            extra_x     <= 11'(remainder);
-            dividend    <= interior(count_ny);
-            divisor     <= DIV_W'(tiles_y);
-            count_stage <= SHARE_DOWN;
-          end
-          SHARE_DOWN: begin
-            share_y     <= 11'(dividend);
-            extra_y     <= 11'(remainder);
-            dividend    <= DIV_W'(tiles_y);
-            addend      <= TILE_W'(tiles_x);
-            count_stage <= PRODUCT;
-          end
-          default:
+        end
+
+        SHARE: begin
+          share_step <= share_step + 1'b1;
+          if (share_step != 4'(DIV_W)) begin
+            dividend_x  <= {dividend_x[DIV_W-2:0], fits_x};
+            dividend_y  <= {dividend_y[DIV_W-2:0], fits_y};
+            remainder_x <= fits_x ? DIV_W'(trial_x - {1'b0, DIV_W'(tiles_x)}) : DIV_W'(trial_x);
+            remainder_y <= fits_y ? DIV_W'(trial_y - {1'b0, DIV_W'(tiles_y)}) : DIV_W'(trial_y);
+          end else begin
+            share_x     <= 11'(dividend_x);
+            extra_x     <= 11'(remainder_x);
+            share_y     <= 11'(dividend_y);
+            extra_y     <= 11'(remainder_y);
             count_stage <= COUNTED;
-        endcase
-      end
+          end
+        end
+
+        default: ;
+      endcase
     end
   end
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  // ROW_SIZE is encoded last, so that the other states keep the codes that
+  // the top-level testbench's probes read.
   typedef enum logic [3:0] {
-    IDLE, PLANE_SIZE, TILE_COUNT, ROW_SIZE, LEVELS, LEVELS_WAIT, SEEK,
-    TILE_LOAD, TILE_COLUMNS, TILE_RUN, TILE_END, ABANDON, PAUSED, DONE
+    IDLE, PLANE_SIZE, TILE_COUNT, LEVELS, LEVELS_WAIT, SEEK,
+    TILE_LOAD, TILE_COLUMNS, TILE_RUN, TILE_END, ABANDON, PAUSED, DONE, ROW_SIZE
   } state_t;
 
   state_t            state;

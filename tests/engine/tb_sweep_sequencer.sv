@@ -152,26 +152,31 @@ module tb_sweep_sequencer;
     $display("done %s tiles %0d", label, status.tiles);
   endtask
 
-  // Core edges from a parameter change or the release of reset to the edge
-  // that marks the count valid, sampled between edges. The count must not
-  // change after that.
+  // Core edges from a parameter change or the release of reset to the last
+  // change of the tile count and to the count stage that marks the shares
+  // valid, sampled between edges. The count must not change after that.
   task automatic settle(input string label);
     int edges;
+    int valid_edge;
     int ready_edge;
     logic [TILE_W-1:0] seen;
+    valid_edge = 0;
     ready_edge = -1;
+    seen       = status.tiles;
     for (edges = 1; edges <= SETTLE; edges++) begin
       @(negedge clk);
-      if (ready_edge < 0 && edges > 1 && dut.count_stage.name() == "COUNTED") begin
-        ready_edge = edges;
+      if (status.tiles != seen) begin
+        if (ready_edge >= 0) begin
+          $display("FAIL %s: tile count changed from %0d to %0d after it was valid", label, seen, status.tiles);
+          $finish;
+        end
         seen       = status.tiles;
+        valid_edge = edges;
       end
-      if (ready_edge >= 0 && status.tiles != seen) begin
-        $display("FAIL %s: tile count changed from %0d to %0d after it was valid", label, seen, status.tiles);
-        $finish;
-      end
+      if (ready_edge < 0 && edges > 1 && dut.count_stage.name() == "COUNTED")
+        ready_edge = edges;
     end
-    $display("count %s tiles %0d after %0d cycles", label, status.tiles, ready_edge);
+    $display("count %s tiles %0d after %0d cycles, shares after %0d", label, status.tiles, valid_edge, ready_edge);
   endtask
 
   int     shapes;
