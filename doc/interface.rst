@@ -462,7 +462,8 @@ cells, 62 in the image, each including a two-cell halo, across all planes.
 A host needs the tile geometry to place a ``COPY`` packet's cells, to find
 the cells of ``CUT_TILE`` and to choose a ``RESUME_TILE``. With I = NX − 4
 interior columns in P = I / 2 pairs and J = NY − 4 interior rows, the tiles
-follow the rule below. ``TILES`` reads ntx · nty.
+follow the rule below. ``TILES`` reads ntx · nty from 12 core cycles after
+an accepted START.
 
 =====================  =====================================================
 Quantity               Value

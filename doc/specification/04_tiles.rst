@@ -326,14 +326,14 @@ boundary and stays asserted until DP_LATENCY cycles after the last issue.
 -------------------
 
 The sequencer computes the tile geometry of section 4.1 from the held
-parameters whenever they change and after a reset. ntx and nty are counted
-side by side by repeated subtraction, one tile a cycle, and a shift-and-add
-multiply gives the tile count (``tiles``), which is valid within
-max(ntx, nty) + 10 cycles of a parameter change or the release of a core
-reset. A host can read ``TILES`` a few microseconds after a START, so the
+parameters whenever they change and after a reset. ntx and nty come from
+two long divisions side by side, one quotient bit a cycle (7 bits at 62 ×
+32), and a multiply of two bits a cycle gives the tile count (``tiles``),
+which is valid within 12 cycles of a parameter change or the release of a
+core reset. A host can read ``TILES`` soon after an accepted START, so the
 count must be that quick. Two restoring divisions of 12 steps then give
-qx, rx, qy and ry, at most 14 cycles later, and the sequencer waits for
-them before its first tile.
+qx, rx, qy and ry, within 26 cycles of the change, and the sequencer waits
+for them before its first tile.
 
 A ``start`` or ``resume`` pulse latches the sweep parameters, computes the
 row stride 9 · Nx / 2 words, the plane stride Ny times that and the cells

@@ -83,14 +83,18 @@ module sweep_sequencer
   // Tile count and shares
   // ---------------------------------------------------------------------------
   // The count follows the held parameters rather than the sweep, so that it is
-  // valid again soon after a core reset, before the host asks to resume, and
-  // soon after a START, when the host may read TILES. The tiles across and
-  // down are counted by repeated subtraction side by side, one tile a cycle,
-  // and multiplied by shift and add, so the count takes max(ntx, nty) plus
-  // about ten cycles. Two restoring divisions of DIV_W steps then give the
-  // share of the interior that every tile column and row takes, which only
-  // the sequencer needs.
-  localparam int DIV_W = 12;
+  // valid again soon after a core reset, before the host asks to resume. It
+  // must also be valid by the time a host can read TILES after a START,
+  // which the top-level bench does within about 30 cycles. The tiles across
+  // and down are found side by side by a long division that takes one
+  // quotient bit a cycle, COUNT_BITS in all, and multiplied two bits a
+  // cycle, so the count is valid within 12 cycles of a change. Two restoring
+  // divisions of DIV_W steps then give the share of the interior that every
+  // tile column and row takes, which only the sequencer needs.
+  localparam int DIV_W      = 12;
+  localparam int ACROSS_MAX = (2043 + COL_STEP - 1) / COL_STEP;
+  localparam int DOWN_MAX   = (2043 + ROW_STEP - 1) / ROW_STEP;
+  localparam int COUNT_BITS = $clog2((ACROSS_MAX > DOWN_MAX ? ACROSS_MAX : DOWN_MAX) + 1);
 
   typedef enum logic [1:0] {COUNT, PRODUCT, SHARE, COUNTED} count_stage_t;
 
@@ -99,6 +103,9 @@ module sweep_sequencer
   count_stage_t      count_stage;
   logic [11:0]       left_x;
   logic [11:0]       left_y;
+  logic [3:0]        count_bit;
+  logic [12:0]       step_x;
+  logic [12:0]       step_y;
   logic              more_x;
   logic              more_y;
   logic [10:0]       multiplier_y;
@@ -129,8 +136,11 @@ module sweep_sequencer
     return (size > 11'd4) ? 12'(size - 11'd4) : '0;
   endfunction
 
-  assign more_x = left_x > 12'(COL_STEP);
-  assign more_y = left_y > 12'(ROW_STEP);
+  // Tiles across and down, ceil(interior / step), from the top quotient bit
+  assign step_x = 13'(COL_STEP) << count_bit;
+  assign step_y = 13'(ROW_STEP) << count_bit;
+  assign more_x = {1'b0, left_x} >= step_x;
+  assign more_y = {1'b0, left_y} >= step_y;
 
   // Restoring division, the quotient shifting into the dividend from the right
   assign trial_x = {remainder_x, dividend_x[DIV_W-1]};
@@ -147,6 +157,7 @@ module sweep_sequencer
       count_stage  <= COUNTED;
       left_x       <= '0;
       left_y       <= '0;
+      count_bit    <= '0;
       multiplier_y <= '0;
       addend       <= '0;
       share_step   <= '0;
@@ -165,34 +176,35 @@ module sweep_sequencer
       count_nx    <= control.params.nx;
       count_ny    <= control.params.ny;
       count_stage <= COUNT;
-      left_x      <= interior(control.params.nx);
-      left_y      <= interior(control.params.ny);
-      tiles_x     <= 11'd1;
-      tiles_y     <= 11'd1;
+      left_x      <= interior(control.params.nx) + 12'(COL_STEP - 1);
+      left_y      <= interior(control.params.ny) + 12'(ROW_STEP - 1);
+      count_bit   <= 4'(COUNT_BITS - 1);
+      tiles_x     <= '0;
+      tiles_y     <= '0;
       tiles       <= '0;
     end else begin
       case (count_stage)
         COUNT: begin
           if (more_x) begin
-            left_x  <= left_x - 12'(COL_STEP);
-            tiles_x <= tiles_x + 1'b1;
+            left_x             <= left_x - 12'(step_x);
+            tiles_x[count_bit] <= 1'b1;
           end
           if (more_y) begin
-            left_y  <= left_y - 12'(ROW_STEP);
-            tiles_y <= tiles_y + 1'b1;
+            left_y             <= left_y - 12'(step_y);
+            tiles_y[count_bit] <= 1'b1;
           end
-          if (!more_x && !more_y) begin
-            multiplier_y <= tiles_y;
-            addend       <= TILE_W'(tiles_x);
+          count_bit <= count_bit - 1'b1;
+          if (count_bit == '0) begin
+            multiplier_y <= tiles_y | 11'(more_y);
+            addend       <= TILE_W'(tiles_x | 11'(more_x));
             count_stage  <= PRODUCT;
           end
         end
 
         PRODUCT: begin
-          if (multiplier_y[0])
-            tiles <= tiles + addend;
-          multiplier_y <= multiplier_y >> 1;
-          addend       <= addend << 1;
+          tiles        <= tiles + (multiplier_y[0] ? addend : '0) + (multiplier_y[1] ? addend << 1 : '0);
+          multiplier_y <= multiplier_y >> 2;
+          addend       <= addend << 2;
           if (multiplier_y == '0) begin
             share_step  <= '0;
             dividend_x  <= interior(count_nx) >> 1;

@@ -20,11 +20,11 @@ BUFFER_WORDS = 0x360000
 COLUMN_BASE = 0xA21000
 BUFFERS = (0, 1, 2)
 
-# Cycles beyond max(ntx, nty) within which the tile count must hold its
-# final value after a parameter change or a core reset, and the shares of
-# the interior must be ready. A host may read TILES soon after a START.
-COUNT_CYCLES = 10
-SHARE_CYCLES = 24
+# Cycles within which the tile count must hold its final value after a
+# parameter change or a core reset, and the shares of the interior must be
+# ready. A host may read TILES soon after a START.
+COUNT_CYCLES = 12
+SHARE_CYCLES = 26
 
 TILE_LINE = re.compile(r"^tile (\d+) width (\d+) height (\d+) halo (\d+) start (\d+) output (\d+) "
                        r"column (\d+) rows (\d+) records (\d+) i (\d+) j (\d+)$")
@@ -119,8 +119,8 @@ def parse(output):
 def test_balanced_tiles(tile_cols):
     """Every tile of every shape has the width, height, bases, header origin
     and index of the balanced tiling rule, after a start and after a resume
-    in mid-sweep, and the tile count holds its value within max(ntx, nty) +
-    COUNT_CYCLES of a parameter change or a core reset."""
+    in mid-sweep, and the tile count holds its value within COUNT_CYCLES of
+    a parameter change or a core reset."""
     cases = shapes(tile_cols)
     code, output, resumes = run_bench(tile_cols, cases)
     assert code == 0 and "PASS" in output and "%Error" not in output, output[-3000:]
@@ -131,13 +131,11 @@ def test_balanced_tiles(tile_cols):
         nx, ny = run["shape"]
         tiles = expected_tiles(nx, ny, tile_cols)
         label = f"{nx} x {ny} at {tile_cols}"
-        across = -(-(nx - 4) // (tile_cols - 4))
-        down = -(-(ny - 4) // (TILE_ROWS - 4))
         for event in ("change", "reset"):
             count, cycles, share_cycles = run["counts"][event]
             assert count == len(tiles), f"{label}: count {count} after {event}, expected {len(tiles)}"
-            assert cycles <= max(across, down) + COUNT_CYCLES, f"{label}: count took {cycles} cycles after {event}"
-            assert share_cycles <= max(across, down) + SHARE_CYCLES, \
+            assert cycles <= COUNT_CYCLES, f"{label}: count took {cycles} cycles after {event}"
+            assert share_cycles <= SHARE_CYCLES, \
                 f"{label}: shares took {share_cycles} cycles after {event}"
         assert run["done"] == {"start": len(tiles), "resume": len(tiles)}, f"{label}: {run['done']}"
 
