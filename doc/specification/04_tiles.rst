@@ -552,28 +552,29 @@ The logic of the engine without the datapath is given below, counted by
 the hierarchical name (``hdlname``) of each cell under ``u_engine`` outside
 ``u_engine.u_datapath`` in the yosys ``synth_ecp5`` netlist of the whole
 image, before placement. The 62-cell column is the netlist of ``make synth``
-at commit acb058c, and the release 1.0 column that of the RTL of d9cea2a
+at commit 2aa3e6f, and the release 1.0 column that of the RTL of d9cea2a
 synthesized by the same script. The plan allowed 5,900 LUTs for the window,
 coordinate tables and streamers.
 
 ==================  ===========  ========  ====================================
 Resource            Release 1.0  62-cell   Main users
 ==================  ===========  ========  ====================================
-LUT4                2,724        3,042     window read lanes (3 × 130 bits, 4
+LUT4                2,724        3,172     window read lanes (3 × 130 bits, 4
                                            ways), sequencer, streamers, address
                                            counters
 PFUMX               390          390       window read lanes
-CCU2C               541          735       address and row counters, the tile
+CCU2C               541          773       address and row counters, the tile
                                            divider and its products
-Flip-flops          10,196       10,350    line and operand registers, one copy
+Flip-flops          10,196       10,428    line and operand registers, one copy
                                            per cluster (8,056, section 4.4)
 DP16KD              111          111       block RAM table above
 MULT18X18D          0            0
 ==================  ===========  ========  ====================================
 
-The growth of 318 LUT4 and 194 CCU2C comes from the balanced tiles: the
-divider and multiply of the tile count, the product Nx · qy, and the steps
-by each tile's own width and height. The streamers' split of a row into
+The growth of 448 LUT4, 232 CCU2C and 232 flip-flops comes from the
+balanced tiles: the two long divisions and the multiply of the tile count,
+the two share divisions, the product Nx · qy, and the steps by each tile's
+own width and height. The streamers' split of a row into
 requests is gone, which saves part of it. Synthesis moves logic between the
 engine's blocks when it flattens them, so the split by block is not given.
 
