@@ -227,12 +227,18 @@ netlist: $(NETLIST)/top/Vchepstow_top
 # -----------------------------------------------------------------------------
 # Full-size cases, outside CI
 # -----------------------------------------------------------------------------
-# Each shape holds 786,432 cells, and make -j3 runs the three side by side
+# Each shape holds 786,432 cells. The shapes of FULLSIZE_NARROW run once
+# more on a top built with 56-cell tile rows, against model cases tiled the
+# same way, and make -j5 runs all five side by side.
 FULLSIZE        := $(BUILD)/fullsize
-FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64
+FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64 512x32x48
+FULLSIZE_NARROW ?= 512x32x48
 FULLSIZE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --min-rate=5.0 --limit-ms=2000
+NARROW_COLS     := 56
+NARROW_BUILD    := $(TOP_BUILD)/tile$(NARROW_COLS)
+NARROW_CASES    := $(FULLSIZE)/tile$(NARROW_COLS)
 
-fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES))
+fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES)) $(addprefix fullsize$(NARROW_COLS)-,$(FULLSIZE_NARROW))
 
 fullsize-model:
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model all
@@ -243,6 +249,23 @@ fullsize-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
 	  > $(FULLSIZE)/model_$*.log
 	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_$* $(FULLSIZE_HOST) > $(FULLSIZE)/bubble_$*.log; \
 	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(FULLSIZE)/bubble_$*.log; exit $$status
+
+# The same top with TILE_COLS = 56, in a build folder of its own
+$(NARROW_BUILD)/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv
+	mkdir -p $(NARROW_BUILD)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(TOP_TRACE) -GTILE_COLS=$(NARROW_COLS) --top-module chepstow_top \
+	  --Mdir $(NARROW_BUILD) -o Vchepstow_top \
+	  -CFLAGS '-DTB_TOP_HEADER=\"Vchepstow_top.h\" -DTB_TOP_CLASS=Vchepstow_top -DTB_REAL_TOP' \
+	  -I$(RTL)/clk $(PROBES) $(ALL_RTL) $(PLL_RTL) $(TOP_CPP)
+
+narrow-bench: $(NARROW_BUILD)/Vchepstow_top
+
+fullsize$(NARROW_COLS)-%: $(NARROW_BUILD)/Vchepstow_top fullsize-model
+	mkdir -p $(NARROW_CASES)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 2 --seed 1 --tile $(NARROW_COLS)x32 \
+	  --out $(NARROW_CASES) > $(NARROW_CASES)/model_$*.log
+	$(NARROW_BUILD)/Vchepstow_top $(NARROW_CASES)/bubble_$* $(FULLSIZE_HOST) > $(NARROW_CASES)/bubble_$*.log; \
+	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(NARROW_CASES)/bubble_$*.log; exit $$status
 
 # Smaller shapes of the specification's rate table, one sweep each from
 # images written straight into the SDRAM model
@@ -260,4 +283,4 @@ rate-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
 	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/rates/bubble_$* $(RATE_HOST) > $(FULLSIZE)/rate_$*.log; \
 	  status=$$?; grep -E '^(rate|FAIL|PASS)' $(FULLSIZE)/rate_$*.log; exit $$status
 
-.PHONY: fullsize fullsize-model rates
+.PHONY: fullsize fullsize-model narrow-bench rates

@@ -4,6 +4,8 @@
 // -----------------------------------------------------------------------------
 #include "top_bench.h"
 
+#include "Vchepstow_top___024root.h"
+
 namespace {
 
 // =============================================================================
@@ -36,6 +38,62 @@ bool read_sample(Bench& bench, Sample& sample) {
   sample.evaluations = at(hostlink::DP_BUSY);
   sample.sdram       = at(hostlink::SDRAM_BUSY);
   return true;
+}
+
+// =============================================================================
+// Tile geometry and halo traffic
+// =============================================================================
+// Balanced tiles: interior widths are even and differ by at most two, wider
+// tiles first, and interior heights differ by at most one
+struct TileSpan {
+  int x0 = 0, y0 = 0, width = 0, height = 0;
+};
+
+TileSpan tile_span(const CaseData& data, int tile) {
+  const int columns = data.nx - 4, rows = data.ny - 4;
+  const int across = (columns + data.tile_cols - 5) / (data.tile_cols - 4);
+  const int down = (rows + data.tile_rows - 5) / (data.tile_rows - 4);
+  const int tx = tile % across, ty = tile / across;
+  const int pairs = columns / 2;
+  const int qx = pairs / across, rx = pairs % across;
+  const int qy = rows / down, ry = rows % down;
+  TileSpan span;
+  span.x0 = 2 * (tx * qx + std::min(tx, rx));
+  span.width = 2 * (qx + (tx < rx ? 1 : 0)) + 4;
+  span.y0 = ty * qy + std::min(ty, ry);
+  span.height = qy + (ty < ry ? 1 : 0) + 4;
+  return span;
+}
+
+// The halo streamer reads every row of every plane of each tile once, as
+// W / 2 pairs of nine words
+uint64_t halo_words_expected(const CaseData& data) {
+  uint64_t cells = 0;
+  for (int tile = 0; tile < data.tiles; tile++) {
+    const TileSpan span = tile_span(data, tile);
+    cells += uint64_t(span.width) * span.height;
+  }
+  return cells * data.nz * 9 / 2;
+}
+
+// Words returned on the halo port, counted at each rising core_clk edge
+// while a sweep runs
+constexpr int HALO_PORT = 0;
+
+struct HaloCount {
+  bool     counting = false;
+  uint8_t  clock = 0;
+  uint64_t words = 0;
+};
+
+void count_halo_words(Bench& bench, const std::shared_ptr<HaloCount>& count) {
+  const Vchepstow_top___024root* root = bench.top_->rootp;
+  bench.monitors_.push_back([root, count] {
+    const uint8_t clock = root->chepstow_top__DOT__core_clk;
+    if (clock && !count->clock && count->counting)
+      count->words += (root->chepstow_top__DOT__mem_rd_valid >> HALO_PORT) & 1;
+    count->clock = clock;
+  });
 }
 
 // One column record at a random column, compared with the loaded image
@@ -92,12 +150,9 @@ void tile_profile(Bench& bench, const std::vector<Sample>& samples) {
   }
 
   bench.note("tile  W x H      sampled cycles  issue share  SDRAM share");
-  const int across = bench.case_.tiles_across();
   for (int tile = 0; tile < bench.case_.tiles; tile++) {
-    const int x0 = (tile % across) * (bench.case_.tile_cols - 4);
-    const int y0 = (tile / across) * (bench.case_.tile_rows - 4);
-    const int width = std::min(bench.case_.tile_cols, bench.case_.nx - x0);
-    const int height = std::min(bench.case_.tile_rows, bench.case_.ny - y0);
+    const TileSpan span = tile_span(bench.case_, tile);
+    const int width = span.width, height = span.height;
     const Sum& sum = tiles[tile];
     if (!sum.cycles) {
       bench.note("%4d  %2d x %2d   not sampled", tile, width, height);
@@ -111,7 +166,7 @@ void tile_profile(Bench& bench, const std::vector<Sample>& samples) {
 // =============================================================================
 // Sweep
 // =============================================================================
-bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep) {
+bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, HaloCount& halo) {
   const std::vector<uint32_t> parameters = {uint32_t(bench.case_.nx), uint32_t(bench.case_.ny),
                                             uint32_t(bench.case_.nz), sweep.buf_sel, sweep.rk_a, sweep.rk_b,
                                             sweep.rk_c, uint32_t(sweep.number & 0xFF)};
@@ -122,6 +177,8 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep) {
   // Start
   const HostModel::Counters host_before = bench.host_.counters();
   const uint64_t words_before = bench.host_.words_received();
+  halo.words = 0;
+  halo.counting = true;
   bench.session_.write_register(hostlink::CTRL, hostlink::START);
   const uint64_t started = bench.now_;
   bench.sweep_running_ = true;
@@ -158,6 +215,7 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep) {
     bench.wait_time(plan.poll);
   }
   bench.sweep_running_ = false;
+  halo.counting = false;
   bench.host_.hold_tx(false);
   bench.stall_on_ = false;
   if (!(sample.status & hostlink::DONE)) return false;
@@ -196,6 +254,15 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep) {
                 "sweep %d busy: datapath %.1f%% of issue slots, %u empty slots, SDRAM %.1f%% of core cycles",
                 sweep.number, 100.0 * evaluations / std::max(1u, slots), empty, 100.0 * sdram / std::max(1u, cycles));
   bench.rates_.push_back(line);
+  const uint64_t halo_expected = halo_words_expected(bench.case_);
+  std::snprintf(line, sizeof line, "sweep %d halo: %llu words on memory port 0, %.2f an interior cell", sweep.number,
+                (unsigned long long)halo.words, double(halo.words) / bench.case_.interior_cells());
+  bench.rates_.push_back(line);
+  if (halo.words != halo_expected) {
+    std::snprintf(line, sizeof line, "sweep %d halo words %llu differ from %llu by the tile geometry", sweep.number,
+                  (unsigned long long)halo.words, (unsigned long long)halo_expected);
+    bench.fail(line);
+  }
   if (rate < plan.min_rate) {
     std::snprintf(line, sizeof line, "sweep %d rate %.3f million is below %.3f million", sweep.number, rate,
                   plan.min_rate);
@@ -218,6 +285,8 @@ void run_fullsize(Bench& bench) {
   if (plan.poll < US) throw std::runtime_error("--poll-us must be at least 1");
 
   const bool preloaded = bench.flag("preload");
+  const auto halo = std::make_shared<HaloCount>();
+  count_halo_words(bench, halo);
   if (!bench.wait_ready()) return;
   if (preloaded) preload(bench);
   else if (!bench.load()) return;
@@ -227,7 +296,7 @@ void run_fullsize(Bench& bench) {
   for (int n = 0; n < count; n++) {
     const CaseSweep& sweep = bench.case_.sweeps[n];
     if (n > 0 && !bench.write_shell(sweep, bench.case_.sweeps[n - 1].result)) return;
-    if (!host_sweep(bench, plan, sweep)) {
+    if (!host_sweep(bench, plan, sweep, *halo)) {
       bench.fail("sweep " + std::to_string(sweep.number) + " did not complete");
       return;
     }

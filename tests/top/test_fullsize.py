@@ -2,8 +2,11 @@
 # test_fullsize.py
 # Working-host scenario of the full-size runs, on a short case
 # -----------------------------------------------------------------------------
+import json
+import math
 import pathlib
 import re
+import shutil
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -14,12 +17,20 @@ CASE = ROOT / "tests" / "cases" / "random_110x7x5"
 HOST = ["--scenario=fullsize", "--faults=0", "--no-backpressure", "--no-readback", "--preload", "--poll-us=20"]
 
 
-def bench(*options, read_at=100):
-    result = subprocess.run([str(RUN), str(CASE), *HOST, f"--read-at-us={read_at}", *options], cwd=ROOT, capture_output=True, text=True,
+def bench(*options, read_at=100, case=CASE):
+    result = subprocess.run([str(RUN), str(case), *HOST, f"--read-at-us={read_at}", *options], cwd=ROOT, capture_output=True, text=True,
                             timeout=900)
     print(result.stdout[-6000:])
     print(result.stderr[-2000:])
     return result
+
+
+def halo_words(shape, tile):
+    """Words on the halo port a sweep: every tile adds four halo columns and rows, nine words a cell pair."""
+    nx, ny, nz = shape
+    across = math.ceil((nx - 4) / (tile[0] - 4))
+    down = math.ceil((ny - 4) / (tile[1] - 4))
+    return 9 * nz * (nx - 4 + 4 * across) * (ny - 4 + 4 * down) // 2
 
 
 def test_working_host_sweeps():
@@ -34,6 +45,9 @@ def test_working_host_sweeps():
     assert len(re.findall(r"sweep \d busy: datapath [\d.]+% of issue slots, \d+ empty slots, SDRAM [\d.]+% of core",
                           result.stdout)) == 2
     assert len(re.findall(r"COPY 0 wrong 0 missing", result.stdout)) >= 2
+    setup = json.loads((CASE / "case.json").read_text())
+    halo = re.findall(r"sweep (\d) halo: (\d+) words on memory port 0", result.stdout)
+    assert halo == [(str(sweep), str(halo_words(setup["shape"], setup["tile"]))) for sweep in (1, 2)]
 
 
 def test_planted_host_faults_fail():
@@ -43,3 +57,32 @@ def test_planted_host_faults_fail():
     assert "sweep 1 saw no txe_n gap" in result.stdout
     assert "sweep 1 ended before its coordinate read was answered" in result.stdout
     assert re.search(r"sweep 1 rate [\d.]+ million is below 100\.000 million", result.stdout)
+
+
+def test_wrong_tile_width_fails(tmp_path):
+    """A case tiled for the other row width reads a different halo count than the bench derives."""
+    case = tmp_path / CASE.name
+    shutil.copytree(CASE, case)
+    setup = json.loads((case / "case.json").read_text())
+    nx, ny, _ = setup["shape"]
+    cols = 62 if setup["tile"][0] == 56 else 56
+    setup["tile"] = [cols, setup["tile"][1]]
+    setup["tiles"] = math.ceil((nx - 4) / (cols - 4)) * math.ceil((ny - 4) / (setup["tile"][1] - 4))
+    (case / "case.json").write_text(json.dumps(setup))
+    result = bench("--sweeps=1", case=case)
+    assert result.returncode != 0
+    expected = halo_words(setup["shape"], setup["tile"])
+    assert re.search(rf"sweep 1 halo words \d+ differ from {expected} by the tile geometry", result.stdout)
+
+
+def test_fullsize_rules():
+    """make fullsize runs the four shapes at the default width and 512 x 32 x 48 on a 56-cell build and case."""
+    result = subprocess.run(["make", "-n", "-C", str(ROOT / "tb"), "fullsize", f"BUILD={ROOT}/build/dry-run"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stderr
+    commands = result.stdout.replace("\\\n", " ")
+    runs = re.findall(r"/(top|tile56)/Vchepstow_top \S+/(fullsize|tile56)/bubble_(\w+) .*--min-rate=5\.0", commands)
+    assert sorted(runs) == sorted([("top", "fullsize", shape) for shape in ("128x96x64", "192x64x64", "64x192x64", "512x32x48")]
+                                  + [("tile56", "tile56", "512x32x48")])
+    assert re.search(r"-GTILE_COLS=56 .*--Mdir \S+/tile56 ", commands)
+    assert re.search(r"--shape 512x32x48 .*--tile 56x32 +--out \S+/fullsize/tile56", commands)
