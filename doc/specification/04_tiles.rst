@@ -351,34 +351,78 @@ The datapath accepts one evaluation every 8 cycles (II = 8), and the SDRAM
 delivers 1.75 words a core cycle (125 MHz at 70% efficiency, 50 MHz core),
 at most one word a cycle on each port. Per plane of a tile, the datapath
 needs 8 (W − 2)(H − 3) cycles, one slot a row more than its evaluations
-because of the priming fetch (section 4.4). The SDRAM moves H rows of 4.5 W
-words from the input buffer, H − 4 segments of 4.5 (W − 4) words from the
-start-of-step buffer and the same number to the output buffer. The table
-gives both for the tile types of the full size 128 × 96 × 64, in cycles per
-plane.
+because of the priming fetch (section 4.4). The −y flux rule of section
+4.5 holds a row to at least 17 slots (136 cycles at DP_FLUX_STAGE = 132),
+so a tile narrower than 19 cells takes 136 (H − 3) cycles a plane instead.
+The SDRAM moves H rows of 4.5 W words from the input buffer through the
+halo port, and H − 4 segments of 4.5 (W − 4) words each from the
+start-of-step buffer and to the output buffer.
 
-=========  =====  ========  ========  ===============  ========
-Tile W×H   Tiles  Datapath  SDRAM     Words per plane  Bound
-=========  =====  ========  ========  ===============  ========
-56 × 32    6      12,528    12,096    21,168           datapath
-24 × 32    3      5,104     4,855     8,496            datapath
-56 × 12    2      3,888     3,867     6,768            datapath
-24 × 12    1      1,584     1,563     2,736            datapath
-=========  =====  ========  ========  ===============  ========
+The sweep time is estimated as the sum over the tiles of three terms. The
+first is Nz − 3 planes of the slower of the datapath and the SDRAM. The
+second is the window fill of 3H + 2 rows at one word a cycle on the halo
+port, (3H + 2) · 4.5 W cycles. The third is the drain of DP_LATENCY = 189
+cycles. On the fixed 52-cell steps of release 1.0 this estimate was within
+0.13% of the measured sweeps of the three shapes of 786,432 cells
+(``make tb-fullsize`` at commit 0d8aa83, for example 6,295,692 against
+6,300,917 cycles for 128 × 96 × 64).
 
-The sweep runs 743,712 evaluations for 684,480 new cells (1.087 per cell),
-which take 5,949,696 datapath cycles (119.0 ms). The 17,568 rows of a sweep
-(288 a plane over 61 planes) add one empty slot each, 140,544 cycles.
-Summing the slower side of every tile over its 61 planes gives 6,090,240
-cycles, or 5.62 million cells a second. Each tile adds its fill, 3H + 2
-rows through the halo port at one word a cycle (24,696 cycles for a 56 × 32
-tile), and its drain of DP_LATENCY cycles. The tiles of 12 rows need 0.5%
-(56 × 12) and 1.3% (24 × 12) more datapath than SDRAM time, so their three streams still compete
-for the port bandwidth and the halo rows sometimes arrive late.
+The tile types of the full-size rate shapes with the balanced tiles of
+section 4.1 are given below. Figures are per plane of one tile, in core
+cycles for the datapath and the SDRAM and in words for the traffic.
 
-The −y flux rule of section 4.5 slows tiles narrower than 19 cells,
-because with DP_FLUX_STAGE = 132 a row must last at least 136 cycles (17
-slots). Shapes with few planes spend a larger share in tile fills.
+=================  =========  ========  =====  ===========  ========  ======  ======  ======  ========
+Shape              TILE_COLS  Tile W×H  Tiles  Evaluations  Datapath  SDRAM   Words   Halo    Bound
+                                                                                      words
+=================  =========  ========  =====  ===========  ========  ======  ======  ======  ========
+128 × 96 × 64      62         46 × 27   8      1,032        8,448     8,162   14,283  5,589   datapath
+128 × 96 × 64      62         44 × 27   4      984          8,064     7,786   13,626  5,346   datapath
+192 × 64 × 64      62         52 × 24   6      1,029        8,400     8,146   14,256  5,616   datapath
+192 × 64 × 64      62         50 × 24   6      987          8,064     7,817   13,680  5,400   datapath
+64 × 192 × 64      62         34 × 31   12     868          7,168     6,876   12,033  4,743   datapath
+64 × 192 × 64      62         34 × 30   2      837          6,912     6,634   11,610  4,590   datapath
+512 × 32 × 48      62         62 × 32   2      1,711        13,920    13,454  23,544  8,928   datapath
+512 × 32 × 48      62         60 × 32   7      1,653        13,456    13,001  22,752  8,640   datapath
+512 × 32 × 48      56         56 × 32   4      1,537        12,528    12,096  21,168  8,064   datapath
+512 × 32 × 48      56         54 × 32   6      1,479        12,064    11,643  20,376  7,776   datapath
+=================  =========  ========  =====  ===========  ========  ======  ======  ======  ========
+
+Every tile of these shapes is at least 34 cells wide, so no row is
+stretched by the −y flux rule, and every tile is datapath-bound. The SDRAM
+needs 95.9% to 97.0% of the datapath time, and the closest tile is the
+52 × 24 tile of 192 × 64 × 64, with a margin of 254 cycles a plane. The
+62 × 32 tile has a margin of 466 cycles a plane (96.7%).
+
+The sweep estimates are given below. The halo words of a sweep are
+4.5 Nz (I + 4 ntx)(J + 4 nty) with I = Nx − 4 and J = Ny − 4, because every
+tile adds four halo columns and four halo rows whatever its width.
+
+=================  =========  =====  ===========  =========  =========  =======  =====  =========  ==========  =========
+Shape              TILE_COLS  Tiles  Evaluations  Per new    Slower     Fills    Drain  Estimate   Rate (M/s)  Halo
+                                                  cell       side                       (cycles)               words
+=================  =========  =====  ===========  =========  =========  =======  =====  =========  ==========  =========
+128 × 96 × 64      62         12     743,712      1.087      6,090,240  203,184  2,268  6,295,692  5.436       4,230,144
+192 × 64 × 64      62         12     737,856      1.090      6,025,824  203,796  2,268  6,231,888  5.430       4,230,144
+64 × 192 × 64      62         14     737,490      1.090      6,090,240  202,572  2,646  6,295,458  5.375       4,230,144
+512 × 32 × 48      62         9      674,685      1.078      5,491,440  239,904  1,701  5,733,045  5.458       3,760,128
+512 × 32 × 48      56         10     675,990      1.080      5,512,320  241,668  1,890  5,755,878  5.437       3,787,776
+=================  =========  =====  ===========  =========  =========  =======  =====  =========  ==========  =========
+
+The shapes of 786,432 cells keep the tile counts, evaluations and halo
+words of release 1.0, because ⌈(Nx − 4) / 58⌉ equals ⌈(Nx − 4) / 52⌉ for
+each. Balancing removes the 12-cell edge tiles that 64 × 192 × 64 had with
+fixed 52-cell steps, whose rows were stretched from 10 to 17 slots, and
+raises its estimate from 4.861 to 5.375 million cells a second. It also
+removes the SDRAM-bound 8-row tiles of 192 × 64 × 64.
+Only 512 × 32 × 48 uses the wider rows. Its 508 interior columns take nine
+tiles across instead of ten, which saves 27,648 halo words (0.7%) and
+22,833 cycles (0.4%) a sweep. The tile saved removes four halo columns
+from every row read and from the fills, one evaluation column and one
+priming slot from every row of evaluations, and one drain.
+
+Shapes with few planes spend a larger share of the sweep in tile fills,
+and shapes with tiles narrower than 19 cells lose slots to the −y flux
+rule. Section 4.12 gives their measured figures.
 
 4.12 Measured rates
 -------------------
