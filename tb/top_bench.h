@@ -62,6 +62,11 @@ struct Options {
   bool     link_only     = false;
   bool     early_bufsel  = false;
   bool     cut_write     = false;
+  int      cable_pull_tile = -1;
+  int      chunk         = 256;
+  bool     protect_probe = false;
+  bool     txe_pulses    = false;
+  std::string plant_rx;
   std::string vcd;
   double   vcd_from_us   = 0;
   double   vcd_to_us     = 1e9;
@@ -91,6 +96,7 @@ public:
                              &top_->sdram_dqm, &top_->sdram_dq, &top_->sdram_dq__out, &top_->sdram_dq__en});
     session_.attach_sdram(&sdram_);
     session_.set_timeout(400 * US);
+    session_.set_chunk(options.chunk);
     top_->cable_present = 1;
 #ifdef TB_REAL_TOP
     top_->user_reset_n = 1;
@@ -322,6 +328,7 @@ public:
   void cable_pull(uint64_t duration);
   void compare(const CaseSweep& sweep, bool readback);
   void contention_read();
+  void protect_probe(const CaseSweep& sweep);
   bool tile_received(const CaseSweep& sweep, int tile);
   void cut_write();
   bool clear_incomplete();
