@@ -41,38 +41,14 @@ bool read_sample(Bench& bench, Sample& sample) {
 }
 
 // =============================================================================
-// Tile geometry and halo traffic
+// Halo traffic
 // =============================================================================
-// Balanced tiles: interior widths are even and differ by at most two, wider
-// tiles first, and interior heights differ by at most one
-struct TileSpan {
-  int x0 = 0, y0 = 0, width = 0, height = 0;
-};
-
-TileSpan tile_span(const CaseData& data, int tile) {
-  const int columns = data.nx - 4, rows = data.ny - 4;
-  const int across = (columns + data.tile_cols - 5) / (data.tile_cols - 4);
-  const int down = (rows + data.tile_rows - 5) / (data.tile_rows - 4);
-  const int tx = tile % across, ty = tile / across;
-  const int pairs = columns / 2;
-  const int qx = pairs / across, rx = pairs % across;
-  const int qy = rows / down, ry = rows % down;
-  TileSpan span;
-  span.x0 = 2 * (tx * qx + std::min(tx, rx));
-  span.width = 2 * (qx + (tx < rx ? 1 : 0)) + 4;
-  span.y0 = ty * qy + std::min(ty, ry);
-  span.height = qy + (ty < ry ? 1 : 0) + 4;
-  return span;
-}
-
 // The halo streamer reads every row of every plane of each tile once, as
 // W / 2 pairs of nine words
 uint64_t halo_words_expected(const CaseData& data) {
   uint64_t cells = 0;
-  for (int tile = 0; tile < data.tiles; tile++) {
-    const TileSpan span = tile_span(data, tile);
-    cells += uint64_t(span.width) * span.height;
-  }
+  for (int tile = 0; tile < data.tiles; tile++)
+    cells += uint64_t(data.tile_width(tile % data.tiles_across())) * data.tile_height(tile / data.tiles_across());
   return cells * data.nz * 9 / 2;
 }
 
@@ -151,8 +127,8 @@ void tile_profile(Bench& bench, const std::vector<Sample>& samples) {
 
   bench.note("tile  W x H      sampled cycles  issue share  SDRAM share");
   for (int tile = 0; tile < bench.case_.tiles; tile++) {
-    const TileSpan span = tile_span(bench.case_, tile);
-    const int width = span.width, height = span.height;
+    const int width = bench.case_.tile_width(tile % bench.case_.tiles_across());
+    const int height = bench.case_.tile_height(tile / bench.case_.tiles_across());
     const Sum& sum = tiles[tile];
     if (!sum.cycles) {
       bench.note("%4d  %2d x %2d   not sampled", tile, width, height);
