@@ -486,88 +486,117 @@ rule. Section 4.12 gives their measured figures.
 -------------------
 
 The rates below were measured on the whole top level in Verilator at
-commit 60dfed6, with the SDRAM controller against the testbench's SDRAM
-model and a host that behaves as in normal use. The host keeps the
-bridge's flag gaps and short clock stops, takes every copy-out word that
-the bridge offers, polls the status registers every 300 us and makes one
-``MEM_RD`` of a column record inside each sweep. The rate counts interior
-cells over ``SWEEP_CYCLES`` at 50 MHz. Datapath busy is ``DP_BUSY`` over
-the issue slots, one in eight core cycles. SDRAM busy is ``SDRAM_BUSY``
-over ``SWEEP_CYCLES``, the share of core cycles in which one of the
-engine's memory ports moves a word.
+commit 57cea89 with ``make -j6 -O -k -C tb fullsize rates``, with the SDRAM
+controller against the testbench's SDRAM model and a host that behaves as
+in normal use. The host keeps the bridge's ``txe_n`` gaps, takes every
+copy-out word that the bridge offers, polls the status registers every
+300 us and makes one ``MEM_RD`` of a column record inside each sweep. The
+random bridge clock stops are off. The rate counts interior cells over
+``SWEEP_CYCLES`` at 50 MHz. Datapath busy is ``DP_BUSY`` over the issue
+slots, one in eight core cycles. SDRAM busy is ``SDRAM_BUSY`` over
+``SWEEP_CYCLES``, the share of core cycles in which one of the engine's
+memory ports moves a word. Halo words are the words returned on memory
+port 0 between START and DONE, counted by the testbench at each core_clk
+edge, and every sweep's count must equal 4.5 Nz Σ W · H of the tile
+geometry.
 
 The shapes of 786,432 cells were loaded through ``MEM_WR`` and run for
 both sweeps by ``make -C tb fullsize-SHAPE`` (for example
-``fullsize-128x96x64``), with the figures below.
+``fullsize-128x96x64``) at the default TILE_COLS = 62. 512 × 32 × 48 was
+also run by ``make -C tb fullsize56-512x32x48`` on a top built with
+TILE_COLS = 56 against a model case tiled 56 × 32. The figures are given
+below.
 
-=============  =====  =====  =========  ==========  ========  =======  =====
-Shape          Tiles  Sweep  Cycles     Rate (M/s)  Datapath  Empty    SDRAM
-                                                    busy      slots    busy
-=============  =====  =====  =========  ==========  ========  =======  =====
-128 × 96 × 64  12     1      6,300,917  5.432       94.4%     43,902   93.6%
-128 × 96 × 64  12     2      6,300,929  5.432       94.4%     43,904   93.4%
-192 × 64 × 64  12     1      6,237,401  5.425       94.6%     41,819   92.5%
-192 × 64 × 64  12     2      6,237,294  5.425       94.6%     41,805   92.3%
-64 × 192 × 64  14     1      6,968,102  4.856       84.7%     133,522  83.2%
-64 × 192 × 64  14     2      6,968,081  4.856       84.7%     133,520  82.7%
-=============  =====  =====  =========  ==========  ========  =======  =====
+=============  =========  =====  =====  =========  ==========  ========  ======  =====  =========
+Shape          TILE_COLS  Tiles  Sweep  Cycles     Rate (M/s)  Datapath  Empty   SDRAM  Halo
+                                                               busy      slots   busy   words
+=============  =========  =====  =====  =========  ==========  ========  ======  =====  =========
+128 × 96 × 64  62         12     1      6,301,244  5.431       94.4%     43,943  93.7%  4,230,144
+128 × 96 × 64  62         12     2      6,301,191  5.431       94.4%     43,936  93.4%  4,230,144
+192 × 64 × 64  62         12     1      6,237,639  5.425       94.6%     41,848  97.5%  4,230,144
+192 × 64 × 64  62         12     2      6,237,589  5.425       94.6%     41,842  97.4%  4,230,144
+64 × 192 × 64  62         14     1      6,302,129  5.370       93.6%     50,276  99.5%  4,230,144
+64 × 192 × 64  62         14     2      6,302,011  5.370       93.6%     50,261  99.5%  4,230,144
+512 × 32 × 48  62         9      1      5,738,284  5.453       94.1%     42,600  97.7%  3,760,128
+512 × 32 × 48  62         9      2      5,738,186  5.453       94.1%     42,588  97.6%  3,760,128
+512 × 32 × 48  56         10     1      5,760,201  5.433       93.9%     44,035  92.6%  3,787,776
+512 × 32 × 48  56         10     2      5,760,191  5.433       93.9%     44,033  92.4%  3,787,776
+=============  =========  =====  =====  =========  ==========  ========  ======  =====  =========
 
 Every interior cell of both sweeps matched the model in SDRAM and in the
-copy-out. The shape 64 × 192 × 64 misses the rate of 5.0 million cells a
-second. Its 12-cell edge tiles are held by the −y flux rule of section 4.5
-to rows of 17 slots, against the 10 slots that their rows would otherwise
-take, and issue in 52.9% of their slots. Those rows leave 83,265 slots
-empty, and without them the shape would take about 6.30 million cycles
-(5.37 million cells a second). The transposed shape 192 × 64 × 64 has the
-same interior and meets the rate.
+copy-out, and every copy-out row carried the header of its own tile. Every
+shape meets the rate of 5.0 million cells a second in both sweeps. Each
+sweep took 0.07% to 0.11% more cycles than the estimate of section 4.11,
+and left 538 to 834 more empty slots than its priming slots, fills and
+drains. 64 × 192 × 64, which ran at 4.856 million cells a second with the
+12-cell edge tiles of fixed 52-cell steps, now runs 14 tiles of 34 cells.
+
+With 62-cell rows, 512 × 32 × 48 takes 21,917 fewer cycles (0.38%) and
+27,648 fewer halo words (0.73%) a sweep than with 56-cell rows, and its
+rate rises from 5.433 to 5.453 million cells a second. Its SDRAM busy share
+rises from 92.6% to 97.7%, while the words a cycle stay at about 1.64 and
+the empty slots stay within 0.09% of the estimate, so the port keeps up
+with the 279-word row requests. The cause of the higher share was not
+examined.
 
 The smaller shapes were run for one sweep each by ``make -C tb
-rate-SHAPE``, from images written straight into the SDRAM model, with the
-figures below. The last column names the cause where a shape falls below
-the rate.
+rate-SHAPE`` at TILE_COLS = 62, from images written straight into the
+SDRAM model, with the figures below. The last column names the cause where
+a shape falls below the rate.
 
-=============  =====  =========  ==========  ========  =======  =====  ==================
-Shape          Tiles  Cycles     Rate (M/s)  Datapath  Empty    SDRAM  Limit
-                                             busy      slots    busy
-=============  =====  =========  ==========  ========  =======  =====  ==================
-128 × 96 × 48  12     4,703,228  5.336       93.3%     39,263   93.6%
-128 × 96 × 32  12     3,105,613  5.143       91.1%     34,633   93.6%
-128 × 96 × 24  12     2,306,684  4.946       88.8%     32,303   93.7%  tile fills
-128 × 96 × 16  12     1,507,781  4.540       84.1%     29,976   93.8%  tile fills
-128 × 96 × 8   12     709,069    3.218       68.8%     27,673   93.9%  tile fills
-128 × 32 × 64  3      1,902,356  5.475       94.5%     13,131   93.5%
-128 × 33 × 64  6      2,104,556  5.126       91.3%     22,912   93.8%
-128 × 12 × 64  3      596,789    4.987       93.5%     4,875    95.6%  12-row tiles
-108 × 96 × 64  8      5,232,069  5.486       94.9%     33,272   92.4%
-112 × 96 × 64  12     6,041,436  4.934       86.1%     105,163  85.0%  8-cell edge tiles
-64 × 64 × 64   6      2,254,989  4.789       84.5%     43,607   83.8%  12-cell edge tiles
-60 × 96 × 64   8      3,426,303  4.511       79.3%     88,639   79.3%  8-cell edge tiles
-56 × 96 × 64   4      2,616,749  5.485       94.9%     16,725   92.4%
-32 × 96 × 64   4      1,456,737  5.305       93.3%     12,268   94.1%
-20 × 96 × 64   4      876,907    5.036       90.8%     10,061   91.6%
-16 × 16 × 64   1      113,052    3.821       73.0%     3,822    87.2%  one 16-cell tile
-=============  =====  =========  ==========  ========  =======  =====  ==================
+=============  =====  =============  =========  ==========  ========  ======  =====  ===============
+Shape          Tiles  Tile W × H     Cycles     Rate (M/s)  Datapath  Empty   SDRAM  Limit
+                                                            busy      slots   busy
+=============  =====  =============  =========  ==========  ========  ======  =====  ===============
+128 × 96 × 48  12     46/44 × 27     4,703,503  5.336       93.3%     39,297  93.7%
+128 × 96 × 32  12     46/44 × 27     3,105,862  5.142       91.1%     34,664  93.7%
+128 × 96 × 24  12     46/44 × 27     2,306,959  4.945       88.8%     32,337  93.7%  tile fills
+128 × 96 × 16  12     46/44 × 27     1,508,174  4.538       84.1%     30,025  93.8%  tile fills
+128 × 96 × 8   12     46/44 × 27     709,294    3.217       68.8%     27,701  93.8%  tile fills
+128 × 32 × 64  3      46/44 × 32     1,902,542  5.475       94.5%     13,154  93.5%
+128 × 33 × 64  6      46/44 × 19/18  2,041,726  5.284       94.1%     15,058  94.5%
+128 × 12 × 64  3      46/44 × 12     597,047    4.985       93.4%     4,907   96.0%  12-row tiles
+108 × 96 × 64  8      56 × 27        5,232,379  5.486       94.9%     33,311  92.4%
+112 × 96 × 64  8      58 × 27        5,426,411  5.493       95.0%     34,141  94.2%
+64 × 64 × 64   6      34 × 24        2,040,043  5.294       93.4%     16,739  99.5%
+60 × 96 × 64   4      60 × 27        2,810,171  5.500       95.0%     17,479  98.3%
+56 × 96 × 64   4      56 × 27        2,616,890  5.484       94.9%     16,743  92.4%
+32 × 96 × 64   4      32 × 27        1,456,735  5.305       93.3%     12,267  94.0%
+20 × 96 × 64   4      20 × 27        876,995    5.035       90.8%     10,072  91.6%
+16 × 16 × 64   1      16 × 16        113,114    3.819       72.9%     3,830   87.2%  one 16-cell tile
+=============  =====  =============  =========  ==========  ========  ======  =====  ===============
 
 The empty slots follow from the tile geometry of section 4.11. They are
 the priming slot of every row, the window fill of 3H + 2 rows at one word
-a cycle before each tile, the drain of DP_LATENCY cycles after it, the
-rows stretched by the −y flux rule in tiles narrower than 19 cells, and the
-planes in which a tile's SDRAM traffic at 1.75 words a cycle outlasts its
-datapath time. Their sum matches the measured count within 0.7% of the
-issue slots for every shape except 16 × 16 × 64 (1.2%) and 128 × 33 × 64,
-whose 5-row edge tiles leave 5,964 more slots (2.3%) empty. There the halo streamer can run only
-H − 2 = 3 rows ahead of the fetch (section 4.3), which is the likely cause
-but was not checked. Shapes therefore fall below the rate when they have
-edge tiles narrower than 19 cells, fewer than about 26 planes (the fill of
-a 56 × 32 tile takes 24,696 cycles whatever the plane count), or mostly
-12-row tiles, which run 1.17 evaluations for each new cell against 1.08
-to 1.09 with 32-row tiles.
+a cycle before each tile, the drain of DP_LATENCY cycles after it, and the
+rows stretched by the −y flux rule in tiles narrower than 19 cells. No
+tile of these shapes is SDRAM-bound. The measured count exceeds that sum by
+279 to 834 slots, between 0.07% and 0.38% of the issue slots, except for
+128 × 96 × 8 (579 slots, 0.65%) and 16 × 16 × 64 (184 slots, 1.30%). The
+excess was not broken down further, and the estimate includes no time for
+tile start or commit.
 
-The figures were taken before later changes to the generated datapath,
-the engine's trace probes and the clock-gate wrapper, which leave
-DP_LATENCY = 189 and DP_FLUX_STAGE = 132 unchanged. The same runs at
-commit 00ccbfe, before the registered arbiter, FIFO levels and tile size,
-gave the same full-size cycle counts within 110 cycles.
+Three causes hold shapes below the rate. The window fills of a 12-tile
+shape take 203,184 cycles whatever its plane count, so 128 × 96 × Nz falls
+below 5.0 million between 32 and 24 planes. The 12-row tiles of
+128 × 12 × 64 run 1.171 evaluations for each new cell, against 1.078 to
+1.090 in the full-size shapes, and its estimate of 5.004 million has
+less margin than the measured excess. The single 16-cell tile of
+16 × 16 × 64 is held by the −y flux rule to rows of 17 slots against 14,
+which leaves 2,379 of its 3,830 empty slots. Balanced tiles can put a tile
+below 19 cells only when the whole interior is narrower than 15 columns.
+
+Against the rate table measured with fixed 52-cell steps at commit
+60dfed6, the balanced 62-cell tiles lift 112 × 96 × 64 from 4.934 to 5.493, 64 × 64 × 64
+from 4.789 to 5.294 and 60 × 96 × 64 from 4.511 to 5.500 million cells a
+second, because their edge tiles of 8 and 12 cells are gone. 128 × 33 × 64
+rises from 5.126 to 5.284, since its tile rows of 19 and 18 replace rows
+of 32 and 5, and the 2.3% of unexplained empty slots of its 5-row tiles no
+longer appears. The other shapes moved by less than 0.2%.
+
+Commit efffe45, which reworks the tile count of the sweep sequencer, came
+after these runs. On it, 128 × 96 × 8, 128 × 12 × 64 and 16 × 16 × 64 took
+40 to 49 fewer cycles a sweep, and the full-size shapes were not run again.
 
 4.13 Resources
 --------------
