@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import json
 import math
+import os
 import pathlib
 import re
 import shutil
@@ -59,9 +60,12 @@ def test_planted_host_faults_fail():
     assert re.search(r"sweep 1 rate [\d.]+ million is below 100\.000 million", result.stdout)
 
 
-def test_wrong_tile_width_fails(tmp_path):
+def test_wrong_tile_width_fails():
     """A case tiled for the other row width reads a different halo count than the bench derives."""
-    case = tmp_path / CASE.name
+    # The case goes beside the bench build, because the top-level groups set a
+    # pytest basetemp whose parent folder may not exist yet
+    case = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "tb")) / "cases" / f"{CASE.name}_other_width"
+    shutil.rmtree(case, ignore_errors=True)
     shutil.copytree(CASE, case)
     setup = json.loads((case / "case.json").read_text())
     nx, ny, _ = setup["shape"]
