@@ -64,8 +64,14 @@ public:
   const std::vector<CopyRow>& copy_rows() const { return copy_rows_; }
   // Rows of one sweep arrive in tile order and, within a tile, in plane and
   // row order. A resume or a reload starts again at an earlier tile.
-  void allow_repeat() { repeat_allowed_ = true; }
+  // Packets already in the host's queue are taken first, because they were
+  // sent before the repeat.
+  void allow_repeat() {
+    poll();
+    repeat_allowed_ = true;
+  }
   void forget_copies() {
+    poll();
     copies_.clear();
     repeat_allowed_ = true;
   }

@@ -34,9 +34,10 @@ struct Assertion {
 // flip-flops, the bridge state register and the pin register.
 constexpr int CLOSE_EDGES = 4;
 
-// Sweep states of the retained block and the sequencer's TILE_RUN state
+// Sweep states of the retained block and the sequencer's TILE_RUN state,
+// the tenth entry of its state_t
 constexpr uint32_t SWEEP_BUSY = 1, SWEEP_DONE = 3;
-constexpr uint32_t TILE_RUN = 8;
+constexpr uint32_t TILE_RUN = 9;
 
 class Watch {
 public:
