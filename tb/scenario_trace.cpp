@@ -27,7 +27,7 @@ constexpr uint32_t STOP         = 1u << 1;
 constexpr uint32_t FORCE        = 1u << 2;
 constexpr uint32_t ENABLE       = 1u << 16;
 constexpr uint32_t DROPPED_MAX  = 32767;
-constexpr uint32_t SCRATCH      = 0xB00000;
+constexpr uint32_t SCRATCH      = 0xB55000;
 
 // A read of a word may see the entry as it stood a few cycles either side of
 // its request, since the write and read paths are pipelined.
@@ -534,7 +534,7 @@ public:
     bench_.session_.set_window(8);
     const uint64_t begun = bench_.now_, before = model_.written;
     bench_.session_.write_memory(SCRATCH, words);
-    bench_.session_.set_chunk(256);
+    bench_.session_.set_chunk(bench_.options_.chunk);
     bench_.session_.set_window(4);
     bench_.note("%u host writes gave %llu entries in %.1f us", count, (unsigned long long)(model_.written - before),
                 (bench_.now_ - begun) / 1e6);

@@ -20,6 +20,8 @@
 namespace {
 
 constexpr int PORTS = 2;
+// Width of each port's cmd_len in the packed port signals
+constexpr int CMD_LEN_BITS = 10;
 uint32_t watch = 0xFFFFFFFF;
 
 // =============================================================================
@@ -156,7 +158,7 @@ struct Requester {
   void issue(uint64_t now) {
     const bool write = shadow.addresses.size() < 64 || random() % 2;
     if (write) {
-      const uint32_t wanted = random() % 4 == 0 ? 1 + random() % 256 : 1 + random() % 16;
+      const uint32_t wanted = random() % 4 == 0 ? 1 + random() % 512 : 1 + random() % 16;
       const uint32_t address = random_address(wanted);
       uint32_t length = 0;
       while (length < wanted && free_word(address + length)) length++;
@@ -172,7 +174,7 @@ struct Requester {
       cmd_len = length - 1;
     } else {
       const uint32_t address = shadow.addresses[random() % shadow.addresses.size()];
-      const uint32_t wanted = 1 + random() % 64;
+      const uint32_t wanted = random() % 4 == 0 ? 1 + random() % 512 : 1 + random() % 64;
       uint32_t length = 0;
       while (length < wanted && shadow.committed.count(address + length) && free_word(address + length)) length++;
       if (length == 0) return;
@@ -492,7 +494,7 @@ int main(int argc, char** argv) {
       write    |= uint64_t(ports[p].cmd_write) << p;
       wr_valid |= uint64_t(ports[p].wr_valid) << p;
       address  |= uint64_t(ports[p].cmd_addr) << (24 * p);
-      length   |= uint64_t(ports[p].cmd_len) << (9 * p);
+      length   |= uint64_t(ports[p].cmd_len) << (CMD_LEN_BITS * p);
       data     |= uint64_t(ports[p].wr_data) << (32 * p);
     }
     top->cmd_valid = valid;

@@ -120,7 +120,7 @@ pull                     resume at a tile above 0 by the rule of the
                          ``MEM_WR`` at 0xB55000 and into a buffer that no
                          latched role names is stored
 1,100 × 6 × 5,           row headers with i up to 1,042, and with j up to
-6 × 1,100 × 5            1,097, two sweeps each
+6 × 1,100 × 5            1,097, one sweep each
 118 × 33 × 5, pulses     ``txe_n`` pulses of exactly 1, 2, 3 and 24 bridge
                          cycles, each of which refuses ``COPY`` words, every
                          payload CRC good

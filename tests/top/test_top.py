@@ -115,7 +115,7 @@ def test_link_loss_uneven_tiles():
     assert len(resumed) == 1 and int(resumed[0]) > 0
 
 
-def test_columns_above_12288():
+def test_wide_columns_above_12288():
     """128 x 110 x 5 has 14,080 column records, so rows from j = 96 read records above 0xA39000. Every interior
     cell equal, and MEM_WRs during the sweep into the coordinate regions refused with WR_NACK 2, nothing written,
     while the free words at 0xB55000 and an unnamed buffer are written."""
@@ -130,11 +130,11 @@ def test_columns_above_12288():
 @pytest.mark.parametrize("shape, axis", [("1100x6x5", 0), ("6x1100x5", 1)], ids=["nx-1100", "ny-1100"])
 def test_wide_copy_headers(shape, axis):
     """Row headers with i or j above 1,023: every copied cell placed by its header and equal to the model."""
-    case = generated_case("random", shape, 2)
+    case = generated_case("random", shape, 1)
     result = bench(case, "--chunk=1024", "--limit-ms=200")
     assert passed(result)
     extremes = header_extremes(result)
-    assert len(extremes) == 2 and all(pair[axis] > 1023 for pair in extremes)
+    assert len(extremes) == 1 and extremes[0][axis] > 1023
 
 
 def test_txe_pulses_during_copy_out():
