@@ -35,9 +35,9 @@ struct Assertion {
 constexpr int CLOSE_EDGES = 4;
 
 // Sweep states of the retained block and the sequencer's TILE_RUN state,
-// the tenth entry of its state_t
+// the ninth entry of its state_t
 constexpr uint32_t SWEEP_BUSY = 1, SWEEP_DONE = 3;
-constexpr uint32_t TILE_RUN = 9;
+constexpr uint32_t TILE_RUN = 8;
 
 class Watch {
 public:
