@@ -5,6 +5,7 @@
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 
 import pytest
@@ -50,18 +51,20 @@ def generated_case(kind, shape, sweeps):
                           capture_output=True, text=True, timeout=900)
     if make.returncode != 0 or not MODEL.exists():
         pytest.fail(f"model driver did not build\n{make.stdout[-3000:]}\n{make.stderr[-3000:]}")
+    folder = GENERATED / f"{kind}_{shape}"
+    shutil.rmtree(folder, ignore_errors=True)
     command = [str(MODEL), "case", "--kind", kind, "--shape", shape, "--sweeps", str(sweeps), "--seed", "1",
                "--out", str(GENERATED)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
-    folder = GENERATED / f"{kind}_{shape}"
     if result.returncode != 0 or not (folder / "case.json").exists():
         pytest.fail(f"{' '.join(command)} exited {result.returncode}\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
     return folder
 
 
 def header_extremes(result):
-    """Largest COPY row header i and j of each sweep."""
-    return [(int(i), int(j)) for i, j in re.findall(r"largest header i (\d+) j (\d+)", result.stdout)]
+    """Largest COPY row header i and j of each sweep, from the summary's result lines."""
+    return [(int(i), int(j)) for i, j in
+            re.findall(r"^result +sweep \d+: .*largest header i (\d+) j (\d+)$", result.stdout, re.M)]
 
 
 # =============================================================================
