@@ -54,7 +54,7 @@ blocks:
 # bench so that no two groups build the same one.
 TB_BUILD   := $(abspath $(BUILD))/tb
 TOP_PYTEST  = env BUILD=$(TB_BUILD) $(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(TEST_BUILD)/pytest/$@
-TOP_GROUPS := top-cases top-links top-wide top-flash top-reset-cases top-trace top-controller
+TOP_GROUPS := top-cases top-links top-tiles top-flash top-reset-cases top-trace top-controller
 
 .PHONY: top-benches $(TOP_GROUPS)
 top: $(TOP_GROUPS)
@@ -65,13 +65,16 @@ top-benches:
 top-cases: top-benches
 	$(TOP_PYTEST) tests/top/test_top.py -k test_case
 
-top-links: top-benches
-	$(TOP_PYTEST) tests/top/test_top.py -k "not test_case and not test_wide"
+TILE_TESTS := test_wide or uneven_tiles or txe_pulses
 
-# Shapes above 12,288 columns and above 1,023 cells across or down, whose
+top-links: top-benches
+	$(TOP_PYTEST) tests/top/test_top.py -k "not test_case and not ($(TILE_TESTS))"
+
+# Runs of the 62-cell tiles: the resume on uneven tiles, the txe_n pulses,
+# and the shapes above 12,288 columns or 1,023 cells across or down, whose
 # cases the model's driver writes when they run
-top-wide: top-benches
-	$(TOP_PYTEST) tests/top/test_top.py -k test_wide
+top-tiles: top-benches
+	$(TOP_PYTEST) tests/top/test_top.py -k "$(TILE_TESTS)"
 
 top-flash: top-benches
 	$(TOP_PYTEST) tests/top/test_top_flash.py
