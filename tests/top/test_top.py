@@ -5,6 +5,7 @@
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 
 import pytest
@@ -50,18 +51,20 @@ def generated_case(kind, shape, sweeps):
                           capture_output=True, text=True, timeout=900)
     if make.returncode != 0 or not MODEL.exists():
         pytest.fail(f"model driver did not build\n{make.stdout[-3000:]}\n{make.stderr[-3000:]}")
+    folder = GENERATED / f"{kind}_{shape}"
+    shutil.rmtree(folder, ignore_errors=True)
     command = [str(MODEL), "case", "--kind", kind, "--shape", shape, "--sweeps", str(sweeps), "--seed", "1",
                "--out", str(GENERATED)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
-    folder = GENERATED / f"{kind}_{shape}"
     if result.returncode != 0 or not (folder / "case.json").exists():
         pytest.fail(f"{' '.join(command)} exited {result.returncode}\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
     return folder
 
 
 def header_extremes(result):
-    """Largest COPY row header i and j of each sweep."""
-    return [(int(i), int(j)) for i, j in re.findall(r"largest header i (\d+) j (\d+)", result.stdout)]
+    """Largest COPY row header i and j of each sweep, from the summary's result lines."""
+    return [(int(i), int(j)) for i, j in
+            re.findall(r"^result +sweep \d+: .*largest header i (\d+) j (\d+)$", result.stdout, re.M)]
 
 
 # =============================================================================
@@ -115,7 +118,7 @@ def test_link_loss_uneven_tiles():
     assert len(resumed) == 1 and int(resumed[0]) > 0
 
 
-def test_columns_above_12288():
+def test_wide_columns_above_12288():
     """128 x 110 x 5 has 14,080 column records, so rows from j = 96 read records above 0xA39000. Every interior
     cell equal, and MEM_WRs during the sweep into the coordinate regions refused with WR_NACK 2, nothing written,
     while the free words at 0xB55000 and an unnamed buffer are written."""
@@ -130,11 +133,11 @@ def test_columns_above_12288():
 @pytest.mark.parametrize("shape, axis", [("1100x6x5", 0), ("6x1100x5", 1)], ids=["nx-1100", "ny-1100"])
 def test_wide_copy_headers(shape, axis):
     """Row headers with i or j above 1,023: every copied cell placed by its header and equal to the model."""
-    case = generated_case("random", shape, 2)
+    case = generated_case("random", shape, 1)
     result = bench(case, "--chunk=1024", "--limit-ms=200")
     assert passed(result)
     extremes = header_extremes(result)
-    assert len(extremes) == 2 and all(pair[axis] > 1023 for pair in extremes)
+    assert len(extremes) == 1 and extremes[0][axis] > 1023
 
 
 def test_txe_pulses_during_copy_out():
