@@ -58,7 +58,10 @@ module coord_tables
   logic [12:0]         level_words_left;
   logic [ADDR_W-1:0]   request_addr;
   logic [ROW_W-1:0]    request_rows_left;
-  logic [12:0]         outstanding;
+  // A row of column records is up to 472 words, and 16 requests in the
+  // port's command FIFO, one in the arbiter and 512 reserved words can be
+  // outstanding at once, 8,536 words, so the count needs 14 bits.
+  logic [13:0]         outstanding;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,8 +128,8 @@ module coord_tables
     if (!rst_n)
       outstanding <= '0;
     else
-      outstanding <= outstanding + ((cmd_valid && cmd_ready) ? 13'(cmd_len) + 13'd1 : 13'd0)
-                                 - 13'(rd_valid);
+      outstanding <= outstanding + ((cmd_valid && cmd_ready) ? 14'(cmd_len) + 14'd1 : 14'd0)
+                                 - 14'(rd_valid);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
