@@ -329,8 +329,8 @@ start or resume pulse. If the last tile finishes first, the engine reports
 
 The copy-out stream is a ``copy_word_t`` with ``valid`` from the engine and
 ``copy_ready`` from the bridge. One packet is one output row segment. Its
-first word (``first`` asserted) is the row header, k (29:20), j (19:10) and
-the first i (9:0), and carries ``tile`` and ``length``, the number of words
+first word (``first`` asserted) is the row header, k (29:22), j (21:11) and
+the first i (10:0), and carries ``tile`` and ``length``, the number of words
 including the header. Each cell follows as five words, one variable per
 word in bits 25:0 in the variable order of section 2.1, and ``last`` marks
 the final word. The bridge frames each packet as a ``COPY`` packet without

@@ -22,7 +22,8 @@ regeneration of every generated file, the arithmetic, model, schedule,
 datapath (with the wrapper and with the chip's clock-gate cell model),
 trace, flash, issue-control, FIFO and register-slice tests, the ECP5 cell
 model test, the top-level testbench on short frames (cases, resets, link
-faults, trace capture, flash port, SDRAM controller bench) in six groups
+faults, trace capture, flash port, SDRAM controller bench, the 62-cell tile
+changes) in seven groups
 side by side, the mutation check, the hold and I/O budget checks on small
 designs, the formal proof of the USB bridge port against its earlier
 version (SymbiYosys), Yosys synthesis of the whole design with a check for
@@ -33,12 +34,12 @@ Runs outside CI:
 | Command | Run |
 |---|---|
 | `make model` | Murphi models of the host link and the commit pipeline and their fault variants, one verifier thread each; rumur is taken from PATH or, as root, installed from the Debian package `rumur` |
-| `make fullsize-model` | bit-exact model, 128 × 96 × 64, both sweeps |
+| `make fullsize-model` | bit-exact model, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps |
 | `make ooc` | each FP26 unit placed and routed out of context at 67 MHz |
 | `make fpu-equiv` | FP26 units against the C++ library on millions of vectors |
 | `make seeds` | synthesis, then place and route on seeds 1 to 4, each judged by `syn/report.py` (Fmax, hold, crossings) and `syn/io_budget.py`, with a placement picture |
 | `make golden`, `make flash-image` | golden image with its place and route, hold, crossing and I/O budget checks, and the flash file with both images |
-| `make tb-fullsize` | top-level testbench, full-size cases, both sweeps |
+| `make tb-fullsize` | top-level testbench, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps |
 | `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
 | `make fourstate` | Icarus four-state run of the whole top level from power-up |
 | `make top-resets` | every reset case of the top level on seeds 1 to 8 |
@@ -187,13 +188,15 @@ reason.
     (`runs/tb_netlist.md`). The four-state run covers power-up only and
     runs the RTL with five constructs rewritten in build copies for Icarus
     and the PLL's own simulation model (`runs/fourstate_top.md`). The flash
-    watchdog at the image's 10 s period (`make tb-flash-watchdog`, about
-    15 hours) was started and not run to its end. The line coverage of
-    91.3% is counted with the generated FP26 tables, whose unaddressed rows
-    make up 595 of the 647 missed lines. `make full` was not run as one
-    command from a clean checkout, because its parts take about 20 hours
-    together. Each part was run on its own at the commit that the status
-    table names.
+    watchdog's 10 s period is checked on the watchdog's own unit
+    (`make flash-watchdog-unit`), while the dead-bridge run of the whole top
+    level at that period (`make tb-flash-watchdog`, about 15 hours) was
+    started and not run to its end. The line coverage of 91.3% is counted
+    with the generated FP26 tables, whose unaddressed rows make up 595 of
+    the 647 missed lines. `make -j10 full` now runs its parts side by side,
+    with an estimated longest path of about 3.5 hours, but it has not been
+    run as one command from a clean checkout. Each part was run on its own
+    at the commit that the status table names.
 12. **Trace limits.** Core memory commands accepted on two ports in one
     cycle give one entry, and the other is neither written nor counted as
     dropped (interface specification, section 3.3). The top-level runs drop
