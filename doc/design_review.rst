@@ -311,10 +311,11 @@ The findings are listed below in review order.
        −y flux rule holds to 17 slots, which leaves 83,265 slots empty a
        sweep.
      - medium
-     - None yet. Edge tiles of balanced width (for example two of 30
-       interior columns in place of 52 and 8) would avoid the stretched
-       rows and are not tried.
-     - ``make tb-fullsize``, which fails on that shape's rate floor
+     - The interior is shared among the tiles as evenly as the cell-pair
+       rule allows (specification, section 4.1), so the shape runs tiles of
+       34 cells, none below the 19 cells of the −y flux rule.
+     - ``make tb-fullsize``, in which the shape reaches 5.370 million
+       cells a second at 62-cell rows
    * - R4-12
      - The model's bubble case goes invalid (NaN) above about 84 levels,
        because its stretched grid reaches heights where the base state's

@@ -76,9 +76,11 @@ Protocol models                        Murphi models of the link and the commit 
                                        verifier thread each
 Full-size model                        the four rate shapes at 62-cell rows and    ``make fullsize-model``
                                        512 × 32 × 48 at 56, both sweeps
-Full-size top level                    three full-size shapes, both sweeps, under  ``make tb-fullsize``
-                                       a working host, at least 5.0 million
-                                       cells a second, every cell compared
+Full-size top level                    four full-size shapes at 62-cell rows and   ``make tb-fullsize``
+                                       512 × 32 × 48 at 56, both sweeps, under a
+                                       working host, at least 5.0 million cells
+                                       a second, every cell compared, halo words
+                                       equal to the tile geometry
 Rate table                             the smaller shapes of section 4.12, one     ``make -C tb rates``
                                        sweep each
 Place and route                        nextpnr on four seeds, every clock's        ``make seeds``

@@ -110,19 +110,18 @@ Each item is a missed target, a failing or expected-failing test, a
 weakness found by a check or by reasoning, or a part not yet built, with its
 reason.
 
-1. **The 64 × 192 × 64 shape misses the rate.** Under a working host it
-   sweeps at 4.856 million cells a second against 5.0 at 0d8aa83, while
-   128 × 96 × 64 and 192 × 64 × 64 reach 5.432 and 5.425. Its 12-cell
-   edge tiles issue 9 evaluations in rows that the −y flux rule of
-   specification section 4.5 holds to 17 slots. Edge tiles of balanced
-   width are not tried. Shapes with edge tiles narrower than 19 cells, few
-   planes or mostly 12-row tiles fall below 5.0 million (specification
-   section 4.12, `runs/tb_fullsize_60dfed6.md`), and the 2.3% of extra
-   empty slots of 128 × 33 × 64 is not explained. `make tb-fullsize`
-   therefore fails on its rate floor for that shape
-   (`runs/tb_fullsize_0d8aa83.md`). The second shape that was planned,
-   64 × 128 × 96, could not be run, because the model's bubble case goes
-   invalid above about 84 levels.
+1. **Shapes with few planes, mostly 12-row tiles or one narrow tile fall
+   below the rate.** Every full-size rate shape reaches 5.0 million cells a
+   second at 62-cell rows (status table). Of the smaller shapes of
+   specification section 4.12, run for one sweep each at 57cea89 (RTL of
+   acb058c), 128 × 96 × 24, 128 × 96 × 16 and 128 × 96 × 8 (4.945, 4.538
+   and 3.217) are held by their tile fills, 128 × 12 × 64 (4.985) by its
+   12-row tiles, which run 1.17 evaluations for each new cell, and
+   16 × 16 × 64 (3.819) by its one 16-cell tile, whose rows the −y flux
+   rule of section 4.5 holds to 17 slots. Balancing cannot lift a tile to
+   19 cells when the interior is narrower than 15 columns. The second
+   shape that was planned, 64 × 128 × 96, could not be run, because the
+   model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
    Router1 took 8,749 to 9,964 s on the four seeds of d9cea2a. Router2 levels off at about 35,000 overused wires after the
    fifth or sixth iteration and then rises, also with timing-driven routing
@@ -212,8 +211,13 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **The 62-cell tile rows** are supported by parameters in the engine and
-    the model and pass the model's tiling test, but have not been closed.
+15. **The 62-cell image is not closed.** The RTL of the 62-cell change
+    (balanced tiles, one port request a tile row, the moved coordinate
+    regions and the wide row header) passes CI and the full-size runs, but
+    it has not been through `make seeds`, the golden image, the flash
+    file, the netlist smoke test, the four-state run or line coverage, so
+    every place-and-route and release-check figure in the status table is
+    still that of release 1.0. PNR_PROBE
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
@@ -289,3 +293,26 @@ reason.
     port's in every driven cycle fails at the first write cycle, in which
     `wr_n` is still high and the bridge takes no word, and is kept as a
     strict expected failure (`runs/port_equivalence.md`, section 3).
+28. **Trace length field.** A traced core memory command keeps bits 7:0 of
+    its words minus one, because the 72-bit entry has no spare bit, so a
+    request of 257 to 512 words, such as a 62-cell halo row of 279 words,
+    is traced with its length modulo 256 (interface specification,
+    section 3.3).
+29. **Tile count after a change.** `TILES` is valid 12 core cycles after
+    Nx or Ny changes or the core leaves reset, and reads 0 or a partial
+    sum before then. The top-level testbench reads it straight after the
+    START acknowledge and passes, but the acknowledge does not wait for
+    the count.
+30. **Rate figures not broken down.** At 62-cell rows 512 × 32 × 48 keeps
+    the SDRAM ports busy in 97.7% of core cycles against 92.6% at 56 for
+    the same words a cycle, and every full-size shape leaves about 50 to
+    180 more empty slots a tile than the estimate of specification section
+    4.11. Neither was traced to its cause (`runs/tb_fullsize_57cea89.md`).
+31. **Testbench limits of the 62-cell tests.** The reset cases find a
+    running tile by the sweep sequencer's state code, so a new state must
+    be encoded after the others. The write-protection probes run only
+    while BUSY, not while PAUSED, and the balanced-tile resume is run at
+    one tile index. The three large cases (128 × 110 × 5, 1,100 × 6 × 5 and
+    6 × 1,100 × 5) are written by the model at test time rather than
+    committed. The model refuses odd tile widths, and `TILE_COLS` must be
+    even, so seams at odd tile widths are no longer tested.
