@@ -71,38 +71,50 @@ with an empty HOME.
 
 **Release 1.0** is the RTL, constraints and flow of d9cea2a, which every
 place-and-route, golden, flash and netlist figure below was measured on,
-with the test, flow-script and document changes up to the commit that
-carries this paragraph. The RTL and constraints did not change after
-d9cea2a. It meets every clock with hold on all four seeds, the I/O budget
+with the test, flow-script and document changes up to ce945ee. Its RTL and
+constraints did not change between d9cea2a and ce945ee. It meets every clock with hold on all four seeds, the I/O budget
 of every interface, the pin checks, the netlist smoke test, the four-state
 run, line coverage and CI within twenty minutes. It does not meet the rate
 on the 64 × 192 × 64 full-size shape (4.856 against 5.0 million cells a
 second), the LUT and EBR estimates, and router2 does not finish (known
-issues 1 to 4). It has not been loaded on a device.
+issues 2 to 4 of that release). It has not been loaded on a device.
+
+**Since release 1.0** the tile rows are 62 cells wide and the interior is
+shared among the tiles as evenly as the cell-pair rule allows
+(specification, section 4.1). Each tile row is one core port request, the
+coordinate regions hold every legal shape (section 6.2) and the copy-out
+row header carries i and j in 11 bits. The rows below that cite CI at
+bff01d1 or a later commit are of this RTL. Every place-and-route, golden,
+flash, netlist, four-state and coverage figure is still that of release
+1.0, because the 62-cell image has not been closed (known issue 15). The
+engine-harness rate of release 1.0 (5.45 million cells a second, whose run
+was not recorded) is superseded by the whole-top-level rates and is no
+longer listed.
+
+The figures of each item are given below.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
-| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5, tile order equal to full mesh | `runs/model_fullsize.md`, `runs/tb_fullsize_0a5de31.md` | 0a5de31 |
+| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64); tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4 | 0a5de31, da6c5c8 (`make fullsize-model`) |
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
-| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 48 s, commit model 204 states | `runs/murphi.md` | 59b45a5 (`make model`) |
-| Unit, model, datapath and block tests | pass | unit 197 passed and 2 skipped; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash, issue-control, FIFO and register-slice benches 21 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md` | CI at 24435f1 |
-| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at 24435f1 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 52 passed, 23 slow variants skipped: nine cases, directed link faults, resets and a 500 ns bridge clock stop, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets`), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md` | CI at 24435f1, 0d8aa83 (`make top-resets`) |
-| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at 24435f1 |
-| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at 24435f1 |
+| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 36 s, commit model 204 states; every fault variant finds its error | `runs/murphi.md` | 35797e6 (`make model`) |
+| Unit, model, datapath and block tests | pass | unit 220 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56 among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, issue-control, FIFO and register-slice benches 34 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md` | CI at bff01d1 |
+| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at bff01d1 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 64 passed, 23 slow variants skipped: twelve cases, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets` at 0d8aa83), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at bff01d1 |
+| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at bff01d1 |
+| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at bff01d1 |
 | Line coverage | 90% of RTL lines | 91.3% (6,827 of 7,474; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.4%) | `runs/tb_top_level.md` section 4 | 0d8aa83 (`make coverage`) |
 | Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it; 0 undefined constants in 136,346 cells | `runs/tb_netlist.md` section 8 | d9cea2a (`make tb-netlist`), CI at 24435f1 (`make netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | 8f40bef (`make fourstate`) |
-| Sweep rate, engine harness | 5.0 M cells/s | 5.45 M cells/s (SDRAM port model, generated datapath) | `runs/engine_throughput.md` | not recorded |
 | Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model: 128 × 96 × 64 5.432 and 192 × 64 × 64 5.425 M cells/s in both sweeps; 64 × 192 × 64 4.856 M cells/s, below the target | `runs/tb_fullsize_0d8aa83.md`, specification section 4.12 | 0d8aa83 (`make tb-fullsize`) |
 | Golden image | every clock met, hold too | bridge_clock 129.27, core_clk 100.89, osc_clk 236.63 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/pnr_full.md` section 2 | d9cea2a (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,954 LUT equivalents synthesized, 59,847 logic cells after packing (71.6%), 50,094 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_d9cea2a.md`, specification section 10 | d9cea2a |
 | Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.45 to 72.68, sdram_clock 133.58 to 146.65, bridge_clock 133.83 to 136.02, osc_clk 136.65 to 141.34 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.07 ns against 10 ns; bitstreams packed | `runs/pnr_d9cea2a.md`, `runs/pnr_hold.md` | d9cea2a (`make seeds`) |
 | I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 4.974 ns; golden image's bridge and flash met | `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | d9cea2a |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/trace_flash_image.md` section 5 | d9cea2a images, 57b1c98 script |
-| CI time | about twenty minutes | 15 min 45 s (14 min 35 s at d9cea2a) | `.ci/run` | CI at 24435f1 |
+| CI time | about twenty minutes | 18 min 17 s, on a host running two place-and-route and five full-size simulations beside it (15 min 45 s at 24435f1) | `.ci/run` | CI at bff01d1 |
 
 ## Known issues
 
