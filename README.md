@@ -77,7 +77,7 @@ of every interface, the pin checks, the netlist smoke test, the four-state
 run, line coverage and CI within twenty minutes. It does not meet the rate
 on the 64 × 192 × 64 full-size shape (4.856 against 5.0 million cells a
 second), the LUT and EBR estimates, and router2 does not finish (known
-issues 2 to 4 of that release). It has not been loaded on a device.
+issues 2 to 4). It has not been loaded on a device.
 
 **Since release 1.0** the tile rows are 62 cells wide and the interior is
 shared among the tiles as evenly as the cell-pair rule allows
