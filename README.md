@@ -229,7 +229,11 @@ reason.
     it has not been through `make seeds`, the golden image, the flash
     file, the netlist smoke test, the four-state run or line coverage, so
     every place-and-route and release-check figure in the status table is
-    still that of release 1.0. PNR_PROBE
+    still that of release 1.0. A probe of its first version (4543294, RTL of
+    acb058c) met every clock, hold, every crossing bound and the I/O
+    budgets on seeds 1 and 2 (core_clk 72.97 and 69.52, sdram_clock 144.13
+    and 140.92, bridge_clock 130.92 and 136.46 MHz; 60,036 logic cells,
+    149 EBR), but the RTL moved after it (`runs/pnr_4543294.md`).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
