@@ -530,6 +530,9 @@ sweep took 0.07% to 0.11% more cycles than the estimate of section 4.11,
 and left 538 to 834 more empty slots than its priming slots, fills and
 drains. 64 × 192 × 64, which ran at 4.856 million cells a second with the
 12-cell edge tiles of fixed 52-cell steps, now runs 14 tiles of 34 cells.
+The five runs were made again at commit bd40823, after the tile count and
+the coordinate loader's word count changed, with the same rates, halo words
+and cell results and no sweep more than 127 cycles away from the table.
 
 With 62-cell rows, 512 × 32 × 48 takes 21,917 fewer cycles (0.38%) and
 27,648 fewer halo words (0.73%) a sweep than with 56-cell rows, and its

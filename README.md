@@ -108,7 +108,7 @@ The figures of each item are given below.
 | Line coverage | 90% of RTL lines | 91.3% (6,827 of 7,474; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.4%) | `runs/tb_top_level.md` section 4 | 0d8aa83 (`make coverage`) |
 | Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it; 0 undefined constants in 136,346 cells | `runs/tb_netlist.md` section 8 | d9cea2a (`make tb-netlist`), CI at 24435f1 (`make netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | 8f40bef (`make fourstate`) |
-| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model: 128 × 96 × 64 5.432 and 192 × 64 × 64 5.425 M cells/s in both sweeps; 64 × 192 × 64 4.856 M cells/s, below the target | `runs/tb_fullsize_0d8aa83.md`, specification section 4.12 | 0d8aa83 (`make tb-fullsize`) |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words | `runs/tb_fullsize_57cea89.md` sections 2 and 6, specification section 4.12 | bd40823 (`make tb-fullsize`), 57cea89 for the smaller shapes |
 | Golden image | every clock met, hold too | bridge_clock 129.27, core_clk 100.89, osc_clk 236.63 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/pnr_full.md` section 2 | d9cea2a (`make golden`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,954 LUT equivalents synthesized, 59,847 logic cells after packing (71.6%), 50,094 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_d9cea2a.md`, specification section 10 | d9cea2a |
 | Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.45 to 72.68, sdram_clock 133.58 to 146.65, bridge_clock 133.83 to 136.02, osc_clk 136.65 to 141.34 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.07 ns against 10 ns; bitstreams packed | `runs/pnr_d9cea2a.md`, `runs/pnr_hold.md` | d9cea2a (`make seeds`) |

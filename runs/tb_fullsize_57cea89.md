@@ -115,3 +115,27 @@ since their 8- and 12-cell edge tiles are gone. The 2.3% of unexplained empty sl
 - The smaller shapes ran one sweep each. The rate rule sets no rate floor for them.
 - Halo words were counted at the core side of memory port 0 only. The words of the center, write
   and coordinate ports were not counted.
+
+## 6 Run Again on the Final RTL of the Change
+
+The RTL moved after these runs: the sweep sequencer counts the tiles by long division (efffe45
+and 2aa3e6f) and the coordinate loader's outstanding-word count grew to 14 bits (a8ec20b). The
+five full-size runs were therefore made again on a clean worktree of bd40823, whose RTL is that of
+a8ec20b, with
+
+    make -j5 -O -k -C tb fullsize
+
+which ended with status 0 after 57 min 37 s on a host shared with place and route and a CI run.
+Every interior cell was equal to the model in SDRAM and in the copy-out stream in every sweep,
+every copy-out row was placed by its header, and every halo count equalled the tile geometry. The
+rates and halo words are unchanged, and no sweep moved by more than 127 core cycles.
+
+| Shape | TILE_COLS | Sweep 1 cycles | Sweep 2 cycles | Rate (M/s) | Empty slots (sweep 1) | SDRAM busy (sweep 1) |
+|---|---|---|---|---|---|---|
+| 128 × 96 × 64 | 62 | 6,301,220 | 6,301,222 | 5.431 | 43,940 | 93.7% |
+| 192 × 64 × 64 | 62 | 6,237,599 | 6,237,586 | 5.425 | 41,843 | 97.5% |
+| 64 × 192 × 64 | 62 | 6,302,002 | 6,302,021 | 5.370 | 50,260 | 99.5% |
+| 512 × 32 × 48 | 62 | 5,738,236 | 5,738,226 | 5.453 | 42,594 | 97.7% |
+| 512 × 32 × 48 | 56 | 5,760,201 | 5,760,187 | 5.433 | 44,035 | 92.6% |
+
+The smaller shapes of the rate table were not run again on this RTL.
