@@ -324,6 +324,8 @@ reason.
     the same words a cycle, and every full-size shape leaves about 50 to
     180 more empty slots a tile than the estimate of specification section
     4.11. Neither was traced to its cause (`runs/tb_fullsize_57cea89.md`).
+    The estimates of section 4.11 were worked by a script that is not in
+    the repository, so only their method is given there.
 31. **Testbench limits of the 62-cell tests.** The reset cases find a
     running tile by the sweep sequencer's state code, so a new state must
     be encoded after the others. The write-protection probes run only
