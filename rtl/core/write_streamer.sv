@@ -193,8 +193,8 @@ module write_streamer
       fill_half          <= 1'b0;
       send_valid         <= 1'b0;
       send_word          <= '0;
-      request_open         <= 1'b0;
-      request_pairs_left   <= '0;
+      request_open       <= 1'b0;
+      request_pairs_left <= '0;
       cmd_valid          <= 1'b0;
       cmd_addr           <= '0;
       cmd_len            <= '0;
@@ -207,7 +207,7 @@ module write_streamer
       fill_half          <= 1'b0;
       send_valid         <= 1'b0;
       send_word          <= '0;
-      request_open         <= 1'b0;
+      request_open       <= 1'b0;
       row_addr           <= first_row;
       plane_addr         <= first_row;
       request_row        <= '0;
@@ -221,12 +221,12 @@ module write_streamer
 
       // Open a segment's request when its first pair is ready
       if (send_valid && !request_open && !cmd_valid) begin
-        cmd_valid        <= 1'b1;
-        cmd_addr         <= row_addr;
-        cmd_len          <= pair_words(row_pairs);
+        cmd_valid          <= 1'b1;
+        cmd_addr           <= row_addr;
+        cmd_len            <= pair_words(row_pairs);
         request_open       <= 1'b1;
         request_pairs_left <= row_pairs;
-        requests         <= requests + 1'b1;
+        requests           <= requests + 1'b1;
         if (request_row == rows - 1'b1) begin
           request_row <= '0;
           plane_addr  <= plane_addr + plane_stride;
