@@ -114,7 +114,7 @@ The figures of each item are given below.
 | Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.45 to 72.68, sdram_clock 133.58 to 146.65, bridge_clock 133.83 to 136.02, osc_clk 136.65 to 141.34 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.07 ns against 10 ns; bitstreams packed | `runs/pnr_d9cea2a.md`, `runs/pnr_hold.md` | d9cea2a (`make seeds`) |
 | I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 4.974 ns; golden image's bridge and flash met | `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | d9cea2a |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/trace_flash_image.md` section 5 | d9cea2a images, 57b1c98 script |
-| CI time | about twenty minutes | 18 min 17 s, on a host running two place-and-route and five full-size simulations beside it (15 min 45 s at 24435f1) | `.ci/run` | CI at bff01d1 |
+| CI time | about twenty minutes | 17 min 9 s (18 min 17 s at bff01d1 on a host running place and route and full-size simulations beside it; 15 min 45 s at 24435f1) | `.ci/run` | CI at a9d2738 |
 
 ## Known issues
 
