@@ -107,16 +107,9 @@ def test_pulse_at_the_period(results):
     assert summary(output, "edges after the last release") == str(END)
 
 
-def test_confirm_at_the_last_edge_stops_it(results):
-    code, output = results["confirm_last"]
-    print(output)
-    assert code == 0 and "PASS: 0 errors" in output
-    assert summary(output, "pulses").startswith("0,")
-    assert "watchdog_running 0, confirmed 1, pulsed 0" in output.splitlines()
-
-
-def test_confirm_at_the_first_edge_stops_it(results):
-    code, output = results["confirm_first"]
+@pytest.mark.parametrize("run", ["confirm_first", "confirm_last"])
+def test_confirm_stops_it(results, run):
+    code, output = results[run]
     print(output)
     assert code == 0 and "PASS: 0 errors" in output
     assert summary(output, "pulses").startswith("0,")
