@@ -368,7 +368,7 @@ module chepstow_top
     // The address fills the rest of the payload, so only bits 7:0 of the
     // length are kept and a request above 256 words is traced modulo 256.
     command_write   = mem_cmd_write[command_port];
-    command_length  = mem_cmd_len[command_port][7:0];
+    command_length  = 8'(mem_cmd_len[command_port]);
     command_address = mem_cmd_addr[command_port];
 
     event_valid[0]   = command_seen;
