@@ -148,7 +148,7 @@ pnr: synth
 
 golden:
 	$(STAGE) golden-synth --input rtl --input syn --output $(BUILD)/golden/synth/chepstow.json -- \
-	  env OUT=$(BUILD)/golden/synth DEFINES=GOLDEN_IMAGE syn/synth.sh
+	  env OUT=$(BUILD)/golden/synth DEFINES=GOLDEN_IMAGE ABC9_MFS=0 syn/synth.sh
 	env NETLIST=$(BUILD)/golden/synth/chepstow.json OUT=$(BUILD)/golden/pnr syn/pnr.sh --seed 1 --floorplan none
 	$(PYTHON) syn/report.py $(BUILD)/golden/pnr --without sdram_clock,forward_clock; report=$$?; \
 	  $(PYTHON) syn/io_budget.py $(BUILD)/golden/pnr --without sdram; budget=$$?; \
