@@ -60,7 +60,11 @@ stops.
 
 The LPF gives nextpnr the 25 MHz and 100 MHz input frequencies, and
 nextpnr derives the four PLL outputs from these settings. In nextpnr's
-reports the bridge PLL's output net is ``bridge_clock``.
+reports each clock carries the name of its net in ``chepstow_top``:
+``sdram_clock``, ``forward_clock`` and ``core_clk`` for the first PLL,
+``bridge_clock`` for the bridge PLL and ``osc_clk`` for the oscillator.
+sdram_clk has a net name of its own because the port ``sdram_clk`` is the
+forwarded clock pin.
 
 7.2 Clocks in simulation
 ------------------------
@@ -187,7 +191,9 @@ forces them, since the image raises them only together with others.
        PAUSED at once, and ``DONE_TILES``, RESUMABLE, the latched and the
        parameter registers are kept. CUT and ``CUT_TILE`` do not change.
        A ``MEM_WR`` in progress sets WINC over its whole range. A device
-       packet being sent is cut.
+       packet being sent is cut. ``TILES`` is counted again from the
+       latched shape after the release and reads 0 or a partial sum
+       until the count is valid (section 4.9).
      - Every finished tile, the sweep's input buffers and the coordinate
        records are kept. The controller finishes the burst in progress
        and drops the queued core commands (section 7.6).
@@ -248,7 +254,7 @@ these bounds.
 =========================  ====================  =========================  =====
 Signal                     From, to              Synchronizer               Bound
 =========================  ====================  =========================  =====
-SDRAM commands (per port)  core_clk, sdram_clk   async FIFO, 16 × 34 bits   8 ns
+SDRAM commands (per port)  core_clk, sdram_clk   async FIFO, 16 × 35 bits   8 ns
 SDRAM write data           core_clk, sdram_clk   async FIFO, 512 × 32 bits  8 ns
 SDRAM read data            sdram_clk, core_clk   async FIFO, 512 × 33 bits  8 ns
 SDRAM write completions    sdram_clk, core_clk   async FIFO, 16 × 1 bit     8 ns
