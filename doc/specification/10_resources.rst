@@ -93,9 +93,10 @@ records.
 The placer is given the regions below by a pre-place script
 (``syn/floorplan.py``). Each region holds every cell whose instance name
 starts with one of its prefixes, and cells of no region are placed freely.
-Coordinates are nextpnr tiles of the LFE5U-85F, x from 0 to 125 and y from
-0 to 94, with y = 0 at the top edge. The block RAM rows lie at y = 22, 46,
-70 and 82.
+Coordinates are nextpnr tiles of the LFE5U-85F, x from 0 to 126 and y from
+0 to 95, with y = 0 at the top edge. The pins sit on the outer ring of
+tiles, the logic slices on x = 2 to 124 and y = 2 to 93, and the block RAM
+rows at y = 22, 46, 70 and 82.
 
 ==============  ===============  ==========================================  ==============================================
 Region          Tiles (x, y)     Cells held                                  Reason
@@ -126,6 +127,17 @@ are placed freely. A block of the window buffer and a gap between the upper
 and lower clusters were tried and dropped, as the place-and-route run records
 describe.
 
-The placement of each seed at d9cea2a is pictured in the run record
-Place-and-Route Run: Four Seeds at d9cea2a, with logic cells in grey,
-block RAM in blue, multipliers in red and pins in green.
+The primary image is placed by nextpnr's static placer with these regions
+(``make pnr`` runs ``syn/pnr.sh --placer static``). The golden image has no
+engine, SDRAM controller or trace capture, so it is placed by the default
+placer with no regions (``--floorplan none``). The script, the regions and
+the site table are those of release 1.0 (d9cea2a). The 62-cell change
+renamed no instance that a prefix names and left the schedule and its site
+table as they were, so the same regions apply to the released RTL.
+
+The placement of each seed at d9cea2a, the RTL of release 1.0, is pictured
+in the run record Place-and-Route Run: Four Seeds at d9cea2a, with logic
+cells in grey, block RAM in blue, multipliers in red and pins in green. The
+first RTL of the 62-cell change (that of acb058c) was placed with the same
+regions on seeds 1 and 2, as the run record Place-and-Route Run: 62-Cell
+Tile Rows at 4543294, Seeds 1 and 2 pictures for seed 1.
