@@ -349,12 +349,10 @@ setup limits the forwarding phase from below (2.65 ns) and read setup from
 above (4.73 ns), so the centre of the window is now 3.69 ns. With
 ``CLKOS_FPHASE`` = 7 (3.75 ns) the worst margin would be 0.977 ns (read
 setup), and the phase can be moved in 0.25 ns steps once the board's
-figures are known. Note that the routed netlist carries neither DRIVE=8 nor
-SLEWRATE=FAST on the SDRAM bus pins (address, bank, mask and data), because
-nextpnr ignores an ``IOBUF`` line that names a bus, and those pins therefore
-use the default drive and slow slew. The budget above assumes the settings
-that the LPF asks for, and ``syn/io_budget.py`` fails until they are
-applied.
+figures are known. nextpnr ignores an ``IOBUF`` line that names a bus, so
+the LPF gives every SDRAM pin a line of its own with DRIVE=8 and
+SLEWRATE=FAST. ``syn/io_budget.py`` reads both settings from the routed
+netlist and fails on a pin without them.
 
 Every output passes a fabric register and
 then its I/O register, so the route from the controller to the pin has a
@@ -734,11 +732,8 @@ synchronizer's mean time between failures is about 7 × 10^13 s even for an
 input that toggles at 1 MHz.
 
 ``programn_n`` is an open-drain output that is released except during a
-reload pulse of 2 µs (section 9.5). In the routed runs of 34005f1 its I/O
-cell has its data input tied low and no output enable, because synthesis
-reduced the tristate that ``flash_port`` forms below the top level to a
-constant. The pin therefore drives PROGRAMN low whenever the device runs,
-which on a board with the assumed PROGRAMN wiring would restart the
-configuration at once. ``syn/io_budget.py`` fails on it. The fix is to form
-the tristate at the top level or to instantiate the output buffer with its
-enable, as the SDRAM data pins do.
+reload pulse of 2 µs (section 9.5). ``flash_port`` gives the pulse as
+``programn_low``, and ``chepstow_top`` forms the tristate, because Yosys
+reduced a tristate formed below the top level to a constant 0 and tied the
+pin low. ``syn/io_budget.py`` fails on a routed netlist whose
+``programn_n`` cell has no output enable.
