@@ -8,7 +8,7 @@ SYSCONFIG CONFIG_IOVOLTAGE=3.3 COMPRESS_CONFIG=ON MCCLK_FREQ=38.8 SLAVE_SPI_PORT
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-# The PLL outputs (sdram_clk 125 MHz, capture_clk 125 MHz, core_clk 50 MHz,
+# The PLL outputs (sdram_clk 125 MHz, its forwarded copy 125 MHz, core_clk 50 MHz,
 # and the deskewed bridge_clk 100 MHz) are derived by nextpnr from the PLL
 # settings. Each input clock is on the dedicated input of the PLL that takes
 # it: osc_clk on the upper-left PLL, bridge_clk on the upper-right one.
