@@ -423,7 +423,9 @@ port, (3H + 2) · 4.5 W cycles. The third is the drain of DP_LATENCY = 189
 cycles. On the fixed 52-cell steps of release 1.0 this estimate was within
 0.13% of the measured sweeps of the three shapes of 786,432 cells
 (``make tb-fullsize`` at commit 0d8aa83, for example 6,295,692 against
-6,300,917 cycles for 128 × 96 × 64).
+6,300,917 cycles for 128 × 96 × 64). The two tables below are printed by
+``python3 tools/rate_estimate.py 128x96x64 192x64x64 64x192x64 512x32x48
+512x32x48:56`` at commit 81252e8.
 
 The tile types of the full-size rate shapes with the balanced tiles of
 section 4.1 are given below. Figures are per plane of one tile, in core
