@@ -263,7 +263,10 @@ reason.
     room of 21 units), so a kernel change that needs one more unit for
     storage in one of them will stop the compile. Each unit's own site
     region did not legalise in the static placer, and was not tried again
-    after the shared-logic rule of the floorplan.
+    after the shared-logic rule of the floorplan. The binder's die model
+    is 126 × 95 tiles, one column and one row short of the device's grid
+    of 127 × 96, which moves no region because every region stops inside
+    both.
 21. **Phase copies assume a free-running phase.** Each datapath unit
     decodes its selects from a register loaded with phase + 1, which equals
     phase only while phase advances every cycle. A simulation check in the
@@ -318,14 +321,20 @@ reason.
     Nx or Ny changes or the core leaves reset, and reads 0 or a partial
     sum before then. The top-level testbench reads it straight after the
     START acknowledge and passes, but the acknowledge does not wait for
-    the count.
+    the count. After a core reset the host bridge reopens 8 core cycles
+    after the release, and a register read waiting at the pins takes at
+    least four more parser cycles, so by reading the RTL it sees the final
+    count with about one cycle to spare. No test reads `TILES` straight
+    after a core reset.
 30. **Rate figures not broken down.** At 62-cell rows 512 × 32 × 48 keeps
     the SDRAM ports busy in 97.7% of core cycles against 92.6% at 56 for
     the same words a cycle, and every full-size shape leaves about 50 to
     180 more empty slots a tile than the estimate of specification section
     4.11. Neither was traced to its cause (`runs/tb_fullsize_57cea89.md`).
-    The estimates of section 4.11 were worked by a script that is not in
-    the repository, so only their method is given there.
+    The estimates of section 4.11 are printed by `tools/rate_estimate.py`
+    and checked against its tables by `tests/model/test_rate_estimate.py`.
+    Like the section's method, the script leaves out the coordinate port's
+    words and any time for tile start and commit.
 31. **Testbench limits of the 62-cell tests.** The reset cases find a
     running tile by the sweep sequencer's state code, so a new state must
     be encoded after the others. The write-protection probes run only
