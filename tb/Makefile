@@ -157,6 +157,8 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  > $(COVERAGE)/fullsize_host.log || true
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/*.dat
 	python3 coverage_summary.py $(COVERAGE)/merged.info $(RTL)
+	@failed=$$(grep -L "^PASS: 0 errors" $(COVERAGE)/*.log); \
+	  if [ -n "$$failed" ]; then echo "FAIL coverage runs without a pass: $$failed"; exit 1; fi
 
 .PHONY: coverage
 

@@ -3,13 +3,19 @@
 # coverage_summary.py
 # Line coverage of the RTL by folder, from an lcov file
 # -----------------------------------------------------------------------------
+import argparse
 import collections
 import pathlib
 import sys
 
 
 def main():
-    info, rtl = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]).resolve()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("info", type=pathlib.Path)
+    parser.add_argument("rtl", type=pathlib.Path)
+    parser.add_argument("--min", type=float, default=90.0, help="least line coverage of the whole RTL, percent")
+    args = parser.parse_args()
+    info, rtl = args.info, args.rtl.resolve()
     lines = collections.defaultdict(dict)
     source = None
     for line in info.read_text().splitlines():
@@ -45,6 +51,12 @@ def main():
     print("\nMost lines missed:")
     for count, path in sorted(missed, reverse=True)[:10]:
         print(f"  {count:>5}  {path}")
+
+    cover = 100.0 * total_hit / total
+    if cover < args.min:
+        print(f"FAIL line coverage {cover:.1f}% below {args.min:.1f}%")
+        return 1
+    print(f"PASS line coverage {cover:.1f}%, at least {args.min:.1f}%")
     return 0
 
 
