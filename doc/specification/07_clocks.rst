@@ -659,7 +659,7 @@ hold, because the input buffer and the route to CLKI (1.171 to 1.220 ns)
 are not cancelled by the feedback. The global network delay, the skew
 between the global nets, the PLL phase error and the uncompensated input
 buffer remain assumptions. The four routed seeds of the primary image at
-d9cea2a and the golden image give the same margins as the probe, because
+1ee912d and its golden image give the same margins as the probe, because
 every bridge pin is registered in its I/O logic and the PLL's routes are
 dedicated.
 

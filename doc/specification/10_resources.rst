@@ -5,22 +5,22 @@
 ---------------
 
 The whole primary image was synthesized by Yosys (``synth_ecp5
--nowidelut``) at commit d9cea2a. Its cells are compared below with the
-device and with the requirements' estimate.
+-nowidelut``) at commit 1ee912d, the RTL of release 1.1. Its cells are
+compared below with the device and with the requirements' estimate.
 
 ==============  ===========  ==========  ========  ==========================
 Resource        Synthesized  Device      Share     Requirements' estimate
 ==============  ===========  ==========  ========  ==========================
-LUT4            42,090       83,640                about 50,000 LUTs
-CCU2C           4,932        (2 LUT4s)
-LUT equivalent  51,954       83,640      62%
-Flip-flops      50,319       83,640      60%
+LUT4            42,300       83,640                about 50,000 LUTs
+CCU2C           4,970        (2 LUT4s)
+LUT equivalent  52,240       83,640      62%
+Flip-flops      50,358       83,640      60%
 DP16KD          149          208         72%       136
 MULT18X18D      41           156         26%       84
 LUTRAM blocks   810          10,455      8%
 ==============  ===========  ==========  ========  ==========================
 
-nextpnr packs these cells into 59,847 of the 83,640 logic cells (72%),
+nextpnr packs these cells into 60,207 of the 83,640 logic cells (72%),
 because a PFUMX or L6MUX21 takes the slice of the LUT4s it joins and
 not every LUT4 finds a partner.
 
@@ -43,7 +43,7 @@ FP26 multipliers                            36     4,360           0       36
 Reciprocal, square root, EOS units          3      570             3       4
 Operand routing and value storage           1      14,934          0       0
 Window, register stencil, tables, streams   1      5,558           111     0
-SDRAM controller and speed bridge           1      see 10.3        6       0
+SDRAM controller and speed bridge           1      3,536           6       0
 Host bridge and registers                   1      3,530           5       0
 Trace capture                               1      1,430           24      0
 Flash port                                  1      270             0       0
@@ -58,7 +58,9 @@ attempts. Operand routing and value storage take about 14,900 LUT4 by the
 schedule compiler's estimate against the plan's 6,500, because 903 operand
 inputs of 26 bits feed 159 unit ports. The adder and multiplier rows scale
 the eight-copy figures to the new counts, and the operand row is the
-compiler's estimate, not a synthesis.
+compiler's estimate, not a synthesis. The SDRAM controller row counts the
+cells whose names begin with ``u_sdram`` in the whole image's synthesis at
+1ee912d instead.
 
 10.3 Closure
 ------------
@@ -73,17 +75,20 @@ routed alone with its pins, the SDRAM controller closes sdram_clk at 146 to
 154 MHz, and its speed in the whole image depends on keeping it beside the
 left I/O banks.
 
-The whole image routes with router1 in 8,749 to 9,964 s a seed at
-d9cea2a. The operations are bound in four clusters (section 5.7), each
+The whole image routes with router1 in 5,504 to 10,242 s a seed at
+1ee912d, the RTL of release 1.1. The operations are bound in four clusters (section 5.7), each
 held in its quarter of the die, and each cluster reads its own copy of the
 operand registers (section 4.4), held with it. Router2 does not finish: it
 levels off at about 35,000 overused wires at its fifth or sixth iteration
 and then rises, because the 2-span wires are about 68% used over the whole
-die. Routed by router1 at d9cea2a, every clock, hold and every crossing
-bound is met on all four seeds. core_clk reaches 68.45 to 72.68 MHz,
-sdram_clk 133.58 to 146.65 MHz, bridge_clock 133.83 to 136.02 MHz and
-osc_clk 136.65 to 141.34 MHz, and the worst core_clk paths run from an
-FP26 adder's operand register into its alignment stage. The runs, their
+die. Routed by router1 at 1ee912d, every clock, hold and every crossing
+bound is met on all four seeds. core_clk reaches 71.00 to 73.65 MHz,
+sdram_clk 130.98 to 145.67 MHz, bridge_clock 128.34 to 137.01 MHz and
+osc_clk 130.40 to 155.88 MHz, and the worst core_clk paths run from an
+FP26 adder's operand register into its alignment stage. sdram_clk keeps
+only 4.8% of margin on seed 1, where its worst path runs 8 levels from the
+data-slot logic into the engine's command decision, with 5.8 of its
+7.63 ns in routing. The runs, their
 figures and the fixes that led to them are kept in the place-and-route run
 records.
 
@@ -133,11 +138,9 @@ engine, SDRAM controller or trace capture, so it is placed by the default
 placer with no regions (``--floorplan none``). The script, the regions and
 the site table are those of release 1.0 (d9cea2a). The 62-cell change
 renamed no instance that a prefix names and left the schedule and its site
-table as they were, so the same regions apply to the released RTL.
+table as they were, so release 1.1 is placed with the same regions.
 
-The placement of each seed at d9cea2a, the RTL of release 1.0, is pictured
-in the run record Place-and-Route Run: Four Seeds at d9cea2a, with logic
-cells in grey, block RAM in blue, multipliers in red and pins in green. The
-first RTL of the 62-cell change (that of acb058c) was placed with the same
-regions on seeds 1 and 2, as the run record Place-and-Route Run: 62-Cell
-Tile Rows at 4543294, Seeds 1 and 2 pictures for seed 1.
+The placement of each seed of release 1.1 is pictured in the run record
+Release Run: make full at 1ee912d, and that of release 1.0 in
+Place-and-Route Run: Four Seeds at d9cea2a, with logic cells in grey, block
+RAM in blue, multipliers in red and pins in green.
