@@ -46,7 +46,7 @@ Runs outside CI:
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files. Synthesis and then the slowest seed make the longest path, estimated at about 3.5 hours from the 19 min synthesis of `runs/pnr_56538b5.md` and the slowest router1 run of `runs/pnr_d9cea2a.md` (9,964 s) with its placement |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (3 h 12 min from a clean clone of 1ee912d, `runs/release_1ee912d.md`) |
 
 ## Layout
 
@@ -69,52 +69,52 @@ Each figure names the run record it comes from and the commit it was
 measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
 with an empty HOME.
 
-**Release 1.0** is the RTL, constraints and flow of d9cea2a, which every
-place-and-route, golden, flash and netlist figure below was measured on,
-with the test, flow-script and document changes up to ce945ee. Its RTL and
-constraints did not change between d9cea2a and ce945ee. It meets every clock with hold on all four seeds, the I/O budget
-of every interface, the pin checks, the netlist smoke test, the four-state
-run, line coverage and CI within twenty minutes. It does not meet the rate
-on the 64 × 192 × 64 full-size shape (4.856 against 5.0 million cells a
-second), the LUT and EBR estimates, and router2 does not finish (known
-issues 2 to 4). It has not been loaded on a device.
+**Release 1.1** is the RTL, constraints and flow of 1ee912d, on which
+`make -j10 full` ran once from a clean clone in 3 h 12 min
+(`runs/release_1ee912d.md`). Every place-and-route, golden, flash,
+netlist, four-state, coverage, full-size and reset figure below comes from
+that run unless the row names another commit. The later commits up to the
+one that names this release change documents, tests and checks, the LPF by
+one comment line, and `make coverage`, which now fails below 90% (run again
+at cd057b9 with the same figure). The tile rows are 62 cells wide and the
+interior is shared among the tiles as evenly as the cell-pair rule allows
+(specification, section 4.1). Release 1.1 meets every clock with hold on
+all four seeds, every crossing bound, the I/O budget of every interface,
+the rate on every full-size shape, line coverage, the netlist smoke test,
+the four-state run and CI within twenty minutes. It does not meet the LUT
+and EBR estimates (known issues 3 and 4), router2 does not finish (known
+issue 2), sdram_clock keeps less than a tenth of margin on the committed
+seed (known issue 15), and one of the 88 reset runs of `make top-resets`
+fails (known issue 32). It has not been loaded on a device.
 
-**Since release 1.0** the tile rows are 62 cells wide and the interior is
-shared among the tiles as evenly as the cell-pair rule allows
-(specification, section 4.1). Each tile row is one core port request, the
-coordinate regions hold every legal shape (section 6.2) and the copy-out
-row header carries i and j in 11 bits. The rows below that cite CI at
-bff01d1 or a later commit are of this RTL. Every place-and-route, golden,
-flash, netlist, four-state and coverage figure is still that of release
-1.0, because the 62-cell image has not been closed (known issue 15). The
-engine-harness rate of release 1.0 (5.45 million cells a second, whose run
-was not recorded) is superseded by the whole-top-level rates and is no
-longer listed.
+**Release 1.0** was the RTL, constraints and flow of d9cea2a, with tile
+rows of 56 cells, documented up to ce945ee (`runs/pnr_d9cea2a.md`).
 
 The figures of each item are given below.
 
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
-| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64); tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4 | 0a5de31, da6c5c8 (`make fullsize-model`) |
+| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), first at 0a5de31 and da6c5c8 |
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
-| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds | `runs/ooc_fpu.md` | eaf534b, 91e0f4e |
-| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 36 s, commit model 204 states; every fault variant finds its error | `runs/murphi.md` | 35797e6 (`make model`) |
-| Unit, model, datapath and block tests | pass | unit 220 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56 among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, issue-control, FIFO and register-slice benches 34 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md` | CI at bff01d1 |
-| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at bff01d1 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 64 passed, 23 slow variants skipped: twelve cases, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, eleven reset cases on seed 1 (88 runs on seeds 1 to 8 with `make top-resets` at 0d8aa83), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at bff01d1 |
-| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at bff01d1 |
-| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at bff01d1 |
-| Line coverage | 90% of RTL lines | 91.3% (6,827 of 7,474; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.4%) | `runs/tb_top_level.md` section 4 | 0d8aa83 (`make coverage`) |
-| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it; 0 undefined constants in 136,346 cells | `runs/tb_netlist.md` section 8 | d9cea2a (`make tb-netlist`), CI at 24435f1 (`make netlist-undefined`) |
-| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset | `runs/fourstate_top.md` | 8f40bef (`make fourstate`) |
-| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words | `runs/tb_fullsize_57cea89.md` sections 2 and 6, specification section 4.12 | bd40823 (`make tb-fullsize`), 57cea89 for the smaller shapes |
-| Golden image | every clock met, hold too | bridge_clock 129.27, core_clk 100.89, osc_clk 236.63 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/pnr_full.md` section 2 | d9cea2a (`make golden`) |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 51,954 LUT equivalents synthesized, 59,847 logic cells after packing (71.6%), 50,094 flip-flops, 149 EBR, 41 multipliers | `runs/pnr_d9cea2a.md`, specification section 10 | d9cea2a |
-| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 68.45 to 72.68, sdram_clock 133.58 to 146.65, bridge_clock 133.83 to 136.02, osc_clk 136.65 to 141.34 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.07 ns against 10 ns; bitstreams packed | `runs/pnr_d9cea2a.md`, `runs/pnr_hold.md` | d9cea2a (`make seeds`) |
-| I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 4.974 ns; golden image's bridge and flash met | `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | d9cea2a |
-| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/trace_flash_image.md` section 5 | d9cea2a images, 57b1c98 script |
-| CI time | about twenty minutes | 17 min 9 s (18 min 17 s at bff01d1 on a host running place and route and full-size simulations beside it; 15 min 45 s at 24435f1) | `.ci/run` | CI at a9d2738 |
+| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 1ee912d adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_1ee912d.md` section 4 | eaf534b, 91e0f4e, 1ee912d (`make full`) |
+| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 39 s, commit model 204 states; every fault variant finds its error | `runs/murphi.md`, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), first at 35797e6 |
+| Unit, model, datapath and block tests | pass | unit 251 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56 and the rate estimate against specification section 4.11 among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, issue-control, FIFO and register-slice benches 34 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md` | CI at cd057b9 |
+| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at cd057b9 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 64 passed, 23 slow variants skipped: twelve cases, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, eleven reset cases on seed 1 (seeds 1 to 8 in the row below), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at cd057b9 |
+| Resets on eight seeds | each domain's reset alone with its stated outcome | 87 of 88 runs passed; seed 4 of the SDRAM-domain reset fails (known issue 32) | `runs/release_1ee912d.md` section 4, `runs/tb_resets.md` | 1ee912d (`make top-resets` in `make full`) |
+| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at cd057b9 |
+| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at cd057b9 |
+| Line coverage | 90% of RTL lines | 91.7% (6,858 of 7,476; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.9%), every one of its 31 runs passing | `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), cd057b9 (`make coverage` with its 90% check) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_1ee912d.md` section 4, `runs/tb_netlist.md` | 1ee912d (`make full`), CI at cd057b9 (`make netlist-undefined`) |
+| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_1ee912d.md` section 4, `runs/fourstate_top.md` | 1ee912d (`make full`) |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words | `runs/release_1ee912d.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, specification section 4.12 | 1ee912d (`make full`), 57cea89 for the smaller shapes |
+| Golden image | every clock met, hold too | bridge_clock 124.95, core_clk 96.43, osc_clk 233.54 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/release_1ee912d.md` section 3 | 1ee912d (`make full`) |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,240 LUT equivalents synthesized, 60,207 logic cells after packing (72.0%), 50,133 flip-flops, 149 EBR, 41 multipliers | `runs/release_1ee912d.md` section 2, specification section 10 | 1ee912d |
+| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 71.00 to 73.65, sdram_clock 130.98 to 145.67, bridge_clock 128.34 to 137.01, osc_clk 130.40 to 155.88 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.22 ns against 10 ns; bitstreams packed | `runs/release_1ee912d.md` section 2, `runs/pnr_hold.md` | 1ee912d (`make full`) |
+| I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.259 ns; golden image's bridge and flash met | `runs/release_1ee912d.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 1ee912d |
+| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_1ee912d.md` section 3, `runs/trace_flash_image.md` section 5 | 1ee912d (`make full`) |
+| CI time | about twenty minutes | 14 min 0 s, beside four place-and-route runs (17 min 9 s at a9d2738) | `.ci/run` | CI at cd057b9 |
 
 ## Known issues
 
@@ -135,7 +135,8 @@ reason.
    shape that was planned, 64 × 128 × 96, could not be run, because the
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
-   Router1 took 8,749 to 9,964 s on the four seeds of d9cea2a. Router2 levels off at about 35,000 overused wires after the
+   Router1 took 5,504 to 10,242 s on the four seeds of 1ee912d (8,749 to
+   9,964 s at d9cea2a). Router2 levels off at about 35,000 overused wires after the
    fifth or sixth iteration and then rises, also with timing-driven routing
    off, because the general routing is about 68% used over the whole die
    (`runs/pnr_routing.md`, sections 3 to 5.7). Long-lived values kept per
@@ -143,8 +144,8 @@ reason.
    57,437 in a trial, but with the block RAMs held in their clusters the
    placed wirelength rose by 7% and router2's overuse by about a fifth, so
    that trial is not committed (`runs/pnr_primary_routed.md`, section 3).
-3. **LUT use is above the estimate.** The image takes 51,954 LUT
-   equivalents against about 50,000 (specification section 10.1), so its
+3. **LUT use is above the estimate.** The image takes 52,240 LUT
+   equivalents at 1ee912d against about 50,000 (specification section 10.1), so its
    logic fill after packing is 72% rather than the 60% that the
    requirements expect. Each FP26 adder takes about 520 LUT equivalents
    against 350, and three attempts did not reach 380 because a bare
@@ -197,17 +198,18 @@ reason.
 11. **Release checks with limits.** The netlist smoke test runs one sweep
     of one case, zero-delay and two-state, with assumed pad delays
     (`runs/tb_netlist.md`). The four-state run covers power-up only and
-    runs the RTL with five constructs rewritten in build copies for Icarus
+    runs the RTL with four constructs rewritten in build copies for Icarus
     and the PLL's own simulation model (`runs/fourstate_top.md`). The flash
     watchdog's 10 s period is checked on the watchdog's own unit
     (`make flash-watchdog-unit`), while the dead-bridge run of the whole top
     level at that period (`make tb-flash-watchdog`, about 15 hours) was
-    started and not run to its end. The line coverage of 91.3% is counted
-    with the generated FP26 tables, whose unaddressed rows make up 595 of
-    the 647 missed lines. `make -j10 full` now runs its parts side by side,
-    with an estimated longest path of about 3.5 hours, but it has not been
-    run as one command from a clean checkout. Each part was run on its own
-    at the commit that the status table names.
+    started and not run to its end. The line coverage of 91.7% is counted
+    with the generated FP26 tables, whose unaddressed rows make up 571 of
+    the 618 missed lines. The planted netlist fault is run by hand with
+    `NETLIST_EDIT` and names a LUT by its synthesized name, which changes
+    with synthesis, so it is not part of `make full`. The wall times of
+    `make full` were taken by a logging shell given on the command line,
+    not by the Makefile.
 12. **Trace limits.** Core memory commands accepted on two ports in one
     cycle give one entry, and the other is neither written nor counted as
     dropped (interface specification, section 3.3). The top-level runs drop
@@ -223,17 +225,18 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **The 62-cell image is not closed.** The RTL of the 62-cell change
-    (balanced tiles, one port request a tile row, the moved coordinate
-    regions and the wide row header) passes CI and the full-size runs, but
-    it has not been through `make seeds`, the golden image, the flash
-    file, the netlist smoke test, the four-state run or line coverage, so
-    every place-and-route and release-check figure in the status table is
-    still that of release 1.0. A probe of its first version (4543294, RTL of
-    acb058c) met every clock, hold, every crossing bound and the I/O
-    budgets on seeds 1 and 2 (core_clk 72.97 and 69.52, sdram_clock 144.13
-    and 140.92, bridge_clock 130.92 and 136.46 MHz; 60,036 logic cells,
-    149 EBR), but the RTL moved after it (`runs/pnr_4543294.md`).
+15. **sdram_clock margin on the committed seed.** sdram_clock meets
+    125 MHz on all four seeds of 1ee912d, but seed 1, the committed seed,
+    reaches only 130.98 MHz, 4.8% above its target, and seed 2 135.52 MHz
+    (8.4%), against 139.43 and 145.67 MHz on seeds 3 and 4 and 133.58 MHz
+    (6.9%) on seed 1 of release 1.0. Its worst path on seeds 1, 2 and 4
+    runs 8 levels from a controller register in the cone of the data-slot
+    flag `slot_last` into the engine's command decision (7.63, 7.38 and
+    6.87 ns, with 5.8 ns of routing on seed 1), and on seed 3 9 levels
+    inside the command decision (7.17 ns). The paths were not pipelined,
+    because the margin was found at the end of the release run and a change
+    of the command decision needs another release run
+    (`runs/release_1ee912d.md`, section 2).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
@@ -303,7 +306,8 @@ reason.
     relies on its resume rule of the interface specification, section 2.4.
     A core reset shorter than the host's 100 µs packet time-out, such as a
     brief loss of lock, leaves the host inside a cut packet until its CRC
-    fails, and was not run with a packet in flight. The bridge reset path
+    fails, and a longer one can do the same behind host stalls (known
+    issue 32). The bridge reset path
     that is reset again while the core side still releases is never reached
     (`runs/tb_resets.md`).
 27. **Bridge port proof, strict data check.** The proof of the bridge port
@@ -343,3 +347,24 @@ reason.
     6 × 1,100 × 5) are written by the model at test time rather than
     committed. The model refuses odd tile widths, and `TILE_COLS` must be
     even, so seams at odd tile widths are no longer tested.
+32. **SDRAM-domain reset on seed 4 fails in `make top-resets`.** At
+    1ee912d, 87 of the 88 reset runs pass (`runs/release_1ee912d.md`,
+    section 4). In seed 4 of the SDRAM-domain reset, the forced reset of
+    150 µs cuts a COPY packet after 168 of its 271 payload words, and the
+    host's back-pressure bursts hold `txe_n` high for more than 50 µs of
+    it. When the bridge reopens, the host has therefore counted fewer than
+    the 100 µs in which it could take words after which it drops a cut
+    packet. The device sends the sync word and the answer to the waiting
+    status read 0.5 µs after the release, but the host takes them as
+    payload of the cut packet, drops it 175 µs later, and gets its answer
+    only from the resend after its 3 ms time-out, by which time
+    SDRAM_READY is set. The run fails both checks ("access in the first
+    cycle after sdram_rst_n not answered at once" and "SDRAM_READY set
+    while the SDRAM is initialized again"). The device follows the
+    interface specification, section 1.3, but that rule does not let a
+    host that stalled during a core reset see the first answer after it.
+    A fix would hold the bridge's first word after a core reset that cut
+    a device packet until the bridge has seen 100 µs of cycles with
+    `txe_n` low since the cut. It was not made. The RTL of release 1.0
+    passed all 88 runs at 0d8aa83, whose tiles put each seed's reset at
+    another point of the sweep.
