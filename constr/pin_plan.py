@@ -49,20 +49,22 @@ def direction_table(top):
     return directions
 
 
-def io_type(iobuf, bit):
-    name = bit.split("[")[0]
-    settings = dict(iobuf.get(name, {}))
+def bit_settings(iobuf, bit):
+    """The port's IOBUF settings with the bit's own line over them."""
+    settings = dict(iobuf.get(bit.split("[")[0], {}))
     settings.update(iobuf.get(bit, {}))
-    standard = settings.get("IO_TYPE")
+    return settings
+
+
+def io_type(iobuf, bit):
+    standard = bit_settings(iobuf, bit).get("IO_TYPE")
     if standard not in VCCIO:
         raise SystemExit(f"pin_plan: {bit} has I/O standard {standard}, whose VCCIO is not known here")
     return standard
 
 
 def settings_text(iobuf, bit):
-    name = bit.split("[")[0]
-    settings = dict(iobuf.get(name, {}))
-    settings.update(iobuf.get(bit, {}))
+    settings = bit_settings(iobuf, bit)
     settings.pop("IO_TYPE", None)
     return " ".join(f"{key}={value}" for key, value in sorted(settings.items())) or "-"
 
