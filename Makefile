@@ -133,7 +133,7 @@ fullsize-model:
 	$(MAKE) -C model fullsize BUILD=$(abspath $(BUILD))/model
 
 # Router2 levels off with overused wires on the primary image, while router1
-# finishes it in about three and a half hours.
+# finishes it in 1.5 to 3 hours a seed.
 SEED   ?= 1
 ROUTER ?= router1
 pnr: synth
