@@ -114,11 +114,36 @@ low 26 bits, in the order of section 2.1 of the specification. The sweep sequenc
 start of the sweep that computed the cells. ``COPY`` packets of one sweep
 come in the order the cells are written, and a resume can send a cell again
 with the same bits. An ``EVENT`` is sent each time the sweep becomes done or
-paused. Answers, ``COPY`` and ``EVENT`` packets interleave at packet
-boundaries in an order that is free. A device packet cut by a core reset is
-never completed. The first device word after the bridge reopens is a sync
-word, and the host drops a packet that has stopped for 100 µs while it
-could take words.
+paused, including the pause that a core reset causes. Answers, ``COPY``
+and ``EVENT`` packets interleave at packet boundaries in an order that is
+free.
+
+A device packet cut by a reset of either side is never completed. After
+every reopen of the link, whichever side was reset, the device sends a
+flush run before its next packet. The run is at least 1,030 filler words
+of value 0x00000000, one more than the longest device packet, and the
+next word after it is a sync word. Only words that the bridge takes while
+the link is open count towards the run, and a close during the run starts
+it again at the next reopen. A host inside a cut packet takes filler words
+until that packet's length is used up, fails its header or payload CRC and
+hunts for the next sync word. A host that was not inside a packet skips the
+run while it hunts. Neither depends on the host's stalls or timers. The
+filler value was chosen so that a run can complete no packet.
+
+=====================================  =======================================
+Cut                                    Outcome with filler F = 0x00000000
+=====================================  =======================================
+behind the sync word                   header CRC of (F, F) is not F, fails
+behind word 1 (w1)                     passes only for w1 = 0x101B3E50, whose
+                                       type 0x10 is not a device type
+behind the header CRC                  no payload of 1 to 1,024 filler words
+                                       passes its payload CRC
+after real header or payload words     passes with the chance of any CRC-32
+=====================================  =======================================
+
+An ``EVENT`` owed by a core reset is the first packet after the flush run.
+The host still drops a packet that has stopped for 100 µs while it could
+take words, for packets that stop for any other reason.
 
 1.4 Bridge port
 ---------------
@@ -189,7 +214,8 @@ Index    Name              Access  Reset       Fields
                                                sweep
 0x15     ``SDRAM_BUSY``    RO      0           SDRAM data cycles of the last
                                                sweep
-0x16     ``TILES``         RO      0           tiles in the latched shape
+0x16     ``TILES``         RO      0           tiles in the latched shape,
+                                               read only when valid (2.2)
 =======  ================  ======  ==========  ================================
 
 CLEAR_FLAGS clears ``FP_FLAGS``, REFUSED and ``LINK_ERR``. CLEAR_WINC
@@ -212,7 +238,12 @@ START sets REFUSED and changes nothing else.
   the input and start-of-step buffers.
 
 A START or RESUME is decided on the parameter values written before it,
-and parameter writes that follow it wait until it is decided. An accepted
+and parameter writes that follow it wait until it is decided.
+``TILES`` is recounted for up to 12 core cycles after an accepted START
+and after a core reset. A read that includes ``TILES``, and the ``WR_ACK``
+of a ``CTRL`` write that holds START, wait until the count is valid, so
+the host never reads a partial count. The golden image has no engine, and
+there ``TILES`` reads as 0 and is always valid. An accepted
 START latches the parameter registers, sets BUSY and
 RESUMABLE, clears REFUSED, CUT, ``DONE_TILES`` and sets ``CUT_TILE`` to
 0xFFFF. The host must give consecutive sweeps different ``SWEEP_SEQ``
