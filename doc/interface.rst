@@ -179,7 +179,7 @@ Registers 0x20 to 0x2C belong to the trace, flash and configuration units
 Index    Name              Access  Reset       Fields
 =======  ================  ======  ==========  ================================
 0x00     ``ID``            RO      0x45554C52  constant
-0x01     ``VERSION``       RO      0x00010000  major (31:16), minor (15:0)
+0x01     ``VERSION``       RO      0x00010001  major (31:16), minor (15:0)
 0x02     ``CTRL``          WO      0           START (0), RESUME (1),
                                                CLEAR_FLAGS (3), CLEAR_WINC (4)
 0x03     ``STATUS``        RO      0           BUSY (0), PAUSED (1), DONE (2),
@@ -218,7 +218,8 @@ Index    Name              Access  Reset       Fields
                                                read only when valid (2.2)
 =======  ================  ======  ==========  ================================
 
-CLEAR_FLAGS clears ``FP_FLAGS``, REFUSED and ``LINK_ERR``. CLEAR_WINC
+``VERSION`` minor 1 marks the flush run of section 1.3, which minor 0
+lacked. CLEAR_FLAGS clears ``FP_FLAGS``, REFUSED and ``LINK_ERR``. CLEAR_WINC
 clears WINC, ``WINC_LO`` and ``WINC_HI``. The two error counts wrap at
 2^16. WINC, ``WINC_LO``, ``WINC_HI``, ``DONE_TILES``, ``CUT_TILE``,
 ``FP_FLAGS``, the latched parameters and the sweep state keep their values
