@@ -45,7 +45,7 @@ clean:
 # Short cases for the top-level testbench
 CASES = rest:8x6x5:2 random:8x6x5:2 random:10x9x7:2 bubble:60x33x6:2 random:6x36x5:2 \
         random:110x7x5:2 box:12x10x8:4 uniform:8x6x6:2 flags:10x9x7:2 \
-        random:118x33x5:2 random:122x9x5:2 random:8x63x5:2
+        random:118x33x5:2 random:122x9x5:2 random:8x63x5:2 box:10x34x7:6
 CASE_DIR ?= ../tests/cases
 
 cases: $(BUILD)/euler_model

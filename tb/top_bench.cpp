@@ -56,7 +56,7 @@ void usage() {
       "usage: top_bench <case-dir> [--seed=N] [--sweeps=N] [--faults=RATE] [--no-gaps] [--clock-stops=RATE] [--no-wander]\n"
       "                 [--no-backpressure] [--no-contention] [--no-readback] [--cable-pull=US]\n"
       "                 [--cable-stall] [--short-stop=US] [--clock-stop-only] [--load-pull=US] [--cut-write] [--early-bufsel] [--pll-drop=US] [--core-reset=US]\n"
-      "                 [--load-reset=US] [--reset-before-start] [--plant-wrong-cell] [--limit-ms=MS]\n"
+      "                 [--load-reset=US] [--reset-before-start] [--plant-wrong-cell[=N]] [--limit-ms=MS]\n"
       "                 [--link-only] [--chunk=WORDS] [--cable-pull-tile=N] [--protect-probe] [--txe-pulses]\n"
       "                 [--plant-rx=swap|drop]\n"
       "                 [--vcd=FILE --vcd-from=US --vcd-to=US]\n"
@@ -86,7 +86,8 @@ Options parse(int argc, char** argv) {
     else if (arg.rfind("--core-reset=", 0) == 0) options.core_reset_us = std::stod(value("--core-reset="));
     else if (arg.rfind("--load-reset=", 0) == 0) options.load_reset_us = std::stod(value("--load-reset="));
     else if (arg == "--reset-before-start") options.reset_before_start = true;
-    else if (arg == "--plant-wrong-cell") options.plant = true;
+    else if (arg == "--plant-wrong-cell") options.plant_sweep = 1;
+    else if (arg.rfind("--plant-wrong-cell=", 0) == 0) options.plant_sweep = std::stoi(value("--plant-wrong-cell="));
     else if (arg.rfind("--limit-ms=", 0) == 0) options.limit_ms = std::stod(value("--limit-ms="));
     else if (arg == "--link-only") options.link_only = true;
     else if (arg == "--early-bufsel") options.early_bufsel = true;
@@ -632,10 +633,11 @@ bool Bench::await_event(const CaseSweep& sweep) {
 void Bench::compare(const CaseSweep& sweep, bool readback) {
   const uint32_t base = case_.buffers[sweep.output];
   std::vector<uint32_t> expect = sweep.result;
-  if (options_.plant && sweep.number == 1) {
+  if (options_.plant_sweep == sweep.number) {
     const uint32_t pair = case_.pair_offset(2, 2, 2);
     expect[pair] ^= 1;
-    note("planted a wrong expected word for cell (2,2,2)");
+    planted_ = true;
+    note("planted a wrong expected word for cell (2,2,2) of sweep %d", sweep.number);
   }
 
   // SDRAM contents through the host link, interior rows only
@@ -899,6 +901,8 @@ int Bench::summary() {
                 (unsigned long long)refused[3]);
   }
   if (!options_.plant_rx.empty() && !host_.rx_planted()) fail("planted receive fault was never applied");
+  if (options_.plant_sweep && !planted_)
+    fail("wrong cell planted in sweep " + std::to_string(options_.plant_sweep) + ", which did not run");
   std::printf("%-28s %llu words to the device, %llu from it\n", "bridge words",
               (unsigned long long)host_.words_sent(), (unsigned long long)host_.words_received());
   std::printf("%-28s %.3f ms\n", "simulated time", now_ / 1e9);

@@ -57,7 +57,7 @@ struct Options {
   double   core_reset_us = -1;
   double   load_reset_us = -1;
   bool     reset_before_start = false;
-  bool     plant         = false;
+  int      plant_sweep   = 0;
   double   limit_ms      = 60;
   bool     link_only     = false;
   bool     early_bufsel  = false;
@@ -364,6 +364,7 @@ public:
   uint64_t empty_slots_ = 0, issue_slots_ = 0;
   bool     cable_pulled_ = false, pll_dropped_ = false, load_pulled_ = false, core_reset_ = false;
   bool     short_stopped_ = false;
+  bool     planted_ = false;
 
   // Scenario checks called at the end of every step
   std::vector<std::function<void()>> monitors_;

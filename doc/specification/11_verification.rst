@@ -136,6 +136,30 @@ pull                     resume at a tile above 0 by the rule of the
                          the host's receive path, which must fail the run
 =======================  ==================================================
 
+One committed case runs three Runge-Kutta steps. It is the ``box`` case of
+10 × 34 × 7 cells on two tiles of 10 × 19, with walls on every side, so the
+host's shell is the mirrored state. Before each sweep after the first, the
+host writes the shell of that sweep's input from the model's state, and the
+whole input image is then compared with the model. The model's driver
+rotates the roles by one buffer a step, so that across the six sweeps every
+buffer is read as input, read as start-of-step state and written. The roles
+of each sweep are given below.
+
+=====  =====  =============  ======  ===========
+Sweep  Input  Start-of-step  Output  ``BUF_SEL``
+=====  =====  =============  ======  ===========
+1      0      0              1       0x10
+2      1      0              2       0x21
+3      2      2              0       0x0A
+4      0      2              1       0x18
+5      1      1              2       0x25
+6      2      1              0       0x06
+=====  =====  =============  ======  ===========
+
+Every interior cell of all six sweeps must equal the model in SDRAM, in
+the ``MEM_RD`` readback and in the copy-out. A wrong expected word planted
+in sweep 6 must fail all three comparisons while sweeps 1 to 5 pass.
+
 11.3 Mutation check
 -------------------
 

@@ -2,6 +2,7 @@
 # test_top.py
 # Short top-level testbench runs and the model self-tests
 # -----------------------------------------------------------------------------
+import json
 import os
 import pathlib
 import re
@@ -20,8 +21,12 @@ RUN = ROOT / "tb" / "run.sh"
 # named so that a missing folder fails instead of dropping out.
 UNEVEN_CASES = ["random_118x33x5", "random_122x9x5", "random_8x63x5"]
 LISTED = [path.name for path in CASES.iterdir() if (path / "case.json").exists()] if CASES.exists() else []
-SHORT_CASES = sorted(set(LISTED) | set(UNEVEN_CASES))
 MULTI_TILE = "random_110x7x5"
+
+# Three Runge-Kutta steps on two tiles, run by its own tests below
+MULTI_STEP = "box_10x34x7"
+SHORT_CASES = sorted((set(LISTED) | set(UNEVEN_CASES)) - {MULTI_STEP})
+ROLES = ("input", "start_of_step", "output")
 
 # Cases too large to commit, written by the model's driver into the build
 # folder at test time
@@ -87,6 +92,45 @@ def test_case(case):
     """Every interior cell in SDRAM and in the COPY stream equals the model, with faults, stalls and wander."""
     seed = SHORT_CASES.index(case) + 1
     assert passed(bench(case, f"--seed={seed}"))
+
+
+def sweep_results(result):
+    """(sweep, cells, SDRAM wrong, readback, COPY wrong, COPY missing) from the summary's result lines."""
+    return [(int(sweep), int(cells), int(sdram), readback, int(wrong), int(missing)) for sweep, cells, sdram, readback,
+            wrong, missing in re.findall(r"^result +sweep (\d+): (\d+) interior cells, SDRAM (\d+) wrong, readback (\w+), "
+                                         r"COPY (\d+) wrong (\d+) missing", result.stdout, re.M)]
+
+
+def test_case_multi_step():
+    """Three Runge-Kutta steps, six sweeps, on two tiles: the host writes the shell of every later sweep's input,
+    the buffer roles rotate so that every buffer takes every role, and every interior cell of every sweep equals the
+    model in SDRAM, in the MEM_RD readback and in the COPY stream."""
+    setup = json.loads((CASES / MULTI_STEP / "case.json").read_text())
+    sweeps = setup["sweeps"]
+    assert [sweep["sweep"] for sweep in sweeps] == [1, 2, 3, 4, 5, 6] and setup["tiles"] > 1
+    taken = {(sweep[role], role) for sweep in sweeps for role in ROLES}
+    assert taken == {(buffer, role) for buffer in range(3) for role in ROLES}, f"roles taken: {sorted(taken)}"
+
+    result = bench(MULTI_STEP, "--seed=13")
+    assert passed(result)
+    nx, ny, nz = setup["shape"]
+    cells = (nx - 4) * (ny - 4) * (nz - 4)
+    assert sweep_results(result) == [(sweep, cells, 0, "equal", 0, 0) for sweep in range(1, 7)]
+    shells = re.findall(r"wrote the shell of sweep (\d)'s input", result.stdout)
+    assert shells == ["2", "3", "4", "5", "6"]
+
+
+def test_case_multi_step_planted_wrong_cell():
+    """A wrong expected word in the last of the six sweeps fails the run in all three comparisons, after five
+    sweeps that pass."""
+    result = bench(MULTI_STEP, "--seed=13", "--plant-wrong-cell=6")
+    assert result.returncode != 0
+    for path in ("in SDRAM", "differs in the MEM_RD readback", "differs in the COPY stream"):
+        assert f"sweep 6 cell (2,2,2) {path}" in result.stdout
+    results = sweep_results(result)
+    assert [row[0] for row in results] == [1, 2, 3, 4, 5, 6]
+    assert all(row[2:] == (0, "equal", 0, 0) for row in results[:5])
+    assert results[5][2:] == (1, "wrong", 1, 0)
 
 
 def test_planted_wrong_cell_is_caught():
