@@ -245,7 +245,7 @@ uint32_t field(Word value, int port, int width) {
 int main(int argc, char** argv) {
   uint64_t seed = 1;
   double run_us = 600;
-  bool core_reset = true, sdram_reset = true, ideal_bus = false, plant = false;
+  bool core_reset = true, sdram_reset = true, ideal_bus = false, plant = false, offer_at_reset = false;
   for (int n = 1; n < argc; n++) {
     if (!std::strncmp(argv[n], "--seed=", 7)) seed = std::strtoull(argv[n] + 7, nullptr, 0);
     if (!std::strncmp(argv[n], "--us=", 5)) run_us = std::atof(argv[n] + 5);
@@ -254,6 +254,7 @@ int main(int argc, char** argv) {
     if (!std::strcmp(argv[n], "--no-sdram-reset")) sdram_reset = false;
     if (!std::strcmp(argv[n], "--ideal-bus")) ideal_bus = true;
     if (!std::strcmp(argv[n], "--plant-wrong-word")) plant = true;
+    if (!std::strcmp(argv[n], "--offer-at-reset")) offer_at_reset = true;
   }
 
   if (std::getenv("TB_WATCH")) watch = std::strtoul(std::getenv("TB_WATCH"), nullptr, 0);
@@ -299,6 +300,16 @@ int main(int argc, char** argv) {
   uint64_t sdram_release_cycle = 0, reopened_after = 0;
   double core_reset_us = 0, sdram_reset_us = 0;
   size_t in_flight_core = 0, in_flight_sdram = 0;
+
+  // With --offer-at-reset a command and a write word are offered at the first core edge of the SDRAM-domain reset,
+  // and every port must show cmd_ready, wr_ready, rd_valid and wr_done low at every core edge of that reset, since no
+  // port accepts a transfer while the logic behind it is in reset.
+  struct ResetOffer {
+    bool pending = false, check = false, checked = false;
+    int  command_port = -1, word_port = -1;
+    bool command_taken = false, word_taken = false;
+    uint64_t edges = 0, faults = 0;
+  } offer;
 
   // The access presented in the first cycle after a reset ends must be taken at the first open edge
   struct FirstAccess {
@@ -349,6 +360,30 @@ int main(int argc, char** argv) {
                         now / 1e6, top->sdram_cke, top->sdram_cs_n, top->sdram_ras_n, top->sdram_cas_n,
                         top->sdram_we_n, top->sdram_ba, top->sdram_a, top->sdram_dqm, top->sdram_dq__en);
           errors.push_back(text);
+        }
+      }
+
+      // Ports held shut through an SDRAM-domain reset
+      if (offer_at_reset && !top->sdram_rst_n && sdram_reset_done) {
+        offer.edges++;
+        if (offer.check) {
+          offer.command_taken = field(top->cmd_ready, offer.command_port, 1);
+          offer.word_taken = field(top->wr_ready, offer.word_port, 1);
+          offer.check = false;
+          offer.checked = true;
+        }
+        for (int p = 0; p < PORTS; p++) {
+          const char* open_signal = field(top->cmd_ready, p, 1)  ? "cmd_ready"
+                                    : field(top->wr_ready, p, 1) ? "wr_ready"
+                                    : field(top->rd_valid, p, 1) ? "rd_valid"
+                                    : field(top->wr_done, p, 1)  ? "wr_done"
+                                                                 : nullptr;
+          if (open_signal && offer.faults++ < 8) {
+            char text[128];
+            std::snprintf(text, sizeof text, "%.3f us: port %d %s high at core edge %llu of the SDRAM-domain reset",
+                          now / 1e6, p, open_signal, (unsigned long long)offer.edges);
+            errors.push_back(text);
+          }
         }
       }
 
@@ -456,9 +491,14 @@ int main(int argc, char** argv) {
       sdram.restart();
       restart_model = false;
     }
-    bool presenting = false;
-    for (auto& port : ports) presenting = presenting || port.cmd_valid || port.wr_valid;
+    bool presenting = false, words_waiting = false;
+    for (auto& port : ports) {
+      presenting = presenting || port.cmd_valid || port.wr_valid;
+      words_waiting = words_waiting || !port.words.empty();
+    }
+    if (offer_at_reset) presenting = words_waiting;
     if (sdram_reset && !sdram_reset_done && now >= sdram_reset_at && top->core_open && traffic() && presenting) {
+      offer.pending = offer_at_reset;
       top->sdram_rst_n = 0;
       restart_model = true;
       if (watch != 0xFFFFFFFF) std::printf("watch %.3f us: sdram reset\n", now / 1e6);
@@ -487,6 +527,24 @@ int main(int argc, char** argv) {
       port.next(now, allow);
     }
     first_cycle_issue = false;
+
+    // The offer for the first core edge of the SDRAM reset: a write word from a port that has one waiting, and a
+    // command from a port that holds one or can make one
+    if (offer.pending) {
+      offer.pending = false;
+      for (int p = 0; p < PORTS && offer.word_port < 0; p++)
+        if (!ports[p].words.empty()) {
+          ports[p].wr_valid = true;
+          ports[p].wr_data = ports[p].words.front();
+          offer.word_port = p;
+        }
+      for (int p = 0; p < PORTS && offer.command_port < 0; p++) {
+        if (!ports[p].cmd_valid) ports[p].issue_now(now);
+        if (ports[p].cmd_valid) offer.command_port = p;
+      }
+      offer.check = offer.word_port >= 0 && offer.command_port >= 0;
+      if (!offer.check) errors.push_back("no command and write word could be offered at the SDRAM reset");
+    }
 
     uint64_t valid = 0, write = 0, wr_valid = 0, address = 0, length = 0, data = 0;
     for (int p = 0; p < PORTS; p++) {
@@ -528,6 +586,11 @@ int main(int argc, char** argv) {
   if (core_reset && !first_core.checked) errors.push_back("no access checked after the core reset");
   if (sdram_reset && !first_sdram.checked) errors.push_back("no access checked after the SDRAM reset");
   if (sdram_reset && closed_after < 0) errors.push_back("port never seen closed in the SDRAM reset");
+  if (offer_at_reset && sdram_reset) {
+    if (!offer.checked) errors.push_back("the offer at the first edge of the SDRAM reset was never checked");
+    if (offer.command_taken) errors.push_back("command offered at the first edge of the SDRAM reset was accepted");
+    if (offer.word_taken) errors.push_back("write word offered at the first edge of the SDRAM reset was accepted");
+  }
   if (backdoor_mismatch) errors.push_back(std::to_string(backdoor_mismatch) + " committed words differ in SDRAM");
 
   std::printf("seed %llu, %.1f us, %llu core cycles\n", (unsigned long long)seed, now / 1e6,
@@ -554,6 +617,12 @@ int main(int argc, char** argv) {
               "%llu, refusals while closed %llu\n",
               (unsigned long long)closes, (unsigned long long)abandoned, (unsigned long long)accepted_closing,
               (unsigned long long)refused_closed);
+  if (offer_at_reset)
+    std::printf("offer at the first edge of the SDRAM reset: command on port %d %s, write word on port %d %s; "
+                "%llu core edges of the reset checked, %llu port signals high\n",
+                offer.command_port, offer.command_taken ? "taken" : "refused", offer.word_port,
+                offer.word_taken ? "taken" : "refused", (unsigned long long)offer.edges,
+                (unsigned long long)offer.faults);
   std::printf("requests taken before sdram_ready %llu, partial DQ enables %llu\n", (unsigned long long)accepted_unready,
               (unsigned long long)attach.partial_enables());
   std::printf("pin checks in SDRAM reset %llu, faults %llu\n", (unsigned long long)pin_checks_in_reset,

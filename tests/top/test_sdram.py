@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import os
 import pathlib
+import re
 import subprocess
 from concurrent.futures import ThreadPoolExecutor
 
@@ -67,6 +68,33 @@ def test_sdram_controller_reset_alone(bench, option, reset, line):
     assert not failed, f"seeds {failed} failed"
     for seed, result in results:
         assert reset in result.stdout and line in result.stdout, f"seed {seed} missed the reset or its access"
+
+
+class PortOpenInReset(AssertionError):
+    """A core port took or offered a transfer while the SDRAM domain was in reset."""
+
+
+# The controller keeps its core ports open for the first three core edges of an SDRAM-domain reset (specification,
+# section 7.6). The fix clears the core-side ready and valid outputs from the reset request itself, and this test
+# then passes, at which point the mark must go.
+@pytest.mark.xfail(raises=PortOpenInReset, strict=True,
+                   reason="core ports open for three core edges of an SDRAM-domain reset")
+def test_sdram_reset_refuses_first_edge(bench):
+    """A command and a write word offered at the first core edge of an SDRAM-domain reset are both refused, and
+    cmd_ready, wr_ready, rd_valid and wr_done stay low at every core edge of that reset, on eight seeds."""
+    results, failed = run_seeds(bench, "--offer-at-reset")
+    opened = []
+    for seed, result in results:
+        offer = re.search(r"offer at the first edge of the SDRAM reset: command on port \d (taken|refused), write word "
+                          r"on port \d (taken|refused); (\d+) core edges of the reset checked, (\d+) port signals high",
+                          result.stdout)
+        assert offer, f"seed {seed} made no offer at the SDRAM reset"
+        assert int(offer[3]) > 0, f"seed {seed} checked no core edge of the reset"
+        if offer[1] != "refused" or offer[2] != "refused" or int(offer[4]):
+            opened.append(seed)
+    if opened:
+        raise PortOpenInReset(f"seeds {opened} took or offered a transfer in the SDRAM-domain reset")
+    assert not failed, f"seeds {failed} failed"
 
 
 # =============================================================================

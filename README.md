@@ -173,7 +173,11 @@ reason.
    500 ns stop is run in CI (`runs/tb_top_level.md`, section 3).
 7. **SDRAM-domain reset alone.** The controller alone takes transfers at
    its core ports for the first three core edges of that reset and loses
-   them (specification, sections 7.3 and 7.6). At the top level the core
+   them (specification, sections 7.3 and 7.6). The controller bench's
+   offer of a command and a write word at the first edge of that reset
+   (`--offer-at-reset`) is taken on all eight seeds, and its test is kept
+   as a strict expected failure until the ports close from the reset
+   request. At the top level the core
    reset now follows the SDRAM-domain reset request, so the engine's
    requesters are reset with it. SDRAM contents are not guaranteed across
    that reset, because refresh stops for the 102.4 µs power-up wait and an
