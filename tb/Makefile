@@ -232,16 +232,20 @@ netlist: $(NETLIST)/top/Vchepstow_top
 # -----------------------------------------------------------------------------
 # Each shape holds 786,432 cells. The shapes of FULLSIZE_NARROW run once
 # more on a top built with 56-cell tile rows, against model cases tiled the
-# same way, and make -j5 runs all five side by side.
+# same way, and those of FULLSIZE_STEPS for two Runge-Kutta steps (four
+# sweeps). make -j6 runs all six side by side.
 FULLSIZE        := $(BUILD)/fullsize
 FULLSIZE_SHAPES ?= 128x96x64 192x64x64 64x192x64 512x32x48
 FULLSIZE_NARROW ?= 512x32x48
+FULLSIZE_STEPS  ?= 128x96x64
 FULLSIZE_HOST   := --scenario=fullsize --faults=0 --no-backpressure --no-readback --min-rate=5.0 --limit-ms=2000
 NARROW_COLS     := 56
 NARROW_BUILD    := $(TOP_BUILD)/tile$(NARROW_COLS)
 NARROW_CASES    := $(FULLSIZE)/tile$(NARROW_COLS)
+STEPS_CASES     := $(FULLSIZE)/steps
 
-fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES)) $(addprefix fullsize$(NARROW_COLS)-,$(FULLSIZE_NARROW))
+fullsize: $(addprefix fullsize-,$(FULLSIZE_SHAPES)) $(addprefix fullsize$(NARROW_COLS)-,$(FULLSIZE_NARROW)) \
+          $(addprefix fullsize-steps-,$(FULLSIZE_STEPS))
 
 fullsize-model:
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model all
@@ -252,6 +256,15 @@ fullsize-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
 	  > $(FULLSIZE)/model_$*.log
 	$(TOP_BUILD)/top/Vchepstow_top $(FULLSIZE)/bubble_$* $(FULLSIZE_HOST) > $(FULLSIZE)/bubble_$*.log; \
 	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(FULLSIZE)/bubble_$*.log; exit $$status
+
+# Two steps, the host writing the shell of sweeps 2 to 4. The pattern's
+# shorter stem puts these targets ahead of fullsize-%.
+fullsize-steps-%: $(TOP_BUILD)/top/Vchepstow_top fullsize-model
+	mkdir -p $(STEPS_CASES)
+	$(BUILD)/model/euler_model case --kind bubble --shape $* --sweeps 4 --seed 1 --out $(STEPS_CASES) \
+	  > $(STEPS_CASES)/model_$*.log
+	$(TOP_BUILD)/top/Vchepstow_top $(STEPS_CASES)/bubble_$* $(FULLSIZE_HOST) > $(STEPS_CASES)/bubble_$*.log; \
+	  status=$$?; grep -E '^(rate|result|empty|bridge clock|FAIL|PASS)' $(STEPS_CASES)/bubble_$*.log; exit $$status
 
 # The same top with TILE_COLS = 56, in a build folder of its own
 $(NARROW_BUILD)/Vchepstow_top: $(TOP_DEPS) $(ALL_RTL) $(PLL_RTL) $(RTL)/clk/clk_pll.sv

@@ -80,7 +80,8 @@ def test_wrong_tile_width_fails():
 
 
 def test_fullsize_rules():
-    """make fullsize runs the four shapes at the default width and 512 x 32 x 48 on a 56-cell build and case."""
+    """make fullsize runs the four shapes at the default width, 512 x 32 x 48 on a 56-cell build and case, and
+    128 x 96 x 64 for two steps (four sweeps), each at the rate floor."""
     result = subprocess.run(["make", "-n", "-C", str(ROOT / "tb"), "fullsize", f"BUILD={ROOT}/build/dry-run"], cwd=ROOT,
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stderr
@@ -90,3 +91,5 @@ def test_fullsize_rules():
                                   + [("tile56", "tile56", "512x32x48")])
     assert re.search(r"-GTILE_COLS=56 .*--Mdir \S+/tile56 ", commands)
     assert re.search(r"--shape 512x32x48 .*--tile 56x32 +--out \S+/fullsize/tile56", commands)
+    assert re.search(r"--shape 128x96x64 --sweeps 4 .*--out \S+/fullsize/steps ", commands)
+    assert re.search(r"/top/Vchepstow_top \S+/fullsize/steps/bubble_128x96x64 .*--min-rate=5\.0", commands)

@@ -39,7 +39,7 @@ Runs outside CI:
 | `make fpu-equiv` | FP26 units against the C++ library on millions of vectors |
 | `make seeds` | synthesis, then place and route on seeds 1 to 4, each judged by `syn/report.py` (Fmax, hold, crossings) and `syn/io_budget.py`, with a placement picture |
 | `make golden`, `make flash-image` | golden image with its place and route, hold, crossing and I/O budget checks, and the flash file with both images |
-| `make tb-fullsize` | top-level testbench, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps |
+| `make tb-fullsize` | top-level testbench, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps, and 128 × 96 × 64 for two steps (four sweeps) |
 | `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
 | `make fourstate` | Icarus four-state run of the whole top level from power-up |
 | `make top-resets` | every reset case of the top level on seeds 1 to 8 |
