@@ -2,6 +2,8 @@
 // scenario_fullsize.cpp
 // Sweep rate under a host that reads the copy-out
 // -----------------------------------------------------------------------------
+#include <cstdlib>
+
 #include "top_bench.h"
 
 #include "Vchepstow_top___024root.h"
@@ -52,23 +54,148 @@ uint64_t halo_words_expected(const CaseData& data) {
   return cells * data.nz * 9 / 2;
 }
 
-// Words returned on the halo port, counted at each rising core_clk edge
-// while a sweep runs
+// =============================================================================
+// Sweep watch
+// =============================================================================
+// Read after every rising core_clk edge. A sample taken while the engine's
+// status shows busy is one of the core cycles that SWEEP_CYCLES counts, so
+// the port words and the SDRAM occupancy cover exactly those cycles.
+constexpr int ENGINE_PORTS = 4;
 constexpr int HALO_PORT = 0;
 
-struct HaloCount {
-  bool     counting = false;
-  uint8_t  clock = 0;
-  uint64_t words = 0;
+// Sequencer states of the tile timeline
+constexpr uint8_t STATE_TILE_LOAD = 6, STATE_TILE_RUN = 8;
+
+struct EngineStatus {
+  bool     busy = false, tile_done = false;
+  uint32_t tile_index = 0, evaluations = 0;
 };
 
-void count_halo_words(Bench& bench, const std::shared_ptr<HaloCount>& count) {
+// engine_status_t packed from bit 0: sdram_busy, datapath_busy,
+// sweep_cycles (32 bits each), fp_event (3), tiles (16), tile_index (16),
+// tile_done, done, paused, busy
+EngineStatus engine_status(const Vchepstow_top___024root* root) {
+  const auto& word = root->chepstow_top__DOT__status;
+  EngineStatus status;
+  status.evaluations = word[1];
+  status.tile_index  = ((word[3] >> 19) | (word[4] << 13)) & 0xFFFF;
+  status.tile_done   = (word[4] >> 3) & 1;
+  status.busy        = (word[4] >> 6) & 1;
+  return status;
+}
+
+struct TileTimes {
+  uint64_t load = 0, run = 0, first_issue = 0, last_issue = 0, done = 0;
+  uint64_t cycles = 0, data_cycles = 0;
+  uint32_t evaluations = 0;
+  bool     issued = false, finished = false;
+};
+
+struct SweepWatch {
+  uint8_t  clock = 0;
+  bool     busy = false, ended = false;
+  uint64_t cycles = 0, data_cycles = 0;
+  uint32_t evaluations = 0;
+  uint8_t  state = 0;
+  uint64_t port_words[ENGINE_PORTS] = {};
+  uint64_t ports_moving[ENGINE_PORTS + 1] = {};
+  uint64_t last_done = 0;
+  SdramModel::Occupancy occupancy_start, occupancy;
+  SdramModel::Counters  commands_start, commands;
+  std::vector<TileTimes> tiles;
+
+  // Figures by phase: between tiles, window fill, and run with commit
+  enum Phase { BETWEEN, FILL, RUN, PHASES };
+  int phase = BETWEEN;
+  SdramModel::Occupancy phase_mark, phase_occupancy[PHASES];
+  uint64_t phase_cycles[PHASES] = {}, phase_words[PHASES][ENGINE_PORTS] = {};
+
+  void enter(int next, SdramModel& sdram) {
+    const SdramModel::Occupancy now = sdram.occupancy();
+    const SdramModel::Occupancy part = now - phase_mark;
+    SdramModel::Occupancy& sum = phase_occupancy[phase];
+    sum.edges += part.edges;
+    for (int kind = 0; kind < SdramModel::KINDS; kind++) sum.kind[kind] += part.kind[kind];
+    phase_mark = now;
+    phase = next;
+  }
+};
+
+void watch_sweeps(Bench& bench, const std::shared_ptr<SweepWatch>& watch) {
   const Vchepstow_top___024root* root = bench.top_->rootp;
-  bench.monitors_.push_back([root, count] {
+  SdramModel* sdram = &bench.sdram_;
+  const int tiles = bench.case_.tiles;
+  bench.monitors_.push_back([root, sdram, tiles, watch] {
+    SweepWatch& w = *watch;
     const uint8_t clock = root->chepstow_top__DOT__core_clk;
-    if (clock && !count->clock && count->counting)
-      count->words += (root->chepstow_top__DOT__mem_rd_valid >> HALO_PORT) & 1;
-    count->clock = clock;
+    const bool rising = clock && !w.clock;
+    w.clock = clock;
+    if (!rising) return;
+
+    const EngineStatus status = engine_status(root);
+    if (status.busy && !w.busy) {
+      const uint8_t keep = w.clock;
+      w = SweepWatch();
+      w.clock = keep;
+      w.busy = true;
+      w.tiles.assign(tiles, TileTimes());
+      w.occupancy_start = sdram->occupancy();
+      w.phase_mark = w.occupancy_start;
+      w.commands_start = sdram->counters();
+    } else if (!status.busy && w.busy) {
+      w.busy = false;
+      w.ended = true;
+      w.enter(SweepWatch::BETWEEN, *sdram);
+      w.occupancy = w.phase_mark - w.occupancy_start;
+      w.commands = sdram->counters();
+      return;
+    }
+    if (!status.busy) return;
+
+    // Words on the engine's ports in the cycle that follows this edge
+    const uint8_t read = root->chepstow_top__DOT__mem_rd_valid;
+    const uint8_t write = root->chepstow_top__DOT__mem_wr_valid & root->chepstow_top__DOT__mem_wr_ready;
+    int moving = 0;
+    for (int port = 0; port < ENGINE_PORTS; port++) {
+      const bool word = ((read | write) >> port) & 1;
+      w.port_words[port] += word;
+      w.phase_words[w.phase][port] += word;
+      moving += word;
+    }
+    w.phase_cycles[w.phase]++;
+    w.ports_moving[moving]++;
+    w.data_cycles += moving > 0;
+    w.cycles++;
+
+    // Tile timeline, in core cycles from the start of the sweep
+    const uint8_t state = root->chepstow_top__DOT__u_engine__DOT__u_sequencer__DOT__state;
+    if (status.tile_index < w.tiles.size()) {
+      TileTimes& tile = w.tiles[status.tile_index];
+      tile.cycles++;
+      tile.data_cycles += moving > 0;
+      if (state == STATE_TILE_LOAD && w.state != STATE_TILE_LOAD) {
+        tile.load = w.cycles;
+        w.enter(SweepWatch::FILL, *sdram);
+      }
+      if (state == STATE_TILE_RUN && w.state != STATE_TILE_RUN) tile.run = w.cycles;
+      if (status.evaluations != w.evaluations) {
+        if (!tile.issued) {
+          tile.first_issue = w.cycles;
+          w.enter(SweepWatch::RUN, *sdram);
+        }
+        tile.issued = true;
+        tile.last_issue = w.cycles;
+        tile.evaluations += status.evaluations - w.evaluations;
+      }
+      if (status.tile_done) {
+        w.enter(SweepWatch::BETWEEN, *sdram);
+        tile.done = w.cycles;
+        tile.finished = true;
+        w.last_done = w.cycles;
+      }
+    }
+    w.state = state;
+    w.evaluations = status.evaluations;
   });
 }
 
@@ -107,42 +234,116 @@ void preload(Bench& bench) {
 }
 
 // =============================================================================
-// Per-tile profile
+// Sweep figures from the watch
 // =============================================================================
-// Intervals between polls that start and end in the same tile are summed
-// per tile. Intervals across a tile boundary are left out.
-void tile_profile(Bench& bench, const std::vector<Sample>& samples) {
-  struct Sum { uint64_t cycles = 0, evaluations = 0, sdram = 0; };
-  std::vector<Sum> tiles(bench.case_.tiles);
-  for (size_t n = 1; n < samples.size(); n++) {
-    const Sample& before = samples[n - 1];
-    const Sample& after = samples[n];
-    if (before.done_tiles != after.done_tiles || after.done_tiles >= tiles.size()) continue;
-    if (!(after.status & hostlink::BUSY)) continue;
-    Sum& sum = tiles[after.done_tiles];
-    sum.cycles += after.cycles - before.cycles;
-    sum.evaluations += after.evaluations - before.evaluations;
-    sum.sdram += after.sdram - before.sdram;
-  }
-
-  bench.note("tile  W x H      sampled cycles  issue share  SDRAM share");
+// The tile timeline in core cycles. Start runs from the previous tile's
+// commit (or the sweep's start) to TILE_LOAD, fill from TILE_LOAD to the
+// first issue, run from the first issue to one slot after the last, and
+// commit from there to tile_done.
+void tile_timeline(Bench& bench, const SweepWatch& watch, int number) {
+  bench.note("sweep %d tile  W x H    start   fill  columns      run  slots  evaluations  commit  SDRAM share",
+             number);
+  uint64_t previous = 0;
   for (int tile = 0; tile < bench.case_.tiles; tile++) {
     const int width = bench.case_.tile_width(tile % bench.case_.tiles_across());
     const int height = bench.case_.tile_height(tile / bench.case_.tiles_across());
-    const Sum& sum = tiles[tile];
-    if (!sum.cycles) {
-      bench.note("%4d  %2d x %2d   not sampled", tile, width, height);
+    const TileTimes& times = watch.tiles[tile];
+    if (!times.issued || !times.finished) {
+      bench.note("sweep %d %4d  %2d x %2d   not seen whole", number, tile, width, height);
+      previous = times.done;
       continue;
     }
-    bench.note("%4d  %2d x %2d   %14llu  %10.1f%%  %10.1f%%", tile, width, height,
-               (unsigned long long)sum.cycles, 800.0 * sum.evaluations / sum.cycles, 100.0 * sum.sdram / sum.cycles);
+    const uint64_t run = times.last_issue + 8 - times.first_issue;
+    bench.note("sweep %d %4d  %2d x %2d  %6llu %6llu  %7llu %8llu %6llu  %11u  %6llu  %10.1f%%", number, tile, width,
+               height, (unsigned long long)(times.load - previous),
+               (unsigned long long)(times.first_issue - times.load), (unsigned long long)(times.run - times.load),
+               (unsigned long long)run, (unsigned long long)(run / 8), times.evaluations,
+               (unsigned long long)(times.done - times.last_issue - 8),
+               100.0 * times.data_cycles / std::max<uint64_t>(1, times.cycles));
+    previous = times.done;
   }
+  bench.note("sweep %d ends %llu core cycles after its last commit", number,
+             (unsigned long long)(watch.cycles - watch.last_done));
+}
+
+// Kinds as shares of the edges, or as counts
+std::string kinds(const SdramModel::Occupancy& occupancy, bool counts) {
+  std::string text;
+  for (int kind = 0; kind < SdramModel::KINDS; kind++) {
+    char part[48];
+    if (counts)
+      std::snprintf(part, sizeof part, "%s %s %llu", kind ? "," : "", SdramModel::kind_name(kind),
+                    (unsigned long long)occupancy.kind[kind]);
+    else
+      std::snprintf(part, sizeof part, "%s %s %.1f%%", kind ? "," : "", SdramModel::kind_name(kind),
+                    100.0 * occupancy.kind[kind] / std::max<uint64_t>(1, occupancy.edges));
+    text += part;
+  }
+  return text;
+}
+
+// SDRAM clock edges by kind between the engine's busy rise and fall
+void sdram_occupancy(Bench& bench, const SweepWatch& watch, int number, uint32_t cycles) {
+  const SdramModel::Occupancy& occupancy = watch.occupancy;
+  bench.rates_.push_back("sweep " + std::to_string(number) + " SDRAM:" + kinds(occupancy, false));
+  bench.note("sweep %d SDRAM: %llu clock edges:%s", number, (unsigned long long)occupancy.edges,
+             kinds(occupancy, true).c_str());
+  bench.note("sweep %d SDRAM commands: %llu ACTIVATE, %llu PRECHARGE, %llu AUTO REFRESH, %llu READ, %llu WRITE",
+             number, (unsigned long long)(watch.commands.activates - watch.commands_start.activates),
+             (unsigned long long)(watch.commands.precharges - watch.commands_start.precharges),
+             (unsigned long long)(watch.commands.refreshes - watch.commands_start.refreshes),
+             (unsigned long long)(watch.commands.reads - watch.commands_start.reads),
+             (unsigned long long)(watch.commands.writes - watch.commands_start.writes));
+
+  static const char* const phases[] = {"between tiles", "window fills", "runs and commits"};
+  uint64_t phase_edges = 0;
+  for (int phase = 0; phase < SweepWatch::PHASES; phase++) {
+    const SdramModel::Occupancy& part = watch.phase_occupancy[phase];
+    const uint64_t* words = watch.phase_words[phase];
+    phase_edges += part.edges;
+    bench.note("sweep %d %s: %llu core cycles, port words halo %llu, center %llu, coordinates %llu, write %llu",
+               number, phases[phase], (unsigned long long)watch.phase_cycles[phase], (unsigned long long)words[0],
+               (unsigned long long)words[1], (unsigned long long)words[2], (unsigned long long)words[3]);
+    bench.note("sweep %d SDRAM in %s: %llu clock edges:%s", number, phases[phase], (unsigned long long)part.edges,
+               kinds(part, false).c_str());
+  }
+
+  // Every edge has one kind and one phase, and the edges are those of the
+  // sweep's core cycles at 125 MHz against 50 MHz
+  if (occupancy.sum() != occupancy.edges || phase_edges != occupancy.edges)
+    bench.fail("sweep " + std::to_string(number) + " SDRAM kinds sum to " + std::to_string(occupancy.sum()) +
+               " and phases to " + std::to_string(phase_edges) + " of " + std::to_string(occupancy.edges) +
+               " clock edges");
+  const int64_t expected = int64_t(cycles) * 5 / 2;
+  if (std::llabs(int64_t(occupancy.edges) - expected) > 3)
+    bench.fail("sweep " + std::to_string(number) + " has " + std::to_string(occupancy.edges) +
+               " SDRAM clock edges against " + std::to_string(expected) + " for its core cycles");
+}
+
+// Core-side words on the engine's ports, and the counters read against them
+void port_words(Bench& bench, const SweepWatch& watch, int number, uint32_t cycles, uint32_t sdram) {
+  const double total = std::max<uint64_t>(1, watch.cycles);
+  uint64_t words = 0;
+  for (uint64_t port_words : watch.port_words) words += port_words;
+  bench.note("sweep %d port words: halo %llu, center %llu, coordinates %llu, write %llu, %.3f a core cycle",
+             number, (unsigned long long)watch.port_words[0], (unsigned long long)watch.port_words[1],
+             (unsigned long long)watch.port_words[2], (unsigned long long)watch.port_words[3], words / total);
+  bench.note("sweep %d core cycles with 0, 1, 2, 3 and 4 ports moving a word: %.1f%% %.1f%% %.1f%% %.1f%% %.1f%%",
+             number, 100.0 * watch.ports_moving[0] / total, 100.0 * watch.ports_moving[1] / total,
+             100.0 * watch.ports_moving[2] / total, 100.0 * watch.ports_moving[3] / total,
+             100.0 * watch.ports_moving[4] / total);
+  if (watch.cycles != cycles)
+    bench.fail("sweep " + std::to_string(number) + " watched for " + std::to_string(watch.cycles) +
+               " core cycles, SWEEP_CYCLES reads " + std::to_string(cycles));
+  if (watch.data_cycles != sdram)
+    bench.fail("sweep " + std::to_string(number) + " has " + std::to_string(watch.data_cycles) +
+               " core cycles with a port word, SDRAM_BUSY reads " + std::to_string(sdram));
 }
 
 // =============================================================================
 // Sweep
 // =============================================================================
-bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, HaloCount& halo) {
+bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, SweepWatch& watch) {
   const std::vector<uint32_t> parameters = {uint32_t(bench.case_.nx), uint32_t(bench.case_.ny),
                                             uint32_t(bench.case_.nz), sweep.buf_sel, sweep.rk_a, sweep.rk_b,
                                             sweep.rk_c, uint32_t(sweep.number & 0xFF)};
@@ -153,8 +354,7 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Halo
   // Start
   const HostModel::Counters host_before = bench.host_.counters();
   const uint64_t words_before = bench.host_.words_received();
-  halo.words = 0;
-  halo.counting = true;
+  watch.ended = false;
   bench.session_.write_register(hostlink::CTRL, hostlink::START);
   const uint64_t started = bench.now_;
   bench.sweep_running_ = true;
@@ -191,7 +391,6 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Halo
     bench.wait_time(plan.poll);
   }
   bench.sweep_running_ = false;
-  halo.counting = false;
   bench.host_.hold_tx(false);
   bench.stall_on_ = false;
   if (!(sample.status & hostlink::DONE)) return false;
@@ -219,7 +418,12 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Halo
              "%llu tx gap cycles, %llu words received",
              sweep.number, samples.size(), plan.poll / 1e6, read_time / 1e6, read_latency / 1e6,
              (unsigned long long)gaps, (unsigned long long)words);
-  tile_profile(bench, samples);
+  if (!watch.ended) {
+    bench.fail("sweep " + std::to_string(sweep.number) + " DONE without the engine's busy seen to fall");
+    return false;
+  }
+  tile_timeline(bench, watch, sweep.number);
+  port_words(bench, watch, sweep.number, cycles, sdram);
 
   char line[200];
   std::snprintf(line, sizeof line,
@@ -230,13 +434,15 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Halo
                 "sweep %d busy: datapath %.1f%% of issue slots, %u empty slots, SDRAM %.1f%% of core cycles",
                 sweep.number, 100.0 * evaluations / std::max(1u, slots), empty, 100.0 * sdram / std::max(1u, cycles));
   bench.rates_.push_back(line);
+  sdram_occupancy(bench, watch, sweep.number, cycles);
   const uint64_t halo_expected = halo_words_expected(bench.case_);
+  const uint64_t halo = watch.port_words[HALO_PORT];
   std::snprintf(line, sizeof line, "sweep %d halo: %llu words on memory port 0, %.2f an interior cell", sweep.number,
-                (unsigned long long)halo.words, double(halo.words) / bench.case_.interior_cells());
+                (unsigned long long)halo, double(halo) / bench.case_.interior_cells());
   bench.rates_.push_back(line);
-  if (halo.words != halo_expected) {
+  if (halo != halo_expected) {
     std::snprintf(line, sizeof line, "sweep %d halo words %llu differ from %llu by the tile geometry", sweep.number,
-                  (unsigned long long)halo.words, (unsigned long long)halo_expected);
+                  (unsigned long long)halo, (unsigned long long)halo_expected);
     bench.fail(line);
   }
   if (rate < plan.min_rate) {
@@ -261,8 +467,8 @@ void run_fullsize(Bench& bench) {
   if (plan.poll < US) throw std::runtime_error("--poll-us must be at least 1");
 
   const bool preloaded = bench.flag("preload");
-  const auto halo = std::make_shared<HaloCount>();
-  count_halo_words(bench, halo);
+  const auto watch = std::make_shared<SweepWatch>();
+  watch_sweeps(bench, watch);
   if (!bench.wait_ready()) return;
   if (preloaded) preload(bench);
   else if (!bench.load()) return;
@@ -272,7 +478,7 @@ void run_fullsize(Bench& bench) {
   for (int n = 0; n < count; n++) {
     const CaseSweep& sweep = bench.case_.sweeps[n];
     if (n > 0 && !bench.write_shell(sweep, bench.case_.sweeps[n - 1].result)) return;
-    if (!host_sweep(bench, plan, sweep, *halo)) {
+    if (!host_sweep(bench, plan, sweep, *watch)) {
       bench.fail("sweep " + std::to_string(sweep.number) + " did not complete");
       return;
     }

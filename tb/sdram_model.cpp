@@ -4,6 +4,7 @@
 // -----------------------------------------------------------------------------
 #include "sdram_model.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -57,6 +58,9 @@ void SdramModel::restart() {
   init_precharged_ = mode_loaded_ = init_done_ = false;
   init_refresh_count_ = 0;
   driving_ = false;
+  read_word_next_ = false;
+  window_kind_ = -1;
+  last_direction_ = 0;
   push_segment(t_prev_edge_ + 1, false, 0, false);
 }
 
@@ -138,6 +142,68 @@ void SdramModel::refresh_account(uint64_t now) {
 }
 
 // -----------------------------------------------------------------------------
+// Occupancy
+// -----------------------------------------------------------------------------
+const char* SdramModel::kind_name(int kind) {
+  static const char* const names[KINDS] = {"read data", "write data", "activate", "precharge",
+                                           "refresh",   "turnaround", "idle"};
+  return kind >= 0 && kind < KINDS ? names[kind] : "?";
+}
+
+uint64_t SdramModel::Occupancy::sum() const {
+  uint64_t total = 0;
+  for (int n = 0; n < KINDS; n++) total += kind[n];
+  return total;
+}
+
+SdramModel::Occupancy SdramModel::Occupancy::operator-(const Occupancy& earlier) const {
+  Occupancy difference;
+  difference.edges = edges - earlier.edges;
+  for (int n = 0; n < KINDS; n++) difference.kind[n] = kind[n] - earlier.kind[n];
+  return difference;
+}
+
+SdramModel::Occupancy SdramModel::occupancy() {
+  occupancy_.kind[IDLE] += gap_edges_;
+  gap_edges_ = 0;
+  if (occupancy_.sum() != occupancy_.edges)
+    error(t_prev_edge_, "occupancy kinds sum to " + std::to_string(occupancy_.sum()) + " of " +
+                            std::to_string(occupancy_.edges) + " clock edges");
+  return occupancy_;
+}
+
+void SdramModel::occupancy_edge(int command, bool write_word) {
+  occupancy_.edges++;
+
+  // Command windows, in clock edges from the command edge
+  const double period = last_period_ / 1000.0;
+  auto edges = [&](double ns) { return static_cast<uint64_t>(ns / period + 0.999); };
+  if (command == REFRESH || command == PRECHARGE || command == ACTIVATE) {
+    window_kind_ = command == REFRESH ? REFRESH_KIND : command == PRECHARGE ? PRECHARGE_KIND : ACTIVATE_KIND;
+    const uint64_t length = command == REFRESH   ? edges(timing_.t_rfc)
+                            : command == PRECHARGE ? edges(timing_.t_rp)
+                                                   : edges(timing_.t_rcd) + cas_latency_;
+    window_end_ = edge_count_ + length;
+  }
+  if (window_kind_ >= 0 && edge_count_ >= window_end_) window_kind_ = -1;
+
+  // The read word captured at this edge was put on the bus after the last one
+  const bool read_word = read_word_next_;
+  if (read_word || write_word) {
+    const int direction = read_word ? 1 : 2;
+    const bool turned = last_direction_ && last_direction_ != direction && gap_edges_ <= TURNAROUND_LIMIT;
+    occupancy_.kind[turned ? TURNAROUND : IDLE] += gap_edges_;
+    gap_edges_ = 0;
+    occupancy_.kind[read_word ? READ_DATA : WRITE_DATA]++;
+    last_direction_ = direction;
+  } else if (window_kind_ >= 0) {
+    occupancy_.kind[window_kind_]++;
+  } else {
+    gap_edges_++;
+  }
+}
+
+// -----------------------------------------------------------------------------
 // Bursts
 // -----------------------------------------------------------------------------
 uint32_t SdramModel::burst_column(const Burst& burst, int index) const {
@@ -191,6 +257,7 @@ void SdramModel::burst_step(uint64_t now, const SdramPins& pins) {
     if (pins.dqm != 0xF) {
       memory_[address] = word;
       counters_.write_words++;
+      wrote_word_ = true;
     }
     state.t_last_write = now;
     state.has_write = true;
@@ -398,6 +465,7 @@ void SdramModel::clock_edge(uint64_t now, const SdramPins& pins) {
     error(now, "first command after power-up is not PRECHARGE ALL");
   }
 
+  wrote_word_ = false;
   const bool interrupts = command == READ || command == WRITE || command == TERMINATE ||
                           (command == PRECHARGE && (((pins.addr >> 10) & 1) || (pins.ba & 3) == burst_.bank));
   if (interrupts && burst_.active) {
@@ -420,6 +488,7 @@ void SdramModel::clock_edge(uint64_t now, const SdramPins& pins) {
   if (!init_done_ && init_precharged_ && mode_loaded_ && init_refresh_count_ >= timing_.init_refreshes)
     init_done_ = true;
   refresh_account(now);
+  occupancy_edge(command, wrote_word_);
 
   // Read words that the controller samples at the next edge
   while (!read_pipe_.empty() && read_pipe_.front().edge <= edge_count_) read_pipe_.pop_front();
@@ -428,6 +497,7 @@ void SdramModel::clock_edge(uint64_t now, const SdramPins& pins) {
     const uint8_t mask = dqm_history_.size() >= 2 ? dqm_history_[dqm_history_.size() - 2] : 0;
     if (mask == 0xF) have_word = false;
   }
+  read_word_next_ = have_word;
   if (have_word) {
     const uint32_t value = read_pipe_.front().value;
     const uint64_t change = now + ps(driving_ ? timing_.t_oh : timing_.t_lz);

@@ -124,6 +124,30 @@ public:
   };
   const Counters& counters() const { return counters_; }
 
+  // Clock edges at the pins by kind of occupancy, each edge counted once.
+  // A data edge is read or write data. Any other edge belongs to the window
+  // of the last AUTO REFRESH, PRECHARGE or ACTIVATE (tRFC, tRP, or tRCD plus
+  // the CAS latency, from the command edge) while that window lasts. The
+  // edges left over in a gap between two data words are turnaround where the
+  // words go in opposite directions and there are at most TURNAROUND_LIMIT
+  // of them, and idle otherwise, because a longer gap turned the bus while
+  // it had nothing to carry.
+  enum Kind { READ_DATA, WRITE_DATA, ACTIVATE_KIND, PRECHARGE_KIND, REFRESH_KIND, TURNAROUND, IDLE, KINDS };
+  static constexpr int TURNAROUND_LIMIT = 5;
+  static const char* kind_name(int kind);
+
+  struct Occupancy {
+    uint64_t edges = 0;
+    uint64_t kind[KINDS] = {};
+    uint64_t sum() const;
+    Occupancy operator-(const Occupancy& earlier) const;
+  };
+
+  // Counts up to the last edge. The edges of a gap still open are taken as
+  // idle and the gap goes on from there, so two readings never count an
+  // edge twice.
+  Occupancy occupancy();
+
 private:
   struct Bank {
     bool     active        = false;
@@ -211,6 +235,16 @@ private:
 
   bool     driving_       = false;
   uint32_t driven_value_  = 0;
+
+  // Occupancy state
+  void     occupancy_edge(int command, bool write_word);
+  Occupancy occupancy_;
+  bool     read_word_next_ = false;
+  bool     wrote_word_     = false;
+  int      window_kind_    = -1;
+  uint64_t window_end_     = 0;
+  int      last_direction_ = 0;
+  uint64_t gap_edges_      = 0;
 
   std::vector<std::string> errors_;
   size_t   error_total_ = 0;

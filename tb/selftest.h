@@ -20,6 +20,7 @@ struct Report {
 
 int selftest_sdram_checks(Report& report);
 int selftest_sdram_bursts(Report& report);
+int selftest_sdram_occupancy(Report& report);
 int selftest_sdram_traffic(Report& report, uint64_t seed);
 int selftest_link(Report& report, uint64_t seed);
 int selftest_tiles(Report& report);

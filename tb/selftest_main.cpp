@@ -15,6 +15,7 @@ int main(int argc, char** argv) {
   Report report;
   selftest_sdram_checks(report);
   selftest_sdram_bursts(report);
+  selftest_sdram_occupancy(report);
   selftest_sdram_traffic(report, seed);
   selftest_link(report, seed);
   selftest_tiles(report);

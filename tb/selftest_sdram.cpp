@@ -201,6 +201,82 @@ int selftest_sdram_bursts(Report& report) {
 }
 
 // -----------------------------------------------------------------------------
+// Occupancy by kind
+// -----------------------------------------------------------------------------
+// Each script runs after the power-up sequence at BL=1 and CL=3, with the
+// counts of every kind worked out by hand from the rule in sdram_model.h.
+int selftest_sdram_occupancy(Report& report) {
+  struct OccupancyCase {
+    const char* name;
+    Script script;
+    uint64_t expect[SdramModel::KINDS];
+  };
+
+  // Row opened for a read, a write one edge after the read word, a read
+  // after a long gap, then precharge, refresh and a row opened for a write
+  // with seven unclaimed edges between them
+  Script mixed;
+  append(mixed, activate(0, 5), 2);
+  append(mixed, read(0, 0), 4);
+  append(mixed, write(0, 1, 0x1234), 10);
+  append(mixed, read(0, 1), 3);
+  append(mixed, precharge(0), 4);
+  append(mixed, refresh(), 12);
+  append(mixed, activate(0, 6), 2);
+  append(mixed, write(0, 2, 0x5678));
+
+  // Write, read and write again with the bus turned in between
+  Script turned;
+  append(turned, activate(1, 9), 7);
+  append(turned, write(1, 0, 0xA5A5));
+  append(turned, read(1, 0), 3);
+  append(turned, nop());
+  append(turned, write(1, 1, 0x5A5A));
+
+  // Gaps of exactly the turnaround limit and one edge more
+  Script limit;
+  append(limit, activate(2, 3), 2);
+  append(limit, read(2, 0), 8);
+  append(limit, write(2, 1, 0x0F0F), 3);
+  append(limit, read(2, 1), 3);
+
+  // Read data, write data, activate, precharge, refresh, turnaround, idle
+  const std::vector<OccupancyCase> cases = {
+    {"row, refresh and long gaps", mixed, {2, 2, 9, 3, 8, 1, 20}},
+    {"bus turned both ways", turned, {1, 2, 6, 0, 0, 4, 2}},
+    {"gaps at the turnaround limit", limit, {2, 1, 6, 0, 0, 5, 6}},
+  };
+
+  int failures = 0;
+  for (const auto& test : cases) {
+    SdramModel model;
+    uint64_t now = 0;
+    auto play = [&](const Script& script) {
+      for (const auto& pins : script) {
+        now += PERIOD;
+        model.clock_edge(now, pins);
+      }
+    };
+    play(init_script());
+    const SdramModel::Occupancy before = model.occupancy();
+    play(test.script);
+    const SdramModel::Occupancy counted = model.occupancy() - before;
+
+    bool match = counted.edges == test.script.size() && counted.sum() == counted.edges;
+    std::string detail = std::to_string(counted.edges) + " edges:";
+    for (int kind = 0; kind < SdramModel::KINDS; kind++) {
+      match = match && counted.kind[kind] == test.expect[kind];
+      detail += " " + std::to_string(counted.kind[kind]);
+    }
+    const bool clean = model.errors().empty();
+    report.check(std::string("sdram occupancy ") + test.name, match && clean,
+                 clean ? detail : model.errors().front());
+    failures += !(match && clean);
+  }
+  return failures;
+}
+
+// -----------------------------------------------------------------------------
 // Random traffic through the sequencer
 // -----------------------------------------------------------------------------
 int selftest_sdram_traffic(Report& report, uint64_t seed) {

@@ -17,6 +17,7 @@ public_flat_rd -module "chepstow_top" -var "pll_locked"
 // Core memory ports and the SDRAM speed bridge
 public_flat_rd -module "chepstow_top" -var "mem_cmd_ready"
 public_flat_rd -module "chepstow_top" -var "mem_wr_ready"
+public_flat_rd -module "chepstow_top" -var "mem_wr_valid"
 public_flat_rd -module "chepstow_top" -var "mem_rd_valid"
 public_flat_rd -module "chepstow_top" -var "mem_wr_done"
 public_flat_rd -module "chepstow_top" -var "core_port_open"

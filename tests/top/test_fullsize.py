@@ -49,6 +49,13 @@ def test_working_host_sweeps():
     setup = json.loads((CASE / "case.json").read_text())
     halo = re.findall(r"sweep (\d) halo: (\d+) words on memory port 0", result.stdout)
     assert halo == [(str(sweep), str(halo_words(setup["shape"], setup["tile"]))) for sweep in (1, 2)]
+    occupancy = re.findall(r"^rate +sweep (\d) SDRAM: read data ([\d.]+)%, write data ([\d.]+)%, activate ([\d.]+)%, "
+                           r"precharge ([\d.]+)%, refresh ([\d.]+)%, turnaround ([\d.]+)%, idle ([\d.]+)%$",
+                           result.stdout, re.M)
+    assert [sweep for sweep, *_ in occupancy] == ["1", "2"]
+    for _, *shares in occupancy:
+        shares = [float(share) for share in shares]
+        assert abs(sum(shares) - 100) < 0.5 and shares[0] > 0 and shares[1] > 0 and shares[4] > 0
 
 
 def test_planted_host_faults_fail():
