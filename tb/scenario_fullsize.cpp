@@ -87,6 +87,7 @@ EngineStatus engine_status(const Vchepstow_top___024root* root) {
 struct TileTimes {
   uint64_t load = 0, run = 0, first_issue = 0, last_issue = 0, done = 0;
   uint64_t cycles = 0, data_cycles = 0;
+  uint64_t first_halo = 0, fill_halo_idle = 0;
   uint32_t evaluations = 0;
   bool     issued = false, finished = false;
 };
@@ -99,6 +100,8 @@ struct SweepWatch {
   uint8_t  state = 0;
   uint64_t port_words[ENGINE_PORTS] = {};
   uint64_t ports_moving[ENGINE_PORTS + 1] = {};
+  uint64_t halo_and_center = 0;
+  uint64_t last_halo_request = 0, center_requests = 0, center_offsets = 0;
   uint64_t last_done = 0;
   SdramModel::Occupancy occupancy_start, occupancy;
   SdramModel::Counters  commands_start, commands;
@@ -164,6 +167,15 @@ void watch_sweeps(Bench& bench, const std::shared_ptr<SweepWatch>& watch) {
     }
     w.phase_cycles[w.phase]++;
     w.ports_moving[moving]++;
+    w.halo_and_center += ((read | write) & 3) == 3;
+
+    // Center requests timed from the halo request before them
+    const uint8_t requests = root->chepstow_top__DOT__mem_cmd_valid & root->chepstow_top__DOT__mem_cmd_ready;
+    if (requests & 1) w.last_halo_request = w.cycles + 1;
+    if ((requests & 2) && w.last_halo_request) {
+      w.center_requests++;
+      w.center_offsets += w.cycles + 1 - w.last_halo_request;
+    }
     w.data_cycles += moving > 0;
     w.cycles++;
 
@@ -173,6 +185,11 @@ void watch_sweeps(Bench& bench, const std::shared_ptr<SweepWatch>& watch) {
       TileTimes& tile = w.tiles[status.tile_index];
       tile.cycles++;
       tile.data_cycles += moving > 0;
+      if (w.phase == SweepWatch::FILL) {
+        const bool halo = (read >> HALO_PORT) & 1;
+        if (halo && !tile.first_halo) tile.first_halo = w.cycles;
+        tile.fill_halo_idle += tile.first_halo && !halo;
+      }
       if (state == STATE_TILE_LOAD && w.state != STATE_TILE_LOAD) {
         tile.load = w.cycles;
         w.enter(SweepWatch::FILL, *sdram);
@@ -241,7 +258,8 @@ void preload(Bench& bench) {
 // first issue, run from the first issue to one slot after the last, and
 // commit from there to tile_done.
 void tile_timeline(Bench& bench, const SweepWatch& watch, int number) {
-  bench.note("sweep %d tile  W x H    start   fill  columns      run  slots  evaluations  commit  SDRAM share",
+  bench.note("sweep %d tile  W x H    start   fill  first word  halo idle  columns      run  slots  evaluations"
+             "  commit  port share",
              number);
   uint64_t previous = 0;
   for (int tile = 0; tile < bench.case_.tiles; tile++) {
@@ -254,9 +272,11 @@ void tile_timeline(Bench& bench, const SweepWatch& watch, int number) {
       continue;
     }
     const uint64_t run = times.last_issue + 8 - times.first_issue;
-    bench.note("sweep %d %4d  %2d x %2d  %6llu %6llu  %7llu %8llu %6llu  %11u  %6llu  %10.1f%%", number, tile, width,
-               height, (unsigned long long)(times.load - previous),
-               (unsigned long long)(times.first_issue - times.load), (unsigned long long)(times.run - times.load),
+    bench.note("sweep %d %4d  %2d x %2d  %6llu %6llu  %10llu  %9llu  %7llu %8llu %6llu  %11u  %6llu  %9.1f%%", number,
+               tile, width, height, (unsigned long long)(times.load - previous),
+               (unsigned long long)(times.first_issue - times.load),
+               (unsigned long long)(times.first_halo - times.load), (unsigned long long)times.fill_halo_idle,
+               (unsigned long long)(times.run - times.load),
                (unsigned long long)run, (unsigned long long)(run / 8), times.evaluations,
                (unsigned long long)(times.done - times.last_issue - 8),
                100.0 * times.data_cycles / std::max<uint64_t>(1, times.cycles));
@@ -332,6 +352,11 @@ void port_words(Bench& bench, const SweepWatch& watch, int number, uint32_t cycl
              number, 100.0 * watch.ports_moving[0] / total, 100.0 * watch.ports_moving[1] / total,
              100.0 * watch.ports_moving[2] / total, 100.0 * watch.ports_moving[3] / total,
              100.0 * watch.ports_moving[4] / total);
+  bench.note("sweep %d halo and center words in one cycle %.1f%% (%.1f%% if independent), center request %.0f "
+             "core cycles after the halo request before it on average",
+             number, 100.0 * watch.halo_and_center / total,
+             100.0 * watch.port_words[0] / total * watch.port_words[1] / total,
+             double(watch.center_offsets) / std::max<uint64_t>(1, watch.center_requests));
   if (watch.cycles != cycles)
     bench.fail("sweep " + std::to_string(number) + " watched for " + std::to_string(watch.cycles) +
                " core cycles, SWEEP_CYCLES reads " + std::to_string(cycles));
@@ -412,7 +437,7 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Swee
   bench.empty_slots_ += empty;
   bench.issue_slots_ += slots;
   const double rate = cycles ? bench.case_.interior_cells() / (cycles / 50e6) / 1e6 : 0;
-  bench.note("sweep %d done in %.1f us: %u core cycles, %u evaluations, %u empty slots, %u SDRAM busy cycles",
+  bench.note("sweep %d done in %.1f us: %u core cycles, %u evaluations, %u empty slots, SDRAM_BUSY %u",
              sweep.number, (bench.now_ - started) / 1e6, cycles, evaluations, empty, sdram);
   bench.note("sweep %d host: %zu polls every %.0f us, record read at %.1f us answered in %.1f us, "
              "%llu tx gap cycles, %llu words received",
@@ -431,7 +456,7 @@ bool host_sweep(Bench& bench, const HostPlan& plan, const CaseSweep& sweep, Swee
                 rate, bench.case_.interior_cells(), cycles);
   bench.rates_.push_back(line);
   std::snprintf(line, sizeof line,
-                "sweep %d busy: datapath %.1f%% of issue slots, %u empty slots, SDRAM %.1f%% of core cycles",
+                "sweep %d busy: datapath %.1f%% of issue slots, %u empty slots, engine ports %.1f%% of core cycles",
                 sweep.number, 100.0 * evaluations / std::max(1u, slots), empty, 100.0 * sdram / std::max(1u, cycles));
   bench.rates_.push_back(line);
   sdram_occupancy(bench, watch, sweep.number, cycles);

@@ -302,7 +302,7 @@ bool Bench::run_sweep(const CaseSweep& sweep) {
   const uint32_t slots = cycles / 8;
   empty_slots_ += slots > busy ? slots - busy : 0;
   issue_slots_ += slots;
-  note("sweep %d done in %.1f us: %u core cycles, %u evaluations, %u empty slots, %u SDRAM data cycles",
+  note("sweep %d done in %.1f us: %u core cycles, %u evaluations, %u empty slots, SDRAM_BUSY %u",
        sweep.number, (now_ - started) / 1e6, cycles, busy, slots > busy ? slots - busy : 0, sdram_busy);
   const double rate = cycles ? case_.interior_cells() / (cycles / 50e6) / 1e6 : 0;
   char line[160];

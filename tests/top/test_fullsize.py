@@ -43,7 +43,7 @@ def test_working_host_sweeps():
     assert [int(sweep) for sweep, *_ in hosts] == [1, 2]
     for _, polls, read_at, latency, gaps in hosts:
         assert int(polls) >= 5 and float(read_at) >= 100 and float(latency) > 0 and int(gaps) > 0
-    assert len(re.findall(r"sweep \d busy: datapath [\d.]+% of issue slots, \d+ empty slots, SDRAM [\d.]+% of core",
+    assert len(re.findall(r"sweep \d busy: datapath [\d.]+% of issue slots, \d+ empty slots, engine ports [\d.]+% of core",
                           result.stdout)) == 2
     assert len(re.findall(r"COPY 0 wrong 0 missing", result.stdout)) >= 2
     setup = json.loads((CASE / "case.json").read_text())
