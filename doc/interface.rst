@@ -212,8 +212,9 @@ Index    Name              Access  Reset       Fields
 0x13     ``SWEEP_CYCLES``  RO      0           core cycles of the last sweep
 0x14     ``DP_BUSY``       RO      0           issued evaluations of the last
                                                sweep
-0x15     ``SDRAM_BUSY``    RO      0           SDRAM data cycles of the last
-                                               sweep
+0x15     ``SDRAM_BUSY``    RO      0           core cycles of the last sweep
+                                               with a word on an engine
+                                               memory port
 0x16     ``TILES``         RO      0           tiles in the latched shape,
                                                read only when valid (2.2)
 =======  ================  ======  ==========  ================================

@@ -311,7 +311,8 @@ Field              Width   Meaning
                            of an interior evaluation, pulses
 ``sweep_cycles``   32      core cycles of the last sweep
 ``datapath_busy``  32      issued evaluations of the last sweep
-``sdram_busy``     32      SDRAM data cycles of the last sweep
+``sdram_busy``     32      core cycles of the last sweep with a word on
+                           any of the four memory ports
 =================  ======  ================================================
 
 The engine reports each finished tile once with ``tile_done``, and tiles
