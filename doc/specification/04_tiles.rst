@@ -484,6 +484,22 @@ Shapes with few planes spend a larger share of the sweep in tile fills,
 and shapes with tiles narrower than 19 cells lose slots to the −y flux
 rule. Section 4.12 gives their measured figures.
 
+The SDRAM's own use is counted by the testbench's SDRAM model. It sorts
+every sdram_clk edge at the pins into read data, write data, activate,
+precharge, refresh, turnaround or idle, by the rule of the top testbench
+document, section 2.1. An activate, precharge or refresh edge lies within
+the SDRAM's minimum time after its command (tRCD with the CAS latency, tRP
+or tRFC), so an edge that the controller could have used for data and did
+not is idle. The counters are kept in the model and not in the controller,
+because the sdram_clk domain has the least timing margin of the image and
+counters with their crossing to the registers would add logic to it. A
+host cannot read them from a device.
+
+``SDRAM_BUSY`` counts something else, the core cycles in which any of the
+engine's four memory ports moves a word. At a given number of words a
+cycle it shows how the words of the ports overlap in time, not how busy
+the SDRAM is.
+
 4.12 Measured rates
 -------------------
 
@@ -495,7 +511,7 @@ copy-out word that the bridge offers, polls the status registers every
 300 us and makes one ``MEM_RD`` of a column record inside each sweep. The
 random bridge clock stops are off. The rate counts interior cells over
 ``SWEEP_CYCLES`` at 50 MHz. Datapath busy is ``DP_BUSY`` over the issue
-slots, one in eight core cycles. SDRAM busy is ``SDRAM_BUSY`` over
+slots, one in eight core cycles. Port busy is ``SDRAM_BUSY`` over
 ``SWEEP_CYCLES``, the share of core cycles in which one of the engine's
 memory ports moves a word. Halo words are the words returned on memory
 port 0 between START and DONE, counted by the testbench at each core_clk
@@ -510,7 +526,7 @@ TILE_COLS = 56 against a model case tiled 56 × 32. The figures are given
 below.
 
 =============  =========  =====  =====  =========  ==========  ========  ======  =====  =========
-Shape          TILE_COLS  Tiles  Sweep  Cycles     Rate (M/s)  Datapath  Empty   SDRAM  Halo
+Shape          TILE_COLS  Tiles  Sweep  Cycles     Rate (M/s)  Datapath  Empty   Port   Halo
                                                                busy      slots   busy   words
 =============  =========  =====  =====  =========  ==========  ========  ======  =====  =========
 128 × 96 × 64  62         12     1      6,301,244  5.431       94.4%     43,943  93.7%  4,230,144
@@ -538,11 +554,62 @@ and cell results and no sweep more than 127 cycles away from the table.
 
 With 62-cell rows, 512 × 32 × 48 takes 21,917 fewer cycles (0.38%) and
 27,648 fewer halo words (0.73%) a sweep than with 56-cell rows, and its
-rate rises from 5.433 to 5.453 million cells a second. Its SDRAM busy share
-rises from 92.6% to 97.7%, while the words a cycle stay at about 1.64 and
-the empty slots stay within 0.09% of the estimate, so the port keeps up
-with the 279-word row requests. The cause of the higher share was not
-examined.
+rate rises from 5.433 to 5.453 million cells a second. Its port busy share
+rises from 92.6% to 97.7% at the same words a cycle, but the SDRAM is no
+busier. Both widths were run again at commit 7a0f143 with the occupancy
+counters of section 4.11 (``make -j3 -C tb fullsize-512x32x48
+fullsize56-512x32x48``, the same host). Their sweep 1 is compared below,
+with the SDRAM figures as shares of its clock edges and the port figures
+as shares of the core cycles of the sweep.
+
+====================================  ==============  ==============
+Figure                                TILE_COLS = 62  TILE_COLS = 56
+====================================  ==============  ==============
+SDRAM read data                       46.7%           46.7%
+SDRAM write data                      19.6%           19.6%
+SDRAM activate                        1.7%            1.8%
+SDRAM precharge                       0.6%            0.6%
+SDRAM refresh                         0.8%            0.8%
+SDRAM turnaround                      0.2%            0.1%
+SDRAM idle                            30.4%           30.4%
+Port words a core cycle               1.658           1.656
+Port busy (``SDRAM_BUSY``)            97.7%           92.6%
+Cycles without a port word            2.3%            7.4%
+Cycles with three port words          11.6%           16.4%
+Halo and center words in one cycle    19.9%           31.1%
+The same if the two were independent  32.2%           32.2%
+====================================  ==============  ==============
+
+At the pins the two widths differ by no more than 0.1 point in any kind.
+The difference lies in how the words of the ports overlap at the core
+side. The halo streamer asks for a row when the window frees one, and the
+center streamer asks for a segment when its FIFO has room for a whole one,
+so the two streams of words fall into the evaluation rows by rules of
+their own. At 60- and 62-cell tiles the center words mostly arrive while
+no halo words do, and the two share a core cycle in 19.9% of the cycles
+against 32.2% if they were independent. At 54- and 56-cell tiles they
+overlap about as often as chance gives (31.1%). The same words then take
+more cycles, and the share of cycles with a word rises by 5.1 points.
+Single tiles of 62, 60, 58 and 56 cells, one sweep each of 62 × 32 × 24
+down to 56 × 32 × 24 at commit 7a0f143, show the step between 60 and 58
+cells with the same occupancy at the pins, as given below.
+
+=============  =====  ==========  =========  =====  =====  ==============
+Shape          Tile   Port busy   Halo and   Read   Write  SDRAM idle
+               W                  center     data   data
+=============  =====  ==========  =========  =====  =====  ==============
+62 × 32 × 24   62     97.4%       17.6%      46.7%  18.2%  31.6%
+60 × 32 × 24   60     97.6%       17.8%      46.7%  18.2%  31.6%
+58 × 32 × 24   58     94.0%       25.6%      46.7%  18.2%  31.8%
+56 × 32 × 24   56     92.4%       29.4%      46.7%  18.2%  31.8%
+=============  =====  ==========  =========  =====  =====  ==============
+
+The share of halo and center words in one cycle would be 30.4% to 30.5%
+for independent streams in all four. Why the streams part between 58 and
+60 cells was not traced further. The port busy share is therefore no
+measure of the SDRAM's margin. The SDRAM is idle in about 30% of its clock
+edges in these sweeps, and the tiles are held by the datapath as section
+4.11 estimates.
 
 The smaller shapes were run for one sweep each by ``make -C tb
 rate-SHAPE`` at TILE_COLS = 62, from images written straight into the
@@ -550,7 +617,7 @@ SDRAM model, with the figures below. The last column names the cause where
 a shape falls below the rate.
 
 =============  =====  =============  =========  ==========  ========  ======  =====  ===============
-Shape          Tiles  Tile W × H     Cycles     Rate (M/s)  Datapath  Empty   SDRAM  Limit
+Shape          Tiles  Tile W × H     Cycles     Rate (M/s)  Datapath  Empty   Port   Limit
                                                             busy      slots   busy
 =============  =====  =============  =========  ==========  ========  ======  =====  ===============
 128 × 96 × 48  12     46/44 × 27     4,703,503  5.336       93.3%     39,297  93.7%
@@ -577,9 +644,100 @@ a cycle before each tile, the drain of DP_LATENCY cycles after it, and the
 rows stretched by the −y flux rule in tiles narrower than 19 cells. No
 tile of these shapes is SDRAM-bound. The measured count exceeds that sum by
 279 to 834 slots, between 0.07% and 0.38% of the issue slots, except for
-128 × 96 × 8 (579 slots, 0.65%) and 16 × 16 × 64 (184 slots, 1.30%). The
-excess was not broken down further, and the estimate includes no time for
-tile start or commit.
+128 × 96 × 8 (579 slots, 0.65%) and 16 × 16 × 64 (184 slots, 1.30%).
+
+Every shape above was run again at commit 7a0f143 by the targets of
+``make -C tb fullsize`` and ``make -C tb rates``, with the same hosts, and
+128 × 96 × 64 as the first two sweeps of its two-step run. Every cell
+result repeated, every rate came within 0.002 million cells a second, and
+no sweep moved by more than 127 cycles from the tables above.
+
+The tile timeline of the testbench's fullsize scenario accounts for the excess
+cycle by cycle. The excess of sweep 1 over the estimate is split below in
+core cycles into the start of the sweep with the 3 cycles between tiles,
+the window fills, the runs from each tile's first issue to one slot after
+its last, and the commits, each against its term of the estimate. The four
+parts sum to the excess exactly in every run.
+
+=============  =========  =====  ======  =====  =====  ====  =======
+Shape          TILE_COLS  Tiles  Excess  Start  Fills  Runs  Commits
+=============  =========  =====  ======  =====  =====  ====  =======
+128 × 96 × 64  62         12     5,528   1,107  3,555  −96   962
+192 × 64 × 64  62         12     5,711   1,106  3,665  −96   1,036
+64 × 192 × 64  62         14     6,544   1,113  4,635  −112  908
+512 × 32 × 48  62         9      5,191   841    3,403  −72   1,019
+512 × 32 × 48  56         10     4,323   844    2,626  −80   933
+128 × 96 × 48  62         12     5,259   851    3,529  −96   975
+128 × 96 × 32  62         12     5,018   595    3,547  −96   972
+128 × 96 × 24  62         12     4,875   467    3,529  −96   975
+128 × 96 × 16  62         12     4,722   339    3,516  −96   963
+128 × 96 × 8   62         12     4,602   211    3,515  −96   972
+128 × 32 × 64  62         3      2,207   1,079  885    −24   267
+128 × 33 × 64  62         6      3,540   1,087  1,998  −48   503
+128 × 12 × 64  62         3      2,224   1,078  902    −24   268
+108 × 96 × 64  62         8      3,923   1,095  2,115  −64   777
+112 × 96 × 64  62         8      4,531   1,095  2,733  −64   767
+64 × 64 × 64   62         6      3,321   1,088  1,895  −48   386
+60 × 96 × 64   62         4      2,543   1,083  1,081  −32   411
+56 × 96 × 64   62         4      2,647   1,083  1,216  −32   380
+32 × 96 × 64   62         4      2,675   1,083  1,367  −32   257
+20 × 96 × 64   62         4      3,055   1,083  1,828  −32   176
+16 × 16 × 64   62         1      1,437   1,072  361    −8    36
+=============  =========  =====  ======  =====  =====  ====  =======
+
+The start of a sweep loads the level table, 16 words a level at one word a
+cycle, before the first tile, so it takes 16 Nz cycles and about 50 more.
+In each window fill the halo port stands idle for 175 to 380 cycles of
+the full-size tiles. The halo, center and coordinate streamers all ask at
+the tile's start, and the round-robin arbiter serves a center segment and
+a row of column records between the first halo row and the second, and
+again a few rows later. On 62 × 32 × 24 the halo words stop for about 130
+cycles after the first row and about 70 after the fourth, while center
+and column words arrive. The first issue also waits for 20 to 26 words of
+the row after the 3H + 2 rows of the estimate. The runs hold no excess.
+Every empty slot between a tile's first and last issue is a priming slot,
+and each run is 8 cycles shorter than its estimate because the first
+priming slot comes before the first issue. Each commit waits beyond the
+drain for the tile's last row segment, which the arbiter writes only when
+all its words are in the write FIFO (section 7.6), so the tile takes the
+burst of 4.5 (W − 4) words at 2.5 words a core cycle and its ``wr_done``,
+35 to 120 cycles in all at the full-size widths. The estimate of section
+4.11 leaves all three out.
+
+The SDRAM occupancy of the full-size sweeps at commit 7a0f143 is given
+below as shares of the SDRAM clock edges of each sweep, with the port busy
+share beside it. 128 × 96 × 64 is the four-sweep run of two Runge-Kutta
+steps (``make -C tb fullsize-steps-128x96x64``).
+
+=============  =========  =====  =====  =====  ========  =========  =======  ==========  =====  =====
+Shape          TILE_COLS  Sweep  Read   Write  Activate  Precharge  Refresh  Turnaround  Idle   Port
+                                 data   data                                                    busy
+=============  =========  =====  =====  =====  ========  =========  =======  ==========  =====  =====
+128 × 96 × 64  62         1      47.0%  19.6%  2.1%      0.6%       0.8%     0.2%        29.7%  93.7%
+128 × 96 × 64  62         2      47.0%  19.6%  1.6%      0.5%       0.8%     0.2%        30.3%  93.4%
+128 × 96 × 64  62         3      47.0%  19.6%  2.0%      0.6%       0.8%     0.2%        29.8%  93.7%
+128 × 96 × 64  62         4      47.0%  19.6%  1.6%      0.5%       0.8%     0.1%        30.3%  93.4%
+192 × 64 × 64  62         1      47.3%  19.5%  1.9%      0.7%       0.8%     0.2%        29.5%  97.5%
+192 × 64 × 64  62         2      47.3%  19.5%  1.8%      0.5%       0.8%     0.2%        29.8%  97.5%
+64 × 192 × 64  62         1      46.8%  19.3%  2.6%      1.0%       0.8%     0.4%        29.0%  99.5%
+64 × 192 × 64  62         2      46.8%  19.3%  2.3%      0.7%       0.8%     0.4%        29.7%  99.5%
+512 × 32 × 48  62         1      46.7%  19.6%  1.7%      0.6%       0.8%     0.2%        30.4%  97.7%
+512 × 32 × 48  62         2      46.7%  19.6%  1.6%      0.5%       0.8%     0.2%        30.6%  97.6%
+512 × 32 × 48  56         1      46.7%  19.6%  1.8%      0.6%       0.8%     0.1%        30.4%  92.6%
+512 × 32 × 48  56         2      46.7%  19.6%  1.5%      0.5%       0.8%     0.1%        30.9%  92.4%
+=============  =========  =====  =====  =====  ========  =========  =======  ==========  =====  =====
+
+The SDRAM moves data in 66.1% to 66.8% of its edges and is idle in 29.0%
+to 30.9% of them in every full-size sweep, while the port busy share runs
+from 92.4% to 99.5% with the overlap of the halo and center words (19.9%,
+21.9%, 16.5% and 30.0% of the core cycles in sweep 1 of 512 × 32 × 48,
+192 × 64 × 64, 64 × 192 × 64 and 128 × 96 × 64, against 32.2% to 33.1% by
+chance). Refresh takes 0.8% in every sweep. Activate and precharge
+together take 2.0% to 3.6%, and turnaround at most 0.4%. The two steps of
+128 × 96 × 64 ran at 5.431 to 5.432 million cells a second in all four
+sweeps, every interior cell equal to the model in SDRAM and in the
+copy-out. Between sweeps the host wrote 458,784 shell words in 5,521 runs,
+which took 26.6 ms of simulated time each and is not part of the rate.
 
 Three causes hold shapes below the rate. The window fills of a 12-tile
 shape take 203,184 cycles whatever its plane count, so 128 × 96 × Nz falls
@@ -601,7 +759,8 @@ longer appears. The other shapes moved by less than 0.2%.
 
 Commit efffe45, which reworks the tile count of the sweep sequencer, came
 after these runs. On it, 128 × 96 × 8, 128 × 12 × 64 and 16 × 16 × 64 took
-40 to 49 fewer cycles a sweep, and the full-size shapes were not run again.
+40 to 49 fewer cycles a sweep, and the runs at 7a0f143 above come within 9
+cycles of those figures.
 
 4.13 Resources
 --------------

@@ -334,15 +334,21 @@ reason.
     least four more parser cycles, so by reading the RTL it sees the final
     count with about one cycle to spare. No test reads `TILES` straight
     after a core reset.
-30. **Rate figures not broken down.** At 62-cell rows 512 × 32 × 48 keeps
-    the SDRAM ports busy in 97.7% of core cycles against 92.6% at 56 for
-    the same words a cycle, and every full-size shape leaves about 50 to
-    180 more empty slots a tile than the estimate of specification section
-    4.11. Neither was traced to its cause (`runs/tb_fullsize_57cea89.md`).
-    The estimates of section 4.11 are printed by `tools/rate_estimate.py`
-    and checked against its tables by `tests/model/test_rate_estimate.py`.
-    Like the section's method, the script leaves out the coordinate port's
-    words and any time for tile start and commit.
+30. **Rate estimate leaves out three terms.** The excess of every
+    measured sweep over the estimate of specification section 4.11 is
+    accounted for cycle by cycle (section 4.12): the level-table load at
+    the start of a sweep, the halo port standing idle behind the first
+    column-record and center bursts of each tile's fill, and the last
+    write burst of each tile before its commit. `tools/rate_estimate.py`
+    still leaves these out, with the coordinate port's words, and is
+    checked against the section's tables by
+    `tests/model/test_rate_estimate.py`. The higher port busy share of the
+    62-cell rows (97.7% against 92.6% on 512 × 32 × 48) comes from how
+    the halo and center words overlap at the core side, while the SDRAM
+    pins show the same occupancy at both widths. Why the two streams part
+    between tiles of 58 and 60 cells was not traced further. The SDRAM
+    occupancy counters sit in the testbench's SDRAM model, so a device's
+    host cannot read them.
 31. **Testbench limits of the 62-cell tests.** The reset cases find a
     running tile by the sweep sequencer's state code, so a new state must
     be encoded after the others. The write-protection probes run only
