@@ -13,9 +13,10 @@ TIMEOUT ?= 300
 # make full and makes the first error of a fault variant repeatable.
 MODEL_THREADS ?= 1
 
-MODELS       := link commit
-LINK_FAULTS  := IDLE_GATE RETAINED_PARAMS RESUME_LATCHED CUT_SEQ_CHECK DONE_KEPT
-COMMIT_FAULTS := DONE_BYPASS OPEN_STALL
+MODELS         := link commit framing
+LINK_FAULTS    := IDLE_GATE RETAINED_PARAMS RESUME_LATCHED CUT_SEQ_CHECK DONE_KEPT
+COMMIT_FAULTS  := DONE_BYPASS OPEN_STALL
+FRAMING_FAULTS := FLUSH_RUN OPEN_COUNT EVERY_CLOSE EVENT_KEPT
 
 RUMUR_FLAGS := --quiet --deadlock-detection stuck --threads $(MODEL_THREADS)
 
@@ -53,7 +54,8 @@ $(BUILD)/%.pass: %.m Makefile | $(BUILD) rumur
 # -----------------------------------------------------------------------------
 # Fault variants, each turns one design choice off and must find an error
 # -----------------------------------------------------------------------------
-faults: $(LINK_FAULTS:%=$(BUILD)/link_%.found) $(COMMIT_FAULTS:%=$(BUILD)/commit_%.found)
+faults: $(LINK_FAULTS:%=$(BUILD)/link_%.found) $(COMMIT_FAULTS:%=$(BUILD)/commit_%.found) \
+        $(FRAMING_FAULTS:%=$(BUILD)/framing_%.found)
 
 $(BUILD)/link_%.found: link.m Makefile | $(BUILD) rumur
 	sed 's/^\(  $* *\): true;/\1: false;/' $< > $(BUILD)/link_$*.m
@@ -73,6 +75,16 @@ $(BUILD)/commit_%.found: commit.m Makefile | $(BUILD) rumur
 	timeout $(TIMEOUT) $(BUILD)/commit_$* > $(BUILD)/commit_$*.log 2>&1; \
 	  status=$$?; test $$status -eq 1 && grep -q "error(s) found" $(BUILD)/commit_$*.log
 	grep -A2 "error trace for the error" $(BUILD)/commit_$*.log | tail -n 1
+	touch $@
+
+$(BUILD)/framing_%.found: framing.m Makefile | $(BUILD) rumur
+	sed 's/^\(  $* *\): true;/\1: false;/' $< > $(BUILD)/framing_$*.m
+	grep -q "^  $* *: false;" $(BUILD)/framing_$*.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/framing_$*.c $(BUILD)/framing_$*.m
+	$(CC) $(CFLAGS) -o $(BUILD)/framing_$* $(BUILD)/framing_$*.c -lpthread
+	timeout $(TIMEOUT) $(BUILD)/framing_$* > $(BUILD)/framing_$*.log 2>&1; \
+	  status=$$?; test $$status -eq 1 && grep -q "error(s) found" $(BUILD)/framing_$*.log
+	grep -A2 "error trace for the error" $(BUILD)/framing_$*.log | tail -n 1
 	touch $@
 
 # -----------------------------------------------------------------------------
