@@ -134,7 +134,7 @@ filler value was chosen so that a run can complete no packet.
 Cut                                    Outcome with filler F = 0x00000000
 =====================================  =======================================
 behind the sync word                   header CRC of (F, F) is not F, fails
-behind word 1 (w1)                     passes only for w1 = 0x101B3E50, whose
+behind word 1 (w1)                     passes only for w1 = 0x101B2F50, whose
                                        type 0x10 is not a device type
 behind the header CRC                  no payload of 1 to 1,024 filler words
                                        passes its payload CRC
