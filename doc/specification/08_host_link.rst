@@ -339,9 +339,10 @@ storing it whole.
 8.11 Protocol models
 --------------------
 
-The link protocol and the commit pipeline were model-checked with Rumur
-before their RTL was written. ``make -C murphi`` builds and runs both
-models and fails on any error or on a run longer than five minutes.
+The link protocol, the commit pipeline and the link framing were
+model-checked with Rumur before their RTL was written. ``make -C murphi``
+builds and runs the three models and fails on any error or on a run longer
+than five minutes.
 ``make -C murphi faults`` turns off one design choice at a time and passes
 only if each variant finds an error, and ``make -C murphi wide`` runs the
 link model once with two link losses and once with two core resets.
@@ -373,7 +374,50 @@ acknowledged, in order and once, that no ``wr_done`` arrives without a write
 in flight, that at most two tiles are open, that ``paused`` means every
 begun tile has finished, and that the sweep always stops.
 
+The framing model (``framing.m``) follows the device words one at a time
+from the framer through the bridge FIFO to the host parser. The framer
+sends four answers of 0 to 2 payload words, framed as in the interface
+document, section 1.1, and an ``EVENT`` without payload when one is owed.
+A word carries the identity of its packet in place of its bits, and a CRC
+check passes only on the real words of one packet in their order. A filler
+word is never a sync word and passes no CRC check, which the filler check
+of section 8.11.1 establishes for the device's filler value.
+
+Three closes of either kind can fall at any word, a flush run included. A
+core reset holds the framer in reset and may pause a busy sweep, which owes
+the host an ``EVENT``. A bridge-side reset cuts the framer's packet. Both
+empty the three-word bridge FIFO, and the link stays closed for any number
+of steps, with the core leaving reset before the link reopens. After every
+reopen the framer sends a flush run of eight filler words, one more than
+the model's longest packet of seven words, counting only the words the
+bridge takes while the link is open. It then sends the owed ``EVENT``
+first, and it starts no packet while the link is closed or a run is still
+due. The host can stall at any step. It may drop the packet it is in
+whenever the device sends it nothing (the link is closed or the framer is
+idle), which stands for the 100 µs drop whether or not the host has
+counted its timer. The parser takes the sync word, three header words, the
+payload counted from the header's length and the payload CRC, and it hunts
+for the next sync word after any CRC failure. The checks are the
+following.
+
+- Every packet the host accepts was sent whole by the framer.
+- Every packet that the bridge took whole after the last close is accepted
+  by the host. This is checked when the host takes the packet's last word,
+  because every word since the last close reaches the host in order.
+- No packet is accepted ahead of an owed ``EVENT``, and the host holds the
+  ``EVENT`` when the device has sent everything. Neither is required once a
+  close has followed the framer taking the ``EVENT``.
+
+The model also passes with a run of three words and fails with two,
+because a host cut behind a header CRC needs the longest payload and its
+CRC, and a host cut behind a sync word needs three header words. The same
+count for the device is 1,025 words, so the 1,030 words of the interface
+document leave five words to spare, and the run is kept at one more than
+the longest packet because that bound does not depend on where the cut
+falls.
+
 The results on Rumur 2025.02.02 with gcc 12 at -O2 -mcx16 are given below.
+The framing row was run at 6daa675.
 
 ==========================  ==========  ===========  ==========  ========
 Model                       States      Rules fired  Time        Result
@@ -382,6 +426,7 @@ link                        2,573,878   7,572,052    48 s        no error
 link, two link losses       6,217,060   20,087,748   118 s       no error
 link, two core resets       5,390,776   17,230,982   103 s       no error
 commit                      204         1,012        below 1 s   no error
+framing                     44,572      131,027      below 1 s   no error
 ==========================  ==========  ===========  ==========  ========
 
 The fault variants and what each one found are listed below.
@@ -403,6 +448,22 @@ resume lowers        a copy queued before a resume is cut after it, and the
 no done bypass       a ``wr_done`` in the cycle of a retire is counted against
                      the retiring slot
 no open stall        a third tile opens into a slot still in use
+no flush run         release 1.1: a bridge-side reset cuts answer 0, which has
+                     no payload, behind its sync word while the host has not
+                     dropped it. After the reopen the host takes the sync,
+                     header and info words of answer 1, also without payload,
+                     as words 1 to 3 of answer 0, fails the header CRC and
+                     hunts past answer 1, which is lost. With bridge-side
+                     resets left out, the same trace is found with a core
+                     reset.
+run counted while    the same cut, and the framer counts all eight filler
+closed               words while the link is closed, so that answer 1 follows
+                     the reopen at once and is lost in the same way
+run after core       the same trace as with no flush run, because a
+resets only          bridge-side reset is followed by no run
+``EVENT`` not kept   a core reset pauses the sweep while the host is idle,
+                     and after the run answer 0 is accepted although the
+                     ``EVENT`` was owed
 ===================  ==========================================================
 
 Two choices were also turned off without any error at this size. Epoch tags
@@ -417,6 +478,52 @@ The link model leaves out several things. Register reads other than
 handshake are not modeled, and packets are atomic except for the ``MEM_WR``
 payload. Premature host time-outs, a link loss together with a core reset
 beyond one of each, and shapes of more than two tiles were not run.
+
+The framing model has no word values, so CRC collisions of real words and
+a payload word equal to the sync word are outside it, as are all timing,
+the host's requests and resends, and the queues ahead of the framer. Words
+in the bridge chip that reach the host after a close are covered by the
+host taking them just before the close. The ``EVENT`` of a sweep that
+becomes done or pauses for a link loss is not modeled, and two pausing
+core resets owe one ``EVENT``. A packet cut just before a CRC word that
+equals the filler is completed by the first filler word, with exactly the
+words that the device would have sent, and the model does not show this
+case.
+
+8.11.1 Filler value
+~~~~~~~~~~~~~~~~~~~
+
+The filler value is checked exhaustively by ``tools/filler_check.py``. It
+takes the filler, the sync word, the longest payload and the device types
+from the link package (or the filler from ``--filler``), computes the
+framer's CRC-32, and fails on any of the four outcomes below. Because the
+CRC is affine over GF(2) in word 1, the one word 1 whose header CRC with
+the filler as word 2 equals the filler is found by solving 32 linear
+equations. The results for the filler 0x00000000 are given below.
+
+=====  ==============================================  ========================
+Check  Requirement                                     Result for 0x00000000
+=====  ==============================================  ========================
+(a)    the filler is not the sync word                 passes
+(b)    the header CRC of two filler words is not the   CRC is 0x6522DF69
+       filler
+(c)    the word 1 that passes with the filler as       0x101B2F50, type 0x10
+       words 2 and 3 is no legal device header (a
+       device type, zero field 15:11 zero, length at
+       most 1,024)
+(d)    no payload of 1 to 1,024 filler words has the   no length passes
+       filler as its payload CRC
+=====  ==============================================  ========================
+
+The unit test repeats the check on the package's filler, or on the
+interface document's value while the package has none, and compares the
+CRC with the CRC-32 of the words' bytes, least significant byte first. It
+also requires the check to fail on four planted values. The value
+0xFFFFFFFF fails (d) with one word, and the sync word fails (a).
+0xE81BF913, the only value that fails (b), also fails (d) with two words,
+because a header of two filler words has the CRC of a two-word filler
+payload. 0x000000E3 fails (c), because its word 1 is 0xA07900AC, an
+``EVENT`` header of length 172.
 
 8.12 Directed tests
 -------------------
@@ -439,3 +546,13 @@ top-level testbench.
    must not finish early.
 7. A write burst that makes a tile open in the cycle in which a slot is
    freed. The open must wait one cycle.
+8. A device packet without payload (a ``WR_ACK``) cut by a core reset
+   right behind its sync word, the host having taken that sync word and
+   holding ``txe_n`` high until after the reopen, so that it keeps the cut
+   packet. The answer to the first request after the reopen must arrive at
+   its first attempt.
+9. The same cut by a bridge-side reset, and again with a second close
+   during the flush run. The first answer after the last reopen must arrive
+   at its first attempt.
+10. A core reset that pauses a busy sweep. The PAUSED ``EVENT`` must be the
+    first packet after the flush run.

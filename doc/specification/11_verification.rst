@@ -20,6 +20,11 @@ Arithmetic                             exact FP26 reference against the C++     
 Model                                  rest, balance, conservation, uniform flow,  CI
                                        tilings, balanced tile list, stability,
                                        divergence error
+Flush-run filler                       exhaustive check of section 8.11.1 on the   CI
+                                       filler of the link package, or of the
+                                       interface document while the package has
+                                       none, four planted values failing, CRC
+                                       against zlib
 Schedule compiler                      checker rejects broken schedules, symbolic  CI
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
@@ -71,9 +76,9 @@ Reset cases on eight seeds             every reset case of the top level on     
 Flash watchdog at full period          dead bridge on the whole top level at the   ``make tb-flash-watchdog``
                                        image's 10 s period, about 15 hours, not
                                        part of ``make full``
-Protocol models                        Murphi models of the link and the commit    ``make model``
-                                       pipeline, with fault variants, one
-                                       verifier thread each
+Protocol models                        Murphi models of the link, the commit       ``make model``
+                                       pipeline and the link framing, with fault
+                                       variants, one verifier thread each
 Full-size model                        the four rate shapes at 62-cell rows and    ``make fullsize-model``
                                        512 × 32 × 48 at 56, both sweeps
 Full-size top level                    four full-size shapes at 62-cell rows and   ``make tb-fullsize``

@@ -33,7 +33,7 @@ Runs outside CI:
 
 | Command | Run |
 |---|---|
-| `make model` | Murphi models of the host link and the commit pipeline and their fault variants, one verifier thread each; rumur is taken from PATH or, as root, installed from the Debian package `rumur` |
+| `make model` | Murphi models of the host link, the commit pipeline and the link framing and their fault variants, one verifier thread each; rumur is taken from PATH or, as root, installed from the Debian package `rumur` |
 | `make fullsize-model` | bit-exact model, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps |
 | `make ooc` | each FP26 unit placed and routed out of context at 67 MHz |
 | `make fpu-equiv` | FP26 units against the C++ library on millions of vectors |

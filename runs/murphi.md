@@ -89,3 +89,78 @@ resets, shapes of more than two tiles, MEM_RD, TRACE_RD, EVENT packets or the sp
 handshake, and it treats every packet but the MEM_WR payload as atomic. The commit model has no core
 reset. The RTL was written after these runs and has not been checked against the models by any
 equivalence or refinement step.
+
+## 5 Framing Model
+
+The framing model (`murphi/framing.m`, specification section 8.11) was added at 6daa675 with four
+answers of up to two payload words, an owed EVENT, a three-word bridge FIFO, three closes and a
+flush run of eight words. On a clean build folder of 48c3995, with the same rumur, gcc and one
+verifier thread, `make -j3 model` ran the three models and all eleven fault variants in 54 s of
+wall time. The framing model printed
+
+    No error found.
+    44572 states, 131027 rules fired in 0s.
+
+and its variants stopped at these errors.
+
+| Variant | States | Rules in trace | Error |
+|---|---|---|---|
+| no flush run (release 1.1) | 2,821 | 12 | a packet sent whole after the last close is lost |
+| run counted while closed | 14,326 | 20 | a packet sent whole after the last close is lost |
+| run after core resets only | 3,311 | 12 | a packet sent whole after the last close is lost |
+| EVENT not kept | 5,989 | 27 | a packet overtakes the owed EVENT |
+
+The release 1.1 trace is the following. The framer sends the sync word of answer 0, which has no
+payload, and the host takes it. A bridge-side reset cuts answer 0 there, and the host does not drop
+it before the reopen, as a host stalled through the close would not. After the reopen the framer
+sends answer 1, also without payload. The host takes its sync, header and info words as words 1 to
+3 of answer 0, fails the header CRC, hunts, and skips the header CRC of answer 1, whose loss is
+the error. A hand run of the same variant with the bridge-side reset's guard set to false gave the
+same trace with a core reset in its place (core reset without pause, core leaves reset, link
+reopens), 13 rules long. This is the failing reset run of release 1.1 and directed test 8 of the
+specification. The variant that runs only after core resets gives the bridge-side trace unchanged.
+In the variant that counts filler while the link is closed, the same cut is followed by eight
+counted words during the close, and answer 1 follows the reopen at once. In the EVENT variant a
+pausing core reset with the host idle is followed by the run of eight words, and the host then
+accepts answer 0 while the EVENT is owed.
+
+The checks that no variant reaches were each seen to fail on a planted fault. With a filler word
+accepted as a payload CRC, the model stops after 14 rules at "the host accepts a packet that was
+not sent whole". With EVENT_KEPT off and the overtaking assertion removed, it stops after 42 rules
+at the invariant "the owed EVENT is accepted when no close follows it". Assertions placed by hand
+showed that the model reaches a close during a run (4 rules), a close with the host behind the
+first of two payload words (11), filler taken as payload (12) and as header CRC (10), acceptance of
+a two-word payload (14), of the EVENT after a run (27), and of a packet after all three closes
+(28), and the host's drop (4).
+
+Hand runs with other sizes, each compiled the same way, are listed below. The run lengths show
+that the model needs a run of the longest payload and its CRC, and at least the three header words.
+For the device that count is 1,025 words, five fewer than the 1,030 of the interface document.
+
+| Change to the committed model | States | Result |
+|---|---|---|
+| run of 2 words | 3,939 | packet lost |
+| run of 3 words | 42,551 | no error |
+| run of 7 words | 43,700 | no error |
+| payloads of up to 3 words, run of 3 | 12,094 | packet lost |
+| payloads of up to 3 words, run of 4 | 58,327 | no error |
+| 4 closes, 6 answers | 209,856 | no error, 0.6 s |
+| 4 closes, 5 answers, payloads up to 3, FIFO of 4 | 236,236 | no error, 0.6 s |
+
+The filler check at 48c3995 printed the following for the interface value.
+
+    (a) pass: filler is not the sync word
+    (b) pass: header CRC of (F, F) is 0x6522DF69
+    (c) pass: w1 passing with (w1, F) is 0x101B2F50, no legal device header
+    (d) pass: no payload of 1 to 1024 filler words passes its CRC
+
+The interface document had given this word 1 as 0x101B3E50, which fails its header CRC with zlib
+as well as with the framer's function. It was corrected at 48c3995. Its type is 0x10 either way.
+The package does not hold FILLER_WORD yet, so the unit test checks 0x00000000 as given by the
+interface document. Its 13 cases passed in 0.6 s, and a wrong CRC polynomial and a narrowed header
+rule, each planted in the script, were caught by it.
+
+Not checked: the framing model has no word values, timing, host requests or resends, and it
+covers neither the EVENT of a sweep that becomes done nor the queues ahead of the framer. The
+wider sizes above are not part of `make model`. The RTL of the flush run was not yet written, so
+nothing here was checked against it.
