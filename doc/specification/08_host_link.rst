@@ -404,17 +404,17 @@ following.
 - Every packet that the bridge took whole after the last close is accepted
   by the host. This is checked when the host takes the packet's last word,
   because every word since the last close reaches the host in order.
-- No packet is accepted ahead of an owed ``EVENT``, and the host holds the
-  ``EVENT`` when the device has sent everything. Neither is required once a
-  close has followed the framer taking the ``EVENT``.
+- No packet is accepted ahead of an owed ``EVENT``, and the host has
+  accepted the ``EVENT`` by the time the device has sent everything.
+  Neither is required once a close has followed the framer taking the
+  ``EVENT``.
 
 The model also passes with a run of three words and fails with two,
 because a host cut behind a header CRC needs the longest payload and its
 CRC, and a host cut behind a sync word needs three header words. The same
 count for the device is 1,025 words, so the 1,030 words of the interface
-document leave five words to spare, and the run is kept at one more than
-the longest packet because that bound does not depend on where the cut
-falls.
+document leave five words to spare. The rule of one more than the longest
+packet is kept.
 
 The results on Rumur 2025.02.02 with gcc 12 at -O2 -mcx16 are given below.
 The framing row was run at 6daa675.
