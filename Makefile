@@ -200,10 +200,6 @@ flash-watchdog-unit:
 FPU_UNITS := add mul rcp sqrt eos
 FULL_FPU  := $(FPU_UNITS:%=ooc-fp26_%) $(FPU_UNITS:%=fpu-equiv-%)
 
-# Seed 1 is routed once, as pnr, for both its own check and the flash file
-full: pnr pnr-2 pnr-3 pnr-4 flash-image tb-netlist tb-fullsize top-resets coverage fourstate \
-      $(FULL_FPU) fullsize-model model flash-watchdog-unit
-
 .PHONY: $(FULL_FPU) tb-top-bench coverage-bench
 
 $(FPU_UNITS:%=ooc-fp26_%): ooc-%:
@@ -220,17 +216,49 @@ tb-top-bench:
 coverage-bench: | tb-top-bench
 	$(MAKE) -C tb $(abspath $(BUILD))/tb/coverage/top/Vchepstow_top BUILD=$(abspath $(BUILD))/tb
 
+# Seed 1 is routed once, as pnr, for both its own check and the flash file
+FULL_PARTS  := pnr pnr-2 pnr-3 pnr-4 flash-image tb-netlist tb-fullsize top-resets coverage fourstate \
+               $(FULL_FPU) fullsize-model model flash-watchdog-unit
+FULL_STEPS  := synth golden tb-top-bench coverage-bench $(FULL_PARTS)
+FULL_STATUS := $(BUILD)/full
+FULL_RUN     = $(PYTHON) tools/full_status.py --folder $(FULL_STATUS)
+
+.PHONY: full-parts $(FULL_STEPS:%=full/%)
+
+# The summary runs even when the parts' make stops at a failure, so that
+# every step that failed or never started is listed and make ends non-zero.
+full:
+	rm -rf $(FULL_STATUS)
+	$(MAKE) full-parts; parts=$$?; \
+	  $(FULL_RUN) summary $(FULL_STEPS); summary=$$?; \
+	  test $$parts -eq 0 && test $$summary -eq 0
+
+full-parts: $(FULL_PARTS:%=full/%)
+
+# Each step runs in a make of its own, with its output, times and exit status
+# kept in the status folder.
+$(filter-out full/flash-image,$(FULL_STEPS:%=full/%)): full/%:
+	$(FULL_RUN) run $* -- $(MAKE) $*
+
+# The golden image and seed 1 are steps of their own, so the flash file's
+# make takes them as made instead of running them again.
+full/flash-image: full/golden full/pnr
+	$(FULL_RUN) run flash-image -- $(MAKE) -o golden -o pnr flash-image
+
 # The seeds are the longest path, so the simulations that hold job slots for
 # an hour wait for synthesis and leave the seeds the first free slots when it
 # ends. Each Verilator build runs eight compile jobs that make does not count,
 # so the two benches are built one after the other during synthesis.
+full/pnr full/tb-netlist: full/synth
+full/pnr-2 full/pnr-3 full/pnr-4: | full/synth
+full/tb-fullsize full/top-resets: | full/synth full/tb-top-bench
+full/coverage: | full/synth full/coverage-bench
+full/coverage-bench: | full/tb-top-bench
+
 ifneq ($(filter full,$(MAKECMDGOALS)),)
 ifneq ($(SEED),1)
 $(error make full routes the committed seed 1 as pnr, so SEED must stay 1)
 endif
-pnr-2 pnr-3 pnr-4: | synth
-tb-fullsize top-resets: | synth tb-top-bench
-coverage: | synth coverage-bench
 endif
 
 clean:
