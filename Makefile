@@ -42,7 +42,7 @@ generated: graph
 
 unit: graph
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
-	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp tests/tech
+	$(PYTHON) -m pytest -q -p no:cacheprovider kernel/tests model/tests sched/tests tests/model tests/fp tests/tech tests/flow
 
 datapath:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/datapath
