@@ -46,11 +46,12 @@ def make(*arguments, makefiles=None, **kwargs):
                           timeout=60, **kwargs)
 
 
-def make_full(tmp_path, parts, *flags):
+def make_full(tmp_path, parts, *flags, steps=None):
     stand_ins = tmp_path / "stand_ins.mk"
     stand_ins.write_text(STAND_INS)
+    steps = parts if steps is None else steps
     return make("-C", str(REPO), *flags, "full", f"BUILD={tmp_path / 'build'}",
-                f"FULL_PARTS={' '.join(parts)}", f"FULL_STEPS={' '.join(parts)}", makefiles=stand_ins)
+                f"FULL_PARTS={' '.join(parts)}", f"FULL_STEPS={' '.join(steps)}", makefiles=stand_ins)
 
 
 def status_lines(tmp_path):
@@ -121,6 +122,12 @@ def test_all_parts_pass(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "2 of 2 parts passed" in result.stdout
     assert all(fields[1:3] == ["pass", "0"] for fields in status_lines(tmp_path).values())
+
+
+def test_step_that_no_part_needs(tmp_path):
+    result = make_full(tmp_path, ["stand-in-pass"], "-j3", steps=["stand-in-pass", "stand-in-slow"])
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert summary_rows(result.stdout)["stand-in-slow"].startswith("not run")
 
 
 def test_dry_run_keeps_no_status(tmp_path):
