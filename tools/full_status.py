@@ -48,7 +48,9 @@ def wall_time(seconds):
 def append_line(status_path, fields):
     with open(status_path, "a") as handle:
         fcntl.flock(handle, fcntl.LOCK_EX)
-        if handle.tell() == 0:
+        # Another part may have written since the open, so the position is
+        # taken again under the lock before the header is judged.
+        if handle.seek(0, os.SEEK_END) == 0:
             handle.write("\t".join(COLUMNS) + "\n")
         handle.write("\t".join(str(field) for field in fields) + "\n")
 
@@ -154,7 +156,8 @@ def summary(folder, parts):
         print(f"{part:<{width}}  {state:<{state_width}}  {wall:>9}")
     for error in errors:
         print(f"full_status: {error}")
-    print(f"full_status: {len(parts) - failures} of {len(parts)} parts passed, "
+    problems = f", {len(errors)} faults in the status file" if errors else ""
+    print(f"full_status: {len(parts) - failures} of {len(parts)} parts passed{problems}, "
           f"status in {folder / 'status.tsv'}")
     return 1 if failures or errors else 0
 

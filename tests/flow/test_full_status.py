@@ -2,9 +2,11 @@
 # test_full_status.py
 # Release status of make full on stand-in parts
 # -----------------------------------------------------------------------------
+import fcntl
 import os
 import shutil
 import subprocess
+import time
 from datetime import datetime
 from pathlib import Path
 
@@ -216,6 +218,34 @@ def test_command_that_cannot_start(tmp_path):
     assert result.returncode == 127
     line = (tmp_path / "status.tsv").read_text().splitlines()[1].split("\t")
     assert line[:3] == ["absent", "fail", "127"]
+
+
+def test_parts_ending_together(tmp_path):
+    # The status file is held locked until every part has ended, so that all
+    # of them open it empty and then queue for the lock.
+    status = tmp_path / "status.tsv"
+    status.touch()
+    environment = {name: value for name, value in os.environ.items() if name != "MAKEFLAGS"}
+    names = [f"part-{number}" for number in range(8)]
+    with open(status) as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        processes = [subprocess.Popen(["python3", str(STATUS_TOOL), "--folder", str(tmp_path), "run", name,
+                                       "--", "true"], env=environment, stdout=subprocess.DEVNULL)
+                     for name in names]
+        deadline = time.monotonic() + 20
+        while not all("# ended" in read_or_empty(tmp_path / f"{name}.log") for name in names):
+            assert time.monotonic() < deadline, "parts did not end"
+            time.sleep(0.05)
+        time.sleep(0.3)
+    assert all(process.wait(timeout=30) == 0 for process in processes)
+
+    lines = status.read_text().splitlines()
+    assert lines[0].startswith("part\t") and len(lines) == len(names) + 1
+    assert sorted(line.split("\t")[0] for line in lines[1:]) == sorted(names)
+
+
+def read_or_empty(path):
+    return path.read_text() if path.exists() else ""
 
 
 HEADER = "part\tstatus\texit\tstart\tend\tseconds\n"
