@@ -165,15 +165,20 @@ def test_release_graph(tmp_path):
     assert len(steps) == 27 and "synth" in steps and "flash-image" in steps
 
     # Each step's recipe is replaced by one that logs its times. Synthesis
-    # outlasts the short steps and the seeds are the longest, as in the real run.
+    # waits up to five seconds for the golden image to start, and each seed
+    # for the other three, so that the side-by-side checks below do not rest
+    # on how fast the machine starts each step.
     trace = tmp_path / "trace"
+    seeds = ["pnr", "pnr-2", "pnr-3", "pnr-4"]
+    partners = {"synth": ["golden"], **{seed: seeds for seed in seeds}}
     makefile = (REPO / "Makefile").read_text()
     for step in steps:
-        seconds = 1.0 if step.startswith("pnr") else 0.5 if step == "synth" else 0.2
         done = tmp_path / f"done-{step}"
         skip = f"[ -e {done} ] && exit 0; touch {done}; " if step in SKIPPED_WHEN_DONE else ""
-        makefile += (f"\n{step}:\n\t@{skip}echo \"$@ start $$(date +%s.%N)\" >> {trace}; sleep {seconds}; "
-                     f"echo \"$@ end $$(date +%s.%N)\" >> {trace}\n")
+        started = " && ".join(f"[ -e {tmp_path}/started-{partner} ]" for partner in partners.get(step, []))
+        wait = f"for i in $$(seq 50); do {started} && break; sleep 0.1; done; " if started else ""
+        makefile += (f"\n{step}:\n\t@{skip}echo \"$@ start $$(date +%s.%N)\" >> {trace}; "
+                     f"touch {tmp_path}/started-$@; {wait}sleep 0.2; echo \"$@ end $$(date +%s.%N)\" >> {trace}\n")
     (tmp_path / "Makefile").write_text(makefile)
     for folder in ("tools", "syn"):
         (tmp_path / folder).symlink_to(REPO / folder)
@@ -192,7 +197,6 @@ def test_release_graph(tmp_path):
     for before, after in ORDER:
         assert events[before, "end"] <= events[after, "start"], f"{after} started before {before} ended"
     assert events["golden", "start"] < events["synth", "end"], "golden waited for synthesis"
-    seeds = ["pnr", "pnr-2", "pnr-3", "pnr-4"]
     assert max(events[seed, "start"] for seed in seeds) < min(events[seed, "end"] for seed in seeds), \
         "the seeds did not run side by side"
 
