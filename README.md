@@ -48,6 +48,19 @@ Runs outside CI:
 | `make coverage` | line coverage of the top-level testbench |
 | `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (3 h 12 min from a clean clone of 1ee912d, `runs/release_1ee912d.md`) |
 
+`make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
+tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
+verilator_coverage and yosys-config. The one addition is rumur, which
+`make model` installs from the Debian package `rumur` when it runs as root
+and finds none on PATH. Every step of the run, which is each of its parts
+and the synthesis, golden image and bench builds that they share, keeps its
+output in `build/full/<step>.log` and one line of `build/full/status.tsv`
+with its start, end, wall time and exit status. The run ends with a table of
+every step's status and wall time, and make exits non-zero when any step
+failed or never ran. Without `-k`, make starts no new step after the first
+failure, and the steps left are listed as not run. CI tests this on
+stand-in steps (`tests/flow`).
+
 ## Layout
 
 | Folder | Content |
