@@ -131,6 +131,8 @@ module sweep_sequencer
   logic [10:0]       extra_y;
   logic [TILE_W-1:0] tiles;
   logic              tiles_ready;
+  logic              tiles_valid;
+  logic              shape_changed;
 
   function automatic logic [11:0] interior(input logic [10:0] size);
     return (size > 11'd4) ? 12'(size - 11'd4) : '0;
@@ -148,7 +150,8 @@ module sweep_sequencer
   assign fits_x  = trial_x >= {1'b0, DIV_W'(tiles_x)};
   assign fits_y  = trial_y >= {1'b0, DIV_W'(tiles_y)};
 
-  assign tiles_ready = count_stage == COUNTED && count_nx == nx && count_ny == ny;
+  assign tiles_ready   = count_stage == COUNTED && count_nx == nx && count_ny == ny;
+  assign shape_changed = control.params.nx != count_nx || control.params.ny != count_ny;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,7 +175,7 @@ module sweep_sequencer
       share_y      <= '0;
       extra_y      <= '0;
       tiles        <= '0;
-    end else if (control.params.nx != count_nx || control.params.ny != count_ny) begin
+    end else if (shape_changed) begin
       count_nx    <= control.params.nx;
       count_ny    <= control.params.ny;
       count_stage <= COUNT;
@@ -234,6 +237,19 @@ module sweep_sequencer
         default: ;
       endcase
     end
+  end
+
+  // The count is final at the edge that adds the last two multiplier bits,
+  // before the shares. The flag is registered, so it still describes the old
+  // shape for one cycle after params changes, and the bridge covers that
+  // cycle itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tiles_valid <= 1'b0;
+    else
+      tiles_valid <= !shape_changed
+                     && (count_stage == SHARE || count_stage == COUNTED
+                         || (count_stage == PRODUCT && multiplier_y[10:2] == '0));
   end
 
   // ---------------------------------------------------------------------------
@@ -576,6 +592,7 @@ module sweep_sequencer
     status.tile_done     = tile_done;
     status.tile_index    = tile_index;
     status.tiles         = tiles;
+    status.tiles_valid   = tiles_valid;
     status.fp_event      = fp_valid ? fp_flags : 3'b000;
     status.sweep_cycles  = sweep_cycles;
     status.datapath_busy = datapath_busy;

@@ -310,6 +310,7 @@ module host_bridge
   logic                refused;
   logic                resumable;
   logic [2:0]          fp_flags;
+  logic                tiles_valid;
   logic                state_event;
   logic [31:0]         status_value;
   logic                cut;
@@ -342,6 +343,7 @@ module host_bridge
     .resumable      (resumable),
     .fp_flags       (fp_flags),
     .status         (status),
+    .tiles_valid    (tiles_valid),
     .sdram_ready    (sdram_ready),
     .header_error   (header_error),
     .payload_error  (payload_error),
@@ -378,6 +380,7 @@ module host_bridge
     .cut_seq       (cut_seq),
     .control       (control),
     .status        (status),
+    .tiles_valid   (tiles_valid),
     .sweep_state   (sweep_state),
     .latched_seq   (latched_seq),
     .done_tiles    (done_tiles),

@@ -51,8 +51,10 @@ package host_if_pkg;
   // tile_done is a one-cycle pulse when the last cell write of tile_index has
   // been acknowledged by wr_done. Tiles finish in index order. fp_event pulses
   // carry invalid (0), overflow (1) and divide by zero (2) of interior
-  // evaluations, and the bridge keeps them sticky.
+  // evaluations, and the bridge keeps them sticky. tiles_valid is low while
+  // tiles is being counted after a shape change or a core reset.
   typedef struct packed {
+    logic                tiles_valid;
     logic                busy;
     logic                paused;
     logic                done;

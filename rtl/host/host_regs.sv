@@ -39,6 +39,7 @@ module host_regs
   /* verilator lint_off UNUSEDSIGNAL */
   input  engine_status_t     status,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               tiles_valid,
   input  logic               sdram_ready,
 
   // Link errors
@@ -131,9 +132,12 @@ module host_regs
   // ---------------------------------------------------------------------------
   // CTRL and parameter writes wait while a start or resume is being decided,
   // because the decision reads the parameter registers over several cycles.
+  // A read of TILES waits until the engine's count is final.
   logic held_write;
+  logic held_read;
 
   assign held_write     = bus_write && control_busy && (is_param || bus_index == R_CTRL);
+  assign held_read      = !bus_write && bus_index == R_TILES && !tiles_valid;
   assign param_write    = bus_valid && bus_write && is_param && !control_busy;
   assign control_write  = bus_valid && bus_write && bus_index == R_CTRL;
 
@@ -142,7 +146,7 @@ module host_regs
   assign ext_index      = bus_index[4:0];
   assign ext_write_data = bus_write_data;
 
-  assign bus_ready      = external ? ext_ready : !held_write;
+  assign bus_ready      = external ? ext_ready : !(held_write || held_read);
   assign bus_read_data  = external ? ext_read_data : local_value;
 
 endmodule

@@ -41,6 +41,7 @@ module host_retain
   /* verilator lint_off UNUSEDSIGNAL */
   input  engine_status_t      status,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic                tiles_valid,
 
   // Register values
   output logic [1:0]          sweep_state,
@@ -160,9 +161,11 @@ module host_retain
   logic          resume_pulse;
   logic          query_touches;
   logic [TILE_W-1:0] known_tiles;
+  logic          recount;
 
   assign core_in_reset = !core_rst_n;
-  assign control_busy  = sizing || start_pending || resume_pending;
+  assign control_busy  = sizing || start_pending || resume_pending || recount;
+  assign tiles_valid   = status.tiles_valid && !recount;
 
   assign start_accept  = sweep_state != BUSY && !winc && !open_flag && shape_ok && roles_ok && size_ok;
   // The engine's tile count is lost in a core reset, so the count seen at the
@@ -204,6 +207,7 @@ module host_retain
       open_flag         <= 1'b0;
       open_first        <= '0;
       open_last         <= '0;
+      recount           <= 1'b0;
       state_event       <= 1'b0;
     end else begin
       start_pulse  <= 1'b0;
@@ -277,8 +281,13 @@ module host_retain
           cut_tile             <= TILE_NONE;
           resumable            <= 1'b1;
           start_pulse          <= 1'b1;
+          recount              <= 1'b1;
         end
       end
+
+      // The engine's flag still holds for the old shape while start_pulse is
+      // high, so the START's acknowledge waits one cycle beyond it.
+      if (recount && !start_pulse && status.tiles_valid) recount <= 1'b0;
 
       // A resume keeps every latched parameter but the first tile, and keeps
       // DONE_TILES, because the tiles it repeats are rewritten with the same

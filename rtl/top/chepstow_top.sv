@@ -411,7 +411,13 @@ module chepstow_top
   logic core_port_open;
   logic unused_golden;
 
-  assign status                = '0;
+  // With no engine the tile count reads 0 and is always valid, so neither a
+  // TILES read nor a START acknowledge waits for it.
+  always_comb begin
+    status             = '0;
+    status.tiles_valid = 1'b1;
+  end
+
   assign copy                  = '0;
   assign mem_cmd_valid[HOST_PORT-1:0] = '0;
   assign mem_cmd_write[HOST_PORT-1:0] = '0;
