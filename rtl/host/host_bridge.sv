@@ -311,7 +311,8 @@ module host_bridge
   logic                resumable;
   logic [2:0]          fp_flags;
   logic                tiles_valid;
-  logic                state_event;
+  logic                event_owed;
+  logic                event_take;
   logic [31:0]         status_value;
   logic                cut;
   logic [TILE_W-1:0]   cut_tile_in;
@@ -392,7 +393,8 @@ module host_bridge
     .refused       (refused),
     .resumable     (resumable),
     .fp_flags      (fp_flags),
-    .state_event   (state_event)
+    .event_owed    (event_owed),
+    .event_take    (event_take)
   );
 
   // ---------------------------------------------------------------------------
@@ -432,7 +434,8 @@ module host_bridge
     .copy              (copy_queued),
     .copy_ready        (copy_queued_ready),
     .latched_seq       (latched_seq),
-    .state_event       (state_event),
+    .event_owed        (event_owed),
+    .event_take        (event_take),
     .event_info        (status_value),
     .tx_valid          (tx_valid),
     .tx_ready          (tx_ready),

@@ -55,7 +55,10 @@ module host_retain
   output logic                refused,
   output logic                resumable,
   output logic [2:0]          fp_flags,
-  output logic                state_event
+
+  // Sweep state EVENT, owed until the framer takes it
+  output logic                event_owed,
+  input  logic                event_take
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
@@ -208,11 +211,13 @@ module host_retain
       open_first        <= '0;
       open_last         <= '0;
       recount           <= 1'b0;
-      state_event       <= 1'b0;
+      event_owed        <= 1'b0;
     end else begin
       start_pulse  <= 1'b0;
       resume_pulse <= 1'b0;
-      state_event  <= 1'b0;
+
+      // The framer is in reset with the core, so it cannot take the EVENT then
+      if (event_take && !core_in_reset) event_owed <= 1'b0;
 
       // CTRL requests
       if (control_write && !control_busy) begin
@@ -317,16 +322,16 @@ module host_retain
         if (sweep_state == BUSY && engine_seen && !start_pulse && !resume_pulse) begin
           if (status.done) begin
             sweep_state <= DONE;
-            state_event <= 1'b1;
+            event_owed  <= 1'b1;
           end else if (status.paused) begin
             sweep_state <= PAUSED;
-            state_event <= 1'b1;
+            event_owed  <= 1'b1;
           end
         end
       end else if (sweep_state == BUSY) begin
         sweep_state <= PAUSED;
         engine_seen <= 1'b0;
-        state_event <= 1'b1;
+        event_owed  <= 1'b1;
       end
 
       // Link loss and cut copy-out

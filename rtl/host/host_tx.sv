@@ -26,8 +26,9 @@ module host_tx
   output logic                copy_ready,
   input  logic [SEQ_W-1:0]    latched_seq,
 
-  // Status events
-  input  logic                state_event,
+  // Status event owed by the retained block
+  input  logic                event_owed,
+  output logic                event_take,
   input  logic [31:0]         event_info,
 
   // Words to the speed bridge
@@ -178,7 +179,6 @@ module host_tx
   logic [10:0] left;
   logic [31:0] crc;
   logic        discard;
-  logic        event_pending;
   logic        copy_last;
   logic        step;
   logic        source_valid;
@@ -210,8 +210,11 @@ module host_tx
   assign answer_out_ready = state == PAYLOAD && source == FROM_ANSWER && step;
   assign copy_out_ready   = state == PAYLOAD && source == FROM_COPY && step;
 
-  assign answer_take = state == IDLE && !event_pending && answer_held && !(copy_held != '0 && !copy_last);
-  assign copy_take   = state == IDLE && !event_pending && copy_held != '0 && !answer_take;
+  // The EVENT is taken only while the link is open, since one framed while it
+  // is down would be discarded and never sent again.
+  assign event_take  = state == IDLE && event_owed && !link_down;
+  assign answer_take = state == IDLE && !event_take && answer_held && !(copy_held != '0 && !copy_last);
+  assign copy_take   = state == IDLE && !event_take && copy_held != '0 && !answer_take;
 
   // A queued copy packet is cut when the link is lost while it is sent or
   // before it starts. It is older than any word at the input, so it takes
@@ -238,22 +241,18 @@ module host_tx
       left          <= '0;
       crc           <= CRC_INIT;
       discard       <= 1'b0;
-      event_pending <= 1'b0;
       copy_last     <= 1'b0;
     end else begin
-      if (state_event) event_pending <= 1'b1;
-
       if (state != IDLE && link_down) discard <= 1'b1;
 
       case (state)
         IDLE: begin
           crc     <= CRC_INIT;
           discard <= link_down;
-          if (event_pending) begin
-            event_pending <= 1'b0;
-            source        <= FROM_EVENT;
-            packet        <= '{TY_EVENT, 8'd0, 11'd0, event_info};
-            state         <= SYNC;
+          if (event_take) begin
+            source <= FROM_EVENT;
+            packet <= '{TY_EVENT, 8'd0, 11'd0, event_info};
+            state  <= SYNC;
           end else if (answer_take) begin
             source    <= FROM_ANSWER;
             packet    <= answer_slot;
