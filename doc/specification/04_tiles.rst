@@ -330,8 +330,9 @@ parameters whenever they change and after a reset. ntx and nty come from
 two long divisions side by side, one quotient bit a cycle (7 bits at 62 ×
 32), and a multiply of two bits a cycle gives the tile count (``tiles``),
 which is valid within 12 cycles of a parameter change or the release of a
-core reset. A host can read ``TILES`` soon after an accepted START, so the
-count must be that quick. Two restoring divisions of 12 steps then give
+core reset. ``tiles_valid`` marks the count as final (section 8.10). A
+register read of ``TILES`` and the acknowledge of a START wait for it, and
+the count is kept short for that reason. Two restoring divisions of 12 steps then give
 qx, rx, qy and ry, within 26 cycles of the change, and the sequencer waits
 for them before its first tile.
 

@@ -191,9 +191,10 @@ forces them, since the image raises them only together with others.
        PAUSED at once, and ``DONE_TILES``, RESUMABLE, the latched and the
        parameter registers are kept. CUT and ``CUT_TILE`` do not change.
        A ``MEM_WR`` in progress sets WINC over its whole range. A device
-       packet being sent is cut. ``TILES`` is counted again from the
-       latched shape after the release and reads 0 or a partial sum
-       until the count is valid (section 4.9).
+       packet being sent is cut. The PAUSED ``EVENT`` is owed and sent
+       after the reopen. ``TILES`` is counted again from the latched
+       shape after the release, and a read of it waits until the count
+       is valid, at most 12 cycles (section 4.9).
      - Every finished tile, the sweep's input buffers and the coordinate
        records are kept. The controller finishes the burst in progress
        and drops the queued core commands (section 7.6).

@@ -122,7 +122,10 @@ network serves the header and the payload on each side of the link.
 
 Register writes are held in a 16-word buffer until the payload CRC has
 passed, so a damaged ``REG_WR`` changes nothing. A ``REG_WR`` that writes
-``CTRL`` waits for the start or resume decision before its ``WR_ACK``.
+``CTRL`` waits for the start or resume decision before its ``WR_ACK``, and
+after an accepted START also for the tile count of the new shape. A
+``REG_RD`` that includes ``TILES`` waits at that register until the count
+is valid (section 8.10).
 
 SDRAM write payloads are collected in a 512-word chunk FIFO, and a write
 command of up to 256 words is issued only when its whole chunk is there, so
@@ -209,7 +212,13 @@ in a one-entry descriptor slot and a 512-word data FIFO, and their credit is
 the room checked before a read is issued. Copy-out packets wait in a
 two-entry descriptor queue and a 512-word data FIFO, and their credit is
 ``copy_ready``. The framer takes whole packets and alternates between the
-two queues when both are waiting, and a pending ``EVENT`` goes first. Each
+two queues when both are waiting. A change of the sweep state to done or
+paused leaves an ``EVENT`` owed in the retained block until the framer
+takes it (``event_take``). The framer takes an owed ``EVENT`` before
+either queue, but only while the link is open, and its info is the
+``STATUS`` value of that cycle. The flag is kept in the retained block
+because a core reset pauses the sweep while the framer itself is in reset.
+Each
 ``COPY`` packet carries the ``SWEEP_SEQ`` latched when its first word was
 queued, and the framer computes both CRCs as the words leave.
 
@@ -247,9 +256,10 @@ Reset                  Effect
 bridge side            port idle with every strobe high, both FIFO halves
                        reset, link down for the core (section 8.8)
 core alone             parser, queues and engine reset, both FIFO halves
-                       reset, a busy sweep becomes paused, an open host
-                       write sets ``WINC``, retained block and parameter
-                       registers kept
+                       reset, a busy sweep becomes paused with its
+                       ``EVENT`` owed, an open host write sets ``WINC``,
+                       retained block and parameter registers kept,
+                       ``TILES`` counted again (section 8.10)
 ``keep_rst_n``         everything, including the retained block
 =====================  =====================================================
 
@@ -307,12 +317,23 @@ Field              Width   Meaning
 ``tile_done``      1       one-cycle pulse, tile ``tile_index`` finished
 ``tile_index``     16      tile of the ``tile_done`` pulse
 ``tiles``          16      tiles in the shape of ``params``
+``tiles_valid``    1       ``tiles`` is final for the shape of ``params``
 ``fp_event``       3       invalid (0), overflow (1), divide by zero (2)
                            of an interior evaluation, pulses
 ``sweep_cycles``   32      core cycles of the last sweep
 ``datapath_busy``  32      issued evaluations of the last sweep
 ``sdram_busy``     32      SDRAM data cycles of the last sweep
 =================  ======  ================================================
+
+``tiles_valid`` is a register in the sequencer. It is low from the first
+edge after ``params.nx`` or ``params.ny`` changes, or after a core reset,
+until the edge that makes ``tiles`` final, at most 12 cycles later. It
+still describes the old shape in the cycle after an accepted START, so the
+retained block sets its own recount flag at the decision and clears it only
+when it sees ``tiles_valid`` with ``start`` low. The bridge holds a read of
+``TILES`` while either says that the count is not valid, and holds the
+``WR_ACK`` of the START while the recount flag is set. The golden image has
+no engine and ties ``tiles_valid`` high, so nothing waits there.
 
 The engine reports each finished tile once with ``tile_done``, and tiles
 finish in index order. The bridge counts them into ``DONE_TILES`` and keeps
