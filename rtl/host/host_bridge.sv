@@ -90,6 +90,10 @@ module host_bridge
     .b_open       (bridge_open)
   );
 
+  // A reset of either side drops core_open for at least one core cycle,
+  // because b_kick is held until side A has closed, and the tx slice, the
+  // FIFO and the port lose words only in such a close. The framer's flush run
+  // therefore restarts at every close that can cut a device packet.
   assign link_down = !core_open;
 
   // ---------------------------------------------------------------------------

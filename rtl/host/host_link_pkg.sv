@@ -12,6 +12,11 @@ package host_link_pkg;
   localparam int          REG_WR_MAX = 16;
   localparam int          CHUNK      = 256;
 
+  // Flush run after every reopen, one word longer than the longest device
+  // packet (sync, header, info, header CRC, payload and payload CRC)
+  localparam logic [31:0] FILLER_WORD = 32'h0000_0000;
+  localparam int          FLUSH_WORDS = 4 + MAX_LENGTH + 1 + 1;
+
   // Host requests
   localparam logic [7:0] OP_REG_WR   = 8'h01;
   localparam logic [7:0] OP_REG_RD   = 8'h02;
@@ -71,7 +76,7 @@ package host_link_pkg;
   localparam logic [5:0] R_TILES        = 6'h16;
 
   localparam logic [31:0] ID_VALUE      = 32'h4555_4C52;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // CTRL bits
   localparam int CTRL_START       = 0;

@@ -168,7 +168,7 @@ module host_tx
   // Framing
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
-    IDLE, SYNC, HEADER, INFO, HEADER_CRC, PAYLOAD, PAYLOAD_CRC
+    IDLE, SYNC, HEADER, INFO, HEADER_CRC, PAYLOAD, PAYLOAD_CRC, FLUSH
   } state_t;
 
   typedef enum logic [1:0] {FROM_ANSWER, FROM_COPY, FROM_EVENT} source_t;
@@ -185,13 +185,19 @@ module host_tx
   logic [31:0] source_data;
   logic [31:0] header_word;
   logic        packet_cut;
+  logic        in_packet;
+  logic        run_due;
+  logic        run_hold;
+  logic [10:0] run_left;
 
+  assign in_packet   = state != IDLE && state != FLUSH;
   assign header_word = {packet.packet_type, packet.tag, 5'd0, packet.length};
   assign source_valid = source == FROM_COPY ? copy_out_valid : answer_out_valid;
   assign source_data  = source == FROM_COPY ? copy_out_data  : answer_out_data;
 
   always_comb begin
     case (state)
+      FLUSH:       tx_data = FILLER_WORD;
       SYNC:        tx_data = SYNC_WORD;
       HEADER:      tx_data = header_word;
       INFO:        tx_data = packet.info;
@@ -205,16 +211,20 @@ module host_tx
   // A word moves on when the bridge takes it, or at once while the packet is
   // being discarded.
   assign tx_valid = state != IDLE && !discard && !link_down && (state != PAYLOAD || source_valid);
-  assign step     = state != IDLE && (state != PAYLOAD || source_valid) && (tx_ready || discard || link_down);
+  assign step     = in_packet && (state != PAYLOAD || source_valid) && (tx_ready || discard || link_down);
 
   assign answer_out_ready = state == PAYLOAD && source == FROM_ANSWER && step;
   assign copy_out_ready   = state == PAYLOAD && source == FROM_COPY && step;
 
-  // The EVENT is taken only while the link is open, since one framed while it
-  // is down would be discarded and never sent again.
-  assign event_take  = state == IDLE && event_owed && !link_down;
-  assign answer_take = state == IDLE && !event_take && answer_held && !(copy_held != '0 && !copy_last);
-  assign copy_take   = state == IDLE && !event_take && copy_held != '0 && !answer_take;
+  // While the link is down the queues are still taken, to discard them. With
+  // the link open no packet starts until the run is complete. The EVENT is
+  // taken only with the link open, since one framed while it is down would be
+  // discarded and never sent again.
+  assign run_hold    = run_due && !link_down;
+  assign event_take  = state == IDLE && event_owed && !link_down && !run_due;
+  assign answer_take = state == IDLE && !run_hold && !event_take && answer_held
+                       && !(copy_held != '0 && !copy_last);
+  assign copy_take   = state == IDLE && !run_hold && !event_take && copy_held != '0 && !answer_take;
 
   // A queued copy packet is cut when the link is lost while it is sent or
   // before it starts. It is older than any word at the input, so it takes
@@ -226,16 +236,38 @@ module host_tx
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign start_cut   = copy_take && link_down;
-  assign running_cut = source == FROM_COPY && state != IDLE && !discard && link_down;
+  assign running_cut = source == FROM_COPY && in_packet && !discard && link_down;
   assign packet_cut  = start_cut || running_cut;
   assign cut_info    = start_cut ? copy_next.info : packet.info;
   assign cut         = input_cut || packet_cut;
   assign cut_tile    = packet_cut ? cut_info[TILE_W-1:0] : copy.tile;
   assign cut_seq     = packet_cut ? cut_info[31:24] : latched_seq;
 
+  // ---------------------------------------------------------------------------
+  // Flush run
+  // ---------------------------------------------------------------------------
+  // Only words that the bridge takes with the link open count, because
+  // tx_ready includes core_open. Any close, and the core reset that leaves
+  // the framer in FLUSH, restarts the run from zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      run_due  <= 1'b1;
+      run_left <= 11'(FLUSH_WORDS);
+    end else if (link_down) begin
+      run_due  <= 1'b1;
+      run_left <= 11'(FLUSH_WORDS);
+    end else if (state == FLUSH && tx_ready) begin
+      run_left <= run_left - 1'b1;
+      if (run_left == 11'd1) run_due <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Packet framing
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= FLUSH;
       source        <= FROM_ANSWER;
       packet        <= '0;
       left          <= '0;
@@ -243,13 +275,19 @@ module host_tx
       discard       <= 1'b0;
       copy_last     <= 1'b0;
     end else begin
-      if (state != IDLE && link_down) discard <= 1'b1;
+      if (in_packet && link_down) discard <= 1'b1;
 
       case (state)
+        // The queues are discarded in IDLE while the link is down, and the run
+        // waits for it to open.
+        FLUSH: if (link_down || (tx_ready && run_left == 11'd1)) state <= IDLE;
+
         IDLE: begin
           crc     <= CRC_INIT;
           discard <= link_down;
-          if (event_take) begin
+          if (run_hold) begin
+            state <= FLUSH;
+          end else if (event_take) begin
             source <= FROM_EVENT;
             packet <= '{TY_EVENT, 8'd0, 11'd0, event_info};
             state  <= SYNC;
