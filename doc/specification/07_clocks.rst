@@ -168,9 +168,10 @@ of an SDRAM-domain reset (section 7.6). In the top level ``core_rst_n``
 falls in the same instant and closes them, so those edges do not occur.
 
 A request that waits at the bridge pins when a reset ends is taken once the
-bridge has reopened and is answered at its first attempt. The host bridge
-reopens 8 core_clk cycles after ``core_rst_n`` is released, and 1 ms after
-the bridge clock returns when the bridge side was reset.
+bridge has reopened and is answered at its first attempt, after the flush
+run. The host bridge reopens 8 core_clk cycles after ``core_rst_n`` is
+released, and 1 ms after the bridge clock returns when the bridge side was
+reset.
 
 What a reset of one domain alone does is given below, as the host sees it
 at the registers and the link, with what the SDRAM keeps and how the host
@@ -191,10 +192,10 @@ forces them, since the image raises them only together with others.
        PAUSED at once, and ``DONE_TILES``, RESUMABLE, the latched and the
        parameter registers are kept. CUT and ``CUT_TILE`` do not change.
        A ``MEM_WR`` in progress sets WINC over its whole range. A device
-       packet being sent is cut. The PAUSED ``EVENT`` is owed and sent
-       after the reopen. ``TILES`` is counted again from the latched
-       shape after the release, and a read of it waits until the count
-       is valid, at most 12 cycles (section 4.9).
+       packet being sent is cut. The PAUSED ``EVENT`` is owed and is the
+       first packet after the flush run. ``TILES`` is counted again from
+       the latched shape after the release, and a read of it waits until
+       the count is valid, at most 12 cycles (section 4.9).
      - Every finished tile, the sweep's input buffers and the coordinate
        records are kept. The controller finishes the burst in progress
        and drops the queued core commands (section 7.6).
@@ -233,13 +234,14 @@ forces them, since the image raises them only together with others.
      - As for osc_clk.
      - Loads again and starts the sweep.
 
-A device packet that a core reset cuts is never completed. The port drops
-the word it still holds when the bridge closes, so the first device word
-after a reopen is always a sync word. The host must drop a packet that has
-stopped part way once it has been ready for 100 µs without a word, which
-every button reset exceeds by the 2.62 ms hold. Resets shorter than that,
-such as a brief loss of lock, leave the host inside the cut packet until
-its CRC fails.
+A device packet that a reset of either side cuts is never completed. The
+port drops the word it still holds when the bridge closes, and after every
+reopen the framer sends a flush run of 1,030 filler words before its next
+packet (section 8.7). A host left inside the cut packet takes filler words
+until its length is used up, fails its header or payload CRC and finds the
+sync word that follows the run. This holds for a reset of any length and
+for a host that stalls throughout, and it does not rely on the host's
+100 µs drop, which remains for packets that stop for other reasons.
 
 7.4 Crossings
 -------------

@@ -212,18 +212,64 @@ in a one-entry descriptor slot and a 512-word data FIFO, and their credit is
 the room checked before a read is issued. Copy-out packets wait in a
 two-entry descriptor queue and a 512-word data FIFO, and their credit is
 ``copy_ready``. The framer takes whole packets and alternates between the
-two queues when both are waiting. A change of the sweep state to done or
-paused leaves an ``EVENT`` owed in the retained block until the framer
-takes it (``event_take``). The framer takes an owed ``EVENT`` before
-either queue, but only while the link is open, and its info is the
-``STATUS`` value of that cycle. The flag is kept in the retained block
-because a core reset pauses the sweep while the framer itself is in reset.
-Each
-``COPY`` packet carries the ``SWEEP_SEQ`` latched when its first word was
-queued, and the framer computes both CRCs as the words leave.
+two queues when both are waiting. Each ``COPY`` packet carries the
+``SWEEP_SEQ`` latched when its first word was queued, and the framer
+computes both CRCs as the words leave.
 
 During an ordinary host stall the queues fill and back-pressure the engine
 through ``copy_ready``, and the sweep waits.
+
+A change of the sweep state to done or paused leaves an ``EVENT`` owed in
+the retained block until the framer takes it (``event_take``). The framer
+takes an owed ``EVENT`` before either queue, but only while the link is
+open and no flush run is due, and its info is the ``STATUS`` value of that
+cycle. The flag is kept in the retained block because a core reset pauses
+the sweep while the framer itself is in reset. An ``EVENT`` that a later
+close cuts is not sent again.
+
+The framer leaves reset in its ``FLUSH`` state and returns there from
+``IDLE`` after every close of the link, once the link is open again. In
+``FLUSH`` it offers ``FILLER_WORD`` (0x00000000) and counts the words that
+the bridge takes, up to ``FLUSH_WORDS`` = 4 + ``MAX_LENGTH`` + 1 + 1 =
+1,030, one more than the longest device packet. Both constants are in
+``host_link_pkg``. Only words taken while the link is open count, because
+``tx_ready`` includes ``core_open``, and every core cycle with the link
+down sets the count back to the whole run. While the link is down the
+framer waits in ``IDLE`` and discards the queued packets as in section
+8.8. With the link open it starts no packet until the run is complete, so
+the word after the run is a sync word, and an owed ``EVENT`` is the first
+packet after it.
+
+A counted word reaches the pins unless a close loses it, and every such
+close restarts the run. The transmit register slice is emptied only while
+``core_open`` is low. Each half of the transmit FIFO is reset only after
+side A of ``bridge_reset`` has closed, or by its power-up reset. The port
+drops its held word only when ``bridge_open`` falls, which follows a close
+of side A, or in a bridge-side reset. A bridge-side reset raises
+``b_kick``, which is held until side A has closed, so ``core_open`` falls
+for at least one core cycle after every word that the reset can lose, and
+the framer sees that as ``link_down``. A core reset resets the framer
+itself.
+
+The framer offers one filler word a core cycle, so its count takes at least
+1,030 core cycles (20.6 µs). The port writes one word every second bridge
+cycle, the same rate, and the count can end up to about 515 words ahead
+of the pins, the transmit FIFO with its slice and the port's holding
+register. The time the run takes at the pins is given below.
+
+=================================  ==================  ===========
+Host traffic during the run        Bridge cycles       Time
+=================================  ==================  ===========
+none                               2,060               20.6 µs
+requests arriving throughout       about 3,200         about 32 µs
+=================================  ==================  ===========
+
+With requests arriving, the port alternates bursts of 64 words (section
+8.2), and every 64 filler words take about 200 bridge cycles: 128 for the
+writes, about 66 for a read burst and a few to turn the bus. A bridge clock
+2% slow lengthens both figures by 2%, and host stalls (``usb_txe_n`` high)
+add their own length. What the run achieves depends on neither the host's
+stalls nor its 100 µs drop.
 
 8.8 Link loss, pause and resume
 -------------------------------
@@ -235,7 +281,9 @@ is made at its first word and holds to its last word. A packet that was
 being sent is dropped from the point of loss. If a sweep is busy, ``pause``
 is asserted to the engine, which runs to the next tile boundary as in
 section 8.6. A ``MEM_WR`` whose payload was being received is closed as
-incomplete, and the parser drops any other partial packet.
+incomplete, and the parser drops any other partial packet. After the link
+reopens the framer sends the flush run of section 8.7 before any packet,
+and a close during the run starts it again.
 
 The first copy packet of the latched sweep that is cut or discarded gives
 ``CUT_TILE``. A copy left over from an earlier sweep is a duplicate that the
@@ -254,13 +302,16 @@ What a reset of one domain alone does is given below.
 Reset                  Effect
 =====================  =====================================================
 bridge side            port idle with every strobe high, both FIFO halves
-                       reset, link down for the core (section 8.8)
+                       reset, link down for the core (section 8.8), flush
+                       run after the reopen
 core alone             parser, queues and engine reset, both FIFO halves
                        reset, a busy sweep becomes paused with its
                        ``EVENT`` owed, an open host write sets ``WINC``,
                        retained block and parameter registers kept,
-                       ``TILES`` counted again (section 8.10)
-``keep_rst_n``         everything, including the retained block
+                       ``TILES`` counted again (section 8.10), flush run
+                       after the reopen and then the ``EVENT``
+``keep_rst_n``         everything, including the retained block, and a
+                       flush run after the reopen
 =====================  =====================================================
 
 After a core reset the SDRAM controller finishes the burst in progress,
