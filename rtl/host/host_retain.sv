@@ -41,6 +41,7 @@ module host_retain
   /* verilator lint_off UNUSEDSIGNAL */
   input  engine_status_t      status,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic                tiles_valid,
 
   // Register values
   output logic [1:0]          sweep_state,
@@ -54,7 +55,10 @@ module host_retain
   output logic                refused,
   output logic                resumable,
   output logic [2:0]          fp_flags,
-  output logic                state_event
+
+  // Sweep state EVENT, owed until the framer takes it
+  output logic                event_owed,
+  input  logic                event_take
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
@@ -160,9 +164,11 @@ module host_retain
   logic          resume_pulse;
   logic          query_touches;
   logic [TILE_W-1:0] known_tiles;
+  logic          recount;
 
   assign core_in_reset = !core_rst_n;
-  assign control_busy  = sizing || start_pending || resume_pending;
+  assign control_busy  = sizing || start_pending || resume_pending || recount;
+  assign tiles_valid   = status.tiles_valid && !recount;
 
   assign start_accept  = sweep_state != BUSY && !winc && !open_flag && shape_ok && roles_ok && size_ok;
   // The engine's tile count is lost in a core reset, so the count seen at the
@@ -204,11 +210,14 @@ module host_retain
       open_flag         <= 1'b0;
       open_first        <= '0;
       open_last         <= '0;
-      state_event       <= 1'b0;
+      recount           <= 1'b0;
+      event_owed        <= 1'b0;
     end else begin
       start_pulse  <= 1'b0;
       resume_pulse <= 1'b0;
-      state_event  <= 1'b0;
+
+      // The framer is in reset with the core, so it cannot take the EVENT then
+      if (event_take && !core_in_reset) event_owed <= 1'b0;
 
       // CTRL requests
       if (control_write && !control_busy) begin
@@ -277,8 +286,13 @@ module host_retain
           cut_tile             <= TILE_NONE;
           resumable            <= 1'b1;
           start_pulse          <= 1'b1;
+          recount              <= 1'b1;
         end
       end
+
+      // The engine's flag still holds for the old shape while start_pulse is
+      // high, so the START's acknowledge waits one cycle beyond it.
+      if (recount && !start_pulse && status.tiles_valid) recount <= 1'b0;
 
       // A resume keeps every latched parameter but the first tile, and keeps
       // DONE_TILES, because the tiles it repeats are rewritten with the same
@@ -308,16 +322,16 @@ module host_retain
         if (sweep_state == BUSY && engine_seen && !start_pulse && !resume_pulse) begin
           if (status.done) begin
             sweep_state <= DONE;
-            state_event <= 1'b1;
+            event_owed  <= 1'b1;
           end else if (status.paused) begin
             sweep_state <= PAUSED;
-            state_event <= 1'b1;
+            event_owed  <= 1'b1;
           end
         end
       end else if (sweep_state == BUSY) begin
         sweep_state <= PAUSED;
         engine_seen <= 1'b0;
-        state_event <= 1'b1;
+        event_owed  <= 1'b1;
       end
 
       // Link loss and cut copy-out
