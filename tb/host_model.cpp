@@ -147,10 +147,10 @@ uint64_t HostModel::send(const std::vector<uint32_t>& words) {
   return words_to_device_ + pending_words();
 }
 
+// The parser keeps its state, as a host that has not noticed a pull would
 void HostModel::drop_pending() {
   tx_words_.clear();
   tx_position_ = 0;
-  parse_ = Parse::HUNT;
 }
 
 void HostModel::error(uint64_t now_ps, const std::string& text) {
@@ -197,6 +197,7 @@ void HostModel::rising_edge(uint64_t now_ps, const FifoDevicePins& device) {
     if (!device.data_oe) error(now_ps, "device word written with the data bus not driven");
     words_from_device_++;
     idle_edges_ = 0;
+    check_flush(now_ps, device.data);
     receive(now_ps, device.data);
   } else if (parse_ != Parse::HUNT && !pins_.txe_n && ++idle_edges_ >= PARTIAL_EDGES) {
     partial_drops_++;
@@ -308,41 +309,124 @@ void HostModel::receive(uint64_t now_ps, uint32_t word) {
 }
 
 // -----------------------------------------------------------------------------
+// Link closes and flush runs
+// -----------------------------------------------------------------------------
+void HostModel::set_link_closed(uint64_t now_ps, bool closed) {
+  if (closed == link_closed_) return;
+  link_closed_ = closed;
+  if (closed) {
+    if (!link_opened_) return;
+    closes_++;
+    if (parse_ != Parse::HUNT) current_cut_ = true;
+    if (flush_open_) runs_.back().restarted = true;
+    flush_open_ = false;
+    first_pending_ = false;
+    return;
+  }
+
+  FlushRun run;
+  run.reopen_ps = now_ps;
+  run.minimum = link_opened_ ? hostlink::FLUSH_WORDS : 0;
+  run.inside = parse_ != Parse::HUNT;
+  runs_.push_back(run);
+  link_opened_ = true;
+  flush_open_ = true;
+  first_pending_ = false;
+}
+
+// Every word taken counts, whether the parser reads it as part of a cut
+// packet or skips it while hunting
+void HostModel::check_flush(uint64_t now_ps, uint32_t word) {
+  if (!flush_open_) return;
+  FlushRun& run = runs_.back();
+  char text[160];
+  if (word == hostlink::SYNC) {
+    run.ended = true;
+    flush_open_ = false;
+    first_pending_ = true;
+    if (run.words < run.minimum) {
+      std::snprintf(text, sizeof text, "flush run of %llu words after the reopen at %.3f us, at least %llu needed",
+                    (unsigned long long)run.words, run.reopen_ps / 1e6, (unsigned long long)run.minimum);
+      error(now_ps, text);
+    }
+    return;
+  }
+  if (word != hostlink::FILLER && run.nonfiller++ == 0) {
+    std::snprintf(text, sizeof text, "word %llu of the flush run after the reopen at %.3f us is 0x%08x, not filler",
+                  (unsigned long long)run.words, run.reopen_ps / 1e6, word);
+    error(now_ps, text);
+  }
+  run.words++;
+  if (stall_run_words_ && run.words >= stall_run_words_) {
+    hold_tx_ = true;
+    stall_run_words_ = 0;
+  }
+}
+
+void HostModel::accept(uint64_t now_ps) {
+  if (current_cut_) {
+    char text[96];
+    std::snprintf(text, sizeof text, "packet of type 0x%02x cut by a close was accepted", current_.opcode);
+    error(now_ps, text);
+  }
+  if (first_pending_) {
+    first_pending_ = false;
+    FlushRun& run = runs_.back();
+    run.first_seen = true;
+    run.first_opcode = current_.opcode;
+    run.first_info = current_.info;
+  }
+  received_.push_back(current_);
+}
+
+// -----------------------------------------------------------------------------
 // Device packet parser
 // -----------------------------------------------------------------------------
+// Words are counted by the header's length, both CRCs are checked, and any
+// failure sends the parser hunting for the next sync word. A packet that a
+// close cut is expected to fail one of its CRCs.
 void HostModel::parse_word(uint64_t now_ps, uint32_t word) {
   char text[128];
+  if (parse_ != Parse::HUNT) packet_words_++;
   switch (parse_) {
     case Parse::HUNT:
       if (word != hostlink::SYNC) {
-        std::snprintf(text, sizeof text, "word 0x%08x outside a packet", word);
-        error(now_ps, text);
+        if (!flush_open_) {
+          std::snprintf(text, sizeof text, "word 0x%08x outside a packet", word);
+          error(now_ps, text);
+        }
         return;
       }
       parse_ = Parse::HEADER;
       current_ = Packet();
       current_.time_ps = now_ps;
-      return;
+      current_cut_ = false;
+      packet_words_ = 1;
+      break;
 
     case Parse::HEADER:
       header_words_[0] = word;
       current_.opcode = word >> 24;
       current_.tag    = (word >> 16) & 0xFF;
       current_.length = word & 0x7FF;
-      if (word & 0xF800) error(now_ps, "nonzero reserved header bits 15:11");
+      if ((word & 0xF800) && !current_cut_) error(now_ps, "nonzero reserved header bits 15:11");
       parse_ = Parse::INFO;
-      return;
+      break;
 
     case Parse::INFO:
       header_words_[1] = word;
       current_.info = word;
       parse_ = Parse::HEADER_CRC;
-      return;
+      break;
 
     case Parse::HEADER_CRC:
       if (word != hostlink::crc32(header_words_, 2)) {
-        std::snprintf(text, sizeof text, "header CRC failed on device packet type 0x%02x", current_.opcode);
-        error(now_ps, text);
+        if (current_cut_) {
+          cut_dropped_++;
+        } else {
+          std::snprintf(text, sizeof text, "header CRC failed on device packet type 0x%02x", current_.opcode);
+          error(now_ps, text);
+        }
         parse_ = Parse::HUNT;
         return;
       }
@@ -350,25 +434,36 @@ void HostModel::parse_word(uint64_t now_ps, uint32_t word) {
       if (hostlink::has_payload(current_.opcode) && current_.length > 0) {
         parse_ = Parse::PAYLOAD;
       } else {
-        received_.push_back(current_);
+        accept(now_ps);
         parse_ = Parse::HUNT;
+        return;
       }
-      return;
+      break;
 
     case Parse::PAYLOAD:
       current_.payload.push_back(word);
       if (current_.payload.size() == current_.length) parse_ = Parse::PAYLOAD_CRC;
-      return;
+      break;
 
     case Parse::PAYLOAD_CRC:
       if (word != hostlink::crc32(current_.payload.data(), current_.payload.size())) {
-        std::snprintf(text, sizeof text, "payload CRC failed on device packet type 0x%02x, %u words",
-                      current_.opcode, current_.length);
-        error(now_ps, text);
+        if (current_cut_) {
+          cut_dropped_++;
+        } else {
+          std::snprintf(text, sizeof text, "payload CRC failed on device packet type 0x%02x, %u words",
+                        current_.opcode, current_.length);
+          error(now_ps, text);
+        }
       } else {
-        received_.push_back(current_);
+        accept(now_ps);
       }
       parse_ = Parse::HUNT;
       return;
+  }
+
+  // Directed stall inside a packet
+  if (stall_words_ && (!stall_opcode_ || current_.opcode == stall_opcode_) && packet_words_ >= stall_words_) {
+    hold_tx_ = true;
+    stall_words_ = 0;
   }
 }

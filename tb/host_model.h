@@ -19,6 +19,11 @@ namespace hostlink {
 constexpr uint32_t SYNC = 0xC3A55A3C;
 constexpr int MAX_LENGTH = 1024;
 
+// Flush run after a reopen: one word more than the longest device packet
+// (sync, header, info, header CRC, payload and payload CRC)
+constexpr uint32_t FILLER = 0x00000000;
+constexpr uint64_t FLUSH_WORDS = 4 + MAX_LENGTH + 1 + 1;
+
 enum Opcode : uint8_t {
   REG_WR = 0x01, REG_RD = 0x02, MEM_WR = 0x03, MEM_RD = 0x04, TRACE_RD = 0x05,
   REG_DATA = 0x81, WR_ACK = 0x82, WR_NACK = 0x83, MEM_DATA = 0x84, TRACE_DATA = 0x85,
@@ -58,6 +63,20 @@ struct Packet {
   uint32_t info   = 0;
   std::vector<uint32_t> payload;
   uint64_t time_ps = 0;
+};
+
+// Device words between one reopen of the link and the next sync word
+struct FlushRun {
+  uint64_t reopen_ps = 0;
+  uint64_t words     = 0;
+  uint64_t minimum   = 0;
+  uint64_t nonfiller = 0;
+  bool     ended     = false;
+  bool     restarted = false;
+  bool     inside    = false;   // host inside a cut packet at the reopen
+  bool     first_seen = false;
+  uint8_t  first_opcode = 0;
+  uint32_t first_info   = 0;
 };
 
 // -----------------------------------------------------------------------------
@@ -136,6 +155,31 @@ public:
 
   // Stall control for back-pressure tests
   void hold_tx(bool hold) { hold_tx_ = hold; }
+  bool holding_tx() const { return hold_tx_; }
+  // Stall as soon as a packet of this type, or of any type for 0, has
+  // reached `words` words (sync and header included), or as soon as the
+  // open flush run has reached `words` words
+  void stall_inside(uint8_t opcode, size_t words) {
+    stall_opcode_ = opcode;
+    stall_words_ = words;
+  }
+  void stall_in_run(uint64_t words) { stall_run_words_ = words; }
+
+  // Packet being parsed, type 0 while hunting
+  bool     inside_packet() const { return parse_ != Parse::HUNT; }
+  uint8_t  packet_opcode() const { return parse_ == Parse::HUNT ? 0 : current_.opcode; }
+  size_t   packet_words() const { return parse_ == Parse::HUNT ? 0 : packet_words_; }
+
+  // The testbench reports each close and reopen of the link, which a core
+  // reset does not show at the pins. Device words from a reopen to the next
+  // sync word must be FLUSH_WORDS or more fillers. Before the first opening
+  // the run may be shorter, because power-up is no reopen.
+  void set_link_closed(uint64_t now_ps, bool closed);
+  uint64_t closes() const { return closes_; }
+  bool in_flush_run() const { return flush_open_; }
+  uint64_t flush_words() const { return flush_open_ ? runs_.back().words : 0; }
+  const std::vector<FlushRun>& flush_runs() const { return runs_; }
+  uint64_t cut_packets() const { return cut_dropped_; }
 
   // Directed txe_n pulses in place of the random gaps: high for 1, 2 or 3
   // cycles, and for PULSE_LONG cycles after every third short one, each
@@ -173,6 +217,8 @@ public:
 
 private:
   void rising_edge(uint64_t now_ps, const FifoDevicePins& device);
+  void check_flush(uint64_t now_ps, uint32_t word);
+  void accept(uint64_t now_ps);
   void receive(uint64_t now_ps, uint32_t word);
   void parse_word(uint64_t now_ps, uint32_t word);
   void next_txe(std::uniform_real_distribution<double>& chance, std::uniform_int_distribution<int>& gap);
@@ -213,8 +259,22 @@ private:
   enum class Parse { HUNT, HEADER, INFO, HEADER_CRC, PAYLOAD, PAYLOAD_CRC };
   Parse    parse_ = Parse::HUNT;
   Packet   current_;
+  size_t   packet_words_ = 0;
+  bool     current_cut_  = false;
   uint32_t header_words_[2] = {0, 0};
   std::deque<Packet> received_;
+
+  uint8_t  stall_opcode_ = 0;
+  size_t   stall_words_  = 0;
+  uint64_t stall_run_words_ = 0;
+
+  bool     link_closed_  = true;
+  bool     link_opened_  = false;
+  bool     flush_open_   = false;
+  bool     first_pending_ = false;
+  uint64_t closes_       = 0;
+  uint64_t cut_dropped_  = 0;
+  std::vector<FlushRun> runs_;
 
   uint64_t idle_edges_    = 0;
   uint64_t partial_drops_ = 0;

@@ -52,6 +52,11 @@ bool HostSession::wait(uint8_t tag, Packet& answer) {
   return true;
 }
 
+void HostSession::settle(uint8_t opcode, uint32_t address, uint32_t length, int attempts, bool answered) {
+  last_request_ = Request{opcode, address, length, attempts, answered};
+  attempts_[answered ? std::min(attempts, 4) - 1 : 4]++;
+}
+
 void HostSession::poll() {
   auto& queue = host_.received();
   while (!queue.empty()) {
@@ -174,9 +179,13 @@ bool HostSession::write_registers(uint32_t address, const std::vector<uint32_t>&
   for (int attempt = 0; attempt < 4; attempt++) {
     Packet answer;
     const uint8_t tag = send(hostlink::REG_WR, address, values.size(), values);
-    if (wait(tag, answer) && answer.opcode == hostlink::WR_ACK) return true;
+    if (wait(tag, answer) && answer.opcode == hostlink::WR_ACK) {
+      settle(hostlink::REG_WR, address, values.size(), attempt + 1, true);
+      return true;
+    }
     counters_.resends++;
   }
+  settle(hostlink::REG_WR, address, values.size(), 4, false);
   error("register write not acknowledged after 4 attempts");
   return false;
 }
@@ -187,10 +196,12 @@ bool HostSession::read_registers(uint32_t address, uint32_t count, std::vector<u
     const uint8_t tag = send(hostlink::REG_RD, address, count, {});
     if (wait(tag, answer) && answer.opcode == hostlink::REG_DATA && answer.payload.size() == count) {
       values = answer.payload;
+      settle(hostlink::REG_RD, address, count, attempt + 1, true);
       return true;
     }
     counters_.resends++;
   }
+  settle(hostlink::REG_RD, address, count, 4, false);
   error("register read not answered after 4 attempts");
   return false;
 }
@@ -254,6 +265,7 @@ bool HostSession::write_memory(uint32_t address, const std::vector<uint32_t>& wo
         lost_writes_.push_back({address + chunk.offset, address + chunk.offset + chunk.length - 1});
       }
       if (++chunk.attempts >= 4) {
+        settle(hostlink::MEM_WR, address + chunk.offset, chunk.length, 4, false);
         char text[96];
         std::snprintf(text, sizeof text, "write of %u words at 0x%06x failed 4 times", chunk.length,
                       address + chunk.offset);
@@ -265,6 +277,7 @@ bool HostSession::write_memory(uint32_t address, const std::vector<uint32_t>& wo
       chunk.tag = send(hostlink::MEM_WR, address + chunk.offset, chunk.length, payload_of(chunk));
       acked = wait(chunk.tag, answer) && answer.opcode == hostlink::WR_ACK;
     }
+    settle(hostlink::MEM_WR, address + chunk.offset, chunk.length, chunk.attempts + 1, true);
   }
   return true;
 }
@@ -280,13 +293,16 @@ bool HostSession::read_memory(uint32_t address, uint32_t count, std::vector<uint
   for (uint32_t offset = 0; offset < count; offset += chunk) {
     const uint32_t length = std::min(chunk, count - offset);
     bool done = false;
-    for (int attempt = 0; attempt < 4 && !done; attempt++) {
+    int attempt = 0;
+    while (attempt < 4 && !done) {
       Packet answer;
       const uint8_t tag = send(hostlink::MEM_RD, address + offset, length, {});
+      attempt++;
       done = wait(tag, answer) && answer.opcode == hostlink::MEM_DATA && answer.payload.size() == length;
       if (done) words.insert(words.end(), answer.payload.begin(), answer.payload.end());
       else counters_.resends++;
     }
+    settle(hostlink::MEM_RD, address + offset, length, attempt, done);
     if (!done) {
       error("memory read not answered after 4 attempts");
       return false;

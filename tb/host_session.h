@@ -51,6 +51,28 @@ public:
   // TRACE_RD answer: TRACE_DATA words, or the WR_NACK code in `nack`
   bool read_trace(uint32_t index, uint32_t count, std::vector<uint32_t>& words, uint32_t& nack);
 
+  // One request sent without waiting, its answer collected later. A request
+  // whose answer a reset cut is abandoned, and an answer that still comes
+  // for it is then an error.
+  uint8_t post(uint8_t opcode, uint32_t address, uint32_t length, const std::vector<uint32_t>& payload = {}) {
+    return send(opcode, address, length, payload);
+  }
+  bool collect(uint8_t tag, Packet& answer) { return wait(tag, answer); }
+  void abandon(uint8_t tag) { outstanding_.erase(tag); }
+
+  // Attempts of each request made by the calls that wait and send again,
+  // the last request kept whole
+  struct Request {
+    uint8_t  opcode   = 0;
+    uint32_t address  = 0;
+    uint32_t length   = 0;
+    int      attempts = 0;
+    bool     answered = false;
+  };
+  const Request& last_request() const { return last_request_; }
+  // Requests answered at attempt 1 to 4, and never
+  const uint64_t* attempts() const { return attempts_; }
+
   // Sends one frame with a planted fault and checks the device's answer
   bool inject(hostlink::Fault fault, uint32_t address, const std::vector<uint32_t>& words);
 
@@ -110,6 +132,7 @@ private:
   uint8_t  send(uint8_t opcode, uint32_t address, uint32_t length, const std::vector<uint32_t>& payload,
                 hostlink::Fault fault = hostlink::Fault::NONE);
   bool     wait(uint8_t tag, Packet& answer);
+  void     settle(uint8_t opcode, uint32_t address, uint32_t length, int attempts, bool answered);
   bool     clear_write_incomplete();
   void     take_copy(const Packet& packet);
 
@@ -131,4 +154,6 @@ private:
   std::vector<std::string> errors_;
   std::vector<std::pair<uint32_t, uint32_t>> lost_writes_;
   Counters counters_;
+  Request  last_request_;
+  uint64_t attempts_[5] = {0, 0, 0, 0, 0};
 };

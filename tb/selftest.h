@@ -24,3 +24,4 @@ int selftest_sdram_traffic(Report& report, uint64_t seed);
 int selftest_link(Report& report, uint64_t seed);
 int selftest_tiles(Report& report);
 int selftest_copy(Report& report);
+int selftest_flush(Report& report);

@@ -323,6 +323,7 @@ int selftest_link(Report& report, uint64_t seed) {
   config.stop_rate = 0.0005;
   Bench bench(config);
   bench.host.activate();
+  bench.host.set_link_closed(0, false);
   int failures = 0;
 
   // SDRAM ready
@@ -385,6 +386,15 @@ int selftest_link(Report& report, uint64_t seed) {
   report.check("link host parser flags a device payload CRC error", crc_caught,
                crc_caught ? bench.host.errors().back() : "no error");
   failures += !crc_caught;
+
+  // Those lost answers were counted as resends of the one request
+  const auto& last = bench.session.last_request();
+  const bool counted = !last.answered && last.attempts == 4 && bench.session.attempts()[4] == 1 &&
+                       bench.session.attempts()[0] > 0;
+  std::snprintf(detail, sizeof detail, "%d attempts, %llu requests answered at the first attempt", last.attempts,
+                (unsigned long long)bench.session.attempts()[0]);
+  report.check("link session counts the attempts of each request", counted, detail);
+  failures += !counted;
 
   // Device words on consecutive edges break the port timing
   bench.device.plant_bad_crc = false;
@@ -458,5 +468,196 @@ int selftest_copy(Report& report) {
   report.check("copy rows again from an earlier tile after a resume", repeat,
                repeat ? "" : session.errors().back());
   failures += !repeat;
+  return failures;
+}
+
+// -----------------------------------------------------------------------------
+// Flush runs after a reopen
+// -----------------------------------------------------------------------------
+namespace {
+
+// Device words driven straight onto the pins, one every second edge
+class WordFeed {
+public:
+  WordFeed() : host_(config()) {
+    host_.activate();
+    edge(FifoDevicePins{});
+    host_.set_link_closed(now_, false);
+  }
+
+  static HostModel::Config config() {
+    HostModel::Config config;
+    config.rx_gap = config.tx_gap = 0;
+    config.wander = 0;
+    return config;
+  }
+
+  void word(uint32_t value) {
+    FifoDevicePins pins;
+    pins.wr_n = false;
+    pins.data = value;
+    pins.be = 0xF;
+    pins.data_oe = true;
+    edge(pins);
+    pins.wr_n = true;
+    edge(pins);
+  }
+  void words(const std::vector<uint32_t>& values, size_t count) {
+    for (size_t n = 0; n < count && n < values.size(); n++) word(values[n]);
+  }
+  void fillers(size_t count) {
+    for (size_t n = 0; n < count; n++) word(hostlink::FILLER);
+  }
+  void close_and_reopen() {
+    host_.set_link_closed(now_, true);
+    edge(FifoDevicePins{});
+    host_.set_link_closed(now_, false);
+  }
+
+  HostModel& host() { return host_; }
+  std::string error_with(const std::string& text) const {
+    for (const auto& line : host_.errors())
+      if (line.find(text) != std::string::npos) return line;
+    return "";
+  }
+
+private:
+  // One full clock period with the device's pins held
+  void edge(const FifoDevicePins& pins) {
+    now_ = host_.next_edge();
+    host_.toggle(now_, pins);
+    now_ = host_.next_edge();
+    host_.toggle(now_, pins);
+  }
+
+  HostModel host_;
+  uint64_t now_ = 0;
+};
+
+std::vector<uint32_t> device_frame(uint8_t type, uint8_t tag, uint32_t info, size_t length) {
+  std::vector<uint32_t> payload(length);
+  for (size_t n = 0; n < length; n++) payload[n] = 0x1000 + uint32_t(n);
+  std::mt19937_64 unused;
+  return hostlink::frame(type, tag, info, length, payload, hostlink::Fault::NONE, unused);
+}
+
+}  // namespace
+
+int selftest_flush(Report& report) {
+  int failures = 0;
+  const auto cut = device_frame(hostlink::MEM_DATA, 7, 0x1000, hostlink::MAX_LENGTH);
+  const auto answer = device_frame(hostlink::REG_DATA, 8, 0x03, 1);
+  auto check = [&](const std::string& name, bool pass, const std::string& detail) {
+    report.check(name, pass, detail);
+    failures += !pass;
+  };
+
+  // A MEM_DATA cut 300 words in, 1,030 fillers, then an answer
+  {
+    WordFeed feed;
+    feed.words(cut, 300);
+    feed.close_and_reopen();
+    feed.fillers(hostlink::FLUSH_WORDS);
+    feed.words(answer, answer.size());
+    const FlushRun& run = feed.host().flush_runs().back();
+    const bool pass = feed.host().errors().empty() && feed.host().received().size() == 1 &&
+                      feed.host().received().front().opcode == hostlink::REG_DATA && run.inside &&
+                      run.words == hostlink::FLUSH_WORDS && run.first_opcode == hostlink::REG_DATA &&
+                      feed.host().cut_packets() == 1;
+    check("flush run of 1,030 ends a cut packet and the answer follows", pass,
+          pass ? "cut packet dropped at its payload CRC" : feed.host().errors().empty() ? "answer lost"
+                                                                                        : feed.host().errors()[0]);
+  }
+
+  // The rule of release 1.1: a sync word right after the reopen
+  {
+    WordFeed feed;
+    feed.words(cut, 300);
+    feed.close_and_reopen();
+    feed.words(answer, answer.size());
+    const std::string error = feed.error_with("flush run of 0 words");
+    check("sync word straight after a reopen is flagged", !error.empty() && feed.host().received().empty(),
+          error.empty() ? "no error" : error);
+  }
+
+  // One word short, and one word that is not filler
+  {
+    WordFeed feed;
+    feed.words(cut, 4);
+    feed.close_and_reopen();
+    feed.fillers(hostlink::FLUSH_WORDS - 1);
+    feed.words(answer, answer.size());
+    const std::string error = feed.error_with("flush run of 1029 words");
+    check("flush run of 1,029 words is flagged", !error.empty(), error.empty() ? "no error" : error);
+  }
+  {
+    WordFeed feed;
+    feed.close_and_reopen();
+    feed.fillers(500);
+    feed.word(0x00000100);
+    feed.fillers(hostlink::FLUSH_WORDS);
+    feed.words(answer, answer.size());
+    const std::string error = feed.error_with("not filler");
+    check("word other than the filler in a flush run is flagged", !error.empty(), error.empty() ? "no error" : error);
+  }
+
+  // A close during the run starts it again, and a count carried over from
+  // before the close is too short
+  {
+    WordFeed feed;
+    feed.words(cut, 100);
+    feed.close_and_reopen();
+    feed.fillers(600);
+    feed.close_and_reopen();
+    feed.fillers(hostlink::FLUSH_WORDS);
+    feed.words(answer, answer.size());
+    const auto& runs = feed.host().flush_runs();
+    const bool pass = feed.host().errors().empty() && runs.size() >= 2 && runs[runs.size() - 2].restarted &&
+                      runs.back().words == hostlink::FLUSH_WORDS && feed.host().received().size() == 1;
+    check("close during a flush run, then a whole run", pass,
+          pass ? "" : feed.host().errors().empty() ? "answer lost" : feed.host().errors()[0]);
+  }
+  {
+    WordFeed feed;
+    feed.words(cut, 100);
+    feed.close_and_reopen();
+    feed.fillers(600);
+    feed.close_and_reopen();
+    feed.fillers(hostlink::FLUSH_WORDS - 600);
+    feed.words(answer, answer.size());
+    const std::string error = feed.error_with("flush run of 430 words");
+    check("run not started again after a close is flagged", !error.empty(), error.empty() ? "no error" : error);
+  }
+
+  // A packet that goes on after a close must not be accepted
+  {
+    WordFeed feed;
+    const auto whole = device_frame(hostlink::MEM_DATA, 9, 0x2000, 16);
+    feed.words(whole, 10);
+    feed.close_and_reopen();
+    feed.words(std::vector<uint32_t>(whole.begin() + 10, whole.end()), whole.size());
+    const std::string error = feed.error_with("cut by a close was accepted");
+    check("packet completed across a close is flagged", !error.empty(), error.empty() ? "no error" : error);
+  }
+
+  // Power-up is no reopen, so a short run is allowed before the first opening
+  {
+    HostModel host(WordFeed::config());
+    host.activate();
+    host.set_link_closed(0, false);
+    const bool pass = host.flush_runs().size() == 1 && host.flush_runs()[0].minimum == 0;
+    check("no minimum run before the first opening", pass, "");
+  }
+
+  // The directed stall holds txe_n from the word named
+  {
+    WordFeed feed;
+    feed.host().stall_inside(hostlink::MEM_DATA, 20);
+    feed.words(cut, 19);
+    const bool before = feed.host().holding_tx();
+    feed.word(cut[19]);
+    const bool pass = !before && feed.host().holding_tx() && feed.host().packet_words() == 20;
+    check("stall inside a MEM_DATA at its 20th word", pass, "");
+  }
   return failures;
 }

@@ -19,6 +19,7 @@ int main(int argc, char** argv) {
   selftest_link(report, seed);
   selftest_tiles(report);
   selftest_copy(report);
+  selftest_flush(report);
   std::printf("%d passed, %d failed\n", report.passed, report.failed);
   return report.failed ? 1 : 0;
 }
