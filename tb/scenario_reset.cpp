@@ -39,6 +39,11 @@ constexpr int CLOSE_EDGES = 4;
 constexpr uint32_t SWEEP_BUSY = 1, SWEEP_DONE = 3;
 constexpr uint32_t TILE_RUN = 8;
 
+// START bit of host_control_t, least significant bit first, and the cycles
+// for which TILES is recounted after a START or a core reset
+constexpr int CONTROL_START = 141;
+constexpr int RECOUNT_CYCLES = 12;
+
 class Watch {
 public:
   explicit Watch(Bench& bench) : bench_(bench), root_(bench.top_->rootp) {
@@ -76,6 +81,23 @@ public:
     root_->chepstow_top__DOT__u_reset__DOT__sdram_arst_n__VforceEn = on;
     root_->chepstow_top__DOT__u_reset__DOT__sdram_arst_n__VforceVal = 0;
   }
+  // The bridge PLL's lock taken away with its clock still running
+  void force_bridge_lock(bool on) {
+    if (on) bench_.lock_lost_ = true;
+    root_->chepstow_top__DOT__bridge_locked__VforceEn = on;
+    root_->chepstow_top__DOT__bridge_locked__VforceVal = 0;
+  }
+
+  // Core cycles from the start of a TILES recount (an accepted START or the
+  // end of a core reset) to the first register bus cycle that reads TILES
+  enum class Recount { START, CORE_RESET };
+  void expect_tiles_read(Recount from) {
+    recount_from_ = from;
+    recount_armed_ = true;
+    recount_started_ = false;
+    tiles_cycles_ = -1;
+  }
+  int tiles_read_cycles() const { return tiles_cycles_; }
 
   const std::vector<Assertion>& assertions(Domain d) const { return assertions_[d]; }
   uint64_t released(Domain d) const { return assertions_[d].back().rise; }
@@ -109,6 +131,10 @@ private:
   int bridge_edges_since_core_ = 0;
   int failures_ = 0;
 
+  Recount  recount_from_ = Recount::START;
+  bool     recount_armed_ = false, recount_started_ = false;
+  int      recount_cycles_ = 0, tiles_cycles_ = -1;
+
   Domain   access_domain_ = CORE;
   bool     access_armed_ = false, access_seen_ = false;
   uint64_t access_time_ = 0;
@@ -133,6 +159,10 @@ void Watch::step() {
       if (d == CORE) bridge_edges_since_core_ = 0;
     } else {
       assertions_[d].back().rise = now;
+      if (recount_armed_ && recount_from_ == Recount::CORE_RESET && d == CORE) {
+        recount_started_ = true;
+        recount_cycles_ = 0;
+      }
       if (access_armed_ && d == access_domain_) {
         waiting_first_edge_ = true;
         release_time_ = now;
@@ -169,6 +199,23 @@ void Watch::step() {
       access_seen_ = !top.usb_rxf_n;
       counting_reopen_ = true;
       reopen_count_ = 0;
+    }
+    if (recount_armed_) {
+      const auto& control = root_->chepstow_top__DOT__control;
+      const bool started = recount_from_ == Recount::START && ((control[CONTROL_START / 32] >> (CONTROL_START % 32)) & 1);
+      if (!recount_started_ && started) {
+        recount_started_ = true;
+        recount_cycles_ = 0;
+      } else if (recount_started_) {
+        recount_cycles_++;
+      }
+      const bool reading = root_->chepstow_top__DOT__u_host__DOT__bus_valid &&
+                           !root_->chepstow_top__DOT__u_host__DOT__bus_write &&
+                           root_->chepstow_top__DOT__u_host__DOT__bus_index == hostlink::TILES;
+      if (recount_started_ && reading) {
+        tiles_cycles_ = recount_cycles_;
+        recount_armed_ = false;
+      }
     }
     if (counting_reopen_) {
       reopen_count_++;
@@ -210,6 +257,15 @@ public:
       if (release_ && bench_.now_ >= release_at_) {
         release_();
         release_ = nullptr;
+      }
+      for (size_t n = 0; n < triggers_.size();) {
+        if (!triggers_[n].when()) {
+          n++;
+          continue;
+        }
+        const auto action = std::move(triggers_[n].action);
+        triggers_.erase(triggers_.begin() + n);
+        action();
       }
     });
   }
@@ -260,11 +316,35 @@ private:
     release_ = std::move(release);
   }
 
+  // Acts inside the simulation loop, once, when the condition first holds
+  struct Trigger {
+    std::function<bool()> when;
+    std::function<void()> action;
+  };
+  void on(std::function<bool()> when, std::function<void()> action) {
+    triggers_.push_back(Trigger{std::move(when), std::move(action)});
+  }
+  void at(uint64_t time, std::function<void()> action) {
+    on([this, time] { return bench_.now_ >= time; }, std::move(action));
+  }
+
+  // Cut device packets and flush runs
+  void quiet();
+  uint8_t stall_in_answer(uint32_t address, uint32_t most);
+  uint8_t stall_behind_sync();
+  void release_after_reopen(uint64_t delay);
+  void check_reopen(const std::string& what, size_t runs_before, bool inside, bool event);
+  void check_owed_event(uint32_t state, size_t runs_before);
+  void close_in_run(bool core_first, bool behind_sync);
+  void cut_answer(int how, bool behind_sync);
+  void tiles_reads();
+
   Bench&                bench_;
   Watch                 watch_;
   std::mt19937_64       random_;
   uint64_t              release_at_ = 0;
   std::function<void()> release_;
+  std::vector<Trigger>  triggers_;
 };
 
 // -----------------------------------------------------------------------------
@@ -391,7 +471,8 @@ bool ResetRun::first_access(Domain domain, const std::function<bool()>& request)
     bench_.fail(std::string("no access waiting in the first cycle after ") + DOMAIN_NAME[domain] + " was released");
     return answered;
   }
-  const bool first_time = answered && after.resends == before.resends && after.timeouts == before.timeouts;
+  const bool first_time = answered && bench_.session_.last_request().attempts == 1 &&
+                          after.resends == before.resends && after.timeouts == before.timeouts;
   bench_.note("access waiting in the first cycle after %s released (%.3f us), answered %s", DOMAIN_NAME[domain],
               watch_.access_time() / 1e6, first_time ? "at the first attempt" : answered ? "after a resend" : "never");
   if (domain != BRIDGE)
@@ -477,6 +558,7 @@ void ResetRun::core_sweep(bool copy_out) {
   const uint32_t state = watch_.sweep_state();
   const uint32_t done_tiles = watch_.done_tiles();
   const size_t bridge_resets = watch_.count(BRIDGE);
+  const size_t runs = bench_.host_.flush_runs().size();
   bench_.note("core reset with sweep state %u, DONE_TILES %u", state, done_tiles);
   press_button(10 * US);
   bench_.host_.hold_tx(false);
@@ -484,6 +566,7 @@ void ResetRun::core_sweep(bool copy_out) {
 
   uint32_t status = 0;
   first_read(CORE, hostlink::STATUS, status);
+  check_owed_event(state, runs);
   const uint32_t tiles_after = reg(hostlink::DONE_TILES);
   const uint32_t cut_tile = reg(hostlink::CUT_TILE);
   bench_.note("after the core reset: STATUS 0x%x, DONE_TILES %u, CUT_TILE 0x%x", status, tiles_after, cut_tile);
@@ -646,6 +729,7 @@ void ResetRun::sdram_reset() {
   const uint32_t state = watch_.sweep_state();
   const uint32_t done_tiles = watch_.done_tiles();
   const size_t bridge_resets = watch_.count(BRIDGE), core_resets = watch_.count(CORE);
+  const size_t runs = bench_.host_.flush_runs().size();
   bench_.note("SDRAM-domain reset forced for 150 us with sweep state %u, DONE_TILES %u", state, done_tiles);
   bench_.core_reset_ = true;
   watch_.force_sdram(true);
@@ -660,6 +744,7 @@ void ResetRun::sdram_reset() {
   // still initializing. A read of coordinate records then waits for it.
   uint32_t status = 0;
   first_read(SDRAM, hostlink::STATUS, status);
+  check_owed_event(state, runs);
   if (status & hostlink::SDRAM_READY) bench_.fail("SDRAM_READY set while the SDRAM is initialized again");
   const CaseData& data = bench_.case_;
   std::vector<uint32_t> words;
@@ -728,12 +813,314 @@ void ResetRun::last_tile(bool after_done) {
   if (resume(sweep)) finish(sweep);
 }
 
+// =============================================================================
+// Cut device packets, flush runs and the owed EVENT
+// =============================================================================
+// No back-pressure bursts, so that only the directed stalls below hold the
+// transmit side
+void ResetRun::quiet() {
+  bench_.sweep_running_ = false;
+  bench_.stall_on_ = false;
+  bench_.host_.hold_tx(false);
+}
+
+// A MEM_RD of 1,024 words whose answer the host stops taking once it is
+// 1 to `most` payload words in. The host then takes nothing until released.
+uint8_t ResetRun::stall_in_answer(uint32_t address, uint32_t most) {
+  quiet();
+  const size_t words = 4 + uniform(1, most);
+  bench_.host_.stall_inside(hostlink::MEM_DATA, words);
+  const uint8_t tag = bench_.session_.post(hostlink::MEM_RD, address, hostlink::MAX_LENGTH);
+  if (!bench_.run([&] { return bench_.host_.holding_tx(); }, 2 * MS) ||
+      bench_.host_.packet_opcode() != hostlink::MEM_DATA)
+    bench_.fail("host never stalled inside the MEM_DATA answer");
+  bench_.wait_time(uniform(1, 20) * US);
+  bench_.note("host stalled %zu words into a MEM_DATA of 1,024 words", bench_.host_.packet_words());
+  return tag;
+}
+
+// The WR_ACK of a register write, after whose sync word the host stalls
+uint8_t ResetRun::stall_behind_sync() {
+  quiet();
+  bench_.host_.stall_inside(0, 1);
+  const uint8_t tag = bench_.session_.post(hostlink::REG_WR, hostlink::RESUME_TILE, 1, {0});
+  if (!bench_.run([&] { return bench_.host_.holding_tx(); }, 2 * MS) || bench_.host_.packet_words() != 1)
+    bench_.fail("host never stalled behind the sync word of the WR_ACK");
+  bench_.wait_time(uniform(1, 20) * US);
+  bench_.note("host stalled behind the sync word of a WR_ACK");
+  return tag;
+}
+
+// The stall ends a random time after the link has closed and opened again
+void ResetRun::release_after_reopen(uint64_t delay) {
+  auto closed = std::make_shared<bool>(false);
+  on([this, closed] {
+    if (!watch_.link_open()) *closed = true;
+    return *closed && watch_.link_open();
+  }, [this, delay] {
+    bench_.note("link open again, host %s, stall ends in %.0f us",
+                bench_.host_.inside_packet() ? "inside the cut packet" : "hunting", delay / 1e6);
+    at(bench_.now_ + delay, [this] { bench_.host_.hold_tx(false); });
+  });
+}
+
+// The run after the last reopen: long enough, all filler, the host inside
+// the cut packet when it began if so planned, and the owed EVENT first after it
+void ResetRun::check_reopen(const std::string& what, size_t runs_before, bool inside, bool event) {
+  const auto& runs = bench_.host_.flush_runs();
+  if (runs.size() <= runs_before) {
+    bench_.fail("no reopen of the link seen after the " + what);
+    return;
+  }
+  const FlushRun& run = runs.back();
+  char text[200];
+  std::snprintf(text, sizeof text, "flush run after the %s: %llu words, %s, first packet after it type 0x%02x, "
+                "info 0x%x", what.c_str(), (unsigned long long)run.words,
+                run.inside ? "host inside the cut packet at the reopen" : "host hunting at the reopen",
+                run.first_opcode, run.first_info);
+  bench_.note("%s", text);
+  if (!run.ended) bench_.fail("no sync word after the flush run of the " + what);
+  if (run.words < hostlink::FLUSH_WORDS)
+    bench_.fail("flush run of " + std::to_string(run.words) + " words after the " + what);
+  if (inside && !run.inside) bench_.fail("host was not inside the cut packet when the link reopened");
+  if (inside && bench_.host_.cut_packets() == 0) bench_.fail("the cut packet never failed its CRC at the host");
+  if (!event) return;
+  const bool paused = run.first_seen && run.first_opcode == hostlink::EVENT && (run.first_info & hostlink::PAUSED) &&
+                      !(run.first_info & hostlink::BUSY);
+  if (!paused) bench_.fail("first packet after the flush run of the " + what + " is not the owed PAUSED EVENT");
+}
+
+// A core reset of a busy sweep owes the host a PAUSED EVENT
+void ResetRun::check_owed_event(uint32_t state, size_t runs_before) {
+  if (state != SWEEP_BUSY) {
+    bench_.note("sweep not busy at the reset, so no EVENT is owed");
+    return;
+  }
+  check_reopen("core reset", runs_before, false, true);
+}
+
+// A 1,024-word MEM_DATA cut by a core reset in a busy sweep (0), a bridge
+// PLL lock loss (1) or a cable pull (2), with the host stalled inside it
+// from before the close until after the reopen. Behind its sync word, the
+// cut packet is a WR_ACK and no sweep runs.
+void ResetRun::cut_answer(int how, bool behind_sync) {
+  const CaseData& data = bench_.case_;
+  const CaseSweep& sweep = data.sweeps[0];
+  const uint32_t buffer = data.buffers[data.initial_buffer];
+  const bool sweeping = how == 0 && !behind_sync;
+  if (sweeping) {
+    if (!start(sweep)) return;
+    bench_.wait_time(uniform(10, 150) * US);
+  }
+  const uint8_t tag = behind_sync ? stall_behind_sync() : stall_in_answer(buffer, 1000);
+  const uint32_t state = watch_.sweep_state();
+  const uint32_t done_tiles = watch_.done_tiles();
+  const size_t core_resets = watch_.count(CORE), bridge_resets = watch_.count(BRIDGE);
+  const size_t runs = bench_.host_.flush_runs().size();
+  if (sweeping && state != SWEEP_BUSY) bench_.fail("sweep not busy at the core reset");
+  release_after_reopen(uniform(1, 30) * US);
+
+  uint32_t status = 0;
+  if (how == 0) {
+    press_button(10 * US);
+    first_read(CORE, hostlink::STATUS, status);
+  } else if (how == 1) {
+    bench_.note("bridge PLL lock taken away");
+    watch_.force_bridge_lock(true);
+    bench_.wait_time(uniform(2, 20) * US);
+    watch_.force_bridge_lock(false);
+    if (watch_.count(BRIDGE) == bridge_resets) bench_.fail("bridge side not reset by a loss of the bridge PLL's lock");
+    first_read(BRIDGE, hostlink::STATUS, status);
+  } else {
+    pull(true, 1200 * US);
+    first_read(BRIDGE, hostlink::STATUS, status);
+  }
+  bench_.session_.abandon(tag);
+  const char* const what[] = {"core reset", "bridge PLL lock loss", "cable pull"};
+  check_reopen(what[how], runs, true, sweeping);
+  bench_.note("after the %s: STATUS 0x%x", what[how], status);
+
+  if (!sweeping) {
+    if (how != 0 && watch_.count(CORE) != core_resets) bench_.fail("core reset by a lost bridge side");
+    std::vector<uint32_t> words;
+    if (!bench_.session_.read_memory(buffer, hostlink::MAX_LENGTH, words) ||
+        !std::equal(words.begin(), words.end(), data.initial.begin()))
+      bench_.fail("MEM_RD after the reopen read wrong words");
+    return;
+  }
+  if ((status & 7) != hostlink::PAUSED) bench_.fail("STATUS " + hex(status) + " after a core reset of a busy sweep");
+  if (reg(hostlink::DONE_TILES) != done_tiles) bench_.fail("DONE_TILES changed across a core reset");
+  check_parameters(sweep);
+  check_kept(sweep, done_tiles);
+  if (resume(sweep)) finish(sweep);
+}
+
+// A second close while the flush run of the first is being taken, with the
+// host stalled again until after the second reopen. The run must start again
+// from zero, so at least 1,030 fillers follow the second reopen.
+// Behind the sync word of a WR_ACK, the host has taken one filler when the
+// second close comes, and still needs the header CRC word of the cut packet.
+void ResetRun::close_in_run(bool core_first, bool behind_sync) {
+  const CaseData& data = bench_.case_;
+  const uint32_t buffer = data.buffers[data.initial_buffer];
+  const uint8_t tag = behind_sync ? stall_behind_sync() : stall_in_answer(buffer, 200);
+  const uint64_t inside = behind_sync ? 0 : bench_.host_.packet_words() - 4;
+  const uint64_t taken = behind_sync ? 1 : uniform(50, hostlink::MAX_LENGTH - inside - 50);
+  const size_t core_resets = watch_.count(CORE), bridge_resets = watch_.count(BRIDGE);
+  release_after_reopen(uniform(1, 10) * US);
+
+  // Second close once the host has taken `taken` fillers of the first run
+  // and stalled there
+  bench_.host_.stall_in_run(taken);
+  auto second = std::make_shared<uint64_t>(0);
+  on([this, taken] {
+    return bench_.host_.in_flush_run() && bench_.host_.flush_words() >= taken && bench_.host_.holding_tx();
+  }, [this, second, core_first] {
+       *second = bench_.now_;
+       bench_.note("%s after %llu words of the flush run, host %s", core_first ? "bridge PLL lock taken away" :
+                   "user reset pressed", (unsigned long long)bench_.host_.flush_words(),
+                   bench_.host_.inside_packet() ? "still inside the cut packet" : "hunting");
+       if (core_first) {
+         watch_.force_bridge_lock(true);
+         at(bench_.now_ + uniform(2, 20) * US, [this] { watch_.force_bridge_lock(false); });
+       } else {
+         bench_.core_reset_ = true;
+         bench_.top_->user_reset_n = 0;
+         at(bench_.now_ + 10 * US, [this] { bench_.top_->user_reset_n = 1; });
+       }
+     });
+
+  // First close
+  if (core_first) {
+    press_button(10 * US);
+  } else {
+    bench_.note("bridge PLL lock taken away");
+    watch_.force_bridge_lock(true);
+    bench_.wait_time(uniform(2, 20) * US);
+    watch_.force_bridge_lock(false);
+  }
+  if (!bench_.run([&] { return *second != 0; }, 4 * MS)) {
+    bench_.fail("the flush run after the first reopen never reached " + std::to_string(taken) + " words");
+    return;
+  }
+  const size_t runs = bench_.host_.flush_runs().size();
+  bench_.wait_time(25 * US);
+  if (watch_.count(CORE) != core_resets + 1 || watch_.count(BRIDGE) != bridge_resets + 1)
+    bench_.fail("not exactly one core reset and one bridge-side reset");
+
+  // The request waits at the pins for the second reopen
+  release_after_reopen(uniform(1, 10) * US);
+  uint32_t status = 0;
+  first_read(core_first ? BRIDGE : CORE, hostlink::STATUS, status);
+  bench_.session_.abandon(tag);
+  const FlushRun cut = bench_.host_.flush_runs()[runs - 1];
+  bench_.note("first flush run cut by the second close after %llu words", (unsigned long long)cut.words);
+  if (!cut.restarted || cut.ended) bench_.fail("the second close did not fall in the flush run");
+  check_reopen(core_first ? "bridge PLL lock loss during the flush run" : "core reset during the flush run", runs,
+               true, false);
+
+  std::vector<uint32_t> words;
+  if (!bench_.session_.read_memory(buffer, hostlink::MAX_LENGTH, words) ||
+      !std::equal(words.begin(), words.end(), data.initial.begin()))
+    bench_.fail("MEM_RD after the second reopen read wrong words");
+}
+
+// =============================================================================
+// TILES reads
+// =============================================================================
+// TILES right behind a START, after its WR_ACK, right behind NX and NY writes,
+// and waiting at the pins through a core reset. Each read must give the
+// count of the latched shape by the tiling rule.
+void ResetRun::tiles_reads() {
+  const CaseData& data = bench_.case_;
+  const CaseSweep& sweep = data.sweeps[0];
+  const uint32_t tiles = uint32_t(data.tiles);
+  auto expect = [&](uint32_t value, const std::string& when) {
+    bench_.note("TILES %s: %u", when.c_str(), value);
+    if (value != tiles)
+      bench_.fail("TILES " + when + " reads " + std::to_string(value) + ", the latched shape has " +
+                  std::to_string(tiles));
+  };
+  auto window = [&](const std::string& after) {
+    const int cycles = watch_.tiles_read_cycles();
+    bench_.note("the TILES read reached the register bus %d core cycles after %s, %s the %d-cycle recount",
+                cycles, after.c_str(), cycles >= 0 && cycles <= RECOUNT_CYCLES ? "inside" : "outside",
+                RECOUNT_CYCLES);
+    if (cycles < 0) bench_.fail("no TILES read seen on the register bus after " + after);
+  };
+
+  // START with the read queued behind it
+  if (!bench_.session_.write_registers(hostlink::NX, parameters(sweep))) return;
+  bench_.clear_incomplete();
+  bench_.session_.write_register(hostlink::CTRL, hostlink::CLEAR_FLAGS);
+  watch_.expect_tiles_read(Watch::Recount::START);
+  const uint8_t start_tag = bench_.session_.post(hostlink::REG_WR, hostlink::CTRL, 1, {hostlink::START});
+  const uint8_t read_tag = bench_.session_.post(hostlink::REG_RD, hostlink::TILES, 1);
+  Packet acknowledge, value;
+  if (!bench_.session_.collect(start_tag, acknowledge) || acknowledge.opcode != hostlink::WR_ACK)
+    bench_.fail("START not acknowledged");
+  if (!bench_.session_.collect(read_tag, value) || value.payload.size() != 1) {
+    bench_.fail("TILES read behind START not answered");
+    return;
+  }
+  expect(value.payload[0], "read right behind START");
+  window("the START pulse");
+  if (reg(hostlink::STATUS) & hostlink::REFUSED) {
+    bench_.fail("START refused");
+    return;
+  }
+  expect(reg(hostlink::TILES), "read after the WR_ACK of START");
+
+  // NX and NY writes change the registers, not the latched shape
+  const uint32_t values[] = {uint32_t(data.nx + 2), uint32_t(data.ny + 1)};
+  const uint32_t indices[] = {hostlink::NX, hostlink::NY};
+  for (int n = 0; n < 2; n++) {
+    const uint8_t write_tag = bench_.session_.post(hostlink::REG_WR, indices[n], 1, {values[n]});
+    const uint8_t tag = bench_.session_.post(hostlink::REG_RD, hostlink::TILES, 1);
+    if (!bench_.session_.collect(write_tag, acknowledge) || !bench_.session_.collect(tag, value) ||
+        value.payload.size() != 1) {
+      bench_.fail("write and TILES read behind it not answered");
+      return;
+    }
+    expect(value.payload[0], n == 0 ? "read right behind an NX write" : "read right behind an NY write");
+  }
+  bench_.session_.write_registers(hostlink::NX, {uint32_t(data.nx), uint32_t(data.ny)});
+
+  // Core reset of the busy sweep with the read waiting at the pins
+  bench_.sweep_running_ = true;
+  bench_.wait_time(uniform(10, 150) * US);
+  quiet();
+  const uint32_t state = watch_.sweep_state();
+  const uint32_t done_tiles = watch_.done_tiles();
+  const size_t runs = bench_.host_.flush_runs().size();
+  press_button(10 * US);
+  watch_.expect_tiles_read(Watch::Recount::CORE_RESET);
+  uint32_t count = 0;
+  first_read(CORE, hostlink::TILES, count);
+  expect(count, "read waiting through a core reset");
+  window("the core reset ended");
+  check_owed_event(state, runs);
+  check_parameters(sweep);
+  check_kept(sweep, done_tiles);
+  bench_.sweep_running_ = true;
+  if (resume(sweep)) finish(sweep);
+}
+
 void ResetRun::execute(const std::string& kind) {
   if (!power_up()) return;
   if (kind == "core-load") return mid_write(true, false);
   if (kind == "cable-write") return mid_write(false, true);
   if (kind == "clock-write") return mid_write(false, false);
   if (!load_all()) return;
+  if (kind == "core-cut") return cut_answer(0, false);
+  if (kind == "lock-cut") return cut_answer(1, false);
+  if (kind == "cable-cut") return cut_answer(2, false);
+  if (kind == "core-sync") return cut_answer(0, true);
+  if (kind == "lock-sync") return cut_answer(1, true);
+  if (kind == "run-lock") return close_in_run(true, false);
+  if (kind == "run-core") return close_in_run(false, false);
+  if (kind == "sync-run") return close_in_run(false, true);
+  if (kind == "tiles") return tiles_reads();
   if (kind == "core-sweep") core_sweep(false);
   else if (kind == "core-copy") core_sweep(true);
   else if (kind == "cable-copy") bridge_copy(true);
@@ -761,6 +1148,27 @@ const ScenarioEntry reset_entry("reset", run_reset_cases);
 bool bridge_in_reset(Bench& bench) { return !bench.top_->rootp->chepstow_top__DOT__bridge_rst_n; }
 
 const bool probe_set = (bridge_reset_probe = bridge_in_reset, true);
+
+}  // namespace
+
+#endif
+
+// =============================================================================
+// Link reset probe, golden image included
+// =============================================================================
+#if defined(TB_REAL_TOP)
+#if defined(TB_GOLDEN)
+#include "Vchepstow_top___024root.h"
+#endif
+
+namespace {
+
+bool link_in_reset(Bench& bench) {
+  const auto* root = bench.top_->rootp;
+  return !root->chepstow_top__DOT__core_rst_n || !root->chepstow_top__DOT__bridge_rst_n;
+}
+
+const bool link_probe_set = (link_reset_probe = link_in_reset, true);
 
 }  // namespace
 

@@ -118,6 +118,7 @@ Options parse(int argc, char** argv) {
 }  // namespace
 
 bool (*bridge_reset_probe)(Bench&) = nullptr;
+bool (*link_reset_probe)(Bench&) = nullptr;
 
 HostModel::Config host_config(const Options& options) {
   HostModel::Config config;
@@ -144,7 +145,7 @@ bool Bench::wait_ready() {
 
   // The host confirms the image once it has read the version
   const uint32_t version = read_reg(hostlink::VERSION);
-  if (version != 0x00010000) fail("VERSION reads " + std::to_string(version));
+  if (version != 0x00010001) fail("VERSION reads " + std::to_string(version));
 #ifdef TB_REAL_TOP
   session_.write_register(0x2B, 1);
 #endif
@@ -752,13 +753,7 @@ int Bench::execute() {
 
   for (int attempt = 0; attempt < 2; attempt++) {
 #ifdef TB_GOLDEN
-    // The golden image has registers, trace refusal and flash port only
-    uint32_t id = 0;
-    for (int tries = 0; tries < 3 && id != 0x45554C52; tries++) id = read_reg(hostlink::ID);
-    if (id != 0x45554C52) fail("ID register reads wrong");
-    if (read_reg(hostlink::VERSION) != 0x00010000) fail("VERSION reads wrong");
-    session_.write_register(0x2B, 1);
-    results_.push_back("golden image: registers answered");
+    golden_registers();
     break;
 #endif
     if (!wait_ready() || !load()) break;
@@ -822,6 +817,83 @@ int Bench::execute() {
   return summary();
 }
 
+// =============================================================================
+// Golden image
+// =============================================================================
+// The golden image has registers, trace refusal and flash port only. It has
+// no engine, so TILES reads 0 and no read or START may wait for a count.
+// Each request below must be answered at its first attempt within
+// GOLDEN_LIMIT, and a flash status read sent right behind the full register
+// read shows that the parser went on to the next request.
+void Bench::golden_registers() {
+  constexpr uint64_t GOLDEN_LIMIT = 100 * US;
+  uint32_t id = 0;
+  for (int tries = 0; tries < 3 && id != 0x45554C52; tries++) id = read_reg(hostlink::ID);
+  if (id != 0x45554C52) fail("ID register reads wrong");
+  const uint32_t version = read_reg(hostlink::VERSION);
+  if (version != 0x00010001) fail("VERSION reads " + std::to_string(version));
+  session_.write_register(0x2B, 1);
+
+  session_.set_timeout(GOLDEN_LIMIT);
+  auto answer = [&](uint8_t tag, const char* what, uint64_t sent) {
+    Packet packet;
+    const bool answered = session_.collect(tag, packet);
+    note("%s %s after %.3f us", what, answered ? "answered" : "not answered", (now_ - sent) / 1e6);
+    if (!answered || now_ - sent > GOLDEN_LIMIT)
+      fail(std::string(what) + " not answered within 100 us in the golden image");
+    return packet;
+  };
+
+  // All 64 registers in one packet, then in three
+  uint64_t sent = now_;
+  const uint8_t all = session_.post(hostlink::REG_RD, 0x00, 64);
+  const uint8_t flash = session_.post(hostlink::REG_RD, 0x2A, 1);
+  const Packet whole = answer(all, "REG_RD of 0x00 to 0x3F", sent);
+  answer(flash, "REG_RD of FLASH_STATUS behind it", sent);
+  std::vector<uint32_t> parts;
+  const uint32_t firsts[] = {0x00, 0x18, 0x30}, counts[] = {24, 24, 16};
+  for (int part = 0; part < 3; part++) {
+    sent = now_;
+    const uint8_t tag = session_.post(hostlink::REG_RD, firsts[part], counts[part]);
+    const Packet packet = answer(tag, "REG_RD of a third of 0x00 to 0x3F", sent);
+    parts.insert(parts.end(), packet.payload.begin(), packet.payload.end());
+  }
+
+  // ID, VERSION, TILES and the unassigned indices are constants
+  auto constant = [&](const std::vector<uint32_t>& words, const char* how) {
+    if (words.size() != 64) {
+      fail(std::string("registers read ") + how + " returned " + std::to_string(words.size()) + " words");
+      return;
+    }
+    for (uint32_t index = 0; index < 64; index++) {
+      uint32_t want = 0;
+      if (index == hostlink::ID) want = 0x45554C52;
+      else if (index == hostlink::VERSION) want = 0x00010001;
+      else if (index != hostlink::TILES && !(index >= 0x17 && index <= 0x1F) && index <= 0x2C) continue;
+      if (words[index] != want) {
+        char text[112];
+        std::snprintf(text, sizeof text, "golden register 0x%02x read %s is 0x%x, expected 0x%x", index, how,
+                      words[index], want);
+        fail(text);
+      }
+    }
+  };
+  constant(whole.payload, "in one packet");
+  constant(parts, "in three packets");
+
+  // START is acknowledged at once, and the registers still answer after it
+  sent = now_;
+  const uint8_t start = session_.post(hostlink::REG_WR, hostlink::CTRL, 1, {hostlink::START});
+  const Packet acknowledge = answer(start, "CTRL write with START", sent);
+  if (acknowledge.opcode != hostlink::WR_ACK) fail("CTRL write with START not answered by WR_ACK");
+  sent = now_;
+  const uint8_t again = session_.post(hostlink::REG_RD, 0x00, 64);
+  constant(answer(again, "REG_RD of 0x00 to 0x3F after START", sent).payload, "after START");
+  session_.set_timeout(400 * US);
+  results_.push_back("golden image: REG_RD of 0x00 to 0x3F in one and in three packets, START, each answered "
+                     "within 100 us, TILES 0");
+}
+
 // The end of an undisturbed run: trace answers, image confirmed, LEDs and
 // held-high pins
 void Bench::final_checks() {
@@ -858,11 +930,12 @@ void Bench::final_checks() {
 
 int Bench::summary() {
   const bool disturbed = core_reset_ || load_pulled_ || cable_pulled_ || pll_dropped_ || short_stopped_ ||
-                         options_.cut_write;
+                         lock_lost_ || options_.cut_write;
   if (!disturbed && session_.counters().timeouts)
     fail(std::to_string(session_.counters().timeouts) + " requests went unanswered without a link loss");
   if (!disturbed && host_.partial_drops())
     fail(std::to_string(host_.partial_drops()) + " device packets stopped part way without a reset");
+  if (disturbed && !link_reset_probe) fail("the flush run check needs the link reset probe, which this build lacks");
   for (const auto& line : sdram_.errors()) fail(line);
   for (const auto& line : host_.errors()) fail(line);
   for (const auto& line : session_.errors()) fail(line);
@@ -899,6 +972,22 @@ int Bench::summary() {
                 (unsigned long long)refused[3]);
   }
   if (!options_.plant_rx.empty() && !host_.rx_planted()) fail("planted receive fault was never applied");
+  const uint64_t* attempts = session_.attempts();
+  std::printf("%-28s %llu answered at the first attempt, %llu at the second, %llu later, %llu never\n",
+              "requests", (unsigned long long)attempts[0], (unsigned long long)attempts[1],
+              (unsigned long long)(attempts[2] + attempts[3]), (unsigned long long)attempts[4]);
+  uint64_t runs = 0, shortest = UINT64_MAX, longest = 0, restarted = 0;
+  for (const FlushRun& run : host_.flush_runs()) {
+    if (run.restarted) restarted++;
+    if (!run.ended || run.minimum == 0) continue;
+    runs++;
+    shortest = std::min(shortest, run.words);
+    longest = std::max(longest, run.words);
+  }
+  std::printf("%-28s %llu closes, %llu runs after a reopen of %llu to %llu words, %llu cut by a close, "
+              "%llu cut packets failed a CRC\n", "flush runs", (unsigned long long)host_.closes(),
+              (unsigned long long)runs, (unsigned long long)(runs ? shortest : 0), (unsigned long long)longest,
+              (unsigned long long)restarted, (unsigned long long)host_.cut_packets());
   std::printf("%-28s %llu words to the device, %llu from it\n", "bridge words",
               (unsigned long long)host_.words_sent(), (unsigned long long)host_.words_received());
   std::printf("%-28s %.3f ms\n", "simulated time", now_ / 1e9);

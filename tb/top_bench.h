@@ -28,6 +28,12 @@
 
 using Top = TB_TOP_CLASS;
 
+// True while the core or the bridge side is in reset, which closes the host
+// link. Set by the reset scenarios' file and left empty in the netlist
+// build. The host model needs it to know where a flush run must start.
+class Bench;
+extern bool (*link_reset_probe)(Bench&);
+
 extern "C" int tb_pll_hold();
 void set_pll_hold(int hold);
 
@@ -187,6 +193,7 @@ public:
         restart_at_ = 0;
       }
 #endif
+      if (link_reset_probe) host_.set_link_closed(now_, link_reset_probe(*this));
       host_.toggle(now_, before);
       top_->usb_rxf_n = old.rxf_n;
       top_->usb_txe_n = old.txe_n;
@@ -218,6 +225,7 @@ public:
 #endif
     if (!host_active_ && now_ > 200000) {
       host_.activate();
+      if (!link_reset_probe) host_.set_link_closed(now_, false);
       host_active_ = true;
     }
     if (!sdram_enabled_ && now_ > 2 * US) {
@@ -333,6 +341,7 @@ public:
   void cut_write();
   bool clear_incomplete();
   bool await_event(const CaseSweep& sweep);
+  void golden_registers();
 
   Options options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -363,7 +372,7 @@ public:
   uint64_t load_reset_at_ = 0, release_at_ = 0;
   uint64_t empty_slots_ = 0, issue_slots_ = 0;
   bool     cable_pulled_ = false, pll_dropped_ = false, load_pulled_ = false, core_reset_ = false;
-  bool     short_stopped_ = false;
+  bool     short_stopped_ = false, lock_lost_ = false;
 
   // Scenario checks called at the end of every step
   std::vector<std::function<void()>> monitors_;

@@ -27,6 +27,11 @@ public_flat_rd -module "host_bridge" -var "bridge_open"
 public_flat_rd -module "host_retain" -var "done_tiles"
 public_flat_rd -module "host_retain" -var "sweep_state"
 
+// Register bus of the host bridge, for reads of TILES
+public_flat_rd -module "host_bridge" -var "bus_valid"
+public_flat_rd -module "host_bridge" -var "bus_write"
+public_flat_rd -module "host_bridge" -var "bus_index"
+
 // Tile in progress
 public_flat_rd -module "stencil_engine" -var "tile_started"
 public_flat_rd -module "sweep_sequencer" -var "tile_index"
@@ -36,3 +41,6 @@ public_flat_rd -module "sweep_sequencer" -var "state"
 // a request still releases its domain through the domain's synchronizer.
 forceable -module "clk_reset" -var "power_done"
 forceable -module "clk_reset" -var "sdram_arst_n"
+
+// Lock of the bridge PLL, taken away with its clock running
+forceable -module "chepstow_top" -var "bridge_locked"

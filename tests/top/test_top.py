@@ -190,5 +190,9 @@ def test_heavy_link_faults():
 
 
 def test_golden_image():
-    """The golden variant answers registers, refuses TRACE_RD with WR_NACK 3 and keeps PROGRAMN released."""
-    assert passed(bench("rest_8x6x5", top="golden"))
+    """The golden variant answers registers, refuses TRACE_RD with WR_NACK 3 and keeps PROGRAMN released. It has no
+    engine, so a REG_RD of 0x00 to 0x3F, in one packet and in three, and a START are each answered within 100 us and
+    TILES reads 0."""
+    result = bench("rest_8x6x5", top="golden")
+    assert passed(result)
+    assert "golden image: REG_RD of 0x00 to 0x3F in one and in three packets, START, each answered" in result.stdout

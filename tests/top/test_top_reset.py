@@ -5,6 +5,7 @@
 import concurrent.futures
 import os
 import pathlib
+import re
 import subprocess
 
 import pytest
@@ -29,6 +30,38 @@ KINDS = {
     "sdram":       ("random_110x7x5", "first cycle after sdram_rst_n released"),
     "last-tile":   ("random_110x7x5", "first cycle after bridge_rst_n released"),
     "after-done":  ("random_110x7x5", "first cycle after bridge_rst_n released"),
+    "core-cut":    ("random_110x7x5", "first cycle after core_rst_n released"),
+    "lock-cut":    ("random_8x6x5",   "first cycle after bridge_rst_n released"),
+    "cable-cut":   ("random_8x6x5",   "first cycle after bridge_rst_n released"),
+    "core-sync":   ("random_8x6x5",   "first cycle after core_rst_n released"),
+    "lock-sync":   ("random_8x6x5",   "first cycle after bridge_rst_n released"),
+    "run-lock":    ("random_8x6x5",   "first cycle after bridge_rst_n released"),
+    "run-core":    ("random_8x6x5",   "first cycle after core_rst_n released"),
+    "sync-run":    ("random_8x6x5",   "first cycle after core_rst_n released"),
+    "tiles":       ("random_110x7x5", "first cycle after core_rst_n released"),
+}
+
+# Lines that the cases of a cut device packet, a close during the flush run
+# and the TILES reads must print, beyond the pass
+INSIDE = r"flush run after the {}: (\d+) words, host inside the cut packet at the reopen"
+EVENT = r", first packet after it type 0xa0, info 0x[0-9a-f]*[26ae]\b"
+TILES = r"TILES read {}: (\d+)"
+LINES = {
+    "core-cut":  [INSIDE.format("core reset") + EVENT],
+    "lock-cut":  [INSIDE.format("bridge PLL lock loss")],
+    "cable-cut": [INSIDE.format("cable pull")],
+    "core-sync": [r"host stalled behind the sync word of a WR_ACK", INSIDE.format("core reset")],
+    "lock-sync": [r"host stalled behind the sync word of a WR_ACK", INSIDE.format("bridge PLL lock loss")],
+    "run-lock":  [r"first flush run cut by the second close after \d+ words",
+                  INSIDE.format("bridge PLL lock loss during the flush run")],
+    "run-core":  [r"first flush run cut by the second close after \d+ words",
+                  INSIDE.format("core reset during the flush run")],
+    "sync-run":  [r"host stalled behind the sync word of a WR_ACK",
+                  r"first flush run cut by the second close after 1 words",
+                  INSIDE.format("core reset during the flush run")],
+    "tiles":     [TILES.format(when) for when in ("read right behind START", "read after the WR_ACK of START",
+                                                  "read right behind an NX write", "read right behind an NY write",
+                                                  "read waiting through a core reset")],
 }
 
 # The moment of every disturbance is drawn from the seed, so each case runs
@@ -55,8 +88,17 @@ def run(kind, seed, *options):
 
 
 def passed(result, kind):
-    return (result.returncode == 0 and "PASS: 0 errors" in result.stdout and f"reset {kind}" in result.stdout
-            and KINDS[kind][1] in result.stdout)
+    if not (result.returncode == 0 and "PASS: 0 errors" in result.stdout and f"reset {kind}" in result.stdout
+            and KINDS[kind][1] in result.stdout and "answered at the first attempt" in result.stdout):
+        return False
+    for line in LINES.get(kind, []):
+        found = re.search(line, result.stdout)
+        if not found:
+            print(f"missing line: {line}")
+            return False
+        if found.groups() and kind != "tiles" and int(found.group(1)) < 1030:
+            return False
+    return True
 
 
 # =============================================================================
@@ -74,7 +116,9 @@ def ci_runs():
 @pytest.mark.parametrize("kind", KINDS)
 def test_reset(ci_runs, kind):
     """The outcome that the specification states for the reset, then the resume or reload, every interior cell
-    compared, and an access waiting in the first cycle after the reset ended answered at its first attempt."""
+    compared, and an access waiting in the first cycle after the reset ended answered at its first attempt. The
+    cases of a cut device packet keep the host stalled inside it until after the reopen, and the flush run that
+    follows must be at least 1,030 fillers."""
     result = ci_runs[kind].result()
     print(result.stdout[-8000:])
     print(result.stderr[-2000:])
