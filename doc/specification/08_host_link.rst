@@ -556,3 +556,23 @@ top-level testbench.
    at its first attempt.
 10. A core reset that pauses a busy sweep. The PAUSED ``EVENT`` must be the
     first packet after the flush run.
+11. A ``MEM_DATA`` of 1,024 words cut by a core reset of a busy sweep, by a
+    loss of the bridge PLL's lock and by a cable pull, the host holding
+    ``txe_n`` high inside it from before the close until after the reopen.
+    At least 1,030 filler words must come before the next sync word, and the
+    first answer after the reopen must arrive at its first attempt.
+12. The same cut by a core reset or a lock loss, then a close of the other
+    kind once the host has taken 50 or more words of the flush run, with the
+    host stalled again until after the second reopen. The run must start
+    again from zero, and the first answer after the second reopen must
+    arrive at its first attempt.
+13. ``TILES`` read right behind an accepted START, after its ``WR_ACK``,
+    right behind writes of ``NX`` and ``NY``, and waiting at the pins
+    through a core reset. Each read must give the count of the latched
+    shape.
+14. In the golden image, a ``REG_RD`` of registers 0x00 to 0x3F, in one
+    packet and in three, and a START. Each must be answered within 100 µs,
+    and ``TILES`` must read 0.
+
+Tests 11 to 14 follow from the rules of the flush run and of ``TILES``
+rather than from a model's counterexample.

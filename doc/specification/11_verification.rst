@@ -141,6 +141,38 @@ pull                     resume at a tile above 0 by the rule of the
                          the host's receive path, which must fail the run
 =======================  ==================================================
 
+The host parser counts header and payload words and hunts after any CRC
+failure, and it gives filler words no treatment of their own. From every
+reopen of the link to the next sync word it requires at least 1,030 words
+of 0x00000000, counting again after a close, and the testbench tells it of
+each close from the core and bridge domain resets. The runs of the link's
+resynchronization are listed below. Each runs on one seed in CI and on
+seeds 1 to 8 in ``make top-resets``, and in each the first request after
+the last reopen must be answered at its first attempt.
+
+=======================  ==================================================
+Run                      Content
+=======================  ==================================================
+cut ``MEM_DATA``         a 1,024-word ``MEM_DATA`` cut by a core reset of a
+                         busy sweep, a loss of the bridge PLL's lock or a
+                         cable pull, the host stalled inside it until after
+                         the reopen (section 8.12, test 11)
+cut ``WR_ACK``           a ``WR_ACK`` cut right behind its sync word by a
+                         core reset or a lock loss, the release 1.1
+                         counterexample of the framing model (tests 8 and 9)
+close in the run         a second close, of the other kind, after one word
+                         or 50 or more words of the flush run (tests 9 and
+                         12)
+owed ``EVENT``           a core reset or an SDRAM-domain reset of a busy
+                         sweep, the PAUSED ``EVENT`` first after the flush
+                         run (test 10)
+``TILES``                reads behind START, after its ``WR_ACK``, behind
+                         ``NX`` and ``NY`` writes and through a core reset,
+                         each equal to the latched shape's count (test 13)
+golden image             registers 0x00 to 0x3F and START answered within
+                         100 µs, ``TILES`` 0 (test 14)
+=======================  ==================================================
+
 11.3 Mutation check
 -------------------
 
