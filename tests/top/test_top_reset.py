@@ -45,7 +45,7 @@ KINDS = {
 # and the TILES reads must print, beyond the pass
 INSIDE = r"flush run after the {}: (\d+) words, host inside the cut packet at the reopen"
 EVENT = r", first packet after it type 0xa0, info 0x[0-9a-f]*[26ae]\b"
-TILES = r"TILES read {}: (\d+)"
+TILES = r"TILES {}: (\d+)"
 LINES = {
     "core-cut":  [INSIDE.format("core reset") + EVENT],
     "lock-cut":  [INSIDE.format("bridge PLL lock loss")],

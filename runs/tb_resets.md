@@ -151,3 +151,78 @@ and the host then stays inside the cut packet until its CRC fails. The SDRAM con
 SDRAM-domain or osc_clk reset are those of the testbench's model, which keeps them, while the part
 does not guarantee them through the 102 us without refresh. The osc_clk reset and the SDRAM-domain
 reset alone are reached only by forcing them. Setup and hold at the pins are not checked.
+
+## 7 Link Resynchronization
+
+Nine kinds were added for the flush run of the interface document, section 1.3, and for the
+`TILES` rules of section 2.2: core-cut, lock-cut and cable-cut cut a 1,024-word `MEM_DATA` behind a
+host stalled inside it until after the reopen, core-sync and lock-sync cut a `WR_ACK` right behind
+its sync word (the framing model's release 1.1 counterexample), run-lock, run-core and sync-run
+close the link a second time during the flush run, and tiles reads `TILES` behind START, behind
+`NX` and `NY` writes and through a core reset. The host model now requires at least 1,030 filler
+words between every reopen and the next sync word, and core-sweep, core-copy, sdram and core-cut
+require the PAUSED `EVENT` as the first packet after the run.
+
+**Release 1.1 RTL.** The testbench of c4f2fc5 was built against the RTL of 009b72a (release 1.1
+behaviour) and run on seed 1 of all 20 kinds. Every kind failed, each on `VERSION` 0x00010000 and
+on a flush run of 0 words at its reopen. The checks that failed beyond those two are given below.
+
+| Kind, seed 1 | Checks that failed on 009b72a |
+|---|---|
+| core-sweep, core-copy, sdram | first packet after the flush run is not the owed PAUSED EVENT |
+| core-cut | access not answered at once (answered after the 3 ms resend), no EVENT first, the cut packet dropped by the 100 us rule instead of a CRC |
+| lock-cut, cable-cut | access not answered at once, the cut packet dropped by the 100 us rule |
+| core-sync, lock-sync | access not answered at once; the host took the answer's sync, header and info words as words 1 to 3 of the cut `WR_ACK`, failed its header CRC and saw the rest as words outside a packet |
+| run-lock, run-core, sync-run | the flush run after the first reopen never reached the words at which the second close was planned |
+| tiles | `TILES` read right behind START reads 0, the latched shape has 2 (the read reached the register bus 7 core cycles after the START pulse), no EVENT first |
+
+    host 5370.858 us: flush run of 0 words after the reopen at 5360.688 us, at least 1030 needed
+    host 5370.918 us: word 0x0db1884b outside a packet
+    access in the first cycle after core_rst_n not answered at once
+
+**Link RTL merged.** The branch with the flush run, the owed `EVENT` and the `TILES` wait (1e0b970)
+was merged as a9bbef6 and the benches built from that tree. `make top-resets` closed with
+
+    20 passed, 21 deselected in 1978.47s (0:32:58)
+
+All 160 runs (seeds 1 to 8 of every kind) passed, seed 4 of sdram among them, whose status read
+is now answered at its first attempt. No request in any run was sent again (0 resends, 0
+time-outs), every flush run after a reopen was exactly 1,030 words, and every core reset of a
+busy sweep (core-sweep, core-copy, sdram, core-cut and tiles, all 40 seeds busy) was followed by
+the PAUSED `EVENT` as the first packet after the run. The host was stalled 124 to 839 words into
+the cut `MEM_DATA` at the close, and the second close of run-lock and run-core fell after 74 to
+610 words of the first run. In CI, `make top-reset-cases` closed with `21 passed, 20 skipped in
+247.63s`, and on the same tree top-links (17), top-cases (12), top-tiles (5), top-flash (7) and
+top-trace (3) passed. A first run of `make top-reset-cases` lost cable-copy to an `OSError` (Errno
+14) when starting the bench, while top-links ran beside it; the rerun passed.
+
+The `TILES` reads all gave 2. Behind START the read reached the register bus 17 core cycles after
+the START pulse and after a core reset 19 cycles after the release, in all eight seeds, so neither
+fell in the 12 cycles of the recount. With the RTL of 009b72a the read behind START arrived after 7
+cycles and read 0. The wait of the START acknowledge is therefore checked, and the wait of a
+`TILES` read on the register bus is not reached through the link.
+
+The table below compares seed 1 before and after the merge.
+
+| Run, seed 1 | 009b72a | a9bbef6 |
+|---|---|---|
+| sdram | no EVENT after the reset | EVENT first after 1,030 fillers |
+| core-cut | status read answered after the 3 ms resend, no EVENT | first attempt, EVENT first after 1,030 fillers |
+| core-sync, lock-sync | answer lost until the resend | first attempt |
+| run-lock | no run to close in | first run cut after 197 words, 1,030 after the second reopen |
+| tiles | 0 behind START | 2 in all five reads |
+
+**Checks seen to fail on planted faults.** Three copies of the merged RTL were built with one
+fault each. The golden image with `tiles_valid` tied low (the fault of a `TILES` wait in an image
+without an engine) left the `REG_RD` of 0x00 to 0x3F and every request behind it unanswered within
+100 us, 18 errors in all. `FLUSH_WORDS` one short failed core-cut and lock-cut with "flush run of
+1029 words". `FILLER_WORD` 0x00000001 failed core-cut with "word 0 of the flush run ... is
+0x00000001, not filler", at power-up as well as after the reset. The host model's own self-test
+plants the release 1.1 rule, a run of 1,029, a non-filler word, a run not started again after a
+close and a packet completed across a close, and flags each.
+
+**Not checked.** The power-up run is not held to 1,030 words, because power-up is not a reopen.
+The host model learns of closes from `core_rst_n` and `bridge_rst_n` inside the design, so a
+close that the link saw without either reset would go unseen. The cut kinds on random_8x6x5 draw
+their moments from one sequence per seed, so lock-cut and cable-cut cut at the same word for a
+given seed, as do run-lock and run-core. The netlist build has no reset probe and was not run.
