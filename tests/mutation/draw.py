@@ -15,6 +15,7 @@ import argparse
 import csv
 import fnmatch
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -39,6 +40,9 @@ GROUPS = {
     "host_parser": {"files": ["rtl/host/host_parser.sv"], "check": "top"},
     "sdram":       {"files": ["rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_engine.sv"], "check": "sdram"},
     "sequencer":   {"files": ["rtl/core/sweep_sequencer.sv"], "check": "top"},
+    # Flush run of the framer, only the lines that name its state or counters
+    "flush":       {"files": ["rtl/host/host_tx.sv"], "lines": r"\b(FLUSH|run_due|run_left|run_hold)\b",
+                    "check": "link"},
 }
 
 
@@ -66,7 +70,7 @@ def committed_text(name):
                           check=True).stdout
 
 
-def candidates(path):
+def candidates(path, only=None):
     """(line index, operator, occurrence) of every possible fault in a file."""
     lang = operators.language(path)
     lines = committed_text(path).splitlines()
@@ -74,6 +78,8 @@ def candidates(path):
     for index, line in enumerate(lines):
         stripped = line.strip()
         if not stripped or stripped.startswith(operators.COMMENT_MARKERS[lang]):
+            continue
+        if only and not re.search(only, line):
             continue
         faults = [(operator, occurrence)
                   for operator in operators.LANGUAGE_OPERATORS[lang]
@@ -87,7 +93,7 @@ def draw(group, seed, count, existing):
     rng = random.Random(f"{group}:{seed}")
     pool = []
     for path in group_files(group):
-        lines, found = candidates(path)
+        lines, found = candidates(path, GROUPS[group].get("lines"))
         for index, faults in found.items():
             pool.append((path, lines, index, faults))
     if not pool:

@@ -61,6 +61,14 @@ CHECKS = {
         "build": ["make", "-s", "-C", "tb", "top-bench"],
         "test": PYTEST + ["tests/top/test_top.py", "-k", "random_110x7x5 or heavy_link_faults or cable-mid-sweep"],
     },
+    # A WR_ACK cut behind its sync word and a second close during the flush
+    # run, then a 1,024-word MEM_DATA cut by a core reset in a busy sweep
+    "link": {
+        "build": ["make", "-s", "-C", "tb", "top-bench"],
+        "test": ["sh", "-c", "build/tb/top/Vchepstow_top tests/cases/random_8x6x5 --scenario=reset "
+                 "--reset=sync-run --seed=1 && build/tb/top/Vchepstow_top tests/cases/random_110x7x5 "
+                 "--scenario=reset --reset=core-cut --seed=1"],
+    },
     # Two ports of random traffic with a core reset mid-traffic, five seeds
     "sdram": {
         "build": ["make", "-s", "-C", "tb", "sdram-build"],
