@@ -23,7 +23,10 @@ and R4-15 come from the USB bridge I/O budget and its fix. Rows LC-01 to
 LC-05 come from the review of the later change to tile rows of 62 cells
 with balanced tiles (specification, sections 4.1 and 4.12), which was
 worked by reading and arithmetic against the release 1.0 specification and
-interface document.
+interface document. Rows RS-01 to RS-05 come from the review of the link
+resynchronization of release 1.2 (interface document, section 1.3, and
+specification, sections 8.7 and 8.11), which was worked by reading against
+the release 1.1 documents and host RTL.
 
 2 Findings
 ==========
@@ -411,3 +414,60 @@ The findings are listed below in review order.
        is one request. The arbiter's length was already 10 bits and the
        port FIFOs hold 512 words.
      - SDRAM busy of 512 × 32 × 48 in ``make tb-fullsize``
+   * - RS-01
+     - The flush run followed only core resets, and its count could start
+       while the link was closed. A host 100 words into a 1,024-word
+       ``MEM_DATA`` stalls and the bridge PLL loses lock: no run is sent,
+       and the host takes the next 925 words, the next answer among them,
+       as the rest of the cut packet. After a core reset alone the framer
+       leaves reset 8 core cycles before the bridge reopens, and the
+       fillers framed then are discarded, leaving 1,022 against the 1,025
+       needed behind a header CRC.
+     - high
+     - A run of 1,030 filler words after every reopen of the link,
+       whichever side was reset. Only words taken while the link is open
+       count, and any close starts the run again.
+     - framing model and its variants ``EVERY_CLOSE`` and ``OPEN_COUNT``;
+       reset kinds ``lock-cut``, ``cable-cut``, ``core-cut``, ``run-lock``,
+       ``run-core`` and ``sync-run``
+   * - RS-02
+     - A wait for a valid ``TILES`` hangs the golden image, which has no
+       engine, so a ``REG_RD`` of 0x00 to 0x17 after a fallback blocks
+       every later request, the flash writes and RELOAD among them.
+     - high
+     - The wait exists only in builds with the engine. The golden image
+       ties ``tiles_valid`` high.
+     - golden-image run reading 0x00 to 0x3F and sending START, each
+       answered within 100 µs; reset kind ``tiles``
+   * - RS-03
+     - An invariant that the first answer after a reset arrives without a
+       resend fails with two resets, with or without a run, so a model
+       held to one reset could not reach RS-01's cases.
+     - medium
+     - The framing model checks that every accepted packet was sent whole
+       and that every packet sent whole after the last close is accepted,
+       with three closes of either kind, a close during the run among them.
+     - ``make model``: framing model, and its ``FLUSH_RUN`` variant as the
+       release 1.1 counterexample (reset kinds ``core-sync`` and
+       ``lock-sync``)
+   * - RS-04
+     - A core reset that pauses a busy sweep never sent its PAUSED
+       ``EVENT``, because the retained block pulsed ``state_event`` while
+       the framer was in reset. Present in release 1.1.
+     - medium
+     - The retained block keeps the ``EVENT`` owed until the framer takes
+       it, and the framer takes it first after the flush run.
+     - framing model variant ``EVENT_KEPT``; reset kinds ``core-cut``,
+       ``core-sweep``, ``core-copy`` and ``sdram`` expect the ``EVENT``
+       first after the run
+   * - RS-05
+     - A fixed filler can complete a fake header or payload. Behind word 1
+       the host checks CRC(w1, F) against F, which exactly one w1 passes,
+       and a payload made only of filler passes when the CRC of L filler
+       words equals F.
+     - low
+     - F = 0x00000000, chosen by the exhaustive check of specification
+       section 8.11.1. Its passing word 1 is 0x101B2F50, no device header,
+       and no payload of 1 to 1,024 filler words passes.
+     - ``tools/filler_check.py`` and its unit test, which fails on four
+       planted values
