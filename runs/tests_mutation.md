@@ -126,3 +126,20 @@ targets, and the CI total with the new rows was not measured.
 At 404854e every row was caught: M01, M02, M09, M13, M14, M15 and M16. M09, the open point of section 3,
 is now caught by `constr/pin_plan.py --check` in the constraints check. The datapath row also runs the
 new clock-gate test, which builds the datapath a second time.
+
+## Flush-run rows (e1ca76f)
+
+The flush group draws only from the framer's lines that name the flush run's state or counters. Rows M17
+and M18 were drawn with seed 1 (`draw.py --group flush --seed 1 --count 2`) and committed at e1ca76f before
+any run. `run.py --rows M17,M18 --jobs 3` then caught both, with the new `link` check passing on the
+unchanged copy first (436 s).
+
+| Row | Check | Outcome | Time |
+|---|---|---|---|
+| M17 | link | caught: `answer_take` no longer waits for IDLE, so packets are framed over each other and the host sees 14,057 errors in `sync-run` | 746 s |
+| M18 | link | caught: the framer never leaves FLUSH, so no answer is sent and every request of `sync-run` goes unanswered | 395 s |
+
+Lines from the logs:
+
+    FAIL: 14057 errors
+    9202.000 us: 17 requests went unanswered without a link loss
