@@ -317,10 +317,9 @@ reason.
     are lost inside the bridge's transmit FIFO at a link loss (the
     after-done case lost tile 2 that way on all eight seeds), so the host
     relies on its resume rule of the interface specification, section 2.4.
-    A core reset shorter than the host's 100 µs packet time-out, such as a
-    brief loss of lock, leaves the host inside a cut packet until its CRC
-    fails, and a longer one can do the same behind host stalls (known
-    issue 32). The bridge reset path
+    A host inside a device packet cut by a reset of either side now leaves
+    it in the flush run that follows every reopen (interface document,
+    section 1.3). The bridge reset path
     that is reset again while the core side still releases is never reached
     (`runs/tb_resets.md`).
 27. **Bridge port proof, strict data check.** The proof of the bridge port
@@ -334,15 +333,15 @@ reason.
     request of 257 to 512 words, such as a 62-cell halo row of 279 words,
     is traced with its length modulo 256 (interface specification,
     section 3.3).
-29. **Tile count after a change.** `TILES` is valid 12 core cycles after
-    Nx or Ny changes or the core leaves reset, and reads 0 or a partial
-    sum before then. The top-level testbench reads it straight after the
-    START acknowledge and passes, but the acknowledge does not wait for
-    the count. After a core reset the host bridge reopens 8 core cycles
-    after the release, and a register read waiting at the pins takes at
-    least four more parser cycles, so by reading the RTL it sees the final
-    count with about one cycle to spare. No test reads `TILES` straight
-    after a core reset.
+29. **TILES wait reached only through START.** A read of `TILES` and the
+    acknowledge of a START now wait until the count is valid, and the
+    golden image never waits. The `tiles` reset kind shows the START
+    acknowledge's wait, which failed on the release 1.1 RTL with `TILES`
+    reading 0. A read through the link never reaches the register bus
+    inside the 12-cycle recount: it arrives 17 cycles after the START pulse
+    and 19 after a core reset ends on every seed, so the read wait itself
+    is shown only by a sequencer bench that was not committed
+    (`runs/tb_resets.md`, section 7).
 30. **Rate figures not broken down.** At 62-cell rows 512 × 32 × 48 keeps
     the SDRAM ports busy in 97.7% of core cycles against 92.6% at 56 for
     the same words a cycle, and every full-size shape leaves about 50 to
@@ -360,24 +359,16 @@ reason.
     6 × 1,100 × 5) are written by the model at test time rather than
     committed. The model refuses odd tile widths, and `TILE_COLS` must be
     even, so seams at odd tile widths are no longer tested.
-32. **SDRAM-domain reset on seed 4 fails in `make top-resets`.** At
-    1ee912d, 87 of the 88 reset runs pass (`runs/release_1ee912d.md`,
-    section 4). In seed 4 of the SDRAM-domain reset, the forced reset of
-    150 µs cuts a COPY packet after 168 of its 271 payload words, and the
-    host's back-pressure bursts hold `txe_n` high for more than 50 µs of
-    it. When the bridge reopens, the host has therefore counted fewer than
-    the 100 µs in which it could take words after which it drops a cut
-    packet. The device sends the sync word and the answer to the waiting
-    status read 0.5 µs after the release, but the host takes them as
-    payload of the cut packet, drops it 175 µs later, and gets its answer
-    only from the resend after its 3 ms time-out, by which time
-    SDRAM_READY is set. The run fails both checks ("access in the first
-    cycle after sdram_rst_n not answered at once" and "SDRAM_READY set
-    while the SDRAM is initialized again"). The device follows the
-    interface specification, section 1.3, but that rule does not let a
-    host that stalled during a core reset see the first answer after it.
-    A fix would hold the bridge's first word after a core reset that cut
-    a device packet until the bridge has seen 100 µs of cycles with
-    `txe_n` low since the cut. It was not made. The RTL of release 1.0
-    passed all 88 runs at 0d8aa83, whose tiles put each seed's reset at
-    another point of the sweep.
+32. **Flush run limits.** An `EVENT` that the framer has taken and a later
+    close cuts is not sent again, and sweep state changes made before the
+    framer takes an owed `EVENT` give one `EVENT`. Every reopen holds packets back for the
+    run, 20.6 µs without host traffic and 26 to 39 µs with the bench's
+    host stalls. The claim that every close reaches the framer as a link
+    loss rests on reading `bridge_reset`, `host_bridge` and `host_port`,
+    not on a proof, and the framing model has no word values, so a packet
+    cut just before a CRC word equal to the filler is completed with the
+    device's own words and is not shown by it. The testbench's host learns
+    of each close from the design's reset nets, not from the pins, and the
+    run before the first sync word after power-up is not held to 1,030
+    words. `make coverage` does not run the new reset kinds
+    (specification, sections 8.7 and 8.11, `runs/tb_resets.md`).
