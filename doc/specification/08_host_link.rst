@@ -122,7 +122,10 @@ network serves the header and the payload on each side of the link.
 
 Register writes are held in a 16-word buffer until the payload CRC has
 passed, so a damaged ``REG_WR`` changes nothing. A ``REG_WR`` that writes
-``CTRL`` waits for the start or resume decision before its ``WR_ACK``.
+``CTRL`` waits for the start or resume decision before its ``WR_ACK``, and
+after an accepted START also for the tile count of the new shape. A
+``REG_RD`` that includes ``TILES`` waits at that register until the count
+is valid (section 8.10).
 
 SDRAM write payloads are collected in a 512-word chunk FIFO, and a write
 command of up to 256 words is issued only when its whole chunk is there, so
@@ -209,12 +212,64 @@ in a one-entry descriptor slot and a 512-word data FIFO, and their credit is
 the room checked before a read is issued. Copy-out packets wait in a
 two-entry descriptor queue and a 512-word data FIFO, and their credit is
 ``copy_ready``. The framer takes whole packets and alternates between the
-two queues when both are waiting, and a pending ``EVENT`` goes first. Each
-``COPY`` packet carries the ``SWEEP_SEQ`` latched when its first word was
-queued, and the framer computes both CRCs as the words leave.
+two queues when both are waiting. Each ``COPY`` packet carries the
+``SWEEP_SEQ`` latched when its first word was queued, and the framer
+computes both CRCs as the words leave.
 
 During an ordinary host stall the queues fill and back-pressure the engine
 through ``copy_ready``, and the sweep waits.
+
+A change of the sweep state to done or paused leaves an ``EVENT`` owed in
+the retained block until the framer takes it (``event_take``). The framer
+takes an owed ``EVENT`` before either queue, but only while the link is
+open and no flush run is due, and its info is the ``STATUS`` value of that
+cycle. The flag is kept in the retained block because a core reset pauses
+the sweep while the framer itself is in reset. An ``EVENT`` that a later
+close cuts is not sent again.
+
+The framer leaves reset in its ``FLUSH`` state and returns there from
+``IDLE`` after every close of the link, once the link is open again. In
+``FLUSH`` it offers ``FILLER_WORD`` (0x00000000) and counts the words that
+the bridge takes, up to ``FLUSH_WORDS`` = 4 + ``MAX_LENGTH`` + 1 + 1 =
+1,030, one more than the longest device packet. Both constants are in
+``host_link_pkg``. Only words taken while the link is open count, because
+``tx_ready`` includes ``core_open``, and every core cycle with the link
+down sets the count back to the whole run. While the link is down the
+framer waits in ``IDLE`` and discards the queued packets as in section
+8.8. With the link open it starts no packet until the run is complete, so
+the word after the run is a sync word, and an owed ``EVENT`` is the first
+packet after it.
+
+A counted word reaches the pins unless a close loses it, and every such
+close restarts the run. The transmit register slice is emptied only while
+``core_open`` is low. Each half of the transmit FIFO is reset only after
+side A of ``bridge_reset`` has closed, or by its power-up reset. The port
+drops its held word only when ``bridge_open`` falls, which follows a close
+of side A, or in a bridge-side reset. A bridge-side reset raises
+``b_kick``, which is held until side A has closed, so ``core_open`` falls
+for at least one core cycle after every word that the reset can lose, and
+the framer sees that as ``link_down``. A core reset resets the framer
+itself.
+
+The framer offers one filler word a core cycle, so its count takes at least
+1,030 core cycles (20.6 µs). The port writes one word every second bridge
+cycle, the same rate, and the count can end up to about 515 words ahead
+of the pins, the transmit FIFO with its slice and the port's holding
+register. The time the run takes at the pins is given below.
+
+=================================  ==================  ===========
+Host traffic during the run        Bridge cycles       Time
+=================================  ==================  ===========
+none                               2,060               20.6 µs
+requests arriving throughout       about 3,200         about 32 µs
+=================================  ==================  ===========
+
+With requests arriving, the port alternates bursts of 64 words (section
+8.2), and every 64 filler words take about 200 bridge cycles: 128 for the
+writes, about 66 for a read burst and a few to turn the bus. A bridge clock
+2% slow lengthens both figures by 2%, and host stalls (``usb_txe_n`` high)
+add their own length. What the run achieves depends on neither the host's
+stalls nor its 100 µs drop.
 
 8.8 Link loss, pause and resume
 -------------------------------
@@ -226,7 +281,9 @@ is made at its first word and holds to its last word. A packet that was
 being sent is dropped from the point of loss. If a sweep is busy, ``pause``
 is asserted to the engine, which runs to the next tile boundary as in
 section 8.6. A ``MEM_WR`` whose payload was being received is closed as
-incomplete, and the parser drops any other partial packet.
+incomplete, and the parser drops any other partial packet. After the link
+reopens the framer sends the flush run of section 8.7 before any packet,
+and a close during the run starts it again.
 
 The first copy packet of the latched sweep that is cut or discarded gives
 ``CUT_TILE``. A copy left over from an earlier sweep is a duplicate that the
@@ -245,12 +302,16 @@ What a reset of one domain alone does is given below.
 Reset                  Effect
 =====================  =====================================================
 bridge side            port idle with every strobe high, both FIFO halves
-                       reset, link down for the core (section 8.8)
+                       reset, link down for the core (section 8.8), flush
+                       run after the reopen
 core alone             parser, queues and engine reset, both FIFO halves
-                       reset, a busy sweep becomes paused, an open host
-                       write sets ``WINC``, retained block and parameter
-                       registers kept
-``keep_rst_n``         everything, including the retained block
+                       reset, a busy sweep becomes paused with its
+                       ``EVENT`` owed, an open host write sets ``WINC``,
+                       retained block and parameter registers kept,
+                       ``TILES`` counted again (section 8.10), flush run
+                       after the reopen and then the ``EVENT``
+``keep_rst_n``         everything, including the retained block, and a
+                       flush run after the reopen
 =====================  =====================================================
 
 After a core reset the SDRAM controller finishes the burst in progress,
@@ -307,6 +368,7 @@ Field              Width   Meaning
 ``tile_done``      1       one-cycle pulse, tile ``tile_index`` finished
 ``tile_index``     16      tile of the ``tile_done`` pulse
 ``tiles``          16      tiles in the shape of ``params``
+``tiles_valid``    1       ``tiles`` is final for the shape of ``params``
 ``fp_event``       3       invalid (0), overflow (1), divide by zero (2)
                            of an interior evaluation, pulses
 ``sweep_cycles``   32      core cycles of the last sweep
@@ -314,6 +376,16 @@ Field              Width   Meaning
 ``sdram_busy``     32      core cycles of the last sweep with a word on
                            any of the four memory ports
 =================  ======  ================================================
+
+``tiles_valid`` is a register in the sequencer. It is low from the first
+edge after ``params.nx`` or ``params.ny`` changes, or after a core reset,
+until the edge that makes ``tiles`` final, at most 12 cycles later. It
+still describes the old shape in the cycle after an accepted START, so the
+retained block sets its own recount flag at the decision and clears it only
+when it sees ``tiles_valid`` with ``start`` low. The bridge holds a read of
+``TILES`` while either says that the count is not valid, and holds the
+``WR_ACK`` of the START while the recount flag is set. The golden image has
+no engine and ties ``tiles_valid`` high, so nothing waits there.
 
 The engine reports each finished tile once with ``tile_done``, and tiles
 finish in index order. The bridge counts them into ``DONE_TILES`` and keeps
@@ -340,9 +412,10 @@ storing it whole.
 8.11 Protocol models
 --------------------
 
-The link protocol and the commit pipeline were model-checked with Rumur
-before their RTL was written. ``make -C murphi`` builds and runs both
-models and fails on any error or on a run longer than five minutes.
+The link protocol, the commit pipeline and the link framing were
+model-checked with Rumur before their RTL was written. ``make -C murphi``
+builds and runs the three models and fails on any error or on a run longer
+than five minutes.
 ``make -C murphi faults`` turns off one design choice at a time and passes
 only if each variant finds an error, and ``make -C murphi wide`` runs the
 link model once with two link losses and once with two core resets.
@@ -374,7 +447,50 @@ acknowledged, in order and once, that no ``wr_done`` arrives without a write
 in flight, that at most two tiles are open, that ``paused`` means every
 begun tile has finished, and that the sweep always stops.
 
+The framing model (``framing.m``) follows the device words one at a time
+from the framer through the bridge FIFO to the host parser. The framer
+sends four answers of 0 to 2 payload words, framed as in the interface
+document, section 1.1, and an ``EVENT`` without payload when one is owed.
+A word carries the identity of its packet in place of its bits, and a CRC
+check passes only on the real words of one packet in their order. A filler
+word is never a sync word and passes no CRC check, which the filler check
+of section 8.11.1 establishes for the device's filler value.
+
+Three closes of either kind can fall at any word, a flush run included. A
+core reset holds the framer in reset and may pause a busy sweep, which owes
+the host an ``EVENT``. A bridge-side reset cuts the framer's packet. Both
+empty the three-word bridge FIFO, and the link stays closed for any number
+of steps, with the core leaving reset before the link reopens. After every
+reopen the framer sends a flush run of eight filler words, one more than
+the model's longest packet of seven words, counting only the words the
+bridge takes while the link is open. It then sends the owed ``EVENT``
+first, and it starts no packet while the link is closed or a run is still
+due. The host can stall at any step. It may drop the packet it is in
+whenever the device sends it nothing (the link is closed or the framer is
+idle), which stands for the 100 µs drop whether or not the host has
+counted its timer. The parser takes the sync word, three header words, the
+payload counted from the header's length and the payload CRC, and it hunts
+for the next sync word after any CRC failure. The checks are the
+following.
+
+- Every packet the host accepts was sent whole by the framer.
+- Every packet that the bridge took whole after the last close is accepted
+  by the host. This is checked when the host takes the packet's last word,
+  because every word since the last close reaches the host in order.
+- No packet is accepted ahead of an owed ``EVENT``, and the host has
+  accepted the ``EVENT`` by the time the device has sent everything.
+  Neither is required once a close has followed the framer taking the
+  ``EVENT``.
+
+The model also passes with a run of three words and fails with two,
+because a host cut behind a header CRC needs the longest payload and its
+CRC, and a host cut behind a sync word needs three header words. The same
+count for the device is 1,025 words, so the 1,030 words of the interface
+document leave five words to spare. The rule of one more than the longest
+packet is kept.
+
 The results on Rumur 2025.02.02 with gcc 12 at -O2 -mcx16 are given below.
+The framing row was run at 6daa675.
 
 ==========================  ==========  ===========  ==========  ========
 Model                       States      Rules fired  Time        Result
@@ -383,6 +499,7 @@ link                        2,573,878   7,572,052    48 s        no error
 link, two link losses       6,217,060   20,087,748   118 s       no error
 link, two core resets       5,390,776   17,230,982   103 s       no error
 commit                      204         1,012        below 1 s   no error
+framing                     44,572      131,027      below 1 s   no error
 ==========================  ==========  ===========  ==========  ========
 
 The fault variants and what each one found are listed below.
@@ -404,6 +521,22 @@ resume lowers        a copy queued before a resume is cut after it, and the
 no done bypass       a ``wr_done`` in the cycle of a retire is counted against
                      the retiring slot
 no open stall        a third tile opens into a slot still in use
+no flush run         release 1.1: a bridge-side reset cuts answer 0, which has
+                     no payload, behind its sync word while the host has not
+                     dropped it. After the reopen the host takes the sync,
+                     header and info words of answer 1, also without payload,
+                     as words 1 to 3 of answer 0, fails the header CRC and
+                     hunts past answer 1, which is lost. With bridge-side
+                     resets left out, the same trace is found with a core
+                     reset.
+run counted while    the same cut, and the framer counts all eight filler
+closed               words while the link is closed, so that answer 1 follows
+                     the reopen at once and is lost in the same way
+run after core       the same trace as with no flush run, because a
+resets only          bridge-side reset is followed by no run
+``EVENT`` not kept   a core reset pauses the sweep while the host is idle,
+                     and after the run answer 0 is accepted although the
+                     ``EVENT`` was owed
 ===================  ==========================================================
 
 Two choices were also turned off without any error at this size. Epoch tags
@@ -418,6 +551,52 @@ The link model leaves out several things. Register reads other than
 handshake are not modeled, and packets are atomic except for the ``MEM_WR``
 payload. Premature host time-outs, a link loss together with a core reset
 beyond one of each, and shapes of more than two tiles were not run.
+
+The framing model has no word values, so CRC collisions of real words and
+a payload word equal to the sync word are outside it, as are all timing,
+the host's requests and resends, and the queues ahead of the framer. Words
+in the bridge chip that reach the host after a close are covered by the
+host taking them just before the close. The ``EVENT`` of a sweep that
+becomes done or pauses for a link loss is not modeled, and two pausing
+core resets owe one ``EVENT``. A packet cut just before a CRC word that
+equals the filler is completed by the first filler word, with exactly the
+words that the device would have sent, and the model does not show this
+case.
+
+8.11.1 Filler value
+~~~~~~~~~~~~~~~~~~~
+
+The filler value is checked exhaustively by ``tools/filler_check.py``. It
+takes the filler, the sync word, the longest payload and the device types
+from the link package (or the filler from ``--filler``), computes the
+framer's CRC-32, and fails on any of the four outcomes below. Because the
+CRC is affine over GF(2) in word 1, the one word 1 whose header CRC with
+the filler as word 2 equals the filler is found by solving 32 linear
+equations. The results for the filler 0x00000000 are given below.
+
+=====  ==============================================  ========================
+Check  Requirement                                     Result for 0x00000000
+=====  ==============================================  ========================
+(a)    the filler is not the sync word                 passes
+(b)    the header CRC of two filler words is not the   CRC is 0x6522DF69
+       filler
+(c)    the word 1 that passes with the filler as       0x101B2F50, type 0x10
+       words 2 and 3 is no legal device header (a
+       device type, zero field 15:11 zero, length at
+       most 1,024)
+(d)    no payload of 1 to 1,024 filler words has the   no length passes
+       filler as its payload CRC
+=====  ==============================================  ========================
+
+The unit test repeats the check on the package's filler, or on the
+interface document's value while the package has none, and compares the
+CRC with the CRC-32 of the words' bytes, least significant byte first. It
+also requires the check to fail on four planted values. The value
+0xFFFFFFFF fails (d) with one word, and the sync word fails (a).
+0xE81BF913, the only value that fails (b), also fails (d) with two words,
+because a header of two filler words has the CRC of a two-word filler
+payload. 0x000000E3 fails (c), because its word 1 is 0xA07900AC, an
+``EVENT`` header of length 172.
 
 8.12 Directed tests
 -------------------
@@ -440,3 +619,33 @@ top-level testbench.
    must not finish early.
 7. A write burst that makes a tile open in the cycle in which a slot is
    freed. The open must wait one cycle.
+8. A device packet without payload (a ``WR_ACK``) cut by a core reset
+   right behind its sync word, the host having taken that sync word and
+   holding ``txe_n`` high until after the reopen, so that it keeps the cut
+   packet. The answer to the first request after the reopen must arrive at
+   its first attempt.
+9. The same cut by a bridge-side reset, and again with a second close
+   during the flush run. The first answer after the last reopen must arrive
+   at its first attempt.
+10. A core reset that pauses a busy sweep. The PAUSED ``EVENT`` must be the
+    first packet after the flush run.
+11. A ``MEM_DATA`` of 1,024 words cut by a core reset of a busy sweep, by a
+    loss of the bridge PLL's lock and by a cable pull, the host holding
+    ``txe_n`` high inside it from before the close until after the reopen.
+    At least 1,030 filler words must come before the next sync word, and the
+    first answer after the reopen must arrive at its first attempt.
+12. The same cut by a core reset or a lock loss, then a close of the other
+    kind once the host has taken 50 or more words of the flush run, with the
+    host stalled again until after the second reopen. The run must start
+    again from zero, and the first answer after the second reopen must
+    arrive at its first attempt.
+13. ``TILES`` read right behind an accepted START, after its ``WR_ACK``,
+    right behind writes of ``NX`` and ``NY``, and waiting at the pins
+    through a core reset. Each read must give the count of the latched
+    shape.
+14. In the golden image, a ``REG_RD`` of registers 0x00 to 0x3F, in one
+    packet and in three, and a START. Each must be answered within 100 µs,
+    and ``TILES`` must read 0.
+
+Tests 11 to 14 follow from the rules of the flush run and of ``TILES``
+rather than from a model's counterexample.

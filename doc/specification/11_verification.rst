@@ -20,6 +20,11 @@ Arithmetic                             exact FP26 reference against the C++     
 Model                                  rest, balance, conservation, uniform flow,  CI
                                        tilings, balanced tile list, stability,
                                        divergence error
+Flush-run filler                       exhaustive check of section 8.11.1 on the   CI
+                                       filler of the link package, or of the
+                                       interface document while the package has
+                                       none, four planted values failing, CRC
+                                       against zlib
 Schedule compiler                      checker rejects broken schedules, symbolic  CI
                                        simulation of the plan
 Datapath                               generated datapath against the model        CI
@@ -71,9 +76,9 @@ Reset cases on eight seeds             every reset case of the top level on     
 Flash watchdog at full period          dead bridge on the whole top level at the   ``make tb-flash-watchdog``
                                        image's 10 s period, about 15 hours, not
                                        part of ``make full``
-Protocol models                        Murphi models of the link and the commit    ``make model``
-                                       pipeline, with fault variants, one
-                                       verifier thread each
+Protocol models                        Murphi models of the link, the commit       ``make model``
+                                       pipeline and the link framing, with fault
+                                       variants, one verifier thread each
 Full-size model                        the four rate shapes at 62-cell rows and    ``make fullsize-model``
                                        512 × 32 × 48 at 56, both sweeps
 Full-size top level                    four full-size shapes at 62-cell rows and   ``make tb-fullsize``
@@ -159,6 +164,38 @@ Sweep  Input  Start-of-step  Output  ``BUF_SEL``
 Every interior cell of all six sweeps must equal the model in SDRAM, in
 the ``MEM_RD`` readback and in the copy-out. A wrong expected word planted
 in sweep 6 must fail all three comparisons while sweeps 1 to 5 pass.
+
+The host parser counts header and payload words and hunts after any CRC
+failure, and it gives filler words no treatment of their own. From every
+reopen of the link to the next sync word it requires at least 1,030 words
+of 0x00000000, counting again after a close, and the testbench tells it of
+each close from the core and bridge domain resets. The runs of the link's
+resynchronization are listed below. Each runs on one seed in CI and on
+seeds 1 to 8 in ``make top-resets``, and in each the first request after
+the last reopen must be answered at its first attempt.
+
+=======================  ==================================================
+Run                      Content
+=======================  ==================================================
+cut ``MEM_DATA``         a 1,024-word ``MEM_DATA`` cut by a core reset of a
+                         busy sweep, a loss of the bridge PLL's lock or a
+                         cable pull, the host stalled inside it until after
+                         the reopen (section 8.12, test 11)
+cut ``WR_ACK``           a ``WR_ACK`` cut right behind its sync word by a
+                         core reset or a lock loss, the release 1.1
+                         counterexample of the framing model (tests 8 and 9)
+close in the run         a second close, of the other kind, after one word
+                         or 50 or more words of the flush run (tests 9 and
+                         12)
+owed ``EVENT``           a core reset or an SDRAM-domain reset of a busy
+                         sweep, the PAUSED ``EVENT`` first after the flush
+                         run (test 10)
+``TILES``                reads behind START, after its ``WR_ACK``, behind
+                         ``NX`` and ``NY`` writes and through a core reset,
+                         each equal to the latched shape's count (test 13)
+golden image             registers 0x00 to 0x3F and START answered within
+                         100 µs, ``TILES`` 0 (test 14)
+=======================  ==================================================
 
 11.3 Mutation check
 -------------------

@@ -90,6 +90,10 @@ module host_bridge
     .b_open       (bridge_open)
   );
 
+  // A reset of either side drops core_open for at least one core cycle,
+  // because b_kick is held until side A has closed, and the tx slice, the
+  // FIFO and the port lose words only in such a close. The framer's flush run
+  // therefore restarts at every close that can cut a device packet.
   assign link_down = !core_open;
 
   // ---------------------------------------------------------------------------
@@ -310,7 +314,9 @@ module host_bridge
   logic                refused;
   logic                resumable;
   logic [2:0]          fp_flags;
-  logic                state_event;
+  logic                tiles_valid;
+  logic                event_owed;
+  logic                event_take;
   logic [31:0]         status_value;
   logic                cut;
   logic [TILE_W-1:0]   cut_tile_in;
@@ -342,6 +348,7 @@ module host_bridge
     .resumable      (resumable),
     .fp_flags       (fp_flags),
     .status         (status),
+    .tiles_valid    (tiles_valid),
     .sdram_ready    (sdram_ready),
     .header_error   (header_error),
     .payload_error  (payload_error),
@@ -378,6 +385,7 @@ module host_bridge
     .cut_seq       (cut_seq),
     .control       (control),
     .status        (status),
+    .tiles_valid   (tiles_valid),
     .sweep_state   (sweep_state),
     .latched_seq   (latched_seq),
     .done_tiles    (done_tiles),
@@ -389,7 +397,8 @@ module host_bridge
     .refused       (refused),
     .resumable     (resumable),
     .fp_flags      (fp_flags),
-    .state_event   (state_event)
+    .event_owed    (event_owed),
+    .event_take    (event_take)
   );
 
   // ---------------------------------------------------------------------------
@@ -429,7 +438,8 @@ module host_bridge
     .copy              (copy_queued),
     .copy_ready        (copy_queued_ready),
     .latched_seq       (latched_seq),
-    .state_event       (state_event),
+    .event_owed        (event_owed),
+    .event_take        (event_take),
     .event_info        (status_value),
     .tx_valid          (tx_valid),
     .tx_ready          (tx_ready),
