@@ -2,6 +2,9 @@
 // scenario_fullsize.cpp
 // Sweep rate under a host that reads the copy-out
 // -----------------------------------------------------------------------------
+// The golden image has no engine, so it has no fullsize scenario
+#ifndef TB_GOLDEN
+
 #include <cstdlib>
 
 #include "top_bench.h"
@@ -515,3 +518,5 @@ void run_fullsize(Bench& bench) {
 const ScenarioEntry fullsize_entry("fullsize", run_fullsize);
 
 }  // namespace
+
+#endif
