@@ -129,3 +129,9 @@ That print was not committed.
 - The step in the port busy share between 58- and 60-cell tiles was measured but not explained.
 - `tools/rate_estimate.py` still leaves out the level-table load, the fill start-up and the last
   write burst of each tile.
+- The runs came before main's link RTL (flush run, owed EVENT, `tiles_valid`) was merged at
+  fa3c87a. After the merge all seven top-level groups pass (`make -j3 -O top`, 12 min 20 s, the
+  controller bench's reset-edge test a strict expected failure), but the full-size and rate runs
+  were not repeated.
+- The golden bench did not compile from 3ca8e2c to d82b332, because the fullsize scenario read
+  the sequencer state, which the golden image lacks. The runs above used the full top only.
