@@ -276,6 +276,7 @@ int main(int argc, char** argv) {
   top->core_por_n = 0;
   top->core_rst_n = 0;
   top->sdram_por_n = 0;
+  top->sdram_arst_n = 0;
   top->sdram_rst_n = 0;
 
   const uint64_t end = static_cast<uint64_t>(run_us * 1e6);
@@ -428,6 +429,7 @@ int main(int argc, char** argv) {
     if (core_cycles == 2) attach.enable();
     if (core_cycles == 4) {
       top->sdram_por_n = 1;
+      top->sdram_arst_n = 1;
       top->sdram_rst_n = 1;
     }
     if (core_cycles == 8) {
@@ -458,7 +460,10 @@ int main(int argc, char** argv) {
     }
     bool presenting = false;
     for (auto& port : ports) presenting = presenting || port.cmd_valid || port.wr_valid;
+    // The request and the domain reset fall together, as in the image, where
+    // the domain's synchronizer clears at once with its request.
     if (sdram_reset && !sdram_reset_done && now >= sdram_reset_at && top->core_open && traffic() && presenting) {
+      top->sdram_arst_n = 0;
       top->sdram_rst_n = 0;
       restart_model = true;
       if (watch != 0xFFFFFFFF) std::printf("watch %.3f us: sdram reset\n", now / 1e6);
@@ -468,6 +473,7 @@ int main(int argc, char** argv) {
       in_flight_sdram = traffic();
     }
     if (sdram_reset_end && now >= sdram_reset_end) {
+      top->sdram_arst_n = 1;
       top->sdram_rst_n = 1;
       sdram_reset_end = 0;
       sdram_release_cycle = core_cycles;

@@ -19,6 +19,7 @@ module clk_reset #(
   input  logic user_reset_n,
 
   output logic osc_rst_n,
+  output logic sdram_arst_n,
   output logic sdram_rst_n,
   output logic keep_rst_n,
   output logic core_rst_n,
@@ -80,8 +81,6 @@ module clk_reset #(
       pll_good <= 1'b1;
     end
   end
-
-  logic sdram_arst_n;
 
   assign sdram_arst_n = pll_good && pll_locked;
 

@@ -15,6 +15,7 @@ module sdram_controller
   input  logic                            sdram_clk,
   input  logic                            forward_clk,
   input  logic                            sdram_por_n,
+  input  logic                            sdram_arst_n,
   input  logic                            sdram_rst_n,
 
   input  logic [N_PORTS-1:0]              cmd_valid,
@@ -56,13 +57,30 @@ module sdram_controller
   logic sdram_open;
   logic sdram_quiet;
 
+  // The request of an SDRAM-domain reset (sdram_arst_n, from osc_clk) clears
+  // the core side of the handshake at once, as a core reset does, so every
+  // core port is closed before the first core edge of the reset. Waiting for
+  // the kick to cross back from sdram_clk left the ports open for three core
+  // edges. The request can only close the ports, and its release is taken
+  // on core_clk by the synchronizer, long before the bridge reopens.
+  logic core_request_n;
+  logic core_side_rst_n;
+
+  reset_sync u_request_sync (
+    .clk    (core_clk),
+    .arst_n (sdram_arst_n),
+    .rst_n  (core_request_n)
+  );
+
+  assign core_side_rst_n = core_rst_n && core_request_n;
+
   // Only the power-up resets clear a FIFO half at once. A reset of either
   // domain alone goes through the two-sided handshake, because the far side
   // would otherwise see the pointers jump while its ports are still open.
   bridge_reset u_bridge_reset (
     .a_clk        (core_clk),
     .a_por_n      (core_por_n),
-    .a_rst_n      (core_rst_n),
+    .a_rst_n      (core_side_rst_n),
     .a_quiet      (1'b1),
     .a_fifo_rst_n (core_fifo_rst_n),
     .a_open       (core_open),

@@ -56,6 +56,7 @@ module chepstow_top
   logic core_clk;
   logic pll_locked;
   logic osc_rst_n;
+  logic sdram_arst_n;
   logic sdram_rst_n;
   logic keep_rst_n;
   logic core_rst_n;
@@ -91,6 +92,7 @@ module chepstow_top
     .cable_present  (cable_present),
     .user_reset_n   (user_reset_n),
     .osc_rst_n      (osc_rst_n),
+    .sdram_arst_n   (sdram_arst_n),
     .sdram_rst_n    (sdram_rst_n),
     .keep_rst_n     (keep_rst_n),
     .core_rst_n     (core_rst_n),
@@ -298,6 +300,7 @@ module chepstow_top
     .sdram_clk     (sdram_clock),
     .forward_clk   (forward_clock),
     .sdram_por_n   (sdram_rst_n),
+    .sdram_arst_n  (sdram_arst_n),
     .sdram_rst_n   (sdram_rst_n),
     .cmd_valid     (mem_cmd_valid),
     .cmd_ready     (mem_cmd_ready),
@@ -443,7 +446,7 @@ module chepstow_top
   assign sdram_dq    = 'z;
 
   assign unused_golden = &{1'b0, control, copy_ready, trace_read_valid, trace_read_index,
-                           forward_clock, sdram_clock, sdram_rst_n,
+                           forward_clock, sdram_clock, sdram_arst_n, sdram_rst_n,
                            mem_cmd_valid[HOST_PORT], mem_cmd_write[HOST_PORT],
                            mem_cmd_addr[HOST_PORT], mem_cmd_len[HOST_PORT],
                            mem_wr_valid[HOST_PORT], mem_wr_data[HOST_PORT]};
