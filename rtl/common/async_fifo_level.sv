@@ -28,10 +28,13 @@ module async_fifo_level #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each binary bit is the parity of the gray bits at and above it, taken as
+  // a reduction of its own. Written as a running XOR from the top bit, the
+  // decode of a 10-bit pointer mapped to a chain of nine LUTs, which was
+  // among the worst sdram_clk paths of the image.
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] value);
     logic [PW-1:0] binary;
-    binary[PW-1] = value[PW-1];
-    for (int i = PW - 2; i >= 0; i--) binary[i] = binary[i+1] ^ value[i];
+    for (int i = 0; i < PW; i++) binary[i] = ^(value >> i);
     return binary;
   endfunction
 

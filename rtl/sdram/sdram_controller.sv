@@ -178,6 +178,7 @@ module sdram_controller
   logic       slot_write;
   logic [2:0] slot_port;
   logic       slot_last;
+  logic [N_PORTS-1:0] slot_writes;
   logic       write_done;
   logic [2:0] write_done_port;
   logic       burst_active;
@@ -208,7 +209,7 @@ module sdram_controller
   logic [12:0]         address;
   logic [DQM_W-1:0]    dqm;
 
-  sdram_engine u_engine (
+  sdram_engine #(.N_PORTS(N_PORTS)) u_engine (
     .clk             (sdram_clk),
     .rst_n           (sdram_rst_n),
     .accept          (sdram_open),
@@ -219,6 +220,7 @@ module sdram_controller
     .slot_write      (slot_write),
     .slot_port       (slot_port),
     .slot_last       (slot_last),
+    .slot_writes     (slot_writes),
     .write_done      (write_done),
     .write_done_port (write_done_port),
     .burst_active    (burst_active),
@@ -250,7 +252,7 @@ module sdram_controller
     end else begin
       pop_valid <= slot_valid && slot_write;
       pop_port  <= slot_port;
-      for (int p = 0; p < N_PORTS; p++) pop_take[p] <= slot_valid && slot_write && slot_port == 3'(p);
+      pop_take  <= slot_writes;
     end
   end
 

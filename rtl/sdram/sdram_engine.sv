@@ -4,7 +4,9 @@
 // -----------------------------------------------------------------------------
 module sdram_engine
   import sdram_pkg::*;
-(
+#(
+  parameter int N_PORTS = 8
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -17,6 +19,7 @@ module sdram_engine
   output logic                slot_write,
   output logic [2:0]          slot_port,
   output logic                slot_last,
+  output logic [N_PORTS-1:0]  slot_writes,
   output logic                write_done,
   output logic [2:0]          write_done_port,
 
@@ -64,6 +67,7 @@ module sdram_engine
 
   phase_t      phase;
   logic [13:0] phase_count;
+  logic        phase_done;
   logic [1:0]  init_refreshes;
   logic [9:0]  refresh_timer;
   logic [2:0]  refresh_due;
@@ -71,17 +75,43 @@ module sdram_engine
   // ---------------------------------------------------------------------------
   // Conditions, registered one cycle ahead
   // ---------------------------------------------------------------------------
-  // Each flag is registered from the state that this cycle's command leaves
-  // behind, so the decision reads flags instead of comparing rows and
-  // timers. The head flags describe the head of the cycle before, so a new
-  // head is acted on only from its second cycle (head_settled).
+  // Each flag is registered from the bank state and timers of this cycle, so
+  // the decision reads flags instead of comparing rows and timers. A command
+  // of this cycle changes that state only at the next edge, so the flags
+  // leave it out and the decision masks them in the next cycle with the
+  // command registered (bank_change_last and the others). The head flags
+  // describe the head of the cycle before, so a new head is acted on only
+  // from its second cycle (head_settled).
+  logic head_seen;
+  logic column_open;
+  logic activate_allowed;
+  logic precharge_allowed;
+  logic timers_idle_last;
+  logic timers_closed_last;
+  logic head_differs;
+  logic write_after_read;
+  logic burst_final;
+
+  logic issue_last;
+  logic activate_last;
+  logic refresh_last;
+  logic bank_change_last;
+
   logic head_settled;
   logic column_ready;
   logic activate_ready;
   logic precharge_ready;
   logic all_idle;
   logic all_closed_ready;
-  logic burst_final;
+
+  always_comb begin
+    head_settled     = head_seen && !issue_last;
+    column_ready     = column_open && !bank_change_last;
+    activate_ready   = activate_allowed && !bank_change_last && !refresh_last;
+    precharge_ready  = precharge_allowed && !bank_change_last;
+    all_idle         = timers_idle_last && !activate_last;
+    all_closed_ready = timers_closed_last && !bank_change_last;
+  end
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -94,15 +124,14 @@ module sdram_engine
   logic              precharge;
   logic              precharge_all;
   logic              refresh;
+  logic              mode_load;
   logic              end_slot;
   logic              write_recovery;
   logic              mid_burst;
   logic              head_ready;
-  logic              head_differs;
 
   always_comb begin
     head_ready   = head_valid && head_settled;
-    head_differs = head.bank != burst_bank;
     end_slot     = burst_active && burst_final;
     mid_burst    = burst_active && !burst_final;
   end
@@ -116,34 +145,37 @@ module sdram_engine
     precharge       = 1'b0;
     precharge_all   = 1'b0;
     refresh         = 1'b0;
+    mode_load       = 1'b0;
 
     case (phase)
       INIT_WAIT, INIT_SETTLE: command = CMD_NOP;
 
       INIT_PRECHARGE: begin
-        if (phase_count == '0) begin
+        if (phase_done) begin
           command       = CMD_PRECHARGE;
           precharge_all = 1'b1;
         end
       end
 
       INIT_REFRESH: begin
-        if (phase_count == '0 && all_closed_ready && rfc_wait == '0) begin
+        if (phase_done && all_closed_ready && rfc_wait == '0) begin
           command = CMD_REFRESH;
           refresh = 1'b1;
         end
       end
 
       INIT_MODE: begin
-        if (phase_count == '0 && rfc_wait == '0) command = CMD_MODE;
+        if (phase_done && rfc_wait == '0) begin
+          command   = CMD_MODE;
+          mode_load = 1'b1;
+        end
       end
 
       RUN: begin
         // Burst end: chain the next burst or terminate. A read cannot chain
         // into a write, and refresh stops chaining.
         if (end_slot) begin
-          if (accept && head_ready && refresh_due == '0 && column_ready
-              && !(head.write && !burst_write)) begin
+          if (accept && head_ready && refresh_due == '0 && column_ready && !write_after_read) begin
             issue = 1'b1;
           end else begin
             command = CMD_TERMINATE;
@@ -204,11 +236,20 @@ module sdram_engine
   // ---------------------------------------------------------------------------
   // Data slots
   // ---------------------------------------------------------------------------
-  assign slot_valid = issue || mid_burst;
-  assign slot_write = issue ? head.write : burst_write;
-  assign slot_port  = issue ? head.port  : burst_port;
-  assign slot_last  = issue ? (head.last && head.length == LEN_W'(1))
-                            : (burst_last && burst_left == LEN_W'(1));
+  // slot_writes names the port of a write slot, one bit a port. Each burst
+  // keeps its own copy, so the write FIFO read strobes are one multiplexer
+  // past the decision rather than a port compare after it.
+  logic [N_PORTS-1:0] head_writes;
+  logic [N_PORTS-1:0] burst_writes;
+
+  assign head_writes = head.write ? N_PORTS'(1) << head.port : '0;
+
+  assign slot_valid  = issue || mid_burst;
+  assign slot_write  = issue ? head.write : burst_write;
+  assign slot_port   = issue ? head.port  : burst_port;
+  assign slot_writes = issue ? head_writes : mid_burst ? burst_writes : '0;
+  assign slot_last   = issue ? (head.last && head.length == LEN_W'(1))
+                             : (burst_last && burst_left == LEN_W'(1));
 
   // ---------------------------------------------------------------------------
   // Sequencing
@@ -217,6 +258,7 @@ module sdram_engine
     if (!rst_n) begin
       phase              <= INIT_WAIT;
       phase_count        <= 14'(POWER_UP_CYCLES);
+      phase_done         <= 1'b0;
       init_refreshes     <= '0;
       init_done          <= 1'b0;
       refresh_timer      <= '0;
@@ -224,8 +266,12 @@ module sdram_engine
     end else begin
       if (phase_count != '0) phase_count <= phase_count - 1'b1;
 
+      // phase_done is phase_count == 0 one cycle ahead. Every load below
+      // is of one or more, so the count reaches zero only by counting down.
+      phase_done <= phase_count <= 14'd1 && phase != INIT_PRECHARGE && !mode_load;
+
       case (phase)
-        INIT_WAIT: if (phase_count == '0) phase <= INIT_PRECHARGE;
+        INIT_WAIT: if (phase_done) phase <= INIT_PRECHARGE;
 
         INIT_PRECHARGE: begin
           phase       <= INIT_REFRESH;
@@ -240,14 +286,14 @@ module sdram_engine
         end
 
         INIT_MODE: begin
-          if (command == CMD_MODE) begin
+          if (mode_load) begin
             phase       <= INIT_SETTLE;
             phase_count <= 14'(T_MRD - 1);
           end
         end
 
         INIT_SETTLE: begin
-          if (phase_count == '0) begin
+          if (phase_done) begin
             phase     <= RUN;
             init_done <= 1'b1;
           end
@@ -269,6 +315,22 @@ module sdram_engine
 
     end
   end
+
+`ifdef SIMULATION
+  // The check starts one edge after the reset, whose first edge may come
+  // before the registers hold their reset values.
+  logic phase_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) phase_checked <= 1'b0;
+    else        phase_checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_checked && phase_done != (phase_count == '0))
+      $error("sdram_engine: phase_done differs from phase_count == 0");
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Bank timers
@@ -360,29 +422,45 @@ module sdram_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_settled     <= 1'b0;
-      column_ready     <= 1'b0;
-      activate_ready   <= 1'b0;
-      precharge_ready  <= 1'b0;
-      all_idle         <= 1'b1;
-      all_closed_ready <= 1'b1;
+      head_seen          <= 1'b0;
+      column_open        <= 1'b0;
+      activate_allowed   <= 1'b0;
+      precharge_allowed  <= 1'b0;
+      timers_idle_last   <= 1'b1;
+      timers_closed_last <= 1'b1;
+      head_differs       <= 1'b0;
+      write_after_read   <= 1'b0;
+      issue_last         <= 1'b0;
+      activate_last      <= 1'b0;
+      refresh_last       <= 1'b0;
+      bank_change_last   <= 1'b0;
     end else begin
-      head_settled <= head_valid && !issue;
+      head_seen <= head_valid;
 
-      column_ready <= !bank_change && head_row_open
-                      && bank_rcd_wait[head.bank] <= 3'd1
-                      && (!head.write || (!(end_slot && !burst_write) && write_turn_wait <= 3'd1));
+      column_open <= head_row_open
+                     && bank_rcd_wait[head.bank] <= 3'd1
+                     && (!head.write || (!(end_slot && !burst_write) && write_turn_wait <= 3'd1));
 
-      activate_ready <= !bank_change && !refresh && !head_open
-                        && bank_rp_wait[head.bank] <= 3'd1 && bank_rc_wait[head.bank] <= 4'd1
-                        && rrd_wait <= 3'd1 && rfc_wait <= 4'd1;
+      activate_allowed <= !head_open
+                          && bank_rp_wait[head.bank] <= 3'd1 && bank_rc_wait[head.bank] <= 4'd1
+                          && rrd_wait <= 3'd1 && rfc_wait <= 4'd1;
 
-      precharge_ready <= !bank_change && head_open && !head_row_open
-                         && bank_ras_wait[head.bank] <= 3'd1 && bank_wr_wait[head.bank] <= 3'd1
-                         && !(write_recovery && burst_bank == head.bank);
+      precharge_allowed <= head_open && !head_row_open
+                           && bank_ras_wait[head.bank] <= 3'd1 && bank_wr_wait[head.bank] <= 3'd1
+                           && !(write_recovery && burst_bank == head.bank);
 
-      all_idle         <= !activate && !write_recovery && timers_idle;
-      all_closed_ready <= !bank_change && timers_closed;
+      timers_idle_last   <= !write_recovery && timers_idle;
+      timers_closed_last <= timers_closed;
+
+      // Read only with head_ready, when neither the head nor the burst has
+      // changed since this edge
+      head_differs     <= head.bank != burst_bank;
+      write_after_read <= head.write && !burst_write;
+
+      issue_last       <= issue;
+      activate_last    <= activate;
+      refresh_last     <= refresh;
+      bank_change_last <= bank_change;
     end
   end
 
@@ -395,6 +473,7 @@ module sdram_engine
       burst_write     <= 1'b0;
       burst_bank      <= '0;
       burst_port      <= '0;
+      burst_writes    <= '0;
       burst_last      <= 1'b0;
       burst_left      <= '0;
       burst_final     <= 1'b1;
@@ -409,6 +488,7 @@ module sdram_engine
         burst_write  <= head.write;
         burst_bank   <= head.bank;
         burst_port   <= head.port;
+        burst_writes <= head_writes;
         burst_last   <= head.last;
         burst_left   <= head.length - 1'b1;
         burst_final  <= head.length == LEN_W'(1);

@@ -383,3 +383,125 @@ module ooc_tile_geometry
   );
 
 endmodule
+
+// =============================================================================
+// SDRAM arbiter and command engine, sdram_clk
+// =============================================================================
+// The engine's slot and pin outputs are registered here as the controller and
+// the pin stage register them.
+module ooc_sdram_command
+  import sdram_pkg::*;
+#(
+  parameter int N_PORTS = 5
+) (
+  input  logic                            sdram_clk,
+  input  logic                            sdram_rst_n,
+  input  logic                            open,
+
+  input  logic [N_PORTS-1:0]              request_valid,
+  input  logic [N_PORTS-1:0]              request_write,
+  input  logic [N_PORTS-1:0][ADDR_W-1:0]  request_addr,
+  input  logic [N_PORTS-1:0][LEN_W-1:0]   request_len,
+  output logic [N_PORTS-1:0]              request_take,
+  input  logic [N_PORTS-1:0][COL_W:0]     write_words,
+  input  logic [N_PORTS-1:0][COL_W:0]     read_words_held,
+  input  logic [N_PORTS-1:0]              read_word_push,
+
+  output logic                            slot_valid,
+  output logic                            slot_write,
+  output logic [2:0]                      slot_port,
+  output logic                            slot_last,
+  output logic                            write_done,
+  output logic [2:0]                      write_done_port,
+  output logic                            burst_active,
+  output logic                            init_done,
+  output logic                            queue_empty,
+  output logic                            pin_cke,
+  output logic [3:0]                      pin_command,
+  output logic [BANK_W-1:0]               pin_bank,
+  output logic [12:0]                     pin_address,
+  output logic [DQM_W-1:0]                pin_dqm
+);
+
+  logic                            open_q;
+  logic [N_PORTS-1:0]              request_valid_q;
+  logic [N_PORTS-1:0]              request_write_q;
+  logic [N_PORTS-1:0][ADDR_W-1:0]  request_addr_q;
+  logic [N_PORTS-1:0][LEN_W-1:0]   request_len_q;
+  logic [N_PORTS-1:0][COL_W:0]     write_words_q;
+  logic [N_PORTS-1:0][COL_W:0]     read_words_held_q;
+  logic [N_PORTS-1:0]              read_word_push_q;
+  logic [N_PORTS-1:0]              write_word_take_q;
+
+  always_ff @(posedge sdram_clk) begin
+    open_q            <= open;
+    request_valid_q   <= request_valid;
+    request_write_q   <= request_write;
+    request_addr_q    <= request_addr;
+    request_len_q     <= request_len;
+    write_words_q     <= write_words;
+    read_words_held_q <= read_words_held;
+    read_word_push_q  <= read_word_push;
+  end
+
+  logic       head_valid;
+  segment_t   head;
+  logic       head_take;
+  logic       engine_slot_valid;
+  logic       engine_slot_write;
+  logic [2:0] engine_slot_port;
+  logic       engine_slot_last;
+  logic [N_PORTS-1:0] engine_slot_writes;
+
+  sdram_arbiter #(.N_PORTS(N_PORTS)) u_arbiter (
+    .clk             (sdram_clk),
+    .rst_n           (sdram_rst_n),
+    .open            (open_q),
+    .request_valid   (request_valid_q),
+    .request_write   (request_write_q),
+    .request_addr    (request_addr_q),
+    .request_len     (request_len_q),
+    .request_take    (request_take),
+    .write_words     (write_words_q),
+    .read_words_held (read_words_held_q),
+    .write_word_take (write_word_take_q),
+    .read_word_push  (read_word_push_q),
+    .head_valid      (head_valid),
+    .head            (head),
+    .head_take       (head_take),
+    .queue_empty     (queue_empty)
+  );
+
+  sdram_engine #(.N_PORTS(N_PORTS)) u_engine (
+    .clk             (sdram_clk),
+    .rst_n           (sdram_rst_n),
+    .accept          (open_q),
+    .head_valid      (head_valid),
+    .head            (head),
+    .head_take       (head_take),
+    .slot_valid      (engine_slot_valid),
+    .slot_write      (engine_slot_write),
+    .slot_port       (engine_slot_port),
+    .slot_last       (engine_slot_last),
+    .slot_writes     (engine_slot_writes),
+    .write_done      (write_done),
+    .write_done_port (write_done_port),
+    .burst_active    (burst_active),
+    .init_done       (init_done),
+    .pin_cke         (pin_cke),
+    .pin_command     (pin_command),
+    .pin_bank        (pin_bank),
+    .pin_address     (pin_address),
+    .pin_dqm         (pin_dqm)
+  );
+
+  // Slot registers and write FIFO read strobes, as in the controller
+  always_ff @(posedge sdram_clk) begin
+    slot_valid <= engine_slot_valid;
+    slot_write <= engine_slot_write;
+    slot_port  <= engine_slot_port;
+    slot_last  <= engine_slot_last;
+    write_word_take_q <= engine_slot_writes;
+  end
+
+endmodule
