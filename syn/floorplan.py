@@ -50,9 +50,29 @@ SDRAM_SIDE = {
 }
 SDRAM_PORTS = 5
 
+# Synthesis names a cell after a net it drives or reads, and that net can
+# belong to a neighbouring block. In release 1.1 the engine's burst counter
+# and burst_final were named after u_sdram.slot_last and sat twenty rows
+# from the command decision, and about 500 cells of the core were named
+# after u_sdram.u_ready_sync.q and held in the SDRAM strip. A register
+# whose source file is known is therefore held by that file (SOURCES), and
+# a prefix holds a cell of another unit's file in no region. Logic cells
+# carry no RTL source, so the engine's slot outputs and the core loads of
+# sdram_ready are named as prefixes.
+SOURCES = {
+    "sdram_command": ["rtl/sdram/sdram_engine.sv", "rtl/sdram/sdram_arbiter.sv"],
+}
+OWN_FILES = {
+    "sdram_command": ("rtl/sdram/", "rtl/common/"),
+    "sdram_ports":   ("rtl/sdram/", "rtl/common/"),
+    "sdram_strip":   ("rtl/sdram/", "rtl/common/", "rtl/tech/"),
+}
+OUTSIDE = ["u_sdram.u_ready_sync.q_"]
+
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
-    ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
+    ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset.",
+                                      "u_sdram.slot_"]),
     ("sdram_ports",   1, 30, 14, 70, [f"u_sdram.g_port[{port}].u_port.{fifo}.{name}"
                                           for port in range(SDRAM_PORTS)
                                           for fifo, names in SDRAM_SIDE.items() for name in names]),
@@ -62,12 +82,34 @@ REGIONS = [
 ]
 
 
+def source_file(cell):
+    """RTL file of a cell, or None for logic that synthesis mapped without one."""
+    if "src" not in cell.attrs:
+        return None
+    first = str(cell.attrs["src"]).split("|")[0]
+    return first.split(":")[0] if first.startswith("rtl/") else None
+
+
 def assign(regions):
     held = {}
-    for name, *_bounds, prefixes in regions:
-        for cell_name, cell in ctx.cells:
-            if cell_name not in held and cell_name.startswith(tuple(prefixes)):
+    files = {}
+    for cell_name, cell in ctx.cells:
+        files[cell_name] = source_file(cell)
+        for name, paths in SOURCES.items():
+            if files[cell_name] in paths:
                 held[cell_name] = (name, cell)
+                break
+    for name, *_bounds, prefixes in regions:
+        own = OWN_FILES.get(name)
+        for cell_name, cell in ctx.cells:
+            if cell_name in held or not cell_name.startswith(tuple(prefixes)):
+                continue
+            known = files[cell_name]
+            if own and known is not None and not known.startswith(own):
+                continue
+            if own and known is None and cell_name.startswith(tuple(OUTSIDE)):
+                continue
+            held[cell_name] = (name, cell)
     return held
 
 
