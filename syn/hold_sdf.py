@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # hold_sdf.py
-# Hold slack of register paths from nextpnr's SDF
+# Hold slack and named crossing delays from nextpnr's SDF
 # -----------------------------------------------------------------------------
 import argparse
 import json
@@ -135,8 +135,8 @@ def clock_name(root, branch):
 # -----------------------------------------------------------------------------
 # Hold analysis
 # -----------------------------------------------------------------------------
-def analyse(path):
-    wires, cell_types, paths, checks = parse(path)
+def analyse(path, parsed=None):
+    wires, cell_types, paths, checks = parsed or parse(path)
 
     driver_of = {}
     fanout = defaultdict(list)
@@ -250,6 +250,81 @@ def analyse(path):
     return {"launches": launches, "clocks": results,
             "crossings": [{"from": source, "to": sink, "endpoints": count}
                           for (source, sink), count in sorted(crossings.items())]}
+
+
+# -----------------------------------------------------------------------------
+# Named crossings
+# -----------------------------------------------------------------------------
+def crossing_delay(parsed, launch_clock, sink_prefix, sink_port):
+    """Greatest routed delay from a register of launch_clock into sink_port of
+    the registers named sink_prefix..., as nextpnr counts a path: clock to
+    output, routes and logic, and the check at the sink, without the clock
+    network. Returns the delay, the launching pin, the sink pin and the
+    number of sinks, or None for the delay when no path reaches them."""
+    wires, cell_types, paths, checks = parsed
+    driver_of = {sink: (driver, delay) for driver, sink, delay in wires}
+    memo = {}
+
+    def clock_of(cell, port):
+        if (cell, port) not in driver_of:
+            return None
+        branch = driver_of[(cell, port)][0]
+        root, _, _ = clock_latency((cell, port), driver_of, cell_types, paths, memo)
+        return clock_name(root, branch)
+
+    sinks = [(cell, port) for cell, cell_checks in checks.items() if cell.startswith(sink_prefix)
+             for port, _, _, _, _ in cell_checks if port == sink_port]
+    if not sinks:
+        raise SdfError(f"no register {sink_prefix}* with a check on {sink_port}")
+
+    arrival = {}
+    arcs_from = defaultdict(list)
+    for cell, cell_paths in paths.items():
+        clock_ports = CLOCK_PORTS.get(cell_types.get(cell), set())
+        for source, target, delay in cell_paths:
+            if source not in clock_ports:
+                arcs_from[(cell, source)].append(((cell, target), delay))
+            elif launch_clock in (clock_of(cell, source) or ""):
+                if delay[1] > arrival.get((cell, target), (float("-inf"),))[0]:
+                    arrival[(cell, target)] = (delay[1], f"{cell}/{target}")
+
+    # Combinational arcs are followed backwards from each sink
+    arcs_into = defaultdict(list)
+    for source, targets in arcs_from.items():
+        for target, delay in targets:
+            arcs_into[target].append((source, delay))
+
+    def latest_in(node, seen):
+        if node in arrival:
+            return arrival[node]
+        if node in seen:
+            raise SdfError(f"combinational loop at {node[0]}/{node[1]}")
+        seen.add(node)
+        best = None
+        if node in driver_of:
+            source, (_, wire_max) = driver_of[node]
+            found = latest_in(source, seen)
+            if found:
+                best = (found[0] + wire_max, found[1])
+        for source, (_, arc_max) in arcs_into.get(node, []):
+            found = latest_in(source, seen)
+            if found and (best is None or found[0] + arc_max > best[0]):
+                best = (found[0] + arc_max, found[1])
+        seen.discard(node)
+        arrival[node] = best
+        return best
+
+    worst = None
+    for cell, port in sinks:
+        found = latest_in((cell, port), set())
+        if not found:
+            continue
+        check = max((setup[1] for data_port, _, _, setup, _ in checks[cell] if data_port == port), default=0.0)
+        if worst is None or found[0] + check > worst[0]:
+            worst = (found[0] + check, found[1], f"{cell}/{port}")
+    if worst is None:
+        return None, None, None, len(sinks)
+    return worst[0], worst[1], worst[2], len(sinks)
 
 
 def main():

@@ -31,6 +31,15 @@ NO_PATHS_ALLOWED = {"forward_clock"}
 # means no violation only for these.
 HOLD_VERSIONS = {"nextpnr-0.11.1"}
 
+# Crossings that the worst path of their clock pair could hide are also
+# measured by name in the routed SDF. Each is the worst delay from any
+# register of the first clock into one input of the named registers, and is
+# checked only in builds that contain the unit (the clock given last).
+NAMED_CROSSINGS = [
+    ("SDRAM reset request to core ports", "osc_clk", "core_clk", "u_sdram.u_request_sync.", "LSR", 20.0,
+     "sdram_clock"),
+]
+
 CELLS = [
     ("LUT4",       "TRELLIS_COMB"),
     ("FF",         "TRELLIS_FF"),
@@ -213,8 +222,10 @@ def main():
             failures.append(f"nextpnr reports {count} hold violations, worst slack {worst:.2f} ns")
 
     sdf_path = args.run / "routed.sdf"
+    parsed = None
     try:
-        sdf = hold_sdf.analyse(sdf_path) if sdf_path.exists() else None
+        parsed = hold_sdf.parse(sdf_path) if sdf_path.exists() else None
+        sdf = hold_sdf.analyse(sdf_path, parsed) if parsed else None
     except hold_sdf.SdfError as error:
         sdf = None
         failures.append(f"hold from {sdf_path.name} cannot be established: {error}")
@@ -241,6 +252,32 @@ def main():
             out(f"  {source} -> {sink}: {crossing['endpoints']} endpoints, hold not checked")
             summary["hold"].setdefault("not_checked", []).append(
                 {"from": source, "to": sink, "endpoints": crossing["endpoints"]})
+
+    # -------------------------------------------------------------------------
+    # Named crossings
+    # -------------------------------------------------------------------------
+    named = [entry for entry in NAMED_CROSSINGS if entry[6] not in without]
+    if named:
+        out("Named crossings (worst routed path into the named registers)")
+    for label, source, sink, prefix, port, bound, _unit in named:
+        if parsed is None:
+            failures.append(f"crossing {label} not measured, no readable {sdf_path.name}")
+            continue
+        try:
+            delay, start, end, count = hold_sdf.crossing_delay(parsed, source, prefix, port)
+        except hold_sdf.SdfError as error:
+            failures.append(f"crossing {label} cannot be measured: {error}")
+            continue
+        if delay is None:
+            failures.append(f"crossing {label}: no {source} path reaches {port} of {count} registers {prefix}*")
+            continue
+        status = "within" if delay <= bound else "OVER"
+        out(f"  {label} ({source} -> {sink}): {delay:6.2f} ns, bound {bound:5.2f} ns, {status}")
+        out(f"    {start} -> {end}")
+        summary["crossings"].append({"from": source, "to": sink, "name": label, "delay_ns": round(delay, 2),
+                                     "bound_ns": bound, "status": status})
+        if delay > bound:
+            failures.append(f"crossing {label} {delay:.2f} ns over {bound:.2f} ns")
 
     # -------------------------------------------------------------------------
     # Log checks
