@@ -56,9 +56,13 @@ SDRAM_PORTS = 5
 # from the command decision, and about 500 cells of the core were named
 # after u_sdram.u_ready_sync.q and held in the SDRAM strip. A register
 # whose source file is known is therefore held by that file (SOURCES), and
-# a prefix holds a cell of another unit's file in no region. Logic cells
-# carry no RTL source, so the engine's slot outputs and the core loads of
-# sdram_ready are named as prefixes.
+# a prefix holds a register of another unit's file in no region. Logic
+# cells are matched by name alone, because a carry chain must stay in one
+# region and only some of its cells keep a source file. The engine's slot
+# outputs and the core loads of sdram_ready are therefore named as
+# prefixes. Held by their source file, the arbiter's carry chains filled
+# 80% of sdram_command's logic cells, and the static placer's legaliser
+# then failed on all four seeds.
 SOURCES = {
     "sdram_command": ["rtl/sdram/sdram_engine.sv", "rtl/sdram/sdram_arbiter.sv"],
 }
@@ -83,8 +87,8 @@ REGIONS = [
 
 
 def source_file(cell):
-    """RTL file of a cell, or None for logic that synthesis mapped without one."""
-    if "src" not in cell.attrs:
+    """RTL file of a register, or None for other cells and registers without one."""
+    if cell.type != "TRELLIS_FF" or "src" not in cell.attrs:
         return None
     first = str(cell.attrs["src"]).split("|")[0]
     return first.split(":")[0] if first.startswith("rtl/") else None
