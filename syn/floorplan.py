@@ -53,25 +53,19 @@ SDRAM_PORTS = 5
 # Synthesis names a cell after a net it drives or reads, and that net can
 # belong to a neighbouring block. In release 1.1 the engine's burst counter
 # and burst_final were named after u_sdram.slot_last and sat twenty rows
-# from the command decision, and about 500 cells of the core were named
-# after u_sdram.u_ready_sync.q and held in the SDRAM strip. A register
-# whose source file is known is therefore held by that file (SOURCES), and
-# a prefix holds a register of another unit's file in no region. Logic
-# cells are matched by name alone, because a carry chain must stay in one
-# region and only some of its cells keep a source file. The engine's slot
-# outputs and the core loads of sdram_ready are therefore named as
-# prefixes. Held by their source file, the arbiter's carry chains filled
-# 80% of sdram_command's logic cells, and the static placer's legaliser
-# then failed on all four seeds.
+# from the command decision. A register of the engine or the arbiter is
+# therefore held by its source file (SOURCES) whatever its name, and the
+# engine's slot logic by the u_sdram.slot_ prefix. Logic cells are matched
+# by name alone, because a carry chain must stay in one region and only
+# some of its cells keep a source file. Held by their source file, the
+# arbiter's carry chains filled 80% of sdram_command's logic sites, and the
+# static placer's legaliser failed on all four seeds. Leaving out of the
+# SDRAM regions the registers of other units that synthesis had named
+# after controller nets also made it fail on seeds 1 to 3, although each
+# of the two changes alone legalised seed 1, so that was dropped.
 SOURCES = {
     "sdram_command": ["rtl/sdram/sdram_engine.sv", "rtl/sdram/sdram_arbiter.sv"],
 }
-OWN_FILES = {
-    "sdram_command": ("rtl/sdram/", "rtl/common/"),
-    "sdram_ports":   ("rtl/sdram/", "rtl/common/"),
-    "sdram_strip":   ("rtl/sdram/", "rtl/common/", "rtl/tech/"),
-}
-OUTSIDE = ["u_sdram.u_ready_sync.q_"]
 
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
@@ -96,24 +90,15 @@ def source_file(cell):
 
 def assign(regions):
     held = {}
-    files = {}
     for cell_name, cell in ctx.cells:
-        files[cell_name] = source_file(cell)
         for name, paths in SOURCES.items():
-            if files[cell_name] in paths:
+            if source_file(cell) in paths:
                 held[cell_name] = (name, cell)
                 break
     for name, *_bounds, prefixes in regions:
-        own = OWN_FILES.get(name)
         for cell_name, cell in ctx.cells:
-            if cell_name in held or not cell_name.startswith(tuple(prefixes)):
-                continue
-            known = files[cell_name]
-            if own and known is not None and not known.startswith(own):
-                continue
-            if own and known is None and cell_name.startswith(tuple(OUTSIDE)):
-                continue
-            held[cell_name] = (name, cell)
+            if cell_name not in held and cell_name.startswith(tuple(prefixes)):
+                held[cell_name] = (name, cell)
     return held
 
 
