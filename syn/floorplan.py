@@ -50,9 +50,27 @@ SDRAM_SIDE = {
 }
 SDRAM_PORTS = 5
 
+# Synthesis names a cell after a net it drives or reads, and that net can
+# belong to a neighbouring block. In release 1.1 the engine's burst counter
+# and burst_final were named after u_sdram.slot_last and sat twenty rows
+# from the command decision. A register of the engine or the arbiter is
+# therefore held by its source file (SOURCES) whatever its name, and the
+# engine's slot logic by the u_sdram.slot_ prefix. Logic cells are matched
+# by name alone, because a carry chain must stay in one region and only
+# some of its cells keep a source file. Held by their source file, the
+# arbiter's carry chains filled 80% of sdram_command's logic sites, and the
+# static placer's legaliser failed on all four seeds. Leaving out of the
+# SDRAM regions the registers of other units that synthesis had named
+# after controller nets also made it fail on seeds 1 to 3, although each
+# of the two changes alone legalised seed 1, so that was dropped.
+SOURCES = {
+    "sdram_command": ["rtl/sdram/sdram_engine.sv", "rtl/sdram/sdram_arbiter.sv"],
+}
+
 # name, x0, y0, x1, y1 (tiles), then instance-name prefixes
 REGIONS = [
-    ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset."]),
+    ("sdram_command", 1, 38, 12, 62, ["u_sdram.u_engine.", "u_sdram.u_arbiter.", "u_sdram.u_bridge_reset.",
+                                      "u_sdram.slot_"]),
     ("sdram_ports",   1, 30, 14, 70, [f"u_sdram.g_port[{port}].u_port.{fifo}.{name}"
                                           for port in range(SDRAM_PORTS)
                                           for fifo, names in SDRAM_SIDE.items() for name in names]),
@@ -62,8 +80,21 @@ REGIONS = [
 ]
 
 
+def source_file(cell):
+    """RTL file of a register, or None for other cells and registers without one."""
+    if cell.type != "TRELLIS_FF" or "src" not in cell.attrs:
+        return None
+    first = str(cell.attrs["src"]).split("|")[0]
+    return first.split(":")[0] if first.startswith("rtl/") else None
+
+
 def assign(regions):
     held = {}
+    for cell_name, cell in ctx.cells:
+        for name, paths in SOURCES.items():
+            if source_file(cell) in paths:
+                held[cell_name] = (name, cell)
+                break
     for name, *_bounds, prefixes in regions:
         for cell_name, cell in ctx.cells:
             if cell_name not in held and cell_name.startswith(tuple(prefixes)):

@@ -15,6 +15,7 @@ module sdram_controller
   input  logic                            sdram_clk,
   input  logic                            forward_clk,
   input  logic                            sdram_por_n,
+  input  logic                            sdram_arst_n,
   input  logic                            sdram_rst_n,
 
   input  logic [N_PORTS-1:0]              cmd_valid,
@@ -56,13 +57,30 @@ module sdram_controller
   logic sdram_open;
   logic sdram_quiet;
 
+  // The request of an SDRAM-domain reset (sdram_arst_n, from osc_clk) clears
+  // the core side of the handshake at once, as a core reset does, so every
+  // core port is closed before the first core edge of the reset. Waiting for
+  // the kick to cross back from sdram_clk left the ports open for three core
+  // edges. The request can only close the ports, and its release is taken
+  // on core_clk by the synchronizer, long before the bridge reopens.
+  logic core_request_n;
+  logic core_side_rst_n;
+
+  reset_sync u_request_sync (
+    .clk    (core_clk),
+    .arst_n (sdram_arst_n),
+    .rst_n  (core_request_n)
+  );
+
+  assign core_side_rst_n = core_rst_n && core_request_n;
+
   // Only the power-up resets clear a FIFO half at once. A reset of either
   // domain alone goes through the two-sided handshake, because the far side
   // would otherwise see the pointers jump while its ports are still open.
   bridge_reset u_bridge_reset (
     .a_clk        (core_clk),
     .a_por_n      (core_por_n),
-    .a_rst_n      (core_rst_n),
+    .a_rst_n      (core_side_rst_n),
     .a_quiet      (1'b1),
     .a_fifo_rst_n (core_fifo_rst_n),
     .a_open       (core_open),
@@ -160,6 +178,7 @@ module sdram_controller
   logic       slot_write;
   logic [2:0] slot_port;
   logic       slot_last;
+  logic [N_PORTS-1:0] slot_writes;
   logic       write_done;
   logic [2:0] write_done_port;
   logic       burst_active;
@@ -190,7 +209,7 @@ module sdram_controller
   logic [12:0]         address;
   logic [DQM_W-1:0]    dqm;
 
-  sdram_engine u_engine (
+  sdram_engine #(.N_PORTS(N_PORTS)) u_engine (
     .clk             (sdram_clk),
     .rst_n           (sdram_rst_n),
     .accept          (sdram_open),
@@ -201,6 +220,7 @@ module sdram_controller
     .slot_write      (slot_write),
     .slot_port       (slot_port),
     .slot_last       (slot_last),
+    .slot_writes     (slot_writes),
     .write_done      (write_done),
     .write_done_port (write_done_port),
     .burst_active    (burst_active),
@@ -232,7 +252,7 @@ module sdram_controller
     end else begin
       pop_valid <= slot_valid && slot_write;
       pop_port  <= slot_port;
-      for (int p = 0; p < N_PORTS; p++) pop_take[p] <= slot_valid && slot_write && slot_port == 3'(p);
+      pop_take  <= slot_writes;
     end
   end
 

@@ -74,11 +74,8 @@ class PortOpenInReset(AssertionError):
     """A core port took or offered a transfer while the SDRAM domain was in reset."""
 
 
-# The controller keeps its core ports open for the first three core edges of an SDRAM-domain reset (specification,
-# section 7.6). The fix clears the core-side ready and valid outputs from the reset request itself, and this test
-# then passes, at which point the mark must go.
-@pytest.mark.xfail(raises=PortOpenInReset, strict=True,
-                   reason="core ports open for three core edges of an SDRAM-domain reset")
+# The core-side ready and valid outputs are cleared from the SDRAM-domain reset request itself (specification,
+# section 7.6), so no port takes a transfer at the first edge of that reset.
 def test_sdram_reset_refuses_first_edge(bench):
     """A command and a write word offered at the first core edge of an SDRAM-domain reset are both refused, and
     cmd_ready, wr_ready, rd_valid and wr_done stay low at every core edge of that reset, on eight seeds."""
