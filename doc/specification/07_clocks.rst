@@ -152,8 +152,8 @@ Port                   While the logic behind it is in reset
 =====================  ==================================================
 Core memory ports      ``cmd_ready`` and ``wr_ready`` low, no ``rd_valid``
                        or ``wr_done``, from the instant ``core_rst_n`` or
-                       ``sdram_rst_n`` falls until the speed bridge has
-                       reopened
+                       the SDRAM-domain reset request falls until the
+                       speed bridge has reopened
 Host FIFOs, core side  closed from the instant ``core_rst_n`` falls, and
                        within 4 core_clk cycles of ``bridge_rst_n``
                        falling, after which the core sees the link down
@@ -163,15 +163,15 @@ Bridge pins            every strobe high while ``bridge_rst_n`` is low.
                        discarded with the FIFOs
 =====================  ==================================================
 
-The SDRAM controller alone keeps its core ports open for three core edges
-of an SDRAM-domain reset (section 7.6). In the top level ``core_rst_n``
-falls in the same instant and closes them, so those edges do not occur.
+The SDRAM controller closes its core ports by itself in an SDRAM-domain
+reset, because it takes the reset request (``sdram_arst_n``) as well as
+the synchronized ``sdram_rst_n`` (section 7.6). In the top level
+``core_rst_n`` falls in the same instant and closes them a second way.
 
 A request that waits at the bridge pins when a reset ends is taken once the
-bridge has reopened and is answered at its first attempt, after the flush
-run. The host bridge reopens 8 core_clk cycles after ``core_rst_n`` is
-released, and 1 ms after the bridge clock returns when the bridge side was
-reset.
+bridge has reopened and is answered at its first attempt. The host bridge
+reopens 8 core_clk cycles after ``core_rst_n`` is released, and 1 ms after
+the bridge clock returns when the bridge side was reset.
 
 What a reset of one domain alone does is given below, as the host sees it
 at the registers and the link, with what the SDRAM keeps and how the host
@@ -192,10 +192,9 @@ forces them, since the image raises them only together with others.
        PAUSED at once, and ``DONE_TILES``, RESUMABLE, the latched and the
        parameter registers are kept. CUT and ``CUT_TILE`` do not change.
        A ``MEM_WR`` in progress sets WINC over its whole range. A device
-       packet being sent is cut. The PAUSED ``EVENT`` is owed and is the
-       first packet after the flush run. ``TILES`` is counted again from
-       the latched shape after the release, and a read of it waits until
-       the count is valid, at most 12 cycles (section 4.9).
+       packet being sent is cut. ``TILES`` is counted again from the
+       latched shape after the release and reads 0 or a partial sum
+       until the count is valid (section 4.9).
      - Every finished tile, the sweep's input buffers and the coordinate
        records are kept. The controller finishes the burst in progress
        and drops the queued core commands (section 7.6).
@@ -234,14 +233,13 @@ forces them, since the image raises them only together with others.
      - As for osc_clk.
      - Loads again and starts the sweep.
 
-A device packet that a reset of either side cuts is never completed. The
-port drops the word it still holds when the bridge closes, and after every
-reopen the framer sends a flush run of 1,030 filler words before its next
-packet (section 8.7). A host left inside the cut packet takes filler words
-until its length is used up, fails its header or payload CRC and finds the
-sync word that follows the run. This holds for a reset of any length and
-for a host that stalls throughout, and it does not rely on the host's
-100 µs drop, which remains for packets that stop for other reasons.
+A device packet that a core reset cuts is never completed. The port drops
+the word it still holds when the bridge closes, so the first device word
+after a reopen is always a sync word. The host must drop a packet that has
+stopped part way once it has been ready for 100 µs without a word, which
+every button reset exceeds by the 2.62 ms hold. Resets shorter than that,
+such as a brief loss of lock, leave the host inside the cut packet until
+its CRC fails.
 
 7.4 Crossings
 -------------
@@ -271,6 +269,8 @@ Divided bridge_clk         bridge_clk, osc_clk   two-flop                   10 n
 ``user_reset_n``           pin, osc_clk          two-flop                   none
 LED levels                 core_clk, osc_clk     two-flop                   20 ns
 Domain resets              osc_clk, each domain  ``reset_sync``             none
+SDRAM reset request to     osc_clk, core_clk     ``reset_sync`` in the      20 ns
+core ports                                       controller
 Host receive and transmit  bridge_clk, core_clk  async FIFO (section 8.1)   10 ns
 Host bridge reset levels   both ways             two-flop                   10 ns
 Flash confirm and reload   core_clk, osc_clk     two-flop (section 9.5)     20 ns
@@ -278,6 +278,26 @@ Flash confirm and reload   core_clk, osc_clk     two-flop (section 9.5)     20 n
 
 forward_clk carries no data, so it has no crossing. Its phase against
 sdram_clk is part of the I/O budget of section 7.5.
+
+The SDRAM reset request (``pll_good`` and the PLL lock in ``clk_reset``)
+also clears the controller's core-side synchronizer ``u_request_sync``
+asynchronously, and that synchronizer holds the core side of the bridge
+handshake in reset (section 7.6). The crossing is safe by construction. Its
+only effect is to force ``core_open`` low, and with it every core-side
+ready and valid output, so it can close the ports but never open them. A
+request that falls within the setup window of a core edge leaves open
+whether a transfer offered at that one edge is taken, and such a transfer
+is lost with the other requests in flight, as at every close. The release
+passes the two flip-flops of the synchronizer on core_clk, as the release
+of ``core_rst_n`` does, and the ports then stay closed until the two-sided
+handshake reopens the bridge, many core cycles later. The bound keeps the
+clear of the synchronizer within one core period of the request.
+``syn/report.py``
+measures this crossing by name in the routed SDF, as the worst path from
+an osc_clk register into the reset input of ``u_sdram.u_request_sync``,
+because the worst path of its clock pair is the core reset's own
+synchronizer and could hide it. A build that contains the controller but
+not these registers fails the check.
 
 7.5 SDRAM I/O timing
 --------------------
@@ -431,6 +451,22 @@ register. Bursts of two words or more therefore still follow each other
 without a gap, while a run of one-word bursts is issued at one burst every
 two cycles.
 
+Each readiness flag is registered from the bank state, the timers and the
+head alone. A command changes that state only at the next edge, so the
+command logic keeps the command of the cycle before (issue, activate,
+refresh and any bank change) in registers of its own and clears the flags
+with them in the next cycle. No flag register then takes its input from
+the command decision, which clears each flag with one more gate instead.
+The flags seen by the decision are the same in every cycle as
+when each flag register took the command of its own cycle, so this stage
+costs no command latency and no bandwidth. The two head comparisons that
+the decision reads only for a head held since the cycle before (another
+bank than the burst's, a write after a read) and the zero test of the
+initialization counter are registered a cycle ahead in the same way. The
+read strobes of the write FIFOs come from a one-hot copy of the burst's
+port (``slot_writes``), loaded when the burst is issued, so they are one
+multiplexer past the decision.
+
 The ports of ``sdram_controller`` are listed below. The core memory port
 signals are those of section 6.3, one set per port, packed by port number.
 
@@ -444,6 +480,8 @@ Signal               Dir     Width        Meaning
 ``forward_clk``      in      1            clock for the forwarded SDRAM clock
 ``sdram_por_n``      in      1            SDRAM power-up reset
                                           (``sdram_rst_n``)
+``sdram_arst_n``     in      1            SDRAM-domain reset request,
+                                          asynchronous (osc_clk)
 ``sdram_rst_n``      in      1            SDRAM domain reset
 ``cmd_*`` ...        --      N × ...      core memory ports of section 6.3
 ``core_open``        out     1            speed bridge open
@@ -473,29 +511,32 @@ bridge through the same handshake. This image drives ``sdram_por_n`` from
 ``sdram_rst_n``, because its SDRAM domain is reset only at power-up and on
 PLL loss, which also assert ``keep_rst_n``.
 
-A reset of the SDRAM domain alone (``sdram_rst_n`` low with ``sdram_por_n``
-and ``core_por_n`` high) stops the command engine, the return pipeline and
-the pins at once. The pins hold CKE high, COMMAND INHIBIT, the address and
-DQM high and the data bus released, so a full-page write burst left
-running writes nothing more. The core memory ports then see the sequence
-below, counted in core_clk edges from the fall of ``sdram_rst_n``.
+A reset of the SDRAM domain alone (``sdram_arst_n`` and ``sdram_rst_n``
+low with ``sdram_por_n`` and ``core_por_n`` high) stops the command engine,
+the return pipeline and the pins at once. The pins hold CKE high, COMMAND
+INHIBIT, the address and DQM high and the data bus released, so a
+full-page write burst left running writes nothing more. The request also
+clears the controller's core-side synchronizer (``u_request_sync``) at
+once, which holds the core side of ``bridge_reset`` in reset just as
+``core_rst_n`` does. The core memory ports then see the sequence below.
 
 =============================  ===============================================
 Interval                       Core memory ports
 =============================  ===============================================
-edges 1 to 3                   still open. A command or write word taken
-                               at these edges is lost with the requests in
-                               flight.
-after edge 3 until reopening   ``core_open`` low, ``cmd_ready`` and
-                               ``wr_ready`` low, no ``rd_valid`` or
-                               ``wr_done``. A synchronizer that resolves late
-                               moves the close to edge 4.
+from the fall of               ``core_open`` low, ``cmd_ready`` and
+``sdram_arst_n``               ``wr_ready`` low, no ``rd_valid`` or
+                               ``wr_done``, so no transfer is taken at any
+                               core edge of the reset (section 7.4 for a
+                               request that meets the setup window of an
+                               edge).
 close                          every request without its completion is
                                lost, as section 6.3 defines.
 after ``sdram_rst_n`` rises    the SDRAM side resets its FIFO halves and the
-                               arbiter, the core side then its own halves,
-                               and the bridge reopens after both sides have
-                               seen the release (``core_open`` high).
+                               arbiter, the core side then its own halves
+                               once ``u_request_sync`` has released it two
+                               core edges after the request rises, and the
+                               bridge reopens after both sides have seen
+                               the release (``core_open`` high).
 reopening                      every FIFO is empty. A command presented in
                                the first cycle with ``core_open`` high is
                                taken in that cycle, and no word or

@@ -106,7 +106,9 @@ rows at y = 22, 46, 70 and 82.
 ==============  ===============  ==========================================  ==============================================
 Region          Tiles (x, y)     Cells held                                  Reason
 ==============  ===============  ==========================================  ==============================================
-sdram_command   1-12, 38-62      SDRAM engine, arbiter, reset handshake      keeps every pin register within about 40 rows
+sdram_command   1-12, 38-62      SDRAM engine, arbiter, reset handshake,     keeps every pin register within about 40 rows
+                                 slot logic, and every register of the
+                                 engine and arbiter source files
 sdram_ports     1-14, 30-70      SDRAM-side halves of the port FIFOs         keeps their flags beside the arbiter
 sdram_strip     1-16, 8-93       rest of the SDRAM controller                the SDRAM pins take the left edge, rows 11 to 92
 usb_edge        104-125, 8-88    bridge_clk logic of the USB port and the    the USB pins take the right edge, rows 11 to 83,
@@ -123,6 +125,21 @@ The cluster regions are the schedule compiler's cluster rectangles (section
 space at their borders. A region is matched in the order of the table, so a
 cell is held by the first region whose prefix it carries.
 
+Synthesis names a cell after a net that it drives or reads, and such a net
+can belong to a neighbouring unit. In release 1.1 the engine's burst
+counter and ``burst_final`` were named after ``u_sdram.slot_last`` and were
+placed in sdram_strip, 16 to 29 rows from the command decision that reads
+them. Every register whose source file is ``sdram_engine.sv`` or
+``sdram_arbiter.sv`` is therefore held in sdram_command whatever its name,
+and the slot logic by the prefix ``u_sdram.slot_``. Logic cells are matched
+by name only, because a carry chain must stay in one region and only some
+of its cells keep a source file. Held by source file as well, the arbiter's
+carry chains took 80% of the region's logic sites and the static placer's
+legaliser failed. Synthesis also names about 600 registers and logic cells
+of the core and the host bridge after ``u_sdram.u_ready_sync.q``, so
+sdram_strip holds them. Leaving them free made the legaliser fail on three
+of four seeds together with the rule above, so they stay held.
+
 Synthesis merges equal logic of several units into one cell that is named
 after one of them. Such a cell, held in one cluster while its loads are held
 in others, stalled the static placer's legaliser, so every logic cell of a
@@ -138,7 +155,13 @@ engine, SDRAM controller or trace capture, so it is placed by the default
 placer with no regions (``--floorplan none``). The script, the regions and
 the site table are those of release 1.0 (d9cea2a). The 62-cell change
 renamed no instance that a prefix names and left the schedule and its site
-table as they were, so release 1.1 is placed with the same regions.
+table as they were, so release 1.1 is placed with the same regions. The
+region bounds are unchanged since then, and the assignment of registers by
+source file and the ``u_sdram.slot_`` prefix were added after release 1.1.
+On the netlist of cd5fd40 they hold 2,288 cells in sdram_command, 1,670 in
+sdram_ports and 2,941 in sdram_strip. The placement estimate of sdram_clk
+on seed 1 rose from 120.38 MHz with the release 1.1 rules on the same
+netlist to 153.75 MHz (run record sdram_clock Margin at cd5fd40).
 
 The placement of each seed of release 1.1 is pictured in the run record
 Release Run: make full at 1ee912d, and that of release 1.0 in

@@ -100,6 +100,20 @@ issue 2), sdram_clock keeps less than a tenth of margin on the committed
 seed (known issue 15), and one of the 88 reset runs of `make top-resets`
 fails (known issue 32). It has not been loaded on a device.
 
+**Release 1.2 is not yet made.** Its RTL is on main: a flush run of
+1,030 filler words after every reopen of the host link, the PAUSED
+`EVENT` of a core reset kept until it is sent, `TILES` never read
+partial, SDRAM controller ports closed from the SDRAM-domain reset
+request, and readiness flags of the SDRAM command decision registered from
+state alone. Rows that name a commit after 1ee912d come from runs on that
+RTL or its branches. Place and route of the SDRAM change alone (cd5fd40,
+without the link changes) met every clock on seeds 1 to 4 with
+sdram_clock at 161.19 to 168.75 MHz against the 137.5 MHz of a tenth of
+margin (`runs/sdram_margin_cd5fd40.md`). The release run of `make full`
+on the final RTL, and with it the release figures, the golden image, the
+flash file, coverage, the netlist and four-state runs and all reset runs
+on eight seeds, has not been made.
+
 **Release 1.0** was the RTL, constraints and flow of d9cea2a, with tile
 rows of 56 cells, documented up to ce945ee (`runs/pnr_d9cea2a.md`).
 
@@ -111,23 +125,23 @@ The figures of each item are given below.
 | Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), first at 0a5de31 and da6c5c8 |
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 1ee912d adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_1ee912d.md` section 4 | eaf534b, 91e0f4e, 1ee912d (`make full`) |
-| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 39 s, commit model 204 states; every fault variant finds its error | `runs/murphi.md`, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), first at 35797e6 |
+| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 39 s, commit model 204 states, framing model 44,572 states below 1 s; every fault variant finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), framing at a93248a |
 | Unit, model, datapath and block tests | pass | unit 251 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56 and the rate estimate against specification section 4.11 among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, issue-control, FIFO and register-slice benches 34 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md` | CI at cd057b9 |
 | Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at cd057b9 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | 64 passed, 23 slow variants skipped: twelve cases, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, eleven reset cases on seed 1 (seeds 1 to 8 in the row below), trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at cd057b9 |
-| Resets on eight seeds | each domain's reset alone with its stated outcome | 87 of 88 runs passed; seed 4 of the SDRAM-domain reset fails (known issue 32) | `runs/release_1ee912d.md` section 4, `runs/tb_resets.md` | 1ee912d (`make top-resets` in `make full`) |
-| Mutation check | every active row caught | 7 of 7 active rows caught, among them the host parser, the SDRAM engine and the sweep sequencer | `runs/tests_mutation.md`, `tests/mutation/table.csv` | CI at cd057b9 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty reset kinds on seed 1 (seeds 1 to 8 in the row below), the golden image answering a read of registers 0x00 to 0x3F and START, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at 6caeeda; the six-sweep case and the reset-edge test at ca557c6 (`make top`, `tests/top/test_sdram.py`) |
+| Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed on the link RTL: 20 reset kinds, the nine new ones cutting device packets behind a stalled host, closing the link during the flush run and reading `TILES`, every first request after the last reopen answered at its first attempt, every flush run 1,030 words; the seed 4 SDRAM-domain run that failed at 1ee912d passes; on the release 1.1 RTL (009b72a) every new kind fails | `runs/tb_resets.md` section 7 | a9bbef6 (`make top-resets`) |
+| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at 6caeeda |
 | Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at cd057b9 |
 | Line coverage | 90% of RTL lines | 91.7% (6,858 of 7,476; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.9%), every one of its 31 runs passing | `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), cd057b9 (`make coverage` with its 90% check) |
 | Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_1ee912d.md` section 4, `runs/tb_netlist.md` | 1ee912d (`make full`), CI at cd057b9 (`make netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_1ee912d.md` section 4, `runs/fourstate_top.md` | 1ee912d (`make full`) |
-| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words | `runs/release_1ee912d.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, specification section 4.12 | 1ee912d (`make full`), 57cea89 for the smaller shapes |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 at 7a0f143, before the link RTL | `runs/release_1ee912d.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 1ee912d (`make full`), 57cea89 for the smaller shapes, 7a0f143 for two steps |
 | Golden image | every clock met, hold too | bridge_clock 124.95, core_clk 96.43, osc_clk 233.54 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/release_1ee912d.md` section 3 | 1ee912d (`make full`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,240 LUT equivalents synthesized, 60,207 logic cells after packing (72.0%), 50,133 flip-flops, 149 EBR, 41 multipliers | `runs/release_1ee912d.md` section 2, specification section 10 | 1ee912d |
 | Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 71.00 to 73.65, sdram_clock 130.98 to 145.67, bridge_clock 128.34 to 137.01, osc_clk 130.40 to 155.88 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.22 ns against 10 ns; bitstreams packed | `runs/release_1ee912d.md` section 2, `runs/pnr_hold.md` | 1ee912d (`make full`) |
 | I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.259 ns; golden image's bridge and flash met | `runs/release_1ee912d.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 1ee912d |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_1ee912d.md` section 3, `runs/trace_flash_image.md` section 5 | 1ee912d (`make full`) |
-| CI time | about twenty minutes | 14 min 0 s, beside four place-and-route runs (17 min 9 s at a9d2738) | `.ci/run` | CI at cd057b9 |
+| CI time | about twenty minutes | 20 min 37 s beside four place-and-route runs and two full-size simulations; 14 min 0 s at cd057b9 | `.ci/run` | CI at 6caeeda |
 
 ## Known issues
 
@@ -225,8 +239,9 @@ reason.
     the 618 missed lines. The planted netlist fault is run by hand with
     `NETLIST_EDIT` and names a LUT by its synthesized name, which changes
     with synthesis, so it is not part of `make full`. The wall times of
-    `make full` were taken by a logging shell given on the command line,
-    not by the Makefile.
+    release 1.1's `make full` were taken by a logging shell given on the
+    command line. `make full` now records each step's status and wall time
+    itself, tested on stand-in steps only.
 12. **Trace limits.** Core memory commands accepted on two ports in one
     cycle give one entry, and the other is neither written nor counted as
     dropped (interface specification, section 3.3). The top-level runs drop
@@ -242,18 +257,18 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **sdram_clock margin on the committed seed.** sdram_clock meets
-    125 MHz on all four seeds of 1ee912d, but seed 1, the committed seed,
-    reaches only 130.98 MHz, 4.8% above its target, and seed 2 135.52 MHz
-    (8.4%), against 139.43 and 145.67 MHz on seeds 3 and 4 and 133.58 MHz
-    (6.9%) on seed 1 of release 1.0. Its worst path on seeds 1, 2 and 4
-    runs 8 levels from a controller register in the cone of the data-slot
-    flag `slot_last` into the engine's command decision (7.63, 7.38 and
-    6.87 ns, with 5.8 ns of routing on seed 1), and on seed 3 9 levels
-    inside the command decision (7.17 ns). The paths were not pipelined,
-    because the margin was found at the end of the release run and a change
-    of the command decision needs another release run
-    (`runs/release_1ee912d.md`, section 2).
+15. **sdram_clock margin not yet shown on the release RTL.** At 1ee912d
+    sdram_clock reached only 130.98 MHz on seed 1 (4.8% above its target)
+    and 135.52 MHz on seed 2. Its worst path ran 8 levels from a
+    controller register in the cone of `slot_last` into the engine's
+    command decision. The readiness flags are now registered from the bank
+    state, the timers and the head alone, with no change of command latency
+    or bandwidth, and the engine and arbiter registers are held in the
+    SDRAM command region. Seeds 1 to 4 of that change alone (cd5fd40)
+    reached 165.18, 161.19, 165.15 and 168.75 MHz, with every other clock
+    above 1.1 times its frequency (`runs/sdram_margin_cd5fd40.md`). The
+    margin counts only once the release run on the final RTL, the link
+    changes included, shows it on all four seeds.
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
