@@ -198,18 +198,13 @@ reason.
    is not known. The testbench's PLL model drops lock after a gap of
    200 ns, the random stops of the host model are off by default, and one
    500 ns stop is run in CI (`runs/tb_top_level.md`, section 3).
-7. **SDRAM-domain reset alone.** The controller alone takes transfers at
-   its core ports for the first three core edges of that reset and loses
-   them (specification, sections 7.3 and 7.6). The controller bench's
-   offer of a command and a write word at the first edge of that reset
-   (`--offer-at-reset`) is taken on all eight seeds, and its test is kept
-   as a strict expected failure until the ports close from the reset
-   request. At the top level the core
-   reset now follows the SDRAM-domain reset request, so the engine's
-   requesters are reset with it. SDRAM contents are not guaranteed across
-   that reset, because refresh stops for the 102.4 µs power-up wait and an
-   open row stays open past tRAS maximum. The image resets that domain
-   alone only when the testbench forces it.
+7. **SDRAM contents across an SDRAM-domain reset alone.** The controller
+   now closes its core ports from the reset request itself, and the
+   controller bench's command and write word offered at the first edge of
+   that reset are refused on all eight seeds (ca557c6). SDRAM contents are
+   still not guaranteed across that reset, because refresh stops for the
+   102.4 µs power-up wait and an open row stays open past tRAS maximum.
+   The image resets that domain alone only when the testbench forces it.
 8. **Device-to-host bursts run at half rate.** A refused word is known at
    the bridge pins one cycle late, so the bridge writes one word every
    second cycle (200 MB/s). Host-to-device bursts run at the full
