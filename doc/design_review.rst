@@ -26,7 +26,8 @@ worked by reading and arithmetic against the release 1.0 specification and
 interface document. Rows RS-01 to RS-05 come from the review of the link
 resynchronization of release 1.2 (interface document, section 1.3, and
 specification, sections 8.7 and 8.11), which was worked by reading against
-the release 1.1 documents and host RTL.
+the release 1.1 documents and host RTL. Rows R5-1 and R5-2 are faults that the
+work on release 1.2 showed.
 
 2 Findings
 ==========
@@ -471,3 +472,27 @@ The findings are listed below in review order.
        and no payload of 1 to 1,024 filler words passes.
      - ``tools/filler_check.py`` and its unit test, which fails on four
        planted values
+   * - R5-1
+     - ``SDRAM_BUSY`` was documented as SDRAM data cycles, but counts core
+       cycles with a word on any engine memory port. Read as SDRAM
+       occupancy it gave 97.7% on 512 × 32 × 48 at 62-cell rows against
+       92.6% at 56, while the SDRAM pins show the same occupancy at both
+       widths.
+     - low
+     - The interface document and specification section 8 describe the
+       register as it counts, and the SDRAM occupancy by kind is counted
+       at the pins by the testbench's SDRAM model.
+     - ``make tb-fullsize`` and ``make -C tb rates`` occupancy tables,
+       specification section 4.12
+   * - R5-2
+     - The SDRAM controller alone took a command and a write word offered
+       at the first core edge of an SDRAM-domain reset, and kept its core
+       ports open for three core edges. The top level closed them only
+       because the core reset fell in the same instant. Present in
+       releases 1.0 and 1.1.
+     - medium
+     - The SDRAM-domain reset request clears the controller's core-side
+       synchronizer asynchronously, which closes every core-side ready and
+       valid output. The new crossing is bounded in the routed delays.
+     - controller bench ``--offer-at-reset`` on eight seeds;
+       ``syn/report.py`` named crossing check
