@@ -544,6 +544,7 @@ class FakeCell:
     def __init__(self, name):
         self.name = name
         self.type = LOGIC if "LUT4" in name else FLIP_FLOP
+        self.attrs = {}
         self.ports = []
 
     def pin(self, name):
