@@ -144,11 +144,11 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
 	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
 	done
-	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done; do \
+	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done core-cut tiles; do \
 	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done
-	for kind in core-load cable-write clock-write; do \
+	for kind in core-load cable-write clock-write lock-cut cable-cut core-sync lock-sync run-lock run-core sync-run; do \
 	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_8x6x5 \
 	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done
