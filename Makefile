@@ -48,7 +48,8 @@ datapath:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/datapath
 
 blocks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine tests/common
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine tests/common \
+	  tests/host/test_tiles_wait.py
 
 # The top-level tests run in groups side by side, after one build of each
 # bench so that no two groups build the same one.
@@ -101,7 +102,7 @@ pnr-hold:
 .PHONY: port-equiv
 test: port-equiv
 port-equiv:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/host
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/host/test_port_equiv.py
 
 # Undefined constants that synthesis left at logic in the image
 .PHONY: netlist-undefined
