@@ -226,3 +226,68 @@ The host model learns of closes from `core_rst_n` and `bridge_rst_n` inside the 
 close that the link saw without either reset would go unseen. The cut kinds on random_8x6x5 draw
 their moments from one sequence per seed, so lock-cut and cable-cut cut at the same word for a
 given seed, as do run-lock and run-core. The netlist build has no reset probe and was not run.
+
+## 8 TILES Wait on the Register Bus
+
+Section 7 left the wait of a `TILES` read on the register bus unreached, because a read through the
+link arrives after the recount has ended. `tests/host/tb_tiles_wait.sv` drives that bus directly.
+It wires `host_regs` and `host_retain` as `host_bridge` does, with the sweep sequencer of 62-cell
+tiles as the source of `tiles` and `tiles_valid`. An access holds its valid and index until ready,
+as the parser does, and a CTRL write is acknowledged in the first later cycle with `control_busy`
+low. The coordinate loader never answers, so every accepted START leaves the sweep busy until the
+next core reset.
+
+For each of 16 shapes (10 directed, 6 drawn from seed 29) the bench reads `TILES` at every offset
+of 0 to 14 cycles after four events: an `NX` and `NY` write alone, a START of the new shape, a core
+reset and a START of the same shape. That makes 960 trials, each traced cycle by cycle for 24
+cycles. `tests/host/test_tiles_wait.py` checks every trace against the specification, sections
+4.1 and 8.10. The expected count is worked out in Python from the balanced tiling rule. The
+engine's `tiles_valid` must be low from the first edge after the change or from the reset until
+the count is final, at most 12 cycles later. The recount flag is modelled from the rule that sets
+it at the decision and clears it after a cycle with `tiles_valid` high and `start` low. A read must
+be answered in the first cycle from its offset in which both allow it, and must return the final
+count. The START acknowledge must fall in the first cycle with the flag clear. The same build runs
+3 shapes with `tiles_valid` tied high, as in the golden image, for another 180 trials.
+
+On 36f3a93 all 960 trials and the 180 golden trials passed, and the test file closed with
+`6 passed in 21.63s` on two cores. `make blocks`, held to two cores, closed with `40 passed in
+306.52s`. The longest wait of a read issued in cycle 0 of each event is given below.
+
+| Event | Engine | Golden image |
+|---|---|---|
+| NX and NY write | 0 | 0 |
+| START of a new shape | 10 to 13 | 2 |
+| core reset | 9 to 12 | 0 |
+| START of the same shape | 2 | 2 |
+
+The longest count is that of 76 × 2047 (2 × 73 tiles). Its trace at offset 0 ends as follows, the
+read held in cycle 12 by the recount flag although the count is already final.
+
+    cycle 11 tiles 18 valid 0 start 0 busy 1 read 1 ready 0 data 18
+    cycle 12 tiles 146 valid 1 start 0 busy 1 read 1 ready 0 data 146
+    cycle 13 tiles 146 valid 1 start 0 busy 0 read 1 ready 1 data 146
+
+The state of the check before and after the bench is compared below.
+
+| Check | Before | After |
+|---|---|---|
+| `TILES` read held on the bus during a recount | not reached | 720 trials after changes, resets and STARTs |
+| read at each offset 0 to 14 | not run | every offset, 16 shapes |
+| START acknowledge held by the recount flag | top level only, 17 cycles after the pulse | 480 trials, cycle by cycle |
+
+**Checks seen to fail on planted faults.** Four faults are planted in copies of one RTL file each in
+the build folder, and each runs as a test that requires the listed lines.
+
+| Planted fault | Failing trials | Lines required |
+|---|---|---|
+| `held_read` tied to 0 in `host_regs` | 358 of 960 | change 512 x 32 offset 0: TILES answered in cycle 0, expected cycle 10; reset 76 x 2047 offset 0: TILES read 0 in cycle 0, expected 146 |
+| recount flag never set | 480 | change 76 x 2047 offset 0: START acknowledged in cycle 0, expected cycle 13; change 76 x 2047 offset 0: TILES read 1 in cycle 0, expected 146 |
+| recount flag cleared while `start` is high | 480 | change 512 x 32 offset 0: START acknowledged in cycle 1, expected cycle 10; same 512 x 32 offset 1: TILES answered in cycle 1, expected cycle 2 |
+| sequencer's `tiles_valid` one product step early | 210 | change 510 x 96 offset 0: tiles_valid 1 in cycle 9, expected 0; reset 510 x 96 offset 0: TILES read 0 in cycle 9, expected 36 |
+
+**Not checked.** The parser is not in the bench. It takes one request at a time, so on the link no
+read can sit on the bus while a START acknowledge waits, as it does here. The 56-cell tiles and a
+core reset during a held read were not run. With `tiles_valid` tied high the recount flag still
+holds a `TILES` read and the START acknowledge for the two cycles after an accepted START. The
+specification, section 8.10, says that nothing waits in the golden image, which is true only of
+the engine's count.
