@@ -385,7 +385,9 @@ retained block sets its own recount flag at the decision and clears it only
 when it sees ``tiles_valid`` with ``start`` low. The bridge holds a read of
 ``TILES`` while either says that the count is not valid, and holds the
 ``WR_ACK`` of the START while the recount flag is set. The golden image has
-no engine and ties ``tiles_valid`` high, so nothing waits there.
+no engine and ties ``tiles_valid`` high, so only the recount flag holds
+there. It holds a read of ``TILES`` and the START's ``WR_ACK`` for the two
+cycles after an accepted START.
 
 The engine reports each finished tile once with ``tile_done``, and tiles
 finish in index order. The bridge counts them into ``DONE_TILES`` and keeps

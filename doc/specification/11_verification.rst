@@ -34,6 +34,12 @@ Datapath                               generated datapath against the model     
                                        in the same cycles
 Trace, flash and issue control         unit testbenches, four-state runs of        CI
                                        trace and flash
+TILES wait                             ``host_regs``, ``host_retain`` and the      CI
+                                       sweep sequencer, ``TILES`` read at every
+                                       offset of 0 to 14 cycles after a shape
+                                       write, a START and a core reset, and with
+                                       ``tiles_valid`` tied high as in the golden
+                                       image (section 8.10)
 Watchdog period                        ``config_reload`` at its own 10 s period,   CI
                                        the pulse edge and the last confirm edge
                                        of section 9.7

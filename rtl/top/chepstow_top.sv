@@ -414,8 +414,9 @@ module chepstow_top
   logic core_port_open;
   logic unused_golden;
 
-  // With no engine the tile count reads 0 and is always valid, so neither a
-  // TILES read nor a START acknowledge waits for it.
+  // With no engine the tile count reads 0 and is always valid. The retained
+  // block's recount flag still holds a TILES read and a START acknowledge
+  // for two cycles after an accepted START.
   always_comb begin
     status             = '0;
     status.tiles_valid = 1'b1;
