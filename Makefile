@@ -11,7 +11,7 @@ export STAGE_STAMPS := $(abspath $(BUILD))/stamps
 RTL_SOURCES := $(shell syn/sources.sh all)
 
 .PHONY: test lint graph generated unit datapath blocks top mutation synth pack \
-        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist coverage \
+        fpu-equiv model ooc full fullsize-model pnr seeds golden flash-image tb-fullsize tb-netlist tb-netlist-planted coverage \
         tb-flash-watchdog top-resets clean
 
 # =============================================================================
@@ -174,8 +174,23 @@ tb-flash-watchdog:
 	$(MAKE) -C tb flash-watchdog BUILD=$(abspath $(BUILD))/tb
 
 # One sweep of a short case on the synthesized netlist
+NETLIST_JSON ?= $(abspath $(BUILD))/synth/chepstow.json
 tb-netlist: synth
-	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(abspath $(BUILD))/synth/chepstow.json
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(NETLIST_JSON)
+
+# The same sweep with the sign of u_fadd_00's result inverted, which must end
+# in wrong cells and a FAIL line. The LUT is found through the result
+# register on each netlist, because synthesis renames it.
+PLANT_FOLDER := $(abspath $(BUILD))/netlist_plant
+tb-netlist-planted: synth
+	mkdir -p $(PLANT_FOLDER)
+	$(PYTHON) tools/netlist_plant.py pick $(NETLIST_JSON) --register u_engine.u_datapath.u_fadd_00.y --bit 25 \
+	  --edit $(PLANT_FOLDER)/edit.ys > $(PLANT_FOLDER)/choice.txt
+	cat $(PLANT_FOLDER)/choice.txt
+	$(MAKE) -C tb netlist BUILD=$(abspath $(BUILD))/tb NETLIST_JSON=$(NETLIST_JSON) \
+	  NETLIST_EDIT="$$(cat $(PLANT_FOLDER)/edit.ys)" > $(PLANT_FOLDER)/bench.log 2>&1; \
+	  $(PYTHON) tools/netlist_plant.py verdict $(PLANT_FOLDER)/bench.log --status $$? || \
+	  (tail -20 $(PLANT_FOLDER)/bench.log; exit 1)
 
 # Every reset case of the top-level testbench on seeds 1 to 8
 top-resets:
@@ -195,8 +210,9 @@ flash-watchdog-unit:
 # Release runs, make -j10 full
 # =============================================================================
 # Ten jobs leave every nextpnr run and every simulation a core of its own on
-# 15 cores, because top-resets runs three simulations in its one job,
-# fourstate two and the netlist build three compile jobs.
+# 15 cores, because top-resets runs three simulations in its one job and
+# fourstate two. The clean and planted netlist builds run three compile jobs
+# each, so the cores are oversubscribed while both compile after synthesis.
 FPU_UNITS := add mul rcp sqrt eos
 FULL_FPU  := $(FPU_UNITS:%=ooc-fp26_%) $(FPU_UNITS:%=fpu-equiv-%)
 
@@ -217,7 +233,8 @@ coverage-bench: | tb-top-bench
 	$(MAKE) -C tb $(abspath $(BUILD))/tb/coverage/top/Vchepstow_top BUILD=$(abspath $(BUILD))/tb
 
 # Seed 1 is routed once, as pnr, for both its own check and the flash file
-FULL_PARTS  := pnr pnr-2 pnr-3 pnr-4 flash-image tb-netlist tb-fullsize top-resets coverage fourstate \
+FULL_PARTS  := pnr pnr-2 pnr-3 pnr-4 flash-image tb-netlist tb-netlist-planted tb-fullsize top-resets coverage \
+               fourstate \
                $(FULL_FPU) fullsize-model model flash-watchdog-unit
 FULL_STEPS  := synth golden tb-top-bench coverage-bench $(FULL_PARTS)
 FULL_STATUS := $(BUILD)/full
@@ -249,7 +266,7 @@ full/flash-image: full/golden full/pnr
 # an hour wait for synthesis and leave the seeds the first free slots when it
 # ends. Each Verilator build runs eight compile jobs that make does not count,
 # so the two benches are built one after the other during synthesis.
-full/pnr full/tb-netlist: full/synth
+full/pnr full/tb-netlist full/tb-netlist-planted: full/synth
 full/pnr-2 full/pnr-3 full/pnr-4: | full/synth
 full/tb-fullsize full/top-resets: | full/synth full/tb-top-bench
 full/coverage: | full/synth full/coverage-bench

@@ -143,7 +143,8 @@ def test_dry_run_keeps_no_status(tmp_path):
 # =============================================================================
 # Steps that must end before another starts, as the flow needs them
 ORDER = [("synth", "pnr"), ("synth", "pnr-2"), ("synth", "pnr-3"), ("synth", "pnr-4"),
-         ("synth", "tb-netlist"), ("synth", "tb-fullsize"), ("synth", "top-resets"), ("synth", "coverage"),
+         ("synth", "tb-netlist"), ("synth", "tb-netlist-planted"), ("synth", "tb-fullsize"),
+         ("synth", "top-resets"), ("synth", "coverage"),
          ("tb-top-bench", "tb-fullsize"), ("tb-top-bench", "top-resets"), ("tb-top-bench", "coverage-bench"),
          ("coverage-bench", "coverage"), ("golden", "flash-image"), ("pnr", "flash-image")]
 
@@ -162,7 +163,7 @@ def full_steps():
 
 def test_release_graph(tmp_path):
     steps = full_steps()
-    assert len(steps) == 27 and "synth" in steps and "flash-image" in steps
+    assert len(steps) == 28 and "synth" in steps and "flash-image" in steps
 
     # Each step's recipe is replaced by one that logs its times. Synthesis
     # waits up to five seconds for the golden image to start, and each seed
