@@ -71,6 +71,10 @@ Four-state run                         Icarus, whole top level from power-up,   
 Synthesized netlist                    one sweep of a short case on the            ``make tb-netlist``
                                        ``synth_ecp5`` netlist under the ECP5 cell
                                        models, every interior cell compared
+Planted netlist fault                  the same sweep with the sign LUT of         ``make tb-netlist-planted``
+                                       ``u_fadd_00``'s result inverted, found
+                                       through its result register, which must
+                                       end in wrong cells and a failure
 Reset cases on eight seeds             every reset case of the top level on        ``make top-resets``
                                        seeds 1 to 8
 Flash watchdog at full period          dead bridge on the whole top level at the   ``make tb-flash-watchdog``

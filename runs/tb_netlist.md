@@ -174,3 +174,90 @@ The planted netlist differs from the clean one in that INIT alone (16'haca8), an
 with status 2. The old cell name under `select -assert-count 1` stops Yosys with `Assertion
 failed: selection contains 0 elements`. The pad delays remain the assumed 4.5 ns and 0.5 ns of
 the RTL's SDRAM wrappers, not routed figures.
+
+## 9 Planted Fault Found through its Register
+
+The planted runs of sections 4 and 8 named the LUT by its synthesized name, which changed between
+two syntheses and once left an edit that changed nothing. `make tb-netlist-planted` now finds the
+LUT afresh on each netlist with `tools/netlist_plant.py`. The tool starts from bit 25 of
+`u_engine.u_datapath.u_fadd_00.y`, the registered sign of the adder's result, whose name synthesis
+keeps. It follows that bit to the `TRELLIS_FF` that drives it and from the flip-flop's `DI` to the
+driving `LUT4`. It stops with a one-line reason when it finds no LUT or more than one, and when the
+name pattern that it writes would select any other cell. The edit inverts all 16 INIT bits, so
+every result of `u_fadd_00` leaves with its sign flipped except a NaN, which clears the register
+through LSR. The Yosys commands assert the cell with its old INIT before `setparam` and with the
+new INIT after it, and the bench is built in its own folder (`build/tb/netlist_planted`).
+
+The target passes only when the bench run ends with a non-zero status, a sweep line with wrong
+cells and the closing `FAIL:` line. A run that passes, a build that fails and a run that stops
+before its sweep line all fail the target. The tool's choice is kept in
+`build/netlist_plant/choice.txt` and the bench's output in `build/netlist_plant/bench.log`.
+
+Both targets were run at 95c8ad3 on the netlist that `make full` had synthesized from 4781b59,
+read in place through `NETLIST_JSON` with `make -o synth`. The RTL and synthesis scripts are those
+of 4781b59, and the stage digest of that synthesis equals the one of this checkout's. `make synth`
+itself was not run. The tool chose
+
+    register   u_engine.u_datapath.u_fadd_00.y[25]
+    flip-flop  u_engine.u_datapath.u_fadd_00.y_TRELLIS_FF_Q_16
+    LUT4       u_engine.u_datapath.u_fadd_00.s2_sign_LUT4_A
+    inputs     A u_engine.u_datapath.u_fadd_00.s2_sign, B u_engine.u_datapath.u_fadd_00.s2_zero, C u_engine.u_datapath.u_fadd_00.s2_zero_sign, D u_engine.u_datapath.u_fadd_00.s2_infinite
+    loads      1 cell inputs on Z
+    INIT       16'haae2 to 16'h551d, output inverted
+
+The cell keeps the name of d9cea2a, but its inputs come in another order and its INIT differs
+(16'hacaa there). The written netlists of the two runs differ in that INIT line alone. The two runs
+are compared below. Each ran with three compile jobs on a host with a load average of 12 to 13.
+
+| Target | Sign LUT INIT | Sweep 1 | Bench result | Target | Build | Run |
+|---|---|---|---|---|---|---|
+| `make tb-netlist` | 16'haae2 | 90 of 90 equal in SDRAM, readback and copy-out | `PASS: 0 errors` | passed | 633 s | 3 min 34 s |
+| `make tb-netlist-planted` | 16'h551d | 90 of 90 wrong in SDRAM, readback and copy-out | `FAIL: 16 errors` | passed | 601 s | 5 min 50 s |
+
+The planted run ended
+
+    [  3007.888 us] sweep 1: 90 interior cells, SDRAM 90 wrong, readback wrong, COPY 90 wrong 0 missing, 15 rows 0 misplaced, largest header i 2 j 6
+      3007.888 us: sweep 1 cell (2,2,2) in SDRAM: 0eec1d8 0fd47a2 30534d0 3015d5c 2f7285a, model 0eec15a 0ff394d 30534d4 10159c6 2f731aa
+      3007.888 us: 90 cells wrong in SDRAM in all
+    FAIL: 16 errors
+    netlist_plant: planted run failed as required, sweep 1: 90 interior cells, SDRAM 90 wrong, readback wrong, COPY 90 wrong, FAIL: 16 errors
+
+and the clean run
+
+    [  3007.888 us] sweep 1: 90 interior cells, SDRAM 0 wrong, readback equal, COPY 0 wrong 0 missing, 15 rows 0 misplaced, largest header i 2 j 6
+    bridge words                 4235 words to the device, 3628 from it
+    simulated time               3.011 ms
+    PASS: 0 errors
+
+Given the clean run's output, the verdict refused it with status 1, once as
+`the planted bench run passed with status 0 (PASS: 0 errors)` and once, with the status given as
+2, as `the planted bench run found no wrong cell`.
+
+`tests/tech/test_netlist_plant.py` (in `make unit`, 18 tests in 2 s) synthesizes a small design
+whose 2-bit result register is loaded from two LUTs and a second register that is loaded straight
+from a flip-flop. It checks that the LUT chosen for one result bit reads exactly the inputs of that
+bit's expression, that the edit applied by Yosys inverts every INIT bit of that LUT and changes no
+other cell, and that an internal name (`$abc$42$lut`) is matched with wildcards. It requires the
+refusals of a register without a LUT, of two LUTs, of a missing register or bit and of two cell
+names that one pattern matches, and that a refusal leaves no edit file behind. Seven verdict cases
+must be refused. Each planted bug in a copy of the tool below made tests fail.
+
+| Bug planted in the tool | Tests failed |
+|---|---|
+| several candidates accepted, the first taken | 2 |
+| INIT bit 0 flipped in place of all 16 | 2 |
+| wrong-cell check of the verdict removed | 1 |
+
+`tests/flow` passed (16 tests) with the new part among the 28 steps of `make full`. With its wait for
+synthesis removed from the Makefile, the release graph test failed in 3 of 4 tries and passed once,
+because the ordering check rests on the stand-ins' timing.
+
+Not checked:
+
+- `make full` with the new part was not run. Its clean and planted netlist builds compile at the
+  same time after synthesis with three jobs each, which oversubscribes the 15 cores for about ten
+  minutes.
+- The fault inverts a whole LUT and so makes every cell wrong. A fault that corrupts a few cells,
+  such as the single INIT bit of section 8, was not run with the tool.
+- The verdict accepts any run with wrong cells and a `FAIL:` line, including one in which other
+  errors also occur.
