@@ -211,9 +211,9 @@ flash-watchdog-unit:
 # Release runs, make -j10 full
 # =============================================================================
 # Ten jobs leave every nextpnr run and every simulation a core of its own on
-# 15 cores, because top-resets runs three simulations in its one job and
-# fourstate two. The clean and planted netlist builds run three compile jobs
-# each, so the cores are oversubscribed while both compile after synthesis.
+# 15 cores, because top-resets runs three simulations in its one job,
+# fourstate two and each netlist build three compile jobs. The planted
+# netlist run waits for the clean one, so only one of them compiles at a time.
 FPU_UNITS := add mul rcp sqrt eos
 FULL_FPU  := $(FPU_UNITS:%=ooc-fp26_%) $(FPU_UNITS:%=fpu-equiv-%)
 
@@ -268,6 +268,7 @@ full/flash-image: full/golden full/pnr
 # ends. Each Verilator build runs eight compile jobs that make does not count,
 # so the two benches are built one after the other during synthesis.
 full/pnr full/tb-netlist full/tb-netlist-planted: full/synth
+full/tb-netlist-planted: | full/tb-netlist
 full/pnr-2 full/pnr-3 full/pnr-4: | full/synth
 full/tb-fullsize full/top-resets: | full/synth full/tb-top-bench
 full/coverage: | full/synth full/coverage-bench

@@ -143,7 +143,7 @@ def test_dry_run_keeps_no_status(tmp_path):
 # =============================================================================
 # Steps that must end before another starts, as the flow needs them
 ORDER = [("synth", "pnr"), ("synth", "pnr-2"), ("synth", "pnr-3"), ("synth", "pnr-4"),
-         ("synth", "tb-netlist"), ("synth", "tb-netlist-planted"), ("synth", "tb-fullsize"),
+         ("synth", "tb-netlist"), ("synth", "tb-netlist-planted"), ("tb-netlist", "tb-netlist-planted"), ("synth", "tb-fullsize"),
          ("synth", "top-resets"), ("synth", "coverage"),
          ("tb-top-bench", "tb-fullsize"), ("tb-top-bench", "top-resets"), ("tb-top-bench", "coverage-bench"),
          ("coverage-bench", "coverage"), ("golden", "flash-image"), ("pnr", "flash-image")]
