@@ -41,12 +41,13 @@ Runs outside CI:
 | `make golden`, `make flash-image` | golden image with its place and route, hold, crossing and I/O budget checks, and the flash file with both images |
 | `make tb-fullsize` | top-level testbench, the four full-size rate shapes at 62-cell rows and 512 × 32 × 48 at 56, both sweeps, and 128 × 96 × 64 for two steps (four sweeps) |
 | `make tb-netlist` | one sweep of a short case on the synthesized netlist with the ECP5 cell models |
+| `make tb-netlist-planted` | the same sweep with one LUT of the netlist inverted, found through a named register, which must end with wrong cells |
 | `make fourstate` | Icarus four-state run of the whole top level from power-up |
 | `make top-resets` | every reset case of the top level on seeds 1 to 8 |
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (3 h 12 min from a clean clone of 1ee912d, `runs/release_1ee912d.md`) |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59, `runs/release_4781b59.md`; 3 h 12 min at 1ee912d) |
 
 `make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
 tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
@@ -82,37 +83,31 @@ Each figure names the run record it comes from and the commit it was
 measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
 with an empty HOME.
 
-**Release 1.1** is the RTL, constraints and flow of 1ee912d, on which
-`make -j10 full` ran once from a clean clone in 3 h 12 min
-(`runs/release_1ee912d.md`). Every place-and-route, golden, flash,
-netlist, four-state, coverage, full-size and reset figure below comes from
-that run unless the row names another commit. The later commits up to the
-one that names this release change documents, tests and checks, the LPF by
-one comment line, and `make coverage`, which now fails below 90% (run again
-at cd057b9 with the same figure). The tile rows are 62 cells wide and the
-interior is shared among the tiles as evenly as the cell-pair rule allows
-(specification, section 4.1). Release 1.1 meets every clock with hold on
-all four seeds, every crossing bound, the I/O budget of every interface,
-the rate on every full-size shape, line coverage, the netlist smoke test,
-the four-state run and CI within twenty minutes. It does not meet the LUT
-and EBR estimates (known issues 3 and 4), router2 does not finish (known
-issue 2), sdram_clock keeps less than a tenth of margin on the committed
-seed (known issue 15), and one of the 88 reset runs of `make top-resets`
-fails (known issue 32). It has not been loaded on a device.
+**Release 1.2** is the RTL, constraints and flow of 4781b59, on which
+`make -j10 -k full` ran once from a clean clone (`runs/release_4781b59.md`).
+Every place-and-route, golden, flash, netlist, four-state, coverage,
+full-size and reset figure below comes from that run unless the row names
+another commit. Its RTL adds to release 1.1 a flush run of 1,030 filler
+words after every reopen of the host link, the PAUSED `EVENT` of a core
+reset kept until it is sent, `TILES` never read partial, SDRAM controller
+ports closed from the SDRAM-domain reset request, and readiness flags of
+the SDRAM command decision registered from state alone. The later commits
+change documents, tests and checks, the flow by the planted netlist run,
+and one comment of the RTL. Every step of the run passed but seed 2, which was still in router1 at the
+time of this commit, so make's exit status is not yet known. Release 1.2
+meets every clock with a tenth of margin, hold, every crossing bound and
+every I/O budget on seeds 1, 3 and 4 (known issue 15), all 160 reset runs,
+the rate on every full-size shape and the two-step run, line coverage, the
+netlist smoke test with its planted fault, the four-state run and CI within
+twenty minutes. It does not meet the LUT and EBR
+estimates (known issues 3 and 4), router2 does not finish (known issue 2),
+and it has not been loaded on a device.
 
-**Release 1.2 is not yet made.** Its RTL is on main: a flush run of
-1,030 filler words after every reopen of the host link, the PAUSED
-`EVENT` of a core reset kept until it is sent, `TILES` never read
-partial, SDRAM controller ports closed from the SDRAM-domain reset
-request, and readiness flags of the SDRAM command decision registered from
-state alone. Rows that name a commit after 1ee912d come from runs on that
-RTL or its branches. Place and route of the SDRAM change alone (cd5fd40,
-without the link changes) met every clock on seeds 1 to 4 with
-sdram_clock at 161.19 to 168.75 MHz against the 137.5 MHz of a tenth of
-margin (`runs/sdram_margin_cd5fd40.md`). The release run of `make full`
-on the final RTL, and with it the release figures, the golden image, the
-flash file, coverage, the netlist and four-state runs and all reset runs
-on eight seeds, has not been made.
+**Release 1.1** was the RTL, constraints and flow of 1ee912d, on which
+`make -j10 full` ran in 3 h 12 min (`runs/release_1ee912d.md`). It met
+every clock on all four seeds but kept less than a tenth of margin on
+sdram_clock on two of them, and one of its 88 reset runs failed. Release
+1.2 passes that run and keeps the margin on three of its four seeds.
 
 **Release 1.0** was the RTL, constraints and flow of d9cea2a, with tile
 rows of 56 cells, documented up to ce945ee (`runs/pnr_d9cea2a.md`).
@@ -122,26 +117,26 @@ The figures of each item are given below.
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
-| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), first at 0a5de31 and da6c5c8 |
+| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_4781b59.md` section 4 | 4781b59 (`make full`), first at 0a5de31 and da6c5c8 |
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
-| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 1ee912d adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_1ee912d.md` section 4 | eaf534b, 91e0f4e, 1ee912d (`make full`) |
-| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 39 s, commit model 204 states, framing model 44,572 states below 1 s; every fault variant finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), framing at a93248a |
-| Unit, model, datapath and block tests | pass | unit 251 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56 and the rate estimate against specification section 4.11 among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, issue-control, FIFO and register-slice benches 34 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md` | CI at cd057b9 |
-| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at cd057b9 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty reset kinds on seed 1 (seeds 1 to 8 in the row below), the golden image answering a read of registers 0x00 to 0x3F and START, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at 6caeeda; the six-sweep case and the reset-edge test at ca557c6 (`make top`, `tests/top/test_sdram.py`) |
-| Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed on the link RTL: 20 reset kinds, the nine new ones cutting device packets behind a stalled host, closing the link during the flush run and reading `TILES`, every first request after the last reopen answered at its first attempt, every flush run 1,030 words; the seed 4 SDRAM-domain run that failed at 1ee912d passes; on the release 1.1 RTL (009b72a) every new kind fails | `runs/tb_resets.md` section 7 | a9bbef6 (`make top-resets`) |
-| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at 6caeeda |
-| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at cd057b9 |
-| Line coverage | 90% of RTL lines | 91.7% (6,858 of 7,476; trace 100.0%, flash 97.7%, sdram 99.7%, host 96.4%, core 98.9%), every one of its 31 runs passing | `runs/release_1ee912d.md` section 4 | 1ee912d (`make full`), cd057b9 (`make coverage` with its 90% check) |
-| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; a planted LUT fault fails it with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_1ee912d.md` section 4, `runs/tb_netlist.md` | 1ee912d (`make full`), CI at cd057b9 (`make netlist-undefined`) |
-| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_1ee912d.md` section 4, `runs/fourstate_top.md` | 1ee912d (`make full`) |
-| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 at 7a0f143, before the link RTL | `runs/release_1ee912d.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 1ee912d (`make full`), 57cea89 for the smaller shapes, 7a0f143 for two steps |
-| Golden image | every clock met, hold too | bridge_clock 124.95, core_clk 96.43, osc_clk 233.54 MHz, worst hold slack 0.317 ns, every crossing within its bound, I/O budget met | `runs/release_1ee912d.md` section 3 | 1ee912d (`make full`) |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,240 LUT equivalents synthesized, 60,207 logic cells after packing (72.0%), 50,133 flip-flops, 149 EBR, 41 multipliers | `runs/release_1ee912d.md` section 2, specification section 10 | 1ee912d |
-| Primary image, timing | every clock met, hold too, on the committed seed and one other | met on all four seeds, the committed seed 1 among them: core_clk 71.00 to 73.65, sdram_clock 130.98 to 145.67, bridge_clock 128.34 to 137.01, osc_clk 130.40 to 155.88 MHz; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 7.22 ns against 10 ns; bitstreams packed | `runs/release_1ee912d.md` section 2, `runs/pnr_hold.md` | 1ee912d (`make full`) |
-| I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.259 ns; golden image's bridge and flash met | `runs/release_1ee912d.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 1ee912d |
-| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_1ee912d.md` section 3, `runs/trace_flash_image.md` section 5 | 1ee912d (`make full`) |
-| CI time | about twenty minutes | 20 min 37 s beside four place-and-route runs and two full-size simulations; 14 min 0 s at cd057b9 | `.ci/run` | CI at 6caeeda |
+| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 4781b59 adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_4781b59.md` section 4 | eaf534b, 91e0f4e, 4781b59 (`make full`) |
+| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 42 s, commit model 204 states, framing model 44,572 states below 1 s; every fault variant finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_4781b59.md` section 4 | 4781b59 (`make full`) |
+| Unit, model, datapath and block tests | pass | unit 299 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56, the rate estimate against specification section 4.11 and the planted netlist pick among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, `TILES` wait, issue-control, FIFO and register-slice benches 40 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md`, `runs/tb_resets.md` section 8 | CI at 59c9dcc |
+| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at 59c9dcc |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty reset kinds on seed 1 (seeds 1 to 8 in the row below), the golden image answering a read of registers 0x00 to 0x3F and START, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at 59c9dcc |
+| Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed: 20 reset kinds, the nine new ones cutting device packets behind a stalled host, closing the link during the flush run and reading `TILES`, every first request after the last reopen answered at its first attempt, each of the 96 flush runs counted to their end 1,030 words; the seed 4 SDRAM-domain run that failed at 1ee912d passes; on the release 1.1 RTL (009b72a) every new kind fails | `runs/release_4781b59.md` section 4, `runs/tb_resets.md` section 7 | 4781b59 (`make full`), a9bbef6 for release 1.1 RTL |
+| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at 59c9dcc |
+| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at 59c9dcc |
+| Line coverage | 90% of RTL lines | 92.3% (6,950 of 7,526; trace 100.0%, flash 97.7%, sdram 99.8%, host 96.5%, core 99.0%), every one of its 40 runs passing, the nine new reset kinds among them | `runs/release_4781b59.md` section 4 | 4781b59 (`make full`) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; `make tb-netlist-planted` on the same netlist inverted the sign LUT of `u_fadd_00`, found through its result register, and failed with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_4781b59.md` section 4, `runs/tb_netlist.md` section 9 | 4781b59 (`make full`), planted run at 95c8ad3 on that synthesis, CI at 59c9dcc (`make netlist-undefined`) |
+| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_4781b59.md` section 4, `runs/fourstate_top.md` | 4781b59 (`make full`) |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_4781b59.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 4781b59 (`make full`), 57cea89 for the smaller shapes |
+| Golden image | every clock met, hold too | bridge_clock 127.83, core_clk 96.87, osc_clk 244.68 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_4781b59.md` section 3 | 4781b59 (`make full`) |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,302 LUT equivalents synthesized (42,334 LUT4, 4,984 CCU2C), 60,291 logic cells after packing (72.1%), 50,155 flip-flops, 149 EBR, 41 multipliers | `runs/release_4781b59.md` section 2, specification section 10 | 4781b59 |
+| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 3 and 4, the committed seed 1 among them: core_clk 67.71 to 69.84, sdram_clock 144.57 to 153.87, bridge_clock 133.19 to 134.07, osc_clk 135.72 to 149.61 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.29 ns against 10 ns, the SDRAM reset request into the controller 1.65 to 1.84 ns against 20 ns; bitstreams packed; seed 2 still routing (known issue 15) | `runs/release_4781b59.md` section 2, `runs/pnr_hold.md` | 4781b59 (`make full`) |
+| I/O budgets | every interface budgeted, assumed figures marked | met on seeds 1, 3 and 4: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 6.124 ns; golden image's bridge and flash met | `runs/release_4781b59.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 4781b59 (`make full`) |
+| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_4781b59.md` section 3, `runs/trace_flash_image.md` section 5 | 4781b59 (`make full`) |
+| CI time | about twenty minutes | 18 min 33 s beside four place-and-route runs and the full-size simulations of the release run; 20 min 37 s at 6caeeda | `.ci/run` | CI at 59c9dcc |
 
 ## Known issues
 
@@ -162,8 +157,8 @@ reason.
    shape that was planned, 64 × 128 × 96, could not be run, because the
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
-   Router1 took 5,504 to 10,242 s on the four seeds of 1ee912d (8,749 to
-   9,964 s at d9cea2a). Router2 levels off at about 35,000 overused wires after the
+   Router1 took 8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, with
+   other runs beside them, and seed 2 had not finished after 14,879 s (5,504 to 10,242 s at 1ee912d). Router2 levels off at about 35,000 overused wires after the
    fifth or sixth iteration and then rises, also with timing-driven routing
    off, because the general routing is about 68% used over the whole die
    (`runs/pnr_routing.md`, sections 3 to 5.7). Long-lived values kept per
@@ -171,8 +166,8 @@ reason.
    57,437 in a trial, but with the block RAMs held in their clusters the
    placed wirelength rose by 7% and router2's overuse by about a fifth, so
    that trial is not committed (`runs/pnr_primary_routed.md`, section 3).
-3. **LUT use is above the estimate.** The image takes 52,240 LUT
-   equivalents at 1ee912d against about 50,000 (specification section 10.1), so its
+3. **LUT use is above the estimate.** The image takes 52,302 LUT
+   equivalents at 4781b59 against about 50,000 (specification section 10.1), so its
    logic fill after packing is 72% rather than the 60% that the
    requirements expect. Each FP26 adder takes about 520 LUT equivalents
    against 350, and three attempts did not reach 380 because a bare
@@ -229,14 +224,14 @@ reason.
     watchdog's 10 s period is checked on the watchdog's own unit
     (`make flash-watchdog-unit`), while the dead-bridge run of the whole top
     level at that period (`make tb-flash-watchdog`, about 15 hours) was
-    started and not run to its end. The line coverage of 91.7% is counted
-    with the generated FP26 tables, whose unaddressed rows make up 571 of
-    the 618 missed lines. The planted netlist fault is run by hand with
-    `NETLIST_EDIT` and names a LUT by its synthesized name, which changes
-    with synthesis, so it is not part of `make full`. The wall times of
-    release 1.1's `make full` were taken by a logging shell given on the
-    command line. `make full` now records each step's status and wall time
-    itself, tested on stand-in steps only.
+    started and not run to its end. The line coverage of 92.3% is counted
+    with the generated FP26 tables, whose unaddressed rows make up 529 of
+    the 576 missed lines. The planted netlist fault inverts one LUT, found
+    through the sign bit of `u_fadd_00`'s result register, so it makes
+    every cell wrong and shows that the smoke test sees a gross fault, not
+    a subtle one. It needs that bit to stay a flip-flop fed by one LUT4,
+    and stops at its pick when synthesis changes that
+    (`runs/tb_netlist.md`, section 9).
 12. **Trace limits.** Core memory commands accepted on two ports in one
     cycle give one entry, and the other is neither written nor counted as
     dropped (interface specification, section 3.3). The top-level runs drop
@@ -252,18 +247,21 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **sdram_clock margin not yet shown on the release RTL.** At 1ee912d
-    sdram_clock reached only 130.98 MHz on seed 1 (4.8% above its target)
-    and 135.52 MHz on seed 2. Its worst path ran 8 levels from a
-    controller register in the cone of `slot_last` into the engine's
-    command decision. The readiness flags are now registered from the bank
-    state, the timers and the head alone, with no change of command latency
-    or bandwidth, and the engine and arbiter registers are held in the
-    SDRAM command region. Seeds 1 to 4 of that change alone (cd5fd40)
-    reached 165.18, 161.19, 165.15 and 168.75 MHz, with every other clock
-    above 1.1 times its frequency (`runs/sdram_margin_cd5fd40.md`). The
-    margin counts only once the release run on the final RTL, the link
-    changes included, shows it on all four seeds.
+15. **Margin shown on three of the four seeds.** Seeds 1, 3 and 4 of the
+    release run at 4781b59 meet every clock with a tenth of margin or more,
+    sdram_clock at 149.66, 144.57 and 153.87 MHz against 137.5, with hold,
+    every crossing bound and every I/O budget met. Seed 2 was still in
+    router1 at the time of this commit, with 12,188 overused wires after
+    14,879 s, so the four-seed target is not yet shown and make's exit
+    status is not known. At 1ee912d sdram_clock reached only 130.98 MHz on
+    seed 1. The readiness flags of the command decision are now registered
+    from the bank state, the timers and the head alone, with no change of
+    command latency or bandwidth, and the engine and arbiter registers are
+    held in the SDRAM command region. The worst sdram_clock paths now lie
+    inside the decision (6.50 to 6.92 ns, 7 or 8 levels), and they place
+    15 to 21 MHz slower than on the SDRAM change alone (cd5fd40, 161.19 to
+    168.75 MHz on four seeds), for a cause not traced
+    (`runs/release_4781b59.md` section 2, `runs/sdram_margin_cd5fd40.md`).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
@@ -347,16 +345,7 @@ reason.
     request of 257 to 512 words, such as a 62-cell halo row of 279 words,
     is traced with its length modulo 256 (interface specification,
     section 3.3).
-29. **TILES wait reached only through START.** A read of `TILES` and the
-    acknowledge of a START now wait until the count is valid, and the
-    golden image never waits. The `tiles` reset kind shows the START
-    acknowledge's wait, which failed on the release 1.1 RTL with `TILES`
-    reading 0. A read through the link never reaches the register bus
-    inside the 12-cycle recount: it arrives 17 cycles after the START pulse
-    and 19 after a core reset ends on every seed, so the read wait itself
-    is shown only by a sequencer bench that was not committed
-    (`runs/tb_resets.md`, section 7).
-30. **Rate estimate leaves out three terms.** The excess of every
+29. **Rate estimate leaves out three terms.** The excess of every
     measured sweep over the estimate of specification section 4.11 is
     accounted for cycle by cycle (section 4.12): the level-table load at
     the start of a sweep, the halo port standing idle behind the first
@@ -371,15 +360,19 @@ reason.
     between tiles of 58 and 60 cells was not traced further. The SDRAM
     occupancy counters sit in the testbench's SDRAM model, so a device's
     host cannot read them (`runs/tb_occupancy_7a0f143.md`).
-31. **Testbench limits of the 62-cell tests.** The reset cases find a
+30. **Testbench limits of the 62-cell tests.** The reset cases find a
     running tile by the sweep sequencer's state code, so a new state must
     be encoded after the others. The write-protection probes run only
     while BUSY, not while PAUSED, and the balanced-tile resume is run at
     one tile index. The three large cases (128 × 110 × 5, 1,100 × 6 × 5 and
     6 × 1,100 × 5) are written by the model at test time rather than
     committed. The model refuses odd tile widths, and `TILE_COLS` must be
-    even, so seams at odd tile widths are no longer tested.
-32. **Flush run limits.** An `EVENT` that the framer has taken and a later
+    even, so seams at odd tile widths are no longer tested. A read of
+    `TILES` through the link reaches the register bus 17 or 19 cycles after
+    a START or a core reset, after the 12-cycle recount, so the read wait
+    is shown by the TILES wait bench on the register bus alone, at 62-cell
+    rows, without the parser (`runs/tb_resets.md`, section 8).
+31. **Flush run limits.** An `EVENT` that the framer has taken and a later
     close cuts is not sent again, and sweep state changes made before the
     framer takes an owed `EVENT` give one `EVENT`. Every reopen holds packets back for the
     run, 20.6 µs without host traffic and 26 to 39 µs with the bench's
@@ -390,5 +383,4 @@ reason.
     device's own words and is not shown by it. The testbench's host learns
     of each close from the design's reset nets, not from the pins, and the
     run before the first sync word after power-up is not held to 1,030
-    words. `make coverage` does not run the new reset kinds
-    (specification, sections 8.7 and 8.11, `runs/tb_resets.md`).
+    words (specification, sections 8.7 and 8.11, `runs/tb_resets.md`).

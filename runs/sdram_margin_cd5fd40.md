@@ -79,7 +79,7 @@ The bench's own close check still allows three edges. The test that offers a tra
 core edge of the reset is not part of this change.
 
 `Vchepstow_top --scenario=reset --reset=sdram` ran on seeds 1 to 8 of `random_110x7x5`. Seeds 1
-to 3 and 5 to 8 pass. Seed 4 fails with the two errors of the README's known issue 32 ("access in
+to 3 and 5 to 8 pass. Seed 4 fails with the two errors of release 1.1's failing reset run ("access in
 the first cycle after sdram_rst_n not answered at once", "SDRAM_READY set while the SDRAM is
 initialized again"), as it did at 1ee912d.
 
