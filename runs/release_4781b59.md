@@ -91,11 +91,18 @@ now lie inside the command decision itself.
 | 3 | 6.92 ns | 8 | the arbiter's head register into the register named after `bank_change` |
 | 4 | 6.50 ns | 7 | the arbiter's head register into the register named after `timers_closed` |
 
-The names are those that nextpnr prints, which synthesis takes from nearby nets, and the cells
-were not looked up by their source attribute as at cd5fd40. The deepest chain from the head
-register into the readiness flags was seven levels at cd5fd40 (its run record, section 3). Why
-these paths place longer beside the link changes than on the netlist of cd5fd40 was not
-traced. core_clk's worst path on every seed runs through an FP26 adder, as at release 1.1
+The names are those that nextpnr prints, which synthesis takes from nearby nets. The two
+registers of each path were then looked up by their source attribute in `routed.json` and
+`build/synth/chepstow.json`. On seed 1 the path starts in the bank timer block of
+`sdram_engine.sv` (its `always_ff` at line 338), on seeds 3 and 4 in the head and next registers
+of `sdram_arbiter.sv` (line 283), and on every seed it ends in the block at line 423 that
+registers the readiness flags and the command of the cycle before. On seeds 1 and 3 the end
+register takes the decision's `bank_change` as its input, so it is `bank_change_last`, and the
+path runs through the whole command decision. The LUTs between carry only the cell library's
+source and nets that synthesis named itself, so the expression that each maps was not found.
+The deepest chain from the head register into the readiness flags was seven levels at cd5fd40
+(its run record, section 3). Why these paths place longer beside the link changes than on the
+netlist of cd5fd40 was not traced. core_clk's worst path on every seed runs through an FP26 adder, as at release 1.1
 (14.32 to 14.77 ns, a margin of 35% to 40%). The worst crossing runs from the oscillator-domain
 reset chain into the bridge power-up reset chain on every seed, and the named crossing of the
 SDRAM reset request into the controller's core ports is 1.65 to 1.84 ns against 20 ns.
