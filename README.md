@@ -47,7 +47,7 @@ Runs outside CI:
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59, `runs/release_4781b59.md`; 3 h 12 min at 1ee912d) |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59, seed 2 unfinished after 4 h 49 min, `runs/release_4781b59.md`; 3 h 12 min at 1ee912d) |
 
 `make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
 tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
@@ -85,24 +85,26 @@ with an empty HOME.
 
 **Release 1.2** is the RTL, constraints and flow of 4781b59, on which
 `make -j10 -k full` ran once from a clean clone
-(`runs/release_4781b59.md`). Every place-and-route, golden, flash,
-netlist, four-state, coverage, full-size and reset figure below comes from
-that run unless the row names another commit. Its RTL adds to release 1.1
-a flush run of 1,030 filler words after every reopen of the host link, the
-PAUSED `EVENT` of a core reset kept until it is sent, `TILES` never read
-partial, SDRAM controller ports closed from the SDRAM-domain reset
-request, and readiness flags of the SDRAM command decision registered from
-state alone. The later commits change documents, tests and checks, the
-flow by the planted netlist run, and one comment of the RTL. Every step of
-the run passed but seed 2, which was still in router1 at the time of this
-commit, so make's exit status is not yet known. Release 1.2 meets every
-clock with a tenth of margin, hold, every crossing bound and every I/O
-budget on seeds 1, 3 and 4 (known issue 15), all 160 reset runs, the rate
-on every full-size shape and the two-step run, line coverage, the netlist
-smoke test with its planted fault, the four-state run and CI within twenty
-minutes. It does not meet the LUT and EBR estimates (known issues 3 and
-4), router2 does not finish (known issue 2), and it has not been loaded on
-a device.
+(`runs/release_4781b59.md`) and, when that run was stopped with seed 2
+still routing, once more in the same clone and build folder. Every
+place-and-route, golden, flash, netlist, four-state, coverage, full-size
+and reset figure below comes from that run unless the row names another
+commit. Its RTL adds to release 1.1 a flush run of 1,030 filler words
+after every reopen of the host link, the PAUSED `EVENT` of a core reset
+kept until it is sent, `TILES` never read partial, SDRAM controller ports
+closed from the SDRAM-domain reset request, and readiness flags of the
+SDRAM command decision registered from state alone. The later commits
+change documents, tests and checks, the flow by the planted netlist run,
+and one comment of the RTL. Every step of both invocations passed but seed
+2, which the first did not finish and the second was still routing, on the
+same course, at the time of this commit, so make's exit status is not yet
+known (known issue 15). Release 1.2 meets every clock with a tenth of
+margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and
+4 (known issue 15), all 160 reset runs, the rate on every full-size shape
+and the two-step run, line coverage, the netlist smoke test with its
+planted fault, the four-state run and CI within twenty minutes. It does
+not meet the LUT and EBR estimates (known issues 3 and 4), router2 does
+not finish (known issue 2), and it has not been loaded on a device.
 
 **Release 1.1** was the RTL, constraints and flow of 1ee912d, on which
 `make -j10 full` ran in 3 h 12 min (`runs/release_1ee912d.md`). It met
@@ -159,7 +161,7 @@ reason.
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
    Router1 took 8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, with
-   other runs beside them, and seed 2 had not finished after 14,879 s
+   other runs beside them, and seed 2 had not finished after 16,662 s
    (5,504 to 10,242 s at 1ee912d). Router2 levels off at about 35,000
    overused wires after the fifth or sixth iteration and then rises, also
    with timing-driven routing off, because the general routing is about
@@ -250,21 +252,30 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **Margin shown on three of the four seeds.** Seeds 1, 3 and 4 of the
-    release run at 4781b59 meet every clock with a tenth of margin or more,
-    sdram_clock at 149.66, 144.57 and 153.87 MHz against 137.5, with hold,
-    every crossing bound and every I/O budget met. Seed 2 was still in
-    router1 at the time of this commit, with 12,188 overused wires after
-    14,879 s, so the four-seed target is not yet shown and make's exit
-    status is not known. At 1ee912d sdram_clock reached only 130.98 MHz on
-    seed 1. The readiness flags of the command decision are now registered
-    from the bank state, the timers and the head alone, with no change of
-    command latency or bandwidth, and the engine and arbiter registers are
-    held in the SDRAM command region. The worst sdram_clock paths now lie
-    inside the decision (6.50 to 6.92 ns, 7 or 8 levels), and they place
-    15 to 21 MHz slower than on the SDRAM change alone (cd5fd40, 161.19 to
-    168.75 MHz on four seeds), for a cause not traced
-    (`runs/release_4781b59.md` section 2, `runs/sdram_margin_cd5fd40.md`).
+15. **Margin shown on three of the four seeds, and no exit status for the
+    release run.** Seeds 1, 3 and 4 of the release run at 4781b59 meet
+    every clock with a tenth of margin or more, sdram_clock at 149.66,
+    144.57 and 153.87 MHz against 137.5, with hold, every crossing bound
+    and every I/O budget met. Seed 2 did not finish in the first invocation
+    of `make -j10 -k full` from a clean clone: it had 10,455 overused wires
+    after 16,662 s of router1 when every process of the run was stopped. A
+    second invocation in the same clone and build folder, which reused the
+    finished seeds and ran the top-level simulations again with the same
+    figures, placed seed 2 the same and was routing it on the same course
+    at the time of this commit (11,283 overused wires after 16,639 s of
+    routing and 1,763,000 iterations on 25 December at 01:12 UTC). So the
+    four-seed target is not yet shown, and make's exit status is not known.
+    The run's longest path is seed 2's router1 (known issue 2). At 1ee912d
+    sdram_clock reached only 130.98 MHz on seed 1. The readiness flags of
+    the command decision are now registered from the bank state, the timers
+    and the head alone, with no change of command latency or bandwidth, and
+    the engine and arbiter registers are held in the SDRAM command region.
+    The worst sdram_clock paths now run through the decision (6.50 to 6.92
+    ns, 7 or 8 levels) from the bank timers or the arbiter's head registers
+    into the registered readiness flags, and they place 15 to 21 MHz slower
+    than on the SDRAM change alone (cd5fd40, 161.19 to 168.75 MHz on four
+    seeds), for a cause not traced (`runs/release_4781b59.md` sections 1.1
+    and 2, `runs/sdram_margin_cd5fd40.md`).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.

@@ -16,8 +16,9 @@ full` kept each step's status and wall time in `build/full/status.tsv` itself. T
 cores. A CI run, block testbench runs, and a planted and a clean netlist run on this run's
 synthesis were made beside the seeds. The run started on 24 December 2026 at 15:02:59 UTC. Every
 step but seed 2 had passed by 18:38:11 UTC, after 3 h 35 min. Seed 2 was still in router1 when
-this record was written, with 12,188 overused wires after 14,879 s of routing, so make had not
-ended and its exit status is not known.
+every process of the run was stopped. Its last line, written at 20:05:00 UTC, gave 10,455
+overused wires after 16,662 s of routing. Make had not ended, so this invocation has no exit
+status and no summary. Section 1.1 gives a second invocation.
 
 The steps, their results and their wall times are given below, from `build/full/status.tsv`.
 
@@ -25,7 +26,7 @@ The steps, their results and their wall times are given below, from `build/full/
 |---|---|---|
 | synthesis | 42,334 LUT4, 4,984 CCU2C, 50,380 FF, 149 DP16KD, 41 MULT18X18D, no failed ABC run | 12 min 45 s |
 | seed 1 (`pnr`) | every clock above 1.1 times its frequency, hold, crossing bounds and I/O budgets met | 2 h 48 min 4 s |
-| seed 2 (`pnr-2`) | still routing when this record was written | more than 4 h 19 min |
+| seed 2 (`pnr-2`) | cut off in router1 after 16,662 s of routing | more than 4 h 49 min |
 | seed 3 (`pnr-3`) | met, as seed 1 | 2 h 43 min 23 s |
 | seed 4 (`pnr-4`) | met, as seed 1 | 3 h 22 min 27 s |
 | golden image | met | 34 s |
@@ -46,6 +47,29 @@ The steps, their results and their wall times are given below, from `build/full/
 Each seed reuses the one netlist, and its time runs from the end of synthesis. The simulations
 ran beside the four seeds, and the load averages read during routing lay between 7 and 21.
 
+### 1.1 Second Invocation
+
+The same command was given again at 20:24:55 UTC in the same clone, still at 4781b59 with no
+change, and the same build folder. The first invocation's status folder was copied aside, since
+`make full` starts a new one. Make and the flow's stages reran only what was not already made:
+
+- Synthesis, the golden image's synthesis and the place and route of seeds 1, 3 and 4 were
+  skipped by `tools/stage.py`, because the digests of their inputs were unchanged. Each seed's
+  picture, report and I/O budget were made again from its routed files, in 30 to 31 s.
+- Make found the bench builds, the protocol models and the FP26 comparisons up to date (0.0 to
+  0.5 s each).
+- Seed 2 was placed and routed again from the start. Its placement was the same, with the same
+  wirelength after each legalisation (664,008.875 and 827,771), and router1 gave the same
+  overused-wire count at each of the 1,763 progress lines that both runs had printed when this
+  record was written.
+- The top-level simulations and the full-size model ran again and gave the same figures: line
+  coverage 92.3% with its 40 runs passing, 160 of 160 reset runs, 0 unknown values in the
+  four-state run, 90 of 90 netlist cells equal, and each full-size sweep in the same number of
+  core cycles as in section 4.
+
+Seed 2 was still in router1 when this record was written (section 2), so make had not ended
+and this invocation's exit status is not known either.
+
 ## 2 Place and Route
 
 Each seed ran `syn/pnr.sh --placer static --router router1` on the netlist of the one synthesis,
@@ -62,7 +86,7 @@ each clock: core_clk 55, sdram_clock 137.5, bridge_clock 110 and osc_clk 27.5 MH
 | 1 | 4781b59 | 68.18 | 149.66 | 133.19 | 149.61 | 0, 0.317 ns | 4.46 ns | 1.84 ns | 9,315 s |
 | 2 | 1ee912d | 72.22 | 135.52 | 137.01 | 155.88 | 0, 0.317 ns | 5.96 ns | not present | 10,242 s |
 | 2 | cd5fd40 | 73.34 | 161.19 | 137.04 | 138.47 | 0, 0.332 ns | 6.36 ns | 1.83 ns | 9,519 s |
-| 2 | 4781b59 | still routing | | | | | | | more than 14,879 s |
+| 2 | 4781b59 | not finished | | | | | | | more than 16,662 s |
 | 3 | 1ee912d | 71.51 | 139.43 | 133.74 | 141.70 | 0, 0.359 ns | 6.15 ns | not present | 9,447 s |
 | 3 | cd5fd40 | 69.24 | 165.15 | 136.00 | 134.05 | 0, 0.317 ns | 6.69 ns | 1.53 ns | 8,387 s |
 | 3 | 4781b59 | 69.84 | 144.57 | 134.07 | 139.41 | 0, 0.317 ns | 5.09 ns | 1.65 ns | 8,976 s |
@@ -78,8 +102,14 @@ the I/O budget of every interface:
     PASS every margin at or above zero
 
 Seed 2 placed and entered router1 with the other seeds. Its overused wires fell from 64,861 at
-4,934 s of routing to 23,336 at 11,514 s and 12,188 at 14,879 s, the slowest of the four, with
-the machine loaded by the simulations for the first two hours of routing.
+4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at 16,662 s (1,817,000
+iterations), when the run was stopped. It was the slowest of the four, with the machine loaded by
+the simulations for the first two hours of routing. At 1,401,000 iterations it still had 25,058
+overused wires, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
+to 1,567,110 iterations. Its placed wirelength after the last legalisation was 827,771, against
+781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the
+same course, with the simulations beside it for its first hour of routing: 11,283 overused wires
+after 16,639 s of routing and 1,763,000 iterations on 25 December at 01:12 UTC.
 
 sdram_clock keeps 15.7% to 23.1% of margin on the three finished seeds, against 4.8% to 16.5% at
 1ee912d, but 15 to 21 MHz less than the SDRAM change alone reached at cd5fd40. Its worst paths
