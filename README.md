@@ -88,17 +88,17 @@ with an empty HOME.
 (`runs/release_4781b59.md`) and, when that run was stopped with seed 2
 still routing, once more in the same clone and build folder. Every
 place-and-route, golden, flash, netlist, four-state, coverage, full-size
-and reset figure below comes from that run unless the row names another
-commit. Its RTL adds to release 1.1 a flush run of 1,030 filler words
-after every reopen of the host link, the PAUSED `EVENT` of a core reset
-kept until it is sent, `TILES` never read partial, SDRAM controller ports
-closed from the SDRAM-domain reset request, and readiness flags of the
-SDRAM command decision registered from state alone. The later commits
-change documents, tests and checks, the flow by the planted netlist run,
-and one comment of the RTL. Every step of both invocations passed but seed
-2, which the first did not finish and the second was still routing, on the
-same course, at the time of this commit, so make's exit status is not yet
-known (known issue 15). Release 1.2 meets every clock with a tenth of
+and reset figure below comes from the first invocation unless the row
+names another commit. Its RTL adds to release 1.1 a flush run of 1,030
+filler words after every reopen of the host link, the PAUSED `EVENT` of a
+core reset kept until it is sent, `TILES` never read partial, SDRAM
+controller ports closed from the SDRAM-domain reset request, and readiness
+flags of the SDRAM command decision registered from state alone. The later
+commits change documents, tests and checks, the flow by the planted
+netlist run, and one comment of the RTL. Every step of both invocations
+passed but seed 2, which the first did not finish and the second was still
+routing, on the same course, at the time of this commit, so make's exit
+status is not yet known. Release 1.2 meets every clock with a tenth of
 margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and
 4 (known issue 15), all 160 reset runs, the rate on every full-size shape
 and the two-step run, line coverage, the netlist smoke test with its

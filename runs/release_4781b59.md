@@ -51,7 +51,7 @@ ran beside the four seeds, and the load averages read during routing lay between
 
 The same command was given again at 20:24:55 UTC in the same clone, still at 4781b59 with no
 change, and the same build folder. The first invocation's status folder was copied aside, since
-`make full` starts a new one. Make and the flow's stages reran only what was not already made:
+`make full` starts a new one. Make and the flow's stages skipped what they found already made:
 
 - Synthesis, the golden image's synthesis and the place and route of seeds 1, 3 and 4 were
   skipped by `tools/stage.py`, because the digests of their inputs were unchanged. Each seed's
