@@ -257,12 +257,12 @@ reason.
     every clock with a tenth of margin or more, sdram_clock at 149.66,
     144.57 and 153.87 MHz against 137.5, with hold, every crossing bound
     and every I/O budget met. Seed 2 did not finish in the first invocation
-    of `make -j10 -k full` from a clean clone: it had 10,455 overused wires
+    of `make -j10 -k full` from a clean clone: it had 10,455 arcs left to route
     after 16,662 s of router1 when every process of the run was stopped. A
     second invocation in the same clone and build folder, which reused the
     finished seeds and ran the top-level simulations again with the same
     figures, placed seed 2 the same and was routing it on the same course
-    at the time of this commit (11,283 overused wires after 16,639 s of
+    at the time of this commit (11,283 arcs left after 16,639 s of
     routing and 1,763,000 iterations on 25 December at 01:12 UTC). So the
     four-seed target is not yet shown, and make's exit status is not known.
     The run's longest path is seed 2's router1 (known issue 2). At 1ee912d

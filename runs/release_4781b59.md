@@ -17,7 +17,7 @@ cores. A CI run, block testbench runs, and a planted and a clean netlist run on 
 synthesis were made beside the seeds. The run started on 24 December 2026 at 15:02:59 UTC. Every
 step but seed 2 had passed by 18:38:11 UTC, after 3 h 35 min. Seed 2 was still in router1 when
 every process of the run was stopped. Its last line, written at 20:05:00 UTC, gave 10,455
-overused wires after 16,662 s of routing. Make had not ended, so this invocation has no exit
+arcs left in router1's queue after 16,662 s of routing. Make had not ended, so this invocation has no exit
 status and no summary. Section 1.1 gives a second invocation.
 
 The steps, their results and their wall times are given below, from `build/full/status.tsv`.
@@ -60,7 +60,7 @@ change, and the same build folder. The first invocation's status folder was copi
   0.5 s each).
 - Seed 2 was placed and routed again from the start. Its placement was the same, with the same
   wirelength after each legalisation (664,008.875 and 827,771), and router1 gave the same
-  overused-wire count at each of the 1,763 progress lines that both runs had printed when this
+  count of arcs left to route at each of the 1,763 progress lines that both runs had printed when this
   record was written.
 - The top-level simulations and the full-size model ran again and gave the same figures: line
   coverage 92.3% with its 40 runs passing, 160 of 160 reset runs, 0 unknown values in the
@@ -101,14 +101,14 @@ the I/O budget of every interface:
     PASS every clock met, hold met, every crossing within its bound
     PASS every margin at or above zero
 
-Seed 2 placed and entered router1 with the other seeds. Its overused wires fell from 64,861 at
+Seed 2 placed and entered router1 with the other seeds. The arcs left in its router1 queue fell from 64,861 at
 4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at 16,662 s (1,817,000
 iterations), when the run was stopped. It was the slowest of the four, with the machine loaded by
 the simulations for the first two hours of routing. At 1,401,000 iterations it still had 25,058
-overused wires, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
+arcs left, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
 to 1,567,110 iterations. Its placed wirelength after the last legalisation was 827,771, against
 781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the
-same course, with the simulations beside it for its first hour of routing: 11,283 overused wires
+same course, with the simulations beside it for its first hour of routing: 11,283 arcs left
 after 16,639 s of routing and 1,763,000 iterations on 25 December at 01:12 UTC.
 
 sdram_clock keeps 15.7% to 23.1% of margin on the three finished seeds, against 4.8% to 16.5% at
