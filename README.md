@@ -47,7 +47,7 @@ Runs outside CI:
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59, seed 2 unfinished after 4 h 49 min, `runs/release_4781b59.md`; 3 h 12 min at 1ee912d) |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59; seed 2 unfinished after 4 h 49 min there and in two later attempts, the longest with 17,687 s of routing, `runs/release_4781b59.md` sections 1 to 1.2; 3 h 12 min at 1ee912d) |
 
 `make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
 tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
@@ -86,7 +86,8 @@ with an empty HOME.
 **Release 1.2** is the RTL, constraints and flow of 4781b59, on which
 `make -j10 -k full` ran once from a clean clone
 (`runs/release_4781b59.md`) and, when that run was stopped with seed 2
-still routing, once more in the same clone and build folder. Every
+still routing, once more in the same clone and build folder, after which
+seed 2 was routed a third time alone. Every
 place-and-route, golden, flash, netlist, four-state, coverage, full-size
 and reset figure below comes from the first invocation unless the row
 names another commit. Its RTL adds to release 1.1 a flush run of 1,030
@@ -96,9 +97,9 @@ controller ports closed from the SDRAM-domain reset request, and readiness
 flags of the SDRAM command decision registered from state alone. The later
 commits change documents, tests and checks, the flow by the planted
 netlist run, and one comment of the RTL. Every step of both invocations
-passed but seed 2, which the first did not finish and the second was still
-routing, on the same course, at the time of this commit, so make's exit
-status is not yet known. Release 1.2 meets every clock with a tenth of
+passed but seed 2, which router1 did not finish in either invocation or
+in the third attempt, each on the same course, so seed 2 has no routed
+figure and make's exit status is not known. Release 1.2 meets every clock with a tenth of
 margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and
 4 (known issue 15), all 160 reset runs, the rate on every full-size shape
 and the two-step run, line coverage, the netlist smoke test with its
@@ -136,7 +137,7 @@ The figures of each item are given below.
 | Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_4781b59.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 4781b59 (`make full`), 57cea89 for the smaller shapes |
 | Golden image | every clock met, hold too | bridge_clock 127.83, core_clk 96.87, osc_clk 244.68 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_4781b59.md` section 3 | 4781b59 (`make full`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,302 LUT equivalents synthesized (42,334 LUT4, 4,984 CCU2C), 60,291 logic cells after packing (72.1%), 50,155 flip-flops, 149 EBR, 41 multipliers | `runs/release_4781b59.md` section 2, specification section 10 | 4781b59 |
-| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 3 and 4, the committed seed 1 among them: core_clk 67.71 to 69.84, sdram_clock 144.57 to 153.87, bridge_clock 133.19 to 134.07, osc_clk 135.72 to 149.61 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.29 ns against 10 ns, the SDRAM reset request into the controller 1.65 to 1.84 ns against 20 ns; bitstreams packed; seed 2 still routing (known issue 15) | `runs/release_4781b59.md` section 2, `runs/pnr_hold.md` | 4781b59 (`make full`) |
+| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 3 and 4, the committed seed 1 among them: core_clk 67.71 to 69.84, sdram_clock 144.57 to 153.87, bridge_clock 133.19 to 134.07, osc_clk 135.72 to 149.61 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.29 ns against 10 ns, the SDRAM reset request into the controller 1.65 to 1.84 ns against 20 ns; bitstreams packed; seed 2 has no routed figure, because router1 did not finish it in three attempts, the longest with 17,687 s of routing (known issue 15) | `runs/release_4781b59.md` section 2, `runs/pnr_hold.md` | 4781b59 (`make full`) |
 | I/O budgets | every interface budgeted, assumed figures marked | met on seeds 1, 3 and 4: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 6.124 ns; golden image's bridge and flash met | `runs/release_4781b59.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 4781b59 (`make full`) |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_4781b59.md` section 3, `runs/trace_flash_image.md` section 5 | 4781b59 (`make full`) |
 | CI time | about twenty minutes | 18 min 33 s beside four place-and-route runs and the full-size simulations of the release run; 20 min 37 s at 6caeeda | `.ci/run` | CI at 59c9dcc |
@@ -161,8 +162,10 @@ reason.
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
    Router1 took 8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, with
-   other runs beside them, and seed 2 had not finished after 16,662 s
-   (5,504 to 10,242 s at 1ee912d). Router2 levels off at about 35,000
+   other runs beside them, and it did not finish seed 2 in three attempts,
+   the longest with 17,687 s of routing; the same course took up to 1.6
+   times as long from one attempt to another on the build host
+   (5,504 to 10,242 s a seed at 1ee912d). Router2 levels off at about 35,000
    overused wires after the fifth or sixth iteration and then rises, also
    with timing-driven routing off, because the general routing is about
    68% used over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
@@ -256,16 +259,24 @@ reason.
     release run.** Seeds 1, 3 and 4 of the release run at 4781b59 meet
     every clock with a tenth of margin or more, sdram_clock at 149.66,
     144.57 and 153.87 MHz against 137.5, with hold, every crossing bound
-    and every I/O budget met. Seed 2 did not finish in the first invocation
-    of `make -j10 -k full` from a clean clone: it had 10,455 arcs left to route
-    after 16,662 s of router1 when every process of the run was stopped. A
-    second invocation in the same clone and build folder, which reused the
-    finished seeds and ran the top-level simulations again with the same
-    figures, placed seed 2 the same and was routing it on the same course
-    at the time of this commit (11,283 arcs left after 16,639 s of
-    routing and 1,763,000 iterations on 25 December at 01:12 UTC). So the
-    four-seed target is not yet shown, and make's exit status is not known.
-    The run's longest path is seed 2's router1 (known issue 2). At 1ee912d
+    and every I/O budget met. Seed 2 has no routed figure. Router1 did not
+    finish it in the first invocation of `make -j10 -k full` from a clean
+    clone (10,455 arcs left to route after 16,662 s), in a second
+    invocation in the same clone and build folder (11,228 arcs left after
+    17,687 s and 1,786,000 iterations), or in a third attempt of seed 2
+    alone, which took the same course more slowly. Each was stopped, with
+    every other process on the build host, before router1 ended. Processes
+    on that host live at most eight hours, and a run that includes seed 2
+    needs more than five. So the four-seed target is not shown, and
+    make's exit status is not known; every other step of both invocations
+    passed. The run's longest path is seed 2's router1 (known issue 2).
+    Router2, run on each seed's placement for comparison, leaves its
+    lowest count of overused wires at 38,102 on seed 2 against 34,276 to
+    34,980 on the other three, most of the excess in the middle of the
+    die, so seed 2's placement is about a tenth more congested. Its
+    estimate after placement, which is not a routed figure, gives
+    sdram_clock 158.30 MHz, the highest of the four seeds, where the
+    routed seeds came within 4% of theirs. At 1ee912d
     sdram_clock reached only 130.98 MHz on seed 1. The readiness flags of
     the command decision are now registered from the bank state, the timers
     and the head alone, with no change of command latency or bandwidth, and
@@ -274,8 +285,8 @@ reason.
     ns, 7 or 8 levels) from the bank timers or the arbiter's head registers
     into the registered readiness flags, and they place 15 to 21 MHz slower
     than on the SDRAM change alone (cd5fd40, 161.19 to 168.75 MHz on four
-    seeds), for a cause not traced (`runs/release_4781b59.md` sections 1.1
-    and 2, `runs/sdram_margin_cd5fd40.md`).
+    seeds), for a cause not traced (`runs/release_4781b59.md` sections 1
+    to 2, `runs/sdram_margin_cd5fd40.md`).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.

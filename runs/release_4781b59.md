@@ -16,9 +16,10 @@ full` kept each step's status and wall time in `build/full/status.tsv` itself. T
 cores. A CI run, block testbench runs, and a planted and a clean netlist run on this run's
 synthesis were made beside the seeds. The run started on 24 December 2026 at 15:02:59 UTC. Every
 step but seed 2 had passed by 18:38:11 UTC, after 3 h 35 min. Seed 2 was still in router1 when
-every process of the run was stopped. Its last line, written at 20:05:00 UTC, gave 10,455
-arcs left in router1's queue after 16,662 s of routing. Make had not ended, so this invocation has no exit
-status and no summary. Section 1.1 gives a second invocation.
+every process of the run was stopped. Its last line, written at 20:05:00 UTC, gave 10,455 arcs
+left in router1's queue after 16,662 s of routing. Make had not ended, so this invocation has no
+exit status and no summary. Sections 1.1 and 1.2 give a second invocation and a third attempt at
+seed 2 alone.
 
 The steps, their results and their wall times are given below, from `build/full/status.tsv`.
 
@@ -59,16 +60,42 @@ change, and the same build folder. The first invocation's status folder was copi
 - Make found the bench builds, the protocol models and the FP26 comparisons up to date (0.0 to
   0.5 s each).
 - Seed 2 was placed and routed again from the start. Its placement was the same, with the same
-  wirelength after each legalisation (664,008.875 and 827,771), and router1 gave the same
-  count of arcs left to route at each of the 1,763 progress lines that both runs had printed when this
-  record was written.
+  wirelength after each legalisation (664,008.875 and 827,771), and router1 took the same
+  course (section 1.2).
 - The top-level simulations and the full-size model ran again and gave the same figures: line
   coverage 92.3% with its 40 runs passing, 160 of 160 reset runs, 0 unknown values in the
   four-state run, 90 of 90 netlist cells equal, and each full-size sweep in the same number of
   core cycles as in section 4.
 
-Seed 2 was still in router1 when this record was written (section 2), so make had not ended
-and this invocation's exit status is not known either.
+Seed 2 was still in router1 when every process of this invocation was stopped. Its last line,
+written at 01:29 UTC on 25 December, gave 11,228 arcs left to route after 17,687 s of routing
+and 1,786,000 iterations. Make had not ended, so this invocation has no exit status either.
+
+### 1.2 Seed 2 Alone
+
+Seed 2 was routed a third time, alone on the host, by `make pnr-2` in the same clone and build
+folder, from 01:53 UTC on 25 December. `tools/stage.py` skipped synthesis. The placement was the
+same as in both invocations. Router1 gave the same counts in every column of its progress table
+as the second invocation at each of the 1,017 lines that it printed, and the second
+invocation gave the same as the first at all 1,786 lines that both printed. Router1 ran slower
+than in either invocation, although nothing else ran on the host and the kernel counted 0.01 s
+of stolen time in a 10 s sample taken during routing:
+
+| Iterations | First invocation | Second invocation | Seed 2 alone |
+|---|---|---|---|
+| 100,000 | 100 s | 102 s | 131 s |
+| 500,000 | 1,923 s | 1,310 s | 2,077 s |
+| 600,000 | 2,680 s | 1,842 s | 2,848 s |
+| 1,000,000 | 5,740 s | 4,184 s | 6,410 s |
+| 1,786,000 | 16,116 s | 17,687 s | |
+
+The first invocation had the other three seeds and the simulations beside seed 2, the second the
+simulations for the first hour and a CI run later. At the time of this record, the third attempt
+had 51,933 arcs left to route after 6,636 s of routing and 1,017,000 iterations at 03:55 UTC. At that pace it could not finish before it was stopped with the host's other
+processes, which live at most eight hours. The same course thus took up to 1.6 times as long from one attempt to another on
+this host, and router1 has not finished seed 2 in any of the three; the longest reached 17,687 s
+of routing. With synthesis and placement ahead of it, a run that includes seed 2 needs more than
+five hours, so seed 2 has no routed figure (section 2) and `make full` no exit status.
 
 ## 2 Place and Route
 
@@ -86,7 +113,7 @@ each clock: core_clk 55, sdram_clock 137.5, bridge_clock 110 and osc_clk 27.5 MH
 | 1 | 4781b59 | 68.18 | 149.66 | 133.19 | 149.61 | 0, 0.317 ns | 4.46 ns | 1.84 ns | 9,315 s |
 | 2 | 1ee912d | 72.22 | 135.52 | 137.01 | 155.88 | 0, 0.317 ns | 5.96 ns | not present | 10,242 s |
 | 2 | cd5fd40 | 73.34 | 161.19 | 137.04 | 138.47 | 0, 0.332 ns | 6.36 ns | 1.83 ns | 9,519 s |
-| 2 | 4781b59 | not finished | | | | | | | more than 16,662 s |
+| 2 | 4781b59 | not routed (section 1.2) | | | | | | | more than 17,687 s |
 | 3 | 1ee912d | 71.51 | 139.43 | 133.74 | 141.70 | 0, 0.359 ns | 6.15 ns | not present | 9,447 s |
 | 3 | cd5fd40 | 69.24 | 165.15 | 136.00 | 134.05 | 0, 0.317 ns | 6.69 ns | 1.53 ns | 8,387 s |
 | 3 | 4781b59 | 69.84 | 144.57 | 134.07 | 139.41 | 0, 0.317 ns | 5.09 ns | 1.65 ns | 8,976 s |
@@ -101,15 +128,41 @@ the I/O budget of every interface:
     PASS every clock met, hold met, every crossing within its bound
     PASS every margin at or above zero
 
-Seed 2 placed and entered router1 with the other seeds. The arcs left in its router1 queue fell from 64,861 at
-4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at 16,662 s (1,817,000
-iterations), when the run was stopped. It was the slowest of the four, with the machine loaded by
+Seed 2 placed and entered router1 with the other seeds. The arcs left in its router1 queue fell
+from 64,861 at 4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at
+16,662 s (1,817,000 iterations), when the run was stopped. It was the slowest of the four, with the machine loaded by
 the simulations for the first two hours of routing. At 1,401,000 iterations it still had 25,058
 arcs left, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
 to 1,567,110 iterations. Its placed wirelength after the last legalisation was 827,771, against
 781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the
-same course, with the simulations beside it for its first hour of routing: 11,283 arcs left
-after 16,639 s of routing and 1,763,000 iterations on 25 December at 01:12 UTC.
+same course and had 11,228 arcs left after 17,687 s of routing and 1,786,000 iterations when it
+was stopped, and the third attempt (section 1.2) took it again, more slowly.
+
+Router2 was run on the placement of each seed to see where seed 2 differs, as nextpnr
+`--router router2 --router2-heatmap` with the same netlist, constraints, placer, seed and
+floorplan, and stopped after its eighth or ninth iteration. Each seed placed with the same
+wirelength as in the release run. Router2 reached its lowest count of overused wires at the
+sixth iteration on every seed: 38,102 on seed 2 against 34,276, 34,980 and 34,913 on seeds 1, 3
+and 4. Summed over the congestion map of that iteration, seed 2 has 77,597 against 69,490 to
+70,987, and most of the difference lies in the middle of the die, between X 32 and 95 and Y 32
+and 79; in the block from X 32 to 63 and Y 48 to 79 alone it has 16,632 against 13,140 to
+14,995. So seed 2's placement is about a tenth more congested than the other three, in the
+middle of the die, while the other three lie within about 2% of each other. Router1's time does not
+follow the same order among seeds 1, 3 and 4 (seed 4, the slowest, lies between the other two),
+so the count marks seed 2 as the outlier but does not predict router1's time.
+
+Seed 2 therefore has no routed timing, hold, crossing or I/O budget figure, and no worst path.
+What nextpnr gave for it is the timing estimate that it prints after placement, before routing.
+That estimate is listed below beside the routed figures of the other seeds; it is not a result
+against the target. On the three routed seeds, sdram_clock routed between 4.0% below and 2.8%
+above its estimate, and core_clk, bridge_clock and osc_clk routed 12% to 55% above theirs.
+
+| Seed | core_clk estimate, routed | sdram_clock estimate, routed | bridge_clock estimate, routed | osc_clk estimate, routed |
+|---|---|---|---|---|
+| 1 | 54.70, 68.18 | 145.58, 149.66 | 118.92, 133.19 | 98.41, 149.61 |
+| 2 | 56.68, not routed | 158.30, not routed | 119.80, not routed | 94.93, not routed |
+| 3 | 58.04, 69.84 | 150.63, 144.57 | 118.92, 134.07 | 94.38, 139.41 |
+| 4 | 55.14, 67.71 | 157.06, 153.87 | 118.92, 133.64 | 87.70, 135.72 |
 
 sdram_clock keeps 15.7% to 23.1% of margin on the three finished seeds, against 4.8% to 16.5% at
 1ee912d, but 15 to 21 MHz less than the SDRAM change alone reached at cd5fd40. Its worst paths
