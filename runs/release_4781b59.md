@@ -90,12 +90,13 @@ of stolen time in a 10 s sample taken during routing:
 | 1,786,000 | 16,116 s | 17,687 s | |
 
 The first invocation had the other three seeds and the simulations beside seed 2, the second the
-simulations for the first hour and a CI run later. At the time of this record, the third attempt
-had 51,933 arcs left to route after 6,636 s of routing and 1,017,000 iterations at 03:55 UTC. At that pace it could not finish before it was stopped with the host's other
-processes, which live at most eight hours. The same course thus took up to 1.6 times as long from one attempt to another on
-this host, and router1 has not finished seed 2 in any of the three; the longest reached 17,687 s
-of routing. With synthesis and placement ahead of it, a run that includes seed 2 needs more than
-five hours, so seed 2 has no routed figure (section 2) and `make full` no exit status.
+simulations for the first hour and a CI run later. At the time of this record, the third attempt had
+51,933 arcs left to route after 6,636 s of routing and 1,017,000 iterations at 03:55 UTC. At that
+pace it could not finish before it was stopped with the host's other processes, which live at most
+eight hours. The same course thus took up to 1.6 times as long from one attempt to another on this
+host, and router1 has not finished seed 2 in any of the three; the longest reached 17,687 s of
+routing. With synthesis and placement ahead of it, a run that includes seed 2 needs more than five
+hours, so seed 2 has no routed figure (section 2) and `make full` no exit status.
 
 ## 2 Place and Route
 
@@ -128,28 +129,28 @@ the I/O budget of every interface:
     PASS every clock met, hold met, every crossing within its bound
     PASS every margin at or above zero
 
-Seed 2 placed and entered router1 with the other seeds. The arcs left in its router1 queue fell
-from 64,861 at 4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at
-16,662 s (1,817,000 iterations), when the run was stopped. It was the slowest of the four, with the machine loaded by
-the simulations for the first two hours of routing. At 1,401,000 iterations it still had 25,058
-arcs left, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
+Seed 2 placed and entered router1 with the other seeds. The arcs left in its router1 queue fell from
+64,861 at 4,934 s of routing to 23,336 at 11,514 s, 12,188 at 14,879 s and 10,455 at 16,662 s
+(1,817,000 iterations), when the run was stopped. It was the slowest of the four, with the machine
+loaded by the simulations for the first two hours of routing. At 1,401,000 iterations it still had
+25,058 arcs left, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
 to 1,567,110 iterations. Its placed wirelength after the last legalisation was 827,771, against
-781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the
-same course and had 11,228 arcs left after 17,687 s of routing and 1,786,000 iterations when it
-was stopped, and the third attempt (section 1.2) took it again, more slowly.
+781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the same
+course and had 11,228 arcs left after 17,687 s of routing and 1,786,000 iterations when it was
+stopped, and the third attempt (section 1.2) took it again, more slowly.
 
 Router2 was run on the placement of each seed to see where seed 2 differs, as nextpnr
-`--router router2 --router2-heatmap` with the same netlist, constraints, placer, seed and
-floorplan, and stopped after its eighth or ninth iteration. Each seed placed with the same
-wirelength as in the release run. Router2 reached its lowest count of overused wires at the
-sixth iteration on every seed: 38,102 on seed 2 against 34,276, 34,980 and 34,913 on seeds 1, 3
-and 4. Summed over the congestion map of that iteration, seed 2 has 77,597 against 69,490 to
-70,987, and most of the difference lies in the middle of the die, between X 32 and 95 and Y 32
-and 79; in the block from X 32 to 63 and Y 48 to 79 alone it has 16,632 against 13,140 to
-14,995. So seed 2's placement is about a tenth more congested than the other three, in the
-middle of the die, while the other three lie within about 2% of each other. Router1's time does not
-follow the same order among seeds 1, 3 and 4 (seed 4, the slowest, lies between the other two),
-so the count marks seed 2 as the outlier but does not predict router1's time.
+`--router router2 --router2-heatmap` on three threads with the same netlist, constraints, placer,
+seed and floorplan, and stopped after its eighth or ninth iteration. Each seed placed with the same
+wirelength as in the release run. Router2 reached its lowest count of overused wires at the sixth
+iteration on every seed: 38,102 on seed 2 against 34,276, 34,980 and 34,913 on seeds 1, 3 and 4.
+Summed over the congestion map of that iteration, seed 2 has 77,597 against 69,490 to 70,987, and
+most of the difference lies in the middle of the die, between X 32 and 95 and Y 32 and 79; in the
+block from X 32 to 63 and Y 48 to 79 alone it has 16,632 against 13,140 to 14,995. So seed 2's
+placement is about a tenth more congested than the other three, in the middle of the die, while the
+other three lie within about 2% of each other. Router1's time does not follow the same order among
+seeds 1, 3 and 4 (seed 4, the slowest, lies between the other two), so the count marks seed 2 as the
+outlier but does not predict router1's time.
 
 Seed 2 therefore has no routed timing, hold, crossing or I/O budget figure, and no worst path.
 What nextpnr gave for it is the timing estimate that it prints after placement, before routing.
@@ -174,21 +175,21 @@ now lie inside the command decision itself.
 | 3 | 6.92 ns | 8 | the arbiter's head register into the register named after `bank_change` |
 | 4 | 6.50 ns | 7 | the arbiter's head register into the register named after `timers_closed` |
 
-The names are those that nextpnr prints, which synthesis takes from nearby nets. The two
-registers of each path were then looked up by their source attribute in `routed.json` and
-`build/synth/chepstow.json`. On seed 1 the path starts in the bank timer block of
-`sdram_engine.sv` (its `always_ff` at line 338), on seeds 3 and 4 in the head and next registers
-of `sdram_arbiter.sv` (line 283), and on every seed it ends in the block at line 423 that
-registers the readiness flags and the command of the cycle before. On seeds 1 and 3 the end
-register takes the decision's `bank_change` as its input, so it is `bank_change_last`, and the
-path runs through the whole command decision. The LUTs between carry only the cell library's
-source and nets that synthesis named itself, so the expression that each maps was not found.
-The deepest chain from the head register into the readiness flags was seven levels at cd5fd40
-(its run record, section 3). Why these paths place longer beside the link changes than on the
-netlist of cd5fd40 was not traced. core_clk's worst path on every seed runs through an FP26 adder, as at release 1.1
-(14.32 to 14.77 ns, a margin of 35% to 40%). The worst crossing runs from the oscillator-domain
-reset chain into the bridge power-up reset chain on every seed, and the named crossing of the
-SDRAM reset request into the controller's core ports is 1.65 to 1.84 ns against 20 ns.
+The names are those that nextpnr prints, which synthesis takes from nearby nets. The two registers
+of each path were then looked up by their source attribute in `routed.json` and
+`build/synth/chepstow.json`. On seed 1 the path starts in the bank timer block of `sdram_engine.sv`
+(its `always_ff` at line 338), on seeds 3 and 4 in the head and next registers of `sdram_arbiter.sv`
+(line 283), and on every seed it ends in the block at line 423 that registers the readiness flags
+and the command of the cycle before. On seeds 1 and 3 the end register takes the decision's
+`bank_change` as its input, so it is `bank_change_last`, and the path runs through the whole command
+decision. The LUTs between carry only the cell library's source and nets that synthesis named
+itself, so the expression that each maps was not found. The deepest chain from the head register
+into the readiness flags was seven levels at cd5fd40 (its run record, section 3). Why these paths
+place longer beside the link changes than on the netlist of cd5fd40 was not traced. core_clk's worst
+path on every seed runs through an FP26 adder, as at release 1.1 (14.32 to 14.77 ns, a margin of 35%
+to 40%). The worst crossing runs from the oscillator-domain reset chain into the bridge power-up
+reset chain on every seed, and the named crossing of the SDRAM reset request into the controller's
+core ports is 1.65 to 1.84 ns against 20 ns.
 
 Utilization after packing is the same on every seed: 60,291 logic cells (72.1%), 50,155
 flip-flops, 149 DP16KD and 41 MULT18X18D, against 60,207, 50,133, 149 and 41 at release 1.1.
