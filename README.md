@@ -84,28 +84,27 @@ measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
 with an empty HOME.
 
 **Release 1.2** is the RTL, constraints and flow of 4781b59, on which
-`make -j10 -k full` ran once from a clean clone
-(`runs/release_4781b59.md`) and, when that run was stopped with seed 2
-still routing, once more in the same clone and build folder, after which
-seed 2 was routed a third time alone. Every
-place-and-route, golden, flash, netlist, four-state, coverage, full-size
-and reset figure below comes from the first invocation unless the row
-names another commit. Its RTL adds to release 1.1 a flush run of 1,030
+`make -j10 -k full` ran once from a clean clone (`runs/release_4781b59.md`)
+and, when that run was stopped with seed 2 still routing, once more in the
+same clone and build folder, after which seed 2 was routed a third time
+alone. Every place-and-route, golden, flash, netlist, four-state, coverage,
+full-size and reset figure below comes from the first invocation unless the
+row names another commit. Its RTL adds to release 1.1 a flush run of 1,030
 filler words after every reopen of the host link, the PAUSED `EVENT` of a
 core reset kept until it is sent, `TILES` never read partial, SDRAM
 controller ports closed from the SDRAM-domain reset request, and readiness
 flags of the SDRAM command decision registered from state alone. The later
-commits change documents, tests and checks, the flow by the planted
-netlist run, and one comment of the RTL. Every step of both invocations
-passed but seed 2, which router1 did not finish in either invocation or
-in the third attempt, each on the same course, so seed 2 has no routed
-figure and make's exit status is not known. Release 1.2 meets every clock with a tenth of
-margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and
-4 (known issue 15), all 160 reset runs, the rate on every full-size shape
-and the two-step run, line coverage, the netlist smoke test with its
-planted fault, the four-state run and CI within twenty minutes. It does
-not meet the LUT and EBR estimates (known issues 3 and 4), router2 does
-not finish (known issue 2), and it has not been loaded on a device.
+commits change documents, tests and checks, the flow by the planted netlist
+run, and one comment of the RTL. Every step of both invocations passed but
+seed 2, which router1 did not finish in either invocation or in the third
+attempt, each on the same course, so seed 2 has no routed figure and make's
+exit status is not known. Release 1.2 meets every clock with a tenth of
+margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and 4
+(known issue 15), all 160 reset runs, the rate on every full-size shape and
+the two-step run, line coverage, the netlist smoke test with its planted
+fault, the four-state run and CI within twenty minutes. It does not meet
+the LUT and EBR estimates (known issues 3 and 4), router2 does not finish
+(known issue 2), and it has not been loaded on a device.
 
 **Release 1.1** was the RTL, constraints and flow of 1ee912d, on which
 `make -j10 full` ran in 3 h 12 min (`runs/release_1ee912d.md`). It met
@@ -162,13 +161,13 @@ reason.
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes over two hours a seed, and only router1 finishes.**
    Router1 took 8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, with
-   other runs beside them, and it did not finish seed 2 in three attempts,
-   the longest with 17,687 s of routing; the same course took up to 1.6
-   times as long from one attempt to another on the build host
-   (5,504 to 10,242 s a seed at 1ee912d). Router2 levels off at about 35,000
+   other runs beside them (5,504 to 10,242 s a seed at 1ee912d), and it did
+   not finish seed 2 in three attempts, the longest with 17,687 s of
+   routing; the same course took up to 1.6 times as long from one attempt
+   to another on the build host. Router2 levels off at about 35,000
    overused wires after the fifth or sixth iteration and then rises, also
-   with timing-driven routing off, because the general routing is about
-   68% used over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
+   with timing-driven routing off, because the general routing is about 68%
+   used over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
    Long-lived values kept per producing unit in block RAM cut the packed
    logic cells from 60,113 to 57,437 in a trial, but with the block RAMs
    held in their clusters the placed wirelength rose by 7% and router2's
