@@ -135,9 +135,8 @@ Seed 2 placed and entered router1 with the other seeds. The arcs left in its rou
 loaded by the simulations for the first two hours of routing. At 1,401,000 iterations it still had
 25,058 arcs left, where seeds 1, 3 and 4 had 15,099 to 17,445, and those three finished at 1,523,685
 to 1,567,110 iterations. Its placed wirelength after the last legalisation was 827,771, against
-781,246 to 812,369 on the other three. In the second invocation (section 1.1) router1 took the same
-course and had 11,228 arcs left after 17,687 s of routing and 1,786,000 iterations when it was
-stopped, and the third attempt (section 1.2) took it again, more slowly.
+781,246 to 812,369 on the other three. The second invocation and the third attempt (sections 1.1 and
+1.2) took the same course and did not finish either.
 
 Router2 was run on the placement of each seed to see where seed 2 differs, as nextpnr
 `--router router2 --router2-heatmap` on three threads with the same netlist, constraints, placer,
