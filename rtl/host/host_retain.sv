@@ -165,8 +165,14 @@ module host_retain
   logic          query_touches;
   logic [TILE_W-1:0] known_tiles;
   logic          recount;
+  logic          clear_flags;
+  logic          clear_winc;
+  logic          winc_kept;
 
   assign core_in_reset = !core_rst_n;
+  assign clear_flags   = control_write && !control_busy && control_data[CTRL_CLEAR_FLAGS];
+  assign clear_winc    = control_write && !control_busy && control_data[CTRL_CLEAR_WINC];
+  assign winc_kept     = winc && !clear_winc;
   assign control_busy  = sizing || start_pending || resume_pending || recount;
   assign tiles_valid   = status.tiles_valid && !recount;
 
@@ -232,15 +238,7 @@ module host_retain
         end else if (control_data[CTRL_RESUME]) begin
           resume_pending <= 1'b1;
         end
-        if (control_data[CTRL_CLEAR_FLAGS]) begin
-          fp_flags <= '0;
-          refused  <= 1'b0;
-        end
-        if (control_data[CTRL_CLEAR_WINC]) begin
-          winc       <= 1'b0;
-          winc_first <= '0;
-          winc_last  <= '0;
-        end
+        if (control_data[CTRL_CLEAR_FLAGS]) refused <= 1'b0;
       end
 
       // Shape product, NX·NY then times NZ
@@ -318,7 +316,6 @@ module host_retain
           done_tiles <= status.tile_index + 1'b1;
         end
         if (status.tile_done) known_tiles <= status.tiles;
-        fp_flags <= fp_flags | status.fp_event;
         if (sweep_state == BUSY && engine_seen && !start_pulse && !resume_pulse) begin
           if (status.done) begin
             sweep_state <= DONE;
@@ -333,6 +330,9 @@ module host_retain
         engine_seen <= 1'b0;
         event_owed  <= 1'b1;
       end
+
+      // A clear and a flag raised in the same cycle leave the new flag set
+      fp_flags <= (clear_flags ? '0 : fp_flags) | (core_in_reset ? '0 : status.fp_event);
 
       // Link loss and cut copy-out
       if (link_down && sweep_state == BUSY) pause_request <= 1'b1;
@@ -355,8 +355,12 @@ module host_retain
       end
       if (write_failed) begin
         winc <= 1'b1;
-        if (!winc || open_first < winc_first) winc_first <= open_first;
-        if (!winc || open_last > winc_last)   winc_last  <= open_last;
+        if (!winc_kept || open_first < winc_first) winc_first <= open_first;
+        if (!winc_kept || open_last > winc_last)   winc_last  <= open_last;
+      end else if (clear_winc) begin
+        winc       <= 1'b0;
+        winc_first <= '0;
+        winc_last  <= '0;
       end
     end
   end
