@@ -5,7 +5,8 @@
 module host_bridge
   import host_if_pkg::*;
 #(
-  parameter bit TRACE_PRESENT = 1'b0
+  parameter bit TRACE_PRESENT  = 1'b0,
+  parameter bit MEMORY_PRESENT = 1'b1
 ) (
   // USB FIFO bridge, bridge_clk domain
   input  logic           bridge_clk,
@@ -247,7 +248,8 @@ module host_bridge
   logic        payload_error;
 
   host_parser #(
-    .TRACE_PRESENT (TRACE_PRESENT)
+    .TRACE_PRESENT  (TRACE_PRESENT),
+    .MEMORY_PRESENT (MEMORY_PRESENT)
   ) u_parser (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),

@@ -5,8 +5,9 @@
 module host_parser
   import host_link_pkg::*;
 #(
-  parameter int ANSWER_FREE_W = 10,
-  parameter bit TRACE_PRESENT = 1'b0
+  parameter int ANSWER_FREE_W  = 10,
+  parameter bit TRACE_PRESENT  = 1'b0,
+  parameter bit MEMORY_PRESENT = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -420,7 +421,16 @@ module host_parser
               case (opcode)
                 OP_REG_WR: state <= REG_PAYLOAD;
                 OP_REG_RD: state <= REG_READ;
-                OP_MEM_RD: state <= MEM_READ;
+                OP_MEM_RD: begin
+                  if (MEMORY_PRESENT) begin
+                    state <= MEM_READ;
+                  end else begin
+                    pending_type <= TY_WR_NACK;
+                    pending_info <= NACK_ABSENT;
+                    after_answer <= HUNT;
+                    state        <= ANSWER;
+                  end
+                end
                 OP_TRACE_RD: begin
                   if (TRACE_PRESENT) begin
                     state <= TRACE_READ;
@@ -432,7 +442,12 @@ module host_parser
                   end
                 end
                 OP_MEM_WR: begin
-                  if (query_refused) begin
+                  if (!MEMORY_PRESENT) begin
+                    pending_type <= TY_WR_NACK;
+                    pending_info <= NACK_ABSENT;
+                    after_answer <= SKIP;
+                    state        <= ANSWER;
+                  end else if (query_refused) begin
                     pending_type <= TY_WR_NACK;
                     pending_info <= NACK_REFUSED;
                     after_answer <= SKIP;

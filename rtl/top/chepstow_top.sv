@@ -148,7 +148,8 @@ module chepstow_top
 `endif
 
   host_bridge #(
-    .TRACE_PRESENT (PRIMARY)
+    .TRACE_PRESENT  (PRIMARY),
+    .MEMORY_PRESENT (PRIMARY)
   ) u_host (
     .bridge_clk            (bridge_clock),
     .bridge_por_n          (bridge_por_n),
@@ -409,8 +410,9 @@ module chepstow_top
   // ---------------------------------------------------------------------------
   // Golden image: no engine, SDRAM controller or trace
   // ---------------------------------------------------------------------------
-  // The SDRAM stays deselected with its clock low and its bus released, and
-  // the host sees SDRAM_READY low, so memory requests are never accepted.
+  // The SDRAM stays deselected with its clock low and its bus released. The
+  // parser answers every memory request with WR_NACK, so the host memory
+  // port below never sees a command.
   logic core_port_open;
   logic unused_golden;
 
