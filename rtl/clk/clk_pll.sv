@@ -75,6 +75,7 @@ module clk_pll (
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
     .DPHASE_SOURCE    ("DISABLED"),
+    .INT_LOCK_STICKY  ("DISABLED"),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
     .OUTDIVIDER_MUXC  ("DIVC"),

@@ -7,7 +7,7 @@
 // phase and FPHASE counts eighths of a VCO period, so only the phases of
 // outputs relative to each other are meaningful.
 // tb_pll_hold() lets the testbench take lock away, as a PLL that loses its
-// reference would.
+// reference would. LOCK then falls unless INT_LOCK_STICKY is ENABLED.
 `timescale 1ps / 1ps
 
 module EHXPLLL #(
@@ -112,7 +112,8 @@ module EHXPLLL #(
     if (RST || tb_pll_hold() != 0) begin
       reference_edges = 0;
       running = 1'b0;
-      LOCK = 1'b0;
+      // A sticky lock, the primitive's default, falls only with RST
+      if (RST || INT_LOCK_STICKY != "ENABLED") LOCK = 1'b0;
     end else begin
       if (reference_edges > 0) reference_period = $time - last_reference;
       last_reference = $time;
