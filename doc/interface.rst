@@ -80,6 +80,9 @@ Type    Name            Info word and payload
 0xA0    ``EVENT``       info: ``STATUS`` value; no payload
 ======  ==============  ===============================================
 
+A packet with no payload (``WR_ACK``, ``WR_NACK`` and ``EVENT``) carries
+length 0.
+
 Each request that passes its header checks gets exactly one answer, as
 listed below.
 
@@ -95,7 +98,10 @@ Request        Condition                           Answer
 ``MEM_WR``     payload CRC failed                  ``WR_NACK`` 1 after the
                                                    words are stored, sets WINC
 ``MEM_WR``     range owned by a sweep (2.3)        ``WR_NACK`` 2, no write
-``MEM_RD``     always                              ``MEM_DATA``
+``MEM_WR``     no SDRAM controller (golden image)  ``WR_NACK`` 3, payload
+                                                   skipped
+``MEM_RD``     SDRAM controller present            ``MEM_DATA``
+``MEM_RD``     no SDRAM controller (golden image)  ``WR_NACK`` 3
 ``TRACE_RD``   trace buffer connected              ``TRACE_DATA``
 ``TRACE_RD``   no trace buffer (golden image)      ``WR_NACK`` 3
 =============  ==================================  ===========================
@@ -173,7 +179,8 @@ copied into the sweep at an accepted ``START``, so a write during a sweep
 takes effect at the next start. Parameter registers keep their values
 through a core reset and are reset only at power-up or PLL loss.
 Registers 0x20 to 0x2C belong to the trace, flash and configuration units
-(section 2.5), and other indices read as zero.
+(section 2.5), and other indices read as zero. Bits outside the listed
+fields read as zero and ignore writes.
 
 =======  ================  ======  ==========  ================================
 Index    Name              Access  Reset       Fields
@@ -240,16 +247,19 @@ START sets REFUSED and changes nothing else.
   the input and start-of-step buffers.
 
 A START or RESUME is decided on the parameter values written before it,
-and parameter writes that follow it wait until it is decided.
-``TILES`` is recounted for up to 12 core cycles after an accepted START
-and after a core reset. A read that includes ``TILES``, and the ``WR_ACK``
-of a ``CTRL`` write that holds START, wait until the count is valid, so
-the host never reads a partial count. The golden image has no engine, and
-there ``TILES`` reads as 0 and is always valid. An accepted
-START latches the parameter registers, sets BUSY and
-RESUMABLE, clears REFUSED, CUT, ``DONE_TILES`` and sets ``CUT_TILE`` to
-0xFFFF. The host must give consecutive sweeps different ``SWEEP_SEQ``
-values.
+and parameter writes that follow it wait until it is decided. An accepted
+START latches the parameter registers, sets BUSY and RESUMABLE, clears
+REFUSED, CUT, ``DONE_TILES`` and sets ``CUT_TILE`` to 0xFFFF. The host
+must give consecutive sweeps different ``SWEEP_SEQ`` values. ``TILES`` is
+recounted for up to 12 core cycles after an accepted START and after a
+core reset. A read that includes ``TILES``, and the ``WR_ACK`` of a
+``CTRL`` write that holds START, wait until the count is valid, so the
+host never reads a partial count.
+
+The golden image has no engine or SDRAM controller. There SDRAM_READY
+stays clear, ``TILES`` reads as 0 and is always valid, and an accepted
+START sets BUSY and RESUMABLE and runs nothing, so BUSY stays set until a
+core reset makes the sweep PAUSED.
 
 A RESUME is accepted only when PAUSED or DONE is set, RESUMABLE is set,
 WINC is clear, no ``MEM_WR`` is in progress, and ``RESUME_TILE`` is at most
@@ -273,8 +283,9 @@ named by the latched roles, or the coordinate regions 0xA20000 to
 0xB54FFF, is answered with ``WR_NACK`` 2 and writes nothing. The level
 records lie at 0xA20000 to 0xA20FFF and the column records at 0xA21000 to
 0xB54FFF (specification, section 6.2). A buffer that
-no latched role names can be written. After DONE such a write is accepted
-and clears RESUMABLE.
+no latched role names can be written. After DONE a ``MEM_WR`` that touches
+a latched buffer or a coordinate region is accepted and clears RESUMABLE,
+and one of an unnamed buffer leaves it set.
 
 Each ``MEM_WR`` that fails its payload CRC, is cut off by a link loss, or
 is in progress when the core is reset alone sets WINC and widens
@@ -466,11 +477,14 @@ of ``CTRL`` while a START or   applied
 RESUME is being decided
 ``CTRL`` with START and        START is decided and RESUME is ignored
 RESUME both set
+``CTRL`` with CLEAR_FLAGS or   the clears act first, then the request is decided, so a START
+CLEAR_WINC and START or        with CLEAR_WINC while WINC is set is accepted
+RESUME
 START while BUSY               refused, sets REFUSED, the running sweep is not disturbed
 RESUME while BUSY, or START    the second request is decided after the first, and is refused
 after an accepted RESUME       while the first one's sweep is BUSY
-CLEAR_FLAGS or CLEAR_WINC      takes effect at once. Flags raised by the sweep after it are
-during a sweep                 kept
+CLEAR_FLAGS or CLEAR_WINC      takes effect at once. Flags raised by the sweep in the cycle of
+during a sweep                 the clear or after it are kept
 Two core memory ports on one   each port's bursts are served in its own request order, and
 SDRAM bank or row              bursts of different ports in grant order, which is free. No
                                two of the engine's ports write one address in a sweep, and
@@ -537,7 +551,9 @@ Port               Dir     Width  Bank      Clock             Meaning
 ``user_reset_n``   in      1      1         none              core reset button, pull-up
 ``led``            out     4      1         osc_clk           PLL locked (0), SDRAM ready
                                                               (1), bridge clock running
-                                                              (2), core port open (3)
+                                                              (2), SDRAM controller's core
+                                                              ports open (3), dark in the
+                                                              golden image
 ``sdram_clk``      out     1      7 (G3)    forward_clk       forwarded SDRAM clock
 ``sdram_cke``      out     1      7         sdram_clk         clock enable
 ``sdram_cs_n``     out     1      7         sdram_clk         chip select
@@ -614,8 +630,9 @@ Source  Event                      Code                Payload
         accepted, lowest port      (2:0)               (31:24), address (23:0)
         first
 1       tile finished              0                   tile index
-2       start or resume pulse, or  pause (2), resume   sweep sequence (31:24),
-        rise of the pause request  (1), start (0)      first tile (15:0)
+2       start or resume pulse, or  pause (bit 2),      sweep sequence (31:24),
+        rise of the pause request  resume (bit 1),     first tile (15:0)
+                                   start (bit 0)
 3       floating-point event       flags (2:0)         tile index
 ======  =========================  ==================  =========================
 

@@ -11,7 +11,9 @@ dedicated input of the upper-right PLL (pin C18, bank 2). That second PLL
 only deskews it (section 7.8), and its output clocks the bridge port logic.
 No clock in the image is gated or divided in the fabric.
 A unit that the chip clocks from a divider runs on core_clk with the enable
-of ``tech_clock_div``.
+of ``tech_clock_div``. Its ``enable_pulse`` is high for one clock cycle in
+every ``DIVIDE``, the first after the ``DIVIDE``-th edge from reset, and
+low in reset.
 
 The clocks are listed below.
 
@@ -193,8 +195,8 @@ forces them, since the image raises them only together with others.
        parameter registers are kept. CUT and ``CUT_TILE`` do not change.
        A ``MEM_WR`` in progress sets WINC over its whole range. A device
        packet being sent is cut. ``TILES`` is counted again from the
-       latched shape after the release and reads 0 or a partial sum
-       until the count is valid (section 4.9).
+       latched shape after the release, and a read that includes it
+       waits until the count is valid (section 4.9).
      - Every finished tile, the sweep's input buffers and the coordinate
        records are kept. The controller finishes the burst in progress
        and drops the queued core commands (section 7.6).
@@ -233,13 +235,13 @@ forces them, since the image raises them only together with others.
      - As for osc_clk.
      - Loads again and starts the sweep.
 
-A device packet that a core reset cuts is never completed. The port drops
-the word it still holds when the bridge closes, so the first device word
-after a reopen is always a sync word. The host must drop a packet that has
-stopped part way once it has been ready for 100 µs without a word, which
-every button reset exceeds by the 2.62 ms hold. Resets shorter than that,
-such as a brief loss of lock, leave the host inside the cut packet until
-its CRC fails.
+A device packet that a reset of either side cuts is never completed. After
+every reopen the device sends the flush run of the interface document,
+section 1.3, and the first word after the run is a sync word. A host inside
+the cut packet takes filler words until that packet's CRC fails, however
+short the reset was. The host's drop of a packet that has stopped for
+100 µs while it could take words remains for packets that stop for any
+other reason.
 
 7.4 Crossings
 -------------
@@ -278,6 +280,13 @@ Flash confirm and reload   core_clk, osc_clk     two-flop (section 9.5)     20 n
 
 forward_clk carries no data, so it has no crossing. Its phase against
 sdram_clk is part of the I/O budget of section 7.5.
+
+The crossings are built from the blocks ``sync_2ff``, ``reset_sync``,
+``async_fifo``, ``async_fifo_level`` and ``bridge_reset``. A further block,
+``handshake``, has no instance in the image. A word offered to it with
+``src_valid`` is taken at a src_clk edge with ``src_ready`` high and must
+be held until then, and each word taken gives one dst_clk cycle of
+``dst_valid`` with ``dst_data``.
 
 The SDRAM reset request (``pll_good`` and the PLL lock in ``clk_reset``)
 also clears the controller's core-side synchronizer ``u_request_sync``

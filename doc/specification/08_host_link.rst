@@ -369,8 +369,10 @@ Field              Width   Meaning
 ``tile_index``     16      tile of the ``tile_done`` pulse
 ``tiles``          16      tiles in the shape of ``params``
 ``tiles_valid``    1       ``tiles`` is final for the shape of ``params``
-``fp_event``       3       invalid (0), overflow (1), divide by zero (2)
-                           of an interior evaluation, pulses
+``fp_event``       3       invalid (0), overflow (1), divide by zero (2),
+                           pulses, from the face operations of every
+                           evaluated position and the cell operations of
+                           an interior one (section 2.7)
 ``sweep_cycles``   32      core cycles of the last sweep
 ``datapath_busy``  32      issued evaluations of the last sweep
 ``sdram_busy``     32      core cycles of the last sweep with a word on
