@@ -37,20 +37,22 @@ The settings of the first PLL are given below. The VCO runs at 500 MHz, inside t
 same outputs, at which core_clk can only be 52.08 MHz, so the dividers are
 set by hand.
 
-=================  =========  ==========================================
-Parameter          Value      Effect
-=================  =========  ==========================================
-``CLKI_DIV``       1          25 MHz at the phase detector
-``CLKFB_DIV``      5          CLKOP locked to 125 MHz
-``FEEDBK_PATH``    CLKOP      external feedback through the clock net
-``CLKOP_DIV``      4          VCO 500 MHz, sdram_clk 125 MHz
-``CLKOS_DIV``      4          forward_clk 125 MHz
-``CLKOS_CPHASE``   2          forward_clk one VCO period (2 ns) late
-``CLKOS_FPHASE``   5          and 5 × 0.25 ns more, 3.25 ns in all
-``CLKOS2_DIV``     10         core_clk 50 MHz
-``CLKOP_CPHASE``,  1          coarse phase of sdram_clk and core_clk
+=====================  ==========  ==========================================
+Parameter              Value       Effect
+=====================  ==========  ==========================================
+``CLKI_DIV``           1           25 MHz at the phase detector
+``CLKFB_DIV``          5           CLKOP locked to 125 MHz
+``FEEDBK_PATH``        CLKOP       external feedback through the clock net
+``CLKOP_DIV``          4           VCO 500 MHz, sdram_clk 125 MHz
+``CLKOS_DIV``          4           forward_clk 125 MHz
+``CLKOS_CPHASE``       2           forward_clk one VCO period (2 ns) late
+``CLKOS_FPHASE``       5           and 5 × 0.25 ns more, 3.25 ns in all
+``CLKOS2_DIV``         10          core_clk 50 MHz
+``CLKOP_CPHASE``,      1           coarse phase of sdram_clk and core_clk
 ``CLKOS2_CPHASE``
-=================  =========  ==========================================
+``INT_LOCK_STICKY``    DISABLED    lock falls with a loss of lock, so the PLL
+                                   domains are reset (section 7.3)
+=====================  ==========  ==========================================
 
 The bridge PLL runs its VCO at 600 MHz (``CLKI_DIV`` 1, ``CLKFB_DIV`` 1,
 ``CLKOP_DIV`` and ``CLKOS_DIV`` 6). CLKOP is fed back through a global
@@ -74,6 +76,9 @@ forwarded clock pin.
 With ``SIMULATION`` defined, ``clk_pll`` is a behavioural model. It raises
 ``locked`` after 64 osc_clk edges and then starts sdram_clk (8 ns),
 forward_clk (8 ns, 3.25 ns after sdram_clk) and core_clk (20 ns) together.
+The top-level testbench builds the primitive branch instead, with a
+behavioural EHXPLLL that can drop lock on request. Its ``LOCK`` then falls
+only when ``INT_LOCK_STICKY`` is disabled, as in the device.
 A testbench drives only osc_clk and bridge_clk and must be built with
 Verilator's ``--timing`` option. The SDRAM pad models in ``rtl/sdram/``
 delay every output, the forwarded clock included, by 4.5 ns and the data

@@ -74,6 +74,9 @@ Port                         Dir     Width  Meaning
 The parameter ``TRACE_PRESENT`` connects ``TRACE_RD`` to the trace word
 port. It is set in the primary image and clear in the golden image, which
 answers ``TRACE_RD`` with ``WR_NACK`` 3 and ignores the trace inputs.
+``MEMORY_PRESENT`` connects ``MEM_RD`` and ``MEM_WR`` to the SDRAM port in
+the same way. The golden image answers both with ``WR_NACK`` 3, skips a
+``MEM_WR``'s payload and never offers a command to the port.
 
 Every pin is registered once at the pad, in and out, including the bus
 enable. The two halves of each speed-bridge FIFO are reset together, and
