@@ -78,8 +78,8 @@ With ``SIMULATION`` defined, ``clk_pll`` is a behavioural model. It raises
 forward_clk (8 ns, 3.25 ns after sdram_clk) and core_clk (20 ns) together.
 The top-level testbench builds the primitive branch instead, with a
 behavioural EHXPLLL that can drop lock on request. Its ``LOCK`` then falls
-only when ``INT_LOCK_STICKY`` is disabled, as the primitive's parameter
-is documented to act.
+only when ``INT_LOCK_STICKY`` is disabled, which is how the project reads
+the primitive's parameter.
 A testbench drives only osc_clk and bridge_clk and must be built with
 Verilator's ``--timing`` option. The SDRAM pad models in ``rtl/sdram/``
 delay every output, the forwarded clock included, by 4.5 ns and the data
