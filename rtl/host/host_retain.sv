@@ -168,11 +168,13 @@ module host_retain
   logic          clear_flags;
   logic          clear_winc;
   logic          winc_kept;
+  logic          start_taken;
 
   assign core_in_reset = !core_rst_n;
   assign clear_flags   = control_write && !control_busy && control_data[CTRL_CLEAR_FLAGS];
   assign clear_winc    = control_write && !control_busy && control_data[CTRL_CLEAR_WINC];
   assign winc_kept     = winc && !clear_winc;
+  assign start_taken   = start_pending && !sizing && start_accept;
   assign control_busy  = sizing || start_pending || resume_pending || recount;
   assign tiles_valid   = status.tiles_valid && !recount;
 
@@ -336,7 +338,9 @@ module host_retain
 
       // Link loss and cut copy-out
       if (link_down && sweep_state == BUSY) pause_request <= 1'b1;
-      if (cut && cut_seq == params.sweep_seq) begin
+      // A cut of the old sweep in the cycle its successor starts is dropped,
+      // since the parameters still hold the old sequence then.
+      if (cut && cut_seq == params.sweep_seq && !start_taken) begin
         if (!cut_valid) begin
           cut_valid <= 1'b1;
           cut_tile  <= cut_tile_in;
