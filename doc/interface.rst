@@ -256,10 +256,12 @@ core reset. A read that includes ``TILES``, and the ``WR_ACK`` of a
 ``CTRL`` write that holds START, wait until the count is valid, so the
 host never reads a partial count.
 
-The golden image has no engine or SDRAM controller. There SDRAM_READY
-stays clear, ``TILES`` reads as 0 and is always valid, and an accepted
+The golden image has no engine, SDRAM controller or trace capture. There
+SDRAM_READY stays clear, ``TILES`` reads as 0 and is always valid, and the
+trace registers 0x20 to 0x23 read as zero and ignore writes. An accepted
 START sets BUSY and RESUMABLE and runs nothing, so BUSY stays set until a
-core reset makes the sweep PAUSED.
+core reset makes the sweep PAUSED. A RESUME of tile 0 is then accepted and
+sets BUSY again in the same way.
 
 A RESUME is accepted only when PAUSED or DONE is set, RESUMABLE is set,
 WINC is clear, no ``MEM_WR`` is in progress, and ``RESUME_TILE`` is at most
