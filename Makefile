@@ -49,7 +49,7 @@ datapath:
 
 blocks:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/trace tests/flash tests/engine tests/common \
-	  tests/host/test_tiles_wait.py
+	  tests/host/test_tiles_wait.py tests/host/test_cut_start.py
 
 # The top-level tests run in groups side by side, after one build of each
 # bench so that no two groups build the same one.

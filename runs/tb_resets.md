@@ -291,3 +291,54 @@ core reset during a held read were not run. With `tiles_valid` tied high the rec
 holds a `TILES` read and the START acknowledge for the two cycles after an accepted START. The
 specification, section 8.10, says that nothing waits in the golden image, which is true only of
 the engine's count.
+
+## 9 Cut Copy-out at a START Decision
+A cut of the previous sweep's `COPY` packet in the cycle in which a START is decided and accepted
+set CUT and `CUT_TILE` of the new sweep, against the interface specification, sections 2.2 and 2.4.
+In that cycle the latched sequence still held the old value, so the cut matched, and its branch of
+`host_retain` came after the START's clear in the same block. The new sweep's own first cut was
+then never recorded, because CUT was already set. One cycle later the same cut was ignored. The cut
+condition now leaves out the cycle in which a START is taken (446192b).
+
+`tests/host/tb_cut_start.sv` wires `host_regs` and `host_retain` as `host_bridge` does and drives
+the register bus as the parser does and the cut inputs as `host_tx` does, one cycle a packet. An
+engine model is busy for about 40 cycles after each start and then shows DONE, or PAUSED when a
+pause was requested. Each trial writes the parameter registers with a new `SWEEP_SEQ`, presents the
+CTRL write of START with the old sweep DONE, and cuts a packet of the old sweep at one offset from
+3 cycles before that write to 8 cycles beyond the start pulse, at least to 30. The decision is
+taken to be the cycle before the start pulse that the block sends to the engine, and the first
+sweep after power-up gives the pulse offset, so the bench does not rely on the length of the shape
+check. After each START the bench reads `STATUS` and `CUT_TILE`. It then cuts a packet of the new
+sweep as a positive control, reads both again, and clears CUT with a further START without a cut.
+`tests/host/test_cut_start.py` requires, at every offset, the old sweep DONE and CUT set in the
+decision cycle only for offsets before it, the new sweep BUSY with CUT clear and `CUT_TILE` 0xFFFF,
+the control's CUT with its own tile, and CUT clear again after the further START.
+
+On 4847578 the START was decided at offset 23, and all 36 offsets (-3 to 32) passed. The test file
+closed with `4 passed in 20.24s`, and `make blocks` with `44 passed in 246.44s` at a load average
+of 23. The same test on the four host RTL files of 7bd57da fails at offset 23 alone, as below, and
+the bench's line for that offset is given before and after the change.
+
+    offset 23: new sweep shows CUT
+    offset 23: CUT_TILE 0x011a after the START, expected 0xffff
+    offset 23: CUT_TILE 0x011a after a cut of the new sweep, expected 0x021a
+    1 failed, 3 deselected in 4.88s
+
+| Read at offset 23 | 7bd57da | 4847578 |
+|---|---|---|
+| `STATUS` after the START | 0x000036d1 (CUT set) | 0x000036c1 |
+| `CUT_TILE` after the START | 0x011a, the old sweep's tile | 0xFFFF |
+| `CUT_TILE` after a cut of the new sweep (tile 0x021a) | 0x011a | 0x021a |
+
+**Checks seen to fail on planted faults.** Three faults are planted in copies of `host_retain` in
+the build folder, and each must fail at the offsets listed and with the lines that go with them.
+
+| Planted fault | Failing offsets | Lines required at each |
+|---|---|---|
+| cut condition of 7bd57da, decision cycle not left out | 23 | new sweep shows CUT; `CUT_TILE` of the old cut after the START and after the control |
+| sequence not compared | 24 to 32 | the same three lines |
+| register `SWEEP_SEQ` compared instead of the latched value | -3 to 22 | old sweep CUT 0 in the decision cycle |
+
+**Not checked.** The parser and `host_tx` are not in the bench, so each cut is a pulse of one
+cycle, and cuts in consecutive cycles were not driven. A RESUME, which also clears CUT, was not
+tried against an old cut, and no core reset or link loss was made during a trial.
