@@ -144,7 +144,7 @@ coverage: $(COVERAGE)/top/Vchepstow_top
 	  TB_COVERAGE_FILE=$(COVERAGE)/$$name.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_6x36x5 \
 	    --scenario=trace-trigger --flows=$$flows > $(COVERAGE)/$$name.log || true; \
 	done
-	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done core-cut tiles; do \
+	for kind in core-sweep core-copy cable-copy clock-copy osc sdram last-tile after-done core-cut tiles pll; do \
 	  TB_COVERAGE_FILE=$(COVERAGE)/reset_$$kind.dat $(COVERAGE)/top/Vchepstow_top $(ROOT)/tests/cases/random_110x7x5 \
 	    --scenario=reset --reset=$$kind > $(COVERAGE)/reset_$$kind.log || true; \
 	done

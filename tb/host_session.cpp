@@ -89,7 +89,8 @@ void HostSession::poll() {
         fits = packet.opcode == hostlink::REG_DATA && packet.length == request.length && packet.info == request.address;
         break;
       case hostlink::MEM_RD:
-        fits = packet.opcode == hostlink::MEM_DATA && packet.length == request.length && packet.info == request.address;
+        fits = (packet.opcode == hostlink::MEM_DATA && packet.length == request.length &&
+                packet.info == request.address) || (!memory_present_ && packet.opcode == hostlink::WR_NACK);
         break;
       case hostlink::TRACE_RD:
         fits = (packet.opcode == hostlink::TRACE_DATA && packet.length == request.length &&

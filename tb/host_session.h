@@ -38,6 +38,8 @@ public:
   void set_chunk(uint32_t words) { chunk_ = words; }
   void set_window(int packets) { window_ = packets; }
   void set_timeout(uint64_t ps) { timeout_ps_ = ps; }
+  // Without an SDRAM controller (golden image) memory requests get WR_NACK
+  void set_memory_present(bool present) { memory_present_ = present; }
 
   bool write_registers(uint32_t address, const std::vector<uint32_t>& values);
   bool write_register(uint32_t address, uint32_t value) { return write_registers(address, {value}); }
@@ -143,6 +145,7 @@ private:
   uint32_t   chunk_ = 256;
   int        window_ = 4;
   uint64_t   timeout_ps_ = 200000000;
+  bool       memory_present_ = true;
   uint8_t    next_tag_ = 1;
 
   std::map<uint8_t, Outstanding> outstanding_;

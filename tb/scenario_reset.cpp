@@ -306,6 +306,8 @@ private:
   void mid_write(bool core, bool cable_out);
   void bridge_copy(bool cable_out);
   void osc_reset();
+  void pll_loss();
+  void check_reset_values(const std::string& what);
   void sdram_reset();
   void last_tile(bool after_done);
 
@@ -697,25 +699,116 @@ void ResetRun::osc_reset() {
     if (list.back().fall < forced) bench_.fail(std::string(DOMAIN_NAME[d]) + " not asserted by the osc_clk reset");
   }
 
-  // Every register from STATUS to TILES is back at its reset value
+  check_reset_values("osc_clk reset");
+
+  // The host loads again and the sweep runs from the start
+  if (power_up() && load_all() && start(sweep) && bench_.wait_done(sweep)) finish(sweep);
+}
+
+// Every register from STATUS to TILES is back at its reset value
+void ResetRun::check_reset_values(const std::string& what) {
   std::vector<uint32_t> values;
   bench_.session_.read_registers(hostlink::STATUS, 20, values);
   std::vector<uint32_t> reset_values(20, 0);
   reset_values[hostlink::BUF_SEL - hostlink::STATUS] = 0x24;
   reset_values[hostlink::CUT_TILE - hostlink::STATUS] = 0xFFFF;
-  if (values.size() == reset_values.size()) {
-    values[0] &= ~uint32_t(hostlink::SDRAM_READY);
-    for (size_t n = 0; n < values.size(); n++)
-      if (values[n] != reset_values[n]) {
-        char text[96];
-        std::snprintf(text, sizeof text, "register 0x%02zx reads 0x%x after the osc_clk reset, reset value 0x%x",
-                      n + 3, values[n], reset_values[n]);
-        bench_.fail(text);
-      }
+  if (values.size() != reset_values.size()) return;
+  values[0] &= ~uint32_t(hostlink::SDRAM_READY);
+  for (size_t n = 0; n < values.size(); n++)
+    if (values[n] != reset_values[n]) {
+      char text[112];
+      std::snprintf(text, sizeof text, "register 0x%02zx reads 0x%x after the %s, reset value 0x%x", n + 3, values[n],
+                    what.c_str(), reset_values[n]);
+      bench_.fail(text);
+    }
+}
+
+// Loss of the main PLL's lock during a sweep. The SDRAM, keep and core
+// domains are reset together, the retained block with them, and are
+// released once lock has held for LOCK_CYCLES, with no button hold. The
+// host then loads again and starts the sweep over.
+void ResetRun::pll_loss() {
+  const CaseSweep& sweep = bench_.case_.sweeps[0];
+  if (!start(sweep)) return;
+  bench_.wait_time(uniform(10, 350) * US);
+
+  const Domain lost_domains[] = {SDRAM, KEEP, CORE};
+  size_t before[DOMAINS];
+  for (int d = 0; d < DOMAINS; d++) before[d] = watch_.count(Domain(d));
+  auto* root = bench_.top_->rootp;
+  const uint64_t hold = uniform(2, 20) * US;
+  bench_.note("PLL lock held off for %.0f us with sweep state %u, DONE_TILES %u", hold / 1e6, watch_.sweep_state(),
+              watch_.done_tiles());
+  bench_.pll_dropped_ = true;
+  bench_.sweep_running_ = false;
+  bench_.host_.hold_tx(false);
+  const uint64_t lost = bench_.now_;
+  set_pll_hold(1);
+  bench_.wait_time(hold);
+
+  // While lock is lost
+  const uint8_t leds = bench_.top_->led;
+  const bool locked = root->chepstow_top__DOT__pll_locked;
+  bool reset = true;
+  std::string asserted;
+  for (Domain d : lost_domains) {
+    const bool seen = watch_.count(d) > before[d] && watch_.assertions(d).back().fall >= lost && !watch_.level(d);
+    if (!seen) bench_.fail(std::string(DOMAIN_NAME[d]) + " not asserted while PLL lock is lost");
+    reset = reset && seen;
+    if (seen) asserted += std::string(asserted.empty() ? "" : ", ") + DOMAIN_NAME[d];
+  }
+  bench_.note("%.0f us into the loss: PLL lock %d, LEDs 0x%x, asserted: %s", hold / 1e6, locked, leds,
+              asserted.empty() ? "none" : asserted.c_str());
+  if (locked) bench_.fail("PLL reports lock while its reference is held off");
+  if (leds & 0x1) bench_.fail("LED 0 (PLL locked) lit while PLL lock is lost");
+  if (leds & 0x2) bench_.fail("LED 1 (SDRAM ready) lit while PLL lock is lost");
+  if (leds & 0x8) bench_.fail("LED 3 (core port open) lit while PLL lock is lost");
+  if (!(leds & 0x4)) bench_.fail("LED 2 (bridge clock running) dark while the main PLL is out of lock");
+  if (!reset) {
+    set_pll_hold(0);
+    return;
   }
 
+  // Lock returns, and a status read waits at the pins for the core release
+  auto relocked = std::make_shared<uint64_t>(0);
+  on([root] { return root->chepstow_top__DOT__pll_locked; }, [this, relocked] { *relocked = bench_.now_; });
+  set_pll_hold(0);
+  bench_.session_.forget_copies();
+  uint32_t status = 0;
+  first_read(CORE, hostlink::STATUS, status);
+  if (!*relocked) {
+    bench_.fail("PLL never locked again");
+    return;
+  }
+
+  // Releases counted from the return of lock
+  for (Domain d : {SDRAM, KEEP}) {
+    const uint64_t rise = watch_.released(d);
+    const double cycles = rise > *relocked ? double(rise - *relocked) / OSC_PS : -1;
+    bench_.note("%s released %.1f osc_clk cycles after the PLL locked again", DOMAIN_NAME[d], cycles);
+    if (cycles < 256 || cycles > 264)
+      bench_.fail(std::string(DOMAIN_NAME[d]) + " released " + std::to_string(cycles) +
+                  " osc_clk cycles after lock returned, expected 256 to 264");
+  }
+  const uint64_t keep_rise = watch_.released(KEEP), core_rise = watch_.released(CORE);
+  bench_.note("core_rst_n released %.3f us after keep_rst_n",
+              core_rise >= keep_rise ? (core_rise - keep_rise) / 1e6 : -1.0);
+  if (core_rise < keep_rise || core_rise > keep_rise + US)
+    bench_.fail("core_rst_n not released with keep_rst_n after a loss of lock");
+  if (watch_.count(OSC) != before[OSC] || watch_.count(BRIDGE) != before[BRIDGE])
+    bench_.fail("osc_clk or bridge domain reset by a loss of PLL lock");
+  for (Domain d : lost_domains)
+    if (watch_.count(d) != before[d] + 1) bench_.fail(std::string(DOMAIN_NAME[d]) + " asserted more than once");
+
+  // The retained block was reset with the rest, and the SDRAM is initialized again
+  bench_.note("after the loss of lock: STATUS 0x%x", status);
+  if (status & hostlink::SDRAM_READY) bench_.fail("SDRAM_READY set while the SDRAM is initialized again");
+  if (status & ~uint32_t(hostlink::SDRAM_READY))
+    bench_.fail("STATUS " + hex(status) + " after a loss of lock, sweep state or flags kept");
+  check_reset_values("loss of PLL lock");
+
   // The host loads again and the sweep runs from the start
-  if (power_up() && load_all() && start(sweep) && bench_.wait_done(sweep)) finish(sweep);
+  if (bench_.wait_ready() && load_all() && start(sweep) && bench_.wait_done(sweep)) finish(sweep);
 }
 
 // The SDRAM-domain reset, forced, since the image raises it only together
@@ -1126,6 +1219,7 @@ void ResetRun::execute(const std::string& kind) {
   else if (kind == "cable-copy") bridge_copy(true);
   else if (kind == "clock-copy") bridge_copy(false);
   else if (kind == "osc") osc_reset();
+  else if (kind == "pll") pll_loss();
   else if (kind == "sdram") sdram_reset();
   else if (kind == "last-tile") last_tile(false);
   else if (kind == "after-done") last_tile(true);

@@ -233,6 +233,16 @@ def test_heavy_link_faults():
     assert passed(bench("random_8x6x5", "--faults=0.5", "--sweeps=1"))
 
 
+def test_clear_flags():
+    """A sweep over a cell of zero total density raises FP_FLAGS 0x5 (invalid and divzero). CLEAR_FLAGS with no
+    sweep running clears FP_FLAGS, REFUSED and LINK_ERR at once, and FP_FLAGS still reads 0 50 us later and after a
+    second CLEAR_FLAGS."""
+    result = bench("random_10x9x7", "--scenario=clear-flags")
+    assert passed(result)
+    assert ("clear flags: FP_FLAGS 0x5 after the sweep, 0x0 right behind CLEAR_FLAGS, 0x0 50 us later, "
+            "0x0 behind a second CLEAR_FLAGS") in result.stdout
+
+
 def test_golden_image():
     """The golden variant answers registers, refuses TRACE_RD with WR_NACK 3 and keeps PROGRAMN released. It has no
     engine, so a REG_RD of 0x00 to 0x3F, in one packet and in three, and a START are each answered within 100 us and
@@ -240,3 +250,12 @@ def test_golden_image():
     result = bench("rest_8x6x5", top="golden")
     assert passed(result)
     assert "golden image: REG_RD of 0x00 to 0x3F in one and in three packets, START, each answered" in result.stdout
+
+
+def test_golden_memory_requests():
+    """The golden image has no SDRAM controller, so MEM_WR (its payload skipped) and MEM_RD are each answered by
+    WR_NACK 3 within 500 us, and a REG_RD of ID queued behind each is answered after it."""
+    result = bench("rest_8x6x5", "--scenario=golden-memory", top="golden")
+    assert passed(result)
+    assert ("golden memory: MEM_WR of 4 words at 0x100 WR_NACK 3, ID behind it read; "
+            "MEM_RD of 4 words at 0x100 WR_NACK 3, ID behind it read") in result.stdout

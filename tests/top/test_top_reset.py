@@ -39,6 +39,7 @@ KINDS = {
     "run-core":    ("random_8x6x5",   "first cycle after core_rst_n released"),
     "sync-run":    ("random_8x6x5",   "first cycle after core_rst_n released"),
     "tiles":       ("random_110x7x5", "first cycle after core_rst_n released"),
+    "pll":         ("random_110x7x5", "first cycle after core_rst_n released"),
 }
 
 # Lines that the cases of a cut device packet, a close during the flush run
@@ -62,6 +63,9 @@ LINES = {
     "tiles":     [TILES.format(when) for when in ("read right behind START", "read after the WR_ACK of START",
                                                   "read right behind an NX write", "read right behind an NY write",
                                                   "read waiting through a core reset")],
+    "pll":       [r"into the loss: PLL lock 0, LEDs 0x4, asserted: sdram_rst_n, keep_rst_n, core_rst_n",
+                  r"sdram_rst_n released 2[56]\d\.\d osc_clk cycles after the PLL locked again",
+                  r"keep_rst_n released 2[56]\d\.\d osc_clk cycles after the PLL locked again"],
 }
 
 # The moment of every disturbance is drawn from the seed, so each case runs

@@ -181,3 +181,84 @@ model are not checked. TRACE_RD and the flash port are not exercised, apart from
 confirmation and a FLASH_STATUS check that PROGRAMN was never pulsed. The 1 ms bridge hold is
 checked only after a stop of the testbench's own, not after power-up. Only one seed was run for
 each case.
+
+## 8 Regression Tests of Three RTL Fixes
+
+Three faults were fixed after 7bd57da, and each now has a test in the top-level testbench. In
+6fe2e8e CLEAR_FLAGS clears `FP_FLAGS` again. The clear had been a branch of the CTRL decode that
+the later accumulation of `fp_event` overrode in every cycle outside a core reset, against the
+interface document, sections 2.1 and 2.8. In da7b929 the golden image answers `MEM_WR` and
+`MEM_RD` with `WR_NACK` 3 and skips the write's payload. Before, the parser sent both to its memory
+states, whose port the golden image ties idle, so neither the request nor any request behind it
+was answered (interface document, sections 1.2 and 1.3). In b03660f the main PLL is built with
+`INT_LOCK_STICKY` disabled. The primitive's default keeps `LOCK` high after the first lock, so a
+loss of lock reset none of the domains that the specification, section 7.3, resets on it.
+
+The tests are listed below.
+
+| Test | CI group | Run |
+|---|---|---|
+| `test_clear_flags` | top-links | Scenario `clear-flags` on random_10x9x7, with cell (5,4,3) given ρ' = −lev_rho so that its total density is zero. NX 10, NY 9, NZ 7, `BUF_SEL` 0x24, RK_A 0, RK_B 1.0, RK_C 0 and `SWEEP_SEQ` 0x55, then START, a second START while BUSY (REFUSED) and one header with a bad CRC (`LINK_ERR` 1). After DONE `FP_FLAGS` must read 0x5, and 0 in a read queued right behind CLEAR_FLAGS, 50 us later and behind a second CLEAR_FLAGS, with REFUSED and `LINK_ERR` clear and DONE kept. |
+| `test_golden_memory_requests` | top-links | Scenario `golden-memory` on the golden image. A `MEM_WR` of 4 words at 0x100 with good CRCs, then a `MEM_RD` of 4 words there, each with a `REG_RD` of `ID` queued behind it. Each must get `WR_NACK` 3 and the read its `REG_DATA`, within 500 us. |
+| `test_reset[pll]` | top-reset-cases | Reset kind `pll` on random_110x7x5, with lock held off for 2 to 20 us (drawn from the seed) 10 to 350 us into sweep 1. While it is off, `sdram_rst_n`, `keep_rst_n` and `core_rst_n` must be asserted and the LEDs read 0x4 (lock, SDRAM ready and core port dark). `sdram_rst_n` and `keep_rst_n` are released 256 to 264 osc_clk cycles after lock returns, `core_rst_n` within 1 us of `keep_rst_n`, and neither osc_clk nor the bridge side is reset. A `STATUS` read waiting at the pins is answered at its first attempt with 0 (SDRAM_READY clear), and `STATUS` to `TILES` read their reset values. The host then loads again, and every interior cell of the sweep is compared. |
+
+The `MEM_WR` payload of the golden test is itself a whole `REG_RD` frame under a tag that no
+request uses, so a parser that hunted through the payload would answer it. On a copy of the RTL
+whose golden parser hunts after that `WR_NACK` instead of skipping, the run failed with
+
+    2666.356 us: session: answer type 0x81 with unknown tag 240
+    FAIL: 1 errors
+
+The zero-density input is made by the testbench from random_10x9x7 and not committed as a case
+folder, because the model's driver has no kind for it and tests/cases holds exactly the folders
+that `make -C model cases` writes. The model therefore gives no expected flags for it, and the
+test takes 0x5 (invalid and divide by zero) as read from the RTL of 38b9f9d.
+
+Each test was run on the tree of 7bd57da with the present `tb/` and `tests/top/`, so with the
+behavioural EHXPLLL that keeps a sticky lock high through `tb_pll_hold()`, and on the working
+tree at 38b9f9d. The command was `python3 -m pytest tests/top/test_top.py -k "clear_flags or
+golden_memory"`, or `tests/top/test_top_reset.py -k "test_reset and pll"`, with `BUILD` and
+`TEST_BUILD` set to a build folder of each tree. The results are given below.
+
+| Test | 7bd57da | 38b9f9d | Wall time at 38b9f9d |
+|---|---|---|---|
+| `test_clear_flags` | failed, `FP_FLAGS` 0x5 in all three reads | passed, 0x0 in all three | 19 s |
+| `test_golden_memory_requests` | failed, no answer to either request or the reads behind them | passed, each answered within 1 us | 0.8 s |
+| `test_reset[pll]` | failed, lock kept, no domain reset, LEDs 0xF | passed, seeds 1 to 8 | 38 to 41 s, one of three workers |
+
+The failing runs on 7bd57da ended with
+
+    2955.360 us: FP_FLAGS reads 0x5 right behind CLEAR_FLAGS, expected 0
+    3007.012 us: FP_FLAGS reads 0x5 50 us after CLEAR_FLAGS, expected 0
+    3007.947 us: FP_FLAGS reads 0x5 right behind a second CLEAR_FLAGS, expected 0
+    FAIL: 3 errors
+
+    3161.805 us: MEM_WR of 4 words at 0x100 not answered within 500 us in the golden image
+    3661.805 us: REG_RD of ID behind the MEM_WR not answered within 500 us in the golden image
+    4161.805 us: MEM_RD of 4 words at 0x100 not answered within 500 us in the golden image
+    4661.805 us: REG_RD of ID behind the MEM_RD not answered within 500 us in the golden image
+    FAIL: 9 errors
+
+    [  4109.575 us] 7 us into the loss: PLL lock 1, LEDs 0xf, asserted: none
+    4109.575 us: sdram_rst_n not asserted while PLL lock is lost
+    4109.575 us: keep_rst_n not asserted while PLL lock is lost
+    4109.575 us: core_rst_n not asserted while PLL lock is lost
+    FAIL: 7 errors
+
+and the passing runs at 38b9f9d with
+
+    result    clear flags: FP_FLAGS 0x5 after the sweep, 0x0 right behind CLEAR_FLAGS, 0x0 50 us later, 0x0 behind a second CLEAR_FLAGS
+    result    golden memory: MEM_WR of 4 words at 0x100 WR_NACK 3, ID behind it read; MEM_RD of 4 words at 0x100 WR_NACK 3, ID behind it read
+    [  4109.572 us] 7 us into the loss: PLL lock 0, LEDs 0x4, asserted: sdram_rst_n, keep_rst_n, core_rst_n
+    [  4149.648 us] sdram_rst_n released 258.3 osc_clk cycles after the PLL locked again
+    [  4149.648 us] keep_rst_n released 258.6 osc_clk cycles after the PLL locked again
+
+At 38b9f9d `make top-links` closed with `19 passed, 19 deselected in 540.49s` and
+`make top-reset-cases` with `22 passed, 21 skipped in 299.17s`, both at a load average of 11 to
+14 from other jobs on the host. The earlier PLL test (`--pll-drop=10`) also fails on 7bd57da with
+the sticky model, but only through 241 errors of the SDRAM model, such as "command before the
+100 us power-up wait", because the testbench restarts the model while the device runs on.
+
+**Not checked.** `make coverage` and `make top-resets`, whose lists now hold the `pll` kind, were
+not run, and the `pll` kind was run on seeds 1 to 8 only by hand. The flags of the zero-density
+sweep are not compared with the model.
