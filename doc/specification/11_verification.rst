@@ -40,12 +40,20 @@ TILES wait                             ``host_regs``, ``host_retain`` and the   
                                        write, a START and a core reset, and with
                                        ``tiles_valid`` tied high as in the golden
                                        image (section 8.10)
+CUT at a START                         ``host_regs`` and ``host_retain``, a cut    CI
+                                       of the previous sweep's copy-out at every
+                                       offset from 3 cycles before a START to 8
+                                       beyond its pulse, three planted faults
 Watchdog period                        ``config_reload`` at its own 10 s period,   CI
                                        the pulse edge and the last confirm edge
                                        of section 9.7
 Top level                              short cases, directed resets and faults,    CI
                                        each domain's reset alone with an access
-                                       in the first cycle after it, link loss in
+                                       in the first cycle after it, a loss of
+                                       the main PLL's lock, CLEAR_FLAGS after a
+                                       sweep that raised ``FP_FLAGS``, the
+                                       golden image's answers to ``MEM_WR`` and
+                                       ``MEM_RD``, link loss in
                                        the last tile, trace capture with every
                                        entry compared with a model of its
                                        sources, flash port against a W25Q128JV
