@@ -47,7 +47,7 @@ Runs outside CI:
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 2 within 3 h 22 min from a clean clone of 4781b59; seed 2 unfinished after 4 h 49 min there and in two later attempts, the longest with 17,687 s of routing, `runs/release_4781b59.md` sections 1 to 1.2; 3 h 12 min at 1ee912d) |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 4 within 2 h 58 min from a clean clone of 446192b, seed 4 unfinished after 3 h 41 min, `runs/release_446192b.md` section 1; at 4781b59 seed 2 did not finish in three attempts; 3 h 12 min at 1ee912d) |
 
 `make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
 tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
@@ -83,28 +83,31 @@ Each figure names the run record it comes from and the commit it was
 measured at. "CI at X" is a run of `.ci/run` on a clean clone of commit X
 with an empty HOME.
 
-**Release 1.2** is the RTL, constraints and flow of 4781b59, on which
-`make -j10 -k full` ran once from a clean clone (`runs/release_4781b59.md`)
-and, when that run was stopped with seed 2 still routing, once more in the
-same clone and build folder, after which seed 2 was routed a third time
-alone. Every place-and-route, golden, flash, netlist, four-state, coverage,
-full-size and reset figure below comes from the first invocation unless the
-row names another commit. Its RTL adds to release 1.1 a flush run of 1,030
-filler words after every reopen of the host link, the PAUSED `EVENT` of a
-core reset kept until it is sent, `TILES` never read partial, SDRAM
-controller ports closed from the SDRAM-domain reset request, and readiness
-flags of the SDRAM command decision registered from state alone. The later
-commits change documents, tests and checks, the flow by the planted netlist
-run, and one comment of the RTL. Every step of both invocations passed but
-seed 2, which router1 did not finish in either invocation or in the third
-attempt, each on the same course, so seed 2 has no routed figure and make's
-exit status is not known. Release 1.2 meets every clock with a tenth of
-margin, hold, every crossing bound and every I/O budget on seeds 1, 3 and 4
-(known issue 15), all 160 reset runs, the rate on every full-size shape and
-the two-step run, line coverage, the netlist smoke test with its planted
-fault, the four-state run and CI within twenty minutes. It does not meet
-the LUT and EBR estimates (known issues 3 and 4), router2 does not finish
-(known issue 2), and it has not been loaded on a device.
+**Release 1.3** is the RTL, constraints and flow of 446192b, on which
+`make -j10 -k full` ran from a clean clone (`runs/release_446192b.md`).
+Every place-and-route, golden, flash, netlist, four-state, coverage,
+full-size and reset figure below comes from that run unless the row names
+another commit. Its RTL mends four faults of release 1.2: CLEAR_FLAGS
+left `FP_FLAGS` set, the golden image never answered `MEM_RD` or `MEM_WR`
+and then took no other request, the main PLL was built with a sticky lock,
+so a loss of lock reset none of the PLL domains, and a cut of the previous
+sweep's copy-out in the cycle of an accepted START marked the new sweep as
+cut. Each has a test that fails on the RTL of 7bd57da and passes now. The
+later commits add those tests and change documents only. Every step
+passed but seed 4, which was still in router1 when the run's results were
+recorded (17,441 arcs left to route after 11,850 s of
+routing), so make's exit status is not known. Release 1.3 meets every
+clock with a tenth of margin, hold, every crossing bound and every I/O
+budget on seeds 1, 2 and 3, the committed seed 1 among them (known issue
+15), all 160 reset runs and the new PLL-loss kind on eight seeds, the rate
+on every full-size shape and the two-step run, line coverage, the netlist
+smoke test with its planted fault, the four-state run and CI. It does not
+meet the LUT and EBR estimates (known issues 3 and 4), router2 does not
+finish (known issue 2), and it has not been loaded on a device.
+
+**Release 1.2** was the RTL, constraints and flow of 4781b59
+(`runs/release_4781b59.md`). It met every clock with a tenth of margin on
+seeds 1, 3 and 4, and router1 did not finish seed 2 in three attempts.
 
 **Release 1.1** was the RTL, constraints and flow of 1ee912d, on which
 `make -j10 full` ran in 3 h 12 min (`runs/release_1ee912d.md`). It met
@@ -120,26 +123,26 @@ The figures of each item are given below.
 | Item | Target | Result | Source | Commit |
 |---|---|---|---|---|
 | Kernel | full scheme, count by class | 637 operations (FADD 331, FMUL 286, RCP 7, SQRT 6, EOS 7) | specification, section 2 | CI at bcf9a65 (graph regenerated) |
-| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_4781b59.md` section 4 | 4781b59 (`make full`), first at 0a5de31 and da6c5c8 |
+| Bit-exact model, full size | both sweeps, divergence error reported | divergence error 7.1e-6 and 1.0e-5 (128 × 96 × 64), 7.1e-6 to 1.5e-5 over the five runs; tile order equal to full mesh on the four rate shapes at 62-cell rows and on 512 × 32 × 48 at 56 | `runs/model_fullsize.md` sections 1 and 4, `runs/release_446192b.md` section 4 | 446192b (`make full`), first at 0a5de31 and da6c5c8 |
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
-| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 4781b59 adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_4781b59.md` section 4 | eaf534b, 91e0f4e, 4781b59 (`make full`) |
-| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 42 s, commit model 204 states, framing model 44,572 states below 1 s; every fault variant finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_4781b59.md` section 4 | 4781b59 (`make full`) |
-| Unit, model, datapath and block tests | pass | unit 299 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56, the rate estimate against specification section 4.11 and the planted netlist pick among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, `TILES` wait, issue-control, FIFO and register-slice benches 40 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md`, `runs/tb_resets.md` section 8 | CI at 59c9dcc |
-| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at 59c9dcc |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty reset kinds on seed 1 (seeds 1 to 8 in the row below), the golden image answering a read of registers 0x00 to 0x3F and START, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, specification section 11.2 | CI at 59c9dcc |
-| Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed: 20 reset kinds, the nine new ones cutting device packets behind a stalled host, closing the link during the flush run and reading `TILES`, every first request after the last reopen answered at its first attempt, each of the 96 flush runs counted to their end 1,030 words; the seed 4 SDRAM-domain run that failed at 1ee912d passes; on the release 1.1 RTL (009b72a) every new kind fails | `runs/release_4781b59.md` section 4, `runs/tb_resets.md` section 7 | 4781b59 (`make full`), a9bbef6 for release 1.1 RTL |
-| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at 59c9dcc |
-| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at 59c9dcc |
-| Line coverage | 90% of RTL lines | 92.3% (6,950 of 7,526; trace 100.0%, flash 97.7%, sdram 99.8%, host 96.5%, core 99.0%), every one of its 40 runs passing, the nine new reset kinds among them | `runs/release_4781b59.md` section 4 | 4781b59 (`make full`) |
-| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; `make tb-netlist-planted` on the same netlist inverted the sign LUT of `u_fadd_00`, found through its result register, and failed with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_4781b59.md` section 4, `runs/tb_netlist.md` section 9 | 4781b59 (`make full`), planted run at 95c8ad3 on that synthesis, CI at 59c9dcc (`make netlist-undefined`) |
-| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_4781b59.md` section 4, `runs/fourstate_top.md` | 4781b59 (`make full`) |
-| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_4781b59.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 4781b59 (`make full`), 57cea89 for the smaller shapes |
-| Golden image | every clock met, hold too | bridge_clock 127.83, core_clk 96.87, osc_clk 244.68 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_4781b59.md` section 3 | 4781b59 (`make full`) |
-| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,302 LUT equivalents synthesized (42,334 LUT4, 4,984 CCU2C), 60,291 logic cells after packing (72.1%), 50,155 flip-flops, 149 EBR, 41 multipliers | `runs/release_4781b59.md` section 2, specification section 10 | 4781b59 |
-| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 3 and 4, the committed seed 1 among them: core_clk 67.71 to 69.84, sdram_clock 144.57 to 153.87, bridge_clock 133.19 to 134.07, osc_clk 135.72 to 149.61 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.29 ns against 10 ns, the SDRAM reset request into the controller 1.65 to 1.84 ns against 20 ns; bitstreams packed; seed 2 has no routed figure, because router1 did not finish it in three attempts, the longest with 17,687 s of routing (known issue 15) | `runs/release_4781b59.md` section 2, `runs/pnr_hold.md` | 4781b59 (`make full`) |
-| I/O budgets | every interface budgeted, assumed figures marked | met on seeds 1, 3 and 4: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 6.124 ns; golden image's bridge and flash met | `runs/release_4781b59.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 4781b59 (`make full`) |
-| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_4781b59.md` section 3, `runs/trace_flash_image.md` section 5 | 4781b59 (`make full`) |
-| CI time | about twenty minutes | 18 min 33 s beside four place-and-route runs and the full-size simulations of the release run; 20 min 37 s at 6caeeda | `.ci/run` | CI at 59c9dcc |
+| FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 446192b adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_446192b.md` section 4 | eaf534b, 91e0f4e, 446192b (`make full`) |
+| Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 53 s, commit model 204 states, framing model 44,572 states below 1 s; each of the eleven fault variants finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_446192b.md` section 4 | 446192b (`make full`) |
+| Unit, model, datapath and block tests | pass | unit 299 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56, the rate estimate against specification section 4.11 and the planted netlist pick among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, `TILES` wait, CUT at a START, issue-control, FIFO and register-slice benches 44 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md`, `runs/tb_resets.md` sections 8 and 9 | CI at e015a8b |
+| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at e015a8b |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty-one reset kinds on seed 1 (seeds 1 to 8 in the row below), a loss of the main PLL's lock resetting the PLL domains, CLEAR_FLAGS clearing `FP_FLAGS` after a sweep that raised it, the golden image answering a read of registers 0x00 to 0x3F and START, and `MEM_WR` and `MEM_RD` with `WR_NACK` 3, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, `runs/release_446192b.md` section 5, specification section 11.2 | CI at e015a8b |
+| Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed: the 20 reset kinds of 446192b, every first request after the last reopen answered at its first attempt, every flush run counted to its end 1,030 words; the new kind `pll` (loss of the main PLL's lock) 8 of 8 seeds, fails on the sticky build; on the release 1.1 RTL (009b72a) every kind new in release 1.2 fails | `runs/release_446192b.md` sections 4 and 5, `runs/tb_resets.md` section 7 | 446192b (`make full`), `pll` at e015a8b, a9bbef6 for release 1.1 RTL |
+| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at e015a8b |
+| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at e015a8b |
+| Line coverage | 90% of RTL lines | 92.2% (6,950 of 7,536; trace 100.0%, flash 97.7%, sdram 99.8%, host 95.1%, core 99.0%), every one of its 41 runs passing | `runs/release_446192b.md` section 4 | 446192b (`make full`) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; `make tb-netlist-planted` on the same netlist inverted the sign LUT of `u_fadd_00`, found through its result register, and failed with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_446192b.md` section 4, `runs/tb_netlist.md` section 9 | 446192b (`make full`), CI at e015a8b (`make netlist-undefined`) |
+| Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_446192b.md` section 4, `runs/fourstate_top.md` | 446192b (`make full`) |
+| Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_446192b.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 446192b (`make full`), 57cea89 for the smaller shapes |
+| Golden image | every clock met, hold too | bridge_clock 131.48, core_clk 103.97, osc_clk 234.14 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_446192b.md` section 3 | 446192b (`make full`) |
+| Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,338 LUT equivalents synthesized (42,366 LUT4, 4,986 CCU2C), 60,329 logic cells after packing (72.1%), 50,155 flip-flops, 149 EBR, 41 multipliers | `runs/release_446192b.md` section 2, specification section 10 | 446192b |
+| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 2 and 3, the committed seed 1 among them: core_clk 67.96 to 69.38, sdram_clock 152.00 to 162.42, bridge_clock 130.14 to 135.30, osc_clk 138.68 to 143.12 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.01 ns against 10 ns, the SDRAM reset request into the controller 1.33 to 2.01 ns against 20 ns; bitstreams packed; seed 4 has no routed figure, because router1 had not finished it when the results were recorded (known issue 15) | `runs/release_446192b.md` section 2, `runs/pnr_hold.md` | 446192b (`make full`) |
+| I/O budgets | every interface budgeted, assumed figures marked | met on seeds 1, 2 and 3: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.083 ns; golden image's bridge and flash met | `runs/release_446192b.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 446192b (`make full`) |
+| Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_446192b.md` section 3, `runs/trace_flash_image.md` section 5 | 446192b (`make full`) |
+| CI time | about twenty minutes | 23 min 46 s beside the four place-and-route runs and the full-size simulations of the release run; 18 min 33 s at 59c9dcc beside the seeds of release 1.2 | `.ci/run` | CI at e015a8b |
 
 ## Known issues
 
@@ -159,22 +162,23 @@ reason.
    19 cells when the interior is narrower than 15 columns. The second
    shape that was planned, 64 × 128 × 96, could not be run, because the
    model's bubble case goes invalid above about 84 levels.
-2. **Routing takes over two hours a seed, and only router1 finishes.**
-   Router1 took 8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, with
-   other runs beside them (5,504 to 10,242 s a seed at 1ee912d), and it did
-   not finish seed 2 in three attempts, the longest with 17,687 s of
-   routing; the same course took up to 1.6 times as long from one attempt
-   to another on the build host. Router2 levels off at about 35,000
-   overused wires after the fifth or sixth iteration and then rises, also
-   with timing-driven routing off, because the general routing is about 68%
-   used over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7).
-   Long-lived values kept per producing unit in block RAM cut the packed
-   logic cells from 60,113 to 57,437 in a trial, but with the block RAMs
-   held in their clusters the placed wirelength rose by 7% and router2's
-   overuse by about a fifth, so that trial is not committed
-   (`runs/pnr_primary_routed.md`, section 3).
-3. **LUT use is above the estimate.** The image takes 52,302 LUT
-   equivalents at 4781b59 against about 50,000 (specification section 10.1), so its
+2. **Routing takes about two hours or more a seed, and only router1
+   finishes.** Router1 took 9,165, 6,883 and 7,840 s on seeds 1, 2 and 3 of
+   446192b, and had not finished seed 4 after 11,850 s, with other runs
+   beside them (8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, where it
+   did not finish seed 2 in three attempts, the longest with 17,687 s of
+   routing). The same course took up to 1.6 times as long from one attempt
+   to another on the build host. Router2 levels off at about 35,000 overused
+   wires after the fifth or sixth iteration and then rises, also with
+   timing-driven routing off, because the general routing is about 68% used
+   over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7). Long-lived
+   values kept per producing unit in block RAM cut the packed logic cells
+   from 60,113 to 57,437 in a trial, but with the block RAMs held in their
+   clusters the placed wirelength rose by 7% and router2's overuse by about
+   a fifth, so that trial is not committed (`runs/pnr_primary_routed.md`,
+   section 3).
+3. **LUT use is above the estimate.** The image takes 52,338 LUT
+   equivalents at 446192b against about 50,000 (specification section 10.1), so its
    logic fill after packing is 72% rather than the 60% that the
    requirements expect. Each FP26 adder takes about 520 LUT equivalents
    against 350, and three attempts did not reach 380 because a bare
@@ -255,37 +259,19 @@ reason.
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
 15. **Margin shown on three of the four seeds, and no exit status for the
-    release run.** Seeds 1, 3 and 4 of the release run at 4781b59 meet
-    every clock with a tenth of margin or more, sdram_clock at 149.66,
-    144.57 and 153.87 MHz against 137.5, with hold, every crossing bound
-    and every I/O budget met. Seed 2 has no routed figure. Router1 did not
-    finish it in the first invocation of `make -j10 -k full` from a clean
-    clone (10,455 arcs left to route after 16,662 s), in a second
-    invocation in the same clone and build folder (11,228 arcs left after
-    17,687 s and 1,786,000 iterations), or in a third attempt of seed 2
-    alone, which took the same course more slowly. Each was stopped, with
-    every other process on the build host, before router1 ended. Processes
-    on that host live at most eight hours, and a run that includes seed 2
-    needs more than five. So the four-seed target is not shown, and
-    make's exit status is not known; every other step of both invocations
-    passed. The run's longest path is seed 2's router1 (known issue 2).
-    Router2, run on each seed's placement for comparison, leaves its
-    lowest count of overused wires at 38,102 on seed 2 against 34,276 to
-    34,980 on the other three, most of the excess in the middle of the
-    die, so seed 2's placement is about a tenth more congested. Its
-    estimate after placement, which is not a routed figure, gives
-    sdram_clock 158.30 MHz, the highest of the four seeds, where the
-    routed seeds came within 4% of theirs. At 1ee912d
-    sdram_clock reached only 130.98 MHz on seed 1. The readiness flags of
-    the command decision are now registered from the bank state, the timers
-    and the head alone, with no change of command latency or bandwidth, and
-    the engine and arbiter registers are held in the SDRAM command region.
-    The worst sdram_clock paths now run through the decision (6.50 to 6.92
-    ns, 7 or 8 levels) from the bank timers or the arbiter's head registers
-    into the registered readiness flags, and they place 15 to 21 MHz slower
-    than on the SDRAM change alone (cd5fd40, 161.19 to 168.75 MHz on four
-    seeds), for a cause not traced (`runs/release_4781b59.md` sections 1
-    to 2, `runs/sdram_margin_cd5fd40.md`).
+    release run.** Seeds 1, 2 and 3 of the release run at 446192b meet every
+    clock with a tenth of margin or more, sdram_clock at 155.84, 152.00 and
+    162.42 MHz against 137.5, with hold, every crossing bound and every I/O
+    budget met. Seed 4 has no routed figure. Router1 had 17,441 arcs left to
+    route after 11,850 s of routing when the run's results had to be
+    recorded, because processes on the build host live at most eight hours,
+    and make's exit status is therefore not known. Every other step passed.
+    Its estimate after placement, which is not a routed figure, gave
+    core_clk 49.19 and sdram_clock 137.87 MHz, the lowest of the four seeds,
+    where the routed seeds came 25% to 30% above their core_clk estimates.
+    Router1 finished seed 2 of this netlist, the seed that it did not finish
+    at 4781b59, in 6,883 s, so the seed that routers cannot finish moves
+    with the netlist (`runs/release_446192b.md` sections 1 and 2).
 16. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
@@ -384,27 +370,36 @@ reason.
     between tiles of 58 and 60 cells was not traced further. The SDRAM
     occupancy counters sit in the testbench's SDRAM model, so a device's
     host cannot read them (`runs/tb_occupancy_7a0f143.md`).
-30. **Testbench limits of the 62-cell tests.** The reset cases find a
-    running tile by the sweep sequencer's state code, so a new state must
-    be encoded after the others. The write-protection probes run only
-    while BUSY, not while PAUSED, and the balanced-tile resume is run at
-    one tile index. The three large cases (128 × 110 × 5, 1,100 × 6 × 5 and
-    6 × 1,100 × 5) are written by the model at test time rather than
-    committed. The model refuses odd tile widths, and `TILE_COLS` must be
-    even, so seams at odd tile widths are no longer tested. A read of
-    `TILES` through the link reaches the register bus 17 or 19 cycles after
-    a START or a core reset, after the 12-cycle recount, so the read wait
-    is shown by the TILES wait bench on the register bus alone, at 62-cell
-    rows, without the parser (`runs/tb_resets.md`, section 8).
-31. **Flush run limits.** An `EVENT` that the framer has taken and a later
-    close cuts is not sent again, and sweep state changes made before the
-    framer takes an owed `EVENT` give one `EVENT`. Every reopen holds packets back for the
-    run, 20.6 µs without host traffic and 26 to 39 µs with the bench's
-    host stalls. The claim that every close reaches the framer as a link
-    loss rests on reading `bridge_reset`, `host_bridge` and `host_port`,
-    not on a proof, and the framing model has no word values, so a packet
-    cut just before a CRC word equal to the filler is completed with the
-    device's own words and is not shown by it. The testbench's host learns
-    of each close from the design's reset nets, not from the pins, and the
-    run before the first sync word after power-up is not held to 1,030
-    words (specification, sections 8.7 and 8.11, `runs/tb_resets.md`).
+30. **Testbench limits.** The expected `FP_FLAGS` of the CLEAR_FLAGS test,
+    0x5 for a cell of zero total density, is read from the RTL, because the
+    model's case driver has no kind for that input. The block bench of CUT
+    at a START drives each cut as a pulse of one cycle and tries no RESUME
+    against an old cut. The `pll` kind joined the coverage runs after the
+    release run, so the release's line coverage does not include it. In the
+    62-cell tests the reset cases find a running tile by the sweep
+    sequencer's state code, so a new state must be encoded after the others.
+    The write-protection probes run only while BUSY, not while PAUSED, and
+    the balanced-tile resume is run at one tile index. The three large cases
+    (128 × 110 × 5, 1,100 × 6 × 5 and 6 × 1,100 × 5) are written by the
+    model at test time rather than committed. The model refuses odd tile
+    widths, and `TILE_COLS` must be even, so seams at odd tile widths are no
+    longer tested. A read of `TILES` through the link reaches the register
+    bus 17 or 19 cycles after a START or a core reset, after the 12-cycle
+    recount, so the read wait is shown by the TILES wait bench on the
+    register bus alone, at 62-cell rows, without the parser
+    (`runs/tb_resets.md`, section 8).
+31. **Flush run limits.** By a reading of `host_tx` that no run checks, an
+    `EVENT` carries the `STATUS` value at the time it is sent, so one owed
+    by DONE and sent behind a stalled `COPY` after a new START reports BUSY.
+    An `EVENT` that the framer has taken and a later close cuts is not sent
+    again, and sweep state changes made before the framer takes an owed
+    `EVENT` give one `EVENT`. Every reopen holds packets back for the run,
+    20.6 µs without host traffic and 26 to 39 µs with the bench's host
+    stalls. The claim that every close reaches the framer as a link loss
+    rests on reading `bridge_reset`, `host_bridge` and `host_port`, not on a
+    proof, and the framing model has no word values, so a packet cut just
+    before a CRC word equal to the filler is completed with the device's own
+    words and is not shown by it. The testbench's host learns of each close
+    from the design's reset nets, not from the pins, and the run before the
+    first sync word after power-up is not held to 1,030 words
+    (specification, sections 8.7 and 8.11, `runs/tb_resets.md`).
