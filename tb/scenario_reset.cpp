@@ -712,7 +712,10 @@ void ResetRun::check_reset_values(const std::string& what) {
   std::vector<uint32_t> reset_values(20, 0);
   reset_values[hostlink::BUF_SEL - hostlink::STATUS] = 0x24;
   reset_values[hostlink::CUT_TILE - hostlink::STATUS] = 0xFFFF;
-  if (values.size() != reset_values.size()) return;
+  if (values.size() != reset_values.size()) {
+    bench_.fail("registers STATUS to TILES not read after the " + what);
+    return;
+  }
   values[0] &= ~uint32_t(hostlink::SDRAM_READY);
   for (size_t n = 0; n < values.size(); n++)
     if (values[n] != reset_values[n]) {
