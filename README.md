@@ -47,7 +47,7 @@ Runs outside CI:
 | `make tb-flash-watchdog` | dead bridge on the whole top level at the image's 10 s watchdog period (about 15 hours), not part of `make full` |
 | `make flash-watchdog-unit` | `config_reload` alone at its 10 s period, also in CI's blocks group (30 s at 35797e6, `runs/flash_watchdog_unit.md`) |
 | `make coverage` | line coverage of the top-level testbench |
-| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (every step but seed 4 within 2 h 58 min from a clean clone of 446192b, seed 4 unfinished after 3 h 41 min, `runs/release_446192b.md` section 1; at 4781b59 seed 2 did not finish in three attempts; 3 h 12 min at 1ee912d) |
+| `make -j10 full` | every run above but `make tb-flash-watchdog`, side by side from committed files; synthesis and then the slowest seed make the longest path (4 h 25 min from a clean clone of 446192b, seed 4's place and route the longest path at 4 h 14 min, `runs/release_446192b.md` section 1; at 4781b59 seed 2 did not finish in three attempts; 3 h 12 min at 1ee912d) |
 
 `make -j10 -k full` needs nothing beyond what `.ci/run` installs and the
 tools that it checks for, whose installs also provide ecpmulti, ecpunpack,
@@ -93,17 +93,15 @@ and then took no other request, the main PLL was built with a sticky lock,
 so a loss of lock reset none of the PLL domains, and a cut of the previous
 sweep's copy-out in the cycle of an accepted START marked the new sweep as
 cut. Each has a test that fails on the RTL of 7bd57da and passes now. The
-later commits add those tests and change documents only. Every step
-passed but seed 4, which was still in router1 when the run's results were
-recorded (17,441 arcs left to route after 11,850 s of
-routing), so make's exit status is not known. Release 1.3 meets every
+later commits add and tighten those tests and change documents only.
+Every step passed, and make exited with status 0. Release 1.3 meets every
 clock with a tenth of margin, hold, every crossing bound and every I/O
-budget on seeds 1, 2 and 3, the committed seed 1 among them (known issue
-15), all 160 reset runs and the new PLL-loss kind on eight seeds, the rate
-on every full-size shape and the two-step run, line coverage, the netlist
-smoke test with its planted fault, the four-state run and CI. It does not
-meet the LUT and EBR estimates (known issues 3 and 4), router2 does not
-finish (known issue 2), and it has not been loaded on a device.
+budget on all four seeds, all 160 reset runs and the new PLL-loss kind on
+eight seeds, the rate on every full-size shape and the two-step run, line
+coverage, the netlist smoke test with its planted fault, the four-state
+run and CI. It does not meet the LUT and EBR estimates (known issues 3 and
+4), router2 does not finish (known issue 2), and it has not been loaded
+on a device.
 
 **Release 1.2** was the RTL, constraints and flow of 4781b59
 (`runs/release_4781b59.md`). It met every clock with a tenth of margin on
@@ -139,8 +137,8 @@ The figures of each item are given below.
 | Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_446192b.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 446192b (`make full`), 57cea89 for the smaller shapes |
 | Golden image | every clock met, hold too | bridge_clock 131.48, core_clk 103.97, osc_clk 234.14 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_446192b.md` section 3 | 446192b (`make full`) |
 | Primary image, utilization | about 50,000 LUTs, 136 EBR, 84 multipliers | 52,338 LUT equivalents synthesized (42,366 LUT4, 4,986 CCU2C), 60,329 logic cells after packing (72.1%), 50,155 flip-flops, 149 EBR, 41 multipliers | `runs/release_446192b.md` section 2, specification section 10 | 446192b |
-| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on seeds 1, 2 and 3, the committed seed 1 among them: core_clk 67.96 to 69.38, sdram_clock 152.00 to 162.42, bridge_clock 130.14 to 135.30, osc_clk 138.68 to 143.12 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.01 ns against 10 ns, the SDRAM reset request into the controller 1.33 to 2.01 ns against 20 ns; bitstreams packed; seed 4 has no routed figure, because router1 had not finished it when the results were recorded (known issue 15) | `runs/release_446192b.md` section 2, `runs/pnr_hold.md` | 446192b (`make full`) |
-| I/O budgets | every interface budgeted, assumed figures marked | met on seeds 1, 2 and 3: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.083 ns; golden image's bridge and flash met | `runs/release_446192b.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 446192b (`make full`) |
+| Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on all four seeds, the committed seed 1 among them: core_clk 64.90 to 69.38, sdram_clock 150.88 to 162.42, bridge_clock 130.14 to 135.70, osc_clk 138.68 to 143.12 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.01 ns against 10 ns, the SDRAM reset request into the controller 1.33 to 2.01 ns against 20 ns; bitstreams packed | `runs/release_446192b.md` section 2, `runs/pnr_hold.md` | 446192b (`make full`) |
+| I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.083 ns; golden image's bridge and flash met | `runs/release_446192b.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 446192b (`make full`) |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_446192b.md` section 3, `runs/trace_flash_image.md` section 5 | 446192b (`make full`) |
 | CI time | about twenty minutes | 18 min 2 s beside seed 4's place and route; 23 min 46 s at e015a8b beside the four place-and-route runs and the full-size simulations of the release run | `.ci/run` | CI at a984d89 |
 
@@ -163,20 +161,20 @@ reason.
    shape that was planned, 64 × 128 × 96, could not be run, because the
    model's bubble case goes invalid above about 84 levels.
 2. **Routing takes about two hours or more a seed, and only router1
-   finishes.** Router1 took 9,165, 6,883 and 7,840 s on seeds 1, 2 and 3 of
-   446192b, and had not finished seed 4 after 11,850 s, with other runs
-   beside them (8,976 to 11,331 s on seeds 1, 3 and 4 of 4781b59, where it
-   did not finish seed 2 in three attempts, the longest with 17,687 s of
-   routing). The same course took up to 1.6 times as long from one attempt
-   to another on the build host. Router2 levels off at about 35,000 overused
-   wires after the fifth or sixth iteration and then rises, also with
-   timing-driven routing off, because the general routing is about 68% used
-   over the whole die (`runs/pnr_routing.md`, sections 3 to 5.7). Long-lived
-   values kept per producing unit in block RAM cut the packed logic cells
-   from 60,113 to 57,437 in a trial, but with the block RAMs held in their
-   clusters the placed wirelength rose by 7% and router2's overuse by about
-   a fifth, so that trial is not committed (`runs/pnr_primary_routed.md`,
-   section 3).
+   finishes.** Router1 took 9,165, 6,883, 7,840 and 14,434 s on seeds 1 to 4
+   of 446192b, with other runs beside them (8,976 to 11,331 s on seeds 1, 3
+   and 4 of 4781b59, where it did not finish seed 2 in three attempts, the
+   longest with 17,687 s of routing). Which seed is slowest moves with the
+   netlist, and the slowest sets the length of `make full`. The same course
+   took up to 1.6 times as long from one attempt to another on the build
+   host. Router2 levels off at about 35,000 overused wires after the fifth
+   or sixth iteration and then rises, also with timing-driven routing off,
+   because the general routing is about 68% used over the whole die
+   (`runs/pnr_routing.md`, sections 3 to 5.7). Long-lived values kept per
+   producing unit in block RAM cut the packed logic cells from 60,113 to
+   57,437 in a trial, but with the block RAMs held in their clusters the
+   placed wirelength rose by 7% and router2's overuse by about a fifth, so
+   that trial is not committed (`runs/pnr_primary_routed.md`, section 3).
 3. **LUT use is above the estimate.** The image takes 52,338 LUT
    equivalents at 446192b against about 50,000 (specification section 10.1), so its
    logic fill after packing is 72% rather than the 60% that the
@@ -258,31 +256,17 @@ reason.
     a copy of the data sheet and must be checked against one. It has no
     protection bits, Status Registers 2 and 3, suspend, power-down or quad
     instructions (`runs/flash_top_level.md`).
-15. **Margin shown on three of the four seeds, and no exit status for the
-    release run.** Seeds 1, 2 and 3 of the release run at 446192b meet every
-    clock with a tenth of margin or more, sdram_clock at 155.84, 152.00 and
-    162.42 MHz against 137.5, with hold, every crossing bound and every I/O
-    budget met. Seed 4 has no routed figure. Router1 had 17,441 arcs left to
-    route after 11,850 s of routing when the run's results had to be
-    recorded, because processes on the build host live at most eight hours,
-    and make's exit status is therefore not known. Every other step passed.
-    Its estimate after placement, which is not a routed figure, gave
-    core_clk 49.19 and sdram_clock 137.87 MHz, the lowest of the four seeds,
-    where the routed seeds came 25% to 30% above their core_clk estimates.
-    Router1 finished seed 2 of this netlist, the seed that it did not finish
-    at 4781b59, in 6,883 s, so the seed that routers cannot finish moves
-    with the netlist (`runs/release_446192b.md` sections 1 and 2).
-16. **Resets reachable only by assumed board features.** A core reset alone
+15. **Resets reachable only by assumed board features.** A core reset alone
     comes from the user reset button, and PROGRAMN is driven by an
     open-drain user output wired on the board.
-17. **Refresh after PLL loss.** Rows stay open and refresh stops for the
+16. **Refresh after PLL loss.** Rows stay open and refresh stops for the
     102 us of re-initialization after a PLL-loss reset, so SDRAM contents
     are not guaranteed across it.
-18. **Mutation rows in generated RTL** name lines of
+17. **Mutation rows in generated RTL** name lines of
     `rtl/generated/euler_datapath.sv`, which change when the schedule
     changes, so those rows must be edited to follow their lines after each
     regeneration.
-19. **SDRAM command path costs.** Decisions now come from flags registered
+18. **SDRAM command path costs.** Decisions now come from flags registered
     a cycle ahead, so a run of one-word bursts goes out at one burst every
     two cycles with a BURST TERMINATE between them, the next bank's row
     opens one cycle later during a burst, and a segment entering an empty
@@ -292,7 +276,7 @@ reason.
     the last return stage will see. That it matches the old decode when a
     bridge closes rests on reading the code, because the bench never sees a
     word pushed at a close.
-20. **Binding model limits.** The binder places the engine's operands at
+19. **Binding model limits.** The binder places the engine's operands at
     one point in the middle of the die, and its site rectangles ignore the
     block RAM and multiplier columns inside them and the logic outside the
     datapath. A compile takes about two and a half minutes, so the schedule
@@ -305,17 +289,17 @@ reason.
     is 126 × 95 tiles, one column and one row short of the device's grid
     of 127 × 96, which moves no region because every region stops inside
     both.
-21. **Phase copies assume a free-running phase.** Each datapath unit
+20. **Phase copies assume a free-running phase.** Each datapath unit
     decodes its selects from a register loaded with phase + 1, which equals
     phase only while phase advances every cycle. A simulation check in the
     generated datapath stops on a difference, but nothing checks it in the
     image itself.
-22. **Window buffer block.** Holding the window buffer of 16 groups in a
+21. **Window buffer block.** Holding the window buffer of 16 groups in a
     block over EBR rows 22 to 70 cut router2's overuse by about 5% on one
     seed of f2713f7, but with the lane select copies of 68e3a00 the static
     placer's legaliser stalled on every seed with the block, and the cause
     was not found. A block was not tried with the four row groups.
-23. **The static placer does not place every seed.** With the clusters held
+22. **The static placer does not place every seed.** With the clusters held
     in their regions, some seeds stay in the strict legaliser for more than
     ten minutes or end without a legal placement. On the netlist that
     merged the window's row groups and the operand copies, with the copies
@@ -325,17 +309,17 @@ reason.
     with four. A region for the engine's streamers and the host bridge's
     core side stalled on both seeds tried at e840f9d. The cause was not
     found.
-24. **Register slice bench limits.** The slice's block testbench holds
+23. **Register slice bench limits.** The slice's block testbench holds
     out_ready low whenever flush is high, so a word leaving in a flush
     cycle is not checked (in the host bridge the FIFO side is gated by the
     link state in that cycle, so no word moves then), checks in_ready only
     after reset is released, and runs the 32-bit width only.
-25. **Clock-gate port and the netlist.** With the `gated_clock` port every
+24. **Clock-gate port and the netlist.** With the `gated_clock` port every
     flip-flop stays on the same clock nets and the flip-flop count is
     unchanged, but synthesis maps the FP26 adders to 30 more CCU2C and the
     design to 49 more LUT4. The cause was not found
     (`runs/clock_gate_cell.md`).
-26. **Reset outcomes left to the host.** CUT is not set when copy-out words
+25. **Reset outcomes left to the host.** CUT is not set when copy-out words
     are lost inside the bridge's transmit FIFO at a link loss (the
     after-done case lost tile 2 that way on all eight seeds), so the host
     relies on its resume rule of the interface specification, section 2.4.
@@ -344,18 +328,18 @@ reason.
     section 1.3). The bridge reset path
     that is reset again while the core side still releases is never reached
     (`runs/tb_resets.md`).
-27. **Bridge port proof, strict data check.** The proof of the bridge port
+26. **Bridge port proof, strict data check.** The proof of the bridge port
     against its earlier version checks the bus rules, not the earlier
     port's exact drive. The check that the driven word equals the earlier
     port's in every driven cycle fails at the first write cycle, in which
     `wr_n` is still high and the bridge takes no word, and is kept as a
     strict expected failure (`runs/port_equivalence.md`, section 3).
-28. **Trace length field.** A traced core memory command keeps bits 7:0 of
+27. **Trace length field.** A traced core memory command keeps bits 7:0 of
     its words minus one, because the 72-bit entry has no spare bit, so a
     request of 257 to 512 words, such as a 62-cell halo row of 279 words,
     is traced with its length modulo 256 (interface specification,
     section 3.3).
-29. **Rate estimate leaves out three terms.** The excess of every
+28. **Rate estimate leaves out three terms.** The excess of every
     measured sweep over the estimate of specification section 4.11 is
     accounted for cycle by cycle (section 4.12): the level-table load at
     the start of a sweep, the halo port standing idle behind the first
@@ -370,7 +354,7 @@ reason.
     between tiles of 58 and 60 cells was not traced further. The SDRAM
     occupancy counters sit in the testbench's SDRAM model, so a device's
     host cannot read them (`runs/tb_occupancy_7a0f143.md`).
-30. **Testbench limits.** The expected `FP_FLAGS` of the CLEAR_FLAGS test,
+29. **Testbench limits.** The expected `FP_FLAGS` of the CLEAR_FLAGS test,
     0x5 for a cell of zero total density, is read from the RTL, because the
     model's case driver has no kind for that input. The block bench of CUT
     at a START drives each cut as a pulse of one cycle and tries no RESUME
@@ -388,7 +372,7 @@ reason.
     recount, so the read wait is shown by the TILES wait bench on the
     register bus alone, at 62-cell rows, without the parser
     (`runs/tb_resets.md`, section 8).
-31. **Flush run limits.** By a reading of `host_tx` that no run checks, an
+30. **Flush run limits.** By a reading of `host_tx` that no run checks, an
     `EVENT` carries the `STATUS` value at the time it is sent, so one owed
     by DONE and sent behind a stalled `COPY` after a new START reports BUSY.
     An `EVENT` that the framer has taken and a later close cuts is not sent

@@ -23,11 +23,12 @@ The build folder started empty and lay under /var/cache, and the command was
     make -j10 -k full
 
 with its output sent to a file and its exit status written by the shell that started it. The host
-had 15 cores. A CI run, the `pll` reset kind on eight seeds and the block benches of the new tests
-were run beside the seeds. The run started on 25 December 2026 at 18:43:16 UTC. Every step but seed
-4 had passed by 21:41:45 UTC, after 2 h 58 min. Seed 4 was still in router1 when the results were
-recorded, at 22:24 UTC with 17,441 arcs left to route after 11,850 s of routing and 1,459,000
-iterations, so make had not ended and this record has no exit status and no summary.
+had 15 cores. Two CI runs, the `pll` reset kind on eight seeds and the block benches of the new
+tests were run beside the seeds. The run started on 25 December 2026 at 18:43:16 UTC and ended at
+23:08:37 UTC, after 4 h 25 min, with exit status 0. Every step but seed 4 had passed by 21:41:45
+UTC, and seed 4 passed at the end. The summary of `tools/full_status.py` ended with
+
+    full_status: 28 of 28 parts passed, status in build/full/status.tsv
 
 The steps, their results and their wall times are given below, from `build/full/status.tsv`.
 
@@ -37,7 +38,7 @@ The steps, their results and their wall times are given below, from `build/full/
 | seed 1 (`pnr`) | every clock above 1.1 times its frequency, hold, crossing bounds and I/O budgets met | 2 h 46 min 40 s |
 | seed 2 (`pnr-2`) | met, as seed 1 | 2 h 7 min 18 s |
 | seed 3 (`pnr-3`) | met, as seed 1 | 2 h 24 min 40 s |
-| seed 4 (`pnr-4`) | in router1 when recorded | more than 3 h 29 min |
+| seed 4 (`pnr-4`) | met, as seed 1 | 4 h 13 min 50 s |
 | golden image | met | 52 s |
 | flash file | assembled and checked | 18 s |
 | netlist smoke test | pass, 90 of 90 cells | 24 min 31 s |
@@ -79,7 +80,7 @@ seed, with release 1.2 (`runs/release_4781b59.md`) above this run.
 | 3 | 4781b59 | 69.84 | 144.57 | 134.07 | 139.41 | 0, 0.317 ns | 5.09 ns | 1.65 ns | 8,976 s |
 | 3 | 446192b | 69.38 | 162.42 | 130.91 | 143.12 | 0, 0.359 ns | 4.70 ns | 1.33 ns | 7,840 s |
 | 4 | 4781b59 | 67.71 | 153.87 | 133.64 | 135.72 | 0, 0.317 ns | 5.29 ns | 1.82 ns | 11,331 s |
-| 4 | 446192b | not routed when recorded | | | | | | | more than 11,850 s |
+| 4 | 446192b | 64.90 | 150.88 | 135.70 | 141.24 | 0, 0.359 ns | 3.21 ns | 1.64 ns | 14,434 s |
 | margin target | | 55 | 137.5 | 110 | 27.5 | | 10 ns | 20 ns | |
 
 The worst crossing of every routed seed runs from osc_clk into bridge_clock, the oscillator's
@@ -91,30 +92,29 @@ below.
 | 1 | 6.42 ns, 8 levels, from a register named after the arbiter's `head_full` | 14.71 ns, 16 levels, a datapath operand register into `u_fadd_24`'s first stage |
 | 2 | 6.58 ns, 8 levels, between registers named after the arbiter's `grant` | 14.59 ns, 41 levels, from a register of the write streamer's FIFO |
 | 3 | 6.16 ns, 7 levels, between registers named after the arbiter's `grant` | 14.41 ns, 44 levels, from the same register |
+| 4 | 6.63 ns, 8 levels, from a register named after the arbiter's `head_full` | 15.41 ns, 9 levels, between cells that synthesis named after the retained block's `start_pulse` and the framer's `copy_slot` |
 
-Seeds 1, 2 and 3 meet every clock with a tenth of margin or more, hold, every crossing bound and
+All four seeds meet every clock with a tenth of margin or more, hold, every crossing bound and
 the I/O budget of every interface (SDRAM worst 0.597 ns, bridge input hold 0.535 ns, flash MISO
-hold 5.083 to 5.520 ns). `syn/report.py` and `syn/io_budget.py` ended each of them with
+hold 5.083 to 6.061 ns). `syn/report.py` and `syn/io_budget.py` ended each of them with
 
     PASS every clock met, hold met, every crossing within its bound
     PASS every margin at or above zero
 
 Utilization after packing is the same on every seed, and the bitstream of every finished seed was
-packed. The placement pictures are `pnr_446192b_seed1.png`, `pnr_446192b_seed2.png` and
-`pnr_446192b_seed3.png`, with logic cells in grey, block RAM in blue, multipliers in red and pins
-in green.
+packed. The placement pictures are `pnr_446192b_seed1.png` to `pnr_446192b_seed4.png`, with
+logic cells in grey, block RAM in blue, multipliers in red and pins in green.
 
-Seed 4 placed and entered router1 with the other seeds. Its arcs left to route fell from 62,977 at
-3,698 s of routing to 30,030 at 7,414 s, 22,840 at 9,597 s and 17,441 at 11,850 s, while seeds 1 to
-3 finished at 1,326,497 to 1,483,924 iterations. Its estimate after placement gave core_clk 49.19
-and sdram_clock 137.87 MHz, the lowest of the four seeds, against 52.75 to 54.20 and 151.15 to
-163.43 MHz on seeds 1 to 3, whose routed core_clk came 25% to 30% above their estimates. That
-estimate is not a routed result. Seed 4 therefore has no routed timing, hold, crossing or I/O budget
-figure.
+Seed 4 was the slowest of the four. Its arcs left to route fell from 62,977 at 3,698 s of routing to
+30,030 at 7,414 s, 17,441 at 11,850 s and 10,590 at 13,349 s, and router1 finished at 14,434 s and
+1,641,101 iterations, where seeds 1 to 3 had finished at 1,326,497 to 1,483,924. Its estimate after
+placement, core_clk 49.19 and sdram_clock 137.87 MHz, was the lowest of the four, and it routed to
+64.90 and 150.88 MHz. On every seed core_clk routed 25% to 32% above its estimate.
 
 Seed 2 routed this time. Its placement is a new one, because the netlist changed, and router1
 finished it in 6,883 s of routing and 1,332,973 iterations, the fastest of the four. At 4781b59
-router1 had not finished seed 2 in any of three attempts.
+router1 had not finished seed 2 in any of three attempts, so the seed that router1 finds hardest
+moves with the netlist.
 
 ## 3 Golden Image and Flash File
 
@@ -160,8 +160,9 @@ The four-state run passed, and its planted missing reset failed with 3,999 unkno
 Line coverage of the top-level testbench was 92.2% (core 99.0%, host 95.1%, sdram 99.8%, trace
 100.0%, flash 97.7%, clk 96.6%, fpu 71.4%), and every run passed. The generated reciprocal and EOS
 tables make up 529 of the missed lines. The host parser has 31 lines missed, among them the golden
-branches of `MEM_RD`, `MEM_WR` and `TRACE_RD` (15 lines), which the primary build cannot reach. The `pll` kind is not among the
-coverage runs of this commit, and was added to them with its test (fc17996).
+branches of `MEM_RD`, `MEM_WR` and `TRACE_RD` (15 lines), which the primary build cannot reach. The
+`pll` kind is not among the coverage runs of this commit, and was added to them with its test
+(fc17996).
 
 `make tb-fullsize` ran the four full-size shapes at 62-cell rows and 512 × 32 × 48 at 56 for
 both sweeps, and 128 × 96 × 64 for two Runge-Kutta steps, with every interior cell equal to the
