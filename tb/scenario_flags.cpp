@@ -22,12 +22,6 @@ constexpr uint32_t BUF_SEL_ROLES  = 0x24;
 constexpr uint32_t SEQUENCE       = 0x55;
 constexpr uint32_t EXPECTED_FLAGS = 0x5;
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%x", value);
-  return text;
-}
-
 bool zero_density_input(Bench& bench) {
   CaseData& data = bench.case_;
   if (data.nx != 10 || data.ny != 9 || data.nz != 7) {

@@ -11,12 +11,6 @@ namespace {
 
 constexpr uint64_t OSC_PS = 40000;
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%x", value);
-  return text;
-}
-
 // =============================================================================
 // Domain resets seen in the model
 // =============================================================================

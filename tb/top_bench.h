@@ -40,6 +40,12 @@ void set_pll_hold(int hold);
 constexpr uint64_t US = 1000000;
 constexpr uint64_t MS = 1000 * US;
 
+inline std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%x", value);
+  return text;
+}
+
 // =============================================================================
 // Options
 // =============================================================================
