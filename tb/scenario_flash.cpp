@@ -237,12 +237,7 @@ public:
 
   // Registers answer once the bridge has left its reset
   bool link_up() {
-    uint32_t id = 0;
-    for (int attempt = 0; attempt < 3 && id != 0x45554C52; attempt++) id = bench_.read_reg(hostlink::ID);
-    if (id != 0x45554C52) {
-      bench_.fail("ID register reads wrong");
-      return false;
-    }
+    if (!bench_.link_up()) return false;
     bench_.note("host link up");
     return true;
   }

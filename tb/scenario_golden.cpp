@@ -60,12 +60,7 @@ std::string refused_with_read(Bench& bench, uint8_t opcode, const std::vector<ui
 }
 
 void run_golden_memory(Bench& bench) {
-  uint32_t id = 0;
-  for (int tries = 0; tries < 3 && id != ID_VALUE; tries++) id = bench.read_reg(hostlink::ID);
-  if (id != ID_VALUE) {
-    bench.fail("ID register reads wrong");
-    return;
-  }
+  if (!bench.link_up()) return;
   bench.session_.write_register(0x2B, 1);
 
   bench.session_.set_memory_present(false);

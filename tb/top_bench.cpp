@@ -135,14 +135,20 @@ HostModel::Config host_config(const Options& options) {
 // =============================================================================
 // SDRAM ready and load
 // =============================================================================
-bool Bench::wait_ready() {
-  // Registers answer before the SDRAM finishes its power-up
+// Registers answer once the bridge has left its reset
+bool Bench::link_up() {
   uint32_t id = 0;
   for (int attempt = 0; attempt < 3 && id != 0x45554C52; attempt++) id = read_reg(hostlink::ID);
   if (id != 0x45554C52) {
     fail("ID register reads wrong");
     return false;
   }
+  return true;
+}
+
+bool Bench::wait_ready() {
+  // Registers answer before the SDRAM finishes its power-up
+  if (!link_up()) return false;
 
   // The host confirms the image once it has read the version
   const uint32_t version = read_reg(hostlink::VERSION);
@@ -829,9 +835,7 @@ int Bench::execute() {
 // read shows that the parser went on to the next request.
 void Bench::golden_registers() {
   constexpr uint64_t GOLDEN_LIMIT = 100 * US;
-  uint32_t id = 0;
-  for (int tries = 0; tries < 3 && id != 0x45554C52; tries++) id = read_reg(hostlink::ID);
-  if (id != 0x45554C52) fail("ID register reads wrong");
+  link_up();
   const uint32_t version = read_reg(hostlink::VERSION);
   if (version != 0x00010001) fail("VERSION reads " + std::to_string(version));
   session_.write_register(0x2B, 1);

@@ -333,6 +333,7 @@ public:
   }
 
   int  summary();
+  bool link_up();
   bool wait_ready();
   bool load();
   bool write_shell(const CaseSweep& sweep, const std::vector<uint32_t>& state);
