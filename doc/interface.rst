@@ -180,7 +180,8 @@ takes effect at the next start. Parameter registers keep their values
 through a core reset and are reset only at power-up or PLL loss.
 Registers 0x20 to 0x2C belong to the trace, flash and configuration units
 (section 2.5), and other indices read as zero. Bits outside the listed
-fields read as zero and ignore writes.
+fields read as zero and ignore writes, except in ``TRACE_POST``
+(section 2.7).
 
 =======  ================  ======  ==========  ================================
 Index    Name              Access  Reset       Fields
@@ -424,9 +425,9 @@ at once, and the last entry written before that cycle's events becomes the
 trigger entry. After the trigger exactly ``TRACE_POST`` further entries are
 written, and then ARMED clears and DONE is set, so the trigger entry is at
 write pointer − ``TRACE_POST`` − 1, modulo 6,144. The count is taken from
-``TRACE_POST`` when the trigger fires, and a value above 6,143 is stored as
-6,143. STOP clears ARMED and changes nothing else. A write that holds ARM
-ignores STOP and FORCE.
+``TRACE_POST`` when the trigger fires, and a written word above 6,143, bits
+above the field included, is stored as 6,143. STOP clears ARMED and changes
+nothing else. A write that holds ARM ignores STOP and FORCE.
 
 The oldest entry is at the write pointer when WRAPPED is set and at entry 0
 otherwise. Entries at and above the pointer of a capture that has not

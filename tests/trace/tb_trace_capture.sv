@@ -339,6 +339,12 @@ module tb_trace_capture;
     reg_index = TRACE_POST;
     #1;
     check(reg_read_data == ENTRIES - 1, $sformatf("TRACE_POST read %0d after a write of 10000", reg_read_data));
+    // Field bits 3,891 with bits set above the field: the written word is clamped, not truncated
+    write_register(TRACE_POST, 32'hD7004F33);
+    @(negedge clk);
+    reg_index = TRACE_POST;
+    #1;
+    check(reg_read_data == ENTRIES - 1, $sformatf("TRACE_POST read %0d after a write of 0xD7004F33", reg_read_data));
     write_register(TRACE_POST, 32'd300);
     write_register(TRACE_TRIG, 32'd0);
     write_register(TRACE_CTRL, (32'h01 << CTRL_MASK) | (1 << CTRL_ARM));
