@@ -233,10 +233,10 @@ reason.
     watchdog's 10 s period is checked on the watchdog's own unit
     (`make flash-watchdog-unit`), while the dead-bridge run of the whole top
     level at that period (`make tb-flash-watchdog`, about 15 hours) was
-    started and not run to its end. The line coverage of 92.3% is counted
-    with the generated FP26 tables, whose unaddressed rows make up 529 of
-    the 576 missed lines. The planted netlist fault inverts one LUT, found
-    through the sign bit of `u_fadd_00`'s result register, so it makes
+    started and not run to its end. The line coverage in the status table is
+    counted with the generated FP26 tables, whose unaddressed rows make up
+    529 of its 586 missed lines (`runs/release_446192b.md`, section 4). The
+    planted netlist fault inverts one LUT, found through the sign bit of `u_fadd_00`'s result register, so it makes
     every cell wrong and shows that the smoke test sees a gross fault, not
     a subtle one. It needs that bit to stay a flip-flop fed by one LUT4,
     and stops at its pick when synthesis changes that
