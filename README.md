@@ -236,11 +236,11 @@ reason.
     started and not run to its end. The line coverage in the status table is
     counted with the generated FP26 tables, whose unaddressed rows make up
     529 of its 586 missed lines (`runs/release_446192b.md`, section 4). The
-    planted netlist fault inverts one LUT, found through the sign bit of `u_fadd_00`'s result register, so it makes
-    every cell wrong and shows that the smoke test sees a gross fault, not
-    a subtle one. It needs that bit to stay a flip-flop fed by one LUT4,
-    and stops at its pick when synthesis changes that
-    (`runs/tb_netlist.md`, section 9).
+    planted netlist fault inverts one LUT, found through the sign bit of
+    `u_fadd_00`'s result register, so it makes every cell wrong and shows
+    that the smoke test sees a gross fault, not a subtle one. It needs that
+    bit to stay a flip-flop fed by one LUT4, and stops at its pick when
+    synthesis changes that (`runs/tb_netlist.md`, section 9).
 12. **Trace limits.** Core memory commands accepted on two ports in one
     cycle give one entry, and the other is neither written nor counted as
     dropped (interface specification, section 3.3). The top-level runs drop
