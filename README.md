@@ -125,14 +125,14 @@ The figures of each item are given below.
 | Schedule | II = 8 | II = 8 with 43 FADD, 36 FMUL, 1 RCP, 1 SQRT, 1 EOS; latency 189; operations bound in four clusters, one per quarter of the die, each with room for an even share of the units and reading its own copy of the operand registers | `runs/schedule_report.txt`, specification section 5.7 | CI at bcf9a65 (report regenerated) |
 | FP26 units alone | 67 MHz out of context | adder 90 to 98 MHz, multiplier 133 to 141 MHz, SFUs above 100 MHz, four seeds; on seed 1 at 446192b adder 92.8, multiplier 133.2, SFUs 102.3 to 103.4 MHz | `runs/ooc_fpu.md`, `runs/release_446192b.md` section 4 | eaf534b, 91e0f4e, 446192b (`make full`) |
 | Protocol models | no error, each under 5 min | no error: link model 2,573,878 states in 53 s, commit model 204 states, framing model 44,572 states below 1 s; each of the eleven fault variants finds its error, the release 1.1 framing rule among them | `runs/murphi.md`, `runs/release_446192b.md` section 4 | 446192b (`make full`) |
-| Unit, model, datapath and block tests | pass | unit 299 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56, the rate estimate against specification section 4.11 and the planted netlist pick among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, `TILES` wait, CUT at a START, issue-control, FIFO and register-slice benches 44 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md`, `runs/tb_resets.md` sections 8 and 9 | CI at a984d89 |
-| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at a984d89 |
-| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty-one reset kinds on seed 1 (seeds 1 to 8 in the row below), a loss of the main PLL's lock resetting the PLL domains, CLEAR_FLAGS clearing `FP_FLAGS` after a sweep that raised it, the golden image answering a read of registers 0x00 to 0x3F and START, and `MEM_WR` and `MEM_RD` with `WR_NACK` 3, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, `runs/release_446192b.md` section 5, specification section 11.2 | CI at a984d89 |
+| Unit, model, datapath and block tests | pass | unit 299 passed and 2 skipped, the balanced tile list and tile order at widths 62 and 56, the rate estimate against specification section 4.11 and the planted netlist pick among them; datapath 6 passed and 1 skipped, the wrapper and the chip's clock-gate cell model giving equal outputs in equal cycles; trace, flash (the confirmation watchdog at its 10 s period among them), sweep sequencer, `TILES` wait, CUT at a START, issue-control, FIFO and register-slice benches 44 passed; hold and I/O budget probes 40 passed | CI, `runs/clock_gate_cell.md`, `runs/io_budget.md`, `runs/flash_watchdog_unit.md`, `runs/tb_resets.md` sections 8 and 9 | CI at 175f669 |
+| Bridge port proof | the bus rules of the port before its pins moved into I/O logic | PDR proof of all 50 outputs, 12 of 12 planted faults found; strict data check a listed expected failure | `runs/port_equivalence.md` | CI at 175f669 |
+| Top-level testbench | every interior cell equal to the model, each domain's reset alone with its stated outcome | every test passing: twelve cases, a case of three Runge-Kutta steps (six sweeps) in which every buffer takes every role, three of them with tiles of unequal width or height at 62 × 32, directed link faults, resets and a 500 ns bridge clock stop, twenty-one reset kinds on seed 1 (seeds 1 to 8 in the row below), a loss of the main PLL's lock resetting the PLL domains, CLEAR_FLAGS clearing `FP_FLAGS` after a sweep that raised it, the golden image answering a read of registers 0x00 to 0x3F and START, and `MEM_WR` and `MEM_RD` with `WR_NACK` 3, trace capture with all 6,144 entries compared, flash port, SDRAM controller bench with each reset alone on eight seeds and a command and write word refused at the first edge of an SDRAM-domain reset, and the runs of the 62-cell change (a resume at tile 2, 14,080 column records with sweep-time writes refused above the old column region, row headers with i up to 1,042 and j up to 1,097, `txe_n` pulses of 1, 2, 3 and 24 cycles, planted receive faults) | `runs/tb_top_level.md`, `runs/tb_resets.md`, `runs/trace_top_level.md`, `runs/flash_top_level.md`, `runs/tb_sdram_controller.md`, `runs/release_446192b.md` section 5, specification section 11.2 | CI at 175f669 |
 | Resets on eight seeds | each domain's reset alone with its stated outcome | 160 of 160 runs passed: the 20 reset kinds of 446192b, every first request after the last reopen answered at its first attempt, every flush run counted to its end 1,030 words; the new kind `pll` (loss of the main PLL's lock) 8 of 8 seeds, fails on the sticky build; on the release 1.1 RTL (009b72a) every kind new in release 1.2 fails | `runs/release_446192b.md` sections 4 and 5, `runs/tb_resets.md` section 7 | 446192b (`make full`), `pll` at e015a8b, a9bbef6 for release 1.1 RTL |
-| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at a984d89 |
-| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at a984d89 |
+| Mutation check | every active row caught | 9 of 9 active rows caught, among them the host parser, the SDRAM engine, the sweep sequencer and two rows on the framer's flush run | `runs/tests_mutation.md`, `tests/mutation/table.csv` | e1ca76f, CI at 175f669 |
+| Pins | every port with its pin, I/O standard and bank | 114 ports, LVCMOS33, each in an allowed bank, bridge_clk on the bridge PLL's dedicated input | `constr/check_pins.py`, pin and bank plan | CI at 175f669 |
 | Line coverage | 90% of RTL lines | 92.2% (6,950 of 7,536; trace 100.0%, flash 97.7%, sdram 99.8%, host 95.1%, core 99.0%), every one of its 41 runs passing | `runs/release_446192b.md` section 4 | 446192b (`make full`) |
-| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; `make tb-netlist-planted` on the same netlist inverted the sign LUT of `u_fadd_00`, found through its result register, and failed with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_446192b.md` section 4, `runs/tb_netlist.md` section 9 | 446192b (`make full`), CI at a984d89 (`make netlist-undefined`) |
+| Netlist smoke test | passes on the synthesized netlist | sweep 1 of random_10x9x7 on the `synth_ecp5` netlist with both PLLs, 90 of 90 interior cells equal in SDRAM, readback and copy-out; `make tb-netlist-planted` on the same netlist inverted the sign LUT of `u_fadd_00`, found through its result register, and failed with 90 cells wrong; 0 undefined constants in the netlist | `runs/release_446192b.md` section 4, `runs/tb_netlist.md` section 9 | 446192b (`make full`), CI at 175f669 (`make netlist-undefined`) |
 | Four-state run | no unknown control output after reset | 0 unknown values in 130,000 checks of every output pin and readable register over 2,000 core cycles after reset; a planted missing reset gives 3,999 | `runs/release_446192b.md` section 4, `runs/fourstate_top.md` | 446192b (`make full`) |
 | Sweep rate, whole top level | 5.0 M cells/s in each sweep at full size | under a working host (bridge txe_n gaps, status polled every 300 µs, one coordinate MEM_RD a sweep), every interior cell equal to the model, at 62-cell rows: 128 × 96 × 64 5.431, 192 × 64 × 64 5.425, 64 × 192 × 64 5.370 and 512 × 32 × 48 5.453 M cells/s in both sweeps; 512 × 32 × 48 at 56-cell rows 5.433, with 0.73% more halo words; 128 × 96 × 64 for two Runge-Kutta steps (four sweeps) at 5.431, 5.431, 5.431 and 5.432 | `runs/release_446192b.md` section 4, `runs/tb_fullsize_57cea89.md` sections 2 and 6, `runs/tb_occupancy_7a0f143.md`, specification section 4.12 | 446192b (`make full`), 57cea89 for the smaller shapes |
 | Golden image | every clock met, hold too | bridge_clock 131.48, core_clk 103.97, osc_clk 234.14 MHz, worst hold slack 0.359 ns, every crossing within its bound, I/O budget met | `runs/release_446192b.md` section 3 | 446192b (`make full`) |
@@ -140,7 +140,7 @@ The figures of each item are given below.
 | Primary image, timing | every clock 1.1 times its frequency, hold too, on four seeds | met with a tenth of margin on all four seeds, the committed seed 1 among them: core_clk 64.90 to 69.38, sdram_clock 150.88 to 162.42, bridge_clock 130.14 to 135.70, osc_clk 138.68 to 143.12 MHz against 55, 137.5, 110 and 27.5; no hold violation, worst SDF hold slack 0.317 ns; worst crossing 5.01 ns against 10 ns, the SDRAM reset request into the controller 1.33 to 2.01 ns against 20 ns; bitstreams packed | `runs/release_446192b.md` section 2, `runs/pnr_hold.md` | 446192b (`make full`) |
 | I/O budgets | every interface budgeted, assumed figures marked | met on all four seeds: SDRAM worst 0.597 ns, USB bridge worst 0.535 ns (input hold), flash worst 5.083 ns; golden image's bridge and flash met | `runs/release_446192b.md` section 2, `runs/io_budget.md` section 6, specification sections 7.5, 7.8 and 7.9 | 446192b (`make full`) |
 | Flash file | both images, each booting the other | primary of seed 1 and golden image assembled, unpacked and checked | `runs/release_446192b.md` section 3, `runs/trace_flash_image.md` section 5 | 446192b (`make full`) |
-| CI time | about twenty minutes | 18 min 2 s beside seed 4's place and route; 23 min 46 s at e015a8b beside the four place-and-route runs and the full-size simulations of the release run | `.ci/run` | CI at a984d89 |
+| CI time | about twenty minutes | 18 min 59 s with nothing else running; 23 min 46 s at e015a8b beside the four place-and-route runs and the full-size simulations of the release run | `.ci/run` | CI at 175f669 |
 
 ## Known issues
 
