@@ -332,19 +332,21 @@ module tb_trace_capture;
     compare_with_model(0, model_pointer, "trigger");
   endtask
 
+  // A written word above 6,143 reads back as 6,143
+  task automatic check_post_clamped(input logic [31:0] value, input string written);
+    write_register(TRACE_POST, value);
+    @(negedge clk);
+    reg_index = TRACE_POST;
+    #1;
+    check(reg_read_data == ENTRIES - 1,
+          $sformatf("TRACE_POST read %0d after a write of %s", reg_read_data, written));
+  endtask
+
   // Wrap, forced trigger and the post count clamp
   task automatic case_wrap();
-    write_register(TRACE_POST, 32'd10000);
-    @(negedge clk);
-    reg_index = TRACE_POST;
-    #1;
-    check(reg_read_data == ENTRIES - 1, $sformatf("TRACE_POST read %0d after a write of 10000", reg_read_data));
+    check_post_clamped(32'd10000, "10000");
     // Field bits 3,891 with bits set above the field: the written word is clamped, not truncated
-    write_register(TRACE_POST, 32'hD7004F33);
-    @(negedge clk);
-    reg_index = TRACE_POST;
-    #1;
-    check(reg_read_data == ENTRIES - 1, $sformatf("TRACE_POST read %0d after a write of 0xD7004F33", reg_read_data));
+    check_post_clamped(32'hD7004F33, "0xD7004F33");
     write_register(TRACE_POST, 32'd300);
     write_register(TRACE_TRIG, 32'd0);
     write_register(TRACE_CTRL, (32'h01 << CTRL_MASK) | (1 << CTRL_ARM));
