@@ -37,6 +37,9 @@ enum Register : uint32_t {
   LINK_ERR = 0x12, SWEEP_CYCLES = 0x13, DP_BUSY = 0x14, SDRAM_BUSY = 0x15, TILES = 0x16,
 };
 
+// Value of the ID register (interface section 2.1)
+constexpr uint32_t ID_VALUE = 0x45554C52;
+
 enum Ctrl : uint32_t { START = 1u << 0, RESUME = 1u << 1, CLEAR_FLAGS = 1u << 3, CLEAR_WINC = 1u << 4 };
 
 enum Status : uint32_t {

@@ -15,7 +15,6 @@ constexpr uint64_t ANSWER_LIMIT = 500 * US;
 constexpr uint32_t ADDRESS      = 0x100;
 constexpr uint32_t WORDS        = 4;
 constexpr uint32_t NACK_ABSENT  = 3;
-constexpr uint32_t ID_VALUE     = 0x45554C52;
 
 // The MEM_WR payload is itself a whole REG_RD frame under a tag that no
 // request uses. A parser that hunted through the payload instead of
@@ -54,7 +53,7 @@ std::string refused_with_read(Bench& bench, uint8_t opcode, const std::vector<ui
   }
   const bool read_seen = answered(bench, read, "REG_RD of ID behind the " + name, sent, value);
   const bool read_right = read_seen && value.opcode == hostlink::REG_DATA && value.payload.size() == 1 &&
-                          value.payload[0] == ID_VALUE;
+                          value.payload[0] == hostlink::ID_VALUE;
   if (read_seen && !read_right) bench.fail("REG_RD of ID behind the " + name + " read wrong");
   return seen + (read_right ? ", ID behind it read" : ", ID behind it not read");
 }

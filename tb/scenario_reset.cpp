@@ -686,7 +686,7 @@ void ResetRun::osc_reset() {
 
   uint32_t id = 0;
   first_read(BRIDGE, hostlink::ID, id);
-  if (id != 0x45554C52) bench_.fail("ID reads wrong after the osc_clk reset");
+  if (id != hostlink::ID_VALUE) bench_.fail("ID reads wrong after the osc_clk reset");
   if (!bench_.top_->rootp->chepstow_top__DOT__pll_locked || !locked) bench_.fail("PLL lost lock in an osc_clk reset");
   for (Domain d : {SDRAM, KEEP, CORE, BRIDGE_POR, BRIDGE}) {
     const auto& list = watch_.assertions(d);

@@ -24,7 +24,7 @@ namespace {
 class ReferenceDevice {
 public:
   explicit ReferenceDevice(SdramDriver& driver) : driver_(driver) {
-    registers_[hostlink::ID] = 0x45554C52;
+    registers_[hostlink::ID] = hostlink::ID_VALUE;
     registers_[hostlink::CUT_TILE] = 0xFFFF;
   }
 
@@ -335,7 +335,7 @@ int selftest_link(Report& report, uint64_t seed) {
   bench.session.write_registers(hostlink::NX, {16, 12, 8});
   std::vector<uint32_t> shape;
   bench.session.read_registers(hostlink::NX, 3, shape);
-  const bool registers_ok = id == 0x45554C52 && shape == std::vector<uint32_t>({16, 12, 8});
+  const bool registers_ok = id == hostlink::ID_VALUE && shape == std::vector<uint32_t>({16, 12, 8});
   report.check("link register write and read back", registers_ok, "");
   failures += !registers_ok;
 

@@ -138,8 +138,8 @@ HostModel::Config host_config(const Options& options) {
 // Registers answer once the bridge has left its reset
 bool Bench::link_up() {
   uint32_t id = 0;
-  for (int attempt = 0; attempt < 3 && id != 0x45554C52; attempt++) id = read_reg(hostlink::ID);
-  if (id != 0x45554C52) {
+  for (int attempt = 0; attempt < 3 && id != hostlink::ID_VALUE; attempt++) id = read_reg(hostlink::ID);
+  if (id != hostlink::ID_VALUE) {
     fail("ID register reads wrong");
     return false;
   }
@@ -506,12 +506,12 @@ void Bench::cable_pull(uint64_t duration) {
   // requests may go unanswered and are sent again by the session.
   session_.set_timeout(100 * US);
   uint32_t id = 0;
-  for (int attempt = 0; attempt < 40 && id != 0x45554C52; attempt++) {
+  for (int attempt = 0; attempt < 40 && id != hostlink::ID_VALUE; attempt++) {
     host_.drop_pending();
     if (!session_.read_register(hostlink::ID, id)) id = 0;
   }
   session_.set_timeout(400 * US);
-  if (id != 0x45554C52) fail("link did not come back after the cable pull");
+  if (id != hostlink::ID_VALUE) fail("link did not come back after the cable pull");
 }
 
 bool Bench::resume_after_pull(const CaseSweep& sweep) {
@@ -873,7 +873,7 @@ void Bench::golden_registers() {
     }
     for (uint32_t index = 0; index < 64; index++) {
       uint32_t want = 0;
-      if (index == hostlink::ID) want = 0x45554C52;
+      if (index == hostlink::ID) want = hostlink::ID_VALUE;
       else if (index == hostlink::VERSION) want = 0x00010001;
       else if (index != hostlink::TILES && !(index >= 0x17 && index <= 0x1F) && index <= 0x2C) continue;
       if (words[index] != want) {
